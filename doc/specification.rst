@@ -1,0 +1,402 @@
+FICON command-chain engine: specification
+=========================================
+
+The engine sits behind the Fibre Channel controller of a storage array's front end. The controller terminates FC-SB and forwards command, data-header and control information units (IUs) to us over the front link. We track exchanges, restore per-exchange IU order, queue each CCW on its device and send it to the back-end as a 32-byte dispatch record over the back-end link. The back-end executes each device's CCWs in dispatch order and returns completions. We return credits, command-retry requests and ending status to the channel on the front link.
+
+One SystemVerilog source gives two images on the LFE5U-85F-7BG554. The package parameter ``VARIANT`` selects the disk image (2,048 devices) or the tape image (512 devices, wider device context, strict per-device order). Everything else is common. Identifiers below (``IU_CMD``, ``CCWF_CC`` and so on) are those of ``ficon_pkg``.
+
+We use these numbers throughout:
+
+======================================  ===========================
+Quantity                                Value
+======================================  ===========================
+Slices                                  4, device number modulo 4
+Exchange slots per slice                1,024
+Queue entries per slice                 2,048
+Credit window W                         4 CCWs
+Credit windows per slice                8
+Reorder-buffer entries                  4 x 8 x 4 x 2 = 256
+Park depth per slice                    32 exchanges
+Engine clock                            75 MHz
+Link logic clock                        120 MHz, 4 bits per lane
+Register clock                          50 MHz
+SRAM clock                              125 MHz
+======================================  ===========================
+
+Link format
+-----------
+
+Both links use the same format. Each direction has a clock pair, a frame pair and data lanes (front 8, back-end 6), all LVDS at 480 Mb/s. The forwarded clock is 240 MHz and edge-aligned with the data. The receiver centres every lane, frame lane included, with its own DELAYF. One beat of the 120 MHz link clock carries one nibble per lane, bit 0 first on the wire. Lane ``i`` carries bits ``4i+3..4i`` of the link word, so a front word is 32 bits and a back-end word 24 bits. The frame lane carries one code per beat.
+
+Training
+~~~~~~~~
+
+A transmitter that is not in the DATA state sends the training sequence on every lane, four beats repeated: ``TS_BEAT0`` (4'hD), ``TS_BEAT1`` (4'hF), ``TS_BEAT2`` (4'h0), then 4'h0. On the frame lane the fourth beat is ``TS2_BEAT3`` (4'h8) instead of 4'h0 when the local receiver is aligned. We call these TS1 and TS2. The 16-bit sequence has one rotation only, so a receiver finds its bit offset from any 16 consecutive bits.
+
+The receiver trains as follows:
+
+1. For each lane it steps DELAYF from 0 to 127 and, at each tap, checks that 64 beats of the lane repeat the training sequence at one bit offset. The lane's tap is set to the centre of the longest passing run. A lane with no passing tap fails training, which restarts after 4,096 beats.
+2. The frame lane's bit offset sets the beat boundary. Each data lane's offset relative to the frame lane must be within 3 bits (the board skew budget after DELAYF), and is removed by a per-lane shift over an 8-bit window.
+3. The receiver is aligned. Its transmitter now sends TS2.
+4. When the receiver is aligned and has seen TS2 on the frame lane for 8 consecutive sequences, the transmitter sends 8 more TS2 sequences and enters DATA. The receiver enters DATA at the first frame-lane code that is not a training beat.
+
+The link is up at one end when its transmitter and receiver are both in DATA. A receiver in DATA that sees a training sequence on the frame lane (4'hD then 4'hF) treats the link as lost.
+
+Framing
+~~~~~~~
+
+In DATA each beat's frame-lane code says what the data lanes carry:
+
+=======  ======  ==========================================
+Code     Name    Beat
+=======  ======  ==========================================
+4'h0     IDLE    no frame word (data lanes send zero)
+4'h3     SOF     first word of a frame
+4'h5     MID     a middle word
+4'h6     EOF     last word of a frame
+=======  ======  ==========================================
+
+Any other code in DATA is a framing error. A frame is a byte string packed little-endian into link words (byte 0 in bits 7..0 of the first word). It contains:
+
+* the link header, one link word, with the 24 header bits in its low bits and zero above them on the front link;
+* the payload (one IU, or one back-end record or completion);
+* zero pad bytes, so that the frame is a whole number of words;
+* a CRC-32 in the last four bytes.
+
+The CRC is the IEEE 802.3 CRC-32 (reflected polynomial 0xEDB88320, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF, the same as zlib's ``crc32``) over every byte before it, header and pad included, stored least significant byte first.
+
+Link header bits:
+
+=========  ======================================================
+Bits       Field
+=========  ======================================================
+3..0       frame type: ``LH_IU`` (4'h1) or ``LH_ACK`` (4'h2)
+4          NAK: replay from ACK + 1
+5          XOFF: the receiver has no room, send no new IU frame
+7..6       zero
+15..8      sequence number (``LH_IU`` frames; zero in ``LH_ACK``)
+23..16     ACK: sequence number of the last IU frame accepted
+=========  ======================================================
+
+Frame sizes that follow from the rule:
+
+==============================  ============  ============
+Frame                           Front bytes   Back bytes
+==============================  ============  ============
+Command IU (40-byte payload)    48            n/a
+Data-header IU (8)              16            n/a
+Control IU (8)                  16            n/a
+Status IU (16)                  24            n/a
+Credit or retry IU (8)          16            n/a
+Dispatch or abort record (32)   n/a           39 (13 words)
+Completion (12)                 n/a           21 (7 words)
+ACK only                        8             9 (3 words)
+==============================  ============  ============
+
+Replay
+~~~~~~
+
+Each direction runs go-back-N. After the link comes up both sequence numbers start at 0 and the ACK field reads 8'hFF. The receiver accepts an IU frame when its framing and CRC are good, its sequence number is the next expected and the IU crossing FIFO has room. Every other IU frame is discarded, and the first discard since the last accepted frame sets NAK in the next header sent. ACK frames are never acknowledged and never replayed.
+
+The transmitter keeps every IU frame in its replay buffer until a header acknowledges it (ACK is cumulative, modulo 256). At most 64 frames are unacknowledged. On a NAK, or after 512 beats with unacknowledged frames and no ACK progress, it resends from the oldest unacknowledged frame. A transmitter with an acknowledgement to give and no IU frame to start sends an ACK frame. XOFF is set while the receiver's crossing FIFO has fewer than 16 free IU entries, and a header (an ACK frame if need be) is sent whenever XOFF changes. A transmitter that sees XOFF finishes the frame in progress and then starts no IU frame until XOFF clears. The front transmitter reports to the engine the tag of every acknowledged frame that carried a final status.
+
+Information units
+-----------------
+
+All IU fields are little-endian 32-bit words, word 0 first. Reserved fields are sent as zero and ignored on receipt.
+
+Inbound IUs
+~~~~~~~~~~~
+
+Every inbound IU starts with the same three words:
+
+======  =========  ======================================================
+Word    Bits       Field
+======  =========  ======================================================
+0       31..28     IU type: ``IU_CMD``, ``IU_DATAHDR`` or ``IU_CONTROL``
+0       27..24     flags (command: bit 24 FIRST, bit 25 RETRY), or control code
+0       23..8      CCW index k within the exchange, counted from 0
+0       7..3       reserved
+0       2..0       credit window, echoed from the credit IU that granted k (zero in FIRST and RETRY commands)
+1       31..16     OX_ID, the channel's exchange identifier
+1       15..0      RX_ID, the engine's slot {slice, slot}, 16'hFFFF in a FIRST command
+2       31..16     device number
+2       15..0      reserved
+======  =========  ======================================================
+
+A command IU (40 bytes) adds the CCW:
+
+======  =========  ======================================================
+Word    Bits       Field
+======  =========  ======================================================
+3       31..24     command code
+3       23..16     CCW flags: CD 23, CC 22, SLI 21, SKIP 20, PCI 19, DH 18
+3       15..0      byte count
+4       31..0      cache buffer index
+5..9               reserved
+======  =========  ======================================================
+
+A data-header IU (8 bytes) says that the data of CCW k is in cache. To fit 8 bytes it packs its fields differently:
+
+======  =========  ======================================================
+Word    Bits       Field
+======  =========  ======================================================
+0       31..28     ``IU_DATAHDR``
+0       27..25     credit window, as in the command IU of k
+0       24         reserved
+0       23..12     RX_ID bits 11..0
+0       11..0      CCW index k modulo 4,096
+1       31..0      cache buffer index
+======  =========  ======================================================
+
+Since at most W CCWs of an exchange are outstanding, k modulo 4,096 names the CCW exactly. The slice takes the full k from its command.
+
+A control IU (8 bytes) is words 0 and 1 of the common header. Control code ``CTL_ABORT`` ends the exchange named by RX_ID.
+
+Outbound IUs
+~~~~~~~~~~~~
+
+======  =========  ======================================================
+Word    Bits       Field
+======  =========  ======================================================
+0       31..28     ``IU_STATUS``, ``IU_CREDIT`` or ``IU_RETRY``
+0       27..24     status code (status), zero otherwise
+0       23..8      status: CCW index of the last CCW completed or the failing CCW; credit: limit L; retry: CCW index k
+0       7..0       credit: window; zero otherwise
+1       31..16     OX_ID
+1       15..0      RX_ID (16'hFFFF in a busy status)
+2       31..0      status: sense bytes from the failing completion, zero otherwise
+3       31..16     status: device number
+3       15..0      reserved
+======  =========  ======================================================
+
+A status IU is 16 bytes, a credit or retry IU 8 bytes.
+
+Ending status codes: ``ST_GOOD`` (chain completed), ``ST_UNIT_CHECK`` (a CCW completed with error, sense given), ``ST_BUSY`` (no slot and the park full), ``ST_LINK_ERROR`` (ended by a link loss), ``ST_ABORTED`` (ended by a control IU), ``ST_PROTOCOL`` (an IU broke the rules below).
+
+Back-end records and completions
+--------------------------------
+
+A back-end record is 32 bytes, eight words:
+
+======  =========  ======================================================
+Word    Bits       Field
+======  =========  ======================================================
+0       31..28     ``REC_DISPATCH`` or ``REC_ABORT``
+0       27..24     flags: bit 24 RETRY (a re-sent CCW)
+0       23..12     reserved
+0       11..0      RX_ID bits 11..0 (global slot)
+1       31..16     device number
+1       15..0      CCW index k
+2       31..0      CCW word (command, flags, count) as in command word 3
+3       31..0      cache buffer index
+4       31..16     OX_ID
+4       15..0      reserved
+5       31..0      device sequence number: dispatches to this device since reset
+6       31..0      reserved
+7       31..0      engine cycle count at dispatch (latency probes)
+======  =========  ======================================================
+
+An abort record fills words 0, 1 (device) and 4, and zero elsewhere.
+
+A completion is 12 bytes, four 24-bit words packed into the byte stream as three 32-bit words:
+
+======  =========  ======================================================
+Word    Bits       Field
+======  =========  ======================================================
+0       31..28     ``CPL_TYPE``
+0       27..24     completion status: ``CS_OK``, ``CS_ERROR``, ``CS_RETRY``, ``CS_ABORTED``
+0       23..12     reserved
+0       11..0      RX_ID bits 11..0
+1       31..16     device number
+1       15..0      CCW index k
+2       31..0      sense bytes (``CS_ERROR``), zero otherwise
+======  =========  ======================================================
+
+Chain, credit and ordering rules
+--------------------------------
+
+An exchange is one channel program for one device. Its CCWs are numbered k = 0, 1, ... in chain order. Every CCW but the last has CC set. A CCW with DH set waits for its data-header IU, which the channel sends after the command IU under the same credit.
+
+Admission
+~~~~~~~~~
+
+The first command IU of an exchange (FIRST set, k = 0, RX_ID 16'hFFFF) needs no credit. The classifier admits it to a free slot of the slice that owns its device and the exchange's RX_ID becomes {slice, slot}. If the slice has no free slot, or any exchange is already parked for that slice, the IU is parked at the tail of the slice's park FIFO. A freed slot goes to the head of the park FIFO before any new first IU. If the park FIFO is full the classifier answers ``ST_BUSY`` with RX_ID 16'hFFFF and the exchange is over. Admission never holds up the IU FIFO.
+
+Credits and windows
+~~~~~~~~~~~~~~~~~~~
+
+Credits are counted in CCWs. Credit limit L allows the channel to send the command IU, and the data-header IU if DH is set, of every CCW k with k <= L. An exchange whose first CCW has CC set is given one of its slice's 8 credit windows, in arrival order, as soon as one is free. On assignment it receives a credit IU with L = D + W, where D is the number of its CCWs already dispatched at least once. Each later first dispatch of one of its CCWs raises the target to D + W and sends one credit IU with the new L, until the chain-end CCW (CC clear) has been delivered. The window and any unused credit are then released, as they are when the exchange ends. Credit IUs for an exchange carry strictly increasing L, and L never exceeds D + W.
+
+The channel echoes the window of the credit IU that granted k in every command IU for k. Since L - (CCWs delivered) never exceeds W, the reorder-buffer entry ``{slice, window, k mod 4, IU kind}`` is unique and needs no search. Each slot keeps one queue entry reserved for its first command, and for a retried command later (only one retry is pending per exchange). Credited entries number at most 8 x 4 per slice, so the queue never runs out.
+
+Reordering
+~~~~~~~~~~
+
+IUs of one exchange may arrive in any order within the granted credit. The classifier delivers them to the slice in the order command k, data header k (if DH), command k+1, and so on, holding early ones in the reorder buffer. First commands and retried commands bypass the reorder buffer. Every device queue is a FIFO of CCWs in delivered order, across all exchanges.
+
+Dispatch
+~~~~~~~~
+
+Dispatch is pipelined. The head CCW of a device queue is dispatched as soon as it is ready (its data header has arrived if DH is set), without waiting for the completion of its predecessor. Ready devices are served round-robin within a slice, and the four slices round-robin at the scheduler. A queue entry is freed when its CCW is dispatched. Each exchange counts its CCWs queued and dispatched-but-not-completed.
+
+Retry
+~~~~~
+
+A completion with ``CS_RETRY`` for CCW k makes the back-end hold every later CCW of that exchange (in the tape image, of that device), including records still on the link, until the retried k arrives. The engine sends ``IU_RETRY`` naming k. The channel re-sends k alone with RETRY set, without a credit and outside the reorder buffer, and with word 4 holding the cache buffer index (DH clear). The engine places it at the head of its device queue on the slot's reserved entry and dispatches it with the record's RETRY flag. The back-end executes it before the held CCWs. An exchange of N CCWs with R retries therefore sees exactly N + R dispatches, first dispatches in chain order.
+
+A completion with ``CS_ERROR`` holds the exchange's (tape: the device's) later CCWs in the same way, and the engine ends the exchange with ``ST_UNIT_CHECK``.
+
+Ending an exchange
+~~~~~~~~~~~~~~~~~
+
+An exchange ends with ``ST_GOOD`` when its chain-end CCW completes with ``CS_OK``. It ends with ``ST_UNIT_CHECK``, ``ST_ABORTED`` (control IU), ``ST_LINK_ERROR`` or ``ST_PROTOCOL`` otherwise. When an exchange ends early, its queued CCWs are freed without dispatch and, if any of its CCWs is still at the back-end, an abort record naming its slot is sent behind them. The back-end completes every CCW of that exchange that it has not executed with ``CS_ABORTED``, then releases the other held CCWs of the device in their original order. Completions of an ended exchange only decrement its count.
+
+A slot is freed only when three things hold: its ending status has been acknowledged by the front link, no CCW of it is queued, and none is at the back-end. So a late completion can never be credited to a new exchange in the same slot.
+
+Link loss
+~~~~~~~~~
+
+The host port counts edges of each forwarded clock in the 50 MHz register clock and declares a link lost when none is seen for ``LINK_LOSS_LIMIT`` register clocks (default 100, 2 us against the 10 us requirement). A receiver that sees training in DATA also declares it. The producer into that endpoint stops, and the whole endpoint (receiver, transmitter, replay buffer and its crossings) is held in reset until the clock has been seen again for 1 us, after which it trains.
+
+Front link lost: every open exchange, parked ones included, is marked. Device contexts are kept. When the link is up again every marked exchange is ended with ``ST_LINK_ERROR``, parked ones with RX_ID 16'hFFFF. A final status not acknowledged before the loss is sent again as ``ST_LINK_ERROR``.
+
+Back-end link lost: every record at the back-end is gone, so each open exchange with CCWs at the back-end is ended with ``ST_LINK_ERROR`` and its count cleared. Queued CCWs of other exchanges are dispatched once the link is up again.
+
+Protocol errors
+~~~~~~~~~~~~~~~
+
+An IU whose RX_ID names a free slot, whose device is not the exchange's, whose k is above L or whose window is wrong is dropped and counted. A second retried command while one is pending ends the exchange with ``ST_PROTOCOL``.
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released synchronously, sequenced by the host port after PLL lock. Each crossing resets as one unit: a reset on either side is synchronized into the other, clears both sides' pointers, flags and toggles, and is released by handshake. A port accepts nothing while the logic behind it, or its crossing, is in reset, and reports ready only after the tables behind it have been initialized.
+
+===============  ===================================================================
+Domain reset     Effect
+===============  ===================================================================
+Front RX or TX   Treated as a front link loss, exchanges kept and ended on return
+Back RX or TX    Treated as a back-end link loss
+Engine           All exchanges, queues and credits cleared; tables re-initialized (about 2,048 clocks); both links retrain so the far ends see the loss
+SRAM             Trace writes are dropped and counted until it is out of reset
+Register         Registers return to defaults; the host port holds every other domain in reset until it is out of reset
+===============  ===================================================================
+
+Module boundaries
+-----------------
+
+The shell owns every crossing, so the engine sees only 75 MHz ports. All transfers are valid and ready.
+
+Shell to engine:
+
+=================  ======  ===========================================
+Port               Width   Meaning
+=================  ======  ===========================================
+fr_iu_valid/ready  1       one inbound IU per transfer
+fr_iu_data         320     payload words 0..9, word 0 in bits 31..0
+fr_iu_bytes        6       payload length in bytes (8 or 40)
+be_cpl_valid/ready 1       one completion
+be_cpl_data        96      completion words 0..2
+ft_ack_valid       1       a final status was acknowledged
+ft_ack_tag         12      its RX_ID bits 11..0
+front_up, back_up  1       link up, synchronized
+=================  ======  ===========================================
+
+Engine to shell:
+
+=================  ======  ===========================================
+Port               Width   Meaning
+=================  ======  ===========================================
+ft_iu_valid/ready  1       one outbound IU
+ft_iu_data         128     payload words 0..3
+ft_iu_bytes        5       8 or 16
+ft_iu_final        1       a final status, acknowledgement reported
+ft_iu_tag          12      RX_ID bits 11..0 of a final status
+bd_rec_valid/ready 1       one back-end record
+bd_rec_data        256     record words 0..7
+=================  ======  ===========================================
+
+Inside the engine each slice has these ports, with the types of ``ficon_pkg``:
+
+=====================  =============  ==============================================
+Port                   Type           Meaning
+=====================  =============  ==============================================
+op_valid/ready, op     slice_op_t     operations from the classifier, in delivered order
+cpl_valid/ready, cpl   completion_t   completions for this slice's slots
+rec_valid/ready, rec   256 bits       dispatch and abort records, in the slice's order
+ev_valid/ready, ev     slice_event_t  status, credit and retry events
+free_valid, free_slot  10 bits        a slot was freed (never held back)
+win_valid, win_assign  1, 1           a credit window was assigned (1) or released (0)
+win_window, win_slot   3, 10          which window, for which slot
+ready                  1              tables initialized
+=====================  =============  ==============================================
+
+The classifier keeps per window the slot and the next expected (k, kind) from ``win_*``, so the reorder buffer is indexed directly.
+
+Registers reach the engine over a toggle handshake from the 50 MHz domain, and counters are sampled the same way.
+
+Register port
+-------------
+
+The QSPI port is sampled in the register clock. SCK is at most 12.5 MHz. Data moves four bits per SCK on IO[3..0], most significant nibble first, sampled on the rising edge and changed after the falling edge. A transaction is framed by CS# low: a command byte (8'h02 write, 8'h0B read), a 16-bit byte address, then for a write 32 data bits, for a read 4 turnaround clocks and 32 data bits driven by the port. IRQ# is open-drain, low while any enabled interrupt bit is set.
+
+==========  ================  ====  ==============================================
+Address     Name              Mode  Contents
+==========  ================  ====  ==============================================
+16'h0000    ID                RO    32'h4649_4330
+16'h0004    VERSION           RO    bits 31..24 variant (0 disk, 1 tape), 15..0 devices
+16'h0008    CONTROL           RW    bit 0 engine enable; bits 8..13 reset of front RX, front TX, back RX, back TX, engine, SRAM
+16'h000C    STATUS            RO    bit 0 PLLs locked, 1 engine ready, 2 front up, 3 back up, 4 front lost, 5 back lost
+16'h0010    IRQ_STATUS        W1C   bit 0 front lost, 1 back lost, 2 uncorrectable ECC, 3 trace overflow
+16'h0014    IRQ_ENABLE        RW    as IRQ_STATUS
+16'h0018    LINK_LOSS_LIMIT   RW    register clocks without a forwarded clock edge, default 100
+16'h0100+   counters          RO    see the interface document
+16'h0200    TRACE_WRITE       RO    next trace word address
+16'h0204    TRACE_ADDRESS     RW    trace word to read
+16'h0208    TRACE_DATA_LOW    RO    low 32 bits of that word; reading it fetches the word
+16'h020C    TRACE_DATA_HIGH   RO    high 32 bits
+==========  ================  ====  ==============================================
+
+Trace
+-----
+
+The SRAM holds a ring of 64-bit trace words, each stored as one ECC word (two 36-bit SRAM words, 64 data and 8 check bits). One trace word is written for each command delivered, data header delivered, dispatch, completion and status. A trace word is {event code 4, slot 12, k 16, engine cycle count 32}.
+
+Budgets
+-------
+
+Front link in, 480 MB/s raw:
+
+* uniform and hot-spot mixes: one 48-byte command frame per CCW, 288 MB/s (60%);
+* all-write: 48 + 16 bytes per CCW, 384 MB/s (80%), acknowledgements in headers.
+
+Front link out: at most one 16-byte credit frame per CCW and one 24-byte status frame per exchange. With one-CCW exchanges (the worst case, since they need no credit) that is 144 MB/s (30%). With chains it is below 16 + 24 = 40 bytes per CCW, 240 MB/s (50%).
+
+Back-end link out, 360 MB/s raw: one 39-byte record per CCW, 234 MB/s (65%), plus one record per retry.
+
+Back-end link in: one 21-byte completion per CCW, 126 MB/s (35%).
+
+Every direction keeps more than 15% headroom, the tightest being all-write front in at 80%.
+
+SRAM: two SRAM words per trace word. Uniform and hot spot: command, dispatch, completion per CCW plus one status per exchange, under 4 trace words or 8 SRAM words per CCW, 48 M words/s. All-write adds a data header, 10 SRAM words per CCW, 60 M words/s. Both are under the 87 M words/s usable.
+
+Slice operations per CCW: one command, one data header (if DH), one dispatch pop, one completion, plus one credit and one status per exchange handled inside those operations. That is 3 or 4 operations in 12.5 clocks at 6 M CCWs/s, and at most 4 operations in 10.4 clocks at the 7.2 M CCWs/s the slice is designed for.
+
+Latency and traffic mixes
+-------------------------
+
+The latency of a CCW runs from the last bit of its command frame at the front-link pins to the first bit of its dispatch record at the back-end pins. For a CCW with DH it runs from the later of its command frame and its data-header frame. Every wait inside the engine counts, including queueing behind earlier CCWs of the same device and waiting for room on the back-end link. Waits that the far ends impose are excluded: back-end XOFF, and a retried CCW's wait for the channel to re-send it. The figure reported is the distribution over all CCWs of a run, its 99th percentile and its maximum, against 2 us.
+
+The rate runs use these mixes, at full offered load (the channel sends as fast as credits and the link allow):
+
+==============  ==================================================================
+Mix             Traffic
+==============  ==================================================================
+uniform         devices uniform over all devices, chains of 1 to 8 CCWs, 25% with DH
+hot spot        every exchange on device 0, chains of 1 to 8 CCWs
+all-write       as uniform, every CCW with DH
+out-of-order    as uniform, IUs of each exchange permuted within the credit
+retry           as uniform, 1% of completions ``CS_RETRY`` and 0.2% ``CS_ERROR``
+link loss       as uniform, a front and a back-end loss every 200 us
+==============  ==================================================================
