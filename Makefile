@@ -1,0 +1,23 @@
+# pieris-ficon build entry
+SHELL := /bin/bash
+BUILD ?= build
+VARIANTS := disk tape
+
+RTL_PKG  := $(sort $(wildcard rtl/pkg/*.sv))
+RTL_SRC  := $(RTL_PKG) $(sort $(filter-out $(RTL_PKG),$(wildcard rtl/*/*.sv)))
+SIM_PRIM := $(sort $(wildcard sim/ecp5/*.v))
+
+.PHONY: all test full model clean
+all: test
+
+include $(sort $(wildcard mk/*.mk))
+
+# CI test command: every fragment adds its checks to TEST_TARGETS
+test: $(TEST_TARGETS)
+	@echo "test: $(words $(TEST_TARGETS)) check groups passed: $(TEST_TARGETS)"
+
+# Full-size runs outside CI: every fragment adds to FULL_TARGETS
+full: $(FULL_TARGETS)
+
+clean:
+	rm -rf $(BUILD)/*
