@@ -1,0 +1,480 @@
+// IU header checks, exchange admission, resequencing and delivery to the slices.
+module iu_classifier #(
+  parameter int VARIANT = ficon_pkg::VARIANT_DISK
+) (
+  input  logic                                clk,
+  input  logic                                rst,
+  input  logic                                enable,
+  output logic                                ready,
+
+  // INBOUND IUS
+  input  logic                                fr_iu_valid,
+  output logic                                fr_iu_ready,
+  input  logic [ficon_pkg::IU_IN_BITS-1:0]    fr_iu_data,
+  input  logic [5:0]                          fr_iu_bytes,
+
+  // SLICE OPERATIONS
+  output logic [3:0]                          op_valid,
+  input  logic [3:0]                          op_ready,
+  output ficon_pkg::slice_op_t [3:0]          op,
+
+  // SLOTS AND WINDOWS FROM THE SLICES
+  input  logic [3:0]                          free_valid,
+  input  logic [3:0][9:0]                     free_slot,
+  input  logic [3:0]                          win_valid,
+  input  logic [3:0]                          win_assign,
+  input  logic [3:0][2:0]                     win_window,
+  input  logic [3:0][9:0]                     win_slot,
+
+  // PARK
+  output logic                                park_push,
+  input  logic                                park_push_ready,
+  output logic [1:0]                          park_push_slice,
+  output ficon_pkg::slice_op_t                park_push_op,
+  input  logic [3:0]                          park_nonempty,
+  input  logic [3:0]                          park_head_valid, // unmarked head only
+  input  ficon_pkg::slice_op_t [3:0]          park_head_op,
+  output logic [3:0]                          park_pop,
+
+  // LINK AND ACKNOWLEDGEMENT OPERATIONS
+  input  logic [3:0]                          side_valid,
+  output logic [3:0]                          side_ready,
+  input  ficon_pkg::slice_op_t [3:0]          side_op,
+
+  // EVENTS
+  output logic                                ev_accepted,
+  output logic                                ev_admitted,
+  output logic                                ev_header_drop,
+  output logic                                ev_order_drop,
+  output logic                                ev_held,
+  output logic                                ev_corrected,
+  output logic                                ev_uncorrectable
+);
+  import ficon_pkg::*;
+
+  localparam int DEVICES   = devices(VARIANT);
+  localparam int OP_DEPTH  = 16;
+  localparam int OP_COUNT_W = $clog2(OP_DEPTH + 2);
+  localparam int SLOTS     = SLOTS_PER_SLICE;
+
+  // INITIALIZATION
+  // Every free list is filled with slots 0..1023 after reset, because block RAM keeps its old contents.
+  logic [SLOT_W:0] init_count;
+  logic            init_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) init_count <= '0;
+    else if (!init_done) init_count <= init_count + 1'b1;
+  end
+  assign init_done = init_count[SLOT_W];
+  assign ready     = init_done;
+
+  // FREE SLOT LISTS
+  logic [3:0]            free_out_valid, free_pop, free_fix, free_fail;
+  logic [3:0][9:0]       free_out;
+
+  for (genvar s = 0; s < 4; s++) begin : g_free
+    eng_fifo #(.DEPTH(SLOTS), .WIDTH(SLOT_W), .ECC(1'b1)) u_free (
+      .clk, .rst,
+      .push      (init_done ? free_valid[s] : 1'b1),
+      .push_data (init_done ? free_slot[s] : init_count[SLOT_W-1:0]),
+      .full      (),
+      .pop       (free_pop[s]),
+      .valid     (free_out_valid[s]),
+      .data      (free_out[s]),
+      .count     (),
+      .corrected (free_fix[s]),
+      .uncorrectable (free_fail[s])
+    );
+  end
+
+  // WINDOW STATE
+  logic [31:0]            win_on;
+  logic [31:0][9:0]       win_slot_of;
+  logic [31:0][15:0]      win_next_k;
+  logic [31:0]            win_next_dh;  // next expected IU is the data header of win_next_k
+
+  // INPUT STAGE
+  logic                   in_valid;
+  logic [IU_IN_BITS-1:0]  in_data;
+  logic [5:0]             in_bytes;
+  logic                   in_move, in_stall;
+
+  assign fr_iu_ready = init_done && enable && (!in_valid || !in_stall);
+  assign in_move     = fr_iu_valid && fr_iu_ready;
+  assign ev_accepted = in_move;
+
+  always_ff @(posedge clk) begin
+    if (rst) in_valid <= 1'b0;
+    else if (in_move) in_valid <= 1'b1;
+    else if (!in_stall) in_valid <= 1'b0;
+    if (in_move) begin
+      in_data  <= fr_iu_data;
+      in_bytes <= fr_iu_bytes;
+    end
+  end
+
+  // SLOT TABLE
+  // Device bits 10..2 of each admitted exchange, addressed by RX_ID bits 11..0.
+  logic                   table_write;
+  logic [11:0]            table_write_address;
+  logic [8:0]             table_write_device, table_device;
+  logic                   table_fix, table_fail;
+  logic [11:0]            table_read_address;
+
+  assign table_read_address = (fr_iu_data[31:28] == IU_DATAHDR) ? fr_iu_data[23:12] : fr_iu_data[43:32];
+
+  eng_ram #(.DEPTH(4096), .WIDTH(9), .ECC(1'b1)) u_slot_table (
+    .clk,
+    .write (table_write), .write_address(table_write_address), .write_data(table_write_device),
+    .read (in_move), .read_address(table_read_address), .read_data(table_device),
+    .corrected (table_fix), .uncorrectable(table_fail)
+  );
+
+  // FIELD DECODE
+  logic [31:0] word0, word1, word2, word3, word4;
+  assign word0 = in_data[31:0];
+  assign word1 = in_data[63:32];
+  assign word2 = in_data[95:64];
+  assign word3 = in_data[127:96];
+  assign word4 = in_data[159:128];
+
+  logic        is_cmd, is_dh, is_ctl, is_first, is_retry;
+  logic [15:0] rx_id, device, ccw_index;
+  logic [1:0]  slice;
+  logic [9:0]  slot;
+  logic [2:0]  window_field;
+  logic        device_ok, rxid_ok;
+
+  always_comb begin
+    is_cmd   = word0[31:28] == IU_CMD && in_bytes == 6'd40;
+    is_dh    = word0[31:28] == IU_DATAHDR && in_bytes == 6'd8;
+    is_ctl   = word0[31:28] == IU_CONTROL && in_bytes == 6'd8;
+    is_first = is_cmd && word0[IUF_FIRST];
+    is_retry = is_cmd && word0[IUF_RETRY];
+    device   = word2[31:16];
+    if (is_dh) begin
+      rx_id        = {4'h0, word0[23:12]};
+      window_field = word0[27:25];
+      ccw_index    = {4'h0, word0[11:0]};
+    end else begin
+      rx_id        = word1[15:0];
+      window_field = word0[2:0];
+      ccw_index    = word0[23:8];
+    end
+    slice     = is_first ? device[1:0] : rx_id[11:10];
+    slot      = rx_id[9:0];
+    device_ok = device < 16'(DEVICES);
+    rxid_ok   = rx_id[15:12] == 4'h0 && (!is_cmd || device[1:0] == rx_id[11:10]);
+  end
+
+  // WINDOW LOOKUP BY SLOT
+  logic       win_found;
+  logic [2:0] win_local;
+  logic [4:0] win_index;
+  logic [15:0] next_k;
+  logic       next_dh;
+
+  always_comb begin
+    win_found = 1'b0;
+    win_local = '0;
+    for (int w = 0; w < 8; w++)
+      if (!win_found && win_on[{slice, 3'(w)}] && win_slot_of[{slice, 3'(w)}] == slot) begin
+        win_found = 1'b1;
+        win_local = 3'(w);
+      end
+    win_index = {slice, win_local};
+    next_k    = win_next_k[win_index];
+    next_dh   = win_next_dh[win_index];
+  end
+
+  // CREDITED IU RANGE
+  // A data header carries k modulo 4096, so its full k is rebuilt from the window's next expected CCW.
+  logic [15:0] full_k, k_ahead;
+  logic        in_range, window_ok;
+  logic [8:0]  rob_index;
+  logic        rob_taken;
+  logic [511:0] rob_valid;
+  logic [511:0] rob_dh_flag;
+
+  always_comb begin
+    if (is_dh) full_k = next_k + {4'h0, 12'(ccw_index[11:0] - next_k[11:0])};
+    else full_k = ccw_index;
+    k_ahead   = full_k - next_k;
+    in_range  = k_ahead <= 16'(WINDOW) && !(k_ahead == 16'd0 && next_dh && !is_dh) && full_k >= next_k;
+    window_ok = window_field == ((is_dh && full_k == 16'd0) ? 3'd0 : win_local);
+    rob_index = {win_index, full_k[2:0], is_dh};
+    rob_taken = rob_valid[rob_index];
+  end
+
+  // ACTION
+  typedef enum logic [2:0] {ACT_DROP_HEADER, ACT_DROP_ORDER, ACT_ADMIT, ACT_PARK, ACT_DIRECT, ACT_ROB} action_e;
+  action_e    action;
+  logic       table_match;
+  slice_op_t  in_op;
+
+  assign table_match = table_device == device[10:2];
+
+  always_comb begin
+    action = ACT_DROP_HEADER;
+    if (is_first) begin
+      if (!is_retry && rx_id == RXID_NONE && ccw_index == '0 && window_field == '0 && device_ok)
+        action = (park_nonempty[slice] || !free_out_valid[slice]) ? ACT_PARK : ACT_ADMIT;
+    end else if (is_retry) begin
+      if (rxid_ok && device_ok && window_field == '0 && table_match) action = ACT_DIRECT;
+    end else if (is_cmd) begin
+      if (rxid_ok && device_ok && table_match)
+        action = (win_found && window_ok && in_range && !rob_taken && ccw_index != '0) ? ACT_ROB : ACT_DROP_ORDER;
+    end else if (is_dh) begin
+      if (win_found)
+        action = (window_ok && in_range && !rob_taken) ? ACT_ROB : ACT_DROP_ORDER;
+      else if (ccw_index == '0)
+        action = ACT_DIRECT;
+      else
+        action = ACT_DROP_ORDER;
+    end else if (is_ctl) begin
+      if (rx_id[15:12] == 4'h0 && word0[27:24] == CTL_ABORT) action = ACT_DIRECT;
+    end
+
+    in_op           = '0;
+    in_op.kind      = is_ctl ? OP_ABORT : (is_dh ? OP_DATAHDR : OP_CMD);
+    in_op.slot      = (action == ACT_ADMIT) ? free_out[slice] : slot;
+    in_op.first     = is_first;
+    in_op.retry     = is_retry;
+    in_op.credited  = action == ACT_ROB;
+    in_op.ccw_index = full_k;
+    if (is_dh) begin
+      in_op.buffer = word1;
+    end else begin
+      in_op.ox_id = word1[31:16];
+      if (is_cmd) begin
+        in_op.device    = device;
+        in_op.command   = word3[31:24];
+        in_op.ccw_flags = word3[23:16];
+        in_op.count     = word3[15:0];
+        in_op.buffer    = word4;
+      end
+    end
+  end
+
+  // Direct and admitting IUs wait for room in their slice's op FIFO. The wait is decided without the
+  // slot-table check to keep the ECC decoder off the ready path, so a bad IU may wait a clock too.
+  logic [3:0] op_room, op_room2, drain_out_hit;
+  logic       wants_fifo, in_pushes;
+
+  assign wants_fifo = is_first ? !(park_nonempty[slice] || !free_out_valid[slice])
+                               : (is_retry || is_ctl || (is_dh && !win_found && ccw_index == '0));
+  assign in_stall   = in_valid && ((wants_fifo && !op_room[slice]) ||
+                                   (is_first && (park_nonempty[slice] || !free_out_valid[slice]) && !park_push_ready));
+  assign in_pushes  = in_valid && !in_stall && (action == ACT_ADMIT || action == ACT_DIRECT);
+
+  // REORDER BUFFER DRAIN
+  logic [31:0] drain_ready;
+  logic [4:0]  drain_pointer, drain_window;
+  logic        drain_go;
+  logic [8:0]  drain_index;
+  logic        drain_out_valid;
+  logic [1:0]  drain_out_slice;
+  slice_op_t   drain_out_op;
+  logic        rob_fix, rob_fail;
+
+  always_comb begin
+    logic [63:0] doubled;
+    logic [4:0]  offset;
+    logic        found;
+    for (int w = 0; w < 32; w++)
+      drain_ready[w] = win_on[w] && rob_valid[{5'(w), win_next_k[w][2:0], win_next_dh[w]}] && op_room2[w / 8];
+    doubled = {drain_ready, drain_ready} >> drain_pointer;
+    offset  = '0;
+    found   = 1'b0;
+    for (int i = 0; i < 32; i++)
+      if (!found && doubled[i]) begin
+        found  = 1'b1;
+        offset = 5'(i);
+      end
+    drain_go     = found;
+    drain_window = drain_pointer + offset;
+    drain_index  = {drain_window, win_next_k[drain_window][2:0], win_next_dh[drain_window]};
+  end
+
+  eng_ram #(.DEPTH(512), .WIDTH($bits(slice_op_t)), .ECC(1'b1)) u_rob (
+    .clk,
+    .write (in_valid && !in_stall && action == ACT_ROB), .write_address(rob_index), .write_data(in_op),
+    .read (drain_go), .read_address(drain_index), .read_data(drain_out_op),
+    .corrected (rob_fix), .uncorrectable(rob_fail)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_out_valid <= 1'b0;
+      drain_pointer   <= '0;
+    end else begin
+      drain_out_valid <= drain_go;
+      if (drain_go) drain_pointer <= drain_window + 1'b1;
+    end
+    drain_out_slice <= drain_window[4:3];
+  end
+
+  always_comb
+    for (int s = 0; s < 4; s++) drain_out_hit[s] = drain_out_valid && drain_out_slice == 2'(s);
+
+  // WINDOW EVENTS
+  // Assignments wait a clock for the slot's first-command DH bit, and releases wait with them to keep order.
+  logic [3:0]      win_event, win_event_assign, first_dh;
+  logic [3:0][2:0] win_event_window;
+  logic [3:0][9:0] win_event_slot;
+  logic [3:0]      dh_fix, dh_fail;
+  logic            admit_write, admit_dh;
+  logic [1:0]      admit_slice;
+  logic [9:0]      admit_slot;
+
+  for (genvar s = 0; s < 4; s++) begin : g_first_dh
+    eng_ram #(.DEPTH(SLOTS), .WIDTH(1), .ECC(1'b1)) u_first_dh (
+      .clk,
+      .write (admit_write && admit_slice == 2'(s)), .write_address(admit_slot), .write_data(admit_dh),
+      .read (win_valid[s] && win_assign[s]), .read_address(win_slot[s]), .read_data(first_dh[s]),
+      .corrected (dh_fix[s]), .uncorrectable(dh_fail[s])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) win_event <= '0;
+    else win_event <= win_valid;
+    win_event_assign <= win_assign;
+    win_event_window <= win_window;
+    win_event_slot   <= win_slot;
+  end
+
+  // WINDOW AND REORDER STATE
+  logic [8:0] stale_dh_index;
+  logic       stale_dh;
+
+  assign stale_dh_index = {drain_window, win_next_k[drain_window][2:0], 1'b1};
+  assign stale_dh       = drain_go && !win_next_dh[drain_window] && !rob_dh_flag[drain_index] && rob_valid[stale_dh_index];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      win_on    <= '0;
+      rob_valid <= '0;
+    end else begin
+      if (in_valid && !in_stall && action == ACT_ROB) begin
+        rob_valid[rob_index]   <= 1'b1;
+        rob_dh_flag[rob_index] <= in_op.ccw_flags[CCWF_DH - 16];
+      end
+
+      // A command without DH makes any data header stored for the same k stale.
+      if (drain_go) begin
+        rob_valid[drain_index] <= 1'b0;
+        if (win_next_dh[drain_window]) begin
+          win_next_dh[drain_window] <= 1'b0;
+          win_next_k[drain_window]  <= win_next_k[drain_window] + 1'b1;
+        end else if (rob_dh_flag[drain_index]) begin
+          win_next_dh[drain_window] <= 1'b1;
+        end else begin
+          win_next_k[drain_window] <= win_next_k[drain_window] + 1'b1;
+          rob_valid[stale_dh_index] <= 1'b0;
+        end
+      end
+
+      for (int s = 0; s < 4; s++)
+        if (win_event[s]) begin
+          win_on[{2'(s), win_event_window[s]}] <= win_event_assign[s];
+          win_slot_of[{2'(s), win_event_window[s]}] <= win_event_slot[s];
+          win_next_k[{2'(s), win_event_window[s]}]  <= first_dh[s] && win_event_assign[s] ? 16'd0 : 16'd1;
+          win_next_dh[{2'(s), win_event_window[s]}] <= first_dh[s] && win_event_assign[s];
+          for (int e = 0; e < 16; e++)
+            rob_valid[{2'(s), win_event_window[s], 4'(e)}] <= 1'b0;
+        end
+    end
+  end
+
+  // OP FIFO WRITERS
+  // Order per slice: reorder-buffer output, then the input stage, then a parked exchange, then link ops.
+  logic [3:0]            op_push, op_full, resume_go;
+  slice_op_t [3:0]       op_push_data;
+  logic [3:0][OP_COUNT_W-1:0] op_count;
+  logic                  resume_any;
+  logic [1:0]            resume_slice;
+
+  always_comb begin
+    resume_any   = 1'b0;
+    resume_slice = '0;
+    resume_go    = '0;
+    for (int s = 0; s < 4; s++)
+      if (!resume_any && park_head_valid[s] && free_out_valid[s] && op_room[s] && !drain_out_hit[s] &&
+          !(in_pushes && slice == 2'(s)) && !(in_valid && action == ACT_ADMIT)) begin
+        resume_any   = 1'b1;
+        resume_slice = 2'(s);
+        resume_go[s] = 1'b1;
+      end
+
+    for (int s = 0; s < 4; s++) begin
+      op_push[s]      = 1'b0;
+      op_push_data[s] = side_op[s];
+      side_ready[s]   = 1'b0;
+      if (drain_out_hit[s]) begin
+        op_push[s]      = 1'b1;
+        op_push_data[s] = drain_out_op;
+      end else if (in_pushes && slice == 2'(s)) begin
+        op_push[s]      = 1'b1;
+        op_push_data[s] = in_op;
+      end else if (resume_go[s]) begin
+        op_push[s]      = 1'b1;
+        op_push_data[s] = park_head_op[s];
+        op_push_data[s].slot  = free_out[s];
+        op_push_data[s].first = 1'b1;
+      end else if (side_valid[s] && op_room[s]) begin
+        op_push[s]    = 1'b1;
+        side_ready[s] = 1'b1;
+      end
+    end
+
+    park_pop = resume_go;
+    for (int s = 0; s < 4; s++)
+      free_pop[s] = resume_go[s] || (in_valid && !in_stall && action == ACT_ADMIT && slice == 2'(s));
+  end
+
+  // Admission writes the slot table and the first-command DH bit.
+  always_comb begin
+    admit_write = 1'b0;
+    admit_slice = slice;
+    admit_slot  = free_out[slice];
+    admit_dh    = in_op.ccw_flags[CCWF_DH - 16];
+    table_write_device = device[10:2];
+    if (in_valid && !in_stall && action == ACT_ADMIT) begin
+      admit_write = 1'b1;
+    end else if (resume_any) begin
+      admit_write = 1'b1;
+      admit_slice = resume_slice;
+      admit_slot  = free_out[resume_slice];
+      admit_dh    = park_head_op[resume_slice].ccw_flags[CCWF_DH - 16];
+      table_write_device = park_head_op[resume_slice].device[10:2];
+    end
+    table_write         = admit_write;
+    table_write_address = {admit_slice, admit_slot};
+  end
+
+  assign park_push       = in_valid && !in_stall && action == ACT_PARK;
+  assign park_push_slice = slice;
+  assign park_push_op    = in_op;
+
+  // OP FIFOS
+  for (genvar s = 0; s < 4; s++) begin : g_op
+    eng_fifo #(.DEPTH(OP_DEPTH), .WIDTH($bits(slice_op_t)), .ECC(1'b0)) u_op (
+      .clk, .rst,
+      .push (op_push[s]), .push_data(op_push_data[s]), .full(op_full[s]),
+      .pop (op_valid[s] && op_ready[s]), .valid(op_valid[s]), .data(op[s]),
+      .count (op_count[s]), .corrected(), .uncorrectable()
+    );
+    assign op_room[s]  = !op_full[s];
+    assign op_room2[s] = op_count[s] <= OP_COUNT_W'(OP_DEPTH - 2);
+  end
+
+  // EVENTS
+  assign ev_admitted      = (in_valid && !in_stall && action == ACT_ADMIT) || resume_any;
+  assign ev_header_drop   = in_valid && !in_stall && action == ACT_DROP_HEADER;
+  assign ev_order_drop    = (in_valid && !in_stall && action == ACT_DROP_ORDER) || stale_dh;
+  assign ev_held          = in_valid && !in_stall && action == ACT_ROB && (full_k != next_k || is_dh != next_dh);
+  assign ev_corrected     = |{free_fix, dh_fix, table_fix, rob_fix};
+  assign ev_uncorrectable = |{free_fail, dh_fail, table_fail, rob_fail};
+endmodule

@@ -1,0 +1,245 @@
+// Exchange park, link-event and acknowledgement operations for the slices.
+module park_retry_manager (
+  input  logic                         clk,
+  input  logic                         rst,
+  input  logic                         front_up,
+  input  logic                         back_up,
+
+  // PARK
+  input  logic                         push,
+  output logic                         push_ready,
+  input  logic [1:0]                   push_slice,
+  input  ficon_pkg::slice_op_t         push_op,
+  output logic [3:0]                   nonempty,
+  output logic [3:0]                   head_valid,     // unmarked head only
+  output ficon_pkg::slice_op_t [3:0]   head_op,
+  input  logic [3:0]                   pop,
+
+  // STATUS OF PARKED EXCHANGES
+  output logic                         status_valid,
+  input  logic                         status_ready,
+  output ficon_pkg::slice_event_t      status_event,
+
+  // ACKNOWLEDGEMENTS
+  input  logic                         ft_ack_valid,
+  input  logic [ficon_pkg::RXID_W-1:0] ft_ack_tag,
+
+  // LINK AND ACKNOWLEDGEMENT OPERATIONS
+  output logic [3:0]                   side_valid,
+  input  logic [3:0]                   side_ready,
+  output ficon_pkg::slice_op_t [3:0]   side_op,
+
+  // EVENTS
+  output logic                         ev_parked,
+  output logic                         ev_busy,
+  output logic                         ev_link_error,
+  output logic                         ev_ack_lost,
+  output logic                         ev_corrected,
+  output logic                         ev_uncorrectable
+);
+  import ficon_pkg::*;
+
+  localparam int STATUS_DEPTH = 16;
+  localparam int STATUS_COUNT_W = $clog2(STATUS_DEPTH + 2);
+
+  // PARK STORAGE
+  // All four park FIFOs share one RAM of 128 words, addressed {slice, pointer}.
+  logic [3:0][4:0] write_pointer, read_pointer;
+  logic [3:0][5:0] count;          // parked exchanges, head register included
+  logic [3:0][5:0] marked;         // oldest exchanges parked before the last front link loss
+  logic [3:0]      head_loaded, fetching;
+  logic [3:0][5:0] in_ram;
+
+  logic            store, fetch;
+  logic [1:0]      fetch_slice, fetched_slice;
+  logic            fetched;
+  slice_op_t       fetch_data;
+  logic            ram_fix, ram_fail;
+
+  always_comb
+    for (int s = 0; s < 4; s++)
+      in_ram[s] = count[s] - 6'(head_loaded[s]) - 6'(fetching[s]);
+
+  assign store = push && push_ready && count[push_slice] != 6'(PARK_DEPTH);
+
+  always_comb begin
+    fetch       = 1'b0;
+    fetch_slice = '0;
+    for (int s = 0; s < 4; s++)
+      if (!fetch && !head_loaded[s] && !fetching[s] && in_ram[s] != '0) begin
+        fetch       = 1'b1;
+        fetch_slice = 2'(s);
+      end
+  end
+
+  eng_ram #(.DEPTH(4 * PARK_DEPTH), .WIDTH($bits(slice_op_t)), .ECC(1'b1)) u_park (
+    .clk,
+    .write (store), .write_address({push_slice, write_pointer[push_slice]}), .write_data(push_op),
+    .read (fetch), .read_address({fetch_slice, read_pointer[fetch_slice]}), .read_data(fetch_data),
+    .corrected (ram_fix), .uncorrectable(ram_fail)
+  );
+
+  // STATUS FIFO
+  logic                      status_push;
+  slice_event_t              status_push_event;
+  logic [STATUS_COUNT_W-1:0] status_count;
+  logic [3:0]                end_marked;
+  logic                      end_any;
+  logic [1:0]                end_slice;
+
+  // A busy status for the pushing IU takes the FIFO first. A marked head is ended only with the front link up.
+  assign push_ready = status_count <= STATUS_COUNT_W'(STATUS_DEPTH - 2);
+
+  always_comb begin
+    end_any    = 1'b0;
+    end_slice  = '0;
+    end_marked = '0;
+    for (int s = 0; s < 4; s++)
+      if (!end_any && front_up && head_loaded[s] && marked[s] != '0 && !(push && push_ready && !store) &&
+          status_count <= STATUS_COUNT_W'(STATUS_DEPTH - 1)) begin
+        end_any       = 1'b1;
+        end_slice     = 2'(s);
+        end_marked[s] = 1'b1;
+      end
+
+    status_push                 = end_any || (push && push_ready && !store);
+    status_push_event           = '0;
+    status_push_event.kind      = EV_STATUS;
+    status_push_event.slot      = '1;
+    if (end_any) begin
+      status_push_event.status = ST_LINK_ERROR;
+      status_push_event.ox_id  = head_op[end_slice].ox_id;
+      status_push_event.device = head_op[end_slice].device;
+    end else begin
+      status_push_event.status = ST_BUSY;
+      status_push_event.ox_id  = push_op.ox_id;
+      status_push_event.device = push_op.device;
+    end
+  end
+
+  eng_fifo #(.DEPTH(STATUS_DEPTH), .WIDTH($bits(slice_event_t)), .ECC(1'b0)) u_status (
+    .clk, .rst,
+    .push (status_push), .push_data(status_push_event), .full(),
+    .pop (status_valid && status_ready), .valid(status_valid), .data(status_event),
+    .count (status_count), .corrected(), .uncorrectable()
+  );
+
+  // PARK POINTERS, HEADS AND MARKS
+  logic front_was_up, back_was_up;
+  logic front_lost, front_back, back_lost;
+  logic [3:0] leave;
+
+  assign front_lost = front_was_up && !front_up;
+  assign front_back = !front_was_up && front_up;
+  assign back_lost  = back_was_up && !back_up;
+  assign leave      = (pop & head_valid) | end_marked;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+      marked        <= '0;
+      head_loaded   <= '0;
+      fetching      <= '0;
+      fetched       <= 1'b0;
+      front_was_up  <= 1'b0;
+      back_was_up   <= 1'b0;
+    end else begin
+      front_was_up <= front_up;
+      back_was_up  <= back_up;
+      fetched      <= fetch;
+      fetched_slice <= fetch_slice;
+
+      for (int s = 0; s < 4; s++) begin
+        if (store && push_slice == 2'(s)) write_pointer[s] <= write_pointer[s] + 1'b1;
+        count[s] <= count[s] + 6'(store && push_slice == 2'(s)) - 6'(leave[s]);
+
+        if (front_lost) marked[s] <= count[s] - 6'(leave[s]) + 6'(store && push_slice == 2'(s));
+        else if (end_marked[s]) marked[s] <= marked[s] - 1'b1;
+
+        if (fetch && fetch_slice == 2'(s)) begin
+          read_pointer[s] <= read_pointer[s] + 1'b1;
+          fetching[s]     <= 1'b1;
+        end
+        if (fetched && fetched_slice == 2'(s)) begin
+          fetching[s]    <= 1'b0;
+          head_loaded[s] <= 1'b1;
+        end
+        if (leave[s]) head_loaded[s] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (fetched) head_op[fetched_slice] <= fetch_data;
+
+  always_comb
+    for (int s = 0; s < 4; s++) begin
+      nonempty[s]   = count[s] != '0;
+      head_valid[s] = head_loaded[s] && marked[s] == '0;
+    end
+
+  // LINK OPERATIONS
+  // A loss that follows an unsent return cancels it, so a slice never sees the link come back while it is down.
+  logic [3:0] pending_front_loss, pending_front_up, pending_back_loss;
+
+  // ACKNOWLEDGED STATUS TAGS
+  logic [3:0]      ack_valid, ack_pop, ack_full;
+  logic [3:0][9:0] ack_slot;
+
+  for (genvar s = 0; s < 4; s++) begin : g_ack
+    eng_fifo #(.DEPTH(64), .WIDTH(SLOT_W), .ECC(1'b0)) u_ack (
+      .clk, .rst,
+      .push (ft_ack_valid && ft_ack_tag[11:10] == 2'(s)), .push_data(ft_ack_tag[9:0]), .full(ack_full[s]),
+      .pop (ack_pop[s]), .valid(ack_valid[s]), .data(ack_slot[s]),
+      .count (), .corrected(), .uncorrectable()
+    );
+  end
+
+  always_comb
+    for (int s = 0; s < 4; s++) begin
+      side_op[s]      = '0;
+      side_valid[s]   = 1'b1;
+      ack_pop[s]      = 1'b0;
+      if (ack_valid[s]) begin
+        side_op[s].kind = OP_ACKED;
+        side_op[s].slot = ack_slot[s];
+        ack_pop[s]      = side_ready[s];
+      end else if (pending_front_loss[s]) side_op[s].kind = OP_FRONT_LOSS;
+      else if (pending_back_loss[s]) side_op[s].kind = OP_BACK_LOSS;
+      else if (pending_front_up[s] && front_up) side_op[s].kind = OP_FRONT_UP;
+      else side_valid[s] = 1'b0;
+    end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_front_loss <= '0;
+      pending_front_up   <= '0;
+      pending_back_loss  <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        logic taken;
+        taken = side_valid[s] && side_ready[s] && !ack_valid[s];
+        if (front_lost) begin
+          pending_front_loss[s] <= 1'b1;
+          pending_front_up[s]   <= 1'b0;
+        end else begin
+          if (taken && side_op[s].kind == OP_FRONT_LOSS) pending_front_loss[s] <= 1'b0;
+          if (front_back) pending_front_up[s] <= 1'b1;
+          else if (taken && side_op[s].kind == OP_FRONT_UP) pending_front_up[s] <= 1'b0;
+        end
+        if (back_lost) pending_back_loss[s] <= 1'b1;
+        else if (taken && side_op[s].kind == OP_BACK_LOSS) pending_back_loss[s] <= 1'b0;
+      end
+    end
+  end
+
+  // EVENTS
+  assign ev_parked        = store;
+  assign ev_busy          = push && push_ready && !store;
+  assign ev_link_error    = end_any;
+  assign ev_ack_lost      = ft_ack_valid && ack_full[ft_ack_tag[11:10]];
+  assign ev_corrected     = ram_fix;
+  assign ev_uncorrectable = ram_fail;
+endmodule

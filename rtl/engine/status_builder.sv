@@ -1,0 +1,116 @@
+// Outbound status, credit and retry IUs from slice events and parked-exchange endings.
+module status_builder (
+  input  logic                                clk,
+  input  logic                                rst,
+  input  logic                                front_up,
+
+  // EVENTS FROM THE SLICES
+  input  logic [3:0]                          ev_valid,
+  output logic [3:0]                          ev_ready,
+  input  ficon_pkg::slice_event_t [3:0]       ev,
+
+  // ENDINGS OF PARKED EXCHANGES
+  input  logic                                park_valid,
+  output logic                                park_ready,
+  input  ficon_pkg::slice_event_t             park_event,
+
+  // OUTBOUND IUS
+  output logic                                ft_iu_valid,
+  input  logic                                ft_iu_ready,
+  output logic [ficon_pkg::IU_OUT_BITS-1:0]   ft_iu_data,
+  output logic [4:0]                          ft_iu_bytes,
+  output logic                                ft_iu_final,
+  output logic [ficon_pkg::RXID_W-1:0]        ft_iu_tag,
+
+  // EVENTS
+  output logic                                ev_status,
+  output logic                                ev_credit,
+  output logic                                ev_retry,
+  output logic                                ev_discard
+);
+  import ficon_pkg::*;
+
+  // SOURCE ARBITER
+  // Source 4 is the park. While the front link is down every source is drained and discarded,
+  // because each slice ends its exchanges again with link error once the link is back.
+  logic [4:0]   source_valid;
+  logic [2:0]   last_source, grant_source;
+  logic         grant, load;
+
+  assign source_valid = {park_valid, ev_valid};
+
+  always_comb begin
+    logic [2:0] candidate;
+    grant        = 1'b0;
+    grant_source = '0;
+    for (int i = 1; i <= 5; i++) begin
+      candidate = 3'((32'(last_source) + i) % 5);
+      if (!grant && source_valid[candidate]) begin
+        grant        = 1'b1;
+        grant_source = candidate;
+      end
+    end
+  end
+
+  assign load = front_up ? grant && (!ft_iu_valid || ft_iu_ready) : 1'b0;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) ev_ready[s] = !front_up || (load && grant_source == 3'(s));
+    park_ready = !front_up || (load && grant_source == 3'd4);
+  end
+
+  // IU FORMAT
+  slice_event_t chosen;
+  logic         from_park;
+  logic [127:0] iu;
+  logic [4:0]   iu_bytes;
+  logic [15:0]  rx_id;
+
+  always_comb begin
+    from_park = grant_source == 3'd4;
+    chosen    = from_park ? park_event : ev[grant_source[1:0]];
+    rx_id     = from_park ? RXID_NONE : {4'h0, grant_source[1:0], chosen.slot};
+    iu        = '0;
+    iu[63:32] = {chosen.ox_id, rx_id};
+    case (chosen.kind)
+      EV_CREDIT: begin
+        iu[31:0] = {IU_CREDIT, 4'h0, chosen.ccw_index, 5'h0, chosen.window};
+        iu_bytes = 5'd8;
+      end
+      EV_RETRY: begin
+        iu[31:0] = {IU_RETRY, 4'h0, chosen.ccw_index, 8'h0};
+        iu_bytes = 5'd8;
+      end
+      default: begin
+        iu[31:0]   = {IU_STATUS, chosen.status, chosen.ccw_index, 8'h0};
+        iu[95:64]  = chosen.sense;
+        iu[127:96] = {chosen.device, 16'h0};
+        iu_bytes   = 5'd16;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !front_up) begin
+      ft_iu_valid <= 1'b0;
+      if (rst) last_source <= 3'd4;
+    end else if (load) begin
+      ft_iu_valid <= 1'b1;
+      last_source <= grant_source;
+    end else if (ft_iu_ready) begin
+      ft_iu_valid <= 1'b0;
+    end
+    if (load) begin
+      ft_iu_data  <= iu;
+      ft_iu_bytes <= iu_bytes;
+      ft_iu_final <= !from_park && chosen.kind == EV_STATUS;
+      ft_iu_tag   <= rx_id[11:0];
+    end
+  end
+
+  // EVENTS
+  assign ev_status  = ft_iu_valid && ft_iu_ready && ft_iu_data[31:28] == IU_STATUS;
+  assign ev_credit  = ft_iu_valid && ft_iu_ready && ft_iu_data[31:28] == IU_CREDIT;
+  assign ev_retry   = ft_iu_valid && ft_iu_ready && ft_iu_data[31:28] == IU_RETRY;
+  assign ev_discard = !front_up && (|ev_valid || park_valid || ft_iu_valid);
+endmodule
