@@ -1,0 +1,58 @@
+// Reset sequencer for the domains behind the register clock.
+module shell_reset (
+  input  logic       clk,                // register clock
+  input  logic       rst,                // board reset or core PLL unlocked
+  input  logic [5:0] control_reset,      // CONTROL bits 8..13
+  input  logic       front_hold,         // link-loss monitors
+  input  logic       back_hold,
+  input  logic       front_pll_locked,   // synchronized
+  input  logic       back_pll_locked,
+  output logic       front_rx_rst,
+  output logic       front_tx_rst,
+  output logic       back_rx_rst,
+  output logic       back_tx_rst,
+  output logic       eng_rst_request,
+  output logic       sram_rst_request
+);
+  localparam int FRONT_RX = 0, FRONT_TX = 1, BACK_RX = 2, BACK_TX = 3, ENGINE = 4, SRAM = 5;
+  localparam int STRETCH = 16;           // register clocks, at least
+
+  logic [5:0] request;
+  logic [5:0] asserted;
+
+  // REQUESTS
+  // An engine reset takes both links down as well, so the far ends see a loss
+  // and retrain against a fresh engine.
+  always_comb begin
+    request[ENGINE]   = control_reset[ENGINE];
+    request[SRAM]     = control_reset[SRAM];
+    request[FRONT_RX] = control_reset[FRONT_RX] || front_hold || control_reset[ENGINE];
+    request[FRONT_TX] = control_reset[FRONT_TX] || front_hold || control_reset[ENGINE] || !front_pll_locked;
+    request[BACK_RX]  = control_reset[BACK_RX]  || back_hold  || control_reset[ENGINE];
+    request[BACK_TX]  = control_reset[BACK_TX]  || back_hold  || control_reset[ENGINE] || !back_pll_locked;
+  end
+
+  // MINIMUM PULSE
+  for (genvar d = 0; d < 6; d++) begin : g_domain
+    logic [$clog2(STRETCH)-1:0] remaining;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        remaining   <= '1;
+        asserted[d] <= 1'b1;
+      end else if (request[d]) begin
+        remaining   <= '1;
+        asserted[d] <= 1'b1;
+      end else begin
+        if (remaining != '0) remaining <= remaining - 1'b1;
+        asserted[d] <= remaining != '0;
+      end
+  end
+
+  assign front_rx_rst     = asserted[FRONT_RX];
+  assign front_tx_rst     = asserted[FRONT_TX];
+  assign back_rx_rst      = asserted[BACK_RX];
+  assign back_tx_rst      = asserted[BACK_TX];
+  assign eng_rst_request  = asserted[ENGINE];
+  assign sram_rst_request = asserted[SRAM];
+endmodule

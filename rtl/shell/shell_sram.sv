@@ -1,0 +1,229 @@
+// SRAM controller: trace ring writer and single-word reader, SECDED 64/72.
+module shell_sram (
+  input  logic        clk,               // SRAM clock, 125 MHz
+  input  logic        clk_read,          // read-capture clock, same frequency, phase shifted
+  input  logic        rst,
+
+  // TRACE FIFO
+  output logic        fifo_read,
+  input  logic        fifo_empty,
+  input  logic [63:0] fifo_data,
+
+  // FETCH REQUESTS
+  input  logic        request_start,
+  input  logic        request_fetch,     // 0 returns the write pointer only
+  input  logic [19:0] request_address,   // trace word
+  output logic        reply,
+  output logic [19:0] reply_pointer,
+  output logic [63:0] reply_word,
+  output logic        reply_single,
+  output logic        reply_double,
+
+  // PINS
+  output logic [20:0] sram_addr,
+  output logic        sram_ce_n,
+  output logic        sram_we_n,
+  output logic        sram_adv_ld_n,
+  output logic        sram_oe_n,
+  output logic [35:0] dq_out,
+  output logic        dq_oe,
+  input  logic [35:0] dq_in
+);
+  // Assumed part: no-bus-turnaround pipelined SRAM. Address and control are
+  // taken at edge n, write data at edge n+2, and read data is driven after
+  // edge n+2. Read data of a command issued in cycle i is captured by
+  // clk_read after edge i+4 and is in read_sync during cycle i+5.
+  localparam int READ_LATENCY = 5;
+  localparam int READ_GAP     = 2;       // idle clocks from a read to a write
+
+  typedef struct packed {
+    logic        valid;
+    logic        write;
+    logic [20:0] address;
+    logic [35:0] data;
+  } command_t;
+
+  logic        word_waiting;             // FIFO output holds an unread word
+  logic        staged_valid;
+  logic [71:0] staged;                   // {check, data}
+  logic [7:0]  staged_check;
+  logic [19:0] write_pointer;
+  logic        read_pending, read_issued;
+  logic [19:0] read_address;
+  logic [1:0]  gap;
+  logic        second_half;
+  logic        second_is_read;
+
+  command_t    command, delay1, delay2, delay3;
+  logic [READ_LATENCY:1] read_tag, read_high;
+  logic [35:0] read_capture, read_sync;
+  logic [35:0] read_low;
+  logic        decode_valid;
+  logic [71:0] decode_in;
+  logic [63:0] corrected;
+  logic        single_error, double_error;
+
+  // FIFO TO STAGE
+  // The FIFO output register keeps a popped word until it is staged, so the
+  // next pop can overlap the two halves of the word being written.
+  assign fifo_read = !fifo_empty && !word_waiting;
+
+  secded72_enc encode (.data(fifo_data), .check(staged_check));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      word_waiting <= 1'b0;
+      staged_valid <= 1'b0;
+      staged       <= '0;
+    end else begin
+      if (word_waiting && (!staged_valid || (second_half && !second_is_read))) begin
+        staged       <= {staged_check, fifo_data};
+        staged_valid <= 1'b1;
+        word_waiting <= fifo_read;
+      end else begin
+        if (second_half && !second_is_read) staged_valid <= 1'b0;
+        if (fifo_read) word_waiting <= 1'b1;
+      end
+    end
+
+  // ISSUE
+  // Each trace word is two SRAM words: the low one holds check bits 3..0 and
+  // data 31..0, the high one check bits 7..4 and data 63..32.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      command        <= '0;
+      second_half    <= 1'b0;
+      second_is_read <= 1'b0;
+      write_pointer  <= '0;
+      read_pending   <= 1'b0;
+      read_issued    <= 1'b0;
+      read_address   <= '0;
+      gap            <= '0;
+    end else begin
+      command <= '0;
+      if (gap != '0) gap <= gap - 1'b1;
+
+      if (request_start && request_fetch) begin
+        read_pending <= 1'b1;
+        read_address <= request_address;
+      end
+
+      if (second_half) begin
+        second_half <= 1'b0;
+        if (second_is_read) begin
+          command <= '{valid: 1'b1, write: 1'b0, address: {read_address, 1'b1}, data: '0};
+          gap     <= 2'(READ_GAP);
+        end else begin
+          command <= '{valid: 1'b1, write: 1'b1, address: {write_pointer, 1'b1},
+                       data: {staged[71:68], staged[63:32]}};
+          write_pointer <= write_pointer + 1'b1;
+        end
+      end else if (read_pending && !read_issued) begin
+        command        <= '{valid: 1'b1, write: 1'b0, address: {read_address, 1'b0}, data: '0};
+        second_half    <= 1'b1;
+        second_is_read <= 1'b1;
+        read_issued    <= 1'b1;
+      end else if (staged_valid && gap == '0) begin
+        command        <= '{valid: 1'b1, write: 1'b1, address: {write_pointer, 1'b0},
+                            data: {staged[67:64], staged[31:0]}};
+        second_half    <= 1'b1;
+        second_is_read <= 1'b0;
+      end
+
+      if (decode_valid) begin
+        read_pending <= 1'b0;
+        read_issued  <= 1'b0;
+      end
+    end
+
+  // DELAY LINE
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      delay1 <= '0;
+      delay2 <= '0;
+      delay3 <= '0;
+    end else begin
+      delay1 <= command;
+      delay2 <= delay1;
+      delay3 <= delay2;
+    end
+
+  // OUTPUT REGISTERS
+  // Launched on the falling edge, half a cycle ahead of the SRAM clock edge
+  // that takes them, which centres them at the pins without a shifted clock.
+  always_ff @(negedge clk or posedge rst)
+    if (rst) begin
+      sram_addr     <= '0;
+      sram_ce_n     <= 1'b1;
+      sram_we_n     <= 1'b1;
+      sram_adv_ld_n <= 1'b0;
+      sram_oe_n     <= 1'b1;
+      dq_out        <= '0;
+      dq_oe         <= 1'b0;
+    end else begin
+      sram_addr     <= command.address;
+      sram_ce_n     <= !command.valid;
+      sram_we_n     <= !(command.valid && command.write);
+      sram_adv_ld_n <= 1'b0;
+      sram_oe_n     <= !((delay2.valid && !delay2.write) || (delay3.valid && !delay3.write));
+      dq_out        <= delay2.data;
+      dq_oe         <= delay2.valid && delay2.write;
+    end
+
+  // INPUT REGISTERS
+  always_ff @(posedge clk_read)
+    read_capture <= dq_in;
+
+  always_ff @(posedge clk)
+    read_sync <= read_capture;
+
+  // READ RETURN
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      read_tag     <= '0;
+      read_high    <= '0;
+      read_low     <= '0;
+      decode_valid <= 1'b0;
+      decode_in    <= '0;
+    end else begin
+      read_tag     <= {read_tag[READ_LATENCY-1:1], command.valid && !command.write};
+      read_high    <= {read_high[READ_LATENCY-1:1], command.address[0]};
+      decode_valid <= 1'b0;
+      if (read_tag[READ_LATENCY]) begin
+        if (!read_high[READ_LATENCY]) begin
+          read_low <= read_sync;
+        end else begin
+          decode_in    <= {read_sync[35:32], read_low[35:32], read_sync[31:0], read_low[31:0]};
+          decode_valid <= 1'b1;
+        end
+      end
+    end
+
+  secded72_dec decode (
+    .data(decode_in[63:0]), .check(decode_in[71:64]),
+    .corrected, .single_error, .double_error);
+
+  // REPLY
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      reply         <= 1'b0;
+      reply_pointer <= '0;
+      reply_word    <= '0;
+      reply_single  <= 1'b0;
+      reply_double  <= 1'b0;
+    end else begin
+      reply <= 1'b0;
+      if (request_start && !request_fetch) begin
+        reply         <= 1'b1;
+        reply_pointer <= write_pointer;
+        reply_single  <= 1'b0;
+        reply_double  <= 1'b0;
+      end else if (decode_valid) begin
+        reply         <= 1'b1;
+        reply_pointer <= write_pointer;
+        reply_word    <= corrected;
+        reply_single  <= single_error;
+        reply_double  <= double_error;
+      end
+    end
+endmodule
