@@ -1,0 +1,221 @@
+Engine slice pipeline
+=====================
+
+The slice is one in-order pipeline of eight stages that accepts one operation per clock. Every operation reads its table words early, corrects them, computes the new words in stage X from the newest values and writes them back in stage W. A later operation on the same device, exchange slot or queue entry picks up the newer value from a forwarding network in X. Nothing waits for a hazard. The only hold-ups are output back-pressure and two issue rules, both described below.
+
+Tables
+------
+
+Every table is a block RAM with one read port and one write port. Each word carries a Hsiao SECDED code, corrected on read and re-encoded on write.
+
+==========  ===========  ============  ============  ===============================================
+Table       Words        Data bits     Code          Contents
+==========  ===========  ============  ============  ===============================================
+DEV         512 (tape    128           2 x 64/72     head, tail, queue busy, listed, head slot, head
+            128)                                     k, head retry flag, device sequence number
+                                                     (tape adds hold, hold slot, position)
+EXCH        1,024        128           2 x 64/72     exchange state, OX_ID, device, counts, credit
+                                                     limit, window, last completed k, pending data
+                                                     header entry
+ENTRY       2,048        64            64/72         CCW word and cache buffer index of an entry
+LINK        2,048        38            38/45         successor entry of an entry, with the
+                                                     successor's slot, k and retry flag
+FREE        1,024        10            10/15         FIFO of free pool entries (1,024 to 2,047)
+READY       512 (tape    9             9/14          FIFO of listed devices
+            128)
+WAIT        1,024        10            10/15         FIFO of slots waiting for a credit window
+==========  ===========  ============  ============  ===============================================
+
+Entries 0 to 1,023 are the reserved entries, entry s belonging to slot s. A first command and a retried command always use the reserved entry of their slot. Credited commands take an entry from FREE, and a dispatched or discarded pool entry goes back to FREE.
+
+The device context caches the slot, k and retry flag of its head entry, and the LINK word of an entry caches the same three fields for its successor. A dispatch therefore knows the exchange slot of the head without a dependent read, and takes the new head's fields from the LINK word it reads anyway. The ENTRY word is only read for the record.
+
+The eight credit windows are flops (busy bit and slot per window), as are the table of in-flight operations and the write history.
+
+Stages
+------
+
+=====  ====  =======================================================================
+Stage  Name  Work
+=====  ====  =======================================================================
+S0     I     arbitration, DEV read address (device number divided by 4)
+S1     D1    DEV word out of the block RAM, registered raw
+S2     D2    DEV corrected
+S3     A     EXCH, LINK and ENTRY read addresses
+S4     E1    EXCH, LINK and ENTRY words out of the block RAM, registered raw
+S5     E2    EXCH, LINK and ENTRY corrected
+S6     X     forwarding merge, all decisions, new table words
+S7     W     ECC encode and write of every table, records and events into the output FIFOs, FIFO pushes, free and window pulses
+=====  ====  =======================================================================
+
+A block RAM write in stage W lands at the end of that clock, and a read whose address is presented in the same clock returns the old word. The EXCH address in stage A is the operation's slot, except for a dispatch pop, which uses the head slot from the DEV word corrected in D2. The LINK and ENTRY addresses in stage A are the DEV head, and only a dispatch pop reads them.
+
+========  ===========  ==========  ==========================================
+Table     Read address  Write      Written by
+========  ===========  ==========  ==========================================
+DEV       S0           S7          command, data header, dispatch pop, completion (tape)
+EXCH      S3           S7          every operation but a dispatch pop that is replayed
+LINK      S3 (pop)     S7          command (tail link), retry (its own link)
+ENTRY     S3 (pop)     S7          command, retry
+FREE      prefetched   S7 push     dispatch pop frees, command takes in X
+READY     prefetched   S7 push     any operation that lists a device, taken in S0
+WAIT      prefetched   S7 push     first command with CC set, taken in S0
+========  ===========  ==========  ==========================================
+
+Forwarding
+----------
+
+In stage X each table word is taken from the newest of these, compared on the table address:
+
+1. the operation in stage W (its new word, before encoding);
+2. the write history, which holds the words written in the last clocks;
+3. the corrected word read by the operation itself.
+
+The history is as long as the gap between the read address and stage X, so that every write the read could have missed is covered:
+
+=====  ==================  ================================================
+Table  Sources in X        Writes the read may have missed
+=====  ==================  ================================================
+DEV    W, H1 to H6         writes in the clocks of S0 to S5
+EXCH   W, H1 to H3         writes in the clocks of S3 to S5
+LINK   W, H1 to H3         writes in the clocks of S3 to S5
+=====  ==================  ================================================
+
+ENTRY has no forwarding. An entry is written only by the command or retry that places it, and it can only be read by a dispatch pop that read DEV after that write landed (see Dispatch). The FIFOs need none either, because a push is visible at the FIFO output one clock after stage W at the earliest.
+
+The X-to-X loop is the timing-critical path: the W register, through the forwarding multiplexer and the update logic, back into the W register.
+
+Operations
+----------
+
+Arbitration in S0 is by fixed priority: window assignment, completion, dispatch pop, sweep step, then the op port. An operation is issued only if the record and event FIFOs have room for it and every operation already in flight, since each operation makes at most one record and one event. The op and completion ports each have a two-word input FIFO, so their ready signals are registered.
+
+=============  =========================  ===================================================
+Operation      Reads                      Effect in X
+=============  =========================  ===================================================
+command        DEV, EXCH                  checks, then appends the CCW (or places a retry at the head)
+data header    DEV, EXCH                  clears the pending data header, relists the device if the entry is its head
+dispatch pop   DEV, EXCH(head slot),      dispatches or discards the head, advances the head
+               LINK, ENTRY
+completion     DEV (tape), EXCH           counts, ending, retry event
+acked          EXCH                       status acknowledged, slot free check
+control abort  EXCH                       ends the exchange with ``ST_ABORTED``
+window         EXCH                       gives a free window to the slot at the head of WAIT
+sweep step     EXCH                       one slot of a link-loss sweep
+=============  =========================  ===================================================
+
+Every operation that changes EXCH ends with the slot-free check. The slot is freed (``free_valid`` for one clock, EXCH cleared) when its ending status has been acknowledged, nothing is queued, nothing is at the back-end and it is not waiting in WAIT.
+
+Command
+~~~~~~~
+
+A credited command is dropped and counted if its slot is not open, its device is not the exchange's, k is above L or a data header is still pending. Otherwise it takes the FREE head, writes its ENTRY word and is linked behind the tail (a LINK write at the old tail) or becomes head and tail of an empty queue. The exchange counts it as queued. With DH set the exchange records the entry as its pending data header. With CC clear the chain end is delivered and a held window is released on ``win_*``.
+
+A first command opens the slot (dropped if the slot is already open) and uses the reserved entry. With CC set the slot is pushed into WAIT.
+
+A retried command is placed at the head on the reserved entry, which is free because CCW 0 has been dispatched. Its LINK word takes the old head and the head fields cached in DEV, and DEV caches the retry as its head. A second retry while one is pending ends the exchange with ``ST_PROTOCOL``. A retry before CCW 0 has been dispatched is dropped and counted.
+
+Data header
+~~~~~~~~~~~
+
+The data header clears the pending data header of its exchange. If the pending entry is the device head and the device is not listed, it is pushed into READY. A data header with none pending is dropped and counted.
+
+Dispatch
+~~~~~~~~
+
+A device is listed (in READY, or with a dispatch pop in flight) whenever its queue is not empty and its head is not known to wait for a data header. The pop of a listed device takes the device from READY in S0, so at most one pop per device is in flight.
+
+The pop reads DEV without forwarding in S0 and uses its head for the LINK, ENTRY and EXCH reads in stage A. In X it compares that head with the head after forwarding. If they differ (a retry was placed at the head in the meantime), the pop is replayed: it changes nothing but relists the device. This is the only replay in the slice, and it needs a retried command for the same device within six clocks ahead of the pop.
+
+Otherwise the head is handled as follows:
+
+* its exchange has ended: the entry is freed without a record;
+* its entry is the exchange's pending data header: nothing is dispatched and the device is no longer listed until the data header arrives;
+* otherwise a dispatch record goes out with the device sequence number in word 5 (dispatches before this one) and ``cycle`` in word 7, with the RETRY flag for a retried entry. The exchange moves the CCW from queued to the back-end. A first dispatch raises L by one and sends a credit event while the window is held and the chain end is not delivered. A retried dispatch clears the pending retry.
+
+The pop frees a pool entry into FREE, takes the new head fields from the LINK word, and relists the device if the queue is still busy.
+
+Because the next pop of the same device can only be issued after this one has passed W, a single device sees at most one dispatch per 8 clocks, 9.4 M CCWs/s at 75 MHz.
+
+Completion
+~~~~~~~~~~
+
+A completion decrements the back-end count of its exchange (one on a zero count is dropped and counted). An ended exchange changes nothing else. Otherwise:
+
+* ``CS_OK`` records k as the last completed CCW, and ends the exchange with ``ST_GOOD`` when the chain end is delivered and nothing is queued, at the back-end or pending a retry. The back-end completes the CCWs of one exchange in chain order, so this is the chain end completing;
+* ``CS_RETRY`` sends a retry event naming k;
+* ``CS_ERROR`` ends the exchange with ``ST_UNIT_CHECK``, the completion's k and sense;
+* ``CS_ABORTED`` only decrements.
+
+Ending early
+~~~~~~~~~~~~
+
+An exchange that ends other than with ``ST_GOOD`` sends its status event, releases a held window and, if any of its CCWs is at the back-end, sends an abort record. The record goes out behind every dispatch record of the exchange, since all records leave in pipeline order. Queued CCWs are discarded by the pop when they reach the head.
+
+Window
+~~~~~~
+
+A window operation is issued when WAIT is not empty and a window is free, and reserves the lowest free window in S0. If the slot still waits and has not ended, it gets the window with L = D + W (D is 1 if CCW 0 has been dispatched, else 0) and a credit event, and ``win_*`` reports the assignment. Otherwise the reserved window is returned.
+
+Link loss
+~~~~~~~~~
+
+``OP_FRONT_LOSS``, ``OP_FRONT_UP`` and ``OP_BACK_LOSS`` start a sweep of 1,024 steps, one per slot. The op port accepts nothing until the sweep ends.
+
+* Front loss marks every open slot whose status has not been acknowledged.
+* Front up ends every marked slot with ``ST_LINK_ERROR``. A slot that had already ended gets its status again as ``ST_LINK_ERROR``.
+* Back-end loss clears the back-end count of every slot and ends those that had CCWs there with ``ST_LINK_ERROR``, without an abort record. When the operation reaches W, the record FIFO is emptied, because those records count as lost. No dispatch pop is issued during the sweep, so no count is raised behind it.
+
+Issue rules
+-----------
+
+These are the only cases in which an operation is not issued although its source is valid:
+
+* the record or event FIFO has no room for it and the operations in flight;
+* a device is in READY only once, so its next pop waits for the previous one to pass W;
+* no pop during a back-end loss sweep, and no op port operation during any sweep;
+* no window operation without a free window.
+
+Tape context
+------------
+
+The tape image keeps the same queue discipline, one FIFO per device with retries at the head. Its DEV word adds three fields:
+
+* position, the number of CCWs of the device completed with ``CS_OK``;
+* hold, set by a ``CS_RETRY`` or ``CS_ERROR`` completion on the device and cleared by the next retried dispatch or a ``CS_ABORTED`` completion;
+* hold slot, the slot whose completion set hold.
+
+They mirror what the back-end holds and drive no output yet.
+
+Event pulses
+------------
+
+``events`` carries one-clock pulses from stage W for the counters:
+
+===  ==============================================
+Bit  Pulse
+===  ==============================================
+0    command queued
+1    data header accepted
+2    dispatch record sent
+3    retried dispatch (also counted in bit 2)
+4    completion accepted
+5    status event
+6    credit event
+7    retry event
+8    abort record
+9    slot freed
+10   IU dropped by a slice check
+11   dispatch pop replayed
+12   ECC error corrected (any table)
+13   ECC error uncorrectable (any table)
+14   queued CCW discarded without dispatch
+15   completion on a zero count, or no free entry
+===  ==============================================
+
+An uncorrectable word is used as read. Its pulse is the only action.
+
+Reset
+-----
+
+After reset the slice writes every table word with a valid code word (DEV and EXCH cleared, FREE filled with entries 1,024 to 2,047), one address per clock for 2,048 clocks. Until then ``ready``, ``op_ready`` and ``cpl_ready`` are low.
