@@ -1,0 +1,751 @@
+#include "ficon_model.hpp"
+
+#include <algorithm>
+#include <cstdio>
+#include <sstream>
+
+namespace ficon {
+
+namespace {
+
+bool bit(uint32_t word, int index) { return (word >> index) & 1u; }
+
+std::string hex(uint32_t value) {
+  char text[16];
+  std::snprintf(text, sizeof text, "0x%x", value);
+  return text;
+}
+
+std::string num(long long value) { return std::to_string(value); }
+
+}  // namespace
+
+const char* status_name(uint32_t code) {
+  switch (code) {
+    case ST_GOOD: return "good";
+    case ST_UNIT_CHECK: return "unit_check";
+    case ST_BUSY: return "busy";
+    case ST_LINK_ERROR: return "link_error";
+    case ST_ABORTED: return "aborted";
+    case ST_PROTOCOL: return "protocol";
+    default: return "unknown";
+  }
+}
+
+FiconModel::FiconModel(int variant, const Sizes& sizes)
+    : variant_(variant), sizes_(sizes), devices_(variant == 1 ? 512 : 2048) {
+  device_.resize(devices_);
+  holding_.assign(sizes_.slices, 0);
+  window_holder_.assign(sizes_.slices, std::vector<int>(sizes_.windows, -1));
+}
+
+bool FiconModel::fail(const std::string& text) {
+  last_error_ = text;
+  if (first_error_.empty()) first_error_ = text;
+  return false;
+}
+
+bool FiconModel::input_error(const std::string& text) { return fail("input: " + text); }
+
+std::string FiconModel::name(const Exchange& x) const {
+  std::string text = "ox=" + hex(x.ox);
+  if (x.rx >= 0) text += " rx=" + hex(x.rx);
+  return text;
+}
+
+FiconModel::Ccw& FiconModel::ccw(Exchange& x, int k) {
+  if (k >= static_cast<int>(x.ccws.size())) x.ccws.resize(k + 1);
+  return x.ccws[k];
+}
+
+int FiconModel::rx_of(uint16_t ox) const {
+  auto it = ox_current_.find(ox);
+  return it == ox_current_.end() ? -1 : exchanges_[it->second].rx;
+}
+
+FiconModel::Exchange* FiconModel::by_rx(int rx) {
+  if (rx < 0 || rx > 0xFFF) return nullptr;
+  auto it = rx_current_.find(rx);
+  return it == rx_current_.end() ? nullptr : &exchanges_[it->second];
+}
+
+bool FiconModel::ended_early(const Exchange& x) const {
+  if (x.front_lost || x.back_lost) return true;
+  if (x.status_seen && x.status_code != ST_GOOD) return true;
+  for (const Ending& e : x.endings)
+    if (e.code != ST_GOOD) return true;
+  return false;
+}
+
+bool FiconModel::skippable(const Exchange& x) const { return x.status_seen || ended_early(x); }
+
+bool FiconModel::holds_window(const Exchange& x) const {
+  return x.window >= 0 && !x.window_released && !x.status_seen && x.endings.empty() &&
+         !x.front_lost && !x.back_lost;
+}
+
+void FiconModel::add_ending(Exchange& x, uint32_t code, int k, uint32_t sense) {
+  if (x.sealed) return;
+  for (const Ending& e : x.endings)
+    if (e.code == code) return;
+  x.endings.push_back({code, k, sense});
+}
+
+void FiconModel::update_holding(Exchange& x) {
+  bool hold = !(x.status_seen && (x.outstanding == 0 || x.status_code == ST_BUSY));
+  if (hold == x.holding) return;
+  holding_[x.slice] += hold ? 1 : -1;
+  x.holding = hold;
+}
+
+int FiconModel::occupancy_bound(int slice) const { return holding_[slice] + sizes_.ack_slack; }
+
+// RESEQUENCER
+void FiconModel::advance(int index) {
+  Exchange& x = exchanges_[index];
+  Device& device = device_[x.device];
+  while (x.chain_end < 0 || x.next_k <= x.chain_end) {
+    int k = x.next_k;
+    Ccw& c = ccw(x, k);
+    if (!x.next_is_dh) {
+      if (!c.sent) break;
+      c.delivered = true;
+      if (!(k == 0 && x.floating)) device.queue.push_back({index, k, false, false});
+      if (c.dh) {
+        x.next_is_dh = true;
+        continue;
+      }
+    } else {
+      if (!c.dh_sent) break;
+      x.next_is_dh = false;
+    }
+    if (k == x.chain_end) x.window_released = true;
+    x.next_k = k + 1;
+  }
+}
+
+// INBOUND IUS
+bool FiconModel::channel_iu(const uint32_t* w, int bytes) {
+  if (!front_up_) return input_error("channel IU while the front link is down");
+  switch (w[0] >> 28) {
+    case IU_CMD: return cmd_iu(w, bytes);
+    case IU_DATAHDR: return datahdr_iu(w, bytes);
+    case IU_CONTROL: return control_iu(w, bytes);
+    default: return input_error("inbound IU type " + hex(w[0] >> 28));
+  }
+}
+
+bool FiconModel::cmd_iu(const uint32_t* w, int bytes) {
+  if (bytes != 40) return input_error("command IU of " + num(bytes) + " bytes");
+  bool first = bit(w[0], IUF_FIRST);
+  bool retry = bit(w[0], IUF_RETRY);
+  int k = (w[0] >> 8) & 0xFFFF;
+  uint32_t window = w[0] & 7;
+  uint16_t ox = w[1] >> 16;
+  uint32_t rx = w[1] & 0xFFFF;
+  uint16_t dev = w[2] >> 16;
+  bool cc = bit(w[3], CCWF_CC);
+  bool dh = bit(w[3], CCWF_DH);
+
+  // First command
+  if (first) {
+    if (retry || k != 0 || rx != RXID_NONE)
+      return input_error("FIRST command needs k 0, RX_ID 16'hFFFF and RETRY clear");
+    if (dev >= devices_) return input_error("device " + num(dev) + " out of range");
+    auto open = ox_current_.find(ox);
+    if (open != ox_current_.end() && !exchanges_[open->second].status_seen)
+      return input_error("OX_ID " + hex(ox) + " is already open");
+
+    Exchange x;
+    x.ox = ox;
+    x.device = dev;
+    x.slice = dev % sizes_.slices;
+    int bound = occupancy_bound(x.slice);
+    x.floating = bound >= sizes_.slots;
+    x.busy_allowed = bound >= sizes_.slots + sizes_.park;
+    x.first_cc = cc;
+    x.holding = true;
+    holding_[x.slice]++;
+    if (!cc) x.chain_end = 0;
+    Ccw& c = ccw(x, 0);
+    c.sent = true;
+    c.word3 = w[3];
+    c.buffer = w[4];
+    c.cc = cc;
+    c.dh = dh;
+
+    int index = static_cast<int>(exchanges_.size());
+    exchanges_.push_back(std::move(x));
+    ox_current_[ox] = index;
+    ox_history_[ox].push_back(index);
+    if (dh) first_dh_waiting_.push_back(index);
+    ccws_++;
+    advance(index);
+    return true;
+  }
+
+  // IUs the engine drops are accepted here and can never be dispatched
+  Exchange* found = by_rx(static_cast<int>(rx));
+  if (!found || found->ox != ox || found->device != dev) return true;
+  Exchange& x = *found;
+  int index = static_cast<int>(found - exchanges_.data());
+  if (x.status_seen || x.front_lost) return true;
+
+  // Retried command
+  if (retry) {
+    Ccw& c = ccw(x, k);
+    if (c.resend_allowed == 0 || x.retry_pending >= 0) {
+      add_ending(x, ST_PROTOCOL, -1, 0);
+      return true;
+    }
+    c.resend_allowed--;
+    c.retry_sent++;
+    c.retry_word3 = w[3];
+    c.retry_buffer = w[4];
+    x.retry_pending = k;
+    device_[x.device].queue.push_back({index, k, true, false});
+    return true;
+  }
+
+  // Credited command
+  if (x.window < 0 || window != static_cast<uint32_t>(x.window) || k > x.limit) return true;
+  Ccw& c = ccw(x, k);
+  if (c.sent) return input_error("command for CCW " + num(k) + " of " + name(x) + " sent twice");
+  if (x.chain_end >= 0 && k > x.chain_end)
+    return input_error("command for CCW " + num(k) + " after the chain-end CCW of " + name(x));
+  c.sent = true;
+  c.word3 = w[3];
+  c.buffer = w[4];
+  c.window = window;
+  c.cc = cc;
+  c.dh = dh;
+  if (!cc) x.chain_end = k;
+  ccws_++;
+  advance(index);
+  return true;
+}
+
+bool FiconModel::datahdr_iu(const uint32_t* w, int bytes) {
+  if (bytes != 8) return input_error("data-header IU of " + num(bytes) + " bytes");
+  uint32_t window = (w[0] >> 25) & 7;
+  int rx = (w[0] >> 12) & 0xFFF;
+  int k12 = w[0] & 0xFFF;
+
+  // Find the CCW
+  int index = -1;
+  int k = -1;
+  Exchange* bound = by_rx(rx);
+  if (bound) {
+    int i = static_cast<int>(bound - exchanges_.data());
+    for (int j = k12; j < static_cast<int>(bound->ccws.size()); j += 4096) {
+      const Ccw& c = bound->ccws[j];
+      if (c.sent && c.dh && !c.dh_sent) {
+        index = i;
+        k = j;
+        break;
+      }
+    }
+  }
+  if (index < 0 && rx == 0xFFF && k12 == 0) {
+    while (!first_dh_waiting_.empty()) {
+      const Exchange& x = exchanges_[first_dh_waiting_.front()];
+      if (!x.ccws[0].dh_sent && !x.status_seen && !x.front_lost) break;
+      first_dh_waiting_.pop_front();
+    }
+    if (!first_dh_waiting_.empty()) {
+      index = first_dh_waiting_.front();
+      k = 0;
+    }
+  }
+  if (index < 0) return true;
+
+  Exchange& x = exchanges_[index];
+  if (x.status_seen || x.front_lost) return true;
+  Ccw& c = x.ccws[k];
+  if (window != c.window) return true;
+  c.dh_sent = true;
+  c.dh_buffer = w[1];
+  advance(index);
+  return true;
+}
+
+bool FiconModel::control_iu(const uint32_t* w, int bytes) {
+  if (bytes != 8) return input_error("control IU of " + num(bytes) + " bytes");
+  if (((w[0] >> 24) & 0xF) != CTL_ABORT) return true;
+  uint16_t ox = w[1] >> 16;
+  Exchange* x = by_rx(static_cast<int>(w[1] & 0xFFFF));
+  if (!x || x->ox != ox || x->status_seen) return true;
+  add_ending(*x, ST_ABORTED, -1, 0);
+  return true;
+}
+
+// EXCHANGE LOOKUP FOR OUTPUTS
+int FiconModel::find_output_exchange(uint16_t ox, uint32_t rx, std::string& why) {
+  auto it = ox_history_.find(ox);
+  if (it == ox_history_.end()) {
+    why = "names OX_ID " + hex(ox) + ", which the channel never opened";
+    return -1;
+  }
+  const std::vector<int>& list = it->second;
+  for (auto i = list.rbegin(); i != list.rend(); ++i)
+    if (exchanges_[*i].rx == static_cast<int>(rx) && !exchanges_[*i].status_seen) return *i;
+  for (auto i = list.rbegin(); i != list.rend(); ++i)
+    if (exchanges_[*i].rx < 0) return *i;
+  for (auto i = list.rbegin(); i != list.rend(); ++i)
+    if (exchanges_[*i].rx == static_cast<int>(rx)) return *i;
+  why = "has RX_ID " + hex(rx) + ", but ox=" + hex(ox) + " has RX_ID " +
+        hex(exchanges_[list.back()].rx);
+  return -1;
+}
+
+bool FiconModel::bind_rx(int index, int rx, const std::string& what) {
+  Exchange& x = exchanges_[index];
+  if (x.rx == rx) return true;
+  if (x.rx >= 0) return fail(what + ": RX_ID changed from " + hex(x.rx) + " to " + hex(rx));
+  if (rx > 0xFFF) return fail(what + ": RX_ID " + hex(rx) + " is wider than {slice, slot}");
+  if ((rx >> 10) != x.slice)
+    return fail(what + ": RX_ID " + hex(rx) + " is not a slot of slice " + num(x.slice) +
+                ", which owns device " + num(x.device));
+  auto it = rx_current_.find(rx);
+  if (it != rx_current_.end() && it->second != index) {
+    const Exchange& old = exchanges_[it->second];
+    if (!old.status_seen || old.outstanding > 0)
+      return fail(what + ": slot reused while " + name(old) + " still holds it");
+  }
+  x.rx = rx;
+  rx_current_[rx] = index;
+  x.engine_seen = true;
+  return true;
+}
+
+// BACK-END RECORDS
+bool FiconModel::backend_record(const uint32_t* w) {
+  if (!back_up_) return input_error("record while the back-end link is down");
+  uint32_t type = w[0] >> 28;
+  uint16_t ox = w[4] >> 16;
+  int rx = w[0] & 0xFFF;
+  std::string what = type == REC_ABORT ? "abort record" : "dispatch";
+  if (type != REC_DISPATCH && type != REC_ABORT)
+    return fail("record type " + hex(type) + " is neither dispatch nor abort");
+
+  std::string why;
+  int index = find_output_exchange(ox, rx, why);
+  if (index < 0) return fail(what + " " + why);
+  if (!bind_rx(index, rx, what + " ox=" + hex(ox))) return false;
+  Exchange& x = exchanges_[index];
+  uint16_t dev = w[1] >> 16;
+  if (dev != x.device)
+    return fail(what + " " + name(x) + ": word 1 device " + num(dev) + ", expected " +
+                num(x.device));
+  return type == REC_ABORT ? abort_record(index, w) : dispatch_record(index, w);
+}
+
+bool FiconModel::dispatch_record(int index, const uint32_t* w) {
+  Exchange& x = exchanges_[index];
+  int k = w[1] & 0xFFFF;
+  bool retry = bit(w[0], RECF_RETRY);
+  std::string what = "dispatch " + name(x) + " k=" + num(k) + (retry ? " retry" : "");
+
+  // Exchange state
+  if (x.abort_record) return fail(what + ": dispatch after its abort record");
+  if (x.back_lost) return fail(what + ": dispatch after a back-end link loss ended the exchange");
+  if (x.status_seen && x.status_code == ST_GOOD)
+    return fail(what + ": dispatch after its ending status");
+  if (k >= static_cast<int>(x.ccws.size()) || !x.ccws[k].sent)
+    return fail(what + ": CCW not sent by the channel");
+  Ccw& c = x.ccws[k];
+  Device& device = device_[x.device];
+
+  // Chain and device order
+  uint32_t expect_word2, expect_word3;
+  if (!retry) {
+    if (c.first_dispatched) return fail(what + ": dispatched twice without RETRY");
+    if (x.first_dispatched != k)
+      return fail(what + ": first dispatch out of chain order (CCW " + num(x.first_dispatched) +
+                  " not yet dispatched)");
+    if (c.dh && !c.dh_sent) return fail(what + ": dispatched before its data header");
+    expect_word2 = c.word3;
+    expect_word3 = c.dh ? c.dh_buffer : c.buffer;
+  } else {
+    if (c.retry_sent <= c.retry_dispatched)
+      return fail(what + ": retry dispatch without a re-sent command");
+    expect_word2 = c.retry_word3;
+    expect_word3 = c.retry_buffer;
+  }
+
+  if (!(k == 0 && x.floating && !retry)) {
+    auto& queue = device.queue;
+    size_t position = queue.size();
+    for (size_t i = 0; i < queue.size(); ++i) {
+      const QueueEntry& e = queue[i];
+      if (e.exchange == index && e.k == k && e.retry == retry && !e.done) {
+        position = i;
+        break;
+      }
+    }
+    if (position == queue.size())
+      return fail(what + ": CCW was freed when a later CCW of device " + num(x.device) +
+                  " passed it");
+    if (!retry) {
+      for (size_t i = 0; i < position; ++i) {
+        const QueueEntry& e = queue[i];
+        if (e.done) continue;
+        const Exchange& y = exchanges_[e.exchange];
+        if (!skippable(y))
+          return fail(what + ": passes an earlier CCW of device " + num(x.device) + " (" +
+                      name(y) + " k=" + num(e.k) + (e.retry ? " retry" : "") + ")");
+      }
+      for (size_t i = 0; i < position; ++i) queue[i].done = true;
+    }
+    queue[position].done = true;
+    while (!queue.empty() && queue.front().done) queue.pop_front();
+  }
+
+  // Fields
+  uint32_t flags = (w[0] >> 24) & 0xF;
+  if ((flags & ~1u) != 0 || ((w[0] >> 12) & 0xFFF) != 0)
+    return fail(what + ": word 0 reserved bits set (" + hex(w[0]) + ")");
+  if (w[2] != expect_word2)
+    return fail(what + ": word 2 (CCW word) is " + hex(w[2]) + ", expected " + hex(expect_word2));
+  if (w[3] != expect_word3)
+    return fail(what + ": word 3 (buffer) is " + hex(w[3]) + ", expected " + hex(expect_word3));
+  if ((w[4] & 0xFFFF) != 0) return fail(what + ": word 4 reserved bits set (" + hex(w[4]) + ")");
+  if (w[5] != device.sequence && !(device.epoch < back_epoch_ && w[5] > device.sequence))
+    return fail(what + ": word 5 (device sequence) is " + num(w[5]) + ", expected " +
+                num(device.sequence));
+  if (w[6] != 0) return fail(what + ": word 6 is " + hex(w[6]) + ", expected 0");
+  device.sequence = w[5] + 1;
+  device.epoch = back_epoch_;
+
+  // Counts
+  if (x.status_seen) x.dispatch_after_status = true;
+  c.dispatches++;
+  c.outstanding++;
+  x.outstanding++;
+  if (retry) {
+    c.retry_dispatched++;
+    if (x.retry_pending == k) x.retry_pending = -1;
+  } else {
+    c.first_dispatched = true;
+    x.first_dispatched++;
+  }
+  dispatches_++;
+  update_holding(x);
+  return true;
+}
+
+bool FiconModel::abort_record(int index, const uint32_t* w) {
+  Exchange& x = exchanges_[index];
+  std::string what = "abort record " + name(x);
+  if (((w[0] >> 12) & 0xFFFF) != 0 || (w[1] & 0xFFFF) != 0 || (w[4] & 0xFFFF) != 0)
+    return fail(what + ": reserved bits set in words 0, 1 or 4");
+  for (int i : {2, 3, 5, 6, 7})
+    if (w[i] != 0) return fail(what + ": word " + num(i) + " is " + hex(w[i]) + ", expected 0");
+  if (x.abort_record) return fail(what + ": second abort record");
+  if (x.back_lost) return fail(what + ": abort record after a back-end link loss cleared the exchange");
+  if (!ended_early(x)) return fail(what + ": abort record for an exchange that has not ended");
+  bool any = false;
+  for (const Ccw& c : x.ccws) any = any || c.dispatches > 0;
+  if (!any) return fail(what + ": abort record for an exchange with no CCW dispatched");
+  x.abort_record = true;
+  x.dispatch_after_status = false;
+  return true;
+}
+
+// COMPLETIONS
+bool FiconModel::backend_completion(const uint32_t* w) {
+  if (!back_up_) return input_error("completion while the back-end link is down");
+  if ((w[0] >> 28) != CPL_TYPE) return input_error("completion type " + hex(w[0] >> 28));
+  uint32_t cs = (w[0] >> 24) & 0xF;
+  int rx = w[0] & 0xFFF;
+  uint16_t dev = w[1] >> 16;
+  int k = w[1] & 0xFFFF;
+  std::string what = "completion rx=" + hex(rx) + " device " + num(dev) + " k=" + num(k);
+  if (cs > CS_ABORTED) return input_error(what + ": completion status " + hex(cs));
+
+  Exchange* found = nullptr;
+  for (auto i = exchanges_.rbegin(); i != exchanges_.rend() && !found; ++i)
+    if (i->rx == rx && i->device == dev && k < static_cast<int>(i->ccws.size()) &&
+        i->ccws[k].outstanding > 0)
+      found = &*i;
+  if (!found) return fail(what + ": completion for a CCW that is not at the back-end");
+  Exchange& x = *found;
+  Ccw& c = x.ccws[k];
+  c.outstanding--;
+  x.outstanding--;
+
+  switch (cs) {
+    case CS_OK:
+      x.last_ok = std::max(x.last_ok, k);
+      if (k == x.chain_end) add_ending(x, ST_GOOD, k, 0);
+      break;
+    case CS_ERROR:
+      add_ending(x, ST_UNIT_CHECK, k, w[2]);
+      break;
+    case CS_RETRY:
+      c.retry_requests++;
+      c.retry_iu_owed++;
+      break;
+    default:
+      if (!x.abort_record) return fail(what + ": aborted completion without an abort record");
+      break;
+  }
+  update_holding(x);
+  return true;
+}
+
+// OUTBOUND IUS
+bool FiconModel::channel_outbound(const uint32_t* w, int bytes) {
+  if (!front_up_) return input_error("outbound IU while the front link is down");
+  uint32_t type = w[0] >> 28;
+  int expect_bytes = type == IU_STATUS ? 16 : 8;
+  if (type != IU_STATUS && type != IU_CREDIT && type != IU_RETRY)
+    return fail("outbound IU type " + hex(type) + " is not status, credit or retry");
+  if (bytes != expect_bytes)
+    return fail("outbound IU of type " + hex(type) + " has " + num(bytes) + " bytes, expected " +
+                num(expect_bytes));
+  outbound_serial_++;
+  if (type == IU_STATUS) return status_iu(w);
+  return type == IU_CREDIT ? credit_iu(w) : retry_iu(w);
+}
+
+bool FiconModel::credit_iu(const uint32_t* w) {
+  int limit = (w[0] >> 8) & 0xFFFF;
+  uint32_t window = w[0] & 0xFF;
+  uint16_t ox = w[1] >> 16;
+  uint32_t rx = w[1] & 0xFFFF;
+  std::string why;
+  int index = find_output_exchange(ox, rx, why);
+  if (index < 0) return fail("credit " + why);
+  std::string what = "credit ox=" + hex(ox) + " L=" + num(limit);
+  if (!bind_rx(index, static_cast<int>(rx), what)) return false;
+  Exchange& x = exchanges_[index];
+  what = "credit " + name(x) + " L=" + num(limit);
+
+  if (((w[0] >> 24) & 0xF) != 0) return fail(what + ": word 0 bits 27..24 set");
+  if (x.status_seen) return fail(what + ": credit after the exchange's status");
+  if (!x.first_cc) return fail(what + ": credit for an exchange whose first CCW has CC clear");
+  if (window >= static_cast<uint32_t>(sizes_.windows))
+    return fail(what + ": credit window " + num(window) + " out of range");
+
+  // Window and limit
+  if (x.window < 0) {
+    int holder = window_holder_[x.slice][window];
+    if (holder >= 0 && holder != index && holds_window(exchanges_[holder]))
+      return fail(what + ": credit window " + num(window) + " of slice " + num(x.slice) +
+                  " is still held by " + name(exchanges_[holder]));
+    if (limit < sizes_.window)
+      return fail(what + ": first credit limit below W (" + num(sizes_.window) + ")");
+    window_holder_[x.slice][window] = index;
+    x.window = static_cast<int>(window);
+  } else {
+    if (static_cast<int>(window) != x.window)
+      return fail(what + ": credit window changed from " + num(x.window) + " to " + num(window));
+    if (limit <= x.limit)
+      return fail(what + ": credit limit not above the previous (" + num(x.limit) + ")");
+    if (!x.front_lost && limit != x.limit + 1)
+      return fail(what + ": credit limit not one above the previous (" + num(x.limit) + ")");
+  }
+  int need = limit - sizes_.window;
+  if (x.chain_end >= 0 && need > x.chain_end)
+    return fail(what + ": credit after the chain-end CCW was dispatched");
+  if (need > x.next_k)
+    return fail(what + ": credit limit above dispatched count + W (only " + num(x.next_k) +
+                " CCWs could have been dispatched)");
+
+  x.credit_need = std::max(x.credit_need, need);
+  x.limit = limit;
+  credits_++;
+  return true;
+}
+
+bool FiconModel::retry_iu(const uint32_t* w) {
+  int k = (w[0] >> 8) & 0xFFFF;
+  uint16_t ox = w[1] >> 16;
+  uint32_t rx = w[1] & 0xFFFF;
+  std::string why;
+  int index = find_output_exchange(ox, rx, why);
+  if (index < 0) return fail("retry IU " + why);
+  std::string what = "retry IU ox=" + hex(ox) + " k=" + num(k);
+  if (!bind_rx(index, static_cast<int>(rx), what)) return false;
+  Exchange& x = exchanges_[index];
+  what = "retry IU " + name(x) + " k=" + num(k);
+
+  if ((w[0] & 0x0F0000FF) != 0) return fail(what + ": reserved bits set in word 0");
+  if (x.status_seen) return fail(what + ": retry IU after the exchange's status");
+  if (k >= static_cast<int>(x.ccws.size()) || x.ccws[k].retry_iu_owed == 0)
+    return fail(what + ": retry IU without a CS_RETRY completion for CCW " + num(k));
+  x.ccws[k].retry_iu_owed--;
+  x.ccws[k].resend_allowed++;
+  return true;
+}
+
+bool FiconModel::status_iu(const uint32_t* w) {
+  uint32_t code = (w[0] >> 24) & 0xF;
+  int k = (w[0] >> 8) & 0xFFFF;
+  uint16_t ox = w[1] >> 16;
+  uint32_t rx = w[1] & 0xFFFF;
+  uint32_t sense = w[2];
+  uint16_t dev = w[3] >> 16;
+  std::string what = std::string("status ") + status_name(code) + " ox=" + hex(ox);
+  statuses_++;
+  if ((w[0] & 0xFF) != 0 || (w[3] & 0xFFFF) != 0)
+    return fail(what + ": reserved bits set in word 0 or 3");
+  if (code > ST_PROTOCOL) return fail(what + ": status code " + hex(code) + " undefined");
+
+  // Exchange
+  int index = -1;
+  if (rx == RXID_NONE) {
+    auto it = ox_history_.find(ox);
+    if (it != ox_history_.end())
+      for (auto i = it->second.rbegin(); i != it->second.rend() && index < 0; ++i)
+        if (exchanges_[*i].rx < 0) index = *i;
+    if (index < 0)
+      return fail(what + ": RX_ID 16'hFFFF but the exchange has a slot or was never opened");
+    if (code != ST_BUSY && code != ST_LINK_ERROR)
+      return fail(what + ": RX_ID 16'hFFFF in a status that is neither busy nor link error");
+  } else {
+    std::string why;
+    index = find_output_exchange(ox, rx, why);
+    if (index < 0) return fail(what + " " + why);
+    if (!bind_rx(index, static_cast<int>(rx), what)) return false;
+  }
+  Exchange& x = exchanges_[index];
+  what = std::string("status ") + status_name(code) + " " + name(x);
+  if (dev != x.device)
+    return fail(what + ": status device " + num(dev) + ", expected " + num(x.device));
+
+  // Busy
+  if (code == ST_BUSY) {
+    if (x.status_seen) return fail(what + ": second status for the exchange");
+    if (rx != RXID_NONE) return fail(what + ": busy status with an RX_ID");
+    if (!x.busy_allowed)
+      return fail(what + ": busy status while the slice had room (at most " +
+                  num(occupancy_bound(x.slice)) + " exchanges could hold its " +
+                  num(sizes_.slots) + " slots and " + num(sizes_.park) + " park places)");
+    if (k != 0 || sense != 0) return fail(what + ": busy status with a CCW index or sense");
+    x.status_seen = true;
+    x.status_code = code;
+    x.status_serial = outbound_serial_;
+    update_holding(x);
+    return true;
+  }
+
+  // Allowed endings
+  int bound = std::max(0, x.last_ok);
+  if (x.status_seen) {
+    if (!(x.resend_allowed && !x.resent && code == ST_LINK_ERROR))
+      return fail(what + ": second status for the exchange");
+    if (sense != 0) return fail(what + ": status sense " + hex(sense) + ", expected 0");
+    if (k > std::max(bound, x.chain_end))
+      return fail(what + ": status CCW index " + num(k) + " above the last CCW completed");
+    x.resent = true;
+    return true;
+  }
+  if (rx == RXID_NONE && !x.front_lost)
+    return fail(what + ": RX_ID 16'hFFFF in a link-error status of an exchange not open at a front link loss");
+
+  std::vector<Ending> allowed;
+  if (x.front_lost)
+    allowed.push_back({ST_LINK_ERROR, -1, 0});
+  else
+    allowed = x.endings;
+  if (allowed.empty()) return fail(what + ": status for an exchange that has not ended");
+  const Ending* match = nullptr;
+  for (const Ending& e : allowed)
+    if (e.code == code) match = &e;
+  if (!match) {
+    std::string list;
+    for (const Ending& e : allowed) list += std::string(list.empty() ? "" : ", ") + status_name(e.code);
+    return fail(what + ": status code not allowed here (allowed: " + list + ")");
+  }
+  if (match->k >= 0 && k != match->k)
+    return fail(what + ": status CCW index " + num(k) + ", expected " + num(match->k));
+  if (match->k < 0 && k > bound)
+    return fail(what + ": status CCW index " + num(k) + " above the last CCW completed (" +
+                num(bound) + ")");
+  if (sense != match->sense)
+    return fail(what + ": status sense " + hex(sense) + ", expected " + hex(match->sense));
+
+  x.status_seen = true;
+  x.status_code = code;
+  x.status_serial = outbound_serial_;
+  update_holding(x);
+  return true;
+}
+
+// LINK EVENTS
+void FiconModel::front_link(bool up) {
+  if (up || !front_up_) {
+    front_up_ = front_up_ || up;
+    return;
+  }
+  front_up_ = false;
+  for (Exchange& x : exchanges_) {
+    if (!x.status_seen) {
+      x.front_lost = true;
+    } else if (outbound_serial_ - x.status_serial < sizes_.ack_slack) {
+      x.resend_allowed = true;
+      x.resent = false;
+    }
+  }
+}
+
+void FiconModel::back_link(bool up) {
+  if (up || !back_up_) {
+    back_up_ = back_up_ || up;
+    return;
+  }
+  back_up_ = false;
+  back_epoch_++;
+  for (Exchange& x : exchanges_) {
+    if (!x.status_seen) {
+      x.credit_need_waived = true;
+      if (x.outstanding > 0) {
+        add_ending(x, ST_LINK_ERROR, -1, 0);
+        x.back_lost = true;
+        x.sealed = true;
+      } else {
+        add_ending(x, ST_LINK_ERROR, -1, 0);
+      }
+    }
+    if (x.outstanding > 0) {
+      for (Ccw& c : x.ccws) c.outstanding = 0;
+      x.outstanding = 0;
+    }
+    update_holding(x);
+  }
+}
+
+// END OF TEST
+bool FiconModel::final_check() {
+  for (const Exchange& x : exchanges_) {
+    std::string what = "end of test: " + name(x);
+    if (!x.status_seen) {
+      if (x.front_lost && !x.engine_seen) continue;
+      return fail(what + ": no status for the exchange");
+    }
+    if (x.status_code == ST_GOOD) {
+      for (int k = 0; k <= x.chain_end; ++k) {
+        const Ccw& c = x.ccws[k];
+        int expect = 1 + c.retry_requests;
+        if (c.dispatches != expect)
+          return fail(what + ": dispatch count of CCW " + num(k) + " is " + num(c.dispatches) +
+                      ", expected " + num(expect));
+        if (c.retry_iu_owed > 0)
+          return fail(what + ": retry IU owed for CCW " + num(k));
+      }
+    }
+    if (!x.credit_need_waived && x.first_dispatched < x.credit_need)
+      return fail(what + ": credit limit above dispatched count + W (" + num(x.first_dispatched) +
+                  " CCWs dispatched, limit " + num(x.limit) + ")");
+    if (x.dispatch_after_status)
+      return fail(what + ": dispatch after its ending status with no abort record behind it");
+    if (x.status_code != ST_GOOD && x.outstanding > 0 && !x.abort_record)
+      return fail(what + ": no abort record behind " + num(x.outstanding) +
+                  " CCWs left at the back-end");
+  }
+  return true;
+}
+
+}  // namespace ficon

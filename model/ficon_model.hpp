@@ -1,0 +1,186 @@
+#ifndef FICON_MODEL_HPP
+#define FICON_MODEL_HPP
+
+#include <cstdint>
+#include <deque>
+#include <string>
+#include <unordered_map>
+#include <vector>
+
+namespace ficon {
+
+// CODES
+constexpr uint32_t IU_CMD = 0x1, IU_DATAHDR = 0x2, IU_CONTROL = 0x3;
+constexpr uint32_t IU_STATUS = 0x8, IU_CREDIT = 0x9, IU_RETRY = 0xA;
+constexpr uint32_t CTL_ABORT = 0x1;
+constexpr uint32_t ST_GOOD = 0x0, ST_UNIT_CHECK = 0x1, ST_BUSY = 0x2, ST_LINK_ERROR = 0x3,
+                   ST_ABORTED = 0x4, ST_PROTOCOL = 0x5;
+constexpr uint32_t REC_DISPATCH = 0x1, REC_ABORT = 0x2;
+constexpr uint32_t CPL_TYPE = 0x1;
+constexpr uint32_t CS_OK = 0x0, CS_ERROR = 0x1, CS_RETRY = 0x2, CS_ABORTED = 0x3;
+constexpr int IUF_FIRST = 24, IUF_RETRY = 25, RECF_RETRY = 24;
+constexpr int CCWF_CC = 22, CCWF_DH = 18;
+constexpr uint32_t RXID_NONE = 0xFFFF;
+
+// SIZES
+struct Sizes {
+  int window = 4;           // W, in CCWs
+  int slices = 4;
+  int slots = 1024;         // per slice
+  int park = 32;            // per slice
+  int windows = 8;          // credit windows per slice
+  int ack_slack = 64;       // ended exchanges that may still wait for their acknowledgement
+};
+
+const char* status_name(uint32_t code);
+
+class FiconModel {
+ public:
+  FiconModel(int variant, const Sizes& sizes);
+
+  // Every event returns true when allowed. On false, last_error() says why.
+  bool channel_iu(const uint32_t* words, int bytes);
+  bool backend_record(const uint32_t* rec);
+  bool backend_completion(const uint32_t* cpl);
+  bool channel_outbound(const uint32_t* words, int bytes);
+  void front_link(bool up);
+  void back_link(bool up);
+  bool final_check();
+
+  const std::string& first_error() const { return first_error_; }
+  const std::string& last_error() const { return last_error_; }
+  bool failed() const { return !first_error_.empty(); }
+
+  long long ccws() const { return ccws_; }
+  long long dispatches() const { return dispatches_; }
+  long long statuses() const { return statuses_; }
+  long long credits() const { return credits_; }
+
+  // RX_ID the engine gave the newest exchange of this OX_ID, or -1
+  int rx_of(uint16_t ox) const;
+  int device_count() const { return devices_; }
+  int variant() const { return variant_; }
+
+ private:
+  struct Ending {
+    uint32_t code;
+    int k;                  // exact CCW index, or -1 when only bounded
+    uint32_t sense;
+  };
+
+  struct Ccw {
+    bool sent = false;
+    uint32_t word3 = 0, buffer = 0;
+    uint32_t window = 0;
+    bool cc = false, dh = false;
+    bool dh_sent = false;
+    uint32_t dh_buffer = 0;
+    bool delivered = false;
+    bool first_dispatched = false;
+    int dispatches = 0;
+    int outstanding = 0;     // dispatched, no completion yet
+    int retry_requests = 0;  // CS_RETRY completions
+    int retry_iu_owed = 0;   // CS_RETRY not yet answered by a retry IU
+    int resend_allowed = 0;  // retry IUs the channel has not answered yet
+    int retry_sent = 0;
+    int retry_dispatched = 0;
+    uint32_t retry_word3 = 0, retry_buffer = 0;
+  };
+
+  struct Exchange {
+    uint16_t ox = 0;
+    uint16_t device = 0;
+    int slice = 0;
+    int rx = -1;               // RX_ID bits 11..0 once an output names it
+    bool floating = false;     // possibly parked or busy: CCW 0 outside the device order
+    bool busy_allowed = false;
+    bool first_cc = false;
+    bool engine_seen = false;  // some engine output named it
+    std::vector<Ccw> ccws;
+    int chain_end = -1;
+    int sent_prefix = 0;       // CCWs 0..sent_prefix-1 sent with their data headers
+    int next_k = 0;            // resequencer position
+    bool next_is_dh = false;
+    bool window_released = false;
+    int first_dispatched = 0;  // D
+    int last_ok = -1;          // highest CCW index completed with CS_OK
+    int outstanding = 0;
+    int window = -1;
+    int limit = -1;
+    int credit_need = 0;       // CCWs that must be first-dispatched to justify the credits
+    bool credit_need_waived = false;
+    std::vector<Ending> endings;
+    bool sealed = false;       // ended at a back-end loss, no new endings
+    bool front_lost = false;   // open at a front loss: LINK_ERROR only
+    bool back_lost = false;    // had records at the back-end when that link was lost
+    bool status_seen = false;
+    uint32_t status_code = 0;
+    long long status_serial = 0;  // outbound IUs seen up to its status
+    bool resend_allowed = false;
+    bool resent = false;
+    bool abort_record = false;
+    bool dispatch_after_status = false;
+    bool holding = false;
+    int retry_pending = -1;    // CCW re-sent by the channel and not yet dispatched
+  };
+
+  struct QueueEntry {
+    int exchange;
+    int k;
+    bool retry;
+    bool done;
+  };
+
+  struct Device {
+    std::deque<QueueEntry> queue;
+    uint32_t sequence = 0;
+    int epoch = 0;
+  };
+
+  bool fail(const std::string& text);
+  bool input_error(const std::string& text);
+
+  Exchange* by_rx(int rx);
+  int find_output_exchange(uint16_t ox, uint32_t rx, std::string& why);
+  bool bind_rx(int index, int rx, const std::string& what);
+  bool ended_early(const Exchange& x) const;
+  bool skippable(const Exchange& x) const;
+  bool holds_window(const Exchange& x) const;
+  void add_ending(Exchange& x, uint32_t code, int k, uint32_t sense);
+  void update_holding(Exchange& x);
+  int occupancy_bound(int slice) const;
+  void advance(int index);
+  Ccw& ccw(Exchange& x, int k);
+  std::string name(const Exchange& x) const;
+
+  bool cmd_iu(const uint32_t* w, int bytes);
+  bool datahdr_iu(const uint32_t* w, int bytes);
+  bool control_iu(const uint32_t* w, int bytes);
+  bool dispatch_record(int index, const uint32_t* w);
+  bool abort_record(int index, const uint32_t* w);
+  bool credit_iu(const uint32_t* w);
+  bool retry_iu(const uint32_t* w);
+  bool status_iu(const uint32_t* w);
+
+  int variant_;
+  Sizes sizes_;
+  int devices_;
+  std::vector<Exchange> exchanges_;
+  std::unordered_map<uint32_t, int> ox_current_;
+  std::unordered_map<uint32_t, std::vector<int>> ox_history_;
+  std::unordered_map<int, int> rx_current_;
+  std::deque<int> first_dh_waiting_;
+  std::vector<Device> device_;
+  std::vector<int> holding_;                       // per slice
+  std::vector<std::vector<int>> window_holder_;    // per slice and window
+  bool front_up_ = true;
+  bool back_up_ = true;
+  int back_epoch_ = 0;
+  long long outbound_serial_ = 0;
+  std::string first_error_, last_error_;
+  long long ccws_ = 0, dispatches_ = 0, statuses_ = 0, credits_ = 0;
+};
+
+}  // namespace ficon
+
+#endif

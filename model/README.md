@@ -31,6 +31,10 @@ Header lines:
 |---|---|
 | `variant disk` or `variant tape` | required, before any event |
 | `window 4` | credit window W, 4 when absent |
+| `slots 1024`, `park 32`, `windows 8` | exchange slots, park places and credit windows per slice, the specification's values when absent |
+| `ackslack 64` | ended exchanges per slice that may still wait for the acknowledgement of their status (see the busy rule) |
+
+Smaller `slots` and `park` values let a scenario reach the busy and park rules in a few lines. They change only the model, so such a scenario cannot be replayed on the engine.
 
 Inbound IUs (the channel sent them):
 
@@ -69,6 +73,8 @@ Engine outputs at the front link:
 
 Link events: `front down`, `front up`, `back down`, `back up`.
 
+`repeat <n> <event>` feeds one event n times. A number written `<value>+i` in it takes the iteration index (0 to n-1) added, for example `repeat 40 cmd ox=0x100+i dev=4 k=0 first`.
+
 Expectation, exactly one a file:
 
 | Line | Passes when |
@@ -83,7 +89,7 @@ An example, a two-CCW chain on device 5:
 ```
 variant disk
 cmd ox=0x10 dev=5 k=0 first cc
-credit ox=0x10 limit=4 win=0 rx=0x001
+credit ox=0x10 limit=4 win=0 rx=0x401
 dispatch ox=0x10 k=0
 credit ox=0x10 limit=5
 cmd ox=0x10 dev=5 k=1 win=0
