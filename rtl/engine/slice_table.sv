@@ -1,0 +1,48 @@
+// Slice context table: one block RAM with a read and a write port, SECDED per part.
+module slice_table #(
+  parameter int DEPTH  = 512,
+  parameter int DATA_W = 128,
+  parameter int PARTS  = 1,
+  localparam int ADDR_W = $clog2(DEPTH)
+) (
+  input  logic              clk,
+  input  logic [ADDR_W-1:0] read_address,   // stage N
+  output logic [DATA_W-1:0] read_data,      // stage N+2, corrected
+  output logic              corrected,
+  output logic              uncorrectable,
+  input  logic              write,
+  input  logic [ADDR_W-1:0] write_address,
+  input  logic [DATA_W-1:0] write_data
+);
+  localparam int PART_W  = DATA_W / PARTS;
+  localparam int CHECK_W = secded_pkg::check_bits(PART_W);
+  localparam int CODE_W  = PART_W + CHECK_W;
+
+  logic [PARTS*CODE_W-1:0] memory [DEPTH];
+  logic [PARTS*CODE_W-1:0] write_code, read_code, raw;
+  logic [PARTS-1:0]        part_corrected, part_uncorrectable;
+
+  // STORAGE
+  always_ff @(posedge clk) begin
+    if (write) memory[write_address] <= write_code;
+    read_code <= memory[read_address];
+    raw       <= read_code;
+  end
+
+  // CODE PER PART
+  for (genvar p = 0; p < PARTS; p++) begin : part
+    logic [CHECK_W-1:0] check;
+
+    secded_enc #(.DATA_W(PART_W)) encode (
+      .data(write_data[p*PART_W +: PART_W]), .check(check));
+    assign write_code[p*CODE_W +: CODE_W] = {check, write_data[p*PART_W +: PART_W]};
+
+    secded_dec #(.DATA_W(PART_W)) decode (
+      .data(raw[p*CODE_W +: PART_W]), .check(raw[p*CODE_W+PART_W +: CHECK_W]),
+      .corrected(read_data[p*PART_W +: PART_W]),
+      .single_error(part_corrected[p]), .double_error(part_uncorrectable[p]));
+  end
+
+  assign corrected     = |part_corrected;
+  assign uncorrectable = |part_uncorrectable;
+endmodule
