@@ -301,7 +301,6 @@ int FiconModel::find_output_exchange(uint16_t ox, uint32_t rx, std::string& why)
 bool FiconModel::bind_rx(int index, int rx, const std::string& what) {
   Exchange& x = exchanges_[index];
   if (x.rx == rx) return true;
-  if (x.rx >= 0) return fail(what + ": RX_ID changed from " + hex(x.rx) + " to " + hex(rx));
   if (rx > 0xFFF) return fail(what + ": RX_ID " + hex(rx) + " is wider than {slice, slot}");
   if ((rx >> 10) != x.slice)
     return fail(what + ": RX_ID " + hex(rx) + " is not a slot of slice " + num(x.slice) +

@@ -2,6 +2,7 @@
 
 #include <cctype>
 #include <cstdlib>
+#include <set>
 #include <sstream>
 
 namespace ficon {
@@ -137,8 +138,10 @@ bool Scenario::header(const Line& line) {
     variant_ = line.flags[0] == "tape" ? 1 : 0;
     return true;
   }
-  if (line.words.size() != 1 || !line.fields.empty() || !line.flags.empty() || line.words[0] == 0)
-    return error(line, "'" + line.keyword + "' takes one positive number");
+  bool zero_allowed = line.keyword == "ackslack";
+  if (line.words.size() != 1 || !line.fields.empty() || !line.flags.empty() ||
+      (line.words[0] == 0 && !zero_allowed))
+    return error(line, "'" + line.keyword + "' takes one " + (zero_allowed ? "" : "positive ") + "number");
   int value = static_cast<int>(line.words[0]);
   if (line.keyword == "window") sizes_.window = value;
   else if (line.keyword == "slots") sizes_.slots = value;
@@ -182,6 +185,9 @@ bool Scenario::event(const Line& line) {
     else if (key == "rec") ok = model_->backend_record(w);
     else ok = model_->backend_completion(w);
   } else {
+    static const std::set<std::string> known = {"cmd", "dh", "abort", "dispatch", "abortrec",
+                                                 "cpl", "credit", "retryiu", "status"};
+    if (!known.count(key)) return error(line, "unknown event '" + key + "'");
     uint32_t ox;
     if (!field(line, "ox", ox, true)) return false;
     Exchange& x = exchange_[static_cast<int>(ox)];
@@ -293,11 +299,12 @@ bool Scenario::event(const Line& line) {
       if (!resolve_rx(line, static_cast<int>(ox), rx, true, 0)) return false;
       int bytes = 8;
       if (key == "credit") {
-        uint32_t limit, window = 0;
+        uint32_t limit, window = x.window_named ? static_cast<uint32_t>(x.window) : 0;
         if (!field(line, "limit", limit, true)) return false;
         field(line, "win", window, false);
         if (!parse_error_.empty()) return false;
         x.window = static_cast<int>(window & 7);
+        x.window_named = true;
         w[0] = (IU_CREDIT << 28) | ((limit & 0xFFFF) << 8) | (window & 0xFF);
       } else if (key == "retryiu") {
         if (!field(line, "k", k, true)) return false;
@@ -319,8 +326,6 @@ bool Scenario::event(const Line& line) {
       w[1] = (ox << 16) | (rx & 0xFFFF);
       ok = model_->channel_outbound(w, bytes);
 
-    } else {
-      return error(line, "unknown event '" + key + "'");
     }
   }
 

@@ -33,6 +33,7 @@ class Scenario {
     int device = -1;
     int rx = -1;
     int window = 0;
+    bool window_named = false;
     std::map<int, uint32_t> word3, buffer, dh_buffer, retry_word3, retry_buffer, cmd_window;
   };
 

@@ -1,0 +1,236 @@
+#include <cstdio>
+#include <cstring>
+#include <functional>
+#include <string>
+#include <vector>
+
+#include "ficon_model_dpi.h"
+#include "scenario.hpp"
+
+namespace {
+
+struct Test {
+  const char* name;
+  std::function<std::string()> body;  // empty string on success
+};
+
+// Runs a scenario and checks whether the file passes and what its detail says
+std::string scenario(const std::string& text, bool passes, const std::string& detail) {
+  ficon::Scenario runner;
+  ficon::ScenarioResult result = runner.run(text);
+  if (result.passed != passes)
+    return std::string("scenario ") + (result.passed ? "passed" : "failed") + ": " + result.detail;
+  if (result.detail.find(detail) == std::string::npos)
+    return "detail '" + result.detail + "' lacks '" + detail + "'";
+  return "";
+}
+
+const char* chain_two =
+    "variant disk\n"
+    "cmd ox=0x10 dev=8 k=0 first cc\n"
+    "credit ox=0x10 limit=4 rx=0x001\n"
+    "cmd ox=0x10 k=1\n"
+    "dispatch ox=0x10 k=0\n"
+    "dispatch ox=0x10 k=1\n"
+    "cpl ox=0x10 k=0 cs=ok\n"
+    "cpl ox=0x10 k=1 cs=ok\n";
+
+std::string with(const std::string& tail) { return std::string(chain_two) + tail; }
+
+// IU and record words as a testbench would pass them through DPI
+struct Words {
+  svBitVecVal word[10] = {};
+};
+
+Words command(uint32_t ox, uint32_t rx, uint32_t dev, uint32_t k, bool first, bool cc) {
+  Words w;
+  w.word[0] = (0x1u << 28) | (first ? 1u << 24 : 0) | (k << 8);
+  w.word[1] = (ox << 16) | rx;
+  w.word[2] = dev << 16;
+  w.word[3] = (0x02u << 24) | (cc ? 1u << 22 : 0) | 64;
+  w.word[4] = 0x100 + k;
+  return w;
+}
+
+Words record(uint32_t ox, uint32_t rx, uint32_t dev, uint32_t k, uint32_t sequence, uint32_t ccw,
+             uint32_t buffer) {
+  Words w;
+  w.word[0] = (0x1u << 28) | rx;
+  w.word[1] = (dev << 16) | k;
+  w.word[2] = ccw;
+  w.word[3] = buffer;
+  w.word[4] = ox << 16;
+  w.word[5] = sequence;
+  w.word[7] = 0xDEADBEEF;
+  return w;
+}
+
+Words completion(uint32_t rx, uint32_t dev, uint32_t k) {
+  Words w;
+  w.word[0] = (0x1u << 28) | rx;
+  w.word[1] = (dev << 16) | k;
+  return w;
+}
+
+// DPI
+std::string dpi_chain() {
+  int h = fm_create(0, 4);
+  if (h < 0) return "fm_create failed";
+  Words c0 = command(0x44, 0xFFFF, 12, 0, true, true);
+  Words c1 = command(0x44, 0x003, 12, 1, false, false);
+  Words credit;
+  credit.word[0] = (0x9u << 28) | (4u << 8);
+  credit.word[1] = (0x44u << 16) | 0x003;
+  Words status;
+  status.word[0] = (0x8u << 28) | (1u << 8);
+  status.word[1] = (0x44u << 16) | 0x003;
+  status.word[3] = 12u << 16;
+  int bad = 0;
+  bad += fm_channel_iu(h, c0.word, 40);
+  bad += fm_channel_outbound(h, credit.word, 8);
+  bad += fm_channel_iu(h, c1.word, 40);
+  bad += fm_backend_dispatch(h, record(0x44, 0x003, 12, 0, 0, c0.word[3], c0.word[4]).word);
+  bad += fm_backend_dispatch(h, record(0x44, 0x003, 12, 1, 1, c1.word[3], c1.word[4]).word);
+  bad += fm_backend_completion(h, completion(0x003, 12, 0).word);
+  bad += fm_backend_completion(h, completion(0x003, 12, 1).word);
+  bad += fm_channel_outbound(h, status.word, 16);
+  bad += fm_final(h);
+  if (bad) return std::string("violation: ") + fm_error(h);
+  long long ccws, dispatches, statuses, credits;
+  fm_stats(h, &ccws, &dispatches, &statuses, &credits);
+  if (ccws != 2 || dispatches != 2 || statuses != 1 || credits != 1)
+    return "stats " + std::to_string(ccws) + " " + std::to_string(dispatches) + " " +
+           std::to_string(statuses) + " " + std::to_string(credits);
+  return "";
+}
+
+std::string dpi_first_error_kept() {
+  int h = fm_create(1, 4);
+  Words c0 = command(0x45, 0xFFFF, 5, 0, true, false);
+  fm_channel_iu(h, c0.word, 40);
+  Words wrong = record(0x45, 0x401, 5, 0, 3, c0.word[3], c0.word[4]);
+  if (fm_backend_dispatch(h, wrong.word) == 0) return "wrong sequence accepted";
+  if (fm_backend_dispatch(h, record(0x99, 0x401, 5, 0, 0, 0, 0).word) == 0)
+    return "unknown exchange accepted";
+  if (std::strstr(fm_error(h), "word 5") == nullptr) return std::string("first error lost: ") + fm_error(h);
+  return "";
+}
+
+std::string dpi_bad_handles() {
+  if (fm_create(2, 4) >= 0) return "variant 2 accepted";
+  if (fm_create(0, 0) >= 0) return "window 0 accepted";
+  if (fm_final(12345) == 0) return "final on a bad handle passed";
+  if (std::strstr(fm_error(-1), "handle") == nullptr) return "no text for a bad handle";
+  return "";
+}
+
+std::string dpi_short_iu() {
+  int h = fm_create(0, 4);
+  Words c0 = command(0x46, 0xFFFF, 8, 0, true, false);
+  if (fm_channel_iu(h, c0.word, 8) == 0) return "8-byte command accepted";
+  if (std::strstr(fm_error(h), "input") == nullptr) return std::string("not an input error: ") + fm_error(h);
+  return "";
+}
+
+}  // namespace
+
+int main() {
+  std::vector<Test> tests = {
+      {"dpi chain and stats", dpi_chain},
+      {"dpi keeps the first error", dpi_first_error_kept},
+      {"dpi bad handles", dpi_bad_handles},
+      {"dpi short command IU", dpi_short_iu},
+
+      // RUNNER
+      {"runner passes a good chain", [] { return scenario(with("status ox=0x10 st=good k=1\nexpect ok\n"), true, "ok"); }},
+      {"runner fails expect ok on a violation",
+       [] { return scenario(with("status ox=0x10 st=good k=0\nexpect ok\n"), false, "status CCW index"); }},
+      {"runner fails a violation that does not happen",
+       [] { return scenario(with("status ox=0x10 st=good k=1\nexpect violation anything\n"), false, "got ok"); }},
+      {"runner fails on other violation text",
+       [] { return scenario(with("status ox=0x10 st=good k=0\nexpect violation word 5\n"), false, "status CCW index"); }},
+      {"parse: no variant", [] { return scenario("cmd ox=1 dev=8 k=0 first\nexpect ok\n", false, "parse error"); }},
+      {"parse: no expect", [] { return scenario("variant disk\ncmd ox=1 dev=8 k=0 first\n", false, "no 'expect'"); }},
+      {"parse: two expects", [] { return scenario("variant disk\nexpect ok\nexpect ok\n", false, "more than one"); }},
+      {"parse: unknown event", [] { return scenario("variant disk\nsend ox=1\nexpect ok\n", false, "unknown event"); }},
+      {"parse: bad number", [] { return scenario("variant disk\ncmd ox=1x dev=8 k=0 first\nexpect ok\n", false, "bad number"); }},
+      {"parse: index outside repeat", [] { return scenario("variant disk\ncmd ox=1+i dev=8 k=0 first\nexpect ok\n", false, "bad number"); }},
+      {"parse: unknown flag", [] { return scenario("variant disk\ncmd ox=1 dev=8 k=0 first cx\nexpect ok\n", false, "unknown flag"); }},
+      {"parse: missing field", [] { return scenario("variant disk\ncmd ox=1 k=0 first\nexpect ok\n", false, "dev="); }},
+      {"parse: header after event", [] { return scenario("variant disk\ncmd ox=1 dev=8 k=0 first\nslots 2\nexpect ok\n", false, "after the first event"); }},
+      {"parse: rx unknown", [] { return scenario("variant disk\ncmd ox=1 dev=8 k=0 first\ndispatch ox=1 k=0\nexpect ok\n", false, "rx= needed"); }},
+      {"parse: bad completion status", [] { return scenario(with("cpl ox=0x10 k=0 cs=fine\nexpect ok\n"), false, "cs="); }},
+
+      // CREDITS
+      {"credit above D + W at once",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=6 rx=1\nexpect ok\n", false, "above dispatched count + W"); }},
+      {"credit window changed",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1\ndispatch ox=2 k=0\ncredit ox=2 limit=5 win=1\nexpect ok\n", false, "window changed"); }},
+      {"credit window free after chain end",
+       [] { return scenario("variant disk\ncmd ox=0x10 dev=8 k=0 first cc\ncredit ox=0x10 limit=4 rx=1\ncmd ox=0x10 k=1\n"
+                            "cmd ox=0x11 dev=4 k=0 first cc\ncredit ox=0x11 limit=4 rx=2\nexpect violation no status\n", true, "no status"); }},
+      {"credit window of a finished exchange reused",
+       [] { return scenario(with("status ox=0x10 st=good k=1\ncmd ox=0x11 dev=4 k=0 first cc\ncredit ox=0x11 limit=4 rx=2\ndispatch ox=0x11 k=0\nabort ox=0x11\nabortrec ox=0x11\ncpl ox=0x11 k=0 cs=aborted\nstatus ox=0x11 st=aborted\nexpect ok\n"), true, "ok"); }},
+
+      // DROPPED IUS
+      {"command above the credit limit is dropped",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1\ncmd ox=2 k=5\ndispatch ox=2 k=0\ndispatch ox=2 k=5\nexpect ok\n", false, "CCW not sent by the channel"); }},
+      {"command with the wrong window is dropped",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1\ncmd ox=2 k=1 win=3\ndispatch ox=2 k=0\ndispatch ox=2 k=1\nexpect ok\n", false, "CCW not sent by the channel"); }},
+      {"tape device out of range", [] { return scenario("variant tape\ncmd ox=2 dev=600 k=0 first\nexpect ok\n", false, "input: device 600"); }},
+
+      // RECORDS
+      {"record type", [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1 type=5\nexpect ok\n", false, "record type"); }},
+      {"unknown exchange", [] { return scenario("variant disk\nrec 0x10000001 0x00080000 0 0 0x00070000 0 0 0\nexpect ok\n", false, "never opened"); }},
+      {"RX_ID of another slot", [] { return scenario(with("dispatch ox=0x10 k=1 rx=2\nexpect ok\n"), false, "has RX_ID 0x2, but ox=0x10 has RX_ID 0x1"); }},
+      {"abort record with nothing dispatched",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1\nabort ox=2\nabortrec ox=2\nexpect ok\n", false, "no CCW dispatched"); }},
+      {"second abort record",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1\ndispatch ox=2 k=0\nabort ox=2\nabortrec ox=2\nabortrec ox=2\nexpect ok\n", false, "second abort record"); }},
+      {"aborted completion without abort record",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\ncpl ox=2 k=0 cs=aborted\nexpect ok\n", false, "without an abort record"); }},
+      {"sequence may jump after a back-end loss",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\nback down\nback up\ndispatch ox=2 k=0 rx=1 seq=9\ncpl ox=2 k=0 cs=ok\nstatus ox=2 st=good\nexpect ok\n", true, "ok"); }},
+      {"sequence may not go back after a back-end loss",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ncmd ox=3 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\ncpl ox=2 k=0 cs=ok\nback down\nback up\ndispatch ox=3 k=0 rx=2 seq=0\nexpect ok\n", false, "word 5"); }},
+
+      // STATUS
+      {"status device", [] { return scenario(with("status ox=0x10 st=good k=1 dev=9\nexpect ok\n"), false, "status device"); }},
+      {"retry IU after status",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\ncpl ox=2 k=0 cs=error\nstatus ox=2 st=unit_check\nretryiu ox=2 k=0\nexpect ok\n", false, "retry IU after"); }},
+      {"busy allowed at the bound",
+       [] { return scenario("variant disk\nrepeat 992 cmd ox=0x1000+i dev=0 k=0 first\ncmd ox=2 dev=0 k=0 first\nstatus ox=2 st=busy rx=none\nexpect violation no status\n", true, "no status"); }},
+      {"busy status with an RX_ID",
+       [] { return scenario("variant disk\nslots 1\npark 1\nackslack 0\ncmd ox=1 dev=0 k=0 first\ncmd ox=2 dev=0 k=0 first\ncmd ox=3 dev=0 k=0 first\nstatus ox=3 st=busy rx=5\nexpect ok\n", false, "busy status"); }},
+      {"front loss: silent exchange needs no status",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\nfront down\nfront up\nexpect ok\n", true, "ok"); }},
+      {"front loss: exchange with output needs a status",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\nfront down\nfront up\nexpect ok\n", false, "no status"); }},
+      {"front loss: resend limited by the acknowledgement window",
+       [] { return scenario("variant disk\nackslack 2\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\ncpl ox=2 k=0 cs=ok\nstatus ox=2 st=good\n"
+                            "cmd ox=3 dev=4 k=0 first cc\ncredit ox=3 limit=4 rx=1\ndispatch ox=3 k=0\ncredit ox=3 limit=5\nfront down\nfront up\n"
+                            "status ox=2 st=link_error rx=1\nexpect ok\n", false, "second status"); }},
+      {"front loss: resend inside the window",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\ncpl ox=2 k=0 cs=ok\nstatus ox=2 st=good\nfront down\nfront up\n"
+                            "status ox=2 st=link_error rx=1\nexpect ok\n", true, "ok"); }},
+      {"outbound IU while the front link is down",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\nfront down\nstatus ox=2 st=busy rx=none\nexpect ok\n", false, "input: outbound IU while the front link is down"); }},
+      {"back loss: status must be link error",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\nback down\nback up\nstatus ox=2 st=aborted\nexpect ok\n", false, "allowed: link_error"); }},
+      {"abort then good completion: either status",
+       [] { return scenario(with("abort ox=0x10\nstatus ox=0x10 st=good k=1\nexpect ok\n"), true, "ok"); }},
+  };
+
+  int passed = 0, failed = 0;
+  for (const Test& test : tests) {
+    std::string why = test.body();
+    if (why.empty()) {
+      ++passed;
+    } else {
+      ++failed;
+      std::printf("FAIL %s: %s\n", test.name, why.c_str());
+    }
+  }
+  std::printf("refmodel unit tests: %d passed, %d failed\n", passed, failed);
+  return failed == 0 ? 0 : 1;
+}

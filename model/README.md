@@ -66,7 +66,7 @@ Engine outputs at the front link:
 
 | Line | IU |
 |---|---|
-| `credit ox= limit= [win=] [rx=]` | credit IU, window 0 when absent |
+| `credit ox= limit= [win=] [rx=]` | credit IU. The window defaults to that of the exchange's previous credit, or 0 |
 | `retryiu ox= k= [rx=]` | retry IU |
 | `status ox= st=good\|unit_check\|busy\|link_error\|aborted\|protocol [k=] [sense=] [dev=] [rx=]` | status IU. `rx=none` gives 16'hFFFF, as in a busy status |
 | `out bytes= w0 w1 ...` | any outbound IU as raw words |
