@@ -1,0 +1,33 @@
+# TOP-LEVEL TESTBENCH
+TB_DIR   := $(BUILD)/tb
+TB_SV    := tb/top/link_agent.sv tb/top/sram_model.sv tb/top/tb_top.sv
+TB_CPP   := tb/top/tb_env.cpp
+TB_MODEL ?= model
+TB_MODEL_SRC := $(if $(filter stub,$(TB_MODEL)),tb/top/model_stub.cpp,$(or $(REFMODEL_SRC),model/ficon_model.cpp model/ficon_model_dpi.cpp))
+TB_JOBS  ?= 4
+TB_VERILATOR := verilator --binary --timing --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
+  -Itb/top -CFLAGS "-O1 -std=c++17 -I$(CURDIR)/model" --build-jobs 4
+
+.PHONY: tb-build tb-test tb-suite tb-icarus rate
+
+$(TB_DIR)/disk/Vtb_top $(TB_DIR)/tape/Vtb_top: $(TB_DIR)/%/Vtb_top: $(TB_SV) $(TB_CPP) tb/top/qspi_master.svh $(RTL_SRC) $(SIM_PRIM) $(TB_MODEL_SRC)
+	@mkdir -p $(TB_DIR)/$*
+	@rm -f $@
+	@for f in $(TB_MODEL_SRC); do test -f $$f || { echo "tb: reference model source $$f missing"; exit 1; }; done
+	$(TB_VERILATOR) -GVARIANT=$(if $(filter tape,$*),1,0) --Mdir $(TB_DIR)/$*/obj -o ../Vtb_top \
+	  $(SIM_PRIM) $(RTL_SRC) $(TB_SV) $(TB_CPP) $(abspath $(TB_MODEL_SRC)) > $(TB_DIR)/$*/build.log 2>&1 \
+	  || { tail -30 $(TB_DIR)/$*/build.log; exit 1; }
+
+tb-build: $(TB_DIR)/disk/Vtb_top $(TB_DIR)/tape/Vtb_top
+
+# A build failure still runs the suite, so every test is listed as failed.
+tb-test:
+	-@$(MAKE) --no-print-directory tb-build
+	tb/top/run_suite.sh ci $(TB_DIR) $(TB_JOBS)
+
+rate:
+	-@$(MAKE) --no-print-directory tb-build
+	tb/top/run_suite.sh rate $(TB_DIR) $(TB_JOBS)
+
+TEST_TARGETS += tb-test
+FULL_TARGETS += rate

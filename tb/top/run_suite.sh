@@ -1,0 +1,95 @@
+#!/usr/bin/env bash
+# Runs one group of tb/top/tests.txt on the built testbenches and prints "N passed, M failed, K known".
+set -u
+group=$1
+build=$2
+jobs=${3:-4}
+seed=${SEED:-1}
+list=tb/top/tests.txt
+known=tb/top/known_misses.txt
+out=$build/logs-$group
+mkdir -p "$out"
+rm -f "$out"/*.log
+
+# Every known miss must carry a reason
+status=0
+while read -r name reason; do
+  [[ -z "$name" || "$name" == \#* ]] && continue
+  if [[ -z "$reason" ]]; then
+    echo "known_misses.txt: $name has no reason"
+    status=1
+  fi
+done < "$known"
+[[ $status == 0 ]] || exit 1
+
+# JOBS
+jobfile=$out/jobs
+: > "$jobfile"
+while read -r -a fields; do
+  [[ ${#fields[@]} -lt 3 || ${fields[0]} == \#* ]] && continue
+  test=${fields[0]}
+  last=$(( ${#fields[@]} - 1 ))
+  [[ ${fields[$last]} == "$group" ]] || continue
+  for (( i = 1; i < last; i++ )); do
+    echo "${fields[$i]} $test" >> "$jobfile"
+  done
+done < "$list"
+if [[ ! -s $jobfile ]]; then
+  echo "no tests in group $group"
+  exit 1
+fi
+
+run_one() {
+  local variant=$1 spec=$2 build=$3 out=$4 seed=$5
+  local test=${spec%%/*} plant=""
+  [[ $spec == */plant=* ]] && plant=${spec#*/plant=}
+  local binary=$build/$variant/Vtb_top
+  local log=$out/$variant-${spec//\//-}.log
+  local start=$SECONDS
+  if [[ ! -x $binary ]]; then
+    echo "testbench binary $binary missing" > "$log"
+  else
+    timeout 900 "$binary" +test="$test" +seed="$seed" +plant="$plant" +rate_dir="$build" > "$log" 2>&1
+    echo "exit code $?" >> "$log"
+  fi
+  echo "$variant:$spec $(( SECONDS - start ))" >> "$out/done"
+}
+export -f run_one
+: > "$out/done"
+xargs -P "$jobs" -L 1 bash -c 'run_one "$0" "$1" "'"$build"'" "'"$out"'" "'"$seed"'"' < "$jobfile"
+
+# RESULTS
+passed=0
+failed=0
+known_count=0
+while read -r variant spec; do
+  log=$out/$variant-${spec//\//-}.log
+  name=$variant:$spec
+  seconds=$(awk -v n="$name" '$1 == n { print $2 }' "$out/done")
+  if [[ $spec == */plant=* ]]; then
+    # A planted fault must make the test fail with the matching message
+    case ${spec#*/plant=} in
+      record)   expected="refused a back-end record" ;;
+      outbound) expected="refused an outbound IU" ;;
+      crc)      expected="bad frame from the engine" ;;
+      *)        expected="no such plant" ;;
+    esac
+    if grep -q ": FAIL" "$log" && grep -q "$expected" "$log"; then result=PASS; else result=FAIL; fi
+  elif grep -q "^TEST .*: PASS" "$log"; then
+    result=PASS
+  else
+    result=FAIL
+  fi
+  if [[ $result == FAIL ]] && grep -q "^$name[[:space:]]" "$known"; then
+    result=KNOWN
+  fi
+  case $result in
+    PASS)  passed=$(( passed + 1 )) ;;
+    FAIL)  failed=$(( failed + 1 )) ;;
+    KNOWN) known_count=$(( known_count + 1 )) ;;
+  esac
+  detail=$(grep -m1 -E "ERROR|^TEST " "$log" | cut -c1-160)
+  printf "%-6s %-32s %5ss  %s\n" "$result" "$name" "${seconds:-?}" "$detail"
+done < "$jobfile"
+echo "$passed passed, $failed failed, $known_count known"
+[[ $failed == 0 ]]

@@ -1,0 +1,1395 @@
+// Far-end agents, channel and back-end models and the scoreboard glue of the top-level testbench.
+#include <algorithm>
+#include <cmath>
+#include <cstdarg>
+#include <cstdint>
+#include <cstdio>
+#include <cstring>
+#include <deque>
+#include <map>
+#include <random>
+#include <set>
+#include <string>
+#include <unordered_map>
+#include <vector>
+
+#include "svdpi.h"
+#include "ficon_model_dpi.h"
+
+namespace {
+
+// CODES
+constexpr int LH_IU = 1, LH_ACK = 2;
+constexpr int FL_IDLE = 0x0, FL_SOF = 0x3, FL_MID = 0x5, FL_EOF = 0x6;
+constexpr int TS_SEQ[4] = {0xD, 0xF, 0x0, 0x0};
+constexpr int TS2_BEAT3 = 0x8;
+constexpr int IU_CMD = 1, IU_DATAHDR = 2, IU_CONTROL = 3;
+constexpr int IU_STATUS = 8, IU_CREDIT = 9, IU_RETRY = 0xA;
+constexpr int ST_GOOD = 0, ST_UNIT_CHECK = 1, ST_BUSY = 2, ST_LINK_ERROR = 3, ST_ABORTED = 4, ST_PROTOCOL = 5;
+constexpr int REC_DISPATCH = 1, REC_ABORT = 2;
+constexpr int CPL_TYPE = 1, CS_OK = 0, CS_ERROR = 1, CS_RETRY = 2, CS_ABORTED = 3;
+constexpr int CTL_ABORT = 1;
+constexpr int WINDOW = 4;
+constexpr int REPLAY_WINDOW = 64;
+constexpr int REPLAY_TIMEOUT = 512;
+constexpr double BEAT_NS = 1000.0 / 120.0;
+
+// RANDOM AND REPORTING
+std::mt19937_64 rng(1);
+double urand() { return std::uniform_real_distribution<double>(0.0, 1.0)(rng); }
+int irand(int lo, int hi) { return std::uniform_int_distribution<int>(lo, hi)(rng); }
+
+double now_ns = 0.0;
+int error_count = 0;
+int model_handle = -1;
+int variant = 0;
+std::string plant;
+
+void fail(const char* format, ...) {
+  error_count++;
+  if (error_count > 25) return;
+  va_list args;
+  va_start(args, format);
+  std::printf("[%11.1f ns] ERROR: ", now_ns);
+  std::vprintf(format, args);
+  std::printf("\n");
+  va_end(args);
+  std::fflush(stdout);
+}
+
+void info(const char* format, ...) {
+  va_list args;
+  va_start(args, format);
+  std::printf("[%11.1f ns] ", now_ns);
+  std::vprintf(format, args);
+  std::printf("\n");
+  va_end(args);
+  std::fflush(stdout);
+}
+
+void model_check(int rc, const char* what) {
+  if (rc != 0) fail("reference model refused %s: %s", what, fm_error(model_handle));
+}
+
+uint32_t crc_table[256];
+void crc_init() {
+  for (uint32_t i = 0; i < 256; i++) {
+    uint32_t c = i;
+    for (int j = 0; j < 8; j++) c = (c & 1) ? (0xEDB88320u ^ (c >> 1)) : (c >> 1);
+    crc_table[i] = c;
+  }
+}
+uint32_t crc32(const uint8_t* data, size_t length) {
+  uint32_t c = 0xFFFFFFFFu;
+  for (size_t i = 0; i < length; i++) c = crc_table[(c ^ data[i]) & 0xFF] ^ (c >> 8);
+  return c ^ 0xFFFFFFFFu;
+}
+
+std::vector<uint32_t> to_words(const std::vector<uint8_t>& bytes) {
+  std::vector<uint32_t> words((bytes.size() + 3) / 4, 0);
+  for (size_t i = 0; i < bytes.size(); i++) words[i / 4] |= uint32_t(bytes[i]) << (8 * (i % 4));
+  return words;
+}
+std::vector<uint8_t> to_bytes(const std::vector<uint32_t>& words, size_t count) {
+  std::vector<uint8_t> bytes(count);
+  for (size_t i = 0; i < count; i++) bytes[i] = uint8_t(words[i / 4] >> (8 * (i % 4)));
+  return bytes;
+}
+
+// UPPER LAYER OF A LINK AGENT
+class Upper {
+ public:
+  virtual ~Upper() {}
+  virtual bool next_iu(std::vector<uint8_t>& payload, int& tag) = 0;
+  virtual void reported(int tag, const std::vector<uint8_t>& payload) = 0;  // link order, first intact copy
+  virtual void copy_end(int tag, double t) {}                               // every intact copy
+  virtual void dropped(int tag, bool was_reported) {}                       // unacknowledged at a link loss
+  virtual void delivered(const std::vector<uint8_t>& payload, double t_first) = 0;
+  virtual bool room() = 0;
+  virtual void link_change(bool up) = 0;
+};
+
+// LINK AGENT
+struct PendingFrame {
+  uint8_t seq;
+  std::vector<uint8_t> payload;
+  int tag;
+  bool intact_seen = false;
+  bool reported = false;
+  bool sent = false;
+};
+
+class Link {
+ public:
+  Link(bool is_front) : front(is_front), lanes(is_front ? 8 : 6), word_bytes(is_front ? 4 : 3) {}
+
+  bool front;
+  int lanes, word_bytes;
+  Upper* upper = nullptr;
+  const char* name() const { return front ? "front" : "back"; }
+
+  // CONFIG
+  double ppm = 0.0, wander_ppm = 0.0, wander_period_ns = 50000.0;
+  int skew_quarters[9] = {};
+  double p_crc = 0, p_drop = 0, p_framing = 0, p_short = 0, p_stall = 0, p_gap = 0;
+  int max_gap = 4;
+  bool errors_injected = false;   // own frames may be lost, so NAKs from the engine are legal
+  bool quiesce = false;
+  bool freeze = false;
+  int mute_beats = 0;
+  bool plant_rx_crc = false;
+
+  // KILL (far-end reset, forwarded clock stopped)
+  bool kill_pending = false, kill_midframe = false, stopped = false;
+  double kill_ns = 0, kill_deadline = 0, resume_at = 0;
+  int kills = 0, kills_midframe = 0;
+
+  // STATISTICS
+  long frames_sent = 0, iu_first = 0, replayed = 0, acks_sent = 0, naks_sent = 0, naks_received = 0;
+  long accepted = 0, discarded = 0, dut_bad_frames = 0, xoff_beats_peer = 0, xoff_beats_own = 0;
+  long ups = 0, downs = 0, timeouts = 0, injected = 0, status_discarded = 0;
+  double last_up_ns = -1;
+  int align_count = 0, tx_data_count = 0, rx_data_count = 0;
+
+  // TRANSMIT STATE
+  bool tx_data = false;
+  int ts_pos = 0, ts2_left = -1;
+  std::deque<PendingFrame> unacked;
+  size_t resend_index = 0;
+  uint8_t next_seq = 0;
+  bool peer_xoff = false;
+  int timeout_beats = 0;
+  int gap_left = 0;
+  bool wire_active = false, wire_iu = false, wire_intact = true;
+  int wire_tag = -1;
+  size_t wire_pos = 0;
+  std::vector<uint32_t> wire_words;
+  std::vector<int> wire_codes;
+  size_t wire_unacked_seq = 0;
+
+  // RECEIVE STATE
+  bool rx_aligned = false, rx_data = false, rx_seen_ts2 = false, prev_code_d = false, in_frame = false;
+  int rx_ts_pos = 0, rx_ts2_count = 0, rx_ts1_count = 0, bit_phase = 0;
+  uint32_t frame_history = 0, rx_code = 0, rx_word = 0;
+  double rx_beat_t0 = 0, rx_frame_t0 = 0, last_rx_ns = 0;
+  std::vector<uint32_t> rx_words;
+  uint8_t rx_expected = 0;
+  bool ack_pending = false, nak_pending = false, nak_since_accept = false, xoff_sent = false, own_xoff = false;
+  bool up_state = false;
+
+  double ui_now(double t) const {
+    double drift = ppm + wander_ppm * std::sin(2.0 * M_PI * t / wander_period_ns);
+    return (1000.0 / 480.0) * (1.0 + drift * 1e-6);
+  }
+
+  void reset_state(const char* why) {
+    bool was_up = up_state;
+    for (auto& frame : unacked) upper->dropped(frame.tag, frame.reported);
+    unacked.clear();
+    resend_index = 0;
+    next_seq = 0;
+    rx_expected = 0;
+    ack_pending = nak_pending = nak_since_accept = false;
+    peer_xoff = xoff_sent = false;
+    timeout_beats = 0;
+    wire_active = false;
+    gap_left = 0;
+    tx_data = false;
+    ts_pos = 0;
+    ts2_left = -1;
+    rx_aligned = rx_data = rx_seen_ts2 = prev_code_d = in_frame = false;
+    rx_ts_pos = rx_ts2_count = bit_phase = 0;
+    frame_history = rx_code = rx_word = 0;
+    if (was_up) {
+      up_state = false;
+      downs++;
+      info("%s link down: %s", name(), why);
+      upper->link_change(false);
+    }
+  }
+
+  void check_up() {
+    bool up = tx_data && rx_data;
+    if (up && !up_state) {
+      up_state = true;
+      ups++;
+      last_up_ns = now_ns;
+      info("%s link up", name());
+      upper->link_change(true);
+    }
+  }
+
+  // TRANSMIT
+  void build_frame(int type, uint8_t seq, const std::vector<uint8_t>& payload) {
+    std::vector<uint8_t> bytes;
+    own_xoff = freeze || !upper->room();
+    bytes.push_back(uint8_t(type | (nak_pending ? 0x10 : 0) | (own_xoff ? 0x20 : 0)));
+    bytes.push_back(type == LH_IU ? seq : 0);
+    bytes.push_back(uint8_t(rx_expected - 1));
+    if (front) bytes.push_back(0);
+    bytes.insert(bytes.end(), payload.begin(), payload.end());
+    size_t total = bytes.size() + 4;
+    size_t padded = (total + word_bytes - 1) / word_bytes * word_bytes;
+    bytes.resize(padded - 4, 0);
+    uint32_t crc = crc32(bytes.data(), bytes.size());
+    for (int i = 0; i < 4; i++) bytes.push_back(uint8_t(crc >> (8 * i)));
+    if (nak_pending) naks_sent++;
+    nak_pending = false;
+    ack_pending = false;
+    xoff_sent = own_xoff;
+
+    size_t count = bytes.size() / word_bytes;
+    wire_words.assign(count, 0);
+    wire_codes.assign(count, FL_MID);
+    for (size_t i = 0; i < bytes.size(); i++) wire_words[i / word_bytes] |= uint32_t(bytes[i]) << (8 * (i % word_bytes));
+    wire_codes.front() = FL_SOF;
+    wire_codes.back() = FL_EOF;
+    wire_pos = 0;
+    wire_intact = true;
+    wire_active = true;
+    frames_sent++;
+
+    // Injected faults
+    if (mute_beats > 0 || (p_drop > 0 && urand() < p_drop)) {
+      wire_active = false;
+      wire_intact = false;
+      injected++;
+      return;
+    }
+    uint32_t word_mask = front ? 0xFFFFFFFFu : 0xFFFFFFu;
+    if (p_crc > 0 && urand() < p_crc) {
+      size_t w = size_t(irand(0, int(count) - 1));
+      wire_words[w] ^= (1u << irand(0, 8 * word_bytes - 1)) & word_mask;
+      wire_intact = false;
+      injected++;
+    }
+    if (p_framing > 0 && urand() < p_framing) {
+      static const int illegal[] = {0x1, 0x2, 0x4, 0x7, 0x9, 0xA, 0xB, 0xC, 0xE};
+      wire_codes[size_t(irand(1, int(count) - 1))] = illegal[irand(0, 8)];
+      wire_intact = false;
+      injected++;
+    }
+    if (p_short > 0 && urand() < p_short && count > 2) {
+      size_t keep = size_t(irand(1, int(count) - 1));
+      wire_words.resize(keep);
+      wire_codes.resize(keep);
+      wire_codes.back() = keep == 1 ? FL_SOF : FL_EOF;
+      if (keep == 1) wire_codes.push_back(FL_EOF), wire_words.push_back(0);
+      wire_intact = false;
+      injected++;
+    }
+  }
+
+  void start_frame() {
+    bool iu_allowed = up_state && !peer_xoff;
+    if (iu_allowed && resend_index < unacked.size()) {
+      PendingFrame& frame = unacked[resend_index];
+      if (frame.sent) replayed++;
+      frame.sent = true;
+      build_frame(LH_IU, frame.seq, frame.payload);
+      wire_iu = true;
+      wire_tag = frame.tag;
+      wire_unacked_seq = frame.seq;
+      resend_index++;
+      if (!wire_active) copy_finished(false);
+      return;
+    }
+    std::vector<uint8_t> payload;
+    int tag = -1;
+    if (iu_allowed && unacked.size() < REPLAY_WINDOW && !quiesce && upper->next_iu(payload, tag)) {
+      PendingFrame frame;
+      frame.seq = next_seq++;
+      frame.payload = payload;
+      frame.tag = tag;
+      frame.sent = true;
+      unacked.push_back(frame);
+      resend_index = unacked.size();
+      iu_first++;
+      build_frame(LH_IU, frame.seq, payload);
+      wire_iu = true;
+      wire_tag = tag;
+      wire_unacked_seq = frame.seq;
+      if (!wire_active) copy_finished(false);
+      return;
+    }
+    own_xoff = freeze || !upper->room();
+    if (ack_pending || nak_pending || own_xoff != xoff_sent) {
+      build_frame(LH_ACK, 0, {});
+      wire_iu = false;
+      acks_sent++;
+    }
+  }
+
+  // An intact copy of an IU frame has left the pins; report in sequence order.
+  void copy_finished(bool intact) {
+    if (!wire_iu) return;
+    for (auto& frame : unacked) {
+      if (frame.seq == wire_unacked_seq) {
+        if (intact) {
+          frame.intact_seen = true;
+          upper->copy_end(frame.tag, now_ns + BEAT_NS);
+        }
+        break;
+      }
+    }
+    report_in_order();
+  }
+
+  void report_in_order() {
+    for (auto& frame : unacked) {
+      if (frame.reported) continue;
+      if (!frame.intact_seen) break;
+      frame.reported = true;
+      upper->reported(frame.tag, frame.payload);
+    }
+  }
+
+  void data_beat_out(int& code, uint32_t& word) {
+    code = FL_IDLE;
+    word = 0;
+    if (!unacked.empty()) {
+      if (++timeout_beats >= REPLAY_TIMEOUT) {
+        timeout_beats = 0;
+        resend_index = 0;
+        timeouts++;
+      }
+    } else {
+      timeout_beats = 0;
+    }
+    if (mute_beats > 0) mute_beats--;
+    if (peer_xoff) xoff_beats_peer++;
+    if (own_xoff) xoff_beats_own++;
+
+    if (!wire_active) {
+      if (gap_left > 0) {
+        gap_left--;
+        return;
+      }
+      start_frame();
+      if (!wire_active) return;
+    }
+    if (wire_pos > 0 && p_stall > 0 && urand() < p_stall) return;
+    code = wire_codes[wire_pos];
+    word = wire_words[wire_pos];
+    wire_pos++;
+    if (wire_pos == wire_codes.size()) {
+      wire_active = false;
+      copy_finished(wire_intact);
+      if (p_gap > 0 && urand() < p_gap) gap_left = irand(1, max_gap);
+    }
+  }
+
+  int tx_beat(double t, int& code, uint32_t& word, double& ui) {
+    now_ns = t;
+    ui = ui_now(t);
+    code = 0;
+    word = 0;
+    if (stopped) {
+      if (t < resume_at) return 1;
+      stopped = false;
+      info("%s far end restarts its clock", name());
+    }
+    if (kill_pending) {
+      bool midframe = wire_active && wire_iu && wire_pos >= 1 && wire_pos + 1 < wire_codes.size();
+      if (!kill_midframe || midframe || t > kill_deadline) {
+        kill_pending = false;
+        kills++;
+        if (midframe) kills_midframe++;
+        info("%s far end resets%s, clock stopped for %.0f ns", name(), midframe ? " in mid-frame" : "", kill_ns);
+        stopped = true;
+        resume_at = t + kill_ns;
+        reset_state("far-end reset");
+        return 1;
+      }
+    }
+    if (rx_aligned && t - last_rx_ns > 600.0) {
+      reset_state("forwarded clock from the engine stopped");
+    }
+
+    if (!tx_data) {
+      if (ts_pos == 0) {
+        if (ts2_left == 0) {
+          if (++tx_data_count <= 3) info("%s transmitter enters DATA", name());
+          tx_data = true;
+          check_up();
+        } else if (ts2_left < 0 && rx_aligned && (rx_data || rx_ts2_count >= 8)) {
+          ts2_left = 8;
+        }
+      }
+    }
+    if (!tx_data) {
+      int nibble = TS_SEQ[ts_pos];
+      code = (ts_pos == 3 && rx_aligned) ? TS2_BEAT3 : nibble;
+      for (int l = 0; l < lanes; l++) word |= uint32_t(nibble) << (4 * l);
+      if (ts_pos == 3 && ts2_left > 0) ts2_left = rx_aligned ? ts2_left - 1 : -1;
+      ts_pos = (ts_pos + 1) & 3;
+      return 0;
+    }
+    data_beat_out(code, word);
+    return 0;
+  }
+
+  // RECEIVE
+  void process_ack(uint8_t ack) {
+    if (unacked.empty()) {
+      if (ack != uint8_t(next_seq - 1)) fail("%s: engine acknowledged sequence %d, last sent %d", name(), ack, uint8_t(next_seq - 1));
+      return;
+    }
+    uint8_t oldest = unacked.front().seq;
+    int count = uint8_t(ack - uint8_t(oldest - 1));
+    if (count == 0) return;
+    if (count > int(unacked.size())) {
+      fail("%s: engine acknowledged sequence %d, oldest unacknowledged %d of %zu", name(), ack, oldest, unacked.size());
+      return;
+    }
+    for (int i = 0; i < count; i++) unacked[size_t(i)].intact_seen = true;
+    report_in_order();
+    for (int i = 0; i < count; i++) unacked.pop_front();
+    resend_index = resend_index > size_t(count) ? resend_index - size_t(count) : 0;
+    timeout_beats = 0;
+  }
+
+  void discard_iu() {
+    discarded++;
+    if (!nak_since_accept) {
+      nak_pending = true;
+      nak_since_accept = true;
+    }
+  }
+
+  void bad_frame(const char* why) {
+    in_frame = false;
+    dut_bad_frames++;
+    if (!plant_rx_crc) fail("%s: bad frame from the engine: %s", name(), why);
+    discard_iu();
+  }
+
+  void frame_done() {
+    size_t count = rx_words.size() * size_t(word_bytes);
+    std::vector<uint8_t> bytes(count);
+    for (size_t i = 0; i < count; i++) bytes[i] = uint8_t(rx_words[i / word_bytes] >> (8 * (i % word_bytes)));
+    size_t header = size_t(word_bytes);
+    if (plant_rx_crc && accepted == 20 && bytes.size() > 8) bytes[header] ^= 0x04;
+    if (count < header + 4) return bad_frame("runt frame");
+    uint32_t crc = 0;
+    for (int i = 0; i < 4; i++) crc |= uint32_t(bytes[count - 4 + size_t(i)]) << (8 * i);
+    if (crc != crc32(bytes.data(), count - 4)) return bad_frame("CRC mismatch");
+    int type = bytes[0] & 0xF;
+    bool nak = bytes[0] & 0x10, xoff = bytes[0] & 0x20;
+    uint8_t seq = bytes[1], ack = bytes[2];
+    if (bytes[0] & 0xC0) fail("%s: header bits 7..6 not zero", name());
+    if (front && bytes[3] != 0) fail("%s: header bits 31..24 not zero", name());
+    if (type != LH_IU && type != LH_ACK) return bad_frame("unknown frame type");
+
+    process_ack(ack);
+    if (nak) {
+      naks_received++;
+      resend_index = 0;
+      timeout_beats = 0;
+      if (!errors_injected) fail("%s: engine sent NAK although no frame of ours was damaged", name());
+    }
+    peer_xoff = xoff;
+
+    if (type == LH_ACK) {
+      if (seq != 0) fail("%s: ACK frame with sequence %d", name(), seq);
+      if (count != (front ? 8u : 9u)) fail("%s: ACK frame of %zu bytes", name(), count);
+      return;
+    }
+    std::vector<uint8_t> payload(bytes.begin() + long(header), bytes.end() - 4);
+    bool size_ok = front ? (payload.size() == 8 || payload.size() == 16) : payload.size() == 32;
+    if (!size_ok) fail("%s: IU frame with %zu payload bytes", name(), payload.size());
+    bool room = !freeze && upper->room();
+    if (seq == rx_expected && room && size_ok) {
+      rx_expected++;
+      accepted++;
+      ack_pending = true;
+      nak_since_accept = false;
+      upper->delivered(payload, rx_frame_t0);
+    } else {
+      if (front && payload.size() == 16 && (payload[3] >> 4) == IU_STATUS) status_discarded++;
+      discard_iu();
+    }
+  }
+
+  void data_beat_in(int code, uint32_t word) {
+    if (prev_code_d && code == 0xF) {
+      reset_state("training seen in DATA");
+      return;
+    }
+    if (prev_code_d) bad_frame("illegal frame-lane code 4'hD");
+    prev_code_d = code == 0xD;
+    switch (code) {
+      case FL_IDLE:
+        break;
+      case FL_SOF:
+        if (in_frame) bad_frame("SOF inside a frame");
+        in_frame = true;
+        rx_words.assign(1, word);
+        rx_frame_t0 = rx_beat_t0;
+        break;
+      case FL_MID:
+        if (!in_frame) return bad_frame("MID outside a frame");
+        rx_words.push_back(word);
+        break;
+      case FL_EOF:
+        if (!in_frame) return bad_frame("EOF outside a frame");
+        rx_words.push_back(word);
+        in_frame = false;
+        frame_done();
+        break;
+      case 0xD:
+        break;
+      default:
+        bad_frame("illegal frame-lane code");
+        break;
+    }
+  }
+
+  void rx_beat(int code, uint32_t word) {
+    if (!rx_data) {
+      bool match = code == TS_SEQ[rx_ts_pos] || (rx_ts_pos == 3 && code == TS2_BEAT3);
+      if (match) {
+        if (rx_ts_pos == 3) {
+          if (code == TS2_BEAT3) {
+            rx_ts2_count++;
+            rx_seen_ts2 = true;
+            rx_ts1_count = 0;
+          } else {
+            rx_ts2_count = 0;
+            if (tx_data && ++rx_ts1_count >= 8) {
+              rx_ts1_count = 0;
+              reset_state("engine restarted training");
+              return;
+            }
+          }
+        }
+        rx_ts_pos = (rx_ts_pos + 1) & 3;
+        return;
+      }
+      if (rx_seen_ts2 && rx_ts_pos == 0) {
+        if (++rx_data_count <= 3) info("%s receiver enters DATA", name());
+        rx_data = true;
+        check_up();
+        data_beat_in(code, word);
+        return;
+      }
+      rx_aligned = false;
+      rx_seen_ts2 = false;
+      rx_ts2_count = 0;
+      frame_history = 0;
+      ts2_left = -1;
+      return;
+    }
+    data_beat_in(code, word);
+  }
+
+  void rx_bit(double t, int frame_bit, uint32_t data_bits) {
+    now_ns = t;
+    last_rx_ns = t;
+    if (stopped) return;
+    frame_history = ((frame_history >> 1) | (uint32_t(frame_bit & 1) << 15)) & 0xFFFF;
+    if (!rx_aligned) {
+      if (frame_history == 0x00FD || frame_history == 0x80FD) {
+        if (++align_count <= 3) info("%s receiver aligned to the engine's training", name());
+        rx_aligned = true;
+        bit_phase = 0;
+        rx_ts_pos = 0;
+        rx_ts2_count = frame_history == 0x80FD ? 1 : 0;
+        rx_seen_ts2 = rx_ts2_count > 0;
+        rx_code = rx_word = 0;
+      }
+      return;
+    }
+    if (bit_phase == 0) rx_beat_t0 = t - ui_now(t) / 2;
+    rx_code |= uint32_t(frame_bit & 1) << bit_phase;
+    for (int l = 0; l < lanes; l++) rx_word |= ((data_bits >> l) & 1u) << (4 * l + bit_phase);
+    if (++bit_phase == 4) {
+      uint32_t code = rx_code, word = rx_word;
+      bit_phase = 0;
+      rx_code = rx_word = 0;
+      rx_beat(int(code), word);
+    }
+  }
+};
+
+Link* links[2] = {nullptr, nullptr};
+
+// LATENCY AND RATE
+struct Probe {
+  std::unordered_map<uint64_t, double> ready_at;   // (ox, k) -> last bit of the command or data header
+  std::vector<double> latencies;
+  std::vector<double> dispatch_times;
+  bool enabled = true;
+};
+Probe probe;
+
+uint64_t probe_key(uint32_t ox, uint32_t k) { return (uint64_t(ox) << 16) | k; }
+
+// CHANNEL MODEL
+struct Ccw {
+  uint8_t command, flags;
+  uint16_t count;
+  uint32_t buffer, dh_buffer;
+  bool dh() const { return flags & 0x04; }
+  bool cc() const { return flags & 0x40; }
+};
+
+enum IuKind { K_FIRST, K_CMD, K_DH, K_RETRY, K_ABORT };
+
+struct PoolIu {
+  uint16_t ox;
+  IuKind kind;
+  int k;
+  uint64_t serial;
+};
+
+struct Exchange {
+  uint16_t ox = 0;
+  int device = 0;
+  std::vector<Ccw> ccws;
+  int rxid = -1, window = -1, limit = -1;
+  int next_k = 1;
+  std::multiset<int> unsent;
+  bool first_reported = false, doomed = false, maybe_silent = false;
+  bool held = false, aborted = false;
+  int abort_after = -1;
+  int last_sent_k = 0;
+  int retries = 0;
+  double opened_ns = 0;
+};
+
+class Channel : public Upper {
+ public:
+  // CONFIG
+  int devices = 2048;
+  int max_open = 4;
+  long target = 0;
+  int chain_min = 1, chain_max = 8;
+  double p_dh = 0.25, p_abort = 0.0;
+  bool all_dh = false, out_of_order = false, hot_spot = false, hold_new = false;
+  int slice_only = -1;             // every device in this slice
+  int device_fixed = -1;
+  int device_span = 0;             // devices 0..span-1 when nonzero
+  bool dh_buffer_differs = true;
+
+  // STATE
+  std::map<uint16_t, Exchange> open;
+  std::deque<PoolIu> pool;
+  std::unordered_map<int, PoolIu> tags;
+  int next_tag = 1;
+  uint64_t serial = 0;
+  uint16_t next_ox = 0x100;
+  long generated = 0, ended = 0, silent = 0, forgotten = 0;
+  long statuses[16] = {};
+  long credits = 0, retries = 0, aborts_sent = 0, ius_reported = 0;
+  bool link_up = false;
+
+  bool idle() const { return generated >= target && open.empty(); }
+
+  int pick_device() {
+    if (device_fixed >= 0) return device_fixed;
+    if (hot_spot) return 0;
+    if (slice_only >= 0) return irand(0, devices / 4 - 1) * 4 + slice_only;
+    if (device_span > 0) return irand(0, device_span - 1);
+    return irand(0, devices - 1);
+  }
+
+  void open_exchange() {
+    Exchange x;
+    while (open.count(next_ox) || next_ox == 0xFFFF) next_ox++;
+    x.ox = next_ox++;
+    x.device = pick_device();
+    int length = irand(chain_min, chain_max);
+    for (int k = 0; k < length; k++) {
+      Ccw c;
+      c.command = uint8_t(irand(1, 255));
+      c.flags = uint8_t(irand(0, 255) & 0xB8);   // CD, SLI, SKIP, PCI at random
+      if (k + 1 < length) c.flags |= 0x40;
+      // Channel never puts DH on the first CCW: a one-CCW exchange gets no credit IU, so its
+      // data header could not carry the RX_ID.
+      if (k > 0 && (all_dh || urand() < p_dh)) c.flags |= 0x04;
+      c.count = uint16_t(irand(0, 65535));
+      c.buffer = uint32_t(rng());
+      c.dh_buffer = dh_buffer_differs ? uint32_t(rng()) : c.buffer;
+      x.ccws.push_back(c);
+    }
+    if (length >= 2 && p_abort > 0 && urand() < p_abort) x.abort_after = irand(1, length - 1);
+    x.held = hold_new;
+    x.opened_ns = now_ns;
+    open[x.ox] = x;
+    push(x.ox, K_FIRST, 0);
+    generated++;
+  }
+
+  void push(uint16_t ox, IuKind kind, int k) {
+    pool.push_back({ox, kind, k, serial++});
+    if (kind == K_CMD || kind == K_DH) open[ox].unsent.insert(k);
+  }
+
+  void refill(Exchange& x) {
+    if (x.held || x.doomed || x.aborted || x.limit < 0) return;
+    int n = int(x.ccws.size());
+    while (x.next_k < n && x.next_k <= x.limit) {
+      int lowest = x.unsent.empty() ? x.next_k : *x.unsent.begin();
+      // Keep every undelivered IU of the exchange within W consecutive CCWs, so no two of
+      // them share a reorder-buffer entry whichever way L = D + W is read.
+      if (x.next_k >= lowest + WINDOW) break;
+      push(x.ox, K_CMD, x.next_k);
+      if (x.ccws[size_t(x.next_k)].dh()) push(x.ox, K_DH, x.next_k);
+      x.next_k++;
+    }
+  }
+
+  std::vector<uint8_t> build(const Exchange& x, const PoolIu& iu) {
+    std::vector<uint32_t> w;
+    const Ccw& c = x.ccws[size_t(iu.k)];
+    uint32_t rxid = x.rxid < 0 ? 0xFFFFu : uint32_t(x.rxid);
+    uint32_t window = x.window < 0 ? 0 : uint32_t(x.window) & 7;
+    switch (iu.kind) {
+      case K_FIRST:
+      case K_CMD:
+      case K_RETRY: {
+        w.assign(10, 0);
+        uint32_t flags = iu.kind == K_FIRST ? 1u : iu.kind == K_RETRY ? 2u : 0u;
+        uint32_t ccw_flags = c.flags;
+        uint32_t buffer = c.buffer;
+        if (iu.kind == K_RETRY) {
+          ccw_flags &= ~0x04u;
+          if (c.dh()) buffer = c.dh_buffer;
+        }
+        w[0] = uint32_t(IU_CMD) << 28 | flags << 24 | uint32_t(iu.k) << 8 | (iu.kind == K_CMD ? window : 0);
+        w[1] = uint32_t(x.ox) << 16 | (iu.kind == K_FIRST ? 0xFFFFu : rxid);
+        w[2] = uint32_t(x.device) << 16;
+        w[3] = uint32_t(c.command) << 24 | ccw_flags << 16 | c.count;
+        w[4] = buffer;
+        break;
+      }
+      case K_DH:
+        w.assign(2, 0);
+        w[0] = uint32_t(IU_DATAHDR) << 28 | window << 25 | (rxid & 0xFFF) << 12 | (uint32_t(iu.k) & 0xFFF);
+        w[1] = c.dh_buffer;
+        break;
+      case K_ABORT:
+        w.assign(2, 0);
+        w[0] = uint32_t(IU_CONTROL) << 28 | uint32_t(CTL_ABORT) << 24 | uint32_t(x.last_sent_k) << 8 | window;
+        w[1] = uint32_t(x.ox) << 16 | rxid;
+        break;
+    }
+    return to_bytes(w, w.size() * 4);
+  }
+
+  bool next_iu(std::vector<uint8_t>& payload, int& tag) override {
+    while (open.size() < size_t(max_open) && generated < target) open_exchange();
+    while (!pool.empty()) {
+      size_t index = 0;
+      if (out_of_order) index = size_t(irand(0, int(std::min<size_t>(pool.size(), 48)) - 1));
+      PoolIu iu = pool[index];
+      pool.erase(pool.begin() + long(index));
+      auto it = open.find(iu.ox);
+      if (it == open.end()) continue;
+      Exchange& x = it->second;
+      if (iu.kind == K_CMD || iu.kind == K_DH) {
+        auto u = x.unsent.find(iu.k);
+        if (u != x.unsent.end()) x.unsent.erase(u);
+      }
+      if (x.doomed) continue;
+      if (x.aborted && iu.kind != K_ABORT) continue;
+      payload = build(x, iu);
+      tag = next_tag++;
+      tags[tag] = iu;
+      if (iu.kind == K_CMD) x.last_sent_k = std::max(x.last_sent_k, iu.k);
+      if (iu.kind == K_ABORT) aborts_sent++;
+      if (iu.kind == K_CMD && x.abort_after >= 0 && iu.k >= x.abort_after && !x.aborted) {
+        x.aborted = true;
+        push(x.ox, K_ABORT, 0);
+      }
+      refill(x);
+      return true;
+    }
+    return false;
+  }
+
+  void reported(int tag, const std::vector<uint8_t>& payload) override {
+    auto it = tags.find(tag);
+    if (it == tags.end()) return;
+    std::vector<uint32_t> words = to_words(payload);
+    int rc = fm_channel_iu(model_handle, words.data(), int(payload.size()));
+    model_check(rc, "an inbound IU");
+    ius_reported++;
+    auto x = open.find(it->second.ox);
+    if (x != open.end() && it->second.kind == K_FIRST) x->second.first_reported = true;
+  }
+
+  void copy_end(int tag, double t) override {
+    auto it = tags.find(tag);
+    if (it == tags.end()) return;
+    const PoolIu& iu = it->second;
+    if (iu.kind == K_ABORT) return;
+    uint64_t key = probe_key(iu.ox, uint32_t(iu.k));
+    double& ready = probe.ready_at[key];
+    if (iu.kind == K_DH) ready = std::max(ready, t);
+    else if (iu.kind == K_RETRY) ready = t;
+    else ready = std::max(ready, t);
+  }
+
+  void dropped(int tag, bool was_reported) override {
+    auto it = tags.find(tag);
+    if (it == tags.end()) return;
+    auto x = open.find(it->second.ox);
+    if (x != open.end() && it->second.kind == K_FIRST && was_reported) x->second.maybe_silent = true;
+  }
+
+  bool room() override { return true; }
+
+  void link_change(bool up) override {
+    link_up = up;
+    fm_front_link(model_handle, up ? 1 : 0);
+    if (up) return;
+    pool.clear();
+    for (auto it = open.begin(); it != open.end();) {
+      Exchange& x = it->second;
+      x.unsent.clear();
+      if (!x.first_reported) {
+        // The engine never saw this exchange, so it owes nothing for it.
+        it = open.erase(it);
+        generated--;
+        continue;
+      }
+      x.doomed = true;
+      ++it;
+    }
+  }
+
+  void forget_all() {
+    forgotten += long(open.size());
+    ended += long(open.size());
+    open.clear();
+    pool.clear();
+  }
+
+  void release_held() {
+    for (auto& entry : open) {
+      entry.second.held = false;
+      refill(entry.second);
+    }
+  }
+
+  void delivered(const std::vector<uint8_t>& payload, double) override {
+    std::vector<uint32_t> w = to_words(payload);
+    w.resize(4, 0);
+    if (plant == "outbound" && statuses[ST_GOOD] == 3 && (w[0] >> 28) == IU_STATUS) w[2] ^= 0x100;
+    int rc = fm_channel_outbound(model_handle, w.data(), int(payload.size()));
+    model_check(rc, "an outbound IU");
+    int type = int(w[0] >> 28);
+    int code = int(w[0] >> 24) & 0xF;
+    int field = int(w[0] >> 8) & 0xFFFF;
+    int low = int(w[0] & 0xFF);
+    uint16_t ox = uint16_t(w[1] >> 16);
+    int rxid = int(w[1] & 0xFFFF);
+    auto it = open.find(ox);
+    if (it == open.end()) {
+      fail("channel: outbound IU type %X for OX_ID %04X, which is not open", type, ox);
+      return;
+    }
+    Exchange& x = it->second;
+    if (rxid != 0xFFFF && x.rxid >= 0 && rxid != x.rxid) fail("channel: OX_ID %04X got RX_ID %04X, earlier %04X", ox, rxid, x.rxid);
+    switch (type) {
+      case IU_CREDIT:
+        credits++;
+        if (payload.size() != 8) fail("channel: credit IU of %zu bytes", payload.size());
+        if (x.doomed) break;
+        x.rxid = rxid;
+        if (x.window >= 0 && x.window != low) fail("channel: OX_ID %04X window changed from %d to %d", ox, x.window, low);
+        x.window = low;
+        x.limit = std::max(x.limit, field);
+        refill(x);
+        break;
+      case IU_RETRY:
+        retries++;
+        if (payload.size() != 8) fail("channel: retry IU of %zu bytes", payload.size());
+        if (x.doomed || x.aborted) break;
+        if (field >= int(x.ccws.size())) {
+          fail("channel: retry of CCW %d, chain has %zu", field, x.ccws.size());
+          break;
+        }
+        x.rxid = rxid;
+        x.retries++;
+        pool.push_front({ox, K_RETRY, field, serial++});
+        break;
+      case IU_STATUS: {
+        if (payload.size() != 16) fail("channel: status IU of %zu bytes", payload.size());
+        statuses[code]++;
+        int device = int(w[3] >> 16);
+        if (device != x.device) fail("channel: status for OX_ID %04X names device %d, exchange is on %d", ox, device, x.device);
+        if (code == ST_BUSY && rxid != 0xFFFF) fail("channel: busy status with RX_ID %04X", rxid);
+        open.erase(it);
+        ended++;
+        break;
+      }
+      default:
+        fail("channel: outbound IU of unknown type %X", type);
+    }
+  }
+
+  void finish_checks() {
+    for (auto& entry : open) {
+      const Exchange& x = entry.second;
+      if (x.maybe_silent) {
+        silent++;
+        continue;
+      }
+      if (error_count < 20)
+        fail("channel: OX_ID %04X (device %d, %zu CCWs, RX_ID %04X, L %d) never got its status", x.ox, x.device,
+             x.ccws.size(), x.rxid & 0xFFFF, x.limit);
+      else
+        error_count++;
+    }
+  }
+};
+
+// BACK-END MODEL
+struct Record {
+  uint32_t w[8];
+  int slot, device, k;
+  bool retry;
+  uint16_t ox;
+  double ready_ns;
+};
+
+struct DeviceQueue {
+  std::deque<Record> queue;
+  double busy_until = 0;
+  bool held = false;
+  uint32_t hold_key = 0;
+  int hold_k = -1;
+};
+
+class Backend : public Upper {
+ public:
+  // CONFIG
+  double service_min_ns = 100, service_max_ns = 600, gap_ns = 10;
+  double p_retry = 0, p_error = 0;
+  size_t xoff_level = 1u << 20;
+  bool tape = false;
+  bool freeze_completions = false;
+  double slow_service_ns = 0;      // when nonzero, every record waits this long
+
+  // STATE
+  std::unordered_map<int, DeviceQueue> devices;
+  std::set<int> active;
+  std::map<uint32_t, int> holds;      // (slot, ox) -> k of a retry hold, -1 for an error hold
+  std::deque<std::vector<uint32_t>> outgoing;
+  std::unordered_map<int, std::vector<uint32_t>> tags;
+  int next_tag = 1;
+  size_t queued = 0;
+  long records = 0, dispatches = 0, abort_records = 0, completions = 0, cs_count[4] = {};
+  bool link_up = false;
+
+  static uint32_t key(int slot, uint16_t ox) { return uint32_t(slot) << 16 | ox; }
+
+  void complete(const Record& r, int status) {
+    std::vector<uint32_t> c(3, 0);
+    c[0] = uint32_t(CPL_TYPE) << 28 | uint32_t(status) << 24 | (uint32_t(r.slot) & 0xFFF);
+    c[1] = uint32_t(r.device) << 16 | (uint32_t(r.k) & 0xFFFF);
+    c[2] = status == CS_ERROR ? (uint32_t(rng()) | 1u) : 0u;
+    outgoing.push_back(c);
+    cs_count[status]++;
+    completions++;
+  }
+
+  bool held(const DeviceQueue& dq, const Record& r) const {
+    uint32_t k = key(r.slot, r.ox);
+    if (tape && dq.held) return !(r.retry && dq.hold_key == k && dq.hold_k == r.k);
+    auto h = holds.find(k);
+    if (h == holds.end()) return false;
+    return !(h->second >= 0 && r.retry && r.k == h->second);
+  }
+
+  void execute(DeviceQueue& dq, size_t index) {
+    Record r = dq.queue[index];
+    dq.queue.erase(dq.queue.begin() + long(index));
+    queued--;
+    uint32_t k = key(r.slot, r.ox);
+    if (r.retry) {
+      if (tape && dq.held && dq.hold_key == k) dq.held = false;
+      holds.erase(k);
+    }
+    int status = CS_OK;
+    double roll = urand();
+    bool hold_active = (tape && dq.held) || holds.count(k);
+    if (!hold_active && !r.retry && roll < p_retry) status = CS_RETRY;
+    else if (!hold_active && roll < p_retry + p_error) status = CS_ERROR;
+    if (status == CS_RETRY) {
+      if (tape) {
+        dq.held = true;
+        dq.hold_key = k;
+        dq.hold_k = r.k;
+      } else {
+        holds[k] = r.k;
+      }
+    }
+    // An error holds only the exchange's own later CCWs, in both images. In the tape image
+    // the device's other exchanges may then run, which is safe because every held CCW of
+    // the failed exchange is completed as aborted and never executed.
+    if (status == CS_ERROR) holds[k] = -1;
+    complete(r, status);
+  }
+
+  void service() {
+    if (freeze_completions) return;
+    for (auto it = active.begin(); it != active.end();) {
+      DeviceQueue& dq = devices[*it];
+      if (dq.queue.empty()) {
+        it = active.erase(it);
+        continue;
+      }
+      if (dq.busy_until <= now_ns) {
+        for (size_t i = 0; i < dq.queue.size(); i++) {
+          if (held(dq, dq.queue[i])) continue;
+          if (dq.queue[i].ready_ns <= now_ns) {
+            execute(dq, i);
+            dq.busy_until = now_ns + gap_ns;
+          }
+          break;
+        }
+      }
+      ++it;
+    }
+  }
+
+  void abort_exchange(int slot, int device, uint16_t ox) {
+    uint32_t k = key(slot, ox);
+    DeviceQueue& dq = devices[device];
+    for (size_t i = 0; i < dq.queue.size();) {
+      if (key(dq.queue[i].slot, dq.queue[i].ox) == k) {
+        complete(dq.queue[i], CS_ABORTED);
+        dq.queue.erase(dq.queue.begin() + long(i));
+        queued--;
+      } else {
+        i++;
+      }
+    }
+    holds.erase(k);
+    if (dq.held && dq.hold_key == k) dq.held = false;
+  }
+
+  void delivered(const std::vector<uint8_t>& payload, double t_first) override {
+    std::vector<uint32_t> w = to_words(payload);
+    w.resize(8, 0);
+    records++;
+    if (plant == "record" && records == 12) w[5] ^= 1;
+    int rc = fm_backend_dispatch(model_handle, w.data());
+    model_check(rc, "a back-end record");
+    Record r;
+    std::copy(w.begin(), w.end(), r.w);
+    int type = int(w[0] >> 28);
+    r.retry = (w[0] >> 24) & 1;
+    r.slot = int(w[0] & 0xFFF);
+    r.device = int(w[1] >> 16);
+    r.k = int(w[1] & 0xFFFF);
+    r.ox = uint16_t(w[4] >> 16);
+    if (type == REC_ABORT) {
+      abort_records++;
+      abort_exchange(r.slot, r.device, r.ox);
+      return;
+    }
+    if (type != REC_DISPATCH) {
+      fail("back-end: record of unknown type %X", type);
+      return;
+    }
+    dispatches++;
+    if (probe.enabled) {
+      probe.dispatch_times.push_back(t_first);
+      auto it = probe.ready_at.find(probe_key(r.ox, uint32_t(r.k)));
+      if (it != probe.ready_at.end()) {
+        probe.latencies.push_back(t_first - it->second);
+        probe.ready_at.erase(it);
+      }
+    }
+    double service = slow_service_ns > 0 ? slow_service_ns : service_min_ns + urand() * (service_max_ns - service_min_ns);
+    r.ready_ns = now_ns + service;
+    DeviceQueue& dq = devices[r.device];
+    dq.queue.push_back(r);
+    queued++;
+    active.insert(r.device);
+  }
+
+  bool next_iu(std::vector<uint8_t>& payload, int& tag) override {
+    service();
+    if (outgoing.empty()) return false;
+    tag = next_tag++;
+    tags[tag] = outgoing.front();
+    payload = to_bytes(outgoing.front(), 12);
+    outgoing.pop_front();
+    return true;
+  }
+
+  void reported(int tag, const std::vector<uint8_t>&) override {
+    auto it = tags.find(tag);
+    if (it == tags.end()) return;
+    int rc = fm_backend_completion(model_handle, it->second.data());
+    model_check(rc, "a completion");
+    tags.erase(it);
+  }
+
+  bool room() override { return queued < xoff_level; }
+
+  void link_change(bool up) override {
+    link_up = up;
+    fm_back_link(model_handle, up ? 1 : 0);
+    if (up) return;
+    // Every record at the back-end is gone, and so is every completion not yet sent.
+    devices.clear();
+    active.clear();
+    holds.clear();
+    outgoing.clear();
+    queued = 0;
+  }
+
+  size_t pending() const { return queued + outgoing.size(); }
+};
+
+Channel* channel = nullptr;
+Backend* backend = nullptr;
+
+double percentile(std::vector<double> values, double p) {
+  if (values.empty()) return 0;
+  std::sort(values.begin(), values.end());
+  size_t index = size_t(std::min<double>(double(values.size() - 1), std::floor(p * double(values.size() - 1) + 0.5)));
+  return values[index];
+}
+
+}  // namespace
+
+// DPI EXPORTS TO THE SYSTEMVERILOG TESTBENCH
+extern "C" {
+
+void tb_setup(int image, int seed, const char* planted) {
+  crc_init();
+  variant = image;
+  plant = planted ? planted : "";
+  rng.seed(uint64_t(seed) * 0x9E3779B97F4A7C15ull + 1);
+  links[0] = new Link(true);
+  links[1] = new Link(false);
+  channel = new Channel();
+  backend = new Backend();
+  links[0]->upper = channel;
+  links[1]->upper = backend;
+  channel->devices = image ? 512 : 2048;
+  backend->tape = image == 1;
+  for (Link* link : links) {
+    link->ppm = (urand() * 2 - 1) * 150.0;
+    link->wander_ppm = 30.0;
+    link->wander_period_ns = 20000 + urand() * 40000;
+    int frame_skew = irand(0, 3);
+    for (int l = 0; l < link->lanes; l++) link->skew_quarters[l] = frame_skew + irand(0, 12);
+    link->skew_quarters[link->lanes] = frame_skew;
+  }
+  links[0]->plant_rx_crc = plant == "crc";
+  model_handle = fm_create(image, WINDOW);
+  if (model_handle < 0) fail("reference model: fm_create returned %d", model_handle);
+  info("testbench: variant %s, seed %d, front %+.0f ppm, back %+.0f ppm", image ? "tape" : "disk", seed, links[0]->ppm,
+       links[1]->ppm);
+  std::printf("  front lane skew (UI/4):");
+  for (int l = 0; l <= 8; l++) std::printf(" %d", links[0]->skew_quarters[l]);
+  std::printf("\n  back lane skew (UI/4):");
+  for (int l = 0; l <= 6; l++) std::printf(" %d", links[1]->skew_quarters[l]);
+  std::printf("\n");
+}
+
+int tb_lane_skew(int link, int lane) { return links[link]->skew_quarters[lane]; }
+
+int tb_tx_beat(int link, double t, int* code, int* word, double* ui) {
+  uint32_t w = 0;
+  int stopped = links[link]->tx_beat(t, *code, w, *ui);
+  *word = int(w);
+  return stopped;
+}
+
+void tb_rx_bit(int link, double t, int frame_bit, int data_bits) { links[link]->rx_bit(t, frame_bit, uint32_t(data_bits)); }
+
+void tb_fail(const char* message) { fail("%s", message); }
+
+void tb_note(const char* message) { info("%s", message); }
+
+int tb_errors() { return error_count; }
+
+void tb_set(const char* key, double value) {
+  std::string k = key;
+  Link& front = *links[0];
+  Link& back = *links[1];
+  auto errors = [](Link& link) {
+    link.errors_injected = link.p_crc > 0 || link.p_drop > 0 || link.p_framing > 0 || link.p_short > 0;
+  };
+  if (k == "max_open") channel->max_open = int(value);
+  else if (k == "chain_min") channel->chain_min = int(value);
+  else if (k == "chain_max") channel->chain_max = int(value);
+  else if (k == "p_dh") channel->p_dh = value;
+  else if (k == "all_dh") channel->all_dh = value != 0;
+  else if (k == "p_abort") channel->p_abort = value;
+  else if (k == "out_of_order") channel->out_of_order = value != 0;
+  else if (k == "hot_spot") channel->hot_spot = value != 0;
+  else if (k == "slice_only") channel->slice_only = int(value);
+  else if (k == "device_fixed") channel->device_fixed = int(value);
+  else if (k == "device_span") channel->device_span = int(value);
+  else if (k == "hold_new") channel->hold_new = value != 0;
+  else if (k == "dh_buffer_differs") channel->dh_buffer_differs = value != 0;
+  else if (k == "service_min") backend->service_min_ns = value;
+  else if (k == "service_max") backend->service_max_ns = value;
+  else if (k == "slow_service") backend->slow_service_ns = value;
+  else if (k == "service_gap") backend->gap_ns = value;
+  else if (k == "p_retry") backend->p_retry = value;
+  else if (k == "p_error") backend->p_error = value;
+  else if (k == "xoff_level") backend->xoff_level = size_t(value);
+  else if (k == "freeze_completions") backend->freeze_completions = value != 0;
+  else if (k == "front_freeze") front.freeze = value != 0;
+  else if (k == "front_quiesce") front.quiesce = value != 0;
+  else if (k == "back_quiesce") back.quiesce = value != 0;
+  else if (k == "front_mute") front.mute_beats = int(value), front.errors_injected = true;
+  else if (k == "back_mute") back.mute_beats = int(value), back.errors_injected = true;
+  else if (k == "p_crc") front.p_crc = back.p_crc = value, errors(front), errors(back);
+  else if (k == "p_drop") front.p_drop = back.p_drop = value, errors(front), errors(back);
+  else if (k == "p_framing") front.p_framing = back.p_framing = value, errors(front), errors(back);
+  else if (k == "p_short") front.p_short = back.p_short = value, errors(front), errors(back);
+  else if (k == "p_stall") front.p_stall = back.p_stall = value;
+  else if (k == "p_gap") front.p_gap = back.p_gap = value;
+  else if (k == "max_gap") front.max_gap = back.max_gap = int(value);
+  else if (k == "errors_expected") front.errors_injected = back.errors_injected = value != 0;
+  else if (k == "probe") probe.enabled = value != 0;
+  else fail("testbench: unknown knob %s", key);
+}
+
+void tb_traffic(int exchanges) { channel->target += exchanges; }
+
+void tb_traffic_stop() { channel->target = channel->generated; }
+
+int tb_pending() { return int(channel->target - channel->generated + long(channel->open.size())); }
+
+int tb_open() { return int(channel->open.size()); }
+
+int tb_backend_pending() { return int(backend->pending()); }
+
+int tb_link_up(int link) { return links[link]->up_state ? 1 : 0; }
+
+int tb_unacked(int link) { return int(links[link]->unacked.size()); }
+
+void tb_kill(int link, double ns, int midframe) {
+  Link& l = *links[link];
+  l.kill_pending = true;
+  l.kill_midframe = midframe != 0;
+  l.kill_ns = ns;
+  l.kill_deadline = now_ns + 3000.0;
+}
+
+int tb_killing(int link) { return links[link]->kill_pending || links[link]->stopped ? 1 : 0; }
+
+void tb_release_held() { channel->release_held(); }
+
+void tb_engine_reset() {
+  // The engine forgets every exchange, so the old handle's end-of-test obligations lapse.
+  info("testbench: engine reset, open exchanges forgotten: %zu", channel->open.size());
+  channel->forget_all();
+  model_handle = fm_create(variant, WINDOW);
+  if (model_handle < 0) fail("reference model: fm_create returned %d", model_handle);
+}
+
+double tb_stat(const char* key) {
+  std::string k = key;
+  Link& front = *links[0];
+  Link& back = *links[1];
+  if (k == "status_discarded") return double(front.status_discarded);
+  if (k == "kills_midframe") return double(front.kills_midframe + back.kills_midframe);
+  if (k == "statuses") {
+    long total = 0;
+    for (long s : channel->statuses) total += s;
+    return double(total);
+  }
+  if (k == "busy") return double(channel->statuses[ST_BUSY]);
+  if (k == "good") return double(channel->statuses[ST_GOOD]);
+  if (k == "link_error") return double(channel->statuses[ST_LINK_ERROR]);
+  if (k == "unit_check") return double(channel->statuses[ST_UNIT_CHECK]);
+  if (k == "aborted") return double(channel->statuses[ST_ABORTED]);
+  if (k == "retries") return double(channel->retries);
+  if (k == "credits") return double(channel->credits);
+  if (k == "dispatches") return double(backend->dispatches);
+  if (k == "abort_records") return double(backend->abort_records);
+  if (k == "cs_retry") return double(backend->cs_count[CS_RETRY]);
+  if (k == "cs_error") return double(backend->cs_count[CS_ERROR]);
+  if (k == "cs_aborted") return double(backend->cs_count[CS_ABORTED]);
+  if (k == "generated") return double(channel->generated);
+  if (k == "replays") return double(front.replayed + back.replayed);
+  if (k == "naks_received") return double(front.naks_received + back.naks_received);
+  if (k == "timeouts") return double(front.timeouts + back.timeouts);
+  if (k == "injected") return double(front.injected + back.injected);
+  if (k == "xoff_back") return double(back.xoff_beats_own);
+  if (k == "xoff_front_peer") return double(front.xoff_beats_peer);
+  if (k == "front_downs") return double(front.downs);
+  if (k == "back_downs") return double(back.downs);
+  if (k == "dut_bad_frames") return double(front.dut_bad_frames + back.dut_bad_frames);
+  fail("testbench: unknown statistic %s", key);
+  return 0;
+}
+
+// End-of-test checks: the channel's own, then the reference model's.
+int tb_finish(const char* test) {
+  channel->finish_checks();
+  if (backend->pending() != 0)
+    fail("back-end: %zu records or completions still pending at the end", backend->pending());
+  if (plant == "crc" && links[0]->dut_bad_frames == 0) fail("testbench: planted CRC fault was never applied");
+  int rc = fm_final(model_handle);
+  if (rc != 0) fail("reference model end-of-test check: %s", fm_error(model_handle));
+  long long ccws = 0, dispatches = 0, statuses = 0, credits = 0;
+  fm_stats(model_handle, &ccws, &dispatches, &statuses, &credits);
+  std::printf("summary %s: exchanges %ld (silent %ld, forgotten %ld), statuses good %ld unit_check %ld busy %ld "
+              "link_error %ld aborted %ld protocol %ld\n",
+              test, channel->generated, channel->silent, channel->forgotten, channel->statuses[ST_GOOD],
+              channel->statuses[ST_UNIT_CHECK], channel->statuses[ST_BUSY], channel->statuses[ST_LINK_ERROR],
+              channel->statuses[ST_ABORTED], channel->statuses[ST_PROTOCOL]);
+  std::printf("summary %s: dispatches %ld, abort records %ld, completions ok %ld error %ld retry %ld aborted %ld, "
+              "credits %ld, retry IUs %ld\n",
+              test, backend->dispatches, backend->abort_records, backend->cs_count[CS_OK], backend->cs_count[CS_ERROR],
+              backend->cs_count[CS_RETRY], backend->cs_count[CS_ABORTED], channel->credits, channel->retries);
+  std::printf("summary %s: model ccws %lld dispatches %lld statuses %lld credits %lld\n", test, ccws, dispatches,
+              statuses, credits);
+  for (Link* link : links)
+    std::printf("summary %s: %s link frames %ld (replayed %ld), accepted %ld, discarded %ld, NAK sent %ld received %ld, "
+                "timeouts %ld, injected %ld, downs %ld\n",
+                test, link->name(), link->frames_sent, link->replayed, link->accepted, link->discarded,
+                link->naks_sent, link->naks_received, link->timeouts, link->injected, link->downs);
+  return error_count;
+}
+
+// Rate and latency figures over the dispatches after the first tenth of the run.
+void tb_rate_report(const char* path, const char* mix) {
+  const auto& times = probe.dispatch_times;
+  FILE* out = std::fopen(path, "w");
+  if (!out) {
+    fail("testbench: cannot write %s", path);
+    return;
+  }
+  size_t start = times.size() / 10;
+  double rate = 0;
+  if (times.size() > start + 1) rate = double(times.size() - 1 - start) / ((times.back() - times[start]) * 1e-9);
+  const auto& lat = probe.latencies;
+  double over = 0;
+  for (double v : lat) over += v > 2000.0 ? 1 : 0;
+  std::fprintf(out, "variant %s\nmix %s\n", variant ? "tape" : "disk", mix);
+  std::fprintf(out, "dispatches %zu\nmeasured from dispatch %zu, %.1f us\n", times.size(), start,
+               times.size() > start ? (times.back() - times[start]) / 1000.0 : 0.0);
+  std::fprintf(out, "rate %.3f M CCWs/s\n", rate / 1e6);
+  std::fprintf(out, "latency samples %zu\n", lat.size());
+  std::fprintf(out, "latency p50 %.1f ns\nlatency p90 %.1f ns\nlatency p99 %.1f ns\nlatency max %.1f ns\n",
+               percentile(lat, 0.5), percentile(lat, 0.9), percentile(lat, 0.99),
+               lat.empty() ? 0.0 : *std::max_element(lat.begin(), lat.end()));
+  std::fprintf(out, "latency over 2 us %.0f\n", over);
+  std::fprintf(out, "back-end XOFF beats %ld\n", links[1]->xoff_beats_own);
+  std::fprintf(out, "histogram (100 ns bins)\n");
+  std::map<int, long> bins;
+  for (double v : lat) bins[int(v / 100.0)]++;
+  for (auto& b : bins) std::fprintf(out, "  %5d-%5d ns %ld\n", b.first * 100, b.first * 100 + 100, b.second);
+  std::fclose(out);
+  std::printf("rate %s: %.3f M CCWs/s, latency p99 %.1f ns, max %.1f ns, %zu samples\n", mix, rate / 1e6,
+              percentile(lat, 0.99), lat.empty() ? 0.0 : *std::max_element(lat.begin(), lat.end()), lat.size());
+}
+
+}  // extern "C"

@@ -1,0 +1,529 @@
+// Self-checking top-level testbench of ficon_top at the pins.
+`timescale 1ns/1ps
+module tb_top;
+  parameter int VARIANT = 0;
+
+  import "DPI-C" function void tb_setup(input int image, input int seed, input string planted);
+  import "DPI-C" function void tb_set(input string key, input real value);
+  import "DPI-C" function void tb_traffic(input int exchanges);
+  import "DPI-C" function void tb_traffic_stop();
+  import "DPI-C" function int  tb_pending();
+  import "DPI-C" function int  tb_open();
+  import "DPI-C" function int  tb_backend_pending();
+  import "DPI-C" function int  tb_link_up(input int link);
+  import "DPI-C" function int  tb_unacked(input int link);
+  import "DPI-C" function void tb_kill(input int link, input real ns, input int midframe);
+  import "DPI-C" function int  tb_killing(input int link);
+  import "DPI-C" function void tb_release_held();
+  import "DPI-C" function void tb_engine_reset();
+  import "DPI-C" function real tb_stat(input string key);
+  import "DPI-C" function void tb_fail(input string message);
+  import "DPI-C" function void tb_note(input string message);
+  import "DPI-C" function int  tb_errors();
+  import "DPI-C" function int  tb_finish(input string test);
+  import "DPI-C" function void tb_rate_report(input string path, input string mix);
+
+  localparam logic [15:0] REG_ID        = 16'h0000;
+  localparam logic [15:0] REG_VERSION   = 16'h0004;
+  localparam logic [15:0] REG_CONTROL   = 16'h0008;
+  localparam logic [15:0] REG_STATUS    = 16'h000C;
+  localparam logic [15:0] REG_IRQ       = 16'h0010;
+  localparam logic [15:0] REG_IRQ_EN    = 16'h0014;
+  localparam logic [15:0] REG_LOSS      = 16'h0018;
+  localparam logic [15:0] REG_COUNTERS  = 16'h0100;
+  localparam logic [15:0] REG_TRACE_WR  = 16'h0200;
+
+  // BOARD
+  logic        ref_clk = 1'b0;
+  logic        board_rst_n = 1'b0;
+  wire         fr_rx_clk, fr_rx_frame, fr_tx_clk, fr_tx_frame;
+  wire  [7:0]  fr_rx_data, fr_tx_data;
+  wire         be_rx_clk, be_rx_frame, be_tx_clk, be_tx_frame;
+  wire  [5:0]  be_rx_data, be_tx_data;
+  wire         sram_clk, sram_ce_n, sram_we_n, sram_adv_ld_n, sram_oe_n;
+  wire  [20:0] sram_addr;
+  wire  [35:0] sram_dq;
+  logic        qspi_sck = 1'b0;
+  logic        qspi_cs_n = 1'b1;
+  logic [3:0]  qspi_out = '0;
+  logic        qspi_oe = 1'b0;
+  wire  [3:0]  qspi_io;
+  wire         irq_n;
+
+  assign qspi_io = qspi_oe ? qspi_out : 'z;
+
+  always #20.0 ref_clk = ~ref_clk;
+
+  ficon_top #(.VARIANT(VARIANT)) u_dut (.*);
+
+  link_agent #(.LINK(0), .LANES(8)) u_front (
+    .to_clk(fr_rx_clk), .to_frame(fr_rx_frame), .to_data(fr_rx_data),
+    .from_clk(fr_tx_clk), .from_frame(fr_tx_frame), .from_data(fr_tx_data));
+
+  link_agent #(.LINK(1), .LANES(6)) u_back (
+    .to_clk(be_rx_clk), .to_frame(be_rx_frame), .to_data(be_rx_data),
+    .from_clk(be_tx_clk), .from_frame(be_tx_frame), .from_data(be_tx_data));
+
+  sram_model u_sram (
+    .clk(sram_clk), .ce_n(sram_ce_n), .we_n(sram_we_n), .adv_ld_n(sram_adv_ld_n),
+    .oe_n(sram_oe_n), .addr(sram_addr), .dq(sram_dq));
+
+  `include "qspi_master.svh"
+
+  // ENGINE BOUNDARY MONITOR
+  // No port may transfer while the engine is in reset or its tables are not yet initialized.
+  longint eng_cycles = 0, release_cycle = -1, first_iu_after = -1;
+  logic   eng_rst_seen = 1'b0;
+  always @(posedge u_dut.eng_clk) begin
+    eng_cycles <= eng_cycles + 1;
+    if (u_dut.eng_rst || !u_dut.eng_ready) begin
+      if (u_dut.fr_iu_valid && u_dut.fr_iu_ready) tb_fail("inbound IU transferred while the engine is in reset or not ready");
+      if (u_dut.be_cpl_valid && u_dut.be_cpl_ready) tb_fail("completion transferred while the engine is in reset or not ready");
+      if (u_dut.ft_iu_valid && u_dut.ft_iu_ready) tb_fail("outbound IU transferred while the engine is in reset or not ready");
+      if (u_dut.bd_rec_valid && u_dut.bd_rec_ready) tb_fail("record transferred while the engine is in reset or not ready");
+    end
+    if (u_dut.eng_rst) eng_rst_seen <= 1'b1;
+    if (eng_rst_seen && !u_dut.eng_rst && release_cycle < 0) release_cycle <= eng_cycles;
+    if (release_cycle >= 0 && first_iu_after < 0 && u_dut.fr_iu_valid && u_dut.fr_iu_ready)
+      first_iu_after <= eng_cycles - release_cycle;
+  end
+
+  // HELPERS
+  string  test_name;
+  int     seed;
+  bit     verbose = 1'b0;
+  string  planted;
+  real    timeout_us;
+
+  task automatic wait_links(input real limit_us);
+    real start = $realtime;
+    while (!(tb_link_up(0) && tb_link_up(1))) begin
+      #200;
+      if ($realtime - start > limit_us * 1000.0) begin
+        tb_fail($sformatf("links not up after %0.0f us (front %0d, back %0d)", limit_us, tb_link_up(0), tb_link_up(1)));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input real limit_us);
+    logic [31:0] value;
+    real start = $realtime;
+    forever begin
+      qspi_read(REG_STATUS, value);
+      if (verbose) tb_note($sformatf("STATUS %08h", value));
+      if ((value & mask) == mask) return;
+      if ($realtime - start > limit_us * 1000.0) begin
+        tb_fail($sformatf("STATUS %08h lacks bits %08h after %0.0f us", value, mask, limit_us));
+        return;
+      end
+      #2000;
+    end
+  endtask
+
+  task automatic wait_unacked(input int link, input real limit_us);
+    real start = $realtime;
+    while (tb_unacked(link) != 0) begin
+      #100;
+      if ($realtime - start > limit_us * 1000.0) begin
+        tb_fail($sformatf("link %0d: %0d frames still unacknowledged after %0.0f us", link, tb_unacked(link), limit_us));
+        return;
+      end
+    end
+  endtask
+
+  task automatic drain(input real limit_us);
+    real start = $realtime;
+    while (tb_pending() != 0 || tb_backend_pending() != 0 || tb_unacked(0) != 0 || tb_unacked(1) != 0) begin
+      #500;
+      if ($realtime - start > limit_us * 1000.0) begin
+        tb_fail($sformatf("traffic did not drain in %0.0f us: %0d exchanges pending, %0d at the back-end",
+                          limit_us, tb_pending(), tb_backend_pending()));
+        return;
+      end
+    end
+    #3000;
+  endtask
+
+  task automatic boot();
+    logic [31:0] value;
+    board_rst_n = 1'b0;
+    #1000;
+    board_rst_n = 1'b1;
+    #2000;
+    wait_status(32'h1, 200.0);
+    qspi_read(REG_ID, value);
+    if (value !== 32'h4649_4330) tb_fail($sformatf("ID reads %08h", value));
+    qspi_read(REG_VERSION, value);
+    if (value[31:24] != VARIANT[7:0] || value[15:0] != (VARIANT ? 16'd512 : 16'd2048))
+      tb_fail($sformatf("VERSION reads %08h", value));
+    qspi_read(REG_LOSS, value);
+    if (value != 32'd100) tb_fail($sformatf("LINK_LOSS_LIMIT reads %0d, default is 100", value));
+    qspi_write(REG_IRQ_EN, 32'h3);
+    qspi_write(REG_CONTROL, 32'h1);
+    wait_status(32'h3, 100.0);
+    wait_links(400.0);
+    wait_status(32'hF, 20.0);
+    tb_note($sformatf("boot done, links up at %0.1f us", $realtime / 1000.0));
+  endtask
+
+  task automatic read_counters();
+    logic [31:0] value;
+    string line = "counters:";
+    for (int i = 0; i < 8; i++) begin
+      qspi_read(REG_COUNTERS + 16'(4 * i), value);
+      line = {line, $sformatf(" %0d", value)};
+    end
+    qspi_read(REG_TRACE_WR, value);
+    line = {line, $sformatf(", trace write pointer %0d, SRAM writes %0d reads %0d", value, u_sram.writes, u_sram.reads)};
+    tb_note(line);
+  endtask
+
+  task automatic expect_stat(input string key, input real minimum);
+    real value = tb_stat(key);
+    if (value < minimum) tb_fail($sformatf("scenario not reached: %s is %0.0f, needs at least %0.0f", key, value, minimum));
+  endtask
+
+  task automatic base_mix();
+    tb_set("chain_min", 1);
+    tb_set("chain_max", 8);
+    tb_set("p_dh", 0.25);
+    tb_set("service_min", 100);
+    tb_set("service_max", 600);
+  endtask
+
+  // Wait for the engine's front link to lose and regain its far end.
+  task automatic front_reset_cycle(input int bit_index);
+    tb_set("front_quiesce", 1);
+    tb_set("back_quiesce", 1);
+    wait_unacked(0, 20.0);
+    wait_unacked(1, 20.0);
+    if (bit_index == 12) tb_engine_reset();
+    qspi_write(REG_CONTROL, 32'h1 | (32'h1 << bit_index));
+    #3000;
+    qspi_write(REG_CONTROL, 32'h1);
+    tb_set("front_quiesce", 0);
+    tb_set("back_quiesce", 0);
+  endtask
+
+  // TESTS
+  task automatic test_smoke();
+    base_mix();
+    tb_set("max_open", 4);
+    tb_traffic(24);
+    drain(200.0);
+    read_counters();
+  endtask
+
+  task automatic test_stall();
+    tb_set("chain_min", 1);
+    tb_set("chain_max", 3);
+    tb_set("all_dh", 1);
+    tb_set("max_open", 16);
+    tb_set("p_stall", 0.15);
+    tb_set("p_gap", 0.3);
+    tb_set("max_gap", 6);
+    tb_set("xoff_level", 4);
+    tb_set("service_min", 200);
+    tb_set("service_max", 1500);
+    tb_traffic(160);
+    for (int i = 0; i < 6; i++) begin
+      #8000;
+      tb_set("front_freeze", 1);
+      #1500;
+      tb_set("front_freeze", 0);
+    end
+    drain(400.0);
+    expect_stat("xoff_back", 1);
+  endtask
+
+  task automatic test_crc();
+    base_mix();
+    tb_set("max_open", 16);
+    tb_set("p_crc", 0.02);
+    tb_set("p_drop", 0.01);
+    tb_set("p_framing", 0.01);
+    tb_set("p_short", 0.01);
+    tb_traffic(160);
+    #20000;
+    tb_set("front_mute", 700);
+    #15000;
+    tb_set("back_mute", 700);
+    drain(500.0);
+    expect_stat("injected", 10);
+    expect_stat("naks_received", 1);
+  endtask
+
+  task automatic test_ooo();
+    base_mix();
+    tb_set("chain_min", 4);
+    tb_set("max_open", 64);
+    tb_set("out_of_order", 1);
+    tb_traffic(200);
+    drain(500.0);
+  endtask
+
+  task automatic test_hotspot();
+    base_mix();
+    tb_set("hot_spot", 1);
+    tb_set("max_open", 32);
+    tb_set("out_of_order", 1);
+    tb_set("service_gap", 20);
+    tb_traffic(200);
+    drain(500.0);
+  endtask
+
+  task automatic test_retry();
+    base_mix();
+    tb_set("chain_min", 2);
+    tb_set("max_open", 16);
+    tb_set("p_retry", 0.06);
+    tb_traffic(160);
+    drain(500.0);
+    expect_stat("cs_retry", 3);
+    expect_stat("retries", 3);
+  endtask
+
+  task automatic test_error();
+    base_mix();
+    tb_set("chain_min", 2);
+    tb_set("max_open", 16);
+    tb_set("p_error", 0.05);
+    tb_traffic(160);
+    drain(500.0);
+    expect_stat("unit_check", 3);
+  endtask
+
+  task automatic test_abort();
+    base_mix();
+    tb_set("chain_min", 3);
+    tb_set("max_open", 16);
+    tb_set("p_abort", 0.25);
+    tb_set("service_min", 1000);
+    tb_set("service_max", 3000);
+    tb_traffic(160);
+    drain(500.0);
+    expect_stat("aborted", 3);
+    expect_stat("abort_records", 1);
+  endtask
+
+  task automatic test_front_loss();
+    logic [31:0] value;
+    base_mix();
+    tb_set("max_open", 32);
+    tb_set("service_min", 2000);
+    tb_set("service_max", 4000);
+    tb_traffic(300);
+    #30000;
+    tb_set("front_quiesce", 1);
+    wait_unacked(0, 20.0);
+    tb_set("front_freeze", 1);
+    #3000;
+    tb_kill(0, 5000.0, 1);
+    tb_set("front_quiesce", 0);
+    while (tb_killing(0)) #100;
+    tb_set("front_freeze", 0);
+    wait_links(400.0);
+    qspi_read(REG_IRQ, value);
+    if (!value[0]) tb_fail($sformatf("IRQ_STATUS %08h lacks front lost", value));
+    qspi_write(REG_IRQ, value);
+    drain(500.0);
+    if (irq_n !== 1'b1) tb_fail("irq_n still low after IRQ_STATUS was cleared");
+    expect_stat("status_discarded", 1);
+    expect_stat("kills_midframe", 1);
+    expect_stat("link_error", 1);
+  endtask
+
+  task automatic test_back_loss();
+    logic [31:0] value;
+    base_mix();
+    tb_set("max_open", 48);
+    tb_set("service_min", 3000);
+    tb_set("service_max", 6000);
+    tb_traffic(300);
+    #30000;
+    tb_set("back_quiesce", 1);
+    wait_unacked(1, 20.0);
+    tb_kill(1, 5000.0, 1);
+    tb_set("back_quiesce", 0);
+    while (tb_killing(1)) #100;
+    wait_links(400.0);
+    qspi_read(REG_IRQ, value);
+    if (!value[1]) tb_fail($sformatf("IRQ_STATUS %08h lacks back lost", value));
+    qspi_write(REG_IRQ, value);
+    drain(500.0);
+    expect_stat("kills_midframe", 1);
+    expect_stat("link_error", 1);
+  endtask
+
+  task automatic test_reset(input int bit_index);
+    longint writes_before;
+    base_mix();
+    tb_set("max_open", 32);
+    tb_set("service_min", 1000);
+    tb_set("service_max", 2000);
+    tb_traffic(250);
+    #25000;
+    if (bit_index == 13) begin
+      qspi_write(REG_CONTROL, 32'h1 | (32'h1 << 13));
+      #2000;
+      writes_before = u_sram.writes;
+      qspi_write(REG_CONTROL, 32'h1);
+      #5000;
+      if (u_sram.writes == writes_before) tb_fail("no SRAM write after the SRAM reset ended");
+    end else begin
+      front_reset_cycle(bit_index);
+      if (bit_index == 12) wait_status(32'h3, 100.0);
+      wait_links(400.0);
+    end
+    drain(500.0);
+    if (bit_index == 12) begin
+      if (release_cycle < 0) tb_fail("engine reset never seen at the engine boundary");
+      else tb_note($sformatf("first inbound IU %0d engine clocks after the engine reset ended", first_iu_after));
+    end
+    read_counters();
+  endtask
+
+  task automatic test_admission();
+    tb_set("slice_only", 0);
+    tb_set("chain_min", 2);
+    tb_set("chain_max", 2);
+    tb_set("hold_new", 1);
+    tb_set("max_open", 1100);
+    tb_traffic(1024 + 32 + 16);
+    while (tb_stat("generated") < 1072 || tb_unacked(0) != 0) #1000;
+    #20000;
+    expect_stat("busy", 16);
+    tb_set("hold_new", 0);
+    tb_release_held();
+    drain(1500.0);
+  endtask
+
+  task automatic test_tape_order();
+    base_mix();
+    tb_set("device_span", 3);
+    tb_set("max_open", 24);
+    tb_set("out_of_order", 1);
+    tb_set("p_retry", 0.03);
+    tb_traffic(200);
+    drain(500.0);
+  endtask
+
+  task automatic test_tape_park();
+    tb_set("slice_only", 0);
+    tb_set("chain_min", 2);
+    tb_set("chain_max", 2);
+    tb_set("hold_new", 1);
+    tb_set("max_open", 1100);
+    tb_traffic(1024);
+    while (tb_stat("generated") < 1024 || tb_unacked(0) != 0) #1000;
+    #10000;
+    tb_set("hold_new", 0);
+    tb_set("device_fixed", 0);
+    tb_set("chain_min", 3);
+    tb_set("chain_max", 3);
+    tb_traffic(4);
+    while (tb_stat("generated") < 1028 || tb_unacked(0) != 0) #500;
+    #5000;
+    tb_release_held();
+    tb_traffic(8);
+    drain(1500.0);
+  endtask
+
+  task automatic test_late_completion();
+    tb_set("slice_only", 0);
+    tb_set("chain_min", 1);
+    tb_set("chain_max", 1);
+    tb_set("max_open", 1);
+    tb_set("slow_service", 60000);
+    tb_traffic(1);
+    #8000;
+    tb_set("slow_service", 0);
+    tb_set("service_min", 100);
+    tb_set("service_max", 300);
+    tb_set("front_quiesce", 1);
+    wait_unacked(0, 20.0);
+    tb_kill(0, 5000.0, 0);
+    tb_set("front_quiesce", 0);
+    while (tb_killing(0)) #100;
+    wait_links(400.0);
+    tb_set("max_open", 32);
+    tb_traffic(400);
+    drain(800.0);
+    expect_stat("link_error", 1);
+  endtask
+
+  task automatic test_rate(input string mix);
+    real run_us;
+    string path;
+    if (!$value$plusargs("rate_us=%f", run_us)) run_us = 200.0;
+    base_mix();
+    tb_set("max_open", 256);
+    tb_set("service_min", 200);
+    tb_set("service_max", 1000);
+    tb_set("service_gap", 5);
+    if (mix == "hotspot") tb_set("hot_spot", 1);
+    tb_traffic(1000000);
+    #(run_us * 1000.0);
+    tb_traffic_stop();
+    drain(1000.0);
+    path = $sformatf("%s/rate-%s-%s.txt", rate_dir, VARIANT ? "tape" : "disk", mix);
+    tb_rate_report(path, mix);
+  endtask
+
+  string rate_dir;
+
+  // MAIN
+  initial begin
+    int errors;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("plant=%s", planted)) planted = "";
+    if (!$value$plusargs("rate_dir=%s", rate_dir)) rate_dir = ".";
+    if (!$value$plusargs("timeout_us=%f", timeout_us)) timeout_us = 3000.0;
+    tb_setup(VARIANT, seed, planted);
+    boot();
+    if (tb_errors() == 0) begin
+      case (test_name)
+        "smoke":          test_smoke();
+        "stall":          test_stall();
+        "crc":            test_crc();
+        "ooo":            test_ooo();
+        "hotspot":        test_hotspot();
+        "retry":          test_retry();
+        "error":          test_error();
+        "abort":          test_abort();
+        "front_loss":     test_front_loss();
+        "back_loss":      test_back_loss();
+        "reset_front_rx": test_reset(8);
+        "reset_front_tx": test_reset(9);
+        "reset_back_rx":  test_reset(10);
+        "reset_back_tx":  test_reset(11);
+        "reset_engine":   test_reset(12);
+        "reset_sram":     test_reset(13);
+        "admission":      test_admission();
+        "tape_order":     test_tape_order();
+        "tape_park":      test_tape_park();
+        "late_completion": test_late_completion();
+        "rate_uniform":   test_rate("uniform");
+        "rate_hotspot":   test_rate("hotspot");
+        default:          tb_fail({"unknown test ", test_name});
+      endcase
+    end
+    errors = tb_finish(test_name);
+    $display("TEST %s %s seed %0d: %s (%0d errors, %0.1f us)", test_name, VARIANT ? "tape" : "disk", seed,
+             errors == 0 ? "PASS" : "FAIL", errors, $realtime / 1000.0);
+    $finish;
+  end
+
+  initial begin
+    real limit;
+    #1;
+    limit = timeout_us * 1000.0;
+    #(limit);
+    tb_fail($sformatf("test timed out at %0.0f us", timeout_us));
+    $display("TEST %s %s seed %0d: FAIL (timeout, %0d errors)", test_name, VARIANT ? "tape" : "disk", seed, tb_errors());
+    $finish;
+  end
+endmodule
