@@ -109,8 +109,8 @@ void FiconModel::advance(int index) {
     Ccw& c = ccw(x, k);
     if (!x.next_is_dh) {
       if (!c.sent) break;
-      c.delivered = true;
       if (!(k == 0 && x.floating)) device.queue.push_back({index, k, false, false});
+      if (k == x.chain_end) x.window_released = true;
       if (c.dh) {
         x.next_is_dh = true;
         continue;
@@ -119,7 +119,6 @@ void FiconModel::advance(int index) {
       if (!c.dh_sent) break;
       x.next_is_dh = false;
     }
-    if (k == x.chain_end) x.window_released = true;
     x.next_k = k + 1;
   }
 }
@@ -313,6 +312,7 @@ bool FiconModel::bind_rx(int index, int rx, const std::string& what) {
   }
   x.rx = rx;
   rx_current_[rx] = index;
+  rx_history_[rx].push_back(index);
   x.engine_seen = true;
   return true;
 }
@@ -463,10 +463,13 @@ bool FiconModel::backend_completion(const uint32_t* w) {
   if (cs > CS_ABORTED) return input_error(what + ": completion status " + hex(cs));
 
   Exchange* found = nullptr;
-  for (auto i = exchanges_.rbegin(); i != exchanges_.rend() && !found; ++i)
-    if (i->rx == rx && i->device == dev && k < static_cast<int>(i->ccws.size()) &&
-        i->ccws[k].outstanding > 0)
-      found = &*i;
+  auto history = rx_history_.find(rx);
+  if (history != rx_history_.end())
+    for (auto i = history->second.rbegin(); i != history->second.rend() && !found; ++i) {
+      Exchange& x = exchanges_[*i];
+      if (x.device == dev && k < static_cast<int>(x.ccws.size()) && x.ccws[k].outstanding > 0)
+        found = &x;
+    }
   if (!found) return fail(what + ": completion for a CCW that is not at the back-end");
   Exchange& x = *found;
   Ccw& c = x.ccws[k];

@@ -75,7 +75,6 @@ class FiconModel {
     bool cc = false, dh = false;
     bool dh_sent = false;
     uint32_t dh_buffer = 0;
-    bool delivered = false;
     bool first_dispatched = false;
     int dispatches = 0;
     int outstanding = 0;     // dispatched, no completion yet
@@ -169,6 +168,7 @@ class FiconModel {
   std::unordered_map<uint32_t, int> ox_current_;
   std::unordered_map<uint32_t, std::vector<int>> ox_history_;
   std::unordered_map<int, int> rx_current_;
+  std::unordered_map<int, std::vector<int>> rx_history_;
   std::deque<int> first_dh_waiting_;
   std::vector<Device> device_;
   std::vector<int> holding_;                       // per slice

@@ -132,6 +132,66 @@ std::string dpi_short_iu() {
   return "";
 }
 
+// Many three-CCW chains on device 0, eight in flight, slots reused in turn
+std::string hot_spot_run() {
+  ficon::FiconModel model(0, ficon::Sizes());
+  const int exchanges = 20000, in_flight = 8;
+  uint32_t sequence = 0;
+  auto rx = [](int i) { return static_cast<uint32_t>(i % 64); };
+  auto ox = [](int i) { return static_cast<uint32_t>(0x100 + i % 4096); };
+  auto cmd = [&](int i, uint32_t k, bool first) {
+    uint32_t w[10] = {};
+    w[0] = (0x1u << 28) | (first ? 1u << 24 : 0) | (k << 8) | (first ? 0 : rx(i) % 8);
+    w[1] = (ox(i) << 16) | (first ? 0xFFFF : rx(i));
+    w[3] = (0x02u << 24) | (k < 2 ? 1u << 22 : 0) | k;
+    w[4] = static_cast<uint32_t>(i);
+    return model.channel_iu(w, 40);
+  };
+  auto dispatch = [&](int i, uint32_t k) {
+    uint32_t w[8] = {};
+    w[0] = (0x1u << 28) | rx(i);
+    w[1] = k;
+    w[2] = (0x02u << 24) | (k < 2 ? 1u << 22 : 0) | k;
+    w[3] = static_cast<uint32_t>(i);
+    w[4] = ox(i) << 16;
+    w[5] = sequence++;
+    return model.backend_record(w);
+  };
+  auto complete = [&](int i, uint32_t k) {
+    uint32_t w[3] = {(0x1u << 28) | rx(i), k, 0};
+    return model.backend_completion(w);
+  };
+  auto outbound = [&](int i, uint32_t type, uint32_t field, int bytes) {
+    uint32_t w[4] = {};
+    w[0] = (type << 28) | (type == 0x9 ? (field << 8) | rx(i) % 8 : field << 8);
+    w[1] = (ox(i) << 16) | rx(i);
+    return model.channel_outbound(w, bytes);
+  };
+
+  // Exchange i starts when exchange i - 8 has ended, so windows and slots are free
+  for (int step = 0; step < exchanges + in_flight; ++step) {
+    int i = step;
+    if (i < exchanges) {
+      if (!cmd(i, 0, true) || !outbound(i, 0x9, 4, 8) || !cmd(i, 1, false) || !cmd(i, 2, false))
+        return "start of exchange " + std::to_string(i) + ": " + model.last_error();
+    }
+    int j = step - in_flight / 2;
+    if (j >= 0 && j < exchanges) {
+      for (uint32_t k = 0; k < 3; ++k)
+        if (!dispatch(j, k)) return "dispatch of exchange " + std::to_string(j) + ": " + model.last_error();
+    }
+    int e = step - in_flight;
+    if (e >= 0) {
+      for (uint32_t k = 0; k < 3; ++k)
+        if (!complete(e, k)) return "completion of exchange " + std::to_string(e) + ": " + model.last_error();
+      if (!outbound(e, 0x8, 2, 16)) return "status of exchange " + std::to_string(e) + ": " + model.last_error();
+    }
+  }
+  if (!model.final_check()) return model.last_error();
+  if (model.dispatches() != 3LL * exchanges) return "dispatch count " + std::to_string(model.dispatches());
+  return "";
+}
+
 }  // namespace
 
 int main() {
@@ -140,6 +200,7 @@ int main() {
       {"dpi keeps the first error", dpi_first_error_kept},
       {"dpi bad handles", dpi_bad_handles},
       {"dpi short command IU", dpi_short_iu},
+      {"hot-spot run of 20,000 exchanges", hot_spot_run},
 
       // RUNNER
       {"runner passes a good chain", [] { return scenario(with("status ox=0x10 st=good k=1\nexpect ok\n"), true, "ok"); }},

@@ -19,6 +19,109 @@ The class `FiconModel` (ficon_model.hpp) needs nothing beyond the C++17 standard
 
 An engine reset needs a new handle, because the device sequence numbers restart.
 
+## Exchanges and slots
+
+The model follows each exchange from its FIRST command and names it by OX_ID. It learns the RX_ID from the first engine output that names the exchange (a record, a credit, retry or status IU). That RX_ID must be a slot of the slice that owns the device (device modulo 4). The slot must not still be held by an earlier exchange, that is one with no status seen yet or with CCWs at the back-end.
+
+Inbound IUs that the engine must drop (unknown RX_ID, wrong device, wrong window, k above the latest credit the channel received) are accepted by the model, and their CCWs can never be dispatched. Events that a correct testbench never produces are refused with a text that starts with `input:`. Examples are an IU while its link is down, a FIRST command that reuses an open OX_ID, a device out of range, an IU of the wrong length and a command sent twice.
+
+## Dispatch records
+
+Every field of a dispatch record is checked except the cycle count:
+
+| Word | Expected |
+|---|---|
+| 0 | `REC_DISPATCH`, bit 24 set exactly for a retry, bits 27..25 and 23..12 zero, RX_ID bits 11..0 |
+| 1 | device of the exchange, CCW index k |
+| 2 | word 3 of the command IU for k (of the re-sent command for a retry) |
+| 3 | the data header's buffer index if DH is set, otherwise word 4 of the command IU (of the re-sent command for a retry) |
+| 4 | OX_ID in bits 31..16, zero below |
+| 5 | number of dispatch records sent to the device since reset before this one, so the first is 0 |
+| 6 | zero |
+| 7 | free |
+
+Abort records do not count in word 5. After a back-end link loss the next record of each device may skip forward, because records that were lost in the reset had taken numbers.
+
+A record without RETRY must be the first dispatch of a CCW the channel sent. It must be the next CCW of its exchange in chain order, and its data header must have been sent if DH is set. It must also be the oldest CCW of its device in delivered order. CCWs of exchanges that have ended, or whose ending is pending, may be skipped, and a skipped CCW can never be dispatched afterwards.
+
+A record with RETRY must be of a CCW that the channel re-sent after an `IU_RETRY` and that has not been dispatched again yet. It may pass anything delivered before it. A CCW delivered after the re-sent command may not pass it while its exchange is live.
+
+The model simulates the classifier to get the delivered order. First and retried commands are delivered when they are sent. Other IUs of an exchange are delivered in the order command k, data header k (if DH), command k+1, as soon as the next one in that order has been sent. Every device queue is a FIFO in delivered order in both variants, so both get the same dispatch rule. The variants differ in what the back-end holds, which is the testbench's back-end model's job.
+
+## Dispatch after an exchange ends
+
+An exchange ends early through an abort IU, a `CS_ERROR` completion, a link loss or a second retried command. The engine may not have seen that trigger yet when the model does, so dispatches of the exchange stay allowed after it. We check these rules instead:
+
+- No dispatch may follow the exchange's abort record, because both use the back-end link and the abort record is sent behind the dispatches.
+- A dispatch seen after an early ending status is accepted only if an abort record follows it before the end of the test. A record can wait behind back-end XOFF while the status leaves on the front link, so the status can overtake it.
+- A dispatch after `ST_GOOD` is refused at once.
+- No dispatch may follow a back-end link loss that found CCWs of the exchange at the back-end.
+
+An abort record is accepted only for an exchange that has ended early and has had at least one CCW dispatched, once per exchange. At the end of the test an exchange that ended early and still has CCWs at the back-end must have had its abort record. A completion must name a CCW that is dispatched and not yet completed, and `CS_ABORTED` is accepted only after the abort record.
+
+## Credits and retries
+
+| Rule | Note |
+|---|---|
+| Credit IUs only for an exchange whose first CCW has CC set, and none after its status | |
+| The window is below 8 and never changes for an exchange | |
+| A window is not given to a second exchange of the slice while its holder still has it | the holder's chain-end command is not yet sent and no ending trigger has been seen |
+| The first L is at least W. Every later L is the previous one plus 1 | after a front link loss only strictly increasing, since credits can be lost in the reset |
+| L - W is at most the number of CCWs delivered | checked when the credit is seen |
+| L - W is at most the chain-end index | a larger value means the chain-end CCW was dispatched, and credits stop when it is delivered |
+| L - W is at most the number of CCWs first-dispatched | checked at the end of the test, and waived after a back-end link loss |
+
+The model does not demand credits. A missing credit stops the channel agent, which the testbench sees as a hang.
+
+An `IU_RETRY` must name the k of a `CS_RETRY` completion that has not been answered yet, once each, and none may follow the status. In an exchange that ends `ST_GOOD` every `CS_RETRY` must have been answered.
+
+## Status
+
+Each trigger allows one ending:
+
+| Trigger seen | Status | CCW index | Sense |
+|---|---|---|---|
+| `CS_OK` for the chain-end CCW | `ST_GOOD` | chain-end index | 0 |
+| first `CS_ERROR` | `ST_UNIT_CHECK` | its k | its sense |
+| abort IU | `ST_ABORTED` | bounded | 0 |
+| second retried command while one is pending, or a re-sent command no `IU_RETRY` asked for | `ST_PROTOCOL` | bounded | 0 |
+| back-end link loss | `ST_LINK_ERROR` | bounded | 0 |
+| front link loss while the exchange is open | `ST_LINK_ERROR`, and nothing else | bounded | 0 |
+| the slice's slots and park possibly full | `ST_BUSY`, RX_ID 16'hFFFF | 0 | 0 |
+
+The status must match one of the triggers seen so far, since triggers on the two links race. "Bounded" means any index from 0 up to the highest CCW completed with `CS_OK` (0 when none), because the engine may not have received the latest completions yet. If a back-end link loss found CCWs of the exchange at the back-end, triggers seen after the loss are ignored.
+
+Every exchange gets exactly one status, with two exceptions:
+
+- An exchange whose status was among the last 64 outbound IUs before a front link loss may get a second one, `ST_LINK_ERROR`. The front transmitter holds at most 64 unacknowledged frames, so older statuses were acknowledged.
+- An exchange open at a front link loss that no engine output ever named may get none, because its first IU may have been lost with the link.
+
+For the busy rule the model keeps, per slice, an upper bound on the exchanges that may hold a slot or a park place. It counts every exchange from its FIRST command until its status has been seen and none of its CCWs is at the back-end, and adds 64 for ended exchanges whose acknowledgement the engine may not have processed yet. `ST_BUSY` is accepted only if that bound, taken when the FIRST command was sent, reached 1,024 + 32 = 1,056. If it reached 1,024 the exchange may have been parked, so its CCW 0 is left out of the device order.
+
+At the end of the test, in every exchange that ended `ST_GOOD`, each CCW must have been dispatched exactly once plus once per `CS_RETRY` completion for it.
+
+## Decisions
+
+The specification leaves these open, and the model takes them as follows:
+
+- Record word 5 counts from 0, and word 3 of a DH CCW is the data header's buffer index.
+- The data header of CCW 0 cannot carry the RX_ID, because the channel may not know it (a one-CCW exchange gets no credit IU). A data header with RX_ID bits 12'hFFF and k 0 goes to an exchange in slot 12'hFFF that waits for the data header of CCW 0, else to the oldest exchange that waits for one.
+- Busy status carries CCW index 0. Aborted, protocol and link-error statuses carry the last CCW completed with `CS_OK`, or 0.
+- A re-sent command that no `IU_RETRY` asked for is treated as a second retried command. It is never dispatched, and `ST_PROTOCOL` becomes allowed.
+- A credit window is released when the chain-end command is delivered, before its data header.
+- Completion word 0 carries `CPL_TYPE` in bits 31..28 and the status in bits 27..24, as the specification's table says.
+
+## Limits
+
+The model has no clock, so these are not caught:
+
+- A credit sent before the dispatch that justifies it, as long as that dispatch comes later.
+- A wrong busy status while up to 64 ended exchanges of the slice were in fact freed.
+- A parked CCW 0 dispatched out of its device order.
+- A missing abort record when the back-end completed every CCW of the exchange anyway.
+- After a back-end link loss, any exchange open at the loss may end with link error, and its queued CCWs may be skipped on the device.
+- The back-end's hold and execution order.
+
 ## Scenario files
 
 A scenario (tests/cases/*.scn) is a list of such events in a text file, fed to the model by the runner (build/model/scenario_runner). It holds one event per line. A `#` starts a comment and blank lines are ignored. Numbers are decimal or `0x` hex. Fields are `name=value` pairs and bare flag words, in any order.
@@ -99,3 +202,16 @@ cpl ox=0x10 k=1 cs=ok
 status ox=0x10 st=good k=1
 expect ok
 ```
+
+## Results
+
+`make refmodel-test` builds the model with `-Wall -Wextra -Werror`, runs the unit tests and feeds every tests/cases/*.scn to the runner. It takes about 10 s on two cores, almost all of it compiling.
+
+| Run | Result |
+|---|---|
+| Unit tests (build/model/test_model) | 46 passed, 0 failed |
+| Scenarios | 52 passed, 0 failed (14 expect ok, 38 expect a violation) |
+
+Each `expect violation` scenario is a bad input for one check and was seen to fail that check. With the chain-order check removed from a copy of the model, the runner failed bad_chain_order.scn. An empty case list, an unreadable file and a line that does not parse each fail the run. The unit tests include a 20,000-exchange hot-spot run on one device, which takes about 0.2 s.
+
+The model has not yet been run against the engine through DPI.
