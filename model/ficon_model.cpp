@@ -151,9 +151,13 @@ bool FiconModel::cmd_iu(const uint32_t* w, int bytes) {
     if (retry || k != 0 || rx != RXID_NONE)
       return input_error("FIRST command needs k 0, RX_ID 16'hFFFF and RETRY clear");
     if (dev >= devices_) return input_error("device " + num(dev) + " out of range");
+    // An exchange lost silently with the front link owes nothing, so its OX_ID is free again
     auto open = ox_current_.find(ox);
-    if (open != ox_current_.end() && !exchanges_[open->second].status_seen)
-      return input_error("OX_ID " + hex(ox) + " is already open");
+    if (open != ox_current_.end()) {
+      const Exchange& old = exchanges_[open->second];
+      if (!old.status_seen && !(old.front_lost && !old.engine_seen))
+        return input_error("OX_ID " + hex(ox) + " is already open");
+    }
 
     Exchange x;
     x.ox = ox;
@@ -194,7 +198,7 @@ bool FiconModel::cmd_iu(const uint32_t* w, int bytes) {
   if (retry) {
     Ccw& c = ccw(x, k);
     if (c.resend_allowed == 0 || x.retry_pending >= 0) {
-      add_ending(x, ST_PROTOCOL, -1, 0);
+      add_ending(x, ST_PROTOCOL, k, 0);
       return true;
     }
     c.resend_allowed--;

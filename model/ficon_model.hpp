@@ -97,7 +97,6 @@ class FiconModel {
     bool engine_seen = false;  // some engine output named it
     std::vector<Ccw> ccws;
     int chain_end = -1;
-    int sent_prefix = 0;       // CCWs 0..sent_prefix-1 sent with their data headers
     int next_k = 0;            // resequencer position
     bool next_is_dh = false;
     bool window_released = false;

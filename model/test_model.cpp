@@ -274,6 +274,11 @@ int main() {
       {"front loss: resend inside the window",
        [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\ncpl ox=2 k=0 cs=ok\nstatus ox=2 st=good\nfront down\nfront up\n"
                             "status ox=2 st=link_error rx=1\nexpect ok\n", true, "ok"); }},
+      {"front loss: OX_ID of a silent exchange is free again",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\nfront down\nfront up\ncmd ox=2 dev=12 k=0 first\ndispatch ox=2 k=0 rx=3\n"
+                            "cpl ox=2 k=0 cs=ok\nstatus ox=2 st=good\nexpect ok\n", true, "ok"); }},
+      {"OX_ID reused while open",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ncmd ox=2 dev=12 k=0 first\nexpect ok\n", false, "input: OX_ID 0x2 is already open"); }},
       {"outbound IU while the front link is down",
        [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\nfront down\nstatus ox=2 st=busy rx=none\nexpect ok\n", false, "input: outbound IU while the front link is down"); }},
       {"back loss: status must be link error",

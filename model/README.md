@@ -84,7 +84,7 @@ Each trigger allows one ending:
 | `CS_OK` for the chain-end CCW | `ST_GOOD` | chain-end index | 0 |
 | first `CS_ERROR` | `ST_UNIT_CHECK` | its k | its sense |
 | abort IU | `ST_ABORTED` | bounded | 0 |
-| second retried command while one is pending, or a re-sent command no `IU_RETRY` asked for | `ST_PROTOCOL` | bounded | 0 |
+| second retried command while one is pending, or a re-sent command no `IU_RETRY` asked for | `ST_PROTOCOL` | k of that command | 0 |
 | back-end link loss | `ST_LINK_ERROR` | bounded | 0 |
 | front link loss while the exchange is open | `ST_LINK_ERROR`, and nothing else | bounded | 0 |
 | the slice's slots and park possibly full | `ST_BUSY`, RX_ID 16'hFFFF | 0 | 0 |
@@ -106,7 +106,7 @@ The specification leaves these open, and the model takes them as follows:
 
 - Record word 5 counts from 0, and word 3 of a DH CCW is the data header's buffer index.
 - The data header of CCW 0 cannot carry the RX_ID, because the channel may not know it (a one-CCW exchange gets no credit IU). A data header with RX_ID bits 12'hFFF and k 0 goes to an exchange in slot 12'hFFF that waits for the data header of CCW 0, else to the oldest exchange that waits for one.
-- Busy status carries CCW index 0. Aborted, protocol and link-error statuses carry the last CCW completed with `CS_OK`, or 0.
+- Busy status carries CCW index 0. Aborted and link-error statuses carry the last CCW completed with `CS_OK`, or 0. A protocol status carries the index of the offending retried command.
 - A re-sent command that no `IU_RETRY` asked for is treated as a second retried command. It is never dispatched, and `ST_PROTOCOL` becomes allowed.
 - A credit window is released when the chain-end command is delivered, before its data header.
 - Completion word 0 carries `CPL_TYPE` in bits 31..28 and the status in bits 27..24, as the specification's table says.
