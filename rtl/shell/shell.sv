@@ -72,7 +72,7 @@ module shell #(
   logic core_locked, front_locked, back_locked;
   logic front_tx_pll, back_tx_pll;
 
-  logic reg_rst, eng_rst_request, sram_rst_request, sram_rst;
+  logic reg_rst, eng_rst_request, sram_rst_request, sram_rst, eng_local_rst;
   logic front_rx_rst, front_tx_rst, back_rx_rst, back_tx_rst;
   logic reg_side_rst, eng_side_rst;
 
@@ -189,14 +189,14 @@ module shell #(
     .eng_rst_request,
     .sram_rst_request);
 
-  shell_reset_sync eng_reset  (.clk(eng_clk),       .rst_in(eng_rst_request),  .rst_out(eng_rst));
+  shell_reset_sync eng_reset  (.clk(eng_clk),       .rst_in(eng_rst_request),  .rst_out(eng_local_rst));
   shell_reset_sync sram_reset (.clk(sram_core_clk), .rst_in(sram_rst_request), .rst_out(sram_rst));
 
   // Counters and event crossings keep running through an engine reset, so
   // their engine side is reset only from the register domain.
   shell_reset_bridge counter_bridge (
-    .a_clk(reg_clk), .a_rst_in(reg_rst),  .a_rst_out(reg_side_rst),
-    .b_clk(eng_clk), .b_rst_in(1'b0),     .b_rst_out(eng_side_rst));
+    .a_clk(reg_clk), .a_rst_in(reg_rst),  .a_rst_out(reg_side_rst), .a_running(),
+    .b_clk(eng_clk), .b_rst_in(1'b0),     .b_rst_out(eng_side_rst), .b_running());
 
   // LINK-LOSS MONITORS
   logic front_activity, back_activity, front_retrain, back_retrain;
@@ -242,8 +242,8 @@ module shell #(
   logic enable_value;
 
   shell_reset_bridge enable_bridge (
-    .a_clk(reg_clk), .a_rst_in(reg_rst), .a_rst_out(enable_bridge_reg_rst),
-    .b_clk(eng_clk), .b_rst_in(eng_rst), .b_rst_out(enable_bridge_eng_rst));
+    .a_clk(reg_clk), .a_rst_in(reg_rst),       .a_rst_out(enable_bridge_reg_rst), .a_running(),
+    .b_clk(eng_clk), .b_rst_in(eng_local_rst), .b_rst_out(enable_bridge_eng_rst), .b_running());
 
   assign enable_start = engine_enable != enable_sent && !enable_busy;
 
@@ -349,13 +349,28 @@ module shell #(
   assign ft_ack_tag     = front_ack_tag;
 
   // TRACE CROSSING
-  logic        trace_eng_rst, trace_sram_rst;
+  logic        trace_eng_rst, trace_sram_rst, trace_eng_running;
   logic        fifo_read, fifo_empty;
   logic [63:0] fifo_data;
 
   shell_reset_bridge trace_bridge (
-    .a_clk(eng_clk),       .a_rst_in(eng_rst),  .a_rst_out(trace_eng_rst),
-    .b_clk(sram_core_clk), .b_rst_in(sram_rst), .b_rst_out(trace_sram_rst));
+    .a_clk(eng_clk),       .a_rst_in(eng_local_rst), .a_rst_out(trace_eng_rst),  .a_running(trace_eng_running),
+    .b_clk(sram_core_clk), .b_rst_in(sram_rst),      .b_rst_out(trace_sram_rst), .b_running());
+
+  // ENGINE RELEASE
+  // After its own reset the engine waits for the trace crossing to come out
+  // of reset too, so that its first trace word is taken. An SRAM reset alone
+  // does not hold the engine.
+  logic eng_release_wait;
+
+  always_ff @(posedge eng_clk or posedge eng_local_rst)
+    if (eng_local_rst) begin
+      eng_release_wait <= 1'b1;
+      eng_rst          <= 1'b1;
+    end else begin
+      if (trace_eng_running) eng_release_wait <= 1'b0;
+      eng_rst <= eng_release_wait;
+    end
 
   shell_trace_fifo trace_fifo (
     .write_clk   (eng_clk),
@@ -402,8 +417,8 @@ module shell #(
   logic [63:0] fetch_word;
 
   shell_reset_bridge fetch_bridge (
-    .a_clk(reg_clk),       .a_rst_in(reg_rst),  .a_rst_out(fetch_reg_rst),
-    .b_clk(sram_core_clk), .b_rst_in(sram_rst), .b_rst_out(fetch_sram_rst));
+    .a_clk(reg_clk),       .a_rst_in(reg_rst),  .a_rst_out(fetch_reg_rst),  .a_running(),
+    .b_clk(sram_core_clk), .b_rst_in(sram_rst), .b_rst_out(fetch_sram_rst), .b_running());
 
   shell_request_cross #(.QUERY_W(21), .ANSWER_W(86)) fetch_cross (
     .a_clk(reg_clk), .a_rst(fetch_reg_rst),

@@ -48,19 +48,21 @@ module shell_reset_bridge (
   input  logic a_clk,
   input  logic a_rst_in,
   output logic a_rst_out,
+  output logic a_running,                // copy of !a_rst_out for use as data
   input  logic b_clk,
   input  logic b_rst_in,
-  output logic b_rst_out
+  output logic b_rst_out,
+  output logic b_running
 );
   logic a_request, a_echo, b_request, b_echo;
 
   shell_reset_bridge_side side_a (
-    .clk(a_clk), .rst_in(a_rst_in), .rst_out(a_rst_out),
+    .clk(a_clk), .rst_in(a_rst_in), .rst_out(a_rst_out), .running(a_running),
     .request(a_request), .echo(a_echo),
     .far_request(b_request), .far_echo(b_echo));
 
   shell_reset_bridge_side side_b (
-    .clk(b_clk), .rst_in(b_rst_in), .rst_out(b_rst_out),
+    .clk(b_clk), .rst_in(b_rst_in), .rst_out(b_rst_out), .running(b_running),
     .request(b_request), .echo(b_echo),
     .far_request(a_request), .far_echo(a_echo));
 endmodule
@@ -69,6 +71,7 @@ module shell_reset_bridge_side (
   input  logic clk,
   input  logic rst_in,
   output logic rst_out,
+  output logic running,
   output logic request,                  // this side is or was in reset
   output logic echo,                     // the far request, as seen here
   input  logic far_request,
@@ -91,6 +94,7 @@ module shell_reset_bridge_side (
       request <= 1'b1;
       echo    <= 1'b1;
       rst_out <= 1'b1;
+      running <= 1'b0;
     end else begin
       echo <= far_request_sync;
       case (phase)
@@ -102,6 +106,7 @@ module shell_reset_bridge_side (
         default: ;
       endcase
       rst_out <= (phase != RUN) || far_request_sync;
+      running <= !((phase != RUN) || far_request_sync);
     end
 endmodule
 

@@ -1,5 +1,7 @@
 // SRAM controller: trace ring writer and single-word reader, SECDED 64/72.
-module shell_sram (
+module shell_sram #(
+  parameter int READ_GAP = 2             // idle clocks from a read to a write
+) (
   input  logic        clk,               // SRAM clock, 125 MHz
   input  logic        clk_read,          // read-capture clock, same frequency, phase shifted
   input  logic        rst,
@@ -34,7 +36,6 @@ module shell_sram (
   // edge n+2. Read data of a command issued in cycle i is captured by
   // clk_read after edge i+4 and is in read_sync during cycle i+5.
   localparam int READ_LATENCY = 5;
-  localparam int READ_GAP     = 2;       // idle clocks from a read to a write
 
   typedef struct packed {
     logic        valid;
