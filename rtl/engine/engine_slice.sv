@@ -52,7 +52,6 @@ module engine_slice
   } dev_t;
 
   typedef struct packed {
-    logic [26:0]         spare;
     logic                open;
     logic                ended;        // ending status sent
     logic                acked;
@@ -61,17 +60,19 @@ module engine_slice
     logic                win_held;
     logic                win_wait;     // in WAIT
     logic [WIN_W-1:0]    window;
+    logic                retry_asked;  // retry event sent, command not yet back
     logic                retry_pending;
+    logic                hold;         // back-end may hold CCWs of the exchange
     logic                first_out;    // CCW 0 dispatched
     logic                dh_wait;
     logic [8:0]          device;       // device number divided by 4
     logic [15:0]         ox_id;
-    logic [5:0]          queued;
-    logic [9:0]          backend;
-    logic [3:0]          status;
+    logic [3:0]          queued;
+    logic [8:0]          backend;
     logic [CCWIX_W-1:0]  limit;
     logic [CCWIX_W-1:0]  last_k;
     logic [ENTRY_W-1:0]  dh_entry;
+    logic [31:0]         dh_ccw;       // CCW word of the entry awaiting its data header
   } exch_t;
 
   typedef struct packed {
@@ -388,11 +389,8 @@ module engine_slice
     .write_data(init_busy ? '0 : w_entry));
 
   // STAGES S1 TO X
-  dev_t   s4_dev, s5_dev, x_dev_read;
-  exch_t  x_exch_read;
-  link_t  x_link_read;
-  entry_t x_entry_read;
-  logic [SLOT_W-1:0] s4_exch_address, s5_exch_address, x_exch_address;
+  dev_t   s4_dev, s5_dev;
+  logic [SLOT_W-1:0]  s4_exch_address, s5_exch_address, x_exch_address;
   logic [ENTRY_W-1:0] s4_head, s5_head, x_head;
   logic   ecc_corrected, ecc_uncorrectable;
 
@@ -418,16 +416,12 @@ module engine_slice
     a_dev           <= dev_read;
     s4_dev          <= a_dev;
     s5_dev          <= s4_dev;
-    x_dev_read      <= s5_dev;
     s4_exch_address <= a_exch_address;
     s5_exch_address <= s4_exch_address;
     x_exch_address  <= s5_exch_address;
     s4_head         <= a_head;
     s5_head         <= s4_head;
     x_head          <= s5_head;
-    x_exch_read     <= exch_read;
-    x_link_read     <= link_read;
-    x_entry_read    <= entry_read;
   end
 
   // ECC errors are counted only for words an operation uses.
@@ -448,529 +442,463 @@ module engine_slice
   end
 
   // WRITE HISTORY
-  dev_write_t  dev_history  [1:6];
-  exch_write_t exch_history [1:3];
-  link_write_t link_history [1:3];
+  dev_write_t   dev_history   [1:5];
+  exch_write_t  exch_history  [1:2];
+  link_write_t  link_history  [1:2];
+  logic         entry_history_write [1:2];
+  logic [ENTRY_W-1:0] entry_history_address [1:2];
+  entry_t       entry_history [1:2];
 
   always_ff @(posedge clk) begin
     if (rst || init_busy) begin
-      for (int i = 1; i <= 6; i++) dev_history[i].write <= 1'b0;
-      for (int i = 1; i <= 3; i++) begin
-        exch_history[i].write <= 1'b0;
-        link_history[i].write <= 1'b0;
+      for (int i = 1; i <= 5; i++) dev_history[i].write <= 1'b0;
+      for (int i = 1; i <= 2; i++) begin
+        exch_history[i].write  <= 1'b0;
+        link_history[i].write  <= 1'b0;
+        entry_history_write[i] <= 1'b0;
       end
     end else begin
-      dev_history[1] <= w_dev;
-      for (int i = 2; i <= 6; i++) dev_history[i] <= dev_history[i-1];
-      exch_history[1] <= w_exch;
-      link_history[1] <= w_link;
-      for (int i = 2; i <= 3; i++) begin
-        exch_history[i] <= exch_history[i-1];
-        link_history[i] <= link_history[i-1];
-      end
+      dev_history[1]           <= w_dev;
+      exch_history[1]          <= w_exch;
+      link_history[1]          <= w_link;
+      entry_history_write[1]   <= w_entry_write;
+      entry_history_address[1] <= w_entry_address;
+      entry_history[1]         <= w_entry;
+      for (int i = 2; i <= 5; i++) dev_history[i] <= dev_history[i-1];
+      exch_history[2]          <= exch_history[1];
+      link_history[2]          <= link_history[1];
+      entry_history_write[2]   <= entry_history_write[1];
+      entry_history_address[2] <= entry_history_address[1];
+      entry_history[2]         <= entry_history[1];
     end
   end
 
-  // FORWARDING MERGE
-  dev_t  dm;
-  exch_t em;
-  link_t lm;
+  // FORWARDING, FIRST HALF IN S5
+  // The words written in the last clocks are merged one stage early. Only the
+  // operation one ahead, which is in X now and in W next clock, is merged in X.
+  dev_t   pre_dev;
+  exch_t  pre_exch;
+  link_t  pre_link;
+  entry_t pre_entry;
+  dev_t   x_dev_pre;
+  exch_t  x_exch_pre;
+  link_t  x_link_pre;
+  entry_t x_entry_pre;
+  logic   x_dev_sel_w, x_exch_sel_w;
 
   always_comb begin
-    dm = x_dev_read;
-    for (int i = 6; i >= 1; i--)
-      if (dev_history[i].write && dev_history[i].address == x.dev_ix) dm = dev_history[i].data;
-    if (w.valid && w_dev.write && w_dev.address == x.dev_ix) dm = w_dev.data;
+    pre_dev = s5_dev;
+    for (int i = 5; i >= 1; i--)
+      if (dev_history[i].write && dev_history[i].address == s5.dev_ix) pre_dev = dev_history[i].data;
+    if (w_dev.write && w_dev.address == s5.dev_ix) pre_dev = w_dev.data;
 
-    em = x_exch_read;
-    for (int i = 3; i >= 1; i--)
-      if (exch_history[i].write && exch_history[i].address == x_exch_address) em = exch_history[i].data;
-    if (w.valid && w_exch.write && w_exch.address == x_exch_address) em = w_exch.data;
+    pre_exch = exch_read;
+    for (int i = 2; i >= 1; i--)
+      if (exch_history[i].write && exch_history[i].address == s5_exch_address) pre_exch = exch_history[i].data;
+    if (w_exch.write && w_exch.address == s5_exch_address) pre_exch = w_exch.data;
 
-    lm = x_link_read;
-    for (int i = 3; i >= 1; i--)
-      if (link_history[i].write && link_history[i].address == x_head) lm = link_history[i].data;
-    if (w.valid && w_link.write && w_link.address == x_head) lm = w_link.data;
+    pre_link = link_read;
+    for (int i = 2; i >= 1; i--)
+      if (link_history[i].write && link_history[i].address == s5_head) pre_link = link_history[i].data;
+    if (w_link.write && w_link.address == s5_head) pre_link = w_link.data;
+
+    pre_entry = entry_read;
+    for (int i = 2; i >= 1; i--)
+      if (entry_history_write[i] && entry_history_address[i] == s5_head) pre_entry = entry_history[i];
+    if (w_entry_write && w_entry_address == s5_head) pre_entry = w_entry;
   end
 
+  always_ff @(posedge clk) begin
+    x_dev_pre    <= pre_dev;
+    x_exch_pre   <= pre_exch;
+    x_link_pre   <= pre_link;
+    x_entry_pre  <= pre_entry;
+    x_dev_sel_w  <= x.valid && x.dev_ix == s5.dev_ix;
+    x_exch_sel_w <= x.valid && x_exch_address == s5_exch_address;
+  end
+
+  // FORWARDING, SECOND HALF IN X
+  dev_t   dm;
+  exch_t  em;
+  link_t  lm;
+  entry_t entm;
+
+  assign dm   = (x_dev_sel_w && w_dev.write) ? w_dev.data : x_dev_pre;
+  assign em   = (x_exch_sel_w && w_exch.write) ? w_exch.data : x_exch_pre;
+  assign lm   = (w_link.write && w_link.address == x_head) ? w_link.data : x_link_pre;
+  assign entm = (w_entry_write && w_entry_address == x_head) ? w_entry : x_entry_pre;
+
+  // CLASSIFICATION
+  logic is_cmd, is_first, is_retry, is_credited, is_dh, is_pop, is_cpl, is_ack, is_abort;
+  logic is_win, is_sweep, is_loss;
+  logic usable, owned, cc, dh;
+
+  assign is_cmd      = x.valid && x.kind == K_CMD;
+  assign is_first    = is_cmd && x.first;
+  assign is_retry    = is_cmd && !x.first && x.retry;
+  assign is_credited = is_cmd && !x.first && !x.retry;
+  assign is_dh       = x.valid && x.kind == K_DATAHDR;
+  assign is_pop      = x.valid && x.kind == K_POP;
+  assign is_cpl      = x.valid && x.kind == K_CPL;
+  assign is_ack      = x.valid && x.kind == K_ACKED;
+  assign is_abort    = x.valid && x.kind == K_ABORT;
+  assign is_win      = x.valid && x.kind == K_WIN;
+  assign is_sweep    = x.valid && x.kind == K_SWEEP;
+  assign is_loss     = x.valid && x.kind == K_LOSS;
+  assign usable      = em.open && !em.ended;
+  assign owned       = x.dev_ok && em.device == 9'(x.dev_ix);
+  assign cc          = x.ccw[CCWF_CC];
+  assign dh          = x.ccw[CCWF_DH];
+
   // DECISIONS
-  dev_t               nd;
-  exch_t              ne;
+  logic first_ok, retry_go, retry_ok, retry_bad, credited_go, credited_ok, no_entry;
+  logic append, enqueue, dh_ok, dh_at_head;
+  logic pop_live, replay, head_waits, pop_take, dispatch, first_dispatch, credit_raise;
+  logic cpl_ok, cpl_live, cs_ok, cs_retry, cs_error, good_end;
+  logic sweep_mark, sweep_up, sweep_back, ack_ok, abort_ok, win_ok;
+  logic end_protocol, end_check, end_link, early_end, resend_link, chain_end;
+  logic release_window, abort_record;
+  logic [ENTRY_W-1:0] new_entry;
+  logic [3:0]         end_status;
+
+  assign first_ok    = is_first && !em.open && x.dev_ok && x.k == '0;
+  assign retry_go    = is_retry && usable && owned;
+  assign retry_ok    = retry_go && em.retry_asked && !em.retry_pending;
+  assign retry_bad   = retry_go && !(em.retry_asked && !em.retry_pending);
+  assign credited_go = is_credited && usable && owned && x.k <= em.limit && !em.dh_wait
+                    && !em.end_seen && em.win_held;
+  assign credited_ok = credited_go && free_out_valid;
+  assign no_entry    = credited_go && !free_out_valid;
+  assign append      = first_ok || credited_ok;
+  assign enqueue     = append || retry_ok;
+  assign new_entry   = credited_ok ? {1'b1, free_out} : {1'b0, x.slot};
+  assign free_take   = credited_ok;
+  assign dh_ok       = is_dh && usable && owned && em.dh_wait;
+  assign dh_at_head  = dh_ok && dm.busy && dm.head == em.dh_entry;
+
+  assign pop_live       = is_pop && dm.busy && dm.head == x_head;
+  assign replay         = is_pop && !pop_live;
+  assign head_waits     = usable && em.dh_wait && em.dh_entry == dm.head;
+  assign pop_take       = pop_live && !head_waits;
+  assign dispatch       = pop_take && usable;
+  assign first_dispatch = dispatch && !dm.head_retry;
+  assign credit_raise   = first_dispatch && em.win_held && !em.end_seen;
+
+  assign cs_ok    = x.status == CS_OK;
+  assign cs_retry = x.status == CS_RETRY;
+  assign cs_error = x.status == CS_ERROR;
+  assign cpl_ok   = is_cpl && em.open && em.backend != '0;
+  assign cpl_live = cpl_ok && !em.ended;
+  assign good_end = cpl_live && cs_ok && em.end_seen && em.queued == '0 && em.backend == 9'd1
+                 && !em.retry_pending;
+
+  assign sweep_mark = is_sweep && x.sweep == SW_FRONT_LOSS && em.open && !(em.ended && em.acked);
+  assign sweep_up   = is_sweep && x.sweep == SW_FRONT_UP && em.open && em.marked;
+  assign sweep_back = is_sweep && x.sweep == SW_BACK_LOSS && em.open && (em.backend != '0 || em.hold);
+  assign ack_ok     = is_ack && em.open && em.ended;
+  assign abort_ok   = is_abort && usable;
+  assign win_ok     = is_win && usable && em.win_wait;
+
+  assign end_protocol = retry_bad;
+  assign end_check    = cpl_live && cs_error;
+  assign end_link     = (sweep_up || sweep_back) && !em.ended;
+  assign early_end    = end_protocol || end_check || abort_ok || end_link;
+  assign resend_link  = sweep_up && em.ended;
+  assign chain_end    = credited_ok && !cc;
+
+  // An exchange the back-end may be holding for gets an abort record even with
+  // nothing of it at the back-end, since only that record releases the hold.
+  assign release_window = em.win_held && (early_end || chain_end);
+  assign abort_record   = early_end && !sweep_back && (end_check || em.hold || em.backend != '0);
+
+  always_comb begin
+    if (end_protocol)   end_status = ST_PROTOCOL;
+    else if (end_check) end_status = ST_UNIT_CHECK;
+    else if (abort_ok)  end_status = ST_ABORTED;
+    else                end_status = ST_LINK_ERROR;
+  end
+
+  // NEW EXCHANGE WORD
+  exch_t ne;
+  logic  exch_write, slot_freed;
+  logic  ended_after, acked_after, queued_zero_after, backend_zero_after, wait_after;
+
+  assign exch_write = enqueue || dh_ok || pop_take || cpl_ok || ack_ok || early_end || is_win
+                   || sweep_mark || sweep_up || sweep_back;
+
+  // The free check uses the old word and the decisions, not the new word, to keep
+  // it off the X-to-X path.
+  assign ended_after        = em.ended || early_end || good_end;
+  assign acked_after        = (em.acked && !early_end && !resend_link) || ack_ok;
+  assign queued_zero_after  = enqueue ? 1'b0 : pop_take ? em.queued == 4'd1 : em.queued == '0;
+  assign backend_zero_after = sweep_back ? 1'b1 : dispatch ? 1'b0
+                            : cpl_ok ? em.backend == 9'd1 : em.backend == '0;
+  assign wait_after         = em.win_wait && !is_win;
+  assign slot_freed         = exch_write && em.open && ended_after && acked_after
+                           && queued_zero_after && backend_zero_after && !wait_after;
+
+  always_comb begin
+    ne = em;
+    if (first_ok) begin
+      ne          = '0;
+      ne.open     = 1'b1;
+      ne.ox_id    = x.ox_id;
+      ne.device   = 9'(x.dev_ix);
+      ne.end_seen = !cc;
+      ne.win_wait = cc;
+    end
+
+    if (enqueue) ne.queued = em.queued + 1'b1;
+    if (pop_take) ne.queued = em.queued - 1'b1;
+    if (append && dh) begin
+      ne.dh_wait  = 1'b1;
+      ne.dh_entry = new_entry;
+      ne.dh_ccw   = x.ccw;
+    end
+    if (dh_ok) ne.dh_wait = 1'b0;
+    if (chain_end) ne.end_seen = 1'b1;
+    if (retry_ok) begin
+      ne.retry_pending = 1'b1;
+      ne.retry_asked   = 1'b0;
+    end
+
+    if (dispatch) ne.backend = em.backend + 1'b1;
+    if (cpl_ok) ne.backend = em.backend - 1'b1;
+    if (sweep_back) begin
+      ne.backend = '0;
+      ne.hold    = 1'b0;
+    end
+    if (first_dispatch) ne.first_out = 1'b1;
+    if (dispatch && dm.head_retry) ne.retry_pending = 1'b0;
+    if (credit_raise) ne.limit = em.limit + 1'b1;
+
+    if (cpl_ok && cs_ok) ne.hold = 1'b0;
+    if (cpl_ok && (cs_retry || cs_error)) ne.hold = 1'b1;
+    if (cpl_live && cs_ok) ne.last_k = x.k;
+    if (cpl_live && cs_retry) ne.retry_asked = 1'b1;
+
+    if (is_win) ne.win_wait = 1'b0;
+    if (win_ok) begin
+      ne.win_held = 1'b1;
+      ne.window   = x.window;
+      ne.limit    = CCWIX_W'(WINDOW) + CCWIX_W'(em.first_out);
+    end
+    if (release_window) ne.win_held = 1'b0;
+
+    if (sweep_mark) ne.marked = 1'b1;
+    if (sweep_up) ne.marked = 1'b0;
+    if (ack_ok) ne.acked = 1'b1;
+    if (good_end) ne.ended = 1'b1;
+    if (early_end) ne.ended = 1'b1;
+    if (early_end || resend_link) ne.acked = 1'b0;
+    if (abort_record) ne.hold = 1'b0;
+
+    if (slot_freed) ne = '0;
+  end
+
+  // NEW DEVICE WORD
+  dev_t nd;
+  logic dev_write, list_device, busy_after;
+
+  assign busy_after  = dm.head != dm.tail;
+  assign list_device = is_pop ? (replay ? dm.busy : pop_take && busy_after)
+                     : !dm.listed && ((append && !dm.busy && !dh) || retry_ok || dh_at_head);
+  assign dev_write   = enqueue || is_pop || dh_at_head || (TAPE && cpl_ok && x.dev_ok);
+
+  always_comb begin
+    nd = dm;
+    if (retry_ok) begin
+      // A retried command goes in front of the head on its reserved entry.
+      nd.busy       = 1'b1;
+      nd.head       = new_entry;
+      nd.head_slot  = x.slot;
+      nd.head_k     = x.k;
+      nd.head_retry = 1'b1;
+      if (!dm.busy) nd.tail = new_entry;
+    end
+    if (append) begin
+      nd.tail = new_entry;
+      if (!dm.busy) begin
+        nd.busy       = 1'b1;
+        nd.head       = new_entry;
+        nd.head_slot  = x.slot;
+        nd.head_k     = x.k;
+        nd.head_retry = 1'b0;
+      end
+    end
+    if (pop_take) begin
+      nd.busy       = busy_after;
+      nd.head       = lm.next;
+      nd.head_slot  = lm.slot;
+      nd.head_k     = lm.k;
+      nd.head_retry = lm.retry;
+    end
+    if (dispatch) nd.dispatches = dm.dispatches + 1'b1;
+    if (is_pop) nd.listed = list_device;
+    else if (list_device) nd.listed = 1'b1;
+
+    if (TAPE && cpl_ok && x.dev_ok) begin
+      if (cs_ok) nd.position = dm.position + 1'b1;
+      if (cs_retry || cs_error) begin
+        nd.hold      = 1'b1;
+        nd.hold_slot = x_exch_address;
+      end
+      if (x.status == CS_ABORTED) nd.hold = 1'b0;
+    end
+    if (TAPE && dispatch && dm.head_retry) nd.hold = 1'b0;
+  end
+
+  // NEW LINK AND ENTRY WORDS
+  logic               link_write, entry_write;
+  logic [ENTRY_W-1:0] link_address, entry_address;
   link_t              nl;
   entry_t             nentry;
-  logic               dev_write, exch_write, link_write, entry_write;
-  logic [ENTRY_W-1:0] link_address, entry_address;
-  logic               list_device, free_entry, push_wait;
-  logic               make_record, record_dispatch, record_retry;
-  logic [CCWIX_W-1:0] record_k;
-  logic               make_event;
+
+  assign link_write    = dm.busy && (append || retry_ok);
+  assign link_address  = retry_ok ? new_entry : dm.tail;
+  assign nl            = retry_ok ? '{next: dm.head, slot: dm.head_slot, k: dm.head_k, retry: dm.head_retry}
+                                  : '{next: new_entry, slot: x.slot, k: x.k, retry: 1'b0};
+  assign entry_write   = enqueue || dh_ok;
+  assign entry_address = dh_ok ? em.dh_entry : new_entry;
+  assign nentry        = dh_ok ? '{ccw: em.dh_ccw, buffer: x.buffer} : '{ccw: x.ccw, buffer: x.buffer};
+
+  // EVENTS, RECORDS AND PULSES
+  logic               make_event, window_event, window_return;
   event_kind_e        event_kind;
   logic [3:0]         event_status;
   logic [CCWIX_W-1:0] event_k;
   logic [31:0]        event_sense;
-  logic               slot_freed, window_event, window_assigned, window_return;
-  logic [WIN_W-1:0]   window_number;
-  logic               flush_records;
+  logic [WIN_W-1:0]   event_window, window_number;
   logic [15:0]        pulse;
-  logic               replay;
-  logic               head_waits;
-  logic [ENTRY_W-1:0] new_entry;
-  logic               enqueue;
-  logic               early_end;
-  logic [3:0]         end_status;
-  logic [CCWIX_W-1:0] end_k;
-  logic [31:0]        end_sense;
-  logic               exch_usable;
 
-  assign exch_usable = em.open && !em.ended;
+  assign make_event    = credit_raise || win_ok || (cpl_live && cs_retry) || early_end || good_end
+                      || resend_link;
+  assign window_event  = win_ok || release_window;
+  assign window_return = release_window || (is_win && !win_ok);
+  assign window_number = is_win ? x.window : em.window;
+  assign event_window  = is_win ? x.window : em.window;
 
   always_comb begin
-    nd              = dm;
-    ne              = em;
-    nl              = '0;
-    nentry          = '0;
-    dev_write       = 1'b0;
-    exch_write      = 1'b0;
-    link_write      = 1'b0;
-    entry_write     = 1'b0;
-    link_address    = '0;
-    entry_address   = '0;
-    list_device     = 1'b0;
-    free_entry      = 1'b0;
-    push_wait       = 1'b0;
-    free_take       = 1'b0;
-    make_record     = 1'b0;
-    record_dispatch = 1'b0;
-    record_retry    = 1'b0;
-    record_k        = dm.head_k;
-    make_event      = 1'b0;
-    event_kind      = EV_STATUS;
-    event_status    = ST_GOOD;
-    event_k         = x.k;
-    event_sense     = '0;
-    slot_freed      = 1'b0;
-    window_event    = 1'b0;
-    window_assigned = 1'b0;
-    window_return   = 1'b0;
-    window_number   = em.window;
-    flush_records   = 1'b0;
-    pulse           = '0;
-    replay          = 1'b0;
-    head_waits      = 1'b0;
-    new_entry       = '0;
-    enqueue         = 1'b0;
-    early_end       = 1'b0;
-    end_status      = ST_GOOD;
-    end_k           = em.last_k;
-    end_sense       = '0;
-
-    if (x.valid) begin
-      case (x.kind)
-
-        // COMMAND
-        K_CMD: begin
-          if (x.first) begin
-            if (em.open || !x.dev_ok || x.k != '0) pulse[10] = 1'b1;
-            else begin
-              ne          = '0;
-              ne.open     = 1'b1;
-              ne.ox_id    = x.ox_id;
-              ne.device   = 9'(x.dev_ix);
-              ne.end_seen = !x.ccw[CCWF_CC];
-              ne.win_wait = x.ccw[CCWF_CC];
-              push_wait   = x.ccw[CCWF_CC];
-              new_entry   = {1'b0, x.slot};
-              enqueue     = 1'b1;
-            end
-          end else if (x.retry) begin
-            if (!exch_usable || !x.dev_ok || em.device != 9'(x.dev_ix) || !em.first_out)
-              pulse[10] = 1'b1;
-            else if (em.retry_pending) begin
-              early_end  = 1'b1;
-              end_status = ST_PROTOCOL;
-              end_k      = x.k;
-            end else begin
-              new_entry = {1'b0, x.slot};
-              enqueue   = 1'b1;
-            end
-          end else begin
-            if (!exch_usable || !x.dev_ok || em.device != 9'(x.dev_ix) || x.k > em.limit
-                || em.dh_wait || em.end_seen || !em.win_held)
-              pulse[10] = 1'b1;
-            else if (!free_out_valid)
-              pulse[15] = 1'b1;
-            else begin
-              free_take = 1'b1;
-              new_entry = {1'b1, free_out};
-              enqueue   = 1'b1;
-            end
-          end
-
-          if (enqueue) begin
-            entry_write   = 1'b1;
-            entry_address = new_entry;
-            nentry        = '{ccw: x.ccw, buffer: x.buffer};
-            dev_write     = 1'b1;
-            exch_write    = 1'b1;
-            ne.queued     = ne.queued + 1'b1;
-            pulse[0]      = 1'b1;
-
-            if (x.retry) begin
-              // A retried command goes in front of the head on its reserved entry.
-              ne.retry_pending = 1'b1;
-              if (dm.busy) begin
-                link_write   = 1'b1;
-                link_address = new_entry;
-                nl           = '{next: dm.head, slot: dm.head_slot, k: dm.head_k, retry: dm.head_retry};
-              end else
-                nd.tail = new_entry;
-              nd.busy       = 1'b1;
-              nd.head       = new_entry;
-              nd.head_slot  = x.slot;
-              nd.head_k     = x.k;
-              nd.head_retry = 1'b1;
-              list_device   = !dm.listed;
-            end else begin
-              if (dm.busy) begin
-                link_write   = 1'b1;
-                link_address = dm.tail;
-                nl           = '{next: new_entry, slot: x.slot, k: x.k, retry: 1'b0};
-              end else begin
-                nd.busy       = 1'b1;
-                nd.head       = new_entry;
-                nd.head_slot  = x.slot;
-                nd.head_k     = x.k;
-                nd.head_retry = 1'b0;
-                list_device   = !dm.listed && !x.ccw[CCWF_DH];
-              end
-              nd.tail = new_entry;
-              if (x.ccw[CCWF_DH]) begin
-                ne.dh_wait  = 1'b1;
-                ne.dh_entry = new_entry;
-              end
-              if (!x.ccw[CCWF_CC] && !x.first) begin
-                ne.end_seen = 1'b1;
-                if (em.win_held) begin
-                  ne.win_held   = 1'b0;
-                  window_event  = 1'b1;
-                  window_return = 1'b1;
-                end
-              end
-            end
-          end
-        end
-
-        // DATA HEADER
-        K_DATAHDR: begin
-          if (!exch_usable || !x.dev_ok || em.device != 9'(x.dev_ix) || !em.dh_wait)
-            pulse[10] = 1'b1;
-          else begin
-            exch_write = 1'b1;
-            ne.dh_wait = 1'b0;
-            pulse[1]   = 1'b1;
-            if (dm.busy && dm.head == em.dh_entry && !dm.listed) begin
-              dev_write   = 1'b1;
-              list_device = 1'b1;
-            end
-          end
-        end
-
-        // DISPATCH POP
-        K_POP: begin
-          dev_write = 1'b1;
-          if (!dm.busy || dm.head != x_head) begin
-            // A retried command took the head after this pop read DEV.
-            replay    = 1'b1;
-            pulse[11] = 1'b1;
-            if (dm.busy) list_device = 1'b1;
-            else nd.listed = 1'b0;
-          end else begin
-            head_waits = exch_usable && em.dh_wait && em.dh_entry == dm.head;
-            if (head_waits)
-              nd.listed = 1'b0;
-            else begin
-              exch_write = 1'b1;
-              ne.queued  = em.queued - 1'b1;
-              free_entry = dm.head[ENTRY_W-1];
-              if (exch_usable) begin
-                make_record     = 1'b1;
-                record_dispatch = 1'b1;
-                record_retry    = dm.head_retry;
-                nd.dispatches     = dm.dispatches + 1'b1;
-                ne.backend      = em.backend + 1'b1;
-                pulse[2]        = 1'b1;
-                pulse[3]        = dm.head_retry;
-                if (dm.head_retry) begin
-                  ne.retry_pending = 1'b0;
-                  if (TAPE) nd.hold = 1'b0;
-                end else begin
-                  ne.first_out = 1'b1;
-                  if (em.win_held && !em.end_seen) begin
-                    ne.limit   = em.limit + 1'b1;
-                    make_event = 1'b1;
-                    event_kind = EV_CREDIT;
-                    event_k    = em.limit + 1'b1;
-                    pulse[6]   = 1'b1;
-                  end
-                end
-              end else
-                pulse[14] = 1'b1;
-
-              if (dm.head == dm.tail)
-                nd.busy = 1'b0;
-              else begin
-                nd.head       = lm.next;
-                nd.head_slot  = lm.slot;
-                nd.head_k     = lm.k;
-                nd.head_retry = lm.retry;
-              end
-              if (nd.busy) list_device = 1'b1;
-              else nd.listed = 1'b0;
-            end
-          end
-        end
-
-        // COMPLETION
-        K_CPL: begin
-          if (!em.open || em.backend == '0)
-            pulse[15] = 1'b1;
-          else begin
-            exch_write = 1'b1;
-            ne.backend = em.backend - 1'b1;
-            pulse[4]   = 1'b1;
-            if (!em.ended) begin
-              case (x.status)
-                CS_OK: begin
-                  ne.last_k = x.k;
-                  if (em.end_seen && em.queued == '0 && ne.backend == '0 && !em.retry_pending) begin
-                    make_event    = 1'b1;
-                    event_status  = ST_GOOD;
-                    ne.ended      = 1'b1;
-                    ne.status     = ST_GOOD;
-                    pulse[5]      = 1'b1;
-                  end
-                end
-                CS_RETRY: begin
-                  make_event = 1'b1;
-                  event_kind = EV_RETRY;
-                  pulse[7]   = 1'b1;
-                end
-                CS_ERROR: begin
-                  early_end  = 1'b1;
-                  end_status = ST_UNIT_CHECK;
-                  end_k      = x.k;
-                  end_sense  = x.sense;
-                end
-                default: ;
-              endcase
-            end
-            if (TAPE && x.dev_ok) begin
-              dev_write = 1'b1;
-              if (x.status == CS_OK) nd.position = dm.position + 1'b1;
-              if (x.status == CS_RETRY || x.status == CS_ERROR) begin
-                nd.hold      = 1'b1;
-                nd.hold_slot = x_exch_address;
-              end
-              if (x.status == CS_ABORTED) nd.hold = 1'b0;
-            end
-          end
-        end
-
-        // STATUS ACKNOWLEDGED
-        K_ACKED: begin
-          if (!em.open || !em.ended) pulse[10] = 1'b1;
-          else begin
-            exch_write = 1'b1;
-            ne.acked   = 1'b1;
-          end
-        end
-
-        // CONTROL ABORT
-        K_ABORT: begin
-          if (!exch_usable) pulse[10] = 1'b1;
-          else begin
-            early_end  = 1'b1;
-            end_status = ST_ABORTED;
-          end
-        end
-
-        // WINDOW ASSIGNMENT
-        K_WIN: begin
-          window_number = x.window;
-          exch_write    = 1'b1;
-          ne.win_wait   = 1'b0;
-          if (exch_usable && em.win_wait) begin
-            ne.win_held     = 1'b1;
-            ne.window       = x.window;
-            ne.limit        = CCWIX_W'(WINDOW) + CCWIX_W'(em.first_out);
-            window_event    = 1'b1;
-            window_assigned = 1'b1;
-            make_event      = 1'b1;
-            event_kind      = EV_CREDIT;
-            event_k         = CCWIX_W'(WINDOW) + CCWIX_W'(em.first_out);
-            pulse[6]        = 1'b1;
-          end else
-            window_return = 1'b1;
-        end
-
-        // LINK-LOSS START
-        K_LOSS: flush_records = x.sweep == SW_BACK_LOSS;
-
-        // SWEEP STEP
-        K_SWEEP: begin
-          if (em.open) begin
-            case (x.sweep)
-              SW_FRONT_LOSS:
-                if (!(em.ended && em.acked)) begin
-                  exch_write = 1'b1;
-                  ne.marked  = 1'b1;
-                end
-              SW_FRONT_UP:
-                if (em.marked) begin
-                  exch_write = 1'b1;
-                  ne.marked  = 1'b0;
-                  if (em.ended) begin
-                    make_event   = 1'b1;
-                    event_status = ST_LINK_ERROR;
-                    event_k      = em.last_k;
-                    ne.status    = ST_LINK_ERROR;
-                    ne.acked     = 1'b0;
-                    pulse[5]     = 1'b1;
-                  end else begin
-                    early_end  = 1'b1;
-                    end_status = ST_LINK_ERROR;
-                  end
-                end
-              default:
-                if (em.backend != '0) begin
-                  exch_write = 1'b1;
-                  ne.backend = '0;
-                  if (!em.ended) begin
-                    early_end  = 1'b1;
-                    end_status = ST_LINK_ERROR;
-                  end
-                end
-            endcase
-          end
-        end
-
-        default: ;
-      endcase
-
-      // EARLY END
-      if (early_end) begin
-        exch_write    = 1'b1;
-        ne.ended      = 1'b1;
-        ne.acked      = 1'b0;
-        ne.status     = end_status;
-        make_event    = 1'b1;
-        event_kind    = EV_STATUS;
-        event_status  = end_status;
-        event_k       = end_k;
-        event_sense   = end_sense;
-        pulse[5]      = 1'b1;
-        if (em.win_held) begin
-          ne.win_held   = 1'b0;
-          window_event  = 1'b1;
-          window_return = 1'b1;
-        end
-        if (ne.backend != '0 && !(x.kind == K_SWEEP && x.sweep == SW_BACK_LOSS)) begin
-          make_record = 1'b1;
-          pulse[8]    = 1'b1;
-        end
-      end
-
-      // SLOT FREE CHECK
-      if (exch_write && ne.open && ne.ended && ne.acked && ne.queued == '0 && ne.backend == '0
-          && !ne.win_wait) begin
-        ne         = '0;
-        slot_freed = 1'b1;
-        pulse[9]   = 1'b1;
-      end
-
-      if (list_device) nd.listed = 1'b1;
+    event_kind   = EV_STATUS;
+    event_status = end_status;
+    event_k      = em.last_k;
+    event_sense  = '0;
+    if (credit_raise) begin
+      event_kind = EV_CREDIT;
+      event_k    = em.limit + 1'b1;
+    end else if (win_ok) begin
+      event_kind = EV_CREDIT;
+      event_k    = CCWIX_W'(WINDOW) + CCWIX_W'(em.first_out);
+    end else if (cpl_live && cs_retry) begin
+      event_kind = EV_RETRY;
+      event_k    = x.k;
+    end else if (good_end) begin
+      event_status = ST_GOOD;
+      event_k      = x.k;
+    end else if (end_protocol || end_check) begin
+      event_k     = x.k;
+      event_sense = end_check ? x.sense : '0;
     end
   end
 
+  always_comb begin
+    pulse     = '0;
+    pulse[0]  = enqueue;
+    pulse[1]  = dh_ok;
+    pulse[2]  = dispatch;
+    pulse[3]  = dispatch && dm.head_retry;
+    pulse[4]  = cpl_ok;
+    pulse[5]  = early_end || good_end || resend_link;
+    pulse[6]  = credit_raise || win_ok;
+    pulse[7]  = cpl_live && cs_retry;
+    pulse[8]  = abort_record;
+    pulse[9]  = slot_freed;
+    pulse[10] = (is_cmd && !enqueue && !retry_bad && !no_entry) || (is_dh && !dh_ok)
+              || (is_ack && !ack_ok) || (is_abort && !abort_ok);
+    pulse[11] = replay;
+    pulse[14] = pop_take && !usable;
+    pulse[15] = no_entry || (is_cpl && !cpl_ok);
+  end
+
   // STAGE W
-  logic              w_make_record, w_record_dispatch, w_record_retry;
+  logic               w_make_record, w_record_dispatch, w_record_retry;
   logic [CCWIX_W-1:0] w_record_k;
-  logic [31:0]       w_record_ccw, w_record_buffer, w_record_dispatches;
-  logic [15:0]       w_record_ox;
-  logic [DEV_W-1:0]  w_record_device;
-  logic              w_make_event;
-  slice_event_t      w_event;
-  logic              w_slot_freed, w_window_event, w_window_assigned, w_window_return;
-  logic [WIN_W-1:0]  w_window_number;
-  logic [SLOT_W-1:0] w_slot;
-  logic              w_flush;
-  logic [15:0]       w_pulse;
-  logic              w_ecc_corrected, w_ecc_uncorrectable;
+  logic [31:0]        w_record_ccw, w_record_buffer, w_record_dispatches;
+  logic [15:0]        w_record_ox;
+  logic [DEV_W-1:0]   w_record_device;
+  logic               w_make_event;
+  slice_event_t       w_event;
+  logic               w_slot_freed, w_window_event, w_window_assigned, w_window_return;
+  logic [WIN_W-1:0]   w_window_number;
+  logic [SLOT_W-1:0]  w_slot;
+  logic               w_flush;
+  logic [15:0]        w_pulse;
+  logic               w_ecc_corrected, w_ecc_uncorrectable;
 
   always_ff @(posedge clk) begin
     if (rst || init_busy) begin
-      w.valid        <= 1'b0;
-      w_dev.write    <= 1'b0;
-      w_exch.write   <= 1'b0;
-      w_link.write   <= 1'b0;
-      w_entry_write  <= 1'b0;
-      w_free_push    <= 1'b0;
-      w_ready_push   <= 1'b0;
-      w_wait_push    <= 1'b0;
-      w_make_record  <= 1'b0;
-      w_make_event   <= 1'b0;
-      w_slot_freed   <= 1'b0;
-      w_window_event <= 1'b0;
+      w.valid         <= 1'b0;
+      w_dev.write     <= 1'b0;
+      w_exch.write    <= 1'b0;
+      w_link.write    <= 1'b0;
+      w_entry_write   <= 1'b0;
+      w_free_push     <= 1'b0;
+      w_ready_push    <= 1'b0;
+      w_wait_push     <= 1'b0;
+      w_make_record   <= 1'b0;
+      w_make_event    <= 1'b0;
+      w_slot_freed    <= 1'b0;
+      w_window_event  <= 1'b0;
       w_window_return <= 1'b0;
-      w_flush        <= 1'b0;
-      w_pulse        <= '0;
+      w_flush         <= 1'b0;
+      w_pulse         <= '0;
     end else begin
       w               <= x;
-      w_dev.write     <= x.valid && dev_write;
-      w_dev.address   <= x.dev_ix;
-      w_dev.data      <= nd;
-      w_exch.write    <= x.valid && exch_write;
-      w_exch.address  <= x_exch_address;
-      w_exch.data     <= ne;
-      w_link.write    <= x.valid && link_write;
-      w_link.address  <= link_address;
-      w_link.data     <= nl;
-      w_entry_write   <= x.valid && entry_write;
-      w_entry_address <= entry_address;
-      w_entry         <= nentry;
-      w_free_push     <= x.valid && free_entry;
-      w_free_entry    <= dm.head[9:0];
-      w_ready_push    <= x.valid && list_device;
-      w_ready_dev     <= x.dev_ix;
-      w_wait_push     <= x.valid && push_wait;
-      w_make_record   <= x.valid && make_record;
-      w_make_event    <= x.valid && make_event;
-      w_slot_freed    <= x.valid && slot_freed;
-      w_window_event  <= x.valid && window_event;
-      w_window_return <= x.valid && window_return;
-      w_flush         <= x.valid && flush_records;
-      w_pulse         <= x.valid ? pulse : '0;
+      w_dev.write     <= dev_write;
+      w_exch.write    <= exch_write;
+      w_link.write    <= link_write;
+      w_entry_write   <= entry_write;
+      w_free_push     <= pop_take && dm.head[ENTRY_W-1];
+      w_ready_push    <= list_device;
+      w_wait_push     <= first_ok && cc;
+      w_make_record   <= dispatch || abort_record;
+      w_make_event    <= make_event;
+      w_slot_freed    <= slot_freed;
+      w_window_event  <= window_event;
+      w_window_return <= window_return;
+      w_flush         <= is_loss && x.sweep == SW_BACK_LOSS;
+      w_pulse         <= pulse;
     end
-    w_record_dispatch <= record_dispatch;
-    w_record_retry    <= record_retry;
-    w_record_k        <= record_k;
-    w_record_ccw      <= x_entry_read.ccw;
-    w_record_buffer   <= x_entry_read.buffer;
+    w_dev.address       <= x.dev_ix;
+    w_dev.data          <= nd;
+    w_exch.address      <= x_exch_address;
+    w_exch.data         <= ne;
+    w_link.address      <= link_address;
+    w_link.data         <= nl;
+    w_entry_address     <= entry_address;
+    w_entry             <= nentry;
+    w_free_entry        <= dm.head[9:0];
+    w_ready_dev         <= x.dev_ix;
+    w_record_dispatch   <= dispatch;
+    w_record_retry      <= dm.head_retry;
+    w_record_k          <= dm.head_k;
+    w_record_ccw        <= entm.ccw;
+    w_record_buffer     <= entm.buffer;
     w_record_dispatches <= dm.dispatches;
-    w_record_ox       <= em.ox_id;
-    w_record_device   <= device_number(em.device);
-    w_event.kind      <= event_kind;
-    w_event.slot      <= x_exch_address;
-    w_event.ox_id     <= em.ox_id;
-    w_event.status    <= event_status;
-    w_event.ccw_index <= event_k;
-    w_event.window    <= x.kind == K_WIN ? x.window : em.window;
-    w_event.sense     <= event_sense;
-    w_event.device    <= device_number(em.device);
-    w_window_assigned <= window_assigned;
-    w_window_number   <= window_number;
-    w_slot            <= x_exch_address;
-    w_ecc_corrected   <= ecc_corrected;
+    w_record_ox         <= em.ox_id;
+    w_record_device     <= device_number(em.device);
+    w_event.kind        <= event_kind;
+    w_event.slot        <= x_exch_address;
+    w_event.ox_id       <= em.ox_id;
+    w_event.status      <= event_status;
+    w_event.ccw_index   <= event_k;
+    w_event.window      <= event_window;
+    w_event.sense       <= event_sense;
+    w_event.device      <= device_number(em.device);
+    w_window_assigned   <= win_ok;
+    w_window_number     <= window_number;
+    w_slot              <= x_exch_address;
+    w_ecc_corrected     <= ecc_corrected;
     w_ecc_uncorrectable <= ecc_uncorrectable;
   end
 
@@ -999,16 +927,16 @@ module engine_slice
   always_comb begin
     w_record          = '0;
     w_record.dispatch = w_record_dispatch;
-    w_record.retry    = w_record_retry;
+    w_record.retry    = w_record_dispatch && w_record_retry;
     w_record.slot     = w_slot;
     w_record.device   = w_record_device;
     w_record.ox_id    = w_record_ox;
     if (w_record_dispatch) begin
-      w_record.k        = w_record_k;
-      w_record.ccw      = w_record_ccw;
-      w_record.buffer   = w_record_buffer;
+      w_record.k          = w_record_k;
+      w_record.ccw        = w_record_ccw;
+      w_record.buffer     = w_record_buffer;
       w_record.dispatches = w_record_dispatches;
-      w_record.cycle    = cycle;
+      w_record.cycle      = cycle;
     end
   end
 
@@ -1017,24 +945,20 @@ module engine_slice
     .out_valid(rec_valid), .out_data(rec_out), .take(rec_ready), .count(rec_count));
 
   always_comb begin
-    rec        = '0;
-    rec[31:0]  = {rec_out.dispatch ? REC_DISPATCH : REC_ABORT, 3'b0, rec_out.retry, 12'b0,
-                  2'(SLICE), rec_out.slot};
-    rec[63:32] = {rec_out.device, rec_out.k};
-    rec[95:64] = rec_out.ccw;
-    rec[127:96] = rec_out.buffer;
+    rec          = '0;
+    rec[31:0]    = {rec_out.dispatch ? REC_DISPATCH : REC_ABORT, 3'b0, rec_out.retry, 12'b0,
+                    2'(SLICE), rec_out.slot};
+    rec[63:32]   = {rec_out.device, rec_out.k};
+    rec[95:64]   = rec_out.ccw;
+    rec[127:96]  = rec_out.buffer;
     rec[159:128] = {rec_out.ox_id, 16'b0};
     rec[191:160] = rec_out.dispatches;
     rec[255:224] = rec_out.cycle;
   end
 
-  logic [$clog2(OUT_DEPTH):0] ev_fill;
-
   slice_fifo #(.WIDTH($bits(slice_event_t)), .DEPTH(OUT_DEPTH)) ev_fifo (
     .clk, .rst, .flush(1'b0), .push(w_make_event), .push_data(w_event),
-    .out_valid(ev_valid), .out_data(ev), .take(ev_ready), .count(ev_fill));
-
-  assign ev_count = ev_fill;
+    .out_valid(ev_valid), .out_data(ev), .take(ev_ready), .count(ev_count));
 
   // EVENT PULSES
   always_comb begin

@@ -1,0 +1,699 @@
+// Unit testbench of the engine slice: channel, classifier and back-end agents with a scoreboard.
+module slice_tb;
+  import ficon_pkg::*;
+
+  parameter int VARIANT = VARIANT_DISK;
+  localparam bit TAPE    = VARIANT == VARIANT_TAPE;
+  localparam int DEVICES = devices(VARIANT) / SLICES;
+  localparam int MAX_EXCHANGES = 4096;
+
+  // CLOCK AND DUT
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #5 clk = !clk;
+
+  logic            ready, op_valid, op_ready, cpl_valid, cpl_ready;
+  slice_op_t       op;
+  completion_t     cpl;
+  logic            rec_valid, rec_ready, ev_valid, ev_ready;
+  logic [255:0]    rec;
+  slice_event_t    ev;
+  logic            free_valid, win_valid, win_assign;
+  logic [9:0]      free_slot, win_slot;
+  logic [2:0]      win_window;
+  logic [31:0]     cycle;
+  logic [15:0]     events;
+
+  engine_slice #(.VARIANT(VARIANT), .SLICE(0)) dut (.*);
+
+  // SCENARIO KNOBS
+  string test_name;
+  int    exchanges_total, concurrency, max_length, dh_percent;
+  int    retry_permille, error_permille, abort_permille;
+  int    device_span, rec_stall_percent, ev_stall_percent, ack_delay, cpl_latency;
+  int    front_loss_at, back_loss_at, ecc_at, protocol_case, timeout;
+  int    min_rate_x10;     // required CCWs/s in units of 100 k at 75 MHz, 0 for none
+
+  // SCOREBOARD
+  int errors = 0;
+  int unsigned now = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20) $display("  error at clock %0d: %s", now, text);
+  endfunction
+
+  class Exchange;
+    int id;
+    int ox;
+    int device;
+    int length;
+    bit dh[];
+    int ccw_word[];
+    int buffer[];
+    int dh_buffer[];
+    int slot = -1;
+    int next_k = 0;
+    bit dh_due = 0;
+    int limit = 0;
+    bit started = 0;
+    bit ended = 0;
+    bit ack_queued = 0;
+    bit freed = 0;
+    bit abort_sent = 0;
+    bit unit_check_seen = 0;
+    bit link_loss_expected = 0;
+    int statuses = 0;
+    int status = -1;
+    int status_k = -1;
+    int retry_queue[$];
+    int first_dispatches[];
+    int retry_requests[];
+    int retry_dispatches[];
+    int next_first = 0;
+    int pushed_first = 0;     // first dispatches at the slice's record push
+    int last_credit = -1;
+    int completions_ok = 0;
+    int ack_time = 0;
+  endclass
+
+  Exchange exchange[MAX_EXCHANGES];
+  int      exchanges_started = 0;
+  int      slot_owner[1024];
+  int      free_slots[$];
+  int      active[$];
+  int      device_sequence[DEVICES];
+  bit      sequence_resync[DEVICES];
+  bit      status_pushed[1024];
+  longint  delivery_order[DEVICES];
+  longint  last_dispatch_order[DEVICES];
+  int      statuses_seen = 0, records_seen = 0, credits_seen = 0, retries_seen = 0;
+  int      ecc_corrected_seen = 0, ecc_uncorrectable_seen = 0, replays_seen = 0;
+  int      ccws_dispatched = 0;
+  bit      channel_stopped = 0, backend_stopped = 0, front_down = 0;
+  int      first_op_time = -1, last_status_time = 0;
+  bit      side_busy = 1;
+
+  // OP PORT
+  typedef struct {
+    slice_op_t op;
+    int        exchange;
+    int        k;
+    bit        is_command;
+  } op_item_t;
+
+  op_item_t op_queue[$];
+  completion_t cpl_queue[$];
+
+  function automatic slice_op_t blank_op(op_kind_e kind);
+    slice_op_t o;
+    o = '0;
+    o.kind = kind;
+    return o;
+  endfunction
+
+  function automatic void send_command(Exchange x, int k, bit retry);
+    op_item_t item;
+    item.op           = blank_op(OP_CMD);
+    item.op.slot      = 10'(x.slot);
+    item.op.first     = k == 0 && !retry;
+    item.op.retry     = retry;
+    item.op.credited  = k != 0 && !retry;
+    item.op.ox_id     = 16'(x.ox);
+    item.op.device    = 16'(x.device);
+    item.op.ccw_index = 16'(k);
+    item.op.command   = x.ccw_word[k][31:24];
+    item.op.ccw_flags = x.ccw_word[k][23:16];
+    if (retry) item.op.ccw_flags[CCWF_DH] = 1'b0;
+    item.op.count     = x.ccw_word[k][15:0];
+    item.op.buffer    = (retry && x.dh[k]) ? x.dh_buffer[k] : x.buffer[k];
+    item.exchange     = x.id;
+    item.k            = k;
+    item.is_command   = !retry;
+    op_queue.push_back(item);
+  endfunction
+
+  function automatic void send_simple(op_kind_e kind, Exchange x, int k);
+    op_item_t item;
+    item.op           = blank_op(kind);
+    item.exchange     = -1;
+    item.k            = k;
+    item.is_command   = 0;
+    if (x != null) begin
+      item.op.slot      = 10'(x.slot);
+      item.op.ox_id     = 16'(x.ox);
+      item.op.device    = 16'(x.device);
+      item.op.ccw_index = 16'(k);
+      item.op.buffer    = x.dh_buffer[k];
+      item.exchange     = x.id;
+    end
+    op_queue.push_back(item);
+  endfunction
+
+  // CHANNEL AND CLASSIFIER AGENT
+  function automatic void start_exchange(int forced_length = 0);
+    Exchange x;
+    int length;
+    x = new;
+    x.id = exchanges_started;
+    x.ox = 16'h1000 + exchanges_started;
+    x.device = 4 * ($urandom % device_span);
+    length = (max_length <= 1) ? 1 : 1 + ($urandom % max_length);
+    if (min_rate_x10 != 0) length = max_length;
+    if (forced_length != 0) length = forced_length;
+    x.length = length;
+    x.dh = new[length];
+    x.ccw_word = new[length];
+    x.buffer = new[length];
+    x.dh_buffer = new[length];
+    x.first_dispatches = new[length];
+    x.retry_requests = new[length];
+    x.retry_dispatches = new[length];
+    for (int k = 0; k < length; k++) begin
+      x.dh[k] = ($urandom % 100) < dh_percent;
+      x.ccw_word[k] = {8'(8'h02 + k), 8'h00, 16'(k * 7 + x.id)};
+      if (k != length - 1) x.ccw_word[k][CCWF_CC] = 1'b1;
+      if (x.dh[k]) x.ccw_word[k][CCWF_DH] = 1'b1;
+      x.buffer[k] = 32'h4000_0000 + x.id * 256 + k;
+      x.dh_buffer[k] = 32'h5000_0000 + x.id * 256 + k;
+    end
+    x.slot = free_slots.pop_front();
+    slot_owner[x.slot] = x.id;
+    x.started = 1;
+    exchange[x.id] = x;
+    active.push_back(x.id);
+    exchanges_started++;
+    send_command(x, 0, 0);
+    x.next_k = 1;
+    x.dh_due = x.dh[0];
+  endfunction
+
+  // One IU per call from a randomly chosen exchange, in the classifier's per-exchange order.
+  function automatic void channel_step();
+    int n;
+    int start;
+    if (channel_stopped || op_queue.size() >= 2) return;
+    n = active.size();
+    if ((n < concurrency) && exchanges_started < exchanges_total && free_slots.size() != 0
+        && ($urandom % 4 == 0 || n == 0)) begin
+      start_exchange();
+      return;
+    end
+    if (n == 0) return;
+    start = $urandom % n;
+    for (int i = 0; i < n; i++) begin
+      Exchange x;
+      x = exchange[active[(start + i) % n]];
+      if (x.ended) continue;
+      if (abort_permille != 0 && !x.abort_sent && x.next_k > 1 && ($urandom % 1000) < abort_permille) begin
+        x.abort_sent = 1;
+        send_simple(OP_ABORT, x, 0);
+        return;
+      end
+      if (x.retry_queue.size() != 0) begin
+        send_command(x, x.retry_queue.pop_front(), 1);
+        return;
+      end
+      if (x.dh_due) begin
+        send_simple(OP_DATAHDR, x, x.next_k - 1);
+        x.dh_due = 0;
+        return;
+      end
+      if (x.next_k < x.length && x.next_k <= x.limit) begin
+        send_command(x, x.next_k, 0);
+        x.dh_due = x.dh[x.next_k];
+        x.next_k++;
+        return;
+      end
+    end
+  endfunction
+
+  // BACK-END AGENT
+  typedef struct {
+    int slot;
+    int k;
+    bit retry;
+    int device;
+    int arrival;
+  } held_t;
+
+  held_t backend_queue[DEVICES][$];
+  int    hold_exchange_k[int];    // slot -> k awaited after CS_RETRY, -1 after CS_ERROR
+  int    device_hold[DEVICES];    // tape: slot holding the device, -1 none
+  int    backend_rr = 0;
+  int    backend_outstanding[1024];
+  int    force_retry_slot = -1;
+
+  function automatic void complete(held_t r, logic [3:0] status, int sense);
+    completion_t c;
+    c.slot      = 10'(r.slot);
+    c.ccw_index = 16'(r.k);
+    c.device    = 16'(r.device);
+    c.status    = status;
+    c.sense     = sense;
+    cpl_queue.push_back(c);
+    backend_outstanding[r.slot]--;
+  endfunction
+
+  function automatic void backend_step();
+    if (backend_stopped || cpl_queue.size() >= 2) return;
+    for (int i = 0; i < DEVICES; i++) begin
+      int d;
+      d = (backend_rr + i) % DEVICES;
+      for (int j = 0; j < backend_queue[d].size(); j++) begin
+        held_t r;
+        bit waiting;
+        r = backend_queue[d][j];
+        waiting = hold_exchange_k.exists(r.slot) && !(r.retry && hold_exchange_k[r.slot] == r.k);
+        if (TAPE && device_hold[d] != -1 && !(r.retry && device_hold[d] == r.slot)) waiting = 1;
+        if (waiting) continue;
+        if (now < r.arrival + cpl_latency) break;
+        backend_queue[d].delete(j);
+        backend_rr = d + 1;
+        if (r.retry && hold_exchange_k.exists(r.slot)) begin
+          hold_exchange_k.delete(r.slot);
+          device_hold[d] = -1;
+        end
+        begin
+          int roll;
+          roll = $urandom % 1000;
+          if (roll < retry_permille || (r.slot == force_retry_slot && !r.retry)) begin
+            hold_exchange_k[r.slot] = r.k;
+            if (TAPE) device_hold[d] = r.slot;
+            complete(r, CS_RETRY, 0);
+          end else if (roll < retry_permille + error_permille) begin
+            hold_exchange_k[r.slot] = -1;
+            if (TAPE) device_hold[d] = r.slot;
+            complete(r, CS_ERROR, 32'hE000_0000 + r.k);
+          end else
+            complete(r, CS_OK, 0);
+        end
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void backend_abort(int slot);
+    for (int d = 0; d < DEVICES; d++) begin
+      for (int j = 0; j < backend_queue[d].size(); j++)
+        if (backend_queue[d][j].slot == slot) begin
+          complete(backend_queue[d][j], CS_ABORTED, 0);
+          backend_queue[d].delete(j);
+          j--;
+        end
+      if (device_hold[d] == slot) device_hold[d] = -1;
+    end
+    if (hold_exchange_k.exists(slot)) hold_exchange_k.delete(slot);
+  endfunction
+
+  function automatic void backend_drop_all();
+    for (int d = 0; d < DEVICES; d++) begin
+      backend_queue[d].delete();
+      device_hold[d] = -1;
+    end
+    hold_exchange_k.delete();
+    cpl_queue.delete();
+    for (int s = 0; s < 1024; s++) backend_outstanding[s] = 0;
+  endfunction
+
+  // RECORD CHECKS
+  function automatic void check_record(logic [255:0] r);
+    int slot, k, device;
+    bit retry;
+    Exchange x;
+    slot   = int'(r[9:0]);
+    retry  = r[RECF_RETRY];
+    device = int'(r[63:48]);
+    k      = int'(r[47:32]);
+    if (r[11:10] != 2'd0) fail("record names another slice");
+    if (slot_owner[slot] < 0) begin
+      fail($sformatf("record for free slot %0d", slot));
+      return;
+    end
+    x = exchange[slot_owner[slot]];
+    if (device != x.device) fail($sformatf("record device %0d, exchange device %0d", device, x.device));
+    if (r[159:144] != 16'(x.ox)) fail("record OX_ID");
+    if (r[31:28] == REC_ABORT) begin
+      if (r[95:64] != 0 || r[127:96] != 0 || r[191:160] != 0 || r[47:32] != 0)
+        fail("abort record fields not zero");
+      backend_abort(slot);
+      return;
+    end
+    if (r[31:28] != REC_DISPATCH) begin
+      fail("record type");
+      return;
+    end
+    records_seen++;
+    if (k >= x.length) begin
+      fail($sformatf("record k %0d beyond chain of %0d", k, x.length));
+      return;
+    end
+    if (r[95:64] != 32'(x.ccw_word[k]) && !(retry && r[95:64] == (32'(x.ccw_word[k]) & ~(32'd1 << CCWF_DH))))
+      fail($sformatf("record CCW word %h, sent %h", r[95:64], x.ccw_word[k]));
+    if (r[127:96] != 32'(x.dh[k] ? x.dh_buffer[k] : x.buffer[k])) fail("record buffer index");
+    // Records flushed at a back-end loss were counted by the slice but never seen here.
+    if (sequence_resync[device / 4] && int'(r[191:160]) > device_sequence[device / 4])
+      device_sequence[device / 4] = int'(r[191:160]);
+    sequence_resync[device / 4] = 0;
+    if (int'(r[191:160]) != device_sequence[device / 4])
+      fail($sformatf("device %0d sequence %0d, expected %0d", device, r[191:160], device_sequence[device / 4]));
+    device_sequence[device / 4]++;
+    if (retry) begin
+      if (x.retry_dispatches[k] >= x.retry_requests[k]) fail($sformatf("retried dispatch of k %0d not requested", k));
+      x.retry_dispatches[k]++;
+    end else begin
+      if (k != x.next_first) fail($sformatf("slot %0d first dispatch k %0d, expected %0d", slot, k, x.next_first));
+      x.next_first = k + 1;
+      x.first_dispatches[k]++;
+    end
+    ccws_dispatched++;
+    backend_outstanding[slot]++;
+    backend_queue[device / 4].push_back('{slot: slot, k: k, retry: retry, device: device, arrival: now});
+  endfunction
+
+  // EVENT CHECKS
+  function automatic void check_event(slice_event_t e);
+    Exchange x;
+    if (slot_owner[e.slot] < 0) begin
+      fail($sformatf("event for free slot %0d", e.slot));
+      return;
+    end
+    x = exchange[slot_owner[e.slot]];
+    if (e.ox_id != 16'(x.ox)) fail("event OX_ID");
+    case (e.kind)
+      EV_CREDIT: begin
+        credits_seen++;
+        if (int'(e.ccw_index) <= x.last_credit) fail("credit limit not increasing");
+        if (int'(e.ccw_index) > x.pushed_first + WINDOW)
+          fail($sformatf("credit %0d above D + W = %0d", e.ccw_index, x.pushed_first + WINDOW));
+        x.last_credit = int'(e.ccw_index);
+        x.limit = int'(e.ccw_index);
+      end
+      EV_RETRY: begin
+        retries_seen++;
+        x.retry_requests[e.ccw_index]++;
+        if (!x.ended) x.retry_queue.push_back(int'(e.ccw_index));
+      end
+      default: begin
+        statuses_seen++;
+        x.statuses++;
+        x.status = int'(e.status);
+        x.status_k = int'(e.ccw_index);
+        last_status_time = now;
+        if (e.device != 16'(x.device)) fail("status device");
+        if (x.statuses > 1 && !(x.link_loss_expected && e.status == ST_LINK_ERROR))
+          fail($sformatf("second status for slot %0d", e.slot));
+        if (e.status == ST_GOOD && e.ccw_index != 16'(x.length - 1))
+          fail($sformatf("good status k %0d, chain end %0d", e.ccw_index, x.length - 1));
+        if (e.status == ST_UNIT_CHECK && e.sense != 32'hE000_0000 + 32'(e.ccw_index))
+          fail("unit check sense");
+        if (e.status == ST_LINK_ERROR && !x.link_loss_expected) fail("unexpected link error status");
+        if (e.status == ST_PROTOCOL && protocol_case == 0) fail("unexpected protocol status");
+        if (e.status == ST_ABORTED && !x.abort_sent) fail("aborted status without an abort");
+        x.ended = 1;
+        x.ack_time = now + ack_delay;
+        x.ack_queued = 0;
+      end
+    endcase
+  endfunction
+
+  // Internal pushes give D when the slice decides a credit, and the order of a
+  // status against the records of its exchange.
+  always @(posedge clk)
+    if (!rst) begin
+      if (dut.w_make_record && dut.w_record.dispatch) begin
+        if (status_pushed[dut.w_record.slot])
+          fail($sformatf("dispatch for slot %0d after its status", dut.w_record.slot));
+        if (!dut.w_record.retry && slot_owner[dut.w_record.slot] >= 0)
+          exchange[slot_owner[dut.w_record.slot]].pushed_first++;
+      end
+      if (dut.w_make_event && dut.w_event.kind == EV_STATUS) status_pushed[dut.w_event.slot] = 1;
+      if (free_valid) status_pushed[free_slot] = 0;
+    end
+
+  // FREE CHECK
+  function automatic void check_free(int slot);
+    Exchange x;
+    if (slot_owner[slot] < 0) begin
+      fail($sformatf("free of unused slot %0d", slot));
+      return;
+    end
+    x = exchange[slot_owner[slot]];
+    if (!x.ack_queued) fail($sformatf("slot %0d freed before its acknowledgement", slot));
+    if (backend_outstanding[slot] != 0 && !backend_stopped)
+      fail($sformatf("slot %0d freed with %0d CCWs at the back-end", slot, backend_outstanding[slot]));
+    x.freed = 1;
+    slot_owner[slot] = -1;
+    free_slots.push_back(slot);
+    foreach (active[i])
+      if (active[i] == x.id) begin
+        active.delete(i);
+        break;
+      end
+  endfunction
+
+  // ACKNOWLEDGEMENTS
+  function automatic void ack_step();
+    if (front_down || op_queue.size() >= 2) return;
+    foreach (active[i]) begin
+      Exchange x;
+      x = exchange[active[i]];
+      if (x.ended && !x.ack_queued && now >= x.ack_time) begin
+        x.ack_queued = 1;
+        send_simple(OP_ACKED, x, 0);
+        return;
+      end
+    end
+  endfunction
+
+  // DRIVERS
+  assign op_valid  = op_queue.size() != 0;
+  assign op        = op_valid ? op_queue[0].op : '0;
+  assign cpl_valid = cpl_queue.size() != 0;
+  assign cpl       = cpl_valid ? cpl_queue[0] : '0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      cycle <= 0;
+    end else begin
+      cycle <= cycle + 1;
+      now++;
+      if (op_valid && op_ready) begin
+        if (first_op_time < 0) first_op_time = now;
+        op_queue.pop_front();
+      end
+      if (cpl_valid && cpl_ready) cpl_queue.pop_front();
+      if (rec_valid && rec_ready) check_record(rec);
+      if (ev_valid && ev_ready) check_event(ev);
+      if (free_valid) check_free(int'(free_slot));
+      if (events[12]) ecc_corrected_seen++;
+      if (events[13]) ecc_uncorrectable_seen++;
+      if (events[11]) replays_seen++;
+      ack_step();
+      channel_step();
+      backend_step();
+      rec_ready <= !backend_stopped && ($urandom % 100) >= rec_stall_percent;
+      ev_ready  <= ($urandom % 100) >= ev_stall_percent;
+    end
+  end
+
+  // ECC INJECTION
+  // Flip one data bit of a live EXCH word and one of the DEV word of device 0, then a
+  // double flip in the spare bits of the EXCH word that the next exchange takes.
+  task automatic inject_ecc();
+    int slot;
+    // Traffic pauses first, so that no operation in flight rewrites the flipped word.
+    channel_stopped = 1;
+    backend_stopped = 1;
+    repeat (100) @(posedge clk);
+    slot = -1;
+    foreach (active[i])
+      if (!exchange[active[i]].ended) slot = exchange[active[i]].slot;
+    if (slot >= 0) dut.exch_table.memory[slot][5] ^= 1'b1;
+    dut.dev_table.memory[0][3] ^= 1'b1;
+    if (free_slots.size() != 0) begin
+      dut.exch_table.memory[free_slots[0]][72 + 60] ^= 1'b1;
+      dut.exch_table.memory[free_slots[0]][72 + 61] ^= 1'b1;
+    end
+    $display("  injected ECC errors (live slot %0d, idle slot %0d)", slot, free_slots[0]);
+    channel_stopped = 0;
+    backend_stopped = 0;
+  endtask
+
+  // LINK LOSSES
+  task automatic front_loss();
+    channel_stopped = 1;
+    front_down = 1;
+    foreach (active[i]) begin
+      Exchange x;
+      x = exchange[active[i]];
+      if (!x.ack_queued) x.link_loss_expected = 1;
+    end
+    op_queue.push_back('{op: blank_op(OP_FRONT_LOSS), exchange: -1, k: 0, is_command: 0});
+    repeat (3000) @(posedge clk);
+    op_queue.push_back('{op: blank_op(OP_FRONT_UP), exchange: -1, k: 0, is_command: 0});
+    // The channel abandons every open exchange and waits for its link error status.
+    foreach (active[i]) begin
+      Exchange x;
+      x = exchange[active[i]];
+      if (x.link_loss_expected) x.retry_queue.delete();
+      if (x.link_loss_expected) x.ended = 1;
+    end
+    repeat (1200) @(posedge clk);
+    front_down = 0;
+    channel_stopped = 0;
+    $display("  front link lost and restored");
+  endtask
+
+  task automatic back_loss();
+    backend_stopped = 1;
+    @(posedge clk);
+    backend_drop_all();
+    for (int d = 0; d < DEVICES; d++) sequence_resync[d] = 1;
+    foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
+    op_queue.push_back('{op: blank_op(OP_BACK_LOSS), exchange: -1, k: 0, is_command: 0});
+    wait (dut.sweep_active);
+    wait (!dut.sweep_active);
+    repeat (20) @(posedge clk);
+    backend_stopped = 0;
+    $display("  back-end link lost and restored");
+  endtask
+
+  // PROTOCOL CASES
+  // A second retried command, and a retried command no retry event asked for,
+  // must each end their exchange with ST_PROTOCOL and never be dispatched twice.
+  task automatic protocol_cases();
+    Exchange twice, unasked;
+    channel_stopped = 1;
+    repeat (200) @(posedge clk);
+    start_exchange(3);
+    twice = exchange[exchanges_started - 1];
+    force_retry_slot = twice.slot;
+    start_exchange(3);
+    unasked = exchange[exchanges_started - 1];
+    repeat (300) @(posedge clk);
+    if (twice.retry_requests[0] != 1 || twice.ended) fail("protocol case: no retry requested for CCW 0");
+    twice.retry_queue.delete();
+    send_command(twice, 0, 1);
+    send_command(twice, 0, 1);
+    send_command(unasked, 0, 1);
+    repeat (300) @(posedge clk);
+    force_retry_slot = -1;
+    if (twice.status != ST_PROTOCOL || twice.status_k != 0)
+      fail($sformatf("second retry gave status %0d k %0d", twice.status, twice.status_k));
+    if (unasked.status != ST_PROTOCOL || unasked.status_k != 0)
+      fail($sformatf("unasked retry gave status %0d k %0d", unasked.status, unasked.status_k));
+    if (twice.retry_dispatches[0] > 1 || unasked.retry_dispatches[0] != 0)
+      fail("protocol case: a rejected retry was dispatched");
+    $display("  protocol cases: slots %0d and %0d ended with ST_PROTOCOL", twice.slot, unasked.slot);
+    channel_stopped = 0;
+  endtask
+
+  // END-OF-TEST CHECKS
+  function automatic void final_checks();
+    int open_slots;
+    open_slots = 0;
+    for (int i = 0; i < exchanges_started; i++) begin
+      Exchange x;
+      x = exchange[i];
+      if (!x.ended) fail($sformatf("exchange %0d (slot %0d) never ended", i, x.slot));
+      else if (!x.freed) fail($sformatf("exchange %0d (slot %0d) never freed", i, x.slot));
+      if (x.status == ST_GOOD) begin
+        for (int k = 0; k < x.length; k++) begin
+          if (x.first_dispatches[k] != 1)
+            fail($sformatf("exchange %0d k %0d dispatched first %0d times", i, k, x.first_dispatches[k]));
+          if (x.retry_dispatches[k] != x.retry_requests[k])
+            fail($sformatf("exchange %0d k %0d retried %0d of %0d", i, k, x.retry_dispatches[k], x.retry_requests[k]));
+        end
+      end
+    end
+    if (dut.window_busy != '0) fail($sformatf("windows still busy: %b", dut.window_busy));
+    if (dut.rec_count != 0 || dut.ev_count != 0) fail("output FIFOs not empty");
+  endfunction
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
+    exchanges_total = 50; concurrency = 8; max_length = 4; dh_percent = 25;
+    retry_permille = 0; error_permille = 0; abort_permille = 0;
+    device_span = 16; rec_stall_percent = 0; ev_stall_percent = 0;
+    ack_delay = 10; cpl_latency = 6; front_loss_at = 0; back_loss_at = 0; ecc_at = 0;
+    protocol_case = 0; timeout = 200000; min_rate_x10 = 0;
+    case (test_name)
+      "basic":    begin exchanges_total = 20; concurrency = 1; device_span = 1; end
+      "rate":     begin exchanges_total = 1; concurrency = 1; device_span = 1; max_length = 2000;
+                        dh_percent = 100; cpl_latency = 12; min_rate_x10 = 72; end
+      "hotspot":  begin exchanges_total = 600; concurrency = 64; device_span = 1; max_length = 8;
+                        rec_stall_percent = 20; ev_stall_percent = 20; end
+      "uniform":  begin exchanges_total = 1500; concurrency = 200; device_span = DEVICES; max_length = 8;
+                        rec_stall_percent = 10; ev_stall_percent = 10; end
+      "retry":    begin exchanges_total = 400; concurrency = 32; device_span = 4; max_length = 8;
+                        retry_permille = 60; end
+      "error":    begin exchanges_total = 400; concurrency = 32; device_span = 4; max_length = 8;
+                        error_permille = 40; retry_permille = 20; end
+      "abort":    begin exchanges_total = 400; concurrency = 32; device_span = 2; max_length = 8;
+                        abort_permille = 30; cpl_latency = 30; end
+      "frontloss": begin exchanges_total = 300; concurrency = 40; device_span = 8; max_length = 8;
+                        front_loss_at = 3000; cpl_latency = 20; end
+      "backloss": begin exchanges_total = 300; concurrency = 40; device_span = 8; max_length = 8;
+                        back_loss_at = 3000; cpl_latency = 40; end
+      "ecc":      begin exchanges_total = 200; concurrency = 16; device_span = 1; max_length = 6;
+                        ecc_at = 2500; end
+      "protocol": begin exchanges_total = 40; concurrency = 4; device_span = 2; protocol_case = 1; end
+      default: begin
+        $display("slice_tb: unknown test %s", test_name);
+        $display("FAIL %s", test_name);
+        $finish;
+      end
+    endcase
+
+    for (int s = 0; s < 1024; s++) begin
+      slot_owner[s] = -1;
+      free_slots.push_back(s);
+      backend_outstanding[s] = 0;
+    end
+    for (int d = 0; d < DEVICES; d++) device_hold[d] = -1;
+
+    rec_ready = 1'b0;
+    ev_ready  = 1'b0;
+    repeat (5) @(posedge clk);
+    rst = 1'b0;
+    wait (ready);
+
+    fork
+      begin
+        if (front_loss_at != 0) begin repeat (front_loss_at) @(posedge clk); front_loss(); end
+        if (back_loss_at != 0) begin repeat (back_loss_at) @(posedge clk); back_loss(); end
+        if (ecc_at != 0) begin repeat (ecc_at) @(posedge clk); inject_ecc(); end
+        if (protocol_case != 0) begin repeat (1500) @(posedge clk); protocol_cases(); end
+        side_busy = 0;
+      end
+    join_none
+
+    while (now < timeout) begin
+      @(posedge clk);
+      if (exchanges_started >= exchanges_total && active.size() == 0 && op_queue.size() == 0
+          && !side_busy) break;
+    end
+    repeat (50) @(posedge clk);
+    final_checks();
+
+    $display("  %0d exchanges, %0d dispatches, %0d statuses, %0d credits, %0d retries, %0d replays, ECC %0d corrected %0d uncorrectable, %0d clocks",
+             exchanges_started, ccws_dispatched, statuses_seen, credits_seen, retries_seen, replays_seen,
+             ecc_corrected_seen, ecc_uncorrectable_seen, now);
+    if (now >= timeout) fail("time-out");
+    if (ecc_at != 0 && (ecc_corrected_seen == 0 || ecc_uncorrectable_seen == 0))
+      fail("injected ECC errors were not reported");
+    if (min_rate_x10 != 0) begin
+      real clocks_per_ccw, rate;
+      clocks_per_ccw = real'(last_status_time - first_op_time) / real'(ccws_dispatched);
+      rate = 75.0 / clocks_per_ccw;
+      $display("  rate: %0d CCWs in %0d clocks, %.2f clocks per CCW, %.2f M CCWs/s at 75 MHz",
+               ccws_dispatched, last_status_time - first_op_time, clocks_per_ccw, rate);
+      if (rate * 10.0 < real'(min_rate_x10)) fail($sformatf("rate %.2f M/s below %0d.%0d M/s", rate, min_rate_x10 / 10, min_rate_x10 % 10));
+    end
+    if (errors == 0) $display("PASS %s", test_name);
+    else $display("FAIL %s (%0d errors)", test_name, errors);
+    $finish;
+  end
+endmodule
