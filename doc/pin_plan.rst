@@ -1,0 +1,271 @@
+Pin and bank plan
+=================
+
+The board carries one LFE5U-85F-7BG554 (CABGA554, grade 7) with both link cables on the left and right edges, the trace SRAM below the lower right corner and the host's QSPI connector at the top. Both images use the same pins, so this plan and the shell placement lock are shared by the disk and the tape image. ``constraints/ficon.lpf`` holds the pin, I/O standard and clock constraints, and ``flow/pincheck.py`` checks it against the device database and the top-level ports (``make pincheck``).
+
+Banks
+-----
+
+A bank has a single VCCIO, so every port in it uses the same supply.
+
+====  ======  =====  ====================================================
+Bank  Edge    VCCIO  Use
+====  ======  =====  ====================================================
+0     top     3.3 V  reference clock, board reset, QSPI register port, IRQ#
+1     top     3.3 V  unused, kept at 3.3 V with bank 0
+2     right   2.5 V  back-end link, 8 pairs in and 8 out (all 32 pins)
+3     right   2.5 V  SRAM data, clock, control and address 20..14 (all 48 pins)
+4     bottom  2.5 V  SRAM address 13..0 (all 14 pins)
+6     left    2.5 V  front link, 10 pairs in and 10 out (40 of 48 pins)
+7     left    none   unused
+8     bottom  none   configuration bank, left to the configuration flash
+====  ======  =====  ====================================================
+
+Links
+-----
+
+Each link direction has a clock pair, a frame pair and its data lanes: the front link 8 data lanes each way and the back-end link 6. That is 20 pairs on the front and 16 on the back-end link, 36 pairs of which 18 are driven. All are LVDS at 2.5 V.
+
+We place them by these rules:
+
+* True LVDS outputs exist only on the A/B pairs of the left and right banks, so every transmit lane is on the A pin of an A/B pair.
+* Every receive lane is on the C pin of a C/D pair. The differential input needs no particular pair type, and using the C/D pairs leaves the A/B pairs to the transmitter.
+* The forwarded receive clock goes on a PCLKT pin of its own bank (PCLKT6_0 for the front link, PCLKT2_0 for the back-end link). nextpnr then reaches that bank's ECLKSYNCB over the dedicated clock route.
+* Each LVDS port is the top-level port on the true (A or C) pin. Its complement pin belongs to the pair and is given to no other port.
+* The receive inputs use the on-chip 100-ohm termination (``DIFFRESISTOR=100``).
+
+Bank 6 has 12 A/B and 12 C/D pairs, so the front link leaves two of each free. Bank 2 has 8 of each and the back-end link uses every pin. The transmit clock lane sits in the middle of its data lanes, and the receive clock and frame lanes at the bank end nearest the ECLKSYNCB and CLKDIVF cells (row 46).
+
+SRAM
+----
+
+The SRAM needs 62 pins: 21 address, 36 data, the clock, CE#, WE#, ADV/LD# and OE#. Byte writes, clock enable, sleep and burst mode are tied on the board, because every write is a whole ECC word.
+
+The requirement puts the SRAM on the bottom edge. That cannot be met in this package, so it is recorded here as a requirement not met. The bottom edge bonds 27 pins: 14 in bank 4 and 13 in the configuration bank 8. Even with bank 8 taken from the configuration flash, 27 pins leave 62 - 27 = 35 signals without a pin. Without bank 8 the bottom edge holds 14 of the 62 signals (23%).
+
+We therefore use bank 4 for address bits 13..0 and the lower right bank 3 (48 pins) for the 36 data bits, the clock, the four control signals and address bits 20..14. Both banks run at 2.5 V with LVCMOS25, 8 mA drive and fast slew (12 mA on the clock). Together they are exactly 14 + 48 = 62 pins, so no spare remains on either bank. The SRAM is placed on the board at the lower right corner, where both banks meet.
+
+Register port, reference clock and reset
+----------------------------------------
+
+The QSPI port (SCK, CS#, IO[3:0]) and IRQ# use LVCMOS33 in bank 0. SCK, CS# and IO have weak pull-ups (SCK a pull-down) so an unplugged connector reads as idle. IRQ# is open drain on the pad (``OPENDRAIN=ON``) and needs a pull-up on the board.
+
+The 25 MHz reference clock (an assumed board oscillator) goes to A2, the ULC_GPLL1T_IN pin, which reaches the core PLL in the upper left corner over its dedicated input. The two transmit PLLs (lower left and upper right) take the same clock over fabric routing, because no pin reaches three PLLs directly. The board reset is on B4.
+
+Pin table
+---------
+
+Complement pins are shown for LVDS ports only. The function column gives the pin's clock, PLL or reference role where it has one.
+
+=============  ====  ==========  ====  ====  ========  =============
+Port           Pin   Complement  Bank  PIO   Standard  Function     
+=============  ====  ==========  ====  ====  ========  =============
+ref_clk        A2                0     A     LVCMOS33  ULC_GPLL1T_IN
+board_rst_n    B4                0     A     LVCMOS33
+qspi_sck       A4                0     B     LVCMOS33
+qspi_cs_n      D5                0     A     LVCMOS33
+qspi_io[0]     C5                0     B     LVCMOS33
+qspi_io[1]     E6                0     A     LVCMOS33
+qspi_io[2]     D6                0     B     LVCMOS33
+qspi_io[3]     C6                0     A     LVCMOS33
+irq_n          B6                0     B     LVCMOS33
+fr_tx_data[0]  L2    M1          6     A/B   LVDS
+fr_tx_data[1]  N1    N2          6     A/B   LVDS
+fr_tx_data[2]  P4    P5          6     A/B   LVDS
+fr_tx_data[3]  R4    T5          6     A/B   LVDS
+fr_tx_clk      V4    U5          6     A/B   LVDS
+fr_tx_frame    W4    V6          6     A/B   LVDS
+fr_tx_data[4]  T3    U3          6     A/B   LVDS
+fr_tx_data[5]  P2    P1          6     A/B   LVDS
+fr_tx_data[6]  V1    U2          6     A/B   LVDS
+fr_tx_data[7]  V3    W1          6     A/B   LVDS
+fr_rx_clk      H2    H1          6     C/D   LVDS      PCLKT6_0
+fr_rx_frame    K3    L3          6     C/D   LVDS      GR_PCLK6_1
+fr_rx_data[0]  K1    L1          6     C/D   LVDS
+fr_rx_data[1]  N3    M3          6     C/D   LVDS
+fr_rx_data[2]  P6    N4          6     C/D   LVDS
+fr_rx_data[3]  R6    T4          6     C/D   LVDS
+fr_rx_data[4]  U6    U4          6     C/D   LVDS
+fr_rx_data[5]  W5    W6          6     C/D   LVDS
+fr_rx_data[6]  R3    P3          6     C/D   LVDS
+fr_rx_data[7]  T2    R1          6     C/D   LVDS
+be_tx_data[0]  C25   C26         2     A/B   LVDS      URC_GPLL0T_IN
+be_tx_data[1]  D23   D24         2     A/B   LVDS
+be_tx_data[2]  D25   E26         2     A/B   LVDS
+be_tx_clk      F25   F26         2     A/B   LVDS
+be_tx_frame    F22   F23         2     A/B   LVDS
+be_tx_data[3]  J21   K21         2     A/B   LVDS
+be_tx_data[4]  K22   J23         2     A/B   LVDS      GR_PCLK2_1
+be_tx_data[5]  K23   L23         2     A/B   LVDS      PCLKT2_1
+be_rx_clk      N21   N22         2     C/D   LVDS      PCLKT2_0
+be_rx_frame    M21   M23         2     C/D   LVDS      GR_PCLK2_0
+be_rx_data[0]  C23   C24         2     C/D   LVDS
+be_rx_data[1]  B26   B24         2     C/D   LVDS
+be_rx_data[2]  E24   D26         2     C/D   LVDS
+be_rx_data[3]  E23   F24         2     C/D   LVDS
+be_rx_data[4]  H22   H21         2     C/D   LVDS      VREF1_2
+be_rx_data[5]  H23   L22         2     C/D   LVDS
+sram_dq[0]     H24               3     A     LVCMOS25  PCLKT3_1
+sram_dq[1]     J24               3     B     LVCMOS25  PCLKC3_1
+sram_dq[2]     H25               3     C     LVCMOS25  PCLKT3_0
+sram_dq[3]     H26               3     D     LVCMOS25  PCLKC3_0
+sram_dq[4]     K25               3     A     LVCMOS25  GR_PCLK3_0
+sram_dq[5]     J26               3     B     LVCMOS25
+sram_dq[6]     K24               3     C     LVCMOS25  GR_PCLK3_1
+sram_dq[7]     L24               3     D     LVCMOS25
+sram_dq[8]     L25               3     A     LVCMOS25
+sram_dq[9]     M26               3     B     LVCMOS25
+sram_dq[10]    K26               3     C     LVCMOS25
+sram_dq[11]    L26               3     D     LVCMOS25
+sram_dq[12]    N26               3     A     LVCMOS25
+sram_dq[13]    N25               3     B     LVCMOS25  VREF1_3
+sram_dq[14]    N24               3     C     LVCMOS25
+sram_dq[15]    M24               3     D     LVCMOS25
+sram_dq[16]    P23               3     A     LVCMOS25
+sram_dq[17]    P22               3     B     LVCMOS25
+sram_dq[18]    P21               3     C     LVCMOS25
+sram_dq[19]    N23               3     D     LVCMOS25
+sram_dq[20]    R23               3     A     LVCMOS25
+sram_dq[21]    T22               3     B     LVCMOS25
+sram_dq[22]    R21               3     C     LVCMOS25
+sram_dq[23]    T23               3     D     LVCMOS25
+sram_dq[24]    V23               3     A     LVCMOS25
+sram_dq[25]    U22               3     B     LVCMOS25
+sram_dq[26]    U21               3     C     LVCMOS25
+sram_dq[27]    U23               3     D     LVCMOS25
+sram_dq[28]    W23               3     A     LVCMOS25
+sram_dq[29]    V21               3     B     LVCMOS25
+sram_dq[30]    W22               3     C     LVCMOS25
+sram_dq[31]    W21               3     D     LVCMOS25
+sram_dq[32]    T24               3     A     LVCMOS25
+sram_dq[33]    U24               3     B     LVCMOS25
+sram_dq[34]    R24               3     C     LVCMOS25
+sram_dq[35]    P24               3     D     LVCMOS25
+sram_clk       T26               3     D     LVCMOS25
+sram_ce_n      V24               3     A     LVCMOS25
+sram_we_n      W26               3     B     LVCMOS25
+sram_adv_ld_n  W25               3     C     LVCMOS25  LRC_GPLL0T_IN
+sram_oe_n      W24               3     D     LVCMOS25  LRC_GPLL0C_IN
+sram_addr[0]   AA22              4     A     LVCMOS25
+sram_addr[1]   AA23              4     B     LVCMOS25
+sram_addr[2]   AB24              4     A     LVCMOS25
+sram_addr[3]   AA24              4     B     LVCMOS25
+sram_addr[4]   AB25              4     A     LVCMOS25
+sram_addr[5]   AA25              4     B     LVCMOS25
+sram_addr[6]   AE25              4     A     LVCMOS25
+sram_addr[7]   AD25              4     B     LVCMOS25
+sram_addr[8]   AF25              4     A     LVCMOS25
+sram_addr[9]   AE26              4     B     LVCMOS25
+sram_addr[10]  AD26              4     A     LVCMOS25
+sram_addr[11]  AC26              4     B     LVCMOS25
+sram_addr[12]  AB26              4     A     LVCMOS25
+sram_addr[13]  AA26              4     B     LVCMOS25
+sram_addr[14]  P25               3     A     LVCMOS25
+sram_addr[15]  P26               3     B     LVCMOS25
+sram_addr[16]  T25               3     C     LVCMOS25
+sram_addr[17]  R26               3     D     LVCMOS25
+sram_addr[18]  V26               3     A     LVCMOS25
+sram_addr[19]  U25               3     B     LVCMOS25
+sram_addr[20]  U26               3     C     LVCMOS25
+=============  ====  ==========  ====  ====  ========  =============
+
+I/O timing budgets
+------------------
+
+nextpnr does not time paths through the pads, so each external interface is budgeted here by hand. Figures marked *assumed* stand for the device data sheet or the board and must be replaced when those are known. Everything else follows from the specification or from the pin plan.
+
+Link, 480 Mb/s source-synchronous
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transmitter drives data, frame and the forwarded clock from ODDRX2F cells on one edge clock. The clock lane sends the pattern 1010, so the clock is edge-aligned with the data at the pins. The receiver centres every lane, frame lane included, with its own DELAYF during training and removes whole-bit offsets of up to 3 bits with a per-lane shift (specification, Training). Static skew between lanes, from either device, the cable or the board, therefore drops out of the budget except for the DELAYF step. What is left must fit in one unit interval.
+
+====================================================  ==========  =========
+Item                                                  ps          Source
+====================================================  ==========  =========
+Unit interval at 480 Mb/s                             2,083
+Far-end transmitter jitter and duty-cycle distortion  250         assumed
+Cable and board intersymbol interference, crosstalk   200         assumed
+IDDRX2F setup and hold window at the pad              350         assumed
+Edge clock skew across the bank                       100         assumed
+Half a DELAYF step (25 ps a tap)                      13          assumed
+Drift after training, temperature and supply          300         assumed
+Total loss                                            1,213
+Margin                                                870 (42%)
+====================================================  ==========  =========
+
+The DELAYF range must hold a whole eye with both of its edges, or the centre of the longest passing run is not the centre of the eye. The range is 128 taps x 25 ps = 3,200 ps (assumed tap size), which covers one unit interval plus the 870 ps eye (2,953 ps).
+
+Training runs only when the link comes up, so drift after training comes straight off the margin. The specification retrains after a link loss only. If the drift turns out larger than 300 ps, the link needs periodic retraining, which the specification does not have.
+
+The output skew of our own ODDRX2F lanes counts in the far end's budget, where it is removed by the far end's centring like board skew.
+
+SRAM, 125 MHz
+~~~~~~~~~~~~~
+
+The period is 8 ns. The budget assumes a pipelined synchronous SRAM of the 200 MHz class and three implementation rules:
+
+* Address, control and write data leave from registers placed in the I/O cells, so every output has the same clock-to-pad delay.
+* The SRAM clock is forwarded inverted through an ODDRX1F in bank 3 (D0 = 0, D1 = 1). Its rising edge then reaches the SRAM half a period after the outputs change, and its pad delay tracks theirs.
+* Read data is taken by a register in the I/O cell on the phase-shifted read clock.
+
+================================================  ===========  =========
+Figure                                            ns           Source
+================================================  ===========  =========
+FPGA clock to pad, I/O cell register              2.0 to 4.5   assumed
+Skew between any two SRAM output pins             0.5          assumed
+Board trace, each way                             0.6          assumed
+SRAM setup, hold                                  1.4, 0.4     assumed
+SRAM clock to output (tKQX to tKQ)                1.0 to 3.0   assumed
+FPGA input register setup, hold at the pad        0.3, 0.6     assumed
+================================================  ===========  =========
+
+Write and address path. Outputs change at the FPGA edge and the SRAM clock rises 4 ns later at the pins, so:
+
+* setup at the SRAM is 4.0 - 0.5 - 1.4 = 2.1 ns;
+* hold at the SRAM is 4.0 - 0.5 - 0.4 = 3.1 ns.
+
+A clock forwarded without inversion would give a hold of 2.0 + 0.6 - (4.5 + 0.6) - 0.4 = -2.9 ns in the worst case, so it must not be used.
+
+Read path, measured from the FPGA edge that launched the SRAM clock:
+
+* the SRAM clock rises at the SRAM between 4.0 + 2.0 + 0.6 = 6.6 ns and 4.0 + 4.5 + 0.6 = 9.1 ns;
+* the new word is valid at the FPGA pad from 9.1 + 3.0 + 0.6 = 12.7 ns;
+* it stays valid until the next word can start, 6.6 + 8.0 + 1.0 + 0.6 = 16.2 ns.
+
+The window at the pad is 3.5 ns. After the input register's setup and hold it leaves capture times from 13.0 ns to 15.6 ns. We capture in its centre, 14.3 ns after the launching edge, which is 6.3 ns (284 degrees, 4.75 periods of the 750 MHz VCO) after an edge of the internal 125 MHz clock. The margin is 1.3 ns on each side. The read latency in SRAM clocks follows from this capture time and is the controller's to count.
+
+QSPI register port, SCK up to 12.5 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SCK, CS# and IO are sampled in the 50 MHz register clock (20 ns) through two-flop synchronizers of equal depth, so SCK is seen at least four times a period (80 ns). The host changes IO after the falling edge of SCK and samples it on the rising edge.
+
+=============================================  =====  ========
+Figure                                         ns     Source
+=============================================  =====  ========
+SCK period at 12.5 MHz                         80
+Host clock to output after the falling edge    0-10   assumed
+Host setup and hold at the rising edge         5, 2   assumed
+FPGA clock to pad, LVCMOS33 8 mA slow slew     3-8    assumed
+Board trace                                    1      assumed
+=============================================  =====  ========
+
+Host to FPGA. IO is stable from 40 + 10 + 1 = 51 ns to the next falling edge, 120 ns. The rising edge at 80 ns is sampled by the register clock edge that follows it, between 80 and 100 ns, and IO is sampled on that same edge. That leaves 29 ns before and 20 ns after the sampling edge.
+
+FPGA to host. The port changes IO two register clocks after the clock edge that first sees SCK high, which is 40 to 60 ns after the rising edge. With the pad and board delay it changes between 44 and 69 ns. The host's next rising edge at 80 ns then has 80 - 69 - 5 = 6 ns of setup margin, and its hold after the previous rising edge is at least 44 - 2 = 42 ns. The change also falls after the falling edge at 40 ns, as the specification requires.
+
+SCK above 12.5 MHz is not supported. At 16.7 MHz (60 ns) the same arithmetic leaves 60 - 69 < 0 ns of setup.
+
+Checks
+------
+
+``make pincheck`` runs ``flow/pincheck.py`` on the LPF, the device database and the port list of ``ficon_top``. It fails on any of these:
+
+* a port with no LOCATE or IOBUF, or with more than one, or an LPF name that is not a port;
+* an LPF statement it cannot parse;
+* a pin that is not bonded, a pin used twice (complement pins of LVDS pairs included), or a port in the configuration bank;
+* an LVDS port on a complement pin, or an LVDS output that is not on the A pin of an A/B pair in a left or right bank;
+* a forwarded clock off its PCLKT pin, or a reference clock off a top-edge PLL input pin;
+* a bank with mixed supplies, or a VCCIO other than the bank table above;
+* a port outside its interface's banks, an interface with the wrong pin count, or other than 36 LVDS pairs with 18 driven.
+
+``make pincheck-bad`` runs the same check on ``tests/cases/bad_pin.lpf``, where ``fr_tx_data[3]`` sits on a C/D pair, and passes only if the check fails with that one error. The budgets above are not checked by any tool.
