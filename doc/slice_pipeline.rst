@@ -16,7 +16,7 @@ DEV         512 (tape    128           2 x 64/72     head, tail, queue busy, lis
                                                      (tape adds hold, hold slot, position)
 EXCH        1,024        128           2 x 64/72     exchange state, OX_ID, device, counts, credit
                                                      limit, window, last completed k, pending data
-                                                     header entry
+                                                     header entry and its CCW word
 ENTRY       2,048        64            64/72         CCW word and cache buffer index of an entry
 LINK        2,048        38            38/45         successor entry of an entry, with the
                                                      successor's slot, k and retry flag
@@ -29,6 +29,8 @@ WAIT        1,024        10            10/15         FIFO of slots waiting for a
 Entries 0 to 1,023 are the reserved entries, entry s belonging to slot s. A first command and a retried command always use the reserved entry of their slot. Credited commands take an entry from FREE, and a dispatched or discarded pool entry goes back to FREE.
 
 The device context caches the slot, k and retry flag of its head entry, and the LINK word of an entry caches the same three fields for its successor. A dispatch therefore knows the exchange slot of the head without a dependent read, and takes the new head's fields from the LINK word it reads anyway. The ENTRY word is only read for the record.
+
+The record of a CCW with DH carries the data header's buffer index. The exchange keeps the CCW word of its pending data-header entry, so the data header rewrites the whole ENTRY word without reading it.
 
 The eight credit windows are flops (busy bit and slot per window), as are the table of in-flight operations and the write history.
 
@@ -56,7 +58,7 @@ Table     Read address  Write      Written by
 DEV       S0           S7          command, data header, dispatch pop, completion (tape)
 EXCH      S3           S7          every operation but a dispatch pop that is replayed
 LINK      S3 (pop)     S7          command (tail link), retry (its own link)
-ENTRY     S3 (pop)     S7          command, retry
+ENTRY     S3 (pop)     S7          command, retry, data header
 FREE      prefetched   S7 push     dispatch pop frees, command takes in X
 READY     prefetched   S7 push     any operation that lists a device, taken in S0
 WAIT      prefetched   S7 push     first command with CC set, taken in S0
@@ -65,25 +67,26 @@ WAIT      prefetched   S7 push     first command with CC set, taken in S0
 Forwarding
 ----------
 
-In stage X each table word is taken from the newest of these, compared on the table address:
+Each table word used in stage X is the newest of these, compared on the table address:
 
-1. the operation in stage W (its new word, before encoding);
+1. the word of the operation one ahead, which is in stage W when ours is in X;
 2. the write history, which holds the words written in the last clocks;
 3. the corrected word read by the operation itself.
 
 The history is as long as the gap between the read address and stage X, so that every write the read could have missed is covered:
 
 =====  ==================  ================================================
-Table  Sources in X        Writes the read may have missed
+Table  Sources             Writes the read may have missed
 =====  ==================  ================================================
 DEV    W, H1 to H6         writes in the clocks of S0 to S5
 EXCH   W, H1 to H3         writes in the clocks of S3 to S5
 LINK   W, H1 to H3         writes in the clocks of S3 to S5
+ENTRY  W, H1 to H3         writes in the clocks of S3 to S5
 =====  ==================  ================================================
 
-ENTRY has no forwarding. An entry is written only by the command or retry that places it, and it can only be read by a dispatch pop that read DEV after that write landed (see Dispatch). The FIFOs need none either, because a push is visible at the FIFO output one clock after stage W at the earliest.
+The merge is split in two to keep it short in X. In S5 the read word is merged with the history as it will stand one clock later (the W register and H1 to H5 now become H1 to H6), and the result is registered. In X only a two-way choice is left, between that result and the W register, selected by an address match that was also registered in S5. For LINK and ENTRY the X-stage address match is made in X. The FIFOs need no forwarding, because a push is visible at the FIFO output one clock after stage W at the earliest.
 
-The X-to-X loop is the timing-critical path: the W register, through the forwarding multiplexer and the update logic, back into the W register.
+The X-to-X loop is the timing-critical path: the W register, through the two-way choice and the update logic, back into the W register. The slot-free check is computed from the merged old word and the decisions, not from the new word, to keep it off that loop.
 
 Operations
 ----------
@@ -109,16 +112,16 @@ Every operation that changes EXCH ends with the slot-free check. The slot is fre
 Command
 ~~~~~~~
 
-A credited command is dropped and counted if its slot is not open, its device is not the exchange's, k is above L or a data header is still pending. Otherwise it takes the FREE head, writes its ENTRY word and is linked behind the tail (a LINK write at the old tail) or becomes head and tail of an empty queue. The exchange counts it as queued. With DH set the exchange records the entry as its pending data header. With CC clear the chain end is delivered and a held window is released on ``win_*``.
+A credited command is dropped and counted if its slot is not open, its device is not the exchange's, k is above L, no window is held, the chain end was already delivered or a data header is still pending. Otherwise it takes the FREE head, writes its ENTRY word and is linked behind the tail (a LINK write at the old tail) or becomes head and tail of an empty queue. The exchange counts it as queued. With DH set the exchange records the entry as its pending data header. With CC clear the chain end is delivered and a held window is released on ``win_*``.
 
 A first command opens the slot (dropped if the slot is already open) and uses the reserved entry. With CC set the slot is pushed into WAIT.
 
-A retried command is placed at the head on the reserved entry, which is free because CCW 0 has been dispatched. Its LINK word takes the old head and the head fields cached in DEV, and DEV caches the retry as its head. A second retry while one is pending ends the exchange with ``ST_PROTOCOL``. A retry before CCW 0 has been dispatched is dropped and counted.
+A retried command is placed at the head on the reserved entry, which is free because CCW 0 has been dispatched. Its LINK word takes the old head and the head fields cached in DEV, and DEV caches the retry as its head. A retried command while one is pending, or one that no retry event asked for, ends the exchange with ``ST_PROTOCOL`` and the command's k, and is not queued.
 
 Data header
 ~~~~~~~~~~~
 
-The data header clears the pending data header of its exchange. If the pending entry is the device head and the device is not listed, it is pushed into READY. A data header with none pending is dropped and counted.
+The data header clears the pending data header of its exchange and writes the ENTRY word of that entry with the stored CCW word and its own buffer index. If the entry is the device head and the device is not listed, the device is pushed into READY. A data header with none pending is dropped and counted.
 
 Dispatch
 ~~~~~~~~
@@ -147,10 +150,12 @@ A completion decrements the back-end count of its exchange (one on a zero count 
 * ``CS_ERROR`` ends the exchange with ``ST_UNIT_CHECK``, the completion's k and sense;
 * ``CS_ABORTED`` only decrements.
 
+The exchange also keeps a hold bit for the back-end. ``CS_RETRY`` and ``CS_ERROR`` set it, and the next ``CS_OK`` clears it, because that is the retried CCW completing.
+
 Ending early
 ~~~~~~~~~~~~
 
-An exchange that ends other than with ``ST_GOOD`` sends its status event, releases a held window and, if any of its CCWs is at the back-end, sends an abort record. The record goes out behind every dispatch record of the exchange, since all records leave in pipeline order. Queued CCWs are discarded by the pop when they reach the head.
+An exchange that ends other than with ``ST_GOOD`` sends its status event and releases a held window. It sends an abort record if any of its CCWs is at the back-end or its hold bit is set, since the back-end releases a hold only on that record. The record goes out behind every dispatch record of the exchange, since all records leave in pipeline order. Queued CCWs are discarded by the pop when they reach the head.
 
 Window
 ~~~~~~
@@ -164,7 +169,7 @@ Link loss
 
 * Front loss marks every open slot whose status has not been acknowledged.
 * Front up ends every marked slot with ``ST_LINK_ERROR``. A slot that had already ended gets its status again as ``ST_LINK_ERROR``.
-* Back-end loss clears the back-end count of every slot and ends those that had CCWs there with ``ST_LINK_ERROR``, without an abort record. When the operation reaches W, the record FIFO is emptied, because those records count as lost. No dispatch pop is issued during the sweep, so no count is raised behind it.
+* Back-end loss clears the back-end count and hold bit of every slot and ends those that had CCWs there or a hold with ``ST_LINK_ERROR``, without an abort record. When the operation reaches W, the record FIFO is emptied, because those records count as lost. No dispatch pop is issued during the sweep, so no count is raised behind it.
 
 Issue rules
 -----------
