@@ -43,6 +43,27 @@ module DELAYF (
   assign CFLAG = DIRECTION ? (tap == 0) : (tap == TAPS - 1);
 
   // DELAY LINE
-  always @(A) Z <= #(tap * TAP_PS) A;
+  // A queue of pending edges keeps every pulse, even when the delay is
+  // longer than the pulse. Intra-assignment delays drop them in Verilator.
+  real  due [$];
+  reg   level [$];
+  real  done_time;
+  event queued;
+
+  always @(A) begin
+    due.push_back($realtime + tap * TAP_PS);
+    level.push_back(A);
+    -> queued;
+  end
+
+  initial forever begin
+    if (due.size() == 0) begin
+      @(queued);
+    end else begin
+      if (due[0] > $realtime) #(due[0] - $realtime);
+      Z = level.pop_front();
+      done_time = due.pop_front();
+    end
+  end
 `endif
 endmodule

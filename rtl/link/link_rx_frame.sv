@@ -1,0 +1,189 @@
+// Receive deframer: CRC and header checks, sequence acceptance and NAK.
+module link_rx_frame #(
+  parameter int LANES   = 8,
+  parameter int RX_BITS = 320
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                in_data,
+  input  logic                beat,
+  input  logic [4*LANES-1:0]  word,
+  input  logic [3:0]          code,
+
+  // IU FIFO
+  input  logic                fifo_room,
+  output logic                write_enable,
+  output logic [3:0]          write_index,      // payload word within the IU
+  output logic [4*LANES-1:0]  write_data,
+  output logic                commit,
+  output logic [5:0]          commit_bytes,
+
+  // ACKNOWLEDGEMENT STATE FOR THE LOCAL TRANSMITTER
+  output logic [7:0]          expected,         // next sequence number to accept
+  output logic                nak_toggle,
+
+  // HEADERS RECEIVED, FOR THE LOCAL TRANSMITTER
+  output logic                far_valid,
+  output logic [7:0]          far_ack,
+  output logic                far_nak,
+  output logic                far_xoff,
+
+  output logic                crc_error,
+  output logic                framing_error
+);
+  import ficon_pkg::*;
+
+  localparam int LW       = 4 * LANES;
+  localparam int WB       = LW / 8;                               // bytes a word
+  localparam int RX_BYTES = RX_BITS / 8;
+  localparam int RX_WORDS = (RX_BITS + LW - 1) / LW;
+  localparam int MAX_WORDS = (WB + RX_BYTES + 4 + WB - 1) / WB;
+  localparam int MIN_WORDS = (WB + 4 + WB - 1) / WB;
+  localparam logic [31:0] RESIDUE = 32'hDEBB20E3;
+
+  // FRAME IN PROGRESS
+  logic        in_frame;
+  logic [5:0]  word_count;
+  logic [31:0] crc;
+  logic [23:0] header;
+  logic        bad, room;
+
+  logic [31:0] crc_start, crc_next;
+  link_crc #(.BITS(LW)) u_crc_start (.crc_in(32'hFFFFFFFF), .data(word), .crc_out(crc_start));
+  link_crc #(.BITS(LW)) u_crc_next  (.crc_in(crc),          .data(word), .crc_out(crc_next));
+
+  logic high_bits_set;
+  if (LW > 24) begin : g_high
+    assign high_bits_set = |word[LW-1:24];
+  end else begin : g_no_high
+    assign high_bits_set = 1'b0;
+  end
+
+  wire room_now      = (word_count == 6'd1) ? fifo_room : room;
+
+  // FINISHED FRAME
+  logic        done;
+  logic [31:0] done_crc;
+  logic [23:0] done_header;
+  logic [5:0]  done_words;
+  logic        done_bad, done_room;
+  logic        cut;                             // frame lost to a code error
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      in_frame     <= 1'b0;
+      word_count   <= '0;
+      bad          <= 1'b0;
+      room         <= 1'b0;
+      done         <= 1'b0;
+      cut          <= 1'b0;
+      write_enable <= 1'b0;
+    end else begin
+      done         <= 1'b0;
+      cut          <= 1'b0;
+      write_enable <= 1'b0;
+
+      if (!in_data) begin
+        in_frame <= 1'b0;
+      end else if (beat) begin
+        case (code)
+          FL_SOF: begin
+            cut        <= in_frame;
+            in_frame   <= 1'b1;
+            word_count <= 6'd1;
+            crc        <= crc_start;
+            header     <= word[23:0];
+            bad        <= high_bits_set;
+          end
+
+          FL_MID, FL_EOF: begin
+            if (!in_frame) begin
+              cut <= 1'b1;
+            end else begin
+              crc        <= crc_next;
+              word_count <= word_count + 6'd1;
+              if (word_count == 6'd1) room <= fifo_room;
+              if (word_count >= 6'(MAX_WORDS)) bad <= 1'b1;
+              write_enable <= room_now && (word_count <= 6'(RX_WORDS));
+              write_index  <= 4'(word_count - 6'd1);
+              write_data   <= word;
+              if (code == FL_EOF) begin
+                in_frame    <= 1'b0;
+                done        <= 1'b1;
+                done_crc    <= crc_next;
+                done_header <= header;
+                done_words  <= word_count + 6'd1;
+                done_bad    <= bad || word_count >= 6'(MAX_WORDS);
+                done_room   <= room_now;
+              end
+            end
+          end
+
+          FL_IDLE: begin
+            cut      <= in_frame;
+            in_frame <= 1'b0;
+          end
+
+          default: begin
+            cut      <= 1'b1;
+            in_frame <= 1'b0;
+          end
+        endcase
+      end
+    end
+  end
+
+  // ACCEPTANCE
+  wire [3:0] frame_type = done_header[3:0];
+  wire crc_ok     = (done_crc == RESIDUE);
+  wire header_ok  = !done_bad && done_header[7:6] == 2'b00 && done_words >= 6'(MIN_WORDS)
+                    && (frame_type == LH_IU || frame_type == LH_ACK);
+  wire good       = crc_ok && header_ok;
+  wire accept     = done && good && frame_type == LH_IU && done_header[15:8] == expected && done_room;
+  wire discard    = cut || (done && !accept && !(good && frame_type == LH_ACK));
+
+  logic discarded;                              // since the last accepted frame
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      expected      <= '0;
+      nak_toggle    <= 1'b0;
+      discarded     <= 1'b0;
+      commit        <= 1'b0;
+      commit_bytes  <= '0;
+      far_valid     <= 1'b0;
+      far_ack       <= 8'hFF;
+      far_nak       <= 1'b0;
+      far_xoff      <= 1'b0;
+      crc_error     <= 1'b0;
+      framing_error <= 1'b0;
+    end else begin
+      commit        <= accept;
+      commit_bytes  <= 6'((32'(done_words) - 1) * WB - 4);
+      far_valid     <= done && good;
+      crc_error     <= done && !done_bad && !crc_ok;
+      framing_error <= cut || (done && crc_ok && !header_ok) || (done && done_bad);
+
+      if (done && good) begin
+        far_ack  <= done_header[23:16];
+        far_nak  <= done_header[4];
+        far_xoff <= done_header[5];
+      end
+
+      if (accept) begin
+        expected  <= expected + 8'd1;
+        discarded <= 1'b0;
+      end else if (discard && !discarded) begin
+        nak_toggle <= ~nak_toggle;
+        discarded  <= 1'b1;
+      end
+
+      // A new DATA state starts the sequence numbers again
+      if (!in_data) begin
+        expected  <= '0;
+        discarded <= 1'b0;
+        far_xoff  <= 1'b0;
+      end
+    end
+  end
+endmodule

@@ -1,0 +1,301 @@
+// Receiver training: per-lane delay centring, bit alignment and the DATA state.
+module link_rx_train #(
+  parameter int LANES = 8
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic [LANES:0][3:0]  nibble,          // lane LANES is the frame lane
+  output logic [LANES:0]       delay_loadn,
+  output logic [LANES:0]       delay_move,
+  output logic                 delay_direction,
+  output logic [4*LANES-1:0]   word,
+  output logic [3:0]           code,
+  output logic                 beat,            // word and code valid, DATA state
+  output logic                 aligned,
+  output logic                 ts2_seen,
+  output logic                 in_data,
+  output logic                 retrain
+);
+  import ficon_pkg::*;
+
+  localparam int N = LANES + 1;
+  localparam int F = LANES;                     // frame lane index
+  localparam logic [15:0] TS1 = {TS1_BEAT3, TS_BEAT2, TS_BEAT1, TS_BEAT0};
+  localparam logic [15:0] TS2 = {TS2_BEAT3, TS_BEAT2, TS_BEAT1, TS_BEAT0};
+
+  typedef enum logic [3:0] {
+    S_START, S_SETTLE, S_FIND, S_CHECK, S_TALLY, S_STEP, S_CENTRE,
+    S_CENTRE_MOVE, S_ALIGN, S_WAIT, S_ALIGNED, S_DATA
+  } state_e;
+
+  state_e      state;
+  logic        centred;                         // taps are final, measuring offsets
+  logic [6:0]  tap;
+  logic [11:0] count;
+  logic [1:0]  beat_count;
+
+  // LANE HISTORY AND PATTERN MATCH
+  logic [N-1:0][19:0] history;                  // oldest bit in [0]
+  logic [N-1:0][3:0]  match;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < N; n++)
+      history[n] <= {nibble[n], history[n][19:4]};
+  end
+
+  always_comb begin
+    for (int n = 0; n < N; n++)
+      for (int p = 0; p < 4; p++)
+        match[n][p] = (history[n][p +: 16] == TS1) || (n == F && history[n][p +: 16] == TS2);
+  end
+
+  // PER-LANE SWEEP RESULTS
+  logic [N-1:0][3:0] offset;                    // {beat, bit} of the sequence start
+  logic [N-1:0]      found, failed;
+  logic [N-1:0][7:0] run_length, best_length;
+  logic [N-1:0][6:0] best_end, centre;
+  logic [N-1:0][3:0] select;                    // history index of each lane's nibble
+  logic [1:0]        frame_beat;
+
+  logic [N-1:0]      lane_pass;
+  logic [N-1:0][3:0] relative;
+  logic              all_pass, any_empty, skew_ok;
+
+  always_comb begin
+    all_pass  = 1'b1;
+    any_empty = 1'b0;
+    skew_ok   = 1'b1;
+    for (int n = 0; n < N; n++) begin
+      lane_pass[n] = found[n] & ~failed[n];
+      relative[n]  = offset[n] - offset[F];
+      all_pass     = all_pass & lane_pass[n];
+      any_empty    = any_empty | (best_length[n] == 8'd0);
+      if (!(relative[n] inside {4'd13, 4'd14, 4'd15, 4'd0, 4'd1, 4'd2, 4'd3}))
+        skew_ok = 1'b0;
+    end
+  end
+
+  // ALIGNED BEAT
+  logic [4*LANES-1:0] lane_word;
+  logic [3:0] lane_code;
+  logic [1:0] phase;                            // position in the training sequence
+  logic [3:0] expected;
+  logic       sequence_ok;
+  logic [3:0] ts2_count;
+  logic [4:0] broken_count;
+  logic       previous_start;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < LANES; n++)
+      lane_word[4*n +: 4] <= history[n][5'(select[n]) +: 4];
+    lane_code <= history[F][5'(select[F]) +: 4];
+    phase     <= beat_count - 2'd2 - frame_beat;
+    word      <= lane_word;
+    code      <= lane_code;
+  end
+
+  always_comb begin
+    case (phase)
+      2'd0:    expected = TS_BEAT0;
+      2'd1:    expected = TS_BEAT1;
+      2'd2:    expected = TS_BEAT2;
+      default: expected = TS1_BEAT3;
+    endcase
+  end
+
+  wire training_beat = (lane_code == expected) || (phase == 2'd3 && lane_code == TS2_BEAT3);
+
+  // TRAINING STATE MACHINE
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state           <= S_START;
+      centred         <= 1'b0;
+      tap             <= '0;
+      count           <= '0;
+      beat_count      <= '0;
+      delay_loadn     <= '0;
+      delay_move      <= '0;
+      offset          <= '0;
+      found           <= '0;
+      failed          <= '0;
+      run_length      <= '0;
+      best_length     <= '0;
+      best_end        <= '0;
+      centre          <= '0;
+      select          <= '0;
+      frame_beat      <= '0;
+      aligned         <= 1'b0;
+      ts2_seen        <= 1'b0;
+      in_data         <= 1'b0;
+      beat            <= 1'b0;
+      retrain         <= 1'b0;
+      sequence_ok     <= 1'b0;
+      ts2_count       <= '0;
+      broken_count    <= '0;
+      previous_start  <= 1'b0;
+    end else begin
+      beat_count  <= beat_count + 2'd1;
+      delay_loadn <= '1;
+      delay_move  <= '0;
+      retrain     <= 1'b0;
+      count       <= count + 12'd1;
+
+      case (state)
+        S_START: begin
+          delay_loadn <= '0;
+          tap         <= '0;
+          centred     <= 1'b0;
+          run_length  <= '0;
+          best_length <= '0;
+          best_end    <= '0;
+          aligned     <= 1'b0;
+          ts2_seen    <= 1'b0;
+          in_data     <= 1'b0;
+          beat        <= 1'b0;
+          count       <= '0;
+          state       <= S_SETTLE;
+        end
+
+        // Let the new tap reach the gearbox output before looking at it
+        S_SETTLE: begin
+          if (count == 12'd15) begin
+            found  <= '0;
+            failed <= '0;
+            count  <= '0;
+            state  <= S_FIND;
+          end
+        end
+
+        S_FIND: begin
+          for (int n = 0; n < N; n++) begin
+            if (!found[n] && match[n] != 4'b0) begin
+              found[n] <= 1'b1;
+              offset[n][3:2] <= beat_count;
+              for (int p = 3; p >= 0; p--)
+                if (match[n][p]) offset[n][1:0] <= 2'(p);
+            end
+          end
+          if (count == 12'd3) begin
+            count <= '0;
+            state <= S_CHECK;
+          end
+        end
+
+        // 64 beats, every sequence at the offset found
+        S_CHECK: begin
+          for (int n = 0; n < N; n++)
+            if (found[n] && beat_count == offset[n][3:2] && !match[n][offset[n][1:0]])
+              failed[n] <= 1'b1;
+          if (count == 12'd63)
+            state <= centred ? S_ALIGN : S_TALLY;
+        end
+
+        S_TALLY: begin
+          for (int n = 0; n < N; n++) begin
+            if (lane_pass[n]) begin
+              run_length[n] <= run_length[n] + 8'd1;
+              if (run_length[n] + 8'd1 > best_length[n]) begin
+                best_length[n] <= run_length[n] + 8'd1;
+                best_end[n]    <= tap;
+              end
+            end else begin
+              run_length[n] <= '0;
+            end
+          end
+          state <= (tap == 7'd127) ? S_CENTRE : S_STEP;
+        end
+
+        S_STEP: begin
+          delay_move <= '1;
+          tap        <= tap + 7'd1;
+          count      <= '0;
+          state      <= S_SETTLE;
+        end
+
+        S_CENTRE: begin
+          count <= '0;
+          if (any_empty) begin
+            state <= S_WAIT;
+          end else begin
+            for (int n = 0; n < N; n++)
+              centre[n] <= best_end[n] - 7'(best_length[n] >> 1);
+            delay_loadn <= '0;
+            state       <= S_CENTRE_MOVE;
+          end
+        end
+
+        // One MOVE pulse every other clock for each lane still below its centre
+        S_CENTRE_MOVE: begin
+          if (count[0])
+            for (int n = 0; n < N; n++)
+              delay_move[n] <= (count[7:1] < centre[n]);
+          if (count == 12'd255) begin
+            centred <= 1'b1;
+            count   <= '0;
+            state   <= S_SETTLE;
+          end
+        end
+
+        S_ALIGN: begin
+          count <= '0;
+          if (all_pass && skew_ok) begin
+            for (int n = 0; n < N; n++)
+              select[n] <= 4'd8 + {2'b00, offset[F][1:0]} + relative[n];
+            frame_beat   <= offset[F][3:2];
+            ts2_count    <= '0;
+            broken_count <= '0;
+            sequence_ok  <= 1'b1;
+            state        <= S_ALIGNED;
+          end else begin
+            state <= S_WAIT;
+          end
+        end
+
+        S_WAIT: begin
+          if (count == 12'd4095)
+            state <= S_START;
+        end
+
+        // Count TS2 sequences on the frame lane, then wait for the first data code
+        S_ALIGNED: begin
+          aligned <= 1'b1;
+          if (ts2_seen && !training_beat) begin
+            in_data <= 1'b1;
+            beat    <= 1'b1;
+            state   <= S_DATA;
+          end else if (phase == 2'd3) begin
+            sequence_ok <= 1'b1;
+            if (sequence_ok && lane_code == TS2_BEAT3) begin
+              if (ts2_count != 4'd8) ts2_count <= ts2_count + 4'd1;
+              if (ts2_count == 4'd7) ts2_seen <= 1'b1;
+              broken_count <= '0;
+            end else begin
+              ts2_count <= '0;
+              if (sequence_ok && lane_code == TS1_BEAT3)
+                broken_count <= '0;
+              else
+                broken_count <= broken_count + 5'd1;
+            end
+            if (broken_count == 5'd16)
+              state <= S_START;
+          end else if (lane_code != expected) begin
+            sequence_ok <= 1'b0;
+          end
+        end
+
+        // Training on the frame lane means the far end has restarted
+        S_DATA: begin
+          previous_start <= (lane_code == TS_BEAT0);
+          if (previous_start && lane_code == TS_BEAT1) begin
+            retrain <= 1'b1;
+            state   <= S_START;
+          end
+        end
+
+        default: state <= S_START;
+      endcase
+    end
+  end
+
+  assign delay_direction = 1'b0;
+endmodule

@@ -1,0 +1,323 @@
+// Link transmitter: training sequence, framer, CRC and go-back-N replay.
+module link_tx #(
+  parameter int LANES = 8
+) (
+  input  logic                clk,
+  input  logic                rst,
+
+  // LOCAL RECEIVER, ALREADY IN THIS CLOCK
+  input  logic                rx_aligned,
+  input  logic                rx_ts2_seen,
+  input  logic [7:0]          rx_expected,
+  input  logic                rx_nak_toggle,
+  input  logic                rx_xoff,
+  input  logic                far_valid,
+  input  logic [7:0]          far_ack,
+  input  logic                far_nak,
+  input  logic                far_xoff,
+
+  // RING
+  input  logic [7:0]          written,
+  output logic [7:0]          acked,
+  output logic [5:0]          read_slot,
+  output logic [2:0]          read_row,
+  input  logic [4*LANES-1:0]  even_q,
+  input  logic [4*LANES-1:0]  odd_q,
+  output logic [5:0]          length_slot,
+  input  logic [5:0]          length_bytes,
+
+  // LANES
+  output logic [4*LANES-1:0]  word,
+  output logic [3:0]          code,
+  output logic                in_data,
+  output logic                replay_started,
+  output logic                nak_sent
+);
+  import ficon_pkg::*;
+
+  localparam int LW        = 4 * LANES;
+  localparam int WB        = LW / 8;
+  localparam int MIN_WORDS = (WB + 4 + WB - 1) / WB;
+  localparam int REPLAY_WINDOW = 64;
+  localparam int TIMEOUT   = 512;
+
+  typedef enum logic [1:0] {T_TRAIN, T_TAIL, T_DATA} state_e;
+  typedef enum logic [1:0] {K_HEADER, K_PAYLOAD, K_SPLIT, K_CRC} kind_e;
+
+  state_e     state;
+  logic [1:0] train_beat;
+  logic [2:0] tail_count;
+
+  // Frame length in words for a payload of the given bytes
+  function automatic logic [5:0] frame_words(input logic [5:0] bytes);
+    return 6'((32'(bytes) + WB + 4 + WB - 1) / WB);
+  endfunction
+
+  // REPLAY STATE
+  logic [7:0] send_ptr, high_ptr, seq_base;
+  logic [8:0] timer;
+  logic       replay_pending;
+
+  wire [7:0] outstanding  = high_ptr - acked;
+  wire [7:0] far_next     = seq_base + far_ack + 8'd1;
+  wire [7:0] far_advance  = far_next - acked;
+  wire       send_behind  = (send_ptr - acked) > outstanding;
+
+  // HEADER STATE
+  logic [7:0] ack_sent;
+  logic       xoff_sent, nak_seen;
+  logic [8:0] refresh;
+
+  wire [7:0] ack_now        = rx_expected - 8'd1;
+  wire       nak_pending    = rx_nak_toggle != nak_seen;
+  wire       header_needed  = ack_now != ack_sent || nak_pending || rx_xoff != xoff_sent
+                              || refresh == 9'd511;
+
+  // FRAMER, STAGE A: ONE WORD ISSUED A BEAT
+  logic        active;
+  logic [5:0]  frame_word, frame_last;
+  logic [5:0]  slot;
+  logic [5:0]  remaining;
+  logic [23:0] header;
+
+  logic  [3:0] issue_code;
+  kind_e       issue_kind;
+  logic  [5:0] payload_index;
+  logic  [2:0] issue_keep;
+
+  always_comb begin
+    payload_index = frame_word - 6'd1;
+    issue_code = (frame_word == 6'd0) ? FL_SOF : (frame_word == frame_last) ? FL_EOF : FL_MID;
+    if (frame_word == 6'd0)
+      issue_kind = K_HEADER;
+    else if (frame_word == frame_last)
+      issue_kind = K_CRC;
+    else if (WB == 3 && frame_word == frame_last - 6'd1)
+      issue_kind = K_SPLIT;
+    else
+      issue_kind = K_PAYLOAD;
+    issue_keep = (remaining > 6'(WB)) ? 3'(WB) : 3'(remaining);
+  end
+
+  assign read_slot = slot;
+  assign read_row  = 3'(payload_index >> 1);
+
+  // Next frame choice
+  wire       replay_now = replay_pending;
+  wire [7:0] next_ptr   = (replay_now || send_behind) ? acked : send_ptr;
+  wire       can_send   = next_ptr != written && (next_ptr - acked) < 8'(REPLAY_WINDOW) && !far_xoff;
+  wire       frame_done = !active || frame_word == frame_last;
+
+  assign length_slot = next_ptr[5:0];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state          <= T_TRAIN;
+      train_beat     <= '0;
+      tail_count     <= '0;
+      in_data        <= 1'b0;
+      active         <= 1'b0;
+      frame_word     <= '0;
+      frame_last     <= '0;
+      slot           <= '0;
+      remaining      <= '0;
+      header         <= '0;
+      send_ptr       <= '0;
+      high_ptr       <= '0;
+      acked          <= '0;
+      seq_base       <= '0;
+      timer          <= '0;
+      replay_pending <= 1'b0;
+      ack_sent       <= 8'hFF;
+      xoff_sent      <= 1'b0;
+      nak_seen       <= 1'b0;
+      refresh        <= '0;
+      replay_started <= 1'b0;
+      nak_sent       <= 1'b0;
+    end else begin
+      train_beat     <= train_beat + 2'd1;
+      replay_started <= 1'b0;
+      nak_sent       <= 1'b0;
+
+      case (state)
+        T_TRAIN: begin
+          if (train_beat == 2'd3 && rx_aligned && rx_ts2_seen) begin
+            tail_count <= '0;
+            state      <= T_TAIL;
+          end
+        end
+
+        T_TAIL: begin
+          if (!rx_aligned) begin
+            state <= T_TRAIN;
+          end else if (train_beat == 2'd3) begin
+            tail_count <= tail_count + 3'd1;
+            if (tail_count == 3'd7) begin
+              state      <= T_DATA;
+              in_data    <= 1'b1;
+              active     <= 1'b0;
+              seq_base   <= acked;
+              send_ptr   <= acked;
+              high_ptr   <= acked;
+              ack_sent   <= 8'hFF;
+              xoff_sent  <= 1'b0;
+              nak_seen   <= rx_nak_toggle;
+              timer      <= '0;
+              refresh    <= '0;
+              replay_pending <= 1'b0;
+            end
+          end
+        end
+
+        default: begin
+          if (!rx_aligned) begin
+            state   <= T_TRAIN;
+            in_data <= 1'b0;
+            active  <= 1'b0;
+          end else begin
+            // Acknowledgements and NAK from the far receiver
+            if (far_valid) begin
+              if (far_advance != 8'd0 && far_advance <= outstanding) begin
+                acked <= far_next;
+                timer <= '0;
+              end
+              if (far_nak) replay_pending <= 1'b1;
+            end
+
+            // Resend after TIMEOUT beats without progress
+            if (acked == high_ptr || (far_valid && far_advance != 8'd0 && far_advance <= outstanding)) begin
+              timer <= '0;
+            end else begin
+              timer <= timer + 9'd1;
+              if (timer == 9'(TIMEOUT - 1)) replay_pending <= 1'b1;
+            end
+
+            if (refresh != 9'd511) refresh <= refresh + 9'd1;
+
+            // Word issue
+            if (active) begin
+              frame_word <= frame_word + 6'd1;
+              if (issue_kind == K_PAYLOAD || issue_kind == K_SPLIT)
+                remaining <= (remaining > 6'(WB)) ? remaining - 6'(WB) : 6'd0;
+            end
+
+            // Next frame, back to back with the last word of this one
+            if (frame_done) begin
+              active <= 1'b0;
+              if (replay_now) begin
+                replay_pending <= 1'b0;
+                send_ptr       <= acked;
+                if (acked != high_ptr) replay_started <= 1'b1;
+              end else if (send_behind) begin
+                send_ptr <= acked;
+              end
+
+              if (can_send || header_needed) begin
+                active     <= 1'b1;
+                frame_word <= '0;
+                ack_sent   <= ack_now;
+                xoff_sent  <= rx_xoff;
+                nak_seen   <= rx_nak_toggle;
+                nak_sent   <= nak_pending;
+                refresh    <= '0;
+                if (can_send) begin
+                  slot       <= next_ptr[5:0];
+                  remaining  <= length_bytes;
+                  frame_last <= frame_words(length_bytes) - 6'd1;
+                  header     <= {ack_now, next_ptr - seq_base, 2'b00, rx_xoff, nak_pending, LH_IU};
+                  send_ptr   <= next_ptr + 8'd1;
+                  if ((next_ptr - acked) >= outstanding) high_ptr <= next_ptr + 8'd1;
+                end else begin
+                  remaining  <= '0;
+                  frame_last <= 6'(MIN_WORDS - 1);
+                  header     <= {ack_now, 8'h00, 2'b00, rx_xoff, nak_pending, LH_ACK};
+                end
+              end
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // FRAMER, STAGE B: RING DATA, MASK AND CRC
+  logic        b_valid;
+  logic [3:0]  b_code;
+  kind_e       b_kind;
+  logic        b_odd;
+  logic [2:0]  b_keep;
+  logic [23:0] b_header;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      b_valid <= 1'b0;
+    end else begin
+      b_valid  <= state == T_DATA && active && rx_aligned;
+      b_code   <= issue_code;
+      b_kind   <= issue_kind;
+      b_odd    <= payload_index[0];
+      b_keep   <= issue_keep;
+      b_header <= header;
+    end
+  end
+
+  logic [LW-1:0] payload, masked, frame_word_out;
+  logic [31:0]   crc, crc_in, crc_word, crc_split;
+
+  always_comb begin
+    payload = b_odd ? odd_q : even_q;
+    for (int k = 0; k < WB; k++)
+      masked[8*k +: 8] = (3'(k) < b_keep) ? payload[8*k +: 8] : 8'h00;
+  end
+
+  assign crc_in = (b_kind == K_HEADER) ? 32'hFFFFFFFF : crc;
+
+  link_crc #(.BITS(LW)) u_crc_word  (.crc_in(crc_in), .data((b_kind == K_HEADER) ? LW'(b_header) : masked),
+                                     .crc_out(crc_word));
+  link_crc #(.BITS(16)) u_crc_split (.crc_in(crc), .data(masked[15:0]), .crc_out(crc_split));
+
+  always_comb begin
+    case (b_kind)
+      K_HEADER:  frame_word_out = LW'(b_header);
+      K_PAYLOAD: frame_word_out = masked;
+      K_SPLIT:   frame_word_out = LW'({~crc_split[7:0], masked[15:0]});
+      default:   frame_word_out = (WB == 4) ? LW'(~crc) : LW'(~crc[31:8]);
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_kind == K_SPLIT)
+      crc <= crc_split;
+    else if (b_kind != K_CRC)
+      crc <= crc_word;
+  end
+
+  // OUTPUT BEAT
+  logic [3:0] train_nibble, frame_nibble;
+
+  always_comb begin
+    case (train_beat)
+      2'd0:    train_nibble = TS_BEAT0;
+      2'd1:    train_nibble = TS_BEAT1;
+      2'd2:    train_nibble = TS_BEAT2;
+      default: train_nibble = TS1_BEAT3;
+    endcase
+    frame_nibble = (train_beat == 2'd3 && rx_aligned) ? TS2_BEAT3 : train_nibble;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      word <= '0;
+      code <= FL_IDLE;
+    end else if (state != T_DATA) begin
+      word <= {LANES{train_nibble}};
+      code <= frame_nibble;
+    end else if (b_valid) begin
+      word <= frame_word_out;
+      code <= b_code;
+    end else begin
+      word <= '0;
+      code <= FL_IDLE;
+    end
+  end
+endmodule

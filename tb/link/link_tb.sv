@@ -1,0 +1,332 @@
+`timescale 1ps/1ps
+// Two link endpoints back to back over a skewed, noisy board model.
+module link_tb #(
+  parameter int LANES   = 8,
+  parameter int NEAR_RX = 320,
+  parameter int NEAR_TX = 128,
+  parameter int SEED    = 1
+);
+  localparam int FAR_RX = NEAR_TX;
+  localparam int FAR_TX = NEAR_RX;
+
+  // CLOCKS
+  // Both transmit PLLs sit 200 ppm from nominal, in opposite directions.
+  logic near_pll = 1'b0, far_pll = 1'b0, near_eng = 1'b0, far_eng = 1'b0, reg_clk = 1'b0;
+
+  task automatic run_clock(ref logic clk, input real period_ps);
+    real next_edge;
+    next_edge = period_ps / 2.0;
+    forever begin
+      #(next_edge - $realtime);
+      clk = ~clk;
+      next_edge = next_edge + period_ps / 2.0;
+    end
+  endtask
+
+  initial run_clock(near_pll, 4166.667 * (1.0 - 200e-6));
+  initial run_clock(far_pll,  4166.667 * (1.0 + 200e-6));
+  initial run_clock(near_eng, 13333.333);
+  initial run_clock(far_eng,  13333.333 * (1.0 + 150e-6));
+  initial run_clock(reg_clk,  20000.0);
+
+  // ENDPOINTS
+  logic             near_tx_clk, near_tx_frame, far_tx_clk, far_tx_frame;
+  logic [LANES-1:0] near_tx_data, far_tx_data;
+  logic             near_rx_clk, near_rx_frame, far_rx_clk, far_rx_frame;
+  logic [LANES-1:0] near_rx_data, far_rx_data;
+  logic             near_rst, far_rst, near_eng_rst, far_eng_rst;
+  logic             near_enable, far_enable;
+
+  logic               near_rx_valid, near_rx_ready, near_tx_valid, near_tx_ready, near_tx_final;
+  logic [NEAR_RX-1:0] near_rx_data_iu;
+  logic [NEAR_TX-1:0] near_tx_data_iu;
+  logic [5:0]         near_rx_bytes, near_tx_bytes;
+  logic [11:0]        near_tx_tag, near_ack_tag;
+  logic               near_ack_valid, near_up, near_retrain, near_activity;
+  logic [3:0]         near_events;
+
+  logic               far_rx_valid, far_rx_ready, far_tx_valid, far_tx_ready, far_tx_final;
+  logic [FAR_RX-1:0]  far_rx_data_iu;
+  logic [FAR_TX-1:0]  far_tx_data_iu;
+  logic [5:0]         far_rx_bytes, far_tx_bytes;
+  logic [11:0]        far_tx_tag, far_ack_tag;
+  logic               far_ack_valid, far_up, far_retrain, far_activity;
+  logic [3:0]         far_events;
+
+  link_endpoint #(.LANES(LANES), .RX_BITS(NEAR_RX), .TX_BITS(NEAR_TX)) u_near (
+    .rx_clk_pin(near_rx_clk), .rx_frame_pin(near_rx_frame), .rx_data_pin(near_rx_data),
+    .tx_clk_pin(near_tx_clk), .tx_frame_pin(near_tx_frame), .tx_data_pin(near_tx_data),
+    .tx_pll_clk(near_pll), .rx_rst(near_rst), .tx_rst(near_rst),
+    .eng_clk(near_eng), .eng_rst(near_eng_rst),
+    .rx_iu_valid(near_rx_valid), .rx_iu_ready(near_rx_ready), .rx_iu_data(near_rx_data_iu),
+    .rx_iu_bytes(near_rx_bytes),
+    .tx_iu_valid(near_tx_valid), .tx_iu_ready(near_tx_ready), .tx_iu_data(near_tx_data_iu),
+    .tx_iu_bytes(near_tx_bytes), .tx_iu_final(near_tx_final), .tx_iu_tag(near_tx_tag),
+    .ack_valid(near_ack_valid), .ack_tag(near_ack_tag), .tx_enable(near_enable),
+    .link_up(near_up), .rx_retrain(near_retrain), .rx_activity(near_activity), .events(near_events)
+  );
+
+  link_endpoint #(.LANES(LANES), .RX_BITS(FAR_RX), .TX_BITS(FAR_TX)) u_far (
+    .rx_clk_pin(far_rx_clk), .rx_frame_pin(far_rx_frame), .rx_data_pin(far_rx_data),
+    .tx_clk_pin(far_tx_clk), .tx_frame_pin(far_tx_frame), .tx_data_pin(far_tx_data),
+    .tx_pll_clk(far_pll), .rx_rst(far_rst), .tx_rst(far_rst),
+    .eng_clk(far_eng), .eng_rst(far_eng_rst),
+    .rx_iu_valid(far_rx_valid), .rx_iu_ready(far_rx_ready), .rx_iu_data(far_rx_data_iu),
+    .rx_iu_bytes(far_rx_bytes),
+    .tx_iu_valid(far_tx_valid), .tx_iu_ready(far_tx_ready), .tx_iu_data(far_tx_data_iu),
+    .tx_iu_bytes(far_tx_bytes), .tx_iu_final(far_tx_final), .tx_iu_tag(far_tx_tag),
+    .ack_valid(far_ack_valid), .ack_tag(far_ack_tag), .tx_enable(far_enable),
+    .link_up(far_up), .rx_retrain(far_retrain), .rx_activity(far_activity), .events(far_events)
+  );
+
+  // BOARD
+  logic [LANES:0] to_far_flip = '0, to_near_flip = '0;
+  logic           to_far_drop = 1'b0, to_near_drop = 1'b0;
+  logic           far_clock_stop = 1'b0;
+  int             to_far_skew [LANES+1];
+  int             to_near_skew [LANES+1];
+
+  link_tb_wire #(.LANES(LANES)) u_to_far (
+    .clk_in(near_tx_clk), .frame_in(near_tx_frame), .data_in(near_tx_data),
+    .clk_out(far_rx_clk), .frame_out(far_rx_frame), .data_out(far_rx_data),
+    .flip(to_far_flip), .drop(to_far_drop), .clock_stop(1'b0), .skew_ps(to_far_skew)
+  );
+
+  link_tb_wire #(.LANES(LANES)) u_to_near (
+    .clk_in(far_tx_clk), .frame_in(far_tx_frame), .data_in(far_tx_data),
+    .clk_out(near_rx_clk), .frame_out(near_rx_frame), .data_out(near_rx_data),
+    .flip(to_near_flip), .drop(to_near_drop), .clock_stop(far_clock_stop), .skew_ps(to_near_skew)
+  );
+
+  // SHELLS
+  logic near_force = 1'b0, far_force = 1'b0;
+  int   near_losses, far_losses, near_retrains, far_retrains;
+
+  link_tb_shell u_near_shell (
+    .reg_clk, .eng_clk(near_eng), .rx_activity(near_activity), .rx_retrain(near_retrain),
+    .link_up(near_up), .force_reset(near_force), .link_rst(near_rst), .tx_enable(near_enable),
+    .losses(near_losses), .retrains(near_retrains)
+  );
+
+  link_tb_shell u_far_shell (
+    .reg_clk, .eng_clk(far_eng), .rx_activity(far_activity), .rx_retrain(far_retrain),
+    .link_up(far_up), .force_reset(far_force), .link_rst(far_rst), .tx_enable(far_enable),
+    .losses(far_losses), .retrains(far_retrains)
+  );
+
+  // TRAFFIC
+  logic produce = 1'b0, near_stall = 1'b0, far_stall = 1'b0, plant_flip = 1'b0;
+  int   lossable = 0;
+  int   out_pushed, out_received, out_acks, out_data, out_order, out_loss, out_ack;
+  int   in_pushed, in_received, in_acks, in_data, in_order, in_loss, in_ack;
+
+  link_tb_flow #(.LANES(LANES), .TX_BITS(NEAR_TX), .RX_BITS(FAR_RX), .SEED(SEED)) u_outbound (
+    .tx_clk(near_eng), .rx_clk(far_eng),
+    .tx_iu_valid(near_tx_valid), .tx_iu_ready(near_tx_ready), .tx_iu_data(near_tx_data_iu),
+    .tx_iu_bytes(near_tx_bytes), .tx_iu_final(near_tx_final), .tx_iu_tag(near_tx_tag),
+    .ack_valid(near_ack_valid), .ack_tag(near_ack_tag), .sender_up(near_up && near_enable),
+    .rx_iu_valid(far_rx_valid), .rx_iu_ready(far_rx_ready), .rx_iu_data(far_rx_data_iu),
+    .rx_iu_bytes(far_rx_bytes),
+    .produce, .stall(far_stall), .lossable(out_lossable), .plant_flip,
+    .pushed(out_pushed), .received(out_received), .acks(out_acks), .data_errors(out_data),
+    .order_errors(out_order), .loss_errors(out_loss), .ack_errors(out_ack)
+  );
+
+  link_tb_flow #(.LANES(LANES), .TX_BITS(FAR_TX), .RX_BITS(NEAR_RX), .SEED(SEED + 100)) u_inbound (
+    .tx_clk(far_eng), .rx_clk(near_eng),
+    .tx_iu_valid(far_tx_valid), .tx_iu_ready(far_tx_ready), .tx_iu_data(far_tx_data_iu),
+    .tx_iu_bytes(far_tx_bytes), .tx_iu_final(far_tx_final), .tx_iu_tag(far_tx_tag),
+    .ack_valid(far_ack_valid), .ack_tag(far_ack_tag), .sender_up(far_up && far_enable),
+    .rx_iu_valid(near_rx_valid), .rx_iu_ready(near_rx_ready), .rx_iu_data(near_rx_data_iu),
+    .rx_iu_bytes(near_rx_bytes),
+    .produce, .stall(near_stall), .lossable(in_lossable), .plant_flip(1'b0),
+    .pushed(in_pushed), .received(in_received), .acks(in_acks), .data_errors(in_data),
+    .order_errors(in_order), .loss_errors(in_loss), .ack_errors(in_ack)
+  );
+
+  // Any reset may lose the IUs already handed to either endpoint
+  int out_lossable = 0, in_lossable = 0;
+
+  always @(posedge near_rst or posedge far_rst) begin
+    out_lossable = out_pushed;
+    in_lossable  = in_pushed;
+  end
+
+  // EVENT COUNTS
+  int near_count [4], far_count [4];
+  logic far_xoff_seen = 1'b0, near_xoff_seen = 1'b0;
+
+  initial foreach (near_count[i]) begin near_count[i] = 0; far_count[i] = 0; end
+
+  always @(posedge near_eng) for (int i = 0; i < 4; i++) if (near_events[i]) near_count[i]++;
+  always @(posedge far_eng)  for (int i = 0; i < 4; i++) if (far_events[i])  far_count[i]++;
+
+  always @(posedge far_eng)  if (u_far.fifo_xoff)  far_xoff_seen  <= 1'b1;
+  always @(posedge near_eng) if (u_near.fifo_xoff) near_xoff_seen <= 1'b1;
+
+  // ERROR INJECTION
+  int unsigned state = 32'h1234567 ^ SEED;
+
+  function automatic int unsigned random_next();
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  // One bit flipped for exactly one unit interval at the transmitter
+  task automatic flip_to_far(input int lane);
+    @(negedge near_pll) to_far_flip[lane] = 1'b1;
+    @(posedge near_pll) to_far_flip[lane] = 1'b0;
+  endtask
+
+  task automatic flip_to_near(input int lane);
+    @(negedge far_pll) to_near_flip[lane] = 1'b1;
+    @(posedge far_pll) to_near_flip[lane] = 1'b0;
+  endtask
+
+  task automatic noise(input int duration_ns);
+    int stop;
+    stop = int'($time / 1000) + duration_ns;
+    while (int'($time / 1000) < stop) begin
+      #(1000 * (300 + random_next() % 1500));
+      case (random_next() % 6)
+        0, 1: flip_to_far(int'(random_next() % LANES));
+        2:    flip_to_near(int'(random_next() % LANES));
+        3:    flip_to_far(LANES);
+        4:    flip_to_near(LANES);
+        default: begin
+          @(negedge near_pll) to_far_drop = 1'b1;
+          #(1000 * (20 + random_next() % 80));
+          @(negedge near_pll) to_far_drop = 1'b0;
+        end
+      endcase
+    end
+  endtask
+
+  task automatic wait_up(input string what, input int limit_us, output bit ok);
+    int waited;
+    waited = 0;
+    while (!(near_up && far_up && near_enable && far_enable) && waited < limit_us * 10) begin
+      #100000;
+      waited++;
+    end
+    ok = near_up && far_up;
+    $display("%t link %s: %s after %0d us", $time, ok ? "up" : "NOT up", what, waited / 10);
+  endtask
+
+  // CHECKS
+  int passed = 0, failed = 0;
+
+  task automatic check(input bit ok, input string name);
+    if (ok) passed++;
+    else failed++;
+    $display("%s %s", ok ? "pass" : "FAIL", name);
+  endtask
+
+  // SEQUENCE
+  initial begin
+    bit first_up, second_up;
+    int delivered_before, pushed_before;
+
+    if ($test$plusargs("plant_flip")) plant_flip = 1'b1;
+
+    for (int n = 0; n <= LANES; n++) begin
+      to_far_skew[n]  = int'(random_next() % 6250);
+      to_near_skew[n] = int'(random_next() % 6250);
+    end
+    $display("skews to far (ps): %p", to_far_skew);
+    $display("skews to near (ps): %p", to_near_skew);
+
+    near_eng_rst = 1'b1;
+    far_eng_rst  = 1'b1;
+    #1000000;
+    near_eng_rst = 1'b0;
+    far_eng_rst  = 1'b0;
+
+    wait_up("first training", 400, first_up);
+    check(first_up, "link up after training");
+
+    // Clean traffic
+    produce = 1'b1;
+    #30000000;
+
+    // Bit errors, frame-lane errors and dropped frames, then a receiver stall
+    fork
+      noise(40000);
+      begin
+        #10000000;
+        far_stall = 1'b1;
+        #8000000;
+        far_stall = 1'b0;
+        near_stall = 1'b1;
+        #8000000;
+        near_stall = 1'b0;
+      end
+    join
+
+    #5000000;
+
+    // Far end resets in mid-traffic and trains again
+    delivered_before = out_received;
+    far_force = 1'b1;
+    #1000000;
+    far_force = 1'b0;
+    wait_up("after far-end reset", 400, second_up);
+    #30000000;
+
+    // Drain
+    produce = 1'b0;
+    #20000000;
+
+    u_outbound.closing_check();
+    u_inbound.closing_check();
+
+    $display("outbound: %0d pushed, %0d received, %0d acknowledged", out_pushed, out_received, out_acks);
+    $display("inbound:  %0d pushed, %0d received, %0d acknowledged", in_pushed, in_received, in_acks);
+    $display("near events: crc %0d framing %0d replay %0d nak %0d; far events: crc %0d framing %0d replay %0d nak %0d",
+             near_count[0], near_count[1], near_count[2], near_count[3],
+             far_count[0], far_count[1], far_count[2], far_count[3]);
+    $display("losses near %0d far %0d, retrains near %0d far %0d", near_losses, far_losses,
+             near_retrains, far_retrains);
+
+    check(out_data == 0,  "outbound IUs intact");
+    check(out_order == 0, "outbound IUs in order, none twice");
+    check(out_loss == 0,  "outbound IUs all delivered outside resets");
+    check(in_data == 0,   "inbound IUs intact");
+    check(in_order == 0,  "inbound IUs in order, none twice");
+    check(in_loss == 0,   "inbound IUs all delivered outside resets");
+    check(out_ack == 0 && out_acks > 0, "near final-status tags acknowledged in order");
+    check(in_ack == 0 && in_acks > 0,   "far final-status tags acknowledged in order");
+    check(far_count[0] > 0 && near_count[0] > 0, "CRC errors reported at both ends");
+    check(far_count[1] > 0 && near_count[1] > 0, "framing errors reported at both ends");
+    check(near_count[2] > 0 && far_count[3] > 0, "NAK sent and replay started");
+    check(far_xoff_seen && near_xoff_seen, "XOFF raised at both receivers");
+    check(second_up && near_retrains > 0, "training seen in DATA, link up again");
+    check(out_received > delivered_before && in_received > 0, "IUs delivered after the retrain");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  // State trace every 10 us
+  initial if ($test$plusargs("trace")) forever begin
+    #10000000;
+    $display("%t near rst %b rx %0d tap %0d tx %0d up %b | far rst %b rx %0d tap %0d tx %0d up %b", $time,
+             near_rst, u_near.u_rx_train.state, u_near.u_rx_train.tap, u_near.u_tx.state, near_up,
+             far_rst, u_far.u_rx_train.state, u_far.u_rx_train.tap, u_far.u_tx.state, far_up);
+  end
+
+  always @(posedge u_near.rx_sclk) if ($test$plusargs("trace") && u_near.u_rx_train.state == 4'd6)
+    $display("%t near sweep: best %p end %p", $time, u_near.u_rx_train.best_length, u_near.u_rx_train.best_end);
+  always @(posedge u_near.rx_sclk) if ($test$plusargs("trace") && u_near.u_rx_train.state == 4'd8)
+    $display("%t near align: found %b failed %b offset %p", $time, u_near.u_rx_train.found, u_near.u_rx_train.failed, u_near.u_rx_train.offset);
+
+  // Time limit
+  initial begin
+    #2000000000;
+    $display("time limit reached");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+endmodule
