@@ -15,7 +15,7 @@ $(MODEL_DIR)/%.o: model/%.cpp $(MODEL_HDR)
 $(MODEL_DIR)/scenario_runner: $(addprefix $(MODEL_DIR)/,ficon_model.o scenario.o scenario_runner.o)
 	$(MODEL_CXX) -o $@ $^
 
-$(MODEL_DIR)/test_model: $(addprefix $(MODEL_DIR)/,ficon_model.o scenario.o ficon_model_dpi.o test_model.o)
+$(MODEL_DIR)/test_model: $(addprefix $(MODEL_DIR)/,ficon_model.o scenario.o ficon_model_dpi.o trace_fuzz.o test_model.o)
 	$(MODEL_CXX) -o $@ $^
 
 refmodel-unit: $(MODEL_DIR)/test_model

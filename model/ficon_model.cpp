@@ -234,38 +234,33 @@ bool FiconModel::datahdr_iu(const uint32_t* w, int bytes) {
   int rx = (w[0] >> 12) & 0xFFF;
   int k12 = w[0] & 0xFFF;
 
-  // Find the CCW
+  // First data header, sent before the channel knows the RX_ID
+  Exchange* bound = by_rx(rx);
+  bool bound_waits = bound && !bound->ccws.empty() && bound->ccws[0].dh && !bound->ccws[0].dh_sent;
   int index = -1;
   int k = -1;
-  Exchange* bound = by_rx(rx);
-  if (bound) {
-    int i = static_cast<int>(bound - exchanges_.data());
-    for (int j = k12; j < static_cast<int>(bound->ccws.size()); j += 4096) {
-      const Ccw& c = bound->ccws[j];
-      if (c.sent && c.dh && !c.dh_sent) {
-        index = i;
-        k = j;
-        break;
-      }
-    }
-  }
-  if (index < 0 && rx == 0xFFF && k12 == 0) {
+  if (rx == 0xFFF && k12 == 0 && !bound_waits) {
     while (!first_dh_waiting_.empty()) {
       const Exchange& x = exchanges_[first_dh_waiting_.front()];
       if (!x.ccws[0].dh_sent && !x.status_seen && !x.front_lost) break;
       first_dh_waiting_.pop_front();
     }
-    if (!first_dh_waiting_.empty()) {
-      index = first_dh_waiting_.front();
-      k = 0;
-    }
+    if (first_dh_waiting_.empty()) return true;
+    index = first_dh_waiting_.front();
+    k = 0;
+  } else {
+    if (!bound) return true;
+    index = static_cast<int>(bound - exchanges_.data());
+    k = bound->next_k + ((k12 - bound->next_k) & 0xFFF);
   }
-  if (index < 0) return true;
 
+  // It may come before its command, within the same credit
   Exchange& x = exchanges_[index];
   if (x.status_seen || x.front_lost) return true;
-  Ccw& c = x.ccws[k];
-  if (window != c.window) return true;
+  if (k > 0 && (x.window < 0 || window != static_cast<uint32_t>(x.window) || k > x.limit)) return true;
+  if (k == 0 && window != 0) return true;
+  Ccw& c = ccw(x, k);
+  if (c.dh_sent || (c.sent && !c.dh)) return true;
   c.dh_sent = true;
   c.dh_buffer = w[1];
   advance(index);
@@ -682,10 +677,11 @@ bool FiconModel::status_iu(const uint32_t* w) {
 
 // LINK EVENTS
 void FiconModel::front_link(bool up) {
-  if (up || !front_up_) {
-    front_up_ = front_up_ || up;
+  if (up) {
+    front_up_ = true;
     return;
   }
+  if (!front_up_) return;
   front_up_ = false;
   for (Exchange& x : exchanges_) {
     if (!x.status_seen) {
@@ -698,21 +694,23 @@ void FiconModel::front_link(bool up) {
 }
 
 void FiconModel::back_link(bool up) {
-  if (up || !back_up_) {
-    back_up_ = back_up_ || up;
+  if (up) {
+    back_up_ = true;
     return;
   }
+  if (!back_up_) return;
   back_up_ = false;
   back_epoch_++;
+
+  // Records and completions on the link are gone, and with them any need for an abort record
   for (Exchange& x : exchanges_) {
+    x.credit_need_waived = true;
+    x.dispatch_after_status = false;
     if (!x.status_seen) {
-      x.credit_need_waived = true;
+      add_ending(x, ST_LINK_ERROR, -1, 0);
       if (x.outstanding > 0) {
-        add_ending(x, ST_LINK_ERROR, -1, 0);
         x.back_lost = true;
         x.sealed = true;
-      } else {
-        add_ending(x, ST_LINK_ERROR, -1, 0);
       }
     }
     if (x.outstanding > 0) {
@@ -738,8 +736,6 @@ bool FiconModel::final_check() {
         if (c.dispatches != expect)
           return fail(what + ": dispatch count of CCW " + num(k) + " is " + num(c.dispatches) +
                       ", expected " + num(expect));
-        if (c.retry_iu_owed > 0)
-          return fail(what + ": retry IU owed for CCW " + num(k));
       }
     }
     if (!x.credit_need_waived && x.first_dispatched < x.credit_need)

@@ -6,6 +6,7 @@
 
 #include "ficon_model_dpi.h"
 #include "scenario.hpp"
+#include "trace_fuzz.hpp"
 
 namespace {
 
@@ -192,6 +193,27 @@ std::string hot_spot_run() {
   return "";
 }
 
+// Random legal runs of an emulated engine; every one must pass the model
+std::string fuzz_many(ficon::FuzzConfig config, int runs) {
+  for (int i = 0; i < runs; ++i) {
+    config.seed = static_cast<unsigned>(1000 + i);
+    std::string why = ficon::fuzz_run(config);
+    if (!why.empty()) return "seed " + std::to_string(config.seed) + ": " + why;
+  }
+  return "";
+}
+
+ficon::FuzzConfig busy_pressure(int variant) {
+  ficon::FuzzConfig config;
+  config.variant = variant;
+  config.slots = 3;
+  config.park = 2;
+  config.ack_window = 3;
+  config.max_open = 24;
+  config.devices = 8;
+  return config;
+}
+
 }  // namespace
 
 int main() {
@@ -201,6 +223,29 @@ int main() {
       {"dpi bad handles", dpi_bad_handles},
       {"dpi short command IU", dpi_short_iu},
       {"hot-spot run of 20,000 exchanges", hot_spot_run},
+
+      // RANDOM RUNS
+      {"fuzz disk, 40 runs", [] { ficon::FuzzConfig c; return fuzz_many(c, 40); }},
+      {"fuzz tape, 40 runs", [] { ficon::FuzzConfig c; c.variant = 1; return fuzz_many(c, 40); }},
+      {"fuzz disk in order, 20 runs", [] { ficon::FuzzConfig c; c.out_of_order = false; return fuzz_many(c, 20); }},
+      {"fuzz disk with busy and park, 40 runs", [] { return fuzz_many(busy_pressure(0), 40); }},
+      {"fuzz tape with busy and park, 40 runs", [] { return fuzz_many(busy_pressure(1), 40); }},
+      {"fuzz disk with link losses, 40 runs",
+       [] { ficon::FuzzConfig c; c.per_mille_loss = 2; c.ack_window = 1000; return fuzz_many(c, 40); }},
+      {"fuzz tape with link losses and park, 40 runs",
+       [] { ficon::FuzzConfig c = busy_pressure(1); c.per_mille_loss = 2; c.ack_window = 1000; return fuzz_many(c, 40); }},
+      {"fuzz with a device-order fault is caught",
+       [] {
+         ficon::FuzzConfig c;
+         c.engine_fault = true;
+         for (int i = 0; i < 10; ++i) {
+           c.seed = static_cast<unsigned>(1 + i);
+           std::string why = ficon::fuzz_run(c);
+           if (why.find("passes an earlier CCW") == std::string::npos)
+             return "seed " + std::to_string(c.seed) + " gave '" + why + "'";
+         }
+         return std::string();
+       }},
 
       // RUNNER
       {"runner passes a good chain", [] { return scenario(with("status ox=0x10 st=good k=1\nexpect ok\n"), true, "ok"); }},
@@ -255,7 +300,42 @@ int main() {
       {"sequence may not go back after a back-end loss",
        [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ncmd ox=3 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\ncpl ox=2 k=0 cs=ok\nback down\nback up\ndispatch ox=3 k=0 rx=2 seq=0\nexpect ok\n", false, "word 5"); }},
 
+      {"record word 1 device", [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1 dev=12\nexpect ok\n", false, "word 1 device 12, expected 8"); }},
+      {"record word 0 reserved", [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1 flags=2\nexpect ok\n", false, "word 0 reserved"); }},
+      {"record word 4 reserved", [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1 w4=0x00020001\nexpect ok\n", false, "word 4 reserved"); }},
+      {"dispatch after good status",
+       [] { return scenario(with("status ox=0x10 st=good k=1\ndispatch ox=0x10 k=1\nexpect ok\n"), false, "dispatch after its ending status"); }},
+      {"abort record after a back-end loss",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\nback down\nback up\nabortrec ox=2\nexpect ok\n", false, "after a back-end link loss cleared"); }},
+      {"abort record word 3",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1\ndispatch ox=2 k=0\nabort ox=2\nabortrec ox=2 w3=7\nexpect ok\n", false, "word 3 is 0x7, expected 0"); }},
+
+      // OUTBOUND
+      {"outbound type", [] { return scenario("variant disk\nout bytes=8 0xb0000000 0x00020001\nexpect ok\n", false, "not status, credit or retry"); }},
+      {"credit window out of range", [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1 win=8\nexpect ok\n", false, "out of range"); }},
+      {"first credit below W", [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=3 rx=1\nexpect ok\n", false, "below W"); }},
+      {"credit limit repeated after a front loss",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1\nfront down\nfront up\ncredit ox=2 limit=4\nexpect ok\n", false, "not above the previous"); }},
+      {"credit limit may skip after a front loss",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1\ncmd ox=2 k=1 cc\ndispatch ox=2 k=0\ndispatch ox=2 k=1\nfront down\nfront up\ncredit ox=2 limit=6\nexpect violation no status\n", true, "no status"); }},
+      {"credit reserved bits", [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first cc\nout bytes=8 0x91000400 0x00020001\nexpect ok\n", false, "bits 27..24"); }},
+      {"retry IU reserved bits",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\ncpl ox=2 k=0 cs=retry\nout bytes=8 0xa0000001 0x00020001\nexpect ok\n", false, "reserved bits set in word 0"); }},
       // STATUS
+      {"status index above the last completed",
+       [] { return scenario(with("abort ox=0x10\nstatus ox=0x10 st=aborted k=2\nexpect ok\n"), false, "above the last CCW completed"); }},
+      {"busy status with a CCW index",
+       [] { return scenario("variant disk\nslots 1\npark 1\nackslack 0\ncmd ox=1 dev=0 k=0 first\ncmd ox=2 dev=0 k=0 first\ncmd ox=3 dev=0 k=0 first\nstatus ox=3 st=busy rx=none k=1\nexpect ok\n", false, "busy status with a CCW index"); }},
+      {"RX_ID 16'hFFFF in a good status",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\nstatus ox=2 st=good rx=none\nexpect ok\n", false, "neither busy nor link error"); }},
+      {"RX_ID 16'hFFFF in a link error without a front loss",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\nstatus ox=2 st=link_error rx=none\nexpect ok\n", false, "not open at a front link loss"); }},
+      {"RX_ID 16'hFFFF for an exchange with a slot",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\nstatus ox=2 st=busy rx=none\nexpect ok\n", false, "has a slot"); }},
+      {"status reserved bits", [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\nout bytes=16 0x80000001 0x00020001 0 0x00080000\nexpect ok\n", false, "reserved bits set in word 0 or 3"); }},
+      {"status code undefined", [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\nout bytes=16 0x86000000 0x00020001 0 0x00080000\nexpect ok\n", false, "undefined"); }},
+      {"resent link error with sense",
+       [] { return scenario(with("status ox=0x10 st=good k=1\nfront down\nfront up\nstatus ox=0x10 st=link_error k=1 sense=4\nexpect ok\n"), false, "status sense 0x4, expected 0"); }},
       {"status device", [] { return scenario(with("status ox=0x10 st=good k=1 dev=9\nexpect ok\n"), false, "status device"); }},
       {"retry IU after status",
        [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\ncpl ox=2 k=0 cs=error\nstatus ox=2 st=unit_check\nretryiu ox=2 k=0\nexpect ok\n", false, "retry IU after"); }},

@@ -73,7 +73,7 @@ An abort record is accepted only for an exchange that has ended early and has ha
 
 The model does not demand credits. A missing credit stops the channel agent, which the testbench sees as a hang.
 
-An `IU_RETRY` must name the k of a `CS_RETRY` completion that has not been answered yet, once each, and none may follow the status. In an exchange that ends `ST_GOOD` every `CS_RETRY` must have been answered.
+An `IU_RETRY` must name the k of a `CS_RETRY` completion that has not been answered yet, once each, and none may follow the status. A missing one shows as a short dispatch count at the end of the test, because the channel re-sends a command only after its `IU_RETRY`.
 
 ## Status
 
