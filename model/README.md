@@ -111,12 +111,18 @@ The specification leaves these open, and the model takes them as follows:
 - A credit window is released when the chain-end command is delivered, before its data header.
 - Completion word 0 carries `CPL_TYPE` in bits 31..28 and the status in bits 27..24, as the specification's table says.
 
+Three gaps in the specification showed up in the random runs below. The model is written for an engine that closes them as follows, and the emulator does so:
+
+- A command or control IU is dropped when its OX_ID is not that of the exchange in the slot, and the acknowledgement of a final status reaches the slice behind every IU received before it. Otherwise an IU sent before the channel saw the status (a stale abort, command or data header) can reach the next exchange of the slot, because the acknowledgement overtakes it and frees the slot. The data header carries no OX_ID, so only the ordering protects it.
+- An exchange that ends early after a `CS_RETRY` or `CS_ERROR` gets an abort record even with nothing left at the back-end. In the tape image nothing else releases the device hold.
+- A back-end link loss also ends, with link error, an exchange that is waiting for a retried CCW. The back-end forgets its hold in the reset, so the exchange's later CCWs would run before the retried one, and the model then refuses the good status.
+
 ## Limits
 
 The model has no clock, so these are not caught:
 
 - A credit sent before the dispatch that justifies it, as long as that dispatch comes later.
-- A wrong busy status while up to 64 ended exchanges of the slice were in fact freed.
+- A wrong busy status while up to 64 ended exchanges of the slice were in fact freed. The same 64 must also cover exchanges that ended early while their last records or completions were still on the back-end link, or the model can refuse a correct busy status.
 - A parked CCW 0 dispatched out of its device order.
 - A missing abort record when the back-end completed every CCW of the exchange anyway.
 - After a back-end link loss, any exchange open at the loss may end with link error, and its queued CCWs may be skipped on the device.
@@ -203,15 +209,28 @@ status ox=0x10 st=good k=1
 expect ok
 ```
 
+## Random runs
+
+trace_fuzz.cpp emulates the engine, the channel and the back-end as the specification describes them, with every link a queue. A random scheduler interleaves the steps of all parts, so every race between the two links happens. The emulator feeds the model the same pin events as the testbench, and a run passes when the model accepts all of them and its end-of-test checks. The channel sends IUs out of order within its credit, retries, aborts, and opens exchanges on 6 to 8 devices so that they collide. The back-end answers 4% `CS_RETRY` and 2% `CS_ERROR` and follows the hold rule of its variant.
+
+| Runs (300 exchanges each) | Variant | What they add |
+|---|---|---|
+| 40, 40 | disk, tape | out-of-order IUs, retries, errors, aborts |
+| 20 | disk | IUs in order |
+| 40, 40 | disk, tape | 3 slots and 2 park places per slice, so about 45% of exchanges are parked or refused |
+| 40, 40 | disk, tape (tape also with the small slots) | front and back-end link losses, about 25 in a run |
+
+A planted fault in the emulated engine, one dispatch taken from the second place of a device queue, is caught in all 10 runs that try it.
+
 ## Results
 
-`make refmodel-test` builds the model with `-Wall -Wextra -Werror`, runs the unit tests and feeds every tests/cases/*.scn to the runner. It takes about 10 s on two cores, almost all of it compiling.
+`make refmodel-test` builds the model with `-Wall -Wextra -Werror`, runs the unit tests and feeds every tests/cases/*.scn to the runner. It takes about 12 s on two cores, almost all of it compiling.
 
 | Run | Result |
 |---|---|
-| Unit tests (build/model/test_model) | 46 passed, 0 failed |
+| Unit tests (build/model/test_model), random runs included | 77 passed, 0 failed |
 | Scenarios | 52 passed, 0 failed (14 expect ok, 38 expect a violation) |
 
-Each `expect violation` scenario is a bad input for one check and was seen to fail that check. With the chain-order check removed from a copy of the model, the runner failed bad_chain_order.scn. An empty case list, an unreadable file and a line that does not parse each fail the run. The unit tests include a 20,000-exchange hot-spot run on one device, which takes about 0.2 s.
+Each `expect violation` scenario is a bad input for one check and was seen to fail that check. The unit tests add bad inputs for the remaining checks. With the chain-order check removed from a copy of the model, the runner failed bad_chain_order.scn. An empty case list, an unreadable file and a line that does not parse each fail the run.
 
 The model has not yet been run against the engine through DPI.
