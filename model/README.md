@@ -217,8 +217,8 @@ trace_fuzz.cpp emulates the engine, the channel and the back-end as the specific
 |---|---|---|
 | 40, 40 | disk, tape | out-of-order IUs, retries, errors, aborts |
 | 20 | disk | IUs in order |
-| 40, 40 | disk, tape | 3 slots and 2 park places per slice, so about 45% of exchanges are parked or refused |
-| 40, 40 | disk, tape (tape also with the small slots) | front and back-end link losses, about 25 in a run |
+| 40, 40 | disk, tape | 3 slots and 2 park places per slice, so about 40% of exchanges are refused busy and others are parked |
+| 40, 40 | disk, tape (tape also with the small slots) | 10 to 35 front and back-end link losses a run, parked exchanges ended with RX_ID 16'hFFFF |
 
 A planted fault in the emulated engine, one dispatch taken from the second place of a device queue, is caught in all 10 runs that try it.
 
