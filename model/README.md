@@ -119,14 +119,16 @@ Three gaps in the specification showed up in the random runs below. The model is
 
 ## Limits
 
-The model has no clock, so these are not caught:
+The model has no clock, so it misses these faults:
 
 - A credit sent before the dispatch that justifies it, as long as that dispatch comes later.
-- A wrong busy status while up to 64 ended exchanges of the slice were in fact freed. The same 64 must also cover exchanges that ended early while their last records or completions were still on the back-end link, or the model can refuse a correct busy status.
+- A wrong busy status while up to 64 ended exchanges of the slice were in fact freed.
 - A parked CCW 0 dispatched out of its device order.
 - A missing abort record when the back-end completed every CCW of the exchange anyway.
 - After a back-end link loss, any exchange open at the loss may end with link error, and its queued CCWs may be skipped on the device.
 - The back-end's hold and execution order.
+
+The busy bound can also err the other way. The 64 must cover exchanges that ended early while their last records or completions were still on the back-end link, besides unacknowledged statuses, or the model refuses a correct busy status. The random runs never needed more than 3.
 
 ## Scenario files
 
