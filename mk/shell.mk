@@ -27,17 +27,21 @@ $(SHELL_BUILD)/tb_monitor/tb_monitor: $(SHELL_RTL) tb/shell/tb_monitor.sv
 $(SHELL_BUILD)/tb_shell/tb_shell: $(SIM_PRIM) $(SHELL_RTL) $(SHELL_TB_SHELL_SRC)
 	$(SHELL_SIM) --top-module tb_shell -Mdir $(@D) -o tb_shell $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
 
+$(SHELL_BUILD)/tb_shell_tape/tb_shell: $(SIM_PRIM) $(SHELL_RTL) $(SHELL_TB_SHELL_SRC)
+	$(SHELL_SIM) -GVARIANT=1 --top-module tb_shell -Mdir $(@D) -o tb_shell $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
+
 SHELL_BINARIES := $(SHELL_BUILD)/tb_sram/tb_sram $(SHELL_BUILD)/tb_monitor/tb_monitor \
-                  $(SHELL_BUILD)/tb_shell/tb_shell
+                  $(SHELL_BUILD)/tb_shell/tb_shell $(SHELL_BUILD)/tb_shell_tape/tb_shell
 
 shell-build: $(SHELL_BINARIES)
 
 # Each run appends its exit status, so a crash is counted as a failure.
 shell-test: shell-lint $(SHELL_BINARIES)
-	@for run in tb_sram tb_monitor tb_shell; do \
-	  ( $(SHELL_RUN) $(SHELL_BUILD)/$$run/$$run; echo "EXIT $$?" ) > $(SHELL_BUILD)/$$run.log 2>&1; \
+	@for run in tb_sram/tb_sram tb_monitor/tb_monitor tb_shell/tb_shell tb_shell_tape/tb_shell; do \
+	  ( $(SHELL_RUN) $(SHELL_BUILD)/$$run; echo "EXIT $$?" ) > $(SHELL_BUILD)/$${run%%/*}.log 2>&1; \
 	done
-	@python3 tb/shell/summarize.py $(SHELL_BUILD)/tb_sram.log $(SHELL_BUILD)/tb_monitor.log $(SHELL_BUILD)/tb_shell.log
+	@python3 tb/shell/summarize.py $(SHELL_BUILD)/tb_sram.log $(SHELL_BUILD)/tb_monitor.log \
+	  $(SHELL_BUILD)/tb_shell.log $(SHELL_BUILD)/tb_shell_tape.log
 
 # Bad inputs: each named check must fail.
 shell-test-bad: $(SHELL_BINARIES) $(SHELL_BUILD)/tb_sram_gap0/tb_sram

@@ -130,9 +130,16 @@ module shell #(
   logic [63:0] trace_word;
   logic        trace_single, trace_double;
 
-  shell_regs #(.VARIANT(VARIANT)) regs (
+  // The variant reaches the shell only through this constant, so that one
+  // shell netlist can serve both images with the value supplied outside it.
+  logic [31:0] version;
+
+  shell_version #(.VARIANT(VARIANT)) version_value (.value(version));
+
+  shell_regs regs (
     .clk             (reg_clk),
     .rst             (reg_rst),
+    .version,
     .address         (bus_address),
     .write           (bus_write),
     .write_data      (bus_write_data),
@@ -168,6 +175,7 @@ module shell #(
 
   // RESET SEQUENCER
   logic front_pll_sync, back_pll_sync;
+  logic front_enable_reg, back_enable_reg;
 
   shell_sync #(.WIDTH(2)) sync_locks (
     .clk(reg_clk), .rst(reg_rst), .d({front_locked, back_locked}), .q({front_pll_sync, back_pll_sync}));
@@ -182,6 +190,10 @@ module shell #(
     .back_hold,
     .front_pll_locked (front_pll_sync),
     .back_pll_locked  (back_pll_sync),
+    .front_stop,
+    .back_stop,
+    .front_enable     (front_enable_reg),
+    .back_enable      (back_enable_reg),
     .front_rx_rst,
     .front_tx_rst,
     .back_rx_rst,
@@ -194,9 +206,13 @@ module shell #(
 
   // Counters and event crossings keep running through an engine reset, so
   // their engine side is reset only from the register domain.
+  logic eng_from_reg_rst;
+
+  shell_reset_sync counter_reset (.clk(eng_clk), .rst_in(reg_rst), .rst_out(eng_from_reg_rst));
+
   shell_reset_bridge counter_bridge (
-    .a_clk(reg_clk), .a_rst_in(reg_rst),  .a_rst_out(reg_side_rst), .a_running(),
-    .b_clk(eng_clk), .b_rst_in(1'b0),     .b_rst_out(eng_side_rst), .b_running());
+    .a_clk(reg_clk), .a_rst_in(reg_rst),          .a_rst_out(reg_side_rst), .a_running(),
+    .b_clk(eng_clk), .b_rst_in(eng_from_reg_rst), .b_rst_out(eng_side_rst), .b_running());
 
   // LINK-LOSS MONITORS
   logic front_activity, back_activity, front_retrain, back_retrain;
@@ -222,19 +238,22 @@ module shell #(
   logic front_enable_eng, back_enable_eng;
   logic front_link_up, back_link_up;
   logic port_open;
+  logic [2:0] status_eng;
 
   shell_sync #(.WIDTH(2)) sync_producer (
     .clk(eng_clk), .rst(eng_rst),
-    .d({!(front_stop || front_rx_rst || front_tx_rst), !(back_stop || back_rx_rst || back_tx_rst)}),
-    .q({front_enable_eng, back_enable_eng}));
+    .d({front_enable_reg, back_enable_reg}), .q({front_enable_eng, back_enable_eng}));
 
   assign port_open = !eng_rst && eng_ready;
   assign front_up  = front_link_up && front_enable_eng;
   assign back_up   = back_link_up && back_enable_eng;
 
+  always_ff @(posedge eng_clk or posedge eng_from_reg_rst)
+    if (eng_from_reg_rst) status_eng <= '0;
+    else                  status_eng <= {port_open, front_up, back_up};
+
   shell_sync #(.WIDTH(3)) sync_status (
-    .clk(reg_clk), .rst(reg_rst),
-    .d({port_open, front_up, back_up}), .q({ready_reg, front_up_reg, back_up_reg}));
+    .clk(reg_clk), .rst(reg_rst), .d(status_eng), .q({ready_reg, front_up_reg, back_up_reg}));
 
   // ENGINE ENABLE
   logic enable_bridge_reg_rst, enable_bridge_eng_rst;

@@ -1,9 +1,8 @@
 // Register map of the host port.
-module shell_regs #(
-  parameter int VARIANT = ficon_pkg::VARIANT_DISK
-) (
+module shell_regs (
   input  logic        clk,               // register clock
   input  logic        rst,
+  input  logic [31:0] version,
 
   // HOST BUS
   input  logic [15:0] address,
@@ -49,8 +48,6 @@ module shell_regs #(
   input  logic        trace_single,
   input  logic        trace_double
 );
-  import ficon_pkg::*;
-
   // ADDRESS MAP
   localparam logic [15:0] A_ID              = 16'h0000;
   localparam logic [15:0] A_VERSION         = 16'h0004;
@@ -110,7 +107,7 @@ module shell_regs #(
   always_comb
     case (address)
       A_ID:              local_value = ID_VALUE;
-      A_VERSION:         local_value = {8'(VARIANT), 8'h00, 16'(devices(VARIANT))};
+      A_VERSION:         local_value = version;
       A_CONTROL:         local_value = control;
       A_STATUS:          local_value = {26'h0, back_lost, front_lost, back_up, front_up, eng_ready, plls_locked};
       A_IRQ_STATUS:      local_value = {28'h0, irq_status};

@@ -7,6 +7,10 @@ module shell_reset (
   input  logic       back_hold,
   input  logic       front_pll_locked,   // synchronized
   input  logic       back_pll_locked,
+  input  logic       front_stop,         // link-loss monitors, producer stop
+  input  logic       back_stop,
+  output logic       front_enable,       // producer enables, registered
+  output logic       back_enable,
   output logic       front_rx_rst,
   output logic       front_tx_rst,
   output logic       back_rx_rst,
@@ -19,6 +23,7 @@ module shell_reset (
 
   logic [5:0] request;
   logic [5:0] asserted;
+  logic [5:0] active;                    // copy of asserted, for use as data
 
   // REQUESTS
   // An engine reset takes both links down as well, so the far ends see a loss
@@ -40,14 +45,27 @@ module shell_reset (
       if (rst) begin
         remaining   <= '1;
         asserted[d] <= 1'b1;
+        active[d]   <= 1'b1;
       end else if (request[d]) begin
         remaining   <= '1;
         asserted[d] <= 1'b1;
+        active[d]   <= 1'b1;
       end else begin
         if (remaining != '0) remaining <= remaining - 1'b1;
         asserted[d] <= remaining != '0;
+        active[d]   <= remaining != '0;
       end
   end
+
+  // PRODUCER ENABLES
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      front_enable <= 1'b0;
+      back_enable  <= 1'b0;
+    end else begin
+      front_enable <= !(front_stop || active[FRONT_RX] || active[FRONT_TX]);
+      back_enable  <= !(back_stop || active[BACK_RX] || active[BACK_TX]);
+    end
 
   assign front_rx_rst     = asserted[FRONT_RX];
   assign front_tx_rst     = asserted[FRONT_TX];

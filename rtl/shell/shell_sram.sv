@@ -37,7 +37,7 @@ module shell_sram #(
   // clk_read after edge i+4 and is in read_sync during cycle i+5.
   localparam int READ_LATENCY = 5;
 
-  typedef struct packed {
+  typedef struct packed {                // {valid, write, address, data}
     logic        valid;
     logic        write;
     logic [20:0] address;
@@ -112,21 +112,19 @@ module shell_sram #(
       if (second_half) begin
         second_half <= 1'b0;
         if (second_is_read) begin
-          command <= '{valid: 1'b1, write: 1'b0, address: {read_address, 1'b1}, data: '0};
+          command <= {1'b1, 1'b0, read_address, 1'b1, 36'h0};
           gap     <= 2'(READ_GAP);
         end else begin
-          command <= '{valid: 1'b1, write: 1'b1, address: {write_pointer, 1'b1},
-                       data: {staged[71:68], staged[63:32]}};
+          command <= {1'b1, 1'b1, write_pointer, 1'b1, staged[71:68], staged[63:32]};
           write_pointer <= write_pointer + 1'b1;
         end
       end else if (read_pending && !read_issued) begin
-        command        <= '{valid: 1'b1, write: 1'b0, address: {read_address, 1'b0}, data: '0};
+        command        <= {1'b1, 1'b0, read_address, 1'b0, 36'h0};
         second_half    <= 1'b1;
         second_is_read <= 1'b1;
         read_issued    <= 1'b1;
       end else if (staged_valid && gap == '0) begin
-        command        <= '{valid: 1'b1, write: 1'b1, address: {write_pointer, 1'b0},
-                            data: {staged[67:64], staged[31:0]}};
+        command        <= {1'b1, 1'b1, write_pointer, 1'b0, staged[67:64], staged[31:0]};
         second_half    <= 1'b1;
         second_is_read <= 1'b0;
       end

@@ -94,10 +94,19 @@ module tb_shell #(
     qspi_sck = 0;
   endtask
 
+  // Each transaction starts at a new phase against the register clock.
+  int transaction_phase = 0;
+
+  task automatic shift_phase();
+    transaction_phase = (transaction_phase + 3_100) % 20_000;
+    #(transaction_phase);
+  endtask
+
   task automatic qspi_write(input logic [15:0] address, input logic [31:0] data);
     logic [55:0] bits;
     logic [3:0]  ignored;
     bits = {8'h02, address, data};
+    shift_phase();
     qspi_cs_n = 0;
     for (int i = 13; i >= 0; i--) sck_cycle(bits[4*i +: 4], 1, ignored);
     qspi_master_oe = 0;
@@ -110,6 +119,7 @@ module tb_shell #(
     logic [23:0] bits;
     logic [3:0]  nibble;
     bits = {8'h0B, address};
+    shift_phase();
     qspi_cs_n = 0;
     for (int i = 5; i >= 0; i--) sck_cycle(bits[4*i +: 4], 1, nibble);
     for (int i = 0; i < 4; i++) sck_cycle(4'h0, 0, nibble);
@@ -122,6 +132,18 @@ module tb_shell #(
     qspi_cs_n = 1;
     #(4 * sck_half);
   endtask
+
+  // Read data must change after the falling edge and settle 10 ns before
+  // the next rising edge, which is checked at the 12.5 MHz limit only.
+  time last_rise = 0, change_earliest = 1_000_000, change_latest = 0;
+
+  always @(posedge qspi_sck) last_rise = $time;
+
+  always @(qspi_io)
+    if (!qspi_cs_n && !qspi_master_oe && sck_half == 40_000 && last_rise != 0) begin
+      if ($time - last_rise < change_earliest) change_earliest = $time - last_rise;
+      if ($time - last_rise > change_latest)   change_latest   = $time - last_rise;
+    end
 
   function automatic logic [31:0] version_value();
     return {8'(VARIANT), 8'h00, 16'(devices(VARIANT))};
@@ -254,6 +276,9 @@ module tb_shell #(
     result("host_id_read_only", value == 32'h4649_4330, $sformatf("%h", value));
     qspi_read(16'h0030, value);
     result("host_unmapped_zero", value == 0, $sformatf("%h", value));
+
+    result("host_qspi_output_timing", change_earliest >= 40_000 && change_latest <= 70_000,
+           $sformatf("data changes %0t to %0t after the rising edge", change_earliest, change_latest));
 
     // Slow SCK as well as the 12.5 MHz limit.
     sck_half = 250_000;
