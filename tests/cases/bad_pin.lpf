@@ -152,42 +152,42 @@ LOCATE COMP "sram_dq[32]" SITE "T24";
 LOCATE COMP "sram_dq[33]" SITE "U24";
 LOCATE COMP "sram_dq[34]" SITE "R24";
 LOCATE COMP "sram_dq[35]" SITE "P24";
-IOBUF PORT "sram_dq[0]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[1]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[2]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[3]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[4]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[5]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[6]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[7]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[8]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[9]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[10]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[11]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[12]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[13]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[14]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[15]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[16]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[17]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[18]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[19]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[20]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[21]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[22]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[23]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[24]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[25]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[26]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[27]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[28]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[29]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[30]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[31]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[32]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[33]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[34]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_dq[35]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[0]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[1]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[2]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[3]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[4]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[5]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[6]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[7]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[8]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[9]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[10]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[11]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[12]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[13]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[14]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[15]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[16]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[17]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[18]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[19]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[20]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[21]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[22]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[23]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[24]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[25]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[26]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[27]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[28]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[29]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[30]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[31]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[32]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[33]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[34]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_dq[35]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # SRAM CLOCK AND CONTROL (right, bank 3)
 LOCATE COMP "sram_clk" SITE "T26";
@@ -195,11 +195,11 @@ LOCATE COMP "sram_ce_n" SITE "V24";
 LOCATE COMP "sram_we_n" SITE "W26";
 LOCATE COMP "sram_adv_ld_n" SITE "W25";
 LOCATE COMP "sram_oe_n" SITE "W24";
-IOBUF PORT "sram_clk" IO_TYPE=LVCMOS25 DRIVE=12 SLEWRATE=FAST;
-IOBUF PORT "sram_ce_n" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_we_n" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_adv_ld_n" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_oe_n" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "sram_clk" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_ce_n" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_we_n" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_adv_ld_n" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_oe_n" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # SRAM ADDRESS (bottom bank 4 for bits 13..0, bank 3 for 20..14)
 LOCATE COMP "sram_addr[0]" SITE "AA22";
@@ -223,24 +223,24 @@ LOCATE COMP "sram_addr[17]" SITE "R26";
 LOCATE COMP "sram_addr[18]" SITE "V26";
 LOCATE COMP "sram_addr[19]" SITE "U25";
 LOCATE COMP "sram_addr[20]" SITE "U26";
-IOBUF PORT "sram_addr[0]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_addr[1]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_addr[2]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_addr[3]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_addr[4]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_addr[5]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_addr[6]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_addr[7]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_addr[8]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_addr[9]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_addr[10]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_addr[11]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_addr[12]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_addr[13]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_addr[14]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_addr[15]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_addr[16]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_addr[17]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_addr[18]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_addr[19]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_addr[20]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "sram_addr[0]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_addr[1]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_addr[2]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_addr[3]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_addr[4]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_addr[5]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_addr[6]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_addr[7]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_addr[8]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_addr[9]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_addr[10]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_addr[11]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_addr[12]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_addr[13]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_addr[14]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_addr[15]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_addr[16]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_addr[17]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_addr[18]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_addr[19]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_addr[20]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;

@@ -1,0 +1,188 @@
+import os
+
+SEARCH_DEPTH = 4
+GENERATED_CARRY = "$nextpnr_CCU2C_"
+
+
+def attribute(cell, name):
+    return str(cell.attrs[name]) if name in cell.attrs else None
+
+
+def all_cells():
+    cells = []
+    for name, cell in ctx.cells:
+        cells.append((name, cell))
+    return sorted(cells, key=lambda item: item[0])
+
+
+def bels_of_type(kind):
+    bels = []
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == kind:
+            bels.append(bel)
+    return bels
+
+
+def bel_of(cell):
+    return attribute(cell, "BEL") or (cell.bel if cell.bel else None)
+
+
+# CLOCK BUFFERS
+# A DCCA left to the placer can land on a DCC with no dedicated path from its
+# source, and the global router then fails on its output. Each free DCCA is put
+# on the nearest DCC that its PLL or CLKDIVF output reaches in a few pips.
+def dcc_inputs():
+    return {ctx.getBelPinWire(bel, "CLKI"): bel for bel in bels_of_type("DCCA")}
+
+
+def nearest_dccs(source, inputs):
+    depth = {source: 0}
+    frontier = [source]
+    found = []
+    while frontier:
+        following = []
+        for wire in frontier:
+            for pip in ctx.getPipsDownhill(wire):
+                target = ctx.getPipDstWire(pip)
+                if target in depth:
+                    continue
+                depth[target] = depth[wire] + 1
+                if target in inputs:
+                    found.append((depth[target], inputs[target]))
+                elif depth[target] < SEARCH_DEPTH:
+                    following.append(target)
+        frontier = following
+    return sorted(found)
+
+
+def place_clock_buffers():
+    inputs = dcc_inputs()
+    cells = all_cells()
+    taken = {bel_of(cell) for _, cell in cells if cell.type == "DCCA" and bel_of(cell)}
+    for name, cell in cells:
+        if cell.type != "DCCA" or bel_of(cell):
+            continue
+        net = cell.ports["CLKI"].net
+        driver = net.driver.cell if net else None
+        if driver is None or not bel_of(driver):
+            print(f"lock_shell: DCCA {name} has no placed driver, left to the placer")
+            continue
+        source = ctx.getBelPinWire(bel_of(driver), net.driver.port)
+        choices = [bel for _, bel in nearest_dccs(source, inputs) if bel not in taken]
+        if not choices:
+            raise SystemExit(f"lock_shell: no free DCC within {SEARCH_DEPTH} pips of {driver.name}.{net.driver.port}")
+        taken.add(choices[0])
+        cell.setAttr("BEL", choices[0])
+        print(f"lock_shell: DCCA {name} on {choices[0]} (driven by {driver.name}.{net.driver.port})")
+
+
+# PLLS
+# The packer puts every PLL fed from the reference pin next to that pin. A PLL
+# that drives an edge clock is moved to the corner PLL with a dedicated path to
+# that bank's ECLKSYNCB (lower left for bank 6, upper right for bank 2).
+BANK_PLL = {"6": "EHXPLL_LL", "7": "EHXPLL_UL", "2": "EHXPLL_UR", "3": "EHXPLL_LR"}
+PLL_OUTPUTS = ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3")
+
+
+def driven_banks(cell):
+    banks = set()
+    for port in PLL_OUTPUTS:
+        net = cell.ports[port].net if port in cell.ports else None
+        users = []
+        if net is not None:
+            for user in net.users:
+                users.append(user)
+        for user in users:
+            bel = bel_of(user.cell) or ""
+            if user.cell.type == "ECLKSYNCB" and "_BK" in bel:
+                banks.add(bel.rsplit("_BK", 1)[1])
+    return banks
+
+
+def place_plls(locked):
+    pll_bels = {bel.rsplit("/", 1)[1]: bel for bel in bels_of_type("EHXPLLL")}
+    plls = [(name, cell) for name, cell in all_cells() if cell.type == "EHXPLLL"]
+    taken = {bel_of(cell) for name, cell in plls if name in locked}
+    for name, cell in plls:
+        banks = driven_banks(cell)
+        if name in locked or not banks:
+            continue
+        if len(banks) > 1:
+            raise SystemExit(f"lock_shell: PLL {name} drives edge clocks of banks {sorted(banks)}")
+        bel = pll_bels[BANK_PLL[banks.pop()]]
+        if bel in taken:
+            raise SystemExit(f"lock_shell: PLL {name} needs {bel}, which is taken")
+        taken.add(bel)
+        cell.setAttr("BEL", bel)
+        print(f"lock_shell: PLL {name} on {bel}")
+    for name, cell in plls:
+        if name in locked or driven_banks(cell):
+            continue
+        if bel_of(cell) in taken:
+            free = sorted(set(pll_bels.values()) - taken)
+            if not free:
+                raise SystemExit(f"lock_shell: no PLL left for {name}")
+            cell.setAttr("BEL", free[0])
+        taken.add(bel_of(cell))
+        print(f"lock_shell: PLL {name} on {bel_of(cell)}")
+
+
+# SHELL LOCK
+# Carry feed cells that nextpnr inserts are numbered across the whole design,
+# so they are named here by the nearest synthesized cell along their chain.
+def carry_neighbour(cell, port, towards):
+    net = cell.ports[port].net if port in cell.ports else None
+    if net is None:
+        return None
+    if towards == "FCO":
+        return net.driver.cell if net.driver.cell is not None and net.driver.port == "FCO" else None
+    for user in net.users:
+        if user.port == "FCI":
+            return user.cell
+    return None
+
+
+def cell_key(name, cell):
+    if not name.startswith(GENERATED_CARRY):
+        return name
+    for port, towards in (("FCO", "FCI"), ("FCI", "FCO")):
+        step, current = 0, cell
+        while current is not None and current.name.startswith(GENERATED_CARRY):
+            current = carry_neighbour(current, port, towards)
+            step += 1
+        if current is not None:
+            sign = "+" if port == "FCI" else "-"
+            return f"{current.name}{sign}{step}{name[name.rindex('$'):]}"
+    return name
+
+
+def lock_shell(path):
+    wanted = {}
+    with open(path) as placement:
+        for line in placement:
+            if line.startswith("#") or not line.strip():
+                continue
+            bel, key = line.rstrip("\n").split(" ", 1)
+            wanted[key] = bel
+    locked = set()
+    for name, cell in all_cells():
+        key = cell_key(name, cell)
+        if key not in wanted:
+            continue
+        bel = wanted.pop(key)
+        if ctx.getBelType(bel) != cell.type and not (cell.type == "TRELLIS_IO" and ctx.getBelType(bel) == "TRELLIS_IO"):
+            raise SystemExit(f"lock_shell: {key} is a {cell.type}, but {bel} is a {ctx.getBelType(bel)}")
+        cell.setAttr("BEL", bel)
+        locked.add(name)
+    if wanted:
+        for key in sorted(wanted)[:20]:
+            print(f"lock_shell: ERROR locked cell {key} is not in the design")
+        raise SystemExit(f"lock_shell: {len(wanted)} locked cells are missing from the design")
+    print(f"lock_shell: {len(locked)} shell cells locked from {path}")
+    return locked
+
+
+placement_file = os.environ.get("FICON_SHELL_PLACEMENT", "")
+locked_cells = lock_shell(placement_file) if placement_file else set()
+place_plls(locked_cells)
+place_clock_buffers()

@@ -1,0 +1,22 @@
+yosys -import
+
+# READ
+# Primitives with a project simulation model are read from that model and kept
+# as black boxes, so read_slang sees their parameters.
+set blackboxes {}
+foreach primitive $::env(PRIMITIVES) {
+    lappend blackboxes --blackboxed-module $primitive
+}
+read_slang {*}$blackboxes --top $::env(TOP) -G VARIANT=$::env(VARIANT) {*}$::env(SOURCES)
+
+# SYNTHESIZE
+synth_ecp5 -nowidelut -noiopad -top $::env(TOP)
+tee -o $::env(OUT).stat stat -top $::env(TOP)
+
+# WRITE
+# Only the shell netlist keeps the cell library, so the two netlists can be
+# read into one design without redefining a module.
+if {$::env(KEEP_LIBRARY) == 0} {
+    delete {=A:blackbox}
+}
+write_json $::env(OUT)

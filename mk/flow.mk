@@ -1,0 +1,164 @@
+# SYNTHESIS, PLACE AND ROUTE
+FLOW_DIR  := $(BUILD)/flow
+NEXTPNR   := nextpnr-ecp5 --85k --package CABGA554 --speed 7
+LPF       := constraints/ficon.lpf
+LOCK_FILE := constraints/shell_placement.txt
+SEED      ?= 1
+SEEDS     := 1 2 3 4
+IMAGES    := disk tape
+VARIANT_disk := 0
+VARIANT_tape := 1
+
+# Both blocks read the whole source list because they share modules (the
+# SECDED codes). The content stamps keep a change on one side from rerunning
+# the stages behind an unchanged netlist of the other.
+BLOCK_SOURCES := $(RTL_SRC)
+TOP_SOURCES   := $(RTL_PKG) rtl/top/ficon_top.sv
+PRIMITIVES      = $(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(SIM_PRIM))
+TOOL_VERSIONS   = $(shell yosys -V; nextpnr-ecp5 --version 2>&1)
+
+.PHONY: pincheck pincheck-bad synth-shell synth-disk synth-tape pack-disk pack-tape synth-pack \
+        pnr-disk pnr-tape lock identity identity-bad bitstreams flow-full FORCE
+FORCE:
+.PRECIOUS: $(FLOW_DIR)/engine_%.sha $(FLOW_DIR)/engine_%.json $(FLOW_DIR)/%/joined.sha $(FLOW_DIR)/%/joined.json $(FLOW_DIR)/%/pack.sha
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hashes of its inputs change, so a stage
+# reruns when its inputs' content changes and never for a touched file.
+define stamp
+	@mkdir -p $(@D)
+	@echo '$(strip $(1))' > $@.new
+	@sha256sum $(2) >> $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+# PIN CHECK
+pincheck:
+	python3 flow/pincheck.py --lpf $(LPF) --sv rtl/top/ficon_top.sv
+
+pincheck-bad:
+	@mkdir -p $(FLOW_DIR)
+	@if python3 flow/pincheck.py --lpf tests/cases/bad_pin.lpf --sv rtl/top/ficon_top.sv > $(FLOW_DIR)/pincheck-bad.log; then \
+	  cat $(FLOW_DIR)/pincheck-bad.log; echo "pincheck-bad: the pin check passed tests/cases/bad_pin.lpf"; exit 1; fi
+	@grep -q "ERROR LVDS output 'fr_tx_data\[3\]' on U1" $(FLOW_DIR)/pincheck-bad.log && grep -q "FAIL, 1 errors" $(FLOW_DIR)/pincheck-bad.log || \
+	  { cat $(FLOW_DIR)/pincheck-bad.log; echo "pincheck-bad: the pin check failed for another reason"; exit 1; }
+	@echo "pincheck-bad: tests/cases/bad_pin.lpf rejected for its LVDS output on a C/D pair"
+
+# SYNTHESIS
+# The shell is synthesized once and both images take that one netlist, so its
+# cell names are the same in both. It keeps VARIANT 0.
+$(FLOW_DIR)/shell.sha: FORCE
+	$(call stamp,shell $(TOOL_VERSIONS),$(SIM_PRIM) $(BLOCK_SOURCES) flow/synth_block.tcl)
+
+$(FLOW_DIR)/shell.json: $(FLOW_DIR)/shell.sha
+	TOP=shell VARIANT=0 KEEP_LIBRARY=1 OUT=$@ PRIMITIVES="$(PRIMITIVES)" SOURCES="$(SIM_PRIM) $(BLOCK_SOURCES)" \
+	  yosys -q -l $(FLOW_DIR)/shell.log -c flow/synth_block.tcl
+
+$(FLOW_DIR)/engine_%.sha: FORCE
+	$(call stamp,engine $* $(TOOL_VERSIONS),$(SIM_PRIM) $(BLOCK_SOURCES) flow/synth_block.tcl)
+
+$(FLOW_DIR)/engine_%.json: $(FLOW_DIR)/engine_%.sha
+	TOP=engine VARIANT=$(VARIANT_$*) KEEP_LIBRARY=0 OUT=$@ PRIMITIVES="$(PRIMITIVES)" SOURCES="$(SIM_PRIM) $(BLOCK_SOURCES)" \
+	  yosys -q -l $(FLOW_DIR)/engine_$*.log -c flow/synth_block.tcl
+
+$(FLOW_DIR)/%/joined.sha: $(FLOW_DIR)/shell.json $(FLOW_DIR)/engine_%.json FORCE
+	$(call stamp,join $* $(TOOL_VERSIONS),$(FLOW_DIR)/shell.json $(FLOW_DIR)/engine_$*.json $(TOP_SOURCES) flow/join.tcl)
+
+$(FLOW_DIR)/%/joined.json: $(FLOW_DIR)/%/joined.sha
+	SHELL_JSON=$(FLOW_DIR)/shell.json ENGINE_JSON=$(FLOW_DIR)/engine_$*.json VARIANT=$(VARIANT_$*) OUT=$@ \
+	  SOURCES="$(TOP_SOURCES)" yosys -q -l $(FLOW_DIR)/$*/join.log -c flow/join.tcl
+
+synth-shell: $(FLOW_DIR)/shell.json
+synth-disk: $(FLOW_DIR)/disk/joined.json
+synth-tape: $(FLOW_DIR)/tape/joined.json
+
+# PACKING
+$(FLOW_DIR)/%/pack.sha: $(FLOW_DIR)/%/joined.json FORCE
+	$(call stamp,pack $* $(TOOL_VERSIONS),$(FLOW_DIR)/$*/joined.json $(LPF))
+
+$(FLOW_DIR)/%/pack.log: $(FLOW_DIR)/%/pack.sha
+	$(NEXTPNR) --json $(FLOW_DIR)/$*/joined.json --lpf $(LPF) --no-promote-globals --pack-only -q -l $@.part
+	mv $@.part $@
+
+pack-disk: $(FLOW_DIR)/disk/pack.log
+pack-tape: $(FLOW_DIR)/tape/pack.log
+synth-pack: pack-disk pack-tape
+	@grep -h "Total LUT4s\|Total DFFs" $(FLOW_DIR)/disk/pack.log $(FLOW_DIR)/tape/pack.log || true
+
+# PLACE AND ROUTE
+# Disk seed 1 is the reference run: it is placed freely and the lock is taken
+# from it. Every other run is placed with the shell locked. FREEZE_SHELL=1
+# locks every run to the committed file, for changes that must leave the
+# shell untouched.
+FREEZE_SHELL ?= 0
+ifeq ($(FREEZE_SHELL),1)
+lock_for = $(LOCK_FILE)
+else
+lock_for = $(if $(filter disk-1,$(1)-$(2)),,$(LOCK_FILE))
+endif
+
+define pnr_run
+$(FLOW_DIR)/$(1)/seed$(2)/inputs.sha: $(FLOW_DIR)/$(1)/joined.json $(call lock_for,$(1),$(2)) FORCE
+	$$(call stamp,pnr $(1) seed $(2) $$(TOOL_VERSIONS),$(FLOW_DIR)/$(1)/joined.json $(LPF) flow/lock_shell.py $(call lock_for,$(1),$(2)))
+
+$(FLOW_DIR)/$(1)/seed$(2)/status: $(FLOW_DIR)/$(1)/seed$(2)/inputs.sha
+	rm -f $$(@D)/routed.json $$(@D)/report.json
+	FICON_SHELL_PLACEMENT=$(call lock_for,$(1),$(2)) $(NEXTPNR) --json $(FLOW_DIR)/$(1)/joined.json --lpf $(LPF) \
+	  --no-promote-globals --placer static --seed $(2) --threads 2 --pre-place flow/lock_shell.py \
+	  --report $$(@D)/report.json --write $$(@D)/routed.json --textcfg $$(@D)/image.config \
+	  --placed-svg $$(@D)/placed.svg -q -l $$(@D)/pnr.log; echo $$$$? > $$@
+	python3 flow/check_timing.py $$(@D)/pnr.log --report $$(@D)/report.json --label "$(1) seed $(2)" \
+	  > $$(@D)/timing.txt || true
+	@cat $$(@D)/timing.txt
+endef
+$(foreach image,$(IMAGES),$(foreach seed,$(SEEDS),$(eval $(call pnr_run,$(image),$(seed)))))
+
+pnr-disk: $(FLOW_DIR)/disk/seed$(SEED)/status
+	@grep -q "PASS" $(FLOW_DIR)/disk/seed$(SEED)/timing.txt
+
+pnr-tape: $(FLOW_DIR)/tape/seed$(SEED)/status
+	@grep -q "PASS" $(FLOW_DIR)/tape/seed$(SEED)/timing.txt
+
+# SHELL LOCK
+ifneq ($(FREEZE_SHELL),1)
+$(LOCK_FILE): $(FLOW_DIR)/disk/seed1/status
+	@grep -qx 0 $< || { echo "lock: the reference run failed, see $(FLOW_DIR)/disk/seed1/pnr.log"; exit 1; }
+	python3 flow/extract_shell_placement.py $(FLOW_DIR)/disk/seed1/routed.json $@.part
+	@cmp -s $@.part $@ && rm $@.part || mv $@.part $@
+endif
+
+lock: $(LOCK_FILE)
+
+identity: $(foreach image,$(IMAGES),$(foreach seed,$(SEEDS),$(FLOW_DIR)/$(image)/seed$(seed)/status))
+	@status=0; for image in $(IMAGES); do for seed in $(SEEDS); do \
+	  run=$(FLOW_DIR)/$$image/seed$$seed; \
+	  if grep -qx 0 $$run/status; then \
+	    result=$$(python3 flow/check_shell_identity.py $(FLOW_DIR)/disk/seed1/routed.json $$run/routed.json) || status=1; \
+	    echo "$$image seed $$seed: $$(echo "$$result" | tail -1)"; \
+	  else echo "$$image seed $$seed: not routed, identity not checked"; status=1; fi; \
+	done; done; exit $$status
+
+identity-bad: $(FLOW_DIR)/disk/seed1/status
+	python3 flow/move_shell_cell.py $(FLOW_DIR)/disk/seed1/routed.json $(FLOW_DIR)/identity-bad.json
+	@if python3 flow/check_shell_identity.py $(FLOW_DIR)/disk/seed1/routed.json $(FLOW_DIR)/identity-bad.json; then \
+	  echo "identity-bad: the identity check passed a moved cell"; exit 1; fi
+	@echo "identity-bad: the identity check rejected the moved cell as expected"
+
+# BITSTREAMS
+$(FLOW_DIR)/%/image.bit: $(FLOW_DIR)/%/seed1/status
+	@grep -qx 0 $< || { echo "bitstream: $* seed 1 did not route"; exit 1; }
+	ecppack --compress --input $(FLOW_DIR)/$*/seed1/image.config --bit $@
+
+bitstreams: $(foreach image,$(IMAGES),$(FLOW_DIR)/$(image)/image.bit)
+
+# FULL RUN
+# Each image must meet timing on seed 1 and on at least one other seed.
+flow-full: identity identity-bad bitstreams
+	@status=0; for image in $(IMAGES); do others=0; \
+	  for seed in $(SEEDS); do cat $(FLOW_DIR)/$$image/seed$$seed/timing.txt; \
+	    if grep -q PASS $(FLOW_DIR)/$$image/seed$$seed/timing.txt; then [ $$seed = 1 ] || others=$$((others + 1)); \
+	    elif [ $$seed = 1 ]; then status=1; fi; done; \
+	  [ $$others -ge 1 ] || status=1; done; exit $$status
+
+TEST_TARGETS += pincheck pincheck-bad synth-pack
+FULL_TARGETS += flow-full
