@@ -3,8 +3,7 @@
 module link_tb #(
   parameter int LANES   = 8,
   parameter int NEAR_RX = 320,
-  parameter int NEAR_TX = 128,
-  parameter int SEED    = 1
+  parameter int NEAR_TX = 128
 );
   localparam int FAR_RX = NEAR_TX;
   localparam int FAR_TX = NEAR_RX;
@@ -116,11 +115,11 @@ module link_tb #(
 
   // TRAFFIC
   logic produce = 1'b0, near_stall = 1'b0, far_stall = 1'b0, plant_flip = 1'b0;
-  int   lossable = 0;
+  int   out_lossable = 0, in_lossable = 0;
   int   out_pushed, out_received, out_acks, out_data, out_order, out_loss, out_ack;
   int   in_pushed, in_received, in_acks, in_data, in_order, in_loss, in_ack;
 
-  link_tb_flow #(.LANES(LANES), .TX_BITS(NEAR_TX), .RX_BITS(FAR_RX), .SEED(SEED)) u_outbound (
+  link_tb_flow #(.LANES(LANES), .TX_BITS(NEAR_TX), .RX_BITS(FAR_RX), .STREAM(1)) u_outbound (
     .tx_clk(near_eng), .rx_clk(far_eng),
     .tx_iu_valid(near_tx_valid), .tx_iu_ready(near_tx_ready), .tx_iu_data(near_tx_data_iu),
     .tx_iu_bytes(near_tx_bytes), .tx_iu_final(near_tx_final), .tx_iu_tag(near_tx_tag),
@@ -132,7 +131,7 @@ module link_tb #(
     .order_errors(out_order), .loss_errors(out_loss), .ack_errors(out_ack)
   );
 
-  link_tb_flow #(.LANES(LANES), .TX_BITS(FAR_TX), .RX_BITS(NEAR_RX), .SEED(SEED + 100)) u_inbound (
+  link_tb_flow #(.LANES(LANES), .TX_BITS(FAR_TX), .RX_BITS(NEAR_RX), .STREAM(2)) u_inbound (
     .tx_clk(far_eng), .rx_clk(near_eng),
     .tx_iu_valid(far_tx_valid), .tx_iu_ready(far_tx_ready), .tx_iu_data(far_tx_data_iu),
     .tx_iu_bytes(far_tx_bytes), .tx_iu_final(far_tx_final), .tx_iu_tag(far_tx_tag),
@@ -145,9 +144,7 @@ module link_tb #(
   );
 
   // Any reset may lose the IUs already handed to either endpoint
-  int out_lossable = 0, in_lossable = 0;
-
-  always @(posedge near_rst or posedge far_rst) begin
+  always @(posedge near_rst or posedge far_rst or posedge near_eng_rst or posedge far_eng_rst) begin
     out_lossable = out_pushed;
     in_lossable  = in_pushed;
   end
@@ -165,7 +162,7 @@ module link_tb #(
   always @(posedge near_eng) if (u_near.fifo_xoff) near_xoff_seen <= 1'b1;
 
   // ERROR INJECTION
-  int unsigned state = 32'h1234567 ^ SEED;
+  int unsigned state;
 
   function automatic int unsigned random_next();
     state = state ^ (state << 13);
@@ -226,9 +223,14 @@ module link_tb #(
 
   // SEQUENCE
   initial begin
-    bit first_up, second_up;
-    int delivered_before, pushed_before;
+    bit first_up, second_up, third_up, fourth_up;
+    int delivered_before, near_losses_before;
 
+    int seed;
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    state = 32'h1234567 ^ seed;
     if ($test$plusargs("plant_flip")) plant_flip = 1'b1;
 
     for (int n = 0; n <= LANES; n++) begin
@@ -273,7 +275,24 @@ module link_tb #(
     #1000000;
     far_force = 1'b0;
     wait_up("after far-end reset", 400, second_up);
-    #30000000;
+    #20000000;
+
+    // Far chip reset: its forwarded clock stops for 5 us
+    near_losses_before = near_losses;
+    far_force = 1'b1;
+    far_clock_stop = 1'b1;
+    #5000000;
+    far_clock_stop = 1'b0;
+    far_force = 1'b0;
+    wait_up("after far clock stop", 400, third_up);
+    #20000000;
+
+    // Engine reset alone at the near end
+    near_eng_rst = 1'b1;
+    #1000000;
+    near_eng_rst = 1'b0;
+    wait_up("after near engine reset", 400, fourth_up);
+    #20000000;
 
     // Drain
     produce = 1'b0;
@@ -303,10 +322,26 @@ module link_tb #(
     check(near_count[2] > 0 && far_count[3] > 0, "NAK sent and replay started");
     check(far_xoff_seen && near_xoff_seen, "XOFF raised at both receivers");
     check(second_up && near_retrains > 0, "training seen in DATA, link up again");
+    check(third_up && near_losses > near_losses_before, "forwarded clock loss detected, link up again");
+    check(fourth_up, "engine reset alone, link up again");
+    check(port_errors == 0, "no transfer while a crossing is held in reset");
     check(out_received > delivered_before && in_received > 0, "IUs delivered after the retrain");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
+  end
+
+  // No transfer while the engine side of a crossing is held
+  int port_errors = 0;
+
+  always @(posedge near_eng) begin
+    if (u_near.eng_hold_tx && near_tx_ready) port_errors++;
+    if (u_near.eng_hold_rx && near_rx_valid) port_errors++;
+  end
+
+  always @(posedge far_eng) begin
+    if (u_far.eng_hold_tx && far_tx_ready) port_errors++;
+    if (u_far.eng_hold_rx && far_rx_valid) port_errors++;
   end
 
   // State trace every 10 us

@@ -118,7 +118,7 @@ module link_tb_flow #(
   parameter int LANES   = 8,
   parameter int TX_BITS = 128,
   parameter int RX_BITS = 128,
-  parameter int SEED    = 1
+  parameter int STREAM  = 1
 ) (
   input  logic               tx_clk,
   input  logic               rx_clk,
@@ -177,7 +177,10 @@ module link_tb_flow #(
   endfunction
 
   initial begin
-    state        = 32'h9E3779B9 ^ SEED;
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    state        = 32'h9E3779B9 ^ (seed * 1000 + STREAM);
     tx_iu_valid  = 1'b0;
     tx_iu_data   = '0;
     tx_iu_bytes  = '0;
@@ -221,28 +224,28 @@ module link_tb_flow #(
       if (plant_flip && received == 10) data[37] = ~data[37];
       if (id < 0 || id >= pushed) begin
         data_errors = data_errors + 1;
-        $display("%t flow %0d: IU number %0d was never sent", $time, SEED, id);
+        $display("%t flow %0d: IU number %0d was never sent", $time, STREAM, id);
       end else begin
         if (id <= last_id) begin
           order_errors = order_errors + 1;
-          $display("%t flow %0d: IU %0d after %0d", $time, SEED, id, last_id);
+          $display("%t flow %0d: IU %0d after %0d", $time, STREAM, id, last_id);
         end else begin
           for (int skipped = last_id + 1; skipped < id; skipped++)
             if (skipped >= lossable) begin
               loss_errors = loss_errors + 1;
-              $display("%t flow %0d: IU %0d lost outside a reset", $time, SEED, skipped);
+              $display("%t flow %0d: IU %0d lost outside a reset", $time, STREAM, skipped);
             end
           last_id = id;
         end
         if (int'(rx_iu_bytes) != reported(sizes[id])) begin
           data_errors = data_errors + 1;
-          $display("%t flow %0d: IU %0d reports %0d bytes, expected %0d", $time, SEED, id,
+          $display("%t flow %0d: IU %0d reports %0d bytes, expected %0d", $time, STREAM, id,
                    rx_iu_bytes, reported(sizes[id]));
         end
         for (int b = 0; b < sizes[id] && b < RX_BYTES; b++)
           if (data[8*b +: 8] != pattern(id, b)) begin
             data_errors = data_errors + 1;
-            $display("%t flow %0d: IU %0d byte %0d is %02x, expected %02x", $time, SEED, id, b,
+            $display("%t flow %0d: IU %0d byte %0d is %02x, expected %02x", $time, STREAM, id, b,
                      data[8*b +: 8], pattern(id, b));
             break;
           end
@@ -260,7 +263,7 @@ module link_tb_flow #(
         void'(finals.pop_front());
       if (finals.size() == 0 || 12'(finals[0]) != ack_tag) begin
         ack_errors = ack_errors + 1;
-        $display("%t flow %0d: unexpected acknowledgement of tag %03x", $time, SEED, ack_tag);
+        $display("%t flow %0d: unexpected acknowledgement of tag %03x", $time, STREAM, ack_tag);
       end else begin
         acked.push_back(finals[0]);
         void'(finals.pop_front());
@@ -274,17 +277,17 @@ module link_tb_flow #(
     for (int id = lossable; id < pushed; id++)
       if (!seen[id]) begin
         loss_errors = loss_errors + 1;
-        $display("flow %0d: IU %0d never delivered", SEED, id);
+        $display("flow %0d: IU %0d never delivered", STREAM, id);
       end
     foreach (acked[i])
       if (acked[i] >= lossable && !seen[acked[i]]) begin
         ack_errors = ack_errors + 1;
-        $display("flow %0d: IU %0d acknowledged but never delivered", SEED, acked[i]);
+        $display("flow %0d: IU %0d acknowledged but never delivered", STREAM, acked[i]);
       end
     foreach (finals[i])
       if (finals[i] >= lossable) begin
         ack_errors = ack_errors + 1;
-        $display("flow %0d: final IU %0d never acknowledged", SEED, finals[i]);
+        $display("flow %0d: final IU %0d never acknowledged", STREAM, finals[i]);
       end
   endfunction
 endmodule
