@@ -46,7 +46,7 @@ module shell_sram #(
 
   logic        word_waiting;             // FIFO output holds an unread word
   logic        staged_valid;
-  logic [71:0] staged;                   // {check, data}
+  logic [63:0] staged;
   logic [7:0]  staged_check;
   logic [19:0] write_pointer;
   logic        read_pending, read_issued;
@@ -59,17 +59,20 @@ module shell_sram #(
   logic [READ_LATENCY:1] read_tag, read_high;
   logic [35:0] read_capture, read_sync;
   logic [35:0] read_low;
-  logic        decode_valid;
-  logic [71:0] decode_in;
-  logic [63:0] corrected;
-  logic        single_error, double_error;
+  logic        decode_valid, syndrome_valid, flip_valid;
+  logic [71:0] decode_in;                // {check, data}
+  logic [7:0]  expected_check, syndrome;
+  logic [63:0] syndrome_data, flip_data, flip;
+  logic        single_error, double_error, flip_single, flip_double;
+  logic [63:0] flip_mask;
 
   // FIFO TO STAGE
   // The FIFO output register keeps a popped word until it is staged, so the
-  // next pop can overlap the two halves of the word being written.
+  // next pop can overlap the two halves of the word being written. The check
+  // bits are encoded from the staged register, not from the block RAM output.
   assign fifo_read = !fifo_empty && !word_waiting;
 
-  secded72_enc encode (.data(fifo_data), .check(staged_check));
+  secded72_enc encode (.data(staged), .check(staged_check));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -78,7 +81,7 @@ module shell_sram #(
       staged       <= '0;
     end else begin
       if (word_waiting && (!staged_valid || (second_half && !second_is_read))) begin
-        staged       <= {staged_check, fifo_data};
+        staged       <= fifo_data;
         staged_valid <= 1'b1;
         word_waiting <= fifo_read;
       end else begin
@@ -115,7 +118,7 @@ module shell_sram #(
           command <= {1'b1, 1'b0, read_address, 1'b1, 36'h0};
           gap     <= 2'(READ_GAP);
         end else begin
-          command <= {1'b1, 1'b1, write_pointer, 1'b1, staged[71:68], staged[63:32]};
+          command <= {1'b1, 1'b1, write_pointer, 1'b1, staged_check[7:4], staged[63:32]};
           write_pointer <= write_pointer + 1'b1;
         end
       end else if (read_pending && !read_issued) begin
@@ -124,7 +127,7 @@ module shell_sram #(
         second_is_read <= 1'b1;
         read_issued    <= 1'b1;
       end else if (staged_valid && gap == '0) begin
-        command        <= {1'b1, 1'b1, write_pointer, 1'b0, staged[67:64], staged[31:0]};
+        command        <= {1'b1, 1'b1, write_pointer, 1'b0, staged_check[3:0], staged[31:0]};
         second_half    <= 1'b1;
         second_is_read <= 1'b0;
       end
@@ -198,9 +201,36 @@ module shell_sram #(
       end
     end
 
-  secded72_dec decode (
-    .data(decode_in[63:0]), .check(decode_in[71:64]),
-    .corrected, .single_error, .double_error);
+  // DECODE
+  // Three stages at 125 MHz: syndrome, then the flip mask and flags from a
+  // decoder fed with zero data and the syndrome as its check bits, then the
+  // correction.
+  secded72_enc syndrome_code (.data(decode_in[63:0]), .check(expected_check));
+
+  secded72_dec flip_code (
+    .data(64'h0), .check(syndrome),
+    .corrected(flip_mask), .single_error, .double_error);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      syndrome_valid <= 1'b0;
+      syndrome       <= '0;
+      syndrome_data  <= '0;
+      flip_valid     <= 1'b0;
+      flip           <= '0;
+      flip_data      <= '0;
+      flip_single    <= 1'b0;
+      flip_double    <= 1'b0;
+    end else begin
+      syndrome_valid <= decode_valid;
+      syndrome       <= expected_check ^ decode_in[71:64];
+      syndrome_data  <= decode_in[63:0];
+      flip_valid     <= syndrome_valid;
+      flip           <= flip_mask;
+      flip_data      <= syndrome_data;
+      flip_single    <= single_error;
+      flip_double    <= double_error;
+    end
 
   // REPLY
   always_ff @(posedge clk or posedge rst)
@@ -217,12 +247,12 @@ module shell_sram #(
         reply_pointer <= write_pointer;
         reply_single  <= 1'b0;
         reply_double  <= 1'b0;
-      end else if (decode_valid) begin
+      end else if (flip_valid) begin
         reply         <= 1'b1;
         reply_pointer <= write_pointer;
-        reply_word    <= corrected;
-        reply_single  <= single_error;
-        reply_double  <= double_error;
+        reply_word    <= flip_data ^ flip;
+        reply_single  <= flip_single;
+        reply_double  <= flip_double;
       end
     end
 endmodule
