@@ -10,9 +10,9 @@ TB_VERILATOR := verilator --binary --timing --top-module tb_top -Wno-fatal -Wno-
 
 .PHONY: tb-build tb-test tb-suite tb-icarus rate
 
-$(TB_DIR)/disk/Vtb_top $(TB_DIR)/tape/Vtb_top: $(TB_DIR)/%/Vtb_top: $(TB_SV) $(TB_CPP) tb/top/qspi_master.svh $(RTL_SRC) $(SIM_PRIM) $(TB_MODEL_SRC)
+$(TB_DIR)/disk/Vtb_top $(TB_DIR)/tape/Vtb_top: $(TB_DIR)/%/Vtb_top: $(TB_SV) $(TB_CPP) tb/top/qspi_master.svh $(RTL_SRC) $(SIM_PRIM) $(TB_MODEL_SRC) $(wildcard model/*.hpp model/*.h)
 	@mkdir -p $(TB_DIR)/$*
-	@rm -f $@
+	@rm -rf $@ $(TB_DIR)/$*/obj
 	@for f in $(TB_MODEL_SRC); do test -f $$f || { echo "tb: reference model source $$f missing"; exit 1; }; done
 	$(TB_VERILATOR) -GVARIANT=$(if $(filter tape,$*),1,0) --Mdir $(TB_DIR)/$*/obj -o ../Vtb_top \
 	  $(SIM_PRIM) $(RTL_SRC) $(TB_SV) $(TB_CPP) $(abspath $(TB_MODEL_SRC)) > $(TB_DIR)/$*/build.log 2>&1 \
@@ -31,3 +31,24 @@ rate:
 
 TEST_TARGETS += tb-test
 FULL_TARGETS += rate
+
+# FOUR-STATE RUN
+TB_ICARUS_DIR := $(TB_DIR)/icarus
+
+tb-icarus:
+	@mkdir -p $(TB_ICARUS_DIR)
+	@status=0; \
+	for v in 0 1; do \
+	  rm -f $(TB_ICARUS_DIR)/tb-$$v.vvp; \
+	  iverilog -g2012 -o $(TB_ICARUS_DIR)/tb-$$v.vvp -Ptb_icarus.VARIANT=$$v -s tb_icarus -Itb/top \
+	    $(SIM_PRIM) $(RTL_SRC) tb/icarus/tb_icarus.sv > $(TB_ICARUS_DIR)/compile-$$v.log 2>&1; \
+	  if [ ! -f $(TB_ICARUS_DIR)/tb-$$v.vvp ]; then \
+	    echo "tb-icarus: VARIANT=$$v does not compile"; grep -E "error|sorry" $(TB_ICARUS_DIR)/compile-$$v.log | head -20; status=1; continue; \
+	  fi; \
+	  vvp -n $(TB_ICARUS_DIR)/tb-$$v.vvp > $(TB_ICARUS_DIR)/run-$$v.log 2>&1; \
+	  grep -E "^TEST|unknown|FAIL" $(TB_ICARUS_DIR)/run-$$v.log; \
+	  grep -q "^TEST icarus .*: PASS" $(TB_ICARUS_DIR)/run-$$v.log || status=1; \
+	done; \
+	exit $$status
+
+TEST_TARGETS += tb-icarus

@@ -147,7 +147,7 @@ class Link {
   // STATISTICS
   long frames_sent = 0, iu_first = 0, replayed = 0, acks_sent = 0, naks_sent = 0, naks_received = 0;
   long accepted = 0, discarded = 0, dut_bad_frames = 0, xoff_beats_peer = 0, xoff_beats_own = 0;
-  long ups = 0, downs = 0, timeouts = 0, injected = 0, status_discarded = 0;
+  long acked = 0, ups = 0, downs = 0, timeouts = 0, injected = 0, status_discarded = 0;
   double last_up_ns = -1;
   int align_count = 0, tx_data_count = 0, rx_data_count = 0;
 
@@ -445,6 +445,7 @@ class Link {
     for (int i = 0; i < count; i++) unacked[size_t(i)].intact_seen = true;
     report_in_order();
     for (int i = 0; i < count; i++) unacked.pop_front();
+    acked += count;
     resend_index = resend_index > size_t(count) ? resend_index - size_t(count) : 0;
     timeout_beats = 0;
   }
@@ -932,18 +933,18 @@ class Channel : public Upper {
   }
 
   void finish_checks() {
+    long missing = 0;
     for (auto& entry : open) {
       const Exchange& x = entry.second;
       if (x.maybe_silent) {
         silent++;
         continue;
       }
-      if (error_count < 20)
+      if (++missing <= 5)
         fail("channel: OX_ID %04X (device %d, %zu CCWs, RX_ID %04X, L %d) never got its status", x.ox, x.device,
              x.ccws.size(), x.rxid & 0xFFFF, x.limit);
-      else
-        error_count++;
     }
+    if (missing > 5) fail("channel: %ld more exchanges never got their status", missing - 5);
   }
 };
 
@@ -1352,10 +1353,11 @@ int tb_finish(const char* test) {
   std::printf("summary %s: model ccws %lld dispatches %lld statuses %lld credits %lld\n", test, ccws, dispatches,
               statuses, credits);
   for (Link* link : links)
-    std::printf("summary %s: %s link frames %ld (replayed %ld), accepted %ld, discarded %ld, NAK sent %ld received %ld, "
-                "timeouts %ld, injected %ld, downs %ld\n",
-                test, link->name(), link->frames_sent, link->replayed, link->accepted, link->discarded,
-                link->naks_sent, link->naks_received, link->timeouts, link->injected, link->downs);
+    std::printf("summary %s: %s link frames %ld (IU %ld, replayed %ld, acknowledged %ld, unacknowledged %zu), "
+                "accepted %ld, discarded %ld, NAK sent %ld received %ld, timeouts %ld, injected %ld, downs %ld\n",
+                test, link->name(), link->frames_sent, link->iu_first, link->replayed, link->acked, link->unacked.size(),
+                link->accepted, link->discarded, link->naks_sent, link->naks_received, link->timeouts, link->injected,
+                link->downs);
   return error_count;
 }
 

@@ -523,6 +523,7 @@ module tb_top;
     limit = timeout_us * 1000.0;
     #(limit);
     tb_fail($sformatf("test timed out at %0.0f us", timeout_us));
+    void'(tb_finish(test_name));
     $display("TEST %s %s seed %0d: FAIL (timeout, %0d errors)", test_name, VARIANT ? "tape" : "disk", seed, tb_errors());
     $finish;
   end
