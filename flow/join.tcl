@@ -7,6 +7,12 @@ read_json $::env(SHELL_JSON)
 read_json $::env(ENGINE_JSON)
 read_slang -Wno-undefined-param-override --top ficon_top -G VARIANT=$::env(VARIANT) {*}$::env(SOURCES)
 
+# VARIANT MODULES
+foreach module $::env(VARIANT_MODULES) {
+    delete $module
+    read_slang --top $module -G VARIANT=$::env(VARIANT) {*}$::env(SOURCES)
+}
+
 # JOIN
 hierarchy -top ficon_top
 flatten

@@ -7,7 +7,16 @@ set blackboxes {}
 foreach primitive $::env(PRIMITIVES) {
     lappend blackboxes --blackboxed-module $primitive
 }
+
+# The modules that depend on VARIANT stay black boxes in the shell and are
+# filled in per image when the netlists are joined.
+foreach module $::env(VARIANT_MODULES) {
+    lappend blackboxes --blackboxed-module $module
+}
 read_slang {*}$blackboxes --top $::env(TOP) -G VARIANT=$::env(VARIANT) {*}$::env(SOURCES)
+foreach module $::env(VARIANT_MODULES) {
+    setparam -unset VARIANT t:$module
+}
 
 # SYNTHESIZE
 synth_ecp5 -nowidelut -noiopad -top $::env(TOP)

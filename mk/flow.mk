@@ -13,7 +13,11 @@ VARIANT_tape := 1
 # SECDED codes). The content stamps keep a change on one side from rerunning
 # the stages behind an unchanged netlist of the other.
 BLOCK_SOURCES := $(RTL_SRC)
-TOP_SOURCES   := $(RTL_PKG) rtl/top/ficon_top.sv
+
+# The shell's only variant-dependent part, kept out of the shell netlist
+VARIANT_MODULES := shell_version
+VARIANT_SOURCES := rtl/shell/shell_version.sv
+TOP_SOURCES     := $(RTL_PKG) rtl/top/ficon_top.sv $(VARIANT_SOURCES)
 PRIMITIVES      = $(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(SIM_PRIM))
 TOOL_VERSIONS   = $(shell yosys -V; nextpnr-ecp5 --version 2>&1)
 
@@ -46,19 +50,21 @@ pincheck-bad:
 
 # SYNTHESIS
 # The shell is synthesized once and both images take that one netlist, so its
-# cell names are the same in both. It keeps VARIANT 0.
+# cell names are the same in both.
 $(FLOW_DIR)/shell.sha: FORCE
 	$(call stamp,shell $(TOOL_VERSIONS),$(SIM_PRIM) $(BLOCK_SOURCES) flow/synth_block.tcl)
 
 $(FLOW_DIR)/shell.json: $(FLOW_DIR)/shell.sha
-	TOP=shell VARIANT=0 KEEP_LIBRARY=1 OUT=$@ PRIMITIVES="$(PRIMITIVES)" SOURCES="$(SIM_PRIM) $(BLOCK_SOURCES)" \
+	TOP=shell VARIANT=0 KEEP_LIBRARY=1 OUT=$@ PRIMITIVES="$(PRIMITIVES)" VARIANT_MODULES="$(VARIANT_MODULES)" \
+	  SOURCES="$(SIM_PRIM) $(BLOCK_SOURCES)" \
 	  yosys -q -l $(FLOW_DIR)/shell.log -c flow/synth_block.tcl
 
 $(FLOW_DIR)/engine_%.sha: FORCE
 	$(call stamp,engine $* $(TOOL_VERSIONS),$(SIM_PRIM) $(BLOCK_SOURCES) flow/synth_block.tcl)
 
 $(FLOW_DIR)/engine_%.json: $(FLOW_DIR)/engine_%.sha
-	TOP=engine VARIANT=$(VARIANT_$*) KEEP_LIBRARY=0 OUT=$@ PRIMITIVES="$(PRIMITIVES)" SOURCES="$(SIM_PRIM) $(BLOCK_SOURCES)" \
+	TOP=engine VARIANT=$(VARIANT_$*) KEEP_LIBRARY=0 OUT=$@ PRIMITIVES="$(PRIMITIVES)" VARIANT_MODULES="" \
+	  SOURCES="$(SIM_PRIM) $(BLOCK_SOURCES)" \
 	  yosys -q -l $(FLOW_DIR)/engine_$*.log -c flow/synth_block.tcl
 
 $(FLOW_DIR)/%/joined.sha: $(FLOW_DIR)/shell.json $(FLOW_DIR)/engine_%.json FORCE
@@ -66,7 +72,7 @@ $(FLOW_DIR)/%/joined.sha: $(FLOW_DIR)/shell.json $(FLOW_DIR)/engine_%.json FORCE
 
 $(FLOW_DIR)/%/joined.json: $(FLOW_DIR)/%/joined.sha
 	SHELL_JSON=$(FLOW_DIR)/shell.json ENGINE_JSON=$(FLOW_DIR)/engine_$*.json VARIANT=$(VARIANT_$*) OUT=$@ \
-	  SOURCES="$(TOP_SOURCES)" yosys -q -l $(FLOW_DIR)/$*/join.log -c flow/join.tcl
+	  VARIANT_MODULES="$(VARIANT_MODULES)" SOURCES="$(TOP_SOURCES)" yosys -q -l $(FLOW_DIR)/$*/join.log -c flow/join.tcl
 
 synth-shell: $(FLOW_DIR)/shell.json
 synth-disk: $(FLOW_DIR)/disk/joined.json

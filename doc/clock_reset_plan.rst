@@ -1,0 +1,145 @@
+Clock and reset plan
+====================
+
+The design has seven logic clocks, all asynchronous to each other, plus a phase-shifted copy of the SRAM clock for read capture. One 25 MHz board oscillator (assumed) feeds three PLLs. The two forwarded receive clocks come from the far ends of the links. The engine sees only the 75 MHz engine clock, because the shell owns every crossing.
+
+Clocks
+------
+
+=============  =========  ============================================  ==========================
+Clock          Frequency  Source                                        Logic
+=============  =========  ============================================  ==========================
+Register       50 MHz     core PLL CLKOS3, DCCA                         host port, resets, monitors
+Engine         75 MHz     core PLL CLKOP, DCCA                          engine, engine side of every crossing
+SRAM           125 MHz    core PLL CLKOS, DCCA                          SRAM controller, trace FIFO read side
+SRAM read      125 MHz    core PLL CLKOS2, DCCA, phase shifted          read capture registers only
+Front TX       120 MHz    front PLL 240 MHz, ECLKSYNCB, CLKDIVF /2      front transmitter
+Front RX       120 MHz    fr_rx_clk 240 MHz, ECLKSYNCB, CLKDIVF /2      front receiver
+Back-end TX    120 MHz    back-end PLL 240 MHz, ECLKSYNCB, CLKDIVF /2   back-end transmitter
+Back-end RX    120 MHz    be_rx_clk 240 MHz, ECLKSYNCB, CLKDIVF /2      back-end receiver
+=============  =========  ============================================  ==========================
+
+The 240 MHz edge clocks run the ODDRX2F and IDDRX2F gearing only. Each divided 120 MHz clock runs the IOLOGIC SCLK and the endpoint logic.
+
+PLL settings
+~~~~~~~~~~~~
+
+=====================  ===============  =========  =======  ==========================================
+PLL                    Site             Input      VCO      Outputs
+=====================  ===============  =========  =======  ==========================================
+Core                   EHXPLL_UL        25 MHz     750 MHz  CLKOP /10 = 75, CLKOS /6 = 125, CLKOS2 /6 = 125 shifted, CLKOS3 /15 = 50
+Front TX               EHXPLL_LL        25 MHz     480 MHz  CLKOP /2 = 240
+Back-end TX            EHXPLL_UR        25 MHz     480 MHz  CLKOP /2 = 240
+=====================  ===============  =========  =======  ==========================================
+
+The core PLL runs CLKI_DIV 1 and CLKFB_DIV 3 with feedback from CLKOP, so its phase detector compares at 25 MHz. The transmit PLLs run CLKI_DIV 5 and CLKFB_DIV 48 with feedback from CLKOP, a 5 MHz phase detector. Both VCOs are inside the 400 to 800 MHz range. The fourth PLL (EHXPLL_LR) is free.
+
+The read-capture phase is set in the RTL to 1.5 VCO periods (2 ns). The SRAM budget in the pin and bank plan asks for 6.3 ns (4.75 VCO periods) once the SRAM clock is forwarded inverted. The two must be brought together in the SRAM controller.
+
+Placement and routing of the clock cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These placements were settled by placing and routing a test design with the real top ports on the real pins. Every route listed here is a dedicated clock route, not fabric.
+
+* The reference pin A2 (ULC_GPLL1T_IN) reaches the core PLL directly. The transmit PLLs take the reference over fabric routing (about 60 pips to each), because no pin reaches more than one PLL. The added jitter at the PLL input has not been measured.
+* The front TX PLL at EHXPLL_LL reaches bank 6 ECLKSYNC0 directly, and the back-end TX PLL at EHXPLL_UR reaches bank 2 ECLKSYNC0. nextpnr's packer would put all three PLLs next to the reference pin, so ``flow/lock_shell.py`` moves each PLL that drives an edge clock to the corner PLL of that bank.
+* fr_rx_clk on PCLKT6_0 reaches bank 6 ECLKSYNC1, and be_rx_clk on PCLKT2_0 reaches bank 2 ECLKSYNC1.
+* Each bank has two edge clocks and each side two CLKDIVF cells, and the CLKDIVF index must match the edge clock it divides. Banks 2 and 6 use both edge clocks, and both dividers on each side are taken.
+* Eight DCCA global buffers are used of sixteen global clocks. nextpnr runs with ``--no-promote-globals``, so the RTL instantiates each DCCA. ``flow/lock_shell.py`` places each one on the DCC nearest its PLL or CLKDIVF output over a dedicated route (left DCCs for the core PLL and the front link, right DCCs for the back-end link). Left to the placer, a DCCA landed on a DCC without such a route and the global router failed.
+* The DCCA outputs are marked ``ECP5_IS_GLOBAL`` when the netlists are joined. Without promotion nextpnr does not mark them, and its general router then trips over the global router's work.
+
+Constraints
+~~~~~~~~~~~
+
+The LPF constrains the three clock inputs: ref_clk at 25 MHz and fr_rx_clk and be_rx_clk at 240 MHz. nextpnr derives the PLL outputs, the edge clocks, the divided clocks and the DCCA outputs from these, so no internal net is named in the LPF. ``flow/check_timing.py`` fails a run if fewer than seven clocks are timed after routing, if any misses its target or shows a hold violation, or if a clock constraint was ignored.
+
+nextpnr does not time a path between two of these clocks against any relation. Every such path is a crossing listed below, and its bound must be checked in the routed delays.
+
+Crossings
+---------
+
+Every crossing uses one of five cells. The bound is what the routed delay of the listed path must meet.
+
+=================  =======================================================  ==========================================================
+Type               Cells                                                    Bound in the routed design
+=================  =======================================================  ==========================================================
+Level              two-flop synchronizer on a quasi-static bit or toggle    source register to first flop under one destination period; first to second flop under 2 ns
+Gray pointer       gray-coded counter, two-flop synchronizer per bit        skew between the bits of one pointer under the faster period (8.33 ns)
+Held data          data held in its source register until the handshake     data path under one destination period
+                   toggle returns (request crossing, header crossing)
+FIFO data          storage written one source clock before its pointer      storage to destination register under one destination period
+                   moves, read in the destination clock
+Reset              asserted asynchronously, released through two flops      release path as for a level; assertion is not timed
+=================  =======================================================  ==========================================================
+
+The destination periods are 20 ns (register), 13.3 ns (engine), 8 ns (SRAM) and 8.33 ns (link). The 2 ns limit between the two flops of a synchronizer leaves at least 6 ns of settling time in the fastest destination clock.
+
+Shell crossings (instance paths under ``u_shell``):
+
+==========================================  ==============  ==============  =======================================
+Instance                                    From            To              Type
+==========================================  ==============  ==============  =======================================
+reg_reset                                   board, PLL      register        reset (board reset, core PLL unlocked)
+sync_locks                                  TX PLLs         register        level (LOCK outputs)
+sequencer outputs to eng_reset              register        engine          reset
+sequencer outputs to sram_reset             register        SRAM            reset
+counter_reset, counter_bridge               register        engine          reset, level (bridge)
+enable_bridge, enable_cross                 register        engine          reset, level, held data
+sync_producer                               register        engine          level (producer enables)
+sync_status                                 engine          register        level (ready, front up, back up)
+front_retrain_cross, back_retrain_cross     engine          register        level (pulse toggle)
+front_monitor, back_monitor                 link RX         register        level (activity toggle)
+qspi (sync_cs, sync_bus)                    pins            register        level (SCK, CS#, IO)
+trace_bridge, trace_fifo                    engine          SRAM            reset, gray pointer, FIFO data
+trace_drop_cross                            engine          register        level (pulse toggle)
+counter_cross                               register        engine          level, held data
+fetch_bridge, fetch_cross                   register        SRAM            reset, level, held data
+sram (read_capture to read_sync)            SRAM read       SRAM            related clocks, see below
+==========================================  ==============  ==============  =======================================
+
+Crossings inside each link endpoint (``front_link`` and ``back_link``):
+
+==========================================  ==============  ==============  =======================================
+Instance                                    From            To              Type
+==========================================  ==============  ==============  =======================================
+u_rx_reset, u_tx_reset, u_eng_reset         register        RX, TX, engine  reset
+u_rx_bridge                                 RX              engine          reset, level
+u_tx_bridge                                 engine          TX              reset, level
+u_rx_fifo                                   RX              engine          gray pointer both ways, FIFO data
+u_tx_ring                                   engine          TX              gray pointer both ways, FIFO data
+u_rx_levels                                 RX              TX              level (aligned, TS2 seen, XOFF, NAK toggle)
+u_rx_expected                               RX              TX              gray pointer
+u_far_header                                RX              TX              level, held data
+u_rx_up, u_tx_up                            RX, TX          engine          level (in DATA)
+u_rx_events, u_tx_events                    RX, TX          engine          gray pointer (event counts)
+==========================================  ==============  ==============  =======================================
+
+The SRAM read and SRAM clocks come from one PLL with a fixed phase, so the transfer from read_capture to read_sync is synchronous, not a crossing. nextpnr treats them as unrelated clocks and does not time it. With the read clock φ behind the SRAM clock, the routed path must stay under 8 ns - φ - 0.5 ns (5.5 ns at the RTL's 2 ns), or under one more period if the controller takes the data an edge later.
+
+The engine itself has no crossing. All of its logic runs on the engine clock.
+
+Not yet checked
+~~~~~~~~~~~~~~~
+
+No script reads these bounds from the routed design yet. nextpnr reports the worst path of each pair of clocks in its log, which shows the bound is met for that path only. The link endpoints' divided clocks have no DCCA in the RTL yet, so they would run on fabric routing with the flow's ``--no-promote-globals``.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer in its own clock. The register domain comes out of reset first and holds every other domain in reset through the sequencer until it is out.
+
+==========  =======================================================================  ==========================================
+Domain      Asserted by                                                              Released
+==========  =======================================================================  ==========================================
+Register    board_rst_n low, or the core PLL unlocked                                two register clocks after both clear
+Engine      CONTROL bit 12                                                           after the sequencer's 16-clock minimum pulse
+SRAM        CONTROL bit 13                                                           as engine
+Front RX    CONTROL bit 8, front link lost, engine reset                             as engine, and after the monitor's release
+Front TX    CONTROL bit 9, front link lost, engine reset, front TX PLL unlocked     as front RX
+Back RX     CONTROL bit 10, back-end link lost, engine reset                         as front RX
+Back TX     CONTROL bit 11, back-end link lost, engine reset, back TX PLL unlocked  as front RX
+==========  =======================================================================  ==========================================
+
+The effect of each domain's reset on its own is stated in the specification (Resets). Every crossing resets as one unit. A reset on either side is carried to the other by its reset bridge, and the side that asserted it is released last. The counter and event crossings keep their engine side out of an engine reset and take their reset from the register domain only, so counts survive an engine reset.
+
+The forwarded transmit clock keeps running through a TX reset, so the far end can still see this end's clock and both ends can leave reset.
