@@ -1,5 +1,3 @@
-// DPI imports of the chain-semantics reference model
-
 import "DPI-C" function int    fm_create(input int variant, input int window);
 import "DPI-C" function int    fm_channel_iu(input int h, input bit [319:0] words, input int bytes);
 import "DPI-C" function int    fm_backend_dispatch(input int h, input bit [255:0] rec);
