@@ -19,7 +19,7 @@ $(MODEL_DIR)/test_model: $(addprefix $(MODEL_DIR)/,ficon_model.o scenario.o fico
 	$(MODEL_CXX) -o $@ $^
 
 refmodel-unit: $(MODEL_DIR)/test_model
-	$(MODEL_DIR)/test_model
+	$(MODEL_DIR)/test_model $(MODEL_DIR)
 
 # An empty case folder is a failure, not a pass
 refmodel-scenarios: $(MODEL_DIR)/scenario_runner

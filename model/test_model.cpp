@@ -193,12 +193,32 @@ std::string hot_spot_run() {
   return "";
 }
 
-// Random legal runs of an emulated engine; every one must pass the model
+std::string reproducer_dir;
+
+// Random legal runs of an emulated engine; every one must pass the model. A failing run is
+// written out as a scenario that replays it.
 std::string fuzz_many(ficon::FuzzConfig config, int runs) {
   for (int i = 0; i < runs; ++i) {
     config.seed = static_cast<unsigned>(1000 + i);
     std::string why = ficon::fuzz_run(config);
-    if (!why.empty()) return "seed " + std::to_string(config.seed) + ": " + why;
+    if (why.empty()) continue;
+    std::string where;
+    if (!reproducer_dir.empty()) {
+      std::string transcript;
+      config.transcript = &transcript;
+      ficon::fuzz_run(config);
+      where = reproducer_dir + "/fuzz-" + std::to_string(config.variant) + "-" + std::to_string(config.seed) + ".scn";
+      if (FILE* file = std::fopen(where.c_str(), "w")) {
+        std::fprintf(file, "variant %s\nslots %d\npark %d\nackslack %d\n%sexpect ok\n",
+                     config.variant ? "tape" : "disk", config.slots, config.park, config.ack_window,
+                     transcript.c_str());
+        std::fclose(file);
+        where = " (replay: " + where + ")";
+      } else {
+        where = " (cannot write " + where + ")";
+      }
+    }
+    return "seed " + std::to_string(config.seed) + ": " + why + where;
   }
   return "";
 }
@@ -216,7 +236,8 @@ ficon::FuzzConfig busy_pressure(int variant) {
 
 }  // namespace
 
-int main() {
+int main(int argc, char** argv) {
+  if (argc > 1) reproducer_dir = argv[1];
   std::vector<Test> tests = {
       {"dpi chain and stats", dpi_chain},
       {"dpi keeps the first error", dpi_first_error_kept},

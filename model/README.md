@@ -222,7 +222,7 @@ trace_fuzz.cpp emulates the engine, the channel and the back-end as the specific
 | 40, 40 | disk, tape | 3 slots and 2 park places per slice, so about 40% of exchanges are refused busy and others are parked |
 | 40, 40 | disk, tape (tape also with the small slots) | 10 to 35 front and back-end link losses a run, parked exchanges ended with RX_ID 16'hFFFF |
 
-A planted fault in the emulated engine, one dispatch taken from the second place of a device queue, is caught in all 10 runs that try it.
+A planted fault in the emulated engine, one dispatch taken from the second place of a device queue, is caught in all 10 runs that try it. A failing run is written to build/model/fuzz-<variant>-<seed>.scn as raw events, and the runner replays it with the same refusal.
 
 ## Results
 
