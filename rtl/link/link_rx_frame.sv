@@ -48,9 +48,10 @@ module link_rx_frame #(
   logic [23:0] header;
   logic        bad, room;
 
-  logic [31:0] crc_start, crc_next;
-  link_crc #(.BITS(LW)) u_crc_start (.crc_in(32'hFFFFFFFF), .data(word), .crc_out(crc_start));
-  link_crc #(.BITS(LW)) u_crc_next  (.crc_in(crc),          .data(word), .crc_out(crc_next));
+  logic [31:0] crc_next;
+  wire         starting = (code == FL_SOF);
+
+  link_crc #(.BITS(LW)) u_crc (.crc_in(starting ? 32'hFFFFFFFF : crc), .data(word), .crc_out(crc_next));
 
   logic high_bits_set;
   if (LW > 24) begin : g_high
@@ -68,6 +69,8 @@ module link_rx_frame #(
   logic [5:0]  done_words;
   logic        done_bad, done_room;
   logic        cut;                             // frame lost to a code error
+
+  wire frame_word = in_data && beat && in_frame && (code == FL_MID || code == FL_EOF);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -91,8 +94,6 @@ module link_rx_frame #(
             cut        <= in_frame;
             in_frame   <= 1'b1;
             word_count <= 6'd1;
-            crc        <= crc_start;
-            header     <= word[23:0];
             bad        <= high_bits_set;
           end
 
@@ -100,21 +101,13 @@ module link_rx_frame #(
             if (!in_frame) begin
               cut <= 1'b1;
             end else begin
-              crc        <= crc_next;
               word_count <= word_count + 6'd1;
               if (word_count == 6'd1) room <= fifo_room;
               if (word_count >= 6'(MAX_WORDS)) bad <= 1'b1;
               write_enable <= room_now && (word_count <= 6'(RX_WORDS));
-              write_index  <= 4'(word_count - 6'd1);
-              write_data   <= word;
               if (code == FL_EOF) begin
-                in_frame    <= 1'b0;
-                done        <= 1'b1;
-                done_crc    <= crc_next;
-                done_header <= header;
-                done_words  <= word_count + 6'd1;
-                done_bad    <= bad || word_count >= 6'(MAX_WORDS);
-                done_room   <= room_now;
+                in_frame <= 1'b0;
+                done     <= 1'b1;
               end
             end
           end
@@ -130,6 +123,24 @@ module link_rx_frame #(
           end
         endcase
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_data && beat && starting) begin
+      crc    <= crc_next;
+      header <= word[23:0];
+    end
+
+    if (frame_word) begin
+      crc         <= crc_next;
+      write_index <= 4'(word_count - 6'd1);
+      write_data  <= word;
+      done_crc    <= crc_next;
+      done_header <= header;
+      done_words  <= word_count + 6'd1;
+      done_bad    <= bad || word_count >= 6'(MAX_WORDS);
+      done_room   <= room_now;
     end
   end
 

@@ -24,7 +24,7 @@ module link_rx_train #(
   localparam logic [15:0] TS2 = {TS2_BEAT3, TS_BEAT2, TS_BEAT1, TS_BEAT0};
 
   typedef enum logic [3:0] {
-    S_START, S_SETTLE, S_FIND, S_CHECK, S_TALLY, S_STEP, S_CENTRE,
+    S_START, S_CLEAR, S_SETTLE, S_FIND, S_CHECK, S_TALLY, S_STEP, S_CENTRE,
     S_CENTRE_MOVE, S_ALIGN, S_WAIT, S_ALIGNED, S_DATA
   } state_e;
 
@@ -52,44 +52,66 @@ module link_rx_train #(
   // PER-LANE SWEEP RESULTS
   logic [N-1:0][3:0] offset;                    // {beat, bit} of the sequence start
   logic [N-1:0]      found, failed;
-  logic [N-1:0][7:0] run_length, best_length;
-  logic [N-1:0][6:0] best_end, centre;
+  logic [7:0]        run_length [16];
+  logic [7:0]        best_length [16];
+  logic [6:0]        best_end [16];             // the centre once the sweep is done
+  logic [3:0]        lane;
+  logic [6:0]        moves_left;
+  logic              moves_loaded, empty;
   logic [N-1:0][3:0] select;                    // history index of each lane's nibble
   logic [1:0]        frame_beat;
 
   logic [N-1:0]      lane_pass;
   logic [N-1:0][3:0] relative;
-  logic              all_pass, any_empty, skew_ok;
+  logic              all_pass, skew_ok;
 
   always_comb begin
     all_pass  = 1'b1;
-    any_empty = 1'b0;
     skew_ok   = 1'b1;
     for (int n = 0; n < N; n++) begin
       lane_pass[n] = found[n] & ~failed[n];
       relative[n]  = offset[n] - offset[F];
       all_pass     = all_pass & lane_pass[n];
-      any_empty    = any_empty | (best_length[n] == 8'd0);
       if (!(relative[n] inside {4'd13, 4'd14, 4'd15, 4'd0, 4'd1, 4'd2, 4'd3}))
         skew_ok = 1'b0;
     end
   end
 
   // ALIGNED BEAT
+  // Each lane's nibble starts at history index 12 + r - 4q. The bit rotation
+  // r and the whole-beat delay q are applied in two steps, which costs fewer
+  // LUTs than one wide multiplexer.
+  logic [N-1:0][3:0]  rotated, rotated_1, rotated_2;
   logic [4*LANES-1:0] lane_word;
-  logic [3:0] lane_code;
-  logic [1:0] phase;                            // position in the training sequence
-  logic [3:0] expected;
-  logic       sequence_ok;
-  logic [3:0] ts2_count;
-  logic [4:0] broken_count;
-  logic       previous_start;
+  logic [3:0]         lane_code;
+  logic [1:0]         phase_early, phase;
+  logic [N-1:0][3:0]  lane_nibble;
+  logic [3:0]         expected;
+  logic               sequence_ok;
+  logic [3:0]         ts2_count;
+  logic [4:0]         broken_count;
+  logic               previous_start;
+
+  always_comb begin
+    for (int n = 0; n < N; n++)
+      case (select[n][3:2])
+        2'd3:    lane_nibble[n] = rotated[n];
+        2'd2:    lane_nibble[n] = rotated_1[n];
+        default: lane_nibble[n] = rotated_2[n];
+      endcase
+  end
 
   always_ff @(posedge clk) begin
+    for (int n = 0; n < N; n++) begin
+      rotated[n]   <= history[n][5'd12 + 5'(select[n][1:0]) +: 4];
+      rotated_1[n] <= rotated[n];
+      rotated_2[n] <= rotated_1[n];
+    end
+    phase_early <= beat_count - 2'd2 - frame_beat;
+    phase       <= phase_early;
     for (int n = 0; n < LANES; n++)
-      lane_word[4*n +: 4] <= history[n][5'(select[n]) +: 4];
-    lane_code <= history[F][5'(select[F]) +: 4];
-    phase     <= beat_count - 2'd2 - frame_beat;
+      lane_word[4*n +: 4] <= lane_nibble[n];
+    lane_code <= lane_nibble[F];
     word      <= lane_word;
     code      <= lane_code;
   end
@@ -105,6 +127,33 @@ module link_rx_train #(
 
   wire training_beat = (lane_code == expected) || (phase == 2'd3 && lane_code == TS2_BEAT3);
 
+  // SWEEP TABLE
+  // One lane a clock in distributed RAM, so the run arithmetic is shared
+  wire [7:0] run_now  = run_length[lane];
+  wire [7:0] best_now = best_length[lane];
+  wire [6:0] end_now  = best_end[lane];
+  wire [7:0] run_next = run_now + 8'd1;
+  wire       longer   = lane_pass[lane] && run_next > best_now;
+
+  always_ff @(posedge clk) begin
+    if (state == S_CLEAR) begin
+      run_length[lane]  <= '0;
+      best_length[lane] <= '0;
+      best_end[lane]    <= '0;
+    end
+
+    if (state == S_TALLY) begin
+      run_length[lane] <= lane_pass[lane] ? run_next : 8'd0;
+      if (longer) begin
+        best_length[lane] <= run_next;
+        best_end[lane]    <= tap;
+      end
+    end
+
+    if (state == S_CENTRE)
+      best_end[lane] <= end_now - 7'(best_now >> 1);
+  end
+
   // TRAINING STATE MACHINE
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -118,10 +167,10 @@ module link_rx_train #(
       offset          <= '0;
       found           <= '0;
       failed          <= '0;
-      run_length      <= '0;
-      best_length     <= '0;
-      best_end        <= '0;
-      centre          <= '0;
+      lane            <= '0;
+      moves_left      <= '0;
+      moves_loaded    <= 1'b0;
+      empty           <= 1'b0;
       select          <= '0;
       frame_beat      <= '0;
       aligned         <= 1'b0;
@@ -145,15 +194,22 @@ module link_rx_train #(
           delay_loadn <= '0;
           tap         <= '0;
           centred     <= 1'b0;
-          run_length  <= '0;
-          best_length <= '0;
-          best_end    <= '0;
+          lane        <= '0;
+          empty       <= 1'b0;
           aligned     <= 1'b0;
           ts2_seen    <= 1'b0;
           in_data     <= 1'b0;
           beat        <= 1'b0;
-          count       <= '0;
-          state       <= S_SETTLE;
+          state       <= S_CLEAR;
+        end
+
+        S_CLEAR: begin
+          lane  <= lane + 4'd1;
+          count <= '0;
+          if (lane == 4'(N - 1)) begin
+            lane  <= '0;
+            state <= S_SETTLE;
+          end
         end
 
         // Let the new tap reach the gearbox output before looking at it
@@ -190,19 +246,13 @@ module link_rx_train #(
             state <= centred ? S_ALIGN : S_TALLY;
         end
 
+        // One lane a clock, so the run arithmetic is shared
         S_TALLY: begin
-          for (int n = 0; n < N; n++) begin
-            if (lane_pass[n]) begin
-              run_length[n] <= run_length[n] + 8'd1;
-              if (run_length[n] + 8'd1 > best_length[n]) begin
-                best_length[n] <= run_length[n] + 8'd1;
-                best_end[n]    <= tap;
-              end
-            end else begin
-              run_length[n] <= '0;
-            end
+          lane <= lane + 4'd1;
+          if (lane == 4'(N - 1)) begin
+            lane  <= '0;
+            state <= (tap == 7'd127) ? S_CENTRE : S_STEP;
           end
-          state <= (tap == 7'd127) ? S_CENTRE : S_STEP;
         end
 
         S_STEP: begin
@@ -214,25 +264,39 @@ module link_rx_train #(
 
         S_CENTRE: begin
           count <= '0;
-          if (any_empty) begin
-            state <= S_WAIT;
-          end else begin
-            for (int n = 0; n < N; n++)
-              centre[n] <= best_end[n] - 7'(best_length[n] >> 1);
-            delay_loadn <= '0;
-            state       <= S_CENTRE_MOVE;
+          lane  <= lane + 4'd1;
+          if (best_now == 8'd0) empty <= 1'b1;
+          if (lane == 4'(N - 1)) begin
+            lane         <= '0;
+            moves_loaded <= 1'b0;
+            if (empty || best_now == 8'd0) begin
+              state <= S_WAIT;
+            end else begin
+              delay_loadn <= '0;
+              state       <= S_CENTRE_MOVE;
+            end
           end
         end
 
-        // One MOVE pulse every other clock for each lane still below its centre
+        // Lane by lane, one MOVE pulse every other clock up to the centre tap
         S_CENTRE_MOVE: begin
-          if (count[0])
-            for (int n = 0; n < N; n++)
-              delay_move[n] <= (count[7:1] < centre[n]);
-          if (count == 12'd255) begin
-            centred <= 1'b1;
-            count   <= '0;
-            state   <= S_SETTLE;
+          if (!moves_loaded) begin
+            moves_left   <= end_now;
+            moves_loaded <= 1'b1;
+          end else if (moves_left != 7'd0) begin
+            if (count[0]) begin
+              delay_move[lane] <= 1'b1;
+              moves_left       <= moves_left - 7'd1;
+            end
+          end else begin
+            moves_loaded <= 1'b0;
+            lane         <= lane + 4'd1;
+            if (lane == 4'(N - 1)) begin
+              lane    <= '0;
+              centred <= 1'b1;
+              count   <= '0;
+              state   <= S_SETTLE;
+            end
           end
         end
 

@@ -249,16 +249,18 @@ module link_tx #(
   logic [23:0] b_header;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+    if (rst)
       b_valid <= 1'b0;
-    end else begin
-      b_valid  <= state == T_DATA && active && rx_aligned;
-      b_code   <= issue_code;
-      b_kind   <= issue_kind;
-      b_odd    <= payload_index[0];
-      b_keep   <= issue_keep;
-      b_header <= header;
-    end
+    else
+      b_valid <= state == T_DATA && active && rx_aligned;
+  end
+
+  always_ff @(posedge clk) begin
+    b_code   <= issue_code;
+    b_kind   <= issue_kind;
+    b_odd    <= payload_index[0];
+    b_keep   <= issue_keep;
+    b_header <= header;
   end
 
   logic [LW-1:0] payload, masked, frame_word_out;
