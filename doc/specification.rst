@@ -250,9 +250,11 @@ A completion with ``CS_ERROR`` holds the exchange's (tape: the device's) later C
 Ending an exchange
 ~~~~~~~~~~~~~~~~~
 
-An exchange ends with ``ST_GOOD`` when its chain-end CCW completes with ``CS_OK``. It ends with ``ST_UNIT_CHECK``, ``ST_ABORTED`` (control IU), ``ST_LINK_ERROR`` or ``ST_PROTOCOL`` otherwise. When an exchange ends early, its queued CCWs are freed without dispatch and, if any of its CCWs is still at the back-end, an abort record naming its slot is sent behind them. The back-end completes every CCW of that exchange that it has not executed with ``CS_ABORTED``, then releases the other held CCWs of the device in their original order. Completions of an ended exchange only decrement its count.
+An exchange ends with ``ST_GOOD`` when its chain-end CCW completes with ``CS_OK``. It ends with ``ST_UNIT_CHECK``, ``ST_ABORTED`` (control IU), ``ST_LINK_ERROR`` or ``ST_PROTOCOL`` otherwise. When an exchange ends early, its queued CCWs are freed without dispatch. An abort record naming its slot is sent behind its records if any of its CCWs is still at the back-end, or if the back-end holds for it after a ``CS_RETRY`` or ``CS_ERROR`` completion, because in the tape image that hold stops the whole device until the abort record releases it. The back-end completes every CCW of that exchange that it has not executed with ``CS_ABORTED``, then releases the other held CCWs of the device in their original order. Completions of an ended exchange only decrement its count.
 
 A slot is freed only when three things hold: its ending status has been acknowledged by the front link, no CCW of it is queued, and none is at the back-end. So a late completion can never be credited to a new exchange in the same slot.
+
+The acknowledgement of a final status reaches the engine by the transmit side, so it can overtake IUs that the channel sent before it saw the status. The engine therefore turns an acknowledgement into ``OP_ACKED`` only after the inbound IU port has been seen empty once since the acknowledgement arrived, and passes it to the slice in order behind every IU taken before. A command or control IU whose OX_ID is not that of the open exchange in its slot is dropped and counted.
 
 Link loss
 ~~~~~~~~~
@@ -261,12 +263,12 @@ The host port counts edges of each forwarded clock in the 50 MHz register clock 
 
 Front link lost: every open exchange, parked ones included, is marked. Device contexts are kept. When the link is up again every marked exchange is ended with ``ST_LINK_ERROR``, parked ones with RX_ID 16'hFFFF. A final status not acknowledged before the loss is sent again as ``ST_LINK_ERROR``.
 
-Back-end link lost: every record at the back-end is gone, so each open exchange with CCWs at the back-end is ended with ``ST_LINK_ERROR`` and its count cleared. Queued CCWs of other exchanges are dispatched once the link is up again.
+Back-end link lost: every record at the back-end is gone, so each open exchange with CCWs at the back-end, or with a retry pending (whose hold the back-end has forgotten), is ended with ``ST_LINK_ERROR`` and its count cleared. Queued CCWs of other exchanges are dispatched once the link is up again.
 
 Protocol errors
 ~~~~~~~~~~~~~~~
 
-An IU whose RX_ID names a free slot, whose device is not the exchange's, whose k is above L or whose window is wrong is dropped and counted. A second retried command while one is pending ends the exchange with ``ST_PROTOCOL``.
+An IU whose RX_ID names a free slot, whose OX_ID (commands and control IUs) or device is not the exchange's, whose k is above L or whose window is wrong is dropped and counted. A second retried command while one is pending ends the exchange with ``ST_PROTOCOL``.
 
 Resets
 ------

@@ -85,7 +85,7 @@ package ficon_pkg;
   localparam logic [3:0] REC_ABORT    = 4'h2;
   localparam int RECF_RETRY = 24;
 
-  // COMPLETIONS (back-end to engine), word 0 bits [19:16]
+  // COMPLETIONS (back-end to engine), type in word 0 bits [31:28], status in bits [27:24]
   localparam logic [3:0] CPL_TYPE      = 4'h1;
   localparam logic [3:0] CS_OK         = 4'h0;
   localparam logic [3:0] CS_ERROR      = 4'h1;
