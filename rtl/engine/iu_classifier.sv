@@ -194,8 +194,8 @@ module iu_classifier #(
   logic        in_range, window_ok;
   logic [8:0]  rob_index;
   logic        rob_taken;
-  logic [511:0] rob_valid;
-  logic [511:0] rob_dh_flag;
+  logic [31:0][15:0] rob_valid;     // {k mod 8, kind} per window
+  logic [31:0][7:0]  rob_dh_flag;   // DH bit of each stored command
 
   always_comb begin
     if (is_dh) full_k = next_k + {4'h0, 12'(ccw_index[11:0] - next_k[11:0])};
@@ -204,7 +204,7 @@ module iu_classifier #(
     in_range  = k_ahead <= 16'(WINDOW) && !(k_ahead == 16'd0 && next_dh && !is_dh) && full_k >= next_k;
     window_ok = window_field == ((is_dh && full_k == 16'd0) ? 3'd0 : win_local);
     rob_index = {win_index, full_k[2:0], is_dh};
-    rob_taken = rob_valid[rob_index];
+    rob_taken = rob_valid[win_index][{full_k[2:0], is_dh}];
   end
 
   // ACTION
@@ -257,24 +257,40 @@ module iu_classifier #(
     end
   end
 
-  // Direct and admitting IUs wait for room in their slice's op FIFO. The wait is decided without the
-  // slot-table check to keep the ECC decoder off the ready path, so a bad IU may wait a clock too.
-  logic [3:0] op_room, op_room2, drain_out_hit;
-  logic       wants_fifo, in_pushes;
+  // Direct and admitting IUs wait for room in their slice's op FIFO and for a free write bus. The wait is
+  // decided without the slot-table check to keep the ECC decoder off the ready path, so a bad IU may wait too.
+  logic [3:0] op_room, op_room2;
+  logic       wants_fifo, in_pushes, rob_write, drain_out_valid;
 
   assign wants_fifo = is_first ? !(park_nonempty[slice] || !free_out_valid[slice])
                                : (is_retry || is_ctl || (is_dh && !win_found && ccw_index == '0));
-  assign in_stall   = in_valid && ((wants_fifo && !op_room[slice]) ||
+  assign in_stall   = in_valid && ((wants_fifo && (!op_room[slice] || drain_out_valid)) ||
                                    (is_first && (park_nonempty[slice] || !free_out_valid[slice]) && !park_push_ready));
   assign in_pushes  = in_valid && !in_stall && (action == ACT_ADMIT || action == ACT_DIRECT);
+  assign rob_write  = in_valid && !in_stall && action == ACT_ROB;
 
   // REORDER BUFFER DRAIN
+  // The buffer keeps only the IU fields. Slot, k and kind come back from the window state at drain time.
+  typedef struct packed {
+    logic [15:0] ox_id;
+    logic [15:0] device;
+    logic [7:0]  command;
+    logic [7:0]  ccw_flags;
+    logic [15:0] count;
+    logic [31:0] buffer;
+  } rob_entry_t;
+
   logic [31:0] drain_ready;
   logic [4:0]  drain_pointer, drain_window;
   logic        drain_go;
   logic [8:0]  drain_index;
-  logic        drain_out_valid;
+  logic [2:0]  drain_k;
+  logic        drain_dh, drain_has_dh, stale_dh;
   logic [1:0]  drain_out_slice;
+  logic [9:0]  drain_out_slot;
+  logic [15:0] drain_out_k;
+  logic        drain_out_dh;
+  rob_entry_t  drain_entry;
   slice_op_t   drain_out_op;
   logic        rob_fix, rob_fail;
 
@@ -283,7 +299,7 @@ module iu_classifier #(
     logic [4:0]  offset;
     logic        found;
     for (int w = 0; w < 32; w++)
-      drain_ready[w] = win_on[w] && rob_valid[{5'(w), win_next_k[w][2:0], win_next_dh[w]}] && op_room2[w / 8];
+      drain_ready[w] = win_on[w] && rob_valid[w][{win_next_k[w][2:0], win_next_dh[w]}] && op_room2[w / 8];
     doubled = {drain_ready, drain_ready} >> drain_pointer;
     offset  = '0;
     found   = 1'b0;
@@ -294,13 +310,20 @@ module iu_classifier #(
       end
     drain_go     = found;
     drain_window = drain_pointer + offset;
-    drain_index  = {drain_window, win_next_k[drain_window][2:0], win_next_dh[drain_window]};
+    drain_k      = win_next_k[drain_window][2:0];
+    drain_dh     = win_next_dh[drain_window];
+    drain_has_dh = rob_dh_flag[drain_window][drain_k];
+    drain_index  = {drain_window, drain_k, drain_dh};
   end
 
-  eng_ram #(.DEPTH(512), .WIDTH($bits(slice_op_t)), .ECC(1'b1)) u_rob (
+  // A command without DH makes any data header stored for the same k stale.
+  assign stale_dh = drain_go && !drain_dh && !drain_has_dh && rob_valid[drain_window][{drain_k, 1'b1}];
+
+  eng_ram #(.DEPTH(512), .WIDTH($bits(rob_entry_t)), .ECC(1'b1)) u_rob (
     .clk,
-    .write (in_valid && !in_stall && action == ACT_ROB), .write_address(rob_index), .write_data(in_op),
-    .read (drain_go), .read_address(drain_index), .read_data(drain_out_op),
+    .write (rob_write), .write_address(rob_index),
+    .write_data ({in_op.ox_id, in_op.device, in_op.command, in_op.ccw_flags, in_op.count, in_op.buffer}),
+    .read (drain_go), .read_address(drain_index), .read_data(drain_entry),
     .corrected (rob_fix), .uncorrectable(rob_fail)
   );
 
@@ -313,10 +336,24 @@ module iu_classifier #(
       if (drain_go) drain_pointer <= drain_window + 1'b1;
     end
     drain_out_slice <= drain_window[4:3];
+    drain_out_slot  <= win_slot_of[drain_window];
+    drain_out_k     <= win_next_k[drain_window];
+    drain_out_dh    <= drain_dh;
   end
 
-  always_comb
-    for (int s = 0; s < 4; s++) drain_out_hit[s] = drain_out_valid && drain_out_slice == 2'(s);
+  always_comb begin
+    drain_out_op           = '0;
+    drain_out_op.kind      = drain_out_dh ? OP_DATAHDR : OP_CMD;
+    drain_out_op.slot      = drain_out_slot;
+    drain_out_op.credited  = 1'b1;
+    drain_out_op.ccw_index = drain_out_k;
+    drain_out_op.ox_id     = drain_entry.ox_id;
+    drain_out_op.device    = drain_entry.device;
+    drain_out_op.command   = drain_entry.command;
+    drain_out_op.ccw_flags = drain_entry.ccw_flags;
+    drain_out_op.count     = drain_entry.count;
+    drain_out_op.buffer    = drain_entry.buffer;
+  end
 
   // WINDOW EVENTS
   // Assignments wait a clock for the slot's first-command DH bit, and releases wait with them to keep order.
@@ -346,92 +383,104 @@ module iu_classifier #(
   end
 
   // WINDOW AND REORDER STATE
-  logic [8:0] stale_dh_index;
-  logic       stale_dh;
+  // Written bit by bit with decoded enables, because whole-vector updates cost a wide mux per writer.
+  logic [15:0] drain_next_k;
+  logic        dh_bit;
 
-  assign stale_dh_index = {drain_window, win_next_k[drain_window][2:0], 1'b1};
-  assign stale_dh       = drain_go && !win_next_dh[drain_window] && !rob_dh_flag[drain_index] && rob_valid[stale_dh_index];
+  assign drain_next_k = win_next_k[drain_window] + 1'b1;
+  assign dh_bit       = in_op.ccw_flags[CCWF_DH - 16];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      win_on    <= '0;
-      rob_valid <= '0;
-    end else begin
-      if (in_valid && !in_stall && action == ACT_ROB) begin
-        rob_valid[rob_index]   <= 1'b1;
-        rob_dh_flag[rob_index] <= in_op.ccw_flags[CCWF_DH - 16];
-      end
+  always_ff @(posedge clk)
+    for (int w = 0; w < 32; w++) begin
+      logic drained, here, written, assigned;
+      drained  = drain_go && drain_window == 5'(w);
+      here     = win_event[w / 8] && win_event_window[w / 8] == 3'(w % 8);
+      written  = rob_write && win_index == 5'(w);
+      assigned = here && win_event_assign[w / 8];
 
-      // A command without DH makes any data header stored for the same k stale.
-      if (drain_go) begin
-        rob_valid[drain_index] <= 1'b0;
-        if (win_next_dh[drain_window]) begin
-          win_next_dh[drain_window] <= 1'b0;
-          win_next_k[drain_window]  <= win_next_k[drain_window] + 1'b1;
-        end else if (rob_dh_flag[drain_index]) begin
-          win_next_dh[drain_window] <= 1'b1;
+      for (int e = 0; e < 16; e++)
+        if (rst || here) rob_valid[w][e] <= 1'b0;
+        else if (written && {full_k[2:0], is_dh} == 4'(e)) rob_valid[w][e] <= 1'b1;
+        else if (drained && (4'(e) == {drain_k, drain_dh} || (stale_dh && 4'(e) == {drain_k, 1'b1}))) rob_valid[w][e] <= 1'b0;
+
+      for (int e = 0; e < 8; e++)
+        if (written && !is_dh && full_k[2:0] == 3'(e)) rob_dh_flag[w][e] <= dh_bit;
+
+      if (rst) win_on[w] <= 1'b0;
+      else if (here) win_on[w] <= win_event_assign[w / 8];
+
+      if (here) begin
+        win_slot_of[w] <= win_event_slot[w / 8];
+        win_next_k[w]  <= (assigned && first_dh[w / 8]) ? 16'd0 : 16'd1;
+        win_next_dh[w] <= assigned && first_dh[w / 8];
+      end else if (drained) begin
+        if (drain_dh) begin
+          win_next_dh[w] <= 1'b0;
+          win_next_k[w]  <= drain_next_k;
+        end else if (drain_has_dh) begin
+          win_next_dh[w] <= 1'b1;
         end else begin
-          win_next_k[drain_window] <= win_next_k[drain_window] + 1'b1;
-          rob_valid[stale_dh_index] <= 1'b0;
+          win_next_k[w] <= drain_next_k;
         end
       end
-
-      for (int s = 0; s < 4; s++)
-        if (win_event[s]) begin
-          win_on[{2'(s), win_event_window[s]}] <= win_event_assign[s];
-          win_slot_of[{2'(s), win_event_window[s]}] <= win_event_slot[s];
-          win_next_k[{2'(s), win_event_window[s]}]  <= first_dh[s] && win_event_assign[s] ? 16'd0 : 16'd1;
-          win_next_dh[{2'(s), win_event_window[s]}] <= first_dh[s] && win_event_assign[s];
-          for (int e = 0; e < 16; e++)
-            rob_valid[{2'(s), win_event_window[s], 4'(e)}] <= 1'b0;
-        end
     end
-  end
 
-  // OP FIFO WRITERS
-  // Order per slice: reorder-buffer output, then the input stage, then a parked exchange, then link ops.
-  logic [3:0]            op_push, op_full, resume_go;
-  slice_op_t [3:0]       op_push_data;
+  // OP FIFO WRITE BUS
+  // One op enters the FIFOs per clock: reorder-buffer output, then a direct IU or a parked exchange,
+  // then link and acknowledgement ops.
+  logic [3:0]      op_push, op_full, resume_go;
+  logic            resume_any, side_any, bus_valid;
+  logic [1:0]      resume_slice, side_slice, bus_slice;
+  slice_op_t       bus_op, resume_op;
   logic [3:0][OP_COUNT_W-1:0] op_count;
-  logic                  resume_any;
-  logic [1:0]            resume_slice;
 
   always_comb begin
     resume_any   = 1'b0;
     resume_slice = '0;
     resume_go    = '0;
-    for (int s = 0; s < 4; s++)
-      if (!resume_any && park_head_valid[s] && free_out_valid[s] && op_room[s] && !drain_out_hit[s] &&
-          !(in_pushes && slice == 2'(s)) && !(in_valid && action == ACT_ADMIT)) begin
-        resume_any   = 1'b1;
-        resume_slice = 2'(s);
-        resume_go[s] = 1'b1;
-      end
+    if (!drain_out_valid && !in_pushes && !(in_valid && action == ACT_ADMIT))
+      for (int s = 0; s < 4; s++)
+        if (!resume_any && park_head_valid[s] && free_out_valid[s] && op_room[s]) begin
+          resume_any   = 1'b1;
+          resume_slice = 2'(s);
+          resume_go[s] = 1'b1;
+        end
+    resume_op       = park_head_op[resume_slice];
+    resume_op.slot  = free_out[resume_slice];
+    resume_op.first = 1'b1;
 
-    for (int s = 0; s < 4; s++) begin
-      op_push[s]      = 1'b0;
-      op_push_data[s] = side_op[s];
-      side_ready[s]   = 1'b0;
-      if (drain_out_hit[s]) begin
-        op_push[s]      = 1'b1;
-        op_push_data[s] = drain_out_op;
-      end else if (in_pushes && slice == 2'(s)) begin
-        op_push[s]      = 1'b1;
-        op_push_data[s] = in_op;
-      end else if (resume_go[s]) begin
-        op_push[s]      = 1'b1;
-        op_push_data[s] = park_head_op[s];
-        op_push_data[s].slot  = free_out[s];
-        op_push_data[s].first = 1'b1;
-      end else if (side_valid[s] && op_room[s]) begin
-        op_push[s]    = 1'b1;
-        side_ready[s] = 1'b1;
-      end
+    side_any   = 1'b0;
+    side_slice = '0;
+    side_ready = '0;
+    if (!drain_out_valid && !in_pushes && !resume_any)
+      for (int s = 0; s < 4; s++)
+        if (!side_any && side_valid[s] && op_room[s]) begin
+          side_any      = 1'b1;
+          side_slice    = 2'(s);
+          side_ready[s] = 1'b1;
+        end
+
+    bus_valid = 1'b1;
+    if (drain_out_valid) begin
+      bus_slice = drain_out_slice;
+      bus_op    = drain_out_op;
+    end else if (in_pushes) begin
+      bus_slice = slice;
+      bus_op    = in_op;
+    end else if (resume_any) begin
+      bus_slice = resume_slice;
+      bus_op    = resume_op;
+    end else begin
+      bus_valid = side_any;
+      bus_slice = side_slice;
+      bus_op    = side_op[side_slice];
     end
 
-    park_pop = resume_go;
-    for (int s = 0; s < 4; s++)
+    for (int s = 0; s < 4; s++) begin
+      op_push[s]  = bus_valid && bus_slice == 2'(s);
       free_pop[s] = resume_go[s] || (in_valid && !in_stall && action == ACT_ADMIT && slice == 2'(s));
+    end
+    park_pop = resume_go;
   end
 
   // Admission writes the slot table and the first-command DH bit.
@@ -439,16 +488,16 @@ module iu_classifier #(
     admit_write = 1'b0;
     admit_slice = slice;
     admit_slot  = free_out[slice];
-    admit_dh    = in_op.ccw_flags[CCWF_DH - 16];
+    admit_dh    = dh_bit;
     table_write_device = device[10:2];
     if (in_valid && !in_stall && action == ACT_ADMIT) begin
       admit_write = 1'b1;
     end else if (resume_any) begin
       admit_write = 1'b1;
       admit_slice = resume_slice;
-      admit_slot  = free_out[resume_slice];
-      admit_dh    = park_head_op[resume_slice].ccw_flags[CCWF_DH - 16];
-      table_write_device = park_head_op[resume_slice].device[10:2];
+      admit_slot  = resume_op.slot;
+      admit_dh    = resume_op.ccw_flags[CCWF_DH - 16];
+      table_write_device = resume_op.device[10:2];
     end
     table_write         = admit_write;
     table_write_address = {admit_slice, admit_slot};
@@ -462,7 +511,7 @@ module iu_classifier #(
   for (genvar s = 0; s < 4; s++) begin : g_op
     eng_fifo #(.DEPTH(OP_DEPTH), .WIDTH($bits(slice_op_t)), .ECC(1'b0)) u_op (
       .clk, .rst,
-      .push (op_push[s]), .push_data(op_push_data[s]), .full(op_full[s]),
+      .push (op_push[s]), .push_data(bus_op), .full(op_full[s]),
       .pop (op_valid[s] && op_ready[s]), .valid(op_valid[s]), .data(op[s]),
       .count (op_count[s]), .corrected(), .uncorrectable()
     );
@@ -474,7 +523,7 @@ module iu_classifier #(
   assign ev_admitted      = (in_valid && !in_stall && action == ACT_ADMIT) || resume_any;
   assign ev_header_drop   = in_valid && !in_stall && action == ACT_DROP_HEADER;
   assign ev_order_drop    = (in_valid && !in_stall && action == ACT_DROP_ORDER) || stale_dh;
-  assign ev_held          = in_valid && !in_stall && action == ACT_ROB && (full_k != next_k || is_dh != next_dh);
+  assign ev_held          = rob_write && (full_k != next_k || is_dh != next_dh);
   assign ev_corrected     = |{free_fix, dh_fix, table_fix, rob_fix};
   assign ev_uncorrectable = |{free_fail, dh_fail, table_fail, rob_fail};
 endmodule

@@ -125,12 +125,13 @@ module park_retry_manager (
   );
 
   // PARK POINTERS, HEADS AND MARKS
-  logic front_was_up, back_was_up;
+  logic front_was_up, back_was_up, front_seen;
   logic front_lost, front_back, back_lost;
   logic [3:0] leave;
 
   assign front_lost = front_was_up && !front_up;
-  assign front_back = !front_was_up && front_up;
+  // The first link-up after reset ends nothing, so it is not passed to the slices.
+  assign front_back = !front_was_up && front_up && front_seen;
   assign back_lost  = back_was_up && !back_up;
   assign leave      = (pop & head_valid) | end_marked;
 
@@ -145,8 +146,10 @@ module park_retry_manager (
       fetched       <= 1'b0;
       front_was_up  <= 1'b0;
       back_was_up   <= 1'b0;
+      front_seen    <= 1'b0;
     end else begin
       front_was_up <= front_up;
+      if (front_up) front_seen <= 1'b1;
       back_was_up  <= back_up;
       fetched      <= fetch;
       fetched_slice <= fetch_slice;

@@ -1,0 +1,81 @@
+# ENGINE UNIT TESTS
+ENGINE_DIR   := $(BUILD)/engine
+ENGINE_UNITS := rtl/engine/eng_ecc.sv rtl/engine/eng_ram.sv rtl/engine/eng_fifo.sv rtl/engine/eng_trace.sv \
+                rtl/engine/iu_classifier.sv rtl/engine/park_retry_manager.sv \
+                rtl/engine/dispatch_scheduler.sv rtl/engine/status_builder.sv
+ENGINE_SLICE := rtl/engine/secded72.sv rtl/engine/slice_table.sv rtl/engine/slice_queue.sv \
+                rtl/engine/slice_fifo.sv rtl/engine/engine_slice.sv
+# Unoptimized C++ halves the build time, and these runs are short.
+ENGINE_SIM   := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+ENGINE_RUN   := timeout 120
+ENGINE_TESTS := ecc classifier scheduler status engine_stub engine
+
+ENGINE_SRC_ecc         := rtl/engine/eng_ecc.sv tb/engine/tb_ecc.sv
+ENGINE_SRC_classifier  := rtl/pkg/ficon_pkg.sv rtl/engine/eng_ecc.sv rtl/engine/eng_ram.sv rtl/engine/eng_fifo.sv \
+                          rtl/engine/iu_classifier.sv rtl/engine/park_retry_manager.sv tb/engine/tb_classifier.sv
+ENGINE_SRC_scheduler   := rtl/pkg/ficon_pkg.sv rtl/engine/eng_ecc.sv rtl/engine/eng_ram.sv rtl/engine/eng_fifo.sv \
+                          rtl/engine/dispatch_scheduler.sv tb/engine/tb_scheduler.sv
+ENGINE_SRC_status      := rtl/pkg/ficon_pkg.sv rtl/engine/status_builder.sv tb/engine/tb_status.sv
+ENGINE_SRC_engine_stub := rtl/pkg/ficon_pkg.sv $(ENGINE_UNITS) rtl/engine/engine.sv \
+                          tb/engine/engine_slice_stub.sv tb/engine/tb_engine.sv
+ENGINE_SRC_engine      := rtl/pkg/ficon_pkg.sv $(ENGINE_SLICE) $(ENGINE_UNITS) rtl/engine/engine.sv tb/engine/tb_engine.sv
+
+ENGINE_TOP_ecc         := tb_ecc
+ENGINE_TOP_classifier  := tb_classifier
+ENGINE_TOP_scheduler   := tb_scheduler
+ENGINE_TOP_status      := tb_status
+ENGINE_TOP_engine_stub := tb_engine
+ENGINE_TOP_engine      := tb_engine
+
+ENGINE_BINARIES := $(foreach test,$(ENGINE_TESTS),$(ENGINE_DIR)/obj_$(test)/tb)
+
+.PHONY: engine-test engine-plant engine-lint
+
+define ENGINE_TB_RULE
+$(ENGINE_DIR)/obj_$(1)/tb: $(ENGINE_SRC_$(1))
+	@mkdir -p $$(@D)
+	$(ENGINE_SIM) --top-module $(ENGINE_TOP_$(1)) -Mdir $$(@D) -o tb $$^ > $$(@D).build.log 2>&1 || (tail -20 $$(@D).build.log; exit 1)
+endef
+$(foreach test,$(ENGINE_TESTS),$(eval $(call ENGINE_TB_RULE,$(test))))
+
+engine-lint:
+	verilator --lint-only --timing -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
+	  --top-module engine rtl/pkg/ficon_pkg.sv $(ENGINE_SLICE) $(ENGINE_UNITS) rtl/engine/engine.sv
+
+# A run that crashes, times out or ends without its SUMMARY line counts as a failed case.
+engine-test: engine-lint $(ENGINE_BINARIES)
+	@rm -f $(ENGINE_DIR)/cases.txt
+	@for test in $(ENGINE_TESTS); do \
+	  $(ENGINE_RUN) $(ENGINE_DIR)/obj_$$test/tb > $(ENGINE_DIR)/$$test.log 2>&1; \
+	  grep "^CASE " $(ENGINE_DIR)/$$test.log | sed "s/^CASE /CASE $$test\//" >> $(ENGINE_DIR)/cases.txt; \
+	  grep -q "^SUMMARY " $(ENGINE_DIR)/$$test.log || echo "CASE $$test/run FAIL (no summary)" >> $(ENGINE_DIR)/cases.txt; \
+	done
+	@grep " FAIL" $(ENGINE_DIR)/cases.txt || true
+	@passed=$$(grep -c " PASS$$" $(ENGINE_DIR)/cases.txt); failed=$$(grep -c " FAIL" $(ENGINE_DIR)/cases.txt); \
+	echo "engine-test: $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
+
+# Planted faults from tb/engine/plants.txt (test|file|sed expression): each mutant must fail a case.
+engine-plant:
+	@mkdir -p $(ENGINE_DIR)/plant
+	@caught=0; missed=0; \
+	while IFS='|' read -r test file expr; do \
+	  dir=$(ENGINE_DIR)/plant/$$test; mkdir -p $$dir; mutant=$$dir/$$(basename $$file); \
+	  sed "$$expr" $$file > $$mutant; \
+	  if cmp -s $$file $$mutant; then echo "plant $$test: MISSED (mutation did not apply)"; missed=$$((missed+1)); continue; fi; \
+	  case $$test in \
+	    ecc) sources="$(ENGINE_SRC_ecc)";; classifier) sources="$(ENGINE_SRC_classifier)";; \
+	    scheduler) sources="$(ENGINE_SRC_scheduler)";; status) sources="$(ENGINE_SRC_status)";; \
+	    engine_stub) sources="$(ENGINE_SRC_engine_stub)";; *) echo "plant $$test: unknown test"; missed=$$((missed+1)); continue;; esac; \
+	  sources=$$(echo " $$sources " | sed "s# $$file # $$mutant #"); \
+	  top=tb_$$test; [ $$test = engine_stub ] && top=tb_engine; \
+	  if ! $(ENGINE_SIM) --top-module $$top -Mdir $$dir/obj -o tb $$sources > $$dir/build.log 2>&1; then \
+	    echo "plant $$test: MISSED (build failed)"; missed=$$((missed+1)); continue; fi; \
+	  $(ENGINE_RUN) $$dir/obj/tb > $$dir/run.log 2>&1; \
+	  if grep -q "^CASE .* FAIL" $$dir/run.log; then \
+	    echo "plant $$test: caught, $$(grep -m1 '^CASE .* FAIL' $$dir/run.log)"; caught=$$((caught+1)); \
+	  else echo "plant $$test: MISSED"; missed=$$((missed+1)); fi; \
+	done < tb/engine/plants.txt; \
+	echo "engine-plant: $$caught caught, $$missed missed"; test $$missed -eq 0 -a $$caught -gt 0
+
+TEST_TARGETS += engine-test

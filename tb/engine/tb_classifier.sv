@@ -1,0 +1,395 @@
+// Classifier and park manager together, with the slices played by the testbench.
+module tb_classifier;
+  import ficon_pkg::*;
+
+  logic clk = 1'b0, rst = 1'b1;
+  always #5 clk = ~clk;
+
+  // DUT SIGNALS
+  logic                   fr_iu_valid = 1'b0, fr_iu_ready;
+  logic [IU_IN_BITS-1:0]  fr_iu_data = '0;
+  logic [5:0]             fr_iu_bytes = '0;
+  logic [3:0]             op_valid, op_ready = '1;
+  slice_op_t [3:0]        op;
+  logic [3:0]             free_valid = '0;
+  logic [3:0][9:0]        free_slot = '0;
+  logic [3:0]             win_valid = '0, win_assign = '0;
+  logic [3:0][2:0]        win_window = '0;
+  logic [3:0][9:0]        win_slot = '0;
+  logic                   park_push, park_push_ready;
+  logic [1:0]             park_push_slice;
+  slice_op_t              park_push_op;
+  logic [3:0]             park_nonempty, park_head_valid, park_pop;
+  slice_op_t [3:0]        park_head_op;
+  logic [3:0]             side_valid, side_ready;
+  slice_op_t [3:0]        side_op;
+  logic                   status_valid;
+  slice_event_t           status_event;
+  logic                   front_up = 1'b1, back_up = 1'b1;
+  logic                   ft_ack_valid = 1'b0;
+  logic [11:0]            ft_ack_tag = '0;
+  logic                   ready;
+  logic ev_accepted, ev_admitted, ev_header_drop, ev_order_drop, ev_held, ev_corrected, ev_uncorrectable;
+  logic ev_parked, ev_busy, ev_link_error, ev_ack_lost, ev_park_fix, ev_park_fail;
+
+  iu_classifier #(.VARIANT(VARIANT_DISK)) dut (
+    .clk, .rst, .enable(1'b1), .ready,
+    .fr_iu_valid, .fr_iu_ready, .fr_iu_data, .fr_iu_bytes,
+    .op_valid, .op_ready, .op,
+    .free_valid, .free_slot, .win_valid, .win_assign, .win_window, .win_slot,
+    .park_push, .park_push_ready, .park_push_slice, .park_push_op,
+    .park_nonempty, .park_head_valid, .park_head_op, .park_pop,
+    .side_valid, .side_ready, .side_op,
+    .ev_accepted, .ev_admitted, .ev_header_drop, .ev_order_drop, .ev_held, .ev_corrected, .ev_uncorrectable
+  );
+
+  park_retry_manager park (
+    .clk, .rst, .front_up, .back_up,
+    .push(park_push), .push_ready(park_push_ready), .push_slice(park_push_slice), .push_op(park_push_op),
+    .nonempty(park_nonempty), .head_valid(park_head_valid), .head_op(park_head_op), .pop(park_pop),
+    .status_valid, .status_ready(1'b1), .status_event,
+    .ft_ack_valid, .ft_ack_tag,
+    .side_valid, .side_ready, .side_op,
+    .ev_parked, .ev_busy, .ev_link_error, .ev_ack_lost, .ev_corrected(ev_park_fix), .ev_uncorrectable(ev_park_fail)
+  );
+
+  // MONITORS
+  slice_op_t    delivered [4][$];
+  slice_event_t statuses [$];
+  int           count_header_drop, count_order_drop, count_held, count_parked, count_busy, count_admitted;
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 4; s++)
+      if (op_valid[s] && op_ready[s]) delivered[s].push_back(op[s]);
+    if (status_valid) statuses.push_back(status_event);
+    count_header_drop += int'(ev_header_drop);
+    count_order_drop  += int'(ev_order_drop);
+    count_held        += int'(ev_held);
+    count_parked      += int'(ev_parked);
+    count_busy        += int'(ev_busy);
+    count_admitted    += int'(ev_admitted);
+  end
+
+  // IU BUILDERS
+  function automatic logic [319:0] cmd_iu(logic first, logic retry, int k, int window, int ox, int rx_id,
+                                          int device, logic chain, logic dh, int buffer);
+    logic [319:0] d;
+    d = '0;
+    d[31:0]    = {IU_CMD, 2'b00, retry, first, 16'(k), 5'h0, 3'(window)};
+    d[63:32]   = {16'(ox), 16'(rx_id)};
+    d[95:64]   = {16'(device), 16'h0};
+    d[127:96]  = {8'h02, 1'b0, chain, 3'b000, dh, 2'b00, 16'd4096};
+    d[159:128] = 32'(buffer);
+    return d;
+  endfunction
+
+  function automatic logic [319:0] dh_iu(int window, int rx_id, int k, int buffer);
+    logic [319:0] d;
+    d = '0;
+    d[31:0]  = {IU_DATAHDR, 3'(window), 1'b0, 12'(rx_id), 12'(k)};
+    d[63:32] = 32'(buffer);
+    return d;
+  endfunction
+
+  function automatic logic [319:0] ctl_iu(int code, int ox, int rx_id);
+    logic [319:0] d;
+    d = '0;
+    d[31:0]  = {IU_CONTROL, 4'(code), 24'h0};
+    d[63:32] = {16'(ox), 16'(rx_id)};
+    return d;
+  endfunction
+
+  // Inputs change just after a falling edge, so the rising edge samples settled values.
+  task automatic send(logic [319:0] data, int bytes);
+    @(negedge clk);
+    fr_iu_valid = 1'b1;
+    fr_iu_data  = data;
+    fr_iu_bytes = 6'(bytes);
+    #1;
+    while (!fr_iu_ready) begin
+      @(negedge clk);
+      #1;
+    end
+    @(posedge clk);
+    #1 fr_iu_valid = 1'b0;
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic free(int s, int slot);
+    @(negedge clk);
+    free_valid[s] = 1'b1;
+    free_slot[s]  = 10'(slot);
+    @(negedge clk);
+    free_valid[s] = 1'b0;
+  endtask
+
+  task automatic window(int s, logic assign_it, int w, int slot);
+    @(negedge clk);
+    win_valid[s]  = 1'b1;
+    win_assign[s] = assign_it;
+    win_window[s] = 3'(w);
+    win_slot[s]   = 10'(slot);
+    @(negedge clk);
+    win_valid[s] = 1'b0;
+  endtask
+
+  // RESULTS
+  int passed = 0, failed = 0, errors = 0;
+
+  task automatic check(logic condition, string what);
+    if (!condition) begin
+      errors++;
+      $display("  mismatch: %s", what);
+    end
+  endtask
+
+  task automatic finish_case(string name);
+    if (errors == 0) begin passed++; $display("CASE %s PASS", name); end
+    else begin failed++; $display("CASE %s FAIL (%0d mismatches)", name, errors); end
+    errors = 0;
+    for (int s = 0; s < 4; s++) delivered[s].delete();
+    statuses.delete();
+    count_header_drop = 0; count_order_drop = 0; count_held = 0;
+    count_parked = 0; count_busy = 0; count_admitted = 0;
+  endtask
+
+  // Admits one single-CCW exchange and returns its slot.
+  task automatic admit(int device, int ox, output int slot);
+    int s, earlier;
+    s = device % 4;
+    earlier = delivered[s].size();
+    send(cmd_iu(1, 0, 0, 0, ox, 16'hFFFF, device, 1'b1, 1'b0, ox), 40);
+    idle(6);
+    if (delivered[s].size() == earlier + 1) slot = delivered[s][earlier].slot;
+    else slot = -1;
+  endtask
+
+  // CASES
+  initial begin
+    int slot, slot_a, slot_b, slots_seen[int];
+    idle(4);
+    rst <= 1'b0;
+    wait (ready);
+    idle(8);
+    for (int s = 0; s < 4; s++) check(delivered[s].size() == 0, "no link op for the first link-up");
+    finish_case("first_link_up_silent");
+
+    // Admission into distinct free slots of the owning slice
+    for (int i = 0; i < 8; i++) send(cmd_iu(1, 0, 0, 0, 100 + i, 16'hFFFF, 40 + i, 1'b1, 1'b0, i), 40);
+    idle(10);
+    for (int s = 0; s < 4; s++) begin
+      check(delivered[s].size() == 2, $sformatf("slice %0d got %0d ops", s, delivered[s].size()));
+      foreach (delivered[s][i]) begin
+        check(delivered[s][i].first && !delivered[s][i].credited && delivered[s][i].kind == OP_CMD, "first op flags");
+        check(delivered[s][i].device % 4 == s, "device in owning slice");
+        check(delivered[s][i].device == 16'(40 + s + 4 * i), "arrival order per slice");
+      end
+      if (delivered[s].size() == 2) check(delivered[s][0].slot != delivered[s][1].slot, "distinct slots");
+    end
+    check(count_admitted == 8, "admission events");
+    finish_case("admission_free_slots");
+
+    // Fill slice 1, then park two exchanges, free slots and watch them resume in order
+    for (int i = 0; i < 1022; i++) send(cmd_iu(1, 0, 0, 0, i, 16'hFFFF, 1, 1'b1, 1'b0, i), 40);
+    idle(40);
+    for (int i = 0; i < delivered[1].size(); i++) slots_seen[delivered[1][i].slot] = 1;
+    check(delivered[1].size() == 1022 && slots_seen.size() == 1022, $sformatf("slice 1 filled, %0d ops", delivered[1].size()));
+    finish_case("admission_fill_slice");
+
+    send(cmd_iu(1, 0, 0, 0, 16'hA001, 16'hFFFF, 5, 1'b1, 1'b1, 1), 40);
+    send(cmd_iu(1, 0, 0, 0, 16'hA002, 16'hFFFF, 5, 1'b1, 1'b0, 2), 40);
+    send(cmd_iu(1, 0, 0, 0, 16'hA003, 16'hFFFF, 9, 1'b1, 1'b0, 3), 40);
+    idle(10);
+    check(delivered[1].size() == 0, "no op while the slice is full");
+    check(count_parked == 3 && park_nonempty[1], "three parked");
+    free(1, 77);
+    idle(10);
+    check(delivered[1].size() == 1 && delivered[1][0].ox_id == 16'hA001 && delivered[1][0].slot == 10'd77 &&
+          delivered[1][0].first, "head resumed into the freed slot");
+    free(1, 300);
+    free(1, 301);
+    idle(10);
+    check(delivered[1].size() == 3 && delivered[1][1].ox_id == 16'hA002 && delivered[1][2].ox_id == 16'hA003 &&
+          delivered[1][1].slot == 10'd300 && delivered[1][2].slot == 10'd301, "park order kept for one device");
+    check(!park_nonempty[1], "park empty");
+    finish_case("park_order_same_device");
+
+    // A first IU arriving while the park is not empty waits behind it even with a slot free
+    send(cmd_iu(1, 0, 0, 0, 16'hB001, 16'hFFFF, 13, 1'b1, 1'b0, 1), 40);
+    idle(8);
+    check(count_parked == 1, "parked with the slice full");
+    free(1, 12);
+    free(1, 13);
+    send(cmd_iu(1, 0, 0, 0, 16'hB002, 16'hFFFF, 13, 1'b1, 1'b0, 1), 40);
+    idle(10);
+    check(delivered[1].size() == 2 && delivered[1][0].ox_id == 16'hB001 && delivered[1][0].slot == 10'd12 &&
+          delivered[1][1].ox_id == 16'hB002, "freed slot goes to the parked head first");
+    finish_case("park_before_new_first");
+
+    // Busy when the park is full
+    for (int i = 0; i < 33; i++) send(cmd_iu(1, 0, 0, 0, 16'hC000 + i, 16'hFFFF, 17, 1'b1, 1'b0, i), 40);
+    idle(10);
+    check(count_parked == 32 && count_busy == 1, $sformatf("parked %0d busy %0d", count_parked, count_busy));
+    check(statuses.size() == 1 && statuses[0].status == ST_BUSY && statuses[0].ox_id == 16'hC020 &&
+          statuses[0].device == 16'd17 && statuses[0].slot == 10'h3FF, "busy status fields");
+    finish_case("busy_park_full");
+
+    // Parked exchanges are ended with link error once the front link is back
+    @(negedge clk) front_up = 1'b0;
+    idle(12);
+    for (int s = 0; s < 4; s++) check(delivered[s].size() == 1 && delivered[s][0].kind == OP_FRONT_LOSS, "loss op per slice");
+    free(1, 500);
+    idle(6);
+    check(delivered[1].size() == 1, "marked head not resumed");
+    check(statuses.size() == 0, "no ending while down");
+    @(negedge clk) front_up = 1'b1;
+    idle(300);
+    for (int s = 0; s < 4; s++) check(delivered[s].size() == 2 && delivered[s][1].kind == OP_FRONT_UP, "up op per slice");
+    check(statuses.size() == 32, $sformatf("%0d link-error endings", statuses.size()));
+    foreach (statuses[i]) check(statuses[i].status == ST_LINK_ERROR && statuses[i].ox_id == 16'(16'hC000 + i), "ending order and code");
+    check(!park_nonempty[1], "park drained");
+    finish_case("park_link_loss");
+
+    // Slot 500 went back to the free list, so the next first IU of slice 1 takes it
+    admit(21, 16'hD001, slot);
+    check(slot == 500, $sformatf("slot %0d", slot));
+    finish_case("free_slot_after_link_loss");
+
+    // Out-of-order IUs are restored: k=1 (DH), DH of 1, k=2, k=3, with window 5 of slice 2
+    admit(2, 16'hE001, slot_a);
+    delivered[2].delete();
+    window(2, 1'b1, 5, slot_a);
+    idle(2);
+    send(cmd_iu(0, 0, 3, 5, 16'hE001, {2'd2, 10'(slot_a)}, 2, 1'b0, 1'b0, 33), 40);
+    send(dh_iu(5, {2'd2, 10'(slot_a)}, 1, 11), 8);
+    send(cmd_iu(0, 0, 2, 5, 16'hE001, {2'd2, 10'(slot_a)}, 2, 1'b1, 1'b0, 22), 40);
+    idle(6);
+    check(delivered[2].size() == 0, "nothing earlier k=1");
+    send(cmd_iu(0, 0, 1, 5, 16'hE001, {2'd2, 10'(slot_a)}, 2, 1'b1, 1'b1, 1), 40);
+    idle(10);
+    check(delivered[2].size() == 4, $sformatf("%0d delivered", delivered[2].size()));
+    if (delivered[2].size() == 4) begin
+      check(delivered[2][0].kind == OP_CMD && delivered[2][0].ccw_index == 1, "first is command 1");
+      check(delivered[2][1].kind == OP_DATAHDR && delivered[2][1].ccw_index == 1 && delivered[2][1].buffer == 11, "then its data header");
+      check(delivered[2][2].kind == OP_CMD && delivered[2][2].ccw_index == 2 && delivered[2][2].buffer == 22, "then command 2");
+      check(delivered[2][3].kind == OP_CMD && delivered[2][3].ccw_index == 3, "then command 3");
+      foreach (delivered[2][i]) check(delivered[2][i].credited && delivered[2][i].slot == 10'(slot_a), "credited, slot");
+    end
+    check(count_held == 3, $sformatf("held %0d", count_held));
+    finish_case("out_of_order_restored");
+
+    // Window release drops stored IUs, and a reassigned window starts clean
+    send(cmd_iu(0, 0, 5, 5, 16'hE001, {2'd2, 10'(slot_a)}, 2, 1'b1, 1'b0, 55), 40);
+    idle(4);
+    window(2, 1'b0, 5, slot_a);
+    idle(2);
+    send(cmd_iu(0, 0, 4, 5, 16'hE001, {2'd2, 10'(slot_a)}, 2, 1'b1, 1'b0, 44), 40);
+    idle(6);
+    check(delivered[2].size() == 0, "nothing after release");
+    check(count_order_drop == 1, "late IU dropped");
+    admit(6, 16'hE002, slot_b);
+    delivered[2].delete();
+    window(2, 1'b1, 5, slot_b);
+    idle(2);
+    send(cmd_iu(0, 0, 1, 5, 16'hE002, {2'd2, 10'(slot_b)}, 6, 1'b1, 1'b0, 1), 40);
+    idle(8);
+    check(delivered[2].size() == 1 && delivered[2][0].ccw_index == 1 && delivered[2][0].slot == 10'(slot_b), "new exchange k=1 only");
+    send(cmd_iu(0, 0, 3, 5, 16'hE002, {2'd2, 10'(slot_b)}, 6, 1'b1, 1'b0, 3), 40);
+    send(cmd_iu(0, 0, 2, 5, 16'hE002, {2'd2, 10'(slot_b)}, 6, 1'b1, 1'b0, 2), 40);
+    idle(8);
+    check(delivered[2].size() == 3 && delivered[2][1].ccw_index == 2 && delivered[2][2].ccw_index == 3 &&
+          delivered[2][2].buffer == 3, "old k=5 entry not delivered");
+    finish_case("window_release");
+
+    // Data header of the first CCW: by slot lookup through window 0 in the IU
+    admit(3, 16'hF001, slot_a);
+    send(cmd_iu(1, 0, 0, 0, 16'hF002, 16'hFFFF, 7, 1'b1, 1'b1, 0), 40);
+    idle(8);
+    slot_b = delivered[3][delivered[3].size() - 1].slot;
+    delivered[3].delete();
+    window(3, 1'b1, 2, slot_b);
+    idle(2);
+    send(cmd_iu(0, 0, 1, 2, 16'hF002, {2'd3, 10'(slot_b)}, 7, 1'b1, 1'b0, 1), 40);
+    idle(6);
+    check(delivered[3].size() == 0, "command 1 waits for the data header of 0");
+    send(dh_iu(0, {2'd3, 10'(slot_b)}, 0, 99), 8);
+    idle(8);
+    send(dh_iu(0, {2'd3, 10'(slot_a)}, 0, 98), 8);
+    idle(8);
+    check(delivered[3].size() == 3, $sformatf("%0d delivered", delivered[3].size()));
+    if (delivered[3].size() == 3) begin
+      check(delivered[3][0].kind == OP_DATAHDR && delivered[3][0].credited && delivered[3][0].buffer == 99, "DH 0 through the window");
+      check(delivered[3][1].kind == OP_CMD && delivered[3][1].ccw_index == 1, "then command 1");
+      check(delivered[3][2].kind == OP_DATAHDR && !delivered[3][2].credited && delivered[3][2].slot == 10'(slot_a),
+            "DH 0 of a windowless exchange goes direct");
+    end
+    finish_case("first_data_header");
+
+    // Header checks: bad length, slice mismatch, device mismatch, window mismatch, k out of range
+    send(cmd_iu(1, 0, 0, 0, 1, 16'hFFFF, 8, 1'b1, 1'b0, 0), 8);
+    send(cmd_iu(1, 0, 0, 0, 1, 16'hFFFF, 4000, 1'b1, 1'b0, 0), 40);
+    send(cmd_iu(0, 1, 1, 0, 1, {2'd3, 10'(slot_a)}, 6, 1'b1, 1'b0, 0), 40);
+    send(cmd_iu(0, 1, 1, 0, 1, {2'd3, 10'(slot_a)}, 11, 1'b1, 1'b0, 0), 40);
+    send(cmd_iu(0, 0, 2, 4, 16'hF002, {2'd3, 10'(slot_b)}, 7, 1'b1, 1'b0, 0), 40);
+    send(cmd_iu(0, 0, 7, 2, 16'hF002, {2'd3, 10'(slot_b)}, 7, 1'b1, 1'b0, 0), 40);
+    send(ctl_iu(4'h7, 1, {2'd3, 10'(slot_a)}), 8);
+    idle(8);
+    check(count_header_drop == 5 && count_order_drop == 2,
+          $sformatf("header drops %0d order drops %0d", count_header_drop, count_order_drop));
+    for (int s = 0; s < 4; s++) check(delivered[s].size() == 0, "nothing delivered");
+    finish_case("header_checks");
+
+    // Retried commands and aborts bypass the reorder buffer
+    send(cmd_iu(0, 1, 4, 0, 16'hF001, {2'd3, 10'(slot_a)}, 3, 1'b0, 1'b0, 0), 40);
+    send(ctl_iu(CTL_ABORT, 16'hF001, {2'd3, 10'(slot_a)}), 8);
+    idle(8);
+    check(delivered[3].size() == 2 && delivered[3][0].retry && !delivered[3][0].credited &&
+          delivered[3][0].ccw_index == 4 && delivered[3][1].kind == OP_ABORT, "retry then abort delivered");
+    finish_case("retry_bypass");
+
+    // A slice that stops taking ops holds only its own IUs
+    @(negedge clk) op_ready[0] = 1'b0;
+    for (int i = 0; i < 17; i++) send(cmd_iu(1, 0, 0, 0, i, 16'hFFFF, 0, 1'b1, 1'b0, i), 40);
+    fork
+      send(cmd_iu(1, 0, 0, 0, 16'hAB, 16'hFFFF, 0, 1'b1, 1'b0, 0), 40);
+      begin
+        idle(20);
+        check(!fr_iu_ready, "input held by the full slice");
+        @(negedge clk) op_ready[0] = 1'b1;
+      end
+    join
+    idle(30);
+    check(delivered[0].size() == 18, $sformatf("%0d delivered to slice 0 (parked %0d, header drops %0d, order drops %0d, admitted %0d)",
+          delivered[0].size(), count_parked, count_header_drop, count_order_drop, count_admitted));
+    finish_case("back_pressure_one_slice");
+
+    // Acknowledged status tags become OP_ACKED in their slice
+    @(negedge clk);
+    ft_ack_valid = 1'b1;
+    ft_ack_tag   = {2'd2, 10'd33};
+    @(negedge clk);
+    ft_ack_tag   = {2'd0, 10'd34};
+    @(negedge clk);
+    ft_ack_valid = 1'b0;
+    idle(8);
+    check(delivered[2].size() == 1 && delivered[2][0].kind == OP_ACKED && delivered[2][0].slot == 10'd33, "ack in slice 2");
+    check(delivered[0].size() == 1 && delivered[0][0].kind == OP_ACKED && delivered[0][0].slot == 10'd34, "ack in slice 0");
+    @(negedge clk) back_up = 1'b0;
+    idle(12);
+    for (int s = 0; s < 4; s++) check(delivered[s].size() >= 1 && delivered[s][delivered[s].size() - 1].kind == OP_BACK_LOSS, "back loss op");
+    finish_case("ack_and_back_loss_ops");
+
+    $display("SUMMARY tb_classifier %0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $display("CASE timeout FAIL");
+    $display("SUMMARY tb_classifier %0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+endmodule

@@ -1,0 +1,197 @@
+// Engine top with its slices: one-CCW exchanges from first IU to acknowledged status.
+module tb_engine;
+  import ficon_pkg::*;
+
+  logic clk = 1'b0, rst = 1'b1;
+  always #5 clk = ~clk;
+
+  logic                   enable = 1'b1, ready;
+  logic                   fr_iu_valid = 1'b0, fr_iu_ready;
+  logic [IU_IN_BITS-1:0]  fr_iu_data = '0;
+  logic [5:0]             fr_iu_bytes = '0;
+  logic                   be_cpl_valid = 1'b0, be_cpl_ready;
+  logic [CPL_BITS-1:0]    be_cpl_data = '0;
+  logic                   ft_ack_valid = 1'b0;
+  logic [RXID_W-1:0]      ft_ack_tag = '0;
+  logic                   front_up = 1'b0, back_up = 1'b0;
+  logic                   ft_iu_valid, ft_iu_ready = 1'b1, ft_iu_final;
+  logic [IU_OUT_BITS-1:0] ft_iu_data;
+  logic [4:0]             ft_iu_bytes;
+  logic [RXID_W-1:0]      ft_iu_tag;
+  logic                   bd_rec_valid, bd_rec_ready = 1'b1;
+  logic [REC_BITS-1:0]    bd_rec_data;
+  logic                   trace_valid;
+  logic [63:0]            trace_data;
+  logic [31:0]            events;
+
+  engine #(.VARIANT(VARIANT_DISK)) dut (.*);
+
+  // MONITORS
+  logic [REC_BITS-1:0]    records [$];
+  logic [IU_OUT_BITS-1:0] outbound [$];
+  logic [RXID_W:0]        finals [$];     // {final, tag}
+  logic [63:0]            traces [$];
+  int                     event_count [32];
+
+  always @(posedge clk) begin
+    if (bd_rec_valid && bd_rec_ready) records.push_back(bd_rec_data);
+    if (ft_iu_valid && ft_iu_ready) begin
+      outbound.push_back(ft_iu_data);
+      finals.push_back({ft_iu_final, ft_iu_tag});
+    end
+    if (trace_valid) traces.push_back(trace_data);
+    for (int b = 0; b < 32; b++) event_count[b] += int'(events[b]);
+  end
+
+  task automatic send_iu(logic [319:0] data, int bytes);
+    @(negedge clk);
+    fr_iu_valid = 1'b1;
+    fr_iu_data  = data;
+    fr_iu_bytes = 6'(bytes);
+    #1;
+    while (!fr_iu_ready) begin
+      @(negedge clk);
+      #1;
+    end
+    @(posedge clk);
+    #1 fr_iu_valid = 1'b0;
+  endtask
+
+  task automatic send_completion(logic [95:0] data);
+    @(negedge clk);
+    be_cpl_valid = 1'b1;
+    be_cpl_data  = data;
+    #1;
+    while (!be_cpl_ready) begin
+      @(negedge clk);
+      #1;
+    end
+    @(posedge clk);
+    #1 be_cpl_valid = 1'b0;
+  endtask
+
+  function automatic logic [319:0] first_command(int ox, int device, int buffer);
+    logic [319:0] d;
+    d = '0;
+    d[31:0]    = {IU_CMD, 3'b000, 1'b1, 16'd0, 8'h0};
+    d[63:32]   = {16'(ox), 16'hFFFF};
+    d[95:64]   = {16'(device), 16'h0};
+    d[127:96]  = {8'h02, 8'h00, 16'd512};
+    d[159:128] = 32'(buffer);
+    return d;
+  endfunction
+
+  int passed = 0, failed = 0, errors = 0;
+
+  task automatic check(logic condition, string what);
+    if (!condition) begin
+      errors++;
+      $display("  mismatch: %s", what);
+    end
+  endtask
+
+  task automatic finish_case(string name);
+    if (errors == 0) begin passed++; $display("CASE %s PASS", name); end
+    else begin failed++; $display("CASE %s FAIL (%0d mismatches)", name, errors); end
+    errors = 0;
+  endtask
+
+  // Waits up to a bound for a queue to reach a size.
+  task automatic wait_for(ref logic [REC_BITS-1:0] queue [$], input int size, input int bound);
+    for (int i = 0; i < bound && queue.size() < size; i++) @(posedge clk);
+  endtask
+
+  initial begin
+    logic [11:0] rx_id;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+
+    // Ready only after the tables are initialized, and no IU accepted before
+    @(negedge clk);
+    fr_iu_valid = 1'b1;
+    fr_iu_data  = first_command(1, 1, 1);
+    fr_iu_bytes = 6'd40;
+    for (int i = 0; i < 200 && !ready; i++) begin
+      @(negedge clk);
+      check(!fr_iu_ready && !be_cpl_ready, "port ready before the engine");
+    end
+    fr_iu_valid = 1'b0;
+    for (int i = 0; i < 3000 && !ready; i++) @(posedge clk);
+    check(ready, "engine ready");
+    check(event_count[0] == 0, "nothing accepted during initialization");
+    finish_case("ready_after_init");
+
+    // One-CCW exchange on device 6: dispatch, completion, good status, acknowledgement
+    @(negedge clk) begin
+      front_up = 1'b1;
+      back_up  = 1'b1;
+    end
+    repeat (20) @(posedge clk);
+    send_iu(first_command(16'h1234, 6, 32'h00AB_CDEF), 40);
+    wait_for(records, 1, 200);
+    check(records.size() == 1, $sformatf("%0d records", records.size()));
+    if (records.size() == 1) begin
+      rx_id = records[0][11:0];
+      check(records[0][31:28] == REC_DISPATCH && rx_id[11:10] == 2'd2, "dispatch record in slice 2");
+      check(records[0][63:48] == 16'd6 && records[0][47:32] == 16'd0, "device and k");
+      check(records[0][95:64] == {8'h02, 8'h00, 16'd512} && records[0][127:96] == 32'h00AB_CDEF, "CCW word and buffer");
+      check(records[0][159:144] == 16'h1234, "OX_ID");
+      send_completion({32'h0, 16'd6, 16'd0, CPL_TYPE, CS_OK, 12'h0, rx_id});
+      for (int i = 0; i < 300 && outbound.size() == 0; i++) @(posedge clk);
+      check(outbound.size() == 1, $sformatf("%0d outbound IUs", outbound.size()));
+      if (outbound.size() == 1) begin
+        check(outbound[0][31:28] == IU_STATUS && outbound[0][27:24] == ST_GOOD, "good status");
+        check(outbound[0][63:32] == {16'h1234, 4'h0, rx_id}, "OX_ID and RX_ID");
+        check(outbound[0][127:112] == 16'd6, "device");
+        check(finals[0] == {1'b1, rx_id}, "final with tag");
+      end
+      @(negedge clk) begin
+        ft_ack_valid = 1'b1;
+        ft_ack_tag   = rx_id;
+      end
+      @(negedge clk) ft_ack_valid = 1'b0;
+    end
+    finish_case("one_ccw_exchange");
+
+    // Trace: command delivered, dispatch, completion, status, each with slot and k
+    repeat (40) @(posedge clk);
+    begin
+      logic [3:0] codes_seen;
+      codes_seen = '0;
+      foreach (traces[i]) begin
+        if (traces[i][63:60] == 4'd1 && traces[i][59:48] == rx_id) codes_seen[0] = 1'b1;
+        if (traces[i][63:60] == 4'd3 && traces[i][59:48] == rx_id) codes_seen[1] = 1'b1;
+        if (traces[i][63:60] == 4'd4 && traces[i][59:48] == rx_id) codes_seen[2] = 1'b1;
+        if (traces[i][63:60] == 4'd5 && traces[i][59:48] == rx_id) codes_seen[3] = 1'b1;
+      end
+      check(codes_seen == 4'b1111, $sformatf("trace codes seen %b", codes_seen));
+      for (int i = 1; i < traces.size(); i++) check(traces[i][31:0] >= traces[i - 1][31:0], "cycle stamps in order");
+    end
+    check(event_count[0] == 1 && event_count[1] == 1 && event_count[8] == 1 && event_count[10] == 1 && event_count[12] == 1,
+          "event pulses");
+    finish_case("trace_and_events");
+
+    // Many exchanges spread over the four slices all end
+    records.delete();
+    outbound.delete();
+    finals.delete();
+    for (int i = 0; i < 64; i++) send_iu(first_command(16'h2000 + i, 100 + i, i), 40);
+    wait_for(records, 64, 2000);
+    check(records.size() == 64, $sformatf("%0d records", records.size()));
+    foreach (records[i]) send_completion({32'h0, records[i][63:48], records[i][47:32], CPL_TYPE, CS_OK, 12'h0, records[i][11:0]});
+    for (int i = 0; i < 2000 && outbound.size() < 64; i++) @(posedge clk);
+    check(outbound.size() == 64, $sformatf("%0d statuses", outbound.size()));
+    foreach (finals[i]) check(finals[i][12], "final set");
+    finish_case("exchanges_all_slices");
+
+    $display("SUMMARY tb_engine %0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #2ms;
+    $display("CASE timeout FAIL");
+    $display("SUMMARY tb_engine %0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+endmodule

@@ -1,0 +1,173 @@
+// Status builder: outbound IU formats, final tags, arbitration and front link loss.
+module tb_status;
+  import ficon_pkg::*;
+
+  logic clk = 1'b0, rst = 1'b1;
+  always #5 clk = ~clk;
+
+  logic               front_up = 1'b1;
+  logic [3:0]         ev_valid = '0, ev_ready;
+  slice_event_t [3:0] ev = '0;
+  logic               park_valid = 1'b0, park_ready;
+  slice_event_t       park_event = '0;
+  logic               ft_iu_valid, ft_iu_ready = 1'b1, ft_iu_final;
+  logic [127:0]       ft_iu_data;
+  logic [4:0]         ft_iu_bytes;
+  logic [11:0]        ft_iu_tag;
+  logic ev_status, ev_credit, ev_retry, ev_discard;
+
+  status_builder dut (.*);
+
+  typedef struct {
+    logic [127:0] data;
+    int           bytes;
+    logic         final_status;
+    logic [11:0]  tag;
+  } out_t;
+
+  out_t         sent [$];
+  // One ring of events per source, with head and tail counts.
+  slice_event_t ring [5][64];
+  int           head [5], tail [5];
+  int           discards;
+
+  always @(posedge clk) begin
+    if (ft_iu_valid && ft_iu_ready) sent.push_back('{ft_iu_data, int'(ft_iu_bytes), ft_iu_final, ft_iu_tag});
+    for (int s = 0; s < 4; s++) if (ev_valid[s] && ev_ready[s]) head[s]++;
+    if (park_valid && park_ready) head[4]++;
+    discards += int'(ev_discard);
+  end
+
+  // Source heads are refreshed at every falling edge, after the rising edge has popped them.
+  always @(negedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      ev_valid[s] <= head[s] != tail[s];
+      ev[s]       <= ring[s][head[s] % 64];
+    end
+    park_valid <= head[4] != tail[4];
+    park_event <= ring[4][head[4] % 64];
+  end
+
+  function automatic slice_event_t event_of(event_kind_e kind, int slot, int ox, int status, int k, int window,
+                                            int sense, int device);
+    slice_event_t e;
+    e = '0;
+    e.kind = kind; e.slot = 10'(slot); e.ox_id = 16'(ox); e.status = 4'(status);
+    e.ccw_index = 16'(k); e.window = 3'(window); e.sense = 32'(sense); e.device = 16'(device);
+    return e;
+  endfunction
+
+  task automatic queue_event(int source, slice_event_t e);
+    ring[source][tail[source] % 64] = e;
+    tail[source]++;
+  endtask
+
+  int passed = 0, failed = 0, errors = 0;
+
+  task automatic check(logic condition, string what);
+    if (!condition) begin
+      errors++;
+      $display("  mismatch: %s", what);
+    end
+  endtask
+
+  task automatic finish_case(string name);
+    if (errors == 0) begin passed++; $display("CASE %s PASS", name); end
+    else begin failed++; $display("CASE %s FAIL (%0d mismatches)", name, errors); end
+    errors = 0;
+    sent.delete();
+    discards = 0;
+  endtask
+
+  initial begin
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    repeat (2) @(posedge clk);
+
+    // Formats: status, credit and retry from a slice, busy from the park
+    @(negedge clk) begin
+      queue_event(2, event_of(EV_STATUS, 513, 16'hBEEF, ST_UNIT_CHECK, 6, 0, 32'h1234_5678, 16'd1026));
+      queue_event(2, event_of(EV_CREDIT, 513, 16'hBEEF, 0, 9, 5, 0, 0));
+      queue_event(2, event_of(EV_RETRY, 513, 16'hBEEF, 0, 4, 0, 0, 0));
+      queue_event(4, event_of(EV_STATUS, 1023, 16'hCAFE, ST_BUSY, 0, 0, 0, 16'd7));
+    end
+    repeat (12) @(posedge clk);
+    check(sent.size() == 4, $sformatf("%0d IUs", sent.size()));
+    foreach (sent[i]) begin
+      if (sent[i].data[31:28] == IU_STATUS && sent[i].data[27:24] == ST_UNIT_CHECK) begin
+        check(sent[i].data == {16'd1026, 16'h0, 32'h1234_5678, 16'hBEEF, 16'h0A01, IU_STATUS, ST_UNIT_CHECK, 16'd6, 8'h0}, "status layout");
+        check(sent[i].bytes == 16 && sent[i].final_status && sent[i].tag == 12'hA01, "status final tag");
+      end else if (sent[i].data[31:28] == IU_CREDIT) begin
+        check(sent[i].data == {64'h0, 16'hBEEF, 16'h0A01, IU_CREDIT, 4'h0, 16'd9, 8'd5}, "credit layout");
+        check(sent[i].bytes == 8 && !sent[i].final_status, "credit size");
+      end else if (sent[i].data[31:28] == IU_RETRY) begin
+        check(sent[i].data == {64'h0, 16'hBEEF, 16'h0A01, IU_RETRY, 4'h0, 16'd4, 8'h0}, "retry layout");
+        check(sent[i].bytes == 8 && !sent[i].final_status, "retry size");
+      end else begin
+        check(sent[i].data == {16'd7, 16'h0, 32'h0, 16'hCAFE, 16'hFFFF, IU_STATUS, ST_BUSY, 16'd0, 8'h0}, "busy layout");
+        check(sent[i].bytes == 16 && !sent[i].final_status, "busy is not a slot's final status");
+      end
+    end
+    finish_case("outbound_formats");
+
+    // Final tags carry the slice of the source
+    @(negedge clk)
+      for (int s = 0; s < 4; s++) queue_event(s, event_of(EV_STATUS, 100 + s, s, ST_GOOD, 1, 0, 0, s));
+    repeat (12) @(posedge clk);
+    check(sent.size() == 4, "four statuses");
+    foreach (sent[i]) check(sent[i].final_status && sent[i].tag == sent[i].data[43:32] && sent[i].data[47:44] == 4'h0 &&
+                            sent[i].data[41:32] == 10'(100 + sent[i].data[43:42]), "tag from slice and slot");
+    finish_case("status_final_tags");
+
+    // Five busy sources share the output in turn
+    @(negedge clk)
+      for (int i = 0; i < 4; i++)
+        for (int s = 0; s < 5; s++) queue_event(s, event_of(EV_CREDIT, s, 16'(s), 0, i, 0, 0, 0));
+    repeat (30) @(posedge clk);
+    check(sent.size() == 20, $sformatf("%0d IUs", sent.size()));
+    for (int i = 0; i + 5 <= sent.size(); i += 5) begin
+      logic [4:0] seen;
+      seen = '0;
+      for (int j = 0; j < 5; j++) seen[sent[i + j].data[47:32] == 16'hFFFF ? 4 : sent[i + j].data[43:42]] = 1'b1;
+      check(seen == 5'b11111, $sformatf("round %0d served %b", i / 5, seen));
+    end
+    finish_case("round_robin_sources");
+
+    // Output held while ft_iu_ready is low
+    @(negedge clk) begin
+      ft_iu_ready = 1'b0;
+      queue_event(1, event_of(EV_RETRY, 3, 3, 0, 2, 0, 0, 0));
+      queue_event(1, event_of(EV_RETRY, 3, 3, 0, 3, 0, 0, 0));
+    end
+    repeat (8) @(posedge clk);
+    check(sent.size() == 0 && ft_iu_valid && tail[1] - head[1] == 1, "held");
+    @(negedge clk) ft_iu_ready = 1'b1;
+    repeat (4) @(posedge clk);
+    check(sent.size() == 2 && sent[0].data[23:8] == 16'd2 && sent[1].data[23:8] == 16'd3, "order kept");
+    finish_case("outbound_flow_control");
+
+    // Events are discarded while the front link is down
+    @(negedge clk) begin
+      front_up = 1'b0;
+      queue_event(0, event_of(EV_STATUS, 1, 1, ST_GOOD, 0, 0, 0, 0));
+      queue_event(4, event_of(EV_STATUS, 1023, 1, ST_BUSY, 0, 0, 0, 0));
+    end
+    repeat (6) @(posedge clk);
+    check(sent.size() == 0 && !ft_iu_valid && head[0] == tail[0] && head[4] == tail[4], "drained, nothing sent");
+    check(discards >= 1, "discard counted");
+    @(negedge clk) front_up = 1'b1;
+    repeat (4) @(posedge clk);
+    check(sent.size() == 0, "nothing after return");
+    finish_case("front_down_discard");
+
+    $display("SUMMARY tb_status %0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #1ms;
+    $display("CASE timeout FAIL");
+    $display("SUMMARY tb_status %0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+endmodule
