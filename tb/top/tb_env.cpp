@@ -44,6 +44,17 @@ int error_count = 0;
 int model_handle = -1;
 int variant = 0;
 std::string plant;
+bool trace = false;
+
+std::string hex_words(const std::vector<uint32_t>& words) {
+  std::string text;
+  char buffer[12];
+  for (uint32_t w : words) {
+    std::snprintf(buffer, sizeof buffer, " %08x", w);
+    text += buffer;
+  }
+  return text;
+}
 
 void fail(const char* format, ...) {
   error_count++;
@@ -67,8 +78,12 @@ void info(const char* format, ...) {
   std::fflush(stdout);
 }
 
+// The model keeps its first message, so only the first refusal is printed in full.
+int model_refusals = 0;
 void model_check(int rc, const char* what) {
-  if (rc != 0) fail("reference model refused %s: %s", what, fm_error(model_handle));
+  if (rc == 0) return;
+  if (++model_refusals == 1) fail("reference model refused %s: %s", what, fm_error(model_handle));
+  else error_count++;
 }
 
 uint32_t crc_table[256];
@@ -137,7 +152,7 @@ class Link {
   bool quiesce = false;
   bool freeze = false;
   int mute_beats = 0;
-  bool plant_rx_crc = false;
+  bool plant_rx_crc = false, plant_applied = false;
 
   // KILL (far-end reset, forwarded clock stopped)
   bool kill_pending = false, kill_midframe = false, stopped = false;
@@ -461,7 +476,7 @@ class Link {
   void bad_frame(const char* why) {
     in_frame = false;
     dut_bad_frames++;
-    if (!plant_rx_crc) fail("%s: bad frame from the engine: %s", name(), why);
+    fail("%s: bad frame from the engine: %s", name(), why);
     discard_iu();
   }
 
@@ -470,7 +485,11 @@ class Link {
     std::vector<uint8_t> bytes(count);
     for (size_t i = 0; i < count; i++) bytes[i] = uint8_t(rx_words[i / word_bytes] >> (8 * (i % word_bytes)));
     size_t header = size_t(word_bytes);
-    if (plant_rx_crc && accepted == 20 && bytes.size() > 8) bytes[header] ^= 0x04;
+    if (plant_rx_crc && accepted == 20 && bytes.size() > 8) {
+      bytes[header] ^= 0x04;
+      plant_rx_crc = false;
+      plant_applied = true;
+    }
     if (count < header + 4) return bad_frame("runt frame");
     uint32_t crc = 0;
     for (int i = 0; i < 4; i++) crc |= uint32_t(bytes[count - 4 + size_t(i)]) << (8 * i);
@@ -675,6 +694,7 @@ class Channel : public Upper {
 
   // STATE
   std::map<uint16_t, Exchange> open;
+  std::unordered_map<int, std::deque<uint16_t>> first_order;
   std::deque<PoolIu> pool;
   std::unordered_map<int, PoolIu> tags;
   int next_tag = 1;
@@ -683,6 +703,7 @@ class Channel : public Upper {
   long generated = 0, ended = 0, silent = 0, forgotten = 0;
   long statuses[16] = {};
   long credits = 0, retries = 0, aborts_sent = 0, ius_reported = 0;
+  bool plant_done = false;
   bool link_up = false;
 
   bool idle() const { return generated >= target && open.empty(); }
@@ -814,11 +835,34 @@ class Channel : public Upper {
     auto it = tags.find(tag);
     if (it == tags.end()) return;
     std::vector<uint32_t> words = to_words(payload);
+    if (trace) info("channel sends%s", hex_words(words).c_str());
     int rc = fm_channel_iu(model_handle, words.data(), int(payload.size()));
     model_check(rc, "an inbound IU");
     ius_reported++;
     auto x = open.find(it->second.ox);
-    if (x != open.end() && it->second.kind == K_FIRST) x->second.first_reported = true;
+    if (x != open.end() && it->second.kind == K_FIRST) {
+      x->second.first_reported = true;
+      first_order[x->second.device].push_back(x->second.ox);
+    }
+  }
+
+  // First dispatches of one device follow the arrival order of the FIRST commands, because
+  // every device queue is a FIFO and a new exchange never overtakes a parked one. An earlier
+  // exchange may be skipped only if it can no longer dispatch its first CCW.
+  void first_dispatch(int device, uint16_t ox) {
+    auto found = first_order.find(device);
+    if (found == first_order.end()) return;
+    std::deque<uint16_t>& order = found->second;
+    if (std::find(order.begin(), order.end(), ox) == order.end()) return;
+    while (!order.empty() && order.front() != ox) {
+      uint16_t earlier = order.front();
+      order.pop_front();
+      auto x = open.find(earlier);
+      if (x != open.end() && !x->second.doomed && !x->second.aborted)
+        fail("channel: first CCW of OX_ID %04X dispatched ahead of OX_ID %04X, which arrived earlier on device %d", ox,
+             earlier, device);
+    }
+    if (!order.empty()) order.pop_front();
   }
 
   void copy_end(int tag, double t) override {
@@ -862,6 +906,7 @@ class Channel : public Upper {
   }
 
   void forget_all() {
+    first_order.clear();
     forgotten += long(open.size());
     ended += long(open.size());
     open.clear();
@@ -878,7 +923,11 @@ class Channel : public Upper {
   void delivered(const std::vector<uint8_t>& payload, double) override {
     std::vector<uint32_t> w = to_words(payload);
     w.resize(4, 0);
-    if (plant == "outbound" && statuses[ST_GOOD] == 3 && (w[0] >> 28) == IU_STATUS) w[2] ^= 0x100;
+    if (plant == "outbound" && !plant_done && (w[0] >> 28) == IU_STATUS) {
+      w[2] ^= 0x100;
+      plant_done = true;
+    }
+    if (trace) info("channel receives%s", hex_words(w).c_str());
     int rc = fm_channel_outbound(model_handle, w.data(), int(payload.size()));
     model_check(rc, "an outbound IU");
     int type = int(w[0] >> 28);
@@ -947,6 +996,8 @@ class Channel : public Upper {
     if (missing > 5) fail("channel: %ld more exchanges never got their status", missing - 5);
   }
 };
+
+Channel* channel = nullptr;
 
 // BACK-END MODEL
 struct Record {
@@ -1079,6 +1130,7 @@ class Backend : public Upper {
     w.resize(8, 0);
     records++;
     if (plant == "record" && records == 12) w[5] ^= 1;
+    if (trace) info("back-end receives%s", hex_words(w).c_str());
     int rc = fm_backend_dispatch(model_handle, w.data());
     model_check(rc, "a back-end record");
     Record r;
@@ -1099,6 +1151,7 @@ class Backend : public Upper {
       return;
     }
     dispatches++;
+    if (!r.retry && r.k == 0) channel->first_dispatch(r.device, r.ox);
     if (probe.enabled) {
       probe.dispatch_times.push_back(t_first);
       auto it = probe.ready_at.find(probe_key(r.ox, uint32_t(r.k)));
@@ -1128,6 +1181,7 @@ class Backend : public Upper {
   void reported(int tag, const std::vector<uint8_t>&) override {
     auto it = tags.find(tag);
     if (it == tags.end()) return;
+    if (trace) info("back-end sends%s", hex_words(it->second).c_str());
     int rc = fm_backend_completion(model_handle, it->second.data());
     model_check(rc, "a completion");
     tags.erase(it);
@@ -1150,7 +1204,6 @@ class Backend : public Upper {
   size_t pending() const { return queued + outgoing.size(); }
 };
 
-Channel* channel = nullptr;
 Backend* backend = nullptr;
 
 double percentile(std::vector<double> values, double p) {
@@ -1257,6 +1310,7 @@ void tb_set(const char* key, double value) {
   else if (k == "max_gap") front.max_gap = back.max_gap = int(value);
   else if (k == "errors_expected") front.errors_injected = back.errors_injected = value != 0;
   else if (k == "probe") probe.enabled = value != 0;
+  else if (k == "trace") trace = value != 0;
   else fail("testbench: unknown knob %s", key);
 }
 
@@ -1291,6 +1345,7 @@ void tb_engine_reset() {
   info("testbench: engine reset, open exchanges forgotten: %zu", channel->open.size());
   channel->forget_all();
   model_handle = fm_create(variant, WINDOW);
+  model_refusals = 0;
   if (model_handle < 0) fail("reference model: fm_create returned %d", model_handle);
 }
 
@@ -1336,9 +1391,10 @@ int tb_finish(const char* test) {
   channel->finish_checks();
   if (backend->pending() != 0)
     fail("back-end: %zu records or completions still pending at the end", backend->pending());
-  if (plant == "crc" && links[0]->dut_bad_frames == 0) fail("testbench: planted CRC fault was never applied");
+  if (plant == "crc" && !links[0]->plant_applied) fail("testbench: planted CRC fault was never applied");
   int rc = fm_final(model_handle);
-  if (rc != 0) fail("reference model end-of-test check: %s", fm_error(model_handle));
+  if (rc != 0 && model_refusals == 0) fail("reference model end-of-test check: %s", fm_error(model_handle));
+  else if (rc != 0) error_count++;
   long long ccws = 0, dispatches = 0, statuses = 0, credits = 0;
   fm_stats(model_handle, &ccws, &dispatches, &statuses, &credits);
   std::printf("summary %s: exchanges %ld (silent %ld, forgotten %ld), statuses good %ld unit_check %ld busy %ld "

@@ -483,6 +483,7 @@ module tb_top;
     if (!$value$plusargs("rate_dir=%s", rate_dir)) rate_dir = ".";
     if (!$value$plusargs("timeout_us=%f", timeout_us)) timeout_us = 3000.0;
     tb_setup(VARIANT, seed, planted);
+    if ($test$plusargs("trace")) tb_set("trace", 1);
     boot();
     if (tb_errors() == 0) begin
       case (test_name)
