@@ -691,6 +691,7 @@ class Channel : public Upper {
   int device_fixed = -1;
   int device_span = 0;             // devices 0..span-1 when nonzero
   bool dh_buffer_differs = true;
+  bool full_credit = false;
 
   // STATE
   std::map<uint16_t, Exchange> open;
@@ -751,10 +752,12 @@ class Channel : public Upper {
   void refill(Exchange& x) {
     if (x.held || x.doomed || x.aborted || x.limit < 0) return;
     int n = int(x.ccws.size());
-    while (x.next_k < n && x.next_k <= x.limit) {
+    // The specification allows every k <= L, but with L = D + W that puts W + 1 CCWs in
+    // flight, and k and k + W then share a reorder-buffer entry. By default the channel stops
+    // at L - 1, so at most W CCWs are in flight, and full_credit restores the literal rule.
+    int last = full_credit ? x.limit : x.limit - 1;
+    while (x.next_k < n && x.next_k <= last) {
       int lowest = x.unsent.empty() ? x.next_k : *x.unsent.begin();
-      // Keep every undelivered IU of the exchange within W consecutive CCWs, so no two of
-      // them share a reorder-buffer entry whichever way L = D + W is read.
       if (x.next_k >= lowest + WINDOW) break;
       push(x.ox, K_CMD, x.next_k);
       if (x.ccws[size_t(x.next_k)].dh()) push(x.ox, K_DH, x.next_k);
@@ -1287,6 +1290,7 @@ void tb_set(const char* key, double value) {
   else if (k == "device_fixed") channel->device_fixed = int(value);
   else if (k == "device_span") channel->device_span = int(value);
   else if (k == "hold_new") channel->hold_new = value != 0;
+  else if (k == "full_credit") channel->full_credit = value != 0;
   else if (k == "dh_buffer_differs") channel->dh_buffer_differs = value != 0;
   else if (k == "service_min") backend->service_min_ns = value;
   else if (k == "service_max") backend->service_max_ns = value;

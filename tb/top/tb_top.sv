@@ -399,6 +399,17 @@ module tb_top;
     drain(1500.0);
   endtask
 
+  // The literal credit rule (every k <= L) with IUs permuted inside the credit.
+  task automatic test_credit_edge();
+    base_mix();
+    tb_set("chain_min", 6);
+    tb_set("max_open", 32);
+    tb_set("out_of_order", 1);
+    tb_set("full_credit", 1);
+    tb_traffic(150);
+    drain(500.0);
+  endtask
+
   task automatic test_tape_order();
     base_mix();
     tb_set("device_span", 3);
@@ -504,6 +515,7 @@ module tb_top;
         "reset_engine":   test_reset(12);
         "reset_sram":     test_reset(13);
         "admission":      test_admission();
+        "credit_edge":    test_credit_edge();
         "tape_order":     test_tape_order();
         "tape_park":      test_tape_park();
         "late_completion": test_late_completion();
