@@ -1,25 +1,27 @@
 # SHELL UNIT TESTS
 SHELL_BUILD := $(BUILD)/shell
 SHELL_RTL   := rtl/pkg/ficon_pkg.sv rtl/engine/secded72.sv $(sort $(wildcard rtl/shell/*.sv))
-SHELL_TB    := $(sort $(wildcard tb/shell/*.sv))
 SHELL_SIM   := verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-ZERODLY -Wno-fatal
 SHELL_RUN   := timeout 120
 
 # The shell testbench uses its own behavioural link endpoint from tb/shell,
 # so it runs whatever state rtl/link is in.
-SHELL_TB_SHELL_SRC := $(filter-out tb/shell/tb_sram.sv tb/shell/tb_monitor.sv,$(SHELL_TB))
+SHELL_TB_SHELL_SRC := tb/shell/link_endpoint_model.sv tb/shell/sram_model.sv tb/shell/tb_shell.sv
 
 .PHONY: shell-test shell-test-bad shell-lint shell-build
 
 shell-lint:
 	verilator --lint-only --timing -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	  --top-module shell $(SIM_PRIM) $(SHELL_RTL) $(sort $(wildcard rtl/link/*.sv))
+	  --top-module shell tb/shell/shell_lint.vlt $(SIM_PRIM) $(SHELL_RTL) $(sort $(wildcard rtl/link/*.sv))
 
 $(SHELL_BUILD)/tb_sram/tb_sram: $(SHELL_RTL) tb/shell/sram_model.sv tb/shell/tb_sram.sv
 	$(SHELL_SIM) --top-module tb_sram -Mdir $(@D) -o tb_sram $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
 
 $(SHELL_BUILD)/tb_sram_gap0/tb_sram: $(SHELL_RTL) tb/shell/sram_model.sv tb/shell/tb_sram.sv
 	$(SHELL_SIM) -GREAD_GAP=0 --top-module tb_sram -Mdir $(@D) -o tb_sram $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
+
+$(SHELL_BUILD)/tb_counters/tb_counters: rtl/shell/shell_counters.sv tb/shell/tb_counters.sv
+	$(SHELL_SIM) --top-module tb_counters -Mdir $(@D) -o tb_counters $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
 
 $(SHELL_BUILD)/tb_monitor/tb_monitor: $(SHELL_RTL) tb/shell/tb_monitor.sv
 	$(SHELL_SIM) --top-module tb_monitor -Mdir $(@D) -o tb_monitor $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
@@ -30,18 +32,25 @@ $(SHELL_BUILD)/tb_shell/tb_shell: $(SIM_PRIM) $(SHELL_RTL) $(SHELL_TB_SHELL_SRC)
 $(SHELL_BUILD)/tb_shell_tape/tb_shell: $(SIM_PRIM) $(SHELL_RTL) $(SHELL_TB_SHELL_SRC)
 	$(SHELL_SIM) -GVARIANT=1 --top-module tb_shell -Mdir $(@D) -o tb_shell $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
 
+# The loop-back test runs the shell with the RTL link endpoints.
+$(SHELL_BUILD)/tb_loop/tb_loop: $(SIM_PRIM) $(SHELL_RTL) $(sort $(wildcard rtl/link/*.sv)) tb/shell/sram_model.sv tb/shell/tb_loop.sv
+	$(SHELL_SIM) --top-module tb_loop -Mdir $(@D) -o tb_loop $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
+
 SHELL_BINARIES := $(SHELL_BUILD)/tb_sram/tb_sram $(SHELL_BUILD)/tb_monitor/tb_monitor \
-                  $(SHELL_BUILD)/tb_shell/tb_shell $(SHELL_BUILD)/tb_shell_tape/tb_shell
+                  $(SHELL_BUILD)/tb_counters/tb_counters \
+                  $(SHELL_BUILD)/tb_shell/tb_shell $(SHELL_BUILD)/tb_shell_tape/tb_shell \
+                  $(SHELL_BUILD)/tb_loop/tb_loop
 
 shell-build: $(SHELL_BINARIES)
 
 # Each run appends its exit status, so a crash is counted as a failure.
 shell-test: shell-lint $(SHELL_BINARIES)
-	@for run in tb_sram/tb_sram tb_monitor/tb_monitor tb_shell/tb_shell tb_shell_tape/tb_shell; do \
+	@for run in tb_sram/tb_sram tb_monitor/tb_monitor tb_counters/tb_counters tb_shell/tb_shell \
+	           tb_shell_tape/tb_shell tb_loop/tb_loop; do \
 	  ( $(SHELL_RUN) $(SHELL_BUILD)/$$run; echo "EXIT $$?" ) > $(SHELL_BUILD)/$${run%%/*}.log 2>&1; \
 	done
-	@python3 tb/shell/summarize.py $(SHELL_BUILD)/tb_sram.log $(SHELL_BUILD)/tb_monitor.log \
-	  $(SHELL_BUILD)/tb_shell.log $(SHELL_BUILD)/tb_shell_tape.log
+	@python3 tb/shell/summarize.py $(SHELL_BUILD)/tb_sram.log $(SHELL_BUILD)/tb_monitor.log $(SHELL_BUILD)/tb_counters.log \
+	  $(SHELL_BUILD)/tb_shell.log $(SHELL_BUILD)/tb_shell_tape.log $(SHELL_BUILD)/tb_loop.log
 
 # Bad inputs: each named check must fail.
 shell-test-bad: $(SHELL_BINARIES) $(SHELL_BUILD)/tb_sram_gap0/tb_sram
@@ -49,6 +58,7 @@ shell-test-bad: $(SHELL_BINARIES) $(SHELL_BUILD)/tb_sram_gap0/tb_sram
 	 $(SHELL_RUN) $(SHELL_BUILD)/tb_sram/tb_sram +bad_ring > $(SHELL_BUILD)/bad_ring.log 2>&1; \
 	 $(SHELL_RUN) $(SHELL_BUILD)/tb_sram_gap0/tb_sram > $(SHELL_BUILD)/bad_gap.log 2>&1; \
 	 $(SHELL_RUN) $(SHELL_BUILD)/tb_monitor/tb_monitor +bad_limit > $(SHELL_BUILD)/bad_limit.log 2>&1; \
+	 $(SHELL_RUN) $(SHELL_BUILD)/tb_counters/tb_counters +bad_count > $(SHELL_BUILD)/bad_count.log 2>&1; \
 	 $(SHELL_RUN) $(SHELL_BUILD)/tb_shell/tb_shell +bad_nibble > $(SHELL_BUILD)/bad_nibble.log 2>&1; \
 	 $(SHELL_RUN) $(SHELL_BUILD)/tb_shell/tb_shell +bad_w1c > $(SHELL_BUILD)/bad_w1c.log 2>&1; \
 	 head -3 $(SHELL_BUILD)/bad_nibble.log > $(SHELL_BUILD)/bad_truncated.log; \
@@ -59,6 +69,7 @@ shell-test-bad: $(SHELL_BINARIES) $(SHELL_BUILD)/tb_sram_gap0/tb_sram
 	  --expect $(SHELL_BUILD)/bad_ring.log:sram_ring_contents \
 	  --expect $(SHELL_BUILD)/bad_gap.log:sram_model_clean \
 	  --expect $(SHELL_BUILD)/bad_limit.log:monitor_declared_within_10us \
+	  --expect $(SHELL_BUILD)/bad_count.log:counters_exact_after_reset \
 	  --expect $(SHELL_BUILD)/bad_nibble.log:host_id \
 	  --expect $(SHELL_BUILD)/bad_w1c.log:host_irq_w1c
 

@@ -1,4 +1,4 @@
-// Event counters in the engine clock, read one at a time by request.
+// Event counters in the engine clock: small prescalers swept into block RAM totals.
 module shell_counters #(
   parameter int COUNT = 41
 ) (
@@ -10,20 +10,98 @@ module shell_counters #(
   output logic             reply,
   output logic [31:0]      value
 );
-  logic [31:0] counter [COUNT];
+  // The sweep visits one counter every two clocks, so a prescaler gathers at
+  // most 2 * COUNT events between visits and 7 bits hold them.
+  localparam int PRE_W = $clog2(2 * COUNT + 1);
 
-  for (genvar i = 0; i < COUNT; i++) begin : g_counter
+  logic [PRE_W-1:0] prescale [COUNT];
+  logic [31:0]      totals [64];
+  logic             clearing;            // totals being zeroed after reset
+  logic [5:0]       sweep;
+  logic             write_phase;
+  logic [PRE_W-1:0] taken;
+  logic [31:0]      total_read;
+  logic [5:0]       host_index;
+  logic             host_wanted, host_read, host_sum;
+  logic [PRE_W-1:0] host_prescale;
+  logic [31:0]      host_total;
+  logic             host_collides;
+  logic [5:0]       select;
+  logic [PRE_W-1:0] selected;
+
+  // SWEEP
+  // Even clock: read the total and take the prescaler. Odd clock: write the
+  // total back. Block RAM keeps its contents through a reset, so the first
+  // pass after reset writes the prescaler alone. Host reads wait for that
+  // pass, which takes 2 * COUNT clocks.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sweep       <= '0;
+      write_phase <= 1'b0;
+      clearing    <= 1'b1;
+      taken       <= '0;
+    end else begin
+      write_phase <= !write_phase;
+      if (write_phase) begin
+        if (sweep == 6'(COUNT - 1)) begin
+          sweep    <= '0;
+          clearing <= 1'b0;
+        end else begin
+          sweep <= sweep + 1'b1;
+        end
+      end else begin
+        taken <= selected;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (!write_phase) total_read <= totals[sweep];
+    else              totals[sweep] <= (clearing ? 32'h0 : total_read) + 32'(taken);
+
+  // PRESCALERS
+  for (genvar i = 0; i < COUNT; i++) begin : g_prescale
     always_ff @(posedge clk or posedge rst)
-      if (rst)            counter[i] <= '0;
-      else if (events[i]) counter[i] <= counter[i] + 1'b1;
+      if (rst)
+        prescale[i] <= '0;
+      else if (!write_phase && sweep == 6'(i))
+        prescale[i] <= PRE_W'(events[i]);
+      else if (events[i])
+        prescale[i] <= prescale[i] + 1'b1;
   end
+
+  // HOST READ
+  // A read samples the total and the prescaler at the same edge, always in a
+  // write phase so that it shares the prescaler multiplexer with the sweep.
+  // It skips a write phase of its own counter, because the two block RAM
+  // ports must not meet on one address.
+  assign select        = write_phase ? host_index : sweep;
+  assign selected      = (32'(select) < COUNT) ? prescale[select] : '0;
+  assign host_collides = !write_phase || sweep == host_index || clearing;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      reply <= 1'b0;
-      value <= '0;
+      host_wanted   <= 1'b0;
+      host_index    <= '0;
+      host_read     <= 1'b0;
+      host_sum      <= 1'b0;
+      host_prescale <= '0;
+      reply         <= 1'b0;
+      value         <= '0;
     end else begin
-      reply <= start;
-      if (start) value <= (32'(index) < COUNT) ? counter[index] : 32'h0;
+      host_read <= 1'b0;
+      host_sum  <= host_read;
+      reply     <= host_sum;
+      if (start) begin
+        host_wanted <= 1'b1;
+        host_index  <= index;
+      end else if (host_wanted && !host_collides) begin
+        host_wanted   <= 1'b0;
+        host_read     <= 1'b1;
+        host_prescale <= selected;
+      end
+      if (host_sum) value <= (32'(host_index) < COUNT) ? host_total + 32'(host_prescale) : 32'h0;
     end
+
+  always_ff @(posedge clk)
+    if (host_wanted && !host_collides) host_total <= totals[host_index];
 endmodule

@@ -1,0 +1,3 @@
+`verilator_config
+lint_off -file "rtl/link/*"
+lint_off -file "sim/ecp5/*"
