@@ -433,12 +433,17 @@ module engine_slice
   assign s5_uses_entry = s5.valid && s5.kind == K_POP;
 
   always_ff @(posedge clk) begin
-    ecc_corrected <= (s2_uses_dev && dev_ce) || (s5_uses_exch && exch_ce)
-                   || (s5_uses_entry && (link_ce || entry_ce))
-                   || free_ce || ready_ce || wait_ce;
-    ecc_uncorrectable <= (s2_uses_dev && dev_ue) || (s5_uses_exch && exch_ue)
-                       || (s5_uses_entry && (link_ue || entry_ue))
-                       || free_ue || ready_ue || wait_ue;
+    if (rst) begin
+      ecc_corrected     <= 1'b0;
+      ecc_uncorrectable <= 1'b0;
+    end else begin
+      ecc_corrected <= (s2_uses_dev && dev_ce) || (s5_uses_exch && exch_ce)
+                     || (s5_uses_entry && (link_ce || entry_ce))
+                     || free_ce || ready_ce || wait_ce;
+      ecc_uncorrectable <= (s2_uses_dev && dev_ue) || (s5_uses_exch && exch_ue)
+                         || (s5_uses_entry && (link_ue || entry_ue))
+                         || free_ue || ready_ue || wait_ue;
+    end
   end
 
   // WRITE HISTORY
@@ -508,6 +513,23 @@ module engine_slice
     if (w_entry_write && w_entry_address == s5_head) pre_entry = w_entry;
   end
 
+  // Comparisons against the merged words are made on both candidates, in S5 for the
+  // history side and in X for the W side, so that X only chooses between them.
+  logic x_owned_pre, x_ox_pre, x_k_pre, x_queued_zero_pre, x_queued_one_pre;
+  logic x_backend_zero_pre, x_backend_one_pre, x_head_pre, x_single_pre;
+
+  always_ff @(posedge clk) begin
+    x_owned_pre        <= s5.dev_ok && pre_exch.device == 9'(s5.dev_ix);
+    x_ox_pre           <= pre_exch.ox_id == s5.ox_id;
+    x_k_pre            <= s5.k <= pre_exch.limit;
+    x_queued_zero_pre  <= pre_exch.queued == '0;
+    x_queued_one_pre   <= pre_exch.queued == 4'd1;
+    x_backend_zero_pre <= pre_exch.backend == '0;
+    x_backend_one_pre  <= pre_exch.backend == 9'd1;
+    x_head_pre         <= pre_dev.head == s5_head;
+    x_single_pre       <= pre_dev.head == pre_dev.tail;
+  end
+
   always_ff @(posedge clk) begin
     x_dev_pre    <= pre_dev;
     x_exch_pre   <= pre_exch;
@@ -522,16 +544,31 @@ module engine_slice
   exch_t  em;
   link_t  lm;
   entry_t entm;
+  logic   dev_from_w, exch_from_w;
 
-  assign dm   = (x_dev_sel_w && w_dev.write) ? w_dev.data : x_dev_pre;
-  assign em   = (x_exch_sel_w && w_exch.write) ? w_exch.data : x_exch_pre;
+  assign dev_from_w  = x_dev_sel_w && w_dev.write;
+  assign exch_from_w = x_exch_sel_w && w_exch.write;
+  assign dm   = dev_from_w ? w_dev.data : x_dev_pre;
+  assign em   = exch_from_w ? w_exch.data : x_exch_pre;
   assign lm   = (w_link.write && w_link.address == x_head) ? w_link.data : x_link_pre;
   assign entm = (w_entry_write && w_entry_address == x_head) ? w_entry : x_entry_pre;
+
+  logic owned, ox_ok, k_ok, queued_zero, queued_one, backend_zero, backend_one, head_ok, single;
+
+  assign owned        = exch_from_w ? x.dev_ok && w_exch.data.device == 9'(x.dev_ix) : x_owned_pre;
+  assign ox_ok        = exch_from_w ? w_exch.data.ox_id == x.ox_id : x_ox_pre;
+  assign k_ok         = exch_from_w ? x.k <= w_exch.data.limit : x_k_pre;
+  assign queued_zero  = exch_from_w ? w_exch.data.queued == '0 : x_queued_zero_pre;
+  assign queued_one   = exch_from_w ? w_exch.data.queued == 4'd1 : x_queued_one_pre;
+  assign backend_zero = exch_from_w ? w_exch.data.backend == '0 : x_backend_zero_pre;
+  assign backend_one  = exch_from_w ? w_exch.data.backend == 9'd1 : x_backend_one_pre;
+  assign head_ok      = dev_from_w ? w_dev.data.head == x_head : x_head_pre;
+  assign single       = dev_from_w ? w_dev.data.head == w_dev.data.tail : x_single_pre;
 
   // CLASSIFICATION
   logic is_cmd, is_first, is_retry, is_credited, is_dh, is_pop, is_cpl, is_ack, is_abort;
   logic is_win, is_sweep, is_loss;
-  logic usable, owned, cc, dh;
+  logic usable, cc, dh;
 
   assign is_cmd      = x.valid && x.kind == K_CMD;
   assign is_first    = is_cmd && x.first;
@@ -546,7 +583,6 @@ module engine_slice
   assign is_sweep    = x.valid && x.kind == K_SWEEP;
   assign is_loss     = x.valid && x.kind == K_LOSS;
   assign usable      = em.open && !em.ended;
-  assign owned       = x.dev_ok && em.device == 9'(x.dev_ix);
   assign cc          = x.ccw[CCWF_CC];
   assign dh          = x.ccw[CCWF_DH];
 
@@ -559,24 +595,23 @@ module engine_slice
   logic end_protocol, end_check, end_link, early_end, resend_link, chain_end;
   logic release_window, abort_record;
   logic [ENTRY_W-1:0] new_entry;
-  logic [3:0]         end_status;
 
   assign first_ok    = is_first && !em.open && x.dev_ok && x.k == '0;
-  assign retry_go    = is_retry && usable && owned;
+  assign retry_go    = is_retry && usable && owned && ox_ok;
   assign retry_ok    = retry_go && em.retry_asked && !em.retry_pending;
   assign retry_bad   = retry_go && !(em.retry_asked && !em.retry_pending);
-  assign credited_go = is_credited && usable && owned && x.k <= em.limit && !em.dh_wait
+  assign credited_go = is_credited && usable && owned && ox_ok && k_ok && !em.dh_wait
                     && !em.end_seen && em.win_held;
   assign credited_ok = credited_go && free_out_valid;
   assign no_entry    = credited_go && !free_out_valid;
   assign append      = first_ok || credited_ok;
   assign enqueue     = append || retry_ok;
-  assign new_entry   = credited_ok ? {1'b1, free_out} : {1'b0, x.slot};
+  assign new_entry   = is_credited ? {1'b1, free_out} : {1'b0, x.slot};
   assign free_take   = credited_ok;
   assign dh_ok       = is_dh && usable && owned && em.dh_wait;
   assign dh_at_head  = dh_ok && dm.busy && dm.head == em.dh_entry;
 
-  assign pop_live       = is_pop && dm.busy && dm.head == x_head;
+  assign pop_live       = is_pop && dm.busy && head_ok;
   assign replay         = is_pop && !pop_live;
   assign head_waits     = usable && em.dh_wait && em.dh_entry == dm.head;
   assign pop_take       = pop_live && !head_waits;
@@ -587,16 +622,15 @@ module engine_slice
   assign cs_ok    = x.status == CS_OK;
   assign cs_retry = x.status == CS_RETRY;
   assign cs_error = x.status == CS_ERROR;
-  assign cpl_ok   = is_cpl && em.open && em.backend != '0;
+  assign cpl_ok   = is_cpl && em.open && !backend_zero;
   assign cpl_live = cpl_ok && !em.ended;
-  assign good_end = cpl_live && cs_ok && em.end_seen && em.queued == '0 && em.backend == 9'd1
-                 && !em.retry_pending;
+  assign good_end = cpl_live && cs_ok && em.end_seen && queued_zero && backend_one && !em.retry_pending;
 
   assign sweep_mark = is_sweep && x.sweep == SW_FRONT_LOSS && em.open && !(em.ended && em.acked);
   assign sweep_up   = is_sweep && x.sweep == SW_FRONT_UP && em.open && em.marked;
-  assign sweep_back = is_sweep && x.sweep == SW_BACK_LOSS && em.open && (em.backend != '0 || em.hold);
+  assign sweep_back = is_sweep && x.sweep == SW_BACK_LOSS && em.open && (!backend_zero || em.hold);
   assign ack_ok     = is_ack && em.open && em.ended;
-  assign abort_ok   = is_abort && usable;
+  assign abort_ok   = is_abort && usable && ox_ok;
   assign win_ok     = is_win && usable && em.win_wait;
 
   assign end_protocol = retry_bad;
@@ -609,14 +643,7 @@ module engine_slice
   // An exchange the back-end may be holding for gets an abort record even with
   // nothing of it at the back-end, since only that record releases the hold.
   assign release_window = em.win_held && (early_end || chain_end);
-  assign abort_record   = early_end && !sweep_back && (end_check || em.hold || em.backend != '0);
-
-  always_comb begin
-    if (end_protocol)   end_status = ST_PROTOCOL;
-    else if (end_check) end_status = ST_UNIT_CHECK;
-    else if (abort_ok)  end_status = ST_ABORTED;
-    else                end_status = ST_LINK_ERROR;
-  end
+  assign abort_record   = early_end && !sweep_back && (end_check || em.hold || !backend_zero);
 
   // NEW EXCHANGE WORD
   exch_t ne;
@@ -627,12 +654,12 @@ module engine_slice
                    || sweep_mark || sweep_up || sweep_back;
 
   // The free check uses the old word and the decisions, not the new word, to keep
-  // it off the X-to-X path.
+  // it off the X-to-X path. A freed slot only loses its open bit, and the next
+  // first command rewrites the whole word.
   assign ended_after        = em.ended || early_end || good_end;
   assign acked_after        = (em.acked && !early_end && !resend_link) || ack_ok;
-  assign queued_zero_after  = enqueue ? 1'b0 : pop_take ? em.queued == 4'd1 : em.queued == '0;
-  assign backend_zero_after = sweep_back ? 1'b1 : dispatch ? 1'b0
-                            : cpl_ok ? em.backend == 9'd1 : em.backend == '0;
+  assign queued_zero_after  = enqueue ? 1'b0 : pop_take ? queued_one : queued_zero;
+  assign backend_zero_after = sweep_back ? 1'b1 : dispatch ? 1'b0 : cpl_ok ? backend_one : backend_zero;
   assign wait_after         = em.win_wait && !is_win;
   assign slot_freed         = exch_write && em.open && ended_after && acked_after
                            && queued_zero_after && backend_zero_after && !wait_after;
@@ -646,14 +673,18 @@ module engine_slice
       ne.device   = 9'(x.dev_ix);
       ne.end_seen = !cc;
       ne.win_wait = cc;
-    end
-
-    if (enqueue) ne.queued = em.queued + 1'b1;
-    if (pop_take) ne.queued = em.queued - 1'b1;
-    if (append && dh) begin
-      ne.dh_wait  = 1'b1;
+      ne.queued   = 4'd1;
+      ne.dh_wait  = dh;
       ne.dh_entry = new_entry;
       ne.dh_ccw   = x.ccw;
+    end else begin
+      if (enqueue) ne.queued = em.queued + 1'b1;
+      if (pop_take) ne.queued = em.queued - 1'b1;
+      if (credited_ok && dh) begin
+        ne.dh_wait  = 1'b1;
+        ne.dh_entry = new_entry;
+        ne.dh_ccw   = x.ccw;
+      end
     end
     if (dh_ok) ne.dh_wait = 1'b0;
     if (chain_end) ne.end_seen = 1'b1;
@@ -688,20 +719,17 @@ module engine_slice
     if (sweep_mark) ne.marked = 1'b1;
     if (sweep_up) ne.marked = 1'b0;
     if (ack_ok) ne.acked = 1'b1;
-    if (good_end) ne.ended = 1'b1;
-    if (early_end) ne.ended = 1'b1;
+    if (good_end || early_end) ne.ended = 1'b1;
     if (early_end || resend_link) ne.acked = 1'b0;
     if (abort_record) ne.hold = 1'b0;
-
-    if (slot_freed) ne = '0;
+    if (slot_freed) ne.open = 1'b0;
   end
 
   // NEW DEVICE WORD
   dev_t nd;
-  logic dev_write, list_device, busy_after;
+  logic dev_write, list_device;
 
-  assign busy_after  = dm.head != dm.tail;
-  assign list_device = is_pop ? (replay ? dm.busy : pop_take && busy_after)
+  assign list_device = is_pop ? (replay ? dm.busy : pop_take && !single)
                      : !dm.listed && ((append && !dm.busy && !dh) || retry_ok || dh_at_head);
   assign dev_write   = enqueue || is_pop || dh_at_head || (TAPE && cpl_ok && x.dev_ok);
 
@@ -727,7 +755,7 @@ module engine_slice
       end
     end
     if (pop_take) begin
-      nd.busy       = busy_after;
+      nd.busy       = !single;
       nd.head       = lm.next;
       nd.head_slot  = lm.slot;
       nd.head_k     = lm.k;
@@ -755,89 +783,39 @@ module engine_slice
   entry_t             nentry;
 
   assign link_write    = dm.busy && (append || retry_ok);
-  assign link_address  = retry_ok ? new_entry : dm.tail;
-  assign nl            = retry_ok ? '{next: dm.head, slot: dm.head_slot, k: dm.head_k, retry: dm.head_retry}
+  assign link_address  = is_retry ? new_entry : dm.tail;
+  assign nl            = is_retry ? '{next: dm.head, slot: dm.head_slot, k: dm.head_k, retry: dm.head_retry}
                                   : '{next: new_entry, slot: x.slot, k: x.k, retry: 1'b0};
   assign entry_write   = enqueue || dh_ok;
-  assign entry_address = dh_ok ? em.dh_entry : new_entry;
-  assign nentry        = dh_ok ? '{ccw: em.dh_ccw, buffer: x.buffer} : '{ccw: x.ccw, buffer: x.buffer};
-
-  // EVENTS, RECORDS AND PULSES
-  logic               make_event, window_event, window_return;
-  event_kind_e        event_kind;
-  logic [3:0]         event_status;
-  logic [CCWIX_W-1:0] event_k;
-  logic [31:0]        event_sense;
-  logic [WIN_W-1:0]   event_window, window_number;
-  logic [15:0]        pulse;
-
-  assign make_event    = credit_raise || win_ok || (cpl_live && cs_retry) || early_end || good_end
-                      || resend_link;
-  assign window_event  = win_ok || release_window;
-  assign window_return = release_window || (is_win && !win_ok);
-  assign window_number = is_win ? x.window : em.window;
-  assign event_window  = is_win ? x.window : em.window;
-
-  always_comb begin
-    event_kind   = EV_STATUS;
-    event_status = end_status;
-    event_k      = em.last_k;
-    event_sense  = '0;
-    if (credit_raise) begin
-      event_kind = EV_CREDIT;
-      event_k    = em.limit + 1'b1;
-    end else if (win_ok) begin
-      event_kind = EV_CREDIT;
-      event_k    = CCWIX_W'(WINDOW) + CCWIX_W'(em.first_out);
-    end else if (cpl_live && cs_retry) begin
-      event_kind = EV_RETRY;
-      event_k    = x.k;
-    end else if (good_end) begin
-      event_status = ST_GOOD;
-      event_k      = x.k;
-    end else if (end_protocol || end_check) begin
-      event_k     = x.k;
-      event_sense = end_check ? x.sense : '0;
-    end
-  end
-
-  always_comb begin
-    pulse     = '0;
-    pulse[0]  = enqueue;
-    pulse[1]  = dh_ok;
-    pulse[2]  = dispatch;
-    pulse[3]  = dispatch && dm.head_retry;
-    pulse[4]  = cpl_ok;
-    pulse[5]  = early_end || good_end || resend_link;
-    pulse[6]  = credit_raise || win_ok;
-    pulse[7]  = cpl_live && cs_retry;
-    pulse[8]  = abort_record;
-    pulse[9]  = slot_freed;
-    pulse[10] = (is_cmd && !enqueue && !retry_bad && !no_entry) || (is_dh && !dh_ok)
-              || (is_ack && !ack_ok) || (is_abort && !abort_ok);
-    pulse[11] = replay;
-    pulse[14] = pop_take && !usable;
-    pulse[15] = no_entry || (is_cpl && !cpl_ok);
-  end
+  assign entry_address = is_dh ? em.dh_entry : new_entry;
+  assign nentry        = is_dh ? '{ccw: em.dh_ccw, buffer: x.buffer} : '{ccw: x.ccw, buffer: x.buffer};
 
   // STAGE W
-  logic               w_make_record, w_record_dispatch, w_record_retry;
-  logic [CCWIX_W-1:0] w_record_k;
-  logic [31:0]        w_record_ccw, w_record_buffer, w_record_dispatches;
-  logic [15:0]        w_record_ox;
-  logic [DEV_W-1:0]   w_record_device;
-  logic               w_make_event;
-  slice_event_t       w_event;
-  logic               w_slot_freed, w_window_event, w_window_assigned, w_window_return;
+  // Events, records and pulses are formed here from registered decisions, which
+  // keeps them out of X.
+  typedef struct packed {
+    logic enqueue, dh_ok, dispatch, head_retry, cpl_ok, cpl_live, cs_ok, cs_retry, cs_error;
+    logic credit_raise, win_ok, good_end, early_end, end_protocol, end_check, abort_ok;
+    logic resend_link, abort_record, slot_freed, replay, discard, no_entry, dropped;
+    logic release_window, window_return, first_out;
+  } decision_t;
+
+  decision_t          wd;
+  logic               w_make_record, w_make_event;
+  logic [CCWIX_W-1:0] w_head_k, w_limit, w_last_k;
+  logic [31:0]        w_sense, w_dispatches;
+  logic [15:0]        w_ox;
+  logic [DEV_W-1:0]   w_device;
   logic [WIN_W-1:0]   w_window_number;
   logic [SLOT_W-1:0]  w_slot;
+  entry_t             w_record_entry;
   logic               w_flush;
-  logic [15:0]        w_pulse;
   logic               w_ecc_corrected, w_ecc_uncorrectable;
 
   always_ff @(posedge clk) begin
     if (rst || init_busy) begin
       w.valid         <= 1'b0;
+      wd              <= '0;
       w_dev.write     <= 1'b0;
       w_exch.write    <= 1'b0;
       w_link.write    <= 1'b0;
@@ -847,11 +825,9 @@ module engine_slice
       w_wait_push     <= 1'b0;
       w_make_record   <= 1'b0;
       w_make_event    <= 1'b0;
-      w_slot_freed    <= 1'b0;
-      w_window_event  <= 1'b0;
-      w_window_return <= 1'b0;
       w_flush         <= 1'b0;
-      w_pulse         <= '0;
+      w_ecc_corrected <= 1'b0;
+      w_ecc_uncorrectable <= 1'b0;
     end else begin
       w               <= x;
       w_dev.write     <= dev_write;
@@ -862,44 +838,59 @@ module engine_slice
       w_ready_push    <= list_device;
       w_wait_push     <= first_ok && cc;
       w_make_record   <= dispatch || abort_record;
-      w_make_event    <= make_event;
-      w_slot_freed    <= slot_freed;
-      w_window_event  <= window_event;
-      w_window_return <= window_return;
+      w_make_event    <= credit_raise || win_ok || (cpl_live && cs_retry) || early_end || good_end
+                      || resend_link;
       w_flush         <= is_loss && x.sweep == SW_BACK_LOSS;
-      w_pulse         <= pulse;
+      w_ecc_corrected <= ecc_corrected;
+      w_ecc_uncorrectable <= ecc_uncorrectable;
+      wd.enqueue        <= enqueue;
+      wd.dh_ok          <= dh_ok;
+      wd.dispatch       <= dispatch;
+      wd.cpl_ok         <= cpl_ok;
+      wd.cpl_live       <= cpl_live;
+      wd.credit_raise   <= credit_raise;
+      wd.win_ok         <= win_ok;
+      wd.good_end       <= good_end;
+      wd.early_end      <= early_end;
+      wd.end_protocol   <= end_protocol;
+      wd.end_check      <= end_check;
+      wd.abort_ok       <= abort_ok;
+      wd.resend_link    <= resend_link;
+      wd.abort_record   <= abort_record;
+      wd.slot_freed     <= slot_freed;
+      wd.replay         <= replay;
+      wd.discard        <= pop_take && !usable;
+      wd.no_entry       <= no_entry;
+      wd.dropped        <= (is_cmd && !enqueue && !retry_bad && !no_entry) || (is_dh && !dh_ok)
+                        || (is_ack && !ack_ok) || (is_abort && !abort_ok);
+      wd.release_window <= release_window;
+      wd.window_return  <= release_window || (is_win && !win_ok);
     end
-    w_dev.address       <= x.dev_ix;
-    w_dev.data          <= nd;
-    w_exch.address      <= x_exch_address;
-    w_exch.data         <= ne;
-    w_link.address      <= link_address;
-    w_link.data         <= nl;
-    w_entry_address     <= entry_address;
-    w_entry             <= nentry;
-    w_free_entry        <= dm.head[9:0];
-    w_ready_dev         <= x.dev_ix;
-    w_record_dispatch   <= dispatch;
-    w_record_retry      <= dm.head_retry;
-    w_record_k          <= dm.head_k;
-    w_record_ccw        <= entm.ccw;
-    w_record_buffer     <= entm.buffer;
-    w_record_dispatches <= dm.dispatches;
-    w_record_ox         <= em.ox_id;
-    w_record_device     <= device_number(em.device);
-    w_event.kind        <= event_kind;
-    w_event.slot        <= x_exch_address;
-    w_event.ox_id       <= em.ox_id;
-    w_event.status      <= event_status;
-    w_event.ccw_index   <= event_k;
-    w_event.window      <= event_window;
-    w_event.sense       <= event_sense;
-    w_event.device      <= device_number(em.device);
-    w_window_assigned   <= win_ok;
-    w_window_number     <= window_number;
-    w_slot              <= x_exch_address;
-    w_ecc_corrected     <= ecc_corrected;
-    w_ecc_uncorrectable <= ecc_uncorrectable;
+    wd.head_retry     <= dm.head_retry;
+    wd.cs_ok          <= cs_ok;
+    wd.cs_retry       <= cs_retry;
+    wd.cs_error       <= cs_error;
+    wd.first_out      <= em.first_out;
+    w_dev.address     <= x.dev_ix;
+    w_dev.data        <= nd;
+    w_exch.address    <= x_exch_address;
+    w_exch.data       <= ne;
+    w_link.address    <= link_address;
+    w_link.data       <= nl;
+    w_entry_address   <= entry_address;
+    w_entry           <= nentry;
+    w_free_entry      <= dm.head[9:0];
+    w_ready_dev       <= x.dev_ix;
+    w_head_k          <= dm.head_k;
+    w_limit           <= em.limit;
+    w_last_k          <= em.last_k;
+    w_sense           <= x.sense;
+    w_dispatches      <= dm.dispatches;
+    w_ox              <= em.ox_id;
+    w_device          <= device_number(em.device);
+    w_window_number   <= is_win ? x.window : em.window;
+    w_slot            <= x_exch_address;
+    w_record_entry    <= entm;
   end
 
   assign wait_push      = w_wait_push;
@@ -909,37 +900,69 @@ module engine_slice
   always_ff @(posedge clk) begin
     if (rst) window_busy <= '0;
     else begin
-      if (w_window_return) window_busy[w_window_number] <= 1'b0;
+      if (wd.window_return) window_busy[w_window_number] <= 1'b0;
       if (go_win) window_busy[window_pick] <= 1'b1;
     end
   end
 
-  assign win_valid  = w_window_event;
-  assign win_assign = w_window_assigned;
+  assign win_valid  = wd.win_ok || wd.release_window;
+  assign win_assign = wd.win_ok;
   assign win_window = w_window_number;
   assign win_slot   = w_slot;
-  assign free_valid = w_slot_freed;
+  assign free_valid = wd.slot_freed;
   assign free_slot  = w_slot;
 
-  // RECORD AND EVENT FIFOS
+  // EVENT
+  slice_event_t w_event;
+
+  always_comb begin
+    w_event           = '0;
+    w_event.kind      = EV_STATUS;
+    w_event.slot      = w_slot;
+    w_event.ox_id     = w_ox;
+    w_event.device    = w_device;
+    w_event.window    = w_window_number;
+    w_event.ccw_index = w_last_k;
+    if (wd.end_protocol)                 w_event.status = ST_PROTOCOL;
+    else if (wd.end_check)               w_event.status = ST_UNIT_CHECK;
+    else if (wd.abort_ok)                w_event.status = ST_ABORTED;
+    else if (wd.good_end)                w_event.status = ST_GOOD;
+    else                                 w_event.status = ST_LINK_ERROR;
+    if (wd.credit_raise) begin
+      w_event.kind      = EV_CREDIT;
+      w_event.ccw_index = w_limit + 1'b1;
+    end else if (wd.win_ok) begin
+      w_event.kind      = EV_CREDIT;
+      w_event.ccw_index = CCWIX_W'(WINDOW) + CCWIX_W'(wd.first_out);
+    end else if (wd.cpl_live && wd.cs_retry) begin
+      w_event.kind      = EV_RETRY;
+      w_event.ccw_index = w.k;
+    end else if (wd.good_end || wd.end_protocol || wd.end_check) begin
+      w_event.ccw_index = w.k;
+      if (wd.end_check) w_event.sense = w_sense;
+    end
+  end
+
+  // RECORD
   record_t w_record, rec_out;
 
   always_comb begin
     w_record          = '0;
-    w_record.dispatch = w_record_dispatch;
-    w_record.retry    = w_record_dispatch && w_record_retry;
+    w_record.dispatch = wd.dispatch;
+    w_record.retry    = wd.dispatch && wd.head_retry;
     w_record.slot     = w_slot;
-    w_record.device   = w_record_device;
-    w_record.ox_id    = w_record_ox;
-    if (w_record_dispatch) begin
-      w_record.k          = w_record_k;
-      w_record.ccw        = w_record_ccw;
-      w_record.buffer     = w_record_buffer;
-      w_record.dispatches = w_record_dispatches;
+    w_record.device   = w_device;
+    w_record.ox_id    = w_ox;
+    if (wd.dispatch) begin
+      w_record.k          = w_head_k;
+      w_record.ccw        = w_record_entry.ccw;
+      w_record.buffer     = w_record_entry.buffer;
+      w_record.dispatches = w_dispatches;
       w_record.cycle      = cycle;
     end
   end
 
+  // RECORD AND EVENT FIFOS
   slice_fifo #(.WIDTH($bits(record_t)), .DEPTH(OUT_DEPTH)) rec_fifo (
     .clk, .rst, .flush(w_flush), .push(w_make_record), .push_data(w_record),
     .out_valid(rec_valid), .out_data(rec_out), .take(rec_ready), .count(rec_count));
@@ -962,8 +985,22 @@ module engine_slice
 
   // EVENT PULSES
   always_comb begin
-    events     = w_pulse;
+    events     = '0;
+    events[0]  = wd.enqueue;
+    events[1]  = wd.dh_ok;
+    events[2]  = wd.dispatch;
+    events[3]  = wd.dispatch && wd.head_retry;
+    events[4]  = wd.cpl_ok;
+    events[5]  = wd.early_end || wd.good_end || wd.resend_link;
+    events[6]  = wd.credit_raise || wd.win_ok;
+    events[7]  = wd.cpl_live && wd.cs_retry;
+    events[8]  = wd.abort_record;
+    events[9]  = wd.slot_freed;
+    events[10] = wd.dropped;
+    events[11] = wd.replay;
     events[12] = w_ecc_corrected;
     events[13] = w_ecc_uncorrectable;
+    events[14] = wd.discard;
+    events[15] = wd.no_entry || (wd.cpl_ok == 1'b0 && w.valid && w.kind == K_CPL);
   end
 endmodule

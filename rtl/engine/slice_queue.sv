@@ -1,4 +1,4 @@
-// Block RAM FIFO with SECDED words and a four-word prefetch, one push and one take per clock.
+// Block RAM FIFO with SECDED words and an eight-word prefetch, one push and one take per clock.
 module slice_queue #(
   parameter int DEPTH = 1024,
   parameter int WIDTH = 10,
@@ -18,28 +18,28 @@ module slice_queue #(
   localparam int CODE_W  = WIDTH + CHECK_W;
 
   logic [CODE_W-1:0] memory [DEPTH];
-  logic [CODE_W-1:0] read_code;
+  logic [CODE_W-1:0] read_code, raw;
   logic [CHECK_W-1:0] push_check;
   logic [ADDR_W-1:0] write_pointer, read_pointer;
   logic [ADDR_W:0]   stored;                  // words in the block RAM
-  logic              fetching;                // a read lands next clock
+  logic              fetching, landing;       // a read is in the block RAM, in the raw register
   logic [WIDTH-1:0]  landed;
   logic              land_error, land_fatal;
 
-  logic [WIDTH-1:0]  near [4];
-  logic [1:0]        near_head, near_tail;
-  logic [2:0]        near_count;
+  logic [WIDTH-1:0]  near [8];
+  logic [2:0]        near_head, near_tail;
+  logic [3:0]        near_count;
 
   logic direct, to_memory, fetch, arrive;
   logic [WIDTH-1:0] arrive_data;
 
   // ROUTING
   // A push skips the block RAM only when nothing older is stored or on its way out.
-  assign direct    = push && stored == '0 && !fetching && near_count < 3'd4;
+  assign direct    = push && stored == '0 && !fetching && !landing && near_count < 4'd8;
   assign to_memory = push && !direct;
-  assign fetch     = stored != '0 && (near_count + {2'b0, fetching}) < 3'd3;
-  assign arrive      = direct || fetching;
-  assign arrive_data = fetching ? landed : push_data;
+  assign fetch     = stored != '0 && (near_count + {3'b0, fetching} + {3'b0, landing}) < 4'd7;
+  assign arrive      = direct || landing;
+  assign arrive_data = landing ? landed : push_data;
 
   assign out_valid = near_count != '0;
   assign out_data  = near[near_head];
@@ -50,14 +50,17 @@ module slice_queue #(
   always_ff @(posedge clk) begin
     if (to_memory) memory[write_pointer] <= {push_check, push_data};
     read_code <= memory[read_pointer];
+    raw       <= read_code;
   end
 
+  // The block RAM output is registered before decoding, because its clock-to-out
+  // alone takes half of the clock period.
   secded_dec #(.DATA_W(WIDTH)) decode (
-    .data(read_code[WIDTH-1:0]), .check(read_code[CODE_W-1:WIDTH]), .corrected(landed),
+    .data(raw[WIDTH-1:0]), .check(raw[CODE_W-1:WIDTH]), .corrected(landed),
     .single_error(land_error), .double_error(land_fatal));
 
-  assign corrected     = fetching && land_error;
-  assign uncorrectable = fetching && land_fatal;
+  assign corrected     = landing && land_error;
+  assign uncorrectable = landing && land_fatal;
 
   // POINTERS
   always_ff @(posedge clk) begin
@@ -66,6 +69,7 @@ module slice_queue #(
       read_pointer  <= '0;
       stored        <= '0;
       fetching      <= 1'b0;
+      landing       <= 1'b0;
       near_head     <= '0;
       near_tail     <= '0;
       near_count    <= '0;
@@ -74,10 +78,11 @@ module slice_queue #(
       if (fetch) read_pointer <= read_pointer + 1'b1;
       stored   <= stored + {{ADDR_W{1'b0}}, to_memory} - {{ADDR_W{1'b0}}, fetch};
       fetching <= fetch;
+      landing  <= fetching;
 
       if (arrive) near_tail <= near_tail + 1'b1;
       if (take && out_valid) near_head <= near_head + 1'b1;
-      near_count <= near_count + {2'b0, arrive} - {2'b0, take && out_valid};
+      near_count <= near_count + {3'b0, arrive} - {3'b0, take && out_valid};
     end
   end
 

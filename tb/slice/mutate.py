@@ -2,7 +2,7 @@
 """Write a copy of engine_slice.sv without the X-stage forwarding of DEV."""
 import sys
 
-FAULT_FROM = "assign dm   = (x_dev_sel_w && w_dev.write) ? w_dev.data : x_dev_pre;"
+FAULT_FROM = "assign dm   = dev_from_w ? w_dev.data : x_dev_pre;"
 FAULT_TO = "assign dm   = x_dev_pre;"
 
 source, target = sys.argv[1], sys.argv[2]
