@@ -9,7 +9,7 @@ ENGINE_SLICE := rtl/engine/secded72.sv rtl/engine/slice_table.sv rtl/engine/slic
 ENGINE_SIM   := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 ENGINE_RUN   := timeout 120
-ENGINE_TESTS := ecc classifier scheduler status engine_stub engine
+ENGINE_TESTS := ecc classifier scheduler status engine_stub engine engine_tape
 
 ENGINE_SRC_ecc         := rtl/engine/eng_ecc.sv tb/engine/tb_ecc.sv
 ENGINE_SRC_classifier  := rtl/pkg/ficon_pkg.sv rtl/engine/eng_ecc.sv rtl/engine/eng_ram.sv rtl/engine/eng_fifo.sv \
@@ -20,6 +20,7 @@ ENGINE_SRC_status      := rtl/pkg/ficon_pkg.sv rtl/engine/status_builder.sv tb/e
 ENGINE_SRC_engine_stub := rtl/pkg/ficon_pkg.sv $(ENGINE_UNITS) rtl/engine/engine.sv \
                           tb/engine/engine_slice_stub.sv tb/engine/tb_engine.sv
 ENGINE_SRC_engine      := rtl/pkg/ficon_pkg.sv $(ENGINE_SLICE) $(ENGINE_UNITS) rtl/engine/engine.sv tb/engine/tb_engine.sv
+ENGINE_SRC_engine_tape := $(ENGINE_SRC_engine)
 
 ENGINE_TOP_ecc         := tb_ecc
 ENGINE_TOP_classifier  := tb_classifier
@@ -27,6 +28,7 @@ ENGINE_TOP_scheduler   := tb_scheduler
 ENGINE_TOP_status      := tb_status
 ENGINE_TOP_engine_stub := tb_engine
 ENGINE_TOP_engine      := tb_engine
+ENGINE_TOP_engine_tape := tb_engine -GVARIANT=1
 
 ENGINE_BINARIES := $(foreach test,$(ENGINE_TESTS),$(ENGINE_DIR)/obj_$(test)/tb)
 
@@ -55,26 +57,26 @@ engine-test: engine-lint $(ENGINE_BINARIES)
 	@passed=$$(grep -c " PASS$$" $(ENGINE_DIR)/cases.txt); failed=$$(grep -c " FAIL" $(ENGINE_DIR)/cases.txt); \
 	echo "engine-test: $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
 
-# Planted faults from tb/engine/plants.txt (test|file|sed expression): each mutant must fail a case.
+# Planted faults from tb/engine/plants.txt (name|test|file|sed expression): each mutant must fail a case.
 engine-plant:
 	@mkdir -p $(ENGINE_DIR)/plant
 	@caught=0; missed=0; \
-	while IFS='|' read -r test file expr; do \
-	  dir=$(ENGINE_DIR)/plant/$$test; mkdir -p $$dir; mutant=$$dir/$$(basename $$file); \
+	while IFS='|' read -r name test file expr; do \
+	  dir=$(ENGINE_DIR)/plant/$$name; mkdir -p $$dir; mutant=$$dir/$$(basename $$file); \
 	  sed "$$expr" $$file > $$mutant; \
-	  if cmp -s $$file $$mutant; then echo "plant $$test: MISSED (mutation did not apply)"; missed=$$((missed+1)); continue; fi; \
+	  if cmp -s $$file $$mutant; then echo "plant $$name: MISSED (mutation did not apply)"; missed=$$((missed+1)); continue; fi; \
 	  case $$test in \
 	    ecc) sources="$(ENGINE_SRC_ecc)";; classifier) sources="$(ENGINE_SRC_classifier)";; \
 	    scheduler) sources="$(ENGINE_SRC_scheduler)";; status) sources="$(ENGINE_SRC_status)";; \
-	    engine_stub) sources="$(ENGINE_SRC_engine_stub)";; *) echo "plant $$test: unknown test"; missed=$$((missed+1)); continue;; esac; \
+	    engine_stub) sources="$(ENGINE_SRC_engine_stub)";; *) echo "plant $$name: unknown test $$test"; missed=$$((missed+1)); continue;; esac; \
 	  sources=$$(echo " $$sources " | sed "s# $$file # $$mutant #"); \
 	  top=tb_$$test; [ $$test = engine_stub ] && top=tb_engine; \
 	  if ! $(ENGINE_SIM) --top-module $$top -Mdir $$dir/obj -o tb $$sources > $$dir/build.log 2>&1; then \
-	    echo "plant $$test: MISSED (build failed)"; missed=$$((missed+1)); continue; fi; \
+	    echo "plant $$name: MISSED (build failed)"; missed=$$((missed+1)); continue; fi; \
 	  $(ENGINE_RUN) $$dir/obj/tb > $$dir/run.log 2>&1; \
 	  if grep -q "^CASE .* FAIL" $$dir/run.log; then \
-	    echo "plant $$test: caught, $$(grep -m1 '^CASE .* FAIL' $$dir/run.log)"; caught=$$((caught+1)); \
-	  else echo "plant $$test: MISSED"; missed=$$((missed+1)); fi; \
+	    echo "plant $$name: caught, $$(grep -m1 '^CASE .* FAIL' $$dir/run.log)"; caught=$$((caught+1)); \
+	  else echo "plant $$name: MISSED"; missed=$$((missed+1)); fi; \
 	done < tb/engine/plants.txt; \
 	echo "engine-plant: $$caught caught, $$missed missed"; test $$missed -eq 0 -a $$caught -gt 0
 

@@ -79,7 +79,7 @@ module engine #(
   end
 
   // CLASSIFIER
-  logic            classifier_ready, units_ready;
+  logic            classifier_ready, classifier_quiet, units_ready;
   logic            park_push, park_push_ready;
   logic [1:0]      park_push_slice;
   slice_op_t       park_push_op;
@@ -104,6 +104,7 @@ module engine #(
     .park_push, .park_push_ready, .park_push_slice, .park_push_op,
     .park_nonempty, .park_head_valid, .park_head_op, .park_pop,
     .side_valid, .side_ready, .side_op,
+    .quiet            (classifier_quiet),
     .ev_accepted      (cls_accepted),
     .ev_admitted      (cls_admitted),
     .ev_header_drop   (cls_header_drop),
@@ -132,6 +133,7 @@ module engine #(
     .status_ready     (park_status_ready),
     .status_event     (park_status),
     .ft_ack_valid, .ft_ack_tag,
+    .inbound_quiet    (!fr_iu_valid && classifier_quiet),
     .side_valid, .side_ready, .side_op,
     .ev_parked        (prm_parked),
     .ev_busy          (prm_busy),

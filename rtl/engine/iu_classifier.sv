@@ -35,6 +35,7 @@ module iu_classifier #(
   input  logic [3:0]                          park_head_valid, // unmarked head only
   input  ficon_pkg::slice_op_t [3:0]          park_head_op,
   output logic [3:0]                          park_pop,
+  output logic                                quiet,           // no IU held in the input stage or drainable
 
   // LINK AND ACKNOWLEDGEMENT OPERATIONS
   input  logic [3:0]                          side_valid,
@@ -115,19 +116,20 @@ module iu_classifier #(
   end
 
   // SLOT TABLE
-  // Device bits 10..2 of each admitted exchange, addressed by RX_ID bits 11..0.
+  // OX_ID and device bits 10..2 of each admitted exchange, addressed by RX_ID bits 11..0.
   logic                   table_write;
   logic [11:0]            table_write_address;
   logic [8:0]             table_write_device, table_device;
+  logic [15:0]            table_write_ox, table_ox;
   logic                   table_fix, table_fail;
   logic [11:0]            table_read_address;
 
   assign table_read_address = (fr_iu_data[31:28] == IU_DATAHDR) ? fr_iu_data[23:12] : fr_iu_data[43:32];
 
-  eng_ram #(.DEPTH(4096), .WIDTH(9), .ECC(1'b1)) u_slot_table (
+  eng_ram #(.DEPTH(4096), .WIDTH(25), .ECC(1'b1)) u_slot_table (
     .clk,
-    .write (table_write), .write_address(table_write_address), .write_data(table_write_device),
-    .read (in_move), .read_address(table_read_address), .read_data(table_device),
+    .write (table_write), .write_address(table_write_address), .write_data({table_write_ox, table_write_device}),
+    .read (in_move), .read_address(table_read_address), .read_data({table_ox, table_device}),
     .corrected (table_fix), .uncorrectable(table_fail)
   );
 
@@ -210,10 +212,11 @@ module iu_classifier #(
   // ACTION
   typedef enum logic [2:0] {ACT_DROP_HEADER, ACT_DROP_ORDER, ACT_ADMIT, ACT_PARK, ACT_DIRECT, ACT_ROB} action_e;
   action_e    action;
-  logic       table_match;
+  logic       table_match, ox_match;
   slice_op_t  in_op;
 
-  assign table_match = table_device == device[10:2];
+  assign ox_match    = table_ox == word1[31:16];
+  assign table_match = table_device == device[10:2] && ox_match;
 
   always_comb begin
     action = ACT_DROP_HEADER;
@@ -233,7 +236,7 @@ module iu_classifier #(
       else
         action = ACT_DROP_ORDER;
     end else if (is_ctl) begin
-      if (rx_id[15:12] == 4'h0 && word0[27:24] == CTL_ABORT) action = ACT_DIRECT;
+      if (rx_id[15:12] == 4'h0 && word0[27:24] == CTL_ABORT && ox_match) action = ACT_DIRECT;
     end
 
     in_op           = '0;
@@ -280,7 +283,7 @@ module iu_classifier #(
     logic [31:0] buffer;
   } rob_entry_t;
 
-  logic [31:0] drain_ready;
+  logic [31:0] drain_ready, drainable;
   logic [4:0]  drain_pointer, drain_window;
   logic        drain_go;
   logic [8:0]  drain_index;
@@ -298,8 +301,10 @@ module iu_classifier #(
     logic [63:0] doubled;
     logic [4:0]  offset;
     logic        found;
-    for (int w = 0; w < 32; w++)
-      drain_ready[w] = win_on[w] && rob_valid[w][{win_next_k[w][2:0], win_next_dh[w]}] && op_room2[w / 8];
+    for (int w = 0; w < 32; w++) begin
+      drainable[w]   = win_on[w] && rob_valid[w][{win_next_k[w][2:0], win_next_dh[w]}];
+      drain_ready[w] = drainable[w] && op_room2[w / 8];
+    end
     doubled = {drain_ready, drain_ready} >> drain_pointer;
     offset  = '0;
     found   = 1'b0;
@@ -490,6 +495,7 @@ module iu_classifier #(
     admit_slot  = free_out[slice];
     admit_dh    = dh_bit;
     table_write_device = device[10:2];
+    table_write_ox     = word1[31:16];
     if (in_valid && !in_stall && action == ACT_ADMIT) begin
       admit_write = 1'b1;
     end else if (resume_any) begin
@@ -498,6 +504,7 @@ module iu_classifier #(
       admit_slot  = resume_op.slot;
       admit_dh    = resume_op.ccw_flags[CCWF_DH - 16];
       table_write_device = resume_op.device[10:2];
+      table_write_ox     = resume_op.ox_id;
     end
     table_write         = admit_write;
     table_write_address = {admit_slice, admit_slot};
@@ -518,6 +525,8 @@ module iu_classifier #(
     assign op_room[s]  = !op_full[s];
     assign op_room2[s] = op_count[s] <= OP_COUNT_W'(OP_DEPTH - 2);
   end
+
+  assign quiet = !in_valid && !drain_out_valid && drainable == '0;
 
   // EVENTS
   assign ev_admitted      = (in_valid && !in_stall && action == ACT_ADMIT) || resume_any;

@@ -23,6 +23,7 @@ module park_retry_manager (
   // ACKNOWLEDGEMENTS
   input  logic                         ft_ack_valid,
   input  logic [ficon_pkg::RXID_W-1:0] ft_ack_tag,
+  input  logic                         inbound_quiet,  // IU port empty and nothing in the classifier
 
   // LINK AND ACKNOWLEDGEMENT OPERATIONS
   output logic [3:0]                   side_valid,
@@ -188,16 +189,26 @@ module park_retry_manager (
   logic [3:0] pending_front_loss, pending_front_up, pending_back_loss;
 
   // ACKNOWLEDGED STATUS TAGS
-  logic [3:0]      ack_valid, ack_pop, ack_full;
+  // An acknowledgement can overtake IUs the channel sent before it saw the status. A tag is released only
+  // after the inbound side has been quiet once since it arrived, and then queues behind those IUs' ops.
+  logic [3:0]      ack_valid, ack_pop, ack_full, ack_push, ack_ready;
   logic [3:0][9:0] ack_slot;
+  logic [3:0][6:0] ack_count, ack_released;
 
   for (genvar s = 0; s < 4; s++) begin : g_ack
     eng_fifo #(.DEPTH(64), .WIDTH(SLOT_W), .ECC(1'b0)) u_ack (
       .clk, .rst,
-      .push (ft_ack_valid && ft_ack_tag[11:10] == 2'(s)), .push_data(ft_ack_tag[9:0]), .full(ack_full[s]),
+      .push (ack_push[s]), .push_data(ft_ack_tag[9:0]), .full(ack_full[s]),
       .pop (ack_pop[s]), .valid(ack_valid[s]), .data(ack_slot[s]),
-      .count (), .corrected(), .uncorrectable()
+      .count (ack_count[s]), .corrected(), .uncorrectable()
     );
+    assign ack_push[s]  = ft_ack_valid && ft_ack_tag[11:10] == 2'(s);
+    assign ack_ready[s] = ack_valid[s] && ack_released[s] != '0;
+
+    always_ff @(posedge clk)
+      if (rst) ack_released[s] <= '0;
+      else if (inbound_quiet) ack_released[s] <= ack_count[s] - 7'(ack_pop[s]);
+      else if (ack_pop[s]) ack_released[s] <= ack_released[s] - 1'b1;
   end
 
   always_comb
@@ -205,7 +216,7 @@ module park_retry_manager (
       side_op[s]      = '0;
       side_valid[s]   = 1'b1;
       ack_pop[s]      = 1'b0;
-      if (ack_valid[s]) begin
+      if (ack_ready[s]) begin
         side_op[s].kind = OP_ACKED;
         side_op[s].slot = ack_slot[s];
         ack_pop[s]      = side_ready[s];
@@ -223,7 +234,7 @@ module park_retry_manager (
     end else begin
       for (int s = 0; s < 4; s++) begin
         logic taken;
-        taken = side_valid[s] && side_ready[s] && !ack_valid[s];
+        taken = side_valid[s] && side_ready[s] && !ack_ready[s];
         if (front_lost) begin
           pending_front_loss[s] <= 1'b1;
           pending_front_up[s]   <= 1'b0;

@@ -28,7 +28,7 @@ module tb_classifier;
   logic                   front_up = 1'b1, back_up = 1'b1;
   logic                   ft_ack_valid = 1'b0;
   logic [11:0]            ft_ack_tag = '0;
-  logic                   ready;
+  logic                   ready, quiet;
   logic ev_accepted, ev_admitted, ev_header_drop, ev_order_drop, ev_held, ev_corrected, ev_uncorrectable;
   logic ev_parked, ev_busy, ev_link_error, ev_ack_lost, ev_park_fix, ev_park_fail;
 
@@ -39,7 +39,7 @@ module tb_classifier;
     .free_valid, .free_slot, .win_valid, .win_assign, .win_window, .win_slot,
     .park_push, .park_push_ready, .park_push_slice, .park_push_op,
     .park_nonempty, .park_head_valid, .park_head_op, .park_pop,
-    .side_valid, .side_ready, .side_op,
+    .side_valid, .side_ready, .side_op, .quiet,
     .ev_accepted, .ev_admitted, .ev_header_drop, .ev_order_drop, .ev_held, .ev_corrected, .ev_uncorrectable
   );
 
@@ -48,7 +48,7 @@ module tb_classifier;
     .push(park_push), .push_ready(park_push_ready), .push_slice(park_push_slice), .push_op(park_push_op),
     .nonempty(park_nonempty), .head_valid(park_head_valid), .head_op(park_head_op), .pop(park_pop),
     .status_valid, .status_ready(1'b1), .status_event,
-    .ft_ack_valid, .ft_ack_tag,
+    .ft_ack_valid, .ft_ack_tag, .inbound_quiet(!fr_iu_valid && quiet),
     .side_valid, .side_ready, .side_op,
     .ev_parked, .ev_busy, .ev_link_error, .ev_ack_lost, .ev_corrected(ev_park_fix), .ev_uncorrectable(ev_park_fail)
   );
@@ -336,8 +336,10 @@ module tb_classifier;
     send(cmd_iu(0, 0, 2, 4, 16'hF002, {2'd3, 10'(slot_b)}, 7, 1'b1, 1'b0, 0), 40);
     send(cmd_iu(0, 0, 7, 2, 16'hF002, {2'd3, 10'(slot_b)}, 7, 1'b1, 1'b0, 0), 40);
     send(ctl_iu(4'h7, 1, {2'd3, 10'(slot_a)}), 8);
+    send(cmd_iu(0, 1, 1, 0, 16'hF00F, {2'd3, 10'(slot_a)}, 3, 1'b1, 1'b0, 0), 40);
+    send(ctl_iu(CTL_ABORT, 16'hF00F, {2'd3, 10'(slot_a)}), 8);
     idle(8);
-    check(count_header_drop == 5 && count_order_drop == 2,
+    check(count_header_drop == 7 && count_order_drop == 2,
           $sformatf("header drops %0d order drops %0d", count_header_drop, count_order_drop));
     for (int s = 0; s < 4; s++) check(delivered[s].size() == 0, "nothing delivered");
     finish_case("header_checks");
@@ -377,10 +379,37 @@ module tb_classifier;
     idle(8);
     check(delivered[2].size() == 1 && delivered[2][0].kind == OP_ACKED && delivered[2][0].slot == 10'd33, "ack in slice 2");
     check(delivered[0].size() == 1 && delivered[0][0].kind == OP_ACKED && delivered[0][0].slot == 10'd34, "ack in slice 0");
+    finish_case("ack_ops");
+
+    // An acknowledgement waits for the IU port to go empty and then queues behind the earlier IUs.
+    // Commands 4 and 3 of slot_b wait in the reorder buffer for command 2, which follows the acknowledgement.
+    fork
+      begin
+        send(cmd_iu(0, 0, 4, 2, 16'hF002, {2'd3, 10'(slot_b)}, 7, 1'b1, 1'b0, 4), 40);
+        send(cmd_iu(0, 0, 3, 2, 16'hF002, {2'd3, 10'(slot_b)}, 7, 1'b1, 1'b0, 3), 40);
+        send(cmd_iu(0, 0, 2, 2, 16'hF002, {2'd3, 10'(slot_b)}, 7, 1'b1, 1'b0, 2), 40);
+      end
+      begin
+        @(negedge clk);
+        @(negedge clk);
+        ft_ack_valid = 1'b1;
+        ft_ack_tag   = {2'd3, 10'd35};
+        @(negedge clk);
+        ft_ack_valid = 1'b0;
+      end
+    join
+    idle(16);
+    check(delivered[3].size() == 4, $sformatf("%0d ops in slice 3", delivered[3].size()));
+    if (delivered[3].size() == 4) begin
+      for (int i = 0; i < 3; i++) check(delivered[3][i].kind == OP_CMD && delivered[3][i].ccw_index == 16'(2 + i), "commands first");
+      check(delivered[3][3].kind == OP_ACKED && delivered[3][3].slot == 10'd35, "ack behind them");
+    end
+    finish_case("ack_behind_earlier_ius");
+
     @(negedge clk) back_up = 1'b0;
     idle(12);
-    for (int s = 0; s < 4; s++) check(delivered[s].size() >= 1 && delivered[s][delivered[s].size() - 1].kind == OP_BACK_LOSS, "back loss op");
-    finish_case("ack_and_back_loss_ops");
+    for (int s = 0; s < 4; s++) check(delivered[s].size() == 1 && delivered[s][0].kind == OP_BACK_LOSS, "back loss op");
+    finish_case("back_loss_ops");
 
     $display("SUMMARY tb_classifier %0d passed, %0d failed", passed, failed);
     $finish;

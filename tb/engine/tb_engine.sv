@@ -1,5 +1,5 @@
 // Engine top with its slices: one-CCW exchanges from first IU to acknowledged status.
-module tb_engine;
+module tb_engine #(parameter int VARIANT = ficon_pkg::VARIANT_DISK);
   import ficon_pkg::*;
 
   logic clk = 1'b0, rst = 1'b1;
@@ -24,7 +24,7 @@ module tb_engine;
   logic [63:0]            trace_data;
   logic [31:0]            events;
 
-  engine #(.VARIANT(VARIANT_DISK)) dut (.*);
+  engine #(.VARIANT(VARIANT)) dut (.*);
 
   // MONITORS
   logic [REC_BITS-1:0]    records [$];
@@ -184,7 +184,7 @@ module tb_engine;
     foreach (finals[i]) check(finals[i][12], "final set");
     finish_case("exchanges_all_slices");
 
-    $display("SUMMARY tb_engine %0d passed, %0d failed", passed, failed);
+    $display("SUMMARY tb_engine VARIANT=%0d %0d passed, %0d failed", VARIANT, passed, failed);
     $finish;
   end
 
