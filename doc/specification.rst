@@ -226,9 +226,9 @@ The first command IU of an exchange (FIRST set, k = 0, RX_ID 16'hFFFF) needs no 
 Credits and windows
 ~~~~~~~~~~~~~~~~~~~
 
-Credits are counted in CCWs. Credit limit L allows the channel to send the command IU, and the data-header IU if DH is set, of every CCW k with k <= L. An exchange whose first CCW has CC set is given one of its slice's 8 credit windows, in arrival order, as soon as one is free. On assignment it receives a credit IU with L = D + W, where D is the number of its CCWs already dispatched at least once. Each later first dispatch of one of its CCWs raises the target to D + W and sends one credit IU with the new L, until the chain-end CCW (CC clear) has been delivered. The window and any unused credit are then released, as they are when the exchange ends. Credit IUs for an exchange carry strictly increasing L, and L never exceeds D + W.
+Credits are counted in CCWs. Credit limit L allows the channel to send the command IU, and the data-header IU if DH is set, of every CCW k with k < L, so L counts the CCWs the channel may have sent. An exchange whose first CCW has CC set is given one of its slice's 8 credit windows, in arrival order, as soon as one is free. On assignment it receives a credit IU with L = D + W, where D is the number of its CCWs already dispatched at least once. Each later first dispatch of one of its CCWs raises the target to D + W and sends one credit IU with the new L, until the chain-end CCW (CC clear) has been delivered. The window and any unused credit are then released, as they are when the exchange ends. Credit IUs for an exchange carry strictly increasing L, and L never exceeds D + W.
 
-The channel echoes the window of the credit IU that granted k in every command IU for k. Since L - (CCWs delivered) never exceeds W, the reorder-buffer entry ``{slice, window, k mod 4, IU kind}`` is unique and needs no search. Each slot keeps one queue entry reserved for its first command, and for a retried command later (only one retry is pending per exchange). Credited entries number at most 8 x 4 per slice, so the queue never runs out.
+The channel echoes the window of the credit IU that granted k in every command IU for k. Since L - (CCWs delivered) never exceeds W, at most W CCWs are outstanding and the reorder-buffer entry ``{slice, window, k mod 4, IU kind}`` is unique and needs no search. Each slot keeps one queue entry reserved for its first command, and for a retried command later (only one retry is pending per exchange). Credited entries number at most 8 x 4 per slice, so the queue never runs out.
 
 Reordering
 ~~~~~~~~~~
@@ -268,7 +268,7 @@ Back-end link lost: every record at the back-end is gone, so each open exchange 
 Protocol errors
 ~~~~~~~~~~~~~~~
 
-An IU whose RX_ID names a free slot, whose OX_ID (commands and control IUs) or device is not the exchange's, whose k is above L or whose window is wrong is dropped and counted. A second retried command while one is pending ends the exchange with ``ST_PROTOCOL``.
+An IU whose RX_ID names a free slot, whose OX_ID (commands and control IUs) or device is not the exchange's, whose k is not below L or whose window is wrong is dropped and counted. A second retried command while one is pending ends the exchange with ``ST_PROTOCOL``.
 
 Resets
 ------
