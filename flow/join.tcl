@@ -9,8 +9,9 @@ read_slang -Wno-undefined-param-override --top ficon_top -G VARIANT=$::env(VARIA
 
 # VARIANT MODULES
 foreach module $::env(VARIANT_MODULES) {
-    delete $module
+    delete =$module
     read_slang --top $module -G VARIANT=$::env(VARIANT) {*}$::env(SOURCES)
+    opt_clean $module
 }
 
 # JOIN

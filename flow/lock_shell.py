@@ -182,7 +182,35 @@ def lock_shell(path):
     return locked
 
 
+# FLOORPLAN
+# Regions for the shell blocks that the lock has not placed, as rectangles of
+# tile columns and rows (x0, y0, x1, y1). The device grid is 127 by 96 tiles.
+REGIONS = {
+    "front_link": (("u_shell.front_link.",), (1, 36, 34, 94)),
+    "back_link": (("u_shell.back_link.",), (92, 1, 125, 56)),
+    "sram": (("u_shell.sram.", "u_shell.trace_fifo."), (84, 56, 125, 94)),
+    "host": (("u_shell.qspi.", "u_shell.regs.", "u_shell.counters."), (1, 1, 70, 24)),
+}
+
+
+def apply_floorplan(locked):
+    for region, (_, (x0, y0, x1, y1)) in REGIONS.items():
+        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    placed = {region: 0 for region in REGIONS}
+    for name, cell in all_cells():
+        if name in locked or bel_of(cell):
+            continue
+        for region, (prefixes, _) in REGIONS.items():
+            if name.startswith(prefixes):
+                ctx.constrainCellToRegion(name, region)
+                placed[region] += 1
+                break
+    print("lock_shell: floorplan " + ", ".join(f"{region} {count}" for region, count in placed.items()))
+
+
 placement_file = os.environ.get("FICON_SHELL_PLACEMENT", "")
 locked_cells = lock_shell(placement_file) if placement_file else set()
 place_plls(locked_cells)
 place_clock_buffers()
+if os.environ.get("FICON_FLOORPLAN", "1") == "1":
+    apply_floorplan(locked_cells)

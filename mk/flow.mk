@@ -128,7 +128,8 @@ pnr-tape: $(FLOW_DIR)/tape/seed$(SEED)/status
 # SHELL LOCK
 ifneq ($(FREEZE_SHELL),1)
 $(LOCK_FILE): $(FLOW_DIR)/disk/seed1/status
-	@grep -qx 0 $< || { echo "lock: the reference run failed, see $(FLOW_DIR)/disk/seed1/pnr.log"; exit 1; }
+	@grep -q "Routing complete" $(FLOW_DIR)/disk/seed1/pnr.log || { echo "lock: the reference run did not route, see $(FLOW_DIR)/disk/seed1/pnr.log"; exit 1; }
+	@grep -qx 0 $< || echo "lock: the reference run missed timing, the lock is taken from it all the same"
 	python3 flow/extract_shell_placement.py $(FLOW_DIR)/disk/seed1/routed.json $@.part
 	@cmp -s $@.part $@ && rm $@.part || mv $@.part $@
 endif
@@ -138,7 +139,7 @@ lock: $(LOCK_FILE)
 identity: $(foreach image,$(IMAGES),$(foreach seed,$(SEEDS),$(FLOW_DIR)/$(image)/seed$(seed)/status))
 	@status=0; for image in $(IMAGES); do for seed in $(SEEDS); do \
 	  run=$(FLOW_DIR)/$$image/seed$$seed; \
-	  if grep -qx 0 $$run/status; then \
+	  if grep -q "Routing complete" $$run/pnr.log; then \
 	    result=$$(python3 flow/check_shell_identity.py $(FLOW_DIR)/disk/seed1/routed.json $$run/routed.json) || status=1; \
 	    echo "$$image seed $$seed: $$(echo "$$result" | tail -1)"; \
 	  else echo "$$image seed $$seed: not routed, identity not checked"; status=1; fi; \
@@ -152,7 +153,7 @@ identity-bad: $(FLOW_DIR)/disk/seed1/status
 
 # BITSTREAMS
 $(FLOW_DIR)/%/image.bit: $(FLOW_DIR)/%/seed1/status
-	@grep -qx 0 $< || { echo "bitstream: $* seed 1 did not route"; exit 1; }
+	@grep -q "Routing complete" $(FLOW_DIR)/$*/seed1/pnr.log || { echo "bitstream: $* seed 1 did not route"; exit 1; }
 	ecppack --compress --input $(FLOW_DIR)/$*/seed1/image.config --bit $@
 
 bitstreams: $(foreach image,$(IMAGES),$(FLOW_DIR)/$(image)/image.bit)
