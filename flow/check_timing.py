@@ -11,7 +11,7 @@ def main():
     parser = argparse.ArgumentParser(description="Judge one routed nextpnr run from its log and report.")
     parser.add_argument("log")
     parser.add_argument("--report", help="JSON report written by nextpnr --report")
-    parser.add_argument("--min-clocks", type=int, default=7)
+    parser.add_argument("--expect", default="", help="comma-separated clock targets in MHz that must all be constrained")
     parser.add_argument("--label", default="")
     args = parser.parse_args()
 
@@ -33,8 +33,16 @@ def main():
     for name, (achieved, target, verdict) in sorted(clocks.items()):
         if verdict != "PASS" or achieved < target:
             problems.append(f"clock {name} reaches {achieved:.2f} MHz against {target:.2f} MHz")
-    if len(clocks) < args.min_clocks:
-        problems.append(f"{len(clocks)} constrained clocks after routing, expected at least {args.min_clocks}")
+    # EXPECTED CLOCKS
+    # The internal clocks take derived constraints, so a wrong PLL or divider
+    # setting shows up here as a missing target.
+    targets = sorted(target for _, target, _ in clocks.values())
+    for wanted in [float(value) for value in args.expect.split(",") if value]:
+        match = next((target for target in targets if abs(target - wanted) <= wanted * 0.001), None)
+        if match is None:
+            problems.append(f"no clock is constrained to {wanted:g} MHz")
+        else:
+            targets.remove(match)
 
     for line in lines:
         if "Hold/min time violation" in line or "does not exist in design, ignoring clock constraint" in line \

@@ -4,6 +4,7 @@ NEXTPNR   := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 LPF       := constraints/ficon.lpf
 LOCK_FILE := constraints/shell_placement.txt
 SEED      ?= 1
+CLOCK_TARGETS := 50,75,125,120,120,120,120
 SEEDS     := 1 2 3 4
 IMAGES    := disk tape
 VARIANT_disk := 0
@@ -113,7 +114,7 @@ $(FLOW_DIR)/$(1)/seed$(2)/status: $(FLOW_DIR)/$(1)/seed$(2)/inputs.sha
 	  --no-promote-globals --placer static --seed $(2) --threads 2 --pre-place flow/lock_shell.py \
 	  --report $$(@D)/report.json --write $$(@D)/routed.json --textcfg $$(@D)/image.config \
 	  --placed-svg $$(@D)/placed.svg -q -l $$(@D)/pnr.log; echo $$$$? > $$@
-	python3 flow/check_timing.py $$(@D)/pnr.log --report $$(@D)/report.json --label "$(1) seed $(2)" \
+	python3 flow/check_timing.py $$(@D)/pnr.log --report $$(@D)/report.json --label "$(1) seed $(2)" --expect $(CLOCK_TARGETS) \
 	  > $$(@D)/timing.txt || true
 	@cat $$(@D)/timing.txt
 endef
