@@ -5,6 +5,7 @@ LPF       := constraints/ficon.lpf
 LOCK_FILE := constraints/shell_placement.txt
 SEED      ?= 1
 CLOCK_TARGETS := 50,75,125,120,120,120,120
+RELATED_CLOCKS := read_clk:sram:5.5
 SEEDS     := 1 2 3 4
 IMAGES    := disk tape
 VARIANT_disk := 0
@@ -112,11 +113,13 @@ $(FLOW_DIR)/$(1)/seed$(2)/status: $(FLOW_DIR)/$(1)/seed$(2)/inputs.sha
 	rm -f $$(@D)/routed.json $$(@D)/report.json
 	FICON_SHELL_PLACEMENT=$(call lock_for,$(1),$(2)) $(NEXTPNR) --json $(FLOW_DIR)/$(1)/joined.json --lpf $(LPF) \
 	  --no-promote-globals --placer static --seed $(2) --threads 2 --pre-place flow/lock_shell.py \
-	  --report $$(@D)/report.json --write $$(@D)/routed.json --textcfg $$(@D)/image.config \
+	  --report $$(@D)/report.json --detailed-timing-report --write $$(@D)/routed.json --textcfg $$(@D)/image.config \
 	  --placed-svg $$(@D)/placed.svg -q -l $$(@D)/pnr.log; echo $$$$? > $$@
 	python3 flow/check_timing.py $$(@D)/pnr.log --report $$(@D)/report.json --label "$(1) seed $(2)" --expect $(CLOCK_TARGETS) \
 	  > $$(@D)/timing.txt || true
-	@cat $$(@D)/timing.txt
+	python3 flow/check_crossings.py $$(@D)/report.json --log $$(@D)/pnr.log --related $(RELATED_CLOCKS) \
+	  --label "$(1) seed $(2)" > $$(@D)/crossings.txt 2>&1 || true
+	@cat $$(@D)/timing.txt; tail -n 1 $$(@D)/crossings.txt
 endef
 $(foreach image,$(IMAGES),$(foreach seed,$(SEEDS),$(eval $(call pnr_run,$(image),$(seed)))))
 
@@ -160,9 +163,11 @@ $(FLOW_DIR)/%/image.bit: $(FLOW_DIR)/%/seed1/status
 bitstreams: $(foreach image,$(IMAGES),$(FLOW_DIR)/$(image)/image.bit)
 
 # FULL RUN
-# Each image must meet timing on seed 1 and on at least one other seed.
+# Each image must meet timing on seed 1 and on at least one other seed, and
+# its crossings must keep their bounds on seed 1.
 flow-full: identity identity-bad bitstreams
 	@status=0; for image in $(IMAGES); do others=0; \
+	  tail -n 1 $(FLOW_DIR)/$$image/seed1/crossings.txt; grep -q PASS $(FLOW_DIR)/$$image/seed1/crossings.txt || status=1; \
 	  for seed in $(SEEDS); do cat $(FLOW_DIR)/$$image/seed$$seed/timing.txt; \
 	    if grep -q PASS $(FLOW_DIR)/$$image/seed$$seed/timing.txt; then [ $$seed = 1 ] || others=$$((others + 1)); \
 	    elif [ $$seed = 1 ]; then status=1; fi; done; \
