@@ -1,6 +1,7 @@
 # SYNTHESIS, PLACE AND ROUTE
 FLOW_DIR  := $(BUILD)/flow
 NEXTPNR   := nextpnr-ecp5 --85k --package CABGA554 --speed 7
+PNR_OPTIONS := --no-promote-globals --placer static --threads 2 --pre-place flow/lock_shell.py --detailed-timing-report
 LPF       := constraints/ficon.lpf
 LOCK_FILE := constraints/shell_placement.txt
 SEED      ?= 1
@@ -107,14 +108,13 @@ endif
 
 define pnr_run
 $(FLOW_DIR)/$(1)/seed$(2)/inputs.sha: $(FLOW_DIR)/$(1)/joined.json $(call lock_for,$(1),$(2)) FORCE
-	$$(call stamp,pnr $(1) seed $(2) $$(TOOL_VERSIONS),$(FLOW_DIR)/$(1)/joined.json $(LPF) flow/lock_shell.py $(call lock_for,$(1),$(2)))
+	$$(call stamp,pnr $(1) seed $(2) $(PNR_OPTIONS) $$(TOOL_VERSIONS),$(FLOW_DIR)/$(1)/joined.json $(LPF) flow/lock_shell.py $(call lock_for,$(1),$(2)))
 
 $(FLOW_DIR)/$(1)/seed$(2)/status: $(FLOW_DIR)/$(1)/seed$(2)/inputs.sha
 	rm -f $$(@D)/routed.json $$(@D)/report.json
 	FICON_SHELL_PLACEMENT=$(call lock_for,$(1),$(2)) $(NEXTPNR) --json $(FLOW_DIR)/$(1)/joined.json --lpf $(LPF) \
-	  --no-promote-globals --placer static --seed $(2) --threads 2 --pre-place flow/lock_shell.py \
-	  --report $$(@D)/report.json --detailed-timing-report --write $$(@D)/routed.json --textcfg $$(@D)/image.config \
-	  --placed-svg $$(@D)/placed.svg -q -l $$(@D)/pnr.log; echo $$$$? > $$@
+	  $(PNR_OPTIONS) --seed $(2) --report $$(@D)/report.json --write $$(@D)/routed.json --textcfg $$(@D)/image.config \
+	  -q -l $$(@D)/pnr.log; echo $$$$? > $$@
 	python3 flow/check_timing.py $$(@D)/pnr.log --report $$(@D)/report.json --label "$(1) seed $(2)" --expect $(CLOCK_TARGETS) \
 	  > $$(@D)/timing.txt || true
 	python3 flow/check_crossings.py $$(@D)/report.json --log $$(@D)/pnr.log --related $(RELATED_CLOCKS) \
