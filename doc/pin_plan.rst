@@ -169,6 +169,29 @@ sram_addr[19]  U25               3     B     LVCMOS25
 sram_addr[20]  U26               3     C     LVCMOS25
 =============  ====  ==========  ====  ====  ========  =============
 
+Floorplan and the shell lock
+----------------------------
+
+The shell blocks sit next to their pins. ``flow/lock_shell.py`` puts each block in a region of tile columns and rows before placement, and nextpnr's static placer keeps them there (in the first real shell run every cell of the four blocks landed inside its region but 7 of the host port's 1,883).
+
+=============  =========================================  ===============  ===========
+Block          Cells                                      Columns          Rows
+=============  =========================================  ===============  ===========
+Front link     ``u_shell.front_link``                     1 to 34          36 to 94
+Back-end link  ``u_shell.back_link``                      92 to 125        1 to 56
+SRAM           ``u_shell.sram``, ``u_shell.trace_fifo``   84 to 125        56 to 94
+Host port      ``u_shell.qspi``, ``regs``, ``counters``   1 to 70          1 to 24
+=============  =========================================  ===============  ===========
+
+The rest of the shell (clocks, resets, the engine-side crossings) and the whole engine are placed freely. The engine slices have no regions yet.
+
+The shell netlist is synthesized once and joined with each engine netlist, so its cells carry the same names in both images. The disk image on seed 1 is the reference run. It is placed freely, and ``flow/extract_shell_placement.py`` writes the BEL of every shell cell to ``constraints/shell_placement.txt``. Every other run locks those cells before placement, and ``flow/check_shell_identity.py`` compares the shell's placed cells of each run with the reference and fails on any difference. ``make FREEZE_SHELL=1`` locks the reference run too, for changes that must leave the shell untouched.
+
+Two kinds of cell need care:
+
+* nextpnr numbers the carry feed cells it inserts across the whole design, so these are named by the nearest synthesized cell along their carry chain.
+* The packer clusters a flip-flop with the LUT that drives its D input, and a clustered flip-flop follows its LUT. The constant drivers are locked with the shell for that reason. An engine LUT that drove a shell flip-flop directly would take that flip-flop out of the lock, and the identity check would then fail.
+
 I/O timing budgets
 ------------------
 
