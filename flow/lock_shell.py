@@ -170,7 +170,7 @@ def lock_shell(path):
         if key not in wanted:
             continue
         bel = wanted.pop(key)
-        if ctx.getBelType(bel) != cell.type and not (cell.type == "TRELLIS_IO" and ctx.getBelType(bel) == "TRELLIS_IO"):
+        if ctx.getBelType(bel) != cell.type:
             raise SystemExit(f"lock_shell: {key} is a {cell.type}, but {bel} is a {ctx.getBelType(bel)}")
         cell.setAttr("BEL", bel)
         locked.add(name)
@@ -178,7 +178,8 @@ def lock_shell(path):
         for key in sorted(wanted)[:20]:
             print(f"lock_shell: ERROR locked cell {key} is not in the design")
         raise SystemExit(f"lock_shell: {len(wanted)} locked cells are missing from the design")
-    print(f"lock_shell: {len(locked)} shell cells locked from {path}")
+    loose = [name for name, _ in all_cells() if name not in locked and not name.startswith("u_engine.")]
+    print(f"lock_shell: {len(locked)} shell cells locked from {path}, {len(loose)} cells outside the engine left free")
     return locked
 
 
