@@ -235,7 +235,7 @@ module engine_slice
   logic [SLOT_W-1:0] sweep_index;
 
   // STAGE REGISTERS
-  pipe_t s1, s2, s3, s4, s5, x, w;
+  pipe_t s1, s2, s3, s4, s5, m, x, w;
   pipe_t issue;
   logic  issue_go;
 
@@ -244,10 +244,18 @@ module engine_slice
   logic [3:0]                 in_flight;
   logic                       room;
 
+  logic room_next;
+
+  // Room is registered. The sum of FIFO words and operations in flight grows by at
+  // most one a clock, so the check one clock late keeps a margin of one.
   assign in_flight = 4'(s1.valid) + 4'(s2.valid) + 4'(s3.valid) + 4'(s4.valid)
-                   + 4'(s5.valid) + 4'(x.valid) + 4'(w.valid);
-  assign room = (32'(rec_count) + 32'(in_flight) < OUT_DEPTH)
-             && (32'(ev_count) + 32'(in_flight) < OUT_DEPTH);
+                   + 4'(s5.valid) + 4'(m.valid) + 4'(x.valid) + 4'(w.valid);
+  assign room_next = (32'(rec_count) + 32'(in_flight) + 2 <= OUT_DEPTH)
+                  && (32'(ev_count) + 32'(in_flight) + 2 <= OUT_DEPTH);
+
+  always_ff @(posedge clk)
+    if (rst) room <= 1'b0;
+    else room <= room_next;
 
   // ISSUE
   logic go_win, go_cpl, go_pop, go_sweep, go_op;
@@ -389,9 +397,12 @@ module engine_slice
     .write_data(init_busy ? '0 : w_entry));
 
   // STAGES S1 TO X
-  dev_t   s4_dev, s5_dev;
-  logic [SLOT_W-1:0]  s4_exch_address, s5_exch_address, x_exch_address;
-  logic [ENTRY_W-1:0] s4_head, s5_head, x_head;
+  dev_t   s4_dev, s5_dev, m_dev;
+  exch_t  m_exch_read;
+  link_t  m_link_read;
+  entry_t m_entry_read;
+  logic [SLOT_W-1:0]  s4_exch_address, s5_exch_address, m_exch_address, x_exch_address;
+  logic [ENTRY_W-1:0] s4_head, s5_head, m_head, x_head;
   logic   ecc_corrected, ecc_uncorrectable;
 
   always_ff @(posedge clk) begin
@@ -401,6 +412,7 @@ module engine_slice
       s3.valid <= 1'b0;
       s4.valid <= 1'b0;
       s5.valid <= 1'b0;
+      m.valid  <= 1'b0;
       x.valid  <= 1'b0;
     end else begin
       s1 <= issue;
@@ -408,7 +420,8 @@ module engine_slice
       s3 <= s2;
       s4 <= s3;
       s5 <= s4;
-      x  <= s5;
+      m  <= s5;
+      x  <= m;
     end
   end
 
@@ -416,12 +429,18 @@ module engine_slice
     a_dev           <= dev_read;
     s4_dev          <= a_dev;
     s5_dev          <= s4_dev;
+    m_dev           <= s5_dev;
+    m_exch_read     <= exch_read;
+    m_link_read     <= link_read;
+    m_entry_read    <= entry_read;
     s4_exch_address <= a_exch_address;
     s5_exch_address <= s4_exch_address;
-    x_exch_address  <= s5_exch_address;
+    m_exch_address  <= s5_exch_address;
+    x_exch_address  <= m_exch_address;
     s4_head         <= a_head;
     s5_head         <= s4_head;
-    x_head          <= s5_head;
+    m_head          <= s5_head;
+    x_head          <= m_head;
   end
 
   // ECC errors are counted only for words an operation uses.
@@ -447,17 +466,17 @@ module engine_slice
   end
 
   // WRITE HISTORY
-  dev_write_t   dev_history   [1:5];
-  exch_write_t  exch_history  [1:2];
-  link_write_t  link_history  [1:2];
-  logic         entry_history_write [1:2];
-  logic [ENTRY_W-1:0] entry_history_address [1:2];
-  entry_t       entry_history [1:2];
+  dev_write_t   dev_history   [1:6];
+  exch_write_t  exch_history  [1:3];
+  link_write_t  link_history  [1:3];
+  logic         entry_history_write [1:3];
+  logic [ENTRY_W-1:0] entry_history_address [1:3];
+  entry_t       entry_history [1:3];
 
   always_ff @(posedge clk) begin
     if (rst || init_busy) begin
-      for (int i = 1; i <= 5; i++) dev_history[i].write <= 1'b0;
-      for (int i = 1; i <= 2; i++) begin
+      for (int i = 1; i <= 6; i++) dev_history[i].write <= 1'b0;
+      for (int i = 1; i <= 3; i++) begin
         exch_history[i].write  <= 1'b0;
         link_history[i].write  <= 1'b0;
         entry_history_write[i] <= 1'b0;
@@ -469,16 +488,18 @@ module engine_slice
       entry_history_write[1]   <= w_entry_write;
       entry_history_address[1] <= w_entry_address;
       entry_history[1]         <= w_entry;
-      for (int i = 2; i <= 5; i++) dev_history[i] <= dev_history[i-1];
-      exch_history[2]          <= exch_history[1];
-      link_history[2]          <= link_history[1];
-      entry_history_write[2]   <= entry_history_write[1];
-      entry_history_address[2] <= entry_history_address[1];
-      entry_history[2]         <= entry_history[1];
+      for (int i = 2; i <= 6; i++) dev_history[i] <= dev_history[i-1];
+      for (int i = 2; i <= 3; i++) begin
+        exch_history[i]          <= exch_history[i-1];
+        link_history[i]          <= link_history[i-1];
+        entry_history_write[i]   <= entry_history_write[i-1];
+        entry_history_address[i] <= entry_history_address[i-1];
+        entry_history[i]         <= entry_history[i-1];
+      end
     end
   end
 
-  // FORWARDING, FIRST HALF IN S5
+  // FORWARDING, FIRST HALF IN M
   // The words written in the last clocks are merged one stage early. Only the
   // operation one ahead, which is in X now and in W next clock, is merged in X.
   dev_t   pre_dev;
@@ -492,41 +513,41 @@ module engine_slice
   logic   x_dev_sel_w, x_exch_sel_w;
 
   always_comb begin
-    pre_dev = s5_dev;
-    for (int i = 5; i >= 1; i--)
-      if (dev_history[i].write && dev_history[i].address == s5.dev_ix) pre_dev = dev_history[i].data;
-    if (w_dev.write && w_dev.address == s5.dev_ix) pre_dev = w_dev.data;
+    pre_dev = m_dev;
+    for (int i = 6; i >= 1; i--)
+      if (dev_history[i].write && dev_history[i].address == m.dev_ix) pre_dev = dev_history[i].data;
+    if (w_dev.write && w_dev.address == m.dev_ix) pre_dev = w_dev.data;
 
-    pre_exch = exch_read;
-    for (int i = 2; i >= 1; i--)
-      if (exch_history[i].write && exch_history[i].address == s5_exch_address) pre_exch = exch_history[i].data;
-    if (w_exch.write && w_exch.address == s5_exch_address) pre_exch = w_exch.data;
+    pre_exch = m_exch_read;
+    for (int i = 3; i >= 1; i--)
+      if (exch_history[i].write && exch_history[i].address == m_exch_address) pre_exch = exch_history[i].data;
+    if (w_exch.write && w_exch.address == m_exch_address) pre_exch = w_exch.data;
 
-    pre_link = link_read;
-    for (int i = 2; i >= 1; i--)
-      if (link_history[i].write && link_history[i].address == s5_head) pre_link = link_history[i].data;
-    if (w_link.write && w_link.address == s5_head) pre_link = w_link.data;
+    pre_link = m_link_read;
+    for (int i = 3; i >= 1; i--)
+      if (link_history[i].write && link_history[i].address == m_head) pre_link = link_history[i].data;
+    if (w_link.write && w_link.address == m_head) pre_link = w_link.data;
 
-    pre_entry = entry_read;
-    for (int i = 2; i >= 1; i--)
-      if (entry_history_write[i] && entry_history_address[i] == s5_head) pre_entry = entry_history[i];
-    if (w_entry_write && w_entry_address == s5_head) pre_entry = w_entry;
+    pre_entry = m_entry_read;
+    for (int i = 3; i >= 1; i--)
+      if (entry_history_write[i] && entry_history_address[i] == m_head) pre_entry = entry_history[i];
+    if (w_entry_write && w_entry_address == m_head) pre_entry = w_entry;
   end
 
-  // Comparisons against the merged words are made on both candidates, in S5 for the
+  // Comparisons against the merged words are made on both candidates, in M for the
   // history side and in X for the W side, so that X only chooses between them.
   logic x_owned_pre, x_ox_pre, x_k_pre, x_queued_zero_pre, x_queued_one_pre;
   logic x_backend_zero_pre, x_backend_one_pre, x_head_pre, x_single_pre;
 
   always_ff @(posedge clk) begin
-    x_owned_pre        <= s5.dev_ok && pre_exch.device == 9'(s5.dev_ix);
-    x_ox_pre           <= pre_exch.ox_id == s5.ox_id;
-    x_k_pre            <= s5.k <= pre_exch.limit;
+    x_owned_pre        <= m.dev_ok && pre_exch.device == 9'(m.dev_ix);
+    x_ox_pre           <= pre_exch.ox_id == m.ox_id;
+    x_k_pre            <= m.k <= pre_exch.limit;
     x_queued_zero_pre  <= pre_exch.queued == '0;
     x_queued_one_pre   <= pre_exch.queued == 4'd1;
     x_backend_zero_pre <= pre_exch.backend == '0;
     x_backend_one_pre  <= pre_exch.backend == 9'd1;
-    x_head_pre         <= pre_dev.head == s5_head;
+    x_head_pre         <= pre_dev.head == m_head;
     x_single_pre       <= pre_dev.head == pre_dev.tail;
   end
 
@@ -535,8 +556,8 @@ module engine_slice
     x_exch_pre   <= pre_exch;
     x_link_pre   <= pre_link;
     x_entry_pre  <= pre_entry;
-    x_dev_sel_w  <= x.valid && x.dev_ix == s5.dev_ix;
-    x_exch_sel_w <= x.valid && x_exch_address == s5_exch_address;
+    x_dev_sel_w  <= x.valid && x.dev_ix == m.dev_ix;
+    x_exch_sel_w <= x.valid && x_exch_address == m_exch_address;
   end
 
   // FORWARDING, SECOND HALF IN X
