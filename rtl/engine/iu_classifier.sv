@@ -388,46 +388,45 @@ module iu_classifier #(
   end
 
   // WINDOW AND REORDER STATE
-  // Written bit by bit with decoded enables, because whole-vector updates cost a wide mux per writer.
-  logic [15:0] drain_next_k;
+  // Enables and one-hot masks are decoded once and shared, so each state bit needs only a gate or two.
+  logic [15:0] drain_next_k, set_mask, clear_mask;
+  logic [7:0]  flag_mask;
+  logic [31:0] drained, here, written, advance_k, toggle_dh;
   logic        dh_bit;
 
   assign drain_next_k = win_next_k[drain_window] + 1'b1;
   assign dh_bit       = in_op.ccw_flags[CCWF_DH - 16];
+  assign set_mask     = 16'(1) << {full_k[2:0], is_dh};
+  assign flag_mask    = is_dh ? 8'h00 : 8'(1) << full_k[2:0];
+  assign clear_mask   = (16'(1) << {drain_k, drain_dh}) | (stale_dh ? 16'(1) << {drain_k, 1'b1} : 16'h0);
+
+  always_comb
+    for (int w = 0; w < 32; w++) begin
+      drained[w]   = drain_go && drain_window == 5'(w);
+      here[w]      = win_event[w / 8] && win_event_window[w / 8] == 3'(w % 8);
+      written[w]   = rob_write && win_index == 5'(w);
+      advance_k[w] = drained[w] && (drain_dh || !drain_has_dh);
+      toggle_dh[w] = drained[w] && (drain_dh || drain_has_dh);
+    end
 
   always_ff @(posedge clk)
     for (int w = 0; w < 32; w++) begin
-      logic drained, here, written, assigned;
-      drained  = drain_go && drain_window == 5'(w);
-      here     = win_event[w / 8] && win_event_window[w / 8] == 3'(w % 8);
-      written  = rob_write && win_index == 5'(w);
-      assigned = here && win_event_assign[w / 8];
-
-      for (int e = 0; e < 16; e++)
-        if (rst || here) rob_valid[w][e] <= 1'b0;
-        else if (written && {full_k[2:0], is_dh} == 4'(e)) rob_valid[w][e] <= 1'b1;
-        else if (drained && (4'(e) == {drain_k, drain_dh} || (stale_dh && 4'(e) == {drain_k, 1'b1}))) rob_valid[w][e] <= 1'b0;
+      if (rst || here[w]) rob_valid[w] <= '0;
+      else rob_valid[w] <= (rob_valid[w] | (written[w] ? set_mask : 16'h0)) & ~(drained[w] ? clear_mask : 16'h0);
 
       for (int e = 0; e < 8; e++)
-        if (written && !is_dh && full_k[2:0] == 3'(e)) rob_dh_flag[w][e] <= dh_bit;
+        if (written[w] && flag_mask[e]) rob_dh_flag[w][e] <= dh_bit;
 
       if (rst) win_on[w] <= 1'b0;
-      else if (here) win_on[w] <= win_event_assign[w / 8];
+      else if (here[w]) win_on[w] <= win_event_assign[w / 8];
 
-      if (here) begin
-        win_slot_of[w] <= win_event_slot[w / 8];
-        win_next_k[w]  <= (assigned && first_dh[w / 8]) ? 16'd0 : 16'd1;
-        win_next_dh[w] <= assigned && first_dh[w / 8];
-      end else if (drained) begin
-        if (drain_dh) begin
-          win_next_dh[w] <= 1'b0;
-          win_next_k[w]  <= drain_next_k;
-        end else if (drain_has_dh) begin
-          win_next_dh[w] <= 1'b1;
-        end else begin
-          win_next_k[w] <= drain_next_k;
-        end
-      end
+      if (here[w]) win_slot_of[w] <= win_event_slot[w / 8];
+
+      if (here[w]) win_next_k[w] <= (win_event_assign[w / 8] && first_dh[w / 8]) ? 16'd0 : 16'd1;
+      else if (advance_k[w]) win_next_k[w] <= drain_next_k;
+
+      if (here[w]) win_next_dh[w] <= win_event_assign[w / 8] && first_dh[w / 8];
+      else if (toggle_dh[w]) win_next_dh[w] <= !drain_dh;
     end
 
   // OP FIFO WRITE BUS

@@ -184,6 +184,41 @@ module tb_engine #(parameter int VARIANT = ficon_pkg::VARIANT_DISK);
     foreach (finals[i]) check(finals[i][12], "final set");
     finish_case("exchanges_all_slices");
 
+    // Engine reset in mid-traffic, with an IU offered in the first cycle after the reset ends
+    for (int i = 0; i < 8; i++) send_iu(first_command(16'h3000 + i, 200 + i, i), 40);
+    repeat (3) @(posedge clk);
+    @(negedge clk) rst = 1'b1;
+    repeat (4) @(posedge clk);
+    @(negedge clk) begin
+      rst = 1'b0;
+      fr_iu_valid = 1'b1;
+      fr_iu_data  = first_command(16'h4001, 9, 32'h4001);
+      fr_iu_bytes = 6'd40;
+    end
+    records.delete();
+    outbound.delete();
+    finals.delete();
+    #1;
+    check(!ready && !fr_iu_ready && !be_cpl_ready && !bd_rec_valid && !ft_iu_valid, "ports closed after reset");
+    while (!fr_iu_ready) begin
+      @(negedge clk);
+      #1;
+      if (!ready) check(!fr_iu_ready, "IU port open before ready");
+    end
+    @(posedge clk);
+    #1 fr_iu_valid = 1'b0;
+    wait_for(records, 1, 200);
+    repeat (50) @(posedge clk);
+    check(records.size() == 1, $sformatf("%0d records after reset", records.size()));
+    if (records.size() >= 1) begin
+      check(records[0][159:144] == 16'h4001 && records[0][63:48] == 16'd9 && records[0][9:0] == 10'd0,
+            "new exchange in the first slot of its slice");
+      send_completion({32'h0, 16'd9, 16'd0, CPL_TYPE, CS_OK, 12'h0, records[0][11:0]});
+      for (int i = 0; i < 300 && outbound.size() == 0; i++) @(posedge clk);
+      check(outbound.size() == 1 && outbound[0][27:24] == ST_GOOD && outbound[0][63:48] == 16'h4001, "good status after reset");
+    end
+    finish_case("engine_reset_mid_traffic");
+
     $display("SUMMARY tb_engine VARIANT=%0d %0d passed, %0d failed", VARIANT, passed, failed);
     $finish;
   end
