@@ -73,6 +73,8 @@ module shell #(
   logic front_tx_pll, back_tx_pll;
 
   logic reg_rst, eng_rst_request, sram_rst_request, sram_rst, eng_local_rst;
+  logic eng_held;                        // copy of eng_rst for use as data
+  logic eng_link_rst;                    // copy of eng_rst for the endpoints
   logic front_rx_rst, front_tx_rst, back_rx_rst, back_tx_rst;
   logic reg_side_rst, eng_side_rst;
 
@@ -241,10 +243,10 @@ module shell #(
   logic [2:0] status_eng;
 
   shell_sync #(.WIDTH(2)) sync_producer (
-    .clk(eng_clk), .rst(eng_rst),
+    .clk(eng_clk), .rst(eng_local_rst),
     .d({front_enable_reg, back_enable_reg}), .q({front_enable_eng, back_enable_eng}));
 
-  assign port_open = !eng_rst && eng_ready;
+  assign port_open = !eng_held && eng_ready;
   assign front_up  = front_link_up && front_enable_eng;
   assign back_up   = back_link_up && back_enable_eng;
 
@@ -303,7 +305,7 @@ module shell #(
     .rx_rst       (front_rx_rst),
     .tx_rst       (front_tx_rst),
     .eng_clk,
-    .eng_rst,
+    .eng_rst      (eng_link_rst),
     .rx_iu_valid  (front_rx_valid),
     .rx_iu_ready  (front_rx_ready),
     .rx_iu_data   (front_rx_data),
@@ -333,7 +335,7 @@ module shell #(
     .rx_rst       (back_rx_rst),
     .tx_rst       (back_tx_rst),
     .eng_clk,
-    .eng_rst,
+    .eng_rst      (eng_link_rst),
     .rx_iu_valid  (back_rx_valid),
     .rx_iu_ready  (back_rx_ready),
     .rx_iu_data   (back_rx_data),
@@ -379,22 +381,27 @@ module shell #(
   // ENGINE RELEASE
   // After its own reset the engine waits for the trace crossing to come out
   // of reset too, so that its first trace word is taken. An SRAM reset alone
-  // does not hold the engine.
+  // does not hold the engine. The endpoints take their own copy of the reset
+  // because they use it asynchronously and the engine synchronously.
   logic eng_release_wait;
 
   always_ff @(posedge eng_clk or posedge eng_local_rst)
     if (eng_local_rst) begin
       eng_release_wait <= 1'b1;
       eng_rst          <= 1'b1;
+      eng_held         <= 1'b1;
+      eng_link_rst     <= 1'b1;
     end else begin
       if (trace_eng_running) eng_release_wait <= 1'b0;
-      eng_rst <= eng_release_wait;
+      eng_rst      <= eng_release_wait;
+      eng_held     <= eng_release_wait;
+      eng_link_rst <= eng_release_wait;
     end
 
   shell_trace_fifo trace_fifo (
     .write_clk   (eng_clk),
     .write_rst   (trace_eng_rst),
-    .write_valid (trace_valid && !eng_rst),
+    .write_valid (trace_valid && !eng_held),
     .write_data  (trace_data),
     .dropped     (trace_dropped),
     .read_clk    (sram_core_clk),

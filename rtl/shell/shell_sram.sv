@@ -33,8 +33,10 @@ module shell_sram #(
 );
   // Assumed part: no-bus-turnaround pipelined SRAM. Address and control are
   // taken at edge n, write data at edge n+2, and read data is driven after
-  // edge n+2. Read data of a command issued in cycle i is captured by
-  // clk_read after edge i+4 and is in read_sync during cycle i+5.
+  // edge n+2. For a command issued in cycle i, write data leaves on the
+  // falling clk_read edge after edge i+2, read data is captured on the
+  // clk_read edge after edge i+4 and is in read_sync during cycle i+5. The
+  // clk_read lag must stay under half a cycle for both to hold.
   localparam int READ_LATENCY = 5;
 
   typedef struct packed {                // {valid, write, address, data}
@@ -152,29 +154,55 @@ module shell_sram #(
 
   // OUTPUT REGISTERS
   // Launched on the falling edge, half a cycle ahead of the SRAM clock edge
-  // that takes them, which centres them at the pins without a shifted clock.
+  // that takes them. They and the data registers carry syn_useioff so that
+  // nextpnr places them in the I/O logic of their pins.
+  (* syn_useioff *) logic [20:0] address_pin;
+  (* syn_useioff *) logic        ce_pin, we_pin, adv_ld_pin, oe_pin;
+  (* syn_useioff *) logic [35:0] data_pin;
+  (* syn_useioff *) logic [35:0] capture_pin;
+
   always_ff @(negedge clk or posedge rst)
     if (rst) begin
-      sram_addr     <= '0;
-      sram_ce_n     <= 1'b1;
-      sram_we_n     <= 1'b1;
-      sram_adv_ld_n <= 1'b0;
-      sram_oe_n     <= 1'b1;
-      dq_out        <= '0;
-      dq_oe         <= 1'b0;
+      address_pin <= '0;
+      ce_pin      <= 1'b1;
+      we_pin      <= 1'b1;
+      adv_ld_pin  <= 1'b0;
+      oe_pin      <= 1'b1;
     end else begin
-      sram_addr     <= command.address;
-      sram_ce_n     <= !command.valid;
-      sram_we_n     <= !(command.valid && command.write);
-      sram_adv_ld_n <= 1'b0;
-      sram_oe_n     <= !((delay2.valid && !delay2.write) || (delay3.valid && !delay3.write));
-      dq_out        <= delay2.data;
-      dq_oe         <= delay2.valid && delay2.write;
+      address_pin <= command.address;
+      ce_pin      <= !command.valid;
+      we_pin      <= !(command.valid && command.write);
+      adv_ld_pin  <= 1'b0;
+      oe_pin      <= !((delay2.valid && !delay2.write) || (delay3.valid && !delay3.write));
     end
+
+  assign sram_addr     = address_pin;
+  assign sram_ce_n     = ce_pin;
+  assign sram_we_n     = we_pin;
+  assign sram_adv_ld_n = adv_ld_pin;
+  assign sram_oe_n     = oe_pin;
+
+  // DATA REGISTERS
+  // The I/O logic of a pin has one clock, so both directions of the data pins
+  // run on clk_read: write data leaves on its falling edge and read data is
+  // taken on its rising edge. The output enable stays in the fabric because
+  // nextpnr does not place a tristate register in the I/O logic.
+  always_ff @(negedge clk_read or posedge rst)
+    if (rst) begin
+      data_pin <= '0;
+      dq_oe    <= 1'b0;
+    end else begin
+      data_pin <= delay2.data;
+      dq_oe    <= delay2.valid && delay2.write;
+    end
+
+  assign dq_out = data_pin;
 
   // INPUT REGISTERS
   always_ff @(posedge clk_read)
-    read_capture <= dq_in;
+    capture_pin <= dq_in;
+
+  assign read_capture = capture_pin;
 
   always_ff @(posedge clk)
     read_sync <= read_capture;

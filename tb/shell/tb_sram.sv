@@ -1,11 +1,11 @@
 `timescale 1ps/1ps
 // Unit testbench of the trace FIFO and the SRAM controller.
 module tb_sram #(
-  parameter int READ_GAP = 2
+  parameter int READ_GAP = 2,
+  parameter int READ_LAG = 2000          // capture clock phase, ps
 );
   localparam int ENG_HALF  = 6667;       // 75 MHz
   localparam int SRAM_HALF = 4000;       // 125 MHz
-  localparam int READ_LAG  = 2000;       // capture clock phase
 
   logic eng_clk = 0, sram_clk = 0, read_clk = 0;
   logic eng_rst = 1, sram_rst = 1;
