@@ -86,6 +86,7 @@ $(FLOW_DIR)/%/pack.sha: $(FLOW_DIR)/%/joined.json FORCE
 	$(call stamp,pack $* $(TOOL_VERSIONS),$(FLOW_DIR)/$*/joined.json $(LPF))
 
 $(FLOW_DIR)/%/pack.log: $(FLOW_DIR)/%/pack.sha
+	python3 flow/pincheck.py --lpf $(LPF) --json $(FLOW_DIR)/$*/joined.json
 	$(NEXTPNR) --json $(FLOW_DIR)/$*/joined.json --lpf $(LPF) --no-promote-globals --pack-only -q -l $@.part
 	mv $@.part $@
 
