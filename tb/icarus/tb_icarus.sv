@@ -28,6 +28,9 @@ module tb_icarus;
 
   ficon_top #(.VARIANT(VARIANT)) u_dut (.*);
 
+  task automatic qspi_after_write(input logic [15:0] address, input logic [31:0] data);
+  endtask
+
   `include "qspi_master.svh"
 
   // The far ends forward a steady 240 MHz clock with training on every lane, so the

@@ -1,5 +1,6 @@
 // QSPI master tasks, SCK 10 MHz, included inside a testbench module that declares
-// qspi_sck, qspi_cs_n, qspi_out and qspi_oe and drives qspi_io from them.
+// qspi_sck, qspi_cs_n, qspi_out and qspi_oe, drives qspi_io from them and defines
+// qspi_after_write, called once the last data nibble has been sampled.
 localparam real QSPI_HALF = 50.0;
 
 task automatic qspi_nibble_out(input logic [3:0] nibble);
@@ -23,6 +24,7 @@ task automatic qspi_access(input bit write, input logic [15:0] address, input lo
   for (int i = 3; i >= 0; i--) qspi_nibble_out(address[4*i +: 4]);
   if (write) begin
     for (int i = 7; i >= 0; i--) qspi_nibble_out(wdata[4*i +: 4]);
+    qspi_after_write(address, wdata);
   end else begin
     qspi_oe = 1'b0;
     for (int i = 0; i < 4; i++) begin

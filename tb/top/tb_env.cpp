@@ -4,6 +4,7 @@
 #include <cstdarg>
 #include <cstdint>
 #include <cstdio>
+#include <cstdlib>
 #include <cstring>
 #include <deque>
 #include <map>
@@ -86,6 +87,20 @@ void model_check(int rc, const char* what) {
   else error_count++;
 }
 
+// LINK STATE AS TOLD TO THE MODEL
+bool model_up[2] = {true, true};
+bool engine_reset_armed = false;
+int engine_epoch = 0;
+
+void model_link(int link, bool up) {
+  if (model_up[link] == up) return;
+  model_up[link] = up;
+  if (link == 0) fm_front_link(model_handle, up ? 1 : 0);
+  else fm_back_link(model_handle, up ? 1 : 0);
+}
+
+void engine_reset_switch();
+
 uint32_t crc_table[256];
 void crc_init() {
   for (uint32_t i = 0; i < 256; i++) {
@@ -151,6 +166,7 @@ class Link {
   bool errors_injected = false;   // own frames may be lost, so NAKs from the engine are legal
   bool quiesce = false;
   bool freeze = false;
+  bool declared_down = false;     // the testbench reset the engine's endpoint, wait for the retrain
   int mute_beats = 0;
   bool plant_rx_crc = false, plant_applied = false;
 
@@ -199,6 +215,7 @@ class Link {
 
   void reset_state(const char* why) {
     bool was_up = up_state;
+    declared_down = false;
     for (auto& frame : unacked) upper->dropped(frame.tag, frame.reported);
     unacked.clear();
     resend_index = 0;
@@ -220,6 +237,7 @@ class Link {
       downs++;
       info("%s link down: %s", name(), why);
       upper->link_change(false);
+      engine_reset_switch();
     }
   }
 
@@ -296,7 +314,7 @@ class Link {
   }
 
   void start_frame() {
-    bool iu_allowed = up_state && !peer_xoff;
+    bool iu_allowed = up_state && !peer_xoff && !declared_down;
     if (iu_allowed && resend_index < unacked.size()) {
       PendingFrame& frame = unacked[resend_index];
       if (frame.sent) replayed++;
@@ -891,7 +909,7 @@ class Channel : public Upper {
 
   void link_change(bool up) override {
     link_up = up;
-    fm_front_link(model_handle, up ? 1 : 0);
+    model_link(0, up);
     if (up) return;
     pool.clear();
     for (auto it = open.begin(); it != open.end();) {
@@ -1007,6 +1025,8 @@ struct Record {
   uint32_t w[8];
   int slot, device, k;
   bool retry;
+  bool slow;
+  bool aborted = false;
   uint16_t ox;
   double ready_ns;
 };
@@ -1028,6 +1048,7 @@ class Backend : public Upper {
   bool tape = false;
   bool freeze_completions = false;
   double slow_service_ns = 0;      // when nonzero, every record waits this long
+  double slow_done_ns = -1;
 
   // STATE
   std::unordered_map<int, DeviceQueue> devices;
@@ -1053,6 +1074,7 @@ class Backend : public Upper {
   }
 
   bool held(const DeviceQueue& dq, const Record& r) const {
+    if (r.aborted) return false;
     uint32_t k = key(r.slot, r.ox);
     if (tape && dq.held) return !(r.retry && dq.hold_key == k && dq.hold_k == r.k);
     auto h = holds.find(k);
@@ -1065,6 +1087,11 @@ class Backend : public Upper {
     dq.queue.erase(dq.queue.begin() + long(index));
     queued--;
     uint32_t k = key(r.slot, r.ox);
+    if (r.slow) slow_done_ns = now_ns;
+    if (r.aborted) {
+      complete(r, CS_ABORTED);
+      return;
+    }
     if (r.retry) {
       if (tape && dq.held && dq.hold_key == k) dq.held = false;
       holds.erase(k);
@@ -1116,7 +1143,12 @@ class Backend : public Upper {
     uint32_t k = key(slot, ox);
     DeviceQueue& dq = devices[device];
     for (size_t i = 0; i < dq.queue.size();) {
-      if (key(dq.queue[i].slot, dq.queue[i].ox) == k) {
+      if (key(dq.queue[i].slot, dq.queue[i].ox) == k && dq.queue[i].slow) {
+        // A slow record is completed as aborted only when its own service time is up, so its
+        // completion arrives long after the exchange has ended.
+        dq.queue[i].aborted = true;
+        i++;
+      } else if (key(dq.queue[i].slot, dq.queue[i].ox) == k) {
         complete(dq.queue[i], CS_ABORTED);
         dq.queue.erase(dq.queue.begin() + long(i));
         queued--;
@@ -1165,6 +1197,7 @@ class Backend : public Upper {
     }
     double service = slow_service_ns > 0 ? slow_service_ns : service_min_ns + urand() * (service_max_ns - service_min_ns);
     r.ready_ns = now_ns + service;
+    r.slow = slow_service_ns > 0;
     DeviceQueue& dq = devices[r.device];
     dq.queue.push_back(r);
     queued++;
@@ -1194,7 +1227,7 @@ class Backend : public Upper {
 
   void link_change(bool up) override {
     link_up = up;
-    fm_back_link(model_handle, up ? 1 : 0);
+    model_link(1, up);
     if (up) return;
     // Every record at the back-end is gone, and so is every completion not yet sent.
     devices.clear();
@@ -1208,6 +1241,20 @@ class Backend : public Upper {
 };
 
 Backend* backend = nullptr;
+
+void engine_reset_switch() {
+  if (!engine_reset_armed || links[0]->up_state || links[1]->up_state) return;
+  engine_reset_armed = false;
+  engine_epoch++;
+  info("testbench: both links down after the engine reset, %zu open exchanges forgotten", channel->open.size());
+  channel->forget_all();
+  model_handle = fm_create(variant, WINDOW);
+  model_refusals = 0;
+  if (model_handle < 0) fail("reference model: fm_create returned %d", model_handle);
+  model_up[0] = model_up[1] = true;
+  model_link(0, false);
+  model_link(1, false);
+}
 
 double percentile(std::vector<double> values, double p) {
   if (values.empty()) return 0;
@@ -1271,8 +1318,14 @@ void tb_note(const char* message) { info("%s", message); }
 
 int tb_errors() { return error_count; }
 
+// TB_OVERRIDE="key=value,..." replaces a test's own setting, for experiments by hand.
 void tb_set(const char* key, double value) {
   std::string k = key;
+  if (const char* overrides = std::getenv("TB_OVERRIDE")) {
+    std::string list = std::string(",") + overrides + ",";
+    size_t at = list.find("," + k + "=");
+    if (at != std::string::npos) value = std::atof(list.c_str() + at + k.size() + 2);
+  }
   Link& front = *links[0];
   Link& back = *links[1];
   auto errors = [](Link& link) {
@@ -1322,7 +1375,13 @@ void tb_traffic(int exchanges) { channel->target += exchanges; }
 
 void tb_traffic_stop() { channel->target = channel->generated; }
 
-int tb_pending() { return int(channel->target - channel->generated + long(channel->open.size())); }
+// Exchanges whose FIRST command was unacknowledged at a front loss may never get a status,
+// so they do not hold up a drain.
+int tb_pending() {
+  long waiting = 0;
+  for (auto& entry : channel->open) waiting += entry.second.maybe_silent ? 0 : 1;
+  return int(channel->target - channel->generated + waiting);
+}
 
 int tb_open() { return int(channel->open.size()); }
 
@@ -1344,19 +1403,27 @@ int tb_killing(int link) { return links[link]->kill_pending || links[link]->stop
 
 void tb_release_held() { channel->release_held(); }
 
+// Events belong to the old handle until both links have dropped, because frames the engine
+// sent before its reset can still arrive. The old handle's end-of-test checks then lapse.
 void tb_engine_reset() {
-  // The engine forgets every exchange, so the old handle's end-of-test obligations lapse.
-  info("testbench: engine reset, open exchanges forgotten: %zu", channel->open.size());
-  channel->forget_all();
-  model_handle = fm_create(variant, WINDOW);
-  model_refusals = 0;
-  if (model_handle < 0) fail("reference model: fm_create returned %d", model_handle);
+  engine_reset_armed = true;
+  info("testbench: engine reset requested, %zu exchanges open", channel->open.size());
+}
+
+// The testbench itself reset an endpoint, so the engine may act on the loss before the far
+// end sees any sign of it at the pins.
+void tb_declare_loss(int link) {
+  links[link]->declared_down = true;
+  model_link(link, false);
 }
 
 double tb_stat(const char* key) {
   std::string k = key;
   Link& front = *links[0];
   Link& back = *links[1];
+  if (k == "engine_epoch") return double(engine_epoch);
+  if (k == "slow_done") return backend->slow_done_ns;
+  if (k == "front_up_time") return front.last_up_ns;
   if (k == "status_discarded") return double(front.status_discarded);
   if (k == "kills_midframe") return double(front.kills_midframe + back.kills_midframe);
   if (k == "statuses") {

@@ -16,6 +16,7 @@ module tb_top;
   import "DPI-C" function int  tb_killing(input int link);
   import "DPI-C" function void tb_release_held();
   import "DPI-C" function void tb_engine_reset();
+  import "DPI-C" function void tb_declare_loss(input int link);
   import "DPI-C" function real tb_stat(input string key);
   import "DPI-C" function void tb_fail(input string message);
   import "DPI-C" function void tb_note(input string message);
@@ -67,6 +68,13 @@ module tb_top;
   sram_model u_sram (
     .clk(sram_clk), .ce_n(sram_ce_n), .we_n(sram_we_n), .adv_ld_n(sram_adv_ld_n),
     .oe_n(sram_oe_n), .addr(sram_addr), .dq(sram_dq));
+
+  // A CONTROL write that resets a link endpoint takes effect before the far end can see it,
+  // so the model is told of the loss as soon as the write has been sampled.
+  task automatic qspi_after_write(input logic [15:0] address, input logic [31:0] data);
+    if (address == REG_CONTROL && (data[8] || data[9])) tb_declare_loss(0);
+    if (address == REG_CONTROL && (data[10] || data[11])) tb_declare_loss(1);
+  endtask
 
   `include "qspi_master.svh"
 
@@ -192,8 +200,13 @@ module tb_top;
     tb_set("service_max", 600);
   endtask
 
-  // Wait for the engine's front link to lose and regain its far end.
-  task automatic front_reset_cycle(input int bit_index);
+  // Reset one domain through CONTROL with both far ends quiet, then wait for every link the
+  // reset takes down to train again.
+  task automatic domain_reset_cycle(input int bit_index);
+    real front_downs = tb_stat("front_downs");
+    real back_downs = tb_stat("back_downs");
+    real epoch = tb_stat("engine_epoch");
+    real start;
     tb_set("front_quiesce", 1);
     tb_set("back_quiesce", 1);
     wait_unacked(0, 20.0);
@@ -204,6 +217,20 @@ module tb_top;
     qspi_write(REG_CONTROL, 32'h1);
     tb_set("front_quiesce", 0);
     tb_set("back_quiesce", 0);
+    start = $realtime;
+    while ((bit_index inside {8, 9, 12} && tb_stat("front_downs") == front_downs) ||
+           (bit_index inside {10, 11, 12} && tb_stat("back_downs") == back_downs)) begin
+      #200;
+      if ($realtime - start > 50000.0) begin
+        tb_fail($sformatf("no link dropped within 50 us of the reset of CONTROL bit %0d", bit_index));
+        break;
+      end
+    end
+    if (bit_index == 12) begin
+      wait_status(32'h3, 100.0);
+      if (tb_stat("engine_epoch") == epoch) tb_fail("links did not both drop after the engine reset");
+    end
+    wait_links(400.0);
   endtask
 
   // TESTS
@@ -220,7 +247,6 @@ module tb_top;
     tb_set("chain_max", 3);
     tb_set("all_dh", 1);
     tb_set("max_open", 16);
-    tb_set("p_stall", 0.15);
     tb_set("p_gap", 0.3);
     tb_set("max_gap", 6);
     tb_set("xoff_level", 4);
@@ -235,6 +261,15 @@ module tb_top;
     end
     drain(400.0);
     expect_stat("xoff_back", 1);
+  endtask
+
+  // IDLE beats inside frames are legal, so they must not cost a NAK or a replay.
+  task automatic test_idle_in_frame();
+    base_mix();
+    tb_set("max_open", 16);
+    tb_set("p_stall", 0.15);
+    tb_traffic(100);
+    drain(400.0);
   endtask
 
   task automatic test_crc();
@@ -372,9 +407,7 @@ module tb_top;
       #5000;
       if (u_sram.writes == writes_before) tb_fail("no SRAM write after the SRAM reset ended");
     end else begin
-      front_reset_cycle(bit_index);
-      if (bit_index == 12) wait_status(32'h3, 100.0);
-      wait_links(400.0);
+      domain_reset_cycle(bit_index);
     end
     drain(500.0);
     if (bit_index == 12) begin
@@ -441,12 +474,14 @@ module tb_top;
     drain(1500.0);
   endtask
 
+  // One CCW is held at the back-end across a front loss, so its completion returns after
+  // the exchange has ended and while hundreds of new exchanges cycle through the same slice.
   task automatic test_late_completion();
     tb_set("slice_only", 0);
     tb_set("chain_min", 1);
     tb_set("chain_max", 1);
     tb_set("max_open", 1);
-    tb_set("slow_service", 60000);
+    tb_set("slow_service", 200000);
     tb_traffic(1);
     #8000;
     tb_set("slow_service", 0);
@@ -459,9 +494,12 @@ module tb_top;
     while (tb_killing(0)) #100;
     wait_links(400.0);
     tb_set("max_open", 32);
-    tb_traffic(400);
-    drain(800.0);
+    tb_traffic(1500);
+    drain(1000.0);
     expect_stat("link_error", 1);
+    if (!(tb_stat("slow_done") > tb_stat("front_up_time")))
+      tb_fail($sformatf("scenario not reached: late completion at %0.0f ns, front link up at %0.0f ns",
+                        tb_stat("slow_done"), tb_stat("front_up_time")));
   endtask
 
   task automatic test_rate(input string mix);
@@ -500,6 +538,7 @@ module tb_top;
       case (test_name)
         "smoke":          test_smoke();
         "stall":          test_stall();
+        "idle_in_frame":  test_idle_in_frame();
         "crc":            test_crc();
         "ooo":            test_ooo();
         "hotspot":        test_hotspot();
