@@ -34,3 +34,41 @@ link-test: $(LINK_DIR)/front/link_tb $(LINK_DIR)/back/link_tb
 
 TEST_TARGETS += link-test
 FULL_TARGETS += link-ooc
+
+# OUT-OF-CONTEXT TIMING
+# Each endpoint is placed alone on its own bank pins from the project pin
+# plan, with its engine side driven and observed through a scan chain.
+LINK_OOC    := $(LINK_DIR)/ooc
+LINK_BLACK  := $(foreach primitive,$(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(SIM_PRIM)),--blackboxed-module $(primitive))
+LINK_FRONT  := -G LANES=8 -G RX_BITS=320 -G TX_BITS=128
+LINK_BACK   := -G LANES=6 -G RX_BITS=96 -G TX_BITS=256
+
+.SECONDARY:
+
+link-ooc: $(LINK_OOC)/front.pnr $(LINK_OOC)/back.pnr $(LINK_OOC)/front-endpoint.stat $(LINK_OOC)/back-endpoint.stat
+	@for side in front back; do \
+	  echo "$$side endpoint alone:"; grep -E "LUT4|CCU2C|DPR16X4|DP16KD|TRELLIS_FF" $(LINK_OOC)/$$side-endpoint.stat; \
+	  echo "$$side placed with its harness:"; grep -E "TRELLIS_COMB:|DP16KD:" $(LINK_OOC)/$$side-pnr.log | tail -2; \
+	  grep -E "Max frequency for clock" $(LINK_OOC)/$$side-pnr.log | tail -3; \
+	done
+
+# Cell counts of the endpoint without the harness
+$(LINK_OOC)/%-endpoint.stat: $(LINK_SRC)
+	@mkdir -p $(LINK_OOC)
+	yosys -q -l $(LINK_OOC)/$*-endpoint.log -p "read_slang $(LINK_BLACK) --top link_endpoint $(if $(filter front,$*),$(LINK_FRONT),$(LINK_BACK)) $(LINK_SRC); synth_ecp5 -nowidelut -noiopad -top link_endpoint; tee -q -o $@ stat"
+
+$(LINK_OOC)/%.lpf: tb/link/link_ooc.lpf constraints/ficon.lpf
+	@mkdir -p $(LINK_OOC)
+	prefix=$(if $(filter front,$*),fr_,be_); \
+	(cat tb/link/link_ooc.lpf; grep -E '^BANK' constraints/ficon.lpf; \
+	 grep -E "^(LOCATE|IOBUF).*\"(ref_clk|$$prefix)" constraints/ficon.lpf | sed "s/\"$$prefix/\"/") > $@
+
+$(LINK_OOC)/%.json: $(LINK_SRC) tb/link/link_ooc_top.sv
+	@mkdir -p $(LINK_OOC)
+	yosys -q -l $(LINK_OOC)/$*-synth.log -p "read_slang $(LINK_BLACK) --top link_ooc_top $(if $(filter front,$*),$(LINK_FRONT),$(LINK_BACK)) $(LINK_SRC) tb/link/link_ooc_top.sv; synth_ecp5 -nowidelut -top link_ooc_top; tee -q -o $(LINK_OOC)/$*.stat stat; write_json $@"
+
+$(LINK_OOC)/%.pnr: $(LINK_OOC)/%.json $(LINK_OOC)/%.lpf
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf $(LINK_OOC)/$*.lpf --freq 160 \
+	  --threads 2 --seed 1 --report $(LINK_OOC)/$*-report.json -l $(LINK_OOC)/$*-pnr.log -q || true
+	@test -s $(LINK_OOC)/$*-report.json || { echo "link-ooc: no report for $*"; exit 1; }
+	@touch $@

@@ -155,7 +155,7 @@ module link_endpoint #(
 
   // TRANSMITTER
   logic [7:0]    written, acked;
-  logic [5:0]    read_slot, length_slot, length_bytes;
+  logic [5:0]    read_slot, length_slot, length_bytes, length_last;
   logic [2:0]    read_row;
   logic [LW-1:0] even_q, odd_q, tx_word;
   logic [3:0]    tx_code;
@@ -166,7 +166,7 @@ module link_endpoint #(
     .tx_iu_valid, .tx_iu_ready, .tx_iu_data, .tx_iu_bytes, .tx_iu_final, .tx_iu_tag, .tx_enable,
     .ack_valid, .ack_tag,
     .tx_clk(tx_sclk), .tx_hold, .written, .acked, .read_slot, .read_row, .even_q, .odd_q,
-    .length_slot, .length_bytes
+    .length_slot, .length_bytes, .length_last
   );
 
   link_tx #(.LANES(LANES)) u_tx (
@@ -174,7 +174,7 @@ module link_endpoint #(
     .rx_aligned(tx_rx_aligned), .rx_ts2_seen(tx_rx_ts2_seen), .rx_expected(tx_rx_expected),
     .rx_nak_toggle(tx_rx_nak_toggle), .rx_xoff(tx_rx_xoff),
     .far_valid(tx_far_valid), .far_ack(tx_far_ack), .far_nak(tx_far_nak), .far_xoff(tx_far_xoff),
-    .written, .acked, .read_slot, .read_row, .even_q, .odd_q, .length_slot, .length_bytes,
+    .written, .acked, .read_slot, .read_row, .even_q, .odd_q, .length_slot, .length_bytes, .length_last,
     .word(tx_word), .code(tx_code), .in_data(tx_in_data), .replay_started, .nak_sent
   );
 

@@ -30,6 +30,15 @@ module link_rx_fifo #(
   localparam int SLOTS     = 64;
   localparam int XOFF_FREE = 16;
 
+  // Words for a byte count, as a table so no divider is built
+  function automatic logic [5:0] words_for(input logic [5:0] bytes);
+    logic [5:0] words;
+    words = '0;
+    for (int b = 0; b < 64; b++)
+      if (6'(b) == bytes) words = 6'((b + WB - 1) / WB);
+    return words;
+  endfunction
+
   // STORAGE
   // Even and odd payload words sit in two memories so the engine side reads
   // two words a clock.
@@ -84,7 +93,7 @@ module link_rx_fifo #(
 
   wire [5:0] read_slot = read_ptr[5:0];
   wire [5:0] bytes_now = length_mem[read_slot];
-  wire [5:0] words_now = 6'((32'(bytes_now) + WB - 1) / WB);
+  wire [5:0] words_now = words_for(bytes_now);
   wire       start     = read_state == R_IDLE && write_seen != read_ptr && !eng_hold;
   wire       loading   = read_state == R_LOAD;
 

@@ -128,29 +128,38 @@ module link_rx_train #(
   wire training_beat = (lane_code == expected) || (phase == 2'd3 && lane_code == TS2_BEAT3);
 
   // SWEEP TABLE
-  // One lane a clock in distributed RAM, so the run arithmetic is shared
-  wire [7:0] run_now  = run_length[lane];
-  wire [7:0] best_now = best_length[lane];
-  wire [6:0] end_now  = best_end[lane];
-  wire [7:0] run_next = run_now + 8'd1;
-  wire       longer   = lane_pass[lane] && run_next > best_now;
+  // Lanes are taken one at a time from distributed RAM, two clocks each: the
+  // entry is read into flip-flops, then written back.
+  logic       second;                           // write clock of a lane
+  logic [7:0] run_now, best_now;
+  logic [6:0] end_now;
+  logic       lane_passed;
+
+  wire [15:0] pass_wide = 16'(lane_pass);
+  wire [7:0]  run_next  = run_now + 8'd1;
+  wire        longer    = lane_passed && run_next > best_now;
 
   always_ff @(posedge clk) begin
+    run_now     <= run_length[lane];
+    best_now    <= best_length[lane];
+    end_now     <= best_end[lane];
+    lane_passed <= pass_wide[lane];
+
     if (state == S_CLEAR) begin
       run_length[lane]  <= '0;
       best_length[lane] <= '0;
       best_end[lane]    <= '0;
     end
 
-    if (state == S_TALLY) begin
-      run_length[lane] <= lane_pass[lane] ? run_next : 8'd0;
+    if (state == S_TALLY && second) begin
+      run_length[lane] <= lane_passed ? run_next : 8'd0;
       if (longer) begin
         best_length[lane] <= run_next;
         best_end[lane]    <= tap;
       end
     end
 
-    if (state == S_CENTRE)
+    if (state == S_CENTRE && second)
       best_end[lane] <= end_now - 7'(best_now >> 1);
   end
 
@@ -168,6 +177,7 @@ module link_rx_train #(
       found           <= '0;
       failed          <= '0;
       lane            <= '0;
+      second          <= 1'b0;
       moves_left      <= '0;
       moves_loaded    <= 1'b0;
       empty           <= 1'b0;
@@ -195,6 +205,7 @@ module link_rx_train #(
           tap         <= '0;
           centred     <= 1'b0;
           lane        <= '0;
+          second      <= 1'b0;
           empty       <= 1'b0;
           aligned     <= 1'b0;
           ts2_seen    <= 1'b0;
@@ -248,10 +259,13 @@ module link_rx_train #(
 
         // One lane a clock, so the run arithmetic is shared
         S_TALLY: begin
-          lane <= lane + 4'd1;
-          if (lane == 4'(N - 1)) begin
-            lane  <= '0;
-            state <= (tap == 7'd127) ? S_CENTRE : S_STEP;
+          second <= ~second;
+          if (second) begin
+            lane <= lane + 4'd1;
+            if (lane == 4'(N - 1)) begin
+              lane  <= '0;
+              state <= (tap == 7'd127) ? S_CENTRE : S_STEP;
+            end
           end
         end
 
@@ -263,10 +277,11 @@ module link_rx_train #(
         end
 
         S_CENTRE: begin
-          count <= '0;
-          lane  <= lane + 4'd1;
-          if (best_now == 8'd0) empty <= 1'b1;
-          if (lane == 4'(N - 1)) begin
+          count  <= '0;
+          second <= ~second;
+          if (second && best_now == 8'd0) empty <= 1'b1;
+          if (second) lane <= lane + 4'd1;
+          if (second && lane == 4'(N - 1)) begin
             lane         <= '0;
             moves_loaded <= 1'b0;
             if (empty || best_now == 8'd0) begin
@@ -281,11 +296,15 @@ module link_rx_train #(
         // Lane by lane, one MOVE pulse every other clock up to the centre tap
         S_CENTRE_MOVE: begin
           if (!moves_loaded) begin
-            moves_left   <= end_now;
-            moves_loaded <= 1'b1;
+            // end_now follows lane one clock late
+            second <= ~second;
+            if (second) begin
+              moves_left   <= end_now;
+              moves_loaded <= 1'b1;
+            end
           end else if (moves_left != 7'd0) begin
             if (count[0]) begin
-              delay_move[lane] <= 1'b1;
+              delay_move <= (N)'(16'h1 << lane);
               moves_left       <= moves_left - 7'd1;
             end
           end else begin

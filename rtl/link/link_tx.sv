@@ -25,6 +25,7 @@ module link_tx #(
   input  logic [4*LANES-1:0]  odd_q,
   output logic [5:0]          length_slot,
   input  logic [5:0]          length_bytes,
+  input  logic [5:0]          length_last,
 
   // LANES
   output logic [4*LANES-1:0]  word,
@@ -48,11 +49,6 @@ module link_tx #(
   logic [1:0] train_beat;
   logic [2:0] tail_count;
 
-  // Frame length in words for a payload of the given bytes
-  function automatic logic [5:0] frame_words(input logic [5:0] bytes);
-    return 6'((32'(bytes) + WB + 4 + WB - 1) / WB);
-  endfunction
-
   // REPLAY STATE
   logic [7:0] send_ptr, high_ptr, seq_base;
   logic [8:0] timer;
@@ -61,7 +57,6 @@ module link_tx #(
   wire [7:0] outstanding  = high_ptr - acked;
   wire [7:0] far_next     = seq_base + far_ack + 8'd1;
   wire [7:0] far_advance  = far_next - acked;
-  wire       send_behind  = (send_ptr - acked) > outstanding;
 
   // HEADER STATE
   logic [7:0] ack_sent;
@@ -102,13 +97,56 @@ module link_tx #(
   assign read_slot = slot;
   assign read_row  = 3'(payload_index >> 1);
 
-  // Next frame choice
-  wire       replay_now = replay_pending;
-  wire [7:0] next_ptr   = (replay_now || send_behind) ? acked : send_ptr;
-  wire       can_send   = next_ptr != written && (next_ptr - acked) < 8'(REPLAY_WINDOW) && !far_xoff;
-  wire       frame_done = !active || frame_word == frame_last;
+  // NEXT FRAME PLAN
+  // The next frame is chosen over three clocks (pointer differences, choice,
+  // length lookup) and used only when the send pointer has not moved since,
+  // because the arithmetic does not fit one 160 MHz clock.
+  logic [7:0] diff_send, diff_high, diff_acked_seq, diff_send_seq, early_acked, early_send;
+  logic       early_replay, early_send_open, early_acked_open;
+  logic [7:0] next_ptr, next_seq, plan_ptr, plan_seq;
+  logic       next_replay, next_behind, next_send, next_new, next_header;
+  logic       plan_replay, plan_behind, plan_send, plan_new, plan_header;
+  logic [5:0] plan_bytes, plan_last;
+  logic [1:0] plan_age;
+
+  wire behind = diff_send > diff_high;
+  wire rewind = early_replay || behind;
+
+  always_ff @(posedge clk) begin
+    diff_send        <= send_ptr - acked;
+    diff_high        <= outstanding;
+    diff_acked_seq   <= acked - seq_base;
+    diff_send_seq    <= send_ptr - seq_base;
+    early_acked      <= acked;
+    early_send       <= send_ptr;
+    early_replay     <= replay_pending;
+    early_send_open  <= send_ptr != written;
+    early_acked_open <= acked != written;
+
+    next_ptr    <= rewind ? early_acked : early_send;
+    next_replay <= early_replay;
+    next_behind <= behind;
+    next_seq    <= rewind ? diff_acked_seq : diff_send_seq;
+    next_new    <= rewind ? (diff_high == 8'd0) : (diff_send >= diff_high);
+    next_send   <= (rewind ? early_acked_open : (early_send_open && diff_send < 8'(REPLAY_WINDOW))) && !far_xoff;
+    next_header <= header_needed;
+
+    plan_ptr    <= next_ptr;
+    plan_replay <= next_replay;
+    plan_behind <= next_behind;
+    plan_seq    <= next_seq;
+    plan_new    <= next_new;
+    plan_send   <= next_send;
+    plan_header <= next_header;
+    plan_bytes  <= length_bytes;
+    plan_last   <= length_last;
+  end
 
   assign length_slot = next_ptr[5:0];
+
+  wire plan_ready = plan_age == 2'd3;
+  wire can_send   = plan_ready && plan_send;
+  wire frame_done = !active || frame_word == frame_last;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -128,6 +166,7 @@ module link_tx #(
       seq_base       <= '0;
       timer          <= '0;
       replay_pending <= 1'b0;
+      plan_age       <= '0;
       ack_sent       <= 8'hFF;
       xoff_sent      <= 1'b0;
       nak_seen       <= 1'b0;
@@ -165,6 +204,7 @@ module link_tx #(
               timer      <= '0;
               refresh    <= '0;
               replay_pending <= 1'b0;
+              plan_age   <= '0;
             end
           end
         end
@@ -202,17 +242,20 @@ module link_tx #(
             end
 
             // Next frame, back to back with the last word of this one
+            if (plan_age != 2'd3) plan_age <= plan_age + 2'd1;
+
             if (frame_done) begin
               active <= 1'b0;
-              if (replay_now) begin
-                replay_pending <= 1'b0;
-                send_ptr       <= acked;
-                if (acked != high_ptr) replay_started <= 1'b1;
-              end else if (send_behind) begin
-                send_ptr <= acked;
+              if (plan_ready && (plan_replay || plan_behind)) begin
+                send_ptr <= plan_ptr;
+                plan_age <= '0;
+                if (plan_replay) begin
+                  replay_pending <= 1'b0;
+                  if (plan_ptr != high_ptr) replay_started <= 1'b1;
+                end
               end
 
-              if (can_send || header_needed) begin
+              if (can_send || (plan_ready && plan_header)) begin
                 active     <= 1'b1;
                 frame_word <= '0;
                 ack_sent   <= ack_now;
@@ -221,12 +264,13 @@ module link_tx #(
                 nak_sent   <= nak_pending;
                 refresh    <= '0;
                 if (can_send) begin
-                  slot       <= next_ptr[5:0];
-                  remaining  <= length_bytes;
-                  frame_last <= frame_words(length_bytes) - 6'd1;
-                  header     <= {ack_now, next_ptr - seq_base, 2'b00, rx_xoff, nak_pending, LH_IU};
-                  send_ptr   <= next_ptr + 8'd1;
-                  if ((next_ptr - acked) >= outstanding) high_ptr <= next_ptr + 8'd1;
+                  slot       <= plan_ptr[5:0];
+                  remaining  <= plan_bytes;
+                  frame_last <= plan_last;
+                  header     <= {ack_now, plan_seq, 2'b00, rx_xoff, nak_pending, LH_IU};
+                  send_ptr   <= plan_ptr + 8'd1;
+                  plan_age   <= '0;
+                  if (plan_new) high_ptr <= plan_ptr + 8'd1;
                 end else begin
                   remaining  <= '0;
                   frame_last <= 6'(MIN_WORDS - 1);
@@ -240,57 +284,88 @@ module link_tx #(
     end
   end
 
-  // FRAMER, STAGE B: RING DATA, MASK AND CRC
-  logic        b_valid;
-  logic [3:0]  b_code;
-  kind_e       b_kind;
-  logic        b_odd;
-  logic [2:0]  b_keep;
-  logic [23:0] b_header;
+  // FRAMER, STAGE B: RING DATA REGISTERED
+  // The ring output is taken straight into flip-flops, because the block RAM
+  // clock-to-output alone is most of a 160 MHz period.
+  logic          read_valid, b_valid;
+  logic [3:0]    read_code, b_code;
+  kind_e         read_kind, b_kind;
+  logic          read_odd, b_odd;
+  logic [2:0]    read_keep, b_keep;
+  logic [23:0]   read_header, b_header;
+  logic [LW-1:0] b_even, b_odd_word;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)
-      b_valid <= 1'b0;
-    else
-      b_valid <= state == T_DATA && active && rx_aligned;
+    if (rst) begin
+      read_valid <= 1'b0;
+      b_valid    <= 1'b0;
+    end else begin
+      read_valid <= state == T_DATA && active && rx_aligned;
+      b_valid    <= read_valid && state == T_DATA;
+    end
   end
 
   always_ff @(posedge clk) begin
-    b_code   <= issue_code;
-    b_kind   <= issue_kind;
-    b_odd    <= payload_index[0];
-    b_keep   <= issue_keep;
-    b_header <= header;
+    read_code   <= issue_code;
+    read_kind   <= issue_kind;
+    read_odd    <= payload_index[0];
+    read_keep   <= issue_keep;
+    read_header <= header;
+    b_code      <= read_code;
+    b_kind      <= read_kind;
+    b_odd       <= read_odd;
+    b_keep      <= read_keep;
+    b_header    <= read_header;
+    b_even      <= even_q;
+    b_odd_word  <= odd_q;
   end
 
-  logic [LW-1:0] payload, masked, frame_word_out;
-  logic [31:0]   crc, crc_in, crc_word, crc_split;
+  // STAGE C: WORD SELECTED AND PADDED
+  logic          c_valid;
+  logic [3:0]    c_code;
+  kind_e         c_kind;
+  logic [LW-1:0] c_word;
+  logic [LW-1:0] payload, masked;
 
   always_comb begin
-    payload = b_odd ? odd_q : even_q;
+    payload = b_odd ? b_odd_word : b_even;
     for (int k = 0; k < WB; k++)
       masked[8*k +: 8] = (3'(k) < b_keep) ? payload[8*k +: 8] : 8'h00;
   end
 
-  assign crc_in = (b_kind == K_HEADER) ? 32'hFFFFFFFF : crc;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      c_valid <= 1'b0;
+    else
+      c_valid <= b_valid && state == T_DATA;
+  end
 
-  link_crc #(.BITS(LW)) u_crc_word  (.crc_in(crc_in), .data((b_kind == K_HEADER) ? LW'(b_header) : masked),
+  always_ff @(posedge clk) begin
+    c_code <= b_code;
+    c_kind <= b_kind;
+    c_word <= (b_kind == K_HEADER) ? LW'(b_header) : masked;
+  end
+
+  // STAGE D: CRC
+  logic [LW-1:0] frame_word_out;
+  logic [31:0]   crc, crc_word, crc_split;
+
+  link_crc #(.BITS(LW)) u_crc_word  (.crc_in((c_kind == K_HEADER) ? 32'hFFFFFFFF : crc), .data(c_word),
                                      .crc_out(crc_word));
-  link_crc #(.BITS(16)) u_crc_split (.crc_in(crc), .data(masked[15:0]), .crc_out(crc_split));
+  link_crc #(.BITS(16)) u_crc_split (.crc_in(crc), .data(c_word[15:0]), .crc_out(crc_split));
 
   always_comb begin
-    case (b_kind)
-      K_HEADER:  frame_word_out = LW'(b_header);
-      K_PAYLOAD: frame_word_out = masked;
-      K_SPLIT:   frame_word_out = LW'({~crc_split[7:0], masked[15:0]});
-      default:   frame_word_out = (WB == 4) ? LW'(~crc) : LW'(~crc[31:8]);
+    case (c_kind)
+      K_HEADER, K_PAYLOAD: frame_word_out = c_word;
+      K_SPLIT:             frame_word_out = LW'({~crc_split[7:0], c_word[15:0]});
+      default:             frame_word_out = (WB == 4) ? LW'(~crc) : LW'(~crc[31:8]);
     endcase
   end
 
   always_ff @(posedge clk) begin
-    if (b_kind == K_SPLIT)
+    if (c_kind == K_SPLIT)
       crc <= crc_split;
-    else if (b_kind != K_CRC)
+    else if (c_kind != K_CRC)
       crc <= crc_word;
   end
 
@@ -314,9 +389,9 @@ module link_tx #(
     end else if (state != T_DATA) begin
       word <= {LANES{train_nibble}};
       code <= frame_nibble;
-    end else if (b_valid) begin
+    end else if (c_valid) begin
       word <= frame_word_out;
-      code <= b_code;
+      code <= c_code;
     end else begin
       word <= '0;
       code <= FL_IDLE;

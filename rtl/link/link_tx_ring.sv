@@ -26,7 +26,8 @@ module link_tx_ring #(
   output logic [4*LANES-1:0]  even_q,
   output logic [4*LANES-1:0]  odd_q,
   input  logic [5:0]          length_slot,
-  output logic [5:0]          length_bytes
+  output logic [5:0]          length_bytes,
+  output logic [5:0]          length_last        // frame words less one
 );
   localparam int LW        = 4 * LANES;
   localparam int WB        = LW / 8;
@@ -37,8 +38,17 @@ module link_tx_ring #(
   // STORAGE
   logic [LW-1:0] even_mem [SLOTS * 8];
   logic [LW-1:0] odd_mem  [SLOTS * 8];
-  logic [5:0]    length_mem [SLOTS];
+  logic [11:0]   length_mem [SLOTS];
   logic [12:0]   tag_mem [SLOTS];
+
+  // Words for a byte count, as a table so no divider is built
+  function automatic logic [5:0] words_for(input logic [5:0] bytes);
+    logic [5:0] words;
+    words = '0;
+    for (int b = 0; b < 64; b++)
+      if (6'(b) == bytes) words = 6'((b + WB - 1) / WB);
+    return words;
+  endfunction
 
   logic [TX_WORDS*2*LW-1:0] padded;
   assign padded = (TX_WORDS*2*LW)'(tx_iu_data);
@@ -48,7 +58,9 @@ module link_tx_ring #(
   logic [2:0] row;
 
   wire [5:0] write_slot = write_ptr[5:0];
-  wire [5:0] iu_words   = 6'((32'(tx_iu_bytes) + WB - 1) / WB);
+  wire [5:0] iu_bytes   = (tx_iu_bytes > 6'(TX_BITS / 8)) ? 6'(TX_BITS / 8) : tx_iu_bytes;
+  wire [5:0] iu_words   = words_for(iu_bytes);
+  wire [5:0] iu_last    = words_for(iu_bytes + 6'(WB + 4)) - 6'd1;
   wire [2:0] last_row   = (iu_words == 6'd0) ? 3'd0
                         : (iu_words > 6'(TX_WORDS)) ? 3'(ROWS_USED - 1)
                         : 3'((iu_words - 6'd1) >> 1);
@@ -63,7 +75,7 @@ module link_tx_ring #(
       odd_mem[{write_slot, row}]  <= padded[2*LW*row + LW +: LW];
     end
     if (tx_iu_ready) begin
-      length_mem[write_slot] <= tx_iu_bytes;
+      length_mem[write_slot] <= {iu_last, iu_bytes};
       tag_mem[write_slot]    <= {tx_iu_final, tx_iu_tag};
     end
   end
@@ -124,5 +136,5 @@ module link_tx_ring #(
     odd_q  <= odd_mem[{read_slot, read_row}];
   end
 
-  assign length_bytes = length_mem[length_slot];
+  assign {length_last, length_bytes} = length_mem[length_slot];
 endmodule

@@ -92,7 +92,8 @@ module link_reset_bridge (
   end
 endmodule
 
-// Binary counter crossed as Gray code. The source must step by at most one a clock.
+// Binary counter crossed as Gray code, registered again after conversion. The
+// source must step by at most one a clock.
 module link_gray_sync #(
   parameter int W = 8
 ) (
@@ -103,7 +104,7 @@ module link_gray_sync #(
   input  logic         dst_rst,
   output logic [W-1:0] dst_count
 );
-  logic [W-1:0] src_gray, dst_gray;
+  logic [W-1:0] src_gray, dst_gray, dst_binary;
 
   always_ff @(posedge src_clk or posedge src_rst) begin
     if (src_rst)
@@ -115,9 +116,15 @@ module link_gray_sync #(
   link_sync #(.W(W)) u_sync (.clk(dst_clk), .rst(dst_rst), .d(src_gray), .q(dst_gray));
 
   always_comb begin
-    dst_count[W-1] = dst_gray[W-1];
-    for (int i = W - 2; i >= 0; i--)
-      dst_count[i] = dst_count[i+1] ^ dst_gray[i];
+    for (int i = 0; i < W; i++)
+      dst_binary[i] = ^(dst_gray >> i);
+  end
+
+  always_ff @(posedge dst_clk or posedge dst_rst) begin
+    if (dst_rst)
+      dst_count <= '0;
+    else
+      dst_count <= dst_binary;
   end
 endmodule
 

@@ -257,12 +257,12 @@ module link_tb #(
     fork
       noise(40000);
       begin
-        #10000000;
+        #5000000;
         far_stall = 1'b1;
-        #8000000;
+        #15000000;
         far_stall = 1'b0;
         near_stall = 1'b1;
-        #8000000;
+        #15000000;
         near_stall = 1'b0;
       end
     join
@@ -320,7 +320,8 @@ module link_tb #(
     check(far_count[0] > 0 && near_count[0] > 0, "CRC errors reported at both ends");
     check(far_count[1] > 0 && near_count[1] > 0, "framing errors reported at both ends");
     check(near_count[2] > 0 && far_count[3] > 0, "NAK sent and replay started");
-    check(far_xoff_seen && near_xoff_seen, "XOFF raised at both receivers");
+    check(far_xoff_seen, "XOFF raised at the far receiver");
+    check(near_xoff_seen, "XOFF raised at the near receiver");
     check(second_up && near_retrains > 0, "training seen in DATA, link up again");
     check(third_up && near_losses > near_losses_before, "forwarded clock loss detected, link up again");
     check(fourth_up, "engine reset alone, link up again");
