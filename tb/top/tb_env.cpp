@@ -34,6 +34,7 @@ constexpr int WINDOW = 4;
 constexpr int REPLAY_WINDOW = 64;
 constexpr int REPLAY_TIMEOUT = 512;
 constexpr double BEAT_NS = 1000.0 / 120.0;
+constexpr double XOFF_GRACE_NS = 64 * BEAT_NS;   // our header in, their frame in progress out
 
 // RANDOM AND REPORTING
 std::mt19937_64 rng(1);
@@ -135,7 +136,8 @@ class Upper {
   virtual void copy_end(int tag, double t) {}                               // every intact copy
   virtual void dropped(int tag, bool was_reported) {}                       // unacknowledged at a link loss
   virtual void delivered(const std::vector<uint8_t>& payload, double t_first) = 0;
-  virtual bool room() = 0;
+  virtual bool room() = 0;                        // XOFF is sent while this is false
+  virtual bool accept_room() { return room(); }   // frames are discarded while this is false
   virtual void link_change(bool up) = 0;
 };
 
@@ -191,7 +193,7 @@ class Link {
   bool peer_xoff = false;
   int timeout_beats = 0;
   int gap_left = 0;
-  bool wire_active = false, wire_iu = false, wire_intact = true;
+  bool wire_active = false, wire_iu = false, wire_intact = true, wire_xoff = false;
   int wire_tag = -1;
   size_t wire_pos = 0;
   std::vector<uint32_t> wire_words;
@@ -206,6 +208,7 @@ class Link {
   std::vector<uint32_t> rx_words;
   uint8_t rx_expected = 0;
   bool ack_pending = false, nak_pending = false, nak_since_accept = false, xoff_sent = false, own_xoff = false;
+  double xoff_deadline = -1;   // after this an IU frame from the engine breaks our XOFF
   bool up_state = false;
 
   double ui_now(double t) const {
@@ -223,6 +226,7 @@ class Link {
     rx_expected = 0;
     ack_pending = nak_pending = nak_since_accept = false;
     peer_xoff = xoff_sent = false;
+    xoff_deadline = -1;
     timeout_beats = 0;
     wire_active = false;
     gap_left = 0;
@@ -270,6 +274,7 @@ class Link {
     nak_pending = false;
     ack_pending = false;
     xoff_sent = own_xoff;
+    wire_xoff = own_xoff;
 
     size_t count = bytes.size() / word_bytes;
     wire_words.assign(count, 0);
@@ -407,6 +412,8 @@ class Link {
     wire_pos++;
     if (wire_pos == wire_codes.size()) {
       wire_active = false;
+      if (wire_xoff && wire_intact && xoff_deadline < 0) xoff_deadline = now_ns + BEAT_NS + XOFF_GRACE_NS;
+      if (!wire_xoff && wire_intact) xoff_deadline = -1;
       copy_finished(wire_intact);
       if (p_gap > 0 && urand() < p_gap) gap_left = irand(1, max_gap);
     }
@@ -536,7 +543,9 @@ class Link {
     std::vector<uint8_t> payload(bytes.begin() + long(header), bytes.end() - 4);
     bool size_ok = front ? (payload.size() == 8 || payload.size() == 16) : payload.size() == 32;
     if (!size_ok) fail("%s: IU frame with %zu payload bytes", name(), payload.size());
-    bool room = !freeze && upper->room();
+    bool room = !freeze && upper->accept_room();
+    if (own_xoff && xoff_sent && xoff_deadline > 0 && rx_frame_t0 > xoff_deadline)
+      fail("%s: engine started an IU frame %.0f ns after our XOFF reached it", name(), rx_frame_t0 - xoff_deadline + XOFF_GRACE_NS);
     if (seq == rx_expected && room && size_ok) {
       rx_expected++;
       accepted++;
@@ -1224,6 +1233,7 @@ class Backend : public Upper {
   }
 
   bool room() override { return queued < xoff_level; }
+  bool accept_room() override { return queued < xoff_level + 16; }
 
   void link_change(bool up) override {
     link_up = up;

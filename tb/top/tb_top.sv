@@ -207,10 +207,16 @@ module tb_top;
     real back_downs = tb_stat("back_downs");
     real epoch = tb_stat("engine_epoch");
     real start;
-    tb_set("front_quiesce", 1);
-    tb_set("back_quiesce", 1);
-    wait_unacked(0, 20.0);
-    wait_unacked(1, 20.0);
+    // Only the links the reset takes down are quieted, so IUs and completions keep arriving
+    // on the other link through the reset and in its first cycles after.
+    if (bit_index inside {8, 9, 12}) begin
+      tb_set("front_quiesce", 1);
+      wait_unacked(0, 20.0);
+    end
+    if (bit_index inside {10, 11, 12}) begin
+      tb_set("back_quiesce", 1);
+      wait_unacked(1, 20.0);
+    end
     if (bit_index == 12) tb_engine_reset();
     qspi_write(REG_CONTROL, 32'h1 | (32'h1 << bit_index));
     #3000;

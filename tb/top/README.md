@@ -1,0 +1,112 @@
+# Top-level testbench
+
+The testbench drives `ficon_top` at its pins. Two far-end agents talk the specification's link format bit by bit on the LVDS pins, a channel model sits behind the front agent and a back-end model behind the back agent, an SRAM model hangs on the SRAM pins and a QSPI master reaches the registers. Every inbound IU, record, completion and outbound IU, and every link loss and return, goes to the reference model (`fm_*` in model/ficon_model_dpi.h) in the order it happens at the pins. A refused event or a failed end-of-test check fails the test.
+
+The pin timing is in SystemVerilog (link_agent.sv) and everything above it is in C++ (tb_env.cpp), called once per beat of the agent's own clock and once per received bit. Tests are SystemVerilog tasks in tb_top.sv that set knobs of the C++ models and sequence resets, losses and register accesses.
+
+## Far-end agents
+
+Each agent has its own 480 Mb/s bit clock. Its rate is off by a random amount within 150 ppm and wanders by a further 30 ppm over a 20 to 60 us period. The forwarded clock is edge-aligned with the data (0101 per beat, like our own transmitter). The frame lane is delayed by up to 3/4 UI, and each data lane by up to a further 3 UI, in quarter-UI steps. The skews and offsets are printed at the start of every log and depend on the seed.
+
+The agent's receiver samples our transmitter in the middle of each bit, half a UI after every clock edge, which is ideal because our outputs are unskewed at the pins. It aligns on the training pattern of the frame lane and takes the data lanes at the same offset.
+
+| Agent behaviour | As implemented |
+|---|---|
+| Training | TS1 until its receiver is aligned, TS2 after, DATA after 8 TS2 sequences seen and 8 more sent |
+| Link up | its transmitter and receiver both in DATA |
+| Link lost | D then F on the frame lane in DATA, 8 TS1 sequences while its own transmitter is in DATA, or no clock edge from us for 600 ns |
+| Replay | go-back-N, 64 frames, NAK on the first discard since the last accepted frame, 512-beat timeout |
+| XOFF | sent while the model behind it is over its level, header sent on every change |
+| Far-end reset | forwarded clock stopped for a set time, optionally in the middle of an IU frame, then trained from TS1 |
+
+Faults can be injected into the agent's own frames: a flipped bit, a dropped frame, an illegal frame-lane code, a truncated frame, IDLE beats inside a frame and idle gaps between frames. The agents also check every frame from the engine, and each of these fails the test:
+
+- a CRC or framing error, a runt frame, a nonzero reserved header bit or pad byte;
+- an ACK of a sequence number never sent, or a NAK when none of our frames was damaged;
+- an IU frame started more than 64 beats after our XOFF frame has ended, while XOFF is still set;
+- a payload other than 8 or 16 bytes (front) or 32 bytes (back-end).
+
+## Channel model
+
+The channel keeps a set number of exchanges open and opens new ones as old ones end. Chains are 1 to 8 CCWs with random command, count, buffers and CD, SLI, SKIP and PCI flags. DH is set at the configured rate on every CCW but the first. An exchange sends its FIRST command, learns its RX_ID and window from the first credit or retry IU, and then sends the command and data-header IUs of every k allowed by the credit, with the window echoed. A data-header IU carries a buffer index different from the command's. Out-of-order tests pick the next IU at random from the first 48 waiting, across all exchanges, so a data header can also precede its command.
+
+On `IU_RETRY` the channel re-sends k alone with RETRY set, window 0, DH clear and the data-header buffer in word 4 when the CCW had DH. An abort is a control IU with `CTL_ABORT`, the exchange's window and the highest k sent, and nothing more is sent for that exchange afterwards. A front loss ends the sending of every open exchange, and the channel then waits for their ending status.
+
+The channel checks that every outbound IU names an open exchange, that RX_ID and window never change within an exchange, that a status names the exchange's device and that a busy status carries RX_ID 16'hFFFF. It also checks that the first CCWs of one device are dispatched in the arrival order of their FIRST commands, skipping only exchanges that can no longer dispatch.
+
+## Back-end model
+
+Records are queued per device and executed in arrival order after a random service time, at most one every `service_gap` per device. The hold rules are those of the specification.
+
+- `CS_RETRY` for k holds every later CCW of the exchange (tape: of the device) until the record of k with RETRY arrives, which then runs first.
+- `CS_ERROR` holds the exchange's later CCWs until its abort record.
+- An abort record completes every unexecuted CCW of its exchange with `CS_ABORTED` and releases the rest.
+- A back-end loss drops every queued record and every unsent completion.
+- XOFF is set while `xoff_level` or more records are queued, and 16 more are accepted.
+
+## Registers, SRAM and boundary monitors
+
+Boot releases the board reset, polls STATUS for PLL lock, checks ID, VERSION and the LINK_LOSS_LIMIT default, enables the loss interrupts, sets CONTROL bit 0 and waits for both links. The loss tests check IRQ_STATUS and that irq_n returns high after the write-one-to-clear.
+
+The SRAM model is 2M x 36 with the address on one clock edge and the data two edges later, for reads and writes. Read data is driven 3 ns after the clock and held 1.5 ns after the next.
+
+A monitor on the engine boundary inside `ficon_top` fails the test if any of the engine's ports transfers while `eng_rst` is high or `eng_ready` is low.
+
+## Tests
+
+| Test | Traffic and events | Reached when |
+|---|---|---|
+| smoke | 24 exchanges, 4 open | |
+| stall | one to three CCWs, DH on every CCW after the first, gaps between frames, back-end XOFF at 4 records, front XOFF windows | back-end XOFF asserted |
+| idle_in_frame | IDLE beats inside 15% of words | |
+| crc | 2% flipped bits, 1% dropped, 1% illegal codes, 1% truncated, both links, then 700 beats of lost frames on each link | 10 faults injected, a NAK from the engine |
+| ooo | chains of 4 to 8, 64 open, permuted | |
+| hotspot | every exchange on device 0, permuted | |
+| retry | 6% `CS_RETRY` | 3 retries requested and re-sent |
+| error | 5% `CS_ERROR` | 3 `ST_UNIT_CHECK` |
+| abort | 25% of exchanges aborted, service 1 to 3 us | 3 `ST_ABORTED`, an abort record |
+| front_loss | statuses held unacknowledged behind our XOFF, then the front far end resets in the middle of an IU frame for 5 us | a status discarded, a mid-frame reset, a `ST_LINK_ERROR` |
+| back_loss | service 3 to 6 us, back-end far end resets in the middle of a completion | a mid-frame reset, a `ST_LINK_ERROR` |
+| reset_front_rx, reset_front_tx, reset_back_rx, reset_back_tx, reset_engine, reset_sram | the CONTROL bit set for 3 us in mid-traffic | the link retrains (engine: both), SRAM writes after the SRAM reset |
+| admission | 1,072 exchanges on slice 0 that send only their FIRST command until released | 16 busy |
+| credit_edge | every k up to L, permuted | |
+| tape_order | three devices, permuted, 3% retries (tape) | |
+| tape_park | 1,024 held exchanges fill slice 0, then exchanges on device 0 park and more arrive as slots free (tape) | |
+| late_completion | one CCW held 200 us at the back-end across a front loss, then 1,500 exchanges on slice 0 | the aborted completion after the link is back |
+| rate_uniform, rate_hotspot | 256 open at full offered load for 200 us | report written |
+
+The admission and tape_park tests run at full size, 1,024 slots and 32 park places, because the slots cannot be filled with fewer exchanges. Every test ends with a drain and the model's end-of-test checks. The smoke test is also run with a planted fault that must make it fail: a flipped device sequence bit in a record (plant=record), a sense bit in a status (plant=outbound) and a bit of a frame from the engine (plant=crc).
+
+## Rate runs
+
+`make rate` runs the rate tests on both images and writes build/tb/rate-*.txt with the sustained dispatch rate after the first tenth of the run and the latency distribution. Latency runs from the end of the last beat of the command frame (or of its data-header frame, if later) at the front pins to the start of the first beat of its record at the back-end pins. A retried CCW is measured from its re-sent command. Back-end XOFF beats are counted and reported, so a run with any is known to include far-end waits.
+
+## Running
+
+| Command | Does |
+|---|---|
+| `make tb-test` | builds both images and runs the `ci` group of tests.txt, 4 at a time |
+| `make tb-icarus` | four-state run of both images in Icarus |
+| `make rate` | the `rate` group |
+| `build/tb/disk/Vtb_top +test=NAME +seed=N` | one test, with `+trace` for every IU and record, `+plant=...` for a planted fault |
+
+`SEED=N` changes the seed of a suite run. `TB_OVERRIDE="knob=value,..."` replaces a test's own setting of a knob, for experiments by hand. A test listed in known_misses.txt with a reason is counted as known and does not fail the target.
+
+## Decisions where the specification is silent
+
+- The channel never sets DH on the first CCW. A one-CCW exchange gets no credit IU, so the data header could not carry the RX_ID.
+- With L = D + W the rule k <= L lets W + 1 CCWs be in flight, and k and k + W then share a reorder-buffer entry. The channel stops at L - 1 by default. credit_edge uses the literal rule.
+- After `CS_ERROR` the back-end holds only the exchange's own later CCWs, in both images. In the tape image this lets the device's other exchanges run, which is safe because every held CCW of the failed exchange is aborted and never executed.
+- A record with a long service time is completed as aborted only when that time is up, so late completions are possible.
+- A control abort carries the exchange's window and the highest k sent.
+- An inbound IU is given to the model when its first intact copy has left the pins, in sequence order, and a completion likewise. A dispatch record and an outbound IU are given when the agent accepts the frame.
+- When the testbench resets an endpoint through CONTROL, the model is told of the loss as soon as the write has been sampled, because the engine acts on it before the far end can see anything. The agent sends no IU frame on that link until it has seen the link drop and return.
+- After an engine reset, events go to the old model handle until both links have dropped. A new handle then takes over and the old one's end-of-test checks lapse.
+- Before a reset or far-end loss of a link, the testbench waits until all its frames on that link are acknowledged, so the model never has to guess whether an IU or completion reached the engine.
+
+## Limits
+
+- The agent's receiver samples ideally, so it does not test our transmitter's timing.
+- The register domain cannot be reset alone through CONTROL and is not tested alone.
+- The first cycle after each reset sees only pin activity (training or IDLE beats) on the reset link, because IUs flow only after the link retrains. The other link keeps its traffic through the reset. The engine reset test prints when the first IU crossed after it.
+- The SRAM contents are not compared with the trace registers.
