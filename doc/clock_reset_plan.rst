@@ -34,7 +34,7 @@ Back-end TX            EHXPLL_UR        25 MHz     480 MHz  CLKOP /2 = 240
 
 The core PLL runs CLKI_DIV 1 and CLKFB_DIV 3 with feedback from CLKOP, so its phase detector compares at 25 MHz. The transmit PLLs run CLKI_DIV 5 and CLKFB_DIV 48 with feedback from CLKOP, a 5 MHz phase detector. Both VCOs are inside the 400 to 800 MHz range. The fourth PLL (EHXPLL_LR) is free.
 
-The read-capture phase is set in the RTL to 1.5 VCO periods (2 ns). The SRAM budget in the pin and bank plan asks for 6.3 ns (4.75 VCO periods) once the SRAM clock is forwarded inverted. The two must be brought together in the SRAM controller.
+The shifted output is set in the RTL to 1.5 VCO periods (2 ns) and clocks the SRAM data pins in both directions. The SRAM budget in the pin and bank plan instead keeps the data pins on the SRAM clock and drives only the SRAM clock pin from the shifted output, at 5.7 ns (4.25 VCO periods). At 2 ns the RTL's scheme leaves 0.1 ns of write setup with the budget's assumed figures.
 
 Placement and routing of the clock cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

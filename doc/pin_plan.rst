@@ -225,11 +225,10 @@ The output skew of our own ODDRX2F lanes counts in the far end's budget, where i
 SRAM, 125 MHz
 ~~~~~~~~~~~~~
 
-The period is 8 ns. The budget assumes a pipelined synchronous SRAM of the 200 MHz class and three implementation rules:
+The period is 8 ns. The budget assumes a pipelined synchronous SRAM of the 200 MHz class. The I/O cell of a pin has a single clock and a single LSR for its input and output registers, and that shapes the interface:
 
-* Address, control and write data leave from registers placed in the I/O cells, so every output has the same clock-to-pad delay.
-* The SRAM clock is forwarded inverted through an ODDRX1F in bank 3 (D0 = 0, D1 = 1). Its rising edge then reaches the SRAM half a period after the outputs change, and its pad delay tracks theirs.
-* Read data is taken by a register in the I/O cell on the phase-shifted read clock.
+* Address, control and the data registers of both directions sit in the I/O cells, all on the 125 MHz SRAM clock. A data pin's input and output registers share one reset, or have none.
+* The SRAM clock pin is driven by an ODDRX1F (D0 = 1, D1 = 0) in bank 3, clocked by the phase-shifted PLL output φ behind the SRAM clock. Its pad delay tracks that of the other SRAM pins, and no second clock reaches the data pins.
 
 ================================================  ===========  =========
 Figure                                            ns           Source
@@ -242,20 +241,31 @@ SRAM clock to output (tKQX to tKQ)                1.0 to 3.0   assumed
 FPGA input register setup, hold at the pad        0.3, 0.6     assumed
 ================================================  ===========  =========
 
-Write and address path. Outputs change at the FPGA edge and the SRAM clock rises 4 ns later at the pins, so:
+Write and address path. Outputs change at the FPGA edge, and the SRAM clock rises φ later at the pins:
 
-* setup at the SRAM is 4.0 - 0.5 - 1.4 = 2.1 ns;
-* hold at the SRAM is 4.0 - 0.5 - 0.4 = 3.1 ns.
+* setup at the SRAM is φ - 0.5 - 1.4 ns;
+* hold at the SRAM is 8.0 - φ - 0.5 - 0.4 ns.
 
-A clock forwarded without inversion would give a hold of 2.0 + 0.6 - (4.5 + 0.6) - 0.4 = -2.9 ns in the worst case, so it must not be used.
+Read path, measured from the FPGA edge that launched the SRAM clock edge:
 
-Read path, measured from the FPGA edge that launched the SRAM clock:
+* the SRAM clock rises at the SRAM between φ + 2.0 + 0.6 and φ + 4.5 + 0.6 ns;
+* the new word is valid at the FPGA pad from φ + 5.1 + 3.0 + 0.6 = φ + 8.7 ns;
+* it stays valid until the next word can start, φ + 2.6 + 8.0 + 1.0 + 0.6 = φ + 12.2 ns.
 
-* the SRAM clock rises at the SRAM between 4.0 + 2.0 + 0.6 = 6.6 ns and 4.0 + 4.5 + 0.6 = 9.1 ns;
-* the new word is valid at the FPGA pad from 9.1 + 3.0 + 0.6 = 12.7 ns;
-* it stays valid until the next word can start, 6.6 + 8.0 + 1.0 + 0.6 = 16.2 ns.
+The window at the pad is 3.5 ns. The input register takes the word on the SRAM clock edge at 16 ns, which must fall between φ + 8.7 + 0.3 and φ + 12.2 - 0.6 ns, so φ must lie between 4.4 and 7.0 ns. We set φ to 5.7 ns (257 degrees, 4.25 periods of the 750 MHz VCO):
 
-The window at the pad is 3.5 ns. After the input register's setup and hold it leaves capture times from 13.0 ns to 15.6 ns. We capture in its centre, 14.3 ns after the launching edge, which is 6.3 ns (284 degrees, 4.75 periods of the 750 MHz VCO) after an edge of the internal 125 MHz clock. The margin is 1.3 ns on each side. The read latency in SRAM clocks follows from this capture time and is the controller's to count.
+====================  ======
+Margin                ns
+====================  ======
+Write setup           3.8
+Write hold            1.4
+Read, early side      1.3
+Read, late side       1.3
+====================  ======
+
+The read latency in SRAM clocks follows from this capture edge and is the controller's to count. Bus turnaround is not in this budget, because the output enable register stays in the fabric (nextpnr places no tristate register in the I/O cell). The controller leaves idle clocks between a read and a write for it.
+
+A scheme with the data pins on the phase-shifted clock and the SRAM clock pin on the unshifted one has much less room. Write data launched on the falling edge of a clock φ behind has 2.1 - φ ns of setup, and read capture on its rising edge needs φ between 1.0 and 3.6 ns. At the 2 ns phase that leaves 0.1 ns of write setup.
 
 QSPI register port, SCK up to 12.5 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
