@@ -12,7 +12,7 @@ Clock          Frequency  Source                                        Logic
 Register       50 MHz     core PLL CLKOS3, DCCA                         host port, resets, monitors
 Engine         75 MHz     core PLL CLKOP, DCCA                          engine, engine side of every crossing
 SRAM           125 MHz    core PLL CLKOS, DCCA                          SRAM controller, trace FIFO read side
-SRAM read      125 MHz    core PLL CLKOS2, DCCA, phase shifted          read capture registers only
+SRAM read      125 MHz    core PLL CLKOS2, DCCA, phase shifted          SRAM data pin registers
 Front TX       120 MHz    front PLL 240 MHz, ECLKSYNCB, CLKDIVF /2      front transmitter
 Front RX       120 MHz    fr_rx_clk 240 MHz, ECLKSYNCB, CLKDIVF /2      front receiver
 Back-end TX    120 MHz    back-end PLL 240 MHz, ECLKSYNCB, CLKDIVF /2   back-end transmitter
