@@ -81,3 +81,23 @@ engine-plant:
 	echo "engine-plant: $$caught caught, $$missed missed"; test $$missed -eq 0 -a $$caught -gt 0
 
 TEST_TARGETS += engine-test
+
+# OUT-OF-CONTEXT TIMING
+# Each unit is placed and routed alone at the engine clock, as a first look before the joined images.
+ENGINE_OOC     := $(ENGINE_DIR)/ooc
+ENGINE_OOC_TOP := iu_classifier park_retry_manager dispatch_scheduler status_builder
+ENGINE_PNR     := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 75 \
+                  --placer static --threads 1 --timing-allow-fail --seed 1
+
+.PHONY: engine-ooc
+engine-ooc:
+	@mkdir -p $(ENGINE_OOC)
+	@for top in $(ENGINE_OOC_TOP); do \
+	  yosys -q -l $(ENGINE_OOC)/synth_$$top.log -p "read_slang --top $$top rtl/pkg/ficon_pkg.sv $(ENGINE_UNITS); \
+	    synth_ecp5 -nowidelut -top $$top -json $(ENGINE_OOC)/$$top.json; tee -o $(ENGINE_OOC)/stat_$$top.txt stat" || exit 1; \
+	  $(ENGINE_PNR) --json $(ENGINE_OOC)/$$top.json --report $(ENGINE_OOC)/$$top.report.json \
+	    -l $(ENGINE_OOC)/pnr_$$top.log > /dev/null 2>&1 || exit 1; \
+	done
+	python3 tb/slice/ooc_check.py 75 $(foreach top,$(ENGINE_OOC_TOP),$(ENGINE_OOC)/$(top).report.json)
+
+FULL_TARGETS += engine-ooc

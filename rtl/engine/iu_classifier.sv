@@ -95,24 +95,35 @@ module iu_classifier #(
   logic [31:0][15:0]      win_next_k;
   logic [31:0]            win_next_dh;  // next expected IU is the data header of win_next_k
 
-  // INPUT STAGE
-  logic                   in_valid;
-  logic [IU_IN_BITS-1:0]  in_data;
+  // CHECK STAGE
+  // The IU waits here one clock for its slot-table word, which is decoded and compared before the
+  // action stage to keep the ECC decoder out of the admission and reorder paths.
+  logic                   check_valid, check_move, check_advance;
+  logic [159:0]           check_data;
+  logic [5:0]             check_bytes;
+  logic                   in_valid, in_move, in_stall;
+  logic [159:0]           in_data;
   logic [5:0]             in_bytes;
-  logic                   in_move, in_stall;
+  logic                   in_device_match, in_ox_match;
 
-  assign fr_iu_ready = init_done && enable && (!in_valid || !in_stall);
-  assign in_move     = fr_iu_valid && fr_iu_ready;
-  assign ev_accepted = in_move;
+  assign check_advance = !in_valid || !in_stall;
+  assign fr_iu_ready   = init_done && enable && (!check_valid || check_advance);
+  assign check_move    = fr_iu_valid && fr_iu_ready;
+  assign in_move       = check_valid && check_advance;
+  assign ev_accepted   = check_move;
 
   always_ff @(posedge clk) begin
+    if (rst) check_valid <= 1'b0;
+    else if (check_move) check_valid <= 1'b1;
+    else if (check_advance) check_valid <= 1'b0;
+    if (check_move) begin
+      check_data  <= fr_iu_data[159:0];
+      check_bytes <= fr_iu_bytes;
+    end
+
     if (rst) in_valid <= 1'b0;
     else if (in_move) in_valid <= 1'b1;
     else if (!in_stall) in_valid <= 1'b0;
-    if (in_move) begin
-      in_data  <= fr_iu_data;
-      in_bytes <= fr_iu_bytes;
-    end
   end
 
   // SLOT TABLE
@@ -129,9 +140,17 @@ module iu_classifier #(
   eng_ram #(.DEPTH(4096), .WIDTH(25), .ECC(1'b1)) u_slot_table (
     .clk,
     .write (table_write), .write_address(table_write_address), .write_data({table_write_ox, table_write_device}),
-    .read (in_move), .read_address(table_read_address), .read_data({table_ox, table_device}),
+    .read (check_move), .read_address(table_read_address), .read_data({table_ox, table_device}),
     .corrected (table_fix), .uncorrectable(table_fail)
   );
+
+  always_ff @(posedge clk)
+    if (in_move) begin
+      in_data         <= check_data;
+      in_bytes        <= check_bytes;
+      in_device_match <= table_device == check_data[90:82];
+      in_ox_match     <= table_ox == check_data[63:48];
+    end
 
   // FIELD DECODE
   logic [31:0] word0, word1, word2, word3, word4;
@@ -215,8 +234,8 @@ module iu_classifier #(
   logic       table_match, ox_match;
   slice_op_t  in_op;
 
-  assign ox_match    = table_ox == word1[31:16];
-  assign table_match = table_device == device[10:2] && ox_match;
+  assign ox_match    = in_ox_match;
+  assign table_match = in_device_match && in_ox_match;
 
   always_comb begin
     action = ACT_DROP_HEADER;
@@ -284,8 +303,8 @@ module iu_classifier #(
   } rob_entry_t;
 
   logic [31:0] drain_ready, drainable;
-  logic [4:0]  drain_pointer, drain_window;
-  logic        drain_go;
+  logic [4:0]  drain_pointer, pick_window, drain_window;
+  logic        pick_go, drain_picked, drain_go;
   logic [8:0]  drain_index;
   logic [2:0]  drain_k;
   logic        drain_dh, drain_has_dh, stale_dh;
@@ -297,13 +316,15 @@ module iu_classifier #(
   slice_op_t   drain_out_op;
   logic        rob_fix, rob_fail;
 
+  // A window is picked in one clock and drained in the next. The window being drained is left out of the
+  // pick, because its state is not updated yet, and the drain checks its entry again before reading it.
   always_comb begin
     logic [63:0] doubled;
     logic [4:0]  offset;
     logic        found;
     for (int w = 0; w < 32; w++) begin
       drainable[w]   = win_on[w] && rob_valid[w][{win_next_k[w][2:0], win_next_dh[w]}];
-      drain_ready[w] = drainable[w] && op_room2[w / 8];
+      drain_ready[w] = drainable[w] && op_room2[w / 8] && !(drain_picked && drain_window == 5'(w));
     end
     doubled = {drain_ready, drain_ready} >> drain_pointer;
     offset  = '0;
@@ -313,11 +334,26 @@ module iu_classifier #(
         found  = 1'b1;
         offset = 5'(i);
       end
-    drain_go     = found;
-    drain_window = drain_pointer + offset;
+    pick_go     = found;
+    pick_window = drain_pointer + offset;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_picked  <= 1'b0;
+      drain_pointer <= '0;
+    end else begin
+      drain_picked <= pick_go;
+      if (pick_go) drain_pointer <= pick_window + 1'b1;
+    end
+    drain_window <= pick_window;
+  end
+
+  always_comb begin
     drain_k      = win_next_k[drain_window][2:0];
     drain_dh     = win_next_dh[drain_window];
     drain_has_dh = rob_dh_flag[drain_window][drain_k];
+    drain_go     = drain_picked && win_on[drain_window] && rob_valid[drain_window][{drain_k, drain_dh}];
     drain_index  = {drain_window, drain_k, drain_dh};
   end
 
@@ -522,10 +558,10 @@ module iu_classifier #(
       .count (op_count[s]), .corrected(), .uncorrectable()
     );
     assign op_room[s]  = !op_full[s];
-    assign op_room2[s] = op_count[s] <= OP_COUNT_W'(OP_DEPTH - 2);
+    assign op_room2[s] = op_count[s] <= OP_COUNT_W'(OP_DEPTH - 4);
   end
 
-  assign quiet = !in_valid && !drain_out_valid && drainable == '0;
+  assign quiet = !check_valid && !in_valid && !drain_picked && !drain_out_valid && drainable == '0;
 
   // EVENTS
   assign ev_admitted      = (in_valid && !in_stall && action == ACT_ADMIT) || resume_any;

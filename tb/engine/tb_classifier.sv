@@ -269,7 +269,7 @@ module tb_classifier;
     idle(6);
     check(delivered[2].size() == 0, "nothing earlier k=1");
     send(cmd_iu(0, 0, 1, 5, 16'hE001, {2'd2, 10'(slot_a)}, 2, 1'b1, 1'b1, 1), 40);
-    idle(10);
+    idle(20);
     check(delivered[2].size() == 4, $sformatf("%0d delivered", delivered[2].size()));
     if (delivered[2].size() == 4) begin
       check(delivered[2][0].kind == OP_CMD && delivered[2][0].ccw_index == 1, "first is command 1");
@@ -299,7 +299,7 @@ module tb_classifier;
     check(delivered[2].size() == 1 && delivered[2][0].ccw_index == 1 && delivered[2][0].slot == 10'(slot_b), "new exchange k=1 only");
     send(cmd_iu(0, 0, 3, 5, 16'hE002, {2'd2, 10'(slot_b)}, 6, 1'b1, 1'b0, 3), 40);
     send(cmd_iu(0, 0, 2, 5, 16'hE002, {2'd2, 10'(slot_b)}, 6, 1'b1, 1'b0, 2), 40);
-    idle(8);
+    idle(16);
     check(delivered[2].size() == 3 && delivered[2][1].ccw_index == 2 && delivered[2][2].ccw_index == 3 &&
           delivered[2][2].buffer == 3, "old k=5 entry not delivered");
     finish_case("window_release");
@@ -356,7 +356,10 @@ module tb_classifier;
     @(negedge clk) op_ready[0] = 1'b0;
     for (int i = 0; i < 17; i++) send(cmd_iu(1, 0, 0, 0, i, 16'hFFFF, 0, 1'b1, 1'b0, i), 40);
     fork
-      send(cmd_iu(1, 0, 0, 0, 16'hAB, 16'hFFFF, 0, 1'b1, 1'b0, 0), 40);
+      begin
+        send(cmd_iu(1, 0, 0, 0, 16'hAB, 16'hFFFF, 0, 1'b1, 1'b0, 0), 40);
+        send(cmd_iu(1, 0, 0, 0, 16'hAC, 16'hFFFF, 0, 1'b1, 1'b0, 0), 40);
+      end
       begin
         idle(20);
         check(!fr_iu_ready, "input held by the full slice");
@@ -364,7 +367,7 @@ module tb_classifier;
       end
     join
     idle(30);
-    check(delivered[0].size() == 18, $sformatf("%0d delivered to slice 0 (parked %0d, header drops %0d, order drops %0d, admitted %0d)",
+    check(delivered[0].size() == 19, $sformatf("%0d delivered to slice 0 (parked %0d, header drops %0d, order drops %0d, admitted %0d)",
           delivered[0].size(), count_parked, count_header_drop, count_order_drop, count_admitted));
     finish_case("back_pressure_one_slice");
 
