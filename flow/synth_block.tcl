@@ -19,7 +19,8 @@ foreach module $::env(VARIANT_MODULES) {
 }
 
 # SYNTHESIZE
-synth_ecp5 -nowidelut -noiopad -top $::env(TOP)
+# The design budgets no multipliers, so constant multiplies go to LUTs.
+synth_ecp5 -nowidelut -noiopad -nodsp -top $::env(TOP)
 tee -o $::env(OUT).stat stat -top $::env(TOP)
 
 # WRITE
