@@ -56,3 +56,14 @@ Info:       hold -0.27 -0.77 Source u_shell.back_link.u_rx_train.word_TRELLIS_FF
 
 * The engine-clock path runs 17.5 ns through a carry chain in `u_rx_fifo` (7.7 ns logic, 9.8 ns routing). The front transmitter's worst path, in `link_tx`, is 15.8 ns, of which 11.1 ns is routing and 1.1 ns the fabric clock's skew.
 * `sram_clk` is the global clock net driven straight to its pad, so nextpnr times the SRAM domain under the pad's net name and the forwarded clock has no matched output delay. The pin plan asks for an ODDRX1F.
+
+## Current shell RTL: packing fails
+
+The shell from commit 14717e6 on, with the SRAM pin registers in the I/O cells, no longer packs:
+
+```
+ERROR: IOLOGIC 'sram_dq[5]$tr_io$IOL' has conflicting LSR signals 'u_shell.sram_rst' and 'u_shell.sram.capture_pin_TRELLIS_FF_Q_9.LSR$const'
+ERROR: Packing design failed.
+```
+
+The input and output registers of one pin share the I/O cell's LSR as well as its clock. `data_pin` is reset by `sram_rst` and `capture_pin` has no reset. Either both take the same reset or neither does. The pin and bank plan also recommends keeping the data pins on the SRAM clock and driving only the SRAM clock pin from the shifted PLL output, which gives 1.3 ns or more of margin everywhere against 0.1 ns of write setup for the present scheme.
