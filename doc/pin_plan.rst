@@ -43,7 +43,9 @@ The SRAM needs 62 pins: 21 address, 36 data, the clock, CE#, WE#, ADV/LD# and OE
 
 The requirement puts the SRAM on the bottom edge. That cannot be met in this package, so it is recorded here as a requirement not met. The bottom edge bonds 27 pins: 14 in bank 4 and 13 in the configuration bank 8. Even with bank 8 taken from the configuration flash, 27 pins leave 62 - 27 = 35 signals without a pin. Without bank 8 the bottom edge holds 14 of the 62 signals (23%).
 
-We therefore use bank 4 for address bits 13..0 and the lower right bank 3 (48 pins) for the 36 data bits, the clock, the four control signals and address bits 20..14. Both banks run at 2.5 V with LVCMOS25 and fast slew. The drive strength stays at its default, because the open toolchain sets DRIVE only on 3.3 V pins and ignores it elsewhere with a warning. Together they are exactly 14 + 48 = 62 pins, so no spare remains on either bank. The SRAM is placed on the board at the lower right corner, where both banks meet.
+We therefore use bank 4 for address bits 13..0 and the lower right bank 3 (48 pins) for the 36 data bits, the clock, the four control signals and address bits 20..14. The two banks have exactly 14 + 48 = 62 pins, so no spare remains on either. The SRAM is placed on the board at the lower right corner, where both banks meet.
+
+Both banks run at 2.5 V with LVCMOS25 and fast slew. The drive strength stays at its default, because the open toolchain sets DRIVE only on 3.3 V pins and ignores it elsewhere with a warning.
 
 Register port, reference clock and reset
 ----------------------------------------
