@@ -1,7 +1,7 @@
 Engine slice pipeline
 =====================
 
-The slice is one in-order pipeline of eight stages that accepts one operation per clock. Every operation reads its table words early, corrects them, computes the new words in stage X from the newest values and writes them back in stage W. A later operation on the same device, exchange slot or queue entry picks up the newer value from a forwarding network in X. Nothing waits for a hazard. The only hold-ups are output back-pressure and two issue rules, both described below.
+The slice is one in-order pipeline of nine stages that accepts one operation per clock. Every operation reads its table words early, corrects them, computes the new words in stage X from the newest values and writes them back in stage W. A later operation on the same device, exchange slot or queue entry picks up the newer value from a forwarding network in X. Nothing waits for a hazard. The only hold-ups are output back-pressure and two issue rules, both described below.
 
 Tables
 ------
@@ -46,8 +46,9 @@ S2     D2    DEV corrected
 S3     A     EXCH, LINK and ENTRY read addresses
 S4     E1    EXCH, LINK and ENTRY words out of the block RAM, registered raw
 S5     E2    EXCH, LINK and ENTRY corrected
-S6     X     forwarding merge, all decisions, new table words
-S7     W     ECC encode and write of every table, records and events into the output FIFOs, FIFO pushes, free and window pulses
+S6     M     first half of the forwarding merge, comparisons on the merged words
+S7     X     second half of the merge, all decisions, new table words
+S8     W     ECC encode and write of every table, records and events formed and pushed into the output FIFOs, FIFO pushes, free and window pulses
 =====  ====  =======================================================================
 
 A block RAM write in stage W lands at the end of that clock, and a read whose address is presented in the same clock returns the old word. The EXCH address in stage A is the operation's slot, except for a dispatch pop, which uses the head slot from the DEV word corrected in D2. The LINK and ENTRY addresses in stage A are the DEV head, and only a dispatch pop reads them.
@@ -55,13 +56,13 @@ A block RAM write in stage W lands at the end of that clock, and a read whose ad
 ========  ===========  ==========  ==========================================
 Table     Read address  Write      Written by
 ========  ===========  ==========  ==========================================
-DEV       S0           S7          command, data header, dispatch pop, completion (tape)
-EXCH      S3           S7          every operation but a dispatch pop that is replayed
-LINK      S3 (pop)     S7          command (tail link), retry (its own link)
-ENTRY     S3 (pop)     S7          command, retry, data header
-FREE      prefetched   S7 push     dispatch pop frees, command takes in X
-READY     prefetched   S7 push     any operation that lists a device, taken in S0
-WAIT      prefetched   S7 push     first command with CC set, taken in S0
+DEV       S0           S8          command, data header, dispatch pop, completion (tape)
+EXCH      S3           S8          every operation but a dispatch pop that is replayed
+LINK      S3 (pop)     S8          command (tail link), retry (its own link)
+ENTRY     S3 (pop)     S8          command, retry, data header
+FREE      prefetched   S8 push     dispatch pop frees, command takes in X
+READY     prefetched   S8 push     any operation that lists a device, taken in S0
+WAIT      prefetched   S8 push     first command with CC set, taken in S0
 ========  ===========  ==========  ==========================================
 
 Forwarding
@@ -78,15 +79,19 @@ The history is as long as the gap between the read address and stage X, so that 
 =====  ==================  ================================================
 Table  Sources             Writes the read may have missed
 =====  ==================  ================================================
-DEV    W, H1 to H6         writes in the clocks of S0 to S5
-EXCH   W, H1 to H3         writes in the clocks of S3 to S5
-LINK   W, H1 to H3         writes in the clocks of S3 to S5
-ENTRY  W, H1 to H3         writes in the clocks of S3 to S5
+DEV    W, H1 to H7         writes in the clocks of S0 to S6
+EXCH   W, H1 to H4         writes in the clocks of S3 to S6
+LINK   W, H1 to H4         writes in the clocks of S3 to S6
+ENTRY  W, H1 to H4         writes in the clocks of S3 to S6
 =====  ==================  ================================================
 
-The merge is split in two to keep it short in X. In S5 the read word is merged with the history as it will stand one clock later (the W register and H1 to H5 now become H1 to H6), and the result is registered. In X only a two-way choice is left, between that result and the W register, selected by an address match that was also registered in S5. For LINK and ENTRY the X-stage address match is made in X. The FIFOs need no forwarding, because a push is visible at the FIFO output one clock after stage W at the earliest.
+The merge is split in two to keep it short in X. In M the corrected read word is merged with the history as it will stand one clock later (for DEV, the W register and H1 to H6 now become H1 to H7), and the result is registered. In X only a two-way choice is left, between that result and the W register, selected by an address match that was also registered in M. For LINK and ENTRY the X-stage address match is made in X. The FIFOs need no forwarding, because a push is visible at the FIFO output one clock after stage W at the earliest.
 
-The X-to-X loop is the timing-critical path: the W register, through the two-way choice and the update logic, back into the W register. The slot-free check is computed from the merged old word and the decisions, not from the new word, to keep it off that loop.
+The X-to-X loop is the timing-critical path: the W register, through the two-way choice and the update logic, back into the W register. To keep it short:
+
+* comparisons on a merged word (device, OX_ID, k against L, zero and one counts, DEV head) are made on both candidates, in M on the history side and in X on the W side, so X only chooses between two results;
+* the slot-free check is computed from the old word and the decisions, not from the new word;
+* X registers its decisions, and W forms the records, events and pulses from them.
 
 Operations
 ----------
@@ -102,21 +107,21 @@ dispatch pop   DEV, EXCH(head slot),      dispatches or discards the head, advan
                LINK, ENTRY
 completion     DEV (tape), EXCH           counts, ending, retry event
 acked          EXCH                       status acknowledged, slot free check
-control abort  EXCH                       ends the exchange with ``ST_ABORTED``
+control abort  EXCH                       ends the exchange with ``ST_ABORTED`` (OX_ID checked)
 window         EXCH                       gives a free window to the slot at the head of WAIT
 sweep step     EXCH                       one slot of a link-loss sweep
 =============  =========================  ===================================================
 
-Every operation that changes EXCH ends with the slot-free check. The slot is freed (``free_valid`` for one clock, EXCH cleared) when its ending status has been acknowledged, nothing is queued, nothing is at the back-end and it is not waiting in WAIT.
+Every operation that changes EXCH ends with the slot-free check. The slot is freed (``free_valid`` for one clock, its open bit cleared) when its ending status has been acknowledged, nothing is queued, nothing is at the back-end and it is not waiting in WAIT.
 
 Command
 ~~~~~~~
 
-A credited command is dropped and counted if its slot is not open, its device is not the exchange's, k is above L, no window is held, the chain end was already delivered or a data header is still pending. Otherwise it takes the FREE head, writes its ENTRY word and is linked behind the tail (a LINK write at the old tail) or becomes head and tail of an empty queue. The exchange counts it as queued. With DH set the exchange records the entry as its pending data header. With CC clear the chain end is delivered and a held window is released on ``win_*``.
+A credited command is dropped and counted if its slot is not open, its OX_ID or device is not the exchange's, k is above L, no window is held, the chain end was already delivered or a data header is still pending. Otherwise it takes the FREE head, writes its ENTRY word and is linked behind the tail (a LINK write at the old tail) or becomes head and tail of an empty queue. The exchange counts it as queued. With DH set the exchange records the entry as its pending data header. With CC clear the chain end is delivered and a held window is released on ``win_*``.
 
 A first command opens the slot (dropped if the slot is already open) and uses the reserved entry. With CC set the slot is pushed into WAIT.
 
-A retried command is placed at the head on the reserved entry, which is free because CCW 0 has been dispatched. Its LINK word takes the old head and the head fields cached in DEV, and DEV caches the retry as its head. A retried command while one is pending, or one that no retry event asked for, ends the exchange with ``ST_PROTOCOL`` and the command's k, and is not queued.
+A retried command with the exchange's OX_ID and device is placed at the head on the reserved entry, which is free because CCW 0 has been dispatched. Its LINK word takes the old head and the head fields cached in DEV, and DEV caches the retry as its head. A retried command while one is pending, or one that no retry event asked for, ends the exchange with ``ST_PROTOCOL`` and the command's k, and is not queued.
 
 Data header
 ~~~~~~~~~~~
@@ -128,7 +133,7 @@ Dispatch
 
 A device is listed (in READY, or with a dispatch pop in flight) whenever its queue is not empty and its head is not known to wait for a data header. The pop of a listed device takes the device from READY in S0, so at most one pop per device is in flight.
 
-The pop reads DEV without forwarding in S0 and uses its head for the LINK, ENTRY and EXCH reads in stage A. In X it compares that head with the head after forwarding. If they differ (a retry was placed at the head in the meantime), the pop is replayed: it changes nothing but relists the device. This is the only replay in the slice, and it needs a retried command for the same device within six clocks ahead of the pop.
+The pop reads DEV without forwarding in S0 and uses its head for the LINK, ENTRY and EXCH reads in stage A. In X it compares that head with the head after forwarding. If they differ (a retry was placed at the head in the meantime), the pop is replayed: it changes nothing but relists the device. This is the only replay in the slice, and it needs a retried command for the same device within seven clocks ahead of the pop.
 
 Otherwise the head is handled as follows:
 
@@ -138,7 +143,7 @@ Otherwise the head is handled as follows:
 
 The pop frees a pool entry into FREE, takes the new head fields from the LINK word, and relists the device if the queue is still busy.
 
-Because the next pop of the same device can only be issued after this one has passed W, a single device sees at most one dispatch per 8 clocks, 9.4 M CCWs/s at 75 MHz.
+Because the next pop of the same device can only be issued after this one has passed W, a single device sees at most one dispatch per 9 clocks, 8.3 M CCWs/s at 75 MHz.
 
 Completion
 ~~~~~~~~~~
@@ -176,7 +181,7 @@ Issue rules
 
 These are the only cases in which an operation is not issued although its source is valid:
 
-* the record or event FIFO has no room for it and the operations in flight;
+* the record or event FIFO has no room for it and the operations in flight (checked one clock late, with a margin of one word);
 * a device is in READY only once, so its next pop waits for the previous one to pass W;
 * no pop during a back-end loss sweep, and no op port operation during any sweep;
 * no window operation without a free window.

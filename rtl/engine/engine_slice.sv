@@ -443,24 +443,25 @@ module engine_slice
     x_head          <= m_head;
   end
 
-  // ECC errors are counted only for words an operation uses.
-  logic s2_uses_dev, s5_uses_exch, s5_uses_entry;
+  // ECC errors are counted only for words an operation uses. The table flags come
+  // one clock after the corrected word.
+  logic dev_used, exch_used, entry_used;
 
-  assign s2_uses_dev   = s2.valid && (s2.kind == K_CMD || s2.kind == K_DATAHDR || s2.kind == K_POP
-                                   || (TAPE && s2.kind == K_CPL));
-  assign s5_uses_exch  = s5.valid && s5.kind != K_LOSS;
-  assign s5_uses_entry = s5.valid && s5.kind == K_POP;
+  assign dev_used   = s3.valid && (s3.kind == K_CMD || s3.kind == K_DATAHDR || s3.kind == K_POP
+                                   || (TAPE && s3.kind == K_CPL));
+  assign exch_used  = m.valid && m.kind != K_LOSS;
+  assign entry_used = m.valid && m.kind == K_POP;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ecc_corrected     <= 1'b0;
       ecc_uncorrectable <= 1'b0;
     end else begin
-      ecc_corrected <= (s2_uses_dev && dev_ce) || (s5_uses_exch && exch_ce)
-                     || (s5_uses_entry && (link_ce || entry_ce))
+      ecc_corrected <= (dev_used && dev_ce) || (exch_used && exch_ce)
+                     || (entry_used && (link_ce || entry_ce))
                      || free_ce || ready_ce || wait_ce;
-      ecc_uncorrectable <= (s2_uses_dev && dev_ue) || (s5_uses_exch && exch_ue)
-                         || (s5_uses_entry && (link_ue || entry_ue))
+      ecc_uncorrectable <= (dev_used && dev_ue) || (exch_used && exch_ue)
+                         || (entry_used && (link_ue || entry_ue))
                          || free_ue || ready_ue || wait_ue;
     end
   end
@@ -539,6 +540,34 @@ module engine_slice
   logic x_owned_pre, x_ox_pre, x_k_pre, x_queued_zero_pre, x_queued_one_pre;
   logic x_backend_zero_pre, x_backend_one_pre, x_head_pre, x_single_pre;
 
+  // Operation kinds are decoded in M as well.
+  typedef struct packed {
+    logic cmd, first, retry, credited, dh, pop, cpl, ack, control, win, sweep, loss;
+    logic first_fields, mark, up, back, back_loss;
+  } kinds_t;
+
+  kinds_t x_is;
+
+  always_ff @(posedge clk) begin
+    x_is.cmd          <= m.valid && m.kind == K_CMD;
+    x_is.first        <= m.valid && m.kind == K_CMD && m.first;
+    x_is.retry        <= m.valid && m.kind == K_CMD && !m.first && m.retry;
+    x_is.credited     <= m.valid && m.kind == K_CMD && !m.first && !m.retry;
+    x_is.dh           <= m.valid && m.kind == K_DATAHDR;
+    x_is.pop          <= m.valid && m.kind == K_POP;
+    x_is.cpl          <= m.valid && m.kind == K_CPL;
+    x_is.ack          <= m.valid && m.kind == K_ACKED;
+    x_is.control      <= m.valid && m.kind == K_ABORT;
+    x_is.win          <= m.valid && m.kind == K_WIN;
+    x_is.sweep        <= m.valid && m.kind == K_SWEEP;
+    x_is.loss         <= m.valid && m.kind == K_LOSS;
+    x_is.first_fields <= m.dev_ok && m.k == '0;
+    x_is.mark         <= m.valid && m.kind == K_SWEEP && m.sweep == SW_FRONT_LOSS;
+    x_is.up           <= m.valid && m.kind == K_SWEEP && m.sweep == SW_FRONT_UP;
+    x_is.back         <= m.valid && m.kind == K_SWEEP && m.sweep == SW_BACK_LOSS;
+    x_is.back_loss    <= m.valid && m.kind == K_LOSS && m.sweep == SW_BACK_LOSS;
+  end
+
   always_ff @(posedge clk) begin
     x_owned_pre        <= m.dev_ok && pre_exch.device == 9'(m.dev_ix);
     x_ox_pre           <= pre_exch.ox_id == m.ox_id;
@@ -591,18 +620,18 @@ module engine_slice
   logic is_win, is_sweep, is_loss;
   logic usable, cc, dh;
 
-  assign is_cmd      = x.valid && x.kind == K_CMD;
-  assign is_first    = is_cmd && x.first;
-  assign is_retry    = is_cmd && !x.first && x.retry;
-  assign is_credited = is_cmd && !x.first && !x.retry;
-  assign is_dh       = x.valid && x.kind == K_DATAHDR;
-  assign is_pop      = x.valid && x.kind == K_POP;
-  assign is_cpl      = x.valid && x.kind == K_CPL;
-  assign is_ack      = x.valid && x.kind == K_ACKED;
-  assign is_abort    = x.valid && x.kind == K_ABORT;
-  assign is_win      = x.valid && x.kind == K_WIN;
-  assign is_sweep    = x.valid && x.kind == K_SWEEP;
-  assign is_loss     = x.valid && x.kind == K_LOSS;
+  assign is_cmd      = x_is.cmd;
+  assign is_first    = x_is.first;
+  assign is_retry    = x_is.retry;
+  assign is_credited = x_is.credited;
+  assign is_dh       = x_is.dh;
+  assign is_pop      = x_is.pop;
+  assign is_cpl      = x_is.cpl;
+  assign is_ack      = x_is.ack;
+  assign is_abort    = x_is.control;
+  assign is_win      = x_is.win;
+  assign is_sweep    = x_is.sweep;
+  assign is_loss     = x_is.loss;
   assign usable      = em.open && !em.ended;
   assign cc          = x.ccw[CCWF_CC];
   assign dh          = x.ccw[CCWF_DH];
@@ -617,7 +646,7 @@ module engine_slice
   logic release_window, abort_record;
   logic [ENTRY_W-1:0] new_entry;
 
-  assign first_ok    = is_first && !em.open && x.dev_ok && x.k == '0;
+  assign first_ok    = is_first && !em.open && x_is.first_fields;
   assign retry_go    = is_retry && usable && owned && ox_ok;
   assign retry_ok    = retry_go && em.retry_asked && !em.retry_pending;
   assign retry_bad   = retry_go && !(em.retry_asked && !em.retry_pending);
@@ -647,9 +676,9 @@ module engine_slice
   assign cpl_live = cpl_ok && !em.ended;
   assign good_end = cpl_live && cs_ok && em.end_seen && queued_zero && backend_one && !em.retry_pending;
 
-  assign sweep_mark = is_sweep && x.sweep == SW_FRONT_LOSS && em.open && !(em.ended && em.acked);
-  assign sweep_up   = is_sweep && x.sweep == SW_FRONT_UP && em.open && em.marked;
-  assign sweep_back = is_sweep && x.sweep == SW_BACK_LOSS && em.open && (!backend_zero || em.hold);
+  assign sweep_mark = x_is.mark && em.open && !(em.ended && em.acked);
+  assign sweep_up   = x_is.up && em.open && em.marked;
+  assign sweep_back = x_is.back && em.open && (!backend_zero || em.hold);
   assign ack_ok     = is_ack && em.open && em.ended;
   assign abort_ok   = is_abort && usable && ox_ok;
   assign win_ok     = is_win && usable && em.win_wait;
@@ -682,8 +711,8 @@ module engine_slice
   assign queued_zero_after  = enqueue ? 1'b0 : pop_take ? queued_one : queued_zero;
   assign backend_zero_after = sweep_back ? 1'b1 : dispatch ? 1'b0 : cpl_ok ? backend_one : backend_zero;
   assign wait_after         = em.win_wait && !is_win;
-  assign slot_freed         = exch_write && em.open && ended_after && acked_after
-                           && queued_zero_after && backend_zero_after && !wait_after;
+  assign slot_freed         = x.valid && em.open && ended_after && acked_after && queued_zero_after
+                           && backend_zero_after && !wait_after;
 
   always_comb begin
     ne = em;
@@ -852,7 +881,7 @@ module engine_slice
     end else begin
       w               <= x;
       w_dev.write     <= dev_write;
-      w_exch.write    <= exch_write;
+      w_exch.write    <= exch_write || slot_freed;
       w_link.write    <= link_write;
       w_entry_write   <= entry_write;
       w_free_push     <= pop_take && dm.head[ENTRY_W-1];
@@ -861,7 +890,7 @@ module engine_slice
       w_make_record   <= dispatch || abort_record;
       w_make_event    <= credit_raise || win_ok || (cpl_live && cs_retry) || early_end || good_end
                       || resend_link;
-      w_flush         <= is_loss && x.sweep == SW_BACK_LOSS;
+      w_flush         <= x_is.back_loss;
       w_ecc_corrected <= ecc_corrected;
       w_ecc_uncorrectable <= ecc_uncorrectable;
       wd.enqueue        <= enqueue;

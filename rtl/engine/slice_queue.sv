@@ -59,8 +59,16 @@ module slice_queue #(
     .data(raw[WIDTH-1:0]), .check(raw[CODE_W-1:WIDTH]), .corrected(landed),
     .single_error(land_error), .double_error(land_fatal));
 
-  assign corrected     = landing && land_error;
-  assign uncorrectable = landing && land_fatal;
+  // The error flags are registered, one clock after the word lands.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      corrected     <= 1'b0;
+      uncorrectable <= 1'b0;
+    end else begin
+      corrected     <= landing && land_error;
+      uncorrectable <= landing && land_fatal;
+    end
+  end
 
   // POINTERS
   always_ff @(posedge clk) begin

@@ -8,8 +8,8 @@ module slice_table #(
   input  logic              clk,
   input  logic [ADDR_W-1:0] read_address,   // stage N
   output logic [DATA_W-1:0] read_data,      // stage N+2, corrected
-  output logic              corrected,
-  output logic              uncorrectable,
+  output logic              corrected,      // stage N+3
+  output logic              uncorrectable,  // stage N+3
   input  logic              write,
   input  logic [ADDR_W-1:0] write_address,
   input  logic [DATA_W-1:0] write_data
@@ -21,6 +21,7 @@ module slice_table #(
   logic [PARTS*CODE_W-1:0] memory [DEPTH];
   logic [PARTS*CODE_W-1:0] write_code, read_code, raw;
   logic [PARTS-1:0]        part_corrected, part_uncorrectable;
+  logic [PARTS*CHECK_W-1:0] syndrome;
 
   // STORAGE
   always_ff @(posedge clk) begin
@@ -39,8 +40,20 @@ module slice_table #(
 
     secded_dec #(.DATA_W(PART_W)) decode (
       .data(raw[p*CODE_W +: PART_W]), .check(raw[p*CODE_W+PART_W +: CHECK_W]),
-      .corrected(read_data[p*PART_W +: PART_W]),
-      .single_error(part_corrected[p]), .double_error(part_uncorrectable[p]));
+      .corrected(read_data[p*PART_W +: PART_W]), .single_error(), .double_error());
+
+    // ERROR FLAGS
+    // The flags come from the syndrome registered one clock later, off the data path.
+    // An odd syndrome that matches no column (three or more flips) counts as corrected.
+    logic [CHECK_W-1:0] recheck;
+
+    secded_enc #(.DATA_W(PART_W)) syndrome_code (.data(raw[p*CODE_W +: PART_W]), .check(recheck));
+
+    always_ff @(posedge clk)
+      syndrome[p*CHECK_W +: CHECK_W] <= recheck ^ raw[p*CODE_W+PART_W +: CHECK_W];
+
+    assign part_corrected[p]     = ^syndrome[p*CHECK_W +: CHECK_W];
+    assign part_uncorrectable[p] = syndrome[p*CHECK_W +: CHECK_W] != '0 && !part_corrected[p];
   end
 
   assign corrected     = |part_corrected;
