@@ -41,9 +41,12 @@ $(ENGINE_DIR)/obj_$(1)/tb: $(ENGINE_SRC_$(1))
 endef
 $(foreach test,$(ENGINE_TESTS),$(eval $(call ENGINE_TB_RULE,$(test))))
 
+# Verilator does not flag a variable driven from two processes, so Yosys checks the drivers too.
 engine-lint:
 	verilator --lint-only --timing -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
 	  --top-module engine rtl/pkg/ficon_pkg.sv $(ENGINE_SLICE) $(ENGINE_UNITS) rtl/engine/engine.sv
+	yosys -q -p "read_slang $(foreach top,$(ENGINE_OOC_TOP) eng_trace,--top $(top)) rtl/pkg/ficon_pkg.sv $(ENGINE_UNITS); \
+	  proc; check -assert"
 
 # A run that crashes, times out or ends without its SUMMARY line counts as a failed case.
 engine-test: engine-lint $(ENGINE_BINARIES)

@@ -371,10 +371,8 @@ module iu_classifier #(
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_out_valid <= 1'b0;
-      drain_pointer   <= '0;
     end else begin
       drain_out_valid <= drain_go;
-      if (drain_go) drain_pointer <= drain_window + 1'b1;
     end
     drain_out_slice <= drain_window[4:3];
     drain_out_slot  <= win_slot_of[drain_window];
