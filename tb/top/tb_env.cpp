@@ -1498,37 +1498,49 @@ int tb_finish(const char* test) {
   return error_count;
 }
 
-// Rate and latency figures over the dispatches after the first tenth of the run.
+double rate_begin_ns = 0, rate_end_ns = 0;
+
+void tb_rate_mark(int end) {
+  if (end) rate_end_ns = now_ns;
+  else rate_begin_ns = now_ns;
+}
+
+// Rate over a fixed window of offered load, so a stalled engine shows as a low rate, and
+// latency over every dispatch of the run. Fails the test when a target is missed.
 void tb_rate_report(const char* path, const char* mix) {
-  const auto& times = probe.dispatch_times;
   FILE* out = std::fopen(path, "w");
   if (!out) {
     fail("testbench: cannot write %s", path);
     return;
   }
-  size_t start = times.size() / 10;
-  double rate = 0;
-  if (times.size() > start + 1) rate = double(times.size() - 1 - start) / ((times.back() - times[start]) * 1e-9);
+  long counted = 0;
+  for (double t : probe.dispatch_times) counted += (t >= rate_begin_ns && t < rate_end_ns) ? 1 : 0;
+  double window_ns = rate_end_ns - rate_begin_ns;
+  double rate = window_ns > 0 ? double(counted) / (window_ns * 1e-9) : 0;
   const auto& lat = probe.latencies;
-  double over = 0;
+  long over = 0;
   for (double v : lat) over += v > 2000.0 ? 1 : 0;
+  double p99 = percentile(lat, 0.99);
+  double worst = lat.empty() ? 0.0 : *std::max_element(lat.begin(), lat.end());
   std::fprintf(out, "variant %s\nmix %s\n", variant ? "tape" : "disk", mix);
-  std::fprintf(out, "dispatches %zu\nmeasured from dispatch %zu, %.1f us\n", times.size(), start,
-               times.size() > start ? (times.back() - times[start]) / 1000.0 : 0.0);
-  std::fprintf(out, "rate %.3f M CCWs/s\n", rate / 1e6);
+  std::fprintf(out, "window %.1f us to %.1f us\n", rate_begin_ns / 1000.0, rate_end_ns / 1000.0);
+  std::fprintf(out, "dispatches in window %ld, in run %zu\n", counted, probe.dispatch_times.size());
+  std::fprintf(out, "rate %.3f M CCWs/s (target 6.000)\n", rate / 1e6);
   std::fprintf(out, "latency samples %zu\n", lat.size());
-  std::fprintf(out, "latency p50 %.1f ns\nlatency p90 %.1f ns\nlatency p99 %.1f ns\nlatency max %.1f ns\n",
-               percentile(lat, 0.5), percentile(lat, 0.9), percentile(lat, 0.99),
-               lat.empty() ? 0.0 : *std::max_element(lat.begin(), lat.end()));
-  std::fprintf(out, "latency over 2 us %.0f\n", over);
+  std::fprintf(out, "latency p50 %.1f ns\nlatency p90 %.1f ns\nlatency p99 %.1f ns\nlatency max %.1f ns (target 2000)\n",
+               percentile(lat, 0.5), percentile(lat, 0.9), p99, worst);
+  std::fprintf(out, "latency over 2 us %ld\n", over);
   std::fprintf(out, "back-end XOFF beats %ld\n", links[1]->xoff_beats_own);
   std::fprintf(out, "histogram (100 ns bins)\n");
   std::map<int, long> bins;
   for (double v : lat) bins[int(v / 100.0)]++;
   for (auto& b : bins) std::fprintf(out, "  %5d-%5d ns %ld\n", b.first * 100, b.first * 100 + 100, b.second);
   std::fclose(out);
-  std::printf("rate %s: %.3f M CCWs/s, latency p99 %.1f ns, max %.1f ns, %zu samples\n", mix, rate / 1e6,
-              percentile(lat, 0.99), lat.empty() ? 0.0 : *std::max_element(lat.begin(), lat.end()), lat.size());
+  std::printf("rate %s: %.3f M CCWs/s over %.1f us, latency p99 %.1f ns, max %.1f ns, %zu samples\n", mix, rate / 1e6,
+              window_ns / 1000.0, p99, worst, lat.size());
+  if (rate < 6e6) fail("rate %.3f M CCWs/s is below the 6 M CCWs/s target", rate / 1e6);
+  if (worst > 2000.0) fail("latency maximum %.1f ns is above the 2 us target", worst);
+  if (links[1]->xoff_beats_own > 0) fail("back-end XOFF was asserted, so the latency includes far-end waits");
 }
 
 }  // extern "C"

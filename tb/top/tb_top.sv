@@ -23,6 +23,7 @@ module tb_top;
   import "DPI-C" function int  tb_errors();
   import "DPI-C" function int  tb_finish(input string test);
   import "DPI-C" function void tb_rate_report(input string path, input string mix);
+  import "DPI-C" function void tb_rate_mark(input int last);
 
   localparam logic [15:0] REG_ID        = 16'h0000;
   localparam logic [15:0] REG_VERSION   = 16'h0004;
@@ -519,7 +520,10 @@ module tb_top;
     tb_set("service_gap", 5);
     if (mix == "hotspot") tb_set("hot_spot", 1);
     tb_traffic(1000000);
+    #20000;
+    tb_rate_mark(0);
     #(run_us * 1000.0);
+    tb_rate_mark(1);
     tb_traffic_stop();
     drain(1000.0);
     path = $sformatf("%s/rate-%s-%s.txt", rate_dir, VARIANT ? "tape" : "disk", mix);

@@ -73,13 +73,13 @@ A monitor on the engine boundary inside `ficon_top` fails the test if any of the
 | tape_order | three devices, permuted, 3% retries (tape) | |
 | tape_park | 1,024 held exchanges fill slice 0, then exchanges on device 0 park and more arrive as slots free (tape) | |
 | late_completion | one CCW held 200 us at the back-end across a front loss, then 1,500 exchanges on slice 0 | the aborted completion after the link is back |
-| rate_uniform, rate_hotspot | 256 open at full offered load for 200 us | report written |
+| rate_uniform, rate_hotspot | 256 open at full offered load for 200 us | 6 M CCWs/s, every latency within 2 us |
 
 The admission and tape_park tests run at full size, 1,024 slots and 32 park places, because the slots cannot be filled with fewer exchanges. Every test ends with a drain and the model's end-of-test checks. The smoke test is also run with a planted fault that must make it fail: a flipped device sequence bit in a record (plant=record), a sense bit in a status (plant=outbound) and a bit of a frame from the engine (plant=crc).
 
 ## Rate runs
 
-`make rate` runs the rate tests on both images and writes build/tb/rate-*.txt with the sustained dispatch rate after the first tenth of the run and the latency distribution. Latency runs from the end of the last beat of the command frame (or of its data-header frame, if later) at the front pins to the start of the first beat of its record at the back-end pins. A retried CCW is measured from its re-sent command. Back-end XOFF beats are counted and reported, so a run with any is known to include far-end waits.
+`make rate` runs the rate tests on both images and writes build/tb/rate-*.txt. The channel keeps 256 exchanges open, so it offers as much as the credits and the link allow. The rate is the number of dispatch records in a window of offered load (200 us by default, `+rate_us=`), starting 20 us after the traffic, so an engine that stalls shows a low rate. Latency runs from the end of the last beat of the command frame (or of its data-header frame, if later) at the front pins to the start of the first beat of its record at the back-end pins. A retried CCW is measured from its re-sent command. A run fails below 6 M CCWs/s, with any latency above 2 us, or with any back-end XOFF, because a far-end wait would then be inside the figures.
 
 ## Running
 
