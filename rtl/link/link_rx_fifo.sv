@@ -48,12 +48,21 @@ module link_rx_fifo #(
 
   logic [6:0] write_ptr, read_ptr, write_seen, read_seen;
 
-  wire [5:0] write_slot = write_ptr[5:0];
-  wire [ROW_W+5:0] write_row = {write_slot, ROW_W'(write_index >> 1)};
+  // The slot is taken from the pointer when the word is written, one clock
+  // after the request, so a frame that follows a commit goes to the next slot.
+  logic            write_late;
+  logic [3:0]      index_late;
+  logic [LW-1:0]   data_late;
+
+  wire [5:0]       write_slot = write_ptr[5:0];
+  wire [ROW_W+5:0] write_row  = {write_slot, ROW_W'(index_late >> 1)};
 
   always_ff @(posedge rx_clk) begin
-    if (write_enable && !write_index[0]) even_mem[write_row] <= write_data;
-    if (write_enable &&  write_index[0]) odd_mem[write_row]  <= write_data;
+    write_late <= write_enable;
+    index_late <= write_index;
+    data_late  <= write_data;
+    if (write_late && !index_late[0]) even_mem[write_row] <= data_late;
+    if (write_late &&  index_late[0]) odd_mem[write_row]  <= data_late;
     if (commit) length_mem[write_slot] <= commit_bytes;
   end
 
@@ -67,7 +76,8 @@ module link_rx_fifo #(
       xoff      <= 1'b0;
     end else begin
       if (commit) write_ptr <= write_ptr + 7'd1;
-      room <= (used != 7'(SLOTS)) && !(commit && used == 7'(SLOTS - 1));
+      // Two free slots, since the frame ahead may still be committed
+      room <= used < 7'(SLOTS - 1) && !(commit && used == 7'(SLOTS - 2));
       xoff <= (7'(SLOTS) - used) < 7'(XOFF_FREE);
     end
   end

@@ -144,14 +144,46 @@ module link_rx_frame #(
     end
   end
 
-  // ACCEPTANCE
+  // CHECK
+  // The CRC residue and header checks are registered before the accept
+  // decision. The IU FIFO takes each write two clocks late, so the next frame
+  // still lands in the slot after this one.
+  logic       check, check_cut, crc_ok, header_ok, is_iu, is_ack, check_room;
+  logic [7:0] check_seq, check_ack;
+  logic       check_nak, check_xoff;
+  logic [5:0] check_bytes;
+
   wire [3:0] frame_type = done_header[3:0];
-  wire crc_ok     = (done_crc == RESIDUE);
-  wire header_ok  = !done_bad && done_header[7:6] == 2'b00 && done_words >= 6'(MIN_WORDS)
-                    && (frame_type == LH_IU || frame_type == LH_ACK);
-  wire good       = crc_ok && header_ok;
-  wire accept     = done && good && frame_type == LH_IU && done_header[15:8] == expected && done_room;
-  wire discard    = cut || (done && !accept && !(good && frame_type == LH_ACK));
+  wire [5:0] body_words = done_words - 6'd1;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      check     <= 1'b0;
+      check_cut <= 1'b0;
+    end else begin
+      check     <= done;
+      check_cut <= cut;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    crc_ok      <= done_crc == RESIDUE;
+    header_ok   <= !done_bad && done_header[7:6] == 2'b00 && done_words >= 6'(MIN_WORDS)
+                   && (frame_type == LH_IU || frame_type == LH_ACK);
+    is_iu       <= frame_type == LH_IU;
+    is_ack      <= frame_type == LH_ACK;
+    check_room  <= done_room;
+    check_seq   <= done_header[15:8];
+    check_ack   <= done_header[23:16];
+    check_nak   <= done_header[4];
+    check_xoff  <= done_header[5];
+    check_bytes <= (WB == 4) ? 6'((body_words << 2) - 6'd4) : 6'((body_words << 1) + body_words - 6'd4);
+  end
+
+  // ACCEPTANCE
+  wire good    = crc_ok && header_ok;
+  wire accept  = check && good && is_iu && check_seq == expected && check_room;
+  wire discard = check_cut || (check && !accept && !(good && is_ack));
 
   logic discarded;                              // since the last accepted frame
 
@@ -170,15 +202,15 @@ module link_rx_frame #(
       framing_error <= 1'b0;
     end else begin
       commit        <= accept;
-      commit_bytes  <= 6'((32'(done_words) - 1) * WB - 4);
-      far_valid     <= done && good;
-      crc_error     <= done && !done_bad && !crc_ok;
-      framing_error <= cut || (done && crc_ok && !header_ok) || (done && done_bad);
+      commit_bytes  <= check_bytes;
+      far_valid     <= check && good;
+      crc_error     <= check && header_ok && !crc_ok;
+      framing_error <= check_cut || (check && !header_ok);
 
-      if (done && good) begin
-        far_ack  <= done_header[23:16];
-        far_nak  <= done_header[4];
-        far_xoff <= done_header[5];
+      if (check && good) begin
+        far_ack  <= check_ack;
+        far_nak  <= check_nak;
+        far_xoff <= check_xoff;
       end
 
       if (accept) begin

@@ -63,7 +63,7 @@ module link_rx_train #(
 
   logic [N-1:0]      lane_pass;
   logic [N-1:0][3:0] relative;
-  logic              all_pass, skew_ok;
+  logic              all_pass, skew_ok, align_ok;
 
   always_comb begin
     all_pass  = 1'b1;
@@ -76,6 +76,8 @@ module link_rx_train #(
         skew_ok = 1'b0;
     end
   end
+
+  always_ff @(posedge clk) align_ok <= all_pass && skew_ok;
 
   // ALIGNED BEAT
   // Each lane's nibble starts at history index 12 + r - 4q. The bit rotation
@@ -137,7 +139,7 @@ module link_rx_train #(
 
   wire [15:0] pass_wide = 16'(lane_pass);
   wire [7:0]  run_next  = run_now + 8'd1;
-  wire        longer    = lane_passed && run_next > best_now;
+  wire        longer    = lane_passed && run_now >= best_now;   // runs never exceed 128
 
   always_ff @(posedge clk) begin
     run_now     <= run_length[lane];
@@ -319,9 +321,11 @@ module link_rx_train #(
           end
         end
 
+        // align_ok follows the last check beat one clock late
         S_ALIGN: begin
-          count <= '0;
-          if (all_pass && skew_ok) begin
+          count  <= '0;
+          second <= ~second;
+          if (second && align_ok) begin
             for (int n = 0; n < N; n++)
               select[n] <= 4'd8 + {2'b00, offset[F][1:0]} + relative[n];
             frame_beat   <= offset[F][3:2];
@@ -329,7 +333,7 @@ module link_rx_train #(
             broken_count <= '0;
             sequence_ok  <= 1'b1;
             state        <= S_ALIGNED;
-          end else begin
+          end else if (second) begin
             state <= S_WAIT;
           end
         end

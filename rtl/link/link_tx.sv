@@ -55,8 +55,29 @@ module link_tx #(
   logic       replay_pending;
 
   wire [7:0] outstanding  = high_ptr - acked;
-  wire [7:0] far_next     = seq_base + far_ack + 8'd1;
-  wire [7:0] far_advance  = far_next - acked;
+
+  // Received acknowledgements go through three registers. Headers reach this
+  // clock several clocks apart, so only one is ever in the pipeline.
+  logic       ack_valid_1, ack_valid_2, ack_valid_3;
+  logic       ack_nak_1, ack_nak_2, ack_nak_3;
+  logic [7:0] ack_next_1, ack_next_2, ack_next_3;
+  logic [7:0] ack_advance, ack_room;
+  logic       ack_ok;
+
+  always_ff @(posedge clk) begin
+    ack_valid_1 <= far_valid;
+    ack_nak_1   <= far_nak;
+    ack_next_1  <= seq_base + far_ack + 8'd1;
+    ack_valid_2 <= ack_valid_1;
+    ack_nak_2   <= ack_nak_1;
+    ack_next_2  <= ack_next_1;
+    ack_advance <= ack_next_1 - acked;
+    ack_room    <= outstanding;
+    ack_valid_3 <= ack_valid_2;
+    ack_nak_3   <= ack_nak_2;
+    ack_next_3  <= ack_next_2;
+    ack_ok      <= ack_valid_2 && ack_advance != 8'd0 && ack_advance <= ack_room;
+  end
 
   // HEADER STATE
   logic [7:0] ack_sent;
@@ -216,16 +237,16 @@ module link_tx #(
             active  <= 1'b0;
           end else begin
             // Acknowledgements and NAK from the far receiver
-            if (far_valid) begin
-              if (far_advance != 8'd0 && far_advance <= outstanding) begin
-                acked <= far_next;
+            if (ack_valid_3) begin
+              if (ack_ok) begin
+                acked <= ack_next_3;
                 timer <= '0;
               end
-              if (far_nak) replay_pending <= 1'b1;
+              if (ack_nak_3) replay_pending <= 1'b1;
             end
 
             // Resend after TIMEOUT beats without progress
-            if (acked == high_ptr || (far_valid && far_advance != 8'd0 && far_advance <= outstanding)) begin
+            if (acked == high_ptr || ack_ok) begin
               timer <= '0;
             end else begin
               timer <= timer + 9'd1;
@@ -350,8 +371,9 @@ module link_tx #(
   logic [LW-1:0] frame_word_out;
   logic [31:0]   crc, crc_word, crc_split;
 
-  link_crc #(.BITS(LW)) u_crc_word  (.crc_in((c_kind == K_HEADER) ? 32'hFFFFFFFF : crc), .data(c_word),
-                                     .crc_out(crc_word));
+  // The register is preset after every CRC word and while idle, so a header
+  // needs no multiplexer in front of the CRC matrix.
+  link_crc #(.BITS(LW)) u_crc_word  (.crc_in(crc), .data(c_word), .crc_out(crc_word));
   link_crc #(.BITS(16)) u_crc_split (.crc_in(crc), .data(c_word[15:0]), .crc_out(crc_split));
 
   always_comb begin
@@ -363,9 +385,11 @@ module link_tx #(
   end
 
   always_ff @(posedge clk) begin
-    if (c_kind == K_SPLIT)
+    if (!c_valid || c_kind == K_CRC)
+      crc <= 32'hFFFFFFFF;
+    else if (c_kind == K_SPLIT)
       crc <= crc_split;
-    else if (c_kind != K_CRC)
+    else
       crc <= crc_word;
   end
 

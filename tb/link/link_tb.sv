@@ -159,6 +159,16 @@ module link_tb #(
   always @(posedge far_eng)  for (int i = 0; i < 4; i++) if (far_events[i])  far_count[i]++;
 
   always @(posedge far_eng)  if (u_far.fifo_xoff)  far_xoff_seen  <= 1'b1;
+
+  // Replays started by the timeout rather than a NAK
+  int near_timeouts = 0, far_timeouts = 0;
+
+  always @(posedge u_near.tx_sclk)
+    if (u_near.u_tx.in_data && u_near.u_tx.timer == 9'd511 && u_near.u_tx.acked != u_near.u_tx.high_ptr)
+      near_timeouts++;
+  always @(posedge u_far.tx_sclk)
+    if (u_far.u_tx.in_data && u_far.u_tx.timer == 9'd511 && u_far.u_tx.acked != u_far.u_tx.high_ptr)
+      far_timeouts++;
   always @(posedge near_eng) if (u_near.fifo_xoff) near_xoff_seen <= 1'b1;
 
   // ERROR INJECTION
@@ -294,8 +304,12 @@ module link_tb #(
     wait_up("after near engine reset", 400, fourth_up);
     #20000000;
 
-    // Drain
+    // Drain, with the last frames toward the far end dropped so that only
+    // the replay timeout can recover them
     produce = 1'b0;
+    @(negedge near_pll) to_far_drop = 1'b1;
+    #2000000;
+    @(negedge near_pll) to_far_drop = 1'b0;
     #20000000;
 
     u_outbound.closing_check();
@@ -306,8 +320,8 @@ module link_tb #(
     $display("near events: crc %0d framing %0d replay %0d nak %0d; far events: crc %0d framing %0d replay %0d nak %0d",
              near_count[0], near_count[1], near_count[2], near_count[3],
              far_count[0], far_count[1], far_count[2], far_count[3]);
-    $display("losses near %0d far %0d, retrains near %0d far %0d", near_losses, far_losses,
-             near_retrains, far_retrains);
+    $display("losses near %0d far %0d, retrains near %0d far %0d, timeouts near %0d far %0d",
+             near_losses, far_losses, near_retrains, far_retrains, near_timeouts, far_timeouts);
 
     check(out_data == 0,  "outbound IUs intact");
     check(out_order == 0, "outbound IUs in order, none twice");
@@ -320,6 +334,7 @@ module link_tb #(
     check(far_count[0] > 0 && near_count[0] > 0, "CRC errors reported at both ends");
     check(far_count[1] > 0 && near_count[1] > 0, "framing errors reported at both ends");
     check(near_count[2] > 0 && far_count[3] > 0, "NAK sent and replay started");
+    check(near_timeouts > 0, "replay after the 512-beat timeout");
     check(far_xoff_seen, "XOFF raised at the far receiver");
     check(near_xoff_seen, "XOFF raised at the near receiver");
     check(second_up && near_retrains > 0, "training seen in DATA, link up again");
