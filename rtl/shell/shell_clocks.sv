@@ -81,8 +81,9 @@ module shell_clocks (
   shell_tx_pll back_tx_pll  (.ref_clk, .clk(back_tx_clk),  .locked(back_locked));
 endmodule
 
-// 240 MHz from a 5 MHz phase detector, VCO 480 MHz. The output feeds the edge
-// clock of a link bank directly and takes no global buffer.
+// 240 MHz from the assumed 25 MHz reference through a 5 MHz phase detector,
+// VCO 480 MHz. The output feeds the edge clock of a link bank directly and
+// takes no global buffer.
 module shell_tx_pll (
   input  logic ref_clk,
   output logic clk,

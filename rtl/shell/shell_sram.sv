@@ -187,14 +187,14 @@ module shell_sram #(
   // run on clk_read: write data leaves on its falling edge and read data is
   // taken on its rising edge. The output enable stays in the fabric because
   // nextpnr does not place a tristate register in the I/O logic.
+  // The data registers take no reset, because an I/O logic block has one
+  // set/reset input and the capture register beside them has none.
+  always_ff @(negedge clk_read)
+    data_pin <= delay2.data;
+
   always_ff @(negedge clk_read or posedge rst)
-    if (rst) begin
-      data_pin <= '0;
-      dq_oe    <= 1'b0;
-    end else begin
-      data_pin <= delay2.data;
-      dq_oe    <= delay2.valid && delay2.write;
-    end
+    if (rst) dq_oe <= 1'b0;
+    else     dq_oe <= delay2.valid && delay2.write;
 
   assign dq_out = data_pin;
 
