@@ -538,7 +538,10 @@ module engine_slice
   // Comparisons against the merged words are made on both candidates, in M for the
   // history side and in X for the W side, so that X only chooses between them.
   logic x_owned_pre, x_ox_pre, x_k_pre, x_queued_zero_pre, x_queued_one_pre;
-  logic x_backend_zero_pre, x_backend_one_pre, x_head_pre, x_single_pre;
+  logic x_backend_zero_pre, x_backend_one_pre, x_head_pre, x_single_pre, x_dh_head_pre;
+  logic [3:0]         x_queued_up_pre, x_queued_down_pre;
+  logic [8:0]         x_backend_up_pre, x_backend_down_pre;
+  logic [CCWIX_W-1:0] x_limit_up_pre;
 
   // Operation kinds are decoded in M as well.
   typedef struct packed {
@@ -578,6 +581,12 @@ module engine_slice
     x_backend_one_pre  <= pre_exch.backend == 9'd1;
     x_head_pre         <= pre_dev.head == m_head;
     x_single_pre       <= pre_dev.head == pre_dev.tail;
+    x_dh_head_pre      <= pre_exch.dh_entry == pre_dev.head;
+    x_queued_up_pre    <= pre_exch.queued + 1'b1;
+    x_queued_down_pre  <= pre_exch.queued - 1'b1;
+    x_backend_up_pre   <= pre_exch.backend + 1'b1;
+    x_backend_down_pre <= pre_exch.backend - 1'b1;
+    x_limit_up_pre     <= pre_exch.limit + 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -614,6 +623,28 @@ module engine_slice
   assign backend_one  = exch_from_w ? w_exch.data.backend == 9'd1 : x_backend_one_pre;
   assign head_ok      = dev_from_w ? w_dev.data.head == x_head : x_head_pre;
   assign single       = dev_from_w ? w_dev.data.head == w_dev.data.tail : x_single_pre;
+
+  // Counts one up and one down are formed per candidate too, so that no adder sits
+  // behind a decision.
+  logic               dh_head;
+  logic [3:0]         queued_up, queued_down;
+  logic [8:0]         backend_up, backend_down;
+  logic [CCWIX_W-1:0] limit_up;
+
+  always_comb begin
+    case ({dev_from_w, exch_from_w})
+      2'b11:   dh_head = w_dev.data.head == w_exch.data.dh_entry;
+      2'b10:   dh_head = w_dev.data.head == x_exch_pre.dh_entry;
+      2'b01:   dh_head = x_dev_pre.head == w_exch.data.dh_entry;
+      default: dh_head = x_dh_head_pre;
+    endcase
+  end
+
+  assign queued_up    = exch_from_w ? w_exch.data.queued + 1'b1 : x_queued_up_pre;
+  assign queued_down  = exch_from_w ? w_exch.data.queued - 1'b1 : x_queued_down_pre;
+  assign backend_up   = exch_from_w ? w_exch.data.backend + 1'b1 : x_backend_up_pre;
+  assign backend_down = exch_from_w ? w_exch.data.backend - 1'b1 : x_backend_down_pre;
+  assign limit_up     = exch_from_w ? w_exch.data.limit + 1'b1 : x_limit_up_pre;
 
   // CLASSIFICATION
   logic is_cmd, is_first, is_retry, is_credited, is_dh, is_pop, is_cpl, is_ack, is_abort;
@@ -659,11 +690,11 @@ module engine_slice
   assign new_entry   = is_credited ? {1'b1, free_out} : {1'b0, x.slot};
   assign free_take   = credited_ok;
   assign dh_ok       = is_dh && usable && owned && em.dh_wait;
-  assign dh_at_head  = dh_ok && dm.busy && dm.head == em.dh_entry;
+  assign dh_at_head  = dh_ok && dm.busy && dh_head;
 
   assign pop_live       = is_pop && dm.busy && head_ok;
   assign replay         = is_pop && !pop_live;
-  assign head_waits     = usable && em.dh_wait && em.dh_entry == dm.head;
+  assign head_waits     = usable && em.dh_wait && dh_head;
   assign pop_take       = pop_live && !head_waits;
   assign dispatch       = pop_take && usable;
   assign first_dispatch = dispatch && !dm.head_retry;
@@ -728,8 +759,8 @@ module engine_slice
       ne.dh_entry = new_entry;
       ne.dh_ccw   = x.ccw;
     end else begin
-      if (enqueue) ne.queued = em.queued + 1'b1;
-      if (pop_take) ne.queued = em.queued - 1'b1;
+      if (enqueue) ne.queued = queued_up;
+      if (pop_take) ne.queued = queued_down;
       if (credited_ok && dh) begin
         ne.dh_wait  = 1'b1;
         ne.dh_entry = new_entry;
@@ -743,15 +774,15 @@ module engine_slice
       ne.retry_asked   = 1'b0;
     end
 
-    if (dispatch) ne.backend = em.backend + 1'b1;
-    if (cpl_ok) ne.backend = em.backend - 1'b1;
+    if (dispatch) ne.backend = backend_up;
+    if (cpl_ok) ne.backend = backend_down;
     if (sweep_back) begin
       ne.backend = '0;
       ne.hold    = 1'b0;
     end
     if (first_dispatch) ne.first_out = 1'b1;
     if (dispatch && dm.head_retry) ne.retry_pending = 1'b0;
-    if (credit_raise) ne.limit = em.limit + 1'b1;
+    if (credit_raise) ne.limit = limit_up;
 
     if (cpl_ok && cs_ok) ne.hold = 1'b0;
     if (cpl_ok && (cs_retry || cs_error)) ne.hold = 1'b1;
