@@ -95,45 +95,50 @@ module iu_classifier #(
   logic [31:0][15:0]      win_next_k;
   logic [31:0]            win_next_dh;  // next expected IU is the data header of win_next_k
 
-  // CHECK STAGE
-  // The IU waits here one clock for its slot-table word, which is decoded and compared before the
-  // action stage to keep the ECC decoder out of the admission and reorder paths.
-  logic                   check_valid, check_move, check_advance;
-  logic [159:0]           check_data;
-  logic [5:0]             check_bytes;
-  logic                   in_valid, in_move, in_stall;
-  logic [159:0]           in_data;
-  logic [5:0]             in_bytes;
-  logic                   in_device_match, in_ox_match;
+  // PIPELINE
+  // An IU passes a check stage (slot-table read, field decode, window lookup), an action stage (order and
+  // range checks) and an execute stage (admission, parking, reorder-buffer write, op FIFO push). The
+  // decisions are registered between stages to keep each clock to a few levels of logic.
+  logic          check_valid, check_move, check_advance;
+  logic          act_valid, act_move, act_advance;
+  logic          exe_valid, exe_move, exe_stall;
+  logic [159:0]  check_data;
+  logic [5:0]    check_bytes;
 
-  assign check_advance = !in_valid || !in_stall;
+  assign check_advance = !act_valid || act_advance;
+  assign act_advance   = !exe_valid || !exe_stall;
   assign fr_iu_ready   = init_done && enable && (!check_valid || check_advance);
   assign check_move    = fr_iu_valid && fr_iu_ready;
-  assign in_move       = check_valid && check_advance;
+  assign act_move      = check_valid && check_advance;
+  assign exe_move      = act_valid && act_advance;
   assign ev_accepted   = check_move;
 
   always_ff @(posedge clk) begin
-    if (rst) check_valid <= 1'b0;
-    else if (check_move) check_valid <= 1'b1;
-    else if (check_advance) check_valid <= 1'b0;
+    if (rst) begin
+      check_valid <= 1'b0;
+      act_valid   <= 1'b0;
+      exe_valid   <= 1'b0;
+    end else begin
+      if (check_move) check_valid <= 1'b1;
+      else if (check_advance) check_valid <= 1'b0;
+      if (act_move) act_valid <= 1'b1;
+      else if (act_advance) act_valid <= 1'b0;
+      if (exe_move) exe_valid <= 1'b1;
+      else if (!exe_stall) exe_valid <= 1'b0;
+    end
     if (check_move) begin
       check_data  <= fr_iu_data[159:0];
       check_bytes <= fr_iu_bytes;
     end
-
-    if (rst) in_valid <= 1'b0;
-    else if (in_move) in_valid <= 1'b1;
-    else if (!in_stall) in_valid <= 1'b0;
   end
 
   // SLOT TABLE
   // OX_ID and device bits 10..2 of each admitted exchange, addressed by RX_ID bits 11..0.
-  logic                   table_write;
-  logic [11:0]            table_write_address;
-  logic [8:0]             table_write_device, table_device;
-  logic [15:0]            table_write_ox, table_ox;
-  logic                   table_fix, table_fail;
-  logic [11:0]            table_read_address;
+  logic         table_write;
+  logic [11:0]  table_write_address, table_read_address;
+  logic [8:0]   table_write_device, table_device;
+  logic [15:0]  table_write_ox, table_ox;
+  logic         table_fix, table_fail;
 
   assign table_read_address = (fr_iu_data[31:28] == IU_DATAHDR) ? fr_iu_data[23:12] : fr_iu_data[43:32];
 
@@ -144,152 +149,184 @@ module iu_classifier #(
     .corrected (table_fix), .uncorrectable(table_fail)
   );
 
-  always_ff @(posedge clk)
-    if (in_move) begin
-      in_data         <= check_data;
-      in_bytes        <= check_bytes;
-      in_device_match <= table_device == check_data[90:82];
-      in_ox_match     <= table_ox == check_data[63:48];
-    end
+  // CHECK STAGE
+  typedef struct packed {
+    logic        is_cmd;
+    logic        is_dh;
+    logic        is_ctl;
+    logic        is_first;
+    logic        is_retry;
+    logic        is_abort;
+    logic [15:0] rx_id;
+    logic [15:0] ox_id;
+    logic [15:0] device;
+    logic [15:0] ccw_index;   // k, or k modulo 4096 in a data header
+    logic [2:0]  window;
+    logic [31:0] ccw_word;
+    logic [31:0] buffer;
+  } fields_t;
 
-  // FIELD DECODE
-  logic [31:0] word0, word1, word2, word3, word4;
-  assign word0 = in_data[31:0];
-  assign word1 = in_data[63:32];
-  assign word2 = in_data[95:64];
-  assign word3 = in_data[127:96];
-  assign word4 = in_data[159:128];
-
-  logic        is_cmd, is_dh, is_ctl, is_first, is_retry;
-  logic [15:0] rx_id, device, ccw_index;
-  logic [1:0]  slice;
-  logic [9:0]  slot;
-  logic [2:0]  window_field;
-  logic        device_ok, rxid_ok;
+  fields_t    check_fields, act;
+  logic [1:0] check_slice, act_slice;
+  logic       check_found, act_found;
+  logic [2:0] check_local, act_local;
+  logic       act_device_match, act_ox_match, act_device_ok;
 
   always_comb begin
-    is_cmd   = word0[31:28] == IU_CMD && in_bytes == 6'd40;
-    is_dh    = word0[31:28] == IU_DATAHDR && in_bytes == 6'd8;
-    is_ctl   = word0[31:28] == IU_CONTROL && in_bytes == 6'd8;
-    is_first = is_cmd && word0[IUF_FIRST];
-    is_retry = is_cmd && word0[IUF_RETRY];
-    device   = word2[31:16];
-    if (is_dh) begin
-      rx_id        = {4'h0, word0[23:12]};
-      window_field = word0[27:25];
-      ccw_index    = {4'h0, word0[11:0]};
+    logic [31:0] word0, word1;
+    word0 = check_data[31:0];
+    word1 = check_data[63:32];
+    check_fields          = '0;
+    check_fields.is_cmd   = word0[31:28] == IU_CMD && check_bytes == 6'd40;
+    check_fields.is_dh    = word0[31:28] == IU_DATAHDR && check_bytes == 6'd8;
+    check_fields.is_ctl   = word0[31:28] == IU_CONTROL && check_bytes == 6'd8;
+    check_fields.is_first = check_fields.is_cmd && word0[IUF_FIRST];
+    check_fields.is_retry = check_fields.is_cmd && word0[IUF_RETRY];
+    check_fields.is_abort = word0[27:24] == CTL_ABORT;
+    if (check_fields.is_dh) begin
+      check_fields.rx_id     = {4'h0, word0[23:12]};
+      check_fields.window    = word0[27:25];
+      check_fields.ccw_index = {4'h0, word0[11:0]};
+      check_fields.buffer    = word1;
     end else begin
-      rx_id        = word1[15:0];
-      window_field = word0[2:0];
-      ccw_index    = word0[23:8];
+      check_fields.rx_id     = word1[15:0];
+      check_fields.ox_id     = word1[31:16];
+      check_fields.window    = word0[2:0];
+      check_fields.ccw_index = word0[23:8];
+      check_fields.device    = check_data[95:80];
+      check_fields.ccw_word  = check_data[127:96];
+      check_fields.buffer    = check_data[159:128];
     end
-    slice     = is_first ? device[1:0] : rx_id[11:10];
-    slot      = rx_id[9:0];
-    device_ok = device < 16'(DEVICES);
-    rxid_ok   = rx_id[15:12] == 4'h0 && (!is_cmd || device[1:0] == rx_id[11:10]);
-  end
+    check_slice = check_fields.is_first ? check_fields.device[1:0] : check_fields.rx_id[11:10];
 
-  // WINDOW LOOKUP BY SLOT
-  logic       win_found;
-  logic [2:0] win_local;
-  logic [4:0] win_index;
-  logic [15:0] next_k;
-  logic       next_dh;
-
-  always_comb begin
-    win_found = 1'b0;
-    win_local = '0;
+    check_found = 1'b0;
+    check_local = '0;
     for (int w = 0; w < 8; w++)
-      if (!win_found && win_on[{slice, 3'(w)}] && win_slot_of[{slice, 3'(w)}] == slot) begin
-        win_found = 1'b1;
-        win_local = 3'(w);
+      if (!check_found && win_on[{check_slice, 3'(w)}] && win_slot_of[{check_slice, 3'(w)}] == check_fields.rx_id[9:0]) begin
+        check_found = 1'b1;
+        check_local = 3'(w);
       end
-    win_index = {slice, win_local};
-    next_k    = win_next_k[win_index];
-    next_dh   = win_next_dh[win_index];
   end
 
-  // CREDITED IU RANGE
-  // A data header carries k modulo 4096, so its full k is rebuilt from the window's next expected CCW.
-  logic [15:0] full_k, k_ahead;
-  logic        in_range, window_ok;
-  logic [8:0]  rob_index;
-  logic        rob_taken;
+  always_ff @(posedge clk)
+    if (act_move) begin
+      act              <= check_fields;
+      act_slice        <= check_slice;
+      act_found        <= check_found;
+      act_local        <= check_local;
+      act_device_match <= table_device == check_fields.device[10:2];
+      act_ox_match     <= table_ox == check_fields.ox_id;
+      act_device_ok    <= check_fields.device < 16'(DEVICES);
+    end
+
+  // ACTION STAGE
+  // The window found in the check stage is confirmed here, since a window event may have moved it.
+  // A data header carries k modulo 4096, so its distance from the next expected CCW is taken in 12 bits.
+  typedef enum logic [2:0] {CLS_DROP_HEADER, CLS_DROP_ORDER, CLS_FIRST, CLS_DIRECT, CLS_ROB} class_e;
+
+  class_e     act_class;
+  slice_op_t  act_op;
+  logic [4:0] act_window;
+  logic [15:0] next_k, k_ahead;
+  logic [11:0] dh_ahead;
+  logic [2:0] act_k_low;
+  logic       next_dh, win_ok, in_range, window_ok, rob_taken, rxid_ok, table_match, act_held;
   logic [31:0][15:0] rob_valid;     // {k mod 8, kind} per window
   logic [31:0][7:0]  rob_dh_flag;   // DH bit of each stored command
 
   always_comb begin
-    if (is_dh) full_k = next_k + {4'h0, 12'(ccw_index[11:0] - next_k[11:0])};
-    else full_k = ccw_index;
-    k_ahead   = full_k - next_k;
-    in_range  = k_ahead <= 16'(WINDOW) && !(k_ahead == 16'd0 && next_dh && !is_dh) && full_k >= next_k;
-    window_ok = window_field == ((is_dh && full_k == 16'd0) ? 3'd0 : win_local);
-    rob_index = {win_index, full_k[2:0], is_dh};
-    rob_taken = rob_valid[win_index][{full_k[2:0], is_dh}];
-  end
-
-  // ACTION
-  typedef enum logic [2:0] {ACT_DROP_HEADER, ACT_DROP_ORDER, ACT_ADMIT, ACT_PARK, ACT_DIRECT, ACT_ROB} action_e;
-  action_e    action;
-  logic       table_match, ox_match;
-  slice_op_t  in_op;
-
-  assign ox_match    = in_ox_match;
-  assign table_match = in_device_match && in_ox_match;
-
-  always_comb begin
-    action = ACT_DROP_HEADER;
-    if (is_first) begin
-      if (!is_retry && rx_id == RXID_NONE && ccw_index == '0 && window_field == '0 && device_ok)
-        action = (park_nonempty[slice] || !free_out_valid[slice]) ? ACT_PARK : ACT_ADMIT;
-    end else if (is_retry) begin
-      if (rxid_ok && device_ok && window_field == '0 && table_match) action = ACT_DIRECT;
-    end else if (is_cmd) begin
-      if (rxid_ok && device_ok && table_match)
-        action = (win_found && window_ok && in_range && !rob_taken && ccw_index != '0) ? ACT_ROB : ACT_DROP_ORDER;
-    end else if (is_dh) begin
-      if (win_found)
-        action = (window_ok && in_range && !rob_taken) ? ACT_ROB : ACT_DROP_ORDER;
-      else if (ccw_index == '0)
-        action = ACT_DIRECT;
-      else
-        action = ACT_DROP_ORDER;
-    end else if (is_ctl) begin
-      if (rx_id[15:12] == 4'h0 && word0[27:24] == CTL_ABORT && ox_match) action = ACT_DIRECT;
-    end
-
-    in_op           = '0;
-    in_op.kind      = is_ctl ? OP_ABORT : (is_dh ? OP_DATAHDR : OP_CMD);
-    in_op.slot      = (action == ACT_ADMIT) ? free_out[slice] : slot;
-    in_op.first     = is_first;
-    in_op.retry     = is_retry;
-    in_op.credited  = action == ACT_ROB;
-    in_op.ccw_index = full_k;
-    if (is_dh) begin
-      in_op.buffer = word1;
+    act_window  = {act_slice, act_local};
+    win_ok      = act_found && win_on[act_window] && win_slot_of[act_window] == act.rx_id[9:0];
+    next_k      = win_next_k[act_window];
+    next_dh     = win_next_dh[act_window];
+    k_ahead     = act.ccw_index - next_k;
+    dh_ahead    = act.ccw_index[11:0] - next_k[11:0];
+    rxid_ok     = act.rx_id[15:12] == 4'h0 && (!act.is_cmd || act.device[1:0] == act.rx_id[11:10]);
+    table_match = act_device_match && act_ox_match;
+    if (act.is_dh) begin
+      in_range  = dh_ahead <= 12'(WINDOW);
+      window_ok = act.window == ((next_k == '0 && dh_ahead == '0) ? 3'd0 : act_local);
+      act_k_low = next_k[2:0] + dh_ahead[2:0];
+      act_held  = dh_ahead != '0 || !next_dh;
     end else begin
-      in_op.ox_id = word1[31:16];
-      if (is_cmd) begin
-        in_op.device    = device;
-        in_op.command   = word3[31:24];
-        in_op.ccw_flags = word3[23:16];
-        in_op.count     = word3[15:0];
-        in_op.buffer    = word4;
-      end
+      in_range  = k_ahead <= 16'(WINDOW) && !(k_ahead == '0 && next_dh);
+      window_ok = act.window == act_local;
+      act_k_low = act.ccw_index[2:0];
+      act_held  = k_ahead != '0 || next_dh;
+    end
+    rob_taken = rob_valid[act_window][{act_k_low, act.is_dh}];
+
+    act_class = CLS_DROP_HEADER;
+    if (act.is_first) begin
+      if (!act.is_retry && act.rx_id == RXID_NONE && act.ccw_index == '0 && act.window == '0 && act_device_ok)
+        act_class = CLS_FIRST;
+    end else if (act.is_retry) begin
+      if (rxid_ok && act_device_ok && act.window == '0 && table_match) act_class = CLS_DIRECT;
+    end else if (act.is_cmd) begin
+      if (rxid_ok && act_device_ok && table_match)
+        act_class = (win_ok && window_ok && in_range && !rob_taken && act.ccw_index != '0) ? CLS_ROB : CLS_DROP_ORDER;
+    end else if (act.is_dh) begin
+      if (win_ok)
+        act_class = (window_ok && in_range && !rob_taken) ? CLS_ROB : CLS_DROP_ORDER;
+      else
+        act_class = (act.ccw_index == '0) ? CLS_DIRECT : CLS_DROP_ORDER;
+    end else if (act.is_ctl) begin
+      if (act.rx_id[15:12] == 4'h0 && act.is_abort && act_ox_match) act_class = CLS_DIRECT;
+    end
+
+    act_op           = '0;
+    act_op.kind      = act.is_ctl ? OP_ABORT : (act.is_dh ? OP_DATAHDR : OP_CMD);
+    act_op.slot      = act.rx_id[9:0];
+    act_op.first     = act.is_first;
+    act_op.retry     = act.is_retry;
+    act_op.credited  = act_class == CLS_ROB;
+    act_op.ox_id     = act.ox_id;
+    act_op.device    = act.device;
+    act_op.ccw_index = act.ccw_index;
+    act_op.buffer    = act.buffer;
+    if (act.is_cmd) begin
+      act_op.command   = act.ccw_word[31:24];
+      act_op.ccw_flags = act.ccw_word[23:16];
+      act_op.count     = act.ccw_word[15:0];
     end
   end
 
-  // Direct and admitting IUs wait for room in their slice's op FIFO and for a free write bus. The wait is
-  // decided without the slot-table check to keep the ECC decoder off the ready path, so a bad IU may wait too.
+  // EXECUTE STAGE
+  class_e     exe_class;
+  slice_op_t  exe_op, exe_out;
+  logic [1:0] exe_slice;
+  logic [4:0] exe_window;
+  logic [3:0] exe_entry;        // {k mod 8, kind} in the window
+  logic       exe_held, exe_admit, exe_park, exe_rob_ok, exe_wants_fifo, exe_go, exe_pushes, rob_write;
   logic [3:0] op_room, op_room2;
-  logic       wants_fifo, in_pushes, rob_write, drain_out_valid;
+  logic       drain_out_valid;
+  logic [31:0] here, here_before;
 
-  assign wants_fifo = is_first ? !(park_nonempty[slice] || !free_out_valid[slice])
-                               : (is_retry || is_ctl || (is_dh && !win_found && ccw_index == '0));
-  assign in_stall   = in_valid && ((wants_fifo && (!op_room[slice] || drain_out_valid)) ||
-                                   (is_first && (park_nonempty[slice] || !free_out_valid[slice]) && !park_push_ready));
-  assign in_pushes  = in_valid && !in_stall && (action == ACT_ADMIT || action == ACT_DIRECT);
-  assign rob_write  = in_valid && !in_stall && action == ACT_ROB;
+  always_ff @(posedge clk)
+    if (exe_move) begin
+      exe_class  <= act_class;
+      exe_op     <= act_op;
+      exe_slice  <= act_slice;
+      exe_window <= act_window;
+      exe_entry  <= {act_k_low, act.is_dh};
+      exe_held   <= act_held;
+    end
+
+  // A first IU is parked while any exchange of its slice is parked. A reorder-buffer write is dropped if
+  // its window changed owner since the action stage looked at it.
+  always_comb begin
+    exe_admit      = exe_class == CLS_FIRST && !park_nonempty[exe_slice] && free_out_valid[exe_slice];
+    exe_park       = exe_class == CLS_FIRST && !exe_admit;
+    exe_rob_ok     = exe_class == CLS_ROB && !here[exe_window] && !here_before[exe_window];
+    exe_wants_fifo = exe_admit || exe_class == CLS_DIRECT;
+    exe_stall      = exe_valid && ((exe_wants_fifo && (!op_room[exe_slice] || drain_out_valid)) ||
+                                   (exe_park && !park_push_ready));
+    exe_go         = exe_valid && !exe_stall;
+    exe_pushes     = exe_go && exe_wants_fifo;
+    rob_write      = exe_go && exe_rob_ok;
+    exe_out        = exe_op;
+    if (exe_admit) exe_out.slot = free_out[exe_slice];
+  end
 
   // REORDER BUFFER DRAIN
   // The buffer keeps only the IU fields. Slot, k and kind come back from the window state at drain time.
@@ -302,12 +339,14 @@ module iu_classifier #(
     logic [31:0] buffer;
   } rob_entry_t;
 
-  logic [31:0] drain_ready, drainable;
-  logic [4:0]  drain_pointer, pick_window, drain_window;
+  // Readiness is registered, a window is picked from it in the next clock and drained in the one after.
+  // The window being drained is left out of the pick, and every pick takes the window's state afresh, so
+  // a pick made from stale readiness only costs a clock.
+  logic [31:0] drainable, drain_ready, candidates, upper, round_mask;
   logic        pick_go, drain_picked, drain_go;
-  logic [8:0]  drain_index;
-  logic [2:0]  drain_k;
-  logic        drain_dh, drain_has_dh, stale_dh;
+  logic [4:0]  pick_window, drain_window;
+  logic [15:0] drain_k, drain_next_k;
+  logic        drain_dh, drain_has_dh, drain_entry_ok, drain_stale;
   logic [1:0]  drain_out_slice;
   logic [9:0]  drain_out_slot;
   logic [15:0] drain_out_k;
@@ -316,67 +355,58 @@ module iu_classifier #(
   slice_op_t   drain_out_op;
   logic        rob_fix, rob_fail;
 
-  // A window is picked in one clock and drained in the next. The window being drained is left out of the
-  // pick, because its state is not updated yet, and the drain checks its entry again before reading it.
+  function automatic logic [4:0] lowest(input logic [31:0] vector);
+    lowest = '0;
+    for (int i = 31; i >= 0; i--)
+      if (vector[i]) lowest = 5'(i);
+  endfunction
+
   always_comb begin
-    logic [63:0] doubled;
-    logic [4:0]  offset;
-    logic        found;
     for (int w = 0; w < 32; w++) begin
-      drainable[w]   = win_on[w] && rob_valid[w][{win_next_k[w][2:0], win_next_dh[w]}];
-      drain_ready[w] = drainable[w] && op_room2[w / 8] && !(drain_picked && drain_window == 5'(w));
+      drainable[w]  = win_on[w] && rob_valid[w][{win_next_k[w][2:0], win_next_dh[w]}];
+      candidates[w] = drain_ready[w] && !(drain_picked && drain_window == 5'(w)) && !here[w];
     end
-    doubled = {drain_ready, drain_ready} >> drain_pointer;
-    offset  = '0;
-    found   = 1'b0;
-    for (int i = 0; i < 32; i++)
-      if (!found && doubled[i]) begin
-        found  = 1'b1;
-        offset = 5'(i);
-      end
-    pick_go     = found;
-    pick_window = drain_pointer + offset;
+    upper       = candidates & round_mask;
+    pick_go     = candidates != '0;
+    pick_window = (upper != '0) ? lowest(upper) : lowest(candidates);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      drain_picked  <= 1'b0;
-      drain_pointer <= '0;
+      drain_ready  <= '0;
+      drain_picked <= 1'b0;
+      round_mask   <= '1;
     end else begin
+      for (int w = 0; w < 32; w++) drain_ready[w] <= drainable[w] && op_room2[w / 8];
       drain_picked <= pick_go;
-      if (pick_go) drain_pointer <= pick_window + 1'b1;
+      if (pick_go)
+        for (int w = 0; w < 32; w++) round_mask[w] <= 5'(w) > pick_window;
     end
-    drain_window <= pick_window;
+    drain_window   <= pick_window;
+    drain_k        <= win_next_k[pick_window];
+    drain_dh       <= win_next_dh[pick_window];
+    drain_has_dh   <= rob_dh_flag[pick_window][win_next_k[pick_window][2:0]];
+    drain_entry_ok <= win_on[pick_window] && rob_valid[pick_window][{win_next_k[pick_window][2:0], win_next_dh[pick_window]}];
+    drain_stale    <= rob_valid[pick_window][{win_next_k[pick_window][2:0], 1'b1}];
   end
 
-  always_comb begin
-    drain_k      = win_next_k[drain_window][2:0];
-    drain_dh     = win_next_dh[drain_window];
-    drain_has_dh = rob_dh_flag[drain_window][drain_k];
-    drain_go     = drain_picked && win_on[drain_window] && rob_valid[drain_window][{drain_k, drain_dh}];
-    drain_index  = {drain_window, drain_k, drain_dh};
-  end
-
-  // A command without DH makes any data header stored for the same k stale.
-  assign stale_dh = drain_go && !drain_dh && !drain_has_dh && rob_valid[drain_window][{drain_k, 1'b1}];
+  assign drain_go     = drain_picked && drain_entry_ok && !here[drain_window];
+  assign drain_next_k = drain_k + 1'b1;
 
   eng_ram #(.DEPTH(512), .WIDTH($bits(rob_entry_t)), .ECC(1'b1)) u_rob (
     .clk,
-    .write (rob_write), .write_address(rob_index),
-    .write_data ({in_op.ox_id, in_op.device, in_op.command, in_op.ccw_flags, in_op.count, in_op.buffer}),
-    .read (drain_go), .read_address(drain_index), .read_data(drain_entry),
+    .write (rob_write), .write_address({exe_window, exe_entry}),
+    .write_data ({exe_op.ox_id, exe_op.device, exe_op.command, exe_op.ccw_flags, exe_op.count, exe_op.buffer}),
+    .read (drain_go), .read_address({drain_window, drain_k[2:0], drain_dh}), .read_data(drain_entry),
     .corrected (rob_fix), .uncorrectable(rob_fail)
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      drain_out_valid <= 1'b0;
-    end else begin
-      drain_out_valid <= drain_go;
-    end
+    if (rst) drain_out_valid <= 1'b0;
+    else drain_out_valid <= drain_go;
     drain_out_slice <= drain_window[4:3];
     drain_out_slot  <= win_slot_of[drain_window];
-    drain_out_k     <= win_next_k[drain_window];
+    drain_out_k     <= drain_k;
     drain_out_dh    <= drain_dh;
   end
 
@@ -414,8 +444,13 @@ module iu_classifier #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) win_event <= '0;
-    else win_event <= win_valid;
+    if (rst) begin
+      win_event   <= '0;
+      here_before <= '0;
+    end else begin
+      win_event   <= win_valid;
+      here_before <= here;
+    end
     win_event_assign <= win_assign;
     win_event_window <= win_window;
     win_event_slot   <= win_slot;
@@ -423,22 +458,24 @@ module iu_classifier #(
 
   // WINDOW AND REORDER STATE
   // Enables and one-hot masks are decoded once and shared, so each state bit needs only a gate or two.
-  logic [15:0] drain_next_k, set_mask, clear_mask;
+  // A command without DH also clears the data-header entry of its k, which can only be stale.
+  logic [15:0] set_mask, clear_mask;
   logic [7:0]  flag_mask;
-  logic [31:0] drained, here, written, advance_k, toggle_dh;
-  logic        dh_bit;
+  logic [31:0] drained, written, advance_k, toggle_dh;
+  logic        dh_bit, stale_dh;
 
-  assign drain_next_k = win_next_k[drain_window] + 1'b1;
-  assign dh_bit       = in_op.ccw_flags[CCWF_DH - 16];
-  assign set_mask     = 16'(1) << {full_k[2:0], is_dh};
-  assign flag_mask    = is_dh ? 8'h00 : 8'(1) << full_k[2:0];
-  assign clear_mask   = (16'(1) << {drain_k, drain_dh}) | (stale_dh ? 16'(1) << {drain_k, 1'b1} : 16'h0);
+  assign dh_bit     = exe_op.ccw_flags[CCWF_DH - 16];
+  assign set_mask   = 16'(1) << exe_entry;
+  assign flag_mask  = exe_entry[0] ? 8'h00 : 8'(1) << exe_entry[3:1];
+  assign clear_mask = (16'(1) << {drain_k[2:0], drain_dh}) |
+                      ((!drain_dh && !drain_has_dh) ? 16'(1) << {drain_k[2:0], 1'b1} : 16'h0);
+  assign stale_dh   = drain_go && !drain_dh && !drain_has_dh && drain_stale;
 
   always_comb
     for (int w = 0; w < 32; w++) begin
       drained[w]   = drain_go && drain_window == 5'(w);
       here[w]      = win_event[w / 8] && win_event_window[w / 8] == 3'(w % 8);
-      written[w]   = rob_write && win_index == 5'(w);
+      written[w]   = rob_write && exe_window == 5'(w);
       advance_k[w] = drained[w] && (drain_dh || !drain_has_dh);
       toggle_dh[w] = drained[w] && (drain_dh || drain_has_dh);
     end
@@ -476,7 +513,7 @@ module iu_classifier #(
     resume_any   = 1'b0;
     resume_slice = '0;
     resume_go    = '0;
-    if (!drain_out_valid && !in_pushes && !(in_valid && action == ACT_ADMIT))
+    if (!drain_out_valid && !exe_pushes && !(exe_valid && exe_admit))
       for (int s = 0; s < 4; s++)
         if (!resume_any && park_head_valid[s] && free_out_valid[s] && op_room[s]) begin
           resume_any   = 1'b1;
@@ -490,7 +527,7 @@ module iu_classifier #(
     side_any   = 1'b0;
     side_slice = '0;
     side_ready = '0;
-    if (!drain_out_valid && !in_pushes && !resume_any)
+    if (!drain_out_valid && !exe_pushes && !resume_any)
       for (int s = 0; s < 4; s++)
         if (!side_any && side_valid[s] && op_room[s]) begin
           side_any      = 1'b1;
@@ -502,9 +539,9 @@ module iu_classifier #(
     if (drain_out_valid) begin
       bus_slice = drain_out_slice;
       bus_op    = drain_out_op;
-    end else if (in_pushes) begin
-      bus_slice = slice;
-      bus_op    = in_op;
+    end else if (exe_pushes) begin
+      bus_slice = exe_slice;
+      bus_op    = exe_out;
     end else if (resume_any) begin
       bus_slice = resume_slice;
       bus_op    = resume_op;
@@ -516,26 +553,26 @@ module iu_classifier #(
 
     for (int s = 0; s < 4; s++) begin
       op_push[s]  = bus_valid && bus_slice == 2'(s);
-      free_pop[s] = resume_go[s] || (in_valid && !in_stall && action == ACT_ADMIT && slice == 2'(s));
+      free_pop[s] = resume_go[s] || (exe_go && exe_admit && exe_slice == 2'(s));
     end
     park_pop = resume_go;
   end
 
   // Admission writes the slot table and the first-command DH bit.
   always_comb begin
-    admit_write = 1'b0;
-    admit_slice = slice;
-    admit_slot  = free_out[slice];
-    admit_dh    = dh_bit;
-    table_write_device = device[10:2];
-    table_write_ox     = word1[31:16];
-    if (in_valid && !in_stall && action == ACT_ADMIT) begin
+    admit_write        = 1'b0;
+    admit_slice        = exe_slice;
+    admit_slot         = free_out[exe_slice];
+    admit_dh           = dh_bit;
+    table_write_device = exe_op.device[10:2];
+    table_write_ox     = exe_op.ox_id;
+    if (exe_go && exe_admit) begin
       admit_write = 1'b1;
     end else if (resume_any) begin
-      admit_write = 1'b1;
-      admit_slice = resume_slice;
-      admit_slot  = resume_op.slot;
-      admit_dh    = resume_op.ccw_flags[CCWF_DH - 16];
+      admit_write        = 1'b1;
+      admit_slice        = resume_slice;
+      admit_slot         = resume_op.slot;
+      admit_dh           = resume_op.ccw_flags[CCWF_DH - 16];
       table_write_device = resume_op.device[10:2];
       table_write_ox     = resume_op.ox_id;
     end
@@ -543,9 +580,9 @@ module iu_classifier #(
     table_write_address = {admit_slice, admit_slot};
   end
 
-  assign park_push       = in_valid && !in_stall && action == ACT_PARK;
-  assign park_push_slice = slice;
-  assign park_push_op    = in_op;
+  assign park_push       = exe_go && exe_park;
+  assign park_push_slice = exe_slice;
+  assign park_push_op    = exe_op;
 
   // OP FIFOS
   for (genvar s = 0; s < 4; s++) begin : g_op
@@ -556,16 +593,17 @@ module iu_classifier #(
       .count (op_count[s]), .corrected(), .uncorrectable()
     );
     assign op_room[s]  = !op_full[s];
-    assign op_room2[s] = op_count[s] <= OP_COUNT_W'(OP_DEPTH - 4);
+    assign op_room2[s] = op_count[s] <= OP_COUNT_W'(OP_DEPTH - 5);
   end
 
-  assign quiet = !check_valid && !in_valid && !drain_picked && !drain_out_valid && drainable == '0;
+  assign quiet = !check_valid && !act_valid && !exe_valid && drain_ready == '0 && !drain_picked &&
+                 !drain_out_valid && drainable == '0;
 
   // EVENTS
-  assign ev_admitted      = (in_valid && !in_stall && action == ACT_ADMIT) || resume_any;
-  assign ev_header_drop   = in_valid && !in_stall && action == ACT_DROP_HEADER;
-  assign ev_order_drop    = (in_valid && !in_stall && action == ACT_DROP_ORDER) || stale_dh;
-  assign ev_held          = rob_write && (full_k != next_k || is_dh != next_dh);
+  assign ev_admitted      = (exe_go && exe_admit) || resume_any;
+  assign ev_header_drop   = exe_go && exe_class == CLS_DROP_HEADER;
+  assign ev_order_drop    = (exe_go && (exe_class == CLS_DROP_ORDER || (exe_class == CLS_ROB && !exe_rob_ok))) || stale_dh;
+  assign ev_held          = rob_write && exe_held;
   assign ev_corrected     = |{free_fix, dh_fix, table_fix, rob_fix};
   assign ev_uncorrectable = |{free_fail, dh_fail, table_fail, rob_fail};
 endmodule

@@ -162,7 +162,7 @@ module tb_classifier;
     s = device % 4;
     earlier = delivered[s].size();
     send(cmd_iu(1, 0, 0, 0, ox, 16'hFFFF, device, 1'b1, 1'b0, ox), 40);
-    idle(6);
+    idle(30);
     if (delivered[s].size() == earlier + 1) slot = delivered[s][earlier].slot;
     else slot = -1;
   endtask
@@ -173,13 +173,13 @@ module tb_classifier;
     idle(4);
     rst <= 1'b0;
     wait (ready);
-    idle(8);
+    idle(30);
     for (int s = 0; s < 4; s++) check(delivered[s].size() == 0, "no link op for the first link-up");
     finish_case("first_link_up_silent");
 
     // Admission into distinct free slots of the owning slice
     for (int i = 0; i < 8; i++) send(cmd_iu(1, 0, 0, 0, 100 + i, 16'hFFFF, 40 + i, 1'b1, 1'b0, i), 40);
-    idle(10);
+    idle(30);
     for (int s = 0; s < 4; s++) begin
       check(delivered[s].size() == 2, $sformatf("slice %0d got %0d ops", s, delivered[s].size()));
       foreach (delivered[s][i]) begin
@@ -202,16 +202,16 @@ module tb_classifier;
     send(cmd_iu(1, 0, 0, 0, 16'hA001, 16'hFFFF, 5, 1'b1, 1'b1, 1), 40);
     send(cmd_iu(1, 0, 0, 0, 16'hA002, 16'hFFFF, 5, 1'b1, 1'b0, 2), 40);
     send(cmd_iu(1, 0, 0, 0, 16'hA003, 16'hFFFF, 9, 1'b1, 1'b0, 3), 40);
-    idle(10);
+    idle(30);
     check(delivered[1].size() == 0, "no op while the slice is full");
     check(count_parked == 3 && park_nonempty[1], "three parked");
     free(1, 77);
-    idle(10);
+    idle(30);
     check(delivered[1].size() == 1 && delivered[1][0].ox_id == 16'hA001 && delivered[1][0].slot == 10'd77 &&
           delivered[1][0].first, "head resumed into the freed slot");
     free(1, 300);
     free(1, 301);
-    idle(10);
+    idle(30);
     check(delivered[1].size() == 3 && delivered[1][1].ox_id == 16'hA002 && delivered[1][2].ox_id == 16'hA003 &&
           delivered[1][1].slot == 10'd300 && delivered[1][2].slot == 10'd301, "park order kept for one device");
     check(!park_nonempty[1], "park empty");
@@ -219,19 +219,19 @@ module tb_classifier;
 
     // A first IU arriving while the park is not empty waits behind it even with a slot free
     send(cmd_iu(1, 0, 0, 0, 16'hB001, 16'hFFFF, 13, 1'b1, 1'b0, 1), 40);
-    idle(8);
+    idle(30);
     check(count_parked == 1, "parked with the slice full");
     free(1, 12);
     free(1, 13);
     send(cmd_iu(1, 0, 0, 0, 16'hB002, 16'hFFFF, 13, 1'b1, 1'b0, 1), 40);
-    idle(10);
+    idle(30);
     check(delivered[1].size() == 2 && delivered[1][0].ox_id == 16'hB001 && delivered[1][0].slot == 10'd12 &&
           delivered[1][1].ox_id == 16'hB002, "freed slot goes to the parked head first");
     finish_case("park_before_new_first");
 
     // Busy when the park is full
     for (int i = 0; i < 33; i++) send(cmd_iu(1, 0, 0, 0, 16'hC000 + i, 16'hFFFF, 17, 1'b1, 1'b0, i), 40);
-    idle(10);
+    idle(30);
     check(count_parked == 32 && count_busy == 1, $sformatf("parked %0d busy %0d", count_parked, count_busy));
     check(statuses.size() == 1 && statuses[0].status == ST_BUSY && statuses[0].ox_id == 16'hC020 &&
           statuses[0].device == 16'd17 && statuses[0].slot == 10'h3FF, "busy status fields");
@@ -239,10 +239,10 @@ module tb_classifier;
 
     // Parked exchanges are ended with link error once the front link is back
     @(negedge clk) front_up = 1'b0;
-    idle(12);
+    idle(30);
     for (int s = 0; s < 4; s++) check(delivered[s].size() == 1 && delivered[s][0].kind == OP_FRONT_LOSS, "loss op per slice");
     free(1, 500);
-    idle(6);
+    idle(30);
     check(delivered[1].size() == 1, "marked head not resumed");
     check(statuses.size() == 0, "no ending while down");
     @(negedge clk) front_up = 1'b1;
@@ -266,7 +266,7 @@ module tb_classifier;
     send(cmd_iu(0, 0, 3, 5, 16'hE001, {2'd2, 10'(slot_a)}, 2, 1'b0, 1'b0, 33), 40);
     send(dh_iu(5, {2'd2, 10'(slot_a)}, 1, 11), 8);
     send(cmd_iu(0, 0, 2, 5, 16'hE001, {2'd2, 10'(slot_a)}, 2, 1'b1, 1'b0, 22), 40);
-    idle(6);
+    idle(30);
     check(delivered[2].size() == 0, "nothing earlier k=1");
     send(cmd_iu(0, 0, 1, 5, 16'hE001, {2'd2, 10'(slot_a)}, 2, 1'b1, 1'b1, 1), 40);
     idle(20);
@@ -287,7 +287,7 @@ module tb_classifier;
     window(2, 1'b0, 5, slot_a);
     idle(2);
     send(cmd_iu(0, 0, 4, 5, 16'hE001, {2'd2, 10'(slot_a)}, 2, 1'b1, 1'b0, 44), 40);
-    idle(6);
+    idle(30);
     check(delivered[2].size() == 0, "nothing after release");
     check(count_order_drop == 1, "late IU dropped");
     admit(6, 16'hE002, slot_b);
@@ -295,11 +295,11 @@ module tb_classifier;
     window(2, 1'b1, 5, slot_b);
     idle(2);
     send(cmd_iu(0, 0, 1, 5, 16'hE002, {2'd2, 10'(slot_b)}, 6, 1'b1, 1'b0, 1), 40);
-    idle(8);
+    idle(30);
     check(delivered[2].size() == 1 && delivered[2][0].ccw_index == 1 && delivered[2][0].slot == 10'(slot_b), "new exchange k=1 only");
     send(cmd_iu(0, 0, 3, 5, 16'hE002, {2'd2, 10'(slot_b)}, 6, 1'b1, 1'b0, 3), 40);
     send(cmd_iu(0, 0, 2, 5, 16'hE002, {2'd2, 10'(slot_b)}, 6, 1'b1, 1'b0, 2), 40);
-    idle(16);
+    idle(30);
     check(delivered[2].size() == 3 && delivered[2][1].ccw_index == 2 && delivered[2][2].ccw_index == 3 &&
           delivered[2][2].buffer == 3, "old k=5 entry not delivered");
     finish_case("window_release");
@@ -307,18 +307,18 @@ module tb_classifier;
     // Data header of the first CCW: by slot lookup through window 0 in the IU
     admit(3, 16'hF001, slot_a);
     send(cmd_iu(1, 0, 0, 0, 16'hF002, 16'hFFFF, 7, 1'b1, 1'b1, 0), 40);
-    idle(8);
+    idle(30);
     slot_b = delivered[3][delivered[3].size() - 1].slot;
     delivered[3].delete();
     window(3, 1'b1, 2, slot_b);
     idle(2);
     send(cmd_iu(0, 0, 1, 2, 16'hF002, {2'd3, 10'(slot_b)}, 7, 1'b1, 1'b0, 1), 40);
-    idle(6);
+    idle(30);
     check(delivered[3].size() == 0, "command 1 waits for the data header of 0");
     send(dh_iu(0, {2'd3, 10'(slot_b)}, 0, 99), 8);
-    idle(8);
+    idle(30);
     send(dh_iu(0, {2'd3, 10'(slot_a)}, 0, 98), 8);
-    idle(8);
+    idle(30);
     check(delivered[3].size() == 3, $sformatf("%0d delivered", delivered[3].size()));
     if (delivered[3].size() == 3) begin
       check(delivered[3][0].kind == OP_DATAHDR && delivered[3][0].credited && delivered[3][0].buffer == 99, "DH 0 through the window");
@@ -338,7 +338,7 @@ module tb_classifier;
     send(ctl_iu(4'h7, 1, {2'd3, 10'(slot_a)}), 8);
     send(cmd_iu(0, 1, 1, 0, 16'hF00F, {2'd3, 10'(slot_a)}, 3, 1'b1, 1'b0, 0), 40);
     send(ctl_iu(CTL_ABORT, 16'hF00F, {2'd3, 10'(slot_a)}), 8);
-    idle(8);
+    idle(30);
     check(count_header_drop == 7 && count_order_drop == 2,
           $sformatf("header drops %0d order drops %0d", count_header_drop, count_order_drop));
     for (int s = 0; s < 4; s++) check(delivered[s].size() == 0, "nothing delivered");
@@ -347,7 +347,7 @@ module tb_classifier;
     // Retried commands and aborts bypass the reorder buffer
     send(cmd_iu(0, 1, 4, 0, 16'hF001, {2'd3, 10'(slot_a)}, 3, 1'b0, 1'b0, 0), 40);
     send(ctl_iu(CTL_ABORT, 16'hF001, {2'd3, 10'(slot_a)}), 8);
-    idle(8);
+    idle(30);
     check(delivered[3].size() == 2 && delivered[3][0].retry && !delivered[3][0].credited &&
           delivered[3][0].ccw_index == 4 && delivered[3][1].kind == OP_ABORT, "retry then abort delivered");
     finish_case("retry_bypass");
@@ -357,8 +357,7 @@ module tb_classifier;
     for (int i = 0; i < 17; i++) send(cmd_iu(1, 0, 0, 0, i, 16'hFFFF, 0, 1'b1, 1'b0, i), 40);
     fork
       begin
-        send(cmd_iu(1, 0, 0, 0, 16'hAB, 16'hFFFF, 0, 1'b1, 1'b0, 0), 40);
-        send(cmd_iu(1, 0, 0, 0, 16'hAC, 16'hFFFF, 0, 1'b1, 1'b0, 0), 40);
+        for (int i = 0; i < 4; i++) send(cmd_iu(1, 0, 0, 0, 16'hAB + i, 16'hFFFF, 0, 1'b1, 1'b0, 0), 40);
       end
       begin
         idle(20);
@@ -367,7 +366,7 @@ module tb_classifier;
       end
     join
     idle(30);
-    check(delivered[0].size() == 19, $sformatf("%0d delivered to slice 0 (parked %0d, header drops %0d, order drops %0d, admitted %0d)",
+    check(delivered[0].size() == 21, $sformatf("%0d delivered to slice 0 (parked %0d, header drops %0d, order drops %0d, admitted %0d)",
           delivered[0].size(), count_parked, count_header_drop, count_order_drop, count_admitted));
     finish_case("back_pressure_one_slice");
 
@@ -379,7 +378,7 @@ module tb_classifier;
     ft_ack_tag   = {2'd0, 10'd34};
     @(negedge clk);
     ft_ack_valid = 1'b0;
-    idle(8);
+    idle(30);
     check(delivered[2].size() == 1 && delivered[2][0].kind == OP_ACKED && delivered[2][0].slot == 10'd33, "ack in slice 2");
     check(delivered[0].size() == 1 && delivered[0][0].kind == OP_ACKED && delivered[0][0].slot == 10'd34, "ack in slice 0");
     finish_case("ack_ops");
@@ -401,7 +400,7 @@ module tb_classifier;
         ft_ack_valid = 1'b0;
       end
     join
-    idle(16);
+    idle(30);
     check(delivered[3].size() == 4, $sformatf("%0d ops in slice 3", delivered[3].size()));
     if (delivered[3].size() == 4) begin
       for (int i = 0; i < 3; i++) check(delivered[3][i].kind == OP_CMD && delivered[3][i].ccw_index == 16'(2 + i), "commands first");
@@ -410,7 +409,7 @@ module tb_classifier;
     finish_case("ack_behind_earlier_ius");
 
     @(negedge clk) back_up = 1'b0;
-    idle(12);
+    idle(30);
     for (int s = 0; s < 4; s++) check(delivered[s].size() == 1 && delivered[s][0].kind == OP_BACK_LOSS, "back loss op");
     finish_case("back_loss_ops");
 
