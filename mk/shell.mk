@@ -36,10 +36,15 @@ $(SHELL_BUILD)/tb_shell_tape/tb_shell: $(SIM_PRIM) $(SHELL_RTL) $(SHELL_TB_SHELL
 $(SHELL_BUILD)/tb_loop/tb_loop: $(SIM_PRIM) $(SHELL_RTL) $(sort $(wildcard rtl/link/*.sv)) tb/shell/sram_model.sv tb/shell/tb_loop.sv
 	$(SHELL_SIM) --top-module tb_loop -Mdir $(@D) -o tb_loop $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
 
+# The four-state run uses Icarus, with the behavioural endpoint.
+$(SHELL_BUILD)/tb_xcheck.vvp: $(SIM_PRIM) $(SHELL_RTL) tb/shell/link_endpoint_model.sv tb/shell/sram_model.sv tb/shell/tb_xcheck.sv
+	@mkdir -p $(@D)
+	iverilog -g2012 -o $@ -s tb_xcheck $^ > $(SHELL_BUILD)/tb_xcheck.build.log 2>&1 || (tail -20 $(SHELL_BUILD)/tb_xcheck.build.log; exit 1)
+
 SHELL_BINARIES := $(SHELL_BUILD)/tb_sram/tb_sram $(SHELL_BUILD)/tb_monitor/tb_monitor \
                   $(SHELL_BUILD)/tb_counters/tb_counters \
                   $(SHELL_BUILD)/tb_shell/tb_shell $(SHELL_BUILD)/tb_shell_tape/tb_shell \
-                  $(SHELL_BUILD)/tb_loop/tb_loop
+                  $(SHELL_BUILD)/tb_loop/tb_loop $(SHELL_BUILD)/tb_xcheck.vvp
 
 shell-build: $(SHELL_BINARIES)
 
@@ -49,8 +54,9 @@ shell-test: shell-lint $(SHELL_BINARIES)
 	           tb_shell_tape/tb_shell tb_loop/tb_loop; do \
 	  ( $(SHELL_RUN) $(SHELL_BUILD)/$$run; echo "EXIT $$?" ) > $(SHELL_BUILD)/$${run%%/*}.log 2>&1; \
 	done
+	@( $(SHELL_RUN) vvp -n $(SHELL_BUILD)/tb_xcheck.vvp; echo "EXIT $$?" ) > $(SHELL_BUILD)/tb_xcheck.log 2>&1
 	@python3 tb/shell/summarize.py $(SHELL_BUILD)/tb_sram.log $(SHELL_BUILD)/tb_monitor.log $(SHELL_BUILD)/tb_counters.log \
-	  $(SHELL_BUILD)/tb_shell.log $(SHELL_BUILD)/tb_shell_tape.log $(SHELL_BUILD)/tb_loop.log
+	  $(SHELL_BUILD)/tb_shell.log $(SHELL_BUILD)/tb_shell_tape.log $(SHELL_BUILD)/tb_loop.log $(SHELL_BUILD)/tb_xcheck.log
 
 # Bad inputs: each named check must fail.
 shell-test-bad: $(SHELL_BINARIES) $(SHELL_BUILD)/tb_sram_gap0/tb_sram
@@ -61,6 +67,7 @@ shell-test-bad: $(SHELL_BINARIES) $(SHELL_BUILD)/tb_sram_gap0/tb_sram
 	 $(SHELL_RUN) $(SHELL_BUILD)/tb_counters/tb_counters +bad_count > $(SHELL_BUILD)/bad_count.log 2>&1; \
 	 $(SHELL_RUN) $(SHELL_BUILD)/tb_shell/tb_shell +bad_nibble > $(SHELL_BUILD)/bad_nibble.log 2>&1; \
 	 $(SHELL_RUN) $(SHELL_BUILD)/tb_shell/tb_shell +bad_w1c > $(SHELL_BUILD)/bad_w1c.log 2>&1; \
+	 $(SHELL_RUN) vvp -n $(SHELL_BUILD)/tb_xcheck.vvp +bad_x > $(SHELL_BUILD)/bad_x.log 2>&1; \
 	 head -3 $(SHELL_BUILD)/bad_nibble.log > $(SHELL_BUILD)/bad_truncated.log; \
 	 if python3 tb/shell/summarize.py $(SHELL_BUILD)/bad_truncated.log > /dev/null; then \
 	   echo "FAIL summarize.py passed a log without its DONE line"; exit 1; fi; \
@@ -71,6 +78,7 @@ shell-test-bad: $(SHELL_BINARIES) $(SHELL_BUILD)/tb_sram_gap0/tb_sram
 	  --expect $(SHELL_BUILD)/bad_limit.log:monitor_declared_within_10us \
 	  --expect $(SHELL_BUILD)/bad_count.log:counters_exact_after_reset \
 	  --expect $(SHELL_BUILD)/bad_nibble.log:host_id \
-	  --expect $(SHELL_BUILD)/bad_w1c.log:host_irq_w1c
+	  --expect $(SHELL_BUILD)/bad_w1c.log:host_irq_w1c \
+	  --expect $(SHELL_BUILD)/bad_x.log:xcheck_controls_known
 
 TEST_TARGETS += shell-test shell-test-bad

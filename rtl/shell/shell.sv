@@ -35,7 +35,7 @@ module shell #(
   input  logic                              qspi_sck,
   input  logic                              qspi_cs_n,
   inout  wire  [3:0]                        qspi_io,
-  output logic                              irq_n,
+  output wire                               irq_n,         // open drain
 
   // ENGINE BOUNDARY
   output logic                              eng_clk,

@@ -1,7 +1,8 @@
 `timescale 1ps/1ps
 // Pipelined no-bus-turnaround SRAM, 2 M x 36, two-cycle read latency.
 module sram_model #(
-  parameter int CLOCK_TO_OUT = 3000      // ps, assumed part figure
+  parameter int  CLOCK_TO_OUT = 3000,    // ps, assumed part figure
+  parameter time CHECK_AFTER  = 0        // unknown controls before this are not reported
 ) (
   input  logic        clk,
   input  logic        ce_n,
@@ -18,7 +19,7 @@ module sram_model #(
     logic [20:0] address;
   } access_t;
 
-  logic [35:0] memory [logic [20:0]];    // sparse
+  logic [35:0] memory [0:(1 << 21) - 1];
   access_t     stage1, stage2;
   logic [35:0] read_word;
   logic        read_drive;
@@ -51,23 +52,23 @@ module sram_model #(
 
     if (stage2.valid && !stage2.write) begin
       reads++;
-      read_word  <= #(CLOCK_TO_OUT) memory.exists(stage2.address) ? memory[stage2.address] : 36'h0;
+      read_word  <= #(CLOCK_TO_OUT) memory[stage2.address];
       read_drive <= #(CLOCK_TO_OUT) 1'b1;
     end else begin
       read_drive <= #(CLOCK_TO_OUT) 1'b0;
     end
 
-    if (!adv_ld_n && $isunknown({ce_n, we_n})) begin
-      $display("FAIL sram_model: unknown control");
+    if ($time >= CHECK_AFTER && !adv_ld_n && $isunknown({ce_n, we_n})) begin
+      $display("FAIL sram_model: unknown control at %0t", $time);
       errors++;
     end
-    if (!ce_n && !adv_ld_n && $isunknown(addr)) begin
+    if ($time >= CHECK_AFTER && !ce_n && !adv_ld_n && $isunknown(addr)) begin
       $display("FAIL sram_model: unknown address");
       errors++;
     end
 
     stage2 <= stage1;
-    stage1 <= '{valid: !ce_n && !adv_ld_n, write: !we_n, address: addr};
+    stage1 <= {!ce_n && !adv_ld_n, !we_n, addr};
   end
 
   // CONTENTION
@@ -78,7 +79,7 @@ module sram_model #(
     end
 
   function automatic logic [35:0] peek(logic [20:0] address);
-    return memory.exists(address) ? memory[address] : 36'h0;
+    return memory[address];
   endfunction
 
   task automatic poke(logic [20:0] address, logic [35:0] value);
