@@ -8,7 +8,7 @@ TB_JOBS  ?= 4
 TB_VERILATOR := verilator --binary --timing --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
   -Itb/top -CFLAGS "-O1 -std=c++17 -I$(CURDIR)/model" --build-jobs 4
 
-.PHONY: tb-build tb-test tb-suite tb-icarus rate
+.PHONY: tb-build tb-test tb-icarus tb-coverage rate
 
 $(TB_DIR)/disk/Vtb_top $(TB_DIR)/tape/Vtb_top: $(TB_DIR)/%/Vtb_top: $(TB_SV) $(TB_CPP) tb/top/qspi_master.svh $(RTL_SRC) $(SIM_PRIM) $(TB_MODEL_SRC) $(wildcard model/*.hpp model/*.h)
 	@mkdir -p $(TB_DIR)/$*
@@ -31,6 +31,24 @@ rate:
 
 TEST_TARGETS += tb-test
 FULL_TARGETS += rate
+
+# LINE COVERAGE OF THE CI GROUP
+TB_COV_DIR := $(TB_DIR)/cov
+
+$(TB_COV_DIR)/disk/Vtb_top $(TB_COV_DIR)/tape/Vtb_top: $(TB_COV_DIR)/%/Vtb_top: $(TB_SV) $(TB_CPP) tb/top/qspi_master.svh $(RTL_SRC) $(SIM_PRIM) $(TB_MODEL_SRC) $(wildcard model/*.hpp model/*.h)
+	@mkdir -p $(TB_COV_DIR)/$*
+	@rm -rf $@ $(TB_COV_DIR)/$*/obj
+	$(TB_VERILATOR) --coverage-line -GVARIANT=$(if $(filter tape,$*),1,0) --Mdir $(TB_COV_DIR)/$*/obj -o ../Vtb_top \
+	  $(SIM_PRIM) $(RTL_SRC) $(TB_SV) $(TB_CPP) $(abspath $(TB_MODEL_SRC)) > $(TB_COV_DIR)/$*/build.log 2>&1 \
+	  || { tail -30 $(TB_COV_DIR)/$*/build.log; exit 1; }
+
+tb-coverage:
+	-@$(MAKE) --no-print-directory $(TB_COV_DIR)/disk/Vtb_top $(TB_COV_DIR)/tape/Vtb_top
+	-COVERAGE=1 tb/top/run_suite.sh ci $(TB_COV_DIR) $(TB_JOBS)
+	verilator_coverage --write-info $(TB_COV_DIR)/lines.info $(TB_COV_DIR)/logs-ci/*.dat
+	tb/top/coverage_summary.py $(TB_COV_DIR)/lines.info rtl 90
+
+FULL_TARGETS += tb-coverage
 
 # FOUR-STATE RUN
 TB_ICARUS_DIR := $(TB_DIR)/icarus

@@ -5,8 +5,8 @@ group=$1
 build=$2
 jobs=${3:-4}
 seed=${SEED:-1}
-list=tb/top/tests.txt
-known=tb/top/known_misses.txt
+list=${TESTS:-tb/top/tests.txt}
+known=${KNOWN:-tb/top/known_misses.txt}
 out=$build/logs-$group
 mkdir -p "$out"
 rm -f "$out"/*.log
@@ -16,7 +16,7 @@ status=0
 while read -r name reason; do
   [[ -z "$name" || "$name" == \#* ]] && continue
   if [[ -z "$reason" ]]; then
-    echo "known_misses.txt: $name has no reason"
+    echo "$known: $name has no reason"
     status=1
   fi
 done < "$known"
@@ -49,7 +49,9 @@ run_one() {
   if [[ ! -x $binary ]]; then
     echo "testbench binary $binary missing" > "$log"
   else
-    timeout 900 "$binary" +test="$test" +seed="$seed" +plant="$plant" +rate_dir="$build" > "$log" 2>&1
+    local coverage=()
+    [[ -n ${COVERAGE:-} ]] && coverage=(+verilator+coverage+file+"${log%.log}.dat")
+    timeout 900 "$binary" +test="$test" +seed="$seed" +plant="$plant" +rate_dir="$build" "${coverage[@]}" > "$log" 2>&1
     echo "exit code $?" >> "$log"
   fi
   echo "$variant:$spec $(( SECONDS - start ))" >> "$out/done"
@@ -65,6 +67,7 @@ known_count=0
 while read -r variant spec; do
   log=$out/$variant-${spec//\//-}.log
   name=$variant:$spec
+  detail=""
   seconds=$(awk -v n="$name" '$1 == n { print $2 }' "$out/done")
   if [[ $spec == */plant=* ]]; then
     # A planted fault must make the test fail with the matching message
@@ -80,15 +83,15 @@ while read -r variant spec; do
   else
     result=FAIL
   fi
-  if [[ $result == FAIL ]] && grep -q "^$name[[:space:]]" "$known"; then
-    result=KNOWN
+  if grep -q "^$name[[:space:]]" "$known"; then
+    if [[ $result == FAIL ]]; then result=KNOWN; else detail="listed as a known miss but passes"; fi
   fi
   case $result in
     PASS)  passed=$(( passed + 1 )) ;;
     FAIL)  failed=$(( failed + 1 )) ;;
     KNOWN) known_count=$(( known_count + 1 )) ;;
   esac
-  detail=$(grep -m1 -E "ERROR|^TEST " "$log" | cut -c1-160)
+  [[ -n ${detail:-} ]] || detail=$(grep -m1 -E "ERROR|^TEST " "$log" | cut -c1-160)
   printf "%-6s %-32s %5ss  %s\n" "$result" "$name" "${seconds:-?}" "$detail"
 done < "$jobfile"
 echo "$passed passed, $failed failed, $known_count known"

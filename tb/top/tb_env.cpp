@@ -207,6 +207,9 @@ class Link {
   double rx_beat_t0 = 0, rx_frame_t0 = 0, last_rx_ns = 0;
   std::vector<uint32_t> rx_words;
   uint8_t rx_expected = 0;
+  std::string bad_pending;
+  double bad_pending_ns = 0;
+  long bad_suppressed = 0;
   bool ack_pending = false, nak_pending = false, nak_since_accept = false, xoff_sent = false, own_xoff = false;
   double xoff_deadline = -1;   // after this an IU frame from the engine breaks our XOFF
   bool up_state = false;
@@ -219,6 +222,8 @@ class Link {
   void reset_state(const char* why) {
     bool was_up = up_state;
     declared_down = false;
+    if (!bad_pending.empty()) bad_suppressed++;
+    bad_pending.clear();
     for (auto& frame : unacked) upper->dropped(frame.tag, frame.reported);
     unacked.clear();
     resend_index = 0;
@@ -498,11 +503,22 @@ class Link {
     }
   }
 
+  // A frame cut short by the engine falling back to training is legal, so a bad frame is
+  // reported only if no training pattern follows within 16 beats.
   void bad_frame(const char* why) {
     in_frame = false;
     dut_bad_frames++;
-    fail("%s: bad frame from the engine: %s", name(), why);
+    if (bad_pending.empty()) {
+      bad_pending = why;
+      bad_pending_ns = now_ns;
+    }
     discard_iu();
+  }
+
+  void report_bad_frame() {
+    if (bad_pending.empty() || now_ns - bad_pending_ns < 16 * BEAT_NS) return;
+    fail("%s: bad frame from the engine at %.1f ns: %s", name(), bad_pending_ns, bad_pending.c_str());
+    bad_pending.clear();
   }
 
   void frame_done() {
@@ -635,6 +651,13 @@ class Link {
     last_rx_ns = t;
     if (stopped) return;
     frame_history = ((frame_history >> 1) | (uint32_t(frame_bit & 1) << 15)) & 0xFFFF;
+    report_bad_frame();
+    // The frame-lane codes of DATA never hold six ones in a row, so a training pattern at any
+    // bit offset means the engine has fallen back to training.
+    if (rx_data && (frame_history == 0x00FD || frame_history == 0x80FD)) {
+      reset_state("training seen in DATA");
+      return;
+    }
     if (!rx_aligned) {
       if (frame_history == 0x00FD || frame_history == 0x80FD) {
         if (++align_count <= 3) info("%s receiver aligned to the engine's training", name());
@@ -1472,6 +1495,9 @@ int tb_finish(const char* test) {
   channel->finish_checks();
   if (backend->pending() != 0)
     fail("back-end: %zu records or completions still pending at the end", backend->pending());
+  for (Link* link : links) {
+    if (!link->bad_pending.empty()) fail("%s: bad frame from the engine at %.1f ns: %s", link->name(), link->bad_pending_ns, link->bad_pending.c_str());
+  }
   if (plant == "crc" && !links[0]->plant_applied) fail("testbench: planted CRC fault was never applied");
   int rc = fm_final(model_handle);
   if (rc != 0 && model_refusals == 0) fail("reference model end-of-test check: %s", fm_error(model_handle));
