@@ -14,15 +14,21 @@ $(LINK_DIR)/back/link_tb: $(LINK_SRC) $(LINK_TB)
 	@mkdir -p $(LINK_DIR)
 	$(LINK_SIM) -GLANES=6 -GNEAR_RX=96 -GNEAR_TX=256 -Mdir $(LINK_DIR)/back -o link_tb $(LINK_SRC) $(LINK_TB) > $(LINK_DIR)/back-build.log 2>&1
 
-# Two seeds of each pair, then the planted flip, which must be caught
-link-test: $(LINK_DIR)/front/link_tb $(LINK_DIR)/back/link_tb
+$(LINK_DIR)/xcheck: $(LINK_SRC) tb/link/link_xcheck_tb.sv
+	@mkdir -p $(LINK_DIR)
+	iverilog -g2012 -o $@ -s link_xcheck_tb $(LINK_SRC) tb/link/link_xcheck_tb.sv 2> $(LINK_DIR)/xcheck-build.log
+
+# Two seeds of each pair, the four-state loopback run, then the planted bit
+# flip and the missing reset, which must both be caught
+link-test: $(LINK_DIR)/front/link_tb $(LINK_DIR)/back/link_tb $(LINK_DIR)/xcheck
 	@cd $(LINK_DIR) && rm -f *.run.log && \
 	  (front/link_tb +seed=1 > front-1.run.log 2>&1; front/link_tb +seed=2 > front-2.run.log 2>&1) & \
 	  (cd $(LINK_DIR) && back/link_tb +seed=1 > back-1.run.log 2>&1; back/link_tb +seed=2 > back-2.run.log 2>&1) & \
 	  wait
 	@cd $(LINK_DIR) && front/link_tb +seed=1 +plant_flip > plant.run.log 2>&1; true
+	@cd $(LINK_DIR) && vvp -n xcheck > xcheck.run.log 2>&1; vvp -n xcheck +no_reset > noreset.run.log 2>&1; true
 	@cd $(LINK_DIR) && passed=0; failed=0; \
-	for log in front-1 front-2 back-1 back-2; do \
+	for log in front-1 front-2 back-1 back-2 xcheck; do \
 	  line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log.run.log | tail -1); \
 	  if [ -z "$$line" ]; then echo "link-test: $$log gave no summary"; failed=$$((failed + 1)); continue; fi; \
 	  grep -E '^FAIL' $$log.run.log | sed "s/^/$$log: /"; \
@@ -30,6 +36,8 @@ link-test: $(LINK_DIR)/front/link_tb $(LINK_DIR)/back/link_tb
 	done; \
 	if grep -q '^FAIL outbound IUs intact' plant.run.log; then passed=$$((passed + 1)); \
 	else echo "link-test: planted bit flip not caught"; failed=$$((failed + 1)); fi; \
+	if grep -q '^0 passed, 1 failed$$' noreset.run.log; then passed=$$((passed + 1)); \
+	else echo "link-test: missing reset not caught"; failed=$$((failed + 1)); fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 TEST_TARGETS += link-test

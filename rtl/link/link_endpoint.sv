@@ -101,12 +101,12 @@ module link_endpoint #(
   // RECEIVER
   logic [LW-1:0] rx_word;
   logic [3:0]    rx_code;
-  logic          rx_beat, rx_aligned, rx_ts2_seen, rx_in_data, rx_retrain_pulse;
+  logic          rx_sof, rx_beat, rx_aligned, rx_ts2_seen, rx_in_data, rx_retrain_pulse;
 
   link_rx_train #(.LANES(LANES)) u_rx_train (
     .clk(rx_sclk), .rst(rx_hold), .nibble(rx_nibble),
     .delay_loadn, .delay_move, .delay_direction,
-    .word(rx_word), .code(rx_code), .beat(rx_beat),
+    .word(rx_word), .code(rx_code), .sof(rx_sof), .beat(rx_beat),
     .aligned(rx_aligned), .ts2_seen(rx_ts2_seen), .in_data(rx_in_data), .retrain(rx_retrain_pulse)
   );
 
@@ -119,7 +119,7 @@ module link_endpoint #(
   logic          rx_crc_error, rx_framing_error;
 
   link_rx_frame #(.LANES(LANES), .RX_BITS(RX_BITS)) u_rx_frame (
-    .clk(rx_sclk), .rst(rx_hold), .in_data(rx_in_data), .beat(rx_beat), .word(rx_word), .code(rx_code),
+    .clk(rx_sclk), .rst(rx_hold), .in_data(rx_in_data), .beat(rx_beat), .word(rx_word), .code(rx_code), .sof(rx_sof),
     .fifo_room, .write_enable, .write_index, .write_data, .commit, .commit_bytes,
     .expected(rx_expected), .nak_toggle(rx_nak_toggle),
     .far_valid, .far_ack, .far_nak, .far_xoff,

@@ -9,6 +9,7 @@ module link_rx_frame #(
   input  logic                beat,
   input  logic [4*LANES-1:0]  word,
   input  logic [3:0]          code,
+  input  logic                sof,              // code is FL_SOF, decoded one stage early
 
   // IU FIFO
   input  logic                fifo_room,
@@ -49,7 +50,7 @@ module link_rx_frame #(
   logic        bad, room;
 
   logic [31:0] crc_next;
-  wire         starting = (code == FL_SOF);
+  wire         starting = sof;
 
   link_crc #(.BITS(LW)) u_crc (.crc_in(starting ? 32'hFFFFFFFF : crc), .data(word), .crc_out(crc_next));
 

@@ -10,6 +10,7 @@ module link_rx_train #(
   output logic                 delay_direction,
   output logic [4*LANES-1:0]   word,
   output logic [3:0]           code,
+  output logic                 sof,             // code is FL_SOF
   output logic                 beat,            // word and code valid, DATA state
   output logic                 aligned,
   output logic                 ts2_seen,
@@ -32,94 +33,129 @@ module link_rx_train #(
   logic        centred;                         // taps are final, measuring offsets
   logic [6:0]  tap;
   logic [11:0] count;
-  logic [1:0]  beat_count;
+  logic [1:0]  beat_count, beat_late;
 
-  // LANE HISTORY AND PATTERN MATCH
-  logic [N-1:0][19:0] history;                  // oldest bit in [0]
-  logic [N-1:0][3:0]  match;
-
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < N; n++)
-      history[n] <= {nibble[n], history[n][19:4]};
-  end
-
-  always_comb begin
-    for (int n = 0; n < N; n++)
-      for (int p = 0; p < 4; p++)
-        match[n][p] = (history[n][p +: 16] == TS1) || (n == F && history[n][p +: 16] == TS2);
-  end
+  always_ff @(posedge clk) beat_late <= beat_count;
 
   // PER-LANE SWEEP RESULTS
-  logic [N-1:0][3:0] offset;                    // {beat, bit} of the sequence start
-  logic [N-1:0]      found, failed;
+  logic [N-1:0]      found, failed, lane_pass;
+  logic [3:0]        offset [N];                // {beat, bit} of the sequence start
+  logic [3:0]        relative [N];
+  logic [3:0]        lane_nibble [N];
   logic [7:0]        run_length [16];
   logic [7:0]        best_length [16];
   logic [6:0]        best_end [16];             // the centre once the sweep is done
   logic [3:0]        lane;
   logic [6:0]        moves_left;
   logic              moves_loaded, empty;
-  logic [N-1:0][3:0] select;                    // history index of each lane's nibble
   logic [1:0]        frame_beat;
-
-  logic [N-1:0]      lane_pass;
-  logic [N-1:0][3:0] relative;
   logic              all_pass, skew_ok, align_ok;
-
-  always_comb begin
-    all_pass  = 1'b1;
-    skew_ok   = 1'b1;
-    for (int n = 0; n < N; n++) begin
-      lane_pass[n] = found[n] & ~failed[n];
-      relative[n]  = offset[n] - offset[F];
-      all_pass     = all_pass & lane_pass[n];
-      if (!(relative[n] inside {4'd13, 4'd14, 4'd15, 4'd0, 4'd1, 4'd2, 4'd3}))
-        skew_ok = 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) align_ok <= all_pass && skew_ok;
+  logic              second;                    // write clock of a lane
+  logic              accept_offsets;            // S_ALIGN has passed
 
   // ALIGNED BEAT
-  // Each lane's nibble starts at history index 12 + r - 4q. The bit rotation
-  // r and the whole-beat delay q are applied in two steps, which costs fewer
-  // LUTs than one wide multiplexer.
-  logic [N-1:0][3:0]  rotated, rotated_1, rotated_2;
   logic [4*LANES-1:0] lane_word;
   logic [3:0]         lane_code;
   logic [1:0]         phase_early, phase;
-  logic [N-1:0][3:0]  lane_nibble;
   logic [3:0]         expected;
   logic               sequence_ok;
   logic [3:0]         ts2_count;
   logic [4:0]         broken_count;
   logic               previous_start;
 
-  always_comb begin
-    for (int n = 0; n < N; n++)
-      case (select[n][3:2])
-        2'd3:    lane_nibble[n] = rotated[n];
-        2'd2:    lane_nibble[n] = rotated_1[n];
-        default: lane_nibble[n] = rotated_2[n];
+  // EACH LANE
+  // A lane keeps 20 bits of history. Its nibble starts at history index
+  // 12 + r - 4q, and the bit rotation r and whole-beat delay q are applied in
+  // two steps, which costs fewer LUTs than one wide multiplexer.
+  for (genvar n = 0; n < N; n++) begin : g_lane
+    logic [19:0] history;                       // oldest bit in [0]
+    logic [3:0]  match, match_late;             // match_late goes with beat_late
+    logic [3:0]  select;                        // history index of the nibble
+    logic [3:0]  rotated, rotated_1, rotated_2;
+    logic [1:0]  lowest_match;
+
+    always_ff @(posedge clk) begin
+      history    <= {nibble[n], history[19:4]};
+      match_late <= match;
+    end
+
+    always_comb begin
+      for (int p = 0; p < 4; p++)
+        match[p] = (history[p +: 16] == TS1) || (n == F && history[p +: 16] == TS2);
+      lowest_match = 2'd0;
+      for (int p = 3; p >= 0; p--)
+        if (match_late[p]) lowest_match = 2'(p);
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        found[n]  <= 1'b0;
+        failed[n] <= 1'b0;
+        offset[n] <= '0;
+        select    <= '0;
+      end else begin
+        if (state == S_SETTLE) begin
+          found[n]  <= 1'b0;
+          failed[n] <= 1'b0;
+        end
+        if (state == S_FIND && !found[n] && match_late != 4'b0) begin
+          found[n]  <= 1'b1;
+          offset[n] <= {beat_late, lowest_match};
+        end
+        // 64 beats, every sequence at the offset found
+        if (state == S_CHECK && found[n] && beat_late == offset[n][3:2] && !match_late[offset[n][1:0]])
+          failed[n] <= 1'b1;
+        if (accept_offsets)
+          select <= 4'd8 + {2'b00, offset[F][1:0]} + relative[n];
+      end
+    end
+
+    assign lane_pass[n] = found[n] & ~failed[n];
+    assign relative[n]  = offset[n] - offset[F];
+
+    always_ff @(posedge clk) begin
+      rotated   <= history[5'd12 + 5'(select[1:0]) +: 4];
+      rotated_1 <= rotated;
+      rotated_2 <= rotated_1;
+    end
+
+    always_comb begin
+      case (select[3:2])
+        2'd3:    lane_nibble[n] = rotated;
+        2'd2:    lane_nibble[n] = rotated_1;
+        default: lane_nibble[n] = rotated_2;
       endcase
+    end
+
+    if (n < LANES) begin : g_data
+      always_ff @(posedge clk) lane_word[4*n +: 4] <= lane_nibble[n];
+    end
   end
+
+  always_comb begin
+    all_pass = &lane_pass;
+    skew_ok  = 1'b1;
+    for (int n = 0; n < N; n++)
+      if (4'(relative[n] + 4'd3) > 4'd6)        // outside -3 to +3 bits
+        skew_ok = 1'b0;
+  end
+
+  always_ff @(posedge clk) align_ok <= all_pass && skew_ok;
 
   always_ff @(posedge clk) begin
-    for (int n = 0; n < N; n++) begin
-      rotated[n]   <= history[n][5'd12 + 5'(select[n][1:0]) +: 4];
-      rotated_1[n] <= rotated[n];
-      rotated_2[n] <= rotated_1[n];
-    end
     phase_early <= beat_count - 2'd2 - frame_beat;
     phase       <= phase_early;
-    for (int n = 0; n < LANES; n++)
-      lane_word[4*n +: 4] <= lane_nibble[n];
-    lane_code <= lane_nibble[F];
-    word      <= lane_word;
-    code      <= lane_code;
+    lane_code   <= lane_nibble[F];
+    word        <= lane_word;
+    code        <= lane_code;
   end
 
+  // Frame-lane code tests are made one stage early and registered with the
+  // code, to keep them off the state machine's timing path.
+  logic code_expected, code_ts2_end, code_ts1_end, code_start, code_next, code_sof;
+
   always_comb begin
-    case (phase)
+    case (phase_early)
       2'd0:    expected = TS_BEAT0;
       2'd1:    expected = TS_BEAT1;
       2'd2:    expected = TS_BEAT2;
@@ -127,12 +163,22 @@ module link_rx_train #(
     endcase
   end
 
-  wire training_beat = (lane_code == expected) || (phase == 2'd3 && lane_code == TS2_BEAT3);
+  always_ff @(posedge clk) begin
+    code_expected <= lane_nibble[F] == expected;
+    code_ts2_end  <= phase_early == 2'd3 && lane_nibble[F] == TS2_BEAT3;
+    code_ts1_end  <= lane_nibble[F] == TS1_BEAT3;
+    code_start    <= lane_nibble[F] == TS_BEAT0;
+    code_next     <= lane_nibble[F] == TS_BEAT1;
+    code_sof      <= lane_code == FL_SOF;
+  end
+
+  assign sof = code_sof;
+
+  wire training_beat = code_expected || code_ts2_end;
 
   // SWEEP TABLE
   // Lanes are taken one at a time from distributed RAM, two clocks each: the
   // entry is read into flip-flops, then written back.
-  logic       second;                           // write clock of a lane
   logic [7:0] run_now, best_now;
   logic [6:0] end_now;
   logic       lane_passed;
@@ -175,15 +221,11 @@ module link_rx_train #(
       beat_count      <= '0;
       delay_loadn     <= '0;
       delay_move      <= '0;
-      offset          <= '0;
-      found           <= '0;
-      failed          <= '0;
       lane            <= '0;
       second          <= 1'b0;
       moves_left      <= '0;
       moves_loaded    <= 1'b0;
       empty           <= 1'b0;
-      select          <= '0;
       frame_beat      <= '0;
       aligned         <= 1'b0;
       ts2_seen        <= 1'b0;
@@ -228,45 +270,33 @@ module link_rx_train #(
         // Let the new tap reach the gearbox output before looking at it
         S_SETTLE: begin
           if (count == 12'd15) begin
-            found  <= '0;
-            failed <= '0;
-            count  <= '0;
-            state  <= S_FIND;
+            count <= '0;
+            state <= S_FIND;
           end
         end
 
         S_FIND: begin
-          for (int n = 0; n < N; n++) begin
-            if (!found[n] && match[n] != 4'b0) begin
-              found[n] <= 1'b1;
-              offset[n][3:2] <= beat_count;
-              for (int p = 3; p >= 0; p--)
-                if (match[n][p]) offset[n][1:0] <= 2'(p);
-            end
-          end
           if (count == 12'd3) begin
             count <= '0;
             state <= S_CHECK;
           end
         end
 
-        // 64 beats, every sequence at the offset found
         S_CHECK: begin
-          for (int n = 0; n < N; n++)
-            if (found[n] && beat_count == offset[n][3:2] && !match[n][offset[n][1:0]])
-              failed[n] <= 1'b1;
-          if (count == 12'd63)
-            state <= centred ? S_ALIGN : S_TALLY;
+          if (count == 12'd63 && centred)
+            state <= S_ALIGN;
+          else if (count == 12'd63)
+            state <= S_TALLY;
         end
 
-        // One lane a clock, so the run arithmetic is shared
         S_TALLY: begin
           second <= ~second;
           if (second) begin
             lane <= lane + 4'd1;
             if (lane == 4'(N - 1)) begin
               lane  <= '0;
-              state <= (tap == 7'd127) ? S_CENTRE : S_STEP;
+              if (tap == 7'd127) state <= S_CENTRE;
+              else state <= S_STEP;
             end
           end
         end
@@ -326,8 +356,6 @@ module link_rx_train #(
           count  <= '0;
           second <= ~second;
           if (second && align_ok) begin
-            for (int n = 0; n < N; n++)
-              select[n] <= 4'd8 + {2'b00, offset[F][1:0]} + relative[n];
             frame_beat   <= offset[F][3:2];
             ts2_count    <= '0;
             broken_count <= '0;
@@ -352,28 +380,28 @@ module link_rx_train #(
             state   <= S_DATA;
           end else if (phase == 2'd3) begin
             sequence_ok <= 1'b1;
-            if (sequence_ok && lane_code == TS2_BEAT3) begin
+            if (sequence_ok && code_ts2_end) begin
               if (ts2_count != 4'd8) ts2_count <= ts2_count + 4'd1;
               if (ts2_count == 4'd7) ts2_seen <= 1'b1;
               broken_count <= '0;
             end else begin
               ts2_count <= '0;
-              if (sequence_ok && lane_code == TS1_BEAT3)
+              if (sequence_ok && code_ts1_end)
                 broken_count <= '0;
               else
                 broken_count <= broken_count + 5'd1;
             end
             if (broken_count == 5'd16)
               state <= S_START;
-          end else if (lane_code != expected) begin
+          end else if (!code_expected) begin
             sequence_ok <= 1'b0;
           end
         end
 
         // Training on the frame lane means the far end has restarted
         S_DATA: begin
-          previous_start <= (lane_code == TS_BEAT0);
-          if (previous_start && lane_code == TS_BEAT1) begin
+          previous_start <= code_start;
+          if (previous_start && code_next) begin
             retrain <= 1'b1;
             state   <= S_START;
           end
@@ -384,5 +412,6 @@ module link_rx_train #(
     end
   end
 
+  assign accept_offsets  = state == S_ALIGN && second && align_ok;
   assign delay_direction = 1'b0;
 endmodule

@@ -91,7 +91,7 @@ module link_tx #(
 
   // FRAMER, STAGE A: ONE WORD ISSUED A BEAT
   logic        active;
-  logic [5:0]  frame_word, frame_last;
+  logic [5:0]  frame_word, words_left;          // words_left is zero on the last word
   logic [5:0]  slot;
   logic [5:0]  remaining;
   logic [23:0] header;
@@ -103,12 +103,12 @@ module link_tx #(
 
   always_comb begin
     payload_index = frame_word - 6'd1;
-    issue_code = (frame_word == 6'd0) ? FL_SOF : (frame_word == frame_last) ? FL_EOF : FL_MID;
+    issue_code = (frame_word == 6'd0) ? FL_SOF : (words_left == 6'd0) ? FL_EOF : FL_MID;
     if (frame_word == 6'd0)
       issue_kind = K_HEADER;
-    else if (frame_word == frame_last)
+    else if (words_left == 6'd0)
       issue_kind = K_CRC;
-    else if (WB == 3 && frame_word == frame_last - 6'd1)
+    else if (WB == 3 && words_left == 6'd1)
       issue_kind = K_SPLIT;
     else
       issue_kind = K_PAYLOAD;
@@ -167,7 +167,7 @@ module link_tx #(
 
   wire plan_ready = plan_age == 2'd3;
   wire can_send   = plan_ready && plan_send;
-  wire frame_done = !active || frame_word == frame_last;
+  wire frame_done = !active || words_left == 6'd0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -177,7 +177,7 @@ module link_tx #(
       in_data        <= 1'b0;
       active         <= 1'b0;
       frame_word     <= '0;
-      frame_last     <= '0;
+      words_left     <= '0;
       slot           <= '0;
       remaining      <= '0;
       header         <= '0;
@@ -258,6 +258,7 @@ module link_tx #(
             // Word issue
             if (active) begin
               frame_word <= frame_word + 6'd1;
+              words_left <= words_left - 6'd1;
               if (issue_kind == K_PAYLOAD || issue_kind == K_SPLIT)
                 remaining <= (remaining > 6'(WB)) ? remaining - 6'(WB) : 6'd0;
             end
@@ -287,14 +288,14 @@ module link_tx #(
                 if (can_send) begin
                   slot       <= plan_ptr[5:0];
                   remaining  <= plan_bytes;
-                  frame_last <= plan_last;
+                  words_left <= plan_last;
                   header     <= {ack_now, plan_seq, 2'b00, rx_xoff, nak_pending, LH_IU};
                   send_ptr   <= plan_ptr + 8'd1;
                   plan_age   <= '0;
                   if (plan_new) high_ptr <= plan_ptr + 8'd1;
                 end else begin
                   remaining  <= '0;
-                  frame_last <= 6'(MIN_WORDS - 1);
+                  words_left <= 6'(MIN_WORDS - 1);
                   header     <= {ack_now, 8'h00, 2'b00, rx_xoff, nak_pending, LH_ACK};
                 end
               end
