@@ -38,8 +38,9 @@ module tb_icarus;
   always #2.0833 fr_rx_clk = ~fr_rx_clk;
   always #2.0833 be_rx_clk = ~be_rx_clk;
 
-  wire [46:0] controls = {fr_tx_clk, fr_tx_frame, fr_tx_data, be_tx_clk, be_tx_frame, be_tx_data,
-                          sram_clk, sram_ce_n, sram_we_n, sram_adv_ld_n, sram_oe_n, sram_addr, irq_n};
+  // IRQ# is open-drain, so a released (Z) irq_n is legal and only X counts against it.
+  wire [45:0] controls = {fr_tx_clk, fr_tx_frame, fr_tx_data, be_tx_clk, be_tx_frame, be_tx_data,
+                          sram_clk, sram_ce_n, sram_we_n, sram_adv_ld_n, sram_oe_n, sram_addr};
 
   logic [31:0] status;
   int          unknown, samples, polls;
@@ -68,9 +69,9 @@ module tb_icarus;
     repeat (2000) begin
       #2.5;
       samples++;
-      if (^controls === 1'bx) begin
+      if (^controls === 1'bx || irq_n === 1'bx) begin
         unknown++;
-        if (unknown <= 5) $display("unknown control output at %0.1f ns: %b", $realtime, controls);
+        if (unknown <= 5) $display("unknown control output at %0.1f ns: %b irq_n %b", $realtime, controls, irq_n);
       end
     end
     if (unknown == 0) $display("TEST icarus %s: PASS (%0d samples over %0.1f us)", VARIANT ? "tape" : "disk",

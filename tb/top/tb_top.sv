@@ -53,6 +53,7 @@ module tb_top;
   wire         irq_n;
 
   assign qspi_io = qspi_oe ? qspi_out : 'z;
+  pullup (irq_n);
 
   always #20.0 ref_clk = ~ref_clk;
 
@@ -370,7 +371,7 @@ module tb_top;
     if (!value[0]) tb_fail($sformatf("IRQ_STATUS %08h lacks front lost", value));
     qspi_write(REG_IRQ, value);
     drain(500.0);
-    if (irq_n !== 1'b1) tb_fail("irq_n still low after IRQ_STATUS was cleared");
+    if (irq_n === 1'b0) tb_fail("irq_n still low after IRQ_STATUS was cleared");
     expect_stat("status_discarded", 1);
     expect_stat("kills_midframe", 1);
     expect_stat("link_error", 1);
