@@ -3,8 +3,9 @@ module eng_fifo #(
   parameter int DEPTH = 16,
   parameter int WIDTH = 8,
   parameter bit ECC   = 1'b0,
+  parameter bit PIPELINED = 1'b0,       // RAM read latency 2, words wait in an output buffer
   localparam int ADDR_W  = $clog2(DEPTH),
-  localparam int COUNT_W = $clog2(DEPTH + 2)
+  localparam int COUNT_W = $clog2(DEPTH + 3)
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -21,15 +22,13 @@ module eng_fifo #(
   logic [ADDR_W-1:0]  write_pointer, read_pointer;
   logic [COUNT_W-1:0] stored;
   logic               fetch, fix, fail;
+  logic [WIDTH-1:0]   read_data;
 
-  // The output stage is the RAM read register itself, so a word is fetched only once the previous one is popped.
-  assign fetch = stored != '0 && (!valid || pop);
-  assign full  = stored == COUNT_W'(DEPTH);
-  assign count = stored + COUNT_W'(valid);
+  assign full = stored == COUNT_W'(DEPTH);
 
-  eng_ram #(.DEPTH(DEPTH), .WIDTH(WIDTH), .ECC(ECC)) u_ram (
+  eng_ram #(.DEPTH(DEPTH), .WIDTH(WIDTH), .ECC(ECC), .PIPELINED(PIPELINED)) u_ram (
     .clk, .write(push && !full), .write_address(write_pointer), .write_data(push_data),
-    .read(fetch), .read_address(read_pointer), .read_data(data),
+    .read(fetch), .read_address(read_pointer), .read_data(read_data),
     .corrected(fix), .uncorrectable(fail)
   );
 
@@ -38,27 +37,71 @@ module eng_fifo #(
       write_pointer <= '0;
       read_pointer  <= '0;
       stored        <= '0;
-      valid         <= 1'b0;
     end else begin
       if (push && !full) write_pointer <= write_pointer + 1'b1;
       if (fetch) read_pointer <= read_pointer + 1'b1;
       stored <= stored + COUNT_W'(push && !full) - COUNT_W'(fetch);
-      if (fetch) valid <= 1'b1;
-      else if (pop) valid <= 1'b0;
     end
   end
 
-  // ECC flags are held with the word and reported once, on its pop.
-  logic fix_held, fail_held;
-  always_ff @(posedge clk) begin
-    if (rst || pop) begin
-      fix_held  <= 1'b0;
-      fail_held <= 1'b0;
-    end else if (fix || fail) begin
-      fix_held  <= fix;
-      fail_held <= fail;
+  if (!PIPELINED) begin : g_direct
+    // The output stage is the RAM read register itself, so a word is fetched only once the previous one is popped.
+    logic fix_held, fail_held;
+
+    assign fetch = stored != '0 && (!valid || pop);
+    assign count = stored + COUNT_W'(valid);
+    assign data  = read_data;
+
+    always_ff @(posedge clk) begin
+      if (rst) valid <= 1'b0;
+      else if (fetch) valid <= 1'b1;
+      else if (pop) valid <= 1'b0;
     end
+
+    // ECC flags are held with the word and reported once, on its pop.
+    always_ff @(posedge clk) begin
+      if (rst || pop) begin
+        fix_held  <= 1'b0;
+        fail_held <= 1'b0;
+      end else if (fix || fail) begin
+        fix_held  <= fix;
+        fail_held <= fail;
+      end
+    end
+    assign corrected     = pop && valid && (fix || fix_held);
+    assign uncorrectable = pop && valid && (fail || fail_held);
+  end else begin : g_buffered
+    // Three buffer entries cover the two clocks of read latency, so a pop every clock never runs dry.
+    logic [1:0]       fetched;            // fetches one and two clocks ago
+    logic [1:0]       held;
+    logic [WIDTH+1:0] buffer [3];         // {uncorrectable, corrected, word}
+    logic [1:0]       after_pop;
+    logic             arrive, popped;
+
+    assign popped    = pop && valid;
+    assign after_pop = held - 2'(popped);
+    assign fetch     = stored != '0 && 3'(after_pop) + 3'(fetched[0]) + 3'(fetched[1]) < 3'd3;
+    assign arrive    = fetched[1];
+    assign valid     = held != '0;
+    assign data      = buffer[0][WIDTH-1:0];
+    assign count     = stored + COUNT_W'(held) + COUNT_W'(fetched[0]) + COUNT_W'(fetched[1]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        fetched <= '0;
+        held    <= '0;
+      end else begin
+        fetched <= {fetched[0], fetch};
+        held    <= after_pop + 2'(arrive);
+      end
+      if (popped) begin
+        buffer[0] <= buffer[1];
+        buffer[1] <= buffer[2];
+      end
+      if (arrive) buffer[after_pop] <= {fail, fix, read_data};
+    end
+
+    assign corrected     = popped && buffer[0][WIDTH];
+    assign uncorrectable = popped && buffer[0][WIDTH+1];
   end
-  assign corrected     = pop && valid && (fix || fix_held);
-  assign uncorrectable = pop && valid && (fail || fail_held);
 endmodule

@@ -3,6 +3,7 @@ module eng_ram #(
   parameter int DEPTH = 512,
   parameter int WIDTH = 64,
   parameter bit ECC   = 1'b1,
+  parameter bit PIPELINED = 1'b0,       // register the raw word before decoding, read latency 2
   localparam int ADDR_W = $clog2(DEPTH)
 ) (
   input  logic              clk,
@@ -11,7 +12,7 @@ module eng_ram #(
   input  logic [WIDTH-1:0]  write_data,
   input  logic              read,
   input  logic [ADDR_W-1:0] read_address,
-  output logic [WIDTH-1:0]  read_data,      // one clock after read
+  output logic [WIDTH-1:0]  read_data,      // one clock after read, two if PIPELINED
   output logic              corrected,      // pulses with the read data
   output logic              uncorrectable
 );
@@ -19,13 +20,24 @@ module eng_ram #(
   localparam int CODE_W = WIDTH + CHECK;
 
   logic [CODE_W-1:0] memory [DEPTH];
-  logic [CODE_W-1:0] write_code, read_code;
-  logic              read_done;
+  logic [CODE_W-1:0] write_code, read_code, stored_code;
+  logic              read_done, stored_done;
 
   always_ff @(posedge clk) begin
     if (write) memory[write_address] <= write_code;
-    if (read) read_code <= memory[read_address];
-    read_done <= read;
+    if (read) stored_code <= memory[read_address];
+    stored_done <= read;
+  end
+
+  // The extra register keeps the block RAM clock-to-output delay out of the decoder path.
+  if (PIPELINED) begin : g_pipelined
+    always_ff @(posedge clk) begin
+      read_code <= stored_code;
+      read_done <= stored_done;
+    end
+  end else begin : g_direct
+    assign read_code = stored_code;
+    assign read_done = stored_done;
   end
 
   if (ECC) begin : g_ecc

@@ -34,7 +34,7 @@ module eng_trace #(
     any  = 1'b0;
     pick = '0;
     for (int i = 1; i <= SOURCES; i++) begin
-      candidate = PICK_W'((32'(last) + i) % SOURCES);
+      candidate = (32'(last) + i >= SOURCES) ? PICK_W'(32'(last) + i - SOURCES) : PICK_W'(32'(last) + i);
       if (!any && valid[candidate]) begin
         any  = 1'b1;
         pick = candidate;

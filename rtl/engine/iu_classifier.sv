@@ -55,7 +55,7 @@ module iu_classifier #(
 
   localparam int DEVICES   = devices(VARIANT);
   localparam int OP_DEPTH  = 16;
-  localparam int OP_COUNT_W = $clog2(OP_DEPTH + 2);
+  localparam int OP_COUNT_W = $clog2(OP_DEPTH + 3);
   localparam int SLOTS     = SLOTS_PER_SLICE;
 
   // INITIALIZATION
@@ -75,7 +75,7 @@ module iu_classifier #(
   logic [3:0][9:0]       free_out;
 
   for (genvar s = 0; s < 4; s++) begin : g_free
-    eng_fifo #(.DEPTH(SLOTS), .WIDTH(SLOT_W), .ECC(1'b1)) u_free (
+    eng_fifo #(.DEPTH(SLOTS), .WIDTH(SLOT_W), .ECC(1'b1), .PIPELINED(1'b1)) u_free (
       .clk, .rst,
       .push      (init_done ? free_valid[s] : 1'b1),
       .push_data (init_done ? free_slot[s] : init_count[SLOT_W-1:0]),
@@ -96,36 +96,44 @@ module iu_classifier #(
   logic [31:0]            win_next_dh;  // next expected IU is the data header of win_next_k
 
   // PIPELINE
-  // An IU passes a check stage (slot-table read, field decode, window lookup), an action stage (order and
-  // range checks) and an execute stage (admission, parking, reorder-buffer write, op FIFO push). The
-  // decisions are registered between stages to keep each clock to a few levels of logic.
+  // An IU passes a check stage (slot-table read, field decode), a lookup stage (table compare, window
+  // lookup), an action stage (order and range checks) and an execute stage (admission, parking,
+  // reorder-buffer write, op FIFO push). Decisions are registered between stages to keep each clock to a
+  // few levels of logic.
   logic          check_valid, check_move, check_advance;
+  logic          lookup_valid, lookup_move, lookup_advance, lookup_first;
   logic          act_valid, act_move, act_advance;
   logic          exe_valid, exe_move, exe_stall;
   logic [159:0]  check_data;
   logic [5:0]    check_bytes;
 
-  assign check_advance = !act_valid || act_advance;
-  assign act_advance   = !exe_valid || !exe_stall;
-  assign fr_iu_ready   = init_done && enable && (!check_valid || check_advance);
-  assign check_move    = fr_iu_valid && fr_iu_ready;
-  assign act_move      = check_valid && check_advance;
+  assign check_advance  = !lookup_valid || lookup_advance;
+  assign lookup_advance = !act_valid || act_advance;
+  assign act_advance    = !exe_valid || !exe_stall;
+  assign fr_iu_ready    = init_done && enable && (!check_valid || check_advance);
+  assign check_move     = fr_iu_valid && fr_iu_ready;
+  assign lookup_move    = check_valid && check_advance;
+  assign act_move       = lookup_valid && lookup_advance;
   assign exe_move      = act_valid && act_advance;
   assign ev_accepted   = check_move;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      check_valid <= 1'b0;
-      act_valid   <= 1'b0;
+      check_valid  <= 1'b0;
+      lookup_valid <= 1'b0;
+      act_valid    <= 1'b0;
       exe_valid   <= 1'b0;
     end else begin
       if (check_move) check_valid <= 1'b1;
       else if (check_advance) check_valid <= 1'b0;
+      if (lookup_move) lookup_valid <= 1'b1;
+      else if (lookup_advance) lookup_valid <= 1'b0;
       if (act_move) act_valid <= 1'b1;
       else if (act_advance) act_valid <= 1'b0;
       if (exe_move) exe_valid <= 1'b1;
       else if (!exe_stall) exe_valid <= 1'b0;
     end
+    lookup_first <= lookup_move;
     if (check_move) begin
       check_data  <= fr_iu_data[159:0];
       check_bytes <= fr_iu_bytes;
@@ -142,7 +150,7 @@ module iu_classifier #(
 
   assign table_read_address = (fr_iu_data[31:28] == IU_DATAHDR) ? fr_iu_data[23:12] : fr_iu_data[43:32];
 
-  eng_ram #(.DEPTH(4096), .WIDTH(25), .ECC(1'b1)) u_slot_table (
+  eng_ram #(.DEPTH(4096), .WIDTH(25), .ECC(1'b1), .PIPELINED(1'b1)) u_slot_table (
     .clk,
     .write (table_write), .write_address(table_write_address), .write_data({table_write_ox, table_write_device}),
     .read (check_move), .read_address(table_read_address), .read_data({table_ox, table_device}),
@@ -150,6 +158,8 @@ module iu_classifier #(
   );
 
   // CHECK STAGE
+  // The table word arrives in the IU's first lookup clock and is compared there. The result is held,
+  // because the next IU's read replaces the word one clock later.
   typedef struct packed {
     logic        is_cmd;
     logic        is_dh;
@@ -166,10 +176,11 @@ module iu_classifier #(
     logic [31:0] buffer;
   } fields_t;
 
-  fields_t    check_fields, act;
-  logic [1:0] check_slice, act_slice;
-  logic       check_found, act_found;
-  logic [2:0] check_local, act_local;
+  fields_t    check_fields, lookup, act;
+  logic [1:0] check_slice, lookup_slice, act_slice;
+  logic       lookup_found, act_found;
+  logic [2:0] lookup_local, act_local;
+  logic       device_match, ox_match, held_device_match, held_ox_match;
   logic       act_device_match, act_ox_match, act_device_ok;
 
   always_comb begin
@@ -198,26 +209,40 @@ module iu_classifier #(
       check_fields.buffer    = check_data[159:128];
     end
     check_slice = check_fields.is_first ? check_fields.device[1:0] : check_fields.rx_id[11:10];
-
-    check_found = 1'b0;
-    check_local = '0;
-    for (int w = 0; w < 8; w++)
-      if (!check_found && win_on[{check_slice, 3'(w)}] && win_slot_of[{check_slice, 3'(w)}] == check_fields.rx_id[9:0]) begin
-        check_found = 1'b1;
-        check_local = 3'(w);
-      end
   end
 
-  always_ff @(posedge clk)
-    if (act_move) begin
-      act              <= check_fields;
-      act_slice        <= check_slice;
-      act_found        <= check_found;
-      act_local        <= check_local;
-      act_device_match <= table_device == check_fields.device[10:2];
-      act_ox_match     <= table_ox == check_fields.ox_id;
-      act_device_ok    <= check_fields.device < 16'(DEVICES);
+  // LOOKUP STAGE
+  always_comb begin
+    lookup_found = 1'b0;
+    lookup_local = '0;
+    for (int w = 0; w < 8; w++)
+      if (!lookup_found && win_on[{lookup_slice, 3'(w)}] && win_slot_of[{lookup_slice, 3'(w)}] == lookup.rx_id[9:0]) begin
+        lookup_found = 1'b1;
+        lookup_local = 3'(w);
+      end
+    device_match = lookup_first ? table_device == lookup.device[10:2] : held_device_match;
+    ox_match     = lookup_first ? table_ox == lookup.ox_id : held_ox_match;
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_move) begin
+      lookup       <= check_fields;
+      lookup_slice <= check_slice;
     end
+    if (lookup_first) begin
+      held_device_match <= device_match;
+      held_ox_match     <= ox_match;
+    end
+    if (act_move) begin
+      act              <= lookup;
+      act_slice        <= lookup_slice;
+      act_found        <= lookup_found;
+      act_local        <= lookup_local;
+      act_device_match <= device_match;
+      act_ox_match     <= ox_match;
+      act_device_ok    <= lookup.device < 16'(DEVICES);
+    end
+  end
 
   // ACTION STAGE
   // The window found in the check stage is confirmed here, since a window event may have moved it.
@@ -393,7 +418,7 @@ module iu_classifier #(
   assign drain_go     = drain_picked && drain_entry_ok && !here[drain_window];
   assign drain_next_k = drain_k + 1'b1;
 
-  eng_ram #(.DEPTH(512), .WIDTH($bits(rob_entry_t)), .ECC(1'b1)) u_rob (
+  eng_ram #(.DEPTH(512), .WIDTH($bits(rob_entry_t)), .ECC(1'b1), .PIPELINED(1'b1)) u_rob (
     .clk,
     .write (rob_write), .write_address({exe_window, exe_entry}),
     .write_data ({exe_op.ox_id, exe_op.device, exe_op.command, exe_op.ccw_flags, exe_op.count, exe_op.buffer}),
@@ -401,13 +426,28 @@ module iu_classifier #(
     .corrected (rob_fix), .uncorrectable(rob_fail)
   );
 
+  // The entry leaves the pipelined buffer RAM two clocks after its read.
+  logic        drain_read_valid, drain_read_dh;
+  logic [1:0]  drain_read_slice;
+  logic [9:0]  drain_read_slot;
+  logic [15:0] drain_read_k;
+
   always_ff @(posedge clk) begin
-    if (rst) drain_out_valid <= 1'b0;
-    else drain_out_valid <= drain_go;
-    drain_out_slice <= drain_window[4:3];
-    drain_out_slot  <= win_slot_of[drain_window];
-    drain_out_k     <= drain_k;
-    drain_out_dh    <= drain_dh;
+    if (rst) begin
+      drain_read_valid <= 1'b0;
+      drain_out_valid  <= 1'b0;
+    end else begin
+      drain_read_valid <= drain_go;
+      drain_out_valid  <= drain_read_valid;
+    end
+    drain_read_slice <= drain_window[4:3];
+    drain_read_slot  <= win_slot_of[drain_window];
+    drain_read_k     <= drain_k;
+    drain_read_dh    <= drain_dh;
+    drain_out_slice  <= drain_read_slice;
+    drain_out_slot   <= drain_read_slot;
+    drain_out_k      <= drain_read_k;
+    drain_out_dh     <= drain_read_dh;
   end
 
   always_comb begin
@@ -425,17 +465,17 @@ module iu_classifier #(
   end
 
   // WINDOW EVENTS
-  // Assignments wait a clock for the slot's first-command DH bit, and releases wait with them to keep order.
-  logic [3:0]      win_event, win_event_assign, first_dh;
-  logic [3:0][2:0] win_event_window;
-  logic [3:0][9:0] win_event_slot;
+  // Assignments wait two clocks for the slot's first-command DH bit, and releases wait with them to keep order.
+  logic [3:0]      win_event, win_event_assign, first_dh, win_delay, win_delay_assign;
+  logic [3:0][2:0] win_event_window, win_delay_window;
+  logic [3:0][9:0] win_event_slot, win_delay_slot;
   logic [3:0]      dh_fix, dh_fail;
   logic            admit_write, admit_dh;
   logic [1:0]      admit_slice;
   logic [9:0]      admit_slot;
 
   for (genvar s = 0; s < 4; s++) begin : g_first_dh
-    eng_ram #(.DEPTH(SLOTS), .WIDTH(1), .ECC(1'b1)) u_first_dh (
+    eng_ram #(.DEPTH(SLOTS), .WIDTH(1), .ECC(1'b1), .PIPELINED(1'b1)) u_first_dh (
       .clk,
       .write (admit_write && admit_slice == 2'(s)), .write_address(admit_slot), .write_data(admit_dh),
       .read (win_valid[s] && win_assign[s]), .read_address(win_slot[s]), .read_data(first_dh[s]),
@@ -445,15 +485,20 @@ module iu_classifier #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      win_delay   <= '0;
       win_event   <= '0;
       here_before <= '0;
     end else begin
-      win_event   <= win_valid;
+      win_delay   <= win_valid;
+      win_event   <= win_delay;
       here_before <= here;
     end
-    win_event_assign <= win_assign;
-    win_event_window <= win_window;
-    win_event_slot   <= win_slot;
+    win_delay_assign <= win_assign;
+    win_delay_window <= win_window;
+    win_delay_slot   <= win_slot;
+    win_event_assign <= win_delay_assign;
+    win_event_window <= win_delay_window;
+    win_event_slot   <= win_delay_slot;
   end
 
   // WINDOW AND REORDER STATE
@@ -593,11 +638,11 @@ module iu_classifier #(
       .count (op_count[s]), .corrected(), .uncorrectable()
     );
     assign op_room[s]  = !op_full[s];
-    assign op_room2[s] = op_count[s] <= OP_COUNT_W'(OP_DEPTH - 5);
+    assign op_room2[s] = op_count[s] <= OP_COUNT_W'(OP_DEPTH - 6);
   end
 
-  assign quiet = !check_valid && !act_valid && !exe_valid && drain_ready == '0 && !drain_picked &&
-                 !drain_out_valid && drainable == '0;
+  assign quiet = !check_valid && !lookup_valid && !act_valid && !exe_valid && drain_ready == '0 && !drain_picked &&
+                 !drain_read_valid && !drain_out_valid && drainable == '0;
 
   // EVENTS
   assign ev_admitted      = (exe_go && exe_admit) || resume_any;

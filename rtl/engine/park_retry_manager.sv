@@ -41,7 +41,7 @@ module park_retry_manager (
   import ficon_pkg::*;
 
   localparam int STATUS_DEPTH = 16;
-  localparam int STATUS_COUNT_W = $clog2(STATUS_DEPTH + 2);
+  localparam int STATUS_COUNT_W = $clog2(STATUS_DEPTH + 3);
 
   // PARK STORAGE
   // All four park FIFOs share one RAM of 128 words, addressed {slice, pointer}.
@@ -53,7 +53,8 @@ module park_retry_manager (
 
   logic            store, fetch;
   logic [1:0]      fetch_slice, fetched_slice;
-  logic            fetched;
+  logic            fetched, arrived;
+  logic [1:0]      arrived_slice;
   slice_op_t       fetch_data;
   logic            ram_fix, ram_fail;
 
@@ -73,7 +74,7 @@ module park_retry_manager (
       end
   end
 
-  eng_ram #(.DEPTH(4 * PARK_DEPTH), .WIDTH($bits(slice_op_t)), .ECC(1'b1)) u_park (
+  eng_ram #(.DEPTH(4 * PARK_DEPTH), .WIDTH($bits(slice_op_t)), .ECC(1'b1), .PIPELINED(1'b1)) u_park (
     .clk,
     .write (store), .write_address({push_slice, write_pointer[push_slice]}), .write_data(push_op),
     .read (fetch), .read_address({fetch_slice, read_pointer[fetch_slice]}), .read_data(fetch_data),
@@ -145,6 +146,7 @@ module park_retry_manager (
       head_loaded   <= '0;
       fetching      <= '0;
       fetched       <= 1'b0;
+      arrived       <= 1'b0;
       front_was_up  <= 1'b0;
       back_was_up   <= 1'b0;
       front_seen    <= 1'b0;
@@ -154,6 +156,8 @@ module park_retry_manager (
       back_was_up  <= back_up;
       fetched      <= fetch;
       fetched_slice <= fetch_slice;
+      arrived      <= fetched;
+      arrived_slice <= fetched_slice;
 
       for (int s = 0; s < 4; s++) begin
         if (store && push_slice == 2'(s)) write_pointer[s] <= write_pointer[s] + 1'b1;
@@ -166,7 +170,7 @@ module park_retry_manager (
           read_pointer[s] <= read_pointer[s] + 1'b1;
           fetching[s]     <= 1'b1;
         end
-        if (fetched && fetched_slice == 2'(s)) begin
+        if (arrived && arrived_slice == 2'(s)) begin
           fetching[s]    <= 1'b0;
           head_loaded[s] <= 1'b1;
         end
@@ -176,7 +180,7 @@ module park_retry_manager (
   end
 
   always_ff @(posedge clk)
-    if (fetched) head_op[fetched_slice] <= fetch_data;
+    if (arrived) head_op[arrived_slice] <= fetch_data;
 
   always_comb
     for (int s = 0; s < 4; s++) begin

@@ -40,14 +40,15 @@ module status_builder (
   assign source_valid = {park_valid, ev_valid};
 
   always_comb begin
-    logic [2:0] candidate;
+    logic [3:0] candidate;
     grant        = 1'b0;
     grant_source = '0;
     for (int i = 1; i <= 5; i++) begin
-      candidate = 3'((32'(last_source) + i) % 5);
-      if (!grant && source_valid[candidate]) begin
+      candidate = {1'b0, last_source} + 4'(i);
+      if (candidate >= 4'd5) candidate = candidate - 4'd5;
+      if (!grant && source_valid[candidate[2:0]]) begin
         grant        = 1'b1;
-        grant_source = candidate;
+        grant_source = candidate[2:0];
       end
     end
   end
