@@ -460,7 +460,6 @@ module shell #(
 
   shell_sram sram (
     .clk             (sram_core_clk),
-    .clk_read        (read_clk),
     .rst             (sram_rst),
     .fifo_read,
     .fifo_empty,
@@ -482,6 +481,10 @@ module shell #(
     .dq_oe,
     .dq_in           (sram_dq));
 
-  assign sram_dq  = dq_oe ? dq_out : 36'bz;
-  assign sram_clk = sram_core_clk;
+  assign sram_dq = dq_oe ? dq_out : 36'bz;
+
+  // The SRAM clock pin takes the phase-shifted read clock, so that every
+  // other SRAM pin can sit on the unshifted clock. The budget asks for an
+  // ODDRX1F here to match pad delays, which waits for a simulation model.
+  assign sram_clk = read_clk;
 endmodule

@@ -3,7 +3,7 @@ module shell_clocks (
   input  logic ref_clk,                  // 25 MHz, assumed board oscillator
   output logic eng_clk,                  // 75 MHz
   output logic sram_clk,                 // 125 MHz
-  output logic read_clk,                 // 125 MHz, 90 degrees behind sram_clk
+  output logic read_clk,                 // 125 MHz, 257 degrees behind sram_clk
   output logic reg_clk,                  // 50 MHz
   output logic core_locked,
   output logic front_tx_clk,             // 240 MHz, to the front ECLKSYNCB
@@ -14,8 +14,9 @@ module shell_clocks (
   logic eng_pll, sram_pll, read_pll, reg_pll;
 
   // CORE PLL
-  // VCO 750 MHz from the assumed 25 MHz reference. The read-capture phase of
-  // 1.5 VCO periods (2 ns) is an assumed figure until the SRAM budget sets it.
+  // VCO 750 MHz from the assumed 25 MHz reference. The read clock lags the
+  // SRAM clock by 4.25 VCO periods (5.7 ns), the phase of the SRAM budget,
+  // which rests on assumed board and part figures.
   EHXPLLL #(
     .PLLRST_ENA      ("DISABLED"),
     .INTFB_WAKE      ("DISABLED"),
@@ -38,8 +39,8 @@ module shell_clocks (
     .CLKOS_FPHASE    (0),
     .CLKOS2_ENABLE   ("ENABLED"),
     .CLKOS2_DIV      (6),
-    .CLKOS2_CPHASE   (6),
-    .CLKOS2_FPHASE   (4),
+    .CLKOS2_CPHASE   (9),
+    .CLKOS2_FPHASE   (2),
     .CLKOS3_ENABLE   ("ENABLED"),
     .CLKOS3_DIV      (15),
     .CLKOS3_CPHASE   (14),

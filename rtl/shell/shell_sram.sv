@@ -2,8 +2,7 @@
 module shell_sram #(
   parameter int READ_GAP = 2             // idle clocks from a read to a write
 ) (
-  input  logic        clk,               // SRAM clock, 125 MHz
-  input  logic        clk_read,          // read-capture clock, same frequency, phase shifted
+  input  logic        clk,               // SRAM controller clock, 125 MHz
   input  logic        rst,
 
   // TRACE FIFO
@@ -31,13 +30,15 @@ module shell_sram #(
   output logic        dq_oe,
   input  logic [35:0] dq_in
 );
-  // Assumed part: no-bus-turnaround pipelined SRAM. Address and control are
-  // taken at edge n, write data at edge n+2, and read data is driven after
-  // edge n+2. For a command issued in cycle i, write data leaves on the
-  // falling clk_read edge after edge i+2, read data is captured on the
-  // clk_read edge after edge i+4 and is in read_sync during cycle i+5. The
-  // clk_read lag must stay under half a cycle for both to hold.
-  localparam int READ_LATENCY = 5;
+  // Assumed part: no-bus-turnaround pipelined SRAM, 2 cycles read latency.
+  // It takes address and control at edge n, write data at edge n+2, and
+  // drives read data after edge n+2. Its clock pin runs on the read clock,
+  // which lags clk by the phase of the SRAM budget, so a pin register loaded
+  // at clk edge P is taken at SRAM edge P plus that phase. For a command in
+  // the command register during cycle i the pins carry it from edge i+1,
+  // write data from edge i+3, and read data is captured at edge i+5 and is in
+  // read_sync during cycle i+6.
+  localparam int READ_LATENCY = 6;
 
   typedef struct packed {                // {valid, write, address, data}
     logic        valid;
@@ -57,7 +58,7 @@ module shell_sram #(
   logic        second_half;
   logic        second_is_read;
 
-  command_t    command, delay1, delay2, delay3;
+  command_t    command, delay1, delay2, delay3, delay4;
   logic [READ_LATENCY:1] read_tag, read_high;
   logic [35:0] read_capture, read_sync;
   logic [35:0] read_low;
@@ -146,63 +147,58 @@ module shell_sram #(
       delay1 <= '0;
       delay2 <= '0;
       delay3 <= '0;
+      delay4 <= '0;
     end else begin
       delay1 <= command;
       delay2 <= delay1;
       delay3 <= delay2;
+      delay4 <= delay3;
     end
 
-  // OUTPUT REGISTERS
-  // Launched on the falling edge, half a cycle ahead of the SRAM clock edge
-  // that takes them. They and the data registers carry syn_useioff so that
-  // nextpnr places them in the I/O logic of their pins.
+  // PIN REGISTERS
+  // Every SRAM pin register carries syn_useioff so that nextpnr places it in
+  // the I/O logic of its pin. That logic has one clock and one set/reset for
+  // both directions, so all of them run on clk, and the data registers take
+  // no reset. The output enable of the data pins stays in the fabric because
+  // nextpnr places no tristate register in the I/O logic.
   (* syn_useioff *) logic [20:0] address_pin;
   (* syn_useioff *) logic        ce_pin, we_pin, adv_ld_pin, oe_pin;
   (* syn_useioff *) logic [35:0] data_pin;
   (* syn_useioff *) logic [35:0] capture_pin;
 
-  always_ff @(negedge clk or posedge rst)
+  function automatic logic is_read(command_t stage);
+    return stage.valid && !stage.write;
+  endfunction
+
+  always_ff @(posedge clk or posedge rst)
     if (rst) begin
       address_pin <= '0;
       ce_pin      <= 1'b1;
       we_pin      <= 1'b1;
       adv_ld_pin  <= 1'b0;
       oe_pin      <= 1'b1;
+      dq_oe       <= 1'b0;
     end else begin
       address_pin <= command.address;
       ce_pin      <= !command.valid;
       we_pin      <= !(command.valid && command.write);
       adv_ld_pin  <= 1'b0;
-      oe_pin      <= !((delay2.valid && !delay2.write) || (delay3.valid && !delay3.write));
+      oe_pin      <= !(is_read(delay2) || is_read(delay3) || is_read(delay4));
+      dq_oe       <= delay2.valid && delay2.write;
     end
+
+  always_ff @(posedge clk) begin
+    data_pin    <= delay2.data;
+    capture_pin <= dq_in;
+  end
 
   assign sram_addr     = address_pin;
   assign sram_ce_n     = ce_pin;
   assign sram_we_n     = we_pin;
   assign sram_adv_ld_n = adv_ld_pin;
   assign sram_oe_n     = oe_pin;
-
-  // DATA REGISTERS
-  // The I/O logic of a pin has one clock, so both directions of the data pins
-  // run on clk_read: write data leaves on its falling edge and read data is
-  // taken on its rising edge. The output enable stays in the fabric because
-  // nextpnr does not place a tristate register in the I/O logic.
-  // The data registers take no reset, because an I/O logic block has one
-  // set/reset input and the capture register beside them has none.
-  always_ff @(negedge clk_read)
-    data_pin <= delay2.data;
-
-  always_ff @(negedge clk_read or posedge rst)
-    if (rst) dq_oe <= 1'b0;
-    else     dq_oe <= delay2.valid && delay2.write;
-
-  assign dq_out = data_pin;
-
-  // INPUT REGISTERS
-  always_ff @(posedge clk_read)
-    capture_pin <= dq_in;
-
-  assign read_capture = capture_pin;
+  assign dq_out        = data_pin;
+  assign read_capture  = capture_pin;
 
   always_ff @(posedge clk)
     read_sync <= read_capture;

@@ -72,8 +72,9 @@ module sram_model #(
   end
 
   // CONTENTION
-  always @(clk)
-    if (read_drive && !oe_n && controller_drives) begin
+  // Checked 1 ps after any change, so that changes in one time step settle.
+  always @(read_drive or oe_n or controller_drives)
+    #1 if (read_drive && !oe_n && controller_drives) begin
       $display("FAIL sram_model: bus contention at %0t", $time);
       errors++;
     end

@@ -2,7 +2,7 @@
 // Unit testbench of the trace FIFO and the SRAM controller.
 module tb_sram #(
   parameter int READ_GAP = 2,
-  parameter int READ_LAG = 2000          // capture clock phase, ps
+  parameter int READ_LAG = 5667          // SRAM clock pin phase, ps
 );
   localparam int ENG_HALF  = 6667;       // 75 MHz
   localparam int SRAM_HALF = 4000;       // 125 MHz
@@ -43,7 +43,7 @@ module tb_sram #(
     .read_clk(sram_clk), .read_rst, .read_enable(fifo_read), .read_empty(fifo_empty), .read_data(fifo_data));
 
   shell_sram #(.READ_GAP(READ_GAP)) dut (
-    .clk(sram_clk), .clk_read(read_clk), .rst(sram_rst),
+    .clk(sram_clk), .rst(sram_rst),
     .fifo_read, .fifo_empty, .fifo_data,
     .request_start, .request_fetch, .request_address,
     .reply, .reply_pointer, .reply_word, .reply_single, .reply_double,
@@ -53,7 +53,7 @@ module tb_sram #(
   assign sram_dq = dq_oe ? dq_out : 36'bz;
 
   sram_model memory (
-    .clk(sram_clk), .ce_n(sram_ce_n), .we_n(sram_we_n), .adv_ld_n(sram_adv_ld_n),
+    .clk(read_clk), .ce_n(sram_ce_n), .we_n(sram_we_n), .adv_ld_n(sram_adv_ld_n),
     .oe_n(sram_oe_n), .addr(sram_addr), .dq(sram_dq), .controller_drives(dq_oe));
 
   logic [7:0]  check_of;
