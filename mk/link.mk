@@ -21,11 +21,12 @@ $(LINK_DIR)/xcheck: $(LINK_SRC) tb/link/link_xcheck_tb.sv
 # Two seeds of each pair, the four-state loopback run, then the planted bit
 # flip and the missing reset, which must both be caught
 link-test: $(LINK_DIR)/front/link_tb $(LINK_DIR)/back/link_tb $(LINK_DIR)/xcheck
-	@cd $(LINK_DIR) && rm -f *.run.log && \
+	@rm -f $(LINK_DIR)/*.run.log
+	@cd $(LINK_DIR) && \
 	  (front/link_tb +seed=1 > front-1.run.log 2>&1; front/link_tb +seed=2 > front-2.run.log 2>&1) & \
 	  (cd $(LINK_DIR) && back/link_tb +seed=1 > back-1.run.log 2>&1; back/link_tb +seed=2 > back-2.run.log 2>&1) & \
 	  wait
-	@cd $(LINK_DIR) && front/link_tb +seed=1 +plant_flip > plant.run.log 2>&1; true
+	@cd $(LINK_DIR) && front/link_tb +seed=1 +plant_flip +short > plant.run.log 2>&1; true
 	@cd $(LINK_DIR) && vvp -n xcheck > xcheck.run.log 2>&1; vvp -n xcheck +no_reset > noreset.run.log 2>&1; true
 	@cd $(LINK_DIR) && passed=0; failed=0; \
 	for log in front-1 front-2 back-1 back-2 xcheck; do \

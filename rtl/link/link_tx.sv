@@ -92,6 +92,7 @@ module link_tx #(
   // FRAMER, STAGE A: ONE WORD ISSUED A BEAT
   logic        active;
   logic [5:0]  frame_word, words_left;          // words_left is zero on the last word
+  logic        first_word, last_word, split_word;  // decoded a clock ahead
   logic [5:0]  slot;
   logic [5:0]  remaining;
   logic [23:0] header;
@@ -103,12 +104,12 @@ module link_tx #(
 
   always_comb begin
     payload_index = frame_word - 6'd1;
-    issue_code = (frame_word == 6'd0) ? FL_SOF : (words_left == 6'd0) ? FL_EOF : FL_MID;
-    if (frame_word == 6'd0)
+    issue_code = first_word ? FL_SOF : last_word ? FL_EOF : FL_MID;
+    if (first_word)
       issue_kind = K_HEADER;
-    else if (words_left == 6'd0)
+    else if (last_word)
       issue_kind = K_CRC;
-    else if (WB == 3 && words_left == 6'd1)
+    else if (WB == 3 && split_word)
       issue_kind = K_SPLIT;
     else
       issue_kind = K_PAYLOAD;
@@ -167,7 +168,7 @@ module link_tx #(
 
   wire plan_ready = plan_age == 2'd3;
   wire can_send   = plan_ready && plan_send;
-  wire frame_done = !active || words_left == 6'd0;
+  wire frame_done = !active || last_word;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -178,6 +179,9 @@ module link_tx #(
       active         <= 1'b0;
       frame_word     <= '0;
       words_left     <= '0;
+      first_word     <= 1'b0;
+      last_word      <= 1'b0;
+      split_word     <= 1'b0;
       slot           <= '0;
       remaining      <= '0;
       header         <= '0;
@@ -259,6 +263,9 @@ module link_tx #(
             if (active) begin
               frame_word <= frame_word + 6'd1;
               words_left <= words_left - 6'd1;
+              first_word <= 1'b0;
+              last_word  <= words_left == 6'd1;
+              split_word <= words_left == 6'd2;
               if (issue_kind == K_PAYLOAD || issue_kind == K_SPLIT)
                 remaining <= (remaining > 6'(WB)) ? remaining - 6'(WB) : 6'd0;
             end
@@ -280,6 +287,9 @@ module link_tx #(
               if (can_send || (plan_ready && plan_header)) begin
                 active     <= 1'b1;
                 frame_word <= '0;
+                first_word <= 1'b1;
+                last_word  <= 1'b0;
+                split_word <= 1'b0;
                 ack_sent   <= ack_now;
                 xoff_sent  <= rx_xoff;
                 nak_seen   <= rx_nak_toggle;

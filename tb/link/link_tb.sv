@@ -263,46 +263,50 @@ module link_tb #(
     produce = 1'b1;
     #30000000;
 
-    // Bit errors, frame-lane errors and dropped frames, then a receiver stall
-    fork
-      noise(40000);
-      begin
-        #5000000;
-        far_stall = 1'b1;
-        #15000000;
-        far_stall = 1'b0;
-        near_stall = 1'b1;
-        #15000000;
-        near_stall = 1'b0;
-      end
-    join
+    // +short stops after the clean traffic, for the planted-fault run
+    if (!$test$plusargs("short")) begin
+      // Bit errors, frame-lane errors and dropped frames, then a receiver stall
+      fork
+        noise(40000);
+        begin
+          #5000000;
+          far_stall = 1'b1;
+          #15000000;
+          far_stall = 1'b0;
+          near_stall = 1'b1;
+          #15000000;
+          near_stall = 1'b0;
+        end
+      join
 
-    #5000000;
+      #5000000;
 
-    // Far end resets in mid-traffic and trains again
-    delivered_before = out_received;
-    far_force = 1'b1;
-    #1000000;
-    far_force = 1'b0;
-    wait_up("after far-end reset", 400, second_up);
-    #20000000;
+      // Far end resets in mid-traffic and trains again
+      delivered_before = out_received;
+      far_force = 1'b1;
+      #1000000;
+      far_force = 1'b0;
+      wait_up("after far-end reset", 400, second_up);
+      #20000000;
 
-    // Far chip reset: its forwarded clock stops for 5 us
-    near_losses_before = near_losses;
-    far_force = 1'b1;
-    far_clock_stop = 1'b1;
-    #5000000;
-    far_clock_stop = 1'b0;
-    far_force = 1'b0;
-    wait_up("after far clock stop", 400, third_up);
-    #20000000;
+      // Far chip reset: its forwarded clock stops for 5 us
+      near_losses_before = near_losses;
+      far_force = 1'b1;
+      far_clock_stop = 1'b1;
+      #5000000;
+      far_clock_stop = 1'b0;
+      far_force = 1'b0;
+      wait_up("after far clock stop", 400, third_up);
+      #20000000;
 
-    // Engine reset alone at the near end
-    near_eng_rst = 1'b1;
-    #1000000;
-    near_eng_rst = 1'b0;
-    wait_up("after near engine reset", 400, fourth_up);
-    #20000000;
+      // Engine reset alone at the near end
+      near_eng_rst = 1'b1;
+      #1000000;
+      near_eng_rst = 1'b0;
+      wait_up("after near engine reset", 400, fourth_up);
+      #20000000;
+
+    end
 
     // Drain, with the last frames toward the far end dropped so that only
     // the replay timeout can recover them
