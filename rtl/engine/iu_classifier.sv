@@ -364,12 +364,12 @@ module iu_classifier #(
     logic [31:0] buffer;
   } rob_entry_t;
 
-  // Readiness is registered, a window is picked from it in the next clock and drained in the one after.
-  // The window being drained is left out of the pick, and every pick takes the window's state afresh, so
-  // a pick made from stale readiness only costs a clock.
-  logic [31:0] drainable, drain_ready, candidates, upper, round_mask;
-  logic        pick_go, drain_picked, drain_go;
-  logic [4:0]  pick_window, drain_window;
+  // Readiness is registered, a window is picked from it, its state is fetched in the next clock and it is
+  // drained in the one after. Windows in the fetch and drain clocks are left out of the pick, and the
+  // fetch takes the state afresh, so a pick made from stale readiness only costs a clock.
+  logic [31:0] drainable, drain_ready, candidates, upper, round_mask, fetch_onehot, drain_onehot;
+  logic        pick_go, fetch_go, drain_picked, drain_go, fetch_event;
+  logic [4:0]  pick_window, fetch_window, drain_window;
   logic [15:0] drain_k, drain_next_k;
   logic        drain_dh, drain_has_dh, drain_entry_ok, drain_stale;
   logic [1:0]  drain_out_slice;
@@ -387,10 +387,9 @@ module iu_classifier #(
   endfunction
 
   always_comb begin
-    for (int w = 0; w < 32; w++) begin
-      drainable[w]  = win_on[w] && rob_valid[w][{win_next_k[w][2:0], win_next_dh[w]}];
-      candidates[w] = drain_ready[w] && !(drain_picked && drain_window == 5'(w)) && !here[w];
-    end
+    for (int w = 0; w < 32; w++)
+      drainable[w] = win_on[w] && rob_valid[w][{win_next_k[w][2:0], win_next_dh[w]}];
+    candidates  = drain_ready & ~fetch_onehot & ~drain_onehot & ~here;
     upper       = candidates & round_mask;
     pick_go     = candidates != '0;
     pick_window = (upper != '0) ? lowest(upper) : lowest(candidates);
@@ -399,23 +398,32 @@ module iu_classifier #(
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_ready  <= '0;
+      fetch_go     <= 1'b0;
+      fetch_onehot <= '0;
       drain_picked <= 1'b0;
+      drain_onehot <= '0;
       round_mask   <= '1;
     end else begin
       for (int w = 0; w < 32; w++) drain_ready[w] <= drainable[w] && op_room2[w / 8];
-      drain_picked <= pick_go;
+      fetch_go     <= pick_go;
+      fetch_onehot <= pick_go ? 32'(1) << pick_window : '0;
+      drain_picked <= fetch_go;
+      drain_onehot <= fetch_onehot;
       if (pick_go)
         for (int w = 0; w < 32; w++) round_mask[w] <= 5'(w) > pick_window;
     end
-    drain_window   <= pick_window;
-    drain_k        <= win_next_k[pick_window];
-    drain_dh       <= win_next_dh[pick_window];
-    drain_has_dh   <= rob_dh_flag[pick_window][win_next_k[pick_window][2:0]];
-    drain_entry_ok <= win_on[pick_window] && rob_valid[pick_window][{win_next_k[pick_window][2:0], win_next_dh[pick_window]}];
-    drain_stale    <= rob_valid[pick_window][{win_next_k[pick_window][2:0], 1'b1}];
+    fetch_window   <= pick_window;
+    fetch_event    <= |(here & fetch_onehot);
+    drain_window   <= fetch_window;
+    drain_k        <= win_next_k[fetch_window];
+    drain_dh       <= win_next_dh[fetch_window];
+    drain_has_dh   <= rob_dh_flag[fetch_window][win_next_k[fetch_window][2:0]];
+    drain_entry_ok <= win_on[fetch_window] && rob_valid[fetch_window][{win_next_k[fetch_window][2:0], win_next_dh[fetch_window]}];
+    drain_stale    <= rob_valid[fetch_window][{win_next_k[fetch_window][2:0], 1'b1}];
   end
 
-  assign drain_go     = drain_picked && drain_entry_ok && !here[drain_window];
+  // A window event in the fetch or drain clock cancels the drain, since it rewrites the fetched state.
+  assign drain_go     = drain_picked && drain_entry_ok && !fetch_event && !here[drain_window];
   assign drain_next_k = drain_k + 1'b1;
 
   eng_ram #(.DEPTH(512), .WIDTH($bits(rob_entry_t)), .ECC(1'b1), .PIPELINED(1'b1)) u_rob (
@@ -638,10 +646,10 @@ module iu_classifier #(
       .count (op_count[s]), .corrected(), .uncorrectable()
     );
     assign op_room[s]  = !op_full[s];
-    assign op_room2[s] = op_count[s] <= OP_COUNT_W'(OP_DEPTH - 6);
+    assign op_room2[s] = op_count[s] <= OP_COUNT_W'(OP_DEPTH - 7);
   end
 
-  assign quiet = !check_valid && !lookup_valid && !act_valid && !exe_valid && drain_ready == '0 && !drain_picked &&
+  assign quiet = !check_valid && !lookup_valid && !act_valid && !exe_valid && drain_ready == '0 && !fetch_go && !drain_picked &&
                  !drain_read_valid && !drain_out_valid && drainable == '0;
 
   // EVENTS

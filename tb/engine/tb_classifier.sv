@@ -269,7 +269,7 @@ module tb_classifier;
     idle(30);
     check(delivered[2].size() == 0, "nothing earlier k=1");
     send(cmd_iu(0, 0, 1, 5, 16'hE001, {2'd2, 10'(slot_a)}, 2, 1'b1, 1'b1, 1), 40);
-    idle(20);
+    idle(40);
     check(delivered[2].size() == 4, $sformatf("%0d delivered", delivered[2].size()));
     if (delivered[2].size() == 4) begin
       check(delivered[2][0].kind == OP_CMD && delivered[2][0].ccw_index == 1, "first is command 1");
