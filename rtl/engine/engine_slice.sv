@@ -539,6 +539,8 @@ module engine_slice
   // history side and in X for the W side, so that X only chooses between them.
   logic x_owned_pre, x_ox_pre, x_k_pre, x_queued_zero_pre, x_queued_one_pre;
   logic x_backend_zero_pre, x_backend_one_pre, x_head_pre, x_single_pre, x_dh_head_pre;
+  logic x_ox_first, x_ox_w, x_ox_held, x_owned_first, x_owned_w, x_owned_held;
+  logic w_first, w_from_w;
   logic [3:0]         x_queued_up_pre, x_queued_down_pre;
   logic [8:0]         x_backend_up_pre, x_backend_down_pre;
   logic [CCWIX_W-1:0] x_limit_up_pre;
@@ -582,6 +584,15 @@ module engine_slice
     x_head_pre         <= pre_dev.head == m_head;
     x_single_pre       <= pre_dev.head == pre_dev.tail;
     x_dh_head_pre      <= pre_exch.dh_entry == pre_dev.head;
+
+    // The word in W next clock has the OX_ID and device of the operation now in X if
+    // that one opens the slot, else those of the word it merged. All three are compared now.
+    x_ox_first         <= m.ox_id == x.ox_id;
+    x_ox_w             <= m.ox_id == w_exch.data.ox_id;
+    x_ox_held          <= m.ox_id == x_exch_pre.ox_id;
+    x_owned_first      <= m.dev_ok && m.dev_ix == x.dev_ix;
+    x_owned_w          <= m.dev_ok && 9'(m.dev_ix) == w_exch.data.device;
+    x_owned_held       <= m.dev_ok && 9'(m.dev_ix) == x_exch_pre.device;
     x_queued_up_pre    <= pre_exch.queued + 1'b1;
     x_queued_down_pre  <= pre_exch.queued - 1'b1;
     x_backend_up_pre   <= pre_exch.backend + 1'b1;
@@ -614,8 +625,9 @@ module engine_slice
 
   logic owned, ox_ok, k_ok, queued_zero, queued_one, backend_zero, backend_one, head_ok, single;
 
-  assign owned        = exch_from_w ? x.dev_ok && w_exch.data.device == 9'(x.dev_ix) : x_owned_pre;
-  assign ox_ok        = exch_from_w ? w_exch.data.ox_id == x.ox_id : x_ox_pre;
+  assign owned        = exch_from_w ? (w_first ? x_owned_first : w_from_w ? x_owned_w : x_owned_held)
+                                    : x_owned_pre;
+  assign ox_ok        = exch_from_w ? (w_first ? x_ox_first : w_from_w ? x_ox_w : x_ox_held) : x_ox_pre;
   assign k_ok         = exch_from_w ? x.k <= w_exch.data.limit : x_k_pre;
   assign queued_zero  = exch_from_w ? w_exch.data.queued == '0 : x_queued_zero_pre;
   assign queued_one   = exch_from_w ? w_exch.data.queued == 4'd1 : x_queued_one_pre;
@@ -729,20 +741,22 @@ module engine_slice
   // NEW EXCHANGE WORD
   exch_t ne;
   logic  exch_write, slot_freed;
-  logic  ended_after, acked_after, queued_zero_after, backend_zero_after, wait_after;
+  logic  acked_after, queued_zero_after, backend_zero_after, wait_after;
 
-  assign exch_write = enqueue || dh_ok || pop_take || cpl_ok || ack_ok || early_end || is_win
-                   || sweep_mark || sweep_up || sweep_back;
+  // Every operation kind that may change EXCH writes its word back, changed or not,
+  // so that the write enable does not wait for the decisions.
+  assign exch_write = is_cmd || is_dh || is_pop || is_cpl || is_ack || is_abort || is_win || is_sweep;
 
-  // The free check uses the old word and the decisions, not the new word, to keep
-  // it off the X-to-X path. A freed slot only loses its open bit, and the next
-  // first command rewrites the whole word.
-  assign ended_after        = em.ended || early_end || good_end;
-  assign acked_after        = (em.acked && !early_end && !resend_link) || ack_ok;
-  assign queued_zero_after  = enqueue ? 1'b0 : pop_take ? queued_one : queued_zero;
-  assign backend_zero_after = sweep_back ? 1'b1 : dispatch ? 1'b0 : cpl_ok ? backend_one : backend_zero;
+  // The free check uses the old word and few decisions, to keep it off the X-to-X
+  // path. Only an exchange that had already ended can be freed, and for one of
+  // those no enqueue, dispatch or early end can happen in the same operation.
+  // A freed slot only loses its open bit, and the next first command rewrites the
+  // whole word.
+  assign acked_after        = (em.acked && !resend_link) || ack_ok;
+  assign queued_zero_after  = pop_live ? queued_one : queued_zero;
+  assign backend_zero_after = sweep_back ? 1'b1 : cpl_ok ? backend_one : backend_zero;
   assign wait_after         = em.win_wait && !is_win;
-  assign slot_freed         = x.valid && em.open && ended_after && acked_after && queued_zero_after
+  assign slot_freed         = exch_write && em.open && em.ended && acked_after && queued_zero_after
                            && backend_zero_after && !wait_after;
 
   always_comb begin
@@ -812,7 +826,7 @@ module engine_slice
 
   assign list_device = is_pop ? (replay ? dm.busy : pop_take && !single)
                      : !dm.listed && ((append && !dm.busy && !dh) || retry_ok || dh_at_head);
-  assign dev_write   = enqueue || is_pop || dh_at_head || (TAPE && cpl_ok && x.dev_ok);
+  assign dev_write   = is_cmd || is_dh || is_pop || (TAPE && is_cpl);
 
   always_comb begin
     nd = dm;
@@ -912,7 +926,7 @@ module engine_slice
     end else begin
       w               <= x;
       w_dev.write     <= dev_write;
-      w_exch.write    <= exch_write || slot_freed;
+      w_exch.write    <= exch_write;
       w_link.write    <= link_write;
       w_entry_write   <= entry_write;
       w_free_push     <= pop_take && dm.head[ENTRY_W-1];
@@ -948,6 +962,8 @@ module engine_slice
       wd.window_return  <= release_window || (is_win && !win_ok);
     end
     wd.head_retry     <= dm.head_retry;
+    w_first           <= first_ok;
+    w_from_w          <= exch_from_w;
     wd.cs_ok          <= cs_ok;
     wd.cs_retry       <= cs_retry;
     wd.cs_error       <= cs_error;

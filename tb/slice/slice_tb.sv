@@ -33,6 +33,7 @@ module slice_tb;
   int    device_span, rec_stall_percent, ev_stall_percent, ack_delay, cpl_latency;
   int    front_loss_at, back_loss_at, ecc_at, protocol_case, timeout;
   int    min_rate_x10;     // required CCWs/s in units of 100 k at 75 MHz, 0 for none
+  bit    slot_reuse;
 
   // SCOREBOARD
   int errors = 0;
@@ -444,7 +445,9 @@ module slice_tb;
       fail($sformatf("slot %0d freed with %0d CCWs at the back-end", slot, backend_outstanding[slot]));
     x.freed = 1;
     slot_owner[slot] = -1;
-    free_slots.push_back(slot);
+    // A freed slot is taken again first in some tests, as a parked exchange would take it.
+    if (slot_reuse) free_slots.push_front(slot);
+    else free_slots.push_back(slot);
     foreach (active[i])
       if (active[i] == x.id) begin
         active.delete(i);
@@ -562,6 +565,7 @@ module slice_tb;
   // PROTOCOL CASES
   // A second retried command, and a retried command no retry event asked for,
   // must each end their exchange with ST_PROTOCOL and never be dispatched twice.
+  // An abort with a wrong OX_ID goes first and must be dropped.
   task automatic protocol_cases();
     Exchange twice, unasked;
     channel_stopped = 1;
@@ -574,6 +578,17 @@ module slice_tb;
     repeat (300) @(posedge clk);
     if (twice.retry_requests[0] != 1 || twice.ended) fail("protocol case: no retry requested for CCW 0");
     twice.retry_queue.delete();
+    begin
+      op_item_t stray;
+      stray.op          = blank_op(OP_ABORT);
+      stray.op.slot     = 10'(twice.slot);
+      stray.op.ox_id    = 16'(twice.ox ^ 16'h0800);
+      stray.op.device   = 16'(twice.device);
+      stray.exchange    = -1;
+      stray.k           = 0;
+      stray.is_command  = 0;
+      op_queue.push_back(stray);
+    end
     send_command(twice, 0, 1);
     send_command(twice, 0, 1);
     send_command(unasked, 0, 1);
@@ -618,17 +633,17 @@ module slice_tb;
     retry_permille = 0; error_permille = 0; abort_permille = 0;
     device_span = 16; rec_stall_percent = 0; ev_stall_percent = 0;
     ack_delay = 10; cpl_latency = 6; front_loss_at = 0; back_loss_at = 0; ecc_at = 0;
-    protocol_case = 0; timeout = 200000; min_rate_x10 = 0;
+    protocol_case = 0; timeout = 200000; min_rate_x10 = 0; slot_reuse = 0;
     case (test_name)
       "basic":    begin exchanges_total = 20; concurrency = 1; device_span = 1; end
       "rate":     begin exchanges_total = 1; concurrency = 1; device_span = 1; max_length = 2000;
                         dh_percent = 100; cpl_latency = 12; min_rate_x10 = 72; end
       "hotspot":  begin exchanges_total = 600; concurrency = 64; device_span = 1; max_length = 8;
-                        rec_stall_percent = 20; ev_stall_percent = 20; end
+                        rec_stall_percent = 20; ev_stall_percent = 20; slot_reuse = 1; ack_delay = 0; end
       "uniform":  begin exchanges_total = 1500; concurrency = 200; device_span = DEVICES; max_length = 8;
                         rec_stall_percent = 10; ev_stall_percent = 10; end
       "retry":    begin exchanges_total = 400; concurrency = 32; device_span = 4; max_length = 8;
-                        retry_permille = 60; end
+                        retry_permille = 60; slot_reuse = 1; end
       "error":    begin exchanges_total = 400; concurrency = 32; device_span = 4; max_length = 8;
                         error_permille = 40; retry_permille = 20; end
       "abort":    begin exchanges_total = 400; concurrency = 32; device_span = 2; max_length = 8;
