@@ -75,6 +75,8 @@ while read -r variant spec; do
       record)   expected="refused a back-end record" ;;
       outbound) expected="refused an outbound IU" ;;
       crc)      expected="bad frame from the engine" ;;
+      order)    expected="dispatched ahead of OX_ID" ;;
+      xoff)     expected="after our XOFF reached it" ;;
       *)        expected="no such plant" ;;
     esac
     if grep -q ": FAIL" "$log" && grep -q "$expected" "$log"; then result=PASS; else result=FAIL; fi

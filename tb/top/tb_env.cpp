@@ -171,6 +171,7 @@ class Link {
   bool declared_down = false;     // the testbench reset the engine's endpoint, wait for the retrain
   int mute_beats = 0;
   bool plant_rx_crc = false, plant_applied = false;
+  bool plant_xoff = false;   // XOFF believed sent but cleared on the wire
 
   // KILL (far-end reset, forwarded clock stopped)
   bool kill_pending = false, kill_midframe = false, stopped = false;
@@ -265,7 +266,8 @@ class Link {
   void build_frame(int type, uint8_t seq, const std::vector<uint8_t>& payload) {
     std::vector<uint8_t> bytes;
     own_xoff = freeze || !upper->room();
-    bytes.push_back(uint8_t(type | (nak_pending ? 0x10 : 0) | (own_xoff ? 0x20 : 0)));
+    bool xoff_on_wire = own_xoff && !plant_xoff;
+    bytes.push_back(uint8_t(type | (nak_pending ? 0x10 : 0) | (xoff_on_wire ? 0x20 : 0)));
     bytes.push_back(type == LH_IU ? seq : 0);
     bytes.push_back(uint8_t(rx_expected - 1));
     if (front) bytes.push_back(0);
@@ -895,7 +897,8 @@ class Channel : public Upper {
     auto x = open.find(it->second.ox);
     if (x != open.end() && it->second.kind == K_FIRST) {
       x->second.first_reported = true;
-      first_order[x->second.device].push_back(x->second.ox);
+      if (plant == "order") first_order[x->second.device].push_front(x->second.ox);
+      else first_order[x->second.device].push_back(x->second.ox);
     }
   }
 
@@ -1323,6 +1326,7 @@ void tb_setup(int image, int seed, const char* planted) {
     link->skew_quarters[link->lanes] = frame_skew;
   }
   links[0]->plant_rx_crc = plant == "crc";
+  links[1]->plant_xoff = plant == "xoff";
   model_handle = fm_create(image, WINDOW);
   if (model_handle < 0) fail("reference model: fm_create returned %d", model_handle);
   info("testbench: variant %s, seed %d, front %+.0f ppm, back %+.0f ppm", image ? "tape" : "disk", seed, links[0]->ppm,

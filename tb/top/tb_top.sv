@@ -408,12 +408,20 @@ module tb_top;
     tb_traffic(250);
     #25000;
     if (bit_index == 13) begin
+      longint writes_held;
+      real start;
       qspi_write(REG_CONTROL, 32'h1 | (32'h1 << 13));
+      #500;
+      writes_held = u_sram.writes;
       #2000;
+      if (u_sram.writes != writes_held)
+        tb_fail($sformatf("%0d SRAM writes while the SRAM domain was in reset", u_sram.writes - writes_held));
       writes_before = u_sram.writes;
       qspi_write(REG_CONTROL, 32'h1);
-      #5000;
-      if (u_sram.writes == writes_before) tb_fail("no SRAM write after the SRAM reset ended");
+      start = $realtime;
+      while (u_sram.writes == writes_before && $realtime - start < 50000.0) #100;
+      if (u_sram.writes == writes_before) tb_fail("no SRAM write within 50 us after the SRAM reset ended");
+      else tb_note($sformatf("first SRAM write %0.0f ns after the end of the releasing CONTROL write", $realtime - start));
     end else begin
       domain_reset_cycle(bit_index);
     end

@@ -75,7 +75,15 @@ A monitor on the engine boundary inside `ficon_top` fails the test if any of the
 | late_completion | one CCW held 200 us at the back-end across a front loss, then 1,500 exchanges on slice 0 | the aborted completion after the link is back |
 | rate_uniform, rate_hotspot | 256 open at full offered load for 200 us | 6 M CCWs/s, every latency within 2 us |
 
-The admission and tape_park tests run at full size, 1,024 slots and 32 park places, because the slots cannot be filled with fewer exchanges. Every test ends with a drain and the model's end-of-test checks. The smoke test is also run with a planted fault that must make it fail: a flipped device sequence bit in a record (plant=record), a sense bit in a status (plant=outbound) and a bit of a frame from the engine (plant=crc).
+The admission and tape_park tests run at full size, 1,024 slots and 32 park places, because the slots cannot be filled with fewer exchanges. Every test ends with a drain and the model's end-of-test checks. Five runs carry a planted fault and pass only if the test fails with the matching message:
+
+| Run | Planted fault | Caught by |
+|---|---|---|
+| smoke/plant=record | device sequence bit flipped in the 12th record | reference model |
+| smoke/plant=outbound | sense bit set in the first status | reference model |
+| smoke/plant=crc | payload bit flipped in a frame from the engine | front agent CRC check |
+| hotspot/plant=order | FIRST arrivals recorded in reverse | first-dispatch order check |
+| stall/plant=xoff | back-end XOFF cleared on the wire | XOFF check |
 
 ## Rate runs
 
