@@ -36,8 +36,6 @@ module link_endpoint #(
   output logic               rx_activity,
   output logic [3:0]         events
 );
-  import ficon_pkg::*;
-
   localparam int LW = 4 * LANES;
 
   // RX CLOCKS AND LANES
