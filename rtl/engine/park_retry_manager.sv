@@ -82,40 +82,46 @@ module park_retry_manager (
   );
 
   // STATUS FIFO
-  logic                      status_push;
-  slice_event_t              status_push_event;
+  // A busy status is registered first and written in the next clock, ahead of any link-error ending,
+  // which keeps the push decision off the FIFO write path. A marked head is ended only with the front link up.
+  logic                      status_push, busy_pending;
+  slice_event_t              status_push_event, busy_event;
   logic [STATUS_COUNT_W-1:0] status_count;
   logic [3:0]                end_marked;
   logic                      end_any;
   logic [1:0]                end_slice;
 
-  // A busy status for the pushing IU takes the FIFO first. A marked head is ended only with the front link up.
-  assign push_ready = status_count <= STATUS_COUNT_W'(STATUS_DEPTH - 2);
+  assign push_ready = status_count <= STATUS_COUNT_W'(STATUS_DEPTH - 3);
+
+  always_ff @(posedge clk) begin
+    if (rst) busy_pending <= 1'b0;
+    else busy_pending <= push && push_ready && !store;
+    busy_event        <= '0;
+    busy_event.kind   <= EV_STATUS;
+    busy_event.slot   <= '1;
+    busy_event.status <= ST_BUSY;
+    busy_event.ox_id  <= push_op.ox_id;
+    busy_event.device <= push_op.device;
+  end
 
   always_comb begin
     end_any    = 1'b0;
     end_slice  = '0;
     end_marked = '0;
     for (int s = 0; s < 4; s++)
-      if (!end_any && front_up && head_loaded[s] && marked[s] != '0 && !(push && push_ready && !store) &&
-          status_count <= STATUS_COUNT_W'(STATUS_DEPTH - 1)) begin
+      if (!end_any && front_up && head_loaded[s] && marked[s] != '0 && !busy_pending &&
+          status_count <= STATUS_COUNT_W'(STATUS_DEPTH - 2)) begin
         end_any       = 1'b1;
         end_slice     = 2'(s);
         end_marked[s] = 1'b1;
       end
 
-    status_push                 = end_any || (push && push_ready && !store);
-    status_push_event           = '0;
-    status_push_event.kind      = EV_STATUS;
-    status_push_event.slot      = '1;
-    if (end_any) begin
+    status_push       = end_any || busy_pending;
+    status_push_event = busy_event;
+    if (!busy_pending) begin
       status_push_event.status = ST_LINK_ERROR;
       status_push_event.ox_id  = head_op[end_slice].ox_id;
       status_push_event.device = head_op[end_slice].device;
-    end else begin
-      status_push_event.status = ST_BUSY;
-      status_push_event.ox_id  = push_op.ox_id;
-      status_push_event.device = push_op.device;
     end
   end
 
@@ -255,7 +261,7 @@ module park_retry_manager (
 
   // EVENTS
   assign ev_parked        = store;
-  assign ev_busy          = push && push_ready && !store;
+  assign ev_busy          = busy_pending;
   assign ev_link_error    = end_any;
   assign ev_ack_lost      = ft_ack_valid && ack_full[ft_ack_tag[11:10]];
   assign ev_corrected     = ram_fix;
