@@ -371,8 +371,10 @@ class Link {
     for (auto& frame : unacked) {
       if (frame.seq == wire_unacked_seq) {
         if (intact) {
+          // The last bit leaves on the most delayed lane, a beat plus its skew after the beat starts.
+          int skew = *std::max_element(skew_quarters, skew_quarters + lanes + 1);
           frame.intact_seen = true;
-          upper->copy_end(frame.tag, now_ns + BEAT_NS);
+          upper->copy_end(frame.tag, now_ns + BEAT_NS + skew * ui_now(now_ns) / 4.0);
         }
         break;
       }
