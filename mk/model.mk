@@ -1,0 +1,66 @@
+# PROTOCOL AND PIPELINE MODELS
+MODEL_DIR := $(abspath $(BUILD))/model_check
+MURPHI    := models/murphi
+MODEL_RUN  = MODEL_DIR=$(MODEL_DIR) bash $(MURPHI)/check.sh
+
+QUIET_RUN  := RETRIES=0 ERRORS=0 ABORTS=0 FRONT_LOSSES=0 BACK_LOSSES=0
+ADMISSION  := EXCHANGES=3 SLOTS=1 LENGTH0=2 LENGTH1=2 LENGTH2=1 MAXLENGTH=2
+
+.PHONY: model model-tool
+model: model-tool
+	@mkdir -p $(MODEL_DIR)
+	@failed=0; \
+	for tape in false true; do \
+	  variant=$$([ $$tape = true ] && echo tape || echo disk); \
+	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-retry pass TAPE=$$tape $(QUIET_RUN) RETRIES=1 || failed=$$((failed + 1)); \
+	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-error pass TAPE=$$tape $(QUIET_RUN) ERRORS=1 || failed=$$((failed + 1)); \
+	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-abort pass TAPE=$$tape $(QUIET_RUN) ABORTS=1 || failed=$$((failed + 1)); \
+	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-front-loss pass TAPE=$$tape $(QUIET_RUN) FRONT_LOSSES=1 || failed=$$((failed + 1)); \
+	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-back-loss pass TAPE=$$tape $(QUIET_RUN) RETRIES=1 BACK_LOSSES=1 || failed=$$((failed + 1)); \
+	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-admission pass TAPE=$$tape $(ADMISSION) $(QUIET_RUN) ERRORS=1 FRONT_LOSSES=1 || failed=$$((failed + 1)); \
+	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-admission-abort pass TAPE=$$tape $(ADMISSION) $(QUIET_RUN) ABORTS=1 || failed=$$((failed + 1)); \
+	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-admission-retry pass TAPE=$$tape $(ADMISSION) $(QUIET_RUN) RETRIES=1 BACK_LOSSES=1 || failed=$$((failed + 1)); \
+	done; \
+	$(MODEL_RUN) $(MURPHI)/link_replay.m link pass || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/slice_pipeline.m pipeline-disk pass TAPE=false || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/slice_pipeline.m pipeline-tape pass TAPE=true || failed=$$((failed + 1)); \
+	\
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-ack-path "stale IU accepted by a reused slot" \
+	  $(ADMISSION) $(QUIET_RUN) ERRORS=1 ACK_IN_ORDER=false || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-hold-disk "liveness" \
+	  $(ADMISSION) $(QUIET_RUN) ERRORS=1 ABORT_ON_HOLD=false || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-hold-tape "liveness" \
+	  TAPE=true $(QUIET_RUN) ERRORS=1 ABORT_ON_HOLD=false || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-window "IU with the wrong credit window" \
+	  $(ADMISSION) $(QUIET_RUN) WINDOW_TO_DISPATCH=false || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-back-loss "back-end executes an exchange out of chain order" \
+	  $(QUIET_RUN) RETRIES=1 BACK_LOSSES=1 LOSS_ENDS_HELD=false || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-slot-free "completion for a free slot" \
+	  $(ADMISSION) $(QUIET_RUN) FRONT_LOSSES=1 's/slots\[s\]\.backend = 0 & !slots/!slots/' || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-park "exchanges admitted out of arrival order" \
+	  $(ADMISSION) $(QUIET_RUN) 's/^  if park_count = 0 then/  if true then/' || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-tape-hold "tape device executes out of delivered order" \
+	  TAPE=true $(QUIET_RUN) RETRIES=1 's/if TAPE | s = r.slot then/if s = r.slot then/' || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-retry-twice "retried dispatch that was not requested" \
+	  $(QUIET_RUN) RETRIES=1 's/^  queue_push(s, iu.k, true, true, true);/  queue_push(s, iu.k, true, true, true); queue_push(s, iu.k, true, true, true);/' || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/link_replay.m fault-link-window "IU delivered out of order or twice" \
+	  WINDOW=4 || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/link_replay.m fault-link-xoff "liveness" \
+	  PERIODIC_HEADER=false || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/link_replay.m fault-link-ack "liveness" \
+	  PERIODIC_HEADER=false XOFF_FREE=0 || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/slice_pipeline.m fault-dev-history "DEV read differs from sequential execution" \
+	  DEV_HISTORY=6 || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/slice_pipeline.m fault-exch-history "EXCH read differs from sequential execution" \
+	  SLOT_HISTORY=3 || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/slice_pipeline.m fault-pop-replay "dispatch record from a stale ENTRY word" \
+	  's/if d.head != op.dev_read.head then/if false then/' || failed=$$((failed + 1)); \
+	\
+	if [ $$failed -ne 0 ]; then echo "model: $$failed run(s) failed"; exit 1; fi; \
+	echo "model: every run gave its expected result"
+
+model-tool:
+	@command -v rumur > /dev/null || apt-get install -y rumur || sudo apt-get install -y rumur
+	@command -v rumur > /dev/null || { echo "model: rumur is not installed and cannot be installed"; exit 1; }
+
+FULL_TARGETS += model

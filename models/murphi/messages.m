@@ -1,0 +1,1286 @@
+-- Message-level model of exchange admission, credits, reordering, dispatch, retry and link loss.
+
+-- CONFIGURATION
+const
+  TAPE: false;                  -- back-end holds the device (tape) or the exchange (disk)
+  EXCHANGES: 2;
+  SLOTS: 2;
+  PARK: 1;
+  W: 1;                         -- credit window in CCWs
+  WINDOWS: 1;
+  LENGTH0: 3;
+  LENGTH1: 2;
+  LENGTH2: 1;
+  DH_EXCHANGE: 0;               -- the one CCW that waits for a data header
+  DH_CCW: 1;
+  RETRIES: 1;                   -- budgets of far-end events in one run
+  ERRORS: 1;
+  ABORTS: 1;
+  FRONT_LOSSES: 1;
+  BACK_LOSSES: 1;
+  ACK_IN_ORDER: true;           -- final-status acknowledgements travel behind earlier IUs
+  ABORT_ON_HOLD: true;          -- abort record also when the back-end may hold for the exchange
+  WINDOW_TO_DISPATCH: true;     -- a window is kept until its chain end is dispatched
+  LOSS_ENDS_HELD: true;         -- a back-end loss also ends an exchange with a retry pending
+
+-- SIZES
+const
+  MAXLENGTH: 3;
+  LINKQ: 2;                     -- messages in flight per link direction
+  ENTRIES: SLOTS + WINDOWS * (W + 1);  -- a window covers CCWs D to D + W
+  BACKEND: SLOTS * (W + 2);
+  FRONT_IN: LINKQ + SLOTS;      -- acknowledgements ride in headers and take no IU space
+  NONE_SLOT: SLOTS;
+  NONE_WINDOW: WINDOWS;
+  NONE_CCW: MAXLENGTH;
+  TOTAL_CCWS: LENGTH0 + LENGTH1 + LENGTH2;
+
+type
+  Exchange: 0..EXCHANGES-1;
+  SlotId: 0..SLOTS-1;
+  RxId: 0..SLOTS;               -- SLOTS stands for 16'hFFFF
+  Ccw: 0..MAXLENGTH-1;
+  CcwOrNone: 0..MAXLENGTH;
+  Limit: 0..MAXLENGTH+W;
+  Window: 0..WINDOWS-1;
+  WindowOrNone: 0..WINDOWS;
+  Phase: 0..W-1;
+  QueueIndex: 0..ENTRIES-1;
+  QueueCount: 0..ENTRIES;
+  BackendIndex: 0..BACKEND-1;
+  BackendCount: 0..BACKEND;
+  LinkIndex: 0..LINKQ-1;
+  LinkCount: 0..LINKQ;
+  InIndex: 0..FRONT_IN-1;
+  InCount: 0..FRONT_IN;
+  AckIndex: 0..SLOTS-1;
+  AckCount: 0..SLOTS;
+  ParkIndex: 0..PARK-1;
+  ParkCount: 0..PARK;
+  Sequence: 0..TOTAL_CCWS+1;
+  Tally: 0..3;
+  Arrival: 0..EXCHANGES;
+
+  StatusCode: enum {ST_GOOD, ST_UNIT_CHECK, ST_BUSY, ST_LINK_ERROR, ST_ABORTED, ST_PROTOCOL};
+  InKind: enum {IN_CMD, IN_DATAHDR, IN_CONTROL, IN_ACK};
+  OutKind: enum {OUT_STATUS, OUT_CREDIT, OUT_RETRY};
+  RecordKind: enum {REC_DISPATCH, REC_ABORT};
+  CompletionStatus: enum {CS_OK, CS_ERROR, CS_RETRY, CS_ABORTED};
+  ChannelState: enum {CH_IDLE, CH_OPEN, CH_DONE};
+  SlotState: enum {SL_FREE, SL_OPEN, SL_ENDED};
+  HoldKind: enum {HOLD_NONE, HOLD_RETRY, HOLD_ERROR};
+
+  InboundIu: record
+    kind: InKind;
+    ox: Exchange;
+    rx: RxId;
+    k: Ccw;
+    first: boolean;
+    retry: boolean;
+    window: Window;
+  end;
+
+  OutboundIu: record
+    kind: OutKind;
+    ox: Exchange;
+    rx: RxId;
+    value: Limit;               -- L of a credit, k of a retry
+    status: StatusCode;
+    window: Window;
+  end;
+
+  BackendRecord: record
+    kind: RecordKind;
+    slot: SlotId;
+    ox: Exchange;               -- ghost: the exchange that owned the slot
+    k: Ccw;
+    retry: boolean;
+  end;
+
+  Completion: record
+    slot: SlotId;
+    ox: Exchange;               -- ghost
+    k: Ccw;
+    status: CompletionStatus;
+  end;
+
+  QueueEntry: record
+    slot: SlotId;
+    ox: Exchange;               -- ghost
+    k: Ccw;
+    ready: boolean;
+    retry: boolean;
+  end;
+
+  SlotContext: record
+    state: SlotState;
+    ox: Exchange;
+    next: CcwOrNone;            -- next command to deliver
+    await_dh: boolean;          -- data header of next-1 is expected first
+    queued: QueueCount;
+    backend: BackendCount;
+    dispatched: Limit;          -- D
+    target: Limit;
+    granted: Limit;             -- L last sent
+    window: WindowOrNone;
+    waiting: boolean;           -- on the window wait list
+    chain_end: boolean;         -- chain-end CCW delivered
+    retry_k: CcwOrNone;
+    retry_send: boolean;
+    hold: boolean;              -- back-end may be holding for this exchange
+    held_k: CcwOrNone;          -- CCW whose retry the back-end waits for
+    status: StatusCode;
+    status_pending: boolean;
+    status_sent: boolean;
+    acked: boolean;
+    abort_pending: boolean;
+  end;
+
+  ChannelContext: record
+    state: ChannelState;
+    command_sent: array [Ccw] of boolean;
+    dh_sent: array [Ccw] of boolean;
+    limit: Limit;
+    window: Window;
+    rx: RxId;
+    retry_k: CcwOrNone;
+    aborting: boolean;
+    repeat: boolean;            -- one ST_LINK_ERROR may still come after a front loss
+  end;
+
+  Ghost: record
+    dispatches: array [Ccw] of Tally;
+    retries: array [Ccw] of Tally;
+    first_dispatched: CcwOrNone;
+    executed: CcwOrNone;        -- CCWs completed with CS_OK at the back-end
+    sequence: array [Ccw] of Sequence;
+    arrival: Arrival;           -- order in which its FIRST reached the classifier
+  end;
+
+var
+  -- LINKS
+  front_up: boolean;
+  back_up: boolean;
+  front_in: array [InIndex] of InboundIu;
+  front_in_count: InCount;
+  front_out: array [LinkIndex] of OutboundIu;
+  front_out_count: LinkCount;
+  ack_path: array [AckIndex] of SlotId;
+  ack_path_ox: array [AckIndex] of Exchange;
+  ack_path_count: AckCount;
+  back_out: array [LinkIndex] of BackendRecord;
+  back_out_count: LinkCount;
+  back_in: array [LinkIndex] of Completion;
+  back_in_count: LinkCount;
+
+  -- CHANNEL
+  channel: array [Exchange] of ChannelContext;
+
+  -- CLASSIFIER
+  park: array [ParkIndex] of InboundIu;
+  park_count: ParkCount;
+  reorder: array [Window] of array [Phase] of array [boolean] of InboundIu;  -- [boolean]: data header
+  reorder_valid: array [Window] of array [Phase] of array [boolean] of boolean;
+  sweep: array [Exchange] of boolean;     -- parked at a front loss, ST_LINK_ERROR owed
+
+  -- SLICE
+  slots: array [SlotId] of SlotContext;
+  queue: array [QueueIndex] of QueueEntry;
+  queue_count: QueueCount;
+  owner: array [Window] of RxId;
+  wait_list: array [SlotId] of SlotId;
+  wait_count: 0..SLOTS;
+
+  -- BACK-END
+  backend: array [BackendIndex] of BackendRecord;
+  backend_count: BackendCount;
+  hold: array [SlotId] of HoldKind;
+  hold_k: array [SlotId] of CcwOrNone;
+
+  -- BUDGETS AND GHOSTS
+  retries_left: 0..RETRIES;
+  errors_left: 0..ERRORS;
+  aborts_left: 0..ABORTS;
+  front_losses_left: 0..FRONT_LOSSES;
+  back_losses_left: 0..BACK_LOSSES;
+  ghost: array [Exchange] of Ghost;
+  delivered_sequence: Sequence;
+  executed_sequence: Sequence;
+  arrivals: Arrival;
+  admitted: Arrival;            -- arrival number of the last admitted exchange, plus one
+
+
+-- CHAIN SHAPE
+function chain_length(x: Exchange): Ccw;
+begin
+  if x = 0 then return LENGTH0 - 1; endif;
+  if x = 1 then return LENGTH1 - 1; endif;
+  return LENGTH2 - 1;
+end;
+
+function has_dh(x: Exchange; k: Ccw): boolean;
+begin
+  return x = DH_EXCHANGE & k = DH_CCW;
+end;
+
+function last_ccw(x: Exchange; k: Ccw): boolean;
+begin
+  return k = chain_length(x);
+end;
+
+
+-- LINK QUEUES
+procedure push_in(iu: InboundIu);
+begin
+  assert front_in_count < FRONT_IN "front inbound overflow";
+  front_in[front_in_count] := iu;
+  front_in_count := front_in_count + 1;
+end;
+
+procedure pop_in();
+begin
+  for i: InIndex do
+    if i < FRONT_IN - 1 then front_in[i] := front_in[i + 1]; endif;
+  endfor;
+  undefine front_in[FRONT_IN - 1];
+  front_in_count := front_in_count - 1;
+end;
+
+procedure push_out(kind: OutKind; ox: Exchange; rx: RxId; value: Limit; status: StatusCode; window: WindowOrNone);
+var iu: OutboundIu;
+begin
+  assert front_out_count < LINKQ "front outbound overflow";
+  undefine iu;
+  iu.kind := kind;
+  iu.ox := ox;
+  iu.rx := rx;
+  iu.value := value;
+  iu.status := status;
+  if window != NONE_WINDOW then iu.window := window; endif;
+  front_out[front_out_count] := iu;
+  front_out_count := front_out_count + 1;
+end;
+
+procedure pop_out();
+begin
+  for i: LinkIndex do
+    if i < LINKQ - 1 then front_out[i] := front_out[i + 1]; endif;
+  endfor;
+  undefine front_out[LINKQ - 1];
+  front_out_count := front_out_count - 1;
+end;
+
+procedure pop_ack();
+begin
+  for i: AckIndex do
+    if i + 1 < ack_path_count then
+      ack_path[i] := ack_path[i + 1];
+      ack_path_ox[i] := ack_path_ox[i + 1];
+    endif;
+  endfor;
+  undefine ack_path[SLOTS - 1];
+  undefine ack_path_ox[SLOTS - 1];
+  ack_path_count := ack_path_count - 1;
+end;
+
+procedure push_record(rec: BackendRecord);
+begin
+  assert back_out_count < LINKQ "back-end outbound overflow";
+  back_out[back_out_count] := rec;
+  back_out_count := back_out_count + 1;
+end;
+
+procedure pop_record();
+begin
+  for i: LinkIndex do
+    if i < LINKQ - 1 then back_out[i] := back_out[i + 1]; endif;
+  endfor;
+  undefine back_out[LINKQ - 1];
+  back_out_count := back_out_count - 1;
+end;
+
+procedure push_completion(s: SlotId; ox: Exchange; k: Ccw; status: CompletionStatus);
+begin
+  assert back_in_count < LINKQ "back-end inbound overflow";
+  back_in[back_in_count].slot := s;
+  back_in[back_in_count].ox := ox;
+  back_in[back_in_count].k := k;
+  back_in[back_in_count].status := status;
+  back_in_count := back_in_count + 1;
+end;
+
+procedure pop_completion();
+begin
+  for i: LinkIndex do
+    if i < LINKQ - 1 then back_in[i] := back_in[i + 1]; endif;
+  endfor;
+  undefine back_in[LINKQ - 1];
+  back_in_count := back_in_count - 1;
+end;
+
+
+-- DEVICE QUEUE
+procedure queue_push(s: SlotId; k: Ccw; ready: boolean; retry: boolean; at_head: boolean);
+begin
+  assert queue_count < ENTRIES "device queue out of entries";
+  if at_head then
+    for i: QueueIndex do
+      if ENTRIES - 1 - i >= 1 & ENTRIES - 1 - i <= queue_count then
+        queue[ENTRIES - 1 - i] := queue[ENTRIES - 2 - i];
+      endif;
+    endfor;
+    queue[0].slot := s;
+    queue[0].ox := slots[s].ox;
+    queue[0].k := k;
+    queue[0].ready := ready;
+    queue[0].retry := retry;
+  else
+    queue[queue_count].slot := s;
+    queue[queue_count].ox := slots[s].ox;
+    queue[queue_count].k := k;
+    queue[queue_count].ready := ready;
+    queue[queue_count].retry := retry;
+  endif;
+  queue_count := queue_count + 1;
+  slots[s].queued := slots[s].queued + 1;
+end;
+
+procedure queue_remove(index: QueueIndex);
+begin
+  for i: QueueIndex do
+    if i >= index & i < ENTRIES - 1 then queue[i] := queue[i + 1]; endif;
+  endfor;
+  undefine queue[ENTRIES - 1];
+  queue_count := queue_count - 1;
+end;
+
+procedure queue_free_slot(s: SlotId);
+var i: 0..ENTRIES;
+begin
+  i := 0;
+  while i < queue_count do
+    if queue[i].slot = s then
+      queue_remove(i);
+      slots[s].queued := slots[s].queued - 1;
+    else
+      i := i + 1;
+    endif;
+  endwhile;
+  assert slots[s].queued = 0 "queued count out of step with the queue";
+end;
+
+
+-- CREDIT WINDOWS
+procedure clear_reorder(w: Window);
+begin
+  for p: Phase do
+    for h: boolean do
+      reorder_valid[w][p][h] := false;
+      undefine reorder[w][p][h];
+    endfor;
+  endfor;
+end;
+
+procedure assign_window(s: SlotId; w: Window);
+begin
+  owner[w] := s;
+  slots[s].window := w;
+  slots[s].target := slots[s].dispatched + W;
+end;
+
+procedure release_window(s: SlotId);
+var w: Window;
+begin
+  if slots[s].window != NONE_WINDOW then
+    w := slots[s].window;
+    slots[s].window := NONE_WINDOW;
+    owner[w] := NONE_SLOT;
+    clear_reorder(w);
+    if wait_count > 0 then
+      assign_window(wait_list[0], w);
+      slots[wait_list[0]].waiting := false;
+      for i: SlotId do
+        if i + 1 < wait_count then wait_list[i] := wait_list[i + 1]; endif;
+      endfor;
+      undefine wait_list[SLOTS - 1];
+      wait_count := wait_count - 1;
+    endif;
+  endif;
+end;
+
+procedure leave_wait_list(s: SlotId);
+var i: 0..SLOTS;
+begin
+  if slots[s].waiting then
+    i := 0;
+    while wait_list[i] != s do i := i + 1; endwhile;
+    while i + 1 < wait_count do
+      wait_list[i] := wait_list[i + 1];
+      i := i + 1;
+    endwhile;
+    undefine wait_list[wait_count - 1];
+    wait_count := wait_count - 1;
+    slots[s].waiting := false;
+  endif;
+end;
+
+procedure want_window(s: SlotId);
+var found: boolean;
+begin
+  found := false;
+  for w: Window do
+    if !found & owner[w] = NONE_SLOT then
+      assign_window(s, w);
+      found := true;
+    endif;
+  endfor;
+  if !found then
+    wait_list[wait_count] := s;
+    wait_count := wait_count + 1;
+    slots[s].waiting := true;
+  endif;
+end;
+
+
+-- EXCHANGE LIFE
+procedure check_good_end(s: SlotId);
+var x: Exchange;
+begin
+  x := slots[s].ox;
+  for k: Ccw do
+    if k <= chain_length(x) then
+      assert ghost[x].dispatches[k] = 1 + ghost[x].retries[k] "ST_GOOD without exactly N + R dispatches";
+    endif;
+  endfor;
+end;
+
+procedure end_exchange(s: SlotId; status: StatusCode);
+begin
+  if status = ST_GOOD then check_good_end(s); endif;
+  slots[s].state := SL_ENDED;
+  slots[s].status := status;
+  slots[s].status_pending := true;
+  slots[s].status_sent := false;
+  queue_free_slot(s);
+  leave_wait_list(s);
+  release_window(s);
+  slots[s].retry_k := NONE_CCW;
+  slots[s].retry_send := false;
+  slots[s].target := slots[s].granted;
+  if slots[s].backend > 0 | (ABORT_ON_HOLD & slots[s].hold) then
+    slots[s].abort_pending := true;
+  endif;
+end;
+
+procedure open_slot(s: SlotId; iu: InboundIu);
+begin
+  assert ghost[iu.ox].arrival >= admitted "exchanges admitted out of arrival order";
+  admitted := ghost[iu.ox].arrival + 1;
+  undefine slots[s];
+  slots[s].state := SL_OPEN;
+  slots[s].ox := iu.ox;
+  slots[s].next := 1;
+  slots[s].await_dh := false;
+  slots[s].queued := 0;
+  slots[s].backend := 0;
+  slots[s].dispatched := 0;
+  slots[s].target := 0;
+  slots[s].granted := 0;
+  slots[s].window := NONE_WINDOW;
+  slots[s].waiting := false;
+  slots[s].chain_end := last_ccw(iu.ox, 0);
+  slots[s].retry_k := NONE_CCW;
+  slots[s].retry_send := false;
+  slots[s].hold := false;
+  slots[s].held_k := NONE_CCW;
+  slots[s].status_pending := false;
+  slots[s].status_sent := false;
+  slots[s].acked := false;
+  slots[s].abort_pending := false;
+  ghost[iu.ox].sequence[0] := delivered_sequence;
+  delivered_sequence := delivered_sequence + 1;
+  queue_push(s, 0, true, false, false);
+  if !slots[s].chain_end then want_window(s); endif;
+end;
+
+procedure try_free(s: SlotId);
+begin
+  if slots[s].state = SL_ENDED & slots[s].acked & slots[s].queued = 0
+     & slots[s].backend = 0 & !slots[s].abort_pending then
+    undefine slots[s];
+    slots[s].state := SL_FREE;
+  endif;
+end;
+
+
+-- DELIVERY TO THE SLICE
+procedure deliver(s: SlotId; iu: InboundIu);
+var found: boolean;
+begin
+  assert iu.ox = slots[s].ox "IU of one exchange delivered to another in the same slot";
+  if iu.kind = IN_CMD then
+    assert iu.k = slots[s].next & !slots[s].await_dh "command delivered out of chain order";
+    ghost[iu.ox].sequence[iu.k] := delivered_sequence;
+    delivered_sequence := delivered_sequence + 1;
+    queue_push(s, iu.k, !has_dh(iu.ox, iu.k), false, false);
+    slots[s].next := iu.k + 1;
+    slots[s].await_dh := has_dh(iu.ox, iu.k);
+    if last_ccw(iu.ox, iu.k) then
+      slots[s].chain_end := true;
+      slots[s].target := slots[s].granted;
+      if !WINDOW_TO_DISPATCH then release_window(s); endif;
+    endif;
+  else
+    assert slots[s].await_dh & iu.k + 1 = slots[s].next "data header delivered out of order";
+    found := false;
+    for i: QueueIndex do
+      if i < queue_count then
+        if queue[i].slot = s & queue[i].k = iu.k & !queue[i].retry then
+          queue[i].ready := true;
+          found := true;
+        endif;
+      endif;
+    endfor;
+    assert found "data header for a CCW not in the queue";
+    slots[s].await_dh := false;
+  endif;
+end;
+
+function expected(s: SlotId; data_header: boolean; k: Ccw): boolean;
+begin
+  if data_header then
+    return slots[s].await_dh & k + 1 = slots[s].next;
+  else
+    return !slots[s].await_dh & k = slots[s].next;
+  endif;
+end;
+
+procedure drain_reorder(s: SlotId);
+var w: Window; p: Phase; h: boolean; k: Ccw;
+begin
+  while true do
+    if slots[s].state != SL_OPEN | slots[s].window = NONE_WINDOW then return; endif;
+    w := slots[s].window;
+    h := slots[s].await_dh;
+    if h then
+      k := slots[s].next - 1;
+    elsif slots[s].next <= chain_length(slots[s].ox) then
+      k := slots[s].next;
+    else
+      return;
+    endif;
+    p := k % W;
+    if !reorder_valid[w][p][h] then return; endif;
+    assert reorder[w][p][h].k = k "reorder-buffer entry holds another CCW";
+    deliver(s, reorder[w][p][h]);
+    reorder_valid[w][p][h] := false;
+    undefine reorder[w][p][h];
+  endwhile;
+end;
+
+procedure classify_credited(iu: InboundIu);
+var s: SlotId; p: Phase; h: boolean;
+begin
+  assert iu.rx != NONE_SLOT "credited IU without an RX_ID";
+  s := iu.rx;
+  if slots[s].state != SL_OPEN then
+    return;                     -- free or ended slot: dropped and counted
+  endif;
+  assert iu.ox = slots[s].ox "stale IU accepted by a reused slot";
+  assert slots[s].window = iu.window "IU with the wrong credit window";
+  assert iu.k <= slots[s].granted "IU beyond the credit limit";
+  h := iu.kind = IN_DATAHDR;
+  if expected(s, h, iu.k) then
+    deliver(s, iu);
+    drain_reorder(s);
+  else
+    p := iu.k % W;
+    assert !reorder_valid[iu.window][p][h] "two IUs for one reorder-buffer entry";
+    reorder[iu.window][p][h] := iu;
+    reorder_valid[iu.window][p][h] := true;
+  endif;
+end;
+
+procedure classify_first(iu: InboundIu);
+var placed: boolean;
+begin
+  ghost[iu.ox].arrival := arrivals;
+  arrivals := arrivals + 1;
+  placed := false;
+  if park_count = 0 then
+    for s: SlotId do
+      if !placed & slots[s].state = SL_FREE then
+        open_slot(s, iu);
+        placed := true;
+      endif;
+    endfor;
+  endif;
+  if !placed then
+    if park_count < PARK then
+      park[park_count] := iu;
+      park_count := park_count + 1;
+    else
+      push_out(OUT_STATUS, iu.ox, NONE_SLOT, 0, ST_BUSY, NONE_WINDOW);
+    endif;
+  endif;
+end;
+
+procedure classify_retry(iu: InboundIu);
+var s: SlotId;
+begin
+  s := iu.rx;
+  if slots[s].state != SL_OPEN then return; endif;
+  assert iu.ox = slots[s].ox "retried command accepted by a reused slot";
+  assert slots[s].retry_k = iu.k "retried command that was not requested";
+  slots[s].retry_k := NONE_CCW;
+  queue_push(s, iu.k, true, true, true);
+end;
+
+procedure take_ack(s: SlotId; ox: Exchange);
+begin
+  assert slots[s].state = SL_ENDED & slots[s].status_sent "acknowledgement of no final status";
+  assert slots[s].ox = ox "acknowledgement credited to another exchange";
+  slots[s].acked := true;
+  try_free(s);
+end;
+
+
+-- BACK-END
+function backend_held(r: BackendRecord): boolean;
+var blocked: boolean;
+begin
+  blocked := false;
+  for s: SlotId do
+    if hold[s] != HOLD_NONE then
+      if TAPE | s = r.slot then
+        if !(hold[s] = HOLD_RETRY & r.slot = s & r.retry & r.k = hold_k[s]) then
+          blocked := true;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return blocked;
+end;
+
+function backend_next(): BackendCount;
+var chosen: BackendCount;
+begin
+  chosen := BACKEND;
+  for i: BackendIndex do
+    if chosen = BACKEND & i < backend_count then
+      if !backend_held(backend[i]) then chosen := i; endif;
+    endif;
+  endfor;
+  return chosen;
+end;
+
+procedure backend_remove(index: BackendIndex);
+begin
+  for i: BackendIndex do
+    if i >= index & i < BACKEND - 1 then backend[i] := backend[i + 1]; endif;
+  endfor;
+  undefine backend[BACKEND - 1];
+  backend_count := backend_count - 1;
+end;
+
+function abort_completions(s: SlotId): BackendCount;
+var n: BackendCount;
+begin
+  n := 0;
+  for i: BackendIndex do
+    if i < backend_count then
+      if backend[i].slot = s then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+
+-- START
+startstate
+begin
+  front_up := true;
+  back_up := true;
+  front_in_count := 0;
+  front_out_count := 0;
+  ack_path_count := 0;
+  back_out_count := 0;
+  back_in_count := 0;
+  undefine front_in;
+  undefine front_out;
+  undefine ack_path;
+  undefine ack_path_ox;
+  undefine back_out;
+  undefine back_in;
+
+  for x: Exchange do
+    channel[x].state := CH_IDLE;
+    for k: Ccw do
+      channel[x].command_sent[k] := false;
+      channel[x].dh_sent[k] := false;
+      ghost[x].dispatches[k] := 0;
+      ghost[x].retries[k] := 0;
+    endfor;
+    channel[x].limit := 0;
+    undefine channel[x].window;
+    channel[x].rx := NONE_SLOT;
+    channel[x].retry_k := NONE_CCW;
+    channel[x].aborting := false;
+    channel[x].repeat := false;
+    ghost[x].first_dispatched := 0;
+    ghost[x].executed := 0;
+    undefine ghost[x].sequence;
+    undefine ghost[x].arrival;
+    sweep[x] := false;
+  endfor;
+
+  undefine park;
+  park_count := 0;
+  undefine reorder;
+  for w: Window do
+    owner[w] := NONE_SLOT;
+    for p: Phase do
+      for h: boolean do reorder_valid[w][p][h] := false; endfor;
+    endfor;
+  endfor;
+
+  for s: SlotId do
+    undefine slots[s];
+    slots[s].state := SL_FREE;
+    hold[s] := HOLD_NONE;
+    hold_k[s] := NONE_CCW;
+  endfor;
+  undefine queue;
+  queue_count := 0;
+  undefine wait_list;
+  wait_count := 0;
+  undefine backend;
+  backend_count := 0;
+
+  retries_left := RETRIES;
+  errors_left := ERRORS;
+  aborts_left := ABORTS;
+  front_losses_left := FRONT_LOSSES;
+  back_losses_left := BACK_LOSSES;
+  delivered_sequence := 0;
+  executed_sequence := 0;
+  arrivals := 0;
+  admitted := 0;
+end;
+
+
+-- CHANNEL RULES
+ruleset x: Exchange do
+
+  rule "channel starts an exchange"
+    channel[x].state = CH_IDLE & front_up & front_in_count < LINKQ
+  ==>
+  var iu: InboundIu;
+  begin
+    undefine iu;
+    iu.kind := IN_CMD;
+    iu.ox := x;
+    iu.rx := NONE_SLOT;
+    iu.k := 0;
+    iu.first := true;
+    iu.retry := false;
+    push_in(iu);
+    channel[x].state := CH_OPEN;
+    channel[x].command_sent[0] := true;
+  end;
+
+  ruleset k: Ccw do
+    rule "channel sends a credited command"
+      channel[x].state = CH_OPEN & !channel[x].aborting & front_up & front_in_count < LINKQ
+      & k >= 1 & k <= chain_length(x) & k <= channel[x].limit & !channel[x].command_sent[k]
+    ==>
+    var iu: InboundIu;
+    begin
+      undefine iu;
+      iu.kind := IN_CMD;
+      iu.ox := x;
+      iu.rx := channel[x].rx;
+      iu.k := k;
+      iu.first := false;
+      iu.retry := false;
+      iu.window := channel[x].window;
+      push_in(iu);
+      channel[x].command_sent[k] := true;
+    end;
+
+    rule "channel sends a data header"
+      channel[x].state = CH_OPEN & !channel[x].aborting & front_up & front_in_count < LINKQ
+      & has_dh(x, k) & channel[x].command_sent[k] & !channel[x].dh_sent[k]
+    ==>
+    var iu: InboundIu;
+    begin
+      undefine iu;
+      iu.kind := IN_DATAHDR;
+      iu.ox := x;
+      iu.rx := channel[x].rx;
+      iu.k := k;
+      iu.first := false;
+      iu.retry := false;
+      iu.window := channel[x].window;
+      push_in(iu);
+      channel[x].dh_sent[k] := true;
+    end;
+  endruleset;
+
+  rule "channel re-sends a retried command"
+    channel[x].state = CH_OPEN & !channel[x].aborting & channel[x].retry_k != NONE_CCW
+    & front_up & front_in_count < LINKQ
+  ==>
+  var iu: InboundIu;
+  begin
+    undefine iu;
+    iu.kind := IN_CMD;
+    iu.ox := x;
+    iu.rx := channel[x].rx;
+    iu.k := channel[x].retry_k;
+    iu.first := false;
+    iu.retry := true;
+    push_in(iu);
+    channel[x].retry_k := NONE_CCW;
+  end;
+
+  rule "channel aborts an exchange"
+    channel[x].state = CH_OPEN & !channel[x].aborting & channel[x].rx != NONE_SLOT
+    & aborts_left > 0 & front_up & front_in_count < LINKQ
+  ==>
+  var iu: InboundIu;
+  begin
+    undefine iu;
+    iu.kind := IN_CONTROL;
+    iu.ox := x;
+    iu.rx := channel[x].rx;
+    iu.k := 0;
+    iu.first := false;
+    iu.retry := false;
+    push_in(iu);
+    channel[x].aborting := true;
+    channel[x].retry_k := NONE_CCW;
+    aborts_left := aborts_left - 1;
+  end;
+
+endruleset;
+
+rule "channel receives an outbound IU"
+  front_out_count > 0
+==>
+var iu: OutboundIu; x: Exchange; ack: InboundIu;
+begin
+  iu := front_out[0];
+  pop_out();
+  x := iu.ox;
+  switch iu.kind
+  case OUT_CREDIT:
+    assert channel[x].state = CH_OPEN "credit for an exchange the channel does not hold";
+    assert iu.value > channel[x].limit "credit limit not increasing";
+    assert channel[x].rx = NONE_SLOT | channel[x].rx = iu.rx "credit with another RX_ID";
+    channel[x].limit := iu.value;
+    channel[x].window := iu.window;
+    channel[x].rx := iu.rx;
+  case OUT_RETRY:
+    assert channel[x].state = CH_OPEN "retry for an exchange the channel does not hold";
+    assert channel[x].command_sent[iu.value] "retry of a CCW never sent";
+    assert channel[x].retry_k = NONE_CCW "second retry while one is pending";
+    channel[x].rx := iu.rx;
+    if !channel[x].aborting then channel[x].retry_k := iu.value; endif;
+  case OUT_STATUS:
+    if channel[x].state = CH_OPEN then
+      if iu.status = ST_GOOD then
+        for k: Ccw do
+          if k <= chain_length(x) then
+            assert channel[x].command_sent[k] "ST_GOOD before every command was sent";
+          endif;
+        endfor;
+      endif;
+      channel[x].state := CH_DONE;
+      channel[x].retry_k := NONE_CCW;
+    else
+      assert channel[x].state = CH_DONE & channel[x].repeat & iu.status = ST_LINK_ERROR
+        "status for an exchange the channel does not hold";
+      channel[x].repeat := false;
+    endif;
+    if iu.rx != NONE_SLOT then
+      if ACK_IN_ORDER then
+        undefine ack;
+        ack.kind := IN_ACK;
+        ack.ox := x;
+        ack.rx := iu.rx;
+        ack.k := 0;
+        ack.first := false;
+        ack.retry := false;
+        push_in(ack);
+      else
+        ack_path[ack_path_count] := iu.rx;
+        ack_path_ox[ack_path_count] := x;
+        ack_path_count := ack_path_count + 1;
+      endif;
+    endif;
+  endswitch;
+end;
+
+
+-- CLASSIFIER RULES
+rule "classifier takes an inbound IU"
+  front_in_count > 0 & front_out_count < LINKQ
+==>
+var iu: InboundIu; s: SlotId;
+begin
+  iu := front_in[0];
+  pop_in();
+  switch iu.kind
+  case IN_CMD:
+    if iu.first then
+      classify_first(iu);
+    elsif iu.retry then
+      classify_retry(iu);
+    else
+      classify_credited(iu);
+    endif;
+  case IN_DATAHDR:
+    classify_credited(iu);
+  case IN_CONTROL:
+    s := iu.rx;
+    if slots[s].state = SL_OPEN then
+      assert slots[s].ox = iu.ox "abort accepted by a reused slot";
+      end_exchange(s, ST_ABORTED);
+    endif;
+  case IN_ACK:
+    take_ack(iu.rx, iu.ox);
+  endswitch;
+end;
+
+ruleset s: SlotId do
+  rule "classifier resumes a parked exchange"
+    park_count > 0 & slots[s].state = SL_FREE
+  ==>
+  begin
+    open_slot(s, park[0]);
+    for i: ParkIndex do
+      if i + 1 < park_count then park[i] := park[i + 1]; endif;
+    endfor;
+    undefine park[park_count - 1];
+    park_count := park_count - 1;
+  end;
+endruleset;
+
+rule "acknowledgement reaches the engine on its own path"
+  ack_path_count > 0
+==>
+var s: SlotId; x: Exchange;
+begin
+  s := ack_path[0];
+  x := ack_path_ox[0];
+  pop_ack();
+  take_ack(s, x);
+end;
+
+
+-- SLICE RULES
+rule "slice dispatches the head of the device queue"
+  queue_count > 0 & queue[0].ready & back_up & back_out_count < LINKQ
+==>
+var e: QueueEntry; rec: BackendRecord; x: Exchange;
+begin
+  e := queue[0];
+  queue_remove(0);
+  x := e.ox;
+  slots[e.slot].queued := slots[e.slot].queued - 1;
+  slots[e.slot].backend := slots[e.slot].backend + 1;
+  if e.retry then
+    assert ghost[x].dispatches[e.k] < 1 + ghost[x].retries[e.k] "retried dispatch that was not requested";
+  else
+    assert e.k = ghost[x].first_dispatched "first dispatches out of chain order";
+    ghost[x].first_dispatched := ghost[x].first_dispatched + 1;
+    slots[e.slot].dispatched := slots[e.slot].dispatched + 1;
+    if slots[e.slot].window != NONE_WINDOW & !slots[e.slot].chain_end then
+      slots[e.slot].target := slots[e.slot].dispatched + W;
+    endif;
+    if WINDOW_TO_DISPATCH & last_ccw(x, e.k) then release_window(e.slot); endif;
+  endif;
+  ghost[x].dispatches[e.k] := ghost[x].dispatches[e.k] + 1;
+  undefine rec;
+  rec.kind := REC_DISPATCH;
+  rec.slot := e.slot;
+  rec.ox := x;
+  rec.k := e.k;
+  rec.retry := e.retry;
+  push_record(rec);
+end;
+
+ruleset s: SlotId do
+
+  rule "slice sends a credit"
+    slots[s].state = SL_OPEN & slots[s].window != NONE_WINDOW & slots[s].target > slots[s].granted
+    & front_up & front_out_count < LINKQ
+  ==>
+  begin
+    push_out(OUT_CREDIT, slots[s].ox, s, slots[s].target, ST_GOOD, slots[s].window);
+    slots[s].granted := slots[s].target;
+  end;
+
+  rule "slice sends a retry request"
+    slots[s].state = SL_OPEN & slots[s].retry_send & front_up & front_out_count < LINKQ
+  ==>
+  begin
+    push_out(OUT_RETRY, slots[s].ox, s, slots[s].retry_k, ST_GOOD, NONE_WINDOW);
+    slots[s].retry_send := false;
+  end;
+
+  rule "slice sends ending status"
+    slots[s].state = SL_ENDED & slots[s].status_pending & front_up & front_out_count < LINKQ
+  ==>
+  begin
+    push_out(OUT_STATUS, slots[s].ox, s, 0, slots[s].status, NONE_WINDOW);
+    slots[s].status_pending := false;
+    slots[s].status_sent := true;
+  end;
+
+  rule "slice sends an abort record"
+    slots[s].state = SL_ENDED & slots[s].abort_pending & back_up & back_out_count < LINKQ
+  ==>
+  var rec: BackendRecord;
+  begin
+    undefine rec;
+    rec.kind := REC_ABORT;
+    rec.slot := s;
+    rec.ox := slots[s].ox;
+    push_record(rec);
+    slots[s].abort_pending := false;
+    slots[s].hold := false;
+    slots[s].held_k := NONE_CCW;
+    try_free(s);
+  end;
+
+endruleset;
+
+rule "slice takes a completion"
+  back_in_count > 0
+==>
+var c: Completion; s: SlotId;
+begin
+  c := back_in[0];
+  pop_completion();
+  s := c.slot;
+  assert slots[s].state != SL_FREE "completion for a free slot";
+  assert slots[s].ox = c.ox "completion credited to the wrong exchange";
+  assert slots[s].backend > 0 "completion with nothing at the back-end";
+  slots[s].backend := slots[s].backend - 1;
+  switch c.status
+  case CS_OK:
+    if c.k = slots[s].held_k then
+      slots[s].hold := false;
+      slots[s].held_k := NONE_CCW;
+    endif;
+    if slots[s].state = SL_OPEN & last_ccw(c.ox, c.k) then end_exchange(s, ST_GOOD); endif;
+  case CS_RETRY:
+    slots[s].hold := true;
+    slots[s].held_k := c.k;
+    if slots[s].state = SL_OPEN then
+      assert slots[s].retry_k = NONE_CCW "second retry while one is pending";
+      slots[s].retry_k := c.k;
+      slots[s].retry_send := true;
+    endif;
+  case CS_ERROR:
+    slots[s].hold := true;
+    if slots[s].state = SL_OPEN then end_exchange(s, ST_UNIT_CHECK); endif;
+  case CS_ABORTED:
+    assert slots[s].state = SL_ENDED "CCW aborted for an open exchange";
+  endswitch;
+  try_free(s);
+end;
+
+rule "parked exchange gets its link-error status"
+  front_up & front_out_count < LINKQ & exists x: Exchange do sweep[x] end
+==>
+var done: boolean;
+begin
+  done := false;
+  for x: Exchange do
+    if !done & sweep[x] then
+      push_out(OUT_STATUS, x, NONE_SLOT, 0, ST_LINK_ERROR, NONE_WINDOW);
+      sweep[x] := false;
+      done := true;
+    endif;
+  endfor;
+end;
+
+
+-- BACK-END RULES
+rule "back-end receives a record"
+  back_out_count > 0
+  & (back_out[0].kind = REC_ABORT -> back_in_count + abort_completions(back_out[0].slot) <= LINKQ)
+==>
+var rec: BackendRecord; i: 0..BACKEND;
+begin
+  rec := back_out[0];
+  pop_record();
+  if rec.kind = REC_DISPATCH then
+    assert backend_count < BACKEND "back-end record store overflow";
+    backend[backend_count] := rec;
+    backend_count := backend_count + 1;
+  else
+    i := 0;
+    while i < backend_count do
+      if backend[i].slot = rec.slot then
+        push_completion(rec.slot, backend[i].ox, backend[i].k, CS_ABORTED);
+        backend_remove(i);
+      else
+        i := i + 1;
+      endif;
+    endwhile;
+    hold[rec.slot] := HOLD_NONE;
+    hold_k[rec.slot] := NONE_CCW;
+  endif;
+end;
+
+ruleset result: CompletionStatus do
+  rule "back-end executes a CCW"
+    backend_next() != BACKEND & back_in_count < LINKQ & result != CS_ABORTED
+    & (result = CS_RETRY -> retries_left > 0) & (result = CS_ERROR -> errors_left > 0)
+  ==>
+  var i: BackendIndex; r: BackendRecord; x: Exchange;
+  begin
+    i := backend_next();
+    r := backend[i];
+    x := r.ox;
+    assert r.k = ghost[x].executed "back-end executes an exchange out of chain order";
+    if TAPE then
+      assert ghost[x].sequence[r.k] >= executed_sequence "tape device executes out of delivered order";
+      executed_sequence := ghost[x].sequence[r.k];
+    endif;
+    backend_remove(i);
+    hold[r.slot] := HOLD_NONE;
+    hold_k[r.slot] := NONE_CCW;
+    switch result
+    case CS_OK:
+      ghost[x].executed := ghost[x].executed + 1;
+    case CS_RETRY:
+      retries_left := retries_left - 1;
+      ghost[x].retries[r.k] := ghost[x].retries[r.k] + 1;
+      hold[r.slot] := HOLD_RETRY;
+      hold_k[r.slot] := r.k;
+    case CS_ERROR:
+      errors_left := errors_left - 1;
+      hold[r.slot] := HOLD_ERROR;
+    endswitch;
+    push_completion(r.slot, x, r.k, result);
+  end;
+endruleset;
+
+
+-- LINK LOSS RULES
+rule "front link lost"
+  front_up & front_losses_left > 0
+==>
+begin
+  front_losses_left := front_losses_left - 1;
+  front_up := false;
+  undefine front_in;
+  front_in_count := 0;
+  undefine front_out;
+  front_out_count := 0;
+  undefine ack_path;
+  undefine ack_path_ox;
+  ack_path_count := 0;
+
+  for x: Exchange do
+    if channel[x].state = CH_OPEN then
+      channel[x].state := CH_DONE;
+      channel[x].retry_k := NONE_CCW;
+    endif;
+    channel[x].repeat := channel[x].state = CH_DONE;
+  endfor;
+
+  for s: SlotId do
+    if slots[s].state = SL_OPEN then
+      end_exchange(s, ST_LINK_ERROR);
+    elsif slots[s].state = SL_ENDED & !slots[s].acked then
+      slots[s].status := ST_LINK_ERROR;
+      slots[s].status_pending := true;
+      slots[s].status_sent := false;
+    endif;
+  endfor;
+
+  for i: ParkIndex do
+    if i < park_count then
+      sweep[park[i].ox] := true;
+    endif;
+  endfor;
+  undefine park;
+  park_count := 0;
+end;
+
+rule "front link up"
+  !front_up
+==>
+begin
+  front_up := true;
+end;
+
+rule "back-end link lost"
+  back_up & back_losses_left > 0
+==>
+begin
+  back_losses_left := back_losses_left - 1;
+  back_up := false;
+  undefine back_out;
+  back_out_count := 0;
+  undefine back_in;
+  back_in_count := 0;
+  undefine backend;
+  backend_count := 0;
+  for s: SlotId do
+    hold[s] := HOLD_NONE;
+    hold_k[s] := NONE_CCW;
+  endfor;
+
+  for s: SlotId do
+    if slots[s].state != SL_FREE then
+      if slots[s].state = SL_OPEN & (slots[s].backend > 0 | (LOSS_ENDS_HELD & slots[s].hold)) then
+        end_exchange(s, ST_LINK_ERROR);
+      endif;
+      slots[s].backend := 0;
+      slots[s].hold := false;
+      slots[s].held_k := NONE_CCW;
+      slots[s].abort_pending := false;
+      try_free(s);
+    endif;
+  endfor;
+end;
+
+rule "back-end link up"
+  !back_up
+==>
+begin
+  back_up := true;
+end;
+
+
+-- PROPERTIES
+function queued_total(): 0..SLOTS*ENTRIES;
+var n: 0..SLOTS*ENTRIES;
+begin
+  n := 0;
+  for s: SlotId do
+    if slots[s].state != SL_FREE then n := n + slots[s].queued; endif;
+  endfor;
+  return n;
+end;
+
+invariant "queue count matches the slots"
+  queue_count = queued_total();
+
+invariant "a window has one owner"
+  forall w: Window do
+    owner[w] = NONE_SLOT | (slots[owner[w]].state != SL_FREE & slots[owner[w]].window = w)
+  end;
+
+liveness "every exchange ends and every slot is freed"
+  (forall x: Exchange do channel[x].state = CH_DONE end)
+  & (forall s: SlotId do slots[s].state = SL_FREE end)
+  & park_count = 0 & queue_count = 0 & backend_count = 0
+  & (forall s: SlotId do hold[s] = HOLD_NONE end);
