@@ -380,10 +380,19 @@ module iu_classifier #(
   slice_op_t   drain_out_op;
   logic        rob_fix, rob_fail;
 
+  // Lowest set bit in two levels (within groups of four, then among the eight groups) to keep it shallow.
   function automatic logic [4:0] lowest(input logic [31:0] vector);
-    lowest = '0;
-    for (int i = 31; i >= 0; i--)
-      if (vector[i]) lowest = 5'(i);
+    logic [7:0]      group_any;
+    logic [7:0][1:0] group_low;
+    logic [2:0]      group;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = vector[4 * g +: 4] != 4'h0;
+      group_low[g] = vector[4 * g] ? 2'd0 : vector[4 * g + 1] ? 2'd1 : vector[4 * g + 2] ? 2'd2 : 2'd3;
+    end
+    group = '0;
+    for (int g = 7; g >= 0; g--)
+      if (group_any[g]) group = 3'(g);
+    lowest = {group, group_low[group]};
   endfunction
 
   always_comb begin
