@@ -746,6 +746,7 @@ class Channel : public Upper {
   int device_span = 0;             // devices 0..span-1 when nonzero
   bool dh_buffer_differs = true;
   bool full_credit = false;
+  double pace_per_us = 0, tokens = 0, token_ns = 0;
 
   // STATE
   std::map<uint16_t, Exchange> open;
@@ -857,11 +858,22 @@ class Channel : public Upper {
     return to_bytes(w, w.size() * 4);
   }
 
+  // Command IUs may be paced to a set rate, leaving data headers, retries and aborts free.
+  bool paced_out(const PoolIu& iu) {
+    if (pace_per_us <= 0 || (iu.kind != K_FIRST && iu.kind != K_CMD)) return false;
+    tokens = std::min(4.0, tokens + (now_ns - token_ns) * pace_per_us / 1000.0);
+    token_ns = now_ns;
+    if (tokens < 1.0) return true;
+    tokens -= 1.0;
+    return false;
+  }
+
   bool next_iu(std::vector<uint8_t>& payload, int& tag) override {
     while (open.size() < size_t(max_open) && generated < target) open_exchange();
     while (!pool.empty()) {
       size_t index = 0;
       if (out_of_order) index = size_t(irand(0, int(std::min<size_t>(pool.size(), 48)) - 1));
+      if (paced_out(pool[index])) return false;
       PoolIu iu = pool[index];
       pool.erase(pool.begin() + long(index));
       auto it = open.find(iu.ox);
@@ -1383,6 +1395,7 @@ void tb_set(const char* key, double value) {
   else if (k == "device_span") channel->device_span = int(value);
   else if (k == "hold_new") channel->hold_new = value != 0;
   else if (k == "full_credit") channel->full_credit = value != 0;
+  else if (k == "pace") channel->pace_per_us = value;
   else if (k == "dh_buffer_differs") channel->dh_buffer_differs = value != 0;
   else if (k == "service_min") backend->service_min_ns = value;
   else if (k == "service_max") backend->service_max_ns = value;

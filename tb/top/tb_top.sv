@@ -527,7 +527,8 @@ module tb_top;
     tb_set("service_min", 200);
     tb_set("service_max", 1000);
     tb_set("service_gap", 5);
-    if (mix == "hotspot") tb_set("hot_spot", 1);
+    if (mix == "hotspot" || mix == "hotspot_6m") tb_set("hot_spot", 1);
+    if (mix == "uniform_6m" || mix == "hotspot_6m") tb_set("pace", 6.0);
     tb_traffic(1000000);
     #20000;
     tb_rate_mark(0);
@@ -579,6 +580,8 @@ module tb_top;
         "late_completion": test_late_completion();
         "rate_uniform":   test_rate("uniform");
         "rate_hotspot":   test_rate("hotspot");
+        "rate_uniform_6m": test_rate("uniform_6m");
+        "rate_hotspot_6m": test_rate("hotspot_6m");
         default:          tb_fail({"unknown test ", test_name});
       endcase
     end

@@ -74,6 +74,7 @@ A monitor on the engine boundary inside `ficon_top` fails the test if any of the
 | tape_park | 1,024 held exchanges fill slice 0, then exchanges on device 0 park and more arrive as slots free (tape) | |
 | late_completion | one CCW held 200 us at the back-end across a front loss, then 1,500 exchanges on slice 0 | the aborted completion after the link is back |
 | rate_uniform, rate_hotspot | 256 open at full offered load for 200 us | 6 M CCWs/s, every latency within 2 us |
+| rate_uniform_6m, rate_hotspot_6m | as above, command IUs paced to 6.0 M/s | 6 M CCWs/s, every latency within 2 us |
 
 The admission and tape_park tests run at full size, 1,024 slots and 32 park places, because the slots cannot be filled with fewer exchanges. Every test ends with a drain and the model's end-of-test checks. Five runs carry a planted fault and pass only if the test fails with the matching message:
 
@@ -88,6 +89,8 @@ The admission and tape_park tests run at full size, 1,024 slots and 32 park plac
 ## Rate runs
 
 `make rate` runs the rate tests on both images and writes build/tb/rate-*.txt. The channel keeps 256 exchanges open, so it offers as much as the credits and the link allow. The rate is the number of dispatch records in a window of offered load (200 us by default, `+rate_us=`), starting 20 us after the traffic, so an engine that stalls shows a low rate. Latency runs from the end of the last beat of the command frame (or of its data-header frame, if later) at the front pins to the start of the first beat of its record at the back-end pins. A retried CCW is measured from its re-sent command. A run fails below 6 M CCWs/s, with any latency above 2 us, or with any back-end XOFF, because a far-end wait would then be inside the figures.
+
+At full offered load the channel can send up to 10 M command frames a second, so once the engine is the narrower path the inbound crossing FIFO stays full behind XOFF and its depth sets the latency. The runs named `_6m` therefore pace the command IUs to 6.0 M a second and measure latency at the rate the requirement names.
 
 ## Running
 
