@@ -362,6 +362,8 @@ module tb_top;
     wait_unacked(0, 20.0);
     tb_set("front_freeze", 1);
     #3000;
+    // One more exchange may open, so a FIRST command is on the wire when the far end resets.
+    tb_set("max_open", 33);
     tb_kill(0, 5000.0, 1);
     tb_set("front_quiesce", 0);
     while (tb_killing(0)) #100;
