@@ -39,10 +39,13 @@ module link_endpoint #(
   localparam int LW = 4 * LANES;
 
   // RX CLOCKS AND LANES
-  logic rx_eclk, rx_sclk;
+  // The divided clocks go through explicit DCCAs, because the full flow places
+  // without global promotion.
+  logic rx_eclk, rx_divided, rx_sclk;
 
   ECLKSYNCB u_rx_eclk (.ECLKI(rx_clk_pin), .STOP(1'b0), .ECLKO(rx_eclk));
-  CLKDIVF #(.DIV("2.0")) u_rx_div (.CLKI(rx_eclk), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(rx_sclk));
+  CLKDIVF #(.DIV("2.0")) u_rx_div (.CLKI(rx_eclk), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(rx_divided));
+  DCCA u_rx_sclk (.CLKI(rx_divided), .CE(1'b1), .CLKO(rx_sclk));
 
   logic               rx_reset, rx_hold;
   logic [LANES:0]     rx_pin, delay_loadn, delay_move, delayed;
@@ -74,10 +77,11 @@ module link_endpoint #(
   assign rx_activity = activity[3];
 
   // TX CLOCKS
-  logic tx_eclk, tx_sclk, tx_reset, tx_hold;
+  logic tx_eclk, tx_divided, tx_sclk, tx_reset, tx_hold;
 
   ECLKSYNCB u_tx_eclk (.ECLKI(tx_pll_clk), .STOP(1'b0), .ECLKO(tx_eclk));
-  CLKDIVF #(.DIV("2.0")) u_tx_div (.CLKI(tx_eclk), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(tx_sclk));
+  CLKDIVF #(.DIV("2.0")) u_tx_div (.CLKI(tx_eclk), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(tx_divided));
+  DCCA u_tx_sclk (.CLKI(tx_divided), .CE(1'b1), .CLKO(tx_sclk));
 
   link_reset_sync u_tx_reset (.clk(tx_sclk), .rst_in(tx_rst), .rst_out(tx_reset));
 
