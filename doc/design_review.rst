@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. A second reading of the plan and the Murphi models of the specification's chain, credit, ordering and link-loss rules found further faults. Every fault below has a failing case, and every fix is now in the specification. No target was eased.
+
+In the last column, runs of ``make model`` are named as ``model <run>``, top-level testbench tests as ``tb <test>`` and scenario files by their name in tests/cases. Entries marked (planned) do not exist yet.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Admission deadlock. With the free queue entries taken by credits, or the slots and the park full, a first IU cannot be placed, stalls the single IU FIFO and blocks the credited IUs that would free entries.
+     - high
+     - Admission never holds up the IU path. Each free slot reserves one queue entry and one reorder-buffer entry, credits are granted only against the rest, a first IU with no slot is parked, and with the park full it gets ``ST_BUSY``.
+     - model disk-admission, tape-admission; busy_full.scn, busy_small.scn; tb admission
+   * - Retry count above N + R. The back-end discarded later CCWs and the channel re-sent from k, so a 10-CCW chain retried at CCW 4 with 5 and 6 dispatched gave 13 dispatches against 11.
+     - high
+     - The back-end holds later CCWs, the channel re-sends k alone with RETRY set, and it is dispatched at the head of its device queue.
+     - model disk-retry, tape-retry, fault-retry-twice; retry_n_plus_r.scn, review_retry_held.scn; tb retry
+   * - Records in flight escape a retry. Records on the back-end link and IUs in the classifier passed the discard and ran out of order (1 to 7, 9, 10, 4).
+     - high
+     - Nothing is discarded. The back-end holds every later record of the exchange whenever it arrives, and an exchange that ends first gets an abort record.
+     - model disk-retry, tape-retry (two records in flight on each link); tb retry with back-end XOFF (planned)
+   * - Tape chain ownership misses the rate and the latency. Handing a device to one exchange until its chain ended idled it 0.44 us per handover, 5.2 M CCWs/s with 8-CCW chains.
+     - high
+     - One strict FIFO per tape device in resequenced arrival order across exchanges. No CCW passes an earlier one of its device, retries included.
+     - model tape-retry, fault-tape-hold; tape_order.scn, bad_device_order.scn; tb tape_order, tb rate_hotspot
+   * - Link loss resets only the receiver. A record left in the back-end replay buffer was dispatched after its exchange ended, a CCW handed to a live transmitter was lost, and an unacknowledged final status was lost.
+     - high
+     - The producer into the endpoint stops, the whole endpoint is held in reset until it trains, every open exchange ends with ``ST_LINK_ERROR``, and a slot closes only when its ending status has been acknowledged.
+     - model disk-front-loss, disk-back-loss and the tape runs; front_loss.scn, back_loss.scn; tb front_loss, tb back_loss
+   * - Parked exchanges survive a link loss. The sweep marked only slots, so a parked tape exchange resumed after the loss and waited for IUs that never came.
+     - high
+     - The sweep marks parked exchanges too, and they are ended with RX_ID 16'hFFFF, not resumed.
+     - model disk-admission, tape-admission (front loss with an exchange parked); tb tape_park
+   * - A one-sided reset breaks a crossing. After a front receive reset the write pointer was 0 and the read pointer 5, so the engine popped 11 stale IUs. After an engine reset the tables kept old contents.
+     - high
+     - Each crossing resets as a unit with a release handshake, and a port reports ready only after the tables behind it are initialized.
+     - tb reset_front_rx, reset_front_tx, reset_back_rx, reset_back_tx, reset_engine, reset_sram
+   * - The shell lock cannot match cells by name. Two Yosys runs number generated cells from a global counter, so most of the shell's 9,200 LUTs get different names, and global promotion can move shell clock buffers.
+     - high
+     - The shell is synthesized once with stable names, each engine with the shell as a black box, clock buffers are instantiated, nextpnr runs with ``--no-promote-globals`` and every shell cell is locked.
+     - shell identity check on both routed images, seen to fail on a moved cell (planned, full run)
+   * - The SRAM cannot sit on the bottom edge. It needs 62 pins and the bottom edge of the CABGA554 bonds 27 (bank 4 with 14, configuration bank 8 with 13).
+     - medium
+     - Bank 4 and the lower right bank 3 are used. The conflict stays in the pin plan and the known issues. The requirement is not met.
+     - pin-plan check against the Trellis database
+   * - Data headers are missing from the front-link budget. All-write traffic with a 24-byte data-header frame per CCW loads the link to 90%, and 32 bytes to 100%.
+     - medium
+     - Data-header frames of 16 bytes and acknowledgements in frame headers, 384 MB/s (80%).
+     - specification "Link load"; tb rate_uniform with the all-write mix (planned)
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A front link loss ends exchange A while its CCWs are still at the back-end, which stays up. A's link-error status is acknowledged, its slot goes to a new exchange B, and A's late completion is taken as B's.
+     - high
+     - A slot is freed only when its ending status is acknowledged and none of its CCWs is queued or at the back-end. A back-end loss clears the count.
+     - model fault-slot-free; review_late_completion.scn; tb late_completion
+   * - A tape exchange is parked. When a slot frees, a new first IU for the same device takes it before the parked exchange, so the device sees the newer exchange first.
+     - high
+     - A first IU is parked whenever any exchange of its slice is parked, and a freed slot goes to the head of the park before any new first IU.
+     - model fault-park; tb tape_park
+   * - Aborting one tape exchange with CCWs held behind a retry also aborts the held CCWs of the other exchanges of the device.
+     - high
+     - The abort record names the slot. The back-end completes only that exchange's unexecuted CCWs with ``CS_ABORTED`` and releases the others in their order.
+     - model tape-abort; review_tape_abort.scn; tb abort (tape)
+   * - A retry hangs because the re-sent command needs a credit the channel does not have, or a queue entry that credited commands have taken.
+     - high
+     - Retried commands are credit-exempt and use the slot's reserved entry, which is kept until the slot closes.
+     - model disk-retry, tape-retry, disk-back-loss; review_retry_held.scn; tb retry
+   * - The reorder buffer needs over 4,096 entries if it is indexed by slot and k, against six block RAMs.
+     - medium
+     - First and retried commands bypass it, credits are limited to 8 windows of 4 CCWs per slice, and its 256 entries are indexed directly by {slice, window, k mod 4, kind}.
+     - model disk-retry (a second reorder entry would be an error); tb ooo
+
+Model findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The acknowledgement of a final status reaches the engine on its own path (``ft_ack``) and overtakes a credited IU that the channel sent before it saw the status. The slot is freed and reused, and the stale IU is taken as the new exchange's CCW.
+     - high
+     - The acknowledgement of a final status is passed to the slice behind every IU that the front receiver accepted before the header that carried it.
+     - model fault-ack-path; model_stale_iu.scn; tb front_loss with out-of-order traffic (planned)
+   * - CCW 0 completes with ``CS_ERROR`` (or ``CS_RETRY`` and the exchange is then aborted) while no other CCW of the exchange is at the back-end. No abort record is sent, so the back-end holds the slot (tape: the device) for ever.
+     - high
+     - An exchange that ends early sends an abort record when any of its CCWs is at the back-end or the back-end may be holding for it (its last completion was ``CS_RETRY`` or ``CS_ERROR``).
+     - model fault-hold-disk, fault-hold-tape; model_hold_abort.scn, model_hold_no_abort.scn; tb error
+   * - The chain-end CCW has DH. Its credit window is released when the command is delivered, so its data-header IU arrives under a free or reassigned window and is dropped or given to another exchange. The chain end then waits for ever.
+     - high
+     - A window is kept until the first dispatch of its chain-end CCW.
+     - model fault-window; model_chain_end_dh.scn; tb stall (DH on the chain end)
+   * - Windows released at delivery can be reassigned while the old owner's credited CCWs are still queued, so credited entries are bounded by slots, not windows (1,024 x 5). The pool of 1,024 entries can run dry and a command is then dropped.
+     - high
+     - Same fix as above. A window covers CCWs D to D + W, so credited entries per slice are at most 8 x 5 = 40.
+     - model disk-retry (queue sized 2 + 1 x 2, an overflow is an error); specification "Queue and reorder sizes"
+   * - A back-end loss while a retry is pending and nothing of the exchange is at the back-end. The hold is lost, and later CCWs run before the re-sent one.
+     - high
+     - A back-end loss also ends, with ``ST_LINK_ERROR``, every open exchange whose back-end hold may be set.
+     - model fault-back-loss; model_back_loss_retry.scn; tb back_loss with retries (planned)
+   * - A final status reaches the channel, its acknowledgement is lost in a front link loss, and the engine sends ``ST_LINK_ERROR`` for the same exchange again.
+     - medium
+     - The far end acknowledges and drops an ending status for an exchange it no longer holds. OX_IDs are not reused across a loss before that status has arrived (not modelled).
+     - model disk-front-loss; front_loss.scn
+   * - A first IU lost in the link reset leaves an exchange that the engine never saw and that never gets a status.
+     - medium
+     - The far end ends on its own every exchange open at a front link loss. The engine still ends every exchange it holds, so that its slots close.
+     - model disk-front-loss, disk-admission
+   * - The receiver answers only the first discard since the last accepted frame. If the header acknowledging the last frames is lost, the transmitter replays for ever. If the header clearing XOFF is lost, the transmitter never sends again.
+     - high
+     - The receiver sends a header at least every 256 beats (an ACK frame if no IU frame is due).
+     - model fault-link-ack, fault-link-xoff; link testbench lost-header case (planned)
+   * - A FIRST command with DH needs a data-header IU, which can only be routed by RX_ID, and the channel learns RX_ID only from a later credit, retry or status IU (never for a one-CCW exchange).
+     - medium
+     - A FIRST command never has DH. The channel sends it once CCW 0's data is in cache, with the buffer index in word 4.
+     - review_first_dh.scn (planned, needs a protocol check in the reference model)
+   * - The channel aborts an exchange whose ending status is already on the link. The abort arrives for an ended exchange.
+     - low
+     - The abort is dropped. The channel takes the status it receives as the exchange's end.
+     - model disk-abort, tape-abort; model_abort_crossing.scn
