@@ -160,7 +160,9 @@ module shell_sram #(
   // the I/O logic of its pin. That logic has one clock and one set/reset for
   // both directions, so all of them run on clk, and the data registers take
   // no reset. The output enable of the data pins stays in the fabric because
-  // nextpnr places no tristate register in the I/O logic.
+  // nextpnr places no tristate register in the I/O logic. No other register
+  // may share the input of a pin register, or synthesis merges the two and
+  // the merged one no longer fits the I/O logic.
   (* syn_useioff *) logic [20:0] address_pin;
   (* syn_useioff *) logic        ce_pin, we_pin, adv_ld_pin, oe_pin;
   (* syn_useioff *) logic [35:0] data_pin;
@@ -213,7 +215,7 @@ module shell_sram #(
       decode_in    <= '0;
     end else begin
       read_tag     <= {read_tag[READ_LATENCY-1:1], command.valid && !command.write};
-      read_high    <= {read_high[READ_LATENCY-1:1], command.address[0]};
+      read_high    <= {read_high[READ_LATENCY-1:1], is_read(command) && command.address[0]};
       decode_valid <= 1'b0;
       if (read_tag[READ_LATENCY]) begin
         if (!read_high[READ_LATENCY]) begin

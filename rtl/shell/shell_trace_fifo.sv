@@ -6,7 +6,7 @@ module shell_trace_fifo #(
   input  logic        write_rst,         // bridged with the read side
   input  logic        write_valid,
   input  logic [63:0] write_data,
-  output logic        dropped,           // one-clock pulse per word lost
+  output logic        dropped,           // one-clock pulse per word lost, a clock late
 
   input  logic        read_clk,          // SRAM clock
   input  logic        read_rst,
@@ -28,20 +28,27 @@ module shell_trace_fifo #(
 
   function automatic logic [PTR_W-1:0] from_gray(logic [PTR_W-1:0] value);
     logic [PTR_W-1:0] result;
-    result[PTR_W-1] = value[PTR_W-1];
-    for (int i = PTR_W - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    for (int i = 0; i < PTR_W; i++) result[i] = ^(value >> i);
     return result;
   endfunction
 
   // WRITE SIDE
   // Trace is never held back, so a word that finds the FIFO full or the
-  // crossing in reset is dropped and counted.
+  // crossing in reset is dropped and counted. The far pointer is converted
+  // to binary in a register of its own, which only makes full and empty
+  // conservative by a clock.
   shell_sync #(.WIDTH(PTR_W)) sync_read (.clk(write_clk), .rst(write_rst), .d(read_gray), .q(read_gray_sync));
 
-  assign read_bin_at_write = from_gray(read_gray_sync);
-  assign full    = (write_bin - read_bin_at_write) == PTR_W'(2**DEPTH_LOG2);
-  assign push    = write_valid && !full && !write_rst;
-  assign dropped = write_valid && !push;
+  always_ff @(posedge write_clk or posedge write_rst)
+    if (write_rst) read_bin_at_write <= '0;
+    else           read_bin_at_write <= from_gray(read_gray_sync);
+
+  assign full = write_bin[PTR_W-1] != read_bin_at_write[PTR_W-1]
+             && write_bin[PTR_W-2:0] == read_bin_at_write[PTR_W-2:0];
+  assign push = write_valid && !full && !write_rst;
+
+  always_ff @(posedge write_clk)
+    dropped <= write_valid && !push;
 
   always_ff @(posedge write_clk or posedge write_rst)
     if (write_rst) begin
@@ -58,7 +65,10 @@ module shell_trace_fifo #(
   // READ SIDE
   shell_sync #(.WIDTH(PTR_W)) sync_write (.clk(read_clk), .rst(read_rst), .d(write_gray), .q(write_gray_sync));
 
-  assign write_bin_at_read = from_gray(write_gray_sync);
+  always_ff @(posedge read_clk or posedge read_rst)
+    if (read_rst) write_bin_at_read <= '0;
+    else          write_bin_at_read <= from_gray(write_gray_sync);
+
   assign read_empty = write_bin_at_read == read_bin;
   assign pop        = read_enable && !read_empty;
 

@@ -180,8 +180,8 @@ module tb_shell #(
     if (ft_iu_valid && ft_iu_ready) front_taken++;
     if (bd_rec_valid && bd_rec_ready) back_taken++;
     if (fr_iu_valid && fr_iu_ready) iu_seen++;
-    if (trace_valid && dut.trace_dropped) trace_dropped_seen++;
-    if (trace_valid && !dut.trace_dropped) trace_accepted++;
+    if (dut.trace_fifo.write_valid && !dut.trace_fifo.push) trace_dropped_seen++;
+    if (dut.trace_fifo.push) trace_accepted++;
 
     // Nothing crosses the engine boundary while the engine is in reset.
     if (eng_rst && (fr_iu_valid || be_cpl_valid || ft_iu_ready || bd_rec_ready || ft_ack_valid || eng_enable)) begin
@@ -204,7 +204,7 @@ module tb_shell #(
     trace_valid = 1;
     trace_data  = word;
     @(posedge eng_clk);
-    taken = !dut.trace_dropped;
+    taken = dut.trace_fifo.push;
   endtask
 
   function automatic logic ring_holds(logic [63:0] word);

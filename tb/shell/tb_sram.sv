@@ -82,9 +82,12 @@ module tb_sram #(
     end
   endtask
 
+  int drop_pulses = 0;
+
   always @(posedge eng_clk) begin
+    if (dropped) drop_pulses++;
     if (trace_valid) begin
-      if (dropped) drops++;
+      if (!fifo.push) drops++;
       else begin
         if (write_rst_seen && first_after_reset < 0) first_after_reset = accepted.size();
         accepted.push_back(trace_data);
@@ -211,8 +214,8 @@ module tb_sram #(
       #1;
       memory.poke(21'(10), {check_of[3:0], check_data[31:0]});
     end
-    result("sram_burst_accounting", written + drops == pushed && drops > 0,
-           $sformatf("written %0d dropped %0d pushed %0d", written, drops, pushed));
+    result("sram_burst_accounting", written + drops == pushed && drops > 0 && drop_pulses == drops,
+           $sformatf("written %0d dropped %0d pushed %0d, %0d drop pulses", written, drops, pushed, drop_pulses));
     compare_ring("sram_ring_contents", 0, 0, written);
     pointer(value);
     result("sram_write_pointer", value == written, $sformatf("pointer %0d written %0d", value, written));
