@@ -26,7 +26,7 @@ ENGINE_TOP_ecc         := tb_ecc
 ENGINE_TOP_classifier  := tb_classifier
 ENGINE_TOP_scheduler   := tb_scheduler
 ENGINE_TOP_status      := tb_status
-ENGINE_TOP_engine_stub := tb_engine
+ENGINE_TOP_engine_stub := tb_engine -GCHAINS=0
 ENGINE_TOP_engine      := tb_engine
 ENGINE_TOP_engine_tape := tb_engine -GVARIANT=1
 
@@ -71,9 +71,9 @@ engine-plant:
 	  case $$test in \
 	    ecc) sources="$(ENGINE_SRC_ecc)";; classifier) sources="$(ENGINE_SRC_classifier)";; \
 	    scheduler) sources="$(ENGINE_SRC_scheduler)";; status) sources="$(ENGINE_SRC_status)";; \
-	    engine_stub) sources="$(ENGINE_SRC_engine_stub)";; *) echo "plant $$name: unknown test $$test"; missed=$$((missed+1)); continue;; esac; \
+	    engine_stub) sources="$(ENGINE_SRC_engine_stub)";; engine) sources="$(ENGINE_SRC_engine)";; *) echo "plant $$name: unknown test $$test"; missed=$$((missed+1)); continue;; esac; \
 	  sources=$$(echo " $$sources " | sed "s# $$file # $$mutant #"); \
-	  top=tb_$$test; [ $$test = engine_stub ] && top=tb_engine; \
+	  top=tb_$$test; [ $$test = engine ] && top=tb_engine; [ $$test = engine_stub ] && top="tb_engine -GCHAINS=0"; \
 	  if ! $(ENGINE_SIM) --top-module $$top -Mdir $$dir/obj -o tb $$sources > $$dir/build.log 2>&1; then \
 	    echo "plant $$name: MISSED (build failed)"; missed=$$((missed+1)); continue; fi; \
 	  $(ENGINE_RUN) $$dir/obj/tb > $$dir/run.log 2>&1; \

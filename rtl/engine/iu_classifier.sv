@@ -158,8 +158,8 @@ module iu_classifier #(
   );
 
   // CHECK STAGE
-  // The table word arrives in the IU's first lookup clock and is compared there. The result is held,
-  // because the next IU's read replaces the word one clock later.
+  // The table word arrives in the IU's first lookup clock and is held there, because the next IU's read
+  // replaces it one clock later.
   typedef struct packed {
     logic        is_cmd;
     logic        is_dh;
@@ -180,7 +180,10 @@ module iu_classifier #(
   logic [1:0] check_slice, lookup_slice, act_slice;
   logic       lookup_found, act_found;
   logic [2:0] lookup_local, act_local;
-  logic       device_match, ox_match, held_device_match, held_ox_match;
+  logic       device_match, ox_match;
+  logic [8:0] lookup_device, held_device;
+  logic [15:0] lookup_ox, held_ox;
+  fields_t    lookup_out;
   logic       act_device_match, act_ox_match, act_device_ok;
 
   always_comb begin
@@ -220,8 +223,17 @@ module iu_classifier #(
         lookup_found = 1'b1;
         lookup_local = 3'(w);
       end
-    device_match = lookup_first ? table_device == lookup.device[10:2] : held_device_match;
-    ox_match     = lookup_first ? table_ox == lookup.ox_id : held_ox_match;
+    lookup_device = lookup_first ? table_device : held_device;
+    lookup_ox     = lookup_first ? table_ox : held_ox;
+    device_match  = lookup_device == lookup.device[10:2];
+    ox_match      = lookup_ox == lookup.ox_id;
+
+    // A data header carries neither OX_ID nor device, so its op takes them from the slot table.
+    lookup_out = lookup;
+    if (lookup.is_dh) begin
+      lookup_out.ox_id  = lookup_ox;
+      lookup_out.device = {5'h0, lookup_device, lookup.rx_id[11:10]};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -230,11 +242,11 @@ module iu_classifier #(
       lookup_slice <= check_slice;
     end
     if (lookup_first) begin
-      held_device_match <= device_match;
-      held_ox_match     <= ox_match;
+      held_device <= table_device;
+      held_ox     <= table_ox;
     end
     if (act_move) begin
-      act              <= lookup;
+      act              <= lookup_out;
       act_slice        <= lookup_slice;
       act_found        <= lookup_found;
       act_local        <= lookup_local;

@@ -1,5 +1,5 @@
 // Engine top with its slices: one-CCW exchanges from first IU to acknowledged status.
-module tb_engine #(parameter int VARIANT = ficon_pkg::VARIANT_DISK);
+module tb_engine #(parameter int VARIANT = ficon_pkg::VARIANT_DISK, parameter bit CHAINS = 1'b1);
   import ficon_pkg::*;
 
   logic clk = 1'b0, rst = 1'b1;
@@ -183,6 +183,42 @@ module tb_engine #(parameter int VARIANT = ficon_pkg::VARIANT_DISK);
     check(outbound.size() == 64, $sformatf("%0d statuses", outbound.size()));
     foreach (finals[i]) check(finals[i][12], "final set");
     finish_case("exchanges_all_slices");
+
+    // A two-CCW chain with a data header sent ahead of its command, which needs the slice's credit
+    if (CHAINS) begin
+      logic [15:0] chain_rx;
+      logic [2:0]  chain_window;
+      int          credit_at;
+      records.delete();
+      outbound.delete();
+      finals.delete();
+      send_iu(first_command(16'h5000, 10, 32'h5000) | (320'(8'h40) << 112), 40);
+      credit_at = -1;
+      for (int i = 0; i < 400 && credit_at < 0; i++) begin
+        @(posedge clk);
+        foreach (outbound[j]) if (outbound[j][31:28] == IU_CREDIT && credit_at < 0) credit_at = j;
+      end
+      check(credit_at >= 0, "credit IU for the chain");
+      if (credit_at >= 0) begin
+        chain_rx     = outbound[credit_at][47:32];
+        chain_window = outbound[credit_at][2:0];
+        check(outbound[credit_at][23:8] >= 16'd1 && outbound[credit_at][63:48] == 16'h5000, "credit covers k=1");
+        send_iu({256'h0, 32'h0000_0777, IU_DATAHDR, chain_window, 1'b0, chain_rx[11:0], 12'd1}, 8);
+        send_iu({160'h0, 32'h0000_5001, {8'h02, 8'h04, 16'd64}, {16'd10, 16'h0}, {16'h5000, chain_rx},
+                 {IU_CMD, 4'h0, 16'd1, 5'h0, chain_window}}, 40);
+        wait_for(records, 2, 400);
+        check(records.size() == 2, $sformatf("%0d records for the chain", records.size()));
+        foreach (records[i]) begin
+          check(records[i][47:32] == 16'(i) && records[i][11:0] == chain_rx[11:0], "chain order");
+          send_completion({32'h0, 16'd10, 16'(i), CPL_TYPE, CS_OK, 12'h0, chain_rx[11:0]});
+        end
+        for (int i = 0; i < 400 && !(outbound.size() > 0 && outbound[outbound.size() - 1][31:28] == IU_STATUS); i++)
+          @(posedge clk);
+        check(outbound.size() > 0 && outbound[outbound.size() - 1][31:24] == {IU_STATUS, ST_GOOD} &&
+              outbound[outbound.size() - 1][23:8] == 16'd1, "good status after k=1");
+      end
+      finish_case("chain_with_data_header");
+    end
 
     // Engine reset in mid-traffic, with an IU offered in the first cycle after the reset ends
     for (int i = 0; i < 8; i++) send_iu(first_command(16'h3000 + i, 200 + i, i), 40);
