@@ -98,7 +98,7 @@ Replay
 
 Each direction runs go-back-N. After the link comes up both sequence numbers start at 0 and the ACK field reads 8'hFF. The receiver accepts an IU frame when its framing and CRC are good, its sequence number is the next expected and the IU crossing FIFO has room. Every other IU frame is discarded, and the first discard since the last accepted frame sets NAK in the next header sent. ACK frames are never acknowledged and never replayed.
 
-The transmitter keeps every IU frame in its replay buffer until a header acknowledges it (ACK is cumulative, modulo 256). At most 64 frames are unacknowledged. On a NAK, or after 512 beats with unacknowledged frames and no ACK progress, it resends from the oldest unacknowledged frame. A transmitter with an acknowledgement to give and no IU frame to start sends an ACK frame. XOFF is set while the receiver's crossing FIFO has fewer than 16 free IU entries, and a header (an ACK frame if need be) is sent whenever XOFF changes. A transmitter that sees XOFF finishes the frame in progress and then starts no IU frame until XOFF clears. The front transmitter reports to the engine the tag of every acknowledged frame that carried a final status.
+The transmitter keeps every IU frame in its replay buffer until a header acknowledges it (ACK is cumulative, modulo 256). At most 64 frames are unacknowledged. On a NAK, or after 512 beats with unacknowledged frames and no ACK progress, it resends from the oldest unacknowledged frame. A transmitter with an acknowledgement to give and no IU frame to start sends an ACK frame. XOFF is set while the receiver's crossing FIFO has fewer than 16 free IU entries, and a header (an ACK frame if need be) is sent whenever XOFF changes. A transmitter that sees XOFF finishes the frame in progress and then starts no IU frame until XOFF clears. Every transmitter in DATA also sends a header at least every 256 beats, as an ACK frame when no IU frame is due. Without it a lost header can stop the link for good: the receiver answers only the first discard with a NAK, so a transmitter whose last acknowledgement was lost replays for ever, and one that missed the header clearing XOFF never sends again. The front transmitter reports to the engine the tag of every acknowledged frame that carried a final status.
 
 Information units
 -----------------
@@ -223,12 +223,14 @@ Admission
 
 The first command IU of an exchange (FIRST set, k = 0, RX_ID 16'hFFFF) needs no credit. The classifier admits it to a free slot of the slice that owns its device and the exchange's RX_ID becomes {slice, slot}. If the slice has no free slot, or any exchange is already parked for that slice, the IU is parked at the tail of the slice's park FIFO. A freed slot goes to the head of the park FIFO before any new first IU. If the park FIFO is full the classifier answers ``ST_BUSY`` with RX_ID 16'hFFFF and the exchange is over. Admission never holds up the IU FIFO.
 
+A FIRST command never has DH set. The channel sends it once the data of CCW 0 is in cache, with the buffer index in word 4, because a data-header IU is routed by RX_ID alone and the channel learns RX_ID only from the engine's first IU for the exchange (never, for a one-CCW exchange). The engine does not check this. A FIRST command with DH waits for a data header like any other CCW, until an abort or a link loss ends the exchange.
+
 Credits and windows
 ~~~~~~~~~~~~~~~~~~~
 
-Credits are counted in CCWs. Credit limit L allows the channel to send the command IU, and the data-header IU if DH is set, of every CCW k with k < L, so L counts the CCWs the channel may have sent. An exchange whose first CCW has CC set is given one of its slice's 8 credit windows, in arrival order, as soon as one is free. On assignment it receives a credit IU with L = D + W, where D is the number of its CCWs already dispatched at least once. Each later first dispatch of one of its CCWs raises the target to D + W and sends one credit IU with the new L, until the chain-end CCW (CC clear) has been delivered. The window and any unused credit are then released, as they are when the exchange ends. Credit IUs for an exchange carry strictly increasing L, and L never exceeds D + W.
+Credits are counted in CCWs. Credit limit L allows the channel to send the command IU, and the data-header IU if DH is set, of every CCW k with k < L, so L counts the CCWs the channel may have sent. An exchange whose first CCW has CC set is given one of its slice's 8 credit windows, in arrival order, as soon as one is free. On assignment it receives a credit IU with L = D + W, where D is the number of its CCWs already dispatched at least once. Each later first dispatch of one of its CCWs raises the target to D + W and sends one credit IU with the new L, until the chain-end CCW (CC clear) has been delivered. No credit IU follows that, and any unused credit lapses. The window itself is kept until the first dispatch of the chain-end CCW, or until the exchange ends, and is then released. Released at delivery, it could be reassigned while the chain end still waits for its data header, which carries the old window number, and while its credited CCWs still hold queue entries. Credit IUs for an exchange carry strictly increasing L, and L never exceeds D + W.
 
-The channel echoes the window of the credit IU that granted k in every command IU for k. Since L - (CCWs delivered) never exceeds W, at most W CCWs are outstanding and the reorder-buffer entry ``{slice, window, k mod 4, IU kind}`` is unique and needs no search. Each slot keeps one queue entry reserved for its first command, and for a retried command later (only one retry is pending per exchange). Credited entries number at most 8 x 4 per slice, so the queue never runs out.
+The channel echoes the window of the credit IU that granted k in every command IU for k. Since L - (CCWs delivered) never exceeds W, at most W CCWs are outstanding and the reorder-buffer entry ``{slice, window, k mod 4, IU kind}`` is unique and needs no search. Each slot keeps one queue entry reserved for its first command, and for a retried command later (only one retry is pending per exchange). Because a window stays with its exchange until every CCW of the exchange has been dispatched once, credited entries number at most 8 x 4 per slice, so the queue never runs out (see "Queue and reorder sizes").
 
 Reordering
 ~~~~~~~~~~
@@ -248,7 +250,7 @@ A completion with ``CS_RETRY`` for CCW k makes the back-end hold every later CCW
 A completion with ``CS_ERROR`` holds the exchange's (tape: the device's) later CCWs in the same way, and the engine ends the exchange with ``ST_UNIT_CHECK``.
 
 Ending an exchange
-~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~
 
 An exchange ends with ``ST_GOOD`` when its chain-end CCW completes with ``CS_OK``. It ends with ``ST_UNIT_CHECK``, ``ST_ABORTED`` (control IU), ``ST_LINK_ERROR`` or ``ST_PROTOCOL`` otherwise. When an exchange ends early, its queued CCWs are freed without dispatch. An abort record naming its slot is sent behind its records if any of its CCWs is still at the back-end, or if the back-end holds for it after a ``CS_RETRY`` or ``CS_ERROR`` completion, because in the tape image that hold stops the whole device until the abort record releases it. The back-end completes every CCW of that exchange that it has not executed with ``CS_ABORTED``, then releases the other held CCWs of the device in their original order. Completions of an ended exchange only decrement its count.
 
@@ -256,12 +258,18 @@ A slot is freed only when three things hold: its ending status has been acknowle
 
 The acknowledgement of a final status reaches the engine by the transmit side, so it can overtake IUs that the channel sent before it saw the status. The engine therefore turns an acknowledgement into ``OP_ACKED`` only after the inbound IU port has been seen empty once since the acknowledgement arrived, and passes it to the slice in order behind every IU taken before. A command or control IU whose OX_ID is not that of the open exchange in its slot is dropped and counted.
 
+The "seen empty once" rule is sound only if the shell never reports an acknowledgement on ``ft_ack`` before every IU that the front receiver accepted ahead of the frame carrying it has been presented on ``fr_iu``. The shell must keep that order, since the two paths cross the clock domains separately.
+
+IUs for an exchange that has ended but whose slot is not yet free are dropped and counted, because the channel may have sent them before it saw the status. A control IU for such an exchange is dropped too, and the channel takes the status it receives as the end of the exchange.
+
 Link loss
 ~~~~~~~~~
 
 The host port counts edges of each forwarded clock in the 50 MHz register clock and declares a link lost when none is seen for ``LINK_LOSS_LIMIT`` register clocks (default 100, 2 us against the 10 us requirement). A receiver that sees training in DATA also declares it. The producer into that endpoint stops, and the whole endpoint (receiver, transmitter, replay buffer and its crossings) is held in reset until the clock has been seen again for 1 us, after which it trains.
 
 Front link lost: every open exchange, parked ones included, is marked. Device contexts are kept. When the link is up again every marked exchange is ended with ``ST_LINK_ERROR``, parked ones with RX_ID 16'hFFFF. A final status not acknowledged before the loss is sent again as ``ST_LINK_ERROR``.
+
+The far end ends on its own, as a link error, every exchange that was open at a front link loss. A first IU lost in the reset leaves an exchange the engine never saw, and it would get no status otherwise. The engine still ends every exchange it holds, so that its slots close, and the far end acknowledges and drops an ending status for an exchange it no longer holds. That status can also be a second one: a final status that reached the far end but whose acknowledgement was lost is sent again as ``ST_LINK_ERROR``. The far end must not give a new exchange the OX_ID of one that was open at a loss while the engine may still send a status for it.
 
 Back-end link lost: every record at the back-end is gone, so each open exchange with CCWs at the back-end, or with a retry pending (whose hold the back-end has forgotten), is ended with ``ST_LINK_ERROR`` and its count cleared. Queued CCWs of other exchanges are dispatched once the link is up again.
 
@@ -285,6 +293,8 @@ SRAM             Trace writes are dropped and counted until it is out of reset
 Register         Registers return to defaults; the host port holds every other domain in reset until it is out of reset
 ===============  ===================================================================
 
+The table holds for each reset alone. A reset of a link domain takes the whole endpoint down with it, and since our forwarded clock keeps running, the far end sees the reset as training in DATA. After an engine reset the far ends see both links retrain, so the far end ends its open exchanges on its own ("Link loss") and the back-end drops every record it holds, which is why the engine may start from empty tables. A register reset is in effect a reset of everything.
+
 Module boundaries
 -----------------
 
@@ -292,32 +302,32 @@ The shell owns every crossing, so the engine sees only 75 MHz ports. All transfe
 
 Shell to engine:
 
-=================  ======  ===========================================
-Port               Width   Meaning
-=================  ======  ===========================================
-fr_iu_valid/ready  1       one inbound IU per transfer
-fr_iu_data         320     payload words 0..9, word 0 in bits 31..0
-fr_iu_bytes        6       payload length in bytes (8 or 40)
-be_cpl_valid/ready 1       one completion
-be_cpl_data        96      completion words 0..2
-ft_ack_valid       1       a final status was acknowledged
-ft_ack_tag         12      its RX_ID bits 11..0
-front_up, back_up  1       link up, synchronized
-=================  ======  ===========================================
+==================  ======  ========================================
+Port                Width   Meaning
+==================  ======  ========================================
+fr_iu_valid/ready   1       one inbound IU per transfer
+fr_iu_data          320     payload words 0..9, word 0 in bits 31..0
+fr_iu_bytes         6       payload length in bytes (8 or 40)
+be_cpl_valid/ready  1       one completion
+be_cpl_data         96      completion words 0..2
+ft_ack_valid        1       a final status was acknowledged
+ft_ack_tag          12      its RX_ID bits 11..0
+front_up, back_up   1       link up, synchronized
+==================  ======  ========================================
 
 Engine to shell:
 
-=================  ======  ===========================================
-Port               Width   Meaning
-=================  ======  ===========================================
-ft_iu_valid/ready  1       one outbound IU
-ft_iu_data         128     payload words 0..3
-ft_iu_bytes        5       8 or 16
-ft_iu_final        1       a final status, acknowledgement reported
-ft_iu_tag          12      RX_ID bits 11..0 of a final status
-bd_rec_valid/ready 1       one back-end record
-bd_rec_data        256     record words 0..7
-=================  ======  ===========================================
+==================  ======  ========================================
+Port                Width   Meaning
+==================  ======  ========================================
+ft_iu_valid/ready   1       one outbound IU
+ft_iu_data          128     payload words 0..3
+ft_iu_bytes         5       8 or 16
+ft_iu_final         1       a final status, acknowledgement reported
+ft_iu_tag           12      RX_ID bits 11..0 of a final status
+bd_rec_valid/ready  1       one back-end record
+bd_rec_data         256     record words 0..7
+==================  ======  ========================================
 
 Inside the engine each slice has these ports, with the types of ``ficon_pkg``:
 
@@ -368,22 +378,71 @@ The SRAM holds a ring of 64-bit trace words, each stored as one ECC word (two 36
 Budgets
 -------
 
-Front link in, 480 MB/s raw:
+The budgets are taken at 6 M CCWs/s with the mixes of "Latency and traffic mixes". Uniform chains of 1 to 8 CCWs average 4.5 CCWs, so there are 0.22 exchanges per CCW. Every figure must keep at least 15% headroom.
 
-* uniform and hot-spot mixes: one 48-byte command frame per CCW, 288 MB/s (60%);
-* all-write: 48 + 16 bytes per CCW, 384 MB/s (80%), acknowledgements in headers.
+Link load
+~~~~~~~~~
 
-Front link out: at most one 16-byte credit frame per CCW and one 24-byte status frame per exchange. With one-CCW exchanges (the worst case, since they need no credit) that is 144 MB/s (30%). With chains it is below 16 + 24 = 40 bytes per CCW, 240 MB/s (50%).
+A front link carries 8 lanes of 480 Mb/s, 480 MB/s, and the back-end link 6 lanes, 360 MB/s. Frame sizes are those of "Framing".
 
-Back-end link out, 360 MB/s raw: one 39-byte record per CCW, 234 MB/s (65%), plus one record per retry.
+=================  ===================================================  ==========  ========
+Direction          Worst traffic per CCW                                Load        Headroom
+=================  ===================================================  ==========  ========
+Front in           all-write: 48-byte command and 16-byte data header   384 MB/s    20%
+Front out          2-CCW chains: two credits and a status per 2 CCWs    168 MB/s    65%
+Back-end out       retry: 39-byte record, plus 1% retried and aborts    237 MB/s    34%
+Back-end in        retry: 21-byte completion, plus 1% retried           127 MB/s    65%
+=================  ===================================================  ==========  ========
 
-Back-end link in: one 21-byte completion per CCW, 126 MB/s (35%).
+We derive them as follows:
 
-Every direction keeps more than 15% headroom, the tightest being all-write front in at 80%.
+* Front in. Hot spot is one 48-byte command frame per CCW, 288 MB/s (60%). Uniform adds a 16-byte data-header frame to 25% of CCWs, 52 bytes and 312 MB/s (65%), and the retry mix adds 1% re-sent commands, 315 MB/s (66%). All-write is bounded by a data header on every CCW, 64 bytes and 384 MB/s (80%). Since a FIRST command never has DH, the all-write mix really sends 0.78 data headers per CCW, 362 MB/s (75%).
+* Front out. An exchange of N CCWs gets at most N credit IUs (one when its window is assigned and one for each first dispatch before its chain end is delivered, which is at most N - 1) and one status. That is 16 + 24 / N bytes per CCW for N >= 2 and 24 bytes for N = 1, at most 28 bytes at N = 2. Averaged over uniform chains it is 21 bytes, 125 MB/s (26%). Retry IUs add 16 bytes per retry.
+* Back-end out. One 39-byte record per dispatch, N + R per exchange, and one abort record per exchange that ends early with CCWs at or held by the back-end. Without retries that is 234 MB/s (65%), and with the retry mix 39 x 1.012 bytes, 237 MB/s (66%).
+* Back-end in. One 21-byte completion per dispatch, 126 MB/s (35%), and 127 MB/s with 1% retries.
 
-SRAM: two SRAM words per trace word. Uniform and hot spot: command, dispatch, completion per CCW plus one status per exchange, under 4 trace words or 8 SRAM words per CCW, 48 M words/s. All-write adds a data header, 10 SRAM words per CCW, 60 M words/s. Both are under the 87 M words/s usable.
+Acknowledgements ride in frame headers. ACK frames (8 bytes front, 9 back-end) are sent only when no IU frame is due, so they fill idle beats and add nothing to the figures above. The periodic header of "Replay" costs one ACK frame per 256 beats on an idle link. Replays after CRC errors are not budgeted.
 
-Slice operations per CCW: one command, one data header (if DH), one dispatch pop, one completion, plus one credit and one status per exchange handled inside those operations. That is 3 or 4 operations in 12.5 clocks at 6 M CCWs/s, and at most 4 operations in 10.4 clocks at the 7.2 M CCWs/s the slice is designed for.
+SRAM
+~~~~
+
+One trace word is written for each command and data header delivered, each dispatch, each completion and each status. Every trace word is one ECC word, two SRAM words. The SRAM offers 87 M words/s (70% of 125 MHz).
+
+==========  =====================================================  ===============  ========
+Mix         Trace words per CCW                                    SRAM words/s     Headroom
+==========  =====================================================  ===============  ========
+hot spot    3 + 0.22 (status)                                      38.7 M           55%
+uniform     3 + 0.25 (data header) + 0.22                          41.7 M           52%
+all-write   3 + 0.78 + 0.22                                        48.0 M           45%
+retry       uniform + 3 x 0.01 (re-sent command, pop, completion)      42.0 M           52%
+==========  =====================================================  ===============  ========
+
+Because the first CCW of an exchange has no data header and every exchange has one status, no mix exceeds 4 trace words per CCW, 48 M words/s, plus 0.36 M words/s for every 1% of retries. The requirement estimates about 30 M words/s. Our figure is higher because each trace word takes two SRAM words for its check bits, and it stays within the 87 M words/s that the SRAM offers, which is the external limit. Trace reads from the register port take two SRAM words per fetch and at most one fetch per QSPI transaction (over 1 us), which is negligible.
+
+Slice operations
+~~~~~~~~~~~~~~~~
+
+A slice issues one operation per engine clock. An exchange of N CCWs with M data headers costs N commands, M data headers, N dispatch pops, N completions, one acknowledgement and, for N >= 2, one window operation. A pop that finds its head still waiting for a data header costs one pop more. Credits, retries and status are produced inside those operations.
+
+* Hot spot puts every CCW on one slice and one device, 12.5 clocks per CCW. Without data headers a 1-CCW exchange needs 4 operations and an N-CCW chain (3N + 2) / N, so at most 4 operations per CCW, 24 M of the 75 M operations a second (32%).
+* One device gets at most one pop every 9 clocks, 8.33 M dispatches/s, which leaves 28% headroom at 6 M/s.
+* With a data header on every CCW but the first, each arriving after its command has reached the head, a chain costs 5N operations and 2N - 1 pops. This does not occur in the hot-spot mix, and the all-write mix spreads over the four slices (1.5 M CCWs/s each, 7.5 M operations a second).
+* Each retry costs 3 operations (re-sent command, pop, completion), 0.03 per CCW in the retry mix.
+* A link-loss sweep takes 1,024 clocks (13.7 us), during which the op port accepts nothing. The link-loss mix has three sweeps per 200 us (front loss, front up, back-end loss), 41 us or 20% of the time.
+
+Queue and reorder sizes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Queue entries per slice: 1,024 reserved (one per slot, for the first and later a retried command) and at most 8 windows x 4 credited CCWs, 1,056 of 2,048. A window covers CCWs D to D + W - 1 and is held until its chain end has been dispatched, so the pool of 1,024 never falls below 992 free entries.
+* Reorder buffer: IUs are held only for credited CCWs after the next expected one, k in (next, L), at most W - 1 = 3 per window and kind, so k mod 4 names the entry. That is 8 x 4 x 2 = 64 entries per slice, 256 in all.
+* Park: 32 exchanges per slice, in arrival order.
+
+Latency
+~~~~~~~
+
+The 2 us bound is 150 engine clocks. The plan estimates the fixed path (front receiver and CRC, crossings, classifier, nine slice stages, scheduler, back-end transmitter) at 0.4 to 0.6 us, which leaves at least 1.4 us, or 11 dispatch slots of one device at 8.33 M/s, for waiting behind earlier CCWs of the same device.
+
+At full offered load the channel can send 10 M hot-spot command frames a second, more than device 0 can dispatch, so its queue fills to the credit bound: 32 credited CCWs and one first command per open exchange. That is over 3.8 us of queue, so the latency of a saturated hot-spot run shows the credit bound, not the engine. The figure against 2 us must therefore come from a run of the same mix offered at 6 M CCWs/s, with the saturated run reporting the rate. CCWs that arrive during a link-loss sweep wait up to 13.7 us, and the link-loss mix reports them in its distribution as they are.
 
 Latency and traffic mixes
 -------------------------
@@ -402,3 +461,39 @@ out-of-order    as uniform, IUs of each exchange permuted within the credit
 retry           as uniform, 1% of completions ``CS_RETRY`` and 0.2% ``CS_ERROR``
 link loss       as uniform, a front and a back-end loss every 200 us
 ==============  ==================================================================
+
+
+Protocol models
+---------------
+
+The rules above were checked with three Murphi models (models/murphi, run by ``make model``) at the smallest sizes at which requests collide. Each run explores every interleaving and must end with no error. Each fix listed below is also run undone, and that run must report the named error, so every check of the models has been seen to fail.
+
+The message model (messages.m) has the channel, the front link in both directions with two IUs in flight each way, the classifier with admission, park and reorder buffer, one slice with its device queue, credits, windows, retry and ending rules, the back-end link with two records and two completions in flight, and a back-end that executes in order with the hold rule of either image. One device, one slice and two or three exchanges are modelled:
+
+* two exchanges of 3 and 2 CCWs, 2 slots, 1 window of W = 2, one data header;
+* three exchanges of 2, 2 and 1 CCWs, 1 slot and 1 park place, with a data header on a chain end.
+
+Each configuration runs in both images with one kind of far-end event at a time: one ``CS_RETRY``, one ``CS_ERROR``, one channel abort, one front loss, or one back-end loss with one retry. A message that a state does not expect is an error. The model checks that first dispatches follow chain order, that a ``ST_GOOD`` exchange saw exactly N + R dispatches, that the back-end executes each exchange in chain order and a tape device in delivered order, that exchanges are admitted in arrival order, that no IU, completion or acknowledgement is credited to another exchange in a reused slot, that the queue and reorder buffer never overflow, and that from every state all exchanges can end and all slots be freed.
+
+The link model (link_replay.m) has one direction of go-back-N with 5 IU frames, sequence numbers modulo 4, a window of 3, a 2-entry crossing FIFO with XOFF, frames corrupted or lost and headers lost on the return path, and timeouts at any time. It checks in-order, exactly-once delivery and that every frame is finally delivered and acknowledged.
+
+The pipeline model (slice_pipeline.m) follows the slice of "Engine slice pipeline" clock by clock: nine stages, the DEV, EXCH, LINK and ENTRY tables with reads in S0 and S3 and writes in W, the forwarding from W and the write history merged in M and X, the raw DEV read of a dispatch pop and its replay, the FREE and READY FIFOs with their one-clock delay, 2 slots, 1 pool entry and 3 operations of any kind in any clock (pops free). It checks that every word used in X equals the word of sequential execution, that pops follow the queue order, and that a device is listed exactly when its head is ready.
+
+Findings and decisions:
+
+* The acknowledgement of a final status must reach the slice behind every IU accepted before it. Otherwise a credited IU sent before the channel saw the status is taken by the next exchange in the slot. The models deliver it in order. The engine's rule of "Ending an exchange" depends on the order kept by the shell.
+* An exchange that ends early sends an abort record when the back-end may hold for it, even with none of its CCWs at the back-end. Otherwise the back-end holds the slot, or the tape device, for ever.
+* A credit window is kept until the chain end is dispatched, for the data header of the chain end and for the queue bound.
+* A back-end loss ends an exchange with a retry pending. Otherwise later CCWs run before the re-sent one.
+* The far end ends its exchanges on its own at a front loss and drops statuses for exchanges it no longer holds, including the repeated ``ST_LINK_ERROR``.
+* A transmitter sends a header at least every 256 beats.
+* An abort that crosses the ending status is dropped.
+* The models allow credit IUs to be merged (each carries the current L), which the specification does not require.
+
+What the models leave out:
+
+* more than one device, slice or far-end event in a run, chains longer than 3 CCWs, and exchanges that reuse an OX_ID;
+* the reorder buffer's own timing, the status builder's queue and the scheduler's round robin, which the message model treats as atomic steps;
+* both link directions of one endpoint together, link loss inside the link model, and the 256-beat and 512-beat timers, which are nondeterministic there;
+* in the pipeline model, the window, sweep, acknowledgement and abort operations (modelled as one generic EXCH operation), ECC, the output FIFO back-pressure, slot closing and more than 3 operations. A run with 4 operations was made once and passed (21 M states, 232 s), and is too long for ``make model``.
+
