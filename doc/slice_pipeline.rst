@@ -57,7 +57,7 @@ A block RAM write in stage W lands at the end of that clock, and a read whose ad
 Table     Read address  Write      Written by
 ========  ===========  ==========  ==========================================
 DEV       S0           S8          command, data header, dispatch pop, completion (tape)
-EXCH      S3           S8          every operation but a dispatch pop that is replayed
+EXCH      S3           S8          every operation but a link-loss start
 LINK      S3 (pop)     S8          command (tail link), retry (its own link)
 ENTRY     S3 (pop)     S8          command, retry, data header
 FREE      prefetched   S8 push     dispatch pop frees, command takes in X
@@ -90,7 +90,9 @@ The merge is split in two to keep it short in X. In M the corrected read word is
 The X-to-X loop is the timing-critical path: the W register, through the two-way choice and the update logic, back into the W register. To keep it short:
 
 * comparisons on a merged word (device, OX_ID, k against L, zero and one counts, DEV head) are made on both candidates, in M on the history side and in X on the W side, so X only chooses between two results;
-* the slot-free check is computed from the old word and the decisions, not from the new word;
+* for the W side, the OX_ID and device of the word are compared in M against all three values it can take (the opening command's own, the W word's, the history word's), and X picks the result by two registered selects;
+* DEV and EXCH are written back by every operation of a kind that may change them, changed or not, so the write enables do not wait for the decisions;
+* the slot-free check is computed from the old word and a few decisions, not from the new word. Only an exchange that has already ended can be freed, and no enqueue, dispatch or early end can happen to it in the same operation;
 * X registers its decisions, and W forms the records, events and pulses from them.
 
 Operations

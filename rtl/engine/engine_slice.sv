@@ -513,16 +513,20 @@ module engine_slice
   entry_t x_entry_pre;
   logic   x_dev_sel_w, x_exch_sel_w;
 
-  always_comb begin
-    pre_dev = m_dev;
-    for (int i = 6; i >= 1; i--)
-      if (dev_history[i].write && dev_history[i].address == m.dev_ix) pre_dev = dev_history[i].data;
-    if (w_dev.write && w_dev.address == m.dev_ix) pre_dev = w_dev.data;
+  // DEV and EXCH take one-hot selects prepared in S5 (below).
+  logic [6:0] m_dev_pick;
+  logic [3:0] m_exch_pick;
 
-    pre_exch = m_exch_read;
-    for (int i = 3; i >= 1; i--)
-      if (exch_history[i].write && exch_history[i].address == m_exch_address) pre_exch = exch_history[i].data;
-    if (w_exch.write && w_exch.address == m_exch_address) pre_exch = w_exch.data;
+  always_comb begin
+    pre_dev = m_dev_pick == '0 ? m_dev : '0;
+    if (m_dev_pick[0]) pre_dev = pre_dev | w_dev.data;
+    for (int i = 1; i <= 6; i++)
+      if (m_dev_pick[i]) pre_dev = pre_dev | dev_history[i].data;
+
+    pre_exch = m_exch_pick == '0 ? m_exch_read : '0;
+    if (m_exch_pick[0]) pre_exch = pre_exch | w_exch.data;
+    for (int i = 1; i <= 3; i++)
+      if (m_exch_pick[i]) pre_exch = pre_exch | exch_history[i].data;
 
     pre_link = m_link_read;
     for (int i = 3; i >= 1; i--)
@@ -540,7 +544,8 @@ module engine_slice
   logic x_owned_pre, x_ox_pre, x_k_pre, x_queued_zero_pre, x_queued_one_pre;
   logic x_backend_zero_pre, x_backend_one_pre, x_head_pre, x_single_pre, x_dh_head_pre;
   logic x_ox_first, x_ox_w, x_ox_held, x_owned_first, x_owned_w, x_owned_held;
-  logic w_first, w_from_w;
+  logic w_first, w_from_w, w_raise, w_window, w_first_out;
+  logic x_k_w, x_k_held, x_k_w_up, x_k_held_up, x_k_window, x_k_window_up, x_k_zero;
   logic [3:0]         x_queued_up_pre, x_queued_down_pre;
   logic [8:0]         x_backend_up_pre, x_backend_down_pre;
   logic [CCWIX_W-1:0] x_limit_up_pre;
@@ -552,6 +557,43 @@ module engine_slice
   } kinds_t;
 
   kinds_t x_is;
+
+  // FORWARDING SELECTS IN S5
+  // The source that M takes is chosen one clock ahead, when the address and write
+  // enable of every candidate are in registers: the operation in X (in W at M time),
+  // W (then H1) and the history (then one place older). X writes DEV and EXCH by
+  // operation kind, so its enables are known early.
+  logic [6:0] dev_hit, dev_pick;
+  logic [3:0] exch_hit, exch_pick;
+
+  always_comb begin
+    dev_hit[0] = (x_is.cmd || x_is.dh || x_is.pop || (TAPE && x_is.cpl)) && x.dev_ix == s5.dev_ix;
+    dev_hit[1] = w_dev.write && w_dev.address == s5.dev_ix;
+    for (int i = 2; i <= 6; i++)
+      dev_hit[i] = dev_history[i-1].write && dev_history[i-1].address == s5.dev_ix;
+    dev_pick = '0;
+    for (int i = 6; i >= 0; i--)
+      if (dev_hit[i]) dev_pick = 7'(1) << i;
+
+    exch_hit[0] = (x_is.cmd || x_is.dh || x_is.pop || x_is.cpl || x_is.ack || x_is.control
+                   || x_is.win || x_is.sweep) && x_exch_address == s5_exch_address;
+    exch_hit[1] = w_exch.write && w_exch.address == s5_exch_address;
+    for (int i = 2; i <= 3; i++)
+      exch_hit[i] = exch_history[i-1].write && exch_history[i-1].address == s5_exch_address;
+    exch_pick = '0;
+    for (int i = 3; i >= 0; i--)
+      if (exch_hit[i]) exch_pick = 4'(1) << i;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || init_busy) begin
+      m_dev_pick  <= '0;
+      m_exch_pick <= '0;
+    end else begin
+      m_dev_pick  <= s5.valid ? dev_pick : '0;
+      m_exch_pick <= s5.valid ? exch_pick : '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     x_is.cmd          <= m.valid && m.kind == K_CMD;
@@ -593,6 +635,13 @@ module engine_slice
     x_owned_first      <= m.dev_ok && m.dev_ix == x.dev_ix;
     x_owned_w          <= m.dev_ok && 9'(m.dev_ix) == w_exch.data.device;
     x_owned_held       <= m.dev_ok && 9'(m.dev_ix) == x_exch_pre.device;
+    x_k_w              <= m.k <= w_exch.data.limit;
+    x_k_held           <= m.k <= x_exch_pre.limit;
+    x_k_w_up           <= 17'(m.k) <= 17'(w_exch.data.limit) + 17'd1;
+    x_k_held_up        <= 17'(m.k) <= 17'(x_exch_pre.limit) + 17'd1;
+    x_k_window         <= m.k <= CCWIX_W'(WINDOW);
+    x_k_window_up      <= m.k <= CCWIX_W'(WINDOW + 1);
+    x_k_zero           <= m.k == '0;
     x_queued_up_pre    <= pre_exch.queued + 1'b1;
     x_queued_down_pre  <= pre_exch.queued - 1'b1;
     x_backend_up_pre   <= pre_exch.backend + 1'b1;
@@ -628,7 +677,11 @@ module engine_slice
   assign owned        = exch_from_w ? (w_first ? x_owned_first : w_from_w ? x_owned_w : x_owned_held)
                                     : x_owned_pre;
   assign ox_ok        = exch_from_w ? (w_first ? x_ox_first : w_from_w ? x_ox_w : x_ox_held) : x_ox_pre;
-  assign k_ok         = exch_from_w ? x.k <= w_exch.data.limit : x_k_pre;
+  assign k_ok         = !exch_from_w ? x_k_pre
+                      : w_first  ? x_k_zero
+                      : w_window ? (w_first_out ? x_k_window_up : x_k_window)
+                      : w_raise  ? (w_from_w ? x_k_w_up : x_k_held_up)
+                      : (w_from_w ? x_k_w : x_k_held);
   assign queued_zero  = exch_from_w ? w_exch.data.queued == '0 : x_queued_zero_pre;
   assign queued_one   = exch_from_w ? w_exch.data.queued == 4'd1 : x_queued_one_pre;
   assign backend_zero = exch_from_w ? w_exch.data.backend == '0 : x_backend_zero_pre;
@@ -964,6 +1017,9 @@ module engine_slice
     wd.head_retry     <= dm.head_retry;
     w_first           <= first_ok;
     w_from_w          <= exch_from_w;
+    w_raise           <= credit_raise;
+    w_window          <= win_ok;
+    w_first_out       <= em.first_out;
     wd.cs_ok          <= cs_ok;
     wd.cs_retry       <= cs_retry;
     wd.cs_error       <= cs_error;

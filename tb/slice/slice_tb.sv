@@ -89,7 +89,7 @@ module slice_tb;
   longint  delivery_order[DEVICES];
   longint  last_dispatch_order[DEVICES];
   int      statuses_seen = 0, records_seen = 0, credits_seen = 0, retries_seen = 0;
-  int      ecc_corrected_seen = 0, ecc_uncorrectable_seen = 0, replays_seen = 0;
+  int      ecc_corrected_seen = 0, ecc_uncorrectable_seen = 0, replays_seen = 0, dropped_seen = 0;
   int      ccws_dispatched = 0;
   bit      channel_stopped = 0, backend_stopped = 0, front_down = 0;
   int      first_op_time = -1, last_status_time = 0;
@@ -492,6 +492,7 @@ module slice_tb;
       if (events[12]) ecc_corrected_seen++;
       if (events[13]) ecc_uncorrectable_seen++;
       if (events[11]) replays_seen++;
+      if (events[10]) dropped_seen++;
       ack_step();
       channel_step();
       backend_step();
@@ -565,7 +566,8 @@ module slice_tb;
   // PROTOCOL CASES
   // A second retried command, and a retried command no retry event asked for,
   // must each end their exchange with ST_PROTOCOL and never be dispatched twice.
-  // An abort with a wrong OX_ID goes first and must be dropped.
+  // An abort with a wrong OX_ID goes first and must be dropped, as must a command
+  // one above the credit limit.
   task automatic protocol_cases();
     Exchange twice, unasked;
     channel_stopped = 1;
@@ -591,6 +593,25 @@ module slice_tb;
     end
     send_command(twice, 0, 1);
     send_command(twice, 0, 1);
+    if (unasked.limit < WINDOW) fail("protocol case: no credit for the second exchange");
+    begin
+      op_item_t beyond;
+      int dropped_before;
+      beyond.op           = blank_op(OP_CMD);
+      beyond.op.slot      = 10'(unasked.slot);
+      beyond.op.credited  = 1'b1;
+      beyond.op.ox_id     = 16'(unasked.ox);
+      beyond.op.device    = 16'(unasked.device);
+      beyond.op.ccw_index = 16'(unasked.limit + 1);
+      beyond.op.ccw_flags = 8'h40;
+      beyond.exchange     = -1;
+      beyond.k            = 0;
+      beyond.is_command   = 0;
+      dropped_before = dropped_seen;
+      op_queue.push_back(beyond);
+      repeat (40) @(posedge clk);
+      if (dropped_seen == dropped_before) fail("command beyond the credit limit was not dropped");
+    end
     send_command(unasked, 0, 1);
     repeat (300) @(posedge clk);
     force_retry_slot = -1;
