@@ -378,8 +378,10 @@ module iu_classifier #(
 
   // Readiness is registered, a window is picked from it, its state is fetched in the next clock and it is
   // drained in the one after. Windows in the fetch and drain clocks are left out of the pick, and the
-  // fetch takes the state afresh, so a pick made from stale readiness only costs a clock.
+  // fetch takes the state afresh, so a pick made from stale readiness or across a window event only
+  // costs a clock.
   logic [31:0] drainable, drain_ready, candidates, upper, round_mask, fetch_onehot, drain_onehot;
+  logic [4:0]  last_pick;
   logic        pick_go, fetch_go, drain_picked, drain_go, fetch_event;
   logic [4:0]  pick_window, fetch_window, drain_window;
   logic [15:0] drain_k, drain_next_k;
@@ -410,7 +412,8 @@ module iu_classifier #(
   always_comb begin
     for (int w = 0; w < 32; w++)
       drainable[w] = win_on[w] && rob_valid[w][{win_next_k[w][2:0], win_next_dh[w]}];
-    candidates  = drain_ready & ~fetch_onehot & ~drain_onehot & ~here;
+    for (int w = 0; w < 32; w++) round_mask[w] = 5'(w) > last_pick;
+    candidates  = drain_ready & ~fetch_onehot & ~drain_onehot;
     upper       = candidates & round_mask;
     pick_go     = candidates != '0;
     pick_window = (upper != '0) ? lowest(upper) : lowest(candidates);
@@ -423,15 +426,14 @@ module iu_classifier #(
       fetch_onehot <= '0;
       drain_picked <= 1'b0;
       drain_onehot <= '0;
-      round_mask   <= '1;
+      last_pick    <= 5'd31;
     end else begin
       for (int w = 0; w < 32; w++) drain_ready[w] <= drainable[w] && op_room2[w / 8];
       fetch_go     <= pick_go;
       fetch_onehot <= pick_go ? 32'(1) << pick_window : '0;
       drain_picked <= fetch_go;
       drain_onehot <= fetch_onehot;
-      if (pick_go)
-        for (int w = 0; w < 32; w++) round_mask[w] <= 5'(w) > pick_window;
+      if (pick_go) last_pick <= pick_window;
     end
     fetch_window   <= pick_window;
     fetch_event    <= |(here & fetch_onehot);
