@@ -760,6 +760,8 @@ class Channel : public Upper {
   long statuses[16] = {};
   long credits = 0, retries = 0, aborts_sent = 0, ius_reported = 0;
   bool plant_done = false;
+  uint16_t first_ox = 0x100;
+  int first_rxid = -1;
   bool link_up = false;
 
   bool idle() const { return generated >= target && open.empty(); }
@@ -1013,6 +1015,7 @@ class Channel : public Upper {
     }
     Exchange& x = it->second;
     if (rxid != 0xFFFF && x.rxid >= 0 && rxid != x.rxid) fail("channel: OX_ID %04X got RX_ID %04X, earlier %04X", ox, rxid, x.rxid);
+    if (ox == first_ox && rxid != 0xFFFF) first_rxid = rxid;
     switch (type) {
       case IU_CREDIT:
         credits++;
@@ -1474,6 +1477,7 @@ double tb_stat(const char* key) {
   Link& front = *links[0];
   Link& back = *links[1];
   if (k == "engine_epoch") return double(engine_epoch);
+  if (k == "first_rxid") return double(channel->first_rxid);
   if (k == "slow_done") return backend->slow_done_ns;
   if (k == "front_up_time") return front.last_up_ns;
   if (k == "status_discarded") return double(front.status_discarded);

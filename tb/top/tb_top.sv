@@ -34,6 +34,9 @@ module tb_top;
   localparam logic [15:0] REG_LOSS      = 16'h0018;
   localparam logic [15:0] REG_COUNTERS  = 16'h0100;
   localparam logic [15:0] REG_TRACE_WR  = 16'h0200;
+  localparam logic [15:0] REG_TRACE_ADDR = 16'h0204;
+  localparam logic [15:0] REG_TRACE_LOW  = 16'h0208;
+  localparam logic [15:0] REG_TRACE_HIGH = 16'h020C;
 
   // BOARD
   logic        ref_clk = 1'b0;
@@ -242,12 +245,34 @@ module tb_top;
   endtask
 
   // TESTS
+  // The first trace word records the delivery of the first FIRST command, so reading it back
+  // through the registers checks the trace path through the SRAM and its ECC.
+  task automatic check_first_trace();
+    logic [31:0] low, high;
+    int slot = int'(tb_stat("first_rxid"));
+    qspi_write(REG_TRACE_ADDR, 32'h0);
+    qspi_read(REG_TRACE_LOW, low);
+    qspi_read(REG_TRACE_HIGH, high);
+    tb_note($sformatf("trace word 0: %08h %08h, SRAM reads %0d", high, low, u_sram.reads));
+    if (slot < 0) tb_fail("trace check: the first exchange never got an RX_ID");
+    else if (high[27:16] != 12'(slot) || high[15:0] != 16'h0)
+      tb_fail($sformatf("trace word 0 is %08h %08h, expected slot %03h and k 0", high, low, slot & 12'hFFF));
+    if (u_sram.reads == 0) tb_fail("trace read-back never read the SRAM");
+    qspi_read(REG_IRQ, low);
+    if (low[2]) tb_fail($sformatf("IRQ_STATUS %08h reports an uncorrectable ECC error", low));
+  endtask
+
   task automatic test_smoke();
     base_mix();
     tb_set("max_open", 4);
     tb_traffic(24);
     drain(200.0);
     read_counters();
+  endtask
+
+  task automatic test_trace();
+    test_smoke();
+    check_first_trace();
   endtask
 
   task automatic test_stall();
@@ -559,6 +584,7 @@ module tb_top;
     if (tb_errors() == 0) begin
       case (test_name)
         "smoke":          test_smoke();
+        "trace":          test_trace();
         "stall":          test_stall();
         "idle_in_frame":  test_idle_in_frame();
         "crc":            test_crc();

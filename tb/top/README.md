@@ -48,7 +48,7 @@ Records are queued per device and executed in arrival order after a random servi
 
 Boot releases the board reset, polls STATUS for PLL lock, checks ID, VERSION and the LINK_LOSS_LIMIT default, enables the loss interrupts, sets CONTROL bit 0 and waits for both links. The loss tests check IRQ_STATUS and that irq_n returns high after the write-one-to-clear.
 
-The SRAM model is 2M x 36 with the address on one clock edge and the data two edges later, for reads and writes. Read data is driven 3 ns after the clock and held 1.5 ns after the next.
+The SRAM model is a pipelined synchronous SRAM, 2M x 36. Read and write data use the same bus slot, two clock edges after the address edge, so a read can follow a write with no idle clock. Because our pins switch with no delay in simulation, read data comes back after the board figures of the SRAM budget in the pin and bank plan (clock to pad 3.25 ns, trace 0.6 ns each way, clock to output 1.0 to 3.0 ns), and the bus carries junk between the old word's hold and the new word's valid time. A write sampled while the SRAM drives the bus fails the test.
 
 A monitor on the engine boundary inside `ficon_top` fails the test if any of the engine's ports transfers while `eng_rst` is high or `eng_ready` is low.
 
@@ -57,6 +57,7 @@ A monitor on the engine boundary inside `ficon_top` fails the test if any of the
 | Test | Traffic and events | Reached when |
 |---|---|---|
 | smoke | 24 exchanges, 4 open | |
+| trace | smoke, then trace word 0 read back through TRACE_ADDRESS and TRACE_DATA | slot of the first exchange and k 0 in the high word, no uncorrectable ECC error |
 | stall | one to three CCWs, DH on every CCW after the first, gaps between frames, back-end XOFF at 4 records, front XOFF windows | back-end XOFF asserted |
 | idle_in_frame | IDLE beats inside 15% of words | |
 | crc | 2% flipped bits, 1% dropped, 1% illegal codes, 1% truncated, both links, then 700 beats of lost frames on each link | 10 faults injected, a NAK from the engine |
@@ -120,4 +121,4 @@ At full offered load the channel can send up to 10 M command frames a second, so
 - The agent's receiver samples ideally, so it does not test our transmitter's timing.
 - The register domain cannot be reset alone through CONTROL and is not tested alone.
 - The first cycle after each reset sees only pin activity (training or IDLE beats) on the reset link, because IUs flow only after the link retrains. The other link keeps its traffic through the reset. The engine reset test prints when the first IU crossed after it.
-- The SRAM contents are not compared with the trace registers.
+- Only trace word 0 is read back and compared, and only its slot and k fields.
