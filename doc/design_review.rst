@@ -112,9 +112,9 @@ Model findings
      - high
      - A window is kept until the first dispatch of its chain-end CCW.
      - model fault-window; model_chain_end_dh.scn; tb stall (DH on the chain end)
-   * - Windows released at delivery can be reassigned while the old owner's credited CCWs are still queued, so credited entries are bounded by slots, not windows (1,024 x 5). The pool of 1,024 entries can run dry and a command is then dropped.
+   * - Windows released at delivery can be reassigned while the old owner's credited CCWs are still queued, so credited entries are bounded by slots, not windows (up to 4 per slot, 4,096 against a pool of 1,024). The pool can run dry and a command is then dropped.
      - high
-     - Same fix as above. A window covers CCWs D to D + W, so credited entries per slice are at most 8 x 5 = 40.
+     - Same fix as above. A window then covers only undispatched CCWs of one exchange, so credited entries per slice are at most 8 x 4 = 32.
      - model disk-retry (queue sized 2 + 1 x 2, an overflow is an error); specification "Queue and reorder sizes"
    * - A back-end loss while a retry is pending and nothing of the exchange is at the back-end. The hold is lost, and later CCWs run before the re-sent one.
      - high
@@ -140,3 +140,32 @@ Model findings
      - low
      - The abort is dropped. The channel takes the status it receives as the exchange's end.
      - model disk-abort, tape-abort; model_abort_crossing.scn
+
+Specification work
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - At full offered load the channel can send 10 M hot-spot command frames a second against 8.33 M dispatches of one device, so device 0's queue fills to the credit bound (32 credited CCWs and a first command per open exchange), over 3.8 us.
+     - high
+     - None in the engine, since the wait is queueing that the offered load causes. The latency against 2 us is taken from runs offered at 6 M CCWs/s, and the saturated runs report the rate.
+     - specification "Latency"; tb rate_hotspot at 6 M CCWs/s (planned)
+   * - A link-loss sweep stops the op port for 1,024 clocks (13.7 us), three times per loss pair in the link-loss mix, so CCWs arriving then miss 2 us.
+     - medium
+     - None. The link-loss mix reports those CCWs in its distribution, and the requirement's bound is shown on the other mixes.
+     - specification "Slice operations"; tb rate runs with the link-loss mix (planned)
+   * - The acknowledgement tags wait in a 64-entry FIFO per slice until the inbound port has been empty once. If the slices hold the IU path for long (back-end XOFF), more than 64 tags arrive, the next is lost (counter 16) and its slot is never freed.
+     - medium
+     - Open. Either the FIFO holds one tag per slot (1,024), or a tag is released once the IUs that were waiting when it arrived have been taken.
+     - tb stall with long back-end XOFF and short exchanges (planned)
+   * - The uniform mix has 25% of CCWs with data headers, which the front-link budget of the plan left out (288 MB/s given, 312 MB/s with them).
+     - low
+     - Budget corrected. The load is 65%.
+     - specification "Link load"
+
