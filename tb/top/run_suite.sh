@@ -77,6 +77,7 @@ while read -r variant spec; do
       crc)      expected="bad frame from the engine" ;;
       order)    expected="dispatched ahead of OX_ID" ;;
       xoff)     expected="after our XOFF reached it" ;;
+      counter)  expected="counter busy status" ;;
       *)        expected="no such plant" ;;
     esac
     if grep -q ": FAIL" "$log" && grep -q "$expected" "$log"; then result=PASS; else result=FAIL; fi

@@ -181,6 +181,7 @@ class Link {
   // STATISTICS
   long frames_sent = 0, iu_first = 0, replayed = 0, acks_sent = 0, naks_sent = 0, naks_received = 0;
   long accepted = 0, discarded = 0, dut_bad_frames = 0, xoff_beats_peer = 0, xoff_beats_own = 0;
+  long injected_crc = 0;   // frames whose only fault is a flipped bit
   long acked = 0, ups = 0, downs = 0, timeouts = 0, injected = 0, status_discarded = 0;
   double last_up_ns = -1;
   int align_count = 0, tx_data_count = 0, rx_data_count = 0;
@@ -302,10 +303,12 @@ class Link {
       return;
     }
     uint32_t word_mask = front ? 0xFFFFFFFFu : 0xFFFFFFu;
+    bool flipped = false;
     if (p_crc > 0 && urand() < p_crc) {
       size_t w = size_t(irand(0, int(count) - 1));
       wire_words[w] ^= (1u << irand(0, 8 * word_bytes - 1)) & word_mask;
       wire_intact = false;
+      flipped = true;
       injected++;
     }
     if (p_framing > 0 && urand() < p_framing) {
@@ -322,6 +325,11 @@ class Link {
       if (keep == 1) wire_codes.push_back(FL_EOF), wire_words.push_back(0);
       wire_intact = false;
       injected++;
+    }
+    if (flipped && wire_codes.size() == count && wire_codes.back() == FL_EOF) {
+      bool codes_legal = true;
+      for (size_t i = 1; i + 1 < count; i++) codes_legal = codes_legal && wire_codes[i] == FL_MID;
+      if (codes_legal) injected_crc++;
     }
   }
 
@@ -1495,6 +1503,7 @@ double tb_stat(const char* key) {
   if (k == "retries") return double(channel->retries);
   if (k == "credits") return double(channel->credits);
   if (k == "dispatches") return double(backend->dispatches);
+  if (k == "completions") return double(backend->completions);
   if (k == "abort_records") return double(backend->abort_records);
   if (k == "cs_retry") return double(backend->cs_count[CS_RETRY]);
   if (k == "cs_error") return double(backend->cs_count[CS_ERROR]);
@@ -1508,6 +1517,12 @@ double tb_stat(const char* key) {
   if (k == "xoff_front_peer") return double(front.xoff_beats_peer);
   if (k == "front_downs") return double(front.downs);
   if (k == "back_downs") return double(back.downs);
+  if (k == "front_naks") return double(front.naks_received);
+  if (k == "back_naks") return double(back.naks_received);
+  if (k == "front_injected") return double(front.injected);
+  if (k == "back_injected") return double(back.injected);
+  if (k == "front_crc_only") return double(front.injected_crc);
+  if (k == "back_crc_only") return double(back.injected_crc);
   if (k == "dut_bad_frames") return double(front.dut_bad_frames + back.dut_bad_frames);
   fail("testbench: unknown statistic %s", key);
   return 0;

@@ -177,6 +177,9 @@ module tb_top;
     wait_status(32'h3, 100.0);
     wait_links(400.0);
     wait_status(32'hF, 20.0);
+    snapshot_counters(counter_base);
+    base_front_downs = tb_stat("front_downs");
+    base_back_downs = tb_stat("back_downs");
     tb_note($sformatf("boot done, links up at %0.1f us", $realtime / 1000.0));
   endtask
 
@@ -190,6 +193,71 @@ module tb_top;
     qspi_read(REG_TRACE_WR, value);
     line = {line, $sformatf(", trace write pointer %0d, SRAM writes %0d reads %0d", value, u_sram.writes, u_sram.reads)};
     tb_note(line);
+  endtask
+
+  // COUNTER CROSS-CHECKS
+  // A snapshot after boot and one after the drain; each check is on the difference.
+  localparam int COUNTERS = 19;
+  logic [15:0] counter_address [COUNTERS] = '{
+    16'h010C, 16'h0114, 16'h0118, 16'h0120, 16'h0124, 16'h0130, 16'h0134, 16'h0138, 16'h0148,
+    16'h0180, 16'h0184, 16'h018C, 16'h0190, 16'h0194, 16'h019C, 16'h01A0, 16'h01A4, 16'h01AC,
+    16'h0128};
+  string counter_name [COUNTERS] = '{
+    "busy status", "IU dropped by a header check", "IU dropped as out of order or range",
+    "dispatch record", "abort record", "status IU sent", "credit IU sent", "retry IU sent",
+    "ECC error uncorrectable", "front CRC error", "front framing error", "front NAK sent",
+    "back CRC error", "back framing error", "back NAK sent", "FRONT_LOSSES", "BACK_LOSSES",
+    "TRACE_FAILED", "completion taken"};
+  logic [31:0] counter_base [COUNTERS];
+  real         base_front_downs, base_back_downs;
+
+  task automatic snapshot_counters(output logic [31:0] values [COUNTERS]);
+    for (int i = 0; i < COUNTERS; i++) qspi_read(counter_address[i], values[i]);
+  endtask
+
+  task automatic expect_counter(input int index, input string relation, input real expected, input real value);
+    bit ok = relation == "==" ? value == expected : value >= expected;
+    if (!ok) tb_fail($sformatf("counter %s: %0.0f, expected %s %0.0f", counter_name[index], value, relation, expected));
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] now [COUNTERS];
+    real delta [COUNTERS];
+    bit front_lost = tb_stat("front_downs") != base_front_downs;
+    bit back_lost = tb_stat("back_downs") != base_back_downs;
+    snapshot_counters(now);
+    for (int i = 0; i < COUNTERS; i++) delta[i] = real'(now[i] - counter_base[i]);
+    expect_counter(0, "==", tb_stat("busy") + (planted == "counter" ? 1 : 0), delta[0]);
+    expect_counter(1, "==", 0, delta[1]);
+    if (test_name != "credit_edge") expect_counter(2, "==", 0, delta[2]);
+    expect_counter(8, "==", 0, delta[8]);
+    expect_counter(17, "==", 0, delta[17]);
+    if (!back_lost && test_name != "reset_engine") begin
+      expect_counter(3, "==", tb_stat("dispatches"), delta[3]);
+      expect_counter(4, "==", tb_stat("abort_records"), delta[4]);
+      expect_counter(18, "==", tb_stat("completions"), delta[18]);
+    end
+    if (!front_lost && test_name != "reset_engine") begin
+      expect_counter(5, "==", tb_stat("statuses"), delta[5]);
+      expect_counter(6, "==", tb_stat("credits"), delta[6]);
+      expect_counter(7, "==", tb_stat("retries"), delta[7]);
+    end
+    expect_counter(9, ">=", tb_stat("front_crc_only"), delta[9]);
+    expect_counter(12, ">=", tb_stat("back_crc_only"), delta[12]);
+    if (tb_stat("front_injected") == 0 && !front_lost) begin
+      expect_counter(9, "==", 0, delta[9]);
+      expect_counter(10, "==", 0, delta[10]);
+    end
+    if (tb_stat("back_injected") == 0 && !back_lost) begin
+      expect_counter(12, "==", 0, delta[12]);
+      expect_counter(13, "==", 0, delta[13]);
+    end
+    if (!front_lost) expect_counter(11, "==", tb_stat("front_naks"), delta[11]);
+    if (!back_lost) expect_counter(14, "==", tb_stat("back_naks"), delta[14]);
+    if (!front_lost) expect_counter(15, "==", 0, delta[15]);
+    else if (test_name != "reset_engine") expect_counter(15, ">=", 1, delta[15]);
+    if (!back_lost) expect_counter(16, "==", 0, delta[16]);
+    else if (test_name != "reset_engine") expect_counter(16, ">=", 1, delta[16]);
   endtask
 
   task automatic expect_stat(input string key, input real minimum);
@@ -612,6 +680,7 @@ module tb_top;
         "rate_hotspot_6m": test_rate("hotspot_6m");
         default:          tb_fail({"unknown test ", test_name});
       endcase
+      if (test_name.substr(0, 4) != "rate") check_counters();
     end
     errors = tb_finish(test_name);
     $display("TEST %s %s seed %0d: %s (%0d errors, %0.1f us)", test_name, VARIANT ? "tape" : "disk", seed,

@@ -52,6 +52,19 @@ The SRAM model is a pipelined synchronous SRAM, 2M x 36. Read and write data use
 
 A monitor on the engine boundary inside `ficon_top` fails the test if any of the engine's ports transfers while `eng_rst` is high or `eng_ready` is low.
 
+Counters are read after boot and again after the drain, and every test but the rate runs checks the differences against what the agents saw:
+
+| Counter | Must equal |
+|---|---|
+| busy status | busy statuses received |
+| IU dropped by a header check, ECC error uncorrectable, TRACE_FAILED | 0 |
+| IU dropped as out of order or range | 0, except in credit_edge |
+| dispatch record, abort record, completion taken | records and completions at the back-end, when the back-end link stayed up |
+| status, credit and retry IU sent | those received, when the front link stayed up |
+| CRC and framing errors of a link | 0 when nothing was injected on it, CRC errors at least the frames with only a flipped bit |
+| NAK sent on a link | NAKs received, when the link stayed up |
+| FRONT_LOSSES, BACK_LOSSES | 0 when the link stayed up, at least 1 after a loss |
+
 ## Tests
 
 | Test | Traffic and events | Reached when |
@@ -77,7 +90,7 @@ A monitor on the engine boundary inside `ficon_top` fails the test if any of the
 | rate_uniform, rate_hotspot | 256 open at full offered load for 200 us | 6 M CCWs/s, every latency within 2 us |
 | rate_uniform_6m, rate_hotspot_6m | as above, command IUs paced to 6.0 M/s | 6 M CCWs/s, every latency within 2 us |
 
-The admission and tape_park tests run at full size, 1,024 slots and 32 park places, because the slots cannot be filled with fewer exchanges. Every test ends with a drain and the model's end-of-test checks. Five runs carry a planted fault and pass only if the test fails with the matching message:
+The admission and tape_park tests run at full size, 1,024 slots and 32 park places, because the slots cannot be filled with fewer exchanges. Every test ends with a drain and the model's end-of-test checks. Six runs carry a planted fault and pass only if the test fails with the matching message:
 
 | Run | Planted fault | Caught by |
 |---|---|---|
@@ -86,6 +99,7 @@ The admission and tape_park tests run at full size, 1,024 slots and 32 park plac
 | smoke/plant=crc | payload bit flipped in a frame from the engine | front agent CRC check |
 | hotspot/plant=order | FIRST arrivals recorded in reverse | first-dispatch order check |
 | stall/plant=xoff | back-end XOFF cleared on the wire | XOFF check |
+| smoke/plant=counter | one busy status more expected than seen | counter cross-check |
 
 ## Rate runs
 
