@@ -12,22 +12,23 @@ module shell_counters #(
 );
   // The sweep visits one counter every two clocks, so a prescaler gathers at
   // most 2 * COUNT events between visits and 7 bits hold them.
-  localparam int PRE_W = $clog2(2 * COUNT + 1);
+  localparam int PRE_W  = $clog2(2 * COUNT + 1);
+  localparam int GROUPS = (COUNT + 7) / 8;
 
-  logic [PRE_W-1:0] prescale [COUNT];
+  logic [PRE_W-1:0] prescale [GROUPS * 8];
   logic [31:0]      totals [64];
   logic             clearing;            // totals being zeroed after reset
   logic [5:0]       sweep;
   logic             write_phase;
-  logic [PRE_W-1:0] taken;
   logic [31:0]      total_read;
   logic [5:0]       host_index;
   logic             host_wanted, host_read, host_sum;
   logic [PRE_W-1:0] host_prescale;
   logic [31:0]      host_total;
   logic             host_collides;
-  logic [5:0]       select;
-  logic [PRE_W-1:0] selected;
+  logic [5:0]       select, select_held;
+  logic [PRE_W-1:0] group_pick [GROUPS];
+  logic [PRE_W-1:0] picked;
 
   // SWEEP
   // Even clock: read the total and take the prescaler. Odd clock: write the
@@ -39,7 +40,6 @@ module shell_counters #(
       sweep       <= '0;
       write_phase <= 1'b0;
       clearing    <= 1'b1;
-      taken       <= '0;
     end else begin
       write_phase <= !write_phase;
       if (write_phase) begin
@@ -49,14 +49,12 @@ module shell_counters #(
         end else begin
           sweep <= sweep + 1'b1;
         end
-      end else begin
-        taken <= selected;
       end
     end
 
   always_ff @(posedge clk)
     if (!write_phase) total_read <= totals[sweep];
-    else              totals[sweep] <= (clearing ? 32'h0 : total_read) + 32'(taken);
+    else              totals[sweep] <= (clearing ? 32'h0 : total_read) + 32'(picked);
 
   // PRESCALERS
   for (genvar i = 0; i < COUNT; i++) begin : g_prescale
@@ -69,13 +67,28 @@ module shell_counters #(
         prescale[i] <= prescale[i] + 1'b1;
   end
 
+  for (genvar i = COUNT; i < GROUPS * 8; i++) begin : g_spare
+    assign prescale[i] = '0;
+  end
+
+  // PRESCALER MULTIPLEXER
+  // Two stages, eight to one into registers and then one group, because a
+  // single 41-input multiplexer did not meet the engine clock once placed.
+  // The first stage samples the prescalers at the same edge as the sweep
+  // clears one, so the value taken is exactly the value cleared.
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) group_pick[g] <= prescale[8 * g + int'(select[2:0])];
+    select_held <= select;
+  end
+
+  assign picked = (32'(select_held[5:3]) < GROUPS) ? group_pick[select_held[5:3]] : '0;
+
   // HOST READ
   // A read samples the total and the prescaler at the same edge, always in a
   // write phase so that it shares the prescaler multiplexer with the sweep.
   // It skips a write phase of its own counter, because the two block RAM
   // ports must not meet on one address.
   assign select        = write_phase ? host_index : sweep;
-  assign selected      = (32'(select) < COUNT) ? prescale[select] : '0;
   assign host_collides = !write_phase || sweep == host_index || clearing;
 
   always_ff @(posedge clk or posedge rst)
@@ -95,10 +108,10 @@ module shell_counters #(
         host_wanted <= 1'b1;
         host_index  <= index;
       end else if (host_wanted && !host_collides) begin
-        host_wanted   <= 1'b0;
-        host_read     <= 1'b1;
-        host_prescale <= selected;
+        host_wanted <= 1'b0;
+        host_read   <= 1'b1;
       end
+      if (host_read) host_prescale <= picked;
       if (host_sum) value <= (32'(host_index) < COUNT) ? host_total + 32'(host_prescale) : 32'h0;
     end
 
