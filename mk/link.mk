@@ -18,15 +18,16 @@ $(LINK_DIR)/xcheck: $(LINK_SRC) tb/link/link_xcheck_tb.sv
 	@mkdir -p $(LINK_DIR)
 	iverilog -g2012 -o $@ -s link_xcheck_tb $(LINK_SRC) tb/link/link_xcheck_tb.sv 2> $(LINK_DIR)/xcheck-build.log
 
-# Two seeds of each pair, the four-state loopback run, then the planted bit
-# flip and the missing reset, which must both be caught
+# Two seeds of each pair and the four-state loopback run, then three planted
+# faults that must be caught: a payload bit flipped after the CRC check, a
+# wrong CRC byte at a transmitter and a reset that never comes
 link-test: $(LINK_DIR)/front/link_tb $(LINK_DIR)/back/link_tb $(LINK_DIR)/xcheck
 	@rm -f $(LINK_DIR)/*.run.log
 	@cd $(LINK_DIR) && \
 	  (front/link_tb +seed=1 > front-1.run.log 2>&1; front/link_tb +seed=2 > front-2.run.log 2>&1) & \
 	  (cd $(LINK_DIR) && back/link_tb +seed=1 > back-1.run.log 2>&1; back/link_tb +seed=2 > back-2.run.log 2>&1) & \
 	  wait
-	@cd $(LINK_DIR) && front/link_tb +seed=1 +plant_flip +short > plant.run.log 2>&1; true
+	@cd $(LINK_DIR) && front/link_tb +seed=1 +plant_flip +plant_crc +short > plant.run.log 2>&1; true
 	@cd $(LINK_DIR) && vvp -n xcheck > xcheck.run.log 2>&1; vvp -n xcheck +no_reset > noreset.run.log 2>&1; true
 	@cd $(LINK_DIR) && passed=0; failed=0; \
 	for log in front-1 front-2 back-1 back-2 xcheck; do \
@@ -37,6 +38,8 @@ link-test: $(LINK_DIR)/front/link_tb $(LINK_DIR)/back/link_tb $(LINK_DIR)/xcheck
 	done; \
 	if grep -q '^FAIL outbound IUs intact' plant.run.log; then passed=$$((passed + 1)); \
 	else echo "link-test: planted bit flip not caught"; failed=$$((failed + 1)); fi; \
+	if grep -q '^FAIL transmitted frames carry the zlib CRC-32' plant.run.log; then passed=$$((passed + 1)); \
+	else echo "link-test: planted CRC byte not caught"; failed=$$((failed + 1)); fi; \
 	if grep -q '^0 passed, 1 failed$$' noreset.run.log; then passed=$$((passed + 1)); \
 	else echo "link-test: missing reset not caught"; failed=$$((failed + 1)); fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

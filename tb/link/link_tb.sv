@@ -149,6 +149,20 @@ module link_tb #(
     in_lossable  = in_pushed;
   end
 
+  // FRAME FORMAT AT BOTH TRANSMITTERS
+  logic plant_crc = 1'b0;
+  int   near_frames, near_frame_errors, far_frames, far_frame_errors;
+
+  link_tb_frames #(.LANES(LANES)) u_near_frames (
+    .clk(u_near.tx_sclk), .word(u_near.tx_word), .code(u_near.tx_code), .plant_crc,
+    .frames(near_frames), .errors(near_frame_errors)
+  );
+
+  link_tb_frames #(.LANES(LANES)) u_far_frames (
+    .clk(u_far.tx_sclk), .word(u_far.tx_word), .code(u_far.tx_code), .plant_crc(1'b0),
+    .frames(far_frames), .errors(far_frame_errors)
+  );
+
   // EVENT COUNTS
   int near_count [4], far_count [4];
   logic far_xoff_seen = 1'b0, near_xoff_seen = 1'b0;
@@ -242,6 +256,7 @@ module link_tb #(
     void'($value$plusargs("seed=%d", seed));
     state = 32'h1234567 ^ seed;
     if ($test$plusargs("plant_flip")) plant_flip = 1'b1;
+    if ($test$plusargs("plant_crc")) plant_crc = 1'b1;
 
     for (int n = 0; n <= LANES; n++) begin
       to_far_skew[n]  = int'(random_next() % 6250);
@@ -327,6 +342,9 @@ module link_tb #(
     $display("losses near %0d far %0d, retrains near %0d far %0d, timeouts near %0d far %0d",
              near_losses, far_losses, near_retrains, far_retrains, near_timeouts, far_timeouts);
 
+    $display("frames checked: near %0d, far %0d", near_frames, far_frames);
+    check(near_frame_errors == 0 && far_frame_errors == 0 && near_frames > 0 && far_frames > 0,
+          "transmitted frames carry the zlib CRC-32 and zero header bits");
     check(out_data == 0,  "outbound IUs intact");
     check(out_order == 0, "outbound IUs in order, none twice");
     check(out_loss == 0,  "outbound IUs all delivered outside resets");

@@ -291,3 +291,74 @@ module link_tb_flow #(
       end
   endfunction
 endmodule
+
+// Frame format at a transmitter, checked against a bit-serial zlib CRC-32
+module link_tb_frames #(
+  parameter int LANES = 8
+) (
+  input  logic               clk,
+  input  logic [4*LANES-1:0] word,
+  input  logic [3:0]         code,
+  input  logic               plant_crc,       // corrupt one captured CRC byte
+  output int                 frames,
+  output int                 errors
+);
+  import ficon_pkg::*;
+
+  localparam int WB = LANES / 2;
+
+  byte unsigned bytes [$];
+  bit           in_frame;
+
+  function automatic logic [31:0] zlib_crc(input byte unsigned data [$], input int length);
+    logic [31:0] crc;
+    crc = 32'hFFFFFFFF;
+    for (int i = 0; i < length; i++) begin
+      crc = crc ^ 32'(data[i]);
+      for (int k = 0; k < 8; k++)
+        crc = crc[0] ? (crc >> 1) ^ 32'hEDB88320 : crc >> 1;
+    end
+    return ~crc;
+  endfunction
+
+  initial begin
+    byte unsigned sample [$];
+    string        text;
+    frames   = 0;
+    errors   = 0;
+    in_frame = 1'b0;
+    // Known answer: the CRC-32 of "123456789" is CBF43926
+    text = "123456789";
+    for (int i = 0; i < text.len(); i++) sample.push_back(text[i]);
+    if (zlib_crc(sample, 9) != 32'hCBF43926) begin
+      errors = errors + 1;
+      $display("frame check: reference CRC gives %08x for the known answer", zlib_crc(sample, 9));
+    end
+  end
+
+  always @(posedge clk) begin
+    if (code == FL_SOF) begin
+      bytes.delete();
+      in_frame = 1'b1;
+    end
+    if (in_frame && (code == FL_SOF || code == FL_MID || code == FL_EOF))
+      for (int b = 0; b < WB; b++) bytes.push_back(word[8*b +: 8]);
+    if (in_frame && code == FL_EOF) begin
+      automatic int n = bytes.size();
+      automatic logic [31:0] stored = {bytes[n-1], bytes[n-2], bytes[n-3], bytes[n-4]};
+      if (plant_crc && frames == 20) stored[3] = ~stored[3];
+      frames = frames + 1;
+      if (stored != zlib_crc(bytes, n - 4)) begin
+        errors = errors + 1;
+        if (errors < 5)
+          $display("%t frame check: %0d-byte frame carries CRC %08x, zlib gives %08x", $time, n,
+                   stored, zlib_crc(bytes, n - 4));
+      end
+      if (bytes[0][7:6] != 2'b00 || (WB == 4 && bytes[3] != 8'h00)) begin
+        errors = errors + 1;
+        $display("%t frame check: header bits that must be zero are set", $time);
+      end
+      in_frame = 1'b0;
+    end
+  end
+endmodule
