@@ -15,7 +15,7 @@ module shell_counters #(
   localparam int PRE_W  = $clog2(2 * COUNT + 1);
   localparam int GROUPS = (COUNT + 7) / 8;
 
-  logic [PRE_W-1:0] prescale [GROUPS * 8];
+  logic [PRE_W-1:0] prescale [COUNT];
   logic [31:0]      totals [64];
   logic             clearing;            // totals being zeroed after reset
   logic [5:0]       sweep;
@@ -67,17 +67,14 @@ module shell_counters #(
         prescale[i] <= prescale[i] + 1'b1;
   end
 
-  for (genvar i = COUNT; i < GROUPS * 8; i++) begin : g_spare
-    assign prescale[i] = '0;
-  end
-
   // PRESCALER MULTIPLEXER
   // Two stages, eight to one into registers and then one group, because a
   // single 41-input multiplexer did not meet the engine clock once placed.
   // The first stage samples the prescalers at the same edge as the sweep
   // clears one, so the value taken is exactly the value cleared.
   always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) group_pick[g] <= prescale[8 * g + int'(select[2:0])];
+    for (int g = 0; g < GROUPS; g++)
+      group_pick[g] <= (8 * g + int'(select[2:0]) < COUNT) ? prescale[8 * g + int'(select[2:0])] : '0;
     select_held <= select;
   end
 
