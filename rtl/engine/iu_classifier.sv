@@ -257,8 +257,11 @@ module iu_classifier #(
   end
 
   // ACTION STAGE
-  // The window found in the check stage is confirmed here, since a window event may have moved it.
+  // The window found in the lookup stage is confirmed here, since a window event may have moved it.
   // A data header carries k modulo 4096, so its distance from the next expected CCW is taken in 12 bits.
+  // A data header whose slot has no window goes straight to the slice, which checks it. That is the
+  // first CCW of a windowless exchange, or the chain-end CCW after the slice has released the window
+  // on delivering its command.
   typedef enum logic [2:0] {CLS_DROP_HEADER, CLS_DROP_ORDER, CLS_FIRST, CLS_DIRECT, CLS_ROB} class_e;
 
   class_e     act_class;
@@ -306,7 +309,7 @@ module iu_classifier #(
       if (win_ok)
         act_class = (window_ok && in_range && !rob_taken) ? CLS_ROB : CLS_DROP_ORDER;
       else
-        act_class = (act.ccw_index == '0) ? CLS_DIRECT : CLS_DROP_ORDER;
+        act_class = CLS_DIRECT;
     end else if (act.is_ctl) begin
       if (act.rx_id[15:12] == 4'h0 && act.is_abort && act_ox_match) act_class = CLS_DIRECT;
     end

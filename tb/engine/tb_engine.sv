@@ -218,6 +218,41 @@ module tb_engine #(parameter int VARIANT = ficon_pkg::VARIANT_DISK, parameter bi
               outbound[outbound.size() - 1][23:8] == 16'd1, "good status after k=1");
       end
       finish_case("chain_with_data_header");
+
+      // Four CCWs in the order 3 (with DH), 1, 2, then the data header of 3
+      records.delete();
+      outbound.delete();
+      finals.delete();
+      send_iu(first_command(16'h6000, 11, 32'h6000) | (320'(8'h40) << 112), 40);
+      credit_at = -1;
+      for (int i = 0; i < 400 && credit_at < 0; i++) begin
+        @(posedge clk);
+        foreach (outbound[j]) if (outbound[j][31:28] == IU_CREDIT && credit_at < 0) credit_at = j;
+      end
+      check(credit_at >= 0, "credit IU for the four-CCW chain");
+      if (credit_at >= 0) begin
+        chain_rx     = outbound[credit_at][47:32];
+        chain_window = outbound[credit_at][2:0];
+        send_iu({160'h0, 32'h0000_6003, {8'h02, 8'h0C, 16'd64}, {16'd11, 16'h0}, {16'h6000, chain_rx},
+                 {IU_CMD, 4'h0, 16'd3, 5'h0, chain_window}}, 40);
+        send_iu({160'h0, 32'h0000_6001, {8'h02, 8'h40, 16'd64}, {16'd11, 16'h0}, {16'h6000, chain_rx},
+                 {IU_CMD, 4'h0, 16'd1, 5'h0, chain_window}}, 40);
+        send_iu({160'h0, 32'h0000_6002, {8'h02, 8'hE8, 16'd64}, {16'd11, 16'h0}, {16'h6000, chain_rx},
+                 {IU_CMD, 4'h0, 16'd2, 5'h0, chain_window}}, 40);
+        repeat (100) @(posedge clk);
+        send_iu({256'h0, 32'h0000_6777, IU_DATAHDR, chain_window, 1'b0, chain_rx[11:0], 12'd3}, 8);
+        wait_for(records, 4, 400);
+        check(records.size() == 4, $sformatf("%0d records for the four-CCW chain", records.size()));
+        foreach (records[i]) begin
+          check(records[i][47:32] == 16'(i) && records[i][11:0] == chain_rx[11:0], "four-CCW chain order");
+          send_completion({32'h0, 16'd11, 16'(i), CPL_TYPE, CS_OK, 12'h0, chain_rx[11:0]});
+        end
+        for (int i = 0; i < 400 && !(outbound.size() > 0 && outbound[outbound.size() - 1][31:28] == IU_STATUS); i++)
+          @(posedge clk);
+        check(outbound.size() > 0 && outbound[outbound.size() - 1][31:24] == {IU_STATUS, ST_GOOD} &&
+              outbound[outbound.size() - 1][23:8] == 16'd3, "good status after k=3");
+      end
+      finish_case("chain_out_of_order");
     end
 
     // Engine reset in mid-traffic, with an IU offered in the first cycle after the reset ends
