@@ -18,10 +18,22 @@ $(LINK_DIR)/xcheck: $(LINK_SRC) tb/link/link_xcheck_tb.sv
 	@mkdir -p $(LINK_DIR)
 	iverilog -g2012 -o $@ -s link_xcheck_tb $(LINK_SRC) tb/link/link_xcheck_tb.sv 2> $(LINK_DIR)/xcheck-build.log
 
-# Two seeds of each pair and the four-state loopback run, then three planted
-# faults that must be caught: a payload bit flipped after the CRC check, a
-# wrong CRC byte at a transmitter and a reset that never comes
-link-test: $(LINK_DIR)/front/link_tb $(LINK_DIR)/back/link_tb $(LINK_DIR)/xcheck
+# Primitive models in both simulators
+$(LINK_DIR)/models: $(SIM_PRIM) tb/link/ecp5_models_tb.sv
+	@mkdir -p $(LINK_DIR)
+	iverilog -g2012 -o $@ -s ecp5_models_tb $(SIM_PRIM) tb/link/ecp5_models_tb.sv
+
+$(LINK_DIR)/models_v/models: $(SIM_PRIM) tb/link/ecp5_models_tb.sv
+	@mkdir -p $(LINK_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ecp5_models_tb -CFLAGS -O1 \
+	  -Mdir $(LINK_DIR)/models_v -o models $(SIM_PRIM) tb/link/ecp5_models_tb.sv > $(LINK_DIR)/models-build.log 2>&1
+
+# Two seeds of each pair, the four-state loopback run and the model checks,
+# then four planted faults that must be caught: a payload bit flipped after
+# the CRC check, a wrong CRC byte at a transmitter, a reset that never comes
+# and a gearbox read in the wrong bit order
+link-test: $(LINK_DIR)/front/link_tb $(LINK_DIR)/back/link_tb $(LINK_DIR)/xcheck $(LINK_DIR)/models \
+           $(LINK_DIR)/models_v/models
 	@rm -f $(LINK_DIR)/*.run.log
 	@cd $(LINK_DIR) && \
 	  (front/link_tb +seed=1 > front-1.run.log 2>&1; front/link_tb +seed=2 > front-2.run.log 2>&1) & \
@@ -29,8 +41,10 @@ link-test: $(LINK_DIR)/front/link_tb $(LINK_DIR)/back/link_tb $(LINK_DIR)/xcheck
 	  wait
 	@cd $(LINK_DIR) && front/link_tb +seed=1 +plant_flip +plant_crc +short > plant.run.log 2>&1; true
 	@cd $(LINK_DIR) && vvp -n xcheck > xcheck.run.log 2>&1; vvp -n xcheck +no_reset > noreset.run.log 2>&1; true
+	@cd $(LINK_DIR) && vvp -n models > models-icarus.run.log 2>&1; models_v/models > models-verilator.run.log 2>&1; \
+	  vvp -n models +plant_order > order.run.log 2>&1; true
 	@cd $(LINK_DIR) && passed=0; failed=0; \
-	for log in front-1 front-2 back-1 back-2 xcheck; do \
+	for log in front-1 front-2 back-1 back-2 xcheck models-icarus models-verilator; do \
 	  line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log.run.log | tail -1); \
 	  if [ -z "$$line" ]; then echo "link-test: $$log gave no summary"; failed=$$((failed + 1)); continue; fi; \
 	  grep -E '^FAIL' $$log.run.log | sed "s/^/$$log: /"; \
@@ -42,6 +56,8 @@ link-test: $(LINK_DIR)/front/link_tb $(LINK_DIR)/back/link_tb $(LINK_DIR)/xcheck
 	else echo "link-test: planted CRC byte not caught"; failed=$$((failed + 1)); fi; \
 	if grep -q '^0 passed, 1 failed$$' noreset.run.log; then passed=$$((passed + 1)); \
 	else echo "link-test: missing reset not caught"; failed=$$((failed + 1)); fi; \
+	if grep -q '^FAIL ODDRX2F to IDDRX2F keeps the bit order' order.run.log; then passed=$$((passed + 1)); \
+	else echo "link-test: reversed bit order not caught"; failed=$$((failed + 1)); fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 TEST_TARGETS += link-test
