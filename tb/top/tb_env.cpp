@@ -169,6 +169,7 @@ class Link {
   bool quiesce = false;
   bool freeze = false;
   bool declared_down = false;     // the testbench reset the engine's endpoint, wait for the retrain
+  bool blackhole = false;         // every frame from the engine is lost on the wire
   int mute_beats = 0;
   bool plant_rx_crc = false, plant_applied = false;
   bool plant_xoff = false;   // XOFF believed sent but cleared on the wire
@@ -538,6 +539,13 @@ class Link {
     std::vector<uint8_t> bytes(count);
     for (size_t i = 0; i < count; i++) bytes[i] = uint8_t(rx_words[i / word_bytes] >> (8 * (i % word_bytes)));
     size_t header = size_t(word_bytes);
+    // Frames lost on the wire: never seen, so neither acknowledged nor answered with a NAK.
+    // The far end is also deaf once the testbench has reset our endpoint, as if it had already
+    // seen the loss.
+    if (blackhole || declared_down) {
+      if (front && count == 24 && (bytes[header + 3] >> 4) == IU_STATUS) status_discarded++;
+      return;
+    }
     if (plant_rx_crc && accepted == 20 && bytes.size() > 8) {
       bytes[header] ^= 0x04;
       plant_rx_crc = false;
@@ -1417,6 +1425,7 @@ void tb_set(const char* key, double value) {
   else if (k == "xoff_level") backend->xoff_level = size_t(value);
   else if (k == "freeze_completions") backend->freeze_completions = value != 0;
   else if (k == "front_freeze") front.freeze = value != 0;
+  else if (k == "front_blackhole") front.blackhole = value != 0, front.errors_injected = true;
   else if (k == "front_quiesce") front.quiesce = value != 0;
   else if (k == "back_quiesce") back.quiesce = value != 0;
   else if (k == "front_mute") front.mute_beats = int(value), front.errors_injected = true;

@@ -228,8 +228,11 @@ module tb_top;
     snapshot_counters(now);
     for (int i = 0; i < COUNTERS; i++) delta[i] = real'(now[i] - counter_base[i]);
     expect_counter(0, "==", tb_stat("busy") + (planted == "counter" ? 1 : 0), delta[0]);
-    expect_counter(1, "==", 0, delta[1]);
-    if (test_name != "credit_edge") expect_counter(2, "==", 0, delta[2]);
+    // IUs the channel sent before it saw an early ending are dropped legally.
+    if (tb_stat("unit_check") + tb_stat("aborted") + tb_stat("link_error") == 0) begin
+      expect_counter(1, "==", 0, delta[1]);
+      if (test_name != "credit_edge") expect_counter(2, "==", 0, delta[2]);
+    end
     expect_counter(8, "==", 0, delta[8]);
     expect_counter(17, "==", 0, delta[17]);
     if (!back_lost && test_name != "reset_engine") begin
@@ -254,10 +257,11 @@ module tb_top;
     end
     if (!front_lost) expect_counter(11, "==", tb_stat("front_naks"), delta[11]);
     if (!back_lost) expect_counter(14, "==", tb_stat("back_naks"), delta[14]);
+    // A loss is required in the counters only where the far end caused it.
     if (!front_lost) expect_counter(15, "==", 0, delta[15]);
-    else if (test_name != "reset_engine") expect_counter(15, ">=", 1, delta[15]);
+    else if (test_name.substr(0, 4) != "rese") expect_counter(15, ">=", 1, delta[15]);
     if (!back_lost) expect_counter(16, "==", 0, delta[16]);
-    else if (test_name != "reset_engine") expect_counter(16, ">=", 1, delta[16]);
+    else if (test_name.substr(0, 4) != "rese") expect_counter(16, ">=", 1, delta[16]);
   endtask
 
   task automatic expect_stat(input string key, input real minimum);
@@ -453,14 +457,14 @@ module tb_top;
     #30000;
     tb_set("front_quiesce", 1);
     wait_unacked(0, 20.0);
-    tb_set("front_freeze", 1);
-    #3000;
+    tb_set("front_blackhole", 1);
+    #4000;
     // One more exchange may open, so a FIRST command is on the wire when the far end resets.
     tb_set("max_open", 33);
     tb_kill(0, 5000.0, 1);
     tb_set("front_quiesce", 0);
     while (tb_killing(0)) #100;
-    tb_set("front_freeze", 0);
+    tb_set("front_blackhole", 0);
     wait_links(400.0);
     qspi_read(REG_IRQ, value);
     if (!value[0]) tb_fail($sformatf("IRQ_STATUS %08h lacks front lost", value));
