@@ -94,6 +94,10 @@ module iu_classifier #(
   logic [31:0][9:0]       win_slot_of;
   logic [31:0][15:0]      win_next_k;
   logic [31:0]            win_next_dh;  // next expected IU is the data header of win_next_k
+  logic [31:0]            advance_k, toggle_dh;
+  logic [15:0]            drain_next_k;
+  logic                   drain_dh;
+  logic [4:0]             act_window;
 
   // PIPELINE
   // An IU passes a check stage (slot-table read, field decode), a lookup stage (table compare, window
@@ -215,14 +219,25 @@ module iu_classifier #(
   end
 
   // LOOKUP STAGE
+  // The next expected CCW of the window found is carried into the action stage and kept up to date
+  // there from the drain, so the range check starts from a register.
+  logic [15:0] lookup_next_k, act_next_k;
+  logic        lookup_next_dh, act_next_dh;
+  logic [4:0]  lookup_window;
+
   always_comb begin
-    lookup_found = 1'b0;
-    lookup_local = '0;
+    lookup_found   = 1'b0;
+    lookup_local   = '0;
+    lookup_next_k  = '0;
+    lookup_next_dh = 1'b0;
     for (int w = 0; w < 8; w++)
       if (!lookup_found && win_on[{lookup_slice, 3'(w)}] && win_slot_of[{lookup_slice, 3'(w)}] == lookup.rx_id[9:0]) begin
-        lookup_found = 1'b1;
-        lookup_local = 3'(w);
+        lookup_found   = 1'b1;
+        lookup_local   = 3'(w);
+        lookup_next_k  = win_next_k[{lookup_slice, 3'(w)}];
+        lookup_next_dh = win_next_dh[{lookup_slice, 3'(w)}];
       end
+    lookup_window = {lookup_slice, lookup_local};
     lookup_device = lookup_first ? table_device : held_device;
     lookup_ox     = lookup_first ? table_ox : held_ox;
     device_match  = lookup_device == lookup.device[10:2];
@@ -253,6 +268,11 @@ module iu_classifier #(
       act_device_match <= device_match;
       act_ox_match     <= ox_match;
       act_device_ok    <= lookup.device < 16'(DEVICES);
+      act_next_k       <= advance_k[lookup_window] ? drain_next_k : lookup_next_k;
+      act_next_dh      <= toggle_dh[lookup_window] ? !drain_dh : lookup_next_dh;
+    end else begin
+      if (advance_k[act_window]) act_next_k <= drain_next_k;
+      if (toggle_dh[act_window]) act_next_dh <= !drain_dh;
     end
   end
 
@@ -266,7 +286,6 @@ module iu_classifier #(
 
   class_e     act_class;
   slice_op_t  act_op;
-  logic [4:0] act_window;
   logic [15:0] next_k, k_ahead;
   logic [11:0] dh_ahead;
   logic [2:0] act_k_low;
@@ -277,8 +296,8 @@ module iu_classifier #(
   always_comb begin
     act_window  = {act_slice, act_local};
     win_ok      = act_found && win_on[act_window] && win_slot_of[act_window] == act.rx_id[9:0];
-    next_k      = win_next_k[act_window];
-    next_dh     = win_next_dh[act_window];
+    next_k      = act_next_k;
+    next_dh     = act_next_dh;
     k_ahead     = act.ccw_index - next_k;
     dh_ahead    = act.ccw_index[11:0] - next_k[11:0];
     rxid_ok     = act.rx_id[15:12] == 4'h0 && (!act.is_cmd || act.device[1:0] == act.rx_id[11:10]);
@@ -387,8 +406,8 @@ module iu_classifier #(
   logic [4:0]  last_pick;
   logic        pick_go, fetch_go, drain_picked, drain_go, fetch_event;
   logic [4:0]  pick_window, fetch_window, drain_window;
-  logic [15:0] drain_k, drain_next_k;
-  logic        drain_dh, drain_has_dh, drain_entry_ok, drain_stale;
+  logic [15:0] drain_k;
+  logic        drain_has_dh, drain_entry_ok, drain_stale;
   logic [1:0]  drain_out_slice;
   logic [9:0]  drain_out_slot;
   logic [15:0] drain_out_k;
@@ -540,7 +559,7 @@ module iu_classifier #(
   // A command without DH also clears the data-header entry of its k, which can only be stale.
   logic [15:0] set_mask, clear_mask;
   logic [7:0]  flag_mask;
-  logic [31:0] drained, written, advance_k, toggle_dh;
+  logic [31:0] drained, written;
   logic        dh_bit, stale_dh;
 
   assign dh_bit     = exe_op.ccw_flags[CCWF_DH - 16];
