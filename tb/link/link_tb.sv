@@ -34,6 +34,7 @@ module link_tb #(
   logic             near_rx_clk, near_rx_frame, far_rx_clk, far_rx_frame;
   logic [LANES-1:0] near_rx_data, far_rx_data;
   logic             near_rst, far_rst, near_eng_rst, far_eng_rst;
+  logic             near_rx_alone = 1'b0, near_tx_alone = 1'b0;   // one domain reset by itself
   logic             near_enable, far_enable;
 
   logic               near_rx_valid, near_rx_ready, near_tx_valid, near_tx_ready, near_tx_final;
@@ -55,7 +56,7 @@ module link_tb #(
   link_endpoint #(.LANES(LANES), .RX_BITS(NEAR_RX), .TX_BITS(NEAR_TX)) u_near (
     .rx_clk_pin(near_rx_clk), .rx_frame_pin(near_rx_frame), .rx_data_pin(near_rx_data),
     .tx_clk_pin(near_tx_clk), .tx_frame_pin(near_tx_frame), .tx_data_pin(near_tx_data),
-    .tx_pll_clk(near_pll), .rx_rst(near_rst), .tx_rst(near_rst),
+    .tx_pll_clk(near_pll), .rx_rst(near_rst | near_rx_alone), .tx_rst(near_rst | near_tx_alone),
     .eng_clk(near_eng), .eng_rst(near_eng_rst),
     .rx_iu_valid(near_rx_valid), .rx_iu_ready(near_rx_ready), .rx_iu_data(near_rx_data_iu),
     .rx_iu_bytes(near_rx_bytes),
@@ -144,7 +145,8 @@ module link_tb #(
   );
 
   // Any reset may lose the IUs already handed to either endpoint
-  always @(posedge near_rst or posedge far_rst or posedge near_eng_rst or posedge far_eng_rst) begin
+  always @(posedge near_rst or posedge far_rst or posedge near_eng_rst or posedge far_eng_rst
+           or posedge near_rx_alone or posedge near_tx_alone) begin
     out_lossable = out_pushed;
     in_lossable  = in_pushed;
   end
@@ -247,7 +249,7 @@ module link_tb #(
 
   // SEQUENCE
   initial begin
-    bit first_up, second_up, third_up, fourth_up;
+    bit first_up, second_up, third_up, fourth_up, rx_alone_up, tx_alone_up;
     int delivered_before, near_losses_before;
 
     int seed;
@@ -321,6 +323,18 @@ module link_tb #(
       wait_up("after near engine reset", 400, fourth_up);
       #20000000;
 
+      // Receive reset alone, then transmit reset alone, at the near end
+      near_rx_alone = 1'b1;
+      #1000000;
+      near_rx_alone = 1'b0;
+      wait_up("after near RX reset", 400, rx_alone_up);
+      #10000000;
+      near_tx_alone = 1'b1;
+      #1000000;
+      near_tx_alone = 1'b0;
+      wait_up("after near TX reset", 400, tx_alone_up);
+      #10000000;
+
     end
 
     // Drain, with the last frames toward the far end dropped so that only
@@ -362,6 +376,7 @@ module link_tb #(
     check(second_up && near_retrains > 0, "training seen in DATA, link up again");
     check(third_up && near_losses > near_losses_before, "forwarded clock loss detected, link up again");
     check(fourth_up, "engine reset alone, link up again");
+    check(rx_alone_up && tx_alone_up, "RX reset alone and TX reset alone, link up again");
     check(port_errors == 0, "no transfer while a crossing is held in reset");
     check(out_received > delivered_before && in_received > 0, "IUs delivered after the retrain");
 
