@@ -6,7 +6,7 @@ const
   EXCHANGES: 2;
   SLOTS: 2;
   PARK: 1;
-  W: 1;                         -- credit window in CCWs
+  W: 2;                         -- credit window in CCWs
   WINDOWS: 1;
   LENGTH0: 3;
   LENGTH1: 2;
@@ -27,7 +27,7 @@ const
 const
   MAXLENGTH: 3;
   LINKQ: 2;                     -- messages in flight per link direction
-  ENTRIES: SLOTS + WINDOWS * (W + 1);  -- a window covers CCWs D to D + W
+  ENTRIES: SLOTS + WINDOWS * W;
   BACKEND: SLOTS * (W + 2);
   FRONT_IN: LINKQ + SLOTS;      -- acknowledgements ride in headers and take no IU space
   NONE_SLOT: SLOTS;
@@ -41,7 +41,7 @@ type
   RxId: 0..SLOTS;               -- SLOTS stands for 16'hFFFF
   Ccw: 0..MAXLENGTH-1;
   CcwOrNone: 0..MAXLENGTH;
-  Limit: 0..MAXLENGTH+W;
+  Limit: 0..MAXLENGTH+W;        -- L counts the CCWs the channel may have sent
   Window: 0..WINDOWS-1;
   WindowOrNone: 0..WINDOWS;
   Phase: 0..W-1;
@@ -134,6 +134,7 @@ type
     status_sent: boolean;
     acked: boolean;
     abort_pending: boolean;
+    marked: boolean;            -- open at a front loss, ended when the link is up
   end;
 
   ChannelContext: record
@@ -497,6 +498,7 @@ begin
   slots[s].status_sent := false;
   slots[s].acked := false;
   slots[s].abort_pending := false;
+  slots[s].marked := false;
   ghost[iu.ox].sequence[0] := delivered_sequence;
   delivered_sequence := delivered_sequence + 1;
   queue_push(s, 0, true, false, false);
@@ -588,7 +590,7 @@ begin
   endif;
   assert iu.ox = slots[s].ox "stale IU accepted by a reused slot";
   assert slots[s].window = iu.window "IU with the wrong credit window";
-  assert iu.k <= slots[s].granted "IU beyond the credit limit";
+  assert iu.k < slots[s].granted "IU beyond the credit limit";
   h := iu.kind = IN_DATAHDR;
   if expected(s, h, iu.k) then
     deliver(s, iu);
@@ -792,7 +794,7 @@ ruleset x: Exchange do
   ruleset k: Ccw do
     rule "channel sends a credited command"
       channel[x].state = CH_OPEN & !channel[x].aborting & front_up & front_in_count < LINKQ
-      & k >= 1 & k <= chain_length(x) & k <= channel[x].limit & !channel[x].command_sent[k]
+      & k >= 1 & k <= chain_length(x) & k < channel[x].limit & !channel[x].command_sent[k]
     ==>
     var iu: InboundIu;
     begin
@@ -1196,12 +1198,8 @@ begin
   endfor;
 
   for s: SlotId do
-    if slots[s].state = SL_OPEN then
-      end_exchange(s, ST_LINK_ERROR);
-    elsif slots[s].state = SL_ENDED & !slots[s].acked then
-      slots[s].status := ST_LINK_ERROR;
-      slots[s].status_pending := true;
-      slots[s].status_sent := false;
+    if slots[s].state = SL_OPEN | (slots[s].state = SL_ENDED & !slots[s].acked) then
+      slots[s].marked := true;
     endif;
   endfor;
 
@@ -1219,6 +1217,20 @@ rule "front link up"
 ==>
 begin
   front_up := true;
+  for s: SlotId do
+    if slots[s].state != SL_FREE then
+      if slots[s].marked then
+        if slots[s].state = SL_OPEN then
+          end_exchange(s, ST_LINK_ERROR);
+        else
+          slots[s].status := ST_LINK_ERROR;
+          slots[s].status_pending := true;
+          slots[s].status_sent := false;
+        endif;
+        slots[s].marked := false;
+      endif;
+    endif;
+  endfor;
 end;
 
 rule "back-end link lost"
