@@ -546,6 +546,8 @@ module engine_slice
   logic x_ox_first, x_ox_w, x_ox_held, x_owned_first, x_owned_w, x_owned_held;
   logic w_first, w_from_w, w_raise, w_window, w_first_out;
   logic x_k_w, x_k_held, x_k_w_up, x_k_held_up, x_k_window, x_k_window_up, x_k_zero;
+  logic x_head_w, x_head_held, x_head_new, x_head_next;
+  logic w_dev_from_w, w_head_new, w_head_next;
   logic [3:0]         x_queued_up_pre, x_queued_down_pre;
   logic [8:0]         x_backend_up_pre, x_backend_down_pre;
   logic [CCWIX_W-1:0] x_limit_up_pre;
@@ -642,6 +644,9 @@ module engine_slice
     x_k_window         <= m.k <= CCWIX_W'(WINDOW);
     x_k_window_up      <= m.k <= CCWIX_W'(WINDOW + 1);
     x_k_zero           <= m.k == '0;
+
+    x_head_w           <= m_head == w_dev.data.head;
+    x_head_held        <= m_head == x_dev_pre.head;
     x_queued_up_pre    <= pre_exch.queued + 1'b1;
     x_queued_down_pre  <= pre_exch.queued - 1'b1;
     x_backend_up_pre   <= pre_exch.backend + 1'b1;
@@ -686,7 +691,10 @@ module engine_slice
   assign queued_one   = exch_from_w ? w_exch.data.queued == 4'd1 : x_queued_one_pre;
   assign backend_zero = exch_from_w ? w_exch.data.backend == '0 : x_backend_zero_pre;
   assign backend_one  = exch_from_w ? w_exch.data.backend == 9'd1 : x_backend_one_pre;
-  assign head_ok      = dev_from_w ? w_dev.data.head == x_head : x_head_pre;
+  assign head_ok      = !dev_from_w ? x_head_pre
+                      : w_head_new  ? x_head_new
+                      : w_head_next ? x_head_next
+                      : (w_dev_from_w ? x_head_w : x_head_held);
   assign single       = dev_from_w ? w_dev.data.head == w_dev.data.tail : x_single_pre;
 
   // Counts one up and one down are formed per candidate too, so that no adder sits
@@ -790,6 +798,13 @@ module engine_slice
   // nothing of it at the back-end, since only that record releases the hold.
   assign release_window = em.win_held && (early_end || chain_end);
   assign abort_record   = early_end && !sweep_back && (end_check || em.hold || !backend_zero);
+
+  // The DEV head of the W word is the head the operation now in X saw, or the one
+  // it sets. The last two are compared here, the first two with the others in M.
+  always_ff @(posedge clk) begin
+    x_head_new  <= m_head == new_entry;
+    x_head_next <= m_head == lm.next;
+  end
 
   // NEW EXCHANGE WORD
   exch_t ne;
@@ -1020,6 +1035,9 @@ module engine_slice
     w_raise           <= credit_raise;
     w_window          <= win_ok;
     w_first_out       <= em.first_out;
+    w_dev_from_w      <= dev_from_w;
+    w_head_new        <= retry_ok || (append && !dm.busy);
+    w_head_next       <= pop_take;
     wd.cs_ok          <= cs_ok;
     wd.cs_retry       <= cs_retry;
     wd.cs_error       <= cs_error;
