@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write a copy of engine_slice.sv without the X-stage forwarding of DEV."""
 import sys
 
 FAULT_FROM = "assign dm   = dev_from_w ? w_dev.data : x_dev_pre;"

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Summarize out-of-context nextpnr reports of engine_slice and check them against a clock target."""
 import json
 import sys
 
