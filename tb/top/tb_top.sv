@@ -227,6 +227,11 @@ module tb_top;
     bit back_lost = tb_stat("back_downs") != base_back_downs;
     snapshot_counters(now);
     for (int i = 0; i < COUNTERS; i++) delta[i] = real'(now[i] - counter_base[i]);
+    begin
+      string line = "counter changes:";
+      for (int i = 0; i < COUNTERS; i++) line = {line, $sformatf(" %s %0.0f,", counter_name[i], delta[i])};
+      tb_note(line);
+    end
     expect_counter(0, "==", tb_stat("busy") + (planted == "counter" ? 1 : 0), delta[0]);
     // IUs the channel sent before it saw an early ending are dropped legally.
     if (tb_stat("unit_check") + tb_stat("aborted") + tb_stat("link_error") == 0) begin
@@ -259,9 +264,9 @@ module tb_top;
     if (!back_lost) expect_counter(14, "==", tb_stat("back_naks"), delta[14]);
     // A loss is required in the counters only where the far end caused it.
     if (!front_lost) expect_counter(15, "==", 0, delta[15]);
-    else if (test_name.substr(0, 4) != "rese") expect_counter(15, ">=", 1, delta[15]);
+    else if (test_name.substr(0, 4) != "reset") expect_counter(15, ">=", 1, delta[15]);
     if (!back_lost) expect_counter(16, "==", 0, delta[16]);
-    else if (test_name.substr(0, 4) != "rese") expect_counter(16, ">=", 1, delta[16]);
+    else if (test_name.substr(0, 4) != "reset") expect_counter(16, ">=", 1, delta[16]);
   endtask
 
   task automatic expect_stat(input string key, input real minimum);
@@ -684,7 +689,7 @@ module tb_top;
         "rate_hotspot_6m": test_rate("hotspot_6m");
         default:          tb_fail({"unknown test ", test_name});
       endcase
-      if (test_name.substr(0, 4) != "rate") check_counters();
+      if (test_name.substr(0, 3) != "rate") check_counters();
     end
     errors = tb_finish(test_name);
     $display("TEST %s %s seed %0d: %s (%0d errors, %0.1f us)", test_name, VARIANT ? "tape" : "disk", seed,
