@@ -28,8 +28,8 @@ $(LINK_DIR)/models_v/models: $(SIM_PRIM) tb/link/ecp5_models_tb.sv
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ecp5_models_tb -CFLAGS -O1 \
 	  -Mdir $(LINK_DIR)/models_v -o models $(SIM_PRIM) tb/link/ecp5_models_tb.sv > $(LINK_DIR)/models-build.log 2>&1
 
-# Two seeds of each pair, the four-state loopback run and the model checks,
-# then four planted faults that must be caught: a payload bit flipped after
+# Two seeds of each pair, the four-state loopback run, the model checks and a
+# training run with one lane stuck, then four planted faults that must be caught: a payload bit flipped after
 # the CRC check, a wrong CRC byte at a transmitter, a reset that never comes
 # and a gearbox read in the wrong bit order
 link-test: $(LINK_DIR)/front/link_tb $(LINK_DIR)/back/link_tb $(LINK_DIR)/xcheck $(LINK_DIR)/models \
@@ -39,7 +39,8 @@ link-test: $(LINK_DIR)/front/link_tb $(LINK_DIR)/back/link_tb $(LINK_DIR)/xcheck
 	  (front/link_tb +seed=1 > front-1.run.log 2>&1; front/link_tb +seed=2 > front-2.run.log 2>&1) & \
 	  (cd $(LINK_DIR) && back/link_tb +seed=1 > back-1.run.log 2>&1; back/link_tb +seed=2 > back-2.run.log 2>&1) & \
 	  wait
-	@cd $(LINK_DIR) && front/link_tb +seed=1 +plant_flip +plant_crc +short > plant.run.log 2>&1; true
+	@cd $(LINK_DIR) && { front/link_tb +seed=1 +plant_flip +plant_crc +short > plant.run.log 2>&1 & \
+	  front/link_tb +seed=1 +stuck +short > stuck.run.log 2>&1; wait; true; }
 	@cd $(LINK_DIR) && vvp -n xcheck > xcheck.run.log 2>&1; vvp -n xcheck +no_reset > noreset.run.log 2>&1; true
 	@cd $(LINK_DIR) && vvp -n models > models-icarus.run.log 2>&1; models_v/models > models-verilator.run.log 2>&1; \
 	  vvp -n models +plant_order > order.run.log 2>&1; true
@@ -56,6 +57,9 @@ link-test: $(LINK_DIR)/front/link_tb $(LINK_DIR)/back/link_tb $(LINK_DIR)/xcheck
 	else echo "link-test: planted CRC byte not caught"; failed=$$((failed + 1)); fi; \
 	if grep -q '^0 passed, 1 failed$$' noreset.run.log; then passed=$$((passed + 1)); \
 	else echo "link-test: missing reset not caught"; failed=$$((failed + 1)); fi; \
+	if grep -q '^pass a lane with no passing tap fails training' stuck.run.log && \
+	   grep -q '^pass link up after training' stuck.run.log; then passed=$$((passed + 1)); \
+	else echo "link-test: training did not recover from a stuck lane"; failed=$$((failed + 1)); fi; \
 	if grep -q '^FAIL ODDRX2F to IDDRX2F keeps the bit order' order.run.log; then passed=$$((passed + 1)); \
 	else echo "link-test: reversed bit order not caught"; failed=$$((failed + 1)); fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -83,19 +83,20 @@ module link_tb #(
   logic [LANES:0] to_far_flip = '0, to_near_flip = '0;
   logic           to_far_drop = 1'b0, to_near_drop = 1'b0;
   logic           far_clock_stop = 1'b0;
+  logic [LANES-1:0] to_far_stuck = '0;
   int             to_far_skew [LANES+1];
   int             to_near_skew [LANES+1];
 
   link_tb_wire #(.LANES(LANES)) u_to_far (
     .clk_in(near_tx_clk), .frame_in(near_tx_frame), .data_in(near_tx_data),
     .clk_out(far_rx_clk), .frame_out(far_rx_frame), .data_out(far_rx_data),
-    .flip(to_far_flip), .drop(to_far_drop), .clock_stop(1'b0), .skew_ps(to_far_skew)
+    .flip(to_far_flip), .drop(to_far_drop), .stuck(to_far_stuck), .clock_stop(1'b0), .skew_ps(to_far_skew)
   );
 
   link_tb_wire #(.LANES(LANES)) u_to_near (
     .clk_in(far_tx_clk), .frame_in(far_tx_frame), .data_in(far_tx_data),
     .clk_out(near_rx_clk), .frame_out(near_rx_frame), .data_out(near_rx_data),
-    .flip(to_near_flip), .drop(to_near_drop), .clock_stop(far_clock_stop), .skew_ps(to_near_skew)
+    .flip(to_near_flip), .drop(to_near_drop), .stuck('0), .clock_stop(far_clock_stop), .skew_ps(to_near_skew)
   );
 
   // SHELLS
@@ -164,6 +165,13 @@ module link_tb #(
     .clk(u_far.tx_sclk), .word(u_far.tx_word), .code(u_far.tx_code), .plant_crc(1'b0),
     .frames(far_frames), .errors(far_frame_errors)
   );
+
+  // Training failures at the far receiver
+  int far_train_failures = 0;
+
+  always @(posedge u_far.rx_sclk)
+    if (u_far.u_rx_train.state == u_far.u_rx_train.S_WAIT && u_far.u_rx_train.count == 12'd0)
+      far_train_failures++;
 
   // EVENT COUNTS
   int near_count [4], far_count [4];
@@ -273,8 +281,18 @@ module link_tb #(
     near_eng_rst = 1'b0;
     far_eng_rst  = 1'b0;
 
+    // +stuck holds one far receive lane at zero through the first sweep, so
+    // that training fails, waits 4,096 beats and starts again
+    if ($test$plusargs("stuck")) begin
+      to_far_stuck[2] = 1'b1;
+      #150000000;
+      to_far_stuck[2] = 1'b0;
+    end
+
     wait_up("first training", 400, first_up);
     check(first_up, "link up after training");
+    if ($test$plusargs("stuck"))
+      check(far_train_failures > 0, "a lane with no passing tap fails training, which restarts");
 
     // Clean traffic
     produce = 1'b1;

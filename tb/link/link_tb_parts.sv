@@ -12,12 +12,13 @@ module link_tb_wire #(
   output logic [LANES-1:0] data_out,
   input  logic [LANES:0]   flip,              // lane LANES is the frame lane
   input  logic             drop,              // frame lane held at zero
+  input  logic [LANES-1:0] stuck,             // data lanes held at zero
   input  logic             clock_stop,
   input  int               skew_ps [LANES+1]
 );
   logic [LANES:0] source;
 
-  assign source = {drop ? 1'b0 : frame_in, data_in} ^ flip;
+  assign source = {drop ? 1'b0 : frame_in, data_in & ~stuck} ^ flip;
 
   initial begin
     clk_out   = 1'b0;
