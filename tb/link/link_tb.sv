@@ -423,11 +423,6 @@ module link_tb #(
              far_rst, u_far.u_rx_train.state, u_far.u_rx_train.tap, u_far.u_tx.state, far_up);
   end
 
-  always @(posedge u_near.rx_sclk) if ($test$plusargs("trace") && u_near.u_rx_train.state == 4'd6)
-    $display("%t near sweep: best %p end %p", $time, u_near.u_rx_train.best_length, u_near.u_rx_train.best_end);
-  always @(posedge u_near.rx_sclk) if ($test$plusargs("trace") && u_near.u_rx_train.state == 4'd8)
-    $display("%t near align: found %b failed %b offset %p", $time, u_near.u_rx_train.found, u_near.u_rx_train.failed, u_near.u_rx_train.offset);
-
   // Time limit
   initial begin
     #2000000000;

@@ -1,4 +1,4 @@
-// Testbench parts for the link endpoint: wire, shell emulation and IU flow checker.
+// Board, shell and traffic models for the link testbench.
 
 // One direction of the board: per-lane skew, bit flips and frame-lane drops
 module link_tb_wire #(
