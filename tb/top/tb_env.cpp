@@ -35,6 +35,7 @@ constexpr int REPLAY_WINDOW = 64;
 constexpr int REPLAY_TIMEOUT = 512;
 constexpr double BEAT_NS = 1000.0 / 120.0;
 constexpr double XOFF_GRACE_NS = 64 * BEAT_NS;   // our header in, their frame in progress out
+constexpr double HEADER_REPEAT_NS = (256 + 16) * BEAT_NS;
 
 // RANDOM AND REPORTING
 std::mt19937_64 rng(1);
@@ -170,6 +171,7 @@ class Link {
   bool freeze = false;
   bool declared_down = false;     // the testbench reset the engine's endpoint, wait for the retrain
   bool blackhole = false;         // every frame from the engine is lost on the wire
+  bool header_repeat_check = false;
   int mute_beats = 0;
   bool plant_rx_crc = false, plant_applied = false;
   bool plant_xoff = false;   // XOFF believed sent but cleared on the wire
@@ -215,6 +217,7 @@ class Link {
   long bad_suppressed = 0;
   bool ack_pending = false, nak_pending = false, nak_since_accept = false, xoff_sent = false, own_xoff = false;
   double xoff_deadline = -1;   // after this an IU frame from the engine breaks our XOFF
+  double last_sof_ns = -1;
   bool up_state = false;
 
   double ui_now(double t) const {
@@ -235,6 +238,7 @@ class Link {
     ack_pending = nak_pending = nak_since_accept = false;
     peer_xoff = xoff_sent = false;
     xoff_deadline = -1;
+    last_sof_ns = -1;
     timeout_beats = 0;
     wire_active = false;
     gap_left = 0;
@@ -595,6 +599,11 @@ class Link {
   }
 
   void data_beat_in(int code, uint32_t word) {
+    // The engine repeats a header at least every 256 beats on an idle link.
+    if (header_repeat_check && up_state && last_sof_ns > 0 && rx_beat_t0 - last_sof_ns > HEADER_REPEAT_NS) {
+      fail("%s: no frame from the engine for %.0f ns", name(), rx_beat_t0 - last_sof_ns);
+      last_sof_ns = rx_beat_t0;
+    }
     if (prev_code_d && code == 0xF) {
       reset_state("training seen in DATA");
       return;
@@ -605,6 +614,7 @@ class Link {
       case FL_IDLE:
         break;
       case FL_SOF:
+        last_sof_ns = rx_beat_t0;
         if (in_frame) bad_frame("SOF inside a frame");
         in_frame = true;
         rx_words.assign(1, word);
@@ -1425,6 +1435,7 @@ void tb_set(const char* key, double value) {
   else if (k == "xoff_level") backend->xoff_level = size_t(value);
   else if (k == "freeze_completions") backend->freeze_completions = value != 0;
   else if (k == "front_freeze") front.freeze = value != 0;
+  else if (k == "header_repeat") front.header_repeat_check = back.header_repeat_check = value != 0;
   else if (k == "front_blackhole") front.blackhole = value != 0, front.errors_injected = true;
   else if (k == "front_quiesce") front.quiesce = value != 0;
   else if (k == "back_quiesce") back.quiesce = value != 0;

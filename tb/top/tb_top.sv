@@ -347,6 +347,13 @@ module tb_top;
     read_counters();
   endtask
 
+  // Both links idle for 20 us, then light traffic, with a header required every 256 beats.
+  task automatic test_idle_header();
+    tb_set("header_repeat", 1);
+    #20000;
+    test_smoke();
+  endtask
+
   task automatic test_trace();
     test_smoke();
     check_first_trace();
@@ -662,6 +669,7 @@ module tb_top;
       case (test_name)
         "smoke":          test_smoke();
         "trace":          test_trace();
+        "idle_header":    test_idle_header();
         "stall":          test_stall();
         "idle_in_frame":  test_idle_in_frame();
         "crc":            test_crc();

@@ -70,6 +70,7 @@ Counters are read after boot and again after the drain, and every test but the r
 | Test | Traffic and events | Reached when |
 |---|---|---|
 | smoke | 24 exchanges, 4 open | |
+| idle_header | 20 us of idle links, then smoke, with a header from the engine required at least every 256 beats (16 beats of margin) | |
 | trace | smoke, then trace word 0 read back through TRACE_ADDRESS and TRACE_DATA | slot of the first exchange and k 0 in the high word, no uncorrectable ECC error |
 | stall | one to three CCWs, DH on every CCW after the first, gaps between frames, back-end XOFF at 4 records, front XOFF windows | back-end XOFF asserted |
 | idle_in_frame | IDLE beats inside 15% of words | |
