@@ -89,7 +89,7 @@ module engine_slice
 
   // PIPELINE OPERATIONS
   typedef enum logic [3:0] {
-    K_CMD, K_DATAHDR, K_ABORT, K_ACKED, K_LOSS, K_SWEEP, K_POP, K_CPL, K_WIN
+    K_CMD, K_DATAHDR, K_ABORT, K_ACKED, K_LOSS, K_SWEEP, K_POP, K_CPL, K_WIN, K_KICK
   } kind_e;
 
   typedef enum logic [1:0] {
@@ -240,7 +240,9 @@ module engine_slice
   logic  issue_go;
 
   // OUTPUT FIFOS
-  logic [$clog2(OUT_DEPTH):0] rec_count, ev_count;
+  logic [$clog2(OUT_DEPTH):0] rec_count, ev_count, kick_count;
+  logic                       kick_valid;
+  logic [DEV_IX_W-1:0]        kick_device;
   logic [3:0]                 in_flight;
   logic                       room;
 
@@ -251,14 +253,15 @@ module engine_slice
   assign in_flight = 4'(s1.valid) + 4'(s2.valid) + 4'(s3.valid) + 4'(s4.valid)
                    + 4'(s5.valid) + 4'(m.valid) + 4'(x.valid) + 4'(w.valid);
   assign room_next = (32'(rec_count) + 32'(in_flight) + 2 <= OUT_DEPTH)
-                  && (32'(ev_count) + 32'(in_flight) + 2 <= OUT_DEPTH);
+                  && (32'(ev_count) + 32'(in_flight) + 2 <= OUT_DEPTH)
+                  && (32'(kick_count) + 32'(in_flight) + 2 <= OUT_DEPTH);
 
   always_ff @(posedge clk)
     if (rst) room <= 1'b0;
     else room <= room_next;
 
   // ISSUE
-  logic go_win, go_cpl, go_pop, go_sweep, go_op;
+  logic go_win, go_cpl, go_kick, go_pop, go_sweep, go_op;
   logic op_is_loss;
 
   assign op_is_loss = op_in.kind == OP_FRONT_LOSS || op_in.kind == OP_FRONT_UP
@@ -267,19 +270,21 @@ module engine_slice
   always_comb begin
     go_win   = 1'b0;
     go_cpl   = 1'b0;
+    go_kick  = 1'b0;
     go_pop   = 1'b0;
     go_sweep = 1'b0;
     go_op    = 1'b0;
     if (!init_busy && room) begin
       if (wait_out_valid && window_free) go_win = 1'b1;
       else if (cpl_in_valid) go_cpl = 1'b1;
+      else if (kick_valid) go_kick = 1'b1;
       else if (ready_out_valid && !(sweep_active && sweep_kind == SW_BACK_LOSS)) go_pop = 1'b1;
       else if (sweep_active) go_sweep = 1'b1;
       else if (op_in_valid) go_op = 1'b1;
     end
   end
 
-  assign issue_go   = go_win || go_cpl || go_pop || go_sweep || go_op;
+  assign issue_go   = go_win || go_cpl || go_kick || go_pop || go_sweep || go_op;
   assign wait_take  = go_win;
   assign cpl_in_take = go_cpl;
   assign ready_take = go_pop;
@@ -301,6 +306,10 @@ module engine_slice
       issue.k      = cpl_in.ccw_index;
       issue.status = cpl_in.status;
       issue.sense  = cpl_in.sense;
+    end else if (go_kick) begin
+      issue.kind   = K_KICK;
+      issue.dev_ix = kick_device;
+      issue.dev_ok = 1'b1;
     end else if (go_pop) begin
       issue.kind   = K_POP;
       issue.dev_ix = ready_out;
@@ -448,8 +457,9 @@ module engine_slice
   logic dev_used, exch_used, entry_used;
 
   assign dev_used   = s3.valid && (s3.kind == K_CMD || s3.kind == K_DATAHDR || s3.kind == K_POP
+                                  || s3.kind == K_KICK
                                    || (TAPE && s3.kind == K_CPL));
-  assign exch_used  = m.valid && m.kind != K_LOSS;
+  assign exch_used  = m.valid && m.kind != K_LOSS && m.kind != K_KICK;
   assign entry_used = m.valid && m.kind == K_POP;
 
   always_ff @(posedge clk) begin
@@ -545,7 +555,7 @@ module engine_slice
   logic x_backend_zero_pre, x_backend_one_pre, x_head_pre, x_single_pre, x_dh_head_pre;
   logic x_ox_first, x_ox_w, x_ox_held, x_owned_first, x_owned_w, x_owned_held;
   logic w_first, w_from_w, w_raise, w_window, w_first_out;
-  logic x_k_w, x_k_held, x_k_w_up, x_k_held_up, x_k_window, x_k_window_up, x_k_zero;
+  logic x_k_w, x_k_held, x_k_w_up, x_k_held_up, x_k_window, x_k_window_up;
   logic x_head_w, x_head_held, x_head_new, x_head_next;
   logic w_dev_from_w, w_head_new, w_head_next;
   logic [3:0]         x_queued_up_pre, x_queued_down_pre;
@@ -554,7 +564,7 @@ module engine_slice
 
   // Operation kinds are decoded in M as well.
   typedef struct packed {
-    logic cmd, first, retry, credited, dh, pop, cpl, ack, control, win, sweep, loss;
+    logic cmd, first, retry, credited, dh, pop, cpl, ack, control, win, sweep, loss, kick;
     logic first_fields, mark, up, back, back_loss;
   } kinds_t;
 
@@ -569,7 +579,8 @@ module engine_slice
   logic [3:0] exch_hit, exch_pick;
 
   always_comb begin
-    dev_hit[0] = (x_is.cmd || x_is.dh || x_is.pop || (TAPE && x_is.cpl)) && x.dev_ix == s5.dev_ix;
+    dev_hit[0] = (x_is.cmd || x_is.dh || x_is.pop || x_is.kick || (TAPE && x_is.cpl))
+              && x.dev_ix == s5.dev_ix;
     dev_hit[1] = w_dev.write && w_dev.address == s5.dev_ix;
     for (int i = 2; i <= 6; i++)
       dev_hit[i] = dev_history[i-1].write && dev_history[i-1].address == s5.dev_ix;
@@ -610,6 +621,7 @@ module engine_slice
     x_is.win          <= m.valid && m.kind == K_WIN;
     x_is.sweep        <= m.valid && m.kind == K_SWEEP;
     x_is.loss         <= m.valid && m.kind == K_LOSS;
+    x_is.kick         <= m.valid && m.kind == K_KICK;
     x_is.first_fields <= m.dev_ok && m.k == '0;
     x_is.mark         <= m.valid && m.kind == K_SWEEP && m.sweep == SW_FRONT_LOSS;
     x_is.up           <= m.valid && m.kind == K_SWEEP && m.sweep == SW_FRONT_UP;
@@ -620,7 +632,7 @@ module engine_slice
   always_ff @(posedge clk) begin
     x_owned_pre        <= m.dev_ok && pre_exch.device == 9'(m.dev_ix);
     x_ox_pre           <= pre_exch.ox_id == m.ox_id;
-    x_k_pre            <= m.k <= pre_exch.limit;
+    x_k_pre            <= m.k < pre_exch.limit;
     x_queued_zero_pre  <= pre_exch.queued == '0;
     x_queued_one_pre   <= pre_exch.queued == 4'd1;
     x_backend_zero_pre <= pre_exch.backend == '0;
@@ -637,13 +649,12 @@ module engine_slice
     x_owned_first      <= m.dev_ok && m.dev_ix == x.dev_ix;
     x_owned_w          <= m.dev_ok && 9'(m.dev_ix) == w_exch.data.device;
     x_owned_held       <= m.dev_ok && 9'(m.dev_ix) == x_exch_pre.device;
-    x_k_w              <= m.k <= w_exch.data.limit;
-    x_k_held           <= m.k <= x_exch_pre.limit;
-    x_k_w_up           <= 17'(m.k) <= 17'(w_exch.data.limit) + 17'd1;
-    x_k_held_up        <= 17'(m.k) <= 17'(x_exch_pre.limit) + 17'd1;
-    x_k_window         <= m.k <= CCWIX_W'(WINDOW);
-    x_k_window_up      <= m.k <= CCWIX_W'(WINDOW + 1);
-    x_k_zero           <= m.k == '0;
+    x_k_w              <= m.k < w_exch.data.limit;
+    x_k_held           <= m.k < x_exch_pre.limit;
+    x_k_w_up           <= m.k <= w_exch.data.limit;
+    x_k_held_up        <= m.k <= x_exch_pre.limit;
+    x_k_window         <= m.k < CCWIX_W'(WINDOW);
+    x_k_window_up      <= m.k < CCWIX_W'(WINDOW + 1);
 
     x_head_w           <= m_head == w_dev.data.head;
     x_head_held        <= m_head == x_dev_pre.head;
@@ -683,7 +694,7 @@ module engine_slice
                                     : x_owned_pre;
   assign ox_ok        = exch_from_w ? (w_first ? x_ox_first : w_from_w ? x_ox_w : x_ox_held) : x_ox_pre;
   assign k_ok         = !exch_from_w ? x_k_pre
-                      : w_first  ? x_k_zero
+                      : w_first  ? 1'b0
                       : w_window ? (w_first_out ? x_k_window_up : x_k_window)
                       : w_raise  ? (w_from_w ? x_k_w_up : x_k_held_up)
                       : (w_from_w ? x_k_w : x_k_held);
@@ -746,7 +757,7 @@ module engine_slice
   logic pop_live, replay, head_waits, pop_take, dispatch, first_dispatch, credit_raise;
   logic cpl_ok, cpl_live, cs_ok, cs_retry, cs_error, good_end;
   logic sweep_mark, sweep_up, sweep_back, ack_ok, abort_ok, win_ok;
-  logic end_protocol, end_check, end_link, early_end, resend_link, chain_end;
+  logic end_protocol, end_check, end_link, early_end, resend_link, chain_end, end_dispatch;
   logic release_window, abort_record;
   logic [ENTRY_W-1:0] new_entry;
 
@@ -793,10 +804,13 @@ module engine_slice
   assign early_end    = end_protocol || end_check || abort_ok || end_link;
   assign resend_link  = sweep_up && em.ended;
   assign chain_end    = credited_ok && !cc;
+  assign end_dispatch = first_dispatch && !entm.ccw[CCWF_CC];
 
+  // The window stays until the chain end is dispatched, because its data header
+  // still carries the window number and its credited CCWs still hold entries.
   // An exchange the back-end may be holding for gets an abort record even with
   // nothing of it at the back-end, since only that record releases the hold.
-  assign release_window = em.win_held && (early_end || chain_end);
+  assign release_window = em.win_held && (early_end || end_dispatch);
   assign abort_record   = early_end && !sweep_back && (end_check || em.hold || !backend_zero);
 
   // The DEV head of the W word is the head the operation now in X saw, or the one
@@ -893,8 +907,9 @@ module engine_slice
   logic dev_write, list_device;
 
   assign list_device = is_pop ? (replay ? dm.busy : pop_take && !single)
+                     : x_is.kick ? !dm.listed && dm.busy
                      : !dm.listed && ((append && !dm.busy && !dh) || retry_ok || dh_at_head);
-  assign dev_write   = is_cmd || is_dh || is_pop || (TAPE && is_cpl);
+  assign dev_write   = is_cmd || is_dh || is_pop || x_is.kick || (TAPE && is_cpl);
 
   always_comb begin
     nd = dm;
@@ -964,7 +979,7 @@ module engine_slice
   } decision_t;
 
   decision_t          wd;
-  logic               w_make_record, w_make_event;
+  logic               w_make_record, w_make_event, w_kick;
   logic [CCWIX_W-1:0] w_head_k, w_limit, w_last_k;
   logic [31:0]        w_sense, w_dispatches;
   logic [15:0]        w_ox;
@@ -987,6 +1002,7 @@ module engine_slice
       w_ready_push    <= 1'b0;
       w_wait_push     <= 1'b0;
       w_make_record   <= 1'b0;
+      w_kick          <= 1'b0;
       w_make_event    <= 1'b0;
       w_flush         <= 1'b0;
       w_ecc_corrected <= 1'b0;
@@ -998,6 +1014,7 @@ module engine_slice
       w_link.write    <= link_write;
       w_entry_write   <= entry_write;
       w_free_push     <= pop_take && dm.head[ENTRY_W-1];
+      w_kick          <= early_end && em.dh_wait;
       w_ready_push    <= list_device;
       w_wait_push     <= first_ok && cc;
       w_make_record   <= dispatch || abort_record;
@@ -1132,6 +1149,18 @@ module engine_slice
       w_record.cycle      = cycle;
     end
   end
+
+  // DEVICE KICKS
+  // A device whose head waits for a data header is not listed. If the exchange of
+  // that head ends, the head must still be discarded, so the device is kicked: an
+  // operation that lists it again.
+  logic [DEV_IX_W-1:0] w_kick_device;
+
+  always_ff @(posedge clk) w_kick_device <= DEV_IX_W'(em.device);
+
+  slice_fifo #(.WIDTH(DEV_IX_W), .DEPTH(OUT_DEPTH)) kick_fifo (
+    .clk, .rst, .flush(1'b0), .push(w_kick), .push_data(w_kick_device),
+    .out_valid(kick_valid), .out_data(kick_device), .take(go_kick), .count(kick_count));
 
   // RECORD AND EVENT FIFOS
   slice_fifo #(.WIDTH($bits(record_t)), .DEPTH(OUT_DEPTH)) rec_fifo (

@@ -220,7 +220,7 @@ module slice_tb;
         x.dh_due = 0;
         return;
       end
-      if (x.next_k < x.length && x.next_k <= x.limit) begin
+      if (x.next_k < x.length && x.next_k < x.limit) begin
         send_command(x, x.next_k, 0);
         x.dh_due = x.dh[x.next_k];
         x.next_k++;
@@ -567,7 +567,7 @@ module slice_tb;
   // A second retried command, and a retried command no retry event asked for,
   // must each end their exchange with ST_PROTOCOL and never be dispatched twice.
   // An abort with a wrong OX_ID goes first and must be dropped, as must a command
-  // one above the credit limit.
+  // at the credit limit, which is exclusive.
   task automatic protocol_cases();
     Exchange twice, unasked;
     channel_stopped = 1;
@@ -602,7 +602,7 @@ module slice_tb;
       beyond.op.credited  = 1'b1;
       beyond.op.ox_id     = 16'(unasked.ox);
       beyond.op.device    = 16'(unasked.device);
-      beyond.op.ccw_index = 16'(unasked.limit + 1);
+      beyond.op.ccw_index = 16'(unasked.limit);
       beyond.op.ccw_flags = 8'h40;
       beyond.exchange     = -1;
       beyond.k            = 0;
@@ -610,7 +610,7 @@ module slice_tb;
       dropped_before = dropped_seen;
       op_queue.push_back(beyond);
       repeat (40) @(posedge clk);
-      if (dropped_seen == dropped_before) fail("command beyond the credit limit was not dropped");
+      if (dropped_seen == dropped_before) fail("command at the credit limit was not dropped");
     end
     send_command(unasked, 0, 1);
     repeat (300) @(posedge clk);
@@ -633,7 +633,8 @@ module slice_tb;
       Exchange x;
       x = exchange[i];
       if (!x.ended) fail($sformatf("exchange %0d (slot %0d) never ended", i, x.slot));
-      else if (!x.freed) fail($sformatf("exchange %0d (slot %0d) never freed", i, x.slot));
+      else if (!x.freed) fail($sformatf("exchange %0d (slot %0d) never freed: status %0d, %0d sent of %0d, %0d first dispatches, limit %0d",
+                                        i, x.slot, x.status, x.next_k, x.length, x.next_first, x.limit));
       if (x.status == ST_GOOD) begin
         for (int k = 0; k < x.length; k++) begin
           if (x.first_dispatches[k] != 1)
