@@ -166,11 +166,12 @@ module link_tb #(
     .frames(far_frames), .errors(far_frame_errors)
   );
 
-  // Training failures at the far receiver
+  // Training failures at the far receiver. State 10 is S_WAIT, compared as a
+  // number because Verilator cannot take an enum item through the hierarchy.
   int far_train_failures = 0;
 
   always @(posedge u_far.rx_sclk)
-    if (u_far.u_rx_train.state == u_far.u_rx_train.S_WAIT && u_far.u_rx_train.count == 12'd0)
+    if (u_far.u_rx_train.state == 4'd10 && u_far.u_rx_train.count == 12'd0)
       far_train_failures++;
 
   // EVENT COUNTS
