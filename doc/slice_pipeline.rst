@@ -32,7 +32,7 @@ The device context caches the slot, k and retry flag of its head entry, and the 
 
 The record of a CCW with DH carries the data header's buffer index. The exchange keeps the CCW word of its pending data-header entry, so the data header rewrites the whole ENTRY word without reading it.
 
-The eight credit windows are flops (busy bit and slot per window), as are the table of in-flight operations and the write history.
+The eight credit windows are flops (a busy bit per window), as are the pipeline registers and the write history. The record, event and kick FIFOs (16 words each) are in distributed RAM, and the op and completion ports have two-word input FIFOs.
 
 Stages
 ------
@@ -56,7 +56,7 @@ A block RAM write in stage W lands at the end of that clock, and a read whose ad
 ========  ===========  ==========  ==========================================
 Table     Read address  Write      Written by
 ========  ===========  ==========  ==========================================
-DEV       S0           S8          command, data header, dispatch pop, completion (tape)
+DEV       S0           S8          command, data header, dispatch pop, kick, completion (tape)
 EXCH      S3           S8          every operation but a link-loss start
 LINK      S3 (pop)     S8          command (tail link), retry (its own link)
 ENTRY     S3 (pop)     S8          command, retry, data header
@@ -98,7 +98,7 @@ The X-to-X loop is the timing-critical path: the W register, through the two-way
 Operations
 ----------
 
-Arbitration in S0 is by fixed priority: window assignment, completion, dispatch pop, sweep step, then the op port. An operation is issued only if the record and event FIFOs have room for it and every operation already in flight, since each operation makes at most one record and one event. The op and completion ports each have a two-word input FIFO, so their ready signals are registered.
+Arbitration in S0 is by fixed priority: window assignment, completion, device kick, dispatch pop, sweep step, then the op port. An operation is issued only if the record, event and kick FIFOs have room for it and every operation already in flight, since each operation makes at most one entry in each. The op and completion ports each have a two-word input FIFO, so their ready signals are registered.
 
 =============  =========================  ===================================================
 Operation      Reads                      Effect in X
@@ -112,6 +112,7 @@ acked          EXCH                       status acknowledged, slot free check
 control abort  EXCH                       ends the exchange with ``ST_ABORTED`` (OX_ID checked)
 window         EXCH                       gives a free window to the slot at the head of WAIT
 sweep step     EXCH                       one slot of a link-loss sweep
+device kick    DEV                        lists a busy device that is not listed
 =============  =========================  ===================================================
 
 Every operation that changes EXCH ends with the slot-free check. The slot is freed (``free_valid`` for one clock, its open bit cleared) when its ending status has been acknowledged, nothing is queued, nothing is at the back-end and it is not waiting in WAIT.
@@ -119,7 +120,7 @@ Every operation that changes EXCH ends with the slot-free check. The slot is fre
 Command
 ~~~~~~~
 
-A credited command is dropped and counted if its slot is not open, its OX_ID or device is not the exchange's, k is above L, no window is held, the chain end was already delivered or a data header is still pending. Otherwise it takes the FREE head, writes its ENTRY word and is linked behind the tail (a LINK write at the old tail) or becomes head and tail of an empty queue. The exchange counts it as queued. With DH set the exchange records the entry as its pending data header. With CC clear the chain end is delivered and a held window is released on ``win_*``.
+A credited command is dropped and counted if its slot is not open, its OX_ID or device is not the exchange's, k is not below L, no window is held, the chain end was already delivered or a data header is still pending. Otherwise it takes the FREE head, writes its ENTRY word and is linked behind the tail (a LINK write at the old tail) or becomes head and tail of an empty queue. The exchange counts it as queued. With DH set the exchange records the entry as its pending data header. With CC clear the chain end is delivered, and no credit follows.
 
 A first command opens the slot (dropped if the slot is already open) and uses the reserved entry. With CC set the slot is pushed into WAIT.
 
@@ -141,7 +142,7 @@ Otherwise the head is handled as follows:
 
 * its exchange has ended: the entry is freed without a record;
 * its entry is the exchange's pending data header: nothing is dispatched and the device is no longer listed until the data header arrives;
-* otherwise a dispatch record goes out with the device sequence number in word 5 (dispatches before this one) and ``cycle`` in word 7, with the RETRY flag for a retried entry. The exchange moves the CCW from queued to the back-end. A first dispatch raises L by one and sends a credit event while the window is held and the chain end is not delivered. A retried dispatch clears the pending retry.
+* otherwise a dispatch record goes out with the device sequence number in word 5 (dispatches before this one) and ``cycle`` in word 7, with the RETRY flag for a retried entry. The exchange moves the CCW from queued to the back-end. A first dispatch raises L by one and sends a credit event while the window is held and the chain end is not delivered. The first dispatch of the chain end (CC clear in its CCW word) releases the window on ``win_*``. A retried dispatch clears the pending retry.
 
 The pop frees a pool entry into FREE, takes the new head fields from the LINK word, and relists the device if the queue is still busy.
 
@@ -163,6 +164,8 @@ Ending early
 ~~~~~~~~~~~~
 
 An exchange that ends other than with ``ST_GOOD`` sends its status event and releases a held window. It sends an abort record if any of its CCWs is at the back-end or its hold bit is set, since the back-end releases a hold only on that record. The record goes out behind every dispatch record of the exchange, since all records leave in pipeline order. Queued CCWs are discarded by the pop when they reach the head.
+
+If the exchange still waits for a data header, its device is kicked: the device number goes into the kick FIFO, and the kick operation lists the device again if it is busy and not listed. Without it a device whose head waits for that data header would never be served, because only a data header lists it.
 
 Window
 ~~~~~~
