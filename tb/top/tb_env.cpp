@@ -218,6 +218,7 @@ class Link {
   bool ack_pending = false, nak_pending = false, nak_since_accept = false, xoff_sent = false, own_xoff = false;
   double xoff_deadline = -1;   // after this an IU frame from the engine breaks our XOFF
   double last_sof_ns = -1;
+  double retrain_seen_ns = -1;
   bool up_state = false;
 
   double ui_now(double t) const {
@@ -606,6 +607,7 @@ class Link {
     }
     if (prev_code_d && code == 0xF) {
       reset_state("training seen in DATA");
+      retrain_seen_ns = now_ns;
       return;
     }
     if (prev_code_d) bad_frame("illegal frame-lane code 4'hD");
@@ -644,6 +646,11 @@ class Link {
       if (match) {
         if (rx_ts_pos == 3) {
           if (code == TS2_BEAT3) {
+            // A receiver that has really been reset needs far longer than this to align.
+            if (retrain_seen_ns > 0 && now_ns - retrain_seen_ns < 2000.0) {
+              fail("%s: engine sent TS2 %.0f ns after falling back to training", name(), now_ns - retrain_seen_ns);
+              retrain_seen_ns = -1;
+            }
             rx_ts2_count++;
             rx_seen_ts2 = true;
             rx_ts1_count = 0;
@@ -686,6 +693,7 @@ class Link {
     // bit offset means the engine has fallen back to training.
     if (rx_data && (frame_history == 0x00FD || frame_history == 0x80FD)) {
       reset_state("training seen in DATA");
+      retrain_seen_ns = now_ns;
       return;
     }
     if (!rx_aligned) {
@@ -777,6 +785,9 @@ class Channel : public Upper {
   // STATE
   std::map<uint16_t, Exchange> open;
   std::unordered_map<int, std::deque<uint16_t>> first_order;
+  std::deque<uint16_t> recent_endings;   // the last 64 statuses received
+  std::set<uint16_t> second_ending;      // may still get a link-error status
+  long second_endings = 0;
   std::deque<PoolIu> pool;
   std::unordered_map<int, PoolIu> tags;
   int next_tag = 1;
@@ -988,6 +999,8 @@ class Channel : public Upper {
     link_up = up;
     model_link(0, up);
     if (up) return;
+    second_ending.insert(recent_endings.begin(), recent_endings.end());
+    recent_endings.clear();
     pool.clear();
     for (auto it = open.begin(); it != open.end();) {
       Exchange& x = it->second;
@@ -1036,6 +1049,14 @@ class Channel : public Upper {
     int rxid = int(w[1] & 0xFFFF);
     auto it = open.find(ox);
     if (it == open.end()) {
+      // A status still unacknowledged at a front loss is sent again as a link error.
+      auto again = second_ending.find(ox);
+      if (type == IU_STATUS && code == ST_LINK_ERROR && again != second_ending.end()) {
+        second_ending.erase(again);
+        statuses[code]++;
+        second_endings++;
+        return;
+      }
       fail("channel: outbound IU type %X for OX_ID %04X, which is not open", type, ox);
       return;
     }
@@ -1073,6 +1094,8 @@ class Channel : public Upper {
         if (code == ST_BUSY && rxid != 0xFFFF) fail("channel: busy status with RX_ID %04X", rxid);
         open.erase(it);
         ended++;
+        recent_endings.push_back(ox);
+        if (recent_endings.size() > 64) recent_endings.pop_front();
         break;
       }
       default:
@@ -1562,9 +1585,9 @@ int tb_finish(const char* test) {
   else if (rc != 0) error_count++;
   long long ccws = 0, dispatches = 0, statuses = 0, credits = 0;
   fm_stats(model_handle, &ccws, &dispatches, &statuses, &credits);
-  std::printf("summary %s: exchanges %ld (silent %ld, forgotten %ld), statuses good %ld unit_check %ld busy %ld "
-              "link_error %ld aborted %ld protocol %ld\n",
-              test, channel->generated, channel->silent, channel->forgotten, channel->statuses[ST_GOOD],
+  std::printf("summary %s: exchanges %ld (silent %ld, forgotten %ld, second endings %ld), statuses good %ld "
+              "unit_check %ld busy %ld link_error %ld aborted %ld protocol %ld\n",
+              test, channel->generated, channel->silent, channel->forgotten, channel->second_endings, channel->statuses[ST_GOOD],
               channel->statuses[ST_UNIT_CHECK], channel->statuses[ST_BUSY], channel->statuses[ST_LINK_ERROR],
               channel->statuses[ST_ABORTED], channel->statuses[ST_PROTOCOL]);
   std::printf("summary %s: dispatches %ld, abort records %ld, completions ok %ld error %ld retry %ld aborted %ld, "

@@ -24,7 +24,11 @@ Faults can be injected into the agent's own frames: a flipped bit, a dropped fra
 - a CRC or framing error, a runt frame, a nonzero reserved header bit or pad byte;
 - an ACK of a sequence number never sent, or a NAK when none of our frames was damaged;
 - an IU frame started more than 64 beats after our XOFF frame has ended, while XOFF is still set;
-- a payload other than 8 or 16 bytes (front) or 32 bytes (back-end).
+- a payload other than 8 or 16 bytes (front) or 32 bytes (back-end);
+- TS2 within 2 us of the engine falling back to training, which a receiver that was really reset cannot align in;
+- in idle_header only, no frame for more than 272 beats on an idle link.
+
+A bad frame is reported only if no training pattern follows within 16 beats, because a frame cut short by the engine's own fall-back to training is legal. Training is recognized at any bit offset, since the codes of DATA never hold six ones in a row.
 
 ## Channel model
 
@@ -32,7 +36,7 @@ The channel keeps a set number of exchanges open and opens new ones as old ones 
 
 On `IU_RETRY` the channel re-sends k alone with RETRY set, window 0, DH clear and the data-header buffer in word 4 when the CCW had DH. An abort is a control IU with `CTL_ABORT`, the exchange's window and the highest k sent, and nothing more is sent for that exchange afterwards. A front loss ends the sending of every open exchange, and the channel then waits for their ending status.
 
-The channel checks that every outbound IU names an open exchange, that RX_ID and window never change within an exchange, that a status names the exchange's device and that a busy status carries RX_ID 16'hFFFF. It also checks that the first CCWs of one device are dispatched in the arrival order of their FIRST commands, skipping only exchanges that can no longer dispatch.
+The channel checks that every outbound IU names an open exchange (or, once after a front loss, is a link-error status for one of the last 64 exchanges that ended before it), that RX_ID and window never change within an exchange, that a status names the exchange's device and that a busy status carries RX_ID 16'hFFFF. It also checks that the first CCWs of one device are dispatched in the arrival order of their FIRST commands, skipping only exchanges that can no longer dispatch.
 
 ## Back-end model
 
