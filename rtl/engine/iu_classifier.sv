@@ -35,7 +35,7 @@ module iu_classifier #(
   input  logic [3:0]                          park_head_valid, // unmarked head only
   input  ficon_pkg::slice_op_t [3:0]          park_head_op,
   output logic [3:0]                          park_pop,
-  output logic                                quiet,           // no IU held in the input stage or drainable
+  output logic                                quiet,           // no IU in the pipeline or waiting for delivery
 
   // LINK AND ACKNOWLEDGEMENT OPERATIONS
   input  logic [3:0]                          side_valid,
@@ -94,7 +94,7 @@ module iu_classifier #(
   logic [31:0][9:0]       win_slot_of;
   logic [31:0][15:0]      win_next_k;
   logic [31:0]            win_next_dh;  // next expected IU is the data header of win_next_k
-  logic [31:0]            advance_k, toggle_dh;
+  logic [31:0]            advance_k, toggle_dh, drained, written;
   logic [15:0]            drain_next_k;
   logic                   drain_dh;
   logic [4:0]             act_window;
@@ -371,18 +371,50 @@ module iu_classifier #(
       exe_held   <= act_held;
     end
 
+  // A credited IU is in order when every IU between the window's next expected one and itself is already
+  // held. Only such an IU leaves a token, and the IUs held behind it are released with it.
+  logic token_full, direct_full, exe_token;
+  logic exe_is_next;
+
+  always_comb begin
+    logic [15:0] present;
+    logic [7:0]  with_dh;
+    logic [2:0]  next_low, ahead, ccw;
+    logic        next_has_dh, cmd_ok, dh_ok;
+    present     = rob_valid[exe_window];
+    with_dh     = rob_dh_flag[exe_window];
+    next_low    = win_next_k[exe_window][2:0];
+    next_has_dh = win_next_dh[exe_window];
+    ahead       = exe_entry[3:1] - next_low;
+    exe_is_next = 1'b1;
+    ccw         = next_low;
+    cmd_ok      = 1'b1;
+    dh_ok       = 1'b1;
+    for (int j = 0; j < 4; j++)
+      if (3'(j) < ahead) begin
+        ccw    = next_low + 3'(j);
+        cmd_ok = (j == 0 && next_has_dh) || present[{ccw, 1'b0}];
+        dh_ok  = !((j == 0 && next_has_dh) || with_dh[ccw]) || present[{ccw, 1'b1}];
+        exe_is_next &= cmd_ok && dh_ok;
+      end
+    if (exe_entry[0]) exe_is_next &= (ahead == '0 && next_has_dh) || present[{exe_entry[3:1], 1'b0}];
+  end
+
   // A first IU is parked while any exchange of its slice is parked. A reorder-buffer write is dropped if
   // its window changed owner since the action stage looked at it.
+
   always_comb begin
     exe_admit      = exe_class == CLS_FIRST && !park_nonempty[exe_slice] && free_out_valid[exe_slice];
     exe_park       = exe_class == CLS_FIRST && !exe_admit;
     exe_rob_ok     = exe_class == CLS_ROB && !here[exe_window] && !here_before[exe_window];
     exe_wants_fifo = exe_admit || exe_class == CLS_DIRECT;
-    exe_stall      = exe_valid && ((exe_wants_fifo && (!op_room[exe_slice] || drain_out_valid)) ||
+    exe_stall      = exe_valid && ((exe_wants_fifo && (direct_full || token_full)) ||
+                                   (exe_class == CLS_ROB && token_full) ||
                                    (exe_park && !park_push_ready));
     exe_go         = exe_valid && !exe_stall;
     exe_pushes     = exe_go && exe_wants_fifo;
     rob_write      = exe_go && exe_rob_ok;
+    exe_token      = exe_pushes || (rob_write && exe_is_next);
     exe_out        = exe_op;
     if (exe_admit) exe_out.slot = free_out[exe_slice];
   end
@@ -398,78 +430,80 @@ module iu_classifier #(
     logic [31:0] buffer;
   } rob_entry_t;
 
-  // Readiness is registered, a window is picked from it, its state is fetched in the next clock and it is
-  // drained in the one after. Windows in the fetch and drain clocks are left out of the pick, and the
-  // fetch takes the state afresh, so a pick made from stale readiness or across a window event only
-  // costs a clock.
-  logic [31:0] drainable, drain_ready, candidates, upper, round_mask, fetch_onehot, drain_onehot;
-  logic [4:0]  last_pick;
-  logic        pick_go, fetch_go, drain_picked, drain_go, fetch_event;
-  logic [4:0]  pick_window, fetch_window, drain_window;
+  // ORDERED DELIVERY
+  // Ops leave in the order their IUs arrived. Every direct IU and every credited IU that arrives in order
+  // leaves a token in one queue. A direct token releases the next direct op. A window token drains its
+  // own entry and then the entries that were held waiting for it, and stops at an entry that has a token
+  // of its own.
+  logic [5:0]  token_in, token;             // {window token, window}
+  logic        token_valid, token_pop, direct_valid, direct_pop;
+  logic [1:0]  direct_slice;
+  slice_op_t   direct_op;
+  logic        active, drain_first, drain_entry_ok, pipe_busy, direct_go;
+  logic [31:0][15:0] rob_tokened;   // entry left its own token
+  logic [4:0]  drain_window;
   logic [15:0] drain_k;
-  logic        drain_has_dh, drain_entry_ok, drain_stale;
+  logic        drain_has_dh, drain_stale;
   logic [1:0]  drain_out_slice;
   logic [9:0]  drain_out_slot;
   logic [15:0] drain_out_k;
-  logic        drain_out_dh;
+  logic        drain_out_dh, drain_go;
   rob_entry_t  drain_entry;
   slice_op_t   drain_out_op;
   logic        rob_fix, rob_fail;
+  logic        drain_read_valid;
 
-  // Lowest set bit in two levels (within groups of four, then among the eight groups) to keep it shallow.
-  function automatic logic [4:0] lowest(input logic [31:0] vector);
-    logic [7:0]      group_any;
-    logic [7:0][1:0] group_low;
-    logic [2:0]      group;
-    for (int g = 0; g < 8; g++) begin
-      group_any[g] = vector[4 * g +: 4] != 4'h0;
-      group_low[g] = vector[4 * g] ? 2'd0 : vector[4 * g + 1] ? 2'd1 : vector[4 * g + 2] ? 2'd2 : 2'd3;
-    end
-    group = '0;
-    for (int g = 7; g >= 0; g--)
-      if (group_any[g]) group = 3'(g);
-    lowest = {group, group_low[group]};
-  endfunction
+  logic [$clog2(64 + 3)-1:0] token_count;
 
+  assign token_in = {exe_rob_ok, exe_window};
+
+  eng_fifo #(.DEPTH(64), .WIDTH(6), .ECC(1'b0)) u_tokens (
+    .clk, .rst,
+    .push (exe_token), .push_data(token_in), .full(token_full),
+    .pop (token_pop), .valid(token_valid), .data(token),
+    .count (token_count), .corrected(), .uncorrectable()
+  );
+
+  eng_fifo #(.DEPTH(16), .WIDTH(2 + $bits(slice_op_t)), .ECC(1'b0)) u_direct (
+    .clk, .rst,
+    .push (exe_pushes), .push_data({exe_slice, exe_out}), .full(direct_full),
+    .pop (direct_pop), .valid(direct_valid), .data({direct_slice, direct_op}),
+    .count (), .corrected(), .uncorrectable()
+  );
+
+  // A direct op waits until the drained entries ahead of it have left the buffer RAM.
   always_comb begin
-    for (int w = 0; w < 32; w++)
-      drainable[w] = win_on[w] && rob_valid[w][{win_next_k[w][2:0], win_next_dh[w]}];
-    for (int w = 0; w < 32; w++) round_mask[w] = 5'(w) > last_pick;
-    candidates  = drain_ready & ~fetch_onehot & ~drain_onehot;
-    upper       = candidates & round_mask;
-    pick_go     = candidates != '0;
-    pick_window = (upper != '0) ? lowest(upper) : lowest(candidates);
+    drain_k        = win_next_k[drain_window];
+    drain_dh       = win_next_dh[drain_window];
+    drain_has_dh   = rob_dh_flag[drain_window][drain_k[2:0]];
+    drain_stale    = rob_valid[drain_window][{drain_k[2:0], 1'b1}];
+    drain_entry_ok = win_on[drain_window] && rob_valid[drain_window][{drain_k[2:0], drain_dh}] &&
+                     (drain_first || !rob_tokened[drain_window][{drain_k[2:0], drain_dh}]);
+    drain_go       = active && drain_entry_ok && op_room2[drain_window[4:3]];
+    pipe_busy      = drain_read_valid || drain_out_valid;
+    direct_go      = !active && token_valid && !token[5] && direct_valid && !pipe_busy && op_room[direct_slice];
+    token_pop      = !active && token_valid && (token[5] || direct_go);
+    direct_pop     = direct_go;
   end
 
+  assign drain_next_k = drain_k + 1'b1;
+
+  // A window stays active while an entry arrives for it in the same clock, since the check above
+  // cannot see that entry yet.
   always_ff @(posedge clk) begin
     if (rst) begin
-      drain_ready  <= '0;
-      fetch_go     <= 1'b0;
-      fetch_onehot <= '0;
-      drain_picked <= 1'b0;
-      drain_onehot <= '0;
-      last_pick    <= 5'd31;
+      active <= 1'b0;
     end else begin
-      for (int w = 0; w < 32; w++) drain_ready[w] <= drainable[w] && op_room2[w / 8];
-      fetch_go     <= pick_go;
-      fetch_onehot <= pick_go ? 32'(1) << pick_window : '0;
-      drain_picked <= fetch_go;
-      drain_onehot <= fetch_onehot;
-      if (pick_go) last_pick <= pick_window;
+      if (!active && token_valid && token[5]) begin
+        active       <= 1'b1;
+        drain_first  <= 1'b1;
+        drain_window <= token[4:0];
+      end else if (active && !drain_entry_ok && !written[drain_window] && op_room2[drain_window[4:3]]) begin
+        active <= 1'b0;
+      end
+      if (drain_go) drain_first <= 1'b0;
     end
-    fetch_window   <= pick_window;
-    fetch_event    <= |(here & fetch_onehot);
-    drain_window   <= fetch_window;
-    drain_k        <= win_next_k[fetch_window];
-    drain_dh       <= win_next_dh[fetch_window];
-    drain_has_dh   <= rob_dh_flag[fetch_window][win_next_k[fetch_window][2:0]];
-    drain_entry_ok <= win_on[fetch_window] && rob_valid[fetch_window][{win_next_k[fetch_window][2:0], win_next_dh[fetch_window]}];
-    drain_stale    <= rob_valid[fetch_window][{win_next_k[fetch_window][2:0], 1'b1}];
   end
-
-  // A window event in the fetch or drain clock cancels the drain, since it rewrites the fetched state.
-  assign drain_go     = drain_picked && drain_entry_ok && !fetch_event && !here[drain_window];
-  assign drain_next_k = drain_k + 1'b1;
 
   eng_ram #(.DEPTH(512), .WIDTH($bits(rob_entry_t)), .ECC(1'b1), .PIPELINED(1'b1)) u_rob (
     .clk,
@@ -480,7 +514,7 @@ module iu_classifier #(
   );
 
   // The entry leaves the pipelined buffer RAM two clocks after its read.
-  logic        drain_read_valid, drain_read_dh;
+  logic        drain_read_dh;
   logic [1:0]  drain_read_slice;
   logic [9:0]  drain_read_slot;
   logic [15:0] drain_read_k;
@@ -559,7 +593,6 @@ module iu_classifier #(
   // A command without DH also clears the data-header entry of its k, which can only be stale.
   logic [15:0] set_mask, clear_mask;
   logic [7:0]  flag_mask;
-  logic [31:0] drained, written;
   logic        dh_bit, stale_dh;
 
   assign dh_bit     = exe_op.ccw_flags[CCWF_DH - 16];
@@ -582,6 +615,8 @@ module iu_classifier #(
     for (int w = 0; w < 32; w++) begin
       if (rst || here[w]) rob_valid[w] <= '0;
       else rob_valid[w] <= (rob_valid[w] | (written[w] ? set_mask : 16'h0)) & ~(drained[w] ? clear_mask : 16'h0);
+
+      if (written[w]) rob_tokened[w] <= exe_is_next ? rob_tokened[w] | set_mask : rob_tokened[w] & ~set_mask;
 
       for (int e = 0; e < 8; e++)
         if (written[w] && flag_mask[e]) rob_dh_flag[w][e] <= dh_bit;
@@ -611,7 +646,7 @@ module iu_classifier #(
     resume_any   = 1'b0;
     resume_slice = '0;
     resume_go    = '0;
-    if (!drain_out_valid && !exe_pushes && !(exe_valid && exe_admit))
+    if (!drain_out_valid && !direct_go && !(exe_valid && exe_admit))
       for (int s = 0; s < 4; s++)
         if (!resume_any && park_head_valid[s] && free_out_valid[s] && op_room[s]) begin
           resume_any   = 1'b1;
@@ -625,7 +660,7 @@ module iu_classifier #(
     side_any   = 1'b0;
     side_slice = '0;
     side_ready = '0;
-    if (!drain_out_valid && !exe_pushes && !resume_any)
+    if (!drain_out_valid && !direct_go && !resume_any)
       for (int s = 0; s < 4; s++)
         if (!side_any && side_valid[s] && op_room[s]) begin
           side_any      = 1'b1;
@@ -637,9 +672,9 @@ module iu_classifier #(
     if (drain_out_valid) begin
       bus_slice = drain_out_slice;
       bus_op    = drain_out_op;
-    end else if (exe_pushes) begin
-      bus_slice = exe_slice;
-      bus_op    = exe_out;
+    end else if (direct_go) begin
+      bus_slice = direct_slice;
+      bus_op    = direct_op;
     end else if (resume_any) begin
       bus_slice = resume_slice;
       bus_op    = resume_op;
@@ -691,11 +726,10 @@ module iu_classifier #(
       .count (op_count[s]), .corrected(), .uncorrectable()
     );
     assign op_room[s]  = !op_full[s];
-    assign op_room2[s] = op_count[s] <= OP_COUNT_W'(OP_DEPTH - 7);
+    assign op_room2[s] = op_count[s] <= OP_COUNT_W'(OP_DEPTH - 4);
   end
 
-  assign quiet = !check_valid && !lookup_valid && !act_valid && !exe_valid && drain_ready == '0 && !fetch_go && !drain_picked &&
-                 !drain_read_valid && !drain_out_valid && drainable == '0;
+  assign quiet = !check_valid && !lookup_valid && !act_valid && !exe_valid && token_count == '0 && !active && !pipe_busy;
 
   // EVENTS
   assign ev_admitted      = (exe_go && exe_admit) || resume_any;

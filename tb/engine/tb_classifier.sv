@@ -357,16 +357,16 @@ module tb_classifier;
     for (int i = 0; i < 17; i++) send(cmd_iu(1, 0, 0, 0, i, 16'hFFFF, 0, 1'b1, 1'b0, i), 40);
     fork
       begin
-        for (int i = 0; i < 4; i++) send(cmd_iu(1, 0, 0, 0, 16'hAB + i, 16'hFFFF, 0, 1'b1, 1'b0, 0), 40);
+        for (int i = 0; i < 24; i++) send(cmd_iu(1, 0, 0, 0, 16'hAB + i, 16'hFFFF, 0, 1'b1, 1'b0, 0), 40);
       end
       begin
-        idle(20);
+        idle(60);
         check(!fr_iu_ready, "input held by the full slice");
         @(negedge clk) op_ready[0] = 1'b1;
       end
     join
-    idle(30);
-    check(delivered[0].size() == 21, $sformatf("%0d delivered to slice 0 (parked %0d, header drops %0d, order drops %0d, admitted %0d)",
+    idle(100);
+    check(delivered[0].size() == 41, $sformatf("%0d delivered to slice 0 (parked %0d, header drops %0d, order drops %0d, admitted %0d)",
           delivered[0].size(), count_parked, count_header_drop, count_order_drop, count_admitted));
     finish_case("back_pressure_one_slice");
 
@@ -403,10 +403,34 @@ module tb_classifier;
     idle(30);
     check(delivered[3].size() == 4, $sformatf("%0d ops in slice 3", delivered[3].size()));
     if (delivered[3].size() == 4) begin
-      for (int i = 0; i < 3; i++) check(delivered[3][i].kind == OP_CMD && delivered[3][i].ccw_index == 16'(2 + i), "commands first");
+      for (int i = 0; i < 3; i++)
+        check(delivered[3][i].kind == OP_CMD && delivered[3][i].ccw_index == 16'(2 + i),
+              $sformatf("commands first (op %0d is kind %0d k %0d)", i, delivered[3][i].kind, delivered[3][i].ccw_index));
       check(delivered[3][3].kind == OP_ACKED && delivered[3][3].slot == 10'd35, "ack behind them");
     end
     finish_case("ack_behind_earlier_ius");
+
+    // Ops leave in arrival order across windows, and a direct IU stays behind earlier credited ones
+    begin
+      int slot_x, slot_y;
+      admit(4, 16'h7001, slot_x);
+      admit(4, 16'h7002, slot_y);
+      delivered[0].delete();
+      window(0, 1'b1, 1, slot_x);
+      window(0, 1'b1, 6, slot_y);
+      idle(4);
+      send(cmd_iu(0, 0, 1, 6, 16'h7002, {2'd0, 10'(slot_y)}, 4, 1'b1, 1'b0, 21), 40);
+      send(cmd_iu(0, 0, 1, 1, 16'h7001, {2'd0, 10'(slot_x)}, 4, 1'b1, 1'b0, 11), 40);
+      send(cmd_iu(0, 1, 0, 0, 16'h7002, {2'd0, 10'(slot_y)}, 4, 1'b1, 1'b0, 20), 40);
+      send(cmd_iu(0, 0, 2, 1, 16'h7001, {2'd0, 10'(slot_x)}, 4, 1'b1, 1'b0, 12), 40);
+      idle(30);
+      check(delivered[0].size() == 4, $sformatf("%0d ops in slice 0", delivered[0].size()));
+      if (delivered[0].size() == 4)
+        check(delivered[0][0].buffer == 21 && delivered[0][1].buffer == 11 && delivered[0][2].retry &&
+              delivered[0][3].buffer == 12, $sformatf("order %0d %0d %0d %0d", delivered[0][0].buffer,
+              delivered[0][1].buffer, delivered[0][2].buffer, delivered[0][3].buffer));
+    end
+    finish_case("arrival_order_across_windows");
 
     @(negedge clk) back_up = 1'b0;
     idle(30);
