@@ -121,7 +121,7 @@ At full offered load the channel can send up to 10 M command frames a second, so
 | `make rate` | the `rate` group |
 | `build/tb/disk/Vtb_top +test=NAME +seed=N` | one test, with `+trace` for every IU and record, `+plant=...` for a planted fault |
 
-`SEED=N` changes the seed of a suite run. `TB_OVERRIDE="knob=value,..."` replaces a test's own setting of a knob, for experiments by hand. A test listed in known_misses.txt with a reason is counted as known and does not fail the target.
+`SEED=N` changes the seed of a suite run. `TB_OVERRIDE="knob=value,..."` replaces a test's own setting of a knob, for experiments by hand. A failing test listed in known_misses.txt, one line each as `variant:test reason`, is counted as known and does not fail the target. A line without a reason fails the target, and a listed test that passes is flagged in the results.
 
 ## Decisions where the specification is silent
 
