@@ -466,7 +466,7 @@ link loss       as uniform, a front and a back-end loss every 200 us
 Protocol models
 ---------------
 
-The rules above were checked with three Murphi models (models/murphi, run by ``make model``) at the smallest sizes at which requests collide. Each run explores every interleaving and must end with no error. Each fix listed below is also run undone, and that run must report the named error, so every check of the models has been seen to fail.
+The rules above were checked with three Murphi models (models/murphi, run by ``make model``) at the smallest sizes at which requests collide. Each run explores every interleaving and must end with no error. The same target also runs planted faults, each a rule below undone or one check's condition broken, and each of those runs must report its own error.
 
 The message model (messages.m) has the channel, the front link in both directions with two IUs in flight each way, the classifier with admission, park and reorder buffer, one slice with its device queue, credits, windows, retry and ending rules, the back-end link with two records and two completions in flight, and a back-end that executes in order with the hold rule of either image. One device, one slice and two or three exchanges are modelled:
 

@@ -1,48 +1,56 @@
 # PROTOCOL AND PIPELINE MODELS
-MODEL_DIR := $(abspath $(BUILD))/model_check
+MURPHI_DIR := $(abspath $(BUILD))/model_check
 MURPHI    := models/murphi
-MODEL_RUN  = MODEL_DIR=$(MODEL_DIR) bash $(MURPHI)/check.sh
+MODEL_RUN  = MODEL_DIR=$(MURPHI_DIR) bash $(MURPHI)/check.sh
 
-QUIET_RUN  := RETRIES=0 ERRORS=0 ABORTS=0 FRONT_LOSSES=0 BACK_LOSSES=0
-ADMISSION  := EXCHANGES=3 SLOTS=1 LENGTH0=2 LENGTH1=2 LENGTH2=1 MAXLENGTH=2
+MODEL_QUIET  := RETRIES=0 ERRORS=0 ABORTS=0 FRONT_LOSSES=0 BACK_LOSSES=0
+MODEL_ADMISSION  := EXCHANGES=3 SLOTS=1 LENGTH0=2 LENGTH1=2 LENGTH2=1 MAXLENGTH=2
 
 .PHONY: model model-tool
 model: model-tool
-	@mkdir -p $(MODEL_DIR)
+	@mkdir -p $(MURPHI_DIR)
 	@failed=0; \
 	for tape in false true; do \
 	  variant=$$([ $$tape = true ] && echo tape || echo disk); \
-	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-retry pass TAPE=$$tape $(QUIET_RUN) RETRIES=1 || failed=$$((failed + 1)); \
-	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-error pass TAPE=$$tape $(QUIET_RUN) ERRORS=1 || failed=$$((failed + 1)); \
-	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-abort pass TAPE=$$tape $(QUIET_RUN) ABORTS=1 || failed=$$((failed + 1)); \
-	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-front-loss pass TAPE=$$tape $(QUIET_RUN) FRONT_LOSSES=1 || failed=$$((failed + 1)); \
-	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-back-loss pass TAPE=$$tape $(QUIET_RUN) RETRIES=1 BACK_LOSSES=1 || failed=$$((failed + 1)); \
-	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-admission pass TAPE=$$tape $(ADMISSION) $(QUIET_RUN) ERRORS=1 FRONT_LOSSES=1 || failed=$$((failed + 1)); \
-	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-admission-abort pass TAPE=$$tape $(ADMISSION) $(QUIET_RUN) ABORTS=1 || failed=$$((failed + 1)); \
-	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-admission-retry pass TAPE=$$tape $(ADMISSION) $(QUIET_RUN) RETRIES=1 BACK_LOSSES=1 || failed=$$((failed + 1)); \
+	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-retry pass TAPE=$$tape $(MODEL_QUIET) RETRIES=1 || failed=$$((failed + 1)); \
+	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-error pass TAPE=$$tape $(MODEL_QUIET) ERRORS=1 || failed=$$((failed + 1)); \
+	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-abort pass TAPE=$$tape $(MODEL_QUIET) ABORTS=1 || failed=$$((failed + 1)); \
+	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-front-loss pass TAPE=$$tape $(MODEL_QUIET) FRONT_LOSSES=1 || failed=$$((failed + 1)); \
+	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-back-loss pass TAPE=$$tape $(MODEL_QUIET) RETRIES=1 BACK_LOSSES=1 || failed=$$((failed + 1)); \
+	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-admission pass TAPE=$$tape $(MODEL_ADMISSION) $(MODEL_QUIET) ERRORS=1 FRONT_LOSSES=1 || failed=$$((failed + 1)); \
+	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-admission-abort pass TAPE=$$tape $(MODEL_ADMISSION) $(MODEL_QUIET) ABORTS=1 || failed=$$((failed + 1)); \
+	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-admission-retry pass TAPE=$$tape $(MODEL_ADMISSION) $(MODEL_QUIET) RETRIES=1 BACK_LOSSES=1 || failed=$$((failed + 1)); \
 	done; \
 	$(MODEL_RUN) $(MURPHI)/link_replay.m link pass || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/slice_pipeline.m pipeline-disk pass TAPE=false || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/slice_pipeline.m pipeline-tape pass TAPE=true || failed=$$((failed + 1)); \
 	\
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-ack-path "stale IU accepted by a reused slot" \
-	  $(ADMISSION) $(QUIET_RUN) ERRORS=1 ACK_IN_ORDER=false || failed=$$((failed + 1)); \
+	  $(MODEL_ADMISSION) $(MODEL_QUIET) ERRORS=1 ACK_IN_ORDER=false || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-hold-disk "liveness" \
-	  $(ADMISSION) $(QUIET_RUN) ERRORS=1 ABORT_ON_HOLD=false || failed=$$((failed + 1)); \
+	  $(MODEL_ADMISSION) $(MODEL_QUIET) ERRORS=1 ABORT_ON_HOLD=false || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-hold-tape "liveness" \
-	  TAPE=true $(QUIET_RUN) ERRORS=1 ABORT_ON_HOLD=false || failed=$$((failed + 1)); \
+	  TAPE=true $(MODEL_QUIET) ERRORS=1 ABORT_ON_HOLD=false || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-window "IU with the wrong credit window" \
-	  $(ADMISSION) $(QUIET_RUN) WINDOW_TO_DISPATCH=false || failed=$$((failed + 1)); \
+	  $(MODEL_ADMISSION) $(MODEL_QUIET) WINDOW_TO_DISPATCH=false || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-back-loss "back-end executes an exchange out of chain order" \
-	  $(QUIET_RUN) RETRIES=1 BACK_LOSSES=1 LOSS_ENDS_HELD=false || failed=$$((failed + 1)); \
+	  $(MODEL_QUIET) RETRIES=1 BACK_LOSSES=1 LOSS_ENDS_HELD=false || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-slot-free "completion for a free slot" \
-	  $(ADMISSION) $(QUIET_RUN) FRONT_LOSSES=1 's/slots\[s\]\.backend = 0 & !slots/!slots/' || failed=$$((failed + 1)); \
+	  $(MODEL_ADMISSION) $(MODEL_QUIET) FRONT_LOSSES=1 's/slots\[s\]\.backend = 0 & !slots/!slots/' || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-park "exchanges admitted out of arrival order" \
-	  $(ADMISSION) $(QUIET_RUN) 's/^  if park_count = 0 then/  if true then/' || failed=$$((failed + 1)); \
+	  $(MODEL_ADMISSION) $(MODEL_QUIET) 's/^  if park_count = 0 then/  if true then/' || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-tape-hold "tape device executes out of delivered order" \
-	  TAPE=true $(QUIET_RUN) RETRIES=1 's/if TAPE | s = r.slot then/if s = r.slot then/' || failed=$$((failed + 1)); \
+	  TAPE=true $(MODEL_QUIET) RETRIES=1 's/if TAPE | s = r.slot then/if s = r.slot then/' || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-retry-twice "retried dispatch that was not requested" \
-	  $(QUIET_RUN) RETRIES=1 's/^  queue_push(s, iu.k, true, true, true);/  queue_push(s, iu.k, true, true, true); queue_push(s, iu.k, true, true, true);/' || failed=$$((failed + 1)); \
+	  $(MODEL_QUIET) RETRIES=1 's/^  queue_push(s, iu.k, true, true, true);/  queue_push(s, iu.k, true, true, true); queue_push(s, iu.k, true, true, true);/' || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-chain-order "first dispatches out of chain order" \
+	  $(MODEL_QUIET) 's/queue_push(s, iu.k, !has_dh(iu.ox, iu.k), false, false);/queue_push(s, iu.k, !has_dh(iu.ox, iu.k), false, true);/' || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-credit-limit "IU beyond the credit limit" \
+	  $(MODEL_QUIET) 's/k < channel\[x\].limit/k <= channel[x].limit/' || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-n-plus-r "ST_GOOD without exactly N + R dispatches" \
+	  $(MODEL_QUIET) RETRIES=1 's/^  ghost\[x\].dispatches\[e.k\] := ghost\[x\].dispatches\[e.k\] + 1;/  if !e.retry then ghost[x].dispatches[e.k] := ghost[x].dispatches[e.k] + 1; endif;/' || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-credit-repeat "credit limit not increasing" \
+	  $(MODEL_QUIET) 's/slots\[s\].target > slots\[s\].granted/slots[s].target >= slots[s].granted/' || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/link_replay.m fault-link-window "IU delivered out of order or twice" \
 	  WINDOW=4 || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/link_replay.m fault-link-xoff "liveness" \
@@ -55,6 +63,10 @@ model: model-tool
 	  SLOT_HISTORY=3 || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/slice_pipeline.m fault-pop-replay "dispatch record from a stale ENTRY word" \
 	  's/if d.head != op.dev_read.head then/if false then/' || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/slice_pipeline.m fault-queue-order "dispatch out of queue order" \
+	  's/      order_head(op.slot);/      order_append(op.slot);/' || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/slice_pipeline.m fault-ready-twice "READY twice" \
+	  's/  if !d.listed then/  if true then/' || failed=$$((failed + 1)); \
 	\
 	if [ $$failed -ne 0 ]; then echo "model: $$failed run(s) failed"; exit 1; fi; \
 	echo "model: every run gave its expected result"
