@@ -1200,8 +1200,11 @@ class Backend : public Upper {
     int status = CS_OK;
     double roll = urand();
     bool hold_active = (tape && dq.held) || holds.count(k);
-    if (!hold_active && !r.retry && roll < p_retry) status = CS_RETRY;
-    else if (!hold_active && roll < p_retry + p_error) status = CS_ERROR;
+    if (!hold_active && roll < p_retry) {
+      if (!r.retry) status = CS_RETRY;
+    } else if (!hold_active && roll < p_retry + p_error) {
+      status = CS_ERROR;
+    }
     if (status == CS_RETRY) {
       if (tape) {
         dq.held = true;

@@ -428,7 +428,9 @@ module tb_top;
   task automatic test_retry();
     base_mix();
     tb_set("chain_min", 2);
-    tb_set("max_open", 16);
+    tb_set("max_open", 32);
+    tb_set("service_min", 500);
+    tb_set("service_max", 2000);
     tb_set("p_retry", 0.06);
     tb_traffic(160);
     drain(500.0);
@@ -570,6 +572,28 @@ module tb_top;
     drain(500.0);
   endtask
 
+  // Slice 0 full, 8 exchanges parked, then the front far end resets: every one of them,
+  // parked ones included, must end with a link error once the link is back.
+  task automatic test_park_loss();
+    tb_set("slice_only", 0);
+    tb_set("chain_min", 2);
+    tb_set("chain_max", 2);
+    tb_set("hold_new", 1);
+    tb_set("max_open", 1100);
+    tb_traffic(1024 + 8);
+    while (tb_stat("generated") < 1032 || tb_unacked(0) != 0) #1000;
+    #10000;
+    expect_stat("busy", 0);
+    tb_set("front_quiesce", 1);
+    wait_unacked(0, 20.0);
+    tb_kill(0, 5000.0, 0);
+    tb_set("front_quiesce", 0);
+    while (tb_killing(0)) #100;
+    wait_links(400.0);
+    drain(800.0);
+    expect_stat("link_error", 1032);
+  endtask
+
   task automatic test_tape_order();
     base_mix();
     tb_set("device_span", 3);
@@ -688,6 +712,7 @@ module tb_top;
         "reset_sram":     test_reset(13);
         "admission":      test_admission();
         "credit_edge":    test_credit_edge();
+        "park_loss":      test_park_loss();
         "tape_order":     test_tape_order();
         "tape_park":      test_tape_park();
         "late_completion": test_late_completion();

@@ -81,7 +81,7 @@ Counters are read after boot and again after the drain, and every test but the r
 | crc | 2% flipped bits, 1% dropped, 1% illegal codes, 1% truncated, both links, then 700 beats of lost frames on each link | 10 faults injected, a NAK from the engine |
 | ooo | chains of 4 to 8, 64 open, permuted | |
 | hotspot | every exchange on device 0, permuted | |
-| retry | 6% `CS_RETRY` | 3 retries requested and re-sent |
+| retry | 6% `CS_RETRY`, 32 open, service 0.5 to 2 us so that later records are in flight and queued when a retry is asked for | 3 retries requested and re-sent |
 | error | 5% `CS_ERROR` | 3 `ST_UNIT_CHECK` |
 | abort | 25% of exchanges aborted, service 1 to 3 us | 3 `ST_ABORTED`, an abort record |
 | front_loss | statuses held unacknowledged behind our XOFF, then the front far end resets in the middle of an IU frame for 5 us | a status discarded, a mid-frame reset, a `ST_LINK_ERROR` |
@@ -89,6 +89,7 @@ Counters are read after boot and again after the drain, and every test but the r
 | reset_front_rx, reset_front_tx, reset_back_rx, reset_back_tx, reset_engine, reset_sram | the CONTROL bit set for 3 us in mid-traffic | the link retrains (engine: both), SRAM writes after the SRAM reset |
 | admission | 1,072 exchanges on slice 0 that send only their FIRST command until released | 16 busy |
 | credit_edge | every k up to L, permuted | |
+| park_loss | 1,024 held exchanges fill slice 0 and 8 more park, then the front far end resets for 5 us | 1,032 `ST_LINK_ERROR` |
 | tape_order | three devices, permuted, 3% retries (tape) | |
 | tape_park | 1,024 held exchanges fill slice 0, then exchanges on device 0 park and more arrive as slots free (tape) | |
 | late_completion | one CCW held 200 us at the back-end across a front loss, then 1,500 exchanges on slice 0 | the aborted completion after the link is back |
