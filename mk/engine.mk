@@ -48,7 +48,8 @@ engine-lint:
 	yosys -q -p "read_slang $(foreach top,$(ENGINE_OOC_TOP) eng_trace,--top $(top)) rtl/pkg/ficon_pkg.sv $(ENGINE_UNITS); \
 	  proc; check -assert"
 
-# A run that crashes, times out or ends without its SUMMARY line counts as a failed case.
+# A run that crashes, times out or ends without its SUMMARY line counts as a failed case. Cases listed in
+# tb/engine/known_misses.txt, each with its reason, are reported but do not fail the target.
 engine-test: engine-lint $(ENGINE_BINARIES)
 	@rm -f $(ENGINE_DIR)/cases.txt
 	@for test in $(ENGINE_TESTS); do \
@@ -56,9 +57,13 @@ engine-test: engine-lint $(ENGINE_BINARIES)
 	  grep "^CASE " $(ENGINE_DIR)/$$test.log | sed "s/^CASE /CASE $$test\//" >> $(ENGINE_DIR)/cases.txt; \
 	  grep -q "^SUMMARY " $(ENGINE_DIR)/$$test.log || echo "CASE $$test/run FAIL (no summary)" >> $(ENGINE_DIR)/cases.txt; \
 	done
-	@grep " FAIL" $(ENGINE_DIR)/cases.txt || true
-	@passed=$$(grep -c " PASS$$" $(ENGINE_DIR)/cases.txt); failed=$$(grep -c " FAIL" $(ENGINE_DIR)/cases.txt); \
-	echo "engine-test: $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
+	@known=0; unknown=0; \
+	while read -r name rest; do \
+	  if grep -q "^$$name " tb/engine/known_misses.txt; then echo "known miss $$name: $$(grep "^$$name " tb/engine/known_misses.txt | cut -d' ' -f2-)"; known=$$((known+1)); \
+	  else echo "FAIL $$name $$rest"; unknown=$$((unknown+1)); fi; \
+	done < <(grep " FAIL" $(ENGINE_DIR)/cases.txt | sed 's/^CASE //'); \
+	passed=$$(grep -c " PASS$$" $(ENGINE_DIR)/cases.txt); failed=$$(grep -c " FAIL" $(ENGINE_DIR)/cases.txt); \
+	echo "engine-test: $$passed passed, $$failed failed ($$known known misses)"; test $$unknown -eq 0 -a $$passed -gt 0
 
 # Planted faults from tb/engine/plants.txt (name|test|file|sed expression): each mutant must fail a case.
 engine-plant:

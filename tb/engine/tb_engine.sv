@@ -253,6 +253,36 @@ module tb_engine #(parameter int VARIANT = ficon_pkg::VARIANT_DISK, parameter bi
               outbound[outbound.size() - 1][23:8] == 16'd3, "good status after k=3");
       end
       finish_case("chain_out_of_order");
+
+      // Eight CCWs sent 4, 3, 2, 1, 5 under the first credit, then 7, 6 under later ones
+      records.delete();
+      outbound.delete();
+      finals.delete();
+      send_iu(first_command(16'h6100, 15, 32'h6100) | (320'(8'h40) << 112), 40);
+      credit_at = -1;
+      for (int i = 0; i < 400 && credit_at < 0; i++) begin
+        @(posedge clk);
+        foreach (outbound[j]) if (outbound[j][31:28] == IU_CREDIT && credit_at < 0) credit_at = j;
+      end
+      check(credit_at >= 0, "credit IU for the eight-CCW chain");
+      if (credit_at >= 0) begin
+        int order [7] = '{4, 3, 2, 1, 5, 7, 6};
+        chain_rx     = outbound[credit_at][47:32];
+        chain_window = outbound[credit_at][2:0];
+        repeat (20) @(posedge clk);
+        foreach (order[i]) begin
+          if (i == 5) repeat (200) @(posedge clk);
+          send_iu({160'h0, 32'(16'h6100 + order[i]), {8'h02, order[i] == 7 ? 8'h00 : 8'h40, 16'd64}, {16'd15, 16'h0},
+                   {16'h6100, chain_rx}, {IU_CMD, 4'h0, 16'(order[i]), 5'h0, chain_window}}, 40);
+        end
+        for (int i = 0; i < 8; i++) begin
+          wait_for(records, i + 1, 400);
+          if (records.size() > i) send_completion({32'h0, 16'd15, records[i][47:32], CPL_TYPE, CS_OK, 12'h0, chain_rx[11:0]});
+        end
+        check(records.size() == 8, $sformatf("%0d records for the eight-CCW chain", records.size()));
+        foreach (records[i]) check(records[i][47:32] == 16'(i), $sformatf("record %0d is k=%0d", i, records[i][47:32]));
+      end
+      finish_case("chain_at_the_credit_edge");
     end
 
     // Engine reset in mid-traffic, with an IU offered in the first cycle after the reset ends
