@@ -53,17 +53,17 @@ S8     W     ECC encode and write of every table, records and events formed and 
 
 A block RAM write in stage W lands at the end of that clock, and a read whose address is presented in the same clock returns the old word. The EXCH address in stage A is the operation's slot, except for a dispatch pop, which uses the head slot from the DEV word corrected in D2. The LINK and ENTRY addresses in stage A are the DEV head, and only a dispatch pop reads them.
 
-========  ===========  ==========  ==========================================
-Table     Read address  Write      Written by
-========  ===========  ==========  ==========================================
-DEV       S0           S8          command, data header, dispatch pop, kick, completion (tape)
-EXCH      S3           S8          every operation but a link-loss start
-LINK      S3 (pop)     S8          command (tail link), retry (its own link)
-ENTRY     S3 (pop)     S8          command, retry, data header
-FREE      prefetched   S8 push     dispatch pop frees, command takes in X
-READY     prefetched   S8 push     any operation that lists a device, taken in S0
-WAIT      prefetched   S8 push     first command with CC set, taken in S0
-========  ===========  ==========  ==========================================
+========  ============  ==========  ==========================================================
+Table     Read address  Write       Written by
+========  ============  ==========  ==========================================================
+DEV       S0            S8          command, data header, dispatch pop, kick, completion (tape)
+EXCH      S3            S8          every operation but a link-loss start or a kick
+LINK      S3 (pop)      S8          command (tail link), retry (its own link)
+ENTRY     S3 (pop)      S8          command, retry, data header
+FREE      prefetched    S8 push     dispatch pop frees, command takes in X
+READY     prefetched    S8 push     any operation that lists a device, taken in S0
+WAIT      prefetched    S8 push     first command with CC set, taken in S0
+========  ============  ==========  ==========================================================
 
 Forwarding
 ----------
