@@ -65,7 +65,8 @@ engine-test: engine-lint $(ENGINE_BINARIES)
 	passed=$$(grep -c " PASS$$" $(ENGINE_DIR)/cases.txt); failed=$$(grep -c " FAIL" $(ENGINE_DIR)/cases.txt); \
 	echo "engine-test: $$passed passed, $$failed failed ($$known known misses)"; test $$unknown -eq 0 -a $$passed -gt 0
 
-# Planted faults from tb/engine/plants.txt (name|test|file|sed expression): each mutant must fail a case.
+# Planted faults from tb/engine/plants.txt (name|test|file|sed expression): each mutant must fail a case
+# that is not a known miss.
 engine-plant:
 	@mkdir -p $(ENGINE_DIR)/plant
 	@caught=0; missed=0; \
@@ -82,8 +83,11 @@ engine-plant:
 	  if ! $(ENGINE_SIM) --top-module $$top -Mdir $$dir/obj -o tb $$sources > $$dir/build.log 2>&1; then \
 	    echo "plant $$name: MISSED (build failed)"; missed=$$((missed+1)); continue; fi; \
 	  $(ENGINE_RUN) $$dir/obj/tb > $$dir/run.log 2>&1; \
-	  if grep -q "^CASE .* FAIL" $$dir/run.log; then \
-	    echo "plant $$name: caught, $$(grep -m1 '^CASE .* FAIL' $$dir/run.log)"; caught=$$((caught+1)); \
+	  grep "^CASE .* FAIL" $$dir/run.log > $$dir/failed.txt; \
+	  for known in $$(grep "^$$test/" tb/engine/known_misses.txt | cut -d' ' -f1 | cut -d/ -f2); do \
+	    grep -v "^CASE $$known " $$dir/failed.txt > $$dir/failed.new; mv $$dir/failed.new $$dir/failed.txt; done; \
+	  if [ -s $$dir/failed.txt ]; then \
+	    echo "plant $$name: caught, $$(head -1 $$dir/failed.txt)"; caught=$$((caught+1)); \
 	  else echo "plant $$name: MISSED"; missed=$$((missed+1)); fi; \
 	done < tb/engine/plants.txt; \
 	echo "engine-plant: $$caught caught, $$missed missed"; test $$missed -eq 0 -a $$caught -gt 0

@@ -221,8 +221,9 @@ module iu_classifier #(
   // LOOKUP STAGE
   // The next expected CCW of the window found is carried into the action stage and kept up to date
   // there from the drain, so the range check starts from a register.
-  logic [15:0] lookup_next_k, act_next_k;
-  logic        lookup_next_dh, act_next_dh;
+  logic [15:0] lookup_next_k, act_next_k, done_k;
+  logic        lookup_next_dh, act_next_dh, done_valid, done_dh, done_advance, done_toggle;
+  logic [4:0]  done_window;
   logic [4:0]  lookup_window;
 
   always_comb begin
@@ -268,13 +269,14 @@ module iu_classifier #(
       act_device_match <= device_match;
       act_ox_match     <= ox_match;
       act_device_ok    <= lookup.device < 16'(DEVICES);
-      act_next_k       <= advance_k[lookup_window] ? drain_next_k : lookup_next_k;
-      act_next_dh      <= toggle_dh[lookup_window] ? !drain_dh : lookup_next_dh;
-    end else begin
-      if (advance_k[act_window]) act_next_k <= drain_next_k;
-      if (toggle_dh[act_window]) act_next_dh <= !drain_dh;
+      act_next_k       <= lookup_next_k;
+      act_next_dh      <= lookup_next_dh;
+    end else if (done_valid && done_window == act_window) begin
+      if (done_advance) act_next_k <= done_k;
+      if (done_toggle) act_next_dh <= done_dh;
     end
   end
+
 
   // ACTION STAGE
   // The window found in the lookup stage is confirmed here, since a window event may have moved it.
@@ -549,6 +551,19 @@ module iu_classifier #(
     drain_out_op.ccw_flags = drain_entry.ccw_flags;
     drain_out_op.count     = drain_entry.count;
     drain_out_op.buffer    = drain_entry.buffer;
+  end
+
+  // The drain reaches the action stage one clock late, through registers, to keep it off the drain path.
+  // The action stage then checks against a next expected CCW that can lag by one, which only narrows the
+  // accepted range for that clock, and no IU can be due that soon after the drain that frees its credit.
+  always_ff @(posedge clk) begin
+    if (rst) done_valid <= 1'b0;
+    else done_valid <= drain_go;
+    done_window  <= drain_window;
+    done_k       <= drain_next_k;
+    done_dh      <= !drain_dh;
+    done_advance <= drain_dh || !drain_has_dh;
+    done_toggle  <= drain_dh || drain_has_dh;
   end
 
   // WINDOW EVENTS
