@@ -19,6 +19,7 @@ The disk image was placed and routed after each change. LUT4 and FF are the Yosy
 | 9 | one-hot merge selects from S5, credit-limit compare per candidate | 6,290 | 6,372 | 96.26 | 103.12 | W-word head compare, replay, dispatch, credit event |
 | 10 | W-word head match per candidate | 6,331 | 6,379 | 102.43 | 99.80 | W word, OX_ID choice, credited command, new EXCH word |
 | 11 | exclusive credit limit, window kept to the chain-end dispatch, device kick (final) | 6,343 | 6,397 | 97.35 | 100.58 | issue arbitration into the S1 registers and the DEV read address |
+| 12 | initialization folded into the registered room check (reverted) | 6,377 | 6,397 | 98.65 | 88.28 | X: W-word data-header head match, pop, EXCH clock enable |
 
 Final `make slice-ooc` summary:
 
@@ -51,6 +52,8 @@ Info: 2.06 ns logic, 8.21 ns routing
 ```
 
 The tape image's worst path is still in X (W-word forward, head match, dispatch, credit event, 10.94 ns). On every path routing is about 80% of the delay.
+
+Run 12 took the arbitration path out by folding the end of initialization into the registered room check. The worst path went back into X, and seed 2 lost 12 MHz while seed 1 gained 1 MHz. At eight to nine LUT levels the seeds differ by more than such a change gains, so we reverted it and kept run 11 as the recorded result.
 
 ## Failed or unchecked
 
