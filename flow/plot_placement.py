@@ -18,7 +18,7 @@ GROUPS = [
     ("engine slices", "u_engine.g_slice", (255, 127, 14)),
     ("other engine", "u_engine.", (127, 127, 127)),
 ]
-OTHER = ("I/O and constants", (23, 190, 207))
+OTHER = ("I/O, constants, carry feeds", (23, 190, 207))
 
 
 def group_of(name):

@@ -1,16 +1,16 @@
 # SYNTHESIS, PLACE AND ROUTE
-FLOW_DIR  := $(BUILD)/flow
-NEXTPNR   := nextpnr-ecp5 --85k --package CABGA554 --speed 7
-PNR_OPTIONS := --no-promote-globals --placer static --threads 2 --pre-place flow/lock_shell.py --detailed-timing-report
-LPF       := constraints/ficon.lpf
-LOCK_FILE := constraints/shell_placement.txt
-SEED      ?= 1
-CLOCK_TARGETS := 50,75,125,120,120,120,120
+FLOW_DIR       := $(BUILD)/flow
+NEXTPNR        := nextpnr-ecp5 --85k --package CABGA554 --speed 7
+PNR_OPTIONS    := --no-promote-globals --placer static --threads 2 --pre-place flow/lock_shell.py --detailed-timing-report
+LPF            := constraints/ficon.lpf
+LOCK_FILE      := constraints/shell_placement.txt
+SEED           ?= 1
+SEEDS          := 1 2 3 4
+IMAGES         := disk tape
+VARIANT_disk   := 0
+VARIANT_tape   := 1
+CLOCK_TARGETS  := 50,75,125,120,120,120,120
 RELATED_CLOCKS := read_clk:sram:5.5
-SEEDS     := 1 2 3 4
-IMAGES    := disk tape
-VARIANT_disk := 0
-VARIANT_tape := 1
 
 # Both blocks read the whole source list because they share modules (the
 # SECDED codes). The content stamps keep a change on one side from rerunning
@@ -125,10 +125,10 @@ endef
 $(foreach image,$(IMAGES),$(foreach seed,$(SEEDS),$(eval $(call pnr_run,$(image),$(seed)))))
 
 pnr-disk: $(FLOW_DIR)/disk/seed$(SEED)/status
-	@grep -q "PASS" $(FLOW_DIR)/disk/seed$(SEED)/timing.txt
+	@grep -q "PASS" $(FLOW_DIR)/disk/seed$(SEED)/timing.txt || { echo "pnr-disk: seed $(SEED) missed timing"; exit 1; }
 
 pnr-tape: $(FLOW_DIR)/tape/seed$(SEED)/status
-	@grep -q "PASS" $(FLOW_DIR)/tape/seed$(SEED)/timing.txt
+	@grep -q "PASS" $(FLOW_DIR)/tape/seed$(SEED)/timing.txt || { echo "pnr-tape: seed $(SEED) missed timing"; exit 1; }
 
 # SHELL LOCK
 ifneq ($(FREEZE_SHELL),1)
