@@ -473,14 +473,23 @@ module iu_classifier #(
     .count (), .corrected(), .uncorrectable()
   );
 
+  // The active window's next expected CCW is kept in registers, and its entry bits are copied every
+  // clock, so they are one clock old. An entry written in the last two clocks keeps the window active,
+  // and a window event in the last two clocks cancels the drain.
+  logic [15:0] cur_valid, cur_tokened;
+  logic [7:0]  cur_flags;
+  logic        written_before, event_near;
+  logic [4:0]  next_drain_window;
+
+  assign next_drain_window = active ? drain_window : token[4:0];
+  assign event_near        = here[drain_window] || here_before[drain_window];
+
   // A direct op waits until the drained entries ahead of it have left the buffer RAM.
   always_comb begin
-    drain_k        = win_next_k[drain_window];
-    drain_dh       = win_next_dh[drain_window];
-    drain_has_dh   = rob_dh_flag[drain_window][drain_k[2:0]];
-    drain_stale    = rob_valid[drain_window][{drain_k[2:0], 1'b1}];
-    drain_entry_ok = win_on[drain_window] && rob_valid[drain_window][{drain_k[2:0], drain_dh}] &&
-                     (drain_first || !rob_tokened[drain_window][{drain_k[2:0], drain_dh}]);
+    drain_has_dh   = cur_flags[drain_k[2:0]];
+    drain_stale    = cur_valid[{drain_k[2:0], 1'b1}];
+    drain_entry_ok = cur_valid[{drain_k[2:0], drain_dh}] && !event_near &&
+                     (drain_first || !cur_tokened[{drain_k[2:0], drain_dh}]);
     drain_go       = active && drain_entry_ok && op_room2[drain_window[4:3]];
     pipe_busy      = drain_read_valid || drain_out_valid;
     direct_go      = !active && token_valid && !token[5] && direct_valid && !pipe_busy && op_room[direct_slice];
@@ -500,10 +509,29 @@ module iu_classifier #(
         active       <= 1'b1;
         drain_first  <= 1'b1;
         drain_window <= token[4:0];
-      end else if (active && !drain_entry_ok && !written[drain_window] && op_room2[drain_window[4:3]]) begin
+      end else if (active && !drain_entry_ok && !written[drain_window] && !written_before &&
+                   op_room2[drain_window[4:3]]) begin
         active <= 1'b0;
       end
       if (drain_go) drain_first <= 1'b0;
+    end
+
+    cur_valid      <= rob_valid[next_drain_window];
+    cur_tokened    <= rob_tokened[next_drain_window];
+    cur_flags      <= rob_dh_flag[next_drain_window];
+    written_before <= written[next_drain_window];
+    if (!active) begin
+      drain_k  <= win_next_k[token[4:0]];
+      drain_dh <= win_next_dh[token[4:0]];
+    end else if (drain_go) begin
+      if (drain_dh) begin
+        drain_dh <= 1'b0;
+        drain_k  <= drain_next_k;
+      end else if (drain_has_dh) begin
+        drain_dh <= 1'b1;
+      end else begin
+        drain_k <= drain_next_k;
+      end
     end
   end
 

@@ -91,7 +91,20 @@ module park_retry_manager (
   logic                      end_any;
   logic [1:0]                end_slice;
 
-  assign push_ready = status_count <= STATUS_COUNT_W'(STATUS_DEPTH - 3);
+  // Room is registered, so it is a clock old. The margins cover the one write that can follow.
+  logic push_room, end_room;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_room <= 1'b0;
+      end_room  <= 1'b0;
+    end else begin
+      push_room <= status_count <= STATUS_COUNT_W'(STATUS_DEPTH - 5);
+      end_room  <= status_count <= STATUS_COUNT_W'(STATUS_DEPTH - 4);
+    end
+  end
+
+  assign push_ready = push_room;
 
   always_ff @(posedge clk) begin
     if (rst) busy_pending <= 1'b0;
@@ -109,8 +122,7 @@ module park_retry_manager (
     end_slice  = '0;
     end_marked = '0;
     for (int s = 0; s < 4; s++)
-      if (!end_any && front_up && head_loaded[s] && marked[s] != '0 && !busy_pending &&
-          status_count <= STATUS_COUNT_W'(STATUS_DEPTH - 2)) begin
+      if (!end_any && front_up && head_loaded[s] && marked[s] != '0 && !busy_pending && end_room) begin
         end_any       = 1'b1;
         end_slice     = 2'(s);
         end_marked[s] = 1'b1;
