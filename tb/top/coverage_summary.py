@@ -29,7 +29,7 @@ def main():
         print(f"coverage {folder:16s} {hit[folder]:6d} of {found[folder]:6d} lines, "
               f"{100.0 * hit[folder] / found[folder]:5.1f}%")
     total = 100.0 * sum(hit.values()) / sum(found.values())
-    print(f"coverage total {sum(hit.values())} of {sum(found.values())} lines, {total:.1f}% (bar {bar:.0f}%)")
+    print(f"coverage total {sum(hit.values())} of {sum(found.values())} lines, {total:.1f}% (bar {bar:g}%)")
     sys.exit(0 if total >= bar else 1)
 
 
