@@ -45,7 +45,7 @@ These placements were settled by placing and routing a test design with the real
 * The front TX PLL at EHXPLL_LL reaches bank 6 ECLKSYNC0 directly, and the back-end TX PLL at EHXPLL_UR reaches bank 2 ECLKSYNC0. nextpnr's packer would put all three PLLs next to the reference pin, so ``flow/lock_shell.py`` moves each PLL that drives an edge clock to the corner PLL of that bank.
 * fr_rx_clk on PCLKT6_0 reaches bank 6 ECLKSYNC1, and be_rx_clk on PCLKT2_0 reaches bank 2 ECLKSYNC1.
 * Each bank has two edge clocks and each side two CLKDIVF cells, and the CLKDIVF index must match the edge clock it divides. Banks 2 and 6 use both edge clocks, and both dividers on each side are taken.
-* Eight DCCA global buffers are used of sixteen global clocks. nextpnr runs with ``--no-promote-globals``, so the RTL instantiates each DCCA. ``flow/lock_shell.py`` places each one on the DCC nearest its PLL or CLKDIVF output over a dedicated route (left DCCs for the core PLL and the front link, right DCCs for the back-end link). Left to the placer, a DCCA landed on a DCC without such a route and the global router failed.
+* The plan uses eight DCCA global buffers of the sixteen global clocks, one per logic clock and one for the read clock. The RTL has the four of the core PLL so far. nextpnr runs with ``--no-promote-globals``, so the RTL instantiates each DCCA. ``flow/lock_shell.py`` places each one on the DCC nearest its PLL or CLKDIVF output over a dedicated route (left DCCs for the core PLL and the front link, right DCCs for the back-end link). Left to the placer, a DCCA landed on a DCC without such a route and the global router failed.
 * The DCCA outputs are marked ``ECP5_IS_GLOBAL`` when the netlists are joined. Without promotion nextpnr does not mark them, and its general router then trips over the global router's work.
 
 Constraints
