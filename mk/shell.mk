@@ -15,26 +15,26 @@ shell-lint:
 	  --top-module shell tb/shell/shell_lint.vlt $(SIM_PRIM) $(SHELL_RTL) $(sort $(wildcard rtl/link/*.sv))
 
 $(SHELL_BUILD)/tb_sram/tb_sram: $(SHELL_RTL) tb/shell/sram_model.sv tb/shell/tb_sram.sv
-	$(SHELL_SIM) --top-module tb_sram -Mdir $(@D) -o tb_sram $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
+	mkdir -p $(@D) && $(SHELL_SIM) --top-module tb_sram -Mdir $(@D) -o tb_sram $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
 
 $(SHELL_BUILD)/tb_sram_gap0/tb_sram: $(SHELL_RTL) tb/shell/sram_model.sv tb/shell/tb_sram.sv
-	$(SHELL_SIM) -GREAD_GAP=0 --top-module tb_sram -Mdir $(@D) -o tb_sram $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
+	mkdir -p $(@D) && $(SHELL_SIM) -GREAD_GAP=0 --top-module tb_sram -Mdir $(@D) -o tb_sram $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
 
 $(SHELL_BUILD)/tb_counters/tb_counters: rtl/shell/shell_counters.sv tb/shell/tb_counters.sv
-	$(SHELL_SIM) --top-module tb_counters -Mdir $(@D) -o tb_counters $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
+	mkdir -p $(@D) && $(SHELL_SIM) --top-module tb_counters -Mdir $(@D) -o tb_counters $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
 
 $(SHELL_BUILD)/tb_monitor/tb_monitor: $(SHELL_RTL) tb/shell/tb_monitor.sv
-	$(SHELL_SIM) --top-module tb_monitor -Mdir $(@D) -o tb_monitor $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
+	mkdir -p $(@D) && $(SHELL_SIM) --top-module tb_monitor -Mdir $(@D) -o tb_monitor $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
 
 $(SHELL_BUILD)/tb_shell/tb_shell: $(SIM_PRIM) $(SHELL_RTL) $(SHELL_TB_SHELL_SRC)
-	$(SHELL_SIM) --top-module tb_shell -Mdir $(@D) -o tb_shell $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
+	mkdir -p $(@D) && $(SHELL_SIM) --top-module tb_shell -Mdir $(@D) -o tb_shell $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
 
 $(SHELL_BUILD)/tb_shell_tape/tb_shell: $(SIM_PRIM) $(SHELL_RTL) $(SHELL_TB_SHELL_SRC)
-	$(SHELL_SIM) -GVARIANT=1 --top-module tb_shell -Mdir $(@D) -o tb_shell $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
+	mkdir -p $(@D) && $(SHELL_SIM) -GVARIANT=1 --top-module tb_shell -Mdir $(@D) -o tb_shell $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
 
 # The loop-back test runs the shell with the RTL link endpoints.
 $(SHELL_BUILD)/tb_loop/tb_loop: $(SIM_PRIM) $(SHELL_RTL) $(sort $(wildcard rtl/link/*.sv)) tb/shell/sram_model.sv tb/shell/tb_loop.sv
-	$(SHELL_SIM) --top-module tb_loop -Mdir $(@D) -o tb_loop $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
+	mkdir -p $(@D) && $(SHELL_SIM) --top-module tb_loop -Mdir $(@D) -o tb_loop $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
 
 # The four-state run uses Icarus, with the behavioural endpoint.
 $(SHELL_BUILD)/tb_xcheck.vvp: $(SIM_PRIM) $(SHELL_RTL) tb/shell/link_endpoint_model.sv tb/shell/sram_model.sv tb/shell/tb_xcheck.sv
