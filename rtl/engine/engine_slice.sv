@@ -962,11 +962,11 @@ module engine_slice
 
   assign link_write    = dm.busy && (append || retry_ok);
   assign link_address  = is_retry ? new_entry : dm.tail;
-  assign nl            = is_retry ? '{next: dm.head, slot: dm.head_slot, k: dm.head_k, retry: dm.head_retry}
-                                  : '{next: new_entry, slot: x.slot, k: x.k, retry: 1'b0};
+  assign nl            = is_retry ? {dm.head, dm.head_slot, dm.head_k, dm.head_retry}
+                                  : {new_entry, x.slot, x.k, 1'b0};
   assign entry_write   = enqueue || dh_ok;
   assign entry_address = is_dh ? em.dh_entry : new_entry;
-  assign nentry        = is_dh ? '{ccw: em.dh_ccw, buffer: x.buffer} : '{ccw: x.ccw, buffer: x.buffer};
+  assign nentry        = is_dh ? {em.dh_ccw, x.buffer} : {x.ccw, x.buffer};
 
   // STAGE W
   // Events, records and pulses are formed here from registered decisions, which
