@@ -455,22 +455,44 @@ module iu_classifier #(
   logic        rob_fix, rob_fail;
   logic        drain_read_valid;
 
+  // Tokens and direct ops are registered once before their FIFOs, so the queues fill one clock late and
+  // report full one entry early.
   logic [$clog2(64 + 3)-1:0] token_count;
+  logic [$clog2(16 + 3)-1:0] direct_count;
+  logic                      token_push, direct_push;
+  logic [5:0]                token_held;
+  logic [1:0]                direct_slice_held;
+  slice_op_t                 direct_held;
 
-  assign token_in = {exe_rob_ok, exe_window};
+  assign token_in    = {exe_rob_ok, exe_window};
+  assign token_full  = token_count >= 7'(64 - 1);
+  assign direct_full = direct_count >= 5'(16 - 1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      token_push  <= 1'b0;
+      direct_push <= 1'b0;
+    end else begin
+      token_push  <= exe_token;
+      direct_push <= exe_pushes;
+    end
+    token_held        <= token_in;
+    direct_slice_held <= exe_slice;
+    direct_held       <= exe_out;
+  end
 
   eng_fifo #(.DEPTH(64), .WIDTH(6), .ECC(1'b0)) u_tokens (
     .clk, .rst,
-    .push (exe_token), .push_data(token_in), .full(token_full),
+    .push (token_push), .push_data(token_held), .full(),
     .pop (token_pop), .valid(token_valid), .data(token),
     .count (token_count), .corrected(), .uncorrectable()
   );
 
   eng_fifo #(.DEPTH(16), .WIDTH(2 + $bits(slice_op_t)), .ECC(1'b0)) u_direct (
     .clk, .rst,
-    .push (exe_pushes), .push_data({exe_slice, exe_out}), .full(direct_full),
+    .push (direct_push), .push_data({direct_slice_held, direct_held}), .full(),
     .pop (direct_pop), .valid(direct_valid), .data({direct_slice, direct_op}),
-    .count (), .corrected(), .uncorrectable()
+    .count (direct_count), .corrected(), .uncorrectable()
   );
 
   // The active window's next expected CCW is kept in registers, and its entry bits are copied every
@@ -772,7 +794,8 @@ module iu_classifier #(
     assign op_room2[s] = op_count[s] <= OP_COUNT_W'(OP_DEPTH - 4);
   end
 
-  assign quiet = !check_valid && !lookup_valid && !act_valid && !exe_valid && token_count == '0 && !active && !pipe_busy;
+  assign quiet = !check_valid && !lookup_valid && !act_valid && !exe_valid && !token_push && token_count == '0 &&
+                 !active && !pipe_busy;
 
   // EVENTS
   assign ev_admitted      = (exe_go && exe_admit) || resume_any;
