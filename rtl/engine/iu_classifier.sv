@@ -102,8 +102,8 @@ module iu_classifier #(
   // PIPELINE
   // An IU passes a check stage (slot-table read, field decode), a lookup stage (table compare, window
   // lookup), an action stage (order and range checks) and an execute stage (admission, parking,
-  // reorder-buffer write, op FIFO push). Decisions are registered between stages to keep each clock to a
-  // few levels of logic.
+  // reorder-buffer write, delivery token). Decisions are registered between stages to keep each clock to
+  // a few levels of logic.
   logic          check_valid, check_move, check_advance;
   logic          lookup_valid, lookup_move, lookup_advance, lookup_first;
   logic          act_valid, act_move, act_advance;
@@ -521,8 +521,7 @@ module iu_classifier #(
 
   assign drain_next_k = drain_k + 1'b1;
 
-  // A window stays active while an entry arrives for it in the same clock, since the check above
-  // cannot see that entry yet.
+  // DRAIN WINDOW
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
