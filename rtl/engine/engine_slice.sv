@@ -477,31 +477,53 @@ module engine_slice
   end
 
   // WRITE HISTORY
-  dev_write_t   dev_history   [1:6];
-  exch_write_t  exch_history  [1:3];
-  link_write_t  link_history  [1:3];
-  logic         entry_history_write [1:3];
-  logic [ENTRY_W-1:0] entry_history_address [1:3];
-  entry_t       entry_history [1:3];
+  // Each history keeps its write bit, address and word in separate arrays, because
+  // Icarus rejects member selects on an unpacked array of structs.
+  logic                dev_history_write     [1:6];
+  logic [DEV_IX_W-1:0] dev_history_address   [1:6];
+  dev_t                dev_history           [1:6];
+  logic                exch_history_write    [1:3];
+  logic [SLOT_W-1:0]   exch_history_address  [1:3];
+  exch_t               exch_history          [1:3];
+  logic                link_history_write    [1:3];
+  logic [ENTRY_W-1:0]  link_history_address  [1:3];
+  link_t               link_history          [1:3];
+  logic                entry_history_write   [1:3];
+  logic [ENTRY_W-1:0]  entry_history_address [1:3];
+  entry_t              entry_history         [1:3];
 
   always_ff @(posedge clk) begin
     if (rst || init_busy) begin
-      for (int i = 1; i <= 6; i++) dev_history[i].write <= 1'b0;
+      for (int i = 1; i <= 6; i++) dev_history_write[i] <= 1'b0;
       for (int i = 1; i <= 3; i++) begin
-        exch_history[i].write  <= 1'b0;
-        link_history[i].write  <= 1'b0;
+        exch_history_write[i]  <= 1'b0;
+        link_history_write[i]  <= 1'b0;
         entry_history_write[i] <= 1'b0;
       end
     end else begin
-      dev_history[1]           <= w_dev;
-      exch_history[1]          <= w_exch;
-      link_history[1]          <= w_link;
+      dev_history_write[1]     <= w_dev.write;
+      dev_history_address[1]   <= w_dev.address;
+      dev_history[1]           <= w_dev.data;
+      exch_history_write[1]    <= w_exch.write;
+      exch_history_address[1]  <= w_exch.address;
+      exch_history[1]          <= w_exch.data;
+      link_history_write[1]    <= w_link.write;
+      link_history_address[1]  <= w_link.address;
+      link_history[1]          <= w_link.data;
       entry_history_write[1]   <= w_entry_write;
       entry_history_address[1] <= w_entry_address;
       entry_history[1]         <= w_entry;
-      for (int i = 2; i <= 6; i++) dev_history[i] <= dev_history[i-1];
+      for (int i = 2; i <= 6; i++) begin
+        dev_history_write[i]   <= dev_history_write[i-1];
+        dev_history_address[i] <= dev_history_address[i-1];
+        dev_history[i]         <= dev_history[i-1];
+      end
       for (int i = 2; i <= 3; i++) begin
+        exch_history_write[i]    <= exch_history_write[i-1];
+        exch_history_address[i]  <= exch_history_address[i-1];
         exch_history[i]          <= exch_history[i-1];
+        link_history_write[i]    <= link_history_write[i-1];
+        link_history_address[i]  <= link_history_address[i-1];
         link_history[i]          <= link_history[i-1];
         entry_history_write[i]   <= entry_history_write[i-1];
         entry_history_address[i] <= entry_history_address[i-1];
@@ -531,16 +553,16 @@ module engine_slice
     pre_dev = m_dev_pick == '0 ? m_dev : '0;
     if (m_dev_pick[0]) pre_dev = pre_dev | w_dev.data;
     for (int i = 1; i <= 6; i++)
-      if (m_dev_pick[i]) pre_dev = pre_dev | dev_history[i].data;
+      if (m_dev_pick[i]) pre_dev = pre_dev | dev_history[i];
 
     pre_exch = m_exch_pick == '0 ? m_exch_read : '0;
     if (m_exch_pick[0]) pre_exch = pre_exch | w_exch.data;
     for (int i = 1; i <= 3; i++)
-      if (m_exch_pick[i]) pre_exch = pre_exch | exch_history[i].data;
+      if (m_exch_pick[i]) pre_exch = pre_exch | exch_history[i];
 
     pre_link = m_link_read;
     for (int i = 3; i >= 1; i--)
-      if (link_history[i].write && link_history[i].address == m_head) pre_link = link_history[i].data;
+      if (link_history_write[i] && link_history_address[i] == m_head) pre_link = link_history[i];
     if (w_link.write && w_link.address == m_head) pre_link = w_link.data;
 
     pre_entry = m_entry_read;
@@ -583,7 +605,7 @@ module engine_slice
               && x.dev_ix == s5.dev_ix;
     dev_hit[1] = w_dev.write && w_dev.address == s5.dev_ix;
     for (int i = 2; i <= 6; i++)
-      dev_hit[i] = dev_history[i-1].write && dev_history[i-1].address == s5.dev_ix;
+      dev_hit[i] = dev_history_write[i-1] && dev_history_address[i-1] == s5.dev_ix;
     dev_pick = '0;
     for (int i = 6; i >= 0; i--)
       if (dev_hit[i]) dev_pick = 7'(1) << i;
@@ -592,7 +614,7 @@ module engine_slice
                    || x_is.win || x_is.sweep) && x_exch_address == s5_exch_address;
     exch_hit[1] = w_exch.write && w_exch.address == s5_exch_address;
     for (int i = 2; i <= 3; i++)
-      exch_hit[i] = exch_history[i-1].write && exch_history[i-1].address == s5_exch_address;
+      exch_hit[i] = exch_history_write[i-1] && exch_history_address[i-1] == s5_exch_address;
     exch_pick = '0;
     for (int i = 3; i >= 0; i--)
       if (exch_hit[i]) exch_pick = 4'(1) << i;
