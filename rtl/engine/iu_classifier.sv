@@ -95,6 +95,7 @@ module iu_classifier #(
   logic [31:0][15:0]      win_next_k;
   logic [31:0]            win_next_dh;  // next expected IU is the data header of win_next_k
   logic [31:0]            advance_k, toggle_dh, drained, written;
+  logic [31:0]            here_soon;     // window events of this clock, decoded a clock ahead
   logic [15:0]            drain_next_k;
   logic                   drain_dh;
   logic [4:0]             act_window;
@@ -504,7 +505,7 @@ module iu_classifier #(
   logic [4:0]  next_drain_window;
 
   assign next_drain_window = active ? drain_window : token[4:0];
-  assign event_near        = here[drain_window] || here_before[drain_window];
+  assign event_near        = here_soon[drain_window] || here_before[drain_window];
 
   // A direct op waits until the drained entries ahead of it have left the buffer RAM.
   always_comb begin
@@ -647,6 +648,8 @@ module iu_classifier #(
     win_delay_assign <= win_assign;
     win_delay_window <= win_window;
     win_delay_slot   <= win_slot;
+    for (int w = 0; w < 32; w++)
+      here_soon[w] <= !rst && win_delay[w / 8] && win_delay_window[w / 8] == 3'(w % 8);
     win_event_assign <= win_delay_assign;
     win_event_window <= win_delay_window;
     win_event_slot   <= win_delay_slot;
