@@ -1,10 +1,10 @@
 # Shell place and route
 
-These runs settled the pin and clock plan on the real pins, brought the flow up on the shell RTL, and tried the shell lock on both images. All runs used Yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1 (`--85k --package CABGA554 --speed 7 --no-promote-globals`) and `constraints/ficon.lpf`. The shell placement picture is `runs/shell-pnr.png`.
+These runs settled the pin and clock plan on the real pins, brought the flow up on the shell RTL, and placed both images with the shell lock. All runs used Yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1 (`--85k --package CABGA554 --speed 7 --no-promote-globals`), router1 unless noted, and `constraints/ficon.lpf`. The RTL was read from the working tree, which other changes were landing in at the same time, so each commit below is the one the working tree stood on when synthesis started. `runs/shell-pnr.png` shows the disk image of the last run (`flow/plot_placement.py`, one dot per cell).
 
 ## Pin and clock plan proof
 
-Before the shell RTL landed we placed and routed a small test design with the real top ports on the real pins: the three PLLs, four ECLKSYNCB, four CLKDIVF, eight DCCA, 16 DELAYF and IDDRX2F pairs, 18 ODDRX2F lanes, the SRAM and QSPI pins, and a few hundred flip-flops per clock. It was synthesized and joined by the flow scripts, and placed with `--placer heap --seed 1` (disk) and with the lock on `--placer static --seed 2` (tape).
+Before the shell RTL landed we placed and routed a small test design with the real top ports on the real pins: the three PLLs, four ECLKSYNCB, four CLKDIVF, eight DCCA, 16 DELAYF and IDDRX2F pairs, 18 ODDRX2F lanes, the SRAM and QSPI pins, and a few hundred flip-flops per clock. It was synthesized and joined by the flow scripts and placed with `--placer heap --seed 1` (disk) and with the lock on `--placer static --seed 2` (tape).
 
 It answered the open questions of the plan:
 
@@ -22,48 +22,63 @@ Info: Max frequency for clock 'u_shell.front.rx_sclk': 230.41 MHz (PASS at 120.0
 Info: Max frequency for clock       'u_shell.reg_clk': 249.31 MHz (PASS at 50.00 MHz)
 ```
 
-Three failures came up on the way, each with its fix in the flow:
+## Both images with the real engine
 
-* The router crashed (`Assertion failure: it->second.pip != PipId()` in router1, `Failed to route arc 0.0 of net 'u_shell.reg_clk', from X0/Y0/G_CLKO_LDCC6` in router2). The placer had put a DCCA on a DCC with no dedicated path from its PLL output, and without global promotion nextpnr does not mark DCCA outputs as global. `flow/lock_shell.py` now places each DCCA on the nearest DCC its source reaches in four pips, and `flow/join.tcl` marks every DCCA output `ECP5_IS_GLOBAL`.
-* A BEL attribute set from an RTL parameter reached nextpnr as a bit string and stopped it (`Assertion failure: is_string`). The PLLs are now placed by the pre-place script from the edge clock they drive, and the RTL sets no BEL.
-* With the lock, one shell flip-flop still moved (`u_shell.eng_reset_sync_TRELLIS_FF_Q`, X101/Y59 to X98/Y59). Its D input is a constant, so the packer had clustered it under `$PACKER_GND`, which was not locked. The constant drivers are now part of the lock, and the identity check then passed on all 1,325 shell cells.
+`make -j2 pnr-tape` at commit 97b06ec synthesized the shell once and both engines, joined them, placed the disk image freely on seed 1, wrote `constraints/shell_placement.txt` from it, and placed the tape image on seed 1 with the shell locked. Seed 2 of each image was then run by hand with the same options on the same joined netlists, both locked. Synthesis of one engine took about 9 minutes of wall time on the shared machine, and one place and route 20 to 30 minutes (static placer 415 to 600 s, router1 630 to 1,350 s).
 
-## Real shell, placeholder engine
-
-The shell from the working tree at commit d41a868 was joined with the placeholder engine (all inputs taken, all outputs tied) and run through the make targets with floorplan regions: disk seed 1 free, then tape seed 1 locked to it.
-
-| Clock | Target (MHz) | Disk seed 1 | Tape seed 1, locked |
+| Resource | Disk seed 1 | Tape seed 1 | Device |
 |---|---|---|---|
-| Engine | 75 | 57.10 | 56.77 |
-| Register | 50 | 120.15 | 120.0 |
-| SRAM | 125 | 119.80 | 119.80 |
-| Front TX | 120 | 63.27 | 64.4 |
-| Front RX | 120 | 97.19 | 95.7 |
-| Back-end TX | 120 | 69.07 | 67.4 |
-| Back-end RX | 120 | 93.56 | 94.1 |
-| Hold violations | 0 | 18 | 49 |
+| LUT4 | 49,649 | 49,823 | 83,640 |
+| Flip-flops | 36,761 | 36,585 | 83,640 |
+| DP16KD | 147 | 147 | 208 |
+| Distributed RAM (RAMW) | 954 | 950 | 10,455 |
+| MULT18X18D | 0 | 0 | 156 |
+| EHXPLLL, DCCA | 3, 4 | 3, 4 | 4, 56 |
 
-The shell used 7,571 LUT4s, 5,235 flip-flops, 12 DP16KD and one MULT18X18D. The identity check passed on all 13,650 shell cells of the two images, and the static placer kept every cell of the four floorplan regions inside its region except 7 of the host port's 1,883.
+| Clock | Target (MHz) | Disk seed 1 | Tape seed 1 | Disk seed 2 | Tape seed 2 |
+|---|---|---|---|---|---|
+| Engine | 75 | 44.15 | 43.6 | 43.2 | 44.6 |
+| Register | 50 | 106.34 | 106.2 | 105.0 | 104.1 |
+| SRAM | 125 | 124.81 | 124.2 | 127.4 | 122.0 |
+| Front TX | 120 | 149.28 | 144.9 | 146.3 | 148.2 |
+| Front RX | 120 | 135.24 | 126.6 | 131.8 | 129.6 |
+| Back-end TX | 120 | 129.08 | 139.3 | 131.7 | 151.3 |
+| Back-end RX | 120 | 119.09 | 127.1 | 134.0 | 131.5 |
+| Hold violations | 0 | 28 | 51 | 49 | 40 |
+| Crossing nets over bound | 0 | 55 | 71 | 66 | 64 |
+| Shell cells on the reference BELs | 13,713 | reference | 13,713 | 13,713 | 13,713 |
 
-Timing failed in both images, for reasons in the RTL rather than in the plan:
+The lock held: the identity check found all 13,713 shell cells of each locked run on the BELs of the reference run. On disk seed 2 every shell clock met its setup target with the locked placement, while the engine's setup, the link clocks' hold and the synchronizer hops still failed. Both images pack to a bitstream with ecppack (1.48 MB compressed, not kept). Neither image meets timing on any seed, so the release bar is not met.
 
-* The link endpoints divide their edge clocks with CLKDIVF but put no DCCA after it, so the 120 MHz link clocks run on fabric routing. All hold violations are on `rx_sclk`, and clock skew causes them:
+The causes, from the reports:
+
+* The engine misses 75 MHz by a wide margin. Its worst path, 22.7 ns, is inside the IU classifier (`drain_window` to `drain_entry_ok`), with 17.6 ns of it routing.
+* Every hold violation is on a link clock, and each comes from clock skew. The link endpoints divide their edge clocks with CLKDIVF but put no DCCA behind it, so under `--no-promote-globals` the 120 MHz link clocks run on fabric routing:
 
 ```
-Info:   clk-skew -1.33 -1.33 Net u_shell.back_link.rx_sclk (118,29) -> (117,29)
-Info:       hold -0.27 -0.77 Source u_shell.back_link.u_rx_train.word_TRELLIS_FF_Q_17.M
+Info:   clk-skew -2.14 -2.14 Net u_shell.front_link.rx_sclk (9,44) -> (12,44)
+Info:                          Sink u_shell.front_link.u_rx_frame.write_data_TRELLIS_FF_Q_19.CLK
 ```
 
-* The engine-clock path runs 17.5 ns through a carry chain in `u_rx_fifo` (7.7 ns logic, 9.8 ns routing). The front transmitter's worst path, in `link_tx`, is 15.8 ns, of which 11.1 ns is routing and 1.1 ns the fabric clock's skew.
-* `sram_clk` is the global clock net driven straight to its pad, so nextpnr times the SRAM domain under the pad's net name and the forwarded clock has no matched output delay. The pin plan asks for an ODDRX1F.
+* The SRAM domain misses by 0.2 ns on a path from the trace FIFO into the controller's clock enable (8.01 ns, 5.68 ns of it routing). nextpnr names the domain `sram_clk$TRELLIS_IO_OUT`, because the SRAM clock pin is the global clock net driven straight to its pad.
+* The crossing first hops all keep their bounds. Every net over its bound is the hop between the two flops of a synchronizer, up to 4.8 ns against 3 ns, mostly in the front link's TX clock. nextpnr does not keep a synchronizer's flops together.
 
-## Current shell RTL: packing fails
+## Failures on the way and their fixes
 
-The shell from commit 14717e6 on, with the SRAM pin registers in the I/O cells, no longer packs:
+| Run | Failure | Cause | Fix |
+|---|---|---|---|
+| Proof, first route | router1 `Assertion failure: it->second.pip != PipId()`, router2 `Failed to route arc 0.0 of net 'u_shell.reg_clk', from X0/Y0/G_CLKO_LDCC6` | the placer put a DCCA on a DCC with no dedicated path from its PLL, and without promotion the DCCA output is not marked global | `flow/lock_shell.py` puts each DCCA on the nearest DCC its source reaches in four pips, `flow/join.tcl` marks DCCA outputs `ECP5_IS_GLOBAL` |
+| Proof, PLL placement | `Assertion failure: is_string` | a BEL attribute set from an RTL parameter became a bit string | PLLs placed by the pre-place script from the edge clock they drive |
+| Proof, locked tape | one shell flip-flop moved, X101/Y59 to X98/Y59 | the packer clustered it, with its constant D input, under the unlocked `$PACKER_GND` | constant drivers locked with the shell, identity then 1,325 of 1,325 |
+| Shell at d41a868 | `cell type '$buf' is unsupported` | the per-image `shell_version` came in unoptimized | `opt_clean` on that module at the join |
+| Shell at 14717e6 | `IOLOGIC 'sram_dq[5]$tr_io$IOL' has conflicting LSR signals` | a pin's input and output registers share the I/O cell's reset, and only one had a reset | fixed in the SRAM controller at 97b06ec |
+| Shell at d41a868 with the real engine, locked tape | router1 `Failed to find a route for arc 2 of net u_shell.front_link.u_rx_frame.room_now`, router2 `Failed to route arc 197.0 of net '$PACKER_GND_NET'` | not found | none; the same lock flow routed at 97b06ec |
 
-```
-ERROR: IOLOGIC 'sram_dq[5]$tr_io$IOL' has conflicting LSR signals 'u_shell.sram_rst' and 'u_shell.sram.capture_pin_TRELLIS_FF_Q_9.LSR$const'
-ERROR: Packing design failed.
-```
+The shell at d41a868 with the placeholder engine showed the same link clock problem before the link timing work: the link clocks reached 63 to 97 MHz and 18 hold violations were reported, against 119 to 149 MHz and 28 violations with the real engine at 97b06ec.
 
-The input and output registers of one pin share the I/O cell's LSR as well as its clock. `data_pin` is reset by `sram_rst` and `capture_pin` has no reset. Either both take the same reset or neither does. The pin and bank plan also recommends keeping the data pins on the SRAM clock and driving only the SRAM clock pin from the shifted PLL output, which gives 1.3 ns or more of margin everywhere against 0.1 ns of write setup for the present scheme.
+## Not done or not checked
+
+* Seeds 3 and 4 of either image were not run, so `make full` has not been run as a whole.
+* The locked tape image at d41a868 did not route, and the cause was not found. A lock that leaves the other image unroutable has therefore been seen once.
+* The I/O timing budgets in the pin and bank plan rest on assumed figures, and no tool checks them.
+* The TX PLLs' reference arrives over fabric routing, and the jitter that adds is not known.
