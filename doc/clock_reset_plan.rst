@@ -72,7 +72,7 @@ FIFO data          storage written one source clock before its pointer      stor
 Reset              asserted asynchronously, released through two flops      release path as for a level; assertion is not timed
 =================  =======================================================  ==========================================================
 
-The destination periods are 20 ns (register), 13.3 ns (engine), 8 ns (SRAM) and 8.33 ns (link). The 3 ns limit between the two flops of a synchronizer leaves at least 5 ns of settling time in the fastest destination clock. nextpnr does not keep the two flops together, so in the test design this hop came out between 1 and 2.7 ns.
+The destination periods are 20 ns (register), 13.3 ns (engine), 8 ns (SRAM) and 8.33 ns (link). The 3 ns limit between the two flops of a synchronizer leaves at least 5 ns of settling time in the fastest destination clock. nextpnr does not keep the two flops together. In the test design this hop came out between 1 and 2.7 ns, and in the full design up to 4.8 ns, over the bound.
 
 Shell crossings (instance paths under ``u_shell``):
 
