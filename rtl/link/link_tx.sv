@@ -41,6 +41,7 @@ module link_tx #(
   localparam int MIN_WORDS = (WB + 4 + WB - 1) / WB;
   localparam int REPLAY_WINDOW = 64;
   localparam int TIMEOUT   = 512;
+  localparam int HEADER_REPEAT = 256;           // beats between frame starts on an idle link
 
   typedef enum logic [1:0] {T_TRAIN, T_TAIL, T_DATA} state_e;
   typedef enum logic [1:0] {K_HEADER, K_PAYLOAD, K_SPLIT, K_CRC} kind_e;
@@ -82,12 +83,14 @@ module link_tx #(
   // HEADER STATE
   logic [7:0] ack_sent;
   logic       xoff_sent, nak_seen;
-  logic [8:0] refresh;
+  logic [7:0] refresh;
 
+  // The frame plan follows header_needed three clocks late, so the repeated
+  // header is asked for three beats before it is due.
+  wire       refresh_due    = refresh == 8'(HEADER_REPEAT - 3);
   wire [7:0] ack_now        = rx_expected - 8'd1;
   wire       nak_pending    = rx_nak_toggle != nak_seen;
-  wire       header_needed  = ack_now != ack_sent || nak_pending || rx_xoff != xoff_sent
-                              || refresh == 9'd511;
+  wire       header_needed  = ack_now != ack_sent || nak_pending || rx_xoff != xoff_sent || refresh_due;
 
   // FRAMER, STAGE A: ONE WORD ISSUED A BEAT
   logic        active;
@@ -257,7 +260,7 @@ module link_tx #(
               if (timer == 9'(TIMEOUT - 1)) replay_pending <= 1'b1;
             end
 
-            if (refresh != 9'd511) refresh <= refresh + 9'd1;
+            if (!refresh_due) refresh <= refresh + 8'd1;
 
             // Word issue
             if (active) begin
