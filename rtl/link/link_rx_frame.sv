@@ -113,10 +113,8 @@ module link_rx_frame #(
             end
           end
 
-          FL_IDLE: begin
-            cut      <= in_frame;
-            in_frame <= 1'b0;
-          end
+          // IDLE beats may stretch a frame and carry no word
+          FL_IDLE: ;
 
           default: begin
             cut      <= 1'b1;
