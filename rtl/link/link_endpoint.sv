@@ -52,7 +52,13 @@ module link_endpoint #(
   logic               delay_direction;
   logic [LANES:0][3:0] rx_nibble;
 
-  link_reset_sync u_rx_reset (.clk(rx_sclk), .rst_in(rx_rst), .rst_out(rx_reset));
+  // A reset of either link domain takes down the whole endpoint, replay
+  // buffer and crossings included, as a link loss does. Resetting one side
+  // alone left the receiver aligned behind a fresh transmitter, and the replay
+  // buffer resending frames from before the reset.
+  wire endpoint_rst = rx_rst | tx_rst;
+
+  link_reset_sync u_rx_reset (.clk(rx_sclk), .rst_in(endpoint_rst), .rst_out(rx_reset));
 
   assign rx_pin = {rx_frame_pin, rx_data_pin};
 
@@ -83,7 +89,7 @@ module link_endpoint #(
   CLKDIVF #(.DIV("2.0")) u_tx_div (.CLKI(tx_eclk), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(tx_divided));
   DCCA u_tx_sclk (.CLKI(tx_divided), .CE(1'b1), .CLKO(tx_sclk));
 
-  link_reset_sync u_tx_reset (.clk(tx_sclk), .rst_in(tx_rst), .rst_out(tx_reset));
+  link_reset_sync u_tx_reset (.clk(tx_sclk), .rst_in(endpoint_rst), .rst_out(tx_reset));
 
   // ENGINE RESET AND CROSSING RESETS
   logic eng_reset, eng_hold_rx, eng_hold_tx;
@@ -210,10 +216,25 @@ module link_endpoint #(
 
   assign link_up = eng_rx_in_data & eng_tx_in_data;
 
+  logic retrain_seen, link_was_up;
+
   link_event_xing #(.N(3)) u_rx_events (
     .src_clk(rx_sclk), .src_rst(rx_hold), .src_pulse({rx_retrain_pulse, rx_framing_error, rx_crc_error}),
-    .dst_clk(eng_clk), .dst_rst(eng_hold_rx), .dst_pulse({rx_retrain, events[1], events[0]})
+    .dst_clk(eng_clk), .dst_rst(eng_hold_rx), .dst_pulse({retrain_seen, events[1], events[0]})
   );
+
+  // A link that drops under a reset of its own domains is reported as a
+  // retrain, so the loss monitor declares it like any other loss. An engine
+  // reset clears the edge detector first and is not reported.
+  always_ff @(posedge eng_clk or posedge eng_reset) begin
+    if (eng_reset) begin
+      link_was_up <= 1'b0;
+      rx_retrain  <= 1'b0;
+    end else begin
+      link_was_up <= link_up;
+      rx_retrain  <= retrain_seen || (link_was_up && !link_up);
+    end
+  end
 
   link_event_xing #(.N(2)) u_tx_events (
     .src_clk(tx_sclk), .src_rst(tx_hold), .src_pulse({nak_sent, replay_started}),

@@ -20,21 +20,42 @@ module shell_reset (
 );
   localparam int FRONT_RX = 0, FRONT_TX = 1, BACK_RX = 2, BACK_TX = 3, ENGINE = 4, SRAM = 5;
   localparam int STRETCH = 16;           // register clocks, at least
+  localparam int STOP_LEAD = 4;          // register clocks from producer stop to a link reset
 
   logic [5:0] request;
   logic [5:0] asserted;
   logic [5:0] active;                    // copy of asserted, for use as data
 
+  // PRODUCER FIRST
+  // A link reset from CONTROL reaches the endpoint STOP_LEAD clocks after its
+  // producer enable falls, as a declared loss does, so that an IU already
+  // being written into the replay buffer is finished before the reset.
+  logic [3:0] delayed;                   // CONTROL link bits, STOP_LEAD clocks late
+
+  for (genvar d = FRONT_RX; d <= BACK_TX; d++) begin : g_lead
+    logic [STOP_LEAD-1:0] lead;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) lead <= '0;
+      else     lead <= {lead[STOP_LEAD-2:0], control_reset[d]};
+
+    assign delayed[d] = lead[STOP_LEAD-1];
+  end
+
+  wire front_control = control_reset[FRONT_RX] || control_reset[FRONT_TX];
+  wire back_control  = control_reset[BACK_RX]  || control_reset[BACK_TX];
+
   // REQUESTS
-  // An engine reset takes both links down as well, so the far ends see a loss
-  // and retrain against a fresh engine.
+  // Each CONTROL bit drives its own domain reset, and the endpoint takes both
+  // of its domains down on either one. An engine reset takes both links down
+  // as well, so the far ends see a loss and retrain against a fresh engine.
   always_comb begin
     request[ENGINE]   = control_reset[ENGINE];
     request[SRAM]     = control_reset[SRAM];
-    request[FRONT_RX] = control_reset[FRONT_RX] || front_hold || control_reset[ENGINE];
-    request[FRONT_TX] = control_reset[FRONT_TX] || front_hold || control_reset[ENGINE] || !front_pll_locked;
-    request[BACK_RX]  = control_reset[BACK_RX]  || back_hold  || control_reset[ENGINE];
-    request[BACK_TX]  = control_reset[BACK_TX]  || back_hold  || control_reset[ENGINE] || !back_pll_locked;
+    request[FRONT_RX] = delayed[FRONT_RX] || front_hold || control_reset[ENGINE];
+    request[FRONT_TX] = delayed[FRONT_TX] || front_hold || control_reset[ENGINE] || !front_pll_locked;
+    request[BACK_RX]  = delayed[BACK_RX]  || back_hold  || control_reset[ENGINE];
+    request[BACK_TX]  = delayed[BACK_TX]  || back_hold  || control_reset[ENGINE] || !back_pll_locked;
   end
 
   // MINIMUM PULSE
@@ -63,8 +84,8 @@ module shell_reset (
       front_enable <= 1'b0;
       back_enable  <= 1'b0;
     end else begin
-      front_enable <= !(front_stop || active[FRONT_RX] || active[FRONT_TX]);
-      back_enable  <= !(back_stop || active[BACK_RX] || active[BACK_TX]);
+      front_enable <= !(front_stop || front_control || active[FRONT_RX] || active[FRONT_TX]);
+      back_enable  <= !(back_stop || back_control || active[BACK_RX] || active[BACK_TX]);
     end
 
   assign front_rx_rst     = asserted[FRONT_RX];
