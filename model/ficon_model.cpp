@@ -100,6 +100,15 @@ void FiconModel::update_holding(Exchange& x) {
 
 int FiconModel::occupancy_bound(int slice) const { return holding_[slice] + sizes_.ack_slack; }
 
+// A CCW made ready while the back-end link is down may go into the dead link before the engine
+// detects the loss. Its record never reaches the pins, so allow the link error and drop the credit
+// bound that the lost dispatch raised.
+void FiconModel::ready_for_dispatch(Exchange& x) {
+  if (back_up_ || x.status_seen) return;
+  add_ending(x, ST_LINK_ERROR, -1, 0);
+  x.credit_need_waived = true;
+}
+
 // RESEQUENCER
 void FiconModel::advance(int index) {
   Exchange& x = exchanges_[index];
@@ -115,9 +124,11 @@ void FiconModel::advance(int index) {
         x.next_is_dh = true;
         continue;
       }
+      ready_for_dispatch(x);
     } else {
       if (!c.dh_sent) break;
       x.next_is_dh = false;
+      ready_for_dispatch(x);
     }
     x.next_k = k + 1;
   }
@@ -207,11 +218,12 @@ bool FiconModel::cmd_iu(const uint32_t* w, int bytes) {
     c.retry_buffer = w[4];
     x.retry_pending = k;
     device_[x.device].queue.push_back({index, k, true, false});
+    ready_for_dispatch(x);
     return true;
   }
 
   // Credited command
-  if (x.window < 0 || window != static_cast<uint32_t>(x.window) || k > x.limit) return true;
+  if (x.window < 0 || window != static_cast<uint32_t>(x.window) || k >= x.limit) return true;
   Ccw& c = ccw(x, k);
   if (c.sent) return input_error("command for CCW " + num(k) + " of " + name(x) + " sent twice");
   if (x.chain_end >= 0 && k > x.chain_end)
@@ -257,7 +269,7 @@ bool FiconModel::datahdr_iu(const uint32_t* w, int bytes) {
   // It may come before its command, within the same credit
   Exchange& x = exchanges_[index];
   if (x.status_seen || x.front_lost) return true;
-  if (k > 0 && (x.window < 0 || window != static_cast<uint32_t>(x.window) || k > x.limit)) return true;
+  if (k > 0 && (x.window < 0 || window != static_cast<uint32_t>(x.window) || k >= x.limit)) return true;
   if (k == 0 && window != 0) return true;
   Ccw& c = ccw(x, k);
   if (c.dh_sent || (c.sent && !c.dh)) return true;
@@ -422,6 +434,7 @@ bool FiconModel::dispatch_record(int index, const uint32_t* w) {
   x.outstanding++;
   if (retry) {
     c.retry_dispatched++;
+    if (x.retry_holds > 0) x.retry_holds--;
     if (x.retry_pending == k) x.retry_pending = -1;
   } else {
     c.first_dispatched = true;
@@ -482,10 +495,12 @@ bool FiconModel::backend_completion(const uint32_t* w) {
       break;
     case CS_ERROR:
       add_ending(x, ST_UNIT_CHECK, k, w[2]);
+      x.error_hold = true;
       break;
     case CS_RETRY:
       c.retry_requests++;
       c.retry_iu_owed++;
+      x.retry_holds++;
       break;
     default:
       if (!x.abort_record) return fail(what + ": aborted completion without an abort record");
@@ -706,6 +721,8 @@ void FiconModel::back_link(bool up) {
   for (Exchange& x : exchanges_) {
     x.credit_need_waived = true;
     x.dispatch_after_status = false;
+    x.error_hold = false;
+    x.retry_holds = 0;
     if (!x.status_seen) {
       add_ending(x, ST_LINK_ERROR, -1, 0);
       if (x.outstanding > 0) {
@@ -746,6 +763,10 @@ bool FiconModel::final_check() {
     if (x.status_code != ST_GOOD && x.outstanding > 0 && !x.abort_record)
       return fail(what + ": no abort record behind " + num(x.outstanding) +
                   " CCWs left at the back-end");
+    if (x.status_code != ST_GOOD && x.status_code != ST_BUSY && !x.abort_record &&
+        (x.error_hold || x.retry_holds > 0))
+      return fail(what + ": no abort record to release the back-end's hold after a " +
+                  (x.error_hold ? "CS_ERROR" : "CS_RETRY") + " completion");
   }
   return true;
 }

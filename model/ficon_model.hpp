@@ -119,6 +119,8 @@ class FiconModel {
     bool abort_record = false;
     bool dispatch_after_status = false;
     bool holding = false;
+    bool error_hold = false;   // the back-end holds after CS_ERROR until the abort record
+    int retry_holds = 0;       // CS_RETRY completions whose re-sent CCW has not been dispatched
     int retry_pending = -1;    // CCW re-sent by the channel and not yet dispatched
   };
 
@@ -146,6 +148,7 @@ class FiconModel {
   bool holds_window(const Exchange& x) const;
   void add_ending(Exchange& x, uint32_t code, int k, uint32_t sense);
   void update_holding(Exchange& x);
+  void ready_for_dispatch(Exchange& x);
   int occupancy_bound(int slice) const;
   void advance(int index);
   Ccw& ccw(Exchange& x, int k);

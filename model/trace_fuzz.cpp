@@ -549,7 +549,7 @@ void Fuzz::refill(uint16_t ox) {
   ChannelExchange& x = channel_[ox];
   if (x.aborted || x.rx < 0) return;
   int n = static_cast<int>(x.ccws.size());
-  while (x.next_k < n && x.next_k <= x.limit) {
+  while (x.next_k < n && x.next_k < x.limit) {
     int lowest = x.unsent.empty() ? x.next_k : *x.unsent.begin();
     if (x.next_k >= lowest + W) break;
     pool_.push_back({ox, 1, x.next_k});

@@ -23,7 +23,7 @@ An engine reset needs a new handle, because the device sequence numbers restart.
 
 The model follows each exchange from its FIRST command and names it by OX_ID. It learns the RX_ID from the first engine output that names the exchange (a record, a credit, retry or status IU). That RX_ID must be a slot of the slice that owns the device (device modulo 4). The slot must not still be held by an earlier exchange, that is one with no status seen yet or with CCWs at the back-end.
 
-Inbound IUs that the engine must drop (unknown RX_ID, wrong device, wrong window, k above the latest credit the channel received) are accepted by the model, and their CCWs can never be dispatched. Events that a correct testbench never produces are refused with a text that starts with `input:`. Examples are an IU while its link is down, a FIRST command that reuses an open OX_ID, a device out of range, an IU of the wrong length and a command sent twice.
+Inbound IUs that the engine must drop (unknown RX_ID, wrong device, wrong window, k not below the latest credit limit the channel received) are accepted by the model, and their CCWs can never be dispatched. Events that a correct testbench never produces are refused with a text that starts with `input:`. Examples are an IU while its link is down, a FIRST command that reuses an open OX_ID, a device out of range, an IU of the wrong length and a command sent twice.
 
 ## Dispatch records
 
@@ -57,7 +57,7 @@ An exchange ends early through an abort IU, a `CS_ERROR` completion, a link loss
 - A dispatch after `ST_GOOD` is refused at once.
 - No dispatch may follow a back-end link loss that found CCWs of the exchange at the back-end.
 
-An abort record is accepted only for an exchange that has ended early and has had at least one CCW dispatched, once per exchange. At the end of the test an exchange that ended early and still has CCWs at the back-end must have had its abort record. A completion must name a CCW that is dispatched and not yet completed, and `CS_ABORTED` is accepted only after the abort record.
+An abort record is accepted only for an exchange that has ended early and has had at least one CCW dispatched, once per exchange. At the end of the test an exchange that ended early must have had its abort record if it still has CCWs at the back-end, or if the back-end holds for it after a `CS_ERROR` completion or a `CS_RETRY` completion whose re-sent CCW was not dispatched. A back-end link loss clears those holds. A completion must name a CCW that is dispatched and not yet completed, and `CS_ABORTED` is accepted only after the abort record.
 
 ## Credits and retries
 
@@ -85,9 +85,11 @@ Each trigger allows one ending:
 | first `CS_ERROR` | `ST_UNIT_CHECK` | its k | its sense |
 | abort IU | `ST_ABORTED` | bounded | 0 |
 | second retried command while one is pending, or a re-sent command no `IU_RETRY` asked for | `ST_PROTOCOL` | k of that command | 0 |
-| back-end link loss | `ST_LINK_ERROR` | bounded | 0 |
+| back-end link loss, or a CCW made ready while the back-end link was down | `ST_LINK_ERROR` | bounded | 0 |
 | front link loss while the exchange is open | `ST_LINK_ERROR`, and nothing else | bounded | 0 |
 | the slice's slots and park possibly full | `ST_BUSY`, RX_ID 16'hFFFF | 0 | 0 |
+
+A CCW is made ready when it is delivered (with its data header if DH is set) or re-sent after `IU_RETRY`. The engine learns of a back-end loss up to `LINK_LOSS_LIMIT` register clocks after the far end resets, and meanwhile it can dispatch a ready CCW into the dead link. That record never reaches the pins, and the engine then ends the exchange with link error, so the model allows `ST_LINK_ERROR` for every exchange with a CCW made ready between `fm_back_link(h, 0)` and `fm_back_link(h, 1)`. It also waives the credit bound of such an exchange, because the lost dispatch raised L. An exchange whose CCWs were all made ready before the loss or after the link returned gets no link error from this rule.
 
 The status must match one of the triggers seen so far, since triggers on the two links race. "Bounded" means any index from 0 up to the highest CCW completed with `CS_OK` (0 when none), because the engine may not have received the latest completions yet. If a back-end link loss found CCWs of the exchange at the back-end, triggers seen after the loss are ignored.
 
@@ -125,7 +127,7 @@ The model has no clock, so it misses these faults:
 - A wrong busy status while up to 64 ended exchanges of the slice were in fact freed.
 - A parked CCW 0 dispatched out of its device order.
 - A missing abort record when the back-end completed every CCW of the exchange anyway.
-- After a back-end link loss, any exchange open at the loss may end with link error, and its queued CCWs may be skipped on the device.
+- After a back-end link loss, any exchange open at the loss, or with a CCW made ready while the link was down, may end with link error, and its queued CCWs may be skipped on the device.
 - The back-end's hold and execution order.
 
 The busy bound can also err the other way. The 64 must cover exchanges that ended early while their last records or completions were still on the back-end link, besides unacknowledged statuses, or the model refuses a correct busy status. The random runs never needed more than 3.
@@ -231,7 +233,7 @@ A planted fault in the emulated engine, one dispatch taken from the second place
 | Run | Result |
 |---|---|
 | Unit tests (build/model/test_model), random runs included | 77 passed, 0 failed |
-| Scenarios | 52 passed, 0 failed (14 expect ok, 38 expect a violation) |
+| Scenarios | 66 passed, 0 failed (22 expect ok, 44 expect a violation) |
 
 Each `expect violation` scenario is a bad input for one check and was seen to fail that check. The unit tests add bad inputs for the remaining checks. With the chain-order check removed from a copy of the model, the runner failed bad_chain_order.scn. An empty case list, an unreadable file and a line that does not parse each fail the run.
 
