@@ -742,7 +742,7 @@ struct Ccw {
   bool cc() const { return flags & 0x40; }
 };
 
-enum IuKind { K_FIRST, K_CMD, K_DH, K_RETRY, K_ABORT };
+enum IuKind { K_FIRST, K_CMD, K_DH, K_RETRY, K_ABORT, K_OVER };
 
 struct PoolIu {
   uint16_t ox;
@@ -779,7 +779,8 @@ class Channel : public Upper {
   int device_fixed = -1;
   int device_span = 0;             // devices 0..span-1 when nonzero
   bool dh_buffer_differs = true;
-  bool full_credit = false;
+  bool edge_order = false;         // lowest unsent CCW last, once the credit spans W from it
+  int over_credit = 0;             // command IUs to send at k = L
   double pace_per_us = 0, tokens = 0, token_ns = 0;
 
   // STATE
@@ -795,7 +796,7 @@ class Channel : public Upper {
   uint16_t next_ox = 0x100;
   long generated = 0, ended = 0, silent = 0, forgotten = 0;
   long statuses[16] = {};
-  long credits = 0, retries = 0, aborts_sent = 0, ius_reported = 0;
+  long credits = 0, retries = 0, aborts_sent = 0, ius_reported = 0, over_sent = 0, edge_full = 0;
   bool plant_done = false;
   uint16_t first_ox = 0x100;
   int first_rxid = -1;
@@ -846,11 +847,7 @@ class Channel : public Upper {
   void refill(Exchange& x) {
     if (x.held || x.doomed || x.aborted || x.limit < 0) return;
     int n = int(x.ccws.size());
-    // The specification allows every k <= L, but with L = D + W that puts W + 1 CCWs in
-    // flight, and k and k + W then share a reorder-buffer entry. By default the channel stops
-    // at L - 1, so at most W CCWs are in flight, and full_credit restores the literal rule.
-    int last = full_credit ? x.limit : x.limit - 1;
-    while (x.next_k < n && x.next_k <= last) {
+    while (x.next_k < n && x.next_k < x.limit) {
       int lowest = x.unsent.empty() ? x.next_k : *x.unsent.begin();
       if (x.next_k >= lowest + WINDOW) break;
       push(x.ox, K_CMD, x.next_k);
@@ -867,7 +864,8 @@ class Channel : public Upper {
     switch (iu.kind) {
       case K_FIRST:
       case K_CMD:
-      case K_RETRY: {
+      case K_RETRY:
+      case K_OVER: {
         w.assign(10, 0);
         uint32_t flags = iu.kind == K_FIRST ? 1u : iu.kind == K_RETRY ? 2u : 0u;
         uint32_t ccw_flags = c.flags;
@@ -876,10 +874,18 @@ class Channel : public Upper {
           ccw_flags &= ~0x04u;
           if (c.dh()) buffer = c.dh_buffer;
         }
-        w[0] = uint32_t(IU_CMD) << 28 | flags << 24 | uint32_t(iu.k) << 8 | (iu.kind == K_CMD ? window : 0);
+        // The copy over the credit differs from the legal one, so a record made from it fails
+        // the model's checks of words 2 and 3.
+        uint32_t command = c.command;
+        if (iu.kind == K_OVER) {
+          command ^= 0x80u;
+          buffer = ~buffer;
+        }
+        bool credited = iu.kind == K_CMD || iu.kind == K_OVER;
+        w[0] = uint32_t(IU_CMD) << 28 | flags << 24 | uint32_t(iu.k) << 8 | (credited ? window : 0);
         w[1] = uint32_t(x.ox) << 16 | (iu.kind == K_FIRST ? 0xFFFFu : rxid);
         w[2] = uint32_t(x.device) << 16;
-        w[3] = uint32_t(c.command) << 24 | ccw_flags << 16 | c.count;
+        w[3] = command << 24 | ccw_flags << 16 | c.count;
         w[4] = buffer;
         break;
       }
@@ -907,17 +913,64 @@ class Channel : public Upper {
     return false;
   }
 
+  // In edge order the lowest unsent CCW k of an exchange is held back until every other CCW
+  // below L has been sent and L has reached k + W. The classifier then holds W - 1 CCWs when k
+  // arrives, so all W reorder-buffer positions of the window are in use at once.
+  bool held_back(const Exchange& x, const PoolIu& iu) const {
+    if (!edge_order || (iu.kind != K_CMD && iu.kind != K_DH) || x.unsent.empty()) return false;
+    int lowest = *x.unsent.begin();
+    return iu.k == lowest && !at_edge(x);
+  }
+
+  bool at_edge(const Exchange& x) const {
+    if (x.unsent.empty() || x.limit < 0) return false;
+    int lowest = *x.unsent.begin();
+    bool rest_sent = x.next_k >= std::min(x.limit, int(x.ccws.size())) && x.unsent.count(lowest) == x.unsent.size();
+    return rest_sent && x.limit >= lowest + WINDOW;
+  }
+
+  // The engine's L cannot move while the channel holds back CCW L - W, so a command for k = L
+  // sent at that point must be dropped.
+  bool over_iu(std::vector<uint8_t>& payload, int& tag) {
+    if (over_sent >= over_credit) return false;
+    for (auto& entry : open) {
+      Exchange& x = entry.second;
+      if (x.held || x.doomed || x.aborted || !at_edge(x) || x.limit >= int(x.ccws.size())) continue;
+      PoolIu iu{x.ox, K_OVER, x.limit, serial++};
+      payload = build(x, iu);
+      tag = next_tag++;
+      tags[tag] = iu;
+      over_sent++;
+      info("channel: OX_ID %04X command for k %d sent over the credit L %d", x.ox, iu.k, x.limit);
+      return true;
+    }
+    return false;
+  }
+
   bool next_iu(std::vector<uint8_t>& payload, int& tag) override {
     while (open.size() < size_t(max_open) && generated < target) open_exchange();
+    if (over_iu(payload, tag)) return true;
     while (!pool.empty()) {
       size_t index = 0;
-      if (out_of_order) index = size_t(irand(0, int(std::min<size_t>(pool.size(), 48)) - 1));
+      if (edge_order) {
+        std::vector<size_t> free;
+        for (size_t i = 0; i < pool.size() && free.size() < 48; i++) {
+          auto it = open.find(pool[i].ox);
+          if (it == open.end() || !held_back(it->second, pool[i])) free.push_back(i);
+        }
+        if (free.empty()) return false;
+        index = free[size_t(irand(0, int(free.size()) - 1))];
+      } else if (out_of_order) {
+        index = size_t(irand(0, int(std::min<size_t>(pool.size(), 48)) - 1));
+      }
       if (paced_out(pool[index])) return false;
       PoolIu iu = pool[index];
       pool.erase(pool.begin() + long(index));
       auto it = open.find(iu.ox);
       if (it == open.end()) continue;
       Exchange& x = it->second;
+      if (edge_order && iu.kind == K_CMD && at_edge(x) && iu.k == *x.unsent.begin() && iu.k + WINDOW <= int(x.ccws.size()))
+        edge_full++;
       if (iu.kind == K_CMD || iu.kind == K_DH) {
         auto u = x.unsent.find(iu.k);
         if (u != x.unsent.end()) x.unsent.erase(u);
@@ -978,7 +1031,7 @@ class Channel : public Upper {
     auto it = tags.find(tag);
     if (it == tags.end()) return;
     const PoolIu& iu = it->second;
-    if (iu.kind == K_ABORT) return;
+    if (iu.kind == K_ABORT || iu.kind == K_OVER) return;
     uint64_t key = probe_key(iu.ox, uint32_t(iu.k));
     double& ready = probe.ready_at[key];
     if (iu.kind == K_DH) ready = std::max(ready, t);
@@ -1449,7 +1502,8 @@ void tb_set(const char* key, double value) {
   else if (k == "device_fixed") channel->device_fixed = int(value);
   else if (k == "device_span") channel->device_span = int(value);
   else if (k == "hold_new") channel->hold_new = value != 0;
-  else if (k == "full_credit") channel->full_credit = value != 0;
+  else if (k == "edge_order") channel->edge_order = value != 0;
+  else if (k == "over_credit") channel->over_credit = int(value);
   else if (k == "pace") channel->pace_per_us = value;
   else if (k == "dh_buffer_differs") channel->dh_buffer_differs = value != 0;
   else if (k == "service_min") backend->service_min_ns = value;
@@ -1548,6 +1602,8 @@ double tb_stat(const char* key) {
   if (k == "aborted") return double(channel->statuses[ST_ABORTED]);
   if (k == "retries") return double(channel->retries);
   if (k == "credits") return double(channel->credits);
+  if (k == "over_sent") return double(channel->over_sent);
+  if (k == "edge_full") return double(channel->edge_full);
   if (k == "dispatches") return double(backend->dispatches);
   if (k == "completions") return double(backend->completions);
   if (k == "abort_records") return double(backend->abort_records);

@@ -236,7 +236,7 @@ module tb_top;
     // IUs the channel sent before it saw an early ending are dropped legally.
     if (tb_stat("unit_check") + tb_stat("aborted") + tb_stat("link_error") == 0) begin
       expect_counter(1, "==", 0, delta[1]);
-      if (test_name != "credit_edge") expect_counter(2, "==", 0, delta[2]);
+      expect_counter(2, "==", tb_stat("over_sent"), delta[2]);
     end
     expect_counter(8, "==", 0, delta[8]);
     expect_counter(17, "==", 0, delta[17]);
@@ -561,15 +561,33 @@ module tb_top;
     drain(1500.0);
   endtask
 
-  // The literal credit rule (every k <= L) with IUs permuted inside the credit.
+  // Every credit used up to k = L - 1, permuted, with CCW L - W sent last.
   task automatic test_credit_edge();
     base_mix();
     tb_set("chain_min", 6);
     tb_set("max_open", 32);
-    tb_set("out_of_order", 1);
-    tb_set("full_credit", 1);
+    tb_set("edge_order", 1);
     tb_traffic(150);
     drain(500.0);
+    expect_stat("edge_full", 100);
+    tb_note($sformatf("windows sent in edge order with W CCWs in flight: %0.0f", tb_stat("edge_full")));
+  endtask
+
+  // As credit_edge, with one command sent at k = L while the engine's L cannot move. The
+  // engine must drop it, and the channel sends that CCW again once the next credit covers it.
+  task automatic test_credit_over();
+    logic [31:0] slice_drops_before, slice_drops_after;
+    qspi_read(16'h0178, slice_drops_before);
+    base_mix();
+    tb_set("chain_min", 6);
+    tb_set("max_open", 32);
+    tb_set("edge_order", 1);
+    tb_set("over_credit", 1);
+    tb_traffic(60);
+    drain(500.0);
+    expect_stat("over_sent", 1);
+    qspi_read(16'h0178, slice_drops_after);
+    tb_note($sformatf("IUs dropped by a slice check: %0d", slice_drops_after - slice_drops_before));
   endtask
 
   // Slice 0 full, 8 exchanges parked, then the front far end resets: every one of them,
@@ -712,6 +730,7 @@ module tb_top;
         "reset_sram":     test_reset(13);
         "admission":      test_admission();
         "credit_edge":    test_credit_edge();
+        "credit_over":    test_credit_over();
         "park_loss":      test_park_loss();
         "tape_order":     test_tape_order();
         "tape_park":      test_tape_park();

@@ -32,7 +32,9 @@ A bad frame is reported only if no training pattern follows within 16 beats, bec
 
 ## Channel model
 
-The channel keeps a set number of exchanges open and opens new ones as old ones end. Chains are 1 to 8 CCWs with random command, count, buffers and CD, SLI, SKIP and PCI flags. DH is set at the configured rate on every CCW but the first. An exchange sends its FIRST command, learns its RX_ID and window from the first credit or retry IU, and then sends the command and data-header IUs of every k allowed by the credit, with the window echoed. A data-header IU carries a buffer index different from the command's. Out-of-order tests pick the next IU at random from the first 48 waiting, across all exchanges, so a data header can also precede its command.
+The channel keeps a set number of exchanges open and opens new ones as old ones end. Chains are 1 to 8 CCWs with random command, count, buffers and CD, SLI, SKIP and PCI flags. DH is set at the configured rate on every CCW but the first. An exchange sends its FIRST command, learns its RX_ID and window from the first credit or retry IU, and then sends the command and data-header IUs of every k below the credit limit L, with the window echoed. A data-header IU carries a buffer index different from the command's. Out-of-order tests pick the next IU at random from the first 48 waiting, across all exchanges, so a data header can also precede its command.
+
+In edge order (credit_edge, credit_over) the IUs are permuted in the same way, but the lowest CCW k not yet sent is held back until every other CCW below L has been sent and L has reached k + W. The classifier then holds W - 1 CCWs of the window when k arrives, so all W reorder-buffer positions are in use at once. At that point the engine's L cannot move, because every CCW below k has been dispatched and k has not been sent. credit_over uses that moment to send one command for k = L, which is over the credit. Its command code and buffer differ from those of the legal copy, so a record made from it fails the model's checks of words 2 and 3. The channel sends CCW L again, legally, once a credit covers it.
 
 On `IU_RETRY` the channel re-sends k alone with RETRY set, window 0, DH clear and the data-header buffer in word 4 when the CCW had DH. An abort is a control IU with `CTL_ABORT`, the exchange's window and the highest k sent, and nothing more is sent for that exchange afterwards. A front loss ends the sending of every open exchange, and the channel then waits for their ending status.
 
@@ -62,7 +64,7 @@ Counters are read after boot and again after the drain, and every test but the r
 |---|---|
 | busy status | busy statuses received |
 | IU dropped by a header check, ECC error uncorrectable, TRACE_FAILED | 0 |
-| IU dropped as out of order or range | 0, except in credit_edge |
+| IU dropped as out of order or range | commands sent over the credit (1 in credit_over, 0 elsewhere) |
 | dispatch record, abort record, completion taken | records and completions at the back-end, when the back-end link stayed up |
 | status, credit and retry IU sent | those received, when the front link stayed up |
 | CRC and framing errors of a link | 0 when nothing was injected on it, CRC errors at least the frames with only a flipped bit |
@@ -88,7 +90,8 @@ Counters are read after boot and again after the drain, and every test but the r
 | back_loss | service 3 to 6 us, back-end far end resets in the middle of a completion | a mid-frame reset, a `ST_LINK_ERROR` |
 | reset_front_rx, reset_front_tx, reset_back_rx, reset_back_tx, reset_engine, reset_sram | the CONTROL bit set for 3 us in mid-traffic | the link retrains (engine: both), SRAM writes after the SRAM reset |
 | admission | 1,072 exchanges on slice 0 that send only their FIRST command until released | 16 busy |
-| credit_edge | every k up to L, permuted | |
+| credit_edge | every credit used up to k = L - 1 in edge order, chains of 6 to 8 | 100 windows with W CCWs in flight and the lowest sent last |
+| credit_over | as credit_edge, 60 exchanges, one command sent at k = L | the command over the credit sent |
 | park_loss | 1,024 held exchanges fill slice 0 and 8 more park, then the front far end resets for 5 us | 1,032 `ST_LINK_ERROR` |
 | tape_order | three devices, permuted, 3% retries (tape) | |
 | tape_park | 1,024 held exchanges fill slice 0, then exchanges on device 0 park and more arrive as slots free (tape) | |
@@ -127,7 +130,6 @@ At full offered load the channel can send up to 10 M command frames a second, so
 ## Decisions where the specification is silent
 
 - The channel never sets DH on the first CCW. A one-CCW exchange gets no credit IU, so the data header could not carry the RX_ID.
-- With L = D + W the rule k <= L lets W + 1 CCWs be in flight, and k and k + W then share a reorder-buffer entry. The channel stops at L - 1 by default. credit_edge uses the literal rule.
 - After `CS_ERROR` the back-end holds only the exchange's own later CCWs, in both images. In the tape image this lets the device's other exchanges run, which is safe because every held CCW of the failed exchange is aborted and never executed.
 - A record with a long service time is completed as aborted only when that time is up, so late completions are possible.
 - A control abort carries the exchange's window and the highest k sent.
