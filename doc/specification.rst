@@ -56,7 +56,7 @@ Code     Name    Beat
 4'h6     EOF     last word of a frame
 =======  ======  ==========================================
 
-Any other code in DATA is a framing error. A frame is a byte string packed little-endian into link words (byte 0 in bits 7..0 of the first word). It contains:
+Any other code in DATA is a framing error. A transmitter may stretch a frame with IDLE beats between SOF and EOF, and the receiver skips them. A frame is a byte string packed little-endian into link words (byte 0 in bits 7..0 of the first word). It contains:
 
 * the link header, one link word, with the 24 header bits in its low bits and zero above them on the front link;
 * the payload (one IU, or one back-end record or completion);
