@@ -196,6 +196,74 @@ module link_tb #(
       far_timeouts++;
   always @(posedge near_eng) if (u_near.fifo_xoff) near_xoff_seen <= 1'b1;
 
+  // LONGEST GAP BETWEEN FRAME STARTS
+  logic measure_gap = 1'b0;
+  int   near_since = 0, far_since = 0, near_gap = 0, far_gap = 0;
+
+  always @(posedge u_near.tx_sclk) begin
+    near_since <= (!measure_gap || u_near.tx_code == ficon_pkg::FL_SOF) ? 0 : near_since + 1;
+    if (measure_gap && near_since + 1 > near_gap) near_gap <= near_since + 1;
+  end
+
+  always @(posedge u_far.tx_sclk) begin
+    far_since <= (!measure_gap || u_far.tx_code == ficon_pkg::FL_SOF) ? 0 : far_since + 1;
+    if (measure_gap && far_since + 1 > far_gap) far_gap <= far_since + 1;
+  end
+
+  // IDLE BEATS INSIDE FRAMES
+  // A second deframer takes the near receiver's beats with IDLE beats put
+  // inside frames. It must find every frame good that the near deframer finds
+  // good, and no CRC or framing error. Idle beats between frames are dropped
+  // to catch up.
+  logic                 stretch_on = 1'b0, stretch_feeding = 1'b0, stretch_rst = 1'b1, stretch_inside = 1'b0;
+  logic [4*LANES+3:0]   stretch_queue [$];
+  logic [4*LANES-1:0]   stretch_word = '0;
+  logic [3:0]           stretch_code = ficon_pkg::FL_IDLE;
+  logic                 stretch_good, stretch_crc, stretch_framing;
+  int                   stretch_inserted = 0, stretch_frames = 0, stretch_errors = 0, plain_frames = 0;
+  logic [2:0]           stretch_fed = '0;     // the near deframer reports a frame three clocks after its EOF
+  int unsigned          stretch_random = 32'h9E3779B9;
+
+  always @(posedge u_near.rx_sclk) begin
+    if (!stretch_feeding && stretch_on && u_near.rx_in_data && u_near.rx_code == ficon_pkg::FL_SOF)
+      stretch_feeding = 1'b1;
+    if (stretch_feeding && !stretch_on && u_near.rx_code != ficon_pkg::FL_MID && u_near.rx_code != ficon_pkg::FL_EOF)
+      stretch_feeding = 1'b0;
+    if (stretch_feeding) stretch_queue.push_back({u_near.rx_code, u_near.rx_word});
+
+    while (stretch_queue.size() > 1 && !stretch_inside && stretch_queue[0][4*LANES+3:4*LANES] == ficon_pkg::FL_IDLE)
+      void'(stretch_queue.pop_front());
+    stretch_random = stretch_random ^ (stretch_random << 13);
+    stretch_random = stretch_random ^ (stretch_random >> 17);
+    stretch_random = stretch_random ^ (stretch_random << 5);
+    if (stretch_inside && stretch_random % 4 == 0) begin
+      stretch_code <= ficon_pkg::FL_IDLE;
+      stretch_word <= '0;
+      stretch_inserted++;
+    end else if (stretch_queue.size() > 0) begin
+      {stretch_code, stretch_word} <= stretch_queue[0];
+      if (stretch_queue[0][4*LANES+3:4*LANES] == ficon_pkg::FL_SOF) stretch_inside = 1'b1;
+      if (stretch_queue[0][4*LANES+3:4*LANES] == ficon_pkg::FL_EOF) stretch_inside = 1'b0;
+      void'(stretch_queue.pop_front());
+    end else begin
+      stretch_code <= ficon_pkg::FL_IDLE;
+      stretch_word <= '0;
+    end
+
+    stretch_fed <= {stretch_fed[1:0], stretch_feeding};
+    if (stretch_fed[2] && u_near.far_valid) plain_frames++;
+    if (stretch_good) stretch_frames++;
+    if (stretch_crc || stretch_framing) stretch_errors++;
+  end
+
+  link_rx_frame #(.LANES(LANES), .RX_BITS(NEAR_RX)) u_stretch (
+    .clk(u_near.rx_sclk), .rst(stretch_rst), .in_data(1'b1), .beat(1'b1),
+    .word(stretch_word), .code(stretch_code), .sof(stretch_code == ficon_pkg::FL_SOF),
+    .fifo_room(1'b1), .write_enable(), .write_index(), .write_data(), .commit(), .commit_bytes(),
+    .expected(), .nak_toggle(), .far_valid(stretch_good), .far_ack(), .far_nak(), .far_xoff(),
+    .crc_error(stretch_crc), .framing_error(stretch_framing)
+  );
+
   // ERROR INJECTION
   int unsigned state;
 
@@ -259,6 +327,7 @@ module link_tb #(
   // SEQUENCE
   initial begin
     bit first_up, second_up, third_up, fourth_up, rx_alone_up, tx_alone_up;
+    bit rx_alone_whole, tx_alone_whole, rx_alone_lost, tx_alone_lost;
     int delivered_before, near_losses_before;
 
     int seed;
@@ -297,7 +366,10 @@ module link_tb #(
 
     // Clean traffic
     produce = 1'b1;
+    stretch_rst = 1'b0;
+    stretch_on  = 1'b1;
     #30000000;
+    stretch_on  = 1'b0;
 
     // +short stops after the clean traffic, for the planted-fault run
     if (!$test$plusargs("short")) begin
@@ -342,15 +414,26 @@ module link_tb #(
       wait_up("after near engine reset", 400, fourth_up);
       #20000000;
 
-      // Receive reset alone, then transmit reset alone, at the near end
+      // Receive reset alone, then transmit reset alone, at the near end. Each
+      // must hold both sides, empty the replay buffer and count as a loss.
+      near_losses_before = near_losses;
       near_rx_alone = 1'b1;
-      #1000000;
+      #500000;
+      rx_alone_whole = u_near.rx_hold && u_near.tx_hold && u_near.eng_hold_rx && u_near.eng_hold_tx
+                       && u_near.u_tx_ring.write_ptr == 8'd0 && u_near.u_tx.high_ptr == 8'd0;
+      #500000;
       near_rx_alone = 1'b0;
+      rx_alone_lost = near_losses > near_losses_before;
       wait_up("after near RX reset", 400, rx_alone_up);
       #10000000;
+      near_losses_before = near_losses;
       near_tx_alone = 1'b1;
-      #1000000;
+      #500000;
+      tx_alone_whole = u_near.rx_hold && u_near.tx_hold && u_near.eng_hold_rx && u_near.eng_hold_tx
+                       && u_near.u_tx_ring.write_ptr == 8'd0 && u_near.u_tx.high_ptr == 8'd0;
+      #500000;
       near_tx_alone = 1'b0;
+      tx_alone_lost = near_losses > near_losses_before;
       wait_up("after near TX reset", 400, tx_alone_up);
       #10000000;
 
@@ -362,7 +445,10 @@ module link_tb #(
     @(negedge near_pll) to_far_drop = 1'b1;
     #2000000;
     @(negedge near_pll) to_far_drop = 1'b0;
-    #20000000;
+    #10000000;
+    measure_gap = 1'b1;
+    #10000000;
+    measure_gap = 1'b0;
 
     u_outbound.closing_check();
     u_inbound.closing_check();
@@ -376,6 +462,9 @@ module link_tb #(
              near_losses, far_losses, near_retrains, far_retrains, near_timeouts, far_timeouts);
 
     $display("frames checked: near %0d, far %0d", near_frames, far_frames);
+    $display("longest gap between frame starts on the idle link: near %0d, far %0d beats", near_gap, far_gap);
+    $display("stretched frames: %0d good of %0d, %0d IDLE beats put in, %0d errors",
+             stretch_frames, plain_frames, stretch_inserted, stretch_errors);
     check(near_frame_errors == 0 && far_frame_errors == 0 && near_frames > 0 && far_frames > 0,
           "transmitted frames carry the zlib CRC-32 and zero header bits");
     check(out_data == 0,  "outbound IUs intact");
@@ -396,6 +485,14 @@ module link_tb #(
     check(third_up && near_losses > near_losses_before, "forwarded clock loss detected, link up again");
     check(fourth_up, "engine reset alone, link up again");
     check(rx_alone_up && tx_alone_up, "RX reset alone and TX reset alone, link up again");
+    if (!$test$plusargs("short")) begin
+      check(rx_alone_whole && tx_alone_whole, "RX or TX reset alone holds the whole endpoint and empties the replay buffer");
+      check(rx_alone_lost && tx_alone_lost, "RX or TX reset alone is reported as a loss");
+    end
+    check(near_gap > 200 && near_gap <= 256 && far_gap > 200 && far_gap <= 256,
+          "a header at least every 256 beats on an idle link");
+    check(stretch_inserted > 0 && plain_frames > 0 && stretch_frames == plain_frames && stretch_errors == 0,
+          "frames stretched by IDLE beats received whole");
     check(port_errors == 0, "no transfer while a crossing is held in reset");
     check(out_received > delivered_before && in_received > 0, "IUs delivered after the retrain");
 
