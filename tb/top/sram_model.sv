@@ -1,4 +1,4 @@
-// Pipelined synchronous SRAM, 2M x 36, read and write data two clocks after the address.
+// Pipelined no-bus-turnaround SRAM, 2M x 36, read and write data two clocks after the address.
 `timescale 1ns/1ps
 module sram_model (
   input  logic        clk,
@@ -9,84 +9,83 @@ module sram_model (
   input  logic [20:0] addr,
   inout  wire  [35:0] dq
 );
-  // The FPGA pins switch with no delay in simulation, so the board figures of the pin and bank
-  // plan's SRAM budget (assumed) are added on the way back: clock to pad, trace each way and
-  // the SRAM's clock to output. Between the old word's hold and the new word's valid time the
-  // bus carries junk, so a capture outside the window reads wrong data.
-  localparam real T_PAD   = 3.25;  // FPGA clock to pad, middle of 2.0 to 4.5
-  localparam real T_TRACE = 0.6;
-  localparam real T_KQX   = 1.0;   // SRAM output hold
-  localparam real T_KQ    = 3.0;   // SRAM clock to output
-  localparam real T_HOLD  = T_PAD + T_TRACE + T_KQX + T_TRACE;
-  localparam real T_VALID = T_PAD + T_TRACE + T_KQ + T_TRACE;
+  // The FPGA pins switch with no delay in simulation, so the assumed board figures of the SRAM
+  // budget are added on the way back. The early pad delay sets the hold time and the late one
+  // the valid time, so each word is on the bus only for the 3.5 ns window of the budget and
+  // random junk fills the rest. A capture outside that window reads wrong data.
+  localparam real PERIOD     = 8.0;      // SRAM clock
+  localparam real PAD_EARLY  = 2.0;      // FPGA clock to pad
+  localparam real PAD_LATE   = 4.5;
+  localparam real TRACE      = 0.6;      // board trace, each way
+  localparam real OUT_HOLD   = 1.0;      // SRAM tKQX
+  localparam real OUT_DELAY  = 3.0;      // SRAM tKQ
+  localparam real WORD_HOLD  = PAD_EARLY + TRACE + OUT_HOLD + TRACE;
+  localparam real WORD_VALID = PAD_LATE + TRACE + OUT_DELAY + TRACE;
 
-  logic [35:0] mem [0:(1<<21)-1];
-  logic [35:0] dq_out;
-  logic        dq_en;
-  longint      writes, reads;
-
-  assign dq = (dq_en && !oe_n) ? dq_out : 'z;
-
-  logic        p1_valid, p1_write, p2_valid, p2_write;
-  logic [20:0] p1_addr, p2_addr;
-
-  bit debug;
-
-  initial begin
-    debug = $test$plusargs("sram_debug");
-    dq_en = 1'b0;
-    dq_out = '0;
-    writes = 0;
-    reads = 0;
-    p1_valid = 1'b0;
-    p2_valid = 1'b0;
-    p1_write = 1'b0;
-    p2_write = 1'b0;
-    p1_addr = '0;
-    p2_addr = '0;
-  end
-
-  // ADDRESS AND WRITE PIPELINE
   import "DPI-C" function void tb_fail(input string message);
 
-  always @(posedge clk) begin
-    if (p2_valid && p2_write) begin
-      if (dq_en && !oe_n) tb_fail($sformatf("SRAM drives DQ while write data for %06h is sampled", p2_addr));
-      mem[p2_addr] <= dq;
-      writes <= writes + 1;
-      if (debug && writes < 8) $display("[%0t] SRAM write %06h = %09h", $time, p2_addr, dq);
-    end
-    p2_valid <= p1_valid;
-    p2_write <= p1_write;
-    p2_addr  <= p1_addr;
-    if (!ce_n) begin
-      p1_valid <= 1'b1;
-      if (adv_ld_n) begin
-        p1_write <= p1_write;
-        p1_addr  <= p1_addr + 21'd1;
-      end else begin
-        p1_write <= !we_n;
-        p1_addr  <= addr;
-      end
-    end else begin
-      p1_valid <= 1'b0;
-    end
+  typedef struct packed {
+    logic        valid;
+    logic        write;
+    logic [20:0] address;
+  } access_t;
+
+  logic [35:0] mem [0:(1<<21)-1];
+  access_t     stage1, slot;             // slot: the access whose data is on the bus
+  logic [35:0] read_word;
+  logic        read_drive;
+  logic        reading, previous_reading;
+  logic [35:0] read_next, previous_word;
+  longint      writes, reads;
+  bit          debug;
+
+  initial begin
+    debug      = $test$plusargs("sram_debug");
+    stage1     = '0;
+    slot       = '0;
+    read_drive = 1'b0;
+    read_word  = '0;
+    reading    = 1'b0;
+    read_next  = '0;
+    writes     = 0;
+    reads      = 0;
   end
 
-  // READ DATA
+  assign dq = (read_drive && !oe_n) ? read_word : 'z;
+
+  // CONTROL CHECKS
+  always @(posedge clk)
+    if (adv_ld_n !== 1'b0) tb_fail($sformatf("SRAM ADV/LD# not low at %0t, burst cycles are not used", $time));
+
+  // DATA SLOT
+  // Write data is taken, and read data launched, at the second edge after the address edge.
+  // A word becomes valid after the following edge. Verilator evaluates the right side of a
+  // delayed nonblocking assignment only when it takes effect, so the word is kept here for
+  // one clock and driven from that edge with blocking delays instead.
   always @(posedge clk) begin
-    logic [35:0] data;
-    logic        reading;
-    reading = p1_valid && !p1_write;
+    previous_reading = reading;
+    previous_word    = read_next;
+    reading          = (slot.valid && !slot.write) === 1'b1;
     if (reading) begin
-      data = mem[p1_addr];
-      reads = reads + 1;
-      if (debug) $display("[%0t] SRAM read %06h = %09h", $time, p1_addr, data);
+      read_next = mem[slot.address];
+      reads++;
+      if (debug) $display("[%0t] SRAM read %06h = %09h", $time, slot.address, read_next);
     end
-    #(T_HOLD);
-    dq_out = {$urandom, $urandom};
-    dq_en  = reading;
-    #(T_VALID - T_HOLD);
-    if (reading) dq_out = data;
+
+    if (slot.valid && slot.write) begin
+      if (read_drive && !oe_n) tb_fail($sformatf("SRAM drives DQ while write data for %06h is sampled", slot.address));
+      mem[slot.address] = dq;
+      writes++;
+      if (debug && writes <= 8) $display("[%0t] SRAM write %06h = %09h", $time, slot.address, dq);
+    end
+
+    slot   <= stage1;
+    stage1 <= {!ce_n && !adv_ld_n, !we_n, addr};
+
+    #(WORD_VALID - PERIOD);
+    if (previous_reading) read_word = previous_word;
+    #(PERIOD + WORD_HOLD - WORD_VALID);
+    read_word  = 36'({$urandom, $urandom});
+    read_drive = reading;
   end
 endmodule
