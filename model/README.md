@@ -237,4 +237,4 @@ A planted fault in the emulated engine, one dispatch taken from the second place
 
 Each `expect violation` scenario is a bad input for one check and was seen to fail that check. The unit tests add bad inputs for the remaining checks. With the chain-order check removed from a copy of the model, the runner failed bad_chain_order.scn. An empty case list, an unreadable file and a line that does not parse each fail the run.
 
-We ran the top-level testbench once with the model through DPI, on the engine as committed at the time, seed 1: smoke, ooo, retry, error and abort on the disk image, tape_order, hotspot, front_loss, back_loss and admission on the tape image. The model refused no engine output in those runs, the largest of which (ooo) had 166 dispatches and 142 credits and the retry run 7 retry IUs. Every test failed at its end, because the engine left exchanges without status, and the model's end-of-test check reported the same exchanges. A clean engine run is still to come, so no rule of the model has yet been confirmed against the RTL.
+The top-level testbench calls the model through DPI in every test. In `make tb-test` on seed 1, 54 of the 56 runs pass and the model refused no engine output in them. The two credit_over runs fail as listed in the testbench's known misses, with the model refusing the chain order (tape) or a credit above the dispatched count plus W (disk) after the engine took a command at k = L. In the tape back_loss run, OX_ID 0x14E was opened after the back-end far end reset and ended with `ST_LINK_ERROR`, which the rule for CCWs made ready while the link is down allows.
