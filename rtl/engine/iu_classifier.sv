@@ -291,10 +291,10 @@ module iu_classifier #(
   slice_op_t  act_op;
   logic [15:0] next_k, k_ahead;
   logic [11:0] dh_ahead;
-  logic [2:0] act_k_low;
+  logic [1:0] act_k_low;
   logic       next_dh, win_ok, in_range, window_ok, rob_taken, rxid_ok, table_match, act_held;
-  logic [31:0][15:0] rob_valid;     // {k mod 8, kind} per window
-  logic [31:0][7:0]  rob_dh_flag;   // DH bit of each stored command
+  logic [31:0][7:0]  rob_valid;     // {k mod 4, kind} per window
+  logic [31:0][3:0]  rob_dh_flag;   // DH bit of each stored command
 
   always_comb begin
     act_window  = {act_slice, act_local};
@@ -306,14 +306,14 @@ module iu_classifier #(
     rxid_ok     = act.rx_id[15:12] == 4'h0 && (!act.is_cmd || act.device[1:0] == act.rx_id[11:10]);
     table_match = act_device_match && act_ox_match;
     if (act.is_dh) begin
-      in_range  = dh_ahead <= 12'(WINDOW);
+      in_range  = dh_ahead < 12'(WINDOW);
       window_ok = act.window == ((next_k == '0 && dh_ahead == '0) ? 3'd0 : act_local);
-      act_k_low = next_k[2:0] + dh_ahead[2:0];
+      act_k_low = next_k[1:0] + dh_ahead[1:0];
       act_held  = dh_ahead != '0 || !next_dh;
     end else begin
-      in_range  = k_ahead <= 16'(WINDOW) && !(k_ahead == '0 && next_dh);
+      in_range  = k_ahead < 16'(WINDOW) && !(k_ahead == '0 && next_dh);
       window_ok = act.window == act_local;
-      act_k_low = act.ccw_index[2:0];
+      act_k_low = act.ccw_index[1:0];
       act_held  = k_ahead != '0 || next_dh;
     end
     rob_taken = rob_valid[act_window][{act_k_low, act.is_dh}];
@@ -358,7 +358,7 @@ module iu_classifier #(
   slice_op_t  exe_op, exe_out;
   logic [1:0] exe_slice;
   logic [4:0] exe_window;
-  logic [3:0] exe_entry;        // {k mod 8, kind} in the window
+  logic [2:0] exe_entry;        // {k mod 4, kind} in the window
   logic       exe_held, exe_admit, exe_park, exe_rob_ok, exe_wants_fifo, exe_go, exe_pushes, rob_write;
   logic [3:0] op_room, op_room2;
   logic       drain_out_valid;
@@ -380,27 +380,27 @@ module iu_classifier #(
   logic exe_is_next;
 
   always_comb begin
-    logic [15:0] present;
-    logic [7:0]  with_dh;
-    logic [2:0]  next_low, ahead, ccw;
+    logic [7:0]  present;
+    logic [3:0]  with_dh;
+    logic [1:0]  next_low, ahead, ccw;
     logic        next_has_dh, cmd_ok, dh_ok;
     present     = rob_valid[exe_window];
     with_dh     = rob_dh_flag[exe_window];
-    next_low    = win_next_k[exe_window][2:0];
+    next_low    = win_next_k[exe_window][1:0];
     next_has_dh = win_next_dh[exe_window];
-    ahead       = exe_entry[3:1] - next_low;
+    ahead       = exe_entry[2:1] - next_low;
     exe_is_next = 1'b1;
     ccw         = next_low;
     cmd_ok      = 1'b1;
     dh_ok       = 1'b1;
-    for (int j = 0; j < 4; j++)
-      if (3'(j) < ahead) begin
-        ccw    = next_low + 3'(j);
+    for (int j = 0; j < 3; j++)
+      if (2'(j) < ahead) begin
+        ccw    = next_low + 2'(j);
         cmd_ok = (j == 0 && next_has_dh) || present[{ccw, 1'b0}];
         dh_ok  = !((j == 0 && next_has_dh) || with_dh[ccw]) || present[{ccw, 1'b1}];
         exe_is_next &= cmd_ok && dh_ok;
       end
-    if (exe_entry[0]) exe_is_next &= (ahead == '0 && next_has_dh) || present[{exe_entry[3:1], 1'b0}];
+    if (exe_entry[0]) exe_is_next &= (ahead == '0 && next_has_dh) || present[{exe_entry[2:1], 1'b0}];
   end
 
   // A first IU is parked while any exchange of its slice is parked. A reorder-buffer write is dropped if
@@ -443,7 +443,7 @@ module iu_classifier #(
   logic [1:0]  direct_slice;
   slice_op_t   direct_op;
   logic        active, drain_first, drain_entry_ok, pipe_busy, direct_go;
-  logic [31:0][15:0] rob_tokened;   // entry left its own token
+  logic [31:0][7:0]  rob_tokened;   // entry left its own token
   logic [4:0]  drain_window;
   logic [15:0] drain_k;
   logic        drain_has_dh, drain_stale;
@@ -499,8 +499,8 @@ module iu_classifier #(
   // The active window's next expected CCW is kept in registers, and its entry bits are copied every
   // clock, so they are one clock old. An entry written in the last two clocks keeps the window active,
   // and a window event in the last two clocks cancels the drain.
-  logic [15:0] cur_valid, cur_tokened;
-  logic [7:0]  cur_flags;
+  logic [7:0]  cur_valid, cur_tokened;
+  logic [3:0]  cur_flags;
   logic        written_before, event_near;
   logic [4:0]  next_drain_window;
 
@@ -509,10 +509,10 @@ module iu_classifier #(
 
   // A direct op waits until the drained entries ahead of it have left the buffer RAM.
   always_comb begin
-    drain_has_dh   = cur_flags[drain_k[2:0]];
-    drain_stale    = cur_valid[{drain_k[2:0], 1'b1}];
-    drain_entry_ok = cur_valid[{drain_k[2:0], drain_dh}] && !event_near &&
-                     (drain_first || !cur_tokened[{drain_k[2:0], drain_dh}]);
+    drain_has_dh   = cur_flags[drain_k[1:0]];
+    drain_stale    = cur_valid[{drain_k[1:0], 1'b1}];
+    drain_entry_ok = cur_valid[{drain_k[1:0], drain_dh}] && !event_near &&
+                     (drain_first || !cur_tokened[{drain_k[1:0], drain_dh}]);
     drain_go       = active && drain_entry_ok && op_room2[drain_window[4:3]];
     pipe_busy      = drain_read_valid || drain_out_valid;
     direct_go      = !active && token_valid && !token[5] && direct_valid && !pipe_busy && op_room[direct_slice];
@@ -557,11 +557,11 @@ module iu_classifier #(
     end
   end
 
-  eng_ram #(.DEPTH(512), .WIDTH($bits(rob_entry_t)), .ECC(1'b1), .PIPELINED(1'b1)) u_rob (
+  eng_ram #(.DEPTH(ROB_ENTRIES), .WIDTH($bits(rob_entry_t)), .ECC(1'b1), .PIPELINED(1'b1)) u_rob (
     .clk,
     .write (rob_write), .write_address({exe_window, exe_entry}),
     .write_data ({exe_op.ox_id, exe_op.device, exe_op.command, exe_op.ccw_flags, exe_op.count, exe_op.buffer}),
-    .read (drain_go), .read_address({drain_window, drain_k[2:0], drain_dh}), .read_data(drain_entry),
+    .read (drain_go), .read_address({drain_window, drain_k[1:0], drain_dh}), .read_data(drain_entry),
     .corrected (rob_fix), .uncorrectable(rob_fail)
   );
 
@@ -658,15 +658,15 @@ module iu_classifier #(
   // WINDOW AND REORDER STATE
   // Enables and one-hot masks are decoded once and shared, so each state bit needs only a gate or two.
   // A command without DH also clears the data-header entry of its k, which can only be stale.
-  logic [15:0] set_mask, clear_mask;
-  logic [7:0]  flag_mask;
+  logic [7:0]  set_mask, clear_mask;
+  logic [3:0]  flag_mask;
   logic        dh_bit, stale_dh;
 
   assign dh_bit     = exe_op.ccw_flags[CCWF_DH - 16];
-  assign set_mask   = 16'(1) << exe_entry;
-  assign flag_mask  = exe_entry[0] ? 8'h00 : 8'(1) << exe_entry[3:1];
-  assign clear_mask = (16'(1) << {drain_k[2:0], drain_dh}) |
-                      ((!drain_dh && !drain_has_dh) ? 16'(1) << {drain_k[2:0], 1'b1} : 16'h0);
+  assign set_mask   = 8'(1) << exe_entry;
+  assign flag_mask  = exe_entry[0] ? 4'h0 : 4'(1) << exe_entry[2:1];
+  assign clear_mask = (8'(1) << {drain_k[1:0], drain_dh}) |
+                      ((!drain_dh && !drain_has_dh) ? 8'(1) << {drain_k[1:0], 1'b1} : 8'h0);
   assign stale_dh   = drain_go && !drain_dh && !drain_has_dh && drain_stale;
 
   always_comb
@@ -681,11 +681,11 @@ module iu_classifier #(
   always_ff @(posedge clk)
     for (int w = 0; w < 32; w++) begin
       if (rst || here[w]) rob_valid[w] <= '0;
-      else rob_valid[w] <= (rob_valid[w] | (written[w] ? set_mask : 16'h0)) & ~(drained[w] ? clear_mask : 16'h0);
+      else rob_valid[w] <= (rob_valid[w] | (written[w] ? set_mask : 8'h0)) & ~(drained[w] ? clear_mask : 8'h0);
 
       if (written[w]) rob_tokened[w] <= exe_is_next ? rob_tokened[w] | set_mask : rob_tokened[w] & ~set_mask;
 
-      for (int e = 0; e < 8; e++)
+      for (int e = 0; e < 4; e++)
         if (written[w] && flag_mask[e]) rob_dh_flag[w][e] <= dh_bit;
 
       if (rst) win_on[w] <= 1'b0;

@@ -169,7 +169,7 @@ module tb_classifier;
 
   // CASES
   initial begin
-    int slot, slot_a, slot_b, slots_seen[int];
+    int slot, slot_a, slot_b, slot_x, slot_y, slots_seen[int];
     idle(4);
     rst <= 1'b0;
     wait (ready);
@@ -412,7 +412,6 @@ module tb_classifier;
 
     // Ops leave in arrival order across windows, and a direct IU stays behind earlier credited ones
     begin
-      int slot_x, slot_y;
       admit(4, 16'h7001, slot_x);
       admit(4, 16'h7002, slot_y);
       delivered[0].delete();
@@ -431,6 +430,27 @@ module tb_classifier;
               delivered[0][1].buffer, delivered[0][2].buffer, delivered[0][3].buffer));
     end
     finish_case("arrival_order_across_windows");
+
+    // Window 1 of slice 0 expects k = 3, so L is at most 7 and k = 7 is over the credit. It must not take
+    // the entry of k = 3, which shares k mod 4.
+    begin
+      send(cmd_iu(0, 0, 7, 1, 16'h7001, {2'd0, 10'(slot_x)}, 4, 1'b1, 1'b0, 77), 40);
+      idle(20);
+      check(count_order_drop == 1 && count_held == 0 && count_header_drop == 0,
+            $sformatf("k = L: order drops %0d held %0d header drops %0d", count_order_drop, count_held, count_header_drop));
+      send(cmd_iu(0, 0, 6, 1, 16'h7001, {2'd0, 10'(slot_x)}, 4, 1'b1, 1'b0, 16), 40);
+      send(cmd_iu(0, 0, 4, 1, 16'h7001, {2'd0, 10'(slot_x)}, 4, 1'b1, 1'b0, 14), 40);
+      send(cmd_iu(0, 0, 5, 1, 16'h7001, {2'd0, 10'(slot_x)}, 4, 1'b1, 1'b0, 15), 40);
+      idle(20);
+      check(delivered[0].size() == 0, "L - 1 held until k = 3");
+      send(cmd_iu(0, 0, 3, 1, 16'h7001, {2'd0, 10'(slot_x)}, 4, 1'b0, 1'b0, 13), 40);
+      idle(30);
+      check(delivered[0].size() == 4, $sformatf("%0d ops in slice 0", delivered[0].size()));
+      for (int i = 0; i < delivered[0].size(); i++)
+        check(delivered[0][i].ccw_index == 16'(3 + i) && delivered[0][i].buffer == 32'(13 + i),
+              $sformatf("op %0d is k %0d buffer %0d", i, delivered[0][i].ccw_index, delivered[0][i].buffer));
+    end
+    finish_case("credit_limit_exclusive");
 
     @(negedge clk) back_up = 1'b0;
     idle(30);

@@ -254,7 +254,7 @@ module tb_engine #(parameter int VARIANT = ficon_pkg::VARIANT_DISK, parameter bi
       end
       finish_case("chain_out_of_order");
 
-      // Eight CCWs sent 4, 3, 2, 1, 5 under the first credit, then 7, 6 under later ones
+      // Eight CCWs sent 4, 3, 2, 1 under the first credit (L = 5), then 5, 7, 6 under later ones
       records.delete();
       outbound.delete();
       finals.delete();
@@ -271,7 +271,7 @@ module tb_engine #(parameter int VARIANT = ficon_pkg::VARIANT_DISK, parameter bi
         chain_window = outbound[credit_at][2:0];
         repeat (20) @(posedge clk);
         foreach (order[i]) begin
-          if (i == 5) repeat (200) @(posedge clk);
+          if (i == 4) repeat (200) @(posedge clk);
           send_iu({160'h0, 32'(16'h6100 + order[i]), {8'h02, order[i] == 7 ? 8'h00 : 8'h40, 16'd64}, {16'd15, 16'h0},
                    {16'h6100, chain_rx}, {IU_CMD, 4'h0, 16'(order[i]), 5'h0, chain_window}}, 40);
         end
