@@ -214,7 +214,7 @@ module engine #(
 
   always_comb begin
     slice_events_any = '0;
-    for (int s = 0; s < 4; s++) slice_events_any |= slice_events[s][11:0];
+    for (int s = 0; s < 4; s++) slice_events_any |= 12'(slice_events[s]);
   end
 
   assign events = {

@@ -233,19 +233,23 @@ module park_retry_manager (
       else if (ack_pop[s]) ack_released[s] <= ack_released[s] - 1'b1;
   end
 
+  // Each op is built in a local and stored whole, because Icarus cannot take a member of an
+  // element of a packed struct array by a loop index.
   always_comb
     for (int s = 0; s < 4; s++) begin
-      side_op[s]      = '0;
-      side_valid[s]   = 1'b1;
-      ack_pop[s]      = 1'b0;
+      slice_op_t op;
+      op            = '0;
+      side_valid[s] = 1'b1;
+      ack_pop[s]    = 1'b0;
       if (ack_ready[s]) begin
-        side_op[s].kind = OP_ACKED;
-        side_op[s].slot = ack_slot[s];
-        ack_pop[s]      = side_ready[s];
-      end else if (pending_front_loss[s]) side_op[s].kind = OP_FRONT_LOSS;
-      else if (pending_back_loss[s]) side_op[s].kind = OP_BACK_LOSS;
-      else if (pending_front_up[s] && front_up) side_op[s].kind = OP_FRONT_UP;
+        op.kind    = OP_ACKED;
+        op.slot    = ack_slot[s];
+        ack_pop[s] = side_ready[s];
+      end else if (pending_front_loss[s]) op.kind = OP_FRONT_LOSS;
+      else if (pending_back_loss[s]) op.kind = OP_BACK_LOSS;
+      else if (pending_front_up[s] && front_up) op.kind = OP_FRONT_UP;
       else side_valid[s] = 1'b0;
+      side_op[s] = op;
     end
 
   always_ff @(posedge clk) begin
@@ -256,17 +260,19 @@ module park_retry_manager (
     end else begin
       for (int s = 0; s < 4; s++) begin
         logic taken;
+        slice_op_t op;
+        op    = side_op[s];
         taken = side_valid[s] && side_ready[s] && !ack_ready[s];
         if (front_lost) begin
           pending_front_loss[s] <= 1'b1;
           pending_front_up[s]   <= 1'b0;
         end else begin
-          if (taken && side_op[s].kind == OP_FRONT_LOSS) pending_front_loss[s] <= 1'b0;
+          if (taken && op.kind == OP_FRONT_LOSS) pending_front_loss[s] <= 1'b0;
           if (front_back) pending_front_up[s] <= 1'b1;
-          else if (taken && side_op[s].kind == OP_FRONT_UP) pending_front_up[s] <= 1'b0;
+          else if (taken && op.kind == OP_FRONT_UP) pending_front_up[s] <= 1'b0;
         end
         if (back_lost) pending_back_loss[s] <= 1'b1;
-        else if (taken && side_op[s].kind == OP_BACK_LOSS) pending_back_loss[s] <= 1'b0;
+        else if (taken && op.kind == OP_BACK_LOSS) pending_back_loss[s] <= 1'b0;
       end
     end
   end

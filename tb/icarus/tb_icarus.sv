@@ -33,8 +33,8 @@ module tb_icarus;
 
   `include "qspi_master.svh"
 
-  // The far ends forward a steady 240 MHz clock with training on every lane, so the
-  // receivers see a live link rather than a lost one.
+  // The far ends forward a steady 240 MHz clock, which the link-loss monitor sees as live.
+  // Their lanes are held at zero and the receivers never leave training.
   always #2.0833 fr_rx_clk = ~fr_rx_clk;
   always #2.0833 be_rx_clk = ~be_rx_clk;
 
