@@ -154,7 +154,6 @@ module link_tx #(
     next_seq    <= rewind ? diff_acked_seq : diff_send_seq;
     next_new    <= rewind ? (diff_high == 8'd0) : (diff_send >= diff_high);
     next_send   <= (rewind ? early_acked_open : (early_send_open && diff_send < 8'(REPLAY_WINDOW))) && !far_xoff;
-    next_header <= header_needed;
 
     plan_ptr    <= next_ptr;
     plan_replay <= next_replay;
@@ -162,16 +161,24 @@ module link_tx #(
     plan_seq    <= next_seq;
     plan_new    <= next_new;
     plan_send   <= next_send;
-    plan_header <= next_header;
     plan_bytes  <= length_bytes;
     plan_last   <= length_last;
   end
 
   assign length_slot = next_ptr[5:0];
 
-  wire plan_ready = plan_age == 2'd3;
-  wire can_send   = plan_ready && plan_send;
-  wire frame_done = !active || last_word;
+  wire plan_ready  = plan_age == 2'd3;
+  wire can_send    = plan_ready && plan_send;
+  wire frame_done  = !active || last_word;
+  wire frame_start = state == T_DATA && rx_aligned && frame_done && (can_send || (plan_ready && plan_header));
+
+  // A frame that starts carries every header change seen up to its start, so
+  // the requests still in the plan are dropped. Otherwise a short ACK frame is
+  // followed at once by a second one.
+  always_ff @(posedge clk) begin
+    next_header <= header_needed && !frame_start;
+    plan_header <= next_header && !frame_start;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
