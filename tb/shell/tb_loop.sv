@@ -93,12 +93,13 @@ module tb_loop;
     result("loop_front_retrains", waited != 0, $sformatf("up %0t after the clock returned", waited));
     result("loop_back_stayed_up", back_up);
 
-    // A front TX reset sends training into the running receiver, which is
-    // reported as a retrain and handled as a loss.
+    // A front TX reset takes the whole endpoint down, which the monitor
+    // declares as a loss while the reset is still held.
     force dut.sequencer.control_reset = 6'b000010;
-    #(2_000_000);
+    cut_at = $time;
+    wait_for(2, 2_000_000, waited);
+    #(2_000_000 - ($time - cut_at));
     release dut.sequencer.control_reset;
-    wait_for(2, 20_000_000, waited);
     #(100_000);
     result("loop_retrain_declared", waited != 0 && dut.regs.front_losses == 2,
            $sformatf("%0d losses", dut.regs.front_losses));
