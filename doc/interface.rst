@@ -183,7 +183,7 @@ Where requests meet
    * - A register write during a reset
      - During a register reset the port ignores every transaction, and a read returns all ones from the pull-ups. During any other domain's reset every register can be read and written. Counters of the engine keep their values, and STATUS bit 1 is low until the engine's tables are initialized.
    * - CONTROL written to set and clear a reset bit
-     - The domain stays in reset for at least 16 of its clocks however short the write pulse, and leaves it with its crossings as one unit.
+     - The domain stays in reset for at least 16 of its clocks however short the write pulse, and leaves it with its crossings as one unit. A link domain bit takes the whole endpoint down, 4 register clocks after the producer into it has been stopped. If the link was up, this is a declared loss: the loss counter of that link goes up by one, its IRQ_STATUS bit is set and its STATUS lost bit is set until the endpoint is released.
 
 Access in the first cycle after a reset
 ---------------------------------------
@@ -194,6 +194,6 @@ Reset ending       First access and what is seen
 Register           a transaction that starts after the release is served. The other domains are released after it, in sequence
 Engine             ``fr_iu_ready`` and ``be_cpl_ready`` stay low until ``eng_ready`` rises. Both links retrain, so no IU or completion is offered sooner in practice
 SRAM               the first trace word after release is written. A fetch started during the reset returns zero
-Front or back RX   nothing is accepted on the link before training ends, and the endpoint's crossing releases with the RX domain
-Front or back TX   TS1 is sent from the first beat. No IU frame is sent before the link is up
+Front or back RX   the whole endpoint is released together. Nothing is accepted on the link before training ends
+Front or back TX   the whole endpoint is released together. TS1 is sent from the first beat, and no IU frame is sent before the link is up
 =================  ==========================================================================================
