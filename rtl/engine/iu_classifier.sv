@@ -294,6 +294,7 @@ module iu_classifier #(
   logic [1:0] act_k_low;
   logic       next_dh, win_ok, in_range, window_ok, rob_taken, rxid_ok, table_match, act_held;
   logic [31:0][7:0]  rob_valid;     // {k mod 4, kind} per window
+  logic [7:0]        act_rob_row;
   logic [31:0][3:0]  rob_dh_flag;   // DH bit of each stored command
 
   always_comb begin
@@ -316,7 +317,8 @@ module iu_classifier #(
       act_k_low = act.ccw_index[1:0];
       act_held  = k_ahead != '0 || next_dh;
     end
-    rob_taken = rob_valid[act_window][{act_k_low, act.is_dh}];
+    act_rob_row = rob_valid[act_window];
+    rob_taken   = act_rob_row[{act_k_low, act.is_dh}];
 
     act_class = CLS_DROP_HEADER;
     if (act.is_first) begin
@@ -326,18 +328,20 @@ module iu_classifier #(
       if (rxid_ok && act_device_ok && act.window == '0 && table_match) act_class = CLS_DIRECT;
     end else if (act.is_cmd) begin
       if (rxid_ok && act_device_ok && table_match)
-        act_class = (win_ok && window_ok && in_range && !rob_taken && act.ccw_index != '0) ? CLS_ROB : CLS_DROP_ORDER;
+        if (win_ok && window_ok && in_range && !rob_taken && act.ccw_index != '0) act_class = CLS_ROB;
+        else act_class = CLS_DROP_ORDER;
     end else if (act.is_dh) begin
-      if (win_ok)
-        act_class = (window_ok && in_range && !rob_taken) ? CLS_ROB : CLS_DROP_ORDER;
-      else
-        act_class = CLS_DIRECT;
+      if (!win_ok) act_class = CLS_DIRECT;
+      else if (window_ok && in_range && !rob_taken) act_class = CLS_ROB;
+      else act_class = CLS_DROP_ORDER;
     end else if (act.is_ctl) begin
       if (act.rx_id[15:12] == 4'h0 && act.is_abort && act_ox_match) act_class = CLS_DIRECT;
     end
 
     act_op           = '0;
-    act_op.kind      = act.is_ctl ? OP_ABORT : (act.is_dh ? OP_DATAHDR : OP_CMD);
+    if (act.is_ctl) act_op.kind = OP_ABORT;
+    else if (act.is_dh) act_op.kind = OP_DATAHDR;
+    else act_op.kind = OP_CMD;
     act_op.slot      = act.rx_id[9:0];
     act_op.first     = act.is_first;
     act_op.retry     = act.is_retry;
@@ -382,11 +386,13 @@ module iu_classifier #(
   always_comb begin
     logic [7:0]  present;
     logic [3:0]  with_dh;
+    logic [15:0] next_k_of;
     logic [1:0]  next_low, ahead, ccw;
     logic        next_has_dh, cmd_ok, dh_ok;
     present     = rob_valid[exe_window];
     with_dh     = rob_dh_flag[exe_window];
-    next_low    = win_next_k[exe_window][1:0];
+    next_k_of   = win_next_k[exe_window];
+    next_low    = next_k_of[1:0];
     next_has_dh = win_next_dh[exe_window];
     ahead       = exe_entry[2:1] - next_low;
     exe_is_next = 1'b1;
@@ -591,7 +597,8 @@ module iu_classifier #(
 
   always_comb begin
     drain_out_op           = '0;
-    drain_out_op.kind      = drain_out_dh ? OP_DATAHDR : OP_CMD;
+    drain_out_op.kind      = OP_CMD;
+    if (drain_out_dh) drain_out_op.kind = OP_DATAHDR;
     drain_out_op.slot      = drain_out_slot;
     drain_out_op.credited  = 1'b1;
     drain_out_op.ccw_index = drain_out_k;
@@ -685,8 +692,8 @@ module iu_classifier #(
 
       if (written[w]) rob_tokened[w] <= exe_is_next ? rob_tokened[w] | set_mask : rob_tokened[w] & ~set_mask;
 
-      for (int e = 0; e < 4; e++)
-        if (written[w] && flag_mask[e]) rob_dh_flag[w][e] <= dh_bit;
+      // Written as a whole row, because Icarus cannot select a bit of a packed row by two loop indices.
+      if (written[w]) rob_dh_flag[w] <= (rob_dh_flag[w] & ~flag_mask) | (flag_mask & {4{dh_bit}});
 
       if (rst) win_on[w] <= 1'b0;
       else if (here[w]) win_on[w] <= win_event_assign[w / 8];
