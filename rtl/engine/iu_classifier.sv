@@ -95,7 +95,7 @@ module iu_classifier #(
   logic [31:0][15:0]      win_next_k;
   logic [31:0]            win_next_dh;  // next expected IU is the data header of win_next_k
   logic [31:0]            advance_k, toggle_dh, drained, written;
-  logic [31:0]            here_soon;     // window events of this clock, decoded a clock ahead
+  logic [31:0]            here_next;     // window events of the next clock
   logic [15:0]            drain_next_k;
   logic                   drain_dh;
   logic [4:0]             act_window;
@@ -367,6 +367,9 @@ module iu_classifier #(
   logic [3:0] op_room, op_room2;
   logic       drain_out_valid;
   logic [31:0] here, here_before;
+  logic [7:0]  set_mask, clear_mask;
+  logic [3:0]  flag_mask;
+  logic        dh_bit, stale_dh;
 
   always_ff @(posedge clk)
     if (exe_move) begin
@@ -380,8 +383,14 @@ module iu_classifier #(
 
   // A credited IU is in order when every IU between the window's next expected one and itself is already
   // held. Only such an IU leaves a token, and the IUs held behind it are released with it.
+  // The test is made in the action stage, with the write of the IU ahead forwarded, because nothing but a
+  // write can change its outcome later. A drain only moves the next expected CCW over held IUs.
   logic token_full, direct_full, exe_token;
-  logic exe_is_next;
+  logic exe_is_next, act_is_next, act_forward;
+  logic [2:0] act_entry;
+
+  assign act_entry   = {act_k_low, act.is_dh};
+  assign act_forward = exe_valid && exe_rob_ok && exe_window == act_window;
 
   always_comb begin
     logic [7:0]  present;
@@ -389,13 +398,14 @@ module iu_classifier #(
     logic [15:0] next_k_of;
     logic [1:0]  next_low, ahead, ccw;
     logic        next_has_dh, cmd_ok, dh_ok;
-    present     = rob_valid[exe_window];
-    with_dh     = rob_dh_flag[exe_window];
-    next_k_of   = win_next_k[exe_window];
+    present     = rob_valid[act_window] | (act_forward ? set_mask : 8'h0);
+    with_dh     = rob_dh_flag[act_window];
+    if (act_forward && !exe_entry[0]) with_dh[exe_entry[2:1]] = dh_bit;
+    next_k_of   = win_next_k[act_window];
     next_low    = next_k_of[1:0];
-    next_has_dh = win_next_dh[exe_window];
-    ahead       = exe_entry[2:1] - next_low;
-    exe_is_next = 1'b1;
+    next_has_dh = win_next_dh[act_window];
+    ahead       = act_entry[2:1] - next_low;
+    act_is_next = 1'b1;
     ccw         = next_low;
     cmd_ok      = 1'b1;
     dh_ok       = 1'b1;
@@ -404,25 +414,37 @@ module iu_classifier #(
         ccw    = next_low + 2'(j);
         cmd_ok = (j == 0 && next_has_dh) || present[{ccw, 1'b0}];
         dh_ok  = !((j == 0 && next_has_dh) || with_dh[ccw]) || present[{ccw, 1'b1}];
-        exe_is_next &= cmd_ok && dh_ok;
+        act_is_next &= cmd_ok && dh_ok;
       end
-    if (exe_entry[0]) exe_is_next &= (ahead == '0 && next_has_dh) || present[{exe_entry[2:1], 1'b0}];
+    if (act_entry[0]) act_is_next &= (ahead == '0 && next_has_dh) || present[{act_entry[2:1], 1'b0}];
   end
 
+  always_ff @(posedge clk)
+    if (exe_move) exe_is_next <= act_is_next;
+
   // A first IU is parked while any exchange of its slice is parked. A reorder-buffer write is dropped if
-  // its window changed owner since the action stage looked at it.
+  // its window changed owner since the action stage looked at it. The window events of the last two
+  // clocks are sampled a clock ahead, for the IU entering the stage and for the one held there.
+  logic exe_moved, exe_event_moved, exe_event_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) exe_moved <= 1'b0;
+    else exe_moved <= exe_move;
+    exe_event_moved <= here_next[act_window] || here[act_window];
+    exe_event_held  <= here_next[exe_window] || here[exe_window];
+  end
 
   always_comb begin
     exe_admit      = exe_class == CLS_FIRST && !park_nonempty[exe_slice] && free_out_valid[exe_slice];
     exe_park       = exe_class == CLS_FIRST && !exe_admit;
-    exe_rob_ok     = exe_class == CLS_ROB && !here[exe_window] && !here_before[exe_window];
+    exe_rob_ok     = exe_class == CLS_ROB && !(exe_moved ? exe_event_moved : exe_event_held);
     exe_wants_fifo = exe_admit || exe_class == CLS_DIRECT;
     exe_stall      = exe_valid && ((exe_wants_fifo && (direct_full || token_full)) ||
                                    (exe_class == CLS_ROB && token_full) ||
                                    (exe_park && !park_push_ready));
     exe_go         = exe_valid && !exe_stall;
     exe_pushes     = exe_go && exe_wants_fifo;
-    rob_write      = exe_go && exe_rob_ok;
+    rob_write      = exe_valid && exe_rob_ok && !token_full;
     exe_token      = exe_pushes || (rob_write && exe_is_next);
     exe_out        = exe_op;
     if (exe_admit) exe_out.slot = free_out[exe_slice];
@@ -462,8 +484,8 @@ module iu_classifier #(
   logic        rob_fix, rob_fail;
   logic        drain_read_valid;
 
-  // Tokens and direct ops are registered once before their FIFOs, so the queues fill one clock late and
-  // report full one entry early.
+  // Tokens and direct ops are registered once before their FIFOs, so the queues fill one clock late. The
+  // full flags are registered too, so they are raised two entries early.
   logic [$clog2(64 + 3)-1:0] token_count;
   logic [$clog2(16 + 3)-1:0] direct_count;
   logic                      token_push, direct_push;
@@ -472,8 +494,10 @@ module iu_classifier #(
   slice_op_t                 direct_held;
 
   assign token_in    = {exe_rob_ok, exe_window};
-  assign token_full  = token_count >= 7'(64 - 1);
-  assign direct_full = direct_count >= 5'(16 - 1);
+  always_ff @(posedge clk) begin
+    token_full  <= token_count >= 7'(64 - 2);
+    direct_full <= direct_count >= 5'(16 - 2);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -504,14 +528,14 @@ module iu_classifier #(
 
   // The active window's next expected CCW is kept in registers, and its entry bits are copied every
   // clock, so they are one clock old. An entry written in the last two clocks keeps the window active,
-  // and a window event in the last two clocks cancels the drain.
+  // and a window event in the last two clocks cancels the drain. The event and op room flags are
+  // registered for the window drained in the next clock, so the drain check starts from registers only.
   logic [7:0]  cur_valid, cur_tokened;
   logic [3:0]  cur_flags;
-  logic        written_before, event_near;
+  logic        written_before, event_near, drain_room;
   logic [4:0]  next_drain_window;
 
   assign next_drain_window = active ? drain_window : token[4:0];
-  assign event_near        = here_soon[drain_window] || here_before[drain_window];
 
   // A direct op waits until the drained entries ahead of it have left the buffer RAM.
   always_comb begin
@@ -519,7 +543,7 @@ module iu_classifier #(
     drain_stale    = cur_valid[{drain_k[1:0], 1'b1}];
     drain_entry_ok = cur_valid[{drain_k[1:0], drain_dh}] && !event_near &&
                      (drain_first || !cur_tokened[{drain_k[1:0], drain_dh}]);
-    drain_go       = active && drain_entry_ok && op_room2[drain_window[4:3]];
+    drain_go       = active && drain_entry_ok && drain_room;
     pipe_busy      = drain_read_valid || drain_out_valid;
     direct_go      = !active && token_valid && !token[5] && direct_valid && !pipe_busy && op_room[direct_slice];
     token_pop      = !active && token_valid && (token[5] || direct_go);
@@ -537,8 +561,7 @@ module iu_classifier #(
         active       <= 1'b1;
         drain_first  <= 1'b1;
         drain_window <= token[4:0];
-      end else if (active && !drain_entry_ok && !written[drain_window] && !written_before &&
-                   op_room2[drain_window[4:3]]) begin
+      end else if (active && !drain_entry_ok && !written[drain_window] && !written_before && drain_room) begin
         active <= 1'b0;
       end
       if (drain_go) drain_first <= 1'b0;
@@ -548,6 +571,8 @@ module iu_classifier #(
     cur_tokened    <= rob_tokened[next_drain_window];
     cur_flags      <= rob_dh_flag[next_drain_window];
     written_before <= written[next_drain_window];
+    event_near     <= here_next[next_drain_window] || here[next_drain_window];
+    drain_room     <= op_room2[next_drain_window[4:3]];
     if (!active) begin
       drain_k  <= win_next_k[token[4:0]];
       drain_dh <= win_next_dh[token[4:0]];
@@ -655,8 +680,6 @@ module iu_classifier #(
     win_delay_assign <= win_assign;
     win_delay_window <= win_window;
     win_delay_slot   <= win_slot;
-    for (int w = 0; w < 32; w++)
-      here_soon[w] <= !rst && win_delay[w / 8] && win_delay_window[w / 8] == 3'(w % 8);
     win_event_assign <= win_delay_assign;
     win_event_window <= win_delay_window;
     win_event_slot   <= win_delay_slot;
@@ -665,10 +688,6 @@ module iu_classifier #(
   // WINDOW AND REORDER STATE
   // Enables and one-hot masks are decoded once and shared, so each state bit needs only a gate or two.
   // A command without DH also clears the data-header entry of its k, which can only be stale.
-  logic [7:0]  set_mask, clear_mask;
-  logic [3:0]  flag_mask;
-  logic        dh_bit, stale_dh;
-
   assign dh_bit     = exe_op.ccw_flags[CCWF_DH - 16];
   assign set_mask   = 8'(1) << exe_entry;
   assign flag_mask  = exe_entry[0] ? 4'h0 : 4'(1) << exe_entry[2:1];
@@ -680,6 +699,7 @@ module iu_classifier #(
     for (int w = 0; w < 32; w++) begin
       drained[w]   = drain_go && drain_window == 5'(w);
       here[w]      = win_event[w / 8] && win_event_window[w / 8] == 3'(w % 8);
+      here_next[w] = win_delay[w / 8] && win_delay_window[w / 8] == 3'(w % 8);
       written[w]   = rob_write && exe_window == 5'(w);
       advance_k[w] = drained[w] && (drain_dh || !drain_has_dh);
       toggle_dh[w] = drained[w] && (drain_dh || drain_has_dh);
@@ -709,8 +729,9 @@ module iu_classifier #(
 
   // OP FIFO WRITE BUS
   // One op enters the FIFOs per clock: reorder-buffer output, then a direct IU or a parked exchange,
-  // then link and acknowledgement ops.
-  logic [3:0]      op_push, op_full, resume_go;
+  // then link and acknowledgement ops. The bus is registered once before the FIFOs.
+  logic [3:0]      op_push, op_push_held, resume_go;
+  slice_op_t       bus_op_held;
   logic            resume_any, side_any, bus_valid;
   logic [1:0]      resume_slice, side_slice, bus_slice;
   slice_op_t       bus_op, resume_op;
@@ -791,20 +812,31 @@ module iu_classifier #(
   assign park_push_slice = exe_slice;
   assign park_push_op    = exe_op;
 
+  always_ff @(posedge clk) begin
+    if (rst) op_push_held <= '0;
+    else op_push_held <= op_push;
+    bus_op_held <= bus_op;
+  end
+
   // OP FIFOS
+  // Room counts one op more than the FIFO holds, for the one in the bus register, and one more because
+  // the flag is registered. The drain samples its flag a clock late and has three ops in flight, so it
+  // starts only with six entries free. A FIFO gains at most one op a clock, so both margins hold.
   for (genvar s = 0; s < 4; s++) begin : g_op
     eng_fifo #(.DEPTH(OP_DEPTH), .WIDTH($bits(slice_op_t)), .ECC(1'b0)) u_op (
       .clk, .rst,
-      .push (op_push[s]), .push_data(bus_op), .full(op_full[s]),
+      .push (op_push_held[s]), .push_data(bus_op_held), .full(),
       .pop (op_valid[s] && op_ready[s]), .valid(op_valid[s]), .data(op[s]),
       .count (op_count[s]), .corrected(), .uncorrectable()
     );
-    assign op_room[s]  = !op_full[s];
-    assign op_room2[s] = op_count[s] <= OP_COUNT_W'(OP_DEPTH - 4);
+    assign op_room2[s] = op_count[s] <= OP_COUNT_W'(OP_DEPTH - 6);
   end
 
+  always_ff @(posedge clk)
+    for (int s = 0; s < 4; s++) op_room[s] <= op_count[s] <= OP_COUNT_W'(OP_DEPTH - 3);
+
   assign quiet = !check_valid && !lookup_valid && !act_valid && !exe_valid && !token_push && token_count == '0 &&
-                 !active && !pipe_busy;
+                 !active && !pipe_busy && op_push_held == '0;
 
   // EVENTS
   assign ev_admitted      = (exe_go && exe_admit) || resume_any;
