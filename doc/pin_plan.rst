@@ -185,7 +185,7 @@ SRAM           ``u_shell.sram``, ``u_shell.trace_fifo``   84 to 125        56 to
 Host port      ``u_shell.qspi``, ``regs``, ``counters``   1 to 70          1 to 24
 =============  =========================================  ===============  ===========
 
-The rest of the shell (clocks, resets, the engine-side crossings) and the whole engine are placed freely. The engine slices have no regions yet.
+The rest of the shell (clocks, resets, the engine-side crossings) and the whole engine are placed freely. The engine slices have no regions yet. The regions are off by default since the engine grew: the static placer then stalled in legalisation and the heap placer could not legalise a carry chain inside them. ``FICON_FLOORPLAN=1`` turns them back on.
 
 The shell netlist is synthesized once and joined with each engine netlist, so its cells carry the same names in both images. The disk image on seed 1 is the reference run. It is placed freely, and ``flow/extract_shell_placement.py`` writes the BEL of every shell cell to ``constraints/shell_placement.txt``. Every other run locks those cells before placement, and ``flow/check_shell_identity.py`` compares the shell's placed cells of each run with the reference and fails on any difference. ``make FREEZE_SHELL=1`` locks the reference run too, for changes that must leave the shell untouched.
 

@@ -1,7 +1,11 @@
 # SYNTHESIS, PLACE AND ROUTE
 FLOW_DIR       := $(BUILD)/flow
 NEXTPNR        := nextpnr-ecp5 --85k --package CABGA554 --speed 7
-PNR_OPTIONS    := --no-promote-globals --placer static --threads 2 --pre-place flow/lock_shell.py --detailed-timing-report
+# The static placer hung in strict legalisation on the current engine, and the
+# heap placer could not legalise a carry chain inside the floorplan regions, so
+# the heap placer runs without them (FICON_FLOORPLAN=1 puts them back).
+PNR_OPTIONS    := --no-promote-globals --placer heap --threads 2 --pre-place flow/lock_shell.py --detailed-timing-report
+export FICON_FLOORPLAN ?= 0
 LPF            := constraints/ficon.lpf
 LOCK_FILE      := constraints/shell_placement.txt
 SEED           ?= 1
@@ -109,7 +113,7 @@ endif
 
 define pnr_run
 $(FLOW_DIR)/$(1)/seed$(2)/inputs.sha: $(FLOW_DIR)/$(1)/joined.json $(call lock_for,$(1),$(2)) FORCE
-	$$(call stamp,pnr $(1) seed $(2) $(PNR_OPTIONS) $$(TOOL_VERSIONS),$(FLOW_DIR)/$(1)/joined.json $(LPF) flow/lock_shell.py $(call lock_for,$(1),$(2)))
+	$$(call stamp,pnr $(1) seed $(2) $(PNR_OPTIONS) floorplan $(FICON_FLOORPLAN) $$(TOOL_VERSIONS),$(FLOW_DIR)/$(1)/joined.json $(LPF) flow/lock_shell.py $(call lock_for,$(1),$(2)))
 
 $(FLOW_DIR)/$(1)/seed$(2)/status: $(FLOW_DIR)/$(1)/seed$(2)/inputs.sha
 	rm -f $$(@D)/routed.json $$(@D)/report.json

@@ -44,7 +44,7 @@ Each figure names the run record that holds it and the commit it was made at. No
 | Slice rate, 7.2 M CCWs/s on one device and one exchange | 8.31 M CCWs/s (9.02 clocks a CCW with a data header on every CCW) | `make slice-test`, runs/slice-ooc.md, f976d50 | met in simulation |
 | Dispatch within 2 us at full load | at 6.0 M CCWs/s offered: max 0.92 us, p99 0.84 us, both images and both mixes; at full offered load: max 6.4 to 7.0 us | runs/rate-full-load.md, d40debf | met at 6 M CCWs/s; open at saturation (known issue 1) |
 | Link loss detected within 10 us | declared 2.01 to 2.09 us after the forwarded clock stops | `make shell-test`, 7b6b80b | met in simulation |
-| Every clock met, hold too | engine 43.2 to 44.6 MHz against 75; link clocks 119 to 151 MHz; SRAM 122 to 127 MHz; 28 to 51 hold violations on link clocks | runs/shell-pnr.md, 97b06ec | open (known issues 2 and 3) |
+| Every clock met, hold too | engine 43.2 to 44.6 MHz against 75; link clocks 119 to 151 MHz; SRAM 122 to 127 MHz; 28 to 51 hold violations on link clocks. At c86951b the placer estimates the engine at 43 MHz; routing not finished | runs/shell-pnr.md, 97b06ec; runs/placer-c86951b.md, c86951b | open (known issues 2 to 4) |
 | Shell identical in both routed images | 13,713 of 13,713 shell cells on the reference BELs in three locked runs | runs/shell-pnr.md, 97b06ec | met at that commit; lock to be regenerated for the current shell |
 | Every port has its pin and I/O standard | 107 ports on 143 pins, 36 LVDS pairs with 18 driven, checked against the device database | `make pincheck`, CI | met |
 | SRAM on the bottom edge | the bottom edge bonds 27 pins against the 62 the SRAM needs; banks 4 and 3 are used | doc/pin_plan.rst | not met, cannot be met in this package |
@@ -60,9 +60,9 @@ Each figure names the run record that holds it and the commit it was made at. No
 ## Known issues
 
 1. Latency at saturation. At full offered load the channel sends about 10 M command frames a second, more than the back-end link (9.23 M records a second) or one device (8.3 M) can take, and the surplus waits in the inbound crossing FIFO and for the back-end link. Both waits count under the specification's latency rule, so the 2 us bound holds at the rated 6 M CCWs/s (0.92 us) but not at saturation (6.4 to 7.0 us). A lower XOFF threshold on the inbound FIFO would move the wait to the channel side; it has not been tried.
-2. Engine clock. The full images reach 43 to 45 MHz against 75 (runs/shell-pnr.md, 97b06ec). The worst path was inside the IU classifier, since pipelined to 78.5 and 82.3 MHz out of context (c86951b), still short of the 100 MHz unit target. The slice reaches 97.4 and 100.6 MHz on two seeds and 91.4 MHz for tape. The full images have not been routed with these changes.
+2. Engine clock. The full images reached 43 to 45 MHz against 75 after routing at 97b06ec (runs/shell-pnr.md), with the worst path inside the IU classifier. The classifier alone now places at 78.5 and 82.3 MHz out of context and the slice at 97.4 and 100.6 MHz (91.4 for tape), yet the placer still estimates 43 MHz for the engine in the full disk image at c86951b (runs/placer-c86951b.md), so the worst path now runs between units. It has not been reported yet.
 3. Link clock hold and crossing bounds. The routed images at 97b06ec show 28 to 51 hold violations on the link clocks, from clock skew because the divided link clocks then ran on fabric routing. The endpoints have since put a DCCA behind each CLKDIVF, which has not been routed. Synchronizer flip-flop pairs are not kept together by the placer, and 55 to 71 nets exceed the 3 ns hop bound.
-4. The static placer hung in strict legalisation for over 40 minutes on the disk image at 50a9315 with the floorplan regions, and the run was stopped. The same flow had routed at 97b06ec.
+4. Placement. At 50a9315 and c86951b the static placer made no progress in strict legalisation with the floorplan regions, and the heap placer could not legalise a carry chain inside them (runs/placer-c86951b.md). The flow now runs the heap placer without regions. At c86951b that run placed, but it had not finished routing when the session ended, so the current RTL has no routed figure and the committed shell lock is still the one taken at 97b06ec.
 5. The IU classifier is 8,752 LUT4 (with LUT RAM) and 19 block RAMs against its estimate of 3,500 LUTs and 6 block RAMs. A held IU that waits more than two clocks in the execute stage after its window was released can still be written to that window.
 6. SRAM interface. The SRAM clock pin is driven straight from the global clock net instead of an ODDRX1F, so its pad delay does not track the other SRAM pins as the budget assumes, and the write setup margin at the chosen phase is 0.1 ns. The I/O budgets rest on assumed board figures that no tool checks.
 7. Link-loss sweeps stop the slice's op port for 1,024 clocks (13.7 us), so CCWs arriving during a sweep miss 2 us in the link-loss mix. The acknowledgement tags wait in a 64-entry FIFO per slice; under long back-end XOFF more than 64 could arrive, the next would be lost (counter 16) and its slot never freed.
