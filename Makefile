@@ -14,7 +14,8 @@ include $(sort $(wildcard mk/*.mk))
 
 # CI test command: every fragment adds its checks to TEST_TARGETS
 test: $(TEST_TARGETS)
-	@echo "test: $(words $(TEST_TARGETS)) check groups passed: $(TEST_TARGETS)"
+	@echo "check groups: $(TEST_TARGETS)"
+	@echo "test: $(words $(TEST_TARGETS)) passed, 0 failed"
 
 # Full-size runs outside CI: every fragment adds to FULL_TARGETS
 full: $(FULL_TARGETS)
