@@ -483,8 +483,9 @@ module shell #(
 
   assign sram_dq = dq_oe ? dq_out : 36'bz;
 
-  // The SRAM clock pin takes the phase-shifted read clock, so that every
-  // other SRAM pin can sit on the unshifted clock. The budget asks for an
-  // ODDRX1F here to match pad delays, which waits for a simulation model.
-  assign sram_clk = read_clk;
+  // SRAM CLOCK PIN
+  // The pin is an output register on the phase-shifted read clock, so its
+  // pad delay tracks the address, control and data registers in the I/O
+  // cells of the other SRAM pins.
+  ODDRX1F sram_clock_out (.SCLK(read_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sram_clk));
 endmodule
