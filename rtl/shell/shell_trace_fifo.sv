@@ -63,22 +63,33 @@ module shell_trace_fifo #(
     if (push) memory[write_bin[DEPTH_LOG2-1:0]] <= write_data;
 
   // READ SIDE
+  // Empty is a register, worked out for the pointer after this clock's pop,
+  // so the controller's pop and clock enables start at flip-flops. It takes
+  // the far pointer of this clock and so may stay set a clock after a write,
+  // never clear early.
+  logic [PTR_W-1:0] read_bin_next;       // read_bin + 1
+
   shell_sync #(.WIDTH(PTR_W)) sync_write (.clk(read_clk), .rst(read_rst), .d(write_gray), .q(write_gray_sync));
 
   always_ff @(posedge read_clk or posedge read_rst)
     if (read_rst) write_bin_at_read <= '0;
     else          write_bin_at_read <= from_gray(write_gray_sync);
 
-  assign read_empty = write_bin_at_read == read_bin;
-  assign pop        = read_enable && !read_empty;
+  assign pop = read_enable && !read_empty;
 
   always_ff @(posedge read_clk or posedge read_rst)
     if (read_rst) begin
-      read_bin  <= '0;
-      read_gray <= '0;
-    end else if (pop) begin
-      read_bin  <= read_bin + 1'b1;
-      read_gray <= to_gray(read_bin + 1'b1);
+      read_bin      <= '0;
+      read_bin_next <= PTR_W'(1);
+      read_gray     <= '0;
+      read_empty    <= 1'b1;
+    end else begin
+      if (pop) begin
+        read_bin      <= read_bin_next;
+        read_bin_next <= read_bin_next + 1'b1;
+        read_gray     <= to_gray(read_bin_next);
+      end
+      read_empty <= pop ? write_bin_at_read == read_bin_next : write_bin_at_read == read_bin;
     end
 
   always_ff @(posedge read_clk)
