@@ -77,6 +77,7 @@ module shell #(
   logic eng_link_rst;                    // copy of eng_rst for the endpoints
   logic front_rx_rst, front_tx_rst, back_rx_rst, back_tx_rst;
   logic reg_side_rst, eng_side_rst;
+  logic host_rst;                        // host port: board reset or CONTROL bit 14
 
   // CLOCKS
   shell_clocks clocks (
@@ -102,11 +103,13 @@ module shell #(
   logic        qspi_oe;
   logic        engine_enable, irq;
   logic [5:0]  control_reset;
+  logic        register_reset;
   logic [15:0] link_loss_limit;
 
   shell_qspi qspi (
     .clk        (reg_clk),
     .rst        (reg_rst),
+    .port_rst   (host_rst),
     .sck        (qspi_sck),
     .cs_n       (qspi_cs_n),
     .io_in      (qspi_io),
@@ -140,7 +143,8 @@ module shell #(
 
   shell_regs regs (
     .clk             (reg_clk),
-    .rst             (reg_rst),
+    .rst             (host_rst),
+    .board_rst       (reg_rst),
     .version,
     .address         (bus_address),
     .write           (bus_write),
@@ -149,6 +153,7 @@ module shell #(
     .read_data       (bus_read_data),
     .engine_enable,
     .control_reset,
+    .register_reset,
     .link_loss_limit,
     .irq,
     .plls_locked,
@@ -188,6 +193,7 @@ module shell #(
     .clk              (reg_clk),
     .rst              (reg_rst),
     .control_reset,
+    .register_request (register_reset),
     .front_hold,
     .back_hold,
     .front_pll_locked (front_pll_sync),
@@ -201,32 +207,42 @@ module shell #(
     .back_rx_rst,
     .back_tx_rst,
     .eng_rst_request,
-    .sram_rst_request);
+    .sram_rst_request,
+    .host_rst);
 
   shell_reset_sync eng_reset  (.clk(eng_clk),       .rst_in(eng_rst_request),  .rst_out(eng_local_rst));
   shell_reset_sync sram_reset (.clk(sram_core_clk), .rst_in(sram_rst_request), .rst_out(sram_rst));
 
   // Counters and event crossings keep running through an engine reset, so
-  // their engine side is reset only from the register domain.
-  logic eng_from_reg_rst;
+  // their engine side is reset only from the register domain. The counters
+  // follow the host port reset. The retrain crossings feed the link-loss
+  // monitors and follow the board reset only, so that a retrain is never
+  // lost to a host port reset.
+  logic eng_from_host_rst, eng_from_reg_rst;
+  logic monitor_reg_rst, monitor_eng_rst;
 
-  shell_reset_sync counter_reset (.clk(eng_clk), .rst_in(reg_rst), .rst_out(eng_from_reg_rst));
+  shell_reset_sync counter_reset (.clk(eng_clk), .rst_in(host_rst), .rst_out(eng_from_host_rst));
+  shell_reset_sync monitor_reset (.clk(eng_clk), .rst_in(reg_rst),  .rst_out(eng_from_reg_rst));
 
   shell_reset_bridge counter_bridge (
-    .a_clk(reg_clk), .a_rst_in(reg_rst),          .a_rst_out(reg_side_rst), .a_running(),
-    .b_clk(eng_clk), .b_rst_in(eng_from_reg_rst), .b_rst_out(eng_side_rst), .b_running());
+    .a_clk(reg_clk), .a_rst_in(host_rst),          .a_rst_out(reg_side_rst), .a_running(),
+    .b_clk(eng_clk), .b_rst_in(eng_from_host_rst), .b_rst_out(eng_side_rst), .b_running());
+
+  shell_reset_bridge monitor_bridge (
+    .a_clk(reg_clk), .a_rst_in(reg_rst),          .a_rst_out(monitor_reg_rst), .a_running(),
+    .b_clk(eng_clk), .b_rst_in(eng_from_reg_rst), .b_rst_out(monitor_eng_rst), .b_running());
 
   // LINK-LOSS MONITORS
   logic front_activity, back_activity, front_retrain, back_retrain;
   logic front_retrain_reg, back_retrain_reg;
 
   shell_pulse_cross front_retrain_cross (
-    .src_clk(eng_clk), .src_rst(eng_side_rst), .src_pulse(front_retrain),
-    .dst_clk(reg_clk), .dst_rst(reg_side_rst), .dst_pulse(front_retrain_reg));
+    .src_clk(eng_clk), .src_rst(monitor_eng_rst), .src_pulse(front_retrain),
+    .dst_clk(reg_clk), .dst_rst(monitor_reg_rst), .dst_pulse(front_retrain_reg));
 
   shell_pulse_cross back_retrain_cross (
-    .src_clk(eng_clk), .src_rst(eng_side_rst), .src_pulse(back_retrain),
-    .dst_clk(reg_clk), .dst_rst(reg_side_rst), .dst_pulse(back_retrain_reg));
+    .src_clk(eng_clk), .src_rst(monitor_eng_rst), .src_pulse(back_retrain),
+    .dst_clk(reg_clk), .dst_rst(monitor_reg_rst), .dst_pulse(back_retrain_reg));
 
   shell_link_monitor front_monitor (
     .clk(reg_clk), .rst(reg_rst), .activity(front_activity), .retrain(front_retrain_reg),
@@ -443,7 +459,7 @@ module shell #(
   logic [63:0] fetch_word;
 
   shell_reset_bridge fetch_bridge (
-    .a_clk(reg_clk),       .a_rst_in(reg_rst),  .a_rst_out(fetch_reg_rst),  .a_running(),
+    .a_clk(reg_clk),       .a_rst_in(host_rst), .a_rst_out(fetch_reg_rst),  .a_running(),
     .b_clk(sram_core_clk), .b_rst_in(sram_rst), .b_rst_out(fetch_sram_rst), .b_running());
 
   shell_request_cross #(.QUERY_W(21), .ANSWER_W(86)) fetch_cross (

@@ -1,7 +1,8 @@
 // Quad-SPI register port slave, oversampled in the register clock.
 module shell_qspi (
   input  logic        clk,               // register clock, at least 4x SCK
-  input  logic        rst,
+  input  logic        rst,               // board reset, pin sampling
+  input  logic        port_rst,          // host port reset, transactions
 
   input  logic        sck,
   input  logic        cs_n,
@@ -24,6 +25,7 @@ module shell_qspi (
   localparam int READ_END       = 18;
 
   logic        sck_sync, sck_seen, cs_n_sync;
+  logic        armed;                    // CS# seen high since the port reset
   logic [3:0]  io_sync;
   logic        rise;
   logic [4:0]  count;
@@ -41,14 +43,21 @@ module shell_qspi (
     if (rst) sck_seen <= 1'b0;
     else     sck_seen <= sck_sync;
 
-  assign rise = sck_sync && !sck_seen && !cs_n_sync;
+  assign rise = sck_sync && !sck_seen && !cs_n_sync && armed;
+
+  // PORT RESET
+  // The pins are sampled through a port reset, so a transaction that began
+  // during the reset is seen as such and skipped until CS# rises.
+  always_ff @(posedge clk or posedge port_rst)
+    if (port_rst) armed <= 1'b0;
+    else if (cs_n_sync) armed <= 1'b1;
 
   // TRANSACTION
   // Read data is changed two or three register clocks after each detected
   // rising edge. At the 12.5 MHz SCK limit that lands after the falling edge
   // and before the next rising edge.
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge port_rst)
+    if (port_rst) begin
       count      <= '0;
       command    <= '0;
       shift_in   <= '0;

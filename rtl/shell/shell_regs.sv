@@ -1,7 +1,8 @@
 // Register map of the host port.
 module shell_regs (
   input  logic        clk,               // register clock
-  input  logic        rst,
+  input  logic        rst,               // host port reset, board or CONTROL bit 14
+  input  logic        board_rst,         // board reset only
   input  logic [31:0] version,
 
   // HOST BUS
@@ -14,6 +15,7 @@ module shell_regs (
   // CONTROL
   output logic        engine_enable,
   output logic [5:0]  control_reset,
+  output logic        register_reset,    // one-clock pulse, CONTROL bit 14 written as 1
   output logic [15:0] link_loss_limit,
   output logic        irq,
 
@@ -164,20 +166,28 @@ module shell_regs (
     end
 
   // WRITE
+  // CONTROL and LINK_LOSS_LIMIT steer the other domains, which a register
+  // domain reset leaves running, so only the board reset clears them. A
+  // CONTROL write with bit 14 set resets the host port and changes nothing
+  // else.
+  always_ff @(posedge clk or posedge board_rst)
+    if (board_rst) begin
+      control         <= CONTROL_RESET;
+      link_loss_limit <= LIMIT_RESET;
+    end else if (write) begin
+      if (address == A_CONTROL && !write_data[14]) control <= write_data & 32'h0000_3F01;
+      if (address == A_LINK_LOSS_LIMIT)            link_loss_limit <= write_data[15:0];
+    end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      control         <= CONTROL_RESET;
-      irq_enable      <= '0;
-      link_loss_limit <= LIMIT_RESET;
-      trace_address   <= '0;
-    end else if (write) begin
-      case (address)
-        A_CONTROL:         control         <= write_data & 32'h0000_3F01;
-        A_IRQ_ENABLE:      irq_enable      <= write_data[3:0];
-        A_LINK_LOSS_LIMIT: link_loss_limit <= write_data[15:0];
-        A_TRACE_ADDRESS:   trace_address   <= write_data[19:0];
-        default: ;
-      endcase
+      irq_enable     <= '0;
+      trace_address  <= '0;
+      register_reset <= 1'b0;
+    end else begin
+      register_reset <= write && address == A_CONTROL && write_data[14];
+      if (write && address == A_IRQ_ENABLE)    irq_enable    <= write_data[3:0];
+      if (write && address == A_TRACE_ADDRESS) trace_address <= write_data[19:0];
     end
 
   assign engine_enable = control[0];

@@ -3,6 +3,7 @@ module shell_reset (
   input  logic       clk,                // register clock
   input  logic       rst,                // board reset or core PLL unlocked
   input  logic [5:0] control_reset,      // CONTROL bits 8..13
+  input  logic       register_request,   // CONTROL bit 14, one-clock pulse
   input  logic       front_hold,         // link-loss monitors
   input  logic       back_hold,
   input  logic       front_pll_locked,   // synchronized
@@ -16,15 +17,16 @@ module shell_reset (
   output logic       back_rx_rst,
   output logic       back_tx_rst,
   output logic       eng_rst_request,
-  output logic       sram_rst_request
+  output logic       sram_rst_request,
+  output logic       host_rst            // host port, register clock
 );
-  localparam int FRONT_RX = 0, FRONT_TX = 1, BACK_RX = 2, BACK_TX = 3, ENGINE = 4, SRAM = 5;
+  localparam int FRONT_RX = 0, FRONT_TX = 1, BACK_RX = 2, BACK_TX = 3, ENGINE = 4, SRAM = 5, HOST = 6;
   localparam int STRETCH = 16;           // register clocks, at least
   localparam int STOP_LEAD = 4;          // register clocks from producer stop to a link reset
 
-  logic [5:0] request;
-  logic [5:0] asserted;
-  logic [5:0] active;                    // copy of asserted, for use as data
+  logic [6:0] request;
+  logic [6:0] asserted;
+  logic [6:0] active;                    // copy of asserted, for use as data
 
   // PRODUCER FIRST
   // A link reset from CONTROL reaches the endpoint STOP_LEAD clocks after its
@@ -52,6 +54,7 @@ module shell_reset (
   always_comb begin
     request[ENGINE]   = control_reset[ENGINE];
     request[SRAM]     = control_reset[SRAM];
+    request[HOST]     = register_request;
     request[FRONT_RX] = delayed[FRONT_RX] || front_hold || control_reset[ENGINE];
     request[FRONT_TX] = delayed[FRONT_TX] || front_hold || control_reset[ENGINE] || !front_pll_locked;
     request[BACK_RX]  = delayed[BACK_RX]  || back_hold  || control_reset[ENGINE];
@@ -59,12 +62,14 @@ module shell_reset (
   end
 
   // MINIMUM PULSE
-  for (genvar d = 0; d < 6; d++) begin : g_domain
+  // The host port leaves a board reset one clock after the sequencer, ahead
+  // of the domains it releases.
+  for (genvar d = 0; d < 7; d++) begin : g_domain
     logic [$clog2(STRETCH)-1:0] remaining;
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        remaining   <= '1;
+        remaining   <= (d == HOST) ? '0 : '1;
         asserted[d] <= 1'b1;
         active[d]   <= 1'b1;
       end else if (request[d]) begin
@@ -94,4 +99,5 @@ module shell_reset (
   assign back_tx_rst      = asserted[BACK_TX];
   assign eng_rst_request  = asserted[ENGINE];
   assign sram_rst_request = asserted[SRAM];
+  assign host_rst         = asserted[HOST];
 endmodule

@@ -82,7 +82,7 @@ module tb_shell #(
 
   // QSPI MASTER
   int   sck_half = 40_000;               // 12.5 MHz
-  logic bad_nibble, bad_w1c;
+  logic bad_nibble, bad_w1c, bad_host_reset;
 
   task automatic sck_cycle(input logic [3:0] out_nibble, input logic drive, output logic [3:0] in_nibble);
     qspi_master_oe = drive;
@@ -102,11 +102,12 @@ module tb_shell #(
     #(transaction_phase);
   endtask
 
-  task automatic qspi_write(input logic [15:0] address, input logic [31:0] data);
+  // A transaction with at_once set starts without the phase shift.
+  task automatic qspi_write(input logic [15:0] address, input logic [31:0] data, input bit at_once = 0);
     logic [55:0] bits;
     logic [3:0]  ignored;
     bits = {8'h02, address, data};
-    shift_phase();
+    if (!at_once) shift_phase();
     qspi_cs_n = 0;
     for (int i = 13; i >= 0; i--) sck_cycle(bits[4*i +: 4], 1, ignored);
     qspi_master_oe = 0;
@@ -115,11 +116,11 @@ module tb_shell #(
     #(4 * sck_half);
   endtask
 
-  task automatic qspi_read(input logic [15:0] address, output logic [31:0] data);
+  task automatic qspi_read(input logic [15:0] address, output logic [31:0] data, input bit at_once = 0);
     logic [23:0] bits;
     logic [3:0]  nibble;
     bits = {8'h0B, address};
-    shift_phase();
+    if (!at_once) shift_phase();
     qspi_cs_n = 0;
     for (int i = 5; i >= 0; i--) sck_cycle(bits[4*i +: 4], 1, nibble);
     for (int i = 0; i < 4; i++) sck_cycle(4'h0, 0, nibble);
@@ -190,6 +191,23 @@ module tb_shell #(
     end
   end
 
+  // Register domain reset watch: every other domain must run on.
+  logic       host_watch = 0;
+  int         host_disturbed = 0, host_length = 0;
+  int         host_front_before, host_trace_before, host_drops_before;
+  time        write_rise, host_rise;
+
+  always @(posedge dut.host_rst) host_rise = $time;
+  logic [15:0] host_counters [9] = '{16'h0100, 16'h0104, 16'h0180, 16'h019C, 16'h01A0, 16'h01A4, 16'h01A8,
+                                    16'h01AC, 16'h01B0};
+
+  always @(posedge dut.reg_clk) begin
+    if (host_watch && (eng_rst || dut.sram_rst || dut.front_link.rx_rst || dut.front_link.tx_rst
+                       || dut.back_link.rx_rst || dut.back_link.tx_rst || !front_up || !back_up || !eng_enable))
+      host_disturbed++;
+    if (host_watch && dut.host_rst) host_length++;
+  end
+
   // Sends a trace word in the first engine clock after the engine reset (or,
   // for an SRAM reset, the trace crossing) is released and reports whether
   // it was taken.
@@ -222,12 +240,14 @@ module tb_shell #(
   // TESTS
   initial begin
     logic [31:0] value, expected;
+    logic [35:0] low, high;
     logic        ok, taken;
     time         start;
     int          count;
 
     bad_nibble = $test$plusargs("bad_nibble");
     bad_w1c    = $test$plusargs("bad_w1c");
+    bad_host_reset = $test$plusargs("bad_host_reset");
 
     #(200_000);
     board_rst_n = 1;
@@ -252,7 +272,7 @@ module tb_shell #(
     result("host_engine_enabled", eng_enable === 1'b1);
 
     // READ AND WRITE
-    qspi_write(16'h0008, 32'hFFFF_C0FE);
+    qspi_write(16'h0008, 32'hFFFF_80FE);
     qspi_read(16'h0008, value);
     result("host_control_mask", value == 32'h0, $sformatf("%h", value));
     #(1_000_000);
@@ -527,6 +547,94 @@ module tb_shell #(
     result("reset_engine_ports_closed", violations == 0, $sformatf("%0d violations", violations));
     result("reset_link_ports_closed", dut.front_link.closed_transfers == 0 && dut.back_link.closed_transfers == 0,
            $sformatf("%0d %0d", dut.front_link.closed_transfers, dut.back_link.closed_transfers));
+
+    // REGISTER DOMAIN RESET ALONE, in mid-traffic
+    qspi_write(16'h0018, 32'd300);
+    qspi_write(16'h0014, 32'h3);
+    qspi_write(16'h0204, 32'd5);
+    dut.front_link.retrain_request = 1;
+    wait (!front_up);
+    dut.front_link.retrain_request = 0;
+    wait (front_up);
+    qspi_read(16'h0010, value);
+    qspi_read(16'h01A0, expected);
+    result("host_reset_setup", value[0] && expected != 0 && irq_n === 1'b0,
+           $sformatf("IRQ_STATUS %h, front losses %0d", value, expected));
+
+    traffic = 1;
+    #(2_000_000);
+    host_watch = 1;
+    host_front_before = front_taken;
+    host_trace_before = trace_accepted;
+    host_drops_before = trace_dropped_seen;
+    host_rise = 0;
+    qspi_write(16'h0008, bad_host_reset ? 32'h0000_0001 : 32'h0000_4001);
+    write_rise = last_rise;
+    result("host_reset_asserted", host_rise > write_rise && host_rise - write_rise <= 6 * 20_000,
+           $sformatf("%0t after the last SCK rise", host_rise - write_rise));
+
+    // A transaction whose CS# falls while the reset is held is ignored whole,
+    // even when all of its SCK edges come after the release.
+    result("host_reset_held_at_next_cs", dut.host_rst === 1'b1);
+    qspi_cs_n = 0;
+    wait (!dut.host_rst);
+    #(100_000);
+    begin
+      logic [55:0] bits;
+      logic [3:0]  ignored;
+      bits = {8'h02, 16'h0018, 32'd77};
+      for (int i = 13; i >= 0; i--) sck_cycle(bits[4*i +: 4], 1, ignored);
+    end
+    qspi_master_oe = 0;
+    #(sck_half);
+    qspi_cs_n = 1;
+    #(4 * sck_half);
+    result("host_reset_length", host_length >= 16 && host_rise - write_rise + host_length * 20_000 <= 24 * 20_000,
+           $sformatf("%0d register clocks", host_length));
+    #(1_000_000);
+    traffic = 0;
+    host_watch = 0;
+    result("host_reset_others_run", host_disturbed == 0 && front_taken > host_front_before
+           && trace_accepted > host_trace_before && trace_dropped_seen == host_drops_before,
+           $sformatf("%0d disturbed clocks, %0d IUs, %0d trace words", host_disturbed,
+                     front_taken - host_front_before, trace_accepted - host_trace_before));
+
+    qspi_read(16'h0018, value);
+    result("host_reset_limit_kept", value == 300, $sformatf("%0d", value));
+    qspi_read(16'h0008, value);
+    result("host_reset_control_kept", value == 32'h1 && eng_enable === 1'b1, $sformatf("%h", value));
+    qspi_read(16'h0014, value);
+    result("host_reset_irq_enable_cleared", value == 0 && irq_n === 1'b1, $sformatf("%h", value));
+    qspi_read(16'h0010, value);
+    result("host_reset_irq_status_cleared", value == 0, $sformatf("%h", value));
+    qspi_read(16'h0204, value);
+    result("host_reset_trace_address_cleared", value == 0, $sformatf("%h", value));
+    ok = 1;
+    foreach (host_counters[i]) begin
+      qspi_read(host_counters[i], value);
+      if (value != 0) begin
+        $display("  counter at %h reads %0d", host_counters[i], value);
+        ok = 0;
+      end
+    end
+    result("host_reset_counters_cleared", ok);
+    qspi_read(16'h000C, value);
+    result("host_reset_status_live", value == 32'hF, $sformatf("%h", value));
+
+    // A transaction whose CS# falls in the first register clock after the
+    // release is served.
+    qspi_write(16'h0008, 32'h0000_4001);
+    wait (dut.host_rst);
+    @(negedge dut.host_rst);
+    #(5_000);
+    qspi_read(16'h0000, value, 1);
+    result("host_reset_first_cycle", value == 32'h4649_4330, $sformatf("%h", value));
+    qspi_write(16'h0204, 32'd7);
+    qspi_read(16'h0208, value);
+    qspi_read(16'h020C, expected);
+    low  = memory.peek(21'(2 * 7));
+    high = memory.peek(21'(2 * 7 + 1));
+    result("host_reset_trace_fetch", {expected, value} == {high[31:0], low[31:0]}, $sformatf("%h%h", expected, value));
 
     // REGISTER RESET: defaults, and a transaction started in its first clock.
     qspi_write(16'h0018, 32'd300);
