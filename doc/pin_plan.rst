@@ -227,47 +227,68 @@ The output skew of our own ODDRX2F lanes counts in the far end's budget, where i
 SRAM, 125 MHz
 ~~~~~~~~~~~~~
 
-The period is 8 ns. The budget assumes a pipelined synchronous SRAM of the 200 MHz class. The I/O cell of a pin has a single clock and a single LSR for its input and output registers, and that shapes the interface:
+The period is 8 ns. The budget assumes a pipelined synchronous SRAM of the 200 MHz class. Every SRAM pin leaves the device from a register in its own I/O cell, so the clock-to-pad delay of all 62 pins follows one device, one supply and one temperature:
 
-* Address, control and the data registers of both directions sit in the I/O cells, all on the 125 MHz SRAM clock. A data pin's input and output registers share one reset, or have none.
-* The SRAM clock pin is driven by an ODDRX1F (D0 = 1, D1 = 0) in bank 3, clocked by the phase-shifted PLL output φ behind the SRAM clock. Its pad delay tracks that of the other SRAM pins, and no second clock reaches the data pins.
+===============================  ==========================  ===============  =================================
+Pins                             Output register             Clock            Note
+===============================  ==========================  ===============  =================================
+sram_addr, CE#, WE#, ADV/LD#     I/O cell flip-flop          SRAM clock
+OE#                              I/O cell flip-flop          SRAM clock
+sram_dq out                      I/O cell flip-flop          SRAM clock       input register in the same cell
+sram_dq output enable            fabric flip-flop            SRAM clock       bus turnaround only
+sram_clk                         ODDRX1F, D0 = 1, D1 = 0     read clock (φ)
+===============================  ==========================  ===============  =================================
+
+The read clock is the core PLL's CLKOS2, φ = 5.7 ns (4.25 VCO periods) behind the SRAM clock on CLKOS. A data pin's input and output registers share the I/O cell's single clock and LSR, so both directions of the data pins run on the SRAM clock and only the SRAM clock pin sees the shifted clock. The read data is therefore launched by the shifted clock at the SRAM and captured on the unshifted one.
 
 ================================================  ===========  =========
 Figure                                            ns           Source
 ================================================  ===========  =========
-FPGA clock to pad, I/O cell register              2.0 to 4.5   assumed
+FPGA clock to pad through the I/O register, t_co  2.0 to 4.5   assumed
 Skew between any two SRAM output pins             0.5          assumed
+Phase error and net skew, SRAM to read clock       0.3          assumed
 Board trace, each way                             0.6          assumed
+Clock to signal trace mismatch at the SRAM        0.2          assumed
 SRAM setup, hold                                  1.4, 0.4     assumed
 SRAM clock to output (tKQX to tKQ)                1.0 to 3.0   assumed
 FPGA input register setup, hold at the pad        0.3, 0.6     assumed
 ================================================  ===========  =========
 
-Write and address path. Outputs change at the FPGA edge, and the SRAM clock rises φ later at the pins:
+Write and address path
+^^^^^^^^^^^^^^^^^^^^^^
 
-* setup at the SRAM is φ - 0.5 - 1.4 ns;
-* hold at the SRAM is 8.0 - φ - 0.5 - 0.4 ns.
+An output launched at FPGA edge 0 reaches its pad at t_co, and the SRAM clock pin rises at φ + t_co. Both cross the same board, so t_co and the trace drop out, and what is left between any signal and the SRAM clock at the SRAM is the pin skew, the clock net skew and the trace mismatch, 0.5 + 0.3 + 0.2 = 1.0 ns. Each signal is valid at the SRAM for 8.0 - 2 x 1.0 = 6.0 ns of the period, of which the SRAM needs 1.8 ns. The phase places the clock edge in that window:
 
-Read path, measured from the FPGA edge that launched the SRAM clock edge:
+* setup is φ - 1.0 - 1.4 = 3.3 ns;
+* hold is 8.0 - φ - 1.0 - 0.4 = 0.9 ns.
 
-* the SRAM clock rises at the SRAM between φ + 2.0 + 0.6 and φ + 4.5 + 0.6 ns;
-* the new word is valid at the FPGA pad from φ + 5.1 + 3.0 + 0.6 = φ + 8.7 ns;
-* it stays valid until the next word can start, φ + 2.6 + 8.0 + 1.0 + 0.6 = φ + 12.2 ns.
+Read path
+^^^^^^^^^
 
-The window at the pad is 3.5 ns. The input register takes the word on the SRAM clock edge at 16 ns, which must fall between φ + 8.7 + 0.3 and φ + 12.2 - 0.6 ns, so φ must lie between 4.4 and 7.0 ns. We set φ to 5.7 ns (257 degrees, 4.25 periods of the 750 MHz VCO):
+Here t_co does not drop out, because the input register is clocked inside the device. Counting from the FPGA edge that launched the SRAM clock edge, the SRAM clock rises at the SRAM between φ + 2.6 and φ + 5.1 ns, so at the FPGA pad a word is valid:
+
+* from φ + 4.5 + 0.6 + 3.0 + 0.6 = φ + 8.7 ns;
+* until φ + 2.0 + 0.6 + 8.0 + 1.0 + 0.6 = φ + 12.2 ns.
+
+The input register takes the word on the SRAM clock edge at 16 ns. With the clock net skew on both sides, that edge must lie between φ + 8.7 + 0.3 + 0.3 and φ + 12.2 - 0.6 - 0.3 ns, so φ must lie between 4.7 and 6.7 ns. At 5.7 ns the read capture has 1.0 ns on each side. The controller counts the resulting latency of six SRAM clocks from its command register to ``read_sync``.
+
+Margins
+^^^^^^^
 
 ====================  ======
-Margin                ns
+Margin at φ = 5.7 ns  ns
 ====================  ======
-Write setup           3.8
-Write hold            1.4
-Read, early side      1.3
-Read, late side       1.3
+Write setup           3.3
+Write hold            0.9
+Read, early side      1.0
+Read, late side       1.0
 ====================  ======
 
-The read latency in SRAM clocks follows from this capture edge and is the controller's to count. Bus turnaround is not in this budget, because the output enable register stays in the fabric (nextpnr places no tristate register in the I/O cell). The controller leaves idle clocks between a read and a write for it.
+We accept a design that keeps at least 0.5 ns on every side after all the assumed figures. That covers an error of up to 0.5 ns in the assumed device and board figures taken together. For the board alone, 0.5 ns is about 75 mm of further clock to signal mismatch, or about 37 mm more trace each way between the FPGA and the SRAM. The write hold is the smallest margin. A board that cannot hold the clock to signal mismatch to the assumed 0.2 ns (about 30 mm) needs φ moved down by an eighth of a VCO period (0.17 ns), which takes that amount from the read early side and gives it to the write hold.
 
-A scheme with the data pins on the phase-shifted clock and the SRAM clock pin on the unshifted one has much less room. Write data launched on the falling edge of a clock φ behind has 2.1 - φ ns of setup, and read capture on its rising edge needs φ between 1.0 and 3.6 ns. At the 2 ns phase that leaves 0.1 ns of write setup.
+Bus turnaround is not in this budget, because the output enable register stays in the fabric (nextpnr places no tristate register in the I/O cell), so its clock-to-pad delay does not track. The controller leaves two idle clocks between a read and a write for it.
+
+The SRAM clock pin was first driven straight from the read clock net, with no I/O register. Its pad delay then followed the global net, the fabric and the pad buffer and did not track the other pins, so the whole 2.5 ns spread of t_co counted against the write window.
 
 QSPI register port, SCK up to 12.5 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
