@@ -12,7 +12,7 @@ Clock          Frequency  Source                                        Logic
 Register       50 MHz     core PLL CLKOS3, DCCA                         host port, resets, monitors
 Engine         75 MHz     core PLL CLKOP, DCCA                          engine, engine side of every crossing
 SRAM           125 MHz    core PLL CLKOS, DCCA                          SRAM controller, trace FIFO read side
-SRAM read      125 MHz    core PLL CLKOS2, DCCA, phase shifted          SRAM data pin registers
+SRAM read      125 MHz    core PLL CLKOS2, DCCA, phase shifted          ODDRX1F of the SRAM clock pin
 Front TX       120 MHz    front PLL 240 MHz, ECLKSYNCB, CLKDIVF /2      front transmitter
 Front RX       120 MHz    fr_rx_clk 240 MHz, ECLKSYNCB, CLKDIVF /2      front receiver
 Back-end TX    120 MHz    back-end PLL 240 MHz, ECLKSYNCB, CLKDIVF /2   back-end transmitter
@@ -34,7 +34,7 @@ Back-end TX            EHXPLL_UR        25 MHz     480 MHz  CLKOP /2 = 240
 
 The core PLL runs CLKI_DIV 1 and CLKFB_DIV 3 with feedback from CLKOP, so its phase detector compares at 25 MHz. The transmit PLLs run CLKI_DIV 5 and CLKFB_DIV 48 with feedback from CLKOP, a 5 MHz phase detector. Both VCOs are inside the 400 to 800 MHz range. The fourth PLL (EHXPLL_LR) is free.
 
-The shifted output is set in the RTL to 1.5 VCO periods (2 ns) and clocks the SRAM data pins in both directions. The SRAM budget in the pin and bank plan instead keeps the data pins on the SRAM clock and drives only the SRAM clock pin from the shifted output, at 5.7 ns (4.25 VCO periods). At 2 ns the RTL's scheme leaves 0.1 ns of write setup with the budget's assumed figures.
+The shifted output lags CLKOS by 4.25 VCO periods (5.7 ns), the phase of the SRAM budget in the pin and bank plan. It clocks only the ODDRX1F that drives the SRAM clock pin, so every SRAM register in the fabric and in the I/O cells runs on the unshifted SRAM clock.
 
 Placement and routing of the clock cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -45,7 +45,7 @@ These placements were settled by placing and routing a test design with the real
 * The front TX PLL at EHXPLL_LL reaches bank 6 ECLKSYNC0 directly, and the back-end TX PLL at EHXPLL_UR reaches bank 2 ECLKSYNC0. nextpnr's packer would put all three PLLs next to the reference pin, so ``flow/lock_shell.py`` moves each PLL that drives an edge clock to the corner PLL of that bank.
 * fr_rx_clk on PCLKT6_0 reaches bank 6 ECLKSYNC1, and be_rx_clk on PCLKT2_0 reaches bank 2 ECLKSYNC1.
 * Each bank has two edge clocks and each side two CLKDIVF cells, and the CLKDIVF index must match the edge clock it divides. Banks 2 and 6 use both edge clocks, and both dividers on each side are taken.
-* The plan uses eight DCCA global buffers of the sixteen global clocks, one per logic clock and one for the read clock. The RTL has the four of the core PLL so far. nextpnr runs with ``--no-promote-globals``, so the RTL instantiates each DCCA. ``flow/lock_shell.py`` places each one on the DCC nearest its PLL or CLKDIVF output over a dedicated route (left DCCs for the core PLL and the front link, right DCCs for the back-end link). Left to the placer, a DCCA landed on a DCC without such a route and the global router failed.
+* The plan uses eight DCCA global buffers of the sixteen global clocks, one per logic clock and one for the read clock, and the RTL instantiates all eight. nextpnr runs with ``--no-promote-globals``, so the RTL instantiates each DCCA. ``flow/lock_shell.py`` places each one on the DCC nearest its PLL or CLKDIVF output over a dedicated route (left DCCs for the core PLL and the front link, right DCCs for the back-end link). Left to the placer, a DCCA landed on a DCC without such a route and the global router failed.
 * The DCCA outputs are marked ``ECP5_IS_GLOBAL`` when the netlists are joined. Without promotion nextpnr does not mark them, and its general router then trips over the global router's work.
 
 Constraints
@@ -83,7 +83,8 @@ reg_reset                                   board, PLL      register        rese
 sync_locks                                  TX PLLs         register        level (LOCK outputs)
 sequencer outputs to eng_reset              register        engine          reset
 sequencer outputs to sram_reset             register        SRAM            reset
-counter_reset, counter_bridge               register        engine          reset, level (bridge)
+counter_reset, counter_bridge               register        engine          reset, level (bridge), host port reset
+monitor_reset, monitor_bridge               register        engine          reset, level (bridge), board reset only
 enable_bridge, enable_cross                 register        engine          reset, level, held data
 sync_producer                               register        engine          level (producer enables)
 sync_status                                 engine          register        level (ready, front up, back up)
@@ -94,7 +95,6 @@ trace_bridge, trace_fifo                    engine          SRAM            rese
 trace_drop_cross                            engine          register        level (pulse toggle)
 counter_cross                               register        engine          level, held data
 fetch_bridge, fetch_cross                   register        SRAM            reset, level, held data
-sram (read_capture to read_sync)            SRAM read       SRAM            related clocks, see below
 ==========================================  ==============  ==============  =======================================
 
 Crossings inside each link endpoint (``front_link`` and ``back_link``):
@@ -114,14 +114,14 @@ u_rx_up, u_tx_up                            RX, TX          engine          leve
 u_rx_events, u_tx_events                    RX, TX          engine          gray pointer (event counts)
 ==========================================  ==============  ==============  =======================================
 
-The SRAM read and SRAM clocks come from one PLL with a fixed phase, so the transfer from read_capture to read_sync is synchronous, not a crossing. nextpnr treats them as unrelated clocks and does not time it. With the read clock φ behind the SRAM clock, the routed path must stay under 8 ns - φ - 0.5 ns (5.5 ns at the RTL's 2 ns), or under one more period if the controller takes the data an edge later.
+The read clock reaches no register, only the SRAM clock pin's ODDRX1F, so no path runs between it and the SRAM clock.
 
 The engine itself has no crossing. All of its logic runs on the engine clock.
 
 Checking the bounds
 ~~~~~~~~~~~~~~~~~~~
 
-``flow/check_crossings.py`` reads the routed delays from nextpnr's detailed timing report after every place and route. It applies the smaller of the two clock periods to every net that leaves a register in one clock and ends on a register input in another, which covers the level, gray pointer, held data and FIFO data bounds above. It applies 3 ns to the hop from each first synchronizer flop to the next flop of its clock, and 5.5 ns to the read capture transfer. It fails on any net over its bound.
+``flow/check_crossings.py`` reads the routed delays from nextpnr's detailed timing report after every place and route. It applies the smaller of the two clock periods to every net that leaves a register in one clock and ends on a register input in another, which covers the level, gray pointer, held data and FIFO data bounds above. It applies 3 ns to the hop from each first synchronizer flop to the next flop of its clock. Its related-clock rule for the read clock (5.5 ns) no longer matches any net. It fails on any net over its bound.
 
 The check has these limits:
 
@@ -129,25 +129,26 @@ The check has these limits:
 * Gray pointer skew is bounded through the per-net limit, not measured between the bits of one pointer.
 * Reset assertion into another clock is not timed, and reset release is checked as the second stage of each reset synchronizer.
 
-The link endpoints' divided clocks have no DCCA in the RTL yet, so they run on fabric routing under the flow's ``--no-promote-globals``. Their hold violations are the subject of the shell place-and-route record.
+Each divided link clock reaches its logic only through the DCCA behind its CLKDIVF. In the synthesized shell netlist every CLKDIVF output drives its DCCA and nothing else, and every flip-flop, block RAM, distributed RAM and gearbox of an endpoint is clocked from a DCCA output. Before the DCCAs were added the divided clocks ran on fabric routing under ``--no-promote-globals``, and the hold violations in the shell place-and-route record came from that.
 
 Resets
 ------
 
 Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer in its own clock. The register domain comes out of reset first and holds every other domain in reset through the sequencer until it is out.
 
-==========  =======================================================================  ==========================================
-Domain      Asserted by                                                              Released
-==========  =======================================================================  ==========================================
-Register    board_rst_n low, or the core PLL unlocked                                two register clocks after both clear
-Engine      CONTROL bit 12                                                           after the sequencer's 16-clock minimum pulse
-SRAM        CONTROL bit 13                                                           as engine
-Front RX    CONTROL bit 8, front link lost, engine reset                             as engine, and after the monitor's release
-Front TX    CONTROL bit 9, front link lost, engine reset, front TX PLL unlocked     as front RX
-Back RX     CONTROL bit 10, back-end link lost, engine reset                         as front RX
-Back TX     CONTROL bit 11, back-end link lost, engine reset, back TX PLL unlocked  as front RX
-==========  =======================================================================  ==========================================
+==========  =========================================================================  ===================================================================
+Domain      Asserted by                                                                Released
+==========  =========================================================================  ===================================================================
+Register    board_rst_n low, or the core PLL unlocked                                  two register clocks after both clear
+Host port   register domain reset, or CONTROL bit 14                                   one register clock after the register domain, or 16 register clocks after bit 14
+Engine      CONTROL bit 12                                                             after the sequencer's 16-clock minimum pulse
+SRAM        CONTROL bit 13                                                             as engine
+Front RX    CONTROL bit 8, front link lost, engine reset                               as engine, and after the monitor's release
+Front TX    CONTROL bit 9, front link lost, engine reset, front TX PLL unlocked        as front RX
+Back RX     CONTROL bit 10, back-end link lost, engine reset                           as front RX
+Back TX     CONTROL bit 11, back-end link lost, engine reset, back TX PLL unlocked     as front RX
+==========  =========================================================================  ===================================================================
 
-The effect of each domain's reset on its own is stated in the specification (Resets). Every crossing resets as one unit. A reset on either side is carried to the other by its reset bridge, and the side that asserted it is released last. The counter and event crossings keep their engine side out of an engine reset and take their reset from the register domain only, so counts survive an engine reset.
+The effect of each domain's reset on its own is stated in the specification (Resets). Every crossing resets as one unit. A reset on either side is carried to the other by its reset bridge, and the side that asserted it is released last. The counter and event crossings keep their engine side out of an engine reset and take their reset from the host port reset only, so counts survive an engine reset. The retrain crossings into the link-loss monitors take the register domain reset only, so a host port reset cannot lose a retrain.
 
 The forwarded transmit clock keeps running through a TX reset, so the far end can still see this end's clock and both ends can leave reset.

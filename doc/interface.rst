@@ -78,7 +78,7 @@ Address       Name               Mode  Reset         Contents
 ============  =================  ====  ============  ================================================================
 16'h0000      ID                 RO    32'h46494330  constant
 16'h0004      VERSION            RO    variant       bits 31..24 variant (0 disk, 1 tape), bits 15..0 devices (2,048 or 512)
-16'h0008      CONTROL            RW    32'h00000001  bit 0 engine enable, bits 8 to 13 hold the front RX, front TX, back RX, back TX, engine and SRAM domains in reset. Other bits read as zero
+16'h0008      CONTROL            RW    32'h00000001  bit 0 engine enable, bits 8 to 13 hold the front RX, front TX, back RX, back TX, engine and SRAM domains in reset, bit 14 written as 1 resets the register domain alone (see below). Other bits read as zero
 16'h000C      STATUS             RO    0             bit 0 PLLs locked, 1 engine ready, 2 front up, 3 back up, 4 front lost, 5 back lost
 16'h0010      IRQ_STATUS         W1C   0             bit 0 front lost, 1 back lost, 2 uncorrectable trace word, 3 trace word dropped
 16'h0014      IRQ_ENABLE         RW    0             as IRQ_STATUS
@@ -96,7 +96,27 @@ Address       Name               Mode  Reset         Contents
 16'h020C      TRACE_DATA_HIGH    RO    0             bits 63..32 of the last word fetched, no fetch
 ============  =================  ====  ============  ================================================================
 
-Every counter is 32 bits, wraps, is cleared only by a register reset and keeps counting through an engine reset. A counter read returns the count of some clock between the end of the address and the end of the turnaround. STATUS bits 4 and 5 are set while the endpoint is held after a loss and clear when it is released.
+Every counter is 32 bits, wraps, is cleared only by a register domain reset and keeps counting through an engine reset. A counter read returns the count of some clock between the end of the address and the end of the turnaround. STATUS bits 4 and 5 are set while the endpoint is held after a loss and clear when it is released.
+
+Register domain reset
+~~~~~~~~~~~~~~~~~~~~~
+
+A CONTROL write with bit 14 set resets the host port alone and changes no other CONTROL bit. The reset is asserted 4 to 6 register clocks after the last rising SCK edge of that write and is held for 16 register clocks, so it is over 24 register clocks (480 ns) after that edge at the latest. The engine, the SRAM controller, both links, the reset sequencer and the link-loss monitors run on through it.
+
+=====================================  ===================================================================
+Register or pin                        After a register domain reset
+=====================================  ===================================================================
+CONTROL, LINK_LOSS_LIMIT               keep their values, so no domain reset or enable changes
+STATUS                                 live, unchanged
+IRQ_STATUS, IRQ_ENABLE                 zero, so IRQ# is released from the start of the reset
+TRACE_ADDRESS, TRACE_DATA_HIGH         zero
+Every counter (16'h0100 to 16'h01B0)   zero. Events while the reset is held are not counted
+IO[3:0]                                released from the start of the reset
+=====================================  ===================================================================
+
+A transaction in progress when the reset starts is lost, and a write in it takes no effect. A transaction whose CS# falls while the reset is held is ignored as a whole, even if its SCK edges come after the release, because the port waits to see CS# high. A transaction whose CS# falls after the release is served, from the first register clock on. A host that cannot see the release waits 480 ns after the last rising SCK edge of the write before it lowers CS# again. A link loss declared during the reset keeps its STATUS bit but sets no IRQ_STATUS bit and is not counted.
+
+A board reset (board_rst_n low or the core PLL unlocked) resets the register domain with the sequencer, so every register returns to its reset value and every other domain is held in reset until the host port is out of it.
 
 Engine counters:
 
@@ -181,7 +201,7 @@ Where requests meet
    * - LINK_LOSS_LIMIT written while a link is quiet
      - The new limit applies from the next register clock. A limit of 0 declares a loss at once and keeps the link down.
    * - A register write during a reset
-     - During a register reset the port ignores every transaction, and a read returns all ones from the pull-ups. During any other domain's reset every register can be read and written. Counters of the engine keep their values, and STATUS bit 1 is low until the engine's tables are initialized.
+     - During a board or register domain reset the port ignores every transaction, and a read returns all ones from the pull-ups. During any other domain's reset every register can be read and written. Counters of the engine keep their values, and STATUS bit 1 is low until the engine's tables are initialized.
    * - CONTROL written to set and clear a reset bit
      - The domain stays in reset for at least 16 of its clocks however short the write pulse, and leaves it with its crossings as one unit. A link domain bit takes the whole endpoint down, 4 register clocks after the producer into it has been stopped. If the link was up, this is a declared loss: the loss counter of that link goes up by one, its IRQ_STATUS bit is set and its STATUS lost bit is set until the endpoint is released.
 
@@ -191,7 +211,7 @@ Access in the first cycle after a reset
 =================  ==========================================================================================
 Reset ending       First access and what is seen
 =================  ==========================================================================================
-Register           a transaction that starts after the release is served. The other domains are released after it, in sequence
+Register           a transaction whose CS# falls after the release is served. After a board reset the other domains are released after it, in sequence. After a reset through CONTROL bit 14 nothing else was held
 Engine             ``fr_iu_ready`` and ``be_cpl_ready`` stay low until ``eng_ready`` rises. Both links retrain, so no IU or completion is offered sooner in practice
 SRAM               the first trace word after release is written. A fetch started during the reset returns zero
 Front or back RX   the whole endpoint is released together. Nothing is accepted on the link before training ends

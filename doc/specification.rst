@@ -290,10 +290,11 @@ Front RX or TX   Treated as a front link loss, exchanges kept and ended on retur
 Back RX or TX    Treated as a back-end link loss
 Engine           All exchanges, queues and credits cleared; tables re-initialized (about 2,048 clocks); both links retrain so the far ends see the loss
 SRAM             Trace writes are dropped and counted until it is out of reset
-Register         Registers return to defaults; the host port holds every other domain in reset until it is out of reset
+Register         Host port alone: IRQ, trace address and every counter cleared, CONTROL and LINK_LOSS_LIMIT kept, other domains run on
+Board            Every register returns to its default, and the sequencer holds every other domain in reset until the host port is out of reset
 ===============  ===================================================================
 
-The table holds for each reset alone. A reset of a link domain takes the whole endpoint down with it, and since our forwarded clock keeps running, the far end sees the reset as training in DATA. After an engine reset the far ends see both links retrain, so the far end ends its open exchanges on its own ("Link loss") and the back-end drops every record it holds, which is why the engine may start from empty tables. A register reset is in effect a reset of everything.
+The table holds for each reset alone. A reset of a link domain takes the whole endpoint down with it, and since our forwarded clock keeps running, the far end sees the reset as training in DATA. After an engine reset the far ends see both links retrain, so the far end ends its open exchanges on its own ("Link loss") and the back-end drops every record it holds, which is why the engine may start from empty tables. A register domain reset is asked for by writing CONTROL bit 14 and lasts 16 register clocks. The host port then ignores any transaction whose CS# fell during it and serves the first one after it, so the host needs no other signal. A board reset (``board_rst_n`` low or the core PLL unlocked) is in effect a reset of everything. What each register and pin shows is given in the interface document, "Register domain reset".
 
 Module boundaries
 -----------------
@@ -358,7 +359,7 @@ Address     Name              Mode  Contents
 ==========  ================  ====  ==============================================
 16'h0000    ID                RO    32'h4649_4330
 16'h0004    VERSION           RO    bits 31..24 variant (0 disk, 1 tape), 15..0 devices
-16'h0008    CONTROL           RW    bit 0 engine enable; bits 8..13 reset of front RX, front TX, back RX, back TX, engine, SRAM
+16'h0008    CONTROL           RW    bit 0 engine enable; bits 8..13 reset of front RX, front TX, back RX, back TX, engine, SRAM; bit 14 register domain reset
 16'h000C    STATUS            RO    bit 0 PLLs locked, 1 engine ready, 2 front up, 3 back up, 4 front lost, 5 back lost
 16'h0010    IRQ_STATUS        W1C   bit 0 front lost, 1 back lost, 2 uncorrectable ECC, 3 trace overflow
 16'h0014    IRQ_ENABLE        RW    as IRQ_STATUS
