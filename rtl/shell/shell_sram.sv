@@ -66,7 +66,8 @@ module shell_sram #(
   logic [71:0] decode_in;                // {check, data}
   logic [7:0]  expected_check, syndrome;
   logic [63:0] syndrome_data, flip_data, flip;
-  logic        single_error, double_error, flip_single, flip_double;
+  logic        flip_odd, flip_unit, flip_zero;  // syndrome parity, weight one, zero
+  logic        flip_single, flip_double;
   logic [63:0] flip_mask;
 
   // FIFO TO STAGE
@@ -228,14 +229,16 @@ module shell_sram #(
     end
 
   // DECODE
-  // Three stages at 125 MHz: syndrome, then the flip mask and flags from a
-  // decoder fed with zero data and the syndrome as its check bits, then the
-  // correction.
+  // Three stages at 125 MHz: syndrome, then the flip mask from a decoder fed
+  // with zero data and the syndrome as its check bits, then the correction
+  // and the error flags. The flags are worked out from the registered mask
+  // because the OR over the mask after the column match was the longest path
+  // of the SRAM clock.
   secded72_enc syndrome_code (.data(decode_in[63:0]), .check(expected_check));
 
   secded72_dec flip_code (
     .data(64'h0), .check(syndrome),
-    .corrected(flip_mask), .single_error, .double_error);
+    .corrected(flip_mask), .single_error(), .double_error());
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -245,8 +248,9 @@ module shell_sram #(
       flip_valid     <= 1'b0;
       flip           <= '0;
       flip_data      <= '0;
-      flip_single    <= 1'b0;
-      flip_double    <= 1'b0;
+      flip_odd       <= 1'b0;
+      flip_unit      <= 1'b0;
+      flip_zero      <= 1'b1;
     end else begin
       syndrome_valid <= decode_valid;
       syndrome       <= expected_check ^ decode_in[71:64];
@@ -254,9 +258,15 @@ module shell_sram #(
       flip_valid     <= syndrome_valid;
       flip           <= flip_mask;
       flip_data      <= syndrome_data;
-      flip_single    <= single_error;
-      flip_double    <= double_error;
+      flip_odd       <= ^syndrome;
+      flip_unit      <= $countones(syndrome) == 1;
+      flip_zero      <= syndrome == '0;
     end
+
+  // An odd syndrome that matches no column is three or more flips, and is
+  // reported as uncorrectable with the data passed through.
+  assign flip_single = flip_odd && ((|flip) || flip_unit);
+  assign flip_double = !flip_zero && !flip_single;
 
   // REPLY
   always_ff @(posedge clk or posedge rst)
