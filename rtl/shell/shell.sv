@@ -255,14 +255,13 @@ module shell #(
   // ENGINE-SIDE LEVELS
   logic front_enable_eng, back_enable_eng;
   logic front_link_up, back_link_up;
-  logic port_open;
+  logic port_open;                       // registered, engine out of reset and ready
   logic [2:0] status_eng;
 
   shell_sync #(.WIDTH(2)) sync_producer (
     .clk(eng_clk), .rst(eng_local_rst),
     .d({front_enable_reg, back_enable_reg}), .q({front_enable_eng, back_enable_eng}));
 
-  assign port_open = !eng_held && eng_ready;
   assign front_up  = front_link_up && front_enable_eng;
   assign back_up   = back_link_up && back_enable_eng;
 
@@ -309,6 +308,12 @@ module shell #(
   logic                   back_rx_valid, back_rx_ready, back_tx_ready;
   logic [CPL_BITS-1:0]    back_rx_data;
   logic [3:0]             back_events;
+  logic                   front_tx_valid, front_tx_final, front_skid_ready;
+  logic [IU_OUT_BITS-1:0] front_tx_data;
+  logic [4:0]             front_tx_bytes;
+  logic [RXID_W-1:0]      front_tx_tag;
+  logic                   back_tx_valid, back_skid_ready;
+  logic [REC_BITS-1:0]    back_tx_data;
 
   link_endpoint #(.LANES(FRONT_LANES), .RX_BITS(IU_IN_BITS), .TX_BITS(IU_OUT_BITS)) front_link (
     .rx_clk_pin   (fr_rx_clk),
@@ -326,12 +331,12 @@ module shell #(
     .rx_iu_ready  (front_rx_ready),
     .rx_iu_data   (front_rx_data),
     .rx_iu_bytes  (front_rx_bytes),
-    .tx_iu_valid  (ft_iu_valid && port_open),
+    .tx_iu_valid  (front_tx_valid),
     .tx_iu_ready  (front_tx_ready),
-    .tx_iu_data   (ft_iu_data),
-    .tx_iu_bytes  ({1'b0, ft_iu_bytes}),
-    .tx_iu_final  (ft_iu_final),
-    .tx_iu_tag    (ft_iu_tag),
+    .tx_iu_data   (front_tx_data),
+    .tx_iu_bytes  ({1'b0, front_tx_bytes}),
+    .tx_iu_final  (front_tx_final),
+    .tx_iu_tag    (front_tx_tag),
     .ack_valid    (front_ack_valid),
     .ack_tag      (front_ack_tag),
     .tx_enable    (front_enable_eng),
@@ -356,9 +361,9 @@ module shell #(
     .rx_iu_ready  (back_rx_ready),
     .rx_iu_data   (back_rx_data),
     .rx_iu_bytes  (),
-    .tx_iu_valid  (bd_rec_valid && port_open),
+    .tx_iu_valid  (back_tx_valid),
     .tx_iu_ready  (back_tx_ready),
-    .tx_iu_data   (bd_rec_data),
+    .tx_iu_data   (back_tx_data),
     .tx_iu_bytes  (6'd32),
     .tx_iu_final  (1'b0),
     .tx_iu_tag    ('0),
@@ -372,7 +377,13 @@ module shell #(
 
   // ENGINE PORTS
   // Every transfer is gated by the engine reset and readiness, so nothing is
-  // taken while the tables behind a port are being initialized.
+  // taken while the tables behind a port are being initialized. The gate is
+  // a flip-flop, and the outbound IUs and records pass through register
+  // slices, so no ready or valid given to the engine depends on an engine
+  // output in the same clock. A slice takes nothing and is emptied while its
+  // link is down, as the engine drops its own output then.
+  logic [IU_OUT_BITS+5+1+RXID_W-1:0] front_skid_data;
+
   assign fr_iu_valid    = front_rx_valid && port_open;
   assign front_rx_ready = fr_iu_ready && port_open;
   assign fr_iu_data     = front_rx_data;
@@ -380,10 +391,35 @@ module shell #(
   assign be_cpl_valid   = back_rx_valid && port_open;
   assign back_rx_ready  = be_cpl_ready && port_open;
   assign be_cpl_data    = back_rx_data;
-  assign ft_iu_ready    = front_tx_ready && port_open;
-  assign bd_rec_ready   = back_tx_ready && port_open;
   assign ft_ack_valid   = front_ack_valid && port_open;
   assign ft_ack_tag     = front_ack_tag;
+
+  shell_skid #(.WIDTH(IU_OUT_BITS + 5 + 1 + RXID_W)) front_skid (
+    .clk       (eng_clk),
+    .rst       (eng_link_rst),
+    .flush     (!front_up),
+    .in_valid  (ft_iu_valid && port_open && front_up),
+    .in_ready  (front_skid_ready),
+    .in_data   ({ft_iu_data, ft_iu_bytes, ft_iu_final, ft_iu_tag}),
+    .out_valid (front_tx_valid),
+    .out_ready (front_tx_ready),
+    .out_data  (front_skid_data));
+
+  assign {front_tx_data, front_tx_bytes, front_tx_final, front_tx_tag} = front_skid_data;
+  assign ft_iu_ready = front_skid_ready && port_open && front_up;
+
+  shell_skid #(.WIDTH(REC_BITS)) back_skid (
+    .clk       (eng_clk),
+    .rst       (eng_link_rst),
+    .flush     (!back_up),
+    .in_valid  (bd_rec_valid && port_open && back_up),
+    .in_ready  (back_skid_ready),
+    .in_data   (bd_rec_data),
+    .out_valid (back_tx_valid),
+    .out_ready (back_tx_ready),
+    .out_data  (back_tx_data));
+
+  assign bd_rec_ready = back_skid_ready && port_open && back_up;
 
   // TRACE CROSSING
   logic        trace_eng_rst, trace_sram_rst, trace_eng_running;
@@ -407,11 +443,13 @@ module shell #(
       eng_rst          <= 1'b1;
       eng_held         <= 1'b1;
       eng_link_rst     <= 1'b1;
+      port_open        <= 1'b0;
     end else begin
       if (trace_eng_running) eng_release_wait <= 1'b0;
       eng_rst      <= eng_release_wait;
       eng_held     <= eng_release_wait;
       eng_link_rst <= eng_release_wait;
+      port_open    <= !eng_release_wait && eng_ready;
     end
 
   shell_trace_fifo trace_fifo (
