@@ -125,6 +125,7 @@ module shell #(
   assign irq_n   = irq ? 1'b0 : 1'bz;
 
   logic plls_locked, ready_reg, front_up_reg, back_up_reg;
+  logic front_held, back_held;
   logic front_stop, front_hold, front_declared, back_stop, back_hold, back_declared;
   logic trace_dropped_reg, trace_dropped;
   logic counter_start, counter_busy, counter_done;
@@ -160,8 +161,8 @@ module shell #(
     .eng_ready       (ready_reg),
     .front_up        (front_up_reg),
     .back_up         (back_up_reg),
-    .front_lost      (front_stop),
-    .back_lost       (back_stop),
+    .front_lost      (front_held),
+    .back_lost       (back_held),
     .front_declared,
     .back_declared,
     .trace_dropped   (trace_dropped_reg),
@@ -188,6 +189,17 @@ module shell #(
     .clk(reg_clk), .rst(reg_rst), .d({front_locked, back_locked}), .q({front_pll_sync, back_pll_sync}));
 
   assign plls_locked = front_pll_sync && back_pll_sync;
+
+  // STATUS shows a link as lost from the producer stop until its endpoint
+  // is released, whichever reset holds it.
+  always_ff @(posedge reg_clk or posedge reg_rst)
+    if (reg_rst) begin
+      front_held <= 1'b1;
+      back_held  <= 1'b1;
+    end else begin
+      front_held <= front_stop || front_rx_rst || front_tx_rst;
+      back_held  <= back_stop || back_rx_rst || back_tx_rst;
+    end
 
   shell_reset sequencer (
     .clk              (reg_clk),

@@ -500,6 +500,11 @@ module tb_shell #(
       result($sformatf("reset_%0d_alone", b), asserted == wanted, $sformatf("%b", asserted));
       if (b <= 9)  result($sformatf("reset_%0d_front_down", b), !front_up && back_up);
       if (b == 10 || b == 11) result($sformatf("reset_%0d_back_down", b), !back_up && front_up);
+      if (b <= 11) begin
+        qspi_read(16'h000C, value);
+        result($sformatf("reset_%0d_status_lost", b), b <= 9 ? value[5:2] == 4'b0110 : value[5:2] == 4'b1001,
+               $sformatf("%h", value));
+      end
       if (b == 13) result("reset_13_trace_dropped", trace_dropped_seen > drops_before,
                           $sformatf("%0d dropped", trace_dropped_seen - drops_before));
 
