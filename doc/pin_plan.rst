@@ -227,13 +227,13 @@ The output skew of our own ODDRX2F lanes counts in the far end's budget, where i
 SRAM, 125 MHz
 ~~~~~~~~~~~~~
 
-The period is 8 ns. The budget assumes a pipelined synchronous SRAM of the 200 MHz class. Every SRAM pin leaves the device from a register in its own I/O cell, so the clock-to-pad delay of all 62 pins follows one device, one supply and one temperature:
+The period is 8 ns. The budget assumes a pipelined synchronous SRAM of the 200 MHz class. Every SRAM pin that switches leaves the device from a register in its own I/O cell, so the clock-to-pad delays of these pins follow one device, one supply and one temperature. ``make synth-pack`` at commit a98deb9 packs 61 SRAM registers into I/O cells (21 address, CE#, WE#, OE#, 36 data and the clock pin's ODDRX1F). ADV/LD# is constant and has no register.
 
 ===============================  ==========================  ===============  =================================
 Pins                             Output register             Clock            Note
 ===============================  ==========================  ===============  =================================
-sram_addr, CE#, WE#, ADV/LD#     I/O cell flip-flop          SRAM clock
-OE#                              I/O cell flip-flop          SRAM clock
+sram_addr, CE#, WE#, OE#         I/O cell flip-flop          SRAM clock
+ADV/LD#                          none                                         held low
 sram_dq out                      I/O cell flip-flop          SRAM clock       input register in the same cell
 sram_dq output enable            fabric flip-flop            SRAM clock       bus turnaround only
 sram_clk                         ODDRX1F, D0 = 1, D1 = 0     read clock (φ)
