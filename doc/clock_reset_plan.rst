@@ -149,6 +149,6 @@ Back RX     CONTROL bit 10, back-end link lost, engine reset                    
 Back TX     CONTROL bit 11, back-end link lost, engine reset, back TX PLL unlocked     as front RX
 ==========  =========================================================================  ===================================================================
 
-The effect of each domain's reset on its own is stated in the specification (Resets). Every crossing resets as one unit. A reset on either side is carried to the other by its reset bridge, and the side that asserted it is released last. The counter and event crossings keep their engine side out of an engine reset and take their reset from the host port reset only, so counts survive an engine reset. The retrain crossings into the link-loss monitors take the register domain reset only, so a host port reset cannot lose a retrain.
+The host port reset is what the specification calls the register domain reset when it comes from CONTROL bit 14, and a board reset is the register reset above. The effect of each domain's reset on its own is stated in the specification (Resets). Every crossing resets as one unit. A reset on either side is carried to the other by its reset bridge, and the side that asserted it is released last. The counter and event crossings keep their engine side out of an engine reset and take their reset from the host port reset only, so counts survive an engine reset. The retrain crossings into the link-loss monitors take the register domain reset only, so a host port reset cannot lose a retrain.
 
 The forwarded transmit clock keeps running through a TX reset, so the far end can still see this end's clock and both ends can leave reset.
