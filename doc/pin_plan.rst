@@ -286,6 +286,8 @@ Read, late side       1.0
 
 We accept a design that keeps at least 0.5 ns on every side after all the assumed figures. That covers an error of up to 0.5 ns in the assumed device and board figures taken together. For the board alone, 0.5 ns is about 75 mm of further clock to signal mismatch, or about 37 mm more trace each way between the FPGA and the SRAM. The write hold is the smallest margin. A board that cannot hold the clock to signal mismatch to the assumed 0.2 ns (about 30 mm) needs φ moved down by an eighth of a VCO period (0.17 ns), which takes that amount from the read early side and gives it to the write hold.
 
+An ODDRX1F on the SRAM clock itself could only put the clock pin half a period (4 ns) behind the other pins. Without the clock net skew that leaves 4.0 - 0.7 - 1.4 = 1.9 ns of write setup and 4.0 - 0.7 - 0.4 = 2.9 ns of hold, but a read word is then valid at the pad from 12.7 to 16.2 ns and the input register needs an edge between 13.0 and 15.6 ns. The SRAM clock has none there (its edges fall at 12 ns and rise at 16 ns), and a data pin's I/O cell cannot take a second clock for the capture. We therefore clock the pin from the read clock and count the skew between the two clock nets.
+
 Bus turnaround is not in this budget, because the output enable register stays in the fabric (nextpnr places no tristate register in the I/O cell), so its clock-to-pad delay does not track. The controller leaves two idle clocks between a read and a write for it.
 
 The SRAM clock pin was first driven straight from the read clock net, with no I/O register. Its pad delay then followed the global net, the fabric and the pad buffer and did not track the other pins, so the whole 2.5 ns spread of t_co counted against the write window.
