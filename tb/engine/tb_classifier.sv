@@ -452,6 +452,88 @@ module tb_classifier;
     end
     finish_case("credit_limit_exclusive");
 
+    // A credited IU of the exchange in window 5 of slice 2 is held in the execute stage while that
+    // window is released and given to another exchange. It must be dropped, and the new owner's
+    // IUs must come through with their own fields.
+    begin
+      int owner_slot [24], owner_slice [24], owner_window [24], owner_ox [24], owner_device [24];
+      int owners, fillers, stale_slot, fresh_slot, drops_before;
+      bit held_across;
+
+      // Every window of slices 1 to 3 but the one under test gets an exchange
+      owners = 0;
+      for (int s = 1; s < 4; s++)
+        for (int w = 0; w < 8; w++) begin
+          if (s == 2 && w == 5) continue;
+          owner_slice[owners]  = s;
+          owner_window[owners] = w;
+          owner_ox[owners]     = 16'h5100 + owners;
+          owner_device[owners] = 4 * (60 + owners) + s;
+          admit(owner_device[owners], owner_ox[owners], owner_slot[owners]);
+          window(s, 1'b1, w, owner_slot[owners]);
+          owners++;
+        end
+      admit(10, 16'h5A01, stale_slot);
+      window(2, 1'b1, 5, stale_slot);
+      admit(14, 16'h5A02, fresh_slot);
+      idle(10);
+      for (int s = 0; s < 4; s++) delivered[s].delete();
+      count_order_drop = 0;
+
+      // Slice 0 stops, and first IUs for it leave a direct token that cannot move
+      @(negedge clk) op_ready[0] = 1'b0;
+      for (int i = 0; i < 20; i++) send(cmd_iu(1, 0, 0, 0, 16'h5200 + i, 16'hFFFF, 4 * (200 + i), 1'b1, 1'b0, i), 40);
+      idle(20);
+
+      // In-order commands of the other windows queue their tokens behind it until the queue is full
+      fillers = 0;
+      for (int k = 1; k <= 4 && !dut.token_full; k++)
+        for (int i = 0; i < owners && !dut.token_full; i++) begin
+          send(cmd_iu(0, 0, k, owner_window[i], owner_ox[i], {2'(owner_slice[i]), 10'(owner_slot[i])},
+                      owner_device[i], 1'b1, 1'b0, 16'h6000 + 16 * i + k), 40);
+          fillers++;
+          idle(8);
+        end
+      check(dut.token_full, $sformatf("token queue not full after %0d in-order commands", fillers));
+
+      // Command 3 of the window under test waits for 1 and 2, so it is held, not in order
+      send(cmd_iu(0, 0, 3, 5, 16'h5A01, {2'd2, 10'(stale_slot)}, 10, 1'b1, 1'b0, 32'h0BAD_0003), 40);
+      idle(6);
+      check(dut.exe_valid && dut.exe_stall && dut.exe_op.buffer == 32'h0BAD_0003, "held command stalled in the execute stage");
+
+      // Release the window, give it to the other exchange, and keep the stall well past two clocks
+      window(2, 1'b0, 5, stale_slot);
+      window(2, 1'b1, 5, fresh_slot);
+      held_across = 1'b1;
+      for (int i = 0; i < 12; i++) begin
+        @(posedge clk);
+        held_across &= dut.exe_valid && dut.exe_stall && dut.exe_op.buffer == 32'h0BAD_0003;
+      end
+      check(held_across, "held command stayed in the execute stage across the release");
+      @(negedge clk) op_ready[0] = 1'b1;
+      idle(200);
+      drops_before = count_order_drop;
+      for (int s = 0; s < 4; s++) delivered[s].delete();
+
+      // The new owner sends commands 1 to 4 in order
+      for (int k = 1; k <= 4; k++)
+        send(cmd_iu(0, 0, k, 5, 16'h5A02, {2'd2, 10'(fresh_slot)}, 14, 1'b1, 1'b0, 32'h600D_0000 + k), 40);
+      idle(40);
+      check(drops_before == 1, $sformatf("%0d IUs dropped as out of order or range while the stall cleared, expected 1", drops_before));
+      check(count_order_drop == 1, $sformatf("%0d order drops in all, expected 1 (the held command)", count_order_drop));
+      foreach (delivered[2][i])
+        check(delivered[2][i].ox_id != 16'h5A01 && delivered[2][i].buffer != 32'h0BAD_0003,
+              $sformatf("op %0d (slot %0d, k %0d) carries the released exchange's command", i, delivered[2][i].slot,
+                        delivered[2][i].ccw_index));
+      check(delivered[2].size() == 4, $sformatf("%0d ops for the new owner, expected 4", delivered[2].size()));
+      for (int i = 0; i < delivered[2].size() && i < 4; i++)
+        check(delivered[2][i].slot == 10'(fresh_slot) && delivered[2][i].ccw_index == 16'(1 + i) &&
+              delivered[2][i].buffer == 32'h600D_0000 + 1 + i,
+              $sformatf("op %0d is slot %0d k %0d buffer %08h", i, delivered[2][i].slot, delivered[2][i].ccw_index,
+                        delivered[2][i].buffer));
+    end
+    finish_case("held_iu_window_release");
+
     @(negedge clk) back_up = 1'b0;
     idle(30);
     for (int s = 0; s < 4; s++) check(delivered[s].size() == 1 && delivered[s][0].kind == OP_BACK_LOSS, "back loss op");
