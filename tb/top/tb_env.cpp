@@ -733,6 +733,25 @@ Probe probe;
 
 uint64_t probe_key(uint32_t ox, uint32_t k) { return (uint64_t(ox) << 16) | k; }
 
+// LATENCY AFTER A LINK RETURNS
+// Only CCWs whose command or data header left the pins after watch_from_ns are kept.
+struct LatencyWatch {
+  double from_ns = -1;
+  long samples = 0, early = 0, over = 0;
+  double worst = 0, worst_ready = 0;
+  static constexpr double EARLY_NS = 14000.0;   // a sweep lasts 13.7 us
+
+  void add(double ready, double dispatched) {
+    if (from_ns < 0 || ready < from_ns) return;
+    double latency = dispatched - ready;
+    samples++;
+    if (ready - from_ns < EARLY_NS) early++;
+    if (latency > 2000.0) over++;
+    if (latency > worst) worst = latency, worst_ready = ready;
+  }
+};
+LatencyWatch watch;
+
 // CHANNEL MODEL
 struct Ccw {
   uint8_t command, flags;
@@ -1201,6 +1220,7 @@ class Backend : public Upper {
   size_t xoff_level = 1u << 20;
   bool tape = false;
   bool freeze_completions = false;
+  bool xoff_hold = false;          // XOFF sent whatever the queue, frames still taken
   double slow_service_ns = 0;      // when nonzero, every record waits this long
   double slow_done_ns = -1;
 
@@ -1349,6 +1369,7 @@ class Backend : public Upper {
       auto it = probe.ready_at.find(probe_key(r.ox, uint32_t(r.k)));
       if (it != probe.ready_at.end()) {
         probe.latencies.push_back(t_first - it->second);
+        watch.add(it->second, t_first);
         probe.ready_at.erase(it);
       }
     }
@@ -1380,7 +1401,7 @@ class Backend : public Upper {
     tags.erase(it);
   }
 
-  bool room() override { return queued < xoff_level; }
+  bool room() override { return !xoff_hold && queued < xoff_level; }
   bool accept_room() override { return queued < xoff_level + 16; }
 
   void link_change(bool up) override {
@@ -1412,6 +1433,25 @@ void engine_reset_switch() {
   model_up[0] = model_up[1] = true;
   model_link(0, false);
   model_link(1, false);
+}
+
+// KNOBS AND STATISTICS OF THE DEFECT TESTS
+bool defect_knob(const std::string& k, double value) {
+  if (k == "back_xoff_hold") backend->xoff_hold = value != 0;
+  else if (k == "watch_from_ns") watch = LatencyWatch(), watch.from_ns = value;
+  else return false;
+  return true;
+}
+
+bool defect_stat(const std::string& k, double& value) {
+  if (k == "watch_samples") value = double(watch.samples);
+  else if (k == "watch_early") value = double(watch.early);
+  else if (k == "watch_over") value = double(watch.over);
+  else if (k == "watch_worst") value = watch.worst;
+  else if (k == "watch_worst_ready") value = watch.worst_ready;
+  else if (k == "back_records") value = double(backend->records);
+  else return false;
+  return true;
 }
 
 double percentile(std::vector<double> values, double p) {
@@ -1485,6 +1525,7 @@ void tb_set(const char* key, double value) {
     size_t at = list.find("," + k + "=");
     if (at != std::string::npos) value = std::atof(list.c_str() + at + k.size() + 2);
   }
+  if (defect_knob(k, value)) return;
   Link& front = *links[0];
   Link& back = *links[1];
   auto errors = [](Link& link) {
@@ -1582,6 +1623,8 @@ void tb_declare_loss(int link) {
 
 double tb_stat(const char* key) {
   std::string k = key;
+  double extra = 0;
+  if (defect_stat(k, extra)) return extra;
   Link& front = *links[0];
   Link& back = *links[1];
   if (k == "engine_epoch") return double(engine_epoch);

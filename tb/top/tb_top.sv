@@ -671,6 +671,127 @@ module tb_top;
                         tb_stat("slow_done"), tb_stat("front_up_time")));
   endtask
 
+  // Every slot of every slice on the classifier's free list
+  task automatic check_free_slots(input real limit_us);
+    int counts [4];
+    real start = $realtime;
+    forever begin
+      counts[0] = int'(u_dut.u_engine.u_classifier.g_free[0].u_free.count);
+      counts[1] = int'(u_dut.u_engine.u_classifier.g_free[1].u_free.count);
+      counts[2] = int'(u_dut.u_engine.u_classifier.g_free[2].u_free.count);
+      counts[3] = int'(u_dut.u_engine.u_classifier.g_free[3].u_free.count);
+      if (counts[0] == 1024 && counts[1] == 1024 && counts[2] == 1024 && counts[3] == 1024) return;
+      if ($realtime - start > limit_us * 1000.0) begin
+        tb_fail($sformatf("free slots per slice %0d %0d %0d %0d, expected 1024 each, %0.0f us after the drain",
+                          counts[0], counts[1], counts[2], counts[3], limit_us));
+        return;
+      end
+      #1000;
+    end
+  endtask
+
+  // Slice 1 completes 96 one-CCW exchanges while back-end XOFF is held and slice 0's records back up
+  // behind it, so the inbound side stays busy and no acknowledgement tag can be released. Every tag
+  // must still free its slot once XOFF clears.
+  task automatic test_ack_xoff();
+    logic [31:0] lost_before, lost_after;
+    real start;
+    qspi_read(16'h0140, lost_before);
+    tb_set("slice_only", 1);
+    tb_set("chain_min", 1);
+    tb_set("chain_max", 1);
+    tb_set("service_min", 30000);
+    tb_set("service_max", 60000);
+    tb_set("max_open", 96);
+    tb_traffic(96);
+    start = $realtime;
+    while (tb_stat("dispatches") < 96 && $realtime - start < 50000.0) #500;
+    if (tb_stat("dispatches") < 96) tb_fail($sformatf("only %0.0f of 96 records at the back-end", tb_stat("dispatches")));
+
+    // XOFF held while slice 0 fills its record path and every slice 1 status is acknowledged
+    tb_set("back_xoff_hold", 1);
+    tb_set("slice_only", 0);
+    tb_set("service_min", 100);
+    tb_set("service_max", 600);
+    tb_set("max_open", 96 + 160);
+    tb_traffic(160);
+    start = $realtime;
+    while ((tb_stat("good") < 96 || tb_unacked(0) != 0) && $realtime - start < 120000.0) #1000;
+    #5000;
+    tb_note($sformatf("XOFF held %0.1f us: %0.0f statuses, %0.0f records at the back-end, %0.0f exchanges open",
+                      ($realtime - start) / 1000.0, tb_stat("statuses"), tb_stat("back_records"), tb_open()));
+    expect_stat("good", 96);
+    tb_set("back_xoff_hold", 0);
+    drain(500.0);
+    expect_stat("xoff_back", 1);
+
+    qspi_read(16'h0140, lost_after);
+    if (lost_after != lost_before) tb_fail($sformatf("counter acknowledgement lost: %0d", lost_after - lost_before));
+    check_free_slots(20.0);
+
+    // With every slot back, slice 1 takes 1,024 exchanges and parks 31 without a busy status
+    tb_set("slice_only", 1);
+    tb_set("chain_min", 2);
+    tb_set("chain_max", 2);
+    tb_set("hold_new", 1);
+    tb_set("max_open", 1100);
+    tb_traffic(1024 + 31);
+    start = $realtime;
+    while ((tb_stat("generated") < 256 + 1024 + 31 || tb_unacked(0) != 0) && $realtime - start < 200000.0) #1000;
+    #20000;
+    if (tb_stat("busy") != 0) tb_fail($sformatf("%0.0f busy statuses with 1,055 exchanges on slice 1", tb_stat("busy")));
+    tb_set("hold_new", 0);
+    tb_release_held();
+    drain(1500.0);
+  endtask
+
+  // Latency of the CCWs that arrive after a link returns. Commands are paced to 3 M/s so that no queue
+  // builds up from the offered load itself. Every such CCW must reach dispatch within 2 us.
+  task automatic check_watch(input string link);
+    tb_note($sformatf("%s link back: %0.0f CCWs measured, %0.0f within 14 us of the return, worst %0.0f ns (command at %0.1f us), %0.0f over 2 us",
+                      link, tb_stat("watch_samples"), tb_stat("watch_early"), tb_stat("watch_worst"),
+                      tb_stat("watch_worst_ready") / 1000.0, tb_stat("watch_over")));
+    expect_stat("watch_early", 20);
+    if (tb_stat("watch_over") > 0)
+      tb_fail($sformatf("%0.0f CCWs that arrived after the %s link returned took over 2 us to dispatch, worst %0.0f ns",
+                        tb_stat("watch_over"), link, tb_stat("watch_worst")));
+  endtask
+
+  task automatic test_loss_latency();
+    base_mix();
+    tb_set("max_open", 32);
+    tb_set("pace", 3.0);
+    tb_traffic(100000);
+    #20000;
+
+    // Front link lost in mid-traffic, and new exchanges opened as the old ones end
+    tb_set("front_quiesce", 1);
+    wait_unacked(0, 20.0);
+    tb_kill(0, 5000.0, 0);
+    tb_set("front_quiesce", 0);
+    while (tb_killing(0)) #100;
+    wait_links(400.0);
+    tb_set("watch_from_ns", $realtime);
+    #30000;
+    check_watch("front");
+
+    // Back-end link lost with nothing in flight, and traffic offered from the moment it returns.
+    // Traffic during the loss would queue behind the link and delay the first CCWs after it.
+    tb_traffic_stop();
+    drain(500.0);
+    tb_set("back_quiesce", 1);
+    wait_unacked(1, 20.0);
+    tb_kill(1, 5000.0, 0);
+    tb_set("back_quiesce", 0);
+    while (tb_killing(1)) #100;
+    wait_links(400.0);
+    tb_set("watch_from_ns", $realtime);
+    tb_traffic(40);
+    #30000;
+    check_watch("back-end");
+    drain(500.0);
+  endtask
+
   task automatic test_rate(input string mix);
     real run_us;
     string path;
@@ -735,6 +856,8 @@ module tb_top;
         "tape_order":     test_tape_order();
         "tape_park":      test_tape_park();
         "late_completion": test_late_completion();
+        "ack_xoff":       test_ack_xoff();
+        "loss_latency":   test_loss_latency();
         "rate_uniform":   test_rate("uniform");
         "rate_hotspot":   test_rate("hotspot");
         "rate_uniform_6m": test_rate("uniform_6m");
