@@ -456,14 +456,14 @@ module tb_classifier;
     // window is released and given to another exchange. It must be dropped, and the new owner's
     // IUs must come through with their own fields.
     begin
-      int owner_slot [24], owner_slice [24], owner_window [24], owner_ox [24], owner_device [24];
+      int owner_slot [64], owner_slice [64], owner_window [64], owner_ox [64], owner_device [64];
       int owners, fillers, stale_slot, fresh_slot, drops_before;
       bit held_across;
 
       // Every window of slices 1 to 3 but the one under test gets an exchange
       owners = 0;
       for (int s = 1; s < 4; s++)
-        for (int w = 0; w < 8; w++) begin
+        for (int w = 0; w < WINDOWS; w++) begin
           if (s == 2 && w == 5) continue;
           owner_slice[owners]  = s;
           owner_window[owners] = w;
@@ -487,7 +487,7 @@ module tb_classifier;
 
       // In-order commands of the other windows queue their tokens behind it until the queue is full
       fillers = 0;
-      for (int k = 1; k <= 4 && !dut.token_full; k++)
+      for (int k = 1; k <= WINDOW && !dut.token_full; k++)
         for (int i = 0; i < owners && !dut.token_full; i++) begin
           send(cmd_iu(0, 0, k, owner_window[i], owner_ox[i], {2'(owner_slice[i]), 10'(owner_slot[i])},
                       owner_device[i], 1'b1, 1'b0, 16'h6000 + 16 * i + k), 40);
