@@ -43,7 +43,7 @@ Plan review
    * - A one-sided reset breaks a crossing. After a front receive reset the write pointer was 0 and the read pointer 5, so the engine popped 11 stale IUs. After an engine reset the tables kept old contents.
      - high
      - Each crossing resets as a unit with a release handshake, and a port reports ready only after the tables behind it are initialized.
-     - tb reset_front_rx, reset_front_tx, reset_back_rx, reset_back_tx, reset_engine, reset_sram
+     - tb reset_front_rx, reset_front_tx, reset_back_rx, reset_back_tx, reset_engine, reset_sram, reset_register
    * - The shell lock cannot match cells by name. Two Yosys runs number generated cells from a global counter, so most of the shell's 9,200 LUTs get different names, and global promotion can move shell clock buffers.
      - high
      - The shell is synthesized once with stable names, each engine with the shell as a black box, clock buffers are instantiated, nextpnr runs with ``--no-promote-globals`` and every shell cell is locked.
@@ -159,11 +159,11 @@ Specification work
    * - A link-loss sweep stops the op port for 1,024 clocks (13.7 us), three times per loss pair in the link-loss mix, so CCWs arriving then miss 2 us.
      - medium
      - None. The link-loss mix reports those CCWs in its distribution, and the requirement's bound is shown on the other mixes.
-     - specification "Slice operations"; tb rate runs with the link-loss mix (planned)
+     - specification "Slice operations"; tb loss_latency (fails, a known miss); tb rate runs with the link-loss mix (planned)
    * - The acknowledgement tags wait in a 64-entry FIFO per slice until the inbound port has been empty once. If the slices hold the IU path for long (back-end XOFF), more than 64 tags arrive, the next is lost (counter 16) and its slot is never freed.
      - medium
      - Open. Either the FIFO holds one tag per slot (1,024), or a tag is released once the IUs that were waiting when it arrived have been taken.
-     - tb stall with long back-end XOFF and short exchanges (planned)
+     - tb ack_xoff (fails, a known miss)
    * - The uniform mix has 25% of CCWs with data headers, which the front-link budget of the plan left out (288 MB/s given, 312 MB/s with them).
      - low
      - Budget corrected. The load is 65%.

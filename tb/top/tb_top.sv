@@ -57,6 +57,10 @@ module tb_top;
 
   assign qspi_io = qspi_oe ? qspi_out : 'z;
   pullup (irq_n);
+  pullup (qspi_io[0]);
+  pullup (qspi_io[1]);
+  pullup (qspi_io[2]);
+  pullup (qspi_io[3]);
 
   always #20.0 ref_clk = ~ref_clk;
 
@@ -87,6 +91,7 @@ module tb_top;
   // No port may transfer while the engine is in reset or its tables are not yet initialized.
   longint eng_cycles = 0, release_cycle = -1, first_iu_after = -1;
   logic   eng_rst_seen = 1'b0;
+  longint ready_after = -1;
   always @(posedge u_dut.eng_clk) begin
     eng_cycles <= eng_cycles + 1;
     if (u_dut.eng_rst || !u_dut.eng_ready) begin
@@ -94,11 +99,56 @@ module tb_top;
       if (u_dut.be_cpl_valid && u_dut.be_cpl_ready) tb_fail("completion transferred while the engine is in reset or not ready");
       if (u_dut.ft_iu_valid && u_dut.ft_iu_ready) tb_fail("outbound IU transferred while the engine is in reset or not ready");
       if (u_dut.bd_rec_valid && u_dut.bd_rec_ready) tb_fail("record transferred while the engine is in reset or not ready");
+      if (board_rst_n && (u_dut.fr_iu_ready || u_dut.be_cpl_ready || u_dut.ft_iu_valid || u_dut.bd_rec_valid))
+        tb_fail_once(0, $sformatf("engine in reset or not ready with fr_iu_ready %b be_cpl_ready %b ft_iu_valid %b bd_rec_valid %b",
+                                  u_dut.fr_iu_ready, u_dut.be_cpl_ready, u_dut.ft_iu_valid, u_dut.bd_rec_valid));
     end
     if (u_dut.eng_rst) eng_rst_seen <= 1'b1;
     if (eng_rst_seen && !u_dut.eng_rst && release_cycle < 0) release_cycle <= eng_cycles;
+    if (release_cycle >= 0 && ready_after < 0 && u_dut.eng_ready) ready_after <= eng_cycles - release_cycle;
     if (release_cycle >= 0 && first_iu_after < 0 && u_dut.fr_iu_valid && u_dut.fr_iu_ready)
       first_iu_after <= eng_cycles - release_cycle;
+  end
+
+  // Each message of a monitor that samples every clock is printed once.
+  bit monitor_failed [9];
+  function automatic void tb_fail_once(input int index, input string message);
+    if (monitor_failed[index]) return;
+    monitor_failed[index] = 1'b1;
+    tb_fail(message);
+  endfunction
+
+  // LINK ENDPOINT BOUNDARY MONITOR
+  // While either domain of an endpoint, or the engine side of its crossings, is in reset, none of the
+  // engine ports behind it may transfer.
+  wire front_in_reset = u_dut.u_shell.front_rx_rst || u_dut.u_shell.front_tx_rst ||
+                        u_dut.u_shell.front_link.eng_hold_rx || u_dut.u_shell.front_link.eng_hold_tx;
+  wire back_in_reset  = u_dut.u_shell.back_rx_rst || u_dut.u_shell.back_tx_rst ||
+                        u_dut.u_shell.back_link.eng_hold_rx || u_dut.u_shell.back_link.eng_hold_tx;
+
+  always @(posedge u_dut.eng_clk)
+    if (board_rst_n && !u_dut.eng_rst) begin
+      if (front_in_reset && u_dut.fr_iu_valid && u_dut.fr_iu_ready)
+        tb_fail_once(1, "inbound IU transferred while the front endpoint is in reset");
+      if (front_in_reset && u_dut.ft_iu_valid && u_dut.ft_iu_ready)
+        tb_fail_once(2, "outbound IU taken while the front endpoint is in reset");
+      if (front_in_reset && u_dut.ft_ack_valid)
+        tb_fail_once(3, "acknowledgement reported while the front endpoint is in reset");
+      if (back_in_reset && u_dut.be_cpl_valid && u_dut.be_cpl_ready)
+        tb_fail_once(4, "completion transferred while the back-end endpoint is in reset");
+      if (back_in_reset && u_dut.bd_rec_valid && u_dut.bd_rec_ready)
+        tb_fail_once(5, "record taken while the back-end endpoint is in reset");
+    end
+
+  // FORWARDED CLOCKS
+  // Our transmitters send their clocks through every reset but the board's.
+  realtime front_clock_edge = 0, back_clock_edge = 0;
+  bit      clock_watch = 1'b0;
+  always @(posedge fr_tx_clk) front_clock_edge = $realtime;
+  always @(posedge be_tx_clk) back_clock_edge = $realtime;
+  always #50 if (clock_watch) begin
+    if ($realtime - front_clock_edge > 10.0) tb_fail_once(6, $sformatf("front forwarded clock stopped at %0.1f ns", front_clock_edge));
+    if ($realtime - back_clock_edge > 10.0) tb_fail_once(7, $sformatf("back-end forwarded clock stopped at %0.1f ns", back_clock_edge));
   end
 
   // HELPERS
@@ -177,6 +227,7 @@ module tb_top;
     wait_status(32'h3, 100.0);
     wait_links(400.0);
     wait_status(32'hF, 20.0);
+    clock_watch = 1'b1;
     snapshot_counters(counter_base);
     base_front_downs = tb_stat("front_downs");
     base_back_downs = tb_stat("back_downs");
@@ -282,43 +333,169 @@ module tb_top;
     tb_set("service_max", 600);
   endtask
 
-  // Reset one domain through CONTROL with both far ends quiet, then wait for every link the
-  // reset takes down to train again.
+  // Reset one domain through CONTROL in mid-traffic. Only the links the reset takes down are quieted,
+  // so IUs and completions keep arriving on the other link through the reset and in its first cycles
+  // after. Registers are read and written while the domain is held, and again in the first transaction
+  // after the releasing write.
   task automatic domain_reset_cycle(input int bit_index);
+    logic [31:0] value, accepted_before, accepted_held, losses_before [2], losses_after [2];
+    bit  front = bit_index inside {8, 9}, back = bit_index inside {10, 11}, engine = bit_index == 12;
     real front_downs = tb_stat("front_downs");
     real back_downs = tb_stat("back_downs");
     real epoch = tb_stat("engine_epoch");
     real start;
-    // Only the links the reset takes down are quieted, so IUs and completions keep arriving
-    // on the other link through the reset and in its first cycles after.
-    if (bit_index inside {8, 9, 12}) begin
+    qspi_read(16'h01A0, losses_before[0]);
+    qspi_read(16'h01A4, losses_before[1]);
+    qspi_read(REG_COUNTERS, accepted_before);
+    if (front || engine) begin
       tb_set("front_quiesce", 1);
       wait_unacked(0, 20.0);
     end
-    if (bit_index inside {10, 11, 12}) begin
+    if (back || engine) begin
       tb_set("back_quiesce", 1);
       wait_unacked(1, 20.0);
     end
-    if (bit_index == 12) tb_engine_reset();
+    if (engine) tb_engine_reset();
     qspi_write(REG_CONTROL, 32'h1 | (32'h1 << bit_index));
-    #3000;
+
+    // REGISTERS WHILE THE DOMAIN IS HELD
+    qspi_read(REG_CONTROL, value);
+    if (value != (32'h1 | (32'h1 << bit_index))) tb_fail($sformatf("CONTROL reads %08h during the reset", value));
+    qspi_write(REG_IRQ_EN, 32'hF);
+    qspi_read(REG_IRQ_EN, value);
+    if (value != 32'hF) tb_fail($sformatf("IRQ_ENABLE reads %08h after writing 0000000F during the reset", value));
+    qspi_write(REG_IRQ_EN, 32'h3);
+    qspi_read(REG_STATUS, value);
+    if (front && !(value[4] && !value[2])) tb_fail($sformatf("STATUS %08h during the front reset, front lost expected and front up not", value));
+    if (back && !(value[5] && !value[3])) tb_fail($sformatf("STATUS %08h during the back-end reset, back lost expected and back up not", value));
+    if (engine && value[1]) tb_fail($sformatf("STATUS %08h reports the engine ready during its reset", value));
+    if (engine) begin
+      qspi_read(REG_COUNTERS, accepted_held);
+      if (accepted_held < accepted_before) tb_fail($sformatf("engine counter 0 fell from %0d to %0d in the engine reset", accepted_before, accepted_held));
+    end
+
+    // FIRST TRANSACTION AFTER THE RELEASE
     qspi_write(REG_CONTROL, 32'h1);
+    qspi_read(REG_CONTROL, value);
+    if (value != 32'h1) tb_fail($sformatf("CONTROL reads %08h in the first transaction after the release", value));
     tb_set("front_quiesce", 0);
     tb_set("back_quiesce", 0);
+
     start = $realtime;
-    while ((bit_index inside {8, 9, 12} && tb_stat("front_downs") == front_downs) ||
-           (bit_index inside {10, 11, 12} && tb_stat("back_downs") == back_downs)) begin
+    while (((front || engine) && tb_stat("front_downs") == front_downs) ||
+           ((back || engine) && tb_stat("back_downs") == back_downs)) begin
       #200;
       if ($realtime - start > 50000.0) begin
         tb_fail($sformatf("no link dropped within 50 us of the reset of CONTROL bit %0d", bit_index));
         break;
       end
     end
-    if (bit_index == 12) begin
+    if (engine) begin
       wait_status(32'h3, 100.0);
       if (tb_stat("engine_epoch") == epoch) tb_fail("links did not both drop after the engine reset");
     end
     wait_links(400.0);
+    wait_status(32'hF, 20.0);
+    qspi_read(REG_STATUS, value);
+    if (value[5:4] != 2'b00) tb_fail($sformatf("STATUS %08h still reports a lost link after the link is back", value));
+
+    // A link domain reset of a link that was up is a declared loss
+    if (front || back) begin
+      int link = back ? 1 : 0;
+      qspi_read(16'h01A0, losses_after[0]);
+      qspi_read(16'h01A4, losses_after[1]);
+      if (losses_after[link] - losses_before[link] != 1 || losses_after[1 - link] != losses_before[1 - link])
+        tb_fail($sformatf("loss counters moved by %0d (front) and %0d (back-end), expected 1 on the reset link only",
+                          losses_after[0] - losses_before[0], losses_after[1] - losses_before[1]));
+      qspi_read(REG_IRQ, value);
+      if (!value[link] || irq_n !== 1'b0) tb_fail($sformatf("IRQ_STATUS %08h and irq_n %b after the declared loss", value, irq_n));
+      qspi_write(REG_IRQ, value);
+      qspi_read(REG_IRQ, value);
+      if (value[1:0] != 2'b00 || irq_n === 1'b0) tb_fail($sformatf("IRQ_STATUS %08h and irq_n %b after the clear", value, irq_n));
+    end
+  endtask
+
+  // The engine and SRAM domains run on through a register domain reset
+  bit register_reset_watch = 1'b0;
+  always @(posedge u_dut.eng_clk)
+    if (register_reset_watch && (u_dut.eng_rst || u_dut.u_shell.sram_rst))
+      tb_fail_once(8, "engine or SRAM domain reset during the register domain reset");
+
+  // The register domain alone, in mid-traffic, written as CONTROL bit 14. The host port clears its
+  // interrupt, trace-address and counter registers while every other domain runs on. The first reset
+  // is met by a transaction whose CS# falls while it is held, the second by one whose CS# falls in the
+  // first register clock after it.
+  task automatic test_reset_register();
+    logic [31:0] value, accepted;
+    real front_downs, back_downs;
+    base_mix();
+    tb_set("max_open", 32);
+    tb_set("service_min", 1000);
+    tb_set("service_max", 2000);
+    tb_traffic(250);
+    #25000;
+
+    // An SRAM reset sets IRQ_STATUS bit 3, so irq_n is low going in
+    qspi_write(REG_IRQ_EN, 32'hB);
+    qspi_write(REG_CONTROL, 32'h1 | (32'h1 << 13));
+    #3000;
+    qspi_write(REG_CONTROL, 32'h1);
+    qspi_write(REG_LOSS, 32'd150);
+    qspi_write(REG_TRACE_ADDR, 32'd5);
+    qspi_read(REG_TRACE_LOW, value);
+    if (irq_n !== 1'b0) tb_fail("irq_n not low after the SRAM reset with IRQ_ENABLE bit 3 set");
+
+    // The inbound side is held quiet, so counter 0 must read zero after the reset
+    tb_set("front_quiesce", 1);
+    wait_unacked(0, 20.0);
+    #2000;
+    qspi_read(REG_COUNTERS, accepted);
+    front_downs = tb_stat("front_downs");
+    back_downs = tb_stat("back_downs");
+    register_reset_watch = 1'b1;
+
+    // Transaction started while the reset is held
+    qspi_write(REG_CONTROL, 32'h1 | (32'h1 << 14));
+    if (irq_n !== 1'b1) tb_fail("irq_n still low once the register reset has started");
+    qspi_read(REG_ID, value);
+    if (value != 32'hFFFF_FFFF) tb_fail($sformatf("ID reads %08h in a transaction started during the register reset, all ones expected", value));
+
+    // Registers after it
+    qspi_read(REG_ID, value);
+    if (value != 32'h4649_4330) tb_fail($sformatf("ID reads %08h in the transaction after the ignored one", value));
+    qspi_read(REG_CONTROL, value);
+    if (value != 32'h1) tb_fail($sformatf("CONTROL reads %08h after the register reset, 00000001 kept", value));
+    qspi_read(REG_LOSS, value);
+    if (value != 32'd150) tb_fail($sformatf("LINK_LOSS_LIMIT reads %0d after the register reset, 150 kept", value));
+    qspi_read(REG_IRQ_EN, value);
+    if (value != 32'h0) tb_fail($sformatf("IRQ_ENABLE reads %08h after the register reset, zero expected", value));
+    qspi_read(REG_IRQ, value);
+    if (value != 32'h0) tb_fail($sformatf("IRQ_STATUS reads %08h after the register reset, zero expected", value));
+    qspi_read(REG_TRACE_ADDR, value);
+    if (value != 32'h0) tb_fail($sformatf("TRACE_ADDRESS reads %0d after the register reset, zero expected", value));
+    qspi_read(REG_TRACE_HIGH, value);
+    if (value != 32'h0) tb_fail($sformatf("TRACE_DATA_HIGH reads %08h after the register reset, zero expected", value));
+    qspi_read(REG_COUNTERS, value);
+    if (accepted == 0 || value != 32'h0)
+      tb_fail($sformatf("engine counter 0 reads %0d after the register reset, %0d before it, zero expected", value, accepted));
+    qspi_read(REG_STATUS, value);
+    if (value[3:0] != 4'hF) tb_fail($sformatf("STATUS reads %08h after the register reset, every domain runs on", value));
+
+    // Transaction started in the first register clock after the release
+    qspi_write(REG_CONTROL, 32'h1 | (32'h1 << 14));
+    if (u_dut.u_shell.host_rst) @(negedge u_dut.u_shell.host_rst);
+    else tb_fail("the register reset was over before the write that asked for it had ended");
+    @(posedge u_dut.u_shell.reg_clk);
+    qspi_read(REG_ID, value);
+    if (value != 32'h4649_4330) tb_fail($sformatf("ID reads %08h in a transaction started in the first register clock after the release", value));
+
+    register_reset_watch = 1'b0;
+    tb_set("front_quiesce", 0);
+    qspi_write(REG_IRQ_EN, 32'h3);
+    drain(500.0);
+    if (tb_stat("front_downs") != front_downs || tb_stat("back_downs") != back_downs)
+      tb_fail("a link dropped across the register reset");
+    read_counters();
   endtask
 
   // TESTS
@@ -513,37 +690,82 @@ module tb_top;
   endtask
 
   task automatic test_reset(input int bit_index);
-    longint writes_before;
     base_mix();
     tb_set("max_open", 32);
     tb_set("service_min", 1000);
     tb_set("service_max", 2000);
     tb_traffic(250);
     #25000;
-    if (bit_index == 13) begin
-      longint writes_held;
-      real start;
-      qspi_write(REG_CONTROL, 32'h1 | (32'h1 << 13));
-      #500;
-      writes_held = u_sram.writes;
-      #2000;
-      if (u_sram.writes != writes_held)
-        tb_fail($sformatf("%0d SRAM writes while the SRAM domain was in reset", u_sram.writes - writes_held));
-      writes_before = u_sram.writes;
-      qspi_write(REG_CONTROL, 32'h1);
-      start = $realtime;
-      while (u_sram.writes == writes_before && $realtime - start < 50000.0) #100;
-      if (u_sram.writes == writes_before) tb_fail("no SRAM write within 50 us after the SRAM reset ended");
-      else tb_note($sformatf("first SRAM write %0.0f ns after the end of the releasing CONTROL write", $realtime - start));
-    end else begin
-      domain_reset_cycle(bit_index);
-    end
+    if (bit_index == 13) sram_reset_cycle();
+    else domain_reset_cycle(bit_index);
     drain(500.0);
     if (bit_index == 12) begin
       if (release_cycle < 0) tb_fail("engine reset never seen at the engine boundary");
-      else tb_note($sformatf("first inbound IU %0d engine clocks after the engine reset ended", first_iu_after));
+      tb_note($sformatf("engine ready %0d engine clocks and first inbound IU %0d engine clocks after the engine reset ended",
+                        ready_after, first_iu_after));
+      if (ready_after < 0 || ready_after > 2048 + 256)
+        tb_fail($sformatf("engine ready %0d engine clocks after its reset, about 2,048 expected", ready_after));
     end
+    if (tb_stat("timeouts") != 0 || tb_stat("replays") != 0)
+      tb_fail($sformatf("%0.0f replay timeouts and %0.0f replayed frames, so a frame offered after the reset was not taken",
+                        tb_stat("timeouts"), tb_stat("replays")));
     read_counters();
+  endtask
+
+  // SRAM domain in mid-traffic. Trace words are dropped and counted while it is held, a fetch started
+  // then returns zero, and a fetch started in the first register clock after the release returns the
+  // word. The word fetched is the last one written before the reset, because the ring may restart
+  // at word 0 after it.
+  real sram_release_ns, sram_write_ns;
+
+  task automatic sram_reset_cycle();
+    logic [31:0] low, high, value, pointer, dropped_before, dropped_after;
+    longint writes_before, writes_held;
+    qspi_read(REG_TRACE_WR, pointer);
+    qspi_write(REG_TRACE_ADDR, (pointer - 32'h1) & 32'hF_FFFF);
+    qspi_read(REG_TRACE_LOW, low);
+    qspi_read(REG_TRACE_HIGH, high);
+    qspi_read(16'h01B0, dropped_before);
+    qspi_write(REG_CONTROL, 32'h1 | (32'h1 << 13));
+    #500;
+    writes_held = u_sram.writes;
+    qspi_read(REG_TRACE_LOW, value);
+    if (value != 32'h0) tb_fail($sformatf("TRACE_DATA_LOW reads %08h in a fetch started during the SRAM reset, zero expected", value));
+    qspi_read(REG_STATUS, value);
+    if (!value[0]) tb_fail($sformatf("STATUS reads %08h during the SRAM reset", value));
+    if (u_sram.writes != writes_held)
+      tb_fail($sformatf("%0d SRAM writes while the SRAM domain was in reset", u_sram.writes - writes_held));
+    writes_before = u_sram.writes;
+    qspi_write(REG_CONTROL, 32'h1);
+    sram_release_ns = $realtime;
+    sram_write_ns = -1.0;
+    fork
+      begin
+        while (u_sram.writes == writes_before && $realtime - sram_release_ns < 50000.0) #10;
+        if (u_sram.writes != writes_before) sram_write_ns = $realtime;
+      end
+    join_none
+
+    // First fetch, started in the register clock after the domain reset falls
+    wait (!u_dut.u_shell.sram_rst);
+    @(posedge u_dut.u_shell.reg_clk);
+    qspi_read(REG_TRACE_LOW, value);
+    if (value != low) tb_fail($sformatf("TRACE_DATA_LOW reads %08h in the first fetch after the SRAM reset, %08h before it", value, low));
+    qspi_read(REG_TRACE_HIGH, value);
+    if (value != high) tb_fail($sformatf("TRACE_DATA_HIGH reads %08h in the first fetch after the SRAM reset, %08h before it", value, high));
+
+    while (sram_write_ns < 0 && $realtime - sram_release_ns < 50000.0) #100;
+    if (sram_write_ns < 0) tb_fail("no SRAM write within 50 us after the SRAM reset ended");
+    else tb_note($sformatf("first SRAM write %0.0f ns after the end of the releasing CONTROL write", sram_write_ns - sram_release_ns));
+    qspi_read(16'h01B0, dropped_after);
+    qspi_read(REG_TRACE_WR, value);
+    tb_note($sformatf("trace words dropped in the SRAM reset: %0d, TRACE_WRITE %0d before the reset and %0d after it",
+                      dropped_after - dropped_before, pointer, value));
+    qspi_read(REG_IRQ, value);
+    if (dropped_after == dropped_before || !value[3])
+      tb_fail($sformatf("TRACE_DROPPED moved by %0d and IRQ_STATUS reads %08h after an SRAM reset in mid-traffic",
+                        dropped_after - dropped_before, value));
+    qspi_write(REG_IRQ, 32'h8);
   endtask
 
   task automatic test_admission();
@@ -849,6 +1071,7 @@ module tb_top;
         "reset_back_tx":  test_reset(11);
         "reset_engine":   test_reset(12);
         "reset_sram":     test_reset(13);
+        "reset_register": test_reset_register();
         "admission":      test_admission();
         "credit_edge":    test_credit_edge();
         "credit_over":    test_credit_over();
@@ -864,7 +1087,8 @@ module tb_top;
         "rate_hotspot_6m": test_rate("hotspot_6m");
         default:          tb_fail({"unknown test ", test_name});
       endcase
-      if (test_name.substr(0, 3) != "rate") check_counters();
+      // The register reset clears the counters, which its test checks itself.
+      if (test_name.substr(0, 3) != "rate" && test_name != "reset_register") check_counters();
     end
     errors = tb_finish(test_name);
     $display("TEST %s %s seed %0d: %s (%0d errors, %0.1f us)", test_name, VARIANT ? "tape" : "disk", seed,

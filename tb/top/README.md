@@ -56,7 +56,11 @@ Boot releases the board reset, polls STATUS for PLL lock, checks ID, VERSION and
 
 The SRAM model is a pipelined synchronous SRAM, 2M x 36. Read and write data use the same bus slot, two clock edges after the address edge, so a read can follow a write with no idle clock. Because our pins switch with no delay in simulation, read data comes back after the board figures of the SRAM budget in the pin and bank plan (clock to pad 3.25 ns, trace 0.6 ns each way, clock to output 1.0 to 3.0 ns), and the bus carries junk between the old word's hold and the new word's valid time. A write sampled while the SRAM drives the bus fails the test.
 
-A monitor on the engine boundary inside `ficon_top` fails the test if any of the engine's ports transfers while `eng_rst` is high or `eng_ready` is low.
+Monitors inside `ficon_top` fail the test in these cases:
+
+- any engine port transfers, `fr_iu_ready` or `be_cpl_ready` is high, or `ft_iu_valid` or `bd_rec_valid` is offered while `eng_rst` is high or `eng_ready` is low;
+- `fr_iu`, `ft_iu` or `ft_ack` transfers while either front link domain or the engine side of a front crossing is in reset, and likewise `be_cpl` or `bd_rec` for the back-end endpoint;
+- either forwarded clock from the engine shows no rising edge for 10 ns after boot, through every reset but the board's.
 
 Counters are read after boot and again after the drain, and every test but the rate runs checks the differences against what the agents saw:
 
@@ -88,7 +92,9 @@ Counters are read after boot and again after the drain, and every test but the r
 | abort | 25% of exchanges aborted, service 1 to 3 us | 3 `ST_ABORTED`, an abort record |
 | front_loss | statuses held unacknowledged behind our XOFF, then the front far end resets in the middle of an IU frame for 5 us | a status discarded, a mid-frame reset, a `ST_LINK_ERROR` |
 | back_loss | service 3 to 6 us, back-end far end resets in the middle of a completion | a mid-frame reset, a `ST_LINK_ERROR` |
-| reset_front_rx, reset_front_tx, reset_back_rx, reset_back_tx, reset_engine, reset_sram | the CONTROL bit set for 3 us in mid-traffic | the link retrains (engine: both), SRAM writes after the SRAM reset |
+| reset_front_rx, reset_front_tx, reset_back_rx, reset_back_tx, reset_engine | the CONTROL bit held for about 10 us in mid-traffic, registers read and written while it is held and read in the first transaction after the release | the link retrains (engine: both), STATUS lost bit set while held, loss counter up by exactly one and IRQ_STATUS set (links), counter 0 kept and ready at most 2,304 engine clocks after the release (engine), no replay afterwards |
+| reset_sram | the CONTROL bit held for about 5 us in mid-traffic | a fetch during the reset reads zero, the first fetch after the domain reset falls reads the last word written before it, TRACE_DROPPED and IRQ_STATUS bit 3 set, an SRAM write after the release |
+| reset_register | CONTROL bit 14 written in mid-traffic with LINK_LOSS_LIMIT, TRACE_ADDRESS and IRQ_ENABLE away from their defaults | a transaction started during the reset reads all ones, the next reads ID, every register at its default, both links retrain and the engine starts from empty tables |
 | admission | 1,072 exchanges on slice 0 that send only their FIRST command until released | 16 busy |
 | credit_edge | every credit used up to k = L - 1 in edge order, chains of 6 to 8 | 100 windows with W CCWs in flight and the lowest sent last |
 | credit_over | as credit_edge, 60 exchanges, one command sent at k = L | the command over the credit sent |
@@ -96,6 +102,8 @@ Counters are read after boot and again after the drain, and every test but the r
 | tape_order | three devices, permuted, 3% retries (tape) | |
 | tape_park | 1,024 held exchanges fill slice 0, then exchanges on device 0 park and more arrive as slots free (tape) | |
 | late_completion | one CCW held 200 us at the back-end across a front loss, then 1,500 exchanges on slice 0 | the aborted completion after the link is back |
+| ack_xoff | 96 one-CCW exchanges on slice 1 complete while back-end XOFF is held and 160 exchanges on slice 0 back up behind it, then 1,055 held exchanges on slice 1 | 96 statuses acknowledged during the XOFF; no tag lost (counter 16), 1,024 free slots in every slice, no busy status |
+| loss_latency | commands paced to 3 M/s through a front far-end reset, then traffic offered from the return of a back-end far-end reset | 20 CCWs within 14 us of each return; every CCW sent after a return dispatched within 2 us |
 | rate_uniform, rate_hotspot | 256 open at full offered load for 200 us | 6 M CCWs/s, every latency within 2 us |
 | rate_uniform_6m, rate_hotspot_6m | as above, command IUs paced to 6.0 M/s | 6 M CCWs/s, every latency within 2 us |
 
@@ -141,6 +149,9 @@ At full offered load the channel can send up to 10 M command frames a second, so
 ## Limits
 
 - The agent's receiver samples ideally, so it does not test our transmitter's timing.
-- The register domain cannot be reset alone through CONTROL and is not tested alone.
-- The first cycle after each reset sees only pin activity (training or IDLE beats) on the reset link, because IUs flow only after the link retrains. The other link keeps its traffic through the reset. The engine reset test prints when the first IU crossed after it.
+- The register reset is written as CONTROL bit 14, and reset_register checks the reset that the specification describes for the register domain.
+- After a link or engine reset the first IU or completion reaches the engine only once the link has retrained, so the first cycle after the reset sees pin activity only (training or IDLE beats) on the reset link. The agents then offer their first frame on the first beat of DATA. The other link keeps its traffic through the reset. The engine reset test prints when the first IU crossed after it.
+- The register accesses in the first transaction after a releasing CONTROL write start 250 ns after that write. Only the SRAM test waits for the domain reset itself to fall and starts its fetch in the next register clock.
+- ack_xoff reads the classifier's free-slot counts through the hierarchy, and the endpoint monitors use the shell's domain resets and the endpoints' engine-side holds.
+- loss_latency does not offer traffic during the back-end loss, because CCWs queued behind the lost link would delay the first ones after its return. That delay is not checked.
 - Only trace word 0 is read back and compared, and only its slot and k fields.
