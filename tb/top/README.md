@@ -94,7 +94,7 @@ Counters are read after boot and again after the drain, and every test but the r
 | back_loss | service 3 to 6 us, back-end far end resets in the middle of a completion | a mid-frame reset, a `ST_LINK_ERROR` |
 | reset_front_rx, reset_front_tx, reset_back_rx, reset_back_tx, reset_engine | the CONTROL bit held for about 10 us in mid-traffic, registers read and written while it is held and read in the first transaction after the release | the link retrains (engine: both), STATUS lost bit set while held, loss counter up by exactly one and IRQ_STATUS set (links), counter 0 kept and ready at most 2,304 engine clocks after the release (engine), no replay afterwards |
 | reset_sram | the CONTROL bit held for about 5 us in mid-traffic | a fetch during the reset reads zero, the first fetch after the domain reset falls reads the last word written before it, TRACE_DROPPED and IRQ_STATUS bit 3 set, an SRAM write after the release |
-| reset_register | CONTROL bit 14 written in mid-traffic with LINK_LOSS_LIMIT, TRACE_ADDRESS and IRQ_ENABLE away from their defaults | a transaction started during the reset reads all ones, the next reads ID, every register at its default, both links retrain and the engine starts from empty tables |
+| reset_register | CONTROL bit 14 written twice in mid-traffic, with LINK_LOSS_LIMIT, TRACE_ADDRESS and IRQ_ENABLE set, irq_n low after an SRAM reset and the front link quiet | a read whose CS# falls during the reset reads all ones, CONTROL and LINK_LOSS_LIMIT kept, IRQ_ENABLE, IRQ_STATUS, TRACE_ADDRESS, TRACE_DATA_HIGH and counter 0 zero, irq_n released, STATUS live, no link drop and no engine or SRAM reset, ID read by a transaction whose CS# falls in the first register clock after the release |
 | admission | 1,072 exchanges on slice 0 that send only their FIRST command until released | 16 busy |
 | credit_edge | every credit used up to k = L - 1 in edge order, chains of 6 to 8 | 100 windows with W CCWs in flight and the lowest sent last |
 | credit_over | as credit_edge, 60 exchanges, one command sent at k = L | the command over the credit sent |
@@ -149,7 +149,7 @@ At full offered load the channel can send up to 10 M command frames a second, so
 ## Limits
 
 - The agent's receiver samples ideally, so it does not test our transmitter's timing.
-- The register reset is written as CONTROL bit 14, and reset_register checks the reset that the specification describes for the register domain.
+- The counter cross-checks are skipped in reset_register, because the reset clears the counters. The test checks them itself.
 - After a link or engine reset the first IU or completion reaches the engine only once the link has retrained, so the first cycle after the reset sees pin activity only (training or IDLE beats) on the reset link. The agents then offer their first frame on the first beat of DATA. The other link keeps its traffic through the reset. The engine reset test prints when the first IU crossed after it.
 - The register accesses in the first transaction after a releasing CONTROL write start 250 ns after that write. Only the SRAM test waits for the domain reset itself to fall and starts its fetch in the next register clock.
 - ack_xoff reads the classifier's free-slot counts through the hierarchy, and the endpoint monitors use the shell's domain resets and the endpoints' engine-side holds.
