@@ -155,5 +155,5 @@ At full offered load the channel can send up to 10 M command frames a second, so
 - After a link or engine reset the first IU or completion reaches the engine only once the link has retrained, so the first cycle after the reset sees pin activity only (training or IDLE beats) on the reset link. The agents then offer their first frame on the first beat of DATA. The other link keeps its traffic through the reset. The engine reset test prints when the first IU crossed after it.
 - The register accesses in the first transaction after a releasing CONTROL write start 250 ns after that write. Only the SRAM test waits for the domain reset itself to fall and starts its fetch in the next register clock.
 - ack_xoff reads the classifier's free-slot counts through the hierarchy, and the endpoint monitors use the shell's domain resets and the endpoints' engine-side holds.
-- loss_latency does not offer traffic during the back-end loss, because CCWs queued behind the lost link would delay the first ones after its return. That delay is not checked.
+- loss_latency does not offer traffic during the back-end loss, because CCWs queued behind the lost link delay the first ones after its return. That delay is not checked in CI. The same test with paced traffic running through the back-end loss, built once from a scratch copy at 98ab85f (disk, seed 1), had 43 of 89 CCWs over 2 us in the 30 us after the return, the worst at 11.5 us.
 - Only trace word 0 is read back and compared, and only its slot and k fields.
