@@ -62,9 +62,9 @@ Monitors inside `ficon_top` fail the test in these cases:
 - `fr_iu`, `ft_iu` or `ft_ack` transfers while either front link domain or the engine side of a front crossing is in reset, and likewise `be_cpl` or `bd_rec` for the back-end endpoint;
 - either forwarded clock from the engine shows no rising edge for 10 ns after boot, through every reset but the board's.
 
-The ready and offer check of the first, the endpoint monitor and the clock monitor were each seen to fail once at 240e0c9 on a fault forced in a scratch copy of the testbench: an inbound IU offered during a front reset (reset_front_rx), the front forwarded clock held low for 100 ns (reset_front_tx) and `be_cpl_ready` forced high during an engine reset (reset_engine). These faults are not planted in CI.
+The ready and offer checks of the first item, the endpoint monitor and the clock monitor were each seen to fail once at 240e0c9 on a fault forced in a scratch copy of the testbench: an inbound IU offered during a front reset (reset_front_rx), the front forwarded clock held low for 100 ns (reset_front_tx) and `be_cpl_ready` forced high during an engine reset (reset_engine). These faults are not planted in CI.
 
-Counters are read after boot and again after the drain, and every test but the rate runs checks the differences against what the agents saw:
+Counters are read after boot and again after the drain, and every test but the rate runs and reset_register checks the differences against what the agents saw:
 
 | Counter | Must equal |
 |---|---|
