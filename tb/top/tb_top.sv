@@ -699,6 +699,11 @@ module tb_top;
     if (bit_index == 13) sram_reset_cycle();
     else domain_reset_cycle(bit_index);
     drain(500.0);
+    if (bit_index == 13) begin
+      logic [31:0] dropped;
+      qspi_read(16'h01B0, dropped);
+      if (dropped != sram_dropped) tb_fail($sformatf("%0d trace words dropped after the SRAM reset had ended", dropped - sram_dropped));
+    end
     if (bit_index == 12) begin
       if (release_cycle < 0) tb_fail("engine reset never seen at the engine boundary");
       tb_note($sformatf("engine ready %0d engine clocks and first inbound IU %0d engine clocks after the engine reset ended",
@@ -716,7 +721,8 @@ module tb_top;
   // then returns zero, and a fetch started in the first register clock after the release returns the
   // word. The word fetched is the last one written before the reset, because the ring may restart
   // at word 0 after it.
-  real sram_release_ns, sram_write_ns;
+  real         sram_release_ns, sram_write_ns;
+  logic [31:0] sram_dropped;
 
   task automatic sram_reset_cycle();
     logic [31:0] low, high, value, pointer, dropped_before, dropped_after;
@@ -758,6 +764,7 @@ module tb_top;
     if (sram_write_ns < 0) tb_fail("no SRAM write within 50 us after the SRAM reset ended");
     else tb_note($sformatf("first SRAM write %0.0f ns after the end of the releasing CONTROL write", sram_write_ns - sram_release_ns));
     qspi_read(16'h01B0, dropped_after);
+    sram_dropped = dropped_after;
     qspi_read(REG_TRACE_WR, value);
     tb_note($sformatf("trace words dropped in the SRAM reset: %0d, TRACE_WRITE %0d before the reset and %0d after it",
                       dropped_after - dropped_before, pointer, value));

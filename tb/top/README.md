@@ -95,7 +95,7 @@ Counters are read after boot and again after the drain, and every test but the r
 | front_loss | statuses held unacknowledged behind our XOFF, then the front far end resets in the middle of an IU frame for 5 us | a status discarded, a mid-frame reset, a `ST_LINK_ERROR` |
 | back_loss | service 3 to 6 us, back-end far end resets in the middle of a completion | a mid-frame reset, a `ST_LINK_ERROR` |
 | reset_front_rx, reset_front_tx, reset_back_rx, reset_back_tx, reset_engine | the CONTROL bit held for about 10 us in mid-traffic, registers read and written while it is held and read in the first transaction after the release | the link retrains (engine: both), STATUS lost bit set while held, loss counter up by exactly one and IRQ_STATUS set (links), counter 0 kept and ready at most 2,304 engine clocks after the release (engine), no replay afterwards |
-| reset_sram | the CONTROL bit held for about 5 us in mid-traffic | a fetch during the reset reads zero, the first fetch after the domain reset falls reads the last word written before it, TRACE_DROPPED and IRQ_STATUS bit 3 set, an SRAM write after the release |
+| reset_sram | the CONTROL bit held for about 5 us in mid-traffic | a fetch during the reset reads zero, the first fetch after the domain reset falls reads the last word written before it, TRACE_DROPPED and IRQ_STATUS bit 3 set, an SRAM write after the release and no word dropped after it |
 | reset_register | CONTROL bit 14 written twice in mid-traffic, with LINK_LOSS_LIMIT, TRACE_ADDRESS and IRQ_ENABLE set, irq_n low after an SRAM reset and the front link quiet | a read whose CS# falls during the reset reads all ones, CONTROL and LINK_LOSS_LIMIT kept, IRQ_ENABLE, IRQ_STATUS, TRACE_ADDRESS, TRACE_DATA_HIGH and counter 0 zero, irq_n released, STATUS live, no link drop and no engine or SRAM reset, ID read by a transaction whose CS# falls in the first register clock after the release |
 | admission | 1,072 exchanges on slice 0 that send only their FIRST command until released | 16 busy |
 | credit_edge | every credit used up to k = L - 1 in edge order, chains of 6 to 8 | 100 windows with W CCWs in flight and the lowest sent last |
