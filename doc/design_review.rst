@@ -28,6 +28,10 @@ Plan review
      - high
      - Nothing is discarded. The back-end holds every later record of the exchange whenever it arrives, and an exchange that ends first gets an abort record.
      - model disk-retry, tape-retry (two records in flight on each link); tb retry with back-end XOFF (planned)
+   * - A back-end that counts records held behind a ``CS_RETRY`` toward its XOFF level asserts XOFF once 16 are held, and the re-sent CCW that would release them cannot cross the link. The exchange (tape: the device) stalls for good. Seen in the rate runs with 3.5% retries and a back-end XOFF level of 16 records, both images.
+     - high
+     - An interface rule for the back-end: held records do not count toward XOFF, and room is kept for one record per held exchange or device. The testbench back-end follows it.
+     - specification "Retry"; rate run with retries and back-end XOFF
    * - Tape chain ownership misses the rate and the latency. Handing a device to one exchange until its chain ended idled it 0.44 us per handover, 5.2 M CCWs/s with 8-CCW chains.
      - high
      - One strict FIFO per tape device in resequenced arrival order across exchanges. No CCW passes an earlier one of its device, retries included.

@@ -249,6 +249,8 @@ A completion with ``CS_RETRY`` for CCW k makes the back-end hold every later CCW
 
 A completion with ``CS_ERROR`` holds the exchange's (tape: the device's) later CCWs in the same way, and the engine ends the exchange with ``ST_UNIT_CHECK``.
 
+Records that the back-end holds behind a ``CS_RETRY`` or ``CS_ERROR`` completion must not count toward its XOFF level. The re-sent CCW or the abort record that releases them has to cross the back-end link, and a back-end that raised XOFF on held records would stop it for good. A back-end therefore keeps room for one more record for each exchange (tape: each device) that it holds for.
+
 Ending an exchange
 ~~~~~~~~~~~~~~~~~~
 
