@@ -7,7 +7,7 @@ from collections import defaultdict
 
 SETTLE_BOUND = 3.0       # ns, first to second flop of a synchronizer
 RESET_PORTS = ("LSR",)
-DATA_PORTS = ("DI", "M")
+FIRST_STAGE = re.compile(r"(^|\.)(meta(\[\d+\])?|stage\[0\])$")
 
 
 def clock_of(event):
@@ -19,7 +19,7 @@ def clock_of(event):
 def main():
     parser = argparse.ArgumentParser(description="Check the routed delay of every clock-crossing net.")
     parser.add_argument("report", help="nextpnr JSON report written with --detailed-timing-report")
-    parser.add_argument("--log", required=True, help="nextpnr log, for the derived clock constraints")
+    parser.add_argument("--log", help="nextpnr log, for the derived clock constraints")
     parser.add_argument("--related", action="append", default=[],
                         help="FROM:TO:NS for clocks of one PLL, matched as substrings of the clock names")
     parser.add_argument("--label", default="")
@@ -33,7 +33,7 @@ def main():
     if not nets:
         raise SystemExit(f"check_crossings: {args.report} has no detailed net timings")
     periods = {name: 1000.0 / figures["constraint"] for name, figures in report.get("fmax", {}).items()}
-    for line in open(args.log):
+    for line in open(args.log) if args.log else []:
         found = re.search(r"Derived frequency constraint of ([0-9.]+) MHz for net (\S+)", line) or \
             re.search(r"constraining clock net '([^']+)' to ([0-9.]+) MHz", line)
         if found and found.re.pattern.startswith("Derived"):
@@ -50,10 +50,8 @@ def main():
     # crossing. A reset asserted into another clock is asynchronous and its
     # release goes through that clock's own synchronizer, so LSR is left out.
     pairs = defaultdict(lambda: {"nets": 0, "worst": 0.0, "bound": None, "over": []})
-    first_stage = defaultdict(set)
-    driven = defaultdict(list)
+    receivers = set()
     for net in nets:
-        driven[net["driver"]].append(net)
         source = clock_of(net.get("event"))
         for end in net.get("endpoints", []):
             target = clock_of(end.get("event"))
@@ -72,21 +70,26 @@ def main():
             pair["bound"] = bound if pair["bound"] is None else min(pair["bound"], bound)
             if delay > bound:
                 pair["over"].append(f"{net['net']} to {end['cell']}.{end['port']} {delay:.2f} ns")
-            first_stage[target].add(end["cell"])
+            receivers.add(end["cell"])
 
-    # SECOND STAGE
+    # SYNCHRONIZER HOPS
+    # The first flop of every synchronizer drives a net named meta (or stage[0]
+    # in the link reset synchronizer). Its hop to the next flop must stay under
+    # the settle bound, reset synchronizers included. A register that captures
+    # held or FIFO data is timed by the router's own setup check instead.
     settle = {"nets": 0, "worst": 0.0, "over": []}
-    for target, cells in first_stage.items():
-        for cell in cells:
-            for net in driven.get(cell, []):
-                for end in net.get("endpoints", []):
-                    if clock_of(end.get("event")) != target or end["port"] not in DATA_PORTS:
-                        continue
-                    delay = max(end["delay"])
-                    settle["nets"] += 1
-                    settle["worst"] = max(settle["worst"], delay)
-                    if delay > SETTLE_BOUND:
-                        settle["over"].append(f"{net['net']} to {end['cell']}.{end['port']} {delay:.2f} ns")
+    synchronizers = set()
+    for net in nets:
+        if not FIRST_STAGE.search(net["net"]) or clock_of(net.get("event")) is None:
+            continue
+        synchronizers.add(net["driver"])
+        for end in net.get("endpoints", []):
+            delay = max(end["delay"])
+            settle["nets"] += 1
+            settle["worst"] = max(settle["worst"], delay)
+            if delay > SETTLE_BOUND:
+                settle["over"].append(f"{net['net']} to {end['cell']}.{end['port']} {delay:.2f} ns")
+    captures = receivers - synchronizers
 
     label = args.label or args.report
     failures = 0
@@ -97,13 +100,13 @@ def main():
         for line in pair["over"][:5]:
             print(f"check_crossings: {label}:   {line}")
         failures += len(pair["over"])
-    print(f"check_crossings: {label}: second stages: {settle['nets']} nets, worst {settle['worst']:.2f} ns, "
-          f"bound {SETTLE_BOUND:.2f} ns")
+    print(f"check_crossings: {label}: synchronizer hops: {settle['nets']} from {len(synchronizers)} first flops, "
+          f"worst {settle['worst']:.2f} ns, bound {SETTLE_BOUND:.2f} ns, and {len(captures)} capture registers left to setup timing")
     for line in settle["over"][:10]:
         print(f"check_crossings: {label}:   {line}")
     failures += len(settle["over"])
-    if not pairs:
-        print(f"check_crossings: {label}: FAIL, no crossing nets found")
+    if not pairs or not synchronizers:
+        print(f"check_crossings: {label}: FAIL, no crossing nets or no synchronizer found")
         return 1
     if failures:
         print(f"check_crossings: {label}: FAIL, {failures} nets over their bound")
