@@ -4,7 +4,8 @@ NEXTPNR        := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 # The static placer hung in strict legalisation on the current engine, and the
 # heap placer could not legalise a carry chain inside the floorplan regions, so
 # the heap placer runs without them (FICON_FLOORPLAN=1 puts them back).
-PNR_OPTIONS    := --no-promote-globals --placer heap --threads 2 --pre-place flow/lock_shell.py --detailed-timing-report
+PNR_OPTIONS    := --no-promote-globals --placer heap --threads 2 --pre-place flow/lock_shell.py \
+                  --pre-route flow/pair_synchronizers.py --detailed-timing-report
 export FICON_FLOORPLAN ?= 0
 LPF            := constraints/ficon.lpf
 LOCK_FILE      := constraints/shell_placement.txt
@@ -28,7 +29,7 @@ TOP_SOURCES     := $(RTL_PKG) rtl/top/ficon_top.sv $(VARIANT_SOURCES)
 PRIMITIVES      = $(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(SIM_PRIM))
 TOOL_VERSIONS   = $(shell yosys -V; nextpnr-ecp5 --version 2>&1)
 
-.PHONY: pincheck pincheck-bad synth-shell synth-disk synth-tape pack-disk pack-tape synth-pack \
+.PHONY: pincheck pincheck-bad crossings-bad synth-shell synth-disk synth-tape pack-disk pack-tape synth-pack \
         pnr-disk pnr-tape lock identity identity-bad bitstreams flow-full FORCE
 FORCE:
 .PRECIOUS: $(FLOW_DIR)/engine_%.sha $(FLOW_DIR)/engine_%.json $(FLOW_DIR)/%/joined.sha $(FLOW_DIR)/%/joined.json $(FLOW_DIR)/%/pack.sha
@@ -54,6 +55,16 @@ pincheck-bad:
 	@grep -q "ERROR LVDS output 'fr_tx_data\[3\]' on U1" $(FLOW_DIR)/pincheck-bad.log && grep -q "FAIL, 1 errors" $(FLOW_DIR)/pincheck-bad.log || \
 	  { cat $(FLOW_DIR)/pincheck-bad.log; echo "pincheck-bad: the pin check failed for another reason"; exit 1; }
 	@echo "pincheck-bad: tests/cases/bad_pin.lpf rejected for its LVDS output on a C/D pair"
+
+# CROSSING CHECK
+crossings-bad:
+	@mkdir -p $(FLOW_DIR)
+	python3 flow/check_crossings.py tests/cases/crossings_good.json --label crossings_good
+	@if python3 flow/check_crossings.py tests/cases/crossings_far_pair.json --label crossings_far_pair > $(FLOW_DIR)/crossings-bad.log; then \
+	  cat $(FLOW_DIR)/crossings-bad.log; echo "crossings-bad: the crossing check passed tests/cases/crossings_far_pair.json"; exit 1; fi
+	@grep -q "u_b_saw_a.meta to .*u_b_saw_a.q_TRELLIS_FF_Q.M 4.84 ns" $(FLOW_DIR)/crossings-bad.log && grep -q "FAIL, 1 nets" $(FLOW_DIR)/crossings-bad.log || \
+	  { cat $(FLOW_DIR)/crossings-bad.log; echo "crossings-bad: the crossing check failed for another reason"; exit 1; }
+	@echo "crossings-bad: tests/cases/crossings_far_pair.json rejected for its synchronizer pair 4.84 ns apart"
 
 # SYNTHESIS
 # The shell is synthesized once and both images take that one netlist, so its
@@ -113,7 +124,7 @@ endif
 
 define pnr_run
 $(FLOW_DIR)/$(1)/seed$(2)/inputs.sha: $(FLOW_DIR)/$(1)/joined.json $(call lock_for,$(1),$(2)) FORCE
-	$$(call stamp,pnr $(1) seed $(2) $(PNR_OPTIONS) floorplan $(FICON_FLOORPLAN) $$(TOOL_VERSIONS),$(FLOW_DIR)/$(1)/joined.json $(LPF) flow/lock_shell.py $(call lock_for,$(1),$(2)))
+	$$(call stamp,pnr $(1) seed $(2) $(PNR_OPTIONS) floorplan $(FICON_FLOORPLAN) $$(TOOL_VERSIONS),$(FLOW_DIR)/$(1)/joined.json $(LPF) flow/lock_shell.py flow/pair_synchronizers.py $(call lock_for,$(1),$(2)))
 
 $(FLOW_DIR)/$(1)/seed$(2)/status: $(FLOW_DIR)/$(1)/seed$(2)/inputs.sha
 	rm -f $$(@D)/routed.json $$(@D)/report.json
@@ -178,5 +189,5 @@ flow-full: identity identity-bad bitstreams
 	    elif [ $$seed = 1 ]; then status=1; fi; done; \
 	  [ $$others -ge 1 ] || status=1; done; exit $$status
 
-TEST_TARGETS += pincheck pincheck-bad synth-pack
+TEST_TARGETS += pincheck pincheck-bad crossings-bad synth-pack
 FULL_TARGETS += flow-full

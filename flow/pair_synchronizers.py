@@ -1,0 +1,101 @@
+import re
+
+FIRST_STAGE = re.compile(r"(^|\.)(meta(\[\d+\])?|stage\[0\])$")
+SEARCH_RADIUS = 2
+
+
+def tile_of(bel):
+    return str(bel).rsplit("/", 1)[0]
+
+
+def slice_of(bel):
+    return str(bel).rsplit(".", 1)[0]
+
+
+def coordinates(bel):
+    location = ctx.getBelLocation(bel)
+    return location.x, location.y
+
+
+# A flip-flop fed through DI is clustered with its LUT and cannot move alone
+def movable(cell):
+    if cell.belStrength in (STRENGTH_LOCKED, STRENGTH_FIXED, STRENGTH_USER):
+        return False
+    for name, port in cell.ports:
+        if name == "DI" and port.net is not None:
+            return False
+    return True
+
+
+def flip_flop_bels():
+    by_tile = {}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "TRELLIS_FF":
+            location = ctx.getBelLocation(bel)
+            by_tile.setdefault((location.x, location.y), []).append(bel)
+    return by_tile
+
+
+def candidates(anchor, by_tile):
+    x, y = coordinates(anchor)
+    near = []
+    for dx in range(-SEARCH_RADIUS, SEARCH_RADIUS + 1):
+        for dy in range(-SEARCH_RADIUS, SEARCH_RADIUS + 1):
+            for bel in by_tile.get((x + dx, y + dy), []):
+                rank = (slice_of(bel) != slice_of(anchor), abs(dx) + abs(dy), str(bel))
+                near.append((rank, bel))
+    return [bel for _, bel in sorted(near)]
+
+
+def move_next_to(cell, anchor, by_tile):
+    home = cell.bel
+    ctx.unbindBel(home)
+    for bel in candidates(anchor, by_tile):
+        if not ctx.checkBelAvail(bel):
+            continue
+        ctx.bindBel(bel, cell, STRENGTH_STRONG)
+        if ctx.isBelLocationValid(bel, False):
+            return bel
+        ctx.unbindBel(bel)
+    ctx.bindBel(home, cell, STRENGTH_STRONG)
+    return None
+
+
+# SYNCHRONIZER PAIRS
+# The placer does not keep the two flops of a synchronizer together, so the
+# first flop is moved next to the second after placement. Its input comes from
+# another clock with a whole destination period of budget, while the second
+# flop stays next to the logic it feeds.
+def pair_synchronizers():
+    by_tile = flip_flop_bels()
+    together, moved, apart = 0, 0, []
+    stages = []
+    for name, net in ctx.nets:
+        if FIRST_STAGE.search(name):
+            stages.append((name, net))
+    for name, net in sorted(stages, key=lambda item: item[0]):
+        first = net.driver.cell
+        if first is None or first.type != "TRELLIS_FF":
+            continue
+        seconds = []
+        for user in net.users:
+            if user.cell.type == "TRELLIS_FF":
+                seconds.append(user.cell)
+        if not seconds:
+            continue
+        second = seconds[0]
+        if tile_of(first.bel) == tile_of(second.bel):
+            together += 1
+            continue
+        if movable(first) and move_next_to(first, second.bel, by_tile):
+            moved += 1
+        elif movable(second) and move_next_to(second, first.bel, by_tile):
+            moved += 1
+        else:
+            apart.append(f"{name} ({first.bel} to {second.bel})")
+    print(f"pair_synchronizers: {together} pairs already in one tile, {moved} moved together, {len(apart)} left apart")
+    for line in apart:
+        print(f"pair_synchronizers: left apart {line}")
+
+
+pair_synchronizers()
