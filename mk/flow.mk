@@ -29,7 +29,7 @@ TOP_SOURCES     := $(RTL_PKG) rtl/top/ficon_top.sv $(VARIANT_SOURCES)
 PRIMITIVES      = $(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(SIM_PRIM))
 TOOL_VERSIONS   = $(shell yosys -V; nextpnr-ecp5 --version 2>&1)
 
-.PHONY: pincheck pincheck-bad crossings-bad synth-shell synth-disk synth-tape pack-disk pack-tape synth-pack \
+.PHONY: pincheck pincheck-bad crossings-bad clock-routes-bad synth-shell synth-disk synth-tape pack-disk pack-tape synth-pack \
         pnr-disk pnr-tape lock identity identity-bad bitstreams flow-full FORCE
 FORCE:
 .PRECIOUS: $(FLOW_DIR)/engine_%.sha $(FLOW_DIR)/engine_%.json $(FLOW_DIR)/%/joined.sha $(FLOW_DIR)/%/joined.json $(FLOW_DIR)/%/pack.sha
@@ -65,6 +65,16 @@ crossings-bad:
 	@grep -q "u_b_saw_a.meta to .*u_b_saw_a.q_TRELLIS_FF_Q.M 4.84 ns" $(FLOW_DIR)/crossings-bad.log && grep -q "FAIL, 1 nets" $(FLOW_DIR)/crossings-bad.log || \
 	  { cat $(FLOW_DIR)/crossings-bad.log; echo "crossings-bad: the crossing check failed for another reason"; exit 1; }
 	@echo "crossings-bad: tests/cases/crossings_far_pair.json rejected for its synchronizer pair 4.84 ns apart"
+
+# CLOCK ROUTE CHECK
+clock-routes-bad:
+	@mkdir -p $(FLOW_DIR)
+	python3 flow/check_clock_routes.py tests/cases/clock_routes_good.json
+	@if python3 flow/check_clock_routes.py tests/cases/clock_routes_fabric.json > $(FLOW_DIR)/clock-routes-bad.log; then \
+	  cat $(FLOW_DIR)/clock-routes-bad.log; echo "clock-routes-bad: the clock route check passed tests/cases/clock_routes_fabric.json"; exit 1; fi
+	@grep -q "FAIL u_shell.front_link.tx_sclk .*H01W0100" $(FLOW_DIR)/clock-routes-bad.log || \
+	  { cat $(FLOW_DIR)/clock-routes-bad.log; echo "clock-routes-bad: the clock route check failed for another reason"; exit 1; }
+	@echo "clock-routes-bad: tests/cases/clock_routes_fabric.json rejected for its link clock on fabric wires"
 
 # SYNTHESIS
 # The shell is synthesized once and both images take that one netlist, so its
@@ -135,7 +145,8 @@ $(FLOW_DIR)/$(1)/seed$(2)/status: $(FLOW_DIR)/$(1)/seed$(2)/inputs.sha
 	  > $$(@D)/timing.txt || true
 	python3 flow/check_crossings.py $$(@D)/report.json --log $$(@D)/pnr.log --related $(RELATED_CLOCKS) \
 	  --label "$(1) seed $(2)" > $$(@D)/crossings.txt 2>&1 || true
-	@cat $$(@D)/timing.txt; tail -n 1 $$(@D)/crossings.txt
+	python3 flow/check_clock_routes.py $$(@D)/routed.json > $$(@D)/clocks.txt 2>&1 || true
+	@cat $$(@D)/timing.txt; tail -n 1 $$(@D)/crossings.txt; tail -n 1 $$(@D)/clocks.txt
 endef
 $(foreach image,$(IMAGES),$(foreach seed,$(SEEDS),$(eval $(call pnr_run,$(image),$(seed)))))
 
@@ -180,14 +191,15 @@ bitstreams: $(foreach image,$(IMAGES),$(FLOW_DIR)/$(image)/image.bit)
 
 # FULL RUN
 # Each image must meet timing on seed 1 and on at least one other seed, and
-# its crossings must keep their bounds on seed 1.
+# its crossings and clock routes must pass on seed 1.
 flow-full: identity identity-bad bitstreams
 	@status=0; for image in $(IMAGES); do others=0; \
 	  tail -n 1 $(FLOW_DIR)/$$image/seed1/crossings.txt; grep -q PASS $(FLOW_DIR)/$$image/seed1/crossings.txt || status=1; \
+	  tail -n 1 $(FLOW_DIR)/$$image/seed1/clocks.txt; grep -q PASS $(FLOW_DIR)/$$image/seed1/clocks.txt || status=1; \
 	  for seed in $(SEEDS); do cat $(FLOW_DIR)/$$image/seed$$seed/timing.txt; \
 	    if grep -q PASS $(FLOW_DIR)/$$image/seed$$seed/timing.txt; then [ $$seed = 1 ] || others=$$((others + 1)); \
 	    elif [ $$seed = 1 ]; then status=1; fi; done; \
 	  [ $$others -ge 1 ] || status=1; done; exit $$status
 
-TEST_TARGETS += pincheck pincheck-bad crossings-bad synth-pack
+TEST_TARGETS += pincheck pincheck-bad crossings-bad clock-routes-bad synth-pack
 FULL_TARGETS += flow-full
