@@ -184,34 +184,122 @@ def lock_shell(path):
 
 
 # FLOORPLAN
-# Regions for the shell blocks that the lock has not placed, as rectangles of
-# tile columns and rows (x0, y0, x1, y1). The device grid is 127 by 96 tiles.
-REGIONS = {
-    "front_link": (("u_shell.front_link.",), (1, 36, 34, 94)),
-    "back_link": (("u_shell.back_link.",), (92, 1, 125, 56)),
-    "sram": (("u_shell.sram.", "u_shell.trace_fifo."), (84, 56, 125, 94)),
-    "host": (("u_shell.qspi.", "u_shell.regs.", "u_shell.counters."), (1, 1, 70, 24)),
+# Regions as rectangles of tile columns and rows (x0, y0, x1, y1), on a grid
+# of 127 by 96 tiles with the block RAMs in rows 22, 46, 70 and 82.
+SHELL_REGIONS = {
+    "front_link": (("u_shell.front_link.",), (2, 40, 14, 93)),
+    "back_link": (("u_shell.back_link.",), (104, 2, 124, 47)),
+    "sram": (("u_shell.sram.", "u_shell.trace_fifo."), (104, 48, 124, 93)),
+    "host": (("u_shell.qspi.", "u_shell.regs.", "u_shell.counters."), (2, 2, 30, 23)),
+}
+ENGINE_REGIONS = {
+    "classifier": (("u_engine.u_classifier.",), (2, 11, 35, 69)),
+    "slice0": (("u_engine.g_slice[0].",), (36, 2, 69, 46)),
+    "slice1": (("u_engine.g_slice[1].",), (70, 2, 103, 46)),
+    "slice2": (("u_engine.g_slice[2].",), (36, 47, 69, 93)),
+    "slice3": (("u_engine.g_slice[3].",), (70, 47, 103, 93)),
+    "scheduler": (("u_engine.u_scheduler.",), (96, 36, 115, 57)),
 }
 
 
-def apply_floorplan(locked):
-    for region, (_, (x0, y0, x1, y1)) in REGIONS.items():
-        ctx.createRectangularRegion(region, x0, y0, x1, y1)
-    placed = {region: 0 for region in REGIONS}
+def region_of(name, regions):
+    for region, (prefixes, _) in regions.items():
+        if name.startswith(prefixes):
+            return region
+    return None
+
+
+# Cells that the packer ties together (carry chains, LUT RAM, a flip-flop fed
+# through DI by its LUT) are legalised as one cluster and must share a region.
+# The carry feed cells that nextpnr inserts carry no hierarchy, and the LUT in
+# front of a flip-flop is named after a net that may belong to another block.
+def clusters():
+    parent = {}
+
+    def find(name):
+        while parent.get(name, name) != name:
+            name = parent[name]
+        return name
+
+    def join(first, second):
+        first, second = find(first), find(second)
+        if first != second:
+            parent[first] = second
+
     for name, cell in all_cells():
-        if name in locked or bel_of(cell):
+        for port_name, port in cell.ports:
+            net = port.net
+            if net is None or net.driver.cell is None:
+                continue
+            source = net.driver.port
+            if port_name == "FCI" and source == "FCO":
+                join(name, net.driver.cell.name)
+            elif port_name == "DI" and cell.type == "TRELLIS_FF" and source in ("F", "OFX"):
+                join(name, net.driver.cell.name)
+            elif port_name.startswith(("WAD", "WD")) and source.startswith(("WADO", "WDO")):
+                join(name, net.driver.cell.name)
+        if "$RAMW_BLOCK" in name:
+            join(name, name.rsplit("$", 1)[0] + "$RAMW_SLICE")
+    groups = {}
+    for name, _ in all_cells():
+        groups.setdefault(find(name), []).append(name)
+    return list(groups.values())
+
+
+def apply_floorplan(locked, regions):
+    for region, (_, (x0, y0, x1, y1)) in regions.items():
+        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    wanted = {region: {} for region in regions}
+    split = 0
+    for members in clusters():
+        votes = {}
+        for name in members:
+            region = region_of(name, regions)
+            if region:
+                votes[region] = votes.get(region, 0) + 1
+        if not votes:
             continue
-        for region, (prefixes, _) in REGIONS.items():
-            if name.startswith(prefixes):
-                ctx.constrainCellToRegion(name, region)
-                placed[region] += 1
-                break
-    print("lock_shell: floorplan " + ", ".join(f"{region} {count}" for region, count in placed.items()))
+        region = max(sorted(votes), key=lambda choice: votes[choice])
+        split += len(votes) > 1
+        for name in members:
+            cell = ctx.cells[name]
+            if name in locked or bel_of(cell):
+                continue
+            ctx.constrainCellToRegion(name, region)
+            wanted[region][cell.type] = wanted[region].get(cell.type, 0) + 1
+    print(f"lock_shell: floorplan, {split} clusters across two regions put in one")
+    check_capacity(regions, wanted)
+
+
+# CAPACITY
+def check_capacity(regions, wanted):
+    offered = {region: {} for region in regions}
+    for bel in ctx.getBels():
+        kind = ctx.getBelType(bel)
+        if kind not in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"):
+            continue
+        location = ctx.getBelLocation(bel)
+        for region, (_, (x0, y0, x1, y1)) in regions.items():
+            if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+                offered[region][kind] = offered[region].get(kind, 0) + 1
+    for region in regions:
+        figures = []
+        for kind in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"):
+            need, have = wanted[region].get(kind, 0), offered[region].get(kind, 0)
+            figures.append(f"{kind} {need}/{have} ({100 * need // max(have, 1)}%)")
+            if need > have:
+                raise SystemExit(f"lock_shell: region {region} needs {need} {kind} and holds {have}")
+        print(f"lock_shell: region {region}: " + ", ".join(figures))
 
 
 placement_file = os.environ.get("FICON_SHELL_PLACEMENT", "")
 locked_cells = lock_shell(placement_file) if placement_file else set()
 place_plls(locked_cells)
 place_clock_buffers()
-if os.environ.get("FICON_FLOORPLAN", "1") == "1":
-    apply_floorplan(locked_cells)
+floorplan = os.environ.get("FICON_FLOORPLAN", "0")
+if floorplan == "shell":
+    apply_floorplan(locked_cells, SHELL_REGIONS)
+elif floorplan == "1":
+    apply_floorplan(locked_cells, {**SHELL_REGIONS, **ENGINE_REGIONS})
+elif floorplan != "0":
+    raise SystemExit(f"lock_shell: FICON_FLOORPLAN={floorplan} is not 0, shell or 1")
