@@ -1,11 +1,11 @@
 # SYNTHESIS, PLACE AND ROUTE
 FLOW_DIR       := $(BUILD)/flow
 NEXTPNR        := nextpnr-ecp5 --85k --package CABGA554 --speed 7
-# The static placer hung in strict legalisation on the current engine, and the
-# heap placer could not legalise a carry chain inside the floorplan regions, so
-# the heap placer runs without them (FICON_FLOORPLAN=1 puts them back).
-PNR_OPTIONS    := --no-promote-globals --placer heap --threads 2 --pre-place flow/lock_shell.py \
-                  --pre-route flow/pair_synchronizers.py --detailed-timing-report
+# The static placer with router2 placed and routed the disk image in about 30
+# minutes, while the heap placer with router1 had routed a third of its arcs
+# after 25 minutes of routing.
+PNR_OPTIONS    := --no-promote-globals --placer static --router router2 --threads 2 \
+                  --pre-place flow/lock_shell.py --pre-route flow/pair_synchronizers.py --detailed-timing-report
 export FICON_FLOORPLAN ?= 0
 LPF            := constraints/ficon.lpf
 LOCK_FILE      := constraints/shell_placement.txt
