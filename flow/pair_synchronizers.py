@@ -2,6 +2,7 @@ import re
 
 FIRST_STAGE = re.compile(r"(^|\.)(meta(\[\d+\])?|stage\[0\])$")
 SEARCH_RADIUS = 2
+SECOND_FANOUT = 4        # a reset synchronizer's output stays near its loads
 
 
 def tile_of(bel):
@@ -25,6 +26,15 @@ def movable(cell):
         if name == "DI" and port.net is not None:
             return False
     return True
+
+
+def fanout(cell):
+    count = 0
+    for name, port in cell.ports:
+        if name == "Q" and port.net is not None:
+            for _ in port.net.users:
+                count += 1
+    return count
 
 
 def flip_flop_bels():
@@ -65,7 +75,8 @@ def move_next_to(cell, anchor, by_tile):
 # The placer does not keep the two flops of a synchronizer together, so the
 # first flop is moved next to the second after placement. Its input comes from
 # another clock with a whole destination period of budget, while the second
-# flop stays next to the logic it feeds.
+# flop stays next to the logic it feeds. Only where the first flop is tied to
+# its LUT does the second move, and then only if it drives a few loads.
 def pair_synchronizers():
     by_tile = flip_flop_bels()
     together, moved, apart = 0, 0, []
@@ -89,7 +100,7 @@ def pair_synchronizers():
             continue
         if movable(first) and move_next_to(first, second.bel, by_tile):
             moved += 1
-        elif movable(second) and move_next_to(second, first.bel, by_tile):
+        elif movable(second) and fanout(second) <= SECOND_FANOUT and move_next_to(second, first.bel, by_tile):
             moved += 1
         else:
             apart.append(f"{name} ({first.bel} to {second.bel})")
