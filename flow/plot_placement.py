@@ -6,10 +6,10 @@ import struct
 import sys
 import zlib
 
-COLUMNS, ROWS, SCALE = 128, 96, 4
+COLUMNS, ROWS, SCALE = 127, 96, 4
 BEL = re.compile(r"X(\d+)/Y(\d+)/(\w+)(?:\.(\w+))?")
 SLICE_SPOTS = {"K0": 0, "K1": 1, "FF0": 2, "FF1": 3}
-LEGEND_WIDTH, LINE_HEIGHT, TEXT_SCALE = 330, 18, 2
+LEGEND_WIDTH, LINE_HEIGHT, TEXT_SCALE = 340, 18, 2
 
 # UNITS
 # First match wins, so the more specific prefixes come first.
