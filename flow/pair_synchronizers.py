@@ -18,6 +18,11 @@ def coordinates(bel):
     return location.x, location.y
 
 
+def distance(first, second):
+    (x0, y0), (x1, y1) = coordinates(first), coordinates(second)
+    return max(abs(x0 - x1), abs(y0 - y1))
+
+
 # A flip-flop fed through DI is clustered with its LUT and cannot move alone
 def movable(cell):
     if cell.belStrength in (STRENGTH_LOCKED, STRENGTH_FIXED, STRENGTH_USER):
@@ -79,7 +84,7 @@ def move_next_to(cell, anchor, by_tile):
 # its LUT does the second move, and then only if it drives a few loads.
 def pair_synchronizers():
     by_tile = flip_flop_bels()
-    together, moved, apart = 0, 0, []
+    together, moved, near, apart = 0, 0, 0, []
     stages = []
     for name, net in ctx.nets:
         if FIRST_STAGE.search(name):
@@ -102,9 +107,12 @@ def pair_synchronizers():
             moved += 1
         elif movable(second) and fanout(second) <= SECOND_FANOUT and move_next_to(second, first.bel, by_tile):
             moved += 1
+        elif distance(first.bel, second.bel) <= SEARCH_RADIUS:
+            near += 1
         else:
             apart.append(f"{name} ({first.bel} to {second.bel})")
-    print(f"pair_synchronizers: {together} pairs already in one tile, {moved} moved together, {len(apart)} left apart")
+    print(f"pair_synchronizers: {together} pairs already in one tile, {moved} moved together, "
+          f"{near} fixed within {SEARCH_RADIUS} tiles, {len(apart)} left apart")
     for line in apart:
         print(f"pair_synchronizers: left apart {line}")
 
