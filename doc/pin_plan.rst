@@ -174,18 +174,33 @@ sram_addr[20]  U26               3     C     LVCMOS25
 Floorplan and the shell lock
 ----------------------------
 
-The shell blocks sit next to their pins. ``flow/lock_shell.py`` puts each block in a region of tile columns and rows before placement, and nextpnr's static placer keeps them there (in the first real shell run every cell of the four blocks landed inside its region but 7 of the host port's 1,883).
+The device is a grid of 127 by 96 tiles. Logic tiles fill columns 2 to 124 and rows 2 to 93, each with eight LUTs and eight flip-flops, except rows 10, 34 and 58 (multipliers) and rows 22, 46, 70 and 82, which hold the block RAMs, 52 a row. ``flow/lock_shell.py`` puts every block below in a rectangle of columns and rows before placement. A region binds the cells of its block but does not keep other cells out, so regions may overlap.
 
-=============  =========================================  ===============  ===========
-Block          Cells                                      Columns          Rows
-=============  =========================================  ===============  ===========
-Front link     ``u_shell.front_link``                     1 to 34          36 to 94
-Back-end link  ``u_shell.back_link``                      92 to 125        1 to 56
-SRAM           ``u_shell.sram``, ``u_shell.trace_fifo``   84 to 125        56 to 94
-Host port      ``u_shell.qspi``, ``regs``, ``counters``   1 to 70          1 to 24
-=============  =========================================  ===============  ===========
+=============  ================================================  ==========  ========  ===========  ==========
+Region         Cells                                             Columns     Rows      Logic cells  Block RAMs
+=============  ================================================  ==========  ========  ===========  ==========
+Front link     ``u_shell.front_link``                            2 to 14     40 to 93  58%          4 of 15
+Back-end link  ``u_shell.back_link``                             104 to 124  2 to 47   41%          4 of 16
+SRAM           ``u_shell.sram``, ``sram_reset``, ``trace_fifo``  104 to 124  48 to 93  7%           2 of 16
+Host port      ``u_shell.qspi``, ``regs``, ``counters``          2 to 30     2 to 23   9%           2 of 12
+Classifier     ``u_engine.u_classifier``                         2 to 35     11 to 69  54%          19 of 30
+Slice 0        ``u_engine.g_slice[0]``                           36 to 69    2 to 46   69%          28 of 28
+Slice 1        ``u_engine.g_slice[1]``                           70 to 103   2 to 46   69%          28 of 30
+Slice 2        ``u_engine.g_slice[2]``                           36 to 69    47 to 93  63%          28 of 28
+Slice 3        ``u_engine.g_slice[3]``                           70 to 103   47 to 93  63%          28 of 30
+Scheduler      ``u_engine.u_scheduler``                          60 to 79    36 to 57  22%          none
+=============  ================================================  ==========  ========  ===========  ==========
 
-The rest of the shell (clocks, resets, the engine-side crossings) and the whole engine are placed freely. The engine slices have no regions yet. The regions are off by default since the engine grew: the static placer then stalled in legalisation and the heap placer could not legalise a carry chain inside them. ``FICON_FLOORPLAN=1`` turns them back on.
+The logic figure is the share of the region's LUT sites that its own cells take (disk image, as printed by the pre-place script). The reasons for each region:
+
+* The front link sits on the left edge beside its bank 6 pins (rows 47 to 92) and the edge clock cells in row 46. The back-end link sits on the right edge beside bank 2 (rows 11 to 44), and the SRAM controller below it beside banks 3 and 4. The SRAM reset synchronizer goes with the controller, because its output resets the SRAM pins' I/O registers. The host port takes the top left corner beside the QSPI pins, down to block RAM row 22 for its two counter RAMs.
+* A slice needs 28 block RAMs and about 7,600 LUT sites. Two block RAM rows hold 14 RAMs each over 34 columns, and 34 columns by 41 to 44 logic rows give 11,152 to 11,968 LUT sites, so each slice takes a quarter of the middle of the die at 63 to 69%. The four slices form a square, because they exchange state with each other and with the scheduler.
+* The classifier takes IUs from the front link and feeds all four slices, so it sits between the front link and the slices, over block RAM rows 22 and 46. The park and retry manager, which trades about 1,000 nets with the classifier, is left free and settles next to it.
+* The scheduler collects dispatch records from all four slices, so it sits where the four slice regions meet. The status builder, the trace unit and the shell's crossings are left free.
+
+The packer ties some cells together into clusters that are legalised as one: a carry chain, a LUT RAM with its write port, and a flip-flop fed through DI with its LUT. Every cell of a cluster must have the same region, or the legaliser will not find a place for it. The carry feed cells that nextpnr inserts carry no hierarchy in their names, and a LUT is named after the net it drives, which may belong to another block. ``flow/lock_shell.py`` therefore gives a cluster the region that most of its named cells ask for. Before it did, the heap placer gave up on the carry-in cell of a front link counter chain and the static placer stalled in strict legalisation.
+
+Before placement the script prints each region's cells against its sites, and it stops if a region cannot hold the cells or block RAMs given to it. ``FICON_FLOORPLAN`` selects the floorplan: ``1`` for all regions above, ``shell`` for the four shell regions, ``0`` for none. The flow places without regions by default (``FICON_FLOORPLAN=0``). With every region on, the routed engine clock came out higher in each run, but each of those runs missed a shell clock that the runs without regions met (run record *Floorplan, synchronizer pairs and clock buffers*, section Runs).
 
 The shell netlist is synthesized once and joined with each engine netlist, so its cells carry the same names in both images. The disk image on seed 1 is the reference run. It is placed freely, and ``flow/extract_shell_placement.py`` writes the BEL of every shell cell to ``constraints/shell_placement.txt``. Every other run locks those cells before placement, and ``flow/check_shell_identity.py`` compares the shell's placed cells of each run with the reference and fails on any difference. ``make FREEZE_SHELL=1`` locks the reference run too, for changes that must leave the shell untouched.
 
@@ -193,6 +208,11 @@ Two kinds of cell need care:
 
 * nextpnr numbers the carry feed cells it inserts across the whole design, so these are named by the nearest synthesized cell along their carry chain.
 * The packer clusters a flip-flop with the LUT that drives its D input, and a clustered flip-flop follows its LUT. The constant drivers are locked with the shell for that reason. An engine LUT that drove a shell flip-flop directly would take that flip-flop out of the lock, and the identity check would then fail.
+
+Synchronizer pairs
+~~~~~~~~~~~~~~~~~~
+
+The clock and reset plan bounds the hop from the first to the second flip-flop of every synchronizer at 3 ns. nextpnr neither keeps the two together nor offers a cluster constraint to a Python script, so ``flow/pair_synchronizers.py`` runs between placement and routing. It finds each first flop by the name of the net it drives (``meta``, or ``stage[0]`` in the link reset synchronizer) and moves it into the slice of the second flop, or failing that into a tile within two of it. The first flop's input comes from another clock with a whole destination period to spare, while the second stays beside the logic it feeds. Where the packer has tied the first flop to a LUT, the second flop moves instead, but only if it drives at most four loads. In the reference run the shell lock then carries the pairs into every other run.
 
 I/O timing budgets
 ------------------

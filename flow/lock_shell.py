@@ -189,7 +189,7 @@ def lock_shell(path):
 SHELL_REGIONS = {
     "front_link": (("u_shell.front_link.",), (2, 40, 14, 93)),
     "back_link": (("u_shell.back_link.",), (104, 2, 124, 47)),
-    "sram": (("u_shell.sram.", "u_shell.trace_fifo."), (104, 48, 124, 93)),
+    "sram": (("u_shell.sram.", "u_shell.sram_reset.", "u_shell.trace_fifo."), (104, 48, 124, 93)),
     "host": (("u_shell.qspi.", "u_shell.regs.", "u_shell.counters."), (2, 2, 30, 23)),
 }
 ENGINE_REGIONS = {
@@ -198,7 +198,7 @@ ENGINE_REGIONS = {
     "slice1": (("u_engine.g_slice[1].",), (70, 2, 103, 46)),
     "slice2": (("u_engine.g_slice[2].",), (36, 47, 69, 93)),
     "slice3": (("u_engine.g_slice[3].",), (70, 47, 103, 93)),
-    "scheduler": (("u_engine.u_scheduler.",), (96, 36, 115, 57)),
+    "scheduler": (("u_engine.u_scheduler.",), (60, 36, 79, 57)),
 }
 
 
