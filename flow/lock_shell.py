@@ -180,7 +180,39 @@ def lock_shell(path):
         raise SystemExit(f"lock_shell: {len(wanted)} locked cells are missing from the design")
     loose = [name for name, _ in all_cells() if name not in locked and not name.startswith("u_engine.")]
     print(f"lock_shell: {len(locked)} shell cells locked from {path}, {len(loose)} cells outside the engine left free")
+    split_direct_inputs(locked)
     return locked
+
+
+# The packer feeds one flip-flop of a LUT through DI, and which one it picks
+# can differ between the images. A locked flip-flop whose DI driver is locked
+# to another slice position cannot be reached through DI, so it takes the same
+# net on M, as it did in the reference run.
+def split_direct_inputs(locked):
+    moved = []
+    for name, cell in all_cells():
+        if name not in locked or cell.type != "TRELLIS_FF":
+            continue
+        net = None
+        for port_name, port in cell.ports:
+            if port_name == "DI":
+                net = port.net
+        driver = net.driver.cell if net is not None else None
+        if driver is None or driver.name not in locked or net.driver.port != "F":
+            continue
+        slice_bel, slot = bel_of(cell).rsplit(".", 1)
+        if bel_of(driver) == f"{slice_bel}.K{slot[-1]}":
+            continue
+        has_m = False
+        for port_name, _ in cell.ports:
+            has_m = has_m or port_name == "M"
+        if not has_m:
+            cell.addInput("M")
+        ctx.disconnectPort(name, "DI")
+        ctx.connectPort(net.name, name, "M")
+        moved.append(name)
+    for name in moved:
+        print(f"lock_shell: {name} takes its D input on M, its LUT is locked to another slice position")
 
 
 # FLOORPLAN
