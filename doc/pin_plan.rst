@@ -208,6 +208,7 @@ Two kinds of cell need care:
 
 * nextpnr numbers the carry feed cells it inserts across the whole design, so these are named by the nearest synthesized cell along their carry chain.
 * The packer clusters a flip-flop with the LUT that drives its D input, and a clustered flip-flop follows its LUT. The constant drivers are locked with the shell for that reason. An engine LUT that drove a shell flip-flop directly would take that flip-flop out of the lock, and the identity check would then fail.
+* Where a LUT drives several flip-flops, the packers of the two images may feed a different one of them through DI. A locked flip-flop whose DI driver is locked to another slice position therefore takes the same net on M.
 
 Synchronizer pairs
 ~~~~~~~~~~~~~~~~~~
