@@ -168,4 +168,8 @@ Specification work
      - low
      - Budget corrected. The load is 65%.
      - specification "Link load"
+   * - The channel sees a credit IU only after the FC controller chip, a switch and its own processing. At a 10 us round trip a window is held about 11 us, so 8 windows of W = 4 per slice carry 3.25 M hot-spot CCWs/s at the pins against 6 M (3.42 M with chains up to 256).
+     - high
+     - 16 windows of W = 8 per slice, the window number in 4 header bits that were reserved, and a reorder buffer of 1,024 entries. The rule is unchanged, so the Murphi models keep their sizes.
+     - specification "Windows and the channel round trip"; refmodel default-size tests; rate runs with the channel round trip
 

@@ -13,9 +13,9 @@ Quantity                                Value
 Slices                                  4, device number modulo 4
 Exchange slots per slice                1,024
 Queue entries per slice                 2,048
-Credit window W                         4 CCWs
-Credit windows per slice                8
-Reorder-buffer entries                  4 x 8 x 4 x 2 = 256
+Credit window W                         8 CCWs
+Credit windows per slice                16
+Reorder-buffer entries                  4 x 16 x 8 x 2 = 1,024
 Park depth per slice                    32 exchanges
 Engine clock                            75 MHz
 Link logic clock                        120 MHz, 4 bits per lane
@@ -116,8 +116,8 @@ Word    Bits       Field
 0       31..28     IU type: ``IU_CMD``, ``IU_DATAHDR`` or ``IU_CONTROL``
 0       27..24     flags (command: bit 24 FIRST, bit 25 RETRY), or control code
 0       23..8      CCW index k within the exchange, counted from 0
-0       7..3       reserved
-0       2..0       credit window, echoed from the credit IU that granted k (zero in FIRST and RETRY commands)
+0       7..4       reserved
+0       3..0       credit window, echoed from the credit IU that granted k (zero in FIRST and RETRY commands)
 1       31..16     OX_ID, the channel's exchange identifier
 1       15..0      RX_ID, the engine's slot {slice, slot}, 16'hFFFF in a FIRST command
 2       31..16     device number
@@ -142,8 +142,7 @@ A data-header IU (8 bytes) says that the data of CCW k is in cache. To fit 8 byt
 Word    Bits       Field
 ======  =========  ======================================================
 0       31..28     ``IU_DATAHDR``
-0       27..25     credit window, as in the command IU of k
-0       24         reserved
+0       27..24     credit window, as in the command IU of k
 0       23..12     RX_ID bits 11..0
 0       11..0      CCW index k modulo 4,096
 1       31..0      cache buffer index
@@ -228,9 +227,9 @@ A FIRST command never has DH set. The channel sends it once the data of CCW 0 is
 Credits and windows
 ~~~~~~~~~~~~~~~~~~~
 
-Credits are counted in CCWs. Credit limit L allows the channel to send the command IU, and the data-header IU if DH is set, of every CCW k with k < L, so L counts the CCWs the channel may have sent. An exchange whose first CCW has CC set is given one of its slice's 8 credit windows, in arrival order, as soon as one is free. On assignment it receives a credit IU with L = D + W, where D is the number of its CCWs already dispatched at least once. Each later first dispatch of one of its CCWs raises the target to D + W and sends one credit IU with the new L, until the chain-end CCW (CC clear) has been delivered. No credit IU follows that, and any unused credit lapses. The window itself is kept until the first dispatch of the chain-end CCW, or until the exchange ends, and is then released. Released at delivery, it could be reassigned while the chain end still waits for its data header, which carries the old window number, and while its credited CCWs still hold queue entries. Credit IUs for an exchange carry strictly increasing L, and L never exceeds D + W.
+Credits are counted in CCWs. Credit limit L allows the channel to send the command IU, and the data-header IU if DH is set, of every CCW k with k < L, so L counts the CCWs the channel may have sent. An exchange whose first CCW has CC set is given one of its slice's 16 credit windows, in arrival order, as soon as one is free. On assignment it receives a credit IU with L = D + W, where D is the number of its CCWs already dispatched at least once. Each later first dispatch of one of its CCWs raises the target to D + W and sends one credit IU with the new L, until the chain-end CCW (CC clear) has been delivered. No credit IU follows that, and any unused credit lapses. The window itself is kept until the first dispatch of the chain-end CCW, or until the exchange ends, and is then released. Released at delivery, it could be reassigned while the chain end still waits for its data header, which carries the old window number, and while its credited CCWs still hold queue entries. Credit IUs for an exchange carry strictly increasing L, and L never exceeds D + W.
 
-The channel echoes the window of the credit IU that granted k in every command IU for k. Since L - (CCWs delivered) never exceeds W, at most W CCWs are outstanding and the reorder-buffer entry ``{slice, window, k mod 4, IU kind}`` is unique and needs no search. Each slot keeps one queue entry reserved for its first command, and for a retried command later (only one retry is pending per exchange). Because a window stays with its exchange until every CCW of the exchange has been dispatched once, credited entries number at most 8 x 4 per slice, so the queue never runs out (see "Queue and reorder sizes").
+The channel echoes the window of the credit IU that granted k in every command IU for k. Since L - (CCWs delivered) never exceeds W, at most W CCWs are outstanding and the reorder-buffer entry ``{slice, window, k mod 8, IU kind}`` is unique and needs no search. Each slot keeps one queue entry reserved for its first command, and for a retried command later (only one retry is pending per exchange). Because a window stays with its exchange until every CCW of the exchange has been dispatched once, credited entries number at most 16 x 8 per slice, so the queue never runs out (see "Queue and reorder sizes").
 
 Reordering
 ~~~~~~~~~~
@@ -340,7 +339,7 @@ rec_valid/ready, rec   256 bits       dispatch and abort records, in the slice's
 ev_valid/ready, ev     slice_event_t  status, credit and retry events
 free_valid, free_slot  10 bits        a slot was freed (never held back)
 win_valid, win_assign  1, 1           a credit window was assigned (1) or released (0)
-win_window, win_slot   3, 10          which window, for which slot
+win_window, win_slot   4, 10          which window, for which slot
 ready                  1              tables initialized
 =====================  =============  ==============================================
 
@@ -433,9 +432,22 @@ A slice issues one operation per engine clock. An exchange of N CCWs with M data
 Queue and reorder sizes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-* Queue entries per slice: 1,024 reserved (one per slot, for the first and later a retried command) and at most 8 windows x 4 credited CCWs, 1,056 of 2,048. A window covers CCWs D to D + W - 1 and is held until its chain end has been dispatched, so the pool of 1,024 never falls below 992 free entries.
-* Reorder buffer: IUs are held only for credited CCWs after the next expected one, k in (next, L), at most W - 1 = 3 per window and kind, so k mod 4 names the entry. That is 8 x 4 x 2 = 64 entries per slice, 256 in all.
+* Queue entries per slice: 1,024 reserved (one per slot, for the first and later a retried command) and at most 16 windows x 8 credited CCWs, 1,152 of 2,048. A window covers CCWs D to D + W - 1 and is held until its chain end has been dispatched, so the pool of 1,024 never falls below 896 free entries.
+* Reorder buffer: IUs are held only for credited CCWs after the next expected one, k in (next, L), at most W - 1 = 7 per window and kind, so k mod 8 names the entry. That is 16 x 8 x 2 = 256 entries per slice, 1,024 in all.
 * Park: 32 exchanges per slice, in arrival order.
+
+Windows and the channel round trip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A window is held from its assignment until its chain end is first dispatched. The channel's round trip T (from a credit IU leaving the front pins to the commands it grants arriving there, through the FC controller chip and a switch) therefore sets how many exchanges a slice can keep streaming. We take T = 10 us as the design point, and about 1 us through the engine.
+
+* A chain of at most W + 1 CCWs needs one credit round and holds its window T + 1 us. A longer chain holds it one round trip for each W CCWs after the first.
+* Hot spot puts every exchange on one slice. At 6 M CCWs/s with chains of 1 to 8 CCWs (4.5 on average) that slice starts 1.33 M exchanges a second, 7/8 of which take a window, so it needs 1.33 M x 7/8 x 11 us = 13 windows at W >= 7. With W = 4 the chains of 6 to 8 CCWs need a second round, and 18 windows would be needed.
+* Long chains (tape streams) need 6 M x 11 us = 66 credited CCWs in flight on the slice.
+* 16 windows of W = 8 turn over 16 / 11 us = 1.45 M windowed exchanges a second. With 5 CCWs each on average and the 1-CCW exchanges that come with them, that is 7.5 M CCWs/s on one slice, 25% over 6 M. Long chains get 128 credited CCWs in flight, 11.6 M CCWs/s, so the device's 8.33 M dispatches a second bounds both. 16 streaming exchanges per slice, 64 in all, can have CCWs beyond their first in flight at once.
+* The window number grows to 4 bits, taken from reserved header bits, and the reorder buffer to 1,024 entries.
+
+The rate at each round trip is measured at the pins (see the rate runs). Under these rules 6 M CCWs/s on one slice holds for chains of 1 to 8 CCWs up to T = 16 / 1.17 M - 1 us, about 12.7 us.
 
 Latency
 ~~~~~~~

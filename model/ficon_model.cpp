@@ -150,7 +150,7 @@ bool FiconModel::cmd_iu(const uint32_t* w, int bytes) {
   bool first = bit(w[0], IUF_FIRST);
   bool retry = bit(w[0], IUF_RETRY);
   int k = (w[0] >> 8) & 0xFFFF;
-  uint32_t window = w[0] & 7;
+  uint32_t window = w[0] & 0xF;
   uint16_t ox = w[1] >> 16;
   uint32_t rx = w[1] & 0xFFFF;
   uint16_t dev = w[2] >> 16;
@@ -242,7 +242,7 @@ bool FiconModel::cmd_iu(const uint32_t* w, int bytes) {
 
 bool FiconModel::datahdr_iu(const uint32_t* w, int bytes) {
   if (bytes != 8) return input_error("data-header IU of " + num(bytes) + " bytes");
-  uint32_t window = (w[0] >> 25) & 7;
+  uint32_t window = (w[0] >> 24) & 0xF;
   int rx = (w[0] >> 12) & 0xFFF;
   int k12 = w[0] & 0xFFF;
 

@@ -24,11 +24,11 @@ constexpr uint32_t RXID_NONE = 0xFFFF;
 
 // SIZES
 struct Sizes {
-  int window = 4;           // W, in CCWs
+  int window = 8;           // W, in CCWs
   int slices = 4;
   int slots = 1024;         // per slice
   int park = 32;            // per slice
-  int windows = 8;          // credit windows per slice
+  int windows = 16;         // credit windows per slice
   int ack_slack = 64;       // ended exchanges that may still wait for their acknowledgement
 };
 

@@ -16,9 +16,12 @@ struct Test {
 };
 
 // Runs a scenario and checks whether the file passes and what its detail says
+// These scenarios were written at W = 4 with 8 windows a slice, so they say so
+// unless they name their own sizes.
 std::string scenario(const std::string& text, bool passes, const std::string& detail) {
   ficon::Scenario runner;
-  ficon::ScenarioResult result = runner.run(text);
+  bool sized = text.find("window ") != std::string::npos || text.find("windows ") != std::string::npos;
+  ficon::ScenarioResult result = runner.run(sized ? text : "window 4\nwindows 8\n" + text);
   if (result.passed != passes)
     return std::string("scenario ") + (result.passed ? "passed" : "failed") + ": " + result.detail;
   if (result.detail.find(detail) == std::string::npos)
@@ -135,7 +138,10 @@ std::string dpi_short_iu() {
 
 // Many three-CCW chains on device 0, eight in flight, slots reused in turn
 std::string hot_spot_run() {
-  ficon::FiconModel model(0, ficon::Sizes());
+  ficon::Sizes sizes;
+  sizes.window = 4;
+  sizes.windows = 8;
+  ficon::FiconModel model(0, sizes);
   const int exchanges = 20000, in_flight = 8;
   uint32_t sequence = 0;
   auto rx = [](int i) { return static_cast<uint32_t>(i % 64); };
@@ -334,6 +340,13 @@ int main(int argc, char** argv) {
       // OUTBOUND
       {"outbound type", [] { return scenario("variant disk\nout bytes=8 0xb0000000 0x00020001\nexpect ok\n", false, "not status, credit or retry"); }},
       {"credit window out of range", [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1 win=8\nexpect ok\n", false, "out of range"); }},
+      {"default sizes: window 15 with W = 8, data header in bits 27..24",
+       [] { return scenario("variant disk\nwindow 8\nwindows 16\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=8 rx=1 win=15\n"
+                            "cmd ox=2 k=1 cc dh buf=0x20\ndh ox=2 k=1 buf=0x21\ncmd ox=2 k=7 buf=0x27\ndispatch ox=2 k=0\nexpect violation no status\n", true, "no status"); }},
+      {"default sizes: window 16 out of range",
+       [] { return scenario("variant disk\nwindow 8\nwindows 16\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=8 rx=1 win=16\nexpect ok\n", false, "out of range"); }},
+      {"default sizes: first credit of 7 below W",
+       [] { return scenario("variant disk\nwindow 8\nwindows 16\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=7 rx=1\nexpect ok\n", false, "below W"); }},
       {"first credit below W", [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=3 rx=1\nexpect ok\n", false, "below W"); }},
       {"credit limit repeated after a front loss",
        [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1\nfront down\nfront up\ncredit ox=2 limit=4\nexpect ok\n", false, "not above the previous"); }},

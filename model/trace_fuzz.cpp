@@ -15,8 +15,8 @@ namespace ficon {
 
 namespace {
 
-constexpr int W = 4;
-constexpr int WINDOWS = 8;
+const int W = Sizes{}.window;
+const int WINDOWS = Sizes{}.windows;
 constexpr int SLICES = 4;
 
 struct Iu {
@@ -595,7 +595,7 @@ void Fuzz::channel_send() {
       break;
     }
     case 2:
-      iu.w[0] = (IU_DATAHDR << 28) | (static_cast<uint32_t>(x.window) << 25) | ((rx & 0xFFF) << 12) |
+      iu.w[0] = (IU_DATAHDR << 28) | (static_cast<uint32_t>(x.window) << 24) | ((rx & 0xFFF) << 12) |
                 (static_cast<uint32_t>(p.k) & 0xFFF);
       iu.w[1] = c.dh_buffer;
       iu.bytes = 8;
@@ -646,7 +646,7 @@ void Fuzz::channel_receive() {
   if (rx != static_cast<int>(RXID_NONE)) x.rx = rx;
   if (type == IU_CREDIT) {
     x.limit = static_cast<int>((iu.w[0] >> 8) & 0xFFFF);
-    x.window = static_cast<int>(iu.w[0] & 7);
+    x.window = static_cast<int>(iu.w[0] & 0xF);
     refill(ox);
   } else if (type == IU_RETRY) {
     pool_.push_back({ox, 3, static_cast<int>((iu.w[0] >> 8) & 0xFFFF)});

@@ -58,7 +58,7 @@ module engine #(
   logic [3:0]                free_valid;
   logic [3:0][9:0]           free_slot;
   logic [3:0]                win_valid, win_assign;
-  logic [3:0][2:0]           win_window;
+  logic [3:0][ficon_pkg::WIN_W-1:0] win_window;
   logic [3:0][9:0]           win_slot;
   logic [3:0][15:0]          slice_events;
 

@@ -24,7 +24,7 @@ module engine_slice
   output logic [9:0]      free_slot,
   output logic            win_valid,
   output logic            win_assign,
-  output logic [2:0]      win_window,
+  output logic [WIN_W-1:0] win_window,
   output logic [9:0]      win_slot,
   input  logic [31:0]     cycle,
   output logic [15:0]     events

@@ -9,15 +9,15 @@ package ficon_pkg;
   localparam int SLICES          = 4;
   localparam int SLOTS_PER_SLICE = 1024;
   localparam int ENTRIES         = 2048;  // queue entries per slice
-  localparam int WINDOW          = 4;     // credit window W, in CCWs
-  localparam int WINDOWS         = 8;     // credit windows per slice
-  localparam int ROB_ENTRIES     = SLICES * WINDOWS * WINDOW * 2;  // 256
+  localparam int WINDOW          = 8;     // credit window W, in CCWs
+  localparam int WINDOWS         = 16;    // credit windows per slice
+  localparam int ROB_ENTRIES     = SLICES * WINDOWS * WINDOW * 2;  // 1,024
   localparam int PARK_DEPTH      = 32;    // parked exchanges per slice
 
   localparam int SLOT_W   = 10;
   localparam int RXID_W   = 12;           // {slice[1:0], slot[9:0]}
   localparam int ENTRY_W  = 11;
-  localparam int WIN_W    = 3;
+  localparam int WIN_W    = 4;
   localparam int CCWIX_W  = 16;
   localparam int DEV_W    = 16;
   localparam logic [15:0] RXID_NONE = 16'hFFFF;
