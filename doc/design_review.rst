@@ -152,7 +152,7 @@ Specification work
      - Severity
      - Fix
      - Covered by
-   * - At full offered load the channel can send 10 M hot-spot command frames a second against 8.33 M dispatches of one device, so device 0's queue fills to the credit bound (32 credited CCWs and a first command per open exchange), over 3.8 us.
+   * - At full offered load the channel can send 10 M hot-spot command frames a second against 8.33 M dispatches of one device, so device 0's queue fills to the credit bound (32 credited CCWs and a first command per open exchange), over 3.8 us. With 16 windows of W = 8 the bound is 128 credited CCWs, over 15 us.
      - high
      - None in the engine, since the wait is queueing that the offered load causes. The latency against 2 us is taken from runs offered at 6 M CCWs/s, and the saturated runs report the rate.
      - specification "Latency"; tb rate_hotspot at 6 M CCWs/s (planned)
@@ -171,5 +171,13 @@ Specification work
    * - The channel sees a credit IU only after the FC controller chip, a switch and its own processing. At a 10 us round trip a window is held about 11 us, so 8 windows of W = 4 per slice carry 3.25 M hot-spot CCWs/s at the pins against 6 M (3.42 M with chains up to 256).
      - high
      - 16 windows of W = 8 per slice, the window number in 4 header bits that were reserved, and a reorder buffer of 1,024 entries. The rule is unchanged, so the Murphi models keep their sizes.
-     - specification "Windows and the channel round trip"; refmodel default-size tests; rate runs with the channel round trip
+     - specification "Windows and the channel round trip"; refmodel default-size tests; rate runs with the channel round trip (planned when this row was written)
+   * - Review of the window change. A window is held for a round trip whatever its chain length, so a hot spot of 2-CCW chains at T = 10 us turns 16 windows over 1.45 M times a second and carries 2.9 M CCWs/s (3-CCW chains 4.4 M).
+     - high
+     - Open. The rated mixes of 1 to 8 CCWs and long chains meet 6 M CCWs/s. 64 windows of W = 2 would cover every chain length up to T = 20 us with the same 128 credits and buffer, but need a 6-bit window number (data-header k modulo 1,024) and four times the classifier's window state, which has not closed timing at 64 windows yet.
+     - specification "Windows and the channel round trip"; known issues
+   * - Review of the window change. The RTL did not follow at first: the classifier read 3-bit windows and indexed its buffer by k mod 4, and the slice's exchange word grew to 129 bits against a 128-bit table.
+     - high
+     - The classifier takes every size from the package, and the slice keeps the pending data-header CCW word without its DH flag, so the exchange word stays at 128 bits.
+     - lint; engine-test; slice-test; tb-test
 

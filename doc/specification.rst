@@ -433,19 +433,21 @@ Queue and reorder sizes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 * Queue entries per slice: 1,024 reserved (one per slot, for the first and later a retried command) and at most 16 windows x 8 credited CCWs, 1,152 of 2,048. A window covers CCWs D to D + W - 1 and is held until its chain end has been dispatched, so the pool of 1,024 never falls below 896 free entries.
-* Reorder buffer: IUs are held only for credited CCWs after the next expected one, k in (next, L), at most W - 1 = 7 per window and kind, so k mod 8 names the entry. That is 16 x 8 x 2 = 256 entries per slice, 1,024 in all.
+* Reorder buffer: IUs are held only for credited CCWs after the next expected one, k in (next, L). Since L - next never exceeds W, at most W IUs of one kind are held per window (data headers can be held for every k from next to L - 1), and they differ modulo W, so k mod 8 names the entry. That is 16 x 8 x 2 = 256 entries per slice, 1,024 in all. An entry is 96 data bits and 8 check bits, so the buffer takes 6 DP16KD.
 * Park: 32 exchanges per slice, in arrival order.
 
 Windows and the channel round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A window is held from its assignment until its chain end is first dispatched. The channel's round trip T (from a credit IU leaving the front pins to the commands it grants arriving there, through the FC controller chip and a switch) therefore sets how many exchanges a slice can keep streaming. We take T = 10 us as the design point, and about 1 us through the engine.
+A window is held from its assignment until its chain end is first dispatched. The channel's round trip T (from a credit IU leaving the front pins to the commands it grants arriving there, through the FC controller chip and a switch) therefore sets how many exchanges a slice can keep streaming. We take T = 10 us as the design point. It is an assumed figure (FC controller chip, one switch and the channel's own processing), and no board or channel measurement stands behind it. About 1 us is spent in the engine.
 
 * A chain of at most W + 1 CCWs needs one credit round and holds its window T + 1 us. A longer chain holds it one round trip for each W CCWs after the first.
 * Hot spot puts every exchange on one slice. At 6 M CCWs/s with chains of 1 to 8 CCWs (4.5 on average) that slice starts 1.33 M exchanges a second, 7/8 of which take a window, so it needs 1.33 M x 7/8 x 11 us = 13 windows at W >= 7. With W = 4 the chains of 6 to 8 CCWs need a second round, and 18 windows would be needed.
 * Long chains (tape streams) need 6 M x 11 us = 66 credited CCWs in flight on the slice.
 * 16 windows of W = 8 turn over 16 / 11 us = 1.45 M windowed exchanges a second. With 5 CCWs each on average and the 1-CCW exchanges that come with them, that is 7.5 M CCWs/s on one slice, 25% over 6 M. Long chains get 128 credited CCWs in flight, 11.6 M CCWs/s, so the device's 8.33 M dispatches a second bounds both. 16 streaming exchanges per slice, 64 in all, can have CCWs beyond their first in flight at once.
 * The window number grows to 4 bits, taken from reserved header bits, and the reorder buffer to 1,024 entries.
+
+A window is held for a round trip whatever the length of its chain, so short chains carry fewer CCWs per window. With every exchange on one device and 2-CCW chains, 16 windows turn over 1.45 M exchanges a second at T = 10 us, which is 2.9 M CCWs/s, and 3-CCW chains give 4.4 M. The rated mixes (chains of 1 to 8 CCWs, and long chains) meet 6 M CCWs/s, but a hot spot of chains shorter than 5 CCWs does not at the design point. More windows of a smaller W (64 of W = 2 keep 128 credits and the same buffer) would cover every chain length up to T = 20 us, at the cost of a 6-bit window number and four times the classifier's window state.
 
 The rate at each round trip is measured at the pins (see the rate runs). Under these rules 6 M CCWs/s on one slice holds for chains of 1 to 8 CCWs up to T = 16 / 1.17 M - 1 us, about 12.7 us.
 
@@ -454,7 +456,7 @@ Latency
 
 The 2 us bound is 150 engine clocks. The plan estimates the fixed path (front receiver and CRC, crossings, classifier, nine slice stages, scheduler, back-end transmitter) at 0.4 to 0.6 us, which leaves at least 1.4 us, or 11 dispatch slots of one device at 8.33 M/s, for waiting behind earlier CCWs of the same device.
 
-At full offered load the channel can send 10 M hot-spot command frames a second, more than device 0 can dispatch, so its queue fills to the credit bound: 32 credited CCWs and one first command per open exchange. That is over 3.8 us of queue, so the latency of a saturated hot-spot run shows the credit bound, not the engine. The figure against 2 us must therefore come from a run of the same mix offered at 6 M CCWs/s, with the saturated run reporting the rate. CCWs that arrive during a link-loss sweep wait up to 13.7 us, and the link-loss mix reports them in its distribution as they are.
+At full offered load the channel can send 10 M hot-spot command frames a second, more than device 0 can dispatch, so its queue fills to the credit bound: 128 credited CCWs and one first command per open exchange. That is over 15 us of queue, so the latency of a saturated hot-spot run shows the credit bound, not the engine. The figure against 2 us must therefore come from a run of the same mix offered at 6 M CCWs/s, with the saturated run reporting the rate. CCWs that arrive during a link-loss sweep wait up to 13.7 us, and the link-loss mix reports them in its distribution as they are.
 
 Latency and traffic mixes
 -------------------------
