@@ -1,7 +1,7 @@
 # ENGINE UNIT TESTS
 ENGINE_DIR   := $(BUILD)/engine
-ENGINE_UNITS := rtl/engine/eng_ecc.sv rtl/engine/eng_ram.sv rtl/engine/eng_fifo.sv rtl/engine/eng_trace.sv \
-                rtl/engine/iu_classifier.sv rtl/engine/park_retry_manager.sv \
+ENGINE_UNITS := rtl/engine/eng_ecc.sv rtl/engine/eng_ram.sv rtl/engine/eng_fifo.sv rtl/engine/eng_skid.sv \
+                rtl/engine/eng_trace.sv rtl/engine/iu_classifier.sv rtl/engine/park_retry_manager.sv \
                 rtl/engine/dispatch_scheduler.sv rtl/engine/status_builder.sv
 ENGINE_SLICE := rtl/engine/secded72.sv rtl/engine/slice_table.sv rtl/engine/slice_queue.sv \
                 rtl/engine/slice_fifo.sv rtl/engine/engine_slice.sv
@@ -93,6 +93,42 @@ engine-plant:
 	echo "engine-plant: $$caught caught, $$missed missed"; test $$missed -eq 0 -a $$caught -gt 0
 
 TEST_TARGETS += engine-test
+
+# BOUNDARY REGISTER PROOF
+# eng_skid is proven with one and two stages (the depths in use) and covered; the three-stage proof runs
+# in the full set. The planted fault loses the spare word and must fail the two-stage proof.
+ENGINE_FORMAL := $(ENGINE_DIR)/formal
+ENGINE_SBY    := timeout 600 sby -f
+
+.PHONY: engine-formal engine-formal-full
+engine-formal:
+	@mkdir -p $(ENGINE_FORMAL)/planted
+	@status=0; \
+	for task in prove1 prove2 cover2; do \
+	  $(ENGINE_SBY) -d $(ENGINE_FORMAL)/$$task formal/eng_skid.sby $$task > $(ENGINE_FORMAL)/$$task.log 2>&1; \
+	  result=$$(grep -o "DONE (.*)" $(ENGINE_FORMAL)/$$task.log || echo "no result"); \
+	  echo "engine-formal $$task: $$result"; echo "$$result" | grep -q "^DONE (PASS" || status=1; \
+	done; \
+	sed 's/main_data <= spare_valid ? spare_data : data\[i\];/main_data <= data[i];/' rtl/engine/eng_skid.sv \
+	  > $(ENGINE_FORMAL)/planted/eng_skid.sv; \
+	sed 's#^rtl/engine/eng_skid.sv#$(ENGINE_FORMAL)/planted/eng_skid.sv#' formal/eng_skid.sby > $(ENGINE_FORMAL)/planted/eng_skid.sby; \
+	if cmp -s rtl/engine/eng_skid.sv $(ENGINE_FORMAL)/planted/eng_skid.sv; then \
+	  echo "engine-formal planted: MISSED (mutation did not apply)"; status=1; \
+	else \
+	  $(ENGINE_SBY) -d $(ENGINE_FORMAL)/planted/prove2 $(ENGINE_FORMAL)/planted/eng_skid.sby prove2 \
+	    > $(ENGINE_FORMAL)/planted.log 2>&1; \
+	  if grep -q "DONE (FAIL" $(ENGINE_FORMAL)/planted.log && grep -q "Assert failed" $(ENGINE_FORMAL)/planted.log; then \
+	    echo "engine-formal planted: caught"; else echo "engine-formal planted: MISSED"; status=1; fi; \
+	fi; \
+	exit $$status
+
+engine-formal-full: engine-formal
+	@$(ENGINE_SBY) -d $(ENGINE_FORMAL)/prove3 formal/eng_skid.sby prove3 > $(ENGINE_FORMAL)/prove3.log 2>&1; \
+	result=$$(grep -o "DONE (.*)" $(ENGINE_FORMAL)/prove3.log || echo "no result"); \
+	echo "engine-formal prove3: $$result"; echo "$$result" | grep -q "^DONE (PASS"
+
+TEST_TARGETS += engine-formal
+FULL_TARGETS += engine-formal-full
 
 # OUT-OF-CONTEXT TIMING
 # Each unit is placed and routed alone at the engine clock, as a first look before the joined images.
