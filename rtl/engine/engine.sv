@@ -38,66 +38,168 @@ module engine #(
 );
   import ficon_pkg::*;
 
-  // CYCLE COUNTER
-  logic [31:0] cycle;
+  // BOUNDARY REGISTERS
+  // Every unit-to-unit link below passes through eng_skid stages or plain pipe registers, so no valid
+  // or ready crosses the die combinationally. Links to and from the slices get two stages, since a
+  // slice may sit in a corner of the die, and links between the central units one.
+  logic        front_up_q, back_up_q, units_ready_q, units_ready;
+  logic [31:0] cycle, slice_cycle_held, slice_cycle, trace_cycle_held, trace_cycle;
 
-  always_ff @(posedge clk)
-    if (rst) cycle <= '0;
-    else cycle <= cycle + 1'b1;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      front_up_q    <= 1'b0;
+      back_up_q     <= 1'b0;
+      units_ready_q <= 1'b0;
+      cycle         <= '0;
+    end else begin
+      front_up_q    <= front_up;
+      back_up_q     <= back_up;
+      units_ready_q <= units_ready;
+      cycle         <= cycle + 1'b1;
+    end
+    trace_cycle_held <= cycle;
+    trace_cycle      <= trace_cycle_held;
+  end
+
+  // The slices get the count two clocks ahead, so it arrives through its two registers in step.
+  always_ff @(posedge clk) begin
+    slice_cycle_held <= cycle + 32'd2;
+    slice_cycle      <= slice_cycle_held;
+  end
+
+  assign ready = units_ready_q;
 
   // SLICE WIRING
   logic [3:0]                slice_ready;
-  logic [3:0]                op_valid, op_ready;
-  slice_op_t [3:0]           op;
-  logic [3:0]                cpl_valid, cpl_ready;
-  completion_t [3:0]         cpl;
-  logic [3:0]                rec_valid, rec_ready;
-  logic [3:0][REC_BITS-1:0]  rec;
-  logic [3:0]                ev_valid, ev_ready;
-  slice_event_t [3:0]        ev;
-  logic [3:0]                free_valid;
-  logic [3:0][9:0]           free_slot;
-  logic [3:0]                win_valid, win_assign;
-  logic [3:0][2:0]           win_window;
-  logic [3:0][9:0]           win_slot;
+  logic [3:0]                op_valid, op_ready, slice_op_valid, slice_op_ready;
+  slice_op_t [3:0]           op, slice_op;
+  logic [3:0]                cpl_valid, cpl_ready, slice_cpl_valid, slice_cpl_ready;
+  completion_t [3:0]         cpl, slice_cpl;
+  logic [3:0]                rec_valid, rec_ready, slice_rec_valid, slice_rec_ready;
+  logic [3:0][REC_BITS-1:0]  rec, slice_rec;
+  logic [3:0]                ev_valid, ev_ready, slice_ev_valid, slice_ev_ready;
+  slice_event_t [3:0]        ev, slice_ev;
+  logic [3:0]                slice_free_valid, free_valid;
+  logic [3:0][9:0]           slice_free_slot, free_slot;
+  logic [3:0]                slice_win_valid, slice_win_assign, win_valid, win_assign;
+  logic [3:0][2:0]           slice_win_window, win_window;
+  logic [3:0][9:0]           slice_win_slot, win_slot;
   logic [3:0][15:0]          slice_events;
+  logic [3:0]                rec_link_busy, cpl_link_busy;
 
   for (genvar s = 0; s < 4; s++) begin : g_slice
     engine_slice #(.VARIANT(VARIANT), .SLICE(s)) u_slice (
       .clk, .rst,
       .ready      (slice_ready[s]),
-      .op_valid   (op_valid[s]),   .op_ready  (op_ready[s]),  .op  (op[s]),
-      .cpl_valid  (cpl_valid[s]),  .cpl_ready (cpl_ready[s]), .cpl (cpl[s]),
-      .rec_valid  (rec_valid[s]),  .rec_ready (rec_ready[s]), .rec (rec[s]),
-      .ev_valid   (ev_valid[s]),   .ev_ready  (ev_ready[s]),  .ev  (ev[s]),
-      .free_valid (free_valid[s]), .free_slot (free_slot[s]),
-      .win_valid  (win_valid[s]),  .win_assign(win_assign[s]),
-      .win_window (win_window[s]), .win_slot  (win_slot[s]),
-      .cycle,
+      .op_valid   (slice_op_valid[s]),   .op_ready  (slice_op_ready[s]),  .op  (slice_op[s]),
+      .cpl_valid  (slice_cpl_valid[s]),  .cpl_ready (slice_cpl_ready[s]), .cpl (slice_cpl[s]),
+      .rec_valid  (slice_rec_valid[s]),  .rec_ready (slice_rec_ready[s]), .rec (slice_rec[s]),
+      .ev_valid   (slice_ev_valid[s]),   .ev_ready  (slice_ev_ready[s]),  .ev  (slice_ev[s]),
+      .free_valid (slice_free_valid[s]), .free_slot (slice_free_slot[s]),
+      .win_valid  (slice_win_valid[s]),  .win_assign(slice_win_assign[s]),
+      .win_window (slice_win_window[s]), .win_slot  (slice_win_slot[s]),
+      .cycle      (slice_cycle),
       .events     (slice_events[s])
+    );
+
+    // Ops from the classifier
+    eng_skid #(.WIDTH($bits(slice_op_t)), .STAGES(2)) u_op_link (
+      .clk, .rst, .open(1'b1), .clear(1'b0),
+      .in_valid (op_valid[s]), .in_ready(op_ready[s]), .in_data(op[s]),
+      .out_valid(slice_op_valid[s]), .out_ready(slice_op_ready[s]), .out_data(slice_op[s]),
+      .busy ()
+    );
+
+    // Records to the scheduler. A record held here at a back-end loss is dropped like one held in the
+    // scheduler, because the slice already counts it as sent.
+    eng_skid #(.WIDTH(REC_BITS), .STAGES(2)) u_rec_link (
+      .clk, .rst, .open(back_up_q), .clear(!back_up_q),
+      .in_valid (slice_rec_valid[s]), .in_ready(slice_rec_ready[s]), .in_data(slice_rec[s]),
+      .out_valid(rec_valid[s]), .out_ready(rec_ready[s]), .out_data(rec[s]),
+      .busy (rec_link_busy[s])
+    );
+
+    // Completions to the slice, flushed at a back-end loss as in the scheduler
+    eng_skid #(.WIDTH($bits(completion_t)), .STAGES(2)) u_cpl_link (
+      .clk, .rst, .open(back_up_q), .clear(!back_up_q),
+      .in_valid (cpl_valid[s]), .in_ready(cpl_ready[s]), .in_data(cpl[s]),
+      .out_valid(slice_cpl_valid[s]), .out_ready(slice_cpl_ready[s]), .out_data(slice_cpl[s]),
+      .busy (cpl_link_busy[s])
+    );
+
+    // Events to the status builder
+    eng_skid #(.WIDTH($bits(slice_event_t)), .STAGES(2)) u_ev_link (
+      .clk, .rst, .open(1'b1), .clear(1'b0),
+      .in_valid (slice_ev_valid[s]), .in_ready(slice_ev_ready[s]), .in_data(slice_ev[s]),
+      .out_valid(ev_valid[s]), .out_ready(ev_ready[s]), .out_data(ev[s]),
+      .busy ()
     );
   end
 
+  // Slot and window events have no ready. Both pass the same two registers to keep their order, and
+  // the classifier's copy of a window is then four clocks old. That is safe because the credit IU made
+  // with an assignment passes at least five registers on its way out and then the channel round trip,
+  // and a release only lets IUs of an ended exchange reach its slice for longer, where they are dropped.
+  logic [3:0]      free_valid_held, win_valid_held, win_assign_held;
+  logic [3:0][9:0] free_slot_held, win_slot_held;
+  logic [3:0][2:0] win_window_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_valid_held <= '0;
+      free_valid      <= '0;
+      win_valid_held  <= '0;
+      win_valid       <= '0;
+    end else begin
+      free_valid_held <= slice_free_valid;
+      free_valid      <= free_valid_held;
+      win_valid_held  <= slice_win_valid;
+      win_valid       <= win_valid_held;
+    end
+    free_slot_held  <= slice_free_slot;
+    free_slot       <= free_slot_held;
+    win_assign_held <= slice_win_assign;
+    win_assign      <= win_assign_held;
+    win_window_held <= slice_win_window;
+    win_window      <= win_window_held;
+    win_slot_held   <= slice_win_slot;
+    win_slot        <= win_slot_held;
+  end
+
+  // INBOUND IU PORT
+  logic                  iu_valid, iu_ready, iu_link_busy;
+  logic [IU_IN_BITS-1:0] iu_data;
+  logic [5:0]            iu_bytes;
+
+  eng_skid #(.WIDTH(IU_IN_BITS + 6), .STAGES(1)) u_iu_port (
+    .clk, .rst, .open(enable && units_ready_q), .clear(1'b0),
+    .in_valid (fr_iu_valid), .in_ready(fr_iu_ready), .in_data({fr_iu_bytes, fr_iu_data}),
+    .out_valid(iu_valid), .out_ready(iu_ready), .out_data({iu_bytes, iu_data}),
+    .busy (iu_link_busy)
+  );
+
   // CLASSIFIER
-  logic            classifier_ready, classifier_quiet, units_ready;
+  logic            classifier_ready, classifier_quiet;
   logic            park_push, park_push_ready;
   logic [1:0]      park_push_slice;
   slice_op_t       park_push_op;
   logic [3:0]      park_nonempty, park_head_valid, park_pop;
   slice_op_t [3:0] park_head_op;
-  logic [3:0]      side_valid, side_ready;
-  slice_op_t [3:0] side_op;
+  logic [3:0]      side_valid, side_ready, park_side_valid, park_side_ready;
+  slice_op_t [3:0] side_op, park_side_op;
   logic            cls_accepted, cls_admitted, cls_header_drop, cls_order_drop, cls_held;
   logic            cls_corrected, cls_uncorrectable;
 
   assign units_ready = classifier_ready && &slice_ready;
-  assign ready       = units_ready;
 
   iu_classifier #(.VARIANT(VARIANT)) u_classifier (
     .clk, .rst,
-    .enable           (enable && units_ready),
+    .enable           (enable && units_ready_q),
     .ready            (classifier_ready),
-    .fr_iu_valid, .fr_iu_ready, .fr_iu_data, .fr_iu_bytes,
+    .fr_iu_valid      (iu_valid),
+    .fr_iu_ready      (iu_ready),
+    .fr_iu_data       (iu_data),
+    .fr_iu_bytes      (iu_bytes),
     .op_valid, .op_ready, .op,
     .free_valid, .free_slot,
     .win_valid, .win_assign, .win_window, .win_slot,
@@ -115,12 +217,31 @@ module engine #(
   );
 
   // PARK AND LINK EVENTS
-  logic         park_status_valid, park_status_ready;
-  slice_event_t park_status;
-  logic         prm_parked, prm_busy, prm_link_error, prm_ack_lost, prm_corrected, prm_uncorrectable;
+  // Quiet is registered, so the park sees it a clock late. The tags reach the park two clocks after
+  // the port and count a clock after their push, so a quiet clock seen with a tag counted is still
+  // later than the tag's arrival at the port, which is all that the release needs.
+  logic                park_status_valid, park_status_ready, status_valid, status_ready;
+  slice_event_t        park_status, status_event;
+  logic                prm_parked, prm_busy, prm_link_error, prm_ack_lost, prm_corrected, prm_uncorrectable;
+  logic                inbound_quiet;
+  logic [1:0]          ack_valid;
+  logic [1:0][RXID_W-1:0] ack_tag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inbound_quiet <= 1'b0;
+      ack_valid     <= '0;
+    end else begin
+      inbound_quiet <= !fr_iu_valid && !iu_link_busy && classifier_quiet;
+      ack_valid     <= {ack_valid[0], ft_ack_valid};
+    end
+    ack_tag <= {ack_tag[0], ft_ack_tag};
+  end
 
   park_retry_manager u_park (
-    .clk, .rst, .front_up, .back_up,
+    .clk, .rst,
+    .front_up         (front_up_q),
+    .back_up          (back_up_q),
     .push             (park_push),
     .push_ready       (park_push_ready),
     .push_slice       (park_push_slice),
@@ -132,9 +253,12 @@ module engine #(
     .status_valid     (park_status_valid),
     .status_ready     (park_status_ready),
     .status_event     (park_status),
-    .ft_ack_valid, .ft_ack_tag,
-    .inbound_quiet    (!fr_iu_valid && classifier_quiet),
-    .side_valid, .side_ready, .side_op,
+    .ft_ack_valid     (ack_valid[1]),
+    .ft_ack_tag       (ack_tag[1]),
+    .inbound_quiet,
+    .side_valid       (park_side_valid),
+    .side_ready       (park_side_ready),
+    .side_op          (park_side_op),
     .ev_parked        (prm_parked),
     .ev_busy          (prm_busy),
     .ev_link_error    (prm_link_error),
@@ -143,94 +267,179 @@ module engine #(
     .ev_uncorrectable (prm_uncorrectable)
   );
 
+  for (genvar s = 0; s < 4; s++) begin : g_side
+    eng_skid #(.WIDTH($bits(slice_op_t)), .STAGES(1)) u_side_link (
+      .clk, .rst, .open(1'b1), .clear(1'b0),
+      .in_valid (park_side_valid[s]), .in_ready(park_side_ready[s]), .in_data(park_side_op[s]),
+      .out_valid(side_valid[s]), .out_ready(side_ready[s]), .out_data(side_op[s]),
+      .busy ()
+    );
+  end
+
+  eng_skid #(.WIDTH($bits(slice_event_t)), .STAGES(1)) u_park_status_link (
+    .clk, .rst, .open(1'b1), .clear(1'b0),
+    .in_valid (park_status_valid), .in_ready(park_status_ready), .in_data(park_status),
+    .out_valid(status_valid), .out_ready(status_ready), .out_data(status_event),
+    .busy ()
+  );
+
+  // COMPLETION PORT
+  logic                cpl_port_valid, cpl_port_ready, cpl_port_busy;
+  logic [CPL_BITS-1:0] cpl_port_data;
+
+  eng_skid #(.WIDTH(CPL_BITS), .STAGES(1)) u_cpl_port (
+    .clk, .rst, .open(back_up_q && units_ready_q), .clear(!back_up_q),
+    .in_valid (be_cpl_valid), .in_ready(be_cpl_ready), .in_data(be_cpl_data),
+    .out_valid(cpl_port_valid), .out_ready(cpl_port_ready), .out_data(cpl_port_data),
+    .busy (cpl_port_busy)
+  );
+
   // DISPATCH
-  logic sch_dispatch, sch_abort, sch_completion, sch_completion_drop, sch_record_drop;
-  logic cpl_port_ready;
+  logic                sch_completion, sch_completion_drop, sch_record_drop;
+  logic                record_valid, record_ready, record_port_busy;
+  logic [REC_BITS-1:0] record;
 
   dispatch_scheduler u_scheduler (
-    .clk, .rst, .back_up,
+    .clk, .rst,
+    .back_up          (back_up_q),
     .rec_valid, .rec_ready, .rec,
-    .bd_rec_valid, .bd_rec_ready, .bd_rec_data,
-    .be_cpl_valid     (be_cpl_valid && units_ready),
+    .bd_rec_valid     (record_valid),
+    .bd_rec_ready     (record_ready),
+    .bd_rec_data      (record),
+    .be_cpl_valid     (cpl_port_valid),
     .be_cpl_ready     (cpl_port_ready),
-    .be_cpl_data,
+    .be_cpl_data      (cpl_port_data),
     .cpl_valid, .cpl_ready, .cpl,
-    .ev_dispatch      (sch_dispatch),
-    .ev_abort         (sch_abort),
+    .ev_dispatch      (),
+    .ev_abort         (),
     .ev_completion    (sch_completion),
     .ev_completion_drop (sch_completion_drop),
     .ev_record_drop   (sch_record_drop)
   );
 
-  assign be_cpl_ready = cpl_port_ready && units_ready;
+  eng_skid #(.WIDTH(REC_BITS), .STAGES(1)) u_record_port (
+    .clk, .rst, .open(back_up_q), .clear(!back_up_q),
+    .in_valid (record_valid), .in_ready(record_ready), .in_data(record),
+    .out_valid(bd_rec_valid), .out_ready(bd_rec_ready), .out_data(bd_rec_data),
+    .busy (record_port_busy)
+  );
 
   // STATUS
-  logic stb_status, stb_credit, stb_retry, stb_discard;
+  logic                   stb_discard, outbound_valid, outbound_ready, outbound_busy;
+  logic [IU_OUT_BITS-1:0] outbound_data;
+  logic [4:0]             outbound_bytes;
+  logic                   outbound_final;
+  logic [RXID_W-1:0]      outbound_tag;
 
   status_builder u_status (
-    .clk, .rst, .front_up,
+    .clk, .rst,
+    .front_up         (front_up_q),
     .ev_valid, .ev_ready, .ev,
-    .park_valid       (park_status_valid),
-    .park_ready       (park_status_ready),
-    .park_event       (park_status),
-    .ft_iu_valid, .ft_iu_ready, .ft_iu_data, .ft_iu_bytes, .ft_iu_final, .ft_iu_tag,
-    .ev_status        (stb_status),
-    .ev_credit        (stb_credit),
-    .ev_retry         (stb_retry),
+    .park_valid       (status_valid),
+    .park_ready       (status_ready),
+    .park_event       (status_event),
+    .ft_iu_valid      (outbound_valid),
+    .ft_iu_ready      (outbound_ready),
+    .ft_iu_data       (outbound_data),
+    .ft_iu_bytes      (outbound_bytes),
+    .ft_iu_final      (outbound_final),
+    .ft_iu_tag        (outbound_tag),
+    .ev_status        (),
+    .ev_credit        (),
+    .ev_retry         (),
     .ev_discard       (stb_discard)
   );
 
+  eng_skid #(.WIDTH(IU_OUT_BITS + 5 + 1 + RXID_W), .STAGES(1)) u_outbound_port (
+    .clk, .rst, .open(front_up_q), .clear(!front_up_q),
+    .in_valid (outbound_valid), .in_ready(outbound_ready),
+    .in_data  ({outbound_final, outbound_tag, outbound_bytes, outbound_data}),
+    .out_valid(ft_iu_valid), .out_ready(ft_iu_ready),
+    .out_data ({ft_iu_final, ft_iu_tag, ft_iu_bytes, ft_iu_data}),
+    .busy (outbound_busy)
+  );
+
+  // PORT EVENTS
+  // Dispatches and outbound IUs are counted where they leave the engine, so a word dropped in a port
+  // register at a loss is not counted as sent.
+  logic port_dispatch, port_abort, port_status, port_credit, port_retry, port_drop, port_discard;
+
+  assign port_dispatch = bd_rec_valid && bd_rec_ready && bd_rec_data[31:28] == REC_DISPATCH;
+  assign port_abort    = bd_rec_valid && bd_rec_ready && bd_rec_data[31:28] == REC_ABORT;
+  assign port_status   = ft_iu_valid && ft_iu_ready && ft_iu_data[31:28] == IU_STATUS;
+  assign port_credit   = ft_iu_valid && ft_iu_ready && ft_iu_data[31:28] == IU_CREDIT;
+  assign port_retry    = ft_iu_valid && ft_iu_ready && ft_iu_data[31:28] == IU_RETRY;
+  assign port_drop     = sch_completion_drop || sch_record_drop ||
+                         (!back_up_q && (|rec_link_busy || |cpl_link_busy || cpl_port_busy || record_port_busy));
+  assign port_discard  = stb_discard || (!front_up_q && outbound_busy);
+
   // TRACE
   // Codes: 1 command delivered, 2 data header delivered, 3 dispatch, 4 completion, 5 status.
-  logic [6:0]       trace_record;
-  logic [6:0][31:0] trace_word;
+  // Words are registered twice on their way to the merge and stamped with a cycle count delayed to match.
+  logic [6:0]       trace_record, trace_record_held, trace_record_late;
+  logic [6:0][31:0] trace_word, trace_word_held, trace_word_late;
   logic             trace_overflow;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      trace_record[s] = op_valid[s] && op_ready[s] && (op[s].kind == OP_CMD || op[s].kind == OP_DATAHDR);
-      trace_word[s]   = {(op[s].kind == OP_CMD) ? 4'd1 : 4'd2, 2'(s), op[s].slot, op[s].ccw_index};
+      trace_record[s] = slice_op_valid[s] && slice_op_ready[s] &&
+                        (slice_op[s].kind == OP_CMD || slice_op[s].kind == OP_DATAHDR);
+      trace_word[s]   = {(slice_op[s].kind == OP_CMD) ? 4'd1 : 4'd2, 2'(s), slice_op[s].slot, slice_op[s].ccw_index};
     end
-    trace_record[4] = sch_dispatch;
+    trace_record[4] = port_dispatch;
     trace_word[4]   = {4'd3, bd_rec_data[11:0], bd_rec_data[47:32]};
     trace_record[5] = sch_completion;
-    trace_word[5]   = {4'd4, be_cpl_data[11:0], be_cpl_data[47:32]};
-    trace_record[6] = stb_status;
+    trace_word[5]   = {4'd4, cpl_port_data[11:0], cpl_port_data[47:32]};
+    trace_record[6] = port_status;
     trace_word[6]   = {4'd5, ft_iu_data[43:32], ft_iu_data[23:8]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      trace_record_held <= '0;
+      trace_record_late <= '0;
+    end else begin
+      trace_record_held <= trace_record;
+      trace_record_late <= trace_record_held;
+    end
+    trace_word_held <= trace_word;
+    trace_word_late <= trace_word_held;
   end
 
   eng_trace #(.SOURCES(7), .DEPTH(8)) u_trace (
     .clk, .rst,
-    .record   (trace_record),
-    .word     (trace_word),
-    .cycle,
+    .record   (trace_record_late),
+    .word     (trace_word_late),
+    .cycle    (trace_cycle),
     .trace_valid,
     .trace_data,
     .overflow (trace_overflow)
   );
 
   // EVENT PULSES
+  // Registered twice, like the trace, since the slices' pulses come from across the die.
   logic [11:0] slice_events_any;
+  logic [31:0] events_now, events_held;
 
   always_comb begin
     slice_events_any = '0;
     for (int s = 0; s < 4; s++) slice_events_any |= 12'(slice_events[s]);
   end
 
-  assign events = {
+  assign events_now = {
     slice_events_any,                            // 31..20
     trace_overflow,                              // 19
     cls_uncorrectable || prm_uncorrectable,      // 18
     cls_corrected || prm_corrected,              // 17
     prm_ack_lost,                                // 16
-    stb_discard,                                 // 15
-    stb_retry,                                   // 14
-    stb_credit,                                  // 13
-    stb_status,                                  // 12
-    sch_completion_drop || sch_record_drop,      // 11
+    port_discard,                                // 15
+    port_retry,                                  // 14
+    port_credit,                                 // 13
+    port_status,                                 // 12
+    port_drop,                                   // 11
     sch_completion,                              // 10
-    sch_abort,                                   // 9
-    sch_dispatch,                                // 8
+    port_abort,                                  // 9
+    port_dispatch,                               // 8
     cls_held,                                    // 7
     cls_order_drop,                              // 6
     cls_header_drop,                             // 5
@@ -240,4 +449,14 @@ module engine #(
     cls_admitted,                                // 1
     cls_accepted                                 // 0
   };
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      events_held <= '0;
+      events      <= '0;
+    end else begin
+      events_held <= events_now;
+      events      <= events_held;
+    end
+  end
 endmodule
