@@ -213,23 +213,27 @@ module park_retry_manager (
   // ACKNOWLEDGED STATUS TAGS
   // An acknowledgement can overtake IUs the channel sent before it saw the status. A tag is released only
   // after the inbound side has been quiet once since it arrived, and then queues behind those IUs' ops.
-  logic [3:0]      ack_valid, ack_pop, ack_full, ack_push, ack_ready;
-  logic [3:0][9:0] ack_slot;
-  logic [3:0][6:0] ack_count, ack_released;
+  // A slot has at most one final status outstanding, so a FIFO of one entry per slot never fills
+  // however long the back-end holds the slice's exchanges open.
+  localparam int ACK_COUNT_W = $clog2(SLOTS_PER_SLICE + 3);
+
+  logic [3:0]                  ack_valid, ack_pop, ack_full, ack_push, ack_ready, ack_fix, ack_fail;
+  logic [3:0][9:0]             ack_slot;
+  logic [3:0][ACK_COUNT_W-1:0] ack_count, ack_released;
 
   for (genvar s = 0; s < 4; s++) begin : g_ack
-    eng_fifo #(.DEPTH(64), .WIDTH(SLOT_W), .ECC(1'b0)) u_ack (
+    eng_fifo #(.DEPTH(SLOTS_PER_SLICE), .WIDTH(SLOT_W), .ECC(1'b1), .PIPELINED(1'b1)) u_ack (
       .clk, .rst,
       .push (ack_push[s]), .push_data(ft_ack_tag[9:0]), .full(ack_full[s]),
       .pop (ack_pop[s]), .valid(ack_valid[s]), .data(ack_slot[s]),
-      .count (ack_count[s]), .corrected(), .uncorrectable()
+      .count (ack_count[s]), .corrected(ack_fix[s]), .uncorrectable(ack_fail[s])
     );
     assign ack_push[s]  = ft_ack_valid && ft_ack_tag[11:10] == 2'(s);
     assign ack_ready[s] = ack_valid[s] && ack_released[s] != '0;
 
     always_ff @(posedge clk)
       if (rst) ack_released[s] <= '0;
-      else if (inbound_quiet) ack_released[s] <= ack_count[s] - 7'(ack_pop[s]);
+      else if (inbound_quiet) ack_released[s] <= ack_count[s] - ACK_COUNT_W'(ack_pop[s]);
       else if (ack_pop[s]) ack_released[s] <= ack_released[s] - 1'b1;
   end
 
@@ -282,6 +286,6 @@ module park_retry_manager (
   assign ev_busy          = busy_pending;
   assign ev_link_error    = end_any;
   assign ev_ack_lost      = ft_ack_valid && ack_full[ft_ack_tag[11:10]];
-  assign ev_corrected     = ram_fix;
-  assign ev_uncorrectable = ram_fail;
+  assign ev_corrected     = ram_fix || |ack_fix;
+  assign ev_uncorrectable = ram_fail || |ack_fail;
 endmodule
