@@ -33,31 +33,33 @@ module status_builder (
   // SOURCE ARBITER
   // Source 4 is the park. While the front link is down every source is drained and discarded,
   // because each slice ends its exchanges again with link error once the link is back.
-  logic [4:0]   source_valid;
-  logic [2:0]   last_source, grant_source;
-  logic         grant, load;
+  // The sources after the last one served are kept as a mask, so the round-robin is two small
+  // priority picks and no modulo count.
+  logic [4:0] source_valid, after_last, upper, pool, grant_onehot;
+  logic [2:0] grant_source;
+  logic       grant, load;
 
   assign source_valid = {park_valid, ev_valid};
+  assign upper        = source_valid & after_last;
+  assign pool         = upper != '0 ? upper : source_valid;
+  assign grant        = source_valid != '0;
 
   always_comb begin
-    logic [3:0] candidate;
-    grant        = 1'b0;
+    grant_onehot = '0;
     grant_source = '0;
-    for (int i = 1; i <= 5; i++) begin
-      candidate = {1'b0, last_source} + 4'(i);
-      if (candidate >= 4'd5) candidate = candidate - 4'd5;
-      if (!grant && source_valid[candidate[2:0]]) begin
-        grant        = 1'b1;
-        grant_source = candidate[2:0];
+    for (int i = 4; i >= 0; i--)
+      if (pool[i]) begin
+        grant_onehot    = '0;
+        grant_onehot[i] = 1'b1;
+        grant_source    = 3'(i);
       end
-    end
   end
 
-  assign load = front_up ? grant && (!ft_iu_valid || ft_iu_ready) : 1'b0;
+  assign load = front_up && grant && (!ft_iu_valid || ft_iu_ready);
 
   always_comb begin
-    for (int s = 0; s < 4; s++) ev_ready[s] = !front_up || (load && grant_source == 3'(s));
-    park_ready = !front_up || (load && grant_source == 3'd4);
+    for (int s = 0; s < 4; s++) ev_ready[s] = !front_up || (load && grant_onehot[s]);
+    park_ready = !front_up || (load && grant_onehot[4]);
   end
 
   // IU FORMAT
@@ -68,8 +70,9 @@ module status_builder (
   logic [15:0]  rx_id;
 
   always_comb begin
-    from_park = grant_source == 3'd4;
-    chosen    = from_park ? park_event : ev[grant_source[1:0]];
+    from_park = grant_onehot[4];
+    chosen    = grant_onehot[4] ? park_event : '0;
+    for (int s = 0; s < 4; s++) chosen |= grant_onehot[s] ? ev[s] : '0;
     rx_id     = from_park ? RXID_NONE : {4'h0, grant_source[1:0], chosen.slot};
     iu        = '0;
     iu[63:32] = {chosen.ox_id, rx_id};
@@ -94,10 +97,10 @@ module status_builder (
   always_ff @(posedge clk) begin
     if (rst || !front_up) begin
       ft_iu_valid <= 1'b0;
-      if (rst) last_source <= 3'd4;
+      if (rst) after_last <= '0;
     end else if (load) begin
       ft_iu_valid <= 1'b1;
-      last_source <= grant_source;
+      after_last  <= ~(grant_onehot | (grant_onehot - 5'd1));
     end else if (ft_iu_ready) begin
       ft_iu_valid <= 1'b0;
     end
