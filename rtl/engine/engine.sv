@@ -216,6 +216,54 @@ module engine #(
     .ev_uncorrectable (cls_uncorrectable)
   );
 
+  // PARK LINKS
+  // Pushes and pops reach the park a clock late, and its room, occupancy and heads come back a clock
+  // late. The classifier therefore counts a push as parked for the two clocks before the park shows
+  // it, so no first IU overtakes it, and hides a head for the two clocks after its pop, so it is never
+  // resumed twice. The park takes a late push and pop without checking them again, and its status FIFO
+  // room leaves space for the writes that can follow a stale room flag.
+  logic            push_held, push_late, push_ready_held;
+  logic [1:0]      push_slice_held, push_slice_late;
+  slice_op_t       push_op_held;
+  logic [3:0]      pop_held, pop_late, nonempty_held, head_valid_held, push_pending;
+  slice_op_t [3:0] head_op_held;
+  logic [3:0]      prm_nonempty, prm_head_valid;
+  slice_op_t [3:0] prm_head_op;
+  logic            prm_push_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_held       <= 1'b0;
+      push_late       <= 1'b0;
+      pop_held        <= '0;
+      pop_late        <= '0;
+      nonempty_held   <= '0;
+      head_valid_held <= '0;
+      push_ready_held <= 1'b0;
+    end else begin
+      push_held       <= park_push;
+      push_late       <= push_held;
+      pop_held        <= park_pop;
+      pop_late        <= pop_held;
+      nonempty_held   <= prm_nonempty;
+      head_valid_held <= prm_head_valid;
+      push_ready_held <= prm_push_ready;
+    end
+    push_slice_held <= park_push_slice;
+    push_slice_late <= push_slice_held;
+    push_op_held    <= park_push_op;
+    head_op_held    <= prm_head_op;
+  end
+
+  always_comb
+    for (int s = 0; s < 4; s++)
+      push_pending[s] = (push_held && push_slice_held == 2'(s)) || (push_late && push_slice_late == 2'(s));
+
+  assign park_push_ready = push_ready_held;
+  assign park_nonempty   = nonempty_held | push_pending;
+  assign park_head_valid = head_valid_held & ~pop_held & ~pop_late;
+  assign park_head_op    = head_op_held;
+
   // PARK AND LINK EVENTS
   // Quiet is registered, so the park sees it a clock late. The tags reach the park two clocks after
   // the port and count a clock after their push, so a quiet clock seen with a tag counted is still
@@ -242,14 +290,14 @@ module engine #(
     .clk, .rst,
     .front_up         (front_up_q),
     .back_up          (back_up_q),
-    .push             (park_push),
-    .push_ready       (park_push_ready),
-    .push_slice       (park_push_slice),
-    .push_op          (park_push_op),
-    .nonempty         (park_nonempty),
-    .head_valid       (park_head_valid),
-    .head_op          (park_head_op),
-    .pop              (park_pop),
+    .push             (push_held),
+    .push_ready       (prm_push_ready),
+    .push_slice       (push_slice_held),
+    .push_op          (push_op_held),
+    .nonempty         (prm_nonempty),
+    .head_valid       (prm_head_valid),
+    .head_op          (prm_head_op),
+    .pop              (pop_held),
     .status_valid     (park_status_valid),
     .status_ready     (park_status_ready),
     .status_event     (park_status),

@@ -6,14 +6,14 @@ module park_retry_manager (
   input  logic                         back_up,
 
   // PARK
-  input  logic                         push,
+  input  logic                         push,           // only while push_ready, may arrive a clock late
   output logic                         push_ready,
   input  logic [1:0]                   push_slice,
   input  ficon_pkg::slice_op_t         push_op,
   output logic [3:0]                   nonempty,
   output logic [3:0]                   head_valid,     // unmarked head only
   output ficon_pkg::slice_op_t [3:0]   head_op,
-  input  logic [3:0]                   pop,
+  input  logic [3:0]                   pop,            // of a valid head, may arrive a clock late
 
   // STATUS OF PARKED EXCHANGES
   output logic                         status_valid,
@@ -48,6 +48,7 @@ module park_retry_manager (
   logic [3:0][4:0] write_pointer, read_pointer;
   logic [3:0][5:0] count;          // parked exchanges, head register included
   logic [3:0][5:0] marked;         // oldest exchanges parked before the last front link loss
+  logic [3:0]      marked_any;     // marked != 0, kept as a flop for the ending and head checks
   logic [3:0]      head_loaded, fetching;
   logic [3:0][5:0] in_ram;
 
@@ -62,7 +63,7 @@ module park_retry_manager (
     for (int s = 0; s < 4; s++)
       in_ram[s] = count[s] - 6'(head_loaded[s]) - 6'(fetching[s]);
 
-  assign store = push && push_ready && count[push_slice] != 6'(PARK_DEPTH);
+  assign store = push && count[push_slice] != 6'(PARK_DEPTH);
 
   always_comb begin
     fetch       = 1'b0;
@@ -91,7 +92,9 @@ module park_retry_manager (
   logic                      end_any;
   logic [1:0]                end_slice;
 
-  // Room is registered, so it is a clock old. The margins cover the one write that can follow.
+  // Room is registered here and may pass one more register on its way out, and a push one more on its
+  // way in. A busy status is then written four clocks after the room was sampled, and at most one status
+  // is written a clock, so 10 words sampled leaves room for the five writes that can follow.
   logic push_room, end_room;
 
   always_ff @(posedge clk) begin
@@ -99,7 +102,7 @@ module park_retry_manager (
       push_room <= 1'b0;
       end_room  <= 1'b0;
     end else begin
-      push_room <= status_count <= STATUS_COUNT_W'(STATUS_DEPTH - 5);
+      push_room <= status_count <= STATUS_COUNT_W'(STATUS_DEPTH - 6);
       end_room  <= status_count <= STATUS_COUNT_W'(STATUS_DEPTH - 4);
     end
   end
@@ -108,7 +111,7 @@ module park_retry_manager (
 
   always_ff @(posedge clk) begin
     if (rst) busy_pending <= 1'b0;
-    else busy_pending <= push && push_ready && !store;
+    else busy_pending <= push && !store;
     busy_event        <= '0;
     busy_event.kind   <= EV_STATUS;
     busy_event.slot   <= '1;
@@ -122,7 +125,7 @@ module park_retry_manager (
     end_slice  = '0;
     end_marked = '0;
     for (int s = 0; s < 4; s++)
-      if (!end_any && front_up && head_loaded[s] && marked[s] != '0 && !busy_pending && end_room) begin
+      if (!end_any && front_up && head_loaded[s] && marked_any[s] && !pop[s] && !busy_pending && end_room) begin
         end_any       = 1'b1;
         end_slice     = 2'(s);
         end_marked[s] = 1'b1;
@@ -153,7 +156,9 @@ module park_retry_manager (
   // The first link-up after reset ends nothing, so it is not passed to the slices.
   assign front_back = !front_was_up && front_up && front_seen;
   assign back_lost  = back_was_up && !back_up;
-  assign leave      = (pop & head_valid) | end_marked;
+  // A pop that arrives late can take a head counted as marked by a loss in the clock before. That head
+  // was unmarked when it was chosen and has left, so it is taken off the marked count.
+  assign leave      = pop | end_marked;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -161,6 +166,7 @@ module park_retry_manager (
       read_pointer  <= '0;
       count         <= '0;
       marked        <= '0;
+      marked_any    <= '0;
       head_loaded   <= '0;
       fetching      <= '0;
       fetched       <= 1'b0;
@@ -181,8 +187,13 @@ module park_retry_manager (
         if (store && push_slice == 2'(s)) write_pointer[s] <= write_pointer[s] + 1'b1;
         count[s] <= count[s] + 6'(store && push_slice == 2'(s)) - 6'(leave[s]);
 
-        if (front_lost) marked[s] <= count[s] - 6'(leave[s]) + 6'(store && push_slice == 2'(s));
-        else if (end_marked[s]) marked[s] <= marked[s] - 1'b1;
+        if (front_lost) begin
+          marked[s]     <= count[s] - 6'(leave[s]) + 6'(store && push_slice == 2'(s));
+          marked_any[s] <= count[s] - 6'(leave[s]) + 6'(store && push_slice == 2'(s)) != '0;
+        end else if (end_marked[s] || (pop[s] && marked_any[s])) begin
+          marked[s]     <= marked[s] - 1'b1;
+          marked_any[s] <= marked[s] != 6'd1;
+        end
 
         if (fetch && fetch_slice == 2'(s)) begin
           read_pointer[s] <= read_pointer[s] + 1'b1;
@@ -203,7 +214,7 @@ module park_retry_manager (
   always_comb
     for (int s = 0; s < 4; s++) begin
       nonempty[s]   = count[s] != '0;
-      head_valid[s] = head_loaded[s] && marked[s] == '0;
+      head_valid[s] = head_loaded[s] && !marked_any[s];
     end
 
   // LINK OPERATIONS
