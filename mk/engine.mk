@@ -45,7 +45,7 @@ $(foreach test,$(ENGINE_TESTS),$(eval $(call ENGINE_TB_RULE,$(test))))
 engine-lint:
 	verilator --lint-only --timing -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
 	  --top-module engine rtl/pkg/ficon_pkg.sv $(ENGINE_SLICE) $(ENGINE_UNITS) rtl/engine/engine.sv
-	yosys -q -p "read_slang $(foreach top,$(ENGINE_OOC_TOP) eng_trace,--top $(top)) rtl/pkg/ficon_pkg.sv $(ENGINE_UNITS); \
+	yosys -q -p "read_slang $(foreach top,iu_classifier $(ENGINE_OOC_TOP) eng_trace,--top $(top)) rtl/pkg/ficon_pkg.sv $(ENGINE_UNITS); \
 	  proc; check -assert"
 
 # A run that crashes, times out or ends without its SUMMARY line counts as a failed case. Cases listed in
@@ -131,21 +131,27 @@ TEST_TARGETS += engine-formal
 FULL_TARGETS += engine-formal-full
 
 # OUT-OF-CONTEXT TIMING
-# Each unit is placed and routed alone at the engine clock, as a first look before the joined images.
-ENGINE_OOC     := $(ENGINE_DIR)/ooc
-ENGINE_OOC_TOP := iu_classifier park_retry_manager dispatch_scheduler status_builder
-ENGINE_PNR     := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 75 \
-                  --placer static --threads 1 --timing-allow-fail --seed 1
+# Each central unit is placed and routed alone at 100 MHz, a third above the engine clock, on two seeds
+# side by side. The classifier has a target of its own.
+ENGINE_OOC       := $(ENGINE_DIR)/ooc
+ENGINE_OOC_TOP   := park_retry_manager dispatch_scheduler status_builder
+ENGINE_OOC_SEEDS := 1 2
+ENGINE_PNR       := nice nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 \
+                    --placer static --threads 1 --timing-allow-fail
 
 .PHONY: engine-ooc
 engine-ooc:
 	@mkdir -p $(ENGINE_OOC)
+	@rm -f $(ENGINE_OOC)/*.report.json
 	@for top in $(ENGINE_OOC_TOP); do \
 	  yosys -q -l $(ENGINE_OOC)/synth_$$top.log -p "read_slang --top $$top rtl/pkg/ficon_pkg.sv $(ENGINE_UNITS); \
 	    synth_ecp5 -nowidelut -top $$top -json $(ENGINE_OOC)/$$top.json; tee -o $(ENGINE_OOC)/stat_$$top.txt stat" || exit 1; \
-	  $(ENGINE_PNR) --json $(ENGINE_OOC)/$$top.json --report $(ENGINE_OOC)/$$top.report.json \
-	    -l $(ENGINE_OOC)/pnr_$$top.log > /dev/null 2>&1 || exit 1; \
+	  for seed in $(ENGINE_OOC_SEEDS); do \
+	    $(ENGINE_PNR) --seed $$seed --json $(ENGINE_OOC)/$$top.json --report $(ENGINE_OOC)/$${top}_seed$$seed.report.json \
+	      -l $(ENGINE_OOC)/pnr_$${top}_seed$$seed.log > /dev/null 2>&1 & \
+	  done; \
+	  wait; \
 	done
-	python3 tb/slice/ooc_check.py 75 $(foreach top,$(ENGINE_OOC_TOP),$(ENGINE_OOC)/$(top).report.json)
+	python3 tb/slice/ooc_check.py 100 $(foreach top,$(ENGINE_OOC_TOP),$(foreach seed,$(ENGINE_OOC_SEEDS),$(ENGINE_OOC)/$(top)_seed$(seed).report.json))
 
 FULL_TARGETS += engine-ooc
