@@ -256,7 +256,7 @@ An exchange ends with ``ST_GOOD`` when its chain-end CCW completes with ``CS_OK`
 
 A slot is freed only when three things hold: its ending status has been acknowledged by the front link, no CCW of it is queued, and none is at the back-end. So a late completion can never be credited to a new exchange in the same slot.
 
-The acknowledgement of a final status reaches the engine by the transmit side, so it can overtake IUs that the channel sent before it saw the status. The engine therefore turns an acknowledgement into ``OP_ACKED`` only after the inbound IU port has been seen empty once since the acknowledgement arrived, and passes it to the slice in order behind every IU taken before. A command or control IU whose OX_ID is not that of the open exchange in its slot is dropped and counted.
+The acknowledgement of a final status reaches the engine by the transmit side, so it can overtake IUs that the channel sent before it saw the status. The engine therefore turns an acknowledgement into ``OP_ACKED`` only after the inbound IU port has been seen empty once since the acknowledgement arrived, and passes it to the slice in order behind every IU taken before. Tags wait for that in a FIFO of 1,024 entries per slice, one per slot. A slot has at most one final status awaiting acknowledgement, since a status is sent again only after a front loss, which resets the transmitter with every frame still unacknowledged. The FIFO therefore cannot fill however long the back-end holds the slice's exchanges open. A command or control IU whose OX_ID is not that of the open exchange in its slot is dropped and counted.
 
 The "seen empty once" rule is sound only if the shell never reports an acknowledgement on ``ft_ack`` before every IU that the front receiver accepted ahead of the frame carrying it has been presented on ``fr_iu``. The shell must keep that order, since the two paths cross the clock domains separately.
 
@@ -345,6 +345,39 @@ ready                  1              tables initialized
 =====================  =============  ==============================================
 
 The classifier keeps per window the slot and the next expected (k, kind) from ``win_*``, so the reorder buffer is indexed directly.
+
+Links between the units
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slices are spread over the die, so no valid or ready passes from one unit to another within a clock. Every link with a ready passes register slices in which valid, data and ready all come from flip-flops, and every link without one passes plain registers. Each stage adds one clock.
+
+================================  ======  ===============================================
+Link                              Stages  Cleared
+================================  ======  ===============================================
+classifier to slice ops           2       never
+slice records to the scheduler    2       while the back-end link is down
+scheduler completions to slice    2       while the back-end link is down
+slice events to the status unit   2       never
+``free_*`` and ``win_*``          2       never (pipe registers, in step)
+park side ops to the classifier   1       never
+park status to the status unit    1       never
+park push, pop, room and heads    1       never (pipe registers)
+``fr_iu`` and ``be_cpl`` ports    1       ``be_cpl`` while the back-end link is down
+``bd_rec`` and ``ft_iu`` ports    1       while the respective link is down
+``front_up``, ``back_up``, quiet  1       never
+``ft_ack``                        2       never
+================================  ======  ===============================================
+
+A record or completion cleared at a back-end loss is dropped and counted (event 11) like one held in the scheduler, because the slice already counts the record as sent and ends the exchange. An outbound IU cleared at a front loss counts as discarded (event 15). Dispatch records and outbound IUs are counted where they leave the engine.
+
+Several units decide on a copy of another unit's state that is a few clocks old. Each case is safe for these reasons:
+
+* Window events reach the classifier four clocks after the slice makes them (two link registers and the classifier's own two). The credit IU made with an assignment passes at least five registers before it leaves the engine and then the channel's round trip, so no credited IU can arrive before its window is known. A late release only lets IUs of an exchange that has ended reach its slice for longer, and the slice drops them (event 30). Slot frees pass the same registers as window events, so their order is kept.
+* The classifier parks a first IU while any exchange of its slice is parked. A push reaches the park a clock late and shows in its occupancy two clocks after that, so the classifier counts a push as parked for those two clocks. A popped head is hidden for the two clocks before the park shows its removal, so it is never resumed twice.
+* The park takes a late pop without checking the head again. If a front loss marked that head in the clock before, the head is taken off the marked count, because it was unmarked when it was chosen and has left.
+* A busy status is written at most four clocks after the park's room flag was sampled, and at most one status is written a clock. The flag allows a push only with at most 10 of the 16 words of the status FIFO in use, so the five writes that can follow fit.
+* The classifier's op FIFO room, the inbound quiet flag and the park room are registered inside their units as before. An acknowledgement reaches the park two clocks after the port and counts one clock after that, and quiet reaches the park one clock late, so a quiet clock seen with a tag counted is still later than the tag's arrival at the port, which is what the release in "Ending an exchange" needs.
+
 
 Registers reach the engine over a toggle handshake from the 50 MHz domain, and counters are sampled the same way.
 
