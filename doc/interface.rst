@@ -133,7 +133,7 @@ Engine boundary
 
 The shell-to-engine ports are those of the specification's "Module boundaries". A transfer happens in a clock in which valid and ready are both high. The engine holds ``fr_iu_ready`` and ``be_cpl_ready`` low, and sends nothing, while ``eng_rst`` is high or ``eng_ready`` is low, and ``eng_ready`` rises about 2,048 clocks after reset once every table is initialized. ``trace_valid`` and ``events`` are never held back. A valid output keeps its data until it is taken.
 
-``ft_ack_valid`` has no ready. The shell must assert it for a tag only after every IU that the front receiver accepted before the frame carrying that acknowledgement has been presented on ``fr_iu``. The engine then frees the slot after the inbound port has been seen empty once.
+``ft_ack_valid`` has no ready. The shell must assert it for a tag only after every IU that the front receiver accepted before the frame carrying that acknowledgement has been presented on ``fr_iu``. The engine frees the slot only after every IU presented on ``fr_iu`` before the tag has passed its classifier.
 
 Where requests meet
 -------------------

@@ -82,7 +82,7 @@ module engine #(
   logic [3:0]                slice_free_valid, free_valid;
   logic [3:0][9:0]           slice_free_slot, free_slot;
   logic [3:0]                slice_win_valid, slice_win_assign, win_valid, win_assign;
-  logic [3:0][2:0]           slice_win_window, win_window;
+  logic [3:0][WIN_W-1:0]     slice_win_window, win_window;
   logic [3:0][9:0]           slice_win_slot, win_slot;
   logic [3:0][15:0]          slice_events;
   logic [3:0]                rec_link_busy, cpl_link_busy;
@@ -142,7 +142,7 @@ module engine #(
   // and a release only lets IUs of an ended exchange reach its slice for longer, where they are dropped.
   logic [3:0]      free_valid_held, win_valid_held, win_assign_held;
   logic [3:0][9:0] free_slot_held, win_slot_held;
-  logic [3:0][2:0] win_window_held;
+  logic [3:0][WIN_W-1:0] win_window_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -167,7 +167,7 @@ module engine #(
   end
 
   // INBOUND IU PORT
-  logic                  iu_valid, iu_ready, iu_link_busy;
+  logic                  iu_valid, iu_ready;
   logic [IU_IN_BITS-1:0] iu_data;
   logic [5:0]            iu_bytes;
 
@@ -175,7 +175,7 @@ module engine #(
     .clk, .rst, .open(enable && units_ready_q), .clear(1'b0),
     .in_valid (fr_iu_valid), .in_ready(fr_iu_ready), .in_data({fr_iu_bytes, fr_iu_data}),
     .out_valid(iu_valid), .out_ready(iu_ready), .out_data({iu_bytes, iu_data}),
-    .busy (iu_link_busy)
+    .busy ()
   );
 
   // CLASSIFIER
@@ -265,23 +265,37 @@ module engine #(
   assign park_head_op    = head_op_held;
 
   // PARK AND LINK EVENTS
-  // Quiet is registered, so the park sees it a clock late. The tags reach the park two clocks after
-  // the port and count a clock after their push, so a quiet clock seen with a tag counted is still
-  // later than the tag's arrival at the port, which is all that the release needs.
-  logic                park_status_valid, park_status_ready, status_valid, status_ready;
-  slice_event_t        park_status, status_event;
-  logic                prm_parked, prm_busy, prm_link_error, prm_ack_lost, prm_corrected, prm_uncorrectable;
-  logic                inbound_quiet;
-  logic [1:0]          ack_valid;
+  // A tag may be released once every IU presented at the port before the tag arrived has passed the
+  // classifier. IUs are counted where they are presented and where they enter the classifier, and the
+  // park is told at a quiet classifier clock whose entries cover the count presented two clocks before.
+  // Tags reach the park two clocks after the port and count a clock after their push, and quiet
+  // reaches it a clock late, so every tag counted then arrived no later than that count was taken.
+  // Waiting for the port itself to be empty as well would starve the release under steady traffic.
+  logic                   park_status_valid, park_status_ready, status_valid, status_ready;
+  slice_event_t           park_status, status_event;
+  logic                   prm_parked, prm_busy, prm_link_error, prm_ack_lost, prm_corrected, prm_uncorrectable;
+  logic                   inbound_quiet;
+  logic [15:0]            port_taken, classifier_taken, presented_held, presented_late, passed;
+  logic [1:0]             ack_valid;
   logic [1:0][RXID_W-1:0] ack_tag;
+
+  assign passed = classifier_taken - presented_late;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      inbound_quiet <= 1'b0;
-      ack_valid     <= '0;
+      port_taken       <= '0;
+      classifier_taken <= '0;
+      presented_held   <= '0;
+      presented_late   <= '0;
+      inbound_quiet    <= 1'b0;
+      ack_valid        <= '0;
     end else begin
-      inbound_quiet <= !fr_iu_valid && !iu_link_busy && classifier_quiet;
-      ack_valid     <= {ack_valid[0], ft_ack_valid};
+      port_taken       <= port_taken + 16'(fr_iu_valid && fr_iu_ready);
+      classifier_taken <= classifier_taken + 16'(iu_valid && iu_ready);
+      presented_held   <= port_taken + 16'(fr_iu_valid);
+      presented_late   <= presented_held;
+      inbound_quiet    <= classifier_quiet && !passed[15];
+      ack_valid        <= {ack_valid[0], ft_ack_valid};
     end
     ack_tag <= {ack_tag[0], ft_ack_tag};
   end

@@ -23,7 +23,7 @@ module park_retry_manager (
   // ACKNOWLEDGEMENTS
   input  logic                         ft_ack_valid,
   input  logic [ficon_pkg::RXID_W-1:0] ft_ack_tag,
-  input  logic                         inbound_quiet,  // IU port empty and nothing in the classifier
+  input  logic                         inbound_quiet,  // IUs presented before every tag counted have passed
 
   // LINK AND ACKNOWLEDGEMENT OPERATIONS
   output logic [3:0]                   side_valid,
@@ -223,7 +223,7 @@ module park_retry_manager (
 
   // ACKNOWLEDGED STATUS TAGS
   // An acknowledgement can overtake IUs the channel sent before it saw the status. A tag is released only
-  // after the inbound side has been quiet once since it arrived, and then queues behind those IUs' ops.
+  // once the IUs presented before it have passed the classifier, and then queues behind their ops.
   // A slot has at most one final status outstanding, so a FIFO of one entry per slot never fills
   // however long the back-end holds the slice's exchanges open.
   localparam int ACK_COUNT_W = $clog2(SLOTS_PER_SLICE + 3);

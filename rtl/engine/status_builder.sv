@@ -78,7 +78,7 @@ module status_builder (
     iu[63:32] = {chosen.ox_id, rx_id};
     case (chosen.kind)
       EV_CREDIT: begin
-        iu[31:0] = {IU_CREDIT, 4'h0, chosen.ccw_index, 5'h0, chosen.window};
+        iu[31:0] = {IU_CREDIT, 4'h0, chosen.ccw_index, 8'(chosen.window)};
         iu_bytes = 5'd8;
       end
       EV_RETRY: begin

@@ -6,7 +6,7 @@ module engine_slice #(parameter int VARIANT = ficon_pkg::VARIANT_DISK, parameter
   output logic rec_valid, input logic rec_ready, output logic [255:0] rec,
   output logic ev_valid, input logic ev_ready, output ficon_pkg::slice_event_t ev,
   output logic free_valid, output logic [9:0] free_slot,
-  output logic win_valid, output logic win_assign, output logic [2:0] win_window, output logic [9:0] win_slot,
+  output logic win_valid, output logic win_assign, output logic [ficon_pkg::WIN_W-1:0] win_window, output logic [9:0] win_slot,
   input  logic [31:0] cycle, output logic [15:0] events);
   import ficon_pkg::*;
 
