@@ -1,0 +1,83 @@
+# Park manager, scheduler and status builder out of context
+
+`make engine-ooc` synthesizes `park_retry_manager`, `dispatch_scheduler` and `status_builder` alone with `synth_ecp5 -nowidelut` (read_slang) and places and routes each with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 --placer static --threads 1 --timing-allow-fail`, seeds 1 and 2 side by side. The target is 100 MHz, a third above the 75 MHz engine clock, and `tb/slice/ooc_check.py 100` fails the target on any report below it or any report it cannot read. The classifier has a target of its own and is no longer in this list.
+
+The "before" runs used the same commands on commit cf9b2d0, where the target still ran at 75 MHz with one seed. The "after" runs are `make engine-ooc` at commit 8564d86. The RTL of these three units did not change after that commit apart from comments and the width of the credit IU's window field.
+
+## Results
+
+LUT4 and FF are the Yosys counts. LUT4+RAM is the nextpnr TRELLIS_COMB figure, which includes the LUT RAM.
+
+| Unit | Commit | LUT4 | LUT4+RAM | FF | DP16KD | Seed 1 MHz | Seed 2 MHz |
+|---|---|---|---|---|---|---|---|
+| park_retry_manager | cf9b2d0 | 1,239 | 1,997 | 1,259 | 4 | 75.13 | 83.84 |
+| park_retry_manager | 8564d86 | 1,621 | 2,171 | 1,634 | 8 | 104.72 | 102.22 |
+| dispatch_scheduler | cf9b2d0 | 874 | 1,355 | 615 | 0 | 150.49 | 149.03 |
+| dispatch_scheduler | 8564d86 | 874 | 1,355 | 615 | 0 | 150.49 | 149.03 |
+| status_builder | cf9b2d0 | 574 | 576 | 109 | 0 | 88.53 | 87.45 |
+| status_builder | 8564d86 | 366 | 378 | 111 | 0 | 126.14 | 123.33 |
+
+```
+report                                    fmax MHz  LUT4+RAM     FF  DP16KD
+build/engine/ooc/park_retry_manager_seed1.report.json    104.72      2171   1634       8  meets 100 MHz
+build/engine/ooc/park_retry_manager_seed2.report.json    102.22      2171   1634       8  meets 100 MHz
+build/engine/ooc/dispatch_scheduler_seed1.report.json    150.49      1355    615       0  meets 100 MHz
+build/engine/ooc/dispatch_scheduler_seed2.report.json    149.03      1355    615       0  meets 100 MHz
+build/engine/ooc/status_builder_seed1.report.json    126.14       378    111       0  meets 100 MHz
+build/engine/ooc/status_builder_seed2.report.json    123.33       378    111       0  meets 100 MHz
+```
+
+## Cause and fix
+
+In the park manager the ending of a marked head tested `marked != 0` for all four slices, picked a slice, and pushed the status through the FIFO's write enable into its count adder. That was 13.3 ns on seed 1:
+
+```
+Info:   clk-to-q  0.46  0.46 Source marked_TRELLIS_FF_Q_17.Q
+Info:      setup  0.00 13.31 Source u_status.stored_TRELLIS_FF_Q_3.DI
+Info: 4.22 ns logic, 9.09 ns routing
+```
+
+We keep `marked != 0` as a flop (`marked_any`) next to the count. The worst path is now the same decision ending in that flop, 9.6 to 9.8 ns. The acknowledgement tags moved from 64-entry LUT RAM FIFOs to 1,024-entry block-RAM FIFOs with ECC, one per slice, which costs 4 DP16KD and about 380 LUT4 for the wider counts and the check bits.
+
+The status builder found its round-robin source by adding an offset to the last source modulo 5, which became a chain of about ten LUTs before the format mux. It now keeps the sources after the last one served as a mask and takes the lowest set bit of the masked requests, or of all requests if none is left. The order of service is the same. The worst path runs from that mask to the clock enable of the output register in 7.9 to 8.1 ns.
+
+The scheduler was not changed and gives the same figures.
+
+## Check on a bad input
+
+The check was run once on the park manager's seed 1 report from cf9b2d0 and once on a report without its clock section. Both fail:
+
+```
+build/base-ooc/park_retry_manager_seed1.json     75.13      1997   1259       4  MISSES 100 MHz
+rc=1
+/tmp/eb_bad_report.json: unreadable report ('clk')
+rc=1
+```
+
+## Rate with the boundary registers
+
+The unit links inside `engine.sv` now pass one or two register stages each, and a dispatch crosses six more registers than before (IU port, two op stages, two record stages, record port). We ran `make rate` (tb/top/run_suite.sh rate, seed 1) at cc92c59 and, for comparison, at cf9b2d0 from a clean export of that commit.
+
+| Image | Mix | Offered | cf9b2d0 M CCWs/s | cc92c59 M CCWs/s | cf9b2d0 p50 / p99 / max ns | cc92c59 p50 / p99 / max ns |
+|---|---|---|---|---|---|---|
+| disk | uniform | full | 9.230 | 9.230 | 4,925 / 6,154 / 6,221 | 5,510 / 6,430 / 6,464 |
+| tape | uniform | full | 9.230 | 9.230 | 5,244 / 6,435 / 6,489 | 5,310 / 7,272 / 7,314 |
+| disk | hot spot | full | 8.065 | 8.085 | 2,675 / 6,339 / 6,955 | 2,705 / 6,464 / 7,038 |
+| tape | hot spot | full | 8.065 | 8.085 | 2,675 / 6,339 / 6,955 | 2,705 / 6,464 / 7,038 |
+| disk | uniform | 6.0 M/s | 6.000 | 5.995 | 832 / 856 / 871 | 910 / 936 / 945 |
+| tape | uniform | 6.0 M/s | 6.000 | 5.995 | 832 / 858 / 869 | 911 / 935 / 955 |
+| disk | hot spot | 6.0 M/s | 6.000 | 5.995 | 833 / 859 / 941 | 911 / 940 / 1,016 |
+| tape | hot spot | 6.0 M/s | 6.000 | 5.995 | 833 / 859 / 941 | 911 / 940 / 1,016 |
+
+The median moved by 78 ns, six clocks. Every CCW at 6 M CCWs/s offered reaches dispatch within 1.02 us, against 2 us.
+
+A first run at 8564d86 showed a tail in the paced hot-spot mix, with 4 CCWs over 2 us and a maximum of 2,131 ns. The acknowledgement release then waited for a clock with the IU port, its register stage and the classifier all empty. From 400 us on such a clock never came, 138 tags built up in slice 0, and when they were released together their `OP_ACKED` ops held the slice's dispatch pops back. The release now counts IUs where they are presented and where they enter the classifier, and needs only a quiet classifier whose entries cover the count presented two clocks earlier. The tail is gone.
+
+All four paced runs now fail the rate check by one CCW. They dispatched 1,199 CCWs in the 200 us window against 1,200 at cf9b2d0 (`dispatches in window 1199, in run 2326`, `rate 5.995 M CCWs/s (target 6.000)`). In an instrumented run of the disk uniform mix the channel also presented only 1,199 command frames in that window, so the engine kept up with what was offered. The pacing offers exactly 6.0 M a second, so a count over a fixed window of 200 us is 1,200 or 1,199 depending on where the stream falls in it, and six clocks of added latency are enough to move it. We did not count the offered frames at cf9b2d0. The full-load runs fail the 2 us bound as before, because the surplus over the back-end link or the device waits inside the engine.
+
+## Not checked
+
+- Out of context the ports are not timed, so these figures say nothing about the paths between the units. Those now pass the register stages in `engine.sv` and are timed only in the full image, which has not been routed at 8564d86.
+- The park manager meets 100 MHz by 2.2 MHz on seed 2. Its worst path could be shortened further by taking the ending decision from registered room and head flags.
+- Two seeds only.
+- The rate runs are one seed each, and the paced runs fail as described above. The all-write, out-of-order, retry and link-loss mixes were not run at rate.
