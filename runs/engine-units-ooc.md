@@ -75,6 +75,10 @@ A first run at 8564d86 showed a tail in the paced hot-spot mix, with 4 CCWs over
 
 All four paced runs now fail the rate check by one CCW. They dispatched 1,199 CCWs in the 200 us window against 1,200 at cf9b2d0 (`dispatches in window 1199, in run 2326`, `rate 5.995 M CCWs/s (target 6.000)`). In an instrumented run of the disk uniform mix the channel also presented only 1,199 command frames in that window, so the engine kept up with what was offered. The pacing offers exactly 6.0 M a second, so a count over a fixed window of 200 us is 1,200 or 1,199 depending on where the stream falls in it, and six clocks of added latency are enough to move it. We did not count the offered frames at cf9b2d0. The full-load runs fail the 2 us bound as before, because the surplus over the back-end link or the device waits inside the engine.
 
+## Cost of the boundary registers
+
+`make synth-pack` packs the disk image of 7346c4f into 54,246 LUT4, 48,800 FF and 151 DP16KD, against 49,245 LUT4, 37,966 FF and 147 DP16KD for cf9b2d0 (the same target on a clean export). The register slices take most of the 10,834 FF and 5,001 LUT4, since each stage holds two words and a LUT chooses between them. The wide links (records of 256 bits, ops of 129, inbound IUs of 326) account for about three quarters of it. The four DP16KD are the acknowledgement FIFOs.
+
 ## Not checked
 
 - Out of context the ports are not timed, so these figures say nothing about the paths between the units. Those now pass the register stages in `engine.sv` and are timed only in the full image, which has not been routed at 8564d86.
