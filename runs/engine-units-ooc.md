@@ -77,7 +77,7 @@ All four paced runs now fail the rate check by one CCW. They dispatched 1,199 CC
 
 ## Cost of the boundary registers
 
-`make synth-pack` packs the disk image of 7346c4f into 54,246 LUT4, 48,800 FF and 151 DP16KD, against 49,245 LUT4, 37,966 FF and 147 DP16KD for cf9b2d0 (the same target on a clean export). The register slices take most of the 10,834 FF and 5,001 LUT4, since each stage holds two words and a LUT chooses between them. The wide links (records of 256 bits, ops of 129, inbound IUs of 326) account for about three quarters of it. The four DP16KD are the acknowledgement FIFOs.
+`make synth-pack` packs the disk image of 7346c4f into 54,246 LUT4, 48,800 FF and 151 DP16KD, against 49,245 LUT4, 37,966 FF and 147 DP16KD for cf9b2d0 (the same target on a clean export). The register slices take most of the 10,834 FF and 5,001 LUT4, since each stage holds two words and a LUT chooses between them. The wide links (records of 256 bits, ops of 129, inbound IUs of 326) account for about two thirds of the flip-flops. The four DP16KD are the acknowledgement FIFOs.
 
 ## Not checked
 
