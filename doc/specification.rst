@@ -363,7 +363,7 @@ park status to the status unit    1       never
 park push, pop, room and heads    1       never (pipe registers)
 ``fr_iu`` and ``be_cpl`` ports    1       ``be_cpl`` while the back-end link is down
 ``bd_rec`` and ``ft_iu`` ports    1       while the respective link is down
-link-up flags, release flag      1       never
+link-up flags, release flag       1       never
 ``ft_ack``                        2       never
 ================================  ======  ===============================================
 
