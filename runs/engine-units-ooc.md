@@ -79,9 +79,36 @@ All four paced runs now fail the rate check by one CCW. They dispatched 1,199 CC
 
 `make synth-pack` packs the disk image of 7346c4f into 54,246 LUT4, 48,800 FF and 151 DP16KD, against 49,245 LUT4, 37,966 FF and 147 DP16KD for cf9b2d0 (the same target on a clean export). The register slices take most of the 10,834 FF and 5,001 LUT4, since each stage holds two words and a LUT chooses between them. The wide links (records of 256 bits, ops of 129, inbound IUs of 326) account for about two thirds of the flip-flops. The four DP16KD are the acknowledgement FIFOs.
 
+## Full disk image routed
+
+We placed and routed the disk image of 7346c4f, the last commit before the window change was merged, from the netlist of `make synth-pack` with the options of the routed baseline at cf9b2d0 (`nextpnr-ecp5 --85k --package CABGA554 --speed 7 --no-promote-globals --pre-place flow/lock_shell.py --detailed-timing-report --placer static --router router2 --seed 1`, FICON_FLOORPLAN=0, shell placed freely) but with one thread. Placement took 701 s of SA refinement and routing 436 s. No `--timing-allow-fail` was given, so nextpnr ended with its timing error after writing the routed design.
+
+| Clock | Target (MHz) | cf9b2d0 (MHz) | 7346c4f (MHz) |
+|---|---|---|---|
+| Engine | 75 | 42.78 | 56.90 |
+| Register | 50 | 110.72 | 101.03 |
+| SRAM | 125 | 135.54 | 126.09 |
+| Front TX | 120 | 126.73 | 132.94 |
+| Front RX | 120 | 127.73 | 130.38 |
+| Back-end TX | 120 | 140.61 | 137.97 |
+| Back-end RX | 120 | 131.84 | 127.50 |
+
+No path of the engine clock now crosses the shell boundary or runs from one unit into another within a clock. `flow/top_paths.py --period 13.333` lists the worst endpoints, and the first two are inside slice 3, where the DEV table's block RAM was placed 87 columns from the issue logic that drives its address:
+
+```
+ 1.    17.50   -4.17  u_engine.g_slice[3].u_slice.dev_table.memory.0.1_DOB16_TRELLIS_FF_Q.DI
+     cone of 7 LUT levels at most, launched from u_engine.g_slice[3].u_slice 47
+ 2.    17.39   -4.05  u_engine.g_slice[3].u_slice.dev_table.memory.0.2.ADB12
+ 3.    16.81   -3.47  u_engine.u_classifier.bus_op_held_TRELLIS_FF_Q_111.DI
+ 7.    16.19   -2.85  u_engine.u_trace.trace_data_TRELLIS_FF_Q_4.DI
+11.    15.83   -2.49  u_engine.u_scheduler.bd_rec_data_TRELLIS_FF_Q_18.DI
+```
+
+The rest of the first twelve are in the slices, the classifier (its op bus and slot table, fed by the side links and the park head registers), the trace merge, and the scheduler's record mux behind the four record links. The trace merge still finds its next source with a modulo count, like the status builder did. The shell lock was not taken and the identity check was not run, and the other seeds and the tape image were not routed.
+
 ## Not checked
 
-- Out of context the ports are not timed, so these figures say nothing about the paths between the units. Those now pass the register stages in `engine.sv` and are timed only in the full image, which has not been routed at 8564d86.
+- Out of context the ports are not timed, so these figures say nothing about the paths between the units. Those are timed only in the full image, routed once at 7346c4f as above.
 - The park manager meets 100 MHz by 2.2 MHz on seed 2. Its worst path could be shortened further by taking the ending decision from registered room and head flags.
 - Two seeds only.
 - The rate runs are one seed each, and the paced runs fail as described above. The all-write, out-of-order, retry and link-loss mixes were not run at rate.
