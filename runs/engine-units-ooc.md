@@ -93,7 +93,7 @@ We placed and routed the disk image of 7346c4f, the last commit before the windo
 | Back-end TX | 120 | 140.61 | 137.97 |
 | Back-end RX | 120 | 131.84 | 127.50 |
 
-No path of the engine clock now crosses the shell boundary or runs from one unit into another within a clock. `flow/top_paths.py --period 13.333` lists the worst endpoints, and the first two are inside slice 3, where the DEV table's block RAM was placed 87 columns from the issue logic that drives its address:
+`flow/top_paths.py --period 13.333` lists the worst endpoints. None of the first twelve has a cone that reaches into the shell or into another unit's logic, since each starts at the unit's own registers or at the link registers in front of it. The first two are inside slice 3, where the DEV table's block RAM was placed 87 columns from the issue logic that drives its address:
 
 ```
  1.    17.50   -4.17  u_engine.g_slice[3].u_slice.dev_table.memory.0.1_DOB16_TRELLIS_FF_Q.DI
