@@ -155,7 +155,7 @@ The shell-to-engine ports are those of the specification's "Module boundaries". 
 
 Every valid and ready that the shell gives the engine is a flip-flop or an AND of flip-flops, and none depends on an engine output in the same clock. An outbound IU or record is taken into a two-entry register slice, one engine clock ahead of the endpoint. The slice takes nothing while its link is down and drops what it holds when the link goes down, as the engine drops its own output then, so such an IU or record is lost like one already in the endpoint.
 
-``ft_ack_valid`` has no ready. The shell must assert it for a tag only after every IU that the front receiver accepted before the frame carrying that acknowledgement has been presented on ``fr_iu``. The engine then frees the slot after the inbound port has been seen empty once.
+``ft_ack_valid`` has no ready. The shell must assert it for a tag only after every IU that the front receiver accepted before the frame carrying that acknowledgement has been presented on ``fr_iu``. The engine frees the slot only after every IU presented on ``fr_iu`` before the tag has passed its classifier.
 
 Where requests meet
 -------------------
