@@ -423,21 +423,18 @@ module iu_classifier #(
     if (exe_move) exe_is_next <= act_is_next;
 
   // A first IU is parked while any exchange of its slice is parked. A reorder-buffer write is dropped if
-  // its window changed owner since the action stage looked at it. The window events of the last two
-  // clocks are sampled a clock ahead, for the IU entering the stage and for the one held there.
-  logic exe_moved, exe_event_moved, exe_event_held;
+  // its window had an event after the action stage looked at it. The flag is sticky for as long as the
+  // IU waits here, and looks one clock ahead so that an event in the clock of the write counts too.
+  logic exe_window_event;
 
-  always_ff @(posedge clk) begin
-    if (rst) exe_moved <= 1'b0;
-    else exe_moved <= exe_move;
-    exe_event_moved <= here_next[act_window] || here[act_window];
-    exe_event_held  <= here_next[exe_window] || here[exe_window];
-  end
+  always_ff @(posedge clk)
+    if (exe_move) exe_window_event <= here[act_window] || here_next[act_window];
+    else exe_window_event <= exe_window_event || here_next[exe_window];
 
   always_comb begin
     exe_admit      = exe_class == CLS_FIRST && !park_nonempty[exe_slice] && free_out_valid[exe_slice];
     exe_park       = exe_class == CLS_FIRST && !exe_admit;
-    exe_rob_ok     = exe_class == CLS_ROB && !(exe_moved ? exe_event_moved : exe_event_held);
+    exe_rob_ok     = exe_class == CLS_ROB && !exe_window_event;
     exe_wants_fifo = exe_admit || exe_class == CLS_DIRECT;
     exe_stall      = exe_valid && ((exe_wants_fifo && (direct_full || token_full)) ||
                                    (exe_class == CLS_ROB && token_full) ||
