@@ -237,6 +237,8 @@ Reordering
 
 IUs of one exchange may arrive in any order within the granted credit. The classifier delivers them to the slice in the order command k, data header k (if DH), command k+1, and so on, holding early ones in the reorder buffer. First commands and retried commands bypass the reorder buffer. Every device queue is a FIFO of CCWs in delivered order, across all exchanges.
 
+A credited IU is held only in the window that the classifier found for its slot. If that window is released or given to another exchange before the IU is written to the reorder buffer, the IU is not written, however long it has waited inside the classifier. A command is then dropped and counted as out of order. A data header whose window changed before its range check goes to the slice as if its slot had no window, and one whose window changed after it is dropped and counted.
+
 Dispatch
 ~~~~~~~~
 
