@@ -23,7 +23,7 @@ module iu_classifier #(
   input  logic [3:0][9:0]                     free_slot,
   input  logic [3:0]                          win_valid,
   input  logic [3:0]                          win_assign,
-  input  logic [3:0][2:0]                     win_window,
+  input  logic [3:0][ficon_pkg::WIN_W-1:0]    win_window,
   input  logic [3:0][9:0]                     win_slot,
 
   // PARK
@@ -57,6 +57,10 @@ module iu_classifier #(
   localparam int OP_DEPTH  = 16;
   localparam int OP_COUNT_W = $clog2(OP_DEPTH + 3);
   localparam int SLOTS     = SLOTS_PER_SLICE;
+  localparam int WINS      = SLICES * WINDOWS;
+  localparam int WIN_ID_W  = 2 + WIN_W;            // {slice, window}
+  localparam int K_LOW_W   = $clog2(WINDOW);
+  localparam int WIN_ENTRIES = 2 * WINDOW;         // {k mod W, kind} in a window
 
   // INITIALIZATION
   // Every free list is filled with slots 0..1023 after reset, because block RAM keeps its old contents.
@@ -90,15 +94,17 @@ module iu_classifier #(
   end
 
   // WINDOW STATE
-  logic [31:0]            win_on;
-  logic [31:0][9:0]       win_slot_of;
-  logic [31:0][15:0]      win_next_k;
-  logic [31:0]            win_next_dh;  // next expected IU is the data header of win_next_k
-  logic [31:0]            advance_k, toggle_dh, drained, written;
-  logic [31:0]            here_next;     // window events of the next clock
+  logic [WINS-1:0]               win_on;
+  logic [WINS-1:0][9:0]          win_slot_of;
+  logic [WINS-1:0][15:0]         win_next_k;
+  logic [WINS-1:0]               win_next_dh;  // next expected IU is the data header of win_next_k
+  logic [WINS-1:0][WIN_ENTRIES-1:0]  rob_valid;
+  logic [WINS-1:0][WINDOW-1:0]   rob_dh_flag;  // DH bit of each stored command
+  logic [WINS-1:0]               advance_k, toggle_dh, drained, written;
+  logic [WINS-1:0]               here, here_next;  // window events of this clock and the next
   logic [15:0]            drain_next_k;
   logic                   drain_dh;
-  logic [4:0]             act_window;
+  logic [WIN_ID_W-1:0]          act_window;
 
   // PIPELINE
   // An IU passes a check stage (slot-table read, field decode), a lookup stage (table compare, window
@@ -111,6 +117,9 @@ module iu_classifier #(
   logic          exe_valid, exe_move, exe_stall;
   logic [159:0]  check_data;
   logic [5:0]    check_bytes;
+  logic [15:0]   in_rx_id;
+  logic [1:0]    in_slice, check_slice;
+  logic [9:0]    check_slot;
 
   assign check_advance  = !lookup_valid || lookup_advance;
   assign lookup_advance = !act_valid || act_advance;
@@ -142,7 +151,19 @@ module iu_classifier #(
     if (check_move) begin
       check_data  <= fr_iu_data[159:0];
       check_bytes <= fr_iu_bytes;
+      check_slice <= in_slice;
+      check_slot  <= in_rx_id[9:0];
     end
+  end
+
+  // Slice and slot are decoded on the way in, as the check stage decodes them, so that the window
+  // search can start from registers.
+  always_comb begin
+    logic in_dh, in_first;
+    in_dh    = fr_iu_data[31:28] == IU_DATAHDR && fr_iu_bytes == 6'd8;
+    in_first = fr_iu_data[31:28] == IU_CMD && fr_iu_bytes == 6'd40 && fr_iu_data[IUF_FIRST];
+    in_rx_id = in_dh ? {4'h0, fr_iu_data[23:12]} : fr_iu_data[47:32];
+    in_slice = in_first ? fr_iu_data[81:80] : in_rx_id[11:10];
   end
 
   // SLOT TABLE
@@ -150,6 +171,7 @@ module iu_classifier #(
   logic         table_write;
   logic [11:0]  table_write_address, table_read_address;
   logic [8:0]   table_write_device, table_device;
+  logic         table_write_dh;
   logic [15:0]  table_write_ox, table_ox;
   logic         table_fix, table_fail;
 
@@ -176,20 +198,22 @@ module iu_classifier #(
     logic [15:0] ox_id;
     logic [15:0] device;
     logic [15:0] ccw_index;   // k, or k modulo 4096 in a data header
-    logic [2:0]  window;
+    logic [WIN_W-1:0] window;
     logic [31:0] ccw_word;
     logic [31:0] buffer;
   } fields_t;
 
   fields_t    check_fields, lookup, act;
-  logic [1:0] check_slice, lookup_slice, act_slice;
+  logic [1:0] lookup_slice, act_slice;
   logic       lookup_found, act_found;
-  logic [2:0] lookup_local, act_local;
+  logic [WIN_W-1:0] lookup_local, act_local;
   logic       device_match, ox_match;
   logic [8:0] lookup_device, held_device;
   logic [15:0] lookup_ox, held_ox;
   fields_t    lookup_out;
   logic       act_device_match, act_ox_match, act_device_ok;
+  logic [WIN_ENTRIES-1:0] act_entry_hot;
+  logic [WINS-1:0]    act_window_hot;
 
   always_comb begin
     logic [31:0] word0, word1;
@@ -216,28 +240,50 @@ module iu_classifier #(
       check_fields.ccw_word  = check_data[127:96];
       check_fields.buffer    = check_data[159:128];
     end
-    check_slice = check_fields.is_first ? check_fields.device[1:0] : check_fields.rx_id[11:10];
+  end
+
+  // WINDOW SEARCH
+  // The windows of the IU's slice are compared with its slot here, two stages ahead of the action stage.
+  // Every event on those windows from the clock of the compare on is collected, and the action stage
+  // takes the window as its own only if none has touched it.
+  logic [WINDOWS-1:0] check_hit, check_pick, lookup_pick, here_check, here_lookup, lookup_touched;
+  logic       act_stale;
+
+  always_comb begin
+    logic earlier;
+    earlier = 1'b0;
+    for (int w = 0; w < WINDOWS; w++) begin
+      check_hit[w]   = win_on[{check_slice, WIN_W'(w)}] && win_slot_of[{check_slice, WIN_W'(w)}] == check_slot;
+      check_pick[w]  = check_hit[w] && !earlier;
+      earlier        = earlier || check_hit[w];
+      here_check[w]  = here[{check_slice, WIN_W'(w)}];
+      here_lookup[w] = here[{lookup_slice, WIN_W'(w)}];
+    end
   end
 
   // LOOKUP STAGE
-  // The next expected CCW of the window found is carried into the action stage and kept up to date
-  // there from the drain, so the range check starts from a register.
-  logic [15:0] lookup_next_k, act_next_k, done_k;
+  // The distance of the IU from the next expected CCW of its window is carried into the action stage
+  // and kept up to date there from the drain, so the range check starts from a register.
+  logic [15:0] lookup_next_k, act_k_ahead, done_k;
+  logic        act_next_zero;
   logic        lookup_next_dh, act_next_dh, done_valid, done_dh, done_advance, done_toggle;
-  logic [4:0]  done_window;
-  logic [4:0]  lookup_window;
+  logic [WIN_ID_W-1:0] done_window, lookup_window;
+  logic [WINDOWS-1:0]  done_here;             // done_window among the lookup slice's windows
+  logic [WIN_ENTRIES-1:0]  done_clear;
+
+  always_comb
+    for (int w = 0; w < WINDOWS; w++) done_here[w] = done_valid && done_window == {lookup_slice, WIN_W'(w)};
 
   always_comb begin
-    lookup_found   = 1'b0;
+    lookup_found   = lookup_pick != '0;
     lookup_local   = '0;
     lookup_next_k  = '0;
     lookup_next_dh = 1'b0;
-    for (int w = 0; w < 8; w++)
-      if (!lookup_found && win_on[{lookup_slice, 3'(w)}] && win_slot_of[{lookup_slice, 3'(w)}] == lookup.rx_id[9:0]) begin
-        lookup_found   = 1'b1;
-        lookup_local   = 3'(w);
-        lookup_next_k  = win_next_k[{lookup_slice, 3'(w)}];
-        lookup_next_dh = win_next_dh[{lookup_slice, 3'(w)}];
+    for (int w = 0; w < WINDOWS; w++)
+      if (lookup_pick[w]) begin
+        lookup_local   |= WIN_W'(w);
+        lookup_next_k  |= done_here[w] && done_advance ? done_k : win_next_k[{lookup_slice, WIN_W'(w)}];
+        lookup_next_dh |= done_here[w] && done_toggle ? done_dh : win_next_dh[{lookup_slice, WIN_W'(w)}];
       end
     lookup_window = {lookup_slice, lookup_local};
     lookup_device = lookup_first ? table_device : held_device;
@@ -257,7 +303,12 @@ module iu_classifier #(
     if (lookup_move) begin
       lookup       <= check_fields;
       lookup_slice <= check_slice;
+      lookup_pick  <= check_pick;
     end
+    if (lookup_move) lookup_touched <= here_check;
+    else lookup_touched <= lookup_touched | here_lookup;
+    if (act_move) act_stale <= (lookup_pick & (lookup_touched | here_lookup)) != '0;
+    else act_stale <= act_stale || here[act_window];
     if (lookup_first) begin
       held_device <= table_device;
       held_ox     <= table_ox;
@@ -270,17 +321,23 @@ module iu_classifier #(
       act_device_match <= device_match;
       act_ox_match     <= ox_match;
       act_device_ok    <= lookup.device < 16'(DEVICES);
-      act_next_k       <= lookup_next_k;
+      act_k_ahead      <= lookup.ccw_index - lookup_next_k;
+      act_next_zero    <= lookup_next_k == '0;
       act_next_dh      <= lookup_next_dh;
+      act_entry_hot    <= WIN_ENTRIES'(1) << {lookup.ccw_index[K_LOW_W-1:0], lookup.is_dh};
+      for (int w = 0; w < WINS; w++) act_window_hot[w] <= lookup_slice == 2'(w / WINDOWS) && lookup_pick[w % WINDOWS];
     end else if (done_valid && done_window == act_window) begin
-      if (done_advance) act_next_k <= done_k;
+      if (done_advance) begin
+        act_k_ahead   <= act.ccw_index - done_k;
+        act_next_zero <= done_k == '0;
+      end
       if (done_toggle) act_next_dh <= done_dh;
     end
   end
 
 
   // ACTION STAGE
-  // The window found in the lookup stage is confirmed here, since a window event may have moved it.
+  // A window that had an event since the search counts as not found.
   // A data header carries k modulo 4096, so its distance from the next expected CCW is taken in 12 bits.
   // A data header whose slot has no window goes straight to the slice, which checks it. That is the
   // first CCW of a windowless exchange, or the chain-end CCW after the slice has released the window
@@ -289,36 +346,49 @@ module iu_classifier #(
 
   class_e     act_class;
   slice_op_t  act_op;
-  logic [15:0] next_k, k_ahead;
+  logic [15:0] k_ahead;
   logic [11:0] dh_ahead;
-  logic [1:0] act_k_low;
+  logic [K_LOW_W-1:0] act_k_low;
   logic       next_dh, win_ok, in_range, window_ok, rob_taken, rxid_ok, table_match, act_held;
-  logic [31:0][7:0]  rob_valid;     // {k mod 4, kind} per window
-  logic [7:0]        act_rob_row;
-  logic [31:0][3:0]  rob_dh_flag;   // DH bit of each stored command
+  logic [WIN_ENTRIES-1:0] act_rob_row;
+  logic [WINDOW-1:0]  act_dh_row;
+  logic [K_LOW_W-1:0] act_next_low;
+  logic              act_next_has_dh;
+
+  // The rows of the action window are read through its one-hot copy, which is shallower than a mux.
+  always_comb begin
+    act_rob_row     = '0;
+    act_dh_row      = '0;
+    act_next_low    = '0;
+    act_next_has_dh = 1'b0;
+    for (int w = 0; w < WINS; w++)
+      if (act_window_hot[w]) begin
+        act_rob_row     |= rob_valid[w];
+        act_dh_row      |= rob_dh_flag[w];
+        act_next_low    |= win_next_k[w][K_LOW_W-1:0];
+        act_next_has_dh |= win_next_dh[w];
+      end
+  end
 
   always_comb begin
     act_window  = {act_slice, act_local};
-    win_ok      = act_found && win_on[act_window] && win_slot_of[act_window] == act.rx_id[9:0];
-    next_k      = act_next_k;
+    win_ok      = act_found && !act_stale;
     next_dh     = act_next_dh;
-    k_ahead     = act.ccw_index - next_k;
-    dh_ahead    = act.ccw_index[11:0] - next_k[11:0];
+    k_ahead     = act_k_ahead;
+    dh_ahead    = act_k_ahead[11:0];
     rxid_ok     = act.rx_id[15:12] == 4'h0 && (!act.is_cmd || act.device[1:0] == act.rx_id[11:10]);
     table_match = act_device_match && act_ox_match;
     if (act.is_dh) begin
       in_range  = dh_ahead < 12'(WINDOW);
-      window_ok = act.window == ((next_k == '0 && dh_ahead == '0) ? 3'd0 : act_local);
-      act_k_low = next_k[1:0] + dh_ahead[1:0];
+      window_ok = act.window == ((act_next_zero && dh_ahead == '0) ? WIN_W'(0) : act_local);
       act_held  = dh_ahead != '0 || !next_dh;
     end else begin
       in_range  = k_ahead < 16'(WINDOW) && !(k_ahead == '0 && next_dh);
       window_ok = act.window == act_local;
-      act_k_low = act.ccw_index[1:0];
       act_held  = k_ahead != '0 || next_dh;
     end
-    act_rob_row = rob_valid[act_window];
-    rob_taken   = act_rob_row[{act_k_low, act.is_dh}];
+    act_k_low   = act.ccw_index[K_LOW_W-1:0];
+    rob_taken   = (act_rob_row & act_entry_hot) != '0;
 
     act_class = CLS_DROP_HEADER;
     if (act.is_first) begin
@@ -361,14 +431,15 @@ module iu_classifier #(
   class_e     exe_class;
   slice_op_t  exe_op, exe_out;
   logic [1:0] exe_slice;
-  logic [4:0] exe_window;
-  logic [2:0] exe_entry;        // {k mod 4, kind} in the window
+  logic [3:0] exe_slice_hot;
+  logic       exe_first;
+  logic [WIN_ID_W-1:0] exe_window;
+  logic [K_LOW_W:0]    exe_entry;   // {k mod W, kind} in the window
   logic       exe_held, exe_admit, exe_park, exe_rob_ok, exe_wants_fifo, exe_go, exe_pushes, rob_write;
   logic [3:0] op_room, op_room2;
   logic       drain_out_valid;
-  logic [31:0] here, here_before;
-  logic [7:0]  set_mask, clear_mask;
-  logic [3:0]  flag_mask;
+  logic [WIN_ENTRIES-1:0] set_mask, clear_mask;
+  logic [WINDOW-1:0]  flag_mask;
   logic        dh_bit, stale_dh;
 
   always_ff @(posedge clk)
@@ -376,6 +447,8 @@ module iu_classifier #(
       exe_class  <= act_class;
       exe_op     <= act_op;
       exe_slice  <= act_slice;
+      exe_slice_hot <= 4'(1) << act_slice;
+      exe_first  <= act_class == CLS_FIRST;
       exe_window <= act_window;
       exe_entry  <= {act_k_low, act.is_dh};
       exe_held   <= act_held;
@@ -385,44 +458,38 @@ module iu_classifier #(
   // held. Only such an IU leaves a token, and the IUs held behind it are released with it.
   // The test is made in the action stage, with the write of the IU ahead forwarded, because nothing but a
   // write can change its outcome later. A drain only moves the next expected CCW over held IUs.
-  logic token_full, direct_full, exe_token;
+  logic token_full, fifo_full, exe_token;
   logic exe_is_next, act_is_next, act_forward;
-  logic [2:0] act_entry;
+  logic [K_LOW_W:0] act_entry;
 
   assign act_entry   = {act_k_low, act.is_dh};
   assign act_forward = exe_valid && exe_rob_ok && exe_window == act_window;
 
   always_comb begin
-    logic [7:0]  present;
-    logic [3:0]  with_dh;
-    logic [15:0] next_k_of;
-    logic [1:0]  next_low, ahead, ccw;
-    logic        next_has_dh, cmd_ok, dh_ok;
-    present     = rob_valid[act_window] | (act_forward ? set_mask : 8'h0);
-    with_dh     = rob_dh_flag[act_window];
-    if (act_forward && !exe_entry[0]) with_dh[exe_entry[2:1]] = dh_bit;
-    next_k_of   = win_next_k[act_window];
-    next_low    = next_k_of[1:0];
-    next_has_dh = win_next_dh[act_window];
-    ahead       = act_entry[2:1] - next_low;
+    logic [WIN_ENTRIES-1:0] present;
+    logic [WINDOW-1:0]  with_dh;
+    logic [K_LOW_W-1:0] ahead, offset;
+    present = act_rob_row | (act_forward ? set_mask : '0);
+    with_dh = act_dh_row;
+    if (act_forward && !exe_entry[0]) with_dh[exe_entry[K_LOW_W:1]] = dh_bit;
+    ahead       = act_entry[K_LOW_W:1] - act_next_low;
     act_is_next = 1'b1;
-    ccw         = next_low;
-    cmd_ok      = 1'b1;
-    dh_ok       = 1'b1;
-    for (int j = 0; j < 3; j++)
-      if (2'(j) < ahead) begin
-        ccw    = next_low + 2'(j);
-        cmd_ok = (j == 0 && next_has_dh) || present[{ccw, 1'b0}];
-        dh_ok  = !((j == 0 && next_has_dh) || with_dh[ccw]) || present[{ccw, 1'b1}];
-        act_is_next &= cmd_ok && dh_ok;
+    for (int p = 0; p < WINDOW; p++) begin
+      offset = K_LOW_W'(p) - act_next_low;
+      if (offset < ahead) begin
+        if (!((offset == '0 && act_next_has_dh) || present[2 * p])) act_is_next = 1'b0;
+        if (((offset == '0 && act_next_has_dh) || with_dh[p]) && !present[2 * p + 1]) act_is_next = 1'b0;
       end
-    if (act_entry[0]) act_is_next &= (ahead == '0 && next_has_dh) || present[{act_entry[2:1], 1'b0}];
+    end
+    if (act_entry[0]) act_is_next &= (ahead == '0 && act_next_has_dh) || present[{act_entry[K_LOW_W:1], 1'b0}];
   end
 
   always_ff @(posedge clk)
     if (exe_move) exe_is_next <= act_is_next;
 
-  // A first IU is parked while any exchange of its slice is parked. A reorder-buffer write is dropped if
+  // A first IU is parked while any exchange of its slice is parked. It waits while either the FIFOs or the
+  // park are full, whichever way it will go, so that the stall is taken from registers alone and stays off
+  // the admission decision. A reorder-buffer write is dropped if
   // its window had an event after the action stage looked at it. The flag is sticky for as long as the
   // IU waits here, and looks one clock ahead so that an event in the clock of the write counts too.
   logic exe_window_event;
@@ -436,9 +503,9 @@ module iu_classifier #(
     exe_park       = exe_class == CLS_FIRST && !exe_admit;
     exe_rob_ok     = exe_class == CLS_ROB && !exe_window_event;
     exe_wants_fifo = exe_admit || exe_class == CLS_DIRECT;
-    exe_stall      = exe_valid && ((exe_wants_fifo && (direct_full || token_full)) ||
+    exe_stall      = exe_valid && (((exe_class == CLS_FIRST || exe_class == CLS_DIRECT) && fifo_full) ||
                                    (exe_class == CLS_ROB && token_full) ||
-                                   (exe_park && !park_push_ready));
+                                   (exe_class == CLS_FIRST && !park_push_ready));
     exe_go         = exe_valid && !exe_stall;
     exe_pushes     = exe_go && exe_wants_fifo;
     rob_write      = exe_valid && exe_rob_ok && !token_full;
@@ -463,13 +530,13 @@ module iu_classifier #(
   // leaves a token in one queue. A direct token releases the next direct op. A window token drains its
   // own entry and then the entries that were held waiting for it, and stops at an entry that has a token
   // of its own.
-  logic [5:0]  token_in, token;             // {window token, window}
+  logic [WIN_ID_W:0]   token_in, token;    // {window token, window}
   logic        token_valid, token_pop, direct_valid, direct_pop;
   logic [1:0]  direct_slice;
   slice_op_t   direct_op;
-  logic        active, drain_first, drain_entry_ok, pipe_busy, direct_go;
-  logic [31:0][7:0]  rob_tokened;   // entry left its own token
-  logic [4:0]  drain_window;
+  logic        active, drain_first, drain_entry_ok, pipe_busy, direct_go, direct_wait;
+  logic [WINS-1:0][WIN_ENTRIES-1:0] rob_tokened;   // entry left its own token
+  logic [WIN_ID_W-1:0] drain_window;
   logic [15:0] drain_k;
   logic        drain_has_dh, drain_stale;
   logic [1:0]  drain_out_slice;
@@ -486,14 +553,14 @@ module iu_classifier #(
   logic [$clog2(64 + 3)-1:0] token_count;
   logic [$clog2(16 + 3)-1:0] direct_count;
   logic                      token_push, direct_push;
-  logic [5:0]                token_held;
+  logic [WIN_ID_W:0]         token_held;
   logic [1:0]                direct_slice_held;
   slice_op_t                 direct_held;
 
   assign token_in    = {exe_rob_ok, exe_window};
   always_ff @(posedge clk) begin
     token_full  <= token_count >= 7'(64 - 2);
-    direct_full <= direct_count >= 5'(16 - 2);
+    fifo_full   <= token_count >= 7'(64 - 2) || direct_count >= 5'(16 - 2);
   end
 
   always_ff @(posedge clk) begin
@@ -509,7 +576,7 @@ module iu_classifier #(
     direct_held       <= exe_out;
   end
 
-  eng_fifo #(.DEPTH(64), .WIDTH(6), .ECC(1'b0)) u_tokens (
+  eng_fifo #(.DEPTH(64), .WIDTH(WIN_ID_W + 1), .ECC(1'b0)) u_tokens (
     .clk, .rst,
     .push (token_push), .push_data(token_held), .full(),
     .pop (token_pop), .valid(token_valid), .data(token),
@@ -527,23 +594,29 @@ module iu_classifier #(
   // clock, so they are one clock old. An entry written in the last two clocks keeps the window active,
   // and a window event in the last two clocks cancels the drain. The event and op room flags are
   // registered for the window drained in the next clock, so the drain check starts from registers only.
-  logic [7:0]  cur_valid, cur_tokened;
-  logic [3:0]  cur_flags;
+  logic [WIN_ENTRIES-1:0]  cur_valid, cur_tokened;
+  logic [WINDOW-1:0]   cur_flags;
   logic        written_before, event_near, drain_room;
-  logic [4:0]  next_drain_window;
+  logic [WIN_ID_W-1:0] next_drain_window;
 
-  assign next_drain_window = active ? drain_window : token[4:0];
+  assign next_drain_window = active ? drain_window : token[WIN_ID_W-1:0];
 
-  // A direct op waits until the drained entries ahead of it have left the buffer RAM.
+  // The drain position is also kept one-hot, as an entry and as a CCW of the window, so that the row
+  // bits are picked by and-or. A direct op waits until the drained entries ahead of it have left the
+  // buffer RAM.
+  logic [WIN_ENTRIES-1:0] drain_hot;
+  logic [WINDOW-1:0]      drain_k_hot, cur_stale;
+
   always_comb begin
-    drain_has_dh   = cur_flags[drain_k[1:0]];
-    drain_stale    = cur_valid[{drain_k[1:0], 1'b1}];
-    drain_entry_ok = cur_valid[{drain_k[1:0], drain_dh}] && !event_near &&
-                     (drain_first || !cur_tokened[{drain_k[1:0], drain_dh}]);
+    for (int p = 0; p < WINDOW; p++) cur_stale[p] = cur_valid[2 * p + 1];
+    drain_has_dh   = (cur_flags & drain_k_hot) != '0;
+    drain_stale    = (cur_stale & drain_k_hot) != '0;
+    drain_entry_ok = (cur_valid & drain_hot & (drain_first ? '1 : ~cur_tokened)) != '0 && !event_near;
     drain_go       = active && drain_entry_ok && drain_room;
     pipe_busy      = drain_read_valid || drain_out_valid;
-    direct_go      = !active && token_valid && !token[5] && direct_valid && !pipe_busy && op_room[direct_slice];
-    token_pop      = !active && token_valid && (token[5] || direct_go);
+    direct_wait    = !active && token_valid && !token[WIN_ID_W] && direct_valid;
+    direct_go      = direct_wait && !pipe_busy && op_room[direct_slice];
+    token_pop      = !active && token_valid && (token[WIN_ID_W] || direct_go);
     direct_pop     = direct_go;
   end
 
@@ -554,10 +627,10 @@ module iu_classifier #(
     if (rst) begin
       active <= 1'b0;
     end else begin
-      if (!active && token_valid && token[5]) begin
+      if (!active && token_valid && token[WIN_ID_W]) begin
         active       <= 1'b1;
         drain_first  <= 1'b1;
-        drain_window <= token[4:0];
+        drain_window <= token[WIN_ID_W-1:0];
       end else if (active && !drain_entry_ok && !written[drain_window] && !written_before && drain_room) begin
         active <= 1'b0;
       end
@@ -569,11 +642,16 @@ module iu_classifier #(
     cur_flags      <= rob_dh_flag[next_drain_window];
     written_before <= written[next_drain_window];
     event_near     <= here_next[next_drain_window] || here[next_drain_window];
-    drain_room     <= op_room2[next_drain_window[4:3]];
+    drain_room     <= op_room2[next_drain_window[WIN_ID_W-1 -: 2]];
     if (!active) begin
-      drain_k  <= win_next_k[token[4:0]];
-      drain_dh <= win_next_dh[token[4:0]];
+      drain_k     <= win_next_k[token[WIN_ID_W-1:0]];
+      drain_dh    <= win_next_dh[token[WIN_ID_W-1:0]];
+      drain_hot   <= WIN_ENTRIES'(1) << {win_next_k[token[WIN_ID_W-1:0]][K_LOW_W-1:0], win_next_dh[token[WIN_ID_W-1:0]]};
+      drain_k_hot <= WINDOW'(1) << win_next_k[token[WIN_ID_W-1:0]][K_LOW_W-1:0];
     end else if (drain_go) begin
+      if (drain_dh || drain_has_dh) drain_hot <= {drain_hot[WIN_ENTRIES-2:0], drain_hot[WIN_ENTRIES-1]};
+      else drain_hot <= {drain_hot[WIN_ENTRIES-3:0], drain_hot[WIN_ENTRIES-1 -: 2]};
+      if (drain_dh || !drain_has_dh) drain_k_hot <= {drain_k_hot[WINDOW-2:0], drain_k_hot[WINDOW-1]};
       if (drain_dh) begin
         drain_dh <= 1'b0;
         drain_k  <= drain_next_k;
@@ -589,7 +667,7 @@ module iu_classifier #(
     .clk,
     .write (rob_write), .write_address({exe_window, exe_entry}),
     .write_data ({exe_op.ox_id, exe_op.device, exe_op.command, exe_op.ccw_flags, exe_op.count, exe_op.buffer}),
-    .read (drain_go), .read_address({drain_window, drain_k[1:0], drain_dh}), .read_data(drain_entry),
+    .read (drain_go), .read_address({drain_window, drain_k[K_LOW_W-1:0], drain_dh}), .read_data(drain_entry),
     .corrected (rob_fix), .uncorrectable(rob_fail)
   );
 
@@ -607,7 +685,7 @@ module iu_classifier #(
       drain_read_valid <= drain_go;
       drain_out_valid  <= drain_read_valid;
     end
-    drain_read_slice <= drain_window[4:3];
+    drain_read_slice <= drain_window[WIN_ID_W-1 -: 2];
     drain_read_slot  <= win_slot_of[drain_window];
     drain_read_k     <= drain_k;
     drain_read_dh    <= drain_dh;
@@ -632,8 +710,10 @@ module iu_classifier #(
     drain_out_op.buffer    = drain_entry.buffer;
   end
 
-  // The drain reaches the action stage one clock late, through registers, to keep it off the drain path.
-  // The action stage then checks against a next expected CCW that can lag by one, which only narrows the
+  // The drain updates the window state one clock late, through registers, which keeps drain_go off the
+  // enables of all 32 windows. Until then the window still shows the drained entry as held at its old
+  // next expected CCW, which gives the same in-order result, and the lookup stage forwards the update.
+  // The action stage checks against a next expected CCW that can lag by one, which only narrows the
   // accepted range for that clock, and no IU can be due that soon after the drain that frees its credit.
   always_ff @(posedge clk) begin
     if (rst) done_valid <= 1'b0;
@@ -643,12 +723,13 @@ module iu_classifier #(
     done_dh      <= !drain_dh;
     done_advance <= drain_dh || !drain_has_dh;
     done_toggle  <= drain_dh || drain_has_dh;
+    done_clear   <= clear_mask;
   end
 
   // WINDOW EVENTS
   // Assignments wait two clocks for the slot's first-command DH bit, and releases wait with them to keep order.
   logic [3:0]      win_event, win_event_assign, first_dh, win_delay, win_delay_assign;
-  logic [3:0][2:0] win_event_window, win_delay_window;
+  logic [3:0][WIN_W-1:0] win_event_window, win_delay_window;
   logic [3:0][9:0] win_event_slot, win_delay_slot;
   logic [3:0]      dh_fix, dh_fail;
   logic            admit_write, admit_dh;
@@ -658,7 +739,8 @@ module iu_classifier #(
   for (genvar s = 0; s < 4; s++) begin : g_first_dh
     eng_ram #(.DEPTH(SLOTS), .WIDTH(1), .ECC(1'b1), .PIPELINED(1'b1)) u_first_dh (
       .clk,
-      .write (admit_write && admit_slice == 2'(s)), .write_address(admit_slot), .write_data(admit_dh),
+      .write (table_write && table_write_address[11:10] == 2'(s)), .write_address(table_write_address[9:0]),
+      .write_data (table_write_dh),
       .read (win_valid[s] && win_assign[s]), .read_address(win_slot[s]), .read_data(first_dh[s]),
       .corrected (dh_fix[s]), .uncorrectable(dh_fail[s])
     );
@@ -668,11 +750,9 @@ module iu_classifier #(
     if (rst) begin
       win_delay   <= '0;
       win_event   <= '0;
-      here_before <= '0;
     end else begin
       win_delay   <= win_valid;
       win_event   <= win_delay;
-      here_before <= here;
     end
     win_delay_assign <= win_assign;
     win_delay_window <= win_window;
@@ -686,123 +766,150 @@ module iu_classifier #(
   // Enables and one-hot masks are decoded once and shared, so each state bit needs only a gate or two.
   // A command without DH also clears the data-header entry of its k, which can only be stale.
   assign dh_bit     = exe_op.ccw_flags[CCWF_DH - 16];
-  assign set_mask   = 8'(1) << exe_entry;
-  assign flag_mask  = exe_entry[0] ? 4'h0 : 4'(1) << exe_entry[2:1];
-  assign clear_mask = (8'(1) << {drain_k[1:0], drain_dh}) |
-                      ((!drain_dh && !drain_has_dh) ? 8'(1) << {drain_k[1:0], 1'b1} : 8'h0);
+  assign set_mask   = WIN_ENTRIES'(1) << exe_entry;
+  assign flag_mask  = exe_entry[0] ? '0 : WINDOW'(1) << exe_entry[K_LOW_W:1];
+  assign clear_mask = (WIN_ENTRIES'(1) << {drain_k[K_LOW_W-1:0], drain_dh}) |
+                      ((!drain_dh && !drain_has_dh) ? WIN_ENTRIES'(1) << {drain_k[K_LOW_W-1:0], 1'b1} : '0);
   assign stale_dh   = drain_go && !drain_dh && !drain_has_dh && drain_stale;
 
   always_comb
-    for (int w = 0; w < 32; w++) begin
-      drained[w]   = drain_go && drain_window == 5'(w);
-      here[w]      = win_event[w / 8] && win_event_window[w / 8] == 3'(w % 8);
-      here_next[w] = win_delay[w / 8] && win_delay_window[w / 8] == 3'(w % 8);
-      written[w]   = rob_write && exe_window == 5'(w);
-      advance_k[w] = drained[w] && (drain_dh || !drain_has_dh);
-      toggle_dh[w] = drained[w] && (drain_dh || drain_has_dh);
+    for (int w = 0; w < WINS; w++) begin
+      drained[w]   = done_valid && done_window == WIN_ID_W'(w);
+      here[w]      = win_event[w / WINDOWS] && win_event_window[w / WINDOWS] == WIN_W'(w % WINDOWS);
+      here_next[w] = win_delay[w / WINDOWS] && win_delay_window[w / WINDOWS] == WIN_W'(w % WINDOWS);
+      written[w]   = rob_write && exe_window == WIN_ID_W'(w);
+      advance_k[w] = drained[w] && done_advance;
+      toggle_dh[w] = drained[w] && done_toggle;
     end
 
   always_ff @(posedge clk)
-    for (int w = 0; w < 32; w++) begin
+    for (int w = 0; w < WINS; w++) begin
       if (rst || here[w]) rob_valid[w] <= '0;
-      else rob_valid[w] <= (rob_valid[w] | (written[w] ? set_mask : 8'h0)) & ~(drained[w] ? clear_mask : 8'h0);
+      else rob_valid[w] <= (rob_valid[w] | (written[w] ? set_mask : '0)) & ~(drained[w] ? done_clear : '0);
 
       if (written[w]) rob_tokened[w] <= exe_is_next ? rob_tokened[w] | set_mask : rob_tokened[w] & ~set_mask;
 
       // Written as a whole row, because Icarus cannot select a bit of a packed row by two loop indices.
-      if (written[w]) rob_dh_flag[w] <= (rob_dh_flag[w] & ~flag_mask) | (flag_mask & {4{dh_bit}});
+      if (written[w]) rob_dh_flag[w] <= (rob_dh_flag[w] & ~flag_mask) | (flag_mask & {WINDOW{dh_bit}});
 
       if (rst) win_on[w] <= 1'b0;
-      else if (here[w]) win_on[w] <= win_event_assign[w / 8];
+      else if (here[w]) win_on[w] <= win_event_assign[w / WINDOWS];
 
-      if (here[w]) win_slot_of[w] <= win_event_slot[w / 8];
+      if (here[w]) win_slot_of[w] <= win_event_slot[w / WINDOWS];
 
-      if (here[w]) win_next_k[w] <= (win_event_assign[w / 8] && first_dh[w / 8]) ? 16'd0 : 16'd1;
-      else if (advance_k[w]) win_next_k[w] <= drain_next_k;
+      if (here[w]) win_next_k[w] <= (win_event_assign[w / WINDOWS] && first_dh[w / WINDOWS]) ? 16'd0 : 16'd1;
+      else if (advance_k[w]) win_next_k[w] <= done_k;
 
-      if (here[w]) win_next_dh[w] <= win_event_assign[w / 8] && first_dh[w / 8];
-      else if (toggle_dh[w]) win_next_dh[w] <= !drain_dh;
+      if (here[w]) win_next_dh[w] <= win_event_assign[w / WINDOWS] && first_dh[w / WINDOWS];
+      else if (toggle_dh[w]) win_next_dh[w] <= done_dh;
     end
 
   // OP FIFO WRITE BUS
   // One op enters the FIFOs per clock: reorder-buffer output, then a direct IU or a parked exchange,
-  // then link and acknowledgement ops. The bus is registered once before the FIFOs.
+  // then link and acknowledgement ops. The bus is registered once before the FIFOs. A parked exchange
+  // also waits while a first IU is in the execute stage, admitted or not, because both write the slot
+  // table, and this keeps the admission decision off the bus.
   logic [3:0]      op_push, op_push_held, resume_go;
   slice_op_t       bus_op_held;
   logic            resume_any, side_any, bus_valid;
-  logic [1:0]      resume_slice, side_slice, bus_slice;
+  logic [1:0]      resume_slice, bus_slice;
   slice_op_t       bus_op, resume_op;
   logic [3:0][OP_COUNT_W-1:0] op_count;
 
+  // The parked exchange or side op to serve is chosen a clock ahead and only confirmed in the clock of
+  // the transfer, so the data select comes from registers. A side op still never passes a parked exchange
+  // that could go in the same clock. A parked exchange also waits while a direct op is next in line,
+  // even if that op waits for room, which keeps the direct decision off the free-list pop.
+  logic [3:0] resume_want, side_want, resume_first, side_first, plan_resume, plan_side, plan_any;
+  logic       bus_free, resume_pick;
+
   always_comb begin
-    resume_any   = 1'b0;
-    resume_slice = '0;
-    resume_go    = '0;
-    if (!drain_out_valid && !direct_go && !(exe_valid && exe_admit))
-      for (int s = 0; s < 4; s++)
-        if (!resume_any && park_head_valid[s] && free_out_valid[s] && op_room[s]) begin
-          resume_any   = 1'b1;
-          resume_slice = 2'(s);
-          resume_go[s] = 1'b1;
-        end
+    resume_want  = park_head_valid & free_out_valid & op_room;
+    side_want    = side_valid & op_room;
+    resume_first = resume_want & ~(resume_want - 4'd1);
+    side_first   = side_want & ~(side_want - 4'd1);
+    resume_pick  = resume_want != '0 && !(exe_valid && exe_first);
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      plan_resume <= '0;
+      plan_side   <= '0;
+    end else begin
+      plan_resume <= resume_pick ? resume_first : 4'h0;
+      plan_side   <= resume_pick ? 4'h0 : side_first;
+    end
+
+  always_comb begin
+    plan_any     = plan_resume | plan_side;
+    resume_slice = {plan_resume[3] | plan_resume[2], plan_resume[3] | plan_resume[1]};
+    bus_free     = !drain_out_valid && !direct_go;
+    resume_go    = !drain_out_valid && !direct_wait && resume_pick ? plan_resume & resume_want : 4'h0;
+    side_ready   = bus_free && !resume_pick ? plan_side & side_want : 4'h0;
+    resume_any   = resume_go != '0;
+    side_any     = side_ready != '0;
+
     resume_op       = park_head_op[resume_slice];
     resume_op.slot  = free_out[resume_slice];
     resume_op.first = 1'b1;
 
-    side_any   = 1'b0;
-    side_slice = '0;
-    side_ready = '0;
-    if (!drain_out_valid && !direct_go && !resume_any)
-      for (int s = 0; s < 4; s++)
-        if (!side_any && side_valid[s] && op_room[s]) begin
-          side_any      = 1'b1;
-          side_slice    = 2'(s);
-          side_ready[s] = 1'b1;
-        end
+    if (drain_out_valid) bus_slice = drain_out_slice;
+    else if (direct_go) bus_slice = direct_slice;
+    else bus_slice = {plan_any[3] | plan_any[2], plan_any[3] | plan_any[1]};
+    bus_valid = drain_out_valid || direct_go || resume_any || side_any;
 
-    bus_valid = 1'b1;
-    if (drain_out_valid) begin
-      bus_slice = drain_out_slice;
-      bus_op    = drain_out_op;
-    end else if (direct_go) begin
-      bus_slice = direct_slice;
-      bus_op    = direct_op;
-    end else if (resume_any) begin
-      bus_slice = resume_slice;
-      bus_op    = resume_op;
-    end else begin
-      bus_valid = side_any;
-      bus_slice = side_slice;
-      bus_op    = side_op[side_slice];
+    // Data are selected by and-or with one-hot selects.
+    bus_op = {$bits(slice_op_t){drain_out_valid}} & drain_out_op;
+    bus_op |= {$bits(slice_op_t){!drain_out_valid && direct_go}} & direct_op;
+    for (int s = 0; s < 4; s++) begin
+      slice_op_t parked;
+      parked       = park_head_op[s];
+      parked.slot  = free_out[s];
+      parked.first = 1'b1;
+      bus_op |= {$bits(slice_op_t){bus_free && plan_resume[s]}} & parked;
+      bus_op |= {$bits(slice_op_t){bus_free && plan_side[s]}} & side_op[s];
     end
 
     for (int s = 0; s < 4; s++) begin
       op_push[s]  = bus_valid && bus_slice == 2'(s);
-      free_pop[s] = resume_go[s] || (exe_go && exe_admit && exe_slice == 2'(s));
+      free_pop[s] = resume_go[s] || (exe_valid && exe_first && exe_slice_hot[s] && !fifo_full && park_push_ready &&
+                                     !park_nonempty[s] && free_out_valid[s]);
     end
     park_pop = resume_go;
   end
 
-  // Admission writes the slot table and the first-command DH bit.
+  // Admission writes the slot table and the first-command DH bit a clock later, through registers. The
+  // next reads of either come from the exchange's later IUs and its window assignment, which follow the
+  // delivery of its first command.
+  logic [8:0]  admit_device;
+  logic [15:0] admit_ox;
+
   always_comb begin
-    admit_write        = 1'b0;
-    admit_slice        = exe_slice;
-    admit_slot         = free_out[exe_slice];
-    admit_dh           = dh_bit;
-    table_write_device = exe_op.device[10:2];
-    table_write_ox     = exe_op.ox_id;
+    admit_write  = 1'b0;
+    admit_slice  = exe_slice;
+    admit_slot   = free_out[exe_slice];
+    admit_dh     = dh_bit;
+    admit_device = exe_op.device[10:2];
+    admit_ox     = exe_op.ox_id;
     if (exe_go && exe_admit) begin
       admit_write = 1'b1;
     end else if (resume_any) begin
-      admit_write        = 1'b1;
-      admit_slice        = resume_slice;
-      admit_slot         = resume_op.slot;
-      admit_dh           = resume_op.ccw_flags[CCWF_DH - 16];
-      table_write_device = resume_op.device[10:2];
-      table_write_ox     = resume_op.ox_id;
+      admit_write  = 1'b1;
+      admit_slice  = resume_slice;
+      admit_slot   = resume_op.slot;
+      admit_dh     = resume_op.ccw_flags[CCWF_DH - 16];
+      admit_device = resume_op.device[10:2];
+      admit_ox     = resume_op.ox_id;
     end
-    table_write         = admit_write;
-    table_write_address = {admit_slice, admit_slot};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) table_write <= 1'b0;
+    else table_write <= admit_write;
+    table_write_address <= {admit_slice, admit_slot};
+    table_write_device  <= admit_device;
+    table_write_ox      <= admit_ox;
+    table_write_dh      <= admit_dh;
   end
 
   assign park_push       = exe_go && exe_park;
