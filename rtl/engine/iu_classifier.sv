@@ -228,13 +228,13 @@ module iu_classifier #(
     check_fields.is_abort = word0[27:24] == CTL_ABORT;
     if (check_fields.is_dh) begin
       check_fields.rx_id     = {4'h0, word0[23:12]};
-      check_fields.window    = word0[27:25];
+      check_fields.window    = word0[27:24];
       check_fields.ccw_index = {4'h0, word0[11:0]};
       check_fields.buffer    = word1;
     end else begin
       check_fields.rx_id     = word1[15:0];
       check_fields.ox_id     = word1[31:16];
-      check_fields.window    = word0[2:0];
+      check_fields.window    = word0[WIN_W-1:0];
       check_fields.ccw_index = word0[23:8];
       check_fields.device    = check_data[95:80];
       check_fields.ccw_word  = check_data[127:96];

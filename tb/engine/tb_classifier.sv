@@ -14,7 +14,7 @@ module tb_classifier;
   logic [3:0]             free_valid = '0;
   logic [3:0][9:0]        free_slot = '0;
   logic [3:0]             win_valid = '0, win_assign = '0;
-  logic [3:0][2:0]        win_window = '0;
+  logic [3:0][WIN_W-1:0]  win_window = '0;
   logic [3:0][9:0]        win_slot = '0;
   logic                   park_push, park_push_ready;
   logic [1:0]             park_push_slice;
@@ -75,7 +75,7 @@ module tb_classifier;
                                           int device, logic chain, logic dh, int buffer);
     logic [319:0] d;
     d = '0;
-    d[31:0]    = {IU_CMD, 2'b00, retry, first, 16'(k), 5'h0, 3'(window)};
+    d[31:0]    = {IU_CMD, 2'b00, retry, first, 16'(k), 8'(window)};
     d[63:32]   = {16'(ox), 16'(rx_id)};
     d[95:64]   = {16'(device), 16'h0};
     d[127:96]  = {8'h02, 1'b0, chain, 3'b000, dh, 2'b00, 16'd4096};
@@ -86,7 +86,7 @@ module tb_classifier;
   function automatic logic [319:0] dh_iu(int window, int rx_id, int k, int buffer);
     logic [319:0] d;
     d = '0;
-    d[31:0]  = {IU_DATAHDR, 3'(window), 1'b0, 12'(rx_id), 12'(k)};
+    d[31:0]  = {IU_DATAHDR, 4'(window), 12'(rx_id), 12'(k)};
     d[63:32] = 32'(buffer);
     return d;
   endfunction
@@ -130,7 +130,7 @@ module tb_classifier;
     @(negedge clk);
     win_valid[s]  = 1'b1;
     win_assign[s] = assign_it;
-    win_window[s] = 3'(w);
+    win_window[s] = WIN_W'(w);
     win_slot[s]   = 10'(slot);
     @(negedge clk);
     win_valid[s] = 1'b0;
@@ -334,7 +334,7 @@ module tb_classifier;
     send(cmd_iu(0, 1, 1, 0, 1, {2'd3, 10'(slot_a)}, 6, 1'b1, 1'b0, 0), 40);
     send(cmd_iu(0, 1, 1, 0, 1, {2'd3, 10'(slot_a)}, 11, 1'b1, 1'b0, 0), 40);
     send(cmd_iu(0, 0, 2, 4, 16'hF002, {2'd3, 10'(slot_b)}, 7, 1'b1, 1'b0, 0), 40);
-    send(cmd_iu(0, 0, 7, 2, 16'hF002, {2'd3, 10'(slot_b)}, 7, 1'b1, 1'b0, 0), 40);
+    send(cmd_iu(0, 0, 2 + WINDOW, 2, 16'hF002, {2'd3, 10'(slot_b)}, 7, 1'b1, 1'b0, 0), 40);
     send(ctl_iu(4'h7, 1, {2'd3, 10'(slot_a)}), 8);
     send(cmd_iu(0, 1, 1, 0, 16'hF00F, {2'd3, 10'(slot_a)}, 3, 1'b1, 1'b0, 0), 40);
     send(ctl_iu(CTL_ABORT, 16'hF00F, {2'd3, 10'(slot_a)}), 8);
@@ -431,21 +431,21 @@ module tb_classifier;
     end
     finish_case("arrival_order_across_windows");
 
-    // Window 1 of slice 0 expects k = 3, so L is at most 7 and k = 7 is over the credit. It must not take
-    // the entry of k = 3, which shares k mod 4.
+    // Window 1 of slice 0 expects k = 3, so L is at most 3 + W and k = 3 + W is over the credit. It must
+    // not take the entry of k = 3, which shares k mod W.
     begin
-      send(cmd_iu(0, 0, 7, 1, 16'h7001, {2'd0, 10'(slot_x)}, 4, 1'b1, 1'b0, 77), 40);
+      send(cmd_iu(0, 0, 3 + WINDOW, 1, 16'h7001, {2'd0, 10'(slot_x)}, 4, 1'b1, 1'b0, 77), 40);
       idle(20);
       check(count_order_drop == 1 && count_held == 0 && count_header_drop == 0,
             $sformatf("k = L: order drops %0d held %0d header drops %0d", count_order_drop, count_held, count_header_drop));
-      send(cmd_iu(0, 0, 6, 1, 16'h7001, {2'd0, 10'(slot_x)}, 4, 1'b1, 1'b0, 16), 40);
-      send(cmd_iu(0, 0, 4, 1, 16'h7001, {2'd0, 10'(slot_x)}, 4, 1'b1, 1'b0, 14), 40);
-      send(cmd_iu(0, 0, 5, 1, 16'h7001, {2'd0, 10'(slot_x)}, 4, 1'b1, 1'b0, 15), 40);
+      send(cmd_iu(0, 0, 2 + WINDOW, 1, 16'h7001, {2'd0, 10'(slot_x)}, 4, 1'b1, 1'b0, 12 + WINDOW), 40);
+      for (int k = 4; k < 2 + WINDOW; k++)
+        send(cmd_iu(0, 0, k, 1, 16'h7001, {2'd0, 10'(slot_x)}, 4, 1'b1, 1'b0, 10 + k), 40);
       idle(20);
       check(delivered[0].size() == 0, "L - 1 held until k = 3");
       send(cmd_iu(0, 0, 3, 1, 16'h7001, {2'd0, 10'(slot_x)}, 4, 1'b0, 1'b0, 13), 40);
       idle(30);
-      check(delivered[0].size() == 4, $sformatf("%0d ops in slice 0", delivered[0].size()));
+      check(delivered[0].size() == WINDOW, $sformatf("%0d ops in slice 0", delivered[0].size()));
       for (int i = 0; i < delivered[0].size(); i++)
         check(delivered[0][i].ccw_index == 16'(3 + i) && delivered[0][i].buffer == 32'(13 + i),
               $sformatf("op %0d is k %0d buffer %0d", i, delivered[0][i].ccw_index, delivered[0][i].buffer));
