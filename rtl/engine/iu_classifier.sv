@@ -94,23 +94,30 @@ module iu_classifier #(
   end
 
   // WINDOW STATE
-  logic [WINS-1:0]               win_on;
-  logic [WINS-1:0][9:0]          win_slot_of;
-  logic [WINS-1:0][15:0]         win_next_k;
-  logic [WINS-1:0]               win_next_dh;  // next expected IU is the data header of win_next_k
-  logic [WINS-1:0][WIN_ENTRIES-1:0]  rob_valid;
-  logic [WINS-1:0][WINDOW-1:0]   rob_dh_flag;  // DH bit of each stored command
-  logic [WINS-1:0]               advance_k, toggle_dh, drained, written;
-  logic [WINS-1:0]               here, here_next;  // window events of this clock and the next
-  logic [15:0]            drain_next_k;
-  logic                   drain_dh;
-  logic [WIN_ID_W-1:0]          act_window;
+  logic [WINS-1:0]                  win_on;
+  logic [WINS-1:0][9:0]             win_slot_of;
+  logic [WINS-1:0][15:0]            win_next_k;
+  logic [WINS-1:0]                  win_next_dh;  // next expected IU is the data header of win_next_k
+  logic [WINS-1:0][WIN_ENTRIES-1:0] rob_valid;
+  logic [WINS-1:0][WINDOW-1:0]      rob_dh_flag;  // DH bit of each stored command
+  logic [WINS-1:0]                  advance_k, toggle_dh, drained, written;
+  logic [WINS-1:0]                  here, here_next;  // window events of this clock and the next
+  logic [15:0]                      drain_next_k;
+  logic                             drain_dh;
+  logic [WIN_ID_W-1:0]              act_window;
+
+  // REORDER-BUFFER WRITE
+  logic [WIN_ID_W-1:0]    exe_window;
+  logic [K_LOW_W:0]       exe_entry;      // {k mod W, kind} in the window
+  logic                   rob_write, dh_bit;
+  logic [WIN_ENTRIES-1:0] set_mask;
+  logic [WINDOW-1:0]      flag_mask;
 
   // PIPELINE
-  // An IU passes a check stage (slot-table read, field decode), a lookup stage (table compare, window
-  // lookup), an action stage (order and range checks) and an execute stage (admission, parking,
-  // reorder-buffer write, delivery token). Decisions are registered between stages to keep each clock to
-  // a few levels of logic.
+  // An IU passes a check stage (slot-table read, field decode, window search), a lookup stage (table
+  // compare, window state read), an action stage (order and range checks) and an execute stage
+  // (admission, parking, reorder-buffer write, delivery token). Decisions are registered between stages
+  // to keep each clock to a few levels of logic.
   logic          check_valid, check_move, check_advance;
   logic          lookup_valid, lookup_move, lookup_advance, lookup_first;
   logic          act_valid, act_move, act_advance;
@@ -214,6 +221,10 @@ module iu_classifier #(
   logic       act_device_match, act_ox_match, act_device_ok;
   logic [WIN_ENTRIES-1:0] act_entry_hot;
   logic [WINS-1:0]    act_window_hot;
+  logic [WIN_ENTRIES-1:0] lookup_rob_row, act_rob_row;
+  logic [WINDOW-1:0]      lookup_dh_row, act_dh_row;
+  logic [K_LOW_W-1:0]     act_next_low;
+  logic                   lookup_write, act_write;
 
   always_comb begin
     logic [31:0] word0, word1;
@@ -249,43 +260,57 @@ module iu_classifier #(
   logic [WINDOWS-1:0] check_hit, check_pick, lookup_pick, here_check, here_lookup, lookup_touched;
   logic       act_stale;
 
+  // The lowest hit is taken, each window against all below it at once rather than along a chain.
   always_comb begin
-    logic earlier;
-    earlier = 1'b0;
     for (int w = 0; w < WINDOWS; w++) begin
       check_hit[w]   = win_on[{check_slice, WIN_W'(w)}] && win_slot_of[{check_slice, WIN_W'(w)}] == check_slot;
-      check_pick[w]  = check_hit[w] && !earlier;
-      earlier        = earlier || check_hit[w];
       here_check[w]  = here[{check_slice, WIN_W'(w)}];
       here_lookup[w] = here[{lookup_slice, WIN_W'(w)}];
     end
+    for (int w = 0; w < WINDOWS; w++)
+      check_pick[w] = check_hit[w] && (check_hit & ((WINDOWS'(1) << w) - 1'b1)) == '0;
   end
 
   // LOOKUP STAGE
   // The distance of the IU from the next expected CCW of its window is carried into the action stage
   // and kept up to date there from the drain, so the range check starts from a register.
-  logic [15:0] lookup_next_k, act_k_ahead, done_k;
+  logic [15:0] lookup_next_k, lookup_k_ahead, act_k_ahead, done_k;
   logic        act_next_zero;
   logic        lookup_next_dh, act_next_dh, done_valid, done_dh, done_advance, done_toggle;
   logic [WIN_ID_W-1:0] done_window, lookup_window;
-  logic [WINDOWS-1:0]  done_here;             // done_window among the lookup slice's windows
+  logic [WINS-1:0]     lookup_hot, done_hot;  // one-hot copies of lookup_window and done_window
   logic [WIN_ENTRIES-1:0]  done_clear;
 
-  always_comb
-    for (int w = 0; w < WINDOWS; w++) done_here[w] = done_valid && done_window == {lookup_slice, WIN_W'(w)};
-
   always_comb begin
+    logic done_here;
     lookup_found   = lookup_pick != '0;
     lookup_local   = '0;
+    for (int w = 0; w < WINDOWS; w++)
+      if (lookup_pick[w]) lookup_local |= WIN_W'(w);
+    lookup_window  = {lookup_slice, lookup_local};
     lookup_next_k  = '0;
     lookup_next_dh = 1'b0;
-    for (int w = 0; w < WINDOWS; w++)
-      if (lookup_pick[w]) begin
-        lookup_local   |= WIN_W'(w);
-        lookup_next_k  |= done_here[w] && done_advance ? done_k : win_next_k[{lookup_slice, WIN_W'(w)}];
-        lookup_next_dh |= done_here[w] && done_toggle ? done_dh : win_next_dh[{lookup_slice, WIN_W'(w)}];
+    lookup_rob_row = '0;
+    lookup_dh_row  = '0;
+    for (int w = 0; w < WINS; w++)
+      if (lookup_hot[w]) begin
+        lookup_next_k  |= win_next_k[w];
+        lookup_next_dh |= win_next_dh[w];
+        lookup_rob_row |= rob_valid[w];
+        lookup_dh_row  |= rob_dh_flag[w];
       end
-    lookup_window = {lookup_slice, lookup_local};
+
+    // The changes of this clock are applied as the window state applies them.
+    done_here    = done_valid && (lookup_hot & done_hot) != '0;
+    lookup_write = rob_write && exe_window == lookup_window;
+    lookup_k_ahead = lookup.ccw_index - lookup_next_k;
+    if (done_here && done_advance) begin
+      lookup_next_k  = done_k;
+      lookup_k_ahead = lookup.ccw_index - done_k;
+    end
+    if (done_here && done_toggle) lookup_next_dh = done_dh;
+    lookup_rob_row = (lookup_rob_row | (lookup_write ? set_mask : '0)) & ~(done_here ? done_clear : '0);
+    if (lookup_write) lookup_dh_row = (lookup_dh_row & ~flag_mask) | (flag_mask & {WINDOW{dh_bit}});
     lookup_device = lookup_first ? table_device : held_device;
     lookup_ox     = lookup_first ? table_ox : held_ox;
     device_match  = lookup_device == lookup.device[10:2];
@@ -304,6 +329,7 @@ module iu_classifier #(
       lookup       <= check_fields;
       lookup_slice <= check_slice;
       lookup_pick  <= check_pick;
+      for (int w = 0; w < WINS; w++) lookup_hot[w] <= check_slice == 2'(w / WINDOWS) && check_pick[w % WINDOWS];
     end
     if (lookup_move) lookup_touched <= here_check;
     else lookup_touched <= lookup_touched | here_lookup;
@@ -321,17 +347,26 @@ module iu_classifier #(
       act_device_match <= device_match;
       act_ox_match     <= ox_match;
       act_device_ok    <= lookup.device < 16'(DEVICES);
-      act_k_ahead      <= lookup.ccw_index - lookup_next_k;
+      act_k_ahead      <= lookup_k_ahead;
       act_next_zero    <= lookup_next_k == '0;
       act_next_dh      <= lookup_next_dh;
       act_entry_hot    <= WIN_ENTRIES'(1) << {lookup.ccw_index[K_LOW_W-1:0], lookup.is_dh};
-      for (int w = 0; w < WINS; w++) act_window_hot[w] <= lookup_slice == 2'(w / WINDOWS) && lookup_pick[w % WINDOWS];
-    end else if (done_valid && done_window == act_window) begin
-      if (done_advance) begin
-        act_k_ahead   <= act.ccw_index - done_k;
-        act_next_zero <= done_k == '0;
+      act_window_hot   <= lookup_hot;
+      act_rob_row      <= lookup_rob_row;
+      act_dh_row       <= lookup_dh_row;
+      act_next_low     <= lookup_next_k[K_LOW_W-1:0];
+    end else begin
+      if (done_valid && done_window == act_window) begin
+        if (done_advance) begin
+          act_k_ahead   <= act.ccw_index - done_k;
+          act_next_zero <= done_k == '0;
+          act_next_low  <= done_k[K_LOW_W-1:0];
+        end
+        if (done_toggle) act_next_dh <= done_dh;
       end
-      if (done_toggle) act_next_dh <= done_dh;
+      act_rob_row <= (act_rob_row | (act_write ? set_mask : '0)) &
+                     ~(done_valid && done_window == act_window ? done_clear : '0);
+      if (act_write) act_dh_row <= (act_dh_row & ~flag_mask) | (flag_mask & {WINDOW{dh_bit}});
     end
   end
 
@@ -350,25 +385,13 @@ module iu_classifier #(
   logic [11:0] dh_ahead;
   logic [K_LOW_W-1:0] act_k_low;
   logic       next_dh, win_ok, in_range, window_ok, rob_taken, rxid_ok, table_match, act_held;
-  logic [WIN_ENTRIES-1:0] act_rob_row;
-  logic [WINDOW-1:0]  act_dh_row;
-  logic [K_LOW_W-1:0] act_next_low;
   logic              act_next_has_dh;
 
-  // The rows of the action window are read through its one-hot copy, which is shallower than a mux.
-  always_comb begin
-    act_rob_row     = '0;
-    act_dh_row      = '0;
-    act_next_low    = '0;
-    act_next_has_dh = 1'b0;
-    for (int w = 0; w < WINS; w++)
-      if (act_window_hot[w]) begin
-        act_rob_row     |= rob_valid[w];
-        act_dh_row      |= rob_dh_flag[w];
-        act_next_low    |= win_next_k[w][K_LOW_W-1:0];
-        act_next_has_dh |= win_next_dh[w];
-      end
-  end
+  // The rows of the action window are copied in the lookup stage and kept up to date here like the
+  // window state, so the action stage reads registers. A window event is not followed, because it
+  // makes the window stale for this IU anyway.
+  assign act_next_has_dh = act_next_dh;
+  assign act_write       = rob_write && exe_window == act_window;
 
   always_comb begin
     act_window  = {act_slice, act_local};
@@ -433,14 +456,11 @@ module iu_classifier #(
   logic [1:0] exe_slice;
   logic [3:0] exe_slice_hot;
   logic       exe_first;
-  logic [WIN_ID_W-1:0] exe_window;
-  logic [K_LOW_W:0]    exe_entry;   // {k mod W, kind} in the window
-  logic       exe_held, exe_admit, exe_park, exe_rob_ok, exe_wants_fifo, exe_go, exe_pushes, rob_write;
+  logic       exe_held, exe_admit, exe_park, exe_rob_ok, exe_wants_fifo, exe_go, exe_pushes;
   logic [3:0] op_room, op_room2;
   logic       drain_out_valid;
-  logic [WIN_ENTRIES-1:0] set_mask, clear_mask;
-  logic [WINDOW-1:0]  flag_mask;
-  logic        dh_bit, stale_dh;
+  logic [WIN_ENTRIES-1:0] clear_mask;
+  logic        stale_dh;
 
   always_ff @(posedge clk)
     if (exe_move) begin
@@ -530,13 +550,14 @@ module iu_classifier #(
   // leaves a token in one queue. A direct token releases the next direct op. A window token drains its
   // own entry and then the entries that were held waiting for it, and stops at an entry that has a token
   // of its own.
-  logic [WIN_ID_W:0]   token_in, token;    // {window token, window}
+  logic [WIN_ID_W:0]   token_in, token, queue_token;   // {window token, window}
+  logic                queue_valid, queue_pop;
   logic        token_valid, token_pop, direct_valid, direct_pop;
   logic [1:0]  direct_slice;
   slice_op_t   direct_op;
   logic        active, drain_first, drain_entry_ok, pipe_busy, direct_go, direct_wait;
-  logic [WINS-1:0][WIN_ENTRIES-1:0] rob_tokened;   // entry left its own token
   logic [WIN_ID_W-1:0] drain_window;
+  logic [WINS-1:0]     drain_window_hot, token_hot;
   logic [15:0] drain_k;
   logic        drain_has_dh, drain_stale;
   logic [1:0]  drain_out_slice;
@@ -579,7 +600,7 @@ module iu_classifier #(
   eng_fifo #(.DEPTH(64), .WIDTH(WIN_ID_W + 1), .ECC(1'b0)) u_tokens (
     .clk, .rst,
     .push (token_push), .push_data(token_held), .full(),
-    .pop (token_pop), .valid(token_valid), .data(token),
+    .pop (queue_pop), .valid(queue_valid), .data(queue_token),
     .count (token_count), .corrected(), .uncorrectable()
   );
 
@@ -594,12 +615,29 @@ module iu_classifier #(
   // clock, so they are one clock old. An entry written in the last two clocks keeps the window active,
   // and a window event in the last two clocks cancels the drain. The event and op room flags are
   // registered for the window drained in the next clock, so the drain check starts from registers only.
-  logic [WIN_ENTRIES-1:0]  cur_valid, cur_tokened;
+  logic [WIN_ENTRIES-1:0]  cur_valid;
+  wire  [WIN_ENTRIES-1:0]  cur_tokened;   // one LUT RAM drives each bit
   logic [WINDOW-1:0]   cur_flags;
   logic        written_before, event_near, drain_room;
   logic [WIN_ID_W-1:0] next_drain_window;
+  logic [WINS-1:0]     next_drain_hot;
 
   assign next_drain_window = active ? drain_window : token[WIN_ID_W-1:0];
+  assign next_drain_hot    = active ? drain_window_hot : token_hot;
+
+  // The head token waits in a register with its window decoded one-hot, so that the window rows are
+  // read by and-or. This adds a clock between tokens only when the queue runs empty.
+  assign queue_pop = queue_valid && (!token_valid || token_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) token_valid <= 1'b0;
+    else if (queue_pop) token_valid <= 1'b1;
+    else if (token_pop) token_valid <= 1'b0;
+    if (queue_pop) begin
+      token <= queue_token;
+      for (int w = 0; w < WINS; w++) token_hot[w] <= queue_token[WIN_ID_W-1:0] == WIN_ID_W'(w);
+    end
+  end
 
   // The drain position is also kept one-hot, as an entry and as a CCW of the window, so that the row
   // bits are picked by and-or. A direct op waits until the drained entries ahead of it have left the
@@ -623,6 +661,31 @@ module iu_classifier #(
   assign drain_next_k = drain_k + 1'b1;
 
   // DRAIN WINDOW
+  logic [WIN_ENTRIES-1:0] next_row_valid;
+  logic [WINDOW-1:0]      next_row_flags;
+  logic [15:0]            token_next_k;
+  logic                   token_next_dh;
+  logic [9:0]             drain_slot;
+
+  always_comb begin
+    next_row_valid   = '0;
+    next_row_flags   = '0;
+    token_next_k     = '0;
+    token_next_dh    = 1'b0;
+    drain_slot       = '0;
+    for (int w = 0; w < WINS; w++) begin
+      if (next_drain_hot[w]) begin
+        next_row_valid   |= rob_valid[w];
+        next_row_flags   |= rob_dh_flag[w];
+      end
+      if (token_hot[w]) begin
+        token_next_k  |= win_next_k[w];
+        token_next_dh |= win_next_dh[w];
+      end
+      if (drain_window_hot[w]) drain_slot |= win_slot_of[w];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
@@ -630,24 +693,24 @@ module iu_classifier #(
       if (!active && token_valid && token[WIN_ID_W]) begin
         active       <= 1'b1;
         drain_first  <= 1'b1;
-        drain_window <= token[WIN_ID_W-1:0];
-      end else if (active && !drain_entry_ok && !written[drain_window] && !written_before && drain_room) begin
+        drain_window     <= token[WIN_ID_W-1:0];
+        drain_window_hot <= token_hot;
+      end else if (active && !drain_entry_ok && !(rob_write && exe_window == drain_window) && !written_before && drain_room) begin
         active <= 1'b0;
       end
       if (drain_go) drain_first <= 1'b0;
     end
 
-    cur_valid      <= rob_valid[next_drain_window];
-    cur_tokened    <= rob_tokened[next_drain_window];
-    cur_flags      <= rob_dh_flag[next_drain_window];
-    written_before <= written[next_drain_window];
-    event_near     <= here_next[next_drain_window] || here[next_drain_window];
+    cur_valid      <= next_row_valid;
+    cur_flags      <= next_row_flags;
+    written_before <= rob_write && exe_window == next_drain_window;
+    event_near     <= ((here_next | here) & next_drain_hot) != '0;
     drain_room     <= op_room2[next_drain_window[WIN_ID_W-1 -: 2]];
     if (!active) begin
-      drain_k     <= win_next_k[token[WIN_ID_W-1:0]];
-      drain_dh    <= win_next_dh[token[WIN_ID_W-1:0]];
-      drain_hot   <= WIN_ENTRIES'(1) << {win_next_k[token[WIN_ID_W-1:0]][K_LOW_W-1:0], win_next_dh[token[WIN_ID_W-1:0]]};
-      drain_k_hot <= WINDOW'(1) << win_next_k[token[WIN_ID_W-1:0]][K_LOW_W-1:0];
+      drain_k     <= token_next_k;
+      drain_dh    <= token_next_dh;
+      drain_hot   <= WIN_ENTRIES'(1) << {token_next_k[K_LOW_W-1:0], token_next_dh};
+      drain_k_hot <= WINDOW'(1) << token_next_k[K_LOW_W-1:0];
     end else if (drain_go) begin
       if (drain_dh || drain_has_dh) drain_hot <= {drain_hot[WIN_ENTRIES-2:0], drain_hot[WIN_ENTRIES-1]};
       else drain_hot <= {drain_hot[WIN_ENTRIES-3:0], drain_hot[WIN_ENTRIES-1 -: 2]};
@@ -661,6 +724,17 @@ module iu_classifier #(
         drain_k <= drain_next_k;
       end
     end
+  end
+
+  // Whether an entry left its own token is kept in LUT RAM, one bit of every window per RAM, so that a
+  // write touches only its own entry. The drain reads the whole row one clock later, like cur_valid.
+  for (genvar e = 0; e < WIN_ENTRIES; e++) begin : g_tokened
+    eng_ram #(.DEPTH(WINS), .WIDTH(1), .ECC(1'b0)) u_tokened (
+      .clk,
+      .write (rob_write && exe_entry == (K_LOW_W + 1)'(e)), .write_address(exe_window), .write_data(exe_is_next),
+      .read (1'b1), .read_address(next_drain_window), .read_data(cur_tokened[e]),
+      .corrected (), .uncorrectable()
+    );
   end
 
   eng_ram #(.DEPTH(ROB_ENTRIES), .WIDTH($bits(rob_entry_t)), .ECC(1'b1), .PIPELINED(1'b1)) u_rob (
@@ -686,7 +760,7 @@ module iu_classifier #(
       drain_out_valid  <= drain_read_valid;
     end
     drain_read_slice <= drain_window[WIN_ID_W-1 -: 2];
-    drain_read_slot  <= win_slot_of[drain_window];
+    drain_read_slot  <= drain_slot;
     drain_read_k     <= drain_k;
     drain_read_dh    <= drain_dh;
     drain_out_slice  <= drain_read_slice;
@@ -719,6 +793,7 @@ module iu_classifier #(
     if (rst) done_valid <= 1'b0;
     else done_valid <= drain_go;
     done_window  <= drain_window;
+    done_hot     <= drain_window_hot;
     done_k       <= drain_next_k;
     done_dh      <= !drain_dh;
     done_advance <= drain_dh || !drain_has_dh;
@@ -774,7 +849,7 @@ module iu_classifier #(
 
   always_comb
     for (int w = 0; w < WINS; w++) begin
-      drained[w]   = done_valid && done_window == WIN_ID_W'(w);
+      drained[w]   = done_valid && done_hot[w];
       here[w]      = win_event[w / WINDOWS] && win_event_window[w / WINDOWS] == WIN_W'(w % WINDOWS);
       here_next[w] = win_delay[w / WINDOWS] && win_delay_window[w / WINDOWS] == WIN_W'(w % WINDOWS);
       written[w]   = rob_write && exe_window == WIN_ID_W'(w);
@@ -786,8 +861,6 @@ module iu_classifier #(
     for (int w = 0; w < WINS; w++) begin
       if (rst || here[w]) rob_valid[w] <= '0;
       else rob_valid[w] <= (rob_valid[w] | (written[w] ? set_mask : '0)) & ~(drained[w] ? done_clear : '0);
-
-      if (written[w]) rob_tokened[w] <= exe_is_next ? rob_tokened[w] | set_mask : rob_tokened[w] & ~set_mask;
 
       // Written as a whole row, because Icarus cannot select a bit of a packed row by two loop indices.
       if (written[w]) rob_dh_flag[w] <= (rob_dh_flag[w] & ~flag_mask) | (flag_mask & {WINDOW{dh_bit}});
@@ -939,7 +1012,7 @@ module iu_classifier #(
   always_ff @(posedge clk)
     for (int s = 0; s < 4; s++) op_room[s] <= op_count[s] <= OP_COUNT_W'(OP_DEPTH - 3);
 
-  assign quiet = !check_valid && !lookup_valid && !act_valid && !exe_valid && !token_push && token_count == '0 &&
+  assign quiet = !check_valid && !lookup_valid && !act_valid && !exe_valid && !token_push && token_count == '0 && !token_valid &&
                  !active && !pipe_busy && op_push_held == '0;
 
   // EVENTS
