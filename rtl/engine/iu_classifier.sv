@@ -96,10 +96,11 @@ module iu_classifier #(
   // WINDOW STATE
   logic [WINS-1:0]                  win_on;
   logic [WINS-1:0][9:0]             win_slot_of;
-  logic [WINS-1:0][15:0]            win_next_k;
-  logic [WINS-1:0]                  win_next_dh;  // next expected IU is the data header of win_next_k
+  logic [15:0]                      next_k_ram [WINS];
+  logic [WINS-1:0]                  next_k_set, next_k_one;
+  logic [WINS-1:0]                  win_next_dh;  // next expected IU is the data header of the next CCW
   logic [WINS-1:0][WIN_ENTRIES-1:0] rob_valid;
-  logic [WINS-1:0][WINDOW-1:0]      rob_dh_flag;  // DH bit of each stored command
+  wire  [WINDOW-1:0]                lookup_flags, cur_flags;  // DH bits of the stored commands
   logic [WINS-1:0]                  advance_k, toggle_dh, drained, written;
   logic [WINS-1:0]                  here, here_next;  // window events of this clock and the next
   logic [15:0]                      drain_next_k;
@@ -220,7 +221,6 @@ module iu_classifier #(
   fields_t    lookup_out;
   logic       act_device_match, act_ox_match, act_device_ok;
   logic [WIN_ENTRIES-1:0] act_entry_hot;
-  logic [WINS-1:0]    act_window_hot;
   logic [WIN_ENTRIES-1:0] lookup_rob_row, act_rob_row;
   logic [WINDOW-1:0]      lookup_dh_row, act_dh_row;
   logic [K_LOW_W-1:0]     act_next_low;
@@ -282,23 +282,26 @@ module iu_classifier #(
   logic [WIN_ENTRIES-1:0]  done_clear;
 
   always_comb begin
-    logic done_here;
-    lookup_found   = lookup_pick != '0;
-    lookup_local   = '0;
+    lookup_found = lookup_pick != '0;
+    lookup_local = '0;
     for (int w = 0; w < WINDOWS; w++)
       if (lookup_pick[w]) lookup_local |= WIN_W'(w);
-    lookup_window  = {lookup_slice, lookup_local};
-    lookup_next_k  = '0;
+    lookup_window = {lookup_slice, lookup_local};
+  end
+
+  always_comb begin
+    logic done_here;
     lookup_next_dh = 1'b0;
     lookup_rob_row = '0;
-    lookup_dh_row  = '0;
+    lookup_dh_row  = lookup_found ? lookup_flags : '0;
     for (int w = 0; w < WINS; w++)
       if (lookup_hot[w]) begin
-        lookup_next_k  |= win_next_k[w];
         lookup_next_dh |= win_next_dh[w];
         lookup_rob_row |= rob_valid[w];
-        lookup_dh_row  |= rob_dh_flag[w];
       end
+    if (!lookup_found) lookup_next_k = '0;
+    else if ((lookup_hot & next_k_set) != '0) lookup_next_k = 16'((lookup_hot & next_k_one) != '0);
+    else lookup_next_k = next_k_ram[lookup_window];
 
     // The changes of this clock are applied as the window state applies them.
     done_here    = done_valid && (lookup_hot & done_hot) != '0;
@@ -351,7 +354,6 @@ module iu_classifier #(
       act_next_zero    <= lookup_next_k == '0;
       act_next_dh      <= lookup_next_dh;
       act_entry_hot    <= WIN_ENTRIES'(1) << {lookup.ccw_index[K_LOW_W-1:0], lookup.is_dh};
-      act_window_hot   <= lookup_hot;
       act_rob_row      <= lookup_rob_row;
       act_dh_row       <= lookup_dh_row;
       act_next_low     <= lookup_next_k[K_LOW_W-1:0];
@@ -617,7 +619,6 @@ module iu_classifier #(
   // registered for the window drained in the next clock, so the drain check starts from registers only.
   logic [WIN_ENTRIES-1:0]  cur_valid;
   wire  [WIN_ENTRIES-1:0]  cur_tokened;   // one LUT RAM drives each bit
-  logic [WINDOW-1:0]   cur_flags;
   logic        written_before, event_near, drain_room;
   logic [WIN_ID_W-1:0] next_drain_window;
   logic [WINS-1:0]     next_drain_hot;
@@ -662,28 +663,23 @@ module iu_classifier #(
 
   // DRAIN WINDOW
   logic [WIN_ENTRIES-1:0] next_row_valid;
-  logic [WINDOW-1:0]      next_row_flags;
   logic [15:0]            token_next_k;
   logic                   token_next_dh;
   logic [9:0]             drain_slot;
 
   always_comb begin
     next_row_valid   = '0;
-    next_row_flags   = '0;
-    token_next_k     = '0;
     token_next_dh    = 1'b0;
     drain_slot       = '0;
     for (int w = 0; w < WINS; w++) begin
       if (next_drain_hot[w]) begin
         next_row_valid   |= rob_valid[w];
-        next_row_flags   |= rob_dh_flag[w];
       end
-      if (token_hot[w]) begin
-        token_next_k  |= win_next_k[w];
-        token_next_dh |= win_next_dh[w];
-      end
+      if (token_hot[w]) token_next_dh |= win_next_dh[w];
       if (drain_window_hot[w]) drain_slot |= win_slot_of[w];
     end
+    if ((token_hot & next_k_set) != '0) token_next_k = 16'((token_hot & next_k_one) != '0);
+    else token_next_k = next_k_ram[token[WIN_ID_W-1:0]];
   end
 
   always_ff @(posedge clk) begin
@@ -702,7 +698,6 @@ module iu_classifier #(
     end
 
     cur_valid      <= next_row_valid;
-    cur_flags      <= next_row_flags;
     written_before <= rob_write && exe_window == next_drain_window;
     event_near     <= ((here_next | here) & next_drain_hot) != '0;
     drain_room     <= op_room2[next_drain_window[WIN_ID_W-1 -: 2]];
@@ -862,20 +857,40 @@ module iu_classifier #(
       if (rst || here[w]) rob_valid[w] <= '0;
       else rob_valid[w] <= (rob_valid[w] | (written[w] ? set_mask : '0)) & ~(drained[w] ? done_clear : '0);
 
-      // Written as a whole row, because Icarus cannot select a bit of a packed row by two loop indices.
-      if (written[w]) rob_dh_flag[w] <= (rob_dh_flag[w] & ~flag_mask) | (flag_mask & {WINDOW{dh_bit}});
-
       if (rst) win_on[w] <= 1'b0;
       else if (here[w]) win_on[w] <= win_event_assign[w / WINDOWS];
 
       if (here[w]) win_slot_of[w] <= win_event_slot[w / WINDOWS];
 
-      if (here[w]) win_next_k[w] <= (win_event_assign[w / WINDOWS] && first_dh[w / WINDOWS]) ? 16'd0 : 16'd1;
-      else if (advance_k[w]) win_next_k[w] <= done_k;
+      if (here[w]) begin
+        next_k_set[w] <= 1'b1;
+        next_k_one[w] <= !(win_event_assign[w / WINDOWS] && first_dh[w / WINDOWS]);
+      end else if (advance_k[w]) begin
+        next_k_set[w] <= 1'b0;
+      end
 
       if (here[w]) win_next_dh[w] <= win_event_assign[w / WINDOWS] && first_dh[w / WINDOWS];
       else if (toggle_dh[w]) win_next_dh[w] <= done_dh;
     end
+
+  // The DH bit of every stored command is kept in LUT RAM, one CCW position of every window per RAM. The
+  // lookup stage reads it at once and the drain a clock later, like cur_valid.
+  for (genvar p = 0; p < WINDOW; p++) begin : g_dh_flag
+    logic flag_ram [WINS];
+    logic flag_held;
+
+    always_ff @(posedge clk) begin
+      if (rob_write && exe_entry == {K_LOW_W'(p), 1'b0}) flag_ram[exe_window] <= dh_bit;
+      flag_held <= flag_ram[next_drain_window];
+    end
+    assign lookup_flags[p] = flag_ram[lookup_window];
+    assign cur_flags[p]    = flag_held;
+  end
+
+  // The next expected CCW of every window is kept in LUT RAM, which only the drain writes. A window
+  // event instead sets next_k_set, which stands for k = 0 or 1 (next_k_one) until the next advance.
+  always_ff @(posedge clk)
+    if (done_valid && done_advance) next_k_ram[done_window] <= done_k;
 
   // OP FIFO WRITE BUS
   // One op enters the FIFOs per clock: reorder-buffer output, then a direct IU or a parked exchange,
