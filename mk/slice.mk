@@ -39,26 +39,28 @@ slice-test:
 
 TEST_TARGETS += slice-test
 
-# Out of context: both variants synthesized alone, the disk image placed on two seeds
-# side by side and the tape image on one. The check fails below the 100 MHz target.
+# Out of context: both variants synthesized alone and placed on seeds 1 and 2, two
+# runs side by side. The check fails below the 100 MHz target.
 SLICE_OOC := $(SLICE_DIR)/ooc
 SLICE_PNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 \
              --placer static --threads 1 --timing-allow-fail
 
 slice-ooc:
 	@mkdir -p $(SLICE_OOC)
+	rm -f $(SLICE_OOC)/*.json
 	yosys -q -l $(SLICE_OOC)/synth_disk.log -p "read_slang --top engine_slice -G VARIANT=0 $(SLICE_RTL); \
-	  synth_ecp5 -nowidelut -top engine_slice -json $(SLICE_OOC)/disk.json; tee -o $(SLICE_OOC)/stat_disk.txt stat"
+	  synth_ecp5 -nowidelut -top engine_slice -json $(SLICE_OOC)/disk.json; tee -o $(SLICE_OOC)/stat_disk.txt stat" & disk=$$!; \
 	yosys -q -l $(SLICE_OOC)/synth_tape.log -p "read_slang --top engine_slice -G VARIANT=1 $(SLICE_RTL); \
-	  synth_ecp5 -nowidelut -top engine_slice -json $(SLICE_OOC)/tape.json; tee -o $(SLICE_OOC)/stat_tape.txt stat"
-	$(SLICE_PNR) --seed 1 --json $(SLICE_OOC)/disk.json --report $(SLICE_OOC)/disk_seed1.json \
-	  -l $(SLICE_OOC)/disk_seed1.log > /dev/null 2>&1 & \
-	$(SLICE_PNR) --seed 2 --json $(SLICE_OOC)/disk.json --report $(SLICE_OOC)/disk_seed2.json \
-	  -l $(SLICE_OOC)/disk_seed2.log > /dev/null 2>&1; \
-	wait
-	$(SLICE_PNR) --seed 1 --json $(SLICE_OOC)/tape.json --report $(SLICE_OOC)/tape_seed1.json \
-	  -l $(SLICE_OOC)/tape_seed1.log > /dev/null 2>&1
+	  synth_ecp5 -nowidelut -top engine_slice -json $(SLICE_OOC)/tape.json; tee -o $(SLICE_OOC)/stat_tape.txt stat" & tape=$$!; \
+	wait $$disk && wait $$tape
+	for variant in disk tape; do \
+	  $(SLICE_PNR) --seed 1 --json $(SLICE_OOC)/$$variant.json --report $(SLICE_OOC)/$${variant}_seed1.json \
+	    -l $(SLICE_OOC)/$${variant}_seed1.log > /dev/null 2>&1 & \
+	  $(SLICE_PNR) --seed 2 --json $(SLICE_OOC)/$$variant.json --report $(SLICE_OOC)/$${variant}_seed2.json \
+	    -l $(SLICE_OOC)/$${variant}_seed2.log > /dev/null 2>&1 & \
+	  wait; \
+	done
 	python3 tb/slice/ooc_check.py 100 $(SLICE_OOC)/disk_seed1.json $(SLICE_OOC)/disk_seed2.json \
-	  $(SLICE_OOC)/tape_seed1.json
+	  $(SLICE_OOC)/tape_seed1.json $(SLICE_OOC)/tape_seed2.json
 
 FULL_TARGETS += slice-ooc

@@ -11,11 +11,12 @@ const
 
 -- STAGES
 const
-  SLOT_READ: 3;                 -- A: EXCH, LINK and ENTRY addresses
-  MERGE: 6;                     -- M
-  DECIDE: 7;                    -- X
-  WRITE: 8;                     -- W
-  STAGES: 9;
+  DEV_READ: 1;                  -- S0: DEV address, one clock after the pick in P
+  SLOT_READ: 4;                 -- A: EXCH, LINK and ENTRY addresses
+  MERGE: 7;                     -- M
+  DECIDE: 8;                    -- X
+  WRITE: 9;                     -- W
+  STAGES: 10;
   ENTRIES: SLOTS + POOL;
   NO_ENTRY: SLOTS + POOL;
   DEPTH: 7;
@@ -69,7 +70,7 @@ type
     kind: Kind;
     slot: SlotId;
     datum: boolean;
-    dev_read: DevWord;          -- S1, raw
+    dev_read: DevWord;          -- S0, raw
     exch_at: SlotId;
     exch_read: ExchWord;        -- E1
     link_at: EntryId;
@@ -436,13 +437,12 @@ begin
     free_incoming := NO_ENTRY;
   endif;
 
-  -- S0 ISSUE AND DEV READ
+  -- P PICK
   op := bubble();
   if k != OP_NONE then
     op.kind := k;
     op.slot := s;
     op.datum := issued % 2 = 1;
-    if reads_dev(k) then op.dev_read := dev; endif;
     if k = OP_POP then
       assert ready & !pop_in_flight() "second dispatch pop of one device";
       ready := false;
@@ -454,6 +454,11 @@ begin
     if STAGES - 1 - i >= 1 then pipe[STAGES - 1 - i] := pipe[STAGES - 2 - i]; endif;
   endfor;
   pipe[0] := op;
+
+  -- S0 DEV READ
+  if pipe[DEV_READ].kind != OP_NONE then
+    if reads_dev(pipe[DEV_READ].kind) then pipe[DEV_READ].dev_read := dev; endif;
+  endif;
 
   -- A AND E1 READS
   if pipe[SLOT_READ].kind != OP_NONE then

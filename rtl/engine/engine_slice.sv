@@ -237,21 +237,18 @@ module engine_slice
   // STAGE REGISTERS
   pipe_t s1, s2, s3, s4, s5, m, x, w;
   pipe_t issue;
-  logic  issue_go;
 
   // OUTPUT FIFOS
   logic [$clog2(OUT_DEPTH):0] rec_count, ev_count, kick_count;
   logic                       kick_valid;
   logic [DEV_IX_W-1:0]        kick_device;
-  logic [3:0]                 in_flight;
+  logic [3:0]                 in_flight;       // operations in S0 to W
   logic                       room;
 
   logic room_next;
 
   // Room is registered. The sum of FIFO words and operations in flight grows by at
   // most one a clock, so the check one clock late keeps a margin of one.
-  assign in_flight = 4'(s1.valid) + 4'(s2.valid) + 4'(s3.valid) + 4'(s4.valid)
-                   + 4'(s5.valid) + 4'(m.valid) + 4'(x.valid) + 4'(w.valid);
   assign room_next = (32'(rec_count) + 32'(in_flight) + 2 <= OUT_DEPTH)
                   && (32'(ev_count) + 32'(in_flight) + 2 <= OUT_DEPTH)
                   && (32'(kick_count) + 32'(in_flight) + 2 <= OUT_DEPTH);
@@ -260,12 +257,15 @@ module engine_slice
     if (rst) room <= 1'b0;
     else room <= room_next;
 
-  // ISSUE
-  logic go_win, go_cpl, go_kick, go_pop, go_sweep, go_op;
-  logic op_is_loss;
+  // ARBITRATION IN P
+  logic   go_win, go_cpl, go_kick, go_pop, go_sweep, go_op;
+  logic   op_is_loss;
+  sweep_e op_sweep;
 
   assign op_is_loss = op_in.kind == OP_FRONT_LOSS || op_in.kind == OP_FRONT_UP
                    || op_in.kind == OP_BACK_LOSS;
+  assign op_sweep   = op_in.kind == OP_FRONT_LOSS ? SW_FRONT_LOSS
+                    : op_in.kind == OP_FRONT_UP ? SW_FRONT_UP : SW_BACK_LOSS;
 
   always_comb begin
     go_win   = 1'b0;
@@ -284,76 +284,109 @@ module engine_slice
     end
   end
 
-  assign issue_go   = go_win || go_cpl || go_kick || go_pop || go_sweep || go_op;
-  assign wait_take  = go_win;
-  assign cpl_in_take = go_cpl;
-  assign ready_take = go_pop;
-  assign op_in_take = go_op;
+  // An operation enters S0 the clock after it is picked and leaves after W. The
+  // count is kept in a register to keep an adder tree out of the room check.
+  always_ff @(posedge clk)
+    if (rst) in_flight <= '0;
+    else in_flight <= in_flight + 4'(go_win || go_cpl || go_kick || go_pop || go_sweep || go_op)
+                    - 4'(w.valid);
 
-  always_comb begin
-    issue        = '0;
-    issue.valid  = issue_go;
-    issue.sweep  = sweep_kind;
-    if (go_win) begin
-      issue.kind   = K_WIN;
-      issue.slot   = wait_out;
-      issue.window = window_pick;
-    end else if (go_cpl) begin
-      issue.kind   = K_CPL;
-      issue.slot   = cpl_in.slot;
-      issue.dev_ix = cpl_in.device[DEV_IX_W+1:2];
-      issue.dev_ok = cpl_in.device[1:0] == 2'(SLICE) && 32'(cpl_in.device) < devices(VARIANT);
-      issue.k      = cpl_in.ccw_index;
-      issue.status = cpl_in.status;
-      issue.sense  = cpl_in.sense;
-    end else if (go_kick) begin
-      issue.kind   = K_KICK;
-      issue.dev_ix = kick_device;
-      issue.dev_ok = 1'b1;
-    end else if (go_pop) begin
-      issue.kind   = K_POP;
-      issue.dev_ix = ready_out;
-      issue.dev_ok = 1'b1;
-    end else if (go_sweep) begin
-      issue.kind   = K_SWEEP;
-      issue.slot   = sweep_index;
-    end else begin
-      case (op_in.kind)
-        OP_CMD:        issue.kind = K_CMD;
-        OP_DATAHDR:    issue.kind = K_DATAHDR;
-        OP_ABORT:      issue.kind = K_ABORT;
-        OP_ACKED:      issue.kind = K_ACKED;
-        default:       issue.kind = K_LOSS;
-      endcase
-      case (op_in.kind)
-        OP_FRONT_LOSS: issue.sweep = SW_FRONT_LOSS;
-        OP_FRONT_UP:   issue.sweep = SW_FRONT_UP;
-        default:       issue.sweep = SW_BACK_LOSS;
-      endcase
-      issue.slot   = op_in.slot;
-      issue.dev_ix = op_in.device[DEV_IX_W+1:2];
-      issue.dev_ok = op_in.device[1:0] == 2'(SLICE) && 32'(op_in.device) < devices(VARIANT);
-      issue.first  = op_in.first;
-      issue.retry  = op_in.retry;
-      issue.ox_id  = op_in.ox_id;
-      issue.k      = op_in.ccw_index;
-      issue.ccw    = {op_in.command, op_in.ccw_flags, op_in.count};
-      issue.buffer = op_in.buffer;
-    end
-  end
+  assign wait_take   = go_win;
+  assign cpl_in_take = go_cpl;
+  assign ready_take  = go_pop;
+  assign op_in_take  = go_op;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_active <= 1'b0;
       sweep_kind   <= SW_FRONT_LOSS;
       sweep_index  <= '0;
-    end else if (go_op && op_is_loss) begin
-      sweep_active <= 1'b1;
-      sweep_kind   <= issue.sweep;
-      sweep_index  <= '0;
-    end else if (go_sweep) begin
-      sweep_index <= sweep_index + 1'b1;
-      if (sweep_index == SLOT_W'(SLOTS_PER_SLICE - 1)) sweep_active <= 1'b0;
+    end else begin
+      if (go_op && op_is_loss) begin
+        sweep_active <= 1'b1;
+        sweep_kind   <= op_sweep;
+        sweep_index  <= '0;
+      end else if (go_sweep) begin
+        sweep_index <= sweep_index + 1'b1;
+        if (sweep_index == SLOT_W'(SLOTS_PER_SLICE - 1)) sweep_active <= 1'b0;
+      end
+    end
+  end
+
+  // PICKED SOURCE
+  // The choice and every candidate are registered apart, so the wide issue word is
+  // formed in S0 from registers and not behind the arbitration.
+  logic [5:0]          picked;         // window, completion, kick, pop, sweep, op
+  slice_op_t           picked_op;
+  completion_t         picked_cpl;
+  logic [SLOT_W-1:0]   picked_wait, picked_sweep_index;
+  logic [WIN_W-1:0]    picked_window;
+  logic [DEV_IX_W-1:0] picked_kick, picked_ready;
+  sweep_e              picked_sweep_kind;
+
+  always_ff @(posedge clk) begin
+    if (rst) picked <= '0;
+    else picked <= {go_win, go_cpl, go_kick, go_pop, go_sweep, go_op};
+    picked_op          <= op_in;
+    picked_cpl         <= cpl_in;
+    picked_wait        <= wait_out;
+    picked_window      <= window_pick;
+    picked_kick        <= kick_device;
+    picked_ready       <= ready_out;
+    picked_sweep_index <= sweep_index;
+    picked_sweep_kind  <= sweep_kind;
+  end
+
+  // ISSUE IN S0
+  always_comb begin
+    issue        = '0;
+    issue.valid  = picked != '0;
+    issue.sweep  = picked_sweep_kind;
+    if (picked[5]) begin
+      issue.kind   = K_WIN;
+      issue.slot   = picked_wait;
+      issue.window = picked_window;
+    end else if (picked[4]) begin
+      issue.kind   = K_CPL;
+      issue.slot   = picked_cpl.slot;
+      issue.dev_ix = picked_cpl.device[DEV_IX_W+1:2];
+      issue.dev_ok = picked_cpl.device[1:0] == 2'(SLICE) && 32'(picked_cpl.device) < devices(VARIANT);
+      issue.k      = picked_cpl.ccw_index;
+      issue.status = picked_cpl.status;
+      issue.sense  = picked_cpl.sense;
+    end else if (picked[3]) begin
+      issue.kind   = K_KICK;
+      issue.dev_ix = picked_kick;
+      issue.dev_ok = 1'b1;
+    end else if (picked[2]) begin
+      issue.kind   = K_POP;
+      issue.dev_ix = picked_ready;
+      issue.dev_ok = 1'b1;
+    end else if (picked[1]) begin
+      issue.kind   = K_SWEEP;
+      issue.slot   = picked_sweep_index;
+    end else begin
+      case (picked_op.kind)
+        OP_CMD:        issue.kind = K_CMD;
+        OP_DATAHDR:    issue.kind = K_DATAHDR;
+        OP_ABORT:      issue.kind = K_ABORT;
+        OP_ACKED:      issue.kind = K_ACKED;
+        default:       issue.kind = K_LOSS;
+      endcase
+      case (picked_op.kind)
+        OP_FRONT_LOSS: issue.sweep = SW_FRONT_LOSS;
+        OP_FRONT_UP:   issue.sweep = SW_FRONT_UP;
+        default:       issue.sweep = SW_BACK_LOSS;
+      endcase
+      issue.slot   = picked_op.slot;
+      issue.dev_ix = picked_op.device[DEV_IX_W+1:2];
+      issue.dev_ok = picked_op.device[1:0] == 2'(SLICE) && 32'(picked_op.device) < devices(VARIANT);
+      issue.first  = picked_op.first;
+      issue.retry  = picked_op.retry;
+      issue.ox_id  = picked_op.ox_id;
+      issue.k      = picked_op.ccw_index;
+      issue.ccw    = {picked_op.command, picked_op.ccw_flags, picked_op.count};
+      issue.buffer = picked_op.buffer;
     end
   end
 
@@ -576,7 +609,8 @@ module engine_slice
   logic x_owned_pre, x_ox_pre, x_k_pre, x_queued_zero_pre, x_queued_one_pre;
   logic x_backend_zero_pre, x_backend_one_pre, x_head_pre, x_single_pre, x_dh_head_pre;
   logic x_ox_first, x_ox_w, x_ox_held, x_owned_first, x_owned_w, x_owned_held;
-  logic w_first, w_from_w, w_raise, w_window, w_first_out;
+  logic w_first, w_from_w, w_raise, w_window, w_first_out, w_dh_set;
+  logic x_pending_pre, x_pending_w, x_pending_held;
   logic x_k_w, x_k_held, x_k_w_up, x_k_held_up, x_k_window, x_k_window_up;
   logic x_head_w, x_head_held, x_head_new, x_head_next;
   logic w_dev_from_w, w_head_new, w_head_next;
@@ -662,6 +696,7 @@ module engine_slice
     x_head_pre         <= pre_dev.head == m_head;
     x_single_pre       <= pre_dev.head == pre_dev.tail;
     x_dh_head_pre      <= pre_exch.dh_entry == pre_dev.head;
+    x_pending_pre      <= pre_exch.dh_entry == m_head;
 
     // The word in W next clock has the OX_ID and device of the operation now in X if
     // that one opens the slot, else those of the word it merged. All three are compared now.
@@ -679,6 +714,8 @@ module engine_slice
     x_k_window_up      <= m.k < CCWIX_W'(WINDOW + 1);
 
     x_head_w           <= m_head == w_dev.data.head;
+    x_pending_w        <= m_head == w_exch.data.dh_entry;
+    x_pending_held     <= m_head == x_exch_pre.dh_entry;
     x_head_held        <= m_head == x_dev_pre.head;
     x_queued_up_pre    <= pre_exch.queued + 1'b1;
     x_queued_down_pre  <= pre_exch.queued - 1'b1;
@@ -692,8 +729,10 @@ module engine_slice
     x_exch_pre   <= pre_exch;
     x_link_pre   <= pre_link;
     x_entry_pre  <= pre_entry;
-    x_dev_sel_w  <= x.valid && x.dev_ix == m.dev_ix;
-    x_exch_sel_w <= x.valid && x_exch_address == m_exch_address;
+    x_dev_sel_w  <= (x_is.cmd || x_is.dh || x_is.pop || x_is.kick || (TAPE && x_is.cpl))
+                 && x.dev_ix == m.dev_ix;
+    x_exch_sel_w <= (x_is.cmd || x_is.dh || x_is.pop || x_is.cpl || x_is.ack || x_is.control
+                     || x_is.win || x_is.sweep) && x_exch_address == m_exch_address;
   end
 
   // FORWARDING, SECOND HALF IN X
@@ -703,8 +742,10 @@ module engine_slice
   entry_t entm;
   logic   dev_from_w, exch_from_w;
 
-  assign dev_from_w  = x_dev_sel_w && w_dev.write;
-  assign exch_from_w = x_exch_sel_w && w_exch.write;
+  // The choice includes the write enable of the operation ahead, which is known
+  // from its kind.
+  assign dev_from_w  = x_dev_sel_w;
+  assign exch_from_w = x_exch_sel_w;
   assign dm   = dev_from_w ? w_dev.data : x_dev_pre;
   assign em   = exch_from_w ? w_exch.data : x_exch_pre;
   assign lm   = (w_link.write && w_link.address == x_head) ? w_link.data : x_link_pre;
@@ -731,11 +772,22 @@ module engine_slice
   assign single       = dev_from_w ? w_dev.data.head == w_dev.data.tail : x_single_pre;
 
   // Counts one up and one down are formed per candidate too, so that no adder sits
-  // behind a decision.
+  // behind a decision. The direction is picked by the operation kind, because
+  // Yosys would otherwise share the two adders and steer their operand from the
+  // dispatch decision.
   logic               dh_head;
-  logic [3:0]         queued_up, queued_down;
-  logic [8:0]         backend_up, backend_down;
+  logic [3:0]         queued_up, queued_down, queued_step;
+  logic [8:0]         backend_up, backend_down, backend_step;
   logic [CCWIX_W-1:0] limit_up;
+
+  // A pop goes on only if its head is the one it read, so whether that head waits
+  // for a data header is decided against the raw head and prepared like the
+  // comparisons above.
+  logic pending_at_head;
+
+  assign pending_at_head = !exch_from_w ? x_pending_pre
+                         : w_dh_set ? x_head_new
+                         : (w_from_w ? x_pending_w : x_pending_held);
 
   always_comb begin
     case ({dev_from_w, exch_from_w})
@@ -751,6 +803,8 @@ module engine_slice
   assign backend_up   = exch_from_w ? w_exch.data.backend + 1'b1 : x_backend_up_pre;
   assign backend_down = exch_from_w ? w_exch.data.backend - 1'b1 : x_backend_down_pre;
   assign limit_up     = exch_from_w ? w_exch.data.limit + 1'b1 : x_limit_up_pre;
+  assign queued_step  = x_is.pop ? queued_down : queued_up;
+  assign backend_step = x_is.pop ? backend_up : backend_down;
 
   // CLASSIFICATION
   logic is_cmd, is_first, is_retry, is_credited, is_dh, is_pop, is_cpl, is_ack, is_abort;
@@ -800,7 +854,7 @@ module engine_slice
 
   assign pop_live       = is_pop && dm.busy && head_ok;
   assign replay         = is_pop && !pop_live;
-  assign head_waits     = usable && em.dh_wait && dh_head;
+  assign head_waits     = usable && em.dh_wait && pending_at_head;
   assign pop_take       = pop_live && !head_waits;
   assign dispatch       = pop_take && usable;
   assign first_dispatch = dispatch && !dm.head_retry;
@@ -877,8 +931,7 @@ module engine_slice
       ne.dh_entry = new_entry;
       ne.dh_ccw   = x.ccw;
     end else begin
-      if (enqueue) ne.queued = queued_up;
-      if (pop_take) ne.queued = queued_down;
+      if (enqueue || pop_take) ne.queued = queued_step;
       if (credited_ok && dh) begin
         ne.dh_wait  = 1'b1;
         ne.dh_entry = new_entry;
@@ -892,8 +945,7 @@ module engine_slice
       ne.retry_asked   = 1'b0;
     end
 
-    if (dispatch) ne.backend = backend_up;
-    if (cpl_ok) ne.backend = backend_down;
+    if (dispatch || cpl_ok) ne.backend = backend_step;
     if (sweep_back) begin
       ne.backend = '0;
       ne.hold    = 1'b0;
@@ -1070,6 +1122,7 @@ module engine_slice
     end
     wd.head_retry     <= dm.head_retry;
     w_first           <= first_ok;
+    w_dh_set          <= first_ok || (credited_ok && dh);
     w_from_w          <= exch_from_w;
     w_raise           <= credit_raise;
     w_window          <= win_ok;

@@ -577,6 +577,11 @@ module slice_tb;
     force_retry_slot = twice.slot;
     start_exchange(3);
     unasked = exchange[exchanges_started - 1];
+    // The channel is stopped, so a data header drawn for CCW 0 is sent here.
+    if (twice.dh_due) send_simple(OP_DATAHDR, twice, 0);
+    if (unasked.dh_due) send_simple(OP_DATAHDR, unasked, 0);
+    twice.dh_due = 0;
+    unasked.dh_due = 0;
     repeat (300) @(posedge clk);
     if (twice.retry_requests[0] != 1 || twice.ended) fail("protocol case: no retry requested for CCW 0");
     twice.retry_queue.delete();
