@@ -22,6 +22,7 @@ const
   ABORT_ON_HOLD: true;          -- abort record also when the back-end may hold for the exchange
   WINDOW_TO_DISPATCH: true;     -- a window is kept until its chain end is dispatched
   LOSS_ENDS_HELD: true;         -- a back-end loss also ends an exchange with a retry pending
+  QUIET_MARKED: true;           -- a marked exchange sends nothing until the sweep reaches it
 
 -- SIZES
 const
@@ -134,7 +135,7 @@ type
     status_sent: boolean;
     acked: boolean;
     abort_pending: boolean;
-    marked: boolean;            -- open at a front loss, ended when the link is up
+    marked: boolean;            -- open at a front loss, ended by the sweep after the link returns
   end;
 
   ChannelContext: record
@@ -1017,7 +1018,7 @@ ruleset s: SlotId do
 
   rule "slice sends a credit"
     slots[s].state = SL_OPEN & slots[s].window != NONE_WINDOW & slots[s].target > slots[s].granted
-    & front_up & front_out_count < LINKQ
+    & (QUIET_MARKED -> !slots[s].marked) & front_up & front_out_count < LINKQ
   ==>
   begin
     push_out(OUT_CREDIT, slots[s].ox, s, slots[s].target, ST_GOOD, slots[s].window);
@@ -1025,7 +1026,8 @@ ruleset s: SlotId do
   end;
 
   rule "slice sends a retry request"
-    slots[s].state = SL_OPEN & slots[s].retry_send & front_up & front_out_count < LINKQ
+    slots[s].state = SL_OPEN & slots[s].retry_send & (QUIET_MARKED -> !slots[s].marked)
+    & front_up & front_out_count < LINKQ
   ==>
   begin
     push_out(OUT_RETRY, slots[s].ox, s, slots[s].retry_k, ST_GOOD, NONE_WINDOW);
@@ -1033,7 +1035,8 @@ ruleset s: SlotId do
   end;
 
   rule "slice sends ending status"
-    slots[s].state = SL_ENDED & slots[s].status_pending & front_up & front_out_count < LINKQ
+    slots[s].state = SL_ENDED & slots[s].status_pending & (QUIET_MARKED -> !slots[s].marked)
+    & front_up & front_out_count < LINKQ
   ==>
   begin
     push_out(OUT_STATUS, slots[s].ox, s, 0, slots[s].status, NONE_WINDOW);
@@ -1217,21 +1220,25 @@ rule "front link up"
 ==>
 begin
   front_up := true;
-  for s: SlotId do
-    if slots[s].state != SL_FREE then
-      if slots[s].marked then
-        if slots[s].state = SL_OPEN then
-          end_exchange(s, ST_LINK_ERROR);
-        else
-          slots[s].status := ST_LINK_ERROR;
-          slots[s].status_pending := true;
-          slots[s].status_sent := false;
-        endif;
-        slots[s].marked := false;
-      endif;
-    endif;
-  endfor;
 end;
+
+-- The sweep after the link returns takes one slot at a time, in any order
+-- against the traffic that the link now carries.
+ruleset s: SlotId do
+  rule "link-loss sweep reaches a marked slot"
+    front_up & slots[s].state != SL_FREE & slots[s].marked
+  ==>
+  begin
+    if slots[s].state = SL_OPEN then
+      end_exchange(s, ST_LINK_ERROR);
+    else
+      slots[s].status := ST_LINK_ERROR;
+      slots[s].status_pending := true;
+      slots[s].status_sent := false;
+    endif;
+    slots[s].marked := false;
+  end;
+endruleset;
 
 rule "back-end link lost"
   back_up & back_losses_left > 0

@@ -233,6 +233,7 @@ module engine_slice
   logic        sweep_active;
   sweep_e      sweep_kind;
   logic [SLOT_W-1:0] sweep_index;
+  logic        sweep_turn;
 
   // STAGE REGISTERS
   pipe_t s1, s2, s3, s4, s5, m, x, w;
@@ -259,13 +260,19 @@ module engine_slice
 
   // ARBITRATION IN P
   logic   go_win, go_cpl, go_kick, go_pop, go_sweep, go_op;
-  logic   op_is_loss;
+  logic   op_is_loss, op_waits;
   sweep_e op_sweep;
 
   assign op_is_loss = op_in.kind == OP_FRONT_LOSS || op_in.kind == OP_FRONT_UP
                    || op_in.kind == OP_BACK_LOSS;
   assign op_sweep   = op_in.kind == OP_FRONT_LOSS ? SW_FRONT_LOSS
                     : op_in.kind == OP_FRONT_UP ? SW_FRONT_UP : SW_BACK_LOSS;
+
+  // The sweep after a front link returns shares the op port with traffic, taking
+  // every other clock when both wait. A loss or back-end sweep still holds the op
+  // port, which costs nothing because its link is down for the whole sweep, and
+  // a new loss waits for the sweep in progress.
+  assign op_waits = sweep_active && (sweep_kind != SW_FRONT_UP || op_is_loss);
 
   always_comb begin
     go_win   = 1'b0;
@@ -279,8 +286,8 @@ module engine_slice
       else if (cpl_in_valid) go_cpl = 1'b1;
       else if (kick_valid) go_kick = 1'b1;
       else if (ready_out_valid && !(sweep_active && sweep_kind == SW_BACK_LOSS)) go_pop = 1'b1;
-      else if (sweep_active) go_sweep = 1'b1;
-      else if (op_in_valid) go_op = 1'b1;
+      else if (sweep_active && (sweep_turn || !op_in_valid || op_waits)) go_sweep = 1'b1;
+      else if (op_in_valid && !op_waits) go_op = 1'b1;
     end
   end
 
@@ -301,7 +308,9 @@ module engine_slice
       sweep_active <= 1'b0;
       sweep_kind   <= SW_FRONT_LOSS;
       sweep_index  <= '0;
+      sweep_turn   <= 1'b0;
     end else begin
+      sweep_turn <= !sweep_turn;
       if (go_op && op_is_loss) begin
         sweep_active <= 1'b1;
         sweep_kind   <= op_sweep;
@@ -1049,11 +1058,11 @@ module engine_slice
     logic enqueue, dh_ok, dispatch, head_retry, cpl_ok, cpl_live, cs_ok, cs_retry, cs_error;
     logic credit_raise, win_ok, good_end, early_end, end_protocol, end_check, abort_ok;
     logic resend_link, abort_record, slot_freed, replay, discard, no_entry, dropped;
-    logic release_window, window_return, first_out;
+    logic release_window, window_return, first_out, quiet;
   } decision_t;
 
   decision_t          wd;
-  logic               w_make_record, w_make_event, w_kick;
+  logic               w_make_record, w_make_event, w_event_due, w_kick;
   logic [CCWIX_W-1:0] w_head_k, w_limit, w_last_k;
   logic [31:0]        w_sense, w_dispatches;
   logic [15:0]        w_ox;
@@ -1077,7 +1086,7 @@ module engine_slice
       w_wait_push     <= 1'b0;
       w_make_record   <= 1'b0;
       w_kick          <= 1'b0;
-      w_make_event    <= 1'b0;
+      w_event_due     <= 1'b0;
       w_flush         <= 1'b0;
       w_ecc_corrected <= 1'b0;
       w_ecc_uncorrectable <= 1'b0;
@@ -1092,7 +1101,7 @@ module engine_slice
       w_ready_push    <= list_device;
       w_wait_push     <= first_ok && cc;
       w_make_record   <= dispatch || abort_record;
-      w_make_event    <= credit_raise || win_ok || (cpl_live && cs_retry) || early_end || good_end
+      w_event_due     <= credit_raise || win_ok || (cpl_live && cs_retry) || early_end || good_end
                       || resend_link;
       w_flush         <= x_is.back_loss;
       w_ecc_corrected <= ecc_corrected;
@@ -1118,6 +1127,7 @@ module engine_slice
       wd.dropped        <= (is_cmd && !enqueue && !retry_bad && !no_entry) || (is_dh && !dh_ok)
                         || (is_ack && !ack_ok) || (is_abort && !abort_ok);
       wd.release_window <= release_window;
+      wd.quiet          <= em.marked && !x_is.up;
       wd.window_return  <= release_window || (is_win && !win_ok);
     end
     wd.head_retry     <= dm.head_retry;
@@ -1176,7 +1186,13 @@ module engine_slice
   assign free_slot  = w_slot;
 
   // EVENT
+  // An exchange marked at a front loss sends nothing until the sweep after the
+  // link's return reaches it. The channel has ended it already and accepts only
+  // its ST_LINK_ERROR, so an ending, credit or retry request made in between is
+  // dropped here.
   slice_event_t w_event;
+
+  assign w_make_event = w_event_due && !wd.quiet;
 
   always_comb begin
     w_event           = '0;
@@ -1266,9 +1282,9 @@ module engine_slice
     events[2]  = wd.dispatch;
     events[3]  = wd.dispatch && wd.head_retry;
     events[4]  = wd.cpl_ok;
-    events[5]  = wd.early_end || wd.good_end || wd.resend_link;
-    events[6]  = wd.credit_raise || wd.win_ok;
-    events[7]  = wd.cpl_live && wd.cs_retry;
+    events[5]  = (wd.early_end || wd.good_end || wd.resend_link) && !wd.quiet;
+    events[6]  = (wd.credit_raise || wd.win_ok) && !wd.quiet;
+    events[7]  = wd.cpl_live && wd.cs_retry && !wd.quiet;
     events[8]  = wd.abort_record;
     events[9]  = wd.slot_freed;
     events[10] = wd.dropped;
