@@ -1,7 +1,7 @@
 Engine slice pipeline
 =====================
 
-The slice is one in-order pipeline of nine stages that accepts one operation per clock. Every operation reads its table words early, corrects them, computes the new words in stage X from the newest values and writes them back in stage W. A later operation on the same device, exchange slot or queue entry picks up the newer value from a forwarding network in X. Nothing waits for a hazard. The only hold-ups are output back-pressure and two issue rules, both described below.
+The slice is one in-order pipeline of ten stages that accepts one operation per clock. Every operation reads its table words early, corrects them, computes the new words in stage X from the newest values and writes them back in stage W. A later operation on the same device, exchange slot or queue entry picks up the newer value from a forwarding network in X. Nothing waits for a hazard. The only hold-ups are output back-pressure and two issue rules, both described below.
 
 Tables
 ------
@@ -40,7 +40,8 @@ Stages
 =====  ====  =======================================================================
 Stage  Name  Work
 =====  ====  =======================================================================
-S0     I     arbitration, DEV read address (device number divided by 4)
+P      P     arbitration, FIFO takes, the chosen source and every candidate registered
+S0     I     issue word formed from those registers, DEV read address (device number divided by 4)
 S1     D1    DEV word out of the block RAM, registered raw
 S2     D2    DEV corrected
 S3     A     EXCH, LINK and ENTRY read addresses
@@ -92,13 +93,17 @@ The X-to-X loop is the timing-critical path: the W register, through the two-way
 * comparisons on a merged word (device, OX_ID, k against L, zero and one counts, DEV head) are made on both candidates, in M on the history side and in X on the W side, so X only chooses between two results;
 * for the W side, a field that the operation in X may change is compared in M against every value it can take, and X picks the result by selects that the operation in X registered. This is done for the OX_ID and device (the opening command's own, or the word it merged), the credit limit (unchanged, one up, set by a window, zero on opening) and the DEV head (unchanged, the new entry, or the successor of a dispatched head);
 * DEV and EXCH are written back by every operation of a kind that may change them, changed or not, so the write enables do not wait for the decisions;
+* whether a pop's head waits for its data header is compared against the head the pop read, which is the only head it can dispatch, and so is prepared in M like the other comparisons;
+* the step of the queued and back-end counts (one up or one down) is chosen by the operation kind, so the adders cannot be shared behind a decision;
 * the slot-free check is computed from the old word and a few decisions, not from the new word. Only an exchange that has already ended can be freed, and no enqueue, dispatch or early end can happen to it in the same operation;
 * X registers its decisions, and W forms the records, events and pulses from them.
 
 Operations
 ----------
 
-Arbitration in S0 is by fixed priority: window assignment, completion, device kick, dispatch pop, sweep step, then the op port. An operation is issued only if the record, event and kick FIFOs have room for it and every operation already in flight, since each operation makes at most one entry in each. The op and completion ports each have a two-word input FIFO, so their ready signals are registered.
+Arbitration in P is by fixed priority: window assignment, completion, device kick, dispatch pop, then sweep step and op port. While a sweep runs after the front link has returned, the sweep step and the op port take turns in the clocks where both wait. An operation is issued only if the record, event and kick FIFOs have room for it and every operation already in flight, since each operation makes at most one entry in each. The op and completion ports each have a two-word input FIFO, so their ready signals are registered.
+
+P registers its choice as a one-hot word and every candidate (op port, completion, WAIT head, free window, kick, READY head, sweep slot) unconditionally. S0 forms the issue word from these registers. The arbitration then drives only a few flip-flops and the FIFO takes, not the 300-bit issue word and the DEV address.
 
 =============  =========================  ===================================================
 Operation      Reads                      Effect in X
@@ -134,7 +139,7 @@ The data header clears the pending data header of its exchange and writes the EN
 Dispatch
 ~~~~~~~~
 
-A device is listed (in READY, or with a dispatch pop in flight) whenever its queue is not empty and its head is not known to wait for a data header. The pop of a listed device takes the device from READY in S0, so at most one pop per device is in flight.
+A device is listed (in READY, or with a dispatch pop in flight) whenever its queue is not empty and its head is not known to wait for a data header. The pop of a listed device takes the device from READY in P, so at most one pop per device is in flight.
 
 The pop reads DEV without forwarding in S0 and uses its head for the LINK, ENTRY and EXCH reads in stage A. In X it compares that head with the head after forwarding. If they differ (a retry was placed at the head in the meantime), the pop is replayed: it changes nothing but relists the device. This is the only replay in the slice, and it needs a retried command for the same device within seven clocks ahead of the pop.
 
@@ -146,7 +151,7 @@ Otherwise the head is handled as follows:
 
 The pop frees a pool entry into FREE, takes the new head fields from the LINK word, and relists the device if the queue is still busy.
 
-Because the next pop of the same device can only be issued after this one has passed W, a single device sees at most one dispatch per 9 clocks, 8.3 M CCWs/s at 75 MHz.
+Because the next pop of the same device can only be picked after this one has passed W, a single device sees at most one dispatch per 10 clocks, 7.5 M CCWs/s at 75 MHz.
 
 Completion
 ~~~~~~~~~~
@@ -175,11 +180,15 @@ A window operation is issued when WAIT is not empty and a window is free, and re
 Link loss
 ~~~~~~~~~
 
-``OP_FRONT_LOSS``, ``OP_FRONT_UP`` and ``OP_BACK_LOSS`` start a sweep of 1,024 steps, one per slot. The op port accepts nothing until the sweep ends.
+``OP_FRONT_LOSS``, ``OP_FRONT_UP`` and ``OP_BACK_LOSS`` each start a sweep of 1,024 steps, one per slot.
 
-* Front loss marks every open slot whose status has not been acknowledged.
-* Front up ends every marked slot with ``ST_LINK_ERROR``. A slot that had already ended gets its status again as ``ST_LINK_ERROR``.
-* Back-end loss clears the back-end count and hold bit of every slot and ends those that had CCWs there or a hold with ``ST_LINK_ERROR``, without an abort record. When the operation reaches W, the record FIFO is emptied, because those records count as lost. No dispatch pop is issued during the sweep, so no count is raised behind it.
+* Front loss marks every open slot whose status has not been acknowledged. The op port waits until the sweep ends.
+* Front up ends every marked slot with ``ST_LINK_ERROR``. A slot that had already ended gets its status again as ``ST_LINK_ERROR``. This sweep runs beside the traffic of the returned link. It takes the clocks that no other source uses, and every other clock while the op port also waits, so a command that arrives after the link returns waits at most one clock for it. It ends within 2,048 clocks plus the clocks taken by windows, completions, kicks and pops.
+* Back-end loss clears the back-end count and hold bit of every slot and ends those that had CCWs there or a hold with ``ST_LINK_ERROR``, without an abort record. When the operation reaches W, the record FIFO is emptied, because those records count as lost. The op port waits and no dispatch pop is issued until the sweep ends, so no count is raised behind it and no abort record is made from a count the loss has voided.
+
+The two sweeps that hold the op port run while their link is down, and its retraining lasts far longer than a sweep (the specification's "Slice operations"). Only IUs taken before the loss wait behind the front-loss sweep, and nothing held behind the back-end sweep could be dispatched sooner. There is one sweep counter, so a loss operation that arrives while a sweep runs waits until that sweep ends. A front-up sweep overtaken by a new loss still runs to its end, and the slots it ends into the lost link stay unacknowledged, so the next front-loss sweep marks them again.
+
+A marked exchange is quiet until the front-up sweep reaches its slot (or a first command reopens the slot). Its operations change its state as usual, so it can queue, dispatch, complete and end, but W drops every event it makes: status, credit and retry. The sweep then sends its one ``ST_LINK_ERROR``. Without this a completion taken after the link returns and before the sweep could send ``ST_GOOD`` or a credit for an exchange that the channel has already ended on its own.
 
 Issue rules
 -----------
@@ -188,7 +197,8 @@ These are the only cases in which an operation is not issued although its source
 
 * the record or event FIFO has no room for it and the operations in flight (checked one clock late, with a margin of one word);
 * a device is in READY only once, so its next pop waits for the previous one to pass W;
-* no pop during a back-end loss sweep, and no op port operation during any sweep;
+* no pop during a back-end loss sweep, no op port operation during a front-loss or back-end loss sweep, and no loss operation during any sweep;
+* during a front-up sweep the op port gives every other clock to the sweep when both are due;
 * no window operation without a free window.
 
 Tape context

@@ -269,6 +269,8 @@ The host port counts edges of each forwarded clock in the 50 MHz register clock 
 
 Front link lost: every open exchange, parked ones included, is marked. Device contexts are kept. When the link is up again every marked exchange is ended with ``ST_LINK_ERROR``, parked ones with RX_ID 16'hFFFF. A final status not acknowledged before the loss is sent again as ``ST_LINK_ERROR``.
 
+The slices end their marked exchanges one slot at a time after the link returns, in clocks that new traffic leaves free, so IUs of new exchanges are not held up behind it. Until a marked exchange has been reached it sends no IU at all (no credit, retry or status), although its CCWs can still be queued, dispatched and completed and it can end. It then gets exactly one ``ST_LINK_ERROR``, whatever ended it.
+
 The far end ends on its own, as a link error, every exchange that was open at a front link loss. A first IU lost in the reset leaves an exchange the engine never saw, and it would get no status otherwise. The engine still ends every exchange it holds, so that its slots close, and the far end acknowledges and drops an ending status for an exchange it no longer holds. That status can also be a second one: a final status that reached the far end but whose acknowledgement was lost is sent again as ``ST_LINK_ERROR``. The far end must not give a new exchange the OX_ID of one that was open at a loss while the engine may still send a status for it.
 
 Back-end link lost: every record at the back-end is gone, so each open exchange with CCWs at the back-end, or with a retry pending (whose hold the back-end has forgotten), is ended with ``ST_LINK_ERROR`` and its count cleared. Queued CCWs of other exchanges are dispatched once the link is up again.
@@ -425,10 +427,10 @@ Slice operations
 A slice issues one operation per engine clock. An exchange of N CCWs with M data headers costs N commands, M data headers, N dispatch pops, N completions, one acknowledgement and, for N >= 2, one window operation. A pop that finds its head still waiting for a data header costs one pop more. Credits, retries and status are produced inside those operations.
 
 * Hot spot puts every CCW on one slice and one device, 12.5 clocks per CCW. Without data headers a 1-CCW exchange needs 4 operations and an N-CCW chain (3N + 2) / N, so at most 4 operations per CCW, 24 M of the 75 M operations a second (32%).
-* One device gets at most one pop every 9 clocks, 8.33 M dispatches/s, which leaves 28% headroom at 6 M/s.
+* One device gets at most one pop every 10 clocks, 7.5 M dispatches/s, which leaves 20% headroom at 6 M/s.
 * With a data header on every CCW but the first, each arriving after its command has reached the head, a chain costs 5N operations and 2N - 1 pops. This does not occur in the hot-spot mix, and the all-write mix spreads over the four slices (1.5 M CCWs/s each, 7.5 M operations a second).
 * Each retry costs 3 operations (re-sent command, pop, completion), 0.03 per CCW in the retry mix.
-* A link-loss sweep takes 1,024 clocks (13.7 us), during which the op port accepts nothing. The link-loss mix has three sweeps per 200 us (front loss, front up, back-end loss), 41 us or 20% of the time.
+* A link-loss sweep takes 1,024 steps, one per slot. The sweeps at a front loss and at a back-end loss hold the op port for 1,024 clocks (13.7 us), while their link is down. The link stays down for at least 1 us of clock and a training scan of 128 delay taps with 64 beats at each, over 68 us. The sweep after the front link returns takes only clocks that no other source uses, and every other clock while the op port also waits. It delays an operation by at most one clock and ends within 2,048 clocks plus those taken by windows, completions, kicks and pops.
 
 Queue and reorder sizes
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -440,9 +442,9 @@ Queue and reorder sizes
 Latency
 ~~~~~~~
 
-The 2 us bound is 150 engine clocks. The plan estimates the fixed path (front receiver and CRC, crossings, classifier, nine slice stages, scheduler, back-end transmitter) at 0.4 to 0.6 us, which leaves at least 1.4 us, or 11 dispatch slots of one device at 8.33 M/s, for waiting behind earlier CCWs of the same device.
+The 2 us bound is 150 engine clocks. The plan estimates the fixed path (front receiver and CRC, crossings, classifier, ten slice stages, scheduler, back-end transmitter) at 0.4 to 0.6 us, which leaves at least 1.4 us, or 10 dispatch slots of one device at 7.5 M/s, for waiting behind earlier CCWs of the same device.
 
-At full offered load the channel can send 10 M hot-spot command frames a second, more than device 0 can dispatch, so its queue fills to the credit bound: 32 credited CCWs and one first command per open exchange. That is over 3.8 us of queue, so the latency of a saturated hot-spot run shows the credit bound, not the engine. The figure against 2 us must therefore come from a run of the same mix offered at 6 M CCWs/s, with the saturated run reporting the rate. CCWs that arrive during a link-loss sweep wait up to 13.7 us, and the link-loss mix reports them in its distribution as they are.
+At full offered load the channel can send 10 M hot-spot command frames a second, more than device 0 can dispatch, so its queue fills to the credit bound: 32 credited CCWs and one first command per open exchange. That is over 3.8 us of queue, so the latency of a saturated hot-spot run shows the credit bound, not the engine. The figure against 2 us must therefore come from a run of the same mix offered at 6 M CCWs/s, with the saturated run reporting the rate. A CCW that arrives after the front link returns waits at most one clock for the slice's sweep. CCWs that arrive while the back-end link is down wait for its return, and the link-loss mix reports them in its distribution as they are.
 
 Latency and traffic mixes
 -------------------------
@@ -477,7 +479,7 @@ Each configuration runs in both images with one kind of far-end event at a time:
 
 The link model (link_replay.m) has one direction of go-back-N with 5 IU frames, sequence numbers modulo 4, a window of 3, a 2-entry crossing FIFO with XOFF, frames corrupted or lost and headers lost on the return path, and timeouts at any time. It checks in-order, exactly-once delivery and that every frame is finally delivered and acknowledged.
 
-The pipeline model (slice_pipeline.m) follows the slice of "Engine slice pipeline" clock by clock: nine stages, the DEV, EXCH, LINK and ENTRY tables with reads in S0 and S3 and writes in W, the forwarding from W and the write history merged in M and X, the raw DEV read of a dispatch pop and its replay, the FREE and READY FIFOs with their one-clock delay, 2 slots, 1 pool entry and 3 operations of any kind in any clock (pops free). It checks that every word used in X equals the word of sequential execution, that pops follow the queue order, and that a device is listed exactly when its head is ready.
+The pipeline model (slice_pipeline.m) follows the slice of "Engine slice pipeline" clock by clock: ten stages, the DEV, EXCH, LINK and ENTRY tables with reads in S0 and S3 and writes in W, the forwarding from W and the write history merged in M and X, the raw DEV read of a dispatch pop and its replay, the FREE and READY FIFOs with their one-clock delay and the READY take in P, 2 slots, 1 pool entry and 3 operations of any kind in any clock (pops free). It checks that every word used in X equals the word of sequential execution, that pops follow the queue order, and that a device is listed exactly when its head is ready.
 
 Findings and decisions:
 
@@ -486,6 +488,7 @@ Findings and decisions:
 * A credit window is kept until the chain end is dispatched, for the data header of the chain end and for the queue bound.
 * A back-end loss ends an exchange with a retry pending. Otherwise later CCWs run before the re-sent one.
 * The far end ends its exchanges on its own at a front loss and drops statuses for exchanges it no longer holds, including the repeated ``ST_LINK_ERROR``.
+* An exchange marked at a front loss sends nothing until the sweep after the link's return reaches it. With that sweep run slot by slot beside other traffic, a pop taken during the loss raised the credit target, and a credit went out after the return for an exchange that the channel had already ended.
 * A transmitter sends a header at least every 256 beats.
 * An abort that crosses the ending status is dropped.
 * The models allow credit IUs to be merged (each carries the current L), which the specification does not require.
