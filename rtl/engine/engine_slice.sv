@@ -72,7 +72,7 @@ module engine_slice
     logic [CCWIX_W-1:0]  limit;
     logic [CCWIX_W-1:0]  last_k;
     logic [ENTRY_W-1:0]  dh_entry;
-    logic [31:0]         dh_ccw;       // CCW word of the entry awaiting its data header
+    logic [30:0]         dh_ccw;       // CCW word of the entry awaiting its data header, DH left out
   } exch_t;
 
   typedef struct packed {
@@ -147,6 +147,16 @@ module engine_slice
 
   function automatic logic [DEV_W-1:0] device_number(logic [8:0] index);
     return {5'b0, index, 2'(SLICE)};
+  endfunction
+
+  // The exchange keeps the CCW word of its pending data-header entry without the
+  // DH flag, which is always set there, to fit 128 bits with a 4-bit window.
+  function automatic logic [30:0] without_dh(logic [31:0] ccw);
+    return {ccw[31:CCWF_DH+1], ccw[CCWF_DH-1:0]};
+  endfunction
+
+  function automatic logic [31:0] with_dh(logic [30:0] stored);
+    return {stored[30:CCWF_DH], 1'b1, stored[CCWF_DH-1:0]};
   endfunction
 
   // RESET AND TABLE INITIALIZATION
@@ -938,13 +948,13 @@ module engine_slice
       ne.queued   = 4'd1;
       ne.dh_wait  = dh;
       ne.dh_entry = new_entry;
-      ne.dh_ccw   = x.ccw;
+      ne.dh_ccw   = without_dh(x.ccw);
     end else begin
       if (enqueue || pop_take) ne.queued = queued_step;
       if (credited_ok && dh) begin
         ne.dh_wait  = 1'b1;
         ne.dh_entry = new_entry;
-        ne.dh_ccw   = x.ccw;
+        ne.dh_ccw   = without_dh(x.ccw);
       end
     end
     if (dh_ok) ne.dh_wait = 1'b0;
@@ -1049,7 +1059,7 @@ module engine_slice
                                   : {new_entry, x.slot, x.k, 1'b0};
   assign entry_write   = enqueue || dh_ok;
   assign entry_address = is_dh ? em.dh_entry : new_entry;
-  assign nentry        = is_dh ? {em.dh_ccw, x.buffer} : {x.ccw, x.buffer};
+  assign nentry        = is_dh ? {with_dh(em.dh_ccw), x.buffer} : {x.ccw, x.buffer};
 
   // STAGE W
   // Events, records and pulses are formed here from registered decisions, which
