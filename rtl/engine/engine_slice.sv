@@ -595,7 +595,9 @@ module engine_slice
   exch_t  x_exch_pre;
   link_t  x_link_pre;
   entry_t x_entry_pre;
-  logic   x_dev_sel_w, x_exch_sel_w;
+  logic   x_dev_sel_w, x_exch_sel_w, x_dev_sel_word, x_exch_sel_word;
+  dev_t   dw;                     // merged words of the operation in X, for its new words,
+  exch_t  ew;                     // its records and the comparisons of the one behind
 
   // DEV and EXCH take one-hot selects prepared in S5 (below).
   logic [6:0] m_dev_pick;
@@ -627,12 +629,13 @@ module engine_slice
   // history side and in X for the W side, so that X only chooses between them.
   logic x_owned_pre, x_ox_pre, x_k_pre, x_queued_zero_pre, x_queued_one_pre;
   logic x_backend_zero_pre, x_backend_one_pre, x_head_pre, x_single_pre, x_dh_head_pre;
-  logic x_ox_first, x_ox_w, x_ox_held, x_owned_first, x_owned_w, x_owned_held;
-  logic w_first, w_from_w, w_raise, w_window, w_first_out, w_dh_set;
-  logic x_pending_pre, x_pending_w, x_pending_held;
-  logic x_k_w, x_k_held, x_k_w_up, x_k_held_up, x_k_window, x_k_window_up;
-  logic x_head_w, x_head_held, x_head_new, x_head_next;
-  logic w_dev_from_w, w_head_new, w_head_next;
+  logic x_queued_two_pre, x_queued_full_pre, x_backend_two_pre, x_backend_full_pre;
+  logic x_ox_first, x_ox_ahead, x_owned_first, x_owned_ahead;
+  logic w_first, w_raise, w_window, w_first_out, w_dh_set;
+  logic x_pending_pre, x_pending_ahead;
+  logic x_k_ahead, x_k_ahead_up, x_k_window, x_k_window_up;
+  logic x_head_ahead, x_head_new, x_head_next;
+  logic w_head_new, w_head_next;
   logic [3:0]         x_queued_up_pre, x_queued_down_pre;
   logic [8:0]         x_backend_up_pre, x_backend_down_pre;
   logic [CCWIX_W-1:0] x_limit_up_pre;
@@ -712,30 +715,28 @@ module engine_slice
     x_queued_one_pre   <= pre_exch.queued == 4'd1;
     x_backend_zero_pre <= pre_exch.backend == '0;
     x_backend_one_pre  <= pre_exch.backend == 9'd1;
+    x_queued_two_pre   <= pre_exch.queued == 4'd2;
+    x_queued_full_pre  <= pre_exch.queued == '1;
+    x_backend_two_pre  <= pre_exch.backend == 9'd2;
+    x_backend_full_pre <= pre_exch.backend == '1;
     x_head_pre         <= pre_dev.head == m_head;
     x_single_pre       <= pre_dev.head == pre_dev.tail;
     x_dh_head_pre      <= pre_exch.dh_entry == pre_dev.head;
     x_pending_pre      <= pre_exch.dh_entry == m_head;
 
     // The word in W next clock has the OX_ID and device of the operation now in X if
-    // that one opens the slot, else those of the word it merged. All three are compared now.
+    // that one opens the slot, else those of the word it merged (ew). Both are compared now.
     x_ox_first         <= m.ox_id == x.ox_id;
-    x_ox_w             <= m.ox_id == w_exch.data.ox_id;
-    x_ox_held          <= m.ox_id == x_exch_pre.ox_id;
+    x_ox_ahead         <= m.ox_id == ew.ox_id;
     x_owned_first      <= m.dev_ok && m.dev_ix == x.dev_ix;
-    x_owned_w          <= m.dev_ok && 9'(m.dev_ix) == w_exch.data.device;
-    x_owned_held       <= m.dev_ok && 9'(m.dev_ix) == x_exch_pre.device;
-    x_k_w              <= m.k < w_exch.data.limit;
-    x_k_held           <= m.k < x_exch_pre.limit;
-    x_k_w_up           <= m.k <= w_exch.data.limit;
-    x_k_held_up        <= m.k <= x_exch_pre.limit;
+    x_owned_ahead      <= m.dev_ok && 9'(m.dev_ix) == ew.device;
+    x_k_ahead          <= m.k < ew.limit;
+    x_k_ahead_up       <= m.k <= ew.limit;
     x_k_window         <= m.k < CCWIX_W'(WINDOW);
     x_k_window_up      <= m.k < CCWIX_W'(WINDOW + 1);
 
-    x_head_w           <= m_head == w_dev.data.head;
-    x_pending_w        <= m_head == w_exch.data.dh_entry;
-    x_pending_held     <= m_head == x_exch_pre.dh_entry;
-    x_head_held        <= m_head == x_dev_pre.head;
+    x_head_ahead       <= m_head == dw.head;
+    x_pending_ahead    <= m_head == ew.dh_entry;
     x_queued_up_pre    <= pre_exch.queued + 1'b1;
     x_queued_down_pre  <= pre_exch.queued - 1'b1;
     x_backend_up_pre   <= pre_exch.backend + 1'b1;
@@ -752,6 +753,14 @@ module engine_slice
                  && x.dev_ix == m.dev_ix;
     x_exch_sel_w <= (x_is.cmd || x_is.dh || x_is.pop || x_is.cpl || x_is.ack || x_is.control
                      || x_is.win || x_is.sweep) && x_exch_address == m_exch_address;
+
+    // Copies for the wide words, which carry m.valid so that Yosys keeps them apart.
+    // This halves the load on the selects that feed the decisions.
+    x_dev_sel_word  <= m.valid && (x_is.cmd || x_is.dh || x_is.pop || x_is.kick || (TAPE && x_is.cpl))
+                    && x.dev_ix == m.dev_ix;
+    x_exch_sel_word <= m.valid && (x_is.cmd || x_is.dh || x_is.pop || x_is.cpl || x_is.ack
+                                   || x_is.control || x_is.win || x_is.sweep)
+                    && x_exch_address == m_exch_address;
   end
 
   // FORWARDING, SECOND HALF IN X
@@ -766,28 +775,38 @@ module engine_slice
   assign dev_from_w  = x_dev_sel_w;
   assign exch_from_w = x_exch_sel_w;
   assign dm   = dev_from_w ? w_dev.data : x_dev_pre;
+  assign dw   = x_dev_sel_word ? w_dev.data : x_dev_pre;
   assign em   = exch_from_w ? w_exch.data : x_exch_pre;
+  assign ew   = x_exch_sel_word ? w_exch.data : x_exch_pre;
   assign lm   = (w_link.write && w_link.address == x_head) ? w_link.data : x_link_pre;
   assign entm = (w_entry_write && w_entry_address == x_head) ? w_entry : x_entry_pre;
 
   logic owned, ox_ok, k_ok, queued_zero, queued_one, backend_zero, backend_one, head_ok, single;
 
-  assign owned        = exch_from_w ? (w_first ? x_owned_first : w_from_w ? x_owned_w : x_owned_held)
-                                    : x_owned_pre;
-  assign ox_ok        = exch_from_w ? (w_first ? x_ox_first : w_from_w ? x_ox_w : x_ox_held) : x_ox_pre;
+  assign owned        = exch_from_w ? (w_first ? x_owned_first : x_owned_ahead) : x_owned_pre;
+  assign ox_ok        = exch_from_w ? (w_first ? x_ox_first : x_ox_ahead) : x_ox_pre;
   assign k_ok         = !exch_from_w ? x_k_pre
                       : w_first  ? 1'b0
                       : w_window ? (w_first_out ? x_k_window_up : x_k_window)
-                      : w_raise  ? (w_from_w ? x_k_w_up : x_k_held_up)
-                      : (w_from_w ? x_k_w : x_k_held);
-  assign queued_zero  = exch_from_w ? w_exch.data.queued == '0 : x_queued_zero_pre;
-  assign queued_one   = exch_from_w ? w_exch.data.queued == 4'd1 : x_queued_one_pre;
-  assign backend_zero = exch_from_w ? w_exch.data.backend == '0 : x_backend_zero_pre;
-  assign backend_one  = exch_from_w ? w_exch.data.backend == 9'd1 : x_backend_one_pre;
+                      : (w_raise ? x_k_ahead_up : x_k_ahead);
+  // The zero and one flags of the W word were registered with it, from the flags
+  // of the operation ahead and its step, so no compare sits on the W side. The
+  // two and all-ones flags only feed those registers.
+  logic w_queued_zero, w_queued_one, w_backend_zero, w_backend_one;
+  logic queued_two, queued_full, backend_two, backend_full;
+
+  assign queued_zero  = exch_from_w ? w_queued_zero : x_queued_zero_pre;
+  assign queued_one   = exch_from_w ? w_queued_one : x_queued_one_pre;
+  assign backend_zero = exch_from_w ? w_backend_zero : x_backend_zero_pre;
+  assign backend_one  = exch_from_w ? w_backend_one : x_backend_one_pre;
+  assign queued_two   = exch_from_w ? w_exch.data.queued == 4'd2 : x_queued_two_pre;
+  assign queued_full  = exch_from_w ? w_exch.data.queued == '1 : x_queued_full_pre;
+  assign backend_two  = exch_from_w ? w_exch.data.backend == 9'd2 : x_backend_two_pre;
+  assign backend_full = exch_from_w ? w_exch.data.backend == '1 : x_backend_full_pre;
   assign head_ok      = !dev_from_w ? x_head_pre
                       : w_head_new  ? x_head_new
                       : w_head_next ? x_head_next
-                      : (w_dev_from_w ? x_head_w : x_head_held);
+                      : x_head_ahead;
   assign single       = dev_from_w ? w_dev.data.head == w_dev.data.tail : x_single_pre;
 
   // Counts one up and one down are formed per candidate too, so that no adder sits
@@ -806,7 +825,7 @@ module engine_slice
 
   assign pending_at_head = !exch_from_w ? x_pending_pre
                          : w_dh_set ? x_head_new
-                         : (w_from_w ? x_pending_w : x_pending_held);
+                         : x_pending_ahead;
 
   always_comb begin
     case ({dev_from_w, exch_from_w})
@@ -937,7 +956,7 @@ module engine_slice
                            && backend_zero_after && !wait_after;
 
   always_comb begin
-    ne = em;
+    ne = ew;
     if (first_ok) begin
       ne          = '0;
       ne.open     = 1'b1;
@@ -982,7 +1001,7 @@ module engine_slice
     if (win_ok) begin
       ne.win_held = 1'b1;
       ne.window   = x.window;
-      ne.limit    = CCWIX_W'(WINDOW) + CCWIX_W'(em.first_out);
+      ne.limit    = CCWIX_W'(WINDOW) + CCWIX_W'(ew.first_out);
     end
     if (release_window) ne.win_held = 1'b0;
 
@@ -1005,7 +1024,7 @@ module engine_slice
   assign dev_write   = is_cmd || is_dh || is_pop || x_is.kick || (TAPE && is_cpl);
 
   always_comb begin
-    nd = dm;
+    nd = dw;
     if (retry_ok) begin
       // A retried command goes in front of the head on its reserved entry.
       nd.busy       = 1'b1;
@@ -1032,12 +1051,12 @@ module engine_slice
       nd.head_k     = lm.k;
       nd.head_retry = lm.retry;
     end
-    if (dispatch) nd.dispatches = dm.dispatches + 1'b1;
+    if (dispatch) nd.dispatches = dw.dispatches + 1'b1;
     if (is_pop) nd.listed = list_device;
     else if (list_device) nd.listed = 1'b1;
 
     if (TAPE && cpl_ok && x.dev_ok) begin
-      if (cs_ok) nd.position = dm.position + 1'b1;
+      if (cs_ok) nd.position = dw.position + 1'b1;
       if (cs_retry || cs_error) begin
         nd.hold      = 1'b1;
         nd.hold_slot = x_exch_address;
@@ -1054,12 +1073,12 @@ module engine_slice
   entry_t             nentry;
 
   assign link_write    = dm.busy && (append || retry_ok);
-  assign link_address  = is_retry ? new_entry : dm.tail;
-  assign nl            = is_retry ? {dm.head, dm.head_slot, dm.head_k, dm.head_retry}
+  assign link_address  = is_retry ? new_entry : dw.tail;
+  assign nl            = is_retry ? {dw.head, dw.head_slot, dw.head_k, dw.head_retry}
                                   : {new_entry, x.slot, x.k, 1'b0};
   assign entry_write   = enqueue || dh_ok;
-  assign entry_address = is_dh ? em.dh_entry : new_entry;
-  assign nentry        = is_dh ? {with_dh(em.dh_ccw), x.buffer} : {x.ccw, x.buffer};
+  assign entry_address = is_dh ? ew.dh_entry : new_entry;
+  assign nentry        = is_dh ? {with_dh(ew.dh_ccw), x.buffer} : {x.ccw, x.buffer};
 
   // STAGE W
   // Events, records and pulses are formed here from registered decisions, which
@@ -1106,7 +1125,7 @@ module engine_slice
       w_exch.write    <= exch_write;
       w_link.write    <= link_write;
       w_entry_write   <= entry_write;
-      w_free_push     <= pop_take && dm.head[ENTRY_W-1];
+      w_free_push     <= pop_take && dw.head[ENTRY_W-1];
       w_kick          <= early_end && em.dh_wait;
       w_ready_push    <= list_device;
       w_wait_push     <= first_ok && cc;
@@ -1140,20 +1159,26 @@ module engine_slice
       wd.quiet          <= em.marked && !x_is.up;
       wd.window_return  <= release_window || (is_win && !win_ok);
     end
-    wd.head_retry     <= dm.head_retry;
+    wd.head_retry     <= dw.head_retry;
     w_first           <= first_ok;
     w_dh_set          <= first_ok || (credited_ok && dh);
-    w_from_w          <= exch_from_w;
+    w_queued_zero     <= !first_ok && ((enqueue || pop_take) ? (x_is.pop ? queued_one : queued_full)
+                                                             : queued_zero);
+    w_queued_one      <= first_ok || ((enqueue || pop_take) ? (x_is.pop ? queued_two : queued_zero)
+                                                            : queued_one);
+    w_backend_zero    <= first_ok || sweep_back || ((dispatch || cpl_ok) ? (x_is.pop ? backend_full : backend_one)
+                                                                         : backend_zero);
+    w_backend_one     <= !first_ok && !sweep_back && ((dispatch || cpl_ok) ? (x_is.pop ? backend_zero : backend_two)
+                                                                          : backend_one);
     w_raise           <= credit_raise;
     w_window          <= win_ok;
-    w_first_out       <= em.first_out;
-    w_dev_from_w      <= dev_from_w;
+    w_first_out       <= ew.first_out;
     w_head_new        <= retry_ok || (append && !dm.busy);
     w_head_next       <= pop_take;
     wd.cs_ok          <= cs_ok;
     wd.cs_retry       <= cs_retry;
     wd.cs_error       <= cs_error;
-    wd.first_out      <= em.first_out;
+    wd.first_out      <= ew.first_out;
     w_dev.address     <= x.dev_ix;
     w_dev.data        <= nd;
     w_exch.address    <= x_exch_address;
@@ -1162,16 +1187,16 @@ module engine_slice
     w_link.data       <= nl;
     w_entry_address   <= entry_address;
     w_entry           <= nentry;
-    w_free_entry      <= dm.head[9:0];
+    w_free_entry      <= dw.head[9:0];
     w_ready_dev       <= x.dev_ix;
-    w_head_k          <= dm.head_k;
-    w_limit           <= em.limit;
-    w_last_k          <= em.last_k;
+    w_head_k          <= dw.head_k;
+    w_limit           <= ew.limit;
+    w_last_k          <= ew.last_k;
     w_sense           <= x.sense;
-    w_dispatches      <= dm.dispatches;
-    w_ox              <= em.ox_id;
-    w_device          <= device_number(em.device);
-    w_window_number   <= is_win ? x.window : em.window;
+    w_dispatches      <= dw.dispatches;
+    w_ox              <= ew.ox_id;
+    w_device          <= device_number(ew.device);
+    w_window_number   <= is_win ? x.window : ew.window;
     w_slot            <= x_exch_address;
     w_record_entry    <= entm;
   end
@@ -1257,7 +1282,7 @@ module engine_slice
   // operation that lists it again.
   logic [DEV_IX_W-1:0] w_kick_device;
 
-  always_ff @(posedge clk) w_kick_device <= DEV_IX_W'(em.device);
+  always_ff @(posedge clk) w_kick_device <= DEV_IX_W'(ew.device);
 
   slice_fifo #(.WIDTH(DEV_IX_W), .DEPTH(OUT_DEPTH)) kick_fifo (
     .clk, .rst, .flush(1'b0), .push(w_kick), .push_data(w_kick_device),

@@ -1,11 +1,17 @@
 #!/usr/bin/env python3
 import sys
 
-FAULT_FROM = "assign dm   = dev_from_w ? w_dev.data : x_dev_pre;"
-FAULT_TO = "assign dm   = x_dev_pre;"
+# The DEV word reaches X twice, for the decisions and for the new word, and the
+# fault removes the forwarding from W on both.
+FAULTS = [
+    ("assign dm   = dev_from_w ? w_dev.data : x_dev_pre;", "assign dm   = x_dev_pre;"),
+    ("assign dw   = x_dev_sel_word ? w_dev.data : x_dev_pre;", "assign dw   = x_dev_pre;"),
+]
 
 source, target = sys.argv[1], sys.argv[2]
 text = open(source).read()
-if text.count(FAULT_FROM) != 1:
-    sys.exit(f"mutate: expected one forwarding line in {source}, found {text.count(FAULT_FROM)}")
-open(target, "w").write(text.replace(FAULT_FROM, FAULT_TO))
+for fault_from, fault_to in FAULTS:
+    if text.count(fault_from) != 1:
+        sys.exit(f"mutate: expected one line '{fault_from}' in {source}, found {text.count(fault_from)}")
+    text = text.replace(fault_from, fault_to)
+open(target, "w").write(text)
