@@ -1,6 +1,6 @@
 # Engine slice out of context
 
-`engine_slice` was synthesized alone with `synth_ecp5 -nowidelut` (read_slang) and placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 --placer static --threads 1`, seeds 1 and 2 side by side. The target is 100 MHz, a third above the 75 MHz engine clock. The estimate was 7,000 LUTs and 28 DP16KD. `--timing-allow-fail` was given so that a miss still reports its figures, and `tb/slice/ooc_check.py` then fails the run below 100 MHz. The final figures come from `make slice-ooc`, which also runs the tape image on seed 1.
+`engine_slice` was synthesized alone with `synth_ecp5 -nowidelut` (read_slang) and placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 --placer static --threads 1`, seeds 1 and 2 side by side. The target is 100 MHz, a third above the 75 MHz engine clock. The estimate was 7,000 LUTs and 28 DP16KD. `--timing-allow-fail` was given so that a miss still reports its figures, and `tb/slice/ooc_check.py` then fails the run below 100 MHz. The figures up to run 12 come from `make slice-ooc` as it then stood, which placed the tape image on seed 1 only. Later runs are in "Both images on two seeds".
 
 ## Runs
 
@@ -60,3 +60,76 @@ Run 12 took the arbitration path out by folding the end of initialization into t
 - 100 MHz is met on disk seed 2 only (100.58 MHz). Disk seed 1 reaches 97.35 MHz and tape seed 1 91.42 MHz, so `make slice-ooc` fails its check. All three are above the 75 MHz engine clock. The next step would be an issue register ahead of S0, which costs one clock in the pop loop (8.3 to 7.5 M CCWs/s on one device, still above 7.2).
 - Only the static placer was run. The heap placer and seeds 3 and 4 were not tried.
 - Out of context, with no pin, clock-source or floorplan constraints. Hold was not looked at, and placement inside the full design will differ.
+
+## Both images on two seeds
+
+The runs above closed the disk image on seed 2 only and placed the tape image on seed 1 alone. `make slice-ooc` now synthesizes both images side by side and places each on seeds 1 and 2, two runs at a time, with the same options as before. It fails if any of the four reports is below 100 MHz or missing. At cf9b2d0 we also placed tape on seed 2 (101.04 MHz), so the starting point was disk 97.35 and 100.58 MHz, tape 91.42 and 101.04 MHz.
+
+### Cause
+
+Three kinds of path set those figures.
+
+* Arbitration. The fixed-priority choice in S0 drove the whole issue word into the S1 register and the DEV read address (the disk seed 1 path quoted above).
+* Counts behind the dispatch decision. Yosys had shared the adders of the back-end count (one up for a dispatch, one down for a completion) and steered their operand from the dispatch decision, so a carry chain followed it. This was the tape seed 2 path at cf9b2d0, ending on bit 3 of the back-end count:
+
+```
+Info:      logic  0.21  6.14 Source dispatch_LUT4_Z.F
+Info:    routing  1.82  7.96 Net dispatch (54,52) -> (49,68)
+Info:                          Sink w_exch_TRELLIS_FF_Q_54_CE_LUT4_Z_D_LUT4_C_D_LUT4_Z_1_C_CCU2C_S0_CIN_CCU2C_COUT_S0_LUT4_Z.D
+Info: 2.33 ns logic, 7.57 ns routing
+```
+
+* Compares on the W word inside X. A pop's data-header test compared the W word's pending entry with the DEV head (11 bits), and the zero and one tests of the queued and back-end counts compared the W word's counts, each two or three LUTs before the decisions. The W-side choices also waited for the select of the operation ahead and for the write enable of the W word.
+
+### Fix
+
+* A new stage P registers the arbitration's one-hot choice and every candidate unconditionally. S0 forms the issue word from those registers. The pop loop of one device grows from 9 to 10 clocks, and `make slice-test` now measures 7.48 M CCWs/s on one device (8.31 before), above the 7.2 M that one slice must carry.
+* A pop can only dispatch the head it read, so its data-header test compares the pending entry with that raw head. The compare is prepared in M like the others.
+* The step of each count is chosen by the operation kind, so no adder follows a decision.
+* The zero and one flags of the W word are registered with it, computed from the flags of the operation ahead and its step.
+* The W-side selects are registered in M together with the write enable of the operation ahead, and each has a copy for the wide words so that the copy feeding the decisions drives fewer loads. The W-side comparisons are made in M against the merged word of the operation ahead, so X no longer waits for that operation's select.
+* The count of operations in flight is a register, which takes an adder tree out of the room check.
+
+Each of these was checked in simulation against the direct compare it replaces (an assertion in a scratch copy of the RTL, every slice test in both images, no mismatch). The assertions are not part of the repository.
+
+### Runs
+
+LUT4+RAM and FF are nextpnr's counts, and every run used 28 DP16KD.
+
+| Run | Change | LUT4+RAM | FF | Disk 1 | Disk 2 | Tape 1 | Tape 2 |
+|---|---|---|---|---|---|---|---|
+| 11 | recorded above, f976d50 (tape 2 at cf9b2d0) | 7,635 | 6,397 | 97.35 | 100.58 | 91.42 | 101.04 |
+| 13 | stage P, count steps by kind, front-up sweep beside traffic | 7,616 | 6,643 | 95.88 | 102.02 | 95.76 | 99.33 |
+| 14 | pop's data-header test against the raw head | 7,637 | 6,647 | 101.13 | 93.82 | 98.66 | 91.02 |
+| 15 | W-side select with the write enable, in-flight register (84bdd8b) | 7,682 | 6,651 | 108.12 | 110.04 | 102.60 | 108.78 |
+| 16 | 16 windows of W = 8 merged, DH flag left out of the stored CCW word (f8c81aa) | 7,714 | 6,668 | 109.24 | 103.79 | 99.75 | 103.89 |
+| 17 | W flags of the counts registered, select copies for the wide words | 7,709 | 6,678 | 109.46 | 114.22 | 98.74 | 106.39 |
+| 18 | W-side compares against the merged word of the operation ahead (2069c8c) | 7,594 | 6,670 | 117.83 | 119.96 | 112.79 | 121.74 |
+
+The figures of runs 13, 14 and 17 were taken from the working tree between commits. Runs 13 and 14 moved by 5 to 8 MHz between seeds with the same netlist, so a single run says little about a change of one LUT level. Tape seed 1 stayed the weakest run throughout.
+
+The final `make slice-ooc` summary, on the tree of 2069c8c:
+
+```
+report                                    fmax MHz  LUT4+RAM     FF  DP16KD
+build/slice/ooc/disk_seed1.json             117.83      7594   6670      28  meets 100 MHz
+build/slice/ooc/disk_seed2.json             119.96      7594   6670      28  meets 100 MHz
+build/slice/ooc/tape_seed1.json             112.79      7660   6625      28  meets 100 MHz
+build/slice/ooc/tape_seed2.json             121.74      7660   6625      28  meets 100 MHz
+```
+
+Yosys counts 6,324 LUT4 and 6,670 FF for disk, 6,368 LUT4 and 6,625 FF for tape. The worst paths now run from the DEV select through a pop's data-header test, the dispatch decision and the completion checks into the registered count flags or the new EXCH word, for example disk seed 1:
+
+```
+Info:   clk-to-q  0.46  0.46 Source x_dev_sel_w_TRELLIS_FF_Q.Q
+Info:      logic  0.21  4.71 Source pop_take_LUT4_Z.F
+Info:      logic  0.21  6.11 Source dispatch_LUT4_Z.F
+Info:      setup  0.12  8.49 Source w_backend_one_TRELLIS_FF_Q.DI
+Info: 1.92 ns logic, 6.57 ns routing
+```
+
+### Failed or unchecked
+
+* Only seeds 1 and 2 and the static placer were run. Seeds 3 and 4 and the heap placer were not tried.
+* Out of context, with no pin, clock-source or floorplan constraints. Hold was not looked at, and placement inside the full design will differ.
+* Runs 16 and 17 missed 100 MHz on tape seed 1 (99.75 and 98.74 MHz), so the margin of run 18 rests on its last change and two seeds.
