@@ -275,8 +275,13 @@ module engine_slice
 
   assign op_is_loss = op_in.kind == OP_FRONT_LOSS || op_in.kind == OP_FRONT_UP
                    || op_in.kind == OP_BACK_LOSS;
-  assign op_sweep   = op_in.kind == OP_FRONT_LOSS ? SW_FRONT_LOSS
-                    : op_in.kind == OP_FRONT_UP ? SW_FRONT_UP : SW_BACK_LOSS;
+
+  always_comb
+    case (op_in.kind)
+      OP_FRONT_LOSS: op_sweep = SW_FRONT_LOSS;
+      OP_FRONT_UP:   op_sweep = SW_FRONT_UP;
+      default:       op_sweep = SW_BACK_LOSS;
+    endcase
 
   // The sweep after a front link returns shares the op port with traffic, taking
   // every other clock when both wait. A loss or back-end sweep still holds the op
