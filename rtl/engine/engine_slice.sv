@@ -72,7 +72,7 @@ module engine_slice
     logic [CCWIX_W-1:0]  limit;
     logic [CCWIX_W-1:0]  last_k;
     logic [ENTRY_W-1:0]  dh_entry;
-    logic [31:0]         dh_ccw;       // CCW word of the entry awaiting its data header
+    logic [30:0]         dh_ccw;       // CCW word of the entry awaiting its data header, DH left out
   } exch_t;
 
   typedef struct packed {
@@ -147,6 +147,16 @@ module engine_slice
 
   function automatic logic [DEV_W-1:0] device_number(logic [8:0] index);
     return {5'b0, index, 2'(SLICE)};
+  endfunction
+
+  // The exchange keeps the CCW word of its pending data-header entry without the
+  // DH flag, which is always set there, to fit 128 bits with a 4-bit window.
+  function automatic logic [30:0] without_dh(logic [31:0] ccw);
+    return {ccw[31:CCWF_DH+1], ccw[CCWF_DH-1:0]};
+  endfunction
+
+  function automatic logic [31:0] with_dh(logic [30:0] stored);
+    return {stored[30:CCWF_DH], 1'b1, stored[CCWF_DH-1:0]};
   endfunction
 
   // RESET AND TABLE INITIALIZATION
@@ -233,25 +243,23 @@ module engine_slice
   logic        sweep_active;
   sweep_e      sweep_kind;
   logic [SLOT_W-1:0] sweep_index;
+  logic        sweep_turn;
 
   // STAGE REGISTERS
   pipe_t s1, s2, s3, s4, s5, m, x, w;
   pipe_t issue;
-  logic  issue_go;
 
   // OUTPUT FIFOS
   logic [$clog2(OUT_DEPTH):0] rec_count, ev_count, kick_count;
   logic                       kick_valid;
   logic [DEV_IX_W-1:0]        kick_device;
-  logic [3:0]                 in_flight;
+  logic [3:0]                 in_flight;       // operations in S0 to W
   logic                       room;
 
   logic room_next;
 
   // Room is registered. The sum of FIFO words and operations in flight grows by at
   // most one a clock, so the check one clock late keeps a margin of one.
-  assign in_flight = 4'(s1.valid) + 4'(s2.valid) + 4'(s3.valid) + 4'(s4.valid)
-                   + 4'(s5.valid) + 4'(m.valid) + 4'(x.valid) + 4'(w.valid);
   assign room_next = (32'(rec_count) + 32'(in_flight) + 2 <= OUT_DEPTH)
                   && (32'(ev_count) + 32'(in_flight) + 2 <= OUT_DEPTH)
                   && (32'(kick_count) + 32'(in_flight) + 2 <= OUT_DEPTH);
@@ -260,12 +268,26 @@ module engine_slice
     if (rst) room <= 1'b0;
     else room <= room_next;
 
-  // ISSUE
-  logic go_win, go_cpl, go_kick, go_pop, go_sweep, go_op;
-  logic op_is_loss;
+  // ARBITRATION IN P
+  logic   go_win, go_cpl, go_kick, go_pop, go_sweep, go_op;
+  logic   op_is_loss, op_waits;
+  sweep_e op_sweep;
 
   assign op_is_loss = op_in.kind == OP_FRONT_LOSS || op_in.kind == OP_FRONT_UP
                    || op_in.kind == OP_BACK_LOSS;
+
+  always_comb
+    case (op_in.kind)
+      OP_FRONT_LOSS: op_sweep = SW_FRONT_LOSS;
+      OP_FRONT_UP:   op_sweep = SW_FRONT_UP;
+      default:       op_sweep = SW_BACK_LOSS;
+    endcase
+
+  // The sweep after a front link returns shares the op port with traffic, taking
+  // every other clock when both wait. A loss or back-end sweep still holds the op
+  // port, which costs nothing because its link is down for the whole sweep, and
+  // a new loss waits for the sweep in progress.
+  assign op_waits = sweep_active && (sweep_kind != SW_FRONT_UP || op_is_loss);
 
   always_comb begin
     go_win   = 1'b0;
@@ -279,81 +301,116 @@ module engine_slice
       else if (cpl_in_valid) go_cpl = 1'b1;
       else if (kick_valid) go_kick = 1'b1;
       else if (ready_out_valid && !(sweep_active && sweep_kind == SW_BACK_LOSS)) go_pop = 1'b1;
-      else if (sweep_active) go_sweep = 1'b1;
-      else if (op_in_valid) go_op = 1'b1;
+      else if (sweep_active && (sweep_turn || !op_in_valid || op_waits)) go_sweep = 1'b1;
+      else if (op_in_valid && !op_waits) go_op = 1'b1;
     end
   end
 
-  assign issue_go   = go_win || go_cpl || go_kick || go_pop || go_sweep || go_op;
-  assign wait_take  = go_win;
+  // An operation enters S0 the clock after it is picked and leaves after W. The
+  // count is kept in a register to keep an adder tree out of the room check.
+  always_ff @(posedge clk)
+    if (rst) in_flight <= '0;
+    else in_flight <= in_flight + 4'(go_win || go_cpl || go_kick || go_pop || go_sweep || go_op)
+                    - 4'(w.valid);
+
+  assign wait_take   = go_win;
   assign cpl_in_take = go_cpl;
-  assign ready_take = go_pop;
-  assign op_in_take = go_op;
-
-  always_comb begin
-    issue        = '0;
-    issue.valid  = issue_go;
-    issue.sweep  = sweep_kind;
-    if (go_win) begin
-      issue.kind   = K_WIN;
-      issue.slot   = wait_out;
-      issue.window = window_pick;
-    end else if (go_cpl) begin
-      issue.kind   = K_CPL;
-      issue.slot   = cpl_in.slot;
-      issue.dev_ix = cpl_in.device[DEV_IX_W+1:2];
-      issue.dev_ok = cpl_in.device[1:0] == 2'(SLICE) && 32'(cpl_in.device) < devices(VARIANT);
-      issue.k      = cpl_in.ccw_index;
-      issue.status = cpl_in.status;
-      issue.sense  = cpl_in.sense;
-    end else if (go_kick) begin
-      issue.kind   = K_KICK;
-      issue.dev_ix = kick_device;
-      issue.dev_ok = 1'b1;
-    end else if (go_pop) begin
-      issue.kind   = K_POP;
-      issue.dev_ix = ready_out;
-      issue.dev_ok = 1'b1;
-    end else if (go_sweep) begin
-      issue.kind   = K_SWEEP;
-      issue.slot   = sweep_index;
-    end else begin
-      case (op_in.kind)
-        OP_CMD:        issue.kind = K_CMD;
-        OP_DATAHDR:    issue.kind = K_DATAHDR;
-        OP_ABORT:      issue.kind = K_ABORT;
-        OP_ACKED:      issue.kind = K_ACKED;
-        default:       issue.kind = K_LOSS;
-      endcase
-      case (op_in.kind)
-        OP_FRONT_LOSS: issue.sweep = SW_FRONT_LOSS;
-        OP_FRONT_UP:   issue.sweep = SW_FRONT_UP;
-        default:       issue.sweep = SW_BACK_LOSS;
-      endcase
-      issue.slot   = op_in.slot;
-      issue.dev_ix = op_in.device[DEV_IX_W+1:2];
-      issue.dev_ok = op_in.device[1:0] == 2'(SLICE) && 32'(op_in.device) < devices(VARIANT);
-      issue.first  = op_in.first;
-      issue.retry  = op_in.retry;
-      issue.ox_id  = op_in.ox_id;
-      issue.k      = op_in.ccw_index;
-      issue.ccw    = {op_in.command, op_in.ccw_flags, op_in.count};
-      issue.buffer = op_in.buffer;
-    end
-  end
+  assign ready_take  = go_pop;
+  assign op_in_take  = go_op;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_active <= 1'b0;
       sweep_kind   <= SW_FRONT_LOSS;
       sweep_index  <= '0;
-    end else if (go_op && op_is_loss) begin
-      sweep_active <= 1'b1;
-      sweep_kind   <= issue.sweep;
-      sweep_index  <= '0;
-    end else if (go_sweep) begin
-      sweep_index <= sweep_index + 1'b1;
-      if (sweep_index == SLOT_W'(SLOTS_PER_SLICE - 1)) sweep_active <= 1'b0;
+      sweep_turn   <= 1'b0;
+    end else begin
+      sweep_turn <= !sweep_turn;
+      if (go_op && op_is_loss) begin
+        sweep_active <= 1'b1;
+        sweep_kind   <= op_sweep;
+        sweep_index  <= '0;
+      end else if (go_sweep) begin
+        sweep_index <= sweep_index + 1'b1;
+        if (sweep_index == SLOT_W'(SLOTS_PER_SLICE - 1)) sweep_active <= 1'b0;
+      end
+    end
+  end
+
+  // PICKED SOURCE
+  // The choice and every candidate are registered apart, so the wide issue word is
+  // formed in S0 from registers and not behind the arbitration.
+  logic [5:0]          picked;         // window, completion, kick, pop, sweep, op
+  slice_op_t           picked_op;
+  completion_t         picked_cpl;
+  logic [SLOT_W-1:0]   picked_wait, picked_sweep_index;
+  logic [WIN_W-1:0]    picked_window;
+  logic [DEV_IX_W-1:0] picked_kick, picked_ready;
+  sweep_e              picked_sweep_kind;
+
+  always_ff @(posedge clk) begin
+    if (rst) picked <= '0;
+    else picked <= {go_win, go_cpl, go_kick, go_pop, go_sweep, go_op};
+    picked_op          <= op_in;
+    picked_cpl         <= cpl_in;
+    picked_wait        <= wait_out;
+    picked_window      <= window_pick;
+    picked_kick        <= kick_device;
+    picked_ready       <= ready_out;
+    picked_sweep_index <= sweep_index;
+    picked_sweep_kind  <= sweep_kind;
+  end
+
+  // ISSUE IN S0
+  always_comb begin
+    issue        = '0;
+    issue.valid  = picked != '0;
+    issue.sweep  = picked_sweep_kind;
+    if (picked[5]) begin
+      issue.kind   = K_WIN;
+      issue.slot   = picked_wait;
+      issue.window = picked_window;
+    end else if (picked[4]) begin
+      issue.kind   = K_CPL;
+      issue.slot   = picked_cpl.slot;
+      issue.dev_ix = picked_cpl.device[DEV_IX_W+1:2];
+      issue.dev_ok = picked_cpl.device[1:0] == 2'(SLICE) && 32'(picked_cpl.device) < devices(VARIANT);
+      issue.k      = picked_cpl.ccw_index;
+      issue.status = picked_cpl.status;
+      issue.sense  = picked_cpl.sense;
+    end else if (picked[3]) begin
+      issue.kind   = K_KICK;
+      issue.dev_ix = picked_kick;
+      issue.dev_ok = 1'b1;
+    end else if (picked[2]) begin
+      issue.kind   = K_POP;
+      issue.dev_ix = picked_ready;
+      issue.dev_ok = 1'b1;
+    end else if (picked[1]) begin
+      issue.kind   = K_SWEEP;
+      issue.slot   = picked_sweep_index;
+    end else begin
+      case (picked_op.kind)
+        OP_CMD:        issue.kind = K_CMD;
+        OP_DATAHDR:    issue.kind = K_DATAHDR;
+        OP_ABORT:      issue.kind = K_ABORT;
+        OP_ACKED:      issue.kind = K_ACKED;
+        default:       issue.kind = K_LOSS;
+      endcase
+      case (picked_op.kind)
+        OP_FRONT_LOSS: issue.sweep = SW_FRONT_LOSS;
+        OP_FRONT_UP:   issue.sweep = SW_FRONT_UP;
+        default:       issue.sweep = SW_BACK_LOSS;
+      endcase
+      issue.slot   = picked_op.slot;
+      issue.dev_ix = picked_op.device[DEV_IX_W+1:2];
+      issue.dev_ok = picked_op.device[1:0] == 2'(SLICE) && 32'(picked_op.device) < devices(VARIANT);
+      issue.first  = picked_op.first;
+      issue.retry  = picked_op.retry;
+      issue.ox_id  = picked_op.ox_id;
+      issue.k      = picked_op.ccw_index;
+      issue.ccw    = {picked_op.command, picked_op.ccw_flags, picked_op.count};
+      issue.buffer = picked_op.buffer;
     end
   end
 
@@ -543,7 +600,9 @@ module engine_slice
   exch_t  x_exch_pre;
   link_t  x_link_pre;
   entry_t x_entry_pre;
-  logic   x_dev_sel_w, x_exch_sel_w;
+  logic   x_dev_sel_w, x_exch_sel_w, x_dev_sel_word, x_exch_sel_word;
+  dev_t   dw;                     // merged words of the operation in X, for its new words,
+  exch_t  ew;                     // its records and the comparisons of the one behind
 
   // DEV and EXCH take one-hot selects prepared in S5 (below).
   logic [6:0] m_dev_pick;
@@ -575,11 +634,13 @@ module engine_slice
   // history side and in X for the W side, so that X only chooses between them.
   logic x_owned_pre, x_ox_pre, x_k_pre, x_queued_zero_pre, x_queued_one_pre;
   logic x_backend_zero_pre, x_backend_one_pre, x_head_pre, x_single_pre, x_dh_head_pre;
-  logic x_ox_first, x_ox_w, x_ox_held, x_owned_first, x_owned_w, x_owned_held;
-  logic w_first, w_from_w, w_raise, w_window, w_first_out;
-  logic x_k_w, x_k_held, x_k_w_up, x_k_held_up, x_k_window, x_k_window_up;
-  logic x_head_w, x_head_held, x_head_new, x_head_next;
-  logic w_dev_from_w, w_head_new, w_head_next;
+  logic x_queued_two_pre, x_queued_full_pre, x_backend_two_pre, x_backend_full_pre;
+  logic x_ox_first, x_ox_ahead, x_owned_first, x_owned_ahead;
+  logic w_first, w_raise, w_window, w_first_out, w_dh_set;
+  logic x_pending_pre, x_pending_ahead;
+  logic x_k_ahead, x_k_ahead_up, x_k_window, x_k_window_up;
+  logic x_head_ahead, x_head_new, x_head_next;
+  logic w_head_new, w_head_next;
   logic [3:0]         x_queued_up_pre, x_queued_down_pre;
   logic [8:0]         x_backend_up_pre, x_backend_down_pre;
   logic [CCWIX_W-1:0] x_limit_up_pre;
@@ -659,27 +720,28 @@ module engine_slice
     x_queued_one_pre   <= pre_exch.queued == 4'd1;
     x_backend_zero_pre <= pre_exch.backend == '0;
     x_backend_one_pre  <= pre_exch.backend == 9'd1;
+    x_queued_two_pre   <= pre_exch.queued == 4'd2;
+    x_queued_full_pre  <= pre_exch.queued == '1;
+    x_backend_two_pre  <= pre_exch.backend == 9'd2;
+    x_backend_full_pre <= pre_exch.backend == '1;
     x_head_pre         <= pre_dev.head == m_head;
     x_single_pre       <= pre_dev.head == pre_dev.tail;
     x_dh_head_pre      <= pre_exch.dh_entry == pre_dev.head;
+    x_pending_pre      <= pre_exch.dh_entry == m_head;
 
     // The word in W next clock has the OX_ID and device of the operation now in X if
-    // that one opens the slot, else those of the word it merged. All three are compared now.
+    // that one opens the slot, else those of the word it merged (ew). Both are compared now.
     x_ox_first         <= m.ox_id == x.ox_id;
-    x_ox_w             <= m.ox_id == w_exch.data.ox_id;
-    x_ox_held          <= m.ox_id == x_exch_pre.ox_id;
+    x_ox_ahead         <= m.ox_id == ew.ox_id;
     x_owned_first      <= m.dev_ok && m.dev_ix == x.dev_ix;
-    x_owned_w          <= m.dev_ok && 9'(m.dev_ix) == w_exch.data.device;
-    x_owned_held       <= m.dev_ok && 9'(m.dev_ix) == x_exch_pre.device;
-    x_k_w              <= m.k < w_exch.data.limit;
-    x_k_held           <= m.k < x_exch_pre.limit;
-    x_k_w_up           <= m.k <= w_exch.data.limit;
-    x_k_held_up        <= m.k <= x_exch_pre.limit;
+    x_owned_ahead      <= m.dev_ok && 9'(m.dev_ix) == ew.device;
+    x_k_ahead          <= m.k < ew.limit;
+    x_k_ahead_up       <= m.k <= ew.limit;
     x_k_window         <= m.k < CCWIX_W'(WINDOW);
     x_k_window_up      <= m.k < CCWIX_W'(WINDOW + 1);
 
-    x_head_w           <= m_head == w_dev.data.head;
-    x_head_held        <= m_head == x_dev_pre.head;
+    x_head_ahead       <= m_head == dw.head;
+    x_pending_ahead    <= m_head == ew.dh_entry;
     x_queued_up_pre    <= pre_exch.queued + 1'b1;
     x_queued_down_pre  <= pre_exch.queued - 1'b1;
     x_backend_up_pre   <= pre_exch.backend + 1'b1;
@@ -692,8 +754,18 @@ module engine_slice
     x_exch_pre   <= pre_exch;
     x_link_pre   <= pre_link;
     x_entry_pre  <= pre_entry;
-    x_dev_sel_w  <= x.valid && x.dev_ix == m.dev_ix;
-    x_exch_sel_w <= x.valid && x_exch_address == m_exch_address;
+    x_dev_sel_w  <= (x_is.cmd || x_is.dh || x_is.pop || x_is.kick || (TAPE && x_is.cpl))
+                 && x.dev_ix == m.dev_ix;
+    x_exch_sel_w <= (x_is.cmd || x_is.dh || x_is.pop || x_is.cpl || x_is.ack || x_is.control
+                     || x_is.win || x_is.sweep) && x_exch_address == m_exch_address;
+
+    // Copies for the wide words, which carry m.valid so that Yosys keeps them apart.
+    // This halves the load on the selects that feed the decisions.
+    x_dev_sel_word  <= m.valid && (x_is.cmd || x_is.dh || x_is.pop || x_is.kick || (TAPE && x_is.cpl))
+                    && x.dev_ix == m.dev_ix;
+    x_exch_sel_word <= m.valid && (x_is.cmd || x_is.dh || x_is.pop || x_is.cpl || x_is.ack
+                                   || x_is.control || x_is.win || x_is.sweep)
+                    && x_exch_address == m_exch_address;
   end
 
   // FORWARDING, SECOND HALF IN X
@@ -703,39 +775,62 @@ module engine_slice
   entry_t entm;
   logic   dev_from_w, exch_from_w;
 
-  assign dev_from_w  = x_dev_sel_w && w_dev.write;
-  assign exch_from_w = x_exch_sel_w && w_exch.write;
+  // The choice includes the write enable of the operation ahead, which is known
+  // from its kind.
+  assign dev_from_w  = x_dev_sel_w;
+  assign exch_from_w = x_exch_sel_w;
   assign dm   = dev_from_w ? w_dev.data : x_dev_pre;
+  assign dw   = x_dev_sel_word ? w_dev.data : x_dev_pre;
   assign em   = exch_from_w ? w_exch.data : x_exch_pre;
+  assign ew   = x_exch_sel_word ? w_exch.data : x_exch_pre;
   assign lm   = (w_link.write && w_link.address == x_head) ? w_link.data : x_link_pre;
   assign entm = (w_entry_write && w_entry_address == x_head) ? w_entry : x_entry_pre;
 
   logic owned, ox_ok, k_ok, queued_zero, queued_one, backend_zero, backend_one, head_ok, single;
 
-  assign owned        = exch_from_w ? (w_first ? x_owned_first : w_from_w ? x_owned_w : x_owned_held)
-                                    : x_owned_pre;
-  assign ox_ok        = exch_from_w ? (w_first ? x_ox_first : w_from_w ? x_ox_w : x_ox_held) : x_ox_pre;
+  assign owned        = exch_from_w ? (w_first ? x_owned_first : x_owned_ahead) : x_owned_pre;
+  assign ox_ok        = exch_from_w ? (w_first ? x_ox_first : x_ox_ahead) : x_ox_pre;
   assign k_ok         = !exch_from_w ? x_k_pre
                       : w_first  ? 1'b0
                       : w_window ? (w_first_out ? x_k_window_up : x_k_window)
-                      : w_raise  ? (w_from_w ? x_k_w_up : x_k_held_up)
-                      : (w_from_w ? x_k_w : x_k_held);
-  assign queued_zero  = exch_from_w ? w_exch.data.queued == '0 : x_queued_zero_pre;
-  assign queued_one   = exch_from_w ? w_exch.data.queued == 4'd1 : x_queued_one_pre;
-  assign backend_zero = exch_from_w ? w_exch.data.backend == '0 : x_backend_zero_pre;
-  assign backend_one  = exch_from_w ? w_exch.data.backend == 9'd1 : x_backend_one_pre;
+                      : (w_raise ? x_k_ahead_up : x_k_ahead);
+  // The zero and one flags of the W word were registered with it, from the flags
+  // of the operation ahead and its step, so no compare sits on the W side. The
+  // two and all-ones flags only feed those registers.
+  logic w_queued_zero, w_queued_one, w_backend_zero, w_backend_one;
+  logic queued_two, queued_full, backend_two, backend_full;
+
+  assign queued_zero  = exch_from_w ? w_queued_zero : x_queued_zero_pre;
+  assign queued_one   = exch_from_w ? w_queued_one : x_queued_one_pre;
+  assign backend_zero = exch_from_w ? w_backend_zero : x_backend_zero_pre;
+  assign backend_one  = exch_from_w ? w_backend_one : x_backend_one_pre;
+  assign queued_two   = exch_from_w ? w_exch.data.queued == 4'd2 : x_queued_two_pre;
+  assign queued_full  = exch_from_w ? w_exch.data.queued == '1 : x_queued_full_pre;
+  assign backend_two  = exch_from_w ? w_exch.data.backend == 9'd2 : x_backend_two_pre;
+  assign backend_full = exch_from_w ? w_exch.data.backend == '1 : x_backend_full_pre;
   assign head_ok      = !dev_from_w ? x_head_pre
                       : w_head_new  ? x_head_new
                       : w_head_next ? x_head_next
-                      : (w_dev_from_w ? x_head_w : x_head_held);
+                      : x_head_ahead;
   assign single       = dev_from_w ? w_dev.data.head == w_dev.data.tail : x_single_pre;
 
   // Counts one up and one down are formed per candidate too, so that no adder sits
-  // behind a decision.
+  // behind a decision. The direction is picked by the operation kind, because
+  // Yosys would otherwise share the two adders and steer their operand from the
+  // dispatch decision.
   logic               dh_head;
-  logic [3:0]         queued_up, queued_down;
-  logic [8:0]         backend_up, backend_down;
+  logic [3:0]         queued_up, queued_down, queued_step;
+  logic [8:0]         backend_up, backend_down, backend_step;
   logic [CCWIX_W-1:0] limit_up;
+
+  // A pop goes on only if its head is the one it read, so whether that head waits
+  // for a data header is decided against the raw head and prepared like the
+  // comparisons above.
+  logic pending_at_head;
+
+  assign pending_at_head = !exch_from_w ? x_pending_pre
+                         : w_dh_set ? x_head_new
+                         : x_pending_ahead;
 
   always_comb begin
     case ({dev_from_w, exch_from_w})
@@ -751,6 +846,8 @@ module engine_slice
   assign backend_up   = exch_from_w ? w_exch.data.backend + 1'b1 : x_backend_up_pre;
   assign backend_down = exch_from_w ? w_exch.data.backend - 1'b1 : x_backend_down_pre;
   assign limit_up     = exch_from_w ? w_exch.data.limit + 1'b1 : x_limit_up_pre;
+  assign queued_step  = x_is.pop ? queued_down : queued_up;
+  assign backend_step = x_is.pop ? backend_up : backend_down;
 
   // CLASSIFICATION
   logic is_cmd, is_first, is_retry, is_credited, is_dh, is_pop, is_cpl, is_ack, is_abort;
@@ -800,7 +897,7 @@ module engine_slice
 
   assign pop_live       = is_pop && dm.busy && head_ok;
   assign replay         = is_pop && !pop_live;
-  assign head_waits     = usable && em.dh_wait && dh_head;
+  assign head_waits     = usable && em.dh_wait && pending_at_head;
   assign pop_take       = pop_live && !head_waits;
   assign dispatch       = pop_take && usable;
   assign first_dispatch = dispatch && !dm.head_retry;
@@ -864,7 +961,7 @@ module engine_slice
                            && backend_zero_after && !wait_after;
 
   always_comb begin
-    ne = em;
+    ne = ew;
     if (first_ok) begin
       ne          = '0;
       ne.open     = 1'b1;
@@ -875,14 +972,13 @@ module engine_slice
       ne.queued   = 4'd1;
       ne.dh_wait  = dh;
       ne.dh_entry = new_entry;
-      ne.dh_ccw   = x.ccw;
+      ne.dh_ccw   = without_dh(x.ccw);
     end else begin
-      if (enqueue) ne.queued = queued_up;
-      if (pop_take) ne.queued = queued_down;
+      if (enqueue || pop_take) ne.queued = queued_step;
       if (credited_ok && dh) begin
         ne.dh_wait  = 1'b1;
         ne.dh_entry = new_entry;
-        ne.dh_ccw   = x.ccw;
+        ne.dh_ccw   = without_dh(x.ccw);
       end
     end
     if (dh_ok) ne.dh_wait = 1'b0;
@@ -892,8 +988,7 @@ module engine_slice
       ne.retry_asked   = 1'b0;
     end
 
-    if (dispatch) ne.backend = backend_up;
-    if (cpl_ok) ne.backend = backend_down;
+    if (dispatch || cpl_ok) ne.backend = backend_step;
     if (sweep_back) begin
       ne.backend = '0;
       ne.hold    = 1'b0;
@@ -911,7 +1006,7 @@ module engine_slice
     if (win_ok) begin
       ne.win_held = 1'b1;
       ne.window   = x.window;
-      ne.limit    = CCWIX_W'(WINDOW) + CCWIX_W'(em.first_out);
+      ne.limit    = CCWIX_W'(WINDOW) + CCWIX_W'(ew.first_out);
     end
     if (release_window) ne.win_held = 1'b0;
 
@@ -934,7 +1029,7 @@ module engine_slice
   assign dev_write   = is_cmd || is_dh || is_pop || x_is.kick || (TAPE && is_cpl);
 
   always_comb begin
-    nd = dm;
+    nd = dw;
     if (retry_ok) begin
       // A retried command goes in front of the head on its reserved entry.
       nd.busy       = 1'b1;
@@ -961,12 +1056,12 @@ module engine_slice
       nd.head_k     = lm.k;
       nd.head_retry = lm.retry;
     end
-    if (dispatch) nd.dispatches = dm.dispatches + 1'b1;
+    if (dispatch) nd.dispatches = dw.dispatches + 1'b1;
     if (is_pop) nd.listed = list_device;
     else if (list_device) nd.listed = 1'b1;
 
     if (TAPE && cpl_ok && x.dev_ok) begin
-      if (cs_ok) nd.position = dm.position + 1'b1;
+      if (cs_ok) nd.position = dw.position + 1'b1;
       if (cs_retry || cs_error) begin
         nd.hold      = 1'b1;
         nd.hold_slot = x_exch_address;
@@ -983,12 +1078,12 @@ module engine_slice
   entry_t             nentry;
 
   assign link_write    = dm.busy && (append || retry_ok);
-  assign link_address  = is_retry ? new_entry : dm.tail;
-  assign nl            = is_retry ? {dm.head, dm.head_slot, dm.head_k, dm.head_retry}
+  assign link_address  = is_retry ? new_entry : dw.tail;
+  assign nl            = is_retry ? {dw.head, dw.head_slot, dw.head_k, dw.head_retry}
                                   : {new_entry, x.slot, x.k, 1'b0};
   assign entry_write   = enqueue || dh_ok;
-  assign entry_address = is_dh ? em.dh_entry : new_entry;
-  assign nentry        = is_dh ? {em.dh_ccw, x.buffer} : {x.ccw, x.buffer};
+  assign entry_address = is_dh ? ew.dh_entry : new_entry;
+  assign nentry        = is_dh ? {with_dh(ew.dh_ccw), x.buffer} : {x.ccw, x.buffer};
 
   // STAGE W
   // Events, records and pulses are formed here from registered decisions, which
@@ -997,11 +1092,11 @@ module engine_slice
     logic enqueue, dh_ok, dispatch, head_retry, cpl_ok, cpl_live, cs_ok, cs_retry, cs_error;
     logic credit_raise, win_ok, good_end, early_end, end_protocol, end_check, abort_ok;
     logic resend_link, abort_record, slot_freed, replay, discard, no_entry, dropped;
-    logic release_window, window_return, first_out;
+    logic release_window, window_return, first_out, quiet;
   } decision_t;
 
   decision_t          wd;
-  logic               w_make_record, w_make_event, w_kick;
+  logic               w_make_record, w_make_event, w_event_due, w_kick;
   logic [CCWIX_W-1:0] w_head_k, w_limit, w_last_k;
   logic [31:0]        w_sense, w_dispatches;
   logic [15:0]        w_ox;
@@ -1025,7 +1120,7 @@ module engine_slice
       w_wait_push     <= 1'b0;
       w_make_record   <= 1'b0;
       w_kick          <= 1'b0;
-      w_make_event    <= 1'b0;
+      w_event_due     <= 1'b0;
       w_flush         <= 1'b0;
       w_ecc_corrected <= 1'b0;
       w_ecc_uncorrectable <= 1'b0;
@@ -1035,12 +1130,12 @@ module engine_slice
       w_exch.write    <= exch_write;
       w_link.write    <= link_write;
       w_entry_write   <= entry_write;
-      w_free_push     <= pop_take && dm.head[ENTRY_W-1];
+      w_free_push     <= pop_take && dw.head[ENTRY_W-1];
       w_kick          <= early_end && em.dh_wait;
       w_ready_push    <= list_device;
       w_wait_push     <= first_ok && cc;
       w_make_record   <= dispatch || abort_record;
-      w_make_event    <= credit_raise || win_ok || (cpl_live && cs_retry) || early_end || good_end
+      w_event_due     <= credit_raise || win_ok || (cpl_live && cs_retry) || early_end || good_end
                       || resend_link;
       w_flush         <= x_is.back_loss;
       w_ecc_corrected <= ecc_corrected;
@@ -1066,21 +1161,29 @@ module engine_slice
       wd.dropped        <= (is_cmd && !enqueue && !retry_bad && !no_entry) || (is_dh && !dh_ok)
                         || (is_ack && !ack_ok) || (is_abort && !abort_ok);
       wd.release_window <= release_window;
+      wd.quiet          <= em.marked && !x_is.up;
       wd.window_return  <= release_window || (is_win && !win_ok);
     end
-    wd.head_retry     <= dm.head_retry;
+    wd.head_retry     <= dw.head_retry;
     w_first           <= first_ok;
-    w_from_w          <= exch_from_w;
+    w_dh_set          <= first_ok || (credited_ok && dh);
+    w_queued_zero     <= !first_ok && ((enqueue || pop_take) ? (x_is.pop ? queued_one : queued_full)
+                                                             : queued_zero);
+    w_queued_one      <= first_ok || ((enqueue || pop_take) ? (x_is.pop ? queued_two : queued_zero)
+                                                            : queued_one);
+    w_backend_zero    <= first_ok || sweep_back || ((dispatch || cpl_ok) ? (x_is.pop ? backend_full : backend_one)
+                                                                         : backend_zero);
+    w_backend_one     <= !first_ok && !sweep_back && ((dispatch || cpl_ok) ? (x_is.pop ? backend_zero : backend_two)
+                                                                          : backend_one);
     w_raise           <= credit_raise;
     w_window          <= win_ok;
-    w_first_out       <= em.first_out;
-    w_dev_from_w      <= dev_from_w;
+    w_first_out       <= ew.first_out;
     w_head_new        <= retry_ok || (append && !dm.busy);
     w_head_next       <= pop_take;
     wd.cs_ok          <= cs_ok;
     wd.cs_retry       <= cs_retry;
     wd.cs_error       <= cs_error;
-    wd.first_out      <= em.first_out;
+    wd.first_out      <= ew.first_out;
     w_dev.address     <= x.dev_ix;
     w_dev.data        <= nd;
     w_exch.address    <= x_exch_address;
@@ -1089,16 +1192,16 @@ module engine_slice
     w_link.data       <= nl;
     w_entry_address   <= entry_address;
     w_entry           <= nentry;
-    w_free_entry      <= dm.head[9:0];
+    w_free_entry      <= dw.head[9:0];
     w_ready_dev       <= x.dev_ix;
-    w_head_k          <= dm.head_k;
-    w_limit           <= em.limit;
-    w_last_k          <= em.last_k;
+    w_head_k          <= dw.head_k;
+    w_limit           <= ew.limit;
+    w_last_k          <= ew.last_k;
     w_sense           <= x.sense;
-    w_dispatches      <= dm.dispatches;
-    w_ox              <= em.ox_id;
-    w_device          <= device_number(em.device);
-    w_window_number   <= is_win ? x.window : em.window;
+    w_dispatches      <= dw.dispatches;
+    w_ox              <= ew.ox_id;
+    w_device          <= device_number(ew.device);
+    w_window_number   <= is_win ? x.window : ew.window;
     w_slot            <= x_exch_address;
     w_record_entry    <= entm;
   end
@@ -1123,7 +1226,13 @@ module engine_slice
   assign free_slot  = w_slot;
 
   // EVENT
+  // An exchange marked at a front loss sends nothing until the sweep after the
+  // link's return reaches it. The channel has ended it already and accepts only
+  // its ST_LINK_ERROR, so an ending, credit or retry request made in between is
+  // dropped here.
   slice_event_t w_event;
+
+  assign w_make_event = w_event_due && !wd.quiet;
 
   always_comb begin
     w_event           = '0;
@@ -1178,7 +1287,7 @@ module engine_slice
   // operation that lists it again.
   logic [DEV_IX_W-1:0] w_kick_device;
 
-  always_ff @(posedge clk) w_kick_device <= DEV_IX_W'(em.device);
+  always_ff @(posedge clk) w_kick_device <= DEV_IX_W'(ew.device);
 
   slice_fifo #(.WIDTH(DEV_IX_W), .DEPTH(OUT_DEPTH)) kick_fifo (
     .clk, .rst, .flush(1'b0), .push(w_kick), .push_data(w_kick_device),
@@ -1213,9 +1322,9 @@ module engine_slice
     events[2]  = wd.dispatch;
     events[3]  = wd.dispatch && wd.head_retry;
     events[4]  = wd.cpl_ok;
-    events[5]  = wd.early_end || wd.good_end || wd.resend_link;
-    events[6]  = wd.credit_raise || wd.win_ok;
-    events[7]  = wd.cpl_live && wd.cs_retry;
+    events[5]  = (wd.early_end || wd.good_end || wd.resend_link) && !wd.quiet;
+    events[6]  = (wd.credit_raise || wd.win_ok) && !wd.quiet;
+    events[7]  = wd.cpl_live && wd.cs_retry && !wd.quiet;
     events[8]  = wd.abort_record;
     events[9]  = wd.slot_freed;
     events[10] = wd.dropped;
