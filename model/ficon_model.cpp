@@ -109,6 +109,10 @@ void FiconModel::ready_for_dispatch(Exchange& x) {
   x.credit_need_waived = true;
 }
 
+void FiconModel::push_queue(Device& device, int index, int k, bool retry) {
+  device.queue.push_back({index, k, retry, false, device.pushed++});
+}
+
 // RESEQUENCER
 void FiconModel::advance(int index) {
   Exchange& x = exchanges_[index];
@@ -118,7 +122,7 @@ void FiconModel::advance(int index) {
     Ccw& c = ccw(x, k);
     if (!x.next_is_dh) {
       if (!c.sent) break;
-      if (!(k == 0 && x.floating)) device.queue.push_back({index, k, false, false});
+      if (!(k == 0 && x.floating)) push_queue(device, index, k, false);
       if (k == x.chain_end) x.window_released = true;
       if (c.dh) {
         x.next_is_dh = true;
@@ -189,6 +193,9 @@ bool FiconModel::cmd_iu(const uint32_t* w, int bytes) {
     c.dh = dh;
 
     int index = static_cast<int>(exchanges_.size());
+    Device& device = device_[dev];
+    if (x.floating) x.queue_mark = device.pushed;
+    device.first_order.push_back(index);
     exchanges_.push_back(std::move(x));
     ox_current_[ox] = index;
     ox_history_[ox].push_back(index);
@@ -217,7 +224,7 @@ bool FiconModel::cmd_iu(const uint32_t* w, int bytes) {
     c.retry_word3 = w[3];
     c.retry_buffer = w[4];
     x.retry_pending = k;
-    device_[x.device].queue.push_back({index, k, true, false});
+    push_queue(device_[x.device], index, k, true);
     ready_for_dispatch(x);
     return true;
   }
@@ -347,7 +354,9 @@ bool FiconModel::backend_record(const uint32_t* w) {
   if (dev != x.device)
     return fail(what + " " + name(x) + ": word 1 device " + num(dev) + ", expected " +
                 num(x.device));
-  return type == REC_ABORT ? abort_record(index, w) : dispatch_record(index, w);
+  bool ok = type == REC_ABORT ? abort_record(index, w) : dispatch_record(index, w);
+  if (ok && backend_watched_) backend_arrival(index, w);
+  return ok;
 }
 
 bool FiconModel::dispatch_record(int index, const uint32_t* w) {
@@ -383,7 +392,21 @@ bool FiconModel::dispatch_record(int index, const uint32_t* w) {
     expect_word3 = c.retry_buffer;
   }
 
-  if (!(k == 0 && x.floating && !retry)) {
+  // A parked CCW 0 joins its device queue at admission, which is after every CCW
+  // delivered before its FIRST command arrived
+  if (k == 0 && x.floating && !retry) {
+    auto& queue = device.queue;
+    for (QueueEntry& e : queue) {
+      if (e.done || e.serial >= x.queue_mark) continue;
+      const Exchange& y = exchanges_[e.exchange];
+      if (!skippable(y))
+        return fail(what + ": parked CCW 0 passes a CCW of device " + num(x.device) +
+                    " delivered before its FIRST command (" + name(y) + " k=" + num(e.k) +
+                    (e.retry ? " retry" : "") + ")");
+      e.done = true;
+    }
+    while (!queue.empty() && queue.front().done) queue.pop_front();
+  } else {
     auto& queue = device.queue;
     size_t position = queue.size();
     for (size_t i = 0; i < queue.size(); ++i) {
@@ -410,6 +433,7 @@ bool FiconModel::dispatch_record(int index, const uint32_t* w) {
     queue[position].done = true;
     while (!queue.empty() && queue.front().done) queue.pop_front();
   }
+  if (k == 0 && !retry && !check_first_order(index, what)) return false;
 
   // Fields
   uint32_t flags = (w[0] >> 24) & 0xF;
@@ -445,6 +469,30 @@ bool FiconModel::dispatch_record(int index, const uint32_t* w) {
   return true;
 }
 
+// First CCWs of one device leave in the arrival order of their FIRST commands, because
+// admission and the park are FIFOs per slice. An exchange passed here may have been
+// refused busy or freed, and can never dispatch its CCW 0 afterwards.
+bool FiconModel::check_first_order(int index, const std::string& what) {
+  Exchange& x = exchanges_[index];
+  Device& device = device_[x.device];
+  if (x.first_passed)
+    return fail(what + ": CCW 0 dispatched after a later FIRST command of device " +
+                num(x.device) + " had its CCW 0 dispatched");
+  auto& order = device.first_order;
+  auto position = std::find(order.begin(), order.end(), index);
+  for (auto it = order.begin(); it != position && it != order.end(); ++it) {
+    Exchange& y = exchanges_[*it];
+    if (y.ccws[0].first_dispatched) continue;
+    if (!skippable(y) && !y.busy_allowed)
+      return fail(what + ": CCW 0 passes the CCW 0 of " + name(y) +
+                  ", whose FIRST command arrived earlier on device " + num(x.device));
+    y.first_passed = true;
+  }
+  if (position != order.end()) order.erase(position);
+  while (!order.empty() && exchanges_[order.front()].first_passed) order.pop_front();
+  return true;
+}
+
 bool FiconModel::abort_record(int index, const uint32_t* w) {
   Exchange& x = exchanges_[index];
   std::string what = "abort record " + name(x);
@@ -463,9 +511,130 @@ bool FiconModel::abort_record(int index, const uint32_t* w) {
   return true;
 }
 
+// DISPATCH TAP
+// A record as the slice forms it, before any FIFO or link. Only first dispatches count,
+// and the pins still check every field.
+bool FiconModel::engine_record(const uint32_t* w) {
+  if ((w[0] >> 28) != REC_DISPATCH || bit(w[0], RECF_RETRY)) return true;
+  uint16_t ox = w[4] >> 16;
+  int rx = w[0] & 0xFFF;
+  int k = w[1] & 0xFFFF;
+  std::string why;
+  int index = find_output_exchange(ox, static_cast<uint32_t>(rx), why);
+  if (index < 0) return true;
+  Exchange& x = exchanges_[index];
+  x.engine_dispatched = std::max(x.engine_dispatched, k + 1);
+  return true;
+}
+
+// BACK-END ORDER
+// The back-end runs each device's records in arrival order. A CS_RETRY holds the later
+// CCWs of the exchange (tape: of the device) until the re-sent CCW has run, and a
+// CS_ERROR holds them until the abort record. The abort record completes the exchange's
+// unexecuted CCWs as aborted and releases the rest.
+bool FiconModel::backend_held(const BackendDevice& device, const BackendEntry& entry) const {
+  const Exchange& x = exchanges_[entry.exchange];
+  if (x.backend_aborted) return false;
+  if (device.hold_owner >= 0)
+    return !(entry.exchange == device.hold_owner && !device.hold_error && entry.retry &&
+             entry.k == device.hold_k);
+  if (x.backend_error_hold) return true;
+  if (x.backend_retry_k >= 0) return !(entry.retry && entry.k == x.backend_retry_k);
+  return false;
+}
+
+void FiconModel::backend_arrival(int index, const uint32_t* w) {
+  Exchange& x = exchanges_[index];
+  BackendDevice& device = backend_[x.device];
+  if ((w[0] >> 28) == REC_DISPATCH) {
+    device.queue.push_back({index, static_cast<int>(w[1] & 0xFFFF), bit(w[0], RECF_RETRY), false});
+    return;
+  }
+  x.backend_aborted = true;
+  x.backend_retry_k = -1;
+  x.backend_error_hold = false;
+  if (device.hold_owner == index) device.hold_owner = -1;
+}
+
+bool FiconModel::backend_execute(const uint32_t* w) {
+  if (!backend_watched_) return input_error("back-end execution reported without watch_backend");
+  if (!back_up_) return input_error("back-end execution while the back-end link is down");
+  if ((w[0] >> 28) != CPL_TYPE) return input_error("completion type " + hex(w[0] >> 28));
+  uint32_t cs = (w[0] >> 24) & 0xF;
+  int rx = w[0] & 0xFFF;
+  int dev = w[1] >> 16;
+  int k = w[1] & 0xFFFF;
+  std::string what = "back-end: completion rx=" + hex(rx) + " device " + num(dev) + " k=" + num(k);
+  if (cs > CS_ABORTED) return input_error(what + ": completion status " + hex(cs));
+
+  auto found = backend_.find(dev);
+  if (found == backend_.end()) return fail(what + ": no record of the device is at the back-end");
+  BackendDevice& device = found->second;
+  auto& queue = device.queue;
+  size_t position = 0;
+  for (; position < queue.size(); ++position) {
+    const BackendEntry& e = queue[position];
+    if (!e.done && e.k == k && exchanges_[e.exchange].rx == rx) break;
+  }
+  if (position == queue.size()) return fail(what + ": no such record is at the back-end");
+  BackendEntry& entry = queue[position];
+  Exchange& x = exchanges_[entry.exchange];
+
+  if (cs == CS_ABORTED) {
+    if (!x.backend_aborted) return fail(what + ": CS_ABORTED before the exchange's abort record");
+  } else {
+    if (x.backend_aborted)
+      return fail(what + ": executed after the abort record, which completes it as aborted");
+    if (backend_held(device, entry)) {
+      std::string holder = device.hold_owner >= 0 ? name(exchanges_[device.hold_owner]) : name(x);
+      return fail(what + (entry.retry ? " retry" : "") + ": executed while held for " + holder);
+    }
+    for (size_t i = 0; i < position; ++i) {
+      const BackendEntry& e = queue[i];
+      if (e.done || backend_held(device, e)) continue;
+      return fail(what + ": executed ahead of " + name(exchanges_[e.exchange]) + " k=" +
+                  num(e.k) + (e.retry ? " retry" : "") + ", which arrived first");
+    }
+  }
+  entry.done = true;
+  int index = entry.exchange;
+  int entry_k = entry.k;
+  bool entry_retry = entry.retry;
+  while (!queue.empty() && queue.front().done) queue.pop_front();
+
+  // Holds
+  if (entry_retry) {
+    if (x.backend_retry_k == entry_k) x.backend_retry_k = -1;
+    if (device.hold_owner == index && !device.hold_error && device.hold_k == entry_k)
+      device.hold_owner = -1;
+  }
+  if (cs == CS_RETRY || cs == CS_ERROR) {
+    if (variant_ == 1) {
+      device.hold_owner = index;
+      device.hold_k = k;
+      device.hold_error = cs == CS_ERROR;
+    } else if (cs == CS_RETRY) {
+      x.backend_retry_k = k;
+    } else {
+      x.backend_error_hold = true;
+    }
+  }
+  executed_.push_back({w[0], w[1], w[2]});
+  return true;
+}
+
 // COMPLETIONS
 bool FiconModel::backend_completion(const uint32_t* w) {
   if (!back_up_) return input_error("completion while the back-end link is down");
+  if (backend_watched_) {
+    std::string what = "back-end: completion " + hex(w[0]) + " " + hex(w[1]) + " " + hex(w[2]);
+    if (executed_.empty()) return fail(what + " sent, but no CCW was executed or aborted for it");
+    const std::vector<uint32_t>& next = executed_.front();
+    if (next[0] != w[0] || next[1] != w[1] || next[2] != w[2])
+      return fail(what + " sent out of execution order, expected " + hex(next[0]) + " " +
+                  hex(next[1]) + " " + hex(next[2]));
+    executed_.pop_front();
+  }
   if ((w[0] >> 28) != CPL_TYPE) return input_error("completion type " + hex(w[0] >> 28));
   uint32_t cs = (w[0] >> 24) & 0xF;
   int rx = w[0] & 0xFFF;
@@ -568,6 +737,10 @@ bool FiconModel::credit_iu(const uint32_t* w) {
   if (need > x.next_k)
     return fail(what + ": credit limit above dispatched count + W (only " + num(x.next_k) +
                 " CCWs could have been dispatched)");
+  if (dispatch_watched_ && need > std::max(x.first_dispatched, x.engine_dispatched))
+    return fail(what + ": credit ahead of its dispatch (" +
+                num(std::max(x.first_dispatched, x.engine_dispatched)) +
+                " CCWs dispatched inside the engine so far)");
 
   x.credit_need = std::max(x.credit_need, need);
   x.limit = limit;
@@ -718,7 +891,11 @@ void FiconModel::back_link(bool up) {
   back_epoch_++;
 
   // Records and completions on the link are gone, and with them any need for an abort record
+  backend_.clear();
+  executed_.clear();
   for (Exchange& x : exchanges_) {
+    x.backend_retry_k = -1;
+    x.backend_error_hold = false;
     x.credit_need_waived = true;
     x.dispatch_after_status = false;
     x.error_hold = false;
@@ -740,6 +917,17 @@ void FiconModel::back_link(bool up) {
 
 // END OF TEST
 bool FiconModel::final_check() {
+  if (backend_watched_ && back_up_) {
+    for (const auto& device : backend_)
+      for (const BackendEntry& e : device.second.queue)
+        if (!e.done)
+          return fail("end of test: back-end never completed " + name(exchanges_[e.exchange]) +
+                      " k=" + num(e.k) + (e.retry ? " retry" : "") + " on device " +
+                      num(device.first));
+    if (!executed_.empty())
+      return fail("end of test: " + num(static_cast<long long>(executed_.size())) +
+                  " completions formed by the back-end were never sent");
+  }
   for (const Exchange& x : exchanges_) {
     std::string what = "end of test: " + name(x);
     if (!x.status_seen) {

@@ -43,9 +43,16 @@ class FiconModel {
   bool backend_record(const uint32_t* rec);
   bool backend_completion(const uint32_t* cpl);
   bool channel_outbound(const uint32_t* words, int bytes);
+  bool engine_record(const uint32_t* rec);
+  bool backend_execute(const uint32_t* cpl);
   void front_link(bool up);
   void back_link(bool up);
   bool final_check();
+
+  // A dispatch tap inside the engine makes credits checkable when they are seen, and
+  // execution reports from the back-end agent make its hold and order rules checkable.
+  void watch_dispatch() { dispatch_watched_ = true; }
+  void watch_backend() { backend_watched_ = true; }
 
   const std::string& first_error() const { return first_error_; }
   const std::string& last_error() const { return last_error_; }
@@ -122,6 +129,12 @@ class FiconModel {
     bool error_hold = false;   // the back-end holds after CS_ERROR until the abort record
     int retry_holds = 0;       // CS_RETRY completions whose re-sent CCW has not been dispatched
     int retry_pending = -1;    // CCW re-sent by the channel and not yet dispatched
+    int engine_dispatched = 0; // first dispatches seen at the engine's dispatch tap
+    long long queue_mark = -1; // device queue pushes before a floating FIRST arrived
+    bool first_passed = false; // a later FIRST of the device had its CCW 0 dispatched first
+    int backend_retry_k = -1;  // back-end retry hold of the exchange, disk
+    bool backend_error_hold = false;
+    bool backend_aborted = false;
   };
 
   struct QueueEntry {
@@ -129,12 +142,30 @@ class FiconModel {
     int k;
     bool retry;
     bool done;
+    long long serial;
   };
 
   struct Device {
     std::deque<QueueEntry> queue;
+    long long pushed = 0;
+    std::deque<int> first_order;   // exchanges in FIRST arrival order, CCW 0 not yet dispatched
     uint32_t sequence = 0;
     int epoch = 0;
+  };
+
+  // BACK-END
+  struct BackendEntry {
+    int exchange;
+    int k;
+    bool retry;
+    bool done;
+  };
+
+  struct BackendDevice {
+    std::deque<BackendEntry> queue;  // records in arrival order
+    int hold_owner = -1;             // tape: exchange whose CS_RETRY or CS_ERROR holds the device
+    int hold_k = -1;
+    bool hold_error = false;
   };
 
   bool fail(const std::string& text);
@@ -151,6 +182,10 @@ class FiconModel {
   void ready_for_dispatch(Exchange& x);
   int occupancy_bound(int slice) const;
   void advance(int index);
+  void push_queue(Device& device, int index, int k, bool retry);
+  bool check_first_order(int index, const std::string& what);
+  bool backend_held(const BackendDevice& device, const BackendEntry& entry) const;
+  void backend_arrival(int index, const uint32_t* w);
   Ccw& ccw(Exchange& x, int k);
   std::string name(const Exchange& x) const;
 
@@ -175,6 +210,10 @@ class FiconModel {
   std::vector<Device> device_;
   std::vector<int> holding_;                       // per slice
   std::vector<std::vector<int>> window_holder_;    // per slice and window
+  std::unordered_map<int, BackendDevice> backend_;
+  std::deque<std::vector<uint32_t>> executed_;     // completions formed, not yet at the pins
+  bool dispatch_watched_ = false;
+  bool backend_watched_ = false;
   bool front_up_ = true;
   bool back_up_ = true;
   int back_epoch_ = 0;

@@ -66,6 +66,28 @@ int fm_channel_outbound(int h, const svBitVecVal* words, int bytes) {
   return result(m->channel_outbound(iu.word, bytes));
 }
 
+int fm_engine_record(int h, const svBitVecVal* rec) {
+  ficon::FiconModel* m = model(h);
+  if (!m) return 1;
+  Words<8> record(rec, 8);
+  return result(m->engine_record(record.word));
+}
+
+int fm_backend_execute(int h, const svBitVecVal* cpl) {
+  ficon::FiconModel* m = model(h);
+  if (!m) return 1;
+  Words<3> completion(cpl, 3);
+  return result(m->backend_execute(completion.word));
+}
+
+void fm_watch_dispatch(int h) {
+  if (ficon::FiconModel* m = model(h)) m->watch_dispatch();
+}
+
+void fm_watch_backend(int h) {
+  if (ficon::FiconModel* m = model(h)) m->watch_backend();
+}
+
 void fm_front_link(int h, int up) {
   if (ficon::FiconModel* m = model(h)) m->front_link(up != 0);
 }

@@ -138,6 +138,13 @@ bool Scenario::header(const Line& line) {
     variant_ = line.flags[0] == "tape" ? 1 : 0;
     return true;
   }
+  if (line.keyword == "watch") {
+    if (line.flags.size() != 1 || (line.flags[0] != "dispatch" && line.flags[0] != "backend"))
+      return error(line, "watch must be 'dispatch' or 'backend'");
+    if (line.flags[0] == "dispatch") watch_dispatch_ = true;
+    else watch_backend_ = true;
+    return true;
+  }
   bool zero_allowed = line.keyword == "ackslack";
   if (line.words.size() != 1 || !line.fields.empty() || !line.flags.empty() ||
       (line.words[0] == 0 && !zero_allowed))
@@ -156,6 +163,8 @@ bool Scenario::event(const Line& line) {
   if (!model_) {
     if (variant_ < 0) return error(line, "'variant' must come before the first event");
     model_ = std::make_unique<FiconModel>(variant_, sizes_);
+    if (watch_dispatch_) model_->watch_dispatch();
+    if (watch_backend_) model_->watch_backend();
   }
   uint32_t w[10] = {};
   bool ok = true;
@@ -171,8 +180,10 @@ bool Scenario::event(const Line& line) {
   }
 
   // Raw words
-  if (key == "iu" || key == "out" || key == "rec" || key == "cplw") {
-    size_t count = key == "rec" ? 8 : key == "cplw" ? 3 : key == "out" ? 4 : 10;
+  if (key == "iu" || key == "out" || key == "rec" || key == "cplw" || key == "enginew" ||
+      key == "execw") {
+    size_t count = key == "rec" || key == "enginew" ? 8 : key == "cplw" || key == "execw" ? 3
+                 : key == "out" ? 4 : 10;
     if (line.words.empty() || line.words.size() > count)
       return error(line, "'" + key + "' takes 1 to " + std::to_string(count) + " words");
     for (size_t i = 0; i < line.words.size(); ++i) w[i] = line.words[i];
@@ -183,10 +194,13 @@ bool Scenario::event(const Line& line) {
     if (key == "iu") ok = model_->channel_iu(w, static_cast<int>(bytes));
     else if (key == "out") ok = model_->channel_outbound(w, static_cast<int>(bytes));
     else if (key == "rec") ok = model_->backend_record(w);
+    else if (key == "enginew") ok = model_->engine_record(w);
+    else if (key == "execw") ok = model_->backend_execute(w);
     else ok = model_->backend_completion(w);
   } else {
     static const std::set<std::string> known = {"cmd", "dh", "abort", "dispatch", "abortrec",
-                                                 "cpl", "credit", "retryiu", "status"};
+                                                 "engine", "cpl", "exec", "credit", "retryiu",
+                                                 "status"};
     if (!known.count(key)) return error(line, "unknown event '" + key + "'");
     uint32_t ox;
     if (!field(line, "ox", ox, true)) return false;
@@ -254,10 +268,10 @@ bool Scenario::event(const Line& line) {
       w[1] = (ox << 16) | (rx & 0xFFFF);
       ok = model_->channel_iu(w, 8);
 
-    } else if (key == "dispatch" || key == "abortrec") {
+    } else if (key == "dispatch" || key == "abortrec" || key == "engine") {
       if (!resolve_rx(line, static_cast<int>(ox), rx, true, 0)) return false;
       uint32_t device = x.device < 0 ? 0 : static_cast<uint32_t>(x.device);
-      if (key == "dispatch") {
+      if (key == "dispatch" || key == "engine") {
         bool retry = has_flag(line, "retry");
         if (!field(line, "k", k, true)) return false;
         w[0] = (REC_DISPATCH << 28) | (retry ? 1u << RECF_RETRY : 0) | (rx & 0xFFF);
@@ -277,10 +291,14 @@ bool Scenario::event(const Line& line) {
         w[4] = ox << 16;
       }
       if (!record_overrides(line, w)) return false;
-      if (key == "dispatch") device_records_[w[1] >> 16] = w[5] + 1;
-      ok = model_->backend_record(w);
+      if (key == "engine") {
+        ok = model_->engine_record(w);
+      } else {
+        if (key == "dispatch") device_records_[w[1] >> 16] = w[5] + 1;
+        ok = model_->backend_record(w);
+      }
 
-    } else if (key == "cpl") {
+    } else if (key == "cpl" || key == "exec") {
       if (!field(line, "k", k, true)) return false;
       auto cs = line.fields.find("cs");
       if (cs == line.fields.end() || !completion_codes.count(cs->second))
@@ -293,7 +311,7 @@ bool Scenario::event(const Line& line) {
       w[0] = (CPL_TYPE << 28) | (completion_codes.at(cs->second) << 24) | (rx & 0xFFF);
       w[1] = (device << 16) | (k & 0xFFFF);
       w[2] = sense;
-      ok = model_->backend_completion(w);
+      ok = key == "cpl" ? model_->backend_completion(w) : model_->backend_execute(w);
 
     } else if (key == "credit" || key == "retryiu" || key == "status") {
       if (!resolve_rx(line, static_cast<int>(ox), rx, true, 0)) return false;
@@ -386,7 +404,8 @@ ScenarioResult Scenario::run(const std::string& text) {
     // Headers
     if (keyword != "repeat" && !parse_line(raw, number, -1, line)) break;
     if (line.keyword == "variant" || line.keyword == "window" || line.keyword == "slots" ||
-        line.keyword == "park" || line.keyword == "windows" || line.keyword == "ackslack") {
+        line.keyword == "park" || line.keyword == "windows" || line.keyword == "ackslack" ||
+        line.keyword == "watch") {
       if (!header(line)) break;
       continue;
     }

@@ -52,6 +52,8 @@ class Scenario {
   std::map<int, Exchange> exchange_;
   std::map<int, uint32_t> device_records_;
   std::string parse_error_;
+  bool watch_dispatch_ = false;
+  bool watch_backend_ = false;
   bool refused_ = false;
   std::string refusal_;
   int refusal_line_ = 0;

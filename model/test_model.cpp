@@ -209,7 +209,7 @@ std::string fuzz_many(ficon::FuzzConfig config, int runs) {
       ficon::fuzz_run(config);
       where = reproducer_dir + "/fuzz-" + std::to_string(config.variant) + "-" + std::to_string(config.seed) + ".scn";
       if (FILE* file = std::fopen(where.c_str(), "w")) {
-        std::fprintf(file, "variant %s\nslots %d\npark %d\nackslack %d\n%sexpect ok\n",
+        std::fprintf(file, "variant %s\nslots %d\npark %d\nackslack %d\nwatch dispatch\nwatch backend\n%sexpect ok\n",
                      config.variant ? "tape" : "disk", config.slots, config.park, config.ack_window,
                      transcript.c_str());
         std::fclose(file);
@@ -262,9 +262,60 @@ int main(int argc, char** argv) {
          for (int i = 0; i < 10; ++i) {
            c.seed = static_cast<unsigned>(1 + i);
            std::string why = ficon::fuzz_run(c);
-           if (why.find("passes an earlier CCW") == std::string::npos)
+           if (why.find("passes an earlier CCW") == std::string::npos &&
+               why.find("passes the CCW 0") == std::string::npos)
              return "seed " + std::to_string(c.seed) + " gave '" + why + "'";
          }
+         return std::string();
+       }},
+
+      {"fuzz with a back-end hold fault is caught",
+       [] {
+         for (int variant = 0; variant < 2; ++variant) {
+           ficon::FuzzConfig c;
+           c.variant = variant;
+           c.backend_fault = true;
+           for (int i = 0; i < 10; ++i) {
+             c.seed = static_cast<unsigned>(1 + i);
+             std::string why = ficon::fuzz_run(c);
+             if (why.find("back-end execution: back-end:") == std::string::npos)
+               return "variant " + std::to_string(variant) + " seed " + std::to_string(c.seed) +
+                      " gave '" + why + "'";
+           }
+         }
+         return std::string();
+       }},
+
+      // DISPATCH TAP AND BACK-END ORDER
+      {"credit ahead of its dispatch is refused at the credit",
+       [] { return scenario("variant disk\nwatch dispatch\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1\ncredit ox=2 limit=5\n"
+                            "engine ox=2 k=0\ndispatch ox=2 k=0\nexpect ok\n", false, "violation at line 5: credit"); }},
+      {"credit ahead of its dispatch passes without the tap until the end",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1\ncredit ox=2 limit=5\n"
+                            "dispatch ox=2 k=0\ncpl ox=2 k=0 cs=ok\nabort ox=2\nstatus ox=2 st=aborted\nexpect ok\n", true, "ok"); }},
+      {"dispatch tap ignores retried and abort records",
+       [] { return scenario("variant disk\nwatch dispatch\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1\n"
+                            "engine ox=2 k=0 retry\ncredit ox=2 limit=5\nexpect ok\n", false, "credit ahead of its dispatch"); }},
+      {"back-end execution without watch",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\nexec ox=2 k=0 cs=ok\nexpect ok\n", false, "input: back-end execution reported"); }},
+      {"back-end completion at the pins without an execution",
+       [] { return scenario("variant disk\nwatch backend\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\ncpl ox=2 k=0 cs=ok\nexpect ok\n", false, "no CCW was executed"); }},
+      {"back-end executes a record it never received",
+       [] { return scenario("variant disk\nwatch backend\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\nexec ox=2 k=1 cs=ok\nexpect ok\n", false, "no such record"); }},
+      {"back-end completion formed but never sent",
+       [] { return scenario("variant disk\nwatch backend\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\nexec ox=2 k=0 cs=ok\nabort ox=2\nstatus ox=2 st=aborted\nexpect ok\n", false, "never sent"); }},
+      {"DPI tap and execution",
+       [] {
+         int h = fm_create(0, 4);
+         fm_watch_dispatch(h);
+         fm_watch_backend(h);
+         Words c0 = command(0x46, 0xFFFF, 12, 0, true, false);
+         Words r0 = record(0x46, 0x003, 12, 0, 0, c0.word[3], c0.word[4]);
+         Words done = completion(0x003, 12, 0);
+         int bad = fm_channel_iu(h, c0.word, 40) + fm_engine_record(h, r0.word) + fm_backend_dispatch(h, r0.word) +
+                   fm_backend_execute(h, done.word) + fm_backend_completion(h, done.word);
+         if (bad) return std::string("violation: ") + fm_error(h);
+         if (fm_backend_execute(h, done.word) == 0) return std::string("second execution accepted");
          return std::string();
        }},
 

@@ -138,6 +138,7 @@ class Fuzz {
   std::map<int, std::deque<Entry>> queue_;
   std::map<int, uint32_t> sequence_;
   bool fault_done_ = false;
+  bool backend_fault_done_ = false;
 
   std::map<uint16_t, ChannelExchange> channel_;
   std::vector<PoolIu> pool_;
@@ -162,7 +163,10 @@ Fuzz::Fuzz(const FuzzConfig& config)
       }()),
       park_(SLICES),
       window_wait_(SLICES),
-      window_owner_(SLICES, std::vector<int>(WINDOWS, -1)) {}
+      window_owner_(SLICES, std::vector<int>(WINDOWS, -1)) {
+  model_.watch_dispatch();
+  model_.watch_backend();
+}
 
 void Fuzz::log(const char* keyword, const uint32_t* w, int count, int bytes) {
   if (!config_.transcript) return;
@@ -313,6 +317,8 @@ void Fuzz::engine_dispatch() {
   r[4] = static_cast<uint32_t>(x.ox) << 16;
   r[5] = sequence_[x.device]++;
   r[7] = static_cast<uint32_t>(pick(1 << 20));
+  log("enginew", r.data(), 8, 0);
+  if (!check(model_.engine_record(r.data()), "dispatch tap")) return;
   records_.push_back(r);
   x.backend++;
   if (e.retry) {
@@ -661,6 +667,8 @@ void Fuzz::complete(const Record& record, uint32_t status) {
   c[0] = (CPL_TYPE << 28) | (status << 24) | (record[0] & 0xFFF);
   c[1] = record[1];
   c[2] = status == CS_ERROR ? static_cast<uint32_t>(rng_()) : 0;
+  log("execw", c.data(), 3, 0);
+  if (!check(model_.backend_execute(c.data()), "back-end execution")) return;
   log("cplw", c.data(), 3, 0);
   if (!check(model_.backend_completion(c.data()), "completion")) return;
   completions_.push_back(c);
@@ -708,6 +716,12 @@ void Fuzz::backend_execute() {
     bool retry = (list[index][0] >> RECF_RETRY) & 1;
     const Held& held = config_.variant == 1 ? held_device_[device] : held_exchange_[rx];
     if (!held.active || (held.retry && retry && held.rx == rx && held.k == k)) break;
+  }
+
+  // The planted back-end fault runs the first record of a device that holds it
+  if (config_.backend_fault && !backend_fault_done_ && index > 0) {
+    index = 0;
+    backend_fault_done_ = true;
   }
   if (index == list.size()) return;
   Record r = list[index];

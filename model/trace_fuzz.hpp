@@ -20,6 +20,7 @@ struct FuzzConfig {
   int per_mille_loss = 0;     // chance per step that a link goes down
   bool out_of_order = true;
   bool engine_fault = false;  // the emulated engine dispatches one CCW out of device order
+  bool backend_fault = false; // the emulated back-end runs one held record
   std::string* transcript = nullptr;  // pin events as scenario lines, when given
 };
 
