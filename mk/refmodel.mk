@@ -2,7 +2,7 @@
 MODEL_DIR    := $(BUILD)/model
 MODEL_CXX    := g++ -std=c++17 -O2 -Wall -Wextra -Werror
 MODEL_HDR    := $(wildcard model/*.hpp model/*.h)
-REFMODEL_SRC := model/ficon_model.cpp model/ficon_model_dpi.cpp
+REFMODEL_SRC := model/ficon_model.cpp model/ficon_model_dpi.cpp model/ficon_model_tap.sv
 REFMODEL_INC := model
 SCENARIOS    := $(sort $(wildcard tests/cases/*.scn))
 

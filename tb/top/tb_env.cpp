@@ -101,6 +101,30 @@ void model_link(int link, bool up) {
   else fm_back_link(model_handle, up ? 1 : 0);
 }
 
+// MODEL HANDLES
+// Every handle checks the back-end agent's holds and execution order. The dispatch tap, when
+// it is compiled in, also makes the model check each credit when it is seen.
+bool tap_present = false;
+long tap_records = 0;
+int tap_handle = -1;
+
+int model_open() {
+  int handle = fm_create(variant, WINDOW);
+  if (handle >= 0) fm_watch_backend(handle);
+  return handle;
+}
+
+void model_backend_execute(const std::vector<uint32_t>& completion) {
+  model_check(fm_backend_execute(model_handle, completion.data()), "a back-end execution");
+}
+
+void model_tap_check(long dispatches) {
+  if (!tap_present)
+    info("testbench: no dispatch tap, so credits were checked against dispatches at the end only");
+  else if (dispatches > 0 && tap_records == 0)
+    fail("dispatch tap: %ld dispatches at the back-end but no record at the tap", dispatches);
+}
+
 void engine_reset_switch();
 
 uint32_t crc_table[256];
@@ -1222,13 +1246,22 @@ class Backend : public Upper {
     c[0] = uint32_t(CPL_TYPE) << 28 | uint32_t(status) << 24 | (uint32_t(r.slot) & 0xFFF);
     c[1] = uint32_t(r.device) << 16 | (uint32_t(r.k) & 0xFFFF);
     c[2] = status == CS_ERROR ? (uint32_t(rng()) | 1u) : 0u;
+    model_backend_execute(c);
     outgoing.push_back(c);
     cs_count[status]++;
     completions++;
   }
 
+  bool plant_hold_done = false;
+
+  // The planted fault lifts every hold until one held record has run.
   bool held(const DeviceQueue& dq, const Record& r) const {
     if (r.aborted) return false;
+    if (plant == "hold" && !plant_hold_done) return false;
+    return holding(dq, r);
+  }
+
+  bool holding(const DeviceQueue& dq, const Record& r) const {
     uint32_t k = key(r.slot, r.ox);
     if (tape && dq.held) return !(r.retry && dq.hold_key == k && dq.hold_k == r.k);
     auto h = holds.find(k);
@@ -1238,6 +1271,10 @@ class Backend : public Upper {
 
   void execute(DeviceQueue& dq, size_t index) {
     Record r = dq.queue[index];
+    if (plant == "hold" && !plant_hold_done && !r.aborted && holding(dq, r)) {
+      plant_hold_done = true;
+      info("testbench: planted fault, the back-end runs a held record (slot %03X k %d)", r.slot, r.k);
+    }
     dq.queue.erase(dq.queue.begin() + long(index));
     queued--;
     uint32_t k = key(r.slot, r.ox);
@@ -1267,10 +1304,14 @@ class Backend : public Upper {
         holds[k] = r.k;
       }
     }
-    // An error holds only the exchange's own later CCWs, in both images. In the tape image
-    // the device's other exchanges may then run, which is safe because every held CCW of
-    // the failed exchange is completed as aborted and never executed.
-    if (status == CS_ERROR) holds[k] = -1;
+    // An error holds the exchange's later CCWs (tape: the device's) until the abort record.
+    if (status == CS_ERROR && tape) {
+      dq.held = true;
+      dq.hold_key = k;
+      dq.hold_k = -1;
+    } else if (status == CS_ERROR) {
+      holds[k] = -1;
+    }
     complete(r, status);
   }
 
@@ -1406,7 +1447,7 @@ void engine_reset_switch() {
   engine_epoch++;
   info("testbench: both links down after the engine reset, %zu open exchanges forgotten", channel->open.size());
   channel->forget_all();
-  model_handle = fm_create(variant, WINDOW);
+  model_handle = model_open();
   model_refusals = 0;
   if (model_handle < 0) fail("reference model: fm_create returned %d", model_handle);
   model_up[0] = model_up[1] = true;
@@ -1449,7 +1490,7 @@ void tb_setup(int image, int seed, const char* planted) {
   }
   links[0]->plant_rx_crc = plant == "crc";
   links[1]->plant_xoff = plant == "xoff";
-  model_handle = fm_create(image, WINDOW);
+  model_handle = model_open();
   if (model_handle < 0) fail("reference model: fm_create returned %d", model_handle);
   info("testbench: variant %s, seed %d, front %+.0f ppm, back %+.0f ppm", image ? "tape" : "disk", seed, links[0]->ppm,
        links[1]->ppm);
@@ -1461,6 +1502,20 @@ void tb_setup(int image, int seed, const char* planted) {
 }
 
 int tb_lane_skew(int link, int lane) { return links[link]->skew_quarters[lane]; }
+
+void tb_dispatch_tap_present() { tap_present = true; }
+
+void tb_engine_record(const svBitVecVal* record) {
+  if (tap_handle != model_handle) {
+    fm_watch_dispatch(model_handle);
+    tap_handle = model_handle;
+  }
+  tap_records++;
+  // The planted fault hides every record from the model, as if each credit left the
+  // engine ahead of its dispatch.
+  if (plant == "tap") return;
+  model_check(fm_engine_record(model_handle, record), "a record at the dispatch tap");
+}
 
 int tb_tx_beat(int link, double t, int* code, int* word, double* ui) {
   uint32_t w = 0;
@@ -1639,6 +1694,7 @@ int tb_finish(const char* test) {
     if (!link->bad_pending.empty()) fail("%s: bad frame from the engine at %.1f ns: %s", link->name(), link->bad_pending_ns, link->bad_pending.c_str());
   }
   if (plant == "crc" && !links[0]->plant_applied) fail("testbench: planted CRC fault was never applied");
+  model_tap_check(backend->dispatches);
   int rc = fm_final(model_handle);
   if (rc != 0 && model_refusals == 0) fail("reference model end-of-test check: %s", fm_error(model_handle));
   else if (rc != 0) error_count++;

@@ -1,0 +1,37 @@
+// Dispatch tap: each record a slice forms, handed to the reference model before any FIFO.
+module ficon_model_tap #(
+  parameter int SLICE = 0
+) (
+  input logic        clk,
+  input logic        push,
+  input logic        dispatch,
+  input logic        retry,
+  input logic [9:0]  slot,
+  input logic [15:0] device,
+  input logic [15:0] k,
+  input logic [15:0] ox
+);
+  import "DPI-C" function void tb_engine_record(input bit [255:0] rec);
+  import "DPI-C" function void tb_dispatch_tap_present();
+
+  initial tb_dispatch_tap_present();
+
+  // The credit that a dispatch raises is formed in the same clock, so a credit IU at the
+  // front pins can precede this record's arrival at the back-end pins by the whole
+  // record path. The model compares credits with what it has seen here.
+  always @(posedge clk) begin
+    if (push) begin
+      bit [255:0] record;
+      record = '0;
+      record[31:0]    = {dispatch ? 4'h1 : 4'h2, 3'b0, retry, 12'b0, 2'(SLICE), slot};
+      record[63:32]   = {device, k};
+      record[159:128] = {ox, 16'b0};
+      tb_engine_record(record);
+    end
+  end
+endmodule
+
+bind engine_slice ficon_model_tap #(.SLICE(SLICE)) u_model_tap (
+  .clk(clk), .push(w_make_record), .dispatch(wd.dispatch), .retry(wd.dispatch && wd.head_retry),
+  .slot(w_slot), .device(16'(w_device)), .k(16'(w_head_k)), .ox(w_ox)
+);

@@ -15,6 +15,9 @@ The class `FiconModel` (ficon_model.hpp) needs nothing beyond the C++17 standard
 | `fm_channel_outbound` | the channel agent receives an IU from the front link (once, after link-level replay) |
 | `fm_front_link(h, 0)`, `fm_back_link(h, 0)` | the far end of that link resets or its clock stops |
 | `fm_front_link(h, 1)`, `fm_back_link(h, 1)` | the link is up again at the far end |
+| `fm_engine_record` | a slice forms a record, from the dispatch tap (optional) |
+| `fm_backend_execute` | the back-end agent executes a CCW or completes it as aborted, which forms its completion |
+| `fm_watch_dispatch(h)`, `fm_watch_backend(h)` | once, to turn on the checks that need those two calls |
 | `fm_final` | the test has drained |
 
 An engine reset needs a new handle, because the device sequence numbers restart.
@@ -44,6 +47,8 @@ Abort records do not count in word 5. After a back-end link loss the next record
 
 A record without RETRY must be the first dispatch of a CCW the channel sent. It must be the next CCW of its exchange in chain order, and its data header must have been sent if DH is set. It must also be the oldest CCW of its device in delivered order. CCWs of exchanges that have ended, or whose ending is pending, may be skipped, and a skipped CCW can never be dispatched afterwards.
 
+A first dispatch of CCW 0 must also follow the arrival order of the FIRST commands of its device, because admission and the park are FIFOs per slice. This holds for exchanges that may have been parked, whose CCW 0 joins the device queue only when a slot frees. Such a CCW 0 may not pass any CCW of its device that was delivered before its FIRST command arrived. An earlier exchange may be passed only if it has ended or may have been refused busy, and its CCW 0 can never be dispatched afterwards.
+
 A record with RETRY must be of a CCW that the channel re-sent after an `IU_RETRY` and that has not been dispatched again yet. It may pass anything delivered before it. A CCW delivered after the re-sent command may not pass it while its exchange is live.
 
 The model simulates the classifier to get the delivered order. First and retried commands are delivered when they are sent. Other IUs of an exchange are delivered in the order command k, data header k (if DH), command k+1, as soon as the next one in that order has been sent. Every device queue is a FIFO in delivered order in both variants, so both get the same dispatch rule. The variants differ in what the back-end holds, which is the testbench's back-end model's job.
@@ -69,11 +74,29 @@ An abort record is accepted only for an exchange that has ended early and has ha
 | The first L is at least W. Every later L is the previous one plus 1 | after a front link loss only strictly increasing, since credits can be lost in the reset |
 | L - W is at most the number of CCWs delivered | checked when the credit is seen |
 | L - W is at most the chain-end index | a larger value means the chain-end CCW was dispatched, and credits stop when it is delivered |
+| L - W is at most the number of CCWs first-dispatched inside the engine | checked when the credit is seen, with the dispatch tap |
 | L - W is at most the number of CCWs first-dispatched | checked at the end of the test, and waived after a back-end link loss |
+
+A credit IU can reach the front pins before the record of the dispatch that raised it reaches the back-end pins, because the record can wait in the slice's record FIFO, at the scheduler and behind back-end XOFF. In the top-level testbench the first credit of a smoke run already does. The testbench therefore binds a tap (ficon_model_tap.sv) to the record FIFO input of every slice and passes each record to `fm_engine_record`, where the dispatch and its credit are formed in the same clock. With the tap watched, a credit is refused when it is seen unless the engine has first-dispatched the CCWs it needs. Without it the bound is checked only at the end of the test.
 
 The model does not demand credits. A missing credit stops the channel agent, which the testbench sees as a hang.
 
 An `IU_RETRY` must name the k of a `CS_RETRY` completion that has not been answered yet, once each, and none may follow the status. A missing one shows as a short dispatch count at the end of the test, because the channel re-sends a command only after its `IU_RETRY`.
+
+## Back-end order
+
+With `fm_watch_backend`, the model also checks the back-end agent, which the testbench would otherwise trust. It keeps each device's records in arrival order and is told of every execution by `fm_backend_execute`. The rules are those of the specification's "Retry" and "Ending an exchange":
+
+| Rule | Refused |
+|---|---|
+| A device runs its records in arrival order | an execution ahead of an earlier record that nothing holds |
+| `CS_RETRY` for k holds the exchange's later records (tape: the device's) until the re-sent k has run | an execution of a held record |
+| `CS_ERROR` holds the same records until the exchange's abort record | an execution of a held record |
+| The abort record completes the exchange's unexecuted records as `CS_ABORTED` and releases the rest | an execution of that exchange after it, or `CS_ABORTED` before it |
+| Completions leave in the order they were formed | a completion at the pins other than the next one formed |
+| A back-end link loss drops every record, hold and unsent completion | |
+
+At the end of the test every record must have been completed and every completion sent, unless the back-end link is down.
 
 ## Status
 
@@ -123,12 +146,12 @@ Three gaps in the specification showed up in the random runs below. The model is
 
 The model has no clock, so it misses these faults:
 
-- A credit sent before the dispatch that justifies it, as long as that dispatch comes later.
+- A credit sent before the dispatch that justifies it, as long as that dispatch comes later, when no dispatch tap is watched.
 - A wrong busy status while up to 64 ended exchanges of the slice were in fact freed.
-- A parked CCW 0 dispatched out of its device order.
+- A parked CCW 0 dispatched behind a CCW of its device that was delivered after its FIRST command arrived, since the model does not know when the exchange left the park.
 - A missing abort record when the back-end completed every CCW of the exchange anyway.
 - After a back-end link loss, any exchange open at the loss, or with a CCW made ready while the link was down, may end with link error, and its queued CCWs may be skipped on the device.
-- The back-end's hold and execution order.
+- The back-end's hold and execution order, when the back-end is not watched.
 
 The busy bound can also err the other way. The 64 must cover exchanges that ended early while their last records or completions were still on the back-end link, besides unacknowledged statuses, or the model refuses a correct busy status. The random runs never needed more than 3.
 
@@ -146,6 +169,7 @@ Header lines:
 | `window 4` | credit window W, 4 when absent |
 | `slots 1024`, `park 32`, `windows 8` | exchange slots, park places and credit windows per slice, the specification's values when absent |
 | `ackslack 64` | ended exchanges per slice that may still wait for the acknowledgement of their status (see the busy rule) |
+| `watch dispatch`, `watch backend` | turn on the checks of the dispatch tap and of the back-end order |
 
 Smaller `slots` and `park` values let a scenario reach the busy and park rules in a few lines. They change only the model, so such a scenario cannot be replayed on the engine.
 
@@ -165,6 +189,7 @@ Engine outputs at the back-end pins:
 | `dispatch ox= k= [retry] [rx=]` | a dispatch record, filled from the IUs as a correct engine would fill it |
 | `abortrec ox= [rx=]` | an abort record |
 | `rec w0 w1 ... w7` | any record as raw words |
+| `engine ox= k= [retry] [rx=]`, `enginew w0 ... w7` | a record at the dispatch tap |
 
 A `dispatch` or `abortrec` line may override any field to make it wrong: `dev=`, `k=` (used for the lookup too), `ccw=` (word 2), `buf=`, `seq=` (word 5), `type=`, `flags=`, or a whole word `w0=` to `w7=`. The runner fills word 5 from its own count of records per device, so a scenario with a lost record must give `seq=`.
 
@@ -174,6 +199,7 @@ Back-end completions:
 |---|---|
 | `cpl ox= k= cs=ok\|error\|retry\|aborted [sense=] [dev=] [rx=]` | a completion |
 | `cplw w0 w1 w2` | any completion as raw words |
+| `exec ox= k= cs=... [sense=] [dev=] [rx=]`, `execw w0 w1 w2` | the back-end executes or aborts a CCW, forming that completion |
 
 Engine outputs at the front link:
 
@@ -215,7 +241,7 @@ expect ok
 
 ## Random runs
 
-trace_fuzz.cpp emulates the engine, the channel and the back-end as the specification describes them, with every link a queue. A random scheduler interleaves the steps of all parts, so every race between the two links happens. The emulator feeds the model the same pin events as the testbench, and a run passes when the model accepts all of them and its end-of-test checks. The channel sends IUs out of order within its credit, retries, aborts, and opens exchanges on 6 to 8 devices so that they collide. The back-end answers 4% `CS_RETRY` and 2% `CS_ERROR` and follows the hold rule of its variant.
+trace_fuzz.cpp emulates the engine, the channel and the back-end as the specification describes them, with every link a queue. A random scheduler interleaves the steps of all parts, so every race between the two links happens. The emulator feeds the model the same pin events as the testbench, and a run passes when the model accepts all of them and its end-of-test checks. The channel sends IUs out of order within its credit, retries, aborts, and opens exchanges on 6 to 8 devices so that they collide. The back-end answers 4% `CS_RETRY` and 2% `CS_ERROR` and follows the hold rule of its variant. Every run watches the dispatch tap, which the emulated engine feeds when it forms a record, and the back-end order, which its back-end reports at each execution.
 
 | Runs (300 exchanges each) | Variant | What they add |
 |---|---|---|
@@ -224,7 +250,7 @@ trace_fuzz.cpp emulates the engine, the channel and the back-end as the specific
 | 40, 40 | disk, tape | 3 slots and 2 park places per slice, so about 40% of exchanges are refused busy and others are parked |
 | 40, 40 | disk, tape (tape also with the small slots) | 10 to 35 front and back-end link losses a run, parked exchanges ended with RX_ID 16'hFFFF |
 
-A planted fault in the emulated engine, one dispatch taken from the second place of a device queue, is caught in all 10 runs that try it. A failing run is written to build/model/fuzz-<variant>-<seed>.scn as raw events, and the runner replays it with the same refusal.
+A planted fault in the emulated engine, one dispatch taken from the second place of a device queue, is caught in all 10 runs that try it. A planted fault in the emulated back-end, one record run while its device or exchange holds it, is caught in all 20 runs that try it (10 each variant). A failing run is written to build/model/fuzz-<variant>-<seed>.scn as raw events, and the runner replays it with the same refusal.
 
 ## Results
 
@@ -232,9 +258,9 @@ A planted fault in the emulated engine, one dispatch taken from the second place
 
 | Run | Result |
 |---|---|
-| Unit tests (build/model/test_model), random runs included | 77 passed, 0 failed |
-| Scenarios | 66 passed, 0 failed (22 expect ok, 44 expect a violation) |
+| Unit tests (build/model/test_model), random runs included | 86 passed, 0 failed |
+| Scenarios | 83 passed, 0 failed (28 expect ok, 55 expect a violation) |
 
 Each `expect violation` scenario is a bad input for one check and was seen to fail that check. The unit tests add bad inputs for the remaining checks. With the chain-order check removed from a copy of the model, the runner failed bad_chain_order.scn. An empty case list, an unreadable file and a line that does not parse each fail the run.
 
-The top-level testbench calls the model through DPI in every test. In `make tb-test` on seed 1, 54 of the 56 runs pass and the model refused no engine output in them. The two credit_over runs fail as listed in the testbench's known misses, with the model refusing the chain order (tape) or a credit above the dispatched count plus W (disk) after the engine took a command at k = L. In the tape back_loss run, OX_ID 0x14E was opened after the back-end far end reset and ended with `ST_LINK_ERROR`, which the rule for CCWs made ready while the link is down allows.
+The top-level testbench calls the model through DPI in every test, with the dispatch tap and the back-end watched. In `make tb-test` on seed 1 all 56 runs pass (TB_JOBS=2, 6 min 25 s). The back-end check first refused the tape error run, because the testbench's back-end then held only the failed exchange after `CS_ERROR` in the tape image too. The back-end now holds the tape device until the abort record, as the specification's "Retry" says. Planted runs made by hand: with every tap record hidden, smoke and stall fail at the first credit (167 us), and with one held record run by the back-end, retry fails at the execution.
