@@ -224,6 +224,21 @@ Training runs only when the link comes up, so drift after training comes straigh
 
 The output skew of our own ODDRX2F lanes counts in the far end's budget, where it is removed by the far end's centring like board skew.
 
+Our transmitter has no DELAYF, so its own lanes must hold their bits inside a window that is fixed against our forwarded clock at the pins. The clock lane sends 1010 from the same edge clock as the data, so every clock edge is a bit boundary. Skew and jitter are taken from both ends of the unit interval:
+
+=======================================================  ==========  =========
+Item                                                     ps          Source
+=======================================================  ==========  =========
+Unit interval at 480 Mb/s                                2,083
+Output skew between our lanes, clock lane included       200         assumed
+Our transmitter jitter and duty-cycle distortion         250         assumed
+Window start after a clock edge (200 + 250 / 2)          325
+Window end after a clock edge (2,083 - 325)              1,758
+Transmit valid window                                    1,433
+=======================================================  ==========  =========
+
+Every lane must therefore be stable at the pins from 325 ps to 1,758 ps after each edge of its forwarded clock. The far-end agents of the top-level testbench sample each lane at both of these times and fail the test when the two samples differ. The simulation models have no output skew, so a difference there comes from the RTL or from a primitive model.
+
 SRAM, 125 MHz
 ~~~~~~~~~~~~~
 
