@@ -1,6 +1,6 @@
 # Top-level testbench
 
-The testbench drives `ficon_top` at its pins. Two far-end agents talk the specification's link format bit by bit on the LVDS pins, a channel model sits behind the front agent and a back-end model behind the back agent, an SRAM model hangs on the SRAM pins and a QSPI master reaches the registers. Every inbound IU, record, completion and outbound IU, and every link loss and return, goes to the reference model (`fm_*` in model/ficon_model_dpi.h) in the order it happens at the pins. A refused event or a failed end-of-test check fails the test.
+The testbench drives `ficon_top` at its pins. Two far-end agents talk the specification's link format bit by bit on the LVDS pins, a channel model sits behind the front agent and a back-end model behind the back agent, an SRAM model hangs on the SRAM pins and a QSPI master reaches the registers. Every inbound IU, record, completion and outbound IU, and every link loss and return, goes to the reference model (`fm_*` in model/ficon_model_dpi.h) in the order it happens at the pins. So does every execution of the back-end model, and every record that a slice forms, taken by a tap that model/ficon_model_tap.sv binds into each engine slice. A refused event or a failed end-of-test check fails the test.
 
 The pin timing is in SystemVerilog (link_agent.sv) and everything above it is in C++ (tb_env.cpp), called once per beat of the agent's own clock and once per received bit. Tests are SystemVerilog tasks in tb_top.sv that set knobs of the C++ models and sequence resets, losses and register accesses.
 
@@ -8,7 +8,7 @@ The pin timing is in SystemVerilog (link_agent.sv) and everything above it is in
 
 Each agent has its own 480 Mb/s bit clock. Its rate is off by a random amount within 150 ppm and wanders by a further 30 ppm over a 20 to 60 us period. The forwarded clock is edge-aligned with the data (0101 per beat, like our own transmitter). The frame lane is delayed by up to 3/4 UI, and each data lane by up to a further 3 UI, in quarter-UI steps. The skews and offsets are printed at the start of every log and depend on the seed.
 
-The agent's receiver samples our transmitter in the middle of each bit, half a UI after every clock edge, which is ideal because our outputs are unskewed at the pins. It aligns on the training pattern of the frame lane and takes the data lanes at the same offset.
+The agent's receiver samples every lane of our transmitter twice after each edge of our forwarded clock, at the start (325 ps) and at the end (1,758 ps) of the transmit valid window that the pin and bank plan derives, and fails the test when the two samples differ. The sampler (`link_window` in link_agent.sv) has no C++ part, so the four-state run uses it as well. The agent aligns on the training pattern of the frame lane and takes the data lanes at the same offset.
 
 | Agent behaviour | As implemented |
 |---|---|
@@ -45,7 +45,7 @@ The channel checks that every outbound IU names an open exchange (or, once after
 Records are queued per device and executed in arrival order after a random service time, at most one every `service_gap` per device. The hold rules are those of the specification.
 
 - `CS_RETRY` for k holds every later CCW of the exchange (tape: of the device) until the record of k with RETRY arrives, which then runs first.
-- `CS_ERROR` holds the exchange's later CCWs until its abort record.
+- `CS_ERROR` holds the exchange's later CCWs (tape: the device's) until its abort record.
 - An abort record completes every unexecuted CCW of its exchange with `CS_ABORTED` and releases the rest.
 - A back-end loss drops every queued record and every unsent completion.
 - XOFF is set while `xoff_level` or more records are queued, and 16 more are accepted.
@@ -110,11 +110,50 @@ The admission and tape_park tests run at full size, 1,024 slots and 32 park plac
 | stall/plant=xoff | back-end XOFF cleared on the wire | XOFF check |
 | smoke/plant=counter | one busy status more expected than seen | counter cross-check |
 
+These planted runs were made by hand and are not in tests.txt:
+
+| Run | Planted fault | Caught by |
+|---|---|---|
+| smoke/plant=tap, stall/plant=tap (disk) | every record hidden from the model at the dispatch tap | the credit check, at the first credit (167 us) |
+| retry/plant=hold (disk) | the back-end runs one record that a `CS_RETRY` holds | the model's back-end order check |
+| smoke/plant=skew (disk) | our data lane 0 reaches the agent 400 ps late | the transmit window check |
+| smoke with a copy of sim/ecp5/oddrx2f.v whose front data lane 0 instance delays Q by 400 ps (disk, built with `SIM_PRIM` and `TB_DIR` overridden) | a skew between our data lane and our forwarded clock inside a primitive model | the transmit window check, at 4.16 us |
+
 ## Rate runs
 
 `make rate` runs the rate tests on both images and writes build/tb/rate-*.txt. The channel keeps 256 exchanges open, so it offers as much as the credits and the link allow. The rate is the number of dispatch records in a window of offered load (200 us by default, `+rate_us=`), starting 20 us after the traffic, so an engine that stalls shows a low rate. Latency runs from the end of the last beat of the command frame (or of its data-header frame, if later) at the front pins to the start of the first beat of its record at the back-end pins. A retried CCW is measured from its re-sent command. A run fails below 6 M CCWs/s, with any latency above 2 us, or with any back-end XOFF, because a far-end wait would then be inside the figures.
 
 At full offered load the channel can send up to 10 M command frames a second, so once the engine is the narrower path the inbound crossing FIFO stays full behind XOFF and its depth sets the latency. The runs named `_6m` therefore pace the command IUs to 6.0 M a second and measure latency at the rate the requirement names.
+
+## Four-state run
+
+`make tb-icarus` runs tb/icarus/tb_icarus.sv in Icarus on both images. Icarus has no DPI to the C++ models, so the run has its own far ends in SystemVerilog. They train from TS1 like the agents above, frame and check IUs with the CRC, accept frames in sequence and sample our lanes with `link_window`. The back-end far end completes every dispatch record with `CS_OK`. The front far end opens 12 exchanges one after another, chains of 1 to 3 CCWs on different devices, waits for the credit of each chain and sends its later commands with the window echoed.
+
+From the release of the board reset to the end, every change of our output pins (SRAM data while we drive it), the engine boundary's valid, ready, up and reset signals, the shell's domain resets, producer enables and `dq_oe`, and an X on irq_n is checked. A value is judged 1 ps after it changes. The run fails on any unknown, on a window miss, on a bad frame, and unless every CCW gives one record and every exchange `ST_GOOD`.
+
+| Image | Result | Simulated | Wall time |
+|---|---|---|---|
+| disk | pass, 24 CCWs, 24 records, 16 credits, 12 `ST_GOOD` | 154.5 us, links up at 122 us | 73 s |
+| tape | pass, the same counts | 154.5 us | 86 s |
+
+These figures come from `make tb-icarus` (2 min 27 s for both images, one after the other). Two planted runs were made by hand on the disk image and failed as they should: `+plant=unknown`, which makes `bd_rec_ready` unknown for 5 ns at 140 us (4 unknowns), and `+plant=skew` (window misses on both links).
+
+The run has these limits:
+
+- `be_cpl_ready` is unknown from the moment the back-end link is up, because the scheduler decodes the type and slice of `be_cpl_data` without `be_cpl_valid` and the completion crossing holds unknown data until its first completion. The run lists this as a known miss (`KNOWN MISS` line) and passes on it. It prints a note when the miss no longer occurs.
+- The front far end sends no acknowledgement, so the engine replays its front frames every 512 beats and the acknowledgement path (`OP_ACKED`) is not exercised. While an acknowledgement waits, the classifier's and the park manager's always_comb blocks wake each other at zero delay in Icarus, about a thousand times an engine clock, which makes the run too slow for CI.
+- No retry, error, abort, link loss or reset is exercised, and the SRAM pins see no memory, so trace reads are not exercised.
+
+## Netlist smoke test
+
+`make netlist-smoke` (in `make full`) writes each image's joined netlist (build/flow/<image>/joined.json, from `make synth-disk synth-tape`) as Verilog with Yosys and runs the smoke and retry tests on it against the reference model. tb/netlist/ficon_top_netlist.sv wraps the netlist under the name and parameter that tb_top expects and passes out the engine boundary nets for the boundary monitor. The LUT, flip-flop, carry, LUT RAM and tristate cells take the models that Yosys ships (ecp5/common_sim.vh, ecp5/ccu2c_sim.vh and simcells.v under `yosys-config --datdir`). Yosys ships DP16KD as a black box only, so tb/netlist/dp16kd.v models it for the configurations the netlists use (equal port widths of 4 to 36 bits, no output register, no initial contents) and stops the run on any other. The ECP5 I/O primitives take the project's models in sim/ecp5. The netlist has no slices to bind the dispatch tap to, so credits are checked against dispatches at the end of the test only.
+
+| Image | Test | Result | Simulated | Wall time |
+|---|---|---|---|---|
+| disk | smoke | pass | 250.6 us | 61 s |
+| disk | retry | pass, 842 dispatches with 51 retries | 302.6 us | 106 s |
+
+The disk testbench took 28 minutes to build on two cores (Verilator 1,694 s, 3.5 GB). These runs were made at the source state of this commit with its binaries built by hand. The tape image has not been built into the testbench yet.
 
 ## Running
 
@@ -130,7 +169,6 @@ At full offered load the channel can send up to 10 M command frames a second, so
 ## Decisions where the specification is silent
 
 - The channel never sets DH on the first CCW. A one-CCW exchange gets no credit IU, so the data header could not carry the RX_ID.
-- After `CS_ERROR` the back-end holds only the exchange's own later CCWs, in both images. In the tape image this lets the device's other exchanges run, which is safe because every held CCW of the failed exchange is aborted and never executed.
 - A record with a long service time is completed as aborted only when that time is up, so late completions are possible.
 - A control abort carries the exchange's window and the highest k sent.
 - An inbound IU is given to the model when its first intact copy has left the pins, in sequence order, and a completion likewise. A dispatch record and an outbound IU are given when the agent accepts the frame.
@@ -140,7 +178,7 @@ At full offered load the channel can send up to 10 M command frames a second, so
 
 ## Limits
 
-- The agent's receiver samples ideally, so it does not test our transmitter's timing.
+- The simulation models of our output cells have no delay, so the window check sees only skew that the RTL or a primitive model makes. The board and the real output cells are covered by the budget alone.
 - The register domain cannot be reset alone through CONTROL and is not tested alone.
 - The first cycle after each reset sees only pin activity (training or IDLE beats) on the reset link, because IUs flow only after the link retrains. The other link keeps its traffic through the reset. The engine reset test prints when the first IU crossed after it.
 - Only trace word 0 is read back and compared, and only its slot and k fields.
