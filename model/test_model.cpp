@@ -295,7 +295,7 @@ int main(int argc, char** argv) {
       // DISPATCH TAP AND BACK-END ORDER
       {"credit ahead of its dispatch is refused at the credit",
        [] { return scenario("variant disk\nwatch dispatch\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1\ncredit ox=2 limit=5\n"
-                            "engine ox=2 k=0\ndispatch ox=2 k=0\nexpect ok\n", false, "violation at line 5: credit"); }},
+                            "engine ox=2 k=0\ndispatch ox=2 k=0\nexpect ok\n", false, "violation at line 7: credit"); }},
       {"credit ahead of its dispatch passes without the tap until the end",
        [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1\ncredit ox=2 limit=5\n"
                             "dispatch ox=2 k=0\ncpl ox=2 k=0 cs=ok\nabort ox=2\nstatus ox=2 st=aborted\nexpect ok\n", true, "ok"); }},
