@@ -46,12 +46,36 @@ run_one() {
   local binary=$build/$variant/Vtb_top
   local log=$out/$variant-${spec//\//-}.log
   local start=$SECONDS
+
+  # RATE PROFILES
+  # A rate row names its profile as test/mix=M/rt=R/chains=C/load=L/us=W. The wall-clock
+  # limit allows 10 us of simulated time a second, well under the usual 24.
+  local profile=() limit=900
+  if [[ $spec == rate_*/* && $spec != */plant=* ]]; then
+    local mix=uniform rt=0 chains=short load=full us=200 field
+    IFS=/ read -r -a fields <<< "${spec#*/}"
+    for field in "${fields[@]}"; do
+      case ${field%%=*} in
+        mix)    mix=${field#*=} ;;
+        rt)     rt=${field#*=} ;;
+        chains) chains=${field#*=} ;;
+        load)   load=${field#*=} ;;
+        us)     us=${field#*=} ;;
+        *)      echo "rate row $spec: unknown field $field" > "$log"; echo "$variant:$spec 0" >> "$out/done"; return ;;
+      esac
+    done
+    profile=(+rate_name="$mix-$chains-$load-rt$rt" +rate_mix="$mix" +rate_rt_us="$rt" +rate_chains="$chains"
+             +rate_load="$load" +rate_us="$us" +timeout_us=$(( us + 6000 )))
+    limit=$(( 900 + us / 10 ))
+  fi
+
   if [[ ! -x $binary ]]; then
     echo "testbench binary $binary missing" > "$log"
   else
     local coverage=()
     [[ -n ${COVERAGE:-} ]] && coverage=(+verilator+coverage+file+"${log%.log}.dat")
-    timeout 900 "$binary" +test="$test" +seed="$seed" +plant="$plant" +rate_dir="$build" "${coverage[@]}" > "$log" 2>&1
+    timeout "$limit" "$binary" +test="$test" +seed="$seed" +plant="$plant" +rate_dir="$build" "${profile[@]}" \
+      "${coverage[@]}" > "$log" 2>&1
     echo "exit code $?" >> "$log"
   fi
   echo "$variant:$spec $(( SECONDS - start ))" >> "$out/done"

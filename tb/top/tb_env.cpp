@@ -15,6 +15,7 @@
 #include <vector>
 
 #include "svdpi.h"
+#include "verilated.h"
 #include "ficon_model_dpi.h"
 
 namespace {
@@ -186,6 +187,7 @@ class Link {
   long accepted = 0, discarded = 0, dut_bad_frames = 0, xoff_beats_peer = 0, xoff_beats_own = 0;
   long injected_crc = 0;   // frames whose only fault is a flipped bit
   long acked = 0, ups = 0, downs = 0, timeouts = 0, injected = 0, status_discarded = 0;
+  long busy_beats = 0, data_beats = 0;   // frame beats and all beats sent in DATA
   double last_up_ns = -1;
   int align_count = 0, tx_data_count = 0, rx_data_count = 0;
 
@@ -418,6 +420,7 @@ class Link {
       timeout_beats = 0;
     }
     if (mute_beats > 0) mute_beats--;
+    data_beats++;
     if (peer_xoff) xoff_beats_peer++;
     if (own_xoff) xoff_beats_own++;
 
@@ -432,6 +435,7 @@ class Link {
     if (wire_pos > 0 && p_stall > 0 && urand() < p_stall) return;
     code = wire_codes[wire_pos];
     word = wire_words[wire_pos];
+    busy_beats++;
     wire_pos++;
     if (wire_pos == wire_codes.size()) {
       wire_active = false;
@@ -726,6 +730,7 @@ Link* links[2] = {nullptr, nullptr};
 struct Probe {
   std::unordered_map<uint64_t, double> ready_at;   // (ox, k) -> last bit of the command or data header
   std::vector<double> latencies;
+  std::vector<double> latency_times;   // dispatch time of each latency sample
   std::vector<double> dispatch_times;
   bool enabled = true;
 };
@@ -782,6 +787,20 @@ class Channel : public Upper {
   bool edge_order = false;         // lowest unsent CCW last, once the credit spans W from it
   int over_credit = 0;             // command IUs to send at k = L
   double pace_per_us = 0, tokens = 0, token_ns = 0;
+  double hot_share = 0;            // share of exchanges on device 0, the rest uniform
+
+  // ROUND TRIP
+  // A credit or retry IU takes effect round_trip_ns after its first beat reached the pins,
+  // which stands for the FC controller, the switch and the channel's own processing.
+  struct Grant {
+    double due;
+    uint16_t ox;
+    int type, field, low, rxid;
+  };
+  double round_trip_ns = 0;
+  std::deque<Grant> grants;
+  std::set<uint16_t> abort_on_grant;   // drain aborts that wait for the exchange's first credit
+  long opened_per_slice[4] = {};
 
   // STATE
   std::map<uint16_t, Exchange> open;
@@ -807,6 +826,7 @@ class Channel : public Upper {
   int pick_device() {
     if (device_fixed >= 0) return device_fixed;
     if (hot_spot) return 0;
+    if (hot_share > 0 && urand() < hot_share) return 0;
     if (slice_only >= 0) return irand(0, devices / 4 - 1) * 4 + slice_only;
     if (device_span > 0) return irand(0, device_span - 1);
     return irand(0, devices - 1);
@@ -817,6 +837,7 @@ class Channel : public Upper {
     while (open.count(next_ox) || next_ox == 0xFFFF) next_ox++;
     x.ox = next_ox++;
     x.device = pick_device();
+    opened_per_slice[x.device & 3]++;
     int length = irand(chain_min, chain_max);
     for (int k = 0; k < length; k++) {
       Ccw c;
@@ -948,6 +969,7 @@ class Channel : public Upper {
   }
 
   bool next_iu(std::vector<uint8_t>& payload, int& tag) override {
+    release_grants();
     while (open.size() < size_t(max_open) && generated < target) open_exchange();
     if (over_iu(payload, tag)) return true;
     while (!pool.empty()) {
@@ -1052,6 +1074,8 @@ class Channel : public Upper {
     link_up = up;
     model_link(0, up);
     if (up) return;
+    grants.clear();
+    abort_on_grant.clear();
     second_ending.insert(recent_endings.begin(), recent_endings.end());
     recent_endings.clear();
     pool.clear();
@@ -1070,6 +1094,8 @@ class Channel : public Upper {
   }
 
   void forget_all() {
+    grants.clear();
+    abort_on_grant.clear();
     first_order.clear();
     forgotten += long(open.size());
     ended += long(open.size());
@@ -1084,7 +1110,7 @@ class Channel : public Upper {
     }
   }
 
-  void delivered(const std::vector<uint8_t>& payload, double) override {
+  void delivered(const std::vector<uint8_t>& payload, double t_first) override {
     std::vector<uint32_t> w = to_words(payload);
     w.resize(4, 0);
     if (plant == "outbound" && !plant_done && (w[0] >> 28) == IU_STATUS) {
@@ -1121,11 +1147,7 @@ class Channel : public Upper {
         credits++;
         if (payload.size() != 8) fail("channel: credit IU of %zu bytes", payload.size());
         if (x.doomed) break;
-        x.rxid = rxid;
-        if (x.window >= 0 && x.window != low) fail("channel: OX_ID %04X window changed from %d to %d", ox, x.window, low);
-        x.window = low;
-        x.limit = std::max(x.limit, field);
-        refill(x);
+        grant({t_first + round_trip_ns, ox, type, field, low, rxid});
         break;
       case IU_RETRY:
         retries++;
@@ -1135,9 +1157,7 @@ class Channel : public Upper {
           fail("channel: retry of CCW %d, chain has %zu", field, x.ccws.size());
           break;
         }
-        x.rxid = rxid;
-        x.retries++;
-        pool.push_front({ox, K_RETRY, field, serial++});
+        grant({t_first + round_trip_ns, ox, type, field, low, rxid});
         break;
       case IU_STATUS: {
         if (payload.size() != 16) fail("channel: status IU of %zu bytes", payload.size());
@@ -1153,6 +1173,61 @@ class Channel : public Upper {
       }
       default:
         fail("channel: outbound IU of unknown type %X", type);
+    }
+  }
+
+  // GRANTS AFTER THE ROUND TRIP
+  void grant(const Grant& g) {
+    if (round_trip_ns > 0 && g.due > now_ns) grants.push_back(g);
+    else apply_grant(g);
+  }
+
+  void release_grants() {
+    while (!grants.empty() && grants.front().due <= now_ns) {
+      Grant g = grants.front();
+      grants.pop_front();
+      apply_grant(g);
+    }
+  }
+
+  void apply_grant(const Grant& g) {
+    auto it = open.find(g.ox);
+    if (it == open.end()) return;
+    Exchange& x = it->second;
+    if (x.doomed) return;
+    if (g.type == IU_RETRY) {
+      if (x.aborted) return;
+      x.rxid = g.rxid;
+      x.retries++;
+      pool.push_front({g.ox, K_RETRY, g.field, serial++});
+      return;
+    }
+    x.rxid = g.rxid;
+    if (x.window >= 0 && x.window != g.low) fail("channel: OX_ID %04X window changed from %d to %d", g.ox, x.window, g.low);
+    x.window = g.low;
+    x.limit = std::max(x.limit, g.field);
+    if (abort_on_grant.erase(g.ox)) {
+      abort_now(x);
+      return;
+    }
+    refill(x);
+  }
+
+  // Ends the sending of an exchange with a control abort, once the engine has named its
+  // RX_ID and window, so that long chains need not run to their end in a drain.
+  void abort_now(Exchange& x) {
+    if (x.aborted || x.doomed) return;
+    x.aborted = true;
+    x.unsent.clear();
+    push(x.ox, K_ABORT, 0);
+  }
+
+  void abort_open() {
+    for (auto& entry : open) {
+      Exchange& x = entry.second;
+      if (x.aborted || x.doomed || x.ccws.size() < 2 || x.next_k >= int(x.ccws.size())) continue;
+      if (x.limit < 0) abort_on_grant.insert(x.ox);
+      else abort_now(x);
     }
   }
 
@@ -1349,6 +1424,7 @@ class Backend : public Upper {
       auto it = probe.ready_at.find(probe_key(r.ox, uint32_t(r.k)));
       if (it != probe.ready_at.end()) {
         probe.latencies.push_back(t_first - it->second);
+        probe.latency_times.push_back(t_first);
         probe.ready_at.erase(it);
       }
     }
@@ -1421,6 +1497,170 @@ double percentile(std::vector<double> values, double p) {
   return values[index];
 }
 
+
+}  // namespace
+
+extern "C" void tb_set(const char* key, double value);
+
+namespace {
+
+// RATE PROFILES
+// A rate run is one of the rate tests with +rate_name, +rate_mix, +rate_rt_us, +rate_chains and
+// +rate_load, applied here on top of the test's own knobs when it starts its traffic.
+struct RateProfile {
+  bool active = false, applied = false, measuring = false;
+  std::string name, mix, chains, load;
+  double round_trip_us = 0;
+
+  // LINK LOSSES
+  bool losses = false;
+  int loss_state = 0, loss_link = 0;
+  double loss_next_ns = 0, loss_started_ns = 0;
+  double up_ns = 0, tick_ns = 0;   // time in the window with both links up
+  bool both_up = false;
+  std::vector<std::pair<double, double>> down;   // a link down, to its return
+
+  // WINDOW SNAPSHOTS
+  long opened[4] = {}, retries = 0, errors = 0, dispatches = 0, front_downs = 0, back_downs = 0;
+  long front_xoff = 0, back_xoff = 0, front_busy = 0, front_beats = 0, back_busy = 0, back_beats = 0;
+};
+RateProfile profile;
+
+std::string plusarg(const char* prefix) {
+  const char* match = Verilated::commandArgsPlusMatch(prefix);
+  if (!match || std::strlen(match) <= std::strlen(prefix) + 1) return "";
+  return std::string(match + 1 + std::strlen(prefix));
+}
+
+
+void rate_profile_read() {
+  profile.name = plusarg("rate_name=");
+  profile.active = !profile.name.empty();
+  if (!profile.active) return;
+  profile.mix = plusarg("rate_mix=");
+  profile.chains = plusarg("rate_chains=");
+  profile.load = plusarg("rate_load=");
+  std::string rt = plusarg("rate_rt_us=");
+  if (profile.mix.empty()) profile.mix = "uniform";
+  if (profile.chains.empty()) profile.chains = "short";
+  if (profile.load.empty()) profile.load = "full";
+  profile.round_trip_us = rt.empty() ? 0.0 : std::atof(rt.c_str());
+}
+
+void rate_profile_apply() {
+  if (!profile.active || profile.applied) return;
+  profile.applied = true;
+  const std::string& mix = profile.mix;
+  bool known = true;
+  tb_set("round_trip", profile.round_trip_us * 1000.0);
+  if (profile.chains == "long") tb_set("chain_max", 256);
+  else if (profile.chains != "short") known = false;
+  if (profile.load == "rated") tb_set("pace", 6.0);
+  else if (profile.load != "full") known = false;
+  if (mix == "hotspot") {
+    tb_set("hot_spot", 1);
+  } else if (mix == "allwrite") {
+    tb_set("all_dh", 1);
+  } else if (mix == "ooo") {
+    tb_set("out_of_order", 1);
+  } else if (mix == "retry") {
+    tb_set("p_retry", 0.035);
+    tb_set("p_error", 0.002);
+  } else if (mix == "retry_xoff") {
+    // Service of 1 to 3 us keeps about 12 records queued at 6 M/s, so XOFF at 16 comes and
+    // goes while retries hold later records.
+    tb_set("p_retry", 0.035);
+    tb_set("p_error", 0.002);
+    tb_set("service_min", 1000);
+    tb_set("service_max", 3000);
+    tb_set("xoff_level", 16);
+  } else if (mix == "linkloss") {
+    profile.losses = true;
+    profile.loss_next_ns = now_ns + 50000.0;
+  } else if (mix == "hotshare") {
+    tb_set("hot_share", 0.5);
+  } else if (mix == "hotspot_retry") {
+    tb_set("hot_spot", 1);
+    tb_set("p_retry", 0.035);
+  } else if (mix != "uniform") {
+    known = false;
+  }
+  if (!known) fail("rate profile: unknown mix %s, chains %s or load %s", mix.c_str(), profile.chains.c_str(), profile.load.c_str());
+  info("rate profile %s: mix %s, chains %s, load %s, round trip %.1f us", profile.name.c_str(), mix.c_str(),
+       profile.chains.c_str(), profile.load.c_str(), profile.round_trip_us);
+}
+
+// Front and back-end far-end resets in turn, each 100 us after the link before it is back up,
+// because a link takes about 120 us to train. The link is quiesced until every frame on it is
+// acknowledged, as in the loss tests, so the model never has to guess whether an IU or
+// completion reached the engine.
+void rate_tick() {
+  bool both_up = links[0]->up_state && links[1]->up_state;
+  if (profile.measuring && both_up) profile.up_ns += now_ns - profile.tick_ns;
+  profile.tick_ns = now_ns;
+  if (both_up != profile.both_up && profile.applied) {
+    if (both_up) profile.down.back().second = now_ns;
+    else profile.down.push_back({now_ns, 1e300});
+  }
+  profile.both_up = both_up;
+  if (!profile.losses) return;
+  Link& link = *links[profile.loss_link];
+  switch (profile.loss_state) {
+    case 0:
+      if (now_ns < profile.loss_next_ns) return;
+      link.quiesce = true;
+      profile.loss_started_ns = now_ns;
+      profile.loss_state = 1;
+      break;
+    case 1:
+      if (!link.unacked.empty()) {
+        if (now_ns - profile.loss_started_ns > 50000.0) {
+          fail("rate profile: %s link frames still unacknowledged 50 us into the loss", link.name());
+          link.quiesce = false;
+          profile.losses = false;
+        }
+        return;
+      }
+      link.kill_pending = true;
+      link.kill_midframe = false;
+      link.kill_ns = 5000.0;
+      link.kill_deadline = now_ns + 3000.0;
+      link.quiesce = false;
+      profile.loss_state = 2;
+      break;
+    default:
+      if (link.kill_pending || link.stopped || !link.up_state) return;
+      profile.loss_state = 0;
+      profile.loss_link ^= 1;
+      profile.loss_next_ns = now_ns + 100000.0;
+      if (!profile.measuring) profile.losses = false;
+      break;
+  }
+}
+
+void rate_snapshot(long sign) {
+  for (int s = 0; s < 4; s++) profile.opened[s] += sign * channel->opened_per_slice[s];
+  profile.retries += sign * backend->cs_count[CS_RETRY];
+  profile.errors += sign * backend->cs_count[CS_ERROR];
+  profile.dispatches += sign * backend->dispatches;
+  profile.front_downs += sign * links[0]->downs;
+  profile.back_downs += sign * links[1]->downs;
+  profile.front_xoff += sign * links[0]->xoff_beats_peer;
+  profile.back_xoff += sign * links[1]->xoff_beats_own;
+  profile.front_busy += sign * links[0]->busy_beats;
+  profile.front_beats += sign * links[0]->data_beats;
+  profile.back_busy += sign * links[1]->busy_beats;
+  profile.back_beats += sign * links[1]->data_beats;
+}
+
+// The window ends: no more losses, and the rest drains without the round trip, with long
+// chains aborted, because only the window is measured.
+void rate_window_end() {
+  profile.measuring = false;
+  profile.losses = profile.losses && profile.loss_state != 0;
+  channel->round_trip_ns = 0;
+  if (profile.chains == "long") channel->abort_open();
+}
 }  // namespace
 
 // DPI EXPORTS TO THE SYSTEMVERILOG TESTBENCH
@@ -1451,6 +1691,7 @@ void tb_setup(int image, int seed, const char* planted) {
   links[1]->plant_xoff = plant == "xoff";
   model_handle = fm_create(image, WINDOW);
   if (model_handle < 0) fail("reference model: fm_create returned %d", model_handle);
+  rate_profile_read();
   info("testbench: variant %s, seed %d, front %+.0f ppm, back %+.0f ppm", image ? "tape" : "disk", seed, links[0]->ppm,
        links[1]->ppm);
   std::printf("  front lane skew (UI/4):");
@@ -1463,6 +1704,8 @@ void tb_setup(int image, int seed, const char* planted) {
 int tb_lane_skew(int link, int lane) { return links[link]->skew_quarters[lane]; }
 
 int tb_tx_beat(int link, double t, int* code, int* word, double* ui) {
+  now_ns = t;
+  rate_tick();
   uint32_t w = 0;
   int stopped = links[link]->tx_beat(t, *code, w, *ui);
   *word = int(w);
@@ -1505,6 +1748,8 @@ void tb_set(const char* key, double value) {
   else if (k == "edge_order") channel->edge_order = value != 0;
   else if (k == "over_credit") channel->over_credit = int(value);
   else if (k == "pace") channel->pace_per_us = value;
+  else if (k == "round_trip") channel->round_trip_ns = value;
+  else if (k == "hot_share") channel->hot_share = value;
   else if (k == "dh_buffer_differs") channel->dh_buffer_differs = value != 0;
   else if (k == "service_min") backend->service_min_ns = value;
   else if (k == "service_max") backend->service_max_ns = value;
@@ -1534,7 +1779,10 @@ void tb_set(const char* key, double value) {
   else fail("testbench: unknown knob %s", key);
 }
 
-void tb_traffic(int exchanges) { channel->target += exchanges; }
+void tb_traffic(int exchanges) {
+  rate_profile_apply();
+  channel->target += exchanges;
+}
 
 void tb_traffic_stop() { channel->target = channel->generated; }
 
@@ -1669,11 +1917,94 @@ double rate_begin_ns = 0, rate_end_ns = 0;
 void tb_rate_mark(int end) {
   if (end) rate_end_ns = now_ns;
   else rate_begin_ns = now_ns;
+  if (!profile.active) return;
+  rate_snapshot(end ? 1 : -1);
+  profile.measuring = !end;
+  if (end) rate_window_end();
+}
+
+// A profile run writes every figure of its window and leaves the judgement to the parser,
+// so it fails here only on the checks of the models.
+static void rate_profile_report(const char* path) {
+  std::string file = path;
+  size_t slash = file.rfind('/');
+  file = (slash == std::string::npos ? std::string(".") : file.substr(0, slash)) + "/rate-" +
+         (variant ? "tape" : "disk") + "-" + profile.name + ".txt";
+  FILE* out = std::fopen(file.c_str(), "w");
+  if (!out) {
+    fail("testbench: cannot write %s", file.c_str());
+    return;
+  }
+  long counted = 0;
+  for (double t : probe.dispatch_times) counted += (t >= rate_begin_ns && t < rate_end_ns) ? 1 : 0;
+  std::vector<double> lat;
+  for (size_t i = 0; i < probe.latencies.size(); i++)
+    if (probe.latency_times[i] >= rate_begin_ns && probe.latency_times[i] < rate_end_ns) lat.push_back(probe.latencies[i]);
+  double window_ns = rate_end_ns - rate_begin_ns;
+  double window_us = window_ns / 1000.0;
+  double rate = window_ns > 0 ? double(counted) / (window_ns * 1e-9) : 0;
+  long over = 0;
+  for (double v : lat) over += v > 2000.0 ? 1 : 0;
+  double worst = lat.empty() ? 0.0 : *std::max_element(lat.begin(), lat.end());
+  auto percent = [](long part, long whole) { return whole > 0 ? 100.0 * double(part) / double(whole) : 0.0; };
+  long opened = profile.opened[0] + profile.opened[1] + profile.opened[2] + profile.opened[3];
+
+  std::fprintf(out, "variant %s\n", variant ? "tape" : "disk");
+  std::fprintf(out, "run %s\n", profile.name.c_str());
+  std::fprintf(out, "mix %s\n", profile.mix.c_str());
+  std::fprintf(out, "chains %s (1 to %d CCWs)\n", profile.chains.c_str(), channel->chain_max);
+  std::fprintf(out, "load %s\n", profile.load.c_str());
+  std::fprintf(out, "round trip %.1f us\n", profile.round_trip_us);
+  std::fprintf(out, "window %.1f us to %.1f us\n", rate_begin_ns / 1000.0, rate_end_ns / 1000.0);
+  std::fprintf(out, "exchanges opened %ld (slices %ld %ld %ld %ld)\n", opened, profile.opened[0], profile.opened[1],
+               profile.opened[2], profile.opened[3]);
+  std::fprintf(out, "dispatches %ld\n", counted);
+  std::fprintf(out, "rate %.3f M CCWs/s\n", rate / 1e6);
+  std::fprintf(out, "latency samples %zu\n", lat.size());
+  std::fprintf(out, "latency p50 %.1f ns\n", percentile(lat, 0.5));
+  std::fprintf(out, "latency p99 %.1f ns\n", percentile(lat, 0.99));
+  std::fprintf(out, "latency max %.1f ns\n", worst);
+  std::fprintf(out, "latency over 2 us %ld\n", over);
+  std::fprintf(out, "front XOFF %.1f us (%.2f%%)\n", profile.front_xoff * BEAT_NS / 1000.0,
+               percent(profile.front_xoff, profile.front_beats));
+  std::fprintf(out, "back-end XOFF %.1f us (%.2f%%)\n", profile.back_xoff * BEAT_NS / 1000.0,
+               percent(profile.back_xoff, profile.back_beats));
+  std::fprintf(out, "front link in busy %.2f%%\n", percent(profile.front_busy, profile.front_beats));
+  std::fprintf(out, "back-end link in busy %.2f%%\n", percent(profile.back_busy, profile.back_beats));
+  std::fprintf(out, "retries %ld (%.2f%% of dispatches), errors %ld\n", profile.retries, percent(profile.retries, profile.dispatches),
+               profile.errors);
+  std::fprintf(out, "link losses front %ld back %ld\n", profile.front_downs, profile.back_downs);
+  std::fprintf(out, "both links up %.1f us, rate %.3f M CCWs/s\n", profile.up_ns / 1000.0,
+               profile.up_ns > 0 ? double(counted) / (profile.up_ns * 1e-9) / 1e6 : 0.0);
+  long clear = 0, clear_over = 0;
+  double clear_worst = 0;
+  for (size_t i = 0; i < probe.latencies.size(); i++) {
+    double end = probe.latency_times[i], start = end - probe.latencies[i];
+    if (end < rate_begin_ns || end >= rate_end_ns) continue;
+    bool overlaps = false;
+    for (auto& gap : profile.down) overlaps = overlaps || (gap.first < end && gap.second > start);
+    if (overlaps) continue;
+    clear++;
+    clear_over += probe.latencies[i] > 2000.0 ? 1 : 0;
+    clear_worst = std::max(clear_worst, probe.latencies[i]);
+  }
+  std::fprintf(out, "clear of link-down time: samples %ld, max %.1f ns, over 2 us %ld\n", clear, clear_worst, clear_over);
+  std::fprintf(out, "histogram (100 ns bins)\n");
+  std::map<int, long> bins;
+  for (double v : lat) bins[int(v / 100.0)]++;
+  for (auto& b : bins) std::fprintf(out, "  %5d-%5d ns %ld\n", b.first * 100, b.first * 100 + 100, b.second);
+  std::fclose(out);
+  std::printf("rate %s: %.3f M CCWs/s over %.1f us, latency p99 %.1f ns, max %.1f ns, %zu samples\n", profile.name.c_str(),
+              rate / 1e6, window_us, percentile(lat, 0.99), worst, lat.size());
 }
 
 // Rate over a fixed window of offered load, so a stalled engine shows as a low rate, and
 // latency over every dispatch of the run. Fails the test when a target is missed.
 void tb_rate_report(const char* path, const char* mix) {
+  if (profile.active) {
+    rate_profile_report(path);
+    return;
+  }
   FILE* out = std::fopen(path, "w");
   if (!out) {
     fail("testbench: cannot write %s", path);

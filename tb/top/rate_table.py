@@ -1,0 +1,274 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+import tempfile
+
+FIELDS = {
+    "variant": r"variant (disk|tape)",
+    "run": r"run (\S+)",
+    "mix": r"mix (\S+)",
+    "chains": r"chains (short|long) \(1 to (\d+) CCWs\)",
+    "load": r"load (rated|full)",
+    "round_trip": r"round trip ([\d.]+) us",
+    "window": r"window ([\d.]+) us to ([\d.]+) us",
+    "opened": r"exchanges opened (\d+) \(slices (\d+) (\d+) (\d+) (\d+)\)",
+    "dispatches": r"dispatches (\d+)",
+    "rate": r"rate ([\d.]+) M CCWs/s",
+    "samples": r"latency samples (\d+)",
+    "p50": r"latency p50 ([\d.]+) ns",
+    "p99": r"latency p99 ([\d.]+) ns",
+    "max": r"latency max ([\d.]+) ns",
+    "over": r"latency over 2 us (\d+)",
+    "front_xoff": r"front XOFF ([\d.]+) us \(([\d.]+)%\)",
+    "back_xoff": r"back-end XOFF ([\d.]+) us \(([\d.]+)%\)",
+    "front_busy": r"front link in busy ([\d.]+)%",
+    "back_busy": r"back-end link in busy ([\d.]+)%",
+    "retries": r"retries (\d+) \(([\d.]+)% of dispatches\), errors (\d+)",
+    "losses": r"link losses front (\d+) back (\d+)",
+    "up": r"both links up ([\d.]+) us, rate ([\d.]+) M CCWs/s",
+    "clear": r"clear of link-down time: samples (\d+), max ([\d.]+) ns, over 2 us (\d+)",
+    "histogram": r"histogram \(100 ns bins\)",
+}
+BIN = re.compile(r"\s+(\d+)-\s*(\d+) ns (\d+)")
+
+RATE_TARGET = 6.0        # M CCWs/s
+RATED_SHARE = 0.995      # a paced run must dispatch what was offered
+LATENCY_TARGET = 2000.0  # ns
+DESIGN_ROUND_TRIP = 10.0 # us
+
+
+class ParseError(Exception):
+    pass
+
+
+def rows(tests, group):
+    for line in open(tests):
+        fields = line.split()
+        if len(fields) < 3 or fields[0].startswith("#") or fields[-1] != group:
+            continue
+        spec = fields[0]
+        profile = {"mix": "uniform", "rt": "0", "chains": "short", "load": "full", "us": "200"}
+        for part in spec.split("/")[1:]:
+            key, _, value = part.partition("=")
+            if key not in profile:
+                raise ParseError(f"{tests}: unknown field {part} in {spec}")
+            profile[key] = value
+        for variant in fields[1:-1]:
+            yield variant, spec, profile
+
+
+def parse_report(path):
+    if not os.path.isfile(path):
+        raise ParseError(f"{path}: report missing")
+    figures = {}
+    in_histogram = False
+    for number, line in enumerate(open(path), 1):
+        line = line.rstrip("\n")
+        if in_histogram:
+            if not BIN.fullmatch(line):
+                raise ParseError(f"{path}:{number}: unparsed histogram line: {line}")
+            continue
+        for key, pattern in FIELDS.items():
+            match = re.fullmatch(pattern, line)
+            if match:
+                if key in figures:
+                    raise ParseError(f"{path}:{number}: {key} given twice")
+                figures[key] = match.groups()
+                in_histogram = key == "histogram"
+                break
+        else:
+            raise ParseError(f"{path}:{number}: unparsed line: {line}")
+    missing = [key for key in FIELDS if key not in figures]
+    if missing:
+        raise ParseError(f"{path}: missing {', '.join(missing)}")
+    return figures
+
+
+def log_result(path):
+    if not os.path.isfile(path):
+        raise ParseError(f"{path}: log missing")
+    for line in open(path):
+        match = re.match(r"TEST \S+ (disk|tape) seed \d+: (PASS|FAIL)", line)
+        if match:
+            return match.group(2), line.strip()
+    raise ParseError(f"{path}: no TEST line")
+
+
+def judge(group, profile, figures):
+    misses = []
+    rate = float(figures["rate"][0])
+    if group == "rate-rt":
+        if float(profile["rt"]) <= DESIGN_ROUND_TRIP and rate < RATE_TARGET:
+            misses.append(f"rate {rate:.3f} below {RATE_TARGET}")
+        return misses, "not judged"
+    floor = RATE_TARGET * RATED_SHARE if profile["load"] == "rated" else RATE_TARGET
+    # Links are down about half of a link-loss run, so its rate is taken over the time both are up.
+    if profile["mix"] == "linkloss":
+        rate = float(figures["up"][1])
+    if rate < floor:
+        misses.append(f"rate {rate:.3f} below {floor:.3f}")
+    if float(figures["back_xoff"][0]) > 0:
+        return misses, "not judged"
+    worst = float(figures["max"][0])
+    # A CCW that waited while a link was down or training is excluded, as the back-end's own waits are.
+    if profile["mix"] == "linkloss":
+        worst = float(figures["clear"][1])
+    if worst > LATENCY_TARGET:
+        misses.append(f"latency max {worst:.0f} ns over {LATENCY_TARGET:.0f}")
+    return misses, "judged"
+
+
+def table(group, entries):
+    lines = []
+    for variant in ("disk", "tape"):
+        chosen = [e for e in entries if e["variant"] == variant]
+        if not chosen:
+            continue
+        lines.append(f"\n### {variant}\n")
+        lines.append("| Mix | Chains | Load | Round trip (us) | Rate (M/s) | p50 (ns) | p99 (ns) | Max (ns) "
+                     "| Over 2 us | Front XOFF (us) | Back-end XOFF (us) | Front in busy | Exchanges per slice | Result |")
+        lines.append("|---|---|---|---|---|---|---|---|---|---|---|---|---|---|")
+        for e in chosen:
+            f = e["figures"]
+            if f is None:
+                lines.append(f"| {e['profile']['mix']} | {e['profile']['chains']} | {e['profile']['load']} "
+                             f"| {e['profile']['rt']} | | | | | | | | | | {e['result']} |")
+                continue
+            slices = " / ".join(f["opened"][1:])
+            over = f"{f['over'][0]} of {f['samples'][0]}"
+            lines.append(f"| {f['mix'][0]} | {f['chains'][0]} | {f['load'][0]} | {float(f['round_trip'][0]):g} "
+                         f"| {float(f['rate'][0]):.3f} | {float(f['p50'][0]):,.0f} | {float(f['p99'][0]):,.0f} "
+                         f"| {float(f['max'][0]):,.0f} | {over} | {float(f['front_xoff'][0]):,.1f} "
+                         f"| {float(f['back_xoff'][0]):,.1f} | {float(f['front_busy'][0]):.1f}% | {slices} "
+                         f"| {e['result']} |")
+    return "\n".join(lines) + "\n"
+
+
+def check(tests, group, directory, output):
+    entries = []
+    failures = 0
+    for variant, spec, profile in rows(tests, group):
+        name = f"{profile['mix']}-{profile['chains']}-{profile['load']}-rt{profile['rt']}"
+        report = os.path.join(directory, f"rate-{variant}-{name}.txt")
+        log = os.path.join(directory, f"logs-{group}", f"{variant}-{spec.replace('/', '-')}.log")
+        entry = {"variant": variant, "profile": profile, "figures": None}
+        try:
+            outcome, line = log_result(log)
+            entry["figures"] = parse_report(report)
+            misses, latency = judge(group, profile, entry["figures"])
+            if outcome != "PASS":
+                misses.insert(0, "test failed")
+            notes = misses + (["latency not judged (back-end XOFF)"] if latency == "not judged" and group == "rate-mix" else [])
+            if profile["mix"] == "linkloss":
+                up = entry["figures"]["up"]
+                clear = entry["figures"]["clear"]
+                notes.append(f"{float(up[1]):.3f} M/s over {float(up[0]):,.0f} us with both links up, "
+                             f"max {float(clear[1]):,.0f} ns and {clear[2]} over 2 us of {clear[0]} clear of link-down time")
+            entry["result"] = "; ".join(notes) if notes else "meets"
+            if misses:
+                failures += 1
+                print(f"MISS   {variant}:{name}: {entry['result']}")
+            else:
+                print(f"MEETS  {variant}:{name}: {entry['result']}")
+        except (ParseError, ValueError) as error:
+            entry["result"] = "no figures"
+            failures += 1
+            print(f"ERROR  {variant}:{name}: {error}")
+        entries.append(entry)
+    if not entries:
+        print(f"no rows in group {group}")
+        return 1
+    text = table(group, entries)
+    if output:
+        with open(output, "w") as out:
+            out.write(text)
+    else:
+        sys.stdout.write(text)
+    print(f"{group}: {len(entries) - failures} meet, {failures} missed or without figures")
+    return 1 if failures else 0
+
+
+GOOD = """variant disk
+run uniform-short-rated-rt10
+mix uniform
+chains short (1 to 8 CCWs)
+load rated
+round trip 10.0 us
+window 186.1 us to 386.1 us
+exchanges opened 300 (slices 75 75 75 75)
+dispatches 1200
+rate 6.000 M CCWs/s
+latency samples 1200
+latency p50 800.0 ns
+latency p99 900.0 ns
+latency max 950.0 ns
+latency over 2 us 0
+front XOFF 0.0 us (0.00%)
+back-end XOFF 0.0 us (0.00%)
+front link in busy 61.00%
+back-end link in busy 60.00%
+retries 0 (0.00% of dispatches), errors 0
+link losses front 0 back 0
+both links up 200.0 us, rate 6.000 M CCWs/s
+clear of link-down time: samples 1200, max 950.0 ns, over 2 us 0
+histogram (100 ns bins)
+    800-  900 ns 1100
+    900- 1000 ns 100
+"""
+
+
+def self_test():
+    spec = "rate_uniform/mix=uniform/rt=10/chains=short/load=rated/us=200"
+    cases = {
+        "good": (GOOD, "PASS", 0),
+        "missing figure": (GOOD.replace("latency p99 900.0 ns\n", ""), "PASS", 1),
+        "unparsed line": (GOOD.replace("latency max 950.0 ns", "latency max 950.0 ns (target 2000)"), "PASS", 1),
+        "not a number": (GOOD.replace("rate 6.000", "rate nan"), "PASS", 1),
+        "bad histogram": (GOOD + "garbage\n", "PASS", 1),
+        "failed test": (GOOD, "FAIL", 1),
+        "missed latency": (GOOD.replace("latency max 950.0 ns", "latency max 2950.0 ns"), "PASS", 1),
+        "no report": (None, "PASS", 1),
+    }
+    wrong = 0
+    for name, (report, outcome, expected) in cases.items():
+        with tempfile.TemporaryDirectory() as directory:
+            tests = os.path.join(directory, "tests.txt")
+            with open(tests, "w") as out:
+                out.write(f"{spec} disk rate-mix\n")
+            os.makedirs(os.path.join(directory, "logs-rate-mix"))
+            with open(os.path.join(directory, "logs-rate-mix", "disk-" + spec.replace("/", "-") + ".log"), "w") as out:
+                out.write(f"TEST rate_uniform disk seed 1: {outcome} (0 errors, 400.0 us)\n")
+            if report is not None:
+                with open(os.path.join(directory, "rate-disk-uniform-short-rated-rt10.txt"), "w") as out:
+                    out.write(report)
+            status = check(tests, "rate-mix", directory, os.path.join(directory, "table.md"))
+        verdict = "as expected" if status == expected else "WRONG"
+        wrong += status != expected
+        print(f"self-test {name}: exit {status}, {verdict}")
+    print(f"rate parser self-test: {len(cases) - wrong} of {len(cases)} as expected")
+    return 1 if wrong else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Rate run reports to tables, failing on a missing figure or a missed target")
+    parser.add_argument("--tests", default="tb/top/tests.txt")
+    parser.add_argument("--group")
+    parser.add_argument("--dir", default="build/tb")
+    parser.add_argument("--out")
+    parser.add_argument("--self-test", action="store_true")
+    args = parser.parse_args()
+    if args.self_test:
+        return self_test()
+    if not args.group:
+        parser.error("--group is required")
+    try:
+        return check(args.tests, args.group, args.dir, args.out)
+    except ParseError as error:
+        print(f"ERROR  {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
