@@ -26,6 +26,7 @@ FIELDS = {
     "front_busy": r"front link in busy ([\d.]+)%",
     "back_busy": r"back-end link in busy ([\d.]+)%",
     "retries": r"retries (\d+) \(([\d.]+)% of dispatches\), errors (\d+)",
+    "retries_in_xoff": r"retries during back-end XOFF (\d+)",
     "losses": r"link losses front (\d+) back (\d+)",
     "up": r"both links up ([\d.]+) us, rate ([\d.]+) M CCWs/s",
     "clear": r"clear of link-down time: samples (\d+), max ([\d.]+) ns, over 2 us (\d+)",
@@ -161,6 +162,9 @@ def check(tests, group, directory, output):
             if outcome != "PASS":
                 misses.insert(0, "test failed")
             notes = misses + (["latency not judged (back-end XOFF)"] if latency == "not judged" and group == "rate-mix" else [])
+            if "retry" in profile["mix"]:
+                f = entry["figures"]
+                notes.append(f"{float(f['retries'][1]):.2f}% retried, {f['retries_in_xoff'][0]} retries during back-end XOFF")
             if profile["mix"] == "linkloss":
                 up = entry["figures"]["up"]
                 clear = entry["figures"]["clear"]
@@ -210,6 +214,7 @@ back-end XOFF 0.0 us (0.00%)
 front link in busy 61.00%
 back-end link in busy 60.00%
 retries 0 (0.00% of dispatches), errors 0
+retries during back-end XOFF 0
 link losses front 0 back 0
 both links up 200.0 us, rate 6.000 M CCWs/s
 clear of link-down time: samples 1200, max 950.0 ns, over 2 us 0

@@ -1518,6 +1518,7 @@ struct RateProfile {
   double loss_next_ns = 0, loss_started_ns = 0;
   double up_ns = 0, tick_ns = 0;   // time in the window with both links up
   bool both_up = false;
+  long retries_seen = 0, retries_in_xoff = 0;
   std::vector<std::pair<double, double>> down;   // a link down, to its return
 
   // WINDOW SNAPSHOTS
@@ -1603,6 +1604,14 @@ void rate_tick() {
     else profile.down.push_back({now_ns, 1e300});
   }
   profile.both_up = both_up;
+
+  // Retries asked for while the back-end holds XOFF with records queued, so later records of
+  // the exchange are in flight behind the XOFF when the hold starts.
+  long retries = backend->cs_count[CS_RETRY];
+  if (retries != profile.retries_seen) {
+    if (profile.measuring && !backend->room()) profile.retries_in_xoff += retries - profile.retries_seen;
+    profile.retries_seen = retries;
+  }
   if (!profile.losses) return;
   Link& link = *links[profile.loss_link];
   switch (profile.loss_state) {
@@ -1973,6 +1982,7 @@ static void rate_profile_report(const char* path) {
   std::fprintf(out, "back-end link in busy %.2f%%\n", percent(profile.back_busy, profile.back_beats));
   std::fprintf(out, "retries %ld (%.2f%% of dispatches), errors %ld\n", profile.retries, percent(profile.retries, profile.dispatches),
                profile.errors);
+  std::fprintf(out, "retries during back-end XOFF %ld\n", profile.retries_in_xoff);
   std::fprintf(out, "link losses front %ld back %ld\n", profile.front_downs, profile.back_downs);
   std::fprintf(out, "both links up %.1f us, rate %.3f M CCWs/s\n", profile.up_ns / 1000.0,
                profile.up_ns > 0 ? double(counted) / (profile.up_ns * 1e-9) / 1e6 : 0.0);
