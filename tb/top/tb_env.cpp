@@ -1507,6 +1507,10 @@ namespace {
 // RATE PROFILES
 // A rate run is one of the rate tests with +rate_name, +rate_mix, +rate_rt_us, +rate_chains and
 // +rate_load, applied here on top of the test's own knobs when it starts its traffic.
+// The window opens 100 us after the rate test's own start, 120 us into the traffic, so the
+// burst of FIRST commands from the exchanges that all open at once has been dispatched.
+constexpr double RATE_SETTLE_NS = 100000.0;
+
 struct RateProfile {
   bool active = false, applied = false, measuring = false;
   std::string name, mix, chains, load;
@@ -1517,6 +1521,7 @@ struct RateProfile {
   int loss_state = 0, loss_link = 0;
   double loss_next_ns = 0, loss_started_ns = 0;
   double up_ns = 0, tick_ns = 0;   // time in the window with both links up
+  double begin_ns = 0;
   bool both_up = false;
   long retries_seen = 0, retries_in_xoff = 0;
   std::vector<std::pair<double, double>> down;   // a link down, to its return
@@ -1526,6 +1531,7 @@ struct RateProfile {
   long front_xoff = 0, back_xoff = 0, front_busy = 0, front_beats = 0, back_busy = 0, back_beats = 0;
 };
 RateProfile profile;
+double rate_begin_ns = 0, rate_end_ns = 0;
 
 std::string plusarg(const char* prefix) {
   const char* match = Verilated::commandArgsPlusMatch(prefix);
@@ -1577,7 +1583,7 @@ void rate_profile_apply() {
     tb_set("xoff_level", 16);
   } else if (mix == "linkloss") {
     profile.losses = true;
-    profile.loss_next_ns = now_ns + 50000.0;
+    profile.loss_next_ns = 1e300;
   } else if (mix == "hotshare") {
     tb_set("hot_share", 0.5);
   } else if (mix == "hotspot_retry") {
@@ -1591,11 +1597,33 @@ void rate_profile_apply() {
        profile.chains.c_str(), profile.load.c_str(), profile.round_trip_us);
 }
 
+void rate_snapshot(long sign) {
+  for (int s = 0; s < 4; s++) profile.opened[s] += sign * channel->opened_per_slice[s];
+  profile.retries += sign * backend->cs_count[CS_RETRY];
+  profile.errors += sign * backend->cs_count[CS_ERROR];
+  profile.dispatches += sign * backend->dispatches;
+  profile.front_downs += sign * links[0]->downs;
+  profile.back_downs += sign * links[1]->downs;
+  profile.front_xoff += sign * links[0]->xoff_beats_peer;
+  profile.back_xoff += sign * links[1]->xoff_beats_own;
+  profile.front_busy += sign * links[0]->busy_beats;
+  profile.front_beats += sign * links[0]->data_beats;
+  profile.back_busy += sign * links[1]->busy_beats;
+  profile.back_beats += sign * links[1]->data_beats;
+}
+
 // Front and back-end far-end resets in turn, each 100 us after the link before it is back up,
 // because a link takes about 120 us to train. The link is quiesced until every frame on it is
 // acknowledged, as in the loss tests, so the model never has to guess whether an IU or
 // completion reached the engine.
 void rate_tick() {
+  if (profile.begin_ns > 0 && now_ns >= profile.begin_ns) {
+    profile.begin_ns = 0;
+    rate_begin_ns = now_ns;
+    rate_snapshot(-1);
+    profile.measuring = true;
+    if (profile.losses) profile.loss_next_ns = now_ns + 50000.0;
+  }
   bool both_up = links[0]->up_state && links[1]->up_state;
   if (profile.measuring && both_up) profile.up_ns += now_ns - profile.tick_ns;
   profile.tick_ns = now_ns;
@@ -1645,21 +1673,6 @@ void rate_tick() {
       if (!profile.measuring) profile.losses = false;
       break;
   }
-}
-
-void rate_snapshot(long sign) {
-  for (int s = 0; s < 4; s++) profile.opened[s] += sign * channel->opened_per_slice[s];
-  profile.retries += sign * backend->cs_count[CS_RETRY];
-  profile.errors += sign * backend->cs_count[CS_ERROR];
-  profile.dispatches += sign * backend->dispatches;
-  profile.front_downs += sign * links[0]->downs;
-  profile.back_downs += sign * links[1]->downs;
-  profile.front_xoff += sign * links[0]->xoff_beats_peer;
-  profile.back_xoff += sign * links[1]->xoff_beats_own;
-  profile.front_busy += sign * links[0]->busy_beats;
-  profile.front_beats += sign * links[0]->data_beats;
-  profile.back_busy += sign * links[1]->busy_beats;
-  profile.back_beats += sign * links[1]->data_beats;
 }
 
 // The window ends: no more losses, and the rest drains without the round trip, with long
@@ -1921,15 +1934,17 @@ int tb_finish(const char* test) {
   return error_count;
 }
 
-double rate_begin_ns = 0, rate_end_ns = 0;
-
 void tb_rate_mark(int end) {
   if (end) rate_end_ns = now_ns;
   else rate_begin_ns = now_ns;
   if (!profile.active) return;
-  rate_snapshot(end ? 1 : -1);
-  profile.measuring = !end;
-  if (end) rate_window_end();
+  if (end) {
+    if (!profile.measuring) fail("rate profile: window ended before its settling time was over");
+    rate_snapshot(1);
+    rate_window_end();
+  } else {
+    profile.begin_ns = now_ns + RATE_SETTLE_NS;
+  }
 }
 
 // A profile run writes every figure of its window and leaves the judgement to the parser,
