@@ -232,6 +232,8 @@ Credits are counted in CCWs. Credit limit L allows the channel to send the comma
 
 The channel echoes the window of the credit IU that granted k in every command IU for k. Since L - (CCWs delivered) never exceeds W, at most W CCWs are outstanding and the reorder-buffer entry ``{slice, window, k mod 4, IU kind}`` is unique and needs no search. Each slot keeps one queue entry reserved for its first command, and for a retried command later (only one retry is pending per exchange). Because a window stays with its exchange until every CCW of the exchange has been dispatched once, credited entries number at most 8 x 4 per slice, so the queue never runs out (see "Queue and reorder sizes").
 
+Only an exchange that holds a window can have CCWs beyond its first in flight, so at most 8 exchanges per slice, 32 in all, stream at once. Each of them has at most W CCWs in flight per round trip of the channel, which sets the rate of one slice (see "Credit round trip").
+
 Reordering
 ~~~~~~~~~~
 
@@ -437,30 +439,70 @@ Queue and reorder sizes
 * Reorder buffer: IUs are held only for credited CCWs after the next expected one, k in (next, L), at most W - 1 = 3 per window and kind, so k mod 4 names the entry. That is 8 x 4 x 2 = 64 entries per slice, 256 in all.
 * Park: 32 exchanges per slice, in arrival order.
 
+Credit round trip
+~~~~~~~~~~~~~~~~~
+
+The channel sees a credit IU only after the FC controller, a switch and its own processing, and the commands it grants come back the same way. We call the time from the first beat of a credit or retry IU at the front pins to the first granted command at the pins the round trip (RT). The design point is RT = 10 us.
+
+A window carries at most W CCWs per round trip plus the time t from a command at the pins to its dispatch and the credit that follows. On long chains one slice therefore carries at most 8 W / (RT + t) CCWs/s, and the hot-spot runs with chains of 1 to 256 CCWs follow this with t = 0.94 us. Shorter chains do worse, because a window is held for a whole round trip however few CCWs it carries, and a chain of 6 to 8 CCWs needs a second credit and so a second round trip.
+
+Measured at full offered load (``make rate-rt``, commit 4d904b7, 400 us windows), in M CCWs/s:
+
+==========  ===========  ===========  ============  ============
+RT (us)     hot spot,    hot spot,    uniform,      uniform,
+            1 to 8       1 to 256     1 to 8        1 to 256
+==========  ===========  ===========  ============  ============
+0           8.07         8.24         9.23          9.23
+2           7.84         8.25         9.23          9.23
+3           6.68         7.99
+4           5.55         6.47
+5           4.67         5.39         9.23          9.23
+10          2.56         2.93         9.23          9.23
+15                                    7.07          7.99
+20          1.35         1.52         5.44          6.10
+50          0.56         0.64         2.13          2.46
+==========  ===========  ===========  ============  ============
+
+Both images give the same hot-spot figures, and their uniform figures differ by less than 2%. 6 M CCWs/s holds on one device up to RT = 3 us with chains of 1 to 8 CCWs and up to 4 us with long chains. Spread over the four slices it holds up to 15 us and 20 us. At the 10 us design point the hot-spot mix reaches 2.56 M CCWs/s, so the requirement that the full rate hold with every command on one device is not met with 8 windows of W = 4 per slice. Carrying 6 M CCWs/s on one slice at RT = 10 us takes 6 M x (10 + 0.94) us = 66 credited CCWs in flight on long chains.
+
 Latency
 ~~~~~~~
 
-The 2 us bound is 150 engine clocks. The plan estimates the fixed path (front receiver and CRC, crossings, classifier, nine slice stages, scheduler, back-end transmitter) at 0.4 to 0.6 us, which leaves at least 1.4 us, or 11 dispatch slots of one device at 8.33 M/s, for waiting behind earlier CCWs of the same device.
+The rated load is 6 M CCWs/s offered at the front pins. The 2 us bound applies at the rated load, in every mix. It is 150 engine clocks. The fixed path (front receiver and CRC, crossings, classifier, nine slice stages, scheduler, back-end transmitter) measures about 0.85 us, the median of the rated runs, which leaves about 1.15 us, or 9 dispatch slots of one device at 8.33 M/s, for waiting behind earlier CCWs of the same device.
 
-At full offered load the channel can send 10 M hot-spot command frames a second, more than device 0 can dispatch, so its queue fills to the credit bound: 32 credited CCWs and one first command per open exchange. That is over 3.8 us of queue, so the latency of a saturated hot-spot run shows the credit bound, not the engine. The figure against 2 us must therefore come from a run of the same mix offered at 6 M CCWs/s, with the saturated run reporting the rate. CCWs that arrive during a link-loss sweep wait up to 13.7 us, and the link-loss mix reports them in its distribution as they are.
+Above the rated load the surplus waits inside the engine, and the bound does not hold. In the hot-spot mix it waits in device 0's queue, which fills to the credit bound of 32 credited CCWs plus one first command for every exchange that opens. In the uniform mix the front link and the back-end link both top out at 9.23 M CCWs/s, and the surplus waits in the device queues for the back-end link. The inbound crossing FIFO stays nearly empty in both cases. Its XOFF is never asserted in the saturated runs, and raising it at 7 used entries instead of 49 changed no figure of them, so a lower XOFF threshold cannot move this wait to the channel's side. That would need the engine to hold the channel back by its own backlog of CCWs waiting for dispatch. The saturated runs therefore report their latency against 2 us as a miss.
+
+CCWs that arrive during a link-loss sweep wait up to 13.7 us, and the link-loss mix reports them in its distribution as they are.
 
 Latency and traffic mixes
 -------------------------
 
 The latency of a CCW runs from the last bit of its command frame at the front-link pins to the first bit of its dispatch record at the back-end pins. For a CCW with DH it runs from the later of its command frame and its data-header frame. Every wait inside the engine counts, including queueing behind earlier CCWs of the same device and waiting for room on the back-end link. Waits that the far ends impose are excluded: back-end XOFF, and a retried CCW's wait for the channel to re-send it. The figure reported is the distribution over all CCWs of a run, its 99th percentile and its maximum, against 2 us.
 
-The rate runs use these mixes, at full offered load (the channel sends as fast as credits and the link allow):
+The rate runs use these mixes, each at the rated load and at full offered load (the channel sends as fast as credits and the link allow), with RT = 10 us:
 
-==============  ==================================================================
-Mix             Traffic
-==============  ==================================================================
-uniform         devices uniform over all devices, chains of 1 to 8 CCWs, 25% with DH
-hot spot        every exchange on device 0, chains of 1 to 8 CCWs
-all-write       as uniform, every CCW with DH
-out-of-order    as uniform, IUs of each exchange permuted within the credit
-retry           as uniform, 1% of completions ``CS_RETRY`` and 0.2% ``CS_ERROR``
-link loss       as uniform, a front and a back-end loss every 200 us
-==============  ==================================================================
+==================  ==================================================================
+Mix                 Traffic
+==================  ==================================================================
+uniform             devices uniform over all devices, chains of 1 to 8 CCWs, 25% of CCWs after the first with DH
+hot spot            as uniform, every exchange on device 0
+hot device shared   as uniform, half of the exchanges on device 0
+all-write           as uniform, every CCW but the first with DH
+out-of-order        as uniform, each IU taken at random from the first 48 waiting, across exchanges
+retry               as uniform, 3.5% of completions ``CS_RETRY`` and 0.2% ``CS_ERROR``
+retry with XOFF     as retry, back-end service of 1 to 3 us and back-end XOFF at 16 queued records
+link loss           as uniform, front and back-end far-end resets in turn, each 100 us after the link before it is up again
+tape retry          hot spot with 3.5% ``CS_RETRY``, tape image only
+==================  ==================================================================
+
+The channel keeps 256 exchanges open. The window opens 120 us into the traffic and lasts at least 2 ms, and long enough for 4,096 exchanges to pass through each slice that carries traffic, so that slots and queue entries wrap. A link takes about 120 us to train, so the link-loss mix cannot keep the original pace of a front and a back-end loss every 200 us. At 3.5% retries the back-end link carries 242 MB/s (67%) and the SRAM 43.0 M words/s, both within the headroom of "Budgets".
+
+A run meets its targets when:
+
+* at full load, it dispatches at least 6 M CCWs/s, and at the rated load at least 99.5% of the 6 M CCWs/s offered, both counted over the window (in the link-loss mix, over the time both links are up);
+* at either load, no CCW dispatched in the window has a latency above 2 us, leaving out runs with back-end XOFF and, in the link-loss mix, CCWs whose wait overlaps the time a link is down or training.
+
+The round-trip runs of "Credit round trip" are judged on the rate alone, and only up to the design point.
 
 
 Protocol models
