@@ -23,7 +23,7 @@ FIELDS = {
     "over": r"latency over 2 us (\d+)",
     "front_xoff": r"front XOFF ([\d.]+) us \(([\d.]+)%\)",
     "back_xoff": r"back-end XOFF ([\d.]+) us \(([\d.]+)%\)",
-    "front_busy": r"front link in busy ([\d.]+)%",
+    "front_busy": r"front link in busy ([\d.]+)%, IU frames ([\d.]+)%",
     "back_busy": r"back-end link in busy ([\d.]+)%",
     "retries": r"retries (\d+) \(([\d.]+)% of dispatches\), errors (\d+)",
     "retries_in_xoff": r"retries during back-end XOFF (\d+)",
@@ -129,7 +129,7 @@ def table(group, entries):
             continue
         lines.append(f"\n### {variant}\n")
         lines.append("| Mix | Chains | Load | Round trip (us) | Rate (M/s) | p50 (ns) | p99 (ns) | Max (ns) "
-                     "| Over 2 us | Front XOFF (us) | Back-end XOFF (us) | Front in busy | Exchanges per slice | Result |")
+                     "| Over 2 us | Front XOFF (us) | Back-end XOFF (us) | Front in, IU frames | Exchanges per slice | Result |")
         lines.append("|---|---|---|---|---|---|---|---|---|---|---|---|---|---|")
         for e in chosen:
             f = e["figures"]
@@ -142,7 +142,7 @@ def table(group, entries):
             lines.append(f"| {f['mix'][0]} | {f['chains'][0]} | {f['load'][0]} | {float(f['round_trip'][0]):g} "
                          f"| {float(f['rate'][0]):.3f} | {float(f['p50'][0]):,.0f} | {float(f['p99'][0]):,.0f} "
                          f"| {float(f['max'][0]):,.0f} | {over} | {float(f['front_xoff'][0]):,.1f} "
-                         f"| {float(f['back_xoff'][0]):,.1f} | {float(f['front_busy'][0]):.1f}% | {slices} "
+                         f"| {float(f['back_xoff'][0]):,.1f} | {float(f['front_busy'][1]):.1f}% | {slices} "
                          f"| {e['result']} |")
     return "\n".join(lines) + "\n"
 
@@ -211,7 +211,7 @@ latency max 950.0 ns
 latency over 2 us 0
 front XOFF 0.0 us (0.00%)
 back-end XOFF 0.0 us (0.00%)
-front link in busy 61.00%
+front link in busy 61.00%, IU frames 58.00%
 back-end link in busy 60.00%
 retries 0 (0.00% of dispatches), errors 0
 retries during back-end XOFF 0

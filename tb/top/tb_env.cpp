@@ -188,6 +188,7 @@ class Link {
   long injected_crc = 0;   // frames whose only fault is a flipped bit
   long acked = 0, ups = 0, downs = 0, timeouts = 0, injected = 0, status_discarded = 0;
   long busy_beats = 0, data_beats = 0;   // frame beats and all beats sent in DATA
+  long iu_beats = 0;                      // beats of IU frames, first copies and replays
   double last_up_ns = -1;
   int align_count = 0, tx_data_count = 0, rx_data_count = 0;
 
@@ -436,6 +437,7 @@ class Link {
     code = wire_codes[wire_pos];
     word = wire_words[wire_pos];
     busy_beats++;
+    if (wire_iu) iu_beats++;
     wire_pos++;
     if (wire_pos == wire_codes.size()) {
       wire_active = false;
@@ -1529,6 +1531,7 @@ struct RateProfile {
   // WINDOW SNAPSHOTS
   long opened[4] = {}, retries = 0, errors = 0, dispatches = 0, front_downs = 0, back_downs = 0;
   long front_xoff = 0, back_xoff = 0, front_busy = 0, front_beats = 0, back_busy = 0, back_beats = 0;
+  long front_iu = 0;
 };
 RateProfile profile;
 double rate_begin_ns = 0, rate_end_ns = 0;
@@ -1607,6 +1610,7 @@ void rate_snapshot(long sign) {
   profile.front_xoff += sign * links[0]->xoff_beats_peer;
   profile.back_xoff += sign * links[1]->xoff_beats_own;
   profile.front_busy += sign * links[0]->busy_beats;
+  profile.front_iu += sign * links[0]->iu_beats;
   profile.front_beats += sign * links[0]->data_beats;
   profile.back_busy += sign * links[1]->busy_beats;
   profile.back_beats += sign * links[1]->data_beats;
@@ -1993,7 +1997,8 @@ static void rate_profile_report(const char* path) {
                percent(profile.front_xoff, profile.front_beats));
   std::fprintf(out, "back-end XOFF %.1f us (%.2f%%)\n", profile.back_xoff * BEAT_NS / 1000.0,
                percent(profile.back_xoff, profile.back_beats));
-  std::fprintf(out, "front link in busy %.2f%%\n", percent(profile.front_busy, profile.front_beats));
+  std::fprintf(out, "front link in busy %.2f%%, IU frames %.2f%%\n", percent(profile.front_busy, profile.front_beats),
+               percent(profile.front_iu, profile.front_beats));
   std::fprintf(out, "back-end link in busy %.2f%%\n", percent(profile.back_busy, profile.back_beats));
   std::fprintf(out, "retries %ld (%.2f%% of dispatches), errors %ld\n", profile.retries, percent(profile.retries, profile.dispatches),
                profile.errors);
