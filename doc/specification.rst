@@ -461,7 +461,7 @@ CCWs that arrive during a link-loss sweep wait up to 13.7 us, and the link-loss 
 Latency and traffic mixes
 -------------------------
 
-The latency of a CCW runs from the last bit of its command frame at the front-link pins to the first bit of its dispatch record at the back-end pins. For a CCW with DH it runs from the later of its command frame and its data-header frame. Every wait inside the engine counts, including queueing behind earlier CCWs of the same device and waiting for room on the back-end link. Waits that the far ends impose are excluded: back-end XOFF, and a retried CCW's wait for the channel to re-send it. The figure reported is the distribution over all CCWs of a run, its 99th percentile and its maximum, against 2 us.
+The latency of a CCW runs from the last bit of its command frame at the front-link pins to the first bit of its dispatch record at the back-end pins. For a CCW with DH it runs from the later of its command frame and its data-header frame. A first dispatch must follow the CCW before it in the chain, so its latency starts no earlier than that CCW's, and the wait for an earlier IU that the channel sends late is not counted. Every wait inside the engine counts, including queueing behind earlier CCWs of the same device and waiting for room on the back-end link. Waits that the far ends impose are excluded: back-end XOFF, and a retried CCW's wait for the channel to re-send it. The figure reported is the distribution over all CCWs of a run, its 99th percentile and its maximum, against 2 us.
 
 The rate runs use these mixes, each at the rated load and at full offered load (the channel sends as fast as credits and the link allow), with RT = 10 us:
 

@@ -21,6 +21,7 @@ FIELDS = {
     "p99": r"latency p99 ([\d.]+) ns",
     "max": r"latency max ([\d.]+) ns",
     "over": r"latency over 2 us (\d+)",
+    "own": r"from own frames: max ([\d.]+) ns, over 2 us (\d+)",
     "front_xoff": r"front XOFF ([\d.]+) us \(([\d.]+)%\)",
     "back_xoff": r"back-end XOFF ([\d.]+) us \(([\d.]+)%\)",
     "front_busy": r"front link in busy ([\d.]+)%, IU frames ([\d.]+)%",
@@ -209,6 +210,7 @@ latency p50 800.0 ns
 latency p99 900.0 ns
 latency max 950.0 ns
 latency over 2 us 0
+from own frames: max 950.0 ns, over 2 us 0
 front XOFF 0.0 us (0.00%)
 back-end XOFF 0.0 us (0.00%)
 front link in busy 61.00%, IU frames 58.00%

@@ -733,6 +733,8 @@ struct Probe {
   std::unordered_map<uint64_t, double> ready_at;   // (ox, k) -> last bit of the command or data header
   std::vector<double> latencies;
   std::vector<double> latency_times;   // dispatch time of each latency sample
+  std::vector<double> own_latencies;   // from the CCW's own frames alone
+  std::unordered_map<uint32_t, double> chain_ready;   // per OX_ID, start of the last first dispatch
   std::vector<double> dispatch_times;
   bool enabled = true;
 };
@@ -1425,7 +1427,16 @@ class Backend : public Upper {
       probe.dispatch_times.push_back(t_first);
       auto it = probe.ready_at.find(probe_key(r.ox, uint32_t(r.k)));
       if (it != probe.ready_at.end()) {
-        probe.latencies.push_back(t_first - it->second);
+        // A first dispatch cannot pass the CCW before it, so its wait starts no earlier than
+        // that CCW's own start, and a channel that sends an earlier IU late is not counted.
+        double start = it->second;
+        if (!r.retry) {
+          double& chain = probe.chain_ready[r.ox];
+          start = r.k == 0 ? start : std::max(start, chain);
+          chain = start;
+        }
+        probe.latencies.push_back(t_first - start);
+        probe.own_latencies.push_back(t_first - it->second);
         probe.latency_times.push_back(t_first);
         probe.ready_at.erase(it);
       }
@@ -1993,6 +2004,14 @@ static void rate_profile_report(const char* path) {
   std::fprintf(out, "latency p99 %.1f ns\n", percentile(lat, 0.99));
   std::fprintf(out, "latency max %.1f ns\n", worst);
   std::fprintf(out, "latency over 2 us %ld\n", over);
+  long own_over = 0;
+  double own_worst = 0;
+  for (size_t i = 0; i < probe.own_latencies.size(); i++) {
+    if (probe.latency_times[i] < rate_begin_ns || probe.latency_times[i] >= rate_end_ns) continue;
+    own_over += probe.own_latencies[i] > 2000.0 ? 1 : 0;
+    own_worst = std::max(own_worst, probe.own_latencies[i]);
+  }
+  std::fprintf(out, "from own frames: max %.1f ns, over 2 us %ld\n", own_worst, own_over);
   std::fprintf(out, "front XOFF %.1f us (%.2f%%)\n", profile.front_xoff * BEAT_NS / 1000.0,
                percent(profile.front_xoff, profile.front_beats));
   std::fprintf(out, "back-end XOFF %.1f us (%.2f%%)\n", profile.back_xoff * BEAT_NS / 1000.0,
