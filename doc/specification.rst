@@ -479,7 +479,7 @@ link loss           as uniform, front and back-end far-end resets in turn, each 
 tape retry          hot spot with 3.5% ``CS_RETRY``, tape image only
 ==================  ==================================================================
 
-The channel keeps 256 exchanges open. The window opens 120 us into the traffic and lasts at least 2 ms, and long enough for 4,096 exchanges to pass through each slice that carries traffic, so that slots and queue entries wrap. A link takes about 120 us to train, so the link-loss mix cannot keep the original pace of a front and a back-end loss every 200 us. At 3.5% retries the back-end link carries 242 MB/s (67%) and the SRAM 43.0 M words/s, both within the headroom of "Budgets".
+The channel keeps 256 exchanges open. The window opens 120 us into the traffic and lasts at least 2 ms, and long enough for 4,096 exchanges to pass through each slice that carries traffic, so that slots and queue entries wrap. A link takes about 120 us to train, so a pace of a front and a back-end loss every 200 us would leave the links down most of the time. At 3.5% retries the back-end link carries 242 MB/s (67%) and the SRAM 43.0 M words/s, both within the headroom of "Budgets".
 
 A run meets its targets when:
 

@@ -152,7 +152,7 @@ def check(tests, group, directory, output):
     entries = []
     failures = 0
     for variant, spec, profile in rows(tests, group):
-        name = f"{profile['mix']}-{profile['chains']}-{profile['load']}-rt{profile['rt']}"
+        name = f"{profile['mix']}-{profile['chains']}-{profile['load']}-rt{profile['rt']}-us{profile['us']}"
         report = os.path.join(directory, f"rate-{variant}-{name}.txt")
         log = os.path.join(directory, f"logs-{group}", f"{variant}-{spec.replace('/', '-')}.log")
         entry = {"variant": variant, "profile": profile, "figures": None}
@@ -248,7 +248,7 @@ def self_test():
             with open(os.path.join(directory, "logs-rate-mix", "disk-" + spec.replace("/", "-") + ".log"), "w") as out:
                 out.write(f"TEST rate_uniform disk seed 1: {outcome} (0 errors, 400.0 us)\n")
             if report is not None:
-                with open(os.path.join(directory, "rate-disk-uniform-short-rated-rt10.txt"), "w") as out:
+                with open(os.path.join(directory, "rate-disk-uniform-short-rated-rt10-us200.txt"), "w") as out:
                     out.write(report)
             status = check(tests, "rate-mix", directory, os.path.join(directory, "table.md"))
         verdict = "as expected" if status == expected else "WRONG"

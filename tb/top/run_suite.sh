@@ -64,7 +64,7 @@ run_one() {
         *)      echo "rate row $spec: unknown field $field" > "$log"; echo "$variant:$spec 0" >> "$out/done"; return ;;
       esac
     done
-    profile=(+rate_name="$mix-$chains-$load-rt$rt" +rate_mix="$mix" +rate_rt_us="$rt" +rate_chains="$chains"
+    profile=(+rate_name="$mix-$chains-$load-rt$rt-us$us" +rate_mix="$mix" +rate_rt_us="$rt" +rate_chains="$chains"
              +rate_load="$load" +rate_us="$us" +timeout_us=$(( us + 6000 )))
     limit=$(( 900 + us / 10 ))
   fi
