@@ -27,7 +27,7 @@ Plan review
    * - Records in flight escape a retry. Records on the back-end link and IUs in the classifier passed the discard and ran out of order (1 to 7, 9, 10, 4).
      - high
      - Nothing is discarded. The back-end holds every later record of the exchange whenever it arrives, and an exchange that ends first gets an abort record.
-     - model disk-retry, tape-retry (two records in flight on each link); tb retry with back-end XOFF (planned)
+     - model disk-retry, tape-retry (two records in flight on each link); ``make rate-mix`` at 4d904b7, retry and retry with XOFF, both images. No record passed its hold. With back-end XOFF the run stalls, because the testbench back-end counts held records toward its XOFF level and the re-sent CCW cannot reach it (open).
    * - Tape chain ownership misses the rate and the latency. Handing a device to one exchange until its chain ended idled it 0.44 us per handover, 5.2 M CCWs/s with 8-CCW chains.
      - high
      - One strict FIFO per tape device in resequenced arrival order across exchanges. No CCW passes an earlier one of its device, retries included.
@@ -55,7 +55,7 @@ Plan review
    * - Data headers are missing from the front-link budget. All-write traffic with a 24-byte data-header frame per CCW loads the link to 90%, and 32 bytes to 100%.
      - medium
      - Data-header frames of 16 bytes and acknowledgements in frame headers, 384 MB/s (80%).
-     - specification "Link load"; tb rate_uniform with the all-write mix (planned)
+     - specification "Link load"; ``make rate-mix`` at 4d904b7, all-write at 6 M CCWs/s, both images: IU frames take 75.5% of the front link's beats (82.7% with the far end's ACK frames), and full load tops out at 7.94 M CCWs/s
 
 Second reading of the plan
 --------------------------
@@ -155,11 +155,11 @@ Specification work
    * - At full offered load the channel can send 10 M hot-spot command frames a second against 8.33 M dispatches of one device, so device 0's queue fills to the credit bound (32 credited CCWs and a first command per open exchange), over 3.8 us.
      - high
      - None in the engine, since the wait is queueing that the offered load causes. The latency against 2 us is taken from runs offered at 6 M CCWs/s, and the saturated runs report the rate.
-     - specification "Latency"; tb rate_hotspot at 6 M CCWs/s (planned)
+     - specification "Latency"; ``make rate-mix`` at 4d904b7, hot spot and uniform at the rated and full load, both images. At full load the uniform mixes wait up to 20 us for the back-end link, and no front XOFF is raised (open).
    * - A link-loss sweep stops the op port for 1,024 clocks (13.7 us), three times per loss pair in the link-loss mix, so CCWs arriving then miss 2 us.
      - medium
      - None. The link-loss mix reports those CCWs in its distribution, and the requirement's bound is shown on the other mixes.
-     - specification "Slice operations"; tb rate runs with the link-loss mix (planned)
+     - specification "Slice operations"; ``make rate-mix`` at 4d904b7, link loss, both images. CCWs clear of link-down time still wait up to 31 us, and the runs also fail on chain order and repeated statuses after a loss (open).
    * - The acknowledgement tags wait in a 64-entry FIFO per slice until the inbound port has been empty once. If the slices hold the IU path for long (back-end XOFF), more than 64 tags arrive, the next is lost (counter 16) and its slot is never freed.
      - medium
      - Open. Either the FIFO holds one tag per slot (1,024), or a tag is released once the IUs that were waiting when it arrived have been taken.
