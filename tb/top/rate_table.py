@@ -16,6 +16,7 @@ FIELDS = {
     "opened": r"exchanges opened (\d+) \(slices (\d+) (\d+) (\d+) (\d+)\)",
     "dispatches": r"dispatches (\d+)",
     "rate": r"rate ([\d.]+) M CCWs/s",
+    "offered": r"offered ([\d.]+) M commands/s",
     "samples": r"latency samples (\d+)",
     "p50": r"latency p50 ([\d.]+) ns",
     "p99": r"latency p99 ([\d.]+) ns",
@@ -105,7 +106,15 @@ def judge(group, profile, figures):
         if float(profile["rt"]) <= DESIGN_ROUND_TRIP and rate < RATE_TARGET:
             misses.append(f"rate {rate:.3f} below {RATE_TARGET}")
         return misses, "not judged"
-    floor = RATE_TARGET * RATED_SHARE if profile["load"] == "rated" else RATE_TARGET
+    # Pacing offers exactly 6 M commands a second, so one command more or less in the window
+    # moves the rate by the window's resolution. A paced run must be offered the rated load
+    # and dispatch what it was offered, each within RATED_SHARE.
+    floor = RATE_TARGET * (RATED_SHARE if profile["load"] == "rated" else 1.0)
+    if profile["load"] == "rated" and profile["mix"] != "linkloss":
+        offered = float(figures["offered"][0])
+        if offered < RATE_TARGET * RATED_SHARE:
+            misses.append(f"offered {offered:.3f} below {RATE_TARGET * RATED_SHARE:.3f} (credits held the channel back)")
+        floor = offered * RATED_SHARE
     # Links are down about half of a link-loss run, so its rate is taken over the time both are up.
     if profile["mix"] == "linkloss":
         rate = float(figures["up"][1])
@@ -205,6 +214,7 @@ window 186.1 us to 386.1 us
 exchanges opened 300 (slices 75 75 75 75)
 dispatches 1200
 rate 6.000 M CCWs/s
+offered 6.000 M commands/s
 latency samples 1200
 latency p50 800.0 ns
 latency p99 900.0 ns
