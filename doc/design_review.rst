@@ -27,11 +27,11 @@ Plan review
    * - Records in flight escape a retry. Records on the back-end link and IUs in the classifier passed the discard and ran out of order (1 to 7, 9, 10, 4).
      - high
      - Nothing is discarded. The back-end holds every later record of the exchange whenever it arrives, and an exchange that ends first gets an abort record.
-     - model disk-retry, tape-retry (two records in flight on each link); tb retry with back-end XOFF (planned)
+     - model disk-retry, tape-retry (two records in flight on each link); ``make rate-mix``, retry and retry with back-end XOFF, both images (no record passed its hold at 4d904b7)
    * - A back-end that counts records held behind a ``CS_RETRY`` toward its XOFF level asserts XOFF once 16 are held, and the re-sent CCW that would release them cannot cross the link. The exchange (tape: the device) stalls for good. Seen in the rate runs with 3.5% retries and a back-end XOFF level of 16 records, both images.
      - high
      - An interface rule for the back-end: held records do not count toward XOFF, and room is kept for one record per held exchange or device. The testbench back-end follows it.
-     - specification "Retry"; rate run with retries and back-end XOFF
+     - specification "Retry"; ``make rate-mix``, retry with back-end XOFF
    * - Tape chain ownership misses the rate and the latency. Handing a device to one exchange until its chain ended idled it 0.44 us per handover, 5.2 M CCWs/s with 8-CCW chains.
      - high
      - One strict FIFO per tape device in resequenced arrival order across exchanges. No CCW passes an earlier one of its device, retries included.
@@ -59,7 +59,7 @@ Plan review
    * - Data headers are missing from the front-link budget. All-write traffic with a 24-byte data-header frame per CCW loads the link to 90%, and 32 bytes to 100%.
      - medium
      - Data-header frames of 16 bytes and acknowledgements in frame headers, 384 MB/s (80%).
-     - specification "Link load"; tb rate_uniform with the all-write mix (planned)
+     - specification "Link load"; ``make rate-mix`` at 4d904b7, all-write at 6 M CCWs/s, both images: IU frames take 75.5% of the front link's beats (82.7% with the far end's ACK frames), and full load tops out at 7.94 M CCWs/s
 
 Second reading of the plan
 --------------------------
@@ -159,11 +159,11 @@ Specification work
    * - At full offered load the channel can send 10 M hot-spot command frames a second against 8.33 M dispatches of one device, so device 0's queue fills to the credit bound (32 credited CCWs and a first command per open exchange), over 3.8 us. With 16 windows of W = 8 the bound is 128 credited CCWs, over 15 us.
      - high
      - None in the engine, since the wait is queueing that the offered load causes. The latency against 2 us is taken from runs offered at 6 M CCWs/s, and the saturated runs report the rate.
-     - specification "Latency"; tb rate_hotspot at 6 M CCWs/s (planned)
+     - specification "Latency"; ``make rate-mix`` at 4d904b7, hot spot and uniform at the rated and full load, both images. At full load the uniform mixes wait up to 20 us for the back-end link, and no front XOFF is raised (open).
    * - A link-loss sweep stops the op port for 1,024 clocks (13.7 us), three times per loss pair in the link-loss mix, so CCWs arriving then miss 2 us.
      - medium
-     - None. The link-loss mix reports those CCWs in its distribution, and the requirement's bound is shown on the other mixes.
-     - specification "Slice operations"; tb loss_latency (fails, a known miss); tb rate runs with the link-loss mix (planned)
+     - The sweep after the front link returns shares the op port with traffic (free clocks, and every other clock when both wait), and an exchange marked at the loss sends no event until the sweep reaches it.
+     - specification "Slice operations"; tb loss_latency; ``make rate-mix``, link loss, both images (at 4d904b7, before the fix, CCWs clear of link-down time waited up to 31 us, and the runs also failed on chain order and repeated statuses after a loss)
    * - The acknowledgement tags wait in a 64-entry FIFO per slice until the inbound port has been empty once. If the slices hold the IU path for long (back-end XOFF), more than 64 tags arrive, the next is lost (counter 16) and its slot is never freed.
      - medium
      - Open. Either the FIFO holds one tag per slot (1,024), or a tag is released once the IUs that were waiting when it arrived have been taken.

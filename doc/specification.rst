@@ -494,27 +494,41 @@ The rate at each round trip is measured at the pins (see the rate runs). Under t
 Latency
 ~~~~~~~
 
-The 2 us bound is 150 engine clocks. The plan estimates the fixed path (front receiver and CRC, crossings, classifier, ten slice stages, scheduler, back-end transmitter) at 0.4 to 0.6 us, which leaves at least 1.4 us, or 10 dispatch slots of one device at 7.5 M/s, for waiting behind earlier CCWs of the same device.
+The rated load is 6 M CCWs/s offered at the front pins. The 2 us bound applies at the rated load, in every mix. It is 150 engine clocks. The fixed path (front receiver and CRC, crossings, classifier, ten slice stages, scheduler, back-end transmitter) measures about 0.85 to 0.9 us, the median of the rated runs, which leaves about 1.1 us, or 8 dispatch slots of one device at 7.5 M/s, for waiting behind earlier CCWs of the same device.
 
-At full offered load the channel can send 10 M hot-spot command frames a second, more than device 0 can dispatch, so its queue fills to the credit bound: 128 credited CCWs and one first command per open exchange. That is over 15 us of queue, so the latency of a saturated hot-spot run shows the credit bound, not the engine. The figure against 2 us must therefore come from a run of the same mix offered at 6 M CCWs/s, with the saturated run reporting the rate. A CCW that arrives after the front link returns waits at most one clock for the slice's sweep. CCWs that arrive while the back-end link is down wait for its return, and the link-loss mix reports them in its distribution as they are.
+Above the rated load the surplus waits inside the engine, and the bound does not hold. In the hot-spot mix it waits in device 0's queue, which fills to the credit bound of 16 x 8 credited CCWs plus one first command for every exchange that opens, over 15 us of queue. In the uniform mix the front link and the back-end link both top out at 9.23 M CCWs/s, and the surplus waits in the device queues for the back-end link. The inbound crossing FIFO stays nearly empty in both cases. Its XOFF was never asserted in the saturated runs of ``make rate-rt`` and ``make rate-mix`` at 4d904b7, and raising it at 7 used entries instead of 49 changed no figure of them, so a lower XOFF threshold cannot move this wait to the channel's side. That would need the engine to hold the channel back by its own backlog of CCWs waiting for dispatch. The saturated runs therefore report their latency against 2 us as a miss.
+
+A CCW that arrives after the front link returns waits at most one clock for the slice's sweep. CCWs that arrive while the back-end link is down wait for its return, and the link-loss mix reports them in its distribution as they are.
 
 Latency and traffic mixes
 -------------------------
 
-The latency of a CCW runs from the last bit of its command frame at the front-link pins to the first bit of its dispatch record at the back-end pins. For a CCW with DH it runs from the later of its command frame and its data-header frame. Every wait inside the engine counts, including queueing behind earlier CCWs of the same device and waiting for room on the back-end link. Waits that the far ends impose are excluded: back-end XOFF, and a retried CCW's wait for the channel to re-send it. The figure reported is the distribution over all CCWs of a run, its 99th percentile and its maximum, against 2 us.
+The latency of a CCW runs from the last bit of its command frame at the front-link pins to the first bit of its dispatch record at the back-end pins. For a CCW with DH it runs from the later of its command frame and its data-header frame. A first dispatch must follow the CCW before it in the chain, so its latency starts no earlier than that CCW's, and the wait for an earlier IU that the channel sends late is not counted. Every wait inside the engine counts, including queueing behind earlier CCWs of the same device and waiting for room on the back-end link. Waits that the far ends impose are excluded: back-end XOFF, and a retried CCW's wait for the channel to re-send it. The figure reported is the distribution over all CCWs of a run, its 99th percentile and its maximum, against 2 us.
 
-The rate runs use these mixes, at full offered load (the channel sends as fast as credits and the link allow):
+The rate runs use these mixes, each at the rated load and at full offered load (the channel sends as fast as credits and the link allow), with RT = 10 us:
 
-==============  ==================================================================
-Mix             Traffic
-==============  ==================================================================
-uniform         devices uniform over all devices, chains of 1 to 8 CCWs, 25% with DH
-hot spot        every exchange on device 0, chains of 1 to 8 CCWs
-all-write       as uniform, every CCW with DH
-out-of-order    as uniform, IUs of each exchange permuted within the credit
-retry           as uniform, 1% of completions ``CS_RETRY`` and 0.2% ``CS_ERROR``
-link loss       as uniform, a front and a back-end loss every 200 us
-==============  ==================================================================
+==================  ==================================================================
+Mix                 Traffic
+==================  ==================================================================
+uniform             devices uniform over all devices, chains of 1 to 8 CCWs, 25% of CCWs after the first with DH
+hot spot            as uniform, every exchange on device 0
+hot device shared   as uniform, half of the exchanges on device 0
+all-write           as uniform, every CCW but the first with DH
+out-of-order        as uniform, each IU taken at random from the first 48 waiting, across exchanges
+retry               as uniform, 3.5% of completions ``CS_RETRY`` and 0.2% ``CS_ERROR``
+retry with XOFF     as retry, back-end service of 1 to 3 us and back-end XOFF at 16 queued records
+link loss           as uniform, front and back-end far-end resets in turn, each 100 us after the link before it is up again
+tape retry          hot spot with 3.5% ``CS_RETRY``, tape image only
+==================  ==================================================================
+
+The channel keeps 256 exchanges open. The window opens 120 us into the traffic and lasts at least 2 ms, and long enough for 4,096 exchanges to pass through each slice that carries traffic, so that slots and queue entries wrap. A link takes about 120 us to train, so a pace of a front and a back-end loss every 200 us would leave the links down most of the time. At 3.5% retries the back-end link carries 242 MB/s (67%) and the SRAM 43.0 M words/s, both within the headroom of "Budgets".
+
+A run meets its targets when:
+
+* at full load, it dispatches at least 6 M CCWs/s over the window. At the rated load the channel must be able to offer at least 99.5% of 6 M commands a second, and the engine must dispatch at least 99.5% of what was offered in the same window, because exact pacing can leave one command less in a window. The link-loss mix is counted over the time both links are up;
+* at either load, no CCW dispatched in the window has a latency above 2 us, leaving out runs with back-end XOFF and, in the link-loss mix, CCWs whose wait overlaps the time a link is down or training.
+
+The round-trip runs of "Windows and the channel round trip" are judged on the rate alone, and only up to the design point.
 
 
 Protocol models
