@@ -53,7 +53,7 @@ module tb_status;
     slice_event_t e;
     e = '0;
     e.kind = kind; e.slot = 10'(slot); e.ox_id = 16'(ox); e.status = 4'(status);
-    e.ccw_index = 16'(k); e.window = 3'(window); e.sense = 32'(sense); e.device = 16'(device);
+    e.ccw_index = 16'(k); e.window = WIN_W'(window); e.sense = 32'(sense); e.device = 16'(device);
     return e;
   endfunction
 
