@@ -69,6 +69,18 @@ module engine #(
 
   assign ready = units_ready_q;
 
+  // PORT GATE
+  // The port registers follow a reset or a lost ready one clock late, so their readies and valids are
+  // also gated here, from flops, to keep every port quiet in the first clock of a reset.
+  logic port_ok;
+  logic iu_port_ready, cpl_port_in_ready, record_port_valid, outbound_port_valid;
+
+  assign port_ok      = units_ready_q && !rst;
+  assign fr_iu_ready  = iu_port_ready && port_ok;
+  assign be_cpl_ready = cpl_port_in_ready && port_ok;
+  assign bd_rec_valid = record_port_valid && port_ok;
+  assign ft_iu_valid  = outbound_port_valid && port_ok;
+
   // SLICE WIRING
   logic [3:0]                slice_ready;
   logic [3:0]                op_valid, op_ready, slice_op_valid, slice_op_ready;
@@ -173,7 +185,7 @@ module engine #(
 
   eng_skid #(.WIDTH(IU_IN_BITS + 6), .STAGES(1)) u_iu_port (
     .clk, .rst, .open(enable && units_ready_q), .clear(1'b0),
-    .in_valid (fr_iu_valid), .in_ready(fr_iu_ready), .in_data({fr_iu_bytes, fr_iu_data}),
+    .in_valid (fr_iu_valid && port_ok), .in_ready(iu_port_ready), .in_data({fr_iu_bytes, fr_iu_data}),
     .out_valid(iu_valid), .out_ready(iu_ready), .out_data({iu_bytes, iu_data}),
     .busy ()
   );
@@ -351,7 +363,7 @@ module engine #(
 
   eng_skid #(.WIDTH(CPL_BITS), .STAGES(1)) u_cpl_port (
     .clk, .rst, .open(back_up_q && units_ready_q), .clear(!back_up_q),
-    .in_valid (be_cpl_valid), .in_ready(be_cpl_ready), .in_data(be_cpl_data),
+    .in_valid (be_cpl_valid && port_ok), .in_ready(cpl_port_in_ready), .in_data(be_cpl_data),
     .out_valid(cpl_port_valid), .out_ready(cpl_port_ready), .out_data(cpl_port_data),
     .busy (cpl_port_busy)
   );
@@ -382,7 +394,7 @@ module engine #(
   eng_skid #(.WIDTH(REC_BITS), .STAGES(1)) u_record_port (
     .clk, .rst, .open(back_up_q), .clear(!back_up_q),
     .in_valid (record_valid), .in_ready(record_ready), .in_data(record),
-    .out_valid(bd_rec_valid), .out_ready(bd_rec_ready), .out_data(bd_rec_data),
+    .out_valid(record_port_valid), .out_ready(bd_rec_ready && port_ok), .out_data(bd_rec_data),
     .busy (record_port_busy)
   );
 
@@ -416,7 +428,7 @@ module engine #(
     .clk, .rst, .open(front_up_q), .clear(!front_up_q),
     .in_valid (outbound_valid), .in_ready(outbound_ready),
     .in_data  ({outbound_final, outbound_tag, outbound_bytes, outbound_data}),
-    .out_valid(ft_iu_valid), .out_ready(ft_iu_ready),
+    .out_valid(outbound_port_valid), .out_ready(ft_iu_ready && port_ok),
     .out_data ({ft_iu_final, ft_iu_tag, ft_iu_bytes, ft_iu_data}),
     .busy (outbound_busy)
   );

@@ -403,7 +403,7 @@ module shell #(
   assign be_cpl_valid   = back_rx_valid && port_open;
   assign back_rx_ready  = be_cpl_ready && port_open;
   assign be_cpl_data    = back_rx_data;
-  assign ft_ack_valid   = front_ack_valid && port_open;
+  assign ft_ack_valid   = front_ack_valid && port_open && front_up;
   assign ft_ack_tag     = front_ack_tag;
 
   shell_skid #(.WIDTH(IU_OUT_BITS + 5 + 1 + RXID_W)) front_skid (
