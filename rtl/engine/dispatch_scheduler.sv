@@ -98,7 +98,7 @@ module dispatch_scheduler (
     incoming.sense     = be_cpl_data[95:64];
   end
 
-  assign be_cpl_ready = back_up && (!type_ok || !cpl_full[target]);
+  assign be_cpl_ready = back_up && (!be_cpl_valid || !type_ok || !cpl_full[target]);
 
   for (genvar s = 0; s < 4; s++) begin : g_cpl
     assign cpl_push[s]  = be_cpl_valid && be_cpl_ready && type_ok && target == 2'(s);
