@@ -102,6 +102,9 @@ while read -r variant spec; do
       order)    expected="dispatched ahead of OX_ID" ;;
       xoff)     expected="after our XOFF reached it" ;;
       counter)  expected="counter busy status" ;;
+      tap)      expected="credit ahead of its dispatch" ;;
+      hold)     expected="executed while held" ;;
+      skew)     expected="lanes change inside the transmit valid window" ;;
       *)        expected="no such plant" ;;
     esac
     if grep -q ": FAIL" "$log" && grep -q "$expected" "$log"; then result=PASS; else result=FAIL; fi
