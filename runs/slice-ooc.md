@@ -105,20 +105,21 @@ LUT4+RAM and FF are nextpnr's counts, and every run used 28 DP16KD.
 | 16 | 16 windows of W = 8 merged, DH flag left out of the stored CCW word (f8c81aa) | 7,714 | 6,668 | 109.24 | 103.79 | 99.75 | 103.89 |
 | 17 | W flags of the counts registered, select copies for the wide words | 7,709 | 6,678 | 109.46 | 114.22 | 98.74 | 106.39 |
 | 18 | W-side compares against the merged word of the operation ahead (2069c8c) | 7,594 | 6,670 | 117.83 | 119.96 | 112.79 | 121.74 |
+| 19 | sweep kind of a loss op by a case statement for Icarus, same logic (aad4a85) | 7,595 | 6,670 | 110.64 | 123.67 | 119.03 | 112.91 |
 
 The figures of runs 13, 14 and 17 were taken from the working tree between commits. Runs 13 and 14 moved by 5 to 8 MHz between seeds with the same netlist, so a single run says little about a change of one LUT level. Tape seed 1 stayed the weakest run throughout.
 
-The final `make slice-ooc` summary, on the tree of 2069c8c:
+The final `make slice-ooc` summary, at aad4a85:
 
 ```
 report                                    fmax MHz  LUT4+RAM     FF  DP16KD
-build/slice/ooc/disk_seed1.json             117.83      7594   6670      28  meets 100 MHz
-build/slice/ooc/disk_seed2.json             119.96      7594   6670      28  meets 100 MHz
-build/slice/ooc/tape_seed1.json             112.79      7660   6625      28  meets 100 MHz
-build/slice/ooc/tape_seed2.json             121.74      7660   6625      28  meets 100 MHz
+build/slice/ooc/disk_seed1.json             110.64      7595   6670      28  meets 100 MHz
+build/slice/ooc/disk_seed2.json             123.67      7595   6670      28  meets 100 MHz
+build/slice/ooc/tape_seed1.json             119.03      7625   6625      28  meets 100 MHz
+build/slice/ooc/tape_seed2.json             112.91      7625   6625      28  meets 100 MHz
 ```
 
-Yosys counts 6,324 LUT4 and 6,670 FF for disk, 6,368 LUT4 and 6,625 FF for tape. The worst paths now run from the DEV select through a pop's data-header test, the dispatch decision and the completion checks into the registered count flags or the new EXCH word, for example disk seed 1:
+Run 19 changed no logic, yet single runs moved by up to 7 MHz against run 18. Yosys counts 6,325 LUT4 and 6,670 FF for disk and 6,333 LUT4 and 6,625 FF for tape, against 6,343 and 6,379 at run 11. The worst paths now run from the DEV select through a pop's data-header test, the dispatch decision and the completion checks into the registered count flags or the new EXCH word, for example disk seed 1 of run 18:
 
 ```
 Info:   clk-to-q  0.46  0.46 Source x_dev_sel_w_TRELLIS_FF_Q.Q
