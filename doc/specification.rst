@@ -447,7 +447,7 @@ A window is held from its assignment until its chain end is first dispatched. Th
 * A chain of at most W + 1 CCWs needs one credit round and holds its window T + 1 us. A longer chain holds it one round trip for each W CCWs after the first.
 * Hot spot puts every exchange on one slice. At 6 M CCWs/s with chains of 1 to 8 CCWs (4.5 on average) that slice starts 1.33 M exchanges a second, 7/8 of which take a window, so it needs 1.33 M x 7/8 x 11 us = 13 windows at W >= 7. With W = 4 the chains of 6 to 8 CCWs need a second round, and 18 windows would be needed.
 * Long chains (tape streams) need 6 M x 11 us = 66 credited CCWs in flight on the slice.
-* 16 windows of W = 8 turn over 16 / 11 us = 1.45 M windowed exchanges a second. With 5 CCWs each on average and the 1-CCW exchanges that come with them, that is 7.5 M CCWs/s on one slice, 25% over 6 M. Long chains get 128 credited CCWs in flight, 11.6 M CCWs/s, so the device's 8.33 M dispatches a second bounds both. 16 streaming exchanges per slice, 64 in all, can have CCWs beyond their first in flight at once.
+* 16 windows of W = 8 turn over 16 / 11 us = 1.45 M windowed exchanges a second. With 5 CCWs each on average and the 1-CCW exchanges that come with them, that is 7.5 M CCWs/s on one slice, 25% over 6 M. Long chains get 128 credited CCWs in flight, 11.6 M CCWs/s, so the device's 7.5 M dispatches a second bounds both. 16 streaming exchanges per slice, 64 in all, can have CCWs beyond their first in flight at once.
 * The window number grows to 4 bits, taken from reserved header bits, and the reorder buffer to 1,024 entries.
 
 The rate at each round trip is measured at the pins (see the rate runs). Under these rules 6 M CCWs/s on one slice holds for chains of 1 to 8 CCWs up to T = 16 / 1.17 M - 1 us, about 12.7 us.
@@ -457,7 +457,7 @@ Latency
 
 The 2 us bound is 150 engine clocks. The plan estimates the fixed path (front receiver and CRC, crossings, classifier, ten slice stages, scheduler, back-end transmitter) at 0.4 to 0.6 us, which leaves at least 1.4 us, or 10 dispatch slots of one device at 7.5 M/s, for waiting behind earlier CCWs of the same device.
 
-At full offered load the channel can send 10 M hot-spot command frames a second, more than device 0 can dispatch, so its queue fills to the credit bound: 32 credited CCWs and one first command per open exchange. That is over 3.8 us of queue, so the latency of a saturated hot-spot run shows the credit bound, not the engine. The figure against 2 us must therefore come from a run of the same mix offered at 6 M CCWs/s, with the saturated run reporting the rate. A CCW that arrives after the front link returns waits at most one clock for the slice's sweep. CCWs that arrive while the back-end link is down wait for its return, and the link-loss mix reports them in its distribution as they are.
+At full offered load the channel can send 10 M hot-spot command frames a second, more than device 0 can dispatch, so its queue fills to the credit bound: 16 x 8 = 128 credited CCWs and one first command per open exchange. That is over 17 us of queue at 7.5 M dispatches a second, so the latency of a saturated hot-spot run shows the credit bound, not the engine. The figure against 2 us must therefore come from a run of the same mix offered at 6 M CCWs/s, with the saturated run reporting the rate. A CCW that arrives after the front link returns waits at most one clock for the slice's sweep. CCWs that arrive while the back-end link is down wait for its return, and the link-loss mix reports them in its distribution as they are.
 
 Latency and traffic mixes
 -------------------------
