@@ -33,6 +33,8 @@ module engine_slice
   localparam int DEVICES   = devices(VARIANT) / SLICES;
   localparam int DEV_IX_W  = $clog2(DEVICES);
   localparam int OUT_DEPTH = 16;
+  localparam int REC_DEPTH = 32;
+  localparam int POP_RESERVE = 12;   // record words kept free of pops
   localparam int INIT_LAST = ENTRIES - 1;
 
   // TABLE WORDS
@@ -250,23 +252,36 @@ module engine_slice
   pipe_t issue;
 
   // OUTPUT FIFOS
-  logic [$clog2(OUT_DEPTH):0] rec_count, ev_count, kick_count;
+  logic [$clog2(OUT_DEPTH):0] ev_count, kick_count;
+  logic [$clog2(REC_DEPTH):0] rec_count;
   logic                       kick_valid;
   logic [DEV_IX_W-1:0]        kick_device;
   logic [3:0]                 in_flight;       // operations in S0 to W
-  logic                       room;
+  logic                       room, room_pop;
 
-  logic room_next;
+  logic room_next, room_pop_next;
 
   // Room is registered. The sum of FIFO words and operations in flight grows by at
   // most one a clock, so the check one clock late keeps a margin of one.
-  assign room_next = (32'(rec_count) + 32'(in_flight) + 2 <= OUT_DEPTH)
+  assign room_next = (32'(rec_count) + 32'(in_flight) + 2 <= REC_DEPTH)
                   && (32'(ev_count) + 32'(in_flight) + 2 <= OUT_DEPTH)
                   && (32'(kick_count) + 32'(in_flight) + 2 <= OUT_DEPTH);
 
+  // Pops stop while the last POP_RESERVE record words are free. While the back-end
+  // link is down the record FIFO does not drain, and the loss op that empties it
+  // waits in the op port behind commands. Those still get room, so the loss op
+  // arrives and the records made for the dead link are dropped, not sent when the
+  // link returns.
+  assign room_pop_next = 32'(rec_count) + 32'(in_flight) + 2 + POP_RESERVE <= REC_DEPTH;
+
   always_ff @(posedge clk)
-    if (rst) room <= 1'b0;
-    else room <= room_next;
+    if (rst) begin
+      room     <= 1'b0;
+      room_pop <= 1'b0;
+    end else begin
+      room     <= room_next;
+      room_pop <= room_pop_next;
+    end
 
   // ARBITRATION IN P
   logic   go_win, go_cpl, go_kick, go_pop, go_sweep, go_op;
@@ -300,7 +315,7 @@ module engine_slice
       if (wait_out_valid && window_free) go_win = 1'b1;
       else if (cpl_in_valid) go_cpl = 1'b1;
       else if (kick_valid) go_kick = 1'b1;
-      else if (ready_out_valid && !(sweep_active && sweep_kind == SW_BACK_LOSS)) go_pop = 1'b1;
+      else if (ready_out_valid && room_pop && !(sweep_active && sweep_kind == SW_BACK_LOSS)) go_pop = 1'b1;
       else if (sweep_active && (sweep_turn || !op_in_valid || op_waits)) go_sweep = 1'b1;
       else if (op_in_valid && !op_waits) go_op = 1'b1;
     end
@@ -1294,7 +1309,7 @@ module engine_slice
     .out_valid(kick_valid), .out_data(kick_device), .take(go_kick), .count(kick_count));
 
   // RECORD AND EVENT FIFOS
-  slice_fifo #(.WIDTH($bits(record_t)), .DEPTH(OUT_DEPTH)) rec_fifo (
+  slice_fifo #(.WIDTH($bits(record_t)), .DEPTH(REC_DEPTH)) rec_fifo (
     .clk, .rst, .flush(w_flush), .push(w_make_record), .push_data(w_record),
     .out_valid(rec_valid), .out_data(rec_out), .take(rec_ready), .count(rec_count));
 
