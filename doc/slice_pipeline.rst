@@ -32,7 +32,7 @@ The device context caches the slot, k and retry flag of its head entry, and the 
 
 The record of a CCW with DH carries the data header's buffer index. The exchange keeps the CCW word of its pending data-header entry, so the data header rewrites the whole ENTRY word without reading it. The DH flag of that word is always set, so it is left out and restored on the write, which keeps the exchange word at 128 bits with a 4-bit window number.
 
-The 16 credit windows are flops (a busy bit per window), as are the pipeline registers and the write history. The record FIFO (32 words) and the event and kick FIFOs (16 words each) are in distributed RAM, and the op and completion ports have two-word input FIFOs.
+The 16 credit windows are flops (a busy bit per window), as are the pipeline registers and the write history. The record, event and kick FIFOs (16 words each) are in distributed RAM, and the op and completion ports have two-word input FIFOs.
 
 Stages
 ------
@@ -197,7 +197,7 @@ Issue rules
 These are the only cases in which an operation is not issued although its source is valid:
 
 * the record or event FIFO has no room for it and the operations in flight (checked one clock late, with a margin of one word);
-* a pop also waits unless 12 more record words would stay free. While the back-end link is down the record FIFO does not drain, and the loss op that empties it arrives through the op port behind commands, which still find room;
+* a pop also waits unless 4 more record words would stay free. While the back-end link is down the record FIFO does not drain, and the loss op that empties it arrives through the op port behind commands, which still find room;
 * a device is in READY only once, so its next pop waits for the previous one to pass W;
 * no pop during a back-end loss sweep, no op port operation during a front-loss or back-end loss sweep, and no loss operation during any sweep;
 * during a front-up sweep the op port gives every other clock to the sweep when both are due;

@@ -33,8 +33,8 @@ module engine_slice
   localparam int DEVICES   = devices(VARIANT) / SLICES;
   localparam int DEV_IX_W  = $clog2(DEVICES);
   localparam int OUT_DEPTH = 16;
-  localparam int REC_DEPTH = 32;
-  localparam int POP_RESERVE = 12;   // record words kept free of pops
+  localparam int REC_DEPTH = 16;
+  localparam int POP_RESERVE = 4;    // record words kept free of pops
   localparam int INIT_LAST = ENTRIES - 1;
 
   // TABLE WORDS
