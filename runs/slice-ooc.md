@@ -106,10 +106,14 @@ LUT4+RAM and FF are nextpnr's counts, and every run used 28 DP16KD.
 | 17 | W flags of the counts registered, select copies for the wide words | 7,709 | 6,678 | 109.46 | 114.22 | 98.74 | 106.39 |
 | 18 | W-side compares against the merged word of the operation ahead (2069c8c) | 7,594 | 6,670 | 117.83 | 119.96 | 112.79 | 121.74 |
 | 19 | sweep kind of a loss op by a case statement for Icarus, same logic (aad4a85) | 7,595 | 6,670 | 110.64 | 123.67 | 119.03 | 112.91 |
+| 20 | 32-word record FIFO with a pop reserve of 12 (8c219ee) | 8,120 | 6,675 | 99.32 | 117.79 | 116.36 | 116.18 |
+| 21 | 16-word record FIFO with a pop reserve of 4 (f371dfe, slice RTL of 4a6b3f2) | 7,604 | 6,671 | 117.05 | 117.50 | 113.12 | 99.80 |
 
 The figures of runs 13, 14 and 17 were taken from the working tree between commits. Runs 13 and 14 moved by 5 to 8 MHz between seeds with the same netlist, so a single run says little about a change of one LUT level. Tape seed 1 stayed the weakest run throughout.
 
-The final `make slice-ooc` summary, at aad4a85:
+Runs 20 and 21 fix a hold-up at a back-end loss: pops filled the record FIFO while the back-end link was down, and the loss op that empties it then waited for room behind commands until the link returned. Pops now keep the last record words free. The 32-word FIFO of run 20 cost about 520 LUTs of distributed RAM, so run 21 went back to 16 words with a reserve of 4.
+
+The last summary with every run above 100 MHz, at aad4a85:
 
 ```
 report                                    fmax MHz  LUT4+RAM     FF  DP16KD
@@ -133,4 +137,4 @@ Info: 1.92 ns logic, 6.57 ns routing
 
 * Only seeds 1 and 2 and the static placer were run. Seeds 3 and 4 and the heap placer were not tried.
 * Out of context, with no pin, clock-source or floorplan constraints. Hold was not looked at, and placement inside the full design will differ.
-* Runs 16 and 17 missed 100 MHz on tape seed 1 (99.75 and 98.74 MHz), so the margin of run 18 rests on its last change and two seeds.
+* At the final slice RTL (run 21) tape seed 2 reaches 99.80 MHz and misses 100 MHz, with 1.71 ns of logic and 8.31 ns of routing in six LUT levels (DEV select, data-header test, dispatch, completion checks, clock enable of the new EXCH word). `make slice-ooc` therefore fails at that commit. The same six levels reached 112.91 MHz at aad4a85, and runs 16, 17 and 20 each missed on one seed, so single runs vary by up to 15 MHz with nearly the same netlist.
