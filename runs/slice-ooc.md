@@ -137,4 +137,4 @@ Info: 1.92 ns logic, 6.57 ns routing
 
 * Only seeds 1 and 2 and the static placer were run. Seeds 3 and 4 and the heap placer were not tried.
 * Out of context, with no pin, clock-source or floorplan constraints. Hold was not looked at, and placement inside the full design will differ.
-* At the final slice RTL (run 21) tape seed 2 reaches 99.80 MHz and misses 100 MHz, with 1.71 ns of logic and 8.31 ns of routing in six LUT levels (DEV select, data-header test, dispatch, completion checks, clock enable of the new EXCH word). `make slice-ooc` therefore fails at that commit. The same six levels reached 112.91 MHz at aad4a85, and runs 16, 17 and 20 each missed on one seed, so single runs vary by up to 15 MHz with nearly the same netlist.
+* At the final slice RTL (run 21) tape seed 2 reaches 99.80 MHz and misses 100 MHz, with 1.71 ns of logic and 8.31 ns of routing in six LUT levels (DEV select, data-header test, dispatch, completion checks, clock enable of the new EXCH word). `make slice-ooc` therefore fails at that commit. Tape seed 2 reached 112.91 MHz at aad4a85, before the pop reserve, and runs 16, 17 and 20 each missed on one seed, so single runs vary by up to 15 MHz for changes of a few LUTs.
