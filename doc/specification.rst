@@ -250,6 +250,8 @@ A completion with ``CS_RETRY`` for CCW k makes the back-end hold every later CCW
 
 A completion with ``CS_ERROR`` holds the exchange's (tape: the device's) later CCWs in the same way, and the engine ends the exchange with ``ST_UNIT_CHECK``.
 
+Records that the back-end holds behind a ``CS_RETRY`` or ``CS_ERROR`` completion must not count toward its XOFF level. The re-sent CCW or the abort record that releases them has to cross the back-end link, and a back-end that raised XOFF on held records would stop it for good. A back-end therefore keeps room for one more record for each exchange (tape: each device) that it holds for.
+
 Ending an exchange
 ~~~~~~~~~~~~~~~~~~
 
@@ -257,9 +259,9 @@ An exchange ends with ``ST_GOOD`` when its chain-end CCW completes with ``CS_OK`
 
 A slot is freed only when three things hold: its ending status has been acknowledged by the front link, no CCW of it is queued, and none is at the back-end. So a late completion can never be credited to a new exchange in the same slot.
 
-The acknowledgement of a final status reaches the engine by the transmit side, so it can overtake IUs that the channel sent before it saw the status. The engine therefore turns an acknowledgement into ``OP_ACKED`` only after the inbound IU port has been seen empty once since the acknowledgement arrived, and passes it to the slice in order behind every IU taken before. A command or control IU whose OX_ID is not that of the open exchange in its slot is dropped and counted.
+The acknowledgement of a final status reaches the engine by the transmit side, so it can overtake IUs that the channel sent before it saw the status. The engine therefore turns an acknowledgement into ``OP_ACKED`` only after every IU presented on ``fr_iu`` before the acknowledgement arrived has passed the classifier, and passes it to the slice in order behind the ops of those IUs. The engine counts IUs where they are presented and where they enter the classifier, and releases the tags waiting at a clock in which the classifier holds no IU and its entries cover the count presented before those tags arrived. Tags wait for that in a FIFO of 1,024 entries per slice, one per slot. A slot has at most one final status awaiting acknowledgement, since a status is sent again only after a front loss, which resets the transmitter with every frame still unacknowledged. The FIFO therefore cannot fill however long the back-end holds the slice's exchanges open. A command or control IU whose OX_ID is not that of the open exchange in its slot is dropped and counted.
 
-The "seen empty once" rule is sound only if the shell never reports an acknowledgement on ``ft_ack`` before every IU that the front receiver accepted ahead of the frame carrying it has been presented on ``fr_iu``. The shell must keep that order, since the two paths cross the clock domains separately.
+The release rule is sound only if the shell never reports an acknowledgement on ``ft_ack`` before every IU that the front receiver accepted ahead of the frame carrying it has been presented on ``fr_iu``. The shell must keep that order, since the two paths cross the clock domains separately.
 
 IUs for an exchange that has ended but whose slot is not yet free are dropped and counted, because the channel may have sent them before it saw the status. A control IU for such an exchange is dropped too, and the channel takes the status it receives as the end of the exchange.
 
@@ -269,6 +271,8 @@ Link loss
 The host port counts edges of each forwarded clock in the 50 MHz register clock and declares a link lost when none is seen for ``LINK_LOSS_LIMIT`` register clocks (default 100, 2 us against the 10 us requirement). A receiver that sees training in DATA also declares it. The producer into that endpoint stops, and the whole endpoint (receiver, transmitter, replay buffer and its crossings) is held in reset until the clock has been seen again for 1 us, after which it trains.
 
 Front link lost: every open exchange, parked ones included, is marked. Device contexts are kept. When the link is up again every marked exchange is ended with ``ST_LINK_ERROR``, parked ones with RX_ID 16'hFFFF. A final status not acknowledged before the loss is sent again as ``ST_LINK_ERROR``.
+
+The slices end their marked exchanges one slot at a time after the link returns, in clocks that new traffic leaves free, so IUs of new exchanges are not held up behind it. Until a marked exchange has been reached it sends no IU at all (no credit, retry or status), although its CCWs can still be queued, dispatched and completed and it can end. It then gets exactly one ``ST_LINK_ERROR``, whatever ended it.
 
 The far end ends on its own, as a link error, every exchange that was open at a front link loss. A first IU lost in the reset leaves an exchange the engine never saw, and it would get no status otherwise. The engine still ends every exchange it holds, so that its slots close, and the far end acknowledges and drops an ending status for an exchange it no longer holds. That status can also be a second one: a final status that reached the far end but whose acknowledgement was lost is sent again as ``ST_LINK_ERROR``. The far end must not give a new exchange the OX_ID of one that was open at a loss while the engine may still send a status for it.
 
@@ -291,10 +295,11 @@ Front RX or TX   Treated as a front link loss, exchanges kept and ended on retur
 Back RX or TX    Treated as a back-end link loss
 Engine           All exchanges, queues and credits cleared; tables re-initialized (about 2,048 clocks); both links retrain so the far ends see the loss
 SRAM             Trace writes are dropped and counted until it is out of reset
-Register         Registers return to defaults; the host port holds every other domain in reset until it is out of reset
+Register         Host port alone: IRQ, trace address and every counter cleared, CONTROL and LINK_LOSS_LIMIT kept, other domains run on
+Board            Every register returns to its default, and the sequencer holds every other domain in reset until the host port is out of reset
 ===============  ===================================================================
 
-The table holds for each reset alone. A reset of a link domain takes the whole endpoint down with it, and since our forwarded clock keeps running, the far end sees the reset as training in DATA. After an engine reset the far ends see both links retrain, so the far end ends its open exchanges on its own ("Link loss") and the back-end drops every record it holds, which is why the engine may start from empty tables. A register reset is in effect a reset of everything.
+The table holds for each reset alone. A reset of a link domain takes the whole endpoint down with it, and since our forwarded clock keeps running, the far end sees the reset as training in DATA. After an engine reset the far ends see both links retrain, so the far end ends its open exchanges on its own ("Link loss") and the back-end drops every record it holds, which is why the engine may start from empty tables. A register domain reset is asked for by writing CONTROL bit 14 and lasts 16 register clocks. The host port then ignores any transaction whose CS# fell during it and serves the first one after it, so the host needs no other signal. A board reset (``board_rst_n`` low or the core PLL unlocked) is in effect a reset of everything. What each register and pin shows is given in the interface document, "Register domain reset".
 
 Module boundaries
 -----------------
@@ -347,6 +352,39 @@ ready                  1              tables initialized
 
 The classifier keeps per window the slot and the next expected (k, kind) from ``win_*``, so the reorder buffer is indexed directly.
 
+Links between the units
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slices are spread over the die, so no valid or ready passes from one unit to another within a clock. Every link with a ready passes register slices in which valid, data and ready all come from flip-flops, and every link without one passes plain registers. Each stage adds one clock.
+
+================================  ======  ===============================================
+Link                              Stages  Cleared
+================================  ======  ===============================================
+classifier to slice ops           2       never
+slice records to the scheduler    2       while the back-end link is down
+scheduler completions to slice    2       while the back-end link is down
+slice events to the status unit   2       never
+``free_*`` and ``win_*``          2       never (pipe registers, in step)
+park side ops to the classifier   1       never
+park status to the status unit    1       never
+park push, pop, room and heads    1       never (pipe registers)
+``fr_iu`` and ``be_cpl`` ports    1       ``be_cpl`` while the back-end link is down
+``bd_rec`` and ``ft_iu`` ports    1       while the respective link is down
+link-up flags, release flag       1       never
+``ft_ack``                        2       never
+================================  ======  ===============================================
+
+A record or completion cleared at a back-end loss is dropped and counted (event 11) like one held in the scheduler, because the slice already counts the record as sent and ends the exchange. An outbound IU cleared at a front loss counts as discarded (event 15). Dispatch records and outbound IUs are counted where they leave the engine.
+
+Several units decide on a copy of another unit's state that is a few clocks old. Each case is safe for these reasons:
+
+* Window events reach the classifier four clocks after the slice makes them (two link registers and the classifier's own two). The credit IU made with an assignment passes at least five registers before it leaves the engine and then the channel's round trip, so no credited IU can arrive before its window is known. A late release only lets IUs of an exchange that has ended reach its slice for longer, and the slice drops them (event 30). Slot frees pass the same registers as window events, so their order is kept.
+* The classifier parks a first IU while any exchange of its slice is parked. A push reaches the park a clock late and shows in its occupancy two clocks after that, so the classifier counts a push as parked for those two clocks. A popped head is hidden for the two clocks before the park shows its removal, so it is never resumed twice.
+* The park takes a late pop without checking the head again. If a front loss marked that head in the clock before, the head is taken off the marked count, because it was unmarked when it was chosen and has left.
+* A busy status is written at most four clocks after the park's room flag was sampled, and at most one status is written a clock. The flag allows a push only with at most 10 of the 16 words of the status FIFO in use, so the five writes that can follow fit.
+* An acknowledgement reaches the park two clocks after the port and counts one clock after that, and the release flag reaches the park one clock late. The flag is therefore raised only when the classifier's entries cover every IU presented two clocks before it, which is no earlier than the arrival of any tag then counted.
+
+
 Registers reach the engine over a toggle handshake from the 50 MHz domain, and counters are sampled the same way.
 
 Register port
@@ -359,7 +397,7 @@ Address     Name              Mode  Contents
 ==========  ================  ====  ==============================================
 16'h0000    ID                RO    32'h4649_4330
 16'h0004    VERSION           RO    bits 31..24 variant (0 disk, 1 tape), 15..0 devices
-16'h0008    CONTROL           RW    bit 0 engine enable; bits 8..13 reset of front RX, front TX, back RX, back TX, engine, SRAM
+16'h0008    CONTROL           RW    bit 0 engine enable; bits 8..13 reset of front RX, front TX, back RX, back TX, engine, SRAM; bit 14 register domain reset
 16'h000C    STATUS            RO    bit 0 PLLs locked, 1 engine ready, 2 front up, 3 back up, 4 front lost, 5 back lost
 16'h0010    IRQ_STATUS        W1C   bit 0 front lost, 1 back lost, 2 uncorrectable ECC, 3 trace overflow
 16'h0014    IRQ_ENABLE        RW    as IRQ_STATUS
@@ -426,22 +464,22 @@ Slice operations
 A slice issues one operation per engine clock. An exchange of N CCWs with M data headers costs N commands, M data headers, N dispatch pops, N completions, one acknowledgement and, for N >= 2, one window operation. A pop that finds its head still waiting for a data header costs one pop more. Credits, retries and status are produced inside those operations.
 
 * Hot spot puts every CCW on one slice and one device, 12.5 clocks per CCW. Without data headers a 1-CCW exchange needs 4 operations and an N-CCW chain (3N + 2) / N, so at most 4 operations per CCW, 24 M of the 75 M operations a second (32%).
-* One device gets at most one pop every 9 clocks, 8.33 M dispatches/s, which leaves 28% headroom at 6 M/s.
+* One device gets at most one pop every 10 clocks, 7.5 M dispatches/s, which leaves 20% headroom at 6 M/s.
 * With a data header on every CCW but the first, each arriving after its command has reached the head, a chain costs 5N operations and 2N - 1 pops. This does not occur in the hot-spot mix, and the all-write mix spreads over the four slices (1.5 M CCWs/s each, 7.5 M operations a second).
 * Each retry costs 3 operations (re-sent command, pop, completion), 0.03 per CCW in the retry mix.
-* A link-loss sweep takes 1,024 clocks (13.7 us), during which the op port accepts nothing. The link-loss mix has three sweeps per 200 us (front loss, front up, back-end loss), 41 us or 20% of the time.
+* A link-loss sweep takes 1,024 steps, one per slot. The sweeps at a front loss and at a back-end loss hold the op port for 1,024 clocks (13.7 us), while their link is down. The link stays down for at least 1 us of clock and a training scan of 128 delay taps with 64 beats at each, over 68 us. The sweep after the front link returns takes only clocks that no other source uses, and every other clock while the op port also waits. It delays an operation by at most one clock and ends within 2,048 clocks plus those taken by windows, completions, kicks and pops.
 
 Queue and reorder sizes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 * Queue entries per slice: 1,024 reserved (one per slot, for the first and later a retried command) and at most 16 windows x 8 credited CCWs, 1,152 of 2,048. A window covers CCWs D to D + W - 1 and is held until its chain end has been dispatched, so the pool of 1,024 never falls below 896 free entries.
-* Reorder buffer: IUs are held only for credited CCWs after the next expected one, k in (next, L), at most W - 1 = 7 per window and kind, so k mod 8 names the entry. That is 16 x 8 x 2 = 256 entries per slice, 1,024 in all.
+* Reorder buffer: IUs are held only for credited CCWs after the next expected one, k in (next, L). Since L - next never exceeds W, at most W IUs of one kind are held per window (data headers can be held for every k from next to L - 1), and they differ modulo W, so k mod 8 names the entry. That is 16 x 8 x 2 = 256 entries per slice, 1,024 in all. An entry is 96 data bits and 8 check bits, so the buffer takes 6 DP16KD.
 * Park: 32 exchanges per slice, in arrival order.
 
 Windows and the channel round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A window is held from its assignment until its chain end is first dispatched. The channel's round trip T (from a credit IU leaving the front pins to the commands it grants arriving there, through the FC controller chip and a switch) therefore sets how many exchanges a slice can keep streaming. We take T = 10 us as the design point, and about 1 us through the engine.
+A window is held from its assignment until its chain end is first dispatched. The channel's round trip T (from a credit IU leaving the front pins to the commands it grants arriving there, through the FC controller chip and a switch) therefore sets how many exchanges a slice can keep streaming. We take T = 10 us as the design point. It is an assumed figure (FC controller chip, one switch and the channel's own processing), and no board or channel measurement stands behind it. About 1 us is spent in the engine.
 
 * A chain of at most W + 1 CCWs needs one credit round and holds its window T + 1 us. A longer chain holds it one round trip for each W CCWs after the first.
 * Hot spot puts every exchange on one slice. At 6 M CCWs/s with chains of 1 to 8 CCWs (4.5 on average) that slice starts 1.33 M exchanges a second, 7/8 of which take a window, so it needs 1.33 M x 7/8 x 11 us = 13 windows at W >= 7. With W = 4 the chains of 6 to 8 CCWs need a second round, and 18 windows would be needed.
@@ -449,32 +487,48 @@ A window is held from its assignment until its chain end is first dispatched. Th
 * 16 windows of W = 8 turn over 16 / 11 us = 1.45 M windowed exchanges a second. With 5 CCWs each on average and the 1-CCW exchanges that come with them, that is 7.5 M CCWs/s on one slice, 25% over 6 M. Long chains get 128 credited CCWs in flight, 11.6 M CCWs/s, so the device's 8.33 M dispatches a second bounds both. 16 streaming exchanges per slice, 64 in all, can have CCWs beyond their first in flight at once.
 * The window number grows to 4 bits, taken from reserved header bits, and the reorder buffer to 1,024 entries.
 
+A window is held for a round trip whatever the length of its chain, so short chains carry fewer CCWs per window. With every exchange on one device and 2-CCW chains, 16 windows turn over 1.45 M exchanges a second at T = 10 us, which is 2.9 M CCWs/s, and 3-CCW chains give 4.4 M. The rated mixes (chains of 1 to 8 CCWs, and long chains) meet 6 M CCWs/s, but a hot spot of chains shorter than 5 CCWs does not at the design point. More windows of a smaller W (64 of W = 2 keep 128 credits and the same buffer) would cover every chain length up to T = 20 us, at the cost of a 6-bit window number and four times the classifier's window state.
+
 The rate at each round trip is measured at the pins (see the rate runs). Under these rules 6 M CCWs/s on one slice holds for chains of 1 to 8 CCWs up to T = 16 / 1.17 M - 1 us, about 12.7 us.
 
 Latency
 ~~~~~~~
 
-The 2 us bound is 150 engine clocks. The plan estimates the fixed path (front receiver and CRC, crossings, classifier, nine slice stages, scheduler, back-end transmitter) at 0.4 to 0.6 us, which leaves at least 1.4 us, or 11 dispatch slots of one device at 8.33 M/s, for waiting behind earlier CCWs of the same device.
+The rated load is 6 M CCWs/s offered at the front pins. The 2 us bound applies at the rated load, in every mix. It is 150 engine clocks. The fixed path (front receiver and CRC, crossings, classifier, ten slice stages, scheduler, back-end transmitter) measures about 0.85 to 0.9 us, the median of the rated runs, which leaves about 1.1 us, or 8 dispatch slots of one device at 7.5 M/s, for waiting behind earlier CCWs of the same device.
 
-At full offered load the channel can send 10 M hot-spot command frames a second, more than device 0 can dispatch, so its queue fills to the credit bound: 32 credited CCWs and one first command per open exchange. That is over 3.8 us of queue, so the latency of a saturated hot-spot run shows the credit bound, not the engine. The figure against 2 us must therefore come from a run of the same mix offered at 6 M CCWs/s, with the saturated run reporting the rate. CCWs that arrive during a link-loss sweep wait up to 13.7 us, and the link-loss mix reports them in its distribution as they are.
+Above the rated load the surplus waits inside the engine, and the bound does not hold. In the hot-spot mix it waits in device 0's queue, which fills to the credit bound of 16 x 8 credited CCWs plus one first command for every exchange that opens, over 15 us of queue. In the uniform mix the front link and the back-end link both top out at 9.23 M CCWs/s, and the surplus waits in the device queues for the back-end link. The inbound crossing FIFO stays nearly empty in both cases. Its XOFF was never asserted in the saturated runs of ``make rate-rt`` and ``make rate-mix`` at 4d904b7, and raising it at 7 used entries instead of 49 changed no figure of them, so a lower XOFF threshold cannot move this wait to the channel's side. That would need the engine to hold the channel back by its own backlog of CCWs waiting for dispatch. The saturated runs therefore report their latency against 2 us as a miss.
+
+A CCW that arrives after the front link returns waits at most one clock for the slice's sweep. CCWs that arrive while the back-end link is down wait for its return, and the link-loss mix reports them in its distribution as they are.
 
 Latency and traffic mixes
 -------------------------
 
-The latency of a CCW runs from the last bit of its command frame at the front-link pins to the first bit of its dispatch record at the back-end pins. For a CCW with DH it runs from the later of its command frame and its data-header frame. Every wait inside the engine counts, including queueing behind earlier CCWs of the same device and waiting for room on the back-end link. Waits that the far ends impose are excluded: back-end XOFF, and a retried CCW's wait for the channel to re-send it. The figure reported is the distribution over all CCWs of a run, its 99th percentile and its maximum, against 2 us.
+The latency of a CCW runs from the last bit of its command frame at the front-link pins to the first bit of its dispatch record at the back-end pins. For a CCW with DH it runs from the later of its command frame and its data-header frame. A first dispatch must follow the CCW before it in the chain, so its latency starts no earlier than that CCW's, and the wait for an earlier IU that the channel sends late is not counted. Every wait inside the engine counts, including queueing behind earlier CCWs of the same device and waiting for room on the back-end link. Waits that the far ends impose are excluded: back-end XOFF, and a retried CCW's wait for the channel to re-send it. The figure reported is the distribution over all CCWs of a run, its 99th percentile and its maximum, against 2 us.
 
-The rate runs use these mixes, at full offered load (the channel sends as fast as credits and the link allow):
+The rate runs use these mixes, each at the rated load and at full offered load (the channel sends as fast as credits and the link allow), with RT = 10 us:
 
-==============  ==================================================================
-Mix             Traffic
-==============  ==================================================================
-uniform         devices uniform over all devices, chains of 1 to 8 CCWs, 25% with DH
-hot spot        every exchange on device 0, chains of 1 to 8 CCWs
-all-write       as uniform, every CCW with DH
-out-of-order    as uniform, IUs of each exchange permuted within the credit
-retry           as uniform, 1% of completions ``CS_RETRY`` and 0.2% ``CS_ERROR``
-link loss       as uniform, a front and a back-end loss every 200 us
-==============  ==================================================================
+==================  ==================================================================
+Mix                 Traffic
+==================  ==================================================================
+uniform             devices uniform over all devices, chains of 1 to 8 CCWs, 25% of CCWs after the first with DH
+hot spot            as uniform, every exchange on device 0
+hot device shared   as uniform, half of the exchanges on device 0
+all-write           as uniform, every CCW but the first with DH
+out-of-order        as uniform, each IU taken at random from the first 48 waiting, across exchanges
+retry               as uniform, 3.5% of completions ``CS_RETRY`` and 0.2% ``CS_ERROR``
+retry with XOFF     as retry, back-end service of 1 to 3 us and back-end XOFF at 16 queued records
+link loss           as uniform, front and back-end far-end resets in turn, each 100 us after the link before it is up again
+tape retry          hot spot with 3.5% ``CS_RETRY``, tape image only
+==================  ==================================================================
+
+The channel keeps 256 exchanges open. The window opens 120 us into the traffic and lasts at least 2 ms, and long enough for 4,096 exchanges to pass through each slice that carries traffic, so that slots and queue entries wrap. A link takes about 120 us to train, so a pace of a front and a back-end loss every 200 us would leave the links down most of the time. At 3.5% retries the back-end link carries 242 MB/s (67%) and the SRAM 43.0 M words/s, both within the headroom of "Budgets".
+
+A run meets its targets when:
+
+* at full load, it dispatches at least 6 M CCWs/s over the window. At the rated load the channel must be able to offer at least 99.5% of 6 M commands a second, and the engine must dispatch at least 99.5% of what was offered in the same window, because exact pacing can leave one command less in a window. The link-loss mix is counted over the time both links are up;
+* at either load, no CCW dispatched in the window has a latency above 2 us, leaving out runs with back-end XOFF and, in the link-loss mix, CCWs whose wait overlaps the time a link is down or training.
+
+The round-trip runs of "Windows and the channel round trip" are judged on the rate alone, and only up to the design point.
 
 
 Protocol models
@@ -491,7 +545,7 @@ Each configuration runs in both images with one kind of far-end event at a time:
 
 The link model (link_replay.m) has one direction of go-back-N with 5 IU frames, sequence numbers modulo 4, a window of 3, a 2-entry crossing FIFO with XOFF, frames corrupted or lost and headers lost on the return path, and timeouts at any time. It checks in-order, exactly-once delivery and that every frame is finally delivered and acknowledged.
 
-The pipeline model (slice_pipeline.m) follows the slice of "Engine slice pipeline" clock by clock: nine stages, the DEV, EXCH, LINK and ENTRY tables with reads in S0 and S3 and writes in W, the forwarding from W and the write history merged in M and X, the raw DEV read of a dispatch pop and its replay, the FREE and READY FIFOs with their one-clock delay, 2 slots, 1 pool entry and 3 operations of any kind in any clock (pops free). It checks that every word used in X equals the word of sequential execution, that pops follow the queue order, and that a device is listed exactly when its head is ready.
+The pipeline model (slice_pipeline.m) follows the slice of "Engine slice pipeline" clock by clock: ten stages, the DEV, EXCH, LINK and ENTRY tables with reads in S0 and S3 and writes in W, the forwarding from W and the write history merged in M and X, the raw DEV read of a dispatch pop and its replay, the FREE and READY FIFOs with their one-clock delay and the READY take in P, 2 slots, 1 pool entry and 3 operations of any kind in any clock (pops free). It checks that every word used in X equals the word of sequential execution, that pops follow the queue order, and that a device is listed exactly when its head is ready.
 
 Findings and decisions:
 
@@ -500,6 +554,7 @@ Findings and decisions:
 * A credit window is kept until the chain end is dispatched, for the data header of the chain end and for the queue bound.
 * A back-end loss ends an exchange with a retry pending. Otherwise later CCWs run before the re-sent one.
 * The far end ends its exchanges on its own at a front loss and drops statuses for exchanges it no longer holds, including the repeated ``ST_LINK_ERROR``.
+* An exchange marked at a front loss sends nothing until the sweep after the link's return reaches it. With that sweep run slot by slot beside other traffic, a pop taken during the loss raised the credit target, and a credit went out after the return for an exchange that the channel had already ended.
 * A transmitter sends a header at least every 256 beats.
 * An abort that crosses the ending status is dropped.
 * The models allow credit IUs to be merged (each carries the current L), which the specification does not require.

@@ -77,6 +77,7 @@ module shell #(
   logic eng_link_rst;                    // copy of eng_rst for the endpoints
   logic front_rx_rst, front_tx_rst, back_rx_rst, back_tx_rst;
   logic reg_side_rst, eng_side_rst;
+  logic host_rst;                        // host port: board reset or CONTROL bit 14
 
   // CLOCKS
   shell_clocks clocks (
@@ -102,11 +103,13 @@ module shell #(
   logic        qspi_oe;
   logic        engine_enable, irq;
   logic [5:0]  control_reset;
+  logic        register_reset;
   logic [15:0] link_loss_limit;
 
   shell_qspi qspi (
     .clk        (reg_clk),
     .rst        (reg_rst),
+    .port_rst   (host_rst),
     .sck        (qspi_sck),
     .cs_n       (qspi_cs_n),
     .io_in      (qspi_io),
@@ -122,6 +125,7 @@ module shell #(
   assign irq_n   = irq ? 1'b0 : 1'bz;
 
   logic plls_locked, ready_reg, front_up_reg, back_up_reg;
+  logic front_held, back_held;
   logic front_stop, front_hold, front_declared, back_stop, back_hold, back_declared;
   logic trace_dropped_reg, trace_dropped;
   logic counter_start, counter_busy, counter_done;
@@ -140,7 +144,8 @@ module shell #(
 
   shell_regs regs (
     .clk             (reg_clk),
-    .rst             (reg_rst),
+    .rst             (host_rst),
+    .board_rst       (reg_rst),
     .version,
     .address         (bus_address),
     .write           (bus_write),
@@ -149,14 +154,15 @@ module shell #(
     .read_data       (bus_read_data),
     .engine_enable,
     .control_reset,
+    .register_reset,
     .link_loss_limit,
     .irq,
     .plls_locked,
     .eng_ready       (ready_reg),
     .front_up        (front_up_reg),
     .back_up         (back_up_reg),
-    .front_lost      (front_stop),
-    .back_lost       (back_stop),
+    .front_lost      (front_held),
+    .back_lost       (back_held),
     .front_declared,
     .back_declared,
     .trace_dropped   (trace_dropped_reg),
@@ -184,10 +190,22 @@ module shell #(
 
   assign plls_locked = front_pll_sync && back_pll_sync;
 
+  // STATUS shows a link as lost from the producer stop until its endpoint
+  // is released, whichever reset holds it.
+  always_ff @(posedge reg_clk or posedge reg_rst)
+    if (reg_rst) begin
+      front_held <= 1'b1;
+      back_held  <= 1'b1;
+    end else begin
+      front_held <= front_stop || front_rx_rst || front_tx_rst;
+      back_held  <= back_stop || back_rx_rst || back_tx_rst;
+    end
+
   shell_reset sequencer (
     .clk              (reg_clk),
     .rst              (reg_rst),
     .control_reset,
+    .register_request (register_reset),
     .front_hold,
     .back_hold,
     .front_pll_locked (front_pll_sync),
@@ -201,32 +219,42 @@ module shell #(
     .back_rx_rst,
     .back_tx_rst,
     .eng_rst_request,
-    .sram_rst_request);
+    .sram_rst_request,
+    .host_rst);
 
   shell_reset_sync eng_reset  (.clk(eng_clk),       .rst_in(eng_rst_request),  .rst_out(eng_local_rst));
   shell_reset_sync sram_reset (.clk(sram_core_clk), .rst_in(sram_rst_request), .rst_out(sram_rst));
 
   // Counters and event crossings keep running through an engine reset, so
-  // their engine side is reset only from the register domain.
-  logic eng_from_reg_rst;
+  // their engine side is reset only from the register domain. The counters
+  // follow the host port reset. The retrain crossings feed the link-loss
+  // monitors and follow the board reset only, so that a retrain is never
+  // lost to a host port reset.
+  logic eng_from_host_rst, eng_from_reg_rst;
+  logic monitor_reg_rst, monitor_eng_rst;
 
-  shell_reset_sync counter_reset (.clk(eng_clk), .rst_in(reg_rst), .rst_out(eng_from_reg_rst));
+  shell_reset_sync counter_reset (.clk(eng_clk), .rst_in(host_rst), .rst_out(eng_from_host_rst));
+  shell_reset_sync monitor_reset (.clk(eng_clk), .rst_in(reg_rst),  .rst_out(eng_from_reg_rst));
 
   shell_reset_bridge counter_bridge (
-    .a_clk(reg_clk), .a_rst_in(reg_rst),          .a_rst_out(reg_side_rst), .a_running(),
-    .b_clk(eng_clk), .b_rst_in(eng_from_reg_rst), .b_rst_out(eng_side_rst), .b_running());
+    .a_clk(reg_clk), .a_rst_in(host_rst),          .a_rst_out(reg_side_rst), .a_running(),
+    .b_clk(eng_clk), .b_rst_in(eng_from_host_rst), .b_rst_out(eng_side_rst), .b_running());
+
+  shell_reset_bridge monitor_bridge (
+    .a_clk(reg_clk), .a_rst_in(reg_rst),          .a_rst_out(monitor_reg_rst), .a_running(),
+    .b_clk(eng_clk), .b_rst_in(eng_from_reg_rst), .b_rst_out(monitor_eng_rst), .b_running());
 
   // LINK-LOSS MONITORS
   logic front_activity, back_activity, front_retrain, back_retrain;
   logic front_retrain_reg, back_retrain_reg;
 
   shell_pulse_cross front_retrain_cross (
-    .src_clk(eng_clk), .src_rst(eng_side_rst), .src_pulse(front_retrain),
-    .dst_clk(reg_clk), .dst_rst(reg_side_rst), .dst_pulse(front_retrain_reg));
+    .src_clk(eng_clk), .src_rst(monitor_eng_rst), .src_pulse(front_retrain),
+    .dst_clk(reg_clk), .dst_rst(monitor_reg_rst), .dst_pulse(front_retrain_reg));
 
   shell_pulse_cross back_retrain_cross (
-    .src_clk(eng_clk), .src_rst(eng_side_rst), .src_pulse(back_retrain),
-    .dst_clk(reg_clk), .dst_rst(reg_side_rst), .dst_pulse(back_retrain_reg));
+    .src_clk(eng_clk), .src_rst(monitor_eng_rst), .src_pulse(back_retrain),
+    .dst_clk(reg_clk), .dst_rst(monitor_reg_rst), .dst_pulse(back_retrain_reg));
 
   shell_link_monitor front_monitor (
     .clk(reg_clk), .rst(reg_rst), .activity(front_activity), .retrain(front_retrain_reg),
@@ -239,14 +267,13 @@ module shell #(
   // ENGINE-SIDE LEVELS
   logic front_enable_eng, back_enable_eng;
   logic front_link_up, back_link_up;
-  logic port_open;
+  logic port_open;                       // registered, engine out of reset and ready
   logic [2:0] status_eng;
 
   shell_sync #(.WIDTH(2)) sync_producer (
     .clk(eng_clk), .rst(eng_local_rst),
     .d({front_enable_reg, back_enable_reg}), .q({front_enable_eng, back_enable_eng}));
 
-  assign port_open = !eng_held && eng_ready;
   assign front_up  = front_link_up && front_enable_eng;
   assign back_up   = back_link_up && back_enable_eng;
 
@@ -293,6 +320,12 @@ module shell #(
   logic                   back_rx_valid, back_rx_ready, back_tx_ready;
   logic [CPL_BITS-1:0]    back_rx_data;
   logic [3:0]             back_events;
+  logic                   front_tx_valid, front_tx_final, front_skid_ready;
+  logic [IU_OUT_BITS-1:0] front_tx_data;
+  logic [4:0]             front_tx_bytes;
+  logic [RXID_W-1:0]      front_tx_tag;
+  logic                   back_tx_valid, back_skid_ready;
+  logic [REC_BITS-1:0]    back_tx_data;
 
   link_endpoint #(.LANES(FRONT_LANES), .RX_BITS(IU_IN_BITS), .TX_BITS(IU_OUT_BITS)) front_link (
     .rx_clk_pin   (fr_rx_clk),
@@ -310,12 +343,12 @@ module shell #(
     .rx_iu_ready  (front_rx_ready),
     .rx_iu_data   (front_rx_data),
     .rx_iu_bytes  (front_rx_bytes),
-    .tx_iu_valid  (ft_iu_valid && port_open),
+    .tx_iu_valid  (front_tx_valid),
     .tx_iu_ready  (front_tx_ready),
-    .tx_iu_data   (ft_iu_data),
-    .tx_iu_bytes  ({1'b0, ft_iu_bytes}),
-    .tx_iu_final  (ft_iu_final),
-    .tx_iu_tag    (ft_iu_tag),
+    .tx_iu_data   (front_tx_data),
+    .tx_iu_bytes  ({1'b0, front_tx_bytes}),
+    .tx_iu_final  (front_tx_final),
+    .tx_iu_tag    (front_tx_tag),
     .ack_valid    (front_ack_valid),
     .ack_tag      (front_ack_tag),
     .tx_enable    (front_enable_eng),
@@ -340,9 +373,9 @@ module shell #(
     .rx_iu_ready  (back_rx_ready),
     .rx_iu_data   (back_rx_data),
     .rx_iu_bytes  (),
-    .tx_iu_valid  (bd_rec_valid && port_open),
+    .tx_iu_valid  (back_tx_valid),
     .tx_iu_ready  (back_tx_ready),
-    .tx_iu_data   (bd_rec_data),
+    .tx_iu_data   (back_tx_data),
     .tx_iu_bytes  (6'd32),
     .tx_iu_final  (1'b0),
     .tx_iu_tag    ('0),
@@ -356,7 +389,13 @@ module shell #(
 
   // ENGINE PORTS
   // Every transfer is gated by the engine reset and readiness, so nothing is
-  // taken while the tables behind a port are being initialized.
+  // taken while the tables behind a port are being initialized. The gate is
+  // a flip-flop, and the outbound IUs and records pass through register
+  // slices, so no ready or valid given to the engine depends on an engine
+  // output in the same clock. A slice takes nothing and is emptied while its
+  // link is down, as the engine drops its own output then.
+  logic [IU_OUT_BITS+5+1+RXID_W-1:0] front_skid_data;
+
   assign fr_iu_valid    = front_rx_valid && port_open;
   assign front_rx_ready = fr_iu_ready && port_open;
   assign fr_iu_data     = front_rx_data;
@@ -364,10 +403,35 @@ module shell #(
   assign be_cpl_valid   = back_rx_valid && port_open;
   assign back_rx_ready  = be_cpl_ready && port_open;
   assign be_cpl_data    = back_rx_data;
-  assign ft_iu_ready    = front_tx_ready && port_open;
-  assign bd_rec_ready   = back_tx_ready && port_open;
-  assign ft_ack_valid   = front_ack_valid && port_open;
+  assign ft_ack_valid   = front_ack_valid && port_open && front_up;
   assign ft_ack_tag     = front_ack_tag;
+
+  shell_skid #(.WIDTH(IU_OUT_BITS + 5 + 1 + RXID_W)) front_skid (
+    .clk       (eng_clk),
+    .rst       (eng_link_rst),
+    .flush     (!front_up),
+    .in_valid  (ft_iu_valid && port_open && front_up),
+    .in_ready  (front_skid_ready),
+    .in_data   ({ft_iu_data, ft_iu_bytes, ft_iu_final, ft_iu_tag}),
+    .out_valid (front_tx_valid),
+    .out_ready (front_tx_ready),
+    .out_data  (front_skid_data));
+
+  assign {front_tx_data, front_tx_bytes, front_tx_final, front_tx_tag} = front_skid_data;
+  assign ft_iu_ready = front_skid_ready && port_open && front_up;
+
+  shell_skid #(.WIDTH(REC_BITS)) back_skid (
+    .clk       (eng_clk),
+    .rst       (eng_link_rst),
+    .flush     (!back_up),
+    .in_valid  (bd_rec_valid && port_open && back_up),
+    .in_ready  (back_skid_ready),
+    .in_data   (bd_rec_data),
+    .out_valid (back_tx_valid),
+    .out_ready (back_tx_ready),
+    .out_data  (back_tx_data));
+
+  assign bd_rec_ready = back_skid_ready && port_open && back_up;
 
   // TRACE CROSSING
   logic        trace_eng_rst, trace_sram_rst, trace_eng_running;
@@ -391,11 +455,13 @@ module shell #(
       eng_rst          <= 1'b1;
       eng_held         <= 1'b1;
       eng_link_rst     <= 1'b1;
+      port_open        <= 1'b0;
     end else begin
       if (trace_eng_running) eng_release_wait <= 1'b0;
       eng_rst      <= eng_release_wait;
       eng_held     <= eng_release_wait;
       eng_link_rst <= eng_release_wait;
+      port_open    <= !eng_release_wait && eng_ready;
     end
 
   shell_trace_fifo trace_fifo (
@@ -443,7 +509,7 @@ module shell #(
   logic [63:0] fetch_word;
 
   shell_reset_bridge fetch_bridge (
-    .a_clk(reg_clk),       .a_rst_in(reg_rst),  .a_rst_out(fetch_reg_rst),  .a_running(),
+    .a_clk(reg_clk),       .a_rst_in(host_rst), .a_rst_out(fetch_reg_rst),  .a_running(),
     .b_clk(sram_core_clk), .b_rst_in(sram_rst), .b_rst_out(fetch_sram_rst), .b_running());
 
   shell_request_cross #(.QUERY_W(21), .ANSWER_W(86)) fetch_cross (
@@ -483,8 +549,9 @@ module shell #(
 
   assign sram_dq = dq_oe ? dq_out : 36'bz;
 
-  // The SRAM clock pin takes the phase-shifted read clock, so that every
-  // other SRAM pin can sit on the unshifted clock. The budget asks for an
-  // ODDRX1F here to match pad delays, which waits for a simulation model.
-  assign sram_clk = read_clk;
+  // SRAM CLOCK PIN
+  // The pin is an output register on the phase-shifted read clock, so its
+  // pad delay tracks the address, control and data registers in the I/O
+  // cells of the other SRAM pins.
+  ODDRX1F sram_clock_out (.SCLK(read_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sram_clk));
 endmodule

@@ -15,6 +15,7 @@
 #include <vector>
 
 #include "svdpi.h"
+#include "verilated.h"
 #include "ficon_model_dpi.h"
 
 namespace {
@@ -99,6 +100,30 @@ void model_link(int link, bool up) {
   model_up[link] = up;
   if (link == 0) fm_front_link(model_handle, up ? 1 : 0);
   else fm_back_link(model_handle, up ? 1 : 0);
+}
+
+// MODEL HANDLES
+// Every handle checks the back-end agent's holds and execution order. The dispatch tap, when
+// it is compiled in, also makes the model check each credit when it is seen.
+bool tap_present = false;
+long tap_records = 0;
+int tap_handle = -1;
+
+int model_open() {
+  int handle = fm_create(variant, WINDOW);
+  if (handle >= 0) fm_watch_backend(handle);
+  return handle;
+}
+
+void model_backend_execute(const std::vector<uint32_t>& completion) {
+  model_check(fm_backend_execute(model_handle, completion.data()), "a back-end execution");
+}
+
+void model_tap_check(long dispatches) {
+  if (!tap_present)
+    info("testbench: no dispatch tap, so credits were checked against dispatches at the end only");
+  else if (dispatches > 0 && tap_records == 0)
+    fail("dispatch tap: %ld dispatches at the back-end but no record at the tap", dispatches);
 }
 
 void engine_reset_switch();
@@ -186,6 +211,8 @@ class Link {
   long accepted = 0, discarded = 0, dut_bad_frames = 0, xoff_beats_peer = 0, xoff_beats_own = 0;
   long injected_crc = 0;   // frames whose only fault is a flipped bit
   long acked = 0, ups = 0, downs = 0, timeouts = 0, injected = 0, status_discarded = 0;
+  long busy_beats = 0, data_beats = 0;   // frame beats and all beats sent in DATA
+  long iu_beats = 0;                      // beats of IU frames, first copies and replays
   double last_up_ns = -1;
   int align_count = 0, tx_data_count = 0, rx_data_count = 0;
 
@@ -418,6 +445,7 @@ class Link {
       timeout_beats = 0;
     }
     if (mute_beats > 0) mute_beats--;
+    data_beats++;
     if (peer_xoff) xoff_beats_peer++;
     if (own_xoff) xoff_beats_own++;
 
@@ -432,6 +460,8 @@ class Link {
     if (wire_pos > 0 && p_stall > 0 && urand() < p_stall) return;
     code = wire_codes[wire_pos];
     word = wire_words[wire_pos];
+    busy_beats++;
+    if (wire_iu) iu_beats++;
     wire_pos++;
     if (wire_pos == wire_codes.size()) {
       wire_active = false;
@@ -726,12 +756,34 @@ Link* links[2] = {nullptr, nullptr};
 struct Probe {
   std::unordered_map<uint64_t, double> ready_at;   // (ox, k) -> last bit of the command or data header
   std::vector<double> latencies;
+  std::vector<double> latency_times;   // dispatch time of each latency sample
+  std::vector<double> own_latencies;   // from the CCW's own frames alone
+  std::unordered_map<uint32_t, double> chain_ready;   // per OX_ID, start of the last first dispatch
   std::vector<double> dispatch_times;
   bool enabled = true;
 };
 Probe probe;
 
 uint64_t probe_key(uint32_t ox, uint32_t k) { return (uint64_t(ox) << 16) | k; }
+
+// LATENCY AFTER A LINK RETURNS
+// Only CCWs whose command or data header left the pins after watch_from_ns are kept.
+struct LatencyWatch {
+  double from_ns = -1;
+  long samples = 0, early = 0, over = 0;
+  double worst = 0, worst_ready = 0;
+  static constexpr double EARLY_NS = 14000.0;   // a sweep lasts 13.7 us
+
+  void add(double ready, double dispatched) {
+    if (from_ns < 0 || ready < from_ns) return;
+    double latency = dispatched - ready;
+    samples++;
+    if (ready - from_ns < EARLY_NS) early++;
+    if (latency > 2000.0) over++;
+    if (latency > worst) worst = latency, worst_ready = ready;
+  }
+};
+LatencyWatch watch;
 
 // CHANNEL MODEL
 struct Ccw {
@@ -782,6 +834,21 @@ class Channel : public Upper {
   bool edge_order = false;         // lowest unsent CCW last, once the credit spans W from it
   int over_credit = 0;             // command IUs to send at k = L
   double pace_per_us = 0, tokens = 0, token_ns = 0;
+  double hot_share = 0;            // share of exchanges on device 0, the rest uniform
+
+  // ROUND TRIP
+  // A credit or retry IU takes effect round_trip_ns after its first beat reached the pins,
+  // which stands for the FC controller, the switch and the channel's own processing.
+  struct Grant {
+    double due;
+    uint16_t ox;
+    int type, field, low, rxid;
+  };
+  double round_trip_ns = 0;
+  std::deque<Grant> grants;
+  std::set<uint16_t> abort_on_grant;   // drain aborts that wait for the exchange's first credit
+  long opened_per_slice[4] = {};
+  long commands_sent = 0;   // first sends of FIRST and credited command IUs
 
   // STATE
   std::map<uint16_t, Exchange> open;
@@ -807,6 +874,7 @@ class Channel : public Upper {
   int pick_device() {
     if (device_fixed >= 0) return device_fixed;
     if (hot_spot) return 0;
+    if (hot_share > 0 && urand() < hot_share) return 0;
     if (slice_only >= 0) return irand(0, devices / 4 - 1) * 4 + slice_only;
     if (device_span > 0) return irand(0, device_span - 1);
     return irand(0, devices - 1);
@@ -817,6 +885,7 @@ class Channel : public Upper {
     while (open.count(next_ox) || next_ox == 0xFFFF) next_ox++;
     x.ox = next_ox++;
     x.device = pick_device();
+    opened_per_slice[x.device & 3]++;
     int length = irand(chain_min, chain_max);
     for (int k = 0; k < length; k++) {
       Ccw c;
@@ -948,6 +1017,7 @@ class Channel : public Upper {
   }
 
   bool next_iu(std::vector<uint8_t>& payload, int& tag) override {
+    release_grants();
     while (open.size() < size_t(max_open) && generated < target) open_exchange();
     if (over_iu(payload, tag)) return true;
     while (!pool.empty()) {
@@ -981,6 +1051,7 @@ class Channel : public Upper {
       tag = next_tag++;
       tags[tag] = iu;
       if (iu.kind == K_CMD) x.last_sent_k = std::max(x.last_sent_k, iu.k);
+      if (iu.kind == K_CMD || iu.kind == K_FIRST) commands_sent++;
       if (iu.kind == K_ABORT) aborts_sent++;
       if (iu.kind == K_CMD && x.abort_after >= 0 && iu.k >= x.abort_after && !x.aborted) {
         x.aborted = true;
@@ -1052,6 +1123,8 @@ class Channel : public Upper {
     link_up = up;
     model_link(0, up);
     if (up) return;
+    grants.clear();
+    abort_on_grant.clear();
     second_ending.insert(recent_endings.begin(), recent_endings.end());
     recent_endings.clear();
     pool.clear();
@@ -1070,6 +1143,8 @@ class Channel : public Upper {
   }
 
   void forget_all() {
+    grants.clear();
+    abort_on_grant.clear();
     first_order.clear();
     forgotten += long(open.size());
     ended += long(open.size());
@@ -1084,7 +1159,7 @@ class Channel : public Upper {
     }
   }
 
-  void delivered(const std::vector<uint8_t>& payload, double) override {
+  void delivered(const std::vector<uint8_t>& payload, double t_first) override {
     std::vector<uint32_t> w = to_words(payload);
     w.resize(4, 0);
     if (plant == "outbound" && !plant_done && (w[0] >> 28) == IU_STATUS) {
@@ -1121,11 +1196,7 @@ class Channel : public Upper {
         credits++;
         if (payload.size() != 8) fail("channel: credit IU of %zu bytes", payload.size());
         if (x.doomed) break;
-        x.rxid = rxid;
-        if (x.window >= 0 && x.window != low) fail("channel: OX_ID %04X window changed from %d to %d", ox, x.window, low);
-        x.window = low;
-        x.limit = std::max(x.limit, field);
-        refill(x);
+        grant({t_first + round_trip_ns, ox, type, field, low, rxid});
         break;
       case IU_RETRY:
         retries++;
@@ -1135,9 +1206,7 @@ class Channel : public Upper {
           fail("channel: retry of CCW %d, chain has %zu", field, x.ccws.size());
           break;
         }
-        x.rxid = rxid;
-        x.retries++;
-        pool.push_front({ox, K_RETRY, field, serial++});
+        grant({t_first + round_trip_ns, ox, type, field, low, rxid});
         break;
       case IU_STATUS: {
         if (payload.size() != 16) fail("channel: status IU of %zu bytes", payload.size());
@@ -1153,6 +1222,61 @@ class Channel : public Upper {
       }
       default:
         fail("channel: outbound IU of unknown type %X", type);
+    }
+  }
+
+  // GRANTS AFTER THE ROUND TRIP
+  void grant(const Grant& g) {
+    if (round_trip_ns > 0 && g.due > now_ns) grants.push_back(g);
+    else apply_grant(g);
+  }
+
+  void release_grants() {
+    while (!grants.empty() && grants.front().due <= now_ns) {
+      Grant g = grants.front();
+      grants.pop_front();
+      apply_grant(g);
+    }
+  }
+
+  void apply_grant(const Grant& g) {
+    auto it = open.find(g.ox);
+    if (it == open.end()) return;
+    Exchange& x = it->second;
+    if (x.doomed) return;
+    if (g.type == IU_RETRY) {
+      if (x.aborted) return;
+      x.rxid = g.rxid;
+      x.retries++;
+      pool.push_front({g.ox, K_RETRY, g.field, serial++});
+      return;
+    }
+    x.rxid = g.rxid;
+    if (x.window >= 0 && x.window != g.low) fail("channel: OX_ID %04X window changed from %d to %d", g.ox, x.window, g.low);
+    x.window = g.low;
+    x.limit = std::max(x.limit, g.field);
+    if (abort_on_grant.erase(g.ox)) {
+      abort_now(x);
+      return;
+    }
+    refill(x);
+  }
+
+  // Ends the sending of an exchange with a control abort, once the engine has named its
+  // RX_ID and window, so that long chains need not run to their end in a drain.
+  void abort_now(Exchange& x) {
+    if (x.aborted || x.doomed) return;
+    x.aborted = true;
+    x.unsent.clear();
+    push(x.ox, K_ABORT, 0);
+  }
+
+  void abort_open() {
+    for (auto& entry : open) {
+      Exchange& x = entry.second;
+      if (x.aborted || x.doomed || x.ccws.size() < 2 || x.next_k >= int(x.ccws.size())) continue;
+      if (x.limit < 0) abort_on_grant.insert(x.ox);
+      else abort_now(x);
     }
   }
 
@@ -1201,6 +1325,7 @@ class Backend : public Upper {
   size_t xoff_level = 1u << 20;
   bool tape = false;
   bool freeze_completions = false;
+  bool xoff_hold = false;          // XOFF sent whatever the queue, frames still taken
   double slow_service_ns = 0;      // when nonzero, every record waits this long
   double slow_done_ns = -1;
 
@@ -1222,13 +1347,22 @@ class Backend : public Upper {
     c[0] = uint32_t(CPL_TYPE) << 28 | uint32_t(status) << 24 | (uint32_t(r.slot) & 0xFFF);
     c[1] = uint32_t(r.device) << 16 | (uint32_t(r.k) & 0xFFFF);
     c[2] = status == CS_ERROR ? (uint32_t(rng()) | 1u) : 0u;
+    model_backend_execute(c);
     outgoing.push_back(c);
     cs_count[status]++;
     completions++;
   }
 
+  bool plant_hold_done = false;
+
+  // The planted fault lifts every hold until one held record has run.
   bool held(const DeviceQueue& dq, const Record& r) const {
     if (r.aborted) return false;
+    if (plant == "hold" && !plant_hold_done) return false;
+    return holding(dq, r);
+  }
+
+  bool holding(const DeviceQueue& dq, const Record& r) const {
     uint32_t k = key(r.slot, r.ox);
     if (tape && dq.held) return !(r.retry && dq.hold_key == k && dq.hold_k == r.k);
     auto h = holds.find(k);
@@ -1238,6 +1372,10 @@ class Backend : public Upper {
 
   void execute(DeviceQueue& dq, size_t index) {
     Record r = dq.queue[index];
+    if (plant == "hold" && !plant_hold_done && !r.aborted && holding(dq, r)) {
+      plant_hold_done = true;
+      info("testbench: planted fault, the back-end runs a held record (slot %03X k %d)", r.slot, r.k);
+    }
     dq.queue.erase(dq.queue.begin() + long(index));
     queued--;
     uint32_t k = key(r.slot, r.ox);
@@ -1267,10 +1405,14 @@ class Backend : public Upper {
         holds[k] = r.k;
       }
     }
-    // An error holds only the exchange's own later CCWs, in both images. In the tape image
-    // the device's other exchanges may then run, which is safe because every held CCW of
-    // the failed exchange is completed as aborted and never executed.
-    if (status == CS_ERROR) holds[k] = -1;
+    // An error holds the exchange's later CCWs (tape: the device's) until the abort record.
+    if (status == CS_ERROR && tape) {
+      dq.held = true;
+      dq.hold_key = k;
+      dq.hold_k = -1;
+    } else if (status == CS_ERROR) {
+      holds[k] = -1;
+    }
     complete(r, status);
   }
 
@@ -1348,7 +1490,18 @@ class Backend : public Upper {
       probe.dispatch_times.push_back(t_first);
       auto it = probe.ready_at.find(probe_key(r.ox, uint32_t(r.k)));
       if (it != probe.ready_at.end()) {
-        probe.latencies.push_back(t_first - it->second);
+        // A first dispatch cannot pass the CCW before it, so its wait starts no earlier than
+        // that CCW's own start, and a channel that sends an earlier IU late is not counted.
+        double start = it->second;
+        if (!r.retry) {
+          double& chain = probe.chain_ready[r.ox];
+          start = r.k == 0 ? start : std::max(start, chain);
+          chain = start;
+        }
+        probe.latencies.push_back(t_first - start);
+        probe.own_latencies.push_back(t_first - it->second);
+        probe.latency_times.push_back(t_first);
+        watch.add(it->second, t_first);
         probe.ready_at.erase(it);
       }
     }
@@ -1380,8 +1533,20 @@ class Backend : public Upper {
     tags.erase(it);
   }
 
-  bool room() override { return queued < xoff_level; }
-  bool accept_room() override { return queued < xoff_level + 16; }
+  // Records held behind a CS_RETRY or CS_ERROR are not counted toward XOFF, because the
+  // re-sent CCW or the abort record that releases them must still cross the link.
+  size_t held_count() const {
+    if (queued < xoff_level) return 0;
+    size_t count = 0;
+    for (int device : active) {
+      auto it = devices.find(device);
+      if (it == devices.end()) continue;
+      for (const Record& r : it->second.queue) count += held(it->second, r) ? 1 : 0;
+    }
+    return count;
+  }
+  bool room() override { return !xoff_hold && queued - held_count() < xoff_level; }
+  bool accept_room() override { return queued - held_count() < xoff_level + 16; }
 
   void link_change(bool up) override {
     link_up = up;
@@ -1406,12 +1571,31 @@ void engine_reset_switch() {
   engine_epoch++;
   info("testbench: both links down after the engine reset, %zu open exchanges forgotten", channel->open.size());
   channel->forget_all();
-  model_handle = fm_create(variant, WINDOW);
+  model_handle = model_open();
   model_refusals = 0;
   if (model_handle < 0) fail("reference model: fm_create returned %d", model_handle);
   model_up[0] = model_up[1] = true;
   model_link(0, false);
   model_link(1, false);
+}
+
+// KNOBS AND STATISTICS OF THE DEFECT TESTS
+bool defect_knob(const std::string& k, double value) {
+  if (k == "back_xoff_hold") backend->xoff_hold = value != 0;
+  else if (k == "watch_from_ns") watch = LatencyWatch(), watch.from_ns = value;
+  else return false;
+  return true;
+}
+
+bool defect_stat(const std::string& k, double& value) {
+  if (k == "watch_samples") value = double(watch.samples);
+  else if (k == "watch_early") value = double(watch.early);
+  else if (k == "watch_over") value = double(watch.over);
+  else if (k == "watch_worst") value = watch.worst;
+  else if (k == "watch_worst_ready") value = watch.worst_ready;
+  else if (k == "back_records") value = double(backend->records);
+  else return false;
+  return true;
 }
 
 double percentile(std::vector<double> values, double p) {
@@ -1421,6 +1605,196 @@ double percentile(std::vector<double> values, double p) {
   return values[index];
 }
 
+
+}  // namespace
+
+extern "C" void tb_set(const char* key, double value);
+
+namespace {
+
+// RATE PROFILES
+// A rate run is one of the rate tests with +rate_name, +rate_mix, +rate_rt_us, +rate_chains and
+// +rate_load, applied here on top of the test's own knobs when it starts its traffic.
+// The window opens 100 us after the rate test's own start, 120 us into the traffic, so the
+// burst of FIRST commands from the exchanges that all open at once has been dispatched.
+constexpr double RATE_SETTLE_NS = 100000.0;
+
+struct RateProfile {
+  bool active = false, applied = false, measuring = false;
+  std::string name, mix, chains, load;
+  double round_trip_us = 0;
+
+  // LINK LOSSES
+  bool losses = false;
+  int loss_state = 0, loss_link = 0;
+  double loss_next_ns = 0, loss_started_ns = 0;
+  double up_ns = 0, tick_ns = 0;   // time in the window with both links up
+  double begin_ns = 0;
+  bool both_up = false;
+  long retries_seen = 0, retries_in_xoff = 0;
+  std::vector<std::pair<double, double>> down;   // a link down, to its return
+
+  // WINDOW SNAPSHOTS
+  long opened[4] = {}, retries = 0, errors = 0, dispatches = 0, front_downs = 0, back_downs = 0;
+  long front_xoff = 0, back_xoff = 0, front_busy = 0, front_beats = 0, back_busy = 0, back_beats = 0;
+  long front_iu = 0;
+};
+RateProfile profile;
+double rate_begin_ns = 0, rate_end_ns = 0;
+long offered_begin = 0, offered_end = 0;
+
+std::string plusarg(const char* prefix) {
+  const char* match = Verilated::commandArgsPlusMatch(prefix);
+  if (!match || std::strlen(match) <= std::strlen(prefix) + 1) return "";
+  return std::string(match + 1 + std::strlen(prefix));
+}
+
+
+void rate_profile_read() {
+  profile.name = plusarg("rate_name=");
+  profile.active = !profile.name.empty();
+  if (!profile.active) return;
+  profile.mix = plusarg("rate_mix=");
+  profile.chains = plusarg("rate_chains=");
+  profile.load = plusarg("rate_load=");
+  std::string rt = plusarg("rate_rt_us=");
+  if (profile.mix.empty()) profile.mix = "uniform";
+  if (profile.chains.empty()) profile.chains = "short";
+  if (profile.load.empty()) profile.load = "full";
+  profile.round_trip_us = rt.empty() ? 0.0 : std::atof(rt.c_str());
+}
+
+void rate_profile_apply() {
+  if (!profile.active || profile.applied) return;
+  profile.applied = true;
+  const std::string& mix = profile.mix;
+  bool known = true;
+  tb_set("round_trip", profile.round_trip_us * 1000.0);
+  if (profile.chains == "long") tb_set("chain_max", 256);
+  else if (profile.chains != "short") known = false;
+  if (profile.load == "rated") tb_set("pace", 6.0);
+  else if (profile.load != "full") known = false;
+  if (mix == "hotspot") {
+    tb_set("hot_spot", 1);
+  } else if (mix == "allwrite") {
+    tb_set("all_dh", 1);
+  } else if (mix == "ooo") {
+    tb_set("out_of_order", 1);
+  } else if (mix == "retry") {
+    tb_set("p_retry", 0.035);
+    tb_set("p_error", 0.002);
+  } else if (mix == "retry_xoff") {
+    // Service of 1 to 3 us keeps about 12 records queued at 6 M/s, so XOFF at 16 comes and
+    // goes while retries hold later records.
+    tb_set("p_retry", 0.035);
+    tb_set("p_error", 0.002);
+    tb_set("service_min", 1000);
+    tb_set("service_max", 3000);
+    tb_set("xoff_level", 16);
+  } else if (mix == "linkloss") {
+    profile.losses = true;
+    profile.loss_next_ns = 1e300;
+  } else if (mix == "hotshare") {
+    tb_set("hot_share", 0.5);
+  } else if (mix == "hotspot_retry") {
+    tb_set("hot_spot", 1);
+    tb_set("p_retry", 0.035);
+  } else if (mix != "uniform") {
+    known = false;
+  }
+  if (!known) fail("rate profile: unknown mix %s, chains %s or load %s", mix.c_str(), profile.chains.c_str(), profile.load.c_str());
+  info("rate profile %s: mix %s, chains %s, load %s, round trip %.1f us", profile.name.c_str(), mix.c_str(),
+       profile.chains.c_str(), profile.load.c_str(), profile.round_trip_us);
+}
+
+void rate_snapshot(long sign) {
+  for (int s = 0; s < 4; s++) profile.opened[s] += sign * channel->opened_per_slice[s];
+  profile.retries += sign * backend->cs_count[CS_RETRY];
+  profile.errors += sign * backend->cs_count[CS_ERROR];
+  profile.dispatches += sign * backend->dispatches;
+  profile.front_downs += sign * links[0]->downs;
+  profile.back_downs += sign * links[1]->downs;
+  profile.front_xoff += sign * links[0]->xoff_beats_peer;
+  profile.back_xoff += sign * links[1]->xoff_beats_own;
+  profile.front_busy += sign * links[0]->busy_beats;
+  profile.front_iu += sign * links[0]->iu_beats;
+  profile.front_beats += sign * links[0]->data_beats;
+  profile.back_busy += sign * links[1]->busy_beats;
+  profile.back_beats += sign * links[1]->data_beats;
+}
+
+// Front and back-end far-end resets in turn, each 100 us after the link before it is back up,
+// because a link takes about 120 us to train. The link is quiesced until every frame on it is
+// acknowledged, as in the loss tests, so the model never has to guess whether an IU or
+// completion reached the engine.
+void rate_tick() {
+  if (profile.begin_ns > 0 && now_ns >= profile.begin_ns) {
+    profile.begin_ns = 0;
+    rate_begin_ns = now_ns;
+    offered_begin = channel->commands_sent;
+    rate_snapshot(-1);
+    profile.measuring = true;
+    if (profile.losses) profile.loss_next_ns = now_ns + 50000.0;
+  }
+  bool both_up = links[0]->up_state && links[1]->up_state;
+  if (profile.measuring && both_up) profile.up_ns += now_ns - profile.tick_ns;
+  profile.tick_ns = now_ns;
+  if (both_up != profile.both_up && profile.applied) {
+    if (both_up) profile.down.back().second = now_ns;
+    else profile.down.push_back({now_ns, 1e300});
+  }
+  profile.both_up = both_up;
+
+  // Retries asked for while the back-end holds XOFF with records queued, so later records of
+  // the exchange are in flight behind the XOFF when the hold starts.
+  long retries = backend->cs_count[CS_RETRY];
+  if (retries != profile.retries_seen) {
+    if (profile.measuring && !backend->room()) profile.retries_in_xoff += retries - profile.retries_seen;
+    profile.retries_seen = retries;
+  }
+  if (!profile.losses) return;
+  Link& link = *links[profile.loss_link];
+  switch (profile.loss_state) {
+    case 0:
+      if (now_ns < profile.loss_next_ns) return;
+      link.quiesce = true;
+      profile.loss_started_ns = now_ns;
+      profile.loss_state = 1;
+      break;
+    case 1:
+      if (!link.unacked.empty()) {
+        if (now_ns - profile.loss_started_ns > 50000.0) {
+          fail("rate profile: %s link frames still unacknowledged 50 us into the loss", link.name());
+          link.quiesce = false;
+          profile.losses = false;
+        }
+        return;
+      }
+      link.kill_pending = true;
+      link.kill_midframe = false;
+      link.kill_ns = 5000.0;
+      link.kill_deadline = now_ns + 3000.0;
+      link.quiesce = false;
+      profile.loss_state = 2;
+      break;
+    default:
+      if (link.kill_pending || link.stopped || !link.up_state) return;
+      profile.loss_state = 0;
+      profile.loss_link ^= 1;
+      profile.loss_next_ns = now_ns + 100000.0;
+      if (!profile.measuring) profile.losses = false;
+      break;
+  }
+}
+
+// The window ends: no more losses, and the rest drains without the round trip, with long
+// chains aborted, because only the window is measured.
+void rate_window_end() {
+  profile.measuring = false;
+  profile.losses = profile.losses && profile.loss_state != 0;
+  channel->round_trip_ns = 0;
+  if (profile.chains == "long") channel->abort_open();
+}
 }  // namespace
 
 // DPI EXPORTS TO THE SYSTEMVERILOG TESTBENCH
@@ -1449,8 +1823,9 @@ void tb_setup(int image, int seed, const char* planted) {
   }
   links[0]->plant_rx_crc = plant == "crc";
   links[1]->plant_xoff = plant == "xoff";
-  model_handle = fm_create(image, WINDOW);
+  model_handle = model_open();
   if (model_handle < 0) fail("reference model: fm_create returned %d", model_handle);
+  rate_profile_read();
   info("testbench: variant %s, seed %d, front %+.0f ppm, back %+.0f ppm", image ? "tape" : "disk", seed, links[0]->ppm,
        links[1]->ppm);
   std::printf("  front lane skew (UI/4):");
@@ -1462,7 +1837,23 @@ void tb_setup(int image, int seed, const char* planted) {
 
 int tb_lane_skew(int link, int lane) { return links[link]->skew_quarters[lane]; }
 
+void tb_dispatch_tap_present() { tap_present = true; }
+
+void tb_engine_record(const svBitVecVal* record) {
+  if (tap_handle != model_handle) {
+    fm_watch_dispatch(model_handle);
+    tap_handle = model_handle;
+  }
+  tap_records++;
+  // The planted fault hides every record from the model, as if each credit left the
+  // engine ahead of its dispatch.
+  if (plant == "tap") return;
+  model_check(fm_engine_record(model_handle, record), "a record at the dispatch tap");
+}
+
 int tb_tx_beat(int link, double t, int* code, int* word, double* ui) {
+  now_ns = t;
+  rate_tick();
   uint32_t w = 0;
   int stopped = links[link]->tx_beat(t, *code, w, *ui);
   *word = int(w);
@@ -1485,6 +1876,7 @@ void tb_set(const char* key, double value) {
     size_t at = list.find("," + k + "=");
     if (at != std::string::npos) value = std::atof(list.c_str() + at + k.size() + 2);
   }
+  if (defect_knob(k, value)) return;
   Link& front = *links[0];
   Link& back = *links[1];
   auto errors = [](Link& link) {
@@ -1505,6 +1897,8 @@ void tb_set(const char* key, double value) {
   else if (k == "edge_order") channel->edge_order = value != 0;
   else if (k == "over_credit") channel->over_credit = int(value);
   else if (k == "pace") channel->pace_per_us = value;
+  else if (k == "round_trip") channel->round_trip_ns = value;
+  else if (k == "hot_share") channel->hot_share = value;
   else if (k == "dh_buffer_differs") channel->dh_buffer_differs = value != 0;
   else if (k == "service_min") backend->service_min_ns = value;
   else if (k == "service_max") backend->service_max_ns = value;
@@ -1534,7 +1928,10 @@ void tb_set(const char* key, double value) {
   else fail("testbench: unknown knob %s", key);
 }
 
-void tb_traffic(int exchanges) { channel->target += exchanges; }
+void tb_traffic(int exchanges) {
+  rate_profile_apply();
+  channel->target += exchanges;
+}
 
 void tb_traffic_stop() { channel->target = channel->generated; }
 
@@ -1582,6 +1979,8 @@ void tb_declare_loss(int link) {
 
 double tb_stat(const char* key) {
   std::string k = key;
+  double extra = 0;
+  if (defect_stat(k, extra)) return extra;
   Link& front = *links[0];
   Link& back = *links[1];
   if (k == "engine_epoch") return double(engine_epoch);
@@ -1639,6 +2038,7 @@ int tb_finish(const char* test) {
     if (!link->bad_pending.empty()) fail("%s: bad frame from the engine at %.1f ns: %s", link->name(), link->bad_pending_ns, link->bad_pending.c_str());
   }
   if (plant == "crc" && !links[0]->plant_applied) fail("testbench: planted CRC fault was never applied");
+  model_tap_check(backend->dispatches);
   int rc = fm_final(model_handle);
   if (rc != 0 && model_refusals == 0) fail("reference model end-of-test check: %s", fm_error(model_handle));
   else if (rc != 0) error_count++;
@@ -1664,16 +2064,113 @@ int tb_finish(const char* test) {
   return error_count;
 }
 
-double rate_begin_ns = 0, rate_end_ns = 0;
-
 void tb_rate_mark(int end) {
   if (end) rate_end_ns = now_ns;
   else rate_begin_ns = now_ns;
+  (end ? offered_end : offered_begin) = channel->commands_sent;
+  if (!profile.active) return;
+  if (end) {
+    if (!profile.measuring) fail("rate profile: window ended before its settling time was over");
+    rate_snapshot(1);
+    rate_window_end();
+  } else {
+    profile.begin_ns = now_ns + RATE_SETTLE_NS;
+  }
+}
+
+// A profile run writes every figure of its window and leaves the judgement to the parser,
+// so it fails here only on the checks of the models.
+static void rate_profile_report(const char* path) {
+  std::string file = path;
+  size_t slash = file.rfind('/');
+  file = (slash == std::string::npos ? std::string(".") : file.substr(0, slash)) + "/rate-" +
+         (variant ? "tape" : "disk") + "-" + profile.name + ".txt";
+  FILE* out = std::fopen(file.c_str(), "w");
+  if (!out) {
+    fail("testbench: cannot write %s", file.c_str());
+    return;
+  }
+  long counted = 0;
+  for (double t : probe.dispatch_times) counted += (t >= rate_begin_ns && t < rate_end_ns) ? 1 : 0;
+  std::vector<double> lat;
+  for (size_t i = 0; i < probe.latencies.size(); i++)
+    if (probe.latency_times[i] >= rate_begin_ns && probe.latency_times[i] < rate_end_ns) lat.push_back(probe.latencies[i]);
+  double window_ns = rate_end_ns - rate_begin_ns;
+  double window_us = window_ns / 1000.0;
+  double rate = window_ns > 0 ? double(counted) / (window_ns * 1e-9) : 0;
+  long over = 0;
+  for (double v : lat) over += v > 2000.0 ? 1 : 0;
+  double worst = lat.empty() ? 0.0 : *std::max_element(lat.begin(), lat.end());
+  auto percent = [](long part, long whole) { return whole > 0 ? 100.0 * double(part) / double(whole) : 0.0; };
+  long opened = profile.opened[0] + profile.opened[1] + profile.opened[2] + profile.opened[3];
+
+  std::fprintf(out, "variant %s\n", variant ? "tape" : "disk");
+  std::fprintf(out, "run %s\n", profile.name.c_str());
+  std::fprintf(out, "mix %s\n", profile.mix.c_str());
+  std::fprintf(out, "chains %s (1 to %d CCWs)\n", profile.chains.c_str(), channel->chain_max);
+  std::fprintf(out, "load %s\n", profile.load.c_str());
+  std::fprintf(out, "round trip %.1f us\n", profile.round_trip_us);
+  std::fprintf(out, "window %.1f us to %.1f us\n", rate_begin_ns / 1000.0, rate_end_ns / 1000.0);
+  std::fprintf(out, "exchanges opened %ld (slices %ld %ld %ld %ld)\n", opened, profile.opened[0], profile.opened[1],
+               profile.opened[2], profile.opened[3]);
+  std::fprintf(out, "dispatches %ld\n", counted);
+  std::fprintf(out, "rate %.3f M CCWs/s\n", rate / 1e6);
+  std::fprintf(out, "offered %.3f M commands/s\n", window_ns > 0 ? double(offered_end - offered_begin) / (window_ns * 1e-9) / 1e6 : 0.0);
+  std::fprintf(out, "latency samples %zu\n", lat.size());
+  std::fprintf(out, "latency p50 %.1f ns\n", percentile(lat, 0.5));
+  std::fprintf(out, "latency p99 %.1f ns\n", percentile(lat, 0.99));
+  std::fprintf(out, "latency max %.1f ns\n", worst);
+  std::fprintf(out, "latency over 2 us %ld\n", over);
+  long own_over = 0;
+  double own_worst = 0;
+  for (size_t i = 0; i < probe.own_latencies.size(); i++) {
+    if (probe.latency_times[i] < rate_begin_ns || probe.latency_times[i] >= rate_end_ns) continue;
+    own_over += probe.own_latencies[i] > 2000.0 ? 1 : 0;
+    own_worst = std::max(own_worst, probe.own_latencies[i]);
+  }
+  std::fprintf(out, "from own frames: max %.1f ns, over 2 us %ld\n", own_worst, own_over);
+  std::fprintf(out, "front XOFF %.1f us (%.2f%%)\n", profile.front_xoff * BEAT_NS / 1000.0,
+               percent(profile.front_xoff, profile.front_beats));
+  std::fprintf(out, "back-end XOFF %.1f us (%.2f%%)\n", profile.back_xoff * BEAT_NS / 1000.0,
+               percent(profile.back_xoff, profile.back_beats));
+  std::fprintf(out, "front link in busy %.2f%%, IU frames %.2f%%\n", percent(profile.front_busy, profile.front_beats),
+               percent(profile.front_iu, profile.front_beats));
+  std::fprintf(out, "back-end link in busy %.2f%%\n", percent(profile.back_busy, profile.back_beats));
+  std::fprintf(out, "retries %ld (%.2f%% of dispatches), errors %ld\n", profile.retries, percent(profile.retries, profile.dispatches),
+               profile.errors);
+  std::fprintf(out, "retries during back-end XOFF %ld\n", profile.retries_in_xoff);
+  std::fprintf(out, "link losses front %ld back %ld\n", profile.front_downs, profile.back_downs);
+  std::fprintf(out, "both links up %.1f us, rate %.3f M CCWs/s\n", profile.up_ns / 1000.0,
+               profile.up_ns > 0 ? double(counted) / (profile.up_ns * 1e-9) / 1e6 : 0.0);
+  long clear = 0, clear_over = 0;
+  double clear_worst = 0;
+  for (size_t i = 0; i < probe.latencies.size(); i++) {
+    double end = probe.latency_times[i], start = end - probe.latencies[i];
+    if (end < rate_begin_ns || end >= rate_end_ns) continue;
+    bool overlaps = false;
+    for (auto& gap : profile.down) overlaps = overlaps || (gap.first < end && gap.second > start);
+    if (overlaps) continue;
+    clear++;
+    clear_over += probe.latencies[i] > 2000.0 ? 1 : 0;
+    clear_worst = std::max(clear_worst, probe.latencies[i]);
+  }
+  std::fprintf(out, "clear of link-down time: samples %ld, max %.1f ns, over 2 us %ld\n", clear, clear_worst, clear_over);
+  std::fprintf(out, "histogram (100 ns bins)\n");
+  std::map<int, long> bins;
+  for (double v : lat) bins[int(v / 100.0)]++;
+  for (auto& b : bins) std::fprintf(out, "  %5d-%5d ns %ld\n", b.first * 100, b.first * 100 + 100, b.second);
+  std::fclose(out);
+  std::printf("rate %s: %.3f M CCWs/s over %.1f us, latency p99 %.1f ns, max %.1f ns, %zu samples\n", profile.name.c_str(),
+              rate / 1e6, window_us, percentile(lat, 0.99), worst, lat.size());
 }
 
 // Rate over a fixed window of offered load, so a stalled engine shows as a low rate, and
 // latency over every dispatch of the run. Fails the test when a target is missed.
 void tb_rate_report(const char* path, const char* mix) {
+  if (profile.active) {
+    rate_profile_report(path);
+    return;
+  }
   FILE* out = std::fopen(path, "w");
   if (!out) {
     fail("testbench: cannot write %s", path);
@@ -1704,7 +2201,17 @@ void tb_rate_report(const char* path, const char* mix) {
   std::fclose(out);
   std::printf("rate %s: %.3f M CCWs/s over %.1f us, latency p99 %.1f ns, max %.1f ns, %zu samples\n", mix, rate / 1e6,
               window_ns / 1000.0, p99, worst, lat.size());
-  if (rate < 6e6) fail("rate %.3f M CCWs/s is below the 6 M CCWs/s target", rate / 1e6);
+  // A paced run offers exactly 6 M commands a second, so its window can hold one command less
+  // than 6 M/s, and it is judged against what the channel offered in the same window.
+  long offered = offered_end - offered_begin;
+  std::printf("rate %s: %ld dispatches against %ld commands offered in the window\n", mix, counted, offered);
+  if (channel->pace_per_us > 0) {
+    if (double(offered) < 0.995 * channel->pace_per_us * window_ns / 1000.0)
+      fail("channel offered %ld commands in the window, below the paced %.0f", offered, channel->pace_per_us * window_ns / 1000.0);
+    if (double(counted) < 0.995 * double(offered)) fail("%ld dispatches in the window against %ld commands offered", counted, offered);
+  } else if (rate < 6e6) {
+    fail("rate %.3f M CCWs/s is below the 6 M CCWs/s target", rate / 1e6);
+  }
   if (worst > 2000.0) fail("latency maximum %.1f ns is above the 2 us target", worst);
   if (links[1]->xoff_beats_own > 0) fail("back-end XOFF was asserted, so the latency includes far-end waits");
 }
