@@ -163,8 +163,8 @@ The first-DH bit would fit in the slot table's word at no cost in block RAM, but
 ## Failed or unchecked
 
 - `make classifier-ooc` was seen to fail on a bad input: with `CLASSIFIER_TOP` set to the classifier of 1900f08 (run 17), disk only, seed 1, it reported `71.39 ... MISSES 100 MHz` and make stopped with an error.
-- `make engine-test` does not pass on this branch after the merge of the window change, for reasons outside the classifier: engine-lint flags bit 128 of the slice's exchange table as undriven, and tb_engine, tb_status and the slice stub still build 3-bit window fields. With the slice's fix for the exchange word applied outside the tree, tb_engine passes 8 of 8 in both images with the classifier of d137e7e. tb_classifier passes 20 of 20.
-- `make tb-test` was run on a scratch copy of d137e7e with the same slice fix: 52 passed and 4 failed. credit_edge and credit_over fail in both images because their scenarios are not reached (`edge_full is 0, needs at least 100`, `over_sent is 0, needs at least 1`). The classifier of 1900f08, before any of this round's timing work, fails both in the same way (disk image, run alone), which points at the channel model's chains at W = 8 (edge_full counts only chains of at least k + W CCWs) rather than at the classifier.
+- At 6a3ab26, which has the classifier of d137e7e with the slice and testbench changes for 16 windows, `make engine-test` passes 65 of 65 and `make tb-test` passes 62 of 65. The three failures are the planted-fault runs smoke/plant=tap, retry/plant=hold and smoke/plant=skew. Each plant is caught (`credit ahead of its dispatch`, `executed while`, `lanes change inside the transmit valid window`), but tb/top/run_suite.sh has no expected message for these plants and marks them failed. Every test without a plant passes in both images.
+- Before those changes were in, engine-test failed on the slice's exchange table (bit 128 undriven) and on 3-bit window fields in the engine testbenches, and tb-test failed credit_edge and credit_over with the classifier of 1900f08 as well as of d137e7e.
 - The top-level rate runs (`tb/top/run_suite.sh rate`) were not run, so the slice and engine rates after these changes are not measured against runs/rate-full-load.md.
 - The full images were not placed and routed with this classifier.
 - Seeds 3 and 4 were not run.
