@@ -51,6 +51,8 @@ model: model-tool
 	  $(MODEL_QUIET) RETRIES=1 's/^  ghost\[x\].dispatches\[e.k\] := ghost\[x\].dispatches\[e.k\] + 1;/  if !e.retry then ghost[x].dispatches[e.k] := ghost[x].dispatches[e.k] + 1; endif;/' || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-credit-repeat "credit limit not increasing" \
 	  $(MODEL_QUIET) 's/slots\[s\].target > slots\[s\].granted/slots[s].target >= slots[s].granted/' || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-quiet-marked "for an exchange the channel does not hold" \
+	  $(MODEL_QUIET) FRONT_LOSSES=1 QUIET_MARKED=false || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/link_replay.m fault-link-window "IU delivered out of order or twice" \
 	  WINDOW=4 || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/link_replay.m fault-link-xoff "liveness" \
