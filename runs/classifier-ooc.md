@@ -160,11 +160,24 @@ At d137e7e the classifier is still far above the estimate of 3,500 LUTs and 6 DP
 
 The first-DH bit would fit in the slot table's word at no cost in block RAM, but up to four window assignments read it in one clock, while the slot table's only read port serves the IUs. The entry-valid bits could go to RAM only with a generation count per window in place of the row clear and a second copy for the drain's clears, which we did not attempt.
 
+## Rates
+
+We ran `tb/top/run_suite.sh rate` at 6a3ab26 (both images, seed 1, 200 us windows), and the same four disk runs on a scratch copy of that tree with the classifier of 1900f08, which has none of this round's timing or size changes. The rates are the same, and the classifier's added clocks show as about one engine clock of latency at 6 M CCWs/s.
+
+| Disk run | Rate, 1900f08 | Rate, d137e7e | p99, 1900f08 | p99, d137e7e | Max, 1900f08 | Max, d137e7e |
+|---|---|---|---|---|---|---|
+| uniform, full load | 9.230 | 9.235 | 7,169.6 | 7,328.0 | 7,335.9 | 7,536.8 |
+| hot spot, full load | 7.275 | 7.280 | 11,929.3 | 12,062.5 | 12,312.5 | 12,377.4 |
+| uniform, 6 M/s | 6.000 | 6.000 | 979.8 | 993.1 | 999.7 | 1,002.1 |
+| hot spot, 6 M/s | 6.000 | 6.000 | 988.1 | 1,001.4 | 1,149.8 | 1,166.5 |
+
+Rates are in M CCWs/s and latencies in ns. The tape runs at 6a3ab26 gave the same rates and latencies within 160 ns. Both full-load runs fail the 2 us bound with either classifier, as in runs/rate-full-load.md. The hot-spot rate at full load is 7.28 M CCWs/s against 8.07 there, at 32 windows, with either classifier.
+
 ## Failed or unchecked
 
 - `make classifier-ooc` was seen to fail on a bad input: with `CLASSIFIER_TOP` set to the classifier of 1900f08 (run 17), disk only, seed 1, it reported `71.39 ... MISSES 100 MHz` and make stopped with an error.
 - At 6a3ab26, which has the classifier of d137e7e with the slice and testbench changes for 16 windows, `make engine-test` passes 65 of 65 and `make tb-test` passes 62 of 65. The three failures are the planted-fault runs smoke/plant=tap, retry/plant=hold and smoke/plant=skew. Each plant is caught (`credit ahead of its dispatch`, `executed while`, `lanes change inside the transmit valid window`), but tb/top/run_suite.sh has no expected message for these plants and marks them failed. Every test without a plant passes in both images.
 - Before those changes were in, engine-test failed on the slice's exchange table (bit 128 undriven) and on 3-bit window fields in the engine testbenches, and tb-test failed credit_edge and credit_over with the classifier of 1900f08 as well as of d137e7e.
-- The top-level rate runs (`tb/top/run_suite.sh rate`) were not run, so the slice and engine rates after these changes are not measured against runs/rate-full-load.md.
+- The rate runs used one seed. The comparison with the classifier of 1900f08 covers the disk image only.
 - The full images were not placed and routed with this classifier.
 - Seeds 3 and 4 were not run.
