@@ -117,7 +117,14 @@ retries 41 (3.98% of dispatches), errors 1
 retries during back-end XOFF 16
 ```
 
-The reference model refused nothing up to the stall, so no record escaped its hold. The rule that avoids the stall (held records not counted toward XOFF, or room kept for the re-sent record) is not in the specification.
+The reference model refused nothing up to the stall, so no record escaped its hold. The interface now says that records held behind a `CS_RETRY` or `CS_ERROR` do not count toward a back-end's XOFF level, and the testbench back-end follows it (6b85538). We checked the change on the 8 x 4 RTL of dcd6b4f, with the testbench of 6b85538 set back to W = 4, in one 1 ms rated run on the disk image:
+
+| Back-end XOFF counts | Rate (M CCWs/s) | Back-end XOFF | Retries during XOFF | Max (ns) | Result |
+|---|---|---|---|---|---|
+| every queued record | 0.082 | 99.1% | 16 | 61,548 | stalls, drain fails |
+| records not held | 6.238 | 13.1% | 4 | 1,880 | passes |
+
+The full mix has not been rerun with the new rule.
 
 ## Latency from the CCW's own frames
 
@@ -127,6 +134,10 @@ In the out-of-order mix at 6 M CCWs/s, 28% of CCWs were dispatched more than 2 u
 |---|---|---|---|
 | own frames | | 54,313 | 1,678 of 5,992 |
 | chain order | 1,591 | 2,067 | 2 of 5,992 |
+
+## Paced runs
+
+Pacing offers exactly 6 M command IUs a second, so a window can hold one command less than 6 M/s allows, and a paced run then read 5.995 M CCWs/s against a bare 6.000 check. The reports now carry the commands the channel offered in the window. A paced run must be offered at least 99.5% of the paced count and dispatch at least 99.5% of what it was offered (rate_uniform_6m on the 8 x 4 RTL: 1,200 dispatches against 1,200 commands). The tables above were judged with the old floor of 5.97 M CCWs/s.
 
 ## Parser
 
