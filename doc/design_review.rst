@@ -27,7 +27,11 @@ Plan review
    * - Records in flight escape a retry. Records on the back-end link and IUs in the classifier passed the discard and ran out of order (1 to 7, 9, 10, 4).
      - high
      - Nothing is discarded. The back-end holds every later record of the exchange whenever it arrives, and an exchange that ends first gets an abort record.
-     - model disk-retry, tape-retry (two records in flight on each link); ``make rate-mix`` at 4d904b7, retry and retry with XOFF, both images. No record passed its hold. With back-end XOFF the run stalls, because the testbench back-end counts held records toward its XOFF level and the re-sent CCW cannot reach it (open).
+     - model disk-retry, tape-retry (two records in flight on each link); ``make rate-mix`` at 4d904b7, retry and retry with XOFF, both images. No record passed its hold.
+   * - A back-end that counts records held behind a ``CS_RETRY`` toward its XOFF level asserts XOFF once 16 are held, and the re-sent CCW that would release them cannot cross the link. The exchange (tape: the device) stalls for good. Seen in the rate runs with 3.5% retries and a back-end XOFF level of 16 records, both images.
+     - high
+     - An interface rule for the back-end: held records do not count toward XOFF, and room is kept for one record per held exchange or device. The testbench back-end follows it.
+     - specification "Retry"; rate run with retries and back-end XOFF
    * - Tape chain ownership misses the rate and the latency. Handing a device to one exchange until its chain ended idled it 0.44 us per handover, 5.2 M CCWs/s with 8-CCW chains.
      - high
      - One strict FIFO per tape device in resequenced arrival order across exchanges. No CCW passes an earlier one of its device, retries included.
@@ -43,7 +47,7 @@ Plan review
    * - A one-sided reset breaks a crossing. After a front receive reset the write pointer was 0 and the read pointer 5, so the engine popped 11 stale IUs. After an engine reset the tables kept old contents.
      - high
      - Each crossing resets as a unit with a release handshake, and a port reports ready only after the tables behind it are initialized.
-     - tb reset_front_rx, reset_front_tx, reset_back_rx, reset_back_tx, reset_engine, reset_sram
+     - tb reset_front_rx, reset_front_tx, reset_back_rx, reset_back_tx, reset_engine, reset_sram, reset_register
    * - The shell lock cannot match cells by name. Two Yosys runs number generated cells from a global counter, so most of the shell's 9,200 LUTs get different names, and global promotion can move shell clock buffers.
      - high
      - The shell is synthesized once with stable names, each engine with the shell as a black box, clock buffers are instantiated, nextpnr runs with ``--no-promote-globals`` and every shell cell is locked.
@@ -159,11 +163,11 @@ Specification work
    * - A link-loss sweep stops the op port for 1,024 clocks (13.7 us), three times per loss pair in the link-loss mix, so CCWs arriving then miss 2 us.
      - medium
      - None. The link-loss mix reports those CCWs in its distribution, and the requirement's bound is shown on the other mixes.
-     - specification "Slice operations"; ``make rate-mix`` at 4d904b7, link loss, both images. CCWs clear of link-down time still wait up to 31 us, and the runs also fail on chain order and repeated statuses after a loss (open).
+     - specification "Slice operations"; tb loss_latency (fails, a known miss); ``make rate-mix`` at 4d904b7, link loss, both images. CCWs clear of link-down time still wait up to 31 us, and the runs also fail on chain order and repeated statuses after a loss (open).
    * - The acknowledgement tags wait in a 64-entry FIFO per slice until the inbound port has been empty once. If the slices hold the IU path for long (back-end XOFF), more than 64 tags arrive, the next is lost (counter 16) and its slot is never freed.
      - medium
      - Open. Either the FIFO holds one tag per slot (1,024), or a tag is released once the IUs that were waiting when it arrived have been taken.
-     - tb stall with long back-end XOFF and short exchanges (planned)
+     - tb ack_xoff (fails, a known miss)
    * - The uniform mix has 25% of CCWs with data headers, which the front-link budget of the plan left out (288 MB/s given, 312 MB/s with them).
      - low
      - Budget corrected. The load is 65%.

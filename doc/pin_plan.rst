@@ -174,18 +174,33 @@ sram_addr[20]  U26               3     C     LVCMOS25
 Floorplan and the shell lock
 ----------------------------
 
-The shell blocks sit next to their pins. ``flow/lock_shell.py`` puts each block in a region of tile columns and rows before placement, and nextpnr's static placer keeps them there (in the first real shell run every cell of the four blocks landed inside its region but 7 of the host port's 1,883).
+The device is a grid of 127 by 96 tiles. Logic tiles fill columns 2 to 124 and rows 2 to 93, each with eight LUTs and eight flip-flops, except rows 10, 34 and 58 (multipliers) and rows 22, 46, 70 and 82, which hold the block RAMs, 52 a row. ``flow/lock_shell.py`` puts every block below in a rectangle of columns and rows before placement. A region binds the cells of its block but does not keep other cells out, so regions may overlap.
 
-=============  =========================================  ===============  ===========
-Block          Cells                                      Columns          Rows
-=============  =========================================  ===============  ===========
-Front link     ``u_shell.front_link``                     1 to 34          36 to 94
-Back-end link  ``u_shell.back_link``                      92 to 125        1 to 56
-SRAM           ``u_shell.sram``, ``u_shell.trace_fifo``   84 to 125        56 to 94
-Host port      ``u_shell.qspi``, ``regs``, ``counters``   1 to 70          1 to 24
-=============  =========================================  ===============  ===========
+=============  ================================================  ==========  ========  ===========  ==========
+Region         Cells                                             Columns     Rows      Logic cells  Block RAMs
+=============  ================================================  ==========  ========  ===========  ==========
+Front link     ``u_shell.front_link``                            2 to 14     40 to 93  58%          4 of 15
+Back-end link  ``u_shell.back_link``                             104 to 124  2 to 47   41%          4 of 16
+SRAM           ``u_shell.sram``, ``sram_reset``, ``trace_fifo``  104 to 124  48 to 93  7%           2 of 16
+Host port      ``u_shell.qspi``, ``regs``, ``counters``          2 to 30     2 to 23   9%           2 of 12
+Classifier     ``u_engine.u_classifier``                         2 to 35     11 to 69  54%          19 of 30
+Slice 0        ``u_engine.g_slice[0]``                           36 to 69    2 to 46   69%          28 of 28
+Slice 1        ``u_engine.g_slice[1]``                           70 to 103   2 to 46   69%          28 of 30
+Slice 2        ``u_engine.g_slice[2]``                           36 to 69    47 to 93  63%          28 of 28
+Slice 3        ``u_engine.g_slice[3]``                           70 to 103   47 to 93  63%          28 of 30
+Scheduler      ``u_engine.u_scheduler``                          60 to 79    36 to 57  22%          none
+=============  ================================================  ==========  ========  ===========  ==========
 
-The rest of the shell (clocks, resets, the engine-side crossings) and the whole engine are placed freely. The engine slices have no regions yet. The regions are off by default since the engine grew: the static placer then stalled in legalisation and the heap placer could not legalise a carry chain inside them. ``FICON_FLOORPLAN=1`` turns them back on.
+The logic figure is the share of the region's LUT sites that its own cells take (disk image, as printed by the pre-place script). The reasons for each region:
+
+* The front link sits on the left edge beside its bank 6 pins (rows 47 to 92) and the edge clock cells in row 46. The back-end link sits on the right edge beside bank 2 (rows 11 to 44), and the SRAM controller below it beside banks 3 and 4. The SRAM reset synchronizer goes with the controller, because its output resets the SRAM pins' I/O registers. The host port takes the top left corner beside the QSPI pins, down to block RAM row 22 for its two counter RAMs.
+* A slice needs 28 block RAMs and about 7,600 LUT sites. Two block RAM rows hold 14 RAMs each over 34 columns, and 34 columns by 41 to 44 logic rows give 11,152 to 11,968 LUT sites, so each slice takes a quarter of the middle of the die at 63 to 69%. The four slices form a square, because they exchange state with each other and with the scheduler.
+* The classifier takes IUs from the front link and feeds all four slices, so it sits between the front link and the slices, over block RAM rows 22 and 46. The park and retry manager, which trades about 1,000 nets with the classifier, is left free and settles next to it.
+* The scheduler collects dispatch records from all four slices, so it sits where the four slice regions meet. The status builder, the trace unit and the shell's crossings are left free.
+
+The packer ties some cells together into clusters that are legalised as one: a carry chain, a LUT RAM with its write port, and a flip-flop fed through DI with its LUT. Every cell of a cluster must have the same region, or the legaliser will not find a place for it. The carry feed cells that nextpnr inserts carry no hierarchy in their names, and a LUT is named after the net it drives, which may belong to another block. ``flow/lock_shell.py`` therefore gives a cluster the region that most of its named cells ask for. Before it did, the heap placer gave up on the carry-in cell of a front link counter chain and the static placer stalled in strict legalisation.
+
+Before placement the script prints each region's cells against its sites, and it stops if a region cannot hold the cells or block RAMs given to it. ``FICON_FLOORPLAN`` selects the floorplan: ``1`` for all regions above, ``shell`` for the four shell regions, ``0`` for none. The flow places without regions by default (``FICON_FLOORPLAN=0``). With every region on, the routed engine clock came out higher in each run, but each of those runs missed a shell clock that the runs without regions met (run record *Floorplan, synchronizer pairs and clock buffers*, section Runs).
 
 The shell netlist is synthesized once and joined with each engine netlist, so its cells carry the same names in both images. The disk image on seed 1 is the reference run. It is placed freely, and ``flow/extract_shell_placement.py`` writes the BEL of every shell cell to ``constraints/shell_placement.txt``. Every other run locks those cells before placement, and ``flow/check_shell_identity.py`` compares the shell's placed cells of each run with the reference and fails on any difference. ``make FREEZE_SHELL=1`` locks the reference run too, for changes that must leave the shell untouched.
 
@@ -193,6 +208,12 @@ Two kinds of cell need care:
 
 * nextpnr numbers the carry feed cells it inserts across the whole design, so these are named by the nearest synthesized cell along their carry chain.
 * The packer clusters a flip-flop with the LUT that drives its D input, and a clustered flip-flop follows its LUT. The constant drivers are locked with the shell for that reason. An engine LUT that drove a shell flip-flop directly would take that flip-flop out of the lock, and the identity check would then fail.
+* Where a LUT drives several flip-flops, the packers of the two images may feed a different one of them through DI. A locked flip-flop whose DI driver is locked to another slice position therefore takes the same net on M.
+
+Synchronizer pairs
+~~~~~~~~~~~~~~~~~~
+
+The clock and reset plan bounds the hop from the first to the second flip-flop of every synchronizer at 3 ns. nextpnr neither keeps the two together nor offers a cluster constraint to a Python script, so ``flow/pair_synchronizers.py`` runs between placement and routing. It finds each first flop by the name of the net it drives (``meta``, or ``stage[0]`` in the link reset synchronizer) and moves it into the slice of the second flop, or failing that into a tile within two of it. The first flop's input comes from another clock with a whole destination period to spare, while the second stays beside the logic it feeds. Where the packer has tied the first flop to a LUT, the second flop moves instead, but only if it drives at most four loads. In the reference run the shell lock then carries the pairs into every other run.
 
 I/O timing budgets
 ------------------
@@ -227,47 +248,70 @@ The output skew of our own ODDRX2F lanes counts in the far end's budget, where i
 SRAM, 125 MHz
 ~~~~~~~~~~~~~
 
-The period is 8 ns. The budget assumes a pipelined synchronous SRAM of the 200 MHz class. The I/O cell of a pin has a single clock and a single LSR for its input and output registers, and that shapes the interface:
+The period is 8 ns. The budget assumes a pipelined synchronous SRAM of the 200 MHz class. Every SRAM pin that switches leaves the device from a register in its own I/O cell, so the clock-to-pad delays of these pins follow one device, one supply and one temperature. ``make synth-pack`` at commit a98deb9 packs 61 SRAM registers into I/O cells (21 address, CE#, WE#, OE#, 36 data and the clock pin's ODDRX1F). ADV/LD# is constant and has no register.
 
-* Address, control and the data registers of both directions sit in the I/O cells, all on the 125 MHz SRAM clock. A data pin's input and output registers share one reset, or have none.
-* The SRAM clock pin is driven by an ODDRX1F (D0 = 1, D1 = 0) in bank 3, clocked by the phase-shifted PLL output φ behind the SRAM clock. Its pad delay tracks that of the other SRAM pins, and no second clock reaches the data pins.
+===============================  ==========================  ===============  =================================
+Pins                             Output register             Clock            Note
+===============================  ==========================  ===============  =================================
+sram_addr, CE#, WE#, OE#         I/O cell flip-flop          SRAM clock
+ADV/LD#                          none                                         held low
+sram_dq out                      I/O cell flip-flop          SRAM clock       input register in the same cell
+sram_dq output enable            fabric flip-flop            SRAM clock       bus turnaround only
+sram_clk                         ODDRX1F, D0 = 1, D1 = 0     read clock (φ)
+===============================  ==========================  ===============  =================================
+
+The read clock is the core PLL's CLKOS2, φ = 5.7 ns (4.25 VCO periods) behind the SRAM clock on CLKOS. A data pin's input and output registers share the I/O cell's single clock and LSR, so both directions of the data pins run on the SRAM clock and only the SRAM clock pin sees the shifted clock. The read data is therefore launched by the shifted clock at the SRAM and captured on the unshifted one.
 
 ================================================  ===========  =========
 Figure                                            ns           Source
 ================================================  ===========  =========
-FPGA clock to pad, I/O cell register              2.0 to 4.5   assumed
+FPGA clock to pad through the I/O register, t_co  2.0 to 4.5   assumed
 Skew between any two SRAM output pins             0.5          assumed
+Phase error and net skew, SRAM to read clock       0.3          assumed
 Board trace, each way                             0.6          assumed
+Clock to signal trace mismatch at the SRAM        0.2          assumed
 SRAM setup, hold                                  1.4, 0.4     assumed
 SRAM clock to output (tKQX to tKQ)                1.0 to 3.0   assumed
 FPGA input register setup, hold at the pad        0.3, 0.6     assumed
 ================================================  ===========  =========
 
-Write and address path. Outputs change at the FPGA edge, and the SRAM clock rises φ later at the pins:
+Write and address path
+^^^^^^^^^^^^^^^^^^^^^^
 
-* setup at the SRAM is φ - 0.5 - 1.4 ns;
-* hold at the SRAM is 8.0 - φ - 0.5 - 0.4 ns.
+An output launched at FPGA edge 0 reaches its pad at t_co, and the SRAM clock pin rises at φ + t_co. Both cross the same board, so t_co and the trace drop out, and what is left between any signal and the SRAM clock at the SRAM is the pin skew, the clock net skew and the trace mismatch, 0.5 + 0.3 + 0.2 = 1.0 ns. Each signal is valid at the SRAM for 8.0 - 2 x 1.0 = 6.0 ns of the period, of which the SRAM needs 1.8 ns. The phase places the clock edge in that window:
 
-Read path, measured from the FPGA edge that launched the SRAM clock edge:
+* setup is φ - 1.0 - 1.4 = 3.3 ns;
+* hold is 8.0 - φ - 1.0 - 0.4 = 0.9 ns.
 
-* the SRAM clock rises at the SRAM between φ + 2.0 + 0.6 and φ + 4.5 + 0.6 ns;
-* the new word is valid at the FPGA pad from φ + 5.1 + 3.0 + 0.6 = φ + 8.7 ns;
-* it stays valid until the next word can start, φ + 2.6 + 8.0 + 1.0 + 0.6 = φ + 12.2 ns.
+Read path
+^^^^^^^^^
 
-The window at the pad is 3.5 ns. The input register takes the word on the SRAM clock edge at 16 ns, which must fall between φ + 8.7 + 0.3 and φ + 12.2 - 0.6 ns, so φ must lie between 4.4 and 7.0 ns. We set φ to 5.7 ns (257 degrees, 4.25 periods of the 750 MHz VCO):
+Here t_co does not drop out, because the input register is clocked inside the device. Counting from the FPGA edge that launched the SRAM clock edge, the SRAM clock rises at the SRAM between φ + 2.6 and φ + 5.1 ns, so at the FPGA pad a word is valid:
+
+* from φ + 4.5 + 0.6 + 3.0 + 0.6 = φ + 8.7 ns;
+* until φ + 2.0 + 0.6 + 8.0 + 1.0 + 0.6 = φ + 12.2 ns.
+
+The input register takes the word on the SRAM clock edge at 16 ns. With the clock net skew on both sides, that edge must lie between φ + 8.7 + 0.3 + 0.3 and φ + 12.2 - 0.6 - 0.3 ns, so φ must lie between 4.7 and 6.7 ns. At 5.7 ns the read capture has 1.0 ns on each side. The controller counts the resulting latency of six SRAM clocks from its command register to ``read_sync``.
+
+Margins
+^^^^^^^
 
 ====================  ======
-Margin                ns
+Margin at φ = 5.7 ns  ns
 ====================  ======
-Write setup           3.8
-Write hold            1.4
-Read, early side      1.3
-Read, late side       1.3
+Write setup           3.3
+Write hold            0.9
+Read, early side      1.0
+Read, late side       1.0
 ====================  ======
 
-The read latency in SRAM clocks follows from this capture edge and is the controller's to count. Bus turnaround is not in this budget, because the output enable register stays in the fabric (nextpnr places no tristate register in the I/O cell). The controller leaves idle clocks between a read and a write for it.
+We accept a design that keeps at least 0.5 ns on every side after all the assumed figures. That covers an error of up to 0.5 ns in the assumed device and board figures taken together. For the board alone, 0.5 ns is about 75 mm of further clock to signal mismatch, or about 37 mm more trace each way between the FPGA and the SRAM. The write hold is the smallest margin. A board that cannot hold the clock to signal mismatch to the assumed 0.2 ns (about 30 mm) needs φ moved down by an eighth of a VCO period (0.17 ns), which takes that amount from the read early side and gives it to the write hold.
 
-A scheme with the data pins on the phase-shifted clock and the SRAM clock pin on the unshifted one has much less room. Write data launched on the falling edge of a clock φ behind has 2.1 - φ ns of setup, and read capture on its rising edge needs φ between 1.0 and 3.6 ns. At the 2 ns phase that leaves 0.1 ns of write setup.
+An ODDRX1F on the SRAM clock itself could only put the clock pin half a period (4 ns) behind the other pins. Without the clock net skew that leaves 4.0 - 0.7 - 1.4 = 1.9 ns of write setup and 4.0 - 0.7 - 0.4 = 2.9 ns of hold, but a read word is then valid at the pad from 12.7 to 16.2 ns and the input register needs an edge between 13.0 and 15.6 ns. The SRAM clock has none there (its edges fall at 12 ns and rise at 16 ns), and a data pin's I/O cell cannot take a second clock for the capture. We therefore clock the pin from the read clock and count the skew between the two clock nets.
+
+Bus turnaround is not in this budget, because the output enable register stays in the fabric (nextpnr places no tristate register in the I/O cell), so its clock-to-pad delay does not track. The controller leaves two idle clocks between a read and a write for it.
+
+The SRAM clock pin was first driven straight from the read clock net, with no I/O register. Its pad delay then followed the global net, the fabric and the pad buffer and did not track the other pins, so the whole 2.5 ns spread of t_co counted against the write window.
 
 QSPI register port, SCK up to 12.5 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
