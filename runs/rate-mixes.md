@@ -18,15 +18,16 @@ The channel model used to answer a credit IU at once. A real channel sees it onl
 | 20 | 1.35 | 1.52 | 5.44 | 6.10 |
 | 50 | 0.56 | 0.64 | 2.13 | 2.46 |
 
-With long chains on one slice the rate is 8 W / (RT + 0.94 us) to within 1%, so every window carries its W CCWs per round trip and nothing else limits it. 6 M CCWs/s held on one device only up to RT = 3 us (short chains) and 4 us (long chains), and at the 10 us design point the hot-spot mix reached 2.56 M CCWs/s. This was reported at once, and the windows were changed to 16 of W = 8 per slice.
+With long chains on one slice the rate is 8 W / (RT + 0.94 us) to within 2% from 4 to 50 us, so every window carries its W CCWs per round trip and nothing else limits it. 6 M CCWs/s held on one device only up to RT = 3 us (short chains) and 4 us (long chains), and at the 10 us design point the hot-spot mix reached 2.56 M CCWs/s. We reported this at once, and the windows were changed to 16 of W = 8 per slice.
 
 From the hot-spot report at 10 us:
 
 ```
 window 286.2 us to 686.1 us
-exchanges opened 1022 (slices 1022 0 0 0)
+exchanges opened 230 (slices 230 0 0 0)
+dispatches 1022
 rate 2.555 M CCWs/s
-latency p99 1003.2 ns
+latency p99 1003.1 ns
 latency max 1110.6 ns
 front link in busy 29.05%
 ```
