@@ -489,7 +489,21 @@ A window is held from its assignment until its chain end is first dispatched. Th
 
 A window is held for a round trip whatever the length of its chain, so short chains carry fewer CCWs per window. With every exchange on one device and 2-CCW chains, 16 windows turn over 1.45 M exchanges a second at T = 10 us, which is 2.9 M CCWs/s, and 3-CCW chains give 4.4 M. The rated mixes (chains of 1 to 8 CCWs, and long chains) meet 6 M CCWs/s, but a hot spot of chains shorter than 5 CCWs does not at the design point. More windows of a smaller W (64 of W = 2 keep 128 credits and the same buffer) would cover every chain length up to T = 20 us, at the cost of a 6-bit window number and four times the classifier's window state.
 
-The rate at each round trip is measured at the pins (see the rate runs). Under these rules 6 M CCWs/s on one slice holds for chains of 1 to 8 CCWs up to T = 16 / 1.17 M - 1 us, about 12.7 us.
+Under these rules 6 M CCWs/s on one slice holds for chains of 1 to 8 CCWs up to T = 16 / 1.17 M - 1 us, about 12.7 us. Measured at the pins at full offered load (``make rate-rt``, commit 5276664, 400 us windows, disk image), in M CCWs/s:
+
+==========  ===========  ===========  ============  ============
+T (us)      hot spot,    hot spot,    uniform,      uniform,
+            1 to 8       1 to 256     1 to 8        1 to 256
+==========  ===========  ===========  ============  ============
+0           7.26         7.43         9.23          9.23
+5           7.27         7.44         9.23          9.23
+10          6.79         7.43         9.23          9.23
+15                                    9.23          9.23
+20          3.63         5.95         9.23          9.23
+50          1.46         2.36         6.08          9.23
+==========  ===========  ===========  ============  ============
+
+The tape image gives the same hot-spot figures and uniform figures within 1%. At the 10 us design point 6 M CCWs/s holds on one device, with 13% to spare for chains of 1 to 8 CCWs, while long chains reach the device's own dispatch rate. On one device it holds up to a round trip between 10 and 20 us for chains of 1 to 8 CCWs and just under 20 us for long chains. Spread over the four slices it holds up to 50 us.
 
 Latency
 ~~~~~~~
