@@ -34,6 +34,31 @@ front link in busy 29.05%
 
 The first sweep (7f9afdf) opened its window 20 us into the traffic, while the 256 FIRST commands of the exchanges that all open at once were still queued on device 0. Every hot-spot run then showed a maximum of 6.1 to 7.0 us, and at 50 us it counted 0.97 M CCWs/s where 8 windows allow 0.64 M. The window now opens 100 us later.
 
+## Round trip, 16 windows of W = 8
+
+`make rate-rt` at 5276664 (main with every branch merged, bbabc20), same rows. All 60 runs pass functionally and every judged rate meets 6 M CCWs/s. Disk image, M CCWs/s:
+
+| RT (us) | Hot spot, 1 to 8 | Hot spot, 1 to 256 | Uniform, 1 to 8 | Uniform, 1 to 256 |
+|---|---|---|---|---|
+| 0 | 7.26 | 7.43 | 9.23 | 9.23 |
+| 2 | 7.27 | 7.43 | 9.23 | 9.23 |
+| 3 | 7.27 | 7.43 | | |
+| 4 | 7.27 | 7.43 | | |
+| 5 | 7.27 | 7.44 | 9.23 | 9.23 |
+| 10 | 6.79 | 7.43 | 9.23 | 9.23 |
+| 15 | | | 9.23 | 9.23 |
+| 20 | 3.63 | 5.95 | 9.23 | 9.23 |
+| 50 | 1.46 | 2.36 | 6.08 | 9.23 |
+
+The tape image gives the same hot-spot figures and uniform figures within 1%. Before and after at the 10 us design point:
+
+| Windows per slice | Hot spot, 1 to 8 | Hot spot, 1 to 256 | Uniform, 1 to 8 |
+|---|---|---|---|
+| 8 of W = 4 (4d904b7) | 2.56 | 2.93 | 9.23 |
+| 16 of W = 8 (5276664) | 6.79 | 7.43 | 9.23 |
+
+One device now tops out at 7.26 to 7.44 M CCWs/s, against 8.07 to 8.25 M before, because the merged slice issues a pop to one device less often. With 128 credited CCWs per slice the saturated hot-spot latency grows too: at RT = 0 the long-chain run has a median of 16.8 us and a maximum of 17.4 us, and at 10 us the short-chain run has a maximum of 2.63 us (330 of 2,715 CCWs over 2 us).
+
 ## Every mix at 10 us, 8 windows of W = 4
 
 `make rate-mix` at 4d904b7 (tables by the parser of that commit). RT = 10 us. The rated load paces command IUs to 6 M/s, and full load sends as fast as credits and the link allow.
