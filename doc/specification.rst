@@ -508,7 +508,7 @@ The tape image gives the same hot-spot figures and uniform figures within 1%. At
 Latency
 ~~~~~~~
 
-The rated load is 6 M CCWs/s offered at the front pins. The 2 us bound applies at the rated load, in every mix. It is 150 engine clocks. The fixed path (front receiver and CRC, crossings, classifier, ten slice stages, scheduler, back-end transmitter) measures about 0.85 to 0.9 us, the median of the rated runs, which leaves about 1.1 us, or 8 dispatch slots of one device at 7.5 M/s, for waiting behind earlier CCWs of the same device.
+The rated load is 6 M CCWs/s offered at the front pins. The 2 us bound applies at the rated load, in every mix. It is 150 engine clocks. The fixed path (front receiver and CRC, crossings, classifier, ten slice stages, scheduler, the registered links between units, back-end transmitter) measures about 0.97 us, the median of the rated runs of ``make rate-mix`` at 5276664, which leaves about 1.0 us, or 7 dispatch slots of one device at 7.5 M/s, for waiting behind earlier CCWs of the same device.
 
 Above the rated load the surplus waits inside the engine, and the bound does not hold. In the hot-spot mix it waits in device 0's queue, which fills to the credit bound of 16 x 8 credited CCWs plus one first command for every exchange that opens, over 15 us of queue. In the uniform mix the front link and the back-end link both top out at 9.23 M CCWs/s, and the surplus waits in the device queues for the back-end link. The inbound crossing FIFO stays nearly empty in both cases. Its XOFF was never asserted in the saturated runs of ``make rate-rt`` and ``make rate-mix`` at 4d904b7, and raising it at 7 used entries instead of 49 changed no figure of them, so a lower XOFF threshold cannot move this wait to the channel's side. That would need the engine to hold the channel back by its own backlog of CCWs waiting for dispatch. The saturated runs therefore report their latency against 2 us as a miss.
 
