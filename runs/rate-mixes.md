@@ -59,6 +59,35 @@ The tape image gives the same hot-spot figures and uniform figures within 1%. Be
 
 One device now tops out at 7.26 to 7.44 M CCWs/s, against 8.07 to 8.25 M before, because the merged slice issues a pop to one device less often. With 128 credited CCWs per slice the saturated hot-spot latency grows too: at RT = 0 the long-chain run has a median of 16.8 us and a maximum of 17.4 us, and at 10 us the short-chain run has a maximum of 2.63 us (330 of 2,715 CCWs over 2 us).
 
+## Mixes at 10 us, 16 windows of W = 8
+
+Rows of the `rate-mix` group run at 5276664 with `TESTS=` lists of the rows below, because the whole group takes about 90 minutes on four cores and main had every branch only from bbabc20 on. The other rows (hot device shared, retry and link loss at both loads, and every full-load row but hot spot) were not run at this commit.
+
+Disk image:
+
+| Mix | Load | Rate (M/s) | p50 (ns) | p99 (ns) | Max (ns) | Over 2 us | Front XOFF (us) | Back-end XOFF (us) | Exchanges per slice | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| uniform | rated | 6.000 | 966 | 993 | 1,029 | 0 of 75000 | 0.0 | 0.0 | 4066/4234/4128/4185 | meets |
+| hot spot | rated | 5.989 | 968 | 1,078 | 1,250 | 0 of 35936 | 0.0 | 0.0 | 7981/0/0/0 | meets |
+| hot spot | full | 6.780 | 1,371 | 2,812 | 3,747 | 5827 of 40677 | 0.0 | 0.0 | 8995/0/0/0 | latency max 3747 ns over 2000 |
+| all-write | rated | 6.000 | 964 | 994 | 1,008 | 0 of 75000 | 0.0 | 0.0 | 4232/4311/4184/4025 | meets |
+| retry with XOFF | rated | 6.212 | 1,033 | 2,140 | 2,995 | 1516 of 77645 | 0.0 | 2,452.4 | 4158/4197/4311/4068 | meets |
+
+Tape image:
+
+| Mix | Load | Rate (M/s) | p50 (ns) | p99 (ns) | Max (ns) | Over 2 us | Front XOFF (us) | Back-end XOFF (us) | Exchanges per slice | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| uniform | rated | 6.000 | 966 | 992 | 1,022 | 0 of 75000 | 0.0 | 0.0 | 4169/4277/4045/4218 | meets |
+| hot spot | rated | 5.989 | 968 | 1,078 | 1,250 | 0 of 35936 | 0.0 | 0.0 | 7981/0/0/0 | meets |
+| hot spot | full | 6.780 | 1,371 | 2,812 | 3,747 | 5827 of 40677 | 0.0 | 0.0 | 8995/0/0/0 | latency max 3747 ns over 2000 |
+| all-write | rated | 6.000 | 963 | 993 | 1,006 | 0 of 75000 | 0.0 | 0.0 | 4267/4099/4168/4151 | meets |
+| retry with XOFF | rated | 6.206 | 1,036 | 2,210 | 3,328 | 1643 of 77580 | 0.0 | 2,458.9 | 4112/4123/4124/4290 | meets |
+| tape retry | rated | 2.246 | 981 | 1,378 | 1,469 | 0 of 13478 | 0.0 | 0.0 | 2807/0/0/0 | offered 2.176 below 5.970 (credits held the channel back) |
+
+Every rated run but the tape hot spot with retries meets both targets, with maxima of 1.01 to 1.25 us. The hot-spot mix is offered 5.99 M commands a second and dispatches 5.989 M, inside the 99.5% rule. With the back-end XOFF rule the retry-with-XOFF mix runs at 6.21 M CCWs/s with back-end XOFF 19.6% of the time and 113 retries asked for during XOFF (disk), and every record stayed behind its hold. Its latency (maximum 3.0 us) includes the back-end's own XOFF and is not judged. In the all-write mix IU frames take 75.5% of the front link's beats at 6 M CCWs/s, as the budget's 75% says.
+
+The tape hot spot with retries reaches only 2.25 M CCWs/s. In the tape image a `CS_RETRY` holds the whole device until the re-sent CCW arrives, which takes at least one channel round trip, and with 3.15% of dispatches retried on one device that hold alone takes most of the time. This limit comes from strict device order and the round trip, not from the windows, and no window count removes it.
+
 ## Every mix at 10 us, 8 windows of W = 4
 
 `make rate-mix` at 4d904b7 (tables by the parser of that commit). RT = 10 us. The rated load paces command IUs to 6 M/s, and full load sends as fast as credits and the link allow.
