@@ -27,11 +27,11 @@ Plan review
    * - Records in flight escape a retry. Records on the back-end link and IUs in the classifier passed the discard and ran out of order (1 to 7, 9, 10, 4).
      - high
      - Nothing is discarded. The back-end holds every later record of the exchange whenever it arrives, and an exchange that ends first gets an abort record.
-     - model disk-retry, tape-retry (two records in flight on each link); ``make rate-mix``, retry and retry with back-end XOFF, both images (no record passed its hold at 4d904b7)
+     - model disk-retry, tape-retry (two records in flight on each link); ``make rate-mix``, retry and retry with back-end XOFF, both images. No record passed its hold at 4d904b7 or at 5276664, where 113 (disk) and 91 (tape) retries were asked for during back-end XOFF.
    * - A back-end that counts records held behind a ``CS_RETRY`` toward its XOFF level asserts XOFF once 16 are held, and the re-sent CCW that would release them cannot cross the link. The exchange (tape: the device) stalls for good. Seen in the rate runs with 3.5% retries and a back-end XOFF level of 16 records, both images.
      - high
      - An interface rule for the back-end: held records do not count toward XOFF, and room is kept for one record per held exchange or device. The testbench back-end follows it.
-     - specification "Retry"; ``make rate-mix``, retry with back-end XOFF
+     - specification "Retry"; ``make rate-mix``, retry with back-end XOFF: stalled at 4d904b7 (XOFF 99% of the window), passes at 5276664 (6.21 M CCWs/s, XOFF 19.6%)
    * - Tape chain ownership misses the rate and the latency. Handing a device to one exchange until its chain ended idled it 0.44 us per handover, 5.2 M CCWs/s with 8-CCW chains.
      - high
      - One strict FIFO per tape device in resequenced arrival order across exchanges. No CCW passes an earlier one of its device, retries included.
@@ -59,7 +59,7 @@ Plan review
    * - Data headers are missing from the front-link budget. All-write traffic with a 24-byte data-header frame per CCW loads the link to 90%, and 32 bytes to 100%.
      - medium
      - Data-header frames of 16 bytes and acknowledgements in frame headers, 384 MB/s (80%).
-     - specification "Link load"; ``make rate-mix`` at 4d904b7, all-write at 6 M CCWs/s, both images: IU frames take 75.5% of the front link's beats (82.7% with the far end's ACK frames), and full load tops out at 7.94 M CCWs/s
+     - specification "Link load"; ``make rate-mix``, all-write at 6 M CCWs/s, both images: IU frames take 75.5% of the front link's beats at 5276664 (78.3% with the far end's ACK frames), and full load topped out at 7.94 M CCWs/s at 4d904b7
 
 Second reading of the plan
 --------------------------
@@ -159,7 +159,7 @@ Specification work
    * - At full offered load the channel can send 10 M hot-spot command frames a second against 8.33 M dispatches of one device, so device 0's queue fills to the credit bound (32 credited CCWs and a first command per open exchange), over 3.8 us. With 16 windows of W = 8 the bound is 128 credited CCWs, over 15 us.
      - high
      - None in the engine, since the wait is queueing that the offered load causes. The latency against 2 us is taken from runs offered at 6 M CCWs/s, and the saturated runs report the rate.
-     - specification "Latency"; ``make rate-mix`` at 4d904b7, hot spot and uniform at the rated and full load, both images. At full load the uniform mixes wait up to 20 us for the back-end link, and no front XOFF is raised (open).
+     - specification "Latency"; ``make rate-mix``, hot spot and uniform at the rated and full load, both images. At the rated load both meet 2 us at 5276664 (maxima 1.03 and 1.25 us). At full load the hot spot waits up to 3.7 us at 5276664, and the uniform mixes waited up to 20 us for the back-end link at 4d904b7, with no front XOFF raised (open).
    * - A link-loss sweep stops the op port for 1,024 clocks (13.7 us), three times per loss pair in the link-loss mix, so CCWs arriving then miss 2 us.
      - medium
      - The sweep after the front link returns shares the op port with traffic (free clocks, and every other clock when both wait), and an exchange marked at the loss sends no event until the sweep reaches it.
@@ -175,7 +175,7 @@ Specification work
    * - The channel sees a credit IU only after the FC controller chip, a switch and its own processing. At a 10 us round trip a window is held about 11 us, so 8 windows of W = 4 per slice carry 3.25 M hot-spot CCWs/s at the pins against 6 M (3.42 M with chains up to 256).
      - high
      - 16 windows of W = 8 per slice, the window number in 4 header bits that were reserved, and a reorder buffer of 1,024 entries. The rule is unchanged, so the Murphi models keep their sizes.
-     - specification "Windows and the channel round trip"; refmodel default-size tests; rate runs with the channel round trip (planned when this row was written)
+     - specification "Windows and the channel round trip"; refmodel default-size tests; ``make rate-rt`` at 5276664: hot spot 6.79 M CCWs/s (chains of 1 to 8) and 7.43 M (1 to 256) at a 10 us round trip, both images
    * - Review of the window change. A window is held for a round trip whatever its chain length, so a hot spot of 2-CCW chains at T = 10 us turns 16 windows over 1.45 M times a second and carries 2.9 M CCWs/s (3-CCW chains 4.4 M).
      - high
      - Open. The rated mixes of 1 to 8 CCWs and long chains meet 6 M CCWs/s. 64 windows of W = 2 would cover every chain length up to T = 20 us with the same 128 credits and buffer, but need a 6-bit window number (data-header k modulo 1,024) and four times the classifier's window state, which has not closed timing at 64 windows yet.
