@@ -88,6 +88,24 @@ Every rated run but the tape hot spot with retries meets both targets, with maxi
 
 The tape hot spot with retries reaches only 2.25 M CCWs/s. In the tape image a `CS_RETRY` holds the whole device until the re-sent CCW arrives, which takes at least one channel round trip, and with 3.15% of dispatches retried on one device that hold alone takes most of the time. This limit comes from strict device order and the round trip, not from the windows, and no window count removes it.
 
+A second list at 5276664 ran the out-of-order and link-loss mixes at the rated load:
+
+Disk image:
+
+| Mix | Load | Rate (M/s) | p50 (ns) | p99 (ns) | Max (ns) | Over 2 us | Front XOFF (us) | Back-end XOFF (us) | Exchanges per slice | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| out-of-order | rated | 6.001 | 1,092 | 2,114 | 4,294 | 1209 of 75007 | 0.0 | 0.0 | 4235/4074/4157/4124 | latency max 4294 ns over 2000 |
+| link loss | rated | 3.050 | 972 | 121,248 | 127,145 | 13340 of 38121 | 2,492.7 | 0.0 | 3867/3804/3783/3727 | latency max 28717 ns over 2000 |
+
+Tape image:
+
+| Mix | Load | Rate (M/s) | p50 (ns) | p99 (ns) | Max (ns) | Over 2 us | Front XOFF (us) | Back-end XOFF (us) | Exchanges per slice | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| out-of-order | rated | 6.001 | 1,092 | 2,136 | 4,912 | 1363 of 75007 | 0.0 | 0.0 | 4183/4125/4265/4154 | latency max 4912 ns over 2000 |
+| link loss | rated | 3.072 | 974 | 120,945 | 126,932 | 14156 of 38405 | 2,445.8 | 0.0 | 3802/3792/3799/3873 | latency max 28700 ns over 2000 |
+
+Both pass functionally, so the chain-order and repeated-status failures of the link-loss mix at 4d904b7 did not recur in the rated run. Its rate over the time both links are up is 6.86 M CCWs/s (disk), but CCWs clear of link-down time still wait up to 28.7 us (8,394 of 33,038 over 2 us), and the engine holds front XOFF for 2.5 ms of the 12.5 ms window. The out-of-order mix misses 2 us by chain order alone: 1,209 of 75,007 CCWs (disk) wait longer than 2 us after the CCW before them, up to 4.3 us, while the median is 1.09 us.
+
 ## Every mix at 10 us, 8 windows of W = 4
 
 `make rate-mix` at 4d904b7 (tables by the parser of that commit). RT = 10 us. The rated load paces command IUs to 6 M/s, and full load sends as fast as credits and the link allow.
