@@ -197,6 +197,7 @@ Issue rules
 These are the only cases in which an operation is not issued although its source is valid:
 
 * the record or event FIFO has no room for it and the operations in flight (checked one clock late, with a margin of one word);
+* a pop also waits unless 4 more record words would stay free. While the back-end link is down the record FIFO does not drain, and the loss op that empties it arrives through the op port behind commands, which still find room;
 * a device is in READY only once, so its next pop waits for the previous one to pass W;
 * no pop during a back-end loss sweep, no op port operation during a front-loss or back-end loss sweep, and no loss operation during any sweep;
 * during a front-up sweep the op port gives every other clock to the sweep when both are due;

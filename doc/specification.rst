@@ -484,7 +484,7 @@ A window is held from its assignment until its chain end is first dispatched. Th
 * A chain of at most W + 1 CCWs needs one credit round and holds its window T + 1 us. A longer chain holds it one round trip for each W CCWs after the first.
 * Hot spot puts every exchange on one slice. At 6 M CCWs/s with chains of 1 to 8 CCWs (4.5 on average) that slice starts 1.33 M exchanges a second, 7/8 of which take a window, so it needs 1.33 M x 7/8 x 11 us = 13 windows at W >= 7. With W = 4 the chains of 6 to 8 CCWs need a second round, and 18 windows would be needed.
 * Long chains (tape streams) need 6 M x 11 us = 66 credited CCWs in flight on the slice.
-* 16 windows of W = 8 turn over 16 / 11 us = 1.45 M windowed exchanges a second. With 5 CCWs each on average and the 1-CCW exchanges that come with them, that is 7.5 M CCWs/s on one slice, 25% over 6 M. Long chains get 128 credited CCWs in flight, 11.6 M CCWs/s, so the device's 8.33 M dispatches a second bounds both. 16 streaming exchanges per slice, 64 in all, can have CCWs beyond their first in flight at once.
+* 16 windows of W = 8 turn over 16 / 11 us = 1.45 M windowed exchanges a second. With 5 CCWs each on average and the 1-CCW exchanges that come with them, that is 7.5 M CCWs/s on one slice, 25% over 6 M. Long chains get 128 credited CCWs in flight, 11.6 M CCWs/s, so the device's 7.5 M dispatches a second bounds both. 16 streaming exchanges per slice, 64 in all, can have CCWs beyond their first in flight at once.
 * The window number grows to 4 bits, taken from reserved header bits, and the reorder buffer to 1,024 entries.
 
 A window is held for a round trip whatever the length of its chain, so short chains carry fewer CCWs per window. With every exchange on one device and 2-CCW chains, 16 windows turn over 1.45 M exchanges a second at T = 10 us, which is 2.9 M CCWs/s, and 3-CCW chains give 4.4 M. The rated mixes (chains of 1 to 8 CCWs, and long chains) meet 6 M CCWs/s, but a hot spot of chains shorter than 5 CCWs does not at the design point. More windows of a smaller W (64 of W = 2 keep 128 credits and the same buffer) would cover every chain length up to T = 20 us, at the cost of a 6-bit window number and four times the classifier's window state.
