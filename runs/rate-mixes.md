@@ -219,6 +219,8 @@ Pacing offers exactly 6 M command IUs a second, so a window can hold one command
 ## Not run or not checked
 
 - One seed per run.
+- At 5276664 only the 15 rated-load runs and the two hot-spot full-load runs above were made. The hot device shared and retry mixes, and every full-load row but hot spot, were not run at that commit, so the all-write device-order failure of 4d904b7 has not been rerun there.
 - The rate runs do not compare the register counters, so TRACE_FAILED, ECC and drop counts are not checked at rate.
-- The trace ring (1,048,576 words) wraps only in the 34 ms uniform run at full load. The other windows write 0.2 to 0.9 M trace words.
-- The hot device shared mix leaves the three quiet slices under 4,096 exchanges each in its 25 ms window.
+- The trace ring (1,048,576 words) wraps only in the 34 ms uniform run at full load, which has not been made at a commit of this branch. The other windows write 0.2 to 0.9 M trace words.
+- Fewer than 4,096 exchanges passed through a slice in the tape hot spot with retries (2,807) and, at 4d904b7, in the three quiet slices of the hot device shared mix and the hot-spot runs, because their rates were low.
+- Latency above the rated load is still unbounded. Front XOFF on the inbound FIFO cannot carry the surplus, and no engine change for it was made.
