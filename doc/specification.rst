@@ -489,12 +489,26 @@ A window is held from its assignment until its chain end is first dispatched. Th
 
 A window is held for a round trip whatever the length of its chain, so short chains carry fewer CCWs per window. With every exchange on one device and 2-CCW chains, 16 windows turn over 1.45 M exchanges a second at T = 10 us, which is 2.9 M CCWs/s, and 3-CCW chains give 4.4 M. The rated mixes (chains of 1 to 8 CCWs, and long chains) meet 6 M CCWs/s, but a hot spot of chains shorter than 5 CCWs does not at the design point. More windows of a smaller W (64 of W = 2 keep 128 credits and the same buffer) would cover every chain length up to T = 20 us, at the cost of a 6-bit window number and four times the classifier's window state.
 
-The rate at each round trip is measured at the pins (see the rate runs). Under these rules 6 M CCWs/s on one slice holds for chains of 1 to 8 CCWs up to T = 16 / 1.17 M - 1 us, about 12.7 us.
+Under these rules 6 M CCWs/s on one slice holds for chains of 1 to 8 CCWs up to T = 16 / 1.17 M - 1 us, about 12.7 us. Measured at the pins at full offered load (``make rate-rt``, commit 5276664, 400 us windows, disk image), in M CCWs/s:
+
+==========  ===========  ===========  ============  ============
+T (us)      hot spot,    hot spot,    uniform,      uniform,
+            1 to 8       1 to 256     1 to 8        1 to 256
+==========  ===========  ===========  ============  ============
+0           7.26         7.43         9.23          9.23
+5           7.27         7.44         9.23          9.23
+10          6.79         7.43         9.23          9.23
+15                                    9.23          9.23
+20          3.63         5.95         9.23          9.23
+50          1.46         2.36         6.08          9.23
+==========  ===========  ===========  ============  ============
+
+The tape image gives the same hot-spot figures and uniform figures within 1%. At the 10 us design point 6 M CCWs/s holds on one device, with 13% to spare for chains of 1 to 8 CCWs, while long chains reach the device's own dispatch rate. On one device it holds up to a round trip between 10 and 20 us for chains of 1 to 8 CCWs and just under 20 us for long chains. Spread over the four slices it holds up to 50 us.
 
 Latency
 ~~~~~~~
 
-The rated load is 6 M CCWs/s offered at the front pins. The 2 us bound applies at the rated load, in every mix. It is 150 engine clocks. The fixed path (front receiver and CRC, crossings, classifier, ten slice stages, scheduler, back-end transmitter) measures about 0.85 to 0.9 us, the median of the rated runs, which leaves about 1.1 us, or 8 dispatch slots of one device at 7.5 M/s, for waiting behind earlier CCWs of the same device.
+The rated load is 6 M CCWs/s offered at the front pins. The 2 us bound applies at the rated load, in every mix. It is 150 engine clocks. The fixed path (front receiver and CRC, crossings, classifier, ten slice stages, scheduler, the registered links between units, back-end transmitter) measures about 0.97 us, the median of the rated runs of ``make rate-mix`` at 5276664, which leaves about 1.0 us, or 7 dispatch slots of one device at 7.5 M/s, for waiting behind earlier CCWs of the same device.
 
 Above the rated load the surplus waits inside the engine, and the bound does not hold. In the hot-spot mix it waits in device 0's queue, which fills to the credit bound of 16 x 8 credited CCWs plus one first command for every exchange that opens, over 15 us of queue. In the uniform mix the front link and the back-end link both top out at 9.23 M CCWs/s, and the surplus waits in the device queues for the back-end link. The inbound crossing FIFO stays nearly empty in both cases. Its XOFF was never asserted in the saturated runs of ``make rate-rt`` and ``make rate-mix`` at 4d904b7, and raising it at 7 used entries instead of 49 changed no figure of them, so a lower XOFF threshold cannot move this wait to the channel's side. That would need the engine to hold the channel back by its own backlog of CCWs waiting for dispatch. The saturated runs therefore report their latency against 2 us as a miss.
 

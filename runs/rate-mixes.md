@@ -18,20 +18,93 @@ The channel model used to answer a credit IU at once. A real channel sees it onl
 | 20 | 1.35 | 1.52 | 5.44 | 6.10 |
 | 50 | 0.56 | 0.64 | 2.13 | 2.46 |
 
-With long chains on one slice the rate is 8 W / (RT + 0.94 us) to within 1%, so every window carries its W CCWs per round trip and nothing else limits it. 6 M CCWs/s held on one device only up to RT = 3 us (short chains) and 4 us (long chains), and at the 10 us design point the hot-spot mix reached 2.56 M CCWs/s. This was reported at once, and the windows were changed to 16 of W = 8 per slice.
+With long chains on one slice the rate is 8 W / (RT + 0.94 us) to within 2% from 4 to 50 us, so every window carries its W CCWs per round trip and nothing else limits it. 6 M CCWs/s held on one device only up to RT = 3 us (short chains) and 4 us (long chains), and at the 10 us design point the hot-spot mix reached 2.56 M CCWs/s. We reported this at once, and the windows were changed to 16 of W = 8 per slice.
 
 From the hot-spot report at 10 us:
 
 ```
 window 286.2 us to 686.1 us
-exchanges opened 1022 (slices 1022 0 0 0)
+exchanges opened 230 (slices 230 0 0 0)
+dispatches 1022
 rate 2.555 M CCWs/s
-latency p99 1003.2 ns
+latency p99 1003.1 ns
 latency max 1110.6 ns
 front link in busy 29.05%
 ```
 
 The first sweep (7f9afdf) opened its window 20 us into the traffic, while the 256 FIRST commands of the exchanges that all open at once were still queued on device 0. Every hot-spot run then showed a maximum of 6.1 to 7.0 us, and at 50 us it counted 0.97 M CCWs/s where 8 windows allow 0.64 M. The window now opens 100 us later.
+
+## Round trip, 16 windows of W = 8
+
+`make rate-rt` at 5276664 (main with every branch merged, bbabc20), same rows. All 60 runs pass functionally and every judged rate meets 6 M CCWs/s. Disk image, M CCWs/s:
+
+| RT (us) | Hot spot, 1 to 8 | Hot spot, 1 to 256 | Uniform, 1 to 8 | Uniform, 1 to 256 |
+|---|---|---|---|---|
+| 0 | 7.26 | 7.43 | 9.23 | 9.23 |
+| 2 | 7.27 | 7.43 | 9.23 | 9.23 |
+| 3 | 7.27 | 7.43 | | |
+| 4 | 7.27 | 7.43 | | |
+| 5 | 7.27 | 7.44 | 9.23 | 9.23 |
+| 10 | 6.79 | 7.43 | 9.23 | 9.23 |
+| 15 | | | 9.23 | 9.23 |
+| 20 | 3.63 | 5.95 | 9.23 | 9.23 |
+| 50 | 1.46 | 2.36 | 6.08 | 9.23 |
+
+The tape image gives the same hot-spot figures and uniform figures within 1%. Before and after at the 10 us design point:
+
+| Windows per slice | Hot spot, 1 to 8 | Hot spot, 1 to 256 | Uniform, 1 to 8 |
+|---|---|---|---|
+| 8 of W = 4 (4d904b7) | 2.56 | 2.93 | 9.23 |
+| 16 of W = 8 (5276664) | 6.79 | 7.43 | 9.23 |
+
+One device now tops out at 7.26 to 7.44 M CCWs/s, against 8.07 to 8.25 M before, because the merged slice issues a pop to one device less often. With 128 credited CCWs per slice the saturated hot-spot latency grows too: at RT = 0 the long-chain run has a median of 16.8 us and a maximum of 17.4 us, and at 10 us the short-chain run has a maximum of 2.63 us (330 of 2,715 CCWs over 2 us).
+
+## Mixes at 10 us, 16 windows of W = 8
+
+Rows of the `rate-mix` group run at 5276664 with `TESTS=` lists of the rows below, because the whole group takes about 90 minutes on four cores and main had every branch only from bbabc20 on. The other rows (hot device shared, retry and link loss at both loads, and every full-load row but hot spot) were not run at this commit.
+
+Disk image:
+
+| Mix | Load | Rate (M/s) | p50 (ns) | p99 (ns) | Max (ns) | Over 2 us | Front XOFF (us) | Back-end XOFF (us) | Exchanges per slice | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| uniform | rated | 6.000 | 966 | 993 | 1,029 | 0 of 75000 | 0.0 | 0.0 | 4066/4234/4128/4185 | meets |
+| hot spot | rated | 5.989 | 968 | 1,078 | 1,250 | 0 of 35936 | 0.0 | 0.0 | 7981/0/0/0 | meets |
+| hot spot | full | 6.780 | 1,371 | 2,812 | 3,747 | 5827 of 40677 | 0.0 | 0.0 | 8995/0/0/0 | latency max 3747 ns over 2000 |
+| all-write | rated | 6.000 | 964 | 994 | 1,008 | 0 of 75000 | 0.0 | 0.0 | 4232/4311/4184/4025 | meets |
+| retry with XOFF | rated | 6.212 | 1,033 | 2,140 | 2,995 | 1516 of 77645 | 0.0 | 2,452.4 | 4158/4197/4311/4068 | meets |
+
+Tape image:
+
+| Mix | Load | Rate (M/s) | p50 (ns) | p99 (ns) | Max (ns) | Over 2 us | Front XOFF (us) | Back-end XOFF (us) | Exchanges per slice | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| uniform | rated | 6.000 | 966 | 992 | 1,022 | 0 of 75000 | 0.0 | 0.0 | 4169/4277/4045/4218 | meets |
+| hot spot | rated | 5.989 | 968 | 1,078 | 1,250 | 0 of 35936 | 0.0 | 0.0 | 7981/0/0/0 | meets |
+| hot spot | full | 6.780 | 1,371 | 2,812 | 3,747 | 5827 of 40677 | 0.0 | 0.0 | 8995/0/0/0 | latency max 3747 ns over 2000 |
+| all-write | rated | 6.000 | 963 | 993 | 1,006 | 0 of 75000 | 0.0 | 0.0 | 4267/4099/4168/4151 | meets |
+| retry with XOFF | rated | 6.206 | 1,036 | 2,210 | 3,328 | 1643 of 77580 | 0.0 | 2,458.9 | 4112/4123/4124/4290 | meets |
+| tape retry | rated | 2.246 | 981 | 1,378 | 1,469 | 0 of 13478 | 0.0 | 0.0 | 2807/0/0/0 | offered 2.176 below 5.970 (credits held the channel back) |
+
+Every rated run but the tape hot spot with retries meets both targets, with maxima of 1.01 to 1.25 us. The hot-spot mix is offered 5.99 M commands a second and dispatches 5.989 M, inside the 99.5% rule. With the back-end XOFF rule the retry-with-XOFF mix runs at 6.21 M CCWs/s with back-end XOFF 19.6% of the time and 113 retries asked for during XOFF (disk), and every record stayed behind its hold. Its latency (maximum 3.0 us) includes the back-end's own XOFF and is not judged. In the all-write mix IU frames take 75.5% of the front link's beats at 6 M CCWs/s, as the budget's 75% says.
+
+The tape hot spot with retries reaches only 2.25 M CCWs/s. In the tape image a `CS_RETRY` holds the whole device until the re-sent CCW arrives, which takes at least one channel round trip, and with 3.15% of dispatches retried on one device that hold alone takes most of the time. This limit comes from strict device order and the round trip, not from the windows, and no window count removes it.
+
+A second list at 5276664 ran the out-of-order and link-loss mixes at the rated load:
+
+Disk image:
+
+| Mix | Load | Rate (M/s) | p50 (ns) | p99 (ns) | Max (ns) | Over 2 us | Front XOFF (us) | Back-end XOFF (us) | Exchanges per slice | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| out-of-order | rated | 6.001 | 1,092 | 2,114 | 4,294 | 1209 of 75007 | 0.0 | 0.0 | 4235/4074/4157/4124 | latency max 4294 ns over 2000 |
+| link loss | rated | 3.050 | 972 | 121,248 | 127,145 | 13340 of 38121 | 2,492.7 | 0.0 | 3867/3804/3783/3727 | latency max 28717 ns over 2000 |
+
+Tape image:
+
+| Mix | Load | Rate (M/s) | p50 (ns) | p99 (ns) | Max (ns) | Over 2 us | Front XOFF (us) | Back-end XOFF (us) | Exchanges per slice | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| out-of-order | rated | 6.001 | 1,092 | 2,136 | 4,912 | 1363 of 75007 | 0.0 | 0.0 | 4183/4125/4265/4154 | latency max 4912 ns over 2000 |
+| link loss | rated | 3.072 | 974 | 120,945 | 126,932 | 14156 of 38405 | 2,445.8 | 0.0 | 3802/3792/3799/3873 | latency max 28700 ns over 2000 |
+
+Both pass functionally, so the chain-order and repeated-status failures of the link-loss mix at 4d904b7 did not recur in the rated run. Its rate over the time both links are up is 6.86 M CCWs/s (disk), but CCWs clear of link-down time still wait up to 28.7 us (8,394 of 33,038 over 2 us), and the engine holds front XOFF for 2.5 ms of the 12.5 ms window. The out-of-order mix misses 2 us by chain order alone: 1,209 of 75,007 CCWs (disk) wait longer than 2 us after the CCW before them, up to 4.3 us, while the median is 1.09 us.
 
 ## Every mix at 10 us, 8 windows of W = 4
 
@@ -117,7 +190,14 @@ retries 41 (3.98% of dispatches), errors 1
 retries during back-end XOFF 16
 ```
 
-The reference model refused nothing up to the stall, so no record escaped its hold. The rule that avoids the stall (held records not counted toward XOFF, or room kept for the re-sent record) is not in the specification.
+The reference model refused nothing up to the stall, so no record escaped its hold. The interface now says that records held behind a `CS_RETRY` or `CS_ERROR` do not count toward a back-end's XOFF level, and the testbench back-end follows it (6b85538). We checked the change on the 8 x 4 RTL of dcd6b4f, with the testbench of 6b85538 set back to W = 4, in one 1 ms rated run on the disk image:
+
+| Back-end XOFF counts | Rate (M CCWs/s) | Back-end XOFF | Retries during XOFF | Max (ns) | Result |
+|---|---|---|---|---|---|
+| every queued record | 0.082 | 99.1% | 16 | 61,548 | stalls, drain fails |
+| records not held | 6.238 | 13.1% | 4 | 1,880 | passes |
+
+The full mix has not been rerun with the new rule.
 
 ## Latency from the CCW's own frames
 
@@ -128,6 +208,10 @@ In the out-of-order mix at 6 M CCWs/s, 28% of CCWs were dispatched more than 2 u
 | own frames | | 54,313 | 1,678 of 5,992 |
 | chain order | 1,591 | 2,067 | 2 of 5,992 |
 
+## Paced runs
+
+Pacing offers exactly 6 M command IUs a second, so a window can hold one command less than 6 M/s allows, and a paced run then read 5.995 M CCWs/s against a bare 6.000 check. The reports now carry the commands the channel offered in the window. A paced run must be offered at least 99.5% of the paced count and dispatch at least 99.5% of what it was offered (rate_uniform_6m on the 8 x 4 RTL: 1,200 dispatches against 1,200 commands). The tables above were judged with the old floor of 5.97 M CCWs/s.
+
 ## Parser
 
 `make rate-parser-test` feeds `rate_table.py` a good report and seven bad ones, and each bad one fails it. The parser also failed for real twice: on the 48 reports of 7f9afdf after the count of retries under XOFF was added (`missing retries_in_xoff`), and on the 34 reports of the mix runs after the IU-frame figure was added (`unparsed line: front link in busy 29.92%`). The tables above come from the parser of the commit that made the reports.
@@ -135,6 +219,8 @@ In the out-of-order mix at 6 M CCWs/s, 28% of CCWs were dispatched more than 2 u
 ## Not run or not checked
 
 - One seed per run.
+- At 5276664 only the 15 rated-load runs and the two hot-spot full-load runs above were made. The hot device shared and retry mixes, and every full-load row but hot spot, were not run at that commit, so the all-write device-order failure of 4d904b7 has not been rerun there.
 - The rate runs do not compare the register counters, so TRACE_FAILED, ECC and drop counts are not checked at rate.
-- The trace ring (1,048,576 words) wraps only in the 34 ms uniform run at full load. The other windows write 0.2 to 0.9 M trace words.
-- The hot device shared mix leaves the three quiet slices under 4,096 exchanges each in its 25 ms window.
+- The trace ring (1,048,576 words) wraps only in the 34 ms uniform run at full load, which has not been made at a commit of this branch. The other windows write 0.2 to 0.9 M trace words.
+- Fewer than 4,096 exchanges passed through a slice in the tape hot spot with retries (2,807) and, at 4d904b7, in the three quiet slices of the hot device shared mix and the hot-spot runs, because their rates were low.
+- Latency above the rated load is still unbounded. Front XOFF on the inbound FIFO cannot carry the surplus, and no engine change for it was made.
