@@ -8,7 +8,7 @@ TB_JOBS  ?= 4
 TB_VERILATOR := verilator --binary --timing --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
   -Itb/top -CFLAGS "-O1 -std=c++17 -I$(CURDIR)/model" --build-jobs 4
 
-.PHONY: tb-build tb-test tb-icarus tb-coverage rate
+.PHONY: tb-build tb-test tb-icarus tb-coverage tb-coverage-bad rate
 
 $(TB_DIR)/disk/Vtb_top $(TB_DIR)/tape/Vtb_top: $(TB_DIR)/%/Vtb_top: $(TB_SV) $(TB_CPP) tb/top/qspi_master.svh $(RTL_SRC) $(SIM_PRIM) $(TB_MODEL_SRC) $(wildcard model/*.hpp model/*.h)
 	@mkdir -p $(TB_DIR)/$*
@@ -32,23 +32,59 @@ rate:
 TEST_TARGETS += tb-test
 FULL_TARGETS += rate
 
-# LINE COVERAGE OF THE CI GROUP
-TB_COV_DIR := $(TB_DIR)/cov
+# LINE AND TOGGLE COVERAGE
+TB_COV_DIR    := $(TB_DIR)/cov
+TB_COV_GROUPS ?= ci rate
+TB_COV_BAR    ?= 90
 
 $(TB_COV_DIR)/disk/Vtb_top $(TB_COV_DIR)/tape/Vtb_top: $(TB_COV_DIR)/%/Vtb_top: $(TB_SV) $(TB_CPP) tb/top/qspi_master.svh $(RTL_SRC) $(SIM_PRIM) $(TB_MODEL_SRC) $(wildcard model/*.hpp model/*.h)
 	@mkdir -p $(TB_COV_DIR)/$*
 	@rm -rf $@ $(TB_COV_DIR)/$*/obj
-	$(TB_VERILATOR) --coverage-line -GVARIANT=$(if $(filter tape,$*),1,0) --Mdir $(TB_COV_DIR)/$*/obj -o ../Vtb_top \
+	$(TB_VERILATOR) --coverage-line --coverage-toggle -GVARIANT=$(if $(filter tape,$*),1,0) --Mdir $(TB_COV_DIR)/$*/obj -o ../Vtb_top \
 	  $(SIM_PRIM) $(RTL_SRC) $(TB_SV) $(TB_CPP) $(abspath $(TB_MODEL_SRC)) > $(TB_COV_DIR)/$*/build.log 2>&1 \
 	  || { tail -30 $(TB_COV_DIR)/$*/build.log; exit 1; }
 
+# Both images write one data file a test. They merge into one set of points, since the
+# two images share their source lines, and the summary fails any unit below the bar.
+# A failing test still counts towards coverage but fails the target at the end.
 tb-coverage:
 	-@$(MAKE) --no-print-directory $(TB_COV_DIR)/disk/Vtb_top $(TB_COV_DIR)/tape/Vtb_top
-	-COVERAGE=1 tb/top/run_suite.sh ci $(TB_COV_DIR) $(TB_JOBS)
-	verilator_coverage --write-info $(TB_COV_DIR)/lines.info $(TB_COV_DIR)/logs-ci/*.dat
-	tb/top/coverage_summary.py $(TB_COV_DIR)/lines.info rtl 90
+	@rm -f $(TB_COV_DIR)/logs-*/*.dat $(TB_COV_DIR)/*.dat $(TB_COV_DIR)/*.info $(TB_COV_DIR)/summary.txt
+	@status=0; \
+	for group in $(TB_COV_GROUPS); do \
+	  COVERAGE=1 tb/top/run_suite.sh $$group $(TB_COV_DIR) $(TB_JOBS) || status=1; \
+	done; \
+	verilator_coverage --write $(TB_COV_DIR)/merged.dat $(TB_COV_DIR)/logs-*/*.dat || exit 1; \
+	for type in line branch toggle; do \
+	  verilator_coverage --filter-type $$type --write-info $(TB_COV_DIR)/$$type.info $(TB_COV_DIR)/merged.dat || exit 1; \
+	done; \
+	tb/top/coverage_summary.py --line $(TB_COV_DIR)/line.info --line $(TB_COV_DIR)/branch.info \
+	  --toggle $(TB_COV_DIR)/toggle.info --bar $(TB_COV_BAR) --uncovered | tee $(TB_COV_DIR)/summary.txt; \
+	[[ $${PIPESTATUS[0]} == 0 ]] || status=1; \
+	[[ $$status == 0 ]] || echo "tb-coverage: failed, see the results above"; \
+	exit $$status
 
 FULL_TARGETS += tb-coverage
+
+# The summary must pass a complete input and reject each bad one for its own reason.
+TB_COV_CASES := good:every.unit.at below_bar:^scheduler.*BELOW unparsed:unparsed.line \
+  no_unit:belongs.to.no.unit missing:No.such.file
+
+tb-coverage-bad:
+	@mkdir -p $(TB_COV_DIR)
+	@status=0; \
+	for item in $(TB_COV_CASES); do \
+	  name=$${item%%:*}; expected=$${item#*:}; log=$(TB_COV_DIR)/case-$$name.log; \
+	  tb/top/coverage_summary.py --line tests/cases/coverage_$$name.info --bar 90 > $$log 2>&1; rc=$$?; \
+	  if [[ $$name == good ]]; then want=0; else want=1; fi; \
+	  if [[ $$rc != $$want ]] || ! grep -q "$$expected" $$log; then \
+	    echo "tb-coverage-bad: coverage_$$name.info gave exit code $$rc, expected $$want and '$$expected'"; status=1; \
+	  fi; \
+	done; \
+	[[ $$status == 0 ]] && echo "tb-coverage-bad: the good input passed and 4 bad inputs were rejected"; \
+	exit $$status
+
+TEST_TARGETS += tb-coverage-bad
 
 # FOUR-STATE RUN
 TB_ICARUS_DIR := $(TB_DIR)/icarus
