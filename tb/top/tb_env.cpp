@@ -781,6 +781,7 @@ class Channel : public Upper {
   bool dh_buffer_differs = true;
   bool edge_order = false;         // lowest unsent CCW last, once the credit spans W from it
   int over_credit = 0;             // command IUs to send at k = L
+  int duplicate_retry = 0;         // retried commands to send twice
   double pace_per_us = 0, tokens = 0, token_ns = 0;
 
   // STATE
@@ -797,6 +798,7 @@ class Channel : public Upper {
   long generated = 0, ended = 0, silent = 0, forgotten = 0;
   long statuses[16] = {};
   long credits = 0, retries = 0, aborts_sent = 0, ius_reported = 0, over_sent = 0, edge_full = 0;
+  long duplicates_sent = 0;
   bool plant_done = false;
   uint16_t first_ox = 0x100;
   int first_rxid = -1;
@@ -1138,6 +1140,11 @@ class Channel : public Upper {
         x.rxid = rxid;
         x.retries++;
         pool.push_front({ox, K_RETRY, field, serial++});
+        if (duplicate_retry > 0) {
+          duplicate_retry--;
+          duplicates_sent++;
+          pool.push_front({ox, K_RETRY, field, serial++});
+        }
         break;
       case IU_STATUS: {
         if (payload.size() != 16) fail("channel: status IU of %zu bytes", payload.size());
@@ -1530,6 +1537,7 @@ void tb_set(const char* key, double value) {
   else if (k == "max_gap") front.max_gap = back.max_gap = int(value);
   else if (k == "errors_expected") front.errors_injected = back.errors_injected = value != 0;
   else if (k == "probe") probe.enabled = value != 0;
+  else if (k == "duplicate_retry") channel->duplicate_retry = int(value);
   else if (k == "trace") trace = value != 0;
   else fail("testbench: unknown knob %s", key);
 }
@@ -1599,6 +1607,8 @@ double tb_stat(const char* key) {
   if (k == "good") return double(channel->statuses[ST_GOOD]);
   if (k == "link_error") return double(channel->statuses[ST_LINK_ERROR]);
   if (k == "unit_check") return double(channel->statuses[ST_UNIT_CHECK]);
+  if (k == "protocol") return double(channel->statuses[ST_PROTOCOL]);
+  if (k == "duplicates_sent") return double(channel->duplicates_sent);
   if (k == "aborted") return double(channel->statuses[ST_ABORTED]);
   if (k == "retries") return double(channel->retries);
   if (k == "credits") return double(channel->credits);

@@ -671,6 +671,143 @@ module tb_top;
                         tb_stat("slow_done"), tb_stat("front_up_time")));
   endtask
 
+  // REGISTER PORT AND TRACE ECC
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    qspi_read(address, value);
+    if (value !== expected) tb_fail($sformatf("register %04h reads %08h, expected %08h", address, value, expected));
+  endtask
+
+  task automatic fetch_trace(input int index, output logic [63:0] word);
+    qspi_write(REG_TRACE_ADDR, 32'(index));
+    qspi_read(REG_TRACE_LOW, word[31:0]);
+    qspi_read(REG_TRACE_HIGH, word[63:32]);
+  endtask
+
+  task automatic test_registers();
+    logic [63:0] clean, fixed, broken;
+    logic [31:0] corrected, failed, dropped, value;
+
+    // Writes that must not land
+    qspi_write(REG_ID, 32'h0);
+    expect_register(REG_ID, 32'h4649_4330);
+    qspi_write(16'h0040, 32'hFFFF_FFFF);
+    expect_register(16'h0040, 32'h0);
+    expect_register(16'h01B4, 32'h0);
+
+    // Field widths
+    qspi_write(REG_CONTROL, 32'hFFFF_C0FF);
+    expect_register(REG_CONTROL, 32'h1);
+    qspi_write(REG_LOSS, 32'hABCD_00C8);
+    expect_register(REG_LOSS, 32'h0000_00C8);
+    qspi_write(REG_LOSS, 32'd100);
+    qspi_write(REG_TRACE_ADDR, 32'hFFFF_FFFF);
+    expect_register(REG_TRACE_ADDR, 32'h000F_FFFF);
+    qspi_read(16'h01A8, corrected);
+    qspi_read(16'h01AC, failed);
+    qspi_read(16'h01B0, dropped);
+    if (dropped != 0) tb_fail($sformatf("TRACE_DROPPED reads %0d with no SRAM reset", dropped));
+
+    test_smoke();
+
+    // Trace word i sits at SRAM words 2i (check bits 3..0, data 31..0) and 2i + 1.
+    fetch_trace(0, clean);
+    u_sram.mem[0][5] = ~u_sram.mem[0][5];
+    fetch_trace(0, fixed);
+    if (fixed !== clean) tb_fail($sformatf("trace word 0 with one flipped bit reads %016h, expected %016h", fixed, clean));
+    expect_register(16'h01A8, corrected + 1);
+
+    qspi_write(REG_IRQ_EN, 32'h7);
+    u_sram.mem[2][1] = ~u_sram.mem[2][1];
+    u_sram.mem[3][9] = ~u_sram.mem[3][9];
+    fetch_trace(1, broken);
+    expect_register(16'h01AC, failed + 1);
+    qspi_read(REG_IRQ, value);
+    if (!value[2]) tb_fail($sformatf("IRQ_STATUS %08h lacks the uncorrectable trace word", value));
+    #200;
+    if (irq_n !== 1'b0) tb_fail("irq_n not low with IRQ_STATUS bit 2 set and enabled");
+    qspi_write(REG_IRQ, 32'hF);
+    #200;
+    if (irq_n !== 1'b1) tb_fail("irq_n still low after IRQ_STATUS was cleared");
+    qspi_write(REG_IRQ_EN, 32'h3);
+
+    // The planted double error is the one TRACE_FAILED count the end-of-test check may see.
+    counter_base[17] = counter_base[17] + 1;
+  endtask
+
+  // LOSS DECLARED BY TRAINING IN DATA
+  // With LINK_LOSS_LIMIT at 8 us, a far end that stops its clock for 3 us and trains again
+  // can be caught only by the training it sends into our receiver's DATA state.
+  task automatic retrain_cycle(input int link);
+    logic [31:0] losses_before, losses_after;
+    logic [15:0] counter = link == 0 ? 16'h01A0 : 16'h01A4;
+    qspi_read(counter, losses_before);
+    tb_set(link == 0 ? "front_quiesce" : "back_quiesce", 1);
+    wait_unacked(link, 20.0);
+    tb_kill(link, 3000.0, 0);
+    tb_set(link == 0 ? "front_quiesce" : "back_quiesce", 0);
+    while (tb_killing(link)) #100;
+    wait_links(400.0);
+    qspi_read(counter, losses_after);
+    if (losses_after != losses_before + 1)
+      tb_fail($sformatf("%s loss counter went from %0d to %0d over a retrain in DATA", link == 0 ? "front" : "back",
+                        losses_before, losses_after));
+    qspi_write(REG_IRQ, 32'h3);
+  endtask
+
+  task automatic test_link_retrain();
+    base_mix();
+    qspi_write(REG_LOSS, 32'd400);
+    expect_register(REG_LOSS, 32'd400);
+    tb_set("max_open", 16);
+    tb_set("service_min", 1000);
+    tb_set("service_max", 3000);
+    tb_traffic(100);
+    #15000;
+    retrain_cycle(0);
+    #10000;
+    retrain_cycle(1);
+    qspi_write(REG_LOSS, 32'd100);
+    drain(500.0);
+    expect_stat("link_error", 1);
+  endtask
+
+  // TRAINING OUTSIDE THE SKEW BUDGET
+  // One front data lane is moved 6 UI from the frame lane, twice the 3-bit budget, so
+  // training must fail and start again until the lane is put back.
+  task automatic test_train_skew();
+    int saved = u_front.skew[2];
+    u_front.skew[2] = u_front.skew[8] + 24;
+    tb_set("front_quiesce", 1);
+    tb_kill(0, 3000.0, 0);
+    while (tb_killing(0)) #100;
+    #200000;
+    if (tb_link_up(0)) tb_fail("front link came up with a data lane 6 UI from the frame lane");
+    u_front.skew[2] = saved;
+    tb_set("front_quiesce", 0);
+    wait_links(400.0);
+    qspi_write(REG_IRQ, 32'h1);
+    base_mix();
+    tb_set("max_open", 4);
+    tb_traffic(8);
+    drain(200.0);
+  endtask
+
+  // SECOND RETRIED COMMAND
+  // One-CCW chains, so the exchange ended by the duplicate has no credited IU in flight.
+  task automatic test_retry_twice();
+    base_mix();
+    tb_set("chain_min", 1);
+    tb_set("chain_max", 1);
+    tb_set("max_open", 8);
+    tb_set("p_retry", 0.3);
+    tb_set("duplicate_retry", 3);
+    tb_traffic(40);
+    drain(300.0);
+    expect_stat("duplicates_sent", 3);
+    expect_stat("protocol", 3);
+  endtask
+
   task automatic test_rate(input string mix);
     real run_us;
     string path;
@@ -735,6 +872,10 @@ module tb_top;
         "tape_order":     test_tape_order();
         "tape_park":      test_tape_park();
         "late_completion": test_late_completion();
+        "registers":      test_registers();
+        "link_retrain":   test_link_retrain();
+        "train_skew":     test_train_skew();
+        "retry_twice":    test_retry_twice();
         "rate_uniform":   test_rate("uniform");
         "rate_hotspot":   test_rate("hotspot");
         "rate_uniform_6m": test_rate("uniform_6m");
