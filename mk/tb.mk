@@ -46,13 +46,18 @@ $(TB_COV_DIR)/disk/Vtb_top $(TB_COV_DIR)/tape/Vtb_top: $(TB_COV_DIR)/%/Vtb_top: 
 
 # Both images write one data file a test. They merge into one set of points, since the
 # two images share their source lines, and the summary fails any unit below the bar.
-# A failing test still counts towards coverage but fails the target at the end.
+# Test verdicts belong to tb-test and rate, so a failing test still counts here, but a
+# test that left no data file (crash, time-out, missing binary) fails the target.
 tb-coverage:
 	-@$(MAKE) --no-print-directory $(TB_COV_DIR)/disk/Vtb_top $(TB_COV_DIR)/tape/Vtb_top
 	@rm -f $(TB_COV_DIR)/logs-*/*.dat $(TB_COV_DIR)/*.dat $(TB_COV_DIR)/*.info $(TB_COV_DIR)/summary.txt
 	@status=0; \
 	for group in $(TB_COV_GROUPS); do \
-	  COVERAGE=1 tb/top/run_suite.sh $$group $(TB_COV_DIR) $(TB_JOBS) || status=1; \
+	  COVERAGE=1 tb/top/run_suite.sh $$group $(TB_COV_DIR) $(TB_JOBS) | tee $(TB_COV_DIR)/suite-$$group.txt; \
+	  jobs=$$(wc -l < $(TB_COV_DIR)/logs-$$group/jobs); \
+	  data=$$(ls $(TB_COV_DIR)/logs-$$group/*.dat 2>/dev/null | wc -l); \
+	  echo "tb-coverage: group $$group, $$data data files from $$jobs runs"; \
+	  [[ $$data == $$jobs ]] || { echo "tb-coverage: a run of group $$group left no data file"; status=1; }; \
 	done; \
 	verilator_coverage --write $(TB_COV_DIR)/merged.dat $(TB_COV_DIR)/logs-*/*.dat || exit 1; \
 	for type in line branch toggle; do \
@@ -61,7 +66,7 @@ tb-coverage:
 	tb/top/coverage_summary.py --line $(TB_COV_DIR)/line.info --line $(TB_COV_DIR)/branch.info \
 	  --toggle $(TB_COV_DIR)/toggle.info --bar $(TB_COV_BAR) --uncovered | tee $(TB_COV_DIR)/summary.txt; \
 	[[ $${PIPESTATUS[0]} == 0 ]] || status=1; \
-	[[ $$status == 0 ]] || echo "tb-coverage: failed, see the results above"; \
+	[[ $$status == 0 ]] || echo "tb-coverage: failed, see above"; \
 	exit $$status
 
 FULL_TARGETS += tb-coverage
