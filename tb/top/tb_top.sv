@@ -1122,18 +1122,55 @@ module tb_top;
     expect_stat("link_error", 1);
   endtask
 
-  // TRAINING OUTSIDE THE SKEW BUDGET
-  // One front data lane is moved 6 UI from the frame lane, twice the 3-bit budget, so
-  // training must fail and start again until the lane is put back.
-  task automatic test_train_skew();
+  // TRAINING FAULTS
+  // Each fault is held until the front receiver has reacted to it, which is read from its
+  // training state, then the next one is applied. The agent cannot align while our frame
+  // lane is held low, so it sends TS1 only.
+  localparam int TRAIN_WAIT = 10, TRAIN_ALIGNED = 11;
+
+  function automatic int front_train_state();
+    return int'(u_dut.u_shell.front_link.u_rx_train.state);
+  endfunction
+
+  task automatic wait_train(input int state, input bit reached, input real limit_us, input string what);
+    real start = $realtime;
+    while ((front_train_state() == state) != reached) begin
+      #200;
+      if ($realtime - start > limit_us * 1000.0) begin
+        tb_fail($sformatf("scenario not reached: %s within %0.0f us (training state %0d)", what, limit_us,
+                          front_train_state()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_train_faults();
     int saved = u_front.skew[2];
-    u_front.skew[2] = u_front.skew[8] + 24;
     tb_set("front_quiesce", 1);
+    force fr_tx_frame = 1'b0;
     tb_kill(0, 3000.0, 0);
     while (tb_killing(0)) #100;
-    #200000;
-    if (tb_link_up(0)) tb_fail("front link came up with a data lane 6 UI from the frame lane");
+
+    // Aligned while the far end still sends TS1, then the frame lane goes quiet
+    wait_train(TRAIN_ALIGNED, 1, 300.0, "receiver aligned against TS1");
+    #5000;
+    force fr_rx_frame = 1'b0;
+    wait_train(TRAIN_ALIGNED, 0, 20.0, "training restarted after broken sequences");
+    release fr_rx_frame;
+
+    // A data lane with no passing tap
+    force fr_rx_data[2] = 1'b0;
+    wait_train(TRAIN_WAIT, 1, 300.0, "training failed on a dead lane");
+    release fr_rx_data[2];
+    wait_train(TRAIN_WAIT, 0, 50.0, "training restarted after the dead lane");
+
+    // A data lane 6 UI from the frame lane, twice the 3-bit budget
+    u_front.skew[2] = u_front.skew[8] + 24;
+    wait_train(TRAIN_WAIT, 1, 300.0, "training failed on lane skew");
     u_front.skew[2] = saved;
+    if (tb_link_up(0)) tb_fail("front link came up during the training faults");
+
+    release fr_tx_frame;
     tb_set("front_quiesce", 0);
     wait_links(400.0);
     qspi_write(REG_IRQ, 32'h1);
@@ -1227,7 +1264,7 @@ module tb_top;
         "loss_latency":   test_loss_latency();
         "registers":      test_registers();
         "link_retrain":   test_link_retrain();
-        "train_skew":     test_train_skew();
+        "train_faults":   test_train_faults();
         "retry_twice":    test_retry_twice();
         "rate_uniform":   test_rate("uniform");
         "rate_hotspot":   test_rate("hotspot");
