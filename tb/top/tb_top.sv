@@ -1180,6 +1180,31 @@ module tb_top;
     drain(200.0);
   endtask
 
+  // PLANTED ECC ERROR IN THE PARK
+  // Slice 0 is filled and 8 exchanges park behind it. The head of the park is already in its
+  // register, so one bit is flipped in each of the other 7 entries of the park RAM.
+  task automatic test_park_ecc();
+    logic [31:0] corrected_before, corrected_after;
+    qspi_read(16'h0144, corrected_before);
+    tb_set("slice_only", 0);
+    tb_set("chain_min", 2);
+    tb_set("chain_max", 2);
+    tb_set("hold_new", 1);
+    tb_set("max_open", 1100);
+    tb_traffic(1024 + 8);
+    while (tb_stat("generated") < 1032 || tb_unacked(0) != 0) #1000;
+    #10000;
+    for (int i = 1; i < 8; i++)
+      u_dut.u_engine.u_park.u_park.memory[i][3 * i] = ~u_dut.u_engine.u_park.u_park.memory[i][3 * i];
+    tb_set("hold_new", 0);
+    tb_release_held();
+    drain(1500.0);
+    qspi_read(16'h0144, corrected_after);
+    if (corrected_after - corrected_before != 7)
+      tb_fail($sformatf("ECC error corrected counted %0d times for 7 planted single-bit errors in the park",
+                        corrected_after - corrected_before));
+  endtask
+
   // SECOND RETRIED COMMAND
   // One-CCW chains, so the exchange ended by the duplicate has no credited IU in flight.
   task automatic test_retry_twice();
@@ -1266,6 +1291,7 @@ module tb_top;
         "link_retrain":   test_link_retrain();
         "train_faults":   test_train_faults();
         "retry_twice":    test_retry_twice();
+        "park_ecc":       test_park_ecc();
         "rate_uniform":   test_rate("uniform");
         "rate_hotspot":   test_rate("hotspot");
         "rate_uniform_6m": test_rate("uniform_6m");
