@@ -1,7 +1,7 @@
 # ENGINE UNIT TESTS
 ENGINE_DIR   := $(BUILD)/engine
-ENGINE_UNITS := rtl/engine/eng_ecc.sv rtl/engine/eng_ram.sv rtl/engine/eng_fifo.sv rtl/engine/eng_trace.sv \
-                rtl/engine/iu_classifier.sv rtl/engine/park_retry_manager.sv \
+ENGINE_UNITS := rtl/engine/eng_ecc.sv rtl/engine/eng_ram.sv rtl/engine/eng_fifo.sv rtl/engine/eng_skid.sv \
+                rtl/engine/eng_trace.sv rtl/engine/iu_classifier.sv rtl/engine/park_retry_manager.sv \
                 rtl/engine/dispatch_scheduler.sv rtl/engine/status_builder.sv
 ENGINE_SLICE := rtl/engine/secded72.sv rtl/engine/slice_table.sv rtl/engine/slice_queue.sv \
                 rtl/engine/slice_fifo.sv rtl/engine/engine_slice.sv
@@ -45,7 +45,7 @@ $(foreach test,$(ENGINE_TESTS),$(eval $(call ENGINE_TB_RULE,$(test))))
 engine-lint:
 	verilator --lint-only --timing -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
 	  --top-module engine rtl/pkg/ficon_pkg.sv $(ENGINE_SLICE) $(ENGINE_UNITS) rtl/engine/engine.sv
-	yosys -q -p "read_slang $(foreach top,$(ENGINE_OOC_TOP) eng_trace,--top $(top)) rtl/pkg/ficon_pkg.sv $(ENGINE_UNITS); \
+	yosys -q -p "read_slang $(foreach top,iu_classifier $(ENGINE_OOC_TOP) eng_trace,--top $(top)) rtl/pkg/ficon_pkg.sv $(ENGINE_UNITS); \
 	  proc; check -assert"
 
 # A run that crashes, times out or ends without its SUMMARY line counts as a failed case. Cases listed in
@@ -94,22 +94,64 @@ engine-plant:
 
 TEST_TARGETS += engine-test
 
+# BOUNDARY REGISTER PROOF
+# eng_skid is proven with one and two stages (the depths in use) and covered; the three-stage proof runs
+# in the full set. The planted fault loses the spare word and must fail the two-stage proof.
+ENGINE_FORMAL := $(ENGINE_DIR)/formal
+ENGINE_SBY    := timeout 600 sby -f
+
+.PHONY: engine-formal engine-formal-full
+engine-formal:
+	@mkdir -p $(ENGINE_FORMAL)/planted
+	@status=0; \
+	for task in prove1 prove2 cover2; do \
+	  $(ENGINE_SBY) -d $(ENGINE_FORMAL)/$$task formal/eng_skid.sby $$task > $(ENGINE_FORMAL)/$$task.log 2>&1; \
+	  result=$$(grep -o "DONE (.*)" $(ENGINE_FORMAL)/$$task.log || echo "no result"); \
+	  echo "engine-formal $$task: $$result"; echo "$$result" | grep -q "^DONE (PASS" || status=1; \
+	done; \
+	sed 's/main_data <= spare_valid ? spare_data : data\[i\];/main_data <= data[i];/' rtl/engine/eng_skid.sv \
+	  > $(ENGINE_FORMAL)/planted/eng_skid.sv; \
+	sed 's#^rtl/engine/eng_skid.sv#$(ENGINE_FORMAL)/planted/eng_skid.sv#' formal/eng_skid.sby > $(ENGINE_FORMAL)/planted/eng_skid.sby; \
+	if cmp -s rtl/engine/eng_skid.sv $(ENGINE_FORMAL)/planted/eng_skid.sv; then \
+	  echo "engine-formal planted: MISSED (mutation did not apply)"; status=1; \
+	else \
+	  $(ENGINE_SBY) -d $(ENGINE_FORMAL)/planted/prove2 $(ENGINE_FORMAL)/planted/eng_skid.sby prove2 \
+	    > $(ENGINE_FORMAL)/planted.log 2>&1; \
+	  if grep -q "DONE (FAIL" $(ENGINE_FORMAL)/planted.log && grep -q "Assert failed" $(ENGINE_FORMAL)/planted.log; then \
+	    echo "engine-formal planted: caught"; else echo "engine-formal planted: MISSED"; status=1; fi; \
+	fi; \
+	exit $$status
+
+engine-formal-full: engine-formal
+	@$(ENGINE_SBY) -d $(ENGINE_FORMAL)/prove3 formal/eng_skid.sby prove3 > $(ENGINE_FORMAL)/prove3.log 2>&1; \
+	result=$$(grep -o "DONE (.*)" $(ENGINE_FORMAL)/prove3.log || echo "no result"); \
+	echo "engine-formal prove3: $$result"; echo "$$result" | grep -q "^DONE (PASS"
+
+TEST_TARGETS += engine-formal
+FULL_TARGETS += engine-formal-full
+
 # OUT-OF-CONTEXT TIMING
-# Each unit is placed and routed alone at the engine clock, as a first look before the joined images.
-ENGINE_OOC     := $(ENGINE_DIR)/ooc
-ENGINE_OOC_TOP := iu_classifier park_retry_manager dispatch_scheduler status_builder
-ENGINE_PNR     := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 75 \
-                  --placer static --threads 1 --timing-allow-fail --seed 1
+# Each central unit is placed and routed alone at 100 MHz, a third above the engine clock, on two seeds
+# side by side. The classifier has a target of its own.
+ENGINE_OOC       := $(ENGINE_DIR)/ooc
+ENGINE_OOC_TOP   := park_retry_manager dispatch_scheduler status_builder
+ENGINE_OOC_SEEDS := 1 2
+ENGINE_PNR       := nice nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 \
+                    --placer static --threads 1 --timing-allow-fail
 
 .PHONY: engine-ooc
 engine-ooc:
 	@mkdir -p $(ENGINE_OOC)
+	@rm -f $(ENGINE_OOC)/*.report.json
 	@for top in $(ENGINE_OOC_TOP); do \
 	  yosys -q -l $(ENGINE_OOC)/synth_$$top.log -p "read_slang --top $$top rtl/pkg/ficon_pkg.sv $(ENGINE_UNITS); \
 	    synth_ecp5 -nowidelut -top $$top -json $(ENGINE_OOC)/$$top.json; tee -o $(ENGINE_OOC)/stat_$$top.txt stat" || exit 1; \
-	  $(ENGINE_PNR) --json $(ENGINE_OOC)/$$top.json --report $(ENGINE_OOC)/$$top.report.json \
-	    -l $(ENGINE_OOC)/pnr_$$top.log > /dev/null 2>&1 || exit 1; \
+	  for seed in $(ENGINE_OOC_SEEDS); do \
+	    $(ENGINE_PNR) --seed $$seed --json $(ENGINE_OOC)/$$top.json --report $(ENGINE_OOC)/$${top}_seed$$seed.report.json \
+	      -l $(ENGINE_OOC)/pnr_$${top}_seed$$seed.log > /dev/null 2>&1 & \
+	  done; \
+	  wait; \
 	done
-	python3 tb/slice/ooc_check.py 75 $(foreach top,$(ENGINE_OOC_TOP),$(ENGINE_OOC)/$(top).report.json)
+	python3 tb/slice/ooc_check.py 100 $(foreach top,$(ENGINE_OOC_TOP),$(foreach seed,$(ENGINE_OOC_SEEDS),$(ENGINE_OOC)/$(top)_seed$(seed).report.json))
 
 FULL_TARGETS += engine-ooc

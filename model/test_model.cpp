@@ -16,9 +16,12 @@ struct Test {
 };
 
 // Runs a scenario and checks whether the file passes and what its detail says
+// These scenarios were written at W = 4 with 8 windows a slice, so they say so
+// unless they name their own sizes.
 std::string scenario(const std::string& text, bool passes, const std::string& detail) {
   ficon::Scenario runner;
-  ficon::ScenarioResult result = runner.run(text);
+  bool sized = text.find("window ") != std::string::npos || text.find("windows ") != std::string::npos;
+  ficon::ScenarioResult result = runner.run(sized ? text : "window 4\nwindows 8\n" + text);
   if (result.passed != passes)
     return std::string("scenario ") + (result.passed ? "passed" : "failed") + ": " + result.detail;
   if (result.detail.find(detail) == std::string::npos)
@@ -135,7 +138,10 @@ std::string dpi_short_iu() {
 
 // Many three-CCW chains on device 0, eight in flight, slots reused in turn
 std::string hot_spot_run() {
-  ficon::FiconModel model(0, ficon::Sizes());
+  ficon::Sizes sizes;
+  sizes.window = 4;
+  sizes.windows = 8;
+  ficon::FiconModel model(0, sizes);
   const int exchanges = 20000, in_flight = 8;
   uint32_t sequence = 0;
   auto rx = [](int i) { return static_cast<uint32_t>(i % 64); };
@@ -209,7 +215,7 @@ std::string fuzz_many(ficon::FuzzConfig config, int runs) {
       ficon::fuzz_run(config);
       where = reproducer_dir + "/fuzz-" + std::to_string(config.variant) + "-" + std::to_string(config.seed) + ".scn";
       if (FILE* file = std::fopen(where.c_str(), "w")) {
-        std::fprintf(file, "variant %s\nslots %d\npark %d\nackslack %d\n%sexpect ok\n",
+        std::fprintf(file, "variant %s\nslots %d\npark %d\nackslack %d\nwatch dispatch\nwatch backend\n%sexpect ok\n",
                      config.variant ? "tape" : "disk", config.slots, config.park, config.ack_window,
                      transcript.c_str());
         std::fclose(file);
@@ -262,9 +268,60 @@ int main(int argc, char** argv) {
          for (int i = 0; i < 10; ++i) {
            c.seed = static_cast<unsigned>(1 + i);
            std::string why = ficon::fuzz_run(c);
-           if (why.find("passes an earlier CCW") == std::string::npos)
+           if (why.find("passes an earlier CCW") == std::string::npos &&
+               why.find("passes the CCW 0") == std::string::npos)
              return "seed " + std::to_string(c.seed) + " gave '" + why + "'";
          }
+         return std::string();
+       }},
+
+      {"fuzz with a back-end hold fault is caught",
+       [] {
+         for (int variant = 0; variant < 2; ++variant) {
+           ficon::FuzzConfig c;
+           c.variant = variant;
+           c.backend_fault = true;
+           for (int i = 0; i < 10; ++i) {
+             c.seed = static_cast<unsigned>(1 + i);
+             std::string why = ficon::fuzz_run(c);
+             if (why.find("back-end execution: back-end:") == std::string::npos)
+               return "variant " + std::to_string(variant) + " seed " + std::to_string(c.seed) +
+                      " gave '" + why + "'";
+           }
+         }
+         return std::string();
+       }},
+
+      // DISPATCH TAP AND BACK-END ORDER
+      {"credit ahead of its dispatch is refused at the credit",
+       [] { return scenario("variant disk\nwatch dispatch\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1\ncredit ox=2 limit=5\n"
+                            "engine ox=2 k=0\ndispatch ox=2 k=0\nexpect ok\n", false, "violation at line 7: credit"); }},
+      {"credit ahead of its dispatch passes without the tap until the end",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1\ncredit ox=2 limit=5\n"
+                            "dispatch ox=2 k=0\ncpl ox=2 k=0 cs=ok\nabort ox=2\nstatus ox=2 st=aborted\nexpect ok\n", true, "ok"); }},
+      {"dispatch tap ignores retried and abort records",
+       [] { return scenario("variant disk\nwatch dispatch\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1\n"
+                            "engine ox=2 k=0 retry\ncredit ox=2 limit=5\nexpect ok\n", false, "credit ahead of its dispatch"); }},
+      {"back-end execution without watch",
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\nexec ox=2 k=0 cs=ok\nexpect ok\n", false, "input: back-end execution reported"); }},
+      {"back-end completion at the pins without an execution",
+       [] { return scenario("variant disk\nwatch backend\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\ncpl ox=2 k=0 cs=ok\nexpect ok\n", false, "no CCW was executed"); }},
+      {"back-end executes a record it never received",
+       [] { return scenario("variant disk\nwatch backend\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\nexec ox=2 k=1 cs=ok\nexpect ok\n", false, "no such record"); }},
+      {"back-end completion formed but never sent",
+       [] { return scenario("variant disk\nwatch backend\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\nexec ox=2 k=0 cs=ok\nabort ox=2\nstatus ox=2 st=aborted\nexpect ok\n", false, "never sent"); }},
+      {"DPI tap and execution",
+       [] {
+         int h = fm_create(0, 4);
+         fm_watch_dispatch(h);
+         fm_watch_backend(h);
+         Words c0 = command(0x46, 0xFFFF, 12, 0, true, false);
+         Words r0 = record(0x46, 0x003, 12, 0, 0, c0.word[3], c0.word[4]);
+         Words done = completion(0x003, 12, 0);
+         int bad = fm_channel_iu(h, c0.word, 40) + fm_engine_record(h, r0.word) + fm_backend_dispatch(h, r0.word) +
+                   fm_backend_execute(h, done.word) + fm_backend_completion(h, done.word);
+         if (bad) return std::string("violation: ") + fm_error(h);
+         if (fm_backend_execute(h, done.word) == 0) return std::string("second execution accepted");
          return std::string();
        }},
 
@@ -334,6 +391,13 @@ int main(int argc, char** argv) {
       // OUTBOUND
       {"outbound type", [] { return scenario("variant disk\nout bytes=8 0xb0000000 0x00020001\nexpect ok\n", false, "not status, credit or retry"); }},
       {"credit window out of range", [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1 win=8\nexpect ok\n", false, "out of range"); }},
+      {"default sizes: window 15 with W = 8, data header in bits 27..24",
+       [] { return scenario("variant disk\nwindow 8\nwindows 16\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=8 rx=1 win=15\n"
+                            "cmd ox=2 k=1 cc dh buf=0x20\ndh ox=2 k=1 buf=0x21\ncmd ox=2 k=7 buf=0x27\ndispatch ox=2 k=0\nexpect violation no status\n", true, "no status"); }},
+      {"default sizes: window 16 out of range",
+       [] { return scenario("variant disk\nwindow 8\nwindows 16\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=8 rx=1 win=16\nexpect ok\n", false, "out of range"); }},
+      {"default sizes: first credit of 7 below W",
+       [] { return scenario("variant disk\nwindow 8\nwindows 16\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=7 rx=1\nexpect ok\n", false, "below W"); }},
       {"first credit below W", [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=3 rx=1\nexpect ok\n", false, "below W"); }},
       {"credit limit repeated after a front loss",
        [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1\nfront down\nfront up\ncredit ox=2 limit=4\nexpect ok\n", false, "not above the previous"); }},

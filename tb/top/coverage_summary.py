@@ -14,7 +14,7 @@ UNITS = [
     ("scheduler", r"rtl/engine/dispatch_scheduler\.sv"),
     ("status builder", r"rtl/engine/status_builder\.sv"),
     ("park and retry manager", r"rtl/engine/park_retry_manager\.sv"),
-    ("engine cells", r"rtl/engine/eng_(ecc|fifo|ram|trace)\.sv"),
+    ("engine cells", r"rtl/engine/eng_(ecc|fifo|ram|skid|trace)\.sv"),
     ("top", r"rtl/(top/ficon_top|engine/engine|pkg/ficon_pkg)\.sv"),
 ]
 
