@@ -1,0 +1,81 @@
+# Line and toggle coverage
+
+`make tb-coverage` builds both images of the top-level testbench with Verilator `--coverage-line --coverage-toggle`, runs the `ci` and `rate` groups of tb/top/tests.txt on them with one coverage data file a run, and merges the files of both images into one set of points, since the two images are built from the same source lines. tb/top/coverage_summary.py then sums the points per RTL file and per unit and fails if any unit is below 90% of its lines. Toggle coverage is reported without a bar.
+
+A line counts as covered when any line or branch point that Verilator places on it was hit in either image. A toggle point is one bit of one signal in one instance, in one direction. Memory arrays are wider than Verilator's `--coverage-max-width` and carry no toggle points, and signals whose names begin with an underscore are left out, as Verilator does by default.
+
+| Unit | Files |
+|---|---|
+| link endpoint | rtl/link/*.sv |
+| SRAM controller | shell_sram.sv |
+| shell | every other file in rtl/shell |
+| classifier | iu_classifier.sv |
+| slice | engine_slice.sv, slice_fifo.sv, slice_queue.sv, slice_table.sv, secded72.sv |
+| scheduler | dispatch_scheduler.sv |
+| status builder | status_builder.sv |
+| park and retry manager | park_retry_manager.sv |
+| engine cells | eng_ecc.sv, eng_fifo.sv, eng_ram.sv, eng_skid.sv, eng_trace.sv |
+| top | ficon_top.sv, engine.sv, ficon_pkg.sv |
+
+A file in rtl/ that belongs to no unit fails the summary, and so do a missing or empty input, a line it cannot parse and a unit with no points. A run that leaves no coverage data file (a crash, a time-out or a missing binary) fails the target. Test verdicts stay with `make tb-test` and `make rate`, so a failing test still adds its coverage here. `make tb-coverage-bad` (CI) feeds the summary one complete input, which must pass, and four bad ones from tests/cases, which must each be rejected for their own reason. One of them has the scheduler at 60% of its lines.
+
+## Result
+
+Commit f23f824 (main at bbabc20 merged), `make tb-coverage TB_JOBS=3`, seed 1, about 32 minutes with both builds. The ci group ran 74 tests with 74 data files (74 passed). The rate group ran 8 with 8 data files, and 4 of them failed on latency at full offered load (the saturation issue already known, 7.4 to 12.4 us against 2 us).
+
+| Unit | Lines hit | Line coverage | Toggle points hit | Toggle coverage |
+|---|---|---|---|---|
+| link endpoint | 754 of 768 | 98.2% | 14,126 of 16,316 | 86.6% |
+| SRAM controller | 140 of 140 | 100.0% | 1,628 of 2,518 | 64.7% |
+| shell | 414 of 414 | 100.0% | 11,332 of 14,632 | 77.4% |
+| classifier | 451 of 451 | 100.0% | 17,109 of 19,788 | 86.5% |
+| slice | 659 of 659 | 100.0% | 100,248 of 133,994 | 74.8% |
+| scheduler | 32 of 32 | 100.0% | 806 of 958 | 84.1% |
+| status builder | 45 of 45 | 100.0% | 790 of 1,090 | 72.5% |
+| park and retry manager | 125 of 125 | 100.0% | 1,011 of 1,876 | 53.9% |
+| engine cells | 94 of 96 | 97.9% | 24,459 of 30,100 | 81.3% |
+| top | 104 of 104 | 100.0% | 11,840 of 15,776 | 75.1% |
+| total | 2,818 of 2,834 | 99.4% | 183,349 of 237,048 | 77.3% |
+
+```
+coverage total: lines 2818 of 2834, 99.4%; toggles 183349 of 237048, 77.3%; every unit at 90% of lines
+```
+
+## Gaps found and the tests that closed them
+
+The first run was made at 207104b, on the RTL of 4a6ea7c with only the coverage target changed. Every unit was already above 90%, and 35 lines were never reached. We wrote five short tests from the specification and the interface document for the blocks that a test at the pins can reach:
+
+| Test | Images | Blocks reached | Checks |
+|---|---|---|---|
+| registers | both | TRACE_DROPPED and TRACE_CORRECTED reads, trace fetch with a corrected and an uncorrectable word | writes to ID and an unused address do not land, CONTROL and LINK_LOSS_LIMIT field widths, TRACE_ADDRESS 20 bits, one bit flipped in trace word 0 and two in word 1 in the SRAM model give the same word back, TRACE_CORRECTED and TRACE_FAILED up by one, IRQ_STATUS bit 2 with irq_n low until the write-one-to-clear |
+| link_retrain | both | LINK_LOSS_LIMIT write, training seen in DATA, the transmitter falling back from DATA | LINK_LOSS_LIMIT at 400, each far end stops its clock for 3 us in mid-traffic and trains again, each loss counter rises by exactly one, exchanges end with ST_LINK_ERROR |
+| train_faults | disk | every failure path of receiver training | our frame lane held low toward the agent so that it sends TS1 only, its frame lane held low while we are aligned, a dead data lane, a data lane 6 UI from the frame lane, each held until the front receiver's training state shows its reaction, then the link must come up |
+| retry_twice | both | ST_PROTOCOL ending in the slice | one-CCW chains with 30% CS_RETRY and the first three retried commands sent twice, 3 ST_PROTOCOL statuses, the model agrees |
+| park_ecc | both | single-bit correction in the engine's SECDED decoder | slice 0 full, 8 exchanges parked, one bit flipped in each of the 7 park RAM entries behind the head, event 17 counts exactly 7 |
+
+train_faults reads the training state of the front receiver (`front_link.u_rx_train.state`) and park_ecc writes into the park RAM (`u_park.u_park.memory`) by hierarchical name, so both follow those names. Each new test took 14 to 44 s in the coverage build. All passed at their first run, so none of them found a defect.
+
+| Commit | RTL | Lines | Line coverage | Toggle coverage | Lowest unit |
+|---|---|---|---|---|---|
+| 207104b | 4a6ea7c, new tests absent | 2,539 of 2,574 | 98.6% | 75.0% | engine cells 95.1% |
+| 6f8c849 | main at 1209b56 merged, four new tests | 2,594 of 2,612 | 99.3% | 76.5% | engine cells 95.1% |
+| f23f824 | main at bbabc20 merged, five new tests | 2,818 of 2,834 | 99.4% | 77.3% | link endpoint 98.2% |
+
+The line counts change between rows because the RTL changed with each merge of main. At 6f8c849 the tape binary had been built from the tree before train_skew became train_faults. Only the disk image runs that test, so the tape runs are the same, but that binary was not rebuilt at the commit.
+
+## Lines not reached
+
+| File | Lines at f23f824 | Block | Why it is not reached |
+|---|---|---|---|
+| link_crc.sv | 10-13, 16-21, 23 | functions `serial` and `row` | They build the constant XOR rows at elaboration and never run in simulation. |
+| eng_fifo.sv | 67-68 | ECC flag hold in the direct (unpipelined) variant | Every unpipelined instance has ECC off, so its flags are tied low. This is a parameter-only path of the shared cell. |
+| link_rx_train.sv | 410 | `default` arm of the training state case | The state register only ever holds one of the 13 defined states. |
+| link_tx.sv | 225-226 | return from the TS2 tail to training when the receiver loses alignment | The tail lasts 8 sequences (32 beats), and the receiver needs 16 broken sequences (64 beats) to drop alignment. Otherwise it drops only if the far end enters DATA and sends training again within those 270 ns, and a reset on our side takes the transmitter down with the receiver. No test reaches it. |
+
+## Not run or not measured
+
+- The rate-rt and rate-mix groups were not part of the measured run. rate-mix runs up to 34 ms of simulated time a test and takes over an hour, so it stays outside `tb-coverage`. `TB_COV_GROUPS` can add either group.
+- Only seed 1 was run. Toggle coverage has no bar, and its gaps were not studied.
+- The unit testbenches under tb/ (link, shell, slice, engine) are not measured. Their coverage would add to the figures above but is not counted in them.
+- The ECC correction line in eng_ecc.sv is reached only through the park RAM. The same decoder in the classifier's slot table, reorder buffer, first-command DH table and free lists, and in the park manager's acknowledgement FIFOs, sees no planted error. Double-bit errors in the engine's RAMs are not planted at all.
+- The new tests were each seen to pass only. A planted fault that each of them must catch was not run.
