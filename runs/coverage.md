@@ -17,11 +17,11 @@ A line counts as covered when any line or branch point that Verilator places on 
 | engine cells | eng_ecc.sv, eng_fifo.sv, eng_ram.sv, eng_skid.sv, eng_trace.sv |
 | top | ficon_top.sv, engine.sv, ficon_pkg.sv |
 
-A file in rtl/ that belongs to no unit fails the summary, and so do a missing or empty input, a line it cannot parse and a unit with no points. A run that leaves no coverage data file (a crash, a time-out or a missing binary) fails the target. Test verdicts stay with `make tb-test` and `make rate`, so a failing test still adds its coverage here. `make tb-coverage-bad` (CI) feeds the summary one complete input, which must pass, and four bad ones from tests/cases, which must each be rejected for their own reason. One of them has the scheduler at 60% of its lines.
+A file in rtl/ that belongs to no unit fails the summary, and so do a missing or empty input, a line it cannot parse and a unit with no points. A run that leaves no coverage data file (a crash, a time-out or a missing binary) fails the target. Test verdicts stay with `make tb-test` and `make rate`, so a failing test still adds its coverage here. `make tb-coverage-bad` (CI) feeds the summary one complete input from tests/cases, which must pass, and four bad ones, which must each be rejected for their own reason: a unit below the bar (the scheduler at 60% of its lines), a line that does not parse, a file of no unit and a file that does not exist.
 
 ## Result
 
-Commit f23f824 (main at bbabc20 merged), `make tb-coverage TB_JOBS=3`, seed 1, about 32 minutes with both builds. The ci group ran 74 tests with 74 data files (74 passed). The rate group ran 8 with 8 data files, and 4 of them failed on latency at full offered load (the saturation issue already known, 7.4 to 12.4 us against 2 us).
+Commit f23f824 (main at bbabc20 merged), `make tb-coverage TB_JOBS=3`, seed 1, about 32 minutes with both builds. The ci group made 74 runs with 74 data files, and all 74 passed. The rate group made 8 runs with 8 data files, and 4 of them failed on latency at full offered load (the saturation issue already known, 7.4 to 12.4 us against 2 us).
 
 | Unit | Lines hit | Line coverage | Toggle points hit | Toggle coverage |
 |---|---|---|---|---|
