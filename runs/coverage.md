@@ -41,6 +41,15 @@ Commit f23f824 (main at bbabc20 merged), `make tb-coverage TB_JOBS=3`, seed 1, a
 coverage total: lines 2818 of 2834, 99.4%; toggles 183349 of 237048, 77.3%; every unit at 90% of lines
 ```
 
+We then ran the rate-rt group (60 runs of 500 us at full offered load, both images) into the same folder by hand, at the same commit, and merged its data with that of the run above. It took 17.5 minutes on 3 cores, and all 60 runs left a data file. The result is what `make tb-coverage TB_COV_GROUPS="ci rate rate-rt"` would give, although that command was not run as one.
+
+```
+COVERAGE=1 tb/top/run_suite.sh rate-rt build/tb/cov 3
+verilator_coverage --write build/tb/cov/merged-rt.dat build/tb/cov/logs-{ci,rate,rate-rt}/*.dat
+```
+
+It reaches no further line. Toggle coverage rises from 77.3% to 79.2% (187,640 of 237,048), most in the slice (77.1%) and the classifier (89.4%).
+
 ## Gaps found and the tests that closed them
 
 The first run was made at 207104b, on the RTL of 4a6ea7c with only the coverage target changed. Every unit was already above 90%, and 35 lines were never reached. We wrote five short tests from the specification and the interface document for the blocks that a test at the pins can reach:
@@ -74,7 +83,7 @@ The line counts change between rows because the RTL changed with each merge of m
 
 ## Not run or not measured
 
-- The rate-rt and rate-mix groups were not part of the measured run. rate-mix runs up to 34 ms of simulated time a test and takes over an hour, so it stays outside `tb-coverage`. `TB_COV_GROUPS` can add either group.
+- The rate-mix group was not run with coverage. It simulates up to 34 ms a test and takes over an hour, so it stays outside `tb-coverage`, and rate-rt was merged by hand as described above. `TB_COV_GROUPS` can add either group.
 - Only seed 1 was run. Toggle coverage has no bar, and its gaps were not studied.
 - The unit testbenches under tb/ (link, shell, slice, engine) are not measured. Their coverage would add to the figures above but is not counted in them.
 - The ECC correction line in eng_ecc.sv is reached only through the park RAM. The same decoder in the classifier's slot table, reorder buffer, first-command DH table and free lists, and in the park manager's acknowledgement FIFOs, sees no planted error. Double-bit errors in the engine's RAMs are not planted at all.
