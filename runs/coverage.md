@@ -48,7 +48,7 @@ COVERAGE=1 tb/top/run_suite.sh rate-rt build/tb/cov 3
 verilator_coverage --write build/tb/cov/merged-rt.dat build/tb/cov/logs-{ci,rate,rate-rt}/*.dat
 ```
 
-It reaches no further line. Toggle coverage rises from 77.3% to 79.2% (187,640 of 237,048), most in the slice (77.1%) and the classifier (89.4%).
+The info files and the summary were then made from merged-rt.dat with the target's own commands. It reaches no further line. Toggle coverage rises from 77.3% to 79.2% (187,640 of 237,048), most in the slice (77.1%) and the classifier (89.4%).
 
 ## Gaps found and the tests that closed them
 
