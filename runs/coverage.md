@@ -62,7 +62,7 @@ The first run was made at 207104b, on the RTL of 4a6ea7c with only the coverage 
 | retry_twice | both | ST_PROTOCOL ending in the slice | one-CCW chains with 30% CS_RETRY and the first three retried commands sent twice, 3 ST_PROTOCOL statuses, the model agrees |
 | park_ecc | both | single-bit correction in the engine's SECDED decoder | slice 0 full, 8 exchanges parked, one bit flipped in each of the 7 park RAM entries behind the head, event 17 counts exactly 7 |
 
-train_faults reads the training state of the front receiver (`front_link.u_rx_train.state`) and park_ecc writes into the park RAM (`u_park.u_park.memory`) by hierarchical name, so both follow those names. Each new test took 14 to 44 s in the coverage build. All passed at their first run, so none of them found a defect.
+train_faults reads the training state of the front receiver (`front_link.u_rx_train.state`) and park_ecc writes into the park RAM (`u_park.u_park.memory`) by hierarchical name, so both follow those names. Each new test took 14 to 44 s in the coverage build. All passed at their first run, so none of them found a defect. On the plain build at the same tree, `make tb-test TB_JOBS=3` gave 74 passed, 0 failed, 0 known.
 
 | Commit | RTL | Lines | Line coverage | Toggle coverage | Lowest unit |
 |---|---|---|---|---|---|
