@@ -36,6 +36,8 @@ The channel keeps a set number of exchanges open and opens new ones as old ones 
 
 In edge order (credit_edge, credit_over) the IUs are permuted in the same way, but the lowest CCW k not yet sent is held back until every other CCW below L has been sent and L has reached k + W. The classifier then holds W - 1 CCWs of the window when k arrives, so all W reorder-buffer positions are in use at once. At that point the engine's L cannot move, because every CCW below k has been dispatched and k has not been sent. credit_over uses that moment to send one command for k = L, which is over the credit. Its command code and buffer differ from those of the legal copy, so a record made from it fails the model's checks of words 2 and 3. The channel sends CCW L again, legally, once a credit covers it.
 
+A credit or retry IU takes effect a set round trip after its first beat reached the front pins (knob `round_trip`, in ns, 0 by default), which stands for the FC controller chip, a switch and the channel's own processing. Knob `hot_share` puts that share of new exchanges on device 0 and spreads the rest.
+
 On `IU_RETRY` the channel re-sends k alone with RETRY set, window 0, DH clear and the data-header buffer in word 4 when the CCW had DH. An abort is a control IU with `CTL_ABORT`, the exchange's window and the highest k sent, and nothing more is sent for that exchange afterwards. A front loss ends the sending of every open exchange, and the channel then waits for their ending status.
 
 The channel checks that every outbound IU names an open exchange (or, once after a front loss, is a link-error status for one of the last 64 exchanges that ended before it), that RX_ID and window never change within an exchange, that a status names the exchange's device and that a busy status carries RX_ID 16'hFFFF. It also checks that the first CCWs of one device are dispatched in the arrival order of their FIRST commands, skipping only exchanges that can no longer dispatch.
@@ -106,6 +108,11 @@ Counters are read after boot and again after the drain, and every test but the r
 | late_completion | one CCW held 200 us at the back-end across a front loss, then 1,500 exchanges on slice 0 | the aborted completion after the link is back |
 | ack_xoff | 96 one-CCW exchanges on slice 1 complete while back-end XOFF is held and 160 exchanges on slice 0 back up behind it, then 1,055 held exchanges on slice 1 | 96 statuses acknowledged during the XOFF; no tag lost (counter 16), 1,024 free slots in every slice, no busy status |
 | loss_latency | commands paced to 3 M/s through a front far-end reset, then traffic offered from the return of a back-end far-end reset | 20 CCWs within 14 us of each return; every CCW sent after a return dispatched within 2 us |
+| registers | writes to ID and an unused address, CONTROL and LINK_LOSS_LIMIT field widths, TRACE_ADDRESS 20 bits, then smoke with one bit planted in trace word 0 and two in word 1 in the SRAM model | TRACE_CORRECTED and TRACE_FAILED up by one, IRQ_STATUS bit 2 and irq_n low, released by the write-one-to-clear |
+| link_retrain | LINK_LOSS_LIMIT 400, then each far end stops its clock for 3 us and trains again, in mid-traffic | each loss counter up by exactly one, a ST_LINK_ERROR |
+| train_faults (disk) | front far end reset, then our frame lane held low toward the agent, the agent's frame lane held low while we are aligned, a dead data lane, a data lane 6 UI off the frame lane | each reaction seen in the front receiver's training state, the link up after the faults are removed |
+| retry_twice | one-CCW chains, 30% CS_RETRY, the first three retried commands sent twice | 3 ST_PROTOCOL |
+| park_ecc | slice 0 full and 8 parked, one bit flipped in each of the 7 park RAM entries behind the head | event 17 up by exactly 7 |
 | rate_uniform, rate_hotspot | 256 open at full offered load for 200 us | 6 M CCWs/s, every latency within 2 us |
 | rate_uniform_6m, rate_hotspot_6m | as above, command IUs paced to 6.0 M/s | 6 M CCWs/s, every latency within 2 us |
 
@@ -133,7 +140,9 @@ These planted runs were made by hand and are not in tests.txt:
 
 `make rate` runs the rate tests on both images and writes build/tb/rate-*.txt. The channel keeps 256 exchanges open, so it offers as much as the credits and the link allow. The rate is the number of dispatch records in a window of offered load (200 us by default, `+rate_us=`), starting 20 us after the traffic, so an engine that stalls shows a low rate. Latency runs from the end of the last beat of the command frame (or of its data-header frame, if later) at the front pins to the start of the first beat of its record at the back-end pins. A retried CCW is measured from its re-sent command. A run fails below 6 M CCWs/s, with any latency above 2 us, or with any back-end XOFF, because a far-end wait would then be inside the figures.
 
-At full offered load the channel can send up to 10 M command frames a second, so once the engine is the narrower path the inbound crossing FIFO stays full behind XOFF and its depth sets the latency. The runs named `_6m` therefore pace the command IUs to 6.0 M a second and measure latency at the rate the requirement names.
+The runs named `_6m` pace the command IUs to 6.0 M a second and are judged against what the channel offered in the same window, since a paced channel offers whole commands only.
+
+`make rate-rt` and `make rate-mix` run the rows of the `rate-rt` and `rate-mix` groups. A row names its profile as `rate_uniform/mix=M/rt=R/chains=C/load=L/us=W`, and run_suite.sh passes it as `+rate_name`, `+rate_mix`, `+rate_rt_us`, `+rate_chains`, `+rate_load` and `+rate_us`. The testbench applies it on top of the test's own knobs when the traffic starts. The window opens 100 us after the test's own 20 us, so the burst of FIRST commands from 256 exchanges opened at once is over. After the window the round trip is dropped and long chains are aborted, so the drain is short. Each run writes build/tb/rate-<image>-<mix>-<chains>-<load>-rt<R>.txt, and tb/top/rate_table.py reads every report of the group, fails on a missing report, a missing or unparsed line or a failed test, judges the specification's targets and writes build/tb/rate-<group>.md. `make rate-parser-test` (CI) shows the parser failing on seven bad reports.
 
 ## Four-state run
 
