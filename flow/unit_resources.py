@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Count the cells of each unit in a routed nextpnr-ecp5 design."""
+"""Count the cells of each unit in a routed nextpnr-ecp5 design or a joined Yosys netlist."""
 import argparse
 import collections
 import json
@@ -38,12 +38,24 @@ def main():
     parser.add_argument("routed")
     args = parser.parse_args()
 
-    cells = json.load(open(args.routed))["modules"]["top"]["cells"]
+    modules = json.load(open(args.routed))["modules"]
+    tops = [m for m in modules if m == "top" or modules[m].get("attributes", {}).get("top")]
+    if len(tops) != 1:
+        print(f"unit_resources: {args.routed} has {len(tops)} top modules")
+        return 1
+    cells = modules[tops[0]]["cells"]
     counts = collections.defaultdict(collections.Counter)
     for name, cell in cells.items():
         kind = cell["type"]
         unit = unit_of(name)
-        if kind == "TRELLIS_COMB":
+        # A joined netlist before packing has LUT4, CCU2C (two LUTs) and TRELLIS_DPR16X4 (four LUTs as RAM).
+        if kind == "LUT4":
+            counts[unit]["LUT4"] += 1
+        elif kind == "CCU2C":
+            counts[unit]["LUT4"] += 2
+        elif kind == "TRELLIS_DPR16X4":
+            counts[unit]["LUT RAM"] += 4
+        elif kind == "TRELLIS_COMB":
             mode = cell["parameters"].get("MODE", "LOGIC")
             counts[unit]["LUT4" if mode != "DPRAM" else "LUT RAM"] += 1
         elif kind == "TRELLIS_FF":

@@ -19,20 +19,23 @@ A FICON command-chain engine for the front-end controller of a storage array. On
 
 ## Test command
 
-`make test` is the CI test command. `bash .ci/run` installs the Debian packages it uses, checks that the tools of the machine image (Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator, Icarus) are present, and calls it. It runs these groups:
+`make test` is the CI test command. `bash .ci/run` installs the Debian packages it uses, checks that the tools of the machine image (Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator, Icarus, SymbiYosys with yices) are present, and calls it. It runs these groups:
 
 | Group | What it checks |
 |---|---|
 | lint | Verilator `-Wall` and read_slang, both images |
 | refmodel-test | reference model unit tests, random legal runs and every scenario in tests/cases |
 | slice-test, engine-test, link-test, shell-test, shell-test-bad | unit testbenches with their planted faults |
+| engine-formal | SymbiYosys proof of the engine's register slices (exactly once, in order, under any ready), with a planted fault |
+| rate-parser-test | the rate-run parser on bad reports, each of which must fail it |
 | tb-test | the top-level testbench at the pins against the reference model, both images, with its planted faults |
-| tb-icarus | four-state run of the top level: no unknown control output after reset |
+| tb-icarus | four-state run of the top level with both links trained and traffic through them: no unknown pin or control output after reset |
 | pincheck, pincheck-bad | the LPF against the device database, and a bad plan that must be rejected |
+| crossings-bad, clock-routes-bad | the crossing and clock-route checks on a good report and on a planted far-apart synchronizer pair or a link clock on fabric wires |
 | synth-pack | the shell synthesized once, both engines, joined, `nextpnr-ecp5 --pack-only` |
 | mutation | every row of tests/cases/mutations.tsv planted in a copy of the tree must be caught |
 
-`make full` runs the full-size work outside CI: both images on four seeds with the shell lock and identity check, bitstreams, the out-of-context unit runs, the Murphi models (`make model`), the rate runs and line coverage. A release needs it from a clean checkout. It has not yet been run as a whole.
+`make full` runs the full-size work outside CI: both images on four seeds with the shell lock and identity check, bitstreams, the out-of-context unit runs, the Murphi models (`make model`), the rate runs (`make rate-rt`, `make rate-mix`), the netlist smoke test (`make netlist-smoke`) and line coverage. A release needs it from a clean checkout. It has not yet been run as a whole.
 
 ## Status
 
@@ -40,34 +43,42 @@ Each figure names the run record that holds it and the commit it was made at. No
 
 | Target | Figure | Run, commit | State |
 |---|---|---|---|
-| Sustained rate, 6 M CCWs/s | 9.23 M (uniform) and 8.07 M (hot spot) CCWs/s at full offered load, both images, Verilator at the pins | runs/rate-full-load.md, d40debf | met in simulation |
-| Slice rate, 7.2 M CCWs/s on one device and one exchange | 8.31 M CCWs/s (9.02 clocks a CCW with a data header on every CCW) | `make slice-test`, runs/slice-ooc.md, f976d50 | met in simulation |
-| Dispatch within 2 us at full load | at 6.0 M CCWs/s offered: max 0.92 us, p99 0.84 us, both images and both mixes; at full offered load: max 6.4 to 7.0 us | runs/rate-full-load.md, d40debf | met at 6 M CCWs/s; open at saturation (known issue 1) |
+| Sustained rate, 6 M CCWs/s, with a 10 us channel round trip | hot spot 6.79 M (chains of 1 to 8) and 7.43 M (chains up to 256), uniform 9.23 M CCWs/s at full offered load, both images | runs/rate-mixes.md, 5276664 | met in simulation |
+| Rate in every traffic mix at the rated load | uniform, hot spot, all-write and retry with back-end XOFF carry 6 M; the tape hot spot with 3% retries carries 2.25 M | runs/rate-mixes.md, 5276664 | open for the tape hot spot with retries (known issue 4) |
+| Slice rate, 7.2 M CCWs/s on one device | 7.48 M CCWs/s | `make slice-test`, runs/slice-ooc.md, 4a6b3f2 | met in simulation |
+| Dispatch within 2 us at the rated 6 M CCWs/s | uniform max 1.03 us, hot spot 1.25 us, all-write 1.01 us; out-of-order 4.9 us, link loss 28.7 us (CCWs clear of link-down time) | runs/rate-mixes.md, 5276664 | met for three mixes, open for out-of-order and link loss (known issue 3); above the rated load not met (known issue 2) |
 | Link loss detected within 10 us | declared 2.01 to 2.09 us after the forwarded clock stops | `make shell-test`, 7b6b80b | met in simulation |
-| Every clock met, hold too | engine 43.2 to 44.6 MHz against 75; link clocks 119 to 151 MHz; SRAM 122 to 127 MHz; 28 to 51 hold violations on link clocks. At c86951b the placer estimates the engine at 43 MHz; routing not finished | runs/shell-pnr.md, 97b06ec; runs/placer-c86951b.md, c86951b | open (known issues 2 to 4) |
-| Shell identical in both routed images | 13,713 of 13,713 shell cells on the reference BELs in three locked runs | runs/shell-pnr.md, 97b06ec | met at that commit; lock to be regenerated for the current shell |
+| Every clock met, hold too, on the committed seed and one other | at 6341938 no run routed: router2 diverged on all eight runs (both images, four seeds) and the locked runs stopped before routing. Placer estimates of the engine 43.7 to 61.3 MHz against 75. Routed at earlier commits: engine 42.78 (cf9b2d0), 56.90 (7346c4f) and 60.34 MHz (6879e76, old engine) with every shell clock met and no hold violation | runs/full-images-6341938.md, 6341938 | open (known issue 1) |
+| Shell identical in both routed images | the lock was taken again from the current shell (15,138 cells, every shell clock met); every locked run stopped with a nextpnr assertion before routing, so no identity check was made | runs/full-images-6341938.md, 40f2fc6 and 6341938 | open (known issue 1) |
+| Synchronizer hops within 3 ns | 217 synchronizer pairs within 1.30 ns in the lock reference run, where the pair placement moved them together; not checked on the final netlists | runs/full-images-6341938.md, 6341938 | met in the lock reference run, open for the final images |
 | Every port has its pin and I/O standard | 107 ports on 143 pins, 36 LVDS pairs with 18 driven, checked against the device database | `make pincheck`, CI | met |
 | SRAM on the bottom edge | the bottom edge bonds 27 pins against the 62 the SRAM needs; banks 4 and 3 are used | doc/pin_plan.rst | not met, cannot be met in this package |
-| Resources, about 49,400 LUTs and 152 block RAMs | 49,649 LUT4 (59%), 147 of 208 DP16KD, no multipliers (disk) | runs/shell-pnr.md, 97b06ec | within the estimate (not a target) |
-| Exact dispatch count, chain order, status and credits against the reference model | top-level testbench, both images, 56 tests with 6 planted faults | `make tb-test`, CI | met on the CI seed |
-| Protocol and pipeline models | 19 model runs pass, 21 planted faults each found | models/murphi/README.rst, `make model`, db41c3d | met |
-| Four-state run, no unknown control output after reset | 2,000 samples over 5 us, both images | `make tb-icarus`, 73d02e9 | met, with a narrow reach (known issue 9) |
-| Planted faults caught in CI | 3 of 3 (host port, scheduler, LPF) | `make mutation`, 98aff0b | met |
-| Unit timing out of context, a third above the clock | slice 97.4 and 100.6 MHz (disk), 91.4 (tape) against 100; classifier 78.5 and 82.3 against 100; link endpoints 154 to 170 MHz against 160 | runs/slice-ooc.md f976d50, runs/classifier-ooc.md c86951b, runs/link-ooc.md 85ed9f0 | open for the classifier and slice seed 1 |
-| Line coverage 90% | not measured at a recorded commit | `make tb-coverage` | open |
+| Resources, about 49,400 LUTs and 152 block RAMs | disk 51,661 LUT4 plus 4,476 LUT RAM, 51,638 FF and 154 DP16KD; tape 51,943, 4,444, 51,458 and 154 (71% of the LUT sites after packing) | runs/full-images-6341938.md, 6341938 | above the estimate (not a target, known issue 6) |
+| Exact dispatch count, chain order, status and credits against the reference model | top-level testbench, both images, 74 runs with 9 planted faults, the model checking credits at a dispatch tap, parked first commands and the back-end's holds | `make tb-test`, clean-clone CI, b367ec0 | met on the CI seed |
+| Protocol and pipeline models | 19 model runs pass and 22 planted faults are each found | models/murphi/README.rst, `make model`, 2069c8c (the quiet-rule fault run by hand) | met |
+| Four-state run, no unknown control output after reset | both links trained, 12 exchanges through them, both images | `make tb-icarus`, c01a2c3 | met; the acknowledgement path is not reached (known issue 13) |
+| Smoke test on the synthesized netlist | smoke and retry pass on both images' netlists | `make netlist-smoke`, d84bb3f | met before the window change, not rerun since |
+| Planted faults caught in CI | 6 of 6 caught, 1 listed as equivalent (host port, scheduler, LPF, status builder, slice, classifier, link transmitter) | `make mutation`, 0d50da0 | met |
+| Unit timing out of context, a third above the clock | slice 117.05 and 117.50 MHz (disk), 113.12 and 99.80 (tape); classifier 84.67 and 84.75 (disk), 83.37 and 83.63 (tape); park manager, scheduler and status builder 102.2 to 150.5 MHz; link endpoints 154 to 170 MHz against 160 | runs/slice-ooc.md f371dfe, runs/classifier-ooc.md d137e7e, runs/engine-units-ooc.md 8564d86, runs/link-ooc.md 85ed9f0 | open for the classifier and tape slice seed 2 (known issue 5) |
+| Line coverage 90% for every unit | 99.4% of lines, every unit at 97.9% or above, toggles 77.3% (ci and rate groups, both images, seed 1) | runs/coverage.md, f23f824 | met (known issue 17) |
 | Tape chain replay in the retry manager | not started; it follows the first release | | open |
 
 ## Known issues
 
-1. Latency at saturation. At full offered load the channel sends about 10 M command frames a second, more than the back-end link (9.23 M records a second) or one device (8.3 M) can take, and the surplus waits in the inbound crossing FIFO and for the back-end link. Both waits count under the specification's latency rule, so the 2 us bound holds at the rated 6 M CCWs/s (0.92 us) but not at saturation (6.4 to 7.0 us). A lower XOFF threshold on the inbound FIFO would move the wait to the channel side; it has not been tried.
-2. Engine clock. The full images reached 43 to 45 MHz against 75 after routing at 97b06ec (runs/shell-pnr.md), with the worst path inside the IU classifier. The classifier alone now places at 78.5 and 82.3 MHz out of context and the slice at 97.4 and 100.6 MHz (91.4 for tape), yet the placer still estimates 43 MHz for the engine in the full disk image at c86951b (runs/placer-c86951b.md), so the worst path now runs between units. It has not been reported yet.
-3. Link clock hold and crossing bounds. The routed images at 97b06ec show 28 to 51 hold violations on the link clocks, from clock skew because the divided link clocks then ran on fabric routing. The endpoints have since put a DCCA behind each CLKDIVF, which has not been routed. Synchronizer flip-flop pairs are not kept together by the placer, and 55 to 71 nets exceed the 3 ns hop bound.
-4. Placement. At 50a9315 and c86951b the static placer made no progress in strict legalisation with the floorplan regions, and the heap placer could not legalise a carry chain inside them (runs/placer-c86951b.md). The flow now runs the heap placer without regions. At c86951b that run placed, but it had not finished routing when the session ended, so the current RTL has no routed figure and the committed shell lock is still the one taken at 97b06ec.
-5. The IU classifier is 8,752 LUT4 (with LUT RAM) and 19 block RAMs against its estimate of 3,500 LUTs and 6 block RAMs. A held IU that waits more than two clocks in the execute stage after its window was released can still be written to that window.
-6. SRAM interface. The SRAM clock pin is driven straight from the global clock net instead of an ODDRX1F, so its pad delay does not track the other SRAM pins as the budget assumes, and the write setup margin at the chosen phase is 0.1 ns. The I/O budgets rest on assumed board figures that no tool checks.
-7. Link-loss sweeps stop the slice's op port for 1,024 clocks (13.7 us), so CCWs arriving during a sweep miss 2 us in the link-loss mix. The acknowledgement tags wait in a 64-entry FIFO per slice; under long back-end XOFF more than 64 could arrive, the next would be lost (counter 16) and its slot never freed.
-8. Rate runs cover the uniform and hot-spot mixes on one seed and 200 us windows. The all-write, out-of-order, retry and link-loss mixes have not been run at rate.
-9. The four-state run samples the pins for 5 us after PLL lock with the links held in training, so no engine output reaches a pin in it.
-10. The far-end agents sample our transmitter ideally, so our transmit timing is not tested in simulation. The register domain cannot be reset alone through CONTROL and is not tested.
-11. `make full` (four seeds each image, lock, identity, bitstreams, OOC units, models, rate, coverage) has not been run as a whole, and the smoke test on the synthesized netlist has not been written.
-12. Reference model limits: a credit sent before the dispatch that justifies it is checked only at the end of a test, a parked CCW 0 is not checked against device order, and the back-end's own hold and execution order are checked by the testbench's back-end model, not by the reference model.
+1. Engine clock, routing and the shell lock. No image of the final netlists (6341938) has routed: router2 diverged on all eight runs after about its twentieth iteration, at 71% of the LUT sites, and the placer estimated the engine at 43.7 to 61.3 MHz against 75 (runs/full-images-6341938.md). Every clock is therefore unmet as a release target, hold included. The three attempts at the engine clock so far, each measured on a routed disk image: registered links between the shell and the engine and between every pair of engine units (42.78 MHz at cf9b2d0 to 56.90 at 7346c4f, runs/full-baseline-cf9b2d0.md and runs/engine-units-ooc.md), a floorplan with regions for the slices, the classifier and the scheduler (no gain that held across seeds, and every region run missed a shell clock, runs/floorplan.md), and the timing work inside the classifier and the slice (the slice now places at 113 to 118 MHz alone). The worst paths are inside the classifier, whose 64 windows do not reach 100 MHz alone, and inside the slices, where a table's block RAM can sit far from its issue logic. The shell lock was taken again from a routed disk image at 40f2fc6, but every run locked to it stopped with `Assertion failure: bel != BelId()` in nextpnr just before routing. The cause was found: the static placer left two engine flip-flops without a BEL (`u_engine.ack_valid`, clustered with a locked shell LUT, and `u_engine.u_classifier.drain_first`). So no locked run routed and no identity check was made on the current shell.
+2. Latency above the rated load. The rated load is 6 M CCWs/s offered. Above it the surplus waits in the device queues and for the back-end link, up to 20 us at full uniform load and 3.7 us in the hot spot (runs/rate-mixes.md, 4d904b7 and 5276664). The inbound crossing FIFO never raised XOFF in those runs, and an XOFF threshold of 7 entries instead of 49 changed no figure, so only an engine that holds the channel back by its own backlog of ready CCWs could bound it. That has not been designed.
+3. At the rated load the out-of-order mix misses 2 us (max 4.3 us disk, 4.9 us tape, 1.6% of CCWs) and the link-loss mix misses it on CCWs clear of link-down time (up to 28.7 us) (runs/rate-mixes.md, 5276664).
+4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us the rated mixes carry 6 M CCWs/s, but a hot spot of 2-CCW chains would carry about 2.9 M and 3-CCW chains 4.4 M (specification, "Windows and the channel round trip"). Hot spot with chains of 1 to 8 has 13% headroom at 10 us (6.79 M), under the 15% of the budgets. The tape hot spot with 3% retries reaches 2.25 M CCWs/s, because each retry holds the device for a round trip (runs/rate-mixes.md, 5276664).
+5. Out of context the IU classifier reaches 84.67 and 84.75 MHz (disk) and 83.37 and 83.63 MHz (tape) against 100 at 64 windows, limited by the drain decision's fan-out and the lookup stage's read of the next expected CCW (runs/classifier-ooc.md, d137e7e). The tape slice misses 100 MHz on seed 2 by 0.2 MHz since the pop reserve for back-end losses went in (runs/slice-ooc.md, f371dfe).
+6. Size. The IU classifier is 9,625 LUT4 plus 333 LUT RAM blocks, 5,192 FF and 22 DP16KD against its estimate of 3,500 LUTs and 6 block RAMs, mostly the per-window state of 64 windows. The engine's register slices take 5,493 LUT4 and 11,006 FF, and each image packs to 71% of the LUT sites, which is why the router no longer converges (runs/full-images-6341938.md).
+7. Device order at full load. The reference model refused one dispatch in 81,424 in the all-write mix at full load (4d904b7), and on a merged build both images failed after about 2 ms of uniform traffic at full load: CCW 1 of an older exchange was dispatched while CCW 0 of a newer exchange on the same device, whose FIRST had reached the pins 24 us earlier, still waited. A likely cause, found by reading the classifier and not tested: a parked exchange resumed into a freed slot, or a first IU waiting in the direct FIFO behind a blocked window token, reaching the slice out of arrival order. Neither run was repeated at the final commit.
+8. Link-loss findings of the rate runs at 4d904b7: a first dispatch passed earlier CCWs of its exchange right after a back-end link returned (likely the late loss op that f371dfe fixed, confirmed only in a slice test), and a second `ST_LINK_ERROR` was sent after a front loss for an exchange whose acknowledgement still waited in the park manager (cause reasoned, not reproduced). The rated link-loss run at 5276664 passed its functional checks; the full-load run was not repeated.
+9. Acknowledgement tags are released to the slices only at a classifier clock with no IU held, so a long busy spell ends in a burst of `OP_ACKED`. An uncorrectable error in the tag FIFO is counted (event 18) but the slot number read is still used.
+10. SRAM interface. The SRAM clock pin's ODDRX1F runs on the phase-shifted read clock, not on the clock of the other SRAM outputs, because a half-period lag of the same clock leaves no capture edge inside the read window; the budget counts the 0.3 ns skew between the two clock nets (assumed). The margins (write setup 3.3 ns, hold 0.9 ns, read 1.0 ns each side) rest on assumed device and board figures that no tool checks, the output enable stays in the fabric, and the ODDRX1F simulation model has not been checked against the device (doc/pin_plan.rst).
+11. The register domain reset (CONTROL bit 14) counts no event and sets no interrupt bit during its 16 register clocks, and its unit test was written by the author of the RTL. An SRAM domain reset restarts the trace ring at word 0, which the specification does not say. An outbound IU or record held in the shell's register slice when its link goes down is lost, like one in the endpoint.
+12. The park-link rules between the classifier and the park manager (a push in flight counted as parked, a popped head hidden for two clocks) are argued in the specification and covered by the admission, park_loss and tape_park tests, not proven or tested directly. Found by reading, not tested: a window token still queued when its window is released and reassigned could drain the new owner's in-order entry ahead of the token's place.
+13. In the four-state run the classifier's and the park manager's combinational blocks wake each other at zero delay in Icarus while an acknowledgement waits, so the front far end there sends no acknowledgements and that path is not covered. The netlist smoke test passed before the window change (d84bb3f) and has not been rerun; it checks credits only at the end of each test.
+14. Transmit timing is checked in simulation against a 325 to 1,758 ps window from assumed figures (200 ps skew, 250 ps jitter). The output cell models have no delay, so only skew made by the RTL or a primitive model is seen.
+15. Checks of the flow: `check_crossings` finds synchronizers by the name of the first flop's net (`meta`, `stage[0]`) and prints their count, so a renamed one shows as a drop; `check_clock_routes` allows fabric wires on a DCCA output that also drives a pin (the SRAM clock). Two identical placements routed the engine at 42.78 and 36.66 MHz (runs/floorplan.md), so single-seed differences below about 6 MHz mean little.
+16. The rate mixes ran on one seed, 17 of 38 at 5276664, whose slice lacks the pop reserve of f371dfe, and they compare no counters. The 34 ms run that wraps the trace ring was made only at 4d904b7. `make full` has not been run as a whole.
+17. Line coverage leaves four blocks unreached: the CRC constant functions, which run only at elaboration; an ECC flag hold in eng_fifo that no instance uses; the default arm of the training state machine; and the transmitter's fall-back to training from the TS2 tail. It was measured at f23f824, before the slice change of f371dfe, on seed 1, without the rate-mix group or the unit testbenches. Planted ECC errors at the top level reach only the park RAM, with single-bit errors.
