@@ -86,7 +86,7 @@ The routed figures closest to the final design are those of the earlier commits:
 | 7346c4f | every unit link registered, 8 windows | registered boundary not yet in | 56.90 | met | not read |
 | 6879e76 | cf9b2d0 engine | registered boundary, final shell RTL | 60.34 | all met | 0 |
 
-The first is runs/full-baseline-cf9b2d0.md and the second runs/engine-units-ooc.md. The third was placed with the heap placer and routed with router1 on seed 1 from the branch that made the shell changes, with the shell placed freely and no synchronizer pair placement; one synchronizer hop was 3.58 ns against 3.00. Its logs were not kept in the repository.
+The first is runs/full-baseline-cf9b2d0.md and the second runs/engine-units-ooc.md. The third was placed with the heap placer and routed with router1 on seed 1 from a tree with the final shell RTL and the cf9b2d0 engine, with the shell placed freely and no synchronizer pair placement; one synchronizer hop was 3.58 ns against 3.00. Its logs were not kept in the repository.
 
 ## Resources per unit
 
