@@ -1,6 +1,6 @@
 # Floorplan, synchronizer pairs and clock buffers
 
-These runs found why the placers failed inside the floorplan regions, tried regions for the engine units, put the synchronizer pairs together and checked the link clock buffers. Every run placed the netlists joined at cf9b2d0 on seed 1 with nextpnr-ecp5 0.11.1, `--no-promote-globals`, the pre-place script `flow/lock_shell.py` and `FICON_FLOORPLAN` as listed. Runs D to I and T ran `flow/pair_synchronizers.py` before routing and used `--threads 2`. Runs H and S used `--threads 4` and no pair placement, and are read here from their logs and reports. Only run T was locked to a shell placement.
+These runs found why the placers failed inside the floorplan regions, tried regions for the engine units, put the synchronizer pairs together and checked the link clock buffers. Every run placed the netlists joined at cf9b2d0 on seed 1 (runs E2 and G2 on seed 2) with nextpnr-ecp5 0.11.1, `--no-promote-globals`, the pre-place script `flow/lock_shell.py` and `FICON_FLOORPLAN` as listed. Runs D to I, E2, G2 and T ran `flow/pair_synchronizers.py` before routing and used `--threads 2`. Runs H and S used `--threads 4` and no pair placement, and are read here from their logs and reports. Only run T was locked to a shell placement.
 
 ## Cause of the placer failures
 
@@ -31,11 +31,13 @@ The region sets are those of the pin plan's floorplan section. Set 1 had the sch
 | F | static, router2 | shell, set 2 | 28 | 38.04 | 46.27 | front RX 111.11 | 0 | 2.67 |
 | G | static, router2 | all, set 2 | 26 | 36.69 | 44.52 | SRAM 121.30 | 0 | 1.80 |
 | I | static, router2 | all, set 3 | 27 | 39.01 | 43.24 | SRAM 110.44, front RX 117.16, back RX 110.98 | 0 | 1.33 |
+| E2 | static, router2, seed 2 | none | 21 | 37.50 | 49.40 | SRAM 123.90 | 0 | 1.51 |
+| G2 | static, router2, seed 2 | all, set 2 | 23 | 37.28 | 44.87 | SRAM 109.28, front RX 116.10 | 0 | 1.32 |
 | T | static, router2, tape locked to G | all, set 2 | 21 | 35.68 | 45.65 | SRAM 123.49 | 0 | 1.51 |
 
 "Shell clocks routed" lists the clocks that missed their targets (front TX, front RX, back TX, back RX at 120 MHz, SRAM at 125, registers at 50). The run time includes packing and routing (router2 took 6 to 9 minutes).
 
-Runs S and E placed identically (same placer figures) and differ only in the 112 first flops that run E moved before routing, yet the routed engine clock fell from 42.78 to 36.66 MHz. One seed therefore does not separate two floorplans by a few megahertz. With regions the engine came out at 43.24 to 47.36 MHz in four runs, against 36.66 and 42.78 without. But every run with regions missed at least one shell clock, and both runs without regions met all of them:
+Runs S and E placed identically (same placer figures) and differ only in the 112 first flops that run E moved before routing, yet the routed engine clock fell from 42.78 to 36.66 MHz. One seed therefore does not separate two floorplans by a few megahertz. On seed 1 the engine came out at 43.24 to 47.36 MHz in the four runs with regions, against 36.66 and 42.78 without, but on seed 2 the run without regions reached 49.40 MHz and the one with them 44.87. The regions give no engine gain that holds across seeds. They do cost the shell: every run with regions missed at least one shell clock, while two of the three runs without them met all of them and the third missed the SRAM clock by 0.07 ns. The failures with regions had these causes:
 
 * In run D the SRAM reset synchronizer, left free, was placed mid-die: `routing 10.93 11.39 Net u_shell.sram_rst (43,53) -> (107,95)`, into `sram_addr[0]$tr_io$IOL.LSR`. Set 2 puts it in the SRAM region.
 * In run G the trace fetch crossing's SRAM side sat between the register port and the SRAM, and its reset came from the bridge beside the SRAM region: `routing 7.43 7.89 Net u_shell.fetch_sram_rst (104,40) -> (66,45)`. Set 3 moved both into the SRAM region, and the register clock estimate then fell from 107.11 to 55.15 MHz.
@@ -53,7 +55,7 @@ Run T placed the tape netlist with the 13,848 shell cells of run G locked. Its f
 ERROR: Failed to route arc 0.0 of net 'u_shell.back_link.u_rx_events.g_event[2].sent_LUT4_D_Z[1]', from X115/Y21/F4_SLICE to X115/Y21/DI3_SLICE.
 ```
 
-That LUT drives two shell flip-flops. The disk packer fed `u_rx_train.retrain` through DI and the event counter's `src_gray` flip-flop through M, while the tape packer picked `src_gray` for DI, so the locked `src_gray` sat in a slice position that DI cannot reach. `flow/lock_shell.py` now hands such a flip-flop its input on M, as in the reference run (one flip-flop in this netlist). The second try routed, and `flow/check_shell_identity.py` found all 13,848 shell cells of run T on the BELs of run G. Its SRAM clock missed by 0.10 ns on a path inside the controller's ECC correction (`u_shell.sram.flip_code`, 8.10 ns of which 6.18 ns routing), which also limited run I.
+That LUT drives two shell flip-flops. The disk packer fed `u_rx_train.retrain` through DI and the event counter's `src_gray` flip-flop through M, while the tape packer picked `src_gray` for DI, so the locked `src_gray` sat in a slice position that DI cannot reach. `flow/lock_shell.py` now hands such a flip-flop its input on M, as in the reference run (one flip-flop in this netlist). The second try routed, and `flow/check_shell_identity.py` found all 13,848 shell cells of run T on the BELs of run G. Its SRAM clock missed by 0.10 ns on a path inside the controller's ECC correction (`u_shell.sram.flip_code`, 8.10 ns of which 6.18 ns routing), which also limited runs I, E2 and G2 (8.07 ns in run E2, 2.12 ns of it logic).
 
 ## Synchronizer pairs
 
@@ -83,7 +85,7 @@ Info:     routing clock net u_shell.front_link.tx_sclk using global 7
 
 ## Not done or not checked
 
-* Every figure is from seed 1. No other seed was run, and the spread between runs S and E suggests that seed-to-seed variation is as large as the differences between floorplans.
+* Only runs E and G were repeated on a second seed, and seeds 3 and 4 were not run. The spread between runs S and E, and between seeds 1 and 2, is as large as the differences between floorplans.
 * Run T is the only locked run and the only tape run, and it was locked to run G, not to a run at the flow's default settings.
 * The committed shell lock was not regenerated. It must be taken again from a disk reference run at the flow's default settings.
 * The cause of the detours in runs F and I was not confirmed, for example with router2's congestion maps.
