@@ -45,7 +45,7 @@ Runs S and E placed identically (same placer figures) and differ only in the 112
 
 The flow therefore keeps `FICON_FLOORPLAN=0`. It now places with the static placer and routes with router2, which together took less time (24 minutes in run S) than the heap placer took to place alone (25 minutes in run H). `runs/floorplan.png` was drawn by `flow/plot_placement.py` from run G and shows the regions of set 2.
 
-The engine reaches 49 to 63% of its 75 MHz in these runs, and its worst paths run through several units with no register between them. In run G it is 22.46 ns (2.12 ns logic) from the engine reset driver through `u_shell.port_open`, the front link's `tx_ring.writing` and `front_tx_ready`, the engine's status strobe and event vector, into a back-end link event counter. In runs D and E it runs from a slice's record FIFO count through the scheduler's `load` and `grant_slice` and back into the record FIFO (21.1 and 27.3 ns). No floorplan brings paths of that depth to 13.3 ns.
+The engine reaches 49 to 66% of its 75 MHz in these runs, and its worst paths run through several units with no register between them. In run G it is 22.46 ns (2.12 ns logic) from the engine reset driver through `u_shell.port_open`, the front link's `tx_ring.writing` and `front_tx_ready`, the engine's status strobe and event vector, into a back-end link event counter. In runs D and E it runs from a slice's record FIFO count through the scheduler's `load` and `grant_slice` and back into the record FIFO (21.1 and 27.3 ns). No floorplan brings paths of that depth to 13.3 ns.
 
 ## Locked tape run
 
