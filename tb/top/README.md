@@ -115,7 +115,7 @@ These planted runs were made by hand and are not in tests.txt:
 | Run | Planted fault | Caught by |
 |---|---|---|
 | smoke/plant=tap, stall/plant=tap (disk) | every record hidden from the model at the dispatch tap | the credit check, at the first credit (167 us) |
-| retry/plant=hold (disk) | the back-end runs one record that a `CS_RETRY` holds | the model's back-end order check |
+| retry/plant=hold (disk), tape_order/plant=hold (tape) | every hold lifted until one held record has run | the model's back-end order check, at the execution |
 | smoke/plant=skew (disk) | our data lane 0 reaches the agent 400 ps late | the transmit window check |
 | smoke with a copy of sim/ecp5/oddrx2f.v whose front data lane 0 instance delays Q by 400 ps (disk, built with `SIM_PRIM` and `TB_DIR` overridden) | a skew between our data lane and our forwarded clock inside a primitive model | the transmit window check, at 4.16 us |
 
@@ -136,7 +136,7 @@ From the release of the board reset to the end, every change of our output pins 
 | disk | pass, 24 CCWs, 24 records, 16 credits, 12 `ST_GOOD` | 154.5 us, links up at 122 us | 73 s |
 | tape | pass, the same counts | 154.5 us | 86 s |
 
-These figures come from `make tb-icarus` (2 min 27 s for both images, one after the other). Two planted runs were made by hand on the disk image and failed as they should: `+plant=unknown`, which makes `bd_rec_ready` unknown for 5 ns at 140 us (4 unknowns), and `+plant=skew` (window misses on both links).
+These figures come from `make tb-icarus` at c01a2c3 (2 min 27 s for both images, one after the other). With the window change merged but the classifier not yet converted to it (3c4aa0a), the disk run fails with no status for OX_ID 0200 after the links come up. Two planted runs were made by hand on the disk image and failed as they should: `+plant=unknown`, which makes `bd_rec_ready` unknown for 5 ns at 140 us (4 unknowns), and `+plant=skew` (window misses on both links).
 
 The run has these limits:
 
@@ -150,10 +150,12 @@ The run has these limits:
 
 | Image | Test | Result | Simulated | Wall time |
 |---|---|---|---|---|
-| disk | smoke | pass | 250.6 us | 61 s |
-| disk | retry | pass, 842 dispatches with 51 retries | 302.6 us | 106 s |
+| disk | smoke | pass | 250.6 us | 33 s |
+| disk | retry | pass, 842 dispatches with 51 retries | 302.6 us | 46 s |
+| tape | smoke | pass | 250.1 us | 34 s |
+| tape | retry | pass, 894 dispatches with 57 retries | 308.6 us | 55 s |
 
-The disk testbench took 28 minutes to build on two cores (Verilator 1,694 s, 3.5 GB). These runs were made at the source state of this commit with its binaries built by hand. The tape image has not been built into the testbench yet.
+These figures come from `make netlist-smoke` at d84bb3f (synthesis at that RTL), 45 minutes in all on two cores. Most of it is the two testbench builds, 21 and 20 minutes (Verilator, about 3.5 GB each). The netlists were synthesized before the window change of 16 windows of W = 8 was merged, and have not been run since.
 
 ## Running
 
