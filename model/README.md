@@ -258,8 +258,10 @@ A planted fault in the emulated engine, one dispatch taken from the second place
 
 | Run | Result |
 |---|---|
-| Unit tests (build/model/test_model), random runs included | 86 passed, 0 failed |
+| Unit tests (build/model/test_model), random runs included | 89 passed, 0 failed |
 | Scenarios | 83 passed, 0 failed (28 expect ok, 55 expect a violation) |
+
+These counts are from `make refmodel-test` at c5dedad, after the change to 16 windows of W = 8.
 
 Each `expect violation` scenario is a bad input for one check and was seen to fail that check. The unit tests add bad inputs for the remaining checks. With the chain-order check removed from a copy of the model, the runner failed bad_chain_order.scn. An empty case list, an unreadable file and a line that does not parse each fail the run.
 
