@@ -185,24 +185,27 @@ def lock_shell(path):
 
 
 # The packer feeds one flip-flop of a LUT through DI, and which one it picks
-# can differ between the images. A locked flip-flop whose DI driver is locked
-# to another slice position cannot be reached through DI, so it takes the same
-# net on M, as it did in the reference run.
+# can differ between the images. A flip-flop whose DI driver is locked to
+# another slice position cannot be reached through DI, so it takes the same net
+# on M. A free flip-flop behind a locked LUT (an engine register fed by a shell
+# gate, or one fed by the packer's constant LUT) would otherwise be tied to the
+# locked LUT's slice position, which a locked shell flip-flop may hold.
 def split_direct_inputs(locked):
     moved = []
     for name, cell in all_cells():
-        if name not in locked or cell.type != "TRELLIS_FF":
+        if cell.type != "TRELLIS_FF":
             continue
         net = None
         for port_name, port in cell.ports:
             if port_name == "DI":
                 net = port.net
         driver = net.driver.cell if net is not None else None
-        if driver is None or driver.name not in locked or net.driver.port != "F":
+        if driver is None or driver.name not in locked or net.driver.port not in ("F", "OFX"):
             continue
-        slice_bel, slot = bel_of(cell).rsplit(".", 1)
-        if bel_of(driver) == f"{slice_bel}.K{slot[-1]}":
-            continue
+        if name in locked:
+            slice_bel, slot = bel_of(cell).rsplit(".", 1)
+            if net.driver.port != "F" or bel_of(driver) == f"{slice_bel}.K{slot[-1]}":
+                continue
         has_m = False
         for port_name, _ in cell.ports:
             has_m = has_m or port_name == "M"
@@ -210,9 +213,9 @@ def split_direct_inputs(locked):
             cell.addInput("M")
         ctx.disconnectPort(name, "DI")
         ctx.connectPort(net.name, name, "M")
-        moved.append(name)
-    for name in moved:
-        print(f"lock_shell: {name} takes its D input on M, its LUT is locked to another slice position")
+        moved.append((name, "locked to another slice position" if name in locked else f"locked ({driver.name})"))
+    for name, reason in moved:
+        print(f"lock_shell: {name} takes its D input on M, its LUT is {reason}")
 
 
 # FLOORPLAN
