@@ -1,10 +1,10 @@
 # SYNTHESIS, PLACE AND ROUTE
 FLOW_DIR       := $(BUILD)/flow
 NEXTPNR        := nextpnr-ecp5 --85k --package CABGA554 --speed 7
-# The static placer with router2 placed and routed the disk image in about 30
-# minutes, while the heap placer with router1 had routed a third of its arcs
-# after 25 minutes of routing.
-PNR_OPTIONS    := --no-promote-globals --placer static --router router2 --threads 2 \
+# Router2 no longer converges on the images at 71% of the LUT sites, where its
+# overuse falls to about 1,200 wires and then grows. Router1 routes them in
+# about 25 minutes after the static placer's 12.
+PNR_OPTIONS    := --no-promote-globals --placer static --router router1 --threads 2 \
                   --pre-place flow/lock_shell.py --pre-route flow/pair_synchronizers.py --detailed-timing-report
 export FICON_FLOORPLAN ?= 0
 LPF            := constraints/ficon.lpf
