@@ -213,9 +213,41 @@ def split_direct_inputs(locked):
             cell.addInput("M")
         ctx.disconnectPort(name, "DI")
         ctx.connectPort(net.name, name, "M")
-        moved.append((name, "locked to another slice position" if name in locked else f"locked ({driver.name})"))
+        if name in locked:
+            moved.append((name, "locked to another slice position"))
+            continue
+        bel = free_slice_near(bel_of(driver), locked)
+        cell.setAttr("BEL", bel)
+        moved.append((name, f"locked ({driver.name}), so it is placed on {bel}"))
     for name, reason in moved:
         print(f"lock_shell: {name} takes its D input on M, its LUT is {reason}")
+
+
+# The packer has already tied such a flip-flop to its LUT, and a flip-flop
+# left in that tie beside a locked LUT is left without a BEL by the placer. It
+# is put on the nearest slice that no locked cell uses.
+taken_slices = set()
+
+
+def free_slice_near(bel, locked):
+    if not taken_slices:
+        for name in locked:
+            taken_slices.add(bel_of(ctx.cells[name]).rsplit(".", 1)[0])
+    origin = ctx.getBelLocation(bel)
+    best = None
+    for candidate in bels_of_type("TRELLIS_FF"):
+        candidate = str(candidate)
+        slice_bel, slot = candidate.rsplit(".", 1)
+        if slot != "FF0" or slice_bel in taken_slices or not slice_bel.endswith(("SLICEA", "SLICEB")):
+            continue
+        location = ctx.getBelLocation(candidate)
+        distance = abs(location.x - origin.x) + abs(location.y - origin.y)
+        if best is None or distance < best[0]:
+            best = (distance, candidate, slice_bel)
+    if best is None:
+        raise SystemExit(f"lock_shell: no free slice left near {bel}")
+    taken_slices.add(best[2])
+    return best[1]
 
 
 # FLOORPLAN
