@@ -48,12 +48,12 @@ Each figure names the run record that holds it and the commit it was made at. No
 | Slice rate, 7.2 M CCWs/s on one device | 7.48 M CCWs/s | `make slice-test`, runs/slice-ooc.md, 4a6b3f2 | met in simulation |
 | Dispatch within 2 us at the rated 6 M CCWs/s | uniform max 1.03 us, hot spot 1.25 us, all-write 1.01 us; out-of-order 4.9 us, link loss 28.7 us (CCWs clear of link-down time) | runs/rate-mixes.md, 5276664 | met for three mixes, open for out-of-order and link loss (known issue 3); above the rated load not met (known issue 2) |
 | Link loss detected within 10 us | declared 2.01 to 2.09 us after the forwarded clock stops | `make shell-test`, 7b6b80b | met in simulation |
-| Every clock met, hold too, on the committed seed and one other | at 6341938 no run routed: router2 diverged on all eight runs (both images, four seeds) and the locked runs stopped before routing. Placer estimates of the engine 43.7 to 61.3 MHz against 75. Routed at earlier commits: engine 42.78 (cf9b2d0), 56.90 (7346c4f) and 60.34 MHz (6879e76, old engine) with every shell clock met and no hold violation | runs/full-images-6341938.md, 6341938 | open (known issue 1) |
-| Shell identical in both routed images | the lock was taken again from the current shell (15,138 cells, every shell clock met); every locked run stopped with a nextpnr assertion before routing, so no identity check was made | runs/full-images-6341938.md, 40f2fc6 and 6341938 | open (known issue 1) |
-| Synchronizer hops within 3 ns | 217 synchronizer pairs within 1.30 ns in the lock reference run, where the pair placement moved them together; not checked on the final netlists | runs/full-images-6341938.md, 6341938 | met in the lock reference run, open for the final images |
+| Every clock met, hold too, on the committed seed and one other | disk: every clock met on seeds 1, 2 and 3 (engine 78.45, 76.80, 75.39 MHz), seed 4 misses front RX at 119.62 MHz. Tape: front RX missed on seeds 1 to 3 (116.33 to 119.70 MHz) and the engine on seeds 3 and 4 (74.31, 74.12). No hold violation in any run | runs/full-images-8ee30c5.md, 8ee30c5 | met for the disk image, open for the tape image (known issue 1) |
+| Shell identical in both routed images | 15,138 shell cells on the same BELs in all eight runs, lock taken from the disk reference run of the same netlists; `make identity-bad` rejects a moved cell | runs/full-images-8ee30c5.md, 8ee30c5 | met |
+| Synchronizer hops within 3 ns | 217 synchronizer pairs, worst 1.60 to 1.89 ns in the eight runs; every crossing net within its bound | runs/full-images-8ee30c5.md, 8ee30c5 | met |
 | Every port has its pin and I/O standard | 107 ports on 143 pins, 36 LVDS pairs with 18 driven, checked against the device database | `make pincheck`, CI | met |
 | SRAM on the bottom edge | the bottom edge bonds 27 pins against the 62 the SRAM needs; banks 4 and 3 are used | doc/pin_plan.rst | not met, cannot be met in this package |
-| Resources, about 49,400 LUTs and 152 block RAMs | disk 51,661 LUT4 plus 4,476 LUT RAM, 51,638 FF and 154 DP16KD; tape 51,943, 4,444, 51,458 and 154 (71% of the LUT sites after packing) | runs/full-images-6341938.md, 6341938 | above the estimate (not a target, known issue 6) |
+| Resources, about 49,400 LUTs and 152 block RAMs | disk 55,346 LUT4 plus 4,476 LUT RAM, 51,542 FF and 154 DP16KD; tape 55,628, 4,444, 51,362 and 154 (routed netlists, feed-through LUTs included) | runs/full-images-8ee30c5.md, 8ee30c5 | above the estimate (not a target, known issue 6) |
 | Exact dispatch count, chain order, status and credits against the reference model | top-level testbench, both images, 74 runs with 9 planted faults, the model checking credits at a dispatch tap, parked first commands and the back-end's holds | `make tb-test`, clean-clone CI, b367ec0 | met on the CI seed |
 | Protocol and pipeline models | 19 model runs pass and 22 planted faults are each found | models/murphi/README.rst, `make model`, 2069c8c (the quiet-rule fault run by hand) | met |
 | Four-state run, no unknown control output after reset | both links trained, 12 exchanges through them, both images | `make tb-icarus`, c01a2c3 | met; the acknowledgement path is not reached (known issue 13) |
@@ -65,7 +65,7 @@ Each figure names the run record that holds it and the commit it was made at. No
 
 ## Known issues
 
-1. Engine clock, routing and the shell lock. No image of the final netlists (6341938) has routed: router2 diverged on all eight runs after about its twentieth iteration, at 71% of the LUT sites, and the placer estimated the engine at 43.7 to 61.3 MHz against 75 (runs/full-images-6341938.md). Every clock is therefore unmet as a release target, hold included. The three attempts at the engine clock so far, each measured on a routed disk image: registered links between the shell and the engine and between every pair of engine units (42.78 MHz at cf9b2d0 to 56.90 at 7346c4f, runs/full-baseline-cf9b2d0.md and runs/engine-units-ooc.md), a floorplan with regions for the slices, the classifier and the scheduler (no gain that held across seeds, and every region run missed a shell clock, runs/floorplan.md), and the timing work inside the classifier and the slice (the slice now places at 113 to 118 MHz alone). The worst paths are inside the classifier, whose 64 windows do not reach 100 MHz alone, and inside the slices, where a table's block RAM can sit far from its issue logic. The shell lock was taken again from a routed disk image at 40f2fc6, but every run locked to it stopped with `Assertion failure: bel != BelId()` in nextpnr just before routing. The cause was found: the static placer left two engine flip-flops without a BEL (`u_engine.ack_valid`, clustered with a locked shell LUT, and `u_engine.u_classifier.drain_first`). So no locked run routed and no identity check was made on the current shell.
+1. Timing of the tape image. With router1 and the shell lock taken from the disk reference run, the disk image meets every clock on seeds 1 to 3, but the tape image misses on every seed: the front RX clock on seeds 1 to 3 (116.33 to 119.70 MHz against 120) and the engine clock on seeds 3 and 4 (74.31 and 74.12 MHz), and disk seed 4 misses front RX at 119.62 (runs/full-images-8ee30c5.md). The front RX misses come from the lock. The reference run's static placement spread the front link's frame receiver over columns 2 to 77, so its five-LUT CRC update is mostly routing (7.05 of 8.54 ns on tape seed 1), while the lock of 40f2fc6, whose frame receiver spans columns 13 to 37, reached 138.05 MHz on the same clock. The engine's worst paths are in the classifier's lookup stage (`lookup_pick`, `lookup_hot`), the park manager's status FIFO and a slice's device pick, with 0.6 to 1.2 ns of slack on the disk seeds. Router2 diverged on both images at 71% of the LUT sites and is no longer used (runs/full-images-6341938.md).
 2. Latency above the rated load. The rated load is 6 M CCWs/s offered. Above it the surplus waits in the device queues and for the back-end link, up to 20 us at full uniform load and 3.7 us in the hot spot (runs/rate-mixes.md, 4d904b7 and 5276664). The inbound crossing FIFO never raised XOFF in those runs, and an XOFF threshold of 7 entries instead of 49 changed no figure, so only an engine that holds the channel back by its own backlog of ready CCWs could bound it. That has not been designed.
 3. At the rated load the out-of-order mix misses 2 us (max 4.3 us disk, 4.9 us tape, 1.6% of CCWs) and the link-loss mix misses it on CCWs clear of link-down time (up to 28.7 us) (runs/rate-mixes.md, 5276664).
 4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us the rated mixes carry 6 M CCWs/s, but a hot spot of 2-CCW chains would carry about 2.9 M and 3-CCW chains 4.4 M (specification, "Windows and the channel round trip"). Hot spot with chains of 1 to 8 has 13% headroom at 10 us (6.79 M), under the 15% of the budgets. The tape hot spot with 3% retries reaches 2.25 M CCWs/s, because each retry holds the device for a round trip (runs/rate-mixes.md, 5276664).
