@@ -6,7 +6,11 @@ NEXTPNR        := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 # about 25 minutes after the static placer's 12.
 PNR_OPTIONS    := --no-promote-globals --placer static --router router1 --threads 2 \
                   --pre-place flow/lock_shell.py --pre-route flow/pair_synchronizers.py --detailed-timing-report
-export FICON_FLOORPLAN ?= 0
+# The reference run keeps each shell unit in its region, because a free
+# placement spread the front link's frame receiver towards the engine and left
+# its CRC paths at 116 to 121 MHz in the locked runs. The locked runs have no
+# free shell cell left, so the regions only matter for the reference run.
+export FICON_FLOORPLAN ?= shell
 LPF            := constraints/ficon.lpf
 LOCK_FILE      := constraints/shell_placement.txt
 SEED           ?= 1
