@@ -4,6 +4,7 @@ module eng_fifo #(
   parameter int WIDTH = 8,
   parameter bit ECC   = 1'b0,
   parameter bit PIPELINED = 1'b0,       // RAM read latency 2, words wait in an output buffer
+  localparam bit BUFFERED = PIPELINED || ECC,
   localparam int ADDR_W  = $clog2(DEPTH),
   localparam int COUNT_W = $clog2(DEPTH + 3)
 ) (
@@ -26,7 +27,9 @@ module eng_fifo #(
 
   assign full = stored == COUNT_W'(DEPTH);
 
-  eng_ram #(.DEPTH(DEPTH), .WIDTH(WIDTH), .ECC(ECC), .PIPELINED(PIPELINED)) u_ram (
+  // A word with check bits always takes the buffered form, whose buffer carries its
+  // flags to the pop, so the direct form has no flags to hold.
+  eng_ram #(.DEPTH(DEPTH), .WIDTH(WIDTH), .ECC(ECC), .PIPELINED(BUFFERED)) u_ram (
     .clk, .write(push && !full), .write_address(write_pointer), .write_data(push_data),
     .read(fetch), .read_address(read_pointer), .read_data(read_data),
     .corrected(fix), .uncorrectable(fail)
@@ -44,10 +47,8 @@ module eng_fifo #(
     end
   end
 
-  if (!PIPELINED) begin : g_direct
+  if (!BUFFERED) begin : g_direct
     // The output stage is the RAM read register itself, so a word is fetched only once the previous one is popped.
-    logic fix_held, fail_held;
-
     assign fetch = stored != '0 && (!valid || pop);
     assign count = stored + COUNT_W'(valid);
     assign data  = read_data;
@@ -58,18 +59,8 @@ module eng_fifo #(
       else if (pop) valid <= 1'b0;
     end
 
-    // ECC flags are held with the word and reported once, on its pop.
-    always_ff @(posedge clk) begin
-      if (rst || pop) begin
-        fix_held  <= 1'b0;
-        fail_held <= 1'b0;
-      end else if (fix || fail) begin
-        fix_held  <= fix;
-        fail_held <= fail;
-      end
-    end
-    assign corrected     = pop && valid && (fix || fix_held);
-    assign uncorrectable = pop && valid && (fail || fail_held);
+    assign corrected     = 1'b0;
+    assign uncorrectable = 1'b0;
   end else begin : g_buffered
     // Three buffer entries cover the two clocks of read latency, so a pop every clock never runs dry.
     logic [1:0]       fetched;            // fetches one and two clocks ago
