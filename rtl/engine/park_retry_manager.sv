@@ -226,19 +226,29 @@ module park_retry_manager (
   // once the IUs presented before it have passed the classifier, and then queues behind their ops.
   // A slot has at most one final status outstanding, so a FIFO of one entry per slot never fills
   // however long the back-end holds the slice's exchanges open.
+  // The check bits are added and checked here rather than in the FIFO, so that a
+  // tag is known to be uncorrectable before it is popped.
   localparam int ACK_COUNT_W = $clog2(SLOTS_PER_SLICE + 3);
+  localparam int TAG_CHECK   = $clog2(SLOT_W + $clog2(SLOT_W + 1) + 1) + 1;
+  localparam int TAG_CODE_W  = SLOT_W + TAG_CHECK;
 
   logic [3:0]                  ack_valid, ack_pop, ack_full, ack_push, ack_ready, ack_fix, ack_fail;
   logic [3:0][9:0]             ack_slot;
   logic [3:0][ACK_COUNT_W-1:0] ack_count, ack_released;
+  logic [TAG_CODE_W-1:0]       ack_code;
+  logic [3:0][TAG_CODE_W-1:0]  ack_head;
+
+  eng_ecc_enc #(.WIDTH(SLOT_W), .CHECK(TAG_CHECK)) u_ack_encode (.data(ft_ack_tag[9:0]), .code(ack_code));
 
   for (genvar s = 0; s < 4; s++) begin : g_ack
-    eng_fifo #(.DEPTH(SLOTS_PER_SLICE), .WIDTH(SLOT_W), .ECC(1'b1), .PIPELINED(1'b1)) u_ack (
+    eng_fifo #(.DEPTH(SLOTS_PER_SLICE), .WIDTH(TAG_CODE_W), .ECC(1'b0), .PIPELINED(1'b1)) u_ack (
       .clk, .rst,
-      .push (ack_push[s]), .push_data(ft_ack_tag[9:0]), .full(ack_full[s]),
-      .pop (ack_pop[s]), .valid(ack_valid[s]), .data(ack_slot[s]),
-      .count (ack_count[s]), .corrected(ack_fix[s]), .uncorrectable(ack_fail[s])
+      .push (ack_push[s]), .push_data(ack_code), .full(ack_full[s]),
+      .pop (ack_pop[s]), .valid(ack_valid[s]), .data(ack_head[s]),
+      .count (ack_count[s]), .corrected(), .uncorrectable()
     );
+    eng_ecc_dec #(.WIDTH(SLOT_W), .CHECK(TAG_CHECK)) u_ack_decode (
+      .code(ack_head[s]), .data(ack_slot[s]), .corrected(ack_fix[s]), .uncorrectable(ack_fail[s]));
     assign ack_push[s]  = ft_ack_valid && ft_ack_tag[11:10] == 2'(s);
     assign ack_ready[s] = ack_valid[s] && ack_released[s] != '0;
 
@@ -250,13 +260,19 @@ module park_retry_manager (
 
   // Each op is built in a local and stored whole, because Icarus cannot take a member of an
   // element of a packed struct array by a loop index.
+  // A tag with an uncorrectable error is dropped and counted. The slot it names cannot
+  // be trusted, and acknowledging a slot whose status the channel has not seen would
+  // free it early. The slot of the lost tag stays open until the next front link loss.
   always_comb
     for (int s = 0; s < 4; s++) begin
       slice_op_t op;
       op            = '0;
       side_valid[s] = 1'b1;
       ack_pop[s]    = 1'b0;
-      if (ack_ready[s]) begin
+      if (ack_ready[s] && ack_fail[s]) begin
+        side_valid[s] = 1'b0;
+        ack_pop[s]    = 1'b1;
+      end else if (ack_ready[s]) begin
         op.kind    = OP_ACKED;
         op.slot    = ack_slot[s];
         ack_pop[s] = side_ready[s];
@@ -297,6 +313,6 @@ module park_retry_manager (
   assign ev_busy          = busy_pending;
   assign ev_link_error    = end_any;
   assign ev_ack_lost      = ft_ack_valid && ack_full[ft_ack_tag[11:10]];
-  assign ev_corrected     = ram_fix || |ack_fix;
-  assign ev_uncorrectable = ram_fail || |ack_fail;
+  assign ev_corrected     = ram_fix || |(ack_pop & ack_fix);
+  assign ev_uncorrectable = ram_fail || |(ack_pop & ack_fail);
 endmodule
