@@ -619,9 +619,12 @@ module engine_slice
   dev_t   dw;                     // merged words of the operation in X, for its new words,
   exch_t  ew;                     // its records and the comparisons of the one behind
 
-  // DEV and EXCH take one-hot selects prepared in S5 (below).
+  // Every table takes selects prepared in S5 (below). LINK and ENTRY have no write
+  // enable for the operation in X yet, so its address match waits for that enable.
   logic [6:0] m_dev_pick;
   logic [3:0] m_exch_pick;
+  logic [3:1] m_link_pick, m_entry_pick;
+  logic       m_link_from_w, m_entry_from_w, x_link_from_w, x_entry_from_w;
 
   always_comb begin
     pre_dev = m_dev_pick == '0 ? m_dev : '0;
@@ -634,28 +637,29 @@ module engine_slice
     for (int i = 1; i <= 3; i++)
       if (m_exch_pick[i]) pre_exch = pre_exch | exch_history[i];
 
-    pre_link = m_link_read;
-    for (int i = 3; i >= 1; i--)
-      if (link_history_write[i] && link_history_address[i] == m_head) pre_link = link_history[i];
-    if (w_link.write && w_link.address == m_head) pre_link = w_link.data;
+    pre_link = m_link_pick == '0 ? m_link_read : '0;
+    for (int i = 1; i <= 3; i++)
+      if (m_link_pick[i]) pre_link = pre_link | link_history[i];
+    if (w_link.write && m_link_from_w) pre_link = w_link.data;
 
-    pre_entry = m_entry_read;
-    for (int i = 3; i >= 1; i--)
-      if (entry_history_write[i] && entry_history_address[i] == m_head) pre_entry = entry_history[i];
-    if (w_entry_write && w_entry_address == m_head) pre_entry = w_entry;
+    pre_entry = m_entry_pick == '0 ? m_entry_read : '0;
+    for (int i = 1; i <= 3; i++)
+      if (m_entry_pick[i]) pre_entry = pre_entry | entry_history[i];
+    if (w_entry_write && m_entry_from_w) pre_entry = w_entry;
   end
 
   // Comparisons against the merged words are made on both candidates, in M for the
   // history side and in X for the W side, so that X only chooses between them.
   logic x_owned_pre, x_ox_pre, x_k_pre, x_queued_zero_pre, x_queued_one_pre;
-  logic x_backend_zero_pre, x_backend_one_pre, x_head_pre, x_single_pre, x_dh_head_pre;
+  logic x_backend_zero_pre, x_backend_one_pre, x_single_pre, x_dh_head_pre;
+  logic x_usable_pre, x_live_pre, x_go_pre, x_waits_pre;
   logic x_queued_two_pre, x_queued_full_pre, x_backend_two_pre, x_backend_full_pre;
   logic x_ox_first, x_ox_ahead, x_owned_first, x_owned_ahead;
   logic w_first, w_raise, w_window, w_first_out, w_dh_set;
-  logic x_pending_pre, x_pending_ahead;
+  logic x_pending_ahead;
   logic x_k_ahead, x_k_ahead_up, x_k_window, x_k_window_up;
-  logic x_head_ahead, x_head_new, x_head_next;
-  logic w_head_new, w_head_next;
+  logic x_head_ahead, x_head_new;
+  logic w_head_new;
   logic [3:0]         x_queued_up_pre, x_queued_down_pre;
   logic [8:0]         x_backend_up_pre, x_backend_down_pre;
   logic [CCWIX_W-1:0] x_limit_up_pre;
@@ -739,10 +743,15 @@ module engine_slice
     x_queued_full_pre  <= pre_exch.queued == '1;
     x_backend_two_pre  <= pre_exch.backend == 9'd2;
     x_backend_full_pre <= pre_exch.backend == '1;
-    x_head_pre         <= pre_dev.head == m_head;
     x_single_pre       <= pre_dev.head == pre_dev.tail;
     x_dh_head_pre      <= pre_exch.dh_entry == pre_dev.head;
-    x_pending_pre      <= pre_exch.dh_entry == m_head;
+
+    // A pop's outcome on the history side: its head is still the device head, and
+    // the exchange of that head can take it or waits for its data header.
+    x_usable_pre       <= pre_exch.open && !pre_exch.ended;
+    x_live_pre         <= pre_dev.busy && pre_dev.head == m_head;
+    x_go_pre           <= pre_exch.open && !pre_exch.ended && !(pre_exch.dh_wait && pre_exch.dh_entry == m_head);
+    x_waits_pre        <= pre_exch.open && !pre_exch.ended && pre_exch.dh_wait && pre_exch.dh_entry == m_head;
 
     // The word in W next clock has the OX_ID and device of the operation now in X if
     // that one opens the slot, else those of the word it merged (ew). Both are compared now.
@@ -798,10 +807,10 @@ module engine_slice
   assign dw   = x_dev_sel_word ? w_dev.data : x_dev_pre;
   assign em   = exch_from_w ? w_exch.data : x_exch_pre;
   assign ew   = x_exch_sel_word ? w_exch.data : x_exch_pre;
-  assign lm   = (w_link.write && w_link.address == x_head) ? w_link.data : x_link_pre;
-  assign entm = (w_entry_write && w_entry_address == x_head) ? w_entry : x_entry_pre;
+  assign lm   = (w_link.write && x_link_from_w) ? w_link.data : x_link_pre;
+  assign entm = (w_entry_write && x_entry_from_w) ? w_entry : x_entry_pre;
 
-  logic owned, ox_ok, k_ok, queued_zero, queued_one, backend_zero, backend_one, head_ok, single;
+  logic owned, ox_ok, k_ok, queued_zero, queued_one, backend_zero, backend_one, single;
 
   assign owned        = exch_from_w ? (w_first ? x_owned_first : x_owned_ahead) : x_owned_pre;
   assign ox_ok        = exch_from_w ? (w_first ? x_ox_first : x_ox_ahead) : x_ox_pre;
@@ -823,10 +832,6 @@ module engine_slice
   assign queued_full  = exch_from_w ? w_exch.data.queued == '1 : x_queued_full_pre;
   assign backend_two  = exch_from_w ? w_exch.data.backend == 9'd2 : x_backend_two_pre;
   assign backend_full = exch_from_w ? w_exch.data.backend == '1 : x_backend_full_pre;
-  assign head_ok      = !dev_from_w ? x_head_pre
-                      : w_head_new  ? x_head_new
-                      : w_head_next ? x_head_next
-                      : x_head_ahead;
   assign single       = dev_from_w ? w_dev.data.head == w_dev.data.tail : x_single_pre;
 
   // Counts one up and one down are formed per candidate too, so that no adder sits
@@ -838,14 +843,19 @@ module engine_slice
   logic [8:0]         backend_up, backend_down, backend_step;
   logic [CCWIX_W-1:0] limit_up;
 
-  // A pop goes on only if its head is the one it read, so whether that head waits
-  // for a data header is decided against the raw head and prepared like the
-  // comparisons above.
-  logic pending_at_head;
+  // A pop goes on only if its head is the one it read, so its outcome is decided
+  // against the raw head and prepared like the comparisons above. On the W side
+  // the word ahead was never written by a pop of the same device, because a device
+  // has one pop in flight at most, so its head is the one it merged or the entry
+  // it set.
+  logic dev_live, exch_go, exch_waits, exch_usable_w, exch_pending_w;
 
-  assign pending_at_head = !exch_from_w ? x_pending_pre
-                         : w_dh_set ? x_head_new
-                         : x_pending_ahead;
+  assign dev_live       = dev_from_w ? w_dev.data.busy && (w_head_new ? x_head_new : x_head_ahead)
+                                     : x_live_pre;
+  assign exch_usable_w  = w_exch.data.open && !w_exch.data.ended;
+  assign exch_pending_w = w_exch.data.dh_wait && (w_dh_set ? x_head_new : x_pending_ahead);
+  assign exch_go        = exch_from_w ? exch_usable_w && !exch_pending_w : x_go_pre;
+  assign exch_waits     = exch_from_w ? exch_usable_w && exch_pending_w : x_waits_pre;
 
   always_comb begin
     case ({dev_from_w, exch_from_w})
@@ -881,14 +891,14 @@ module engine_slice
   assign is_win      = x_is.win;
   assign is_sweep    = x_is.sweep;
   assign is_loss     = x_is.loss;
-  assign usable      = em.open && !em.ended;
+  assign usable      = exch_from_w ? w_exch.data.open && !w_exch.data.ended : x_usable_pre;
   assign cc          = x.ccw[CCWF_CC];
   assign dh          = x.ccw[CCWF_DH];
 
   // DECISIONS
   logic first_ok, retry_go, retry_ok, retry_bad, credited_go, credited_ok, no_entry;
   logic append, enqueue, dh_ok, dh_at_head;
-  logic pop_live, replay, head_waits, pop_take, dispatch, first_dispatch, credit_raise;
+  logic pop_live, replay, pop_take, dispatch, first_dispatch, credit_raise;
   logic cpl_ok, cpl_live, cs_ok, cs_retry, cs_error, good_end;
   logic sweep_mark, sweep_up, sweep_back, ack_ok, abort_ok, win_ok;
   logic end_protocol, end_check, end_link, early_end, resend_link, chain_end, end_dispatch;
@@ -910,11 +920,10 @@ module engine_slice
   assign dh_ok       = is_dh && usable && owned && em.dh_wait;
   assign dh_at_head  = dh_ok && dm.busy && dh_head;
 
-  assign pop_live       = is_pop && dm.busy && head_ok;
-  assign replay         = is_pop && !pop_live;
-  assign head_waits     = usable && em.dh_wait && pending_at_head;
-  assign pop_take       = pop_live && !head_waits;
-  assign dispatch       = pop_take && usable;
+  assign pop_live       = is_pop && dev_live;
+  assign replay         = is_pop && !dev_live;
+  assign pop_take       = is_pop && dev_live && !exch_waits;
+  assign dispatch       = is_pop && dev_live && exch_go;
   assign first_dispatch = dispatch && !dm.head_retry;
   assign credit_raise   = first_dispatch && em.win_held && !em.end_seen;
 
@@ -947,12 +956,9 @@ module engine_slice
   assign release_window = em.win_held && (early_end || end_dispatch);
   assign abort_record   = early_end && !sweep_back && (end_check || em.hold || !backend_zero);
 
-  // The DEV head of the W word is the head the operation now in X saw, or the one
-  // it sets. The last two are compared here, the first two with the others in M.
-  always_ff @(posedge clk) begin
-    x_head_new  <= m_head == new_entry;
-    x_head_next <= m_head == lm.next;
-  end
+  // The DEV head of the W word that a pop behind can see is the head the operation
+  // now in X saw, or the new entry it sets. The new entry is compared here.
+  always_ff @(posedge clk) x_head_new <= m_head == new_entry;
 
   // NEW EXCHANGE WORD
   exch_t ne;
@@ -1100,6 +1106,50 @@ module engine_slice
   assign entry_address = is_dh ? ew.dh_entry : new_entry;
   assign nentry        = is_dh ? {with_dh(ew.dh_ccw), x.buffer} : {x.ccw, x.buffer};
 
+  // LINK AND ENTRY SELECTS
+  // The addresses that the operation in X may write are compared against the heads
+  // in S5 and M, each candidate on its own ahead of the choice between them. The
+  // history candidates are resolved in S5 as for DEV and EXCH.
+  function automatic logic new_hit(logic [ENTRY_W-1:0] head);
+    return is_credited ? head == {1'b1, free_out} : head == {1'b0, x.slot};
+  endfunction
+
+  function automatic logic link_hit(logic [ENTRY_W-1:0] head);
+    return is_retry ? new_hit(head) : x_dev_sel_word ? head == w_dev.data.tail : head == x_dev_pre.tail;
+  endfunction
+
+  function automatic logic entry_hit(logic [ENTRY_W-1:0] head);
+    return is_dh ? (x_exch_sel_word ? head == w_exch.data.dh_entry : head == x_exch_pre.dh_entry)
+                 : new_hit(head);
+  endfunction
+
+  logic [3:1] link_pick, entry_pick;
+
+  always_comb begin
+    link_pick  = '0;
+    entry_pick = '0;
+    if (link_history_write[2] && link_history_address[2] == s5_head) link_pick = 3'b100;
+    if (link_history_write[1] && link_history_address[1] == s5_head) link_pick = 3'b010;
+    if (w_link.write && w_link.address == s5_head) link_pick = 3'b001;
+    if (entry_history_write[2] && entry_history_address[2] == s5_head) entry_pick = 3'b100;
+    if (entry_history_write[1] && entry_history_address[1] == s5_head) entry_pick = 3'b010;
+    if (w_entry_write && w_entry_address == s5_head) entry_pick = 3'b001;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || init_busy) begin
+      m_link_pick  <= '0;
+      m_entry_pick <= '0;
+    end else begin
+      m_link_pick  <= s5.valid ? link_pick : '0;
+      m_entry_pick <= s5.valid ? entry_pick : '0;
+    end
+    m_link_from_w  <= link_hit(s5_head);
+    m_entry_from_w <= entry_hit(s5_head);
+    x_link_from_w  <= link_hit(m_head);
+    x_entry_from_w <= entry_hit(m_head);
+  end
+
   // STAGE W
   // Events, records and pulses are formed here from registered decisions, which
   // keeps them out of X.
@@ -1194,7 +1244,6 @@ module engine_slice
     w_window          <= win_ok;
     w_first_out       <= ew.first_out;
     w_head_new        <= retry_ok || (append && !dm.busy);
-    w_head_next       <= pop_take;
     wd.cs_ok          <= cs_ok;
     wd.cs_retry       <= cs_retry;
     wd.cs_error       <= cs_error;
