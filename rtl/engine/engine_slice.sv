@@ -655,9 +655,10 @@ module engine_slice
   logic x_usable_pre, x_live_pre, x_go_pre, x_waits_pre;
   logic x_queued_two_pre, x_queued_full_pre, x_backend_two_pre, x_backend_full_pre;
   logic x_ox_first, x_ox_ahead, x_owned_first, x_owned_ahead;
-  logic w_first, w_raise, w_window, w_first_out, w_dh_set;
+  logic x_id_pre, x_id_first, x_id_ahead, x_credited_pre;
+  logic w_first, w_raise, w_window, w_dh_set;
   logic x_pending_ahead;
-  logic x_k_ahead, x_k_ahead_up, x_k_window, x_k_window_up;
+  logic x_k_ahead, x_k_ahead_up, x_k_window;
   logic x_head_ahead, x_head_new;
   logic w_head_new;
   logic [3:0]         x_queued_up_pre, x_queued_down_pre;
@@ -734,6 +735,10 @@ module engine_slice
   always_ff @(posedge clk) begin
     x_owned_pre        <= m.dev_ok && pre_exch.device == 9'(m.dev_ix);
     x_ox_pre           <= pre_exch.ox_id == m.ox_id;
+    x_id_pre           <= m.dev_ok && pre_exch.device == 9'(m.dev_ix) && pre_exch.ox_id == m.ox_id;
+    x_credited_pre     <= pre_exch.open && !pre_exch.ended && m.dev_ok && pre_exch.device == 9'(m.dev_ix)
+                       && pre_exch.ox_id == m.ox_id && !pre_exch.dh_wait && !pre_exch.end_seen
+                       && pre_exch.win_held;
     x_k_pre            <= m.k < pre_exch.limit;
     x_queued_zero_pre  <= pre_exch.queued == '0;
     x_queued_one_pre   <= pre_exch.queued == 4'd1;
@@ -759,10 +764,12 @@ module engine_slice
     x_ox_ahead         <= m.ox_id == ew.ox_id;
     x_owned_first      <= m.dev_ok && m.dev_ix == x.dev_ix;
     x_owned_ahead      <= m.dev_ok && 9'(m.dev_ix) == ew.device;
+    x_id_first         <= m.dev_ok && m.dev_ix == x.dev_ix && m.ox_id == x.ox_id;
+    x_id_ahead         <= m.dev_ok && 9'(m.dev_ix) == ew.device && m.ox_id == ew.ox_id;
     x_k_ahead          <= m.k < ew.limit;
     x_k_ahead_up       <= m.k <= ew.limit;
-    x_k_window         <= m.k < CCWIX_W'(WINDOW);
-    x_k_window_up      <= m.k < CCWIX_W'(WINDOW + 1);
+    // A window sets L from the first-dispatch bit of the word it merged.
+    x_k_window         <= ew.first_out ? m.k < CCWIX_W'(WINDOW + 1) : m.k < CCWIX_W'(WINDOW);
 
     x_head_ahead       <= m_head == dw.head;
     x_pending_ahead    <= m_head == ew.dh_entry;
@@ -810,13 +817,14 @@ module engine_slice
   assign lm   = (w_link.write && x_link_from_w) ? w_link.data : x_link_pre;
   assign entm = (w_entry_write && x_entry_from_w) ? w_entry : x_entry_pre;
 
-  logic owned, ox_ok, k_ok, queued_zero, queued_one, backend_zero, backend_one, single;
+  logic owned, ox_ok, id_ok, k_ok, queued_zero, queued_one, backend_zero, backend_one, single;
 
   assign owned        = exch_from_w ? (w_first ? x_owned_first : x_owned_ahead) : x_owned_pre;
+  assign id_ok        = exch_from_w ? (w_first ? x_id_first : x_id_ahead) : x_id_pre;
   assign ox_ok        = exch_from_w ? (w_first ? x_ox_first : x_ox_ahead) : x_ox_pre;
   assign k_ok         = !exch_from_w ? x_k_pre
                       : w_first  ? 1'b0
-                      : w_window ? (w_first_out ? x_k_window_up : x_k_window)
+                      : w_window ? x_k_window
                       : (w_raise ? x_k_ahead_up : x_k_ahead);
   // The zero and one flags of the W word were registered with it, from the flags
   // of the operation ahead and its step, so no compare sits on the W side. The
@@ -906,11 +914,12 @@ module engine_slice
   logic [ENTRY_W-1:0] new_entry;
 
   assign first_ok    = is_first && !em.open && x_is.first_fields;
-  assign retry_go    = is_retry && usable && owned && ox_ok;
+  assign retry_go    = is_retry && usable && id_ok;
   assign retry_ok    = retry_go && em.retry_asked && !em.retry_pending;
   assign retry_bad   = retry_go && !(em.retry_asked && !em.retry_pending);
-  assign credited_go = is_credited && usable && owned && ox_ok && k_ok && !em.dh_wait
-                    && !em.end_seen && em.win_held;
+  assign credited_go = is_credited && (exch_from_w ? exch_usable_w && id_ok && k_ok && !w_exch.data.dh_wait
+                                                    && !w_exch.data.end_seen && w_exch.data.win_held
+                                                  : x_credited_pre && x_k_pre);
   assign credited_ok = credited_go && free_out_valid;
   assign no_entry    = credited_go && !free_out_valid;
   assign append      = first_ok || credited_ok;
@@ -1242,7 +1251,6 @@ module engine_slice
                                                                           : backend_one);
     w_raise           <= credit_raise;
     w_window          <= win_ok;
-    w_first_out       <= ew.first_out;
     w_head_new        <= retry_ok || (append && !dm.busy);
     wd.cs_ok          <= cs_ok;
     wd.cs_retry       <= cs_retry;
