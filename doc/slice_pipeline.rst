@@ -86,15 +86,18 @@ LINK   W, H1 to H4         writes in the clocks of S3 to S6
 ENTRY  W, H1 to H4         writes in the clocks of S3 to S6
 =====  ==================  ================================================
 
-The merge is split in two to keep it short in X. In M the corrected read word is merged with the history as it will stand one clock later (for DEV, the W register and H1 to H6 now become H1 to H7), and the result is registered. For DEV and EXCH the source is chosen one clock earlier still, in S5, as a one-hot select. That works because DEV and EXCH are written back by operation kind, so the write enable of the operation in X is known before its decisions. In X only a two-way choice is left, between that result and the W register, selected by an address match that was also registered in M together with the write enable of the operation ahead. Each of these selects has a copy for the wide words (the new words and the record fields), so that the one feeding the decisions drives fewer loads. For LINK and ENTRY the X-stage address match is made in X. The FIFOs need no forwarding, because a push is visible at the FIFO output one clock after stage W at the earliest.
+The merge is split in two to keep it short in X. In M the corrected read word is merged with the history as it will stand one clock later (for DEV, the W register and H1 to H6 now become H1 to H7), and the result is registered. For DEV and EXCH the source is chosen one clock earlier still, in S5, as a one-hot select. That works because DEV and EXCH are written back by operation kind, so the write enable of the operation in X is known before its decisions. In X only a two-way choice is left, between that result and the W register, selected by an address match that was also registered in M together with the write enable of the operation ahead. Each of these selects has a copy for the wide words (the new words and the record fields), so that the one feeding the decisions drives fewer loads.
+
+LINK and ENTRY are written only on some decisions, so the write enable of the operation in X is not known early. Their history sources (H1 to H3) are still chosen in S5 as one-hot selects. The address that the operation in X may write is compared against the head in S5 and again in M, each candidate address on its own ahead of the choice between them, and each match is combined with that operation's write enable one clock later, when it is a register. The FIFOs need no forwarding, because a push is visible at the FIFO output one clock after stage W at the earliest.
 
 The X-to-X loop is the timing-critical path: the W register, through the two-way choice and the update logic, back into the W register. To keep it short:
 
 * comparisons on a merged word (device, OX_ID, k against L, zero and one counts, DEV head) are made on both candidates, so X only chooses between two results;
-* for the W side, a field that the operation in X may change is compared in M against every value it can take, and X picks the result by selects that the operation in X registered. This is done for the OX_ID and device (the opening command's own, or the word it merged), the credit limit (unchanged, one up, set by a window, zero on opening) and the DEV head (unchanged, the new entry, or the successor of a dispatched head). "The word it merged" is the merged word of the operation in X, so its compare does not wait for that operation's select;
+* for the W side, a field that the operation in X may change is compared in M against every value it can take, and X picks the result by selects that the operation in X registered. This is done for the OX_ID and device (the opening command's own, or the word it merged), the credit limit (unchanged, one up, set by a window, zero on opening) and the DEV head (unchanged or the new entry). "The word it merged" is the merged word of the operation in X, so its compare does not wait for that operation's select;
 * the zero and one flags of the queued and back-end counts are registered with the W word, from the flags of the operation that wrote it and its step (one up, one down, cleared or unchanged), so no count is compared on the W side;
 * DEV and EXCH are written back by every operation of a kind that may change them, changed or not, so the write enables do not wait for the decisions;
-* whether a pop's head waits for its data header is compared against the head the pop read, which is the only head it can dispatch, and so is prepared in M like the other comparisons;
+* a pop's outcome is prepared against the head the pop read, which is the only head it can dispatch. On the history side three flags are registered in M: the head is still the device head, the exchange can take it, and the head waits for its data header. On the W side they are formed from the bits of the W word and the compares made in M. The word ahead of a pop was never written by a pop of the same device, because a device has at most one pop in flight, so its head is the head it merged or the new entry it set;
+* the checks of a credited command on the history side (slot usable, OX_ID and device, no data header pending, chain end not delivered, window held) are one flag registered in M, beside the k test. On the W side OX_ID and device are one compare per candidate;
 * the step of the queued and back-end counts (one up or one down) is chosen by the operation kind, so the adders cannot be shared behind a decision;
 * the slot-free check is computed from the old word and a few decisions, not from the new word. Only an exchange that has already ended can be freed, and no enqueue, dispatch or early end can happen to it in the same operation;
 * X registers its decisions, and W forms the records, events and pulses from them.

@@ -138,3 +138,70 @@ Info: 1.92 ns logic, 6.57 ns routing
 * Only seeds 1 and 2 and the static placer were run. Seeds 3 and 4 and the heap placer were not tried.
 * Out of context, with no pin, clock-source or floorplan constraints. Hold was not looked at, and placement inside the full design will differ.
 * At the final slice RTL (run 21) tape seed 2 reaches 99.80 MHz and misses 100 MHz, with 1.71 ns of logic and 8.31 ns of routing in six LUT levels (DEV select, data-header test, dispatch, completion checks, clock enable of the new EXCH word). `make slice-ooc` therefore fails at that commit. Tape seed 2 reached 112.91 MHz at aad4a85, before the pop reserve, and runs 16, 17 and 20 each missed on one seed, so single runs vary by up to 15 MHz for changes of a few LUTs.
+
+## Tape seed 2 above 100 MHz
+
+`make slice-ooc` at acd4497, whose slice RTL is that of run 21, gave the same four figures as run 21: disk 117.05 and 117.50 MHz, tape 113.12 and 99.80 MHz. The runs below are `make slice-ooc` with the same options, each on the RTL committed at the commit named (run 23 was taken from the working tree between the two commits).
+
+### Cause
+
+Two families of paths set the figures.
+
+* The pop decision in X. Tape seed 2 ran from the DEV select through the head and data-header tests, the pop decision and the dispatch into the clock enable of the new EXCH word, six LUT levels. The W-side terms (busy, head compare, usable, pending data header) each waited for the select of their table before they met:
+
+```
+Info:   clk-to-q  0.46  0.46 Source x_dev_sel_w_TRELLIS_FF_Q.Q
+Info:      logic  0.21  5.11 Source pop_take_LUT4_Z.F
+Info:      logic  0.21  6.94 Source dispatch_LUT4_Z.F
+Info:      logic  0.21  9.12 Source w_exch_TRELLIS_FF_Q_105_CE_LUT4_Z_D_LUT4_C.F
+Info:      setup  0.00  10.02 Source w_exch_TRELLIS_FF_Q_70.CE
+Info: 1.71 ns logic, 8.31 ns routing
+```
+
+* The LINK and ENTRY merge in M (disk seed 2 and tape seed 1). Each history source was found by an 11-bit address compare against the pop's head in M, followed by a priority chain and the data mux, seven LUT levels from `m_head` to `x_entry_pre`. DEV and EXCH had their selects prepared in S5 since run 9, but LINK and ENTRY had not, because the write enable of the operation in X is a decision.
+
+Disk seed 1 was limited by a credited command (slot open, OX_ID, device and k checks, the enqueue, the new DEV word), also six levels.
+
+### Fix
+
+* A pop's outcome is prepared per candidate. On the history side three flags are registered in M (head still the device head, exchange usable and not waiting for the head's data header, exchange waiting for it). On the W side the flags are formed from the bits of the W word and the compares already made in M. The word ahead of a pop was never written by a pop of the same device, because a device has one pop in flight at most, so the head compare against the successor of a dispatched head was dropped. `usable` is formed per candidate the same way (run 22, b91f510).
+* LINK and ENTRY take one-hot history selects from S5. The address that the operation in X may write is compared against the heads in S5 and M, each candidate address on its own, and the match waits only for that operation's write enable, which is a register one clock later (run 22).
+* A credited command's history-side checks (slot usable, OX_ID and device, no data header pending, chain end not delivered, window held) are one flag registered in M, and on the W side OX_ID and device are one compare per candidate. The window candidate of the k test takes the first-dispatch bit in M (runs 23 and 24, fd675e1). In run 23 the k compare was inside that flag, and its carry chain behind the EXCH merge became the worst path of disk seed 2, so run 24 keeps it as a register of its own.
+
+Each change was checked in simulation against the logic it replaced: a scratch copy of the slice kept the old expressions beside the new ones and compared `pop_live`, `pop_take`, `dispatch`, `usable`, `credited_go`, `retry_go` and the merged LINK and ENTRY words on every valid operation. Every slice test of both images ran with no difference, and the same copy reported differences after a fault was planted in it. The copy is not part of the repository. The pipeline length did not change, so `make slice-test` still measures 7.48 M CCWs/s on one device.
+
+### Runs
+
+LUT4+RAM and FF are nextpnr's counts, and every run used 28 DP16KD.
+
+| Run | Change | LUT4+RAM disk, tape | FF disk, tape | Disk 1 | Disk 2 | Tape 1 | Tape 2 |
+|---|---|---|---|---|---|---|---|
+| 21 | at acd4497 (slice RTL of run 21) | 7,604, 7,640 | 6,671, 6,626 | 117.05 | 117.50 | 113.12 | 99.80 |
+| 22 | pop outcome per candidate, LINK and ENTRY selects from S5 (b91f510) | 7,723, 7,781 | 6,646, 6,601 | 119.30 | 109.00 | 112.41 | 106.41 |
+| 23 | credited checks as one flag in M, k compare inside it | 7,700, 7,736 | 6,648, 6,603 | 122.46 | 110.56 | 115.37 | 114.77 |
+| 24 | k compare kept apart (fd675e1) | 7,657, 7,751 | 6,649, 6,604 | 117.81 | 119.82 | 113.53 | 119.10 |
+
+Final `make slice-ooc` summary, at fd675e1:
+
+```
+report                                    fmax MHz  LUT4+RAM     FF  DP16KD
+build/slice/ooc/disk_seed1.json             117.81      7657   6649      28  meets 100 MHz
+build/slice/ooc/disk_seed2.json             119.82      7657   6649      28  meets 100 MHz
+build/slice/ooc/tape_seed1.json             113.53      7751   6604      28  meets 100 MHz
+build/slice/ooc/tape_seed2.json             119.10      7751   6604      28  meets 100 MHz
+```
+
+Yosys counts 6,395 LUT4 and 6,649 FF for disk and 6,467 LUT4 and 6,604 FF for tape. In run 24 the four worst paths are of four different kinds, each of seven LUT levels with 6.1 to 7.1 ns of routing:
+
+| Run | Worst path | Delay |
+|---|---|---|
+| disk seed 1 | EXCH raw word, SECDED syndrome and correction, into the E2 register (not in a loop) | 8.49 ns |
+| disk seed 2 | k test on the W side, credited decision, enqueue, new DEV word | 8.35 ns |
+| tape seed 1 | OX_ID and device on the W side, credited decision, clock enable of the new EXCH word | 8.81 ns |
+| tape seed 2 | W head select, dispatch, first dispatch, window release into the new EXCH word | 8.40 ns |
+
+### Failed or unchecked
+
+* Only the static placer was run, on seeds 1 and 2. The heap placer was not tried.
+* Out of context, with no pin, clock-source or floorplan constraints. Hold was not looked at, and placement inside the full design will differ.
+* The equivalence probe ran on the slice tests only, not on the top-level testbench. Dropping the successor head compare relies on a device having one pop in flight (a device is in READY once and is listed again only in W). That rule is argued in the slice pipeline notes, and no testbench or model asserts it.
