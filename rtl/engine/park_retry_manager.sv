@@ -263,19 +263,18 @@ module park_retry_manager (
   // A tag with an uncorrectable error is dropped and counted. The slot it names cannot
   // be trusted, and acknowledging a slot whose status the channel has not seen would
   // free it early. The slot of the lost tag stays open until the next front link loss.
+  // The drop waits for side_ready like a sent tag, so the check stays off the pop.
   always_comb
     for (int s = 0; s < 4; s++) begin
       slice_op_t op;
       op            = '0;
       side_valid[s] = 1'b1;
       ack_pop[s]    = 1'b0;
-      if (ack_ready[s] && ack_fail[s]) begin
-        side_valid[s] = 1'b0;
-        ack_pop[s]    = 1'b1;
-      end else if (ack_ready[s]) begin
-        op.kind    = OP_ACKED;
-        op.slot    = ack_slot[s];
-        ack_pop[s] = side_ready[s];
+      if (ack_ready[s]) begin
+        op.kind       = OP_ACKED;
+        op.slot       = ack_slot[s];
+        side_valid[s] = !ack_fail[s];
+        ack_pop[s]    = side_ready[s];
       end else if (pending_front_loss[s]) op.kind = OP_FRONT_LOSS;
       else if (pending_back_loss[s]) op.kind = OP_BACK_LOSS;
       else if (pending_front_up[s] && front_up) op.kind = OP_FRONT_UP;
