@@ -232,13 +232,14 @@ module park_retry_manager (
   localparam int TAG_CHECK   = $clog2(SLOT_W + $clog2(SLOT_W + 1) + 1) + 1;
   localparam int TAG_CODE_W  = SLOT_W + TAG_CHECK;
 
+  logic [TAG_CODE_W-1:0]      ack_code;
+  logic [3:0][TAG_CODE_W-1:0] ack_head;
+
+  eng_ecc_enc #(.WIDTH(SLOT_W), .CHECK(TAG_CHECK)) u_ack_encode (.data(ft_ack_tag[9:0]), .code(ack_code));
+
   logic [3:0]                  ack_valid, ack_pop, ack_full, ack_push, ack_ready, ack_fix, ack_fail;
   logic [3:0][9:0]             ack_slot;
   logic [3:0][ACK_COUNT_W-1:0] ack_count, ack_released;
-  logic [TAG_CODE_W-1:0]       ack_code;
-  logic [3:0][TAG_CODE_W-1:0]  ack_head;
-
-  eng_ecc_enc #(.WIDTH(SLOT_W), .CHECK(TAG_CHECK)) u_ack_encode (.data(ft_ack_tag[9:0]), .code(ack_code));
 
   for (genvar s = 0; s < 4; s++) begin : g_ack
     eng_fifo #(.DEPTH(SLOTS_PER_SLICE), .WIDTH(TAG_CODE_W), .ECC(1'b0), .PIPELINED(1'b1)) u_ack (
