@@ -200,8 +200,19 @@ Yosys counts 6,395 LUT4 and 6,649 FF for disk and 6,467 LUT4 and 6,604 FF for ta
 | tape seed 1 | OX_ID and device on the W side, credited decision, clock enable of the new EXCH word | 8.81 ns |
 | tape seed 2 | W head select, dispatch, first dispatch, window release into the new EXCH word | 8.40 ns |
 
+### Seeds 3 and 4
+
+`make slice-ooc` places seeds 1 and 2 only. To see whether the gain is more than placement luck, both netlists of acd4497 and of fd675e1 were also placed on seeds 3 and 4 by hand, with the same nextpnr options.
+
+| Commit | Disk 1 | Disk 2 | Disk 3 | Disk 4 | Tape 1 | Tape 2 | Tape 3 | Tape 4 | Lowest | Mean |
+|---|---|---|---|---|---|---|---|---|---|---|
+| acd4497 | 117.05 | 117.50 | 114.61 | 118.13 | 113.12 | 99.80 | 121.77 | 120.47 | 99.80 | 115.31 |
+| fd675e1 | 117.81 | 119.82 | 119.82 | 116.00 | 113.53 | 119.10 | 121.80 | 113.62 | 113.53 | 117.69 |
+
+The lowest run rose by 13.7 MHz and the mean of the eight by 2.4 MHz. Single runs still move by up to 8 MHz between seeds, so the change mostly removed the deep paths that a poor placement could stretch below 100 MHz.
+
 ### Failed or unchecked
 
-* Only the static placer was run, on seeds 1 and 2. The heap placer was not tried.
+* Only the static placer was run. The heap placer was not tried.
 * Out of context, with no pin, clock-source or floorplan constraints. Hold was not looked at, and placement inside the full design will differ.
 * The equivalence probe ran on the slice tests only, not on the top-level testbench. Dropping the successor head compare relies on a device having one pop in flight (a device is in READY once and is listed again only in W). That rule is argued in the slice pipeline notes, and no testbench or model asserts it.
