@@ -261,11 +261,11 @@ A slot is freed only when three things hold: its ending status has been acknowle
 
 The acknowledgement of a final status reaches the engine by the transmit side, so it can overtake IUs that the channel sent before it saw the status. The engine therefore turns an acknowledgement into ``OP_ACKED`` only after every IU presented on ``fr_iu`` before the acknowledgement arrived has passed the classifier, and passes it to the slice in order behind the ops of those IUs. The engine counts IUs where they are presented and where they enter the classifier, and releases the tags waiting at a clock in which the classifier holds no IU and its entries cover the count presented before those tags arrived. Tags wait for that in a FIFO of 1,024 entries per slice, one per slot. A slot has at most one final status awaiting acknowledgement, since a status is sent again only after a front loss, which resets the transmitter with every frame still unacknowledged. The FIFO therefore cannot fill however long the back-end holds the slice's exchanges open. A command or control IU whose OX_ID is not that of the open exchange in its slot is dropped and counted.
 
-Every tag is stored with check bits of its own, which are checked at the head of the FIFO before the tag is released. A single-bit error is corrected and counted (event 17). A tag with an uncorrectable error is dropped and counted (event 18), because the slot it names cannot be trusted, and an ``OP_ACKED`` for another slot could free an exchange whose status the channel has not yet received. The slot of a dropped tag stays open with its status unacknowledged until the next front link loss. The front-up sweep then sends the status again as ``ST_LINK_ERROR``, and the acknowledgement of that status frees the slot, so each such error takes one slot out of use until the link is next lost.
-
 The release rule is sound only if the shell never reports an acknowledgement on ``ft_ack`` before every IU that the front receiver accepted ahead of the frame carrying it has been presented on ``fr_iu``. The shell must keep that order, since the two paths cross the clock domains separately.
 
 IUs for an exchange that has ended but whose slot is not yet free are dropped and counted, because the channel may have sent them before it saw the status. A control IU for such an exchange is dropped too, and the channel takes the status it receives as the end of the exchange.
+
+An acknowledgement tag is stored in its FIFO with check bits of its own, which are checked at the head of the FIFO before the tag is released. A single-bit error is corrected and counted (event 17). A tag with an uncorrectable error is dropped and counted (event 18), because the slot it names cannot be trusted, and an ``OP_ACKED`` for another slot could free an exchange whose status the channel has not yet received. The slot of a dropped tag stays open with its status unacknowledged until the next front link loss. The front-up sweep then sends the status again as ``ST_LINK_ERROR``, and the acknowledgement of that status frees the slot, so each such error takes one slot out of use until the link is next lost.
 
 Link loss
 ~~~~~~~~~
