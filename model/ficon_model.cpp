@@ -37,6 +37,7 @@ FiconModel::FiconModel(int variant, const Sizes& sizes)
   device_.resize(devices_);
   holding_.assign(sizes_.slices, 0);
   window_holder_.assign(sizes_.slices, std::vector<int>(sizes_.windows, -1));
+  admission_.resize(sizes_.slices);
 }
 
 bool FiconModel::fail(const std::string& text) {
@@ -122,7 +123,7 @@ void FiconModel::advance(int index) {
     Ccw& c = ccw(x, k);
     if (!x.next_is_dh) {
       if (!c.sent) break;
-      if (!(k == 0 && x.floating)) push_queue(device, index, k, false);
+      if (!delivery_watched_ && !(k == 0 && x.floating)) push_queue(device, index, k, false);
       if (k == x.chain_end) x.window_released = true;
       if (c.dh) {
         x.next_is_dh = true;
@@ -181,6 +182,14 @@ bool FiconModel::cmd_iu(const uint32_t* w, int bytes) {
     int bound = occupancy_bound(x.slice);
     x.floating = bound >= sizes_.slots;
     x.busy_allowed = bound >= sizes_.slots + sizes_.park;
+    // With the delivery tap CCW 0 joins its device queue when it is delivered, and a busy
+    // status needs a full park, so as many earlier FIRST commands of the slice not yet
+    // delivered as the park holds.
+    if (delivery_watched_) {
+      x.floating = false;
+      x.admission_ahead = waiting_admission(x.slice);
+      x.busy_allowed = x.admission_ahead >= sizes_.park;
+    }
     x.first_cc = cc;
     x.holding = true;
     holding_[x.slice]++;
@@ -196,6 +205,7 @@ bool FiconModel::cmd_iu(const uint32_t* w, int bytes) {
     Device& device = device_[dev];
     if (x.floating) x.queue_mark = device.pushed;
     device.first_order.push_back(index);
+    admission_[x.slice].push_back(index);
     exchanges_.push_back(std::move(x));
     ox_current_[ox] = index;
     ox_history_[ox].push_back(index);
@@ -224,7 +234,7 @@ bool FiconModel::cmd_iu(const uint32_t* w, int bytes) {
     c.retry_word3 = w[3];
     c.retry_buffer = w[4];
     x.retry_pending = k;
-    push_queue(device_[x.device], index, k, true);
+    if (!delivery_watched_) push_queue(device_[x.device], index, k, true);
     ready_for_dispatch(x);
     return true;
   }
@@ -315,9 +325,12 @@ int FiconModel::find_output_exchange(uint16_t ox, uint32_t rx, std::string& why)
   return -1;
 }
 
-bool FiconModel::bind_rx(int index, int rx, const std::string& what) {
+bool FiconModel::bind_rx(int index, int rx, const std::string& what, bool output) {
   Exchange& x = exchanges_[index];
-  if (x.rx == rx) return true;
+  if (x.rx == rx) {
+    if (output) x.engine_seen = true;
+    return true;
+  }
   if (rx > 0xFFF) return fail(what + ": RX_ID " + hex(rx) + " is wider than {slice, slot}");
   if ((rx >> 10) != x.slice)
     return fail(what + ": RX_ID " + hex(rx) + " is not a slot of slice " + num(x.slice) +
@@ -331,7 +344,7 @@ bool FiconModel::bind_rx(int index, int rx, const std::string& what) {
   x.rx = rx;
   rx_current_[rx] = index;
   rx_history_[rx].push_back(index);
-  x.engine_seen = true;
+  if (output) x.engine_seen = true;
   return true;
 }
 
@@ -383,11 +396,17 @@ bool FiconModel::dispatch_record(int index, const uint32_t* w) {
       return fail(what + ": first dispatch out of chain order (CCW " + num(x.first_dispatched) +
                   " not yet dispatched)");
     if (c.dh && !c.dh_sent) return fail(what + ": dispatched before its data header");
+    if (delivery_watched_ && !c.delivered)
+      return fail(what + ": dispatched before its command reached the slice");
+    if (delivery_watched_ && c.dh && !c.dh_delivered && k > 0)
+      return fail(what + ": dispatched before its data header reached the slice");
     expect_word2 = c.word3;
     expect_word3 = c.dh ? c.dh_buffer : c.buffer;
   } else {
     if (c.retry_sent <= c.retry_dispatched)
       return fail(what + ": retry dispatch without a re-sent command");
+    if (delivery_watched_ && x.retry_delivered != k)
+      return fail(what + ": retry dispatched before the re-sent command reached the slice");
     expect_word2 = c.retry_word3;
     expect_word3 = c.retry_buffer;
   }
@@ -424,9 +443,13 @@ bool FiconModel::dispatch_record(int index, const uint32_t* w) {
         const QueueEntry& e = queue[i];
         if (e.done) continue;
         const Exchange& y = exchanges_[e.exchange];
-        if (!skippable(y))
-          return fail(what + ": passes an earlier CCW of device " + num(x.device) + " (" +
-                      name(y) + " k=" + num(e.k) + (e.retry ? " retry" : "") + ")");
+        if (skippable(y)) continue;
+        if (delivery_watched_)
+          return fail(what + ": passes a CCW of device " + num(x.device) +
+                      " delivered to the slice before it (" + name(y) + " k=" + num(e.k) +
+                      (e.retry ? " retry" : "") + ")");
+        return fail(what + ": passes an earlier CCW of device " + num(x.device) + " (" +
+                    name(y) + " k=" + num(e.k) + (e.retry ? " retry" : "") + ")");
       }
       for (size_t i = 0; i < position; ++i) queue[i].done = true;
     }
@@ -460,6 +483,7 @@ bool FiconModel::dispatch_record(int index, const uint32_t* w) {
     c.retry_dispatched++;
     if (x.retry_holds > 0) x.retry_holds--;
     if (x.retry_pending == k) x.retry_pending = -1;
+    if (x.retry_delivered == k) x.retry_delivered = -1;
   } else {
     c.first_dispatched = true;
     x.first_dispatched++;
@@ -508,6 +532,144 @@ bool FiconModel::abort_record(int index, const uint32_t* w) {
   if (!any) return fail(what + ": abort record for an exchange with no CCW dispatched");
   x.abort_record = true;
   x.dispatch_after_status = false;
+  return true;
+}
+
+// DELIVERY TAP
+// An op as it enters its slice. First commands of a slice are admitted in the arrival
+// order of their FIRST commands, parked ones included, and the IUs of an exchange are
+// delivered in chain order (command k, its data header, command k + 1). Each command
+// joins its device queue here, so dispatches are then checked against delivered order.
+int FiconModel::waiting_admission(int slice) const {
+  int count = 0;
+  for (int index : admission_[slice]) {
+    const Exchange& y = exchanges_[index];
+    if (!y.admitted && !y.admission_passed && !y.status_seen) count++;
+  }
+  return count;
+}
+
+bool FiconModel::slice_op(const uint32_t* w) {
+  if (!delivery_watched_) return input_error("delivery reported without watch_delivery");
+  uint32_t kind = w[0] >> 28;
+  if (kind != OP_CMD && kind != OP_DATAHDR) return true;
+  bool first = bit(w[0], 27);
+  bool retry = bit(w[0], 26);
+  int rx = w[0] & 0xFFF;
+  int k = w[1] & 0xFFFF;
+  std::string what = std::string(kind == OP_CMD ? "delivery of command" : "delivery of data header") +
+                     " rx=" + hex(rx) + " ox=" + hex(w[1] >> 16) + " k=" + num(k);
+  if (kind == OP_CMD && first) return deliver_first(w, what);
+
+  // Ops for an exchange the slice no longer holds are dropped there
+  Exchange* found = by_rx(rx);
+  if (!found || found->status_seen) return true;
+  if (found->ox != (w[1] >> 16)) return true;
+  Exchange& x = *found;
+  int index = static_cast<int>(found - exchanges_.data());
+  if (kind == OP_CMD) return deliver_command(x, index, k, retry, w, what);
+  return deliver_datahdr(x, k & 0xFFF, w, what);
+}
+
+bool FiconModel::deliver_first(const uint32_t* w, const std::string& what) {
+  int rx = w[0] & 0xFFF;
+  int slice = rx >> 10;
+  uint16_t ox = w[1] >> 16;
+  uint16_t dev = w[2] >> 16;
+  if (slice >= sizes_.slices) return fail(what + ": RX_ID is not a slot of any slice");
+  auto& order = admission_[slice];
+  auto position = order.begin();
+  while (position != order.end() &&
+         !(exchanges_[*position].ox == ox && exchanges_[*position].device == dev))
+    ++position;
+  if (position == order.end()) {
+    auto history = ox_history_.find(ox);
+    if (history != ox_history_.end())
+      for (int index : history->second)
+        if (exchanges_[index].admission_passed && !exchanges_[index].admitted)
+          return fail(what + ": FIRST command admitted after a later FIRST command of slice " +
+                      num(slice) + " was admitted");
+    return fail(what + ": FIRST command that the channel did not send to slice " + num(slice));
+  }
+
+  // Earlier FIRST commands of the slice may be left behind only if refused busy or ended
+  for (auto it = order.begin(); it != position; ++it) {
+    Exchange& y = exchanges_[*it];
+    if (!skippable(y) && !y.busy_allowed)
+      return fail(what + ": FIRST command admitted ahead of " + name(y) +
+                  ", whose FIRST command arrived earlier on slice " + num(slice));
+    y.admission_passed = true;
+  }
+  int index = *position;
+  order.erase(order.begin(), position + 1);
+
+  Exchange& x = exchanges_[index];
+  if (!bind_rx(index, rx, what, false)) return false;
+  Ccw& c = ccw(x, 0);
+  if (w[3] != c.word3 || w[4] != c.buffer)
+    return fail(what + ": CCW word " + hex(w[3]) + " or buffer " + hex(w[4]) +
+                " differs from the FIRST command");
+  x.admitted = true;
+  return deliver_command(x, index, 0, false, w, what);
+}
+
+bool FiconModel::deliver_command(Exchange& x, int index, int k, bool retry, const uint32_t* w,
+                                 const std::string& what) {
+  Device& device = device_[x.device];
+  if (retry) {
+    if (x.retry_pending != k || x.retry_delivered == k) {
+      if (ended_early(x)) return true;
+      return fail(what + ": retried command that the channel did not re-send");
+    }
+    Ccw& c = ccw(x, k);
+    if (w[3] != c.retry_word3 || w[4] != c.retry_buffer)
+      return fail(what + ": CCW word or buffer differs from the re-sent command");
+    x.retry_delivered = k;
+    push_queue(device, index, k, true);
+    ready_for_dispatch(x);
+    return true;
+  }
+
+  if (x.deliver_dh || x.deliver_k != k) {
+    if (ended_early(x)) return true;
+    return fail(what + ": command out of chain order (next is " +
+                (x.deliver_dh ? "the data header of CCW " : "the command of CCW ") +
+                num(x.deliver_k) + ")");
+  }
+  Ccw& c = ccw(x, k);
+  if (!c.sent) return fail(what + ": command that the channel did not send within its credit");
+  if (k > 0 && (w[3] != c.word3 || w[4] != c.buffer))
+    return fail(what + ": CCW word or buffer differs from the command IU");
+  c.delivered = true;
+  push_queue(device, index, k, false);
+  if (c.dh && !c.dh_delivered) {
+    x.deliver_dh = true;
+  } else {
+    x.deliver_k = k + 1;
+    ready_for_dispatch(x);
+  }
+  return true;
+}
+
+// A data header op carries k modulo 4096 when it bypasses the reorder buffer
+bool FiconModel::deliver_datahdr(Exchange& x, int k12, const uint32_t* w, const std::string& what) {
+  int k = x.deliver_k + ((k12 - x.deliver_k) & 0xFFF);
+  if (!x.deliver_dh || k != x.deliver_k) {
+    bool behind = k12 != (x.deliver_k & 0xFFF) && ((x.deliver_k - k12) & 0xFFF) < 0x800;
+    if (behind || ended_early(x)) return true;
+    if (k < static_cast<int>(x.ccws.size()) && x.ccws[k].sent && !x.ccws[k].dh) return true;
+    return fail(what + ": data header out of chain order (next is " +
+                (x.deliver_dh ? "the data header of CCW " : "the command of CCW ") +
+                num(x.deliver_k) + ")");
+  }
+  Ccw& c = ccw(x, k);
+  if (!c.dh_sent) return fail(what + ": data header that the channel did not send within its credit");
+  if (w[4] != c.dh_buffer)
+    return fail(what + ": buffer " + hex(w[4]) + " differs from the data header's " + hex(c.dh_buffer));
+  c.dh_delivered = true;
+  x.deliver_dh = false;
+  x.deliver_k = k + 1;
+  ready_for_dispatch(x);
   return true;
 }
 
@@ -808,6 +970,10 @@ bool FiconModel::status_iu(const uint32_t* w) {
   if (code == ST_BUSY) {
     if (x.status_seen) return fail(what + ": second status for the exchange");
     if (rx != RXID_NONE) return fail(what + ": busy status with an RX_ID");
+    if (!x.busy_allowed && delivery_watched_)
+      return fail(what + ": busy status while the slice had room (" + num(x.admission_ahead) +
+                  " earlier FIRST commands waited for admission, the park holds " +
+                  num(sizes_.park) + ")");
     if (!x.busy_allowed)
       return fail(what + ": busy status while the slice had room (at most " +
                   num(occupancy_bound(x.slice)) + " exchanges could hold its " +

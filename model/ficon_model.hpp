@@ -18,6 +18,7 @@ constexpr uint32_t ST_GOOD = 0x0, ST_UNIT_CHECK = 0x1, ST_BUSY = 0x2, ST_LINK_ER
 constexpr uint32_t REC_DISPATCH = 0x1, REC_ABORT = 0x2;
 constexpr uint32_t CPL_TYPE = 0x1;
 constexpr uint32_t CS_OK = 0x0, CS_ERROR = 0x1, CS_RETRY = 0x2, CS_ABORTED = 0x3;
+constexpr uint32_t OP_CMD = 0x1, OP_DATAHDR = 0x2;
 constexpr int IUF_FIRST = 24, IUF_RETRY = 25, RECF_RETRY = 24;
 constexpr int CCWF_CC = 22, CCWF_DH = 18;
 constexpr uint32_t RXID_NONE = 0xFFFF;
@@ -45,6 +46,7 @@ class FiconModel {
   bool channel_outbound(const uint32_t* words, int bytes);
   bool engine_record(const uint32_t* rec);
   bool backend_execute(const uint32_t* cpl);
+  bool slice_op(const uint32_t* op);
   void front_link(bool up);
   void back_link(bool up);
   bool final_check();
@@ -53,6 +55,11 @@ class FiconModel {
   // execution reports from the back-end agent make its hold and order rules checkable.
   void watch_dispatch() { dispatch_watched_ = true; }
   void watch_backend() { backend_watched_ = true; }
+
+  // A delivery tap at every slice's op input replaces the arrival order that the model
+  // assumes otherwise by the order in which the engine delivered each CCW to its device.
+  void watch_delivery() { delivery_watched_ = true; }
+  bool delivery_watched() const { return delivery_watched_; }
 
   const std::string& first_error() const { return first_error_; }
   const std::string& last_error() const { return last_error_; }
@@ -91,6 +98,8 @@ class FiconModel {
     int retry_sent = 0;
     int retry_dispatched = 0;
     uint32_t retry_word3 = 0, retry_buffer = 0;
+    bool delivered = false;  // command reached the slice (delivery tap)
+    bool dh_delivered = false;
   };
 
   struct Exchange {
@@ -135,6 +144,13 @@ class FiconModel {
     int backend_retry_k = -1;  // back-end retry hold of the exchange, disk
     bool backend_error_hold = false;
     bool backend_aborted = false;
+    // DELIVERY TAP
+    bool admitted = false;     // its FIRST command reached the slice
+    bool admission_passed = false;  // a later FIRST of the slice was admitted first
+    int deliver_k = 0;         // next IU the slice may take, in chain order
+    bool deliver_dh = false;
+    int retry_delivered = -1;  // re-sent CCW delivered and not yet dispatched
+    int admission_ahead = 0;   // earlier FIRST commands of the slice waiting at its arrival
   };
 
   struct QueueEntry {
@@ -173,7 +189,7 @@ class FiconModel {
 
   Exchange* by_rx(int rx);
   int find_output_exchange(uint16_t ox, uint32_t rx, std::string& why);
-  bool bind_rx(int index, int rx, const std::string& what);
+  bool bind_rx(int index, int rx, const std::string& what, bool output = true);
   bool ended_early(const Exchange& x) const;
   bool skippable(const Exchange& x) const;
   bool holds_window(const Exchange& x) const;
@@ -185,6 +201,10 @@ class FiconModel {
   void push_queue(Device& device, int index, int k, bool retry);
   bool check_first_order(int index, const std::string& what);
   bool backend_held(const BackendDevice& device, const BackendEntry& entry) const;
+  int waiting_admission(int slice) const;
+  bool deliver_first(const uint32_t* w, const std::string& what);
+  bool deliver_command(Exchange& x, int index, int k, bool retry, const uint32_t* w, const std::string& what);
+  bool deliver_datahdr(Exchange& x, int k12, const uint32_t* w, const std::string& what);
   void backend_arrival(int index, const uint32_t* w);
   Ccw& ccw(Exchange& x, int k);
   std::string name(const Exchange& x) const;
@@ -210,10 +230,12 @@ class FiconModel {
   std::vector<Device> device_;
   std::vector<int> holding_;                       // per slice
   std::vector<std::vector<int>> window_holder_;    // per slice and window
+  std::vector<std::deque<int>> admission_;         // per slice, FIRST commands not yet delivered
   std::unordered_map<int, BackendDevice> backend_;
   std::deque<std::vector<uint32_t>> executed_;     // completions formed, not yet at the pins
   bool dispatch_watched_ = false;
   bool backend_watched_ = false;
+  bool delivery_watched_ = false;
   bool front_up_ = true;
   bool back_up_ = true;
   int back_epoch_ = 0;

@@ -80,12 +80,23 @@ int fm_backend_execute(int h, const svBitVecVal* cpl) {
   return result(m->backend_execute(completion.word));
 }
 
+int fm_slice_op(int h, const svBitVecVal* op) {
+  ficon::FiconModel* m = model(h);
+  if (!m) return 1;
+  Words<5> words(op, 5);
+  return result(m->slice_op(words.word));
+}
+
 void fm_watch_dispatch(int h) {
   if (ficon::FiconModel* m = model(h)) m->watch_dispatch();
 }
 
 void fm_watch_backend(int h) {
   if (ficon::FiconModel* m = model(h)) m->watch_backend();
+}
+
+void fm_watch_delivery(int h) {
+  if (ficon::FiconModel* m = model(h)) m->watch_delivery();
 }
 
 void fm_front_link(int h, int up) {

@@ -7,6 +7,8 @@ import "DPI-C" function int    fm_engine_record(input int h, input bit [255:0] r
 import "DPI-C" function int    fm_backend_execute(input int h, input bit [95:0] cpl);
 import "DPI-C" function void   fm_watch_dispatch(input int h);
 import "DPI-C" function void   fm_watch_backend(input int h);
+import "DPI-C" function int    fm_slice_op(input int h, input bit [159:0] op);
+import "DPI-C" function void   fm_watch_delivery(input int h);
 import "DPI-C" function void   fm_front_link(input int h, input int up);
 import "DPI-C" function void   fm_back_link(input int h, input int up);
 import "DPI-C" function int    fm_final(input int h);

@@ -139,10 +139,12 @@ bool Scenario::header(const Line& line) {
     return true;
   }
   if (line.keyword == "watch") {
-    if (line.flags.size() != 1 || (line.flags[0] != "dispatch" && line.flags[0] != "backend"))
-      return error(line, "watch must be 'dispatch' or 'backend'");
+    if (line.flags.size() != 1 ||
+        (line.flags[0] != "dispatch" && line.flags[0] != "backend" && line.flags[0] != "delivery"))
+      return error(line, "watch must be 'dispatch', 'backend' or 'delivery'");
     if (line.flags[0] == "dispatch") watch_dispatch_ = true;
-    else watch_backend_ = true;
+    else if (line.flags[0] == "backend") watch_backend_ = true;
+    else watch_delivery_ = true;
     return true;
   }
   bool zero_allowed = line.keyword == "ackslack";
@@ -165,6 +167,7 @@ bool Scenario::event(const Line& line) {
     model_ = std::make_unique<FiconModel>(variant_, sizes_);
     if (watch_dispatch_) model_->watch_dispatch();
     if (watch_backend_) model_->watch_backend();
+    if (watch_delivery_) model_->watch_delivery();
   }
   uint32_t w[10] = {};
   bool ok = true;
@@ -181,9 +184,9 @@ bool Scenario::event(const Line& line) {
 
   // Raw words
   if (key == "iu" || key == "out" || key == "rec" || key == "cplw" || key == "enginew" ||
-      key == "execw") {
+      key == "execw" || key == "deliverw") {
     size_t count = key == "rec" || key == "enginew" ? 8 : key == "cplw" || key == "execw" ? 3
-                 : key == "out" ? 4 : 10;
+                 : key == "out" ? 4 : key == "deliverw" ? 5 : 10;
     if (line.words.empty() || line.words.size() > count)
       return error(line, "'" + key + "' takes 1 to " + std::to_string(count) + " words");
     for (size_t i = 0; i < line.words.size(); ++i) w[i] = line.words[i];
@@ -196,11 +199,12 @@ bool Scenario::event(const Line& line) {
     else if (key == "rec") ok = model_->backend_record(w);
     else if (key == "enginew") ok = model_->engine_record(w);
     else if (key == "execw") ok = model_->backend_execute(w);
+    else if (key == "deliverw") ok = model_->slice_op(w);
     else ok = model_->backend_completion(w);
   } else {
     static const std::set<std::string> known = {"cmd", "dh", "abort", "dispatch", "abortrec",
                                                  "engine", "cpl", "exec", "credit", "retryiu",
-                                                 "status"};
+                                                 "status", "deliver"};
     if (!known.count(key)) return error(line, "unknown event '" + key + "'");
     uint32_t ox;
     if (!field(line, "ox", ox, true)) return false;
@@ -297,6 +301,35 @@ bool Scenario::event(const Line& line) {
         if (key == "dispatch") device_records_[w[1] >> 16] = w[5] + 1;
         ok = model_->backend_record(w);
       }
+
+    } else if (key == "deliver") {
+      bool first = has_flag(line, "first");
+      bool retry = has_flag(line, "retry");
+      bool dh = has_flag(line, "dh");
+      if (!field(line, "k", k, true)) return false;
+      if (first && line.fields.find("rx") == line.fields.end())
+        return error(line, "a delivered FIRST command needs rx=, the slot it was admitted to");
+      if (!resolve_rx(line, static_cast<int>(ox), rx, first, 0)) return false;
+      uint32_t device = x.device < 0 ? 0 : static_cast<uint32_t>(x.device);
+      w[0] = ((dh ? OP_DATAHDR : OP_CMD) << 28) | (first ? 1u << 27 : 0) | (retry ? 1u << 26 : 0) |
+             (!first && !retry ? 1u << 25 : 0) | (rx & 0xFFF);
+      w[1] = (ox << 16) | (k & 0xFFFF);
+      w[2] = device << 16;
+      if (dh) {
+        w[4] = x.dh_buffer[k];
+      } else if (retry) {
+        w[3] = x.retry_word3[k];
+        w[4] = x.retry_buffer[k];
+      } else {
+        w[3] = x.word3[k];
+        w[4] = x.buffer[k];
+      }
+      uint32_t value;
+      if (field(line, "dev", value, false)) w[2] = value << 16;
+      if (field(line, "ccw", value, false)) w[3] = value;
+      if (field(line, "buf", value, false)) w[4] = value;
+      if (!parse_error_.empty()) return false;
+      ok = model_->slice_op(w);
 
     } else if (key == "cpl" || key == "exec") {
       if (!field(line, "k", k, true)) return false;

@@ -54,6 +54,7 @@ class Scenario {
   std::string parse_error_;
   bool watch_dispatch_ = false;
   bool watch_backend_ = false;
+  bool watch_delivery_ = false;
   bool refused_ = false;
   std::string refusal_;
   int refusal_line_ = 0;

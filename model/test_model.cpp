@@ -215,9 +215,9 @@ std::string fuzz_many(ficon::FuzzConfig config, int runs) {
       ficon::fuzz_run(config);
       where = reproducer_dir + "/fuzz-" + std::to_string(config.variant) + "-" + std::to_string(config.seed) + ".scn";
       if (FILE* file = std::fopen(where.c_str(), "w")) {
-        std::fprintf(file, "variant %s\nslots %d\npark %d\nackslack %d\nwatch dispatch\nwatch backend\n%sexpect ok\n",
+        std::fprintf(file, "variant %s\nslots %d\npark %d\nackslack %d\nwatch dispatch\nwatch backend\n%s%sexpect ok\n",
                      config.variant ? "tape" : "disk", config.slots, config.park, config.ack_window,
-                     transcript.c_str());
+                     config.watch_delivery ? "watch delivery\n" : "", transcript.c_str());
         std::fclose(file);
         where = " (replay: " + where + ")";
       } else {
@@ -261,6 +261,27 @@ int main(int argc, char** argv) {
        [] { ficon::FuzzConfig c; c.per_mille_loss = 2; c.ack_window = 1000; return fuzz_many(c, 40); }},
       {"fuzz tape with link losses and park, 40 runs",
        [] { ficon::FuzzConfig c = busy_pressure(1); c.per_mille_loss = 2; c.ack_window = 1000; return fuzz_many(c, 40); }},
+      {"fuzz disk with the delivery tap, 40 runs",
+       [] { ficon::FuzzConfig c; c.watch_delivery = true; return fuzz_many(c, 40); }},
+      {"fuzz tape with the delivery tap, busy and park, 40 runs",
+       [] { ficon::FuzzConfig c = busy_pressure(1); c.watch_delivery = true; return fuzz_many(c, 40); }},
+      {"fuzz disk with the delivery tap and link losses, 40 runs",
+       [] { ficon::FuzzConfig c = busy_pressure(0); c.per_mille_loss = 2; c.ack_window = 1000; c.watch_delivery = true;
+            return fuzz_many(c, 40); }},
+      {"fuzz with a device-order fault is caught at the delivery tap",
+       [] {
+         ficon::FuzzConfig c;
+         c.engine_fault = true;
+         c.watch_delivery = true;
+         for (int i = 0; i < 10; ++i) {
+           c.seed = static_cast<unsigned>(1 + i);
+           std::string why = ficon::fuzz_run(c);
+           if (why.find("delivered to the slice before it") == std::string::npos &&
+               why.find("passes the CCW 0") == std::string::npos)
+             return "seed " + std::to_string(c.seed) + " gave '" + why + "'";
+         }
+         return std::string();
+       }},
       {"fuzz with a device-order fault is caught",
        [] {
          ficon::FuzzConfig c;

@@ -67,6 +67,8 @@ class Fuzz {
   void engine_window();
   void admit(int slice, const Iu& first);
   void deliver(int rx);
+  void tap(uint32_t kind, bool first, bool retry, int rx, const EngineExchange& x, int k, uint32_t word3,
+           uint32_t buffer);
   void end_exchange(int rx, uint32_t code, int k, uint32_t sense);
   void try_free(int rx);
   void front_down();
@@ -166,6 +168,7 @@ Fuzz::Fuzz(const FuzzConfig& config)
       window_owner_(SLICES, std::vector<int>(WINDOWS, -1)) {
   model_.watch_dispatch();
   model_.watch_backend();
+  if (config.watch_delivery) model_.watch_delivery();
 }
 
 void Fuzz::log(const char* keyword, const uint32_t* w, int count, int bytes) {
@@ -226,6 +229,7 @@ void Fuzz::engine_inbound() {
       x.retry_pending = true;
       x.queued++;
       queue_[x.device].push_front({rx, k, true, false, iu.w[3], iu.w[4]});
+      tap(OP_CMD, false, true, rx, x, k, iu.w[3], iu.w[4]);
       return;
     }
     x.commands[k] = iu;
@@ -262,6 +266,20 @@ void Fuzz::admit(int slice, const Iu& first) {
   }
 }
 
+// Delivery tap of the emulated slices, in the op word layout of the model's slice_op
+void Fuzz::tap(uint32_t kind, bool first, bool retry, int rx, const EngineExchange& x, int k, uint32_t word3,
+               uint32_t buffer) {
+  if (!config_.watch_delivery) return;
+  uint32_t w[5] = {};
+  w[0] = (kind << 28) | (first ? 1u << 27 : 0) | (retry ? 1u << 26 : 0) | (static_cast<uint32_t>(rx) & 0xFFF);
+  w[1] = (static_cast<uint32_t>(x.ox) << 16) | (static_cast<uint32_t>(k) & 0xFFFF);
+  w[2] = static_cast<uint32_t>(x.device) << 16;
+  w[3] = word3;
+  w[4] = buffer;
+  log("deliverw", w, 5, 0);
+  check(model_.slice_op(w), "delivery");
+}
+
 void Fuzz::deliver(int rx) {
   EngineExchange& x = slot_[rx];
   while (!x.end_seen || x.next_is_dh) {
@@ -272,6 +290,7 @@ void Fuzz::deliver(int rx) {
       bool dh = (word3 >> CCWF_DH) & 1;
       queue_[x.device].push_back({rx, x.next_k, false, dh, word3, c->second.w[4]});
       x.queued++;
+      tap(OP_CMD, x.next_k == 0, false, rx, x, x.next_k, word3, c->second.w[4]);
       if (!((word3 >> CCWF_CC) & 1)) {
         x.end_seen = true;
         int slice = rx >> 10;
@@ -282,6 +301,7 @@ void Fuzz::deliver(int rx) {
       else x.next_k++;
     } else {
       if (!x.data_headers.count(x.next_k)) break;
+      tap(OP_DATAHDR, false, false, rx, x, x.next_k, 0, x.data_headers[x.next_k]);
       x.next_is_dh = false;
       x.next_k++;
     }

@@ -21,6 +21,7 @@ struct FuzzConfig {
   bool out_of_order = true;
   bool engine_fault = false;  // the emulated engine dispatches one CCW out of device order
   bool backend_fault = false; // the emulated back-end runs one held record
+  bool watch_delivery = false; // the emulated classifier reports every op it delivers to a slice
   std::string* transcript = nullptr;  // pin events as scenario lines, when given
 };
 

@@ -16,8 +16,9 @@ The class `FiconModel` (ficon_model.hpp) needs nothing beyond the C++17 standard
 | `fm_front_link(h, 0)`, `fm_back_link(h, 0)` | the far end of that link resets or its clock stops |
 | `fm_front_link(h, 1)`, `fm_back_link(h, 1)` | the link is up again at the far end |
 | `fm_engine_record` | a slice forms a record, from the dispatch tap (optional) |
+| `fm_slice_op` | an op enters a slice, from the delivery tap (optional) |
 | `fm_backend_execute` | the back-end agent executes a CCW or completes it as aborted, which forms its completion |
-| `fm_watch_dispatch(h)`, `fm_watch_backend(h)` | once, to turn on the checks that need those two calls |
+| `fm_watch_dispatch(h)`, `fm_watch_backend(h)`, `fm_watch_delivery(h)` | once, before the first event, to turn on the checks that need those calls |
 | `fm_final` | the test has drained |
 
 An engine reset needs a new handle, because the device sequence numbers restart.
@@ -52,6 +53,30 @@ A first dispatch of CCW 0 must also follow the arrival order of the FIRST comman
 A record with RETRY must be of a CCW that the channel re-sent after an `IU_RETRY` and that has not been dispatched again yet. It may pass anything delivered before it. A CCW delivered after the re-sent command may not pass it while its exchange is live.
 
 The model simulates the classifier to get the delivered order. First and retried commands are delivered when they are sent. Other IUs of an exchange are delivered in the order command k, data header k (if DH), command k+1, as soon as the next one in that order has been sent. Every device queue is a FIFO in delivered order in both variants, so both get the same dispatch rule. The variants differ in what the back-end holds, which is the testbench's back-end model's job.
+
+## Delivery order
+
+The order that the device queues keep is the order in which the classifier delivers ops to the slices, and for a parked exchange that is not the order of arrival at the pins. With `fm_watch_delivery` the testbench reports every command and data-header op at the input of its slice (ficon_model_tap.sv binds the tap to the slice's `op` port), and the model checks three rules there:
+
+| Rule | Refused |
+|---|---|
+| First commands of one slice are admitted in the arrival order of their FIRST commands, parked ones included | a FIRST admitted ahead of an earlier one of its slice that was not refused busy or ended, or admitted after a later one was |
+| The IUs of an exchange are delivered in chain order: command k, its data header if DH is set, command k + 1 | a command or data header out of that order, or one the channel did not send within its credit |
+| A retried command is delivered once for each re-send | a retried command the channel did not re-send |
+
+Each command joins its device queue when it is delivered, so a parked CCW 0 is ordered on its device from the clock it left the park, and the dispatch rules above compare every dispatch with delivered order. A dispatch is also refused if its command, or its data header when DH is set, has not reached the slice yet. Ops for an exchange that has ended, or that name a slot with another exchange, are ignored, because the slice drops them. Out-of-order ops of an exchange that ended early are ignored too. A busy status then needs a full park: it is accepted only if, when its FIRST command arrived, as many earlier FIRST commands of the slice waited for admission as the park holds.
+
+An op is five words:
+
+| Word | Bits | Field |
+|---|---|---|
+| 0 | 31..28 | op kind (1 command, 2 data header; other kinds are ignored) |
+| 0 | 27, 26, 25 | first, retry, credited |
+| 0 | 11..0 | RX_ID {slice, slot} |
+| 1 | 31..16, 15..0 | OX_ID, CCW index k (a data header from the direct path carries k modulo 4,096) |
+| 2 | 31..16 | device number |
+| 3 | 31..0 | CCW word as in command word 3 (zero in a data header) |
+| 4 | 31..0 | cache buffer index |
 
 ## Dispatch after an exchange ends
 
@@ -148,12 +173,12 @@ The model has no clock, so it misses these faults:
 
 - A credit sent before the dispatch that justifies it, as long as that dispatch comes later, when no dispatch tap is watched.
 - A wrong busy status while up to 64 ended exchanges of the slice were in fact freed.
-- A parked CCW 0 dispatched behind a CCW of its device that was delivered after its FIRST command arrived, since the model does not know when the exchange left the park.
+- Without the delivery tap, a parked CCW 0 dispatched behind a CCW of its device that was delivered after its FIRST command arrived, since the model does not know when the exchange left the park.
 - A missing abort record when the back-end completed every CCW of the exchange anyway.
 - After a back-end link loss, any exchange open at the loss, or with a CCW made ready while the link was down, may end with link error, and its queued CCWs may be skipped on the device.
 - The back-end's hold and execution order, when the back-end is not watched.
 
-The busy bound can also err the other way. The 64 must cover exchanges that ended early while their last records or completions were still on the back-end link, besides unacknowledged statuses, or the model refuses a correct busy status. The random runs never needed more than 3.
+The busy bound can also err the other way. The 64 must cover exchanges that ended early while their last records or completions were still on the back-end link, besides unacknowledged statuses, or the model refuses a correct busy status. The random runs never needed more than 3. The engine breaks that bound under sustained full load, because it releases acknowledgements to the slices only at a clock in which the classifier holds no IU. In the uniform mix at full load hundreds of acknowledged statuses per slice waited (355 per slice after 0.9 ms), so a slice runs out of slots after a few milliseconds and parks its FIRST commands while the bound still counts under 1,024. Without the delivery tap the model then orders a parked CCW 0 by its arrival and refuses the legal dispatches that pass it, and it can refuse a correct busy status. The top-level testbench therefore always watches delivery.
 
 ## Scenario files
 
@@ -169,7 +194,7 @@ Header lines:
 | `window 4` | credit window W, 4 when absent |
 | `slots 1024`, `park 32`, `windows 8` | exchange slots, park places and credit windows per slice, the specification's values when absent |
 | `ackslack 64` | ended exchanges per slice that may still wait for the acknowledgement of their status (see the busy rule) |
-| `watch dispatch`, `watch backend` | turn on the checks of the dispatch tap and of the back-end order |
+| `watch dispatch`, `watch backend`, `watch delivery` | turn on the checks of the dispatch tap, of the back-end order and of the delivery tap |
 
 Smaller `slots` and `park` values let a scenario reach the busy and park rules in a few lines. They change only the model, so such a scenario cannot be replayed on the engine.
 
@@ -190,6 +215,7 @@ Engine outputs at the back-end pins:
 | `abortrec ox= [rx=]` | an abort record |
 | `rec w0 w1 ... w7` | any record as raw words |
 | `engine ox= k= [retry] [rx=]`, `enginew w0 ... w7` | a record at the dispatch tap |
+| `deliver ox= k= [first] [retry] [dh] [rx=] [dev=] [ccw=] [buf=]`, `deliverw w0 ... w4` | an op at the delivery tap, filled from the IUs the channel sent. A delivered FIRST command needs `rx=`, its slot |
 
 A `dispatch` or `abortrec` line may override any field to make it wrong: `dev=`, `k=` (used for the lookup too), `ccw=` (word 2), `buf=`, `seq=` (word 5), `type=`, `flags=`, or a whole word `w0=` to `w7=`. The runner fills word 5 from its own count of records per device, so a scenario with a lost record must give `seq=`.
 
@@ -249,8 +275,9 @@ trace_fuzz.cpp emulates the engine, the channel and the back-end as the specific
 | 20 | disk | IUs in order |
 | 40, 40 | disk, tape | 3 slots and 2 park places per slice, so about 40% of exchanges are refused busy and others are parked |
 | 40, 40 | disk, tape (tape also with the small slots) | 10 to 35 front and back-end link losses a run, parked exchanges ended with RX_ID 16'hFFFF |
+| 40, 40, 40 | disk; tape with the small slots; disk with the small slots and link losses | the emulated classifier reports every op it delivers, and the model checks delivered order |
 
-A planted fault in the emulated engine, one dispatch taken from the second place of a device queue, is caught in all 10 runs that try it. A planted fault in the emulated back-end, one record run while its device or exchange holds it, is caught in all 20 runs that try it (10 each variant). A failing run is written to build/model/fuzz-<variant>-<seed>.scn as raw events, and the runner replays it with the same refusal.
+A planted fault in the emulated engine, one dispatch taken from the second place of a device queue, is caught in all 10 runs that try it, and again in 10 runs with the delivery tap, where it is refused against delivered order. A planted fault in the emulated back-end, one record run while its device or exchange holds it, is caught in all 20 runs that try it (10 each variant). A failing run is written to build/model/fuzz-<variant>-<seed>.scn as raw events, and the runner replays it with the same refusal.
 
 ## Results
 
@@ -258,10 +285,10 @@ A planted fault in the emulated engine, one dispatch taken from the second place
 
 | Run | Result |
 |---|---|
-| Unit tests (build/model/test_model), random runs included | 89 passed, 0 failed |
-| Scenarios | 83 passed, 0 failed (28 expect ok, 55 expect a violation) |
+| Unit tests (build/model/test_model), random runs included | 93 passed, 0 failed |
+| Scenarios | 94 passed, 0 failed (30 expect ok, 64 expect a violation) |
 
-These counts are from `make refmodel-test` at c5dedad, after the change to 16 windows of W = 8.
+These counts are from `make refmodel-test` with the delivery checks, on top of acd4497. At c5dedad, before them, there were 89 unit tests and 83 scenarios.
 
 Each `expect violation` scenario is a bad input for one check and was seen to fail that check. The unit tests add bad inputs for the remaining checks. With the chain-order check removed from a copy of the model, the runner failed bad_chain_order.scn. An empty case list, an unreadable file and a line that does not parse each fail the run.
 
