@@ -35,3 +35,34 @@ bind engine_slice ficon_model_tap #(.SLICE(SLICE)) u_model_tap (
   .clk(clk), .push(w_make_record), .dispatch(wd.dispatch), .retry(wd.dispatch && wd.head_retry),
   .slot(w_slot), .device(16'(w_device)), .k(16'(w_head_k)), .ox(w_ox)
 );
+
+// Delivery tap: each op as it enters a slice, so the model orders every device queue by delivery.
+module ficon_model_op_tap #(
+  parameter int SLICE = 0
+) (
+  input logic                 clk,
+  input logic                 take,
+  input ficon_pkg::slice_op_t op
+);
+  import "DPI-C" function void tb_slice_op(input bit [159:0] words);
+  import "DPI-C" function void tb_delivery_tap_present();
+
+  initial tb_delivery_tap_present();
+
+  always @(posedge clk) begin
+    if (take && (op.kind == ficon_pkg::OP_CMD || op.kind == ficon_pkg::OP_DATAHDR)) begin
+      bit [159:0] words;
+      words = '0;
+      words[31:0]    = {op.kind, op.first, op.retry, op.credited, 13'b0, 2'(SLICE), op.slot};
+      words[63:32]   = {op.ox_id, op.ccw_index};
+      words[95:64]   = {op.device, 16'b0};
+      words[127:96]  = {op.command, op.ccw_flags, op.count};
+      words[159:128] = op.buffer;
+      tb_slice_op(words);
+    end
+  end
+endmodule
+
+bind engine_slice ficon_model_op_tap #(.SLICE(SLICE)) u_model_op_tap (
+  .clk(clk), .take(op_valid && op_ready), .op(op)
+);

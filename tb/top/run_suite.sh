@@ -105,6 +105,8 @@ while read -r variant spec; do
       tap)      expected="credit ahead of its dispatch" ;;
       hold)     expected="executed while held" ;;
       skew)     expected="lanes change inside the transmit valid window" ;;
+      fifo)     expected="delivered to the slice before it" ;;
+      admit)    expected="whose FIRST command arrived earlier on slice" ;;
       *)        expected="no such plant" ;;
     esac
     if grep -q ": FAIL" "$log" && grep -q "$expected" "$log"; then result=PASS; else result=FAIL; fi

@@ -108,10 +108,12 @@ void model_link(int link, bool up) {
 bool tap_present = false;
 long tap_records = 0;
 int tap_handle = -1;
+bool delivery_tap_present = false;
 
 int model_open() {
   int handle = fm_create(variant, WINDOW);
   if (handle >= 0) fm_watch_backend(handle);
+  if (handle >= 0 && delivery_tap_present) fm_watch_delivery(handle);
   return handle;
 }
 
@@ -1965,6 +1967,54 @@ void tb_kill(int link, double ns, int midframe) {
   l.kill_midframe = midframe != 0;
   l.kill_ns = ns;
   l.kill_deadline = now_ns + 3000.0;
+}
+
+// DELIVERY TAP
+// Every command and data-header op that enters a slice goes to the model, which checks the
+// admission and chain order there and orders each device queue by it. The planted faults
+// show the model a wrong order: "fifo" moves a FIRST command behind the next credited
+// command of its device, as a device queue that is not a FIFO would, and "admit" swaps two
+// FIRST commands of one slice, as an admission out of arrival order would.
+long delivery_ops = 0;
+std::vector<uint32_t> plant_held;
+bool plant_delivery_done = false;
+
+void tb_delivery_tap_present() {
+  delivery_tap_present = true;
+  if (model_handle >= 0) fm_watch_delivery(model_handle);
+}
+
+static void delivery_report(const std::vector<uint32_t>& words) {
+  if (trace) info("slice %u takes%s", (words[0] >> 10) & 3, hex_words(words).c_str());
+  model_check(fm_slice_op(model_handle, words.data()), "an op at the delivery tap");
+}
+
+void tb_slice_op(const svBitVecVal* op) {
+  std::vector<uint32_t> words(op, op + 5);
+  delivery_ops++;
+  bool command = (words[0] >> 28) == 1;
+  bool first = command && ((words[0] >> 27) & 1);
+  bool planted = (plant == "fifo" || plant == "admit") && !plant_delivery_done;
+  if (planted && plant_held.empty() && first && delivery_ops > 40) {
+    plant_held = words;
+    return;
+  }
+  if (planted && !plant_held.empty() && command) {
+    bool same_device = (words[2] >> 16) == (plant_held[2] >> 16);
+    bool same_slice = ((words[0] >> 10) & 3) == ((plant_held[0] >> 10) & 3);
+    bool other = (words[1] >> 16) != (plant_held[1] >> 16);
+    bool wanted = plant == "fifo" ? same_device && !first : same_slice && first;
+    if (wanted && other) {
+      info("testbench: planted fault, ox %04X k %u delivered ahead of the FIRST command of ox %04X", words[1] >> 16,
+           words[1] & 0xFFFF, plant_held[1] >> 16);
+      delivery_report(words);
+      delivery_report(plant_held);
+      plant_held.clear();
+      plant_delivery_done = true;
+      return;
+    }
+  }
+  delivery_report(words);
 }
 
 int tb_killing(int link) { return links[link]->kill_pending || links[link]->stopped ? 1 : 0; }

@@ -1,6 +1,6 @@
 # Top-level testbench
 
-The testbench drives `ficon_top` at its pins. Two far-end agents talk the specification's link format bit by bit on the LVDS pins, a channel model sits behind the front agent and a back-end model behind the back agent, an SRAM model hangs on the SRAM pins and a QSPI master reaches the registers. Every inbound IU, record, completion and outbound IU, and every link loss and return, goes to the reference model (`fm_*` in model/ficon_model_dpi.h) in the order it happens at the pins. So does every execution of the back-end model, and every record that a slice forms, taken by a tap that model/ficon_model_tap.sv binds into each engine slice. A refused event or a failed end-of-test check fails the test.
+The testbench drives `ficon_top` at its pins. Two far-end agents talk the specification's link format bit by bit on the LVDS pins, a channel model sits behind the front agent and a back-end model behind the back agent, an SRAM model hangs on the SRAM pins and a QSPI master reaches the registers. Every inbound IU, record, completion and outbound IU, and every link loss and return, goes to the reference model (`fm_*` in model/ficon_model_dpi.h) in the order it happens at the pins. So does every execution of the back-end model, and every record that a slice forms, taken by a tap that model/ficon_model_tap.sv binds into each engine slice. A second tap there passes every command and data-header op that a slice takes from the classifier, so the model orders each device queue by delivery and checks the admission and chain order at the slice input. A refused event or a failed end-of-test check fails the test.
 
 The pin timing is in SystemVerilog (link_agent.sv) and everything above it is in C++ (tb_env.cpp), called once per beat of the agent's own clock and once per received bit. Tests are SystemVerilog tasks in tb_top.sv that set knobs of the C++ models and sequence resets, losses and register accesses.
 
@@ -116,7 +116,7 @@ Counters are read after boot and again after the drain, and every test but the r
 | rate_uniform, rate_hotspot | 256 open at full offered load for 200 us | 6 M CCWs/s, every latency within 2 us |
 | rate_uniform_6m, rate_hotspot_6m | as above, command IUs paced to 6.0 M/s | 6 M CCWs/s, every latency within 2 us |
 
-The admission and tape_park tests run at full size, 1,024 slots and 32 park places, because the slots cannot be filled with fewer exchanges. Every test ends with a drain and the model's end-of-test checks. Six runs carry a planted fault and pass only if the test fails with the matching message:
+The admission and tape_park tests run at full size, 1,024 slots and 32 park places, because the slots cannot be filled with fewer exchanges. Every test ends with a drain and the model's end-of-test checks. Eleven runs carry a planted fault and pass only if the test fails with the matching message:
 
 | Run | Planted fault | Caught by |
 |---|---|---|
@@ -126,14 +126,18 @@ The admission and tape_park tests run at full size, 1,024 slots and 32 park plac
 | hotspot/plant=order | FIRST arrivals recorded in reverse | first-dispatch order check |
 | stall/plant=xoff | back-end XOFF cleared on the wire | XOFF check |
 | smoke/plant=counter | one busy status more expected than seen | counter cross-check |
+| smoke/plant=tap (disk) | every record hidden from the model at the dispatch tap | the credit check, at the first credit (167 us) |
+| retry/plant=hold (disk) | every hold lifted until one held record has run | the model's back-end order check, at the execution |
+| smoke/plant=skew (disk) | our data lane 0 reaches the agent 400 ps late | the transmit window check |
+| hotspot/plant=fifo (tape) | a FIRST command shown to the model after the next credited command of its device, as a device queue that is not a FIFO would take them | the model's delivered-order check, at the dispatch of its CCW 0 |
+| admission/plant=admit (disk) | two FIRST commands of one slice shown to the model in the reverse of their admission | the model's admission-order check, at the delivery tap |
 
 These planted runs were made by hand and are not in tests.txt:
 
 | Run | Planted fault | Caught by |
 |---|---|---|
-| smoke/plant=tap, stall/plant=tap (disk) | every record hidden from the model at the dispatch tap | the credit check, at the first credit (167 us) |
-| retry/plant=hold (disk), tape_order/plant=hold (tape) | every hold lifted until one held record has run | the model's back-end order check, at the execution |
-| smoke/plant=skew (disk) | our data lane 0 reaches the agent 400 ps late | the transmit window check |
+| stall/plant=tap (disk) | every record hidden from the model at the dispatch tap | the credit check, at the first credit (167 us) |
+| tape_order/plant=hold (tape) | every hold lifted until one held record has run | the model's back-end order check, at the execution |
 | smoke with a copy of sim/ecp5/oddrx2f.v whose front data lane 0 instance delays Q by 400 ps (disk, built with `SIM_PRIM` and `TB_DIR` overridden) | a skew between our data lane and our forwarded clock inside a primitive model | the transmit window check, at 4.16 us |
 
 ## Rate runs
