@@ -7,6 +7,12 @@ int fm_channel_iu(int, const svBitVecVal*, int) { return 0; }
 int fm_backend_dispatch(int, const svBitVecVal*) { return 0; }
 int fm_backend_completion(int, const svBitVecVal*) { return 0; }
 int fm_channel_outbound(int, const svBitVecVal*, int) { return 0; }
+int fm_engine_record(int, const svBitVecVal*) { return 0; }
+int fm_backend_execute(int, const svBitVecVal*) { return 0; }
+int fm_slice_op(int, const svBitVecVal*) { return 0; }
+void fm_watch_dispatch(int) {}
+void fm_watch_backend(int) {}
+void fm_watch_delivery(int) {}
 void fm_front_link(int, int) {}
 void fm_back_link(int, int) {}
 int fm_final(int) { return 1; }
