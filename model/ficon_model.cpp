@@ -577,11 +577,15 @@ bool FiconModel::deliver_first(const uint32_t* w, const std::string& what) {
   uint16_t ox = w[1] >> 16;
   uint16_t dev = w[2] >> 16;
   if (slice >= sizes_.slices) return fail(what + ": RX_ID is not a slot of any slice");
+  // An OX_ID may be open again after a busy status or a silent loss, so those are passed over
   auto& order = admission_[slice];
   auto position = order.begin();
-  while (position != order.end() &&
-         !(exchanges_[*position].ox == ox && exchanges_[*position].device == dev))
-    ++position;
+  for (; position != order.end(); ++position) {
+    const Exchange& y = exchanges_[*position];
+    if (y.ox != ox || y.device != dev || y.status_seen) continue;
+    if (y.front_lost && ox_current_[ox] != *position) continue;
+    break;
+  }
   if (position == order.end()) {
     auto history = ox_history_.find(ox);
     if (history != ox_history_.end())

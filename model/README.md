@@ -286,7 +286,7 @@ A planted fault in the emulated engine, one dispatch taken from the second place
 | Run | Result |
 |---|---|
 | Unit tests (build/model/test_model), random runs included | 93 passed, 0 failed |
-| Scenarios | 94 passed, 0 failed (30 expect ok, 64 expect a violation) |
+| Scenarios | 95 passed, 0 failed (31 expect ok, 64 expect a violation) |
 
 These counts are from `make refmodel-test` with the delivery checks, on top of acd4497. At c5dedad, before them, there were 89 unit tests and 83 scenarios.
 
