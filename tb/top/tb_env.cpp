@@ -110,6 +110,13 @@ long tap_records = 0;
 int tap_handle = -1;
 bool delivery_tap_present = false;
 
+// Arrival order of command IUs at the pins, so that the delivery tap can count each CCW 0 that
+// joins its device queue behind a CCW whose command arrived after its FIRST command.
+std::unordered_map<uint64_t, long> command_arrival;
+std::unordered_map<int, long> device_latest;
+long command_arrivals = 0;
+long first_overtaken = 0;
+
 int model_open() {
   int handle = fm_create(variant, WINDOW);
   if (handle >= 0) fm_watch_backend(handle);
@@ -121,11 +128,18 @@ void model_backend_execute(const std::vector<uint32_t>& completion) {
   model_check(fm_backend_execute(model_handle, completion.data()), "a back-end execution");
 }
 
+long delivery_ops = 0;
+
 void model_tap_check(long dispatches) {
   if (!tap_present)
     info("testbench: no dispatch tap, so credits were checked against dispatches at the end only");
   else if (dispatches > 0 && tap_records == 0)
     fail("dispatch tap: %ld dispatches at the back-end but no record at the tap", dispatches);
+  // A tap that never fires leaves every dispatch refused, since none was delivered.
+  if (!delivery_tap_present)
+    info("testbench: no delivery tap, so device order was checked against arrival at the pins");
+  else
+    info("testbench: %ld ops at the delivery tap", delivery_ops);
 }
 
 void engine_reset_switch();
@@ -1075,6 +1089,8 @@ class Channel : public Upper {
     int rc = fm_channel_iu(model_handle, words.data(), int(payload.size()));
     model_check(rc, "an inbound IU");
     ius_reported++;
+    if (delivery_tap_present && (it->second.kind == K_FIRST || it->second.kind == K_CMD))
+      command_arrival[(uint64_t(it->second.ox) << 16) | uint32_t(it->second.k)] = ++command_arrivals;
     auto x = open.find(it->second.ox);
     if (x != open.end() && it->second.kind == K_FIRST) {
       x->second.first_reported = true;
@@ -1975,7 +1991,6 @@ void tb_kill(int link, double ns, int midframe) {
 // show the model a wrong order: "fifo" moves a FIRST command behind the next credited
 // command of its device, as a device queue that is not a FIFO would, and "admit" swaps two
 // FIRST commands of one slice, as an admission out of arrival order would.
-long delivery_ops = 0;
 std::vector<uint32_t> plant_held;
 bool plant_delivery_done = false;
 
@@ -1986,6 +2001,14 @@ void tb_delivery_tap_present() {
 
 static void delivery_report(const std::vector<uint32_t>& words) {
   if (trace) info("slice %u takes%s", (words[0] >> 10) & 3, hex_words(words).c_str());
+  bool command = (words[0] >> 28) == 1 && !((words[0] >> 26) & 1);
+  auto arrival = command_arrival.find((uint64_t(words[1] >> 16) << 16) | (words[1] & 0xFFFF));
+  if (command && arrival != command_arrival.end()) {
+    long& latest = device_latest[int(words[2] >> 16)];
+    if (((words[0] >> 27) & 1) && latest > arrival->second) first_overtaken++;
+    latest = std::max(latest, arrival->second);
+    command_arrival.erase(arrival);
+  }
   model_check(fm_slice_op(model_handle, words.data()), "an op at the delivery tap");
 }
 
@@ -2042,6 +2065,7 @@ double tb_stat(const char* key) {
   Link& front = *links[0];
   Link& back = *links[1];
   if (k == "engine_epoch") return double(engine_epoch);
+  if (k == "first_overtaken") return double(first_overtaken);
   if (k == "first_rxid") return double(channel->first_rxid);
   if (k == "slow_done") return backend->slow_done_ns;
   if (k == "front_up_time") return front.last_up_ns;

@@ -602,6 +602,34 @@ module tb_top;
     drain(500.0);
   endtask
 
+  // Slice 0's free-slot list is hidden from the classifier for 10 us in every 25 us, as when the slice
+  // has run out of slots, so FIRST commands park while credited CCWs of their devices are delivered.
+  bit hide_free_slots = 1'b0;
+
+  task automatic test_park_order();
+    base_mix();
+    tb_set("hot_share", 0.5);
+    tb_set("max_open", 64);
+    hide_free_slots = 1'b1;
+    fork
+      while (hide_free_slots) begin
+`ifndef NETLIST_VARIANT
+        force u_dut.u_engine.u_classifier.free_out_valid[0] = 1'b0;
+        #10000;
+        release u_dut.u_engine.u_classifier.free_out_valid[0];
+`endif
+        #15000;
+      end
+    join_none
+    tb_traffic(400);
+    while (tb_stat("generated") < 400) #1000;
+    hide_free_slots = 1'b0;
+    drain(1000.0);
+    tb_note($sformatf("CCW 0s queued behind a CCW of their device that arrived later: %0.0f, busy %0.0f",
+                      tb_stat("first_overtaken"), tb_stat("busy")));
+    expect_stat("first_overtaken", 1);
+  endtask
+
   task automatic test_retry();
     base_mix();
     tb_set("chain_min", 2);
@@ -1281,6 +1309,7 @@ module tb_top;
         "reset_sram":     test_reset(13);
         "reset_register": test_reset_register();
         "admission":      test_admission();
+        "park_order":     test_park_order();
         "credit_edge":    test_credit_edge();
         "credit_over":    test_credit_over();
         "park_loss":      test_park_loss();

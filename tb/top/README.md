@@ -103,6 +103,7 @@ Counters are read after boot and again after the drain, and every test but the r
 | credit_edge | every credit used up to k = L - 1 in edge order, chains of 6 to 8 | 100 windows with W CCWs in flight and the lowest sent last |
 | credit_over | as credit_edge, 60 exchanges, one command sent at k = L | the command over the credit sent |
 | park_loss | 1,024 held exchanges fill slice 0 and 8 more park, then the front far end resets for 5 us | 1,032 `ST_LINK_ERROR` |
+| park_order | 400 exchanges, half on device 0, while slice 0's free-slot flag in the classifier is forced low for 10 us in every 25 us, as when the slice has run out of slots | at least one CCW 0 delivered behind a CCW of its device whose command arrived after its FIRST command (60 at seed 1) |
 | tape_order | three devices, permuted, 3% retries (tape) | |
 | tape_park | 1,024 held exchanges fill slice 0, then exchanges on device 0 park and more arrive as slots free (tape) | |
 | late_completion | one CCW held 200 us at the back-end across a front loss, then 1,500 exchanges on slice 0 | the aborted completion after the link is back |
@@ -147,6 +148,8 @@ These planted runs were made by hand and are not in tests.txt:
 The runs named `_6m` pace the command IUs to 6.0 M a second and are judged against what the channel offered in the same window, since a paced channel offers whole commands only.
 
 `make rate-rt` and `make rate-mix` run the rows of the `rate-rt` and `rate-mix` groups. A row names its profile as `rate_uniform/mix=M/rt=R/chains=C/load=L/us=W`, and run_suite.sh passes it as `+rate_name`, `+rate_mix`, `+rate_rt_us`, `+rate_chains`, `+rate_load` and `+rate_us`. The testbench applies it on top of the test's own knobs when the traffic starts. The window opens 100 us after the test's own 20 us, so the burst of FIRST commands from 256 exchanges opened at once is over. After the window the round trip is dropped and long chains are aborted, so the drain is short. Each run writes build/tb/rate-<image>-<mix>-<chains>-<load>-rt<R>.txt, and tb/top/rate_table.py reads every report of the group, fails on a missing report, a missing or unparsed line or a failed test, judges the specification's targets and writes build/tb/rate-<group>.md. `make rate-parser-test` (CI) shows the parser failing on seven bad reports.
+
+The `rate-order` group holds the uniform and all-write mixes at full load for 2 ms, for the device order checked at the delivery tap. It has no make target: `tb/top/run_suite.sh rate-order build/tb N` runs it and `tb/top/rate_table.py --group rate-order --dir build/tb` makes its table.
 
 ## Four-state run
 
