@@ -236,6 +236,8 @@ Reordering
 
 IUs of one exchange may arrive in any order within the granted credit. The classifier delivers them to the slice in the order command k, data header k (if DH), command k+1, and so on, holding early ones in the reorder buffer. First commands and retried commands bypass the reorder buffer. Every device queue is a FIFO of CCWs in delivered order, across all exchanges.
 
+A CCW is delivered when its command op enters the slice. That is after admission for a first command, and for a parked exchange after the freed slot that takes it from the park. A credited command is delivered when the reorder buffer releases it, and a retried command when it leaves the classifier. Device order is therefore the order of delivery, not of arrival at the pins. First commands of one slice are delivered in the arrival order of their FIRST commands, parked ones included, because an exchange that arrives while another of its slice is parked is parked behind it. One refused busy is never delivered. A parked exchange's CCW 0 is queued behind every CCW of its device delivered while it waited, including credited CCWs whose command IUs arrived after its FIRST command.
+
 A credited IU is held only in the window that the classifier found for its slot. If that window is released or given to another exchange before the IU is written to the reorder buffer, the IU is not written, however long it has waited inside the classifier. A command is then dropped and counted as out of order. A data header whose window changed before its range check goes to the slice as if its slot had no window, and one whose window changed after it is dropped and counted.
 
 Dispatch

@@ -164,6 +164,54 @@ Four runs failed functionally, and we keep them as misses:
 
 The CCWs of the link-loss mix that waited while a link was down or training are left out of its judged maximum, and the rest still reach 31 us (rated) because a link-loss sweep stops the slice's op port for 13.7 us.
 
+## Device order at full load
+
+At full offered load the reference model refused dispatches on device order: once in 81,424 in the all-write mix at 4d904b7, and in both images after about 2 ms of the uniform mix on a merge of the rate, classifier, slice, boundary and defect branches. On the disk image the FIRST command of OX_ID 1088 reached the pins at 2006.62 us and its CCW 0 the back-end at 2080.78 us, while CCWs 1 to 5 of the older exchange 0F79 on the same device 302, sent at 2030.52 us, were dispatched from 2048.71 us on. The model refused 0F79 k=1 because it "passes an earlier CCW of device 302 (ox=0x1088 k=0)".
+
+The cause is a FIRST command parked for want of a slot, which the specification's "Admission" asks for, and a model that did not allow for it. Acknowledged status tags reach the slices only at a clock in which the classifier holds no IU, and a slot is freed only after its tag. We bound a monitor into the engine of the Verilator testbench (not committed) and read `u_park.ack_count`, `u_park.ack_released`, `inbound_quiet`, the classifier's free-slot flags and the park's pushes and pops. In the uniform mix at full load (acd4497, disk, seed 1) no quiet clock came for the first 1.68 ms, and the waiting tags grew to 740/747/764/751 per slice at 1.66 ms, 773 at most, before one quiet clock released them all. That leaves a slice about 200 slots short of running dry. The merge was not rerun, but its trace fits a slice that ran dry: nothing else in the classifier holds a first IU for tens of microseconds, and 1088 waited 74 us. The model took a CCW 0 as possibly parked only when the exchanges without a status plus 64 reached 1,024, so it ordered 1088's CCW 0 by its arrival.
+
+On main no slice ran dry in our runs, so we made one dry by hand. A probe forces slice 2's free-slot flag (`u_classifier.free_out_valid[2]`) low for 30 us in every 100 us from 300 us on, which is what the classifier sees when the tags pile up. In the uniform mix at full load (2 ms window, disk, seed 1) the engine parked and resumed 306 exchanges of slice 2, none refused busy. On device 758:
+
+| Time (us) | Where | Event |
+|---|---|---|
+| 1,445.91 | classifier | FIRST of 0C3E admitted to slot 2C9, at the slice 0.12 us later |
+| 1,507.66 | front pins | FIRST of 0CC3 |
+| 1,507.95 | classifier | 0CC3 parked, `free_out_valid` 1011, `park_nonempty` 0100 |
+| 1,525.56 | front pins | 0C3E k=1, then k=2 to 6 |
+| 1,526.02 to 1,526.51 | slice 2 input | 0C3E k=1 to 6 delivered from the reorder buffer |
+| 1,530.14 | park | 0CC3 popped as the probe lets go, delivered to slot 2E2 at 1,530.21 |
+| 1,542.71 | back-end pins | 0C3E k=1 |
+| 1,576.07 | back-end pins | 0CC3 k=0 |
+
+The engine keeps delivered order, and only arrival order differs. The model of acd4497 refused the run at the same event as on the merge (`[1542705.1 ns] reference model refused a back-end record: dispatch ox=0xc3e rx=0xac9 k=1: passes an earlier CCW of device 758 (ox=0xcc3 k=0)`). So the RTL needs no change, and the model now checks what the specification says. A tap at every slice's op input passes each command and data-header op to the model, which checks the admission order of FIRST commands per slice, the chain order of each exchange and every device's dispatches against delivered order (model/README.md, "Delivery order"). The specification's "Reordering" now says when each kind of CCW is delivered. The test park_order does what the probe does, on slice 0 in CI (tb/top/README.md).
+
+| Run (disk, uniform, full load, RT = 10 us, seed 1 unless named) | Model | Result |
+|---|---|---|
+| 2 ms window, slice 2 dry by the probe | acd4497, arrival order | refused at 1,542.7 us, 167 errors |
+| 2 ms window, slice 2 dry by the probe | 46533c8, delivery tap | pass, 306 parked and resumed, 0 busy |
+| 2 ms window (the merge's failing command) | acd4497 | pass, no park |
+| 2 ms window, seed 2 | acd4497 | pass |
+| 4 ms window, seeds 1 and 3 to 8 | acd4497 | pass, and no park in seed 1 (the only one monitored) |
+| 34.1 ms window (the rate-mix row) | 46533c8, delivery tap | pass, 313,846 CCWs in the window, 9.231 M CCWs/s, max 88.2 us, no park, tags at most 773 per slice (1.68 ms) and 335 after 2 ms |
+
+The 34.1 ms run was made on a build with the monitor bound in, which only reads signals. The same build gave the probe's passing run. The `rate-order` group of tb/top/tests.txt runs the uniform and all-write mixes at full load for 2 ms with the delivery tap. At 46533c8 (`tb/top/run_suite.sh rate-order build/tb 1`, then `tb/top/rate_table.py --group rate-order --dir build/tb`) all four runs pass every check of the models:
+
+| Image | Mix | Rate (M/s) | p50 (ns) | p99 (ns) | Max (ns) | Over 2 us | Dispatches | Exchanges per slice | Parser |
+|---|---|---|---|---|---|---|---|---|---|
+| disk | uniform | 9.231 | 17,536 | 50,204 | 72,290 | 17538 of 17538 | 19,641 | 951/931/1058/940 | latency max 72290 ns over 2000 |
+| disk | all-write | 7.942 | 977 | 1,011 | 1,136 | 0 of 15089 | 17,143 | 810/852/844/854 | meets |
+| tape | uniform | 9.231 | 17,797 | 51,629 | 81,114 | 17538 of 17538 | 19,716 | 998/985/965/1019 | latency max 81114 ns over 2000 |
+| tape | all-write | 7.945 | 977 | 1,012 | 1,129 | 0 of 15095 | 17,153 | 851/842/859/831 | meets |
+
+The uniform latency is the queueing above the rated load of "Latency above the rated load", not an order failure.
+
+What was not run or not checked:
+
+- The merge's failure itself was not rerun, and no slice ran dry on main without the probe. The all-write mix at full load was run for 2 ms only, not for the 10 ms window in which it failed at 4d904b7.
+- One seed per run, and the tags were monitored on the disk image only.
+- Reasoned from the classifier, not seen in a run: a parked exchange resumes straight onto the op bus, while an admitted first IU can wait in the direct FIFO behind window tokens. A FIRST command parked after it could then reach the slice first. The admission check at the tap would refuse that.
+- The slot shortage is open. Under full load a slice can run out of slots long before 1,024 exchanges are open, and then parks and refuses FIRST commands busy.
+
 ## Latency above the rated load
 
 The uniform mix at full load reaches 9.23 M CCWs/s at every round trip up to 10 us, which is the back-end link's limit of one 13-beat record per 13 beats, and also the front link's, 480 MB/s over 52 bytes a CCW. The front link is 99 to 100% busy, the engine never asserts front XOFF, and the surplus waits inside the engine for the back-end link: maxima of 3.8 us (long chains) to 16 us in the 400 us windows and 18 to 20 us in the 10 ms windows. In the hot-spot mix at RT = 0 it waits in device 0's queue, up to 4.0 us.
