@@ -630,6 +630,61 @@ module tb_top;
     expect_stat("first_overtaken", 1);
   endtask
 
+  // Slice 1's op FIFO is shown full for 12 us in every 30 us, so a token of slice 1 at the head of the
+  // classifier's token queue holds the direct ops behind it, and slice 0 is shown without a free slot
+  // in 1 us of every 2 meanwhile. A FIRST command of slice 0 parked then must still reach the slice
+  // after every FIRST command of slice 0 that arrived before it.
+  bit stall_slices = 1'b0;
+
+  task automatic test_admit_order();
+    base_mix();
+    tb_set("chain_max", 4);
+    tb_set("max_open", 96);
+    stall_slices = 1'b1;
+    fork
+      while (stall_slices) begin
+        #18000;
+`ifndef NETLIST_VARIANT
+        force u_dut.u_engine.u_classifier.op_room[1] = 1'b0;
+        force u_dut.u_engine.u_classifier.op_room2[1] = 1'b0;
+        #2000;
+        repeat (5) begin
+          force u_dut.u_engine.u_classifier.free_out_valid[0] = 1'b0;
+          #1000;
+          release u_dut.u_engine.u_classifier.free_out_valid[0];
+          #1000;
+        end
+        release u_dut.u_engine.u_classifier.op_room[1];
+        release u_dut.u_engine.u_classifier.op_room2[1];
+`endif
+      end
+    join_none
+    tb_traffic(800);
+    while (tb_stat("generated") < 800) #1000;
+    stall_slices = 1'b0;
+    drain(1000.0);
+  endtask
+
+  // Sustained full load on slice 0 with at most 256 exchanges open. Every ended exchange is
+  // acknowledged within a link round trip and every IU sent before its acknowledgement passes the
+  // classifier within microseconds, so the slice always has free slots in the specification's sense
+  // and no FIRST command may be parked or refused busy.
+  task automatic test_slot_release();
+    logic [31:0] parked_before, parked_after;
+    qspi_read(REG_COUNTERS + 16'h0008, parked_before);
+    base_mix();
+    tb_set("slice_only", 0);
+    tb_set("max_open", 256);
+    tb_traffic(2000);
+    drain(3000.0);
+    qspi_read(REG_COUNTERS + 16'h0008, parked_after);
+    tb_note($sformatf("exchanges parked %0d, busy %0.0f, good %0.0f", parked_after - parked_before, tb_stat("busy"),
+                      tb_stat("good")));
+    if (parked_after != parked_before || tb_stat("busy") != 0)
+      tb_fail($sformatf("slot release: %0d FIRST commands parked and %0.0f refused busy with at most 256 exchanges open",
+                        parked_after - parked_before, tb_stat("busy")));
+  endtask
+
   task automatic test_retry();
     base_mix();
     tb_set("chain_min", 2);
@@ -1310,6 +1365,8 @@ module tb_top;
         "reset_register": test_reset_register();
         "admission":      test_admission();
         "park_order":     test_park_order();
+        "admit_order":    test_admit_order();
+        "slot_release":   test_slot_release();
         "credit_edge":    test_credit_edge();
         "credit_over":    test_credit_over();
         "park_loss":      test_park_loss();

@@ -104,6 +104,8 @@ Counters are read after boot and again after the drain, and every test but the r
 | credit_over | as credit_edge, 60 exchanges, one command sent at k = L | the command over the credit sent |
 | park_loss | 1,024 held exchanges fill slice 0 and 8 more park, then the front far end resets for 5 us | 1,032 `ST_LINK_ERROR` |
 | park_order | 400 exchanges, half on device 0, while slice 0's free-slot flag in the classifier is forced low for 10 us in every 25 us, as when the slice has run out of slots | at least one CCW 0 delivered behind a CCW of its device whose command arrived after its FIRST command (60 at seed 1) |
+| admit_order | 800 exchanges of 1 to 4 CCWs, while slice 1's op FIFO is shown full to the classifier for 12 us in every 30 us and slice 0 is shown without a free slot in 1 us of every 2 meanwhile | FIRST commands of slice 0 reach the slice in their arrival order (the model's admission check) |
+| slot_release | 2,000 exchanges on slice 0 at full offered load, at most 256 open | no FIRST command parked (engine counter 2) or refused busy |
 | tape_order | three devices, permuted, 3% retries (tape) | |
 | tape_park | 1,024 held exchanges fill slice 0, then exchanges on device 0 park and more arrive as slots free (tape) | |
 | late_completion | one CCW held 200 us at the back-end across a front loss, then 1,500 exchanges on slice 0 | the aborted completion after the link is back |
