@@ -182,12 +182,12 @@ Specification work
      - specification "Windows and the channel round trip"; known issues
    * - Device order at full load. Acknowledgement tags reach the slices only at a clock in which the classifier holds no IU, so under full offered load hundreds of ended exchanges per slice keep their slots (up to 773 per slice at 1.7 ms in the uniform mix). A slice can run out of slots, and its FIRST commands park. A parked CCW 0 is then dispatched after credited CCWs of its device whose commands reached the pins after its FIRST command (device 302, a FIRST at 2006.62 us dispatched 74 us later, behind CCWs 1 to 5 of an older exchange). The reference model ordered CCW 0 by arrival, because it allowed for at most 64 such exchanges, and refused the legal dispatches.
      - medium
-     - The specification's "Reordering" says when each kind of CCW is delivered and that device order is delivered order. The testbench taps every slice's op input, and the model checks the admission order per slice, the chain order per exchange and each device queue in delivered order. The slot shortage itself is open.
+     - The specification's "Reordering" says when each kind of CCW is delivered and that device order is delivered order. The testbench taps every slice's op input, and the model checks the admission order per slice, the chain order per exchange and each device queue in delivered order. The slot shortage itself is open, and tb slot_release (fails, a known miss) shows it with at most 256 exchanges open on one slice.
      - delivery_parked_first.scn, bad_arrival_order_parked.scn, bad_delivery_*.scn; refmodel random runs with the delivery tap; tb park_order (slice 0 shown without a free slot), hotspot/plant=fifo, admission/plant=admit; the ``rate-order`` group and the runs of runs/rate-mixes.md, "Device order at full load"
-   * - A parked exchange resumes straight onto the op bus, while an admitted first IU can wait in the direct FIFO behind window tokens whose drain waits for room in another slice's op FIFO. If a slot frees in that time, a FIRST command parked after it reaches the slice first, out of arrival order, and on one device its CCW 0 goes ahead. Found by reading the classifier, not seen in a run.
+   * - A parked exchange resumes straight onto the op bus, while an admitted first IU can wait in the direct FIFO behind window tokens whose drain waits for room in another slice's op FIFO. If a slot frees in that time, a FIRST command parked after it reaches the slice first, out of arrival order, and on one device its CCW 0 goes ahead. Found by reading the classifier, then seen with slice 1's op FIFO shown full and slice 0 without a free slot (disk, 016E delivered 7.5 us ahead of 0169, which arrived 2.4 us before it).
      - medium
      - Open. A parked exchange could wait while any direct op of its slice is queued, not only one at the head.
-     - the model's admission check at the delivery tap would refuse it ("FIRST command admitted ahead of"); no directed test
+     - tb admit_order (fails, a known miss), refused by the model's admission check at the delivery tap
    * - Review of the window change. The RTL did not follow at first: the classifier read 3-bit windows and indexed its buffer by k mod 4, and the slice's exchange word grew to 129 bits against a 128-bit table.
      - high
      - The classifier takes every size from the package, and the slice keeps the pending data-header CCW word without its DH flag, so the exchange word stays at 128 bits.

@@ -209,8 +209,8 @@ What was not run or not checked:
 
 - The merge's failure itself was not rerun, and no slice ran dry on main without the probe. The all-write mix at full load was run for 2 ms only, not for the 10 ms window in which it failed at 4d904b7.
 - One seed per run, and the tags were monitored on the disk image only.
-- Reasoned from the classifier, not seen in a run: a parked exchange resumes straight onto the op bus, while an admitted first IU can wait in the direct FIFO behind window tokens. A FIRST command parked after it could then reach the slice first. The admission check at the tap would refuse that.
-- The slot shortage is open. Under full load a slice can run out of slots long before 1,024 exchanges are open, and then parks and refuses FIRST commands busy.
+- Not seen in these runs, but found by reading the classifier and then made to happen in the test admit_order: a parked exchange resumes straight onto the op bus, while an admitted first IU can wait in the direct FIFO behind window tokens, so a FIRST command parked after it reaches the slice first. The admission check at the tap refuses it, and the test is a known miss.
+- The slot shortage is open. Under full load a slice can run out of slots long before 1,024 exchanges are open, and then parks and refuses FIRST commands busy. The test slot_release (a known miss) parks 3 FIRST commands with at most 256 exchanges open on slice 0 (disk, seed 1).
 
 ## Latency above the rated load
 
