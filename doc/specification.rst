@@ -267,6 +267,8 @@ The release rule is sound only if the shell never reports an acknowledgement on 
 
 IUs for an exchange that has ended but whose slot is not yet free are dropped and counted, because the channel may have sent them before it saw the status. A control IU for such an exchange is dropped too, and the channel takes the status it receives as the end of the exchange.
 
+An acknowledgement tag is stored in its FIFO with check bits of its own, which are checked at the head of the FIFO before the tag is released. A single-bit error is corrected and counted (event 17). A tag with an uncorrectable error is dropped and counted (event 18), because the slot it names cannot be trusted, and an ``OP_ACKED`` for another slot could free an exchange whose status the channel has not yet received. The slot of a dropped tag stays open with its status unacknowledged until the next front link loss. The front-up sweep then sends the status again as ``ST_LINK_ERROR``, and the acknowledgement of that status frees the slot, so each such error takes one slot out of use until the link is next lost.
+
 Link loss
 ~~~~~~~~~
 
