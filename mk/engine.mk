@@ -9,9 +9,10 @@ ENGINE_SLICE := rtl/engine/secded72.sv rtl/engine/slice_table.sv rtl/engine/slic
 ENGINE_SIM   := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 ENGINE_RUN   := timeout 120
-ENGINE_TESTS := ecc classifier scheduler status engine_stub engine engine_tape
+ENGINE_TESTS := ecc fifo classifier scheduler status engine_stub engine engine_tape
 
 ENGINE_SRC_ecc         := rtl/engine/eng_ecc.sv tb/engine/tb_ecc.sv
+ENGINE_SRC_fifo        := rtl/engine/eng_ecc.sv rtl/engine/eng_ram.sv rtl/engine/eng_fifo.sv tb/engine/tb_fifo.sv
 ENGINE_SRC_classifier  := rtl/pkg/ficon_pkg.sv rtl/engine/eng_ecc.sv rtl/engine/eng_ram.sv rtl/engine/eng_fifo.sv \
                           rtl/engine/iu_classifier.sv rtl/engine/park_retry_manager.sv tb/engine/tb_classifier.sv
 ENGINE_SRC_scheduler   := rtl/pkg/ficon_pkg.sv rtl/engine/eng_ecc.sv rtl/engine/eng_ram.sv rtl/engine/eng_fifo.sv \
@@ -23,6 +24,7 @@ ENGINE_SRC_engine      := rtl/pkg/ficon_pkg.sv $(ENGINE_SLICE) $(ENGINE_UNITS) r
 ENGINE_SRC_engine_tape := $(ENGINE_SRC_engine)
 
 ENGINE_TOP_ecc         := tb_ecc
+ENGINE_TOP_fifo        := tb_fifo
 ENGINE_TOP_classifier  := tb_classifier
 ENGINE_TOP_scheduler   := tb_scheduler
 ENGINE_TOP_status      := tb_status
@@ -75,7 +77,7 @@ engine-plant:
 	  sed "$$expr" $$file > $$mutant; \
 	  if cmp -s $$file $$mutant; then echo "plant $$name: MISSED (mutation did not apply)"; missed=$$((missed+1)); continue; fi; \
 	  case $$test in \
-	    ecc) sources="$(ENGINE_SRC_ecc)";; classifier) sources="$(ENGINE_SRC_classifier)";; \
+	    ecc) sources="$(ENGINE_SRC_ecc)";; fifo) sources="$(ENGINE_SRC_fifo)";; classifier) sources="$(ENGINE_SRC_classifier)";; \
 	    scheduler) sources="$(ENGINE_SRC_scheduler)";; status) sources="$(ENGINE_SRC_status)";; \
 	    engine_stub) sources="$(ENGINE_SRC_engine_stub)";; engine) sources="$(ENGINE_SRC_engine)";; *) echo "plant $$name: unknown test $$test"; missed=$$((missed+1)); continue;; esac; \
 	  sources=$$(echo " $$sources " | sed "s# $$file # $$mutant #"); \
