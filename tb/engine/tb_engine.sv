@@ -283,6 +283,113 @@ module tb_engine #(parameter int VARIANT = ficon_pkg::VARIANT_DISK, parameter bi
         foreach (records[i]) check(records[i][47:32] == 16'(i), $sformatf("record %0d is k=%0d", i, records[i][47:32]));
       end
       finish_case("chain_at_the_credit_edge");
+
+      // ACKNOWLEDGEMENT TAG WITH AN ECC ERROR
+      // Eight one-CCW exchanges of slice 2 end with a final status. Their tags come back while slice 2's
+      // op FIFO is shown full, so the side link stalls with a tag at the head of the tag FIFO and the last
+      // ones still in its RAM. The head tag gets two flipped bits and the last tag one. The head tag must be
+      // dropped once the link moves, counted once (event 18) and never acknowledged, the last corrected
+      // (event 17), and the others acknowledged in order. The slot of the dropped tag stays open until a
+      // front link loss sends its status again as a link error, whose acknowledgement frees it.
+      begin
+        logic [11:0] tag_rx [8];
+        logic [9:0]  acked [$], freed [$];
+        int          head, fixes_before, fails_before, write_at;
+        bit          watch;
+        watch = 1'b0;
+        fork
+          forever begin
+            @(posedge clk);
+            if (watch && dut.slice_op_valid[2] && dut.slice_op_ready[2] && dut.slice_op[2].kind == OP_ACKED)
+              acked.push_back(dut.slice_op[2].slot);
+            if (watch && dut.slice_free_valid[2]) freed.push_back(dut.slice_free_slot[2]);
+          end
+        join_none
+        records.delete();
+        outbound.delete();
+        finals.delete();
+        for (int i = 0; i < 8; i++) send_iu(first_command(16'h7000 + i, 302 + 4 * i, i), 40);
+        wait_for(records, 8, 1000);
+        check(records.size() == 8, $sformatf("%0d records for the tag exchanges", records.size()));
+        foreach (records[i]) begin
+          tag_rx[i] = records[i][11:0];
+          send_completion({32'h0, records[i][63:48], 16'd0, CPL_TYPE, CS_OK, 12'h0, records[i][11:0]});
+        end
+        for (int i = 0; i < 1000 && outbound.size() < 8; i++) @(posedge clk);
+        check(outbound.size() == 8, $sformatf("%0d statuses for the tag exchanges", outbound.size()));
+        fixes_before = event_count[17];
+        fails_before = event_count[18];
+        watch = 1'b1;
+
+        force dut.u_classifier.op_room[2] = 1'b0;
+        write_at = int'(dut.u_park.g_ack[2].u_ack.write_pointer);
+        for (int i = 0; i < 8; i++) begin
+          @(negedge clk) begin
+            ft_ack_valid = 1'b1;
+            ft_ack_tag   = tag_rx[i];
+          end
+        end
+        @(negedge clk) ft_ack_valid = 1'b0;
+        repeat (20) @(posedge clk);
+        check(dut.u_park.ack_valid[2] && dut.u_park.ack_released[2] != '0 && !dut.u_park.side_ready[2],
+              "tag waits at the head with the side link stalled");
+        head = -1;
+        foreach (tag_rx[i]) if (dut.u_park.ack_slot[2] == tag_rx[i][9:0]) head = i;
+        check(head >= 0 && head + 3 <= 7, $sformatf("tag %0d at the head, the last tag still in the RAM", head));
+        @(negedge clk) begin
+          dut.u_park.g_ack[2].u_ack.g_buffered.buffer[0][2] = ~dut.u_park.g_ack[2].u_ack.g_buffered.buffer[0][2];
+          dut.u_park.g_ack[2].u_ack.g_buffered.buffer[0][7] = ~dut.u_park.g_ack[2].u_ack.g_buffered.buffer[0][7];
+          dut.u_park.g_ack[2].u_ack.u_ram.memory[(write_at + 7) % SLOTS_PER_SLICE][5] =
+            ~dut.u_park.g_ack[2].u_ack.u_ram.memory[(write_at + 7) % SLOTS_PER_SLICE][5];
+        end
+        repeat (20) @(posedge clk);
+        check(dut.u_park.ack_fail[2], "head tag read as uncorrectable");
+        check(event_count[18] == fails_before && acked.size() == 0, "nothing dropped or acknowledged while stalled");
+        release dut.u_classifier.op_room[2];
+        repeat (200) @(posedge clk);
+
+        check(event_count[18] == fails_before + 1, $sformatf("%0d uncorrectable tags counted", event_count[18] - fails_before));
+        check(event_count[17] == fixes_before + 1, $sformatf("%0d corrected tags counted", event_count[17] - fixes_before));
+        check(acked.size() == 7, $sformatf("%0d acknowledgements", acked.size()));
+        for (int i = 0, j = 0; i < 8; i++) begin
+          if (i == head) continue;
+          if (j < acked.size()) check(acked[j] == tag_rx[i][9:0], $sformatf("acknowledgement %0d is slot %03h", j, acked[j]));
+          j++;
+        end
+        foreach (freed[i]) check(head < 0 || freed[i] != tag_rx[head][9:0], "slot of the dropped tag freed");
+        check(freed.size() == 7, $sformatf("%0d slots freed", freed.size()));
+        finish_case("ack_tag_uncorrectable");
+
+        // The front link goes down and comes back: the status of tag 1 is sent again as a link error,
+        // and its acknowledgement frees the slot.
+        outbound.delete();
+        finals.delete();
+        freed.delete();
+        @(negedge clk) front_up = 1'b0;
+        repeat (3000) @(posedge clk);
+        @(negedge clk) front_up = 1'b1;
+        begin
+          int resent;
+          resent = -1;
+          for (int i = 0; i < 8000 && resent < 0; i++) begin
+            @(posedge clk);
+            foreach (outbound[j]) if (head >= 0 && outbound[j][43:32] == tag_rx[head]) resent = j;
+          end
+          check(resent >= 0, "status of the dropped tag sent again");
+          if (resent >= 0) begin
+            check(outbound[resent][31:24] == {IU_STATUS, ST_LINK_ERROR}, "as a link error");
+            @(negedge clk) begin
+              ft_ack_valid = 1'b1;
+              ft_ack_tag   = tag_rx[head];
+            end
+            @(negedge clk) ft_ack_valid = 1'b0;
+            for (int i = 0; i < 400 && freed.size() == 0; i++) @(posedge clk);
+            check(freed.size() == 1 && freed[0] == tag_rx[head][9:0], "slot freed by the acknowledgement");
+          end
+        end
+        watch = 1'b0;
+        finish_case("ack_tag_uncorrectable_resent");
+      end
     end
 
     // Engine reset in mid-traffic, with an IU offered in the first cycle after the reset ends
