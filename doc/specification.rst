@@ -350,7 +350,7 @@ win_window, win_slot   4, 10          which window, for which slot
 ready                  1              tables initialized
 =====================  =============  ==============================================
 
-The classifier keeps per window the slot and the next expected (k, kind) from ``win_*``, so the reorder buffer is indexed directly.
+The classifier keeps from ``win_*`` the window that each slot holds (in block RAM, read with the slot table) and, per window, its slot and the next expected (k, kind), so the reorder buffer is indexed directly. A slot holds at most one window, and the slice releases it before assigning it another.
 
 Links between the units
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -6,7 +6,7 @@ CLASSIFIER_TOP      ?= rtl/engine/iu_classifier.sv
 CLASSIFIER_VARIANTS ?= disk tape
 CLASSIFIER_SEEDS    ?= 1 2
 CLASSIFIER_RTL := rtl/pkg/ficon_pkg.sv rtl/engine/eng_ecc.sv rtl/engine/eng_ram.sv rtl/engine/eng_fifo.sv \
-                  $(CLASSIFIER_TOP)
+                  rtl/engine/classifier_free_list.sv $(CLASSIFIER_TOP)
 CLASSIFIER_PNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 \
                   --placer static --threads 1 --timing-allow-fail
 

@@ -1,8 +1,8 @@
 # ENGINE UNIT TESTS
 ENGINE_DIR   := $(BUILD)/engine
 ENGINE_UNITS := rtl/engine/eng_ecc.sv rtl/engine/eng_ram.sv rtl/engine/eng_fifo.sv rtl/engine/eng_skid.sv \
-                rtl/engine/eng_trace.sv rtl/engine/iu_classifier.sv rtl/engine/park_retry_manager.sv \
-                rtl/engine/dispatch_scheduler.sv rtl/engine/status_builder.sv
+                rtl/engine/eng_trace.sv rtl/engine/classifier_free_list.sv rtl/engine/iu_classifier.sv \
+                rtl/engine/park_retry_manager.sv rtl/engine/dispatch_scheduler.sv rtl/engine/status_builder.sv
 ENGINE_SLICE := rtl/engine/secded72.sv rtl/engine/slice_table.sv rtl/engine/slice_queue.sv \
                 rtl/engine/slice_fifo.sv rtl/engine/engine_slice.sv
 # Unoptimized C++ halves the build time, and these runs are short.
@@ -13,7 +13,8 @@ ENGINE_TESTS := ecc classifier scheduler status engine_stub engine engine_tape
 
 ENGINE_SRC_ecc         := rtl/engine/eng_ecc.sv tb/engine/tb_ecc.sv
 ENGINE_SRC_classifier  := rtl/pkg/ficon_pkg.sv rtl/engine/eng_ecc.sv rtl/engine/eng_ram.sv rtl/engine/eng_fifo.sv \
-                          rtl/engine/iu_classifier.sv rtl/engine/park_retry_manager.sv tb/engine/tb_classifier.sv
+                          rtl/engine/classifier_free_list.sv rtl/engine/iu_classifier.sv rtl/engine/park_retry_manager.sv \
+                          tb/engine/tb_classifier.sv
 ENGINE_SRC_scheduler   := rtl/pkg/ficon_pkg.sv rtl/engine/eng_ecc.sv rtl/engine/eng_ram.sv rtl/engine/eng_fifo.sv \
                           rtl/engine/dispatch_scheduler.sv tb/engine/tb_scheduler.sv
 ENGINE_SRC_status      := rtl/pkg/ficon_pkg.sv rtl/engine/status_builder.sv tb/engine/tb_status.sv

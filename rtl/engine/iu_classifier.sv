@@ -62,6 +62,13 @@ module iu_classifier #(
   localparam int K_LOW_W   = $clog2(WINDOW);
   localparam int WIN_ENTRIES = 2 * WINDOW;         // {k mod W, kind} in a window
 
+  // An event on one window, from the event registers of each slice, compared before the slice select.
+  function automatic logic event_on(logic [3:0] valid, logic [3:0][WIN_W-1:0] windows, logic [WIN_ID_W-1:0] window);
+    logic [3:0] match;
+    for (int s = 0; s < 4; s++) match[s] = valid[s] && windows[s] == window[WIN_W-1:0];
+    return match[window[WIN_ID_W-1 -: 2]];
+  endfunction
+
   // INITIALIZATION
   // Every free list is filled with slots 0..1023 after reset, because block RAM keeps its old contents.
   logic [SLOT_W:0] init_count;
@@ -79,14 +86,13 @@ module iu_classifier #(
   logic [3:0][9:0]       free_out;
 
   for (genvar s = 0; s < 4; s++) begin : g_free
-    eng_fifo #(.DEPTH(SLOTS), .WIDTH(SLOT_W), .ECC(1'b1), .PIPELINED(1'b1)) u_free (
+    classifier_free_list u_free (
       .clk, .rst,
       .push      (init_done ? free_valid[s] : 1'b1),
-      .push_data (init_done ? free_slot[s] : init_count[SLOT_W-1:0]),
-      .full      (),
+      .push_slot (init_done ? free_slot[s] : init_count[SLOT_W-1:0]),
       .pop       (free_pop[s]),
       .valid     (free_out_valid[s]),
-      .data      (free_out[s]),
+      .slot      (free_out[s]),
       .count     (),
       .corrected (free_fix[s]),
       .uncorrectable (free_fail[s])
@@ -94,18 +100,19 @@ module iu_classifier #(
   end
 
   // WINDOW STATE
-  logic [WINS-1:0]                  win_on;
-  logic [WINS-1:0][9:0]             win_slot_of;
   logic [15:0]                      next_k_ram [WINS];
   logic [WINS-1:0]                  next_k_set, next_k_one;
   logic [WINS-1:0]                  win_next_dh;  // next expected IU is the data header of the next CCW
   logic [WINS-1:0][WIN_ENTRIES-1:0] rob_valid;
-  wire  [WINDOW-1:0]                lookup_flags, cur_flags;  // DH bits of the stored commands
+  wire  [WINDOW-1:0]                read_flags, cur_flags;  // DH bits of the stored commands
   logic [WINS-1:0]                  advance_k, toggle_dh, drained, written;
   logic [WINS-1:0]                  here, here_next;  // window events of this clock and the next
   logic [15:0]                      drain_next_k;
   logic                             drain_dh;
   logic [WIN_ID_W-1:0]              act_window;
+  logic [3:0]                       win_event, win_event_assign, first_dh, win_delay, win_delay_assign;
+  logic [3:0][WIN_W-1:0]            win_event_window, win_delay_window;
+  logic [3:0][9:0]                  win_event_slot;
 
   // REORDER-BUFFER WRITE
   logic [WIN_ID_W-1:0]    exe_window;
@@ -115,27 +122,29 @@ module iu_classifier #(
   logic [WINDOW-1:0]      flag_mask;
 
   // PIPELINE
-  // An IU passes a check stage (slot-table read, field decode, window search), a lookup stage (table
-  // compare, window state read), an action stage (order and range checks) and an execute stage
-  // (admission, parking, reorder-buffer write, delivery token). Decisions are registered between stages
-  // to keep each clock to a few levels of logic.
+  // An IU passes a check stage (slot-table and window-map read, field decode), a lookup stage (table
+  // compare, window from the map), a read stage (window state read), an action stage (order and range
+  // checks) and an execute stage (admission, parking, reorder-buffer write, delivery token). Decisions
+  // are registered between stages to keep each clock to a few levels of logic.
   logic          check_valid, check_move, check_advance;
   logic          lookup_valid, lookup_move, lookup_advance, lookup_first;
+  logic          read_valid, read_move, read_advance;
   logic          act_valid, act_move, act_advance;
   logic          exe_valid, exe_move, exe_stall;
   logic [159:0]  check_data;
   logic [5:0]    check_bytes;
   logic [15:0]   in_rx_id;
   logic [1:0]    in_slice, check_slice;
-  logic [9:0]    check_slot;
 
   assign check_advance  = !lookup_valid || lookup_advance;
-  assign lookup_advance = !act_valid || act_advance;
+  assign lookup_advance = !read_valid || read_advance;
+  assign read_advance   = !act_valid || act_advance;
   assign act_advance    = !exe_valid || !exe_stall;
   assign fr_iu_ready    = init_done && enable && (!check_valid || check_advance);
   assign check_move     = fr_iu_valid && fr_iu_ready;
   assign lookup_move    = check_valid && check_advance;
-  assign act_move       = lookup_valid && lookup_advance;
+  assign read_move      = lookup_valid && lookup_advance;
+  assign act_move       = read_valid && read_advance;
   assign exe_move      = act_valid && act_advance;
   assign ev_accepted   = check_move;
 
@@ -143,6 +152,7 @@ module iu_classifier #(
     if (rst) begin
       check_valid  <= 1'b0;
       lookup_valid <= 1'b0;
+      read_valid   <= 1'b0;
       act_valid    <= 1'b0;
       exe_valid   <= 1'b0;
     end else begin
@@ -150,6 +160,8 @@ module iu_classifier #(
       else if (check_advance) check_valid <= 1'b0;
       if (lookup_move) lookup_valid <= 1'b1;
       else if (lookup_advance) lookup_valid <= 1'b0;
+      if (read_move) read_valid <= 1'b1;
+      else if (read_advance) read_valid <= 1'b0;
       if (act_move) act_valid <= 1'b1;
       else if (act_advance) act_valid <= 1'b0;
       if (exe_move) exe_valid <= 1'b1;
@@ -160,12 +172,11 @@ module iu_classifier #(
       check_data  <= fr_iu_data[159:0];
       check_bytes <= fr_iu_bytes;
       check_slice <= in_slice;
-      check_slot  <= in_rx_id[9:0];
     end
   end
 
-  // Slice and slot are decoded on the way in, as the check stage decodes them, so that the window
-  // search can start from registers.
+  // Slice and slot are decoded on the way in, as the check stage decodes them, so that the window map
+  // read and the event tracking can start at once.
   always_comb begin
     logic in_dh, in_first;
     in_dh    = fr_iu_data[31:28] == IU_DATAHDR && fr_iu_bytes == 6'd8;
@@ -192,6 +203,28 @@ module iu_classifier #(
     .corrected (table_fix), .uncorrectable(table_fail)
   );
 
+  // WINDOW MAP
+  // The window held by each slot, written at every window event and read with the slot table. Every
+  // word is cleared with the free lists after reset. An event on the IU's slot in the clock of the read
+  // may return a wrong word from the block RAM, so such a read counts as not found.
+  logic [3:0][WIN_W:0]  map_word;          // {window held, window}
+  logic [WIN_W:0]       lookup_map, held_map;
+  logic [3:0]           map_fix, map_fail;
+  logic                 in_collide, check_collide, check_collide_held;
+
+  for (genvar s = 0; s < 4; s++) begin : g_win_map
+    eng_ram #(.DEPTH(SLOTS), .WIDTH(WIN_W + 1), .ECC(1'b1), .PIPELINED(1'b1)) u_map (
+      .clk,
+      .write (init_done ? win_event[s] : 1'b1),
+      .write_address (init_done ? win_event_slot[s] : init_count[SLOT_W-1:0]),
+      .write_data (init_done ? {win_event_assign[s], win_event_window[s]} : '0),
+      .read (check_move), .read_address(table_read_address[9:0]), .read_data(map_word[s]),
+      .corrected (map_fix[s]), .uncorrectable(map_fail[s])
+    );
+  end
+
+  assign in_collide = win_event[in_slice] && win_event_slot[in_slice] == table_read_address[9:0];
+
   // CHECK STAGE
   // The table word arrives in the IU's first lookup clock and is held there, because the next IU's read
   // replaces it one clock later.
@@ -211,20 +244,20 @@ module iu_classifier #(
     logic [31:0] buffer;
   } fields_t;
 
-  fields_t    check_fields, lookup, act;
-  logic [1:0] lookup_slice, act_slice;
-  logic       lookup_found, act_found;
-  logic [WIN_W-1:0] lookup_local, act_local;
+  fields_t    check_fields, lookup, lookup_out, read_fields, act;
+  logic [1:0] lookup_slice, read_slice, act_slice;
+  logic       lookup_found, read_found, act_found;
+  logic [WIN_W-1:0] lookup_local, read_local, act_local;
   logic       device_match, ox_match;
   logic [8:0] lookup_device, held_device;
   logic [15:0] lookup_ox, held_ox;
-  fields_t    lookup_out;
+  logic       read_device_match, read_ox_match, read_device_ok;
   logic       act_device_match, act_ox_match, act_device_ok;
   logic [WIN_ENTRIES-1:0] act_entry_hot;
-  logic [WIN_ENTRIES-1:0] lookup_rob_row, act_rob_row;
-  logic [WINDOW-1:0]      lookup_dh_row, act_dh_row;
+  logic [WIN_ENTRIES-1:0] read_rob_row, act_rob_row;
+  logic [WINDOW-1:0]      read_dh_row, act_dh_row;
   logic [K_LOW_W-1:0]     act_next_low;
-  logic                   lookup_write, act_write;
+  logic                   read_write, act_write;
 
   always_comb begin
     logic [31:0] word0, word1;
@@ -253,67 +286,38 @@ module iu_classifier #(
     end
   end
 
-  // WINDOW SEARCH
-  // The windows of the IU's slice are compared with its slot here, two stages ahead of the action stage.
-  // Every event on those windows from the clock of the compare on is collected, and the action stage
-  // takes the window as its own only if none has touched it.
-  logic [WINDOWS-1:0] check_hit, check_pick, lookup_pick, here_check, here_lookup, lookup_touched;
-  logic       act_stale;
+  // WINDOW EVENTS ON THE IU
+  // Every event on a window of the IU's slice from the clock of the map read on is collected, and the
+  // read stage takes the window from the map as its own only if none has touched it.
+  logic [WINDOWS-1:0] here_in, here_check, here_lookup, check_touched, lookup_touched;
+  logic               read_stale, act_stale;
 
-  // The lowest hit is taken, each window against all below it at once rather than along a chain.
-  always_comb begin
+  always_comb
     for (int w = 0; w < WINDOWS; w++) begin
-      check_hit[w]   = win_on[{check_slice, WIN_W'(w)}] && win_slot_of[{check_slice, WIN_W'(w)}] == check_slot;
+      here_in[w]     = here[{in_slice, WIN_W'(w)}];
       here_check[w]  = here[{check_slice, WIN_W'(w)}];
       here_lookup[w] = here[{lookup_slice, WIN_W'(w)}];
     end
-    for (int w = 0; w < WINDOWS; w++)
-      check_pick[w] = check_hit[w] && (check_hit & ((WINDOWS'(1) << w) - 1'b1)) == '0;
+
+  always_ff @(posedge clk) begin
+    if (check_move) begin
+      check_touched <= here_in;
+      check_collide <= in_collide;
+    end else begin
+      check_touched <= check_touched | here_check;
+    end
+    if (lookup_move) lookup_touched <= check_touched | here_check;
+    else lookup_touched <= lookup_touched | here_lookup;
   end
 
   // LOOKUP STAGE
-  // The distance of the IU from the next expected CCW of its window is carried into the action stage
-  // and kept up to date there from the drain, so the range check starts from a register.
-  logic [15:0] lookup_next_k, lookup_k_ahead, act_k_ahead, done_k;
-  logic        act_next_zero;
-  logic        lookup_next_dh, act_next_dh, done_valid, done_dh, done_advance, done_toggle;
-  logic [WIN_ID_W-1:0] done_window, lookup_window;
-  logic [WINS-1:0]     lookup_hot, done_hot;  // one-hot copies of lookup_window and done_window
-  logic [WIN_ENTRIES-1:0]  done_clear;
+  logic [WIN_ID_W-1:0] read_window;
+  logic [WINS-1:0]     read_hot;   // one-hot copy of read_window
 
   always_comb begin
-    lookup_found = lookup_pick != '0;
-    lookup_local = '0;
-    for (int w = 0; w < WINDOWS; w++)
-      if (lookup_pick[w]) lookup_local |= WIN_W'(w);
-    lookup_window = {lookup_slice, lookup_local};
-  end
-
-  always_comb begin
-    logic done_here;
-    lookup_next_dh = 1'b0;
-    lookup_rob_row = '0;
-    lookup_dh_row  = lookup_found ? lookup_flags : '0;
-    for (int w = 0; w < WINS; w++)
-      if (lookup_hot[w]) begin
-        lookup_next_dh |= win_next_dh[w];
-        lookup_rob_row |= rob_valid[w];
-      end
-    if (!lookup_found) lookup_next_k = '0;
-    else if ((lookup_hot & next_k_set) != '0) lookup_next_k = 16'((lookup_hot & next_k_one) != '0);
-    else lookup_next_k = next_k_ram[lookup_window];
-
-    // The changes of this clock are applied as the window state applies them.
-    done_here    = done_valid && (lookup_hot & done_hot) != '0;
-    lookup_write = rob_write && exe_window == lookup_window;
-    lookup_k_ahead = lookup.ccw_index - lookup_next_k;
-    if (done_here && done_advance) begin
-      lookup_next_k  = done_k;
-      lookup_k_ahead = lookup.ccw_index - done_k;
-    end
-    if (done_here && done_toggle) lookup_next_dh = done_dh;
-    lookup_rob_row = (lookup_rob_row | (lookup_write ? set_mask : '0)) & ~(done_here ? done_clear : '0);
-    if (lookup_write) lookup_dh_row = (lookup_dh_row & ~flag_mask) | (flag_mask & {WINDOW{dh_bit}});
+    lookup_map    = lookup_first ? map_word[lookup_slice] : held_map;
+    lookup_found  = lookup_map[WIN_W] && !check_collide_held;
+    lookup_local  = lookup_found ? lookup_map[WIN_W-1:0] : '0;
     lookup_device = lookup_first ? table_device : held_device;
     lookup_ox     = lookup_first ? table_ox : held_ox;
     device_match  = lookup_device == lookup.device[10:2];
@@ -329,39 +333,110 @@ module iu_classifier #(
 
   always_ff @(posedge clk) begin
     if (lookup_move) begin
-      lookup       <= check_fields;
-      lookup_slice <= check_slice;
-      lookup_pick  <= check_pick;
-      for (int w = 0; w < WINS; w++) lookup_hot[w] <= check_slice == 2'(w / WINDOWS) && check_pick[w % WINDOWS];
+      lookup             <= check_fields;
+      lookup_slice       <= check_slice;
+      check_collide_held <= check_collide;
     end
-    if (lookup_move) lookup_touched <= here_check;
-    else lookup_touched <= lookup_touched | here_lookup;
-    if (act_move) act_stale <= (lookup_pick & (lookup_touched | here_lookup)) != '0;
-    else act_stale <= act_stale || here[act_window];
     if (lookup_first) begin
       held_device <= table_device;
       held_ox     <= table_ox;
+      held_map    <= map_word[lookup_slice];
     end
+    if (read_move) begin
+      read_fields       <= lookup_out;
+      read_slice        <= lookup_slice;
+      read_found        <= lookup_found;
+      read_local        <= lookup_local;
+      read_window       <= {lookup_slice, lookup_local};
+      for (int w = 0; w < WINS; w++)
+        read_hot[w] <= lookup_found && lookup_slice == 2'(w / WINDOWS) && lookup_local == WIN_W'(w % WINDOWS);
+      read_stale        <= ((lookup_touched | here_lookup) & (WINDOWS'(1) << lookup_local)) != '0;
+      read_device_match <= device_match;
+      read_ox_match     <= ox_match;
+      read_device_ok    <= lookup.device < 16'(DEVICES);
+    end else begin
+      read_stale <= read_stale || event_on(win_event, win_event_window, read_window);
+    end
+  end
+
+  // READ STAGE
+  // The distance of the IU from the next expected CCW of its window is carried into the action stage
+  // and kept up to date there from the drain, so the range check starts from a register. Each source of
+  // the next expected CCW has its own subtraction, and only the result is selected.
+  logic [15:0] read_k_ahead, act_k_ahead, done_k, read_less_one;
+  logic        read_next_zero, act_next_zero, done_zero;
+  logic [K_LOW_W-1:0] read_next_low;
+  logic        read_next_dh, act_next_dh, done_valid, done_dh, done_advance, done_toggle;
+  logic [WIN_ID_W-1:0] done_window;
+  logic [WINS-1:0]     done_hot;  // one-hot copy of done_window
+  logic [WIN_ENTRIES-1:0]  done_clear;
+
+  always_ff @(posedge clk)
+    if (read_move) read_less_one <= lookup_out.ccw_index - 1'b1;
+
+  always_comb begin
+    logic        done_here, flag_set, flag_one;
+    logic [15:0] ram_k;
+    read_next_dh = 1'b0;
+    read_rob_row = '0;
+    read_dh_row  = read_found ? read_flags : '0;
+    for (int w = 0; w < WINS; w++)
+      if (read_hot[w]) begin
+        read_next_dh |= win_next_dh[w];
+        read_rob_row |= rob_valid[w];
+      end
+    flag_set = (read_hot & next_k_set) != '0;
+    flag_one = (read_hot & next_k_one) != '0;
+    ram_k    = next_k_ram[read_window];
+
+    // The changes of this clock are applied as the window state applies them.
+    done_here  = done_valid && (read_hot & done_hot) != '0;
+    read_write = rob_write && exe_window == read_window;
+    if (done_here && done_advance) begin
+      read_k_ahead   = read_fields.ccw_index - done_k;
+      read_next_zero = done_zero;
+      read_next_low  = done_k[K_LOW_W-1:0];
+    end else if (!read_found) begin
+      read_k_ahead   = read_fields.ccw_index;
+      read_next_zero = 1'b1;
+      read_next_low  = '0;
+    end else if (flag_set) begin
+      read_k_ahead   = flag_one ? read_less_one : read_fields.ccw_index;
+      read_next_zero = !flag_one;
+      read_next_low  = K_LOW_W'(flag_one);
+    end else begin
+      read_k_ahead   = read_fields.ccw_index - ram_k;
+      read_next_zero = ram_k == '0;
+      read_next_low  = ram_k[K_LOW_W-1:0];
+    end
+    if (done_here && done_toggle) read_next_dh = done_dh;
+    read_rob_row = (read_rob_row | (read_write ? set_mask : '0)) & ~(done_here ? done_clear : '0);
+    if (read_write) read_dh_row = (read_dh_row & ~flag_mask) | (flag_mask & {WINDOW{dh_bit}});
+  end
+
+  always_ff @(posedge clk) begin
+    if (act_move) act_stale <= read_stale || event_on(win_event, win_event_window, read_window);
+    else act_stale <= act_stale || event_on(win_event, win_event_window, act_window);
     if (act_move) begin
-      act              <= lookup_out;
-      act_slice        <= lookup_slice;
-      act_found        <= lookup_found;
-      act_local        <= lookup_local;
-      act_device_match <= device_match;
-      act_ox_match     <= ox_match;
-      act_device_ok    <= lookup.device < 16'(DEVICES);
-      act_k_ahead      <= lookup_k_ahead;
-      act_next_zero    <= lookup_next_k == '0;
-      act_next_dh      <= lookup_next_dh;
-      act_entry_hot    <= WIN_ENTRIES'(1) << {lookup.ccw_index[K_LOW_W-1:0], lookup.is_dh};
-      act_rob_row      <= lookup_rob_row;
-      act_dh_row       <= lookup_dh_row;
-      act_next_low     <= lookup_next_k[K_LOW_W-1:0];
+      act              <= read_fields;
+      act_slice        <= read_slice;
+      act_found        <= read_found;
+      act_local        <= read_local;
+      act_device_match <= read_device_match;
+      act_ox_match     <= read_ox_match;
+      act_device_ok    <= read_device_ok;
+      act_k_ahead      <= read_k_ahead;
+      act_next_zero    <= read_next_zero;
+      act_next_dh      <= read_next_dh;
+      act_entry_hot    <= WIN_ENTRIES'(1) << {read_fields.ccw_index[K_LOW_W-1:0], read_fields.is_dh};
+      act_rob_row      <= read_rob_row;
+      act_dh_row       <= read_dh_row;
+      act_next_low     <= read_next_low;
     end else begin
       if (done_valid && done_window == act_window) begin
         if (done_advance) begin
           act_k_ahead   <= act.ccw_index - done_k;
-          act_next_zero <= done_k == '0;
+          act_next_zero <= done_zero;
           act_next_low  <= done_k[K_LOW_W-1:0];
         end
         if (done_toggle) act_next_dh <= done_dh;
@@ -517,8 +592,9 @@ module iu_classifier #(
   logic exe_window_event;
 
   always_ff @(posedge clk)
-    if (exe_move) exe_window_event <= here[act_window] || here_next[act_window];
-    else exe_window_event <= exe_window_event || here_next[exe_window];
+    if (exe_move) exe_window_event <= event_on(win_event, win_event_window, act_window) ||
+                                      event_on(win_delay, win_delay_window, act_window);
+    else exe_window_event <= exe_window_event || event_on(win_delay, win_delay_window, exe_window);
 
   always_comb begin
     exe_admit      = exe_class == CLS_FIRST && !park_nonempty[exe_slice] && free_out_valid[exe_slice];
@@ -567,7 +643,9 @@ module iu_classifier #(
   logic [15:0] drain_out_k;
   logic        drain_out_dh, drain_go;
   rob_entry_t  drain_entry;
-  slice_op_t   drain_out_op;
+  slice_op_t   drain_out_op, drain_bus_op;
+  logic        drain_bus_valid;
+  logic [1:0]  drain_bus_slice;
   logic        rob_fix, rob_fail;
   logic        drain_read_valid;
 
@@ -652,7 +730,7 @@ module iu_classifier #(
     drain_stale    = (cur_stale & drain_k_hot) != '0;
     drain_entry_ok = (cur_valid & drain_hot & (drain_first ? '1 : ~cur_tokened)) != '0 && !event_near;
     drain_go       = active && drain_entry_ok && drain_room;
-    pipe_busy      = drain_read_valid || drain_out_valid;
+    pipe_busy      = drain_read_valid || drain_out_valid || drain_bus_valid;
     direct_wait    = !active && token_valid && !token[WIN_ID_W] && direct_valid;
     direct_go      = direct_wait && !pipe_busy && op_room[direct_slice];
     token_pop      = !active && token_valid && (token[WIN_ID_W] || direct_go);
@@ -666,17 +744,26 @@ module iu_classifier #(
   logic [15:0]            token_next_k;
   logic                   token_next_dh;
   logic [9:0]             drain_slot;
+  logic [3:0][9:0]        window_slot;
+
+  // The slot of every window is kept in LUT RAM for the drain, one RAM a slice, written at each event.
+  for (genvar s = 0; s < 4; s++) begin : g_win_slot
+    logic [9:0] slot_ram [WINDOWS];
+
+    always_ff @(posedge clk)
+      if (win_event[s]) slot_ram[win_event_window[s]] <= win_event_slot[s];
+    assign window_slot[s] = slot_ram[drain_window[WIN_W-1:0]];
+  end
 
   always_comb begin
     next_row_valid   = '0;
     token_next_dh    = 1'b0;
-    drain_slot       = '0;
+    drain_slot       = window_slot[drain_window[WIN_ID_W-1 -: 2]];
     for (int w = 0; w < WINS; w++) begin
       if (next_drain_hot[w]) begin
         next_row_valid   |= rob_valid[w];
       end
       if (token_hot[w]) token_next_dh |= win_next_dh[w];
-      if (drain_window_hot[w]) drain_slot |= win_slot_of[w];
     end
     if ((token_hot & next_k_set) != '0) token_next_k = 16'((token_hot & next_k_one) != '0);
     else token_next_k = next_k_ram[token[WIN_ID_W-1:0]];
@@ -736,11 +823,13 @@ module iu_classifier #(
     .clk,
     .write (rob_write), .write_address({exe_window, exe_entry}),
     .write_data ({exe_op.ox_id, exe_op.device, exe_op.command, exe_op.ccw_flags, exe_op.count, exe_op.buffer}),
-    .read (drain_go), .read_address({drain_window, drain_k[K_LOW_W-1:0], drain_dh}), .read_data(drain_entry),
+    .read (1'b1), .read_address({drain_window, drain_k[K_LOW_W-1:0], drain_dh}), .read_data(drain_entry),
     .corrected (rob_fix), .uncorrectable(rob_fail)
   );
 
-  // The entry leaves the pipelined buffer RAM two clocks after its read.
+  // The entry leaves the pipelined buffer RAM two clocks after its read and is registered once more after
+  // the check bits are decoded. The RAM reads the drain position in every clock, so only the ECC flags of
+  // a drained entry count.
   logic        drain_read_dh;
   logic [1:0]  drain_read_slice;
   logic [9:0]  drain_read_slot;
@@ -779,6 +868,13 @@ module iu_classifier #(
     drain_out_op.buffer    = drain_entry.buffer;
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) drain_bus_valid <= 1'b0;
+    else drain_bus_valid <= drain_out_valid;
+    drain_bus_slice <= drain_out_slice;
+    drain_bus_op    <= drain_out_op;
+  end
+
   // The drain updates the window state one clock late, through registers, which keeps drain_go off the
   // enables of all 32 windows. Until then the window still shows the drained entry as held at its old
   // next expected CCW, which gives the same in-order result, and the lookup stage forwards the update.
@@ -790,6 +886,7 @@ module iu_classifier #(
     done_window  <= drain_window;
     done_hot     <= drain_window_hot;
     done_k       <= drain_next_k;
+    done_zero    <= drain_next_k == '0;
     done_dh      <= !drain_dh;
     done_advance <= drain_dh || !drain_has_dh;
     done_toggle  <= drain_dh || drain_has_dh;
@@ -798,9 +895,7 @@ module iu_classifier #(
 
   // WINDOW EVENTS
   // Assignments wait two clocks for the slot's first-command DH bit, and releases wait with them to keep order.
-  logic [3:0]      win_event, win_event_assign, first_dh, win_delay, win_delay_assign;
-  logic [3:0][WIN_W-1:0] win_event_window, win_delay_window;
-  logic [3:0][9:0] win_event_slot, win_delay_slot;
+  logic [3:0][9:0] win_delay_slot;
   logic [3:0]      dh_fix, dh_fail;
   logic            admit_write, admit_dh;
   logic [1:0]      admit_slice;
@@ -857,11 +952,6 @@ module iu_classifier #(
       if (rst || here[w]) rob_valid[w] <= '0;
       else rob_valid[w] <= (rob_valid[w] | (written[w] ? set_mask : '0)) & ~(drained[w] ? done_clear : '0);
 
-      if (rst) win_on[w] <= 1'b0;
-      else if (here[w]) win_on[w] <= win_event_assign[w / WINDOWS];
-
-      if (here[w]) win_slot_of[w] <= win_event_slot[w / WINDOWS];
-
       if (here[w]) begin
         next_k_set[w] <= 1'b1;
         next_k_one[w] <= !(win_event_assign[w / WINDOWS] && first_dh[w / WINDOWS]);
@@ -883,7 +973,7 @@ module iu_classifier #(
       if (rob_write && exe_entry == {K_LOW_W'(p), 1'b0}) flag_ram[exe_window] <= dh_bit;
       flag_held <= flag_ram[next_drain_window];
     end
-    assign lookup_flags[p] = flag_ram[lookup_window];
+    assign read_flags[p] = flag_ram[read_window];
     assign cur_flags[p]    = flag_held;
   end
 
@@ -931,8 +1021,8 @@ module iu_classifier #(
   always_comb begin
     plan_any     = plan_resume | plan_side;
     resume_slice = {plan_resume[3] | plan_resume[2], plan_resume[3] | plan_resume[1]};
-    bus_free     = !drain_out_valid && !direct_go;
-    resume_go    = !drain_out_valid && !direct_wait && resume_pick ? plan_resume & resume_want : 4'h0;
+    bus_free     = !drain_bus_valid && !direct_go;
+    resume_go    = !drain_bus_valid && !direct_wait && resume_pick ? plan_resume & resume_want : 4'h0;
     side_ready   = bus_free && !resume_pick ? plan_side & side_want : 4'h0;
     resume_any   = resume_go != '0;
     side_any     = side_ready != '0;
@@ -941,14 +1031,14 @@ module iu_classifier #(
     resume_op.slot  = free_out[resume_slice];
     resume_op.first = 1'b1;
 
-    if (drain_out_valid) bus_slice = drain_out_slice;
+    if (drain_bus_valid) bus_slice = drain_bus_slice;
     else if (direct_go) bus_slice = direct_slice;
     else bus_slice = {plan_any[3] | plan_any[2], plan_any[3] | plan_any[1]};
-    bus_valid = drain_out_valid || direct_go || resume_any || side_any;
+    bus_valid = drain_bus_valid || direct_go || resume_any || side_any;
 
     // Data are selected by and-or with one-hot selects.
-    bus_op = {$bits(slice_op_t){drain_out_valid}} & drain_out_op;
-    bus_op |= {$bits(slice_op_t){!drain_out_valid && direct_go}} & direct_op;
+    bus_op = {$bits(slice_op_t){drain_bus_valid}} & drain_bus_op;
+    bus_op |= {$bits(slice_op_t){!drain_bus_valid && direct_go}} & direct_op;
     for (int s = 0; s < 4; s++) begin
       slice_op_t parked;
       parked       = park_head_op[s];
@@ -1012,8 +1102,8 @@ module iu_classifier #(
 
   // OP FIFOS
   // Room counts one op more than the FIFO holds, for the one in the bus register, and one more because
-  // the flag is registered. The drain samples its flag a clock late and has three ops in flight, so it
-  // starts only with six entries free. A FIFO gains at most one op a clock, so both margins hold.
+  // the flag is registered. The drain samples its flag a clock late and has four ops in flight, so it
+  // starts only with seven entries free. A FIFO gains at most one op a clock, so both margins hold.
   for (genvar s = 0; s < 4; s++) begin : g_op
     eng_fifo #(.DEPTH(OP_DEPTH), .WIDTH($bits(slice_op_t)), .ECC(1'b0)) u_op (
       .clk, .rst,
@@ -1021,13 +1111,13 @@ module iu_classifier #(
       .pop (op_valid[s] && op_ready[s]), .valid(op_valid[s]), .data(op[s]),
       .count (op_count[s]), .corrected(), .uncorrectable()
     );
-    assign op_room2[s] = op_count[s] <= OP_COUNT_W'(OP_DEPTH - 6);
+    assign op_room2[s] = op_count[s] <= OP_COUNT_W'(OP_DEPTH - 7);
   end
 
   always_ff @(posedge clk)
     for (int s = 0; s < 4; s++) op_room[s] <= op_count[s] <= OP_COUNT_W'(OP_DEPTH - 3);
 
-  assign quiet = !check_valid && !lookup_valid && !act_valid && !exe_valid && !token_push && token_count == '0 && !token_valid &&
+  assign quiet = !check_valid && !lookup_valid && !read_valid && !act_valid && !exe_valid && !token_push && token_count == '0 && !token_valid &&
                  !active && !pipe_busy && op_push_held == '0;
 
   // EVENTS
@@ -1035,6 +1125,6 @@ module iu_classifier #(
   assign ev_header_drop   = exe_go && exe_class == CLS_DROP_HEADER;
   assign ev_order_drop    = (exe_go && (exe_class == CLS_DROP_ORDER || (exe_class == CLS_ROB && !exe_rob_ok))) || stale_dh;
   assign ev_held          = rob_write && exe_held;
-  assign ev_corrected     = |{free_fix, dh_fix, table_fix, rob_fix};
-  assign ev_uncorrectable = |{free_fail, dh_fail, table_fail, rob_fail};
+  assign ev_corrected     = |{free_fix, dh_fix, table_fix, map_fix, rob_fix && drain_out_valid};
+  assign ev_uncorrectable = |{free_fail, dh_fail, table_fail, map_fail, rob_fail && drain_out_valid};
 endmodule
