@@ -290,6 +290,7 @@ module iu_classifier #(
   // Every event on a window of the IU's slice from the clock of the map read on is collected, and the
   // read stage takes the window from the map as its own only if none has touched it.
   logic [WINDOWS-1:0] here_in, here_check, here_lookup, check_touched, lookup_touched;
+  logic [WINDOWS-1:0] read_touched, read_local_hot, here_read;
   logic               read_stale, act_stale;
 
   always_comb
@@ -297,6 +298,7 @@ module iu_classifier #(
       here_in[w]     = here[{in_slice, WIN_W'(w)}];
       here_check[w]  = here[{check_slice, WIN_W'(w)}];
       here_lookup[w] = here[{lookup_slice, WIN_W'(w)}];
+      here_read[w]   = here[{read_slice, WIN_W'(w)}];
     end
 
   always_ff @(posedge clk) begin
@@ -313,6 +315,14 @@ module iu_classifier #(
   // LOOKUP STAGE
   logic [WIN_ID_W-1:0] read_window;
   logic [WINS-1:0]     read_hot;   // one-hot copy of read_window
+  logic [15:0] read_k_ahead, act_k_ahead, done_k, read_less_one, read_ram_k;
+  logic        done_here, ram_done_here;
+  logic        read_next_zero, act_next_zero, done_zero;
+  logic [K_LOW_W-1:0] read_next_low;
+  logic        read_next_dh, act_next_dh, done_valid, done_dh, done_advance, done_toggle;
+  logic [WIN_ID_W-1:0] done_window;
+  logic [WINS-1:0]     done_hot;  // one-hot copy of done_window
+  logic [WIN_ENTRIES-1:0]  done_clear;
 
   always_comb begin
     lookup_map    = lookup_first ? map_word[lookup_slice] : held_map;
@@ -350,33 +360,35 @@ module iu_classifier #(
       read_window       <= {lookup_slice, lookup_local};
       for (int w = 0; w < WINS; w++)
         read_hot[w] <= lookup_found && lookup_slice == 2'(w / WINDOWS) && lookup_local == WIN_W'(w % WINDOWS);
-      read_stale        <= ((lookup_touched | here_lookup) & (WINDOWS'(1) << lookup_local)) != '0;
+      read_touched      <= lookup_touched | here_lookup;
+      read_local_hot    <= WINDOWS'(1) << lookup_local;
+      read_ram_k        <= ram_done_here && done_advance ? done_k : next_k_ram[{lookup_slice, lookup_local}];
       read_device_match <= device_match;
       read_ox_match     <= ox_match;
       read_device_ok    <= lookup.device < 16'(DEVICES);
     end else begin
-      read_stale <= read_stale || event_on(win_event, win_event_window, read_window);
+      read_touched <= read_touched | here_read;
+      if (done_here && done_advance) read_ram_k <= done_k;
     end
   end
+
+  // The next expected CCW of the window is read from LUT RAM as the IU enters the read stage, and the
+  // drain's updates are applied to the copy from then on.
+  assign ram_done_here = done_valid && done_window == {lookup_slice, lookup_local};
+  assign read_stale    = (read_touched & read_local_hot) != '0;
 
   // READ STAGE
   // The distance of the IU from the next expected CCW of its window is carried into the action stage
   // and kept up to date there from the drain, so the range check starts from a register. Each source of
   // the next expected CCW has its own subtraction, and only the result is selected.
-  logic [15:0] read_k_ahead, act_k_ahead, done_k, read_less_one;
-  logic        read_next_zero, act_next_zero, done_zero;
-  logic [K_LOW_W-1:0] read_next_low;
-  logic        read_next_dh, act_next_dh, done_valid, done_dh, done_advance, done_toggle;
-  logic [WIN_ID_W-1:0] done_window;
-  logic [WINS-1:0]     done_hot;  // one-hot copy of done_window
-  logic [WIN_ENTRIES-1:0]  done_clear;
 
   always_ff @(posedge clk)
     if (read_move) read_less_one <= lookup_out.ccw_index - 1'b1;
 
+  assign done_here = done_valid && (read_hot & done_hot) != '0;
+
   always_comb begin
-    logic        done_here, flag_set, flag_one;
-    logic [15:0] ram_k;
+    logic flag_set, flag_one;
     read_next_dh = 1'b0;
     read_rob_row = '0;
     read_dh_row  = read_found ? read_flags : '0;
@@ -387,10 +399,8 @@ module iu_classifier #(
       end
     flag_set = (read_hot & next_k_set) != '0;
     flag_one = (read_hot & next_k_one) != '0;
-    ram_k    = next_k_ram[read_window];
 
     // The changes of this clock are applied as the window state applies them.
-    done_here  = done_valid && (read_hot & done_hot) != '0;
     read_write = rob_write && exe_window == read_window;
     if (done_here && done_advance) begin
       read_k_ahead   = read_fields.ccw_index - done_k;
@@ -405,9 +415,9 @@ module iu_classifier #(
       read_next_zero = !flag_one;
       read_next_low  = K_LOW_W'(flag_one);
     end else begin
-      read_k_ahead   = read_fields.ccw_index - ram_k;
-      read_next_zero = ram_k == '0;
-      read_next_low  = ram_k[K_LOW_W-1:0];
+      read_k_ahead   = read_fields.ccw_index - read_ram_k;
+      read_next_zero = read_ram_k == '0;
+      read_next_low  = read_ram_k[K_LOW_W-1:0];
     end
     if (done_here && done_toggle) read_next_dh = done_dh;
     read_rob_row = (read_rob_row | (read_write ? set_mask : '0)) & ~(done_here ? done_clear : '0);
@@ -534,7 +544,7 @@ module iu_classifier #(
   logic [3:0] exe_slice_hot;
   logic       exe_first;
   logic       exe_held, exe_admit, exe_park, exe_rob_ok, exe_wants_fifo, exe_go, exe_pushes;
-  logic [3:0] op_room, op_room2;
+  logic [3:0] op_room, op_room_next, op_room2;
   logic       drain_out_valid;
   logic [WIN_ENTRIES-1:0] clear_mask;
   logic        stale_dh;
@@ -633,7 +643,7 @@ module iu_classifier #(
   logic        token_valid, token_pop, direct_valid, direct_pop;
   logic [1:0]  direct_slice;
   slice_op_t   direct_op;
-  logic        active, drain_first, drain_entry_ok, pipe_busy, direct_go, direct_wait;
+  logic        active, drain_first, drain_entry_ok, pipe_busy, direct_go, direct_wait, drain_start;
   logic [WIN_ID_W-1:0] drain_window;
   logic [WINS-1:0]     drain_window_hot, token_hot;
   logic [15:0] drain_k;
@@ -705,13 +715,21 @@ module iu_classifier #(
   assign next_drain_hot    = active ? drain_window_hot : token_hot;
 
   // The head token waits in a register with its window decoded one-hot, so that the window rows are
-  // read by and-or. This adds a clock between tokens only when the queue runs empty.
+  // read by and-or. A window token also waits one clock at the head for its next expected CCW to be
+  // registered, which adds two clocks between tokens only when the queue runs empty.
+  logic token_fresh;
+
   assign queue_pop = queue_valid && (!token_valid || token_pop);
 
   always_ff @(posedge clk) begin
-    if (rst) token_valid <= 1'b0;
-    else if (queue_pop) token_valid <= 1'b1;
-    else if (token_pop) token_valid <= 1'b0;
+    if (rst) begin
+      token_valid <= 1'b0;
+      token_fresh <= 1'b0;
+    end else begin
+      if (queue_pop) token_valid <= 1'b1;
+      else if (token_pop) token_valid <= 1'b0;
+      token_fresh <= queue_pop;
+    end
     if (queue_pop) begin
       token <= queue_token;
       for (int w = 0; w < WINS; w++) token_hot[w] <= queue_token[WIN_ID_W-1:0] == WIN_ID_W'(w);
@@ -732,10 +750,18 @@ module iu_classifier #(
     drain_go       = active && drain_entry_ok && drain_room;
     pipe_busy      = drain_read_valid || drain_out_valid || drain_bus_valid;
     direct_wait    = !active && token_valid && !token[WIN_ID_W] && direct_valid;
-    direct_go      = direct_wait && !pipe_busy && op_room[direct_slice];
-    token_pop      = !active && token_valid && (token[WIN_ID_W] || direct_go);
+    drain_start    = !active && token_valid && token[WIN_ID_W] && !token_fresh;
+    token_pop      = drain_start || direct_go;
     direct_pop     = direct_go;
   end
+
+  // A direct op is released from a register. The test is made a clock ahead, against the room flag the
+  // op FIFO will show then, and never in the clock of a release, so nothing that it looked at can change
+  // before the op goes. Direct ops therefore leave at most every other clock.
+  always_ff @(posedge clk)
+    if (rst) direct_go <= 1'b0;
+    else direct_go <= direct_wait && !direct_go && !drain_read_valid && !drain_out_valid &&
+                      op_room_next[direct_slice];
 
   assign drain_next_k = drain_k + 1'b1;
 
@@ -769,11 +795,23 @@ module iu_classifier #(
     else token_next_k = next_k_ram[token[WIN_ID_W-1:0]];
   end
 
+  // The head token's next expected CCW is registered with the drain's update of this clock applied, so
+  // that the drain starts from registers.
+  logic [15:0] token_k;
+  logic        token_dh, token_done;
+
+  assign token_done = done_valid && (token_hot & done_hot) != '0;
+
+  always_ff @(posedge clk) begin
+    token_k  <= token_done && done_advance ? done_k : token_next_k;
+    token_dh <= token_done && done_toggle ? done_dh : token_next_dh;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
     end else begin
-      if (!active && token_valid && token[WIN_ID_W]) begin
+      if (drain_start) begin
         active       <= 1'b1;
         drain_first  <= 1'b1;
         drain_window     <= token[WIN_ID_W-1:0];
@@ -789,10 +827,10 @@ module iu_classifier #(
     event_near     <= ((here_next | here) & next_drain_hot) != '0;
     drain_room     <= op_room2[next_drain_window[WIN_ID_W-1 -: 2]];
     if (!active) begin
-      drain_k     <= token_next_k;
-      drain_dh    <= token_next_dh;
-      drain_hot   <= WIN_ENTRIES'(1) << {token_next_k[K_LOW_W-1:0], token_next_dh};
-      drain_k_hot <= WINDOW'(1) << token_next_k[K_LOW_W-1:0];
+      drain_k     <= token_k;
+      drain_dh    <= token_dh;
+      drain_hot   <= WIN_ENTRIES'(1) << {token_k[K_LOW_W-1:0], token_dh};
+      drain_k_hot <= WINDOW'(1) << token_k[K_LOW_W-1:0];
     end else if (drain_go) begin
       if (drain_dh || drain_has_dh) drain_hot <= {drain_hot[WIN_ENTRIES-2:0], drain_hot[WIN_ENTRIES-1]};
       else drain_hot <= {drain_hot[WIN_ENTRIES-3:0], drain_hot[WIN_ENTRIES-1 -: 2]};
@@ -1114,8 +1152,10 @@ module iu_classifier #(
     assign op_room2[s] = op_count[s] <= OP_COUNT_W'(OP_DEPTH - 7);
   end
 
-  always_ff @(posedge clk)
-    for (int s = 0; s < 4; s++) op_room[s] <= op_count[s] <= OP_COUNT_W'(OP_DEPTH - 3);
+  always_comb
+    for (int s = 0; s < 4; s++) op_room_next[s] = op_count[s] <= OP_COUNT_W'(OP_DEPTH - 3);
+
+  always_ff @(posedge clk) op_room <= op_room_next;
 
   assign quiet = !check_valid && !lookup_valid && !read_valid && !act_valid && !exe_valid && !token_push && token_count == '0 && !token_valid &&
                  !active && !pipe_busy && op_push_held == '0;
