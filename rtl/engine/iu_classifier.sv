@@ -827,24 +827,40 @@ module iu_classifier #(
     event_near     <= ((here_next | here) & next_drain_hot) != '0;
     drain_room     <= op_room2[next_drain_window[WIN_ID_W-1 -: 2]];
     if (!active) begin
-      drain_k     <= token_k;
-      drain_dh    <= token_dh;
-      drain_hot   <= WIN_ENTRIES'(1) << {token_k[K_LOW_W-1:0], token_dh};
-      drain_k_hot <= WINDOW'(1) << token_k[K_LOW_W-1:0];
+      drain_hot <= WIN_ENTRIES'(1) << {token_k[K_LOW_W-1:0], token_dh};
     end else if (drain_go) begin
       if (drain_dh || drain_has_dh) drain_hot <= {drain_hot[WIN_ENTRIES-2:0], drain_hot[WIN_ENTRIES-1]};
       else drain_hot <= {drain_hot[WIN_ENTRIES-3:0], drain_hot[WIN_ENTRIES-1 -: 2]};
-      if (drain_dh || !drain_has_dh) drain_k_hot <= {drain_k_hot[WINDOW-2:0], drain_k_hot[WINDOW-1]};
-      if (drain_dh) begin
-        drain_dh <= 1'b0;
-        drain_k  <= drain_next_k;
-      end else if (drain_has_dh) begin
-        drain_dh <= 1'b1;
-      end else begin
-        drain_k <= drain_next_k;
-      end
     end
   end
+
+  // The CCW and kind of the drain position follow the drain one clock late, from the done registers,
+  // and are forwarded until then. This keeps drain_go and the DH flag it selects off their enables.
+  logic [15:0]       drain_k_held;
+  logic [WINDOW-1:0] drain_k_hot_held;
+  logic              drain_dh_held;
+
+  always_comb begin
+    drain_k     = drain_k_held;
+    drain_k_hot = drain_k_hot_held;
+    drain_dh    = drain_dh_held;
+    if (done_valid && done_advance) begin
+      drain_k     = done_k;
+      drain_k_hot = {drain_k_hot_held[WINDOW-2:0], drain_k_hot_held[WINDOW-1]};
+    end
+    if (done_valid && done_toggle) drain_dh = done_dh;
+  end
+
+  always_ff @(posedge clk)
+    if (!active) begin
+      drain_k_held     <= token_k;
+      drain_dh_held    <= token_dh;
+      drain_k_hot_held <= WINDOW'(1) << token_k[K_LOW_W-1:0];
+    end else begin
+      drain_k_held     <= drain_k;
+      drain_dh_held    <= drain_dh;
+      drain_k_hot_held <= drain_k_hot;
+    end
 
   // Whether an entry left its own token is kept in LUT RAM, one bit of every window per RAM, so that a
   // write touches only its own entry. The drain reads the whole row one clock later, like cur_valid.
