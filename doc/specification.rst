@@ -259,7 +259,7 @@ An exchange ends with ``ST_GOOD`` when its chain-end CCW completes with ``CS_OK`
 
 A slot is freed only when three things hold: its ending status has been acknowledged by the front link, no CCW of it is queued, and none is at the back-end. So a late completion can never be credited to a new exchange in the same slot.
 
-The acknowledgement of a final status reaches the engine by the transmit side, so it can overtake IUs that the channel sent before it saw the status. The engine therefore turns an acknowledgement into ``OP_ACKED`` only after every IU presented on ``fr_iu`` before the acknowledgement arrived has passed the classifier, and passes it to the slice in order behind the ops of those IUs. The engine counts IUs where they are presented and where they enter the classifier, and releases the tags waiting at a clock in which the classifier holds no IU and its entries cover the count presented before those tags arrived. Tags wait for that in a FIFO of 1,024 entries per slice, one per slot. A slot has at most one final status awaiting acknowledgement, since a status is sent again only after a front loss, which resets the transmitter with every frame still unacknowledged. The FIFO therefore cannot fill however long the back-end holds the slice's exchanges open. A command or control IU whose OX_ID is not that of the open exchange in its slot is dropped and counted.
+The acknowledgement of a final status reaches the engine by the transmit side, so it can overtake IUs that the channel sent before it saw the status. The engine therefore turns an acknowledgement into ``OP_ACKED`` only after every IU presented on ``fr_iu`` before the acknowledgement arrived has passed the classifier, and passes it to the slice in order behind the ops of those IUs. The engine counts IUs where they are presented, and the classifier counts each IU once it has passed: when it is dropped, parked or held in the reorder buffer, or when its own op is on the op bus. Tags are released in epochs. Each release marks the tags waiting at that moment and notes the count presented before they arrived, and the next release comes once the passed count reaches that note and frees the marked tags. An IU held in the reorder buffer counts as passed because its window is released no later than the end of its exchange, long before the final status can be acknowledged, and the release clears the window's held entries. A tag therefore waits for at most two epochs, each about as long as an IU takes to pass the classifier, and no clock with the classifier empty is needed. Tags wait in a FIFO of 1,024 entries per slice, one per slot. A slot has at most one final status awaiting acknowledgement, since a status is sent again only after a front loss, which resets the transmitter with every frame still unacknowledged. The FIFO therefore cannot fill however long the back-end holds the slice's exchanges open. A command or control IU whose OX_ID is not that of the open exchange in its slot is dropped and counted.
 
 The release rule is sound only if the shell never reports an acknowledgement on ``ft_ack`` before every IU that the front receiver accepted ahead of the frame carrying it has been presented on ``fr_iu``. The shell must keep that order, since the two paths cross the clock domains separately.
 
@@ -382,7 +382,7 @@ Several units decide on a copy of another unit's state that is a few clocks old.
 * The classifier parks a first IU while any exchange of its slice is parked. A push reaches the park a clock late and shows in its occupancy two clocks after that, so the classifier counts a push as parked for those two clocks. A popped head is hidden for the two clocks before the park shows its removal, so it is never resumed twice.
 * The park takes a late pop without checking the head again. If a front loss marked that head in the clock before, the head is taken off the marked count, because it was unmarked when it was chosen and has left.
 * A busy status is written at most four clocks after the park's room flag was sampled, and at most one status is written a clock. The flag allows a push only with at most 10 of the 16 words of the status FIFO in use, so the five writes that can follow fit.
-* An acknowledgement reaches the park two clocks after the port and counts one clock after that, and the release flag reaches the park one clock late. The flag is therefore raised only when the classifier's entries cover every IU presented two clocks before it, which is no earlier than the arrival of any tag then counted.
+* An acknowledgement reaches the park two clocks after the port and counts one clock after that, and the release flag reaches the park one clock late. The count noted with a flag is therefore the one presented two clocks before it, which is no earlier than the arrival of any tag that the flag marks.
 
 
 Registers reach the engine over a toggle handshake from the 50 MHz domain, and counters are sampled the same way.

@@ -191,7 +191,8 @@ module engine #(
   );
 
   // CLASSIFIER
-  logic            classifier_ready, classifier_quiet;
+  logic            classifier_ready;
+  logic [15:0]     classifier_passed;
   logic            park_push, park_push_ready;
   logic [1:0]      park_push_slice;
   slice_op_t       park_push_op;
@@ -218,7 +219,8 @@ module engine #(
     .park_push, .park_push_ready, .park_push_slice, .park_push_op,
     .park_nonempty, .park_head_valid, .park_head_op, .park_pop,
     .side_valid, .side_ready, .side_op,
-    .quiet            (classifier_quiet),
+    .quiet            (),
+    .passed           (classifier_passed),
     .ev_accepted      (cls_accepted),
     .ev_admitted      (cls_admitted),
     .ev_header_drop   (cls_header_drop),
@@ -278,35 +280,36 @@ module engine #(
 
   // PARK AND LINK EVENTS
   // A tag may be released once every IU presented at the port before the tag arrived has passed the
-  // classifier. IUs are counted where they are presented and where they enter the classifier, and the
-  // park is told at a quiet classifier clock whose entries cover the count presented two clocks before.
-  // Tags reach the park two clocks after the port and count a clock after their push, and quiet
-  // reaches it a clock late, so every tag counted then arrived no later than that count was taken.
-  // Waiting for the port itself to be empty as well would starve the release under steady traffic.
+  // classifier. IUs are counted where they are presented, and the classifier counts those that have
+  // passed it. Tags are released in epochs: each release flag marks the tags the park holds then and
+  // notes the count presented two clocks before, and the next flag, raised once the passed count
+  // reaches that note, releases them. Tags reach the park two clocks after the port and count a clock
+  // after their push, and the flag reaches the park a clock late, so every tag marked arrived no later
+  // than the count was noted. No quiet clock is needed, so steady traffic cannot starve the release.
   logic                   park_status_valid, park_status_ready, status_valid, status_ready;
   slice_event_t           park_status, status_event;
   logic                   prm_parked, prm_busy, prm_link_error, prm_ack_lost, prm_corrected, prm_uncorrectable;
   logic                   inbound_quiet;
-  logic [15:0]            port_taken, classifier_taken, presented_held, presented_late, passed;
+  logic [15:0]            port_taken, presented_held, presented_late, release_mark, covered;
   logic [1:0]             ack_valid;
   logic [1:0][RXID_W-1:0] ack_tag;
 
-  assign passed = classifier_taken - presented_late;
+  assign covered = classifier_passed - release_mark;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       port_taken       <= '0;
-      classifier_taken <= '0;
       presented_held   <= '0;
       presented_late   <= '0;
+      release_mark     <= '0;
       inbound_quiet    <= 1'b0;
       ack_valid        <= '0;
     end else begin
       port_taken       <= port_taken + 16'(fr_iu_valid && fr_iu_ready);
-      classifier_taken <= classifier_taken + 16'(iu_valid && iu_ready);
       presented_held   <= port_taken + 16'(fr_iu_valid);
       presented_late   <= presented_held;
-      inbound_quiet    <= classifier_quiet && !passed[15];
+      inbound_quiet    <= !covered[15];
+      if (!covered[15]) release_mark <= presented_late;
       ack_valid        <= {ack_valid[0], ft_ack_valid};
     end
     ack_tag <= {ack_tag[0], ft_ack_tag};

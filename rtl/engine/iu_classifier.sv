@@ -36,6 +36,7 @@ module iu_classifier #(
   input  ficon_pkg::slice_op_t [3:0]          park_head_op,
   output logic [3:0]                          park_pop,
   output logic                                quiet,           // no IU in the pipeline or waiting for delivery
+  output logic [15:0]                         passed,          // IUs that have passed, modulo 2^16
 
   // LINK AND ACKNOWLEDGEMENT OPERATIONS
   input  logic [3:0]                          side_valid,
@@ -654,7 +655,7 @@ module iu_classifier #(
   logic        drain_out_dh, drain_go;
   rob_entry_t  drain_entry;
   slice_op_t   drain_out_op, drain_bus_op;
-  logic        drain_bus_valid;
+  logic        drain_bus_valid, drain_read_first, drain_out_first, drain_bus_first, drain_stop;
   logic [1:0]  drain_bus_slice;
   logic        rob_fix, rob_fail;
   logic        drain_read_valid;
@@ -748,6 +749,8 @@ module iu_classifier #(
     drain_stale    = (cur_stale & drain_k_hot) != '0;
     drain_entry_ok = (cur_valid & drain_hot & (drain_first ? '1 : ~cur_tokened)) != '0 && !event_near;
     drain_go       = active && drain_entry_ok && drain_room;
+    drain_stop     = active && !drain_entry_ok && !(rob_write && exe_window == drain_window) && !written_before &&
+                     drain_room;
     pipe_busy      = drain_read_valid || drain_out_valid || drain_bus_valid;
     direct_wait    = !active && token_valid && !token[WIN_ID_W] && direct_valid;
     drain_start    = !active && token_valid && token[WIN_ID_W] && !token_fresh;
@@ -816,7 +819,7 @@ module iu_classifier #(
         drain_first  <= 1'b1;
         drain_window     <= token[WIN_ID_W-1:0];
         drain_window_hot <= token_hot;
-      end else if (active && !drain_entry_ok && !(rob_write && exe_window == drain_window) && !written_before && drain_room) begin
+      end else if (drain_stop) begin
         active <= 1'b0;
       end
       if (drain_go) drain_first <= 1'b0;
@@ -897,6 +900,8 @@ module iu_classifier #(
       drain_read_valid <= drain_go;
       drain_out_valid  <= drain_read_valid;
     end
+    drain_read_first <= drain_first;
+    drain_out_first  <= drain_read_first;
     drain_read_slice <= drain_window[WIN_ID_W-1 -: 2];
     drain_read_slot  <= drain_slot;
     drain_read_k     <= drain_k;
@@ -925,6 +930,7 @@ module iu_classifier #(
   always_ff @(posedge clk) begin
     if (rst) drain_bus_valid <= 1'b0;
     else drain_bus_valid <= drain_out_valid;
+    drain_bus_first <= drain_out_first;
     drain_bus_slice <= drain_out_slice;
     drain_bus_op    <= drain_out_op;
   end
@@ -1175,6 +1181,20 @@ module iu_classifier #(
 
   assign quiet = !check_valid && !lookup_valid && !read_valid && !act_valid && !exe_valid && !token_push && token_count == '0 && !token_valid &&
                  !active && !pipe_busy && op_push_held == '0;
+
+  // PASSED IUS
+  // An IU has passed once it is dropped, parked or held in the reorder buffer, or once its own op is on
+  // the op bus. An IU that left its own token and was cleared by a window event before its drain
+  // reached it passes when that drain stops.
+  logic exe_passes;
+
+  assign exe_passes = exe_go && (exe_class == CLS_DROP_HEADER || exe_class == CLS_DROP_ORDER || exe_park ||
+                                 (exe_class == CLS_ROB && !(exe_rob_ok && exe_is_next)));
+
+  always_ff @(posedge clk)
+    if (rst) passed <= '0;
+    else passed <= passed + 16'(exe_passes) + 16'(direct_go) + 16'(drain_bus_valid && drain_bus_first) +
+                   16'(drain_stop && drain_first);
 
   // EVENTS
   assign ev_admitted      = (exe_go && exe_admit) || resume_any;

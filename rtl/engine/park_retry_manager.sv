@@ -23,7 +23,7 @@ module park_retry_manager (
   // ACKNOWLEDGEMENTS
   input  logic                         ft_ack_valid,
   input  logic [ficon_pkg::RXID_W-1:0] ft_ack_tag,
-  input  logic                         inbound_quiet,  // IUs presented before every tag counted have passed
+  input  logic                         inbound_quiet,  // IUs presented before the tags marked at the last flag have passed
 
   // LINK AND ACKNOWLEDGEMENT OPERATIONS
   output logic [3:0]                   side_valid,
@@ -230,7 +230,7 @@ module park_retry_manager (
 
   logic [3:0]                  ack_valid, ack_pop, ack_full, ack_push, ack_ready, ack_fix, ack_fail;
   logic [3:0][9:0]             ack_slot;
-  logic [3:0][ACK_COUNT_W-1:0] ack_count, ack_released;
+  logic [3:0][ACK_COUNT_W-1:0] ack_count, ack_released, ack_marked;
 
   for (genvar s = 0; s < 4; s++) begin : g_ack
     eng_fifo #(.DEPTH(SLOTS_PER_SLICE), .WIDTH(SLOT_W), .ECC(1'b1), .PIPELINED(1'b1)) u_ack (
@@ -242,10 +242,18 @@ module park_retry_manager (
     assign ack_push[s]  = ft_ack_valid && ft_ack_tag[11:10] == 2'(s);
     assign ack_ready[s] = ack_valid[s] && ack_released[s] != '0;
 
+    // The tags counted at one release flag are released at the next.
     always_ff @(posedge clk)
-      if (rst) ack_released[s] <= '0;
-      else if (inbound_quiet) ack_released[s] <= ack_count[s] - ACK_COUNT_W'(ack_pop[s]);
-      else if (ack_pop[s]) ack_released[s] <= ack_released[s] - 1'b1;
+      if (rst) begin
+        ack_released[s] <= '0;
+        ack_marked[s]   <= '0;
+      end else if (inbound_quiet) begin
+        ack_released[s] <= ack_marked[s] - ACK_COUNT_W'(ack_pop[s]);
+        ack_marked[s]   <= ack_count[s] - ACK_COUNT_W'(ack_pop[s]);
+      end else if (ack_pop[s]) begin
+        ack_released[s] <= ack_released[s] - 1'b1;
+        ack_marked[s]   <= ack_marked[s] - 1'b1;
+      end
   end
 
   // Each op is built in a local and stored whole, because Icarus cannot take a member of an
