@@ -1058,11 +1058,21 @@ module iu_classifier #(
   // the transfer, so the data select comes from registers. A side op still never passes a parked exchange
   // that could go in the same clock. A parked exchange also waits while a direct op is next in line,
   // even if that op waits for room, which keeps the direct decision off the free-list pop.
+  // A parked exchange of a slice waits while any direct op of that slice is queued, because a first IU
+  // admitted ahead of it waits there for its token and must reach the slice first.
   logic [3:0] resume_want, side_want, resume_first, side_first, plan_resume, plan_side, plan_any;
   logic       bus_free, resume_pick;
+  logic [3:0][4:0] direct_queued;   // direct ops of each slice between the execute stage and the op bus
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < 4; s++)
+      if (rst) direct_queued[s] <= '0;
+      else direct_queued[s] <= direct_queued[s] + 5'(exe_pushes && exe_slice_hot[s]) -
+                               5'(direct_go && direct_slice == 2'(s));
 
   always_comb begin
-    resume_want  = park_head_valid & free_out_valid & op_room;
+    for (int s = 0; s < 4; s++) resume_want[s] = park_head_valid[s] && free_out_valid[s] && op_room[s] &&
+                                                 direct_queued[s] == '0;
     side_want    = side_valid & op_room;
     resume_first = resume_want & ~(resume_want - 4'd1);
     side_first   = side_want & ~(side_want - 4'd1);
