@@ -207,14 +207,16 @@ module iu_classifier #(
   // WINDOW MAP
   // The window held by each slot, written at every window event and read with the slot table. Every
   // word is cleared with the free lists after reset. An event on the IU's slot in the clock of the read
-  // may return a wrong word from the block RAM, so such a read counts as not found.
+  // may return a wrong word from the block RAM, so such a read counts as not found. The word arrives in
+  // the IU's first check clock, a clock before the table word, and is held from there, so that the
+  // lookup stage starts from a register.
   logic [3:0][WIN_W:0]  map_word;          // {window held, window}
-  logic [WIN_W:0]       lookup_map, held_map;
+  logic [WIN_W:0]       check_map, held_map, lookup_map;
   logic [3:0]           map_fix, map_fail;
-  logic                 in_collide, check_collide, check_collide_held;
+  logic                 in_collide, check_collide, check_collide_held, check_first;
 
   for (genvar s = 0; s < 4; s++) begin : g_win_map
-    eng_ram #(.DEPTH(SLOTS), .WIDTH(WIN_W + 1), .ECC(1'b1), .PIPELINED(1'b1)) u_map (
+    eng_ram #(.DEPTH(SLOTS), .WIDTH(WIN_W + 1), .ECC(1'b1), .PIPELINED(1'b0)) u_map (
       .clk,
       .write (init_done ? win_event[s] : 1'b1),
       .write_address (init_done ? win_event_slot[s] : init_count[SLOT_W-1:0]),
@@ -225,6 +227,12 @@ module iu_classifier #(
   end
 
   assign in_collide = win_event[in_slice] && win_event_slot[in_slice] == table_read_address[9:0];
+  assign check_map  = check_first ? map_word[check_slice] : held_map;
+
+  always_ff @(posedge clk) begin
+    check_first <= check_move;
+    if (check_first) held_map <= map_word[check_slice];
+  end
 
   // CHECK STAGE
   // The table word arrives in the IU's first lookup clock and is held there, because the next IU's read
@@ -258,7 +266,7 @@ module iu_classifier #(
   logic [WIN_ENTRIES-1:0] read_rob_row, act_rob_row;
   logic [WINDOW-1:0]      read_dh_row, act_dh_row;
   logic [K_LOW_W-1:0]     act_next_low;
-  logic                   read_write, act_write;
+  logic                   read_write, act_write, exe_act_same;
 
   always_comb begin
     logic [31:0] word0, word1;
@@ -326,7 +334,6 @@ module iu_classifier #(
   logic [WIN_ENTRIES-1:0]  done_clear;
 
   always_comb begin
-    lookup_map    = lookup_first ? map_word[lookup_slice] : held_map;
     lookup_found  = lookup_map[WIN_W] && !check_collide_held;
     lookup_local  = lookup_found ? lookup_map[WIN_W-1:0] : '0;
     lookup_device = lookup_first ? table_device : held_device;
@@ -347,11 +354,11 @@ module iu_classifier #(
       lookup             <= check_fields;
       lookup_slice       <= check_slice;
       check_collide_held <= check_collide;
+      lookup_map         <= check_map;
     end
     if (lookup_first) begin
       held_device <= table_device;
       held_ox     <= table_ox;
-      held_map    <= map_word[lookup_slice];
     end
     if (read_move) begin
       read_fields       <= lookup_out;
@@ -386,10 +393,21 @@ module iu_classifier #(
   always_ff @(posedge clk)
     if (read_move) read_less_one <= lookup_out.ccw_index - 1'b1;
 
-  assign done_here = done_valid && (read_hot & done_hot) != '0;
+  assign done_here = done_valid && read_found && done_window == read_window;
+
+  // The window's flag for a next expected CCW of 0 or 1 is copied as the IU enters the read stage. An
+  // advance clears it, and an event that sets it makes the IU's window stale anyway.
+  logic read_flag_set, read_flag_one;
+
+  always_ff @(posedge clk)
+    if (read_move) begin
+      read_flag_set <= lookup_found && next_k_set[{lookup_slice, lookup_local}];
+      read_flag_one <= next_k_one[{lookup_slice, lookup_local}];
+    end else if (done_here && done_advance) begin
+      read_flag_set <= 1'b0;
+    end
 
   always_comb begin
-    logic flag_set, flag_one;
     read_next_dh = 1'b0;
     read_rob_row = '0;
     read_dh_row  = read_found ? read_flags : '0;
@@ -398,8 +416,6 @@ module iu_classifier #(
         read_next_dh |= win_next_dh[w];
         read_rob_row |= rob_valid[w];
       end
-    flag_set = (read_hot & next_k_set) != '0;
-    flag_one = (read_hot & next_k_one) != '0;
 
     // The changes of this clock are applied as the window state applies them.
     read_write = rob_write && exe_window == read_window;
@@ -411,10 +427,10 @@ module iu_classifier #(
       read_k_ahead   = read_fields.ccw_index;
       read_next_zero = 1'b1;
       read_next_low  = '0;
-    end else if (flag_set) begin
-      read_k_ahead   = flag_one ? read_less_one : read_fields.ccw_index;
-      read_next_zero = !flag_one;
-      read_next_low  = K_LOW_W'(flag_one);
+    end else if (read_flag_set) begin
+      read_k_ahead   = read_flag_one ? read_less_one : read_fields.ccw_index;
+      read_next_zero = !read_flag_one;
+      read_next_low  = K_LOW_W'(read_flag_one);
     end else begin
       read_k_ahead   = read_fields.ccw_index - read_ram_k;
       read_next_zero = read_ram_k == '0;
@@ -479,7 +495,7 @@ module iu_classifier #(
   // window state, so the action stage reads registers. A window event is not followed, because it
   // makes the window stale for this IU anyway.
   assign act_next_has_dh = act_next_dh;
-  assign act_write       = rob_write && exe_window == act_window;
+  assign act_write       = rob_write && exe_act_same;
 
   always_comb begin
     act_window  = {act_slice, act_local};
@@ -561,6 +577,11 @@ module iu_classifier #(
       exe_entry  <= {act_k_low, act.is_dh};
       exe_held   <= act_held;
     end
+
+  // Whether the execute and action stages hold the same window is registered as the IUs move.
+  always_ff @(posedge clk)
+    if (exe_move) exe_act_same <= !act_move || act_window == read_window;
+    else if (act_move) exe_act_same <= exe_window == read_window;
 
   // A credited IU is in order when every IU between the window's next expected one and itself is already
   // held. Only such an IU leaves a token, and the IUs held behind it are released with it.
