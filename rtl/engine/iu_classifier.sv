@@ -207,16 +207,14 @@ module iu_classifier #(
   // WINDOW MAP
   // The window held by each slot, written at every window event and read with the slot table. Every
   // word is cleared with the free lists after reset. An event on the IU's slot in the clock of the read
-  // may return a wrong word from the block RAM, so such a read counts as not found. The word arrives in
-  // the IU's first check clock, a clock before the table word, and is held from there, so that the
-  // lookup stage starts from a register.
+  // may return a wrong word from the block RAM, so such a read counts as not found.
   logic [3:0][WIN_W:0]  map_word;          // {window held, window}
-  logic [WIN_W:0]       check_map, held_map, lookup_map;
+  logic [WIN_W:0]       lookup_map, held_map;
   logic [3:0]           map_fix, map_fail;
-  logic                 in_collide, check_collide, check_collide_held, check_first;
+  logic                 in_collide, check_collide, check_collide_held;
 
   for (genvar s = 0; s < 4; s++) begin : g_win_map
-    eng_ram #(.DEPTH(SLOTS), .WIDTH(WIN_W + 1), .ECC(1'b1), .PIPELINED(1'b0)) u_map (
+    eng_ram #(.DEPTH(SLOTS), .WIDTH(WIN_W + 1), .ECC(1'b1), .PIPELINED(1'b1)) u_map (
       .clk,
       .write (init_done ? win_event[s] : 1'b1),
       .write_address (init_done ? win_event_slot[s] : init_count[SLOT_W-1:0]),
@@ -227,12 +225,6 @@ module iu_classifier #(
   end
 
   assign in_collide = win_event[in_slice] && win_event_slot[in_slice] == table_read_address[9:0];
-  assign check_map  = check_first ? map_word[check_slice] : held_map;
-
-  always_ff @(posedge clk) begin
-    check_first <= check_move;
-    if (check_first) held_map <= map_word[check_slice];
-  end
 
   // CHECK STAGE
   // The table word arrives in the IU's first lookup clock and is held there, because the next IU's read
@@ -325,7 +317,7 @@ module iu_classifier #(
   logic [WIN_ID_W-1:0] read_window;
   logic [WINS-1:0]     read_hot;   // one-hot copy of read_window
   logic [15:0] read_k_ahead, act_k_ahead, done_k, read_less_one, read_ram_k;
-  logic        done_here, ram_done_here;
+  logic        done_here;
   logic        read_next_zero, act_next_zero, done_zero;
   logic [K_LOW_W-1:0] read_next_low;
   logic        read_next_dh, act_next_dh, done_valid, done_dh, done_advance, done_toggle;
@@ -334,6 +326,7 @@ module iu_classifier #(
   logic [WIN_ENTRIES-1:0]  done_clear;
 
   always_comb begin
+    lookup_map    = lookup_first ? map_word[lookup_slice] : held_map;
     lookup_found  = lookup_map[WIN_W] && !check_collide_held;
     lookup_local  = lookup_found ? lookup_map[WIN_W-1:0] : '0;
     lookup_device = lookup_first ? table_device : held_device;
@@ -354,11 +347,11 @@ module iu_classifier #(
       lookup             <= check_fields;
       lookup_slice       <= check_slice;
       check_collide_held <= check_collide;
-      lookup_map         <= check_map;
     end
     if (lookup_first) begin
       held_device <= table_device;
       held_ox     <= table_ox;
+      held_map    <= map_word[lookup_slice];
     end
     if (read_move) begin
       read_fields       <= lookup_out;
@@ -370,19 +363,14 @@ module iu_classifier #(
         read_hot[w] <= lookup_found && lookup_slice == 2'(w / WINDOWS) && lookup_local == WIN_W'(w % WINDOWS);
       read_touched      <= lookup_touched | here_lookup;
       read_local_hot    <= WINDOWS'(1) << lookup_local;
-      read_ram_k        <= ram_done_here && done_advance ? done_k : next_k_ram[{lookup_slice, lookup_local}];
       read_device_match <= device_match;
       read_ox_match     <= ox_match;
       read_device_ok    <= lookup.device < 16'(DEVICES);
     end else begin
       read_touched <= read_touched | here_read;
-      if (done_here && done_advance) read_ram_k <= done_k;
     end
   end
 
-  // The next expected CCW of the window is read from LUT RAM as the IU enters the read stage, and the
-  // drain's updates are applied to the copy from then on.
-  assign ram_done_here = done_valid && done_window == {lookup_slice, lookup_local};
   assign read_stale    = (read_touched & read_local_hot) != '0;
 
   // READ STAGE
@@ -395,22 +383,15 @@ module iu_classifier #(
 
   assign done_here = done_valid && read_found && done_window == read_window;
 
-  // The window's flag for a next expected CCW of 0 or 1 is copied as the IU enters the read stage. An
-  // advance clears it, and an event that sets it makes the IU's window stale anyway.
   logic read_flag_set, read_flag_one;
-
-  always_ff @(posedge clk)
-    if (read_move) begin
-      read_flag_set <= lookup_found && next_k_set[{lookup_slice, lookup_local}];
-      read_flag_one <= next_k_one[{lookup_slice, lookup_local}];
-    end else if (done_here && done_advance) begin
-      read_flag_set <= 1'b0;
-    end
 
   always_comb begin
     read_next_dh = 1'b0;
     read_rob_row = '0;
     read_dh_row  = read_found ? read_flags : '0;
+    read_ram_k   = next_k_ram[read_window];
+    read_flag_set = (read_hot & next_k_set) != '0;
+    read_flag_one = (read_hot & next_k_one) != '0;
     for (int w = 0; w < WINS; w++)
       if (read_hot[w]) begin
         read_next_dh |= win_next_dh[w];
