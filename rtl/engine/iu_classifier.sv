@@ -328,7 +328,7 @@ module iu_classifier #(
   always_comb begin
     lookup_map    = lookup_first ? map_word[lookup_slice] : held_map;
     lookup_found  = lookup_map[WIN_W] && !check_collide_held;
-    lookup_local  = lookup_found ? lookup_map[WIN_W-1:0] : '0;
+    lookup_local  = lookup_map[WIN_W-1:0];
     lookup_device = lookup_first ? table_device : held_device;
     lookup_ox     = lookup_first ? table_ox : held_ox;
     device_match  = lookup_device == lookup.device[10:2];
@@ -383,7 +383,7 @@ module iu_classifier #(
 
   assign done_here = done_valid && read_found && done_window == read_window;
 
-  logic read_flag_set, read_flag_one;
+  logic read_flag_set, read_flag_one, read_use_ram;
 
   always_comb begin
     read_next_dh = 1'b0;
@@ -398,8 +398,10 @@ module iu_classifier #(
         read_rob_row |= rob_valid[w];
       end
 
-    // The changes of this clock are applied as the window state applies them.
+    // The changes of this clock are applied as the window state applies them. The RAM word, which comes
+    // last, is taken in the final select.
     read_write = rob_write && exe_window == read_window;
+    read_use_ram = read_found && !read_flag_set && !(done_here && done_advance);
     if (done_here && done_advance) begin
       read_k_ahead   = read_fields.ccw_index - done_k;
       read_next_zero = done_zero;
@@ -413,9 +415,9 @@ module iu_classifier #(
       read_next_zero = !read_flag_one;
       read_next_low  = K_LOW_W'(read_flag_one);
     end else begin
-      read_k_ahead   = read_fields.ccw_index - read_ram_k;
-      read_next_zero = read_ram_k == '0;
-      read_next_low  = read_ram_k[K_LOW_W-1:0];
+      read_k_ahead   = read_fields.ccw_index;
+      read_next_zero = 1'b0;
+      read_next_low  = '0;
     end
     if (done_here && done_toggle) read_next_dh = done_dh;
     read_rob_row = (read_rob_row | (read_write ? set_mask : '0)) & ~(done_here ? done_clear : '0);
@@ -433,13 +435,13 @@ module iu_classifier #(
       act_device_match <= read_device_match;
       act_ox_match     <= read_ox_match;
       act_device_ok    <= read_device_ok;
-      act_k_ahead      <= read_k_ahead;
-      act_next_zero    <= read_next_zero;
+      act_k_ahead      <= read_use_ram ? read_fields.ccw_index - read_ram_k : read_k_ahead;
+      act_next_zero    <= read_use_ram ? read_ram_k == '0 : read_next_zero;
       act_next_dh      <= read_next_dh;
       act_entry_hot    <= WIN_ENTRIES'(1) << {read_fields.ccw_index[K_LOW_W-1:0], read_fields.is_dh};
       act_rob_row      <= read_rob_row;
       act_dh_row       <= read_dh_row;
-      act_next_low     <= read_next_low;
+      act_next_low     <= read_use_ram ? read_ram_k[K_LOW_W-1:0] : read_next_low;
     end else begin
       if (done_valid && done_window == act_window) begin
         if (done_advance) begin
