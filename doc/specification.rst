@@ -220,7 +220,7 @@ An exchange is one channel program for one device. Its CCWs are numbered k = 0, 
 Admission
 ~~~~~~~~~
 
-The first command IU of an exchange (FIRST set, k = 0, RX_ID 16'hFFFF) needs no credit. The classifier admits it to a free slot of the slice that owns its device and the exchange's RX_ID becomes {slice, slot}. If the slice has no free slot, or any exchange is already parked for that slice, the IU is parked at the tail of the slice's park FIFO. A freed slot goes to the head of the park FIFO before any new first IU. If the park FIFO is full the classifier answers ``ST_BUSY`` with RX_ID 16'hFFFF and the exchange is over. Admission never holds up the IU FIFO.
+The first command IU of an exchange (FIRST set, k = 0, RX_ID 16'hFFFF) needs no credit. The classifier admits it to a free slot of the slice that owns its device and the exchange's RX_ID becomes {slice, slot}. If the slice has no free slot, or any exchange is already parked for that slice, the IU is parked at the tail of the slice's park FIFO. A freed slot goes to the head of the park FIFO before any new first IU. First commands reach their slice in arrival order, so a parked exchange resumes only once every first command admitted ahead of it has been delivered. If the park FIFO is full the classifier answers ``ST_BUSY`` with RX_ID 16'hFFFF and the exchange is over. Admission never holds up the IU FIFO.
 
 A FIRST command never has DH set. The channel sends it once the data of CCW 0 is in cache, with the buffer index in word 4, because a data-header IU is routed by RX_ID alone and the channel learns RX_ID only from the engine's first IU for the exchange (never, for a one-CCW exchange). The engine does not check this. A FIRST command with DH waits for a data header like any other CCW, until an abort or a link loss ends the exchange.
 
