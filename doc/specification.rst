@@ -236,6 +236,8 @@ Reordering
 
 IUs of one exchange may arrive in any order within the granted credit. The classifier delivers them to the slice in the order command k, data header k (if DH), command k+1, and so on, holding early ones in the reorder buffer. First commands and retried commands bypass the reorder buffer. Every device queue is a FIFO of CCWs in delivered order, across all exchanges.
 
+A CCW is delivered when its command op enters the slice. That is after admission for a first command, and for a parked exchange after the freed slot that takes it from the park. A credited command is delivered when the reorder buffer releases it, and a retried command when it leaves the classifier. Device order is therefore the order of delivery, not of arrival at the pins. First commands of one slice are delivered in the arrival order of their FIRST commands, parked ones included, because an exchange that arrives while another of its slice is parked is parked behind it. One refused busy is never delivered. A parked exchange's CCW 0 is queued behind every CCW of its device delivered while it waited, including credited CCWs whose command IUs arrived after its FIRST command.
+
 A credited IU is held only in the window that the classifier found for its slot. If that window is released or given to another exchange before the IU is written to the reorder buffer, the IU is not written, however long it has waited inside the classifier. A command is then dropped and counted as out of order. A data header whose window changed before its range check goes to the slice as if its slot had no window, and one whose window changed after it is dropped and counted.
 
 Dispatch
@@ -264,6 +266,8 @@ The acknowledgement of a final status reaches the engine by the transmit side, s
 The release rule is sound only if the shell never reports an acknowledgement on ``ft_ack`` before every IU that the front receiver accepted ahead of the frame carrying it has been presented on ``fr_iu``. The shell must keep that order, since the two paths cross the clock domains separately.
 
 IUs for an exchange that has ended but whose slot is not yet free are dropped and counted, because the channel may have sent them before it saw the status. A control IU for such an exchange is dropped too, and the channel takes the status it receives as the end of the exchange.
+
+An acknowledgement tag is stored in its FIFO with check bits of its own, which are checked at the head of the FIFO before the tag is released. A single-bit error is corrected and counted (event 17). A tag with an uncorrectable error is dropped and counted (event 18), because the slot it names cannot be trusted, and an ``OP_ACKED`` for another slot could free an exchange whose status the channel has not yet received. The slot of a dropped tag stays open with its status unacknowledged until the next front link loss. The front-up sweep then sends the status again as ``ST_LINK_ERROR``, and the acknowledgement of that status frees the slot, so each such error takes one slot out of use until the link is next lost.
 
 Link loss
 ~~~~~~~~~
