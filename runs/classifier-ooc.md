@@ -181,3 +181,155 @@ Rates are in M CCWs/s and latencies in ns. The tape runs at 6a3ab26 gave the sam
 - The rate runs used one seed. The comparison with the classifier of 1900f08 covers the disk image only.
 - The full images were not placed and routed with this classifier.
 - Seeds 3 and 4 were not run.
+
+# Third round: 64 windows towards 100 MHz, a smaller classifier and two ordering fixes
+
+`make classifier-ooc` at acd4497 gave the figures of run 20 again to the last digit (84.67, 84.75, 83.37 and 83.63 MHz). We then read every register group above 10 ns from nextpnr's detailed report with `flow/top_paths.py`. The working runs below used the Yosys and nextpnr commands of `make classifier-ooc` with `--detailed-timing-report` from a scratch script, on the disk image, and the last row is `make classifier-ooc` itself, which now lists the ten worst groups of each run before its check.
+
+## Worst paths at acd4497
+
+In the disk image 22 groups were above 10 ns on seed 1, and 16 in the tape image. The first of each:
+
+```
+ 1.    11.81   -1.81  drain_k_hot_TRELLIS_FF_Q_4.CE
+ 2.    11.67   -1.67  drain_k_TRELLIS_FF_Q_14.CE
+ 3.    11.26   -1.26  lookup_hot_TRELLIS_FF_Q_8.DI
+ 4.    11.25   -1.25  act_k_ahead_TRELLIS_FF_Q_6.DI
+ 5.    11.07   -1.07  g_free[3].u_free.stored_TRELLIS_FF_Q_10.DI
+ 7.    10.88   -0.88  g_op[2].u_op.push_TRELLIS_FF_Q.DI
+ 8.    10.86   -0.86  bus_op_held_TRELLIS_FF_Q_56.DI
+ 9.    10.83   -0.83  act_rob_row_TRELLIS_FF_Q_15.DI
+
+ 1.    11.99   -1.99  act_k_ahead_TRELLIS_FF_Q_13.DI        (tape)
+ 3.    11.57   -1.57  lookup_hot_TRELLIS_FF_Q_45.DI
+```
+
+They fell into these groups, each with its cause and what we did:
+
+- The drain position's enables (`drain_k_hot`, `drain_k`, `drain_dh`, `drain_first`, `drain_hot`). `drain_go` drove about 60 loads, among them the reorder buffer's read enable, and the CCW registers took their enable through the DH flag that `drain_go` had just selected. The buffer RAM now reads the drain position in every clock (only a drained entry's ECC flags count), and the CCW, CCW one-hot and kind of the position follow one clock late from the done registers, forwarded until then. Only the entry one-hot stays on `drain_go`.
+- The window search (`lookup_hot`, `lookup_pick`, 10 levels). Sixteen 10-bit slot compares behind a slice select and a lowest-hit pick. The window each slot holds is now kept in block RAM, one 1,024-word RAM per slice written at every window event and read with the slot table, so the search is gone and so are the 640 slot flip-flops and `win_on`. Events on the IU's slice are collected from the clock of the map read, and an event on the IU's own slot in that clock counts as not found, because the block RAM may return a wrong word then. A read stage between lookup and action reads the window state through the registered window.
+- The next expected CCW (`act_k_ahead`, `act_next_zero`, `act_next_low`, 14 to 22 levels), a LUT RAM read, a flag select and a 16-bit subtraction in series. Each source now has its own subtraction, the drain update is matched by a binary compare, and the RAM word meets only the last select into the action registers.
+- The free-slot lists (`g_free`, 17 levels), whose count and fetch logic sat behind the admission and resume pops. Each list (`classifier_free_list`) now refills a two-slot buffer from registers. Its `count` includes the buffer, which the top-level free-slot check reads.
+- The op bus (`g_op[].push`, `bus_op_held`). The drained word went from the ECC decoder straight into the bus select, and the direct-op release (token pop, direct FIFO pop, bus select, about 350 loads) was combinational. The decoded word is now registered, so the drain waits for seven free op FIFO entries instead of six, and the direct-op release is a flop decided a clock ahead, never in the clock of a release, so direct ops leave at most every other clock.
+- The action stage's rows kept current (`act_rob_row`, `act_dh_row`) through a compare of the execute and action windows, which is now registered as the IUs move.
+- Window events on the action and execute IUs (`act_stale`, `exe_window_event`), a 64-way select by the binary window, now matched per slice before the slice select.
+
+Two changes were tried and taken back. A pick stage between lookup and read, which registered the decoded map word, made `admission_fill_slice`, `park_order_same_device` and `held_iu_window_release` of tb_classifier fail, because those tests wait a fixed number of clocks for delivery and the extra stage and the every-other-clock direct ops together came a few clocks too late. It was not committed. Reading the window map without its output register (55163f1) put the block RAM output into the held map word at 12.07 ns (82.85 MHz), and e3698f8 undid it.
+
+## Runs at 64 windows
+
+| Run | RTL | Change | LUT4 | FF | DPR16X4 | DP16KD | Seed 1 MHz | Seed 2 MHz | Groups above 10 ns |
+|---|---|---|---|---|---|---|---|---|---|
+| 21 | acd4497 | as found, `make classifier-ooc` | 9,625 | 5,192 | 333 | 22 | 84.67 | 84.75 | 22, not counted |
+| 22 | working | free-list buffers, drained word registered, buffer read every clock, events matched per slice | 9,526 | 5,405 | 333 | 22 | 80.81 | 88.85 | 18, 9 |
+| 23 | 14a9b26 | window map in block RAM, read stage | 8,779 | 5,035 | 345 | 26 | 92.11 | 96.59 | 6, 5 |
+| 24 | 093a012 | direct ops from a register, drain start and read stage from registered copies | 8,939 | 5,101 | 345 | 26 | 88.35 | 89.46 | 3, 4 |
+| 25 | working | map read without its output register (55163f1) | 9,053 | 5,105 | 345 | 26 | 82.85 | not run | 3 |
+| 26 | e3698f8 | run 24 with the drain's CCW and kind one clock late (29b1caa), the ordering fixes below, the read stage's flags and window matches from registers, and the next expected CCW read in the read stage | 9,027 | 5,125 | 345 | 26 | 99.03 | 97.96 | 1, 1 |
+| 27 | 23ef08e | RAM word in the last select into the action registers, map window passed unmasked; `make classifier-ooc` | 8,963 | 5,125 | 345 | 26 | 100.39 | 101.03 | 0, 0 |
+| 27 | 23ef08e | the same, tape image | 8,993 | 5,125 | 345 | 26 | 102.24 | 102.67 | 0, 0 |
+
+LUT4, FF, DPR16X4 and DP16KD are the Yosys counts of the disk image. Run 22 has the changes of 14a9b26 other than the window map. The seed spread is still about 5 MHz, as runs 23 and 24 show, so a single run does not rank two neighbouring changes.
+
+Run 27 is `make classifier-ooc` at 23ef08e, and every run meets 100 MHz:
+
+```
+report                                    fmax MHz  LUT4+RAM     FF  DP16KD
+build/classifier/ooc/disk_seed1.json        100.39     11609   5125      26  meets 100 MHz
+build/classifier/ooc/disk_seed2.json        101.03     11609   5125      26  meets 100 MHz
+build/classifier/ooc/tape_seed1.json        102.24     11641   5125      26  meets 100 MHz
+build/classifier/ooc/tape_seed2.json        102.67     11641   5125      26  meets 100 MHz
+```
+
+Its worst groups are the same few in all four runs, with slack from 0.04 to 0.26 ns: the action stage's distance from the next expected CCW, the action stage's row kept current, the read stage's one-hot window decoded from the map word, and the head token's registered next expected CCW.
+
+```
+disk seed 1
+ 1.     9.96    0.04  act_k_ahead_TRELLIS_FF_Q_12.DI
+ 2.     9.71    0.29  act_rob_row_TRELLIS_FF_Q_13.DI
+ 3.     9.50    0.50  read_hot_TRELLIS_FF_Q_42.DI
+disk seed 2
+ 1.     9.90    0.10  act_rob_row_TRELLIS_FF_Q_5.DI
+ 2.     9.46    0.54  act_k_ahead_TRELLIS_FF_Q_10.DI
+ 3.     9.36    0.64  token_k_TRELLIS_FF_Q_3.DI
+tape seed 1
+ 1.     9.78    0.22  act_k_ahead_TRELLIS_FF_Q_14.DI
+ 2.     9.51    0.49  token_k_TRELLIS_FF_Q_15.DI
+tape seed 2
+ 1.     9.74    0.26  act_k_ahead_TRELLIS_FF_Q_4.DI
+ 2.     9.28    0.72  passed_TRELLIS_FF_Q_15.DI
+```
+
+## Size
+
+| Image | RTL | LUT4 | FF | DPR16X4 | DP16KD | nextpnr LUT4+RAM |
+|---|---|---|---|---|---|---|
+| disk | acd4497 | 9,625 | 5,192 | 333 | 22 | 12,119 |
+| disk | 23ef08e | 8,963 | 5,125 | 345 | 26 | 11,609 |
+| tape | acd4497 | 9,658 | 5,192 | 333 | 22 | 12,154 |
+| tape | 23ef08e | 8,993 | 5,125 | 345 | 26 | 11,641 |
+
+These are the Yosys counts of `make classifier-ooc` and nextpnr's TRELLIS_COMB figure, which counts each DPR16X4 as several LUT4 sites. The classifier is 7% smaller in LUT4 and 4% in the packed figure, with 67 flip-flops fewer, 12 more DPR16X4 and four more DP16KD. It remains far above the estimate of 3,500 LUTs and 6 block RAMs. The reorder buffer's entry-valid bits (1,024 flip-flops, written by the execute stage, cleared by the drain and cleared a row at a time by window events, and read a row at a time by the read stage and the drain) are the largest part we left alone. In LUT RAM each writer needs its own RAM and each reader its own copy, and a DPR16X4 writes its four bits together, which would take several times the area it saves.
+
+The four window-map RAMs add four DP16KD. The slot flip-flops they replace and the search logic would have cost about 1,100 LUT4, but the new read stage (138 field bits), the drained-word register (129), the free-list buffers and the registered copies give part of that back.
+
+## Acknowledgement release
+
+The tags of acknowledged final statuses waited in the park until a clock in which the classifier held no IU at all, with its token queue empty. Under steady full-load traffic that clock came every few hundred microseconds or not at all, so the tags, and with them the slots, piled up. A slice that runs out of slots parks every first IU and then answers busy.
+
+The engine now releases tags by count. The classifier counts each IU once it has passed: when it is dropped, parked or held in the reorder buffer, or when its own op is on the op bus (a direct op, or the drain's first entry), and also when a window event cleared an in-order IU before its drain reached it. It gives the running count on the new `passed` port. Each release flag makes the park mark the tags it holds and notes the count presented two clocks before, and the next flag, raised once the passed count reaches that note, releases the marked tags. The specification's "Ending an exchange" paragraph and its list of stale copies say this now.
+
+A monitor bound into the park manager (a scratch file, not committed) recorded the tags waiting per slice and each tag's wait from its push to its pop, in `rate_uniform` at full load, 10 us round trip, 2 ms of traffic, disk image, seed 1:
+
+| RTL | Rate, M CCWs/s | Most tags waiting per slice | Longest wait |
+|---|---|---|---|
+| acd4497 | 9.231 | 744, 753, 778, 768 | 1,512.28 us |
+| 23ef08e | 9.231 | 3, 3, 3, 2 | 0.37 us |
+
+The 2 ms run ended 4,354 exchanges with the old rule and 4,430 with the new one, and latency p99 and maximum stayed at 50.2 and 72.3 us before, 48.8 and 73.2 us after (the saturated uniform mix, above the rated load).
+
+## Resume order
+
+A resume waited only while a direct op was at the head of the token queue. A first IU admitted to the last free slot could wait in the direct FIFO behind window tokens while a later first IU of the same slice, parked for want of a slot, resumed onto the op bus when the next slot freed, and so reached the slice first. Each slice now counts its direct ops from the execute stage to the op bus, and its parked head waits while that count is not zero (cf313db). This was found by reading, and no test reproduced it at this commit. The specification's "Admission" section states the order.
+
+## Four-state run
+
+The zero-delay loop of the four-state run is gone at acd4497. We built `tb/icarus/tb_icarus.sv` with the front far end acknowledging (`ACKS(1)`) in a scratch copy and counted acknowledgements at the engine port and `OP_ACKED` ops at the classifier's outputs. Both images passed, 12 acknowledgements gave 12 `OP_ACKED`, in 104 and 98 s of wall time. At c01a2c3, where the testbench comment was written, the same change stalled the disk run after its first exchange until the 400 s limit.
+
+The loop at c01a2c3 ran through the side-op handshake, which then joined the two units directly. The classifier's always_comb cleared `side_ready` and then set one bit, and the park manager's set every `side_valid` bit and then cleared most of them, and set `ack_pop` to zero and then to `side_ready`. Icarus wakes a block on every intermediate change, not on the settled value, so while an acknowledgement waited each block woke the other at zero delay without end. Since then the side ops are planned a clock ahead and `side_ready` is written once (3888caa), and the link between the units passes a register slice (b42fba0). The classifier's change alone is enough: a scratch Icarus testbench that joins the classifier and the park manager of acd4497 directly, without the register slice, turned one acknowledgement into `OP_ACKED` and ran on. We did not run the register slice alone with the old classifier. At 23ef08e the scratch run of the four-state testbench with acknowledgements passes in both images again, 12 acknowledgements giving 12 `OP_ACKED`, in 88 and 75 s of wall time. `tb/icarus/tb_icarus.sv` still runs with `ACKS(0)`, so CI does not cover the acknowledgement path until that testbench is changed.
+
+## Rates
+
+We ran `tb/top/run_suite.sh rate` (seed 1, 200 us windows) on a copy of c6ae5f2 in both images, and the same four disk runs on a copy of acd4497.
+
+| Disk run | Rate, acd4497 | Rate, c6ae5f2 | p99, acd4497 | p99, c6ae5f2 | Max, acd4497 | Max, c6ae5f2 |
+|---|---|---|---|---|---|---|
+| uniform, full load | 9.235 | 9.230 | 7,328.0 | 6,411.6 | 7,536.8 | 6,543.2 |
+| hot spot, full load | 7.280 | 7.285 | 12,062.5 | 12,132.9 | 12,377.4 | 12,410.8 |
+| uniform, 6 M/s | 6.000 | 6.000 | 993.1 | 1,032.7 | 1,002.1 | 1,050.2 |
+| hot spot, 6 M/s | 6.000 | 6.000 | 1,001.4 | 1,043.9 | 1,166.5 | 1,191.5 |
+
+Rates are in M CCWs/s and latencies in ns. At c6ae5f2 the tape image gave the same rates, with the uniform run at full load at 7,024.9 and 7,126.6 ns and the others within 10 ns of the disk figures. The rates hold. The classifier's added clocks show as 25 to 48 ns more latency at 6 M CCWs/s, still about half the 2 us bound. Both full-load runs miss 2 us, as before, and fail their test for it (the suite reports 4 passed and 4 failed). The testbench at c6ae5f2 also has the delivery tap that came with its merge, so the two columns differ in more than the classifier.
+
+## Tests
+
+| RTL | make engine-test | make tb-test | Other |
+|---|---|---|---|
+| 14a9b26 | 65 of 65 | 74 of 74 | |
+| 093a012, 29b1caa | 65 of 65 | not run | |
+| d9147b2, cf313db | 65 of 65 | 74 of 74 (cf313db) | |
+| 55163f1, e3698f8, 23ef08e | 65 of 65 | not run | `make engine-plant` 7 of 7 caught, `make tb-icarus` passes, four-state run with acknowledgements passes (23ef08e) |
+| c6ae5f2 (23ef08e merged with the testbench's delivery tap and two new tests) | 65 of 65 | 82 of 82, with `admit_order` and `slot_release` passing in both images | |
+
+The tb-test runs were made on copies of each commit's tree with the suite at one job or three (`tb/top/run_suite.sh ci`), with the testbench built as `make tb-build` builds it.
+
+## Failed or unchecked
+
+- Both images meet 100 MHz on seeds 1 and 2 with 0.04 to 0.26 ns to spare on their worst group, so another seed can still miss by a little. Seeds 3 and 4 were not run, and the full images were not placed and routed with this classifier.
+- The classifier is smaller by 7% in LUT4 only, with four DP16KD more, and it stays far above its estimate. The entry-valid bits of the reorder buffer were left in flip-flops for the reason given under "Size".
+- The added clocks: one for every IU (the read stage), one on drained ops (the decoded word), two between window tokens when the token queue runs empty, and direct ops at most every other clock. The rate runs above are the only check that these cost nothing at the rated load.
+- The release rule counts on the classifier counting every IU exactly once. The cases are argued above, and the suites pass, but no assertion checks that the passed count equals the accepted count at a quiet clock. A case that is never counted would hold every later tag of every slice.
+- The release latency was measured in one 2 ms run of one mix, disk image, seed 1, with a monitor that is not part of the tree. The epoch length has no bound other than the time an IU can wait in the classifier, which a full op FIFO of another slice can stretch.
+- The resume fix was found by reading. The top-level test `admit_order`, written to fail on the design before it, passes at the tip.
+- A pick stage that registered the decoded map word was tried and not committed (three tb_classifier cases wait a fixed number of clocks, see above). The unregistered map read of 55163f1 lost 16 MHz on seed 1 and was undone in e3698f8, and run 25 was not run on seed 2.
+- The four-state run keeps `ACKS(0)` in CI, and the register slice alone (with the old classifier) was not run.
