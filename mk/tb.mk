@@ -5,8 +5,9 @@ TB_CPP   := tb/top/tb_env.cpp
 TB_MODEL ?= model
 TB_MODEL_SRC := $(if $(filter stub,$(TB_MODEL)),tb/top/model_stub.cpp,$(or $(REFMODEL_SRC),model/ficon_model.cpp model/ficon_model_dpi.cpp))
 TB_JOBS  ?= 4
+TB_BUILD_JOBS ?= 4
 TB_VERILATOR := verilator --binary --timing --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
-  -Itb/top -CFLAGS "-O1 -std=c++17 -I$(CURDIR)/model" --build-jobs 4
+  -Itb/top -CFLAGS "-O1 -std=c++17 -I$(CURDIR)/model" --build-jobs $(TB_BUILD_JOBS)
 
 .PHONY: tb-build tb-test tb-icarus tb-coverage tb-coverage-bad rate
 

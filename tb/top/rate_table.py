@@ -32,6 +32,18 @@ FIELDS = {
     "losses": r"link losses front (\d+) back (\d+)",
     "up": r"both links up ([\d.]+) us, rate ([\d.]+) M CCWs/s",
     "clear": r"clear of link-down time: samples (\d+), max ([\d.]+) ns, over 2 us (\d+)",
+    "needed": r"from the last IU needed: max ([\d.]+) ns, over 2 us (\d+)",
+    "causes": r"over 2 us: behind a later IU of another exchange (\d+), behind earlier CCWs of the device (\d+), neither (\d+)",
+    "slow_timing": r"over 2 us: engine clocks since the device's record before, mean ([\d.]+), least (-?\d+); "
+                   r"record to pins over the least, mean ([\d.]+) max ([\d.]+) ns",
+    "worst": r"worst: (none over 2 us|OX_ID [0-9A-F]{4} k \d+ device \d+, own [\d.]+ ns, rule [\d.]+ ns, needed [\d.]+ ns, "
+             r"\d+ dispatches of the device ahead, gap -?[\d.]+ ns, -?\d+ clocks, record to pins [\d.]+ ns over the least)",
+    "front_after": r"over 2 us after a front return (\d+), max ([\d.]+) ns, arrived ([\d.]+) to ([\d.]+) us after it",
+    "back_after": r"over 2 us after a back-end return (\d+), max ([\d.]+) ns, arrived ([\d.]+) to ([\d.]+) us after it",
+    "front_returns": r"front returns (\d+): backlog mean (\d+) max (\d+) CCWs, below (\d+) after mean ([\d.]+) "
+                     r"max ([\d.]+) us \((\d+) drained\)",
+    "back_returns": r"back-end returns (\d+): backlog mean (\d+) max (\d+) CCWs, below (\d+) after mean ([\d.]+) "
+                    r"max ([\d.]+) us \((\d+) drained\)",
     "histogram": r"histogram \(100 ns bins\)",
 }
 BIN = re.compile(r"\s+(\d+)-\s*(\d+) ns (\d+)")
@@ -86,6 +98,10 @@ def parse_report(path):
     missing = [key for key in FIELDS if key not in figures]
     if missing:
         raise ParseError(f"{path}: missing {', '.join(missing)}")
+    # Every judged CCW over 2 us falls in exactly one cause.
+    causes = sum(int(value) for value in figures["causes"])
+    if causes != int(figures["clear"][2]):
+        raise ParseError(f"{path}: causes add up to {causes}, not to the {figures['clear'][2]} judged CCWs over 2 us")
     return figures
 
 
@@ -139,19 +155,20 @@ def table(group, entries):
             continue
         lines.append(f"\n### {variant}\n")
         lines.append("| Mix | Chains | Load | Round trip (us) | Rate (M/s) | p50 (ns) | p99 (ns) | Max (ns) "
-                     "| Over 2 us | Front XOFF (us) | Back-end XOFF (us) | Front in, IU frames | Exchanges per slice | Result |")
-        lines.append("|---|---|---|---|---|---|---|---|---|---|---|---|---|---|")
+                     "| Over 2 us | Max after last IU needed (ns) | Front XOFF (us) | Back-end XOFF (us) | Front in, IU frames "
+                     "| Exchanges per slice | Result |")
+        lines.append("|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|")
         for e in chosen:
             f = e["figures"]
             if f is None:
                 lines.append(f"| {e['profile']['mix']} | {e['profile']['chains']} | {e['profile']['load']} "
-                             f"| {e['profile']['rt']} | | | | | | | | | | {e['result']} |")
+                             f"| {e['profile']['rt']} | | | | | | | | | | | {e['result']} |")
                 continue
             slices = " / ".join(f["opened"][1:])
             over = f"{f['over'][0]} of {f['samples'][0]}"
             lines.append(f"| {f['mix'][0]} | {f['chains'][0]} | {f['load'][0]} | {float(f['round_trip'][0]):g} "
                          f"| {float(f['rate'][0]):.3f} | {float(f['p50'][0]):,.0f} | {float(f['p99'][0]):,.0f} "
-                         f"| {float(f['max'][0]):,.0f} | {over} | {float(f['front_xoff'][0]):,.1f} "
+                         f"| {float(f['max'][0]):,.0f} | {over} | {float(f['needed'][0]):,.0f} | {float(f['front_xoff'][0]):,.1f} "
                          f"| {float(f['back_xoff'][0]):,.1f} | {float(f['front_busy'][1]):.1f}% | {slices} "
                          f"| {e['result']} |")
     return "\n".join(lines) + "\n"
@@ -230,6 +247,14 @@ retries during back-end XOFF 0
 link losses front 0 back 0
 both links up 200.0 us, rate 6.000 M CCWs/s
 clear of link-down time: samples 1200, max 950.0 ns, over 2 us 0
+from the last IU needed: max 950.0 ns, over 2 us 0
+over 2 us: behind a later IU of another exchange 0, behind earlier CCWs of the device 0, neither 0
+over 2 us: engine clocks since the device's record before, mean 0.0, least -1; record to pins over the least, mean 0.0 max 0.0 ns
+worst: none over 2 us
+over 2 us after a front return 0, max 0.0 ns, arrived 0.0 to 0.0 us after it
+over 2 us after a back-end return 0, max 0.0 ns, arrived 0.0 to 0.0 us after it
+front returns 0: backlog mean 0 max 0 CCWs, below 32 after mean 0.0 max 0.0 us (0 drained)
+back-end returns 0: backlog mean 0 max 0 CCWs, below 32 after mean 0.0 max 0.0 us (0 drained)
 histogram (100 ns bins)
     800-  900 ns 1100
     900- 1000 ns 100
@@ -247,6 +272,7 @@ def self_test():
         "failed test": (GOOD, "FAIL", 1),
         "missed latency": (GOOD.replace("latency max 950.0 ns", "latency max 2950.0 ns"), "PASS", 1),
         "no report": (None, "PASS", 1),
+        "causes do not add up": (GOOD.replace("another exchange 0,", "another exchange 3,"), "PASS", 1),
     }
     wrong = 0
     for name, (report, outcome, expected) in cases.items():

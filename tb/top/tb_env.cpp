@@ -785,6 +785,75 @@ struct LatencyWatch {
 };
 LatencyWatch watch;
 
+// WAIT ANALYSIS
+// A CCW also waits for every CCW queued ahead of it on its device. Its needed time is the
+// latest IU arrival it depends on through its chain and its device, so dispatch less needed
+// is the wait that the engine adds after the last IU it needed.
+struct WaitAnalysis {
+  struct Sample {
+    uint16_t ox;
+    int k, device, ahead;
+    double own, start, needed, dispatched, gap, lag;
+    long clocks;   // engine clocks since the device's previous record
+  };
+  static constexpr double CLOCK_NS = 1000.0 / 75.0;
+  std::unordered_map<int, uint32_t> device_cycle;
+  double least_lag = 1e300;   // pins less the record's engine cycle count
+  std::unordered_map<uint32_t, double> chain_needed;
+  std::unordered_map<int, double> device_needed;
+  std::unordered_map<int, std::deque<double>> device_dispatches;   // the last 64 of each device
+  std::vector<double> needed_latencies;                              // parallel to Probe::latencies
+  std::vector<Sample> slow;                                           // rule latency over 2 us
+  int log = -1;                                                       // +rate_wait_log prints each slow sample
+};
+WaitAnalysis waits;
+
+void probe_dispatch(uint16_t ox, int k, int device, bool retry, uint32_t cycle, double t_first) {
+  probe.dispatch_times.push_back(t_first);
+  auto& recent = waits.device_dispatches[device];
+  double gap = recent.empty() ? -1.0 : t_first - recent.back();
+  double lag = t_first - double(cycle) * WaitAnalysis::CLOCK_NS;
+  waits.least_lag = std::min(waits.least_lag, lag);
+  auto last_cycle = waits.device_cycle.find(device);
+  long clocks = last_cycle == waits.device_cycle.end() ? -1 : long(uint32_t(cycle - last_cycle->second));
+  waits.device_cycle[device] = cycle;
+  auto it = probe.ready_at.find(probe_key(ox, uint32_t(k)));
+  if (it != probe.ready_at.end()) {
+    // A first dispatch cannot pass the CCW before it, so its wait starts no earlier than
+    // that CCW's own start, and a channel that sends an earlier IU late is not counted.
+    double start = it->second, needed = it->second;
+    if (!retry) {
+      double& chain = probe.chain_ready[ox];
+      start = k == 0 ? start : std::max(start, chain);
+      chain = start;
+      double& chain_needed = waits.chain_needed[ox];
+      needed = std::max(start, k == 0 ? 0.0 : chain_needed);
+      double& device_needed = waits.device_needed[device];
+      needed = std::max(needed, device_needed);
+      chain_needed = needed;
+      device_needed = needed;
+    }
+    probe.latencies.push_back(t_first - start);
+    probe.own_latencies.push_back(t_first - it->second);
+    probe.latency_times.push_back(t_first);
+    waits.needed_latencies.push_back(t_first - needed);
+    watch.add(it->second, t_first);
+    if (t_first - start > 2000.0) {
+      int ahead = 0;
+      for (double t : recent) ahead += t >= needed ? 1 : 0;
+      waits.slow.push_back({ox, k, device, ahead, it->second, start, needed, t_first, gap, lag, clocks});
+      if (waits.log < 0) waits.log = Verilated::commandArgsPlusMatch("rate_wait_log")[0] ? 1 : 0;
+      if (waits.log)
+        info("wait: OX_ID %04X k %d device %d, own %.1f rule %.1f needed %.1f ns, %d ahead, gap %.1f ns, %ld clocks, "
+             "record to pins %.1f ns over the least so far", ox, k, device, t_first - it->second, t_first - start,
+             t_first - needed, ahead, gap, clocks, lag - waits.least_lag);
+    }
+    probe.ready_at.erase(it);
+  }
+  recent.push_back(t_first);
+  if (recent.size() > 64) recent.pop_front();
+}
+
 // CHANNEL MODEL
 struct Ccw {
   uint8_t command, flags;
@@ -1493,25 +1562,7 @@ class Backend : public Upper {
     }
     dispatches++;
     if (!r.retry && r.k == 0) channel->first_dispatch(r.device, r.ox);
-    if (probe.enabled) {
-      probe.dispatch_times.push_back(t_first);
-      auto it = probe.ready_at.find(probe_key(r.ox, uint32_t(r.k)));
-      if (it != probe.ready_at.end()) {
-        // A first dispatch cannot pass the CCW before it, so its wait starts no earlier than
-        // that CCW's own start, and a channel that sends an earlier IU late is not counted.
-        double start = it->second;
-        if (!r.retry) {
-          double& chain = probe.chain_ready[r.ox];
-          start = r.k == 0 ? start : std::max(start, chain);
-          chain = start;
-        }
-        probe.latencies.push_back(t_first - start);
-        probe.own_latencies.push_back(t_first - it->second);
-        probe.latency_times.push_back(t_first);
-        watch.add(it->second, t_first);
-        probe.ready_at.erase(it);
-      }
-    }
+    if (probe.enabled) probe_dispatch(r.ox, r.k, r.device, r.retry, w[7], t_first);
     double service = slow_service_ns > 0 ? slow_service_ns : service_min_ns + urand() * (service_max_ns - service_min_ns);
     r.ready_ns = now_ns + service;
     r.slow = slow_service_ns > 0;
@@ -1640,6 +1691,15 @@ struct RateProfile {
   bool both_up = false;
   long retries_seen = 0, retries_in_xoff = 0;
   std::vector<std::pair<double, double>> down;   // a link down, to its return
+  std::vector<int> down_link;                     // 0 front, 1 back-end
+
+  // BACKLOG AFTER A RETURN
+  // CCWs whose IUs reached the pins and which are not yet dispatched, of exchanges still open.
+  static constexpr long DRAINED = 32;
+  bool draining = false;
+  double drain_from_ns = 0, drain_sample_ns = 0;
+  std::vector<long> return_backlog[2];
+  std::vector<double> return_drain_us[2];
 
   // WINDOW SNAPSHOTS
   long opened[4] = {}, retries = 0, errors = 0, dispatches = 0, front_downs = 0, back_downs = 0;
@@ -1648,6 +1708,12 @@ struct RateProfile {
 };
 RateProfile profile;
 double rate_begin_ns = 0, rate_end_ns = 0;
+
+long rate_backlog() {
+  long waiting = 0;
+  for (auto& entry : probe.ready_at) waiting += channel->open.count(uint16_t(entry.first >> 16)) ? 1 : 0;
+  return waiting;
+}
 long offered_begin = 0, offered_end = 0;
 
 std::string plusarg(const char* prefix) {
@@ -1747,8 +1813,25 @@ void rate_tick() {
   if (profile.measuring && both_up) profile.up_ns += now_ns - profile.tick_ns;
   profile.tick_ns = now_ns;
   if (both_up != profile.both_up && profile.applied) {
-    if (both_up) profile.down.back().second = now_ns;
-    else profile.down.push_back({now_ns, 1e300});
+    if (both_up) {
+      profile.down.back().second = now_ns;
+      if (profile.measuring) {
+        profile.return_backlog[profile.down_link.back()].push_back(rate_backlog());
+        profile.draining = true;
+        profile.drain_from_ns = profile.drain_sample_ns = now_ns;
+      }
+    } else {
+      profile.down.push_back({now_ns, 1e300});
+      profile.down_link.push_back(links[0]->up_state ? 1 : 0);
+      profile.draining = false;
+    }
+  }
+  if (profile.draining && now_ns >= profile.drain_sample_ns + 1000.0) {
+    profile.drain_sample_ns = now_ns;
+    if (rate_backlog() < RateProfile::DRAINED) {
+      profile.return_drain_us[profile.down_link.back()].push_back((now_ns - profile.drain_from_ns) / 1000.0);
+      profile.draining = false;
+    }
   }
   profile.both_up = both_up;
 
@@ -2165,6 +2248,81 @@ static void rate_profile_report(const char* path) {
     clear_worst = std::max(clear_worst, probe.latencies[i]);
   }
   std::fprintf(out, "clear of link-down time: samples %ld, max %.1f ns, over 2 us %ld\n", clear, clear_worst, clear_over);
+
+  // WAIT ANALYSIS OF THE JUDGED CCWS
+  auto clear_of_losses = [](double start, double end) {
+    for (auto& gap : profile.down)
+      if (gap.first < end && gap.second > start) return false;
+    return true;
+  };
+  long needed_over = 0;
+  double needed_worst = 0;
+  for (size_t i = 0; i < waits.needed_latencies.size(); i++) {
+    double end = probe.latency_times[i];
+    if (end < rate_begin_ns || end >= rate_end_ns || !clear_of_losses(end - probe.latencies[i], end)) continue;
+    needed_over += waits.needed_latencies[i] > 2000.0 ? 1 : 0;
+    needed_worst = std::max(needed_worst, waits.needed_latencies[i]);
+  }
+  std::fprintf(out, "from the last IU needed: max %.1f ns, over 2 us %ld\n", needed_worst, needed_over);
+  long behind_other = 0, behind_device = 0, neither = 0;
+  double slow_clocks_mean = 0, slow_lag_mean = 0, slow_lag_max = 0;
+  long slow_clocks_least = -1, slow_counted = 0, slow_clocked = 0;
+  const WaitAnalysis::Sample* worst_sample = nullptr;
+  double since_return_min[2] = {1e300, 1e300}, since_return_max[2] = {}, return_worst[2] = {};
+  long after_return[2] = {};
+  for (const auto& sample : waits.slow) {
+    if (sample.dispatched < rate_begin_ns || sample.dispatched >= rate_end_ns || !clear_of_losses(sample.start, sample.dispatched))
+      continue;
+    if (sample.needed > sample.start + 0.5) behind_other++;
+    else if (sample.ahead > 0) behind_device++;
+    else neither++;
+    slow_counted++;
+    slow_lag_mean += sample.lag - waits.least_lag;
+    slow_lag_max = std::max(slow_lag_max, sample.lag - waits.least_lag);
+    if (sample.clocks >= 0) {
+      slow_clocked++;
+      slow_clocks_mean += double(sample.clocks);
+      slow_clocks_least = slow_clocks_least < 0 ? sample.clocks : std::min(slow_clocks_least, sample.clocks);
+    }
+    if (!worst_sample || sample.dispatched - sample.start > worst_sample->dispatched - worst_sample->start) worst_sample = &sample;
+    for (size_t d = profile.down.size(); d-- > 0;) {
+      if (profile.down[d].second > sample.start) continue;
+      int l = profile.down_link[d];
+      since_return_min[l] = std::min(since_return_min[l], sample.start - profile.down[d].second);
+      since_return_max[l] = std::max(since_return_max[l], sample.start - profile.down[d].second);
+      return_worst[l] = std::max(return_worst[l], sample.dispatched - sample.start);
+      after_return[l]++;
+      break;
+    }
+  }
+  if (slow_counted) slow_lag_mean /= double(slow_counted);
+  if (slow_clocked) slow_clocks_mean /= double(slow_clocked);
+  std::fprintf(out, "over 2 us: behind a later IU of another exchange %ld, behind earlier CCWs of the device %ld, neither %ld\n",
+               behind_other, behind_device, neither);
+  std::fprintf(out, "over 2 us: engine clocks since the device's record before, mean %.1f, least %ld; record to pins over the least, mean %.1f max %.1f ns\n",
+               slow_clocks_mean, slow_clocks_least, slow_lag_mean, slow_lag_max);
+  if (worst_sample)
+    std::fprintf(out, "worst: OX_ID %04X k %d device %d, own %.1f ns, rule %.1f ns, needed %.1f ns, %d dispatches of the device ahead, "
+                 "gap %.1f ns, %ld clocks, record to pins %.1f ns over the least\n",
+                 worst_sample->ox, worst_sample->k, worst_sample->device, worst_sample->dispatched - worst_sample->own,
+                 worst_sample->dispatched - worst_sample->start, worst_sample->dispatched - worst_sample->needed,
+                 worst_sample->ahead, worst_sample->gap, worst_sample->clocks, worst_sample->lag - waits.least_lag);
+  else
+    std::fprintf(out, "worst: none over 2 us\n");
+  for (int l = 0; l < 2; l++)
+    std::fprintf(out, "over 2 us after a %s return %ld, max %.1f ns, arrived %.1f to %.1f us after it\n", l ? "back-end" : "front",
+                 after_return[l], return_worst[l], after_return[l] ? since_return_min[l] / 1000.0 : 0.0, since_return_max[l] / 1000.0);
+  for (int l = 0; l < 2; l++) {
+    const auto& backlog = profile.return_backlog[l];
+    const auto& drain = profile.return_drain_us[l];
+    double backlog_mean = 0, drain_mean = 0, drain_max = 0;
+    long backlog_max = 0;
+    for (long b : backlog) backlog_mean += double(b) / double(backlog.size()), backlog_max = std::max(backlog_max, b);
+    for (double d : drain) drain_mean += d / double(drain.size()), drain_max = std::max(drain_max, d);
+    std::fprintf(out, "%s returns %zu: backlog mean %.0f max %ld CCWs, below %ld after mean %.1f max %.1f us (%zu drained)\n",
+                 l ? "back-end" : "front", backlog.size(), backlog_mean, backlog_max, RateProfile::DRAINED, drain_mean, drain_max,
+                 drain.size());
+  }
   std::fprintf(out, "histogram (100 ns bins)\n");
   std::map<int, long> bins;
   for (double v : lat) bins[int(v / 100.0)]++;
