@@ -512,12 +512,14 @@ The rated load is 6 M CCWs/s offered at the front pins. The 2 us bound applies a
 
 Above the rated load the surplus waits inside the engine, and the bound does not hold. In the hot-spot mix it waits in device 0's queue, which fills to the credit bound of 16 x 8 credited CCWs plus one first command for every exchange that opens, over 15 us of queue. In the uniform mix the front link and the back-end link both top out at 9.23 M CCWs/s, and the surplus waits in the device queues for the back-end link. The inbound crossing FIFO stays nearly empty in both cases. Its XOFF was never asserted in the saturated runs of ``make rate-rt`` and ``make rate-mix`` at 4d904b7, and raising it at 7 used entries instead of 49 changed no figure of them, so a lower XOFF threshold cannot move this wait to the channel's side. That would need the engine to hold the channel back by its own backlog of CCWs waiting for dispatch. The saturated runs therefore report their latency against 2 us as a miss.
 
-A CCW that arrives after the front link returns waits at most one clock for the slice's sweep. CCWs that arrive while the back-end link is down wait for its return, and the link-loss mix reports them in its distribution as they are.
+A CCW that arrives after the front link returns waits at most one clock for the slice's sweep. CCWs that arrive while the back-end link is down wait for its return, and the link-loss mix reports them in its distribution as they are. CCWs that arrive after the back-end link has returned queue behind those, and their wait counts.
 
 Latency and traffic mixes
 -------------------------
 
-The latency of a CCW runs from the last bit of its command frame at the front-link pins to the first bit of its dispatch record at the back-end pins. For a CCW with DH it runs from the later of its command frame and its data-header frame. A first dispatch must follow the CCW before it in the chain, so its latency starts no earlier than that CCW's, and the wait for an earlier IU that the channel sends late is not counted. Every wait inside the engine counts, including queueing behind earlier CCWs of the same device and waiting for room on the back-end link. Waits that the far ends impose are excluded: back-end XOFF, and a retried CCW's wait for the channel to re-send it. The figure reported is the distribution over all CCWs of a run, its 99th percentile and its maximum, against 2 us.
+The latency of a CCW runs from the last bit of its command frame at the front-link pins to the first bit of its dispatch record at the back-end pins. For a CCW with DH it runs from the later of its command frame and its data-header frame. A first dispatch must follow the CCW before it in the chain, so the latency of CCW k starts at the later of its own frames and the start of CCW k - 1. The wait for an earlier IU of its own exchange that the channel sends late is therefore not counted. Every wait inside the engine after that start counts, including queueing behind earlier CCWs of the same device (whatever their exchange, and also while such a CCW waits for its own data header), the dispatch of the other CCWs that the same late IU released from the reorder buffer, and waiting for room on the back-end link. Waits that the far ends impose are excluded: back-end XOFF, and a retried CCW's wait for the channel to re-send it. The figure reported is the distribution over all CCWs of a run, its 99th percentile and its maximum, against 2 us.
+
+The rate reports also give two figures that are not judged: the latency from the CCW's own frames alone, and the latency from the last IU that the CCW needed, which is the latest frame among its own, those of the CCWs before it in its chain and those of the CCWs queued ahead of it on its device.
 
 The rate runs use these mixes, each at the rated load and at full offered load (the channel sends as fast as credits and the link allow), with RT = 10 us:
 
@@ -540,7 +542,7 @@ The channel keeps 256 exchanges open. The window opens 120 us into the traffic a
 A run meets its targets when:
 
 * at full load, it dispatches at least 6 M CCWs/s over the window. At the rated load the channel must be able to offer at least 99.5% of 6 M commands a second, and the engine must dispatch at least 99.5% of what was offered in the same window, because exact pacing can leave one command less in a window. The link-loss mix is counted over the time both links are up;
-* at either load, no CCW dispatched in the window has a latency above 2 us, leaving out runs with back-end XOFF and, in the link-loss mix, CCWs whose wait overlaps the time a link is down or training.
+* at either load, no CCW dispatched in the window has a latency above 2 us, leaving out runs with back-end XOFF and, in the link-loss mix, CCWs whose wait overlaps the time a link is down or training. A CCW that arrives after both links are up again is judged, even when it waits behind CCWs that were queued while a link was down.
 
 The round-trip runs of "Windows and the channel round trip" are judged on the rate alone, and only up to the design point.
 
