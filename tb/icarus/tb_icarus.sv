@@ -299,11 +299,7 @@ module tb_icarus;
   int           front_ius, back_ius, front_misses, back_misses, front_bad, back_bad;
   logic         front_up, back_up;
 
-  // The front far end acknowledges nothing. An acknowledged final status becomes an OP_ACKED
-  // side operation, and while one waits the classifier's and the park manager's
-  // always_comb blocks wake each other at zero delay in Icarus, about a thousand times
-  // an engine clock. The engine then replays its front frames, which the far end drops.
-  far_end #(.LINK(0), .LANES(8), .ACKS(0)) u_front (
+  far_end #(.LINK(0), .LANES(8)) u_front (
     .to_clk(fr_rx_clk), .to_frame(fr_rx_frame), .to_data(fr_rx_data),
     .from_clk(fr_tx_clk), .from_frame(fr_tx_frame), .from_data(fr_tx_data),
     .rx_iu(front_iu), .rx_ius(front_ius), .window_misses(front_misses), .bad_frames(front_bad), .link_up(front_up));

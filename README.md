@@ -54,12 +54,12 @@ Each figure names the run record that holds it and the commit it was made at. No
 | Every port has its pin and I/O standard | 107 ports on 143 pins, 36 LVDS pairs with 18 driven, checked against the device database | `make pincheck`, CI | met |
 | SRAM on the bottom edge | the bottom edge bonds 27 pins against the 62 the SRAM needs; banks 4 and 3 are used | doc/pin_plan.rst | not met, cannot be met in this package |
 | Resources, about 49,400 LUTs and 152 block RAMs | disk 55,346 LUT4 plus 4,476 LUT RAM, 51,542 FF and 154 DP16KD; tape 55,628, 4,444, 51,362 and 154 (routed netlists, feed-through LUTs included) | runs/full-images-8ee30c5.md, 8ee30c5 | above the estimate (not a target, known issue 6) |
-| Exact dispatch count, chain order, status and credits against the reference model | top-level testbench, both images, 74 runs with 9 planted faults, the model checking credits at a dispatch tap, parked first commands and the back-end's holds | `make tb-test`, clean-clone CI, b367ec0 | met on the CI seed |
+| Exact dispatch count, chain order, status and credits against the reference model | top-level testbench, both images, 82 runs with 11 planted faults; the model checks credits at a dispatch tap and delivered order at a tap on every slice's op input, and a monitor checks the classifier's passed count | `make tb-test`, 82 passed, 0 failed, on the tree of this commit | met on the CI seed |
 | Protocol and pipeline models | 19 model runs pass and 22 planted faults are each found | models/murphi/README.rst, `make model`, 2069c8c (the quiet-rule fault run by hand) | met |
-| Four-state run, no unknown control output after reset | both links trained, 12 exchanges through them, both images | `make tb-icarus`, c01a2c3 | met; the acknowledgement path is not reached (known issue 13) |
+| Four-state run, no unknown control output after reset | both links trained, 12 exchanges through them with the front far end acknowledging, both images | `make tb-icarus`, on the tree of this commit | met |
 | Smoke test on the synthesized netlist | smoke and retry pass on both images' netlists | `make netlist-smoke`, d84bb3f | met before the window change, not rerun since |
 | Planted faults caught in CI | 6 of 6 caught, 1 listed as equivalent (host port, scheduler, LPF, status builder, slice, classifier, link transmitter) | `make mutation`, 0d50da0 | met |
-| Unit timing out of context, a third above the clock | slice 117.05 and 117.50 MHz (disk), 113.12 and 99.80 (tape); classifier 84.67 and 84.75 (disk), 83.37 and 83.63 (tape); park manager, scheduler and status builder 102.2 to 150.5 MHz; link endpoints 154 to 170 MHz against 160 | runs/slice-ooc.md f371dfe, runs/classifier-ooc.md d137e7e, runs/engine-units-ooc.md 8564d86, runs/link-ooc.md 85ed9f0 | open for the classifier and tape slice seed 2 (known issue 5) |
+| Unit timing out of context, a third above the clock | classifier 100.39 and 101.03 MHz (disk), 102.24 and 102.67 (tape); slice 117.81 and 119.82 (disk), 113.53 and 119.10 (tape); park manager, scheduler and status builder 102.2 to 150.5 MHz at 8564d86; link endpoints 154 to 170 MHz against 160 | runs/classifier-ooc.md 23ef08e, runs/slice-ooc.md fd675e1, runs/engine-units-ooc.md 8564d86, runs/link-ooc.md 85ed9f0 | met on seeds 1 and 2; the park manager was not run again at the final commit (known issue 5) |
 | Line coverage 90% for every unit | 99.4% of lines, every unit at 97.9% or above, toggles 77.3% (ci and rate groups, both images, seed 1) | runs/coverage.md, f23f824 | met (known issue 17) |
 | Tape chain replay in the retry manager | not started; it follows the first release | | open |
 
@@ -69,16 +69,18 @@ Each figure names the run record that holds it and the commit it was made at. No
 2. Latency above the rated load. The rated load is 6 M CCWs/s offered. Above it the surplus waits in the device queues and for the back-end link, up to 20 us at full uniform load and 3.7 us in the hot spot (runs/rate-mixes.md, 4d904b7 and 5276664). The inbound crossing FIFO never raised XOFF in those runs, and an XOFF threshold of 7 entries instead of 49 changed no figure, so only an engine that holds the channel back by its own backlog of ready CCWs could bound it. That has not been designed.
 3. At the rated load the out-of-order mix misses 2 us (max 4.3 us disk, 4.9 us tape, 1.6% of CCWs) and the link-loss mix misses it on CCWs clear of link-down time (up to 28.7 us) (runs/rate-mixes.md, 5276664).
 4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us the rated mixes carry 6 M CCWs/s, but a hot spot of 2-CCW chains would carry about 2.9 M and 3-CCW chains 4.4 M (specification, "Windows and the channel round trip"). Hot spot with chains of 1 to 8 has 13% headroom at 10 us (6.79 M), under the 15% of the budgets. The tape hot spot with 3% retries reaches 2.25 M CCWs/s, because each retry holds the device for a round trip (runs/rate-mixes.md, 5276664).
-5. Out of context the IU classifier reaches 84.67 and 84.75 MHz (disk) and 83.37 and 83.63 MHz (tape) against 100 at 64 windows, limited by the drain decision's fan-out and the lookup stage's read of the next expected CCW (runs/classifier-ooc.md, d137e7e). The tape slice misses 100 MHz on seed 2 by 0.2 MHz since the pop reserve for back-end losses went in (runs/slice-ooc.md, f371dfe).
+5. Unit timing out of context. The IU classifier meets 100 MHz on seeds 1 and 2 of both images at 23ef08e (disk 100.39 and 101.03 MHz, tape 102.24 and 102.67) with only 0.04 to 0.26 ns to spare, and seeds 3 and 4 were not run (runs/classifier-ooc.md). The slice meets it on seeds 1 and 2 of both images at fd675e1 (113.53 to 119.82 MHz) and on seeds 3 and 4 placed by hand (113.62 to 121.80) (runs/slice-ooc.md). The park manager placed at 95.73 MHz on seed 1 at acd4497, on a path that was not changed, and at 107.67 and 109.43 MHz at 5c0ae41 because its placement changed, not because of a fix. `make engine-ooc` was not run again at the final commit.
 6. Size. The IU classifier is 9,625 LUT4 plus 333 LUT RAM blocks, 5,192 FF and 22 DP16KD against its estimate of 3,500 LUTs and 6 block RAMs, mostly the per-window state of 64 windows. The engine's register slices take 5,493 LUT4 and 11,006 FF, and each image packs to 71% of the LUT sites, which is why the router no longer converges (runs/full-images-6341938.md).
-7. Device order at full load. The reference model refused one dispatch in 81,424 in the all-write mix at full load (4d904b7), and on a merged build both images failed after about 2 ms of uniform traffic at full load: CCW 1 of an older exchange was dispatched while CCW 0 of a newer exchange on the same device, whose FIRST had reached the pins 24 us earlier, still waited. A likely cause, found by reading the classifier and not tested: a parked exchange resumed into a freed slot, or a first IU waiting in the direct FIFO behind a blocked window token, reaching the slice out of arrival order. Neither run was repeated at the final commit.
+7. Device order at full load is kept. The refusals seen at full load (all-write at 4d904b7, uniform on a merged build) came from the reference model, which ordered a parked CCW 0 by its arrival at the pins. The engine had parked that first command for want of a slot, which the specification allows, and kept delivered order. The model now checks delivered order at a tap on every slice's op input, and uniform and all-write at full load pass it for 2 ms in both images and uniform for 34.1 ms on disk (runs/rate-mixes.md, "Device order at full load", 46533c8). Without the tap (the netlist build) the model keeps its arrival-order check. The tests `park_order`, `admit_order` and the uncorrectable-tag test force internal classifier signals, so a rename there breaks their build.
 8. Link-loss findings of the rate runs at 4d904b7: a first dispatch passed earlier CCWs of its exchange right after a back-end link returned (likely the late loss op that f371dfe fixed, confirmed only in a slice test), and a second `ST_LINK_ERROR` was sent after a front loss for an exchange whose acknowledgement still waited in the park manager (cause reasoned, not reproduced). The rated link-loss run at 5276664 passed its functional checks; the full-load run was not repeated.
-9. Acknowledgement tags are released to the slices only at a classifier clock with no IU held, so a long busy spell ends in a burst of `OP_ACKED`. An uncorrectable error in the tag FIFO is counted (event 18) but the slot number read is still used.
+9. Acknowledgement tags are released by the classifier's passed count, in epochs (d9147b2): at full uniform load at most 3 tags waited per slice and none longer than 0.37 us, against 778 and 1,512 us before (one 2 ms run, disk, seed 1, with a monitor that is not in the tree, runs/classifier-ooc.md). The release relies on the classifier counting every IU exactly once. A testbench monitor now fails a run when the classifier has been quiet for two clocks and its passed count differs from the IUs it accepted (seen to fail on a planted count that missed direct ops), but an epoch has no bound other than the time an IU can wait in the classifier. A tag read with an uncorrectable error is dropped and counted (event 18), and its slot stays open until the next front link loss (specification, "Ending an exchange", 5e83952).
 10. SRAM interface. The SRAM clock pin's ODDRX1F runs on the phase-shifted read clock, not on the clock of the other SRAM outputs, because a half-period lag of the same clock leaves no capture edge inside the read window; the budget counts the 0.3 ns skew between the two clock nets (assumed). The margins (write setup 3.3 ns, hold 0.9 ns, read 1.0 ns each side) rest on assumed device and board figures that no tool checks, the output enable stays in the fabric, and the ODDRX1F simulation model has not been checked against the device (doc/pin_plan.rst).
 11. The register domain reset (CONTROL bit 14) counts no event and sets no interrupt bit during its 16 register clocks, and its unit test was written by the author of the RTL. An SRAM domain reset restarts the trace ring at word 0, which the specification does not say. An outbound IU or record held in the shell's register slice when its link goes down is lost, like one in the endpoint.
 12. The park-link rules between the classifier and the park manager (a push in flight counted as parked, a popped head hidden for two clocks) are argued in the specification and covered by the admission, park_loss and tape_park tests, not proven or tested directly. Found by reading, not tested: a window token still queued when its window is released and reassigned could drain the new owner's in-order entry ahead of the token's place.
-13. In the four-state run the classifier's and the park manager's combinational blocks wake each other at zero delay in Icarus while an acknowledgement waits, so the front far end there sends no acknowledgements and that path is not covered. The netlist smoke test passed before the window change (d84bb3f) and has not been rerun; it checks credits only at the end of each test.
+13. The four-state run now has the front far end acknowledging, so the acknowledgement path runs in Icarus. The zero-delay loop between the classifier and the park manager was gone at acd4497 (3888caa, b42fba0). The netlist smoke test did not build from the repository between the window change and this commit, because the testbench named hierarchy and the package outside its netlist guards. It checks credits only at the end of each test.
 14. Transmit timing is checked in simulation against a 325 to 1,758 ps window from assumed figures (200 ps skew, 250 ps jitter). The output cell models have no delay, so only skew made by the RTL or a primitive model is seen.
 15. Checks of the flow: `check_crossings` finds synchronizers by the name of the first flop's net (`meta`, `stage[0]`) and prints their count, so a renamed one shows as a drop; `check_clock_routes` allows fabric wires on a DCCA output that also drives a pin (the SRAM clock). Two identical placements routed the engine at 42.78 and 36.66 MHz (runs/floorplan.md), so single-seed differences below about 6 MHz mean little.
 16. The rate mixes ran on one seed, 17 of 38 at 5276664, whose slice lacks the pop reserve of f371dfe, and they compare no counters. The 34 ms run that wraps the trace ring was made only at 4d904b7. `make full` has not been run as a whole.
-17. Line coverage leaves four blocks unreached: the CRC constant functions, which run only at elaboration; an ECC flag hold in eng_fifo that no instance uses; the default arm of the training state machine; and the transmitter's fall-back to training from the TS2 tail. It was measured at f23f824, before the slice change of f371dfe, on seed 1, without the rate-mix group or the unit testbenches. Planted ECC errors at the top level reach only the park RAM, with single-bit errors.
+17. Line coverage leaves the CRC constant functions, which run only at elaboration, the default arm of the training state machine and the transmitter's fall-back to training from the TS2 tail unreached. It was measured at f23f824 on seed 1, without the rate-mix group or the unit testbenches. Planted ECC errors at the top level reach only the park RAM, with single-bit errors.
+18. The slice's pop decision assumes that a device has at most one dispatch pop in flight (b91f510). No testbench asserts it, and two uncorrectable DEV words could break it.
+19. Direct ops leave the classifier at most every other clock, and a window token reaching an empty queue head waits one clock (23ef08e). Three classifier unit tests (`admission_fill_slice`, `park_order_same_device`, `held_iu_window_release`) depend on exact clock counts through the classifier.
