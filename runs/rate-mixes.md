@@ -2,6 +2,124 @@
 
 The channel model used to answer a credit IU at once. A real channel sees it only after the FC controller, a switch and its own processing, so the model now applies a round trip RT to every credit and retry IU, from the first beat of the IU at the front pins to the first beat of a command it grants. Each run is one profile of the rate test (mix, chains, load, round trip, window), and `tb/top/rate_table.py` reads the reports, fails on a missing or unparsed figure and judges the targets of the specification's "Latency and traffic mixes". The runs were made in Verilator 5.046, seed 1, with the channel keeping 256 exchanges open and the window opening 120 us into the traffic.
 
+## Every mix at acd4497
+
+`make rate-mix RATE_JOBS=3`, then `make rate-rt RATE_JOBS=3`, at 97660c6, which is main at acd4497 with the wait analysis added to the rate reports (no RTL change). Verilator 5.046, seed 1, every row of both groups and both images, 116 minutes on 3 cores. Of the 34 rate-mix runs, 33 pass their functional checks and one fails (all-write at full load, disk). All 60 rate-rt runs pass and meet 6 M CCWs/s up to the design round trip, with the same figures as at 5276664.
+
+The reports now split every judged CCW over 2 us by where it waited. "Max after last IU needed" is the latency from the latest frame that the CCW depended on, its own, those of the CCWs before it in its chain and those of the CCWs queued ahead of it on its device. It is reported and not judged.
+
+Disk image:
+
+| Mix | Load | Rate (M/s) | p50 (ns) | p99 (ns) | Max (ns) | Over 2 us | Max after last IU needed (ns) | Back-end XOFF (us) | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| uniform | full | 9.231 | 21,813 | 53,279 | 88,218 | 313846 of 313846 | 88,218 | 0.0 | latency max 88218 ns over 2000 |
+| hot device shared | rated | 6.000 | 966 | 994 | 1,030 | 0 of 150000 | 1,030 | 0.0 | meets |
+| hot device shared | full | 9.231 | 8,280 | 12,994 | 16,934 | 230769 of 230769 | 16,934 | 0.0 | latency max 16934 ns over 2000 |
+| uniform | rated | 6.000 | 966 | 993 | 1,029 | 0 of 75000 | 1,029 | 0.0 | meets |
+| all-write | rated | 6.000 | 964 | 994 | 1,008 | 0 of 75000 | 1,008 | 0.0 | meets |
+| out-of-order | rated | 6.001 | 1,092 | 2,114 | 4,294 | 1209 of 75007 | 3,870 | 0.0 | latency max 4294 ns over 2000 |
+| retry | rated | 6.211 | 966 | 1,010 | 1,334 | 0 of 77642 | 1,334 | 0.0 | 3.40% retried, 0 retries during back-end XOFF |
+| retry with XOFF | rated | 6.212 | 1,033 | 2,140 | 2,995 | 1516 of 77645 | 2,995 | 2,452.4 | not judged on latency (back-end XOFF); 3.41% retried, 113 retries during back-end XOFF |
+| link loss | rated | 3.285 | 4,082 | 139,324 | 163,613 | 21673 of 41064 | 48,594 | 0.0 | latency max 48594 ns over 2000; 7.384 M/s over 5,561 us with both links up, max 48,594 ns and 12462 over 2 us of 31713 clear of link-down time |
+| all-write | full | 7.939 | 977 | 1,927 | 28,660 | 715 of 79388 | 28,660 | 0.0 | test failed; latency max 28660 ns over 2000 |
+| out-of-order | full | 9.231 | 20,231 | 49,211 | 76,839 | 92307 of 92307 | 76,839 | 0.0 | latency max 76839 ns over 2000 |
+| retry | full | 9.213 | 20,820 | 54,594 | 102,136 | 92130 of 92130 | 102,136 | 0.0 | latency max 102136 ns over 2000; 3.36% retried, 0 retries during back-end XOFF |
+| retry with XOFF | full | 7.309 | 32,079 | 81,121 | 143,088 | 73091 of 73091 | 143,088 | 2,191.8 | not judged on latency (back-end XOFF); 3.38% retried, 250 retries during back-end XOFF |
+| link loss | full | 4.535 | 18,160 | 145,315 | 176,521 | 43175 of 45349 | 67,534 | 0.0 | latency max 67534 ns over 2000; 10.161 M/s over 4,463 us with both links up, max 67,534 ns and 30183 over 2 us of 32357 clear of link-down time |
+| hot spot | rated | 5.989 | 968 | 1,078 | 1,250 | 0 of 35936 | 1,250 | 0.0 | meets |
+| hot spot | full | 6.780 | 1,371 | 2,812 | 3,747 | 5827 of 40677 | 3,747 | 0.0 | latency max 3747 ns over 2000 |
+
+Tape image:
+
+| Mix | Load | Rate (M/s) | p50 (ns) | p99 (ns) | Max (ns) | Over 2 us | Max after last IU needed (ns) | Back-end XOFF (us) | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| uniform | full | 9.231 | 21,123 | 53,324 | 105,360 | 313846 of 313846 | 105,360 | 0.0 | latency max 105360 ns over 2000 |
+| hot device shared | rated | 6.000 | 966 | 994 | 1,025 | 0 of 150000 | 1,025 | 0.0 | meets |
+| hot device shared | full | 9.231 | 8,090 | 13,250 | 18,155 | 230769 of 230769 | 18,155 | 0.0 | latency max 18155 ns over 2000 |
+| uniform | rated | 6.000 | 966 | 992 | 1,022 | 0 of 75000 | 1,022 | 0.0 | meets |
+| all-write | rated | 6.000 | 963 | 993 | 1,006 | 0 of 75000 | 1,006 | 0.0 | meets |
+| out-of-order | rated | 6.001 | 1,092 | 2,136 | 4,912 | 1363 of 75007 | 3,959 | 0.0 | latency max 4912 ns over 2000 |
+| retry | rated | 6.211 | 966 | 1,011 | 1,329 | 0 of 77634 | 1,329 | 0.0 | 3.39% retried, 0 retries during back-end XOFF |
+| retry with XOFF | rated | 6.206 | 1,036 | 2,210 | 3,328 | 1643 of 77580 | 3,328 | 2,458.9 | not judged on latency (back-end XOFF); 3.32% retried, 91 retries during back-end XOFF |
+| link loss | rated | 3.276 | 3,579 | 139,948 | 158,504 | 21335 of 40952 | 46,808 | 0.0 | latency max 46808 ns over 2000; 7.364 M/s over 5,561 us with both links up, max 46,808 ns and 12231 over 2 us of 31710 clear of link-down time |
+| all-write | full | 7.942 | 977 | 1,439 | 17,152 | 550 of 79422 | 17,152 | 0.0 | latency max 17152 ns over 2000 |
+| out-of-order | full | 9.231 | 20,383 | 50,657 | 86,966 | 92307 of 92307 | 86,966 | 0.0 | latency max 86966 ns over 2000 |
+| retry | full | 9.216 | 21,696 | 57,445 | 96,770 | 92159 of 92159 | 96,770 | 0.0 | latency max 96770 ns over 2000; 3.30% retried, 0 retries during back-end XOFF |
+| retry with XOFF | full | 7.370 | 32,320 | 85,336 | 143,314 | 73704 of 73704 | 143,314 | 2,126.5 | not judged on latency (back-end XOFF); 3.37% retried, 267 retries during back-end XOFF |
+| link loss | full | 4.541 | 18,260 | 145,366 | 177,070 | 43253 of 45409 | 69,137 | 0.0 | latency max 69137 ns over 2000; 10.175 M/s over 4,463 us with both links up, max 69,137 ns and 30007 over 2 us of 32163 clear of link-down time |
+| hot spot | rated | 5.989 | 968 | 1,078 | 1,250 | 0 of 35936 | 1,250 | 0.0 | meets |
+| tape retry | rated | 2.246 | 981 | 1,378 | 1,469 | 0 of 13478 | 1,469 | 0.0 | offered 2.176 below 5.970 (credits held the channel back); 3.15% retried, 0 retries during back-end XOFF |
+| hot spot | full | 6.780 | 1,371 | 2,812 | 3,747 | 5827 of 40677 | 3,747 | 0.0 | latency max 3747 ns over 2000 |
+| tape retry | full | 2.179 | 1,229 | 2,854 | 3,650 | 1616 of 13072 | 3,650 | 0.0 | rate 2.179 below 6.000; latency max 3650 ns over 2000; 3.27% retried, 0 retries during back-end XOFF |
+
+At the rated load the uniform, hot device shared, all-write, retry and hot-spot mixes meet both targets in both images, with maxima of 1.01 to 1.33 us. Retry with XOFF carries 6.21 M CCWs/s and its latency is not judged. The hot device shared mix now carries its 6 M CCWs/s (4.13 M with 8 windows of W = 4 at 4d904b7). Three rated rows miss:
+
+- out-of-order, both images, on latency (next section);
+- link loss, both images, on latency of CCWs clear of link-down time (the section after);
+- tape hot spot with retries, on rate, 2.25 M CCWs/s, for the reason given at 5276664 below.
+
+Every full-load row misses 2 us, which is known. The back-end link carries 9.23 M CCWs/s and the surplus waits in the engine. With 128 credited CCWs a slice the wait is longer than with the 32 of W = 4: the 34 ms uniform run has a median of 21.8 us and a maximum of 88 us (disk) and 105 us (tape), against 10 and 18 to 19 us at 4d904b7. The records of those runs spend up to 13.5 us between leaving the slice and reaching the pins, so about 125 records sit in the record FIFOs, the scheduler and the back-end transmitter when the link is full.
+
+The all-write run at full load fails on the disk image, as at 4d904b7:
+
+```
+[  6623863.4 ns] ERROR: reference model refused a back-end record: dispatch ox=0x2c22 rx=0xb4c k=1: passes an earlier CCW of device 1590 (ox=0x2dc2 k=0)
+TEST rate_uniform disk seed 1: FAIL (183 errors, 10430.1 us)
+```
+
+This is the device-order failure of the section "Device order at full load", and the run is kept as a miss.
+
+The 34 ms uniform run at full load is the one that wraps the trace ring. At 9.23 M CCWs/s and about 3.5 trace words a CCW it writes about 1.1 M trace words in the window, past the ring's 1,048,576. Both images pass their functional checks through it. The rate test reads no register, so the wrap itself, TRACE_DROPPED and TRACE_FAILED were not observed in this run.
+
+The rate tests do not yet compare the engine's event counters with what the agents saw. The testbench skips that check for every test named rate_*, and the change belongs to the testbench's main block, so the figures above rest on the reference model's checks alone.
+
+## Out-of-order latency at the rated load
+
+The judged latency of a CCW starts at the later of its own frames and the start of the CCW before it in its chain, which the probe and the parser both apply. From its own frames alone, 28,155 of the 75,007 CCWs (disk) wait more than 2 us, up to 84.6 us, because the channel sends an earlier IU of the chain late and the reorder buffer holds the CCW for it. That wait is not counted. Under the rule, 1,209 CCWs (disk) and 1,363 (tape) are still over 2 us, up to 4.29 and 4.91 us:
+
+| Image | Over 2 us, own frames | Over 2 us, rule | Max, rule (ns) | Over 2 us, from last IU needed | Max, from last IU needed (ns) |
+|---|---|---|---|---|---|
+| disk | 28,155 | 1,209 | 4,294 | 1,208 | 3,870 |
+| tape | 28,089 | 1,363 | 4,912 | 1,361 | 3,959 |
+
+Only the worst CCW of each image waited mainly for another exchange. OX_ID 3987 k 2 (disk) queued on device 1850 behind a CCW of another exchange whose own IU reached the pins 3.08 us after its own, and it was dispatched 1.21 us after that IU. The other CCWs over 2 us had every IU they needed and still waited more than 2 us in the engine: 1,147 (disk) and 1,259 (tape) behind earlier CCWs of their device, 61 and 102 with none ahead. The split comes from the reports:
+
+```
+over 2 us: behind a later IU of another exchange 1, behind earlier CCWs of the device 1147, neither 61
+over 2 us: engine clocks since the device's record before, mean 1411.5, least 10; record to pins over the least, mean 746.5 max 2281.7 ns
+```
+
+We traced one of them in a 1 ms run of the same profile on the disk image (window 286 to 1,286 us), whose worst CCW is OX_ID 032C k 6 on device 1365 at 2.80 us. `+rate_wait_log` prints every CCW over 2 us with its figures, and `+trace` every record:
+
+```
+build/tb/disk/Vtb_top +test=rate_uniform +seed=1 +rate_name=ooo-short-rated-rt10-us1100 +rate_mix=ooo +rate_rt_us=10 \
+  +rate_chains=short +rate_load=rated +rate_us=1100 +timeout_us=7100 +rate_wait_log +trace
+[   600005.1 ns] wait: OX_ID 032C k 6 device 1365, own 11130.7 rule 2796.5 needed 2796.5 ns, 7 ahead, gap 216.7 ns, 10 clocks, record to pins 1170.0 ns over the least so far
+```
+ The channel had held back the frames of its CCW 1, and when they arrived CCWs 1 to 6 left the reorder buffer together. The slice dispatched them 10 engine clocks apart, which is the device's pop limit (word 7 of the records: AE37, AE41, AE4B, AE55, AE5F, AE69). The records then reached the pins 216 to 325 ns apart, because the back-end link was full: from 596.11 to 602.39 us it carried 59 records back to back, one every 108.3 ns, most of them from reorder releases of several exchanges within a few microseconds of each other (in the 3 us around OX_ID 032C, runs of three to six CCWs of exchanges on devices 1365, 1424, 2046 and 347). The 2.80 us is the fixed path (0.97 us), five earlier CCWs of its own chain at the device's pop limit (0.67 us) and the queue for the back-end link (1.17 us over the least record-to-pins time).
+
+So the engine adds wait of its own in this mix, after the last IU a CCW needed, for two reasons:
+
+- a late IU releases up to W = 8 CCWs of one exchange at once, all on one device, and one device gets one pop every 10 clocks, so the last of them leaves the slice 0.93 us after the first;
+- releases of several exchanges coincide, and although the back-end link is 47% busy on average, it is full for microseconds at a time, with records waiting up to 2.3 us (mean 0.75 us over the CCWs above 2 us) longer than the least time from slice to pins.
+
+Both waits count under the specification's rule, and neither is a defect of a unit in the sense of breaking a stated rate. The device's pop rate is the slice's stated 7.5 M/s, and the back-end link's 9.23 M records/s is its capacity. The rule and the rated load stay as they are, and the out-of-order mix misses 2 us at the rated load.
+
+## Link-loss latency at the rated load
+
+CCWs whose wait overlaps a link's down or training time are left out of the judged figure. Of the rest, 12,462 of 31,713 (disk) exceed 2 us, up to 48.6 us (28.7 us at 5276664). Nearly all of them arrived after a back-end link had returned:
+
+| Image | After a back-end return | Max (ns) | Arrived after the return (us) | After a front return | Max (ns) | Arrived after the return (us) |
+|---|---|---|---|---|---|---|
+| disk | 12,288 | 48,594 | 1.5 to 92.4 | 174 | 4,208 | 3.6 to 20.1 |
+| tape | 12,086 | 46,808 | 1.5 to 89.9 | 145 | 4,545 | 3.8 to 19.3 |
+
+While the back-end link is down, the channel keeps sending on the credits it holds, so when the link returns 341 CCWs (mean of 27 returns, disk, 378 at most) are queued in the engine. They drain at the link's rate of 9.23 M records a second while new commands keep arriving at up to 6 M a second, a net 3.2 M a second, so 341 CCWs take about 106 us to clear and 96 us to fall below 32. The reports measure 81 us on average (89 us at most) to fall below 32, a little faster because the channel offers less than 6 M/s while its credits refill. Every CCW that arrives in that time queues behind the backlog: its slice serves its device only after one pop for each of the other listed devices, and its record then waits in the full output path, which the reports measure at up to 13.5 us from slice to pins. The worst CCW (OX_ID 3560 k 0, disk) arrived after the return, had 7 records of its device ahead of it and waited 48.6 us. This is backlog, not a stall: the link is full for the whole drain, and the rate over the time both links are up is 7.38 M CCWs/s.
+
+The CCWs after a front return are different. In the 700 us run with `+rate_wait_log` (disk), the FIRST commands of the exchanges that the channel opened after the front link came back at 463.7 us were dispatched 2.1 to 4.1 us after their own frames, between 470.5 and 475.8 us, with no CCW of their device ahead and their records reaching the pins within 0.26 us of the least time. So they waited inside the engine before the slice dispatched them, while the slices ran the front-up sweep and sent the ending statuses of the old exchanges. The specification says a command after a front return waits at most one clock for the sweep, and this is longer. The cause was not traced inside the engine.
+
+Neither wait is excluded by the rule, since these CCWs arrive with both links up. Bounding the first would take an engine that holds the channel back by its own backlog of queued CCWs, the same change that "Latency above the rated load" asks for, or an order that serves newly arrived CCWs ahead of the backlog. The second needs a trace of the slices and the status builder after a front return.
+
 ## Round trip, 8 windows of W = 4
 
 `make rate-rt` at 4d904b7, full offered load, 400 us windows. Rates in M CCWs/s, disk image. The tape image gives the same hot-spot figures and uniform figures within 1.5%.
@@ -214,13 +332,13 @@ Pacing offers exactly 6 M command IUs a second, so a window can hold one command
 
 ## Parser
 
-`make rate-parser-test` feeds `rate_table.py` a good report and seven bad ones, and each bad one fails it. The parser also failed for real twice: on the 48 reports of 7f9afdf after the count of retries under XOFF was added (`missing retries_in_xoff`), and on the 34 reports of the mix runs after the IU-frame figure was added (`unparsed line: front link in busy 29.92%`). The tables above come from the parser of the commit that made the reports.
+`make rate-parser-test` feeds `rate_table.py` a good report and eight bad ones, and each bad one fails it. The eighth, added with the wait analysis at 97660c6, has causes that do not add up to the judged CCWs over 2 us. The parser also failed for real twice: on the 48 reports of 7f9afdf after the count of retries under XOFF was added (`missing retries_in_xoff`), and on the 34 reports of the mix runs after the IU-frame figure was added (`unparsed line: front link in busy 29.92%`). The tables above come from the parser of the commit that made the reports.
 
 ## Not run or not checked
 
 - One seed per run.
-- At 5276664 only the 15 rated-load runs and the two hot-spot full-load runs above were made. The hot device shared and retry mixes, and every full-load row but hot spot, were not run at that commit, so the all-write device-order failure of 4d904b7 has not been rerun there.
-- The rate runs do not compare the register counters, so TRACE_FAILED, ECC and drop counts are not checked at rate.
-- The trace ring (1,048,576 words) wraps only in the 34 ms uniform run at full load, which has not been made at a commit of this branch. The other windows write 0.2 to 0.9 M trace words.
-- Fewer than 4,096 exchanges passed through a slice in the tape hot spot with retries (2,807) and, at 4d904b7, in the three quiet slices of the hot device shared mix and the hot-spot runs, because their rates were low.
+- At acd4497 every row of rate-mix and rate-rt was run, in both images. The rate runs still compare no register counters, so TRACE_FAILED, TRACE_DROPPED, ECC and drop counts are not checked at rate, and the trace ring's wrap in the 34 ms run was not observed at the registers.
+- The cause of the 2.1 to 4.5 us waits of CCWs that arrive in the first 20 us after a front link returns was not traced inside the engine.
+- The wait analysis of the reports was written with this record and has been checked only against the traces quoted above. Its "engine clocks since the device's record before" is a mean over the CCWs above 2 us, and a few CCWs whose device was idle for milliseconds dominate it.
+- Fewer than 4,096 exchanges passed through a slice in the tape hot spot with retries (2,807 at acd4497), because its rate is low.
 - Latency above the rated load is still unbounded. Front XOFF on the inbound FIFO cannot carry the surplus, and no engine change for it was made.
