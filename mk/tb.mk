@@ -45,8 +45,83 @@ $(TB_COV_DIR)/disk/Vtb_top $(TB_COV_DIR)/tape/Vtb_top: $(TB_COV_DIR)/%/Vtb_top: 
 	  $(SIM_PRIM) $(RTL_SRC) $(TB_SV) $(TB_CPP) $(abspath $(TB_MODEL_SRC)) > $(TB_COV_DIR)/$*/build.log 2>&1 \
 	  || { tail -30 $(TB_COV_DIR)/$*/build.log; exit 1; }
 
-# Both images write one data file a test. They merge into one set of points, since the
-# two images share their source lines, and the summary fails any unit below the bar.
+# UNIT TESTBENCHES WITH COVERAGE
+# Each unit testbench is built again with coverage and run as its own target runs it. Only
+# their RTL lines count, and the summary takes the highest count of a line over every input.
+TB_COV_UNIT_DIR := $(TB_COV_DIR)/units
+TB_COV_UNITS    ?= yes
+TB_COV_FLAGS    := --binary --timing --coverage-line --coverage-toggle -Wno-fatal -Wno-lint -Wno-style
+COV_UNITS := secded slice_disk slice_tape $(addprefix engine_,$(ENGINE_TESTS)) link_front link_back \
+             sram monitor counters shell shell_tape loop
+
+COV_TOP_secded     := secded_tb
+COV_SRC_secded     := rtl/engine/secded72.sv tb/slice/secded_tb.sv
+COV_RUN_secded     := none
+COV_TOP_slice_disk := slice_tb -GVARIANT=0
+COV_SRC_slice_disk := $(SLICE_RTL) tb/slice/slice_tb.sv
+COV_RUN_slice_disk := $(addprefix +test=,$(SLICE_TESTS))
+COV_TOP_slice_tape := slice_tb -GVARIANT=1
+COV_SRC_slice_tape := $(COV_SRC_slice_disk)
+COV_RUN_slice_tape := $(COV_RUN_slice_disk)
+$(foreach test,$(ENGINE_TESTS),$(eval COV_TOP_engine_$(test) := $(ENGINE_TOP_$(test)) --timescale 1ns/1ps))
+$(foreach test,$(ENGINE_TESTS),$(eval COV_SRC_engine_$(test) := $(ENGINE_SRC_$(test))))
+$(foreach test,$(ENGINE_TESTS),$(eval COV_RUN_engine_$(test) := none))
+COV_TOP_link_front := link_tb
+COV_SRC_link_front := $(LINK_SRC) $(LINK_TB)
+COV_RUN_link_front := +seed=1 +seed=2 +seed=1,+stuck,+short
+COV_TOP_link_back  := link_tb -GLANES=6 -GNEAR_RX=96 -GNEAR_TX=256
+COV_SRC_link_back  := $(COV_SRC_link_front)
+COV_RUN_link_back  := +seed=1 +seed=2
+COV_TOP_sram       := tb_sram --timescale 1ps/1ps -Wno-ZERODLY
+COV_SRC_sram       := $(SHELL_RTL) tb/shell/sram_model.sv tb/shell/tb_sram.sv
+COV_RUN_sram       := none
+COV_TOP_monitor    := tb_monitor --timescale 1ps/1ps -Wno-ZERODLY
+COV_SRC_monitor    := $(SHELL_RTL) tb/shell/tb_monitor.sv
+COV_RUN_monitor    := none
+COV_TOP_counters   := tb_counters --timescale 1ps/1ps -Wno-ZERODLY
+COV_SRC_counters   := rtl/shell/shell_counters.sv tb/shell/tb_counters.sv
+COV_RUN_counters   := none
+COV_TOP_shell      := tb_shell --timescale 1ps/1ps -Wno-ZERODLY
+COV_SRC_shell      := $(SIM_PRIM) $(SHELL_RTL) $(SHELL_TB_SHELL_SRC)
+COV_RUN_shell      := none
+COV_TOP_shell_tape := tb_shell -GVARIANT=1 --timescale 1ps/1ps -Wno-ZERODLY
+COV_SRC_shell_tape := $(COV_SRC_shell)
+COV_RUN_shell_tape := none
+COV_TOP_loop       := tb_loop --timescale 1ps/1ps -Wno-ZERODLY
+COV_SRC_loop       := $(SIM_PRIM) $(SHELL_RTL) $(sort $(wildcard rtl/link/*.sv)) tb/shell/sram_model.sv tb/shell/tb_loop.sv
+COV_RUN_loop       := none
+
+define COV_UNIT_RULE
+$(TB_COV_UNIT_DIR)/$(1)/tb: $(COV_SRC_$(1))
+	@mkdir -p $$(@D)
+	@rm -rf $$@ $$(@D)/obj
+	verilator $(TB_COV_FLAGS) -CFLAGS -O1 --build-jobs $(TB_BUILD_JOBS) --top-module $(COV_TOP_$(1)) -Mdir $$(@D)/obj -o ../tb \
+	  $(COV_SRC_$(1)) > $$(@D)/build.log 2>&1 || { tail -20 $$(@D)/build.log; exit 1; }
+endef
+$(foreach unit,$(COV_UNITS),$(eval $(call COV_UNIT_RULE,$(unit))))
+
+# A run's verdict belongs to the unit's own target, but every run must leave its data file.
+COV_UNIT_RUNS := $(foreach unit,$(COV_UNITS),$(foreach run,$(COV_RUN_$(unit)),$(unit):$(run)))
+
+.PHONY: tb-coverage-units
+tb-coverage-units: $(foreach unit,$(COV_UNITS),$(TB_COV_UNIT_DIR)/$(unit)/tb)
+	@mkdir -p $(TB_COV_DIR)/logs-units
+	@rm -f $(TB_COV_DIR)/logs-units/*
+	@status=0; number=0; \
+	for item in $(COV_UNIT_RUNS); do \
+	  unit=$${item%%:*}; run=$${item#*:}; number=$$((number + 1)); \
+	  plusargs=$${run//,/ }; [[ $$run == none ]] && plusargs=""; \
+	  name=$(abspath $(TB_COV_DIR))/logs-units/$$number-$$unit; \
+	  ( cd $(TB_COV_UNIT_DIR)/$$unit && timeout 600 ./tb $$plusargs +verilator+coverage+file+$$name.dat ) > $$name.log 2>&1; \
+	  echo "exit code $$?" >> $$name.log; \
+	  [[ -f $$name.dat ]] || { echo "tb-coverage-units: $$unit $$plusargs left no data file"; status=1; }; \
+	done; \
+	echo "tb-coverage-units: $$(ls $(TB_COV_DIR)/logs-units/*.dat 2>/dev/null | wc -l) data files from $$number runs"; \
+	exit $$status
+
+# Both images write one data file a test, and the unit testbenches one a run. They merge
+# into one set of points, since they share their source lines, and the summary fails any
+# unit below the bar.
 # Test verdicts belong to tb-test and rate, so a failing test still counts here, but a
 # test that left no data file (crash, time-out, missing binary) fails the target.
 tb-coverage:
@@ -60,6 +135,7 @@ tb-coverage:
 	  echo "tb-coverage: group $$group, $$data data files from $$jobs runs"; \
 	  [[ $$data == $$jobs ]] || { echo "tb-coverage: a run of group $$group left no data file"; status=1; }; \
 	done; \
+	if [[ $(TB_COV_UNITS) == yes ]]; then $(MAKE) --no-print-directory -j $(TB_JOBS) TB_BUILD_JOBS=1 tb-coverage-units || status=1; fi; \
 	verilator_coverage --write $(TB_COV_DIR)/merged.dat $(TB_COV_DIR)/logs-*/*.dat || exit 1; \
 	for type in line branch toggle; do \
 	  verilator_coverage --filter-type $$type --write-info $(TB_COV_DIR)/$$type.info $(TB_COV_DIR)/merged.dat || exit 1; \
