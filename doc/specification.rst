@@ -220,7 +220,7 @@ An exchange is one channel program for one device. Its CCWs are numbered k = 0, 
 Admission
 ~~~~~~~~~
 
-The first command IU of an exchange (FIRST set, k = 0, RX_ID 16'hFFFF) needs no credit. The classifier admits it to a free slot of the slice that owns its device and the exchange's RX_ID becomes {slice, slot}. If the slice has no free slot, or any exchange is already parked for that slice, the IU is parked at the tail of the slice's park FIFO. A freed slot goes to the head of the park FIFO before any new first IU. If the park FIFO is full the classifier answers ``ST_BUSY`` with RX_ID 16'hFFFF and the exchange is over. Admission never holds up the IU FIFO.
+The first command IU of an exchange (FIRST set, k = 0, RX_ID 16'hFFFF) needs no credit. The classifier admits it to a free slot of the slice that owns its device and the exchange's RX_ID becomes {slice, slot}. If the slice has no free slot, or any exchange is already parked for that slice, the IU is parked at the tail of the slice's park FIFO. A freed slot goes to the head of the park FIFO before any new first IU. First commands reach their slice in arrival order, so a parked exchange resumes only once every first command admitted ahead of it has been delivered. If the park FIFO is full the classifier answers ``ST_BUSY`` with RX_ID 16'hFFFF and the exchange is over. Admission never holds up the IU FIFO.
 
 A FIRST command never has DH set. The channel sends it once the data of CCW 0 is in cache, with the buffer index in word 4, because a data-header IU is routed by RX_ID alone and the channel learns RX_ID only from the engine's first IU for the exchange (never, for a one-CCW exchange). The engine does not check this. A FIRST command with DH waits for a data header like any other CCW, until an abort or a link loss ends the exchange.
 
@@ -235,6 +235,8 @@ Reordering
 ~~~~~~~~~~
 
 IUs of one exchange may arrive in any order within the granted credit. The classifier delivers them to the slice in the order command k, data header k (if DH), command k+1, and so on, holding early ones in the reorder buffer. First commands and retried commands bypass the reorder buffer. Every device queue is a FIFO of CCWs in delivered order, across all exchanges.
+
+A CCW is delivered when its command op enters the slice. That is after admission for a first command, and for a parked exchange after the freed slot that takes it from the park. A credited command is delivered when the reorder buffer releases it, and a retried command when it leaves the classifier. Device order is therefore the order of delivery, not of arrival at the pins. First commands of one slice are delivered in the arrival order of their FIRST commands, parked ones included, because an exchange that arrives while another of its slice is parked is parked behind it. One refused busy is never delivered. A parked exchange's CCW 0 is queued behind every CCW of its device delivered while it waited, including credited CCWs whose command IUs arrived after its FIRST command.
 
 A credited IU is held only in the window that the classifier found for its slot. If that window is released or given to another exchange before the IU is written to the reorder buffer, the IU is not written, however long it has waited inside the classifier. A command is then dropped and counted as out of order. A data header whose window changed before its range check goes to the slice as if its slot had no window, and one whose window changed after it is dropped and counted.
 
@@ -259,11 +261,13 @@ An exchange ends with ``ST_GOOD`` when its chain-end CCW completes with ``CS_OK`
 
 A slot is freed only when three things hold: its ending status has been acknowledged by the front link, no CCW of it is queued, and none is at the back-end. So a late completion can never be credited to a new exchange in the same slot.
 
-The acknowledgement of a final status reaches the engine by the transmit side, so it can overtake IUs that the channel sent before it saw the status. The engine therefore turns an acknowledgement into ``OP_ACKED`` only after every IU presented on ``fr_iu`` before the acknowledgement arrived has passed the classifier, and passes it to the slice in order behind the ops of those IUs. The engine counts IUs where they are presented and where they enter the classifier, and releases the tags waiting at a clock in which the classifier holds no IU and its entries cover the count presented before those tags arrived. Tags wait for that in a FIFO of 1,024 entries per slice, one per slot. A slot has at most one final status awaiting acknowledgement, since a status is sent again only after a front loss, which resets the transmitter with every frame still unacknowledged. The FIFO therefore cannot fill however long the back-end holds the slice's exchanges open. A command or control IU whose OX_ID is not that of the open exchange in its slot is dropped and counted.
+The acknowledgement of a final status reaches the engine by the transmit side, so it can overtake IUs that the channel sent before it saw the status. The engine therefore turns an acknowledgement into ``OP_ACKED`` only after every IU presented on ``fr_iu`` before the acknowledgement arrived has passed the classifier, and passes it to the slice in order behind the ops of those IUs. The engine counts IUs where they are presented, and the classifier counts each IU once it has passed: when it is dropped, parked or held in the reorder buffer, or when its own op is on the op bus. Tags are released in epochs. Each release marks the tags waiting at that moment and notes the count presented before they arrived, and the next release comes once the passed count reaches that note and frees the marked tags. An IU held in the reorder buffer counts as passed because its window is released no later than the end of its exchange, long before the final status can be acknowledged, and the release clears the window's held entries. A tag therefore waits for at most two epochs, each about as long as an IU takes to pass the classifier, and no clock with the classifier empty is needed. Tags wait in a FIFO of 1,024 entries per slice, one per slot. A slot has at most one final status awaiting acknowledgement, since a status is sent again only after a front loss, which resets the transmitter with every frame still unacknowledged. The FIFO therefore cannot fill however long the back-end holds the slice's exchanges open. A command or control IU whose OX_ID is not that of the open exchange in its slot is dropped and counted.
 
 The release rule is sound only if the shell never reports an acknowledgement on ``ft_ack`` before every IU that the front receiver accepted ahead of the frame carrying it has been presented on ``fr_iu``. The shell must keep that order, since the two paths cross the clock domains separately.
 
 IUs for an exchange that has ended but whose slot is not yet free are dropped and counted, because the channel may have sent them before it saw the status. A control IU for such an exchange is dropped too, and the channel takes the status it receives as the end of the exchange.
+
+An acknowledgement tag is stored in its FIFO with check bits of its own, which are checked at the head of the FIFO before the tag is released. A single-bit error is corrected and counted (event 17). A tag with an uncorrectable error is dropped and counted (event 18), because the slot it names cannot be trusted, and an ``OP_ACKED`` for another slot could free an exchange whose status the channel has not yet received. The slot of a dropped tag stays open with its status unacknowledged until the next front link loss. The front-up sweep then sends the status again as ``ST_LINK_ERROR``, and the acknowledgement of that status frees the slot, so each such error takes one slot out of use until the link is next lost.
 
 Link loss
 ~~~~~~~~~
@@ -350,7 +354,7 @@ win_window, win_slot   4, 10          which window, for which slot
 ready                  1              tables initialized
 =====================  =============  ==============================================
 
-The classifier keeps per window the slot and the next expected (k, kind) from ``win_*``, so the reorder buffer is indexed directly.
+The classifier keeps from ``win_*`` the window that each slot holds (in block RAM, read with the slot table) and, per window, its slot and the next expected (k, kind), so the reorder buffer is indexed directly. A slot holds at most one window, and the slice releases it before assigning it another.
 
 Links between the units
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -382,7 +386,7 @@ Several units decide on a copy of another unit's state that is a few clocks old.
 * The classifier parks a first IU while any exchange of its slice is parked. A push reaches the park a clock late and shows in its occupancy two clocks after that, so the classifier counts a push as parked for those two clocks. A popped head is hidden for the two clocks before the park shows its removal, so it is never resumed twice.
 * The park takes a late pop without checking the head again. If a front loss marked that head in the clock before, the head is taken off the marked count, because it was unmarked when it was chosen and has left.
 * A busy status is written at most four clocks after the park's room flag was sampled, and at most one status is written a clock. The flag allows a push only with at most 10 of the 16 words of the status FIFO in use, so the five writes that can follow fit.
-* An acknowledgement reaches the park two clocks after the port and counts one clock after that, and the release flag reaches the park one clock late. The flag is therefore raised only when the classifier's entries cover every IU presented two clocks before it, which is no earlier than the arrival of any tag then counted.
+* An acknowledgement reaches the park two clocks after the port and counts one clock after that, and the release flag reaches the park one clock late. The count noted with a flag is therefore the one presented two clocks before it, which is no earlier than the arrival of any tag that the flag marks.
 
 
 Registers reach the engine over a toggle handshake from the 50 MHz domain, and counters are sampled the same way.

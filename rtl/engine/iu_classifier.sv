@@ -36,6 +36,7 @@ module iu_classifier #(
   input  ficon_pkg::slice_op_t [3:0]          park_head_op,
   output logic [3:0]                          park_pop,
   output logic                                quiet,           // no IU in the pipeline or waiting for delivery
+  output logic [15:0]                         passed,          // IUs that have passed, modulo 2^16
 
   // LINK AND ACKNOWLEDGEMENT OPERATIONS
   input  logic [3:0]                          side_valid,
@@ -62,6 +63,13 @@ module iu_classifier #(
   localparam int K_LOW_W   = $clog2(WINDOW);
   localparam int WIN_ENTRIES = 2 * WINDOW;         // {k mod W, kind} in a window
 
+  // An event on one window, from the event registers of each slice, compared before the slice select.
+  function automatic logic event_on(logic [3:0] valid, logic [3:0][WIN_W-1:0] windows, logic [WIN_ID_W-1:0] window);
+    logic [3:0] match;
+    for (int s = 0; s < 4; s++) match[s] = valid[s] && windows[s] == window[WIN_W-1:0];
+    return match[window[WIN_ID_W-1 -: 2]];
+  endfunction
+
   // INITIALIZATION
   // Every free list is filled with slots 0..1023 after reset, because block RAM keeps its old contents.
   logic [SLOT_W:0] init_count;
@@ -79,14 +87,13 @@ module iu_classifier #(
   logic [3:0][9:0]       free_out;
 
   for (genvar s = 0; s < 4; s++) begin : g_free
-    eng_fifo #(.DEPTH(SLOTS), .WIDTH(SLOT_W), .ECC(1'b1), .PIPELINED(1'b1)) u_free (
+    classifier_free_list u_free (
       .clk, .rst,
       .push      (init_done ? free_valid[s] : 1'b1),
-      .push_data (init_done ? free_slot[s] : init_count[SLOT_W-1:0]),
-      .full      (),
+      .push_slot (init_done ? free_slot[s] : init_count[SLOT_W-1:0]),
       .pop       (free_pop[s]),
       .valid     (free_out_valid[s]),
-      .data      (free_out[s]),
+      .slot      (free_out[s]),
       .count     (),
       .corrected (free_fix[s]),
       .uncorrectable (free_fail[s])
@@ -94,18 +101,19 @@ module iu_classifier #(
   end
 
   // WINDOW STATE
-  logic [WINS-1:0]                  win_on;
-  logic [WINS-1:0][9:0]             win_slot_of;
   logic [15:0]                      next_k_ram [WINS];
   logic [WINS-1:0]                  next_k_set, next_k_one;
   logic [WINS-1:0]                  win_next_dh;  // next expected IU is the data header of the next CCW
   logic [WINS-1:0][WIN_ENTRIES-1:0] rob_valid;
-  wire  [WINDOW-1:0]                lookup_flags, cur_flags;  // DH bits of the stored commands
+  wire  [WINDOW-1:0]                read_flags, cur_flags;  // DH bits of the stored commands
   logic [WINS-1:0]                  advance_k, toggle_dh, drained, written;
   logic [WINS-1:0]                  here, here_next;  // window events of this clock and the next
   logic [15:0]                      drain_next_k;
   logic                             drain_dh;
   logic [WIN_ID_W-1:0]              act_window;
+  logic [3:0]                       win_event, win_event_assign, first_dh, win_delay, win_delay_assign;
+  logic [3:0][WIN_W-1:0]            win_event_window, win_delay_window;
+  logic [3:0][9:0]                  win_event_slot;
 
   // REORDER-BUFFER WRITE
   logic [WIN_ID_W-1:0]    exe_window;
@@ -115,27 +123,29 @@ module iu_classifier #(
   logic [WINDOW-1:0]      flag_mask;
 
   // PIPELINE
-  // An IU passes a check stage (slot-table read, field decode, window search), a lookup stage (table
-  // compare, window state read), an action stage (order and range checks) and an execute stage
-  // (admission, parking, reorder-buffer write, delivery token). Decisions are registered between stages
-  // to keep each clock to a few levels of logic.
+  // An IU passes a check stage (slot-table and window-map read, field decode), a lookup stage (table
+  // compare, window from the map), a read stage (window state read), an action stage (order and range
+  // checks) and an execute stage (admission, parking, reorder-buffer write, delivery token). Decisions
+  // are registered between stages to keep each clock to a few levels of logic.
   logic          check_valid, check_move, check_advance;
   logic          lookup_valid, lookup_move, lookup_advance, lookup_first;
+  logic          read_valid, read_move, read_advance;
   logic          act_valid, act_move, act_advance;
   logic          exe_valid, exe_move, exe_stall;
   logic [159:0]  check_data;
   logic [5:0]    check_bytes;
   logic [15:0]   in_rx_id;
   logic [1:0]    in_slice, check_slice;
-  logic [9:0]    check_slot;
 
   assign check_advance  = !lookup_valid || lookup_advance;
-  assign lookup_advance = !act_valid || act_advance;
+  assign lookup_advance = !read_valid || read_advance;
+  assign read_advance   = !act_valid || act_advance;
   assign act_advance    = !exe_valid || !exe_stall;
   assign fr_iu_ready    = init_done && enable && (!check_valid || check_advance);
   assign check_move     = fr_iu_valid && fr_iu_ready;
   assign lookup_move    = check_valid && check_advance;
-  assign act_move       = lookup_valid && lookup_advance;
+  assign read_move      = lookup_valid && lookup_advance;
+  assign act_move       = read_valid && read_advance;
   assign exe_move      = act_valid && act_advance;
   assign ev_accepted   = check_move;
 
@@ -143,6 +153,7 @@ module iu_classifier #(
     if (rst) begin
       check_valid  <= 1'b0;
       lookup_valid <= 1'b0;
+      read_valid   <= 1'b0;
       act_valid    <= 1'b0;
       exe_valid   <= 1'b0;
     end else begin
@@ -150,6 +161,8 @@ module iu_classifier #(
       else if (check_advance) check_valid <= 1'b0;
       if (lookup_move) lookup_valid <= 1'b1;
       else if (lookup_advance) lookup_valid <= 1'b0;
+      if (read_move) read_valid <= 1'b1;
+      else if (read_advance) read_valid <= 1'b0;
       if (act_move) act_valid <= 1'b1;
       else if (act_advance) act_valid <= 1'b0;
       if (exe_move) exe_valid <= 1'b1;
@@ -160,12 +173,11 @@ module iu_classifier #(
       check_data  <= fr_iu_data[159:0];
       check_bytes <= fr_iu_bytes;
       check_slice <= in_slice;
-      check_slot  <= in_rx_id[9:0];
     end
   end
 
-  // Slice and slot are decoded on the way in, as the check stage decodes them, so that the window
-  // search can start from registers.
+  // Slice and slot are decoded on the way in, as the check stage decodes them, so that the window map
+  // read and the event tracking can start at once.
   always_comb begin
     logic in_dh, in_first;
     in_dh    = fr_iu_data[31:28] == IU_DATAHDR && fr_iu_bytes == 6'd8;
@@ -192,6 +204,28 @@ module iu_classifier #(
     .corrected (table_fix), .uncorrectable(table_fail)
   );
 
+  // WINDOW MAP
+  // The window held by each slot, written at every window event and read with the slot table. Every
+  // word is cleared with the free lists after reset. An event on the IU's slot in the clock of the read
+  // may return a wrong word from the block RAM, so such a read counts as not found.
+  logic [3:0][WIN_W:0]  map_word;          // {window held, window}
+  logic [WIN_W:0]       lookup_map, held_map;
+  logic [3:0]           map_fix, map_fail;
+  logic                 in_collide, check_collide, check_collide_held;
+
+  for (genvar s = 0; s < 4; s++) begin : g_win_map
+    eng_ram #(.DEPTH(SLOTS), .WIDTH(WIN_W + 1), .ECC(1'b1), .PIPELINED(1'b1)) u_map (
+      .clk,
+      .write (init_done ? win_event[s] : 1'b1),
+      .write_address (init_done ? win_event_slot[s] : init_count[SLOT_W-1:0]),
+      .write_data (init_done ? {win_event_assign[s], win_event_window[s]} : '0),
+      .read (check_move), .read_address(table_read_address[9:0]), .read_data(map_word[s]),
+      .corrected (map_fix[s]), .uncorrectable(map_fail[s])
+    );
+  end
+
+  assign in_collide = win_event[in_slice] && win_event_slot[in_slice] == table_read_address[9:0];
+
   // CHECK STAGE
   // The table word arrives in the IU's first lookup clock and is held there, because the next IU's read
   // replaces it one clock later.
@@ -211,20 +245,20 @@ module iu_classifier #(
     logic [31:0] buffer;
   } fields_t;
 
-  fields_t    check_fields, lookup, act;
-  logic [1:0] lookup_slice, act_slice;
-  logic       lookup_found, act_found;
-  logic [WIN_W-1:0] lookup_local, act_local;
+  fields_t    check_fields, lookup, lookup_out, read_fields, act;
+  logic [1:0] lookup_slice, read_slice, act_slice;
+  logic       lookup_found, read_found, act_found;
+  logic [WIN_W-1:0] lookup_local, read_local, act_local;
   logic       device_match, ox_match;
   logic [8:0] lookup_device, held_device;
   logic [15:0] lookup_ox, held_ox;
-  fields_t    lookup_out;
+  logic       read_device_match, read_ox_match, read_device_ok;
   logic       act_device_match, act_ox_match, act_device_ok;
   logic [WIN_ENTRIES-1:0] act_entry_hot;
-  logic [WIN_ENTRIES-1:0] lookup_rob_row, act_rob_row;
-  logic [WINDOW-1:0]      lookup_dh_row, act_dh_row;
+  logic [WIN_ENTRIES-1:0] read_rob_row, act_rob_row;
+  logic [WINDOW-1:0]      read_dh_row, act_dh_row;
   logic [K_LOW_W-1:0]     act_next_low;
-  logic                   lookup_write, act_write;
+  logic                   read_write, act_write, exe_act_same;
 
   always_comb begin
     logic [31:0] word0, word1;
@@ -253,67 +287,48 @@ module iu_classifier #(
     end
   end
 
-  // WINDOW SEARCH
-  // The windows of the IU's slice are compared with its slot here, two stages ahead of the action stage.
-  // Every event on those windows from the clock of the compare on is collected, and the action stage
-  // takes the window as its own only if none has touched it.
-  logic [WINDOWS-1:0] check_hit, check_pick, lookup_pick, here_check, here_lookup, lookup_touched;
-  logic       act_stale;
+  // WINDOW EVENTS ON THE IU
+  // Every event on a window of the IU's slice from the clock of the map read on is collected, and the
+  // read stage takes the window from the map as its own only if none has touched it.
+  logic [WINDOWS-1:0] here_in, here_check, here_lookup, check_touched, lookup_touched;
+  logic [WINDOWS-1:0] read_touched, read_local_hot, here_read;
+  logic               read_stale, act_stale;
 
-  // The lowest hit is taken, each window against all below it at once rather than along a chain.
-  always_comb begin
+  always_comb
     for (int w = 0; w < WINDOWS; w++) begin
-      check_hit[w]   = win_on[{check_slice, WIN_W'(w)}] && win_slot_of[{check_slice, WIN_W'(w)}] == check_slot;
+      here_in[w]     = here[{in_slice, WIN_W'(w)}];
       here_check[w]  = here[{check_slice, WIN_W'(w)}];
       here_lookup[w] = here[{lookup_slice, WIN_W'(w)}];
+      here_read[w]   = here[{read_slice, WIN_W'(w)}];
     end
-    for (int w = 0; w < WINDOWS; w++)
-      check_pick[w] = check_hit[w] && (check_hit & ((WINDOWS'(1) << w) - 1'b1)) == '0;
+
+  always_ff @(posedge clk) begin
+    if (check_move) begin
+      check_touched <= here_in;
+      check_collide <= in_collide;
+    end else begin
+      check_touched <= check_touched | here_check;
+    end
+    if (lookup_move) lookup_touched <= check_touched | here_check;
+    else lookup_touched <= lookup_touched | here_lookup;
   end
 
   // LOOKUP STAGE
-  // The distance of the IU from the next expected CCW of its window is carried into the action stage
-  // and kept up to date there from the drain, so the range check starts from a register.
-  logic [15:0] lookup_next_k, lookup_k_ahead, act_k_ahead, done_k;
-  logic        act_next_zero;
-  logic        lookup_next_dh, act_next_dh, done_valid, done_dh, done_advance, done_toggle;
-  logic [WIN_ID_W-1:0] done_window, lookup_window;
-  logic [WINS-1:0]     lookup_hot, done_hot;  // one-hot copies of lookup_window and done_window
+  logic [WIN_ID_W-1:0] read_window;
+  logic [WINS-1:0]     read_hot;   // one-hot copy of read_window
+  logic [15:0] read_k_ahead, act_k_ahead, done_k, read_less_one, read_ram_k;
+  logic        done_here;
+  logic        read_next_zero, act_next_zero, done_zero;
+  logic [K_LOW_W-1:0] read_next_low;
+  logic        read_next_dh, act_next_dh, done_valid, done_dh, done_advance, done_toggle;
+  logic [WIN_ID_W-1:0] done_window;
+  logic [WINS-1:0]     done_hot;  // one-hot copy of done_window
   logic [WIN_ENTRIES-1:0]  done_clear;
 
   always_comb begin
-    lookup_found = lookup_pick != '0;
-    lookup_local = '0;
-    for (int w = 0; w < WINDOWS; w++)
-      if (lookup_pick[w]) lookup_local |= WIN_W'(w);
-    lookup_window = {lookup_slice, lookup_local};
-  end
-
-  always_comb begin
-    logic done_here;
-    lookup_next_dh = 1'b0;
-    lookup_rob_row = '0;
-    lookup_dh_row  = lookup_found ? lookup_flags : '0;
-    for (int w = 0; w < WINS; w++)
-      if (lookup_hot[w]) begin
-        lookup_next_dh |= win_next_dh[w];
-        lookup_rob_row |= rob_valid[w];
-      end
-    if (!lookup_found) lookup_next_k = '0;
-    else if ((lookup_hot & next_k_set) != '0) lookup_next_k = 16'((lookup_hot & next_k_one) != '0);
-    else lookup_next_k = next_k_ram[lookup_window];
-
-    // The changes of this clock are applied as the window state applies them.
-    done_here    = done_valid && (lookup_hot & done_hot) != '0;
-    lookup_write = rob_write && exe_window == lookup_window;
-    lookup_k_ahead = lookup.ccw_index - lookup_next_k;
-    if (done_here && done_advance) begin
-      lookup_next_k  = done_k;
-      lookup_k_ahead = lookup.ccw_index - done_k;
-    end
-    if (done_here && done_toggle) lookup_next_dh = done_dh;
-    lookup_rob_row = (lookup_rob_row | (lookup_write ? set_mask : '0)) & ~(done_here ? done_clear : '0);
-    if (lookup_write) lookup_dh_row = (lookup_dh_row & ~flag_mask) | (flag_mask & {WINDOW{dh_bit}});
+    lookup_map    = lookup_first ? map_word[lookup_slice] : held_map;
+    lookup_found  = lookup_map[WIN_W] && !check_collide_held;
+    lookup_local  = lookup_map[WIN_W-1:0];
     lookup_device = lookup_first ? table_device : held_device;
     lookup_ox     = lookup_first ? table_ox : held_ox;
     device_match  = lookup_device == lookup.device[10:2];
@@ -329,39 +344,109 @@ module iu_classifier #(
 
   always_ff @(posedge clk) begin
     if (lookup_move) begin
-      lookup       <= check_fields;
-      lookup_slice <= check_slice;
-      lookup_pick  <= check_pick;
-      for (int w = 0; w < WINS; w++) lookup_hot[w] <= check_slice == 2'(w / WINDOWS) && check_pick[w % WINDOWS];
+      lookup             <= check_fields;
+      lookup_slice       <= check_slice;
+      check_collide_held <= check_collide;
     end
-    if (lookup_move) lookup_touched <= here_check;
-    else lookup_touched <= lookup_touched | here_lookup;
-    if (act_move) act_stale <= (lookup_pick & (lookup_touched | here_lookup)) != '0;
-    else act_stale <= act_stale || here[act_window];
     if (lookup_first) begin
       held_device <= table_device;
       held_ox     <= table_ox;
+      held_map    <= map_word[lookup_slice];
     end
+    if (read_move) begin
+      read_fields       <= lookup_out;
+      read_slice        <= lookup_slice;
+      read_found        <= lookup_found;
+      read_local        <= lookup_local;
+      read_window       <= {lookup_slice, lookup_local};
+      for (int w = 0; w < WINS; w++)
+        read_hot[w] <= lookup_found && lookup_slice == 2'(w / WINDOWS) && lookup_local == WIN_W'(w % WINDOWS);
+      read_touched      <= lookup_touched | here_lookup;
+      read_local_hot    <= WINDOWS'(1) << lookup_local;
+      read_device_match <= device_match;
+      read_ox_match     <= ox_match;
+      read_device_ok    <= lookup.device < 16'(DEVICES);
+    end else begin
+      read_touched <= read_touched | here_read;
+    end
+  end
+
+  assign read_stale    = (read_touched & read_local_hot) != '0;
+
+  // READ STAGE
+  // The distance of the IU from the next expected CCW of its window is carried into the action stage
+  // and kept up to date there from the drain, so the range check starts from a register. Each source of
+  // the next expected CCW has its own subtraction, and only the result is selected.
+
+  always_ff @(posedge clk)
+    if (read_move) read_less_one <= lookup_out.ccw_index - 1'b1;
+
+  assign done_here = done_valid && read_found && done_window == read_window;
+
+  logic read_flag_set, read_flag_one, read_use_ram;
+
+  always_comb begin
+    read_next_dh = 1'b0;
+    read_rob_row = '0;
+    read_dh_row  = read_found ? read_flags : '0;
+    read_ram_k   = next_k_ram[read_window];
+    read_flag_set = (read_hot & next_k_set) != '0;
+    read_flag_one = (read_hot & next_k_one) != '0;
+    for (int w = 0; w < WINS; w++)
+      if (read_hot[w]) begin
+        read_next_dh |= win_next_dh[w];
+        read_rob_row |= rob_valid[w];
+      end
+
+    // The changes of this clock are applied as the window state applies them. The RAM word, which comes
+    // last, is taken in the final select.
+    read_write = rob_write && exe_window == read_window;
+    read_use_ram = read_found && !read_flag_set && !(done_here && done_advance);
+    if (done_here && done_advance) begin
+      read_k_ahead   = read_fields.ccw_index - done_k;
+      read_next_zero = done_zero;
+      read_next_low  = done_k[K_LOW_W-1:0];
+    end else if (!read_found) begin
+      read_k_ahead   = read_fields.ccw_index;
+      read_next_zero = 1'b1;
+      read_next_low  = '0;
+    end else if (read_flag_set) begin
+      read_k_ahead   = read_flag_one ? read_less_one : read_fields.ccw_index;
+      read_next_zero = !read_flag_one;
+      read_next_low  = K_LOW_W'(read_flag_one);
+    end else begin
+      read_k_ahead   = read_fields.ccw_index;
+      read_next_zero = 1'b0;
+      read_next_low  = '0;
+    end
+    if (done_here && done_toggle) read_next_dh = done_dh;
+    read_rob_row = (read_rob_row | (read_write ? set_mask : '0)) & ~(done_here ? done_clear : '0);
+    if (read_write) read_dh_row = (read_dh_row & ~flag_mask) | (flag_mask & {WINDOW{dh_bit}});
+  end
+
+  always_ff @(posedge clk) begin
+    if (act_move) act_stale <= read_stale || event_on(win_event, win_event_window, read_window);
+    else act_stale <= act_stale || event_on(win_event, win_event_window, act_window);
     if (act_move) begin
-      act              <= lookup_out;
-      act_slice        <= lookup_slice;
-      act_found        <= lookup_found;
-      act_local        <= lookup_local;
-      act_device_match <= device_match;
-      act_ox_match     <= ox_match;
-      act_device_ok    <= lookup.device < 16'(DEVICES);
-      act_k_ahead      <= lookup_k_ahead;
-      act_next_zero    <= lookup_next_k == '0;
-      act_next_dh      <= lookup_next_dh;
-      act_entry_hot    <= WIN_ENTRIES'(1) << {lookup.ccw_index[K_LOW_W-1:0], lookup.is_dh};
-      act_rob_row      <= lookup_rob_row;
-      act_dh_row       <= lookup_dh_row;
-      act_next_low     <= lookup_next_k[K_LOW_W-1:0];
+      act              <= read_fields;
+      act_slice        <= read_slice;
+      act_found        <= read_found;
+      act_local        <= read_local;
+      act_device_match <= read_device_match;
+      act_ox_match     <= read_ox_match;
+      act_device_ok    <= read_device_ok;
+      act_k_ahead      <= read_use_ram ? read_fields.ccw_index - read_ram_k : read_k_ahead;
+      act_next_zero    <= read_use_ram ? read_ram_k == '0 : read_next_zero;
+      act_next_dh      <= read_next_dh;
+      act_entry_hot    <= WIN_ENTRIES'(1) << {read_fields.ccw_index[K_LOW_W-1:0], read_fields.is_dh};
+      act_rob_row      <= read_rob_row;
+      act_dh_row       <= read_dh_row;
+      act_next_low     <= read_use_ram ? read_ram_k[K_LOW_W-1:0] : read_next_low;
     end else begin
       if (done_valid && done_window == act_window) begin
         if (done_advance) begin
           act_k_ahead   <= act.ccw_index - done_k;
-          act_next_zero <= done_k == '0;
+          act_next_zero <= done_zero;
           act_next_low  <= done_k[K_LOW_W-1:0];
         end
         if (done_toggle) act_next_dh <= done_dh;
@@ -393,7 +478,7 @@ module iu_classifier #(
   // window state, so the action stage reads registers. A window event is not followed, because it
   // makes the window stale for this IU anyway.
   assign act_next_has_dh = act_next_dh;
-  assign act_write       = rob_write && exe_window == act_window;
+  assign act_write       = rob_write && exe_act_same;
 
   always_comb begin
     act_window  = {act_slice, act_local};
@@ -459,7 +544,7 @@ module iu_classifier #(
   logic [3:0] exe_slice_hot;
   logic       exe_first;
   logic       exe_held, exe_admit, exe_park, exe_rob_ok, exe_wants_fifo, exe_go, exe_pushes;
-  logic [3:0] op_room, op_room2;
+  logic [3:0] op_room, op_room_next, op_room2;
   logic       drain_out_valid;
   logic [WIN_ENTRIES-1:0] clear_mask;
   logic        stale_dh;
@@ -475,6 +560,11 @@ module iu_classifier #(
       exe_entry  <= {act_k_low, act.is_dh};
       exe_held   <= act_held;
     end
+
+  // Whether the execute and action stages hold the same window is registered as the IUs move.
+  always_ff @(posedge clk)
+    if (exe_move) exe_act_same <= !act_move || act_window == read_window;
+    else if (act_move) exe_act_same <= exe_window == read_window;
 
   // A credited IU is in order when every IU between the window's next expected one and itself is already
   // held. Only such an IU leaves a token, and the IUs held behind it are released with it.
@@ -517,8 +607,9 @@ module iu_classifier #(
   logic exe_window_event;
 
   always_ff @(posedge clk)
-    if (exe_move) exe_window_event <= here[act_window] || here_next[act_window];
-    else exe_window_event <= exe_window_event || here_next[exe_window];
+    if (exe_move) exe_window_event <= event_on(win_event, win_event_window, act_window) ||
+                                      event_on(win_delay, win_delay_window, act_window);
+    else exe_window_event <= exe_window_event || event_on(win_delay, win_delay_window, exe_window);
 
   always_comb begin
     exe_admit      = exe_class == CLS_FIRST && !park_nonempty[exe_slice] && free_out_valid[exe_slice];
@@ -557,7 +648,7 @@ module iu_classifier #(
   logic        token_valid, token_pop, direct_valid, direct_pop;
   logic [1:0]  direct_slice;
   slice_op_t   direct_op;
-  logic        active, drain_first, drain_entry_ok, pipe_busy, direct_go, direct_wait;
+  logic        active, drain_first, drain_entry_ok, pipe_busy, direct_go, direct_wait, drain_start;
   logic [WIN_ID_W-1:0] drain_window;
   logic [WINS-1:0]     drain_window_hot, token_hot;
   logic [15:0] drain_k;
@@ -567,7 +658,9 @@ module iu_classifier #(
   logic [15:0] drain_out_k;
   logic        drain_out_dh, drain_go;
   rob_entry_t  drain_entry;
-  slice_op_t   drain_out_op;
+  slice_op_t   drain_out_op, drain_bus_op;
+  logic        drain_bus_valid, drain_read_first, drain_out_first, drain_bus_first, drain_stop;
+  logic [1:0]  drain_bus_slice;
   logic        rob_fix, rob_fail;
   logic        drain_read_valid;
 
@@ -627,13 +720,21 @@ module iu_classifier #(
   assign next_drain_hot    = active ? drain_window_hot : token_hot;
 
   // The head token waits in a register with its window decoded one-hot, so that the window rows are
-  // read by and-or. This adds a clock between tokens only when the queue runs empty.
+  // read by and-or. A window token also waits one clock at the head for its next expected CCW to be
+  // registered, which adds two clocks between tokens only when the queue runs empty.
+  logic token_fresh;
+
   assign queue_pop = queue_valid && (!token_valid || token_pop);
 
   always_ff @(posedge clk) begin
-    if (rst) token_valid <= 1'b0;
-    else if (queue_pop) token_valid <= 1'b1;
-    else if (token_pop) token_valid <= 1'b0;
+    if (rst) begin
+      token_valid <= 1'b0;
+      token_fresh <= 1'b0;
+    end else begin
+      if (queue_pop) token_valid <= 1'b1;
+      else if (token_pop) token_valid <= 1'b0;
+      token_fresh <= queue_pop;
+    end
     if (queue_pop) begin
       token <= queue_token;
       for (int w = 0; w < WINS; w++) token_hot[w] <= queue_token[WIN_ID_W-1:0] == WIN_ID_W'(w);
@@ -652,12 +753,22 @@ module iu_classifier #(
     drain_stale    = (cur_stale & drain_k_hot) != '0;
     drain_entry_ok = (cur_valid & drain_hot & (drain_first ? '1 : ~cur_tokened)) != '0 && !event_near;
     drain_go       = active && drain_entry_ok && drain_room;
-    pipe_busy      = drain_read_valid || drain_out_valid;
+    drain_stop     = active && !drain_entry_ok && !(rob_write && exe_window == drain_window) && !written_before &&
+                     drain_room;
+    pipe_busy      = drain_read_valid || drain_out_valid || drain_bus_valid;
     direct_wait    = !active && token_valid && !token[WIN_ID_W] && direct_valid;
-    direct_go      = direct_wait && !pipe_busy && op_room[direct_slice];
-    token_pop      = !active && token_valid && (token[WIN_ID_W] || direct_go);
+    drain_start    = !active && token_valid && token[WIN_ID_W] && !token_fresh;
+    token_pop      = drain_start || direct_go;
     direct_pop     = direct_go;
   end
+
+  // A direct op is released from a register. The test is made a clock ahead, against the room flag the
+  // op FIFO will show then, and never in the clock of a release, so nothing that it looked at can change
+  // before the op goes. Direct ops therefore leave at most every other clock.
+  always_ff @(posedge clk)
+    if (rst) direct_go <= 1'b0;
+    else direct_go <= direct_wait && !direct_go && !drain_read_valid && !drain_out_valid &&
+                      op_room_next[direct_slice];
 
   assign drain_next_k = drain_k + 1'b1;
 
@@ -666,32 +777,53 @@ module iu_classifier #(
   logic [15:0]            token_next_k;
   logic                   token_next_dh;
   logic [9:0]             drain_slot;
+  logic [3:0][9:0]        window_slot;
+
+  // The slot of every window is kept in LUT RAM for the drain, one RAM a slice, written at each event.
+  for (genvar s = 0; s < 4; s++) begin : g_win_slot
+    logic [9:0] slot_ram [WINDOWS];
+
+    always_ff @(posedge clk)
+      if (win_event[s]) slot_ram[win_event_window[s]] <= win_event_slot[s];
+    assign window_slot[s] = slot_ram[drain_window[WIN_W-1:0]];
+  end
 
   always_comb begin
     next_row_valid   = '0;
     token_next_dh    = 1'b0;
-    drain_slot       = '0;
+    drain_slot       = window_slot[drain_window[WIN_ID_W-1 -: 2]];
     for (int w = 0; w < WINS; w++) begin
       if (next_drain_hot[w]) begin
         next_row_valid   |= rob_valid[w];
       end
       if (token_hot[w]) token_next_dh |= win_next_dh[w];
-      if (drain_window_hot[w]) drain_slot |= win_slot_of[w];
     end
     if ((token_hot & next_k_set) != '0) token_next_k = 16'((token_hot & next_k_one) != '0);
     else token_next_k = next_k_ram[token[WIN_ID_W-1:0]];
+  end
+
+  // The head token's next expected CCW is registered with the drain's update of this clock applied, so
+  // that the drain starts from registers.
+  logic [15:0] token_k;
+  logic        token_dh, token_done;
+
+  assign token_done = done_valid && (token_hot & done_hot) != '0;
+
+  always_ff @(posedge clk) begin
+    token_k  <= token_done && done_advance ? done_k : token_next_k;
+    token_dh <= token_done && done_toggle ? done_dh : token_next_dh;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
     end else begin
-      if (!active && token_valid && token[WIN_ID_W]) begin
+      if (drain_start) begin
         active       <= 1'b1;
         drain_first  <= 1'b1;
         drain_window     <= token[WIN_ID_W-1:0];
         drain_window_hot <= token_hot;
-      end else if (active && !drain_entry_ok && !(rob_write && exe_window == drain_window) && !written_before && drain_room) begin
+      end else if (drain_stop) begin
         active <= 1'b0;
       end
       if (drain_go) drain_first <= 1'b0;
@@ -702,24 +834,40 @@ module iu_classifier #(
     event_near     <= ((here_next | here) & next_drain_hot) != '0;
     drain_room     <= op_room2[next_drain_window[WIN_ID_W-1 -: 2]];
     if (!active) begin
-      drain_k     <= token_next_k;
-      drain_dh    <= token_next_dh;
-      drain_hot   <= WIN_ENTRIES'(1) << {token_next_k[K_LOW_W-1:0], token_next_dh};
-      drain_k_hot <= WINDOW'(1) << token_next_k[K_LOW_W-1:0];
+      drain_hot <= WIN_ENTRIES'(1) << {token_k[K_LOW_W-1:0], token_dh};
     end else if (drain_go) begin
       if (drain_dh || drain_has_dh) drain_hot <= {drain_hot[WIN_ENTRIES-2:0], drain_hot[WIN_ENTRIES-1]};
       else drain_hot <= {drain_hot[WIN_ENTRIES-3:0], drain_hot[WIN_ENTRIES-1 -: 2]};
-      if (drain_dh || !drain_has_dh) drain_k_hot <= {drain_k_hot[WINDOW-2:0], drain_k_hot[WINDOW-1]};
-      if (drain_dh) begin
-        drain_dh <= 1'b0;
-        drain_k  <= drain_next_k;
-      end else if (drain_has_dh) begin
-        drain_dh <= 1'b1;
-      end else begin
-        drain_k <= drain_next_k;
-      end
     end
   end
+
+  // The CCW and kind of the drain position follow the drain one clock late, from the done registers,
+  // and are forwarded until then. This keeps drain_go and the DH flag it selects off their enables.
+  logic [15:0]       drain_k_held;
+  logic [WINDOW-1:0] drain_k_hot_held;
+  logic              drain_dh_held;
+
+  always_comb begin
+    drain_k     = drain_k_held;
+    drain_k_hot = drain_k_hot_held;
+    drain_dh    = drain_dh_held;
+    if (done_valid && done_advance) begin
+      drain_k     = done_k;
+      drain_k_hot = {drain_k_hot_held[WINDOW-2:0], drain_k_hot_held[WINDOW-1]};
+    end
+    if (done_valid && done_toggle) drain_dh = done_dh;
+  end
+
+  always_ff @(posedge clk)
+    if (!active) begin
+      drain_k_held     <= token_k;
+      drain_dh_held    <= token_dh;
+      drain_k_hot_held <= WINDOW'(1) << token_k[K_LOW_W-1:0];
+    end else begin
+      drain_k_held     <= drain_k;
+      drain_dh_held    <= drain_dh;
+      drain_k_hot_held <= drain_k_hot;
+    end
 
   // Whether an entry left its own token is kept in LUT RAM, one bit of every window per RAM, so that a
   // write touches only its own entry. The drain reads the whole row one clock later, like cur_valid.
@@ -736,11 +884,13 @@ module iu_classifier #(
     .clk,
     .write (rob_write), .write_address({exe_window, exe_entry}),
     .write_data ({exe_op.ox_id, exe_op.device, exe_op.command, exe_op.ccw_flags, exe_op.count, exe_op.buffer}),
-    .read (drain_go), .read_address({drain_window, drain_k[K_LOW_W-1:0], drain_dh}), .read_data(drain_entry),
+    .read (1'b1), .read_address({drain_window, drain_k[K_LOW_W-1:0], drain_dh}), .read_data(drain_entry),
     .corrected (rob_fix), .uncorrectable(rob_fail)
   );
 
-  // The entry leaves the pipelined buffer RAM two clocks after its read.
+  // The entry leaves the pipelined buffer RAM two clocks after its read and is registered once more after
+  // the check bits are decoded. The RAM reads the drain position in every clock, so only the ECC flags of
+  // a drained entry count.
   logic        drain_read_dh;
   logic [1:0]  drain_read_slice;
   logic [9:0]  drain_read_slot;
@@ -754,6 +904,8 @@ module iu_classifier #(
       drain_read_valid <= drain_go;
       drain_out_valid  <= drain_read_valid;
     end
+    drain_read_first <= drain_first;
+    drain_out_first  <= drain_read_first;
     drain_read_slice <= drain_window[WIN_ID_W-1 -: 2];
     drain_read_slot  <= drain_slot;
     drain_read_k     <= drain_k;
@@ -779,6 +931,14 @@ module iu_classifier #(
     drain_out_op.buffer    = drain_entry.buffer;
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) drain_bus_valid <= 1'b0;
+    else drain_bus_valid <= drain_out_valid;
+    drain_bus_first <= drain_out_first;
+    drain_bus_slice <= drain_out_slice;
+    drain_bus_op    <= drain_out_op;
+  end
+
   // The drain updates the window state one clock late, through registers, which keeps drain_go off the
   // enables of all 32 windows. Until then the window still shows the drained entry as held at its old
   // next expected CCW, which gives the same in-order result, and the lookup stage forwards the update.
@@ -790,6 +950,7 @@ module iu_classifier #(
     done_window  <= drain_window;
     done_hot     <= drain_window_hot;
     done_k       <= drain_next_k;
+    done_zero    <= drain_next_k == '0;
     done_dh      <= !drain_dh;
     done_advance <= drain_dh || !drain_has_dh;
     done_toggle  <= drain_dh || drain_has_dh;
@@ -798,9 +959,7 @@ module iu_classifier #(
 
   // WINDOW EVENTS
   // Assignments wait two clocks for the slot's first-command DH bit, and releases wait with them to keep order.
-  logic [3:0]      win_event, win_event_assign, first_dh, win_delay, win_delay_assign;
-  logic [3:0][WIN_W-1:0] win_event_window, win_delay_window;
-  logic [3:0][9:0] win_event_slot, win_delay_slot;
+  logic [3:0][9:0] win_delay_slot;
   logic [3:0]      dh_fix, dh_fail;
   logic            admit_write, admit_dh;
   logic [1:0]      admit_slice;
@@ -857,11 +1016,6 @@ module iu_classifier #(
       if (rst || here[w]) rob_valid[w] <= '0;
       else rob_valid[w] <= (rob_valid[w] | (written[w] ? set_mask : '0)) & ~(drained[w] ? done_clear : '0);
 
-      if (rst) win_on[w] <= 1'b0;
-      else if (here[w]) win_on[w] <= win_event_assign[w / WINDOWS];
-
-      if (here[w]) win_slot_of[w] <= win_event_slot[w / WINDOWS];
-
       if (here[w]) begin
         next_k_set[w] <= 1'b1;
         next_k_one[w] <= !(win_event_assign[w / WINDOWS] && first_dh[w / WINDOWS]);
@@ -883,7 +1037,7 @@ module iu_classifier #(
       if (rob_write && exe_entry == {K_LOW_W'(p), 1'b0}) flag_ram[exe_window] <= dh_bit;
       flag_held <= flag_ram[next_drain_window];
     end
-    assign lookup_flags[p] = flag_ram[lookup_window];
+    assign read_flags[p] = flag_ram[read_window];
     assign cur_flags[p]    = flag_held;
   end
 
@@ -908,11 +1062,21 @@ module iu_classifier #(
   // the transfer, so the data select comes from registers. A side op still never passes a parked exchange
   // that could go in the same clock. A parked exchange also waits while a direct op is next in line,
   // even if that op waits for room, which keeps the direct decision off the free-list pop.
+  // A parked exchange of a slice waits while any direct op of that slice is queued, because a first IU
+  // admitted ahead of it waits there for its token and must reach the slice first.
   logic [3:0] resume_want, side_want, resume_first, side_first, plan_resume, plan_side, plan_any;
   logic       bus_free, resume_pick;
+  logic [3:0][4:0] direct_queued;   // direct ops of each slice between the execute stage and the op bus
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < 4; s++)
+      if (rst) direct_queued[s] <= '0;
+      else direct_queued[s] <= direct_queued[s] + 5'(exe_pushes && exe_slice_hot[s]) -
+                               5'(direct_go && direct_slice == 2'(s));
 
   always_comb begin
-    resume_want  = park_head_valid & free_out_valid & op_room;
+    for (int s = 0; s < 4; s++) resume_want[s] = park_head_valid[s] && free_out_valid[s] && op_room[s] &&
+                                                 direct_queued[s] == '0;
     side_want    = side_valid & op_room;
     resume_first = resume_want & ~(resume_want - 4'd1);
     side_first   = side_want & ~(side_want - 4'd1);
@@ -931,8 +1095,8 @@ module iu_classifier #(
   always_comb begin
     plan_any     = plan_resume | plan_side;
     resume_slice = {plan_resume[3] | plan_resume[2], plan_resume[3] | plan_resume[1]};
-    bus_free     = !drain_out_valid && !direct_go;
-    resume_go    = !drain_out_valid && !direct_wait && resume_pick ? plan_resume & resume_want : 4'h0;
+    bus_free     = !drain_bus_valid && !direct_go;
+    resume_go    = !drain_bus_valid && !direct_wait && resume_pick ? plan_resume & resume_want : 4'h0;
     side_ready   = bus_free && !resume_pick ? plan_side & side_want : 4'h0;
     resume_any   = resume_go != '0;
     side_any     = side_ready != '0;
@@ -941,14 +1105,14 @@ module iu_classifier #(
     resume_op.slot  = free_out[resume_slice];
     resume_op.first = 1'b1;
 
-    if (drain_out_valid) bus_slice = drain_out_slice;
+    if (drain_bus_valid) bus_slice = drain_bus_slice;
     else if (direct_go) bus_slice = direct_slice;
     else bus_slice = {plan_any[3] | plan_any[2], plan_any[3] | plan_any[1]};
-    bus_valid = drain_out_valid || direct_go || resume_any || side_any;
+    bus_valid = drain_bus_valid || direct_go || resume_any || side_any;
 
     // Data are selected by and-or with one-hot selects.
-    bus_op = {$bits(slice_op_t){drain_out_valid}} & drain_out_op;
-    bus_op |= {$bits(slice_op_t){!drain_out_valid && direct_go}} & direct_op;
+    bus_op = {$bits(slice_op_t){drain_bus_valid}} & drain_bus_op;
+    bus_op |= {$bits(slice_op_t){!drain_bus_valid && direct_go}} & direct_op;
     for (int s = 0; s < 4; s++) begin
       slice_op_t parked;
       parked       = park_head_op[s];
@@ -1012,8 +1176,8 @@ module iu_classifier #(
 
   // OP FIFOS
   // Room counts one op more than the FIFO holds, for the one in the bus register, and one more because
-  // the flag is registered. The drain samples its flag a clock late and has three ops in flight, so it
-  // starts only with six entries free. A FIFO gains at most one op a clock, so both margins hold.
+  // the flag is registered. The drain samples its flag a clock late and has four ops in flight, so it
+  // starts only with seven entries free. A FIFO gains at most one op a clock, so both margins hold.
   for (genvar s = 0; s < 4; s++) begin : g_op
     eng_fifo #(.DEPTH(OP_DEPTH), .WIDTH($bits(slice_op_t)), .ECC(1'b0)) u_op (
       .clk, .rst,
@@ -1021,20 +1185,36 @@ module iu_classifier #(
       .pop (op_valid[s] && op_ready[s]), .valid(op_valid[s]), .data(op[s]),
       .count (op_count[s]), .corrected(), .uncorrectable()
     );
-    assign op_room2[s] = op_count[s] <= OP_COUNT_W'(OP_DEPTH - 6);
+    assign op_room2[s] = op_count[s] <= OP_COUNT_W'(OP_DEPTH - 7);
   end
 
-  always_ff @(posedge clk)
-    for (int s = 0; s < 4; s++) op_room[s] <= op_count[s] <= OP_COUNT_W'(OP_DEPTH - 3);
+  always_comb
+    for (int s = 0; s < 4; s++) op_room_next[s] = op_count[s] <= OP_COUNT_W'(OP_DEPTH - 3);
 
-  assign quiet = !check_valid && !lookup_valid && !act_valid && !exe_valid && !token_push && token_count == '0 && !token_valid &&
+  always_ff @(posedge clk) op_room <= op_room_next;
+
+  assign quiet = !check_valid && !lookup_valid && !read_valid && !act_valid && !exe_valid && !token_push && token_count == '0 && !token_valid &&
                  !active && !pipe_busy && op_push_held == '0;
+
+  // PASSED IUS
+  // An IU has passed once it is dropped, parked or held in the reorder buffer, or once its own op is on
+  // the op bus. An IU that left its own token and was cleared by a window event before its drain
+  // reached it passes when that drain stops.
+  logic exe_passes;
+
+  assign exe_passes = exe_go && (exe_class == CLS_DROP_HEADER || exe_class == CLS_DROP_ORDER || exe_park ||
+                                 (exe_class == CLS_ROB && !(exe_rob_ok && exe_is_next)));
+
+  always_ff @(posedge clk)
+    if (rst) passed <= '0;
+    else passed <= passed + 16'(exe_passes) + 16'(direct_go) + 16'(drain_bus_valid && drain_bus_first) +
+                   16'(drain_stop && drain_first);
 
   // EVENTS
   assign ev_admitted      = (exe_go && exe_admit) || resume_any;
   assign ev_header_drop   = exe_go && exe_class == CLS_DROP_HEADER;
   assign ev_order_drop    = (exe_go && (exe_class == CLS_DROP_ORDER || (exe_class == CLS_ROB && !exe_rob_ok))) || stale_dh;
   assign ev_held          = rob_write && exe_held;
-  assign ev_corrected     = |{free_fix, dh_fix, table_fix, rob_fix};
-  assign ev_uncorrectable = |{free_fail, dh_fail, table_fail, rob_fail};
+  assign ev_corrected     = |{free_fix, dh_fix, table_fix, map_fix, rob_fix && drain_out_valid};
+  assign ev_uncorrectable = |{free_fail, dh_fail, table_fail, map_fail, rob_fail && drain_out_valid};
 endmodule

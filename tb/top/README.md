@@ -1,6 +1,6 @@
 # Top-level testbench
 
-The testbench drives `ficon_top` at its pins. Two far-end agents talk the specification's link format bit by bit on the LVDS pins, a channel model sits behind the front agent and a back-end model behind the back agent, an SRAM model hangs on the SRAM pins and a QSPI master reaches the registers. Every inbound IU, record, completion and outbound IU, and every link loss and return, goes to the reference model (`fm_*` in model/ficon_model_dpi.h) in the order it happens at the pins. So does every execution of the back-end model, and every record that a slice forms, taken by a tap that model/ficon_model_tap.sv binds into each engine slice. A refused event or a failed end-of-test check fails the test.
+The testbench drives `ficon_top` at its pins. Two far-end agents talk the specification's link format bit by bit on the LVDS pins, a channel model sits behind the front agent and a back-end model behind the back agent, an SRAM model hangs on the SRAM pins and a QSPI master reaches the registers. Every inbound IU, record, completion and outbound IU, and every link loss and return, goes to the reference model (`fm_*` in model/ficon_model_dpi.h) in the order it happens at the pins. So does every execution of the back-end model, and every record that a slice forms, taken by a tap that model/ficon_model_tap.sv binds into each engine slice. A second tap there passes every command and data-header op that a slice takes from the classifier, so the model orders each device queue by delivery and checks the admission and chain order at the slice input. A refused event or a failed end-of-test check fails the test.
 
 The pin timing is in SystemVerilog (link_agent.sv) and everything above it is in C++ (tb_env.cpp), called once per beat of the agent's own clock and once per received bit. Tests are SystemVerilog tasks in tb_top.sv that set knobs of the C++ models and sequence resets, losses and register accesses.
 
@@ -103,6 +103,9 @@ Counters are read after boot and again after the drain, and every test but the r
 | credit_edge | every credit used up to k = L - 1 in edge order, chains of 6 to 8 | 100 windows with W CCWs in flight and the lowest sent last |
 | credit_over | as credit_edge, 60 exchanges, one command sent at k = L | the command over the credit sent |
 | park_loss | 1,024 held exchanges fill slice 0 and 8 more park, then the front far end resets for 5 us | 1,032 `ST_LINK_ERROR` |
+| park_order | 400 exchanges, half on device 0, while slice 0's free-slot flag in the classifier is forced low for 10 us in every 25 us, as when the slice has run out of slots | at least one CCW 0 delivered behind a CCW of its device whose command arrived after its FIRST command (60 at seed 1) |
+| admit_order | 800 exchanges of 1 to 4 CCWs, while slice 1's op FIFO is shown full to the classifier for 12 us in every 30 us and slice 0 is shown without a free slot in 1 us of every 2 meanwhile | FIRST commands of slice 0 reach the slice in their arrival order (the model's admission check) |
+| slot_release | 2,000 exchanges on slice 0 at full offered load, at most 256 open | no FIRST command parked (engine counter 2) or refused busy |
 | tape_order | three devices, permuted, 3% retries (tape) | |
 | tape_park | 1,024 held exchanges fill slice 0, then exchanges on device 0 park and more arrive as slots free (tape) | |
 | late_completion | one CCW held 200 us at the back-end across a front loss, then 1,500 exchanges on slice 0 | the aborted completion after the link is back |
@@ -116,7 +119,7 @@ Counters are read after boot and again after the drain, and every test but the r
 | rate_uniform, rate_hotspot | 256 open at full offered load for 200 us | 6 M CCWs/s, every latency within 2 us |
 | rate_uniform_6m, rate_hotspot_6m | as above, command IUs paced to 6.0 M/s | 6 M CCWs/s, every latency within 2 us |
 
-The admission and tape_park tests run at full size, 1,024 slots and 32 park places, because the slots cannot be filled with fewer exchanges. Every test ends with a drain and the model's end-of-test checks. Six runs carry a planted fault and pass only if the test fails with the matching message:
+The admission and tape_park tests run at full size, 1,024 slots and 32 park places, because the slots cannot be filled with fewer exchanges. Every test ends with a drain and the model's end-of-test checks. Eleven runs carry a planted fault and pass only if the test fails with the matching message:
 
 | Run | Planted fault | Caught by |
 |---|---|---|
@@ -126,14 +129,18 @@ The admission and tape_park tests run at full size, 1,024 slots and 32 park plac
 | hotspot/plant=order | FIRST arrivals recorded in reverse | first-dispatch order check |
 | stall/plant=xoff | back-end XOFF cleared on the wire | XOFF check |
 | smoke/plant=counter | one busy status more expected than seen | counter cross-check |
+| smoke/plant=tap (disk) | every record hidden from the model at the dispatch tap | the credit check, at the first credit (167 us) |
+| retry/plant=hold (disk) | every hold lifted until one held record has run | the model's back-end order check, at the execution |
+| smoke/plant=skew (disk) | our data lane 0 reaches the agent 400 ps late | the transmit window check |
+| hotspot/plant=fifo (tape) | a FIRST command shown to the model after the next credited command of its device, as a device queue that is not a FIFO would take them | the model's delivered-order check, at the dispatch of its CCW 0 |
+| admission/plant=admit (disk) | two FIRST commands of one slice shown to the model in the reverse of their admission | the model's admission-order check, at the delivery tap |
 
 These planted runs were made by hand and are not in tests.txt:
 
 | Run | Planted fault | Caught by |
 |---|---|---|
-| smoke/plant=tap, stall/plant=tap (disk) | every record hidden from the model at the dispatch tap | the credit check, at the first credit (167 us) |
-| retry/plant=hold (disk), tape_order/plant=hold (tape) | every hold lifted until one held record has run | the model's back-end order check, at the execution |
-| smoke/plant=skew (disk) | our data lane 0 reaches the agent 400 ps late | the transmit window check |
+| stall/plant=tap (disk) | every record hidden from the model at the dispatch tap | the credit check, at the first credit (167 us) |
+| tape_order/plant=hold (tape) | every hold lifted until one held record has run | the model's back-end order check, at the execution |
 | smoke with a copy of sim/ecp5/oddrx2f.v whose front data lane 0 instance delays Q by 400 ps (disk, built with `SIM_PRIM` and `TB_DIR` overridden) | a skew between our data lane and our forwarded clock inside a primitive model | the transmit window check, at 4.16 us |
 
 ## Rate runs
@@ -143,6 +150,8 @@ These planted runs were made by hand and are not in tests.txt:
 The runs named `_6m` pace the command IUs to 6.0 M a second and are judged against what the channel offered in the same window, since a paced channel offers whole commands only.
 
 `make rate-rt` and `make rate-mix` run the rows of the `rate-rt` and `rate-mix` groups. A row names its profile as `rate_uniform/mix=M/rt=R/chains=C/load=L/us=W`, and run_suite.sh passes it as `+rate_name`, `+rate_mix`, `+rate_rt_us`, `+rate_chains`, `+rate_load` and `+rate_us`. The testbench applies it on top of the test's own knobs when the traffic starts. The window opens 100 us after the test's own 20 us, so the burst of FIRST commands from 256 exchanges opened at once is over. After the window the round trip is dropped and long chains are aborted, so the drain is short. Each run writes build/tb/rate-<image>-<mix>-<chains>-<load>-rt<R>.txt, and tb/top/rate_table.py reads every report of the group, fails on a missing report, a missing or unparsed line or a failed test, judges the specification's targets and writes build/tb/rate-<group>.md. `make rate-parser-test` (CI) shows the parser failing on seven bad reports.
+
+The `rate-order` group holds the uniform and all-write mixes at full load for 2 ms, for the device order checked at the delivery tap. It has no make target: `tb/top/run_suite.sh rate-order build/tb N` runs it and `tb/top/rate_table.py --group rate-order --dir build/tb` makes its table.
 
 ## Four-state run
 
