@@ -9,7 +9,7 @@ UNITS = [
     ("link endpoint", r"rtl/link/[a-z0-9_]+\.sv"),
     ("SRAM controller", r"rtl/shell/shell_sram\.sv"),
     ("shell", r"rtl/shell/[a-z0-9_]+\.sv"),
-    ("classifier", r"rtl/engine/iu_classifier\.sv"),
+    ("classifier", r"rtl/engine/(iu_classifier|classifier_free_list)\.sv"),
     ("slice", r"rtl/engine/(engine_slice|slice_[a-z]+|secded72)\.sv"),
     ("scheduler", r"rtl/engine/dispatch_scheduler\.sv"),
     ("status builder", r"rtl/engine/status_builder\.sv"),

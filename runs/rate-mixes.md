@@ -73,6 +73,19 @@ The 34 ms uniform run at full load is the one that wraps the trace ring. At 9.23
 
 The rate tests do not yet compare the engine's event counters with what the agents saw. The testbench skips that check for every test named rate_*, and the change belongs to the testbench's main block, so the figures above rest on the reference model's checks alone.
 
+## Rated out-of-order and link-loss rows on the merged RTL
+
+After main took the classifier, slice and park-manager changes (cf17214, merged here as a4c15d7), we ran the rated out-of-order and link-loss rows again on the disk image only, with `TESTS=` a list of those two rows and `tb/top/run_suite.sh rate-mix build/tb 2`. Both pass their functional checks. No other row, and no tape run, was made on the merged RTL.
+
+| Row, disk | Commit | Rate (M/s) | p50 (ns) | Max (ns) | Over 2 us | Max after last IU needed (ns) |
+|---|---|---|---|---|---|---|
+| out-of-order, rated | 97660c6 (acd4497) | 6.001 | 1,092 | 4,294 | 1,209 of 75,007 | 3,870 |
+| out-of-order, rated | a4c15d7 (cf17214) | 6.000 | 1,133 | 4,412 | 1,532 of 75,002 | 4,412 |
+| link loss, rated, clear of link-down time | 97660c6 (acd4497) | 7.384 with both links up | | 48,594 | 12,462 of 31,713 | 48,594 |
+| link loss, rated, clear of link-down time | a4c15d7 (cf17214) | 7.397 with both links up | | 49,065 | 12,604 of 31,657 | 49,065 |
+
+The classifier changes add about 40 ns to the median, and the out-of-order misses grow from 1,209 to 1,532. Every one of the 1,532 is still over 2 us from the last IU it needed (1,460 behind earlier CCWs of their device, 72 with none ahead), and the worst (OX_ID 28D5 k 7 on device 1080, 4.41 us) had 6 CCWs of its chain ahead of it and spent 2.62 us more than the least time between the slice and the pins. The link-loss picture is unchanged: 12,383 misses after a back-end return with a mean backlog of 346 CCWs that took 82 us on average to fall below 32, and 221 after a front return, up to 4.28 us.
+
 ## Out-of-order latency at the rated load
 
 The judged latency of a CCW starts at the later of its own frames and the start of the CCW before it in its chain, which the probe and the parser both apply. From its own frames alone, 28,155 of the 75,007 CCWs (disk) wait more than 2 us, up to 84.6 us, because the channel sends an earlier IU of the chain late and the reorder buffer holds the CCW for it. That wait is not counted. Under the rule, 1,209 CCWs (disk) and 1,363 (tape) are still over 2 us, up to 4.29 and 4.91 us:
