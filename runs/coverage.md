@@ -1,6 +1,6 @@
 # Line and toggle coverage
 
-`make tb-coverage` builds both images of the top-level testbench with Verilator `--coverage-line --coverage-toggle`, runs the `ci` and `rate` groups of tb/top/tests.txt on them with one coverage data file a run, and merges the files of both images into one set of points, since the two images are built from the same source lines. tb/top/coverage_summary.py then sums the points per RTL file and per unit and fails if any unit is below 90% of its lines. Toggle coverage is reported without a bar.
+`make tb-coverage` builds both images of the top-level testbench with Verilator `--coverage-line --coverage-toggle`, runs the `ci` and `rate` groups of tb/top/tests.txt on them with one coverage data file a run, and merges the files of both images into one set of points, since the two images are built from the same source lines. Since 27eb2ec it also builds every unit testbench again with coverage (`make tb-coverage-units`: the SECDED and slice testbenches, the engine unit testbenches, both link endpoints and the shell testbenches) and runs each as its own target runs it, with one data file a run, and those files join the merge. `TB_COV_UNITS=no` leaves them out, and `TB_COV_GROUPS` can add the `rate-rt` or `rate-mix` group. tb/top/coverage_summary.py then takes the highest count of each RTL line over all inputs, sums the lines per file and per unit, and fails if any unit is below 90% of its lines. Toggle coverage is reported without a bar.
 
 A line counts as covered when any line or branch point that Verilator places on it was hit in either image. A toggle point is one bit of one signal in one instance, in one direction. Memory arrays are wider than Verilator's `--coverage-max-width` and carry no toggle points, and signals whose names begin with an underscore are left out, as Verilator does by default.
 
@@ -9,7 +9,7 @@ A line counts as covered when any line or branch point that Verilator places on 
 | link endpoint | rtl/link/*.sv |
 | SRAM controller | shell_sram.sv |
 | shell | every other file in rtl/shell |
-| classifier | iu_classifier.sv |
+| classifier | iu_classifier.sv, classifier_free_list.sv |
 | slice | engine_slice.sv, slice_fifo.sv, slice_queue.sv, slice_table.sv, secded72.sv |
 | scheduler | dispatch_scheduler.sv |
 | status builder | status_builder.sv |
@@ -18,6 +18,30 @@ A line counts as covered when any line or branch point that Verilator places on 
 | top | ficon_top.sv, engine.sv, ficon_pkg.sv |
 
 A file in rtl/ that belongs to no unit fails the summary, and so do a missing or empty input, a line it cannot parse and a unit with no points. A run that leaves no coverage data file (a crash, a time-out or a missing binary) fails the target. Test verdicts stay with `make tb-test` and `make rate`, so a failing test still adds its coverage here. `make tb-coverage-bad` (CI) feeds the summary one complete input from tests/cases, which must pass, and four bad ones, which must each be rejected for their own reason: a unit below the bar (the scheduler at 60% of its lines), a line that does not parse, a file of no unit and a file that does not exist.
+
+## Unit testbenches at a4c15d7
+
+After main took the classifier, slice and park-manager changes (cf17214, merged here as a4c15d7), we ran `make -j1 TB_BUILD_JOBS=1 tb-coverage-units`, the unit half of the target, on 1 core: 18 minutes, 42 runs and 42 data files, every run with exit code 0. The info files and the summary were then made from those files alone with the target's own commands (`verilator_coverage --write`, `--filter-type line|branch|toggle --write-info`, `coverage_summary.py --bar 90 --uncovered`). The top-level groups were not run on the merged RTL, so there is no merged figure for a4c15d7, and the result of f23f824 below is still the last one for the whole target.
+
+| Unit | Lines hit | Line coverage | Toggle points hit | Toggle coverage |
+|---|---|---|---|---|
+| link endpoint | 752 of 768 | 97.9% | 28,090 of 39,884 | 70.4% |
+| SRAM controller | 140 of 140 | 100.0% | 3,931 of 7,554 | 52.0% |
+| shell | 412 of 414 | 99.5% | 7,608 of 26,302 | 28.9% |
+| classifier | 538 of 538 | 100.0% | 14,134 of 36,444 | 38.8% |
+| slice | 691 of 691 | 100.0% | 76,417 of 179,970 | 42.5% |
+| scheduler | 32 of 32 | 100.0% | 978 of 1,916 | 51.0% |
+| status builder | 45 of 45 | 100.0% | 1,214 of 2,180 | 55.7% |
+| park and retry manager | 132 of 132 | 100.0% | 957 of 4,228 | 22.6% |
+| engine cells | 89 of 89 | 100.0% | 27,741 of 50,432 | 55.0% |
+| top | 104 of 104 | 100.0% | 6,410 of 12,896 | 49.7% |
+| total | 2,935 of 2,953 | 99.4% | 167,480 of 361,806 | 46.3% |
+
+```
+coverage total: lines 2935 of 2953, 99.4%; toggles 167480 of 361806, 46.3%; every unit at 90% of lines
+```
+
+The unit testbenches alone reach every unit at 97.9% of its lines or more. The "top" unit has only engine.sv here, since no unit testbench holds ficon_top.sv or the package. Toggle points count per instance, so the unit testbenches' own hierarchies add points of their own, and their toggle figures cannot be compared with those of the top-level run. The lines they do not reach are the CRC constant functions and the training default arm known from f23f824, two more lines of link_rx_train.sv (365 and 395), the transmitter's return from the TS2 tail, and two lines of shell_skid.sv (32 and 33). The eng_fifo flag hold of f23f824 has gone from the RTL.
 
 ## Result
 
@@ -83,8 +107,8 @@ The line counts change between rows because the RTL changed with each merge of m
 
 ## Not run or not measured
 
-- The rate-mix group was not run with coverage. It simulates up to 34 ms a test and takes over an hour, so it stays outside `tb-coverage`, and rate-rt was merged by hand as described above. `TB_COV_GROUPS` can add either group.
+- The rate-mix group has never been run with coverage. It simulates up to 34 ms a test and one pass takes about 5.3 core-hours (116 minutes on 3 cores at acd4497, runs/rate-mixes.md), so it stays outside the default `TB_COV_GROUPS`, and rate-rt was merged by hand at f23f824 as described below. `TB_COV_GROUPS` can add either group.
 - Only seed 1 was run. Toggle coverage has no bar, and its gaps were not studied.
-- The unit testbenches under tb/ (link, shell, slice, engine) are not measured. Their coverage would add to the figures above but is not counted in them.
+- At a4c15d7 only the unit testbenches were run with coverage. The ci and rate groups were not run on the merged RTL for want of time, so the whole target has not been run there and no merged figure exists for it.
 - The ECC correction line in eng_ecc.sv is reached only through the park RAM. The same decoder in the classifier's slot table, reorder buffer, first-command DH table and free lists, and in the park manager's acknowledgement FIFOs, sees no planted error. Double-bit errors in the engine's RAMs are not planted at all.
 - The new tests were each seen to pass only. A planted fault that each of them must catch was not run.
