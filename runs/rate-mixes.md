@@ -75,16 +75,20 @@ The rate tests do not yet compare the engine's event counters with what the agen
 
 ## Rated out-of-order and link-loss rows on the merged RTL
 
-After main took the classifier, slice and park-manager changes (cf17214, merged here as a4c15d7), we ran the rated out-of-order and link-loss rows again on the disk image only, with `TESTS=` a list of those two rows and `tb/top/run_suite.sh rate-mix build/tb 2`. Both pass their functional checks. No other row, and no tape run, was made on the merged RTL.
+After main took the classifier, slice and park-manager changes (cf17214, merged here as a4c15d7), we ran the rated out-of-order and link-loss rows again on the disk image, with `TESTS=` a list of those rows and `tb/top/run_suite.sh rate-mix build/tb 2`, then the rated hot-spot and uniform rows of the disk image and the rated out-of-order row of the tape image, one at a time. All pass their functional checks. No other row was made on the merged RTL.
 
 | Row, disk | Commit | Rate (M/s) | p50 (ns) | Max (ns) | Over 2 us | Max after last IU needed (ns) |
 |---|---|---|---|---|---|---|
 | out-of-order, rated | 97660c6 (acd4497) | 6.001 | 1,092 | 4,294 | 1,209 of 75,007 | 3,870 |
 | out-of-order, rated | a4c15d7 (cf17214) | 6.000 | 1,133 | 4,412 | 1,532 of 75,002 | 4,412 |
+| uniform, rated | 97660c6 (acd4497) | 6.000 | 966 | 1,029 | 0 of 75,000 | 1,029 |
+| uniform, rated | a4c15d7 (cf17214) | 6.000 | 1,007 | 1,054 | 0 of 75,000 | 1,054 |
+| hot spot, rated | 97660c6 (acd4497) | 5.989 | 968 | 1,250 | 0 of 35,936 | 1,250 |
+| hot spot, rated | a4c15d7 (cf17214) | 5.989 | 1,008 | 1,297 | 0 of 35,932 | 1,297 |
 | link loss, rated, clear of link-down time | 97660c6 (acd4497) | 7.384 with both links up | | 48,594 | 12,462 of 31,713 | 48,594 |
 | link loss, rated, clear of link-down time | a4c15d7 (cf17214) | 7.397 with both links up | | 49,065 | 12,604 of 31,657 | 49,065 |
 
-The classifier changes add about 40 ns to the median, and the out-of-order misses grow from 1,209 to 1,532. Every one of the 1,532 is still over 2 us from the last IU it needed (1,460 behind earlier CCWs of their device, 72 with none ahead), and the worst (OX_ID 28D5 k 7 on device 1080, 4.41 us) had 6 CCWs of its chain ahead of it and spent 2.62 us more than the least time between the slice and the pins. The link-loss picture is unchanged: 12,383 misses after a back-end return with a mean backlog of 346 CCWs that took 82 us on average to fall below 32, and 221 after a front return, up to 4.28 us.
+The classifier changes add about 40 ns to the median of every mix. Uniform and hot spot still meet both targets, and the out-of-order misses grow from 1,209 to 1,532. Every one of the 1,532 is still over 2 us from the last IU it needed (1,460 behind earlier CCWs of their device, 72 with none ahead), and the worst (OX_ID 28D5 k 7 on device 1080, 4.41 us) had 6 CCWs of its chain ahead of it and spent 2.62 us more than the least time between the slice and the pins. The link-loss picture is unchanged: 12,383 misses after a back-end return with a mean backlog of 346 CCWs that took 82 us on average to fall below 32, and 221 after a front return, up to 4.28 us.
 
 ## Out-of-order latency at the rated load
 
@@ -132,6 +136,35 @@ While the back-end link is down, the channel keeps sending on the credits it hol
 The CCWs after a front return are different. In the 700 us run with `+rate_wait_log` (disk), the FIRST commands of the exchanges that the channel opened after the front link came back at 463.7 us were dispatched 2.1 to 4.1 us after their own frames, between 470.5 and 475.8 us, with no CCW of their device ahead and their records reaching the pins within 0.26 us of the least time. So they waited inside the engine before the slice dispatched them, while the slices ran the front-up sweep and sent the ending statuses of the old exchanges. The specification says a command after a front return waits at most one clock for the sweep, and this is longer. The cause was not traced inside the engine.
 
 Neither wait is excluded by the rule, since these CCWs arrive with both links up. Bounding the first would take an engine that holds the channel back by its own backlog of queued CCWs, the same change that "Latency above the rated load" asks for, or an order that serves newly arrived CCWs ahead of the backlog. The second needs a trace of the slices and the status builder after a front return.
+
+## Netlist smoke test on the merged RTL
+
+`make netlist-smoke` does not build at a4c15d7, and did not at acd4497 either. The Verilator build of the netlist testbench stops with 48 errors, because tb/top/tb_top.sv names hierarchy that a synthesized netlist does not have, outside its `NETLIST_VARIANT` guards: the endpoint monitors (the shell's domain resets and holds, `ft_ack_valid`), the register and SRAM reset tests (`u_shell.host_rst`, `sram_rst`, `reg_clk`), the classifier's free-slot counts in ack_xoff, the training state in train_faults, the park RAM in park_ecc, and `ficon_pkg::WINDOW`, since the package is not compiled with the netlist.
+
+```
+%Error: tb/top/tb_top.sv:1217:42: Can't find definition of 'u_rx_train' in dotted scope/variable: 'u_dut.u_rx_train'
+%Error: Exiting due to 48 error(s)
+make: *** [mk/netlist.mk:28: build/netlist/disk/Vtb_top] Error 1
+```
+
+To get a result on the merged RTL we built the netlist testbench once from a scratch copy of tb_top.sv in the build folder, with each of those expressions replaced by a constant (the endpoint monitors therefore check nothing), and ran the target with it and with unoptimized C++ to halve the build:
+
+```
+make synth-disk synth-tape
+make netlist-smoke TB_SV="tb/top/link_agent.sv tb/top/sram_model.sv build/netlist/scratch/tb_top.sv" \
+  NETLIST_VERILATOR='verilator ... -CFLAGS "-O0 -std=c++17 -I$PWD/model" --build-jobs 1'
+```
+
+Synthesis of both images took 17 minutes beside other builds, each netlist testbench build about 14 minutes on one core, and the four runs 13 minutes.
+
+| Image | Test | Result | Simulated | Wall time |
+|---|---|---|---|---|
+| disk | smoke | pass | 253.1 us | 172 s |
+| disk | retry | pass, 850 dispatches with 49 retries | 306.1 us | 216 s |
+| tape | smoke | pass | 253.1 us | 178 s |
+| tape | retry | pass, 909 dispatches with 55 retries | 311.6 us | 220 s |
+
+Both images' netlists of the merged RTL pass the smoke and retry tests against the reference model, with credits checked at the end of each test only. The result stands for the scratch testbench, not for the committed one, which does not build against a netlist until those references are guarded. The netlist test was not run at acd4497.
 
 ## Round trip, 8 windows of W = 4
 
@@ -399,6 +432,8 @@ Pacing offers exactly 6 M command IUs a second, so a window can hold one command
 
 - One seed per run.
 - At acd4497 every row of rate-mix and rate-rt was run, in both images. The rate runs still compare no register counters, so TRACE_FAILED, TRACE_DROPPED, ECC and drop counts are not checked at rate, and the trace ring's wrap in the 34 ms run was not observed at the registers.
+- On the merged RTL (a4c15d7) only the rated out-of-order, link-loss, uniform and hot-spot rows of the disk image and the rated out-of-order row of the tape image were run. Every other row stands at acd4497.
+- `make netlist-smoke` as committed does not build. Its result above comes from a scratch copy of the testbench with the endpoint monitors off.
 - The cause of the 2.1 to 4.5 us waits of CCWs that arrive in the first 20 us after a front link returns was not traced inside the engine.
 - The wait analysis of the reports was written with this record and has been checked only against the traces quoted above. Its "engine clocks since the device's record before" is a mean over the CCWs above 2 us, and a few CCWs whose device was idle for milliseconds dominate it.
 - Fewer than 4,096 exchanges passed through a slice in the tape hot spot with retries (2,807 at acd4497), because its rate is low.
