@@ -77,7 +77,7 @@ The rate tests do not yet compare the engine's event counters with what the agen
 
 After main took the classifier, slice and park-manager changes (cf17214, merged here as a4c15d7), we ran the rated out-of-order and link-loss rows again on the disk image, with `TESTS=` a list of those rows and `tb/top/run_suite.sh rate-mix build/tb 2`, then the rated hot-spot and uniform rows of the disk image and the rated out-of-order row of the tape image, one at a time. All pass their functional checks. No other row was made on the merged RTL.
 
-| Row, disk | Commit | Rate (M/s) | p50 (ns) | Max (ns) | Over 2 us | Max after last IU needed (ns) |
+| Row (disk unless named) | Commit | Rate (M/s) | p50 (ns) | Max (ns) | Over 2 us | Max after last IU needed (ns) |
 |---|---|---|---|---|---|---|
 | out-of-order, rated | 97660c6 (acd4497) | 6.001 | 1,092 | 4,294 | 1,209 of 75,007 | 3,870 |
 | out-of-order, rated | a4c15d7 (cf17214) | 6.000 | 1,133 | 4,412 | 1,532 of 75,002 | 4,412 |
@@ -85,10 +85,12 @@ After main took the classifier, slice and park-manager changes (cf17214, merged 
 | uniform, rated | a4c15d7 (cf17214) | 6.000 | 1,007 | 1,054 | 0 of 75,000 | 1,054 |
 | hot spot, rated | 97660c6 (acd4497) | 5.989 | 968 | 1,250 | 0 of 35,936 | 1,250 |
 | hot spot, rated | a4c15d7 (cf17214) | 5.989 | 1,008 | 1,297 | 0 of 35,932 | 1,297 |
+| out-of-order, rated, tape | 97660c6 (acd4497) | 6.001 | 1,092 | 4,912 | 1,363 of 75,007 | 3,959 |
+| out-of-order, rated, tape | a4c15d7 (cf17214) | 6.000 | 1,133 | 3,736 | 1,535 of 75,004 | 3,736 |
 | link loss, rated, clear of link-down time | 97660c6 (acd4497) | 7.384 with both links up | | 48,594 | 12,462 of 31,713 | 48,594 |
 | link loss, rated, clear of link-down time | a4c15d7 (cf17214) | 7.397 with both links up | | 49,065 | 12,604 of 31,657 | 49,065 |
 
-The classifier changes add about 40 ns to the median of every mix. Uniform and hot spot still meet both targets, and the out-of-order misses grow from 1,209 to 1,532. Every one of the 1,532 is still over 2 us from the last IU it needed (1,460 behind earlier CCWs of their device, 72 with none ahead), and the worst (OX_ID 28D5 k 7 on device 1080, 4.41 us) had 6 CCWs of its chain ahead of it and spent 2.62 us more than the least time between the slice and the pins. The link-loss picture is unchanged: 12,383 misses after a back-end return with a mean backlog of 346 CCWs that took 82 us on average to fall below 32, and 221 after a front return, up to 4.28 us.
+The classifier changes add about 40 ns to the median of every mix. Uniform and hot spot still meet both targets, and the out-of-order misses grow from 1,209 to 1,532 (disk) and from 1,363 to 1,535 (tape), while the tape maximum falls from 4.91 to 3.74 us. Every one of the 1,532 is still over 2 us from the last IU it needed (1,460 behind earlier CCWs of their device, 72 with none ahead), and the worst (OX_ID 28D5 k 7 on device 1080, 4.41 us) had 6 CCWs of its chain ahead of it and spent 2.62 us more than the least time between the slice and the pins. The link-loss picture is unchanged: 12,383 misses after a back-end return with a mean backlog of 346 CCWs that took 82 us on average to fall below 32, and 221 after a front return, up to 4.28 us.
 
 ## Out-of-order latency at the rated load
 
