@@ -75,7 +75,7 @@ The rate tests do not yet compare the engine's event counters with what the agen
 
 ## Rated out-of-order and link-loss rows on the merged RTL
 
-After main took the classifier, slice and park-manager changes (cf17214, merged here as a4c15d7), we ran the rated out-of-order and link-loss rows again on the disk image, with `TESTS=` a list of those rows and `tb/top/run_suite.sh rate-mix build/tb 2`, then the rated hot-spot and uniform rows of the disk image and the rated out-of-order row of the tape image, one at a time. All pass their functional checks. No other row was made on the merged RTL.
+After main took the classifier, slice and park-manager changes (cf17214, merged here as a4c15d7), we ran the rated out-of-order and link-loss rows again on the disk image, with `TESTS=` a list of those rows and `tb/top/run_suite.sh rate-mix build/tb 2`, then the rated hot-spot and uniform rows of the disk image and the rated out-of-order, link-loss and uniform rows of the tape image. All pass their functional checks. No other row was made on the merged RTL.
 
 | Row (disk unless named) | Commit | Rate (M/s) | p50 (ns) | Max (ns) | Over 2 us | Max after last IU needed (ns) |
 |---|---|---|---|---|---|---|
@@ -89,6 +89,10 @@ After main took the classifier, slice and park-manager changes (cf17214, merged 
 | out-of-order, rated, tape | a4c15d7 (cf17214) | 6.000 | 1,133 | 3,736 | 1,535 of 75,004 | 3,736 |
 | link loss, rated, clear of link-down time | 97660c6 (acd4497) | 7.384 with both links up | | 48,594 | 12,462 of 31,713 | 48,594 |
 | link loss, rated, clear of link-down time | a4c15d7 (cf17214) | 7.397 with both links up | | 49,065 | 12,604 of 31,657 | 49,065 |
+| uniform, rated, tape | 97660c6 (acd4497) | 6.000 | 966 | 1,022 | 0 of 75,000 | 1,022 |
+| uniform, rated, tape | a4c15d7 (cf17214) | 6.000 | 1,007 | 1,053 | 0 of 75,000 | 1,053 |
+| link loss, rated, clear of link-down time, tape | 97660c6 (acd4497) | 7.364 with both links up | | 46,808 | 12,231 of 31,710 | 46,808 |
+| link loss, rated, clear of link-down time, tape | a4c15d7 (cf17214) | 7.388 with both links up | | 49,338 | 12,577 of 31,820 | 49,338 |
 
 The classifier changes add about 40 ns to the median of every mix. Uniform and hot spot still meet both targets, and the out-of-order misses grow from 1,209 to 1,532 (disk) and from 1,363 to 1,535 (tape), while the tape maximum falls from 4.91 to 3.74 us. Every one of the 1,532 is still over 2 us from the last IU it needed (1,460 behind earlier CCWs of their device, 72 with none ahead), and the worst (OX_ID 28D5 k 7 on device 1080, 4.41 us) had 6 CCWs of its chain ahead of it and spent 2.62 us more than the least time between the slice and the pins. The link-loss picture is unchanged: 12,383 misses after a back-end return with a mean backlog of 346 CCWs that took 82 us on average to fall below 32, and 221 after a front return, up to 4.28 us.
 
@@ -434,7 +438,7 @@ Pacing offers exactly 6 M command IUs a second, so a window can hold one command
 
 - One seed per run.
 - At acd4497 every row of rate-mix and rate-rt was run, in both images. The rate runs still compare no register counters, so TRACE_FAILED, TRACE_DROPPED, ECC and drop counts are not checked at rate, and the trace ring's wrap in the 34 ms run was not observed at the registers.
-- On the merged RTL (a4c15d7) only the rated out-of-order, link-loss, uniform and hot-spot rows of the disk image and the rated out-of-order row of the tape image were run. Every other row stands at acd4497.
+- On the merged RTL (a4c15d7) only the rated out-of-order, link-loss and uniform rows of both images and the rated hot-spot row of the disk image were run. Every other row stands at acd4497.
 - `make netlist-smoke` as committed does not build. Its result above comes from a scratch copy of the testbench with the endpoint monitors off.
 - The cause of the 2.1 to 4.5 us waits of CCWs that arrive in the first 20 us after a front link returns was not traced inside the engine.
 - The wait analysis of the reports was written with this record and has been checked only against the traces quoted above. Its "engine clocks since the device's record before" is a mean over the CCWs above 2 us, and a few CCWs whose device was idle for milliseconds dominate it.
