@@ -200,15 +200,16 @@ The logic figure is the share of the region's LUT sites that its own cells take 
 
 The packer ties some cells together into clusters that are legalised as one: a carry chain, a LUT RAM with its write port, and a flip-flop fed through DI with its LUT. Every cell of a cluster must have the same region, or the legaliser will not find a place for it. The carry feed cells that nextpnr inserts carry no hierarchy in their names, and a LUT is named after the net it drives, which may belong to another block. ``flow/lock_shell.py`` therefore gives a cluster the region that most of its named cells ask for. Before it did, the heap placer gave up on the carry-in cell of a front link counter chain and the static placer stalled in strict legalisation.
 
-Before placement the script prints each region's cells against its sites, and it stops if a region cannot hold the cells or block RAMs given to it. ``FICON_FLOORPLAN`` selects the floorplan: ``1`` for all regions above, ``shell`` for the four shell regions, ``0`` for none. The flow places without regions by default (``FICON_FLOORPLAN=0``). With every region on, the routed engine clock came out higher on seed 1 but lower on seed 2, and every run with regions missed at least one shell clock, so the regions bring no gain that holds (run record *Floorplan, synchronizer pairs and clock buffers*, section Runs).
+Before placement the script prints each region's cells against its sites, and it stops if a region cannot hold the cells or block RAMs given to it. ``FICON_FLOORPLAN`` selects the floorplan: ``1`` for all regions above, ``shell`` for the four shell regions, ``0`` for none. The flow uses the four shell regions by default (``FICON_FLOORPLAN=shell``), and they matter only in the reference run, since every other run locks the shell's cells. Without them the static placer spread the front link's frame receiver over 76 columns, and the locked runs left the front RX clock at 116 to 121 MHz. With them the reference run reached 168.61 MHz on that clock (run record *Full images at cf17214*). The engine regions stay off. With every region on and router2, the routed engine clock came out higher on seed 1 but lower on seed 2, and every run missed at least one shell clock (run record *Floorplan, synchronizer pairs and clock buffers*, section Runs).
 
-The shell netlist is synthesized once and joined with each engine netlist, so its cells carry the same names in both images. The disk image on seed 1 is the reference run. It is placed freely, and ``flow/extract_shell_placement.py`` writes the BEL of every shell cell to ``constraints/shell_placement.txt``. Every other run locks those cells before placement, and ``flow/check_shell_identity.py`` compares the shell's placed cells of each run with the reference and fails on any difference. ``make FREEZE_SHELL=1`` locks the reference run too, for changes that must leave the shell untouched.
+The shell netlist is synthesized once and joined with each engine netlist, so its cells carry the same names in both images. The disk image on seed 1 is the reference run. It is placed with only the shell regions, and ``flow/extract_shell_placement.py`` writes the BEL of every shell cell to ``constraints/shell_placement.txt``. Every other run locks those cells before placement, and ``flow/check_shell_identity.py`` compares the shell's placed cells of each run with the reference and fails on any difference. ``make FREEZE_SHELL=1`` locks the reference run too, for changes that must leave the shell untouched.
 
-Two kinds of cell need care:
+Some cells need care:
 
 * nextpnr numbers the carry feed cells it inserts across the whole design, so these are named by the nearest synthesized cell along their carry chain.
 * The packer clusters a flip-flop with the LUT that drives its D input, and a clustered flip-flop follows its LUT. The constant drivers are locked with the shell for that reason. An engine LUT that drove a shell flip-flop directly would take that flip-flop out of the lock, and the identity check would then fail.
 * Where a LUT drives several flip-flops, the packers of the two images may feed a different one of them through DI. A locked flip-flop whose DI driver is locked to another slice position therefore takes the same net on M.
+* An engine flip-flop fed through DI by a locked LUT (a shell gate in front of an engine register, or the constant driver) would be tied to the locked LUT's slice position, which a locked shell flip-flop may hold, and the placer leaves it without a BEL. It takes its input on M and is placed on the nearest slice that no locked cell uses.
 
 Synchronizer pairs
 ~~~~~~~~~~~~~~~~~~

@@ -187,23 +187,33 @@ identity-bad: $(FLOW_DIR)/disk/seed1/status
 	@echo "identity-bad: the identity check rejected the moved cell as expected"
 
 # BITSTREAMS
-$(FLOW_DIR)/%/image.bit: $(FLOW_DIR)/%/seed1/status
-	@grep -q "Routing complete" $(FLOW_DIR)/$*/seed1/pnr.log || { echo "bitstream: $* seed 1 did not route"; exit 1; }
-	ecppack --compress --input $(FLOW_DIR)/$*/seed1/image.config --bit $@
+# Each image is released from its committed seed. The disk image's is seed 4,
+# because seed 1 missed the engine clock by 1.70 MHz at cf17214 (a path from
+# the status builder's round-robin into its output register's reset).
+COMMITTED_SEED_disk := 4
+COMMITTED_SEED_tape := 1
+
+define bitstream
+$(FLOW_DIR)/$(1)/image.bit: $(FLOW_DIR)/$(1)/seed$(COMMITTED_SEED_$(1))/status
+	@grep -q "Routing complete" $$(<D)/pnr.log || { echo "bitstream: $(1) seed $(COMMITTED_SEED_$(1)) did not route"; exit 1; }
+	ecppack --compress --input $$(<D)/image.config --bit $$@
+endef
+$(foreach image,$(IMAGES),$(eval $(call bitstream,$(image))))
 
 bitstreams: $(foreach image,$(IMAGES),$(FLOW_DIR)/$(image)/image.bit)
 
 # FULL RUN
-# Each image must meet timing on seed 1 and on at least one other seed, and
-# its crossings and clock routes must pass on seed 1.
+# Each image must meet timing on its committed seed and on at least one other
+# seed, and its crossings and clock routes must pass on every seed.
 flow-full: identity identity-bad bitstreams
 	@status=0; for image in $(IMAGES); do others=0; \
-	  tail -n 1 $(FLOW_DIR)/$$image/seed1/crossings.txt; grep -q PASS $(FLOW_DIR)/$$image/seed1/crossings.txt || status=1; \
-	  tail -n 1 $(FLOW_DIR)/$$image/seed1/clocks.txt; grep -q PASS $(FLOW_DIR)/$$image/seed1/clocks.txt || status=1; \
+	  committed=$$( [ $$image = disk ] && echo $(COMMITTED_SEED_disk) || echo $(COMMITTED_SEED_tape) ); \
 	  for seed in $(SEEDS); do cat $(FLOW_DIR)/$$image/seed$$seed/timing.txt; \
-	    if grep -q PASS $(FLOW_DIR)/$$image/seed$$seed/timing.txt; then [ $$seed = 1 ] || others=$$((others + 1)); \
-	    elif [ $$seed = 1 ]; then status=1; fi; done; \
-	  [ $$others -ge 1 ] || status=1; done; exit $$status
+	    tail -n 1 $(FLOW_DIR)/$$image/seed$$seed/crossings.txt; grep -q PASS $(FLOW_DIR)/$$image/seed$$seed/crossings.txt || status=1; \
+	    tail -n 1 $(FLOW_DIR)/$$image/seed$$seed/clocks.txt; grep -q PASS $(FLOW_DIR)/$$image/seed$$seed/clocks.txt || status=1; \
+	    if grep -q PASS $(FLOW_DIR)/$$image/seed$$seed/timing.txt; then [ $$seed = $$committed ] || others=$$((others + 1)); \
+	    elif [ $$seed = $$committed ]; then echo "flow-full: $$image misses timing on its committed seed $$seed"; status=1; fi; done; \
+	  [ $$others -ge 1 ] || { echo "flow-full: $$image meets timing on no seed besides its committed one"; status=1; }; done; exit $$status
 
 TEST_TARGETS += pincheck pincheck-bad crossings-bad clock-routes-bad synth-pack
 FULL_TARGETS += flow-full

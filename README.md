@@ -44,16 +44,16 @@ Each figure names the run record that holds it and the commit it was made at. No
 | Target | Figure | Run, commit | State |
 |---|---|---|---|
 | Sustained rate, 6 M CCWs/s, with a 10 us channel round trip | hot spot 6.79 M (chains of 1 to 8) and 7.43 M (chains up to 256), uniform 9.23 M CCWs/s at full offered load, both images | runs/rate-mixes.md, 5276664 | met in simulation |
-| Rate in every traffic mix at the rated load | uniform, hot spot, all-write and retry with back-end XOFF carry 6 M; the tape hot spot with 3% retries carries 2.25 M | runs/rate-mixes.md, 5276664 | open for the tape hot spot with retries (known issue 4) |
+| Rate in every traffic mix at the rated load | uniform, hot device shared, all-write, retry, retry with back-end XOFF and hot spot carry 6 M in both images; the tape hot spot with 3% retries carries 2.25 M | runs/rate-mixes.md, 97660c6 (every row, RTL of acd4497) | open for the tape hot spot with retries (known issue 4) |
 | Slice rate, 7.2 M CCWs/s on one device | 7.48 M CCWs/s | `make slice-test`, runs/slice-ooc.md, 4a6b3f2 | met in simulation |
-| Dispatch within 2 us at the rated 6 M CCWs/s | uniform max 1.03 us, hot spot 1.25 us, all-write 1.01 us; out-of-order 4.9 us, link loss 28.7 us (CCWs clear of link-down time) | runs/rate-mixes.md, 5276664 | met for three mixes, open for out-of-order and link loss (known issue 3); above the rated load not met (known issue 2) |
+| Dispatch within 2 us at the rated 6 M CCWs/s | uniform, hot device shared, all-write, retry and hot spot within 1.01 to 1.33 us; out-of-order max 4.41 us disk and 3.74 us tape (1,532 and 1,535 CCWs over 2 us), link loss 49.1 us on CCWs clear of link-down time | runs/rate-mixes.md, 97660c6 and a4c15d7 (merged RTL) | met for five mixes, open for out-of-order and link loss (known issue 3); above the rated load not met (known issue 2) |
 | Link loss detected within 10 us | declared 2.01 to 2.09 us after the forwarded clock stops | `make shell-test`, 7b6b80b | met in simulation |
-| Every clock met, hold too, on the committed seed and one other | disk: every clock met on seeds 1, 2 and 3 (engine 78.45, 76.80, 75.39 MHz), seed 4 misses front RX at 119.62 MHz. Tape: front RX missed on seeds 1 to 3 (116.33 to 119.70 MHz) and the engine on seeds 3 and 4 (74.31, 74.12). No hold violation in any run | runs/full-images-8ee30c5.md, 8ee30c5 | met for the disk image, open for the tape image (known issue 1) |
-| Shell identical in both routed images | 15,138 shell cells on the same BELs in all eight runs, lock taken from the disk reference run of the same netlists; `make identity-bad` rejects a moved cell | runs/full-images-8ee30c5.md, 8ee30c5 | met |
-| Synchronizer hops within 3 ns | 217 synchronizer pairs, worst 1.60 to 1.89 ns in the eight runs; every crossing net within its bound | runs/full-images-8ee30c5.md, 8ee30c5 | met |
+| Every clock met, hold too, on the committed seed and one other | disk: every clock met on seeds 2, 3 and 4 (engine 75.64, 76.01, 78.55 MHz), seed 1 misses the engine at 73.30. Tape: every clock met on seeds 1, 2 and 4 (engine 78.65, 75.68, 77.67), seed 3 misses the engine at 65.02. Committed seeds: disk 4 (chosen after seed 1 missed), tape 1. No hold violation in any run; `make flow-full` passes | runs/full-images-cf17214.md, cf17214 | met on the committed seeds and two others each (known issue 1) |
+| Shell identical in both routed images | 15,138 shell cells on the same BELs in all eight runs, lock taken from a disk reference run with the shell regions; `make identity-bad` rejects a moved cell | runs/full-images-cf17214.md, cf17214 | met |
+| Synchronizer hops within 3 ns | 217 synchronizer pairs, worst 1.53 to 1.95 ns in the eight runs; every crossing net within its bound | runs/full-images-cf17214.md, cf17214 | met |
 | Every port has its pin and I/O standard | 107 ports on 143 pins, 36 LVDS pairs with 18 driven, checked against the device database | `make pincheck`, CI | met |
 | SRAM on the bottom edge | the bottom edge bonds 27 pins against the 62 the SRAM needs; banks 4 and 3 are used | doc/pin_plan.rst | not met, cannot be met in this package |
-| Resources, about 49,400 LUTs and 152 block RAMs | disk 55,346 LUT4 plus 4,476 LUT RAM, 51,542 FF and 154 DP16KD; tape 55,628, 4,444, 51,362 and 154 (routed netlists, feed-through LUTs included) | runs/full-images-8ee30c5.md, 8ee30c5 | above the estimate (not a target, known issue 6) |
+| Resources, about 49,400 LUTs and 152 block RAMs | disk 55,205 LUT4 plus 4,524 LUT RAM, 51,363 FF and 158 DP16KD; tape 55,435, 4,492, 51,183 and 158 (routed netlists, feed-through LUTs included; 71% of the LUT sites) | runs/full-images-cf17214.md, cf17214 | above the estimate (not a target, known issue 6) |
 | Exact dispatch count, chain order, status and credits against the reference model | top-level testbench, both images, 82 runs with 11 planted faults; the model checks credits at a dispatch tap and delivered order at a tap on every slice's op input, and a monitor checks the classifier's passed count | `make tb-test`, 82 passed, 0 failed, on the tree of this commit | met on the CI seed |
 | Protocol and pipeline models | 19 model runs pass and 22 planted faults are each found | models/murphi/README.rst, `make model`, 2069c8c (the quiet-rule fault run by hand) | met |
 | Four-state run, no unknown control output after reset | both links trained, 12 exchanges through them with the front far end acknowledging, both images | `make tb-icarus`, on the tree of this commit | met |
@@ -65,12 +65,12 @@ Each figure names the run record that holds it and the commit it was made at. No
 
 ## Known issues
 
-1. Timing of the tape image. With router1 and the shell lock taken from the disk reference run, the disk image meets every clock on seeds 1 to 3, but the tape image misses on every seed: the front RX clock on seeds 1 to 3 (116.33 to 119.70 MHz against 120) and the engine clock on seeds 3 and 4 (74.31 and 74.12 MHz), and disk seed 4 misses front RX at 119.62 (runs/full-images-8ee30c5.md). The front RX misses come from the lock. The reference run's static placement spread the front link's frame receiver over columns 2 to 77, so its five-LUT CRC update is mostly routing (7.05 of 8.54 ns on tape seed 1), while the lock of 40f2fc6, whose frame receiver spans columns 13 to 37, reached 138.05 MHz on the same clock. The engine's worst paths are in the classifier's lookup stage (`lookup_pick`, `lookup_hot`), the park manager's status FIFO and a slice's device pick, with 0.6 to 1.2 ns of slack on the disk seeds. Router2 diverged on both images at 71% of the LUT sites and is no longer used (runs/full-images-6341938.md).
+1. Engine clock margin. Each image meets every clock on three of four seeds at cf17214, but the misses show how little margin the engine clock has: disk seed 1 reaches 73.30 MHz (0.31 ns short, from the status builder's round-robin over its five event sources into the reset of its output register, ten LUT levels) and tape seed 3 reaches 65.02 MHz (2.05 ns short, inside slice 3's free-slot queue, 15 LUT levels, with the slice spread over a wide area). The committed seeds have 0.60 and 0.62 ns of slack. The disk image's committed seed was changed from 1 to 4 after seed 1 missed (runs/full-images-cf17214.md). A status builder that formats each source's IU ahead of its grant placed at 131.20 and 124.92 MHz alone and passed the engine testbench, but it was not placed and routed in the images and is not in this tree.
 2. Latency above the rated load. The rated load is 6 M CCWs/s offered. Above it the surplus waits in the device queues and for the back-end link, up to 20 us at full uniform load and 3.7 us in the hot spot (runs/rate-mixes.md, 4d904b7 and 5276664). The inbound crossing FIFO never raised XOFF in those runs, and an XOFF threshold of 7 entries instead of 49 changed no figure, so only an engine that holds the channel back by its own backlog of ready CCWs could bound it. That has not been designed.
-3. At the rated load the out-of-order mix misses 2 us (max 4.3 us disk, 4.9 us tape, 1.6% of CCWs) and the link-loss mix misses it on CCWs clear of link-down time (up to 28.7 us) (runs/rate-mixes.md, 5276664).
+3. At the rated load the out-of-order mix misses 2 us in both images (1,532 and 1,535 CCWs, max 4.41 us disk and 3.74 us tape, a4c15d7). A late IU releases up to 8 CCWs of one device from the reorder buffer, which the slice pops 10 engine clocks apart, and releases that coincide fill the back-end link, so the wait is the engine's own. The link-loss mix misses it after back-end returns, because about 340 CCWs queued while the link was down drain at about 3.2 M/s net and take 81 us on average, and after front returns, where FIRST commands wait 2.1 to 4.1 us in the engine against the specification's one clock (cause not traced) (runs/rate-mixes.md).
 4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us the rated mixes carry 6 M CCWs/s, but a hot spot of 2-CCW chains would carry about 2.9 M and 3-CCW chains 4.4 M (specification, "Windows and the channel round trip"). Hot spot with chains of 1 to 8 has 13% headroom at 10 us (6.79 M), under the 15% of the budgets. The tape hot spot with 3% retries reaches 2.25 M CCWs/s, because each retry holds the device for a round trip (runs/rate-mixes.md, 5276664).
 5. Unit timing out of context. The IU classifier meets 100 MHz on seeds 1 and 2 of both images at 23ef08e (disk 100.39 and 101.03 MHz, tape 102.24 and 102.67) with only 0.04 to 0.26 ns to spare, and seeds 3 and 4 were not run (runs/classifier-ooc.md). The slice meets it on seeds 1 and 2 of both images at fd675e1 (113.53 to 119.82 MHz) and on seeds 3 and 4 placed by hand (113.62 to 121.80) (runs/slice-ooc.md). The park manager placed at 95.73 MHz on seed 1 at acd4497, on a path that was not changed, and at 107.67 and 109.43 MHz at 5c0ae41 because its placement changed, not because of a fix. `make engine-ooc` was not run again at the final commit.
-6. Size. The IU classifier is 9,625 LUT4 plus 333 LUT RAM blocks, 5,192 FF and 22 DP16KD against its estimate of 3,500 LUTs and 6 block RAMs, mostly the per-window state of 64 windows. The engine's register slices take 5,493 LUT4 and 11,006 FF, and each image packs to 71% of the LUT sites, which is why the router no longer converges (runs/full-images-6341938.md).
+6. Size. The images are 55,205 (disk) and 55,435 (tape) LUT4 plus about 4,500 LUTs of LUT RAM and 158 DP16KD, 71% of the LUT sites, against the estimate of 49,400 LUTs and 152 block RAMs. The IU classifier is 9,469 LUT4, 1,380 LUT RAM, 4,974 FF and 26 DP16KD against its estimate of 3,500 LUTs and 6 block RAMs, mostly the per-window state of 64 windows and the reorder buffer's 1,024 entry-valid flip-flops. The engine's register slices take about 6,200 LUT4 and 11,006 FF (runs/full-images-cf17214.md). Router2 diverged at this size and router1 is used (runs/full-images-8ee30c5.md).
 7. Device order at full load is kept. The refusals seen at full load (all-write at 4d904b7, uniform on a merged build) came from the reference model, which ordered a parked CCW 0 by its arrival at the pins. The engine had parked that first command for want of a slot, which the specification allows, and kept delivered order. The model now checks delivered order at a tap on every slice's op input, and uniform and all-write at full load pass it for 2 ms in both images and uniform for 34.1 ms on disk (runs/rate-mixes.md, "Device order at full load", 46533c8). Without the tap (the netlist build) the model keeps its arrival-order check. The tests `park_order`, `admit_order` and the uncorrectable-tag test force internal classifier signals, so a rename there breaks their build.
 8. Link-loss findings of the rate runs at 4d904b7: a first dispatch passed earlier CCWs of its exchange right after a back-end link returned (likely the late loss op that f371dfe fixed, confirmed only in a slice test), and a second `ST_LINK_ERROR` was sent after a front loss for an exchange whose acknowledgement still waited in the park manager (cause reasoned, not reproduced). The rated link-loss run at 5276664 passed its functional checks; the full-load run was not repeated.
 9. Acknowledgement tags are released by the classifier's passed count, in epochs (d9147b2): at full uniform load at most 3 tags waited per slice and none longer than 0.37 us, against 778 and 1,512 us before (one 2 ms run, disk, seed 1, with a monitor that is not in the tree, runs/classifier-ooc.md). The release relies on the classifier counting every IU exactly once. A testbench monitor now fails a run when the classifier has been quiet for two clocks and its passed count differs from the IUs it accepted (seen to fail on a planted count that missed direct ops), but an epoch has no bound other than the time an IU can wait in the classifier. A tag read with an uncorrectable error is dropped and counted (event 18), and its slot stays open until the next front link loss (specification, "Ending an exchange", 5e83952).
@@ -80,7 +80,7 @@ Each figure names the run record that holds it and the commit it was made at. No
 13. The four-state run now has the front far end acknowledging, so the acknowledgement path runs in Icarus. The zero-delay loop between the classifier and the park manager was gone at acd4497 (3888caa, b42fba0). The netlist smoke test did not build from the repository between the window change and this commit, because the testbench named hierarchy and the package outside its netlist guards. It checks credits only at the end of each test.
 14. Transmit timing is checked in simulation against a 325 to 1,758 ps window from assumed figures (200 ps skew, 250 ps jitter). The output cell models have no delay, so only skew made by the RTL or a primitive model is seen.
 15. Checks of the flow: `check_crossings` finds synchronizers by the name of the first flop's net (`meta`, `stage[0]`) and prints their count, so a renamed one shows as a drop; `check_clock_routes` allows fabric wires on a DCCA output that also drives a pin (the SRAM clock). Two identical placements routed the engine at 42.78 and 36.66 MHz (runs/floorplan.md), so single-seed differences below about 6 MHz mean little.
-16. The rate mixes ran on one seed, 17 of 38 at 5276664, whose slice lacks the pop reserve of f371dfe, and they compare no counters. The 34 ms run that wraps the trace ring was made only at 4d904b7. `make full` has not been run as a whole.
-17. Line coverage leaves the CRC constant functions, which run only at elaboration, the default arm of the training state machine and the transmitter's fall-back to training from the TS2 tail unreached. It was measured at f23f824 on seed 1, without the rate-mix group or the unit testbenches. Planted ECC errors at the top level reach only the park RAM, with single-bit errors.
+16. Every rate-mix and rate-rt row ran at 97660c6 (RTL of acd4497, seed 1): 33 of 34 mix runs pass their functional checks (the disk all-write run at full load was refused by the old arrival-order check, see 7) and all 60 round-trip runs meet 6 M CCWs/s. On the merged RTL only the rated out-of-order, link-loss and uniform rows of both images and the disk hot spot ran again. The rate runs compare no register counters, and the trace-ring wrap of the 34 ms run was not observed at the registers. `make full` has not been run as a whole.
+17. Line coverage of the whole `make tb-coverage` target was last measured at f23f824 (99.4%, seed 1, without the rate-mix group). At a4c15d7 only the unit testbenches ran with coverage, every unit at 97.9% of lines or more (runs/coverage.md). The CRC constant functions, which run only at elaboration, the default arm of the training state machine and the transmitter's fall-back to training from the TS2 tail stay unreached. Planted ECC errors at the top level reach only the park RAM, with single-bit errors.
 18. The slice's pop decision assumes that a device has at most one dispatch pop in flight (b91f510). No testbench asserts it, and two uncorrectable DEV words could break it.
 19. Direct ops leave the classifier at most every other clock, and a window token reaching an empty queue head waits one clock (23ef08e). Three classifier unit tests (`admission_fill_slice`, `park_order_same_device`, `held_iu_window_release`) depend on exact clock counts through the classifier.
