@@ -8,8 +8,10 @@ NETLIST_TESTS := smoke retry
 NETLIST_JOBS  ?= 2
 YOSYS_DATA     = $(shell yosys-config --datdir)
 NETLIST_CELLS  = $(YOSYS_DATA)/ecp5/common_sim.vh $(YOSYS_DATA)/ecp5/ccu2c_sim.vh $(YOSYS_DATA)/simcells.v
+# The netlist's C++ is compiled unoptimized: at -O1 two jobs had built a tenth
+# of it after 15 minutes, and at -O0 one job builds it in about 10.
 NETLIST_VERILATOR = verilator --binary --timing --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-SPECIFYIGN -DNO_INCLUDES -Itb/top -CFLAGS "-O1 -std=c++17 -I$(CURDIR)/model" --build-jobs $(NETLIST_JOBS)
+  -Wno-SPECIFYIGN -DNO_INCLUDES -Itb/top -CFLAGS "-O0 -std=c++17 -I$(CURDIR)/model" --build-jobs $(NETLIST_JOBS)
 
 .PHONY: netlist-smoke netlist-build
 .PRECIOUS: $(NETLIST_DIR)/%/netlist.v

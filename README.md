@@ -57,7 +57,7 @@ Each figure names the run record that holds it and the commit it was made at. No
 | Exact dispatch count, chain order, status and credits against the reference model | top-level testbench, both images, 82 runs with 11 planted faults; the model checks credits at a dispatch tap and delivered order at a tap on every slice's op input, and a monitor checks the classifier's passed count | `make tb-test`, 82 passed, 0 failed, on the tree of this commit | met on the CI seed |
 | Protocol and pipeline models | 19 model runs pass and 22 planted faults are each found | models/murphi/README.rst, `make model`, 2069c8c (the quiet-rule fault run by hand) | met |
 | Four-state run, no unknown control output after reset | both links trained, 12 exchanges through them with the front far end acknowledging, both images | `make tb-icarus`, on the tree of this commit | met |
-| Smoke test on the synthesized netlist | smoke and retry pass on both images' netlists | `make netlist-smoke`, d84bb3f | met before the window change, not rerun since |
+| Smoke test on the synthesized netlist | smoke and retry pass on both images' netlists against the reference model (retry: 850 dispatches with 49 retries disk, 909 with 55 tape) | `make netlist-smoke`, netlists of cf17214, testbench of a9f1235, runs/rate-mixes.md | met |
 | Planted faults caught in CI | 6 of 6 caught, 1 listed as equivalent (host port, scheduler, LPF, status builder, slice, classifier, link transmitter) | `make mutation`, 0d50da0 | met |
 | Unit timing out of context, a third above the clock | classifier 100.39 and 101.03 MHz (disk), 102.24 and 102.67 (tape); slice 117.81 and 119.82 (disk), 113.53 and 119.10 (tape); park manager, scheduler and status builder 102.2 to 150.5 MHz at 8564d86; link endpoints 154 to 170 MHz against 160 | runs/classifier-ooc.md 23ef08e, runs/slice-ooc.md fd675e1, runs/engine-units-ooc.md 8564d86, runs/link-ooc.md 85ed9f0 | met on seeds 1 and 2; the park manager was not run again at the final commit (known issue 5) |
 | Line coverage 90% for every unit | 99.4% of lines, every unit at 97.9% or above, toggles 77.3% (ci and rate groups, both images, seed 1) | runs/coverage.md, f23f824 | met (known issue 17) |
@@ -77,7 +77,7 @@ Each figure names the run record that holds it and the commit it was made at. No
 10. SRAM interface. The SRAM clock pin's ODDRX1F runs on the phase-shifted read clock, not on the clock of the other SRAM outputs, because a half-period lag of the same clock leaves no capture edge inside the read window; the budget counts the 0.3 ns skew between the two clock nets (assumed). The margins (write setup 3.3 ns, hold 0.9 ns, read 1.0 ns each side) rest on assumed device and board figures that no tool checks, the output enable stays in the fabric, and the ODDRX1F simulation model has not been checked against the device (doc/pin_plan.rst).
 11. The register domain reset (CONTROL bit 14) counts no event and sets no interrupt bit during its 16 register clocks, and its unit test was written by the author of the RTL. An SRAM domain reset restarts the trace ring at word 0, which the specification does not say. An outbound IU or record held in the shell's register slice when its link goes down is lost, like one in the endpoint.
 12. The park-link rules between the classifier and the park manager (a push in flight counted as parked, a popped head hidden for two clocks) are argued in the specification and covered by the admission, park_loss and tape_park tests, not proven or tested directly. Found by reading, not tested: a window token still queued when its window is released and reassigned could drain the new owner's in-order entry ahead of the token's place.
-13. The four-state run now has the front far end acknowledging, so the acknowledgement path runs in Icarus. The zero-delay loop between the classifier and the park manager was gone at acd4497 (3888caa, b42fba0). The netlist smoke test did not build from the repository between the window change and this commit, because the testbench named hierarchy and the package outside its netlist guards. It checks credits only at the end of each test.
+13. The netlist smoke test checks credits only at the end of each test, and the endpoint and passed-count monitors do not run in the netlist build. From the window change until a9f1235 it did not build from the repository, because the testbench named hierarchy and the package outside its netlist guards; it passes at cf17214 (runs/rate-mixes.md). The four-state run now has the front far end acknowledging, and the zero-delay loop between the classifier and the park manager was gone at acd4497 (3888caa, b42fba0).
 14. Transmit timing is checked in simulation against a 325 to 1,758 ps window from assumed figures (200 ps skew, 250 ps jitter). The output cell models have no delay, so only skew made by the RTL or a primitive model is seen.
 15. Checks of the flow: `check_crossings` finds synchronizers by the name of the first flop's net (`meta`, `stage[0]`) and prints their count, so a renamed one shows as a drop; `check_clock_routes` allows fabric wires on a DCCA output that also drives a pin (the SRAM clock). Two identical placements routed the engine at 42.78 and 36.66 MHz (runs/floorplan.md), so single-seed differences below about 6 MHz mean little.
 16. Every rate-mix and rate-rt row ran at 97660c6 (RTL of acd4497, seed 1): 33 of 34 mix runs pass their functional checks (the disk all-write run at full load was refused by the old arrival-order check, see 7) and all 60 round-trip runs meet 6 M CCWs/s. On the merged RTL only the rated out-of-order, link-loss and uniform rows of both images and the disk hot spot ran again. The rate runs compare no register counters, and the trace-ring wrap of the 34 ms run was not observed at the registers. `make full` has not been run as a whole.

@@ -172,6 +172,17 @@ Synthesis of both images took 17 minutes beside other builds, each netlist testb
 
 Both images' netlists of the merged RTL pass the smoke and retry tests against the reference model, with credits checked at the end of each test only. The result stands for the scratch testbench, not for the committed one, which does not build against a netlist until those references are guarded. The netlist test was not run at acd4497.
 
+Since then tb/top/tb_top.sv keeps every such reference under its netlist guard, with the credit window given as a constant for the netlist build, and `make netlist-smoke` builds from the repository. We ran it on the netlists of cf17214 with the testbench of a9f1235 and the C++ unoptimized (the flags that `mk/netlist.mk` now uses, one build job per image), both images built side by side in about 19 minutes:
+
+```
+PASS netlist disk:smoke 216s  TEST smoke disk seed 1: PASS (0 errors, 253.1 us)
+PASS netlist disk:retry 250s  TEST retry disk seed 1: PASS (0 errors, 306.1 us)
+PASS netlist tape:smoke 159s  TEST smoke tape seed 1: PASS (0 errors, 253.1 us)
+PASS netlist tape:retry 207s  TEST retry tape seed 1: PASS (0 errors, 311.6 us)
+```
+
+The retry runs made 850 dispatches with 49 retries (disk) and 909 with 55 (tape), as with the scratch testbench. The endpoint monitors and the classifier's passed-count monitor do not run in the netlist build.
+
 ## Round trip, 8 windows of W = 4
 
 `make rate-rt` at 4d904b7, full offered load, 400 us windows. Rates in M CCWs/s, disk image. The tape image gives the same hot-spot figures and uniform figures within 1.5%.
