@@ -54,9 +54,9 @@ Each figure names the run record that holds it and the commit it was made at. No
 | Every port has its pin and I/O standard | 107 ports on 143 pins, 36 LVDS pairs with 18 driven, checked against the device database | `make pincheck`, CI | met |
 | SRAM on the bottom edge | the bottom edge bonds 27 pins against the 62 the SRAM needs; banks 4 and 3 are used | doc/pin_plan.rst | not met, cannot be met in this package |
 | Resources, about 49,400 LUTs and 152 block RAMs | disk 55,205 LUT4 plus 4,524 LUT RAM, 51,363 FF and 158 DP16KD; tape 55,435, 4,492, 51,183 and 158 (routed netlists, feed-through LUTs included; 71% of the LUT sites) | runs/full-images-cf17214.md, cf17214 | above the estimate (not a target, known issue 6) |
-| Exact dispatch count, chain order, status and credits against the reference model | top-level testbench, both images, 82 runs with 11 planted faults; the model checks credits at a dispatch tap and delivered order at a tap on every slice's op input, and a monitor checks the classifier's passed count | `make tb-test`, 82 passed, 0 failed, on the tree of this commit | met on the CI seed |
+| Exact dispatch count, chain order, status and credits against the reference model | top-level testbench, both images, 82 runs with 11 planted faults; the model checks credits at a dispatch tap and delivered order at a tap on every slice's op input, and a monitor checks the classifier's passed count | `make tb-test` in the clean-clone CI at 2d9b233, 82 passed, 0 failed | met on the CI seed |
 | Protocol and pipeline models | 19 model runs pass and 22 planted faults are each found | models/murphi/README.rst, `make model`, 2069c8c (the quiet-rule fault run by hand) | met |
-| Four-state run, no unknown control output after reset | both links trained, 12 exchanges through them with the front far end acknowledging, both images | `make tb-icarus`, on the tree of this commit | met |
+| Four-state run, no unknown control output after reset | both links trained, 12 exchanges through them with the front far end acknowledging, both images | `make tb-icarus` in the clean-clone CI at 2d9b233 | met |
 | Smoke test on the synthesized netlist | smoke and retry pass on both images' netlists against the reference model (retry: 850 dispatches with 49 retries disk, 909 with 55 tape) | `make netlist-smoke`, netlists of cf17214, testbench of a9f1235, runs/rate-mixes.md | met |
 | Planted faults caught in CI | 6 of 6 caught, 1 listed as equivalent (host port, scheduler, LPF, status builder, slice, classifier, link transmitter) | `make mutation`, 0d50da0 | met |
 | Unit timing out of context, a third above the clock | classifier 100.39 and 101.03 MHz (disk), 102.24 and 102.67 (tape); slice 117.81 and 119.82 (disk), 113.53 and 119.10 (tape); park manager, scheduler and status builder 102.2 to 150.5 MHz at 8564d86; link endpoints 154 to 170 MHz against 160 | runs/classifier-ooc.md 23ef08e, runs/slice-ooc.md fd675e1, runs/engine-units-ooc.md 8564d86, runs/link-ooc.md 85ed9f0 | met on seeds 1 and 2; the park manager was not run again at the final commit (known issue 5) |
