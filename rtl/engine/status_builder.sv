@@ -36,7 +36,6 @@ module status_builder (
   // The sources after the last one served are kept as a mask, so the round-robin is two small
   // priority picks and no modulo count.
   logic [4:0] source_valid, after_last, upper, pool, grant_onehot;
-  logic [2:0] grant_source;
   logic       grant, load;
 
   assign source_valid = {park_valid, ev_valid};
@@ -46,12 +45,10 @@ module status_builder (
 
   always_comb begin
     grant_onehot = '0;
-    grant_source = '0;
     for (int i = 4; i >= 0; i--)
       if (pool[i]) begin
         grant_onehot    = '0;
         grant_onehot[i] = 1'b1;
-        grant_source    = 3'(i);
       end
   end
 
@@ -63,35 +60,55 @@ module status_builder (
   end
 
   // IU FORMAT
-  slice_event_t chosen;
-  logic         from_park;
-  logic [127:0] iu;
-  logic [4:0]   iu_bytes;
-  logic [15:0]  rx_id;
+  // Each source's IU is formatted from its own event, ahead of the grant, so the grant only picks
+  // one of five finished words and the event kind no longer lies behind the round-robin.
+  slice_event_t [4:0]  source_event;
+  logic [4:0][127:0]   source_iu;
+  logic [4:0][4:0]     source_bytes;
+  logic [4:0]          source_final;
+  logic [4:0][15:0]    source_rx_id;
+  logic [127:0]        iu;
+  logic [4:0]          iu_bytes;
+  logic [15:0]         rx_id;
+  logic                iu_final;
 
   always_comb begin
-    from_park = grant_onehot[4];
-    chosen    = grant_onehot[4] ? park_event : '0;
-    for (int s = 0; s < 4; s++) chosen |= grant_onehot[s] ? ev[s] : '0;
-    rx_id     = from_park ? RXID_NONE : {4'h0, grant_source[1:0], chosen.slot};
-    iu        = '0;
-    iu[63:32] = {chosen.ox_id, rx_id};
-    case (chosen.kind)
-      EV_CREDIT: begin
-        iu[31:0] = {IU_CREDIT, 4'h0, chosen.ccw_index, 8'(chosen.window)};
-        iu_bytes = 5'd8;
-      end
-      EV_RETRY: begin
-        iu[31:0] = {IU_RETRY, 4'h0, chosen.ccw_index, 8'h0};
-        iu_bytes = 5'd8;
-      end
-      default: begin
-        iu[31:0]   = {IU_STATUS, chosen.status, chosen.ccw_index, 8'h0};
-        iu[95:64]  = chosen.sense;
-        iu[127:96] = {chosen.device, 16'h0};
-        iu_bytes   = 5'd16;
-      end
-    endcase
+    for (int i = 0; i < 4; i++) source_event[i] = ev[i];
+    source_event[4] = park_event;
+
+    for (int i = 0; i < 5; i++) begin
+      source_rx_id[i] = i == 4 ? RXID_NONE : {4'h0, 2'(i), source_event[i].slot};
+      source_iu[i]    = '0;
+      source_iu[i][63:32] = {source_event[i].ox_id, source_rx_id[i]};
+      case (source_event[i].kind)
+        EV_CREDIT: begin
+          source_iu[i][31:0] = {IU_CREDIT, 4'h0, source_event[i].ccw_index, 8'(source_event[i].window)};
+          source_bytes[i]    = 5'd8;
+        end
+        EV_RETRY: begin
+          source_iu[i][31:0] = {IU_RETRY, 4'h0, source_event[i].ccw_index, 8'h0};
+          source_bytes[i]    = 5'd8;
+        end
+        default: begin
+          source_iu[i][31:0]   = {IU_STATUS, source_event[i].status, source_event[i].ccw_index, 8'h0};
+          source_iu[i][95:64]  = source_event[i].sense;
+          source_iu[i][127:96] = {source_event[i].device, 16'h0};
+          source_bytes[i]      = 5'd16;
+        end
+      endcase
+      source_final[i] = i != 4 && source_event[i].kind == EV_STATUS;
+    end
+
+    iu       = '0;
+    iu_bytes = '0;
+    rx_id    = '0;
+    iu_final = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      iu       |= grant_onehot[i] ? source_iu[i] : '0;
+      iu_bytes |= grant_onehot[i] ? source_bytes[i] : '0;
+      rx_id    |= grant_onehot[i] ? source_rx_id[i] : '0;
+      iu_final |= grant_onehot[i] && source_final[i];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -107,7 +124,7 @@ module status_builder (
     if (load) begin
       ft_iu_data  <= iu;
       ft_iu_bytes <= iu_bytes;
-      ft_iu_final <= !from_park && chosen.kind == EV_STATUS;
+      ft_iu_final <= iu_final;
       ft_iu_tag   <= rx_id[11:0];
     end
   end
