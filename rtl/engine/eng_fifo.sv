@@ -22,15 +22,18 @@ module eng_fifo #(
 );
   logic [ADDR_W-1:0]  write_pointer, read_pointer;
   logic [COUNT_W-1:0] stored;
-  logic               fetch, fix, fail;
+  logic               stored_any, stored_one;   // stored != 0, stored == 1
+  logic               write, fetch, fix, fail;
   logic [WIDTH-1:0]   read_data;
 
-  assign full = stored == COUNT_W'(DEPTH);
+  // The count is compared through registered flags, so the push and fetch decisions do not
+  // wait for a compare of the count that their own adder has just formed.
+  assign write = push && !full;
 
   // A word with check bits always takes the buffered form, whose buffer carries its
   // flags to the pop, so the direct form has no flags to hold.
   eng_ram #(.DEPTH(DEPTH), .WIDTH(WIDTH), .ECC(ECC), .PIPELINED(BUFFERED)) u_ram (
-    .clk, .write(push && !full), .write_address(write_pointer), .write_data(push_data),
+    .clk, .write(write), .write_address(write_pointer), .write_data(push_data),
     .read(fetch), .read_address(read_pointer), .read_data(read_data),
     .corrected(fix), .uncorrectable(fail)
   );
@@ -40,16 +43,32 @@ module eng_fifo #(
       write_pointer <= '0;
       read_pointer  <= '0;
       stored        <= '0;
+      stored_any    <= 1'b0;
+      stored_one    <= 1'b0;
+      full          <= 1'b0;
     end else begin
-      if (push && !full) write_pointer <= write_pointer + 1'b1;
+      if (write) write_pointer <= write_pointer + 1'b1;
       if (fetch) read_pointer <= read_pointer + 1'b1;
-      stored <= stored + COUNT_W'(push && !full) - COUNT_W'(fetch);
+      stored <= stored + COUNT_W'(write) - COUNT_W'(fetch);
+      case ({write, fetch})
+        2'b10: begin
+          stored_any <= 1'b1;
+          stored_one <= !stored_any;
+          full       <= stored == COUNT_W'(DEPTH - 1);
+        end
+        2'b01: begin
+          stored_any <= !stored_one;
+          stored_one <= stored == COUNT_W'(2);
+          full       <= 1'b0;
+        end
+        default: ;
+      endcase
     end
   end
 
   if (!BUFFERED) begin : g_direct
     // The output stage is the RAM read register itself, so a word is fetched only once the previous one is popped.
-    assign fetch = stored != '0 && (!valid || pop);
+    assign fetch = stored_any && (!valid || pop);
     assign count = stored + COUNT_W'(valid);
     assign data  = read_data;
 
@@ -71,7 +90,7 @@ module eng_fifo #(
 
     assign popped    = pop && valid;
     assign after_pop = held - 2'(popped);
-    assign fetch     = stored != '0 && 3'(after_pop) + 3'(fetched[0]) + 3'(fetched[1]) < 3'd3;
+    assign fetch     = stored_any && 3'(after_pop) + 3'(fetched[0]) + 3'(fetched[1]) < 3'd3;
     assign arrive    = fetched[1];
     assign valid     = held != '0;
     assign data      = buffer[0][WIDTH-1:0];

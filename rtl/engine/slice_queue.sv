@@ -22,6 +22,7 @@ module slice_queue #(
   logic [CHECK_W-1:0] push_check;
   logic [ADDR_W-1:0] write_pointer, read_pointer;
   logic [ADDR_W:0]   stored;                  // words in the block RAM
+  logic              stored_any, stored_one;  // stored != 0, stored == 1
   logic              fetching, landing;       // a read is in the block RAM, in the raw register
   logic [WIDTH-1:0]  landed;
   logic              land_error, land_fatal;
@@ -34,10 +35,12 @@ module slice_queue #(
   logic [WIDTH-1:0] arrive_data;
 
   // ROUTING
-  // A push skips the block RAM only when nothing older is stored or on its way out.
-  assign direct    = push && stored == '0 && !fetching && !landing && near_count < 4'd8;
+  // A push skips the block RAM only when nothing older is stored or on its way out. The
+  // stored count is compared through registered flags, because the full compare in front of
+  // the push decision and the count's own adder made one long path.
+  assign direct    = push && !stored_any && !fetching && !landing && near_count < 4'd8;
   assign to_memory = push && !direct;
-  assign fetch     = stored != '0 && (near_count + {3'b0, fetching} + {3'b0, landing}) < 4'd7;
+  assign fetch     = stored_any && (near_count + {3'b0, fetching} + {3'b0, landing}) < 4'd7;
   assign arrive      = direct || landing;
   assign arrive_data = landing ? landed : push_data;
 
@@ -76,6 +79,8 @@ module slice_queue #(
       write_pointer <= '0;
       read_pointer  <= '0;
       stored        <= '0;
+      stored_any    <= 1'b0;
+      stored_one    <= 1'b0;
       fetching      <= 1'b0;
       landing       <= 1'b0;
       near_head     <= '0;
@@ -85,6 +90,17 @@ module slice_queue #(
       if (to_memory) write_pointer <= write_pointer + 1'b1;
       if (fetch) read_pointer <= read_pointer + 1'b1;
       stored   <= stored + {{ADDR_W{1'b0}}, to_memory} - {{ADDR_W{1'b0}}, fetch};
+      case ({to_memory, fetch})
+        2'b10: begin
+          stored_any <= 1'b1;
+          stored_one <= !stored_any;
+        end
+        2'b01: begin
+          stored_any <= !stored_one;
+          stored_one <= stored == (ADDR_W + 1)'(2);
+        end
+        default: ;
+      endcase
       fetching <= fetch;
       landing  <= fetching;
 
