@@ -96,6 +96,7 @@ engine-plant:
 	echo "engine-plant: $$caught caught, $$missed missed"; test $$missed -eq 0 -a $$caught -gt 0
 
 TEST_TARGETS += engine-test
+FULL_TARGETS += engine-plant
 
 # BOUNDARY REGISTER PROOF
 # eng_skid is proven with one and two stages (the depths in use) and covered; the three-stage proof runs

@@ -67,36 +67,46 @@ module status_builder (
   logic [4:0][4:0]     source_bytes;
   logic [4:0]          source_final;
   logic [4:0][15:0]    source_rx_id;
+  slice_event_t        event_in;
+  logic [127:0]        word;
+  logic [4:0]          word_bytes;
+  logic [15:0]         word_rx_id;
   logic [127:0]        iu;
   logic [4:0]          iu_bytes;
   logic [15:0]         rx_id;
   logic                iu_final;
 
+  // Each word is built in a local and stored whole, because Icarus takes no part-select
+  // after a loop index.
   always_comb begin
     for (int i = 0; i < 4; i++) source_event[i] = ev[i];
     source_event[4] = park_event;
 
     for (int i = 0; i < 5; i++) begin
-      source_rx_id[i] = i == 4 ? RXID_NONE : {4'h0, 2'(i), source_event[i].slot};
-      source_iu[i]    = '0;
-      source_iu[i][63:32] = {source_event[i].ox_id, source_rx_id[i]};
-      case (source_event[i].kind)
+      event_in    = source_event[i];
+      word_rx_id  = i == 4 ? RXID_NONE : {4'h0, 2'(i), event_in.slot};
+      word        = '0;
+      word[63:32] = {event_in.ox_id, word_rx_id};
+      case (event_in.kind)
         EV_CREDIT: begin
-          source_iu[i][31:0] = {IU_CREDIT, 4'h0, source_event[i].ccw_index, 8'(source_event[i].window)};
-          source_bytes[i]    = 5'd8;
+          word[31:0] = {IU_CREDIT, 4'h0, event_in.ccw_index, 8'(event_in.window)};
+          word_bytes = 5'd8;
         end
         EV_RETRY: begin
-          source_iu[i][31:0] = {IU_RETRY, 4'h0, source_event[i].ccw_index, 8'h0};
-          source_bytes[i]    = 5'd8;
+          word[31:0] = {IU_RETRY, 4'h0, event_in.ccw_index, 8'h0};
+          word_bytes = 5'd8;
         end
         default: begin
-          source_iu[i][31:0]   = {IU_STATUS, source_event[i].status, source_event[i].ccw_index, 8'h0};
-          source_iu[i][95:64]  = source_event[i].sense;
-          source_iu[i][127:96] = {source_event[i].device, 16'h0};
-          source_bytes[i]      = 5'd16;
+          word[31:0]   = {IU_STATUS, event_in.status, event_in.ccw_index, 8'h0};
+          word[95:64]  = event_in.sense;
+          word[127:96] = {event_in.device, 16'h0};
+          word_bytes   = 5'd16;
         end
       endcase
-      source_final[i] = i != 4 && source_event[i].kind == EV_STATUS;
+      source_iu[i]    = word;
+      source_bytes[i] = word_bytes;
+      source_rx_id[i] = word_rx_id;
+      source_final[i] = i != 4 && event_in.kind == EV_STATUS;
     end
 
     iu       = '0;
