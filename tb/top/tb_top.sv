@@ -1150,6 +1150,38 @@ module tb_top;
     drain(500.0);
   endtask
 
+  // Commands that open after a front return, while every slice still sweeps a run of 200 marked slots.
+  // The old exchanges hold their slots until the sweep ends them, so the new ones open at once.
+  task automatic test_front_return();
+    base_mix();
+    tb_set("chain_min", 2);
+    tb_set("chain_max", 2);
+    tb_set("hold_new", 1);
+    tb_set("max_open", 1100);
+    tb_traffic(800);
+    while (tb_stat("generated") < 800 || tb_unacked(0) != 0) #1000;
+    #10000;
+
+    tb_set("front_quiesce", 1);
+    wait_unacked(0, 20.0);
+    tb_kill(0, 5000.0, 0);
+    tb_set("front_quiesce", 0);
+    while (tb_killing(0)) #100;
+    wait_links(400.0);
+
+    // Rated load from the return
+    tb_set("hold_new", 0);
+    tb_set("chain_min", 1);
+    tb_set("chain_max", 8);
+    tb_set("pace", 6.0);
+    tb_set("watch_from_ns", $realtime);
+    tb_traffic(200);
+    #30000;
+    check_watch("front");
+    drain(800.0);
+    expect_stat("link_error", 800);
+  endtask
+
   // REGISTER PORT AND TRACE ECC
   task automatic expect_register(input logic [15:0] address, input logic [31:0] expected);
     logic [31:0] value;
@@ -1425,6 +1457,7 @@ module tb_top;
         "late_completion": test_late_completion();
         "ack_xoff":       test_ack_xoff();
         "loss_latency":   test_loss_latency();
+        "front_return":   test_front_return();
         "registers":      test_registers();
         "link_retrain":   test_link_retrain();
         "train_faults":   test_train_faults();
