@@ -35,6 +35,7 @@ module engine_slice
   localparam int OUT_DEPTH = 16;
   localparam int REC_DEPTH = 16;
   localparam int POP_RESERVE = 4;    // record words kept free of pops
+  localparam int SWEEP_RESERVE = 8;  // event words kept from the front-up sweep
   localparam int INIT_LAST = ENTRIES - 1;
 
   // TABLE WORDS
@@ -257,9 +258,10 @@ module engine_slice
   logic                       kick_valid;
   logic [DEV_IX_W-1:0]        kick_device;
   logic [3:0]                 in_flight;       // operations in S0 to W
-  logic                       room, room_pop;
+  logic [3:0]                 sweep_in_flight; // sweep steps in S0 to W
+  logic                       room, room_pop, room_sweep;
 
-  logic room_next, room_pop_next;
+  logic room_next, room_pop_next, room_sweep_next;
 
   // Room is registered. The sum of FIFO words and operations in flight grows by at
   // most one a clock, so the check one clock late keeps a margin of one.
@@ -274,13 +276,22 @@ module engine_slice
   // link returns.
   assign room_pop_next = 32'(rec_count) + 32'(in_flight) + 2 + POP_RESERVE <= REC_DEPTH;
 
+  // The sweep after a front return can end an exchange every clock, while the front
+  // link sends one status in about 4 clocks for all slices together. Its steps
+  // therefore wait while they and the event FIFO would leave fewer than
+  // SWEEP_RESERVE words, so the endings queue in the sweep and not in the FIFO,
+  // where they would take the room of every other operation.
+  assign room_sweep_next = 32'(ev_count) + 32'(sweep_in_flight) + 2 + SWEEP_RESERVE <= OUT_DEPTH;
+
   always_ff @(posedge clk)
     if (rst) begin
-      room     <= 1'b0;
-      room_pop <= 1'b0;
+      room       <= 1'b0;
+      room_pop   <= 1'b0;
+      room_sweep <= 1'b0;
     end else begin
-      room     <= room_next;
-      room_pop <= room_pop_next;
+      room       <= room_next;
+      room_pop   <= room_pop_next;
+      room_sweep <= room_sweep_next;
     end
 
   // ARBITRATION IN P
@@ -316,7 +327,8 @@ module engine_slice
       else if (cpl_in_valid) go_cpl = 1'b1;
       else if (kick_valid) go_kick = 1'b1;
       else if (ready_out_valid && room_pop && !(sweep_active && sweep_kind == SW_BACK_LOSS)) go_pop = 1'b1;
-      else if (sweep_active && (sweep_turn || !op_in_valid || op_waits)) go_sweep = 1'b1;
+      else if (sweep_active && (room_sweep || sweep_kind != SW_FRONT_UP) && (sweep_turn || !op_in_valid || op_waits))
+        go_sweep = 1'b1;
       else if (op_in_valid && !op_waits) go_op = 1'b1;
     end
   end
@@ -327,6 +339,10 @@ module engine_slice
     if (rst) in_flight <= '0;
     else in_flight <= in_flight + 4'(go_win || go_cpl || go_kick || go_pop || go_sweep || go_op)
                     - 4'(w.valid);
+
+  always_ff @(posedge clk)
+    if (rst) sweep_in_flight <= '0;
+    else sweep_in_flight <= sweep_in_flight + 4'(go_sweep) - 4'(w.valid && w.kind == K_SWEEP);
 
   assign wait_take   = go_win;
   assign cpl_in_take = go_cpl;
