@@ -276,7 +276,7 @@ The host port counts edges of each forwarded clock in the 50 MHz register clock 
 
 Front link lost: every open exchange, parked ones included, is marked. Device contexts are kept. When the link is up again every marked exchange is ended with ``ST_LINK_ERROR``, parked ones with RX_ID 16'hFFFF. A final status not acknowledged before the loss is sent again as ``ST_LINK_ERROR``.
 
-The slices end their marked exchanges one slot at a time after the link returns, in clocks that new traffic leaves free, so IUs of new exchanges are not held up behind it. Until a marked exchange has been reached it sends no IU at all (no credit, retry or status), although its CCWs can still be queued, dispatched and completed and it can end. It then gets exactly one ``ST_LINK_ERROR``, whatever ended it.
+The slices end their marked exchanges one slot at a time after the link returns, in clocks that new traffic leaves free, so IUs of new exchanges are not held up behind it. A slice's sweep also waits while the statuses it has made wait for the front link, so that they never fill the slice's event FIFO ahead of the operations of new traffic (see "Slice operations"). Until a marked exchange has been reached it sends no IU at all (no credit, retry or status), although its CCWs can still be queued, dispatched and completed and it can end. It then gets exactly one ``ST_LINK_ERROR``, whatever ended it.
 
 The far end ends on its own, as a link error, every exchange that was open at a front link loss. A first IU lost in the reset leaves an exchange the engine never saw, and it would get no status otherwise. The engine still ends every exchange it holds, so that its slots close, and the far end acknowledges and drops an ending status for an exchange it no longer holds. That status can also be a second one: a final status that reached the far end but whose acknowledgement was lost is sent again as ``ST_LINK_ERROR``. The far end must not give a new exchange the OX_ID of one that was open at a loss while the engine may still send a status for it.
 
@@ -471,7 +471,8 @@ A slice issues one operation per engine clock. An exchange of N CCWs with M data
 * One device gets at most one pop every 10 clocks, 7.5 M dispatches/s, which leaves 20% headroom at 6 M/s.
 * With a data header on every CCW but the first, each arriving after its command has reached the head, a chain costs 5N operations and 2N - 1 pops. This does not occur in the hot-spot mix, and the all-write mix spreads over the four slices (1.5 M CCWs/s each, 7.5 M operations a second).
 * Each retry costs 3 operations (re-sent command, pop, completion), 0.03 per CCW in the retry mix.
-* A link-loss sweep takes 1,024 steps, one per slot. The sweeps at a front loss and at a back-end loss hold the op port for 1,024 clocks (13.7 us), while their link is down. The link stays down for at least 1 us of clock and a training scan of 128 delay taps with 64 beats at each, over 68 us. The sweep after the front link returns takes only clocks that no other source uses, and every other clock while the op port also waits. It delays an operation by at most one clock and ends within 2,048 clocks plus those taken by windows, completions, kicks and pops.
+* A link-loss sweep takes 1,024 steps, one per slot. The sweeps at a front loss and at a back-end loss hold the op port for 1,024 clocks (13.7 us), while their link is down. The link stays down for at least 1 us of clock and a training scan of 128 delay taps with 64 beats at each, over 68 us. The sweep after the front link returns takes only clocks that no other source uses, and every other clock while the op port also waits, so it delays an operation by at most one clock.
+* Each step of the front-up sweep that reaches a marked exchange makes one ``ST_LINK_ERROR``. The front link sends one 24-byte status frame in 50 ns (3.75 clocks) for all slices together, so in a run of marked slots the four sweeps make statuses up to 15 times faster than the link sends them. An operation is issued only if the event FIFO (16 words) has room for it and for every operation in flight, so a FIFO filled by the sweep would hold every operation of its slice until the link had taken the statuses ahead of it. A front-up sweep step is therefore issued only while the event FIFO and the sweep steps in flight hold at most 6 words. The check is a clock late like the room check, so the sweep holds at most 7 words and the other operations keep at least 7 of the 14 that the room check allows them. The sweep ends within the longer of two times: 2,048 clocks plus those taken by windows, completions, kicks and pops, and the time the front link takes to send the statuses of every marked exchange of all four slices (12.8 us for 256).
 
 Queue and reorder sizes
 ~~~~~~~~~~~~~~~~~~~~~~~
