@@ -1,14 +1,14 @@
-// QSPI master tasks, SCK 10 MHz, included inside a testbench module that declares
-// qspi_sck, qspi_cs_n, qspi_out and qspi_oe, drives qspi_io from them and defines
+// QSPI master tasks, SCK 10 MHz unless qspi_half is changed, included inside a testbench module
+// that declares qspi_sck, qspi_cs_n, qspi_out and qspi_oe, drives qspi_io from them and defines
 // qspi_after_write, called once the last data nibble has been sampled.
-localparam real QSPI_HALF = 50.0;
+real qspi_half = 50.0;
 
 task automatic qspi_nibble_out(input logic [3:0] nibble);
   qspi_out = nibble;
   qspi_oe  = 1'b1;
-  #(QSPI_HALF);
+  #(qspi_half);
   qspi_sck = 1'b1;
-  #(QSPI_HALF);
+  #(qspi_half);
   qspi_sck = 1'b0;
 endtask
 
@@ -28,23 +28,23 @@ task automatic qspi_access(input bit write, input logic [15:0] address, input lo
   end else begin
     qspi_oe = 1'b0;
     for (int i = 0; i < 4; i++) begin
-      #(QSPI_HALF);
+      #(qspi_half);
       qspi_sck = 1'b1;
-      #(QSPI_HALF);
+      #(qspi_half);
       qspi_sck = 1'b0;
     end
     for (int i = 7; i >= 0; i--) begin
-      #(QSPI_HALF);
+      #(qspi_half);
       qspi_sck = 1'b1;
       rdata[4*i +: 4] = qspi_io;
-      #(QSPI_HALF);
+      #(qspi_half);
       qspi_sck = 1'b0;
     end
   end
   qspi_oe = 1'b0;
-  #(QSPI_HALF);
+  #(qspi_half);
   qspi_cs_n = 1'b1;
-  #(4 * QSPI_HALF);
+  #(4 * qspi_half);
 endtask
 
 task automatic qspi_write(input logic [15:0] address, input logic [31:0] data);

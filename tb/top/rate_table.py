@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import contextlib
+import io
 import os
 import re
 import sys
@@ -44,9 +46,23 @@ FIELDS = {
                      r"max ([\d.]+) us \((\d+) drained\)",
     "back_returns": r"back-end returns (\d+): backlog mean (\d+) max (\d+) CCWs, below (\d+) after mean ([\d.]+) "
                     r"max ([\d.]+) us \((\d+) drained\)",
+    "counters": r"counters: (\d+) read, (\d+) equal, (\d+) within bounds, (\d+) not compared, (\d+) mismatched",
+    "trace_pointer": r"trace pointer: start (\d+), end (\d+), words (\d+) \(commands (\d+), data headers (\d+), "
+                     r"dispatches (\d+), completions (\d+), statuses (\d+)\), dropped (\d+), seen (\d+), wraps (\d+), "
+                     r"(equal|mismatch|not compared, \S.*)",
+    "trace_ring": r"trace ring: (\d+) words read, (\d+) match, cycle stamps (agree|disagree) by (\d+) ns, wrapped (yes|no)",
     "histogram": r"histogram \(100 ns bins\)",
 }
 BIN = re.compile(r"\s+(\d+)-\s*(\d+) ns (\d+)")
+
+# COUNTER AND TRACE SECTIONS
+# One line per register of the map, 16'h0100 to 16'h01B0, and one per trace word fetched.
+COUNTER = re.compile(r"counter ([0-9A-F]{4}) ([^:]+): register (\d+), "
+                     r"(?:expected (\d+), (equal|mismatch)|expected (\d+) to (\d+), (within|mismatch)"
+                     r"|expected at least (\d+), (within|mismatch)|not compared, (\S.*))")
+TRACE_WORD = re.compile(r"trace word ([0-9A-F]{5}): (?:[0-9A-F]{16}, sequence \d+, code \d+ RX_ID [0-9A-F]{3} k \d+ "
+                        r"cycle \d+, (matches position \d+|no match within \d+)|(not read))")
+COUNTER_ADDRESSES = [0x100 + 4 * i for i in range(45)]
 
 RATE_TARGET = 6.0        # M CCWs/s
 RATED_SHARE = 0.995      # a paced run must dispatch what was offered
@@ -78,12 +94,24 @@ def parse_report(path):
     if not os.path.isfile(path):
         raise ParseError(f"{path}: report missing")
     figures = {}
+    counters = []
+    words = []
     in_histogram = False
     for number, line in enumerate(open(path), 1):
         line = line.rstrip("\n")
         if in_histogram:
             if not BIN.fullmatch(line):
                 raise ParseError(f"{path}:{number}: unparsed histogram line: {line}")
+            continue
+        if line == "counters: not read":
+            raise ParseError(f"{path}:{number}: counters not read at the end of the run")
+        match = COUNTER.fullmatch(line)
+        if match:
+            counters.append((number, match.groups()))
+            continue
+        match = TRACE_WORD.fullmatch(line)
+        if match:
+            words.append(match.groups())
             continue
         for key, pattern in FIELDS.items():
             match = re.fullmatch(pattern, line)
@@ -95,14 +123,83 @@ def parse_report(path):
                 break
         else:
             raise ParseError(f"{path}:{number}: unparsed line: {line}")
+    if "counters" not in figures and not counters:
+        raise ParseError(f"{path}: counter section missing")
     missing = [key for key in FIELDS if key not in figures]
     if missing:
         raise ParseError(f"{path}: missing {', '.join(missing)}")
+    figures["counter_lines"] = check_counters(path, counters, figures["counters"])
+    figures["trace_words"] = check_trace_words(path, words, figures["trace_ring"])
     # Every judged CCW over 2 us falls in exactly one cause.
     causes = sum(int(value) for value in figures["causes"])
     if causes != int(figures["clear"][2]):
         raise ParseError(f"{path}: causes add up to {causes}, not to the {figures['clear'][2]} judged CCWs over 2 us")
     return figures
+
+
+def check_counters(path, lines, summary):
+    """Every register of the map once, each verdict true to its numbers and the summary true to the lines."""
+    addresses = [int(groups[0], 16) for _, groups in lines]
+    if addresses != COUNTER_ADDRESSES:
+        absent = [f"{a:04X}" for a in COUNTER_ADDRESSES if a not in addresses]
+        raise ParseError(f"{path}: counter lines do not cover the register map once in order"
+                         + (f" (missing {', '.join(absent)})" if absent else ""))
+    tally = {"equal": 0, "within": 0, "not compared": 0, "mismatch": 0}
+    entries = []
+    for number, (address, name, value, equal, equal_verdict, low, high, range_verdict, least, least_verdict,
+                 reason) in lines:
+        value = int(value)
+        if reason is not None:
+            verdict, holds = "not compared", None
+        elif equal is not None:
+            verdict, holds = equal_verdict, value == int(equal)
+        elif low is not None:
+            verdict, holds = range_verdict, int(low) <= value <= int(high)
+        else:
+            verdict, holds = least_verdict, value >= int(least)
+        if holds is not None and holds != (verdict != "mismatch"):
+            raise ParseError(f"{path}:{number}: counter {address} says {verdict} against its own numbers")
+        tally[verdict] += 1
+        entries.append({"address": address, "name": name, "verdict": verdict, "reason": reason})
+    read, equal, within, uncompared, mismatched = (int(value) for value in summary)
+    if (read, equal, within, uncompared, mismatched) != (len(lines), tally["equal"], tally["within"],
+                                                        tally["not compared"], tally["mismatch"]):
+        raise ParseError(f"{path}: counter summary {summary} does not match its {len(lines)} lines {tally}")
+    return entries
+
+
+def check_trace_words(path, words, summary):
+    read, matched = int(summary[0]), int(summary[1])
+    found = sum(1 for _, result, _ in words if result and result.startswith("matches"))
+    if (read, matched) != (len(words), found):
+        raise ParseError(f"{path}: trace ring says {read} words and {matched} matches, the lines give {len(words)} and {found}")
+    if read == 0:
+        raise ParseError(f"{path}: no trace word read back")
+    return words
+
+
+def counter_misses(figures):
+    misses = []
+    wrong = [e["name"] for e in figures["counter_lines"] if e["verdict"] == "mismatch"]
+    if wrong:
+        misses.append(f"counters mismatch: {', '.join(wrong)}")
+    if figures["trace_pointer"][11] == "mismatch":
+        misses.append("trace pointer mismatch")
+    unmatched = int(figures["trace_ring"][0]) - int(figures["trace_ring"][1])
+    if unmatched:
+        misses.append(f"{unmatched} trace words unmatched")
+    if figures["trace_ring"][2] != "agree":
+        misses.append(f"trace cycle stamps disagree by {figures['trace_ring'][3]} ns")
+    return misses
+
+
+def counter_summary(figures):
+    counts = figures["counters"]
+    ring = figures["trace_ring"]
+    pointer = figures["trace_pointer"][11].split(",")[0]
+    wrap = ", wrapped" if ring[4] == "yes" else ""
+    return (f"{counts[1]} equal, {counts[2]} within, {counts[3]} not compared, {counts[4]} mismatched; "
+            f"trace pointer {pointer}, {ring[1]} of {ring[0]} words{wrap}")
 
 
 def log_result(path):
@@ -156,13 +253,13 @@ def table(group, entries):
         lines.append(f"\n### {variant}\n")
         lines.append("| Mix | Chains | Load | Round trip (us) | Rate (M/s) | p50 (ns) | p99 (ns) | Max (ns) "
                      "| Over 2 us | Max after last IU needed (ns) | Front XOFF (us) | Back-end XOFF (us) | Front in, IU frames "
-                     "| Exchanges per slice | Result |")
-        lines.append("|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|")
+                     "| Exchanges per slice | Counters and trace | Result |")
+        lines.append("|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|")
         for e in chosen:
             f = e["figures"]
             if f is None:
                 lines.append(f"| {e['profile']['mix']} | {e['profile']['chains']} | {e['profile']['load']} "
-                             f"| {e['profile']['rt']} | | | | | | | | | | | {e['result']} |")
+                             f"| {e['profile']['rt']} | | | | | | | | | | | | {e['result']} |")
                 continue
             slices = " / ".join(f["opened"][1:])
             over = f"{f['over'][0]} of {f['samples'][0]}"
@@ -170,7 +267,24 @@ def table(group, entries):
                          f"| {float(f['rate'][0]):.3f} | {float(f['p50'][0]):,.0f} | {float(f['p99'][0]):,.0f} "
                          f"| {float(f['max'][0]):,.0f} | {over} | {float(f['needed'][0]):,.0f} | {float(f['front_xoff'][0]):,.1f} "
                          f"| {float(f['back_xoff'][0]):,.1f} | {float(f['front_busy'][1]):.1f}% | {slices} "
-                         f"| {e['result']} |")
+                         f"| {counter_summary(f)} | {e['result']} |")
+    # Counters that a row could not compare, each with its reason
+    uncompared = {}
+    for e in entries:
+        if e["figures"] is None:
+            continue
+        for counter in e["figures"]["counter_lines"]:
+            if counter["verdict"] == "not compared":
+                key = (counter["address"], counter["name"], counter["reason"])
+                uncompared.setdefault(key, []).append(f"{e['variant']} {e['profile']['mix']} {e['profile']['load']} "
+                                                      f"rt {e['profile']['rt']}")
+    if uncompared:
+        lines.append("\n### Counters not compared\n")
+        lines.append("| Counter | Reason | Rows |")
+        lines.append("|---|---|---|")
+        for (address, name, reason), where in sorted(uncompared.items()):
+            rows_text = "every row" if len(where) == len([e for e in entries if e["figures"]]) else ", ".join(where)
+            lines.append(f"| {address} {name} | {reason} | {rows_text} |")
     return "\n".join(lines) + "\n"
 
 
@@ -186,6 +300,7 @@ def check(tests, group, directory, output):
             outcome, line = log_result(log)
             entry["figures"] = parse_report(report)
             misses, latency = judge(group, profile, entry["figures"])
+            misses += counter_misses(entry["figures"])
             if outcome != "PASS":
                 misses.insert(0, "test failed")
             notes = misses + (["latency not judged (back-end XOFF)"] if latency == "not judged" and group == "rate-mix" else [])
@@ -255,27 +370,80 @@ over 2 us after a front return 0, max 0.0 ns, arrived 0.0 to 0.0 us after it
 over 2 us after a back-end return 0, max 0.0 ns, arrived 0.0 to 0.0 us after it
 front returns 0: backlog mean 0 max 0 CCWs, below 32 after mean 0.0 max 0.0 us (0 drained)
 back-end returns 0: backlog mean 0 max 0 CCWs, below 32 after mean 0.0 max 0.0 us (0 drained)
+COUNTERS
+trace pointer: start 0, end 4100, words 4100 (commands 1200, data headers 100, dispatches 1200, completions 1200, statuses 400), dropped 0, seen 4100, wraps 0, equal
+trace word 01002: 30A1000300001234, sequence 4098, code 3 RX_ID 0A1 k 3 cycle 4660, matches position 4097
+trace word 01003: 50A1000300001240, sequence 4099, code 5 RX_ID 0A1 k 3 cycle 4672, matches position 4099
+trace ring: 2 words read, 2 match, cycle stamps agree by 40 ns, wrapped no
 histogram (100 ns bins)
     800-  900 ns 1100
     900- 1000 ns 100
 """
 
 
+def good_counters(special=None):
+    """The counter section of the good report, with the lines of special put in by address."""
+    lines = {address: f"counter {address:04X} event {address:04X}: register 0, expected 0, equal" for address in COUNTER_ADDRESSES}
+    lines[0x100] = "counter 0100 inbound IU accepted by the classifier: register 2500, expected 2500, equal"
+    lines[0x108] = "counter 0108 exchange parked: register 3, not compared, whether an exchange waited in the park is not seen"
+    lines[0x150] = "counter 0150 command queued: register 900, expected 300 to 1200, within"
+    lines[0x168] = "counter 0168 credit event: register 700, expected at least 650, within"
+    lines.update(special or {})
+    tally = {"equal": 0, "within": 0, "not compared": 0, "mismatch": 0}
+    for line in lines.values():
+        tally[next(v for v in ("mismatch", "not compared", "within", "equal") if v in line)] += 1
+    body = "\n".join(lines[address] for address in sorted(lines))
+    return (f"{body}\ncounters: {len(lines)} read, {tally['equal']} equal, {tally['within']} within bounds, "
+            f"{tally['not compared']} not compared, {tally['mismatch']} mismatched")
+
+
+def with_counters(report, special=None, summary=None):
+    section = good_counters(special)
+    if summary is not None:
+        section = section.rsplit("\n", 1)[0] + "\n" + summary
+    return report.replace("COUNTERS", section)
+
+
 def self_test():
     spec = "rate_uniform/mix=uniform/rt=10/chains=short/load=rated/us=200"
+    good = with_counters(GOOD)
+    mismatch = {0x10C: "counter 010C busy status: register 7, expected 6, mismatch"}
     cases = {
-        "good": (GOOD, "PASS", 0),
-        "missing figure": (GOOD.replace("latency p99 900.0 ns\n", ""), "PASS", 1),
-        "unparsed line": (GOOD.replace("latency max 950.0 ns", "latency max 950.0 ns (target 2000)"), "PASS", 1),
-        "not a number": (GOOD.replace("rate 6.000", "rate nan"), "PASS", 1),
-        "bad histogram": (GOOD + "garbage\n", "PASS", 1),
-        "failed test": (GOOD, "FAIL", 1),
-        "missed latency": (GOOD.replace("latency max 950.0 ns", "latency max 2950.0 ns"), "PASS", 1),
-        "no report": (None, "PASS", 1),
-        "causes do not add up": (GOOD.replace("another exchange 0,", "another exchange 3,"), "PASS", 1),
+        "good": (good, "PASS", 0, None),
+        "counter mismatch": (with_counters(GOOD, mismatch), "PASS", 1, "counters mismatch: busy status"),
+        "counter out of its bounds": (with_counters(GOOD, {0x150: "counter 0150 command queued: register 1300, "
+                                                                  "expected 300 to 1200, mismatch"}), "PASS", 1, "counters mismatch: command queued"),
+        "counter below its least": (with_counters(GOOD, {0x168: "counter 0168 credit event: register 600, "
+                                                                "expected at least 650, mismatch"}), "PASS", 1, "counters mismatch: credit event"),
+        "counter section missing": (GOOD.replace("COUNTERS\n", ""), "PASS", 1, "counter section missing"),
+        "counters not read": (GOOD.replace("COUNTERS", "counters: not read"), "PASS", 1, "counters not read"),
+        "counter summary hides a mismatch": (with_counters(GOOD, mismatch, "counters: 45 read, 42 equal, "
+                                                           "2 within bounds, 1 not compared, 0 mismatched"), "PASS", 1, "does not match its 45 lines"),
+        "counter verdict against its numbers": (with_counters(GOOD, {0x10C: "counter 010C busy status: register 7, "
+                                                                     "expected 6, equal"}), "PASS", 1, "says equal against its own numbers"),
+        "counter missing from the map": (with_counters(GOOD).replace("counter 0124 event 0124: register 0, expected 0, equal\n", ""),
+                                         "PASS", 1, "missing 0124"),
+        "counter not compared without a reason": (with_counters(GOOD, {0x108: "counter 0108 exchange parked: register 3, "
+                                                                       "not compared, "}), "PASS", 1, "unparsed line: counter 0108"),
+        "trace pointer mismatch": (good.replace("wraps 0, equal", "wraps 0, mismatch"), "PASS", 1, "trace pointer mismatch"),
+        "trace word unmatched": (good.replace("cycle 4672, matches position 4099", "cycle 4672, no match within 1024")
+                                 .replace("2 words read, 2 match", "2 words read, 1 match"), "PASS", 1, "1 trace words unmatched"),
+        "trace ring count against its lines": (good.replace("2 words read, 2 match", "3 words read, 3 match"), "PASS", 1, "the lines give 2 and 2"),
+        "trace cycle stamps disagree": (good.replace("stamps agree by 40 ns", "stamps disagree by 9000 ns"), "PASS", 1, "cycle stamps disagree by 9000 ns"),
+        "trace section missing": (good.replace("trace ring: 2 words read, 2 match, cycle stamps agree by 40 ns, wrapped no\n", ""),
+                                  "PASS", 1, "missing trace_ring"),
+        "missing figure": (good.replace("latency p99 900.0 ns\n", ""), "PASS", 1, "missing p99"),
+        "unparsed line": (good.replace("latency max 950.0 ns", "latency max 950.0 ns (target 2000)"), "PASS", 1, "unparsed line: latency max"),
+        "not a number": (good.replace("rate 6.000", "rate nan"), "PASS", 1, "unparsed line: rate nan"),
+        "bad histogram": (good + "garbage\n", "PASS", 1, "unparsed histogram line"),
+        "failed test": (good, "FAIL", 1, "test failed"),
+        "missed latency": (good.replace("latency max 950.0 ns", "latency max 2950.0 ns"), "PASS", 1, "latency max 2950 ns over 2000"),
+        "no report": (None, "PASS", 1, "report missing"),
+        "causes do not add up": (good.replace("another exchange 0,", "another exchange 3,"), "PASS", 1, "causes add up to 3"),
     }
+    # Each bad report must fail the row for its own reason, so its message is checked as well.
     wrong = 0
-    for name, (report, outcome, expected) in cases.items():
+    for name, (report, outcome, expected, text) in cases.items():
         with tempfile.TemporaryDirectory() as directory:
             tests = os.path.join(directory, "tests.txt")
             with open(tests, "w") as out:
@@ -286,9 +454,13 @@ def self_test():
             if report is not None:
                 with open(os.path.join(directory, "rate-disk-uniform-short-rated-rt10-us200.txt"), "w") as out:
                     out.write(report)
-            status = check(tests, "rate-mix", directory, os.path.join(directory, "table.md"))
-        verdict = "as expected" if status == expected else "WRONG"
-        wrong += status != expected
+            printed = io.StringIO()
+            with contextlib.redirect_stdout(printed):
+                status = check(tests, "rate-mix", directory, os.path.join(directory, "table.md"))
+        sys.stdout.write(printed.getvalue())
+        right = status == expected and (text is None or text in printed.getvalue())
+        verdict = "as expected" if right else "WRONG"
+        wrong += not right
         print(f"self-test {name}: exit {status}, {verdict}")
     print(f"rate parser self-test: {len(cases) - wrong} of {len(cases)} as expected")
     return 1 if wrong else 0

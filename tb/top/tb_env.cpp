@@ -142,6 +142,31 @@ void model_tap_check(long dispatches) {
     info("testbench: %ld ops at the delivery tap", delivery_ops);
 }
 
+// TRACE EVENTS AS SEEN BY THE TESTBENCH
+// Every event that writes a trace word, in the order the testbench sees it, keyed as the high
+// half of the word: {code 4, RX_ID bits 11..0, k 16}. Delivered ops come from the delivery tap,
+// dispatches and completions from the back-end agent and statuses from the front agent.
+struct TraceSeen {
+  bool active = false;
+  std::vector<uint32_t> keys;
+  std::vector<double> times;
+  long commands = 0, data_headers = 0, dispatches = 0, retried = 0, completions = 0, statuses = 0;
+};
+TraceSeen trace_seen;
+
+void trace_event(int code, uint32_t rxid, uint32_t k) {
+  if (!trace_seen.active) return;
+  trace_seen.keys.push_back(uint32_t(code) << 28 | (rxid & 0xFFF) << 16 | (k & 0xFFFF));
+  trace_seen.times.push_back(now_ns);
+  switch (code) {
+    case 1: trace_seen.commands++; break;
+    case 2: trace_seen.data_headers++; break;
+    case 3: trace_seen.dispatches++; break;
+    case 4: trace_seen.completions++; break;
+    default: trace_seen.statuses++; break;
+  }
+}
+
 void engine_reset_switch();
 
 uint32_t crc_table[256];
@@ -1261,6 +1286,7 @@ class Channel : public Upper {
     int type = int(w[0] >> 28);
     int code = int(w[0] >> 24) & 0xF;
     int field = int(w[0] >> 8) & 0xFFFF;
+    if (type == IU_STATUS) trace_event(5, w[1], uint32_t(field));
     int low = int(w[0] & 0xFF);
     uint16_t ox = uint16_t(w[1] >> 16);
     int rxid = int(w[1] & 0xFFFF);
@@ -1579,6 +1605,8 @@ class Backend : public Upper {
       return;
     }
     dispatches++;
+    trace_event(3, w[0], w[1]);
+    if (r.retry && trace_seen.active) trace_seen.retried++;
     if (!r.retry && r.k == 0) channel->first_dispatch(r.device, r.ox);
     if (probe.enabled) probe_dispatch(r.ox, r.k, r.device, r.retry, w[7], t_first);
     double service = slow_service_ns > 0 ? slow_service_ns : service_min_ns + urand() * (service_max_ns - service_min_ns);
@@ -1606,6 +1634,7 @@ class Backend : public Upper {
     if (trace) info("back-end sends%s", hex_words(it->second).c_str());
     int rc = fm_backend_completion(model_handle, it->second.data());
     model_check(rc, "a completion");
+    trace_event(4, it->second[0], it->second[1]);
     tags.erase(it);
   }
 
@@ -1903,6 +1932,365 @@ void rate_window_end() {
   channel->round_trip_ns = 0;
   if (profile.chains == "long") channel->abort_open();
 }
+
+// RATE RUN COUNTERS AND TRACE RING
+// A rate run clears every counter with a register domain reset before its traffic starts and
+// reads them all after the drain, so each register holds the run's own count. A counter cannot
+// wrap in a run (2^32 events at 75 MHz take 57 s), so equality is taken modulo 2^32 and bounds
+// as plain numbers. Events 20 to 31 are ORed over the slices and are only bounded, unless the
+// run's exchanges all sat in one slice.
+constexpr uint32_t TRACE_RING = 1u << 20;
+constexpr long TRACE_MATCH_SPAN = 1024;   // words by which the ring's order may differ from ours
+constexpr double ENGINE_CLOCK_NS = 1000.0 / 75.0;
+
+struct RegisterCounter {
+  uint16_t address;
+  const char* name;
+};
+
+const RegisterCounter register_counters[] = {
+  {0x100, "inbound IU accepted by the classifier"}, {0x104, "exchange admitted"}, {0x108, "exchange parked"},
+  {0x10C, "busy status"}, {0x110, "parked exchange ended by a link loss"}, {0x114, "IU dropped by a header check"},
+  {0x118, "IU dropped as out of order or range"}, {0x11C, "IU held in the reorder buffer"},
+  {0x120, "dispatch record to the back-end"}, {0x124, "abort record to the back-end"}, {0x128, "completion taken"},
+  {0x12C, "completion or record dropped"}, {0x130, "status IU sent"}, {0x134, "credit IU sent"},
+  {0x138, "retry IU sent"}, {0x13C, "outbound IU discarded with the front link down"},
+  {0x140, "acknowledgement lost"}, {0x144, "ECC error corrected"}, {0x148, "ECC error uncorrectable"},
+  {0x14C, "trace word lost inside the engine"}, {0x150, "command queued"}, {0x154, "data header accepted"},
+  {0x158, "dispatch record sent by a slice"}, {0x15C, "retried dispatch"}, {0x160, "completion accepted"},
+  {0x164, "status event"}, {0x168, "credit event"}, {0x16C, "retry event"}, {0x170, "abort record formed"},
+  {0x174, "slot freed"}, {0x178, "IU dropped by a slice check"}, {0x17C, "dispatch pop replayed"},
+  {0x180, "front CRC error"}, {0x184, "front framing error"}, {0x188, "front replay started"},
+  {0x18C, "front NAK sent"}, {0x190, "back-end CRC error"}, {0x194, "back-end framing error"},
+  {0x198, "back-end replay started"}, {0x19C, "back-end NAK sent"}, {0x1A0, "FRONT_LOSSES"},
+  {0x1A4, "BACK_LOSSES"}, {0x1A8, "TRACE_CORRECTED"}, {0x1AC, "TRACE_FAILED"}, {0x1B0, "TRACE_DROPPED"},
+};
+constexpr int REGISTER_COUNTERS = int(sizeof register_counters / sizeof register_counters[0]);
+
+struct TestbenchCounts {
+  long ius = 0, exchanges = 0, busy = 0, statuses = 0, early = 0, over = 0, credits = 0, retry_ius = 0;
+  long dispatches = 0, abort_records = 0, completions = 0, cs_retry = 0, tap_records = 0;
+  long downs[2] = {}, injected[2] = {}, naks[2] = {}, discarded[2] = {};
+  long opened[4] = {};
+};
+
+TestbenchCounts testbench_counts() {
+  TestbenchCounts c;
+  c.ius = channel->ius_reported;
+  c.exchanges = channel->generated;
+  c.busy = channel->statuses[ST_BUSY];
+  for (long s : channel->statuses) c.statuses += s;
+  c.early = channel->statuses[ST_UNIT_CHECK] + channel->statuses[ST_ABORTED] + channel->statuses[ST_LINK_ERROR] +
+            channel->statuses[ST_PROTOCOL];
+  c.over = channel->over_sent;
+  c.credits = channel->credits;
+  c.retry_ius = channel->retries;
+  c.dispatches = backend->dispatches;
+  c.abort_records = backend->abort_records;
+  c.completions = backend->completions;
+  c.cs_retry = backend->cs_count[CS_RETRY];
+  c.tap_records = tap_records;
+  for (int l = 0; l < 2; l++) {
+    c.downs[l] = links[l]->downs;
+    c.injected[l] = links[l]->injected;
+    c.naks[l] = links[l]->naks_received;
+    c.discarded[l] = links[l]->discarded;
+  }
+  for (int s = 0; s < 4; s++) c.opened[s] = channel->opened_per_slice[s];
+  return c;
+}
+
+struct RateCounters {
+  bool started = false, read = false, trace_read = false;
+  TestbenchCounts base;
+  uint32_t values[REGISTER_COUNTERS] = {};
+  bool have[REGISTER_COUNTERS] = {};
+  uint32_t trace_start = 0, trace_end = 0;
+  long written = 0;                     // trace words written in the run, from the pointer and our count
+  std::vector<uint32_t> plan;           // ring indices to fetch
+  std::map<uint32_t, uint64_t> words;   // fetched words by ring index
+};
+RateCounters rate_counters;
+
+struct CounterRule {
+  enum Kind { EQUAL, RANGE, AT_LEAST, NOT_COMPARED } kind = NOT_COMPARED;
+  long low = 0, high = 0;
+  std::string reason;
+};
+
+CounterRule equal(long n) { return {CounterRule::EQUAL, n, n, ""}; }
+CounterRule range(long low, long high) { return {CounterRule::RANGE, low, high, ""}; }
+CounterRule at_least(long n) { return {CounterRule::AT_LEAST, n, 0, ""}; }
+CounterRule not_compared(const char* reason) { return {CounterRule::NOT_COMPARED, 0, 0, reason}; }
+
+// The rule of each counter, from the testbench's counts of the run (d) and the registers read.
+CounterRule counter_rule(int index, const TestbenchCounts& d) {
+  bool front_lost = d.downs[0] > 0, back_lost = d.downs[1] > 0;
+  bool early = d.early > 0;
+  int slices_used = 0;
+  for (long o : d.opened) slices_used += o > 0 ? 1 : 0;
+  bool one_slice = slices_used == 1;
+  auto ored = [one_slice](long n, bool exact) { return one_slice && exact ? equal(n) : range((n + 3) / 4, n); };
+  long admitted = d.exchanges - d.busy;
+  switch (index) {
+    case 0: return front_lost ? range(0, d.ius) : equal(d.ius);
+    case 1: return front_lost ? range(0, admitted) : equal(admitted);
+    case 2: return not_compared("whether an exchange waited in the park is not seen at the pins");
+    case 3: return front_lost ? range(d.busy, d.exchanges) : equal(d.busy);
+    case 4:
+      if (front_lost) return not_compared("which parked exchanges a front loss ended is not seen at the pins");
+      return equal(0);
+    case 5:
+    case 6:
+      if (early || front_lost)
+        return not_compared("IUs that the channel sent before it saw an early ending are dropped legally");
+      return equal(index == 5 ? 0 : d.over);
+    // An IU that follows its predecessor within a few clocks is held until that one has been
+    // delivered, so in-order traffic holds most credited IUs as well.
+    case 7: return range(0, front_lost ? d.ius : d.ius - d.exchanges);
+    case 8: return back_lost ? range(d.dispatches, d.tap_records) : equal(d.dispatches);
+    case 9: return back_lost ? range(d.abort_records, d.tap_records) : equal(d.abort_records);
+    case 10: return back_lost ? range(0, d.completions) : equal(d.completions);
+    case 11:
+      if (back_lost) return not_compared("records and completions that a back-end loss drops are not seen at the pins");
+      return equal(0);
+    case 12: return front_lost ? range(d.statuses, 2 * d.exchanges) : equal(d.statuses);
+    case 13: return front_lost ? at_least(d.credits) : equal(d.credits);
+    case 14: return front_lost ? at_least(d.retry_ius) : equal(d.retry_ius);
+    case 15:
+      if (front_lost) return not_compared("IUs discarded while the front link is down never reach the pins");
+      return equal(0);
+    case 16:
+    case 17:
+    case 18:
+    case 19: return equal(0);
+    case 20: return early || front_lost ? range(0, trace_seen.commands) : ored(trace_seen.commands, true);
+    case 21: return early || front_lost ? range(0, trace_seen.data_headers) : ored(trace_seen.data_headers, true);
+    case 22: return back_lost ? range(0, d.tap_records) : ored(d.dispatches, true);
+    case 23: return back_lost ? range(0, d.tap_records) : ored(trace_seen.retried, true);
+    case 24: return back_lost || early ? range(0, d.completions) : ored(d.completions, true);
+    case 25: return front_lost ? range(0, d.statuses) : ored(d.statuses - d.busy, true);
+    case 26: return not_compared("a credit IU can carry several credit events of its slice");
+    case 27: return back_lost ? range(0, d.cs_retry) : ored(d.cs_retry, !early);
+    case 28: return back_lost ? range(0, d.tap_records) : ored(d.abort_records, true);
+    case 29: return front_lost ? range(0, admitted) : ored(admitted, true);
+    case 30:
+      if (early || front_lost)
+        return not_compared("IUs that the channel sent before it saw an early ending are dropped legally");
+      return equal(0);
+    case 31:
+      if (d.cs_retry > 0) return not_compared("whether a retried command meets a pop of its device is not seen at the pins");
+      return equal(0);
+    default: break;
+  }
+  // Link counters, front then back-end: CRC error, framing error, replay started, NAK sent
+  if (index < 40) {
+    int link = (index - 32) / 4;
+    bool lost = d.downs[link] > 0;
+    switch ((index - 32) % 4) {
+      case 0:
+      case 1:
+        if (lost || d.injected[link] > 0) return not_compared("a far-end reset can cut a frame on the wire");
+        return equal(0);
+      case 2:
+        // A replay either repairs a frame that the agent discarded or brings it a copy to discard.
+        if (lost) return not_compared("a link loss can cut a replay short");
+        return range(d.discarded[link] > 0 ? 1 : 0, d.discarded[link]);
+      default:
+        if (lost) return not_compared("NAKs in flight at a link loss are lost");
+        return equal(d.naks[link]);
+    }
+  }
+  if (index == 40) return equal(d.downs[0]);
+  if (index == 41) return equal(d.downs[1]);
+  return equal(0);
+}
+
+TestbenchCounts counts_since(const TestbenchCounts& base) {
+  TestbenchCounts now = testbench_counts(), d;
+  d.ius = now.ius - base.ius;
+  d.exchanges = now.exchanges - base.exchanges;
+  d.busy = now.busy - base.busy;
+  d.statuses = now.statuses - base.statuses;
+  d.early = now.early - base.early;
+  d.over = now.over - base.over;
+  d.credits = now.credits - base.credits;
+  d.retry_ius = now.retry_ius - base.retry_ius;
+  d.dispatches = now.dispatches - base.dispatches;
+  d.abort_records = now.abort_records - base.abort_records;
+  d.completions = now.completions - base.completions;
+  d.cs_retry = now.cs_retry - base.cs_retry;
+  d.tap_records = now.tap_records - base.tap_records;
+  for (int l = 0; l < 2; l++) {
+    d.downs[l] = now.downs[l] - base.downs[l];
+    d.injected[l] = now.injected[l] - base.injected[l];
+    d.naks[l] = now.naks[l] - base.naks[l];
+    d.discarded[l] = now.discarded[l] - base.discarded[l];
+  }
+  for (int s = 0; s < 4; s++) d.opened[s] = now.opened[s] - base.opened[s];
+  return d;
+}
+
+// The trace word that ring index holds at the end is the last one written there.
+long ring_sequence(uint32_t index) {
+  long first = long((index - rate_counters.trace_start) & (TRACE_RING - 1));
+  if (first >= rate_counters.written) return -1;
+  return first + long(TRACE_RING) * ((rate_counters.written - 1 - first) / long(TRACE_RING));
+}
+
+// Words to fetch: the newest, the oldest still in the ring and, after a wrap, the first words
+// of the run's ring positions, which now hold words written after the wrap.
+void plan_trace_fetch() {
+  RateCounters& r = rate_counters;
+  long seen = long(trace_seen.keys.size());
+  long moved = long((r.trace_end - r.trace_start) & (TRACE_RING - 1));
+  long wraps = seen > moved ? (seen - moved + long(TRACE_RING) / 2) / long(TRACE_RING) : 0;
+  r.written = moved + wraps * long(TRACE_RING);
+  bool wrapped = r.written > long(TRACE_RING);
+  long count = wrapped ? 8 : 2;
+  std::set<long> sequences;
+  for (long i = 0; i < count; i++) {
+    if (r.written - 1 - i >= 0) sequences.insert(r.written - 1 - i);
+    long oldest = std::max(0L, r.written - long(TRACE_RING)) + i;
+    if (oldest < r.written) sequences.insert(oldest);
+    if (wrapped) sequences.insert(ring_sequence((r.trace_start + uint32_t(i)) & (TRACE_RING - 1)));
+  }
+  r.plan.clear();
+  for (long s : sequences)
+    if (s >= 0) r.plan.push_back((r.trace_start + uint32_t(s)) & (TRACE_RING - 1));
+}
+
+std::string rule_text(const CounterRule& rule) {
+  char text[96] = "";
+  switch (rule.kind) {
+    case CounterRule::EQUAL: std::snprintf(text, sizeof text, "expected %ld", rule.low); break;
+    case CounterRule::RANGE: std::snprintf(text, sizeof text, "expected %ld to %ld", rule.low, rule.high); break;
+    case CounterRule::AT_LEAST: std::snprintf(text, sizeof text, "expected at least %ld", rule.low); break;
+    default: break;
+  }
+  return text;
+}
+
+void write_counter_line(FILE* out, int index, uint32_t value, const CounterRule& rule, bool ok) {
+  const char* verdict = !ok ? "mismatch" : rule.kind == CounterRule::EQUAL ? "equal" : "within";
+  if (rule.kind == CounterRule::NOT_COMPARED)
+    std::fprintf(out, "counter %04X %s: register %u, not compared, %s\n", register_counters[index].address,
+                 register_counters[index].name, value, rule.reason.c_str());
+  else
+    std::fprintf(out, "counter %04X %s: register %u, %s, %s\n", register_counters[index].address,
+                 register_counters[index].name, value, rule_text(rule).c_str(), verdict);
+}
+
+// Writes the counter and trace sections of a rate report and fails the run on any mismatch.
+void rate_counter_section(FILE* out) {
+  RateCounters& r = rate_counters;
+  if (!r.started || !r.read || !r.trace_read) {
+    std::fprintf(out, "counters: not read\n");
+    fail("rate counters: the registers were not read at the end of the run");
+    return;
+  }
+  TestbenchCounts d = counts_since(r.base);
+  if (plant == "counter") d.busy++;
+  int equal_count = 0, within = 0, uncompared = 0, mismatched = 0;
+  for (int i = 0; i < REGISTER_COUNTERS; i++) {
+    CounterRule rule = counter_rule(i, d);
+    uint32_t value = r.values[i];
+    bool ok = true;
+    if (!r.have[i]) {
+      ok = false;
+      fail("rate counters: %s was not read", register_counters[i].name);
+    } else if (rule.kind == CounterRule::EQUAL) {
+      ok = value == uint32_t(rule.low);
+    } else if (rule.kind == CounterRule::RANGE) {
+      ok = long(value) >= rule.low && long(value) <= rule.high;
+    } else if (rule.kind == CounterRule::AT_LEAST) {
+      ok = long(value) >= rule.low;
+    }
+    write_counter_line(out, i, value, rule, ok);
+    if (!ok) {
+      mismatched++;
+      fail("rate counters: %s reads %u, %s", register_counters[i].name, value, rule_text(rule).c_str());
+    } else if (rule.kind == CounterRule::NOT_COMPARED) {
+      uncompared++;
+    } else if (rule.kind == CounterRule::EQUAL) {
+      equal_count++;
+    } else {
+      within++;
+    }
+  }
+  std::fprintf(out, "counters: %d read, %d equal, %d within bounds, %d not compared, %d mismatched\n", REGISTER_COUNTERS,
+               equal_count, within, uncompared, mismatched);
+
+  // TRACE POINTER
+  // Every delivered op, dispatch, completion and status writes one word. The port events are
+  // taken from the engine's own counters, which are compared above with what the agents saw.
+  long dispatches = r.values[8], completions = r.values[10], statuses = r.values[12];
+  long lost = r.values[19], dropped = r.values[44];
+  long expected = trace_seen.commands + trace_seen.data_headers + dispatches + completions + statuses;
+  long moved = long((r.trace_end - r.trace_start) & (TRACE_RING - 1));
+  std::string pointer_verdict;
+  if (lost > 0) {
+    pointer_verdict = "not compared, words lost inside the engine are counted once a clock";
+  } else if (long((uint32_t(expected - dropped)) & (TRACE_RING - 1)) == moved) {
+    pointer_verdict = "equal";
+  } else {
+    pointer_verdict = "mismatch";
+    fail("rate counters: TRACE_WRITE moved %ld words, %ld expected modulo %u", moved, expected - dropped, TRACE_RING);
+  }
+  long wraps = (long(r.trace_start) + expected - dropped) / long(TRACE_RING);
+  std::fprintf(out, "trace pointer: start %u, end %u, words %ld (commands %ld, data headers %ld, dispatches %ld, "
+               "completions %ld, statuses %ld), dropped %ld, seen %zu, wraps %ld, %s\n",
+               r.trace_start, r.trace_end, expected, trace_seen.commands, trace_seen.data_headers, dispatches, completions,
+               statuses, dropped, trace_seen.keys.size(), wraps, pointer_verdict.c_str());
+
+  // TRACE WORDS
+  // A word must match an event that we saw with the same code, RX_ID and k near its place in
+  // the sequence, and its cycle stamp must agree with the time we saw that event.
+  long matched = 0;
+  double offset_low = 1e300, offset_high = -1e300, time_low = 1e300, time_high = -1e300;
+  uint32_t cycle_base = 0;
+  bool have_base = false;
+  for (uint32_t index : r.plan) {
+    auto found = r.words.find(index);
+    long sequence = ring_sequence(index);
+    if (found == r.words.end()) {
+      std::fprintf(out, "trace word %05X: not read\n", index);
+      fail("rate counters: trace word %05X was not read", index);
+      continue;
+    }
+    uint64_t word = found->second;
+    uint32_t key = uint32_t(word >> 32), cycle = uint32_t(word);
+    if (plant == "ring" && sequence == r.written - 1) key ^= 1;
+    long best = -1;
+    for (long p = std::max(0L, sequence - TRACE_MATCH_SPAN);
+         p <= std::min(long(trace_seen.keys.size()) - 1, sequence + TRACE_MATCH_SPAN); p++)
+      if (trace_seen.keys[size_t(p)] == key && (best < 0 || std::labs(p - sequence) < std::labs(best - sequence))) best = p;
+    std::fprintf(out, "trace word %05X: %016llX, sequence %ld, code %u RX_ID %03X k %u cycle %u, ", index,
+                 (unsigned long long)word, sequence, key >> 28, (key >> 16) & 0xFFF, key & 0xFFFF, cycle);
+    if (best < 0) {
+      std::fprintf(out, "no match within %ld\n", TRACE_MATCH_SPAN);
+      fail("rate counters: trace word %05X (%016llX, sequence %ld) matches no event seen within %ld words", index,
+           (unsigned long long)word, sequence, TRACE_MATCH_SPAN);
+      continue;
+    }
+    std::fprintf(out, "matches position %ld\n", best);
+    matched++;
+    if (!have_base) cycle_base = cycle, have_base = true;
+    double offset = trace_seen.times[size_t(best)] - double(int64_t(cycle - cycle_base)) * ENGINE_CLOCK_NS;
+    offset_low = std::min(offset_low, offset);
+    offset_high = std::max(offset_high, offset);
+    time_low = std::min(time_low, trace_seen.times[size_t(best)]);
+    time_high = std::max(time_high, trace_seen.times[size_t(best)]);
+  }
+  // Our times are those of the pins for dispatches and statuses, so a few microseconds apart.
+  double spread = matched > 1 ? offset_high - offset_low : 0.0;
+  double allowed = 5000.0 + 0.001 * (matched > 1 ? time_high - time_low : 0.0);
+  bool stamps_agree = spread <= allowed;
+  if (!stamps_agree) fail("rate counters: trace cycle stamps disagree with our times by %.0f ns", spread);
+  bool wrapped = r.written > long(TRACE_RING);
+  std::fprintf(out, "trace ring: %zu words read, %ld match, cycle stamps %s by %.0f ns, wrapped %s\n", r.plan.size(),
+               matched, stamps_agree ? "agree" : "disagree", spread, wrapped ? "yes" : "no");
+}
 }  // namespace
 
 // DPI EXPORTS TO THE SYSTEMVERILOG TESTBENCH
@@ -2098,6 +2486,7 @@ static void delivery_report(const std::vector<uint32_t>& words) {
 void tb_slice_op(const svBitVecVal* op) {
   std::vector<uint32_t> words(op, op + 5);
   delivery_ops++;
+  trace_event(int(words[0] >> 28), words[0], words[1]);
   bool command = (words[0] >> 28) == 1;
   bool first = command && ((words[0] >> 27) & 1);
   bool planted = (plant == "fifo" || plant == "admit") && !plant_delivery_done;
@@ -2397,6 +2786,7 @@ static void rate_profile_report(const char* path) {
                  l ? "back-end" : "front", backlog.size(), backlog_mean, backlog_max, RateProfile::DRAINED, drain_mean, drain_max,
                  drain.size());
   }
+  rate_counter_section(out);
   std::fprintf(out, "histogram (100 ns bins)\n");
   std::map<int, long> bins;
   for (double v : lat) bins[int(v / 100.0)]++;
@@ -2436,6 +2826,7 @@ void tb_rate_report(const char* path, const char* mix) {
                percentile(lat, 0.5), percentile(lat, 0.9), p99, worst);
   std::fprintf(out, "latency over 2 us %ld\n", over);
   std::fprintf(out, "back-end XOFF beats %ld\n", links[1]->xoff_beats_own);
+  rate_counter_section(out);
   std::fprintf(out, "histogram (100 ns bins)\n");
   std::map<int, long> bins;
   for (double v : lat) bins[int(v / 100.0)]++;
@@ -2456,6 +2847,44 @@ void tb_rate_report(const char* path, const char* mix) {
   }
   if (worst > 2000.0) fail("latency maximum %.1f ns is above the 2 us target", worst);
   if (links[1]->xoff_beats_own > 0) fail("back-end XOFF was asserted, so the latency includes far-end waits");
+}
+
+}  // extern "C"
+
+// DPI EXPORTS OF THE RATE RUN COUNTERS
+extern "C" {
+
+// Called after the register domain reset that zeroed every counter, before any traffic.
+void tb_rate_counters_begin(int trace_write) {
+  rate_counters = RateCounters();
+  rate_counters.started = true;
+  rate_counters.base = testbench_counts();
+  rate_counters.trace_start = uint32_t(trace_write) & (TRACE_RING - 1);
+  trace_seen = TraceSeen();
+  trace_seen.active = true;
+}
+
+int tb_rate_register(int index) { return index < REGISTER_COUNTERS ? register_counters[index].address : -1; }
+
+void tb_rate_register_value(int index, int value) {
+  if (index < 0 || index >= REGISTER_COUNTERS) return;
+  rate_counters.values[index] = uint32_t(value);
+  rate_counters.have[index] = true;
+  rate_counters.read = true;
+}
+
+void tb_rate_trace_end(int trace_write) {
+  rate_counters.trace_end = uint32_t(trace_write) & (TRACE_RING - 1);
+  rate_counters.trace_read = true;
+  plan_trace_fetch();
+}
+
+int tb_rate_trace_index(int index) {
+  return index < int(rate_counters.plan.size()) ? int(rate_counters.plan[size_t(index)]) : -1;
+}
+
+void tb_rate_trace_word(int index, int low, int high) {
+  rate_counters.words[uint32_t(index)] = uint64_t(uint32_t(high)) << 32 | uint32_t(low);
 }
 
 }  // extern "C"

@@ -24,6 +24,12 @@ module tb_top;
   import "DPI-C" function int  tb_finish(input string test);
   import "DPI-C" function void tb_rate_report(input string path, input string mix);
   import "DPI-C" function void tb_rate_mark(input int last);
+  import "DPI-C" function void tb_rate_counters_begin(input int trace_write);
+  import "DPI-C" function int  tb_rate_register(input int index);
+  import "DPI-C" function void tb_rate_register_value(input int index, input int value);
+  import "DPI-C" function void tb_rate_trace_end(input int trace_write);
+  import "DPI-C" function int  tb_rate_trace_index(input int index);
+  import "DPI-C" function void tb_rate_trace_word(input int index, input int low, input int high);
 
   // The netlist build has no package, so the credit window's width is given here as well
 `ifndef NETLIST_VARIANT
@@ -262,7 +268,8 @@ module tb_top;
     wait_links(400.0);
     wait_status(32'hF, 20.0);
     clock_watch = 1'b1;
-    snapshot_counters(counter_base);
+    // A rate run zeroes the counters itself and never uses this snapshot
+    if (test_name.substr(0, 3) != "rate") snapshot_counters(counter_base);
     base_front_downs = tb_stat("front_downs");
     base_back_downs = tb_stat("back_downs");
     tb_note($sformatf("boot done, links up at %0.1f us", $realtime / 1000.0));
@@ -1355,6 +1362,40 @@ module tb_top;
     expect_stat("protocol", 3);
   endtask
 
+  // RATE RUN COUNTERS AND TRACE RING
+  // The register domain reset zeroes every counter while the links are idle, so the registers
+  // read after the drain hold the run's own counts. It also clears IRQ_ENABLE, which boot set.
+  // SCK runs at the port's maximum of 12.5 MHz here, to keep the reads short beside the window.
+  task automatic rate_counters_begin();
+    logic [31:0] pointer;
+    qspi_half = 40.0;
+    qspi_write(REG_CONTROL, 32'h1 | (32'h1 << 14));
+    #500;
+    qspi_write(REG_IRQ_EN, 32'h3);
+    qspi_read(REG_TRACE_WR, pointer);
+    tb_rate_counters_begin(int'(pointer));
+  endtask
+
+  // Trace words are fetched ahead of the counters, so TRACE_CORRECTED and TRACE_FAILED count
+  // these fetches as well.
+  task automatic rate_counters_end();
+    logic [31:0] value;
+    logic [63:0] word;
+    int address, index;
+    qspi_read(REG_TRACE_WR, value);
+    tb_rate_trace_end(int'(value));
+    for (int i = 0; tb_rate_trace_index(i) >= 0; i++) begin
+      index = tb_rate_trace_index(i);
+      fetch_trace(index, word);
+      tb_rate_trace_word(index, int'(word[31:0]), int'(word[63:32]));
+    end
+    for (int i = 0; tb_rate_register(i) >= 0; i++) begin
+      address = tb_rate_register(i);
+      qspi_read(16'(address), value);
+      tb_rate_register_value(i, int'(value));
+    end
+  endtask
+
   task automatic test_rate(input string mix);
     real run_us;
     string path;
@@ -1366,6 +1407,7 @@ module tb_top;
     tb_set("service_gap", 5);
     if (mix == "hotspot" || mix == "hotspot_6m") tb_set("hot_spot", 1);
     if (mix == "uniform_6m" || mix == "hotspot_6m") tb_set("pace", 6.0);
+    rate_counters_begin();
     tb_traffic(1000000);
     #20000;
     tb_rate_mark(0);
@@ -1373,6 +1415,7 @@ module tb_top;
     tb_rate_mark(1);
     tb_traffic_stop();
     drain(1000.0);
+    rate_counters_end();
     path = $sformatf("%s/rate-%s-%s.txt", rate_dir, VARIANT ? "tape" : "disk", mix);
     tb_rate_report(path, mix);
   endtask
