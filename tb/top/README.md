@@ -66,7 +66,7 @@ Monitors inside `ficon_top` fail the test in these cases:
 
 The ready and offer checks of the first item, the endpoint monitor and the clock monitor were each seen to fail once at 240e0c9 on a fault forced in a scratch copy of the testbench: an inbound IU offered during a front reset (reset_front_rx), the front forwarded clock held low for 100 ns (reset_front_tx) and `be_cpl_ready` forced high during an engine reset (reset_engine). These faults are not planted in CI.
 
-Counters are read after boot and again after the drain, and every test but the rate runs and reset_register checks the differences against what the agents saw:
+Counters are read after boot and again after the drain, and every test but the rate runs and reset_register checks the differences against what the agents saw (the rate runs compare every counter in their own way, see "Counters and the trace ring in rate runs"):
 
 | Counter | Must equal |
 |---|---|
@@ -149,7 +149,51 @@ These planted runs were made by hand and are not in tests.txt:
 
 The runs named `_6m` pace the command IUs to 6.0 M a second and are judged against what the channel offered in the same window, since a paced channel offers whole commands only.
 
-`make rate-rt` and `make rate-mix` run the rows of the `rate-rt` and `rate-mix` groups. A row names its profile as `rate_uniform/mix=M/rt=R/chains=C/load=L/us=W`, and run_suite.sh passes it as `+rate_name`, `+rate_mix`, `+rate_rt_us`, `+rate_chains`, `+rate_load` and `+rate_us`. The testbench applies it on top of the test's own knobs when the traffic starts. The window opens 100 us after the test's own 20 us, so the burst of FIRST commands from 256 exchanges opened at once is over. After the window the round trip is dropped and long chains are aborted, so the drain is short. Each run writes build/tb/rate-<image>-<mix>-<chains>-<load>-rt<R>.txt, and tb/top/rate_table.py reads every report of the group, fails on a missing report, a missing or unparsed line or a failed test, judges the specification's targets and writes build/tb/rate-<group>.md. `make rate-parser-test` (CI) shows the parser failing on seven bad reports.
+`make rate-rt` and `make rate-mix` run the rows of the `rate-rt` and `rate-mix` groups. A row names its profile as `rate_uniform/mix=M/rt=R/chains=C/load=L/us=W`, and run_suite.sh passes it as `+rate_name`, `+rate_mix`, `+rate_rt_us`, `+rate_chains`, `+rate_load` and `+rate_us`. The testbench applies it on top of the test's own knobs when the traffic starts. The window opens 100 us after the test's own 20 us, so the burst of FIRST commands from 256 exchanges opened at once is over. After the window the round trip is dropped and long chains are aborted, so the drain is short. Each run writes build/tb/rate-<image>-<mix>-<chains>-<load>-rt<R>.txt, and tb/top/rate_table.py reads every report of the group, fails on a missing report, a missing or unparsed line or a failed test, judges the specification's targets and writes build/tb/rate-<group>.md. `make rate-parser-test` (CI) shows the parser failing on 22 bad reports, each for its own reason, which the self-test checks in the parser's message.
+
+### Counters and the trace ring in rate runs
+
+Every rate run compares the register counters and the trace ring with the testbench's own counts. Before its traffic starts, the run writes CONTROL bit 14, so the register domain reset zeroes every counter while both links are idle, and reads TRACE_WRITE. After the drain it reads TRACE_WRITE again, fetches a few trace words and reads the 45 counters from 16'h0100 to 16'h01B0. These accesses run SCK at 12.5 MHz, the port's maximum, and a rate run skips the counter snapshot of boot, so a 500 us row simulates about 56 us more than it did without the checks.
+
+Each counter is compared with the testbench's count of the same events since the reset. A counter cannot wrap within a run (2^32 events at 75 MHz take 57 s), so an equality is taken modulo 2^32 and a bound as a plain number.
+
+| Counter | Compared with |
+|---|---|
+| 0 IU accepted, 1 exchange admitted, 3 busy status | IUs given to the model, exchanges opened less busy statuses, busy statuses received. After a front loss only bounded by them |
+| 8 dispatch record, 9 abort record, 10 completion taken | records and completions of the back-end agent. After a back-end loss bounded by those and by the records at the dispatch tap |
+| 12 status, 13 credit, 14 retry IU sent | IUs received by the channel. After a front loss at least those |
+| 5 header drop, 6 order drop, 30 slice drop | 0, and for 6 the commands sent over the credit, unless an exchange ended early or the front link was lost |
+| 4 parked exchange ended by a loss, 11 completion or record dropped, 15 outbound IU discarded | 0 while the link concerned stayed up |
+| 7 IU held in the reorder buffer | at most the credited IUs. An IU that follows its predecessor within a few clocks is held as well, so in-order traffic holds most of them (4,598 of 5,718 in the disk uniform run at full load) |
+| 16 to 19 | 0 |
+| 20 to 25 and 27 to 29, ORed over the slices | the same events at the delivery tap, the back-end agent or the channel. Equal when every exchange of the run sat in one slice, otherwise between a quarter of that count and the count |
+| CRC and framing errors of a link | 0 when nothing was injected and the link stayed up |
+| replay started | 0 when the agent discarded no frame of ours, otherwise between 1 and the frames it discarded, while the link stayed up |
+| NAK sent | NAKs received by the agent, while the link stayed up |
+| FRONT_LOSSES, BACK_LOSSES | link downs seen by the agents |
+| TRACE_CORRECTED, TRACE_FAILED, TRACE_DROPPED | 0 |
+
+Counter 2 (exchange parked) and 26 (credit event, since one credit IU can carry several) are never compared, 31 (dispatch pop replayed) only in runs without retries, and the counters marked above not once their link has been lost. Each is still read and reported with its reason.
+
+Every command and data-header op at the delivery tap, every dispatch, completion and status writes one trace word, so TRACE_WRITE must have moved by the tap's ops plus counters 8, 10 and 12, modulo 2^20. This is checked only when counter 19 is 0, because words lost in one clock by two sources count once. The testbench keeps every such event in the order in which it sees it, keyed like the high half of a trace word. The run fetches the two newest words and the two oldest still in the ring, or eight of each and the first eight places of the run once the ring has wrapped. Each word must match an event with the same code, RX_ID bits 11..0 and k within 1,024 places of its own, and the cycle stamps of the matched words must agree with the times at which the testbench saw their events within 5 us plus 0.1% of the span. Dispatches and statuses are timed at the pins, which is why the margin is in microseconds.
+
+At 6 M CCWs/s the uniform mix writes about 3.4 trace words a CCW (19,804 words for 5,781 CCWs in the disk run at full load), 20.6 M words/s, so the ring of 1,048,576 words wraps after about 51 ms. At full load (9.23 M CCWs/s) it wraps after about 33 ms, so of the rate rows only the 34.1 ms uniform row wraps it.
+
+The report gets one line per counter, a summary, the trace pointer, one line per fetched word and the ring's summary:
+
+```
+counter 0120 dispatch record to the back-end: register 5781, expected 5781, equal
+counter 0150 command queued: register 5781, expected 1446 to 5781, within
+counter 0108 exchange parked: register 0, not compared, whether an exchange waited in the park is not seen at the pins
+counters: 45 read, 31 equal, 12 within bounds, 2 not compared, 0 mismatched
+trace pointer: start 0, end 19804, words 19804 (commands 5781, data headers 1160, dispatches 5781, completions 5781, statuses 1301), dropped 0, seen 19804, wraps 0, equal
+trace word 04D5B: 595600060000DDD8, sequence 19803, code 5 RX_ID 956 k 6 cycle 56792, matches position 19803
+trace ring: 4 words read, 4 match, cycle stamps agree by 189 ns, wrapped no
+```
+
+A mismatch fails the run. rate_table.py fails a row on a mismatched counter, a trace pointer mismatch, an unmatched word or stamps that disagree, and also when the counter section is missing or reads `counters: not read`, when the counter lines do not cover the register map once in address order, when a verdict contradicts its own numbers or when a summary disagrees with its lines. Its table gets a column with the counter and trace verdict of each row, and a second table lists the counters not compared, with their reasons and rows.
+
+Two planted faults, run by hand and not in tests.txt, make the comparison fail: `+plant=counter` expects one busy status more than the channel received and `+plant=ring` changes the key of the newest word fetched.
 
 The `rate-order` group holds the uniform and all-write mixes at full load for 2 ms, for the device order checked at the delivery tap. It has no make target: `tb/top/run_suite.sh rate-order build/tb N` runs it and `tb/top/rate_table.py --group rate-order --dir build/tb` makes its table.
 
@@ -214,4 +258,5 @@ These figures come from `make netlist-smoke` at d84bb3f (synthesis at that RTL),
 - The register accesses in the first transaction after a releasing CONTROL write start 250 ns after that write. Only the SRAM test waits for the domain reset itself to fall and starts its fetch in the next register clock.
 - ack_xoff reads the classifier's free-slot counts through the hierarchy, and the endpoint monitors use the shell's domain resets and the endpoints' engine-side holds.
 - loss_latency does not offer traffic during the back-end loss, because CCWs queued behind the lost link delay the first ones after its return. That delay is not checked in CI. The same test with paced traffic running through the back-end loss, built once from a scratch copy at 98ab85f (disk, seed 1), had 43 of 89 CCWs over 2 us in the 30 us after the return, the worst at 11.5 us.
-- Only trace word 0 is read back and compared, and only its slot and k fields.
+- Outside the rate runs only trace word 0 is read back and compared, and only its slot and k fields.
+- The rate runs compare counters only at the end of the run, after the drain, not over the measured window.
