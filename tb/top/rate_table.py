@@ -74,20 +74,29 @@ class ParseError(Exception):
     pass
 
 
+def profile_of(spec, source):
+    profile = {"mix": "uniform", "rt": "0", "chains": "short", "load": "full", "us": "200"}
+    for part in spec.split("/")[1:]:
+        key, _, value = part.partition("=")
+        if key not in profile:
+            raise ParseError(f"{source}: unknown field {part} in {spec}")
+        profile[key] = value
+    return profile
+
+
 def rows(tests, group):
     for line in open(tests):
         fields = line.split()
         if len(fields) < 3 or fields[0].startswith("#") or fields[-1] != group:
             continue
         spec = fields[0]
-        profile = {"mix": "uniform", "rt": "0", "chains": "short", "load": "full", "us": "200"}
-        for part in spec.split("/")[1:]:
-            key, _, value = part.partition("=")
-            if key not in profile:
-                raise ParseError(f"{tests}: unknown field {part} in {spec}")
-            profile[key] = value
+        profile = profile_of(spec, tests)
         for variant in fields[1:-1]:
             yield variant, spec, profile
+
+
+def report_name(profile):
+    return f"{profile['mix']}-{profile['chains']}-{profile['load']}-rt{profile['rt']}-us{profile['us']}"
 
 
 def parse_report(path):
@@ -292,7 +301,7 @@ def check(tests, group, directory, output):
     entries = []
     failures = 0
     for variant, spec, profile in rows(tests, group):
-        name = f"{profile['mix']}-{profile['chains']}-{profile['load']}-rt{profile['rt']}-us{profile['us']}"
+        name = report_name(profile)
         report = os.path.join(directory, f"rate-{variant}-{name}.txt")
         log = os.path.join(directory, f"logs-{group}", f"{variant}-{spec.replace('/', '-')}.log")
         entry = {"variant": variant, "profile": profile, "figures": None}
@@ -404,12 +413,24 @@ def with_counters(report, special=None, summary=None):
     return report.replace("COUNTERS", section)
 
 
+# A report written by the testbench itself, so that the parser is held to the real format
+REAL_SPEC = "rate_uniform/mix=uniform/rt=10/chains=short/load=full/us=500"
+REAL_REPORT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "tests", "cases", "rate_report_uniform.txt")
+
+
 def self_test():
     spec = "rate_uniform/mix=uniform/rt=10/chains=short/load=rated/us=200"
     good = with_counters(GOOD)
+    real = open(REAL_REPORT).read() if os.path.isfile(REAL_REPORT) else None
     mismatch = {0x10C: "counter 010C busy status: register 7, expected 6, mismatch"}
     cases = {
         "good": (good, "PASS", 0, None),
+        "report of a real run": (real, "PASS", 0, None, REAL_SPEC, "rate-rt"),
+        "real run with a counter mismatch": (real and real.replace("register 5781, expected 5781, equal",
+                                                                   "register 5781, expected 5780, mismatch", 1)
+                                             .replace("31 equal", "30 equal").replace("0 mismatched", "1 mismatched"),
+                                             "PASS", 1, "counters mismatch: dispatch record to the back-end",
+                                             REAL_SPEC, "rate-rt"),
         "counter mismatch": (with_counters(GOOD, mismatch), "PASS", 1, "counters mismatch: busy status"),
         "counter out of its bounds": (with_counters(GOOD, {0x150: "counter 0150 command queued: register 1300, "
                                                                   "expected 300 to 1200, mismatch"}), "PASS", 1, "counters mismatch: command queued"),
@@ -443,20 +464,22 @@ def self_test():
     }
     # Each bad report must fail the row for its own reason, so its message is checked as well.
     wrong = 0
-    for name, (report, outcome, expected, text) in cases.items():
+    for name, (report, outcome, expected, text, *row) in cases.items():
+        row_spec, group = row if row else (spec, "rate-mix")
+        profile = profile_of(row_spec, "self-test")
         with tempfile.TemporaryDirectory() as directory:
             tests = os.path.join(directory, "tests.txt")
             with open(tests, "w") as out:
-                out.write(f"{spec} disk rate-mix\n")
-            os.makedirs(os.path.join(directory, "logs-rate-mix"))
-            with open(os.path.join(directory, "logs-rate-mix", "disk-" + spec.replace("/", "-") + ".log"), "w") as out:
+                out.write(f"{row_spec} disk {group}\n")
+            os.makedirs(os.path.join(directory, f"logs-{group}"))
+            with open(os.path.join(directory, f"logs-{group}", "disk-" + row_spec.replace("/", "-") + ".log"), "w") as out:
                 out.write(f"TEST rate_uniform disk seed 1: {outcome} (0 errors, 400.0 us)\n")
             if report is not None:
-                with open(os.path.join(directory, "rate-disk-uniform-short-rated-rt10-us200.txt"), "w") as out:
+                with open(os.path.join(directory, f"rate-disk-{report_name(profile)}.txt"), "w") as out:
                     out.write(report)
             printed = io.StringIO()
             with contextlib.redirect_stdout(printed):
-                status = check(tests, "rate-mix", directory, os.path.join(directory, "table.md"))
+                status = check(tests, group, directory, os.path.join(directory, "table.md"))
         sys.stdout.write(printed.getvalue())
         right = status == expected and (text is None or text in printed.getvalue())
         verdict = "as expected" if right else "WRONG"

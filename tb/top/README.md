@@ -149,7 +149,7 @@ These planted runs were made by hand and are not in tests.txt:
 
 The runs named `_6m` pace the command IUs to 6.0 M a second and are judged against what the channel offered in the same window, since a paced channel offers whole commands only.
 
-`make rate-rt` and `make rate-mix` run the rows of the `rate-rt` and `rate-mix` groups. A row names its profile as `rate_uniform/mix=M/rt=R/chains=C/load=L/us=W`, and run_suite.sh passes it as `+rate_name`, `+rate_mix`, `+rate_rt_us`, `+rate_chains`, `+rate_load` and `+rate_us`. The testbench applies it on top of the test's own knobs when the traffic starts. The window opens 100 us after the test's own 20 us, so the burst of FIRST commands from 256 exchanges opened at once is over. After the window the round trip is dropped and long chains are aborted, so the drain is short. Each run writes build/tb/rate-<image>-<mix>-<chains>-<load>-rt<R>.txt, and tb/top/rate_table.py reads every report of the group, fails on a missing report, a missing or unparsed line or a failed test, judges the specification's targets and writes build/tb/rate-<group>.md. `make rate-parser-test` (CI) shows the parser failing on 22 bad reports, each for its own reason, which the self-test checks in the parser's message.
+`make rate-rt` and `make rate-mix` run the rows of the `rate-rt` and `rate-mix` groups. A row names its profile as `rate_uniform/mix=M/rt=R/chains=C/load=L/us=W`, and run_suite.sh passes it as `+rate_name`, `+rate_mix`, `+rate_rt_us`, `+rate_chains`, `+rate_load` and `+rate_us`. The testbench applies it on top of the test's own knobs when the traffic starts. The window opens 100 us after the test's own 20 us, so the burst of FIRST commands from 256 exchanges opened at once is over. After the window the round trip is dropped and long chains are aborted, so the drain is short. Each run writes build/tb/rate-<image>-<mix>-<chains>-<load>-rt<R>.txt, and tb/top/rate_table.py reads every report of the group, fails on a missing report, a missing or unparsed line or a failed test, judges the specification's targets and writes build/tb/rate-<group>.md. `make rate-parser-test` (CI) shows the parser failing on 23 bad reports, each for its own reason, which the self-test checks in the parser's message, and passing two good ones.
 
 ### Counters and the trace ring in rate runs
 
@@ -192,6 +192,8 @@ trace ring: 4 words read, 4 match, cycle stamps agree by 189 ns, wrapped no
 ```
 
 A mismatch fails the run. rate_table.py fails a row on a mismatched counter, a trace pointer mismatch, an unmatched word or stamps that disagree, and also when the counter section is missing or reads `counters: not read`, when the counter lines do not cover the register map once in address order, when a verdict contradicts its own numbers or when a summary disagrees with its lines. Its table gets a column with the counter and trace verdict of each row, and a second table lists the counters not compared, with their reasons and rows.
+
+The parser's self-test also reads tests/cases/rate_report_uniform.txt, a report written by the testbench (disk, uniform at full load, round trip 10 us, 500 us, seed 1, at aaaeeff), once as it is and once with one counter turned into a mismatch, so that the parser is held to the format that the testbench really writes.
 
 Two planted faults, run by hand and not in tests.txt, make the comparison fail: `+plant=counter` expects one busy status more than the channel received and `+plant=ring` changes the key of the newest word fetched.
 
