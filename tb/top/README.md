@@ -116,8 +116,8 @@ Counters are read after boot and again after the drain, and every test but the r
 | train_faults (disk) | front far end reset, then our frame lane held low toward the agent, the agent's frame lane held low while we are aligned, a dead data lane, a data lane 6 UI off the frame lane | each reaction seen in the front receiver's training state, the link up after the faults are removed |
 | retry_twice | one-CCW chains, 30% CS_RETRY, the first three retried commands sent twice | 3 ST_PROTOCOL |
 | park_ecc | slice 0 full and 8 parked, one bit flipped in each of the 7 park RAM entries behind the head | event 17 up by exactly 7 |
-| rate_uniform, rate_hotspot | 256 open at full offered load for 200 us | 6 M CCWs/s, every latency within 2 us |
-| rate_uniform_6m, rate_hotspot_6m | as above, command IUs paced to 6.0 M/s | 6 M CCWs/s, every latency within 2 us |
+| rate_uniform, rate_hotspot | 256 open at full offered load for 200 us | 6 M CCWs/s, every latency within 2 us, counters and trace ring as in "Counters and the trace ring in rate runs" |
+| rate_uniform_6m, rate_hotspot_6m | as above, command IUs paced to 6.0 M/s | as above |
 
 The admission and tape_park tests run at full size, 1,024 slots and 32 park places, because the slots cannot be filled with fewer exchanges. Every test ends with a drain and the model's end-of-test checks. Eleven runs carry a planted fault and pass only if the test fails with the matching message:
 
