@@ -48,8 +48,9 @@ module park_retry_manager (
   logic [3:0][4:0] write_pointer, read_pointer;
   logic [3:0][5:0] count;          // parked exchanges, head register included
   logic [3:0][5:0] marked;         // oldest exchanges parked before the last front link loss
-  logic [3:0]      marked_any;     // marked != 0, kept as a flop for the ending and head checks
+  logic [3:0]      marked_any;     // marked != 0, kept as a flop for the head checks
   logic [3:0]      head_loaded, fetching;
+  logic [3:0]      end_candidate;  // head_loaded && marked_any
   logic [3:0][5:0] in_ram;
 
   logic            store, fetch;
@@ -95,15 +96,16 @@ module park_retry_manager (
   // Room is registered here and may pass one more register on its way out, and a push one more on its
   // way in. A busy status is then written four clocks after the room was sampled, and at most one status
   // is written a clock, so 10 words sampled leaves room for the five writes that can follow.
-  logic push_room, end_room;
+  logic push_room;
+  logic end_enable;                // room for an ending and no busy status pending
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      push_room <= 1'b0;
-      end_room  <= 1'b0;
+      push_room  <= 1'b0;
+      end_enable <= 1'b0;
     end else begin
-      push_room <= status_count <= STATUS_COUNT_W'(STATUS_DEPTH - 6);
-      end_room  <= status_count <= STATUS_COUNT_W'(STATUS_DEPTH - 4);
+      push_room  <= status_count <= STATUS_COUNT_W'(STATUS_DEPTH - 6);
+      end_enable <= status_count <= STATUS_COUNT_W'(STATUS_DEPTH - 4) && !(push && !store);
     end
   end
 
@@ -120,16 +122,24 @@ module park_retry_manager (
     busy_event.device <= push_op.device;
   end
 
+  // ENDING OF MARKED HEADS
+  // The lowest slice whose marked head is not being popped is ended. Every term but pop and front_up
+  // comes from a flag registered for it, and the choice is written out flat, because Yosys mapped the
+  // loop form into a chain of ten LUTs in front of the status FIFO's count.
+  logic [3:0] end_ready;
+  logic       end_go;
+
+  assign end_ready = end_candidate & ~pop;
+  assign end_go    = front_up && end_enable;
+
   always_comb begin
-    end_any    = 1'b0;
-    end_slice  = '0;
-    end_marked = '0;
-    for (int s = 0; s < 4; s++)
-      if (!end_any && front_up && head_loaded[s] && marked_any[s] && !pop[s] && !busy_pending && end_room) begin
-        end_any       = 1'b1;
-        end_slice     = 2'(s);
-        end_marked[s] = 1'b1;
-      end
+    end_marked[0] = end_go && end_ready[0];
+    end_marked[1] = end_go && end_ready[1] && !end_ready[0];
+    end_marked[2] = end_go && end_ready[2] && end_ready[1:0] == '0;
+    end_marked[3] = end_go && end_ready[3] && end_ready[2:0] == '0;
+    end_any       = end_go && end_ready != '0;
+    end_slice[0]  = !end_ready[0] && (end_ready[1] || !end_ready[2]);
+    end_slice[1]  = end_ready[1:0] == '0;
 
     status_push       = end_any || busy_pending;
     status_push_event = busy_event;
@@ -168,6 +178,7 @@ module park_retry_manager (
       marked        <= '0;
       marked_any    <= '0;
       head_loaded   <= '0;
+      end_candidate <= '0;
       fetching      <= '0;
       fetched       <= 1'b0;
       arrived       <= 1'b0;
@@ -184,26 +195,41 @@ module park_retry_manager (
       arrived_slice <= fetched_slice;
 
       for (int s = 0; s < 4; s++) begin
-        if (store && push_slice == 2'(s)) write_pointer[s] <= write_pointer[s] + 1'b1;
-        count[s] <= count[s] + 6'(store && push_slice == 2'(s)) - 6'(leave[s]);
+        logic stored_here, any_next, loaded_next, marked_any_next;
 
+        stored_here = store && push_slice == 2'(s);
+        if (stored_here) write_pointer[s] <= write_pointer[s] + 1'b1;
+        count[s] <= count[s] + 6'(stored_here) - 6'(leave[s]);
+
+        // The new count is tested for zero by comparing the old one with each possible step, so
+        // the test does not wait for the adder behind the ending decision.
+        case ({stored_here, leave[s]})
+          2'b10:   any_next = count[s] != 6'd63;
+          2'b01:   any_next = count[s] != 6'd1;
+          default: any_next = count[s] != 6'd0;
+        endcase
+
+        marked_any_next = marked_any[s];
         if (front_lost) begin
-          marked[s]     <= count[s] - 6'(leave[s]) + 6'(store && push_slice == 2'(s));
-          marked_any[s] <= count[s] - 6'(leave[s]) + 6'(store && push_slice == 2'(s)) != '0;
+          marked[s]       <= count[s] - 6'(leave[s]) + 6'(stored_here);
+          marked_any_next = any_next;
         end else if (end_marked[s] || (pop[s] && marked_any[s])) begin
-          marked[s]     <= marked[s] - 1'b1;
-          marked_any[s] <= marked[s] != 6'd1;
+          marked[s]       <= marked[s] - 1'b1;
+          marked_any_next = marked[s] != 6'd1;
         end
+        marked_any[s] <= marked_any_next;
 
         if (fetch && fetch_slice == 2'(s)) begin
           read_pointer[s] <= read_pointer[s] + 1'b1;
           fetching[s]     <= 1'b1;
         end
-        if (arrived && arrived_slice == 2'(s)) begin
-          fetching[s]    <= 1'b0;
-          head_loaded[s] <= 1'b1;
-        end
-        if (leave[s]) head_loaded[s] <= 1'b0;
+        if (arrived && arrived_slice == 2'(s)) fetching[s] <= 1'b0;
+
+        loaded_next = head_loaded[s];
+        if (arrived && arrived_slice == 2'(s)) loaded_next = 1'b1;
+        if (leave[s]) loaded_next = 1'b0;
+        head_loaded[s]   <= loaded_next;
+        end_candidate[s] <= loaded_next && marked_any_next;
       end
     end
   end
