@@ -12,11 +12,11 @@ module eng_trace #(
   output logic [63:0]               trace_data,
   output logic                      overflow
 );
-  localparam int PICK_W = $clog2(SOURCES);
-
   logic [SOURCES-1:0]       full, valid, pop;
   logic [SOURCES-1:0][63:0] data;
-  logic [PICK_W-1:0] last, pick;
+  logic [SOURCES-1:0]       after_last;     // sources after the last one served
+  logic [SOURCES-1:0]       after_pick, chosen;
+  logic [63:0]              chosen_data;
   logic                     any;
 
   // Each word takes its cycle count when it is recorded, not when it leaves.
@@ -29,30 +29,41 @@ module eng_trace #(
     );
   end
 
+  // ROUND ROBIN
+  // The lowest waiting source after the last one served goes first, else the lowest waiting source,
+  // which is the order of a count from the last source modulo SOURCES. The mask replaces that count,
+  // whose adder and compare sat in front of every queue's pop.
+  assign any = valid != '0;
+
   always_comb begin
-    logic [PICK_W-1:0] candidate;
-    any  = 1'b0;
-    pick = '0;
-    for (int i = 1; i <= SOURCES; i++) begin
-      candidate = (32'(last) + i >= SOURCES) ? PICK_W'(32'(last) + i - SOURCES) : PICK_W'(32'(last) + i);
-      if (!any && valid[candidate]) begin
-        any  = 1'b1;
-        pick = candidate;
-      end
+    logic [SOURCES-1:0] requests;
+    logic               served;
+    requests = (valid & after_last) != '0 ? valid & after_last : valid;
+    served   = 1'b0;
+    for (int i = 0; i < SOURCES; i++) begin
+      pop[i]        = requests[i] && !served;
+      after_pick[i] = served;
+      served        = served || requests[i];
     end
-    pop = '0;
-    pop[pick] = any;
+  end
+
+  // With nothing waiting the output register still loads the first queue's word, as it always has.
+  assign chosen = {pop[SOURCES-1:1], pop[0] || !any};
+
+  always_comb begin
+    chosen_data = '0;
+    for (int i = 0; i < SOURCES; i++) chosen_data |= {64{chosen[i]}} & data[i];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       trace_valid <= 1'b0;
-      last        <= '0;
+      after_last  <= {{(SOURCES - 1){1'b1}}, 1'b0};
     end else begin
       trace_valid <= any;
-      if (any) last <= pick;
+      if (any) after_last <= after_pick;
     end
-    trace_data <= data[pick];
+    trace_data <= chosen_data;
   end
 
   assign overflow = |(record & full);
