@@ -216,3 +216,37 @@ The lowest run rose by 13.7 MHz and the mean of the eight by 2.4 MHz. Single run
 * Only the static placer was run. The heap placer was not tried.
 * Out of context, with no pin, clock-source or floorplan constraints. Hold was not looked at, and placement inside the full design will differ.
 * The equivalence probe ran on the slice tests only, not on the top-level testbench. Dropping the successor head compare relies on a device having one pop in flight (a device is in READY once and is listed again only in W). That rule is argued in the slice pipeline notes, and no testbench or model asserts it.
+
+## At d96bb58, seeds 1 to 4
+
+The slice RTL last changed in d96bb58, where the free-slot queue's zero, one and full compares became registered flags. We ran `make slice-ooc` at a1858eb, whose slice RTL is that of d96bb58, and placed the same two netlists on seeds 3 and 4 by hand with the target's nextpnr options. Every run meets 100 MHz.
+
+| Commit | Disk 1 | Disk 2 | Disk 3 | Disk 4 | Tape 1 | Tape 2 | Tape 3 | Tape 4 | Lowest |
+|---|---|---|---|---|---|---|---|---|---|
+| fd675e1 | 117.81 | 119.82 | 119.82 | 116.00 | 113.53 | 119.10 | 121.80 | 113.62 | 113.53 |
+| d96bb58 | 121.09 | 122.26 | 121.65 | 115.51 | 126.71 | 113.80 | 118.65 | 120.00 | 113.80 |
+
+Yosys counts 6,443 LUT4, 6,655 FF, 134 DPR16X4 and 28 DP16KD for disk, and 6,481, 6,610, 132 and 28 for tape.
+
+```
+report                                    fmax MHz  LUT4+RAM     FF  DP16KD
+build/slice/ooc/disk_seed1.json             121.09      7705   6655      28  meets 100 MHz
+build/slice/ooc/disk_seed2.json             122.26      7705   6655      28  meets 100 MHz
+build/slice/ooc/tape_seed1.json             126.71      7765   6610      28  meets 100 MHz
+build/slice/ooc/tape_seed2.json             113.80      7765   6610      28  meets 100 MHz
+```
+
+Seven of the eight worst paths have seven LUT levels with 6.3 to 6.9 ns of routing, and four of them end in the clock enable of the new EXCH word:
+
+| Run | Worst path | Delay |
+|---|---|---|
+| disk seed 1 | `m_exch_pick` into `x_id_pre` | 8.26 ns |
+| disk seed 2 | S3 register into the EXCH table's output register | 8.18 ns |
+| disk seed 3 | `window_busy` into the in-flight count | 8.22 ns |
+| disk seed 4 | W DEV word into the clock enable of the new EXCH word | 8.66 ns |
+| tape seed 1 | `m_exch_pick` into `x_k_pre`, five LUT levels | 7.89 ns |
+| tape seed 2 | `x_id_first` into the clock enable of the new EXCH word | 8.79 ns |
+| tape seed 3 | `x_id_first` into the clock enable of the new EXCH word | 8.43 ns |
+| tape seed 4 | W EXCH word into the clock enable of the new EXCH word | 8.33 ns |
+
+Not checked: the heap placer, hold, and the slice inside the full image. `make slice-ooc` itself places seeds 1 and 2 only.
