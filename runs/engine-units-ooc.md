@@ -112,3 +112,82 @@ The rest of the first twelve are in the slices, the classifier (its op bus and s
 - The park manager meets 100 MHz by 2.2 MHz on seed 2. Its worst path could be shortened further by taking the ending decision from registered room and head flags.
 - Two seeds only.
 - The rate runs are one seed each, and the paced runs fail as described above. The all-write, out-of-order, retry and link-loss mixes were not run at rate.
+
+# Every engine unit at d96bb58
+
+We ran `make engine-ooc ENGINE_OOC_SEEDS="1 2 3 4"` at d96bb58 and again at a1858eb, which holds the two fixes below. The target's own list is seeds 1 and 2, and the command line adds 3 and 4 with the same Yosys and nextpnr options. The trace merge (`eng_trace`) is not in the target's list, so it was synthesized and placed by hand with the same commands, with the parameters that `engine.sv` gives it (`read_slang -G SOURCES=7 -G DEPTH=8`) and `--detailed-timing-report`. None of these units depends on `VARIANT`, so one netlist serves both images.
+
+## Results
+
+LUT4 and FF are the Yosys counts.
+
+| Unit | Commit | LUT4 | FF | Seed 1 MHz | Seed 2 MHz | Seed 3 MHz | Seed 4 MHz | Worst path |
+|---|---|---|---|---|---|---|---|---|
+| park_retry_manager | d96bb58 | 1,688 | 1,721 | 94.67 | 93.10 | 94.75 | 89.20 | ending decision into the status FIFO's count, 10.55 to 11.21 ns |
+| park_retry_manager | a1858eb | 1,704 | 1,725 | 107.35 | 105.31 | 101.96 | 110.17 | park RAM decoder into `head_op` (seeds 2 to 4), tag release into the tag FIFO's count (seed 1), 9.08 to 9.81 ns |
+| dispatch_scheduler | d96bb58, a1858eb | 892 | 627 | 137.12 | 139.80 | 148.08 | 146.78 | `last_slice` into the record register, 6.75 to 7.29 ns |
+| status_builder | d96bb58, a1858eb | 479 | 113 | 131.20 | 124.92 | 125.08 | 140.29 | round-robin mask into the output register's enable, 7.13 to 8.01 ns |
+| eng_trace | d96bb58 | 567 | 614 | 93.75 | 88.00 | 93.18 | 83.29 | modulo pick into the trace queues' counts, 10.67 to 12.01 ns |
+| eng_trace | a1858eb | 569 | 617 | 125.61 | 126.09 | 124.50 | 121.40 | pick into the output word, 7.93 to 8.24 ns |
+
+The scheduler and the status builder did not change and gave the same figures at both commits. The park manager also uses 8 DP16KD and 9 DPR16X4, the scheduler 80 DPR16X4 and the trace merge 112.
+
+At d96bb58 the check failed as it should:
+
+```
+build/engine/ooc/park_retry_manager_seed1.report.json     94.67      2366   1721       8  MISSES 100 MHz
+build/engine/ooc/park_retry_manager_seed4.report.json     89.20      2366   1721       8  MISSES 100 MHz
+make: *** [mk/engine.mk:150: engine-ooc] Error 1
+```
+
+At a1858eb every report meets 100 MHz:
+
+```
+build/engine/ooc/park_retry_manager_seed1.report.json    107.35      2372   1725       8  meets 100 MHz
+build/engine/ooc/park_retry_manager_seed2.report.json    105.31      2372   1725       8  meets 100 MHz
+build/engine/ooc/park_retry_manager_seed3.report.json    101.96      2372   1725       8  meets 100 MHz
+build/engine/ooc/park_retry_manager_seed4.report.json    110.17      2372   1725       8  meets 100 MHz
+```
+
+## Park manager
+
+We placed the park manager of acd4497 again on seed 1 with the same commands and got 95.73 MHz, on the path of all four misses at d96bb58. In the tape image of cf17214 on its committed seed the worst engine endpoint was the same FIFO count (`u_engine.u_park.u_status.stored`, 0.62 ns of slack at 75 MHz, runs/full-images-cf17214.md). The ending of a marked head tested `front_up`, `head_loaded`, `marked_any`, `pop`, `busy_pending` and `end_room` for each slice inside a priority loop. Yosys mapped that loop as a serial chain of ten mostly two-input LUTs, which then drove the status FIFO's write into its count adder:
+
+```
+Info:   clk-to-q  0.46  0.46 Source head_loaded_TRELLIS_FF_Q_2.Q
+Info:      logic  0.21  7.72 Source ev_link_error_LUT4_Z.F
+Info:      logic  0.21  8.38 Source u_status.write_LUT4_Z.F
+Info:      setup  0.00 11.21 Source u_status.stored_TRELLIS_FF_Q_3.DI
+Info: 3.81 ns logic, 7.41 ns routing
+```
+
+The fix (cf82130) keeps the decision's inputs in registers and writes the choice out flat:
+
+* `end_candidate` is a flag per slice for `head_loaded && marked_any`, registered from the next values of both.
+* `end_enable` is a single flag for room in the status FIFO and no busy status pending. It replaces `end_room`.
+* The slice is the lowest of `end_candidate & ~pop`, written as four and-terms. The decision is now three LUTs deep.
+* At a front loss, `marked_any` took the new count through its adder and a zero compare. It now compares the old count with the value that each step would bring to zero, so the compare runs beside the adder.
+
+The worst paths at a1858eb are the ECC decoder of the park RAM, from its output register into `head_op` (0.19 to 0.92 ns of slack), and the tag release (`ack_released != 0` into the tag FIFO's pop and count, 0.69 ns on seed 1). Neither was changed. The decoder sits inside `eng_ram`, and the tag release line is the target of the planted fault `ack_not_held` in tb/engine/plants.txt, so a registered flag there needs that row moved with it.
+
+## Trace merge
+
+The trace merge found its next source by counting from the last source modulo seven, and the pick fed every queue's pop and from there its count adder and flags, nine to ten LUTs. It now keeps the sources after the last one served as a registered mask and takes the lowest waiting source of the mask, or of all sources when the mask has none, which is the same order. The output word is an and-or of the queues by the one-hot pick (a1858eb). With no source waiting, the output register still loads the first queue's word, as before. The trace merge's output word was also the fourth worst engine endpoint of the tape image of cf17214 on its committed seed (`u_engine.u_trace.trace_data`, 0.94 ns of slack).
+
+## Checks of the changes
+
+Both changes were meant to give the same outputs in every clock. We checked this with SymbiYosys (smtbmc, yices) on scratch copies of the two files, which keep the old expressions beside the new ones under `FORMAL`. The assertions state that each new flag equals the old expression it stands for and that the new decision, slice, pop and output word equal the old ones. Both proofs pass by k-induction at depth 4 with every input free. Each was seen to fail once on a planted fault: a trace mask reset to all ones failed the base case, and a park ending that ignored slice 1 failed induction. The scratch copies are not in the repository.
+
+| Check | d96bb58 | cf82130 | a1858eb |
+|---|---|---|---|
+| `make engine-test` | 78 passed (commit message of d96bb58) | 78 passed | 78 passed |
+| k-induction against the old form | | pass | pass |
+| four-state run (`make tb-icarus` commands, scratch copy) | does not compile | | disk and tape PASS |
+
+## Failed or unchecked
+
+* `make tb-icarus` does not compile at d96bb58, in `status_builder.sv` line 82 (a part-select write on an element of an unpacked array by a loop index, from f1a43ac). We ran the four-state run of both images from the same commands in a scratch copy with the status builder of f1a43ac's parent, and both passed.
+* `make tb-test` was not run on these commits. The changes are cycle-equivalent by the proofs above.
+* A bounded side-by-side comparison of the whole old and new park manager, with the engine's pop contract assumed, was stopped after 8 clocks of depth because the four 1,024-word tag FIFOs made it slow.
+* The ports are not timed out of context. The register slices (`eng_skid`) were not placed alone.
+* The park manager's margin on seed 3 is 0.19 ns, on the RAM decoder path that this work did not touch.
