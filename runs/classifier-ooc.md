@@ -333,3 +333,70 @@ The tb-test runs were made on copies of each commit's tree with the suite at one
 - The resume fix was found by reading. The top-level test `admit_order`, written to fail on the design before it, passes at the tip.
 - A pick stage that registered the decoded map word was tried and not committed (three tb_classifier cases wait a fixed number of clocks, see above). The unregistered map read of 55163f1 lost 16 MHz on seed 1 and was undone in e3698f8, and run 25 was not run on seed 2.
 - The four-state run keeps `ACKS(0)` in CI, and the register slice alone (with the old classifier) was not run.
+
+# Seeds 1 to 4 at d96bb58
+
+The classifier's RTL has not changed since c6ae5f2 (23ef08e with the merges of the testbench's delivery tap and of the slice branch's tag check bits), but the engine FIFO it uses for its op, direct and token queues took registered zero, one and full flags in d96bb58. We ran `make classifier-ooc CLASSIFIER_SEEDS="1 2 3 4"` at d96bb58, which places each image on the four seeds side by side with the target's options. No classifier RTL was changed in this round.
+
+## Runs
+
+| Image | FIFO | LUT4 | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Mean |
+|---|---|---|---|---|---|---|---|---|
+| disk | 23ef08e, `make classifier-ooc` | 8,963 | 5,125 | 100.39 | 101.03 | not run | not run | |
+| tape | 23ef08e, `make classifier-ooc` | 8,993 | 5,125 | 102.24 | 102.67 | not run | not run | |
+| disk | d96bb58 | 9,082 | 5,155 | 91.28 | 100.90 | 100.47 | 100.43 | 98.27 |
+| tape | d96bb58 | 9,089 | 5,155 | 103.69 | 106.01 | 106.75 | 97.84 | 103.57 |
+| disk | 844535d, classifier of d96bb58 | 8,967 | 5,125 | 101.84 | 99.38 | 93.65 | 101.24 | 99.03 |
+| tape | 844535d, classifier of d96bb58 | 9,058 | 5,125 | 93.08 | 102.16 | 102.53 | 104.09 | 100.47 |
+
+LUT4 and FF are the Yosys counts, and every run used 26 DP16KD and 345 DPR16X4. The last two rows were made from a scratch script with the same Yosys and nextpnr commands, with `eng_fifo.sv` taken from 844535d, the commit before d96bb58, so that they differ from the d96bb58 rows in the FIFO alone.
+
+The check fails at d96bb58:
+
+```
+build/classifier/ooc/disk_seed1.json         91.28     11728   5155      26  MISSES 100 MHz
+build/classifier/ooc/disk_seed2.json        100.90     11728   5155      26  meets 100 MHz
+build/classifier/ooc/disk_seed3.json        100.47     11728   5155      26  meets 100 MHz
+build/classifier/ooc/disk_seed4.json        100.43     11728   5155      26  meets 100 MHz
+build/classifier/ooc/tape_seed1.json        103.69     11737   5155      26  meets 100 MHz
+build/classifier/ooc/tape_seed2.json        106.01     11737   5155      26  meets 100 MHz
+build/classifier/ooc/tape_seed3.json        106.75     11737   5155      26  meets 100 MHz
+build/classifier/ooc/tape_seed4.json         97.84     11737   5155      26  MISSES 100 MHz
+make: *** [mk/classifier.mk:21: classifier-ooc] Error 1
+```
+
+## Worst paths
+
+The two misses end in the action stage's distance from the next expected CCW, the group that had 0.04 ns to spare at 23ef08e:
+
+```
+disk seed 1
+ 1.    10.95   -0.95  act_k_ahead_TRELLIS_FF_Q_1.DI
+ 2.    10.19   -0.19  act_next_low_TRELLIS_FF_Q_2.DI
+ 3.    10.15   -0.15  drain_bus_op_TRELLIS_FF_Q_100.DI
+tape seed 4
+ 1.    10.22   -0.22  act_k_ahead_TRELLIS_FF_Q_9.DI
+ 2.     9.84    0.16  read_ox_match_TRELLIS_FF_Q.DI
+ 3.     9.77    0.23  cur_valid_TRELLIS_FF_Q_5.DI
+```
+
+On disk seed 1 the path starts at the read stage's one-hot window, runs through five LUTs of the window-flag reductions (`read_hot & next_k_set`, `read_hot & next_k_one`) and the select that uses them, and then crosses 3.01 ns of routing to the final select:
+
+```
+Info:   clk-to-q  0.46  0.46 Source read_hot_TRELLIS_FF_Q_15.Q
+Info:    routing  3.01  8.12 Net done_zero_LUT4_A_D_LUT4_Z_C[0] (96,37) -> (67,57)
+Info:      setup  0.00 10.95 Source act_k_ahead_TRELLIS_FF_Q_1.DI
+Info: 2.33 ns logic, 8.62 ns routing
+```
+
+In the six runs that meet, the worst group is `act_k_ahead`, `act_rob_row`, `passed` or `exe_is_next`, with 0.04 to 0.63 ns of slack.
+
+## What the runs show
+
+The classifier meets 100 MHz on six of eight runs with either FIFO (two misses with the FIFO of d96bb58, three with the FIFO before it), and its seeds spread by 8 to 11 MHz. The misses at d96bb58 do not run through a FIFO, and the old FIFO misses on other seeds by as much, so we read the change of seeds 1 and 2 since 23ef08e as placement spread rather than an effect of d96bb58. The d96bb58 FIFO adds 115 LUT4 and 30 FF to the disk classifier. The margin that seeds 1 and 2 showed at 23ef08e does not hold across seeds, and the next step is the path above: the flag reductions and the forwarding test of the read stage could be registered in the lookup stage, so that the final select into `act_k_ahead` starts from flip-flops.
+
+## Failed or unchecked
+
+- `make classifier-ooc` fails at d96bb58 on disk seed 1 and tape seed 4. The target's own list is seeds 1 and 2, and with that list it fails on disk seed 1 alone.
+- The classifier was not changed, and no fix was tried in this round.
+- The runs with the older FIFO come from a scratch script, not from the target, and their worst paths were not listed.
