@@ -266,6 +266,7 @@ module park_retry_manager (
   logic [3:0]                  ack_valid, ack_pop, ack_full, ack_push, ack_ready, ack_fix, ack_fail;
   logic [3:0][9:0]             ack_slot;
   logic [3:0][ACK_COUNT_W-1:0] ack_count, ack_released, ack_marked;
+  logic [3:0]                  ack_release_any;   // ack_released != 0
 
   for (genvar s = 0; s < 4; s++) begin : g_ack
     eng_fifo #(.DEPTH(SLOTS_PER_SLICE), .WIDTH(TAG_CODE_W), .ECC(1'b0), .PIPELINED(1'b1)) u_ack (
@@ -277,19 +278,24 @@ module park_retry_manager (
     eng_ecc_dec #(.WIDTH(SLOT_W), .CHECK(TAG_CHECK)) u_ack_decode (
       .code(ack_head[s]), .data(ack_slot[s]), .corrected(ack_fix[s]), .uncorrectable(ack_fail[s]));
     assign ack_push[s]  = ft_ack_valid && ft_ack_tag[11:10] == 2'(s);
-    assign ack_ready[s] = ack_valid[s] && ack_released[s] != '0;
+    assign ack_ready[s] = ack_valid[s] && ack_release_any[s];
 
     // The tags counted at one release flag are released at the next.
+    // The zero test of the released count is registered beside it, from the old counts and the pop,
+    // so the pop of the tag FIFO does not wait for an 11-bit compare.
     always_ff @(posedge clk)
       if (rst) begin
-        ack_released[s] <= '0;
-        ack_marked[s]   <= '0;
+        ack_released[s]    <= '0;
+        ack_marked[s]      <= '0;
+        ack_release_any[s] <= 1'b0;
       end else if (inbound_quiet) begin
-        ack_released[s] <= ack_marked[s] - ACK_COUNT_W'(ack_pop[s]);
-        ack_marked[s]   <= ack_count[s] - ACK_COUNT_W'(ack_pop[s]);
+        ack_released[s]    <= ack_marked[s] - ACK_COUNT_W'(ack_pop[s]);
+        ack_marked[s]      <= ack_count[s] - ACK_COUNT_W'(ack_pop[s]);
+        ack_release_any[s] <= ack_pop[s] ? ack_marked[s] != ACK_COUNT_W'(1) : ack_marked[s] != '0;
       end else if (ack_pop[s]) begin
-        ack_released[s] <= ack_released[s] - 1'b1;
-        ack_marked[s]   <= ack_marked[s] - 1'b1;
+        ack_released[s]    <= ack_released[s] - 1'b1;
+        ack_marked[s]      <= ack_marked[s] - 1'b1;
+        ack_release_any[s] <= ack_released[s] != ACK_COUNT_W'(1);
       end
   end
 
