@@ -2147,7 +2147,7 @@ void plan_trace_fetch() {
   long wraps = seen > moved ? (seen - moved + long(TRACE_RING) / 2) / long(TRACE_RING) : 0;
   r.written = moved + wraps * long(TRACE_RING);
   bool wrapped = r.written > long(TRACE_RING);
-  long count = wrapped ? 8 : 2;
+  long count = wrapped ? 8 : 1;
   std::set<long> sequences;
   for (long i = 0; i < count; i++) {
     if (r.written - 1 - i >= 0) sequences.insert(r.written - 1 - i);

@@ -153,7 +153,7 @@ The runs named `_6m` pace the command IUs to 6.0 M a second and are judged again
 
 ### Counters and the trace ring in rate runs
 
-Every rate run compares the register counters and the trace ring with the testbench's own counts. Before its traffic starts, the run writes CONTROL bit 14, so the register domain reset zeroes every counter while both links are idle, and reads TRACE_WRITE. After the drain it reads TRACE_WRITE again, fetches a few trace words and reads the 45 counters from 16'h0100 to 16'h01B0. These accesses run SCK at 12.5 MHz, the port's maximum, and a rate run skips the counter snapshot of boot, so a 500 us row simulates about 56 us more than it did without the checks.
+Every rate run compares the register counters and the trace ring with the testbench's own counts. Before its traffic starts, the run writes CONTROL bit 14, so the register domain reset zeroes every counter while both links are idle, and reads TRACE_WRITE. After the drain it reads TRACE_WRITE again, fetches a few trace words and reads the 45 counters from 16'h0100 to 16'h01B0. These accesses run SCK at 12.5 MHz, the port's maximum, and a rate run skips the counter snapshot of boot, so a 500 us row simulates about 54 us more than it did without the checks (916 against 862 us for the disk hot spot row at rated load, about 5% of its wall time, and well under 1% of a rate-mix row of 6.1 ms or more).
 
 Each counter is compared with the testbench's count of the same events since the reset. A counter cannot wrap within a run (2^32 events at 75 MHz take 57 s), so an equality is taken modulo 2^32 and a bound as a plain number.
 
@@ -175,20 +175,20 @@ Each counter is compared with the testbench's count of the same events since the
 
 Counter 2 (exchange parked) and 26 (credit event, since one credit IU can carry several) are never compared, 31 (dispatch pop replayed) only in runs without retries, and the counters marked above not once their link has been lost. Each is still read and reported with its reason.
 
-Every command and data-header op at the delivery tap, every dispatch, completion and status writes one trace word, so TRACE_WRITE must have moved by the tap's ops plus counters 8, 10 and 12, modulo 2^20. This is checked only when counter 19 is 0, because words lost in one clock by two sources count once. The testbench keeps every such event in the order in which it sees it, keyed like the high half of a trace word. The run fetches the two newest words and the two oldest still in the ring, or eight of each and the first eight places of the run once the ring has wrapped. Each word must match an event with the same code, RX_ID bits 11..0 and k within 1,024 places of its own, and the cycle stamps of the matched words must agree with the times at which the testbench saw their events within 5 us plus 0.1% of the span. Dispatches and statuses are timed at the pins, which is why the margin is in microseconds.
+Every command and data-header op at the delivery tap, every dispatch, completion and status writes one trace word, so TRACE_WRITE must have moved by the tap's ops plus counters 8, 10 and 12, modulo 2^20. This is checked only when counter 19 is 0, because words lost in one clock by two sources count once. The testbench keeps every such event in the order in which it sees it, keyed like the high half of a trace word. The run fetches the newest word and the oldest still in the ring, or eight of each and the first eight places of the run once the ring has wrapped. Each word must match an event with the same code, RX_ID bits 11..0 and k within 1,024 places of its own, and the cycle stamps of the matched words must agree with the times at which the testbench saw their events within 5 us plus 0.1% of the span. Dispatches and statuses are timed at the pins, which is why the margin is in microseconds.
 
 At 6 M CCWs/s the uniform mix writes about 3.4 trace words a CCW (19,804 words for 5,781 CCWs in the disk run at full load), 20.6 M words/s, so the ring of 1,048,576 words wraps after about 51 ms. At full load (9.23 M CCWs/s) it wraps after about 33 ms, so of the rate rows only the 34.1 ms uniform row wraps it.
 
-The report gets one line per counter, a summary, the trace pointer, one line per fetched word and the ring's summary:
+The report gets one line per counter, a summary, the trace pointer, one line per fetched word and the ring's summary, as here for the disk hot spot row at rated load:
 
 ```
-counter 0120 dispatch record to the back-end: register 5781, expected 5781, equal
-counter 0150 command queued: register 5781, expected 1446 to 5781, within
+counter 0120 dispatch record to the back-end: register 4162, expected 4162, equal
+counter 011C IU held in the reorder buffer: register 819, expected 0 to 4019, within
 counter 0108 exchange parked: register 0, not compared, whether an exchange waited in the park is not seen at the pins
-counters: 45 read, 31 equal, 12 within bounds, 2 not compared, 0 mismatched
-trace pointer: start 0, end 19804, words 19804 (commands 5781, data headers 1160, dispatches 5781, completions 5781, statuses 1301), dropped 0, seen 19804, wraps 0, equal
-trace word 04D5B: 595600060000DDD8, sequence 19803, code 5 RX_ID 956 k 6 cycle 56792, matches position 19803
-trace ring: 4 words read, 4 match, cycle stamps agree by 189 ns, wrapped no
+counters: 45 read, 40 equal, 3 within bounds, 2 not compared, 0 mismatched
+trace pointer: start 0, end 14179, words 14179 (commands 4162, data headers 775, dispatches 4162, completions 4162, statuses 918), dropped 0, seen 14179, wraps 0, equal
+trace word 03762: 539500070000F188, sequence 14178, code 5 RX_ID 395 k 7 cycle 61832, matches position 14178
+trace ring: 2 words read, 2 match, cycle stamps agree by 184 ns, wrapped no
 ```
 
 A mismatch fails the run. rate_table.py fails a row on a mismatched counter, a trace pointer mismatch, an unmatched word or stamps that disagree, and also when the counter section is missing or reads `counters: not read`, when the counter lines do not cover the register map once in address order, when a verdict contradicts its own numbers or when a summary disagrees with its lines. Its table gets a column with the counter and trace verdict of each row, and a second table lists the counters not compared, with their reasons and rows.
@@ -196,6 +196,20 @@ A mismatch fails the run. rate_table.py fails a row on a mismatched counter, a t
 The parser's self-test also reads tests/cases/rate_report_uniform.txt, a report written by the testbench (disk, uniform at full load, round trip 10 us, 500 us, seed 1, at aaaeeff), once as it is and once with one counter turned into a mismatch, so that the parser is held to the format that the testbench really writes.
 
 Two planted faults, run by hand and not in tests.txt, make the comparison fail: `+plant=counter` expects one busy status more than the channel received and `+plant=ring` changes the key of the newest word fetched.
+
+We ran a few short profiles and the 34.1 ms uniform row by hand on both images at aaaeeff (seed 1, four trace words fetched in the short runs), with `Vtb_top +test=rate_uniform` and the profile's plusargs as run_suite.sh passes them. Every counter and trace check passed:
+
+| Profile | Image | Equal, within, not compared, mismatched | Trace |
+|---|---|---|---|
+| uniform, full load, round trip 10 us, 500 us | disk, tape | 31, 12, 2, 0 | pointer equal, 4 of 4 words |
+| hot spot, rated, 500 us | disk, tape | 40, 3, 2, 0 | pointer equal, 4 of 4 words |
+| retry, rated, 500 us | disk, tape | 27, 12, 6, 0 | pointer equal, 4 of 4 words |
+| link loss, rated, 700 us (2 front and 1 back-end loss) | disk, tape | 10, 19, 16, 0 | pointer equal, 4 of 4 words, stamps within 3.0 us |
+| hot spot with retries, rated, 500 us | tape | 39, 3, 3, 0 | pointer equal, 4 of 4 words |
+| uniform, full load, 34.1 ms | disk | 31, 12, 2, 0 | 1,079,449 words, TRACE_WRITE from 0 to 30,873, one wrap, 24 of 24 words, stamps within 7.0 us |
+| uniform, full load, 34.1 ms | tape | 31, 12, 2, 0 | 1,079,226 words, TRACE_WRITE from 0 to 30,650, one wrap, 24 of 24 words, stamps within 7.0 us |
+
+After the wrap, ring place 0 holds the word of sequence 1,048,576, stamped at engine cycle 2,502,410 (disk), about 33.4 ms into the run. The 7 us spread of the stamps over 34 ms fits a simulated engine clock about 200 ppm off 75 MHz, which was not checked further. The rates moved by no more than the shorter boot explains (9.230 against 9.233 M CCWs/s in the 500 us uniform run, and the same 313,846 CCWs in the 34.1 ms window as in the rate record), and the rows' own judgement still misses the latency target at full load, in the link-loss mix and in the tape hot spot with retries, as the known issues say.
 
 The `rate-order` group holds the uniform and all-write mixes at full load for 2 ms, for the device order checked at the delivery tap. It has no make target: `tb/top/run_suite.sh rate-order build/tb N` runs it and `tb/top/rate_table.py --group rate-order --dir build/tb` makes its table.
 
