@@ -209,6 +209,8 @@ We ran a few short profiles and the 34.1 ms uniform row by hand on both images a
 | uniform, full load, 34.1 ms | disk | 31, 12, 2, 0 | 1,079,449 words, TRACE_WRITE from 0 to 30,873, one wrap, 24 of 24 words, stamps within 7.0 us |
 | uniform, full load, 34.1 ms | tape | 31, 12, 2, 0 | 1,079,226 words, TRACE_WRITE from 0 to 30,650, one wrap, 24 of 24 words, stamps within 7.0 us |
 
+At ddcf4c6 we ran twelve more 500 us rows through run_suite.sh and rate_table.py with a `TESTS=` list, to cover the rules that the rows above leave alone: hot spot with long chains at full load (round trip 10 us on both images, 2 us on disk), uniform with long chains (disk), out-of-order and retry with back-end XOFF at rated load (both images), hot device shared (disk), all-write and hot spot with retries at full load (tape), and hot spot at full load (disk). All twelve runs passed with 0 mismatched counters and both trace words matched. The long chains end with aborts at the end of the window, so those rows compare 33 (hot spot) and 28 (uniform) counters exactly.
+
 After the wrap, ring place 0 holds the word of sequence 1,048,576, stamped at engine cycle 2,502,410 (disk), about 33.4 ms into the run. The 7 us spread of the stamps over 34 ms fits a simulated engine clock about 200 ppm off 75 MHz, which was not checked further. The rates moved by no more than the shorter boot explains (9.230 against 9.233 M CCWs/s in the 500 us uniform run, and the same 313,846 CCWs in the 34.1 ms window as in the rate record), and the rows' own judgement still misses the latency target at full load, in the link-loss mix and in the tape hot spot with retries, as the known issues say.
 
 The `rate-order` group holds the uniform and all-write mixes at full load for 2 ms, for the device order checked at the delivery tap. It has no make target: `tb/top/run_suite.sh rate-order build/tb N` runs it and `tb/top/rate_table.py --group rate-order --dir build/tb` makes its table.
