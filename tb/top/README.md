@@ -153,7 +153,7 @@ The runs named `_6m` pace the command IUs to 6.0 M a second and are judged again
 
 ### Counters and the trace ring in rate runs
 
-Every rate run compares the register counters and the trace ring with the testbench's own counts. Before its traffic starts, the run writes CONTROL bit 14, so the register domain reset zeroes every counter while both links are idle, and reads TRACE_WRITE. After the drain it reads TRACE_WRITE again, fetches a few trace words and reads the 45 counters from 16'h0100 to 16'h01B0. These accesses run SCK at 12.5 MHz, the port's maximum, and a rate run skips the counter snapshot of boot, so a 500 us row simulates about 54 us more than it did without the checks (916 against 862 us for the disk hot spot row at rated load, about 5% of its wall time, and well under 1% of a rate-mix row of 6.1 ms or more).
+Every rate run compares the register counters and the trace ring with the testbench's own counts. Before its traffic starts, the run writes CONTROL bit 14, so the register domain reset zeroes every counter while both links are idle, and reads TRACE_WRITE. After the drain it reads TRACE_WRITE again, fetches a few trace words and reads the 45 counters from 16'h0100 to 16'h01B0. These accesses run SCK at 12.5 MHz, the port's maximum, and a rate run skips the counter snapshot of boot, so a 500 us row simulates about 54 us more than it did without the checks (916 against 862 us for the disk hot spot row at rated load, 6% more, and 47.4 against 45.3 s wall in runs one after the other, so well under 1% of a rate-mix row of 6.1 ms or more).
 
 Each counter is compared with the testbench's count of the same events since the reset. A counter cannot wrap within a run (2^32 events at 75 MHz take 57 s), so an equality is taken modulo 2^32 and a bound as a plain number.
 
@@ -164,7 +164,7 @@ Each counter is compared with the testbench's count of the same events since the
 | 12 status, 13 credit, 14 retry IU sent | IUs received by the channel. After a front loss at least those |
 | 5 header drop, 6 order drop, 30 slice drop | 0, and for 6 the commands sent over the credit, unless an exchange ended early or the front link was lost |
 | 4 parked exchange ended by a loss, 11 completion or record dropped, 15 outbound IU discarded | 0 while the link concerned stayed up |
-| 7 IU held in the reorder buffer | at most the credited IUs. An IU that follows its predecessor within a few clocks is held as well, so in-order traffic holds most of them (4,598 of 5,718 in the disk uniform run at full load) |
+| 7 IU held in the reorder buffer | at most the credited IUs. An IU that follows its predecessor within a few clocks is held as well, so in-order traffic holds most of them (4,522 of 5,640 in the disk uniform run at full load at aaaeeff) |
 | 16 to 19 | 0 |
 | 20 to 25 and 27 to 29, ORed over the slices | the same events at the delivery tap, the back-end agent or the channel. Equal when every exchange of the run sat in one slice, otherwise between a quarter of that count and the count |
 | CRC and framing errors of a link | 0 when nothing was injected and the link stayed up |
@@ -209,9 +209,9 @@ We ran a few short profiles and the 34.1 ms uniform row by hand on both images a
 | uniform, full load, 34.1 ms | disk | 31, 12, 2, 0 | 1,079,449 words, TRACE_WRITE from 0 to 30,873, one wrap, 24 of 24 words, stamps within 7.0 us |
 | uniform, full load, 34.1 ms | tape | 31, 12, 2, 0 | 1,079,226 words, TRACE_WRITE from 0 to 30,650, one wrap, 24 of 24 words, stamps within 7.0 us |
 
-At ddcf4c6 we ran twelve more 500 us rows through run_suite.sh and rate_table.py with a `TESTS=` list, to cover the rules that the rows above leave alone: hot spot with long chains at full load (round trip 10 us on both images, 2 us on disk), uniform with long chains (disk), out-of-order and retry with back-end XOFF at rated load (both images), hot device shared (disk), all-write and hot spot with retries at full load (tape), and hot spot at full load (disk). All twelve runs passed with 0 mismatched counters and both trace words matched. The long chains end with aborts at the end of the window, so those rows compare 33 (hot spot) and 28 (uniform) counters exactly.
+After the wrap, ring place 0 holds the word of sequence 1,048,576, stamped at engine cycle 2,502,410 (disk), about 33.4 ms into the run. The 7 us spread of the stamps over 34 ms fits a simulated engine clock about 200 ppm off 75 MHz, which was not checked further. The rates moved by no more than the shorter boot explains (9.230 against 9.233 M CCWs/s in the 500 us uniform run, and the same 313,846 CCWs in the 34.1 ms window as in the rate record), and the rows' own judgement still misses the latency target at full load and in the out-of-order and link-loss mixes, and the rate in the tape hot spot with retries, as the known issues say.
 
-After the wrap, ring place 0 holds the word of sequence 1,048,576, stamped at engine cycle 2,502,410 (disk), about 33.4 ms into the run. The 7 us spread of the stamps over 34 ms fits a simulated engine clock about 200 ppm off 75 MHz, which was not checked further. The rates moved by no more than the shorter boot explains (9.230 against 9.233 M CCWs/s in the 500 us uniform run, and the same 313,846 CCWs in the 34.1 ms window as in the rate record), and the rows' own judgement still misses the latency target at full load, in the link-loss mix and in the tape hot spot with retries, as the known issues say.
+At ddcf4c6 we ran twelve more 500 us rows through run_suite.sh and rate_table.py with a `TESTS=` list, to cover the rules that the rows above leave alone: hot spot with long chains at full load (round trip 10 us on both images, 2 us on disk), uniform with long chains (disk), out-of-order and retry with back-end XOFF at rated load (both images), hot device shared (disk), all-write and hot spot with retries at full load (tape), and hot spot at full load (disk). All twelve runs passed with 0 mismatched counters and both trace words matched. The long chains end with aborts at the end of the window, so those rows compare 33 (hot spot) and 28 (uniform) counters exactly.
 
 The `rate-order` group holds the uniform and all-write mixes at full load for 2 ms, for the device order checked at the delivery tap. It has no make target: `tb/top/run_suite.sh rate-order build/tb N` runs it and `tb/top/rate_table.py --group rate-order --dir build/tb` makes its table.
 
