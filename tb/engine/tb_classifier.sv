@@ -57,6 +57,7 @@ module tb_classifier;
   slice_op_t    delivered [4][$];
   slice_event_t statuses [$];
   int           count_header_drop, count_order_drop, count_held, count_parked, count_busy, count_admitted;
+  int           count_accepted;
 
   always @(posedge clk) begin
     for (int s = 0; s < 4; s++)
@@ -68,6 +69,7 @@ module tb_classifier;
     count_parked      += int'(ev_parked);
     count_busy        += int'(ev_busy);
     count_admitted    += int'(ev_admitted);
+    count_accepted    += int'(ev_accepted);
   end
 
   // IU BUILDERS
@@ -533,6 +535,104 @@ module tb_classifier;
                         delivered[2][i].buffer));
     end
     finish_case("held_iu_window_release");
+
+    // A window token of slice 0 waits in the token queue behind a direct op of the stopped slice 3.
+    // Meanwhile its window is released and given to another exchange, whose next expected command then
+    // arrives in order behind a FIRST command of the same device. The old token must not drain the new
+    // owner's command ahead of that FIRST command.
+    begin
+      int slot_old, slot_new, accepted_before;
+      logic [15:0] passed_before;
+      admit(1200, 16'h8A01, slot_old);
+      admit(1204, 16'h8A02, slot_new);
+      window(0, 1'b1, 9, slot_old);
+      idle(10);
+      for (int s = 0; s < 4; s++) delivered[s].delete();
+      count_order_drop = 0;
+      passed_before   = dut.passed;
+      accepted_before = count_accepted;
+
+      @(negedge clk) op_ready[3] = 1'b0;
+      for (int i = 0; i < 20; i++) send(cmd_iu(1, 0, 0, 0, 16'h8300 + i, 16'hFFFF, 4 * (300 + i) + 3, 1'b1, 1'b0, i), 40);
+      idle(20);
+
+      send(cmd_iu(0, 0, 1, 9, 16'h8A01, {2'd0, 10'(slot_old)}, 1200, 1'b1, 1'b0, 32'h0BAD_0001), 40);
+      idle(10);
+      window(0, 1'b0, 9, slot_old);
+      window(0, 1'b1, 9, slot_new);
+      idle(10);
+      send(cmd_iu(1, 0, 0, 0, 16'h8A03, 16'hFFFF, 1204, 1'b1, 1'b0, 32'h600D_0C00), 40);
+      send(cmd_iu(0, 0, 1, 9, 16'h8A02, {2'd0, 10'(slot_new)}, 1204, 1'b1, 1'b0, 32'h600D_0B01), 40);
+      idle(20);
+      check(delivered[0].size() == 0, $sformatf("%0d ops reached slice 0 while the token queue was held", delivered[0].size()));
+
+      @(negedge clk) op_ready[3] = 1'b1;
+      idle(200);
+      check(delivered[3].size() == 20, $sformatf("%0d first commands in slice 3, expected 20", delivered[3].size()));
+      check(delivered[0].size() == 2, $sformatf("%0d ops in slice 0, expected 2", delivered[0].size()));
+      foreach (delivered[0][i])
+        $display("  slice 0 op %0d: ox %04h slot %0d k %0d first %0d credited %0d buffer %08h", i, delivered[0][i].ox_id,
+                 delivered[0][i].slot, delivered[0][i].ccw_index, delivered[0][i].first, delivered[0][i].credited,
+                 delivered[0][i].buffer);
+      if (delivered[0].size() == 2) begin
+        check(delivered[0][0].first && delivered[0][0].ox_id == 16'h8A03, "FIRST command of the same device delivered first");
+        check(delivered[0][1].credited && delivered[0][1].slot == 10'(slot_new) && delivered[0][1].ccw_index == 1 &&
+              delivered[0][1].buffer == 32'h600D_0B01, "then command 1 of the window's new owner");
+      end
+      foreach (delivered[0][i]) check(delivered[0][i].buffer != 32'h0BAD_0001, "released exchange's command delivered");
+      check(dut.quiet && 16'(dut.passed - passed_before) == 16'(count_accepted - accepted_before),
+            $sformatf("passed %0d of %0d accepted IUs", 16'(dut.passed - passed_before), count_accepted - accepted_before));
+    end
+    finish_case("queued_token_window_reassigned");
+
+    // The same with the old token already at the head and draining, held only by the room of its own
+    // slice's op FIFO while the window changes hands.
+    begin
+      int slot_old, slot_new, accepted_before;
+      logic [15:0] passed_before;
+      bit waiting;
+      admit(1208, 16'h8B01, slot_old);
+      admit(1212, 16'h8B02, slot_new);
+      window(0, 1'b1, 10, slot_old);
+      idle(10);
+      for (int s = 0; s < 4; s++) delivered[s].delete();
+      count_order_drop = 0;
+      passed_before   = dut.passed;
+      accepted_before = count_accepted;
+
+      @(negedge clk) op_ready[0] = 1'b0;
+      for (int i = 0; i < 12; i++) send(cmd_iu(1, 0, 0, 0, 16'h8400 + i, 16'hFFFF, 4 * (320 + i), 1'b1, 1'b0, i), 40);
+      idle(20);
+
+      send(cmd_iu(0, 0, 1, 10, 16'h8B01, {2'd0, 10'(slot_old)}, 1208, 1'b1, 1'b0, 32'h0BAD_0002), 40);
+      idle(30);
+      waiting = dut.active && dut.drain_window == 6'({2'd0, 4'd10});
+      check(waiting, "token of window 10 waiting in its drain");
+      window(0, 1'b0, 10, slot_old);
+      window(0, 1'b1, 10, slot_new);
+      idle(10);
+      send(cmd_iu(1, 0, 0, 0, 16'h8B03, 16'hFFFF, 1212, 1'b1, 1'b0, 32'h600D_0F00), 40);
+      send(cmd_iu(0, 0, 1, 10, 16'h8B02, {2'd0, 10'(slot_new)}, 1212, 1'b1, 1'b0, 32'h600D_0E01), 40);
+      idle(20);
+      check(delivered[0].size() == 0, $sformatf("%0d ops taken by the stopped slice 0", delivered[0].size()));
+
+      @(negedge clk) op_ready[0] = 1'b1;
+      idle(200);
+      check(delivered[0].size() == 14, $sformatf("%0d ops in slice 0, expected 14", delivered[0].size()));
+      for (int i = 12; i < delivered[0].size(); i++)
+        $display("  slice 0 op %0d: ox %04h slot %0d k %0d first %0d credited %0d buffer %08h", i, delivered[0][i].ox_id,
+                 delivered[0][i].slot, delivered[0][i].ccw_index, delivered[0][i].first, delivered[0][i].credited,
+                 delivered[0][i].buffer);
+      if (delivered[0].size() == 14) begin
+        check(delivered[0][12].first && delivered[0][12].ox_id == 16'h8B03, "FIRST command of the same device delivered first");
+        check(delivered[0][13].credited && delivered[0][13].slot == 10'(slot_new) && delivered[0][13].ccw_index == 1 &&
+              delivered[0][13].buffer == 32'h600D_0E01, "then command 1 of the window's new owner");
+      end
+      foreach (delivered[0][i]) check(delivered[0][i].buffer != 32'h0BAD_0002, "released exchange's command delivered");
+      check(dut.quiet && 16'(dut.passed - passed_before) == 16'(count_accepted - accepted_before),
+            $sformatf("passed %0d of %0d accepted IUs", 16'(dut.passed - passed_before), count_accepted - accepted_before));
+    end
+    finish_case("draining_token_window_reassigned");
 
     @(negedge clk) back_up = 1'b0;
     idle(30);
