@@ -634,6 +634,65 @@ module tb_classifier;
     end
     finish_case("draining_token_window_reassigned");
 
+    // A drain of window 11 stops for room in the middle of its held commands. The window is released and
+    // given to another exchange, whose command at the drain's position arrives early and is held. When
+    // room returns, the drain must not deliver that command ahead of the new owner's earlier ones.
+    begin
+      int slot_old, slot_new, position, late_k, accepted_before;
+      logic [15:0] passed_before;
+      bit stopped;
+      admit(1216, 16'h8C01, slot_old);
+      admit(1220, 16'h8C02, slot_new);
+      window(0, 1'b1, 11, slot_old);
+      idle(10);
+      for (int s = 0; s < 4; s++) delivered[s].delete();
+      passed_before   = dut.passed;
+      accepted_before = count_accepted;
+
+      @(negedge clk) op_ready[0] = 1'b0;
+      for (int i = 0; i < 9; i++) send(cmd_iu(1, 0, 0, 0, 16'h8500 + i, 16'hFFFF, 4 * (340 + i), 1'b1, 1'b0, i), 40);
+      idle(20);
+      for (int k = 2; k <= WINDOW; k++)
+        send(cmd_iu(0, 0, k, 11, 16'h8C01, {2'd0, 10'(slot_old)}, 1216, 1'b1, 1'b0, 32'h0BAD_0100 + k), 40);
+      send(cmd_iu(0, 0, 1, 11, 16'h8C01, {2'd0, 10'(slot_old)}, 1216, 1'b1, 1'b0, 32'h0BAD_0101), 40);
+      idle(30);
+      stopped  = dut.active && !dut.drain_first && dut.drain_window == 6'({2'd0, 4'd11});
+      position = int'(dut.drain_k) % WINDOW;
+      check(stopped, "drain of window 11 stopped for room after its first entry");
+
+      window(0, 1'b0, 11, slot_old);
+      window(0, 1'b1, 11, slot_new);
+      idle(10);
+      late_k = position < 2 ? position + WINDOW : position;
+      send(cmd_iu(0, 0, late_k, 11, 16'h8C02, {2'd0, 10'(slot_new)}, 1220, 1'b1, 1'b0, 32'h600D_1000 + late_k), 40);
+      idle(20);
+      @(negedge clk) op_ready[0] = 1'b1;
+      idle(100);
+      foreach (delivered[0][i])
+        check(delivered[0][i].ox_id != 16'h8C02, $sformatf("op %0d is k %0d of the new owner before its k 1 was sent", i,
+                                                           delivered[0][i].ccw_index));
+
+      for (int k = 1; k < late_k; k++)
+        send(cmd_iu(0, 0, k, 11, 16'h8C02, {2'd0, 10'(slot_new)}, 1220, 1'b1, 1'b0, 32'h600D_1000 + k), 40);
+      idle(60);
+      begin
+        int expected;
+        expected = 1;
+        foreach (delivered[0][i])
+          if (delivered[0][i].ox_id == 16'h8C02) begin
+            check(delivered[0][i].ccw_index == 16'(expected) && delivered[0][i].slot == 10'(slot_new) &&
+                  delivered[0][i].buffer == 32'h600D_1000 + expected,
+                  $sformatf("new owner's op is k %0d buffer %08h, expected k %0d", delivered[0][i].ccw_index,
+                            delivered[0][i].buffer, expected));
+            expected++;
+          end
+        check(expected == late_k + 1, $sformatf("%0d commands of the new owner delivered, expected %0d", expected - 1, late_k));
+      end
+      check(dut.quiet && 16'(dut.passed - passed_before) == 16'(count_accepted - accepted_before),
+            $sformatf("passed %0d of %0d accepted IUs", 16'(dut.passed - passed_before), count_accepted - accepted_before));
+    end
+    finish_case("stopped_drain_window_reassigned");
+
     @(negedge clk) back_up = 1'b0;
     idle(30);
     for (int s = 0; s < 4; s++) check(delivered[s].size() == 1 && delivered[s][0].kind == OP_BACK_LOSS, "back loss op");
