@@ -643,7 +643,13 @@ module iu_classifier #(
   // leaves a token in one queue. A direct token releases the next direct op. A window token drains its
   // own entry and then the entries that were held waiting for it, and stops at an entry that has a token
   // of its own.
+  // A window can be released and given to another exchange while one of its tokens waits in the queue
+  // or in its drain. Each token therefore carries the slot that held the window when it was made, and
+  // its drain delivers nothing once the window's slot differs, because the new owner's entries leave
+  // tokens of their own. The old slot cannot take the window back meanwhile, because an exchange is
+  // given one window at most and its slot is freed only after its IUs have passed.
   logic [WIN_ID_W:0]   token_in, token, queue_token;   // {window token, window}
+  logic [SLOT_W-1:0]   token_slot, queue_slot, drain_owner;  // slot that held the window when the token was made
   logic                queue_valid, queue_pop;
   logic        token_valid, token_pop, direct_valid, direct_pop;
   logic [1:0]  direct_slice;
@@ -670,6 +676,7 @@ module iu_classifier #(
   logic [$clog2(16 + 3)-1:0] direct_count;
   logic                      token_push, direct_push;
   logic [WIN_ID_W:0]         token_held;
+  logic [SLOT_W-1:0]         token_slot_held;
   logic [1:0]                direct_slice_held;
   slice_op_t                 direct_held;
 
@@ -688,14 +695,15 @@ module iu_classifier #(
       direct_push <= exe_pushes;
     end
     token_held        <= token_in;
+    token_slot_held   <= exe_op.slot;
     direct_slice_held <= exe_slice;
     direct_held       <= exe_out;
   end
 
-  eng_fifo #(.DEPTH(64), .WIDTH(WIN_ID_W + 1), .ECC(1'b0)) u_tokens (
+  eng_fifo #(.DEPTH(64), .WIDTH(SLOT_W + WIN_ID_W + 1), .ECC(1'b0)) u_tokens (
     .clk, .rst,
-    .push (token_push), .push_data(token_held), .full(),
-    .pop (queue_pop), .valid(queue_valid), .data(queue_token),
+    .push (token_push), .push_data({token_slot_held, token_held}), .full(),
+    .pop (queue_pop), .valid(queue_valid), .data({queue_slot, queue_token}),
     .count (token_count), .corrected(), .uncorrectable()
   );
 
@@ -708,11 +716,14 @@ module iu_classifier #(
 
   // The active window's next expected CCW is kept in registers, and its entry bits are copied every
   // clock, so they are one clock old. An entry written in the last two clocks keeps the window active,
-  // and a window event in the last two clocks cancels the drain. The event and op room flags are
-  // registered for the window drained in the next clock, so the drain check starts from registers only.
+  // and a window event in the last two clocks, or a window now held by another slot, cancels the drain.
+  // The hold and op room flags are registered for the window drained in the next clock, so the drain
+  // check starts from registers only. The owner compares are registered once more, so a drain sees a
+  // new owner of its window up to four clocks late. That is safe because the event that gives the
+  // window to another slot also clears its entries, and the new owner writes none for six clocks.
   logic [WIN_ENTRIES-1:0]  cur_valid;
   wire  [WIN_ENTRIES-1:0]  cur_tokened;   // one LUT RAM drives each bit
-  logic        written_before, event_near, drain_room;
+  logic        written_before, drain_hold, drain_room, token_lost, drain_lost;
   logic [WIN_ID_W-1:0] next_drain_window;
   logic [WINS-1:0]     next_drain_hot;
 
@@ -736,7 +747,8 @@ module iu_classifier #(
       token_fresh <= queue_pop;
     end
     if (queue_pop) begin
-      token <= queue_token;
+      token      <= queue_token;
+      token_slot <= queue_slot;
       for (int w = 0; w < WINS; w++) token_hot[w] <= queue_token[WIN_ID_W-1:0] == WIN_ID_W'(w);
     end
   end
@@ -751,7 +763,7 @@ module iu_classifier #(
     for (int p = 0; p < WINDOW; p++) cur_stale[p] = cur_valid[2 * p + 1];
     drain_has_dh   = (cur_flags & drain_k_hot) != '0;
     drain_stale    = (cur_stale & drain_k_hot) != '0;
-    drain_entry_ok = (cur_valid & drain_hot & (drain_first ? '1 : ~cur_tokened)) != '0 && !event_near;
+    drain_entry_ok = (cur_valid & drain_hot & (drain_first ? '1 : ~cur_tokened)) != '0 && !drain_hold;
     drain_go       = active && drain_entry_ok && drain_room;
     drain_stop     = active && !drain_entry_ok && !(rob_write && exe_window == drain_window) && !written_before &&
                      drain_room;
@@ -778,6 +790,7 @@ module iu_classifier #(
   logic                   token_next_dh;
   logic [9:0]             drain_slot;
   logic [3:0][9:0]        window_slot;
+  logic [3:0]             token_moved;
 
   // The slot of every window is kept in LUT RAM for the drain, one RAM a slice, written at each event.
   for (genvar s = 0; s < 4; s++) begin : g_win_slot
@@ -786,6 +799,7 @@ module iu_classifier #(
     always_ff @(posedge clk)
       if (win_event[s]) slot_ram[win_event_window[s]] <= win_event_slot[s];
     assign window_slot[s] = slot_ram[drain_window[WIN_W-1:0]];
+    assign token_moved[s] = slot_ram[token[WIN_W-1:0]] != token_slot;
   end
 
   always_comb begin
@@ -823,6 +837,7 @@ module iu_classifier #(
         drain_first  <= 1'b1;
         drain_window     <= token[WIN_ID_W-1:0];
         drain_window_hot <= token_hot;
+        drain_owner      <= token_slot;
       end else if (drain_stop) begin
         active <= 1'b0;
       end
@@ -831,7 +846,9 @@ module iu_classifier #(
 
     cur_valid      <= next_row_valid;
     written_before <= rob_write && exe_window == next_drain_window;
-    event_near     <= ((here_next | here) & next_drain_hot) != '0;
+    drain_hold     <= ((here_next | here) & next_drain_hot) != '0 || (active ? drain_lost : token_lost);
+    token_lost     <= token_moved[token[WIN_ID_W-1 -: 2]];
+    drain_lost     <= active ? drain_slot != drain_owner : token_lost;
     drain_room     <= op_room2[next_drain_window[WIN_ID_W-1 -: 2]];
     if (!active) begin
       drain_hot <= WIN_ENTRIES'(1) << {token_k[K_LOW_W-1:0], token_dh};
