@@ -240,6 +240,8 @@ A CCW is delivered when its command op enters the slice. That is after admission
 
 A credited IU is held only in the window that the classifier found for its slot. If that window is released or given to another exchange before the IU is written to the reorder buffer, the IU is not written, however long it has waited inside the classifier. A command is then dropped and counted as out of order. A data header whose window changed before its range check goes to the slice as if its slot had no window, and one whose window changed after it is dropped and counted.
 
+A credited IU that completes the in-order run of its window is delivered, with the IUs held behind it, in its own arrival place among the IUs of its slice. If the window is released before they have all been delivered, the rest are cleared, also when the window has since been given to another exchange. The new owner's IUs are delivered only in the places of its own IUs. The old owner cannot hold the window again before its place is reached, because an exchange is given at most one window and its slot is freed only after its final status has been acknowledged, which waits for every IU presented before the acknowledgement to pass the classifier.
+
 Dispatch
 ~~~~~~~~
 
