@@ -2,13 +2,15 @@
 SLICE_DIR   := $(BUILD)/slice
 SLICE_RTL   := rtl/pkg/ficon_pkg.sv rtl/engine/secded72.sv rtl/engine/slice_table.sv \
                rtl/engine/slice_queue.sv rtl/engine/slice_fifo.sv rtl/engine/engine_slice.sv
-SLICE_TESTS := basic rate hotspot uniform retry error abort frontloss backloss ecc protocol
+SLICE_TESTS := basic rate hotspot uniform retry error abort frontloss backloss ecc protocol ecc_listed
 SLICE_VERILATOR := verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-DECLFILENAME \
                    -Wno-UNUSEDSIGNAL -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC --top-module slice_tb
 
 .PHONY: slice-test slice-ooc
 
-# The hot-spot test must fail on a mutant that lacks the X-stage forwarding of DEV.
+# The hot-spot test must fail on a mutant that lacks the X-stage forwarding of DEV. A run listed in
+# tb/slice/known_misses.txt (variant/test and its reason) that fails is reported as a known miss and does
+# not fail the target; a listed run that passes does, so the list is kept up to date.
 slice-test:
 	@mkdir -p $(SLICE_DIR)/mutant
 	verilator --binary --timing -O2 -j 2 --top-module secded_tb -Wno-fatal \
@@ -18,14 +20,17 @@ slice-test:
 	python3 tb/slice/mutate.py rtl/engine/engine_slice.sv $(SLICE_DIR)/mutant/engine_slice.sv
 	$(SLICE_VERILATOR) -GVARIANT=0 $(filter-out rtl/engine/engine_slice.sv,$(SLICE_RTL)) $(SLICE_DIR)/mutant/engine_slice.sv \
 	  tb/slice/slice_tb.sv --Mdir $(SLICE_DIR)/obj_mutant -o slice_tb > $(SLICE_DIR)/build_mutant.log 2>&1
-	@passed=0; failed=0; \
+	@passed=0; failed=0; known=0; \
 	if timeout 60 $(SLICE_DIR)/obj_secded/secded_tb | grep -q '^secded: PASS'; then \
 	  passed=$$((passed+1)); echo "pass secded"; else failed=$$((failed+1)); echo "FAIL secded"; fi; \
 	for variant in disk tape; do \
 	  for t in $(SLICE_TESTS); do \
 	    timeout 120 $(SLICE_DIR)/obj_$$variant/slice_tb +test=$$t > $(SLICE_DIR)/$$variant-$$t.log 2>&1; \
+	    listed=$$(grep "^$$variant/$$t " tb/slice/known_misses.txt | cut -d' ' -f2-); \
 	    if grep -q "^PASS $$t" $(SLICE_DIR)/$$variant-$$t.log; then \
-	      passed=$$((passed+1)); echo "pass $$variant $$t"; \
+	      if [ -n "$$listed" ]; then failed=$$((failed+1)); echo "FAIL $$variant $$t passes but is listed as a known miss"; \
+	      else passed=$$((passed+1)); echo "pass $$variant $$t"; fi; \
+	    elif [ -n "$$listed" ]; then known=$$((known+1)); echo "known miss $$variant $$t: $$listed"; \
 	    else failed=$$((failed+1)); echo "FAIL $$variant $$t (see $(SLICE_DIR)/$$variant-$$t.log)"; fi; \
 	    grep -h "rate:" $(SLICE_DIR)/$$variant-$$t.log || true; \
 	  done; \
@@ -34,7 +39,7 @@ slice-test:
 	if grep -q "^FAIL hotspot" $(SLICE_DIR)/mutant-hotspot.log; then \
 	  passed=$$((passed+1)); echo "pass mutant caught"; \
 	else failed=$$((failed+1)); echo "FAIL mutant not caught"; fi; \
-	echo "slice-test: $$passed passed, $$failed failed"; \
+	echo "slice-test: $$passed passed, $$failed failed, $$known known misses"; \
 	test $$failed -eq 0
 
 TEST_TARGETS += slice-test

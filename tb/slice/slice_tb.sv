@@ -31,7 +31,7 @@ module slice_tb;
   int    exchanges_total, concurrency, max_length, dh_percent;
   int    retry_permille, error_permille, abort_permille;
   int    device_span, rec_stall_percent, ev_stall_percent, ack_delay, cpl_latency;
-  int    front_loss_at, back_loss_at, ecc_at, protocol_case, timeout;
+  int    front_loss_at, back_loss_at, ecc_at, listed_at, protocol_case, timeout;
   int    min_rate_x10;     // required CCWs/s in units of 100 k at 75 MHz, 0 for none
   bit    slot_reuse;
 
@@ -432,6 +432,22 @@ module slice_tb;
       if (free_valid) status_pushed[free_slot] = 0;
     end
 
+  // ONE POP PER DEVICE
+  // The pop decision relies on a device having at most one dispatch pop between S0 and W, so a pop
+  // that enters S0 while another pop of its device is in flight fails the run.
+`define SLICE_TB_SAME_POP(stage) (dut.stage.valid && dut.stage.kind == dut.issue.kind && dut.stage.dev_ix == dut.issue.dev_ix)
+  int second_pops = 0;
+
+  always @(posedge clk)
+    if (!rst && dut.picked[2]) begin
+      if (`SLICE_TB_SAME_POP(s1) || `SLICE_TB_SAME_POP(s2) || `SLICE_TB_SAME_POP(s3) || `SLICE_TB_SAME_POP(s4) ||
+          `SLICE_TB_SAME_POP(s5) || `SLICE_TB_SAME_POP(m) || `SLICE_TB_SAME_POP(x) || `SLICE_TB_SAME_POP(w)) begin
+        second_pops++;
+        fail($sformatf("second dispatch pop of device index %0d entered S0 with one in flight", dut.issue.dev_ix));
+      end
+    end
+`undef SLICE_TB_SAME_POP
+
   // FREE CHECK
   function automatic void check_free(int slot);
     Exchange x;
@@ -521,6 +537,30 @@ module slice_tb;
     end
     $display("  injected ECC errors (live slot %0d, idle slot %0d)", slot, free_slots[0]);
     channel_stopped = 0;
+    backend_stopped = 0;
+  endtask
+
+  // A double flip of the listed and busy bits of device 0's DEV word while the device waits in READY
+  // with pops held back. The word is uncorrectable and used as read, so the next command for the
+  // device finds its queue empty and lists it a second time.
+  task automatic plant_listed();
+    localparam int LISTED = 1 + CCWIX_W + SLOT_W;
+    int commands;
+    channel_stopped = 1;
+    backend_stopped = 1;
+    repeat (200) @(posedge clk);
+    if (!dut.dev_table.memory[0][LISTED] || !dut.dev_table.memory[0][LISTED + 1] || !dut.ready_out_valid)
+      fail("planted listing: device 0 not listed and busy in READY with pops held");
+    dut.dev_table.memory[0][LISTED]     ^= 1'b1;
+    dut.dev_table.memory[0][LISTED + 1] ^= 1'b1;
+    $display("  flipped the listed and busy bits of device 0");
+    commands = 0;
+    channel_stopped = 0;
+    while (commands == 0) begin
+      @(posedge clk);
+      if (events[0]) commands++;
+    end
+    repeat (20) @(posedge clk);
     backend_stopped = 0;
   endtask
 
@@ -659,7 +699,7 @@ module slice_tb;
     exchanges_total = 50; concurrency = 8; max_length = 4; dh_percent = 25;
     retry_permille = 0; error_permille = 0; abort_permille = 0;
     device_span = 16; rec_stall_percent = 0; ev_stall_percent = 0;
-    ack_delay = 10; cpl_latency = 6; front_loss_at = 0; back_loss_at = 0; ecc_at = 0;
+    ack_delay = 10; cpl_latency = 6; front_loss_at = 0; back_loss_at = 0; ecc_at = 0; listed_at = 0;
     protocol_case = 0; timeout = 200000; min_rate_x10 = 0; slot_reuse = 0;
     case (test_name)
       "basic":    begin exchanges_total = 20; concurrency = 1; device_span = 1; end
@@ -682,6 +722,8 @@ module slice_tb;
       "ecc":      begin exchanges_total = 200; concurrency = 16; device_span = 1; max_length = 6;
                         ecc_at = 2500; end
       "protocol": begin exchanges_total = 40; concurrency = 4; device_span = 2; protocol_case = 1; end
+      "ecc_listed": begin exchanges_total = 100; concurrency = 16; device_span = 1; max_length = 8;
+                        dh_percent = 0; listed_at = 1500; timeout = 20000; end
       default: begin
         $display("slice_tb: unknown test %s", test_name);
         $display("FAIL %s", test_name);
@@ -707,6 +749,7 @@ module slice_tb;
         if (front_loss_at != 0) begin repeat (front_loss_at) @(posedge clk); front_loss(); end
         if (back_loss_at != 0) begin repeat (back_loss_at) @(posedge clk); back_loss(); end
         if (ecc_at != 0) begin repeat (ecc_at) @(posedge clk); inject_ecc(); end
+        if (listed_at != 0) begin repeat (listed_at) @(posedge clk); plant_listed(); end
         if (protocol_case != 0) begin repeat (1500) @(posedge clk); protocol_cases(); end
         side_busy = 0;
       end
@@ -720,9 +763,9 @@ module slice_tb;
     repeat (50) @(posedge clk);
     final_checks();
 
-    $display("  %0d exchanges, %0d dispatches, %0d statuses, %0d credits, %0d retries, %0d replays, ECC %0d corrected %0d uncorrectable, %0d clocks",
+    $display("  %0d exchanges, %0d dispatches, %0d statuses, %0d credits, %0d retries, %0d replays, ECC %0d corrected %0d uncorrectable, %0d second pops, %0d clocks",
              exchanges_started, ccws_dispatched, statuses_seen, credits_seen, retries_seen, replays_seen,
-             ecc_corrected_seen, ecc_uncorrectable_seen, now);
+             ecc_corrected_seen, ecc_uncorrectable_seen, second_pops, now);
     if (now >= timeout) fail("time-out");
     if (ecc_at != 0 && (ecc_corrected_seen == 0 || ecc_uncorrectable_seen == 0))
       fail("injected ECC errors were not reported");

@@ -124,7 +124,7 @@ module tb_top;
   end
 
   // Each message of a monitor that samples every clock is printed once.
-  bit monitor_failed [10];
+  bit monitor_failed [11];
   function automatic void tb_fail_once(input int index, input string message);
     if (monitor_failed[index]) return;
     monitor_failed[index] = 1'b1;
@@ -178,6 +178,25 @@ module tb_top;
         tb_fail_once(9, $sformatf("classifier quiet with %0d IUs accepted but %0d counted as passed",
                                   classifier_accepted, u_dut.u_engine.u_classifier.passed));
     end
+`endif
+
+`ifndef NETLIST_VARIANT
+  // ONE POP PER DEVICE
+  // A slice decides a pop on the assumption that no other pop of its device is between S0 and W.
+`define TB_SLICE g_slice[s].u_slice
+`define TB_SAME_POP(stage) (u_dut.u_engine.`TB_SLICE.stage.valid && \
+    u_dut.u_engine.`TB_SLICE.stage.kind == u_dut.u_engine.`TB_SLICE.issue.kind && \
+    u_dut.u_engine.`TB_SLICE.stage.dev_ix == u_dut.u_engine.`TB_SLICE.issue.dev_ix)
+  for (genvar s = 0; s < 4; s++) begin : g_pop_check
+    always @(posedge u_dut.eng_clk)
+      if (!u_dut.eng_rst && u_dut.u_engine.`TB_SLICE.picked[2] &&
+          (`TB_SAME_POP(s1) || `TB_SAME_POP(s2) || `TB_SAME_POP(s3) || `TB_SAME_POP(s4) ||
+           `TB_SAME_POP(s5) || `TB_SAME_POP(m) || `TB_SAME_POP(x) || `TB_SAME_POP(w)))
+        tb_fail_once(10, $sformatf("slice %0d: second dispatch pop of device index %0d entered S0 with one in flight",
+                                   s, u_dut.u_engine.`TB_SLICE.issue.dev_ix));
+  end
+`undef TB_SAME_POP
+`undef TB_SLICE
 `endif
 
   // FORWARDED CLOCKS
