@@ -193,3 +193,7 @@ Specification work
      - The classifier takes every size from the package, and the slice keeps the pending data-header CCW word without its DH flag, so the exchange word stays at 128 bits.
      - lint; engine-test; slice-test; tb-test
 
+   * - Out-of-order mix at the rated load. A late IU releases up to 8 CCWs of one device, which the slice dispatches 10 clocks apart, and releases of several exchanges coincide. The back-end link is then full for microseconds, and the records wait in the transmit ring, which is served in order of dispatch, so the tail of a release waits behind newer records of other releases (1,532 of 75,002 CCWs over 2 us, max 4.41 us, disk).
+     - high
+     - The scheduler gives every record a start estimate that a run of one device's records shares, serves the slice with the oldest estimate, and paces records to a model of the back-end link so that the backlog waits where that order acts (specification "Dispatch"). This does not reach 2 us. With the fixed path, a release of 8 CCWs leaves about one record time on the link, and 11 records with one start miss in any order (specification "Latency"). Open.
+     - tb/engine scheduler cases oldest_first, device_run, device_run_second, run_length, abort_estimate, no_oldest, link_pacing; ``make rate-mix``, out-of-order at the rated load, both images (runs/rate-mixes.md, "Oldest-first dispatch at the rated load")

@@ -243,7 +243,17 @@ A credited IU is held only in the window that the classifier found for its slot.
 Dispatch
 ~~~~~~~~
 
-Dispatch is pipelined. The head CCW of a device queue is dispatched as soon as it is ready (its data header has arrived if DH is set), without waiting for the completion of its predecessor. Ready devices are served round-robin within a slice, and the four slices round-robin at the scheduler. A queue entry is freed when its CCW is dispatched. Each exchange counts its CCWs queued and dispatched-but-not-completed.
+Dispatch is pipelined. The head CCW of a device queue is dispatched as soon as it is ready (its data header has arrived if DH is set), without waiting for the completion of its predecessor. Ready devices are served round-robin within a slice. A queue entry is freed when its CCW is dispatched. Each exchange counts its CCWs queued and dispatched-but-not-completed.
+
+The scheduler serves the four slices oldest first. Each slice has a queue of two records in the scheduler, and a record gets a start estimate as it enters that queue:
+
+* A dispatch record starts a run, and its estimate is its own dispatch stamp (record word 7, bits 15..0).
+* It continues a run instead when one of the last two devices of its slice is its own device, that device's previous record was stamped 0 to 16 clocks before it, and the run holds fewer than 8 records. It then takes the estimate of the run.
+* An abort record takes the estimate of the slice's last dispatch record.
+
+A late IU releases up to W CCWs of one device, which the slice dispatches 10 clocks apart, so the whole release keeps the stamp of its first CCW. Estimates are compared modulo 2^16. The slice whose head has the oldest estimate is served, and equal estimates are served round-robin. When the four estimates admit no oldest (they span more than 2^15 clocks), the round robin alone decides. The choice is registered, so no record leaves in the clock after one has. Records of one slice leave in the slice's order, which keeps the order of every device and every exchange.
+
+Records leave the scheduler at most 2 ahead of a model of the back-end link that sends one record every 8 engine clocks. The link takes 13 beats, 8.125 engine clocks, for a record, so the model never holds the link idle, and a backlog waits in the slices' record queues, where the age order acts, rather than in the transmit ring, which is served in order. When the link is slower than the model (back-end XOFF, replays, ACK frames), records collect in the ring as before. The model restarts empty whenever the back-end link comes up.
 
 Retry
 ~~~~~
@@ -514,6 +524,8 @@ Latency
 
 The rated load is 6 M CCWs/s offered at the front pins. The 2 us bound applies at the rated load, in every mix. It is 150 engine clocks. The fixed path (front receiver and CRC, crossings, classifier, ten slice stages, scheduler, the registered links between units, back-end transmitter) measures about 0.97 us, the median of the rated runs of ``make rate-mix`` at 5276664, which leaves about 1.0 us, or 7 dispatch slots of one device at 7.5 M/s, for waiting behind earlier CCWs of the same device.
 
+A late IU can release W = 8 CCWs of one device at once. The slice dispatches them 10 clocks apart, so the last leaves the slice 0.93 us after the first and reaches the back-end pins 1.88 to 1.90 us after the release on an idle link. That leaves about one record time (108 ns on the back-end link) for waiting, so releases that coincide miss the bound whatever the order of dispatch. Any 11 records with the same start miss it, since the first takes at least the least fixed path of 0.95 us and each later one 108 ns more, 2.03 us for the eleventh. The scheduler's oldest-first order of "Dispatch" shortens these waits but cannot remove them.
+
 Above the rated load the surplus waits inside the engine, and the bound does not hold. In the hot-spot mix it waits in device 0's queue, which fills to the credit bound of 16 x 8 credited CCWs plus one first command for every exchange that opens, over 15 us of queue. In the uniform mix the front link and the back-end link both top out at 9.23 M CCWs/s, and the surplus waits in the device queues for the back-end link. The inbound crossing FIFO stays nearly empty in both cases. Its XOFF was never asserted in the saturated runs of ``make rate-rt`` and ``make rate-mix`` at 4d904b7, and raising it at 7 used entries instead of 49 changed no figure of them, so a lower XOFF threshold cannot move this wait to the channel's side. That would need the engine to hold the channel back by its own backlog of CCWs waiting for dispatch. The saturated runs therefore report their latency against 2 us as a miss.
 
 A CCW that arrives after the front link returns waits at most one clock for the slice's sweep. CCWs that arrive while the back-end link is down wait for its return, and the link-loss mix reports them in its distribution as they are. CCWs that arrive after the back-end link has returned queue behind those, and their wait counts.
@@ -582,7 +594,7 @@ Findings and decisions:
 What the models leave out:
 
 * more than one device, slice or far-end event in a run, chains longer than 3 CCWs, and exchanges that reuse an OX_ID;
-* the reorder buffer's own timing, the status builder's queue and the scheduler's round robin, which the message model treats as atomic steps;
+* the reorder buffer's own timing, the status builder's queue and the scheduler's order across slices, which the message model treats as atomic steps;
 * both link directions of one endpoint together, link loss inside the link model, and the 256-beat and 512-beat timers, which are nondeterministic there;
 * in the pipeline model, the window, sweep, acknowledgement and abort operations (modelled as one generic EXCH operation), ECC, the output FIFO back-pressure, slot closing and more than 3 operations. A run with 4 operations was made once and passed (21 M states, 232 s), and is too long for ``make model``.
 
