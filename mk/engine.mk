@@ -134,6 +134,45 @@ engine-formal-full: engine-formal
 TEST_TARGETS += engine-formal
 FULL_TARGETS += engine-formal-full
 
+# QUEUE PROOFS
+# k-induction of eng_fifo (direct, buffered and ECC forms at depths 4 and 16) and of slice_queue (depth 16;
+# depth 32 in the full set): one freely chosen sequence-numbered word is followed to its place, so every
+# word leaves once and in order, and the count and room flags match the stored words. Each file has one
+# planted fault, listed in formal/queue_plants.txt, whose bounded check from reset (24 and 40 clocks) must end
+# in a counterexample (an induction step failure alone is not counted): a stored_one flag set at one word
+# instead of two in eng_fifo, and a word written past the queue while an earlier one lands from memory in
+# slice_queue.
+QUEUE_PROOFS := eng_fifo:direct4 eng_fifo:direct16 eng_fifo:buffered4 eng_fifo:buffered16 eng_fifo:ecc4 \
+                eng_fifo:ecc16 eng_fifo:cover_direct eng_fifo:cover_ecc slice_queue:prove16 slice_queue:cover16
+QUEUE_PLANTS := formal/queue_plants.txt
+
+.PHONY: queue-formal queue-formal-full
+queue-formal:
+	@mkdir -p $(ENGINE_FORMAL)/queue
+	@status=0; \
+	for proof in $(QUEUE_PROOFS); do file=$${proof%%:*}; task=$${proof#*:}; \
+	  $(ENGINE_SBY) -d $(ENGINE_FORMAL)/queue/$$file-$$task formal/$$file.sby $$task > $(ENGINE_FORMAL)/queue/$$file-$$task.log 2>&1; \
+	  result=$$(grep -o "DONE (.*)" $(ENGINE_FORMAL)/queue/$$file-$$task.log || echo "no result"); \
+	  echo "queue-formal $$file $$task: $$result"; echo "$$result" | grep -q "^DONE (PASS" || status=1; \
+	done; \
+	while IFS='|' read -r file task source expr; do dir=$(ENGINE_FORMAL)/queue/planted-$$file; \
+	  mkdir -p $$dir; sed "$$expr" $$source > $$dir/$$(basename $$source); \
+	  sed "s#^$$source#$$dir/$$(basename $$source)#" formal/$$file.sby > $$dir/$$file.sby; \
+	  if cmp -s $$source $$dir/$$(basename $$source); then echo "queue-formal planted $$file: MISSED (mutation did not apply)"; status=1; continue; fi; \
+	  $(ENGINE_SBY) -d $$dir/$$task $$dir/$$file.sby $$task > $$dir.log 2>&1 < /dev/null; \
+	  if grep -q "DONE (FAIL" $$dir.log && grep -q "Assert failed" $$dir.log; then echo "queue-formal planted $$file: caught"; \
+	  else echo "queue-formal planted $$file: MISSED"; status=1; fi; \
+	done < $(QUEUE_PLANTS); \
+	exit $$status
+
+queue-formal-full: queue-formal
+	@$(ENGINE_SBY) -d $(ENGINE_FORMAL)/queue/slice_queue-prove32 formal/slice_queue.sby prove32 > $(ENGINE_FORMAL)/queue/slice_queue-prove32.log 2>&1; \
+	result=$$(grep -o "DONE (.*)" $(ENGINE_FORMAL)/queue/slice_queue-prove32.log || echo "no result"); \
+	echo "queue-formal slice_queue prove32: $$result"; echo "$$result" | grep -q "^DONE (PASS"
+
+TEST_TARGETS += queue-formal
+FULL_TARGETS += queue-formal-full
+
 # OUT-OF-CONTEXT TIMING
 # Each central unit is placed and routed alone at 100 MHz, a third above the engine clock, on two seeds
 # side by side. The classifier has a target of its own.

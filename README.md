@@ -27,6 +27,7 @@ A FICON command-chain engine for the front-end controller of a storage array. On
 | refmodel-test | reference model unit tests, random legal runs and every scenario in tests/cases |
 | slice-test, engine-test, link-test, shell-test, shell-test-bad | unit testbenches with their planted faults |
 | engine-formal | SymbiYosys proof of the engine's register slices (exactly once, in order, under any ready), with a planted fault |
+| queue-formal | k-induction of eng_fifo (direct, buffered, ECC; depths 4 and 16) and slice_queue (depth 16; depth 32 in `make full`): every word leaves once and in order, count and room flags match; one planted fault in each must give a bounded counterexample |
 | rate-parser-test | the rate-run parser on bad reports, each of which must fail it |
 | tb-test | the top-level testbench at the pins against the reference model, both images, with its planted faults |
 | tb-icarus | four-state run of the top level with both links trained and traffic through them: no unknown pin or control output after reset |
