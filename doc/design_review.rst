@@ -162,8 +162,8 @@ Specification work
      - specification "Latency"; ``make rate-mix``, hot spot and uniform at the rated and full load, both images. At the rated load both meet 2 us at 5276664 (maxima 1.03 and 1.25 us). At full load the hot spot waits up to 3.7 us at 5276664, and the uniform mixes waited up to 20 us for the back-end link at 4d904b7, with no front XOFF raised (open).
    * - A link-loss sweep stops the op port for 1,024 clocks (13.7 us), three times per loss pair in the link-loss mix, so CCWs arriving then miss 2 us.
      - medium
-     - The sweep after the front link returns shares the op port with traffic (free clocks, and every other clock when both wait), and an exchange marked at the loss sends no event until the sweep reaches it.
-     - specification "Slice operations"; tb loss_latency; ``make rate-mix``, link loss, both images (at 4d904b7, before the fix, CCWs clear of link-down time waited up to 31 us, and the runs also failed on chain order and repeated statuses after a loss)
+     - The sweep after the front link returns shares the op port with traffic (free clocks, and every other clock when both wait), and an exchange marked at the loss sends no event until the sweep reaches it. The sweep issues a step only while 8 event words stay free for traffic (SWEEP_RESERVE), so its endings wait in the sweep and not in the event FIFO ahead of the op port.
+     - specification "Slice operations"; tb loss_latency; tb front_return (first commands after a front return within 2 us: worst 1,065 ns disk and 1,040 ns tape at b2de979, up to 4.9 us before the reserve); ``make rate-mix``, link loss, both images (at 4d904b7, before the fix, CCWs clear of link-down time waited up to 31 us, and the runs also failed on chain order and repeated statuses after a loss)
    * - The acknowledgement tags wait in a 64-entry FIFO per slice until the inbound port has been empty once. If the slices hold the IU path for long (back-end XOFF), more than 64 tags arrive, the next is lost (counter 16) and its slot is never freed.
      - medium
      - Open. Either the FIFO holds one tag per slot (1,024), or a tag is released once the IUs that were waiting when it arrived have been taken.

@@ -187,7 +187,7 @@ Link loss
 ``OP_FRONT_LOSS``, ``OP_FRONT_UP`` and ``OP_BACK_LOSS`` each start a sweep of 1,024 steps, one per slot.
 
 * Front loss marks every open slot whose status has not been acknowledged. The op port waits until the sweep ends.
-* Front up ends every marked slot with ``ST_LINK_ERROR``. A slot that had already ended gets its status again as ``ST_LINK_ERROR``. This sweep runs beside the traffic of the returned link. It takes the clocks that no other source uses, and every other clock while the op port also waits, so a command that arrives after the link returns waits at most one clock for it. It ends within 2,048 clocks plus the clocks taken by windows, completions, kicks and pops.
+* Front up ends every marked slot with ``ST_LINK_ERROR``. A slot that had already ended gets its status again as ``ST_LINK_ERROR``. This sweep runs beside the traffic of the returned link. It takes the clocks that no other source uses, and every other clock while the op port also waits, so a command that arrives after the link returns waits at most one clock for it. It ends within 2,048 clocks plus the clocks taken by windows, completions, kicks and pops. A sweep step is issued only while the event FIFO, with the sweep's own steps between S0 and W (``sweep_in_flight``), leaves ``SWEEP_RESERVE`` = 8 event words free. Its ``ST_LINK_ERROR`` endings can come one a clock through a run of marked slots, far faster than the front link sends statuses, and without the reserve they held the event FIFO nearly full, so the op port's room check passed about one operation in 12 to 15 clocks and first commands after the return waited up to 4.9 us. With the reserve the endings wait in the sweep, and the sweep ends at the later of 2,048 clocks plus other sources and the link time of its statuses.
 * Back-end loss clears the back-end count and hold bit of every slot and ends those that had CCWs there or a hold with ``ST_LINK_ERROR``, without an abort record. When the operation reaches W, the record FIFO is emptied, because those records count as lost. The op port waits and no dispatch pop is issued until the sweep ends, so no count is raised behind it and no abort record is made from a count the loss has voided.
 
 The two sweeps that hold the op port run while their link is down, and its retraining lasts far longer than a sweep (the specification's "Slice operations"). Only IUs taken before the loss wait behind the front-loss sweep, and nothing held behind the back-end sweep could be dispatched sooner. There is one sweep counter, so a loss operation that arrives while a sweep runs waits until that sweep ends. A front-up sweep overtaken by a new loss still runs to its end, and the slots it ends into the lost link stay unacknowledged, so the next front-loss sweep marks them again.
