@@ -166,8 +166,8 @@ Specification work
      - specification "Slice operations"; tb loss_latency; tb front_return (first commands after a front return within 2 us: worst 1,065 ns disk and 1,040 ns tape at b2de979, up to 4.9 us before the reserve); ``make rate-mix``, link loss, both images (at 4d904b7, before the fix, CCWs clear of link-down time waited up to 31 us, and the runs also failed on chain order and repeated statuses after a loss)
    * - The acknowledgement tags wait in a 64-entry FIFO per slice until the inbound port has been empty once. If the slices hold the IU path for long (back-end XOFF), more than 64 tags arrive, the next is lost (counter 16) and its slot is never freed.
      - medium
-     - Open. Either the FIFO holds one tag per slot (1,024), or a tag is released once the IUs that were waiting when it arrived have been taken.
-     - tb ack_xoff (fails, a known miss)
+     - A tag is released once the classifier's passed count shows that every IU accepted before it has been taken (specification "Ending an exchange"), so the FIFO holds only the tags of one such epoch. At full uniform load at most 3 tags waited per slice (runs/classifier-ooc.md).
+     - tb ack_xoff (failed before d9147b2, passes since); the testbench's passed-count monitor
    * - The uniform mix has 25% of CCWs with data headers, which the front-link budget of the plan left out (288 MB/s given, 312 MB/s with them).
      - low
      - Budget corrected. The load is 65%.
@@ -182,12 +182,12 @@ Specification work
      - specification "Windows and the channel round trip"; known issues
    * - Device order at full load. Acknowledgement tags reach the slices only at a clock in which the classifier holds no IU, so under full offered load hundreds of ended exchanges per slice keep their slots (up to 773 per slice at 1.7 ms in the uniform mix). A slice can run out of slots, and its FIRST commands park. A parked CCW 0 is then dispatched after credited CCWs of its device whose commands reached the pins after its FIRST command (device 302, a FIRST at 2006.62 us dispatched 74 us later, behind CCWs 1 to 5 of an older exchange). The reference model ordered CCW 0 by arrival, because it allowed for at most 64 such exchanges, and refused the legal dispatches.
      - medium
-     - The specification's "Reordering" says when each kind of CCW is delivered and that device order is delivered order. The testbench taps every slice's op input, and the model checks the admission order per slice, the chain order per exchange and each device queue in delivered order. The slot shortage itself is open, and tb slot_release (fails, a known miss) shows it with at most 256 exchanges open on one slice.
+     - The specification's "Reordering" says when each kind of CCW is delivered and that device order is delivered order. The testbench taps every slice's op input, and the model checks the admission order per slice, the chain order per exchange and each device queue in delivered order. With tags released by the passed count, slots close at the rate their statuses are acknowledged, and tb slot_release, which showed the shortage with at most 256 exchanges open on one slice, passes since a9f1235.
      - delivery_parked_first.scn, bad_arrival_order_parked.scn, bad_delivery_*.scn; refmodel random runs with the delivery tap; tb park_order (slice 0 shown without a free slot), hotspot/plant=fifo, admission/plant=admit; the ``rate-order`` group and the runs of runs/rate-mixes.md, "Device order at full load"
    * - A parked exchange resumes straight onto the op bus, while an admitted first IU can wait in the direct FIFO behind window tokens whose drain waits for room in another slice's op FIFO. If a slot frees in that time, a FIRST command parked after it reaches the slice first, out of arrival order, and on one device its CCW 0 goes ahead. Found by reading the classifier, then seen with slice 1's op FIFO shown full and slice 0 without a free slot (disk, 016E delivered 7.5 us ahead of 0169, which arrived 2.4 us before it).
      - medium
-     - Open. A parked exchange could wait while any direct op of its slice is queued, not only one at the head.
-     - tb admit_order (fails, a known miss), refused by the model's admission check at the delivery tap
+     - A parked exchange resumes only while no direct op of its slice is queued (cf313db), so first commands reach their slice in arrival order (specification "Admission").
+     - tb admit_order (failed before the fix, passes since a9f1235), refused by the model's admission check at the delivery tap
    * - Review of the window change. The RTL did not follow at first: the classifier read 3-bit windows and indexed its buffer by k mod 4, and the slice's exchange word grew to 129 bits against a 128-bit table.
      - high
      - The classifier takes every size from the package, and the slice keeps the pending data-header CCW word without its DH flag, so the exchange word stays at 128 bits.
