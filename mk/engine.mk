@@ -165,8 +165,9 @@ queue-formal:
 	done < $(QUEUE_PLANTS); \
 	exit $$status
 
+# The depth-32 induction step took 13.5 minutes on one loaded core, past the 10-minute limit of the others.
 queue-formal-full: queue-formal
-	@$(ENGINE_SBY) -d $(ENGINE_FORMAL)/queue/slice_queue-prove32 formal/slice_queue.sby prove32 > $(ENGINE_FORMAL)/queue/slice_queue-prove32.log 2>&1; \
+	@timeout 3600 sby -f -d $(ENGINE_FORMAL)/queue/slice_queue-prove32 formal/slice_queue.sby prove32 > $(ENGINE_FORMAL)/queue/slice_queue-prove32.log 2>&1; \
 	result=$$(grep -o "DONE (.*)" $(ENGINE_FORMAL)/queue/slice_queue-prove32.log || echo "no result"); \
 	echo "queue-formal slice_queue prove32: $$result"; echo "$$result" | grep -q "^DONE (PASS"
 
