@@ -2,6 +2,54 @@
 
 The channel model used to answer a credit IU at once. A real channel sees it only after the FC controller, a switch and its own processing, so the model now applies a round trip RT to every credit and retry IU, from the first beat of the IU at the front pins to the first beat of a command it grants. Each run is one profile of the rate test (mix, chains, load, round trip, window), and `tb/top/rate_table.py` reads the reports, fails on a missing or unparsed figure and judges the targets of the specification's "Latency and traffic mixes". The runs were made in Verilator 5.046, seed 1, with the channel keeping 256 exchanges open and the window opening 120 us into the traffic.
 
+## Every mix at e54e9ae
+
+`make RATE_JOBS=5 rate-mix` at 99b84b4, whose RTL is that of e54e9ae (registered unit boundaries, window tokens with their slot, oldest-first dispatch paced to the back-end link). Verilator 5.046, seed 1, all 34 runs, about 85 minutes on 5 cores. The reports now also compare the engine's event counters and the trace ring with what the agents saw (column "Counters and trace"). `make rate-rt` was not run again.
+
+| Mix | Load | Disk rate (M/s) | Disk p50 / p99 / max (ns) | Disk over 2 us | Tape rate (M/s) | Tape p50 / p99 / max (ns) | Tape over 2 us | Counters |
+|---|---|---|---|---|---|---|---|---|
+| uniform | rated | 6.000 | 1,017 / 1,046 / 1,069 | 0 of 75,000 | 6.000 | 1,017 / 1,046 / 1,070 | 0 of 74,999 | equal or within |
+| hot device shared | rated | 6.000 | 1,018 / 1,048 / 1,077 | 0 of 150,001 | 6.000 | 1,018 / 1,048 / 1,073 | 0 of 150,000 | equal or within |
+| all-write | rated | 6.000 | 1,014 / 1,045 / 1,071 | 0 of 74,999 | 6.000 | 1,014 / 1,045 / 1,069 | 0 of 75,000 | equal or within |
+| out-of-order | rated | 6.000 | 1,146 / 2,037 / 3,061 | 995 of 75,002 | 6.000 | 1,147 / 2,087 / 3,210 | 1,217 of 74,998 | equal or within |
+| retry (3.4%) | rated | 6.210 | 1,018 / 1,061 / 1,194 | 0 of 77,620 | 6.212 | 1,018 / 1,062 / 1,363 | 0 of 77,647 | equal or within |
+| retry with back-end XOFF | rated | 6.212 | not judged, max 3,285 | | 6.206 | not judged, max 3,028 | | equal or within |
+| link loss | rated | 3.242 | 2,435 / 141,067 / 165,701 | 20,465 of 40,526 | 3.250 | 2,832 / 140,997 / 163,452 | 20,696 of 40,624 | 1 mismatched |
+| hot spot | rated | 5.990 | 1,021 / 1,122 / 1,286 | 0 of 35,941 | 5.990 | 1,021 / 1,122 / 1,286 | 0 of 35,941 | equal or within |
+| tape hot spot with retries | rated | | | | 2.108 | 1,033 / 1,421 / 1,526 | 0 of 12,647 | equal or within |
+| uniform | full | 9.231 | max 96,975 | all | 9.231 | max 100,534 | all | equal or within |
+| hot device shared | full | 9.231 | max 17,404 | 230,551 of 230,769 | 9.231 | max 16,938 | 230,477 of 230,769 | equal or within |
+| all-write | full | 7.939 | 1,030 / 1,064 / 1,192 | 0 of 79,390 | 7.940 | 1,031 / 1,065 / 1,181 | 0 of 79,403 | equal or within |
+| out-of-order | full | 9.231 | max 90,781 | all but 3 | 9.231 | max 96,182 | all | equal or within |
+| retry | full | 9.213 | max 87,411 | all | 9.212 | max 99,089 | all | equal or within |
+| retry with back-end XOFF | full | 7.286 | not judged | | 7.346 | not judged | | equal or within |
+| link loss | full | 4.374 | max 172,709 | 40,731 of 43,735 | 4.392 | max 179,127 | 40,918 of 43,915 | 1 mismatched |
+| hot spot | full | 6.721 | 1,398 / 2,889 / 3,847 | 6,128 of 40,325 | 6.721 | 1,398 / 2,889 / 3,847 | 6,128 of 40,325 | equal or within |
+| tape hot spot with retries | full | | | | 2.318 | 1,316 / 3,022 / 3,810 | 2,183 of 13,905 | equal or within |
+
+"Equal or within" means that every compared counter was equal to the agents' count or within its stated allowance, the trace pointer matched and the trace words read back were right; the counters that cannot be seen at the pins are listed by the report with their reason. The 34 ms uniform run at full load wrapped the trace ring in both images, and the 24 words it read back from the registers across the wrap were right.
+
+Against acd4497, the rated out-of-order rows went from 1,209 and 1,363 CCWs over 2 us (max 4.29 and 4.91 us) to 995 and 1,217 (max 3.06 and 3.21 us), which is the oldest-first dispatch. The all-write run at full load, which failed on device order at acd4497, passes in both images with no CCW over 2 us. The median at the rated load went from 966 to about 1,017 ns, the cost of the boundary registers. The rated uniform, hot device shared, all-write, retry and hot-spot rows meet 6 M CCWs/s and 2 us in both images.
+
+Four runs fail their functional checks, the link-loss rows of both images at both loads:
+
+```
+[ 13010119.7 ns] ERROR: rate counters: trace word lost inside the engine reads 11, expected 0
+TEST rate_uniform disk seed 1: FAIL (1 errors, 13010.1 us)
+```
+
+The counter comparison found this. Counter 19 counts a trace word that the engine's trace merge could not queue. A 1.1 ms run of the same mix lost 4 words, and a probe on the merge's queues (not committed) showed the four losses 16 us after a back-end loss, in slices 1 and 2 at once:
+
+```
+[  979184.1 ns] back link down: far-end reset
+[995353333] PROBE trace overflow record 0000010 full 0000110 front_up 1 back_up 0
+[995366667] PROBE trace overflow record 0000110 full 0000100 front_up 1 back_up 0
+```
+
+That is the end of the sweep, which holds every slice's op port for 1,024 clocks while the front link keeps delivering. When the sweeps end, all four slices take their backlog of about 20 ops one a clock together, and the merge's 8-word queues overflow. The fix gives each queue 32 words (specification, "Queue and reorder sizes"), and the 1.1 ms link-loss row joins the ci group of the top-level testbench, where it fails on the old depth.
+
+The link-loss rows also miss 2 us on CCWs clear of link-down time (11,394 of 31,306 over 2 us disk, max 53.3 us). The link is down about half the time in this mix, a back-end outage lasts about 122 us, and the CCWs that queue during it (about 700) drain at the back-end link's 11.25 M/s less the 6 M/s still arriving, so a CCW that arrives after the return waits behind them. Holding the inbound port while the back-end link is down would move that wait to the channel's side; it has not been designed.
+
 ## Every mix at acd4497
 
 `make rate-mix RATE_JOBS=3`, then `make rate-rt RATE_JOBS=3`, at 97660c6, which is main at acd4497 with the wait analysis added to the rate reports (no RTL change). Verilator 5.046, seed 1, every row of both groups and both images, 116 minutes on 3 cores. Of the 34 rate-mix runs, 33 pass their functional checks and one fails (all-write at full load, disk). All 60 rate-rt runs pass and meet 6 M CCWs/s up to the design round trip, with the same figures as at 5276664.
