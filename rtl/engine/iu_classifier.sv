@@ -316,10 +316,9 @@ module iu_classifier #(
   // LOOKUP STAGE
   logic [WIN_ID_W-1:0] read_window;
   logic [WINS-1:0]     read_hot;   // one-hot copy of read_window
-  logic [15:0] read_k_ahead, act_k_ahead, done_k, read_less_one, read_ram_k;
+  logic [15:0] act_k_ahead, act_k_flag, done_k, read_less_one, read_ram_k;
   logic        done_here;
-  logic        read_next_zero, act_next_zero, done_zero;
-  logic [K_LOW_W-1:0] read_next_low;
+  logic        act_next_zero, act_flag_set, done_zero;
   logic        read_next_dh, act_next_dh, done_valid, done_dh, done_advance, done_toggle;
   logic [WIN_ID_W-1:0] done_window;
   logic [WINS-1:0]     done_hot;  // one-hot copy of done_window
@@ -381,44 +380,54 @@ module iu_classifier #(
   always_ff @(posedge clk)
     if (read_move) read_less_one <= lookup_out.ccw_index - 1'b1;
 
-  assign done_here = done_valid && read_found && done_window == read_window;
+  // The next-expected flags of the read slice's windows are copied every clock as they will stand in
+  // the next one, so the read stage picks its own from 16 registers instead of 64 spread flip-flops.
+  // Both slices' rows are selected ahead, which keeps read_move at the last gate.
+  logic [WINS-1:0]    set_next, one_next;
+  logic [WINDOWS-1:0] read_set_row, read_one_row;   // one_row only where the flag is set
+  logic [WINDOWS-1:0] lookup_set_next, lookup_one_next, read_set_next, read_one_next;
+  logic               read_done, read_sel_set, read_sel_one;
+  logic [15:0]        read_done_ahead, read_ram_ahead;
 
-  logic read_flag_set, read_flag_one, read_use_ram;
+  always_comb
+    for (int w = 0; w < WINS; w++) begin
+      set_next[w] = here[w] || (next_k_set[w] && !advance_k[w]);
+      one_next[w] = here[w] ? !(win_event_assign[w / WINDOWS] && first_dh[w / WINDOWS]) : next_k_one[w];
+    end
+
+  always_comb
+    for (int l = 0; l < WINDOWS; l++) begin
+      lookup_set_next[l] = set_next[{lookup_slice, WIN_W'(l)}];
+      lookup_one_next[l] = set_next[{lookup_slice, WIN_W'(l)}] && one_next[{lookup_slice, WIN_W'(l)}];
+      read_set_next[l]   = set_next[{read_slice, WIN_W'(l)}];
+      read_one_next[l]   = set_next[{read_slice, WIN_W'(l)}] && one_next[{read_slice, WIN_W'(l)}];
+    end
+
+  always_ff @(posedge clk) begin
+    read_set_row <= read_move ? lookup_set_next : read_set_next;
+    read_one_row <= read_move ? lookup_one_next : read_one_next;
+  end
+
+  assign done_here = done_valid && read_found && done_window == read_window;
 
   always_comb begin
     read_next_dh = 1'b0;
     read_rob_row = '0;
     read_dh_row  = read_found ? read_flags : '0;
     read_ram_k   = next_k_ram[read_window];
-    read_flag_set = (read_hot & next_k_set) != '0;
-    read_flag_one = (read_hot & next_k_one) != '0;
     for (int w = 0; w < WINS; w++)
       if (read_hot[w]) begin
         read_next_dh |= win_next_dh[w];
         read_rob_row |= rob_valid[w];
       end
 
-    // The changes of this clock are applied as the window state applies them. The RAM word, which comes
-    // last, is taken in the final select.
-    read_write = rob_write && exe_window == read_window;
-    read_use_ram = read_found && !read_flag_set && !(done_here && done_advance);
-    if (done_here && done_advance) begin
-      read_k_ahead   = read_fields.ccw_index - done_k;
-      read_next_zero = done_zero;
-      read_next_low  = done_k[K_LOW_W-1:0];
-    end else if (!read_found) begin
-      read_k_ahead   = read_fields.ccw_index;
-      read_next_zero = 1'b1;
-      read_next_low  = '0;
-    end else if (read_flag_set) begin
-      read_k_ahead   = read_flag_one ? read_less_one : read_fields.ccw_index;
-      read_next_zero = !read_flag_one;
-      read_next_low  = K_LOW_W'(read_flag_one);
-    end else begin
-      read_k_ahead   = read_fields.ccw_index;
-      read_next_zero = 1'b0;
-      read_next_low  = '0;
-    end
+    // The changes of this clock are applied as the window state applies them.
+    read_write      = rob_write && exe_window == read_window;
+    read_done       = done_here && done_advance;
+    read_sel_set    = read_found && (read_local_hot & read_set_row) != '0;
+    read_sel_one    = read_found && (read_local_hot & read_one_row) != '0;
+    read_done_ahead = read_fields.ccw_index - done_k;
+    read_ram_ahead  = read_found ? read_fields.ccw_index - read_ram_k : read_fields.ccw_index;
     if (done_here && done_toggle) read_next_dh = done_dh;
     read_rob_row = (read_rob_row | (read_write ? set_mask : '0)) & ~(done_here ? done_clear : '0);
     if (read_write) read_dh_row = (read_dh_row & ~flag_mask) | (flag_mask & {WINDOW{dh_bit}});
@@ -435,17 +444,31 @@ module iu_classifier #(
       act_device_match <= read_device_match;
       act_ox_match     <= read_ox_match;
       act_device_ok    <= read_device_ok;
-      act_k_ahead      <= read_use_ram ? read_fields.ccw_index - read_ram_k : read_k_ahead;
-      act_next_zero    <= read_use_ram ? read_ram_k == '0 : read_next_zero;
       act_next_dh      <= read_next_dh;
       act_entry_hot    <= WIN_ENTRIES'(1) << {read_fields.ccw_index[K_LOW_W-1:0], read_fields.is_dh};
       act_rob_row      <= read_rob_row;
       act_dh_row       <= read_dh_row;
-      act_next_low     <= read_use_ram ? read_ram_k[K_LOW_W-1:0] : read_next_low;
+      act_k_ahead      <= read_done ? read_done_ahead : read_ram_ahead;
+      act_k_flag       <= read_sel_one ? read_less_one : read_fields.ccw_index;
+      act_flag_set     <= read_sel_set && !read_done;
+      if (read_done) begin
+        act_next_zero <= done_zero;
+        act_next_low  <= done_k[K_LOW_W-1:0];
+      end else if (read_sel_one) begin
+        act_next_zero <= 1'b0;
+        act_next_low  <= K_LOW_W'(1);
+      end else if (read_sel_set) begin
+        act_next_zero <= 1'b1;
+        act_next_low  <= '0;
+      end else begin
+        act_next_zero <= !read_found || read_ram_k == '0;
+        act_next_low  <= read_found ? read_ram_k[K_LOW_W-1:0] : '0;
+      end
     end else begin
       if (done_valid && done_window == act_window) begin
         if (done_advance) begin
           act_k_ahead   <= act.ccw_index - done_k;
+          act_flag_set  <= 1'b0;
           act_next_zero <= done_zero;
           act_next_low  <= done_k[K_LOW_W-1:0];
         end
@@ -484,8 +507,8 @@ module iu_classifier #(
     act_window  = {act_slice, act_local};
     win_ok      = act_found && !act_stale;
     next_dh     = act_next_dh;
-    k_ahead     = act_k_ahead;
-    dh_ahead    = act_k_ahead[11:0];
+    k_ahead     = act_flag_set ? act_k_flag : act_k_ahead;
+    dh_ahead    = k_ahead[11:0];
     rxid_ok     = act.rx_id[15:12] == 4'h0 && (!act.is_cmd || act.device[1:0] == act.rx_id[11:10]);
     table_match = act_device_match && act_ox_match;
     if (act.is_dh) begin
@@ -791,6 +814,7 @@ module iu_classifier #(
   logic [9:0]             drain_slot;
   logic [3:0][9:0]        window_slot;
   logic [3:0]             token_moved;
+  logic [WINDOWS-1:0]     token_local_hot, token_set_row, token_one_row;
 
   // The slot of every window is kept in LUT RAM for the drain, one RAM a slice, written at each event.
   for (genvar s = 0; s < 4; s++) begin : g_win_slot
@@ -812,8 +836,21 @@ module iu_classifier #(
       end
       if (token_hot[w]) token_next_dh |= win_next_dh[w];
     end
-    if ((token_hot & next_k_set) != '0) token_next_k = 16'((token_hot & next_k_one) != '0);
+    if ((token_local_hot & token_set_row) != '0) token_next_k = 16'((token_local_hot & token_one_row) != '0);
     else token_next_k = next_k_ram[token[WIN_ID_W-1:0]];
+  end
+
+  // The head token's flags are picked from copies of its slice's flags, like the read stage's.
+  logic [1:0] token_row_slice;
+
+  assign token_row_slice = queue_pop ? queue_token[WIN_ID_W-1 -: 2] : token[WIN_ID_W-1 -: 2];
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) token_local_hot <= WINDOWS'(1) << queue_token[WIN_W-1:0];
+    for (int l = 0; l < WINDOWS; l++) begin
+      token_set_row[l] <= set_next[{token_row_slice, WIN_W'(l)}];
+      token_one_row[l] <= set_next[{token_row_slice, WIN_W'(l)}] && one_next[{token_row_slice, WIN_W'(l)}];
+    end
   end
 
   // The head token's next expected CCW is registered with the drain's update of this clock applied, so
