@@ -255,7 +255,7 @@ module iu_classifier #(
   logic       read_device_match, read_ox_match, read_device_ok;
   logic       act_device_match, act_ox_match, act_device_ok;
   logic [WIN_ENTRIES-1:0] act_entry_hot;
-  logic [WIN_ENTRIES-1:0] read_rob_row, act_rob_row;
+  logic [WIN_ENTRIES-1:0] act_rob_row;
   logic [WINDOW-1:0]      read_dh_row, act_dh_row;
   logic [K_LOW_W-1:0]     act_next_low;
   logic                   read_write, act_write, exe_act_same;
@@ -410,15 +410,20 @@ module iu_classifier #(
 
   assign done_here = done_valid && read_found && done_window == read_window;
 
+  // The window's entry bits are gathered in two halves and meet the forwarded writes and clears only
+  // in the gate of act_rob_row. The kept nets stop synthesis from folding the selects into the wide
+  // OR, whose inputs come from all over the die.
+  (* keep *) logic [1:0][WIN_ENTRIES-1:0] read_rob_half;
+
   always_comb begin
-    read_next_dh = 1'b0;
-    read_rob_row = '0;
-    read_dh_row  = read_found ? read_flags : '0;
-    read_ram_k   = next_k_ram[read_window];
+    read_next_dh  = 1'b0;
+    read_rob_half = '0;
+    read_dh_row   = read_found ? read_flags : '0;
+    read_ram_k    = next_k_ram[read_window];
     for (int w = 0; w < WINS; w++)
       if (read_hot[w]) begin
         read_next_dh |= win_next_dh[w];
-        read_rob_row |= rob_valid[w];
+        read_rob_half[w / (WINS / 2)] |= rob_valid[w];
       end
 
     // The changes of this clock are applied as the window state applies them.
@@ -429,7 +434,6 @@ module iu_classifier #(
     read_done_ahead = read_fields.ccw_index - done_k;
     read_ram_ahead  = read_found ? read_fields.ccw_index - read_ram_k : read_fields.ccw_index;
     if (done_here && done_toggle) read_next_dh = done_dh;
-    read_rob_row = (read_rob_row | (read_write ? set_mask : '0)) & ~(done_here ? done_clear : '0);
     if (read_write) read_dh_row = (read_dh_row & ~flag_mask) | (flag_mask & {WINDOW{dh_bit}});
   end
 
@@ -446,7 +450,6 @@ module iu_classifier #(
       act_device_ok    <= read_device_ok;
       act_next_dh      <= read_next_dh;
       act_entry_hot    <= WIN_ENTRIES'(1) << {read_fields.ccw_index[K_LOW_W-1:0], read_fields.is_dh};
-      act_rob_row      <= read_rob_row;
       act_dh_row       <= read_dh_row;
       act_k_ahead      <= read_done ? read_done_ahead : read_ram_ahead;
       act_k_flag       <= read_sel_one ? read_less_one : read_fields.ccw_index;
@@ -474,11 +477,23 @@ module iu_classifier #(
         end
         if (done_toggle) act_next_dh <= done_dh;
       end
-      act_rob_row <= (act_rob_row | (act_write ? set_mask : '0)) &
-                     ~(done_valid && done_window == act_window ? done_clear : '0);
       if (act_write) act_dh_row <= (act_dh_row & ~flag_mask) | (flag_mask & {WINDOW{dh_bit}});
     end
   end
+
+  (* keep *) logic [WIN_ENTRIES-1:0] act_rob_take, act_rob_other;
+
+  always_comb begin
+    logic [WIN_ENTRIES-1:0] read_clear, act_clear;
+    read_clear    = done_here ? done_clear : '0;
+    act_clear     = done_valid && done_window == act_window ? done_clear : '0;
+    act_rob_take  = act_move ? ~read_clear : '0;
+    act_rob_other = act_move ? (read_write ? set_mask : '0) & ~read_clear
+                             : (act_rob_row | (act_write ? set_mask : '0)) & ~act_clear;
+  end
+
+  always_ff @(posedge clk)
+    act_rob_row <= ((read_rob_half[0] | read_rob_half[1]) & act_rob_take) | act_rob_other;
 
 
   // ACTION STAGE
@@ -1259,10 +1274,14 @@ module iu_classifier #(
   assign exe_passes = exe_go && (exe_class == CLS_DROP_HEADER || exe_class == CLS_DROP_ORDER || exe_park ||
                                  (exe_class == CLS_ROB && !(exe_rob_ok && exe_is_next)));
 
+  logic [2:0] passed_step;
+
+  assign passed_step = 3'(exe_passes) + 3'(direct_go) + 3'(drain_bus_valid && drain_bus_first) +
+                       3'(drain_stop && drain_first);
+
   always_ff @(posedge clk)
     if (rst) passed <= '0;
-    else passed <= passed + 16'(exe_passes) + 16'(direct_go) + 16'(drain_bus_valid && drain_bus_first) +
-                   16'(drain_stop && drain_first);
+    else passed <= passed + 16'(passed_step);
 
   // EVENTS
   assign ev_admitted      = (exe_go && exe_admit) || resume_any;
