@@ -60,7 +60,7 @@ Each figure names the run record that holds it and the commit it was made at. No
 | Four-state run, no unknown control output after reset | both links trained, 12 exchanges through them with the front far end acknowledging, both images | `make tb-icarus` in the clean-clone CI at 2d9b233 | met |
 | Smoke test on the synthesized netlist | smoke and retry pass on both images' netlists against the reference model (retry: 850 dispatches with 49 retries disk, 909 with 55 tape) | `make netlist-smoke`, netlists of cf17214, testbench of a9f1235, runs/rate-mixes.md | met |
 | Planted faults caught in CI | 6 of 6 caught, 1 listed as equivalent (host port, scheduler, LPF, status builder, slice, classifier, link transmitter) | `make mutation`, 0d50da0 | met |
-| Unit timing out of context, a third above the clock | classifier 100.39 and 101.03 MHz (disk), 102.24 and 102.67 (tape); slice 117.81 and 119.82 (disk), 113.53 and 119.10 (tape); park manager, scheduler and status builder 102.2 to 150.5 MHz at 8564d86; link endpoints 154 to 170 MHz against 160 | runs/classifier-ooc.md 23ef08e, runs/slice-ooc.md fd675e1, runs/engine-units-ooc.md 8564d86, runs/link-ooc.md 85ed9f0 | met on seeds 1 and 2; the park manager was not run again at the final commit (known issue 5) |
+| Unit timing out of context, a third above the clock | classifier 96.96 and 104.80 MHz (disk), 98.96 and 104.16 (tape); slice 117.81 and 119.82 (disk), 113.53 and 119.10 (tape); park manager, scheduler and status builder 102.2 to 150.5 MHz at 8564d86; link endpoints 154 to 170 MHz against 160 | runs/classifier-ooc.md b64d997, runs/slice-ooc.md fd675e1, runs/engine-units-ooc.md 8564d86, runs/link-ooc.md 85ed9f0 | not met by the classifier on seed 1 of either image, met by the slice on seeds 1 and 2; the park manager was not run again at the final commit (known issue 5) |
 | Line coverage 90% for every unit | 99.4% of lines, every unit at 97.9% or above, toggles 77.3% (ci and rate groups, both images, seed 1) | runs/coverage.md, f23f824 | met (known issue 17) |
 | Tape chain replay in the retry manager | not started; it follows the first release | | open |
 
@@ -70,7 +70,7 @@ Each figure names the run record that holds it and the commit it was made at. No
 2. Latency above the rated load. The rated load is 6 M CCWs/s offered. Above it the surplus waits in the device queues and for the back-end link, up to 20 us at full uniform load and 3.7 us in the hot spot (runs/rate-mixes.md, 4d904b7 and 5276664). The inbound crossing FIFO never raised XOFF in those runs, and an XOFF threshold of 7 entries instead of 49 changed no figure, so only an engine that holds the channel back by its own backlog of ready CCWs could bound it. That has not been designed.
 3. At the rated load the out-of-order mix misses 2 us in both images (1,532 and 1,535 CCWs, max 4.41 us disk and 3.74 us tape, a4c15d7). A late IU releases up to 8 CCWs of one device from the reorder buffer, which the slice pops 10 engine clocks apart, and releases that coincide fill the back-end link, so the wait is the engine's own. The link-loss mix misses it after back-end returns, because about 340 CCWs queued while the link was down drain at about 3.2 M/s net and take 81 us on average, and after front returns, where FIRST commands wait 2.1 to 4.1 us in the engine against the specification's one clock (cause not traced) (runs/rate-mixes.md).
 4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us the rated mixes carry 6 M CCWs/s, but a hot spot of 2-CCW chains would carry about 2.9 M and 3-CCW chains 4.4 M (specification, "Windows and the channel round trip"). Hot spot with chains of 1 to 8 has 13% headroom at 10 us (6.79 M), under the 15% of the budgets. The tape hot spot with 3% retries reaches 2.25 M CCWs/s, because each retry holds the device for a round trip (runs/rate-mixes.md, 5276664).
-5. Unit timing out of context. The IU classifier meets 100 MHz on seeds 1 and 2 of both images at 23ef08e (disk 100.39 and 101.03 MHz, tape 102.24 and 102.67) with only 0.04 to 0.26 ns to spare, and seeds 3 and 4 were not run (runs/classifier-ooc.md). The slice meets it on seeds 1 and 2 of both images at fd675e1 (113.53 to 119.82 MHz) and on seeds 3 and 4 placed by hand (113.62 to 121.80) (runs/slice-ooc.md). The park manager placed at 95.73 MHz on seed 1 at acd4497, on a path that was not changed, and at 107.67 and 109.43 MHz at 5c0ae41 because its placement changed, not because of a fix. `make engine-ooc` was not run again at the final commit.
+5. Unit timing out of context. The IU classifier misses 100 MHz on seed 1 of both images at b64d997 (disk 96.96 and 104.80 MHz, tape 98.96 and 104.16) after three attempts. These took the action-stage paths that missed at d96bb58 (`act_k_ahead` 9.85 to 11.25 ns before, 8.33 to 8.69 ns after) off the top, and the misses now end in the drain's position update (`done_clear`, `drain_hot`). Seeds 3 and 4 were not run (runs/classifier-ooc.md). The slice meets it on seeds 1 and 2 of both images at fd675e1 (113.53 to 119.82 MHz) and on seeds 3 and 4 placed by hand (113.62 to 121.80) (runs/slice-ooc.md). The park manager placed at 95.73 MHz on seed 1 at acd4497, on a path that was not changed, and at 107.67 and 109.43 MHz at 5c0ae41 because its placement changed, not because of a fix. `make engine-ooc` was not run again at the final commit.
 6. Size. The images are 55,205 (disk) and 55,435 (tape) LUT4 plus about 4,500 LUTs of LUT RAM and 158 DP16KD, 71% of the LUT sites, against the estimate of 49,400 LUTs and 152 block RAMs. The IU classifier is 9,469 LUT4, 1,380 LUT RAM, 4,974 FF and 26 DP16KD against its estimate of 3,500 LUTs and 6 block RAMs, mostly the per-window state of 64 windows and the reorder buffer's 1,024 entry-valid flip-flops. The engine's register slices take about 6,200 LUT4 and 11,006 FF (runs/full-images-cf17214.md). Router2 diverged at this size and router1 is used (runs/full-images-8ee30c5.md).
 7. Device order at full load is kept. The refusals seen at full load (all-write at 4d904b7, uniform on a merged build) came from the reference model, which ordered a parked CCW 0 by its arrival at the pins. The engine had parked that first command for want of a slot, which the specification allows, and kept delivered order. The model now checks delivered order at a tap on every slice's op input, and uniform and all-write at full load pass it for 2 ms in both images and uniform for 34.1 ms on disk (runs/rate-mixes.md, "Device order at full load", 46533c8). Without the tap (the netlist build) the model keeps its arrival-order check. The tests `park_order`, `admit_order` and the uncorrectable-tag test force internal classifier signals, so a rename there breaks their build.
 8. Link-loss findings of the rate runs at 4d904b7: a first dispatch passed earlier CCWs of its exchange right after a back-end link returned (likely the late loss op that f371dfe fixed, confirmed only in a slice test), and a second `ST_LINK_ERROR` was sent after a front loss for an exchange whose acknowledgement still waited in the park manager (cause reasoned, not reproduced). The rated link-loss run at 5276664 passed its functional checks; the full-load run was not repeated.

@@ -400,3 +400,101 @@ The classifier meets 100 MHz on six of eight runs with either FIFO (two misses w
 - `make classifier-ooc` fails at d96bb58 on disk seed 1 and tape seed 4. The target's own list is seeds 1 and 2, and with that list it fails on disk seed 1 alone.
 - The classifier was not changed, and no fix was tried in this round.
 - The runs with the older FIFO come from a scratch script, not from the target, and their worst paths were not listed.
+
+# Flag copies and the action-stage split, 2026-12-22
+
+We ran `make classifier-ooc` at 99b84b4 and found the misses of the last round again: disk 88.90 and 101.49 MHz, tape 98.44 and 98.69. Three of the four runs end in `act_k_ahead`, and on disk seed 1 the path leaves `read_hot`, passes four LUTs of the flag reduction, crosses the die and passes four more LUTs of selects:
+
+```
+Info:   clk-to-q  0.46  0.46 Source read_hot_TRELLIS_FF_Q_20.Q
+Info:    routing  1.63  2.09 Net read_hot[21] (48,47) -> (38,42)
+Info:    routing  2.56  7.08 Net done_zero_LUT4_A_C_LUT4_Z_C_LUT4_Z_D[1] (38,42) -> (63,62)
+Info:      setup  0.00 11.25 Source act_k_ahead_TRELLIS_FF_Q_13.DI
+Info: 2.33 ns logic, 8.92 ns routing
+```
+
+The second-worst groups were `act_next_low` and `act_next_zero` (the same cone), the lookup stage's `read_hot` and `read_local_hot`, and `token_k`, where the head token reads the same flags through `token_hot`.
+
+## Cause and fix
+
+The 64 `next_k_set` and `next_k_one` flags sit with their windows all over the die, and the read stage picked its window's flag by a 64-way and-or and then decided between the drain, the flag and the RAM word in a chain of selects. Synthesis maps the whole cone for depth alone, so the late `act_move` and the carry chains set its depth and the reduction is folded into a long chain.
+
+The flag cannot be registered as one bit in the lookup stage. The IU's window is known there only after the window map's check decode, about seven levels, and `read_hot` and `read_local_hot` already end within 0.1 to 0.4 ns of the period. We did this instead:
+
+- The flags of the read slice's 16 windows are copied into 32 registers every clock, as they will stand in the next clock, so the read stage takes its flag from a 16-way and-or of registers that are placed next to it. The copy is selected for both the lookup and the read slice and `read_move` picks one at the last gate. The head token has its own copy for `token_k`.
+- The action stage keeps the flag value of the distance (`act_k_flag`, `act_flag_set`) apart from the drain or RAM value in `act_k_ahead`, and chooses between them with one gate. A drain that advances the action window clears `act_flag_set`, as it cleared the flag before.
+- The entry bits of the read window are gathered in two kept halves, and the forwarded write, the drain's clear and the action-stage hold are kept apart, so `act_rob_row` is one gate of these four.
+- `passed` adds one 3-bit step.
+
+Registering the drain-window compare of the read stage (`done_here`) in the lookup stage was tried in run 1 and taken out again in run 2. It adds load to the map decode of the lookup stage, which had no margin, and the compare from the read stage's own registers is two levels.
+
+Every copy is exact, so the classifier's behaviour, latency and throughput are unchanged, and the three clock-counting tests kept their counts. A scratch check, not committed, compared the flag copies, the action-stage distance and rows and the token's next expected CCW with the old logic in every clock.
+
+## Runs
+
+| Run | RTL | Change | LUT4 | FF | Disk seed 1 | Disk seed 2 | Tape seed 1 | Tape seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| 0 | 99b84b4 | as found | 9,088 | 5,197 | 88.90 | 101.49 | 98.44 | 98.69 |
+| 1 | working | flag copies for the read stage, drain compare registered in the lookup stage | 9,287 | 5,232 | 96.60 | 94.54 | 99.70 | 101.93 |
+| 2 | 443d5d3 | action-stage split, `read_move` at the last gate, token copies, drain compare back in the read stage | 9,433 | 5,294 | 99.10 | 96.14 | 101.85 | 104.43 |
+| 3 | working | `act_rob_row` from kept halves, one adder for `passed` | 9,475 | 5,294 | 102.44 | 104.28 | 97.47 | 96.17 |
+| 4 | b64d997 | run 3 with the kept nets renamed | 9,454 | 5,294 | 96.96 | 104.80 | 98.96 | 104.16 |
+
+LUT4 and FF are the Yosys counts of the disk image, and every run used 26 DP16KD and 369 DPR16X4. Runs 0 and 1 and the final run are `make classifier-ooc`. Runs 2 and 3 used the same Yosys and nextpnr commands from a scratch script that places all four side by side.
+
+The check at b64d997:
+
+```
+report                                    fmax MHz  LUT4+RAM     FF  DP16KD
+build/classifier/ooc/disk_seed1.json         96.96     12244   5294      26  MISSES 100 MHz
+build/classifier/ooc/disk_seed2.json        104.80     12244   5294      26  meets 100 MHz
+build/classifier/ooc/tape_seed1.json         98.96     12202   5294      26  MISSES 100 MHz
+build/classifier/ooc/tape_seed2.json        104.16     12202   5294      26  meets 100 MHz
+make: *** [mk/classifier.mk:21: classifier-ooc] Error 1
+```
+
+| Run | Before, 99b84b4 | Worst group | After, b64d997 | Worst group |
+|---|---|---|---|---|
+| disk seed 1 | 88.90 MHz | `act_k_ahead` | 96.96 MHz | `done_clear` |
+| disk seed 2 | 101.49 MHz | `act_k_ahead` | 104.80 MHz | `read_local_hot` |
+| tape seed 1 | 98.44 MHz | `act_k_ahead` | 98.96 MHz | `drain_hot` |
+| tape seed 2 | 98.69 MHz | `act_k_ahead` | 104.16 MHz | `read_local_hot` |
+
+None of the groups named at d96bb58 limits any more. `act_k_ahead` ends at 8.33 to 8.69 ns in the four runs (9.85 to 11.25 ns before), `act_rob_row` at 8.12 to 8.68 ns, and the worst of the named groups is now `passed` at 9.27 ns. The two misses end in the drain's own position update:
+
+```
+disk seed 1
+ 1.    10.31   -0.31  done_clear_TRELLIS_FF_Q_8.DI
+ 2.     9.27    0.73  passed_TRELLIS_FF_Q_15.DI
+ 3.     9.16    0.84  read_hot_TRELLIS_FF_Q_6.DI
+tape seed 1
+ 1.    10.10   -0.10  drain_hot_TRELLIS_FF_Q_11.DI
+ 2.    10.03   -0.03  done_clear_TRELLIS_FF_Q_2.DI
+ 3.     9.54    0.46  read_local_hot_TRELLIS_FF_Q_15.M
+```
+
+Both paths start at `done_valid` or `done_advance`, which forward the drain position one clock early (`drain_k_hot`), pick the command's DH flag with it (`drain_has_dh`) and then decode `clear_mask` or rotate `drain_hot`, eight or nine LUT levels with 8.0 ns of routing. The next step would be to build the clear mask from the one-hot `drain_hot` instead of decoding `drain_k`, so that the DH flag is the last input of the gate. We did not try it, because it would have been a fourth attempt.
+
+## Tests
+
+Every check ran at b64d997 and passed as at 99b84b4:
+
+| Check | Result |
+|---|---|
+| `make -j3 engine-test` | 89 passed, 0 failed |
+| `make engine-plant` | 13 caught, 0 missed |
+| `make -j3 tb-test` | 84 passed, 0 failed, 0 known |
+| `make lint` | clean, both images |
+| mutation table | 6 caught, 1 listed as equivalent, M006 (the classifier's row, untouched) caught by engine-test |
+
+The testbench was built with one job per image and the suite ran three jobs (`TB_BUILD_JOBS=1`, `TB_JOBS=3`), and the mutation table ran through `flow/mutate.py run` with two jobs instead of the three of `make mutation`, to keep within the cores we had.
+
+## Failed or unchecked
+
+- `make classifier-ooc` still fails at b64d997, on seed 1 of both images (96.96 and 98.96 MHz). No state met 100 MHz on all four runs. Run 3 met it on both disk seeds and missed it on both tape seeds, and the same logic with only the kept nets renamed moved disk seed 1 from 102.44 to 96.96 MHz. Single runs spread by about 6 MHz, more than most single steps gain, so the steps are not ranked by these figures.
+- The lookup stage's map decode (`read_local_hot`, `read_hot`) is unchanged and ended at 9.0 to 10.4 ns across these runs. It is the next group to limit once the drain is fixed.
+- Seeds 3 and 4 were not run, and neither image was placed and routed in full with this classifier, so the `act_k_ahead` path that was second on disk seed 4 of the full image has not been checked there.
+- The scratch equivalence check covered tb_classifier and tb_engine (disk) in its final form. It covered the 84 tb-test runs only for the form of run 1 with the token copy. The final tree passed tb-test without the check.
+- The two kept nets rely on Yosys keeping `keep` wires out of the LUT mapping. If it stops doing so, the logic stays correct and only the depth returns.
+- The change costs 366 LUT4 and 97 FF on the disk image (9,088 to 9,454 LUT4, 5,197 to 5,294 FF).
+- The target places two runs at a time (disk, then tape), not four.
