@@ -494,7 +494,7 @@ The testbench was built with one job per image and the suite ran three jobs (`TB
 - `make classifier-ooc` still fails at b64d997, on seed 1 of both images (96.96 and 98.96 MHz). No state met 100 MHz on all four runs. Run 3 met it on both disk seeds and missed it on both tape seeds, and the same logic with only the kept nets renamed moved disk seed 1 from 102.44 to 96.96 MHz. Single runs spread by about 6 MHz, more than most single steps gain, so the steps are not ranked by these figures.
 - The lookup stage's map decode (`read_local_hot`, `read_hot`) is unchanged and ended at 9.0 to 10.4 ns across these runs. It is the next group to limit once the drain is fixed.
 - Seeds 3 and 4 were not run, and neither image was placed and routed in full with this classifier, so the `act_k_ahead` path that was second on disk seed 4 of the full image has not been checked there.
-- The scratch equivalence check covered tb_classifier and tb_engine (disk) in its final form. It covered the 84 tb-test runs only for the form of run 1 with the token copy. The final tree passed tb-test without the check.
+- The scratch equivalence check is not part of the tree. On a copy of b64d997 with the check added it saw no difference in tb_classifier, tb_engine (disk) and the 84 tb-test runs of both images (127,658 read, 128,688 action and 229,294 token clocks, 84 passed). The tape engine bench and the rate group did not run with it.
 - The two kept nets rely on Yosys keeping `keep` wires out of the LUT mapping. If it stops doing so, the logic stays correct and only the depth returns.
 - The change costs 366 LUT4 and 97 FF on the disk image (9,088 to 9,454 LUT4, 5,197 to 5,294 FF).
 - The target places two runs at a time (disk, then tape), not four.
