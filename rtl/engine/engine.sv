@@ -483,7 +483,9 @@ module engine #(
     trace_word_late <= trace_word_held;
   end
 
-  eng_trace #(.SOURCES(7), .DEPTH(8)) u_trace (
+  // Each source queue holds a slice's whole op backlog, which arrives one word a clock in every
+  // slice at once when the sweep at a back-end loss lets their op ports go.
+  eng_trace #(.SOURCES(7), .DEPTH(32)) u_trace (
     .clk, .rst,
     .record   (trace_record_late),
     .word     (trace_word_late),
