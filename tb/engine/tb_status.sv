@@ -62,6 +62,37 @@ module tb_status;
     tail[source]++;
   endtask
 
+  // Random traffic: each source gets count events at random clocks, numbered by k and marked with
+  // the source in OX_ID, while ft_iu_ready is drawn afresh at every falling edge.
+  task automatic random_traffic(int count);
+    int given [5];
+    given = '{default: 0};
+    for (int t = 0; t < 4000 && sent.size() < 5 * count; t++) begin
+      @(negedge clk);
+      ft_iu_ready = ($urandom % 3) != 0;
+      for (int s = 0; s < 5; s++)
+        if (given[s] < count && ($urandom % 2) == 0) begin
+          event_kind_e kind;
+          kind = event_kind_e'($urandom % 3);
+          queue_event(s, event_of(kind, 20 + s, s, ST_GOOD, given[s], 1, 0, 0));
+          given[s]++;
+        end
+    end
+    @(negedge clk) ft_iu_ready = 1'b1;
+    repeat (4) @(posedge clk);
+  endtask
+
+  // Every ready must come from a flip-flop, so it is sampled after the rising edge and again after
+  // the falling edge has moved the valids and ft_iu_ready.
+  logic       ready_watch = 1'b0;
+  int         ready_changes = 0;
+  logic [4:0] ready_sampled;
+
+  always @(posedge clk) begin
+    #1 ready_sampled = {park_ready, ev_ready};
+    #5 if (ready_watch && {park_ready, ev_ready} !== ready_sampled) ready_changes++;
+  end
+
   int passed = 0, failed = 0, errors = 0;
 
   task automatic check(logic condition, string what);
@@ -133,18 +164,48 @@ module tb_status;
     end
     finish_case("round_robin_sources");
 
-    // Output held while ft_iu_ready is low
+    // Output held while ft_iu_ready is low. The output register and the four-word queue take five
+    // words, and the source holds the rest.
     @(negedge clk) begin
       ft_iu_ready = 1'b0;
-      queue_event(1, event_of(EV_RETRY, 3, 3, 0, 2, 0, 0, 0));
-      queue_event(1, event_of(EV_RETRY, 3, 3, 0, 3, 0, 0, 0));
+      for (int k = 0; k < 8; k++) queue_event(1, event_of(EV_RETRY, 3, 3, 0, k, 0, 0, 0));
     end
-    repeat (8) @(posedge clk);
-    check(sent.size() == 0 && ft_iu_valid && tail[1] - head[1] == 1, "held");
+    repeat (20) @(posedge clk);
+    check(sent.size() == 0 && ft_iu_valid && tail[1] - head[1] == 3, $sformatf("held, %0d left at the source", tail[1] - head[1]));
     @(negedge clk) ft_iu_ready = 1'b1;
-    repeat (4) @(posedge clk);
-    check(sent.size() == 2 && sent[0].data[23:8] == 16'd2 && sent[1].data[23:8] == 16'd3, "order kept");
+    repeat (24) @(posedge clk);
+    check(sent.size() == 8, $sformatf("%0d IUs", sent.size()));
+    foreach (sent[i]) check(sent[i].data[23:8] == 16'(i), $sformatf("IU %0d carries k %0d", i, sent[i].data[23:8]));
     finish_case("outbound_flow_control");
+
+    // Readies stay put within a clock while valids and ft_iu_ready change at the falling edge
+    ready_watch = 1'b1;
+    random_traffic(24);
+    ready_watch = 1'b0;
+    check(ready_changes == 0, $sformatf("a ready changed within the clock %0d times", ready_changes));
+    check(sent.size() == 5 * 24, $sformatf("%0d IUs", sent.size()));
+    finish_case("ready_from_flops");
+
+    // Five sources with gaps and a stalling output: every event leaves exactly once and in its
+    // source's order
+    random_traffic(60);
+    check(sent.size() == 5 * 60, $sformatf("%0d IUs", sent.size()));
+    begin
+      int next [5];
+      next = '{default: 0};
+      foreach (sent[i]) begin
+        int source;
+        source = int'(sent[i].data[63:48]);
+        if (source > 4) check(1'b0, $sformatf("IU %0d from no source", i));
+        else begin
+          check(int'(sent[i].data[23:8]) == next[source],
+                $sformatf("source %0d gave event %0d, expected %0d", source, sent[i].data[23:8], next[source]));
+          check((sent[i].data[47:32] == 16'hFFFF) == (source == 4), $sformatf("IU %0d RX_ID", i));
+          next[source] = int'(sent[i].data[23:8]) + 1;
+        end
+      end
+    end
+    finish_case("stall_exactly_once");
 
     // Events are discarded while the front link is down
     @(negedge clk) begin
