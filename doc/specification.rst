@@ -392,6 +392,10 @@ link-up flags, release flag       1       never
 
 A record or completion cleared at a back-end loss is dropped and counted (event 11) like one held in the scheduler, because the slice already counts the record as sent and ends the exchange. An outbound IU cleared at a front loss counts as discarded (event 15). Dispatch records and outbound IUs are counted where they leave the engine.
 
+The status builder serves the four event links and the park's status link round-robin. Its grant is registered and pops the granted source in the next clock, so the ready of each of these links is a flip-flop too. The popped event waits in a queue of four words, and its IU is formatted from the queue head into the output register ahead of the ``ft_iu`` port register. The queue's room counts the word being popped but no word leaving, so the grant never waits for the port. One source gives at most one event every other clock and the five together one a clock, against at most two IUs per CCW (12 M a second) at the rated load, retries aside. An IU reaches the port register four clocks after its grant at the earliest, two clocks later than with a grant taken straight from the port's ready.
+
+While the front link is down every source is popped in every clock and its events are discarded and counted (event 15). The pops follow the link a clock late, so the events popped in the clock of its return are discarded as well. They were all made before the return, because the slices learn of it through the park manager and the classifier, and the park's own endings pass its status FIFO and the link register first.
+
 Several units decide on a copy of another unit's state that is a few clocks old. Each case is safe for these reasons:
 
 * Window events reach the classifier four clocks after the slice makes them (two link registers and the classifier's own two). The credit IU made with an assignment passes at least five registers before it leaves the engine and then the channel's round trip, so no credited IU can arrive before its window is known. A late release only lets IUs of an exchange that has ended reach its slice for longer, and the slice drops them (event 30). Slot frees pass the same registers as window events, so their order is kept.
