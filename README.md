@@ -66,7 +66,7 @@ Each figure names the run record that holds it and the commit it was made at. No
 
 ## Known issues
 
-1. Engine clock margin. Each image meets every clock on three of four seeds at cf17214, but the misses show how little margin the engine clock has: disk seed 1 reaches 73.30 MHz (0.31 ns short, from the status builder's round-robin over its five event sources into the reset of its output register, ten LUT levels) and tape seed 3 reaches 65.02 MHz (2.05 ns short, inside slice 3's free-slot queue, 15 LUT levels, with the slice spread over a wide area). The committed seeds have 0.60 and 0.62 ns of slack. The disk image's committed seed was changed from 1 to 4 after seed 1 missed (runs/full-images-cf17214.md). A status builder that formats each source's IU ahead of its grant placed at 131.20 and 124.92 MHz alone and passed the engine testbench, but it was not placed and routed in the images and is not in this tree.
+1. Engine clock margin. Each image meets every clock on three of four seeds at cf17214, but the misses show how little margin the engine clock has: disk seed 1 reaches 73.30 MHz (0.31 ns short, from the status builder's round-robin over its five event sources into the reset of its output register, ten LUT levels) and tape seed 3 reaches 65.02 MHz (2.05 ns short, inside slice 3's free-slot queue, 15 LUT levels, with the slice spread over a wide area). The committed seeds have 0.60 and 0.62 ns of slack. The disk image's committed seed was changed from 1 to 4 after seed 1 missed (runs/full-images-cf17214.md). Later routed runs, not recorded here, put the status builder's combinational ready into the event links' last stage at the head of the engine clock, with disk seed 1 at 71.81 MHz. At d990460 the status builder's grant is registered, so every ready into the event links and the park status link is a flip-flop, and disk seed 1 routes at 79.09 MHz with every clock met. Its worst engine-clock path is then inside the locked shell (the counters' prescaler, 0.69 ns of slack), and the status builder's own worst is 10.77 ns (runs/status-grant-d990460.md). Only that seed was routed at d990460.
 2. Latency above the rated load. The rated load is 6 M CCWs/s offered. Above it the surplus waits in the device queues and for the back-end link, up to 20 us at full uniform load and 3.7 us in the hot spot (runs/rate-mixes.md, 4d904b7 and 5276664). The inbound crossing FIFO never raised XOFF in those runs, and an XOFF threshold of 7 entries instead of 49 changed no figure, so only an engine that holds the channel back by its own backlog of ready CCWs could bound it. That has not been designed.
 3. At the rated load the out-of-order mix misses 2 us in both images (1,532 and 1,535 CCWs, max 4.41 us disk and 3.74 us tape, a4c15d7). A late IU releases up to 8 CCWs of one device from the reorder buffer, which the slice pops 10 engine clocks apart, and releases that coincide fill the back-end link, so the wait is the engine's own. The link-loss mix misses it after back-end returns, because about 340 CCWs queued while the link was down drain at about 3.2 M/s net and take 81 us on average, and after front returns, where FIRST commands wait 2.1 to 4.1 us in the engine against the specification's one clock (cause not traced) (runs/rate-mixes.md).
 4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us the rated mixes carry 6 M CCWs/s, but a hot spot of 2-CCW chains would carry about 2.9 M and 3-CCW chains 4.4 M (specification, "Windows and the channel round trip"). Hot spot with chains of 1 to 8 has 13% headroom at 10 us (6.79 M), under the 15% of the budgets. The tape hot spot with 3% retries reaches 2.25 M CCWs/s, because each retry holds the device for a round trip (runs/rate-mixes.md, 5276664).
