@@ -21,13 +21,17 @@ $(TB_DIR)/disk/Vtb_top $(TB_DIR)/tape/Vtb_top: $(TB_DIR)/%/Vtb_top: $(TB_SV) $(T
 
 tb-build: $(TB_DIR)/disk/Vtb_top $(TB_DIR)/tape/Vtb_top
 
+# The suites that share these binaries build them through one lock, because make full
+# runs them side by side and two builds in one object folder break each other.
+TB_BUILD_ONCE = mkdir -p $(TB_DIR) && flock $(TB_DIR)/.build-lock $(MAKE) --no-print-directory tb-build
+
 # A build failure still runs the suite, so every test is listed as failed.
 tb-test:
-	-@$(MAKE) --no-print-directory tb-build
+	-@$(TB_BUILD_ONCE)
 	tb/top/run_suite.sh ci $(TB_DIR) $(TB_JOBS)
 
 rate:
-	-@$(MAKE) --no-print-directory tb-build
+	-@$(TB_BUILD_ONCE)
 	tb/top/run_suite.sh rate $(TB_DIR) $(TB_JOBS)
 
 TEST_TARGETS += tb-test
