@@ -197,9 +197,9 @@ Specification work
      - high
      - The scheduler gives every record a start estimate that a run of one device's records shares, serves the slice with the oldest estimate, and paces records to a model of the back-end link so that the backlog waits where that order acts (specification "Dispatch"). This does not reach 2 us. With the fixed path, a release of 8 CCWs leaves about one record time on the link, and 11 records with one start miss in any order (specification "Latency"). Open.
      - tb/engine scheduler cases oldest_first, device_run, device_run_second, run_length, abort_estimate, no_oldest, link_pacing; ``make rate-mix``, out-of-order at the rated load, both images (runs/rate-mixes.md, "Oldest-first dispatch at the rated load")
-   * - Review of the registered status grant. With the grant registered, a source popped in this clock still shows the word it gives up, so a pick in the same clock would take that word twice (301 IUs for 300 events with the mask removed). Events popped in the clock in which the front link returns would reach the outbound port ahead of the slices' link-error endings.
+   * - Review of the registered status grant. With the grant registered, a source popped in this clock still shows the word it gives up, so a pick in the same clock would take that word twice (301 IUs for 300 events with the mask removed). The pops also follow the front link a clock late, so in the clock in which it returns every source is still popped.
      - high
-     - A source being popped is left out of that clock's pick, and the pops follow the front link a clock late, so the words taken in the clock of its return are discarded and counted like those taken while it was down (specification, links between the units).
+     - A source being popped is left out of that clock's pick. The words taken in the clock of a front return are discarded and counted like those taken while the link was down, which loses nothing, because the slices learn of the return only through the park manager and the classifier, a clock or more later (specification, links between the units).
      - tb/engine status cases ready_from_flops (failed on the old builder), stall_exactly_once (failed with the mask removed); planted fault stale_grant; tb-test. The discard in the clock of a front return has no test of its own.
    * - The trace merge's source queues held 8 words. The sweep at a back-end loss holds every slice's op port for 1,024 clocks, and when the sweeps end the four slices take their op backlog one a clock together, so the queues overflowed and trace words were lost (counter 19, 4 to 15 a run in the link-loss mix).
      - medium
