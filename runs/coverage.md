@@ -19,6 +19,19 @@ A line counts as covered when any line or branch point that Verilator places on 
 
 A file in rtl/ that belongs to no unit fails the summary, and so do a missing or empty input, a line it cannot parse and a unit with no points. A run that leaves no coverage data file (a crash, a time-out or a missing binary) fails the target. Test verdicts stay with `make tb-test` and `make rate`, so a failing test still adds its coverage here. `make tb-coverage-bad` (CI) feeds the summary one complete input from tests/cases, which must pass, and four bad ones, which must each be rejected for their own reason: a unit below the bar (the scheduler at 60% of its lines), a line that does not parse, a file of no unit and a file that does not exist.
 
+## Whole target at 71e7608
+
+`make tb-coverage` ran as part of `make full` from a clean clone of 71e7608 (TB_JOBS=3, seed 1, groups ci and rate, and the unit testbenches). The ci group made 86 runs with 86 data files and the rate group 8 runs with 8 data files; the four rate runs at full offered load fail on latency, as they do without coverage, and still count here.
+
+```
+coverage total: lines 3081 of 3095, 99.5%; toggles 369130 of 618028, 59.7%; every unit at 90% of lines
+uncovered rtl/link/link_crc.sv: 10-13, 16-21, 23
+uncovered rtl/link/link_rx_train.sv: 410
+uncovered rtl/link/link_tx.sv: 225-226
+```
+
+Every engine unit reaches 100% of its lines. The ECC hold lines of eng_fifo's direct variant, unreached at f23f824, are now reached (37 of 37). The lines left are those of the table below. The toggle figure is not comparable with the 77.3% of f23f824, because the toggle points of the unit testbenches now merge with those of the top level; it has no bar and its gaps were not studied.
+
 ## Unit testbenches at a4c15d7
 
 After main took the classifier, slice and park-manager changes (cf17214, merged here as a4c15d7), we ran `make -j1 TB_BUILD_JOBS=1 tb-coverage-units`, the unit half of the target, on 1 core: 18 minutes, 42 runs and 42 data files, every run with exit code 0. The info files and the summary were then made from those files alone with the target's own commands (`verilator_coverage --write`, `--filter-type line|branch|toggle --write-info`, `coverage_summary.py --bar 90 --uncovered`). The top-level groups were not run on the merged RTL, so there is no merged figure for a4c15d7, and the result of f23f824 below is still the last one for the whole target.
