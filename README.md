@@ -45,9 +45,9 @@ Each figure names the run record that holds it and the commit it was made at. `m
 | Target | Figure | Run, commit | State |
 |---|---|---|---|
 | Sustained rate, 6 M CCWs/s, with a 10 us channel round trip | hot spot 6.68 M (chains of 1 to 8) and 7.43 M (chains up to 256), uniform 9.23 M CCWs/s at full offered load, both images, 0 mismatched counters | runs/rate-mixes.md, `make full` at 71e7608 | met in simulation |
-| Rate in every traffic mix at the rated load | uniform, hot device shared, all-write, retry, retry with back-end XOFF and hot spot carry 6 M in both images; the tape hot spot with 3% retries carries 2.11 M | runs/rate-mixes.md, 99b84b4 (every mix row, RTL of e54e9ae) | open for the tape hot spot with retries (known issue 4) |
+| Rate in every traffic mix at the rated load | uniform, hot device shared, all-write, retry, retry with back-end XOFF and hot spot carry 6 M in both images, every run passing its functional and counter checks; the tape hot spot with 3% retries carries 2.11 M | runs/rate-mixes.md, `make full` at 71e7608 | open for the tape hot spot with retries (known issue 4) |
 | Slice rate, 7.2 M CCWs/s on one device | 7.48 M CCWs/s | `make slice-test`, runs/slice-ooc.md, 4a6b3f2 | met in simulation |
-| Dispatch within 2 us at the rated 6 M CCWs/s | uniform, hot device shared, all-write, retry and hot spot within 1.07 to 1.36 us; out-of-order max 3.06 us disk and 3.21 us tape (995 and 1,217 of 75,000 CCWs over 2 us), link loss 53.3 and 56.4 us on CCWs clear of link-down time | runs/rate-mixes.md, 99b84b4 (RTL of e54e9ae) | met for five mixes, open for out-of-order and link loss (known issue 3); above the rated load not met (known issue 2) |
+| Dispatch within 2 us at the rated 6 M CCWs/s | uniform, hot device shared, all-write, retry and hot spot within 1.06 to 1.37 us; out-of-order max 3.42 us disk and 3.80 us tape (1,135 and 1,098 of 75,000 CCWs over 2 us), link loss 51.9 and 63.8 us on CCWs clear of link-down time | runs/rate-mixes.md, `make full` at 71e7608 | met for five mixes, open for out-of-order and link loss (known issue 3); above the rated load not met (known issue 2) |
 | Link loss detected within 10 us | declared 2.01 to 2.09 us after the forwarded clock stops | `make shell-test`, 7b6b80b | met in simulation |
 | Every clock met, hold too, on the committed seed and one other | every clock met on all four seeds of both images, no hold violation: engine 79.66, 78.43, 79.07 and 77.52 MHz (disk seeds 1 to 4), 79.86, 79.62, 80.20 and 75.69 (tape). Committed seeds disk 4, tape 1; `make flow-full` passes | runs/full-images-71e7608.md, `make full` at 71e7608 | met (known issue 1 on margin) |
 | Shell identical in both routed images | 15,138 shell cells on the same BELs in all eight runs, against the lock committed at 2267758; `make identity-bad` rejects a moved cell | runs/full-images-71e7608.md, `make full` at 71e7608 | met |
@@ -68,13 +68,13 @@ Each figure names the run record that holds it and the commit it was made at. `m
 ## Known issues
 
 1. Engine clock margin. At 71e7608 every clock is met on all four seeds of both images, but the engine clock has 0.43 ns of slack on the committed disk seed and tape seed 4 reaches 75.69 MHz (runs/full-images-71e7608.md). The leading paths are the classifier's lookup stage (`read_hot`, the window map's check decode) and the shell counters' prescaler, whose cells are locked. At e54e9ae, before the status builder's grant was registered (d990460), disk seed 1 missed at 71.81 MHz on the status builder's ready into the event links (runs/full-images-e54e9ae.md, runs/status-grant-d990460.md). The disk image's committed seed is 4 because seed 1 missed at cf17214.
-2. Latency above the rated load. The rated load is 6 M CCWs/s offered. Above it the surplus waits in the device queues and for the back-end link, up to 97 us (disk) and 101 us (tape) at full uniform load and 3.85 us in the hot spot (runs/rate-mixes.md, 99b84b4). The inbound crossing FIFO never raised XOFF in the saturated runs, and an XOFF threshold of 7 entries instead of 49 changed no figure at 4d904b7, so only an engine that holds the channel back by its own backlog of ready CCWs could bound it. That has not been designed.
-3. At the rated load the out-of-order mix misses 2 us in both images (995 and 1,217 of 75,000 CCWs, max 3.06 us disk and 3.21 us tape, 99b84b4), after the oldest-first dispatch of 158214f took it from 1,532 and 1,535 (max 4.41 and 3.74 us). A late IU releases up to 8 CCWs of one device from the reorder buffer, which the slice pops 10 engine clocks apart, and with the fixed path of about 0.95 us a release of 8 leaves about one record time for waiting, so releases that coincide miss whatever the order (specification, "Latency"). The link-loss mix misses it on CCWs clear of link-down time (11,394 of 31,306 over 2 us, max 53.3 us, disk): the CCWs that queue during a back-end outage of about 122 us drain at the back-end link's rate less the 6 M/s still arriving, and later CCWs wait behind them. Holding the inbound port while the back-end link is down would move that wait to the channel's side; it has not been designed. First commands after a front return wait at most 1,065 ns (tb front_return, b2de979).
-4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us the rated mixes carry 6 M CCWs/s, but a hot spot of 2-CCW chains would carry about 2.9 M and 3-CCW chains 4.4 M (specification, "Windows and the channel round trip"). Hot spot with chains of 1 to 8 has 13% headroom at 10 us (6.79 M, 5276664), under the 15% of the budgets. The tape hot spot with 3% retries reaches 2.11 M CCWs/s at the rated load (99b84b4), because each retry holds the device for a round trip.
+2. Latency above the rated load. The rated load is 6 M CCWs/s offered. Above it the surplus waits in the device queues and for the back-end link, up to 93 us (disk) and 101 us (tape) at full uniform load and 4.0 us in the hot spot (runs/rate-mixes.md, 71e7608). The inbound crossing FIFO never raised XOFF in the saturated runs, and an XOFF threshold of 7 entries instead of 49 changed no figure at 4d904b7, so only an engine that holds the channel back by its own backlog of ready CCWs could bound it. That has not been designed.
+3. At the rated load the out-of-order mix misses 2 us in both images (1,135 and 1,098 of 75,000 CCWs, max 3.42 us disk and 3.80 us tape at 71e7608; 995 and 1,217, max 3.06 and 3.21 us at 99b84b4), after the oldest-first dispatch of 158214f took it from 1,532 and 1,535 (max 4.41 and 3.74 us). A late IU releases up to 8 CCWs of one device from the reorder buffer, which the slice pops 10 engine clocks apart, and with the fixed path of about 0.95 us a release of 8 leaves about one record time for waiting, so releases that coincide miss whatever the order (specification, "Latency"). The link-loss mix misses it on CCWs clear of link-down time (11,532 of 31,382 over 2 us, max 51.9 us, disk, 71e7608): the CCWs that queue during a back-end outage of about 122 us drain at the back-end link's rate less the 6 M/s still arriving, and later CCWs wait behind them. Holding the inbound port while the back-end link is down would move that wait to the channel's side; it has not been designed. First commands after a front return wait at most 1,065 ns (tb front_return, b2de979).
+4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us the rated mixes carry 6 M CCWs/s, but a hot spot of 2-CCW chains would carry about 2.9 M and 3-CCW chains 4.4 M (specification, "Windows and the channel round trip"). Hot spot with chains of 1 to 8 has 11% headroom at 10 us (6.68 M at 71e7608), under the 15% of the budgets. The tape hot spot with 3% retries reaches 2.11 M CCWs/s at the rated load (71e7608), because each retry holds the device for a round trip.
 5. Unit timing out of context. The IU classifier misses 100 MHz on seed 1 of both images (disk 96.96 and 104.80 MHz, tape 98.96 and 104.16, the same figures at b64d997 and in `make full` at 71e7608) after three attempts. These took the action-stage paths that missed at d96bb58 (`act_k_ahead` 9.85 to 11.25 ns before, 8.33 to 8.69 ns after) off the top, and the misses now end in the drain's position update (`done_clear`, `drain_hot`); building the clear mask from the one-hot `drain_hot` is the next step, not tried. Seeds 3 and 4 were not run (runs/classifier-ooc.md). The slice, park manager, scheduler and status builder meet 100 MHz on seeds 1 and 2 at 71e7608, the park manager with 0.26 ns to spare on seed 1.
 6. Size. The images are 57,924 (disk) and 58,097 (tape) LUT4 plus about 5,100 LUTs of LUT RAM and 158 DP16KD, 75% of the LUT sites, against the estimate of 49,400 LUTs and 152 block RAMs (runs/full-images-71e7608.md). The IU classifier is 10,028 LUT4, 1,476 LUT RAM, 5,133 FF and 26 DP16KD against its estimate of 3,500 LUTs and 6 block RAMs, mostly the per-window state of 64 windows, the reorder buffer's 1,024 entry-valid flip-flops and the flag copies of b64d997. The engine's register slices and trace take about 7,300 LUT4, 840 LUT RAM and 11,076 FF. Router2 diverged at this size and router1 is used (runs/full-images-8ee30c5.md).
 7. Device order at full load is kept. The refusals seen at full load (all-write at 4d904b7, uniform on a merged build) came from the reference model, which ordered a parked CCW 0 by its arrival at the pins. The engine had parked that first command for want of a slot, which the specification allows, and kept delivered order. The model now checks delivered order at a tap on every slice's op input, and uniform and all-write at full load pass it for 2 ms in both images and uniform for 34.1 ms on disk (runs/rate-mixes.md, "Device order at full load", 46533c8). Without the tap (the netlist build) the model keeps its arrival-order check. The tests `park_order`, `admit_order` and the uncorrectable-tag test force internal classifier signals, so a rename there breaks their build.
-8. Link-loss findings of the rate runs at 4d904b7: a first dispatch passed earlier CCWs of its exchange right after a back-end link returned (likely the late loss op that f371dfe fixed, confirmed only in a slice test), and a second `ST_LINK_ERROR` was sent after a front loss for an exchange whose acknowledgement still waited in the park manager (cause reasoned, not reproduced). The four link-loss runs at 99b84b4 (12.6 and 10.1 ms, both images) passed every check of the reference model and failed only the counter comparison, on trace words lost after the sweep of a back-end loss, which d2f51b0 fixes (runs/rate-mixes.md).
+8. Link-loss findings of the rate runs at 4d904b7: a first dispatch passed earlier CCWs of its exchange right after a back-end link returned (likely the late loss op that f371dfe fixed, confirmed only in a slice test), and a second `ST_LINK_ERROR` was sent after a front loss for an exchange whose acknowledgement still waited in the park manager (cause reasoned, not reproduced). The four link-loss runs at 99b84b4 (12.6 and 10.1 ms, both images) passed every check of the reference model and failed only the counter comparison, on trace words lost after the sweep of a back-end loss. With the 32-word trace queues of d2f51b0 all four pass every check at 71e7608 (runs/rate-mixes.md).
 9. Acknowledgement tags are released by the classifier's passed count, in epochs (d9147b2): at full uniform load at most 3 tags waited per slice and none longer than 0.37 us, against 778 and 1,512 us before (one 2 ms run, disk, seed 1, with a monitor that is not in the tree, runs/classifier-ooc.md). The release relies on the classifier counting every IU exactly once. A testbench monitor now fails a run when the classifier has been quiet for two clocks and its passed count differs from the IUs it accepted (seen to fail on a planted count that missed direct ops), but an epoch has no bound other than the time an IU can wait in the classifier. A tag read with an uncorrectable error is dropped and counted (event 18), and its slot stays open until the next front link loss (specification, "Ending an exchange", 5e83952).
 10. SRAM interface. The SRAM clock pin's ODDRX1F runs on the phase-shifted read clock, not on the clock of the other SRAM outputs, because a half-period lag of the same clock leaves no capture edge inside the read window; the budget counts the 0.3 ns skew between the two clock nets (assumed). The margins (write setup 3.3 ns, hold 0.9 ns, read 1.0 ns each side) rest on assumed device and board figures that no tool checks, the output enable stays in the fabric, and the ODDRX1F simulation model has not been checked against the device (doc/pin_plan.rst).
 11. The register domain reset (CONTROL bit 14) counts no event and sets no interrupt bit during its 16 register clocks, and its unit test was written by the author of the RTL. An SRAM domain reset restarts the trace ring at word 0, which the specification does not say. An outbound IU or record held in the shell's register slice when its link goes down is lost, like one in the endpoint.
@@ -82,7 +82,7 @@ Each figure names the run record that holds it and the commit it was made at. `m
 13. The netlist smoke test checks credits only at the end of each test, and the endpoint and passed-count monitors do not run in the netlist build. It passes at 71e7608 in both images (runs/rate-mixes.md).
 14. Transmit timing is checked in simulation against a 325 to 1,758 ps window from assumed figures (200 ps skew, 250 ps jitter). The output cell models have no delay, so only skew made by the RTL or a primitive model is seen.
 15. Checks of the flow: `check_crossings` finds synchronizers by the name of the first flop's net (`meta`, `stage[0]`) and prints their count, so a renamed one shows as a drop; `check_clock_routes` allows fabric wires on a DCCA output that also drives a pin (the SRAM clock). Two identical placements routed the engine at 42.78 and 36.66 MHz (runs/floorplan.md), so single-seed differences below about 6 MHz mean little.
-16. The rate-mix rows ran at 99b84b4 (RTL of e54e9ae, seed 1) and the rate-rt rows last at 97660c6 (RTL of acd4497). The trace queues (d2f51b0), the registered status grant (d990460) and the classifier changes (b64d997) came later; of the rate rows only the 1.1 ms link-loss row of the ci group ran on them. The rate runs compare the engine's event counters and the trace ring with what the agents saw since ddcf4c6, and the 34 ms uniform run read the ring back across its wrap.
+16. Every rate-mix and rate-rt row ran in `make full` at 71e7608 (seed 1): all 34 mix runs and all 60 round-trip runs pass their functional checks with 0 mismatched counters, and the 34 ms uniform run read the trace ring back across its wrap. One seed per row.
 17. Line coverage of the whole `make tb-coverage` target is 99.5% at 71e7608 (seed 1, ci and rate groups and the unit testbenches, without the rate-mix group, which takes about 5.3 core-hours a pass) (runs/coverage.md). The CRC constant functions, which run only at elaboration, the default arm of the training state machine and the transmitter's fall-back to training from the TS2 tail stay unreached. Planted ECC errors at the top level reach only the park RAM, with single-bit errors. Toggle coverage has no bar and its gaps were not studied.
 18. The slice's pop decision assumes that a device has at most one dispatch pop in flight (b91f510). A monitor in the slice bench and in the top-level testbench now fails a run when a second pop of a device enters the pipeline (699dbbc). The slice test ecc_listed flips the listed and busy bits of a device waiting in READY, as an uncorrectable DEV word would, and fails in both variants on that monitor: the next command lists the device a second time. It stays in as a listed known miss (tb/slice/known_misses.txt), because the slice does not yet hold a device whose DEV word was uncorrectable.
 19. Direct ops leave the classifier at most every other clock, and a window token reaching an empty queue head waits one clock (23ef08e). Three classifier unit tests (`admission_fill_slice`, `park_order_same_device`, `held_iu_window_release`) depend on exact clock counts through the classifier.

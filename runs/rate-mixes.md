@@ -2,6 +2,37 @@
 
 The channel model used to answer a credit IU at once. A real channel sees it only after the FC controller, a switch and its own processing, so the model now applies a round trip RT to every credit and retry IU, from the first beat of the IU at the front pins to the first beat of a command it grants. Each run is one profile of the rate test (mix, chains, load, round trip, window), and `tb/top/rate_table.py` reads the reports, fails on a missing or unparsed figure and judges the targets of the specification's "Latency and traffic mixes". The runs were made in Verilator 5.046, seed 1, with the channel keeping 256 exchanges open and the window opening 120 us into the traffic.
 
+## make full at 71e7608
+
+`make full` ran from a clean clone of 71e7608 into an empty build folder (`make -k -j12 FREEZE_SHELL=1 RATE_JOBS=4 TB_JOBS=3 full`), with the registered status grant, the classifier's flag copies and the 32-word trace queues.
+
+`make rate-rt`: all 60 runs meet, with 0 mismatched counters. At the design round trip of 10 us the hot spot carries 6.68 M CCWs/s with chains of 1 to 8 and 7.43 M with chains up to 256, and the uniform mix 9.23 M, in both images. At 20 us the hot spot of short chains carries 3.69 M and of long chains 5.93 M, as the specification's "Windows and the channel round trip" expects.
+
+`make netlist-smoke`: smoke and retry pass on the synthesized netlists of both images.
+
+```
+PASS netlist disk:smoke 294s  TEST smoke disk seed 1: PASS (0 errors, 253.1 us)
+PASS netlist disk:retry 392s  TEST retry disk seed 1: PASS (0 errors, 306.6 us)
+PASS netlist tape:smoke 309s  TEST smoke tape seed 1: PASS (0 errors, 253.1 us)
+PASS netlist tape:retry 386s  TEST retry tape seed 1: PASS (0 errors, 305.6 us)
+```
+
+The rate group (`make rate`) gives 4 passed and 4 failed, the four failures being the runs at full offered load on latency (6.8 to 12.4 us against 2 us), as before.
+
+`make rate-mix`: all 34 runs pass their functional checks, and every counter comparison is equal or within its allowance (0 mismatched), the link-loss rows included, which failed on lost trace words at 99b84b4. The target fails on its judged misses, the same set as at 99b84b4 (16 meet, 18 miss):
+
+| Row | Disk at 71e7608 | Tape at 71e7608 | At 99b84b4 (disk, tape) |
+|---|---|---|---|
+| uniform, hot device shared, all-write, retry, hot spot, rated | meet, max 1.07 to 1.29 us | meet, max 1.06 to 1.37 us | meet |
+| out-of-order, rated | 1,135 of 74,987 over 2 us, max 3,417 ns | 1,098 of 74,993, max 3,795 ns | 995 and 1,217, max 3,061 and 3,210 ns |
+| link loss, rated, CCWs clear of link-down time | 11,532 of 31,382 over 2 us, max 51.9 us | 11,371 of 31,238, max 63.8 us | 11,394 and 11,530, max 53.3 and 56.4 us |
+| tape hot spot with retries, rated | | 2.105 M CCWs/s | 2.108 M |
+| all-write, full load | meets, max 1,194 ns | meets, max 1,179 ns | meets |
+| hot spot, full load | 6.755 M, max 4.0 us | 6.755 M, max 4.0 us | 6.721 M, max 3.8 us |
+| uniform, full load (34 ms, trace ring wrapped, 24 words read back) | max 92.8 us | max 101.2 us | max 97.0 and 100.5 us |
+
+The out-of-order rows moved by about 10% in the count over 2 us, down on tape and up on disk, and their maxima rose by 0.36 and 0.59 us. The status builder's two extra clocks delay credit IUs, which changes the channel's timing of late IUs, but the cause was not traced.
+
 ## Every mix at e54e9ae
 
 `make RATE_JOBS=5 rate-mix` at 99b84b4, whose RTL is that of e54e9ae (registered unit boundaries, window tokens with their slot, oldest-first dispatch paced to the back-end link). Verilator 5.046, seed 1, all 34 runs, about 85 minutes on 5 cores. The reports now also compare the engine's event counters and the trace ring with what the agents saw (column "Counters and trace"). `make rate-rt` was not run again.
