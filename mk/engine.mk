@@ -9,7 +9,7 @@ ENGINE_SLICE := rtl/engine/secded72.sv rtl/engine/slice_table.sv rtl/engine/slic
 ENGINE_SIM   := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 ENGINE_RUN   := timeout 120
-ENGINE_TESTS := ecc fifo classifier scheduler status engine_stub engine engine_tape
+ENGINE_TESTS := ecc fifo classifier scheduler scheduler_spec status engine_stub engine engine_tape
 
 ENGINE_SRC_ecc         := rtl/engine/eng_ecc.sv tb/engine/tb_ecc.sv
 ENGINE_SRC_fifo        := rtl/engine/eng_ecc.sv rtl/engine/eng_ram.sv rtl/engine/eng_fifo.sv tb/engine/tb_fifo.sv
@@ -18,6 +18,8 @@ ENGINE_SRC_classifier  := rtl/pkg/ficon_pkg.sv rtl/engine/eng_ecc.sv rtl/engine/
                           tb/engine/tb_classifier.sv
 ENGINE_SRC_scheduler   := rtl/pkg/ficon_pkg.sv rtl/engine/eng_ecc.sv rtl/engine/eng_ram.sv rtl/engine/eng_fifo.sv \
                           rtl/engine/dispatch_scheduler.sv tb/engine/tb_scheduler.sv
+ENGINE_SRC_scheduler_spec := rtl/pkg/ficon_pkg.sv rtl/engine/eng_ecc.sv rtl/engine/eng_ram.sv rtl/engine/eng_fifo.sv \
+                          rtl/engine/dispatch_scheduler.sv tb/engine/tb_scheduler_spec.sv
 ENGINE_SRC_status      := rtl/pkg/ficon_pkg.sv rtl/engine/status_builder.sv tb/engine/tb_status.sv
 ENGINE_SRC_engine_stub := rtl/pkg/ficon_pkg.sv $(ENGINE_UNITS) rtl/engine/engine.sv \
                           tb/engine/engine_slice_stub.sv tb/engine/tb_engine.sv
@@ -28,6 +30,7 @@ ENGINE_TOP_ecc         := tb_ecc
 ENGINE_TOP_fifo        := tb_fifo
 ENGINE_TOP_classifier  := tb_classifier
 ENGINE_TOP_scheduler   := tb_scheduler
+ENGINE_TOP_scheduler_spec := tb_scheduler_spec
 ENGINE_TOP_status      := tb_status
 ENGINE_TOP_engine_stub := tb_engine -GCHAINS=0
 ENGINE_TOP_engine      := tb_engine
@@ -79,7 +82,7 @@ engine-plant:
 	  if cmp -s $$file $$mutant; then echo "plant $$name: MISSED (mutation did not apply)"; missed=$$((missed+1)); continue; fi; \
 	  case $$test in \
 	    ecc) sources="$(ENGINE_SRC_ecc)";; fifo) sources="$(ENGINE_SRC_fifo)";; classifier) sources="$(ENGINE_SRC_classifier)";; \
-	    scheduler) sources="$(ENGINE_SRC_scheduler)";; status) sources="$(ENGINE_SRC_status)";; \
+	    scheduler) sources="$(ENGINE_SRC_scheduler)";; scheduler_spec) sources="$(ENGINE_SRC_scheduler_spec)";; status) sources="$(ENGINE_SRC_status)";; \
 	    engine_stub) sources="$(ENGINE_SRC_engine_stub)";; engine) sources="$(ENGINE_SRC_engine)";; *) echo "plant $$name: unknown test $$test"; missed=$$((missed+1)); continue;; esac; \
 	  sources=$$(echo " $$sources " | sed "s# $$file # $$mutant #"); \
 	  top=tb_$$test; [ $$test = engine ] && top=tb_engine; [ $$test = engine_stub ] && top="tb_engine -GCHAINS=0"; \
