@@ -95,6 +95,21 @@ module tb_status;
 
   int passed = 0, failed = 0, errors = 0;
 
+  // One front loss and return with events offered in one clock around it. Inputs change 1 ns after a
+  // rising edge, and the falling edge that follows puts the event on its source.
+  task automatic front_return(int offset, logic [4:0] sources, logic [15:0] k);
+    front_up = 1'b0;
+    repeat (8) @(posedge clk);
+    for (int clock = -3; clock <= 3; clock++) begin
+      @(posedge clk);
+      #1;
+      if (clock == 0) front_up = 1'b1;
+      if (clock == offset)
+        for (int s = 0; s < 5; s++) if (sources[s]) queue_event(s, event_of(EV_CREDIT, 40 + s, s, 0, k, 2, 0, 0));
+    end
+    repeat (12) @(posedge clk);
+  endtask
+
   task automatic check(logic condition, string what);
     if (!condition) begin
       errors++;
@@ -220,6 +235,51 @@ module tb_status;
     repeat (4) @(posedge clk);
     check(sent.size() == 0, "nothing after return");
     finish_case("front_down_discard");
+
+    // Front return. The pops follow the link a clock late, so an event popped in the clock of the
+    // return is discarded and counted, and one first offered in the clock after it is sent. Clock 0
+    // is the first with front_up high, and each event is offered from the clock given.
+    for (int offset = -2; offset <= 2; offset++)
+      for (int source = 0; source < 5; source++) begin
+        int sent_before, discards_before;
+        sent_before = sent.size();
+        discards_before = discards;
+        front_return(offset, 5'(1) << source, 16'h7000 + 16'(8 * (offset + 2) + source));
+        if (offset <= 0) begin
+          check(sent.size() == sent_before, $sformatf("source %0d at clock %0d: sent", source, offset));
+          check(discards == discards_before + 1,
+                $sformatf("source %0d at clock %0d: %0d discards counted", source, offset, discards - discards_before));
+        end else begin
+          check(sent.size() == sent_before + 1 && sent[sent.size() - 1].data[23:8] == 16'h7000 + 16'(8 * (offset + 2) + source),
+                $sformatf("source %0d at clock %0d: not sent once", source, offset));
+          check(discards == discards_before, $sformatf("source %0d at clock %0d: discard counted", source, offset));
+        end
+      end
+    finish_case("front_return_discard");
+
+    // All five sources in one clock around the return
+    for (int offset = -1; offset <= 1; offset++) begin
+      int sent_before, discards_before;
+      sent_before = sent.size();
+      discards_before = discards;
+      front_return(offset, 5'b11111, 16'h7100 + 16'(8 * (offset + 1)));
+      if (offset <= 0) begin
+        check(sent.size() == sent_before, $sformatf("five sources at clock %0d: %0d sent", offset, sent.size() - sent_before));
+        check(discards > discards_before, $sformatf("five sources at clock %0d: no discard counted", offset));
+      end else
+        check(sent.size() == sent_before + 5, $sformatf("five sources at clock %0d: %0d of 5 sent", offset, sent.size() - sent_before));
+    end
+    finish_case("front_return_five_sources");
+
+    // Every discarded event is counted, also when five are discarded in one clock.
+    for (int offset = -1; offset <= 0; offset++) begin
+      int discards_before;
+      discards_before = discards;
+      front_return(offset, 5'b11111, 16'h7200 + 16'(8 * (offset + 1)));
+      check(discards == discards_before + 5,
+            $sformatf("five sources at clock %0d: %0d of 5 discards counted", offset, discards - discards_before));
+    end
+    finish_case("front_return_five_counted");
 
     $display("SUMMARY tb_status %0d passed, %0d failed", passed, failed);
     $finish;
