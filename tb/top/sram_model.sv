@@ -38,6 +38,8 @@ module sram_model (
   logic [35:0] read_next, previous_word;
   longint      writes, reads;
   bit          debug;
+  longint      watch_write;             // number of the write whose address is kept
+  logic [20:0] watched_address;
 
   initial begin
     debug      = $test$plusargs("sram_debug");
@@ -49,6 +51,8 @@ module sram_model (
     read_next  = '0;
     writes     = 0;
     reads      = 0;
+    watch_write = -1;
+    watched_address = '1;
   end
 
   assign dq = (read_drive && !oe_n) ? read_word : 'z;
@@ -76,6 +80,7 @@ module sram_model (
       if (read_drive && !oe_n) tb_fail($sformatf("SRAM drives DQ while write data for %06h is sampled", slot.address));
       mem[slot.address] = dq;
       writes++;
+      if (writes == watch_write) watched_address = slot.address;
       if (debug && writes <= 8) $display("[%0t] SRAM write %06h = %09h", $time, slot.address, dq);
     end
 

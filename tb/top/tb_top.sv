@@ -866,8 +866,8 @@ module tb_top;
 
   // SRAM domain in mid-traffic. Trace words are dropped and counted while it is held, a fetch started
   // then returns zero, and a fetch started in the first register clock after the release returns the
-  // word. The word fetched is the last one written before the reset, because the ring may restart
-  // at word 0 after it.
+  // word. The word fetched is the last one written before the reset, and the ring restarts at word 0
+  // after it.
   real         sram_release_ns, sram_write_ns;
   logic [31:0] sram_dropped;
 
@@ -889,6 +889,7 @@ module tb_top;
     if (u_sram.writes != writes_held)
       tb_fail($sformatf("%0d SRAM writes while the SRAM domain was in reset", u_sram.writes - writes_held));
     writes_before = u_sram.writes;
+    u_sram.watch_write = writes_before + 1;
     qspi_write(REG_CONTROL, 32'h1);
     sram_release_ns = $realtime;
     sram_write_ns = -1.0;
@@ -911,7 +912,12 @@ module tb_top;
 
     while (sram_write_ns < 0 && $realtime - sram_release_ns < 50000.0) #100;
     if (sram_write_ns < 0) tb_fail("no SRAM write within 50 us after the SRAM reset ended");
-    else tb_note($sformatf("first SRAM write %0.0f ns after the end of the releasing CONTROL write", sram_write_ns - sram_release_ns));
+    else begin
+      tb_note($sformatf("first SRAM write %0.0f ns after the end of the releasing CONTROL write, to SRAM word %06h",
+                        sram_write_ns - sram_release_ns, u_sram.watched_address));
+      if (u_sram.watched_address != 21'h0)
+        tb_fail($sformatf("first SRAM write after the SRAM reset to word %06h, the ring restarts at trace word 0", u_sram.watched_address));
+    end
     qspi_read(16'h01B0, dropped_after);
     sram_dropped = dropped_after;
     qspi_read(REG_TRACE_WR, value);
