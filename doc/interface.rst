@@ -108,7 +108,7 @@ Register or pin                        After a register domain reset
 =====================================  ===================================================================
 CONTROL, LINK_LOSS_LIMIT               keep their values, so no domain reset or enable changes
 STATUS                                 live, unchanged
-IRQ_STATUS, IRQ_ENABLE                 zero, so IRQ# is released from the start of the reset
+IRQ_STATUS, IRQ_ENABLE                 zero, so IRQ# is released from the start of the reset. No event sets a bit while the reset is held
 TRACE_ADDRESS, TRACE_DATA_HIGH         zero
 Every counter (16'h0100 to 16'h01B0)   zero. Events while the reset is held are not counted
 IO[3:0]                                released from the start of the reset
@@ -147,6 +147,8 @@ Trace
 ~~~~~
 
 The trace is a ring of 1,048,576 64-bit words in the SRAM, each held as two SRAM words with its check bits. A word is {event code, RX_ID bits 11..0, k, engine cycle count} with codes 1 command delivered, 2 data header delivered, 3 dispatch, 4 completion and 5 status. The cycle count is taken when the event happens, not when the word is written. A fetch checks the word's check bits and corrects a single-bit error. An uncorrectable word sets IRQ_STATUS bit 2.
+
+An SRAM domain reset restarts the ring at word 0. TRACE_WRITE reads 0 after it, and the first word written after the release goes to index 0. Words written before the reset stay in the SRAM until the ring reaches them again.
 
 Engine boundary
 ---------------

@@ -310,8 +310,8 @@ Domain reset     Effect
 Front RX or TX   Treated as a front link loss, exchanges kept and ended on return
 Back RX or TX    Treated as a back-end link loss
 Engine           All exchanges, queues and credits cleared; tables re-initialized (about 2,048 clocks); both links retrain so the far ends see the loss
-SRAM             Trace writes are dropped and counted until it is out of reset
-Register         Host port alone: IRQ, trace address and every counter cleared, CONTROL and LINK_LOSS_LIMIT kept, other domains run on
+SRAM             Trace writes are dropped and counted until it is out of reset, and the ring then restarts at word 0
+Register         Host port alone: IRQ, trace address and every counter cleared, CONTROL and LINK_LOSS_LIMIT kept, other domains run on. While it is held no event is counted and none sets an IRQ_STATUS bit
 Board            Every register returns to its default, and the sequencer holds every other domain in reset until the host port is out of reset
 ===============  ===================================================================
 
