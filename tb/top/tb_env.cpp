@@ -801,6 +801,7 @@ struct Probe {
   std::vector<double> own_latencies;   // from the CCW's own frames alone
   std::unordered_map<uint32_t, double> chain_ready;   // per OX_ID, start of the last first dispatch
   std::vector<double> dispatch_times;
+  double last_start = -1, last_dispatch = -1;   // the latest sample, for the path trace
   bool enabled = true;
 };
 Probe probe;
@@ -875,6 +876,8 @@ void probe_dispatch(uint16_t ox, int k, int device, bool retry, uint32_t cycle, 
       device_needed = needed;
     }
     probe.latencies.push_back(t_first - start);
+    probe.last_start = start;
+    probe.last_dispatch = t_first;
     probe.own_latencies.push_back(t_first - it->second);
     probe.latency_times.push_back(t_first);
     waits.needed_latencies.push_back(t_first - needed);
@@ -2537,6 +2540,8 @@ double tb_stat(const char* key) {
   Link& front = *links[0];
   Link& back = *links[1];
   if (k == "engine_epoch") return double(engine_epoch);
+  if (k == "path_start") return probe.last_start;
+  if (k == "path_dispatch") return probe.last_dispatch;
   if (k == "first_overtaken") return double(first_overtaken);
   if (k == "first_rxid") return double(channel->first_rxid);
   if (k == "slow_done") return backend->slow_done_ns;

@@ -199,6 +199,191 @@ module tb_top;
 `undef TB_SLICE
 `endif
 
+`ifndef NETLIST_VARIANT
+  // PATH TRACE
+  // Each point keeps the time of the last clock in which its valid rose, until the traced record crosses
+  // into the back-end transmit clock. The framer's start of frame is the first one after that crossing.
+  // Times are those of the clock edge that samples the valid, so a part's clocks are exact within one
+  // clock domain and within one clock of the later domain across a crossing.
+  localparam int PATH_POINTS = 46;
+  typedef enum int {
+    PT_EOF, PT_COMMIT, PT_XING, PT_FR_IU, PT_PORT,
+    PT_CHECK, PT_LOOKUP, PT_READ, PT_ACT, PT_EXE, PT_BUS, PT_OP_OUT,
+    PT_OP_LINK, PT_SLICE_IN, PT_OP_FIFO,
+    PT_OP_P, PT_OP_S0, PT_OP_S1, PT_OP_S2, PT_OP_S3, PT_OP_S4, PT_OP_S5, PT_OP_M, PT_OP_X, PT_OP_W,
+    PT_POP_P, PT_POP_S0, PT_POP_S1, PT_POP_S2, PT_POP_S3, PT_POP_S4, PT_POP_S5, PT_POP_M, PT_POP_X, PT_POP_W,
+    PT_REC, PT_REC_LINK, PT_SCHED_IN, PT_HEAD, PT_CHOSEN, PT_BD_REC, PT_SHELL_SLICE, PT_RING,
+    PT_WRITTEN, PT_SOF, PT_PINS
+  } path_point_e;
+  string path_name [PATH_POINTS] = '{
+    "front receiver, deskew and gearing (last beat)", "frame complete, CRC checked", "receive FIFO crossing seen",
+    "fr_iu valid at the engine boundary", "engine port register (classifier input)",
+    "classifier check stage", "classifier lookup stage", "classifier read stage", "classifier action stage",
+    "classifier execute stage", "classifier op bus register", "classifier op FIFO (op output)",
+    "op link, first stage", "op link out (slice input)", "slice op FIFO",
+    "slice P (op)", "slice S0 (op)", "slice S1 (op)", "slice S2 (op)", "slice S3 (op)", "slice S4 (op)",
+    "slice S5 (op)", "slice M (op)", "slice X (op)", "slice W (op)",
+    "slice P (pop)", "slice S0 (pop)", "slice S1 (pop)", "slice S2 (pop)", "slice S3 (pop)", "slice S4 (pop)",
+    "slice S5 (pop)", "slice M (pop)", "slice X (pop)", "slice W (pop)",
+    "slice record FIFO out", "record link, first stage", "record link out (scheduler input)",
+    "scheduler head and estimate", "scheduler registered choice", "bd_rec valid at the engine boundary",
+    "shell register slice", "transmit ring written", "crossing into the transmit clock",
+    "framer start of frame", "first bit at the back-end pins"};
+  realtime path_time [PATH_POINTS];
+  bit      path_frozen = 1'b1, path_sof_seen;
+  int      path_records, path_target, path_kind;
+  realtime path_eof_latest;
+  logic [PATH_POINTS-1:0] path_now, path_before;
+
+  function automatic void path_seen(input int point, input logic now);
+    if (now && !path_before[point] && !path_frozen) path_time[point] = $realtime;
+    path_before[point] = now;
+  endfunction
+
+`define TB_SLICE g_slice[s].u_slice
+`define TB_STAGE(stage, code) (u_dut.u_engine.`TB_SLICE.stage.valid && u_dut.u_engine.`TB_SLICE.stage.kind == code)
+  logic [3:0][PATH_POINTS-1:0] path_slice;
+  for (genvar s = 0; s < 4; s++) begin : g_path
+    always_comb begin
+      path_slice[s] = '0;
+      path_slice[s][PT_OP_LINK]  = u_dut.u_engine.g_slice[s].u_op_link.g_stage[0].main_valid;
+      path_slice[s][PT_SLICE_IN] = u_dut.u_engine.slice_op_valid[s];
+      path_slice[s][PT_OP_FIFO]  = u_dut.u_engine.`TB_SLICE.op_in_valid;
+      path_slice[s][PT_OP_P]     = u_dut.u_engine.`TB_SLICE.go_op;
+      path_slice[s][PT_OP_S0]    = `TB_STAGE(issue, 4'(path_kind));
+      path_slice[s][PT_OP_S1]    = `TB_STAGE(s1, 4'(path_kind));
+      path_slice[s][PT_OP_S2]    = `TB_STAGE(s2, 4'(path_kind));
+      path_slice[s][PT_OP_S3]    = `TB_STAGE(s3, 4'(path_kind));
+      path_slice[s][PT_OP_S4]    = `TB_STAGE(s4, 4'(path_kind));
+      path_slice[s][PT_OP_S5]    = `TB_STAGE(s5, 4'(path_kind));
+      path_slice[s][PT_OP_M]     = `TB_STAGE(m, 4'(path_kind));
+      path_slice[s][PT_OP_X]     = `TB_STAGE(x, 4'(path_kind));
+      path_slice[s][PT_OP_W]     = `TB_STAGE(w, 4'(path_kind));
+      path_slice[s][PT_POP_P]    = u_dut.u_engine.`TB_SLICE.go_pop;
+      path_slice[s][PT_POP_S0]   = `TB_STAGE(issue, 4'd6);
+      path_slice[s][PT_POP_S1]   = `TB_STAGE(s1, 4'd6);
+      path_slice[s][PT_POP_S2]   = `TB_STAGE(s2, 4'd6);
+      path_slice[s][PT_POP_S3]   = `TB_STAGE(s3, 4'd6);
+      path_slice[s][PT_POP_S4]   = `TB_STAGE(s4, 4'd6);
+      path_slice[s][PT_POP_S5]   = `TB_STAGE(s5, 4'd6);
+      path_slice[s][PT_POP_M]    = `TB_STAGE(m, 4'd6);
+      path_slice[s][PT_POP_X]    = `TB_STAGE(x, 4'd6);
+      path_slice[s][PT_POP_W]    = `TB_STAGE(w, 4'd6);
+      path_slice[s][PT_REC]      = u_dut.u_engine.`TB_SLICE.rec_valid;
+      path_slice[s][PT_REC_LINK] = u_dut.u_engine.g_slice[s].u_rec_link.g_stage[0].main_valid;
+      path_slice[s][PT_SCHED_IN] = u_dut.u_engine.rec_valid[s];
+      path_slice[s][PT_HEAD]     = u_dut.u_engine.u_scheduler.head_valid[s];
+    end
+  end
+`undef TB_STAGE
+`undef TB_SLICE
+
+  always_comb begin
+    path_now = path_slice[0] | path_slice[1] | path_slice[2] | path_slice[3];
+    path_now[PT_XING]        = u_dut.u_shell.front_link.u_rx_fifo.start;
+    path_now[PT_FR_IU]       = u_dut.fr_iu_valid;
+    path_now[PT_PORT]        = u_dut.u_engine.u_classifier.fr_iu_valid;
+    path_now[PT_CHECK]       = u_dut.u_engine.u_classifier.check_valid;
+    path_now[PT_LOOKUP]      = u_dut.u_engine.u_classifier.lookup_valid;
+    path_now[PT_READ]        = u_dut.u_engine.u_classifier.read_valid;
+    path_now[PT_ACT]         = u_dut.u_engine.u_classifier.act_valid;
+    path_now[PT_EXE]         = u_dut.u_engine.u_classifier.exe_valid;
+    path_now[PT_BUS]         = u_dut.u_engine.u_classifier.op_push_held != '0;
+    path_now[PT_OP_OUT]      = u_dut.u_engine.u_classifier.op_valid != '0;
+    path_now[PT_CHOSEN]      = u_dut.u_engine.u_scheduler.bd_rec_valid;
+    path_now[PT_BD_REC]      = u_dut.bd_rec_valid;
+    path_now[PT_SHELL_SLICE] = u_dut.u_shell.back_tx_valid;
+    path_now[PT_RING]        = u_dut.u_shell.back_link.u_tx_ring.tx_iu_valid && u_dut.u_shell.back_link.u_tx_ring.tx_iu_ready;
+  end
+
+  always @(posedge u_dut.eng_clk)
+    for (int i = PT_XING; i <= PT_RING; i++) path_seen(i, path_now[i]);
+
+  always @(posedge u_dut.u_shell.front_link.rx_sclk) begin
+    if (u_dut.u_shell.front_link.rx_beat && u_dut.u_shell.front_link.rx_code == ficon_pkg::FL_EOF) path_eof_latest = $realtime;
+    if (u_dut.u_shell.front_link.u_rx_frame.commit && !path_frozen) begin
+      path_time[PT_EOF]    = path_eof_latest;
+      path_time[PT_COMMIT] = $realtime;
+    end
+  end
+
+  logic [7:0] path_written_q;
+  always @(posedge u_dut.u_shell.back_link.tx_sclk) begin
+    if (u_dut.u_shell.back_link.u_tx_ring.written != path_written_q && !path_frozen) begin
+      path_records++;
+      if (path_records == path_target) begin
+        path_time[PT_WRITTEN] = $realtime;
+        path_frozen = 1'b1;
+        path_sof_seen = 1'b0;
+      end
+    end
+    if (path_frozen && !path_sof_seen && path_time[PT_WRITTEN] > 0 && u_dut.u_shell.back_link.u_tx.code == ficon_pkg::FL_SOF) begin
+      path_time[PT_SOF] = $realtime;
+      path_sof_seen = 1'b1;
+    end
+    path_written_q = u_dut.u_shell.back_link.u_tx_ring.written;
+  end
+
+  // One exchange on an idle engine. The traced CCW is the last one dispatched, its IU op of kind
+  // path_kind (0 command, 1 data header in the slice's encoding).
+  task automatic path_run(input string label, input int chain, input real p_dh, input int kind,
+                          input real engine_limit, input real total_limit);
+    real dispatches = tb_stat("dispatches");
+    real total, engine_clocks, previous;
+    path_time = '{default: 0};
+    path_records = 0;
+    path_target = chain;
+    path_kind = kind;
+    path_sof_seen = 1'b0;
+    tb_set("chain_min", chain);
+    tb_set("chain_max", chain);
+    tb_set("p_dh", p_dh);
+    path_frozen = 1'b0;
+    tb_traffic(1);
+    while (tb_stat("dispatches") < dispatches + chain) #100;
+    drain(100.0);
+    path_time[PT_PINS] = tb_stat("path_dispatch");
+    total = tb_stat("path_dispatch") - tb_stat("path_start");
+    previous = tb_stat("path_start");
+    tb_note($sformatf("path %s: last bit of the frame at the front pins at %0.1f ns", label, previous));
+    for (int i = 0; i < PATH_POINTS; i++) begin
+      real period = i inside {PT_EOF, PT_COMMIT} ? 1000.0 / 120.0 : i inside {PT_WRITTEN, PT_SOF} ? 1000.0 / 120.0
+                  : i == PT_PINS ? 0.0 : 1000.0 / 75.0;
+      if (path_time[i] == 0) tb_fail($sformatf("path %s: point %s never seen", label, path_name[i]));
+      tb_note($sformatf("path %s: %-46s %9.1f ns  +%6.1f ns%s", label, path_name[i], path_time[i], path_time[i] - previous,
+                        period > 0 ? $sformatf("  %5.2f clocks", (path_time[i] - previous) / period) : ""));
+      previous = path_time[i];
+    end
+    engine_clocks = (path_time[PT_BD_REC] - path_time[PT_FR_IU]) * 75.0 / 1000.0;
+    tb_note($sformatf("path %s: %0.0f engine clocks from fr_iu to bd_rec, %0.1f ns pins to pins (limits %0.0f and %0.1f)",
+                      label, engine_clocks, total, engine_limit, total_limit));
+    if (engine_clocks > engine_limit + 0.01)
+      tb_fail($sformatf("path %s: %0.0f engine clocks from fr_iu to bd_rec, limit %0.0f", label, engine_clocks, engine_limit));
+    if (total > total_limit)
+      tb_fail($sformatf("path %s: %0.1f ns from the front pins to the back-end pins, limit %0.1f", label, total, total_limit));
+  endtask
+
+  // Limits of each trace: engine clocks from fr_iu to bd_rec, which do not vary, and nanoseconds from
+  // pins to pins, which vary with the phases of the link clocks by about 10 ns over seeds 1 to 3 and are
+  // given 10 ns above the most seen.
+  localparam real PATH_FIRST_CLOCKS = 42, PATH_FIRST_NS = 973;
+  localparam real PATH_CREDITED_CLOCKS = 46, PATH_CREDITED_NS = 1034;
+  localparam real PATH_HEADER_CLOCKS = 46, PATH_HEADER_NS = 1043;
+
+  task automatic test_path_trace();
+    base_mix();
+    tb_set("max_open", 1);
+    tb_set("round_trip", 3000.0);
+    path_run("first", 1, 0.0, 0, PATH_FIRST_CLOCKS, PATH_FIRST_NS);
+    path_run("credited", 2, 0.0, 0, PATH_CREDITED_CLOCKS, PATH_CREDITED_NS);
+    path_run("data header", 2, 1.0, 1, PATH_HEADER_CLOCKS, PATH_HEADER_NS);
+  endtask
+`else
+  task automatic test_path_trace();
+    tb_fail("path_trace needs the RTL hierarchy");
+  endtask
+`endif
+
   // FORWARDED CLOCKS
   // Our transmitters send their clocks through every reset but the board's.
   realtime front_clock_edge = 0, back_clock_edge = 0;
@@ -1525,6 +1710,7 @@ module tb_top;
         "train_faults":   test_train_faults();
         "retry_twice":    test_retry_twice();
         "park_ecc":       test_park_ecc();
+        "path_trace":     test_path_trace();
         "rate_uniform":   test_rate("uniform");
         "rate_hotspot":   test_rate("hotspot");
         "rate_uniform_6m": test_rate("uniform_6m");

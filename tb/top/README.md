@@ -112,6 +112,7 @@ Counters are read after boot and again after the drain, and every test but the r
 | ack_xoff | 96 one-CCW exchanges on slice 1 complete while back-end XOFF is held and 160 exchanges on slice 0 back up behind it, then 1,055 held exchanges on slice 1 | 96 statuses acknowledged during the XOFF; no tag lost (counter 16), 1,024 free slots in every slice, no busy status |
 | loss_latency | commands paced to 3 M/s through a front far-end reset, then traffic offered from the return of a back-end far-end reset | 20 CCWs within 14 us of each return; every CCW sent after a return dispatched within 2 us |
 | front_return | 800 exchanges held open on all four slices (about 200 marked slots each), the front far end resets for 5 us, then new exchanges paced to 6 M/s from the return | 800 `ST_LINK_ERROR`, 20 CCWs within 14 us of the return; every CCW sent after the return dispatched within 2 us |
+| path_trace | one exchange at a time on an idle engine: a single FIRST command, a credited command (chain of 2), and a data header that completes CCW 1 (chain of 2, DH), with a 3 us channel round trip so the traced CCW meets no other on its way. The time of every boundary of the path is printed, from the frame's last bit at the front pins to the record's first bit at the back-end pins | each trace within its limit of engine clocks from `fr_iu` to `bd_rec` and of nanoseconds from pins to pins |
 | registers | writes to ID and an unused address, CONTROL and LINK_LOSS_LIMIT field widths, TRACE_ADDRESS 20 bits, then smoke with one bit planted in trace word 0 and two in word 1 in the SRAM model | TRACE_CORRECTED and TRACE_FAILED up by one, IRQ_STATUS bit 2 and irq_n low, released by the write-one-to-clear |
 | link_retrain | LINK_LOSS_LIMIT 400, then each far end stops its clock for 3 us and trains again, in mid-traffic | each loss counter up by exactly one, a ST_LINK_ERROR |
 | train_faults (disk) | front far end reset, then our frame lane held low toward the agent, the agent's frame lane held low while we are aligned, a dead data lane, a data lane 6 UI off the frame lane | each reaction seen in the front receiver's training state, the link up after the faults are removed |
