@@ -253,7 +253,7 @@ The scheduler serves the four slices oldest first. Each slice has a queue of two
 * It continues a run instead when one of the last two devices of its slice is its own device, that device's previous record was stamped 0 to 16 clocks before it, and the run holds fewer than 8 records. It then takes the estimate of the run.
 * An abort record takes the estimate of the slice's last dispatch record.
 
-A late IU releases up to W CCWs of one device, which the slice dispatches 10 clocks apart, so the whole release keeps the stamp of its first CCW. Estimates are compared modulo 2^16. The slice whose head has the oldest estimate is served, and equal estimates are served round-robin. When the four estimates admit no oldest (they span more than 2^15 clocks), the round robin alone decides. The choice is registered, so no record leaves in the clock after one has. Records of one slice leave in the slice's order, which keeps the order of every device and every exchange.
+A late IU releases up to W CCWs of one device, which the slice dispatches 10 clocks apart, so the whole release keeps the stamp of its first CCW. Estimates are compared modulo 2^16. The slice whose head has the oldest estimate is served, and equal estimates are served round-robin. When the four estimates admit no oldest (they span more than 2^15 clocks), the round robin alone decides. The choice is registered, so no record leaves in the clock after one has. A record that arrives alone while no head waits has nothing to be compared with, so it is chosen as it arrives and leaves in the next clock. Records of one slice leave in the slice's order, which keeps the order of every device and every exchange.
 
 Records leave the scheduler at most 2 ahead of a model of the back-end link that sends one record every 8 engine clocks. The link takes 13 beats, 8.125 engine clocks, for a record, so the model never holds the link idle, and a backlog waits in the slices' record queues, where the age order acts, rather than in the transmit ring, which is served in order. When the link is slower than the model (back-end XOFF, replays, ACK frames), records collect in the ring as before. The model restarts empty whenever the back-end link comes up.
 
@@ -371,12 +371,12 @@ The classifier keeps from ``win_*`` the window that each slot holds (in block RA
 Links between the units
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The slices are spread over the die, so no valid or ready passes from one unit to another within a clock. Every link with a ready passes register slices in which valid, data and ready all come from flip-flops, and every link without one passes plain registers. Each stage adds one clock.
+The slices are spread over the die, so no valid or ready passes from one unit to another within a clock. Every link with a ready passes register slices in which valid, data and ready all come from flip-flops, and every link without one passes plain registers. Each stage adds one clock. A link of the dispatch path gets a second stage only where its routed paths would miss 100 MHz, a third above the engine clock, with one stage. In the eight routed runs of the full images at 71e7608 the paths into the op link's two stages end at most 7.8 ns after the clock. Without the stage next to the slice, the slice's ready would also cross the hop between the stages (at most 2.1 ns) into the other one and end by 9.7 ns, so that link has one stage. The paths into the record link's stages end by 10.1 ns with two stages, and by about 12.1 ns with one, and those into the ``fr_iu`` and ``bd_rec`` port registers already end at 10.9 and 9.9 ns, so these keep their stages.
 
 ================================  ======  ===============================================
 Link                              Stages  Cleared
 ================================  ======  ===============================================
-classifier to slice ops           2       never
+classifier to slice ops           1       never
 slice records to the scheduler    2       while the back-end link is down
 scheduler completions to slice    2       while the back-end link is down
 slice events to the status unit   2       never

@@ -46,7 +46,7 @@ module dispatch_scheduler (
   localparam logic [15:0] RUN_GAP = 16'd16;
   localparam int          RUN_MAX = WINDOW;
 
-  logic [3:0]            head_valid, pick;
+  logic [3:0]            head_valid, pick, arriving;
   logic [3:0][KEY_W-1:0] head_key;
 
   assign rec_ready = pick;
@@ -127,6 +127,7 @@ module dispatch_scheduler (
 
     assign head_valid[s] = valid;
     assign head_key[s]   = key_q;
+    assign arriving[s]   = arrive;
   end
 
   // OLDEST FIRST
@@ -134,10 +135,11 @@ module dispatch_scheduler (
   // in the round robin that starts behind the last slice served. Estimates more than 2^15 clocks apart
   // can leave no winner, and the round robin alone then decides, so a head never waits for good.
   // The choice is registered. After a record has left, none leaves for two clocks, while the slice's
-  // next head gets its estimate and the choice is made again.
-  logic [1:0] last_slice, next_slice, oldest_slice, chosen, resting;
+  // next head gets its estimate and the choice is made again. A record that arrives alone at a
+  // scheduler with no head waiting is chosen as it arrives, since there is nothing to compare it with.
+  logic [1:0] last_slice, next_slice, oldest_slice, chosen, resting, lone_slice;
   logic [3:0] wins;
-  logic       chosen_valid, offer;
+  logic       chosen_valid, offer, lone;
 
   always_comb begin
     logic [7:0] doubled;
@@ -173,15 +175,24 @@ module dispatch_scheduler (
       if (wins[a]) oldest_slice = 2'(a);
   end
 
+  // LONE ARRIVAL
+  always_comb begin
+    lone       = head_valid == '0 && arriving != '0 && (arriving & (arriving - 4'd1)) == '0;
+    lone_slice = {arriving[3] | arriving[2], arriving[3] | arriving[1]};
+  end
+
   always_ff @(posedge clk) begin
     if (rst || !back_up) begin
       chosen_valid <= 1'b0;
       resting      <= '0;
     end else begin
-      chosen_valid <= |head_valid;
+      chosen_valid <= |head_valid || lone;
       resting      <= {resting[0], bd_rec_valid && bd_rec_ready};
     end
-    chosen <= |wins ? oldest_slice : next_slice;
+
+    if (lone)       chosen <= lone_slice;
+    else if (|wins) chosen <= oldest_slice;
+    else            chosen <= next_slice;
   end
 
   // LINK PACING

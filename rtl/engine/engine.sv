@@ -41,7 +41,8 @@ module engine #(
   // BOUNDARY REGISTERS
   // Every unit-to-unit link below passes through eng_skid stages or plain pipe registers, so no valid
   // or ready crosses the die combinationally. Links to and from the slices get two stages, since a
-  // slice may sit in a corner of the die, and links between the central units one.
+  // slice may sit in a corner of the die, and links between the central units one. The op link gets
+  // one stage, because its routed paths would still close at 100 MHz with the second stage removed.
   logic        front_up_q, back_up_q, units_ready_q, units_ready;
   logic [31:0] cycle, slice_cycle_held, slice_cycle, trace_cycle_held, trace_cycle;
 
@@ -115,7 +116,7 @@ module engine #(
     );
 
     // Ops from the classifier
-    eng_skid #(.WIDTH($bits(slice_op_t)), .STAGES(2)) u_op_link (
+    eng_skid #(.WIDTH($bits(slice_op_t)), .STAGES(1)) u_op_link (
       .clk, .rst, .open(1'b1), .clear(1'b0),
       .in_valid (op_valid[s]), .in_ready(op_ready[s]), .in_data(op[s]),
       .out_valid(slice_op_valid[s]), .out_ready(slice_op_ready[s]), .out_data(slice_op[s]),

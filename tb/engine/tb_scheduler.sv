@@ -27,6 +27,7 @@ module tb_scheduler;
   completion_t routed [4][$];
   int          drops, record_drops;
   longint      now;
+  longint      head_seen [4];          // clock in which each slice's head first showed, once cleared
 
   function automatic logic [REC_BITS-1:0] record(int s, int id, int device = 0, int stamp = 0, logic abort = 1'b0);
     logic [REC_BITS-1:0] r;
@@ -49,6 +50,7 @@ module tb_scheduler;
       sent_at.push_back(now);
     end
     for (int s = 0; s < 4; s++) begin
+      if (rec_valid[s] && head_seen[s] < 0) head_seen[s] = now;
       if (rec_valid[s] && rec_ready[s]) void'(offered[s].pop_front());
       if (cpl_valid[s] && cpl_ready[s]) routed[s].push_back(cpl[s]);
     end
@@ -300,6 +302,32 @@ module tb_scheduler;
     check(routed[2].size() == 0, "flushed");
     check(drops == 2, $sformatf("%0d drop events", drops));
     finish_case("completion_drops");
+
+    // A record that reaches an idle scheduler alone leaves in the clock after it shows. One that arrives
+    // alone while an older head waits for the pacing is ordered by its estimate, at every phase of the pacing.
+    repeat (40) @(posedge clk);
+    @(negedge clk);
+    head_seen = '{default: -1};
+    offer(2, 41, 9, 500);
+    repeat (10) @(posedge clk);
+    check(sent.size() == 1 && sent_at[0] - head_seen[2] == 1,
+          $sformatf("lone record sent %0d clocks after its head showed", sent.size() ? sent_at[0] - head_seen[2] : -1));
+    for (int offset = 0; offset < 12; offset++) begin
+      int first;
+      first = sent.size();
+      repeat (40) @(posedge clk);
+      @(negedge clk);
+      for (int i = 0; i < 3; i++) offer(0, 100 + 4 * offset + i, 20, 700 + i);
+      repeat (offset + 1) @(posedge clk);
+      @(negedge clk);
+      offer(3, 100 + 4 * offset + 3, 21, 800);
+      repeat (60) @(posedge clk);
+      check(sent.size() == first + 4 && sent[first + 3] == 100 + 4 * offset + 3,
+            $sformatf("offset %0d: %0d records, the lone one not last", offset, sent.size() - first));
+      for (int i = 0; i < 3 && first + i < sent.size(); i++)
+        check(sent[first + i] == 100 + 4 * offset + i, $sformatf("offset %0d: record %0d is %0d", offset, i, sent[first + i]));
+    end
+    finish_case("lone_arrival");
 
     $display("SUMMARY tb_scheduler %0d passed, %0d failed", passed, failed);
     $finish;
