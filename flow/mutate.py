@@ -76,10 +76,12 @@ def operators_for(path):
     return LPF_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
 
 
-def candidate_lines(path):
+def candidate_lines(path, first=1, last=None):
     text = (ROOT / path).read_text().splitlines()
     lines = []
     for number, line in enumerate(text):
+        if number + 1 < first or (last is not None and number + 1 > last):
+            continue
         stripped = line.strip()
         if not stripped or stripped.startswith("//") or stripped.startswith("#"):
             continue
@@ -99,8 +101,14 @@ def draw(args):
     used = {(r["file"], r["anchor"], r["operator"]) for r in rows}
     rng = random.Random(args.seed)
     next_id = 1 + max([int(r["id"][1:]) for r in rows] or [0])
+    first, last = 1, None
+    if args.lines:
+        match = re.fullmatch(r"(\d+)-(\d+)", args.lines)
+        if not match or len(args.files) != 1:
+            sys.exit("mutate: --lines takes FIRST-LAST and exactly one file")
+        first, last = int(match.group(1)), int(match.group(2))
     for path in args.files:
-        choices = [c for c in candidate_lines(path) if (path, c[1], c[2]) not in used]
+        choices = [c for c in candidate_lines(path, first, last) if (path, c[1], c[2]) not in used]
         if not choices:
             sys.exit(f"mutate: no line left to draw in {path}")
         _, anchor, operator = rng.choice(choices)
@@ -195,6 +203,7 @@ def main():
     sub = parser.add_subparsers(dest="command", required=True)
     p_draw = sub.add_parser("draw")
     p_draw.add_argument("--seed", type=int, required=True)
+    p_draw.add_argument("--lines", help="draw only from lines FIRST-LAST of the one file given, such as changed logic")
     p_draw.add_argument("files", nargs="+")
     p_run = sub.add_parser("run")
     p_run.add_argument("--work", required=True)
