@@ -530,9 +530,42 @@ The tape image gives the same hot-spot figures and uniform figures within 1%. At
 Latency
 ~~~~~~~
 
-The rated load is 6 M CCWs/s offered at the front pins. The 2 us bound applies at the rated load, in every mix. It is 150 engine clocks. The fixed path (front receiver and CRC, crossings, classifier, ten slice stages, scheduler, the registered links between units, back-end transmitter) measures about 0.97 us, the median of the rated runs of ``make rate-mix`` at 5276664, which leaves about 1.0 us, or 7 dispatch slots of one device at 7.5 M/s, for waiting behind earlier CCWs of the same device.
+The rated load is 6 M CCWs/s offered at the front pins. The 2 us bound applies at the rated load, in every mix. It is 150 engine clocks.
 
-A late IU can release W = 8 CCWs of one device at once. The slice dispatches them 10 clocks apart, so the last leaves the slice 0.93 us after the first and reaches the back-end pins 1.88 to 1.90 us after the release on an idle link. That leaves about one record time (108 ns on the back-end link) for waiting, so releases that coincide miss the bound whatever the order of dispatch. Any 11 records with the same start miss it, since the first takes at least the least fixed path of 0.95 us and each later one 108 ns more, 2.03 us for the eleventh. The scheduler's oldest-first order of "Dispatch" shortens these waits but cannot remove them.
+On an idle engine a first command without DH takes 933 ns from the last bit of its frame at the front pins to the first bit of its record at the back-end pins, which is 70 engine clocks. The parts of that path are given below, each in its own clock, as the top-level test ``path_trace`` measured them at 719b370 (seed 1, the same figures in both images):
+
+============================================================  ========  ======  =====
+Part                                                          Clock     Clocks  ns
+============================================================  ========  ======  =====
+Front receiver, deskew and gearing, to the frame's last beat  front RX  6.3     52.6
+Frame check and CRC, to the commit into the receive FIFO      front RX  3       25.0
+Receive FIFO crossing into the engine clock                   engine    3.8     51.1
+Receive FIFO read, ten words two at a time, to ``fr_iu``      engine    6       80.0
+``fr_iu`` port register                                       engine    1       13.3
+Classifier check, lookup, read, action and execute stages     engine    5       66.7
+Classifier admission, execute stage to the op bus register    engine    6       80.0
+Classifier op FIFO                                            engine    2       26.7
+Op link                                                       engine    1       13.3
+Slice op FIFO                                                 engine    1       13.3
+Slice, command op from P to W                                 engine    9       120.0
+Slice, dispatch pop from P to W                               engine    10      133.3
+Slice record FIFO                                             engine    1       13.3
+Record link                                                   engine    2       26.7
+Scheduler head, estimate and choice                           engine    1       13.3
+``bd_rec`` port register                                      engine    1       13.3
+Shell register slice                                          engine    1       13.3
+Transmit ring, written one row a clock                        engine    5       66.7
+Ring crossing into the transmit clock                         back TX   5.0     41.7
+Framer, to the start of the frame                             back TX   8       66.7
+Output register to the pins                                                     2.8
+Total                                                                           933.2
+============================================================  ========  ======  =====
+
+The engine's own part, from ``fr_iu`` to ``bd_rec``, is 40 clocks. A credited command and a data header that completes its CCW wait 10 clocks instead of 6 between the execute stage and the op bus, for the reorder buffer's delivery token, and take 982 and 990 ns in all. The crossings move with the phases of the link clocks, by about 10 ns over seeds 1 to 3. Each time is taken at the first edge of the part's own clock that sees its valid, so the three crossings include the wait for an edge of the receiving clock.
+
+Under the rated load the path is longer. The median of the rated runs of ``make rate-mix`` at 5276664, two engine clocks before these cuts, was about 0.97 us, which leaves about 1.0 us, or 7 dispatch slots of one device at 7.5 M/s, for waiting behind earlier CCWs of the same device.
+
+A late IU can release W = 8 CCWs of one device at once. The slice dispatches them 10 clocks apart, so the last leaves the slice 0.93 us after the first and reaches the back-end pins 1.88 to 1.90 us after the release on an idle link. That leaves about one record time (108 ns on the back-end link) for waiting, so releases that coincide miss the bound whatever the order of dispatch. Any 11 records with the same start miss it, since the first takes at least the least fixed path of 0.93 us and each later one 108 ns more, 2.01 us for the eleventh. The scheduler's oldest-first order of "Dispatch" shortens these waits but cannot remove them.
 
 Above the rated load the surplus waits inside the engine, and the bound does not hold. In the hot-spot mix it waits in device 0's queue, which fills to the credit bound of 16 x 8 credited CCWs plus one first command for every exchange that opens, over 15 us of queue. In the uniform mix the front link and the back-end link both top out at 9.23 M CCWs/s, and the surplus waits in the device queues for the back-end link. The inbound crossing FIFO stays nearly empty in both cases. Its XOFF was never asserted in the saturated runs of ``make rate-rt`` and ``make rate-mix`` at 4d904b7, and raising it at 7 used entries instead of 49 changed no figure of them, so a lower XOFF threshold cannot move this wait to the channel's side. That would need the engine to hold the channel back by its own backlog of CCWs waiting for dispatch. The saturated runs therefore report their latency against 2 us as a miss.
 

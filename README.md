@@ -69,7 +69,7 @@ Each figure names the run record that holds it and the commit it was made at. `m
 
 1. Engine clock margin. At 71e7608 every clock is met on all four seeds of both images, but the engine clock has 0.43 ns of slack on the committed disk seed and tape seed 4 reaches 75.69 MHz (runs/full-images-71e7608.md). The leading paths are the classifier's lookup stage (`read_hot`, the window map's check decode) and the shell counters' prescaler, whose cells are locked. At e54e9ae, before the status builder's grant was registered (d990460), disk seed 1 missed at 71.81 MHz on the status builder's ready into the event links (runs/full-images-e54e9ae.md, runs/status-grant-d990460.md). The disk image's committed seed is 4 because seed 1 missed at cf17214.
 2. Latency above the rated load. The rated load is 6 M CCWs/s offered. Above it the surplus waits in the device queues and for the back-end link, up to 93 us (disk) and 101 us (tape) at full uniform load and 4.0 us in the hot spot (runs/rate-mixes.md, 71e7608). The inbound crossing FIFO never raised XOFF in the saturated runs, and an XOFF threshold of 7 entries instead of 49 changed no figure at 4d904b7, so only an engine that holds the channel back by its own backlog of ready CCWs could bound it. That has not been designed.
-3. At the rated load the out-of-order mix misses 2 us in both images (1,135 and 1,098 of 75,000 CCWs, max 3.42 us disk and 3.80 us tape at 71e7608; 995 and 1,217, max 3.06 and 3.21 us at 99b84b4), after the oldest-first dispatch of 158214f took it from 1,532 and 1,535 (max 4.41 and 3.74 us). A late IU releases up to 8 CCWs of one device from the reorder buffer, which the slice pops 10 engine clocks apart, and with the fixed path of about 0.95 us a release of 8 leaves about one record time for waiting, so releases that coincide miss whatever the order (specification, "Latency"). The link-loss mix misses it on CCWs clear of link-down time (11,532 of 31,382 over 2 us, max 51.9 us, disk, 71e7608): the CCWs that queue during a back-end outage of about 122 us drain at the back-end link's rate less the 6 M/s still arriving, and later CCWs wait behind them. Holding the inbound port while the back-end link is down would move that wait to the channel's side; it has not been designed. First commands after a front return wait at most 1,065 ns (tb front_return, b2de979).
+3. At the rated load the out-of-order mix misses 2 us in both images (1,135 and 1,098 of 75,000 CCWs, max 3.42 us disk and 3.80 us tape at 71e7608; 995 and 1,217, max 3.06 and 3.21 us at 99b84b4), after the oldest-first dispatch of 158214f took it from 1,532 and 1,535 (max 4.41 and 3.74 us). A late IU releases up to 8 CCWs of one device from the reorder buffer, which the slice pops 10 engine clocks apart, and with the fixed path of 0.93 us on an idle engine (`path_trace`, 719b370) a release of 8 leaves about one record time for waiting, so releases that coincide miss whatever the order (specification, "Latency"). The link-loss mix misses it on CCWs clear of link-down time (11,532 of 31,382 over 2 us, max 51.9 us, disk, 71e7608): the CCWs that queue during a back-end outage of about 122 us drain at the back-end link's rate less the 6 M/s still arriving, and later CCWs wait behind them. Holding the inbound port while the back-end link is down would move that wait to the channel's side; it has not been designed. First commands after a front return wait at most 1,065 ns (tb front_return, b2de979).
 4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us the rated mixes carry 6 M CCWs/s, but a hot spot of 2-CCW chains would carry about 2.9 M and 3-CCW chains 4.4 M (specification, "Windows and the channel round trip"). Hot spot with chains of 1 to 8 has 11% headroom at 10 us (6.68 M at 71e7608), under the 15% of the budgets. The tape hot spot with 3% retries reaches 2.11 M CCWs/s at the rated load (71e7608), because each retry holds the device for a round trip.
 5. Unit timing out of context. The IU classifier misses 100 MHz on seed 1 of both images (disk 96.96 and 104.80 MHz, tape 98.96 and 104.16, the same figures at b64d997 and in `make full` at 71e7608) after three attempts. These took the action-stage paths that missed at d96bb58 (`act_k_ahead` 9.85 to 11.25 ns before, 8.33 to 8.69 ns after) off the top, and the misses now end in the drain's position update (`done_clear`, `drain_hot`); building the clear mask from the one-hot `drain_hot` is the next step, not tried. Seeds 3 and 4 were not run (runs/classifier-ooc.md). The slice, park manager, scheduler and status builder meet 100 MHz on seeds 1 and 2 at 71e7608, the park manager with 0.26 ns to spare on seed 1.
 6. Size. The images are 57,924 (disk) and 58,097 (tape) LUT4 plus about 5,100 LUTs of LUT RAM and 158 DP16KD, 75% of the LUT sites, against the estimate of 49,400 LUTs and 152 block RAMs (runs/full-images-71e7608.md). The IU classifier is 10,028 LUT4, 1,476 LUT RAM, 5,133 FF and 26 DP16KD against its estimate of 3,500 LUTs and 6 block RAMs, mostly the per-window state of 64 windows, the reorder buffer's 1,024 entry-valid flip-flops and the flag copies of b64d997. The engine's register slices and trace take about 7,300 LUT4, 840 LUT RAM and 11,076 FF. Router2 diverged at this size and router1 is used (runs/full-images-8ee30c5.md).
@@ -86,5 +86,6 @@ Each figure names the run record that holds it and the commit it was made at. `m
 17. Line coverage of the whole `make tb-coverage` target is 99.5% at 71e7608 (seed 1, ci and rate groups and the unit testbenches, without the rate-mix group, which takes about 5.3 core-hours a pass) (runs/coverage.md). The CRC constant functions, which run only at elaboration, the default arm of the training state machine and the transmitter's fall-back to training from the TS2 tail stay unreached. Planted ECC errors at the top level reach only the park RAM, with single-bit errors. Toggle coverage has no bar and its gaps were not studied.
 18. The slice's pop decision assumes that a device has at most one dispatch pop in flight (b91f510). A monitor in the slice bench and in the top-level testbench now fails a run when a second pop of a device enters the pipeline (699dbbc). The slice test ecc_listed flips the listed and busy bits of a device waiting in READY, as an uncorrectable DEV word would, and fails in both variants on that monitor: the next command lists the device a second time. It stays in as a listed known miss (tb/slice/known_misses.txt), because the slice does not yet hold a device whose DEV word was uncorrectable.
 19. Direct ops leave the classifier at most every other clock, and a window token reaching an empty queue head waits one clock (23ef08e). Three classifier unit tests (`admission_fill_slice`, `park_order_same_device`, `held_iu_window_release`) depend on exact clock counts through the classifier.
-20. The dispatch scheduler's oldest-first tests (oldest_first, device_run, device_run_second, run_length, abort_estimate, no_oldest, link_pacing) were written with its RTL, not from the specification alone.
+20. The dispatch scheduler's oldest-first tests (oldest_first, device_run, device_run_second, run_length, abort_estimate, no_oldest, link_pacing, lone_arrival) were written with its RTL, not from the specification alone.
 21. The status builder takes one event every other clock from each source, five together one a clock, and an IU leaves it three clocks after its grant at the earliest, two more than before d990460 (specification, links between the units). The discard of events popped in the clock of a front return has no test of its own.
+22. The op link from the classifier to each slice has one register stage instead of two, and a record that reaches an idle scheduler alone is chosen as it arrives, which takes two engine clocks off every dispatch (`path_trace`: 42 to 40 engine clocks from `fr_iu` to `bd_rec`, 719b370). The op link's stage was judged on the routed reports of the full images at 71e7608, where the paths into its two stages end by 7.8 ns and removing one would add at most 2.1 ns to the ready path of the other. The full images have not been placed and routed since, the rate mixes have not been run again, and of the planted faults only the new row M008 was run (`make mutation` as a whole was not). The release figures of the specification's "Latency" (1.88 to 1.90 us for a release of 8) predate the change.
