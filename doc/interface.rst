@@ -80,7 +80,7 @@ Address       Name               Mode  Reset         Contents
 16'h0004      VERSION            RO    variant       bits 31..24 variant (0 disk, 1 tape), bits 15..0 devices (2,048 or 512)
 16'h0008      CONTROL            RW    32'h00000001  bit 0 engine enable, bits 8 to 13 hold the front RX, front TX, back RX, back TX, engine and SRAM domains in reset, bit 14 written as 1 resets the register domain alone (see below). Other bits read as zero
 16'h000C      STATUS             RO    0             bit 0 PLLs locked, 1 engine ready, 2 front up, 3 back up, 4 front lost, 5 back lost
-16'h0010      IRQ_STATUS         W1C   0             bit 0 front lost, 1 back lost, 2 uncorrectable trace word, 3 trace word dropped
+16'h0010      IRQ_STATUS         W1C   0             bit 0 front lost, 1 back lost, 2 uncorrectable trace word, 3 trace word dropped, 4 uncorrectable context word
 16'h0014      IRQ_ENABLE         RW    0             as IRQ_STATUS
 16'h0018      LINK_LOSS_LIMIT    RW    100           bits 15..0, register clocks without a forwarded clock edge
 16'h0100+4i   engine counters    RO    0             event i of the engine, i = 0 to 31 (table below)
@@ -124,8 +124,8 @@ Engine counters:
 i     Event                                     i     Event
 ====  ========================================  ====  ========================================
 0     inbound IU accepted by the classifier     16    acknowledgement lost (tag FIFO full)
-1     exchange admitted                         17    ECC error corrected (classifier, park)
-2     exchange parked                           18    ECC error uncorrectable (classifier, park)
+1     exchange admitted                         17    context word corrected (any unit)
+2     exchange parked                           18    context word uncorrectable (any unit)
 3     busy status                               19    trace word lost inside the engine
 4     parked exchange ended by a link loss      20    command queued (any slice)
 5     IU dropped by a header check              21    data header accepted
@@ -141,7 +141,7 @@ i     Event                                     i     Event
 15    outbound IU discarded, front link down    31    dispatch pop replayed
 ====  ========================================  ====  ========================================
 
-Events 20 to 31 are ORed over the four slices, so two slices with the same event in one clock count once.
+Events 20 to 31 are ORed over the four slices, and events 17 and 18 over every unit, so two sources of one event in one clock count once.
 
 Trace
 ~~~~~
@@ -206,6 +206,36 @@ Where requests meet
      - During a board or register domain reset the port ignores every transaction, and a read returns all ones from the pull-ups. During any other domain's reset every register can be read and written. Counters of the engine keep their values, and STATUS bit 1 is low until the engine's tables are initialized.
    * - CONTROL written to set and clear a reset bit
      - The domain stays in reset for at least 16 of its clocks however short the write pulse, and leaves it with its crossings as one unit. A link domain bit takes the whole endpoint down, 4 register clocks after the producer into it has been stopped. If the link was up, this is a declared loss: the loss counter of that link goes up by one, its IRQ_STATUS bit is set and its STATUS lost bit is set until the endpoint is released.
+
+Context errors
+--------------
+
+The rules are those of the specification's "Context errors". This table gives what a testbench sees at the ports and registers after one planted error in one word, with the engine counters as deltas. "Used" is the operation that first reads the word after it was planted, and an error in a word that is never read again is never seen. A single-bit error in any store is corrected: the traffic is exactly as without it, counter 17 rises by at least 1, and counter 18 and IRQ_STATUS bit 4 do not change. Every uncorrectable error (in the slot free list, of both copies) raises counter 18 by at least 1 and sets IRQ_STATUS bit 4 with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Store (sense)
+     - Uncorrectable error, seen at the ports
+   * - DEV, EXCH, LINK, ENTRY, FREE, READY, WAIT of slice n (32'hECC0_0001 to 32'hECC0_0007, the first store found)
+     - No dispatch record of slice n leaves between the clock after detection and the end of the context sweep, except those already in its record FIFO. Every exchange of slice n that is open and not ended when the sweep reaches its slot gets one ``ST_CONTEXT`` status with that sense and the k of its last CCW completed with ``CS_OK``. Its CCWs at the back-end are followed by one abort record, and no credit or retry IU follows the status. Exchanges that ended before keep their status, and no exchange gets two. Slice n takes no IU from the classifier for the sweep, 1,024 engine clocks plus one per completion taken meanwhile plus any link-loss sweep in progress. Then every slot of slice n is freed once its status is acknowledged and nothing of it is at the back-end, the slot of an EXCH error only once slice n has no CCW at the back-end. New exchanges on slice n run normally, and each device's word 5 continues from its old sequence number. Other slices are held only through the classifier's op FIFO.
+   * - Slot table (32'hECC0_0008), window map (32'hECC0_0009)
+     - The IU that reads the word (any IU but a first command) is not delivered. The exchange of its RX_ID gets ``ST_CONTEXT`` with that sense before any later IU of that RX_ID is handled, with the abort record rule above. A bad word of a free slot ends nothing, and the next admission to the slot rewrites it.
+   * - Reorder buffer (32'hECC0_000A)
+     - The held IU read with the error is not delivered. Its exchange gets ``ST_CONTEXT`` with that sense, in the place of that IU, and the IUs held behind it are dropped (event 30).
+   * - First-command DH bit (32'hECC0_000B)
+     - The exchange gets its window and first credit IU as usual. The next IU of the exchange that reaches that window is not delivered, and the exchange gets ``ST_CONTEXT`` with that sense in its place.
+   * - Slot free list of slice n
+     - A double error in one copy of a word is corrected from the other copy: counter 17 rises, counter 18 and IRQ_STATUS bit 4 do not, and traffic is as without it. Only with both copies uncorrectable is one slot of slice n never admitted to again until the engine is reset, with no status.
+   * - Park (32'hECC0_000C)
+     - The parked first command is not admitted. It gets ``ST_CONTEXT`` with that sense and RX_ID 16'hFFFF, OX_ID and device as read, in its turn at the head of its slice's park, before any exchange parked behind it is admitted or ended.
+   * - Acknowledgement tag
+     - The tag is dropped (event 18, IRQ_STATUS bit 4). Its slot stays open until the next front link loss, after whose return its status is sent again as ``ST_LINK_ERROR``.
+   * - Trace word in the SRAM
+     - A fetch returns the word as read, TRACE_FAILED rises by 1 and IRQ_STATUS bit 2 is set. Traffic is not affected.
+
+The context sweep starts in the clock after detection, or when a link-loss sweep in progress ends. The status for slot s is made at its step s, at least s + 1 engine clocks after the start and later by one clock for each completion taken meanwhile and each clock that the event FIFO lacks room. The statuses then leave at the front link's rate. For an exact status after a planted double error, a test flips bits that the specification lists as rebuilt or unused (DEV bits 0 to 50, EXCH bits 0 to 30), both in one code word.
 
 Access in the first cycle after a reset
 ---------------------------------------

@@ -171,7 +171,7 @@ Word    Bits       Field
 
 A status IU is 16 bytes, a credit or retry IU 8 bytes.
 
-Ending status codes: ``ST_GOOD`` (chain completed), ``ST_UNIT_CHECK`` (a CCW completed with error, sense given), ``ST_BUSY`` (no slot and the park full), ``ST_LINK_ERROR`` (ended by a link loss), ``ST_ABORTED`` (ended by a control IU), ``ST_PROTOCOL`` (an IU broke the rules below).
+Ending status codes: ``ST_GOOD`` (chain completed), ``ST_UNIT_CHECK`` (a CCW completed with error, sense given), ``ST_BUSY`` (no slot and the park full), ``ST_LINK_ERROR`` (ended by a link loss), ``ST_ABORTED`` (ended by a control IU), ``ST_PROTOCOL`` (an IU broke the rules below), ``ST_CONTEXT`` (a context word of the exchange or of its slice was uncorrectable, see "Context errors").
 
 Back-end records and completions
 --------------------------------
@@ -293,6 +293,75 @@ The slices end their marked exchanges one slot at a time after the link returns,
 The far end ends on its own, as a link error, every exchange that was open at a front link loss. A first IU lost in the reset leaves an exchange the engine never saw, and it would get no status otherwise. The engine still ends every exchange it holds, so that its slots close, and the far end acknowledges and drops an ending status for an exchange it no longer holds. That status can also be a second one: a final status that reached the far end but whose acknowledgement was lost is sent again as ``ST_LINK_ERROR``. The far end must not give a new exchange the OX_ID of one that was open at a loss while the engine may still send a status for it.
 
 Back-end link lost: every record at the back-end is gone, so each open exchange with CCWs at the back-end, or with a retry pending (whose hold the back-end has forgotten), is ended with ``ST_LINK_ERROR`` and its count cleared. Queued CCWs of other exchanges are dispatched once the link is up again.
+
+Context errors
+~~~~~~~~~~~~~~
+
+Every context store of the engine keeps a SECDED code with each word (Hsiao codes in the slices, extended Hamming codes in the classifier and the park). A word is checked each time it is read. A single-bit error is corrected in the word that is used, and the corrected word is written back by the next write of that address. An uncorrectable error (two flipped bits in one code word) is detected but cannot be corrected, and the word is then used as it was read, with the flipped bits. The rules below contain such a word so that it never dispatches a CCW twice or out of chain order, never frees a slot that the channel still uses and leaves no device, slot or queue entry stuck.
+
+Both kinds of error are counted in the engine counters, which take one count a clock from all units together:
+
+* a corrected word in any unit counts as event 17, an uncorrectable one as event 18, at least once for the operation that first reads it and at most once per read;
+* every uncorrectable word sets IRQ_STATUS bit 4, so IRQ# goes low if bit 4 is enabled. Bit 2 stays with the trace words fetched from the SRAM.
+
+An exchange ended by a context error gets the ending status ``ST_CONTEXT`` (4'h6) with sense 32'hECC0_00nn, where nn names the store in which the error was found:
+
+===  =========================  ==============  ===========================================================
+nn   Store                      Unit            Words and code
+===  =========================  ==============  ===========================================================
+01   DEV, device contexts       slice           512 (tape 128), 2 x 64/72
+02   EXCH, exchange contexts    slice           1,024, 2 x 64/72
+03   LINK, queue links          slice           2,048, 38/45
+04   ENTRY, queue entries       slice           2,048, 64/72
+05   FREE list                  slice           1,024 pool entries, 10/15
+06   READY list                 slice           512 (tape 128), 9/14 (tape 7/12)
+07   WAIT list                  slice           1,024, 10/15
+08   slot table                 classifier      4,096 (OX_ID and device of every RX_ID), 25/31
+09   window map                 classifier      4 x 1,024 (window held by a slot), 5/10
+0A   reorder buffer             classifier      1,024, 96/104
+0B   first-command DH bit       classifier      4 x 1,024, 1/4
+0C   park                       park manager    4 x 32 parked first commands, 129/138
+--   slot free list             classifier      4 x 1,024 free slots, 2 copies of 10/15
+--   acknowledgement tags       park manager    4 x 1,024 slots, 10/15
+===  =========================  ==============  ===========================================================
+
+The status of an exchange ended by a context error carries the k of the last CCW completed with ``CS_OK`` (0 if none), like the other early endings. An exchange that ends this way gets no further credit or retry IU, and follows "Ending an exchange" otherwise: its queued CCWs are not dispatched, an abort record follows its records when any of its CCWs is at the back-end or the back-end holds for it, and its slot is freed once its status is acknowledged and nothing of it is at the back-end. IUs that arrive for it later are dropped and counted (event 30). An exchange marked at a front link loss stays quiet and gets its one ``ST_LINK_ERROR`` from the front-up sweep instead.
+
+The window and credit state of the slices (one busy flip-flop per window) and of the classifier (next expected CCW and held flags per window), the FIFOs between units and the trace queues are flip-flops or short distributed-RAM FIFOs without check bits. They are not contexts and are not covered here.
+
+Slice recovery
+^^^^^^^^^^^^^^
+
+A slice cannot contain an uncorrectable word of its own tables one exchange at a time, because DEV, LINK and the three lists hold the pointers of every device queue, and EXCH holds the counts that decide when a slot is freed. It therefore recovers as a whole:
+
+1. Detection. The error is found by the first operation that reads the word: a DEV word by a command, data header, dispatch pop or kick of that device (and by a completion in the tape image), an EXCH word by any operation on that slot, a LINK or ENTRY word by the dispatch pop of that entry, and a FREE, READY or WAIT word when it is fetched towards the head of its list, at most 8 words ahead of use. A context sweep also reads every DEV and EXCH word.
+2. Fence. From the clock after detection the slice starts no dispatch pop, window assignment, device kick or operation from its op port. A dispatch pop that reaches stage X after detection dispatches nothing and changes no exchange. Completions are still taken and counted as usual, and a link-loss sweep in progress runs to its end. So no device of the slice is dispatched to from detection until the recovery ends, and only records made before detection leave after it.
+3. Context sweep. In the clock after detection, or when a link-loss sweep in progress ends, the slice starts to step through its 1,024 slots, one a clock in the clocks that completions leave free and while its event FIFO has room, as the front-up sweep does. When the first step reaches stage X, every operation issued before it has reached stage W, and the slice empties its FREE, READY and WAIT lists and its kick FIFO. At slot s it ends the exchange with ``ST_CONTEXT`` if the slot is open and the exchange has not ended, clears the exchange's queued count and its data-header and window waits, clears the queue of device index s (busy and listed cleared, sequence number and tape fields kept as read), and returns pool entry 1,024 + s to FREE. A slot whose status has been acknowledged and has nothing at the back-end is freed at its step. All credit windows are free when the sweep ends.
+4. Reopening. The op port reopens in the clock after the sweep's last step has passed stage W, and each device of the slice serves the CCWs delivered from then on as usual. IUs that waited in the op port are then handled against the new state: those of ended exchanges are dropped (event 30), first commands open their slots as usual and acknowledgements free their slots.
+
+The cost is that every exchange of the slice that is open and not yet ended at its step of the sweep ends with ``ST_CONTEXT``, up to 1,024, and that the slice's op port is closed for the sweep, 1,024 clocks (13.7 us) plus one clock for each completion taken meanwhile, plus a link-loss sweep in progress. The classifier holds the IUs of that slice meanwhile, so its op FIFO fills and IUs of the other slices behind them wait too, and the front link may raise XOFF. Exchanges that end with their own status before the sweep reaches them (``ST_GOOD`` from a completion, for instance) keep it. Each ``ST_CONTEXT`` passes the event FIFO at the front link's rate, so a run of them can take up to 3.75 clocks each to leave the engine.
+
+The word in error is used as read by the operations that reach stage X before the fence takes effect, and written back with new check bits. What that leaves after the sweep depends on which bits were flipped:
+
+* DEV: the queue fields (bits 0 to 50 of the word, all in its first code word) are rebuilt by the sweep, so flips there leave no trace. The device sequence number (bits 51 to 82) and the tape fields (83 to 125) are kept as read, so a flip there changes the next dispatch record's word 5 of that device by the flipped bits.
+* EXCH: the exchange in that slot is ended like any other, with OX_ID, device and k as read. Flips in the stored CCW word of a pending data header (bits 0 to 30) leave the status exact. Because the queued and back-end counts of that slot may be wrong, the slot is not freed before the slice has no CCW at the back-end (dispatch records sent less completions taken is zero, cleared at a back-end link loss). The slice then clears that slot's counts in one operation and frees it if its status has been acknowledged. Only the first EXCH error of a recovery is followed in this way. Flips of the open, ended or acknowledged bits (bits 125 to 127) are not contained: they can end an exchange that does not exist or leave one without status until the next front link loss.
+* LINK, ENTRY: only the dispatch pop that reads the word uses it, and the fence stops that pop. Nothing is left.
+* FREE, READY, WAIT: the word is fetched ahead of use, and the fence stops the pop or window assignment that would take it. A FREE word can still be taken by a credited command in the clock of detection. The lists are rebuilt, so nothing is left.
+
+A second uncorrectable word found during a recovery is counted and used as read, and starts no second recovery.
+
+Classifier and park
+^^^^^^^^^^^^^^^^^^^
+
+The classifier's stores each belong to one exchange, so its errors end only that exchange. The IU that reads the word, or the operation that would have been formed from it, is replaced by a context ending (``OP_CONTEXT``) for the slot concerned, which the slice handles in order with the other operations of that slot, like a control abort that needs no OX_ID:
+
+* slot table or window map, read for every IU but a first command: the IU is not delivered, and the slice ends the exchange of its RX_ID (sense 08 or 09). The same happens to every later IU of that RX_ID while the word stays bad, and the slice drops those endings, because the exchange has ended. The next admission to the slot rewrites its slot table word, and the next window event of the slot its window map word.
+* reorder buffer, read when a held IU is delivered: the IU is replaced by the context ending of its slot (sense 0A). The IUs held behind it are delivered and dropped by the slice.
+* first-command DH bit, read when a window is assigned: the window is assigned, and the next IU of the exchange that reaches it is replaced by the context ending of the slot (sense 0B).
+* slot free list: every free slot number is kept twice, each copy with its own code, in two block RAMs per slice. A copy with an uncorrectable error is replaced by the other one and counted as corrected (event 17), so a double error in one word loses nothing. Only when both copies of a word are uncorrectable is the slot number discarded (event 18), and that slot is then out of use until the engine is reset.
+* park: a parked first command read with an uncorrectable error is not resumed. It is ended in its turn at the head of the park with ``ST_CONTEXT`` (sense 0C) and RX_ID 16'hFFFF, with OX_ID and device as read, ahead of every exchange parked behind it. It leaves the park whether the front link is up or not, and a status made while the link is down is discarded (event 15).
+
+Acknowledgement tags keep the rule of "Ending an exchange". Trace words are checked when they are fetched from the SRAM (TRACE_CORRECTED, TRACE_FAILED, IRQ_STATUS bit 2) and have no effect on traffic.
 
 Protocol errors
 ~~~~~~~~~~~~~~~
@@ -419,7 +488,7 @@ Address     Name              Mode  Contents
 16'h0004    VERSION           RO    bits 31..24 variant (0 disk, 1 tape), 15..0 devices
 16'h0008    CONTROL           RW    bit 0 engine enable; bits 8..13 reset of front RX, front TX, back RX, back TX, engine, SRAM; bit 14 register domain reset
 16'h000C    STATUS            RO    bit 0 PLLs locked, 1 engine ready, 2 front up, 3 back up, 4 front lost, 5 back lost
-16'h0010    IRQ_STATUS        W1C   bit 0 front lost, 1 back lost, 2 uncorrectable ECC, 3 trace overflow
+16'h0010    IRQ_STATUS        W1C   bit 0 front lost, 1 back lost, 2 uncorrectable trace word, 3 trace overflow, 4 uncorrectable context word
 16'h0014    IRQ_ENABLE        RW    as IRQ_STATUS
 16'h0018    LINK_LOSS_LIMIT   RW    register clocks without a forwarded clock edge, default 100
 16'h0100+   counters          RO    see the interface document
