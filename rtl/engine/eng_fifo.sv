@@ -114,4 +114,16 @@ module eng_fifo #(
     assign corrected     = popped && buffer[0][WIDTH];
     assign uncorrectable = popped && buffer[0][WIDTH+1];
   end
+
+`ifndef SYNTHESIS
+  // ERROR PLANTING
+  // Simulation only: flips data bits of the word that is position places behind the oldest word
+  // still in the RAM, as eng_ram does by address. Position 0 may be fetched in the clock of the call.
+  function automatic bit plant_error(input int position, input int first_bit, input int second_bit = -1);
+    logic [ADDR_W-1:0] address;
+    if (position < 0 || position >= int'(stored)) return 1'b0;
+    address = read_pointer + ADDR_W'(position);
+    return u_ram.plant_error(int'(address), first_bit, second_bit);
+  endfunction
+`endif
 endmodule

@@ -52,4 +52,30 @@ module eng_ram #(
     assign corrected     = 1'b0;
     assign uncorrectable = 1'b0;
   end
+
+`ifndef SYNTHESIS
+  // ERROR PLANTING
+  // Simulation only: flips bits of a stored word, data bits numbered as written and then the check
+  // bits (overall parity first), so a testbench can plant a single-bit error or, with two bits, an
+  // uncorrectable one. Without ECC the stored bits are flipped as they are. Returns 0 for a bad argument.
+  function automatic bit plant_error(input int address, input int first_bit, input int second_bit = -1);
+    int position [2];
+    int bits [2];
+    bits = '{first_bit, second_bit};
+    if (address < 0 || address >= DEPTH || first_bit < 0 || first_bit >= CODE_W || second_bit >= CODE_W
+        || second_bit == first_bit) return 1'b0;
+    for (int i = 0; i < 2; i++) begin
+      position[i] = -1;
+      if (!ECC || bits[i] < 0) position[i] = bits[i];
+      else if (bits[i] == WIDTH) position[i] = 0;
+      else if (bits[i] > WIDTH) position[i] = 1 << (bits[i] - WIDTH - 1);
+      else
+        for (int p = 1; p < CODE_W; p++)
+          if ((p & (p - 1)) != 0 && p - $clog2(p + 1) - 1 == bits[i]) position[i] = p;
+    end
+    for (int i = 0; i < 2; i++)
+      if (position[i] >= 0) memory[address][position[i]] = !memory[address][position[i]];
+    return 1'b1;
+  endfunction
+`endif
 endmodule

@@ -112,4 +112,20 @@ module slice_queue #(
 
   always_ff @(posedge clk)
     if (arrive) near[near_tail] <= arrive_data;
+
+`ifndef SYNTHESIS
+  // ERROR PLANTING
+  // Simulation only: flips bits (data as written, then check bits) of the word that is position places behind the oldest word
+  // still in the block RAM. Words already fetched towards the head cannot be reached, and position 0
+  // may be fetched in the clock of the call. Returns 0 when there is no such word or an argument is bad.
+  function automatic bit plant_error(input int position, input int first_bit, input int second_bit = -1);
+    logic [ADDR_W-1:0] address;
+    if (position < 0 || position >= int'(stored) || first_bit < 0 || first_bit >= CODE_W
+        || second_bit >= CODE_W || second_bit == first_bit) return 1'b0;
+    address = read_pointer + ADDR_W'(position);
+    memory[address][first_bit] ^= 1'b1;
+    if (second_bit >= 0) memory[address][second_bit] ^= 1'b1;
+    return 1'b1;
+  endfunction
+`endif
 endmodule

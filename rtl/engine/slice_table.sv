@@ -58,4 +58,27 @@ module slice_table #(
 
   assign corrected     = |part_corrected;
   assign uncorrectable = |part_uncorrectable;
+
+`ifndef SYNTHESIS
+  // ERROR PLANTING
+  // Simulation only: flips bits of a stored word, data bits numbered as written and then the check
+  // bits of each part in turn. Two bits in one part make it uncorrectable, two in different parts are
+  // two corrected errors. Returns 0 for a bad argument.
+  function automatic int code_position(input int data_bit);
+    if (data_bit >= DATA_W)
+      return (data_bit - DATA_W) / CHECK_W * CODE_W + PART_W + (data_bit - DATA_W) % CHECK_W;
+    return data_bit / PART_W * CODE_W + data_bit % PART_W;
+  endfunction
+
+  function automatic bit plant_error(input int address, input int first_bit, input int second_bit = -1);
+    int first_position, second_position;
+    if (address < 0 || address >= DEPTH || first_bit < 0 || first_bit >= PARTS * CODE_W
+        || second_bit >= PARTS * CODE_W || second_bit == first_bit) return 1'b0;
+    first_position  = code_position(first_bit);
+    second_position = code_position(second_bit);
+    memory[address][first_position] = !memory[address][first_position];
+    if (second_bit >= 0) memory[address][second_position] = !memory[address][second_position];
+    return 1'b1;
+  endfunction
+`endif
 endmodule

@@ -88,4 +88,18 @@ module sram_model (
     read_word  = 36'({$urandom, $urandom});
     read_drive = reading;
   end
+
+  // ERROR PLANTING
+  // Flips data bits (0 to 63) or check bits (64 to 71) of trace word index, which is held as two
+  // SRAM words: the low one {check 3..0, data 31..0}, the high one {check 7..4, data 63..32}.
+  function automatic bit plant_error(input int index, input int first_bit, input int second_bit = -1);
+    int bits [2];
+    bits = '{first_bit, second_bit};
+    if (index < 0 || index >= (1 << 20) || first_bit < 0 || first_bit > 71 || second_bit > 71
+        || second_bit == first_bit) return 1'b0;
+    for (int i = 0; i < 2; i++)
+      if (bits[i] >= 64) mem[{20'(index), 1'((bits[i] - 64) / 4)}][32 + (bits[i] - 64) % 4] ^= 1'b1;
+      else if (bits[i] >= 0) mem[{20'(index), 1'(bits[i] / 32)}][bits[i] % 32] ^= 1'b1;
+    return 1'b1;
+  endfunction
 endmodule

@@ -144,6 +144,32 @@ These planted runs were made by hand and are not in tests.txt:
 | tape_order/plant=hold (tape) | every hold lifted until one held record has run | the model's back-end order check, at the execution |
 | smoke with a copy of sim/ecp5/oddrx2f.v whose front data lane 0 instance delays Q by 400 ps (disk, built with `SIM_PRIM` and `TB_DIR` overridden) | a skew between our data lane and our forwarded clock inside a primitive model | the transmit window check, at 4.16 us |
 
+## Planting context errors
+
+Every store with check bits has a function `plant_error(where, first_bit, second_bit = -1)` outside synthesis (`ifndef SYNTHESIS`), which flips bits of one stored word in zero time and returns 1, or returns 0 and flips nothing when the word or a bit does not exist. One bit gives a corrected error, two bits in one code word an uncorrectable one. Data bits are numbered as in the word the RTL writes (the packed struct, LSB first), not as in the code word, so a test needs no knowledge of the code. The check bits follow the data bits (in a DEV or EXCH word, the 8 of the low code word and then the 8 of the high one). `where` is the RAM address for `eng_ram` and `slice_table`, and for the FIFOs (`eng_fifo`, `slice_queue`) the place behind the oldest word still in the RAM (0 may be fetched in the clock of the call, so use 1 or later, or stop the list first). Words already fetched into a FIFO's output buffer cannot be reached. The call is made from the testbench like any function, for example `void'(u_dut.u_engine.g_slice[2].u_slice.dev_table.plant_error(5, 27, 28))`. Nothing is planted in the netlist build (`NETLIST_VARIANT`).
+
+The specification's "Context errors" gives what each error must do. Paths below start at `u_dut.u_engine`, and `s` is a slice:
+
+| Store | Call | Word | Example |
+|---|---|---|---|
+| DEV | `g_slice[s].u_slice.dev_table.plant_error(index, a, b)` | device number / 4, 128 bits, two code words of 64 (bits 0 to 63 and 64 to 127); queue fields 0 to 50 (27 listed, 28 busy), sequence number 51 to 82 | `(0, 27, 28)`: listed and busy of device s, uncorrectable, as the slice test ecc_listed |
+| EXCH | `g_slice[s].u_slice.exch_table.plant_error(slot, a, b)` | 128 bits, two code words of 64; 0 to 30 stored CCW word of a pending data header, 87 to 102 OX_ID, 125 acknowledged, 126 ended, 127 open | `(slot, 3, 17)`: exact ST_CONTEXT for that slot's exchange |
+| LINK | `g_slice[s].u_slice.link_table.plant_error(entry, a, b)` | 38 bits: 0 retry, 1 to 16 k, 17 to 26 slot, 27 to 37 next entry | `(entry, 1, 2)` |
+| ENTRY | `g_slice[s].u_slice.entry_table.plant_error(entry, a, b)` | 64 bits: 0 to 31 buffer index, 32 to 63 CCW word | `(slot, 0, 1)`: the reserved entry of a slot (pool entries are 1,024 to 2,047) |
+| FREE | `g_slice[s].u_slice.free_queue.plant_error(place, a, b)` | 10 bits, pool entry less 1,024 | `(1, 0, 1)` |
+| READY | `g_slice[s].u_slice.ready_queue.plant_error(place, a, b)` | device index, 9 bits (tape 7) | `(1, 0, 3)`, with pops held so that READY holds words |
+| WAIT | `g_slice[s].u_slice.wait_queue.plant_error(place, a, b)` | slot, 10 bits | `(1, 0, 9)` |
+| slot table | `u_classifier.u_slot_table.plant_error({s, slot}, a, b)` | 25 bits: 0 to 8 device bits 10..2, 9 to 24 OX_ID | `({2'(s), 10'(slot)}, 0, 20)` |
+| window map | `u_classifier.g_win_map[s].u_map.plant_error(slot, a, b)` | 5 bits: 0 to 3 window, 4 held | `(slot, 0, 4)` |
+| reorder buffer | `u_classifier.u_rob.plant_error({s, window, k % 8, is_data_header}, a, b)` | 96 bits: 0 to 31 buffer, 32 to 47 count, 48 to 55 flags, 56 to 63 command, 64 to 79 device, 80 to 95 OX_ID | `({2'(s), 4'(w), 3'(k), 1'b0}, 0, 1)` |
+| first-command DH bit | `u_classifier.g_first_dh[s].u_first_dh.plant_error(slot, a, b)` | 1 data bit, then 3 check bits (1 to 3) | `(slot, 0, 1)`: data and one check bit, uncorrectable |
+| slot free list | `u_classifier.g_free[s].u_free.u_list.plant_error(place, a, b)` | slot, 10 bits | `(1, 0, 5)` |
+| park | `u_park.u_park.plant_error({s, place}, a, b)` | `slice_op_t`, 129 bits; 0 to 31 buffer, 64 to 79 k, 80 to 95 device, 96 to 111 OX_ID | `({2'(s), 5'(place)}, 0, 1)`, for a place behind the head |
+| acknowledgement tag | `u_park.g_ack[s].u_ack.plant_error(place, a, b)` | the tag's own code word, 15 bits, flipped as stored: bit 0 overall parity, 1, 2, 4 and 8 check bits, the others the slot | `(1, 3, 5)` |
+| trace word | `u_sram.plant_error(index, a, b)` (from `tb_top`, not `u_dut`) | 64 data bits, then 64 to 71 the check bits | `(0, 0, 1)`, as the registers test does by hand |
+
+An error planted while traffic runs can be overwritten by a write of the same word before anything reads it. Stop the traffic that writes the word, or plant in a word that the test knows to be idle.
+
 ## Rate runs
 
 `make rate` runs the rate tests on both images and writes build/tb/rate-*.txt. The channel keeps 256 exchanges open, so it offers as much as the credits and the link allow. The rate is the number of dispatch records in a window of offered load (200 us by default, `+rate_us=`), starting 20 us after the traffic, so an engine that stalls shows a low rate. Latency runs from the end of the last beat of the command frame (or of its data-header frame, if later) at the front pins to the start of the first beat of its record at the back-end pins. A retried CCW is measured from its re-sent command. A run fails below 6 M CCWs/s, with any latency above 2 us, or with any back-end XOFF, because a far-end wait would then be inside the figures.
