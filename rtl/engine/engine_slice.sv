@@ -95,8 +95,8 @@ module engine_slice
     K_CMD, K_DATAHDR, K_ABORT, K_ACKED, K_LOSS, K_SWEEP, K_POP, K_CPL, K_WIN, K_KICK
   } kind_e;
 
-  typedef enum logic [1:0] {
-    SW_FRONT_LOSS, SW_FRONT_UP, SW_BACK_LOSS
+  typedef enum logic [2:0] {
+    SW_FRONT_LOSS, SW_FRONT_UP, SW_BACK_LOSS, SW_CONTEXT, SW_CLEAR
   } sweep_e;
 
   typedef struct packed {
@@ -115,6 +115,7 @@ module engine_slice
     logic [3:0]          status;       // completion status
     logic [31:0]         sense;
     logic [WIN_W-1:0]    window;
+    logic                ctx_abort;    // OP_CONTEXT, an abort for a context error
   } pipe_t;
 
   typedef struct packed {
@@ -195,6 +196,19 @@ module engine_slice
   assign op_ready  = !init_busy && op_in_count != 2'd2;
   assign cpl_ready = !init_busy && cpl_in_count != 2'd2;
 
+  // CONTEXT RECOVERY STATE
+  logic       ctx_fence;      // from the clock after an uncorrectable word to the end of the recovery
+  logic       ctx_pending;    // context sweep not yet started
+  logic       ctx_sweeping;
+  logic [7:0] ctx_code;       // store of the first uncorrectable word
+  logic       ctx_flush;      // lists emptied, first context step in X
+  logic       fence;          // no pop, window, kick or op port operation
+  logic       ecc_corrected, ecc_uncorrectable;
+  logic [7:0] ecc_code;
+  logic       bad_valid;      // an EXCH word was uncorrectable, its slot's counts are not trusted
+  logic [SLOT_W-1:0] bad_slot;
+  logic       exch_bad_x;     // the operation in X read an uncorrectable EXCH word
+
   // QUEUES OF FREE ENTRIES, LISTED DEVICES AND WAITING SLOTS
   logic                free_push, free_out_valid, free_take, free_ce, free_ue;
   logic [9:0]          free_push_data, free_out;
@@ -210,17 +224,17 @@ module engine_slice
   assign free_push_data = init_busy ? init_index[9:0] : w_free_entry;
 
   slice_queue #(.DEPTH(1024), .WIDTH(10)) free_queue (
-    .clk, .rst, .push(free_push), .push_data(free_push_data),
+    .clk, .rst(rst || ctx_flush), .push(free_push), .push_data(free_push_data),
     .out_valid(free_out_valid), .out_data(free_out), .take(free_take),
     .corrected(free_ce), .uncorrectable(free_ue));
 
   slice_queue #(.DEPTH(DEVICES), .WIDTH(DEV_IX_W)) ready_queue (
-    .clk, .rst, .push(ready_push), .push_data(ready_push_data),
+    .clk, .rst(rst || ctx_flush), .push(ready_push), .push_data(ready_push_data),
     .out_valid(ready_out_valid), .out_data(ready_out), .take(ready_take),
     .corrected(ready_ce), .uncorrectable(ready_ue));
 
   slice_queue #(.DEPTH(SLOTS_PER_SLICE), .WIDTH(SLOT_W)) wait_queue (
-    .clk, .rst, .push(wait_push), .push_data(wait_push_data),
+    .clk, .rst(rst || ctx_flush), .push(wait_push), .push_data(wait_push_data),
     .out_valid(wait_out_valid), .out_data(wait_out), .take(wait_take),
     .corrected(wait_ce), .uncorrectable(wait_ue));
 
@@ -315,21 +329,30 @@ module engine_slice
   // a new loss waits for the sweep in progress.
   assign op_waits = sweep_active && (sweep_kind != SW_FRONT_UP || op_is_loss);
 
+  // An uncorrectable word stops every source but completions and sweeps at once, from the
+  // list flags and the registered table flag, before the recovery state is set.
+  logic go_clear, clear_due;
+
+  assign fence = ctx_fence || ecc_uncorrectable || free_ue || ready_ue || wait_ue;
+
   always_comb begin
     go_win   = 1'b0;
     go_cpl   = 1'b0;
     go_kick  = 1'b0;
     go_pop   = 1'b0;
     go_sweep = 1'b0;
+    go_clear = 1'b0;
     go_op    = 1'b0;
     if (!init_busy && room) begin
-      if (wait_out_valid && window_free) go_win = 1'b1;
+      if (wait_out_valid && window_free && !fence) go_win = 1'b1;
       else if (cpl_in_valid) go_cpl = 1'b1;
-      else if (kick_valid) go_kick = 1'b1;
-      else if (ready_out_valid && room_pop && !(sweep_active && sweep_kind == SW_BACK_LOSS)) go_pop = 1'b1;
-      else if (sweep_active && (room_sweep || sweep_kind != SW_FRONT_UP) && (sweep_turn || !op_in_valid || op_waits))
+      else if (kick_valid && !fence) go_kick = 1'b1;
+      else if (ready_out_valid && room_pop && !(sweep_active && sweep_kind == SW_BACK_LOSS) && !fence) go_pop = 1'b1;
+      else if (sweep_active && (room_sweep || !(sweep_kind == SW_FRONT_UP || sweep_kind == SW_CONTEXT))
+               && (sweep_turn || !op_in_valid || op_waits))
         go_sweep = 1'b1;
-      else if (op_in_valid && !op_waits) go_op = 1'b1;
+      else if (clear_due) go_clear = 1'b1;
+      else if (op_in_valid && !op_waits && !fence) go_op = 1'b1;
     end
   end
 
@@ -337,12 +360,12 @@ module engine_slice
   // count is kept in a register to keep an adder tree out of the room check.
   always_ff @(posedge clk)
     if (rst) in_flight <= '0;
-    else in_flight <= in_flight + 4'(go_win || go_cpl || go_kick || go_pop || go_sweep || go_op)
+    else in_flight <= in_flight + 4'(go_win || go_cpl || go_kick || go_pop || go_sweep || go_clear || go_op)
                     - 4'(w.valid);
 
   always_ff @(posedge clk)
     if (rst) sweep_in_flight <= '0;
-    else sweep_in_flight <= sweep_in_flight + 4'(go_sweep) - 4'(w.valid && w.kind == K_SWEEP);
+    else sweep_in_flight <= sweep_in_flight + 4'(go_sweep || go_clear) - 4'(w.valid && w.kind == K_SWEEP);
 
   assign wait_take   = go_win;
   assign cpl_in_take = go_cpl;
@@ -360,6 +383,10 @@ module engine_slice
       if (go_op && op_is_loss) begin
         sweep_active <= 1'b1;
         sweep_kind   <= op_sweep;
+        sweep_index  <= '0;
+      end else if (ctx_pending && !sweep_active) begin
+        sweep_active <= 1'b1;
+        sweep_kind   <= SW_CONTEXT;
         sweep_index  <= '0;
       end else if (go_sweep) begin
         sweep_index <= sweep_index + 1'b1;
@@ -381,15 +408,15 @@ module engine_slice
 
   always_ff @(posedge clk) begin
     if (rst) picked <= '0;
-    else picked <= {go_win, go_cpl, go_kick, go_pop, go_sweep, go_op};
+    else picked <= {go_win, go_cpl, go_kick, go_pop, go_sweep || go_clear, go_op};
     picked_op          <= op_in;
     picked_cpl         <= cpl_in;
     picked_wait        <= wait_out;
     picked_window      <= window_pick;
     picked_kick        <= kick_device;
     picked_ready       <= ready_out;
-    picked_sweep_index <= sweep_index;
-    picked_sweep_kind  <= sweep_kind;
+    picked_sweep_index <= go_clear ? bad_slot : sweep_index;
+    picked_sweep_kind  <= go_clear ? SW_CLEAR : sweep_kind;
   end
 
   // ISSUE IN S0
@@ -418,13 +445,18 @@ module engine_slice
       issue.dev_ix = picked_ready;
       issue.dev_ok = 1'b1;
     end else if (picked[1]) begin
+      // A context step also clears the queue of device index slot.
       issue.kind   = K_SWEEP;
       issue.slot   = picked_sweep_index;
+      issue.dev_ix = picked_sweep_index[DEV_IX_W-1:0];
+      issue.dev_ok = picked_sweep_kind == SW_CONTEXT && 32'(picked_sweep_index) < DEVICES;
+      issue.sense  = {CONTEXT_SENSE, ctx_code};
     end else begin
       case (picked_op.kind)
         OP_CMD:        issue.kind = K_CMD;
         OP_DATAHDR:    issue.kind = K_DATAHDR;
         OP_ABORT:      issue.kind = K_ABORT;
+        OP_CONTEXT:    issue.kind = K_ABORT;
         OP_ACKED:      issue.kind = K_ACKED;
         default:       issue.kind = K_LOSS;
       endcase
@@ -442,6 +474,8 @@ module engine_slice
       issue.k      = picked_op.ccw_index;
       issue.ccw    = {picked_op.command, picked_op.ccw_flags, picked_op.count};
       issue.buffer = picked_op.buffer;
+      issue.ctx_abort = picked_op.kind == OP_CONTEXT;
+      issue.sense  = picked_op.buffer;
     end
   end
 
@@ -500,7 +534,6 @@ module engine_slice
   entry_t m_entry_read;
   logic [SLOT_W-1:0]  s4_exch_address, s5_exch_address, m_exch_address, x_exch_address;
   logic [ENTRY_W-1:0] s4_head, s5_head, m_head, x_head;
-  logic   ecc_corrected, ecc_uncorrectable;
 
   always_ff @(posedge clk) begin
     if (rst || init_busy) begin
@@ -546,7 +579,8 @@ module engine_slice
 
   assign dev_used   = s3.valid && (s3.kind == K_CMD || s3.kind == K_DATAHDR || s3.kind == K_POP
                                   || s3.kind == K_KICK
-                                   || (TAPE && s3.kind == K_CPL));
+                                   || (TAPE && s3.kind == K_CPL)
+                                   || (s3.kind == K_SWEEP && s3.sweep == SW_CONTEXT && s3.dev_ok));
   assign exch_used  = m.valid && m.kind != K_LOSS && m.kind != K_KICK;
   assign entry_used = m.valid && m.kind == K_POP;
 
@@ -562,7 +596,45 @@ module engine_slice
                          || (entry_used && (link_ue || entry_ue))
                          || free_ue || ready_ue || wait_ue;
     end
+    ecc_code <= (dev_used && dev_ue) ? CTX_DEV
+              : (exch_used && exch_ue) ? CTX_EXCH
+              : (entry_used && link_ue) ? CTX_LINK
+              : (entry_used && entry_ue) ? CTX_ENTRY
+              : free_ue ? CTX_FREE
+              : ready_ue ? CTX_READY
+              : CTX_WAIT;
   end
+
+  // CONTEXT RECOVERY
+  // The first uncorrectable word fences the slice and starts a context sweep as soon as no
+  // link-loss sweep runs. The recovery ends when the sweep's last step has left W.
+  logic ctx_done;
+
+  assign ctx_done = ctx_sweeping && !sweep_active && sweep_in_flight == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctx_fence    <= 1'b0;
+      ctx_pending  <= 1'b0;
+      ctx_sweeping <= 1'b0;
+      ctx_code     <= '0;
+    end else begin
+      if (ecc_uncorrectable && !ctx_fence) begin
+        ctx_fence   <= 1'b1;
+        ctx_pending <= 1'b1;
+        ctx_code    <= ecc_code;
+      end
+      if (ctx_pending && !sweep_active) begin
+        ctx_pending  <= 1'b0;
+        ctx_sweeping <= 1'b1;
+      end
+      if (ctx_done) begin
+        ctx_fence    <= 1'b0;
+        ctx_sweeping <= 1'b0;
+      end
+    end
+  end
+
 
   // WRITE HISTORY
   // Each history keeps its write bit, address and word in separate arrays, because
@@ -685,6 +757,7 @@ module engine_slice
   typedef struct packed {
     logic cmd, first, retry, credited, dh, pop, cpl, ack, control, win, sweep, loss, kick;
     logic first_fields, mark, up, back, back_loss;
+    logic ctx_step, ctx_dev, ctx_first, clear;
   } kinds_t;
 
   kinds_t x_is;
@@ -698,7 +771,7 @@ module engine_slice
   logic [3:0] exch_hit, exch_pick;
 
   always_comb begin
-    dev_hit[0] = (x_is.cmd || x_is.dh || x_is.pop || x_is.kick || (TAPE && x_is.cpl))
+    dev_hit[0] = (x_is.cmd || x_is.dh || x_is.pop || x_is.kick || (TAPE && x_is.cpl) || x_is.ctx_dev)
               && x.dev_ix == s5.dev_ix;
     dev_hit[1] = w_dev.write && w_dev.address == s5.dev_ix;
     for (int i = 2; i <= 6; i++)
@@ -746,7 +819,20 @@ module engine_slice
     x_is.up           <= m.valid && m.kind == K_SWEEP && m.sweep == SW_FRONT_UP;
     x_is.back         <= m.valid && m.kind == K_SWEEP && m.sweep == SW_BACK_LOSS;
     x_is.back_loss    <= m.valid && m.kind == K_LOSS && m.sweep == SW_BACK_LOSS;
+    x_is.ctx_step      <= m.valid && m.kind == K_SWEEP && m.sweep == SW_CONTEXT;
+    x_is.ctx_dev  <= m.valid && m.kind == K_SWEEP && m.sweep == SW_CONTEXT && m.dev_ok;
+    x_is.ctx_first <= m.valid && m.kind == K_SWEEP && m.sweep == SW_CONTEXT && m.slot == '0;
+    x_is.clear        <= m.valid && m.kind == K_SWEEP && m.sweep == SW_CLEAR;
   end
+
+  assign ctx_flush = x_is.ctx_first;
+
+  // A slot whose EXCH word was found uncorrectable, now or before, is not freed by the
+  // operation in X. The faulty operation is one ahead of M when its flag is seen.
+  logic x_bad_slot;
+
+  always_ff @(posedge clk)
+    x_bad_slot <= (bad_valid && m_exch_address == bad_slot) || (exch_bad_x && m_exch_address == x_exch_address);
 
   always_ff @(posedge clk) begin
     x_owned_pre        <= m.dev_ok && pre_exch.device == 9'(m.dev_ix);
@@ -801,14 +887,15 @@ module engine_slice
     x_exch_pre   <= pre_exch;
     x_link_pre   <= pre_link;
     x_entry_pre  <= pre_entry;
-    x_dev_sel_w  <= (x_is.cmd || x_is.dh || x_is.pop || x_is.kick || (TAPE && x_is.cpl))
+    x_dev_sel_w  <= (x_is.cmd || x_is.dh || x_is.pop || x_is.kick || (TAPE && x_is.cpl) || x_is.ctx_dev)
                  && x.dev_ix == m.dev_ix;
     x_exch_sel_w <= (x_is.cmd || x_is.dh || x_is.pop || x_is.cpl || x_is.ack || x_is.control
                      || x_is.win || x_is.sweep) && x_exch_address == m_exch_address;
 
     // Copies for the wide words, which carry m.valid so that Yosys keeps them apart.
     // This halves the load on the selects that feed the decisions.
-    x_dev_sel_word  <= m.valid && (x_is.cmd || x_is.dh || x_is.pop || x_is.kick || (TAPE && x_is.cpl))
+    x_dev_sel_word  <= m.valid && (x_is.cmd || x_is.dh || x_is.pop || x_is.kick || (TAPE && x_is.cpl)
+                                   || x_is.ctx_dev)
                     && x.dev_ix == m.dev_ix;
     x_exch_sel_word <= m.valid && (x_is.cmd || x_is.dh || x_is.pop || x_is.cpl || x_is.ack
                                    || x_is.control || x_is.win || x_is.sweep)
@@ -926,6 +1013,7 @@ module engine_slice
   logic cpl_ok, cpl_live, cs_ok, cs_retry, cs_error, good_end;
   logic sweep_mark, sweep_up, sweep_back, ack_ok, abort_ok, win_ok;
   logic end_protocol, end_check, end_link, early_end, resend_link, chain_end, end_dispatch;
+  logic pop_go, end_context, context_abort, clear_ok;
   logic release_window, abort_record;
   logic [ENTRY_W-1:0] new_entry;
 
@@ -945,10 +1033,12 @@ module engine_slice
   assign dh_ok       = is_dh && usable && owned && em.dh_wait;
   assign dh_at_head  = dh_ok && dm.busy && dh_head;
 
-  assign pop_live       = is_pop && dev_live;
-  assign replay         = is_pop && !dev_live;
-  assign pop_take       = is_pop && dev_live && !exch_waits;
-  assign dispatch       = is_pop && dev_live && exch_go;
+  // A pop in X after an uncorrectable word dispatches nothing and changes no exchange.
+  assign pop_go         = is_pop && !(ctx_fence || ecc_uncorrectable);
+  assign pop_live       = pop_go && dev_live;
+  assign replay         = pop_go && !dev_live;
+  assign pop_take       = pop_go && dev_live && !exch_waits;
+  assign dispatch       = pop_go && dev_live && exch_go;
   assign first_dispatch = dispatch && !dm.head_retry;
   assign credit_raise   = first_dispatch && em.win_held && !em.end_seen;
 
@@ -963,13 +1053,16 @@ module engine_slice
   assign sweep_up   = x_is.up && em.open && em.marked;
   assign sweep_back = x_is.back && em.open && (!backend_zero || em.hold);
   assign ack_ok     = is_ack && em.open && em.ended;
-  assign abort_ok   = is_abort && usable && ox_ok;
+  assign abort_ok   = is_abort && !x.ctx_abort && usable && ox_ok;
+  assign context_abort = is_abort && x.ctx_abort && usable;
+  assign clear_ok   = x_is.clear && em.open && em.ended;
   assign win_ok     = is_win && usable && em.win_wait;
 
   assign end_protocol = retry_bad;
   assign end_check    = cpl_live && cs_error;
   assign end_link     = (sweep_up || sweep_back) && !em.ended;
-  assign early_end    = end_protocol || end_check || abort_ok || end_link;
+  assign end_context  = (x_is.ctx_step && em.open && !em.ended) || context_abort;
+  assign early_end    = end_protocol || end_check || abort_ok || end_link || end_context;
   assign resend_link  = sweep_up && em.ended;
   assign chain_end    = credited_ok && !cc;
   assign end_dispatch = first_dispatch && !entm.ccw[CCWF_CC];
@@ -1000,11 +1093,11 @@ module engine_slice
   // A freed slot only loses its open bit, and the next first command rewrites the
   // whole word.
   assign acked_after        = (em.acked && !resend_link) || ack_ok;
-  assign queued_zero_after  = pop_live ? queued_one : queued_zero;
-  assign backend_zero_after = sweep_back ? 1'b1 : cpl_ok ? backend_one : backend_zero;
-  assign wait_after         = em.win_wait && !is_win;
+  assign queued_zero_after  = x_is.ctx_step || clear_ok || (pop_live ? queued_one : queued_zero);
+  assign backend_zero_after = (sweep_back || clear_ok) ? 1'b1 : cpl_ok ? backend_one : backend_zero;
+  assign wait_after         = em.win_wait && !is_win && !x_is.ctx_step;
   assign slot_freed         = exch_write && em.open && em.ended && acked_after && queued_zero_after
-                           && backend_zero_after && !wait_after;
+                           && backend_zero_after && !wait_after && !((x_bad_slot || exch_bad_x) && !clear_ok);
 
   always_comb begin
     ne = ew;
@@ -1062,6 +1155,19 @@ module engine_slice
     if (good_end || early_end) ne.ended = 1'b1;
     if (early_end || resend_link) ne.acked = 1'b0;
     if (abort_record) ne.hold = 1'b0;
+
+    // A context step discards the queue of the exchange. A clear zeroes the counts of a
+    // slot whose word was uncorrectable, which has ended and has nothing at the back-end.
+    if (x_is.ctx_step) begin
+      ne.queued   = '0;
+      ne.dh_wait  = 1'b0;
+      ne.win_wait = 1'b0;
+    end
+    if (clear_ok) begin
+      ne.queued  = '0;
+      ne.backend = '0;
+      ne.hold    = 1'b0;
+    end
     if (slot_freed) ne.open = 1'b0;
   end
 
@@ -1072,7 +1178,7 @@ module engine_slice
   assign list_device = is_pop ? (replay ? dm.busy : pop_take && !single)
                      : x_is.kick ? !dm.listed && dm.busy
                      : !dm.listed && ((append && !dm.busy && !dh) || retry_ok || dh_at_head);
-  assign dev_write   = is_cmd || is_dh || is_pop || x_is.kick || (TAPE && is_cpl);
+  assign dev_write   = is_cmd || is_dh || is_pop || x_is.kick || (TAPE && is_cpl) || x_is.ctx_dev;
 
   always_comb begin
     nd = dw;
@@ -1115,6 +1221,10 @@ module engine_slice
       if (x.status == CS_ABORTED) nd.hold = 1'b0;
     end
     if (TAPE && dispatch && dm.head_retry) nd.hold = 1'b0;
+    if (x_is.ctx_dev) begin
+      nd.busy   = 1'b0;
+      nd.listed = 1'b0;
+    end
   end
 
   // NEW LINK AND ENTRY WORDS
@@ -1182,7 +1292,7 @@ module engine_slice
     logic enqueue, dh_ok, dispatch, head_retry, cpl_ok, cpl_live, cs_ok, cs_retry, cs_error;
     logic credit_raise, win_ok, good_end, early_end, end_protocol, end_check, abort_ok;
     logic resend_link, abort_record, slot_freed, replay, discard, no_entry, dropped;
-    logic release_window, window_return, first_out, quiet;
+    logic release_window, window_return, first_out, quiet, end_context;
   } decision_t;
 
   decision_t          wd;
@@ -1220,8 +1330,8 @@ module engine_slice
       w_exch.write    <= exch_write;
       w_link.write    <= link_write;
       w_entry_write   <= entry_write;
-      w_free_push     <= pop_take && dw.head[ENTRY_W-1];
-      w_kick          <= early_end && em.dh_wait;
+      w_free_push     <= (pop_take && dw.head[ENTRY_W-1]) || x_is.ctx_step;
+      w_kick          <= early_end && em.dh_wait && !x_is.ctx_step;
       w_ready_push    <= list_device;
       w_wait_push     <= first_ok && cc;
       w_make_record   <= dispatch || abort_record;
@@ -1242,6 +1352,7 @@ module engine_slice
       wd.end_protocol   <= end_protocol;
       wd.end_check      <= end_check;
       wd.abort_ok       <= abort_ok;
+      wd.end_context    <= end_context;
       wd.resend_link    <= resend_link;
       wd.abort_record   <= abort_record;
       wd.slot_freed     <= slot_freed;
@@ -1249,7 +1360,7 @@ module engine_slice
       wd.discard        <= pop_take && !usable;
       wd.no_entry       <= no_entry;
       wd.dropped        <= (is_cmd && !enqueue && !retry_bad && !no_entry) || (is_dh && !dh_ok)
-                        || (is_ack && !ack_ok) || (is_abort && !abort_ok);
+                        || (is_ack && !ack_ok) || (is_abort && !abort_ok && !context_abort);
       wd.release_window <= release_window;
       wd.quiet          <= em.marked && !x_is.up;
       wd.window_return  <= release_window || (is_win && !win_ok);
@@ -1280,7 +1391,7 @@ module engine_slice
     w_link.data       <= nl;
     w_entry_address   <= entry_address;
     w_entry           <= nentry;
-    w_free_entry      <= dw.head[9:0];
+    w_free_entry      <= x_is.ctx_step ? x.slot : dw.head[9:0];
     w_ready_dev       <= x.dev_ix;
     w_head_k          <= dw.head_k;
     w_limit           <= ew.limit;
@@ -1298,8 +1409,9 @@ module engine_slice
   assign wait_push_data = w.slot;
 
   // WINDOW STATE
+  // Every window is free after a recovery, also one held in an uncorrectable word.
   always_ff @(posedge clk) begin
-    if (rst) window_busy <= '0;
+    if (rst || ctx_done) window_busy <= '0;
     else begin
       if (wd.window_return) window_busy[w_window_number] <= 1'b0;
       if (go_win) window_busy[window_pick] <= 1'b1;
@@ -1334,6 +1446,7 @@ module engine_slice
     else if (wd.end_check)               w_event.status = ST_UNIT_CHECK;
     else if (wd.abort_ok)                w_event.status = ST_ABORTED;
     else if (wd.good_end)                w_event.status = ST_GOOD;
+    else if (wd.end_context)             w_event.status = ST_CONTEXT;
     else                                 w_event.status = ST_LINK_ERROR;
     if (wd.credit_raise) begin
       w_event.kind      = EV_CREDIT;
@@ -1347,6 +1460,8 @@ module engine_slice
     end else if (wd.good_end || wd.end_protocol || wd.end_check) begin
       w_event.ccw_index = w.k;
       if (wd.end_check) w_event.sense = w_sense;
+    end else if (wd.end_context) begin
+      w_event.sense = w_sense;
     end
   end
 
@@ -1378,7 +1493,7 @@ module engine_slice
   always_ff @(posedge clk) w_kick_device <= DEV_IX_W'(ew.device);
 
   slice_fifo #(.WIDTH(DEV_IX_W), .DEPTH(OUT_DEPTH)) kick_fifo (
-    .clk, .rst, .flush(1'b0), .push(w_kick), .push_data(w_kick_device),
+    .clk, .rst, .flush(ctx_flush), .push(w_kick), .push_data(w_kick_device),
     .out_valid(kick_valid), .out_data(kick_device), .take(go_kick), .count(kick_count));
 
   // RECORD AND EVENT FIFOS
@@ -1401,6 +1516,45 @@ module engine_slice
   slice_fifo #(.WIDTH($bits(slice_event_t)), .DEPTH(OUT_DEPTH)) ev_fifo (
     .clk, .rst, .flush(1'b0), .push(w_make_event), .push_data(w_event),
     .out_valid(ev_valid), .out_data(ev), .take(ev_ready), .count(ev_count));
+
+  // SLOT OF AN UNCORRECTABLE EXCH WORD
+  // The counts of a slot whose EXCH word was uncorrectable are cleared once the slice has no
+  // CCW at the back-end, and the slot is not freed before. Dispatch records made less
+  // completions taken, cleared when a back-end loss empties the record FIFO.
+  logic [15:0] outstanding;
+  logic        outstanding_zero, clear_issued;
+
+  always_ff @(posedge clk) begin
+    if (rst || w_flush) outstanding <= '0;
+    else outstanding <= outstanding + 16'(w_make_record && wd.dispatch) - 16'(go_cpl && outstanding != '0);
+    outstanding_zero <= outstanding == '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || init_busy) exch_bad_x <= 1'b0;
+    else exch_bad_x <= exch_used && exch_ue;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bad_valid    <= 1'b0;
+      clear_issued <= 1'b0;
+    end else begin
+      if (exch_bad_x && !bad_valid) begin
+        bad_valid <= 1'b1;
+        bad_slot  <= x_exch_address;
+      end
+      if (go_clear) clear_issued <= 1'b1;
+      // A first command that opens the slot rewrites the whole word.
+      if ((w.valid && w.kind == K_SWEEP && w.sweep == SW_CLEAR)
+          || (bad_valid && w_first && w_exch.address == bad_slot)) begin
+        bad_valid    <= 1'b0;
+        clear_issued <= 1'b0;
+      end
+    end
+  end
+
+  assign clear_due = bad_valid && outstanding_zero && !clear_issued && !ctx_fence && !sweep_active;
 
   // EVENT PULSES
   always_comb begin

@@ -79,6 +79,14 @@ package ficon_pkg;
   localparam logic [3:0] ST_LINK_ERROR = 4'h3;
   localparam logic [3:0] ST_ABORTED    = 4'h4;
   localparam logic [3:0] ST_PROTOCOL   = 4'h5;
+  localparam logic [3:0] ST_CONTEXT    = 4'h6;  // a context word was uncorrectable
+
+  // Sense of a ST_CONTEXT status: 32'hECC0_00nn, nn naming the store that was uncorrectable
+  localparam logic [23:0] CONTEXT_SENSE = 24'hECC000;
+  localparam logic [7:0]  CTX_DEV = 8'h01, CTX_EXCH = 8'h02, CTX_LINK = 8'h03, CTX_ENTRY = 8'h04;
+  localparam logic [7:0]  CTX_FREE = 8'h05, CTX_READY = 8'h06, CTX_WAIT = 8'h07;
+  localparam logic [7:0]  CTX_SLOT_TABLE = 8'h08, CTX_WINDOW_MAP = 8'h09, CTX_REORDER = 8'h0A;
+  localparam logic [7:0]  CTX_FIRST_DH = 8'h0B, CTX_PARK = 8'h0C;
 
   // BACK-END RECORDS (engine to back-end), record word 0 bits [31:28]
   localparam logic [3:0] REC_DISPATCH = 4'h1;
@@ -106,7 +114,8 @@ package ficon_pkg;
     OP_ACKED      = 4'h4,
     OP_FRONT_LOSS = 4'h5,
     OP_FRONT_UP   = 4'h6,
-    OP_BACK_LOSS  = 4'h7
+    OP_BACK_LOSS  = 4'h7,
+    OP_CONTEXT    = 4'h8   // ends the exchange of slot, sense in buffer
   } op_kind_e;
 
   typedef struct packed {
