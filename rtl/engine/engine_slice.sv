@@ -828,11 +828,14 @@ module engine_slice
   assign ctx_flush = x_is.ctx_first;
 
   // A slot whose EXCH word was found uncorrectable, now or before, is not freed by the
-  // operation in X. The faulty operation is one ahead of M when its flag is seen.
+  // operation in X. The faulty operation is one ahead of M when its flag is seen, and an
+  // operation behind the clear step, which is in X or W now, sees the cleared counts.
   logic x_bad_slot;
 
   always_ff @(posedge clk)
-    x_bad_slot <= (bad_valid && m_exch_address == bad_slot) || (exch_bad_x && m_exch_address == x_exch_address);
+    x_bad_slot <= (bad_valid && m_exch_address == bad_slot && !x_is.clear
+                   && !(w.valid && w.kind == K_SWEEP && w.sweep == SW_CLEAR))
+               || (exch_bad_x && m_exch_address == x_exch_address);
 
   always_ff @(posedge clk) begin
     x_owned_pre        <= m.dev_ok && pre_exch.device == 9'(m.dev_ix);

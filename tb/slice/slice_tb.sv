@@ -32,6 +32,9 @@ module slice_tb;
   int    retry_permille, error_permille, abort_permille;
   int    device_span, rec_stall_percent, ev_stall_percent, ack_delay, cpl_latency;
   int    front_loss_at, back_loss_at, ecc_at, listed_at, protocol_case, timeout;
+  int    context_at;       // clock of a planted uncorrectable word, 0 for none
+  string context_store;    // dev, exch, link, entry, free, ready, wait or op
+  int    context_code;     // expected sense byte of every ST_CONTEXT, 0 to leave unchecked
   int    min_rate_x10;     // required CCWs/s in units of 100 k at 75 MHz, 0 for none
   bit    slot_reuse;
 
@@ -91,6 +94,7 @@ module slice_tb;
   int      statuses_seen = 0, records_seen = 0, credits_seen = 0, retries_seen = 0;
   int      ecc_corrected_seen = 0, ecc_uncorrectable_seen = 0, replays_seen = 0, dropped_seen = 0;
   int      ccws_dispatched = 0;
+  int      context_statuses = 0, recoveries = 0, fenced_dispatches = 0;
   bit      channel_stopped = 0, backend_stopped = 0, front_down = 0;
   int      first_op_time = -1, last_status_time = 0;
   bit      side_busy = 1;
@@ -411,6 +415,11 @@ module slice_tb;
         if (e.status == ST_LINK_ERROR && !x.link_loss_expected) fail("unexpected link error status");
         if (e.status == ST_PROTOCOL && protocol_case == 0) fail("unexpected protocol status");
         if (e.status == ST_ABORTED && !x.abort_sent) fail("aborted status without an abort");
+        if (e.status == ST_CONTEXT) context_statuses++;
+        if (context_code != 0 && e.status == ST_CONTEXT && e.sense != {24'hECC000, 8'(context_code)})
+          fail($sformatf("context status for slot %0d with sense %h", e.slot, e.sense));
+        if (context_code != 0 && e.status != ST_CONTEXT && e.status != ST_GOOD)
+          fail($sformatf("status %0d for slot %0d in a context test", e.status, e.slot));
         x.ended = 1;
         x.ack_time = now + ack_delay;
         x.ack_queued = 0;
@@ -564,6 +573,73 @@ module slice_tb;
     backend_stopped = 0;
   endtask
 
+  // CONTEXT ERRORS
+  // A recovery starts when the fence rises, and no dispatch record may be made while its sweep runs.
+  bit fence_q = 0;
+
+  always @(posedge clk)
+    if (!rst) begin
+      fence_q <= dut.ctx_fence;
+      if (dut.ctx_fence && !fence_q) recoveries++;
+      if (dut.ctx_sweeping && dut.w_make_record && dut.w_record.dispatch) begin
+        fenced_dispatches++;
+        fail("dispatch record made during a context sweep");
+      end
+    end
+
+  // The traffic stops as in the ECC tests, a double error is planted in a word that the next
+  // operations read, and the traffic resumes. An op test sends OP_CONTEXT for one open exchange.
+  task automatic plant_context();
+    bit planted;
+    int place, head, attempts;
+    channel_stopped = 1;
+    backend_stopped = 1;
+    repeat (200) @(posedge clk);
+    planted = 0;
+    attempts = 0;
+    while (!planted && attempts < 50) begin
+      head = int'(dut.dev_table.memory[0][50:40]);
+      case (context_store)
+        "dev":   planted = dut.dev_table.plant_error(0, 40, 44);
+        "exch":  foreach (active[i])
+                   if (!planted && !exchange[active[i]].ended && exchange[active[i]].pushed_first != 0)
+                     planted = dut.exch_table.plant_error(exchange[active[i]].slot, 3, 17);
+        "link":  planted = dut.ready_out_valid && dut.dev_table.memory[0][28] && dut.link_table.plant_error(head, 1, 2);
+        "entry": planted = dut.ready_out_valid && dut.dev_table.memory[0][28] && dut.entry_table.plant_error(head, 0, 33);
+        "free":  planted = dut.free_queue.plant_error(1, 0, 1);
+        "ready": planted = dut.ready_queue.plant_error(1, 0, 2);
+        "wait":  planted = dut.wait_queue.plant_error(1, 0, 9);
+        "op":    foreach (active[i])
+                   if (!planted && !exchange[active[i]].ended && exchange[active[i]].started) begin
+                     op_item_t item;
+                     item.op        = blank_op(OP_CONTEXT);
+                     item.op.slot   = 10'(exchange[active[i]].slot);
+                     item.op.buffer = 32'hECC0_0009;
+                     item.exchange  = -1;
+                     item.k         = 0;
+                     item.is_command = 0;
+                     op_queue.push_back(item);
+                     planted = 1;
+                     $display("  OP_CONTEXT for slot %0d", exchange[active[i]].slot);
+                   end
+        default: fail({"unknown store ", context_store});
+      endcase
+      if (!planted) begin
+        // Let a little traffic in and try again.
+        channel_stopped = 0;
+        repeat (20) @(posedge clk);
+        channel_stopped = 1;
+        repeat (100) @(posedge clk);
+      end
+      attempts++;
+    end
+    if (!planted) fail({"no word to plant in for ", context_store});
+    else $display("  planted an uncorrectable %s word", context_store);
+    channel_stopped = 0;
+    repeat (40) @(posedge clk);
+    backend_stopped = 0;
+  endtask
+
   // LINK LOSSES
   task automatic front_loss();
     channel_stopped = 1;
@@ -696,11 +772,13 @@ module slice_tb;
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
+    context_store = "";
     exchanges_total = 50; concurrency = 8; max_length = 4; dh_percent = 25;
     retry_permille = 0; error_permille = 0; abort_permille = 0;
     device_span = 16; rec_stall_percent = 0; ev_stall_percent = 0;
     ack_delay = 10; cpl_latency = 6; front_loss_at = 0; back_loss_at = 0; ecc_at = 0; listed_at = 0;
     protocol_case = 0; timeout = 200000; min_rate_x10 = 0; slot_reuse = 0;
+    context_at = 0; context_store = ""; context_code = 0;
     case (test_name)
       "basic":    begin exchanges_total = 20; concurrency = 1; device_span = 1; end
       "rate":     begin exchanges_total = 1; concurrency = 1; device_span = 1; max_length = 2000;
@@ -724,12 +802,25 @@ module slice_tb;
       "protocol": begin exchanges_total = 40; concurrency = 4; device_span = 2; protocol_case = 1; end
       "ecc_listed": begin exchanges_total = 100; concurrency = 16; device_span = 1; max_length = 8;
                         dh_percent = 0; listed_at = 1500; timeout = 20000; end
+      "ctx_dev", "ctx_exch", "ctx_link", "ctx_entry":
+                  begin exchanges_total = 300; concurrency = 24; device_span = 2; max_length = 8;
+                        context_at = 2000; end
+      "ctx_free": begin exchanges_total = 300; concurrency = 24; device_span = 4; max_length = 8;
+                        dh_percent = 0; context_at = 2000; end
+      "ctx_ready": begin exchanges_total = 400; concurrency = 64; device_span = DEVICES; max_length = 4;
+                        dh_percent = 0; context_at = 2000; end
+      "ctx_wait": begin exchanges_total = 300; concurrency = 64; device_span = 8; max_length = 8;
+                        dh_percent = 0; context_at = 2000; end
+      "ctx_op":   begin exchanges_total = 200; concurrency = 16; device_span = 4; max_length = 8;
+                        context_at = 2000; end
       default: begin
         $display("slice_tb: unknown test %s", test_name);
         $display("FAIL %s", test_name);
         $finish;
       end
     endcase
+
+    if (context_at != 0) context_store = test_name.substr(4, test_name.len() - 1);
 
     for (int s = 0; s < 1024; s++) begin
       slot_owner[s] = -1;
@@ -750,6 +841,16 @@ module slice_tb;
         if (back_loss_at != 0) begin repeat (back_loss_at) @(posedge clk); back_loss(); end
         if (ecc_at != 0) begin repeat (ecc_at) @(posedge clk); inject_ecc(); end
         if (listed_at != 0) begin repeat (listed_at) @(posedge clk); plant_listed(); end
+        if (context_at != 0) begin
+          case (context_store)
+            "dev": context_code = 1;  "exch": context_code = 2;  "link": context_code = 3;
+            "entry": context_code = 4; "free": context_code = 5; "ready": context_code = 6;
+            "wait": context_code = 7;  "op": context_code = 9;
+            default: ;
+          endcase
+          repeat (context_at) @(posedge clk);
+          plant_context();
+        end
         if (protocol_case != 0) begin repeat (1500) @(posedge clk); protocol_cases(); end
         side_busy = 0;
       end
@@ -769,6 +870,14 @@ module slice_tb;
     if (now >= timeout) fail("time-out");
     if (ecc_at != 0 && (ecc_corrected_seen == 0 || ecc_uncorrectable_seen == 0))
       fail("injected ECC errors were not reported");
+    if (context_at != 0) begin
+      $display("  context test %s: %0d recoveries, %0d ST_CONTEXT, %0d uncorrectable", context_store,
+               recoveries, context_statuses, ecc_uncorrectable_seen);
+      if (context_statuses == 0) fail("no ST_CONTEXT status");
+      if (context_store == "op" ? (recoveries != 0 || context_statuses != 1) : recoveries != 1)
+        fail($sformatf("%0d recoveries and %0d context statuses", recoveries, context_statuses));
+      if (context_store != "op" && ecc_uncorrectable_seen == 0) fail("uncorrectable word not counted");
+    end
     if (min_rate_x10 != 0) begin
       real clocks_per_ccw, rate;
       clocks_per_ccw = real'(last_status_time - first_op_time) / real'(ccws_dispatched);
