@@ -498,18 +498,25 @@ module engine #(
   // EVENT PULSES
   // Registered twice, like the trace, since the slices' pulses come from across the die.
   logic [11:0] slice_events_any;
+  logic        slice_corrected, slice_uncorrectable;
   logic [31:0] events_now, events_held;
 
   always_comb begin
-    slice_events_any = '0;
-    for (int s = 0; s < 4; s++) slice_events_any |= 12'(slice_events[s]);
+    slice_events_any    = '0;
+    slice_corrected     = 1'b0;
+    slice_uncorrectable = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      slice_events_any    |= 12'(slice_events[s]);
+      slice_corrected     |= slice_events[s][12];
+      slice_uncorrectable |= slice_events[s][13];
+    end
   end
 
   assign events_now = {
     slice_events_any,                            // 31..20
     trace_overflow,                              // 19
-    cls_uncorrectable || prm_uncorrectable,      // 18
-    cls_corrected || prm_corrected,              // 17
+    cls_uncorrectable || prm_uncorrectable || slice_uncorrectable,  // 18
+    cls_corrected || prm_corrected || slice_corrected,              // 17
     prm_ack_lost,                                // 16
     port_discard,                                // 15
     port_retry,                                  // 14

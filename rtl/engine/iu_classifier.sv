@@ -104,6 +104,8 @@ module iu_classifier #(
   logic [15:0]                      next_k_ram [WINS];
   logic [WINS-1:0]                  next_k_set, next_k_one;
   logic [WINS-1:0]                  win_next_dh;  // next expected IU is the data header of the next CCW
+  logic [WINS-1:0]                  win_poison;   // assigned with an uncorrectable first-command DH bit
+  logic                             read_poison, act_poison;
   logic [WINS-1:0][WIN_ENTRIES-1:0] rob_valid;
   wire  [WINDOW-1:0]                read_flags, cur_flags;  // DH bits of the stored commands
   logic [WINS-1:0]                  advance_k, toggle_dh, drained, written;
@@ -226,6 +228,11 @@ module iu_classifier #(
 
   assign in_collide = win_event[in_slice] && win_event_slot[in_slice] == table_read_address[9:0];
 
+  // A read that meets a write of its own address can look uncorrectable, so it ends no exchange.
+  logic in_table_collide, check_table_collide, check_table_collide_held;
+
+  assign in_table_collide = table_write && table_write_address == table_read_address;
+
   // CHECK STAGE
   // The table word arrives in the IU's first lookup clock and is held there, because the next IU's read
   // replaces it one clock later.
@@ -306,6 +313,7 @@ module iu_classifier #(
     if (check_move) begin
       check_touched <= here_in;
       check_collide <= in_collide;
+      check_table_collide <= in_table_collide;
     end else begin
       check_touched <= check_touched | here_check;
     end
@@ -341,11 +349,35 @@ module iu_classifier #(
     end
   end
 
+  // An uncorrectable slot-table or window-map word ends the exchange of the IU's RX_ID: the IU is
+  // replaced by an OP_CONTEXT. A first command reads no word of its own.
+  logic       held_table_fail, held_map_fail, lookup_table_fail, lookup_map_fail;
+  logic [7:0] lookup_context, read_context, act_context;
+
+  always_comb begin
+    lookup_table_fail = lookup_first ? table_fail : held_table_fail;
+    lookup_map_fail   = lookup_first ? map_fail[lookup_slice] : held_map_fail;
+    lookup_context    = '0;
+    if (!lookup.is_first && lookup.rx_id[15:12] == 4'h0 && (lookup.is_cmd || lookup.is_dh || lookup.is_ctl)) begin
+      if (lookup_table_fail && !check_table_collide_held) lookup_context = CTX_SLOT_TABLE;
+      else if (lookup_map_fail && !check_collide_held) lookup_context = CTX_WINDOW_MAP;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_first) begin
+      held_table_fail <= table_fail;
+      held_map_fail   <= map_fail[lookup_slice];
+    end
+    if (read_move) read_context <= lookup_context;
+  end
+
   always_ff @(posedge clk) begin
     if (lookup_move) begin
       lookup             <= check_fields;
       lookup_slice       <= check_slice;
       check_collide_held <= check_collide;
+      check_table_collide_held <= check_table_collide;
     end
     if (lookup_first) begin
       held_device <= table_device;
@@ -418,11 +450,13 @@ module iu_classifier #(
   always_comb begin
     read_next_dh  = 1'b0;
     read_rob_half = '0;
+    read_poison   = 1'b0;
     read_dh_row   = read_found ? read_flags : '0;
     read_ram_k    = next_k_ram[read_window];
     for (int w = 0; w < WINS; w++)
       if (read_hot[w]) begin
         read_next_dh |= win_next_dh[w];
+        read_poison  |= win_poison[w];
         read_rob_half[w / (WINS / 2)] |= rob_valid[w];
       end
 
@@ -441,6 +475,8 @@ module iu_classifier #(
     if (act_move) act_stale <= read_stale || event_on(win_event, win_event_window, read_window);
     else act_stale <= act_stale || event_on(win_event, win_event_window, act_window);
     if (act_move) begin
+      act_context      <= read_context;
+      act_poison       <= read_poison;
       act              <= read_fields;
       act_slice        <= read_slice;
       act_found        <= read_found;
@@ -511,6 +547,7 @@ module iu_classifier #(
   logic [K_LOW_W-1:0] act_k_low;
   logic       next_dh, win_ok, in_range, window_ok, rob_taken, rxid_ok, table_match, act_held;
   logic              act_next_has_dh;
+  logic [7:0]        act_context_code;
 
   // The rows of the action window are copied in the lookup stage and kept up to date here like the
   // window state, so the action stage reads registers. A window event is not followed, because it
@@ -556,8 +593,16 @@ module iu_classifier #(
       if (act.rx_id[15:12] == 4'h0 && act.is_abort && act_ox_match) act_class = CLS_DIRECT;
     end
 
+    // An IU that read an uncorrectable word, or the first IU to reach a window assigned with an
+    // uncorrectable DH bit, ends its exchange in its own place instead.
+    act_context_code = act_context;
+    if (act_context == '0 && act_poison && win_ok && (act.is_cmd || act.is_dh) && !act.is_first && !act.is_retry)
+      act_context_code = CTX_FIRST_DH;
+    if (act_context_code != '0) act_class = CLS_DIRECT;
+
     act_op           = '0;
-    if (act.is_ctl) act_op.kind = OP_ABORT;
+    if (act_context_code != '0) act_op.kind = OP_CONTEXT;
+    else if (act.is_ctl) act_op.kind = OP_ABORT;
     else if (act.is_dh) act_op.kind = OP_DATAHDR;
     else act_op.kind = OP_CMD;
     act_op.slot      = act.rx_id[9:0];
@@ -567,7 +612,7 @@ module iu_classifier #(
     act_op.ox_id     = act.ox_id;
     act_op.device    = act.device;
     act_op.ccw_index = act.ccw_index;
-    act_op.buffer    = act.buffer;
+    act_op.buffer    = act_context_code != '0 ? {CONTEXT_SENSE, act_context_code} : act.buffer;
     if (act.is_cmd) begin
       act_op.command   = act.ccw_word[31:24];
       act_op.ccw_flags = act.ccw_word[23:16];
@@ -998,6 +1043,10 @@ module iu_classifier #(
     drain_out_op.ccw_flags = drain_entry.ccw_flags;
     drain_out_op.count     = drain_entry.count;
     drain_out_op.buffer    = drain_entry.buffer;
+    if (rob_fail) begin
+      drain_out_op.kind   = OP_CONTEXT;
+      drain_out_op.buffer = {CONTEXT_SENSE, CTX_REORDER};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1094,6 +1143,9 @@ module iu_classifier #(
 
       if (here[w]) win_next_dh[w] <= win_event_assign[w / WINDOWS] && first_dh[w / WINDOWS];
       else if (toggle_dh[w]) win_next_dh[w] <= done_dh;
+
+      if (rst) win_poison[w] <= 1'b0;
+      else if (here[w]) win_poison[w] <= win_event_assign[w / WINDOWS] && dh_fail[w / WINDOWS];
     end
 
   // The DH bit of every stored command is kept in LUT RAM, one CCW position of every window per RAM. The

@@ -50,7 +50,8 @@ module park_retry_manager (
   logic [3:0][5:0] marked;         // oldest exchanges parked before the last front link loss
   logic [3:0]      marked_any;     // marked != 0, kept as a flop for the head checks
   logic [3:0]      head_loaded, fetching;
-  logic [3:0]      end_candidate;  // head_loaded && marked_any
+  logic [3:0]      end_candidate;  // head_loaded && (marked_any || head_bad)
+  logic [3:0]      head_bad;       // head read with an uncorrectable error, ended and never resumed
   logic [3:0][5:0] in_ram;
 
   logic            store, fetch;
@@ -122,15 +123,16 @@ module park_retry_manager (
     busy_event.device <= push_op.device;
   end
 
-  // ENDING OF MARKED HEADS
+  // ENDING OF MARKED AND BAD HEADS
   // The lowest slice whose marked head is not being popped is ended. Every term but pop and front_up
   // comes from a flag registered for it, and the choice is written out flat, because Yosys mapped the
-  // loop form into a chain of ten LUTs in front of the status FIFO's count.
+  // loop form into a chain of ten LUTs in front of the status FIFO's count. A bad head is never valid
+  // to the classifier and is ended with the front link up or not.
   logic [3:0] end_ready;
   logic       end_go;
 
-  assign end_ready = end_candidate & ~pop;
-  assign end_go    = front_up && end_enable;
+  assign end_ready = end_candidate & ~pop & (front_up ? 4'hF : head_bad);
+  assign end_go    = end_enable;
 
   always_comb begin
     end_marked[0] = end_go && end_ready[0];
@@ -144,7 +146,8 @@ module park_retry_manager (
     status_push       = end_any || busy_pending;
     status_push_event = busy_event;
     if (!busy_pending) begin
-      status_push_event.status = ST_LINK_ERROR;
+      status_push_event.status = head_bad[end_slice] ? ST_CONTEXT : ST_LINK_ERROR;
+      status_push_event.sense  = head_bad[end_slice] ? {CONTEXT_SENSE, CTX_PARK} : '0;
       status_push_event.ox_id  = head_op[end_slice].ox_id;
       status_push_event.device = head_op[end_slice].device;
     end
@@ -178,6 +181,7 @@ module park_retry_manager (
       marked        <= '0;
       marked_any    <= '0;
       head_loaded   <= '0;
+      head_bad      <= '0;
       end_candidate <= '0;
       fetching      <= '0;
       fetched       <= 1'b0;
@@ -195,7 +199,7 @@ module park_retry_manager (
       arrived_slice <= fetched_slice;
 
       for (int s = 0; s < 4; s++) begin
-        logic stored_here, any_next, loaded_next, marked_any_next;
+        logic stored_here, any_next, loaded_next, marked_any_next, bad_next;
 
         stored_here = store && push_slice == 2'(s);
         if (stored_here) write_pointer[s] <= write_pointer[s] + 1'b1;
@@ -213,7 +217,7 @@ module park_retry_manager (
         if (front_lost) begin
           marked[s]       <= count[s] - 6'(leave[s]) + 6'(stored_here);
           marked_any_next = any_next;
-        end else if (end_marked[s] || (pop[s] && marked_any[s])) begin
+        end else if ((end_marked[s] || pop[s]) && marked_any[s]) begin
           marked[s]       <= marked[s] - 1'b1;
           marked_any_next = marked[s] != 6'd1;
         end
@@ -226,10 +230,18 @@ module park_retry_manager (
         if (arrived && arrived_slice == 2'(s)) fetching[s] <= 1'b0;
 
         loaded_next = head_loaded[s];
-        if (arrived && arrived_slice == 2'(s)) loaded_next = 1'b1;
-        if (leave[s]) loaded_next = 1'b0;
+        bad_next    = head_bad[s];
+        if (arrived && arrived_slice == 2'(s)) begin
+          loaded_next = 1'b1;
+          bad_next    = ram_fail;
+        end
+        if (leave[s]) begin
+          loaded_next = 1'b0;
+          bad_next    = 1'b0;
+        end
         head_loaded[s]   <= loaded_next;
-        end_candidate[s] <= loaded_next && marked_any_next;
+        head_bad[s]      <= bad_next;
+        end_candidate[s] <= loaded_next && (marked_any_next || bad_next);
       end
     end
   end
@@ -240,7 +252,7 @@ module park_retry_manager (
   always_comb
     for (int s = 0; s < 4; s++) begin
       nonempty[s]   = count[s] != '0;
-      head_valid[s] = head_loaded[s] && !marked_any[s];
+      head_valid[s] = head_loaded[s] && !marked_any[s] && !head_bad[s];
     end
 
   // LINK OPERATIONS
@@ -351,7 +363,7 @@ module park_retry_manager (
   // EVENTS
   assign ev_parked        = store;
   assign ev_busy          = busy_pending;
-  assign ev_link_error    = end_any;
+  assign ev_link_error    = end_any && !head_bad[end_slice];
   assign ev_ack_lost      = ft_ack_valid && ack_full[ft_ack_tag[11:10]];
   assign ev_corrected     = ram_fix || |(ack_pop & ack_fix);
   assign ev_uncorrectable = ram_fail || |(ack_pop & ack_fail);

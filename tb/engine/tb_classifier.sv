@@ -57,7 +57,7 @@ module tb_classifier;
   slice_op_t    delivered [4][$];
   slice_event_t statuses [$];
   int           count_header_drop, count_order_drop, count_held, count_parked, count_busy, count_admitted;
-  int           count_accepted;
+  int           count_accepted, count_corrected, count_uncorrectable;
 
   always @(posedge clk) begin
     for (int s = 0; s < 4; s++)
@@ -70,6 +70,8 @@ module tb_classifier;
     count_busy        += int'(ev_busy);
     count_admitted    += int'(ev_admitted);
     count_accepted    += int'(ev_accepted);
+    count_corrected   += int'(ev_corrected || ev_park_fix);
+    count_uncorrectable += int'(ev_uncorrectable || ev_park_fail);
   end
 
   // IU BUILDERS
@@ -692,6 +694,140 @@ module tb_classifier;
             $sformatf("passed %0d of %0d accepted IUs", 16'(dut.passed - passed_before), count_accepted - accepted_before));
     end
     finish_case("stopped_drain_window_reassigned");
+
+    // CONTEXT ERRORS
+    // Each store gets a planted double error in a word that the next IU reads, and the IU must be replaced
+    // by an OP_CONTEXT for its slot with the store's sense, in its own place.
+    begin
+      int uncorrectable_before, seen;
+      bit op_ok;
+      uncorrectable_before = count_uncorrectable;
+      admit(3 + 4 * 40, 16'h7A01, slot_a);
+      delivered[3].delete();
+      check(dut.u_slot_table.plant_error({2'd3, 10'(slot_a)}, 0, 20), "planted in the slot table");
+      send(ctl_iu(CTL_ABORT, 16'h7A01, {2'd3, 10'(slot_a)}), 8);
+      idle(30);
+      check(delivered[3].size() == 1 && delivered[3][0].kind == OP_CONTEXT && delivered[3][0].slot == 10'(slot_a) &&
+            delivered[3][0].buffer == 32'hECC0_0008, "slot table: abort replaced by OP_CONTEXT, sense 08");
+      check(count_uncorrectable > uncorrectable_before, "slot table: uncorrectable counted");
+    end
+    finish_case("context_slot_table");
+
+    begin
+      admit(3 + 4 * 41, 16'h7B01, slot_a);
+      window(3, 1'b1, 6, slot_a);
+      idle(10);
+      delivered[3].delete();
+      check(dut.g_win_map[3].u_map.plant_error(slot_a, 0, 4), "planted in the window map");
+      send(cmd_iu(0, 0, 1, 6, 16'h7B01, {2'd3, 10'(slot_a)}, 3 + 4 * 41, 1'b1, 1'b0, 1), 40);
+      idle(30);
+      check(delivered[3].size() == 1 && delivered[3][0].kind == OP_CONTEXT && delivered[3][0].slot == 10'(slot_a) &&
+            delivered[3][0].buffer == 32'hECC0_0009, "window map: command replaced by OP_CONTEXT, sense 09");
+      window(3, 1'b0, 6, slot_a);
+      idle(10);
+    end
+    finish_case("context_window_map");
+
+    begin
+      admit(3 + 4 * 42, 16'h7C01, slot_a);
+      window(3, 1'b1, 7, slot_a);
+      idle(10);
+      delivered[3].delete();
+      send(cmd_iu(0, 0, 2, 7, 16'h7C01, {2'd3, 10'(slot_a)}, 3 + 4 * 42, 1'b1, 1'b0, 22), 40);
+      send(cmd_iu(0, 0, 3, 7, 16'h7C01, {2'd3, 10'(slot_a)}, 3 + 4 * 42, 1'b1, 1'b0, 33), 40);
+      idle(20);
+      check(count_held == 2, "two commands held");
+      check(dut.u_rob.plant_error({2'd3, 4'd7, 3'd2, 1'b0}, 0, 1), "planted in the reorder buffer");
+      send(cmd_iu(0, 0, 1, 7, 16'h7C01, {2'd3, 10'(slot_a)}, 3 + 4 * 42, 1'b1, 1'b0, 11), 40);
+      idle(40);
+      check(delivered[3].size() == 3, $sformatf("reorder buffer: %0d ops", delivered[3].size()));
+      if (delivered[3].size() == 3) begin
+        check(delivered[3][0].kind == OP_CMD && delivered[3][0].ccw_index == 1, "command 1 first");
+        check(delivered[3][1].kind == OP_CONTEXT && delivered[3][1].slot == 10'(slot_a) &&
+              delivered[3][1].buffer == 32'hECC0_000A, "command 2 replaced by OP_CONTEXT, sense 0A");
+        check(delivered[3][2].kind == OP_CMD && delivered[3][2].ccw_index == 3, "command 3 still delivered");
+      end
+      window(3, 1'b0, 7, slot_a);
+      idle(10);
+    end
+    finish_case("context_reorder_buffer");
+
+    begin
+      admit(3 + 4 * 43, 16'h7D01, slot_a);
+      check(dut.g_first_dh[3].u_first_dh.plant_error(slot_a, 0, 1), "planted in the first-command DH bit");
+      window(3, 1'b1, 8, slot_a);
+      idle(10);
+      delivered[3].delete();
+      send(cmd_iu(0, 0, 1, 8, 16'h7D01, {2'd3, 10'(slot_a)}, 3 + 4 * 43, 1'b1, 1'b0, 1), 40);
+      idle(30);
+      check(delivered[3].size() == 1 && delivered[3][0].kind == OP_CONTEXT && delivered[3][0].slot == 10'(slot_a) &&
+            delivered[3][0].buffer == 32'hECC0_000B, "first-command DH bit: command replaced by OP_CONTEXT, sense 0B");
+      window(3, 1'b0, 8, slot_a);
+      idle(10);
+      // The next exchange in that window is served normally.
+      admit(3 + 4 * 44, 16'h7D02, slot_b);
+      window(3, 1'b1, 8, slot_b);
+      idle(10);
+      delivered[3].delete();
+      send(cmd_iu(0, 0, 1, 8, 16'h7D02, {2'd3, 10'(slot_b)}, 3 + 4 * 44, 1'b1, 1'b0, 1), 40);
+      idle(30);
+      check(delivered[3].size() == 1 && delivered[3][0].kind == OP_CMD, "next owner of the window served");
+      window(3, 1'b0, 8, slot_b);
+      idle(10);
+    end
+    finish_case("context_first_dh");
+
+    // A double error in one copy of a free slot number is corrected from the other copy, and only one
+    // in both copies loses the slot.
+    begin
+      int slots[$], uncorrectable_before, corrected_before, gaps;
+      for (int copies = 1; copies <= 2; copies++) begin
+        uncorrectable_before = count_uncorrectable;
+        corrected_before     = count_corrected;
+        check(dut.g_free[2].u_free.u_list.plant_error(2, 0, 5), "planted in the free list");
+        if (copies == 2) check(dut.g_free[2].u_free.u_copy.plant_error(2, 1, 6), "planted in the copy");
+        slots.delete();
+        for (int i = 0; i < 10; i++) begin
+          admit(2 + 4 * (100 + 10 * copies + i), 16'h7E00 + 16 * copies + i, slot);
+          slots.push_back(slot);
+        end
+        gaps = slots[9] - slots[0] - 9;
+        for (int i = 1; i < 10; i++)
+          if (slots[i] <= slots[i - 1]) gaps = -100;
+        if (copies == 1) begin
+          check(gaps == 0, $sformatf("one copy: %0d slots skipped", gaps));
+          check(count_corrected > corrected_before && count_uncorrectable == uncorrectable_before,
+                "one copy: counted as corrected");
+        end else begin
+          check(gaps == 1, $sformatf("both copies: %0d slots skipped", gaps));
+          check(count_uncorrectable > uncorrectable_before, "both copies: counted as uncorrectable");
+        end
+      end
+    end
+    finish_case("context_free_list");
+
+    // A parked first command read with an uncorrectable error is ended with ST_CONTEXT and never admitted.
+    begin
+      int next;
+      force dut.free_out_valid[0] = 1'b0;
+      for (int i = 0; i < 4; i++) send(cmd_iu(1, 0, 0, 0, 16'h7F00 + i, 16'hFFFF, 4 * (200 + i), 1'b1, 1'b0, i), 40);
+      idle(30);
+      check(count_parked == 4, $sformatf("%0d parked", count_parked));
+      next = int'(park.read_pointer[0]);
+      check(park.u_park.plant_error({2'd0, 5'(next)}, 0, 1), "planted in the park");
+      delivered[0].delete();
+      statuses.delete();
+      release dut.free_out_valid[0];
+      idle(60);
+      check(statuses.size() == 1 && statuses[0].status == ST_CONTEXT && statuses[0].sense == 32'hECC0_000C &&
+            statuses[0].ox_id == 16'h7F01 && statuses[0].slot == '1, "bad parked command ended with ST_CONTEXT");
+      check(delivered[0].size() == 3, $sformatf("%0d admitted", delivered[0].size()));
+      if (delivered[0].size() == 3)
+        check(delivered[0][0].ox_id == 16'h7F00 && delivered[0][1].ox_id == 16'h7F02 && delivered[0][2].ox_id == 16'h7F03,
+              "the others admitted in order");
+      check(!park_nonempty[0], "park empty");
+    end
+    finish_case("context_park");
 
     @(negedge clk) back_up = 1'b0;
     idle(30);
