@@ -28,6 +28,7 @@ const char* status_name(uint32_t code) {
     case ST_LINK_ERROR: return "link_error";
     case ST_ABORTED: return "aborted";
     case ST_PROTOCOL: return "protocol";
+    case ST_CONTEXT: return "context";
     default: return "unknown";
   }
 }
@@ -38,6 +39,7 @@ FiconModel::FiconModel(int variant, const Sizes& sizes)
   holding_.assign(sizes_.slices, 0);
   window_holder_.assign(sizes_.slices, std::vector<int>(sizes_.windows, -1));
   admission_.resize(sizes_.slices);
+  context_open_.assign(sizes_.slices, 0);
 }
 
 bool FiconModel::fail(const std::string& text) {
@@ -79,6 +81,33 @@ bool FiconModel::ended_early(const Exchange& x) const {
 }
 
 bool FiconModel::skippable(const Exchange& x) const { return x.status_seen || ended_early(x); }
+
+bool FiconModel::context_pending(const Exchange& x) const {
+  for (const Ending& e : x.endings)
+    if (e.code == ST_CONTEXT) return true;
+  return false;
+}
+
+// CONTEXT ERRORS
+void FiconModel::context_error(int slice, uint32_t store) {
+  if (slice < 0 || slice >= sizes_.slices) return;
+  context_open_[slice] = store;
+  for (Exchange& x : exchanges_)
+    if (x.slice == slice && !x.status_seen) add_ending(x, ST_CONTEXT, -1, CONTEXT_SENSE | store);
+  if (store == 0x01)
+    for (int d = slice; d < devices_; d += sizes_.slices) device_[d].sequence_free = true;
+}
+
+void FiconModel::context_exchange(uint16_t ox, uint32_t store) {
+  auto it = ox_current_.find(ox);
+  if (it == ox_current_.end()) return;
+  Exchange& x = exchanges_[it->second];
+  if (!x.status_seen) add_ending(x, ST_CONTEXT, -1, CONTEXT_SENSE | store);
+}
+
+void FiconModel::context_done(int slice) {
+  if (slice >= 0 && slice < sizes_.slices) context_open_[slice] = 0;
+}
 
 bool FiconModel::holds_window(const Exchange& x) const {
   return x.window >= 0 && !x.window_released && !x.status_seen && x.endings.empty() &&
@@ -210,6 +239,8 @@ bool FiconModel::cmd_iu(const uint32_t* w, int bytes) {
     ox_current_[ox] = index;
     ox_history_[ox].push_back(index);
     if (dh) first_dh_waiting_.push_back(index);
+    if (context_open_[exchanges_[index].slice] != 0)
+      add_ending(exchanges_[index], ST_CONTEXT, -1, CONTEXT_SENSE | context_open_[exchanges_[index].slice]);
     ccws_++;
     advance(index);
     return true;
@@ -467,12 +498,14 @@ bool FiconModel::dispatch_record(int index, const uint32_t* w) {
   if (w[3] != expect_word3)
     return fail(what + ": word 3 (buffer) is " + hex(w[3]) + ", expected " + hex(expect_word3));
   if ((w[4] & 0xFFFF) != 0) return fail(what + ": word 4 reserved bits set (" + hex(w[4]) + ")");
-  if (w[5] != device.sequence && !(device.epoch < back_epoch_ && w[5] > device.sequence))
+  if (w[5] != device.sequence && !(device.epoch < back_epoch_ && w[5] > device.sequence) &&
+      !device.sequence_free)
     return fail(what + ": word 5 (device sequence) is " + num(w[5]) + ", expected " +
                 num(device.sequence));
   if (w[6] != 0) return fail(what + ": word 6 is " + hex(w[6]) + ", expected 0");
   device.sequence = w[5] + 1;
   device.epoch = back_epoch_;
+  device.sequence_free = false;
 
   // Counts
   if (x.status_seen) x.dispatch_after_status = true;
@@ -563,7 +596,7 @@ bool FiconModel::slice_op(const uint32_t* w) {
 
   // Ops for an exchange the slice no longer holds are dropped there
   Exchange* found = by_rx(rx);
-  if (!found || found->status_seen) return true;
+  if (!found || found->status_seen || context_pending(*found)) return true;
   if (found->ox != (w[1] >> 16)) return true;
   Exchange& x = *found;
   int index = static_cast<int>(found - exchanges_.data());
@@ -946,7 +979,7 @@ bool FiconModel::status_iu(const uint32_t* w) {
   statuses_++;
   if ((w[0] & 0xFF) != 0 || (w[3] & 0xFFFF) != 0)
     return fail(what + ": reserved bits set in word 0 or 3");
-  if (code > ST_PROTOCOL) return fail(what + ": status code " + hex(code) + " undefined");
+  if (code > ST_CONTEXT) return fail(what + ": status code " + hex(code) + " undefined");
 
   // Exchange
   int index = -1;
@@ -957,8 +990,8 @@ bool FiconModel::status_iu(const uint32_t* w) {
         if (exchanges_[*i].rx < 0) index = *i;
     if (index < 0)
       return fail(what + ": RX_ID 16'hFFFF but the exchange has a slot or was never opened");
-    if (code != ST_BUSY && code != ST_LINK_ERROR)
-      return fail(what + ": RX_ID 16'hFFFF in a status that is neither busy nor link error");
+    if (code != ST_BUSY && code != ST_LINK_ERROR && code != ST_CONTEXT)
+      return fail(what + ": RX_ID 16'hFFFF in a status that is neither busy nor link error, nor context");
   } else {
     std::string why;
     index = find_output_exchange(ox, rx, why);
@@ -1001,8 +1034,10 @@ bool FiconModel::status_iu(const uint32_t* w) {
     x.resent = true;
     return true;
   }
-  if (rx == RXID_NONE && !x.front_lost)
+  if (rx == RXID_NONE && code == ST_LINK_ERROR && !x.front_lost)
     return fail(what + ": RX_ID 16'hFFFF in a link-error status of an exchange not open at a front link loss");
+  if (rx == RXID_NONE && code == ST_CONTEXT && !context_pending(x))
+    return fail(what + ": RX_ID 16'hFFFF in a context status of an exchange not ended by a context error");
 
   std::vector<Ending> allowed;
   if (x.front_lost)

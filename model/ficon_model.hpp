@@ -14,7 +14,8 @@ constexpr uint32_t IU_CMD = 0x1, IU_DATAHDR = 0x2, IU_CONTROL = 0x3;
 constexpr uint32_t IU_STATUS = 0x8, IU_CREDIT = 0x9, IU_RETRY = 0xA;
 constexpr uint32_t CTL_ABORT = 0x1;
 constexpr uint32_t ST_GOOD = 0x0, ST_UNIT_CHECK = 0x1, ST_BUSY = 0x2, ST_LINK_ERROR = 0x3,
-                   ST_ABORTED = 0x4, ST_PROTOCOL = 0x5;
+                   ST_ABORTED = 0x4, ST_PROTOCOL = 0x5, ST_CONTEXT = 0x6;
+constexpr uint32_t CONTEXT_SENSE = 0xECC00000;
 constexpr uint32_t REC_DISPATCH = 0x1, REC_ABORT = 0x2;
 constexpr uint32_t CPL_TYPE = 0x1;
 constexpr uint32_t CS_OK = 0x0, CS_ERROR = 0x1, CS_RETRY = 0x2, CS_ABORTED = 0x3;
@@ -60,6 +61,15 @@ class FiconModel {
   // assumes otherwise by the order in which the engine delivered each CCW to its device.
   void watch_delivery() { delivery_watched_ = true; }
   bool delivery_watched() const { return delivery_watched_; }
+
+  // A planted uncorrectable context word. A store of a slice (sense 0x01 to 0x07) lets every
+  // exchange of that slice without a status, and every one opened before context_done(slice),
+  // end with ST_CONTEXT; a DEV word (0x01) also lets the next record of each device of the slice
+  // carry any sequence number. A classifier or park store (0x08 to 0x0C) lets only the exchange of
+  // that OX_ID end so, a parked one (0x0C) with RX_ID 16'hFFFF.
+  void context_error(int slice, uint32_t store);
+  void context_exchange(uint16_t ox, uint32_t store);
+  void context_done(int slice);
 
   const std::string& first_error() const { return first_error_; }
   const std::string& last_error() const { return last_error_; }
@@ -167,6 +177,7 @@ class FiconModel {
     std::deque<int> first_order;   // exchanges in FIRST arrival order, CCW 0 not yet dispatched
     uint32_t sequence = 0;
     int epoch = 0;
+    bool sequence_free = false;    // next record may carry any sequence number (DEV context error)
   };
 
   // BACK-END
@@ -191,6 +202,7 @@ class FiconModel {
   int find_output_exchange(uint16_t ox, uint32_t rx, std::string& why);
   bool bind_rx(int index, int rx, const std::string& what, bool output = true);
   bool ended_early(const Exchange& x) const;
+  bool context_pending(const Exchange& x) const;
   bool skippable(const Exchange& x) const;
   bool holds_window(const Exchange& x) const;
   void add_ending(Exchange& x, uint32_t code, int k, uint32_t sense);
@@ -231,6 +243,7 @@ class FiconModel {
   std::vector<int> holding_;                       // per slice
   std::vector<std::vector<int>> window_holder_;    // per slice and window
   std::vector<std::deque<int>> admission_;         // per slice, FIRST commands not yet delivered
+  std::vector<uint32_t> context_open_;             // per slice, store of a recovery not yet done, 0 for none
   std::unordered_map<int, BackendDevice> backend_;
   std::deque<std::vector<uint32_t>> executed_;     // completions formed, not yet at the pins
   bool dispatch_watched_ = false;

@@ -107,6 +107,18 @@ void fm_back_link(int h, int up) {
   if (ficon::FiconModel* m = model(h)) m->back_link(up != 0);
 }
 
+void fm_context_error(int h, int slice, int store) {
+  if (ficon::FiconModel* m = model(h)) m->context_error(slice, static_cast<uint32_t>(store));
+}
+
+void fm_context_exchange(int h, int ox, int store) {
+  if (ficon::FiconModel* m = model(h)) m->context_exchange(static_cast<uint16_t>(ox), static_cast<uint32_t>(store));
+}
+
+void fm_context_done(int h, int slice) {
+  if (ficon::FiconModel* m = model(h)) m->context_done(slice);
+}
+
 int fm_final(int h) {
   ficon::FiconModel* m = model(h);
   return m ? result(m->final_check()) : 1;

@@ -11,6 +11,9 @@ import "DPI-C" function int    fm_slice_op(input int h, input bit [159:0] op);
 import "DPI-C" function void   fm_watch_delivery(input int h);
 import "DPI-C" function void   fm_front_link(input int h, input int up);
 import "DPI-C" function void   fm_back_link(input int h, input int up);
+import "DPI-C" function void   fm_context_error(input int h, input int slice, input int store);
+import "DPI-C" function void   fm_context_exchange(input int h, input int ox, input int store);
+import "DPI-C" function void   fm_context_done(input int h, input int slice);
 import "DPI-C" function int    fm_final(input int h);
 import "DPI-C" function string fm_error(input int h);
 import "DPI-C" function void   fm_stats(input int h, output longint ccws, output longint dispatches,

@@ -34,7 +34,8 @@ bool is_number(const std::string& text) {
 
 const std::map<std::string, uint32_t> status_codes = {
     {"good", ST_GOOD},        {"unit_check", ST_UNIT_CHECK}, {"busy", ST_BUSY},
-    {"link_error", ST_LINK_ERROR}, {"aborted", ST_ABORTED},  {"protocol", ST_PROTOCOL}};
+    {"link_error", ST_LINK_ERROR}, {"aborted", ST_ABORTED},  {"protocol", ST_PROTOCOL},
+    {"context", ST_CONTEXT}};
 
 const std::map<std::string, uint32_t> completion_codes = {
     {"ok", CS_OK}, {"error", CS_ERROR}, {"retry", CS_RETRY}, {"aborted", CS_ABORTED}};

@@ -136,6 +136,91 @@ std::string dpi_short_iu() {
   return "";
 }
 
+Words status_iu(uint32_t ox, uint32_t rx, uint32_t dev, uint32_t code, uint32_t k, uint32_t sense) {
+  Words w;
+  w.word[0] = (0x8u << 28) | (code << 24) | (k << 8);
+  w.word[1] = (ox << 16) | rx;
+  w.word[2] = sense;
+  w.word[3] = dev << 16;
+  return w;
+}
+
+// ST_CONTEXT is refused unless the testbench has reported a context error that covers the exchange
+std::string dpi_context_status() {
+  Words c0 = command(0x51, 0xFFFF, 8, 0, true, false);
+  Words good = status_iu(0x51, 0x002, 8, ficon::ST_CONTEXT, 0, 0xECC00002);
+  Words abort_record;
+  abort_record.word[0] = (0x2u << 28) | 0x002;
+  abort_record.word[1] = 8u << 16;
+  abort_record.word[4] = 0x51u << 16;
+  Words aborted = completion(0x002, 8, 0);
+  aborted.word[0] |= 0x3u << 24;
+
+  int h = fm_create(0, 4);
+  fm_channel_iu(h, c0.word, 40);
+  fm_backend_dispatch(h, record(0x51, 0x002, 8, 0, 0, c0.word[3], c0.word[4]).word);
+  if (fm_channel_outbound(h, good.word, 16) == 0) return "context status accepted without a context error";
+
+  h = fm_create(0, 4);
+  fm_channel_iu(h, c0.word, 40);
+  fm_context_error(h, 1, 2);
+  fm_backend_dispatch(h, record(0x51, 0x002, 8, 0, 0, c0.word[3], c0.word[4]).word);
+  if (fm_channel_outbound(h, good.word, 16) == 0) return "context status of slice 1 accepted for slice 0";
+
+  h = fm_create(0, 4);
+  fm_channel_iu(h, c0.word, 40);
+  fm_context_error(h, 0, 2);
+  fm_backend_dispatch(h, record(0x51, 0x002, 8, 0, 0, c0.word[3], c0.word[4]).word);
+  Words wrong = status_iu(0x51, 0x002, 8, ficon::ST_CONTEXT, 0, 0xECC00003);
+  if (fm_channel_outbound(h, wrong.word, 16) == 0) return "context status with the wrong sense accepted";
+
+  h = fm_create(0, 4);
+  fm_channel_iu(h, c0.word, 40);
+  fm_context_error(h, 0, 2);
+  int bad = 0;
+  bad += fm_backend_dispatch(h, record(0x51, 0x002, 8, 0, 0, c0.word[3], c0.word[4]).word);
+  bad += fm_channel_outbound(h, good.word, 16);
+  bad += fm_backend_dispatch(h, abort_record.word);
+  bad += fm_backend_completion(h, aborted.word);
+  bad += fm_final(h);
+  if (bad) return std::string("context ending refused: ") + fm_error(h);
+
+  // An exchange opened after the recovery is done gets no such allowance
+  fm_context_done(h, 0);
+  Words c1 = command(0x52, 0xFFFF, 12, 0, true, false);
+  fm_channel_iu(h, c1.word, 40);
+  Words late = status_iu(0x52, 0x003, 12, ficon::ST_CONTEXT, 0, 0xECC00002);
+  if (fm_channel_outbound(h, late.word, 16) == 0) return "context status accepted after context_done";
+  return "";
+}
+
+// A DEV error lets the next record of each device of the slice carry any sequence number, and a
+// park error lets the parked exchange end with RX_ID 16'hFFFF
+std::string dpi_context_sequence_and_park() {
+  int h = fm_create(0, 4);
+  Words c0 = command(0x53, 0xFFFF, 8, 0, true, false);
+  fm_channel_iu(h, c0.word, 40);
+  if (fm_backend_dispatch(h, record(0x53, 0x002, 8, 0, 7, c0.word[3], c0.word[4]).word) == 0)
+    return "sequence 7 accepted without a DEV error";
+  h = fm_create(0, 4);
+  fm_channel_iu(h, c0.word, 40);
+  fm_context_error(h, 0, 1);
+  if (fm_backend_dispatch(h, record(0x53, 0x002, 8, 0, 7, c0.word[3], c0.word[4]).word) != 0)
+    return std::string("sequence after a DEV error refused: ") + fm_error(h);
+
+  h = fm_create(0, 4);
+  Words p0 = command(0x54, 0xFFFF, 9, 0, true, false);
+  fm_channel_iu(h, p0.word, 40);
+  Words parked = status_iu(0x54, 0xFFFF, 9, ficon::ST_CONTEXT, 0, 0xECC0000C);
+  if (fm_channel_outbound(h, parked.word, 16) == 0) return "parked context status accepted without a park error";
+  h = fm_create(0, 4);
+  fm_channel_iu(h, p0.word, 40);
+  fm_context_exchange(h, 0x54, 0x0C);
+  if (fm_channel_outbound(h, parked.word, 16) != 0 || fm_final(h) != 0)
+    return std::string("parked context status refused: ") + fm_error(h);
+  return "";
+}
+
 // Many three-CCW chains on device 0, eight in flight, slots reused in turn
 std::string hot_spot_run() {
   ficon::Sizes sizes;
@@ -249,6 +334,8 @@ int main(int argc, char** argv) {
       {"dpi keeps the first error", dpi_first_error_kept},
       {"dpi bad handles", dpi_bad_handles},
       {"dpi short command IU", dpi_short_iu},
+      {"dpi context status only after a context error", dpi_context_status},
+      {"dpi context error: sequence number and parked exchange", dpi_context_sequence_and_park},
       {"hot-spot run of 20,000 exchanges", hot_spot_run},
 
       // RANDOM RUNS
@@ -439,7 +526,7 @@ int main(int argc, char** argv) {
       {"RX_ID 16'hFFFF for an exchange with a slot",
        [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\nstatus ox=2 st=busy rx=none\nexpect ok\n", false, "has a slot"); }},
       {"status reserved bits", [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\nout bytes=16 0x80000001 0x00020001 0 0x00080000\nexpect ok\n", false, "reserved bits set in word 0 or 3"); }},
-      {"status code undefined", [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\nout bytes=16 0x86000000 0x00020001 0 0x00080000\nexpect ok\n", false, "undefined"); }},
+      {"status code undefined", [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\nout bytes=16 0x87000000 0x00020001 0 0x00080000\nexpect ok\n", false, "undefined"); }},
       {"resent link error with sense",
        [] { return scenario(with("status ox=0x10 st=good k=1\nfront down\nfront up\nstatus ox=0x10 st=link_error k=1 sense=4\nexpect ok\n"), false, "status sense 0x4, expected 0"); }},
       {"status device", [] { return scenario(with("status ox=0x10 st=good k=1 dev=9\nexpect ok\n"), false, "status device"); }},

@@ -19,6 +19,9 @@ The class `FiconModel` (ficon_model.hpp) needs nothing beyond the C++17 standard
 | `fm_slice_op` | an op enters a slice, from the delivery tap (optional) |
 | `fm_backend_execute` | the back-end agent executes a CCW or completes it as aborted, which forms its completion |
 | `fm_watch_dispatch(h)`, `fm_watch_backend(h)`, `fm_watch_delivery(h)` | once, before the first event, to turn on the checks that need those calls |
+| `fm_context_error(h, slice, store)` | the testbench has planted an uncorrectable word in a store of that slice (store 1 to 7, the sense byte of the specification's "Context errors") |
+| `fm_context_exchange(h, ox, store)` | it has planted one in a classifier store or the park (store 8 to 12) that belongs to the exchange with that OX_ID |
+| `fm_context_done(h, slice)` | the slice's recovery has ended, by the bounds of the specification, so that exchanges opened from then on get no allowance |
 | `fm_final` | the test has drained |
 
 An engine reset needs a new handle, because the device sequence numbers restart.
@@ -136,6 +139,7 @@ Each trigger allows one ending:
 | back-end link loss, or a CCW made ready while the back-end link was down | `ST_LINK_ERROR` | bounded | 0 |
 | front link loss while the exchange is open | `ST_LINK_ERROR`, and nothing else | bounded | 0 |
 | the slice's slots and park possibly full | `ST_BUSY`, RX_ID 16'hFFFF | 0 | 0 |
+| `fm_context_error` for its slice, or `fm_context_exchange` for it | `ST_CONTEXT` (RX_ID 16'hFFFF for store 12) | bounded | 32'hECC0_00nn, nn the store |
 
 A CCW is made ready when it is delivered (with its data header if DH is set) or re-sent after `IU_RETRY`. The engine learns of a back-end loss up to `LINK_LOSS_LIMIT` register clocks after the far end resets, and meanwhile it can dispatch a ready CCW into the dead link. That record never reaches the pins, and the engine then ends the exchange with link error, so the model allows `ST_LINK_ERROR` for every exchange with a CCW made ready between `fm_back_link(h, 0)` and `fm_back_link(h, 1)`. It also waives the credit bound of such an exchange, because the lost dispatch raised L. An exchange whose CCWs were all made ready before the loss or after the link returned gets no link error from this rule.
 
@@ -147,6 +151,8 @@ Every exchange gets exactly one status, with two exceptions:
 - An exchange open at a front link loss that no engine output ever named may get none, because its first IU may have been lost with the link.
 
 For the busy rule the model keeps, per slice, an upper bound on the exchanges that may hold a slot or a park place. It counts every exchange from its FIRST command until its status has been seen and none of its CCWs is at the back-end, and adds 64 for ended exchanges whose acknowledgement the engine may not have processed yet. `ST_BUSY` is accepted only if that bound, taken when the FIRST command was sent, reached 1,024 + 32 = 1,056. If it reached 1,024 the exchange may have been parked, so its CCW 0 is left out of the device order.
+
+The model is not told when the engine detects a planted word, which is the first read of it, nor where the context sweep has got to, so it cannot say which exchanges of the slice end with `ST_CONTEXT` and which finish first with their own status. `fm_context_error` therefore allows `ST_CONTEXT` to every exchange of the slice without a status at the call and to every one whose FIRST command comes before `fm_context_done`, and such an exchange counts as ending early from then on: its CCWs may be skipped, and any left at the back-end need an abort record. What is checked is what the specification fixes: the code, the sense, k no higher than the last CCW completed, one status per exchange, chain order and exactly-once dispatch of the CCWs that were dispatched, and the normal rules for every other slice. After a DEV error (store 1) the next record of each device of the slice may carry any sequence number, because a flip in the sequence bits is kept as read.
 
 At the end of the test, in every exchange that ended `ST_GOOD`, each CCW must have been dispatched exactly once plus once per `CS_RETRY` completion for it.
 
