@@ -80,7 +80,7 @@ Address       Name               Mode  Reset         Contents
 16'h0004      VERSION            RO    variant       bits 31..24 variant (0 disk, 1 tape), bits 15..0 devices (2,048 or 512)
 16'h0008      CONTROL            RW    32'h00000001  bit 0 engine enable, bits 8 to 13 hold the front RX, front TX, back RX, back TX, engine and SRAM domains in reset, bit 14 written as 1 resets the register domain alone (see below). Other bits read as zero
 16'h000C      STATUS             RO    0             bit 0 PLLs locked, 1 engine ready, 2 front up, 3 back up, 4 front lost, 5 back lost
-16'h0010      IRQ_STATUS         W1C   0             bit 0 front lost, 1 back lost, 2 uncorrectable trace word, 3 trace word dropped, 4 uncorrectable context word
+16'h0010      IRQ_STATUS         W1C   0             bit 0 front lost, 1 back lost, 2 uncorrectable trace word, 3 trace word dropped
 16'h0014      IRQ_ENABLE         RW    0             as IRQ_STATUS
 16'h0018      LINK_LOSS_LIMIT    RW    100           bits 15..0, register clocks without a forwarded clock edge
 16'h0100+4i   engine counters    RO    0             event i of the engine, i = 0 to 31 (table below)
@@ -210,7 +210,7 @@ Where requests meet
 Context errors
 --------------
 
-The rules are those of the specification's "Context errors". This table gives what a testbench sees at the ports and registers after one planted error in one word, with the engine counters as deltas. "Used" is the operation that first reads the word after it was planted, and an error in a word that is never read again is never seen. A single-bit error in any store is corrected: the traffic is exactly as without it, counter 17 rises by at least 1, and counter 18 and IRQ_STATUS bit 4 do not change. Every uncorrectable error (in the slot free list, of both copies) raises counter 18 by at least 1 and sets IRQ_STATUS bit 4 with it.
+The rules are those of the specification's "Context errors". This table gives what a testbench sees at the ports and registers after one planted error in one word, with the engine counters as deltas. "Used" is the operation that first reads the word after it was planted, and an error in a word that is never read again is never seen. A single-bit error in any store is corrected: the traffic is exactly as without it, counter 17 rises by at least 1 and counter 18 does not change. Every uncorrectable error (in the slot free list, of both copies) raises counter 18 by at least 1. No IRQ_STATUS bit is set by a context word.
 
 .. list-table::
    :header-rows: 1
@@ -227,15 +227,15 @@ The rules are those of the specification's "Context errors". This table gives wh
    * - First-command DH bit (32'hECC0_000B)
      - The exchange gets its window and first credit IU as usual. The next IU of the exchange that reaches that window is not delivered, and the exchange gets ``ST_CONTEXT`` with that sense in its place.
    * - Slot free list of slice n
-     - A double error in one copy of a word is corrected from the other copy: counter 17 rises, counter 18 and IRQ_STATUS bit 4 do not, and traffic is as without it. Only with both copies uncorrectable is one slot of slice n never admitted to again until the engine is reset, with no status.
+     - A double error in one copy of a word is corrected from the other copy: counter 17 rises, counter 18 does not, and traffic is as without it. Only with both copies uncorrectable is one slot of slice n never admitted to again until the engine is reset, with no status.
    * - Park (32'hECC0_000C)
      - The parked first command is not admitted. It gets ``ST_CONTEXT`` with that sense and RX_ID 16'hFFFF, OX_ID and device as read, in its turn at the head of its slice's park, before any exchange parked behind it is admitted or ended.
    * - Acknowledgement tag
-     - The tag is dropped (event 18, IRQ_STATUS bit 4). Its slot stays open until the next front link loss, after whose return its status is sent again as ``ST_LINK_ERROR``.
+     - The tag is dropped (event 18). Its slot stays open until the next front link loss, after whose return its status is sent again as ``ST_LINK_ERROR``.
    * - Trace word in the SRAM
      - A fetch returns the word as read, TRACE_FAILED rises by 1 and IRQ_STATUS bit 2 is set. Traffic is not affected.
 
-The context sweep starts in the clock after detection, or when a link-loss sweep in progress ends. The status for slot s is made at its step s, at least s + 1 engine clocks after the start and later by one clock for each completion taken meanwhile and each clock that the event FIFO lacks room. The statuses then leave at the front link's rate. For an exact status after a planted double error, a test flips bits that the specification lists as rebuilt or unused (DEV bits 0 to 50, EXCH bits 0 to 30), both in one code word.
+The context sweep starts within 3 engine clocks of detection, or when a link-loss sweep in progress ends. The status for slot s is made at its step s, at least s + 1 engine clocks after the start and later by one clock for each completion taken meanwhile and each clock that the event FIFO lacks room. The statuses then leave at the front link's rate. For an exact status after a planted double error, a test flips bits that the specification lists as rebuilt or unused (DEV bits 0 to 50, EXCH bits 0 to 30), both in one code word.
 
 Access in the first cycle after a reset
 ---------------------------------------

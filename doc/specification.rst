@@ -302,7 +302,7 @@ Every context store of the engine keeps a SECDED code with each word (Hsiao code
 Both kinds of error are counted in the engine counters, which take one count a clock from all units together:
 
 * a corrected word in any unit counts as event 17, an uncorrectable one as event 18, at least once for the operation that first reads it and at most once per read;
-* every uncorrectable word sets IRQ_STATUS bit 4, so IRQ# goes low if bit 4 is enabled. Bit 2 stays with the trace words fetched from the SRAM.
+* no IRQ_STATUS bit is set for a context word, so a host polls counter 18. An interrupt would need a change in the shell, whose placement is locked and shared by both images. IRQ_STATUS bit 2 stays with the trace words fetched from the SRAM.
 
 An exchange ended by a context error gets the ending status ``ST_CONTEXT`` (4'h6) with sense 32'hECC0_00nn, where nn names the store in which the error was found:
 
@@ -336,15 +336,15 @@ A slice cannot contain an uncorrectable word of its own tables one exchange at a
 
 1. Detection. The error is found by the first operation that reads the word: a DEV word by a command, data header, dispatch pop or kick of that device (and by a completion in the tape image), an EXCH word by any operation on that slot, a LINK or ENTRY word by the dispatch pop of that entry, and a FREE, READY or WAIT word when it is fetched towards the head of its list, at most 8 words ahead of use. A context sweep also reads every DEV and EXCH word.
 2. Fence. From the clock after detection the slice starts no dispatch pop, window assignment, device kick or operation from its op port. A dispatch pop that reaches stage X after detection dispatches nothing and changes no exchange. Completions are still taken and counted as usual, and a link-loss sweep in progress runs to its end. So no device of the slice is dispatched to from detection until the recovery ends, and only records made before detection leave after it.
-3. Context sweep. In the clock after detection, or when a link-loss sweep in progress ends, the slice starts to step through its 1,024 slots, one a clock in the clocks that completions leave free and while its event FIFO has room, as the front-up sweep does. When the first step reaches stage X, every operation issued before it has reached stage W, and the slice empties its FREE, READY and WAIT lists and its kick FIFO. At slot s it ends the exchange with ``ST_CONTEXT`` if the slot is open and the exchange has not ended, clears the exchange's queued count and its data-header and window waits, clears the queue of device index s (busy and listed cleared, sequence number and tape fields kept as read), and returns pool entry 1,024 + s to FREE. A slot whose status has been acknowledged and has nothing at the back-end is freed at its step. All credit windows are free when the sweep ends.
-4. Reopening. The op port reopens in the clock after the sweep's last step has passed stage W, and each device of the slice serves the CCWs delivered from then on as usual. IUs that waited in the op port are then handled against the new state: those of ended exchanges are dropped (event 30), first commands open their slots as usual and acknowledgements free their slots.
+3. Context sweep. Within 3 clocks of detection, or when a link-loss sweep in progress ends, the slice starts to step through its 1,024 slots, one a clock in the clocks that completions leave free and while its event FIFO has room, as the front-up sweep does. When the first step reaches stage X, every operation issued before it has reached stage W, and the slice empties its FREE, READY and WAIT lists and its kick FIFO. At slot s it ends the exchange with ``ST_CONTEXT`` if the slot is open and the exchange has not ended, clears the exchange's queued count and its data-header and window waits, clears the queue of device index s (busy and listed cleared, sequence number and tape fields kept as read), and returns pool entry 1,024 + s to FREE. A slot whose status has been acknowledged and has nothing at the back-end is freed at its step. All credit windows are free when the sweep ends.
+4. Reopening. The op port reopens within 2 clocks after the sweep's last step has passed stage W, and each device of the slice serves the CCWs delivered from then on as usual. IUs that waited in the op port are then handled against the new state: those of ended exchanges are dropped (event 30), first commands open their slots as usual and acknowledgements free their slots.
 
 The cost is that every exchange of the slice that is open and not yet ended at its step of the sweep ends with ``ST_CONTEXT``, up to 1,024, and that the slice's op port is closed for the sweep, 1,024 clocks (13.7 us) plus one clock for each completion taken meanwhile, plus a link-loss sweep in progress. The classifier holds the IUs of that slice meanwhile, so its op FIFO fills and IUs of the other slices behind them wait too, and the front link may raise XOFF. Exchanges that end with their own status before the sweep reaches them (``ST_GOOD`` from a completion, for instance) keep it. Each ``ST_CONTEXT`` passes the event FIFO at the front link's rate, so a run of them can take up to 3.75 clocks each to leave the engine.
 
 The word in error is used as read by the operations that reach stage X before the fence takes effect, and written back with new check bits. What that leaves after the sweep depends on which bits were flipped:
 
 * DEV: the queue fields (bits 0 to 50 of the word, all in its first code word) are rebuilt by the sweep, so flips there leave no trace. The device sequence number (bits 51 to 82) and the tape fields (83 to 125) are kept as read, so a flip there changes the next dispatch record's word 5 of that device by the flipped bits.
-* EXCH: the exchange in that slot is ended like any other, with OX_ID, device and k as read. Flips in the stored CCW word of a pending data header (bits 0 to 30) leave the status exact. Because the queued and back-end counts of that slot may be wrong, the slot is not freed before the slice has no CCW at the back-end (dispatch records sent less completions taken is zero, cleared at a back-end link loss). The slice then clears that slot's counts in one operation and frees it if its status has been acknowledged. Only the first EXCH error of a recovery is followed in this way. Flips of the open, ended or acknowledged bits (bits 125 to 127) are not contained: they can end an exchange that does not exist or leave one without status until the next front link loss.
+* EXCH: the exchange in that slot is ended like any other, with OX_ID, device and k as read. Flips in the stored CCW word of a pending data header (bits 0 to 30) leave the status exact. Because the queued and back-end counts of that slot may be wrong, the slot is not freed before the slice has no CCW at the back-end (dispatch records sent less completions taken is zero, cleared at a back-end link loss). The slice then clears that slot's counts in one operation, if its exchange has ended, and frees it if its status has been acknowledged. A first command that opens the slot meanwhile rewrites the whole word and lifts the hold. One such slot is followed at a time. Flips of the open, ended or acknowledged bits (bits 125 to 127) are not contained: they can end an exchange that does not exist or leave one without status until the next front link loss.
 * LINK, ENTRY: only the dispatch pop that reads the word uses it, and the fence stops that pop. Nothing is left.
 * FREE, READY, WAIT: the word is fetched ahead of use, and the fence stops the pop or window assignment that would take it. A FREE word can still be taken by a credited command in the clock of detection. The lists are rebuilt, so nothing is left.
 
@@ -355,7 +355,7 @@ Classifier and park
 
 The classifier's stores each belong to one exchange, so its errors end only that exchange. The IU that reads the word, or the operation that would have been formed from it, is replaced by a context ending (``OP_CONTEXT``) for the slot concerned, which the slice handles in order with the other operations of that slot, like a control abort that needs no OX_ID:
 
-* slot table or window map, read for every IU but a first command: the IU is not delivered, and the slice ends the exchange of its RX_ID (sense 08 or 09). The same happens to every later IU of that RX_ID while the word stays bad, and the slice drops those endings, because the exchange has ended. The next admission to the slot rewrites its slot table word, and the next window event of the slot its window map word.
+* slot table or window map, read for every IU but a first command and one whose RX_ID names no slot: the IU is not delivered, and the slice ends the exchange of its RX_ID (sense 08 or 09). A read in the clock of a write of the same word ends nothing, because a block RAM may return a wrong word then. The same happens to every later IU of that RX_ID while the word stays bad, and the slice drops those endings, because the exchange has ended. The next admission to the slot rewrites its slot table word, and the next window event of the slot its window map word.
 * reorder buffer, read when a held IU is delivered: the IU is replaced by the context ending of its slot (sense 0A). The IUs held behind it are delivered and dropped by the slice.
 * first-command DH bit, read when a window is assigned: the window is assigned, and the next IU of the exchange that reaches it is replaced by the context ending of the slot (sense 0B).
 * slot free list: every free slot number is kept twice, each copy with its own code, in two block RAMs per slice. A copy with an uncorrectable error is replaced by the other one and counted as corrected (event 17), so a double error in one word loses nothing. Only when both copies of a word are uncorrectable is the slot number discarded (event 18), and that slot is then out of use until the engine is reset.
@@ -488,7 +488,7 @@ Address     Name              Mode  Contents
 16'h0004    VERSION           RO    bits 31..24 variant (0 disk, 1 tape), 15..0 devices
 16'h0008    CONTROL           RW    bit 0 engine enable; bits 8..13 reset of front RX, front TX, back RX, back TX, engine, SRAM; bit 14 register domain reset
 16'h000C    STATUS            RO    bit 0 PLLs locked, 1 engine ready, 2 front up, 3 back up, 4 front lost, 5 back lost
-16'h0010    IRQ_STATUS        W1C   bit 0 front lost, 1 back lost, 2 uncorrectable trace word, 3 trace overflow, 4 uncorrectable context word
+16'h0010    IRQ_STATUS        W1C   bit 0 front lost, 1 back lost, 2 uncorrectable trace word, 3 trace overflow
 16'h0014    IRQ_ENABLE        RW    as IRQ_STATUS
 16'h0018    LINK_LOSS_LIMIT   RW    register clocks without a forwarded clock edge, default 100
 16'h0100+   counters          RO    see the interface document
