@@ -118,9 +118,9 @@ dispatch pop   DEV, EXCH(head slot),      dispatches or discards the head, advan
                LINK, ENTRY
 completion     DEV (tape), EXCH           counts, ending, retry event
 acked          EXCH                       status acknowledged, slot free check
-control abort  EXCH                       ends the exchange with ``ST_ABORTED`` (OX_ID checked)
+control abort  EXCH                       ends the exchange with ``ST_ABORTED`` (OX_ID checked), or with ``ST_CONTEXT`` for ``OP_CONTEXT`` (OX_ID not checked)
 window         EXCH                       gives a free window to the slot at the head of WAIT
-sweep step     EXCH                       one slot of a link-loss sweep
+sweep step     EXCH, DEV (context)        one slot of a link-loss or context sweep, or the clear of a slot whose EXCH word was uncorrectable
 device kick    DEV                        lists a busy device that is not listed
 =============  =========================  ===================================================
 
@@ -194,6 +194,22 @@ The two sweeps that hold the op port run while their link is down, and its retra
 
 A marked exchange is quiet until the front-up sweep reaches its slot (or a first command reopens the slot). Its operations change its state as usual, so it can queue, dispatch, complete and end, but W drops every event it makes: status, credit and retry. The sweep then sends its one ``ST_LINK_ERROR``. Without this a completion taken after the link returns and before the sweep could send ``ST_GOOD`` or a credit for an exchange that the channel has already ended on its own.
 
+Context recovery
+----------------
+
+The first uncorrectable word that an operation reads from DEV, EXCH, LINK or ENTRY, or that FREE, READY or WAIT fetches towards its head, starts a recovery of the whole slice (the specification's "Context errors"). The table flags are registered into ``ecc_uncorrectable`` with the code of the store, one clock after the flags. The list flags, the registered flag and then ``ctx_fence`` hold the fence, so no dispatch pop, window assignment, kick or op port operation is issued from the clock in which a list flag or the registered flag rises. A pop that reaches X while the registered flag or the fence is up dispatches nothing and changes no exchange (``pop_go``). That covers a pop that read a bad LINK or ENTRY word, whose flags come with M.
+
+The recovery is a fourth sweep kind, ``SW_CONTEXT``, started once no other sweep runs. Its steps issue like those of the front-up sweep and read DEV too (device index = slot, for slots below the device count). When step 0 is in X, every operation issued before it is in W or beyond, so ``ctx_flush`` resets FREE, READY and WAIT and flushes the kick FIFO in that clock, and a push of the operation in W is lost with them. Each step then:
+
+* ends the exchange with ``ST_CONTEXT`` and the store's sense if it is open and has not ended, with the abort record and window release of any early ending, and no kick;
+* clears the queued count, the data-header wait and the window wait, so that the slot-free check needs only the acknowledgement and an empty back-end;
+* clears busy and listed of its device and keeps the rest of the DEV word;
+* pushes pool entry 1,024 + slot into FREE.
+
+``ctx_done`` rises when the last step has left W. It frees every credit window and drops the fence.
+
+A bad EXCH word may also hold wrong counts. The operation that read it is the one in X while ``exch_bad_x`` is up, and its slot goes into ``bad_slot``. That slot is not freed (``x_bad_slot``, registered in M, also for the operation just behind the faulty one) until a ``SW_CLEAR`` step has run on it. The step is issued when ``outstanding``, the dispatch records made less the completions taken, has been zero in the clock before, no sweep runs and the fence is down, and it zeroes the counts and hold bit of an ended exchange and frees its slot if acknowledged. Operations behind the step in X or W see the cleared word. A back-end loss clears ``outstanding``, and a first command that opens the slot lifts the hold.
+
 Issue rules
 -----------
 
@@ -204,7 +220,8 @@ These are the only cases in which an operation is not issued although its source
 * a device is in READY only once, so its next pop waits for the previous one to pass W;
 * no pop during a back-end loss sweep, no op port operation during a front-loss or back-end loss sweep, and no loss operation during any sweep;
 * during a front-up sweep the op port gives every other clock to the sweep when both are due;
-* no window operation without a free window.
+* no window operation without a free window;
+* no pop, window, kick or op port operation from an uncorrectable word until the context sweep has ended. Completions and a link-loss sweep in progress go on.
 
 Tape context
 ------------
@@ -243,7 +260,7 @@ Bit  Pulse
 15   completion on a zero count, or no free entry
 ===  ==============================================
 
-An uncorrectable word is used as read. Its pulse is the only action.
+An uncorrectable word is used as read by the operations that reach X before the fence, and starts the context recovery above. The engine counts bits 12 and 13 of every slice as its events 17 and 18.
 
 Reset
 -----
