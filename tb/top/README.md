@@ -163,12 +163,12 @@ The specification's "Context errors" gives what each error must do. Paths below 
 | window map | `u_classifier.g_win_map[s].u_map.plant_error(slot, a, b)` | 5 bits: 0 to 3 window, 4 held | `(slot, 0, 4)` |
 | reorder buffer | `u_classifier.u_rob.plant_error({s, window, k % 8, is_data_header}, a, b)` | 96 bits: 0 to 31 buffer, 32 to 47 count, 48 to 55 flags, 56 to 63 command, 64 to 79 device, 80 to 95 OX_ID | `({2'(s), 4'(w), 3'(k), 1'b0}, 0, 1)` |
 | first-command DH bit | `u_classifier.g_first_dh[s].u_first_dh.plant_error(slot, a, b)` | 1 data bit, then 3 check bits (1 to 3) | `(slot, 0, 1)`: data and one check bit, uncorrectable |
-| slot free list | `u_classifier.g_free[s].u_free.u_list.plant_error(place, a, b)` | slot, 10 bits | `(1, 0, 5)` |
+| slot free list | `u_classifier.g_free[s].u_free.u_list.plant_error(place, a, b)`, and `u_copy` for the second copy | slot, 10 bits | `(2, 0, 5)` in `u_list` alone is corrected from the copy; the same place in both loses the slot |
 | park | `u_park.u_park.plant_error({s, place}, a, b)` | `slice_op_t`, 129 bits; 0 to 31 buffer, 64 to 79 k, 80 to 95 device, 96 to 111 OX_ID | `({2'(s), 5'(place)}, 0, 1)`, for a place behind the head |
 | acknowledgement tag | `u_park.g_ack[s].u_ack.plant_error(place, a, b)` | the tag's own code word, 15 bits, flipped as stored: bit 0 overall parity, 1, 2, 4 and 8 check bits, the others the slot | `(1, 3, 5)` |
 | trace word | `u_sram.plant_error(index, a, b)` (from `tb_top`, not `u_dut`) | 64 data bits, then 64 to 71 the check bits | `(0, 0, 1)`, as the registers test does by hand |
 
-An error planted while traffic runs can be overwritten by a write of the same word before anything reads it. Stop the traffic that writes the word, or plant in a word that the test knows to be idle.
+The reference model must be told of every uncorrectable word planted (`fm_context_error` for a slice store, `fm_context_exchange` for a classifier store or the park, `fm_context_done` once the recovery has ended, see model/README.md), or it refuses the `ST_CONTEXT` statuses that follow. An error planted while traffic runs can be overwritten by a write of the same word before anything reads it. Stop the traffic that writes the word, or plant in a word that the test knows to be idle.
 
 ## Rate runs
 
