@@ -794,13 +794,17 @@ module tb_classifier;
         gaps = slots[9] - slots[0] - 9;
         for (int i = 1; i < 10; i++)
           if (slots[i] <= slots[i - 1]) gaps = -100;
+        // Each word leaves the list once, so its error is counted exactly once.
         if (copies == 1) begin
           check(gaps == 0, $sformatf("one copy: %0d slots skipped", gaps));
-          check(count_corrected > corrected_before && count_uncorrectable == uncorrectable_before,
-                "one copy: counted as corrected");
+          check(count_corrected == corrected_before + 1 && count_uncorrectable == uncorrectable_before,
+                $sformatf("one copy: %0d corrected and %0d uncorrectable counted, expected 1 and 0",
+                          count_corrected - corrected_before, count_uncorrectable - uncorrectable_before));
         end else begin
           check(gaps == 1, $sformatf("both copies: %0d slots skipped", gaps));
-          check(count_uncorrectable > uncorrectable_before, "both copies: counted as uncorrectable");
+          check(count_uncorrectable == uncorrectable_before + 1 && count_corrected == corrected_before,
+                $sformatf("both copies: %0d corrected and %0d uncorrectable counted, expected 0 and 1",
+                          count_corrected - corrected_before, count_uncorrectable - uncorrectable_before));
         end
       end
     end
