@@ -204,6 +204,14 @@ Where requests meet
      - The new limit applies from the next register clock. A limit of 0 declares a loss at once and keeps the link down.
    * - A register write during a reset
      - During a board or register domain reset the port ignores every transaction, and a read returns all ones from the pull-ups. During any other domain's reset every register can be read and written. Counters of the engine keep their values, and STATUS bit 1 is low until the engine's tables are initialized.
+   * - An uncorrectable context word and a completion for one exchange of the slice
+     - The order is free. Completions are taken through the recovery, so an exchange whose chain end completes with ``CS_OK`` before the context sweep reaches its slot ends ``ST_GOOD``, and otherwise ``ST_CONTEXT``. It never gets both.
+   * - A link loss while a slice recovers from a context word
+     - The loss operation waits in the slice's op port until the context sweep has ended, and then runs its sweep as usual. A link-loss sweep already running when the word is found runs to its end first. A ``ST_CONTEXT`` made while the front link is down is discarded (event 15), and the slot gets ``ST_LINK_ERROR`` after the link returns, as any status not acknowledged at a loss.
+   * - A back-end link loss while a slice recovers from a context word
+     - The context sweep needs record FIFO room for its abort records, and the FIFO does not drain while the back-end link is down, so the sweep can stop until the link is back. The records made before the loss then leave before the loss operation reaches the slice.
+   * - A second uncorrectable word during a recovery
+     - It is counted (counter 18) and used as read, and starts no second recovery. A word still bad after the recovery starts a new one when it is read.
    * - CONTROL written to set and clear a reset bit
      - The domain stays in reset for at least 16 of its clocks however short the write pulse, and leaves it with its crossings as one unit. A link domain bit takes the whole endpoint down, 4 register clocks after the producer into it has been stopped. If the link was up, this is a declared loss: the loss counter of that link goes up by one, its IRQ_STATUS bit is set and its STATUS lost bit is set until the endpoint is released.
 

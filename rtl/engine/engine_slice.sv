@@ -475,7 +475,7 @@ module engine_slice
       issue.ccw    = {picked_op.command, picked_op.ccw_flags, picked_op.count};
       issue.buffer = picked_op.buffer;
       issue.ctx_abort = picked_op.kind == OP_CONTEXT;
-      issue.sense  = picked_op.buffer;
+      issue.sense     = picked_op.buffer;
     end
   end
 
@@ -634,7 +634,6 @@ module engine_slice
       end
     end
   end
-
 
   // WRITE HISTORY
   // Each history keeps its write bit, address and word in separate arrays, because
@@ -819,9 +818,9 @@ module engine_slice
     x_is.up           <= m.valid && m.kind == K_SWEEP && m.sweep == SW_FRONT_UP;
     x_is.back         <= m.valid && m.kind == K_SWEEP && m.sweep == SW_BACK_LOSS;
     x_is.back_loss    <= m.valid && m.kind == K_LOSS && m.sweep == SW_BACK_LOSS;
-    x_is.ctx_step      <= m.valid && m.kind == K_SWEEP && m.sweep == SW_CONTEXT;
-    x_is.ctx_dev  <= m.valid && m.kind == K_SWEEP && m.sweep == SW_CONTEXT && m.dev_ok;
-    x_is.ctx_first <= m.valid && m.kind == K_SWEEP && m.sweep == SW_CONTEXT && m.slot == '0;
+    x_is.ctx_step     <= m.valid && m.kind == K_SWEEP && m.sweep == SW_CONTEXT;
+    x_is.ctx_dev      <= m.valid && m.kind == K_SWEEP && m.sweep == SW_CONTEXT && m.dev_ok;
+    x_is.ctx_first    <= m.valid && m.kind == K_SWEEP && m.sweep == SW_CONTEXT && m.slot == '0;
     x_is.clear        <= m.valid && m.kind == K_SWEEP && m.sweep == SW_CLEAR;
   end
 

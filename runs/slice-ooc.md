@@ -250,3 +250,20 @@ Seven of the eight worst paths have seven LUT levels with 6.3 to 6.9 ns of routi
 | tape seed 4 | W EXCH word into the clock enable of the new EXCH word | 8.33 ns |
 
 Not checked: the heap placer, hold, and the slice inside the full image. `make slice-ooc` itself places seeds 1 and 2 only.
+
+## Context recovery
+
+The context recovery of the specification's "Context errors" adds the fence to the arbitration, a fourth sweep kind with a DEV write, the slot-free hold of a bad EXCH word and a count of records at the back-end. We synthesized the disk image and placed and routed it on seed 1 only, with the options of `make slice-ooc`, once with the slice sources of 9c1c0c5 and once with those of f1ce57b, the commit before the work, side by side on the same machine:
+
+| Commit | LUT4 | FF | DP16KD | Disk seed 1 MHz |
+|---|---|---|---|---|
+| f1ce57b | 6,446 | 6,660 | 28 | 124.73 |
+| 9c1c0c5 | 6,568 | 6,725 | 28 | 117.95 |
+
+```
+report                                    fmax MHz  LUT4+RAM     FF  DP16KD
+build/slice/ooc1/disk_seed1.json            117.95      7860   6725      28  meets 100 MHz
+/tmp/base/disk_seed1.json                   124.73      7718   6660      28  meets 100 MHz
+```
+
+The worst path at 9c1c0c5 runs from the op FIFO head through the loss-kind decode, `sweep_turn` and `go_op` into the clock enables of `sweep_active` and `sweep_kind`, which the start of the context sweep now shares (8.48 ns). Seed 2, the tape image and the other seeds were not run.
