@@ -498,3 +498,16 @@ The testbench was built with one job per image and the suite ran three jobs (`TB
 - The two kept nets rely on Yosys keeping `keep` wires out of the LUT mapping. If it stops doing so, the logic stays correct and only the depth returns.
 - The change costs 366 LUT4 and 97 FF on the disk image (9,088 to 9,454 LUT4, 5,197 to 5,294 FF).
 - The target places two runs at a time (disk, then tape), not four.
+
+## Context errors
+
+The context containment of the specification's "Context errors" adds to the classifier the conversion of an IU into `OP_CONTEXT` (lookup and action stages), the first-command DH flags per window, the reorder-buffer override at the drain and a second copy of each slot free list, and to the park manager the ending of a bad head. We synthesized the disk image of each unit and placed and routed it on seed 1 only, with the options of `make classifier-ooc` and `make engine-ooc`, once with the sources of 9c1c0c5 and once with those of f1ce57b, the commit before the work, side by side on the same machine:
+
+| Unit | Commit | LUT4 | DP16KD | Seed 1 MHz |
+|---|---|---|---|---|
+| classifier | f1ce57b | 9,454 | 26 | 96.96 |
+| classifier | 9c1c0c5 | 10,097 | 30 | 102.81 |
+| park manager | f1ce57b | 1,729 | 8 | 102.65 |
+| park manager | 9c1c0c5 | 1,741 | 8 | 106.54 |
+
+The worst classifier path at 9c1c0c5 is the slot table's decode into `ox_match`, which this work did not change. The rise from 96.96 to 102.81 MHz is within the spread of single runs noted above and is not a gain of the change. The four new DP16KD are the free-list copies. Seed 2, the tape image and the scheduler and status builder were not run.
