@@ -188,6 +188,12 @@ Where requests meet
      - After the link returns the status is sent again as ``ST_LINK_ERROR``, so the far end may see two endings for one exchange.
    * - A front link loss with CCWs of open exchanges queued
      - The exchanges are marked. Their queued CCWs may still be dispatched while the link is down, and they end with ``ST_LINK_ERROR`` once it is up.
+   * - A back-end link loss with exchanges open in their slots
+     - Each ends with ``ST_LINK_ERROR`` and its own RX_ID once the back-end link is up again, unless its ending status was made before the loss reached its slice. None of its CCWs is dispatched after that, and it gets no credit or retry IU. Parked exchanges stay parked.
+   * - A first command while the back-end link is down
+     - It ends at once with ``ST_LINK_ERROR``, its own RX_ID and CCW index 0, and gets no credit. Its slot is freed by the acknowledgement of that status. The same holds for a parked exchange that leaves the park during the outage.
+   * - A first command and the return of the back-end link
+     - The order is free. One that reaches its slice before the slice learns of the return ends as in the outage, and one that reaches it after runs. A far end must accept either for a first command sent shortly after the back-end link is up.
    * - A back-end link loss with an abort record not yet sent
      - The record is dropped with every other record waiting for the link. The back-end has lost its holds, so none is needed.
    * - A trace word while the trace FIFO is full or the SRAM domain is in reset

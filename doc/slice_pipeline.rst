@@ -184,15 +184,18 @@ A window operation is issued when WAIT is not empty and a window is free, and re
 Link loss
 ~~~~~~~~~
 
-``OP_FRONT_LOSS``, ``OP_FRONT_UP`` and ``OP_BACK_LOSS`` each start a sweep of 1,024 steps, one per slot.
+``OP_FRONT_LOSS``, ``OP_FRONT_UP``, ``OP_BACK_LOSS`` and ``OP_BACK_UP`` each start a sweep of 1,024 steps, one per slot. ``OP_BACK_UP`` starts none while the front link is down, which the slice knows from the front ops it has taken (``front_down``).
 
 * Front loss marks every open slot whose status has not been acknowledged. The op port waits until the sweep ends.
 * Front up ends every marked slot with ``ST_LINK_ERROR``. A slot that had already ended gets its status again as ``ST_LINK_ERROR``. This sweep runs beside the traffic of the returned link. It takes the clocks that no other source uses, and every other clock while the op port also waits, so a command that arrives after the link returns waits at most one clock for it. It ends within 2,048 clocks plus the clocks taken by windows, completions, kicks and pops. A sweep step is issued only while the event FIFO, with the sweep's own steps between S0 and W (``sweep_in_flight``), leaves ``SWEEP_RESERVE`` = 8 event words free. Its ``ST_LINK_ERROR`` endings can come one a clock through a run of marked slots, far faster than the front link sends statuses, and without the reserve they held the event FIFO nearly full, so the op port's room check passed about one operation in 12 to 15 clocks and first commands after the return waited up to 4.9 us. With the reserve the endings wait in the sweep, and the sweep ends at the later of 2,048 clocks plus other sources and the link time of its statuses.
-* Back-end loss clears the back-end count and hold bit of every slot and ends those that had CCWs there or a hold with ``ST_LINK_ERROR``, without an abort record. When the operation reaches W, the record FIFO is emptied, because those records count as lost. The op port waits and no dispatch pop is issued until the sweep ends, so no count is raised behind it and no abort record is made from a count the loss has voided.
+* Back-end loss clears the back-end count and hold bit of every open slot, and ends and marks every one that has not ended, without an abort record. The W stage drops the events of these steps, so the ``ST_LINK_ERROR`` waits for a return sweep. When the operation reaches W, the record FIFO is emptied, because those records count as lost. The op port waits and no dispatch pop is issued until the sweep ends, so no count is raised behind it and no abort record is made from a count the loss has voided. After the sweep every exchange in the slice has ended, so the pops of the outage only free entries.
+* Back-end up is a return sweep like front up, with the same sharing of the op port and the same ``SWEEP_RESERVE``. It sends the ``ST_LINK_ERROR`` of every marked slot.
+
+``back_down`` is set by the back-end loss operation in X and cleared by the back-end up operation in X, so every command behind either sees it in delivered order. A first command that finds it set opens its slot already ended, queues nothing and makes a ``ST_LINK_ERROR`` event with k 0. The slot is freed by the acknowledgement as usual.
 
 The two sweeps that hold the op port run while their link is down, and its retraining lasts far longer than a sweep (the specification's "Slice operations"). Only IUs taken before the loss wait behind the front-loss sweep, and nothing held behind the back-end sweep could be dispatched sooner. There is one sweep counter, so a loss operation that arrives while a sweep runs waits until that sweep ends. A front-up sweep overtaken by a new loss still runs to its end, and the slots it ends into the lost link stay unacknowledged, so the next front-loss sweep marks them again.
 
-A marked exchange is quiet until the front-up sweep reaches its slot (or a first command reopens the slot). Its operations change its state as usual, so it can queue, dispatch, complete and end, but W drops every event it makes: status, credit and retry. The sweep then sends its one ``ST_LINK_ERROR``. Without this a completion taken after the link returns and before the sweep could send ``ST_GOOD`` or a credit for an exchange that the channel has already ended on its own.
+A marked exchange is quiet until a return sweep reaches its slot (or a first command reopens the slot). Its operations change its state as usual, so it can queue, dispatch, complete and end, but W drops every event it makes: status, credit and retry. The sweep then sends its one ``ST_LINK_ERROR``. Without this a completion taken after the link returns and before the sweep could send ``ST_GOOD`` or a credit for an exchange that the channel has already ended on its own.
 
 Issue rules
 -----------
@@ -203,7 +206,7 @@ These are the only cases in which an operation is not issued although its source
 * a pop also waits unless 4 more record words would stay free. While the back-end link is down the record FIFO does not drain, and the loss op that empties it arrives through the op port behind commands, which still find room;
 * a device is in READY only once, so its next pop waits for the previous one to pass W;
 * no pop during a back-end loss sweep, no op port operation during a front-loss or back-end loss sweep, and no loss operation during any sweep;
-* during a front-up sweep the op port gives every other clock to the sweep when both are due;
+* during a return sweep the op port gives every other clock to the sweep when both are due;
 * no window operation without a free window.
 
 Tape context

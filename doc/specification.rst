@@ -292,7 +292,13 @@ The slices end their marked exchanges one slot at a time after the link returns,
 
 The far end ends on its own, as a link error, every exchange that was open at a front link loss. A first IU lost in the reset leaves an exchange the engine never saw, and it would get no status otherwise. The engine still ends every exchange it holds, so that its slots close, and the far end acknowledges and drops an ending status for an exchange it no longer holds. That status can also be a second one: a final status that reached the far end but whose acknowledgement was lost is sent again as ``ST_LINK_ERROR``. The far end must not give a new exchange the OX_ID of one that was open at a loss while the engine may still send a status for it.
 
-Back-end link lost: every record at the back-end is gone, so each open exchange with CCWs at the back-end, or with a retry pending (whose hold the back-end has forgotten), is ended with ``ST_LINK_ERROR`` and its count cleared. Queued CCWs of other exchanges are dispatched once the link is up again.
+Back-end link lost: every record at the back-end is gone and the back-end has forgotten its holds. Device contexts are kept. Every open exchange is ended with ``ST_LINK_ERROR`` once the link is up again, whether or not it had CCWs at the back-end, and its queued CCWs are freed without dispatch. A first command that reaches its slice while the link is down is ended at once with ``ST_LINK_ERROR`` and its own RX_ID, and its CCW is never queued. Credited and retried commands, data headers and aborts for the ended exchanges are dropped and counted. Nothing is therefore queued for the link's return, and no command that arrives after it waits behind the outage.
+
+We end these exchanges rather than hold the inbound port. A hold would leave the outage's commands on the channel's side through the front link's XOFF, but a back-end that never returned would then stop the front link for good, with no status for any exchange, and every acknowledgement would wait for the held IU to pass the classifier. Ending them keeps the front link serving, and each first command of the outage gets its ending status at once. A back-end that does not return leaves the exchanges open at its loss without status, because they end only on the return, but every later exchange is answered.
+
+The slices learn of the loss and of the return by ``OP_BACK_LOSS`` and ``OP_BACK_UP``, which the park manager passes through the classifier in order with the IUs. A first command delivered between the two ops is ended. The sweep at the loss ends every open exchange that has not ended yet and marks it, so it is quiet as after a front loss, and the sweep after the return sends each its ``ST_LINK_ERROR``. That sweep shares the op port with new traffic as the front-up sweep does. If the front link is down when the back-end returns, the slice runs no return sweep and the front-up sweep sends the held statuses with its own. An exchange open at a back-end loss therefore gets exactly one status, ``ST_LINK_ERROR``, unless its ending status was made before the sweep reached it. Records made in the time the loss takes to reach the slice are lost in the dead link, and their exchanges end like the others.
+
+Parked exchanges hold no slot and nothing of theirs is queued, so a back-end loss leaves them parked. One that leaves the park before the return op is ended like any first command, and one that leaves it after runs. The first link-up after reset is not passed to the slices.
 
 Protocol errors
 ~~~~~~~~~~~~~~~
@@ -487,8 +493,9 @@ A slice issues one operation per engine clock. An exchange of N CCWs with M data
 * One device gets at most one pop every 10 clocks, 7.5 M dispatches/s, which leaves 20% headroom at 6 M/s.
 * With a data header on every CCW but the first, each arriving after its command has reached the head, a chain costs 5N operations and 2N - 1 pops. This does not occur in the hot-spot mix, and the all-write mix spreads over the four slices (1.5 M CCWs/s each, 7.5 M operations a second).
 * Each retry costs 3 operations (re-sent command, pop, completion), 0.03 per CCW in the retry mix.
-* A link-loss sweep takes 1,024 steps, one per slot. The sweeps at a front loss and at a back-end loss hold the op port for 1,024 clocks (13.7 us), while their link is down. The link stays down for at least 1 us of clock and a training scan of 128 delay taps with 64 beats at each, over 68 us. The sweep after the front link returns takes only clocks that no other source uses, and every other clock while the op port also waits, so it delays an operation by at most one clock.
-* Each step of the front-up sweep that reaches a marked exchange makes one ``ST_LINK_ERROR``. The front link sends one 24-byte status frame in 50 ns (3.75 clocks) for all slices together, so in a run of marked slots the four sweeps make statuses up to 15 times faster than the link sends them. An operation is issued only if the event FIFO (16 words) has room for it and for every operation in flight, so a FIFO filled by the sweep would hold every operation of its slice until the link had taken the statuses ahead of it. A front-up sweep step is therefore issued only while the event FIFO and the sweep steps in flight hold at most 6 words. The check is a clock late like the room check, so the sweep holds at most 7 words and the other operations keep at least 7 of the 14 that the room check allows them. The sweep ends within the longer of two times: 2,048 clocks plus those taken by windows, completions, kicks and pops, and the time the front link takes to send the statuses of every marked exchange of all four slices (12.8 us for 256).
+* A link-loss sweep takes 1,024 steps, one per slot. The sweeps at a front loss and at a back-end loss hold the op port for 1,024 clocks (13.7 us), while their link is down. The link stays down for at least 1 us of clock and a training scan of 128 delay taps with 64 beats at each, over 68 us. The sweeps after either link returns take only clocks that no other source uses, and every other clock while the op port also waits, so each delays an operation by at most one clock.
+* While the back-end link is down, a first command costs one operation and makes one ``ST_LINK_ERROR``, and IUs of the ended exchanges cost one operation each and are dropped. The dispatch pops of that time only free the entries of ended exchanges, so the device queues are empty of them when the link returns.
+* Each step of a return sweep that reaches a marked exchange makes one ``ST_LINK_ERROR``. The front link sends one 24-byte status frame in 50 ns (3.75 clocks) for all slices together, so in a run of marked slots the four sweeps make statuses up to 15 times faster than the link sends them. An operation is issued only if the event FIFO (16 words) has room for it and for every operation in flight, so a FIFO filled by the sweep would hold every operation of its slice until the link had taken the statuses ahead of it. A return sweep step is therefore issued only while the event FIFO and the sweep steps in flight hold at most 6 words. The check is a clock late like the room check, so the sweep holds at most 7 words and the other operations keep at least 7 of the 14 that the room check allows them. The sweep ends within the longer of two times: 2,048 clocks plus those taken by windows, completions, kicks and pops, and the time the front link takes to send the statuses of every marked exchange of all four slices (12.8 us for 256).
 
 Queue and reorder sizes
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -536,7 +543,7 @@ A late IU can release W = 8 CCWs of one device at once. The slice dispatches the
 
 Above the rated load the surplus waits inside the engine, and the bound does not hold. In the hot-spot mix it waits in device 0's queue, which fills to the credit bound of 16 x 8 credited CCWs plus one first command for every exchange that opens, over 15 us of queue. In the uniform mix the front link and the back-end link both top out at 9.23 M CCWs/s, and the surplus waits in the device queues for the back-end link. The inbound crossing FIFO stays nearly empty in both cases. Its XOFF was never asserted in the saturated runs of ``make rate-rt`` and ``make rate-mix`` at 4d904b7, and raising it at 7 used entries instead of 49 changed no figure of them, so a lower XOFF threshold cannot move this wait to the channel's side. That would need the engine to hold the channel back by its own backlog of CCWs waiting for dispatch. The saturated runs therefore report their latency against 2 us as a miss.
 
-A CCW that arrives after the front link returns waits at most one clock for the slice's sweep. CCWs that arrive while the back-end link is down wait for its return, and the link-loss mix reports them in its distribution as they are. CCWs that arrive after the back-end link has returned queue behind those, and their wait counts.
+A CCW that arrives after either link returns waits at most one clock for the slice's return sweep. No CCW waits for the back-end link, because the exchanges open at its loss and the first commands of the outage are ended ("Link loss"). A CCW that arrives after both links are up therefore queues only behind other CCWs of that time, and it is judged like any other.
 
 Latency and traffic mixes
 -------------------------
@@ -566,7 +573,7 @@ The channel keeps 256 exchanges open. The window opens 120 us into the traffic a
 A run meets its targets when:
 
 * at full load, it dispatches at least 6 M CCWs/s over the window. At the rated load the channel must be able to offer at least 99.5% of 6 M commands a second, and the engine must dispatch at least 99.5% of what was offered in the same window, because exact pacing can leave one command less in a window. The link-loss mix is counted over the time both links are up;
-* at either load, no CCW dispatched in the window has a latency above 2 us, leaving out runs with back-end XOFF and, in the link-loss mix, CCWs whose wait overlaps the time a link is down or training. A CCW that arrives after both links are up again is judged, even when it waits behind CCWs that were queued while a link was down.
+* at either load, no CCW dispatched in the window has a latency above 2 us, leaving out runs with back-end XOFF and, in the link-loss mix, CCWs whose wait overlaps the time a link is down or training. A CCW that arrives after both links are up again is judged. Since no CCW queued during a back-end outage is dispatched after it, such a CCW waits only behind traffic of its own time.
 
 The round-trip runs of "Windows and the channel round trip" are judged on the rate alone, and only up to the design point.
 
@@ -581,7 +588,7 @@ The message model (messages.m) has the channel, the front link in both direction
 * two exchanges of 3 and 2 CCWs, 2 slots, 1 window of W = 2, one data header;
 * three exchanges of 2, 2 and 1 CCWs, 1 slot and 1 park place, with a data header on a chain end.
 
-Each configuration runs in both images with one kind of far-end event at a time: one ``CS_RETRY``, one ``CS_ERROR``, one channel abort, one front loss, or one back-end loss with one retry. A message that a state does not expect is an error. The model checks that first dispatches follow chain order, that a ``ST_GOOD`` exchange saw exactly N + R dispatches, that the back-end executes each exchange in chain order and a tape device in delivered order, that exchanges are admitted in arrival order, that no IU, completion or acknowledgement is credited to another exchange in a reused slot, that the queue and reorder buffer never overflow, and that from every state all exchanges can end and all slots be freed.
+Each configuration runs in both images with one kind of far-end event at a time: one ``CS_RETRY``, one ``CS_ERROR``, one channel abort, one front loss, or one back-end loss with one retry. A third configuration, two exchanges of 2 and 1 CCWs with the data header on the chain end, has a front and a back-end loss in either order. The back-end loss ends every exchange open in the slice at once and holds its ``ST_LINK_ERROR`` until the link is up and no front loss is pending, which is the effect of the two sweeps at message level. A message that a state does not expect is an error. The model checks that first dispatches follow chain order, that a ``ST_GOOD`` exchange saw exactly N + R dispatches, that the back-end executes each exchange in chain order and a tape device in delivered order, that exchanges are admitted in arrival order, that an exchange open at a back-end loss or admitted while the link is down has none of its CCWs dispatched and ends with ``ST_LINK_ERROR``, sent after the return for an exchange open at the loss, that no IU, completion or acknowledgement is credited to another exchange in a reused slot, that the queue and reorder buffer never overflow, and that from every state all exchanges can end and all slots be freed.
 
 The link model (link_replay.m) has one direction of go-back-N with 5 IU frames, sequence numbers modulo 4, a window of 3, a 2-entry crossing FIFO with XOFF, frames corrupted or lost and headers lost on the return path, and timeouts at any time. It checks in-order, exactly-once delivery and that every frame is finally delivered and acknowledged.
 
@@ -593,6 +600,7 @@ Findings and decisions:
 * An exchange that ends early sends an abort record when the back-end may hold for it, even with none of its CCWs at the back-end. Otherwise the back-end holds the slot, or the tape device, for ever.
 * A credit window is kept until the chain end is dispatched, for the data header of the chain end and for the queue bound.
 * A back-end loss ends an exchange with a retry pending. Otherwise later CCWs run before the re-sent one.
+* A back-end loss ends every open exchange, and a first command admitted while the link is down is ended at once. With the earlier rule, which ended only exchanges with CCWs at the back-end or a retry pending, a first command admitted before the loss was dispatched after the return (fault-back-all), and with the admission left as it was a first command taken during the outage was queued and dispatched after it (fault-back-refuse). Each is a scenario of the reference model and a slice test.
 * The far end ends its exchanges on its own at a front loss and drops statuses for exchanges it no longer holds, including the repeated ``ST_LINK_ERROR``.
 * An exchange marked at a front loss sends nothing until the sweep after the link's return reaches it. With that sweep run slot by slot beside other traffic, a pop taken during the loss raised the credit target, and a credit went out after the return for an exchange that the channel had already ended.
 * A transmitter sends a header at least every 256 beats.
@@ -601,7 +609,8 @@ Findings and decisions:
 
 What the models leave out:
 
-* more than one device, slice or far-end event in a run, chains longer than 3 CCWs, and exchanges that reuse an OX_ID;
+* more than one device or slice, more than one far-end event in a run but for the front and back-end losses of the short configuration, chains longer than 3 CCWs, and exchanges that reuse an OX_ID;
+* the time a back-end loss takes to reach the slice, in which records go into the dead link;
 * the reorder buffer's own timing, the status builder's queue and the scheduler's order across slices, which the message model treats as atomic steps;
 * both link directions of one endpoint together, link loss inside the link model, and the 256-beat and 512-beat timers, which are nondeterministic there;
 * in the pipeline model, the window, sweep, acknowledgement and abort operations (modelled as one generic EXCH operation), ECC, the output FIFO back-pressure, slot closing and more than 3 operations. A run with 4 operations was made once and passed (21 M states, 232 s), and is too long for ``make model``.
