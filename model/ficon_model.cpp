@@ -38,6 +38,8 @@ FiconModel::FiconModel(int variant, const Sizes& sizes)
   holding_.assign(sizes_.slices, 0);
   window_holder_.assign(sizes_.slices, std::vector<int>(sizes_.windows, -1));
   admission_.resize(sizes_.slices);
+  back_fresh_.assign(sizes_.slices, false);
+  slice_back_down_.assign(sizes_.slices, false);
 }
 
 bool FiconModel::fail(const std::string& text) {
@@ -97,6 +99,16 @@ void FiconModel::update_holding(Exchange& x) {
   if (hold == x.holding) return;
   holding_[x.slice] += hold ? 1 : -1;
   x.holding = hold;
+}
+
+// The engine ends every exchange it holds at a back-end loss, and every exchange whose FIRST
+// command reaches its slice while the link is down, with ST_LINK_ERROR. None of its CCWs is
+// dispatched after the link returns, and it gets no other status.
+void FiconModel::back_seal(Exchange& x) {
+  add_ending(x, ST_LINK_ERROR, -1, 0);
+  x.back_lost = true;
+  x.sealed = true;
+  x.credit_need_waived = true;
 }
 
 int FiconModel::occupancy_bound(int slice) const { return holding_[slice] + sizes_.ack_slack; }
@@ -211,6 +223,12 @@ bool FiconModel::cmd_iu(const uint32_t* w, int bytes) {
     ox_history_[ox].push_back(index);
     if (dh) first_dh_waiting_.push_back(index);
     ccws_++;
+
+    // A FIRST command that reaches its slice while the slice knows the back-end link to be
+    // down is ended with link error. At the pins that is any FIRST sent while the link is down
+    // or after its return until the slice's first record, and the delivery tap decides it.
+    Exchange& added = exchanges_[index];
+    if (!back_up_ || back_fresh_[added.slice]) add_ending(added, ST_LINK_ERROR, -1, 0);
     advance(index);
     return true;
   }
@@ -369,6 +387,9 @@ bool FiconModel::backend_record(const uint32_t* w) {
                 num(x.device));
   bool ok = type == REC_ABORT ? abort_record(index, w) : dispatch_record(index, w);
   if (ok && backend_watched_) backend_arrival(index, w);
+  // The slice made this record after it learnt of the return, and so after every FIRST command
+  // it refused.
+  back_fresh_[x.slice] = false;
   return ok;
 }
 
@@ -552,6 +573,7 @@ int FiconModel::waiting_admission(int slice) const {
 bool FiconModel::slice_op(const uint32_t* w) {
   if (!delivery_watched_) return input_error("delivery reported without watch_delivery");
   uint32_t kind = w[0] >> 28;
+  if (kind == OP_BACK_LOSS || kind == OP_BACK_UP) return slice_back_op(w);
   if (kind != OP_CMD && kind != OP_DATAHDR) return true;
   bool first = bit(w[0], 27);
   bool retry = bit(w[0], 26);
@@ -569,6 +591,20 @@ bool FiconModel::slice_op(const uint32_t* w) {
   int index = static_cast<int>(found - exchanges_.data());
   if (kind == OP_CMD) return deliver_command(x, index, k, retry, w, what);
   return deliver_datahdr(x, k & 0xFFF, w, what);
+}
+
+// The slice ends every exchange it holds at its back-end loss op, so each one admitted and
+// without a status is sealed here. It ends every FIRST command admitted after it until the
+// return op.
+bool FiconModel::slice_back_op(const uint32_t* w) {
+  int slice = (w[0] >> 10) & 0x3;
+  bool loss = (w[0] >> 28) == OP_BACK_LOSS;
+  if (slice >= sizes_.slices) return fail("back-end link op for slice " + num(slice));
+  slice_back_down_[slice] = loss;
+  if (!loss) return true;
+  for (Exchange& x : exchanges_)
+    if (x.slice == slice && x.admitted && !x.status_seen) back_seal(x);
+  return true;
 }
 
 bool FiconModel::deliver_first(const uint32_t* w, const std::string& what) {
@@ -614,6 +650,7 @@ bool FiconModel::deliver_first(const uint32_t* w, const std::string& what) {
     return fail(what + ": CCW word " + hex(w[3]) + " or buffer " + hex(w[4]) +
                 " differs from the FIRST command");
   x.admitted = true;
+  if (slice_back_down_[slice]) back_seal(x);
   return deliver_command(x, index, 0, false, w, what);
 }
 
@@ -1053,7 +1090,9 @@ void FiconModel::front_link(bool up) {
 
 void FiconModel::back_link(bool up) {
   if (up) {
+    if (back_up_) return;
     back_up_ = true;
+    back_fresh_.assign(sizes_.slices, true);
     return;
   }
   if (!back_up_) return;
@@ -1070,12 +1109,15 @@ void FiconModel::back_link(bool up) {
     x.dispatch_after_status = false;
     x.error_hold = false;
     x.retry_holds = 0;
+    // With the delivery tap the slice's loss op seals the exchanges it holds. Without it every
+    // exchange is sealed here but one that may wait in the park, which can be admitted after
+    // the return and run.
     if (!x.status_seen) {
-      add_ending(x, ST_LINK_ERROR, -1, 0);
-      if (x.outstanding > 0) {
-        x.back_lost = true;
-        x.sealed = true;
-      }
+      bool parked = x.floating && !x.engine_seen;
+      if (delivery_watched_ || (parked && x.outstanding == 0))
+        add_ending(x, ST_LINK_ERROR, -1, 0);
+      else
+        back_seal(x);
     }
     if (x.outstanding > 0) {
       for (Ccw& c : x.ccws) c.outstanding = 0;

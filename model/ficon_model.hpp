@@ -18,7 +18,7 @@ constexpr uint32_t ST_GOOD = 0x0, ST_UNIT_CHECK = 0x1, ST_BUSY = 0x2, ST_LINK_ER
 constexpr uint32_t REC_DISPATCH = 0x1, REC_ABORT = 0x2;
 constexpr uint32_t CPL_TYPE = 0x1;
 constexpr uint32_t CS_OK = 0x0, CS_ERROR = 0x1, CS_RETRY = 0x2, CS_ABORTED = 0x3;
-constexpr uint32_t OP_CMD = 0x1, OP_DATAHDR = 0x2;
+constexpr uint32_t OP_CMD = 0x1, OP_DATAHDR = 0x2, OP_BACK_LOSS = 0x7, OP_BACK_UP = 0x8;
 constexpr int IUF_FIRST = 24, IUF_RETRY = 25, RECF_RETRY = 24;
 constexpr int CCWF_CC = 22, CCWF_DH = 18;
 constexpr uint32_t RXID_NONE = 0xFFFF;
@@ -126,7 +126,7 @@ class FiconModel {
     std::vector<Ending> endings;
     bool sealed = false;       // ended at a back-end loss, no new endings
     bool front_lost = false;   // open at a front loss: LINK_ERROR only
-    bool back_lost = false;    // had records at the back-end when that link was lost
+    bool back_lost = false;    // open at a back-end loss or admitted while it lasted
     bool status_seen = false;
     uint32_t status_code = 0;
     long long status_serial = 0;  // outbound IUs seen up to its status
@@ -195,6 +195,7 @@ class FiconModel {
   bool holds_window(const Exchange& x) const;
   void add_ending(Exchange& x, uint32_t code, int k, uint32_t sense);
   void update_holding(Exchange& x);
+  void back_seal(Exchange& x);
   void ready_for_dispatch(Exchange& x);
   int occupancy_bound(int slice) const;
   void advance(int index);
@@ -203,6 +204,7 @@ class FiconModel {
   bool backend_held(const BackendDevice& device, const BackendEntry& entry) const;
   int waiting_admission(int slice) const;
   bool deliver_first(const uint32_t* w, const std::string& what);
+  bool slice_back_op(const uint32_t* w);
   bool deliver_command(Exchange& x, int index, int k, bool retry, const uint32_t* w, const std::string& what);
   bool deliver_datahdr(Exchange& x, int k12, const uint32_t* w, const std::string& what);
   void backend_arrival(int index, const uint32_t* w);
@@ -239,6 +241,8 @@ class FiconModel {
   bool front_up_ = true;
   bool back_up_ = true;
   int back_epoch_ = 0;
+  std::vector<bool> back_fresh_;                   // per slice: back-end up, no record of the slice since
+  std::vector<bool> slice_back_down_;              // per slice: back-end loss op delivered, return op not yet
   long long outbound_serial_ = 0;
   std::string first_error_, last_error_;
   long long ccws_ = 0, dispatches_ = 0, statuses_ = 0, credits_ = 0;

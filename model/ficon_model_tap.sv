@@ -36,7 +36,8 @@ bind engine_slice ficon_model_tap #(.SLICE(SLICE)) u_model_tap (
   .slot(w_slot), .device(16'(w_device)), .k(16'(w_head_k)), .ox(w_ox)
 );
 
-// Delivery tap: each op as it enters a slice, so the model orders every device queue by delivery.
+// Delivery tap: each op as it enters a slice, so the model orders every device queue by delivery
+// and knows when each slice learns of a back-end loss and return.
 module ficon_model_op_tap #(
   parameter int SLICE = 0
 ) (
@@ -50,7 +51,8 @@ module ficon_model_op_tap #(
   initial tb_delivery_tap_present();
 
   always @(posedge clk) begin
-    if (take && (op.kind == ficon_pkg::OP_CMD || op.kind == ficon_pkg::OP_DATAHDR)) begin
+    if (take && (op.kind == ficon_pkg::OP_CMD || op.kind == ficon_pkg::OP_DATAHDR
+                 || op.kind == ficon_pkg::OP_BACK_LOSS || op.kind == ficon_pkg::OP_BACK_UP)) begin
       bit [159:0] words;
       words = '0;
       words[31:0]    = {op.kind, op.first, op.retry, op.credited, 13'b0, 2'(SLICE), op.slot};

@@ -395,9 +395,9 @@ int main(int argc, char** argv) {
       {"aborted completion without abort record",
        [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\ncpl ox=2 k=0 cs=aborted\nexpect ok\n", false, "without an abort record"); }},
       {"sequence may jump after a back-end loss",
-       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\nback down\nback up\ndispatch ox=2 k=0 rx=1 seq=9\ncpl ox=2 k=0 cs=ok\nstatus ox=2 st=good\nexpect ok\n", true, "ok"); }},
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\nback down\nback up\nstatus ox=2 st=link_error rx=1\ncmd ox=3 dev=8 k=0 first\ndispatch ox=3 k=0 rx=2 seq=9\ncpl ox=3 k=0 cs=ok\nstatus ox=3 st=good\nexpect ok\n", true, "ok"); }},
       {"sequence may not go back after a back-end loss",
-       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ncmd ox=3 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\ncpl ox=2 k=0 cs=ok\nback down\nback up\ndispatch ox=3 k=0 rx=2 seq=0\nexpect ok\n", false, "word 5"); }},
+       [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1\ncpl ox=2 k=0 cs=ok\nstatus ox=2 st=good\nback down\nback up\ncmd ox=3 dev=8 k=0 first\ndispatch ox=3 k=0 rx=2 seq=0\nexpect ok\n", false, "word 5"); }},
 
       {"record word 1 device", [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1 dev=12\nexpect ok\n", false, "word 1 device 12, expected 8"); }},
       {"record word 0 reserved", [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first\ndispatch ox=2 k=0 rx=1 flags=2\nexpect ok\n", false, "word 0 reserved"); }},

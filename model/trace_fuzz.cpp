@@ -58,6 +58,7 @@ class Fuzz {
     bool retry_pending = false;
     bool hold_possible = false;  // a CS_RETRY or CS_ERROR the back-end may still hold for
     bool marked = false;
+    bool back_marked = false;    // ended at a back-end loss, status held until the return
     int last_k = 0;
   };
 
@@ -69,7 +70,8 @@ class Fuzz {
   void deliver(int rx);
   void tap(uint32_t kind, bool first, bool retry, int rx, const EngineExchange& x, int k, uint32_t word3,
            uint32_t buffer);
-  void end_exchange(int rx, uint32_t code, int k, uint32_t sense);
+  void end_exchange(int rx, uint32_t code, int k, uint32_t sense, bool quiet = false);
+  void tap_back(uint32_t kind);
   void try_free(int rx);
   void front_down();
   void front_up();
@@ -258,11 +260,29 @@ void Fuzz::admit(int slice, const Iu& first) {
   x.open = true;
   x.ox = first.w[1] >> 16;
   x.device = first.w[2] >> 16;
+
+  // The slice ends a first command at once while the back-end link is down
+  if (!back_up_) {
+    tap(OP_CMD, true, false, rx, x, 0, first.w[3], first.w[4]);
+    x.ended = true;
+    send_status(x.ox, static_cast<uint32_t>(rx), ST_LINK_ERROR, 0, 0, x.device);
+    return;
+  }
   x.commands[0] = first;
   deliver(rx);
   if ((first.w[3] >> CCWF_CC) & 1) {
     x.window_wait = true;
     window_wait_[slice].push_back(rx);
+  }
+}
+
+// Back-end loss and return ops at every slice's op input
+void Fuzz::tap_back(uint32_t kind) {
+  if (!config_.watch_delivery) return;
+  for (int slice = 0; slice < SLICES; ++slice) {
+    uint32_t w[5] = {kind << 28 | static_cast<uint32_t>(slice) << 10, 0, 0, 0, 0};
+    log("deliverw", w, 5, 0);
+    check(model_.slice_op(w), "delivery");
   }
 }
 
@@ -386,10 +406,10 @@ void Fuzz::send_status(uint16_t ox, uint32_t rx, uint32_t code, int k, uint32_t 
   if (front_up_) outbound_.push_back(iu);
 }
 
-void Fuzz::end_exchange(int rx, uint32_t code, int k, uint32_t sense) {
+void Fuzz::end_exchange(int rx, uint32_t code, int k, uint32_t sense, bool quiet) {
   EngineExchange& x = slot_[rx];
   x.ended = true;
-  send_status(x.ox, static_cast<uint32_t>(rx), code, k, sense, x.device);
+  if (!quiet) send_status(x.ox, static_cast<uint32_t>(rx), code, k, sense, x.device);
 
   // Free the queued CCWs and the window
   std::deque<Entry>& queue = queue_[x.device];
@@ -510,6 +530,7 @@ void Fuzz::front_up() {
     EngineExchange& x = s.second;
     if (!x.open || !x.marked) continue;
     x.marked = false;
+    x.back_marked = false;
     if (x.ended) {
       x.acked = false;
       send_status(x.ox, static_cast<uint32_t>(s.first), ST_LINK_ERROR, x.last_k, 0, x.device);
@@ -532,22 +553,34 @@ void Fuzz::back_down() {
   device_records_.clear();
   held_exchange_.clear();
   held_device_.clear();
-  // An exchange waiting for a retried CCW ends too, because the back-end forgot its hold
+  // Every open exchange ends, its link error held until the link returns
+  tap_back(OP_BACK_LOSS);
   for (auto& s : slot_) {
     EngineExchange& x = s.second;
-    bool lost = x.backend > 0 || x.hold_possible;
     x.hold_possible = false;
-    if (!x.open || !lost) continue;
+    if (!x.open) continue;
     x.backend = 0;
-    if (!x.ended) end_exchange(s.first, ST_LINK_ERROR, x.last_k, 0);
+    if (!x.ended) {
+      end_exchange(s.first, ST_LINK_ERROR, x.last_k, 0, true);
+      x.back_marked = true;
+    }
     try_free(s.first);
   }
 }
 
+// With the front link down the front return sends the held link errors instead
 void Fuzz::back_up() {
   note("back up");
   model_.back_link(true);
   back_up_ = true;
+  tap_back(OP_BACK_UP);
+  if (!front_up_) return;
+  for (auto& s : slot_) {
+    EngineExchange& x = s.second;
+    if (!x.open || !x.back_marked) continue;
+    x.back_marked = false;
+    send_status(x.ox, static_cast<uint32_t>(s.first), ST_LINK_ERROR, x.last_k, 0, x.device);
+  }
 }
 
 // CHANNEL

@@ -85,7 +85,7 @@ An exchange ends early through an abort IU, a `CS_ERROR` completion, a link loss
 - No dispatch may follow the exchange's abort record, because both use the back-end link and the abort record is sent behind the dispatches.
 - A dispatch seen after an early ending status is accepted only if an abort record follows it before the end of the test. A record can wait behind back-end XOFF while the status leaves on the front link, so the status can overtake it.
 - A dispatch after `ST_GOOD` is refused at once.
-- No dispatch may follow a back-end link loss that found CCWs of the exchange at the back-end.
+- No dispatch may follow a back-end link loss for an exchange open at it, or for one whose FIRST command reached its slice while the slice knew the link to be down (below).
 
 An abort record is accepted only for an exchange that has ended early and has had at least one CCW dispatched, once per exchange. At the end of the test an exchange that ended early must have had its abort record if it still has CCWs at the back-end, or if the back-end holds for it after a `CS_ERROR` completion or a `CS_RETRY` completion whose re-sent CCW was not dispatched. A back-end link loss clears those holds. A completion must name a CCW that is dispatched and not yet completed, and `CS_ABORTED` is accepted only after the abort record.
 
@@ -133,13 +133,15 @@ Each trigger allows one ending:
 | first `CS_ERROR` | `ST_UNIT_CHECK` | its k | its sense |
 | abort IU | `ST_ABORTED` | bounded | 0 |
 | second retried command while one is pending, or a re-sent command no `IU_RETRY` asked for | `ST_PROTOCOL` | k of that command | 0 |
-| back-end link loss, or a CCW made ready while the back-end link was down | `ST_LINK_ERROR` | bounded | 0 |
+| back-end link loss while the exchange is open, a CCW made ready while the back-end link was down, or a FIRST command sent before a slice's first record after the return | `ST_LINK_ERROR` | bounded | 0 |
 | front link loss while the exchange is open | `ST_LINK_ERROR`, and nothing else | bounded | 0 |
 | the slice's slots and park possibly full | `ST_BUSY`, RX_ID 16'hFFFF | 0 | 0 |
 
 A CCW is made ready when it is delivered (with its data header if DH is set) or re-sent after `IU_RETRY`. The engine learns of a back-end loss up to `LINK_LOSS_LIMIT` register clocks after the far end resets, and meanwhile it can dispatch a ready CCW into the dead link. That record never reaches the pins, and the engine then ends the exchange with link error, so the model allows `ST_LINK_ERROR` for every exchange with a CCW made ready between `fm_back_link(h, 0)` and `fm_back_link(h, 1)`. It also waives the credit bound of such an exchange, because the lost dispatch raised L. An exchange whose CCWs were all made ready before the loss or after the link returned gets no link error from this rule.
 
-The status must match one of the triggers seen so far, since triggers on the two links race. "Bounded" means any index from 0 up to the highest CCW completed with `CS_OK` (0 when none), because the engine may not have received the latest completions yet. If a back-end link loss found CCWs of the exchange at the back-end, triggers seen after the loss are ignored.
+The engine ends every exchange it holds at a back-end loss, and every FIRST command that reaches its slice while the slice knows the link to be down, with `ST_LINK_ERROR`. Such an exchange is sealed: triggers seen after the loss are ignored, so it gets `ST_LINK_ERROR` or the ending of a trigger seen before, and none of its CCWs may be dispatched afterwards. With the delivery tap, which also reports each slice's `OP_BACK_LOSS` and `OP_BACK_UP`, the seal is exact: the loss op seals every exchange admitted to that slice without a status seen, and a FIRST command delivered between the two ops is sealed at delivery. Without the tap, `fm_back_link(h, 0)` seals every exchange without a status but one that may still be parked, and a FIRST command sent while the link is down, or after its return until the first record of its slice reaches the pins, may get `ST_LINK_ERROR`. A record of a slice shows that the slice has taken its return op.
+
+The status must match one of the triggers seen so far, since triggers on the two links race. "Bounded" means any index from 0 up to the highest CCW completed with `CS_OK` (0 when none), because the engine may not have received the latest completions yet.
 
 Every exchange gets exactly one status, with two exceptions:
 
@@ -165,7 +167,7 @@ Three gaps in the specification showed up in the random runs below. The model is
 
 - A command or control IU is dropped when its OX_ID is not that of the exchange in the slot, and the acknowledgement of a final status reaches the slice behind every IU received before it. Otherwise an IU sent before the channel saw the status (a stale abort, command or data header) can reach the next exchange of the slot, because the acknowledgement overtakes it and frees the slot. The data header carries no OX_ID, so only the ordering protects it.
 - An exchange that ends early after a `CS_RETRY` or `CS_ERROR` gets an abort record even with nothing left at the back-end. In the tape image nothing else releases the device hold.
-- A back-end link loss also ends, with link error, an exchange that is waiting for a retried CCW. The back-end forgets its hold in the reset, so the exchange's later CCWs would run before the retried one, and the model then refuses the good status.
+- A back-end link loss also ends, with link error, an exchange that is waiting for a retried CCW. The back-end forgets its hold in the reset, so the exchange's later CCWs would run before the retried one, and the model then refuses the good status. The specification now ends every open exchange at a back-end loss, which covers this case.
 
 ## Limits
 
@@ -175,7 +177,8 @@ The model has no clock, so it misses these faults:
 - A wrong busy status while up to 64 ended exchanges of the slice were in fact freed.
 - Without the delivery tap, a parked CCW 0 dispatched behind a CCW of its device that was delivered after its FIRST command arrived, since the model does not know when the exchange left the park.
 - A missing abort record when the back-end completed every CCW of the exchange anyway.
-- After a back-end link loss, any exchange open at the loss, or with a CCW made ready while the link was down, may end with link error, and its queued CCWs may be skipped on the device.
+- After a back-end link loss, an exchange that ended by a trigger seen before the loss may end that way instead of with link error, and without the delivery tap a FIRST command near the return may end either way.
+- A credit or retry IU of an exchange sealed by a back-end loss, since one made before the slice's sweep can reach the pins late.
 - The back-end's hold and execution order, when the back-end is not watched.
 
 The busy bound can also err the other way. The 64 must cover exchanges that ended early while their last records or completions were still on the back-end link, besides unacknowledged statuses, or the model refuses a correct busy status. The random runs never needed more than 3. The engine breaks that bound under sustained full load, because it releases acknowledgements to the slices only at a clock in which the classifier holds no IU. In the uniform mix at full load hundreds of acknowledged statuses per slice waited (355 per slice after 0.9 ms), so a slice runs out of slots after a few milliseconds and parks its FIRST commands while the bound still counts under 1,024. Without the delivery tap the model then orders a parked CCW 0 by its arrival and refuses the legal dispatches that pass it, and it can refuse a correct busy status. The top-level testbench therefore always watches delivery.
@@ -274,7 +277,7 @@ trace_fuzz.cpp emulates the engine, the channel and the back-end as the specific
 | 40, 40 | disk, tape | out-of-order IUs, retries, errors, aborts |
 | 20 | disk | IUs in order |
 | 40, 40 | disk, tape | 3 slots and 2 park places per slice, so about 40% of exchanges are refused busy and others are parked |
-| 40, 40 | disk, tape (tape also with the small slots) | 10 to 35 front and back-end link losses a run, parked exchanges ended with RX_ID 16'hFFFF |
+| 40, 40 | disk, tape (tape also with the small slots) | 10 to 35 front and back-end link losses a run, parked exchanges ended with RX_ID 16'hFFFF, every exchange in a slot ended at a back-end loss and FIRST commands of the outage ended at once |
 | 40, 40, 40 | disk; tape with the small slots; disk with the small slots and link losses | the emulated classifier reports every op it delivers, and the model checks delivered order |
 
 A planted fault in the emulated engine, one dispatch taken from the second place of a device queue, is caught in all 10 runs that try it, and again in 10 runs with the delivery tap, where it is refused against delivered order. A planted fault in the emulated back-end, one record run while its device or exchange holds it, is caught in all 20 runs that try it (10 each variant). A failing run is written to build/model/fuzz-<variant>-<seed>.scn as raw events, and the runner replays it with the same refusal.
@@ -286,9 +289,9 @@ A planted fault in the emulated engine, one dispatch taken from the second place
 | Run | Result |
 |---|---|
 | Unit tests (build/model/test_model), random runs included | 93 passed, 0 failed |
-| Scenarios | 95 passed, 0 failed (31 expect ok, 64 expect a violation) |
+| Scenarios | 99 passed, 0 failed (32 expect ok, 67 expect a violation) |
 
-These counts are from `make refmodel-test` with the delivery checks, on top of acd4497. At c5dedad, before them, there were 89 unit tests and 83 scenarios.
+These counts are from `make refmodel-test` with the back-end loss rule of the specification, which ends every open exchange, on top of f1ce57b. Its three new bad scenarios (bad_back_loss_queued, bad_back_loss_first, bad_back_loss_abort) were accepted by the model before the change, which failed each of them. Two scenarios of the old rule, back_loss and bad_back_loss_opened, and two unit tests of the record sequence after a loss now open their exchange after the return. Before, with the delivery checks on top of acd4497, there were 93 unit tests and 95 scenarios, and at c5dedad 89 and 83.
 
 Each `expect violation` scenario is a bad input for one check and was seen to fail that check. The unit tests add bad inputs for the remaining checks. With the chain-order check removed from a copy of the model, the runner failed bad_chain_order.scn. An empty case list, an unreadable file and a line that does not parse each fail the run.
 
