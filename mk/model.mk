@@ -5,6 +5,7 @@ MODEL_RUN  = MODEL_DIR=$(MURPHI_DIR) bash $(MURPHI)/check.sh
 
 MODEL_QUIET  := RETRIES=0 ERRORS=0 ABORTS=0 FRONT_LOSSES=0 BACK_LOSSES=0
 MODEL_ADMISSION  := EXCHANGES=3 SLOTS=1 LENGTH0=2 LENGTH1=2 LENGTH2=1 MAXLENGTH=2
+MODEL_SHORT      := LENGTH0=2 LENGTH1=1 MAXLENGTH=2
 
 .PHONY: model model-tool
 model: model-tool
@@ -17,6 +18,7 @@ model: model-tool
 	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-abort pass TAPE=$$tape $(MODEL_QUIET) ABORTS=1 || failed=$$((failed + 1)); \
 	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-front-loss pass TAPE=$$tape $(MODEL_QUIET) FRONT_LOSSES=1 || failed=$$((failed + 1)); \
 	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-back-loss pass TAPE=$$tape $(MODEL_QUIET) RETRIES=1 BACK_LOSSES=1 || failed=$$((failed + 1)); \
+	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-both-losses pass TAPE=$$tape $(MODEL_SHORT) $(MODEL_QUIET) FRONT_LOSSES=1 BACK_LOSSES=1 || failed=$$((failed + 1)); \
 	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-admission pass TAPE=$$tape $(MODEL_ADMISSION) $(MODEL_QUIET) ERRORS=1 FRONT_LOSSES=1 || failed=$$((failed + 1)); \
 	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-admission-abort pass TAPE=$$tape $(MODEL_ADMISSION) $(MODEL_QUIET) ABORTS=1 || failed=$$((failed + 1)); \
 	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-admission-retry pass TAPE=$$tape $(MODEL_ADMISSION) $(MODEL_QUIET) RETRIES=1 BACK_LOSSES=1 || failed=$$((failed + 1)); \
@@ -34,7 +36,14 @@ model: model-tool
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-window "IU with the wrong credit window" \
 	  $(MODEL_ADMISSION) $(MODEL_QUIET) WINDOW_TO_DISPATCH=false || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-back-loss "back-end executes an exchange out of chain order" \
-	  $(MODEL_QUIET) RETRIES=1 BACK_LOSSES=1 LOSS_ENDS_HELD=false || failed=$$((failed + 1)); \
+	  $(MODEL_QUIET) RETRIES=1 BACK_LOSSES=1 LOSS_ENDS_HELD=false BACK_LOSS_ENDS_ALL=false BACK_RULE_CHECKED=false \
+	  || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-back-all "CCW dispatched for an exchange of a back-end outage" \
+	  $(MODEL_QUIET) RETRIES=1 BACK_LOSSES=1 BACK_LOSS_ENDS_ALL=false || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-back-refuse "CCW dispatched for an exchange of a back-end outage" \
+	  $(MODEL_QUIET) RETRIES=1 BACK_LOSSES=1 BACK_REFUSE=false || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-back-quiet "link error of a back-end loss sent before the link returned" \
+	  $(MODEL_QUIET) RETRIES=1 BACK_LOSSES=1 QUIET_BACK_MARKED=false || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-slot-free "completion for a free slot" \
 	  $(MODEL_ADMISSION) $(MODEL_QUIET) FRONT_LOSSES=1 's/slots\[s\]\.backend = 0 & !slots/!slots/' || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-park "exchanges admitted out of arrival order" \

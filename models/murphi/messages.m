@@ -22,6 +22,10 @@ const
   ABORT_ON_HOLD: true;          -- abort record also when the back-end may hold for the exchange
   WINDOW_TO_DISPATCH: true;     -- a window is kept until its chain end is dispatched
   LOSS_ENDS_HELD: true;         -- a back-end loss also ends an exchange with a retry pending
+  BACK_LOSS_ENDS_ALL: true;     -- a back-end loss ends every open exchange
+  BACK_REFUSE: true;            -- a first command during a back-end outage is ended at once
+  QUIET_BACK_MARKED: true;      -- the link error of a back-end loss waits for the link's return
+  BACK_RULE_CHECKED: true;      -- ghost checks of the back-end loss rule
   QUIET_MARKED: true;           -- a marked exchange sends nothing until the sweep reaches it
 
 -- SIZES
@@ -136,6 +140,7 @@ type
     acked: boolean;
     abort_pending: boolean;
     marked: boolean;            -- open at a front loss, ended by the sweep after the link returns
+    back_marked: boolean;       -- ended at a back-end loss, status held until the link returns
   end;
 
   ChannelContext: record
@@ -157,6 +162,8 @@ type
     executed: CcwOrNone;        -- CCWs completed with CS_OK at the back-end
     sequence: array [Ccw] of Sequence;
     arrival: Arrival;           -- order in which its FIRST reached the classifier
+    back_lost: boolean;         -- open at a back-end loss
+    back_started: boolean;      -- admitted while the back-end link was down
   end;
 
 var
@@ -500,10 +507,12 @@ begin
   slots[s].acked := false;
   slots[s].abort_pending := false;
   slots[s].marked := false;
+  slots[s].back_marked := false;
   ghost[iu.ox].sequence[0] := delivered_sequence;
   delivered_sequence := delivered_sequence + 1;
   queue_push(s, 0, true, false, false);
   if !slots[s].chain_end then want_window(s); endif;
+  if BACK_REFUSE & !back_up then end_exchange(s, ST_LINK_ERROR); endif;
 end;
 
 procedure try_free(s: SlotId);
@@ -613,6 +622,7 @@ begin
   if park_count = 0 then
     for s: SlotId do
       if !placed & slots[s].state = SL_FREE then
+        if !back_up then ghost[iu.ox].back_started := true; endif;
         open_slot(s, iu);
         placed := true;
       endif;
@@ -734,6 +744,8 @@ begin
     ghost[x].executed := 0;
     undefine ghost[x].sequence;
     undefine ghost[x].arrival;
+    ghost[x].back_lost := false;
+    ghost[x].back_started := false;
     sweep[x] := false;
   endfor;
 
@@ -891,6 +903,11 @@ begin
     channel[x].rx := iu.rx;
     if !channel[x].aborting then channel[x].retry_k := iu.value; endif;
   case OUT_STATUS:
+    if BACK_RULE_CHECKED & (ghost[x].back_lost | ghost[x].back_started) & channel[x].state = CH_OPEN then
+      assert iu.status = ST_LINK_ERROR "exchange of a back-end outage ended without link error";
+      assert !ghost[x].back_lost | back_up | front_losses_left < FRONT_LOSSES
+        "link error of a back-end loss sent before the link returned";
+    endif;
     if channel[x].state = CH_OPEN then
       if iu.status = ST_GOOD then
         for k: Ccw do
@@ -991,6 +1008,8 @@ begin
   e := queue[0];
   queue_remove(0);
   x := e.ox;
+  assert !BACK_RULE_CHECKED | !(ghost[x].back_lost | ghost[x].back_started)
+    "CCW dispatched for an exchange of a back-end outage";
   slots[e.slot].queued := slots[e.slot].queued - 1;
   slots[e.slot].backend := slots[e.slot].backend + 1;
   if e.retry then
@@ -1036,7 +1055,7 @@ ruleset s: SlotId do
 
   rule "slice sends ending status"
     slots[s].state = SL_ENDED & slots[s].status_pending & (QUIET_MARKED -> !slots[s].marked)
-    & front_up & front_out_count < LINKQ
+    & (QUIET_BACK_MARKED -> !slots[s].back_marked) & front_up & front_out_count < LINKQ
   ==>
   begin
     push_out(OUT_STATUS, slots[s].ox, s, 0, slots[s].status, NONE_WINDOW);
@@ -1237,6 +1256,7 @@ ruleset s: SlotId do
       slots[s].status_sent := false;
     endif;
     slots[s].marked := false;
+    slots[s].back_marked := false;
   end;
 endruleset;
 
@@ -1258,8 +1278,15 @@ begin
   endfor;
 
   for s: SlotId do
+    if slots[s].state = SL_OPEN then ghost[slots[s].ox].back_lost := true; endif;
+  endfor;
+
+  for s: SlotId do
     if slots[s].state != SL_FREE then
-      if slots[s].state = SL_OPEN & (slots[s].backend > 0 | (LOSS_ENDS_HELD & slots[s].hold)) then
+      if slots[s].state = SL_OPEN & BACK_LOSS_ENDS_ALL then
+        end_exchange(s, ST_LINK_ERROR);
+        slots[s].back_marked := true;
+      elsif slots[s].state = SL_OPEN & (slots[s].backend > 0 | (LOSS_ENDS_HELD & slots[s].hold)) then
         end_exchange(s, ST_LINK_ERROR);
       endif;
       slots[s].backend := 0;
@@ -1277,6 +1304,17 @@ rule "back-end link up"
 begin
   back_up := true;
 end;
+
+-- The return sweep after a back-end loss releases the held link errors one slot at a time. While
+-- a front loss is pending the sweep of the front link does it instead.
+ruleset s: SlotId do
+  rule "back-end return sweep reaches a marked slot"
+    back_up & front_up & slots[s].state != SL_FREE & slots[s].back_marked & !slots[s].marked
+  ==>
+  begin
+    slots[s].back_marked := false;
+  end;
+endruleset;
 
 
 -- PROPERTIES
