@@ -96,7 +96,7 @@ module engine_slice
   } kind_e;
 
   typedef enum logic [1:0] {
-    SW_FRONT_LOSS, SW_FRONT_UP, SW_BACK_LOSS
+    SW_FRONT_LOSS, SW_FRONT_UP, SW_BACK_LOSS, SW_BACK_UP
   } sweep_e;
 
   typedef struct packed {
@@ -247,6 +247,8 @@ module engine_slice
   sweep_e      sweep_kind;
   logic [SLOT_W-1:0] sweep_index;
   logic        sweep_turn;
+  logic        sweep_shared;    // a return sweep, which shares the op port with traffic
+  logic        front_down;      // front loss taken, its return not yet
 
   // STAGE REGISTERS
   pipe_t s1, s2, s3, s4, s5, m, x, w;
@@ -300,20 +302,23 @@ module engine_slice
   sweep_e op_sweep;
 
   assign op_is_loss = op_in.kind == OP_FRONT_LOSS || op_in.kind == OP_FRONT_UP
+                   || op_in.kind == OP_BACK_UP
                    || op_in.kind == OP_BACK_LOSS;
 
   always_comb
     case (op_in.kind)
       OP_FRONT_LOSS: op_sweep = SW_FRONT_LOSS;
       OP_FRONT_UP:   op_sweep = SW_FRONT_UP;
+      OP_BACK_UP:    op_sweep = SW_BACK_UP;
       default:       op_sweep = SW_BACK_LOSS;
     endcase
 
-  // The sweep after a front link returns shares the op port with traffic, taking
-  // every other clock when both wait. A loss or back-end sweep still holds the op
-  // port, which costs nothing because its link is down for the whole sweep, and
-  // a new loss waits for the sweep in progress.
-  assign op_waits = sweep_active && (sweep_kind != SW_FRONT_UP || op_is_loss);
+  // The sweeps after a link returns share the op port with traffic, taking every
+  // other clock when both wait. A loss sweep still holds the op port, which costs
+  // nothing because its link is down for the whole sweep, and a new loss or
+  // return waits for the sweep in progress.
+  assign sweep_shared = sweep_kind == SW_FRONT_UP || sweep_kind == SW_BACK_UP;
+  assign op_waits     = sweep_active && (!sweep_shared || op_is_loss);
 
   always_comb begin
     go_win   = 1'b0;
@@ -327,7 +332,7 @@ module engine_slice
       else if (cpl_in_valid) go_cpl = 1'b1;
       else if (kick_valid) go_kick = 1'b1;
       else if (ready_out_valid && room_pop && !(sweep_active && sweep_kind == SW_BACK_LOSS)) go_pop = 1'b1;
-      else if (sweep_active && (room_sweep || sweep_kind != SW_FRONT_UP) && (sweep_turn || !op_in_valid || op_waits))
+      else if (sweep_active && (room_sweep || !sweep_shared) && (sweep_turn || !op_in_valid || op_waits))
         go_sweep = 1'b1;
       else if (op_in_valid && !op_waits) go_op = 1'b1;
     end
@@ -349,15 +354,20 @@ module engine_slice
   assign ready_take  = go_pop;
   assign op_in_take  = go_op;
 
+  // A back-end return while the front link is down starts no sweep. The front
+  // return sweep then sends the held link errors with those of the front loss.
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_active <= 1'b0;
       sweep_kind   <= SW_FRONT_LOSS;
       sweep_index  <= '0;
       sweep_turn   <= 1'b0;
+      front_down   <= 1'b0;
     end else begin
       sweep_turn <= !sweep_turn;
-      if (go_op && op_is_loss) begin
+      if (go_op && op_in.kind == OP_FRONT_LOSS) front_down <= 1'b1;
+      if (go_op && op_in.kind == OP_FRONT_UP) front_down <= 1'b0;
+      if (go_op && op_is_loss && !(op_in.kind == OP_BACK_UP && front_down)) begin
         sweep_active <= 1'b1;
         sweep_kind   <= op_sweep;
         sweep_index  <= '0;
@@ -431,6 +441,7 @@ module engine_slice
       case (picked_op.kind)
         OP_FRONT_LOSS: issue.sweep = SW_FRONT_LOSS;
         OP_FRONT_UP:   issue.sweep = SW_FRONT_UP;
+        OP_BACK_UP:    issue.sweep = SW_BACK_UP;
         default:       issue.sweep = SW_BACK_LOSS;
       endcase
       issue.slot   = picked_op.slot;
@@ -684,7 +695,7 @@ module engine_slice
   // Operation kinds are decoded in M as well.
   typedef struct packed {
     logic cmd, first, retry, credited, dh, pop, cpl, ack, control, win, sweep, loss, kick;
-    logic first_fields, mark, up, back, back_loss;
+    logic first_fields, mark, up, back, back_loss, back_up;
   } kinds_t;
 
   kinds_t x_is;
@@ -743,9 +754,10 @@ module engine_slice
     x_is.kick         <= m.valid && m.kind == K_KICK;
     x_is.first_fields <= m.dev_ok && m.k == '0;
     x_is.mark         <= m.valid && m.kind == K_SWEEP && m.sweep == SW_FRONT_LOSS;
-    x_is.up           <= m.valid && m.kind == K_SWEEP && m.sweep == SW_FRONT_UP;
+    x_is.up           <= m.valid && m.kind == K_SWEEP && (m.sweep == SW_FRONT_UP || m.sweep == SW_BACK_UP);
     x_is.back         <= m.valid && m.kind == K_SWEEP && m.sweep == SW_BACK_LOSS;
     x_is.back_loss    <= m.valid && m.kind == K_LOSS && m.sweep == SW_BACK_LOSS;
+    x_is.back_up      <= m.valid && m.kind == K_LOSS && m.sweep == SW_BACK_UP;
   end
 
   always_ff @(posedge clk) begin
@@ -919,8 +931,20 @@ module engine_slice
   assign cc          = x.ccw[CCWF_CC];
   assign dh          = x.ccw[CCWF_DH];
 
+  // BACK-END OUTAGE
+  // Set and cleared by the loss and return ops in X, so the commands behind each op
+  // see it in delivered order. A first command delivered while it is set ends at
+  // once with ST_LINK_ERROR, because every exchange of the outage ends that way and
+  // its CCW would otherwise wait for the link with the later traffic behind it.
+  logic back_down;
+
+  always_ff @(posedge clk)
+    if (rst) back_down <= 1'b0;
+    else if (x_is.back_loss) back_down <= 1'b1;
+    else if (x_is.back_up) back_down <= 1'b0;
+
   // DECISIONS
-  logic first_ok, retry_go, retry_ok, retry_bad, credited_go, credited_ok, no_entry;
+  logic first_go, first_ok, first_refused, retry_go, retry_ok, retry_bad, credited_go, credited_ok, no_entry;
   logic append, enqueue, dh_ok, dh_at_head;
   logic pop_live, replay, pop_take, dispatch, first_dispatch, credit_raise;
   logic cpl_ok, cpl_live, cs_ok, cs_retry, cs_error, good_end;
@@ -929,7 +953,9 @@ module engine_slice
   logic release_window, abort_record;
   logic [ENTRY_W-1:0] new_entry;
 
-  assign first_ok    = is_first && !em.open && x_is.first_fields;
+  assign first_go      = is_first && !em.open && x_is.first_fields;
+  assign first_ok      = first_go && !back_down;
+  assign first_refused = first_go && back_down;
   assign retry_go    = is_retry && usable && id_ok;
   assign retry_ok    = retry_go && em.retry_asked && !em.retry_pending;
   assign retry_bad   = retry_go && !(em.retry_asked && !em.retry_pending);
@@ -961,7 +987,7 @@ module engine_slice
 
   assign sweep_mark = x_is.mark && em.open && !(em.ended && em.acked);
   assign sweep_up   = x_is.up && em.open && em.marked;
-  assign sweep_back = x_is.back && em.open && (!backend_zero || em.hold);
+  assign sweep_back = x_is.back && em.open;
   assign ack_ok     = is_ack && em.open && em.ended;
   assign abort_ok   = is_abort && usable && ox_ok;
   assign win_ok     = is_win && usable && em.win_wait;
@@ -1056,13 +1082,21 @@ module engine_slice
     end
     if (release_window) ne.win_held = 1'b0;
 
-    if (sweep_mark) ne.marked = 1'b1;
+    if (sweep_mark || (sweep_back && !em.ended)) ne.marked = 1'b1;
     if (sweep_up) ne.marked = 1'b0;
     if (ack_ok) ne.acked = 1'b1;
     if (good_end || early_end) ne.ended = 1'b1;
     if (early_end || resend_link) ne.acked = 1'b0;
     if (abort_record) ne.hold = 1'b0;
     if (slot_freed) ne.open = 1'b0;
+
+    if (first_refused) begin
+      ne        = '0;
+      ne.open   = 1'b1;
+      ne.ended  = 1'b1;
+      ne.ox_id  = x.ox_id;
+      ne.device = 9'(x.dev_ix);
+    end
   end
 
   // NEW DEVICE WORD
@@ -1182,7 +1216,7 @@ module engine_slice
     logic enqueue, dh_ok, dispatch, head_retry, cpl_ok, cpl_live, cs_ok, cs_retry, cs_error;
     logic credit_raise, win_ok, good_end, early_end, end_protocol, end_check, abort_ok;
     logic resend_link, abort_record, slot_freed, replay, discard, no_entry, dropped;
-    logic release_window, window_return, first_out, quiet;
+    logic release_window, window_return, first_out, quiet, refused;
   } decision_t;
 
   decision_t          wd;
@@ -1226,7 +1260,7 @@ module engine_slice
       w_wait_push     <= first_ok && cc;
       w_make_record   <= dispatch || abort_record;
       w_event_due     <= credit_raise || win_ok || (cpl_live && cs_retry) || early_end || good_end
-                      || resend_link;
+                      || resend_link || first_refused;
       w_flush         <= x_is.back_loss;
       w_ecc_corrected <= ecc_corrected;
       w_ecc_uncorrectable <= ecc_uncorrectable;
@@ -1251,11 +1285,12 @@ module engine_slice
       wd.dropped        <= (is_cmd && !enqueue && !retry_bad && !no_entry) || (is_dh && !dh_ok)
                         || (is_ack && !ack_ok) || (is_abort && !abort_ok);
       wd.release_window <= release_window;
-      wd.quiet          <= em.marked && !x_is.up;
+      wd.quiet          <= (em.marked && !x_is.up && !is_first) || x_is.back;
+      wd.refused        <= first_refused;
       wd.window_return  <= release_window || (is_win && !win_ok);
     end
     wd.head_retry     <= dw.head_retry;
-    w_first           <= first_ok;
+    w_first           <= first_go;
     w_dh_set          <= first_ok || (credited_ok && dh);
     w_queued_zero     <= !first_ok && ((enqueue || pop_take) ? (x_is.pop ? queued_one : queued_full)
                                                              : queued_zero);
@@ -1284,11 +1319,11 @@ module engine_slice
     w_ready_dev       <= x.dev_ix;
     w_head_k          <= dw.head_k;
     w_limit           <= ew.limit;
-    w_last_k          <= ew.last_k;
+    w_last_k          <= is_first ? '0 : ew.last_k;
     w_sense           <= x.sense;
     w_dispatches      <= dw.dispatches;
-    w_ox              <= ew.ox_id;
-    w_device          <= device_number(ew.device);
+    w_ox              <= is_first ? x.ox_id : ew.ox_id;
+    w_device          <= device_number(is_first ? 9'(x.dev_ix) : ew.device);
     w_window_number   <= is_win ? x.window : ew.window;
     w_slot            <= x_exch_address;
     w_record_entry    <= entm;
@@ -1314,10 +1349,11 @@ module engine_slice
   assign free_slot  = w_slot;
 
   // EVENT
-  // An exchange marked at a front loss sends nothing until the sweep after the
-  // link's return reaches it. The channel has ended it already and accepts only
-  // its ST_LINK_ERROR, so an ending, credit or retry request made in between is
-  // dropped here.
+  // An exchange marked at a link loss sends nothing until the sweep after the
+  // link's return reaches it. After a front loss the channel has ended it already
+  // and accepts only its ST_LINK_ERROR, so an ending, credit or retry request made
+  // in between is dropped here. The back-end loss sweep ends and marks every open
+  // exchange in one step, and its ST_LINK_ERROR waits for the return sweep.
   slice_event_t w_event;
 
   assign w_make_event = w_event_due && !wd.quiet;
@@ -1410,7 +1446,7 @@ module engine_slice
     events[2]  = wd.dispatch;
     events[3]  = wd.dispatch && wd.head_retry;
     events[4]  = wd.cpl_ok;
-    events[5]  = (wd.early_end || wd.good_end || wd.resend_link) && !wd.quiet;
+    events[5]  = (wd.early_end || wd.good_end || wd.resend_link || wd.refused) && !wd.quiet;
     events[6]  = (wd.credit_raise || wd.win_ok) && !wd.quiet;
     events[7]  = wd.cpl_live && wd.cs_retry && !wd.quiet;
     events[8]  = wd.abort_record;

@@ -158,14 +158,15 @@ module park_retry_manager (
   );
 
   // PARK POINTERS, HEADS AND MARKS
-  logic front_was_up, back_was_up, front_seen;
-  logic front_lost, front_back, back_lost;
+  logic front_was_up, back_was_up, front_seen, back_seen;
+  logic front_lost, front_back, back_lost, back_back;
   logic [3:0] leave;
 
   assign front_lost = front_was_up && !front_up;
   // The first link-up after reset ends nothing, so it is not passed to the slices.
   assign front_back = !front_was_up && front_up && front_seen;
   assign back_lost  = back_was_up && !back_up;
+  assign back_back  = !back_was_up && back_up && back_seen;
   // A pop that arrives late can take a head counted as marked by a loss in the clock before. That head
   // was unmarked when it was chosen and has left, so it is taken off the marked count.
   assign leave      = pop | end_marked;
@@ -185,10 +186,12 @@ module park_retry_manager (
       front_was_up  <= 1'b0;
       back_was_up   <= 1'b0;
       front_seen    <= 1'b0;
+      back_seen     <= 1'b0;
     end else begin
       front_was_up <= front_up;
       if (front_up) front_seen <= 1'b1;
       back_was_up  <= back_up;
+      if (back_up) back_seen <= 1'b1;
       fetched      <= fetch;
       fetched_slice <= fetch_slice;
       arrived      <= fetched;
@@ -245,7 +248,7 @@ module park_retry_manager (
 
   // LINK OPERATIONS
   // A loss that follows an unsent return cancels it, so a slice never sees the link come back while it is down.
-  logic [3:0] pending_front_loss, pending_front_up, pending_back_loss;
+  logic [3:0] pending_front_loss, pending_front_up, pending_back_loss, pending_back_up;
 
   // ACKNOWLEDGED STATUS TAGS
   // An acknowledgement can overtake IUs the channel sent before it saw the status. A tag is released only
@@ -319,6 +322,7 @@ module park_retry_manager (
       end else if (pending_front_loss[s]) op.kind = OP_FRONT_LOSS;
       else if (pending_back_loss[s]) op.kind = OP_BACK_LOSS;
       else if (pending_front_up[s] && front_up) op.kind = OP_FRONT_UP;
+      else if (pending_back_up[s] && back_up) op.kind = OP_BACK_UP;
       else side_valid[s] = 1'b0;
       side_op[s] = op;
     end
@@ -328,6 +332,7 @@ module park_retry_manager (
       pending_front_loss <= '0;
       pending_front_up   <= '0;
       pending_back_loss  <= '0;
+      pending_back_up    <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
         logic taken;
@@ -342,8 +347,14 @@ module park_retry_manager (
           if (front_back) pending_front_up[s] <= 1'b1;
           else if (taken && op.kind == OP_FRONT_UP) pending_front_up[s] <= 1'b0;
         end
-        if (back_lost) pending_back_loss[s] <= 1'b1;
-        else if (taken && op.kind == OP_BACK_LOSS) pending_back_loss[s] <= 1'b0;
+        if (back_lost) begin
+          pending_back_loss[s] <= 1'b1;
+          pending_back_up[s]   <= 1'b0;
+        end else begin
+          if (taken && op.kind == OP_BACK_LOSS) pending_back_loss[s] <= 1'b0;
+          if (back_back) pending_back_up[s] <= 1'b1;
+          else if (taken && op.kind == OP_BACK_UP) pending_back_up[s] <= 1'b0;
+        end
       end
     end
   end

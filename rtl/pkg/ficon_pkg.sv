@@ -106,7 +106,8 @@ package ficon_pkg;
     OP_ACKED      = 4'h4,
     OP_FRONT_LOSS = 4'h5,
     OP_FRONT_UP   = 4'h6,
-    OP_BACK_LOSS  = 4'h7
+    OP_BACK_LOSS  = 4'h7,
+    OP_BACK_UP    = 4'h8
   } op_kind_e;
 
   typedef struct packed {

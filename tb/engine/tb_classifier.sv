@@ -698,6 +698,21 @@ module tb_classifier;
     for (int s = 0; s < 4; s++) check(delivered[s].size() == 1 && delivered[s][0].kind == OP_BACK_LOSS, "back loss op");
     finish_case("back_loss_ops");
 
+    // The return reaches every slice as one op, and a loss before it is taken cancels it
+    @(negedge clk) back_up = 1'b1;
+    idle(30);
+    for (int s = 0; s < 4; s++) check(delivered[s].size() == 1 && delivered[s][0].kind == OP_BACK_UP, "back return op");
+    @(negedge clk) back_up = 1'b0;
+    @(negedge clk) back_up = 1'b1;
+    @(negedge clk) back_up = 1'b0;
+    idle(30);
+    for (int s = 0; s < 4; s++)
+      check(delivered[s].size() >= 2 && delivered[s][delivered[s].size() - 1].kind == OP_BACK_LOSS,
+            $sformatf("slice %0d ends its ops with the loss, %0d ops", s, delivered[s].size()));
+    @(negedge clk) back_up = 1'b1;
+    idle(30);
+    finish_case("back_return_ops");
+
     $display("SUMMARY tb_classifier %0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -64,6 +64,8 @@ module slice_tb;
     bit abort_sent = 0;
     bit unit_check_seen = 0;
     bit link_loss_expected = 0;
+    bit back_held = 0;        // open at the back-end loss, link error after the return
+    bit back_refused = 0;     // first command during the outage, link error at once
     int statuses = 0;
     int status = -1;
     int status_k = -1;
@@ -94,6 +96,10 @@ module slice_tb;
   bit      channel_stopped = 0, backend_stopped = 0, front_down = 0;
   int      first_op_time = -1, last_status_time = 0;
   bit      side_busy = 1;
+  bit      back_outage = 0;       // between the loss and the return ops in the op queue
+  bit      back_swept = 0;        // from the loss op in W to the return op taken
+  bit      back_returned = 0;     // return op taken by the slice
+  int      back_held_count = 0, back_refused_count = 0;
 
   // OP PORT
   typedef struct {
@@ -181,6 +187,11 @@ module slice_tb;
     x.slot = free_slots.pop_front();
     slot_owner[x.slot] = x.id;
     x.started = 1;
+    if (back_outage) begin
+      x.back_refused = 1;
+      x.link_loss_expected = 1;
+      back_refused_count++;
+    end
     exchange[x.id] = x;
     active.push_back(x.id);
     exchanges_started++;
@@ -332,6 +343,8 @@ module slice_tb;
       return;
     end
     x = exchange[slot_owner[slot]];
+    if (x.back_held || x.back_refused)
+      fail($sformatf("record for slot %0d, whose exchange the back-end loss ended", slot));
     if (device != x.device) fail($sformatf("record device %0d, exchange device %0d", device, x.device));
     if (r[159:144] != 16'(x.ox)) fail("record OX_ID");
     if (r[31:28] == REC_ABORT) begin
@@ -409,6 +422,9 @@ module slice_tb;
         if (e.status == ST_UNIT_CHECK && e.sense != 32'hE000_0000 + 32'(e.ccw_index))
           fail("unit check sense");
         if (e.status == ST_LINK_ERROR && !x.link_loss_expected) fail("unexpected link error status");
+        if ((x.back_held || x.back_refused) && e.status != ST_LINK_ERROR)
+          fail($sformatf("status %0d for slot %0d, whose exchange the back-end loss ended", e.status, e.slot));
+        if (x.back_refused && e.ccw_index != 0) fail("link error of a refused first command with k not 0");
         if (e.status == ST_PROTOCOL && protocol_case == 0) fail("unexpected protocol status");
         if (e.status == ST_ABORTED && !x.abort_sent) fail("aborted status without an abort");
         x.ended = 1;
@@ -430,6 +446,29 @@ module slice_tb;
       end
       if (dut.w_make_event && dut.w_event.kind == EV_STATUS) status_pushed[dut.w_event.slot] = 1;
       if (free_valid) status_pushed[free_slot] = 0;
+
+      // Every exchange without a status when the loss op reaches W is held for a link error
+      // after the return, and nothing is dispatched until the return op is taken.
+      if (dut.w_flush) begin
+        back_swept = 1;
+        foreach (active[i]) begin
+          Exchange x;
+          x = exchange[active[i]];
+          if (!status_pushed[x.slot] && !x.back_refused) begin
+            x.back_held = 1;
+            back_held_count++;
+          end
+        end
+      end
+      if (back_swept && dut.w_make_record && dut.w_record.dispatch)
+        fail($sformatf("dispatch for slot %0d during the back-end outage", dut.w_record.slot));
+      if (dut.w_make_event && dut.w_event.kind == EV_STATUS && slot_owner[dut.w_event.slot] >= 0
+          && exchange[slot_owner[dut.w_event.slot]].back_held && !back_returned)
+        fail($sformatf("link error for slot %0d before the back-end return", dut.w_event.slot));
+      if (op_valid && op_ready && op.kind == OP_BACK_UP) begin
+        back_swept = 0;
+        back_returned = 1;
+      end
     end
 
   // ONE POP PER DEVICE
@@ -589,6 +628,8 @@ module slice_tb;
     $display("  front link lost and restored");
   endtask
 
+  // The channel goes on during the outage, so first commands reach the slice between the loss
+  // and the return ops and must end at once.
   task automatic back_loss();
     backend_stopped = 1;
     @(posedge clk);
@@ -596,11 +637,17 @@ module slice_tb;
     for (int d = 0; d < DEVICES; d++) sequence_resync[d] = 1;
     foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
     op_queue.push_back('{op: blank_op(OP_BACK_LOSS), exchange: -1, k: 0, is_command: 0});
+    back_outage = 1;
     wait (dut.sweep_active);
     wait (!dut.sweep_active);
-    repeat (20) @(posedge clk);
+    repeat (3000) @(posedge clk);
+    op_queue.push_back('{op: blank_op(OP_BACK_UP), exchange: -1, k: 0, is_command: 0});
+    back_outage = 0;
+    wait (back_returned);
     backend_stopped = 0;
-    $display("  back-end link lost and restored");
+    $display("  back-end link lost and restored, %0d exchanges held, %0d first commands refused",
+             back_held_count, back_refused_count);
+    if (back_held_count == 0 || back_refused_count == 0) fail("back-end loss reached no exchange");
   endtask
 
   // PROTOCOL CASES
@@ -680,6 +727,8 @@ module slice_tb;
       if (!x.ended) fail($sformatf("exchange %0d (slot %0d) never ended", i, x.slot));
       else if (!x.freed) fail($sformatf("exchange %0d (slot %0d) never freed: status %0d, %0d sent of %0d, %0d first dispatches, limit %0d",
                                         i, x.slot, x.status, x.next_k, x.length, x.next_first, x.limit));
+      if ((x.back_held || x.back_refused) && x.status != ST_LINK_ERROR)
+        fail($sformatf("exchange %0d (slot %0d) of the back-end outage ended with status %0d", i, x.slot, x.status));
       if (x.status == ST_GOOD) begin
         for (int k = 0; k < x.length; k++) begin
           if (x.first_dispatches[k] != 1)
