@@ -19,6 +19,8 @@ FIELDS = {
     "dispatches": r"dispatches (\d+)",
     "rate": r"rate ([\d.]+) M CCWs/s",
     "offered": r"offered ([\d.]+) M commands/s",
+    "loss_ended": r"exchanges ended by a link loss: commands (\d+), dispatches (\d+); the others offered (-?\d+), "
+                  r"dispatched (-?\d+)",
     "samples": r"latency samples (\d+)",
     "p50": r"latency p50 ([\d.]+) ns",
     "p99": r"latency p99 ([\d.]+) ns",
@@ -134,7 +136,9 @@ def parse_report(path):
             raise ParseError(f"{path}:{number}: unparsed line: {line}")
     if "counters" not in figures and not counters:
         raise ParseError(f"{path}: counter section missing")
-    missing = [key for key in FIELDS if key not in figures]
+    # Older reports have no loss_ended line, which only the link-loss mix needs
+    needed = [key for key in FIELDS if key != "loss_ended" or figures.get("mix", ("",))[0] == "linkloss"]
+    missing = [key for key in needed if key not in figures]
     if missing:
         raise ParseError(f"{path}: missing {', '.join(missing)}")
     figures["counter_lines"] = check_counters(path, counters, figures["counters"])
@@ -238,9 +242,15 @@ def judge(group, profile, figures):
             misses.append(f"offered {offered:.3f} below {RATE_TARGET * RATED_SHARE:.3f} (credits held the channel back)")
         floor = offered * RATED_SHARE
     # Links are down about half of a link-loss run, so its rate is taken over the time both are up.
+    # At the rated load the engine must dispatch what it was offered, less the commands of the
+    # exchanges that the link losses ended, since the specification ends those without dispatch.
     if profile["mix"] == "linkloss":
         rate = float(figures["up"][1])
-    if rate < floor:
+    if profile["mix"] == "linkloss" and profile["load"] == "rated":
+        offered, dispatched = int(figures["loss_ended"][2]), int(figures["loss_ended"][3])
+        if dispatched < offered * RATED_SHARE:
+            misses.append(f"dispatched {dispatched} of {offered} commands offered outside link-loss endings")
+    elif rate < floor:
         misses.append(f"rate {rate:.3f} below {floor:.3f}")
     if float(figures["back_xoff"][0]) > 0:
         return misses, "not judged"
@@ -418,9 +428,16 @@ REAL_SPEC = "rate_uniform/mix=uniform/rt=10/chains=short/load=full/us=500"
 REAL_REPORT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "tests", "cases", "rate_report_uniform.txt")
 
 
+LOSS_SPEC = "rate_uniform/mix=linkloss/rt=10/chains=short/load=rated/us=200"
+LOSS_LINE = "exchanges ended by a link loss: commands 300, dispatches 20; the others offered 1200, dispatched 1200"
+
+
 def self_test():
     spec = "rate_uniform/mix=uniform/rt=10/chains=short/load=rated/us=200"
     good = with_counters(GOOD)
+    linkloss = (good.replace("run uniform-short-rated-rt10", "run linkloss-short-rated-rt10")
+                .replace("mix uniform", "mix linkloss")
+                .replace("offered 6.000 M commands/s", "offered 6.000 M commands/s\n" + LOSS_LINE))
     real = open(REAL_REPORT).read() if os.path.isfile(REAL_REPORT) else None
     mismatch = {0x10C: "counter 010C busy status: register 7, expected 6, mismatch"}
     cases = {
@@ -461,6 +478,11 @@ def self_test():
         "missed latency": (good.replace("latency max 950.0 ns", "latency max 2950.0 ns"), "PASS", 1, "latency max 2950 ns over 2000"),
         "no report": (None, "PASS", 1, "report missing"),
         "causes do not add up": (good.replace("another exchange 0,", "another exchange 3,"), "PASS", 1, "causes add up to 3"),
+        "link loss": (linkloss, "PASS", 0, None, LOSS_SPEC, "rate-mix"),
+        "link loss with commands lost": (linkloss.replace("offered 1200, dispatched 1200", "offered 1200, dispatched 1150"),
+                                         "PASS", 1, "dispatched 1150 of 1200 commands offered", LOSS_SPEC, "rate-mix"),
+        "link loss without its endings": (linkloss.replace(LOSS_LINE + "\n", ""), "PASS", 1, "missing loss_ended",
+                                          LOSS_SPEC, "rate-mix"),
     }
     # Each bad report must fail the row for its own reason, so its message is checked as well.
     wrong = 0

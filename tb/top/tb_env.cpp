@@ -802,6 +802,11 @@ struct Probe {
   std::unordered_map<uint32_t, double> chain_ready;   // per OX_ID, start of the last first dispatch
   std::vector<double> dispatch_times;
   bool enabled = true;
+
+  // Commands and dispatches of exchanges that a link loss ended, which the link-loss mix
+  // leaves out of its rate. The dispatches of an open exchange wait here for its status.
+  std::unordered_map<uint16_t, std::vector<double>> open_dispatches;
+  std::vector<double> loss_commands, loss_dispatches;
 };
 Probe probe;
 
@@ -851,6 +856,7 @@ WaitAnalysis waits;
 
 void probe_dispatch(uint16_t ox, int k, int device, bool retry, uint32_t cycle, double t_first) {
   probe.dispatch_times.push_back(t_first);
+  probe.open_dispatches[ox].push_back(t_first);
   auto& recent = waits.device_dispatches[device];
   double gap = recent.empty() ? -1.0 : t_first - recent.back();
   double lag = t_first - double(cycle) * WaitAnalysis::CLOCK_NS;
@@ -922,10 +928,12 @@ struct Exchange {
   std::multiset<int> unsent;
   bool first_reported = false, doomed = false, maybe_silent = false;
   bool held = false, aborted = false;
+  bool back_ended = false;   // open at a back-end loss or opened during it, so never dispatched
   int abort_after = -1;
   int last_sent_k = 0;
   int retries = 0;
   double opened_ns = 0;
+  std::vector<double> command_ns;   // first sends of its command IUs
 };
 
 class Channel : public Upper {
@@ -1163,7 +1171,10 @@ class Channel : public Upper {
       tag = next_tag++;
       tags[tag] = iu;
       if (iu.kind == K_CMD) x.last_sent_k = std::max(x.last_sent_k, iu.k);
-      if (iu.kind == K_CMD || iu.kind == K_FIRST) commands_sent++;
+      if (iu.kind == K_CMD || iu.kind == K_FIRST) {
+        commands_sent++;
+        x.command_ns.push_back(now_ns);
+      }
       if (iu.kind == K_ABORT) aborts_sent++;
       if (iu.kind == K_CMD && x.abort_after >= 0 && iu.k >= x.abort_after && !x.aborted) {
         x.aborted = true;
@@ -1188,6 +1199,7 @@ class Channel : public Upper {
     auto x = open.find(it->second.ox);
     if (x != open.end() && it->second.kind == K_FIRST) {
       x->second.first_reported = true;
+      if (back_down) x->second.back_ended = true;
       if (plant == "order") first_order[x->second.device].push_front(x->second.ox);
       else first_order[x->second.device].push_back(x->second.ox);
     }
@@ -1205,7 +1217,7 @@ class Channel : public Upper {
       uint16_t earlier = order.front();
       order.pop_front();
       auto x = open.find(earlier);
-      if (x != open.end() && !x->second.doomed && !x->second.aborted)
+      if (x != open.end() && !x->second.doomed && !x->second.aborted && !x->second.back_ended)
         fail("channel: first CCW of OX_ID %04X dispatched ahead of OX_ID %04X, which arrived earlier on device %d", ox,
              earlier, device);
     }
@@ -1247,6 +1259,8 @@ class Channel : public Upper {
       x.unsent.clear();
       if (!x.first_reported) {
         // The engine never saw this exchange, so it owes nothing for it.
+        probe.loss_commands.insert(probe.loss_commands.end(), x.command_ns.begin(), x.command_ns.end());
+        probe.open_dispatches.erase(x.ox);
         it = open.erase(it);
         generated--;
         continue;
@@ -1254,6 +1268,15 @@ class Channel : public Upper {
       x.doomed = true;
       ++it;
     }
+  }
+
+  // The engine ends every exchange open at a back-end loss and every one opened while the link
+  // is down, and their link errors come after the return, behind new traffic.
+  bool back_down = false;
+  void back_link(bool up) {
+    back_down = !up;
+    if (!up)
+      for (auto& entry : open) entry.second.back_ended = true;
   }
 
   void forget_all() {
@@ -1329,6 +1352,12 @@ class Channel : public Upper {
         int device = int(w[3] >> 16);
         if (device != x.device) fail("channel: status for OX_ID %04X names device %d, exchange is on %d", ox, device, x.device);
         if (code == ST_BUSY && rxid != 0xFFFF) fail("channel: busy status with RX_ID %04X", rxid);
+        if (code == ST_LINK_ERROR) {
+          auto& sent = probe.open_dispatches[ox];
+          probe.loss_commands.insert(probe.loss_commands.end(), x.command_ns.begin(), x.command_ns.end());
+          probe.loss_dispatches.insert(probe.loss_dispatches.end(), sent.begin(), sent.end());
+        }
+        probe.open_dispatches.erase(ox);
         open.erase(it);
         ended++;
         recent_endings.push_back(ox);
@@ -1656,6 +1685,7 @@ class Backend : public Upper {
   void link_change(bool up) override {
     link_up = up;
     model_link(1, up);
+    if (channel) channel->back_link(up);
     if (up) return;
     // Every record at the back-end is gone, and so is every completion not yet sent.
     devices.clear();
@@ -2528,6 +2558,7 @@ void tb_engine_reset() {
 void tb_declare_loss(int link) {
   links[link]->declared_down = true;
   model_link(link, false);
+  if (link == 1 && channel) channel->back_link(false);
 }
 
 double tb_stat(const char* key) {
@@ -2635,7 +2666,8 @@ void tb_rate_mark(int end) {
 }
 
 // A profile run writes every figure of its window and leaves the judgement to the parser,
-// so it fails here only on the checks of the models.
+// so it fails here only on the checks of the models, and in the link-loss mix at the rated
+// load on a CCW clear of link-down time over 2 us.
 static void rate_profile_report(const char* path) {
   std::string file = path;
   size_t slash = file.rfind('/');
@@ -2672,6 +2704,11 @@ static void rate_profile_report(const char* path) {
   std::fprintf(out, "dispatches %ld\n", counted);
   std::fprintf(out, "rate %.3f M CCWs/s\n", rate / 1e6);
   std::fprintf(out, "offered %.3f M commands/s\n", window_ns > 0 ? double(offered_end - offered_begin) / (window_ns * 1e-9) / 1e6 : 0.0);
+  long loss_commands = 0, loss_dispatches = 0;
+  for (double t : probe.loss_commands) loss_commands += (t >= rate_begin_ns && t < rate_end_ns) ? 1 : 0;
+  for (double t : probe.loss_dispatches) loss_dispatches += (t >= rate_begin_ns && t < rate_end_ns) ? 1 : 0;
+  std::fprintf(out, "exchanges ended by a link loss: commands %ld, dispatches %ld; the others offered %ld, dispatched %ld\n",
+               loss_commands, loss_dispatches, offered_end - offered_begin - loss_commands, counted - loss_dispatches);
   std::fprintf(out, "latency samples %zu\n", lat.size());
   std::fprintf(out, "latency p50 %.1f ns\n", percentile(lat, 0.5));
   std::fprintf(out, "latency p99 %.1f ns\n", percentile(lat, 0.99));
@@ -2711,6 +2748,11 @@ static void rate_profile_report(const char* path) {
     clear_worst = std::max(clear_worst, probe.latencies[i]);
   }
   std::fprintf(out, "clear of link-down time: samples %ld, max %.1f ns, over 2 us %ld\n", clear, clear_worst, clear_over);
+  // Nothing is queued for a link's return, so at the rated load a CCW clear of link-down time
+  // misses 2 us only if the engine kept traffic of an outage.
+  if (profile.mix == "linkloss" && profile.load == "rated" && clear_over > 0)
+    fail("rate profile %s: %ld CCWs clear of link-down time over 2 us, worst %.1f ns", profile.name.c_str(), clear_over,
+         clear_worst);
 
   // WAIT ANALYSIS OF THE JUDGED CCWS
   auto clear_of_losses = [](double start, double end) {

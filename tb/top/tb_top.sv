@@ -1159,10 +1159,8 @@ module tb_top;
     #30000;
     check_watch("front");
 
-    // Back-end link lost with nothing in flight, and traffic offered from the moment it returns.
-    // Traffic during the loss would queue behind the link and delay the first CCWs after it.
-    tb_traffic_stop();
-    drain(500.0);
+    // Back-end link lost in mid-traffic, with commands offered all through the outage. Its
+    // exchanges end with link error, so nothing is queued for the return.
     tb_set("back_quiesce", 1);
     wait_unacked(1, 20.0);
     tb_kill(1, 5000.0, 0);
@@ -1170,9 +1168,39 @@ module tb_top;
     while (tb_killing(1)) #100;
     wait_links(400.0);
     tb_set("watch_from_ns", $realtime);
-    tb_traffic(40);
     #30000;
     check_watch("back-end");
+    tb_traffic_stop();
+    drain(500.0);
+  endtask
+
+  // A back-end link that stays down for 400 us. First commands of the outage must end at once,
+  // so the channel keeps getting statuses, and the exchanges open at the loss end on the return.
+  task automatic test_back_stays_down();
+    real errors_before, errors_during, opened_before;
+    base_mix();
+    tb_set("max_open", 200);
+    tb_set("pace", 3.0);
+    tb_traffic(100000);
+    #20000;
+    tb_set("back_quiesce", 1);
+    wait_unacked(1, 20.0);
+    tb_kill(1, 400000.0, 0);
+    tb_set("back_quiesce", 0);
+    #20000;
+    errors_before = tb_stat("link_error");
+    opened_before = tb_stat("generated");
+    #200000;
+    if (tb_link_up(1)) tb_fail("back-end link up again inside its outage");
+    errors_during = tb_stat("link_error") - errors_before;
+    tb_note($sformatf("back-end down: %0.0f exchanges opened and %0.0f link errors in 200 us",
+                      tb_stat("generated") - opened_before, errors_during));
+    if (errors_during < 0.8 * (tb_stat("generated") - opened_before))
+      tb_fail($sformatf("only %0.0f link errors for %0.0f exchanges opened while the back-end link was down",
+                        errors_during, tb_stat("generated") - opened_before));
+    tb_traffic_stop();
+    while (tb_killing(1)) #100;
+    wait_links(400.0);
     drain(500.0);
   endtask
 
@@ -1500,6 +1528,7 @@ module tb_top;
         "abort":          test_abort();
         "front_loss":     test_front_loss();
         "back_loss":      test_back_loss();
+        "back_stays_down": test_back_stays_down();
         "reset_front_rx": test_reset(8);
         "reset_front_tx": test_reset(9);
         "reset_back_rx":  test_reset(10);
