@@ -76,10 +76,25 @@ def operators_for(path):
     return LPF_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
 
 
-def candidate_lines(path):
+def changed_lines(path, revision):
+    """Line indices (from 0) that differ from the file at revision, from git diff -U0."""
+    diff = subprocess.run(["git", "-C", str(ROOT), "diff", "-U0", revision, "--", path], capture_output=True,
+                          text=True)
+    if diff.returncode != 0:
+        sys.exit(f"mutate: git diff against {revision} failed: {diff.stderr.strip()}")
+    numbers = set()
+    for match in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", diff.stdout, re.M):
+        start, count = int(match.group(1)), int(match.group(2) or 1)
+        numbers.update(range(start - 1, start - 1 + count))
+    return numbers
+
+
+def candidate_lines(path, only=None):
     text = (ROOT / path).read_text().splitlines()
     lines = []
     for number, line in enumerate(text):
+        if only is not None and number not in only:
+            continue
         stripped = line.strip()
         if not stripped or stripped.startswith("//") or stripped.startswith("#"):
             continue
@@ -100,7 +115,8 @@ def draw(args):
     rng = random.Random(args.seed)
     next_id = 1 + max([int(r["id"][1:]) for r in rows] or [0])
     for path in args.files:
-        choices = [c for c in candidate_lines(path) if (path, c[1], c[2]) not in used]
+        only = changed_lines(path, args.changed_since) if args.changed_since else None
+        choices = [c for c in candidate_lines(path, only) if (path, c[1], c[2]) not in used]
         if not choices:
             sys.exit(f"mutate: no line left to draw in {path}")
         _, anchor, operator = rng.choice(choices)
@@ -155,6 +171,10 @@ def run(args):
         sys.exit("mutate: fewer than three planted faults in the table")
     if not any(r["file"].endswith(".lpf") for r in rows):
         sys.exit("mutate: no planted fault in constraints or flow settings")
+    if args.only:
+        rows = [r for r in rows if r["id"] in args.only]
+        if len(rows) != len(set(args.only)):
+            sys.exit("mutate: --only names a row that is not in the table")
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -195,11 +215,13 @@ def main():
     sub = parser.add_subparsers(dest="command", required=True)
     p_draw = sub.add_parser("draw")
     p_draw.add_argument("--seed", type=int, required=True)
+    p_draw.add_argument("--changed-since", help="draw only among lines changed since this git revision")
     p_draw.add_argument("files", nargs="+")
     p_run = sub.add_parser("run")
     p_run.add_argument("--work", required=True)
     p_run.add_argument("--timeout", type=int, default=900)
     p_run.add_argument("--jobs", type=int, default=3)
+    p_run.add_argument("--only", nargs="+", help="run only these row ids")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)
