@@ -47,7 +47,7 @@ Each figure names the run record that holds it and the commit it was made at. `m
 | Sustained rate, 6 M CCWs/s, with a 10 us channel round trip | hot spot 6.68 M (chains of 1 to 8) and 7.43 M (chains up to 256), uniform 9.23 M CCWs/s at full offered load, both images, 0 mismatched counters | runs/rate-mixes.md, `make full` at 71e7608 | met in simulation |
 | Rate in every traffic mix at the rated load | uniform, hot device shared, all-write, retry, retry with back-end XOFF and hot spot carry 6 M in both images, every run passing its functional and counter checks; the tape hot spot with 3% retries carries 2.11 M | runs/rate-mixes.md, `make full` at 71e7608 | open for the tape hot spot with retries (known issue 4) |
 | Slice rate, 7.2 M CCWs/s on one device | 7.48 M CCWs/s | `make slice-test`, runs/slice-ooc.md, 4a6b3f2 | met in simulation |
-| Dispatch within 2 us at the rated 6 M CCWs/s | uniform, hot device shared, all-write, retry and hot spot within 1.06 to 1.37 us; out-of-order max 3.42 us disk and 3.80 us tape (1,135 and 1,098 of 75,000 CCWs over 2 us), link loss 51.9 and 63.8 us on CCWs clear of link-down time | runs/rate-mixes.md, `make full` at 71e7608 | met for five mixes, open for out-of-order and link loss (known issue 3); above the rated load not met (known issue 2) |
+| Dispatch within 2 us at the rated 6 M CCWs/s | uniform, hot device shared, all-write, retry and hot spot within 1.06 to 1.37 us; out-of-order max 3.42 us disk and 3.80 us tape (1,135 and 1,098 of 75,000 CCWs over 2 us), link loss on CCWs clear of link-down time 1,314 ns disk and 8.44 us tape (1 of 31,550 CCWs) with the back-end loss rule of runs/back-loss-rule.md, 51.9 and 63.8 us at 71e7608 | runs/rate-mixes.md, `make full` at 71e7608; runs/back-loss-rule.md | met for five mixes, open for out-of-order and link loss (known issue 3); above the rated load not met (known issue 2) |
 | Link loss detected within 10 us | declared 2.01 to 2.09 us after the forwarded clock stops | `make shell-test`, 7b6b80b | met in simulation |
 | Every clock met, hold too, on the committed seed and one other | every clock met on all four seeds of both images, no hold violation: engine 79.66, 78.43, 79.07 and 77.52 MHz (disk seeds 1 to 4), 79.86, 79.62, 80.20 and 75.69 (tape). Committed seeds disk 4, tape 1; `make flow-full` passes | runs/full-images-71e7608.md, `make full` at 71e7608 | met (known issue 1 on margin) |
 | Shell identical in both routed images | 15,138 shell cells on the same BELs in all eight runs, against the lock committed at 2267758; `make identity-bad` rejects a moved cell | runs/full-images-71e7608.md, `make full` at 71e7608 | met |
@@ -59,7 +59,7 @@ Each figure names the run record that holds it and the commit it was made at. `m
 | Protocol and pipeline models | every model run gives its expected result, each planted fault found | models/murphi/README.rst, `make model` in `make full` at 71e7608 | met |
 | Four-state run, no unknown control output after reset | both links trained, 12 exchanges through them with the front far end acknowledging, both images | `make tb-icarus` in the clean-clone CI at 99b84b4 | met |
 | Smoke test on the synthesized netlist | smoke and retry pass on both images' netlists against the reference model | `make netlist-smoke`, `make full` at 71e7608, runs/rate-mixes.md | met |
-| Planted faults caught in CI | 6 of 6 caught, 1 listed as equivalent (host port, scheduler, LPF, status builder, slice, classifier, link transmitter); 14 planted faults of the engine benches caught | `make mutation` and `make engine-plant` at 71e7608 | met |
+| Planted faults caught in CI | 6 of 6 caught, 1 listed as equivalent (host port, scheduler, LPF, status builder, slice, classifier, link transmitter); 14 planted faults of the engine benches caught; M008 in the slice's back-end loss logic caught by slice-test on its own | `make mutation` and `make engine-plant` at 71e7608; `flow/mutate.py run --only M008`, runs/back-loss-rule.md | met (the whole table not run again with M008) |
 | Queue proofs | eng_fifo (direct, buffered, ECC; depths 4 and 16) and slice_queue (depths 16 and 32) proven by k-induction, eng_skid with one to three stages, each planted fault caught | `make queue-formal-full` and `make engine-formal-full` in `make full` at 71e7608 | met |
 | Unit timing out of context, a third above the clock | classifier 96.96 and 104.80 MHz (disk), 98.96 and 104.16 (tape); slice 124.73 and 119.40 (disk), 117.08 and 120.28 (tape); park manager 102.65 and 109.72, scheduler 137.01 and 129.35, status builder 141.82 and 151.22; link endpoints 160.64 to 165.37 MHz against 160 | `make classifier-ooc`, `slice-ooc`, `engine-ooc`, `link-ooc` in `make full` at 71e7608; runs/classifier-ooc.md | not met by the classifier on seed 1 of either image, met by every other unit on seeds 1 and 2 (known issue 5) |
 | Line coverage 90% for every unit | 99.5% of lines, every engine unit at 100%, toggles 59.7% (ci and rate groups and the unit testbenches, both images, seed 1) | runs/coverage.md, `make full` at 71e7608 | met (known issue 17) |
@@ -69,7 +69,7 @@ Each figure names the run record that holds it and the commit it was made at. `m
 
 1. Engine clock margin. At 71e7608 every clock is met on all four seeds of both images, but the engine clock has 0.43 ns of slack on the committed disk seed and tape seed 4 reaches 75.69 MHz (runs/full-images-71e7608.md). The leading paths are the classifier's lookup stage (`read_hot`, the window map's check decode) and the shell counters' prescaler, whose cells are locked. At e54e9ae, before the status builder's grant was registered (d990460), disk seed 1 missed at 71.81 MHz on the status builder's ready into the event links (runs/full-images-e54e9ae.md, runs/status-grant-d990460.md). The disk image's committed seed is 4 because seed 1 missed at cf17214.
 2. Latency above the rated load. The rated load is 6 M CCWs/s offered. Above it the surplus waits in the device queues and for the back-end link, up to 93 us (disk) and 101 us (tape) at full uniform load and 4.0 us in the hot spot (runs/rate-mixes.md, 71e7608). The inbound crossing FIFO never raised XOFF in the saturated runs, and an XOFF threshold of 7 entries instead of 49 changed no figure at 4d904b7, so only an engine that holds the channel back by its own backlog of ready CCWs could bound it. That has not been designed.
-3. At the rated load the out-of-order mix misses 2 us in both images (1,135 and 1,098 of 75,000 CCWs, max 3.42 us disk and 3.80 us tape at 71e7608; 995 and 1,217, max 3.06 and 3.21 us at 99b84b4), after the oldest-first dispatch of 158214f took it from 1,532 and 1,535 (max 4.41 and 3.74 us). A late IU releases up to 8 CCWs of one device from the reorder buffer, which the slice pops 10 engine clocks apart, and with the fixed path of about 0.95 us a release of 8 leaves about one record time for waiting, so releases that coincide miss whatever the order (specification, "Latency"). The link-loss mix misses it on CCWs clear of link-down time (11,532 of 31,382 over 2 us, max 51.9 us, disk, 71e7608): the CCWs that queue during a back-end outage of about 122 us drain at the back-end link's rate less the 6 M/s still arriving, and later CCWs wait behind them. Holding the inbound port while the back-end link is down would move that wait to the channel's side; it has not been designed. First commands after a front return wait at most 1,065 ns (tb front_return, b2de979).
+3. At the rated load the out-of-order mix misses 2 us in both images (1,135 and 1,098 of 75,000 CCWs, max 3.42 us disk and 3.80 us tape at 71e7608; 995 and 1,217, max 3.06 and 3.21 us at 99b84b4), after the oldest-first dispatch of 158214f took it from 1,532 and 1,535 (max 4.41 and 3.74 us). A late IU releases up to 8 CCWs of one device from the reorder buffer, which the slice pops 10 engine clocks apart, and with the fixed path of about 0.95 us a release of 8 leaves about one record time for waiting, so releases that coincide miss whatever the order (specification, "Latency"). The link-loss mix missed it on CCWs clear of link-down time (11,532 of 31,382 over 2 us, max 51.9 us, disk, 71e7608), because the commands of a back-end outage queued for its return. A back-end loss now ends every exchange of the outage (known issue 22), and the 12.6 ms rated row gives 0 of 31,114 over 2 us (max 1,314 ns) on disk and 1 of 31,550 (8.44 us, a first command 10.1 us after a front return) on tape (runs/back-loss-rule.md). That tape miss follows a front return, as the 221 front-return misses of up to 4.28 us at a4c15d7 did, and its cause has not been traced. First commands after a front return waited at most 1,065 ns in tb front_return (b2de979).
 4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us the rated mixes carry 6 M CCWs/s, but a hot spot of 2-CCW chains would carry about 2.9 M and 3-CCW chains 4.4 M (specification, "Windows and the channel round trip"). Hot spot with chains of 1 to 8 has 11% headroom at 10 us (6.68 M at 71e7608), under the 15% of the budgets. The tape hot spot with 3% retries reaches 2.11 M CCWs/s at the rated load (71e7608), because each retry holds the device for a round trip.
 5. Unit timing out of context. The IU classifier misses 100 MHz on seed 1 of both images (disk 96.96 and 104.80 MHz, tape 98.96 and 104.16, the same figures at b64d997 and in `make full` at 71e7608) after three attempts. These took the action-stage paths that missed at d96bb58 (`act_k_ahead` 9.85 to 11.25 ns before, 8.33 to 8.69 ns after) off the top, and the misses now end in the drain's position update (`done_clear`, `drain_hot`); building the clear mask from the one-hot `drain_hot` is the next step, not tried. Seeds 3 and 4 were not run (runs/classifier-ooc.md). The slice, park manager, scheduler and status builder meet 100 MHz on seeds 1 and 2 at 71e7608, the park manager with 0.26 ns to spare on seed 1.
 6. Size. The images are 57,924 (disk) and 58,097 (tape) LUT4 plus about 5,100 LUTs of LUT RAM and 158 DP16KD, 75% of the LUT sites, against the estimate of 49,400 LUTs and 152 block RAMs (runs/full-images-71e7608.md). The IU classifier is 10,028 LUT4, 1,476 LUT RAM, 5,133 FF and 26 DP16KD against its estimate of 3,500 LUTs and 6 block RAMs, mostly the per-window state of 64 windows, the reorder buffer's 1,024 entry-valid flip-flops and the flag copies of b64d997. The engine's register slices and trace take about 7,300 LUT4, 840 LUT RAM and 11,076 FF. Router2 diverged at this size and router1 is used (runs/full-images-8ee30c5.md).
@@ -88,3 +88,4 @@ Each figure names the run record that holds it and the commit it was made at. `m
 19. Direct ops leave the classifier at most every other clock, and a window token reaching an empty queue head waits one clock (23ef08e). Three classifier unit tests (`admission_fill_slice`, `park_order_same_device`, `held_iu_window_release`) depend on exact clock counts through the classifier.
 20. The dispatch scheduler's oldest-first tests (oldest_first, device_run, device_run_second, run_length, abort_estimate, no_oldest, link_pacing) were written with its RTL, not from the specification alone.
 21. The status builder takes one event every other clock from each source, five together one a clock, and an IU leaves it three clocks after its grant at the earliest, two more than before d990460 (specification, links between the units). The discard of events popped in the clock of a front return has no test of its own.
+22. Back-end link loss. Every exchange open at a back-end loss ends with `ST_LINK_ERROR` on the link's return, and every first command that reaches its slice during the outage ends at once (specification, "Link loss", runs/back-loss-rule.md). The exchanges open at the loss get no status until the link returns, so a back-end that never returns leaves them open, and an abort for one of them is dropped. The link-loss mix at the rated load is now judged on the commands offered outside link-loss endings, since those are ended without dispatch (about 62% of the commands offered in the 12.6 ms rows); its rate over the time both links are up is 5.62 M (disk) and 5.70 M (tape) CCWs/s against 7.38 M (disk, 97660c6) before, because no backlog of the outage is dispatched after it. The change has not had an independent review of the plan, and the full images, unit timing out of context, `make rate-mix` (the full-load link-loss row included) and coverage were not run again after it.
