@@ -76,11 +76,26 @@ def operators_for(path):
     return LPF_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
 
 
-def candidate_lines(path, first=1, last=None):
+def changed_lines(path, revision):
+    """Line indices (from 0) that differ from the file at revision, from git diff -U0."""
+    diff = subprocess.run(["git", "-C", str(ROOT), "diff", "-U0", revision, "--", path], capture_output=True,
+                          text=True)
+    if diff.returncode != 0:
+        sys.exit(f"mutate: git diff against {revision} failed: {diff.stderr.strip()}")
+    numbers = set()
+    for match in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", diff.stdout, re.M):
+        start, count = int(match.group(1)), int(match.group(2) or 1)
+        numbers.update(range(start - 1, start - 1 + count))
+    return numbers
+
+
+def candidate_lines(path, first=1, last=None, only=None):
     text = (ROOT / path).read_text().splitlines()
     lines = []
     for number, line in enumerate(text):
         if number + 1 < first or (last is not None and number + 1 > last):
+            continue
+        if only is not None and number not in only:
             continue
         stripped = line.strip()
         if not stripped or stripped.startswith("//") or stripped.startswith("#"):
@@ -108,7 +123,8 @@ def draw(args):
             sys.exit("mutate: --lines takes FIRST-LAST and exactly one file")
         first, last = int(match.group(1)), int(match.group(2))
     for path in args.files:
-        choices = [c for c in candidate_lines(path, first, last) if (path, c[1], c[2]) not in used]
+        only = changed_lines(path, args.changed_since) if args.changed_since else None
+        choices = [c for c in candidate_lines(path, first, last, only) if (path, c[1], c[2]) not in used]
         if not choices:
             sys.exit(f"mutate: no line left to draw in {path}")
         _, anchor, operator = rng.choice(choices)
@@ -163,6 +179,10 @@ def run(args):
         sys.exit("mutate: fewer than three planted faults in the table")
     if not any(r["file"].endswith(".lpf") for r in rows):
         sys.exit("mutate: no planted fault in constraints or flow settings")
+    if args.only:
+        rows = [r for r in rows if r["id"] in args.only]
+        if len(rows) != len(set(args.only)):
+            sys.exit("mutate: --only names a row that is not in the table")
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -204,11 +224,13 @@ def main():
     p_draw = sub.add_parser("draw")
     p_draw.add_argument("--seed", type=int, required=True)
     p_draw.add_argument("--lines", help="draw only from lines FIRST-LAST of the one file given, such as changed logic")
+    p_draw.add_argument("--changed-since", help="draw only among lines changed since this git revision")
     p_draw.add_argument("files", nargs="+")
     p_run = sub.add_parser("run")
     p_run.add_argument("--work", required=True)
     p_run.add_argument("--timeout", type=int, default=900)
     p_run.add_argument("--jobs", type=int, default=3)
+    p_run.add_argument("--only", nargs="+", help="run only these row ids")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)

@@ -115,7 +115,8 @@ package ficon_pkg;
     OP_FRONT_LOSS = 4'h5,
     OP_FRONT_UP   = 4'h6,
     OP_BACK_LOSS  = 4'h7,
-    OP_CONTEXT    = 4'h8   // ends the exchange of slot, sense in buffer
+    OP_CONTEXT    = 4'h8,  // ends the exchange of slot, sense in buffer
+    OP_BACK_UP    = 4'h9
   } op_kind_e;
 
   typedef struct packed {
