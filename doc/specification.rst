@@ -302,7 +302,7 @@ Every context store of the engine keeps a SECDED code with each word (Hsiao code
 Both kinds of error are counted in the engine counters, which take one count a clock from all units together:
 
 * a corrected word in any unit counts as event 17, an uncorrectable one as event 18, at least once for the operation that first reads it and at most once per read;
-* no IRQ_STATUS bit is set for a context word, so a host polls counter 18. An interrupt would need a change in the shell, whose placement is locked and shared by both images. IRQ_STATUS bit 2 stays with the trace words fetched from the SRAM.
+* an uncorrectable word also sets IRQ_STATUS bit 4 (IRQ_ENABLE bit 4 enables it), and IRQ_STATUS bit 2 stays with the trace words fetched from the SRAM.
 
 An exchange ended by a context error gets the ending status ``ST_CONTEXT`` (4'h6) with sense 32'hECC0_00nn, where nn names the store in which the error was found:
 
@@ -488,7 +488,7 @@ Address     Name              Mode  Contents
 16'h0004    VERSION           RO    bits 31..24 variant (0 disk, 1 tape), 15..0 devices
 16'h0008    CONTROL           RW    bit 0 engine enable; bits 8..13 reset of front RX, front TX, back RX, back TX, engine, SRAM; bit 14 register domain reset
 16'h000C    STATUS            RO    bit 0 PLLs locked, 1 engine ready, 2 front up, 3 back up, 4 front lost, 5 back lost
-16'h0010    IRQ_STATUS        W1C   bit 0 front lost, 1 back lost, 2 uncorrectable trace word, 3 trace overflow
+16'h0010    IRQ_STATUS        W1C   bit 0 front lost, 1 back lost, 2 uncorrectable trace word, 3 trace word dropped, 4 uncorrectable context word
 16'h0014    IRQ_ENABLE        RW    as IRQ_STATUS
 16'h0018    LINK_LOSS_LIMIT   RW    register clocks without a forwarded clock edge, default 100
 16'h0100+   counters          RO    see the interface document
