@@ -134,20 +134,20 @@ Each divided link clock reaches its logic only through the DCCA behind its CLKDI
 Resets
 ------
 
-Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer in its own clock. The register domain comes out of reset first and holds every other domain in reset through the sequencer until it is out.
+Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer in its own clock. The register domain comes out of reset first and holds every other domain in reset through the sequencer until it is out. After a board reset the host port leaves reset one register clock after the register domain. The engine and SRAM domains are released together 16 register clocks after the register domain, and then pass their own synchronizers and bridges. Each link endpoint is released 20 register clocks after its monitor has seen 1 us of forwarded clock, and its transmitter not before its PLL is locked. The engine then waits for the trace crossing to leave reset and initializes its tables.
 
 ==========  =========================================================================  ===================================================================
 Domain      Asserted by                                                                Released
 ==========  =========================================================================  ===================================================================
 Register    board_rst_n low, or the core PLL unlocked                                  two register clocks after both clear
 Host port   register domain reset, or CONTROL bit 14                                   one register clock after the register domain, or 16 register clocks after bit 14
-Engine      CONTROL bit 12                                                             after the sequencer's 16-clock minimum pulse
+Engine      CONTROL bit 12                                                             16 register clocks (320 ns) after the last request
 SRAM        CONTROL bit 13                                                             as engine
-Front RX    CONTROL bit 8, front link lost, engine reset                               as engine, and after the monitor's release
-Front TX    CONTROL bit 9, front link lost, engine reset, front TX PLL unlocked        as front RX
-Back RX     CONTROL bit 10, back-end link lost, engine reset                           as front RX
-Back TX     CONTROL bit 11, back-end link lost, engine reset, back TX PLL unlocked     as front RX
+Front link  CONTROL bit 8 or 9, front link lost, engine reset, front TX PLL unlocked    as engine, and not before the monitor's release
+Back-end    CONTROL bit 10 or 11, back-end link lost, engine reset, TX PLL unlocked    as front link
 ==========  =========================================================================  ===================================================================
+
+Bits 8 and 9 have the same effect, and so do bits 10 and 11. Either one resets the receiver, the transmitter, the replay buffer and their crossings together, 4 register clocks after the producer into the endpoint stops, and the request is released 4 register clocks after the bit is cleared.
 
 The host port reset is what the specification calls the register domain reset when it comes from CONTROL bit 14, and a board reset is the register reset above. The effect of each domain's reset on its own is stated in the specification (Resets). Every crossing resets as one unit. A reset on either side is carried to the other by its reset bridge, and the side that asserted it is released last. The counter and event crossings keep their engine side out of an engine reset and take their reset from the host port reset only, so counts survive an engine reset. The retrain crossings into the link-loss monitors take the register domain reset only, so a host port reset cannot lose a retrain.
 

@@ -78,7 +78,7 @@ Address       Name               Mode  Reset         Contents
 ============  =================  ====  ============  ================================================================
 16'h0000      ID                 RO    32'h46494330  constant
 16'h0004      VERSION            RO    variant       bits 31..24 variant (0 disk, 1 tape), bits 15..0 devices (2,048 or 512)
-16'h0008      CONTROL            RW    32'h00000001  bit 0 engine enable, bits 8 to 13 hold the front RX, front TX, back RX, back TX, engine and SRAM domains in reset, bit 14 written as 1 resets the register domain alone (see below). Other bits read as zero
+16'h0008      CONTROL            RW    32'h00000001  bit 0 engine enable, bits 8 and 9 (either) hold the front link endpoint in reset, bits 10 and 11 (either) the back-end endpoint, bits 12 and 13 the engine and SRAM domains, bit 14 written as 1 resets the register domain alone (see below). Bit 14 and every other bit read as zero
 16'h000C      STATUS             RO    0             bit 0 PLLs locked, 1 engine ready, 2 front up, 3 back up, 4 front lost, 5 back lost
 16'h0010      IRQ_STATUS         W1C   0             bit 0 front lost, 1 back lost, 2 uncorrectable trace word, 3 trace word dropped, 4 uncorrectable context word (engine event 18)
 16'h0014      IRQ_ENABLE         RW    0             as IRQ_STATUS
@@ -101,7 +101,7 @@ Every counter is 32 bits, wraps, is cleared only by a register domain reset and 
 Register domain reset
 ~~~~~~~~~~~~~~~~~~~~~
 
-A CONTROL write with bit 14 set resets the host port alone and changes no other CONTROL bit. The reset is asserted 4 to 6 register clocks after the last rising SCK edge of that write and is held for 16 register clocks, so it is over 24 register clocks (480 ns) after that edge at the latest. The engine, the SRAM controller, both links, the reset sequencer and the link-loss monitors run on through it.
+A CONTROL write with bit 14 set resets the host port alone and changes no other CONTROL bit. The reset is asserted 4 to 6 register clocks after the last rising SCK edge of that write and is held for 16 register clocks, so it is over 6 + 16 = 22 register clocks after that edge at the latest. The port must then still see CS# high through its two-flop synchronizer, which takes 2 more, so the whole sequence is over 24 register clocks (480 ns) after that edge. The engine, the SRAM controller, both links, the reset sequencer and the link-loss monitors run on through it.
 
 =====================================  ===================================================================
 Register or pin                        After a register domain reset
@@ -215,7 +215,7 @@ Where requests meet
    * - A second uncorrectable word during a recovery
      - It is counted (counter 18) and used as read, and starts no second recovery. A word still bad after the recovery starts a new one when it is read.
    * - CONTROL written to set and clear a reset bit
-     - The domain stays in reset for at least 16 of its clocks however short the write pulse, and leaves it with its crossings as one unit. A link domain bit takes the whole endpoint down, 4 register clocks after the producer into it has been stopped. If the link was up, this is a declared loss: the loss counter of that link goes up by one, its IRQ_STATUS bit is set and its STATUS lost bit is set until the endpoint is released.
+     - The domain is released 16 register clocks (320 ns) after the bit is cleared however short the write pulse, and leaves reset with its crossings as one unit. A link domain bit takes the whole endpoint down, 4 register clocks after the producer into it has been stopped, and its release comes 4 register clocks later too. If the link was up, this is a declared loss: the loss counter of that link goes up by one, its IRQ_STATUS bit is set and its STATUS lost bit is set until the endpoint is released. A transmit PLL that loses lock resets its endpoint and is a declared loss in the same way. An engine reset takes both endpoints down and sets STATUS bits 4 and 5 while they are held, but it is not a declared loss: no loss counter rises and no IRQ_STATUS bit is set.
 
 Context errors
 --------------
@@ -253,8 +253,8 @@ Access in the first cycle after a reset
 =================  ==========================================================================================
 Reset ending       First access and what is seen
 =================  ==========================================================================================
-Register           a transaction whose CS# falls after the release is served. After a board reset the other domains are released after it, in sequence. After a reset through CONTROL bit 14 nothing else was held
-Engine             ``fr_iu_ready`` and ``be_cpl_ready`` stay low until ``eng_ready`` rises. Both links retrain, so no IU or completion is offered sooner in practice
+Register           a transaction whose CS# falls after the release is served. After a board reset the host port leaves reset one register clock after the register domain, and the engine and SRAM domains are released together 16 register clocks later. Each link is released once its monitor has also seen 1 us of forwarded clock. After a reset through CONTROL bit 14 nothing else was held
+Engine             ``fr_iu_ready`` and ``be_cpl_ready`` stay low until ``eng_ready`` rises. Both links retrain, so no IU or completion is offered sooner in practice. The engine also stays in reset until the SRAM domain is out of reset, so that its first trace word is taken, and both links stay down meanwhile. An SRAM reset on its own does not hold the engine
 SRAM               the first trace word after release is written. A fetch started during the reset returns zero
 Front or back RX   the whole endpoint is released together. Nothing is accepted on the link before training ends
 Front or back TX   the whole endpoint is released together. TS1 is sent from the first beat, and no IU frame is sent before the link is up
