@@ -77,9 +77,9 @@ Registers
 Address       Name               Mode  Reset         Contents
 ============  =================  ====  ============  ================================================================
 16'h0000      ID                 RO    32'h46494330  constant
-16'h0004      VERSION            RO    variant       bits 31..24 variant (0 disk, 1 tape), bits 15..0 devices (2,048 or 512)
+16'h0004      VERSION            RO    variant       bits 31..24 variant, bits 15..0 devices: 32'h0000_0800 (disk, 2,048) or 32'h0100_0200 (tape, 512)
 16'h0008      CONTROL            RW    32'h00000001  bit 0 engine enable, bits 8 and 9 (either) hold the front link endpoint in reset, bits 10 and 11 (either) the back-end endpoint, bits 12 and 13 the engine and SRAM domains, bit 14 written as 1 resets the register domain alone (see below). Bit 14 and every other bit read as zero
-16'h000C      STATUS             RO    0             bit 0 PLLs locked, 1 engine ready, 2 front up, 3 back up, 4 front lost, 5 back lost
+16'h000C      STATUS             RO    live          bit 0 PLLs locked, 1 engine ready, 2 front up, 3 back up, 4 front lost, 5 back lost
 16'h0010      IRQ_STATUS         W1C   0             bit 0 front lost, 1 back lost, 2 uncorrectable trace word, 3 trace word dropped, 4 uncorrectable context word (engine event 18)
 16'h0014      IRQ_ENABLE         RW    0             as IRQ_STATUS
 16'h0018      LINK_LOSS_LIMIT    RW    100           bits 15..0, register clocks without a forwarded clock edge
@@ -95,6 +95,8 @@ Address       Name               Mode  Reset         Contents
 16'h0208      TRACE_DATA_LOW     RO    0             fetches the word at TRACE_ADDRESS and returns bits 31..0
 16'h020C      TRACE_DATA_HIGH    RO    0             bits 63..32 of the last word fetched, no fetch
 ============  =================  ====  ============  ================================================================
+
+Bits not listed read as zero and ignore writes. IRQ_STATUS bit 3 is set by the words that TRACE_DROPPED counts, at the SRAM FIFO or while the SRAM domain is in reset. A word lost inside the engine (counter 19) sets no bit.
 
 Every counter is 32 bits, wraps, is cleared only by a register domain reset and keeps counting through an engine reset. A counter read returns the count of some clock between the end of the address and the end of the turnaround. STATUS bits 4 and 5 are set from the producer stop of a declared loss, or while the endpoint is held in reset by a CONTROL link bit or an engine reset, and clear when the endpoint is released.
 
@@ -141,7 +143,14 @@ i     Event                                     i     Event
 15    outbound IU discarded, front link down    31    dispatch pop replayed
 ====  ========================================  ====  ========================================
 
-Events 20 to 31 are ORed over the four slices, and events 17 and 18 over every unit, so two sources of one event in one clock count once.
+Each engine counter adds one for every engine clock in which its event occurred anywhere in the engine, however many units or slices raised it in that clock. Events 15, 17, 18 and 20 to 31 can have several sources in one clock, so a model must count clocks for them. Event 0 counts every IU that the classifier takes, those it then drops as events 5 and 6 included. Event 16 counts an acknowledgement that finds its slice's tag FIFO full. That FIFO has an entry for each of the slice's 1,024 slots, and a slot has at most one status awaiting acknowledgement, so the count stays zero in operation.
+
+The link counters count in DATA only:
+
+* CRC error: one per received frame whose header is good and whose CRC fails.
+* Framing error: one per received frame with a bad header (reserved bits set, unknown type, too short or too long), one per beat with an undefined frame code, one per SOF inside a frame and one per MID or EOF beat outside a frame.
+* Replay started: one per go-back-N restart that sends at least one frame again, after a NAK or a timeout.
+* NAK sent: one per frame sent with NAK set in its header.
 
 Trace
 ~~~~~
