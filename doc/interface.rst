@@ -90,7 +90,7 @@ Address       Name               Mode  Reset         Contents
 16'h01A8      TRACE_CORRECTED    RO    0             trace words fetched with one bit corrected
 16'h01AC      TRACE_FAILED       RO    0             trace words fetched with an uncorrectable error
 16'h01B0      TRACE_DROPPED      RO    0             trace words dropped on the way to the SRAM
-16'h0200      TRACE_WRITE        RO    0             index of the next trace word to be written (20 bits)
+16'h0200      TRACE_WRITE        RO    0             index of the next trace word to be written (20 bits), read from the SRAM controller like TRACE_DATA_LOW
 16'h0204      TRACE_ADDRESS      RW    0             index of the trace word to fetch (20 bits)
 16'h0208      TRACE_DATA_LOW     RO    0             fetches the word at TRACE_ADDRESS and returns bits 31..0
 16'h020C      TRACE_DATA_HIGH    RO    0             bits 63..32 of the last word fetched, no fetch
@@ -155,7 +155,20 @@ The link counters count in DATA only:
 Trace
 ~~~~~
 
-The trace is a ring of 1,048,576 64-bit words in the SRAM, each held as two SRAM words with its check bits. A word is {event code, RX_ID bits 11..0, k, engine cycle count} with codes 1 command delivered, 2 data header delivered, 3 dispatch, 4 completion and 5 status. The cycle count is taken when the event happens, not when the word is written. A fetch checks the word's check bits and corrects a single-bit error. An uncorrectable word sets IRQ_STATUS bit 2.
+The trace is a ring of 1,048,576 64-bit words in the SRAM. The engine writes one word for each command and data header delivered to a slice, each dispatch record (a retried dispatch included), each completion taken and each status IU sent, ``ST_CONTEXT`` included. Abort records, credit and retry IUs and statuses discarded while the front link is down write no word.
+
+======  ==========================================================================
+Bits    Field
+======  ==========================================================================
+63..60  event code: 1 command delivered, 2 data header delivered, 3 dispatch, 4 completion, 5 status
+59..48  RX_ID bits 11..0 ({slice, slot}), 12'hFFF for a busy status
+47..32  k of the IU, record or completion (a data header's k modulo 4,096 as it carries it)
+31..0   engine cycle count, cleared by an engine reset
+======  ==========================================================================
+
+The cycle count is taken when the event happens, not when the word is written. The words of the seven sources (the four slices, dispatch, completion and status) are merged one a clock in round robin, so the ring keeps the order of each source but not cycle-count order across sources.
+
+Word i is stored at SRAM address 2i as {check bits 3..0, bits 31..0} and at 2i + 1 as {check bits 7..4, bits 63..32}, with the check bits on sram_dq[35:32] and the SECDED code of ``secded72``. A fetch checks the word's check bits and corrects a single-bit error. An uncorrectable word sets IRQ_STATUS bit 2. TRACE_WRITE and TRACE_DATA_LOW are read from the SRAM controller through the fetch crossing, so a read of either during an SRAM domain reset returns zero. TRACE_DATA_HIGH takes bits 63..32 of every fetch that returns, even one whose TRACE_DATA_LOW read had already returned zero.
 
 An SRAM domain reset restarts the ring at word 0. TRACE_WRITE reads 0 after it, and the first word written after the release goes to index 0. Words written before the reset stay in the SRAM until the ring reaches them again.
 
@@ -205,8 +218,8 @@ Where requests meet
      - The word is dropped, TRACE_DROPPED counts it and IRQ_STATUS bit 3 is set.
    * - A trace fetch of the word being written
      - The fetch returns a whole word, either the one before the write or the new one, never half of each.
-   * - A read of TRACE_DATA_LOW or an engine counter while the previous such read has not returned
-     - The read returns zero and starts nothing.
+   * - A read of TRACE_WRITE or TRACE_DATA_LOW while a fetch or a write-index read is in flight, or a read of an engine counter, a link counter or TRACE_DROPPED while a counter read is in flight
+     - The read returns zero and starts nothing. Counter reads and trace reads are independent.
    * - TRACE_ADDRESS written during a fetch
      - The fetch in progress uses the address it started with.
    * - A write to IRQ_STATUS and a new event on the same bit in one clock
