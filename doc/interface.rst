@@ -43,12 +43,12 @@ Figure                                      Value
 Unacknowledged IU frames                    at most 64
 Replay after no ACK progress                512 beats
 Header repeat on an idle link               at least every 256 beats
-XOFF                                        set below 16 free crossing entries, header on every change
+XOFF                                        set while the 64-entry IU crossing FIFO has fewer than 16 free entries, header on every change
 IU frame after our XOFF is seen             none started once the frame in progress has ended
 Payloads                                    front 8 or 16 bytes out, back-end 32 bytes out
 ==========================================  =========================================================
 
-A link is declared lost when its forwarded clock shows no edge for LINK_LOSS_LIMIT register clocks (100, 2 us, by default), or when its receiver sees training in DATA. The producer into the endpoint stops at once and the whole endpoint is held in reset 4 register clocks later. The endpoint leaves reset when the clock has run for 50 register clocks (1 us) without a gap of 16, and then trains from TS1. An IU or record that was in the endpoint at the loss is gone, and what the engine then sends is given in the specification's "Link loss".
+A link is declared lost when its forwarded clock shows no edge for LINK_LOSS_LIMIT register clocks (100, 2 us, by default), or when its receiver sees training in DATA. The monitor sees the forwarded clock through a toggle that the receive logic turns every 8 of its clocks (66.7 ns) and a two-flop synchronizer, so a stopped clock is declared lost between LINK_LOSS_LIMIT and LINK_LOSS_LIMIT + 5 register clocks after its last edge. STATUS bit 4 or 5 and IRQ_STATUS bit 0 or 1 are set one register clock after that, and IRQ# falls one register clock after the IRQ_STATUS bit. The producer into the endpoint stops at once and the whole endpoint is held in reset 4 register clocks later. The endpoint leaves reset when the clock has run for 50 register clocks (1 us) without a gap, and then trains from TS1. A gap is 16 register clocks without a toggle, and it restarts the 50-clock count. An IU or record that was in the endpoint at the loss is gone, and what the engine then sends is given in the specification's "Link loss".
 
 The back-end sees records of one slice in the slice's order, so the records of one exchange arrive in the order in which its CCWs were dispatched, with an abort record after the last of them.
 
@@ -97,6 +97,8 @@ Address       Name               Mode  Reset         Contents
 ============  =================  ====  ============  ================================================================
 
 Bits not listed read as zero and ignore writes. IRQ_STATUS bit 3 is set by the words that TRACE_DROPPED counts, at the SRAM FIFO or while the SRAM domain is in reset. A word lost inside the engine (counter 19) sets no bit.
+
+CONTROL bit 0 low closes the engine's inbound IU port once the change has crossed into the engine clock, within one register clock and six engine clocks (100 ns) of the write. IUs then wait in the receive crossing FIFO, whose XOFF stops the channel. Completions, acknowledgements and outbound IUs are handled as usual. Bit 0 high opens the port again in the same way.
 
 Every counter is 32 bits, wraps, is cleared only by a register domain reset and keeps counting through an engine reset. A counter read returns the count of some clock between the end of the address and the end of the turnaround. STATUS bits 4 and 5 are set from the producer stop of a declared loss, or while the endpoint is held in reset by a CONTROL link bit or an engine reset, and clear when the endpoint is released.
 
@@ -225,7 +227,7 @@ Where requests meet
    * - A write to IRQ_STATUS and a new event on the same bit in one clock
      - The event wins and the bit stays set.
    * - LINK_LOSS_LIMIT written while a link is quiet
-     - The new limit applies from the next register clock. A limit of 0 declares a loss at once and keeps the link down.
+     - The new limit applies from the next register clock. A limit of 0 declares a loss at once and keeps the link down. Because the toggle is seen every 3 to 5 register clocks on a running link, a limit below 5 can declare a running link lost.
    * - A register write during a reset
      - During a board or register domain reset the port ignores every transaction, and a read returns all ones from the pull-ups. During any other domain's reset every register can be read and written. Counters of the engine keep their values, and STATUS bit 1 is low until the engine's tables are initialized.
    * - An uncorrectable context word and a completion for one exchange of the slice
