@@ -24,7 +24,7 @@ sram_adv_ld_n, sram_oe_n,
 sram_addr[20:0]
 sram_dq[35:0]                    io   LVCMOS25                data, two clocks after its address
 qspi_sck, qspi_cs_n              in   LVCMOS33, pull-up       register port, SCK at most 12.5 MHz (SCK pulled down)
-qspi_io[3:0]                     io   LVCMOS33, pull-up       4 bits per SCK, driven only in a read's data phase
+qspi_io[3:0]                     io   LVCMOS33, pull-up       4 bits per SCK, driven by the port only in a read (see Register port)
 irq_n                            out  LVCMOS33, open drain    low while any enabled IRQ_STATUS bit is set
 ===============================  ===  ======================  ==================================================
 
@@ -62,13 +62,13 @@ Edges     Write (8'h02)                Read (8'h0B)
 ========  ===========================  ====================================================
 1, 2      command byte                 command byte
 3 to 6    byte address 15..0           byte address 15..0, the read starts after edge 6
-7 to 10   write data 31..16            turnaround, the port drives from edge 10
+7 to 10   write data 31..16            turnaround, the port drives IO from edge 10 until CS# rises
 11 to 14  write data 15..0, written    read data 31..16, sampled by the host
           after edge 14
 15 to 18                               read data 15..0
 ========  ===========================  ====================================================
 
-A write takes effect only if CS# stays low through edge 14. A read whose value is not back within the turnaround (16 register clocks at 12.5 MHz SCK) returns zero. CS# rising at any edge ends the transaction and releases IO. Writes to read-only or unused addresses are ignored, and unused addresses read as zero.
+A write takes effect only if CS# stays low through edge 14. A read whose value is not back within the turnaround (16 register clocks at 12.5 MHz SCK) returns zero. CS# rising at any edge ends the transaction and releases IO. Writes to read-only or unused addresses are ignored, and unused addresses read as zero. An address with bits 1..0 set is unused. Any command byte other than 8'h02 and 8'h0B is ignored and leaves IO released. Edges after 14 in a write and after 18 in a read are ignored, and in a read IO stays driven with bits 3..0 until CS# rises. The CS# setup, hold and high times are given in the QSPI budget of the pin and bank plan.
 
 Registers
 ~~~~~~~~~

@@ -338,6 +338,7 @@ SCK, CS# and IO are sampled in the 50 MHz register clock (20 ns) through two-flo
 Figure                                         ns     Source
 =============================================  =====  ========
 SCK period at 12.5 MHz                         80
+SCK high time, 45 to 55% of the period         36-44  assumed
 Host clock to output after the falling edge    0-10   assumed
 Host setup and hold at the rising edge         5, 2   assumed
 FPGA clock to pad, LVCMOS33 8 mA slow slew     3-8    assumed
@@ -347,6 +348,14 @@ Board trace                                    1      assumed
 Host to FPGA. IO is stable from 40 + 10 + 1 = 51 ns to the next falling edge, 120 ns. The rising edge at 80 ns is sampled by the register clock edge that follows it, between 80 and 100 ns, and IO is sampled on that same edge. That leaves 29 ns before and 20 ns after the sampling edge.
 
 FPGA to host. The port changes IO two register clocks after the clock edge that first sees SCK high, which is 40 to 60 ns after the rising edge. With the pad and board delay it changes between 44 and 69 ns. The host's next rising edge at 80 ns then has 80 - 69 - 5 = 6 ns of setup margin, and its hold after the previous rising edge is at least 44 - 2 = 42 ns. The change also falls after the falling edge at 40 ns, as the specification requires.
+
+With SCK high for 45 to 55% of the period the falling edge lies between 36 and 44 ns. Host to FPGA, IO is then stable from 44 + 10 + 1 = 55 ns at the latest and until 80 + 36 = 116 ns at the earliest, which leaves 25 ns before the sampling edge and 16 ns after it. FPGA to host, the change at 44 ns or later still comes at or after the falling edge.
+
+CS# passes a two-flop synchronizer of the same depth as SCK, and a rising SCK edge counts only if the register clock edge that first sees SCK high also sees CS# low. The host therefore keeps these times, each with a whole register clock for the sampling phase:
+
+* CS# low at least 20 ns before the first rising SCK edge;
+* CS# high no earlier than 20 ns after the last rising SCK edge (edge 14 of a write, edge 18 of a read);
+* CS# high for at least 40 ns between transactions, so that at least one register clock edge samples it high with 20 ns to spare, which ends the transaction and rearms the port.
 
 SCK above 12.5 MHz is not supported. At 16.7 MHz (60 ns) the same arithmetic leaves 60 - 69 < 0 ns of setup.
 
