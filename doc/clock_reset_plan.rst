@@ -39,13 +39,13 @@ The shifted output lags CLKOS by 4.25 VCO periods (5.7 ns), the phase of the SRA
 Placement and routing of the clock cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These placements were settled by placing and routing a test design with the real top ports on the real pins. Every route listed here is a dedicated clock route, not fabric.
+These placements were settled by placing and routing a test design with the real top ports on the real pins (run record *Shell place and route*, section Pin and clock plan proof). Every route listed here is a dedicated clock route, not fabric.
 
-* The reference pin A2 (ULC_GPLL1T_IN) reaches the core PLL directly. The transmit PLLs take the reference over fabric routing (about 60 pips to each), because no pin reaches more than one PLL. The added jitter at the PLL input has not been measured.
+* The reference pin A2 (ULC_GPLL1T_IN) reaches the core PLL directly. The transmit PLLs take the reference over fabric routing (about 60 pips to each in the test design), because no pin reaches more than one PLL. The added jitter at the PLL input has not been measured.
 * The front TX PLL at EHXPLL_LL reaches bank 6 ECLKSYNC0 directly, and the back-end TX PLL at EHXPLL_UR reaches bank 2 ECLKSYNC0. nextpnr's packer would put all three PLLs next to the reference pin, so ``flow/lock_shell.py`` moves each PLL that drives an edge clock to the corner PLL of that bank.
 * fr_rx_clk on PCLKT6_0 reaches bank 6 ECLKSYNC1, and be_rx_clk on PCLKT2_0 reaches bank 2 ECLKSYNC1.
 * Each bank has two edge clocks and each side two CLKDIVF cells, and the CLKDIVF index must match the edge clock it divides. Banks 2 and 6 use both edge clocks, and both dividers on each side are taken.
-* The plan uses eight DCCA global buffers of the sixteen global clocks, one per logic clock and one for the read clock, and the RTL instantiates all eight. nextpnr runs with ``--no-promote-globals``, so the RTL instantiates each DCCA. ``flow/lock_shell.py`` places each one on the DCC nearest its PLL or CLKDIVF output over a dedicated route (left DCCs for the core PLL and the front link, right DCCs for the back-end link). Left to the placer, a DCCA landed on a DCC without such a route and the global router failed.
+* The plan uses eight DCCA global buffers of the sixteen global clocks, one per logic clock and one for the read clock, and the RTL instantiates all eight. nextpnr runs with ``--no-promote-globals``, so the RTL instantiates each DCCA. ``flow/lock_shell.py`` places each one on the DCC nearest its PLL or CLKDIVF output over a dedicated route (left DCCs for the core PLL and the front link, right DCCs for the back-end link). Left to the placer, a DCCA landed on a DCC without such a route and the global router failed (same run record, section Failures on the way and their fixes).
 * The DCCA outputs are marked ``ECP5_IS_GLOBAL`` when the netlists are joined. Without promotion nextpnr does not mark them, and its general router then trips over the global router's work.
 
 Constraints
@@ -72,7 +72,7 @@ FIFO data          storage written one source clock before its pointer      stor
 Reset              asserted asynchronously, released through two flops      release path as for a level; assertion is not timed
 =================  =======================================================  ==========================================================
 
-The destination periods are 20 ns (register), 13.3 ns (engine), 8 ns (SRAM) and 8.33 ns (link). The 3 ns limit between the two flops of a synchronizer leaves at least 5 ns of settling time in the fastest destination clock. nextpnr does not keep the two flops together. In the test design this hop came out between 1 and 2.7 ns, and in the full design up to 4.8 ns, over the bound.
+The destination periods are 20 ns (register), 13.3 ns (engine), 8 ns (SRAM) and 8.33 ns (link). The 3 ns limit between the two flops of a synchronizer leaves at least 5 ns of settling time in the fastest destination clock. nextpnr does not keep the two flops together. In the first full design, at 97b06ec, this hop came out at up to 4.8 ns, over the bound (run record *Shell place and route*). With the pairs placed together (pin and bank plan, Synchronizer pairs) the 217 hops of every run at 71e7608 were within 2.14 ns (run record *Full images at 71e7608*).
 
 Shell crossings (instance paths under ``u_shell``):
 

@@ -200,9 +200,11 @@ The logic figure is the share of the region's LUT sites that its own cells take 
 
 The packer ties some cells together into clusters that are legalised as one: a carry chain, a LUT RAM with its write port, and a flip-flop fed through DI with its LUT. Every cell of a cluster must have the same region, or the legaliser will not find a place for it. The carry feed cells that nextpnr inserts carry no hierarchy in their names, and a LUT is named after the net it drives, which may belong to another block. ``flow/lock_shell.py`` therefore gives a cluster the region that most of its named cells ask for. Before it did, the heap placer gave up on the carry-in cell of a front link counter chain and the static placer stalled in strict legalisation.
 
-Before placement the script prints each region's cells against its sites, and it stops if a region cannot hold the cells or block RAMs given to it. ``FICON_FLOORPLAN`` selects the floorplan: ``1`` for all regions above, ``shell`` for the four shell regions, ``0`` for none. The flow uses the four shell regions by default (``FICON_FLOORPLAN=shell``), and they matter only in the reference run, since every other run locks the shell's cells. Without them the static placer spread the front link's frame receiver over 76 columns, and the locked runs left the front RX clock at 116 to 121 MHz. With them the reference run reached 168.61 MHz on that clock (run record *Full images at cf17214*). The engine regions stay off. With every region on and router2, the routed engine clock came out higher on seed 1 but lower on seed 2, and every run missed at least one shell clock (run record *Floorplan, synchronizer pairs and clock buffers*, section Runs).
+Before placement the script prints each region's cells against its sites, and it stops if a region cannot hold the cells or block RAMs given to it. ``FICON_FLOORPLAN`` selects the floorplan: ``1`` for all regions above, ``shell`` for the four shell regions, ``0`` for none. The flow uses the four shell regions by default (``FICON_FLOORPLAN=shell``), and they matter only in the reference run, since every other run locks the shell's cells. Without them the static placer spread the front link's frame receiver over 76 columns, and the locked runs left the front RX clock at 116 to 121 MHz (run record *Full images at 8ee30c5*). With them the reference run reached 168.61 MHz on that clock (run record *Full images at cf17214*). The engine regions stay off. With every region on and router2, the routed engine clock came out higher on seed 1 but lower on seed 2, and every run missed at least one shell clock (run record *Floorplan, synchronizer pairs and clock buffers*, section Runs).
 
 The shell netlist is synthesized once and joined with each engine netlist, so its cells carry the same names in both images. The disk image on seed 1 is the reference run. It is placed with only the shell regions, and ``flow/extract_shell_placement.py`` writes the BEL of every shell cell to ``constraints/shell_placement.txt``. Every other run locks those cells before placement, and ``flow/check_shell_identity.py`` compares the shell's placed cells of each run with the reference and fails on any difference. ``make FREEZE_SHELL=1`` locks the reference run too, for changes that must leave the shell untouched.
+
+The lock in force was committed at 2267758. It was taken from the routed disk image, seed 1, of 6341938 with the shell regions, the static placer and router1 (run record *Full images at cf17214*, section Shell lock). Its header names that run and records no netlist digest. The shell and link RTL (``rtl/shell``, ``rtl/link``) have not changed since 6341938, and the eight runs at 71e7608 found every shell cell on its locked BEL (run record *Full images at 71e7608*). For the release the lock is taken once more, from a routed disk image of the release shell, and its header then records a digest of the shell netlist it was taken from, so that a locked run of any other shell netlist stops before placement. That lock replaces the one in force today, and the board's link timing must be characterized on it.
 
 Some cells need care:
 
