@@ -63,11 +63,11 @@ Every crossing uses one of five cells. The bound is what the routed delay of the
 =================  =======================================================  ==========================================================
 Type               Cells                                                    Bound in the routed design
 =================  =======================================================  ==========================================================
-Level              two-flop synchronizer on a quasi-static bit or toggle    source register to first flop under one destination period; first to second flop under 3 ns
-Gray pointer       gray-coded counter, two-flop synchronizer per bit        skew between the bits of one pointer under the faster period (8.33 ns)
-Held data          data held in its source register until the handshake     data path under one destination period
+Level              two-flop synchronizer on a quasi-static bit or toggle    source register to first flop under the smaller of the two periods; first to second flop under 3 ns
+Gray pointer       gray-coded counter, two-flop synchronizer per bit        skew between the bits of one pointer under the faster of the two periods (8 ns for ``trace_fifo``, 8.33 ns for the link pointers)
+Held data          data held in its source register until the handshake     data path under the smaller of the two periods
                    toggle returns (request crossing, header crossing)
-FIFO data          storage written one source clock before its pointer      storage to destination register under one destination period
+FIFO data          storage written one source clock before its pointer      storage to destination register under the smaller of the two periods
                    moves, read in the destination clock
 Reset              asserted asynchronously, released through two flops      release path as for a level; assertion is not timed
 =================  =======================================================  ==========================================================
@@ -85,7 +85,7 @@ sequencer outputs to eng_reset              register        engine          rese
 sequencer outputs to sram_reset             register        SRAM            reset
 counter_reset, counter_bridge               register        engine          reset, level (bridge), host port reset
 monitor_reset, monitor_bridge               register        engine          reset, level (bridge), board reset only
-enable_bridge, enable_cross                 register        engine          reset, level, held data
+enable_bridge, enable_cross                 register        engine          reset, level and held data both ways (query and answer)
 sync_producer                               register        engine          level (producer enables)
 sync_status                                 engine          register        level (ready, front up, back up)
 front_retrain_cross, back_retrain_cross     engine          register        level (pulse toggle)
@@ -93,8 +93,8 @@ front_monitor, back_monitor                 link RX         register        leve
 qspi (sync_cs, sync_bus)                    pins            register        level (SCK, CS#, IO)
 trace_bridge, trace_fifo                    engine          SRAM            reset, gray pointer, FIFO data
 trace_drop_cross                            engine          register        level (pulse toggle)
-counter_cross                               register        engine          level, held data
-fetch_bridge, fetch_cross                   register        SRAM            reset, level, held data
+counter_cross                               register        engine          level and held data both ways (query and 32-bit count)
+fetch_bridge, fetch_cross                   register        SRAM            reset, level and held data both ways (query and 86-bit answer)
 ==========================================  ==============  ==============  =======================================
 
 Crossings inside each link endpoint (``front_link`` and ``back_link``):
