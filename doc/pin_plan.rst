@@ -17,9 +17,11 @@ Bank  Edge    VCCIO  Use
 3     right   2.5 V  SRAM data, clock, control and address 20..14 (all 48 pins)
 4     bottom  2.5 V  SRAM address 13..0 (all 14 pins)
 6     left    2.5 V  front link, 10 pairs in and 10 out (40 of 48 pins)
-7     left    none   unused
-8     bottom  none   configuration bank, left to the configuration flash
+7     left    2.5 V  unused, VCCIO tied to the 2.5 V rail (assumed)
+8     bottom  3.3 V  configuration bank, SPI configuration flash at 3.3 V (assumed)
 ====  ======  =====  ====================================================
+
+The LPF gives a VCCIO only to the banks that carry a port. Banks 1, 7 and 8 carry none, so their supplies are set by the board alone. The device loads its image from the SPI flash on bank 8 in master SPI mode (assumed). The dedicated configuration pins (the CFG mode pins, PROGRAMN, INITN and DONE) are not ports of the design, and their strapping and pull-ups follow the device's configuration guide. No check covers them.
 
 Links
 -----
@@ -34,12 +36,14 @@ We place them by these rules:
 * Each LVDS port is the top-level port on the true (A or C) pin. Its complement pin belongs to the pair and is given to no other port.
 * The receive inputs use the on-chip 100-ohm termination (``DIFFRESISTOR=100``).
 
+Every pair is routed at 100 ohm differential, with the two lines of a pair matched within 1 mm (assumed). The receiver removes static skew of up to 3 bits between a data lane and its frame lane (specification, Training), which is 3 unit intervals (6.2 ns) in total over the far-end device, the cable and our board. We give our board 0.5 UI (1.0 ns, about 150 mm, assumed) and leave the rest to the cable and the far end.
+
 Bank 6 has 12 A/B and 12 C/D pairs, so the front link leaves two of each free. Bank 2 has 8 of each and the back-end link uses every pin. The transmit clock lane sits in the middle of its data lanes, and the receive clock and frame lanes at the bank end nearest the ECLKSYNCB and CLKDIVF cells (row 46).
 
 SRAM
 ----
 
-The SRAM needs 62 pins: 21 address, 36 data, the clock, CE#, WE#, ADV/LD# and OE#. Byte writes, clock enable, sleep and burst mode are tied on the board, because every write is a whole ECC word.
+The SRAM needs 62 pins: 21 address, 36 data, the clock, CE#, WE#, ADV/LD# and OE#. The part is a 2M x 36 pipelined no-bus-latency SRAM (ZBT type, 200 MHz grade or faster, 2.5 V I/O, all assumed). The controller expects its read data two clocks after the address and takes write data two clocks after the address too. Byte writes, clock enable, sleep and burst mode are tied on the board, because every write is a whole ECC word: BW[a:d]# and CEN# low, ZZ low, MODE at either level (bursts are not used), CE2 high and CE2# low where the part has them. ADV/LD# is driven low by the FPGA.
 
 The requirement puts the SRAM on the bottom edge. That cannot be met in this package, so it is recorded here as a requirement not met. The bottom edge bonds 27 pins: 14 in bank 4 and 13 in the configuration bank 8. Even with bank 8 taken from the configuration flash, 27 pins leave 62 - 27 = 35 signals without a pin. Without bank 8 the bottom edge holds 14 of the 62 signals (23%).
 
@@ -52,7 +56,7 @@ Register port, reference clock and reset
 
 The QSPI port (SCK, CS#, IO[3:0]) and IRQ# use LVCMOS33 in bank 0. SCK, CS# and IO have weak pull-ups (SCK a pull-down) so an unplugged connector reads as idle. IRQ# is open drain on the pad (``OPENDRAIN=ON``) and needs a pull-up on the board.
 
-The 25 MHz reference clock (an assumed board oscillator) goes to A2, the ULC_GPLL1T_IN pin, which reaches the core PLL in the upper left corner over its dedicated input. The two transmit PLLs (lower left and upper right) take the same clock over fabric routing, because no pin reaches three PLLs directly. The board reset is on B4.
+The 25 MHz reference clock comes from a board oscillator, 3.3 V LVCMOS, ±50 ppm and under 50 ps RMS period jitter (all assumed). It goes to A2, the ULC_GPLL1T_IN pin, which reaches the core PLL in the upper left corner over its dedicated input. The two transmit PLLs (lower left and upper right) take the same clock over fabric routing, because no pin reaches three PLLs directly. The board reset is on B4, with a weak pull-up in the pad. It acts asynchronously, so a glitch on it resets every domain and the board must keep the line clean.
 
 Pin table
 ---------
@@ -261,7 +265,7 @@ Window end after a clock edge (2,083 - 325)              1,758
 Transmit valid window                                    1,433
 =======================================================  ==========  =========
 
-Every lane must therefore be stable at the pins from 325 ps to 1,758 ps after each edge of its forwarded clock. The far-end agents of the top-level testbench sample each lane at both of these times and fail the test when the two samples differ. The simulation models have no output skew, so a difference there comes from the RTL or from a primitive model.
+Our transmitter jitter must include what the fabric routing of the reference adds at the transmit PLLs' input, which has not been measured. Every lane must therefore be stable at the pins from 325 ps to 1,758 ps after each edge of its forwarded clock. The far-end agents of the top-level testbench sample each lane at both of these times and fail the test when the two samples differ. The simulation models have no output skew, so a difference there comes from the RTL or from a primitive model.
 
 SRAM, 125 MHz
 ~~~~~~~~~~~~~
@@ -292,6 +296,8 @@ SRAM setup, hold                                  1.4, 0.4     assumed
 SRAM clock to output (tKQX to tKQ)                1.0 to 3.0   assumed
 FPGA input register setup, hold at the pad        0.3, 0.6     assumed
 ================================================  ===========  =========
+
+The pin skew covers address bits 13..0 in bank 4 and the other SRAM pins in bank 3, on two edges of the device. For the board the figures become two rules: every SRAM signal is matched to sram_clk within 0.2 ns (about 30 mm), and every SRAM trace is shorter than 0.6 ns (about 90 mm).
 
 Write and address path
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -327,7 +333,24 @@ We accept a design that keeps at least 0.5 ns on every side after all the assume
 
 An ODDRX1F on the SRAM clock itself could only put the clock pin half a period (4 ns) behind the other pins. Without the clock net skew that leaves 4.0 - 0.7 - 1.4 = 1.9 ns of write setup and 4.0 - 0.7 - 0.4 = 2.9 ns of hold, but a read word is then valid at the pad from 12.7 to 16.2 ns and the input register needs an edge between 13.0 and 15.6 ns. The SRAM clock has none there (its edges fall at 12 ns and rise at 16 ns), and a data pin's I/O cell cannot take a second clock for the capture. We therefore clock the pin from the read clock and count the skew between the two clock nets.
 
-Bus turnaround is not in this budget, because the output enable register stays in the fabric (nextpnr places no tristate register in the I/O cell), so its clock-to-pad delay does not track. The controller leaves two idle clocks between a read and a write for it.
+Bus turnaround
+^^^^^^^^^^^^^^
+
+The output enable of the data pins (``dq_oe``) is a fabric flip-flop on the SRAM clock, because nextpnr places no tristate register in the I/O cell, so its clock-to-pad delay does not track the I/O registers. The controller raises it at the clock edge that loads the first data of a write into the data pin registers and drops it at the edge after the last. It leaves two idle command clocks between the last read and the next write, and none between a write and a read.
+
+================================================  ===========  =========
+Figure                                            ns           Source
+================================================  ===========  =========
+Output enable clock to pad (fabric), t_oe         2.0 to 8.0   assumed
+SRAM clock to output high impedance, tKQHZ        3.0 max      assumed
+SRAM clock to output low impedance, tKQLZ         1.0 min      assumed
+================================================  ===========  =========
+
+Read to write. Counting from the FPGA edge that loads the last read command into the pin registers, the SRAM takes it at its edge n, between φ + 2.6 and φ + 5.1 ns, and releases the bus tKQHZ after edge n + 3, at 5.7 + 5.1 + 3 x 8 + 3.0 = 37.8 ns at its pins at the latest and 38.4 ns at the FPGA. The first write raises ``dq_oe`` five clocks after that edge, so the FPGA drives from 40 + 2.0 = 42.0 ns at the earliest. The gap is 42.0 - 38.4 = 3.6 ns at the FPGA pins and 4.8 ns at the SRAM.
+
+Write to read. Counting from the FPGA edge that loads the last write command, a read can follow one clock later, and the SRAM drives its data from tKQLZ after its edge n + 3, at 24 + 5.7 + 2.6 + 1.0 = 33.3 ns at its pins at the earliest. ``dq_oe`` falls three clocks after that edge, so the FPGA stops driving at 24 + 8.0 = 32.0 ns at its pins at the latest and 32.6 ns at the SRAM. The gap is 33.3 - 32.6 = 0.7 ns at the SRAM and 1.9 ns at the FPGA.
+
+Both gaps keep the 0.5 ns of the margin rule, the write-to-read gap only just. The first write after an idle or a read does not. Its data reaches the bus only when ``dq_oe`` turns the pins on, in the same clock as the data, so its setup at the SRAM is φ + 2.0 - t_oe - 0.3 - 0.2 - 1.4 = 5.8 - t_oe ns. The rule needs t_oe of at most 5.3 ns, and at the assumed 8.0 ns the setup is short by 2.2 ns. No tool times this path.
 
 The SRAM clock pin was first driven straight from the read clock net, with no I/O register. Its pad delay then followed the global net, the fabric and the pad buffer and did not track the other pins, so the whole 2.5 ns spread of t_co counted against the write window.
 
