@@ -277,7 +277,7 @@ Access in the first cycle after a reset
 =================  ==========================================================================================
 Reset ending       First access and what is seen
 =================  ==========================================================================================
-Register           a transaction whose CS# falls after the release is served. After a board reset the host port leaves reset one register clock after the register domain, and the engine and SRAM domains are released together 16 register clocks later. Each link is released once its monitor has also seen 1 us of forwarded clock. After a reset through CONTROL bit 14 nothing else was held
+Register           a transaction whose CS# falls after the release is served. After a board reset the host port leaves reset one register clock after the register domain, and the engine and SRAM domains are released together 16 register clocks after the register domain. Each link is released once its monitor has also seen 1 us of forwarded clock. After a reset through CONTROL bit 14 nothing else was held
 Engine             ``fr_iu_ready`` and ``be_cpl_ready`` stay low until ``eng_ready`` rises. Both links retrain, so no IU or completion is offered sooner in practice. The engine also stays in reset until the SRAM domain is out of reset, so that its first trace word is taken, and both links stay down meanwhile. An SRAM reset on its own does not hold the engine
 SRAM               the first trace word after release is written. A fetch started during the reset returns zero
 Front or back RX   the whole endpoint is released together. Nothing is accepted on the link before training ends
