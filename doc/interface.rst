@@ -177,7 +177,7 @@ An SRAM domain reset restarts the ring at word 0. TRACE_WRITE reads 0 after it, 
 Engine boundary
 ---------------
 
-The shell-to-engine ports are those of the specification's "Module boundaries". A transfer happens in a clock in which valid and ready are both high. The engine holds ``fr_iu_ready`` and ``be_cpl_ready`` low, and sends nothing, while ``eng_rst`` is high or ``eng_ready`` is low, and ``eng_ready`` rises about 2,048 clocks after reset once every table is initialized. ``trace_valid`` and ``events`` are never held back. A valid output keeps its data until it is taken.
+The shell-to-engine ports are those of the specification's "Module boundaries". A transfer happens in a clock in which valid and ready are both high. The engine holds ``fr_iu_ready`` and ``be_cpl_ready`` low, and sends nothing, while ``eng_rst`` is high or ``eng_ready`` is low, and ``eng_ready`` rises once every table is initialized. It rose 2,049 engine clocks after ``eng_rst`` fell in the top-level test reset_engine (disk image, seed 1, RTL of 9d04322), and that test fails above 2,304. ``trace_valid`` and ``events`` are never held back. A valid output keeps its data until it is taken.
 
 Every valid and ready that the shell gives the engine is a flip-flop or an AND of flip-flops, and none depends on an engine output in the same clock. An outbound IU or record is taken into a two-entry register slice, one engine clock ahead of the endpoint. The slice takes nothing while its link is down and drops what it holds when the link goes down, as the engine drops its own output then, so such an IU or record is lost like one already in the endpoint.
 
