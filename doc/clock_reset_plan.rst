@@ -134,7 +134,7 @@ Each divided link clock reaches its logic only through the DCCA behind its CLKDI
 Resets
 ------
 
-Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer in its own clock. The register domain comes out of reset first and holds every other domain in reset through the sequencer until it is out. After a board reset the host port leaves reset one register clock after the register domain. The engine and SRAM domains are released together 16 register clocks after the register domain, and then pass their own synchronizers and bridges. Each link endpoint is released 20 register clocks after its monitor has seen 1 us of forwarded clock, and its transmitter not before its PLL is locked. The engine then waits for the trace crossing to leave reset and initializes its tables.
+Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer in its own clock. The register domain comes out of reset first and holds every other domain in reset through the sequencer until it is out. After a board reset the host port leaves reset one register clock after the register domain. The engine and SRAM domains are released together 16 register clocks after the register domain, and then pass their own synchronizers and bridges. Each link endpoint is released 20 register clocks after its monitor has seen 1 us of forwarded clock, and not before its transmit PLL is locked. The engine then waits for the trace crossing to leave reset and initializes its tables.
 
 ==========  =========================================================================  ===================================================================
 Domain      Asserted by                                                                Released
