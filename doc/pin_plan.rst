@@ -36,7 +36,7 @@ We place them by these rules:
 * Each LVDS port is the top-level port on the true (A or C) pin. Its complement pin belongs to the pair and is given to no other port.
 * The receive inputs use the on-chip 100-ohm termination (``DIFFRESISTOR=100``).
 
-Every pair is routed at 100 ohm differential, with the two lines of a pair matched within 1 mm (assumed). The receiver removes static skew of up to 3 bits between a data lane and its frame lane (specification, Training), which is 3 unit intervals (6.2 ns) in total over the far-end device, the cable and our board. We give our board 0.5 UI (1.0 ns, about 150 mm, assumed) and leave the rest to the cable and the far end.
+Every pair is routed at 100 ohm differential, with the two lines of a pair matched within 1 mm (assumed). The receiver removes static skew of up to 3 bits between a data lane and its frame lane (specification, Training), which is 3 unit intervals (6.25 ns) in total over the far-end device, the cable and our board. We give our board 0.5 UI (1.0 ns, about 150 mm, assumed) and leave the rest to the cable and the far end.
 
 Bank 6 has 12 A/B and 12 C/D pairs, so the front link leaves two of each free. Bank 2 has 8 of each and the back-end link uses every pin. The transmit clock lane sits in the middle of its data lanes, and the receive clock and frame lanes at the bank end nearest the ECLKSYNCB and CLKDIVF cells (row 46).
 
