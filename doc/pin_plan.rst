@@ -183,22 +183,22 @@ The device is a grid of 127 by 96 tiles. Logic tiles fill columns 2 to 124 and r
 =============  ================================================  ==========  ========  ===========  ==========
 Region         Cells                                             Columns     Rows      Logic cells  Block RAMs
 =============  ================================================  ==========  ========  ===========  ==========
-Front link     ``u_shell.front_link``                            2 to 14     40 to 93  58%          4 of 15
-Back-end link  ``u_shell.back_link``                             104 to 124  2 to 47   41%          4 of 16
+Front link     ``u_shell.front_link``                            2 to 14     40 to 93  57%          4 of 15
+Back-end link  ``u_shell.back_link``                             104 to 124  2 to 47   32%          4 of 16
 SRAM           ``u_shell.sram``, ``sram_reset``, ``trace_fifo``  104 to 124  48 to 93  7%           2 of 16
-Host port      ``u_shell.qspi``, ``regs``, ``counters``          2 to 30     2 to 23   9%           2 of 12
-Classifier     ``u_engine.u_classifier``                         2 to 35     11 to 69  54%          19 of 30
-Slice 0        ``u_engine.g_slice[0]``                           36 to 69    2 to 46   69%          28 of 28
-Slice 1        ``u_engine.g_slice[1]``                           70 to 103   2 to 46   69%          28 of 30
-Slice 2        ``u_engine.g_slice[2]``                           36 to 69    47 to 93  63%          28 of 28
-Slice 3        ``u_engine.g_slice[3]``                           70 to 103   47 to 93  63%          28 of 30
-Scheduler      ``u_engine.u_scheduler``                          60 to 79    36 to 57  22%          none
+Host port      ``u_shell.qspi``, ``regs``, ``counters``          2 to 30     2 to 23   17%          2 of 12
+Classifier     ``u_engine.u_classifier``                         2 to 35     11 to 69  81%          30 of 30
+Slice 0        ``u_engine.g_slice[0]``                           36 to 69    2 to 46   78%          28 of 28
+Slice 1        ``u_engine.g_slice[1]``                           70 to 103   2 to 46   78%          28 of 30
+Slice 2        ``u_engine.g_slice[2]``                           36 to 69    47 to 93  73%          28 of 28
+Slice 3        ``u_engine.g_slice[3]``                           70 to 103   47 to 93  73%          28 of 30
+Scheduler      ``u_engine.u_scheduler``                          60 to 79    36 to 57  50%          none
 =============  ================================================  ==========  ========  ===========  ==========
 
-The logic figure is the share of the region's LUT sites that its own cells take (disk image, as printed by the pre-place script). The reasons for each region:
+The logic figure is the share of the region's LUT sites that its own cells take, as the pre-place script printed it for the disk image on the RTL of 9d04322 (``make pack-disk``, then nextpnr-ecp5 with the flow's device options, ``--pre-place flow/lock_shell.py`` and ``FICON_FLOORPLAN=1``, stopped when the placer started). The reasons for each region:
 
 * The front link sits on the left edge beside its bank 6 pins (rows 47 to 92) and the edge clock cells in row 46. The back-end link sits on the right edge beside bank 2 (rows 11 to 44), and the SRAM controller below it beside banks 3 and 4. The SRAM reset synchronizer goes with the controller, because its output resets the SRAM pins' I/O registers. The host port takes the top left corner beside the QSPI pins, down to block RAM row 22 for its two counter RAMs.
-* A slice needs 28 block RAMs and about 7,600 LUT sites. Two block RAM rows hold 14 RAMs each over 34 columns, and 34 columns by 41 to 44 logic rows give 11,152 to 11,968 LUT sites, so each slice takes a quarter of the middle of the die at 63 to 69%. The four slices form a square, because they exchange state with each other and with the scheduler.
+* A slice needs 28 block RAMs and about 8,800 LUT sites. Two block RAM rows hold 14 RAMs each over 34 columns, and 34 columns by 41 to 44 logic rows give 11,152 to 11,968 LUT sites, so each slice takes a quarter of the middle of the die at 73 to 78%. The four slices form a square, because they exchange state with each other and with the scheduler.
 * The classifier takes IUs from the front link and feeds all four slices, so it sits between the front link and the slices, over block RAM rows 22 and 46. The park and retry manager, which trades about 1,000 nets with the classifier, is left free and settles next to it.
 * The scheduler collects dispatch records from all four slices, so it sits where the four slice regions meet. The status builder, the trace unit and the shell's crossings are left free.
 
@@ -270,7 +270,7 @@ Our transmitter jitter must include what the fabric routing of the reference add
 SRAM, 125 MHz
 ~~~~~~~~~~~~~
 
-The period is 8 ns. The budget assumes a pipelined synchronous SRAM of the 200 MHz class. Every SRAM pin that switches leaves the device from a register in its own I/O cell, so the clock-to-pad delays of these pins follow one device, one supply and one temperature. ``make synth-pack`` at commit a98deb9 packs 61 SRAM registers into I/O cells (21 address, CE#, WE#, OE#, 36 data and the clock pin's ODDRX1F). ADV/LD# is constant and has no register.
+The period is 8 ns. The budget assumes a pipelined synchronous SRAM of the 200 MHz class. Every SRAM pin that switches leaves the device from a register in its own I/O cell, so the clock-to-pad delays of these pins follow one device, one supply and one temperature. ``make pack-disk`` on the RTL of 9d04322 packs 61 SRAM registers into I/O cells (21 address, CE#, WE#, OE#, 36 data and the clock pin's ODDRX1F). ADV/LD# is constant and has no register.
 
 ===============================  ==========================  ===============  =================================
 Pins                             Output register             Clock            Note
