@@ -39,13 +39,13 @@ The shifted output lags CLKOS by 4.25 VCO periods (5.7 ns), the phase of the SRA
 Placement and routing of the clock cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These placements were settled by placing and routing a test design with the real top ports on the real pins. Every route listed here is a dedicated clock route, not fabric.
+These placements were settled by placing and routing a test design with the real top ports on the real pins (run record *Shell place and route*, section Pin and clock plan proof). Every route listed here is a dedicated clock route, not fabric.
 
-* The reference pin A2 (ULC_GPLL1T_IN) reaches the core PLL directly. The transmit PLLs take the reference over fabric routing (about 60 pips to each), because no pin reaches more than one PLL. The added jitter at the PLL input has not been measured.
+* The reference pin A2 (ULC_GPLL1T_IN) reaches the core PLL directly. The transmit PLLs take the reference over fabric routing (about 60 pips to each in the test design), because no pin reaches more than one PLL. The added jitter at the PLL input has not been measured.
 * The front TX PLL at EHXPLL_LL reaches bank 6 ECLKSYNC0 directly, and the back-end TX PLL at EHXPLL_UR reaches bank 2 ECLKSYNC0. nextpnr's packer would put all three PLLs next to the reference pin, so ``flow/lock_shell.py`` moves each PLL that drives an edge clock to the corner PLL of that bank.
 * fr_rx_clk on PCLKT6_0 reaches bank 6 ECLKSYNC1, and be_rx_clk on PCLKT2_0 reaches bank 2 ECLKSYNC1.
 * Each bank has two edge clocks and each side two CLKDIVF cells, and the CLKDIVF index must match the edge clock it divides. Banks 2 and 6 use both edge clocks, and both dividers on each side are taken.
-* The plan uses eight DCCA global buffers of the sixteen global clocks, one per logic clock and one for the read clock, and the RTL instantiates all eight. nextpnr runs with ``--no-promote-globals``, so the RTL instantiates each DCCA. ``flow/lock_shell.py`` places each one on the DCC nearest its PLL or CLKDIVF output over a dedicated route (left DCCs for the core PLL and the front link, right DCCs for the back-end link). Left to the placer, a DCCA landed on a DCC without such a route and the global router failed.
+* The plan uses eight DCCA global buffers of the sixteen global clocks, one per logic clock and one for the read clock, and the RTL instantiates all eight. nextpnr runs with ``--no-promote-globals``, so the RTL instantiates each DCCA. ``flow/lock_shell.py`` places each one on the DCC nearest its PLL or CLKDIVF output over a dedicated route (left DCCs for the core PLL and the front link, right DCCs for the back-end link). Left to the placer, a DCCA landed on a DCC without such a route and the global router failed (same run record, section Failures on the way and their fixes).
 * The DCCA outputs are marked ``ECP5_IS_GLOBAL`` when the netlists are joined. Without promotion nextpnr does not mark them, and its general router then trips over the global router's work.
 
 Constraints
@@ -63,16 +63,16 @@ Every crossing uses one of five cells. The bound is what the routed delay of the
 =================  =======================================================  ==========================================================
 Type               Cells                                                    Bound in the routed design
 =================  =======================================================  ==========================================================
-Level              two-flop synchronizer on a quasi-static bit or toggle    source register to first flop under one destination period; first to second flop under 3 ns
-Gray pointer       gray-coded counter, two-flop synchronizer per bit        skew between the bits of one pointer under the faster period (8.33 ns)
-Held data          data held in its source register until the handshake     data path under one destination period
+Level              two-flop synchronizer on a quasi-static bit or toggle    source register to first flop under the smaller of the two periods; first to second flop under 3 ns
+Gray pointer       gray-coded counter, two-flop synchronizer per bit        skew between the bits of one pointer under the faster of the two periods (8 ns for ``trace_fifo``, 8.33 ns for the link pointers)
+Held data          data held in its source register until the handshake     data path under the smaller of the two periods
                    toggle returns (request crossing, header crossing)
-FIFO data          storage written one source clock before its pointer      storage to destination register under one destination period
+FIFO data          storage written one source clock before its pointer      storage to destination register under the smaller of the two periods
                    moves, read in the destination clock
 Reset              asserted asynchronously, released through two flops      release path as for a level; assertion is not timed
 =================  =======================================================  ==========================================================
 
-The destination periods are 20 ns (register), 13.3 ns (engine), 8 ns (SRAM) and 8.33 ns (link). The 3 ns limit between the two flops of a synchronizer leaves at least 5 ns of settling time in the fastest destination clock. nextpnr does not keep the two flops together. In the test design this hop came out between 1 and 2.7 ns, and in the full design up to 4.8 ns, over the bound.
+The destination periods are 20 ns (register), 13.3 ns (engine), 8 ns (SRAM) and 8.33 ns (link). The 3 ns limit between the two flops of a synchronizer leaves at least 5 ns of settling time in the fastest destination clock. nextpnr does not keep the two flops together. In the first full design, at 97b06ec, this hop came out at up to 4.8 ns, over the bound (run record *Shell place and route*). With the pairs placed together (pin and bank plan, Synchronizer pairs) the 217 hops of every run at 71e7608 were within 2.14 ns (run record *Full images at 71e7608*).
 
 Shell crossings (instance paths under ``u_shell``):
 
@@ -85,7 +85,7 @@ sequencer outputs to eng_reset              register        engine          rese
 sequencer outputs to sram_reset             register        SRAM            reset
 counter_reset, counter_bridge               register        engine          reset, level (bridge), host port reset
 monitor_reset, monitor_bridge               register        engine          reset, level (bridge), board reset only
-enable_bridge, enable_cross                 register        engine          reset, level, held data
+enable_bridge, enable_cross                 register        engine          reset, level and held data both ways (query and answer)
 sync_producer                               register        engine          level (producer enables)
 sync_status                                 engine          register        level (ready, front up, back up)
 front_retrain_cross, back_retrain_cross     engine          register        level (pulse toggle)
@@ -93,8 +93,8 @@ front_monitor, back_monitor                 link RX         register        leve
 qspi (sync_cs, sync_bus)                    pins            register        level (SCK, CS#, IO)
 trace_bridge, trace_fifo                    engine          SRAM            reset, gray pointer, FIFO data
 trace_drop_cross                            engine          register        level (pulse toggle)
-counter_cross                               register        engine          level, held data
-fetch_bridge, fetch_cross                   register        SRAM            reset, level, held data
+counter_cross                               register        engine          level and held data both ways (query and 32-bit count)
+fetch_bridge, fetch_cross                   register        SRAM            reset, level and held data both ways (query and 86-bit answer)
 ==========================================  ==============  ==============  =======================================
 
 Crossings inside each link endpoint (``front_link`` and ``back_link``):
@@ -134,20 +134,20 @@ Each divided link clock reaches its logic only through the DCCA behind its CLKDI
 Resets
 ------
 
-Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer in its own clock. The register domain comes out of reset first and holds every other domain in reset through the sequencer until it is out.
+Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer in its own clock. The register domain comes out of reset first and holds every other domain in reset through the sequencer until it is out. After a board reset the host port leaves reset one register clock after the register domain. The engine and SRAM domains are released together 16 register clocks after the register domain, and then pass their own synchronizers and bridges. Each link endpoint is released 20 register clocks after its monitor has seen 1 us of forwarded clock, and not before its transmit PLL is locked. The engine then waits for the trace crossing to leave reset and initializes its tables.
 
 ==========  =========================================================================  ===================================================================
 Domain      Asserted by                                                                Released
 ==========  =========================================================================  ===================================================================
 Register    board_rst_n low, or the core PLL unlocked                                  two register clocks after both clear
 Host port   register domain reset, or CONTROL bit 14                                   one register clock after the register domain, or 16 register clocks after bit 14
-Engine      CONTROL bit 12                                                             after the sequencer's 16-clock minimum pulse
+Engine      CONTROL bit 12                                                             16 register clocks (320 ns) after the last request
 SRAM        CONTROL bit 13                                                             as engine
-Front RX    CONTROL bit 8, front link lost, engine reset                               as engine, and after the monitor's release
-Front TX    CONTROL bit 9, front link lost, engine reset, front TX PLL unlocked        as front RX
-Back RX     CONTROL bit 10, back-end link lost, engine reset                           as front RX
-Back TX     CONTROL bit 11, back-end link lost, engine reset, back TX PLL unlocked     as front RX
+Front link  CONTROL bit 8 or 9, front link lost, engine reset, front TX PLL unlocked    as engine, and not before the monitor's release
+Back-end    CONTROL bit 10 or 11, back-end link lost, engine reset, TX PLL unlocked    as front link
 ==========  =========================================================================  ===================================================================
+
+Bits 8 and 9 have the same effect, and so do bits 10 and 11. Either one resets the receiver, the transmitter, the replay buffer and their crossings together, 4 register clocks after the producer into the endpoint stops, and the request is released 4 register clocks after the bit is cleared.
 
 The host port reset is what the specification calls the register domain reset when it comes from CONTROL bit 14, and a board reset is the register reset above. The effect of each domain's reset on its own is stated in the specification (Resets). Every crossing resets as one unit. A reset on either side is carried to the other by its reset bridge, and the side that asserted it is released last. The counter and event crossings keep their engine side out of an engine reset and take their reset from the host port reset only, so counts survive an engine reset. The retrain crossings into the link-loss monitors take the register domain reset only, so a host port reset cannot lose a retrain.
 

@@ -24,7 +24,7 @@ sram_adv_ld_n, sram_oe_n,
 sram_addr[20:0]
 sram_dq[35:0]                    io   LVCMOS25                data, two clocks after its address
 qspi_sck, qspi_cs_n              in   LVCMOS33, pull-up       register port, SCK at most 12.5 MHz (SCK pulled down)
-qspi_io[3:0]                     io   LVCMOS33, pull-up       4 bits per SCK, driven only in a read's data phase
+qspi_io[3:0]                     io   LVCMOS33, pull-up       4 bits per SCK, driven by the port only in a read (see Register port)
 irq_n                            out  LVCMOS33, open drain    low while any enabled IRQ_STATUS bit is set
 ===============================  ===  ======================  ==================================================
 
@@ -43,12 +43,12 @@ Figure                                      Value
 Unacknowledged IU frames                    at most 64
 Replay after no ACK progress                512 beats
 Header repeat on an idle link               at least every 256 beats
-XOFF                                        set below 16 free crossing entries, header on every change
+XOFF                                        set while the 64-entry IU crossing FIFO has fewer than 16 free entries, header on every change
 IU frame after our XOFF is seen             none started once the frame in progress has ended
 Payloads                                    front 8 or 16 bytes out, back-end 32 bytes out
 ==========================================  =========================================================
 
-A link is declared lost when its forwarded clock shows no edge for LINK_LOSS_LIMIT register clocks (100, 2 us, by default), or when its receiver sees training in DATA. The producer into the endpoint stops at once and the whole endpoint is held in reset 4 register clocks later. The endpoint leaves reset when the clock has run for 50 register clocks (1 us) without a gap of 16, and then trains from TS1. An IU or record that was in the endpoint at the loss is gone, and what the engine then sends is given in the specification's "Link loss".
+A link is declared lost when its forwarded clock shows no edge for LINK_LOSS_LIMIT register clocks (100, 2 us, by default), or when its receiver sees training in DATA. The monitor sees the forwarded clock through a toggle that the receive logic turns every 8 of its clocks (66.7 ns) and a two-flop synchronizer, so a stopped clock is declared lost between LINK_LOSS_LIMIT and LINK_LOSS_LIMIT + 5 register clocks after its last edge. STATUS bit 4 or 5 and IRQ_STATUS bit 0 or 1 are set one register clock after that, and IRQ# falls one register clock after the IRQ_STATUS bit. The producer into the endpoint stops at once and the whole endpoint is held in reset 4 register clocks later. The endpoint leaves reset when the clock has run for 50 register clocks (1 us) without a gap, and then trains from TS1. A gap is 16 register clocks without a toggle, and it restarts the 50-clock count. An IU or record that was in the endpoint at the loss is gone, and what the engine then sends is given in the specification's "Link loss".
 
 The back-end sees records of one slice in the slice's order, so the records of one exchange arrive in the order in which its CCWs were dispatched, with an abort record after the last of them.
 
@@ -62,13 +62,13 @@ Edges     Write (8'h02)                Read (8'h0B)
 ========  ===========================  ====================================================
 1, 2      command byte                 command byte
 3 to 6    byte address 15..0           byte address 15..0, the read starts after edge 6
-7 to 10   write data 31..16            turnaround, the port drives from edge 10
+7 to 10   write data 31..16            turnaround, the port drives IO from edge 10 until CS# rises
 11 to 14  write data 15..0, written    read data 31..16, sampled by the host
           after edge 14
 15 to 18                               read data 15..0
 ========  ===========================  ====================================================
 
-A write takes effect only if CS# stays low through edge 14. A read whose value is not back within the turnaround (16 register clocks at 12.5 MHz SCK) returns zero. CS# rising at any edge ends the transaction and releases IO. Writes to read-only or unused addresses are ignored, and unused addresses read as zero.
+A write takes effect only if CS# stays low through edge 14. A read whose value is not back within the turnaround (16 register clocks at 12.5 MHz SCK) returns zero. CS# rising at any edge ends the transaction and releases IO. Writes to read-only or unused addresses are ignored, and unused addresses read as zero. An address with bits 1..0 set is unused. Any command byte other than 8'h02 and 8'h0B is ignored and leaves IO released. Edges after 14 in a write and after 18 in a read are ignored, and in a read IO stays driven with bits 3..0 until CS# rises. The CS# setup, hold and high times are given in the QSPI budget of the pin and bank plan.
 
 Registers
 ~~~~~~~~~
@@ -77,10 +77,10 @@ Registers
 Address       Name               Mode  Reset         Contents
 ============  =================  ====  ============  ================================================================
 16'h0000      ID                 RO    32'h46494330  constant
-16'h0004      VERSION            RO    variant       bits 31..24 variant (0 disk, 1 tape), bits 15..0 devices (2,048 or 512)
-16'h0008      CONTROL            RW    32'h00000001  bit 0 engine enable, bits 8 to 13 hold the front RX, front TX, back RX, back TX, engine and SRAM domains in reset, bit 14 written as 1 resets the register domain alone (see below). Other bits read as zero
-16'h000C      STATUS             RO    0             bit 0 PLLs locked, 1 engine ready, 2 front up, 3 back up, 4 front lost, 5 back lost
-16'h0010      IRQ_STATUS         W1C   0             bit 0 front lost, 1 back lost, 2 uncorrectable trace word, 3 trace word dropped
+16'h0004      VERSION            RO    variant       bits 31..24 variant, bits 15..0 devices: 32'h0000_0800 (disk, 2,048) or 32'h0100_0200 (tape, 512)
+16'h0008      CONTROL            RW    32'h00000001  bit 0 engine enable, bits 8 and 9 (either) hold the front link endpoint in reset, bits 10 and 11 (either) the back-end endpoint, bits 12 and 13 the engine and SRAM domains, bit 14 written as 1 resets the register domain alone (see below). Bit 14 and every other bit read as zero
+16'h000C      STATUS             RO    live          bit 0 PLLs locked, 1 engine ready, 2 front up, 3 back up, 4 front lost, 5 back lost
+16'h0010      IRQ_STATUS         W1C   0             bit 0 front lost, 1 back lost, 2 uncorrectable trace word, 3 trace word dropped, 4 uncorrectable context word (engine event 18)
 16'h0014      IRQ_ENABLE         RW    0             as IRQ_STATUS
 16'h0018      LINK_LOSS_LIMIT    RW    100           bits 15..0, register clocks without a forwarded clock edge
 16'h0100+4i   engine counters    RO    0             event i of the engine, i = 0 to 31 (table below)
@@ -90,18 +90,22 @@ Address       Name               Mode  Reset         Contents
 16'h01A8      TRACE_CORRECTED    RO    0             trace words fetched with one bit corrected
 16'h01AC      TRACE_FAILED       RO    0             trace words fetched with an uncorrectable error
 16'h01B0      TRACE_DROPPED      RO    0             trace words dropped on the way to the SRAM
-16'h0200      TRACE_WRITE        RO    0             index of the next trace word to be written (20 bits)
+16'h0200      TRACE_WRITE        RO    0             index of the next trace word to be written (20 bits), read from the SRAM controller like TRACE_DATA_LOW
 16'h0204      TRACE_ADDRESS      RW    0             index of the trace word to fetch (20 bits)
 16'h0208      TRACE_DATA_LOW     RO    0             fetches the word at TRACE_ADDRESS and returns bits 31..0
 16'h020C      TRACE_DATA_HIGH    RO    0             bits 63..32 of the last word fetched, no fetch
 ============  =================  ====  ============  ================================================================
+
+Bits not listed read as zero and ignore writes. IRQ_STATUS bit 3 is set by the words that TRACE_DROPPED counts, at the SRAM FIFO or while the SRAM domain is in reset. A word lost inside the engine (counter 19) sets no bit.
+
+CONTROL bit 0 low closes the engine's inbound IU port once the change has crossed into the engine clock, within one register clock and six engine clocks (100 ns) of the write. IUs then wait in the receive crossing FIFO, whose XOFF stops the channel. Completions, acknowledgements and outbound IUs are handled as usual. Bit 0 high opens the port again in the same way.
 
 Every counter is 32 bits, wraps, is cleared only by a register domain reset and keeps counting through an engine reset. A counter read returns the count of some clock between the end of the address and the end of the turnaround. STATUS bits 4 and 5 are set from the producer stop of a declared loss, or while the endpoint is held in reset by a CONTROL link bit or an engine reset, and clear when the endpoint is released.
 
 Register domain reset
 ~~~~~~~~~~~~~~~~~~~~~
 
-A CONTROL write with bit 14 set resets the host port alone and changes no other CONTROL bit. The reset is asserted 4 to 6 register clocks after the last rising SCK edge of that write and is held for 16 register clocks, so it is over 24 register clocks (480 ns) after that edge at the latest. The engine, the SRAM controller, both links, the reset sequencer and the link-loss monitors run on through it.
+A CONTROL write with bit 14 set resets the host port alone and changes no other CONTROL bit. The reset is asserted 4 to 6 register clocks after the last rising SCK edge of that write and is held for 16 register clocks, so it is over 6 + 16 = 22 register clocks after that edge at the latest. The port must then still see CS# high through its two-flop synchronizer, which takes 2 more, so the whole sequence is over 24 register clocks (480 ns) after that edge. The engine, the SRAM controller, both links, the reset sequencer and the link-loss monitors run on through it.
 
 =====================================  ===================================================================
 Register or pin                        After a register domain reset
@@ -141,19 +145,39 @@ i     Event                                     i     Event
 15    outbound IU discarded, front link down    31    dispatch pop replayed
 ====  ========================================  ====  ========================================
 
-Events 20 to 31 are ORed over the four slices, and events 17 and 18 over every unit, so two sources of one event in one clock count once.
+Each engine counter adds one for every engine clock in which its event occurred anywhere in the engine, however many units or slices raised it in that clock. Events 15, 17, 18 and 20 to 31 can have several sources in one clock, so a model must count clocks for them. Event 0 counts every IU that the classifier takes, those it then drops as events 5 and 6 included. Event 16 counts an acknowledgement that finds its slice's tag FIFO full. That FIFO has an entry for each of the slice's 1,024 slots, and a slot has at most one status awaiting acknowledgement, so the count stays zero in operation.
+
+The link counters count in DATA only:
+
+* CRC error: one per received frame whose header is good and whose CRC fails.
+* Framing error: one per received frame with a bad header (reserved bits set, unknown type, too short or too long), one per beat with an undefined frame code, one per SOF inside a frame and one per MID or EOF beat outside a frame.
+* Replay started: one per go-back-N restart that sends at least one frame again, after a NAK or a timeout.
+* NAK sent: one per frame sent with NAK set in its header.
 
 Trace
 ~~~~~
 
-The trace is a ring of 1,048,576 64-bit words in the SRAM, each held as two SRAM words with its check bits. A word is {event code, RX_ID bits 11..0, k, engine cycle count} with codes 1 command delivered, 2 data header delivered, 3 dispatch, 4 completion and 5 status. The cycle count is taken when the event happens, not when the word is written. A fetch checks the word's check bits and corrects a single-bit error. An uncorrectable word sets IRQ_STATUS bit 2.
+The trace is a ring of 1,048,576 64-bit words in the SRAM. The engine writes one word for each command and data header delivered to a slice, each dispatch record (a retried dispatch included), each completion taken and each status IU sent, ``ST_CONTEXT`` included. Abort records, credit and retry IUs and statuses discarded while the front link is down write no word.
+
+======  ==========================================================================
+Bits    Field
+======  ==========================================================================
+63..60  event code: 1 command delivered, 2 data header delivered, 3 dispatch, 4 completion, 5 status
+59..48  RX_ID bits 11..0 ({slice, slot}), 12'hFFF for a busy status
+47..32  k of the IU, record or completion (a data header's k modulo 4,096 as it carries it)
+31..0   engine cycle count, cleared by an engine reset
+======  ==========================================================================
+
+The cycle count is taken when the event happens, not when the word is written. The words of the seven sources (the four slices, dispatch, completion and status) are merged one a clock in round robin, so the ring keeps the order of each source but not cycle-count order across sources.
+
+Word i is stored at SRAM address 2i as {check bits 3..0, bits 31..0} and at 2i + 1 as {check bits 7..4, bits 63..32}, with the check bits on sram_dq[35:32] and the SECDED code of ``secded72``. A fetch checks the word's check bits and corrects a single-bit error. An uncorrectable word sets IRQ_STATUS bit 2. TRACE_WRITE and TRACE_DATA_LOW are read from the SRAM controller through the fetch crossing, so a read of either during an SRAM domain reset returns zero. TRACE_DATA_HIGH takes bits 63..32 of every fetch that returns, even one whose TRACE_DATA_LOW read had already returned zero.
 
 An SRAM domain reset restarts the ring at word 0. TRACE_WRITE reads 0 after it, and the first word written after the release goes to index 0. Words written before the reset stay in the SRAM until the ring reaches them again.
 
 Engine boundary
 ---------------
 
-The shell-to-engine ports are those of the specification's "Module boundaries". A transfer happens in a clock in which valid and ready are both high. The engine holds ``fr_iu_ready`` and ``be_cpl_ready`` low, and sends nothing, while ``eng_rst`` is high or ``eng_ready`` is low, and ``eng_ready`` rises about 2,048 clocks after reset once every table is initialized. ``trace_valid`` and ``events`` are never held back. A valid output keeps its data until it is taken.
+The shell-to-engine ports are those of the specification's "Module boundaries". A transfer happens in a clock in which valid and ready are both high. The engine holds ``fr_iu_ready`` and ``be_cpl_ready`` low, and sends nothing, while ``eng_rst`` is high or ``eng_ready`` is low, and ``eng_ready`` rises once every table is initialized. It rose 2,049 engine clocks after ``eng_rst`` fell in the top-level test reset_engine (disk image, seed 1, RTL of 9d04322), and that test fails above 2,304. ``trace_valid`` and ``events`` are never held back. A valid output keeps its data until it is taken.
 
 Every valid and ready that the shell gives the engine is a flip-flop or an AND of flip-flops, and none depends on an engine output in the same clock. An outbound IU or record is taken into a two-entry register slice, one engine clock ahead of the endpoint. The slice takes nothing while its link is down and drops what it holds when the link goes down, as the engine drops its own output then, so such an IU or record is lost like one already in the endpoint.
 
@@ -202,14 +226,14 @@ Where requests meet
      - The word is dropped, TRACE_DROPPED counts it and IRQ_STATUS bit 3 is set.
    * - A trace fetch of the word being written
      - The fetch returns a whole word, either the one before the write or the new one, never half of each.
-   * - A read of TRACE_DATA_LOW or an engine counter while the previous such read has not returned
-     - The read returns zero and starts nothing.
+   * - A read of TRACE_WRITE or TRACE_DATA_LOW while a fetch or a write-index read is in flight, or a read of an engine counter, a link counter or TRACE_DROPPED while a counter read is in flight
+     - The read returns zero and starts nothing. Counter reads and trace reads are independent.
    * - TRACE_ADDRESS written during a fetch
      - The fetch in progress uses the address it started with.
    * - A write to IRQ_STATUS and a new event on the same bit in one clock
      - The event wins and the bit stays set.
    * - LINK_LOSS_LIMIT written while a link is quiet
-     - The new limit applies from the next register clock. A limit of 0 declares a loss at once and keeps the link down.
+     - The new limit applies from the next register clock. A limit of 0 declares a loss at once and keeps the link down. Because the toggle is seen every 3 to 5 register clocks on a running link, a limit below 5 can declare a running link lost.
    * - A register write during a reset
      - During a board or register domain reset the port ignores every transaction, and a read returns all ones from the pull-ups. During any other domain's reset every register can be read and written. Counters of the engine keep their values, and STATUS bit 1 is low until the engine's tables are initialized.
    * - An uncorrectable context word and a completion for one exchange of the slice
@@ -221,12 +245,12 @@ Where requests meet
    * - A second uncorrectable word during a recovery
      - It is counted (counter 18) and used as read, and starts no second recovery. A word still bad after the recovery starts a new one when it is read.
    * - CONTROL written to set and clear a reset bit
-     - The domain stays in reset for at least 16 of its clocks however short the write pulse, and leaves it with its crossings as one unit. A link domain bit takes the whole endpoint down, 4 register clocks after the producer into it has been stopped. If the link was up, this is a declared loss: the loss counter of that link goes up by one, its IRQ_STATUS bit is set and its STATUS lost bit is set until the endpoint is released.
+     - The domain is released 16 register clocks (320 ns) after the bit is cleared however short the write pulse, and leaves reset with its crossings as one unit. A link domain bit takes the whole endpoint down, 4 register clocks after the producer into it has been stopped, and its release comes 4 register clocks later too. If the link was up, this is a declared loss: the loss counter of that link goes up by one, its IRQ_STATUS bit is set and its STATUS lost bit is set until the endpoint is released. A transmit PLL that loses lock resets its endpoint and is a declared loss in the same way. An engine reset takes both endpoints down and sets STATUS bits 4 and 5 while they are held, but it is not a declared loss: no loss counter rises and no IRQ_STATUS bit is set.
 
 Context errors
 --------------
 
-The rules are those of the specification's "Context errors". This table gives what a testbench sees at the ports and registers after one planted error in one word, with the engine counters as deltas. "Used" is the operation that first reads the word after it was planted, and an error in a word that is never read again is never seen. A single-bit error in any store is corrected: the traffic is exactly as without it, counter 17 rises by at least 1 and counter 18 does not change. Every uncorrectable error (in the slot free list, of both copies) raises counter 18 by at least 1. No IRQ_STATUS bit is set by a context word.
+The rules are those of the specification's "Context errors". This table gives what a testbench sees at the ports and registers after one planted error in one word, with the engine counters as deltas. "Used" is the operation that first reads the word after it was planted, and an error in a word that is never read again is never seen. A single-bit error in any store is corrected: the traffic is exactly as without it, counter 17 rises by at least 1 and counter 18 does not change. Every uncorrectable error (in the slot free list, of both copies) raises counter 18 by at least 1. Every uncorrectable context word also sets IRQ_STATUS bit 4, in the register clock after its event 18 has crossed. This includes an acknowledgement tag and a slot free-list word whose two copies are both bad.
 
 .. list-table::
    :header-rows: 1
@@ -259,8 +283,8 @@ Access in the first cycle after a reset
 =================  ==========================================================================================
 Reset ending       First access and what is seen
 =================  ==========================================================================================
-Register           a transaction whose CS# falls after the release is served. After a board reset the other domains are released after it, in sequence. After a reset through CONTROL bit 14 nothing else was held
-Engine             ``fr_iu_ready`` and ``be_cpl_ready`` stay low until ``eng_ready`` rises. Both links retrain, so no IU or completion is offered sooner in practice
+Register           a transaction whose CS# falls after the release is served. After a board reset the host port leaves reset one register clock after the register domain, and the engine and SRAM domains are released together 16 register clocks after the register domain. Each link is released once its monitor has also seen 1 us of forwarded clock. After a reset through CONTROL bit 14 nothing else was held
+Engine             ``fr_iu_ready`` and ``be_cpl_ready`` stay low until ``eng_ready`` rises. Both links retrain, so no IU or completion is offered sooner in practice. The engine also stays in reset until the SRAM domain is out of reset, so that its first trace word is taken, and both links stay down meanwhile. An SRAM reset on its own does not hold the engine
 SRAM               the first trace word after release is written. A fetch started during the reset returns zero
 Front or back RX   the whole endpoint is released together. Nothing is accepted on the link before training ends
 Front or back TX   the whole endpoint is released together. TS1 is sent from the first beat, and no IU frame is sent before the link is up

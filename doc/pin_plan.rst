@@ -17,9 +17,11 @@ Bank  Edge    VCCIO  Use
 3     right   2.5 V  SRAM data, clock, control and address 20..14 (all 48 pins)
 4     bottom  2.5 V  SRAM address 13..0 (all 14 pins)
 6     left    2.5 V  front link, 10 pairs in and 10 out (40 of 48 pins)
-7     left    none   unused
-8     bottom  none   configuration bank, left to the configuration flash
+7     left    2.5 V  unused, VCCIO tied to the 2.5 V rail (assumed)
+8     bottom  3.3 V  configuration bank, SPI configuration flash at 3.3 V (assumed)
 ====  ======  =====  ====================================================
+
+The LPF gives a VCCIO only to the banks that carry a port. Banks 1, 7 and 8 carry none, so their supplies are set by the board alone. The device loads its image from the SPI flash on bank 8 in master SPI mode (assumed). The dedicated configuration pins (the CFG mode pins, PROGRAMN, INITN and DONE) are not ports of the design, and their strapping and pull-ups follow the device's configuration guide. No check covers them.
 
 Links
 -----
@@ -34,12 +36,14 @@ We place them by these rules:
 * Each LVDS port is the top-level port on the true (A or C) pin. Its complement pin belongs to the pair and is given to no other port.
 * The receive inputs use the on-chip 100-ohm termination (``DIFFRESISTOR=100``).
 
+Every pair is routed at 100 ohm differential, with the two lines of a pair matched within 1 mm (assumed). The receiver removes static skew of up to 3 bits between a data lane and its frame lane (specification, Training), which is 3 unit intervals (6.25 ns) in total over the far-end device, the cable and our board. We give our board 0.5 UI (1.0 ns, about 150 mm, assumed) and leave the rest to the cable and the far end.
+
 Bank 6 has 12 A/B and 12 C/D pairs, so the front link leaves two of each free. Bank 2 has 8 of each and the back-end link uses every pin. The transmit clock lane sits in the middle of its data lanes, and the receive clock and frame lanes at the bank end nearest the ECLKSYNCB and CLKDIVF cells (row 46).
 
 SRAM
 ----
 
-The SRAM needs 62 pins: 21 address, 36 data, the clock, CE#, WE#, ADV/LD# and OE#. Byte writes, clock enable, sleep and burst mode are tied on the board, because every write is a whole ECC word.
+The SRAM needs 62 pins: 21 address, 36 data, the clock, CE#, WE#, ADV/LD# and OE#. The part is a 2M x 36 pipelined no-bus-latency SRAM (ZBT type, 200 MHz grade or faster, 2.5 V I/O, all assumed). The controller expects its read data two clocks after the address and takes write data two clocks after the address too. Byte writes, clock enable, sleep and burst mode are tied on the board, because every write is a whole ECC word: BW[a:d]# and CEN# low, ZZ low, MODE at either level (bursts are not used), CE2 high and CE2# low where the part has them. ADV/LD# is driven low by the FPGA.
 
 The requirement puts the SRAM on the bottom edge. That cannot be met in this package, so it is recorded here as a requirement not met. The bottom edge bonds 27 pins: 14 in bank 4 and 13 in the configuration bank 8. Even with bank 8 taken from the configuration flash, 27 pins leave 62 - 27 = 35 signals without a pin. Without bank 8 the bottom edge holds 14 of the 62 signals (23%).
 
@@ -52,7 +56,7 @@ Register port, reference clock and reset
 
 The QSPI port (SCK, CS#, IO[3:0]) and IRQ# use LVCMOS33 in bank 0. SCK, CS# and IO have weak pull-ups (SCK a pull-down) so an unplugged connector reads as idle. IRQ# is open drain on the pad (``OPENDRAIN=ON``) and needs a pull-up on the board.
 
-The 25 MHz reference clock (an assumed board oscillator) goes to A2, the ULC_GPLL1T_IN pin, which reaches the core PLL in the upper left corner over its dedicated input. The two transmit PLLs (lower left and upper right) take the same clock over fabric routing, because no pin reaches three PLLs directly. The board reset is on B4.
+The 25 MHz reference clock comes from a board oscillator, 3.3 V LVCMOS, ±50 ppm and under 50 ps RMS period jitter (all assumed). It goes to A2, the ULC_GPLL1T_IN pin, which reaches the core PLL in the upper left corner over its dedicated input. The two transmit PLLs (lower left and upper right) take the same clock over fabric routing, because no pin reaches three PLLs directly. The board reset is on B4, with a weak pull-up in the pad. It acts asynchronously, so a glitch on it resets every domain and the board must keep the line clean.
 
 Pin table
 ---------
@@ -179,30 +183,32 @@ The device is a grid of 127 by 96 tiles. Logic tiles fill columns 2 to 124 and r
 =============  ================================================  ==========  ========  ===========  ==========
 Region         Cells                                             Columns     Rows      Logic cells  Block RAMs
 =============  ================================================  ==========  ========  ===========  ==========
-Front link     ``u_shell.front_link``                            2 to 14     40 to 93  58%          4 of 15
-Back-end link  ``u_shell.back_link``                             104 to 124  2 to 47   41%          4 of 16
+Front link     ``u_shell.front_link``                            2 to 14     40 to 93  57%          4 of 15
+Back-end link  ``u_shell.back_link``                             104 to 124  2 to 47   32%          4 of 16
 SRAM           ``u_shell.sram``, ``sram_reset``, ``trace_fifo``  104 to 124  48 to 93  7%           2 of 16
-Host port      ``u_shell.qspi``, ``regs``, ``counters``          2 to 30     2 to 23   9%           2 of 12
-Classifier     ``u_engine.u_classifier``                         2 to 35     11 to 69  54%          19 of 30
-Slice 0        ``u_engine.g_slice[0]``                           36 to 69    2 to 46   69%          28 of 28
-Slice 1        ``u_engine.g_slice[1]``                           70 to 103   2 to 46   69%          28 of 30
-Slice 2        ``u_engine.g_slice[2]``                           36 to 69    47 to 93  63%          28 of 28
-Slice 3        ``u_engine.g_slice[3]``                           70 to 103   47 to 93  63%          28 of 30
-Scheduler      ``u_engine.u_scheduler``                          60 to 79    36 to 57  22%          none
+Host port      ``u_shell.qspi``, ``regs``, ``counters``          2 to 30     2 to 23   17%          2 of 12
+Classifier     ``u_engine.u_classifier``                         2 to 35     11 to 69  81%          30 of 30
+Slice 0        ``u_engine.g_slice[0]``                           36 to 69    2 to 46   78%          28 of 28
+Slice 1        ``u_engine.g_slice[1]``                           70 to 103   2 to 46   78%          28 of 30
+Slice 2        ``u_engine.g_slice[2]``                           36 to 69    47 to 93  73%          28 of 28
+Slice 3        ``u_engine.g_slice[3]``                           70 to 103   47 to 93  73%          28 of 30
+Scheduler      ``u_engine.u_scheduler``                          60 to 79    36 to 57  50%          none
 =============  ================================================  ==========  ========  ===========  ==========
 
-The logic figure is the share of the region's LUT sites that its own cells take (disk image, as printed by the pre-place script). The reasons for each region:
+The logic figure is the share of the region's LUT sites that its own cells take, as the pre-place script printed it for the disk image on the RTL of 9d04322 (``make pack-disk``, then nextpnr-ecp5 with the flow's device options, ``--pre-place flow/lock_shell.py`` and ``FICON_FLOORPLAN=1``, stopped when the placer started). The reasons for each region:
 
 * The front link sits on the left edge beside its bank 6 pins (rows 47 to 92) and the edge clock cells in row 46. The back-end link sits on the right edge beside bank 2 (rows 11 to 44), and the SRAM controller below it beside banks 3 and 4. The SRAM reset synchronizer goes with the controller, because its output resets the SRAM pins' I/O registers. The host port takes the top left corner beside the QSPI pins, down to block RAM row 22 for its two counter RAMs.
-* A slice needs 28 block RAMs and about 7,600 LUT sites. Two block RAM rows hold 14 RAMs each over 34 columns, and 34 columns by 41 to 44 logic rows give 11,152 to 11,968 LUT sites, so each slice takes a quarter of the middle of the die at 63 to 69%. The four slices form a square, because they exchange state with each other and with the scheduler.
+* A slice needs 28 block RAMs and about 8,800 LUT sites. Two block RAM rows hold 14 RAMs each over 34 columns, and 34 columns by 41 to 44 logic rows give 11,152 to 11,968 LUT sites, so each slice takes a quarter of the middle of the die at 73 to 78%. The four slices form a square, because they exchange state with each other and with the scheduler.
 * The classifier takes IUs from the front link and feeds all four slices, so it sits between the front link and the slices, over block RAM rows 22 and 46. The park and retry manager, which trades about 1,000 nets with the classifier, is left free and settles next to it.
 * The scheduler collects dispatch records from all four slices, so it sits where the four slice regions meet. The status builder, the trace unit and the shell's crossings are left free.
 
 The packer ties some cells together into clusters that are legalised as one: a carry chain, a LUT RAM with its write port, and a flip-flop fed through DI with its LUT. Every cell of a cluster must have the same region, or the legaliser will not find a place for it. The carry feed cells that nextpnr inserts carry no hierarchy in their names, and a LUT is named after the net it drives, which may belong to another block. ``flow/lock_shell.py`` therefore gives a cluster the region that most of its named cells ask for. Before it did, the heap placer gave up on the carry-in cell of a front link counter chain and the static placer stalled in strict legalisation.
 
-Before placement the script prints each region's cells against its sites, and it stops if a region cannot hold the cells or block RAMs given to it. ``FICON_FLOORPLAN`` selects the floorplan: ``1`` for all regions above, ``shell`` for the four shell regions, ``0`` for none. The flow uses the four shell regions by default (``FICON_FLOORPLAN=shell``), and they matter only in the reference run, since every other run locks the shell's cells. Without them the static placer spread the front link's frame receiver over 76 columns, and the locked runs left the front RX clock at 116 to 121 MHz. With them the reference run reached 168.61 MHz on that clock (run record *Full images at cf17214*). The engine regions stay off. With every region on and router2, the routed engine clock came out higher on seed 1 but lower on seed 2, and every run missed at least one shell clock (run record *Floorplan, synchronizer pairs and clock buffers*, section Runs).
+Before placement the script prints each region's cells against its sites, and it stops if a region cannot hold the cells or block RAMs given to it. ``FICON_FLOORPLAN`` selects the floorplan: ``1`` for all regions above, ``shell`` for the four shell regions, ``0`` for none. The flow uses the four shell regions by default (``FICON_FLOORPLAN=shell``), and they matter only in the reference run, since every other run locks the shell's cells. Without them the static placer spread the front link's frame receiver over 76 columns, and the locked runs left the front RX clock at 116 to 121 MHz (run record *Full images at 8ee30c5*). With them the reference run reached 168.61 MHz on that clock (run record *Full images at cf17214*). The engine regions stay off. With every region on and router2, the routed engine clock came out higher on seed 1 but lower on seed 2, and every run missed at least one shell clock (run record *Floorplan, synchronizer pairs and clock buffers*, section Runs).
 
 The shell netlist is synthesized once and joined with each engine netlist, so its cells carry the same names in both images. The disk image on seed 1 is the reference run. It is placed with only the shell regions, and ``flow/extract_shell_placement.py`` writes the BEL of every shell cell to ``constraints/shell_placement.txt``. Every other run locks those cells before placement, and ``flow/check_shell_identity.py`` compares the shell's placed cells of each run with the reference and fails on any difference. ``make FREEZE_SHELL=1`` locks the reference run too, for changes that must leave the shell untouched.
+
+The lock in force was committed at 2267758. It was taken from the routed disk image, seed 1, of 6341938 with the shell regions, the static placer and router1 (run record *Full images at cf17214*, section Shell lock). Its header names that run and records no netlist digest. The shell and link RTL (``rtl/shell``, ``rtl/link``) have not changed since 6341938, and the eight runs at 71e7608 found every shell cell on its locked BEL (run record *Full images at 71e7608*). For the release the lock is taken once more, from a routed disk image of the release shell, and its header then records a digest of the shell netlist it was taken from, so that a locked run of any other shell netlist stops before placement. That lock replaces the one in force today, and the board's link timing must be characterized on it.
 
 Some cells need care:
 
@@ -259,12 +265,12 @@ Window end after a clock edge (2,083 - 325)              1,758
 Transmit valid window                                    1,433
 =======================================================  ==========  =========
 
-Every lane must therefore be stable at the pins from 325 ps to 1,758 ps after each edge of its forwarded clock. The far-end agents of the top-level testbench sample each lane at both of these times and fail the test when the two samples differ. The simulation models have no output skew, so a difference there comes from the RTL or from a primitive model.
+Our transmitter jitter must include what the fabric routing of the reference adds at the transmit PLLs' input, which has not been measured. Every lane must therefore be stable at the pins from 325 ps to 1,758 ps after each edge of its forwarded clock. The far-end agents of the top-level testbench sample each lane at both of these times and fail the test when the two samples differ. The simulation models have no output skew, so a difference there comes from the RTL or from a primitive model.
 
 SRAM, 125 MHz
 ~~~~~~~~~~~~~
 
-The period is 8 ns. The budget assumes a pipelined synchronous SRAM of the 200 MHz class. Every SRAM pin that switches leaves the device from a register in its own I/O cell, so the clock-to-pad delays of these pins follow one device, one supply and one temperature. ``make synth-pack`` at commit a98deb9 packs 61 SRAM registers into I/O cells (21 address, CE#, WE#, OE#, 36 data and the clock pin's ODDRX1F). ADV/LD# is constant and has no register.
+The period is 8 ns. The budget assumes a pipelined synchronous SRAM of the 200 MHz class. Every SRAM pin that switches leaves the device from a register in its own I/O cell, so the clock-to-pad delays of these pins follow one device, one supply and one temperature. ``make pack-disk`` on the RTL of 9d04322 packs 61 SRAM registers into I/O cells (21 address, CE#, WE#, OE#, 36 data and the clock pin's ODDRX1F). ADV/LD# is constant and has no register.
 
 ===============================  ==========================  ===============  =================================
 Pins                             Output register             Clock            Note
@@ -290,6 +296,8 @@ SRAM setup, hold                                  1.4, 0.4     assumed
 SRAM clock to output (tKQX to tKQ)                1.0 to 3.0   assumed
 FPGA input register setup, hold at the pad        0.3, 0.6     assumed
 ================================================  ===========  =========
+
+The pin skew covers address bits 13..0 in bank 4 and the other SRAM pins in bank 3, on two edges of the device. For the board the figures become two rules: every SRAM signal is matched to sram_clk within 0.2 ns (about 30 mm), and every SRAM trace is shorter than 0.6 ns (about 90 mm).
 
 Write and address path
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -325,7 +333,24 @@ We accept a design that keeps at least 0.5 ns on every side after all the assume
 
 An ODDRX1F on the SRAM clock itself could only put the clock pin half a period (4 ns) behind the other pins. Without the clock net skew that leaves 4.0 - 0.7 - 1.4 = 1.9 ns of write setup and 4.0 - 0.7 - 0.4 = 2.9 ns of hold, but a read word is then valid at the pad from 12.7 to 16.2 ns and the input register needs an edge between 13.0 and 15.6 ns. The SRAM clock has none there (its edges fall at 12 ns and rise at 16 ns), and a data pin's I/O cell cannot take a second clock for the capture. We therefore clock the pin from the read clock and count the skew between the two clock nets.
 
-Bus turnaround is not in this budget, because the output enable register stays in the fabric (nextpnr places no tristate register in the I/O cell), so its clock-to-pad delay does not track. The controller leaves two idle clocks between a read and a write for it.
+Bus turnaround
+^^^^^^^^^^^^^^
+
+The output enable of the data pins (``dq_oe``) is a fabric flip-flop on the SRAM clock, because nextpnr places no tristate register in the I/O cell, so its clock-to-pad delay does not track the I/O registers. The controller raises it at the clock edge that loads the first data of a write into the data pin registers and drops it at the edge after the last. It leaves two idle command clocks between the last read and the next write, and none between a write and a read.
+
+================================================  ===========  =========
+Figure                                            ns           Source
+================================================  ===========  =========
+Output enable clock to pad (fabric), t_oe         2.0 to 8.0   assumed
+SRAM clock to output high impedance, tKQHZ        3.0 max      assumed
+SRAM clock to output low impedance, tKQLZ         1.0 min      assumed
+================================================  ===========  =========
+
+Read to write. Counting from the FPGA edge that loads the last read command into the pin registers, the SRAM takes it at its edge n, between φ + 2.6 and φ + 5.1 ns, and releases the bus tKQHZ after edge n + 3, at 5.7 + 5.1 + 3 x 8 + 3.0 = 37.8 ns at its pins at the latest and 38.4 ns at the FPGA. The first write raises ``dq_oe`` five clocks after that edge, so the FPGA drives from 40 + 2.0 = 42.0 ns at the earliest. The gap is 42.0 - 38.4 = 3.6 ns at the FPGA pins and 4.8 ns at the SRAM.
+
+Write to read. Counting from the FPGA edge that loads the last write command, a read can follow one clock later, and the SRAM drives its data from tKQLZ after its edge n + 3, at 24 + 5.7 + 2.6 + 1.0 = 33.3 ns at its pins at the earliest. ``dq_oe`` falls three clocks after that edge, so the FPGA stops driving at 24 + 8.0 = 32.0 ns at its pins at the latest and 32.6 ns at the SRAM. The gap is 33.3 - 32.6 = 0.7 ns at the SRAM and 1.9 ns at the FPGA.
+
+Both gaps keep the 0.5 ns of the margin rule, the write-to-read gap only just. The first write after an idle or a read does not. Its data reaches the bus only when ``dq_oe`` turns the pins on, in the same clock as the data, so its setup at the SRAM is φ + 2.0 - t_oe - 0.3 - 0.2 - 1.4 = 5.8 - t_oe ns. The rule needs t_oe of at most 5.3 ns, and at the assumed 8.0 ns the setup is short by 2.2 ns. No tool times this path.
 
 The SRAM clock pin was first driven straight from the read clock net, with no I/O register. Its pad delay then followed the global net, the fabric and the pad buffer and did not track the other pins, so the whole 2.5 ns spread of t_co counted against the write window.
 
@@ -338,6 +363,7 @@ SCK, CS# and IO are sampled in the 50 MHz register clock (20 ns) through two-flo
 Figure                                         ns     Source
 =============================================  =====  ========
 SCK period at 12.5 MHz                         80
+SCK high time, 45 to 55% of the period         36-44  assumed
 Host clock to output after the falling edge    0-10   assumed
 Host setup and hold at the rising edge         5, 2   assumed
 FPGA clock to pad, LVCMOS33 8 mA slow slew     3-8    assumed
@@ -347,6 +373,14 @@ Board trace                                    1      assumed
 Host to FPGA. IO is stable from 40 + 10 + 1 = 51 ns to the next falling edge, 120 ns. The rising edge at 80 ns is sampled by the register clock edge that follows it, between 80 and 100 ns, and IO is sampled on that same edge. That leaves 29 ns before and 20 ns after the sampling edge.
 
 FPGA to host. The port changes IO two register clocks after the clock edge that first sees SCK high, which is 40 to 60 ns after the rising edge. With the pad and board delay it changes between 44 and 69 ns. The host's next rising edge at 80 ns then has 80 - 69 - 5 = 6 ns of setup margin, and its hold after the previous rising edge is at least 44 - 2 = 42 ns. The change also falls after the falling edge at 40 ns, as the specification requires.
+
+With SCK high for 45 to 55% of the period the falling edge lies between 36 and 44 ns. Host to FPGA, IO is then stable from 44 + 10 + 1 = 55 ns at the latest and until 80 + 36 = 116 ns at the earliest, which leaves 25 ns before the sampling edge and 16 ns after it. FPGA to host, the change at 44 ns or later still comes at or after the falling edge.
+
+CS# passes a two-flop synchronizer of the same depth as SCK, and a rising SCK edge counts only if the register clock edge that first sees SCK high also sees CS# low. The host therefore keeps these times, each with a whole register clock for the sampling phase:
+
+* CS# low at least 20 ns before the first rising SCK edge;
+* CS# high no earlier than 20 ns after the last rising SCK edge (edge 14 of a write, edge 18 of a read);
+* CS# high for at least 40 ns between transactions, so that at least one register clock edge samples it high with 20 ns to spare, which ends the transaction and rearms the port.
 
 SCK above 12.5 MHz is not supported. At 16.7 MHz (60 ns) the same arithmetic leaves 60 - 69 < 0 ns of setup.
 
