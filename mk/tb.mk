@@ -9,7 +9,7 @@ TB_BUILD_JOBS ?= 4
 TB_VERILATOR := verilator --binary --timing --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
   -Itb/top -CFLAGS "-O1 -std=c++17 -I$(CURDIR)/model" --build-jobs $(TB_BUILD_JOBS)
 
-.PHONY: tb-build tb-test tb-icarus tb-coverage tb-coverage-bad rate
+.PHONY: tb-build tb-test tb-ecc tb-icarus tb-coverage tb-coverage-bad rate
 
 $(TB_DIR)/disk/Vtb_top $(TB_DIR)/tape/Vtb_top: $(TB_DIR)/%/Vtb_top: $(TB_SV) $(TB_CPP) tb/top/qspi_master.svh $(RTL_SRC) $(SIM_PRIM) $(TB_MODEL_SRC) $(wildcard model/*.hpp model/*.h)
 	@mkdir -p $(TB_DIR)/$*
@@ -34,8 +34,13 @@ rate:
 	-@$(TB_BUILD_ONCE)
 	tb/top/run_suite.sh rate $(TB_DIR) $(TB_JOBS)
 
+# Context errors, every store in both images
+tb-ecc:
+	-@$(TB_BUILD_ONCE)
+	tb/top/run_suite.sh ecc $(TB_DIR) $(TB_JOBS)
+
 TEST_TARGETS += tb-test
-FULL_TARGETS += rate
+FULL_TARGETS += rate tb-ecc
 
 # LINE AND TOGGLE COVERAGE
 TB_COV_DIR    := $(TB_DIR)/cov

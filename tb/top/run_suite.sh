@@ -41,8 +41,13 @@ fi
 
 run_one() {
   local variant=$1 spec=$2 build=$3 out=$4 seed=$5
-  local test=${spec%%/*} plant=""
+  local test=${spec%%/*} plant="" store=()
   [[ $spec == */plant=* ]] && plant=${spec#*/plant=}
+  # A context-error row names its store as ecc/store=S
+  if [[ $spec == */store=* ]]; then
+    local name=${spec#*/store=}
+    store=(+ecc_store="${name%%/*}")
+  fi
   local binary=$build/$variant/Vtb_top
   local log=$out/$variant-${spec//\//-}.log
   local start=$SECONDS
@@ -74,7 +79,7 @@ run_one() {
   else
     local coverage=()
     [[ -n ${COVERAGE:-} ]] && coverage=(+verilator+coverage+file+"${log%.log}.dat")
-    timeout "$limit" "$binary" +test="$test" +seed="$seed" +plant="$plant" +rate_dir="$build" "${profile[@]}" \
+    timeout "$limit" "$binary" +test="$test" +seed="$seed" +plant="$plant" +rate_dir="$build" "${profile[@]}" "${store[@]}" \
       "${coverage[@]}" > "$log" 2>&1
     echo "exit code $?" >> "$log"
   fi
@@ -107,6 +112,8 @@ while read -r variant spec; do
       skew)     expected="lanes change inside the transmit valid window" ;;
       fifo)     expected="delivered to the slice before it" ;;
       admit)    expected="whose FIRST command arrived earlier on slice" ;;
+      sense)    expected="ST_CONTEXT for OX_ID .* with sense" ;;
+      code)     expected="which the channel never aborted" ;;
       *)        expected="no such plant" ;;
     esac
     if grep -q ": FAIL" "$log" && grep -q "$expected" "$log"; then result=PASS; else result=FAIL; fi

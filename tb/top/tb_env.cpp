@@ -28,6 +28,7 @@ constexpr int TS2_BEAT3 = 0x8;
 constexpr int IU_CMD = 1, IU_DATAHDR = 2, IU_CONTROL = 3;
 constexpr int IU_STATUS = 8, IU_CREDIT = 9, IU_RETRY = 0xA;
 constexpr int ST_GOOD = 0, ST_UNIT_CHECK = 1, ST_BUSY = 2, ST_LINK_ERROR = 3, ST_ABORTED = 4, ST_PROTOCOL = 5;
+constexpr int ST_CONTEXT = 6;
 constexpr int REC_DISPATCH = 1, REC_ABORT = 2;
 constexpr int CPL_TYPE = 1, CS_OK = 0, CS_ERROR = 1, CS_RETRY = 2, CS_ABORTED = 3;
 constexpr int CTL_ABORT = 1;
@@ -37,6 +38,7 @@ constexpr int REPLAY_TIMEOUT = 512;
 constexpr double BEAT_NS = 1000.0 / 120.0;
 constexpr double XOFF_GRACE_NS = 64 * BEAT_NS;   // our header in, their frame in progress out
 constexpr double HEADER_REPEAT_NS = (256 + 16) * BEAT_NS;
+constexpr double ENGINE_NS = 1000.0 / 75.0;
 
 // RANDOM AND REPORTING
 std::mt19937_64 rng(1);
@@ -895,6 +897,12 @@ void probe_dispatch(uint16_t ox, int k, int device, bool retry, uint32_t cycle, 
   if (recent.size() > 64) recent.pop_front();
 }
 
+// CONTEXT ERRORS, CHANNEL SIDE
+// Slot of every exchange as its FIRST command entered a slice, from the delivery tap.
+std::unordered_map<uint16_t, int> delivered_rxid;
+std::set<uint16_t> hidden_ox;   // exchanges the model never hears of
+bool context_outbound(const std::vector<uint32_t>& w, std::vector<uint32_t>& model_words, bool aborted);
+
 // CHANNEL MODEL
 struct Ccw {
   uint8_t command, flags;
@@ -926,6 +934,12 @@ struct Exchange {
   int last_sent_k = 0;
   int retries = 0;
   double opened_ns = 0;
+  // Exchanges opened by a context-error test
+  bool hidden = false;             // its FIRST command is never shown to the model
+  bool context_end = false;        // may end with ST_CONTEXT
+  int dh_k = -1;
+  int withhold = 0;                // 1: data header of dh_k, 2: every IU of CCW 1
+  std::vector<PoolIu> withheld;
 };
 
 class Channel : public Upper {
@@ -938,6 +952,7 @@ class Channel : public Upper {
   double p_dh = 0.25, p_abort = 0.0;
   bool all_dh = false, out_of_order = false, hot_spot = false, hold_new = false;
   int slice_only = -1;             // every device in this slice
+  int slice_skip = -1;             // no device in this slice
   int device_fixed = -1;
   int device_span = 0;             // devices 0..span-1 when nonzero
   bool dh_buffer_differs = true;
@@ -966,6 +981,7 @@ class Channel : public Upper {
   std::unordered_map<int, std::deque<uint16_t>> first_order;
   std::deque<uint16_t> recent_endings;   // the last 64 statuses received
   std::set<uint16_t> second_ending;      // may still get a link-error status
+  std::unordered_map<uint16_t, int> final_code;
   long second_endings = 0;
   std::deque<PoolIu> pool;
   std::unordered_map<int, PoolIu> tags;
@@ -989,7 +1005,9 @@ class Channel : public Upper {
     if (hot_share > 0 && urand() < hot_share) return 0;
     if (slice_only >= 0) return irand(0, devices / 4 - 1) * 4 + slice_only;
     if (device_span > 0) return irand(0, device_span - 1);
-    return irand(0, devices - 1);
+    int device = irand(0, devices - 1);
+    if (slice_skip >= 0 && (device & 3) == slice_skip) device ^= 1;
+    return device;
   }
 
   void open_exchange() {
@@ -1021,8 +1039,60 @@ class Channel : public Upper {
   }
 
   void push(uint16_t ox, IuKind kind, int k) {
-    pool.push_back({ox, kind, k, serial++});
-    if (kind == K_CMD || kind == K_DH) open[ox].unsent.insert(k);
+    auto found = open.find(ox);
+    if (found == open.end()) {
+      pool.push_back({ox, kind, k, serial++});
+      return;
+    }
+    Exchange& x = found->second;
+    bool hold = ((x.withhold & 1) && kind == K_DH && k == x.dh_k) || ((x.withhold & 2) && (kind == K_CMD || kind == K_DH) && k == 1);
+    PoolIu iu{ox, kind, k, serial++};
+    if (hold) x.withheld.push_back(iu);
+    else pool.push_back(iu);
+    if (kind == K_CMD || kind == K_DH) x.unsent.insert(k);
+  }
+
+  // An exchange of a context-error test, opened at once whatever max_open says: a chain on one
+  // device with DH on CCW dh_k only, optionally holding back IUs until released.
+  uint16_t special(int device, int length, int dh_k, int withhold, bool hidden, bool held) {
+    Exchange x;
+    while (open.count(next_ox) || next_ox == 0xFFFF) next_ox++;
+    x.ox = next_ox++;
+    x.device = device;
+    opened_per_slice[x.device & 3]++;
+    for (int k = 0; k < length; k++) {
+      Ccw c;
+      c.command = uint8_t(irand(1, 255));
+      c.flags = uint8_t(irand(0, 255) & 0xB8);
+      if (k + 1 < length) c.flags |= 0x40;
+      if (k > 0 && k == dh_k) c.flags |= 0x04;
+      c.count = uint16_t(irand(0, 65535));
+      c.buffer = uint32_t(rng());
+      c.dh_buffer = dh_buffer_differs ? uint32_t(rng()) : c.buffer;
+      x.ccws.push_back(c);
+    }
+    x.dh_k = dh_k;
+    x.withhold = withhold;
+    x.hidden = hidden;
+    x.held = held;
+    x.opened_ns = now_ns;
+    if (hidden) hidden_ox.insert(x.ox);
+    open[x.ox] = x;
+    push(x.ox, K_FIRST, 0);
+    generated++;
+    target++;
+    return x.ox;
+  }
+
+  void release_one(uint16_t ox) {
+    auto it = open.find(ox);
+    if (it == open.end()) return;
+    Exchange& x = it->second;
+    x.withhold = 0;
+    x.held = false;
+    for (auto i = x.withheld.rbegin(); i != x.withheld.rend(); ++i) pool.push_front(*i);
+    x.withheld.clear();
+    refill(x);
   }
 
   void refill(Exchange& x) {
@@ -1180,6 +1250,11 @@ class Channel : public Upper {
     if (it == tags.end()) return;
     std::vector<uint32_t> words = to_words(payload);
     if (trace) info("channel sends%s", hex_words(words).c_str());
+    if (hidden_ox.count(it->second.ox)) {
+      auto x = open.find(it->second.ox);
+      if (x != open.end() && it->second.kind == K_FIRST) x->second.first_reported = true;
+      return;
+    }
     int rc = fm_channel_iu(model_handle, words.data(), int(payload.size()));
     model_check(rc, "an inbound IU");
     ius_reported++;
@@ -1205,7 +1280,7 @@ class Channel : public Upper {
       uint16_t earlier = order.front();
       order.pop_front();
       auto x = open.find(earlier);
-      if (x != open.end() && !x->second.doomed && !x->second.aborted)
+      if (x != open.end() && !x->second.doomed && !x->second.aborted && !x->second.context_end)
         fail("channel: first CCW of OX_ID %04X dispatched ahead of OX_ID %04X, which arrived earlier on device %d", ox,
              earlier, device);
     }
@@ -1280,9 +1355,23 @@ class Channel : public Upper {
       w[2] ^= 0x100;
       plant_done = true;
     }
+    if ((plant == "sense" || plant == "code") && !plant_done && (w[0] >> 28) == IU_STATUS && ((w[0] >> 24) & 0xF) == ST_CONTEXT) {
+      if (plant == "sense") w[2] ^= 0x10;
+      else w[0] = (w[0] & ~0x0F000000u) | uint32_t(ST_ABORTED) << 24, w[2] = 0;
+      info("testbench: planted fault, the first ST_CONTEXT status shown with %s", plant == "sense" ? "another sense" : "ST_ABORTED");
+      plant_done = true;
+    }
     if (trace) info("channel receives%s", hex_words(w).c_str());
-    int rc = fm_channel_outbound(model_handle, w.data(), int(payload.size()));
-    model_check(rc, "an outbound IU");
+    {
+      // A status of a context error reaches the model as the abort that it was shown
+      std::vector<uint32_t> model_words = w;
+      auto sender = open.find(uint16_t(w[1] >> 16));
+      bool aborted = sender != open.end() && sender->second.aborted;
+      if (context_outbound(w, model_words, aborted)) {
+        int rc = fm_channel_outbound(model_handle, model_words.data(), int(payload.size()));
+        model_check(rc, "an outbound IU");
+      }
+    }
     int type = int(w[0] >> 28);
     int code = int(w[0] >> 24) & 0xF;
     int field = int(w[0] >> 8) & 0xFFFF;
@@ -1329,6 +1418,7 @@ class Channel : public Upper {
         int device = int(w[3] >> 16);
         if (device != x.device) fail("channel: status for OX_ID %04X names device %d, exchange is on %d", ox, device, x.device);
         if (code == ST_BUSY && rxid != 0xFFFF) fail("channel: busy status with RX_ID %04X", rxid);
+        final_code[ox] = code;
         open.erase(it);
         ended++;
         recent_endings.push_back(ox);
@@ -1460,6 +1550,13 @@ class Backend : public Upper {
   long records = 0, dispatches = 0, abort_records = 0, completions = 0, cs_count[4] = {};
   bool link_up = false;
 
+  // Per exchange: records here or completions not yet at the engine, and the highest CCW
+  // whose CS_OK completion has reached the engine.
+  std::unordered_map<uint16_t, int> in_flight;
+  std::unordered_map<uint16_t, int> ok_k;
+  std::deque<uint16_t> outgoing_ox;
+  std::unordered_map<int, uint16_t> tag_ox;
+
   static uint32_t key(int slot, uint16_t ox) { return uint32_t(slot) << 16 | ox; }
 
   void complete(const Record& r, int status) {
@@ -1469,6 +1566,7 @@ class Backend : public Upper {
     c[2] = status == CS_ERROR ? (uint32_t(rng()) | 1u) : 0u;
     model_backend_execute(c);
     outgoing.push_back(c);
+    outgoing_ox.push_back(r.ox);
     cs_count[status]++;
     completions++;
   }
@@ -1605,6 +1703,9 @@ class Backend : public Upper {
       return;
     }
     dispatches++;
+    in_flight[r.ox]++;
+    if (hidden_ox.count(r.ox))
+      fail("back-end: record of OX_ID %04X k %d, whose FIRST command had to end in the park with ST_CONTEXT", r.ox, r.k);
     trace_event(3, w[0], w[1]);
     if (r.retry && trace_seen.active) trace_seen.retried++;
     if (!r.retry && r.k == 0) channel->first_dispatch(r.device, r.ox);
@@ -1623,8 +1724,10 @@ class Backend : public Upper {
     if (outgoing.empty()) return false;
     tag = next_tag++;
     tags[tag] = outgoing.front();
+    tag_ox[tag] = outgoing_ox.front();
     payload = to_bytes(outgoing.front(), 12);
     outgoing.pop_front();
+    outgoing_ox.pop_front();
     return true;
   }
 
@@ -1635,6 +1738,17 @@ class Backend : public Upper {
     int rc = fm_backend_completion(model_handle, it->second.data());
     model_check(rc, "a completion");
     trace_event(4, it->second[0], it->second[1]);
+    auto owner = tag_ox.find(tag);
+    if (owner != tag_ox.end()) {
+      int& count = in_flight[owner->second];
+      if (count > 0) count--;
+      if (((it->second[0] >> 24) & 0xF) == uint32_t(CS_OK)) {
+        auto found = ok_k.find(owner->second);
+        int k = int(it->second[1] & 0xFFFF);
+        if (found == ok_k.end() || found->second < k) ok_k[owner->second] = k;
+      }
+      tag_ox.erase(owner);
+    }
     tags.erase(it);
   }
 
@@ -1662,6 +1776,8 @@ class Backend : public Upper {
     active.clear();
     holds.clear();
     outgoing.clear();
+    outgoing_ox.clear();
+    in_flight.clear();
     queued = 0;
   }
 
@@ -1684,6 +1800,93 @@ void engine_reset_switch() {
   model_link(1, false);
 }
 
+// CONTEXT ERRORS
+// A planted uncorrectable context word ends exchanges with ST_CONTEXT, which the model does not
+// know. The testbench checks each such status against the planted error itself. The model is
+// shown a control abort for every exchange the error may end, at the moment the error can act,
+// and ST_ABORTED without sense in place of each ST_CONTEXT, so its checks of dispatch, order,
+// credits, abort records and the one status per exchange keep running. An exchange that must
+// end in the park is never shown to the model at all.
+struct ContextError {
+  bool armed = false;
+  bool slice_wide = false;
+  int slice = -1;
+  uint32_t sense = 0;
+  double armed_ns = -1;
+  std::set<uint16_t> candidates;   // may end with ST_CONTEXT
+  std::set<uint16_t> required;     // cannot end otherwise
+  std::map<uint16_t, int> exact_k;
+  std::set<uint16_t> seen;
+};
+ContextError context;
+long context_unexpected = 0;
+std::set<uint16_t> context_targets;
+
+void context_candidate(Exchange& x, int rxid) {
+  context.candidates.insert(x.ox);
+  x.context_end = true;
+  if (x.hidden || !model_up[0]) return;
+  uint32_t w[2];
+  w[0] = uint32_t(IU_CONTROL) << 28 | uint32_t(CTL_ABORT) << 24 | uint32_t(x.last_sent_k) << 8 |
+         uint32_t(x.window < 0 ? 0 : x.window & 0xF);
+  w[1] = uint32_t(x.ox) << 16 | uint32_t(rxid & 0xFFFF);
+  model_check(fm_channel_iu(model_handle, w, 8), "the control abort standing for a context error");
+}
+
+int exchange_rxid(const Exchange& x) {
+  auto found = delivered_rxid.find(x.ox);
+  return found != delivered_rxid.end() ? found->second : x.rxid;
+}
+
+// Exchanges that are waiting on the testbench cannot end on their own, so their status is
+// ST_CONTEXT, with the k of their last CS_OK completion when nothing of them is at the back-end.
+void context_require(const Exchange& x, bool always = false) {
+  if (!always && !x.held && x.withheld.empty() && !x.hidden) return;
+  context.required.insert(x.ox);
+  auto flight = backend->in_flight.find(x.ox);
+  if (flight != backend->in_flight.end() && flight->second > 0) return;
+  auto ok = backend->ok_k.find(x.ox);
+  context.exact_k[x.ox] = ok == backend->ok_k.end() ? 0 : ok->second;
+}
+
+bool context_outbound(const std::vector<uint32_t>& w, std::vector<uint32_t>& model_words, bool aborted) {
+  uint16_t ox = uint16_t(w[1] >> 16);
+  bool hidden = hidden_ox.count(ox) != 0;
+  if ((w[0] >> 28) != uint32_t(IU_STATUS)) {
+    if (hidden) fail("channel: outbound IU type %X for OX_ID %04X, whose FIRST command had to end in the park", w[0] >> 28, ox);
+    return !hidden;
+  }
+  int code = int(w[0] >> 24) & 0xF;
+  int rxid = int(w[1] & 0xFFFF);
+  int k = int(w[0] >> 8) & 0xFFFF;
+  if (code == ST_ABORTED && context.candidates.count(ox) && !aborted)
+    fail("channel: ST_ABORTED for OX_ID %04X, which the channel never aborted", ox);
+  if (code != ST_CONTEXT) {
+    if (hidden) fail("channel: status %X for OX_ID %04X, whose FIRST command had to end in the park with ST_CONTEXT", code, ox);
+    return !hidden;
+  }
+  if (!context.armed || !context.candidates.count(ox)) {
+    context_unexpected++;
+    fail("channel: ST_CONTEXT for OX_ID %04X (RX_ID %04X, sense %08X), which no planted error reaches", ox, rxid, w[2]);
+  } else {
+    if (w[2] != context.sense)
+      fail("channel: ST_CONTEXT for OX_ID %04X with sense %08X, expected %08X", ox, w[2], context.sense);
+    auto exact = context.exact_k.find(ox);
+    if (exact != context.exact_k.end() && k != exact->second)
+      fail("channel: ST_CONTEXT for OX_ID %04X with k %d, its last CCW completed with CS_OK is %d", ox, k, exact->second);
+    if (hidden != (rxid == 0xFFFF))
+      fail("channel: ST_CONTEXT for OX_ID %04X with RX_ID %04X", ox, rxid);
+    // The sweep reaches slot s no earlier than s + 1 engine clocks after it starts.
+    if (context.slice_wide && now_ns < context.armed_ns + double((rxid & 0x3FF) + 1) * ENGINE_NS)
+      fail("channel: ST_CONTEXT for slot %03X at %.1f ns, before the sweep can reach it (detection at %.1f ns)", rxid & 0xFFF,
+           now_ns, context.armed_ns);
+    if (!context.seen.insert(ox).second) fail("channel: second ST_CONTEXT for OX_ID %04X", ox);
+  }
+  model_words[0] = (w[0] & ~0x0F000000u) | uint32_t(ST_ABORTED) << 24;
+  model_words[2] = 0;
+  return !hidden;
+}
+
 // KNOBS AND STATISTICS OF THE DEFECT TESTS
 bool defect_knob(const std::string& k, double value) {
   if (k == "back_xoff_hold") backend->xoff_hold = value != 0;
@@ -1699,6 +1902,11 @@ bool defect_stat(const std::string& k, double& value) {
   else if (k == "watch_worst") value = watch.worst;
   else if (k == "watch_worst_ready") value = watch.worst_ready;
   else if (k == "back_records") value = double(backend->records);
+  else if (k == "context") value = double(channel->statuses[ST_CONTEXT]);
+  else if (k == "context_seen") value = double(context.seen.size());
+  else if (k == "context_candidates") value = double(context.candidates.size());
+  else if (k == "context_required") value = double(context.required.size());
+  else if (k == "second_endings") value = double(channel->second_endings);
   else return false;
   return true;
 }
@@ -2387,6 +2595,7 @@ void tb_set(const char* key, double value) {
   else if (k == "out_of_order") channel->out_of_order = value != 0;
   else if (k == "hot_spot") channel->hot_spot = value != 0;
   else if (k == "slice_only") channel->slice_only = int(value);
+  else if (k == "slice_skip") channel->slice_skip = int(value);
   else if (k == "device_fixed") channel->device_fixed = int(value);
   else if (k == "device_span") channel->device_span = int(value);
   else if (k == "hold_new") channel->hold_new = value != 0;
@@ -2486,6 +2695,7 @@ static void delivery_report(const std::vector<uint32_t>& words) {
 void tb_slice_op(const svBitVecVal* op) {
   std::vector<uint32_t> words(op, op + 5);
   delivery_ops++;
+  if ((words[0] >> 28) == 1 && ((words[0] >> 27) & 1)) delivered_rxid[uint16_t(words[1] >> 16)] = int(words[0] & 0xFFF);
   trace_event(int(words[0] >> 28), words[0], words[1]);
   bool command = (words[0] >> 28) == 1;
   bool first = command && ((words[0] >> 27) & 1);
@@ -2510,6 +2720,101 @@ void tb_slice_op(const svBitVecVal* op) {
     }
   }
   delivery_report(words);
+}
+
+// CONTEXT-ERROR TESTS
+int tb_special(int device, int length, int dh_k, int withhold, int hidden, int held) {
+  return channel->special(device, length, dh_k, withhold, hidden != 0, held != 0);
+}
+
+void tb_special_release(int ox) { channel->release_one(uint16_t(ox)); }
+
+int tb_exchange(int ox, const char* what) {
+  auto it = channel->open.find(uint16_t(ox));
+  std::string w = what;
+  if (w == "open") return it != channel->open.end() ? 1 : 0;
+  if (w == "status") {
+    auto code = channel->final_code.find(uint16_t(ox));
+    return it == channel->open.end() && code != channel->final_code.end() ? code->second : -1;
+  }
+  if (it == channel->open.end()) return -1;
+  const Exchange& x = it->second;
+  if (w == "rxid") return exchange_rxid(x);
+  if (w == "window") return x.window;
+  if (w == "limit") return x.limit;
+  if (w == "withheld") return int(x.withheld.size());
+  if (w == "in_flight") return backend->in_flight.count(x.ox) ? backend->in_flight[x.ox] : 0;
+  if (w.compare(0, 4, "word") == 0) {
+    const Ccw& c = x.ccws[size_t(std::atoi(w.c_str() + 4))];
+    return int(uint32_t(c.command) << 24 | uint32_t(c.flags) << 16 | c.count);
+  }
+  if (w.compare(0, 6, "buffer") == 0) return int(x.ccws[size_t(std::atoi(w.c_str() + 6))].buffer);
+  fail("testbench: unknown exchange field %s", what);
+  return -1;
+}
+
+// The n-th held exchange of a slice that has its credit, in OX_ID order, or -1
+int tb_held_ox(int slice, int n) {
+  for (auto& entry : channel->open) {
+    const Exchange& x = entry.second;
+    if (!x.held || (x.device & 3) != slice || x.limit < 0 || x.hidden) continue;
+    if (n-- == 0) return x.ox;
+  }
+  return -1;
+}
+
+// Every exchange admitted to the slice and not yet ended may end with ST_CONTEXT.
+void tb_context_slice(int slice, int store, double detected_ns) {
+  context = ContextError();
+  context.armed = true;
+  context.slice_wide = true;
+  context.slice = slice;
+  context.sense = 0xECC00000u | uint32_t(store);
+  context.armed_ns = detected_ns;
+  for (auto& entry : channel->open) {
+    Exchange& x = entry.second;
+    int rxid = exchange_rxid(x);
+    if ((x.device & 3) != slice || rxid < 0 || (rxid >> 10) != slice) continue;
+    context_candidate(x, rxid);
+    context_require(x, context_targets.count(x.ox) != 0);
+  }
+  for (uint16_t ox : context_targets)
+    if (!context.candidates.count(ox)) fail("testbench: OX_ID %04X was not open in slice %d when the error was found", ox, slice);
+  info("testbench: context recovery of slice %d at %.1f ns, %zu exchanges may end with ST_CONTEXT, %zu must", slice,
+       detected_ns, context.candidates.size(), context.required.size());
+}
+
+// One exchange, ended through its slot by the classifier or in the park
+void tb_context_exchange(int ox, int store) {
+  context = ContextError();
+  context.armed = true;
+  context.sense = 0xECC00000u | uint32_t(store);
+  context.armed_ns = now_ns;
+  auto it = channel->open.find(uint16_t(ox));
+  if (it == channel->open.end()) {
+    fail("testbench: context error planted for OX_ID %04X, which is not open", ox);
+    return;
+  }
+  context_candidate(it->second, exchange_rxid(it->second));
+  context.required.insert(uint16_t(ox));
+  if (it->second.hidden) context.exact_k[uint16_t(ox)] = 0;
+}
+
+// An exchange that the test knows cannot end on its own once the planted error has acted. It
+// must be open in the slice when the error is found.
+void tb_context_require(int ox) { context_targets.insert(uint16_t(ox)); }
+
+// Required exchanges that never got their ST_CONTEXT fail; returns the ST_CONTEXT statuses seen.
+int tb_context_check() {
+  long missing = 0;
+  for (uint16_t ox : context.required) {
+    if (context.seen.count(ox)) continue;
+    if (++missing <= 5) fail("channel: OX_ID %04X did not end with ST_CONTEXT", ox);
+  }
+  if (missing > 5) fail("channel: %ld more exchanges did not end with ST_CONTEXT", missing - 5);
+  info("testbench: ST_CONTEXT for %zu of %zu exchanges that could get it, %zu required", context.seen.size(),
+       context.candidates.size(), context.required.size());
+  return int(context.seen.size());
 }
 
 int tb_killing(int link) { return links[link]->kill_pending || links[link]->stopped ? 1 : 0; }
@@ -2601,10 +2906,10 @@ int tb_finish(const char* test) {
   long long ccws = 0, dispatches = 0, statuses = 0, credits = 0;
   fm_stats(model_handle, &ccws, &dispatches, &statuses, &credits);
   std::printf("summary %s: exchanges %ld (silent %ld, forgotten %ld, second endings %ld), statuses good %ld "
-              "unit_check %ld busy %ld link_error %ld aborted %ld protocol %ld\n",
+              "unit_check %ld busy %ld link_error %ld aborted %ld protocol %ld context %ld\n",
               test, channel->generated, channel->silent, channel->forgotten, channel->second_endings, channel->statuses[ST_GOOD],
               channel->statuses[ST_UNIT_CHECK], channel->statuses[ST_BUSY], channel->statuses[ST_LINK_ERROR],
-              channel->statuses[ST_ABORTED], channel->statuses[ST_PROTOCOL]);
+              channel->statuses[ST_ABORTED], channel->statuses[ST_PROTOCOL], channel->statuses[ST_CONTEXT]);
   std::printf("summary %s: dispatches %ld, abort records %ld, completions ok %ld error %ld retry %ld aborted %ld, "
               "credits %ld, retry IUs %ld\n",
               test, backend->dispatches, backend->abort_records, backend->cs_count[CS_OK], backend->cs_count[CS_ERROR],

@@ -345,7 +345,7 @@ module tb_top;
     end
     expect_counter(0, "==", tb_stat("busy") + (planted == "counter" ? 1 : 0), delta[0]);
     // IUs the channel sent before it saw an early ending are dropped legally.
-    if (tb_stat("unit_check") + tb_stat("aborted") + tb_stat("link_error") == 0) begin
+    if (tb_stat("unit_check") + tb_stat("aborted") + tb_stat("link_error") + tb_stat("context") == 0) begin
       expect_counter(1, "==", 0, delta[1]);
       expect_counter(2, "==", tb_stat("over_sent"), delta[2]);
     end
@@ -1413,6 +1413,675 @@ module tb_top;
     expect_stat("protocol", 3);
   endtask
 
+  // CONTEXT ERRORS
+  // One store per run, named by +ecc_store. A single-bit error is planted in a word that traffic
+  // is about to read, then an uncorrectable one in mid-traffic, on slice ECC_SLICE or its devices.
+  import "DPI-C" function int  tb_special(input int device, input int length, input int dh_k, input int withhold,
+                                          input int hidden, input int held);
+  import "DPI-C" function void tb_special_release(input int ox);
+  import "DPI-C" function int  tb_exchange(input int ox, input string what);
+  import "DPI-C" function int  tb_held_ox(input int slice, input int n);
+  import "DPI-C" function void tb_context_slice(input int slice, input int store, input real detected_ns);
+  import "DPI-C" function void tb_context_exchange(input int ox, input int store);
+  import "DPI-C" function void tb_context_require(input int ox);
+  import "DPI-C" function int  tb_context_check();
+
+  localparam int ECC_SLICE = 1;
+  localparam logic [15:0] REG_CORRECTED = 16'h0144, REG_UNCORRECTABLE = 16'h0148, REG_PARKED = 16'h0108;
+  localparam logic [15:0] REG_TRACE_CORRECTED = 16'h01A8, REG_TRACE_FAILED = 16'h01AC;
+
+  string  ecc_store;
+  int     ecc_sense;
+  bit     ecc_watch = 1'b0;        // an uncorrectable word of the slice's own tables is planted
+  longint ecc_detect = -1;         // engine clock of the first event 18 after the plant
+  longint ecc_reopen = -1;         // first op the slice takes after it
+  longint ecc_waiting = -1;        // first clock an op waited at the closed port
+  longint ecc_cpl_taken = 0, ecc_event_stalls = 0;
+  int     ecc_early_ops = 0, ecc_fenced_records = 0, ecc_early_status = 0, ecc_context_events = 0;
+  longint ecc_first_early = -1;
+
+`ifndef NETLIST_VARIANT
+`define TB_ECC u_dut.u_engine.g_slice[ECC_SLICE].u_slice
+  // CONTEXT RECOVERY MONITOR
+  // Detection is the event 18 pulse at the engine boundary, which may follow the read by a
+  // clock or two, so the fence checks allow that much. Without the pulse, the first ST_CONTEXT
+  // of the sweep at the slice's event port dates the detection no later than s + 2 clocks
+  // before it, and the op port check then leaves out 64 clocks at the end of its window.
+  bit ecc_detect_estimated = 1'b0;
+
+  always @(posedge u_dut.eng_clk)
+    if (ecc_watch && !u_dut.eng_rst) begin
+      longint since;
+      if (ecc_detect < 0) begin
+        if (u_dut.eng_events[18]) begin
+          ecc_detect = eng_cycles;
+          tb_context_slice(ECC_SLICE, ecc_sense, $realtime);
+        end else if (`TB_ECC.ev_valid && `TB_ECC.ev_ready && `TB_ECC.ev.kind == ficon_pkg::EV_STATUS &&
+                     `TB_ECC.ev.status == 4'h6) begin
+          ecc_detect = eng_cycles - longint'(`TB_ECC.ev.slot) - 2;
+          ecc_detect_estimated = 1'b1;
+          tb_note($sformatf("slice %0d: ST_CONTEXT for slot %03h at its event port with no event 18 before it",
+                            ECC_SLICE, `TB_ECC.ev.slot));
+          tb_context_slice(ECC_SLICE, ecc_sense, $realtime - real'(longint'(`TB_ECC.ev.slot) + 2) * 1000.0 / 75.0);
+          ecc_context_events++;
+        end
+      end else begin
+        since = eng_cycles - ecc_detect;
+        if (ecc_reopen < 0) begin
+          if (`TB_ECC.cpl_valid && `TB_ECC.cpl_ready) ecc_cpl_taken++;
+          if (`TB_ECC.ev_valid && !`TB_ECC.ev_ready) ecc_event_stalls++;
+          if (`TB_ECC.op_valid && `TB_ECC.op_ready && since >= 1) begin
+            if (since < (ecc_detect_estimated ? 1020 - 64 : 1020)) begin
+              ecc_early_ops++;
+              if (ecc_first_early < 0) ecc_first_early = since;
+            end else begin
+              ecc_reopen = eng_cycles;
+            end
+          end else if (`TB_ECC.op_valid && ecc_waiting < 0) begin
+            ecc_waiting = eng_cycles;
+          end
+          if (since >= 4 && `TB_ECC.u_model_tap.push && `TB_ECC.u_model_tap.dispatch) ecc_fenced_records++;
+        end
+        if (`TB_ECC.ev_valid && `TB_ECC.ev_ready && `TB_ECC.ev.kind == ficon_pkg::EV_STATUS && `TB_ECC.ev.status == 4'h6) begin
+          ecc_context_events++;
+          if (since < longint'(`TB_ECC.ev.slot)) ecc_early_status++;
+        end
+      end
+    end
+`undef TB_ECC
+`endif
+
+  function automatic bit ecc_plant(input string store, input int where, input int first_bit, input int second_bit = -1);
+`ifndef NETLIST_VARIANT
+    case (store)
+      "dev":      return u_dut.u_engine.g_slice[ECC_SLICE].u_slice.dev_table.plant_error(where, first_bit, second_bit);
+      "exch":     return u_dut.u_engine.g_slice[ECC_SLICE].u_slice.exch_table.plant_error(where, first_bit, second_bit);
+      "link":     return u_dut.u_engine.g_slice[ECC_SLICE].u_slice.link_table.plant_error(where, first_bit, second_bit);
+      "entry":    return u_dut.u_engine.g_slice[ECC_SLICE].u_slice.entry_table.plant_error(where, first_bit, second_bit);
+      "free":     return u_dut.u_engine.g_slice[ECC_SLICE].u_slice.free_queue.plant_error(where, first_bit, second_bit);
+      "ready":    return u_dut.u_engine.g_slice[ECC_SLICE].u_slice.ready_queue.plant_error(where, first_bit, second_bit);
+      "wait":     return u_dut.u_engine.g_slice[ECC_SLICE].u_slice.wait_queue.plant_error(where, first_bit, second_bit);
+      "slot":     return u_dut.u_engine.u_classifier.u_slot_table.plant_error(where, first_bit, second_bit);
+      "winmap":   return u_dut.u_engine.u_classifier.g_win_map[ECC_SLICE].u_map.plant_error(where, first_bit, second_bit);
+      "rob":      return u_dut.u_engine.u_classifier.u_rob.plant_error(where, first_bit, second_bit);
+      "firstdh":  return u_dut.u_engine.u_classifier.g_first_dh[ECC_SLICE].u_first_dh.plant_error(where, first_bit, second_bit);
+      "freelist": return u_dut.u_engine.u_classifier.g_free[ECC_SLICE].u_free.u_list.plant_error(where, first_bit, second_bit);
+      "park":     return u_dut.u_engine.u_park.u_park.plant_error(where, first_bit, second_bit);
+      "ack":      return u_dut.u_engine.u_park.g_ack[ECC_SLICE].u_ack.plant_error(where, first_bit, second_bit);
+      "trace":    return u_sram.plant_error(where, first_bit, second_bit);
+      default:    return 1'b0;
+    endcase
+`else
+    return 1'b0;
+`endif
+  endfunction
+
+  // A word that a FIFO has not yet fetched is planted as soon as there is one.
+  task automatic ecc_plant_when(input string store, input int where, input int first_bit, input int second_bit, input real limit_us);
+    real start = $realtime;
+    while (!ecc_plant(store, where, first_bit, second_bit)) begin
+      #100;
+      if ($realtime - start > limit_us * 1000.0) begin
+        tb_fail($sformatf("scenario not reached: no %s word at place %0d to plant in within %0.0f us", store, where, limit_us));
+        return;
+      end
+    end
+    tb_note($sformatf("planted bits %0d and %0d of %s word %0d", first_bit, second_bit, store, where));
+  endtask
+
+  // Queue entry holding the command of ox's CCW k, found by its CCW word and buffer
+  function automatic int ecc_entry_of(input int ox, input int k);
+`ifndef NETLIST_VARIANT
+    logic [31:0] word = 32'(tb_exchange(ox, $sformatf("word%0d", k)));
+    logic [31:0] buffer = 32'(tb_exchange(ox, $sformatf("buffer%0d", k)));
+    for (int e = 0; e < 2048; e++)
+      if (u_dut.u_engine.g_slice[ECC_SLICE].u_slice.entry_table.memory[e][63:0] == {word, buffer}) return e;
+`endif
+    return -1;
+  endfunction
+
+  function automatic int ecc_free_count();
+`ifndef NETLIST_VARIANT
+    return int'(u_dut.u_engine.u_classifier.g_free[ECC_SLICE].u_free.count);
+`else
+    return 1024;
+`endif
+  endfunction
+
+  task automatic ecc_wait_counter(input logic [15:0] address, input logic [31:0] reference, input real limit_us, input string what,
+                                  output logic [31:0] value);
+    real start = $realtime;
+    forever begin
+      qspi_read(address, value);
+      if (value != reference) return;
+      if ($realtime - start > limit_us * 1000.0) begin
+        tb_fail($sformatf("%s: register %04h still %0d %0.0f us after the plant", what, address, value, limit_us));
+        return;
+      end
+      #1000;
+    end
+  endtask
+
+  // Exchanges of the test that wait for it, on devices 80 + 4i + slice
+  int ecc_held [$];
+
+  task automatic ecc_hold(input int count);
+    real start = $realtime;
+    int base = ecc_held.size();
+    for (int i = 0; i < count; i++) ecc_held.push_back(tb_special(4 * (20 + base + i) + ECC_SLICE, 2, -1, 0, 0, 1));
+    foreach (ecc_held[i])
+      while (tb_exchange(ecc_held[i], "open") == 1 &&
+             (tb_exchange(ecc_held[i], "limit") < 0 || tb_exchange(ecc_held[i], "in_flight") != 0)) begin
+        #500;
+        if ($realtime - start > 100000.0) begin
+          tb_fail($sformatf("scenario not reached: held exchange %04h has no credit or CCW 0 still at the back-end", ecc_held[i]));
+          return;
+        end
+      end
+  endtask
+
+  task automatic ecc_wait_credit(input int ox, input real limit_us);
+    real start = $realtime;
+    while (tb_exchange(ox, "limit") < 0) begin
+      #200;
+      if ($realtime - start > limit_us * 1000.0) begin
+        tb_fail($sformatf("scenario not reached: OX_ID %04h got no credit within %0.0f us", ox, limit_us));
+        return;
+      end
+    end
+  endtask
+
+  task automatic ecc_wait_admitted(input int ox, input real limit_us);
+    real start = $realtime;
+    while (tb_exchange(ox, "rxid") < 0) begin
+      #200;
+      if ($realtime - start > limit_us * 1000.0) begin
+        tb_fail($sformatf("scenario not reached: OX_ID %04h not admitted within %0.0f us", ox, limit_us));
+        return;
+      end
+    end
+  endtask
+
+  task automatic ecc_wait_ended(input int ox, input real limit_us);
+    real start = $realtime;
+    while (tb_exchange(ox, "open") == 1) begin
+      #500;
+      if ($realtime - start > limit_us * 1000.0) begin
+        tb_fail($sformatf("OX_ID %04h has no status %0.0f us after the error", ox, limit_us));
+        return;
+      end
+    end
+  endtask
+
+  // DH on CCW 1, its data header held back, and a one-CCW exchange queued behind CCW 1 on the
+  // same device, so the dispatch pop of the second exchange's entry waits for the release.
+  task automatic ecc_blocked_pair(input int device, output int first, output int second, output int entry);
+    real start;
+    first = tb_special(device, 2, 1, 1, 0, 0);
+    ecc_wait_credit(first, 50.0);
+    #5000;
+    second = tb_special(device, 1, -1, 0, 0, 0);
+    start = $realtime;
+    entry = -1;
+    while (entry < 0 && $realtime - start < 30000.0) begin
+      #500;
+      entry = ecc_entry_of(second, 0);
+    end
+    if (entry < 0) tb_fail($sformatf("scenario not reached: CCW 0 of OX_ID %04h in no queue entry of slice %0d", second, ECC_SLICE));
+    else tb_note($sformatf("OX_ID %04h CCW 0 queued in entry %0d behind OX_ID %04h", second, entry, first));
+  endtask
+
+  // Slice exchanges with windows: the first credit IU of each
+  task automatic ecc_open_on_slice(input int count, input int length, input int first_device, output int oxes [$]);
+    oxes = {};
+    for (int i = 0; i < count; i++) oxes.push_back(tb_special(4 * (first_device + i) + ECC_SLICE, length, -1, 0, 0, 0));
+  endtask
+
+  task automatic ecc_stall_classifier(input bit on);
+`ifndef NETLIST_VARIANT
+    if (on) begin
+      force u_dut.u_engine.u_classifier.op_room[ECC_SLICE] = 1'b0;
+      force u_dut.u_engine.u_classifier.op_room2[ECC_SLICE] = 1'b0;
+    end else begin
+      release u_dut.u_engine.u_classifier.op_room[ECC_SLICE];
+      release u_dut.u_engine.u_classifier.op_room2[ECC_SLICE];
+    end
+`endif
+  endtask
+
+  task automatic ecc_hide_free_slots(input bit on);
+`ifndef NETLIST_VARIANT
+    if (on) force u_dut.u_engine.u_classifier.free_out_valid[ECC_SLICE] = 1'b0;
+    else release u_dut.u_engine.u_classifier.free_out_valid[ECC_SLICE];
+`endif
+  endtask
+
+  // SINGLE-BIT ERROR
+  // Plants one bit in a word that the next step of the traffic reads and starts that step.
+  int ecc_trace_index;
+  logic [63:0] ecc_trace_clean, ecc_trace_clean_fixed;
+
+  task automatic ecc_single(input string store);
+    int ox, other, entry, slot, oxes [$];
+    logic [31:0] value;
+    case (store)
+      "dev": begin
+        void'(ecc_plant("dev", 29 / 4, 60));
+        ox = tb_special(29, 2, -1, 0, 0, 0);
+      end
+      "exch": begin
+        ox = tb_special(29, 3, 1, 1, 0, 0);
+        ecc_wait_credit(ox, 50.0);
+        #5000;
+        slot = tb_exchange(ox, "rxid") & 12'h3FF;
+        void'(ecc_plant("exch", slot, 40));
+        tb_special_release(ox);
+      end
+      "link", "entry": begin
+        ecc_blocked_pair(29, ox, other, entry);
+        if (entry >= 0) void'(ecc_plant(store, entry, store == "link" ? 5 : 40));
+        tb_special_release(ox);
+      end
+      "free": begin
+        ecc_plant_when("free", 10, 3, -1, 10.0);
+        ecc_open_on_slice(6, 8, 40, oxes);
+      end
+      "ready": begin
+        tb_set("back_xoff_hold", 1);
+        ecc_open_on_slice(32, 8, 40, oxes);
+        #10000;
+        ecc_plant_when("ready", 1, 0, -1, 80.0);
+        tb_set("back_xoff_hold", 0);
+      end
+      "wait": begin
+        ecc_open_on_slice(14, 3, 40, oxes);
+        #10000;
+        ecc_plant_when("wait", 1, 0, -1, 20.0);
+        tb_special_release(ecc_held.pop_front());
+      end
+      "firstdh": begin
+        ox = tb_special(29, 3, -1, 0, 0, 0);
+        ecc_wait_admitted(ox, 30.0);
+        #3000;
+        if (tb_exchange(ox, "limit") >= 0) tb_fail("scenario not reached: the exchange got a window before the plant");
+        void'(ecc_plant("firstdh", tb_exchange(ox, "rxid") & 12'h3FF, 0));
+        tb_special_release(ecc_held.pop_front());
+      end
+      "slot", "winmap": begin
+        ox = ecc_held.pop_front();
+        slot = tb_exchange(ox, "rxid") & 12'h3FF;
+        void'(ecc_plant(store, store == "slot" ? ECC_SLICE * 1024 + slot : slot, store == "slot" ? 3 : 2));
+        tb_special_release(ox);
+      end
+      "rob": begin
+        ox = tb_special(29, 4, -1, 2, 0, 0);
+        ecc_wait_credit(ox, 50.0);
+        #5000;
+        void'(ecc_plant("rob", ECC_SLICE * 256 + tb_exchange(ox, "window") * 16 + 2 * 2, 5));
+        tb_special_release(ox);
+      end
+      "freelist": begin
+        ecc_plant_when("freelist", 10, 3, -1, 10.0);
+        ecc_open_on_slice(30, 1, 40, oxes);
+      end
+      "park": begin
+        logic [31:0] parked;
+        qspi_read(REG_PARKED, parked);
+        ecc_hide_free_slots(1);
+        ecc_open_on_slice(4, 1, 40, oxes);
+        while (tb_unacked(0) != 0) #500;
+        #5000;
+        void'(ecc_plant("park", ECC_SLICE * 32 + (int'(parked) + 2) % 32, 5));
+        ecc_hide_free_slots(0);
+      end
+      "ack": ecc_ack_step(3, -1);
+      "trace": begin
+        qspi_read(REG_TRACE_WR, value);
+        ecc_trace_index = int'(value - 32'h1) & 32'hF_FFFF;
+        fetch_trace(ecc_trace_index, ecc_trace_clean);
+        void'(ecc_plant("trace", ecc_trace_index, 5));
+        fetch_trace(ecc_trace_index, ecc_trace_clean_fixed);
+        if (ecc_trace_clean_fixed !== ecc_trace_clean)
+          tb_fail($sformatf("trace word %0d with one flipped bit reads %016h, expected %016h", ecc_trace_index,
+                            ecc_trace_clean_fixed, ecc_trace_clean));
+      end
+      default: tb_fail({"ecc: unknown store ", store});
+    endcase
+  endtask
+
+  // Acknowledgement tags wait while an IU of the slice is held at the head of the classifier, so
+  // the tags of ten one-CCW exchanges that complete meanwhile are still in their FIFO.
+  task automatic ecc_ack_step(input int first_bit, input int second_bit);
+    int oxes [$], blocker;
+    tb_set("service_min", 4000);
+    tb_set("service_max", 5000);
+    ecc_open_on_slice(10, 1, 60, oxes);
+    #3000;
+    ecc_stall_classifier(1);
+    blocker = tb_special(4 * 75 + ECC_SLICE, 1, -1, 0, 0, 0);
+    foreach (oxes[i]) ecc_wait_ended(oxes[i], 60.0);
+    while (tb_unacked(0) != 0) #200;
+    #3000;
+    ecc_plant_when("ack", 1, first_bit, second_bit, 5.0);
+    tb_set("service_min", 100);
+    tb_set("service_max", 600);
+    ecc_stall_classifier(0);
+  endtask
+
+  // UNCORRECTABLE ERROR
+  // Plants two bits of one code word and starts the step of the traffic that reads the word. A
+  // table of the slice makes the whole slice recover, a classifier or park word ends one exchange.
+  int ecc_target = -1;
+
+  task automatic ecc_double(input string store);
+    int ox, other, entry, slot, oxes [$];
+    logic [31:0] value;
+    case (store)
+      "dev": begin
+        void'(ecc_plant("dev", 45 / 4, 3, 17));
+        ecc_watch = 1'b1;
+        ecc_target = tb_special(45, 2, -1, 0, 0, 0);
+        tb_context_require(ecc_target);
+      end
+      "exch": begin
+        ox = tb_special(45, 3, 1, 1, 0, 0);
+        ecc_wait_credit(ox, 50.0);
+        #5000;
+        slot = tb_exchange(ox, "rxid") & 12'h3FF;
+        void'(ecc_plant("exch", slot, 3, 17));
+        ecc_target = ox;
+        tb_context_require(ecc_target);
+        ecc_watch = 1'b1;
+        tb_special_release(ox);
+      end
+      "link", "entry": begin
+        ecc_blocked_pair(45, ox, other, entry);
+        if (entry >= 0) void'(ecc_plant(store, entry, store == "link" ? 1 : 0, store == "link" ? 2 : 1));
+        ecc_target = other;
+        tb_context_require(ecc_target);
+        ecc_watch = 1'b1;
+        tb_special_release(ox);
+      end
+      "free": begin
+        ecc_plant_when("free", 10, 0, 1, 10.0);
+        ecc_watch = 1'b1;
+        ecc_open_on_slice(6, 8, 50, oxes);
+      end
+      "ready": begin
+        tb_set("back_xoff_hold", 1);
+        ecc_open_on_slice(32, 8, 80, oxes);
+        #10000;
+        ecc_plant_when("ready", 1, 0, 3, 80.0);
+        ecc_watch = 1'b1;
+        tb_set("back_xoff_hold", 0);
+      end
+      "wait": begin
+        ecc_hold(1);
+        ecc_open_on_slice(14, 3, 70, oxes);
+        #10000;
+        ecc_plant_when("wait", 1, 0, 9, 20.0);
+        ecc_watch = 1'b1;
+        tb_special_release(ecc_held.pop_front());
+      end
+      "firstdh": begin
+        // The window freed by the single-bit step is taken again first
+        ecc_hold(1);
+        ox = tb_special(45, 3, -1, 0, 0, 0);
+        ecc_wait_admitted(ox, 30.0);
+        #3000;
+        if (tb_exchange(ox, "limit") >= 0) tb_fail("scenario not reached: the exchange got a window before the plant");
+        void'(ecc_plant("firstdh", tb_exchange(ox, "rxid") & 12'h3FF, 0, 1));
+        tb_context_exchange(ox, 8'h0B);
+        ecc_target = ox;
+        tb_special_release(ecc_held.pop_front());
+        ecc_wait_credit(ox, 50.0);
+      end
+      "slot", "winmap": begin
+        ox = ecc_held.pop_front();
+        slot = tb_exchange(ox, "rxid") & 12'h3FF;
+        void'(ecc_plant(store, store == "slot" ? ECC_SLICE * 1024 + slot : slot, 0, store == "slot" ? 20 : 4));
+        tb_context_exchange(ox, store == "slot" ? 8'h08 : 8'h09);
+        ecc_target = ox;
+        tb_special_release(ox);
+      end
+      "rob": begin
+        ox = tb_special(45, 4, -1, 2, 0, 0);
+        ecc_wait_credit(ox, 50.0);
+        #5000;
+        void'(ecc_plant("rob", ECC_SLICE * 256 + tb_exchange(ox, "window") * 16 + 2 * 2, 0, 1));
+        tb_context_exchange(ox, 8'h0A);
+        ecc_target = ox;
+        tb_special_release(ox);
+      end
+      "freelist": begin
+        ecc_plant_when("freelist", 10, 0, 5, 10.0);
+        ecc_open_on_slice(30, 1, 50, oxes);
+      end
+      "park": begin
+        logic [31:0] parked;
+        qspi_read(REG_PARKED, parked);
+        ecc_hide_free_slots(1);
+        ecc_open_on_slice(2, 1, 50, oxes);
+        ecc_target = tb_special(4 * 52 + ECC_SLICE, 1, -1, 0, 1, 0);
+        ecc_open_on_slice(1, 1, 53, oxes);
+        while (tb_unacked(0) != 0) #500;
+        #5000;
+        void'(ecc_plant("park", ECC_SLICE * 32 + (int'(parked) + 2) % 32, 0, 1));
+        tb_context_exchange(ecc_target, 8'h0C);
+        ecc_hide_free_slots(0);
+      end
+      "ack": begin
+        real start = $realtime;
+        tb_traffic_stop();
+        while (tb_open() > ecc_held.size() && $realtime - start < 200000.0) #1000;
+        ecc_ack_step(3, 5);
+      end
+      "trace": begin
+        logic [63:0] clean, broken;
+        qspi_read(REG_TRACE_WR, value);
+        ecc_trace_index = int'(value - 32'h1) & 32'hF_FFFF;
+        fetch_trace(ecc_trace_index, clean);
+        void'(ecc_plant("trace", ecc_trace_index, 1, 40));
+        fetch_trace(ecc_trace_index, broken);
+        if (broken !== (clean ^ 64'h0000_0100_0000_0002))
+          tb_fail($sformatf("trace word %0d with two flipped bits reads %016h, expected the word as read, %016h", ecc_trace_index,
+                            broken, clean ^ 64'h0000_0100_0000_0002));
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Statuses and timing of a slice recovery
+  int ecc_late = -1;
+
+  task automatic ecc_check_recovery();
+    real start = $realtime;
+    longint bound;
+    while (ecc_detect < 0 && $realtime - start < 100000.0) #200;
+    if (ecc_detect < 0) begin
+      tb_fail($sformatf("no uncorrectable context word counted within 100 us of the %s plant", ecc_store));
+      return;
+    end
+    // A new exchange whose FIRST command waits at the closed op port, and must then run as usual
+    ecc_late = tb_special(4 * 99 + ECC_SLICE, 2, -1, 0, 0, 0);
+    start = $realtime;
+    while (ecc_reopen < 0 && $realtime - start < 200000.0) #500;
+    tb_note($sformatf("slice %0d recovery: detection at clock %0d, op port reopened %0d clocks later, first op waiting %0d clocks after detection, %0d completions taken and %0d event stalls meanwhile, %0d ST_CONTEXT events",
+                      ECC_SLICE, ecc_detect, ecc_reopen < 0 ? -1 : ecc_reopen - ecc_detect, ecc_waiting < 0 ? -1 : ecc_waiting - ecc_detect,
+                      ecc_cpl_taken, ecc_event_stalls, ecc_context_events));
+    if (ecc_early_ops != 0)
+      tb_fail($sformatf("slice %0d took %0d ops from the classifier within 1,024 clocks of the context error, the first %0d clocks after it",
+                        ECC_SLICE, ecc_early_ops, ecc_first_early));
+    if (ecc_fenced_records != 0)
+      tb_fail($sformatf("slice %0d formed %0d dispatch records between the context error and the end of its sweep", ECC_SLICE,
+                        ecc_fenced_records));
+    if (ecc_early_status != 0)
+      tb_fail($sformatf("slice %0d made %0d ST_CONTEXT statuses for slot s fewer than s clocks after the context error", ECC_SLICE,
+                        ecc_early_status));
+    if (ecc_waiting < 0) begin
+      tb_fail("scenario not reached: no op waited at the slice's op port during its sweep");
+      return;
+    end
+    // 1,024 steps, one clock more for each completion and each clock the event FIFO is full, and
+    // the pipeline from the last step to stage W
+    bound = ecc_detect + 1024 + ecc_cpl_taken + ecc_event_stalls + 32;
+    if (ecc_waiting > bound) bound = ecc_waiting + 4;
+    if (ecc_reopen < 0 || ecc_reopen > bound)
+      tb_fail($sformatf("slice %0d op port closed %0d clocks after the context error, at most %0d expected", ECC_SLICE,
+                        ecc_reopen < 0 ? eng_cycles - ecc_detect : ecc_reopen - ecc_detect, bound - ecc_detect));
+  endtask
+
+  task automatic ecc_irq(input bit expected, input int bit_index);
+    logic [31:0] value;
+    qspi_read(REG_IRQ, value);
+    if (value[bit_index] != expected)
+      tb_fail($sformatf("IRQ_STATUS %08h, bit %0d expected %0d", value, bit_index, expected));
+    if (expected) begin
+      #200;
+      if (irq_n !== 1'b0) tb_fail($sformatf("irq_n not low with IRQ_STATUS bit %0d set and enabled", bit_index));
+      qspi_write(REG_IRQ, 32'h1 << bit_index);
+      #200;
+      if (irq_n !== 1'b1) tb_fail($sformatf("irq_n still low after IRQ_STATUS bit %0d was cleared", bit_index));
+    end
+  endtask
+
+  task automatic test_ecc();
+    logic [31:0] corrected, failed, corrected_now, failed_now, value, trace_corrected, trace_failed;
+    real context_before;
+    int oxes [$];
+    bit slice_store;
+    if (!$value$plusargs("ecc_store=%s", ecc_store)) begin
+      tb_fail("ecc: no +ecc_store given");
+      return;
+    end
+    slice_store = ecc_store inside {"dev", "exch", "link", "entry", "free", "ready", "wait"};
+    case (ecc_store)
+      "dev": ecc_sense = 8'h01;
+      "exch": ecc_sense = 8'h02;
+      "link": ecc_sense = 8'h03;
+      "entry": ecc_sense = 8'h04;
+      "free": ecc_sense = 8'h05;
+      "ready": ecc_sense = 8'h06;
+      "wait": ecc_sense = 8'h07;
+      default: ecc_sense = 0;
+    endcase
+    base_mix();
+    qspi_write(REG_IRQ_EN, 32'h17);
+    qspi_read(REG_TRACE_CORRECTED, trace_corrected);
+    qspi_read(REG_TRACE_FAILED, trace_failed);
+
+    // Traffic on every slice, and exchanges of the test that wait on slice ECC_SLICE. The
+    // window and first-command tests hold all 16 windows of the slice and keep other traffic off it.
+    if (ecc_store inside {"wait", "firstdh"}) tb_set("slice_skip", ECC_SLICE);
+    tb_set("max_open", 12);
+    tb_traffic(100000);
+    #10000;
+    ecc_hold(ecc_store inside {"wait", "firstdh"} ? 16 : 6);
+
+    // SINGLE-BIT ERROR
+    qspi_read(REG_CORRECTED, corrected);
+    qspi_read(REG_UNCORRECTABLE, failed);
+    ecc_single(ecc_store);
+    if (ecc_store == "trace") ecc_wait_counter(REG_TRACE_CORRECTED, trace_corrected, 50.0, "trace word corrected", value);
+    else ecc_wait_counter(REG_CORRECTED, corrected, 100.0, "single-bit error", value);
+    #10000;
+    qspi_read(REG_CORRECTED, corrected_now);
+    qspi_read(REG_UNCORRECTABLE, failed_now);
+    tb_note($sformatf("single-bit error in %s: counter 17 from %0d to %0d, counter 18 from %0d to %0d", ecc_store, corrected,
+                      corrected_now, failed, failed_now));
+    if (failed_now != failed) tb_fail($sformatf("counter 18 rose by %0d after a single-bit error", failed_now - failed));
+    if (ecc_store == "trace" && corrected_now != corrected)
+      tb_fail($sformatf("counter 17 rose by %0d after a single-bit trace word error", corrected_now - corrected));
+    if (tb_stat("context") != 0) tb_fail("ST_CONTEXT status after a single-bit error");
+    ecc_irq(1'b0, 4);
+    if (ecc_store == "trace") ecc_irq(1'b0, 2);
+
+    // UNCORRECTABLE ERROR
+    corrected = corrected_now;
+    failed = failed_now;
+    context_before = tb_stat("context");
+    ecc_double(ecc_store);
+    if (slice_store) ecc_check_recovery();
+    if (ecc_store == "trace") begin
+      ecc_wait_counter(REG_TRACE_FAILED, trace_failed, 20.0, "trace word uncorrectable", value);
+      if (value != trace_failed + 1) tb_fail($sformatf("TRACE_FAILED rose by %0d for one uncorrectable trace word", value - trace_failed));
+      ecc_irq(1'b1, 2);
+    end else if (ecc_store == "freelist") begin
+      ecc_wait_counter(REG_CORRECTED, corrected, 100.0, "uncorrectable word in one copy of the slot free list", value);
+    end else begin
+      ecc_wait_counter(REG_UNCORRECTABLE, failed, 100.0, "uncorrectable error", value);
+    end
+    if (ecc_target >= 0) ecc_wait_ended(ecc_target, 100.0);
+    #10000;
+    qspi_read(REG_CORRECTED, corrected_now);
+    qspi_read(REG_UNCORRECTABLE, failed_now);
+    tb_note($sformatf("uncorrectable error in %s: counter 17 from %0d to %0d, counter 18 from %0d to %0d, %0.0f ST_CONTEXT statuses",
+                      ecc_store, corrected, corrected_now, failed, failed_now, tb_stat("context") - context_before));
+    if (ecc_store inside {"trace", "freelist"}) begin
+      if (failed_now != failed) tb_fail($sformatf("counter 18 rose by %0d for an error that must be corrected or is a trace word", failed_now - failed));
+      ecc_irq(1'b0, 4);
+    end else begin
+      if (failed_now == failed) tb_fail("counter 18 did not rise for the uncorrectable error");
+      ecc_irq(1'b1, 4);
+    end
+    if (ecc_store inside {"trace", "freelist", "ack"}) begin
+      if (tb_stat("context") != context_before) tb_fail($sformatf("ST_CONTEXT status after an error in %s", ecc_store));
+    end else begin
+      if (tb_context_check() == 0) tb_fail("no exchange ended with ST_CONTEXT");
+    end
+
+    // AFTER THE ERROR
+    // The end-of-test check takes the counts of the planted error as they are now, so any later
+    // uncorrectable word still fails it.
+    counter_base[8] = counter_base[8] + (failed_now - failed);
+    if (ecc_store == "trace") counter_base[17] = counter_base[17] + 1;
+    if (ecc_store == "ack") ecc_ack_loss();
+    ecc_after();
+  endtask
+
+  // A dropped tag keeps its slot until the next front loss, after which the status is sent
+  // again as ST_LINK_ERROR and its acknowledgement frees the slot.
+  task automatic ecc_ack_loss();
+    real start, second_before = tb_stat("second_endings");
+    while (ecc_held.size() != 0) tb_special_release(ecc_held.pop_front());
+    drain(500.0);
+    #10000;
+    if (ecc_free_count() != 1023)
+      tb_fail($sformatf("slice %0d has %0d free slots after a dropped acknowledgement tag, 1,023 expected", ECC_SLICE, ecc_free_count()));
+    tb_set("front_quiesce", 1);
+    wait_unacked(0, 20.0);
+    tb_kill(0, 5000.0, 0);
+    tb_set("front_quiesce", 0);
+    while (tb_killing(0)) #100;
+    wait_links(400.0);
+    qspi_write(REG_IRQ, 32'h1);
+    start = $realtime;
+    while (tb_stat("second_endings") == second_before && $realtime - start < 50000.0) #1000;
+    if (tb_stat("second_endings") == second_before)
+      tb_fail("no status sent again as ST_LINK_ERROR after the front loss");
+  endtask
+
+  // New exchanges on the slice and on the devices the error reached must complete with ST_GOOD,
+  // and every slot must come back.
+  task automatic ecc_after();
+    int oxes [$], code;
+    tb_set("slice_skip", -1);
+    for (int i = 0; i < 4; i++) oxes.push_back(tb_special(45, 3, 1, 0, 0, 0));
+    oxes.push_back(tb_special(29, 3, -1, 0, 0, 0));
+    for (int i = 0; i < 8; i++) oxes.push_back(tb_special(4 * (90 + i) + ECC_SLICE, 4, 2, 0, 0, 0));
+    if (ecc_late >= 0) oxes.push_back(ecc_late);
+    foreach (oxes[i]) ecc_wait_ended(oxes[i], 100.0);
+    foreach (oxes[i]) begin
+      code = tb_exchange(oxes[i], "status");
+      if (code != 0) tb_fail($sformatf("OX_ID %04h opened on slice %0d after the error ended with status %0d, ST_GOOD expected",
+                                       oxes[i], ECC_SLICE, code));
+    end
+    while (ecc_held.size() != 0) tb_special_release(ecc_held.pop_front());
+    tb_traffic_stop();
+    drain(1000.0);
+    check_free_slots(40.0);
+  endtask
+
   // RATE RUN COUNTERS AND TRACE RING
   // The register domain reset zeroes every counter while the links are idle, so the registers
   // read after the drain hold the run's own counts. It also clears IRQ_ENABLE, which boot set.
@@ -1525,6 +2194,7 @@ module tb_top;
         "train_faults":   test_train_faults();
         "retry_twice":    test_retry_twice();
         "park_ecc":       test_park_ecc();
+        "ecc":            test_ecc();
         "rate_uniform":   test_rate("uniform");
         "rate_hotspot":   test_rate("hotspot");
         "rate_uniform_6m": test_rate("uniform_6m");
