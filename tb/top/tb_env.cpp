@@ -900,8 +900,8 @@ void probe_dispatch(uint16_t ox, int k, int device, bool retry, uint32_t cycle, 
 // CONTEXT ERRORS, CHANNEL SIDE
 // Slot of every exchange as its FIRST command entered a slice, from the delivery tap.
 std::unordered_map<uint16_t, int> delivered_rxid;
-std::set<uint16_t> hidden_ox;   // exchanges the model never hears of
-bool context_outbound(const std::vector<uint32_t>& w, std::vector<uint32_t>& model_words, bool aborted);
+std::set<uint16_t> park_doomed;   // parked FIRST commands read with an uncorrectable error
+bool context_outbound(const std::vector<uint32_t>& w, bool aborted);
 
 // CHANNEL MODEL
 struct Ccw {
@@ -935,7 +935,6 @@ struct Exchange {
   int retries = 0;
   double opened_ns = 0;
   // Exchanges opened by a context-error test
-  bool hidden = false;             // its FIRST command is never shown to the model
   bool context_end = false;        // may end with ST_CONTEXT
   int dh_k = -1;
   int withhold = 0;                // 1: data header of dh_k, 2: every IU of CCW 1
@@ -1054,7 +1053,7 @@ class Channel : public Upper {
 
   // An exchange of a context-error test, opened at once whatever max_open says: a chain on one
   // device with DH on CCW dh_k only, optionally holding back IUs until released.
-  uint16_t special(int device, int length, int dh_k, int withhold, bool hidden, bool held) {
+  uint16_t special(int device, int length, int dh_k, int withhold, bool held) {
     Exchange x;
     while (open.count(next_ox) || next_ox == 0xFFFF) next_ox++;
     x.ox = next_ox++;
@@ -1073,10 +1072,8 @@ class Channel : public Upper {
     }
     x.dh_k = dh_k;
     x.withhold = withhold;
-    x.hidden = hidden;
     x.held = held;
     x.opened_ns = now_ns;
-    if (hidden) hidden_ox.insert(x.ox);
     open[x.ox] = x;
     push(x.ox, K_FIRST, 0);
     generated++;
@@ -1250,11 +1247,6 @@ class Channel : public Upper {
     if (it == tags.end()) return;
     std::vector<uint32_t> words = to_words(payload);
     if (trace) info("channel sends%s", hex_words(words).c_str());
-    if (hidden_ox.count(it->second.ox)) {
-      auto x = open.find(it->second.ox);
-      if (x != open.end() && it->second.kind == K_FIRST) x->second.first_reported = true;
-      return;
-    }
     int rc = fm_channel_iu(model_handle, words.data(), int(payload.size()));
     model_check(rc, "an inbound IU");
     ius_reported++;
@@ -1363,14 +1355,9 @@ class Channel : public Upper {
     }
     if (trace) info("channel receives%s", hex_words(w).c_str());
     {
-      // A status of a context error reaches the model as the abort that it was shown
-      std::vector<uint32_t> model_words = w;
       auto sender = open.find(uint16_t(w[1] >> 16));
       bool aborted = sender != open.end() && sender->second.aborted;
-      if (context_outbound(w, model_words, aborted)) {
-        int rc = fm_channel_outbound(model_handle, model_words.data(), int(payload.size()));
-        model_check(rc, "an outbound IU");
-      }
+      if (context_outbound(w, aborted)) model_check(fm_channel_outbound(model_handle, w.data(), int(payload.size())), "an outbound IU");
     }
     int type = int(w[0] >> 28);
     int code = int(w[0] >> 24) & 0xF;
@@ -1704,7 +1691,7 @@ class Backend : public Upper {
     }
     dispatches++;
     in_flight[r.ox]++;
-    if (hidden_ox.count(r.ox))
+    if (park_doomed.count(r.ox))
       fail("back-end: record of OX_ID %04X k %d, whose FIRST command had to end in the park with ST_CONTEXT", r.ox, r.k);
     trace_event(3, w[0], w[1]);
     if (r.retry && trace_seen.active) trace_seen.retried++;
@@ -1801,15 +1788,16 @@ void engine_reset_switch() {
 }
 
 // CONTEXT ERRORS
-// A planted uncorrectable context word ends exchanges with ST_CONTEXT, which the model does not
-// know. The testbench checks each such status against the planted error itself. The model is
-// shown a control abort for every exchange the error may end, at the moment the error can act,
-// and ST_ABORTED without sense in place of each ST_CONTEXT, so its checks of dispatch, order,
-// credits, abort records and the one status per exchange keep running. An exchange that must
-// end in the park is never shown to the model at all.
+// The model is told of a planted uncorrectable word when the slice finds it, or when the
+// classifier or park word is planted, and of the end of a slice recovery. It then allows
+// ST_CONTEXT to every exchange that the error may reach. The testbench holds each ST_CONTEXT to
+// the narrower set that it knows at the detection clock: only exchanges admitted to the slice
+// and still open then, every exchange that waits on the test among them, with the exact k of
+// its last CS_OK completion, and slot s no sooner than s + 1 engine clocks after detection.
 struct ContextError {
   bool armed = false;
   bool slice_wide = false;
+  bool park = false;
   int slice = -1;
   uint32_t sense = 0;
   double armed_ns = -1;
@@ -1822,15 +1810,9 @@ ContextError context;
 long context_unexpected = 0;
 std::set<uint16_t> context_targets;
 
-void context_candidate(Exchange& x, int rxid) {
+void context_candidate(Exchange& x) {
   context.candidates.insert(x.ox);
   x.context_end = true;
-  if (x.hidden || !model_up[0]) return;
-  uint32_t w[2];
-  w[0] = uint32_t(IU_CONTROL) << 28 | uint32_t(CTL_ABORT) << 24 | uint32_t(x.last_sent_k) << 8 |
-         uint32_t(x.window < 0 ? 0 : x.window & 0xF);
-  w[1] = uint32_t(x.ox) << 16 | uint32_t(rxid & 0xFFFF);
-  model_check(fm_channel_iu(model_handle, w, 8), "the control abort standing for a context error");
 }
 
 int exchange_rxid(const Exchange& x) {
@@ -1841,7 +1823,7 @@ int exchange_rxid(const Exchange& x) {
 // Exchanges that are waiting on the testbench cannot end on their own, so their status is
 // ST_CONTEXT, with the k of their last CS_OK completion when nothing of them is at the back-end.
 void context_require(const Exchange& x, bool always = false) {
-  if (!always && !x.held && x.withheld.empty() && !x.hidden) return;
+  if (!always && !x.held && x.withheld.empty()) return;
   context.required.insert(x.ox);
   auto flight = backend->in_flight.find(x.ox);
   if (flight != backend->in_flight.end() && flight->second > 0) return;
@@ -1849,12 +1831,12 @@ void context_require(const Exchange& x, bool always = false) {
   context.exact_k[x.ox] = ok == backend->ok_k.end() ? 0 : ok->second;
 }
 
-bool context_outbound(const std::vector<uint32_t>& w, std::vector<uint32_t>& model_words, bool aborted) {
+bool context_outbound(const std::vector<uint32_t>& w, bool aborted) {
   uint16_t ox = uint16_t(w[1] >> 16);
-  bool hidden = hidden_ox.count(ox) != 0;
+  bool doomed = park_doomed.count(ox) != 0;
   if ((w[0] >> 28) != uint32_t(IU_STATUS)) {
-    if (hidden) fail("channel: outbound IU type %X for OX_ID %04X, whose FIRST command had to end in the park", w[0] >> 28, ox);
-    return !hidden;
+    if (doomed) fail("channel: outbound IU type %X for OX_ID %04X, whose FIRST command had to end in the park", w[0] >> 28, ox);
+    return true;
   }
   int code = int(w[0] >> 24) & 0xF;
   int rxid = int(w[1] & 0xFFFF);
@@ -1862,8 +1844,8 @@ bool context_outbound(const std::vector<uint32_t>& w, std::vector<uint32_t>& mod
   if (code == ST_ABORTED && context.candidates.count(ox) && !aborted)
     fail("channel: ST_ABORTED for OX_ID %04X, which the channel never aborted", ox);
   if (code != ST_CONTEXT) {
-    if (hidden) fail("channel: status %X for OX_ID %04X, whose FIRST command had to end in the park with ST_CONTEXT", code, ox);
-    return !hidden;
+    if (doomed) fail("channel: status %X for OX_ID %04X, whose FIRST command had to end in the park with ST_CONTEXT", code, ox);
+    return true;
   }
   if (!context.armed || !context.candidates.count(ox)) {
     context_unexpected++;
@@ -1874,7 +1856,7 @@ bool context_outbound(const std::vector<uint32_t>& w, std::vector<uint32_t>& mod
     auto exact = context.exact_k.find(ox);
     if (exact != context.exact_k.end() && k != exact->second)
       fail("channel: ST_CONTEXT for OX_ID %04X with k %d, its last CCW completed with CS_OK is %d", ox, k, exact->second);
-    if (hidden != (rxid == 0xFFFF))
+    if (context.park != (rxid == 0xFFFF))
       fail("channel: ST_CONTEXT for OX_ID %04X with RX_ID %04X", ox, rxid);
     // The sweep reaches slot s no earlier than s + 1 engine clocks after it starts.
     if (context.slice_wide && now_ns < context.armed_ns + double((rxid & 0x3FF) + 1) * ENGINE_NS)
@@ -1882,9 +1864,7 @@ bool context_outbound(const std::vector<uint32_t>& w, std::vector<uint32_t>& mod
            now_ns, context.armed_ns);
     if (!context.seen.insert(ox).second) fail("channel: second ST_CONTEXT for OX_ID %04X", ox);
   }
-  model_words[0] = (w[0] & ~0x0F000000u) | uint32_t(ST_ABORTED) << 24;
-  model_words[2] = 0;
-  return !hidden;
+  return true;
 }
 
 // KNOBS AND STATISTICS OF THE DEFECT TESTS
@@ -2723,8 +2703,8 @@ void tb_slice_op(const svBitVecVal* op) {
 }
 
 // CONTEXT-ERROR TESTS
-int tb_special(int device, int length, int dh_k, int withhold, int hidden, int held) {
-  return channel->special(device, length, dh_k, withhold, hidden != 0, held != 0);
+int tb_special(int device, int length, int dh_k, int withhold, int held) {
+  return channel->special(device, length, dh_k, withhold, held != 0);
 }
 
 void tb_special_release(int ox) { channel->release_one(uint16_t(ox)); }
@@ -2757,7 +2737,7 @@ int tb_exchange(int ox, const char* what) {
 int tb_held_ox(int slice, int n) {
   for (auto& entry : channel->open) {
     const Exchange& x = entry.second;
-    if (!x.held || (x.device & 3) != slice || x.limit < 0 || x.hidden) continue;
+    if (!x.held || (x.device & 3) != slice || x.limit < 0) continue;
     if (n-- == 0) return x.ox;
   }
   return -1;
@@ -2775,14 +2755,20 @@ void tb_context_slice(int slice, int store, double detected_ns) {
     Exchange& x = entry.second;
     int rxid = exchange_rxid(x);
     if ((x.device & 3) != slice || rxid < 0 || (rxid >> 10) != slice) continue;
-    context_candidate(x, rxid);
+    context_candidate(x);
     context_require(x, context_targets.count(x.ox) != 0);
   }
   for (uint16_t ox : context_targets)
     if (!context.candidates.count(ox)) fail("testbench: OX_ID %04X was not open in slice %d when the error was found", ox, slice);
+  // The model's allowance is closed at once, because an exchange whose FIRST command comes
+  // after detection is admitted after the sweep and must run as usual.
+  fm_context_error(model_handle, slice, store);
+  fm_context_done(model_handle, slice);
   info("testbench: context recovery of slice %d at %.1f ns, %zu exchanges may end with ST_CONTEXT, %zu must", slice,
        detected_ns, context.candidates.size(), context.required.size());
 }
+
+
 
 // One exchange, ended through its slot by the classifier or in the park
 void tb_context_exchange(int ox, int store) {
@@ -2795,9 +2781,14 @@ void tb_context_exchange(int ox, int store) {
     fail("testbench: context error planted for OX_ID %04X, which is not open", ox);
     return;
   }
-  context_candidate(it->second, exchange_rxid(it->second));
+  context_candidate(it->second);
   context.required.insert(uint16_t(ox));
-  if (it->second.hidden) context.exact_k[uint16_t(ox)] = 0;
+  context.park = store == 0x0C;
+  if (context.park) {
+    context.exact_k[uint16_t(ox)] = 0;
+    park_doomed.insert(uint16_t(ox));
+  }
+  fm_context_exchange(model_handle, ox, store);
 }
 
 // An exchange that the test knows cannot end on its own once the planted error has acted. It

@@ -1417,7 +1417,7 @@ module tb_top;
   // One store per run, named by +ecc_store. A single-bit error is planted in a word that traffic
   // is about to read, then an uncorrectable one in mid-traffic, on slice ECC_SLICE or its devices.
   import "DPI-C" function int  tb_special(input int device, input int length, input int dh_k, input int withhold,
-                                          input int hidden, input int held);
+                                          input int held);
   import "DPI-C" function void tb_special_release(input int ox);
   import "DPI-C" function int  tb_exchange(input int ox, input string what);
   import "DPI-C" function int  tb_held_ox(input int slice, input int n);
@@ -1439,6 +1439,7 @@ module tb_top;
   longint ecc_cpl_taken = 0, ecc_event_stalls = 0;
   int     ecc_early_ops = 0, ecc_fenced_records = 0, ecc_early_status = 0, ecc_context_events = 0;
   longint ecc_first_early = -1;
+  string  ecc_first_early_op;
 
 `ifndef NETLIST_VARIANT
 `define TB_ECC u_dut.u_engine.g_slice[ECC_SLICE].u_slice
@@ -1473,7 +1474,11 @@ module tb_top;
           if (`TB_ECC.op_valid && `TB_ECC.op_ready && since >= 1) begin
             if (since < (ecc_detect_estimated ? 1020 - 64 : 1020)) begin
               ecc_early_ops++;
-              if (ecc_first_early < 0) ecc_first_early = since;
+              if (ecc_first_early < 0) begin
+                ecc_first_early = since;
+                ecc_first_early_op = $sformatf("kind %0d, first %0d, slot %03h, OX_ID %04h", `TB_ECC.op.kind, `TB_ECC.op.first,
+                                               `TB_ECC.op.slot, `TB_ECC.op.ox_id);
+              end
             end else begin
               ecc_reopen = eng_cycles;
             end
@@ -1506,6 +1511,7 @@ module tb_top;
       "rob":      return u_dut.u_engine.u_classifier.u_rob.plant_error(where, first_bit, second_bit);
       "firstdh":  return u_dut.u_engine.u_classifier.g_first_dh[ECC_SLICE].u_first_dh.plant_error(where, first_bit, second_bit);
       "freelist": return u_dut.u_engine.u_classifier.g_free[ECC_SLICE].u_free.u_list.plant_error(where, first_bit, second_bit);
+      "freecopy": return u_dut.u_engine.u_classifier.g_free[ECC_SLICE].u_free.u_copy.plant_error(where, first_bit, second_bit);
       "park":     return u_dut.u_engine.u_park.u_park.plant_error(where, first_bit, second_bit);
       "ack":      return u_dut.u_engine.u_park.g_ack[ECC_SLICE].u_ack.plant_error(where, first_bit, second_bit);
       "trace":    return u_sram.plant_error(where, first_bit, second_bit);
@@ -1568,7 +1574,7 @@ module tb_top;
   task automatic ecc_hold(input int count);
     real start = $realtime;
     int base = ecc_held.size();
-    for (int i = 0; i < count; i++) ecc_held.push_back(tb_special(4 * (20 + base + i) + ECC_SLICE, 2, -1, 0, 0, 1));
+    for (int i = 0; i < count; i++) ecc_held.push_back(tb_special(4 * (20 + base + i) + ECC_SLICE, 2, -1, 0, 1));
     foreach (ecc_held[i])
       while (tb_exchange(ecc_held[i], "open") == 1 &&
              (tb_exchange(ecc_held[i], "limit") < 0 || tb_exchange(ecc_held[i], "in_flight") != 0)) begin
@@ -1617,10 +1623,10 @@ module tb_top;
   // same device, so the dispatch pop of the second exchange's entry waits for the release.
   task automatic ecc_blocked_pair(input int device, output int first, output int second, output int entry);
     real start;
-    first = tb_special(device, 2, 1, 1, 0, 0);
+    first = tb_special(device, 2, 1, 1, 0);
     ecc_wait_credit(first, 50.0);
     #5000;
-    second = tb_special(device, 1, -1, 0, 0, 0);
+    second = tb_special(device, 1, -1, 0, 0);
     start = $realtime;
     entry = -1;
     while (entry < 0 && $realtime - start < 30000.0) begin
@@ -1634,7 +1640,7 @@ module tb_top;
   // Slice exchanges with windows: the first credit IU of each
   task automatic ecc_open_on_slice(input int count, input int length, input int first_device, output int oxes [$]);
     oxes = {};
-    for (int i = 0; i < count; i++) oxes.push_back(tb_special(4 * (first_device + i) + ECC_SLICE, length, -1, 0, 0, 0));
+    for (int i = 0; i < count; i++) oxes.push_back(tb_special(4 * (first_device + i) + ECC_SLICE, length, -1, 0, 0));
   endtask
 
   task automatic ecc_stall_classifier(input bit on);
@@ -1667,10 +1673,10 @@ module tb_top;
     case (store)
       "dev": begin
         void'(ecc_plant("dev", 29 / 4, 60));
-        ox = tb_special(29, 2, -1, 0, 0, 0);
+        ox = tb_special(29, 2, -1, 0, 0);
       end
       "exch": begin
-        ox = tb_special(29, 3, 1, 1, 0, 0);
+        ox = tb_special(29, 3, 1, 1, 0);
         ecc_wait_credit(ox, 50.0);
         #5000;
         slot = tb_exchange(ox, "rxid") & 12'h3FF;
@@ -1700,7 +1706,7 @@ module tb_top;
         tb_special_release(ecc_held.pop_front());
       end
       "firstdh": begin
-        ox = tb_special(29, 3, -1, 0, 0, 0);
+        ox = tb_special(29, 3, -1, 0, 0);
         ecc_wait_admitted(ox, 30.0);
         #3000;
         if (tb_exchange(ox, "limit") >= 0) tb_fail("scenario not reached: the exchange got a window before the plant");
@@ -1714,7 +1720,7 @@ module tb_top;
         tb_special_release(ox);
       end
       "rob": begin
-        ox = tb_special(29, 4, -1, 2, 0, 0);
+        ox = tb_special(29, 4, -1, 2, 0);
         ecc_wait_credit(ox, 50.0);
         #5000;
         void'(ecc_plant("rob", ECC_SLICE * 256 + tb_exchange(ox, "window") * 16 + 2 * 2, 5));
@@ -1758,7 +1764,7 @@ module tb_top;
     ecc_open_on_slice(10, 1, 60, oxes);
     #3000;
     ecc_stall_classifier(1);
-    blocker = tb_special(4 * 75 + ECC_SLICE, 1, -1, 0, 0, 0);
+    blocker = tb_special(4 * 75 + ECC_SLICE, 1, -1, 0, 0);
     foreach (oxes[i]) ecc_wait_ended(oxes[i], 60.0);
     while (tb_unacked(0) != 0) #200;
     #3000;
@@ -1780,11 +1786,11 @@ module tb_top;
       "dev": begin
         void'(ecc_plant("dev", 45 / 4, 3, 17));
         ecc_watch = 1'b1;
-        ecc_target = tb_special(45, 2, -1, 0, 0, 0);
+        ecc_target = tb_special(45, 2, -1, 0, 0);
         tb_context_require(ecc_target);
       end
       "exch": begin
-        ox = tb_special(45, 3, 1, 1, 0, 0);
+        ox = tb_special(45, 3, 1, 1, 0);
         ecc_wait_credit(ox, 50.0);
         #5000;
         slot = tb_exchange(ox, "rxid") & 12'h3FF;
@@ -1803,9 +1809,12 @@ module tb_top;
         tb_special_release(ox);
       end
       "free": begin
+        // Admitted and credited first, so that no FIRST command is on its way at detection
+        for (int i = 0; i < 6; i++) oxes.push_back(tb_special(4 * (50 + i) + ECC_SLICE, 8, -1, 0, 1));
+        foreach (oxes[i]) ecc_wait_credit(oxes[i], 50.0);
         ecc_plant_when("free", 10, 0, 1, 10.0);
         ecc_watch = 1'b1;
-        ecc_open_on_slice(6, 8, 50, oxes);
+        foreach (oxes[i]) tb_special_release(oxes[i]);
       end
       "ready": begin
         tb_set("back_xoff_hold", 1);
@@ -1826,7 +1835,7 @@ module tb_top;
       "firstdh": begin
         // The window freed by the single-bit step is taken again first
         ecc_hold(1);
-        ox = tb_special(45, 3, -1, 0, 0, 0);
+        ox = tb_special(45, 3, -1, 0, 0);
         ecc_wait_admitted(ox, 30.0);
         #3000;
         if (tb_exchange(ox, "limit") >= 0) tb_fail("scenario not reached: the exchange got a window before the plant");
@@ -1845,7 +1854,7 @@ module tb_top;
         tb_special_release(ox);
       end
       "rob": begin
-        ox = tb_special(45, 4, -1, 2, 0, 0);
+        ox = tb_special(45, 4, -1, 2, 0);
         ecc_wait_credit(ox, 50.0);
         #5000;
         void'(ecc_plant("rob", ECC_SLICE * 256 + tb_exchange(ox, "window") * 16 + 2 * 2, 0, 1));
@@ -1862,7 +1871,7 @@ module tb_top;
         qspi_read(REG_PARKED, parked);
         ecc_hide_free_slots(1);
         ecc_open_on_slice(2, 1, 50, oxes);
-        ecc_target = tb_special(4 * 52 + ECC_SLICE, 1, -1, 0, 1, 0);
+        ecc_target = tb_special(4 * 52 + ECC_SLICE, 1, -1, 0, 0);
         ecc_open_on_slice(1, 1, 53, oxes);
         while (tb_unacked(0) != 0) #500;
         #5000;
@@ -1903,15 +1912,15 @@ module tb_top;
       return;
     end
     // A new exchange whose FIRST command waits at the closed op port, and must then run as usual
-    ecc_late = tb_special(4 * 99 + ECC_SLICE, 2, -1, 0, 0, 0);
+    ecc_late = tb_special(4 * 99 + ECC_SLICE, 2, -1, 0, 0);
     start = $realtime;
     while (ecc_reopen < 0 && $realtime - start < 200000.0) #500;
     tb_note($sformatf("slice %0d recovery: detection at clock %0d, op port reopened %0d clocks later, first op waiting %0d clocks after detection, %0d completions taken and %0d event stalls meanwhile, %0d ST_CONTEXT events",
                       ECC_SLICE, ecc_detect, ecc_reopen < 0 ? -1 : ecc_reopen - ecc_detect, ecc_waiting < 0 ? -1 : ecc_waiting - ecc_detect,
                       ecc_cpl_taken, ecc_event_stalls, ecc_context_events));
     if (ecc_early_ops != 0)
-      tb_fail($sformatf("slice %0d took %0d ops from the classifier within 1,024 clocks of the context error, the first %0d clocks after it",
-                        ECC_SLICE, ecc_early_ops, ecc_first_early));
+      tb_fail($sformatf("slice %0d took %0d ops from the classifier within 1,024 clocks of the context error, the first %0d clocks after it (%s)",
+                        ECC_SLICE, ecc_early_ops, ecc_first_early, ecc_first_early_op));
     if (ecc_fenced_records != 0)
       tb_fail($sformatf("slice %0d formed %0d dispatch records between the context error and the end of its sweep", ECC_SLICE,
                         ecc_fenced_records));
@@ -1994,9 +2003,16 @@ module tb_top;
       tb_fail($sformatf("counter 17 rose by %0d after a single-bit trace word error", corrected_now - corrected));
     if (tb_stat("context") != 0) tb_fail("ST_CONTEXT status after a single-bit error");
     ecc_irq(1'b0, 4);
-    if (ecc_store == "trace") ecc_irq(1'b0, 2);
+    ecc_irq(1'b0, 2);
 
     // UNCORRECTABLE ERROR
+    // Traffic of other tests stays off the slice from here, so that no FIRST command of it is on
+    // its way at detection: the model would hold such an exchange to the recovery although the
+    // slice admits it after the sweep.
+    if (slice_store) begin
+      tb_set("slice_skip", ECC_SLICE);
+      #5000;
+    end
     corrected = corrected_now;
     failed = failed_now;
     context_before = tb_stat("context");
@@ -2019,11 +2035,12 @@ module tb_top;
                       ecc_store, corrected, corrected_now, failed, failed_now, tb_stat("context") - context_before));
     if (ecc_store inside {"trace", "freelist"}) begin
       if (failed_now != failed) tb_fail($sformatf("counter 18 rose by %0d for an error that must be corrected or is a trace word", failed_now - failed));
-      ecc_irq(1'b0, 4);
     end else begin
       if (failed_now == failed) tb_fail("counter 18 did not rise for the uncorrectable error");
-      ecc_irq(1'b1, 4);
+      ecc_irq(1'b0, 2);
     end
+    // No IRQ_STATUS bit is set by a context word, so the host polls counter 18
+    ecc_irq(1'b0, 4);
     if (ecc_store inside {"trace", "freelist", "ack"}) begin
       if (tb_stat("context") != context_before) tb_fail($sformatf("ST_CONTEXT status after an error in %s", ecc_store));
     end else begin
@@ -2035,8 +2052,25 @@ module tb_top;
     // uncorrectable word still fails it.
     counter_base[8] = counter_base[8] + (failed_now - failed);
     if (ecc_store == "trace") counter_base[17] = counter_base[17] + 1;
+    if (ecc_store == "freelist") ecc_free_both();
     if (ecc_store == "ack") ecc_ack_loss();
     ecc_after();
+  endtask
+
+  // Both copies of one free slot number uncorrectable: the slot is out of use until the engine
+  // is reset, and nothing else changes.
+  task automatic ecc_free_both();
+    logic [31:0] failed, value;
+    int oxes [$];
+    qspi_read(REG_UNCORRECTABLE, failed);
+    ecc_plant_when("freelist", 10, 0, 5, 10.0);
+    ecc_plant_when("freecopy", 10, 0, 5, 10.0);
+    ecc_open_on_slice(30, 1, 60, oxes);
+    ecc_wait_counter(REG_UNCORRECTABLE, failed, 100.0, "uncorrectable word in both copies of the slot free list", value);
+    foreach (oxes[i]) ecc_wait_ended(oxes[i], 100.0);
+    counter_base[8] = counter_base[8] + (value - failed);
+    ecc_irq(1'b0, 4);
+    if (tb_stat("context") != 0) tb_fail("ST_CONTEXT status after an error in the slot free list");
   endtask
 
   // A dropped tag keeps its slot until the next front loss, after which the status is sent
@@ -2066,9 +2100,9 @@ module tb_top;
   task automatic ecc_after();
     int oxes [$], code;
     tb_set("slice_skip", -1);
-    for (int i = 0; i < 4; i++) oxes.push_back(tb_special(45, 3, 1, 0, 0, 0));
-    oxes.push_back(tb_special(29, 3, -1, 0, 0, 0));
-    for (int i = 0; i < 8; i++) oxes.push_back(tb_special(4 * (90 + i) + ECC_SLICE, 4, 2, 0, 0, 0));
+    for (int i = 0; i < 4; i++) oxes.push_back(tb_special(45, 3, 1, 0, 0));
+    oxes.push_back(tb_special(29, 3, -1, 0, 0));
+    for (int i = 0; i < 8; i++) oxes.push_back(tb_special(4 * (90 + i) + ECC_SLICE, 4, 2, 0, 0));
     if (ecc_late >= 0) oxes.push_back(ecc_late);
     foreach (oxes[i]) ecc_wait_ended(oxes[i], 100.0);
     foreach (oxes[i]) begin
@@ -2079,7 +2113,22 @@ module tb_top;
     while (ecc_held.size() != 0) tb_special_release(ecc_held.pop_front());
     tb_traffic_stop();
     drain(1000.0);
-    check_free_slots(40.0);
+    if (ecc_store != "freelist") begin
+      check_free_slots(40.0);
+    end else begin
+`ifndef NETLIST_VARIANT
+      int counts [4];
+      #20000;
+      for (int s = 0; s < 4; s++) counts[s] = s == 0 ? int'(u_dut.u_engine.u_classifier.g_free[0].u_free.count) :
+                                              s == 1 ? int'(u_dut.u_engine.u_classifier.g_free[1].u_free.count) :
+                                              s == 2 ? int'(u_dut.u_engine.u_classifier.g_free[2].u_free.count) :
+                                                       int'(u_dut.u_engine.u_classifier.g_free[3].u_free.count);
+      foreach (counts[s])
+        if (counts[s] != (s == ECC_SLICE ? 1023 : 1024))
+          tb_fail($sformatf("slice %0d has %0d free slots after a free slot number was lost in both copies, %0d expected", s,
+                            counts[s], s == ECC_SLICE ? 1023 : 1024));
+`endif
+    end
   endtask
 
   // RATE RUN COUNTERS AND TRACE RING

@@ -117,6 +117,7 @@ Counters are read after boot and again after the drain, and every test but the r
 | train_faults (disk) | front far end reset, then our frame lane held low toward the agent, the agent's frame lane held low while we are aligned, a dead data lane, a data lane 6 UI off the frame lane | each reaction seen in the front receiver's training state, the link up after the faults are removed |
 | retry_twice | one-CCW chains, 30% CS_RETRY, the first three retried commands sent twice | 3 ST_PROTOCOL |
 | park_ecc | slice 0 full and 8 parked, one bit flipped in each of the 7 park RAM entries behind the head | event 17 up by exactly 7 |
+| ecc (row `ecc/store=S`) | one store of "Context errors" below, a single-bit and then an uncorrectable error on slice 1, with 12 exchanges open on every slice | counter 17 up after the single-bit error, the outcome of the store's row of the interface table after the uncorrectable one |
 | rate_uniform, rate_hotspot | 256 open at full offered load for 200 us | 6 M CCWs/s, every latency within 2 us, counters and trace ring as in "Counters and the trace ring in rate runs" |
 | rate_uniform_6m, rate_hotspot_6m | as above, command IUs paced to 6.0 M/s | as above |
 
@@ -135,6 +136,8 @@ The admission and tape_park tests run at full size, 1,024 slots and 32 park plac
 | smoke/plant=skew (disk) | our data lane 0 reaches the agent 400 ps late | the transmit window check |
 | hotspot/plant=fifo (tape) | a FIRST command shown to the model after the next credited command of its device, as a device queue that is not a FIFO would take them | the model's delivered-order check, at the dispatch of its CCW 0 |
 | admission/plant=admit (disk) | two FIRST commands of one slice shown to the model in the reverse of their admission | the model's admission-order check, at the delivery tap |
+| ecc/store=slot/plant=sense (disk, group ecc) | one sense bit flipped in the first `ST_CONTEXT` status the channel receives | the testbench's sense check |
+| ecc/store=park/plant=code (tape, group ecc) | the first `ST_CONTEXT` status received as `ST_ABORTED` with no sense | the check that only an exchange the channel aborted gets `ST_ABORTED` |
 
 These planted runs were made by hand and are not in tests.txt:
 
@@ -169,6 +172,43 @@ The specification's "Context errors" gives what each error must do. Paths below 
 | trace word | `u_sram.plant_error(index, a, b)` (from `tb_top`, not `u_dut`) | 64 data bits, then 64 to 71 the check bits | `(0, 0, 1)`, as the registers test does by hand |
 
 The reference model must be told of every uncorrectable word planted (`fm_context_error` for a slice store, `fm_context_exchange` for a classifier store or the park, `fm_context_done` once the recovery has ended, see model/README.md), or it refuses the `ST_CONTEXT` statuses that follow. An error planted while traffic runs can be overwritten by a write of the same word before anything reads it. Stop the traffic that writes the word, or plant in a word that the test knows to be idle.
+
+## Context errors
+
+`make tb-ecc` (in `make full`) runs the `ecc` group: one row per store and image, each a run of the test `ecc` with `+ecc_store=S`. Every run has 12 exchanges open across the four slices and a few of its own on slice 1 that wait on the test (CCW 0 done, CCW 1 held back). It plants a single-bit error in a word that the next step of its traffic reads and starts that step, and requires counter 17 to rise, counter 18 to stay, no `ST_CONTEXT` and no IRQ_STATUS bit 2 or 4. It then plants an uncorrectable error in one code word the same way, in mid-traffic, and checks the store's row of the interface table. Afterwards 13 new exchanges on slice 1, on the planted devices and on others, must each end `ST_GOOD`, the drain must finish and every slot of every slice must be back on the classifier's free list.
+
+| Store | Word planted and the step that reads it |
+|---|---|
+| dev | DEV of device 29 (index 7, bit 60), then DEV of device 45 (bits 3 and 17); a FIRST command on that device reads it |
+| exch | EXCH of an exchange waiting for the data header of CCW 1 (bit 40, then bits 3 and 17); the data header, released by the test |
+| link, entry | the entry of a one-CCW exchange queued behind a CCW whose data header is held back, found by its CCW word and buffer in the ENTRY table; the dispatch pop once the data header is released |
+| free | FREE place 10; six 8-CCW exchanges on slice 1 |
+| ready | READY place 1, while back-end XOFF holds the records of 32 exchanges on 32 devices of slice 1; the pops after XOFF clears |
+| wait | WAIT place 1, while 16 held exchanges hold every window of slice 1 and 14 more wait for one; the window released by one held exchange |
+| slot, winmap | the slot table or window map word of a held exchange; its CCW 1, released by the test |
+| rob | reorder-buffer entry of CCW 2 of an exchange whose CCW 1 is held back; CCW 1, released by the test |
+| firstdh | first-command DH bit of an exchange admitted while every window of slice 1 is held; the window released by one held exchange |
+| freelist | slot free list place 10, bit 3, then bits 0 and 5 of one copy (corrected from the other), then the same bits of both copies; 30 one-CCW exchanges each time |
+| park | park place of the third of four FIRST commands parked while slice 1's free-slot flag is forced low; the release of the flag |
+| ack | acknowledgement tag FIFO place 1, while an IU of slice 1 is held at the head of the classifier and ten one-CCW exchanges of slice 1 complete; the release of the classifier |
+| trace | the newest trace word in the SRAM model (bit 5, then bits 1 and 40); a fetch through TRACE_ADDRESS |
+
+The reference model is told of each uncorrectable word through `fm_context_error` when the slice finds it, `fm_context_exchange` when a classifier or park word is planted and `fm_context_done` when the slice's op port has reopened. Its allowance is wide, so the testbench holds every `ST_CONTEXT` to a narrower set of its own:
+
+- only an exchange admitted to slice 1 (its FIRST command seen at the delivery tap) and still open at detection, or the one exchange of a classifier or park word, may get `ST_CONTEXT`, with the store's sense, and no exchange gets it twice;
+- every exchange that waits on the test must get it, with the exact k of its last `CS_OK` completion when nothing of it is at the back-end, and RX_ID 16'hFFFF exactly for the park;
+- slot s gets its status no sooner at the pins than s + 1 engine clocks after detection, and at the slice's event port no sooner than s clocks after it;
+- an exchange that the error may end never gets `ST_ABORTED` unless the channel aborted it.
+
+Detection is the first event 18 pulse at the engine boundary after the plant. For a slice store the test also watches the slice's ports: no op may be taken from the classifier in the 1,019 clocks after detection, no dispatch record may be formed at the dispatch tap from 4 clocks after detection until the op port reopens, and a FIRST command offered at detection must be taken within 1,024 clocks plus one per completion taken and one per clock with the event port stalled, plus 32 clocks for the pipeline. Where no event 18 comes, the first `ST_CONTEXT` at the event port, for slot s, dates detection s + 2 clocks before it, and the op-port window is shortened by 64 clocks.
+
+The ack run then drains, requires 1,023 free slots on slice 1, resets the front far end and requires the dropped tag's status to come again as `ST_LINK_ERROR`, after which every slot must be back. The freelist run requires 1,023 free slots on slice 1 after the word lost in both copies.
+
+Decisions where the documents leave a choice:
+
+- The engine counters count trace words in neither event 17 nor 18. The interface says that a single-bit error "in any store" raises counter 17, but the specification calls the trace words no contexts and counts them in TRACE_CORRECTED and TRACE_FAILED, so the trace run requires counter 17 to stay and TRACE_CORRECTED to rise.
+- The op-port bound adds one clock for each clock in which the slice's event port is stalled. The interface gives the closure as "1,024 engine clocks plus one per completion taken meanwhile plus any link-loss sweep in progress", while the specification also lets the sweep wait while the event FIFO lacks room.
+- The ordering of the park's `ST_CONTEXT` against the admission of the exchanges parked behind it is not checked, because the status and the admission leave the engine by different paths.
 
 ## Rate runs
 
