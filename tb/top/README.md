@@ -204,6 +204,20 @@ Detection is the first event 18 pulse at the engine boundary after the plant. Fo
 
 The ack run then drains, requires 1,023 free slots on slice 1, resets the front far end and requires the dropped tag's status to come again as `ST_LINK_ERROR`, after which every slot must be back. The freelist run requires 1,023 free slots on slice 1 after the word lost in both copies.
 
+The model's allowance after `fm_context_error` is closed by `fm_context_done` in the same clock, and other traffic keeps off slice 1 from the uncorrectable step on. The model ignores the delivered ops of every exchange it holds to a recovery, so an exchange whose FIRST command was on its way at detection, and which the slice rightly admits after the sweep, would have its first dispatch refused as ahead of its command.
+
+At 5cbee84 (`tb/top/run_suite.sh ecc build/tb 2`, seed 1, 3 min 26 s on two cores) 18 of the 32 runs pass, the two planted rows among them, each run 10 to 17 s wall and 288 to 452 us simulated. Every slice store fails in both images on the op port alone, and is listed in known_misses.txt: the statuses, senses, k, records, new exchanges and slots are as specified.
+
+| Store | Disk | Tape |
+|---|---|---|
+| dev, exch, link, entry | FIRST command taken 53 to 68 clocks after detection, port reopened after 1,543 or 1,544 clocks | the same at 44 to 81 and 1,545 or 1,546 clocks |
+| free | credited command taken 6 clocks after detection, reopened after 1,550 clocks (bound 1,065) | 5 and 1,546 clocks |
+| ready | FIRST command at 48 clocks, reopened after 1,702 clocks with 82 completions (bound 1,150) | 48 and 1,696 clocks |
+| wait | `OP_ACKED` at 34 clocks, reopened after 1,549 clocks (bound 1,071) | the same |
+| slot, winmap, rob, firstdh, freelist, park, ack, trace | pass | pass |
+
+In the disk DEV run with `+trace` at the same commit, the first `ST_CONTEXT` (slot 4) reached the channel 443 ns after detection, so the sweep starts at once, and the extra 520 clocks or so come after it, in both images alike. The `ci` group, with one ecc row per store, ran at 5cbee84 in 13 min 55 s on two cores: 94 passed, 0 failed, 7 known.
+
 Decisions where the documents leave a choice:
 
 - The engine counters count trace words in neither event 17 nor 18. The interface says that a single-bit error "in any store" raises counter 17, but the specification calls the trace words no contexts and counts them in TRACE_CORRECTED and TRACE_FAILED, so the trace run requires counter 17 to stay and TRACE_CORRECTED to rise.
@@ -321,6 +335,7 @@ These figures come from `make netlist-smoke` at d84bb3f (synthesis at that RTL),
 | `make tb-test` | builds both images and runs the `ci` group of tests.txt, 4 at a time |
 | `make tb-icarus` | four-state run of both images in Icarus |
 | `make rate` | the `rate` group |
+| `make tb-ecc` | the `ecc` group, every store in both images (in `make full`) |
 | `build/tb/disk/Vtb_top +test=NAME +seed=N` | one test, with `+trace` for every IU and record, `+plant=...` for a planted fault |
 
 `SEED=N` changes the seed of a suite run. `TB_OVERRIDE="knob=value,..."` replaces a test's own setting of a knob, for experiments by hand. A failing test listed in known_misses.txt, one line each as `variant:test reason`, is counted as known and does not fail the target. A line without a reason fails the target, and a listed test that passes is flagged in the results.
