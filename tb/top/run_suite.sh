@@ -114,6 +114,8 @@ while read -r variant spec; do
       admit)    expected="whose FIRST command arrived earlier on slice" ;;
       sense)    expected="ST_CONTEXT for OX_ID .* with sense" ;;
       code)     expected="which the channel never aborted" ;;
+      k)        expected="ST_CONTEXT for OX_ID .* with k [0-9]*, its last CCW completed with CS_OK" ;;
+      early)    expected="before the sweep can reach it" ;;
       *)        expected="no such plant" ;;
     esac
     if grep -q ": FAIL" "$log" && grep -q "$expected" "$log"; then result=PASS; else result=FAIL; fi

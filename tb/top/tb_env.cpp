@@ -1347,10 +1347,13 @@ class Channel : public Upper {
       w[2] ^= 0x100;
       plant_done = true;
     }
-    if ((plant == "sense" || plant == "code") && !plant_done && (w[0] >> 28) == IU_STATUS && ((w[0] >> 24) & 0xF) == ST_CONTEXT) {
+    if ((plant == "sense" || plant == "code" || plant == "k") && !plant_done && (w[0] >> 28) == IU_STATUS &&
+        ((w[0] >> 24) & 0xF) == ST_CONTEXT) {
       if (plant == "sense") w[2] ^= 0x10;
+      else if (plant == "k") w[0] ^= 1u << 8;
       else w[0] = (w[0] & ~0x0F000000u) | uint32_t(ST_ABORTED) << 24, w[2] = 0;
-      info("testbench: planted fault, the first ST_CONTEXT status shown with %s", plant == "sense" ? "another sense" : "ST_ABORTED");
+      info("testbench: planted fault, the first ST_CONTEXT status shown with %s",
+           plant == "sense" ? "another sense" : plant == "k" ? "k one higher or lower" : "ST_ABORTED");
       plant_done = true;
     }
     if (trace) info("channel receives%s", hex_words(w).c_str());
@@ -1858,10 +1861,12 @@ bool context_outbound(const std::vector<uint32_t>& w, bool aborted) {
       fail("channel: ST_CONTEXT for OX_ID %04X with k %d, its last CCW completed with CS_OK is %d", ox, k, exact->second);
     if (context.park != (rxid == 0xFFFF))
       fail("channel: ST_CONTEXT for OX_ID %04X with RX_ID %04X", ox, rxid);
-    // The sweep reaches slot s no earlier than s + 1 engine clocks after it starts.
-    if (context.slice_wide && now_ns < context.armed_ns + double((rxid & 0x3FF) + 1) * ENGINE_NS)
+    // The sweep reaches slot s no earlier than s + 1 engine clocks after it starts. The planted
+    // fault dates every status of the sweep at detection.
+    double seen_ns = plant == "early" ? context.armed_ns : now_ns;
+    if (context.slice_wide && seen_ns < context.armed_ns + double((rxid & 0x3FF) + 1) * ENGINE_NS)
       fail("channel: ST_CONTEXT for slot %03X at %.1f ns, before the sweep can reach it (detection at %.1f ns)", rxid & 0xFFF,
-           now_ns, context.armed_ns);
+           seen_ns, context.armed_ns);
     if (!context.seen.insert(ox).second) fail("channel: second ST_CONTEXT for OX_ID %04X", ox);
   }
   return true;

@@ -138,6 +138,8 @@ The admission and tape_park tests run at full size, 1,024 slots and 32 park plac
 | admission/plant=admit (disk) | two FIRST commands of one slice shown to the model in the reverse of their admission | the model's admission-order check, at the delivery tap |
 | ecc/store=slot/plant=sense (disk, group ecc) | one sense bit flipped in the first `ST_CONTEXT` status the channel receives | the testbench's sense check |
 | ecc/store=park/plant=code (tape, group ecc) | the first `ST_CONTEXT` status received as `ST_ABORTED` with no sense | the check that only an exchange the channel aborted gets `ST_ABORTED` |
+| ecc/store=park/plant=k (disk, group ecc) | k bit 0 flipped in the first `ST_CONTEXT` status | the exact-k check of an exchange that waits on the test |
+| ecc/store=exch/plant=early (tape, group ecc) | every `ST_CONTEXT` of the sweep dated at detection | the check that slot s is reached no sooner than s + 1 clocks after detection |
 
 These planted runs were made by hand and are not in tests.txt:
 
@@ -216,7 +218,7 @@ At 5cbee84 (`tb/top/run_suite.sh ecc build/tb 2`, seed 1, 3 min 26 s on two core
 | wait | `OP_ACKED` at 34 clocks, reopened after 1,549 clocks (bound 1,071) | the same |
 | slot, winmap, rob, firstdh, freelist, park, ack, trace | pass | pass |
 
-In the disk DEV run with `+trace` at the same commit, the first `ST_CONTEXT` (slot 4) reached the channel 443 ns after detection, so the sweep starts at once, and the extra 520 clocks or so come after it, in both images alike. The `ci` group, with one ecc row per store, ran at 5cbee84 in 13 min 55 s on two cores: 94 passed, 0 failed, 7 known.
+The planted rows k and early were added afterwards and run with the two others and the park and exch rows from a `TESTS=` list on the same binaries with only tb_env.cpp rebuilt: each planted run failed with its message, park passed in both images and tape exch failed as listed. In the disk DEV run with `+trace` at the same commit, the first `ST_CONTEXT` (slot 4) reached the channel 443 ns after detection, so the sweep starts at once, and the extra 520 clocks or so come after it, in both images alike. The `ci` group, with one ecc row per store, ran at 5cbee84 in 13 min 55 s on two cores: 94 passed, 0 failed, 7 known.
 
 Decisions where the documents leave a choice:
 
