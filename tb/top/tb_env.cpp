@@ -28,6 +28,7 @@ constexpr int TS2_BEAT3 = 0x8;
 constexpr int IU_CMD = 1, IU_DATAHDR = 2, IU_CONTROL = 3;
 constexpr int IU_STATUS = 8, IU_CREDIT = 9, IU_RETRY = 0xA;
 constexpr int ST_GOOD = 0, ST_UNIT_CHECK = 1, ST_BUSY = 2, ST_LINK_ERROR = 3, ST_ABORTED = 4, ST_PROTOCOL = 5;
+constexpr int ST_CONTEXT = 6;
 constexpr int REC_DISPATCH = 1, REC_ABORT = 2;
 constexpr int CPL_TYPE = 1, CS_OK = 0, CS_ERROR = 1, CS_RETRY = 2, CS_ABORTED = 3;
 constexpr int CTL_ABORT = 1;
@@ -37,6 +38,7 @@ constexpr int REPLAY_TIMEOUT = 512;
 constexpr double BEAT_NS = 1000.0 / 120.0;
 constexpr double XOFF_GRACE_NS = 64 * BEAT_NS;   // our header in, their frame in progress out
 constexpr double HEADER_REPEAT_NS = (256 + 16) * BEAT_NS;
+constexpr double ENGINE_NS = 1000.0 / 75.0;
 
 // RANDOM AND REPORTING
 std::mt19937_64 rng(1);
@@ -904,6 +906,12 @@ void probe_dispatch(uint16_t ox, int k, int device, bool retry, uint32_t cycle, 
   if (recent.size() > 64) recent.pop_front();
 }
 
+// CONTEXT ERRORS, CHANNEL SIDE
+// Slot of every exchange as its FIRST command entered a slice, from the delivery tap.
+std::unordered_map<uint16_t, int> delivered_rxid;
+std::set<uint16_t> park_doomed;   // parked FIRST commands read with an uncorrectable error
+bool context_outbound(const std::vector<uint32_t>& w, bool aborted);
+
 // CHANNEL MODEL
 struct Ccw {
   uint8_t command, flags;
@@ -937,6 +945,11 @@ struct Exchange {
   int retries = 0;
   double opened_ns = 0;
   std::vector<double> command_ns;   // first sends of its command IUs
+  // Exchanges opened by a context-error test
+  bool context_end = false;        // may end with ST_CONTEXT
+  int dh_k = -1;
+  int withhold = 0;                // 1: data header of dh_k, 2: every IU of CCW 1
+  std::vector<PoolIu> withheld;
 };
 
 class Channel : public Upper {
@@ -949,6 +962,7 @@ class Channel : public Upper {
   double p_dh = 0.25, p_abort = 0.0;
   bool all_dh = false, out_of_order = false, hot_spot = false, hold_new = false;
   int slice_only = -1;             // every device in this slice
+  int slice_skip = -1;             // no device in this slice
   int device_fixed = -1;
   int device_span = 0;             // devices 0..span-1 when nonzero
   bool dh_buffer_differs = true;
@@ -977,6 +991,7 @@ class Channel : public Upper {
   std::unordered_map<int, std::deque<uint16_t>> first_order;
   std::deque<uint16_t> recent_endings;   // the last 64 statuses received
   std::set<uint16_t> second_ending;      // may still get a link-error status
+  std::unordered_map<uint16_t, int> final_code;
   long second_endings = 0;
   std::deque<PoolIu> pool;
   std::unordered_map<int, PoolIu> tags;
@@ -1000,7 +1015,9 @@ class Channel : public Upper {
     if (hot_share > 0 && urand() < hot_share) return 0;
     if (slice_only >= 0) return irand(0, devices / 4 - 1) * 4 + slice_only;
     if (device_span > 0) return irand(0, device_span - 1);
-    return irand(0, devices - 1);
+    int device = irand(0, devices - 1);
+    if (slice_skip >= 0 && (device & 3) == slice_skip) device ^= 1;
+    return device;
   }
 
   void open_exchange() {
@@ -1032,8 +1049,58 @@ class Channel : public Upper {
   }
 
   void push(uint16_t ox, IuKind kind, int k) {
-    pool.push_back({ox, kind, k, serial++});
-    if (kind == K_CMD || kind == K_DH) open[ox].unsent.insert(k);
+    auto found = open.find(ox);
+    if (found == open.end()) {
+      pool.push_back({ox, kind, k, serial++});
+      return;
+    }
+    Exchange& x = found->second;
+    bool hold = ((x.withhold & 1) && kind == K_DH && k == x.dh_k) || ((x.withhold & 2) && (kind == K_CMD || kind == K_DH) && k == 1);
+    PoolIu iu{ox, kind, k, serial++};
+    if (hold) x.withheld.push_back(iu);
+    else pool.push_back(iu);
+    if (kind == K_CMD || kind == K_DH) x.unsent.insert(k);
+  }
+
+  // An exchange of a context-error test, opened at once whatever max_open says: a chain on one
+  // device with DH on CCW dh_k only, optionally holding back IUs until released.
+  uint16_t special(int device, int length, int dh_k, int withhold, bool held) {
+    Exchange x;
+    while (open.count(next_ox) || next_ox == 0xFFFF) next_ox++;
+    x.ox = next_ox++;
+    x.device = device;
+    opened_per_slice[x.device & 3]++;
+    for (int k = 0; k < length; k++) {
+      Ccw c;
+      c.command = uint8_t(irand(1, 255));
+      c.flags = uint8_t(irand(0, 255) & 0xB8);
+      if (k + 1 < length) c.flags |= 0x40;
+      if (k > 0 && k == dh_k) c.flags |= 0x04;
+      c.count = uint16_t(irand(0, 65535));
+      c.buffer = uint32_t(rng());
+      c.dh_buffer = dh_buffer_differs ? uint32_t(rng()) : c.buffer;
+      x.ccws.push_back(c);
+    }
+    x.dh_k = dh_k;
+    x.withhold = withhold;
+    x.held = held;
+    x.opened_ns = now_ns;
+    open[x.ox] = x;
+    push(x.ox, K_FIRST, 0);
+    generated++;
+    target++;
+    return x.ox;
+  }
+
+  void release_one(uint16_t ox) {
+    auto it = open.find(ox);
+    if (it == open.end()) return;
+    Exchange& x = it->second;
+    x.withhold = 0;
+    x.held = false;
+    for (auto i = x.withheld.rbegin(); i != x.withheld.rend(); ++i) pool.push_front(*i);
+    x.withheld.clear();
+    refill(x);
   }
 
   void refill(Exchange& x) {
@@ -1220,7 +1287,7 @@ class Channel : public Upper {
       uint16_t earlier = order.front();
       order.pop_front();
       auto x = open.find(earlier);
-      if (x != open.end() && !x->second.doomed && !x->second.aborted && !x->second.back_ended)
+      if (x != open.end() && !x->second.doomed && !x->second.aborted && !x->second.back_ended && !x->second.context_end)
         fail("channel: first CCW of OX_ID %04X dispatched ahead of OX_ID %04X, which arrived earlier on device %d", ox,
              earlier, device);
     }
@@ -1306,9 +1373,21 @@ class Channel : public Upper {
       w[2] ^= 0x100;
       plant_done = true;
     }
+    if ((plant == "sense" || plant == "code" || plant == "k") && !plant_done && (w[0] >> 28) == IU_STATUS &&
+        ((w[0] >> 24) & 0xF) == ST_CONTEXT) {
+      if (plant == "sense") w[2] ^= 0x10;
+      else if (plant == "k") w[0] ^= 1u << 8;
+      else w[0] = (w[0] & ~0x0F000000u) | uint32_t(ST_ABORTED) << 24, w[2] = 0;
+      info("testbench: planted fault, the first ST_CONTEXT status shown with %s",
+           plant == "sense" ? "another sense" : plant == "k" ? "k one higher or lower" : "ST_ABORTED");
+      plant_done = true;
+    }
     if (trace) info("channel receives%s", hex_words(w).c_str());
-    int rc = fm_channel_outbound(model_handle, w.data(), int(payload.size()));
-    model_check(rc, "an outbound IU");
+    {
+      auto sender = open.find(uint16_t(w[1] >> 16));
+      bool aborted = sender != open.end() && sender->second.aborted;
+      if (context_outbound(w, aborted)) model_check(fm_channel_outbound(model_handle, w.data(), int(payload.size())), "an outbound IU");
+    }
     int type = int(w[0] >> 28);
     int code = int(w[0] >> 24) & 0xF;
     int field = int(w[0] >> 8) & 0xFFFF;
@@ -1361,6 +1440,7 @@ class Channel : public Upper {
           probe.loss_dispatches.insert(probe.loss_dispatches.end(), sent.begin(), sent.end());
         }
         probe.open_dispatches.erase(ox);
+        final_code[ox] = code;
         open.erase(it);
         ended++;
         recent_endings.push_back(ox);
@@ -1492,6 +1572,13 @@ class Backend : public Upper {
   long records = 0, dispatches = 0, abort_records = 0, completions = 0, cs_count[4] = {};
   bool link_up = false;
 
+  // Per exchange: records here or completions not yet at the engine, and the highest CCW
+  // whose CS_OK completion has reached the engine.
+  std::unordered_map<uint16_t, int> in_flight;
+  std::unordered_map<uint16_t, int> ok_k;
+  std::deque<uint16_t> outgoing_ox;
+  std::unordered_map<int, uint16_t> tag_ox;
+
   static uint32_t key(int slot, uint16_t ox) { return uint32_t(slot) << 16 | ox; }
 
   void complete(const Record& r, int status) {
@@ -1501,6 +1588,7 @@ class Backend : public Upper {
     c[2] = status == CS_ERROR ? (uint32_t(rng()) | 1u) : 0u;
     model_backend_execute(c);
     outgoing.push_back(c);
+    outgoing_ox.push_back(r.ox);
     cs_count[status]++;
     completions++;
   }
@@ -1637,6 +1725,9 @@ class Backend : public Upper {
       return;
     }
     dispatches++;
+    in_flight[r.ox]++;
+    if (park_doomed.count(r.ox))
+      fail("back-end: record of OX_ID %04X k %d, whose FIRST command had to end in the park with ST_CONTEXT", r.ox, r.k);
     trace_event(3, w[0], w[1]);
     if (r.retry && trace_seen.active) trace_seen.retried++;
     if (!r.retry && r.k == 0) channel->first_dispatch(r.device, r.ox);
@@ -1655,8 +1746,10 @@ class Backend : public Upper {
     if (outgoing.empty()) return false;
     tag = next_tag++;
     tags[tag] = outgoing.front();
+    tag_ox[tag] = outgoing_ox.front();
     payload = to_bytes(outgoing.front(), 12);
     outgoing.pop_front();
+    outgoing_ox.pop_front();
     return true;
   }
 
@@ -1667,6 +1760,17 @@ class Backend : public Upper {
     int rc = fm_backend_completion(model_handle, it->second.data());
     model_check(rc, "a completion");
     trace_event(4, it->second[0], it->second[1]);
+    auto owner = tag_ox.find(tag);
+    if (owner != tag_ox.end()) {
+      int& count = in_flight[owner->second];
+      if (count > 0) count--;
+      if (((it->second[0] >> 24) & 0xF) == uint32_t(CS_OK)) {
+        auto found = ok_k.find(owner->second);
+        int k = int(it->second[1] & 0xFFFF);
+        if (found == ok_k.end() || found->second < k) ok_k[owner->second] = k;
+      }
+      tag_ox.erase(owner);
+    }
     tags.erase(it);
   }
 
@@ -1695,6 +1799,8 @@ class Backend : public Upper {
     active.clear();
     holds.clear();
     outgoing.clear();
+    outgoing_ox.clear();
+    in_flight.clear();
     queued = 0;
   }
 
@@ -1717,6 +1823,88 @@ void engine_reset_switch() {
   model_link(1, false);
 }
 
+// CONTEXT ERRORS
+// The model is told of a planted uncorrectable word when the slice finds it, or when the
+// classifier or park word is planted, and of the end of a slice recovery. It then allows
+// ST_CONTEXT to every exchange that the error may reach. The testbench holds each ST_CONTEXT to
+// the narrower set that it knows at the detection clock: only exchanges admitted to the slice
+// and still open then, every exchange that waits on the test among them, with the exact k of
+// its last CS_OK completion, and slot s no sooner than s + 1 engine clocks after detection.
+struct ContextError {
+  bool armed = false;
+  bool slice_wide = false;
+  bool park = false;
+  int slice = -1;
+  uint32_t sense = 0;
+  double armed_ns = -1;
+  std::set<uint16_t> candidates;   // may end with ST_CONTEXT
+  std::set<uint16_t> required;     // cannot end otherwise
+  std::map<uint16_t, int> exact_k;
+  std::set<uint16_t> seen;
+};
+ContextError context;
+long context_unexpected = 0;
+std::set<uint16_t> context_targets;
+
+void context_candidate(Exchange& x) {
+  context.candidates.insert(x.ox);
+  x.context_end = true;
+}
+
+int exchange_rxid(const Exchange& x) {
+  auto found = delivered_rxid.find(x.ox);
+  return found != delivered_rxid.end() ? found->second : x.rxid;
+}
+
+// Exchanges that are waiting on the testbench cannot end on their own, so their status is
+// ST_CONTEXT, with the k of their last CS_OK completion when nothing of them is at the back-end.
+void context_require(const Exchange& x, bool always = false) {
+  if (!always && !x.held && x.withheld.empty()) return;
+  context.required.insert(x.ox);
+  auto flight = backend->in_flight.find(x.ox);
+  if (flight != backend->in_flight.end() && flight->second > 0) return;
+  auto ok = backend->ok_k.find(x.ox);
+  context.exact_k[x.ox] = ok == backend->ok_k.end() ? 0 : ok->second;
+}
+
+bool context_outbound(const std::vector<uint32_t>& w, bool aborted) {
+  uint16_t ox = uint16_t(w[1] >> 16);
+  bool doomed = park_doomed.count(ox) != 0;
+  if ((w[0] >> 28) != uint32_t(IU_STATUS)) {
+    if (doomed) fail("channel: outbound IU type %X for OX_ID %04X, whose FIRST command had to end in the park", w[0] >> 28, ox);
+    return true;
+  }
+  int code = int(w[0] >> 24) & 0xF;
+  int rxid = int(w[1] & 0xFFFF);
+  int k = int(w[0] >> 8) & 0xFFFF;
+  if (code == ST_ABORTED && context.candidates.count(ox) && !aborted)
+    fail("channel: ST_ABORTED for OX_ID %04X, which the channel never aborted", ox);
+  if (code != ST_CONTEXT) {
+    if (doomed) fail("channel: status %X for OX_ID %04X, whose FIRST command had to end in the park with ST_CONTEXT", code, ox);
+    return true;
+  }
+  if (!context.armed || !context.candidates.count(ox)) {
+    context_unexpected++;
+    fail("channel: ST_CONTEXT for OX_ID %04X (RX_ID %04X, sense %08X), which no planted error reaches", ox, rxid, w[2]);
+  } else {
+    if (w[2] != context.sense)
+      fail("channel: ST_CONTEXT for OX_ID %04X with sense %08X, expected %08X", ox, w[2], context.sense);
+    auto exact = context.exact_k.find(ox);
+    if (exact != context.exact_k.end() && k != exact->second)
+      fail("channel: ST_CONTEXT for OX_ID %04X with k %d, its last CCW completed with CS_OK is %d", ox, k, exact->second);
+    if (context.park != (rxid == 0xFFFF))
+      fail("channel: ST_CONTEXT for OX_ID %04X with RX_ID %04X", ox, rxid);
+    // The sweep reaches slot s no earlier than s + 1 engine clocks after it starts. The planted
+    // fault dates every status of the sweep at detection.
+    double seen_ns = plant == "early" ? context.armed_ns : now_ns;
+    if (context.slice_wide && seen_ns < context.armed_ns + double((rxid & 0x3FF) + 1) * ENGINE_NS)
+      fail("channel: ST_CONTEXT for slot %03X at %.1f ns, before the sweep can reach it (detection at %.1f ns)", rxid & 0xFFF,
+           seen_ns, context.armed_ns);
+    if (!context.seen.insert(ox).second) fail("channel: second ST_CONTEXT for OX_ID %04X", ox);
+  }
+  return true;
+}
+
 // KNOBS AND STATISTICS OF THE DEFECT TESTS
 bool defect_knob(const std::string& k, double value) {
   if (k == "back_xoff_hold") backend->xoff_hold = value != 0;
@@ -1732,6 +1920,11 @@ bool defect_stat(const std::string& k, double& value) {
   else if (k == "watch_worst") value = watch.worst;
   else if (k == "watch_worst_ready") value = watch.worst_ready;
   else if (k == "back_records") value = double(backend->records);
+  else if (k == "context") value = double(channel->statuses[ST_CONTEXT]);
+  else if (k == "context_seen") value = double(context.seen.size());
+  else if (k == "context_candidates") value = double(context.candidates.size());
+  else if (k == "context_required") value = double(context.required.size());
+  else if (k == "second_endings") value = double(channel->second_endings);
   else return false;
   return true;
 }
@@ -2420,6 +2613,7 @@ void tb_set(const char* key, double value) {
   else if (k == "out_of_order") channel->out_of_order = value != 0;
   else if (k == "hot_spot") channel->hot_spot = value != 0;
   else if (k == "slice_only") channel->slice_only = int(value);
+  else if (k == "slice_skip") channel->slice_skip = int(value);
   else if (k == "device_fixed") channel->device_fixed = int(value);
   else if (k == "device_span") channel->device_span = int(value);
   else if (k == "hold_new") channel->hold_new = value != 0;
@@ -2519,6 +2713,7 @@ static void delivery_report(const std::vector<uint32_t>& words) {
 void tb_slice_op(const svBitVecVal* op) {
   std::vector<uint32_t> words(op, op + 5);
   delivery_ops++;
+  if ((words[0] >> 28) == 1 && ((words[0] >> 27) & 1)) delivered_rxid[uint16_t(words[1] >> 16)] = int(words[0] & 0xFFF);
   trace_event(int(words[0] >> 28), words[0], words[1]);
   bool command = (words[0] >> 28) == 1;
   bool first = command && ((words[0] >> 27) & 1);
@@ -2543,6 +2738,112 @@ void tb_slice_op(const svBitVecVal* op) {
     }
   }
   delivery_report(words);
+}
+
+// CONTEXT-ERROR TESTS
+int tb_special(int device, int length, int dh_k, int withhold, int held) {
+  return channel->special(device, length, dh_k, withhold, held != 0);
+}
+
+void tb_special_release(int ox) { channel->release_one(uint16_t(ox)); }
+
+int tb_exchange(int ox, const char* what) {
+  auto it = channel->open.find(uint16_t(ox));
+  std::string w = what;
+  if (w == "open") return it != channel->open.end() ? 1 : 0;
+  if (w == "status") {
+    auto code = channel->final_code.find(uint16_t(ox));
+    return it == channel->open.end() && code != channel->final_code.end() ? code->second : -1;
+  }
+  if (it == channel->open.end()) return -1;
+  const Exchange& x = it->second;
+  if (w == "rxid") return exchange_rxid(x);
+  if (w == "window") return x.window;
+  if (w == "limit") return x.limit;
+  if (w == "withheld") return int(x.withheld.size());
+  if (w == "in_flight") return backend->in_flight.count(x.ox) ? backend->in_flight[x.ox] : 0;
+  if (w.compare(0, 4, "word") == 0) {
+    const Ccw& c = x.ccws[size_t(std::atoi(w.c_str() + 4))];
+    return int(uint32_t(c.command) << 24 | uint32_t(c.flags) << 16 | c.count);
+  }
+  if (w.compare(0, 6, "buffer") == 0) return int(x.ccws[size_t(std::atoi(w.c_str() + 6))].buffer);
+  fail("testbench: unknown exchange field %s", what);
+  return -1;
+}
+
+// The n-th held exchange of a slice that has its credit, in OX_ID order, or -1
+int tb_held_ox(int slice, int n) {
+  for (auto& entry : channel->open) {
+    const Exchange& x = entry.second;
+    if (!x.held || (x.device & 3) != slice || x.limit < 0) continue;
+    if (n-- == 0) return x.ox;
+  }
+  return -1;
+}
+
+// Every exchange admitted to the slice and not yet ended may end with ST_CONTEXT.
+void tb_context_slice(int slice, int store, double detected_ns) {
+  context = ContextError();
+  context.armed = true;
+  context.slice_wide = true;
+  context.slice = slice;
+  context.sense = 0xECC00000u | uint32_t(store);
+  context.armed_ns = detected_ns;
+  for (auto& entry : channel->open) {
+    Exchange& x = entry.second;
+    int rxid = exchange_rxid(x);
+    if ((x.device & 3) != slice || rxid < 0 || (rxid >> 10) != slice) continue;
+    context_candidate(x);
+    context_require(x, context_targets.count(x.ox) != 0);
+  }
+  for (uint16_t ox : context_targets)
+    if (!context.candidates.count(ox)) fail("testbench: OX_ID %04X was not open in slice %d when the error was found", ox, slice);
+  // The model's allowance is closed at once, because an exchange whose FIRST command comes
+  // after detection is admitted after the sweep and must run as usual.
+  fm_context_error(model_handle, slice, store);
+  fm_context_done(model_handle, slice);
+  info("testbench: context recovery of slice %d at %.1f ns, %zu exchanges may end with ST_CONTEXT, %zu must", slice,
+       detected_ns, context.candidates.size(), context.required.size());
+}
+
+
+
+// One exchange, ended through its slot by the classifier or in the park
+void tb_context_exchange(int ox, int store) {
+  context = ContextError();
+  context.armed = true;
+  context.sense = 0xECC00000u | uint32_t(store);
+  context.armed_ns = now_ns;
+  auto it = channel->open.find(uint16_t(ox));
+  if (it == channel->open.end()) {
+    fail("testbench: context error planted for OX_ID %04X, which is not open", ox);
+    return;
+  }
+  context_candidate(it->second);
+  context.required.insert(uint16_t(ox));
+  context.park = store == 0x0C;
+  if (context.park) {
+    context.exact_k[uint16_t(ox)] = 0;
+    park_doomed.insert(uint16_t(ox));
+  }
+  fm_context_exchange(model_handle, ox, store);
+}
+
+// An exchange that the test knows cannot end on its own once the planted error has acted. It
+// must be open in the slice when the error is found.
+void tb_context_require(int ox) { context_targets.insert(uint16_t(ox)); }
+
+// Required exchanges that never got their ST_CONTEXT fail; returns the ST_CONTEXT statuses seen.
+int tb_context_check() {
+  long missing = 0;
+  for (uint16_t ox : context.required) {
+    if (context.seen.count(ox)) continue;
+    if (++missing <= 5) fail("channel: OX_ID %04X did not end with ST_CONTEXT", ox);
+  }
+  if (missing > 5) fail("channel: %ld more exchanges did not end with ST_CONTEXT", missing - 5);
+  info("testbench: ST_CONTEXT for %zu of %zu exchanges that could get it, %zu required", context.seen.size(),
+       context.candidates.size(), context.required.size());
+  return int(context.seen.size());
 }
 
 int tb_killing(int link) { return links[link]->kill_pending || links[link]->stopped ? 1 : 0; }
@@ -2637,10 +2938,10 @@ int tb_finish(const char* test) {
   long long ccws = 0, dispatches = 0, statuses = 0, credits = 0;
   fm_stats(model_handle, &ccws, &dispatches, &statuses, &credits);
   std::printf("summary %s: exchanges %ld (silent %ld, forgotten %ld, second endings %ld), statuses good %ld "
-              "unit_check %ld busy %ld link_error %ld aborted %ld protocol %ld\n",
+              "unit_check %ld busy %ld link_error %ld aborted %ld protocol %ld context %ld\n",
               test, channel->generated, channel->silent, channel->forgotten, channel->second_endings, channel->statuses[ST_GOOD],
               channel->statuses[ST_UNIT_CHECK], channel->statuses[ST_BUSY], channel->statuses[ST_LINK_ERROR],
-              channel->statuses[ST_ABORTED], channel->statuses[ST_PROTOCOL]);
+              channel->statuses[ST_ABORTED], channel->statuses[ST_PROTOCOL], channel->statuses[ST_CONTEXT]);
   std::printf("summary %s: dispatches %ld, abort records %ld, completions ok %ld error %ld retry %ld aborted %ld, "
               "credits %ld, retry IUs %ld\n",
               test, backend->dispatches, backend->abort_records, backend->cs_count[CS_OK], backend->cs_count[CS_ERROR],
