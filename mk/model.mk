@@ -20,6 +20,7 @@ model: model-tool
 	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-admission pass TAPE=$$tape $(MODEL_ADMISSION) $(MODEL_QUIET) ERRORS=1 FRONT_LOSSES=1 || failed=$$((failed + 1)); \
 	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-admission-abort pass TAPE=$$tape $(MODEL_ADMISSION) $(MODEL_QUIET) ABORTS=1 || failed=$$((failed + 1)); \
 	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-admission-retry pass TAPE=$$tape $(MODEL_ADMISSION) $(MODEL_QUIET) RETRIES=1 BACK_LOSSES=1 || failed=$$((failed + 1)); \
+	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-dh-ahead pass TAPE=$$tape $(MODEL_QUIET) RETRIES=1 DH_CCW=2 || failed=$$((failed + 1)); \
 	done; \
 	$(MODEL_RUN) $(MURPHI)/link_replay.m link pass || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/slice_pipeline.m pipeline-disk pass TAPE=false || failed=$$((failed + 1)); \
@@ -51,6 +52,8 @@ model: model-tool
 	  $(MODEL_QUIET) RETRIES=1 's/^  ghost\[x\].dispatches\[e.k\] := ghost\[x\].dispatches\[e.k\] + 1;/  if !e.retry then ghost[x].dispatches[e.k] := ghost[x].dispatches[e.k] + 1; endif;/' || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-credit-repeat "credit limit not increasing" \
 	  $(MODEL_QUIET) 's/slots\[s\].target > slots\[s\].granted/slots[s].target >= slots[s].granted/' || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-dh-modulo "data header widened to another CCW" \
+	  $(MODEL_QUIET) DH_CCW=2 DH_MODULO=1 || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-quiet-marked "for an exchange the channel does not hold" \
 	  $(MODEL_QUIET) FRONT_LOSSES=1 QUIET_MARKED=false || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/link_replay.m fault-link-window "IU delivered out of order or twice" \

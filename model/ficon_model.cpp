@@ -155,7 +155,7 @@ bool FiconModel::cmd_iu(const uint32_t* w, int bytes) {
   bool first = bit(w[0], IUF_FIRST);
   bool retry = bit(w[0], IUF_RETRY);
   int k = (w[0] >> 8) & 0xFFFF;
-  uint32_t window = w[0] & 0xF;
+  uint32_t window = w[0] & CMD_WINDOW_MASK;
   uint16_t ox = w[1] >> 16;
   uint32_t rx = w[1] & 0xFFFF;
   uint16_t dev = w[2] >> 16;
@@ -259,16 +259,16 @@ bool FiconModel::cmd_iu(const uint32_t* w, int bytes) {
 
 bool FiconModel::datahdr_iu(const uint32_t* w, int bytes) {
   if (bytes != 8) return input_error("data-header IU of " + num(bytes) + " bytes");
-  uint32_t window = (w[0] >> 24) & 0xF;
-  int rx = (w[0] >> 12) & 0xFFF;
-  int k12 = w[0] & 0xFFF;
+  uint32_t window = (w[0] >> DH_WINDOW_SHIFT) & DH_WINDOW_MASK;
+  int rx = (w[0] >> DH_RX_SHIFT) & DH_RX_MASK;
+  int k_low = w[0] & DH_K_MASK;
 
   // First data header, sent before the channel knows the RX_ID
   Exchange* bound = by_rx(rx);
   bool bound_waits = bound && !bound->ccws.empty() && bound->ccws[0].dh && !bound->ccws[0].dh_sent;
   int index = -1;
   int k = -1;
-  if (rx == 0xFFF && k12 == 0 && !bound_waits) {
+  if (rx == 0xFFF && k_low == 0 && !bound_waits) {
     while (!first_dh_waiting_.empty()) {
       const Exchange& x = exchanges_[first_dh_waiting_.front()];
       if (!x.ccws[0].dh_sent && !x.status_seen && !x.front_lost) break;
@@ -280,7 +280,7 @@ bool FiconModel::datahdr_iu(const uint32_t* w, int bytes) {
   } else {
     if (!bound) return true;
     index = static_cast<int>(bound - exchanges_.data());
-    k = bound->next_k + ((k12 - bound->next_k) & 0xFFF);
+    k = bound->next_k + ((k_low - bound->next_k) & DH_K_MASK);
   }
 
   // It may come before its command, within the same credit
@@ -568,7 +568,7 @@ bool FiconModel::slice_op(const uint32_t* w) {
   Exchange& x = *found;
   int index = static_cast<int>(found - exchanges_.data());
   if (kind == OP_CMD) return deliver_command(x, index, k, retry, w, what);
-  return deliver_datahdr(x, k & 0xFFF, w, what);
+  return deliver_datahdr(x, k & DH_K_MASK, w, what);
 }
 
 bool FiconModel::deliver_first(const uint32_t* w, const std::string& what) {
@@ -655,11 +655,11 @@ bool FiconModel::deliver_command(Exchange& x, int index, int k, bool retry, cons
   return true;
 }
 
-// A data header op carries k modulo 4096 when it bypasses the reorder buffer
-bool FiconModel::deliver_datahdr(Exchange& x, int k12, const uint32_t* w, const std::string& what) {
-  int k = x.deliver_k + ((k12 - x.deliver_k) & 0xFFF);
+// A data header op carries k modulo 2048 when it bypasses the reorder buffer
+bool FiconModel::deliver_datahdr(Exchange& x, int k_low, const uint32_t* w, const std::string& what) {
+  int k = x.deliver_k + ((k_low - x.deliver_k) & DH_K_MASK);
   if (!x.deliver_dh || k != x.deliver_k) {
-    bool behind = k12 != (x.deliver_k & 0xFFF) && ((x.deliver_k - k12) & 0xFFF) < 0x800;
+    bool behind = k_low != (x.deliver_k & DH_K_MASK) && ((x.deliver_k - k_low) & DH_K_MASK) < 0x400;
     if (behind || ended_early(x)) return true;
     if (k < static_cast<int>(x.ccws.size()) && x.ccws[k].sent && !x.ccws[k].dh) return true;
     return fail(what + ": data header out of chain order (next is " +

@@ -23,13 +23,19 @@ constexpr int IUF_FIRST = 24, IUF_RETRY = 25, RECF_RETRY = 24;
 constexpr int CCWF_CC = 22, CCWF_DH = 18;
 constexpr uint32_t RXID_NONE = 0xFFFF;
 
+// FIELDS
+constexpr uint32_t CMD_WINDOW_MASK = 0x1F;  // command and control word 0 bits 4..0
+constexpr int DH_WINDOW_SHIFT = 23, DH_RX_SHIFT = 11;
+constexpr uint32_t DH_WINDOW_MASK = 0x1F, DH_RX_MASK = 0xFFF;
+constexpr int DH_K_MASK = 0x7FF;  // k modulo 2048
+
 // SIZES
 struct Sizes {
-  int window = 8;           // W, in CCWs
+  int window = 4;           // W, in CCWs
   int slices = 4;
   int slots = 1024;         // per slice
   int park = 32;            // per slice
-  int windows = 16;         // credit windows per slice
+  int windows = 32;         // credit windows per slice
   int ack_slack = 64;       // ended exchanges that may still wait for their acknowledgement
 };
 
@@ -204,7 +210,7 @@ class FiconModel {
   int waiting_admission(int slice) const;
   bool deliver_first(const uint32_t* w, const std::string& what);
   bool deliver_command(Exchange& x, int index, int k, bool retry, const uint32_t* w, const std::string& what);
-  bool deliver_datahdr(Exchange& x, int k12, const uint32_t* w, const std::string& what);
+  bool deliver_datahdr(Exchange& x, int k_low, const uint32_t* w, const std::string& what);
   void backend_arrival(int index, const uint32_t* w);
   Ccw& ccw(Exchange& x, int k);
   std::string name(const Exchange& x) const;

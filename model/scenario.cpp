@@ -236,7 +236,7 @@ bool Scenario::event(const Line& line) {
       if (first) rx = RXID_NONE;
       else if (!resolve_rx(line, static_cast<int>(ox), rx, false, 0)) return false;
       w[0] = (IU_CMD << 28) | (first ? 1u << IUF_FIRST : 0) | (retry ? 1u << IUF_RETRY : 0) |
-             ((k & 0xFFFF) << 8) | (window & 0xF);
+             ((k & 0xFFFF) << 8) | (window & CMD_WINDOW_MASK);
       w[1] = (ox << 16) | (rx & 0xFFFF);
       w[2] = static_cast<uint32_t>(x.device) << 16;
       w[3] = ((code & 0xFF) << 24) | (flags << 16) | (count & 0xFFFF);
@@ -247,7 +247,7 @@ bool Scenario::event(const Line& line) {
       } else {
         x.word3[k] = w[3];
         x.buffer[k] = w[4];
-        x.cmd_window[k] = window & 0xF;
+        x.cmd_window[k] = window & CMD_WINDOW_MASK;
       }
       ok = model_->channel_iu(w, 40);
 
@@ -259,7 +259,8 @@ bool Scenario::event(const Line& line) {
       if (!parse_error_.empty()) return false;
       if (!resolve_rx(line, static_cast<int>(ox), rx, false, 0xFFF)) return false;
       x.dh_buffer[k] = buffer;
-      w[0] = (IU_DATAHDR << 28) | ((window & 0xF) << 24) | ((rx & 0xFFF) << 12) | (k & 0xFFF);
+      w[0] = (IU_DATAHDR << 28) | ((window & DH_WINDOW_MASK) << DH_WINDOW_SHIFT) |
+             ((rx & DH_RX_MASK) << DH_RX_SHIFT) | (k & DH_K_MASK);
       w[1] = buffer;
       ok = model_->channel_iu(w, 8);
 
@@ -354,7 +355,7 @@ bool Scenario::event(const Line& line) {
         if (!field(line, "limit", limit, true)) return false;
         field(line, "win", window, false);
         if (!parse_error_.empty()) return false;
-        x.window = static_cast<int>(window & 0xF);
+        x.window = static_cast<int>(window & 0xFF);
         x.window_named = true;
         w[0] = (IU_CREDIT << 28) | ((limit & 0xFFFF) << 8) | (window & 0xFF);
       } else if (key == "retryiu") {

@@ -412,13 +412,21 @@ int main(int argc, char** argv) {
       // OUTBOUND
       {"outbound type", [] { return scenario("variant disk\nout bytes=8 0xb0000000 0x00020001\nexpect ok\n", false, "not status, credit or retry"); }},
       {"credit window out of range", [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1 win=8\nexpect ok\n", false, "out of range"); }},
-      {"default sizes: window 15 with W = 8, data header in bits 27..24",
-       [] { return scenario("variant disk\nwindow 8\nwindows 16\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=8 rx=1 win=15\n"
-                            "cmd ox=2 k=1 cc dh buf=0x20\ndh ox=2 k=1 buf=0x21\ncmd ox=2 k=7 buf=0x27\ndispatch ox=2 k=0\nexpect violation no status\n", true, "no status"); }},
-      {"default sizes: window 16 out of range",
-       [] { return scenario("variant disk\nwindow 8\nwindows 16\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=8 rx=1 win=16\nexpect ok\n", false, "out of range"); }},
-      {"default sizes: first credit of 7 below W",
-       [] { return scenario("variant disk\nwindow 8\nwindows 16\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=7 rx=1\nexpect ok\n", false, "below W"); }},
+      {"default sizes: window 31 with W = 4, data header window in bits 27..23",
+       [] { return scenario("variant disk\nwindow 4\nwindows 32\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1 win=31\n"
+                            "cmd ox=2 k=1 cc dh buf=0x20\ndh ox=2 k=1 buf=0x21\ncmd ox=2 k=3 buf=0x23\ndispatch ox=2 k=0\nexpect violation no status\n", true, "no status"); }},
+      {"default sizes: window 32 out of range",
+       [] { return scenario("variant disk\nwindow 4\nwindows 32\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1 win=32\nexpect ok\n", false, "out of range"); }},
+      {"default sizes: first credit of 3 below W",
+       [] { return scenario("variant disk\nwindow 4\nwindows 32\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=3 rx=1\nexpect ok\n", false, "below W"); }},
+      {"sizes of the specification", [] { return ficon::Sizes{}.window == 4 && ficon::Sizes{}.windows == 32 ? "" : "W or window count differs"; }},
+      {"data header as raw words: window 31 in bits 27..23, RX_ID in 22..11, k in 10..0",
+       [] { return scenario("variant disk\nwindow 4\nwindows 32\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1 win=31\ncmd ox=2 k=1 dh buf=0x20 win=31\n"
+                            "iu bytes=8 0x2f800801 0x21\ndispatch ox=2 k=0\ncredit ox=2 limit=5\ndispatch ox=2 k=1 buf=0x21\n"
+                            "cpl ox=2 k=0 cs=ok\ncpl ox=2 k=1 cs=ok\nstatus ox=2 st=good k=1\nexpect ok\n", true, ""); }},
+      {"data header as raw words: the old layout is dropped",
+       [] { return scenario("variant disk\nwindow 4\nwindows 32\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1 win=15\ncmd ox=2 k=1 dh buf=0x20 win=15\n"
+                            "iu bytes=8 0x2f001001 0x21\ndispatch ox=2 k=0\ncredit ox=2 limit=5\ndispatch ox=2 k=1 buf=0x21\nexpect ok\n", false, "data header"); }},
       {"first credit below W", [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=3 rx=1\nexpect ok\n", false, "below W"); }},
       {"credit limit repeated after a front loss",
        [] { return scenario("variant disk\ncmd ox=2 dev=8 k=0 first cc\ncredit ox=2 limit=4 rx=1\nfront down\nfront up\ncredit ox=2 limit=4\nexpect ok\n", false, "not above the previous"); }},

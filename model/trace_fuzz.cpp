@@ -235,11 +235,11 @@ void Fuzz::engine_inbound() {
     x.commands[k] = iu;
     deliver(rx);
   } else if (type == IU_DATAHDR) {
-    int rx = (iu.w[0] >> 12) & 0xFFF;
+    int rx = (iu.w[0] >> DH_RX_SHIFT) & DH_RX_MASK;
     auto it = slot_.find(rx);
     if (it == slot_.end() || !it->second.open || it->second.ended) return;
-    int k12 = iu.w[0] & 0xFFF;
-    int k = it->second.next_k - (it->second.next_k & 0xFFF) + k12;
+    int k_low = iu.w[0] & DH_K_MASK;
+    int k = it->second.next_k + ((k_low - it->second.next_k) & DH_K_MASK);
     it->second.data_headers[k] = iu.w[1];
     deliver(rx);
   } else {
@@ -621,8 +621,8 @@ void Fuzz::channel_send() {
       break;
     }
     case 2:
-      iu.w[0] = (IU_DATAHDR << 28) | (static_cast<uint32_t>(x.window) << 24) | ((rx & 0xFFF) << 12) |
-                (static_cast<uint32_t>(p.k) & 0xFFF);
+      iu.w[0] = (IU_DATAHDR << 28) | (static_cast<uint32_t>(x.window) << DH_WINDOW_SHIFT) |
+                ((rx & DH_RX_MASK) << DH_RX_SHIFT) | (static_cast<uint32_t>(p.k) & DH_K_MASK);
       iu.w[1] = c.dh_buffer;
       iu.bytes = 8;
       break;

@@ -8,6 +8,7 @@ const
   PARK: 1;
   W: 2;                         -- credit window in CCWs
   WINDOWS: 1;
+  DH_MODULO: 2;                 -- a data header carries k modulo this, at least W
   LENGTH0: 3;
   LENGTH1: 2;
   LENGTH2: 1;
@@ -582,7 +583,7 @@ begin
 end;
 
 procedure classify_credited(iu: InboundIu);
-var s: SlotId; p: Phase; h: boolean;
+var s: SlotId; p: Phase; h: boolean; oldest: Limit; k: Limit;
 begin
   assert iu.rx != NONE_SLOT "credited IU without an RX_ID";
   s := iu.rx;
@@ -591,8 +592,18 @@ begin
   endif;
   assert iu.ox = slots[s].ox "stale IU accepted by a reused slot";
   assert slots[s].window = iu.window "IU with the wrong credit window";
-  assert iu.k < slots[s].granted "IU beyond the credit limit";
   h := iu.kind = IN_DATAHDR;
+
+  -- A data header carries only k modulo DH_MODULO. The classifier widens it against the oldest
+  -- data header still owed, and iu.k, the channel's full k, is a ghost that checks the result.
+  if h then
+    oldest := slots[s].next;
+    if slots[s].await_dh then oldest := oldest - 1; endif;
+    k := oldest + (iu.k % DH_MODULO + DH_MODULO - oldest % DH_MODULO) % DH_MODULO;
+    assert k = iu.k "data header widened to another CCW";
+  endif;
+
+  assert iu.k < slots[s].granted "IU beyond the credit limit";
   if expected(s, h, iu.k) then
     deliver(s, iu);
     drain_reorder(s);

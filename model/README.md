@@ -73,7 +73,7 @@ An op is five words:
 | 0 | 31..28 | op kind (1 command, 2 data header; other kinds are ignored) |
 | 0 | 27, 26, 25 | first, retry, credited |
 | 0 | 11..0 | RX_ID {slice, slot} |
-| 1 | 31..16, 15..0 | OX_ID, CCW index k (a data header from the direct path carries k modulo 4,096) |
+| 1 | 31..16, 15..0 | OX_ID, CCW index k (a data header from the direct path carries k modulo 2,048) |
 | 2 | 31..16 | device number |
 | 3 | 31..0 | CCW word as in command word 3 (zero in a data header) |
 | 4 | 31..0 | cache buffer index |
@@ -94,7 +94,7 @@ An abort record is accepted only for an exchange that has ended early and has ha
 | Rule | Note |
 |---|---|
 | Credit IUs only for an exchange whose first CCW has CC set, and none after its status | |
-| The window is below 8 and never changes for an exchange | |
+| The window is below the slice's window count (32) and never changes for an exchange | |
 | A window is not given to a second exchange of the slice while its holder still has it | the holder's chain-end command is not yet sent and no ending trigger has been seen |
 | The first L is at least W. Every later L is the previous one plus 1 | after a front link loss only strictly increasing, since credits can be lost in the reset |
 | L - W is at most the number of CCWs delivered | checked when the credit is seen |
@@ -192,7 +192,7 @@ Header lines:
 |---|---|
 | `variant disk` or `variant tape` | required, before any event |
 | `window 4` | credit window W, 4 when absent |
-| `slots 1024`, `park 32`, `windows 8` | exchange slots, park places and credit windows per slice, the specification's values when absent |
+| `slots 1024`, `park 32`, `windows 32` | exchange slots, park places and credit windows per slice, the specification's values when absent |
 | `ackslack 64` | ended exchanges per slice that may still wait for the acknowledgement of their status (see the busy rule) |
 | `watch dispatch`, `watch backend`, `watch delivery` | turn on the checks of the dispatch tap, of the back-end order and of the delivery tap |
 
@@ -285,10 +285,10 @@ A planted fault in the emulated engine, one dispatch taken from the second place
 
 | Run | Result |
 |---|---|
-| Unit tests (build/model/test_model), random runs included | 93 passed, 0 failed |
+| Unit tests (build/model/test_model), random runs included | 96 passed, 0 failed |
 | Scenarios | 95 passed, 0 failed (31 expect ok, 64 expect a violation) |
 
-These counts are from `make refmodel-test` with the delivery checks, on top of acd4497. At c5dedad, before them, there were 89 unit tests and 83 scenarios.
+These counts are from `make refmodel-test` with 32 windows of W = 4 and the 5-bit window field. At acd4497, with 16 windows of W = 8, there were 93 unit tests and the same 95 scenarios. The new unit tests decode a data header given as raw words in the new layout (window 31 in bits 27..23). Built against the model of 16 windows and the old layout, they failed, and so did every random run, whose emulated channel already sent the new layout.
 
 Each `expect violation` scenario is a bad input for one check and was seen to fail that check. The unit tests add bad inputs for the remaining checks. With the chain-order check removed from a copy of the model, the runner failed bad_chain_order.scn. An empty case list, an unreadable file and a line that does not parse each fail the run.
 
