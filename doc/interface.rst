@@ -46,6 +46,7 @@ Header repeat on an idle link               at least every 256 beats
 XOFF                                        set below 16 free crossing entries, header on every change
 IU frame after our XOFF is seen             none started once the frame in progress has ended
 Payloads                                    front 8 or 16 bytes out, back-end 32 bytes out
+Credit windows in credit IUs                0 to 31 per slice, W = 4 (L at most 4 above the CCWs first dispatched)
 ==========================================  =========================================================
 
 A link is declared lost when its forwarded clock shows no edge for LINK_LOSS_LIMIT register clocks (100, 2 us, by default), or when its receiver sees training in DATA. The producer into the endpoint stops at once and the whole endpoint is held in reset 4 register clocks later. The endpoint leaves reset when the clock has run for 50 register clocks (1 us) without a gap of 16, and then trains from TS1. An IU or record that was in the endpoint at the loss is gone, and what the engine then sends is given in the specification's "Link loss".
@@ -174,6 +175,8 @@ Where requests meet
      - The IU is handled first. It is dropped and counted (event 30) because its exchange has ended.
    * - Two IUs for one reorder-buffer entry
      - Only a duplicate or a channel that exceeds its credit can cause it. The second IU is dropped and counted (event 6), the first is kept.
+   * - A data header whose k differs by a multiple of 2,048 from a CCW within the credit
+     - The header carries k modulo 2,048 only, so it is taken as that CCW's data header. A channel that keeps to its credit never sends one.
    * - A data header and the dispatch pop of its CCW
      - The CCW is dispatched exactly once, with the data header's buffer, either by that pop or by the next one, which the data header lists.
    * - A retried command and a dispatch pop of the same device within seven clocks

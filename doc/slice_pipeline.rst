@@ -30,9 +30,9 @@ Entries 0 to 1,023 are the reserved entries, entry s belonging to slot s. A firs
 
 The device context caches the slot, k and retry flag of its head entry, and the LINK word of an entry caches the same three fields for its successor. A dispatch therefore knows the exchange slot of the head without a dependent read, and takes the new head's fields from the LINK word it reads anyway. The ENTRY word is only read for the record.
 
-The record of a CCW with DH carries the data header's buffer index. The exchange keeps the CCW word of its pending data-header entry, so the data header rewrites the whole ENTRY word without reading it. The DH flag of that word is always set, so it is left out and restored on the write, which keeps the exchange word at 128 bits with a 4-bit window number.
+The record of a CCW with DH carries the data header's buffer index. The exchange keeps the CCW word of its pending data-header entry, so the data header rewrites the whole ENTRY word without reading it. The DH flag of that word is always set, so it is left out and restored on the write, which keeps the exchange word at 128 bits with a 5-bit window number. The queued count takes 3 bits, since an exchange has at most W = 4 credited CCWs and one first or retried command queued.
 
-The 16 credit windows are flops (a busy bit per window), as are the pipeline registers and the write history. The record, event and kick FIFOs (16 words each) are in distributed RAM, and the op and completion ports have two-word input FIFOs.
+The 32 credit windows are flops (a busy bit per window), as are the pipeline registers and the write history. The record, event and kick FIFOs (16 words each) are in distributed RAM, and the op and completion ports have two-word input FIFOs.
 
 Stages
 ------

@@ -13,9 +13,9 @@ Quantity                                Value
 Slices                                  4, device number modulo 4
 Exchange slots per slice                1,024
 Queue entries per slice                 2,048
-Credit window W                         8 CCWs
-Credit windows per slice                16
-Reorder-buffer entries                  4 x 16 x 8 x 2 = 1,024
+Credit window W                         4 CCWs
+Credit windows per slice                32
+Reorder-buffer entries                  4 x 32 x 4 x 2 = 1,024
 Park depth per slice                    32 exchanges
 Engine clock                            75 MHz
 Link logic clock                        120 MHz, 4 bits per lane
@@ -116,8 +116,8 @@ Word    Bits       Field
 0       31..28     IU type: ``IU_CMD``, ``IU_DATAHDR`` or ``IU_CONTROL``
 0       27..24     flags (command: bit 24 FIRST, bit 25 RETRY), or control code
 0       23..8      CCW index k within the exchange, counted from 0
-0       7..4       reserved
-0       3..0       credit window, echoed from the credit IU that granted k (zero in FIRST and RETRY commands)
+0       7..5       reserved
+0       4..0       credit window, echoed from the credit IU that granted k (zero in FIRST and RETRY commands)
 1       31..16     OX_ID, the channel's exchange identifier
 1       15..0      RX_ID, the engine's slot {slice, slot}, 16'hFFFF in a FIRST command
 2       31..16     device number
@@ -142,13 +142,13 @@ A data-header IU (8 bytes) says that the data of CCW k is in cache. To fit 8 byt
 Word    Bits       Field
 ======  =========  ======================================================
 0       31..28     ``IU_DATAHDR``
-0       27..24     credit window, as in the command IU of k
-0       23..12     RX_ID bits 11..0
-0       11..0      CCW index k modulo 4,096
+0       27..23     credit window, as in the command IU of k
+0       22..11     RX_ID bits 11..0
+0       10..0      CCW index k modulo 2,048
 1       31..0      cache buffer index
 ======  =========  ======================================================
 
-Since at most W CCWs of an exchange are outstanding, k modulo 4,096 names the CCW exactly. The slice takes the full k from its command.
+Since at most W CCWs of an exchange are outstanding, k modulo 2,048 names the CCW exactly. The slice takes the full k from its command.
 
 A control IU (8 bytes) is words 0 and 1 of the common header. Control code ``CTL_ABORT`` ends the exchange named by RX_ID.
 
@@ -161,7 +161,7 @@ Word    Bits       Field
 0       31..28     ``IU_STATUS``, ``IU_CREDIT`` or ``IU_RETRY``
 0       27..24     status code (status), zero otherwise
 0       23..8      status: CCW index of the last CCW completed or the failing CCW; credit: limit L; retry: CCW index k
-0       7..0       credit: window; zero otherwise
+0       7..0       credit: window (0 to 31); zero otherwise
 1       31..16     OX_ID
 1       15..0      RX_ID (16'hFFFF in a busy status)
 2       31..0      status: sense bytes from the failing completion, zero otherwise
@@ -227,9 +227,9 @@ A FIRST command never has DH set. The channel sends it once the data of CCW 0 is
 Credits and windows
 ~~~~~~~~~~~~~~~~~~~
 
-Credits are counted in CCWs. Credit limit L allows the channel to send the command IU, and the data-header IU if DH is set, of every CCW k with k < L, so L counts the CCWs the channel may have sent. An exchange whose first CCW has CC set is given one of its slice's 16 credit windows, in arrival order, as soon as one is free. On assignment it receives a credit IU with L = D + W, where D is the number of its CCWs already dispatched at least once. Each later first dispatch of one of its CCWs raises the target to D + W and sends one credit IU with the new L, until the chain-end CCW (CC clear) has been delivered. No credit IU follows that, and any unused credit lapses. The window itself is kept until the first dispatch of the chain-end CCW, or until the exchange ends, and is then released. Released at delivery, it could be reassigned while the chain end still waits for its data header, which carries the old window number, and while its credited CCWs still hold queue entries. Credit IUs for an exchange carry strictly increasing L, and L never exceeds D + W.
+Credits are counted in CCWs. Credit limit L allows the channel to send the command IU, and the data-header IU if DH is set, of every CCW k with k < L, so L counts the CCWs the channel may have sent. An exchange whose first CCW has CC set is given one of its slice's 32 credit windows, in arrival order, as soon as one is free. On assignment it receives a credit IU with L = D + W, where D is the number of its CCWs already dispatched at least once. Each later first dispatch of one of its CCWs raises the target to D + W and sends one credit IU with the new L, until the chain-end CCW (CC clear) has been delivered. No credit IU follows that, and any unused credit lapses. The window itself is kept until the first dispatch of the chain-end CCW, or until the exchange ends, and is then released. Released at delivery, it could be reassigned while the chain end still waits for its data header, which carries the old window number, and while its credited CCWs still hold queue entries. Credit IUs for an exchange carry strictly increasing L, and L never exceeds D + W.
 
-The channel echoes the window of the credit IU that granted k in every command IU for k. Since L - (CCWs delivered) never exceeds W, at most W CCWs are outstanding and the reorder-buffer entry ``{slice, window, k mod 8, IU kind}`` is unique and needs no search. Each slot keeps one queue entry reserved for its first command, and for a retried command later (only one retry is pending per exchange). Because a window stays with its exchange until every CCW of the exchange has been dispatched once, credited entries number at most 16 x 8 per slice, so the queue never runs out (see "Queue and reorder sizes").
+The channel echoes the window of the credit IU that granted k in every command IU for k. Since L - (CCWs delivered) never exceeds W, at most W CCWs are outstanding and the reorder-buffer entry ``{slice, window, k mod 4, IU kind}`` is unique and needs no search. Each slot keeps one queue entry reserved for its first command, and for a retried command later (only one retry is pending per exchange). Because a window stays with its exchange until every CCW of the exchange has been dispatched once, credited entries number at most 32 x 4 per slice, so the queue never runs out (see "Queue and reorder sizes").
 
 Reordering
 ~~~~~~~~~~
@@ -253,7 +253,7 @@ The scheduler serves the four slices oldest first. Each slice has a queue of two
 * It continues a run instead when one of the last two devices of its slice is its own device, that device's previous record was stamped 0 to 16 clocks before it, and the run holds fewer than 8 records. It then takes the estimate of the run.
 * An abort record takes the estimate of the slice's last dispatch record.
 
-A late IU releases up to W CCWs of one device, which the slice dispatches 10 clocks apart, so the whole release keeps the stamp of its first CCW. Estimates are compared modulo 2^16. The slice whose head has the oldest estimate is served, and equal estimates are served round-robin. When the four estimates admit no oldest (they span more than 2^15 clocks), the round robin alone decides. The choice is registered, so no record leaves in the clock after one has. Records of one slice leave in the slice's order, which keeps the order of every device and every exchange.
+A late IU releases up to W CCWs of one device, which the slice dispatches 10 clocks apart, so the whole release keeps the stamp of its first CCW. The run limit of 8 is two releases of W, so that two releases on one device, or a data header that unblocks a device queue holding CCWs of other exchanges, also keep the stamp of their first CCW. Estimates are compared modulo 2^16. The slice whose head has the oldest estimate is served, and equal estimates are served round-robin. When the four estimates admit no oldest (they span more than 2^15 clocks), the round robin alone decides. The choice is registered, so no record leaves in the clock after one has. Records of one slice leave in the slice's order, which keeps the order of every device and every exchange.
 
 Records leave the scheduler at most 2 ahead of a model of the back-end link that sends one record every 8 engine clocks. The link takes 13 beats, 8.125 engine clocks, for a record, so the model never holds the link idle, and a backlog waits in the slices' record queues, where the age order acts, rather than in the transmit ring, which is served in order. When the link is slower than the model (back-end XOFF, replays, ACK frames), records collect in the ring as before. The model restarts empty whenever the back-end link comes up.
 
@@ -362,7 +362,7 @@ rec_valid/ready, rec   256 bits       dispatch and abort records, in the slice's
 ev_valid/ready, ev     slice_event_t  status, credit and retry events
 free_valid, free_slot  10 bits        a slot was freed (never held back)
 win_valid, win_assign  1, 1           a credit window was assigned (1) or released (0)
-win_window, win_slot   4, 10          which window, for which slot
+win_window, win_slot   5, 10          which window, for which slot
 ready                  1              tables initialized
 =====================  =============  ==============================================
 
@@ -493,8 +493,8 @@ A slice issues one operation per engine clock. An exchange of N CCWs with M data
 Queue and reorder sizes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-* Queue entries per slice: 1,024 reserved (one per slot, for the first and later a retried command) and at most 16 windows x 8 credited CCWs, 1,152 of 2,048. A window covers CCWs D to D + W - 1 and is held until its chain end has been dispatched, so the pool of 1,024 never falls below 896 free entries.
-* Reorder buffer: IUs are held only for credited CCWs after the next expected one, k in (next, L). Since L - next never exceeds W, at most W IUs of one kind are held per window (data headers can be held for every k from next to L - 1), and they differ modulo W, so k mod 8 names the entry. That is 16 x 8 x 2 = 256 entries per slice, 1,024 in all. An entry is 96 data bits and 8 check bits, so the buffer takes 6 DP16KD.
+* Queue entries per slice: 1,024 reserved (one per slot, for the first and later a retried command) and at most 32 windows x 4 credited CCWs, 1,152 of 2,048. A window covers CCWs D to D + W - 1 and is held until its chain end has been dispatched, so the pool of 1,024 never falls below 896 free entries.
+* Reorder buffer: IUs are held only for credited CCWs after the next expected one, k in (next, L). Since L - next never exceeds W, at most W IUs of one kind are held per window (data headers can be held for every k from next to L - 1), and they differ modulo W, so k mod 4 names the entry. That is 32 x 4 x 2 = 256 entries per slice, 1,024 in all. An entry is 96 data bits and 8 check bits, so the buffer takes 6 DP16KD.
 * Park: 32 exchanges per slice, in arrival order.
 * Trace queues: trace words are merged one a clock from seven queues, one per source (four slice op ports, dispatch, completion, status). The sweep at a back-end loss holds every slice's op port for 1,024 clocks while the front link keeps delivering, so each slice's op FIFO (16 words) and op link (4 words) fill. When the sweeps end, the four slices take those 20 words one a clock together while the merge serves each of them every fourth clock, so each queue grows by about 15 words before the backlog is gone. The queues hold 32 words. With 8 words the link-loss mix lost 4 to 15 trace words a run, in the clocks after such a sweep (counter 19).
 
@@ -503,38 +503,25 @@ Windows and the channel round trip
 
 A window is held from its assignment until its chain end is first dispatched. The channel's round trip T (from a credit IU leaving the front pins to the commands it grants arriving there, through the FC controller chip and a switch) therefore sets how many exchanges a slice can keep streaming. We take T = 10 us as the design point. It is an assumed figure (FC controller chip, one switch and the channel's own processing), and no board or channel measurement stands behind it. About 1 us is spent in the engine.
 
-* A chain of at most W + 1 CCWs needs one credit round and holds its window T + 1 us. A longer chain holds it one round trip for each W CCWs after the first.
-* Hot spot puts every exchange on one slice. At 6 M CCWs/s with chains of 1 to 8 CCWs (4.5 on average) that slice starts 1.33 M exchanges a second, 7/8 of which take a window, so it needs 1.33 M x 7/8 x 11 us = 13 windows at W >= 7. With W = 4 the chains of 6 to 8 CCWs need a second round, and 18 windows would be needed.
+* A chain of at most W + 1 = 5 CCWs needs one credit round and holds its window T + 1 us. A longer chain holds it one round trip more for each further W CCWs, so chains of 6 to 9 CCWs hold it 2T + 1 us.
+* Hot spot puts every exchange on one slice. At 6 M CCWs/s with chains of 1 to 8 CCWs (4.5 on average) that slice starts 1.33 M exchanges a second, 7/8 of which take a window. Chains of 2 to 5 CCWs (4/8 of the exchanges) hold it 11 us and chains of 6 to 8 (3/8) about 21 us, so the slice needs 1.33 M x (4/8 x 11 us + 3/8 x 21 us) = 17.8 of its 32 windows.
 * Long chains (tape streams) need 6 M x 11 us = 66 credited CCWs in flight on the slice.
-* 16 windows of W = 8 turn over 16 / 11 us = 1.45 M windowed exchanges a second. With 5 CCWs each on average and the 1-CCW exchanges that come with them, that is 7.5 M CCWs/s on one slice, 25% over 6 M. Long chains get 128 credited CCWs in flight, 11.6 M CCWs/s, so the device's 7.5 M dispatches a second bounds both. 16 streaming exchanges per slice, 64 in all, can have CCWs beyond their first in flight at once.
-* The window number grows to 4 bits, taken from reserved header bits, and the reorder buffer to 1,024 entries.
+* 32 windows of W = 4 keep 128 credited CCWs per slice. Long chains get all 128 in flight, 11.6 M CCWs/s, so the device's 7.5 M dispatches a second bounds them. 32 streaming exchanges per slice, 128 in all, can have CCWs beyond their first in flight at once.
+* One exchange streams at most W / (T + 1 us) = 0.36 M CCWs/s (0.73 M with W = 8). 6 M CCWs/s of long chains on one slice therefore needs 17 of them open on that slice. The rated mixes keep 256 exchanges open, but a channel that streams one long chain per device gets 0.36 M CCWs/s a device.
+* The window number is 5 bits, taken from reserved header bits, and the reorder buffer has 1,024 entries.
 
-A window is held for a round trip whatever the length of its chain, so short chains carry fewer CCWs per window. With every exchange on one device and 2-CCW chains, 16 windows turn over 1.45 M exchanges a second at T = 10 us, which is 2.9 M CCWs/s, and 3-CCW chains give 4.4 M. The rated mixes (chains of 1 to 8 CCWs, and long chains) meet 6 M CCWs/s, but a hot spot of chains shorter than 5 CCWs does not at the design point. More windows of a smaller W (64 of W = 2 keep 128 credits and the same buffer) would cover every chain length up to T = 20 us, at the cost of a 6-bit window number and four times the classifier's window state.
+A window is held for a round trip whatever the length of its chain, so short chains carry fewer CCWs per window. With every exchange on one device, 32 windows turn over 32 / 11 us = 2.9 M exchanges a second at T = 10 us, which is 5.8 M CCWs/s with 2-CCW chains. 3-CCW chains would give 8.7 M, so the device's 7.5 M dispatches a second bounds them. The rated mixes (chains of 1 to 8 CCWs, and long chains) meet 6 M CCWs/s, and a hot spot of 2-CCW chains falls 3% short of it at the design point.
 
-Under these rules 6 M CCWs/s on one slice holds for chains of 1 to 8 CCWs up to T = 16 / 1.17 M - 1 us, about 12.7 us. Measured at the pins at full offered load (``make rate-rt``, commit 5276664, 400 us windows, disk image), in M CCWs/s:
-
-==========  ===========  ===========  ============  ============
-T (us)      hot spot,    hot spot,    uniform,      uniform,
-            1 to 8       1 to 256     1 to 8        1 to 256
-==========  ===========  ===========  ============  ============
-0           7.26         7.43         9.23          9.23
-5           7.27         7.44         9.23          9.23
-10          6.79         7.43         9.23          9.23
-15                                    9.23          9.23
-20          3.63         5.95         9.23          9.23
-50          1.46         2.36         6.08          9.23
-==========  ===========  ===========  ============  ============
-
-The tape image gives the same hot-spot figures and uniform figures within 1%. At the 10 us design point 6 M CCWs/s holds on one device, with 13% to spare for chains of 1 to 8 CCWs, while long chains reach the device's own dispatch rate. On one device it holds up to a round trip between 10 and 20 us for chains of 1 to 8 CCWs and just under 20 us for long chains. Spread over the four slices it holds up to 50 us.
+We chose 32 windows of W = 4 over 16 of W = 8 for the latency bound ("Latency"). The reorder buffer, the credited queue entries and the credits per slice keep their sizes. The window number grows by a bit and the slice's window table doubles. In the classifier the reorder buffer's valid bits stay at 1,024 (128 windows of 8 instead of 64 of 16), and the DH-flag, tokened and next-k LUT RAMs keep their bits at twice the depth, while every one-hot window decode, the three flags per window and the per-slice row copies double. Under these rules 6 M CCWs/s on one slice holds for chains of 1 to 8 CCWs while 1.33 M x (1.25 T + 0.875 us) stays within 32 windows, up to T of about 18.5 us (12.7 us with 16 windows of W = 8). The rates at the pins are measured by ``make rate-rt``.
 
 Latency
 ~~~~~~~
 
 The rated load is 6 M CCWs/s offered at the front pins. The 2 us bound applies at the rated load, in every mix. It is 150 engine clocks. The fixed path (front receiver and CRC, crossings, classifier, ten slice stages, scheduler, the registered links between units, back-end transmitter) measures about 0.97 us, the median of the rated runs of ``make rate-mix`` at 5276664, which leaves about 1.0 us, or 7 dispatch slots of one device at 7.5 M/s, for waiting behind earlier CCWs of the same device.
 
-A late IU can release W = 8 CCWs of one device at once. The slice dispatches them 10 clocks apart, so the last leaves the slice 0.93 us after the first and reaches the back-end pins 1.88 to 1.90 us after the release on an idle link. That leaves about one record time (108 ns on the back-end link) for waiting, so releases that coincide miss the bound whatever the order of dispatch. Any 11 records with the same start miss it, since the first takes at least the least fixed path of 0.95 us and each later one 108 ns more, 2.03 us for the eleventh. The scheduler's oldest-first order of "Dispatch" shortens these waits but cannot remove them.
+A late IU can release W = 4 CCWs of one device at once. The slice dispatches them 10 clocks apart, so the last leaves the slice 30 clocks (0.40 us) after the first and reaches the back-end pins about 1.35 us after the release on an idle link. That leaves about 0.6 us, five record times of 108 ns on the back-end link, for waiting behind other releases. With W = 8 the last of a release left 70 clocks (0.93 us) after the first and reached the pins 1.88 to 1.90 us after the release, so two releases that met on the back-end link missed the bound whatever the order of dispatch. Any 11 records with the same start miss it, since the first takes at least the least fixed path of 0.95 us and each later one 108 ns more, 2.03 us for the eleventh. The scheduler's oldest-first order of "Dispatch" shortens these waits but cannot remove them.
 
-Above the rated load the surplus waits inside the engine, and the bound does not hold. In the hot-spot mix it waits in device 0's queue, which fills to the credit bound of 16 x 8 credited CCWs plus one first command for every exchange that opens, over 15 us of queue. In the uniform mix the front link and the back-end link both top out at 9.23 M CCWs/s, and the surplus waits in the device queues for the back-end link. The inbound crossing FIFO stays nearly empty in both cases. Its XOFF was never asserted in the saturated runs of ``make rate-rt`` and ``make rate-mix`` at 4d904b7, and raising it at 7 used entries instead of 49 changed no figure of them, so a lower XOFF threshold cannot move this wait to the channel's side. That would need the engine to hold the channel back by its own backlog of CCWs waiting for dispatch. The saturated runs therefore report their latency against 2 us as a miss.
+Above the rated load the surplus waits inside the engine, and the bound does not hold. In the hot-spot mix it waits in device 0's queue, which fills to the credit bound of 32 x 4 credited CCWs plus one first command for every exchange that opens, over 15 us of queue. In the uniform mix the front link and the back-end link both top out at 9.23 M CCWs/s, and the surplus waits in the device queues for the back-end link. The inbound crossing FIFO stays nearly empty in both cases. Its XOFF was never asserted in the saturated runs of ``make rate-rt`` and ``make rate-mix`` at 4d904b7, and raising it at 7 used entries instead of 49 changed no figure of them, so a lower XOFF threshold cannot move this wait to the channel's side. That would need the engine to hold the channel back by its own backlog of CCWs waiting for dispatch. The saturated runs therefore report their latency against 2 us as a miss.
 
 A CCW that arrives after the front link returns waits at most one clock for the slice's sweep. CCWs that arrive while the back-end link is down wait for its return, and the link-loss mix reports them in its distribution as they are. CCWs that arrive after the back-end link has returned queue behind those, and their wait counts.
 
@@ -578,10 +565,10 @@ The rules above were checked with three Murphi models (models/murphi, run by ``m
 
 The message model (messages.m) has the channel, the front link in both directions with two IUs in flight each way, the classifier with admission, park and reorder buffer, one slice with its device queue, credits, windows, retry and ending rules, the back-end link with two records and two completions in flight, and a back-end that executes in order with the hold rule of either image. One device, one slice and two or three exchanges are modelled:
 
-* two exchanges of 3 and 2 CCWs, 2 slots, 1 window of W = 2, one data header;
+* two exchanges of 3 and 2 CCWs, 2 slots, 1 window of W = 2, one data header (on CCW 1, or on CCW 2 in the ``dh-ahead`` runs);
 * three exchanges of 2, 2 and 1 CCWs, 1 slot and 1 park place, with a data header on a chain end.
 
-Each configuration runs in both images with one kind of far-end event at a time: one ``CS_RETRY``, one ``CS_ERROR``, one channel abort, one front loss, or one back-end loss with one retry. A message that a state does not expect is an error. The model checks that first dispatches follow chain order, that a ``ST_GOOD`` exchange saw exactly N + R dispatches, that the back-end executes each exchange in chain order and a tape device in delivered order, that exchanges are admitted in arrival order, that no IU, completion or acknowledgement is credited to another exchange in a reused slot, that the queue and reorder buffer never overflow, and that from every state all exchanges can end and all slots be freed.
+Each configuration runs in both images with one kind of far-end event at a time: one ``CS_RETRY``, one ``CS_ERROR``, one channel abort, one front loss, or one back-end loss with one retry. A message that a state does not expect is an error. A data header carries its k modulo W (2) only, as the engine's carries k modulo 2,048, and the classifier widens it against the oldest data header still owed. The model checks that first dispatches follow chain order, that a ``ST_GOOD`` exchange saw exactly N + R dispatches, that the back-end executes each exchange in chain order and a tape device in delivered order, that exchanges are admitted in arrival order, that no IU, completion or acknowledgement is credited to another exchange in a reused slot, that the queue and reorder buffer never overflow, and that from every state all exchanges can end and all slots be freed.
 
 The link model (link_replay.m) has one direction of go-back-N with 5 IU frames, sequence numbers modulo 4, a window of 3, a 2-entry crossing FIFO with XOFF, frames corrupted or lost and headers lost on the return path, and timeouts at any time. It checks in-order, exactly-once delivery and that every frame is finally delivered and acknowledged.
 
@@ -598,6 +585,7 @@ Findings and decisions:
 * A transmitter sends a header at least every 256 beats.
 * An abort that crosses the ending status is dropped.
 * The models allow credit IUs to be merged (each carries the current L), which the specification does not require.
+* A data header's k modulo W is enough to name its CCW, since its CCW lies from the oldest data header still owed to L - 1. With a modulus of W - 1 the data header of CCW 2, sent ahead of command 1, is taken for CCW 1's.
 
 What the models leave out:
 
