@@ -40,11 +40,11 @@ module dispatch_scheduler (
   // appears. The estimate is the record's dispatch stamp (word 7, low 16 bits), or the estimate of the
   // slice's previous record for the same device when that one was stamped at most RUN_GAP clocks
   // earlier, so a CCW that waited behind its device keeps the start of the run. A run ends after
-  // RUN_MAX records, one credit window, which limits the lead of a device that is never idle. Abort
-  // records carry no stamp and take the estimate of the slice's last record.
+  // RUN_MAX records, which limits the lead of a device that is never idle. Abort records carry no
+  // stamp and take the estimate of the slice's last record.
   localparam int          KEY_W   = 16;
   localparam logic [15:0] RUN_GAP = 16'd16;
-  localparam int          RUN_MAX = WINDOW;
+  localparam int          RUN_MAX = 8;      // two releases of W, not one window
 
   logic [3:0]            head_valid, pick;
   logic [3:0][KEY_W-1:0] head_key;

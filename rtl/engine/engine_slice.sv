@@ -37,6 +37,7 @@ module engine_slice
   localparam int POP_RESERVE = 4;    // record words kept free of pops
   localparam int SWEEP_RESERVE = 8;  // event words kept from the front-up sweep
   localparam int INIT_LAST = ENTRIES - 1;
+  localparam int QUEUED_W  = $clog2(WINDOW + 2);  // W credited and one reserved
 
   // TABLE WORDS
   typedef struct packed {
@@ -70,7 +71,7 @@ module engine_slice
     logic                dh_wait;
     logic [8:0]          device;       // device number divided by 4
     logic [15:0]         ox_id;
-    logic [3:0]          queued;
+    logic [QUEUED_W-1:0] queued;
     logic [8:0]          backend;
     logic [CCWIX_W-1:0]  limit;
     logic [CCWIX_W-1:0]  last_k;
@@ -153,7 +154,7 @@ module engine_slice
   endfunction
 
   // The exchange keeps the CCW word of its pending data-header entry without the
-  // DH flag, which is always set there, to fit 128 bits with a 4-bit window.
+  // DH flag, which is always set there, to fit 128 bits with a 5-bit window.
   function automatic logic [30:0] without_dh(logic [31:0] ccw);
     return {ccw[31:CCWF_DH+1], ccw[CCWF_DH-1:0]};
   endfunction
@@ -677,7 +678,7 @@ module engine_slice
   logic x_k_ahead, x_k_ahead_up, x_k_window;
   logic x_head_ahead, x_head_new;
   logic w_head_new;
-  logic [3:0]         x_queued_up_pre, x_queued_down_pre;
+  logic [QUEUED_W-1:0] x_queued_up_pre, x_queued_down_pre;
   logic [8:0]         x_backend_up_pre, x_backend_down_pre;
   logic [CCWIX_W-1:0] x_limit_up_pre;
 
@@ -757,10 +758,10 @@ module engine_slice
                        && pre_exch.win_held;
     x_k_pre            <= m.k < pre_exch.limit;
     x_queued_zero_pre  <= pre_exch.queued == '0;
-    x_queued_one_pre   <= pre_exch.queued == 4'd1;
+    x_queued_one_pre   <= pre_exch.queued == QUEUED_W'(1);
     x_backend_zero_pre <= pre_exch.backend == '0;
     x_backend_one_pre  <= pre_exch.backend == 9'd1;
-    x_queued_two_pre   <= pre_exch.queued == 4'd2;
+    x_queued_two_pre   <= pre_exch.queued == QUEUED_W'(2);
     x_queued_full_pre  <= pre_exch.queued == '1;
     x_backend_two_pre  <= pre_exch.backend == 9'd2;
     x_backend_full_pre <= pre_exch.backend == '1;
@@ -852,7 +853,7 @@ module engine_slice
   assign queued_one   = exch_from_w ? w_queued_one : x_queued_one_pre;
   assign backend_zero = exch_from_w ? w_backend_zero : x_backend_zero_pre;
   assign backend_one  = exch_from_w ? w_backend_one : x_backend_one_pre;
-  assign queued_two   = exch_from_w ? w_exch.data.queued == 4'd2 : x_queued_two_pre;
+  assign queued_two   = exch_from_w ? w_exch.data.queued == QUEUED_W'(2) : x_queued_two_pre;
   assign queued_full  = exch_from_w ? w_exch.data.queued == '1 : x_queued_full_pre;
   assign backend_two  = exch_from_w ? w_exch.data.backend == 9'd2 : x_backend_two_pre;
   assign backend_full = exch_from_w ? w_exch.data.backend == '1 : x_backend_full_pre;
@@ -863,7 +864,7 @@ module engine_slice
   // Yosys would otherwise share the two adders and steer their operand from the
   // dispatch decision.
   logic               dh_head;
-  logic [3:0]         queued_up, queued_down, queued_step;
+  logic [QUEUED_W-1:0] queued_up, queued_down, queued_step;
   logic [8:0]         backend_up, backend_down, backend_step;
   logic [CCWIX_W-1:0] limit_up;
 
@@ -1015,7 +1016,7 @@ module engine_slice
       ne.device   = 9'(x.dev_ix);
       ne.end_seen = !cc;
       ne.win_wait = cc;
-      ne.queued   = 4'd1;
+      ne.queued   = QUEUED_W'(1);
       ne.dh_wait  = dh;
       ne.dh_entry = new_entry;
       ne.dh_ccw   = without_dh(x.ccw);

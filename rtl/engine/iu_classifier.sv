@@ -182,7 +182,7 @@ module iu_classifier #(
     logic in_dh, in_first;
     in_dh    = fr_iu_data[31:28] == IU_DATAHDR && fr_iu_bytes == 6'd8;
     in_first = fr_iu_data[31:28] == IU_CMD && fr_iu_bytes == 6'd40 && fr_iu_data[IUF_FIRST];
-    in_rx_id = in_dh ? {4'h0, fr_iu_data[23:12]} : fr_iu_data[47:32];
+    in_rx_id = in_dh ? {4'h0, fr_iu_data[DH_RXID_LSB +: 12]} : fr_iu_data[47:32];
     in_slice = in_first ? fr_iu_data[81:80] : in_rx_id[11:10];
   end
 
@@ -195,7 +195,7 @@ module iu_classifier #(
   logic [15:0]  table_write_ox, table_ox;
   logic         table_fix, table_fail;
 
-  assign table_read_address = (fr_iu_data[31:28] == IU_DATAHDR) ? fr_iu_data[23:12] : fr_iu_data[43:32];
+  assign table_read_address = (fr_iu_data[31:28] == IU_DATAHDR) ? fr_iu_data[DH_RXID_LSB +: 12] : fr_iu_data[43:32];
 
   eng_ram #(.DEPTH(4096), .WIDTH(25), .ECC(1'b1), .PIPELINED(1'b1)) u_slot_table (
     .clk,
@@ -239,7 +239,7 @@ module iu_classifier #(
     logic [15:0] rx_id;
     logic [15:0] ox_id;
     logic [15:0] device;
-    logic [15:0] ccw_index;   // k, or k modulo 4096 in a data header
+    logic [15:0] ccw_index;   // k, or k modulo 2048 in a data header
     logic [WIN_W-1:0] window;
     logic [31:0] ccw_word;
     logic [31:0] buffer;
@@ -272,9 +272,9 @@ module iu_classifier #(
     check_fields.is_retry = check_fields.is_cmd && word0[IUF_RETRY];
     check_fields.is_abort = word0[27:24] == CTL_ABORT;
     if (check_fields.is_dh) begin
-      check_fields.rx_id     = {4'h0, word0[23:12]};
-      check_fields.window    = word0[27:24];
-      check_fields.ccw_index = {4'h0, word0[11:0]};
+      check_fields.rx_id     = {4'h0, word0[DH_RXID_LSB +: 12]};
+      check_fields.window    = word0[DH_WIN_LSB +: WIN_W];
+      check_fields.ccw_index = 16'(word0[DH_K_W-1:0]);
       check_fields.buffer    = word1;
     end else begin
       check_fields.rx_id     = word1[15:0];
@@ -381,7 +381,7 @@ module iu_classifier #(
     if (read_move) read_less_one <= lookup_out.ccw_index - 1'b1;
 
   // The next-expected flags of the read slice's windows are copied every clock as they will stand in
-  // the next one, so the read stage picks its own from 16 registers instead of 64 spread flip-flops.
+  // the next one, so the read stage picks its own from 32 registers instead of 128 spread flip-flops.
   // Both slices' rows are selected ahead, which keeps read_move at the last gate.
   logic [WINS-1:0]    set_next, one_next;
   logic [WINDOWS-1:0] read_set_row, read_one_row;   // one_row only where the flag is set
@@ -498,7 +498,7 @@ module iu_classifier #(
 
   // ACTION STAGE
   // A window that had an event since the search counts as not found.
-  // A data header carries k modulo 4096, so its distance from the next expected CCW is taken in 12 bits.
+  // A data header carries k modulo 2048, so its distance from the next expected CCW is taken in 11 bits.
   // A data header whose slot has no window goes straight to the slice, which checks it. That is the
   // first CCW of a windowless exchange, or the chain-end CCW after the slice has released the window
   // on delivering its command.
@@ -507,7 +507,7 @@ module iu_classifier #(
   class_e     act_class;
   slice_op_t  act_op;
   logic [15:0] k_ahead;
-  logic [11:0] dh_ahead;
+  logic [DH_K_W-1:0] dh_ahead;
   logic [K_LOW_W-1:0] act_k_low;
   logic       next_dh, win_ok, in_range, window_ok, rob_taken, rxid_ok, table_match, act_held;
   logic              act_next_has_dh;
@@ -523,11 +523,11 @@ module iu_classifier #(
     win_ok      = act_found && !act_stale;
     next_dh     = act_next_dh;
     k_ahead     = act_flag_set ? act_k_flag : act_k_ahead;
-    dh_ahead    = k_ahead[11:0];
+    dh_ahead    = k_ahead[DH_K_W-1:0];
     rxid_ok     = act.rx_id[15:12] == 4'h0 && (!act.is_cmd || act.device[1:0] == act.rx_id[11:10]);
     table_match = act_device_match && act_ox_match;
     if (act.is_dh) begin
-      in_range  = dh_ahead < 12'(WINDOW);
+      in_range  = dh_ahead < DH_K_W'(WINDOW);
       window_ok = act.window == ((act_next_zero && dh_ahead == '0) ? WIN_W'(0) : act_local);
       act_held  = dh_ahead != '0 || !next_dh;
     end else begin
@@ -1009,7 +1009,7 @@ module iu_classifier #(
   end
 
   // The drain updates the window state one clock late, through registers, which keeps drain_go off the
-  // enables of all 32 windows. Until then the window still shows the drained entry as held at its old
+  // enables of all 128 windows. Until then the window still shows the drained entry as held at its old
   // next expected CCW, which gives the same in-order result, and the lookup stage forwards the update.
   // The action stage checks against a next expected CCW that can lag by one, which only narrows the
   // accepted range for that clock, and no IU can be due that soon after the drain that frees its credit.

@@ -18,6 +18,11 @@ module slice_table #(
   localparam int CHECK_W = secded_pkg::check_bits(PART_W);
   localparam int CODE_W  = PART_W + CHECK_W;
 
+  // A width that does not split evenly would leave its top bits unstored
+  if (DATA_W % PARTS != 0) begin : g_uneven
+    $error("slice_table: DATA_W %0d is not a multiple of PARTS %0d", DATA_W, PARTS);
+  end
+
   logic [PARTS*CODE_W-1:0] memory [DEPTH];
   logic [PARTS*CODE_W-1:0] write_code, read_code, raw;
   logic [PARTS-1:0]        part_corrected, part_uncorrectable;

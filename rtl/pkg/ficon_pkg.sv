@@ -9,15 +9,15 @@ package ficon_pkg;
   localparam int SLICES          = 4;
   localparam int SLOTS_PER_SLICE = 1024;
   localparam int ENTRIES         = 2048;  // queue entries per slice
-  localparam int WINDOW          = 8;     // credit window W, in CCWs
-  localparam int WINDOWS         = 16;    // credit windows per slice
+  localparam int WINDOW          = 4;     // credit window W, in CCWs
+  localparam int WINDOWS         = 32;    // credit windows per slice
   localparam int ROB_ENTRIES     = SLICES * WINDOWS * WINDOW * 2;  // 1,024
   localparam int PARK_DEPTH      = 32;    // parked exchanges per slice
 
   localparam int SLOT_W   = 10;
   localparam int RXID_W   = 12;           // {slice[1:0], slot[9:0]}
   localparam int ENTRY_W  = 11;
-  localparam int WIN_W    = 4;
+  localparam int WIN_W    = 5;
   localparam int CCWIX_W  = 16;
   localparam int DEV_W    = 16;
   localparam logic [15:0] RXID_NONE = 16'hFFFF;
@@ -63,6 +63,11 @@ package ficon_pkg;
   localparam int CCWF_SKIP = 20;
   localparam int CCWF_PCI  = 19;
   localparam int CCWF_DH   = 18;  // a data-header IU follows for this CCW
+
+  // DATA-HEADER WORD 0: window, RX_ID bits 11..0 and k modulo 2,048 below the type
+  localparam int DH_K_W      = 11;
+  localparam int DH_RXID_LSB = DH_K_W;
+  localparam int DH_WIN_LSB  = DH_RXID_LSB + 12;
 
   // CONTROL codes, word 0 bits [27:24]
   localparam logic [3:0] CTL_ABORT = 4'h1;

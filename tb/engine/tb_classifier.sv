@@ -88,7 +88,7 @@ module tb_classifier;
   function automatic logic [319:0] dh_iu(int window, int rx_id, int k, int buffer);
     logic [319:0] d;
     d = '0;
-    d[31:0]  = {IU_DATAHDR, 4'(window), 12'(rx_id), 12'(k)};
+    d[31:0]  = {IU_DATAHDR, WIN_W'(window), 12'(rx_id), DH_K_W'(k)};
     d[63:32] = 32'(buffer);
     return d;
   endfunction
@@ -458,7 +458,8 @@ module tb_classifier;
     // window is released and given to another exchange. It must be dropped, and the new owner's
     // IUs must come through with their own fields.
     begin
-      int owner_slot [64], owner_slice [64], owner_window [64], owner_ox [64], owner_device [64];
+      int owner_slot [4 * WINDOWS], owner_slice [4 * WINDOWS], owner_window [4 * WINDOWS], owner_ox [4 * WINDOWS],
+          owner_device [4 * WINDOWS];
       int owners, fillers, stale_slot, fresh_slot, drops_before;
       bit held_across;
 
@@ -606,7 +607,7 @@ module tb_classifier;
 
       send(cmd_iu(0, 0, 1, 10, 16'h8B01, {2'd0, 10'(slot_old)}, 1208, 1'b1, 1'b0, 32'h0BAD_0002), 40);
       idle(30);
-      waiting = dut.active && dut.drain_window == 6'({2'd0, 4'd10});
+      waiting = dut.active && dut.drain_window == {2'd0, WIN_W'(10)};
       check(waiting, "token of window 10 waiting in its drain");
       window(0, 1'b0, 10, slot_old);
       window(0, 1'b1, 10, slot_new);
@@ -637,6 +638,8 @@ module tb_classifier;
     // A drain of window 11 stops for room in the middle of its held commands. The window is released and
     // given to another exchange, whose command at the drain's position arrives early and is held. When
     // room returns, the drain must not deliver that command ahead of the new owner's earlier ones.
+    // Commands 1 to W - 1 carry DH and their data headers are held too, because W commands alone fit the
+    // room that a drain needs to start, and the drain then stops just ahead of command W.
     begin
       int slot_old, slot_new, position, late_k, accepted_before;
       logic [15:0] passed_before;
@@ -652,11 +655,14 @@ module tb_classifier;
       @(negedge clk) op_ready[0] = 1'b0;
       for (int i = 0; i < 9; i++) send(cmd_iu(1, 0, 0, 0, 16'h8500 + i, 16'hFFFF, 4 * (340 + i), 1'b1, 1'b0, i), 40);
       idle(20);
-      for (int k = 2; k <= WINDOW; k++)
-        send(cmd_iu(0, 0, k, 11, 16'h8C01, {2'd0, 10'(slot_old)}, 1216, 1'b1, 1'b0, 32'h0BAD_0100 + k), 40);
-      send(cmd_iu(0, 0, 1, 11, 16'h8C01, {2'd0, 10'(slot_old)}, 1216, 1'b1, 1'b0, 32'h0BAD_0101), 40);
+      for (int k = 2; k <= WINDOW; k++) begin
+        send(cmd_iu(0, 0, k, 11, 16'h8C01, {2'd0, 10'(slot_old)}, 1216, 1'b1, k < WINDOW, 32'h0BAD_0100 + k), 40);
+        if (k < WINDOW) send(dh_iu(11, {2'd0, 10'(slot_old)}, k, 32'h0BAD_0200 + k), 8);
+      end
+      send(dh_iu(11, {2'd0, 10'(slot_old)}, 1, 32'h0BAD_0201), 8);
+      send(cmd_iu(0, 0, 1, 11, 16'h8C01, {2'd0, 10'(slot_old)}, 1216, 1'b1, 1'b1, 32'h0BAD_0101), 40);
       idle(30);
-      stopped  = dut.active && !dut.drain_first && dut.drain_window == 6'({2'd0, 4'd11});
+      stopped  = dut.active && !dut.drain_first && dut.drain_window == {2'd0, WIN_W'(11)};
       position = int'(dut.drain_k) % WINDOW;
       check(stopped, "drain of window 11 stopped for room after its first entry");
 

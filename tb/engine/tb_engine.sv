@@ -187,7 +187,7 @@ module tb_engine #(parameter int VARIANT = ficon_pkg::VARIANT_DISK, parameter bi
     // A two-CCW chain with a data header sent ahead of its command, which needs the slice's credit
     if (CHAINS) begin
       logic [15:0] chain_rx;
-      logic [3:0]  chain_window;
+      logic [WIN_W-1:0] chain_window;
       int          credit_at;
       records.delete();
       outbound.delete();
@@ -201,11 +201,11 @@ module tb_engine #(parameter int VARIANT = ficon_pkg::VARIANT_DISK, parameter bi
       check(credit_at >= 0, "credit IU for the chain");
       if (credit_at >= 0) begin
         chain_rx     = outbound[credit_at][47:32];
-        chain_window = outbound[credit_at][3:0];
+        chain_window = outbound[credit_at][WIN_W-1:0];
         check(outbound[credit_at][23:8] >= 16'd1 && outbound[credit_at][63:48] == 16'h5000, "credit covers k=1");
-        send_iu({256'h0, 32'h0000_0777, IU_DATAHDR, chain_window, chain_rx[11:0], 12'd1}, 8);
+        send_iu({256'h0, 32'h0000_0777, IU_DATAHDR, chain_window, chain_rx[11:0], 11'd1}, 8);
         send_iu({160'h0, 32'h0000_5001, {8'h02, 8'h04, 16'd64}, {16'd10, 16'h0}, {16'h5000, chain_rx},
-                 {IU_CMD, 4'h0, 16'd1, 4'h0, chain_window}}, 40);
+                 {IU_CMD, 4'h0, 16'd1, 8'(chain_window)}}, 40);
         wait_for(records, 2, 400);
         check(records.size() == 2, $sformatf("%0d records for the chain", records.size()));
         foreach (records[i]) begin
@@ -232,15 +232,15 @@ module tb_engine #(parameter int VARIANT = ficon_pkg::VARIANT_DISK, parameter bi
       check(credit_at >= 0, "credit IU for the four-CCW chain");
       if (credit_at >= 0) begin
         chain_rx     = outbound[credit_at][47:32];
-        chain_window = outbound[credit_at][3:0];
+        chain_window = outbound[credit_at][WIN_W-1:0];
         send_iu({160'h0, 32'h0000_6003, {8'h02, 8'h0C, 16'd64}, {16'd11, 16'h0}, {16'h6000, chain_rx},
-                 {IU_CMD, 4'h0, 16'd3, 4'h0, chain_window}}, 40);
+                 {IU_CMD, 4'h0, 16'd3, 8'(chain_window)}}, 40);
         send_iu({160'h0, 32'h0000_6001, {8'h02, 8'h40, 16'd64}, {16'd11, 16'h0}, {16'h6000, chain_rx},
-                 {IU_CMD, 4'h0, 16'd1, 4'h0, chain_window}}, 40);
+                 {IU_CMD, 4'h0, 16'd1, 8'(chain_window)}}, 40);
         send_iu({160'h0, 32'h0000_6002, {8'h02, 8'hE8, 16'd64}, {16'd11, 16'h0}, {16'h6000, chain_rx},
-                 {IU_CMD, 4'h0, 16'd2, 4'h0, chain_window}}, 40);
+                 {IU_CMD, 4'h0, 16'd2, 8'(chain_window)}}, 40);
         repeat (100) @(posedge clk);
-        send_iu({256'h0, 32'h0000_6777, IU_DATAHDR, chain_window, chain_rx[11:0], 12'd3}, 8);
+        send_iu({256'h0, 32'h0000_6777, IU_DATAHDR, chain_window, chain_rx[11:0], 11'd3}, 8);
         wait_for(records, 4, 400);
         check(records.size() == 4, $sformatf("%0d records for the four-CCW chain", records.size()));
         foreach (records[i]) begin
@@ -268,12 +268,12 @@ module tb_engine #(parameter int VARIANT = ficon_pkg::VARIANT_DISK, parameter bi
       if (credit_at >= 0) begin
         int order [7] = '{4, 3, 2, 1, 5, 7, 6};
         chain_rx     = outbound[credit_at][47:32];
-        chain_window = outbound[credit_at][3:0];
+        chain_window = outbound[credit_at][WIN_W-1:0];
         repeat (20) @(posedge clk);
         foreach (order[i]) begin
           if (i == 4) repeat (200) @(posedge clk);
           send_iu({160'h0, 32'(16'h6100 + order[i]), {8'h02, order[i] == 7 ? 8'h00 : 8'h40, 16'd64}, {16'd15, 16'h0},
-                   {16'h6100, chain_rx}, {IU_CMD, 4'h0, 16'(order[i]), 4'h0, chain_window}}, 40);
+                   {16'h6100, chain_rx}, {IU_CMD, 4'h0, 16'(order[i]), 8'(chain_window)}}, 40);
         end
         for (int i = 0; i < 8; i++) begin
           wait_for(records, i + 1, 400);

@@ -163,7 +163,7 @@ module tb_scheduler;
     if (sent.size() == 4) check(sent[0] == 30 && sent[1] == 31 && sent[2] == 32 && sent[3] == 40, $sformatf("order %p", sent));
     finish_case("device_run_second");
 
-    // A run ends after 8 records, one credit window, and the ninth record starts a run of its own
+    // A run ends after 8 records, two releases of W, and the ninth record starts a run of its own
     @(negedge clk);
     for (int i = 0; i < 10; i++) offer(0, 100 + i, 4, 5000 + 10 * i);
     offer(1, 200, 5, 5050);

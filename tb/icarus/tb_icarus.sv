@@ -392,10 +392,10 @@ module tb_icarus;
   end
 
   function automatic logic [319:0] command(input logic [15:0] ox, input logic [15:0] rx, input logic [15:0] device,
-                                           input int k, input bit first, input bit chained, input logic [3:0] window);
+                                           input int k, input bit first, input bit chained, input logic [4:0] window);
     logic [319:0] w;
     w          = '0;
-    w[31:0]    = {IU_CMD, 3'b0, first, 8'(k >> 8), 8'(k), 4'b0, window};
+    w[31:0]    = {IU_CMD, 3'b0, first, 8'(k >> 8), 8'(k), 3'b0, window};
     w[63:32]   = {ox, rx};
     w[95:64]   = {device, 16'b0};
     w[127:96]  = {8'h02, 1'b0, chained, 6'b0, 16'd512};
@@ -442,13 +442,13 @@ module tb_icarus;
       device = 16'(5 + 37 * e) % (VARIANT ? 16'd512 : 16'd2048);
       length = 1 + e % 3;
       ccws  += length;
-      u_front.send_iu(command(ox, 16'hFFFF, device, 0, 1'b1, length > 1, 4'd0), 40);
+      u_front.send_iu(command(ox, 16'hFFFF, device, 0, 1'b1, length > 1, 5'd0), 40);
       if (length > 1) begin
         start = $realtime;
         while (credit_ox !== ox && $realtime - start < 20000.0) #100;
         if (credit_ox !== ox) finish_run($sformatf("no credit for OX_ID %h", ox));
         for (int k = 1; k < length; k++)
-          u_front.send_iu(command(ox, credit_rx, device, k, 1'b0, k < length - 1, credit_window[3:0]), 40);
+          u_front.send_iu(command(ox, credit_rx, device, k, 1'b0, k < length - 1, credit_window[4:0]), 40);
       end
       start = $realtime;
       while (status_ox !== ox && $realtime - start < 20000.0) #100;

@@ -20,7 +20,7 @@ module slice_tb;
   slice_event_t    ev;
   logic            free_valid, win_valid, win_assign;
   logic [9:0]      free_slot, win_slot;
-  logic [2:0]      win_window;
+  logic [WIN_W-1:0] win_window;
   logic [31:0]     cycle;
   logic [15:0]     events;
 

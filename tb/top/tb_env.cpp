@@ -31,7 +31,7 @@ constexpr int ST_GOOD = 0, ST_UNIT_CHECK = 1, ST_BUSY = 2, ST_LINK_ERROR = 3, ST
 constexpr int REC_DISPATCH = 1, REC_ABORT = 2;
 constexpr int CPL_TYPE = 1, CS_OK = 0, CS_ERROR = 1, CS_RETRY = 2, CS_ABORTED = 3;
 constexpr int CTL_ABORT = 1;
-constexpr int WINDOW = 8;
+constexpr int WINDOW = 4;
 constexpr int REPLAY_WINDOW = 64;
 constexpr int REPLAY_TIMEOUT = 512;
 constexpr double BEAT_NS = 1000.0 / 120.0;
@@ -1041,7 +1041,7 @@ class Channel : public Upper {
     std::vector<uint32_t> w;
     const Ccw& c = x.ccws[size_t(iu.k)];
     uint32_t rxid = x.rxid < 0 ? 0xFFFFu : uint32_t(x.rxid);
-    uint32_t window = x.window < 0 ? 0 : uint32_t(x.window) & 0xF;
+    uint32_t window = x.window < 0 ? 0 : uint32_t(x.window) & 0x1F;
     switch (iu.kind) {
       case K_FIRST:
       case K_CMD:
@@ -1072,7 +1072,7 @@ class Channel : public Upper {
       }
       case K_DH:
         w.assign(2, 0);
-        w[0] = uint32_t(IU_DATAHDR) << 28 | window << 24 | (rxid & 0xFFF) << 12 | (uint32_t(iu.k) & 0xFFF);
+        w[0] = uint32_t(IU_DATAHDR) << 28 | window << 23 | (rxid & 0xFFF) << 11 | (uint32_t(iu.k) & 0x7FF);
         w[1] = c.dh_buffer;
         break;
       case K_ABORT:

@@ -35,7 +35,7 @@ module tb_top;
 `ifndef NETLIST_VARIANT
   localparam int CREDIT_WINDOW = ficon_pkg::WINDOW;
 `else
-  localparam int CREDIT_WINDOW = 8;
+  localparam int CREDIT_WINDOW = 4;
 `endif
 
   localparam logic [15:0] REG_ID        = 16'h0000;
