@@ -454,6 +454,29 @@ module tb_classifier;
     end
     finish_case("credit_limit_exclusive");
 
+    // A data header carries k modulo 2,048, and its distance from the next expected CCW must also stay
+    // below W. The data header of k = 1 + W, over the credit, must not take the entry of k = 1.
+    begin
+      int slot_z;
+      admit(1300, 16'h7301, slot_z);
+      window(0, 1'b1, 3, slot_z);
+      idle(10);
+      delivered[0].delete();
+      send(dh_iu(3, {2'd0, 10'(slot_z)}, 1 + WINDOW, 32'h0BAD_0D01), 8);
+      idle(20);
+      check(count_order_drop == 1 && count_held == 0,
+            $sformatf("data header at next + W: order drops %0d held %0d", count_order_drop, count_held));
+      send(cmd_iu(0, 0, 1, 3, 16'h7301, {2'd0, 10'(slot_z)}, 1300, 1'b0, 1'b1, 32'h600D_0C01), 40);
+      send(dh_iu(3, {2'd0, 10'(slot_z)}, 1, 32'h600D_0D01), 8);
+      idle(30);
+      check(delivered[0].size() == 2, $sformatf("%0d ops in slice 0", delivered[0].size()));
+      if (delivered[0].size() == 2)
+        check(delivered[0][0].kind == OP_CMD && delivered[0][1].kind == OP_DATAHDR &&
+              delivered[0][1].buffer == 32'h600D_0D01,
+              $sformatf("data header of k 1 carries buffer %08h", delivered[0][1].buffer));
+    end
+    finish_case("data_header_limit_exclusive");
+
     // A credited IU of the exchange in window 5 of slice 2 is held in the execute stage while that
     // window is released and given to another exchange. It must be dropped, and the new owner's
     // IUs must come through with their own fields.
