@@ -208,18 +208,18 @@ Specification work
    * - Out-of-order mix at the rated load with 16 windows of W = 8. A late IU releases up to 8 CCWs of one device, the last leaves the slice 70 clocks after the first and reaches the back-end pins 1.88 to 1.90 us after the release, so two releases that meet on the back-end link miss 2 us whatever the order (1,135 and 1,098 of about 75,000 CCWs over 2 us, max 3.42 and 3.80 us, at 71e7608).
      - high
      - 32 windows of W = 4 per slice, so a release is at most 4 CCWs and its last leaves 30 clocks after the first. Credits, credited queue entries and reorder-buffer entries keep their numbers. The window takes command bits 4..0 and data-header bits 27..23, whose RX_ID moves to 22..11 and whose k is taken modulo 2,048 in 10..0 (specification "Information units", "Credits and windows", "Windows and the channel round trip", "Latency").
-     - refmodel default-size and raw data-header tests; model disk-dh-ahead, tape-dh-ahead, fault-dh-modulo; engine-test, slice-test, tb-test; ``make rate-rt``; rated out-of-order and hot-spot rows, both images (runs/windows-WINDOW_COMMIT.md)
+     - refmodel default-size and raw data-header tests; model disk-dh-ahead, tape-dh-ahead, fault-dh-modulo; engine-test, slice-test, tb-test; ``make rate-rt`` at 8fde82b, 60 of 60, hot spot of chains of 1 to 8 at 10 us 7.27 M CCWs/s (6.68 M before); rated out-of-order 14 and 18 CCWs over 2 us (max 2.21 and 2.46 us), rated hot spot max 1.08 us, both images (runs/windows-8fde82b.md)
    * - Review of the 32-window change. Two exchanges of one device released together still give 8 CCWs, and three releases of 4 that meet on the back-end link give 12 records with one start, the eleventh at 0.95 + 10 x 0.108 = 2.03 us. The experiment behind the change ran 16 windows of W = 4 (64 credits a slice) for 2 ms on the disk image only.
      - high
      - None in the RTL, because no window size removes these cases. The known issue stays open, and the change is judged by the full-length rated out-of-order rows of both images with 32 windows of W = 4.
-     - rated out-of-order rows, both images (runs/windows-WINDOW_COMMIT.md); README known issues
+     - rated out-of-order rows at 8fde82b, both images: 14 and 18 of 75,000 over 2 us, each disk miss behind earlier CCWs of its own device (runs/windows-8fde82b.md); README known issue 3 (open)
    * - Review of the 32-window change. With a 5-bit window the slice's exchange word grows to 129 bits, and the two-part EXCH table stores bits 127..0 only, so the top bit (``open``) would read as zero and every exchange as closed.
      - medium
      - The queued count is sized from W (3 bits for at most W credited CCWs and one first or retried command), which keeps the word at 128 bits. The table now stops elaboration when its width does not split into its parts (seen to stop both Verilator lint and read_slang with the 4-bit count).
      - lint; slice-test; engine-test; tb-test
    * - Review of the 32-window change. The classifier's one-hot window decodes, its three flags per window, its per-slice row copies and the depth of its LUT-RAM reads double, on the unit with the least timing margin (disk seed 1 has 0.43 ns of engine slack at 71e7608, worst path in ``read_hot``). The proposal's cost line named the reorder buffer's valid bits, which keep their number.
      - medium
-     - The cost line of the specification is corrected. ``make classifier-ooc`` was run on the disk image, seed 1 (runs/windows-WINDOW_COMMIT.md). The full images were not placed and routed with 128 windows, so closing the classifier's timing stays open with its owner.
+     - The cost line of the specification is corrected. Out of context the classifier grew from 12,244 to 13,523 LUT4 and LUT RAM, 5,294 to 5,884 FF and 26 to 28 DP16KD, and disk seed 1 went from 96.96 to 92.25 MHz, with the window map's read into ``read_hot`` now the worst path (``make classifier-ooc`` at 8fde82b against b64d997, runs/windows-8fde82b.md). The full images were not placed and routed with 128 windows, so closing the classifier's timing stays open.
      - ``make classifier-ooc`` (disk, seed 1); README known issues 1 and 5
    * - Review of the 32-window change. A run limit of W = 4 in the scheduler would give records 5 to 8 of a device a start estimate 40 clocks late, although two releases on one device, or a data header that unblocks a queue holding other exchanges' CCWs, still give 8 records with one start.
      - low

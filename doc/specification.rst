@@ -512,7 +512,21 @@ A window is held from its assignment until its chain end is first dispatched. Th
 
 A window is held for a round trip whatever the length of its chain, so short chains carry fewer CCWs per window. With every exchange on one device, 32 windows turn over 32 / 11 us = 2.9 M exchanges a second at T = 10 us, which is 5.8 M CCWs/s with 2-CCW chains. 3-CCW chains would give 8.7 M, so the device's 7.5 M dispatches a second bounds them. The rated mixes (chains of 1 to 8 CCWs, and long chains) meet 6 M CCWs/s, and a hot spot of 2-CCW chains falls 3% short of it at the design point.
 
-We chose 32 windows of W = 4 over 16 of W = 8 for the latency bound ("Latency"). The reorder buffer, the credited queue entries and the credits per slice keep their sizes. The window number grows by a bit and the slice's window table doubles. In the classifier the reorder buffer's valid bits stay at 1,024 (128 windows of 8 instead of 64 of 16), and the DH-flag, tokened and next-k LUT RAMs keep their bits at twice the depth, while every one-hot window decode, the three flags per window and the per-slice row copies double. Under these rules 6 M CCWs/s on one slice holds for chains of 1 to 8 CCWs while 1.33 M x (1.25 T + 0.875 us) stays within 32 windows, up to T of about 18.5 us (12.7 us with 16 windows of W = 8). The rates at the pins are measured by ``make rate-rt``.
+We chose 32 windows of W = 4 over 16 of W = 8 for the latency bound ("Latency"). The reorder buffer, the credited queue entries and the credits per slice keep their sizes. The window number grows to 5 bits and the slice's window table doubles. In the classifier the reorder buffer's valid bits stay at 1,024 (128 windows of 8 instead of 64 of 16), and the DH-flag, tokened and next-k LUT RAMs keep their bits at twice the depth, while every one-hot window decode, the three flags per window and the per-slice row copies double. Under these rules 6 M CCWs/s on one slice holds for chains of 1 to 8 CCWs while 1.33 M x (1.25 T + 0.875 us) stays within 32 windows, up to T of about 18.5 us (12.7 us with 16 windows of W = 8). Measured at the pins at full offered load (``make rate-rt RATE_JOBS=2``, commit 8fde82b, 400 us windows, disk image), in M CCWs/s:
+
+==========  ===========  ===========  ============  ============
+T (us)      hot spot,    hot spot,    uniform,      uniform,
+            1 to 8       1 to 256     1 to 8        1 to 256
+==========  ===========  ===========  ============  ============
+0           7.275        7.435        9.230         9.230
+5           7.275        7.433        9.230         9.230
+10          7.273        7.430        9.230         9.230
+15                                    9.230         9.230
+20          5.323        6.070        9.230         9.230
+50          2.083        2.380        8.808         9.230
+==========  ===========  ===========  ============  ============
+
+The tape image gives the same hot-spot figures and uniform figures within 0.3%. At the 10 us design point 6 M CCWs/s holds on one device for chains of 1 to 8 CCWs at the device's own dispatch rate, 21% above it, where 16 windows of W = 8 gave 6.68 M (71e7608). On one device it holds up to a round trip between 10 and 20 us for chains of 1 to 8 CCWs (5.32 M at 20 us, 3.69 M with 16 windows of W = 8) and just above 20 us for long chains (6.07 M). Spread over the four slices it holds up to 50 us, where the uniform mix of short chains carries 8.81 M (6.21 M before).
 
 Latency
 ~~~~~~~

@@ -44,10 +44,10 @@ Each figure names the run record that holds it and the commit it was made at. `m
 
 | Target | Figure | Run, commit | State |
 |---|---|---|---|
-| Sustained rate, 6 M CCWs/s, with a 10 us channel round trip | hot spot 6.68 M (chains of 1 to 8) and 7.43 M (chains up to 256), uniform 9.23 M CCWs/s at full offered load, both images, 0 mismatched counters | runs/rate-mixes.md, `make full` at 71e7608 | met in simulation |
+| Sustained rate, 6 M CCWs/s, with a 10 us channel round trip | hot spot 7.27 M (chains of 1 to 8) and 7.43 M (chains up to 256), uniform 9.23 M CCWs/s at full offered load, both images, 0 mismatched counters, with 32 windows of W = 4 (6.68 M, 7.43 M and 9.23 M with 16 of W = 8 at 71e7608) | runs/windows-8fde82b.md, `make rate-rt` at 8fde82b | met in simulation |
 | Rate in every traffic mix at the rated load | uniform, hot device shared, all-write, retry, retry with back-end XOFF and hot spot carry 6 M in both images, every run passing its functional and counter checks; the tape hot spot with 3% retries carries 2.11 M | runs/rate-mixes.md, `make full` at 71e7608 | open for the tape hot spot with retries (known issue 4) |
 | Slice rate, 7.2 M CCWs/s on one device | 7.48 M CCWs/s | `make slice-test`, runs/slice-ooc.md, 4a6b3f2 | met in simulation |
-| Dispatch within 2 us at the rated 6 M CCWs/s | uniform, hot device shared, all-write, retry and hot spot within 1.06 to 1.37 us; out-of-order max 3.42 us disk and 3.80 us tape (1,135 and 1,098 of 75,000 CCWs over 2 us), link loss 51.9 and 63.8 us on CCWs clear of link-down time | runs/rate-mixes.md, `make full` at 71e7608 | met for five mixes, open for out-of-order and link loss (known issue 3); above the rated load not met (known issue 2) |
+| Dispatch within 2 us at the rated 6 M CCWs/s | uniform, hot device shared, all-write, retry and hot spot within 1.06 to 1.37 us; out-of-order max 3.42 us disk and 3.80 us tape (1,135 and 1,098 of 75,000 CCWs over 2 us), link loss 51.9 and 63.8 us on CCWs clear of link-down time. With 32 windows of W = 4 (8fde82b): out-of-order max 2.21 and 2.46 us (14 and 18 over 2 us), hot spot max 1.08 us in both images; the other rows not run again | runs/rate-mixes.md, `make full` at 71e7608; runs/windows-8fde82b.md | met for five mixes, open for out-of-order and link loss (known issue 3); above the rated load not met (known issue 2) |
 | Link loss detected within 10 us | declared 2.01 to 2.09 us after the forwarded clock stops | `make shell-test`, 7b6b80b | met in simulation |
 | Every clock met, hold too, on the committed seed and one other | every clock met on all four seeds of both images, no hold violation: engine 79.66, 78.43, 79.07 and 77.52 MHz (disk seeds 1 to 4), 79.86, 79.62, 80.20 and 75.69 (tape). Committed seeds disk 4, tape 1; `make flow-full` passes | runs/full-images-71e7608.md, `make full` at 71e7608 | met (known issue 1 on margin) |
 | Shell identical in both routed images | 15,138 shell cells on the same BELs in all eight runs, against the lock committed at 2267758; `make identity-bad` rejects a moved cell | runs/full-images-71e7608.md, `make full` at 71e7608 | met |
@@ -55,11 +55,11 @@ Each figure names the run record that holds it and the commit it was made at. `m
 | Every port has its pin and I/O standard | 107 ports on 143 pins, 36 LVDS pairs with 18 driven, checked against the device database | `make pincheck`, CI | met |
 | SRAM on the bottom edge | the bottom edge bonds 27 pins against the 62 the SRAM needs; banks 4 and 3 are used | doc/pin_plan.rst | not met, cannot be met in this package |
 | Resources, about 49,400 LUTs and 152 block RAMs | disk 57,924 LUT4 plus 5,144 LUT RAM, 52,063 FF and 158 DP16KD; tape 58,097, 5,112, 51,883 and 158 (routed netlists, feed-through LUTs included; 75% of the LUT sites) | runs/full-images-71e7608.md, 71e7608 | above the estimate (not a target, known issue 6) |
-| Exact dispatch count, chain order, status and credits against the reference model | top-level testbench, both images, 86 runs with its planted faults; the model checks credits at a dispatch tap and delivered order at a tap on every slice's op input, and monitors check the classifier's passed count and one dispatch pop per device | `make tb-test` at 71e7608, 86 passed, 0 failed | met on the CI seed |
-| Protocol and pipeline models | every model run gives its expected result, each planted fault found | models/murphi/README.rst, `make model` in `make full` at 71e7608 | met |
+| Exact dispatch count, chain order, status and credits against the reference model | top-level testbench, both images, 86 runs with its planted faults; the model checks credits at a dispatch tap and delivered order at a tap on every slice's op input, and monitors check the classifier's passed count and one dispatch pop per device | `make tb-test` at 8fde82b, 86 passed, 0 failed | met on the CI seed |
+| Protocol and pipeline models | every model run gives its expected result, each planted fault found | models/murphi/README.rst, `make model` at 787a080 | met |
 | Four-state run, no unknown control output after reset | both links trained, 12 exchanges through them with the front far end acknowledging, both images | `make tb-icarus` in the clean-clone CI at 99b84b4 | met |
 | Smoke test on the synthesized netlist | smoke and retry pass on both images' netlists against the reference model | `make netlist-smoke`, `make full` at 71e7608, runs/rate-mixes.md | met |
-| Planted faults caught in CI | 6 of 6 caught, 1 listed as equivalent (host port, scheduler, LPF, status builder, slice, classifier, link transmitter); 14 planted faults of the engine benches caught | `make mutation` and `make engine-plant` at 71e7608 | met |
+| Planted faults caught in CI | 6 of 6 caught, 1 listed as equivalent (host port, scheduler, LPF, status builder, slice, classifier, link transmitter), and M008 in the classifier; 14 planted faults of the engine benches caught | `make mutation` and `make engine-plant` at 71e7608; M008 (the data header's distance check) added at 9baf395 and caught by engine-test at 5851eeb, the whole table not run again | met |
 | Queue proofs | eng_fifo (direct, buffered, ECC; depths 4 and 16) and slice_queue (depths 16 and 32) proven by k-induction, eng_skid with one to three stages, each planted fault caught | `make queue-formal-full` and `make engine-formal-full` in `make full` at 71e7608 | met |
 | Unit timing out of context, a third above the clock | classifier 96.96 and 104.80 MHz (disk), 98.96 and 104.16 (tape); slice 124.73 and 119.40 (disk), 117.08 and 120.28 (tape); park manager 102.65 and 109.72, scheduler 137.01 and 129.35, status builder 141.82 and 151.22; link endpoints 160.64 to 165.37 MHz against 160 | `make classifier-ooc`, `slice-ooc`, `engine-ooc`, `link-ooc` in `make full` at 71e7608; runs/classifier-ooc.md | not met by the classifier on seed 1 of either image, met by every other unit on seeds 1 and 2 (known issue 5) |
 | Line coverage 90% for every unit | 99.5% of lines, every engine unit at 100%, toggles 59.7% (ci and rate groups and the unit testbenches, both images, seed 1) | runs/coverage.md, `make full` at 71e7608 | met (known issue 17) |
@@ -67,12 +67,12 @@ Each figure names the run record that holds it and the commit it was made at. `m
 
 ## Known issues
 
-1. Engine clock margin. At 71e7608 every clock is met on all four seeds of both images, but the engine clock has 0.43 ns of slack on the committed disk seed and tape seed 4 reaches 75.69 MHz (runs/full-images-71e7608.md). The leading paths are the classifier's lookup stage (`read_hot`, the window map's check decode) and the shell counters' prescaler, whose cells are locked. At e54e9ae, before the status builder's grant was registered (d990460), disk seed 1 missed at 71.81 MHz on the status builder's ready into the event links (runs/full-images-e54e9ae.md, runs/status-grant-d990460.md). The disk image's committed seed is 4 because seed 1 missed at cf17214.
-2. Latency above the rated load. The rated load is 6 M CCWs/s offered. Above it the surplus waits in the device queues and for the back-end link, up to 93 us (disk) and 101 us (tape) at full uniform load and 4.0 us in the hot spot (runs/rate-mixes.md, 71e7608). The inbound crossing FIFO never raised XOFF in the saturated runs, and an XOFF threshold of 7 entries instead of 49 changed no figure at 4d904b7, so only an engine that holds the channel back by its own backlog of ready CCWs could bound it. That has not been designed.
-3. At the rated load the out-of-order mix misses 2 us in both images (1,135 and 1,098 of 75,000 CCWs, max 3.42 us disk and 3.80 us tape at 71e7608; 995 and 1,217, max 3.06 and 3.21 us at 99b84b4), after the oldest-first dispatch of 158214f took it from 1,532 and 1,535 (max 4.41 and 3.74 us). A late IU releases up to 8 CCWs of one device from the reorder buffer, which the slice pops 10 engine clocks apart, and with the fixed path of about 0.95 us a release of 8 leaves about one record time for waiting, so releases that coincide miss whatever the order (specification, "Latency"). The link-loss mix misses it on CCWs clear of link-down time (11,532 of 31,382 over 2 us, max 51.9 us, disk, 71e7608): the CCWs that queue during a back-end outage of about 122 us drain at the back-end link's rate less the 6 M/s still arriving, and later CCWs wait behind them. Holding the inbound port while the back-end link is down would move that wait to the channel's side; it has not been designed. First commands after a front return wait at most 1,065 ns (tb front_return, b2de979).
-4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us the rated mixes carry 6 M CCWs/s, but a hot spot of 2-CCW chains would carry about 2.9 M and 3-CCW chains 4.4 M (specification, "Windows and the channel round trip"). Hot spot with chains of 1 to 8 has 11% headroom at 10 us (6.68 M at 71e7608), under the 15% of the budgets. The tape hot spot with 3% retries reaches 2.11 M CCWs/s at the rated load (71e7608), because each retry holds the device for a round trip.
-5. Unit timing out of context. The IU classifier misses 100 MHz on seed 1 of both images (disk 96.96 and 104.80 MHz, tape 98.96 and 104.16, the same figures at b64d997 and in `make full` at 71e7608) after three attempts. These took the action-stage paths that missed at d96bb58 (`act_k_ahead` 9.85 to 11.25 ns before, 8.33 to 8.69 ns after) off the top, and the misses now end in the drain's position update (`done_clear`, `drain_hot`); building the clear mask from the one-hot `drain_hot` is the next step, not tried. Seeds 3 and 4 were not run (runs/classifier-ooc.md). The slice, park manager, scheduler and status builder meet 100 MHz on seeds 1 and 2 at 71e7608, the park manager with 0.26 ns to spare on seed 1.
-6. Size. The images are 57,924 (disk) and 58,097 (tape) LUT4 plus about 5,100 LUTs of LUT RAM and 158 DP16KD, 75% of the LUT sites, against the estimate of 49,400 LUTs and 152 block RAMs (runs/full-images-71e7608.md). The IU classifier is 10,028 LUT4, 1,476 LUT RAM, 5,133 FF and 26 DP16KD against its estimate of 3,500 LUTs and 6 block RAMs, mostly the per-window state of 64 windows, the reorder buffer's 1,024 entry-valid flip-flops and the flag copies of b64d997. The engine's register slices and trace take about 7,300 LUT4, 840 LUT RAM and 11,076 FF. Router2 diverged at this size and router1 is used (runs/full-images-8ee30c5.md).
+1. Engine clock margin. At 71e7608 every clock is met on all four seeds of both images, but the engine clock has 0.43 ns of slack on the committed disk seed and tape seed 4 reaches 75.69 MHz (runs/full-images-71e7608.md). The leading paths are the classifier's lookup stage (`read_hot`, the window map's check decode) and the shell counters' prescaler, whose cells are locked. The images have not been placed and routed with the 32 windows of W = 4 of 8fde82b, which widen `read_hot` from 64 to 128 bits (known issue 5). At e54e9ae, before the status builder's grant was registered (d990460), disk seed 1 missed at 71.81 MHz on the status builder's ready into the event links (runs/full-images-e54e9ae.md, runs/status-grant-d990460.md). The disk image's committed seed is 4 because seed 1 missed at cf17214.
+2. Latency above the rated load. The rated load is 6 M CCWs/s offered. Above it the surplus waits in the device queues and for the back-end link, up to 93 us (disk) and 101 us (tape) at full uniform load and 4.0 us in the hot spot (runs/rate-mixes.md, 71e7608). With 32 windows of W = 4 (8fde82b) the hot spot at full load carries 7.28 M CCWs/s instead of 6.76 M, so the device, not the windows, now limits it, and its queue fills towards the credit bound: every CCW waits over 2 us, up to 8.4 us (runs/windows-8fde82b.md). The inbound crossing FIFO never raised XOFF in the saturated runs, and an XOFF threshold of 7 entries instead of 49 changed no figure at 4d904b7, so only an engine that holds the channel back by its own backlog of ready CCWs could bound it. That has not been designed.
+3. At the rated load the out-of-order mix misses 2 us in both images, on 14 and 18 of 75,000 CCWs (max 2.21 us disk and 2.46 us tape, p99 1.61 and 1.62 us) with 32 windows of W = 4 at 8fde82b, against 1,135 and 1,098 (max 3.42 and 3.80 us) with 16 windows of W = 8 at 71e7608 (runs/windows-8fde82b.md). A late IU releases up to 4 CCWs of one device from the reorder buffer, which the slice pops 10 engine clocks apart, but two exchanges of one device released together still give 8, and any 11 records with one start reach the back-end pins after 2 us, so releases that coincide can still miss whatever the order (specification, "Latency"). Every CCW over 2 us on disk waited behind earlier CCWs of its own device. No window size removes this. The link-loss mix misses it on CCWs clear of link-down time (11,532 of 31,382 over 2 us, max 51.9 us, disk, 71e7608): the CCWs that queue during a back-end outage of about 122 us drain at the back-end link's rate less the 6 M/s still arriving, and later CCWs wait behind them. Holding the inbound port while the back-end link is down would move that wait to the channel's side; it has not been designed. First commands after a front return wait at most 1,065 ns (tb front_return, b2de979).
+4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us and 32 windows of W = 4 the rated mixes carry 6 M CCWs/s, and the hot spot with chains of 1 to 8 reaches the device's own dispatch rate, 7.27 M (6.68 M with 16 windows of W = 8 at 71e7608), but a hot spot of 2-CCW chains would carry about 5.8 M by the arithmetic of the specification's "Windows and the channel round trip" (not measured), and one exchange streams at most 0.36 M CCWs/s. The tape hot spot with 3% retries reaches 2.11 M CCWs/s at the rated load (71e7608) and 2.32 M with 32 windows of W = 4 (8fde82b), because each retry holds the device for a round trip.
+5. Unit timing out of context. The IU classifier misses 100 MHz on seed 1 of both images (disk 96.96 and 104.80 MHz, tape 98.96 and 104.16, the same figures at b64d997 and in `make full` at 71e7608) after three attempts. With 128 windows at 8fde82b disk seed 1 gives 92.25 MHz, worst path the window map's read into `read_hot` (10.84 ns); seed 2 and the tape image were not run (runs/windows-8fde82b.md). These took the action-stage paths that missed at d96bb58 (`act_k_ahead` 9.85 to 11.25 ns before, 8.33 to 8.69 ns after) off the top, and the misses now end in the drain's position update (`done_clear`, `drain_hot`); building the clear mask from the one-hot `drain_hot` is the next step, not tried. Seeds 3 and 4 were not run (runs/classifier-ooc.md). The slice, park manager, scheduler and status builder meet 100 MHz on seeds 1 and 2 at 71e7608, the park manager with 0.26 ns to spare on seed 1.
+6. Size. The images are 57,924 (disk) and 58,097 (tape) LUT4 plus about 5,100 LUTs of LUT RAM and 158 DP16KD, 75% of the LUT sites, against the estimate of 49,400 LUTs and 152 block RAMs (runs/full-images-71e7608.md). The IU classifier is 10,028 LUT4, 1,476 LUT RAM, 5,133 FF and 26 DP16KD against its estimate of 3,500 LUTs and 6 block RAMs, mostly the per-window state of 64 windows, the reorder buffer's 1,024 entry-valid flip-flops and the flag copies of b64d997. With 128 windows (8fde82b) the classifier alone grew out of context from 12,244 to 13,523 LUT4 and LUT RAM, 5,294 to 5,884 FF and 26 to 28 DP16KD (runs/windows-8fde82b.md); the images were not built again. The engine's register slices and trace take about 7,300 LUT4, 840 LUT RAM and 11,076 FF. Router2 diverged at this size and router1 is used (runs/full-images-8ee30c5.md).
 7. Device order at full load is kept. The refusals seen at full load (all-write at 4d904b7, uniform on a merged build) came from the reference model, which ordered a parked CCW 0 by its arrival at the pins. The engine had parked that first command for want of a slot, which the specification allows, and kept delivered order. The model now checks delivered order at a tap on every slice's op input, and uniform and all-write at full load pass it for 2 ms in both images and uniform for 34.1 ms on disk (runs/rate-mixes.md, "Device order at full load", 46533c8). Without the tap (the netlist build) the model keeps its arrival-order check. The tests `park_order`, `admit_order` and the uncorrectable-tag test force internal classifier signals, so a rename there breaks their build.
 8. Link-loss findings of the rate runs at 4d904b7: a first dispatch passed earlier CCWs of its exchange right after a back-end link returned (likely the late loss op that f371dfe fixed, confirmed only in a slice test), and a second `ST_LINK_ERROR` was sent after a front loss for an exchange whose acknowledgement still waited in the park manager (cause reasoned, not reproduced). The four link-loss runs at 99b84b4 (12.6 and 10.1 ms, both images) passed every check of the reference model and failed only the counter comparison, on trace words lost after the sweep of a back-end loss. With the 32-word trace queues of d2f51b0 all four pass every check at 71e7608 (runs/rate-mixes.md).
 9. Acknowledgement tags are released by the classifier's passed count, in epochs (d9147b2): at full uniform load at most 3 tags waited per slice and none longer than 0.37 us, against 778 and 1,512 us before (one 2 ms run, disk, seed 1, with a monitor that is not in the tree, runs/classifier-ooc.md). The release relies on the classifier counting every IU exactly once. A testbench monitor now fails a run when the classifier has been quiet for two clocks and its passed count differs from the IUs it accepted (seen to fail on a planted count that missed direct ops), but an epoch has no bound other than the time an IU can wait in the classifier. A tag read with an uncorrectable error is dropped and counted (event 18), and its slot stays open until the next front link loss (specification, "Ending an exchange", 5e83952).
