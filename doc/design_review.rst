@@ -178,7 +178,7 @@ Specification work
      - specification "Windows and the channel round trip"; refmodel default-size tests; ``make rate-rt`` at 5276664: hot spot 6.79 M CCWs/s (chains of 1 to 8) and 7.43 M (1 to 256) at a 10 us round trip, both images
    * - Review of the window change. A window is held for a round trip whatever its chain length, so a hot spot of 2-CCW chains at T = 10 us turns 16 windows over 1.45 M times a second and carries 2.9 M CCWs/s (3-CCW chains 4.4 M).
      - high
-     - Open. The rated mixes of 1 to 8 CCWs and long chains meet 6 M CCWs/s. 64 windows of W = 2 would cover every chain length up to T = 20 us with the same 128 credits and buffer, but need a 6-bit window number (data-header k modulo 1,024) and four times the classifier's window state, which has not closed timing at 64 windows yet.
+     - Open. The rated mixes of 1 to 8 CCWs and long chains meet 6 M CCWs/s. 64 windows of W = 2 would cover every chain length up to T = 20 us with the same 128 credits and buffer, but need a 6-bit window number (data-header k modulo 1,024) and four times the classifier's window state, which has not closed timing at 64 windows yet. With 32 windows of W = 4 (8fde82b) 2-CCW chains carry about 5.8 M CCWs/s by the same arithmetic, still 3% short of 6 M, and 3-CCW chains reach the device's 7.5 M. Still open.
      - specification "Windows and the channel round trip"; known issues
    * - Device order at full load. Acknowledgement tags reach the slices only at a clock in which the classifier holds no IU, so under full offered load hundreds of ended exchanges per slice keep their slots (up to 773 per slice at 1.7 ms in the uniform mix). A slice can run out of slots, and its FIRST commands park. A parked CCW 0 is then dispatched after credited CCWs of its device whose commands reached the pins after its FIRST command (device 302, a FIRST at 2006.62 us dispatched 74 us later, behind CCWs 1 to 5 of an older exchange). The reference model ordered CCW 0 by arrival, because it allowed for at most 64 such exchanges, and refused the legal dispatches.
      - medium
