@@ -219,8 +219,8 @@ Specification work
      - lint; slice-test; engine-test; tb-test
    * - Review of the 32-window change. The classifier's one-hot window decodes, its three flags per window, its per-slice row copies and the depth of its LUT-RAM reads double, on the unit with the least timing margin (disk seed 1 has 0.43 ns of engine slack at 71e7608, worst path in ``read_hot``). The proposal's cost line named the reorder buffer's valid bits, which keep their number.
      - medium
-     - The cost line of the specification is corrected. Out of context the classifier grew from 12,244 to 13,523 LUT4 and LUT RAM, 5,294 to 5,884 FF and 26 to 28 DP16KD, and disk seed 1 went from 96.96 to 92.25 MHz, with the window map's read into ``read_hot`` now the worst path (``make classifier-ooc`` at 8fde82b against b64d997, runs/windows-8fde82b.md). The full images were not placed and routed with 128 windows, so closing the classifier's timing stays open.
-     - ``make classifier-ooc`` (disk, seed 1); README known issues 1 and 5
+     - The cost line of the specification is corrected. Out of context the classifier grew from 12,244 to 13,523 LUT4 and LUT RAM, 5,294 to 5,884 FF and 26 to 28 DP16KD, and the disk image went from 96.96 to 92.25 MHz on seed 1, with the window map's read into ``read_hot`` now the worst path, and from 104.80 to 97.86 MHz on seed 2 (``make classifier-ooc`` at 8fde82b against b64d997, runs/windows-8fde82b.md). The full images were not placed and routed with 128 windows, so closing the classifier's timing stays open.
+     - ``make classifier-ooc`` (disk, seeds 1 and 2); README known issues 1 and 5
    * - Review of the 32-window change. A run limit of W = 4 in the scheduler would give records 5 to 8 of a device a start estimate 40 clocks late, although two releases on one device, or a data header that unblocks a queue holding other exchanges' CCWs, still give 8 records with one start.
      - low
      - The scheduler keeps its run limit of 8 as a value of its own rather than W, and its run_length case stays as it was.

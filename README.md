@@ -71,7 +71,7 @@ Each figure names the run record that holds it and the commit it was made at. `m
 2. Latency above the rated load. The rated load is 6 M CCWs/s offered. Above it the surplus waits in the device queues and for the back-end link, up to 93 us (disk) and 101 us (tape) at full uniform load and 4.0 us in the hot spot (runs/rate-mixes.md, 71e7608). With 32 windows of W = 4 (8fde82b) the hot spot at full load carries 7.28 M CCWs/s instead of 6.76 M, so the device, not the windows, now limits it, and its queue fills towards the credit bound: every CCW waits over 2 us, up to 8.4 us (runs/windows-8fde82b.md). The inbound crossing FIFO never raised XOFF in the saturated runs, and an XOFF threshold of 7 entries instead of 49 changed no figure at 4d904b7, so only an engine that holds the channel back by its own backlog of ready CCWs could bound it. That has not been designed.
 3. At the rated load the out-of-order mix misses 2 us in both images, on 14 and 18 of 75,000 CCWs (max 2.21 us disk and 2.46 us tape, p99 1.61 and 1.62 us) with 32 windows of W = 4 at 8fde82b, against 1,135 and 1,098 (max 3.42 and 3.80 us) with 16 windows of W = 8 at 71e7608 (runs/windows-8fde82b.md). A late IU releases up to 4 CCWs of one device from the reorder buffer, which the slice pops 10 engine clocks apart, but two exchanges of one device released together still give 8, and any 11 records with one start reach the back-end pins after 2 us, so releases that coincide can still miss whatever the order (specification, "Latency"). Every CCW over 2 us on disk waited behind earlier CCWs of its own device. No window size removes this. The link-loss mix misses it on CCWs clear of link-down time (11,532 of 31,382 over 2 us, max 51.9 us, disk, 71e7608): the CCWs that queue during a back-end outage of about 122 us drain at the back-end link's rate less the 6 M/s still arriving, and later CCWs wait behind them. Holding the inbound port while the back-end link is down would move that wait to the channel's side; it has not been designed. First commands after a front return wait at most 1,065 ns (tb front_return, b2de979).
 4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us and 32 windows of W = 4 the rated mixes carry 6 M CCWs/s, and the hot spot with chains of 1 to 8 reaches the device's own dispatch rate, 7.27 M (6.68 M with 16 windows of W = 8 at 71e7608), but a hot spot of 2-CCW chains would carry about 5.8 M by the arithmetic of the specification's "Windows and the channel round trip" (not measured), and one exchange streams at most 0.36 M CCWs/s. The tape hot spot with 3% retries reaches 2.11 M CCWs/s at the rated load (71e7608) and 2.32 M with 32 windows of W = 4 (8fde82b), because each retry holds the device for a round trip.
-5. Unit timing out of context. The IU classifier misses 100 MHz on seed 1 of both images (disk 96.96 and 104.80 MHz, tape 98.96 and 104.16, the same figures at b64d997 and in `make full` at 71e7608) after three attempts. With 128 windows at 8fde82b disk seed 1 gives 92.25 MHz, worst path the window map's read into `read_hot` (10.84 ns); seed 2 and the tape image were not run (runs/windows-8fde82b.md). These took the action-stage paths that missed at d96bb58 (`act_k_ahead` 9.85 to 11.25 ns before, 8.33 to 8.69 ns after) off the top, and the misses now end in the drain's position update (`done_clear`, `drain_hot`); building the clear mask from the one-hot `drain_hot` is the next step, not tried. Seeds 3 and 4 were not run (runs/classifier-ooc.md). The slice, park manager, scheduler and status builder meet 100 MHz on seeds 1 and 2 at 71e7608, the park manager with 0.26 ns to spare on seed 1.
+5. Unit timing out of context. The IU classifier misses 100 MHz on seed 1 of both images (disk 96.96 and 104.80 MHz, tape 98.96 and 104.16, the same figures at b64d997 and in `make full` at 71e7608) after three attempts. With 128 windows at 8fde82b the disk image gives 92.25 MHz on seed 1 (worst path the window map's read into `read_hot`, 10.84 ns) and 97.86 on seed 2, 5% to 7% below b64d997; the tape image was not run (runs/windows-8fde82b.md). These took the action-stage paths that missed at d96bb58 (`act_k_ahead` 9.85 to 11.25 ns before, 8.33 to 8.69 ns after) off the top, and the misses now end in the drain's position update (`done_clear`, `drain_hot`); building the clear mask from the one-hot `drain_hot` is the next step, not tried. Seeds 3 and 4 were not run (runs/classifier-ooc.md). The slice, park manager, scheduler and status builder meet 100 MHz on seeds 1 and 2 at 71e7608, the park manager with 0.26 ns to spare on seed 1.
 6. Size. The images are 57,924 (disk) and 58,097 (tape) LUT4 plus about 5,100 LUTs of LUT RAM and 158 DP16KD, 75% of the LUT sites, against the estimate of 49,400 LUTs and 152 block RAMs (runs/full-images-71e7608.md). The IU classifier is 10,028 LUT4, 1,476 LUT RAM, 5,133 FF and 26 DP16KD against its estimate of 3,500 LUTs and 6 block RAMs, mostly the per-window state of 64 windows, the reorder buffer's 1,024 entry-valid flip-flops and the flag copies of b64d997. With 128 windows (8fde82b) the classifier alone grew out of context from 12,244 to 13,523 LUT4 and LUT RAM, 5,294 to 5,884 FF and 26 to 28 DP16KD (runs/windows-8fde82b.md); the images were not built again. The engine's register slices and trace take about 7,300 LUT4, 840 LUT RAM and 11,076 FF. Router2 diverged at this size and router1 is used (runs/full-images-8ee30c5.md).
 7. Device order at full load is kept. The refusals seen at full load (all-write at 4d904b7, uniform on a merged build) came from the reference model, which ordered a parked CCW 0 by its arrival at the pins. The engine had parked that first command for want of a slot, which the specification allows, and kept delivered order. The model now checks delivered order at a tap on every slice's op input, and uniform and all-write at full load pass it for 2 ms in both images and uniform for 34.1 ms on disk (runs/rate-mixes.md, "Device order at full load", 46533c8). Without the tap (the netlist build) the model keeps its arrival-order check. The tests `park_order`, `admit_order` and the uncorrectable-tag test force internal classifier signals, so a rename there breaks their build.
 8. Link-loss findings of the rate runs at 4d904b7: a first dispatch passed earlier CCWs of its exchange right after a back-end link returned (likely the late loss op that f371dfe fixed, confirmed only in a slice test), and a second `ST_LINK_ERROR` was sent after a front loss for an exchange whose acknowledgement still waited in the park manager (cause reasoned, not reproduced). The four link-loss runs at 99b84b4 (12.6 and 10.1 ms, both images) passed every check of the reference model and failed only the counter comparison, on trace words lost after the sweep of a back-end loss. With the 32-word trace queues of d2f51b0 all four pass every check at 71e7608 (runs/rate-mixes.md).

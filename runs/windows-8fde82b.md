@@ -45,17 +45,18 @@ Other checks at these commits: `make refmodel-test` 96 unit tests and 95 scenari
 
 ## Classifier out of context
 
-`make classifier-ooc CLASSIFIER_VARIANTS=disk CLASSIFIER_SEEDS=1` at 8fde82b, against the same run at b64d997 (runs/classifier-ooc.md):
+`make classifier-ooc CLASSIFIER_VARIANTS=disk CLASSIFIER_SEEDS=1`, then the same with seed 2, at 8fde82b, against the runs at b64d997 (runs/classifier-ooc.md):
 
 ```
 report                                    fmax MHz  LUT4+RAM     FF  DP16KD
 build/classifier/ooc/disk_seed1.json         96.96     12244   5294      26  MISSES 100 MHz   (b64d997, 64 windows)
 build/classifier/ooc/disk_seed1.json         92.25     13523   5884      28  MISSES 100 MHz   (8fde82b, 128 windows)
+build/classifier/ooc/disk_seed2.json         97.86     13523   5884      28  MISSES 100 MHz   (8fde82b; 104.80 at b64d997)
  1.    10.84   -0.84  read_hot_TRELLIS_FF_Q_46.DI
      cone of 7 LUT levels at most, launched from g_win_map[0] 11, g_win_map[2] 11, g_win_map[3] 11, g_win_map[1] 11, ...
 ```
 
-The classifier lost 4.7 MHz on this seed and its worst path is now the window map's read into the one-hot `read_hot`, which has doubled. Single-seed differences below about 6 MHz mean little in this flow (README known issue 15), so this is a loss of margin rather than a measured fall, but it sits on the path that already limits the engine clock.
+The classifier lost 4.7 MHz on seed 1 and 6.9 MHz on seed 2, where it met 100 MHz before. The worst path of seed 1 is now the window map's read into the one-hot `read_hot`, which has doubled, and that of seed 2 the drain's `done_zero` (10.22 ns). Single runs spread by about 6 MHz in this flow (README known issue 15), but both seeds fell, by 5% to 7%, on the unit that already limits the engine clock.
 
 ## Planted fault
 
@@ -64,6 +65,6 @@ M008 (`flow/mutate.py draw --seed 166 rtl/engine/iu_classifier.sv`, seed 166 bei
 ## Not run
 
 - The full images were not synthesized, placed or routed with 128 windows, so engine clock, resources and shell identity are those of 71e7608.
-- Classifier seed 2 and the tape image out of context, and `make slice-ooc` with the 32-entry window search.
+- The tape image of the classifier out of context, and `make slice-ooc` with the 32-entry window search.
 - The other `make rate-mix` rows, `make netlist-smoke`, coverage and the whole `make mutation` table. `make tb-icarus` passes in both images.
 - A hot spot of 2-CCW chains (5.8 M CCWs/s by the arithmetic) and a single long chain per device, for which no row exists.
