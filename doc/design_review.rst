@@ -178,7 +178,7 @@ Specification work
      - specification "Windows and the channel round trip"; refmodel default-size tests; ``make rate-rt`` at 5276664: hot spot 6.79 M CCWs/s (chains of 1 to 8) and 7.43 M (1 to 256) at a 10 us round trip, both images
    * - Review of the window change. A window is held for a round trip whatever its chain length, so a hot spot of 2-CCW chains at T = 10 us turns 16 windows over 1.45 M times a second and carries 2.9 M CCWs/s (3-CCW chains 4.4 M).
      - high
-     - Open. The rated mixes of 1 to 8 CCWs and long chains meet 6 M CCWs/s. 64 windows of W = 2 would cover every chain length up to T = 20 us with the same 128 credits and buffer, but need a 6-bit window number (data-header k modulo 1,024) and four times the classifier's window state, which has not closed timing at 64 windows yet.
+     - Open. The rated mixes of 1 to 8 CCWs and long chains meet 6 M CCWs/s. 64 windows of W = 2 would cover every chain length up to T = 20 us with the same 128 credits and buffer, but need a 6-bit window number (data-header k modulo 1,024) and four times the classifier's window state, which has not closed timing at 64 windows yet. With 32 windows of W = 4 (8fde82b) 2-CCW chains carry about 5.8 M CCWs/s by the same arithmetic, still 3% short of 6 M, and 3-CCW chains reach the device's 7.5 M. Still open.
      - specification "Windows and the channel round trip"; known issues
    * - Device order at full load. Acknowledgement tags reach the slices only at a clock in which the classifier holds no IU, so under full offered load hundreds of ended exchanges per slice keep their slots (up to 773 per slice at 1.7 ms in the uniform mix). A slice can run out of slots, and its FIRST commands park. A parked CCW 0 is then dispatched after credited CCWs of its device whose commands reached the pins after its FIRST command (device 302, a FIRST at 2006.62 us dispatched 74 us later, behind CCWs 1 to 5 of an older exchange). The reference model ordered CCW 0 by arrival, because it allowed for at most 64 such exchanges, and refused the legal dispatches.
      - medium
@@ -205,3 +205,27 @@ Specification work
      - medium
      - 32-word queues, sized from the op FIFO and op link of a slice (specification, "Queue and reorder sizes").
      - tb rate_uniform/mix=linkloss/us=1100 in the ci group (failed on 8 words); ``make rate-mix``, link loss, both images
+   * - Out-of-order mix at the rated load with 16 windows of W = 8. A late IU releases up to 8 CCWs of one device, the last leaves the slice 70 clocks after the first and reaches the back-end pins 1.88 to 1.90 us after the release, so two releases that meet on the back-end link miss 2 us whatever the order (1,135 and 1,098 of about 75,000 CCWs over 2 us, max 3.42 and 3.80 us, at 71e7608).
+     - high
+     - 32 windows of W = 4 per slice, so a release is at most 4 CCWs and its last leaves 30 clocks after the first. Credits, credited queue entries and reorder-buffer entries keep their numbers. The window takes command bits 4..0 and data-header bits 27..23, whose RX_ID moves to 22..11 and whose k is taken modulo 2,048 in 10..0 (specification "Information units", "Credits and windows", "Windows and the channel round trip", "Latency").
+     - refmodel default-size and raw data-header tests; model disk-dh-ahead, tape-dh-ahead, fault-dh-modulo; engine-test, slice-test, tb-test; ``make rate-rt`` at 8fde82b, 60 of 60, hot spot of chains of 1 to 8 at 10 us 7.27 M CCWs/s (6.68 M before); rated out-of-order 14 and 18 CCWs over 2 us (max 2.21 and 2.46 us), rated hot spot max 1.08 us, both images (runs/windows-8fde82b.md)
+   * - Review of the 32-window change. Two exchanges of one device released together still give 8 CCWs, and three releases of 4 that meet on the back-end link give 12 records with one start, the eleventh at 0.95 + 10 x 0.108 = 2.03 us. The experiment behind the change ran 16 windows of W = 4 (64 credits a slice) for 2 ms on the disk image only.
+     - high
+     - None in the RTL, because no window size removes these cases. The known issue stays open, and the change is judged by the full-length rated out-of-order rows of both images with 32 windows of W = 4.
+     - rated out-of-order rows at 8fde82b, both images: 14 and 18 of 75,000 over 2 us, each disk miss behind earlier CCWs of its own device (runs/windows-8fde82b.md); README known issue 3 (open)
+   * - Review of the 32-window change. With a 5-bit window the slice's exchange word grows to 129 bits, and the two-part EXCH table stores bits 127..0 only, so the top bit (``open``) would read as zero and every exchange as closed.
+     - medium
+     - The queued count is sized from W (3 bits for at most W credited CCWs and one first or retried command), which keeps the word at 128 bits. The table now stops elaboration when its width does not split into its parts (seen to stop both Verilator lint and read_slang with the 4-bit count).
+     - lint; slice-test; engine-test; tb-test
+   * - Review of the 32-window change. The classifier's one-hot window decodes, its three flags per window, its per-slice row copies and the depth of its LUT-RAM reads double, on the unit with the least timing margin (disk seed 1 has 0.43 ns of engine slack at 71e7608, worst path in ``read_hot``). The proposal's cost line named the reorder buffer's valid bits, which keep their number.
+     - medium
+     - The cost line of the specification is corrected. Out of context the classifier grew from 12,244 to 13,523 LUT4 and LUT RAM, 5,294 to 5,884 FF and 26 to 28 DP16KD, and the disk image went from 96.96 to 92.25 MHz on seed 1, with the window map's read into ``read_hot`` now the worst path, and from 104.80 to 97.86 MHz on seed 2 (``make classifier-ooc`` at 8fde82b against b64d997, runs/windows-8fde82b.md). The full images were not placed and routed with 128 windows, so closing the classifier's timing stays open.
+     - ``make classifier-ooc`` (disk, seeds 1 and 2); README known issues 1 and 5
+   * - Review of the 32-window change. A run limit of W = 4 in the scheduler would give records 5 to 8 of a device a start estimate 40 clocks late, although two releases on one device, or a data header that unblocks a queue holding other exchanges' CCWs, still give 8 records with one start.
+     - low
+     - The scheduler keeps its run limit of 8 as a value of its own rather than W, and its run_length case stays as it was.
+     - tb/engine scheduler run_length; specification "Dispatch"
+   * - Review of the 32-window change. One exchange streams at most W / (T + 1 us), 0.36 M CCWs/s at T = 10 us against 0.73 M with W = 8, so 6 M CCWs/s of long chains on one slice needs 17 open exchanges instead of 9.
+     - low
+     - Stated in the specification's "Windows and the channel round trip". The rated mixes keep 256 exchanges open and are not affected.
+     - specification "Windows and the channel round trip"; ``make rate-rt``, long chains

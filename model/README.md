@@ -76,7 +76,7 @@ An op is five words:
 | 0 | 31..28 | op kind (1 command, 2 data header; other kinds are ignored) |
 | 0 | 27, 26, 25 | first, retry, credited |
 | 0 | 11..0 | RX_ID {slice, slot} |
-| 1 | 31..16, 15..0 | OX_ID, CCW index k (a data header from the direct path carries k modulo 4,096) |
+| 1 | 31..16, 15..0 | OX_ID, CCW index k (a data header from the direct path carries k modulo 2,048) |
 | 2 | 31..16 | device number |
 | 3 | 31..0 | CCW word as in command word 3 (zero in a data header) |
 | 4 | 31..0 | cache buffer index |
@@ -97,7 +97,7 @@ An abort record is accepted only for an exchange that has ended early and has ha
 | Rule | Note |
 |---|---|
 | Credit IUs only for an exchange whose first CCW has CC set, and none after its status | |
-| The window is below 8 and never changes for an exchange | |
+| The window is below the slice's window count (32) and never changes for an exchange | |
 | A window is not given to a second exchange of the slice while its holder still has it | the holder's chain-end command is not yet sent and no ending trigger has been seen |
 | The first L is at least W. Every later L is the previous one plus 1 | after a front link loss only strictly increasing, since credits can be lost in the reset |
 | L - W is at most the number of CCWs delivered | checked when the credit is seen |
@@ -201,7 +201,7 @@ Header lines:
 |---|---|
 | `variant disk` or `variant tape` | required, before any event |
 | `window 4` | credit window W, 4 when absent |
-| `slots 1024`, `park 32`, `windows 8` | exchange slots, park places and credit windows per slice, the specification's values when absent |
+| `slots 1024`, `park 32`, `windows 32` | exchange slots, park places and credit windows per slice, the specification's values when absent |
 | `ackslack 64` | ended exchanges per slice that may still wait for the acknowledgement of their status (see the busy rule) |
 | `watch dispatch`, `watch backend`, `watch delivery` | turn on the checks of the dispatch tap, of the back-end order and of the delivery tap |
 
@@ -294,10 +294,10 @@ A planted fault in the emulated engine, one dispatch taken from the second place
 
 | Run | Result |
 |---|---|
-| Unit tests (build/model/test_model), random runs included | 93 passed, 0 failed |
-| Scenarios | 99 passed, 0 failed (32 expect ok, 67 expect a violation) |
+| Unit tests (build/model/test_model), random runs included | COUNT_UNIT |
+| Scenarios | COUNT_SCN |
 
-These counts are from `make refmodel-test` with the back-end loss rule of the specification, which ends every open exchange, on top of f1ce57b. Its three new bad scenarios (bad_back_loss_queued, bad_back_loss_first, bad_back_loss_abort) were accepted by the model before the change, which failed each of them. Two scenarios of the old rule, back_loss and bad_back_loss_opened, and two unit tests of the record sequence after a loss now open their exchange after the return. Before, with the delivery checks on top of acd4497, there were 93 unit tests and 95 scenarios, and at c5dedad 89 and 83.
+These counts are from `make refmodel-test` with both the back-end loss rule of the specification, which ends every open exchange, and 32 windows of W = 4 with the 5-bit window field. The back-end loss rule brought three new bad scenarios (bad_back_loss_queued, bad_back_loss_first, bad_back_loss_abort), which the model accepted before the change and failed after. Two scenarios of the old rule, back_loss and bad_back_loss_opened, and two unit tests of the record sequence after a loss now open their exchange after the return. The window change brought unit tests that decode a data header given as raw words in the new layout (window 31 in bits 27..23); built against the model of 16 windows and the old layout, they failed, and so did every random run, whose emulated channel already sent the new layout. With the delivery checks on top of acd4497 there were 93 unit tests and 95 scenarios, and at c5dedad 89 and 83.
 
 Each `expect violation` scenario is a bad input for one check and was seen to fail that check. The unit tests add bad inputs for the remaining checks. With the chain-order check removed from a copy of the model, the runner failed bad_chain_order.scn. An empty case list, an unreadable file and a line that does not parse each fail the run.
 
