@@ -294,8 +294,8 @@ A planted fault in the emulated engine, one dispatch taken from the second place
 
 | Run | Result |
 |---|---|
-| Unit tests (build/model/test_model), random runs included | COUNT_UNIT |
-| Scenarios | COUNT_SCN |
+| Unit tests (build/model/test_model), random runs included | 98 passed, 0 failed |
+| Scenarios | 99 passed, 0 failed (32 expect ok, 67 expect a violation) |
 
 These counts are from `make refmodel-test` with both the back-end loss rule of the specification, which ends every open exchange, and 32 windows of W = 4 with the 5-bit window field. The back-end loss rule brought three new bad scenarios (bad_back_loss_queued, bad_back_loss_first, bad_back_loss_abort), which the model accepted before the change and failed after. Two scenarios of the old rule, back_loss and bad_back_loss_opened, and two unit tests of the record sequence after a loss now open their exchange after the return. The window change brought unit tests that decode a data header given as raw words in the new layout (window 31 in bits 27..23); built against the model of 16 windows and the old layout, they failed, and so did every random run, whose emulated channel already sent the new layout. With the delivery checks on top of acd4497 there were 93 unit tests and 95 scenarios, and at c5dedad 89 and 83.
 
