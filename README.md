@@ -47,7 +47,7 @@ Each figure names the run record that holds it and the commit it was made at. `m
 | Sustained rate, 6 M CCWs/s, with a 10 us channel round trip | hot spot 7.27 M (chains of 1 to 8) and 7.43 M (chains up to 256), uniform 9.23 M CCWs/s at full offered load, both images, 0 mismatched counters, with 32 windows of W = 4 (6.68 M, 7.43 M and 9.23 M with 16 of W = 8 at 71e7608) | runs/windows-8fde82b.md, `make rate-rt` at 8fde82b | met in simulation |
 | Rate in every traffic mix at the rated load | uniform, hot device shared, all-write, retry, retry with back-end XOFF and hot spot carry 6 M in both images, every run passing its functional and counter checks; the tape hot spot with 3% retries carries 2.11 M | runs/rate-mixes.md, `make full` at 71e7608 | open for the tape hot spot with retries (known issue 4) |
 | Slice rate, 7.2 M CCWs/s on one device | 7.48 M CCWs/s | `make slice-test`, runs/slice-ooc.md, 4a6b3f2 | met in simulation |
-| Dispatch within 2 us at the rated 6 M CCWs/s | uniform, hot device shared, all-write, retry and hot spot within 1.06 to 1.37 us; out-of-order max 3.42 us disk and 3.80 us tape (1,135 and 1,098 of 75,000 CCWs over 2 us), link loss 51.9 and 63.8 us on CCWs clear of link-down time. With 32 windows of W = 4 (8fde82b): out-of-order max 2.21 and 2.46 us (14 and 18 over 2 us), hot spot max 1.08 us in both images; the other rows not run again | runs/rate-mixes.md, `make full` at 71e7608; runs/windows-8fde82b.md | met for five mixes, open for out-of-order and link loss (known issue 3); above the rated load not met (known issue 2) |
+| Dispatch within 2 us at the rated 6 M CCWs/s | uniform, hot device shared, all-write, retry and hot spot within 1.06 to 1.37 us; out-of-order max 3.42 us disk and 3.80 us tape (1,135 and 1,098 of 75,000 CCWs over 2 us), link loss 51.9 and 63.8 us on CCWs clear of link-down time. With 32 windows of W = 4 (8fde82b): out-of-order max 2.21 and 2.46 us (14 and 18 over 2 us), hot spot max 1.08 us, uniform, all-write and retry within 1.06 to 1.37 us, in both images; hot device shared, retry with XOFF and link loss not run again | runs/rate-mixes.md, `make full` at 71e7608; runs/windows-8fde82b.md | met for five mixes, open for out-of-order and link loss (known issue 3); above the rated load not met (known issue 2) |
 | Link loss detected within 10 us | declared 2.01 to 2.09 us after the forwarded clock stops | `make shell-test`, 7b6b80b | met in simulation |
 | Every clock met, hold too, on the committed seed and one other | every clock met on all four seeds of both images, no hold violation: engine 79.66, 78.43, 79.07 and 77.52 MHz (disk seeds 1 to 4), 79.86, 79.62, 80.20 and 75.69 (tape). Committed seeds disk 4, tape 1; `make flow-full` passes | runs/full-images-71e7608.md, `make full` at 71e7608 | met (known issue 1 on margin) |
 | Shell identical in both routed images | 15,138 shell cells on the same BELs in all eight runs, against the lock committed at 2267758; `make identity-bad` rejects a moved cell | runs/full-images-71e7608.md, `make full` at 71e7608 | met |

@@ -10,7 +10,7 @@ We went to 32 windows of W = 4 per slice (8fde82b), which keeps 128 credited CCW
 
 ## Runs
 
-All runs are seed 1 on the RTL and top-level testbench of 8fde82b. The rated out-of-order and hot-spot rows ran with `TESTS=<those rows> tb/top/run_suite.sh window build/tb 1` and were read by `tb/top/rate_table.py`, and the full-load hot spot and the tape hot spot with retries the same way with two jobs. The 71e7608 figures are those of `make full` at 71e7608 (runs/rate-mixes.md).
+All runs are seed 1 on the RTL and top-level testbench of 8fde82b. The rated out-of-order and hot-spot rows ran with `TESTS=<those rows> tb/top/run_suite.sh window build/tb 1` and were read by `tb/top/rate_table.py`, and the full-load hot spot, the tape hot spot with retries and the rated uniform, all-write and retry rows the same way with two jobs. The 71e7608 figures are those of `make full` at 71e7608 (runs/rate-mixes.md).
 
 | Row | Image | 71e7608, 16 x 8 | 8fde82b, 32 x 4 |
 |---|---|---|---|
@@ -19,6 +19,9 @@ All runs are seed 1 on the RTL and top-level testbench of 8fde82b. The rated out
 | hot spot, rated, 6.1 ms | disk and tape | 5.993 M, 0 of 35,957, p99 1,107 ns, max 1,286 ns | 6.000 M, 0 of 35,999, p99 1,052 ns, max 1,082 ns |
 | hot spot, full load, 6.1 ms | disk and tape | 6.755 M, 6,104 over 2 us, max 4,001 ns | 7.278 M, all 43,666 over 2 us, max 8,445 ns |
 | tape hot spot with retries, rated | tape | 2.105 M, max 1,534 ns | 2.315 M (3.0% retries), max 1,524 ns |
+| uniform, rated, 12.6 ms | disk, tape | 6.000 M, max 1,073 and 1,070 ns | 6.000 M, max 1,066 and 1,080 ns |
+| all-write, rated, 12.6 ms | disk, tape | 6.000 M, max 1,076 and 1,064 ns | 6.000 M, max 1,064 and 1,069 ns |
+| retry, rated, 12.6 ms | disk, tape | 6.209 and 6.214 M, max 1,232 and 1,369 ns | 6.206 and 6.212 M, max 1,186 and 1,365 ns |
 
 Every row passed its functional checks with 0 mismatched counters. The rated out-of-order rows still miss 2 us:
 
@@ -66,5 +69,5 @@ M008 (`flow/mutate.py draw --seed 166 rtl/engine/iu_classifier.sv`, seed 166 bei
 
 - The full images were not synthesized, placed or routed with 128 windows, so engine clock, resources and shell identity are those of 71e7608.
 - The tape image of the classifier out of context, and `make slice-ooc` with the 32-entry window search.
-- The other `make rate-mix` rows, `make netlist-smoke`, coverage and the whole `make mutation` table. `make tb-icarus` passes in both images.
+- The rated hot device shared, retry with XOFF and link-loss rows and the other full-load rows of `make rate-mix`, `make netlist-smoke`, coverage and the whole `make mutation` table. `make tb-icarus` passes in both images, and `make engine-plant` catches all 14 of its plants at 5851eeb.
 - A hot spot of 2-CCW chains (5.8 M CCWs/s by the arithmetic) and a single long chain per device, for which no row exists.
