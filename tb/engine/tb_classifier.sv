@@ -766,7 +766,7 @@ module tb_classifier;
       send(cmd_iu(0, 0, 3, 7, 16'h7C01, {2'd3, 10'(slot_a)}, 3 + 4 * 42, 1'b1, 1'b0, 33), 40);
       idle(20);
       check(count_held == 2, "two commands held");
-      check(dut.u_rob.plant_error({2'd3, 4'd7, 3'd2, 1'b0}, 0, 1), "planted in the reorder buffer");
+      check(dut.u_rob.plant_error({2'd3, WIN_W'(7), 2'(2), 1'b0}, 0, 1), "planted in the reorder buffer");
       send(cmd_iu(0, 0, 1, 7, 16'h7C01, {2'd3, 10'(slot_a)}, 3 + 4 * 42, 1'b1, 1'b0, 11), 40);
       idle(40);
       check(delivered[3].size() == 3, $sformatf("reorder buffer: %0d ops", delivered[3].size()));

@@ -1942,7 +1942,7 @@ module tb_top;
         ox = tb_special(29, 4, -1, 2, 0);
         ecc_wait_credit(ox, 50.0);
         #5000;
-        void'(ecc_plant("rob", ECC_SLICE * 256 + tb_exchange(ox, "window") * 16 + 2 * 2, 5));
+        void'(ecc_plant("rob", ECC_SLICE * 256 + tb_exchange(ox, "window") * 2 * CREDIT_WINDOW + 2 * 2, 5));
         tb_special_release(ox);
       end
       "freelist": begin
@@ -2076,7 +2076,7 @@ module tb_top;
         ox = tb_special(45, 4, -1, 2, 0);
         ecc_wait_credit(ox, 50.0);
         #5000;
-        void'(ecc_plant("rob", ECC_SLICE * 256 + tb_exchange(ox, "window") * 16 + 2 * 2, 0, 1));
+        void'(ecc_plant("rob", ECC_SLICE * 256 + tb_exchange(ox, "window") * 2 * CREDIT_WINDOW + 2 * 2, 0, 1));
         tb_context_exchange(ox, 8'h0A);
         ecc_target = ox;
         tb_special_release(ox);
