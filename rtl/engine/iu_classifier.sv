@@ -105,7 +105,7 @@ module iu_classifier #(
   logic [WINS-1:0]                  next_k_set, next_k_one;
   logic [WINS-1:0]                  win_next_dh;  // next expected IU is the data header of the next CCW
   logic [WINS-1:0][WIN_ENTRIES-1:0] rob_valid;
-  wire  [WINDOW-1:0]                read_flags, cur_flags;  // DH bits of the stored commands
+  wire  [WINDOW-1:0]                read_flags, flags_next;  // DH bits of the stored commands
   logic [WINS-1:0]                  advance_k, toggle_dh, drained, written;
   logic [WINS-1:0]                  here, here_next;  // window events of this clock and the next
   logic [15:0]                      drain_next_k;
@@ -796,10 +796,11 @@ module iu_classifier #(
   // buffer RAM.
   logic [WIN_ENTRIES-1:0] drain_hot;
   logic [WINDOW-1:0]      drain_k_hot, cur_stale;
+  logic                   dh_here, dh_after;   // DH flag at the held CCW and at the one after it
 
   always_comb begin
     for (int p = 0; p < WINDOW; p++) cur_stale[p] = cur_valid[2 * p + 1];
-    drain_has_dh   = (cur_flags & drain_k_hot) != '0;
+    drain_has_dh   = done_valid && done_advance ? dh_after : dh_here;
     drain_stale    = (cur_stale & drain_k_hot) != '0;
     drain_entry_ok = (cur_valid & drain_hot & (drain_first ? '1 : ~cur_tokened)) != '0 && !drain_hold;
     drain_go       = active && drain_entry_ok && drain_room;
@@ -905,8 +906,11 @@ module iu_classifier #(
     if (!active) begin
       drain_hot <= WIN_ENTRIES'(1) << {token_k[K_LOW_W-1:0], token_dh};
     end else if (drain_go) begin
-      if (drain_dh || drain_has_dh) drain_hot <= {drain_hot[WIN_ENTRIES-2:0], drain_hot[WIN_ENTRIES-1]};
-      else drain_hot <= {drain_hot[WIN_ENTRIES-3:0], drain_hot[WIN_ENTRIES-1 -: 2]};
+      for (int p = 0; p < WINDOW; p++) begin
+        drain_hot[2 * p + 1] <= drain_hot[2 * p] && drain_has_dh;
+        drain_hot[2 * p]     <= drain_hot[(2 * p + WIN_ENTRIES - 1) % WIN_ENTRIES] ||
+                                (drain_hot[(2 * p + WIN_ENTRIES - 2) % WIN_ENTRIES] && !drain_has_dh);
+      end
     end
   end
 
@@ -927,16 +931,24 @@ module iu_classifier #(
     if (done_valid && done_toggle) drain_dh = done_dh;
   end
 
-  always_ff @(posedge clk)
+  // The DH flag of the drain's CCW is registered for the held position and for the next one, so that
+  // the forwarded advance only picks between them.
+  logic [WINDOW-1:0] k_hot_next;
+
+  assign k_hot_next = active ? drain_k_hot : WINDOW'(1) << token_k[K_LOW_W-1:0];
+
+  always_ff @(posedge clk) begin
     if (!active) begin
-      drain_k_held     <= token_k;
-      drain_dh_held    <= token_dh;
-      drain_k_hot_held <= WINDOW'(1) << token_k[K_LOW_W-1:0];
+      drain_k_held  <= token_k;
+      drain_dh_held <= token_dh;
     end else begin
-      drain_k_held     <= drain_k;
-      drain_dh_held    <= drain_dh;
-      drain_k_hot_held <= drain_k_hot;
+      drain_k_held  <= drain_k;
+      drain_dh_held <= drain_dh;
     end
+    drain_k_hot_held <= k_hot_next;
+    dh_here  <= (flags_next & k_hot_next) != '0;
+    dh_after <= (flags_next & {k_hot_next[WINDOW-2:0], k_hot_next[WINDOW-1]}) != '0;
+  end
 
   // Whether an entry left its own token is kept in LUT RAM, one bit of every window per RAM, so that a
   // write touches only its own entry. The drain reads the whole row one clock later, like cur_valid.
@@ -1066,8 +1078,13 @@ module iu_classifier #(
   assign dh_bit     = exe_op.ccw_flags[CCWF_DH - 16];
   assign set_mask   = WIN_ENTRIES'(1) << exe_entry;
   assign flag_mask  = exe_entry[0] ? '0 : WINDOW'(1) << exe_entry[K_LOW_W:1];
-  assign clear_mask = (WIN_ENTRIES'(1) << {drain_k[K_LOW_W-1:0], drain_dh}) |
-                      ((!drain_dh && !drain_has_dh) ? WIN_ENTRIES'(1) << {drain_k[K_LOW_W-1:0], 1'b1} : '0);
+
+  // The clear mask is taken from the one-hot drain position, with the DH flag as the last input.
+  always_comb
+    for (int p = 0; p < WINDOW; p++) begin
+      clear_mask[2 * p]     = drain_hot[2 * p];
+      clear_mask[2 * p + 1] = drain_hot[2 * p + 1] || (drain_hot[2 * p] && !drain_has_dh);
+    end
   assign stale_dh   = drain_go && !drain_dh && !drain_has_dh && drain_stale;
 
   always_comb
@@ -1100,14 +1117,11 @@ module iu_classifier #(
   // lookup stage reads it at once and the drain a clock later, like cur_valid.
   for (genvar p = 0; p < WINDOW; p++) begin : g_dh_flag
     logic flag_ram [WINS];
-    logic flag_held;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk)
       if (rob_write && exe_entry == {K_LOW_W'(p), 1'b0}) flag_ram[exe_window] <= dh_bit;
-      flag_held <= flag_ram[next_drain_window];
-    end
     assign read_flags[p] = flag_ram[read_window];
-    assign cur_flags[p]    = flag_held;
+    assign flags_next[p] = flag_ram[next_drain_window];
   end
 
   // The next expected CCW of every window is kept in LUT RAM, which only the drain writes. A window
