@@ -123,12 +123,14 @@ module iu_classifier #(
   logic [WINDOW-1:0]      flag_mask;
 
   // PIPELINE
-  // An IU passes a check stage (slot-table and window-map read, field decode), a lookup stage (table
-  // compare, window from the map), a read stage (window state read), an action stage (order and range
-  // checks) and an execute stage (admission, parking, reorder-buffer write, delivery token). Decisions
-  // are registered between stages to keep each clock to a few levels of logic.
+  // An IU passes a check stage (slot-table and window-map read, field decode), a lookup stage (table and
+  // map words decoded), a pick stage (table compare, window decoded one-hot), a read stage (window state
+  // read), an action stage (order and range checks) and an execute stage (admission, parking,
+  // reorder-buffer write, delivery token). Decisions are registered between stages to keep each clock to
+  // a few levels of logic.
   logic          check_valid, check_move, check_advance;
   logic          lookup_valid, lookup_move, lookup_advance, lookup_first;
+  logic          pick_valid, pick_move, pick_advance;
   logic          read_valid, read_move, read_advance;
   logic          act_valid, act_move, act_advance;
   logic          exe_valid, exe_move, exe_stall;
@@ -138,13 +140,15 @@ module iu_classifier #(
   logic [1:0]    in_slice, check_slice;
 
   assign check_advance  = !lookup_valid || lookup_advance;
-  assign lookup_advance = !read_valid || read_advance;
+  assign lookup_advance = !pick_valid || pick_advance;
+  assign pick_advance   = !read_valid || read_advance;
   assign read_advance   = !act_valid || act_advance;
   assign act_advance    = !exe_valid || !exe_stall;
   assign fr_iu_ready    = init_done && enable && (!check_valid || check_advance);
   assign check_move     = fr_iu_valid && fr_iu_ready;
   assign lookup_move    = check_valid && check_advance;
-  assign read_move      = lookup_valid && lookup_advance;
+  assign pick_move      = lookup_valid && lookup_advance;
+  assign read_move      = pick_valid && pick_advance;
   assign act_move       = read_valid && read_advance;
   assign exe_move      = act_valid && act_advance;
   assign ev_accepted   = check_move;
@@ -153,6 +157,7 @@ module iu_classifier #(
     if (rst) begin
       check_valid  <= 1'b0;
       lookup_valid <= 1'b0;
+      pick_valid   <= 1'b0;
       read_valid   <= 1'b0;
       act_valid    <= 1'b0;
       exe_valid   <= 1'b0;
@@ -161,6 +166,8 @@ module iu_classifier #(
       else if (check_advance) check_valid <= 1'b0;
       if (lookup_move) lookup_valid <= 1'b1;
       else if (lookup_advance) lookup_valid <= 1'b0;
+      if (pick_move) pick_valid <= 1'b1;
+      else if (pick_advance) pick_valid <= 1'b0;
       if (read_move) read_valid <= 1'b1;
       else if (read_advance) read_valid <= 1'b0;
       if (act_move) act_valid <= 1'b1;
@@ -245,10 +252,10 @@ module iu_classifier #(
     logic [31:0] buffer;
   } fields_t;
 
-  fields_t    check_fields, lookup, lookup_out, read_fields, act;
+  fields_t    check_fields, lookup, read_fields, act;
   logic [1:0] lookup_slice, read_slice, act_slice;
-  logic       lookup_found, read_found, act_found;
-  logic [WIN_W-1:0] lookup_local, read_local, act_local;
+  logic       read_found, act_found;
+  logic [WIN_W-1:0] pick_local, read_local, act_local;
   logic       device_match, ox_match;
   logic [8:0] lookup_device, held_device;
   logic [15:0] lookup_ox, held_ox;
@@ -291,7 +298,7 @@ module iu_classifier #(
   // Every event on a window of the IU's slice from the clock of the map read on is collected, and the
   // read stage takes the window from the map as its own only if none has touched it.
   logic [WINDOWS-1:0] here_in, here_check, here_lookup, check_touched, lookup_touched;
-  logic [WINDOWS-1:0] read_touched, read_local_hot, here_read;
+  logic [WINDOWS-1:0] here_pick, pick_touched, read_touched, read_local_hot, here_read;
   logic               read_stale, act_stale;
 
   always_comb
@@ -299,6 +306,7 @@ module iu_classifier #(
       here_in[w]     = here[{in_slice, WIN_W'(w)}];
       here_check[w]  = here[{check_slice, WIN_W'(w)}];
       here_lookup[w] = here[{lookup_slice, WIN_W'(w)}];
+      here_pick[w]   = here[{pick_slice, WIN_W'(w)}];
       here_read[w]   = here[{read_slice, WIN_W'(w)}];
     end
 
@@ -311,6 +319,8 @@ module iu_classifier #(
     end
     if (lookup_move) lookup_touched <= check_touched | here_check;
     else lookup_touched <= lookup_touched | here_lookup;
+    if (pick_move) pick_touched <= lookup_touched | here_lookup;
+    else pick_touched <= pick_touched | here_pick;
   end
 
   // LOOKUP STAGE
@@ -324,21 +334,19 @@ module iu_classifier #(
   logic [WINS-1:0]     done_hot;  // one-hot copy of done_window
   logic [WIN_ENTRIES-1:0]  done_clear;
 
+  // The decoded table and map words are registered in the pick stage, so that neither check decode
+  // meets the compares or the 64 one-hot window flops in one clock.
+  fields_t        pick, pick_out;
+  logic [1:0]     pick_slice;
+  logic [WIN_W:0] pick_map;
+  logic           pick_found;
+  logic [8:0]     pick_device;
+  logic [15:0]    pick_ox;
+
   always_comb begin
     lookup_map    = lookup_first ? map_word[lookup_slice] : held_map;
-    lookup_found  = lookup_map[WIN_W] && !check_collide_held;
-    lookup_local  = lookup_map[WIN_W-1:0];
     lookup_device = lookup_first ? table_device : held_device;
     lookup_ox     = lookup_first ? table_ox : held_ox;
-    device_match  = lookup_device == lookup.device[10:2];
-    ox_match      = lookup_ox == lookup.ox_id;
-
-    // A data header carries neither OX_ID nor device, so its op takes them from the slot table.
-    lookup_out = lookup;
-    if (lookup.is_dh) begin
-      lookup_out.ox_id  = lookup_ox;
-      lookup_out.device = {5'h0, lookup_device, lookup.rx_id[11:10]};
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -352,19 +360,44 @@ module iu_classifier #(
       held_ox     <= table_ox;
       held_map    <= map_word[lookup_slice];
     end
+    if (pick_move) begin
+      pick        <= lookup;
+      pick_slice  <= lookup_slice;
+      pick_map    <= lookup_map;
+      pick_found  <= lookup_map[WIN_W] && !check_collide_held;
+      pick_device <= lookup_device;
+      pick_ox     <= lookup_ox;
+    end
+  end
+
+  // PICK STAGE
+  always_comb begin
+    pick_local   = pick_map[WIN_W-1:0];
+    device_match = pick_device == pick.device[10:2];
+    ox_match     = pick_ox == pick.ox_id;
+
+    // A data header carries neither OX_ID nor device, so its op takes them from the slot table.
+    pick_out = pick;
+    if (pick.is_dh) begin
+      pick_out.ox_id  = pick_ox;
+      pick_out.device = {5'h0, pick_device, pick.rx_id[11:10]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (read_move) begin
-      read_fields       <= lookup_out;
-      read_slice        <= lookup_slice;
-      read_found        <= lookup_found;
-      read_local        <= lookup_local;
-      read_window       <= {lookup_slice, lookup_local};
+      read_fields       <= pick_out;
+      read_slice        <= pick_slice;
+      read_found        <= pick_found;
+      read_local        <= pick_local;
+      read_window       <= {pick_slice, pick_local};
       for (int w = 0; w < WINS; w++)
-        read_hot[w] <= lookup_found && lookup_slice == 2'(w / WINDOWS) && lookup_local == WIN_W'(w % WINDOWS);
-      read_touched      <= lookup_touched | here_lookup;
-      read_local_hot    <= WINDOWS'(1) << lookup_local;
+        read_hot[w] <= pick_found && pick_slice == 2'(w / WINDOWS) && pick_local == WIN_W'(w % WINDOWS);
+      read_touched      <= pick_touched | here_pick;
+      read_local_hot    <= WINDOWS'(1) << pick_local;
       read_device_match <= device_match;
       read_ox_match     <= ox_match;
-      read_device_ok    <= lookup.device < 16'(DEVICES);
+      read_device_ok    <= pick.device < 16'(DEVICES);
     end else begin
       read_touched <= read_touched | here_read;
     end
@@ -378,14 +411,14 @@ module iu_classifier #(
   // the next expected CCW has its own subtraction, and only the result is selected.
 
   always_ff @(posedge clk)
-    if (read_move) read_less_one <= lookup_out.ccw_index - 1'b1;
+    if (read_move) read_less_one <= pick.ccw_index - 1'b1;
 
   // The next-expected flags of the read slice's windows are copied every clock as they will stand in
   // the next one, so the read stage picks its own from 16 registers instead of 64 spread flip-flops.
   // Both slices' rows are selected ahead, which keeps read_move at the last gate.
   logic [WINS-1:0]    set_next, one_next;
   logic [WINDOWS-1:0] read_set_row, read_one_row;   // one_row only where the flag is set
-  logic [WINDOWS-1:0] lookup_set_next, lookup_one_next, read_set_next, read_one_next;
+  logic [WINDOWS-1:0] pick_set_next, pick_one_next, read_set_next, read_one_next;
   logic               read_done, read_sel_set, read_sel_one;
   logic [15:0]        read_done_ahead, read_ram_ahead;
 
@@ -397,15 +430,15 @@ module iu_classifier #(
 
   always_comb
     for (int l = 0; l < WINDOWS; l++) begin
-      lookup_set_next[l] = set_next[{lookup_slice, WIN_W'(l)}];
-      lookup_one_next[l] = set_next[{lookup_slice, WIN_W'(l)}] && one_next[{lookup_slice, WIN_W'(l)}];
+      pick_set_next[l] = set_next[{pick_slice, WIN_W'(l)}];
+      pick_one_next[l] = set_next[{pick_slice, WIN_W'(l)}] && one_next[{pick_slice, WIN_W'(l)}];
       read_set_next[l]   = set_next[{read_slice, WIN_W'(l)}];
       read_one_next[l]   = set_next[{read_slice, WIN_W'(l)}] && one_next[{read_slice, WIN_W'(l)}];
     end
 
   always_ff @(posedge clk) begin
-    read_set_row <= read_move ? lookup_set_next : read_set_next;
-    read_one_row <= read_move ? lookup_one_next : read_one_next;
+    read_set_row <= read_move ? pick_set_next : read_set_next;
+    read_one_row <= read_move ? pick_one_next : read_one_next;
   end
 
   assign done_here = done_valid && read_found && done_window == read_window;
@@ -686,8 +719,9 @@ module iu_classifier #(
   // its drain delivers nothing once the window's slot differs, because the new owner's entries leave
   // tokens of their own. The old slot cannot take the window back meanwhile, because an exchange is
   // given one window at most and its slot is freed only after its IUs have passed.
-  logic [WIN_ID_W:0]   token_in, token, queue_token;   // {window token, window}
-  logic [SLOT_W-1:0]   token_slot, queue_slot, drain_owner;  // slot that held the window when the token was made
+  logic [WIN_ID_W:0]   token_in, token, queue_token, arriving_token;   // {window token, window}
+  logic [SLOT_W-1:0]   token_slot, queue_slot, arriving_slot, drain_owner;  // slot that held the window when the token was made
+  logic [K_LOW_W:0]    token_entry, queue_entry, arriving_entry;  // the token's own entry, where its drain starts
   logic                queue_valid, queue_pop;
   logic        token_valid, token_pop, direct_valid, direct_pop;
   logic [1:0]  direct_slice;
@@ -715,6 +749,8 @@ module iu_classifier #(
   logic                      token_push, direct_push;
   logic [WIN_ID_W:0]         token_held;
   logic [SLOT_W-1:0]         token_slot_held;
+  logic [K_LOW_W:0]          token_entry_held;
+  logic                      token_bypass, token_load;
   logic [1:0]                direct_slice_held;
   slice_op_t                 direct_held;
 
@@ -734,14 +770,15 @@ module iu_classifier #(
     end
     token_held        <= token_in;
     token_slot_held   <= exe_op.slot;
+    token_entry_held  <= exe_entry;
     direct_slice_held <= exe_slice;
     direct_held       <= exe_out;
   end
 
-  eng_fifo #(.DEPTH(64), .WIDTH(SLOT_W + WIN_ID_W + 1), .ECC(1'b0)) u_tokens (
+  eng_fifo #(.DEPTH(64), .WIDTH(SLOT_W + K_LOW_W + WIN_ID_W + 2), .ECC(1'b0)) u_tokens (
     .clk, .rst,
-    .push (token_push), .push_data({token_slot_held, token_held}), .full(),
-    .pop (queue_pop), .valid(queue_valid), .data({queue_slot, queue_token}),
+    .push (token_push && !token_bypass), .push_data({token_slot_held, token_entry_held, token_held}), .full(),
+    .pop (queue_pop), .valid(queue_valid), .data({queue_slot, queue_entry, queue_token}),
     .count (token_count), .corrected(), .uncorrectable()
   );
 
@@ -769,25 +806,26 @@ module iu_classifier #(
   assign next_drain_hot    = active ? drain_window_hot : token_hot;
 
   // The head token waits in a register with its window decoded one-hot, so that the window rows are
-  // read by and-or. A window token also waits one clock at the head for its next expected CCW to be
-  // registered, which adds two clocks between tokens only when the queue runs empty.
-  logic token_fresh;
-
-  assign queue_pop = queue_valid && (!token_valid || token_pop);
+  // read by and-or. A token that finds the queue empty goes straight to the head.
+  assign queue_pop      = queue_valid && (!token_valid || token_pop);
+  assign token_bypass   = token_push && token_count == '0 && (!token_valid || token_pop);
+  assign token_load     = queue_pop || token_bypass;
+  assign arriving_token = queue_valid ? queue_token : token_held;
+  assign arriving_slot  = queue_valid ? queue_slot : token_slot_held;
+  assign arriving_entry = queue_valid ? queue_entry : token_entry_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       token_valid <= 1'b0;
-      token_fresh <= 1'b0;
     end else begin
-      if (queue_pop) token_valid <= 1'b1;
+      if (token_load) token_valid <= 1'b1;
       else if (token_pop) token_valid <= 1'b0;
-      token_fresh <= queue_pop;
     end
-    if (queue_pop) begin
-      token      <= queue_token;
-      token_slot <= queue_slot;
-      for (int w = 0; w < WINS; w++) token_hot[w] <= queue_token[WIN_ID_W-1:0] == WIN_ID_W'(w);
+    if (token_load) begin
+      token       <= arriving_token;
+      token_slot  <= arriving_slot;
+      token_entry <= arriving_entry;
+      for (int w = 0; w < WINS; w++) token_hot[w] <= arriving_token[WIN_ID_W-1:0] == WIN_ID_W'(w);
     end
   end
 
@@ -808,7 +846,7 @@ module iu_classifier #(
                      drain_room;
     pipe_busy      = drain_read_valid || drain_out_valid || drain_bus_valid;
     direct_wait    = !active && token_valid && !token[WIN_ID_W] && direct_valid;
-    drain_start    = !active && token_valid && token[WIN_ID_W] && !token_fresh;
+    drain_start    = !active && token_valid && token[WIN_ID_W];
     token_pop      = drain_start || direct_go;
     direct_pop     = direct_go;
   end
@@ -826,7 +864,8 @@ module iu_classifier #(
   // DRAIN WINDOW
   logic [WIN_ENTRIES-1:0] next_row_valid;
   logic [15:0]            token_next_k;
-  logic                   token_next_dh;
+  logic [WIN_ID_W-1:0]    head_window;   // the head token's window and slot in the next clock
+  logic [SLOT_W-1:0]      head_slot;
   logic [9:0]             drain_slot;
   logic [3:0][9:0]        window_slot;
   logic [3:0]             token_moved;
@@ -839,19 +878,17 @@ module iu_classifier #(
     always_ff @(posedge clk)
       if (win_event[s]) slot_ram[win_event_window[s]] <= win_event_slot[s];
     assign window_slot[s] = slot_ram[drain_window[WIN_W-1:0]];
-    assign token_moved[s] = slot_ram[token[WIN_W-1:0]] != token_slot;
+    assign token_moved[s] = slot_ram[head_window[WIN_W-1:0]] != head_slot;
   end
+
+  assign head_window = token_load ? arriving_token[WIN_ID_W-1:0] : token[WIN_ID_W-1:0];
+  assign head_slot   = token_load ? arriving_slot : token_slot;
 
   always_comb begin
     next_row_valid   = '0;
-    token_next_dh    = 1'b0;
     drain_slot       = window_slot[drain_window[WIN_ID_W-1 -: 2]];
-    for (int w = 0; w < WINS; w++) begin
-      if (next_drain_hot[w]) begin
-        next_row_valid   |= rob_valid[w];
-      end
-      if (token_hot[w]) token_next_dh |= win_next_dh[w];
-    end
+    for (int w = 0; w < WINS; w++)
+      if (next_drain_hot[w]) next_row_valid |= rob_valid[w];
     if ((token_local_hot & token_set_row) != '0) token_next_k = 16'((token_local_hot & token_one_row) != '0);
     else token_next_k = next_k_ram[token[WIN_ID_W-1:0]];
   end
@@ -859,27 +896,25 @@ module iu_classifier #(
   // The head token's flags are picked from copies of its slice's flags, like the read stage's.
   logic [1:0] token_row_slice;
 
-  assign token_row_slice = queue_pop ? queue_token[WIN_ID_W-1 -: 2] : token[WIN_ID_W-1 -: 2];
+  assign token_row_slice = head_window[WIN_ID_W-1 -: 2];
 
   always_ff @(posedge clk) begin
-    if (queue_pop) token_local_hot <= WINDOWS'(1) << queue_token[WIN_W-1:0];
+    if (token_load) token_local_hot <= WINDOWS'(1) << arriving_token[WIN_W-1:0];
     for (int l = 0; l < WINDOWS; l++) begin
       token_set_row[l] <= set_next[{token_row_slice, WIN_W'(l)}];
       token_one_row[l] <= set_next[{token_row_slice, WIN_W'(l)}] && one_next[{token_row_slice, WIN_W'(l)}];
     end
   end
 
-  // The head token's next expected CCW is registered with the drain's update of this clock applied, so
-  // that the drain starts from registers.
+  // A window token's drain starts at the token's own entry, which is then the window's next expected
+  // one, because the drains of one window run in token order and each stops only at an entry with a
+  // token of its own. The full CCW number of that entry is taken from the window state with the
+  // drain's update of this clock applied, and is needed only from the drain's first clock.
   logic [15:0] token_k;
-  logic        token_dh, token_done;
+  logic        token_done;
 
   assign token_done = done_valid && (token_hot & done_hot) != '0;
-
-  always_ff @(posedge clk) begin
-    token_k  <= token_done && done_advance ? done_k : token_next_k;
-    token_dh <= token_done && done_toggle ? done_dh : token_next_dh;
-  end
+  assign token_k    = token_done && done_advance ? done_k : token_next_k;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -900,11 +935,11 @@ module iu_classifier #(
     cur_valid      <= next_row_valid;
     written_before <= rob_write && exe_window == next_drain_window;
     drain_hold     <= ((here_next | here) & next_drain_hot) != '0 || (active ? drain_lost : token_lost);
-    token_lost     <= token_moved[token[WIN_ID_W-1 -: 2]];
+    token_lost     <= token_moved[head_window[WIN_ID_W-1 -: 2]];
     drain_lost     <= active ? drain_slot != drain_owner : token_lost;
     drain_room     <= op_room2[next_drain_window[WIN_ID_W-1 -: 2]];
     if (!active) begin
-      drain_hot <= WIN_ENTRIES'(1) << {token_k[K_LOW_W-1:0], token_dh};
+      drain_hot <= WIN_ENTRIES'(1) << token_entry;
     end else if (drain_go) begin
       for (int p = 0; p < WINDOW; p++) begin
         drain_hot[2 * p + 1] <= drain_hot[2 * p] && drain_has_dh;
@@ -935,12 +970,12 @@ module iu_classifier #(
   // the forwarded advance only picks between them.
   logic [WINDOW-1:0] k_hot_next;
 
-  assign k_hot_next = active ? drain_k_hot : WINDOW'(1) << token_k[K_LOW_W-1:0];
+  assign k_hot_next = active ? drain_k_hot : WINDOW'(1) << token_entry[K_LOW_W:1];
 
   always_ff @(posedge clk) begin
     if (!active) begin
       drain_k_held  <= token_k;
-      drain_dh_held <= token_dh;
+      drain_dh_held <= token_entry[0];
     end else begin
       drain_k_held  <= drain_k;
       drain_dh_held <= drain_dh;
@@ -1276,7 +1311,7 @@ module iu_classifier #(
 
   always_ff @(posedge clk) op_room <= op_room_next;
 
-  assign quiet = !check_valid && !lookup_valid && !read_valid && !act_valid && !exe_valid && !token_push && token_count == '0 && !token_valid &&
+  assign quiet = !check_valid && !lookup_valid && !pick_valid && !read_valid && !act_valid && !exe_valid && !token_push && token_count == '0 && !token_valid &&
                  !active && !pipe_busy && op_push_held == '0;
 
   // PASSED IUS

@@ -58,10 +58,16 @@ module tb_classifier;
   slice_event_t statuses [$];
   int           count_header_drop, count_order_drop, count_held, count_parked, count_busy, count_admitted;
   int           count_accepted;
+  longint       cycle, accepted_cycle, delivered_cycle [4][$];
 
   always @(posedge clk) begin
+    cycle++;
+    if (fr_iu_valid && fr_iu_ready) accepted_cycle = cycle;
     for (int s = 0; s < 4; s++)
-      if (op_valid[s] && op_ready[s]) delivered[s].push_back(op[s]);
+      if (op_valid[s] && op_ready[s]) begin
+        delivered[s].push_back(op[s]);
+        delivered_cycle[s].push_back(cycle);
+      end
     if (status_valid) statuses.push_back(status_event);
     count_header_drop += int'(ev_header_drop);
     count_order_drop  += int'(ev_order_drop);
@@ -152,7 +158,10 @@ module tb_classifier;
     if (errors == 0) begin passed++; $display("CASE %s PASS", name); end
     else begin failed++; $display("CASE %s FAIL (%0d mismatches)", name, errors); end
     errors = 0;
-    for (int s = 0; s < 4; s++) delivered[s].delete();
+    for (int s = 0; s < 4; s++) begin
+      delivered[s].delete();
+      delivered_cycle[s].delete();
+    end
     statuses.delete();
     count_header_drop = 0; count_order_drop = 0; count_held = 0;
     count_parked = 0; count_busy = 0; count_admitted = 0;
@@ -167,6 +176,16 @@ module tb_classifier;
     idle(30);
     if (delivered[s].size() == earlier + 1) slot = delivered[s][earlier].slot;
     else slot = -1;
+  endtask
+
+  // Clocks from the IU's acceptance to op number index of slice s at the op output.
+  task automatic timed_send(logic [319:0] data, int bytes, int s, int index, output int clocks);
+    longint start;
+    send(data, bytes);
+    start = accepted_cycle;
+    for (int i = 0; i < 200 && delivered[s].size() <= index; i++) @(posedge clk);
+    #1;
+    clocks = delivered[s].size() > index ? int'(delivered_cycle[s][index] - start) : -1;
   endtask
 
   // CASES
@@ -196,7 +215,8 @@ module tb_classifier;
 
     // Fill slice 1, then park two exchanges, free slots and watch them resume in order
     for (int i = 0; i < 1022; i++) send(cmd_iu(1, 0, 0, 0, i, 16'hFFFF, 1, 1'b1, 1'b0, i), 40);
-    idle(40);
+    for (int i = 0; i < 200 && !dut.quiet; i++) idle(1);
+    idle(10);
     for (int i = 0; i < delivered[1].size(); i++) slots_seen[delivered[1][i].slot] = 1;
     check(delivered[1].size() == 1022 && slots_seen.size() == 1022, $sformatf("slice 1 filled, %0d ops", delivered[1].size()));
     finish_case("admission_fill_slice");
@@ -494,13 +514,13 @@ module tb_classifier;
           send(cmd_iu(0, 0, k, owner_window[i], owner_ox[i], {2'(owner_slice[i]), 10'(owner_slot[i])},
                       owner_device[i], 1'b1, 1'b0, 16'h6000 + 16 * i + k), 40);
           fillers++;
-          idle(8);
+          idle(12);
         end
       check(dut.token_full, $sformatf("token queue not full after %0d in-order commands", fillers));
 
       // Command 3 of the window under test waits for 1 and 2, so it is held, not in order
       send(cmd_iu(0, 0, 3, 5, 16'h5A01, {2'd2, 10'(stale_slot)}, 10, 1'b1, 1'b0, 32'h0BAD_0003), 40);
-      idle(6);
+      for (int i = 0; i < 20 && !(dut.exe_valid && dut.exe_op.buffer == 32'h0BAD_0003); i++) idle(1);
       check(dut.exe_valid && dut.exe_stall && dut.exe_op.buffer == 32'h0BAD_0003, "held command stalled in the execute stage");
 
       // Release the window, give it to the other exchange, and keep the stall well past two clocks
@@ -692,6 +712,52 @@ module tb_classifier;
             $sformatf("passed %0d of %0d accepted IUs", 16'(dut.passed - passed_before), count_accepted - accepted_before));
     end
     finish_case("stopped_drain_window_reassigned");
+
+    // Clocks through the classifier for each kind of IU, each sent into an idle pipeline
+    begin
+      int slot_p, slot_q, first_clocks, next_clocks, late_clocks, held_clocks, dh_clocks, direct_dh_clocks, retry_clocks;
+      for (int s = 0; s < 4; s++) begin
+        delivered[s].delete();
+        delivered_cycle[s].delete();
+      end
+      idle(10);
+      timed_send(cmd_iu(1, 0, 0, 0, 16'h9001, 16'hFFFF, 1600, 1'b1, 1'b0, 32'h7000_0000), 40, 0, 0, first_clocks);
+      slot_p = delivered[0].size() > 0 ? int'(delivered[0][0].slot) : 0;
+      window(0, 1'b1, 13, slot_p);
+      idle(20);
+      timed_send(cmd_iu(0, 0, 1, 13, 16'h9001, {2'd0, 10'(slot_p)}, 1600, 1'b1, 1'b0, 32'h7000_0001), 40, 0, 1, next_clocks);
+      idle(20);
+      send(cmd_iu(0, 0, 3, 13, 16'h9001, {2'd0, 10'(slot_p)}, 1600, 1'b1, 1'b0, 32'h7000_0003), 40);
+      idle(20);
+      timed_send(cmd_iu(0, 0, 2, 13, 16'h9001, {2'd0, 10'(slot_p)}, 1600, 1'b1, 1'b0, 32'h7000_0002), 40, 0, 3, held_clocks);
+      late_clocks = delivered[0].size() > 2 ? int'(delivered_cycle[0][2] - accepted_cycle) : -1;
+      idle(20);
+      send(cmd_iu(0, 0, 4, 13, 16'h9001, {2'd0, 10'(slot_p)}, 1600, 1'b1, 1'b1, 32'h7000_0004), 40);
+      idle(20);
+      timed_send(dh_iu(13, {2'd0, 10'(slot_p)}, 4, 32'h7000_0D04), 8, 0, 5, dh_clocks);
+      idle(20);
+      timed_send(cmd_iu(0, 1, 2, 0, 16'h9001, {2'd0, 10'(slot_p)}, 1600, 1'b1, 1'b0, 32'h7000_0E02), 40, 0, 6, retry_clocks);
+      idle(20);
+      send(cmd_iu(1, 0, 0, 0, 16'h9002, 16'hFFFF, 1604, 1'b1, 1'b1, 32'h7100_0000), 40);
+      idle(30);
+      slot_q = delivered[0].size() > 7 ? int'(delivered[0][7].slot) : 0;
+      timed_send(dh_iu(0, {2'd0, 10'(slot_q)}, 0, 32'h7100_0D00), 8, 0, 8, direct_dh_clocks);
+      idle(20);
+      $display("  clocks: first %0d, in order %0d, late %0d, held behind it %0d, data header %0d, retry %0d, windowless data header %0d",
+               first_clocks, next_clocks, late_clocks, held_clocks, dh_clocks, retry_clocks, direct_dh_clocks);
+      check(first_clocks >= 0 && first_clocks <= 13 && retry_clocks >= 0 && retry_clocks <= 13 &&
+            direct_dh_clocks >= 0 && direct_dh_clocks <= 13, "direct ops within 13 clocks");
+      check(next_clocks >= 0 && next_clocks <= 15 && late_clocks >= 0 && late_clocks <= 15 && dh_clocks >= 0 &&
+            dh_clocks <= 15, "in-order credited IUs within 15 clocks");
+      check(held_clocks >= 0 && held_clocks <= 16, "held IU within 16 clocks of its release");
+      check(delivered[0].size() == 9, $sformatf("%0d ops in slice 0, expected 9", delivered[0].size()));
+      if (delivered[0].size() == 9) begin
+        check(delivered[0][1].ccw_index == 1 && delivered[0][2].ccw_index == 2 && delivered[0][3].ccw_index == 3 &&
+              delivered[0][4].ccw_index == 4 && delivered[0][5].kind == OP_DATAHDR && delivered[0][6].retry &&
+              delivered[0][8].kind == OP_DATAHDR && !delivered[0][8].credited, "op order and kinds");
+      end
+    end
+    finish_case("delivery_clocks");
 
     @(negedge clk) back_up = 1'b0;
     idle(30);
