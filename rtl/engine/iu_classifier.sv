@@ -216,7 +216,7 @@ module iu_classifier #(
   // word is cleared with the free lists after reset. An event on the IU's slot in the clock of the read
   // may return a wrong word from the block RAM, so such a read counts as not found.
   logic [3:0][WIN_W:0]  map_word;          // {window held, window}
-  logic [WIN_W:0]       lookup_map, held_map;
+  logic [WIN_W:0]       lookup_map, held_map, pick_map;
   logic [3:0]           map_fix, map_fail;
   logic                 in_collide, check_collide, check_collide_held;
 
@@ -252,13 +252,13 @@ module iu_classifier #(
     logic [31:0] buffer;
   } fields_t;
 
-  fields_t    check_fields, lookup, read_fields, act;
-  logic [1:0] lookup_slice, read_slice, act_slice;
-  logic       read_found, act_found;
+  fields_t    check_fields, lookup, pick, pick_out, read_fields, act;
+  logic [1:0] lookup_slice, pick_slice, read_slice, act_slice;
+  logic       pick_found, read_found, act_found;
   logic [WIN_W-1:0] pick_local, read_local, act_local;
   logic       device_match, ox_match;
-  logic [8:0] lookup_device, held_device;
-  logic [15:0] lookup_ox, held_ox;
+  logic [8:0] lookup_device, held_device, pick_device;
+  logic [15:0] lookup_ox, held_ox, pick_ox;
   logic       read_device_match, read_ox_match, read_device_ok;
   logic       act_device_match, act_ox_match, act_device_ok;
   logic [WIN_ENTRIES-1:0] act_entry_hot;
@@ -336,13 +336,6 @@ module iu_classifier #(
 
   // The decoded table and map words are registered in the pick stage, so that neither check decode
   // meets the compares or the 64 one-hot window flops in one clock.
-  fields_t        pick, pick_out;
-  logic [1:0]     pick_slice;
-  logic [WIN_W:0] pick_map;
-  logic           pick_found;
-  logic [8:0]     pick_device;
-  logic [15:0]    pick_ox;
-
   always_comb begin
     lookup_map    = lookup_first ? map_word[lookup_slice] : held_map;
     lookup_device = lookup_first ? table_device : held_device;
