@@ -857,11 +857,9 @@ module iu_classifier #(
   // DRAIN WINDOW
   logic [WIN_ENTRIES-1:0] next_row_valid;
   logic [15:0]            token_next_k;
-  logic [WIN_ID_W-1:0]    head_window;   // the head token's window and slot in the next clock
-  logic [SLOT_W-1:0]      head_slot;
   logic [9:0]             drain_slot;
   logic [3:0][9:0]        window_slot;
-  logic [3:0]             token_moved;
+  logic [3:0]             token_moved, arriving_moved;
   logic [WINDOWS-1:0]     token_local_hot, token_set_row, token_one_row;
 
   // The slot of every window is kept in LUT RAM for the drain, one RAM a slice, written at each event.
@@ -871,11 +869,9 @@ module iu_classifier #(
     always_ff @(posedge clk)
       if (win_event[s]) slot_ram[win_event_window[s]] <= win_event_slot[s];
     assign window_slot[s] = slot_ram[drain_window[WIN_W-1:0]];
-    assign token_moved[s] = slot_ram[head_window[WIN_W-1:0]] != head_slot;
+    assign token_moved[s]    = slot_ram[token[WIN_W-1:0]] != token_slot;
+    assign arriving_moved[s] = slot_ram[arriving_token[WIN_W-1:0]] != arriving_slot;
   end
-
-  assign head_window = token_load ? arriving_token[WIN_ID_W-1:0] : token[WIN_ID_W-1:0];
-  assign head_slot   = token_load ? arriving_slot : token_slot;
 
   always_comb begin
     next_row_valid   = '0;
@@ -886,33 +882,38 @@ module iu_classifier #(
     else token_next_k = next_k_ram[token[WIN_ID_W-1:0]];
   end
 
-  // The head token's flags are picked from copies of its slice's flags, like the read stage's.
-  logic [1:0] token_row_slice;
+  // The head token's flags are picked from copies of its slice's flags, like the read stage's. The rows
+  // of the current and the arriving head are selected ahead, which keeps token_load at the last gate.
+  logic [1:0] token_row_slice, arriving_row_slice;
 
-  assign token_row_slice = head_window[WIN_ID_W-1 -: 2];
+  assign token_row_slice    = token[WIN_ID_W-1 -: 2];
+  assign arriving_row_slice = arriving_token[WIN_ID_W-1 -: 2];
 
   always_ff @(posedge clk) begin
     if (token_load) token_local_hot <= WINDOWS'(1) << arriving_token[WIN_W-1:0];
     for (int l = 0; l < WINDOWS; l++) begin
-      token_set_row[l] <= set_next[{token_row_slice, WIN_W'(l)}];
-      token_one_row[l] <= set_next[{token_row_slice, WIN_W'(l)}] && one_next[{token_row_slice, WIN_W'(l)}];
+      token_set_row[l] <= token_load ? set_next[{arriving_row_slice, WIN_W'(l)}] : set_next[{token_row_slice, WIN_W'(l)}];
+      token_one_row[l] <= token_load ? set_next[{arriving_row_slice, WIN_W'(l)}] && one_next[{arriving_row_slice, WIN_W'(l)}]
+                                     : set_next[{token_row_slice, WIN_W'(l)}] && one_next[{token_row_slice, WIN_W'(l)}];
     end
   end
 
   // A window token's drain starts at the token's own entry, which is then the window's next expected
   // one, because the drains of one window run in token order and each stops only at an entry with a
-  // token of its own. The full CCW number of that entry is taken from the window state with the
-  // drain's update of this clock applied, and is needed only from the drain's first clock.
+  // token of its own. The full CCW number of that entry is registered from the window state, with the
+  // drain's update of this clock applied, and the drain takes it in the clock after it starts.
   logic [15:0] token_k;
-  logic        token_done;
+  logic        token_done, drain_new;
 
   assign token_done = done_valid && (token_hot & done_hot) != '0;
-  assign token_k    = token_done && done_advance ? done_k : token_next_k;
 
   always_ff @(posedge clk) begin
+    token_k <= token_done && done_advance ? done_k : token_next_k;
     if (rst) begin
-      active <= 1'b0;
+      active    <= 1'b0;
+      drain_new <= 1'b0;
     end else begin
+      drain_new <= drain_start;
       if (drain_start) begin
         active       <= 1'b1;
         drain_first  <= 1'b1;
@@ -928,7 +929,7 @@ module iu_classifier #(
     cur_valid      <= next_row_valid;
     written_before <= rob_write && exe_window == next_drain_window;
     drain_hold     <= ((here_next | here) & next_drain_hot) != '0 || (active ? drain_lost : token_lost);
-    token_lost     <= token_moved[head_window[WIN_ID_W-1 -: 2]];
+    token_lost     <= token_load ? arriving_moved[arriving_token[WIN_ID_W-1 -: 2]] : token_moved[token[WIN_ID_W-1 -: 2]];
     drain_lost     <= active ? drain_slot != drain_owner : token_lost;
     drain_room     <= op_room2[next_drain_window[WIN_ID_W-1 -: 2]];
     if (!active) begin
@@ -949,7 +950,7 @@ module iu_classifier #(
   logic              drain_dh_held;
 
   always_comb begin
-    drain_k     = drain_k_held;
+    drain_k     = drain_new ? token_k : drain_k_held;
     drain_k_hot = drain_k_hot_held;
     drain_dh    = drain_dh_held;
     if (done_valid && done_advance) begin
@@ -967,7 +968,6 @@ module iu_classifier #(
 
   always_ff @(posedge clk) begin
     if (!active) begin
-      drain_k_held  <= token_k;
       drain_dh_held <= token_entry[0];
     end else begin
       drain_k_held  <= drain_k;
@@ -989,16 +989,24 @@ module iu_classifier #(
     );
   end
 
+  // Until a drain starts, the RAM reads the head token's own entry, where that drain will start.
+  logic [WIN_ID_W+K_LOW_W:0] rob_read_address;
+  logic                      drain_preread;   // the RAM has read the drain position since the clock before
+
+  assign rob_read_address = active ? {drain_window, drain_k[K_LOW_W-1:0], drain_dh} : {token[WIN_ID_W-1:0], token_entry};
+
   eng_ram #(.DEPTH(ROB_ENTRIES), .WIDTH($bits(rob_entry_t)), .ECC(1'b1), .PIPELINED(1'b1)) u_rob (
     .clk,
     .write (rob_write), .write_address({exe_window, exe_entry}),
     .write_data ({exe_op.ox_id, exe_op.device, exe_op.command, exe_op.ccw_flags, exe_op.count, exe_op.buffer}),
-    .read (1'b1), .read_address({drain_window, drain_k[K_LOW_W-1:0], drain_dh}), .read_data(drain_entry),
+    .read (1'b1), .read_address(rob_read_address), .read_data(drain_entry),
     .corrected (rob_fix), .uncorrectable(rob_fail)
   );
 
   // The entry leaves the pipelined buffer RAM two clocks after its read and is registered once more after
-  // the check bits are decoded. The RAM reads the drain position in every clock, so only the ECC flags of
+  // the check bits are decoded. An entry taken while the RAM has read its position since the clock
+  // before skips the read stage, which is the case for the first entry of every drain and for an entry
+  // that waited. The RAM reads the drain position in every clock, so only the ECC flags of
   // a drained entry count.
   logic        drain_read_dh;
   logic [1:0]  drain_read_slice;
@@ -1009,20 +1017,30 @@ module iu_classifier #(
     if (rst) begin
       drain_read_valid <= 1'b0;
       drain_out_valid  <= 1'b0;
+      drain_preread    <= 1'b0;
     end else begin
-      drain_read_valid <= drain_go;
-      drain_out_valid  <= drain_read_valid;
+      drain_read_valid <= drain_go && !drain_preread;
+      drain_out_valid  <= drain_read_valid || (drain_go && drain_preread);
+      drain_preread    <= active ? !drain_go : drain_start;
     end
     drain_read_first <= drain_first;
-    drain_out_first  <= drain_read_first;
     drain_read_slice <= drain_window[WIN_ID_W-1 -: 2];
     drain_read_slot  <= drain_slot;
     drain_read_k     <= drain_k;
     drain_read_dh    <= drain_dh;
-    drain_out_slice  <= drain_read_slice;
-    drain_out_slot   <= drain_read_slot;
-    drain_out_k      <= drain_read_k;
-    drain_out_dh     <= drain_read_dh;
+    if (drain_read_valid) begin
+      drain_out_first <= drain_read_first;
+      drain_out_slice <= drain_read_slice;
+      drain_out_slot  <= drain_read_slot;
+      drain_out_k     <= drain_read_k;
+      drain_out_dh    <= drain_read_dh;
+    end else begin
+      drain_out_first <= drain_first;
+      drain_out_slice <= drain_window[WIN_ID_W-1 -: 2];
+      drain_out_slot  <= drain_slot;
+      drain_out_k     <= drain_k;
+      drain_out_dh    <= drain_dh;
+    end
   end
 
   always_comb begin
@@ -1164,8 +1182,8 @@ module iu_classifier #(
   // table, and this keeps the admission decision off the bus.
   logic [3:0]      op_push, op_push_held, resume_go;
   slice_op_t       bus_op_held;
-  logic            resume_any, side_any, bus_valid;
-  logic [1:0]      resume_slice, bus_slice;
+  logic            resume_any;
+  logic [1:0]      resume_slice;
   slice_op_t       bus_op, resume_op;
   logic [3:0][OP_COUNT_W-1:0] op_count;
 
@@ -1175,7 +1193,7 @@ module iu_classifier #(
   // even if that op waits for room, which keeps the direct decision off the free-list pop.
   // A parked exchange of a slice waits while any direct op of that slice is queued, because a first IU
   // admitted ahead of it waits there for its token and must reach the slice first.
-  logic [3:0] resume_want, side_want, resume_first, side_first, plan_resume, plan_side, plan_any;
+  logic [3:0] resume_want, side_want, resume_first, side_first, plan_resume, plan_side;
   logic       bus_free, resume_pick;
   logic [3:0][4:0] direct_queued;   // direct ops of each slice between the execute stage and the op bus
 
@@ -1204,22 +1222,15 @@ module iu_classifier #(
     end
 
   always_comb begin
-    plan_any     = plan_resume | plan_side;
     resume_slice = {plan_resume[3] | plan_resume[2], plan_resume[3] | plan_resume[1]};
     bus_free     = !drain_bus_valid && !direct_go;
     resume_go    = !drain_bus_valid && !direct_wait && resume_pick ? plan_resume & resume_want : 4'h0;
     side_ready   = bus_free && !resume_pick ? plan_side & side_want : 4'h0;
     resume_any   = resume_go != '0;
-    side_any     = side_ready != '0;
 
     resume_op       = park_head_op[resume_slice];
     resume_op.slot  = free_out[resume_slice];
     resume_op.first = 1'b1;
-
-    if (drain_bus_valid) bus_slice = drain_bus_slice;
-    else if (direct_go) bus_slice = direct_slice;
-    else bus_slice = {plan_any[3] | plan_any[2], plan_any[3] | plan_any[1]};
-    bus_valid = drain_bus_valid || direct_go || resume_any || side_any;
 
     // Data are selected by and-or with one-hot selects.
     bus_op = {$bits(slice_op_t){drain_bus_valid}} & drain_bus_op;
@@ -1234,7 +1245,8 @@ module iu_classifier #(
     end
 
     for (int s = 0; s < 4; s++) begin
-      op_push[s]  = bus_valid && bus_slice == 2'(s);
+      op_push[s]  = (drain_bus_valid && drain_bus_slice == 2'(s)) || (direct_go && direct_slice == 2'(s)) ||
+                    resume_go[s] || side_ready[s];
       free_pop[s] = resume_go[s] || (exe_valid && exe_first && exe_slice_hot[s] && !fifo_full && park_push_ready &&
                                      !park_nonempty[s] && free_out_valid[s]);
     end
@@ -1248,16 +1260,14 @@ module iu_classifier #(
   logic [15:0] admit_ox;
 
   always_comb begin
-    admit_write  = 1'b0;
+    // A resume never meets a first IU in the execute stage, so the data are chosen by that alone.
+    admit_write  = (exe_go && exe_admit) || resume_any;
     admit_slice  = exe_slice;
     admit_slot   = free_out[exe_slice];
     admit_dh     = dh_bit;
     admit_device = exe_op.device[10:2];
     admit_ox     = exe_op.ox_id;
-    if (exe_go && exe_admit) begin
-      admit_write = 1'b1;
-    end else if (resume_any) begin
-      admit_write  = 1'b1;
+    if (!(exe_valid && exe_first)) begin
       admit_slice  = resume_slice;
       admit_slot   = resume_op.slot;
       admit_dh     = resume_op.ccw_flags[CCWF_DH - 16];
@@ -1316,14 +1326,17 @@ module iu_classifier #(
   assign exe_passes = exe_go && (exe_class == CLS_DROP_HEADER || exe_class == CLS_DROP_ORDER || exe_park ||
                                  (exe_class == CLS_ROB && !(exe_rob_ok && exe_is_next)));
 
+  // The step is registered before the count, so the count follows its IUs a clock late.
   logic [2:0] passed_step;
 
-  assign passed_step = 3'(exe_passes) + 3'(direct_go) + 3'(drain_bus_valid && drain_bus_first) +
-                       3'(drain_stop && drain_first);
-
   always_ff @(posedge clk)
-    if (rst) passed <= '0;
-    else passed <= passed + 16'(passed_step);
+    if (rst) begin
+      passed_step <= '0;
+      passed      <= '0;
+    end else begin
+      passed_step <= 3'(exe_passes) + 3'(direct_go) + 3'(drain_bus_valid && drain_bus_first) + 3'(drain_stop && drain_first);
+      passed      <= passed + 16'(passed_step);
+    end
 
   // EVENTS
   assign ev_admitted      = (exe_go && exe_admit) || resume_any;
