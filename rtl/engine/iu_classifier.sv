@@ -406,6 +406,13 @@ module iu_classifier #(
   always_ff @(posedge clk)
     if (read_move) read_less_one <= pick.ccw_index - 1'b1;
 
+  // The window's next expected CCW is read from its LUT RAM in the pick stage and kept current in the
+  // read stage, as the RAM would show it, so that the subtraction starts from a register.
+  always_ff @(posedge clk)
+    if (read_move) read_ram_k <= done_valid && done_advance && done_window == {pick_slice, pick_local} ? done_k
+                                                                                                   : next_k_ram[{pick_slice, pick_local}];
+    else if (done_valid && done_advance && done_window == read_window) read_ram_k <= done_k;
+
   // The next-expected flags of the read slice's windows are copied every clock as they will stand in
   // the next one, so the read stage picks its own from 16 registers instead of 64 spread flip-flops.
   // Both slices' rows are selected ahead, which keeps read_move at the last gate.
@@ -445,7 +452,6 @@ module iu_classifier #(
     read_next_dh  = 1'b0;
     read_rob_half = '0;
     read_dh_row   = read_found ? read_flags : '0;
-    read_ram_k    = next_k_ram[read_window];
     for (int w = 0; w < WINS; w++)
       if (read_hot[w]) begin
         read_next_dh |= win_next_dh[w];
@@ -714,7 +720,6 @@ module iu_classifier #(
   // given one window at most and its slot is freed only after its IUs have passed.
   logic [WIN_ID_W:0]   token_in, token, queue_token, arriving_token;   // {window token, window}
   logic [SLOT_W-1:0]   token_slot, queue_slot, arriving_slot, drain_owner;  // slot that held the window when the token was made
-  logic [K_LOW_W:0]    token_entry, queue_entry, arriving_entry;  // the token's own entry, where its drain starts
   logic                queue_valid, queue_pop;
   logic        token_valid, token_pop, direct_valid, direct_pop;
   logic [1:0]  direct_slice;
@@ -742,8 +747,7 @@ module iu_classifier #(
   logic                      token_push, direct_push;
   logic [WIN_ID_W:0]         token_held;
   logic [SLOT_W-1:0]         token_slot_held;
-  logic [K_LOW_W:0]          token_entry_held;
-  logic                      token_bypass, token_load;
+  logic                      token_bypass, token_load, head_free;
   logic [1:0]                direct_slice_held;
   slice_op_t                 direct_held;
 
@@ -763,15 +767,14 @@ module iu_classifier #(
     end
     token_held        <= token_in;
     token_slot_held   <= exe_op.slot;
-    token_entry_held  <= exe_entry;
     direct_slice_held <= exe_slice;
     direct_held       <= exe_out;
   end
 
-  eng_fifo #(.DEPTH(64), .WIDTH(SLOT_W + K_LOW_W + WIN_ID_W + 2), .ECC(1'b0)) u_tokens (
+  eng_fifo #(.DEPTH(64), .WIDTH(SLOT_W + WIN_ID_W + 1), .ECC(1'b0)) u_tokens (
     .clk, .rst,
-    .push (token_push && !token_bypass), .push_data({token_slot_held, token_entry_held, token_held}), .full(),
-    .pop (queue_pop), .valid(queue_valid), .data({queue_slot, queue_entry, queue_token}),
+    .push (token_push && !token_bypass), .push_data({token_slot_held, token_held}), .full(),
+    .pop (queue_pop), .valid(queue_valid), .data({queue_slot, queue_token}),
     .count (token_count), .corrected(), .uncorrectable()
   );
 
@@ -799,25 +802,31 @@ module iu_classifier #(
   assign next_drain_hot    = active ? drain_window_hot : token_hot;
 
   // The head token waits in a register with its window decoded one-hot, so that the window rows are
-  // read by and-or. A token that finds the queue empty goes straight to the head.
-  assign queue_pop      = queue_valid && (!token_valid || token_pop);
-  assign token_bypass   = token_push && token_count == '0 && (!token_valid || token_pop);
+  // read by and-or. A token that finds the queue empty goes straight to the head. The head registers
+  // take the arriving token whenever the head is free, so that only token_valid waits for the queue
+  // count, and they hold no meaning while token_valid is low. A window token also waits one clock at
+  // the head for its next expected CCW and its owner check to be registered.
+  logic token_fresh;
+
+  assign head_free      = !token_valid || token_pop;
+  assign queue_pop      = queue_valid && head_free;
+  assign token_bypass   = token_push && token_count == '0 && head_free;
   assign token_load     = queue_pop || token_bypass;
   assign arriving_token = queue_valid ? queue_token : token_held;
   assign arriving_slot  = queue_valid ? queue_slot : token_slot_held;
-  assign arriving_entry = queue_valid ? queue_entry : token_entry_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       token_valid <= 1'b0;
+      token_fresh <= 1'b0;
     end else begin
       if (token_load) token_valid <= 1'b1;
       else if (token_pop) token_valid <= 1'b0;
+      token_fresh <= token_load;
     end
-    if (token_load) begin
+    if (head_free) begin
       token       <= arriving_token;
       token_slot  <= arriving_slot;
-      token_entry <= arriving_entry;
       for (int w = 0; w < WINS; w++) token_hot[w] <= arriving_token[WIN_ID_W-1:0] == WIN_ID_W'(w);
     end
   end
@@ -839,7 +848,7 @@ module iu_classifier #(
                      drain_room;
     pipe_busy      = drain_read_valid || drain_out_valid || drain_bus_valid;
     direct_wait    = !active && token_valid && !token[WIN_ID_W] && direct_valid;
-    drain_start    = !active && token_valid && token[WIN_ID_W];
+    drain_start    = !active && token_valid && token[WIN_ID_W] && !token_fresh;
     token_pop      = drain_start || direct_go;
     direct_pop     = direct_go;
   end
@@ -857,9 +866,10 @@ module iu_classifier #(
   // DRAIN WINDOW
   logic [WIN_ENTRIES-1:0] next_row_valid;
   logic [15:0]            token_next_k;
+  logic                   token_next_dh;
   logic [9:0]             drain_slot;
   logic [3:0][9:0]        window_slot;
-  logic [3:0]             token_moved, arriving_moved;
+  logic [3:0]             token_moved;
   logic [WINDOWS-1:0]     token_local_hot, token_set_row, token_one_row;
 
   // The slot of every window is kept in LUT RAM for the drain, one RAM a slice, written at each event.
@@ -869,51 +879,53 @@ module iu_classifier #(
     always_ff @(posedge clk)
       if (win_event[s]) slot_ram[win_event_window[s]] <= win_event_slot[s];
     assign window_slot[s] = slot_ram[drain_window[WIN_W-1:0]];
-    assign token_moved[s]    = slot_ram[token[WIN_W-1:0]] != token_slot;
-    assign arriving_moved[s] = slot_ram[arriving_token[WIN_W-1:0]] != arriving_slot;
+    assign token_moved[s]  = slot_ram[token[WIN_W-1:0]] != token_slot;
   end
 
   always_comb begin
     next_row_valid   = '0;
+    token_next_dh    = 1'b0;
     drain_slot       = window_slot[drain_window[WIN_ID_W-1 -: 2]];
-    for (int w = 0; w < WINS; w++)
+    for (int w = 0; w < WINS; w++) begin
       if (next_drain_hot[w]) next_row_valid |= rob_valid[w];
+      if (token_hot[w]) token_next_dh |= win_next_dh[w];
+    end
     if ((token_local_hot & token_set_row) != '0) token_next_k = 16'((token_local_hot & token_one_row) != '0);
     else token_next_k = next_k_ram[token[WIN_ID_W-1:0]];
   end
 
   // The head token's flags are picked from copies of its slice's flags, like the read stage's. The rows
-  // of the current and the arriving head are selected ahead, which keeps token_load at the last gate.
+  // of the current and the arriving head are selected ahead and chosen last.
   logic [1:0] token_row_slice, arriving_row_slice;
 
   assign token_row_slice    = token[WIN_ID_W-1 -: 2];
   assign arriving_row_slice = arriving_token[WIN_ID_W-1 -: 2];
 
   always_ff @(posedge clk) begin
-    if (token_load) token_local_hot <= WINDOWS'(1) << arriving_token[WIN_W-1:0];
+    if (head_free) token_local_hot <= WINDOWS'(1) << arriving_token[WIN_W-1:0];
     for (int l = 0; l < WINDOWS; l++) begin
-      token_set_row[l] <= token_load ? set_next[{arriving_row_slice, WIN_W'(l)}] : set_next[{token_row_slice, WIN_W'(l)}];
-      token_one_row[l] <= token_load ? set_next[{arriving_row_slice, WIN_W'(l)}] && one_next[{arriving_row_slice, WIN_W'(l)}]
+      token_set_row[l] <= head_free ? set_next[{arriving_row_slice, WIN_W'(l)}] : set_next[{token_row_slice, WIN_W'(l)}];
+      token_one_row[l] <= head_free ? set_next[{arriving_row_slice, WIN_W'(l)}] && one_next[{arriving_row_slice, WIN_W'(l)}]
                                      : set_next[{token_row_slice, WIN_W'(l)}] && one_next[{token_row_slice, WIN_W'(l)}];
     end
   end
 
-  // A window token's drain starts at the token's own entry, which is then the window's next expected
-  // one, because the drains of one window run in token order and each stops only at an entry with a
-  // token of its own. The full CCW number of that entry is registered from the window state, with the
-  // drain's update of this clock applied, and the drain takes it in the clock after it starts.
+  // The head token's next expected CCW is registered with the drain's update of this clock applied, so
+  // that the drain starts from registers.
   logic [15:0] token_k;
-  logic        token_done, drain_new;
+  logic        token_dh, token_done;
 
-  assign token_done = done_valid && (token_hot & done_hot) != '0;
+  assign token_done = done_valid && done_window == token[WIN_ID_W-1:0];
 
   always_ff @(posedge clk) begin
-    token_k <= token_done && done_advance ? done_k : token_next_k;
+    token_k  <= token_done && done_advance ? done_k : token_next_k;
+    token_dh <= token_done && done_toggle ? done_dh : token_next_dh;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      active    <= 1'b0;
-      drain_new <= 1'b0;
+      active <= 1'b0;
     end else begin
-      drain_new <= drain_start;
       if (drain_start) begin
         active       <= 1'b1;
         drain_first  <= 1'b1;
@@ -929,11 +941,11 @@ module iu_classifier #(
     cur_valid      <= next_row_valid;
     written_before <= rob_write && exe_window == next_drain_window;
     drain_hold     <= ((here_next | here) & next_drain_hot) != '0 || (active ? drain_lost : token_lost);
-    token_lost     <= token_load ? arriving_moved[arriving_token[WIN_ID_W-1 -: 2]] : token_moved[token[WIN_ID_W-1 -: 2]];
+    token_lost     <= token_moved[token[WIN_ID_W-1 -: 2]];
     drain_lost     <= active ? drain_slot != drain_owner : token_lost;
     drain_room     <= op_room2[next_drain_window[WIN_ID_W-1 -: 2]];
     if (!active) begin
-      drain_hot <= WIN_ENTRIES'(1) << token_entry;
+      drain_hot <= WIN_ENTRIES'(1) << {token_k[K_LOW_W-1:0], token_dh};
     end else if (drain_go) begin
       for (int p = 0; p < WINDOW; p++) begin
         drain_hot[2 * p + 1] <= drain_hot[2 * p] && drain_has_dh;
@@ -950,7 +962,7 @@ module iu_classifier #(
   logic              drain_dh_held;
 
   always_comb begin
-    drain_k     = drain_new ? token_k : drain_k_held;
+    drain_k     = drain_k_held;
     drain_k_hot = drain_k_hot_held;
     drain_dh    = drain_dh_held;
     if (done_valid && done_advance) begin
@@ -964,11 +976,12 @@ module iu_classifier #(
   // the forwarded advance only picks between them.
   logic [WINDOW-1:0] k_hot_next;
 
-  assign k_hot_next = active ? drain_k_hot : WINDOW'(1) << token_entry[K_LOW_W:1];
+  assign k_hot_next = active ? drain_k_hot : WINDOW'(1) << token_k[K_LOW_W-1:0];
 
   always_ff @(posedge clk) begin
     if (!active) begin
-      drain_dh_held <= token_entry[0];
+      drain_k_held  <= token_k;
+      drain_dh_held <= token_dh;
     end else begin
       drain_k_held  <= drain_k;
       drain_dh_held <= drain_dh;
@@ -989,11 +1002,11 @@ module iu_classifier #(
     );
   end
 
-  // Until a drain starts, the RAM reads the head token's own entry, where that drain will start.
+  // Until a drain starts, the RAM reads the entry where the head token's drain will start.
   logic [WIN_ID_W+K_LOW_W:0] rob_read_address;
   logic                      drain_preread;   // the RAM has read the drain position since the clock before
 
-  assign rob_read_address = active ? {drain_window, drain_k[K_LOW_W-1:0], drain_dh} : {token[WIN_ID_W-1:0], token_entry};
+  assign rob_read_address = active ? {drain_window, drain_k[K_LOW_W-1:0], drain_dh} : {token[WIN_ID_W-1:0], token_k[K_LOW_W-1:0], token_dh};
 
   eng_ram #(.DEPTH(ROB_ENTRIES), .WIDTH($bits(rob_entry_t)), .ECC(1'b1), .PIPELINED(1'b1)) u_rob (
     .clk,
@@ -1326,16 +1339,17 @@ module iu_classifier #(
   assign exe_passes = exe_go && (exe_class == CLS_DROP_HEADER || exe_class == CLS_DROP_ORDER || exe_park ||
                                  (exe_class == CLS_ROB && !(exe_rob_ok && exe_is_next)));
 
-  // The step is registered before the count, so the count follows its IUs a clock late.
-  logic [2:0] passed_step;
+  // The IUs passing in a clock are registered before they are added, so the count follows them a clock
+  // late.
+  logic [3:0] passing;
 
   always_ff @(posedge clk)
     if (rst) begin
-      passed_step <= '0;
-      passed      <= '0;
+      passing <= '0;
+      passed  <= '0;
     end else begin
-      passed_step <= 3'(exe_passes) + 3'(direct_go) + 3'(drain_bus_valid && drain_bus_first) + 3'(drain_stop && drain_first);
-      passed      <= passed + 16'(passed_step);
+      passing <= {exe_passes, direct_go, drain_bus_valid && drain_bus_first, drain_stop && drain_first};
+      passed  <= passed + 16'(3'(passing[0]) + 3'(passing[1]) + 3'(passing[2]) + 3'(passing[3]));
     end
 
   // EVENTS

@@ -747,9 +747,9 @@ module tb_classifier;
                first_clocks, next_clocks, late_clocks, held_clocks, dh_clocks, retry_clocks, direct_dh_clocks);
       check(first_clocks >= 0 && first_clocks <= 13 && retry_clocks >= 0 && retry_clocks <= 13 &&
             direct_dh_clocks >= 0 && direct_dh_clocks <= 13, "direct ops within 13 clocks");
-      check(next_clocks >= 0 && next_clocks <= 14 && late_clocks >= 0 && late_clocks <= 14 && dh_clocks >= 0 &&
-            dh_clocks <= 14, "in-order credited IUs within 14 clocks");
-      check(held_clocks >= 0 && held_clocks <= 16, "held IU within 16 clocks of its release");
+      check(next_clocks >= 0 && next_clocks <= 15 && late_clocks >= 0 && late_clocks <= 15 && dh_clocks >= 0 &&
+            dh_clocks <= 15, "in-order credited IUs within 15 clocks");
+      check(held_clocks >= 0 && held_clocks <= 17, "held IU within 17 clocks of its release");
       check(delivered[0].size() == 9, $sformatf("%0d ops in slice 0, expected 9", delivered[0].size()));
       if (delivered[0].size() == 9) begin
         check(delivered[0][1].ccw_index == 1 && delivered[0][2].ccw_index == 2 && delivered[0][3].ccw_index == 3 &&
