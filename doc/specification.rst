@@ -532,6 +532,18 @@ Latency
 
 The rated load is 6 M CCWs/s offered at the front pins. The 2 us bound applies at the rated load, in every mix. It is 150 engine clocks. The fixed path (front receiver and CRC, crossings, classifier, ten slice stages, scheduler, the registered links between units, back-end transmitter) measures about 0.97 us, the median of the rated runs of ``make rate-mix`` at 5276664, which leaves about 1.0 us, or 7 dispatch slots of one device at 7.5 M/s, for waiting behind earlier CCWs of the same device.
 
+The classifier's share of the fixed path, from the clock in which ``fr_iu`` takes an IU to the clock in which its op is offered to the slice link, is at most:
+
+==========================================================  ======
+IU                                                          Clocks
+==========================================================  ======
+first or retried command, data header without a window      13
+credited IU that completes its window's in-order run        15
+first IU held behind it, counted from the IU that frees it  17
+==========================================================  ======
+
+The figures hold with the classifier otherwise idle. Behind other traffic an IU also waits for its turn in the token queue.
+
 A late IU can release W = 8 CCWs of one device at once. The slice dispatches them 10 clocks apart, so the last leaves the slice 0.93 us after the first and reaches the back-end pins 1.88 to 1.90 us after the release on an idle link. That leaves about one record time (108 ns on the back-end link) for waiting, so releases that coincide miss the bound whatever the order of dispatch. Any 11 records with the same start miss it, since the first takes at least the least fixed path of 0.95 us and each later one 108 ns more, 2.03 us for the eleventh. The scheduler's oldest-first order of "Dispatch" shortens these waits but cannot remove them.
 
 Above the rated load the surplus waits inside the engine, and the bound does not hold. In the hot-spot mix it waits in device 0's queue, which fills to the credit bound of 16 x 8 credited CCWs plus one first command for every exchange that opens, over 15 us of queue. In the uniform mix the front link and the back-end link both top out at 9.23 M CCWs/s, and the surplus waits in the device queues for the back-end link. The inbound crossing FIFO stays nearly empty in both cases. Its XOFF was never asserted in the saturated runs of ``make rate-rt`` and ``make rate-mix`` at 4d904b7, and raising it at 7 used entries instead of 49 changed no figure of them, so a lower XOFF threshold cannot move this wait to the channel's side. That would need the engine to hold the channel back by its own backlog of CCWs waiting for dispatch. The saturated runs therefore report their latency against 2 us as a miss.

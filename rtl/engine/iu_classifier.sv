@@ -101,6 +101,9 @@ module iu_classifier #(
   end
 
   // WINDOW STATE
+  // The next expected CCW of each window stays in LUT RAM. In block RAM the pick stage's window register
+  // would become the RAM's address register and put the map decode on its address pins.
+  (* ram_style = "distributed" *)
   logic [15:0]                      next_k_ram [WINS];
   logic [WINS-1:0]                  next_k_set, next_k_one;
   logic [WINS-1:0]                  win_next_dh;  // next expected IU is the data header of the next CCW
@@ -612,7 +615,7 @@ module iu_classifier #(
   slice_op_t  exe_op, exe_out;
   logic [1:0] exe_slice;
   logic [3:0] exe_slice_hot;
-  logic       exe_first;
+  logic       exe_first, exe_uses_fifo, exe_uses_buffer;
   logic       exe_held, exe_admit, exe_park, exe_rob_ok, exe_wants_fifo, exe_go, exe_pushes;
   logic [3:0] op_room, op_room_next, op_room2;
   logic       drain_out_valid;
@@ -626,6 +629,8 @@ module iu_classifier #(
       exe_slice  <= act_slice;
       exe_slice_hot <= 4'(1) << act_slice;
       exe_first  <= act_class == CLS_FIRST;
+      exe_uses_fifo   <= act_class == CLS_FIRST || act_class == CLS_DIRECT;
+      exe_uses_buffer <= act_class == CLS_ROB;
       exe_window <= act_window;
       exe_entry  <= {act_k_low, act.is_dh};
       exe_held   <= act_held;
@@ -645,7 +650,7 @@ module iu_classifier #(
   logic [K_LOW_W:0] act_entry;
 
   assign act_entry   = {act_k_low, act.is_dh};
-  assign act_forward = exe_valid && exe_rob_ok && exe_window == act_window;
+  assign act_forward = exe_valid && exe_rob_ok && exe_act_same;
 
   always_comb begin
     logic [WIN_ENTRIES-1:0] present;
@@ -686,9 +691,8 @@ module iu_classifier #(
     exe_park       = exe_class == CLS_FIRST && !exe_admit;
     exe_rob_ok     = exe_class == CLS_ROB && !exe_window_event;
     exe_wants_fifo = exe_admit || exe_class == CLS_DIRECT;
-    exe_stall      = exe_valid && (((exe_class == CLS_FIRST || exe_class == CLS_DIRECT) && fifo_full) ||
-                                   (exe_class == CLS_ROB && token_full) ||
-                                   (exe_class == CLS_FIRST && !park_push_ready));
+    exe_stall      = exe_valid && ((exe_uses_fifo && fifo_full) || (exe_uses_buffer && token_full) ||
+                                   (exe_first && !park_push_ready));
     exe_go         = exe_valid && !exe_stall;
     exe_pushes     = exe_go && exe_wants_fifo;
     rob_write      = exe_valid && exe_rob_ok && !token_full;
@@ -802,27 +806,38 @@ module iu_classifier #(
   assign next_drain_hot    = active ? drain_window_hot : token_hot;
 
   // The head token waits in a register with its window decoded one-hot, so that the window rows are
-  // read by and-or. A token that finds the queue empty goes straight to the head. The head registers
-  // take the arriving token whenever the head is free, so that only token_valid waits for the queue
-  // count, and they hold no meaning while token_valid is low. A window token also waits one clock at
-  // the head for its next expected CCW and its owner check to be registered.
-  logic token_fresh;
+  // read by and-or. The queue's own output is taken into a register whenever that is empty, so that no
+  // pop of the queue waits for the drain. A token that finds the queue and that register empty goes
+  // straight to the head. The head registers take the arriving token whenever the head is free, so that
+  // only token_valid waits for the queue count, and they hold no meaning while token_valid is low. A
+  // window token also waits one clock at the head for its next expected CCW and its owner check to be
+  // registered.
+  logic              token_fresh, waiting_valid;
+  logic [WIN_ID_W:0] waiting_token;
+  logic [SLOT_W-1:0] waiting_slot;
 
   assign head_free      = !token_valid || token_pop;
-  assign queue_pop      = queue_valid && head_free;
-  assign token_bypass   = token_push && token_count == '0 && head_free;
-  assign token_load     = queue_pop || token_bypass;
-  assign arriving_token = queue_valid ? queue_token : token_held;
-  assign arriving_slot  = queue_valid ? queue_slot : token_slot_held;
+  assign queue_pop      = queue_valid && !waiting_valid;
+  assign token_bypass   = token_push && token_count == '0 && !waiting_valid && head_free;
+  assign token_load     = (waiting_valid && head_free) || token_bypass;
+  assign arriving_token = waiting_valid ? waiting_token : token_held;
+  assign arriving_slot  = waiting_valid ? waiting_slot : token_slot_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      token_valid <= 1'b0;
-      token_fresh <= 1'b0;
+      waiting_valid <= 1'b0;
+      token_valid   <= 1'b0;
+      token_fresh   <= 1'b0;
     end else begin
+      if (queue_pop) waiting_valid <= 1'b1;
+      else if (head_free) waiting_valid <= 1'b0;
       if (token_load) token_valid <= 1'b1;
       else if (token_pop) token_valid <= 1'b0;
       token_fresh <= token_load;
+    end
+    if (queue_pop) begin
+      waiting_token <= queue_token;
+      waiting_slot  <= queue_slot;
     end
     if (head_free) begin
       token       <= arriving_token;
@@ -940,7 +955,8 @@ module iu_classifier #(
 
     cur_valid      <= next_row_valid;
     written_before <= rob_write && exe_window == next_drain_window;
-    drain_hold     <= ((here_next | here) & next_drain_hot) != '0 || (active ? drain_lost : token_lost);
+    drain_hold     <= event_on(win_event, win_event_window, next_drain_window) ||
+                      event_on(win_delay, win_delay_window, next_drain_window) || (active ? drain_lost : token_lost);
     token_lost     <= token_moved[token[WIN_ID_W-1 -: 2]];
     drain_lost     <= active ? drain_slot != drain_owner : token_lost;
     drain_room     <= op_room2[next_drain_window[WIN_ID_W-1 -: 2]];
@@ -1327,8 +1343,9 @@ module iu_classifier #(
 
   always_ff @(posedge clk) op_room <= op_room_next;
 
-  assign quiet = !check_valid && !lookup_valid && !pick_valid && !read_valid && !act_valid && !exe_valid && !token_push && token_count == '0 && !token_valid &&
-                 !active && !pipe_busy && op_push_held == '0;
+  assign quiet = !check_valid && !lookup_valid && !pick_valid && !read_valid && !act_valid && !exe_valid &&
+                 !token_push && token_count == '0 && !waiting_valid && !token_valid && !active && !pipe_busy &&
+                 op_push_held == '0;
 
   // PASSED IUS
   // An IU has passed once it is dropped, parked or held in the reorder buffer, or once its own op is on
