@@ -955,8 +955,7 @@ module iu_classifier #(
 
     cur_valid      <= next_row_valid;
     written_before <= rob_write && exe_window == next_drain_window;
-    drain_hold     <= event_on(win_event, win_event_window, next_drain_window) ||
-                      event_on(win_delay, win_delay_window, next_drain_window) || (active ? drain_lost : token_lost);
+    drain_hold     <= ((here_next | here) & next_drain_hot) != '0 || (active ? drain_lost : token_lost);
     token_lost     <= token_moved[token[WIN_ID_W-1 -: 2]];
     drain_lost     <= active ? drain_slot != drain_owner : token_lost;
     drain_room     <= op_room2[next_drain_window[WIN_ID_W-1 -: 2]];
@@ -1021,7 +1020,9 @@ module iu_classifier #(
   // Until a drain starts, the RAM reads the entry where the head token's drain will start.
   logic [WIN_ID_W+K_LOW_W:0] rob_read_address;
   logic                      drain_preread;   // the RAM has read the drain position since the clock before
+  logic                      drain_engaged;   // a drain was active or starting in the clock before
 
+  assign drain_preread    = drain_engaged && !done_valid;
   assign rob_read_address = active ? {drain_window, drain_k[K_LOW_W-1:0], drain_dh} : {token[WIN_ID_W-1:0], token_k[K_LOW_W-1:0], token_dh};
 
   eng_ram #(.DEPTH(ROB_ENTRIES), .WIDTH($bits(rob_entry_t)), .ECC(1'b1), .PIPELINED(1'b1)) u_rob (
@@ -1046,11 +1047,11 @@ module iu_classifier #(
     if (rst) begin
       drain_read_valid <= 1'b0;
       drain_out_valid  <= 1'b0;
-      drain_preread    <= 1'b0;
+      drain_engaged    <= 1'b0;
     end else begin
       drain_read_valid <= drain_go && !drain_preread;
       drain_out_valid  <= drain_read_valid || (drain_go && drain_preread);
-      drain_preread    <= active ? !drain_go : drain_start;
+      drain_engaged    <= active || drain_start;
     end
     drain_read_first <= drain_first;
     drain_read_slice <= drain_window[WIN_ID_W-1 -: 2];
