@@ -812,13 +812,18 @@ module iu_classifier #(
   // only token_valid waits for the queue count, and they hold no meaning while token_valid is low. A
   // window token also waits one clock at the head for its next expected CCW and its owner check to be
   // registered.
-  logic              token_fresh, waiting_valid;
+  logic              token_fresh, waiting_valid, queue_empty;
   logic [WIN_ID_W:0] waiting_token;
   logic [SLOT_W-1:0] waiting_slot;
 
   assign head_free      = !token_valid || token_pop;
   assign queue_pop      = queue_valid && !waiting_valid;
-  assign token_bypass   = token_push && token_count == '0 && !waiting_valid && head_free;
+  assign token_bypass   = token_push && queue_empty && !waiting_valid && head_free;
+
+  // The queue's emptiness is registered from its count, which changes by at most one word a clock.
+  always_ff @(posedge clk)
+    if (rst) queue_empty <= 1'b1;
+    else queue_empty <= !(token_push && !token_bypass) && (token_count == '0 || (token_count == 7'd1 && queue_pop));
   assign token_load     = (waiting_valid && head_free) || token_bypass;
   assign arriving_token = waiting_valid ? waiting_token : token_held;
   assign arriving_slot  = waiting_valid ? waiting_slot : token_slot_held;
