@@ -807,8 +807,8 @@ module iu_classifier #(
 
   // The head token waits in a register with its window decoded one-hot, so that the window rows are
   // read by and-or. The queue's own output is taken into a register whenever that is empty, so that no
-  // pop of the queue waits for the drain. A token that finds the queue and that register empty goes
-  // straight to the head. The head registers take the arriving token whenever the head is free, so that
+  // pop of the queue waits for the drain. A token that finds the queue, that register and the head
+  // empty goes straight to the head, so that the queue's push is decided from registers alone. The head registers take the arriving token whenever the head is free, so that
   // only token_valid waits for the queue count, and they hold no meaning while token_valid is low. A
   // window token also waits one clock at the head for its next expected CCW and its owner check to be
   // registered.
@@ -818,7 +818,7 @@ module iu_classifier #(
 
   assign head_free      = !token_valid || token_pop;
   assign queue_pop      = queue_valid && !waiting_valid;
-  assign token_bypass   = token_push && queue_empty && !waiting_valid && head_free;
+  assign token_bypass   = token_push && queue_empty && !waiting_valid && !token_valid;
 
   // The queue's emptiness is registered from its count, which changes by at most one word a clock.
   always_ff @(posedge clk)
@@ -1365,6 +1365,9 @@ module iu_classifier #(
   // The IUs passing in a clock are registered before they are added, so the count follows them a clock
   // late.
   logic [3:0] passing;
+  logic [2:0] passing_count;
+
+  assign passing_count = 3'(passing[0]) + 3'(passing[1]) + 3'(passing[2]) + 3'(passing[3]);
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -1372,7 +1375,7 @@ module iu_classifier #(
       passed  <= '0;
     end else begin
       passing <= {exe_passes, direct_go, drain_bus_valid && drain_bus_first, drain_stop && drain_first};
-      passed  <= passed + 16'(3'(passing[0]) + 3'(passing[1]) + 3'(passing[2]) + 3'(passing[3]));
+      passed  <= passed + 16'(passing_count);
     end
 
   // EVENTS

@@ -498,3 +498,45 @@ The testbench was built with one job per image and the suite ran three jobs (`TB
 - The two kept nets rely on Yosys keeping `keep` wires out of the LUT mapping. If it stops doing so, the logic stays correct and only the depth returns.
 - The change costs 366 LUT4 and 97 FF on the disk image (9,088 to 9,454 LUT4, 5,197 to 5,294 FF).
 - The target places two runs at a time (disk, then tape), not four.
+
+# Drain position, pick stage and the in-order path
+
+At b64d997 the classifier missed 100 MHz on seed 1 of both images, in the drain's position update (`done_clear`, `drain_hot`), and the lookup stage's `read_hot` and `read_local_hot` ended within 0.2 to 0.8 ns of the period on every seed. This round took both off the top, cut two clocks from a credited IU that arrives in order, and then closed the timing again with the credit windows changed to 32 per slice of W = 4, which the package will take next. Seeds 3 and 4 of b64d997 were run for the first time (at f1ce57b, whose classifier is that of b64d997).
+
+Every run below used the Yosys and nextpnr commands of `make classifier-ooc`, from a scratch script that archives a commit, synthesizes both images and places three runs at a time (`--seed 1` to `4`). The runs marked W = 4 had `WINDOW = 4`, `WINDOWS = 32` and `WIN_W = 5` set in the archived package only. `flow/top_paths.py` listed the worst groups of each run.
+
+## Cause and fix
+
+The drain misses ran from `done_valid` and `done_advance` through the forwarded `drain_k_hot`, the DH flag reduction of the drain's CCW and then either the decode of `drain_k` into `clear_mask` or the rotation of `drain_hot`, eight LUT levels with 8.0 ns of routing. The clear mask is now taken from the one-hot `drain_hot`, and the DH flag is registered for the held CCW and for the one after it, so the forwarded advance only picks between two flip-flops and the flag is the last input of each gate. This change is cycle-exact: a scratch run of tb_classifier with the b64d997 classifier beside it saw no output differ in any clock.
+
+The lookup stage decoded the slot table's and the window map's check bits and, in the same clock, compared OX_ID and device and decoded the window into the 64 `read_hot` and 16 `read_local_hot` flip-flops, which sit with the window state all over the die. A pick stage now registers the decoded words, and the compares and the one-hot decode start from it. This is the pick stage that was tried and taken back in the third round. It adds a clock to every IU, which the cuts below give back.
+
+The in-order path then had these clocks that its function does not need:
+
+- A token that finds the token queue empty still passed through it, two clocks. It now goes straight to the head register. The queue's output first waits in a register of its own, so that no pop of the queue depends on the drain start, and the bypass reads a registered emptiness flag kept from the queue count.
+- The drain's first entry was read from the reorder buffer only after the drain started. Until a drain starts, the buffer RAM now reads the entry where the head token's drain will start, and an entry taken while the RAM has read its position since the clock before skips the RAM's read stage.
+
+A drain that started from the token's own entry, without the clock at the head, was tried in 1be233f and 5eff8f5 and taken back in bb7c3c4. The owner check of the arriving token then had to be formed in the clock of its arrival, and `token_lost` ended at 10.9 to 11.5 ns with 16 windows and 12.1 to 12.5 ns with 32.
+
+With 32 windows of W = 4 the window rows are read by 128-way selects, and these paths came up:
+
+- `act_k_ahead` and `act_next_zero` (10.2 to 10.9 ns) read the next expected CCW from its 128-word LUT RAM in the read stage. The RAM is now read in the pick stage and the value kept current in the read stage with the drain's updates, as the RAM would show it.
+- Yosys then put `next_k_ram` into a DP16KD and merged the pick stage's window register into its address register, which put the map decode on the address pins (9.95 ns). The RAM is marked for LUT RAM.
+- `check_touched` (10.59 ns) ended behind the execute stall, which now reads registered class flags. `passed` adds IUs that are registered a clock before, so the count follows them one clock late.
+- `drain_preread`, which at first came from `drain_go` (12.57 ns on disk seed 2 of ca950a1, 10.9 ns of routing), is formed from registers. A binary compare of the window events in `drain_hold`, tried in ca950a1, ended at 11.10 ns and was taken back.
+
+## Clocks through the classifier
+
+The new case `delivery_clocks` of tb_classifier sends each kind of IU into an idle classifier and counts the clocks from the one in which `fr_iu` takes it to the one in which its op is on the op output. It checks the bounds of the specification's "Latency" section, and it fails on the classifier of b64d997.
+
+| IU | b64d997 | a02ef24 |
+|---|---|---|
+| first command (admitted) | 13 | 13 |
+| credited command, in order (k equals the next expected) | 17 | 15 |
+| late command that completes the in-order run | 17 | 15 |
+| held command released by it, counted from the late command | 18 | 17 |
+| data header, in order | 17 | 15 |
+| retried command | 13 | 13 |
+| data header of a windowless exchange | 13 | 13 |
+
+Ordering, admission and the park-link rules are unchanged: tokens still leave the queue in arrival order, a bypass happens only with the queue and its output register empty, and the first, retried and windowless IUs still take the direct queue. Three cases of tb_classifier waited a fixed number of clocks after their last IU and failed with the pick stage. `admission_fill_slice` now waits for the classifier to go quiet: its last op leaves in the same clock as before (3,151 in both), but the deeper pipeline accepts the last IU five clocks earlier. `held_iu_window_release` waits for the held command to reach the execute stage, and leaves 12 clocks instead of 8 between its in-order fillers, so that each filler's token is counted before the next is sent. `park_order_same_device` failed only because the case before it left three ops late. The specification gives neither of these delays.
