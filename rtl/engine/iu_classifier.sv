@@ -806,12 +806,12 @@ module iu_classifier #(
   assign next_drain_hot    = active ? drain_window_hot : token_hot;
 
   // The head token waits in a register with its window decoded one-hot, so that the window rows are
-  // read by and-or. The queue's own output is taken into a register whenever that is empty, so that no
-  // pop of the queue waits for the drain. A token that finds the queue, that register and the head
-  // empty goes straight to the head, so that the queue's push is decided from registers alone. The head registers take the arriving token whenever the head is free, so that
-  // only token_valid waits for the queue count, and they hold no meaning while token_valid is low. A
-  // window token also waits one clock at the head for its next expected CCW and its owner check to be
-  // registered.
+  // read by and-or. A window token also waits one clock at the head for its next expected CCW and its
+  // owner check to be registered. The queue's output is taken into a register of its own whenever that
+  // is empty, so that no pop of the queue waits for the drain. A token that finds the queue, that
+  // register and the head empty goes straight to the head, so that the push is decided from registers.
+  // The head registers take the arriving token whenever the head is free, and hold no meaning while
+  // token_valid is low, so that only token_valid waits for the bypass.
   logic              token_fresh, waiting_valid, queue_empty;
   logic [WIN_ID_W:0] waiting_token;
   logic [SLOT_W-1:0] waiting_slot;
@@ -819,14 +819,14 @@ module iu_classifier #(
   assign head_free      = !token_valid || token_pop;
   assign queue_pop      = queue_valid && !waiting_valid;
   assign token_bypass   = token_push && queue_empty && !waiting_valid && !token_valid;
+  assign token_load     = (waiting_valid && head_free) || token_bypass;
+  assign arriving_token = waiting_valid ? waiting_token : token_held;
+  assign arriving_slot  = waiting_valid ? waiting_slot : token_slot_held;
 
   // The queue's emptiness is registered from its count, which changes by at most one word a clock.
   always_ff @(posedge clk)
     if (rst) queue_empty <= 1'b1;
     else queue_empty <= !(token_push && !token_bypass) && (token_count == '0 || (token_count == 7'd1 && queue_pop));
-  assign token_load     = (waiting_valid && head_free) || token_bypass;
-  assign arriving_token = waiting_valid ? waiting_token : token_held;
-  assign arriving_slot  = waiting_valid ? waiting_slot : token_slot_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin

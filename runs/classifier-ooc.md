@@ -501,7 +501,7 @@ The testbench was built with one job per image and the suite ran three jobs (`TB
 
 # Drain position, pick stage and the in-order path
 
-At b64d997 the classifier missed 100 MHz on seed 1 of both images, in the drain's position update (`done_clear`, `drain_hot`), and the lookup stage's `read_hot` and `read_local_hot` ended within 0.2 to 0.8 ns of the period on every seed. This round took both off the top, cut two clocks from a credited IU that arrives in order, and then closed the timing again with the credit windows changed to 32 per slice of W = 4, which the package will take next. Seeds 3 and 4 of b64d997 were run for the first time (at f1ce57b, whose classifier is that of b64d997).
+At b64d997 the classifier missed 100 MHz on seed 1 of both images, in the drain's position update (`done_clear`, `drain_hot`), and the lookup stage's `read_hot` and `read_local_hot` ended within 0.2 to 0.8 ns of the period on every seed. This round took both off the top and cut two clocks from a credited IU that arrives in order. The classifier was then placed with 32 credit windows per slice of W = 4, the size the package is changing to, and the paths that came up there were worked on too. Seeds 3 and 4 of b64d997 were run for the first time (at f1ce57b, whose classifier is that of b64d997).
 
 Every run below used the Yosys and nextpnr commands of `make classifier-ooc`, from a scratch script that archives a commit, synthesizes both images and places three runs at a time (`--seed 1` to `4`). The runs marked W = 4 had `WINDOW = 4`, `WINDOWS = 32` and `WIN_W = 5` set in the archived package only. `flow/top_paths.py` listed the worst groups of each run.
 
@@ -529,7 +529,7 @@ With 32 windows of W = 4 the window rows are read by 128-way selects, and these 
 
 The new case `delivery_clocks` of tb_classifier sends each kind of IU into an idle classifier and counts the clocks from the one in which `fr_iu` takes it to the one in which its op is on the op output. It checks the bounds of the specification's "Latency" section, and it fails on the classifier of b64d997.
 
-| IU | b64d997 | a02ef24 |
+| IU | b64d997 | ef412a7 |
 |---|---|---|
 | first command (admitted) | 13 | 13 |
 | credited command, in order (k equals the next expected) | 17 | 15 |
@@ -539,4 +539,81 @@ The new case `delivery_clocks` of tb_classifier sends each kind of IU into an id
 | retried command | 13 | 13 |
 | data header of a windowless exchange | 13 | 13 |
 
-Ordering, admission and the park-link rules are unchanged: tokens still leave the queue in arrival order, a bypass happens only with the queue and its output register empty, and the first, retried and windowless IUs still take the direct queue. Three cases of tb_classifier waited a fixed number of clocks after their last IU and failed with the pick stage. `admission_fill_slice` now waits for the classifier to go quiet: its last op leaves in the same clock as before (3,151 in both), but the deeper pipeline accepts the last IU five clocks earlier. `held_iu_window_release` waits for the held command to reach the execute stage, and leaves 12 clocks instead of 8 between its in-order fillers, so that each filler's token is counted before the next is sent. `park_order_same_device` failed only because the case before it left three ops late. The specification gives neither of these delays.
+Ordering, admission and the park-link rules are unchanged: tokens still leave the queue in arrival order, a bypass happens only with the queue, its output register and the head empty, and the first, retried and windowless IUs still take the direct queue. Three cases of tb_classifier waited a fixed number of clocks after their last IU and failed with the pick stage. `admission_fill_slice` now waits for the classifier to go quiet: its last op leaves one clock later than at b64d997 (clock 3,152 against 3,151), but the deeper pipeline accepts the last IU five clocks earlier, so the fixed wait after it came six clocks short. `held_iu_window_release` waits for the held command to reach the execute stage, and leaves 12 clocks instead of 8 between its in-order fillers, so that each filler's token is counted before the next is sent. `park_order_same_device` failed only because the case before it left three ops late. The specification states none of these waits.
+
+## Runs
+
+Sixteen windows of W = 8 per slice, the package as committed:
+
+| RTL | Disk 1 | Disk 2 | Disk 3 | Disk 4 | Tape 1 | Tape 2 | Tape 3 | Tape 4 |
+|---|---|---|---|---|---|---|---|---|
+| b64d997 | 96.96 | 104.80 | 103.53 | 101.69 | 98.96 | 104.16 | 107.67 | 104.56 |
+| bb33fcc | 91.69 | 91.50 | 90.14 | 86.81 | not run | not run | not run | not run |
+| 5eff8f5 | 89.79 | 89.66 | stopped | stopped | stopped | stopped | stopped | stopped |
+
+Seeds 1 and 2 of b64d997 are those of `make classifier-ooc` at b64d997 and in `make full` at 71e7608. Seeds 3 and 4 are `make BUILD=... classifier-ooc CLASSIFIER_SEEDS="3 4"` on an archive of f1ce57b, the first time they were run; their worst groups were `done_clear` (disk seed 3, 9.66 ns) and `read_local_hot` (the other three, 9.29 to 9.83 ns). The runs of bb33fcc and 5eff8f5 all ended in `token_lost` (10.9 to 11.5 ns), and the others were stopped once that was clear.
+
+Thirty-two windows of W = 4 per slice:
+
+| RTL | Disk 1 | Disk 2 | Disk 3 | Disk 4 | Tape 1 | Tape 2 | Tape 3 | Tape 4 |
+|---|---|---|---|---|---|---|---|---|
+| 5eff8f5 | 80.03 | 82.43 | 81.61 | stopped | stopped | stopped | stopped | stopped |
+| bb7c3c4 | 101.21 | 94.46 | 102.68 | 100.31 | 95.30 | 100.54 | 103.32 | 99.07 |
+| ca950a1 | 93.90 | 79.57 | 93.54 | stopped | stopped | stopped | stopped | stopped |
+| bf58df3 | 100.96 | 99.78 | 93.17 | stopped | stopped | stopped | stopped | stopped |
+| a02ef24 | 93.08 | 94.07 | 95.37 | 95.00 | 90.87 | 90.79 | 96.17 | stopped |
+| ef412a7 | 98.16 | 99.91 | 96.40 | 101.98 | 95.84 | 102.23 | 95.47 | 96.69 |
+
+The classifier of b64d997 was not run with 32 windows. A run was stopped when its first results showed the path that the next commit changed. At ef412a7 the Yosys counts are 11,368 LUT4, 6,121 FF, 425 DPR16X4 and 26 DP16KD (disk) and 11,341 LUT4 (tape). With 16 windows, b64d997 had 9,454 LUT4, 5,294 FF, 369 DPR16X4 and 26 DP16KD.
+
+The check at ef412a7, 32 windows of W = 4:
+
+```
+report                                    fmax MHz  LUT4+RAM     FF  DP16KD
+build/ooc_w32f/disk_seed1.json               98.16     14498   6121      26  MISSES 100 MHz
+build/ooc_w32f/disk_seed2.json               99.91     14498   6121      26  MISSES 100 MHz
+build/ooc_w32f/disk_seed3.json               96.40     14498   6121      26  MISSES 100 MHz
+build/ooc_w32f/disk_seed4.json              101.98     14498   6121      26  meets 100 MHz
+build/ooc_w32f/tape_seed1.json               95.84     14473   6121      26  MISSES 100 MHz
+build/ooc_w32f/tape_seed2.json              102.23     14473   6121      26  meets 100 MHz
+build/ooc_w32f/tape_seed3.json               95.47     14473   6121      26  MISSES 100 MHz
+build/ooc_w32f/tape_seed4.json               96.69     14473   6121      26  MISSES 100 MHz
+```
+
+| Run | Worst group | Arrival, ns | Path |
+|---|---|---|---|
+| disk 1 | `read_one_row` | 10.19 | first-command DH decode, flag rows of the slice, `read_move` select |
+| disk 2 | `read_one_row` | 10.01 | the same |
+| disk 3 | `read_one_row` | 10.37 | `fifo_full`, the execute stall, `read_move`, flag rows |
+| disk 4 | `read_one_row` | 9.81 | as disk 1 |
+| tape 1 | `dh_after` | 10.43 | head token's window into the DH flag RAM's read address, 128 words, and the position select |
+| tape 2 | `rob_valid` | 9.78 | the window state's entry bits |
+| tape 3 | `g_free[2].u_free.spare_slot` | 10.47 | free-list valid, park head, resume choice into the free list's enable |
+| tape 4 | `read_one_row` | 10.34 | as disk 1 |
+
+The second and third groups are `cur_valid` (the drain window's entry bits, a 128-way and-or, 9.69 to 10.34 ns), `check_touched` (9.62 to 9.86 ns), `drain_lost` and `act_next_zero`. None of the groups named at b64d997 is among them, and no run ends in the token queue any more.
+
+## What the runs show
+
+The drain and lookup misses of b64d997 are gone, and so are the paths that this round's own cuts put on top. With 128 windows the classifier misses 100 MHz on six of eight runs by 0.1 to 4.7%, and the leading paths are the 128-way selects of the window state (the flag rows of the read and head slices, the drain window's entry bits, the DH flag RAM of 128 words) and the execute stall that reaches every stage's move. Between neighbouring commits the same seed moved by up to 15 MHz (disk seed 2: 94.46, 79.57, 99.78) while the logic of the leading path was unchanged, so single runs do not rank the changes. The next steps would be a register on the decoded first-command DH bit, which reaches every window's flag through `one_next` (read through a non-pipelined block RAM, the decode fits in the clock before the window event), and row selects that take the stage moves only at their last gate.
+
+## Tests
+
+| Check | Result at ef412a7 |
+|---|---|
+| `make engine-test` | 92 passed, 0 failed |
+| `make TB_JOBS=3 TB_BUILD_JOBS=3 tb-test` | 86 passed, 0 failed, 0 known |
+| `make lint` | clean, both images |
+| tb_classifier `delivery_clocks` | first 13, in order 15, late 15, held 17, data header 15, retried 13, windowless data header 13 clocks |
+
+The new case was seen to fail on the classifier of b64d997 (in order 17 and held 18 clocks against bounds of 15 and 17). The drain change of e7cbcc7 was compared clock by clock with b64d997 in a scratch copy of tb_classifier that ran both classifiers side by side, and so were a02ef24 with bf58df3, with no output differing. Before the head wait was restored, a scratch check in the RTL confirmed at every drain start that the head token's own entry was the window's next expected one, over 86 drain starts in tb_classifier and 35,804 in the 39 disk runs of the ci group of `tb/top/run_suite.sh` at 1be233f. One start differed, in the `error` test, for a released window whose drain then delivered nothing.
+
+## Failed or unchecked
+
+- 100 MHz is not met at ef412a7 with 32 windows of W = 4: six of eight runs miss, the worst at 95.47 MHz (tape seed 3). With 16 windows of W = 8 the final RTL was not run. The only runs at that size with this round's changes (bb33fcc, 5eff8f5) missed on `token_lost`, which bb7c3c4 took out.
+- The figures come from a scratch script with the target's commands, three runs at a time. `make classifier-ooc CLASSIFIER_SEEDS="1 2 3 4"` places all four seeds of an image at once, which the three cores of this round did not allow.
+- `flow/top_paths.py` rejected two passing runs of bb7c3c4 (disk seed 4, tape seed 2), whose critical path ended at a DP16KD address pin: it adds no setup time for block RAM pins, so its worst endpoint (9.79 ns) differed from nextpnr's (9.97 ns) by more than its 1% tolerance, and `make classifier-ooc` would stop there although the run met 100 MHz.
+- `passed` now follows its IUs one clock late. The top-level testbench's check waits for two quiet clocks, which covers it, but the monitor was not run with a planted count at this commit.
+- A token that arrives in the clock in which the head is popped now goes through the token queue, three clocks instead of none. The clock counts above are for an idle classifier, and the rate runs were not repeated, so the effect at the rated load is not measured.
+- The scratch checks (the side-by-side comparison, the own-entry check and the bounded waits added to find the three cases' cause) are not part of the tree.
+- The rate group, `make tb-icarus`, the netlist smoke test, `make engine-plant` and the mutation table were not run, and neither image was placed and routed in full with this classifier.
