@@ -640,6 +640,18 @@ Total                                                                           
 
 The engine's own part, from ``fr_iu`` to ``bd_rec``, is 40 clocks. A credited command and a data header that completes its CCW wait 10 clocks instead of 6 between the execute stage and the op bus, for the reorder buffer's delivery token, and take 982 and 990 ns in all. The crossings move with the phases of the link clocks, by about 10 ns over seeds 1 to 3. Each time is taken at the first edge of the part's own clock that sees its valid, so the three crossings include the wait for an edge of the receiving clock.
 
+The classifier's share of the fixed path, from the clock in which ``fr_iu`` takes an IU to the clock in which its op is offered to the slice link, is at most:
+
+==========================================================  ======
+IU                                                          Clocks
+==========================================================  ======
+first or retried command, data header without a window      13
+credited IU that completes its window's in-order run        15
+first IU held behind it, counted from the IU that frees it  17
+==========================================================  ======
+
+The figures hold with the classifier otherwise idle. Behind other traffic an IU also waits for its turn in the token queue.
+
 Under the rated load the path is longer. The median of the rated runs of ``make rate-mix`` at 5276664, two engine clocks before these cuts, was about 0.97 us, which leaves about 1.0 us, or 7 dispatch slots of one device at 7.5 M/s, for waiting behind earlier CCWs of the same device.
 
 A late IU can release W = 4 CCWs of one device at once. The slice dispatches them 10 clocks apart, so the last leaves the slice 30 clocks (0.40 us) after the first and reaches the back-end pins about 1.35 us after the release on an idle link. That leaves about 0.6 us, five record times of 108 ns on the back-end link, for waiting behind other releases. With W = 8 the last of a release left 70 clocks (0.93 us) after the first and reached the pins 1.88 to 1.90 us after the release, so two releases that met on the back-end link missed the bound whatever the order of dispatch. Any 11 records with the same start miss it, since the first takes at least the least fixed path of 0.95 us and each later one 108 ns more, 2.03 us for the eleventh. The scheduler's oldest-first order of "Dispatch" shortens these waits but cannot remove them.

@@ -101,13 +101,16 @@ module iu_classifier #(
   end
 
   // WINDOW STATE
+  // The next expected CCW of each window stays in LUT RAM. In block RAM the pick stage's window register
+  // would become the RAM's address register and put the map decode on its address pins.
+  (* ram_style = "distributed" *)
   logic [15:0]                      next_k_ram [WINS];
   logic [WINS-1:0]                  next_k_set, next_k_one;
   logic [WINS-1:0]                  win_next_dh;  // next expected IU is the data header of the next CCW
   logic [WINS-1:0]                  win_poison;   // assigned with an uncorrectable first-command DH bit
   logic                             read_poison, act_poison;
   logic [WINS-1:0][WIN_ENTRIES-1:0] rob_valid;
-  wire  [WINDOW-1:0]                read_flags, cur_flags;  // DH bits of the stored commands
+  wire  [WINDOW-1:0]                read_flags, flags_next;  // DH bits of the stored commands
   logic [WINS-1:0]                  advance_k, toggle_dh, drained, written;
   logic [WINS-1:0]                  here, here_next;  // window events of this clock and the next
   logic [15:0]                      drain_next_k;
@@ -125,12 +128,14 @@ module iu_classifier #(
   logic [WINDOW-1:0]      flag_mask;
 
   // PIPELINE
-  // An IU passes a check stage (slot-table and window-map read, field decode), a lookup stage (table
-  // compare, window from the map), a read stage (window state read), an action stage (order and range
-  // checks) and an execute stage (admission, parking, reorder-buffer write, delivery token). Decisions
-  // are registered between stages to keep each clock to a few levels of logic.
+  // An IU passes a check stage (slot-table and window-map read, field decode), a lookup stage (table and
+  // map words decoded), a pick stage (table compare, window decoded one-hot), a read stage (window state
+  // read), an action stage (order and range checks) and an execute stage (admission, parking,
+  // reorder-buffer write, delivery token). Decisions are registered between stages to keep each clock to
+  // a few levels of logic.
   logic          check_valid, check_move, check_advance;
   logic          lookup_valid, lookup_move, lookup_advance, lookup_first;
+  logic          pick_valid, pick_move, pick_advance;
   logic          read_valid, read_move, read_advance;
   logic          act_valid, act_move, act_advance;
   logic          exe_valid, exe_move, exe_stall;
@@ -140,13 +145,15 @@ module iu_classifier #(
   logic [1:0]    in_slice, check_slice;
 
   assign check_advance  = !lookup_valid || lookup_advance;
-  assign lookup_advance = !read_valid || read_advance;
+  assign lookup_advance = !pick_valid || pick_advance;
+  assign pick_advance   = !read_valid || read_advance;
   assign read_advance   = !act_valid || act_advance;
   assign act_advance    = !exe_valid || !exe_stall;
   assign fr_iu_ready    = init_done && enable && (!check_valid || check_advance);
   assign check_move     = fr_iu_valid && fr_iu_ready;
   assign lookup_move    = check_valid && check_advance;
-  assign read_move      = lookup_valid && lookup_advance;
+  assign pick_move      = lookup_valid && lookup_advance;
+  assign read_move      = pick_valid && pick_advance;
   assign act_move       = read_valid && read_advance;
   assign exe_move      = act_valid && act_advance;
   assign ev_accepted   = check_move;
@@ -155,6 +162,7 @@ module iu_classifier #(
     if (rst) begin
       check_valid  <= 1'b0;
       lookup_valid <= 1'b0;
+      pick_valid   <= 1'b0;
       read_valid   <= 1'b0;
       act_valid    <= 1'b0;
       exe_valid   <= 1'b0;
@@ -163,6 +171,8 @@ module iu_classifier #(
       else if (check_advance) check_valid <= 1'b0;
       if (lookup_move) lookup_valid <= 1'b1;
       else if (lookup_advance) lookup_valid <= 1'b0;
+      if (pick_move) pick_valid <= 1'b1;
+      else if (pick_advance) pick_valid <= 1'b0;
       if (read_move) read_valid <= 1'b1;
       else if (read_advance) read_valid <= 1'b0;
       if (act_move) act_valid <= 1'b1;
@@ -211,7 +221,7 @@ module iu_classifier #(
   // word is cleared with the free lists after reset. An event on the IU's slot in the clock of the read
   // may return a wrong word from the block RAM, so such a read counts as not found.
   logic [3:0][WIN_W:0]  map_word;          // {window held, window}
-  logic [WIN_W:0]       lookup_map, held_map;
+  logic [WIN_W:0]       lookup_map, held_map, pick_map;
   logic [3:0]           map_fix, map_fail;
   logic                 in_collide, check_collide, check_collide_held;
 
@@ -252,13 +262,13 @@ module iu_classifier #(
     logic [31:0] buffer;
   } fields_t;
 
-  fields_t    check_fields, lookup, lookup_out, read_fields, act;
-  logic [1:0] lookup_slice, read_slice, act_slice;
-  logic       lookup_found, read_found, act_found;
-  logic [WIN_W-1:0] lookup_local, read_local, act_local;
+  fields_t    check_fields, lookup, pick, pick_out, read_fields, act;
+  logic [1:0] lookup_slice, pick_slice, read_slice, act_slice;
+  logic       pick_found, read_found, act_found;
+  logic [WIN_W-1:0] pick_local, read_local, act_local;
   logic       device_match, ox_match;
-  logic [8:0] lookup_device, held_device;
-  logic [15:0] lookup_ox, held_ox;
+  logic [8:0] lookup_device, held_device, pick_device;
+  logic [15:0] lookup_ox, held_ox, pick_ox;
   logic       read_device_match, read_ox_match, read_device_ok;
   logic       act_device_match, act_ox_match, act_device_ok;
   logic [WIN_ENTRIES-1:0] act_entry_hot;
@@ -298,7 +308,7 @@ module iu_classifier #(
   // Every event on a window of the IU's slice from the clock of the map read on is collected, and the
   // read stage takes the window from the map as its own only if none has touched it.
   logic [WINDOWS-1:0] here_in, here_check, here_lookup, check_touched, lookup_touched;
-  logic [WINDOWS-1:0] read_touched, read_local_hot, here_read;
+  logic [WINDOWS-1:0] here_pick, pick_touched, read_touched, read_local_hot, here_read;
   logic               read_stale, act_stale;
 
   always_comb
@@ -306,6 +316,7 @@ module iu_classifier #(
       here_in[w]     = here[{in_slice, WIN_W'(w)}];
       here_check[w]  = here[{check_slice, WIN_W'(w)}];
       here_lookup[w] = here[{lookup_slice, WIN_W'(w)}];
+      here_pick[w]   = here[{pick_slice, WIN_W'(w)}];
       here_read[w]   = here[{read_slice, WIN_W'(w)}];
     end
 
@@ -319,6 +330,8 @@ module iu_classifier #(
     end
     if (lookup_move) lookup_touched <= check_touched | here_check;
     else lookup_touched <= lookup_touched | here_lookup;
+    if (pick_move) pick_touched <= lookup_touched | here_lookup;
+    else pick_touched <= pick_touched | here_pick;
   end
 
   // LOOKUP STAGE
@@ -332,21 +345,12 @@ module iu_classifier #(
   logic [WINS-1:0]     done_hot;  // one-hot copy of done_window
   logic [WIN_ENTRIES-1:0]  done_clear;
 
+  // The decoded table and map words are registered in the pick stage, so that neither check decode
+  // meets the compares or the 64 one-hot window flops in one clock.
   always_comb begin
     lookup_map    = lookup_first ? map_word[lookup_slice] : held_map;
-    lookup_found  = lookup_map[WIN_W] && !check_collide_held;
-    lookup_local  = lookup_map[WIN_W-1:0];
     lookup_device = lookup_first ? table_device : held_device;
     lookup_ox     = lookup_first ? table_ox : held_ox;
-    device_match  = lookup_device == lookup.device[10:2];
-    ox_match      = lookup_ox == lookup.ox_id;
-
-    // A data header carries neither OX_ID nor device, so its op takes them from the slot table.
-    lookup_out = lookup;
-    if (lookup.is_dh) begin
-      lookup_out.ox_id  = lookup_ox;
-      lookup_out.device = {5'h0, lookup_device, lookup.rx_id[11:10]};
-    end
   end
 
   // An uncorrectable slot-table or window-map word ends the exchange of the IU's RX_ID: the IU is
@@ -384,19 +388,44 @@ module iu_classifier #(
       held_ox     <= table_ox;
       held_map    <= map_word[lookup_slice];
     end
+    if (pick_move) begin
+      pick        <= lookup;
+      pick_slice  <= lookup_slice;
+      pick_map    <= lookup_map;
+      pick_found  <= lookup_map[WIN_W] && !check_collide_held;
+      pick_device <= lookup_device;
+      pick_ox     <= lookup_ox;
+    end
+  end
+
+  // PICK STAGE
+  always_comb begin
+    pick_local   = pick_map[WIN_W-1:0];
+    device_match = pick_device == pick.device[10:2];
+    ox_match     = pick_ox == pick.ox_id;
+
+    // A data header carries neither OX_ID nor device, so its op takes them from the slot table.
+    pick_out = pick;
+    if (pick.is_dh) begin
+      pick_out.ox_id  = pick_ox;
+      pick_out.device = {5'h0, pick_device, pick.rx_id[11:10]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (read_move) begin
-      read_fields       <= lookup_out;
-      read_slice        <= lookup_slice;
-      read_found        <= lookup_found;
-      read_local        <= lookup_local;
-      read_window       <= {lookup_slice, lookup_local};
+      read_fields       <= pick_out;
+      read_slice        <= pick_slice;
+      read_found        <= pick_found;
+      read_local        <= pick_local;
+      read_window       <= {pick_slice, pick_local};
       for (int w = 0; w < WINS; w++)
-        read_hot[w] <= lookup_found && lookup_slice == 2'(w / WINDOWS) && lookup_local == WIN_W'(w % WINDOWS);
-      read_touched      <= lookup_touched | here_lookup;
-      read_local_hot    <= WINDOWS'(1) << lookup_local;
+        read_hot[w] <= pick_found && pick_slice == 2'(w / WINDOWS) && pick_local == WIN_W'(w % WINDOWS);
+      read_touched      <= pick_touched | here_pick;
+      read_local_hot    <= WINDOWS'(1) << pick_local;
       read_device_match <= device_match;
       read_ox_match     <= ox_match;
-      read_device_ok    <= lookup.device < 16'(DEVICES);
+      read_device_ok    <= pick.device < 16'(DEVICES);
     end else begin
       read_touched <= read_touched | here_read;
     end
@@ -410,14 +439,21 @@ module iu_classifier #(
   // the next expected CCW has its own subtraction, and only the result is selected.
 
   always_ff @(posedge clk)
-    if (read_move) read_less_one <= lookup_out.ccw_index - 1'b1;
+    if (read_move) read_less_one <= pick.ccw_index - 1'b1;
+
+  // The window's next expected CCW is read from its LUT RAM in the pick stage and kept current in the
+  // read stage, as the RAM would show it, so that the subtraction starts from a register.
+  always_ff @(posedge clk)
+    if (read_move) read_ram_k <= done_valid && done_advance && done_window == {pick_slice, pick_local} ? done_k
+                                                                                                   : next_k_ram[{pick_slice, pick_local}];
+    else if (done_valid && done_advance && done_window == read_window) read_ram_k <= done_k;
 
   // The next-expected flags of the read slice's windows are copied every clock as they will stand in
   // the next one, so the read stage picks its own from 32 registers instead of 128 spread flip-flops.
   // Both slices' rows are selected ahead, which keeps read_move at the last gate.
   logic [WINS-1:0]    set_next, one_next;
   logic [WINDOWS-1:0] read_set_row, read_one_row;   // one_row only where the flag is set
-  logic [WINDOWS-1:0] lookup_set_next, lookup_one_next, read_set_next, read_one_next;
+  logic [WINDOWS-1:0] pick_set_next, pick_one_next, read_set_next, read_one_next;
   logic               read_done, read_sel_set, read_sel_one;
   logic [15:0]        read_done_ahead, read_ram_ahead;
 
@@ -429,15 +465,15 @@ module iu_classifier #(
 
   always_comb
     for (int l = 0; l < WINDOWS; l++) begin
-      lookup_set_next[l] = set_next[{lookup_slice, WIN_W'(l)}];
-      lookup_one_next[l] = set_next[{lookup_slice, WIN_W'(l)}] && one_next[{lookup_slice, WIN_W'(l)}];
+      pick_set_next[l] = set_next[{pick_slice, WIN_W'(l)}];
+      pick_one_next[l] = set_next[{pick_slice, WIN_W'(l)}] && one_next[{pick_slice, WIN_W'(l)}];
       read_set_next[l]   = set_next[{read_slice, WIN_W'(l)}];
       read_one_next[l]   = set_next[{read_slice, WIN_W'(l)}] && one_next[{read_slice, WIN_W'(l)}];
     end
 
   always_ff @(posedge clk) begin
-    read_set_row <= read_move ? lookup_set_next : read_set_next;
-    read_one_row <= read_move ? lookup_one_next : read_one_next;
+    read_set_row <= read_move ? pick_set_next : read_set_next;
+    read_one_row <= read_move ? pick_one_next : read_one_next;
   end
 
   assign done_here = done_valid && read_found && done_window == read_window;
@@ -452,7 +488,6 @@ module iu_classifier #(
     read_rob_half = '0;
     read_poison   = 1'b0;
     read_dh_row   = read_found ? read_flags : '0;
-    read_ram_k    = next_k_ram[read_window];
     for (int w = 0; w < WINS; w++)
       if (read_hot[w]) begin
         read_next_dh |= win_next_dh[w];
@@ -625,7 +660,7 @@ module iu_classifier #(
   slice_op_t  exe_op, exe_out;
   logic [1:0] exe_slice;
   logic [3:0] exe_slice_hot;
-  logic       exe_first;
+  logic       exe_first, exe_uses_fifo, exe_uses_buffer;
   logic       exe_held, exe_admit, exe_park, exe_rob_ok, exe_wants_fifo, exe_go, exe_pushes;
   logic [3:0] op_room, op_room_next, op_room2;
   logic       drain_out_valid;
@@ -639,6 +674,8 @@ module iu_classifier #(
       exe_slice  <= act_slice;
       exe_slice_hot <= 4'(1) << act_slice;
       exe_first  <= act_class == CLS_FIRST;
+      exe_uses_fifo   <= act_class == CLS_FIRST || act_class == CLS_DIRECT;
+      exe_uses_buffer <= act_class == CLS_ROB;
       exe_window <= act_window;
       exe_entry  <= {act_k_low, act.is_dh};
       exe_held   <= act_held;
@@ -658,7 +695,7 @@ module iu_classifier #(
   logic [K_LOW_W:0] act_entry;
 
   assign act_entry   = {act_k_low, act.is_dh};
-  assign act_forward = exe_valid && exe_rob_ok && exe_window == act_window;
+  assign act_forward = exe_valid && exe_rob_ok && exe_act_same;
 
   always_comb begin
     logic [WIN_ENTRIES-1:0] present;
@@ -699,9 +736,8 @@ module iu_classifier #(
     exe_park       = exe_class == CLS_FIRST && !exe_admit;
     exe_rob_ok     = exe_class == CLS_ROB && !exe_window_event;
     exe_wants_fifo = exe_admit || exe_class == CLS_DIRECT;
-    exe_stall      = exe_valid && (((exe_class == CLS_FIRST || exe_class == CLS_DIRECT) && fifo_full) ||
-                                   (exe_class == CLS_ROB && token_full) ||
-                                   (exe_class == CLS_FIRST && !park_push_ready));
+    exe_stall      = exe_valid && ((exe_uses_fifo && fifo_full) || (exe_uses_buffer && token_full) ||
+                                   (exe_first && !park_push_ready));
     exe_go         = exe_valid && !exe_stall;
     exe_pushes     = exe_go && exe_wants_fifo;
     rob_write      = exe_valid && exe_rob_ok && !token_full;
@@ -731,8 +767,8 @@ module iu_classifier #(
   // its drain delivers nothing once the window's slot differs, because the new owner's entries leave
   // tokens of their own. The old slot cannot take the window back meanwhile, because an exchange is
   // given one window at most and its slot is freed only after its IUs have passed.
-  logic [WIN_ID_W:0]   token_in, token, queue_token;   // {window token, window}
-  logic [SLOT_W-1:0]   token_slot, queue_slot, drain_owner;  // slot that held the window when the token was made
+  logic [WIN_ID_W:0]   token_in, token, queue_token, arriving_token;   // {window token, window}
+  logic [SLOT_W-1:0]   token_slot, queue_slot, arriving_slot, drain_owner;  // slot that held the window when the token was made
   logic                queue_valid, queue_pop;
   logic        token_valid, token_pop, direct_valid, direct_pop;
   logic [1:0]  direct_slice;
@@ -760,6 +796,7 @@ module iu_classifier #(
   logic                      token_push, direct_push;
   logic [WIN_ID_W:0]         token_held;
   logic [SLOT_W-1:0]         token_slot_held;
+  logic                      token_bypass, token_load, head_free;
   logic [1:0]                direct_slice_held;
   slice_op_t                 direct_held;
 
@@ -785,7 +822,7 @@ module iu_classifier #(
 
   eng_fifo #(.DEPTH(64), .WIDTH(SLOT_W + WIN_ID_W + 1), .ECC(1'b0)) u_tokens (
     .clk, .rst,
-    .push (token_push), .push_data({token_slot_held, token_held}), .full(),
+    .push (token_push && !token_bypass), .push_data({token_slot_held, token_held}), .full(),
     .pop (queue_pop), .valid(queue_valid), .data({queue_slot, queue_token}),
     .count (token_count), .corrected(), .uncorrectable()
   );
@@ -814,25 +851,48 @@ module iu_classifier #(
   assign next_drain_hot    = active ? drain_window_hot : token_hot;
 
   // The head token waits in a register with its window decoded one-hot, so that the window rows are
-  // read by and-or. A window token also waits one clock at the head for its next expected CCW to be
-  // registered, which adds two clocks between tokens only when the queue runs empty.
-  logic token_fresh;
+  // read by and-or. A window token also waits one clock at the head for its next expected CCW and its
+  // owner check to be registered. The queue's output is taken into a register of its own whenever that
+  // is empty, so that no pop of the queue waits for the drain. A token that finds the queue, that
+  // register and the head empty goes straight to the head, so that the push is decided from registers.
+  // The head registers take the arriving token whenever the head is free, and hold no meaning while
+  // token_valid is low, so that only token_valid waits for the bypass.
+  logic              token_fresh, waiting_valid, queue_empty;
+  logic [WIN_ID_W:0] waiting_token;
+  logic [SLOT_W-1:0] waiting_slot;
 
-  assign queue_pop = queue_valid && (!token_valid || token_pop);
+  assign head_free      = !token_valid || token_pop;
+  assign queue_pop      = queue_valid && !waiting_valid;
+  assign token_bypass   = token_push && queue_empty && !waiting_valid && !token_valid;
+  assign token_load     = (waiting_valid && head_free) || token_bypass;
+  assign arriving_token = waiting_valid ? waiting_token : token_held;
+  assign arriving_slot  = waiting_valid ? waiting_slot : token_slot_held;
+
+  // The queue's emptiness is registered from its count, which changes by at most one word a clock.
+  always_ff @(posedge clk)
+    if (rst) queue_empty <= 1'b1;
+    else queue_empty <= !(token_push && !token_bypass) && (token_count == '0 || (token_count == 7'd1 && queue_pop));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      token_valid <= 1'b0;
-      token_fresh <= 1'b0;
+      waiting_valid <= 1'b0;
+      token_valid   <= 1'b0;
+      token_fresh   <= 1'b0;
     end else begin
-      if (queue_pop) token_valid <= 1'b1;
+      if (queue_pop) waiting_valid <= 1'b1;
+      else if (head_free) waiting_valid <= 1'b0;
+      if (token_load) token_valid <= 1'b1;
       else if (token_pop) token_valid <= 1'b0;
-      token_fresh <= queue_pop;
+      token_fresh <= token_load;
     end
     if (queue_pop) begin
-      token      <= queue_token;
-      token_slot <= queue_slot;
-      for (int w = 0; w < WINS; w++) token_hot[w] <= queue_token[WIN_ID_W-1:0] == WIN_ID_W'(w);
+      waiting_token <= queue_token;
+      waiting_slot  <= queue_slot;
+    end
+    if (head_free) begin
+      token       <= arriving_token;
+      token_slot  <= arriving_slot;
+      for (int w = 0; w < WINS; w++) token_hot[w] <= arriving_token[WIN_ID_W-1:0] == WIN_ID_W'(w);
     end
   end
 
@@ -841,10 +901,11 @@ module iu_classifier #(
   // buffer RAM.
   logic [WIN_ENTRIES-1:0] drain_hot;
   logic [WINDOW-1:0]      drain_k_hot, cur_stale;
+  logic                   dh_here, dh_after;   // DH flag at the held CCW and at the one after it
 
   always_comb begin
     for (int p = 0; p < WINDOW; p++) cur_stale[p] = cur_valid[2 * p + 1];
-    drain_has_dh   = (cur_flags & drain_k_hot) != '0;
+    drain_has_dh   = done_valid && done_advance ? dh_after : dh_here;
     drain_stale    = (cur_stale & drain_k_hot) != '0;
     drain_entry_ok = (cur_valid & drain_hot & (drain_first ? '1 : ~cur_tokened)) != '0 && !drain_hold;
     drain_go       = active && drain_entry_ok && drain_room;
@@ -883,7 +944,7 @@ module iu_classifier #(
     always_ff @(posedge clk)
       if (win_event[s]) slot_ram[win_event_window[s]] <= win_event_slot[s];
     assign window_slot[s] = slot_ram[drain_window[WIN_W-1:0]];
-    assign token_moved[s] = slot_ram[token[WIN_W-1:0]] != token_slot;
+    assign token_moved[s]  = slot_ram[token[WIN_W-1:0]] != token_slot;
   end
 
   always_comb begin
@@ -891,25 +952,26 @@ module iu_classifier #(
     token_next_dh    = 1'b0;
     drain_slot       = window_slot[drain_window[WIN_ID_W-1 -: 2]];
     for (int w = 0; w < WINS; w++) begin
-      if (next_drain_hot[w]) begin
-        next_row_valid   |= rob_valid[w];
-      end
+      if (next_drain_hot[w]) next_row_valid |= rob_valid[w];
       if (token_hot[w]) token_next_dh |= win_next_dh[w];
     end
     if ((token_local_hot & token_set_row) != '0) token_next_k = 16'((token_local_hot & token_one_row) != '0);
     else token_next_k = next_k_ram[token[WIN_ID_W-1:0]];
   end
 
-  // The head token's flags are picked from copies of its slice's flags, like the read stage's.
-  logic [1:0] token_row_slice;
+  // The head token's flags are picked from copies of its slice's flags, like the read stage's. The rows
+  // of the current and the arriving head are selected ahead and chosen last.
+  logic [1:0] token_row_slice, arriving_row_slice;
 
-  assign token_row_slice = queue_pop ? queue_token[WIN_ID_W-1 -: 2] : token[WIN_ID_W-1 -: 2];
+  assign token_row_slice    = token[WIN_ID_W-1 -: 2];
+  assign arriving_row_slice = arriving_token[WIN_ID_W-1 -: 2];
 
   always_ff @(posedge clk) begin
-    if (queue_pop) token_local_hot <= WINDOWS'(1) << queue_token[WIN_W-1:0];
+    if (head_free) token_local_hot <= WINDOWS'(1) << arriving_token[WIN_W-1:0];
     for (int l = 0; l < WINDOWS; l++) begin
-      token_set_row[l] <= set_next[{token_row_slice, WIN_W'(l)}];
-      token_one_row[l] <= set_next[{token_row_slice, WIN_W'(l)}] && one_next[{token_row_slice, WIN_W'(l)}];
+      token_set_row[l] <= head_free ? set_next[{arriving_row_slice, WIN_W'(l)}] : set_next[{token_row_slice, WIN_W'(l)}];
+      token_one_row[l] <= head_free ? set_next[{arriving_row_slice, WIN_W'(l)}] && one_next[{arriving_row_slice, WIN_W'(l)}]
+                                     : set_next[{token_row_slice, WIN_W'(l)}] && one_next[{token_row_slice, WIN_W'(l)}];
     end
   end
 
@@ -918,7 +980,7 @@ module iu_classifier #(
   logic [15:0] token_k;
   logic        token_dh, token_done;
 
-  assign token_done = done_valid && (token_hot & done_hot) != '0;
+  assign token_done = done_valid && done_window == token[WIN_ID_W-1:0];
 
   always_ff @(posedge clk) begin
     token_k  <= token_done && done_advance ? done_k : token_next_k;
@@ -950,8 +1012,11 @@ module iu_classifier #(
     if (!active) begin
       drain_hot <= WIN_ENTRIES'(1) << {token_k[K_LOW_W-1:0], token_dh};
     end else if (drain_go) begin
-      if (drain_dh || drain_has_dh) drain_hot <= {drain_hot[WIN_ENTRIES-2:0], drain_hot[WIN_ENTRIES-1]};
-      else drain_hot <= {drain_hot[WIN_ENTRIES-3:0], drain_hot[WIN_ENTRIES-1 -: 2]};
+      for (int p = 0; p < WINDOW; p++) begin
+        drain_hot[2 * p + 1] <= drain_hot[2 * p] && drain_has_dh;
+        drain_hot[2 * p]     <= drain_hot[(2 * p + WIN_ENTRIES - 1) % WIN_ENTRIES] ||
+                                (drain_hot[(2 * p + WIN_ENTRIES - 2) % WIN_ENTRIES] && !drain_has_dh);
+      end
     end
   end
 
@@ -972,16 +1037,24 @@ module iu_classifier #(
     if (done_valid && done_toggle) drain_dh = done_dh;
   end
 
-  always_ff @(posedge clk)
+  // The DH flag of the drain's CCW is registered for the held position and for the next one, so that
+  // the forwarded advance only picks between them.
+  logic [WINDOW-1:0] k_hot_next;
+
+  assign k_hot_next = active ? drain_k_hot : WINDOW'(1) << token_k[K_LOW_W-1:0];
+
+  always_ff @(posedge clk) begin
     if (!active) begin
-      drain_k_held     <= token_k;
-      drain_dh_held    <= token_dh;
-      drain_k_hot_held <= WINDOW'(1) << token_k[K_LOW_W-1:0];
+      drain_k_held  <= token_k;
+      drain_dh_held <= token_dh;
     end else begin
-      drain_k_held     <= drain_k;
-      drain_dh_held    <= drain_dh;
-      drain_k_hot_held <= drain_k_hot;
+      drain_k_held  <= drain_k;
+      drain_dh_held <= drain_dh;
     end
+    drain_k_hot_held <= k_hot_next;
+    dh_here  <= (flags_next & k_hot_next) != '0;
+    dh_after <= (flags_next & {k_hot_next[WINDOW-2:0], k_hot_next[WINDOW-1]}) != '0;
+  end
 
   // Whether an entry left its own token is kept in LUT RAM, one bit of every window per RAM, so that a
   // write touches only its own entry. The drain reads the whole row one clock later, like cur_valid.
@@ -994,16 +1067,26 @@ module iu_classifier #(
     );
   end
 
+  // Until a drain starts, the RAM reads the entry where the head token's drain will start.
+  logic [WIN_ID_W+K_LOW_W:0] rob_read_address;
+  logic                      drain_preread;   // the RAM has read the drain position since the clock before
+  logic                      drain_engaged;   // a drain was active or starting in the clock before
+
+  assign drain_preread    = drain_engaged && !done_valid;
+  assign rob_read_address = active ? {drain_window, drain_k[K_LOW_W-1:0], drain_dh} : {token[WIN_ID_W-1:0], token_k[K_LOW_W-1:0], token_dh};
+
   eng_ram #(.DEPTH(ROB_ENTRIES), .WIDTH($bits(rob_entry_t)), .ECC(1'b1), .PIPELINED(1'b1)) u_rob (
     .clk,
     .write (rob_write), .write_address({exe_window, exe_entry}),
     .write_data ({exe_op.ox_id, exe_op.device, exe_op.command, exe_op.ccw_flags, exe_op.count, exe_op.buffer}),
-    .read (1'b1), .read_address({drain_window, drain_k[K_LOW_W-1:0], drain_dh}), .read_data(drain_entry),
+    .read (1'b1), .read_address(rob_read_address), .read_data(drain_entry),
     .corrected (rob_fix), .uncorrectable(rob_fail)
   );
 
   // The entry leaves the pipelined buffer RAM two clocks after its read and is registered once more after
-  // the check bits are decoded. The RAM reads the drain position in every clock, so only the ECC flags of
+  // the check bits are decoded. An entry taken while the RAM has read its position since the clock
+  // before skips the read stage, which is the case for the first entry of every drain and for an entry
+  // that waited. The RAM reads the drain position in every clock, so only the ECC flags of
   // a drained entry count.
   logic        drain_read_dh;
   logic [1:0]  drain_read_slice;
@@ -1014,20 +1097,30 @@ module iu_classifier #(
     if (rst) begin
       drain_read_valid <= 1'b0;
       drain_out_valid  <= 1'b0;
+      drain_engaged    <= 1'b0;
     end else begin
-      drain_read_valid <= drain_go;
-      drain_out_valid  <= drain_read_valid;
+      drain_read_valid <= drain_go && !drain_preread;
+      drain_out_valid  <= drain_read_valid || (drain_go && drain_preread);
+      drain_engaged    <= active || drain_start;
     end
     drain_read_first <= drain_first;
-    drain_out_first  <= drain_read_first;
     drain_read_slice <= drain_window[WIN_ID_W-1 -: 2];
     drain_read_slot  <= drain_slot;
     drain_read_k     <= drain_k;
     drain_read_dh    <= drain_dh;
-    drain_out_slice  <= drain_read_slice;
-    drain_out_slot   <= drain_read_slot;
-    drain_out_k      <= drain_read_k;
-    drain_out_dh     <= drain_read_dh;
+    if (drain_read_valid) begin
+      drain_out_first <= drain_read_first;
+      drain_out_slice <= drain_read_slice;
+      drain_out_slot  <= drain_read_slot;
+      drain_out_k     <= drain_read_k;
+      drain_out_dh    <= drain_read_dh;
+    end else begin
+      drain_out_first <= drain_first;
+      drain_out_slice <= drain_window[WIN_ID_W-1 -: 2];
+      drain_out_slot  <= drain_slot;
+      drain_out_k     <= drain_k;
+      drain_out_dh    <= drain_dh;
+    end
   end
 
   always_comb begin
@@ -1115,8 +1208,13 @@ module iu_classifier #(
   assign dh_bit     = exe_op.ccw_flags[CCWF_DH - 16];
   assign set_mask   = WIN_ENTRIES'(1) << exe_entry;
   assign flag_mask  = exe_entry[0] ? '0 : WINDOW'(1) << exe_entry[K_LOW_W:1];
-  assign clear_mask = (WIN_ENTRIES'(1) << {drain_k[K_LOW_W-1:0], drain_dh}) |
-                      ((!drain_dh && !drain_has_dh) ? WIN_ENTRIES'(1) << {drain_k[K_LOW_W-1:0], 1'b1} : '0);
+
+  // The clear mask is taken from the one-hot drain position, with the DH flag as the last input.
+  always_comb
+    for (int p = 0; p < WINDOW; p++) begin
+      clear_mask[2 * p]     = drain_hot[2 * p];
+      clear_mask[2 * p + 1] = drain_hot[2 * p + 1] || (drain_hot[2 * p] && !drain_has_dh);
+    end
   assign stale_dh   = drain_go && !drain_dh && !drain_has_dh && drain_stale;
 
   always_comb
@@ -1152,14 +1250,11 @@ module iu_classifier #(
   // lookup stage reads it at once and the drain a clock later, like cur_valid.
   for (genvar p = 0; p < WINDOW; p++) begin : g_dh_flag
     logic flag_ram [WINS];
-    logic flag_held;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk)
       if (rob_write && exe_entry == {K_LOW_W'(p), 1'b0}) flag_ram[exe_window] <= dh_bit;
-      flag_held <= flag_ram[next_drain_window];
-    end
     assign read_flags[p] = flag_ram[read_window];
-    assign cur_flags[p]    = flag_held;
+    assign flags_next[p] = flag_ram[next_drain_window];
   end
 
   // The next expected CCW of every window is kept in LUT RAM, which only the drain writes. A window
@@ -1174,8 +1269,8 @@ module iu_classifier #(
   // table, and this keeps the admission decision off the bus.
   logic [3:0]      op_push, op_push_held, resume_go;
   slice_op_t       bus_op_held;
-  logic            resume_any, side_any, bus_valid;
-  logic [1:0]      resume_slice, bus_slice;
+  logic            resume_any;
+  logic [1:0]      resume_slice;
   slice_op_t       bus_op, resume_op;
   logic [3:0][OP_COUNT_W-1:0] op_count;
 
@@ -1185,7 +1280,7 @@ module iu_classifier #(
   // even if that op waits for room, which keeps the direct decision off the free-list pop.
   // A parked exchange of a slice waits while any direct op of that slice is queued, because a first IU
   // admitted ahead of it waits there for its token and must reach the slice first.
-  logic [3:0] resume_want, side_want, resume_first, side_first, plan_resume, plan_side, plan_any;
+  logic [3:0] resume_want, side_want, resume_first, side_first, plan_resume, plan_side;
   logic       bus_free, resume_pick;
   logic [3:0][4:0] direct_queued;   // direct ops of each slice between the execute stage and the op bus
 
@@ -1214,22 +1309,15 @@ module iu_classifier #(
     end
 
   always_comb begin
-    plan_any     = plan_resume | plan_side;
     resume_slice = {plan_resume[3] | plan_resume[2], plan_resume[3] | plan_resume[1]};
     bus_free     = !drain_bus_valid && !direct_go;
     resume_go    = !drain_bus_valid && !direct_wait && resume_pick ? plan_resume & resume_want : 4'h0;
     side_ready   = bus_free && !resume_pick ? plan_side & side_want : 4'h0;
     resume_any   = resume_go != '0;
-    side_any     = side_ready != '0;
 
     resume_op       = park_head_op[resume_slice];
     resume_op.slot  = free_out[resume_slice];
     resume_op.first = 1'b1;
-
-    if (drain_bus_valid) bus_slice = drain_bus_slice;
-    else if (direct_go) bus_slice = direct_slice;
-    else bus_slice = {plan_any[3] | plan_any[2], plan_any[3] | plan_any[1]};
-    bus_valid = drain_bus_valid || direct_go || resume_any || side_any;
 
     // Data are selected by and-or with one-hot selects.
     bus_op = {$bits(slice_op_t){drain_bus_valid}} & drain_bus_op;
@@ -1244,7 +1332,8 @@ module iu_classifier #(
     end
 
     for (int s = 0; s < 4; s++) begin
-      op_push[s]  = bus_valid && bus_slice == 2'(s);
+      op_push[s]  = (drain_bus_valid && drain_bus_slice == 2'(s)) || (direct_go && direct_slice == 2'(s)) ||
+                    resume_go[s] || side_ready[s];
       free_pop[s] = resume_go[s] || (exe_valid && exe_first && exe_slice_hot[s] && !fifo_full && park_push_ready &&
                                      !park_nonempty[s] && free_out_valid[s]);
     end
@@ -1258,16 +1347,14 @@ module iu_classifier #(
   logic [15:0] admit_ox;
 
   always_comb begin
-    admit_write  = 1'b0;
+    // A resume never meets a first IU in the execute stage, so the data are chosen by that alone.
+    admit_write  = (exe_go && exe_admit) || resume_any;
     admit_slice  = exe_slice;
     admit_slot   = free_out[exe_slice];
     admit_dh     = dh_bit;
     admit_device = exe_op.device[10:2];
     admit_ox     = exe_op.ox_id;
-    if (exe_go && exe_admit) begin
-      admit_write = 1'b1;
-    end else if (resume_any) begin
-      admit_write  = 1'b1;
+    if (!(exe_valid && exe_first)) begin
       admit_slice  = resume_slice;
       admit_slot   = resume_op.slot;
       admit_dh     = resume_op.ccw_flags[CCWF_DH - 16];
@@ -1314,8 +1401,9 @@ module iu_classifier #(
 
   always_ff @(posedge clk) op_room <= op_room_next;
 
-  assign quiet = !check_valid && !lookup_valid && !read_valid && !act_valid && !exe_valid && !token_push && token_count == '0 && !token_valid &&
-                 !active && !pipe_busy && op_push_held == '0;
+  assign quiet = !check_valid && !lookup_valid && !pick_valid && !read_valid && !act_valid && !exe_valid &&
+                 !token_push && token_count == '0 && !waiting_valid && !token_valid && !active && !pipe_busy &&
+                 op_push_held == '0;
 
   // PASSED IUS
   // An IU has passed once it is dropped, parked or held in the reorder buffer, or once its own op is on
@@ -1326,14 +1414,21 @@ module iu_classifier #(
   assign exe_passes = exe_go && (exe_class == CLS_DROP_HEADER || exe_class == CLS_DROP_ORDER || exe_park ||
                                  (exe_class == CLS_ROB && !(exe_rob_ok && exe_is_next)));
 
-  logic [2:0] passed_step;
+  // The IUs passing in a clock are registered before they are added, so the count follows them a clock
+  // late.
+  logic [3:0] passing;
+  logic [2:0] passing_count;
 
-  assign passed_step = 3'(exe_passes) + 3'(direct_go) + 3'(drain_bus_valid && drain_bus_first) +
-                       3'(drain_stop && drain_first);
+  assign passing_count = 3'(passing[0]) + 3'(passing[1]) + 3'(passing[2]) + 3'(passing[3]);
 
   always_ff @(posedge clk)
-    if (rst) passed <= '0;
-    else passed <= passed + 16'(passed_step);
+    if (rst) begin
+      passing <= '0;
+      passed  <= '0;
+    end else begin
+      passing <= {exe_passes, direct_go, drain_bus_valid && drain_bus_first, drain_stop && drain_first};
+      passed  <= passed + 16'(passing_count);
+    end
 
   // EVENTS
   assign ev_admitted      = (exe_go && exe_admit) || resume_any;
