@@ -74,6 +74,11 @@ Reset              asserted asynchronously, released through two flops      rele
 
 The destination periods are 20 ns (register), 13.3 ns (engine), 8 ns (SRAM) and 8.33 ns (link). The 3 ns limit between the two flops of a synchronizer leaves at least 5 ns of settling time in the fastest destination clock. nextpnr does not keep the two flops together. In the test design this hop came out between 1 and 2.7 ns, and in the full design up to 4.8 ns, over the bound.
 
+Three pointer crossings of the link endpoints are cut short for latency:
+
+* The receive FIFO's write pointer is compared in Gray code on the engine side, straight from the second flop of its synchronizer, and the transmit ring's written count is converted to binary from that flop with no register after it. Every use of either is registered in the destination clock.
+* The transmit ring publishes a slot with its first row and writes the other rows in the engine clocks that follow, without a pause, so its storage is not written one source clock ahead of the pointer. The pointer's Gray register moves one engine clock after the first row is written, and the transmitter reads row r no earlier than 7 + 2r link clocks after the first synchronizer flop takes the pointer. Row r is therefore read at least 13.3 + 58.3 + 16.7r - 13.3r = 71.7 + 3.3r ns after it was written. The register slice in front of the ring keeps an IU offered until its last row is written, even while the link is down, and no new IU starts into the ring while the link is down.
+
 Shell crossings (instance paths under ``u_shell``):
 
 ==========================================  ==============  ==============  =======================================

@@ -24,6 +24,7 @@ module link_endpoint #(
   output logic [5:0]         rx_iu_bytes,
   input  logic               tx_iu_valid,
   output logic               tx_iu_ready,
+  output logic               tx_iu_busy,       // an IU is part written, keep it offered
   input  logic [TX_BITS-1:0] tx_iu_data,
   input  logic [5:0]         tx_iu_bytes,
   input  logic               tx_iu_final,
@@ -153,7 +154,7 @@ module link_endpoint #(
 
   link_gray_sync #(.W(8)) u_rx_expected (
     .src_clk(rx_sclk), .src_rst(rx_hold), .src_count(rx_expected),
-    .dst_clk(tx_sclk), .dst_rst(tx_hold), .dst_count(tx_rx_expected)
+    .dst_clk(tx_sclk), .dst_rst(tx_hold), .dst_count(tx_rx_expected), .dst_gray()
   );
 
   link_header_xing u_far_header (
@@ -171,7 +172,7 @@ module link_endpoint #(
 
   link_tx_ring #(.LANES(LANES), .TX_BITS(TX_BITS)) u_tx_ring (
     .eng_clk, .eng_hold(eng_hold_tx),
-    .tx_iu_valid, .tx_iu_ready, .tx_iu_data, .tx_iu_bytes, .tx_iu_final, .tx_iu_tag, .tx_enable,
+    .tx_iu_valid, .tx_iu_ready, .tx_iu_busy, .tx_iu_data, .tx_iu_bytes, .tx_iu_final, .tx_iu_tag, .tx_enable,
     .ack_valid, .ack_tag,
     .tx_clk(tx_sclk), .tx_hold, .written, .acked, .read_slot, .read_row, .even_q, .odd_q,
     .length_slot, .length_bytes, .length_last

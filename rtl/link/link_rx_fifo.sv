@@ -25,7 +25,8 @@ module link_rx_fifo #(
   localparam int LW        = 4 * LANES;
   localparam int WB        = LW / 8;
   localparam int RX_WORDS  = (RX_BITS + LW - 1) / LW;
-  localparam int ROWS_USED = (RX_WORDS + 1) / 2;
+  localparam int BANKS     = (RX_WORDS > 4) ? 4 : 2;
+  localparam int ROWS_USED = (RX_WORDS + BANKS - 1) / BANKS;
   localparam int ROW_W     = (ROWS_USED > 1) ? $clog2(ROWS_USED) : 1;
   localparam int SLOTS     = 64;
   localparam int XOFF_FREE = 16;
@@ -40,13 +41,11 @@ module link_rx_fifo #(
   endfunction
 
   // STORAGE
-  // Even and odd payload words sit in two memories so the engine side reads
-  // two words a clock.
-  logic [LW-1:0] even_mem [SLOTS * 2**ROW_W];
-  logic [LW-1:0] odd_mem  [SLOTS * 2**ROW_W];
-  logic [5:0]    length_mem [SLOTS];
-
-  logic [6:0] write_ptr, read_ptr, write_seen, read_seen;
+  // Word w of an IU sits in bank w mod BANKS, so the engine side reads
+  // BANKS words a clock.
+  logic [5:0] length_mem [SLOTS];
+  logic [6:0] write_ptr, read_ptr, read_seen;
+  logic [6:0] write_gray_seen, read_gray;
 
   // The slot is taken from the pointer when the word is written, one clock
   // after the request, so a frame that follows a commit goes to the next slot.
@@ -55,15 +54,28 @@ module link_rx_fifo #(
   logic [LW-1:0]   data_late;
 
   wire [5:0]       write_slot = write_ptr[5:0];
-  wire [ROW_W+5:0] write_row  = {write_slot, ROW_W'(index_late >> 1)};
+  wire [ROW_W+5:0] write_row  = {write_slot, ROW_W'(index_late / BANKS)};
 
   always_ff @(posedge rx_clk) begin
     write_late <= write_enable;
     index_late <= write_index;
     data_late  <= write_data;
-    if (write_late && !index_late[0]) even_mem[write_row] <= data_late;
-    if (write_late &&  index_late[0]) odd_mem[write_row]  <= data_late;
     if (commit) length_mem[write_slot] <= commit_bytes;
+  end
+
+  logic [ROW_W:0]             row, read_row;
+  logic [BANKS-1:0][LW-1:0]   bank_q;
+
+  wire [5:0] read_slot = read_ptr[5:0];
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [LW-1:0] mem [SLOTS * 2**ROW_W];
+
+    always_ff @(posedge rx_clk)
+      if (write_late && 32'(index_late) % BANKS == b) mem[write_row] <= data_late;
+
+    always_ff @(posedge eng_clk)
+      bank_q[b] <= mem[{read_slot, ROW_W'(read_row)}];
   end
 
   // LINK SIDE POINTERS
@@ -82,57 +94,66 @@ module link_rx_fifo #(
     end
   end
 
+  // The engine side compares the synchronized Gray codes, which saves the
+  // clock of a binary register after the synchronizer.
   link_gray_sync #(.W(7)) u_write_ptr (
     .src_clk(rx_clk), .src_rst(rx_hold), .src_count(write_ptr),
-    .dst_clk(eng_clk), .dst_rst(eng_hold), .dst_count(write_seen)
+    .dst_clk(eng_clk), .dst_rst(eng_hold), .dst_count(), .dst_gray(write_gray_seen)
   );
 
   link_gray_sync #(.W(7)) u_read_ptr (
     .src_clk(eng_clk), .src_rst(eng_hold), .src_count(read_ptr),
-    .dst_clk(rx_clk), .dst_rst(rx_hold), .dst_count(read_seen)
+    .dst_clk(rx_clk), .dst_rst(rx_hold), .dst_count(read_seen), .dst_gray()
   );
 
   // ENGINE SIDE READER
+  // While idle the banks read the first row of the slot at the read pointer,
+  // so that row is loaded in the clock that sees the slot arrive. The row is
+  // read one clock after the pointer moves (primed) before it is used.
   typedef enum logic [1:0] {R_IDLE, R_LOAD, R_VALID} read_state_e;
 
   read_state_e     read_state;
-  logic [ROW_W:0]  row, data_row, last_row;
+  logic            primed;
+  logic [ROW_W:0]  data_row, last_row;
   logic [3:0]      words;
-  logic [LW-1:0]   even_q, odd_q;
   logic [RX_WORDS-1:0][LW-1:0] data;
 
-  wire [5:0] read_slot = read_ptr[5:0];
-  wire [5:0] bytes_now = length_mem[read_slot];
-  wire [5:0] words_now = words_for(bytes_now);
-  wire       start     = read_state == R_IDLE && write_seen != read_ptr && !eng_hold;
-  wire       loading   = read_state == R_LOAD;
+  wire [5:0]      bytes_now = length_mem[read_slot];
+  wire [5:0]      words_all = words_for(bytes_now);
+  wire [3:0]      words_now = (words_all > 6'(RX_WORDS)) ? 4'(RX_WORDS) : 4'(words_all);
+  wire [ROW_W:0]  last_now  = (words_now == 4'd0) ? '0 : (ROW_W+1)'((words_now - 4'd1) / 4'(BANKS));
+  wire            start     = read_state == R_IDLE && primed && write_gray_seen != read_gray && !eng_hold;
+  wire            loading   = read_state == R_LOAD;
 
-  always_ff @(posedge eng_clk) begin
-    even_q <= even_mem[{read_slot, ROW_W'(row)}];
-    odd_q  <= odd_mem[{read_slot, ROW_W'(row)}];
-  end
+  assign read_row = start ? (ROW_W+1)'(1) : row;
 
   always_ff @(posedge eng_clk or posedge eng_hold) begin
     if (eng_hold) begin
       read_state  <= R_IDLE;
+      primed      <= 1'b0;
       read_ptr    <= '0;
+      read_gray   <= '0;
       row         <= '0;
       data_row    <= '0;
       last_row    <= '0;
       words       <= '0;
       rx_iu_bytes <= '0;
     end else begin
+      primed <= read_state == R_IDLE;
       case (read_state)
         R_IDLE: begin
           if (start) begin
             rx_iu_bytes <= bytes_now;
-            words       <= (words_now > 6'(RX_WORDS)) ? 4'(RX_WORDS) : 4'(words_now);
-            last_row    <= (words_now == 6'd0) ? '0
-                         : (words_now > 6'(RX_WORDS)) ? (ROW_W+1)'(ROWS_USED - 1)
-                         : (ROW_W+1)'((words_now - 6'd1) >> 1);
-            row         <= (ROW_W+1)'(1);
-            data_row    <= '0;
-            read_state  <= R_LOAD;
+            words       <= words_now;
+            last_row    <= last_now;
+            data_row    <= (ROW_W+1)'(1);
+            if (last_now == '0) begin
+              row        <= '0;
+              read_state <= R_VALID;
+            end else begin
+              row        <= (ROW_W+1)'(2);
+              read_state <= R_LOAD;
+            end
           end
         end
 
@@ -148,6 +169,7 @@ module link_rx_fifo #(
         default: begin
           if (rx_iu_ready) begin
             read_ptr   <= read_ptr + 7'd1;
+            read_gray  <= (read_ptr + 7'd1) ^ ((read_ptr + 7'd1) >> 1);
             read_state <= R_IDLE;
           end
         end
@@ -159,9 +181,9 @@ module link_rx_fifo #(
   always_ff @(posedge eng_clk) begin
     for (int w = 0; w < RX_WORDS; w++) begin
       if (start)
-        data[w] <= '0;
-      else if (loading && data_row == (ROW_W+1)'(w / 2) && 4'(w) < words)
-        data[w] <= (w % 2 == 1) ? odd_q : even_q;
+        data[w] <= (w < BANKS && 4'(w) < words_now) ? bank_q[w % BANKS] : '0;
+      else if (loading && data_row == (ROW_W+1)'(w / BANKS) && 4'(w) < words)
+        data[w] <= bank_q[w % BANKS];
     end
   end
 

@@ -186,13 +186,16 @@ module link_rx_frame #(
 
   logic discarded;                              // since the last accepted frame
 
+  // The IU FIFO commits in the clock of the decision. Its last data write is
+  // made no later than that edge, to the slot before the commit.
+  assign commit       = accept;
+  assign commit_bytes = check_bytes;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       expected      <= '0;
       nak_toggle    <= 1'b0;
       discarded     <= 1'b0;
-      commit        <= 1'b0;
-      commit_bytes  <= '0;
       far_valid     <= 1'b0;
       far_ack       <= 8'hFF;
       far_nak       <= 1'b0;
@@ -200,8 +203,6 @@ module link_rx_frame #(
       crc_error     <= 1'b0;
       framing_error <= 1'b0;
     end else begin
-      commit        <= accept;
-      commit_bytes  <= check_bytes;
       far_valid     <= check && good;
       crc_error     <= check && header_ok && !crc_ok;
       framing_error <= check_cut || (check && !header_ok);

@@ -13,6 +13,7 @@ module link_tx_ring #(
   input  logic                tx_iu_final,
   input  logic [11:0]         tx_iu_tag,
   input  logic                tx_enable,
+  output logic                tx_iu_busy,        // a record is part written
   output logic                ack_valid,
   output logic [11:0]         ack_tag,
 
@@ -54,10 +55,18 @@ module link_tx_ring #(
   assign padded = (TX_WORDS*2*LW)'(tx_iu_data);
 
   // ENGINE SIDE WRITER
+  // A slot is published with its first row, and the link side starts the
+  // frame while the later rows are still being written (cut-through). The
+  // writer never pauses inside an IU, so row r is written r engine clocks
+  // after the first, while the link side reads it no earlier than 7 + 2r link
+  // clocks after the pointer reaches its synchronizer. The register slice in
+  // front holds an IU until its last row is taken.
   logic [7:0] write_ptr, walk_ptr, free_seen;
   logic [2:0] row;
+  logic [5:0] fill_slot;                       // slot of the later rows
 
-  wire [5:0] write_slot = write_ptr[5:0];
+  wire       first_row  = row == 3'd0;
+  wire [5:0] write_slot = first_row ? write_ptr[5:0] : fill_slot;
   wire [5:0] iu_bytes   = (tx_iu_bytes > 6'(TX_BITS / 8)) ? 6'(TX_BITS / 8) : tx_iu_bytes;
   wire [5:0] iu_words   = words_for(iu_bytes);
   wire [5:0] iu_last    = words_for(iu_bytes + 6'(WB + 4)) - 6'd1;
@@ -65,16 +74,18 @@ module link_tx_ring #(
                         : (iu_words > 6'(TX_WORDS)) ? 3'(ROWS_USED - 1)
                         : 3'((iu_words - 6'd1) >> 1);
   wire       full       = (write_ptr - walk_ptr) >= 8'(SLOTS);
-  wire       writing    = tx_iu_valid && !eng_hold && !full && (row != 3'd0 || tx_enable);
+  wire       writing    = tx_iu_valid && !eng_hold && (!first_row || (!full && tx_enable));
 
   assign tx_iu_ready = writing && row == last_row;
+  assign tx_iu_busy  = !first_row;
 
   always_ff @(posedge eng_clk) begin
     if (writing) begin
       even_mem[{write_slot, row}] <= padded[2*LW*row +: LW];
       odd_mem[{write_slot, row}]  <= padded[2*LW*row + LW +: LW];
     end
-    if (tx_iu_ready) begin
+    if (writing && first_row) begin
+      fill_slot              <= write_slot;
       length_mem[write_slot] <= {iu_last, iu_bytes};
       tag_mem[write_slot]    <= {tx_iu_final, tx_iu_tag};
     end
@@ -86,7 +97,7 @@ module link_tx_ring #(
       row       <= '0;
     end else if (writing) begin
       row <= (row == last_row) ? 3'd0 : row + 3'd1;
-      if (row == last_row) write_ptr <= write_ptr + 8'd1;
+      if (first_row) write_ptr <= write_ptr + 8'd1;
     end
   end
 
@@ -123,12 +134,14 @@ module link_tx_ring #(
 
   link_gray_sync #(.W(8)) u_freed (
     .src_clk(tx_clk), .src_rst(tx_hold), .src_count(freed),
-    .dst_clk(eng_clk), .dst_rst(eng_hold), .dst_count(free_seen)
+    .dst_clk(eng_clk), .dst_rst(eng_hold), .dst_count(free_seen), .dst_gray()
   );
 
-  link_gray_sync #(.W(8)) u_written (
+  // The transmitter registers every use of the written count, so the count
+  // is taken straight from the synchronizer.
+  link_gray_sync #(.W(8), .REGISTERED(1'b0)) u_written (
     .src_clk(eng_clk), .src_rst(eng_hold), .src_count(write_ptr),
-    .dst_clk(tx_clk), .dst_rst(tx_hold), .dst_count(written)
+    .dst_clk(tx_clk), .dst_rst(tx_hold), .dst_count(written), .dst_gray()
   );
 
   always_ff @(posedge tx_clk) begin

@@ -92,19 +92,21 @@ module link_reset_bridge (
   end
 endmodule
 
-// Binary counter crossed as Gray code, registered again after conversion. The
-// source must step by at most one a clock.
+// Binary counter crossed as Gray code, registered again after conversion
+// unless REGISTERED is clear. The source must step by at most one a clock.
 module link_gray_sync #(
-  parameter int W = 8
+  parameter int W          = 8,
+  parameter bit REGISTERED = 1'b1
 ) (
   input  logic         src_clk,
   input  logic         src_rst,
   input  logic [W-1:0] src_count,
   input  logic         dst_clk,
   input  logic         dst_rst,
-  output logic [W-1:0] dst_count
+  output logic [W-1:0] dst_count,
+  output logic [W-1:0] dst_gray          // synchronized code, for comparisons
 );
-  logic [W-1:0] src_gray, dst_gray, dst_binary;
+  logic [W-1:0] src_gray, dst_binary;
 
   always_ff @(posedge src_clk or posedge src_rst) begin
     if (src_rst)
@@ -120,11 +122,15 @@ module link_gray_sync #(
       dst_binary[i] = ^(dst_gray >> i);
   end
 
-  always_ff @(posedge dst_clk or posedge dst_rst) begin
-    if (dst_rst)
-      dst_count <= '0;
-    else
-      dst_count <= dst_binary;
+  if (REGISTERED) begin : g_registered
+    always_ff @(posedge dst_clk or posedge dst_rst) begin
+      if (dst_rst)
+        dst_count <= '0;
+      else
+        dst_count <= dst_binary;
+    end
+  end else begin : g_direct
+    assign dst_count = dst_binary;
   end
 endmodule
 
@@ -151,7 +157,7 @@ module link_event_xing #(
 
     link_gray_sync #(.W(3)) u_count (
       .src_clk, .src_rst, .src_count(sent),
-      .dst_clk, .dst_rst, .dst_count(seen)
+      .dst_clk, .dst_rst, .dst_count(seen), .dst_gray()
     );
 
     always_ff @(posedge dst_clk or posedge dst_rst) begin

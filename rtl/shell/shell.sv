@@ -320,11 +320,11 @@ module shell #(
   logic                   back_rx_valid, back_rx_ready, back_tx_ready;
   logic [CPL_BITS-1:0]    back_rx_data;
   logic [3:0]             back_events;
-  logic                   front_tx_valid, front_tx_final, front_skid_ready;
+  logic                   front_tx_valid, front_tx_final, front_skid_ready, front_tx_busy;
   logic [IU_OUT_BITS-1:0] front_tx_data;
   logic [4:0]             front_tx_bytes;
   logic [RXID_W-1:0]      front_tx_tag;
-  logic                   back_tx_valid, back_skid_ready;
+  logic                   back_tx_valid, back_skid_ready, back_tx_busy;
   logic [REC_BITS-1:0]    back_tx_data;
 
   link_endpoint #(.LANES(FRONT_LANES), .RX_BITS(IU_IN_BITS), .TX_BITS(IU_OUT_BITS)) front_link (
@@ -343,8 +343,9 @@ module shell #(
     .rx_iu_ready  (front_rx_ready),
     .rx_iu_data   (front_rx_data),
     .rx_iu_bytes  (front_rx_bytes),
-    .tx_iu_valid  (front_tx_valid),
+    .tx_iu_valid  (front_tx_valid && (front_up || front_tx_busy)),
     .tx_iu_ready  (front_tx_ready),
+    .tx_iu_busy   (front_tx_busy),
     .tx_iu_data   (front_tx_data),
     .tx_iu_bytes  ({1'b0, front_tx_bytes}),
     .tx_iu_final  (front_tx_final),
@@ -373,8 +374,9 @@ module shell #(
     .rx_iu_ready  (back_rx_ready),
     .rx_iu_data   (back_rx_data),
     .rx_iu_bytes  (),
-    .tx_iu_valid  (back_tx_valid),
+    .tx_iu_valid  (back_tx_valid && (back_up || back_tx_busy)),
     .tx_iu_ready  (back_tx_ready),
+    .tx_iu_busy   (back_tx_busy),
     .tx_iu_data   (back_tx_data),
     .tx_iu_bytes  (6'd32),
     .tx_iu_final  (1'b0),
@@ -393,7 +395,10 @@ module shell #(
   // a flip-flop, and the outbound IUs and records pass through register
   // slices, so no ready or valid given to the engine depends on an engine
   // output in the same clock. A slice takes nothing and is emptied while its
-  // link is down, as the engine drops its own output then.
+  // link is down, as the engine drops its own output then. The ring publishes
+  // an IU with its first row, so an IU that has started into the ring stays
+  // offered until its last row is written, and no new one starts while the
+  // link is down.
   logic [IU_OUT_BITS+5+1+RXID_W-1:0] front_skid_data;
 
   assign fr_iu_valid    = front_rx_valid && port_open;
@@ -409,7 +414,7 @@ module shell #(
   shell_skid #(.WIDTH(IU_OUT_BITS + 5 + 1 + RXID_W)) front_skid (
     .clk       (eng_clk),
     .rst       (eng_link_rst),
-    .flush     (!front_up),
+    .flush     (!front_up && !front_tx_busy),
     .in_valid  (ft_iu_valid && port_open && front_up),
     .in_ready  (front_skid_ready),
     .in_data   ({ft_iu_data, ft_iu_bytes, ft_iu_final, ft_iu_tag}),
@@ -423,7 +428,7 @@ module shell #(
   shell_skid #(.WIDTH(REC_BITS)) back_skid (
     .clk       (eng_clk),
     .rst       (eng_link_rst),
-    .flush     (!back_up),
+    .flush     (!back_up && !back_tx_busy),
     .in_valid  (bd_rec_valid && port_open && back_up),
     .in_ready  (back_skid_ready),
     .in_data   (bd_rec_data),

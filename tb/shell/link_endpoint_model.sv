@@ -22,6 +22,7 @@ module link_endpoint #(
   output logic [5:0]         rx_iu_bytes,
   input  logic               tx_iu_valid,
   output logic               tx_iu_ready,
+  output logic               tx_iu_busy,
   input  logic [TX_BITS-1:0] tx_iu_data,
   input  logic [5:0]         tx_iu_bytes,
   input  logic               tx_iu_final,
@@ -90,6 +91,7 @@ module link_endpoint #(
   assign rx_iu_data  = RX_BITS'(rx_sent);
   assign rx_iu_bytes = 6'd40;
   assign tx_iu_ready = link_up && !rst_sync[0];
+  assign tx_iu_busy  = 1'b0;
 
   always @(posedge eng_clk) begin
     events     <= event_request;

@@ -2573,6 +2573,9 @@ double tb_stat(const char* key) {
   if (k == "xoff_back") return double(back.xoff_beats_own);
   if (k == "xoff_front_peer") return double(front.xoff_beats_peer);
   if (k == "front_downs") return double(front.downs);
+  if (k == "last_dispatch_ns") return probe.latency_times.empty() ? -1.0 : probe.latency_times.back();
+  if (k == "last_ready_ns")
+    return probe.latency_times.empty() ? -1.0 : probe.latency_times.back() - probe.own_latencies.back();
   if (k == "back_downs") return double(back.downs);
   if (k == "front_naks") return double(front.naks_received);
   if (k == "back_naks") return double(back.naks_received);

@@ -199,6 +199,75 @@ module tb_top;
 `undef TB_SLICE
 `endif
 
+  // SHELL LATENCY PROBES
+  // Each step of the one command frame and the one record of the shell_latency test keeps the clock
+  // edge at which it was first seen, after the step before it.
+  bit      probe_armed = 1'b0;
+  realtime in_time [6], out_time [6];
+  int      in_step = 0, out_step = 0;
+
+`ifndef NETLIST_VARIANT
+`define TB_FRONT u_dut.u_shell.front_link
+`define TB_BACK u_dut.u_shell.back_link
+  realtime eof_last = 0;
+  logic [7:0] written_last = '0, ring_ptr_last = '0;
+
+  always @(posedge `TB_FRONT.rx_sclk) if (probe_armed) begin
+    if (`TB_FRONT.rx_beat && `TB_FRONT.rx_code == ficon_pkg::FL_EOF) eof_last = $realtime;
+    if (in_step == 0 && `TB_FRONT.u_rx_frame.done && `TB_FRONT.u_rx_frame.done_header[3:0] == ficon_pkg::LH_IU) begin
+      in_time[0] = eof_last;
+      in_time[1] = $realtime;
+      in_step = 2;
+    end else if (in_step == 2 && `TB_FRONT.u_rx_frame.check) begin
+      in_time[2] = $realtime;
+      in_step = 3;
+    end
+    // The FIFO may commit in the clock of the check
+    if (in_step == 3 && `TB_FRONT.commit) begin
+      in_time[3] = $realtime;
+      in_step = 4;
+    end
+  end
+
+  always @(posedge u_dut.eng_clk) if (probe_armed) begin
+    if (in_step == 4 && `TB_FRONT.u_rx_fifo.start) begin
+      in_time[4] = $realtime;
+      in_step = 5;
+    end else if (in_step == 5 && u_dut.fr_iu_valid) begin
+      in_time[5] = $realtime;
+      in_step = 6;
+    end
+    if (out_step == 0 && u_dut.bd_rec_valid && u_dut.bd_rec_ready) begin
+      out_time[0] = $realtime;
+      out_step = 1;
+    end else if (out_step == 1 && `TB_BACK.u_tx_ring.writing) begin
+      out_time[1] = $realtime;
+      out_step = 2;
+    end else if (out_step == 2 && `TB_BACK.u_tx_ring.write_ptr != ring_ptr_last) begin
+      out_time[2] = $realtime;
+      out_step = 3;
+    end
+    ring_ptr_last = `TB_BACK.u_tx_ring.write_ptr;
+  end
+
+  always @(posedge `TB_BACK.tx_sclk) if (probe_armed) begin
+    if (out_step == 3 && `TB_BACK.written != written_last) begin
+      out_time[3] = $realtime;
+      out_step = 4;
+    end else if (out_step == 4 && `TB_BACK.u_tx.active && `TB_BACK.u_tx.first_word &&
+                 `TB_BACK.u_tx.header[3:0] == ficon_pkg::LH_IU) begin
+      out_time[4] = $realtime;
+      out_step = 5;
+    end else if (out_step == 5 && `TB_BACK.tx_code == ficon_pkg::FL_SOF) begin
+      out_time[5] = $realtime;
+      out_step = 6;
+    end
+    written_last = `TB_BACK.written;
+  end
+`undef TB_FRONT
+`undef TB_BACK
+`endif
+
   // FORWARDED CLOCKS
   // Our transmitters send their clocks through every reset but the board's.
   realtime front_clock_edge = 0, back_clock_edge = 0;
@@ -1176,6 +1245,56 @@ module tb_top;
     drain(500.0);
   endtask
 
+  // One CCW on an idle engine, with the shell's part of its latency printed step by step. The shell's
+  // share must stay within SHELL_SHARE_NS, the figure of the cut-through ring and the shortened crossings.
+  localparam real SHELL_SHARE_NS = 300.0;
+
+  function automatic string probe_row(input string name, input realtime from, input realtime to, input real period);
+    return $sformatf("%-34s %7.1f ns %5.1f clocks of %4.2f ns", name, to - from, (to - from) / period, period);
+  endfunction
+
+  task automatic test_shell_latency();
+    real ready, dispatched, inbound, outbound, bound;
+    if (!$value$plusargs("shell_share_ns=%f", bound)) bound = SHELL_SHARE_NS;
+    tb_set("chain_min", 1);
+    tb_set("chain_max", 1);
+    tb_set("p_dh", 0.0);
+    tb_set("max_open", 1);
+    tb_set("service_min", 100);
+    tb_set("service_max", 100);
+    #2000;
+    probe_armed = 1'b1;
+    tb_traffic(1);
+    drain(100.0);
+    probe_armed = 1'b0;
+    ready = tb_stat("last_ready_ns");
+    dispatched = tb_stat("last_dispatch_ns");
+    if (in_step != 6 || out_step != 6 || ready < 0 || dispatched < 0) begin
+      tb_fail($sformatf("shell latency probes incomplete: inbound step %0d, outbound step %0d, ready %0.1f, dispatch %0.1f",
+                        in_step, out_step, ready, dispatched));
+      return;
+    end
+    tb_note(probe_row("pins to receiver word", ready, in_time[0], 8.333));
+    tb_note(probe_row("framing", in_time[0], in_time[1], 8.333));
+    tb_note(probe_row("CRC and header check", in_time[1], in_time[2], 8.333));
+    tb_note(probe_row("acceptance, FIFO commit", in_time[2], in_time[3], 8.333));
+    tb_note(probe_row("crossing into the engine clock", in_time[3], in_time[4], 13.333));
+    tb_note(probe_row("FIFO read to fr_iu valid", in_time[4], in_time[5], 13.333));
+    tb_note(probe_row("engine, fr_iu valid to bd_rec taken", in_time[5], out_time[0], 13.333));
+    tb_note(probe_row("register slice to ring write", out_time[0], out_time[1], 13.333));
+    tb_note(probe_row("ring write to slot published", out_time[1], out_time[2], 13.333));
+    tb_note(probe_row("crossing into the transmit clock", out_time[2], out_time[3], 8.333));
+    tb_note(probe_row("frame plan to header issued", out_time[3], out_time[4], 8.333));
+    tb_note(probe_row("ring read, framer, CRC to SOF", out_time[4], out_time[5], 8.333));
+    tb_note(probe_row("serializer to first bit at pins", out_time[5], dispatched, 8.333));
+    inbound = in_time[5] - ready;
+    outbound = dispatched - out_time[0];
+    tb_note($sformatf("shell inbound %0.1f ns, outbound %0.1f ns, together %0.1f ns (%0.1f engine clocks) of %0.1f ns",
+                      inbound, outbound, inbound + outbound, (inbound + outbound) / 13.333, dispatched - ready));
+    if (inbound + outbound > bound)
+      tb_fail($sformatf("shell share of the latency %0.1f ns is over %0.1f ns", inbound + outbound, bound));
+  endtask
+
   // Commands that open after a front return, while every slice still sweeps a run of 200 marked slots.
   // The old exchanges hold their slots until the sweep ends them, so the new ones open at once.
   task automatic test_front_return();
@@ -1520,6 +1639,7 @@ module tb_top;
         "ack_xoff":       test_ack_xoff();
         "loss_latency":   test_loss_latency();
         "front_return":   test_front_return();
+        "shell_latency":  test_shell_latency();
         "registers":      test_registers();
         "link_retrain":   test_link_retrain();
         "train_faults":   test_train_faults();
