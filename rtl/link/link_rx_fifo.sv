@@ -45,7 +45,7 @@ module link_rx_fifo #(
   // BANKS words a clock.
   logic [5:0] length_mem [SLOTS];
   logic [6:0] write_ptr, read_ptr, read_seen;
-  logic [6:0] write_gray_seen, read_gray;
+  logic [6:0] write_gray_seen, read_gray, read_gray_next;
 
   // The slot is taken from the pointer when the word is written, one clock
   // after the request, so a frame that follows a commit goes to the next slot.
@@ -133,6 +133,7 @@ module link_rx_fifo #(
       primed      <= 1'b0;
       read_ptr    <= '0;
       read_gray   <= '0;
+      read_gray_next <= 7'd1;
       row         <= '0;
       data_row    <= '0;
       last_row    <= '0;
@@ -168,9 +169,10 @@ module link_rx_fifo #(
 
         default: begin
           if (rx_iu_ready) begin
-            read_ptr   <= read_ptr + 7'd1;
-            read_gray  <= (read_ptr + 7'd1) ^ ((read_ptr + 7'd1) >> 1);
-            read_state <= R_IDLE;
+            read_ptr       <= read_ptr + 7'd1;
+            read_gray      <= read_gray_next;
+            read_gray_next <= (read_ptr + 7'd2) ^ ((read_ptr + 7'd2) >> 1);
+            read_state     <= R_IDLE;
           end
         end
       endcase

@@ -62,8 +62,9 @@ module link_tx_ring #(
   // clocks after the pointer reaches its synchronizer. The register slice in
   // front holds an IU until its last row is taken.
   logic [7:0] write_ptr, walk_ptr, free_seen;
-  logic [2:0] row;
+  logic [2:0] row, fill_last;                  // fill_last: last row of the IU being written
   logic [5:0] fill_slot;                       // slot of the later rows
+  logic       room;                            // a slot is free, one clock late
 
   wire       first_row  = row == 3'd0;
   wire [5:0] write_slot = first_row ? write_ptr[5:0] : fill_slot;
@@ -73,10 +74,13 @@ module link_tx_ring #(
   wire [2:0] last_row   = (iu_words == 6'd0) ? 3'd0
                         : (iu_words > 6'(TX_WORDS)) ? 3'(ROWS_USED - 1)
                         : 3'((iu_words - 6'd1) >> 1);
-  wire       full       = (write_ptr - walk_ptr) >= 8'(SLOTS);
-  wire       writing    = tx_iu_valid && !eng_hold && (!first_row || (!full && tx_enable));
+  wire       one_row    = tx_iu_bytes <= 6'(2 * WB);
+  wire       writing    = tx_iu_valid && !eng_hold && (!first_row || (room && tx_enable));
 
-  assign tx_iu_ready = writing && row == last_row;
+  // The ready that closes an IU comes from a byte compare on its first row and
+  // from a registered row count after it, because it enables the register
+  // slice in front across the whole IU.
+  assign tx_iu_ready = writing && (first_row ? one_row : row == fill_last);
   assign tx_iu_busy  = !first_row;
 
   always_ff @(posedge eng_clk) begin
@@ -86,18 +90,25 @@ module link_tx_ring #(
     end
     if (writing && first_row) begin
       fill_slot              <= write_slot;
+      fill_last              <= last_row;
       length_mem[write_slot] <= {iu_last, iu_bytes};
       tag_mem[write_slot]    <= {tx_iu_final, tx_iu_tag};
     end
   end
 
+  // The room flag is taken before this clock's write, so it leaves one slot
+  // spare: at most 63 IUs are held.
   always_ff @(posedge eng_clk or posedge eng_hold) begin
     if (eng_hold) begin
       write_ptr <= '0;
       row       <= '0;
-    end else if (writing) begin
-      row <= (row == last_row) ? 3'd0 : row + 3'd1;
-      if (first_row) write_ptr <= write_ptr + 8'd1;
+      room      <= 1'b0;
+    end else begin
+      room <= (write_ptr - walk_ptr) < 8'(SLOTS - 1);
+      if (writing) begin
+        row <= tx_iu_ready ? 3'd0 : row + 3'd1;
+        if (first_row) write_ptr <= write_ptr + 8'd1;
+      end
     end
   end
 

@@ -19,6 +19,8 @@ module shell_counters #(
   logic [31:0]      totals [64];
   logic             clearing;            // totals being zeroed after reset
   logic [5:0]       sweep;
+  logic [COUNT-1:0] visit;               // one-hot copy of sweep
+  logic [COUNT-1:0] events_late;
   logic             write_phase;
   logic [31:0]      total_read;
   logic [5:0]       host_index;
@@ -38,11 +40,13 @@ module shell_counters #(
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       sweep       <= '0;
+      visit       <= COUNT'(1);
       write_phase <= 1'b0;
       clearing    <= 1'b1;
     end else begin
       write_phase <= !write_phase;
       if (write_phase) begin
+        visit <= {visit[COUNT-2:0], visit[COUNT-1]};
         if (sweep == 6'(COUNT - 1)) begin
           sweep    <= '0;
           clearing <= 1'b0;
@@ -57,13 +61,20 @@ module shell_counters #(
     else              totals[sweep] <= (clearing ? 32'h0 : total_read) + 32'(picked);
 
   // PRESCALERS
+  // Events are registered on arrival, since some come from across the die,
+  // and the sweep position is kept one-hot. Each prescaler then decides on
+  // two flip-flops of its own.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) events_late <= '0;
+    else     events_late <= events;
+
   for (genvar i = 0; i < COUNT; i++) begin : g_prescale
     always_ff @(posedge clk or posedge rst)
       if (rst)
         prescale[i] <= '0;
-      else if (!write_phase && sweep == 6'(i))
-        prescale[i] <= PRE_W'(events[i]);
-      else if (events[i])
+      else if (!write_phase && visit[i])
+        prescale[i] <= PRE_W'(events_late[i]);
+      else if (events_late[i])
         prescale[i] <= prescale[i] + 1'b1;
   end
 

@@ -66,7 +66,7 @@ module shell_sram #(
   logic [71:0] decode_in;                // {check, data}
   logic [7:0]  expected_check, syndrome;
   logic [63:0] syndrome_data, flip_data, flip;
-  logic        flip_odd, flip_unit, flip_zero;  // syndrome parity, weight one, zero
+  logic        flip_odd, flip_column, flip_unit, flip_zero;  // syndrome parity, data column, weight one, zero
   logic        flip_single, flip_double;
   logic [63:0] flip_mask;
 
@@ -240,6 +240,20 @@ module shell_sram #(
     .data(64'h0), .check(syndrome),
     .corrected(flip_mask), .single_error(), .double_error());
 
+  // Syndromes that name a data bit, as a constant table, so the flag takes one
+  // lookup in the flip stage instead of an OR over the registered mask.
+  logic [255:0] column_hit;
+
+  for (genvar s = 0; s < 256; s++) begin : g_column
+    logic [63:0] column_mask;
+
+    secded72_dec column_code (
+      .data(64'h0), .check(8'(s)),
+      .corrected(column_mask), .single_error(), .double_error());
+
+    assign column_hit[s] = |column_mask;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       syndrome_valid <= 1'b0;
@@ -249,6 +263,7 @@ module shell_sram #(
       flip           <= '0;
       flip_data      <= '0;
       flip_odd       <= 1'b0;
+      flip_column    <= 1'b0;
       flip_unit      <= 1'b0;
       flip_zero      <= 1'b1;
     end else begin
@@ -259,13 +274,14 @@ module shell_sram #(
       flip           <= flip_mask;
       flip_data      <= syndrome_data;
       flip_odd       <= ^syndrome;
+      flip_column    <= column_hit[syndrome];
       flip_unit      <= $countones(syndrome) == 1;
       flip_zero      <= syndrome == '0;
     end
 
   // An odd syndrome that matches no column is three or more flips, and is
   // reported as uncorrectable with the data passed through.
-  assign flip_single = flip_odd && ((|flip) || flip_unit);
+  assign flip_single = flip_odd && (flip_column || flip_unit);
   assign flip_double = !flip_zero && !flip_single;
 
   // REPLY
