@@ -440,10 +440,14 @@ module link_tb #(
     end
 
     // Drain, with the last frames toward the far end dropped so that only
-    // the replay timeout can recover them
+    // the replay timeout can recover them. The drop starts when at most two
+    // frames are left to send, because frames sent after it would be
+    // discarded and answered with a NAK, and it outlasts the 512-beat timeout,
+    // because a frame cut at its end is answered with a NAK too.
     produce = 1'b0;
+    wait (8'(u_near.u_tx.written - u_near.u_tx.send_ptr) <= 8'd2);
     @(negedge near_pll) to_far_drop = 1'b1;
-    #2000000;
+    #6000000;
     @(negedge near_pll) to_far_drop = 1'b0;
     #10000000;
     measure_gap = 1'b1;
