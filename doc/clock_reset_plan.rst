@@ -128,6 +128,8 @@ Checking the bounds
 
 ``flow/check_crossings.py`` reads the routed delays from nextpnr's detailed timing report after every place and route. It applies the smaller of the two clock periods to every net that leaves a register in one clock and ends on a register input in another, which covers the level, gray pointer, held data and FIFO data bounds above. It applies 3 ns to the hop from each first synchronizer flop to the next flop of its clock. Its related-clock rule for the read clock (5.5 ns) no longer matches any net. It fails on any net over its bound.
 
+The first flop of every synchronizer is found by its mark, not by its name. The RTL puts ``ficon_sync`` on the first-stage register of each synchronizer cell (``shell_sync``, ``shell_reset_sync``, ``link_sync``, ``link_reset_sync``), synthesis moves the mark onto the flip-flop cells, and the check takes the list from the routed netlist. It fails when a marked flop has no timed hop in the report, and when a net with a first-stage name (``meta``, ``stage[0]``) leaves an unmarked flop. ``make crossings-bad`` shows both failures of the far pair and of a renamed synchronizer on test inputs.
+
 The check has these limits:
 
 * It times only the last net into the destination register. Where a crossing path passes through a LUT (a held-data multiplexer, for example), the delay before that LUT is not counted.

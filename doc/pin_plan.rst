@@ -214,7 +214,7 @@ Some cells need care:
 Synchronizer pairs
 ~~~~~~~~~~~~~~~~~~
 
-The clock and reset plan bounds the hop from the first to the second flip-flop of every synchronizer at 3 ns. nextpnr neither keeps the two together nor offers a cluster constraint to a Python script, so ``flow/pair_synchronizers.py`` runs between placement and routing. It finds each first flop by the name of the net it drives (``meta``, or ``stage[0]`` in the link reset synchronizer) and moves it into the slice of the second flop, or failing that into a tile within two of it. The first flop's input comes from another clock with a whole destination period to spare, while the second stays beside the logic it feeds. Where the packer has tied the first flop to a LUT, the second flop moves instead, but only if it drives at most four loads. In the reference run the shell lock then carries the pairs into every other run.
+The clock and reset plan bounds the hop from the first to the second flip-flop of every synchronizer at 3 ns. nextpnr neither keeps the two together nor offers a cluster constraint to a Python script, so ``flow/pair_synchronizers.py`` runs between placement and routing. It finds each first flop by its ``ficon_sync`` mark (clock and reset plan, Checking the bounds) and moves it into the slice of the second flop, or failing that into a tile within two of it. The first flop's input comes from another clock with a whole destination period to spare, while the second stays beside the logic it feeds. Where the packer has tied the first flop to a LUT, the second flop moves instead, but only if it drives at most four loads. In the reference run the shell lock then carries the pairs into every other run.
 
 I/O timing budgets
 ------------------

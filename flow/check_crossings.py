@@ -7,6 +7,7 @@ from collections import defaultdict
 
 SETTLE_BOUND = 3.0       # ns, first to second flop of a synchronizer
 RESET_PORTS = ("LSR",)
+MARK = "ficon_sync"
 FIRST_STAGE = re.compile(r"(^|\.)(meta(\[\d+\])?|stage\[0\])$")
 
 
@@ -19,6 +20,7 @@ def clock_of(event):
 def main():
     parser = argparse.ArgumentParser(description="Check the routed delay of every clock-crossing net.")
     parser.add_argument("report", help="nextpnr JSON report written with --detailed-timing-report")
+    parser.add_argument("--netlist", required=True, help="routed JSON netlist, for the marked synchronizer flops")
     parser.add_argument("--log", help="nextpnr log, for the derived clock constraints")
     parser.add_argument("--related", action="append", default=[],
                         help="FROM:TO:NS for clocks of one PLL, matched as substrings of the clock names")
@@ -33,6 +35,19 @@ def main():
     if not nets:
         raise SystemExit(f"check_crossings: {args.report} has no detailed net timings")
     periods = {name: 1000.0 / figures["constraint"] for name, figures in report.get("fmax", {}).items()}
+
+    # MARKED SYNCHRONIZERS
+    # Synthesis puts ficon_sync on the first flop of every synchronizer, and
+    # the list is taken from the netlist, so a synchronizer is found whatever
+    # its nets are called.
+    try:
+        modules = json.load(open(args.netlist))["modules"]
+    except (OSError, ValueError, KeyError) as problem:
+        raise SystemExit(f"check_crossings: cannot read the netlist {args.netlist}: {problem}")
+    tops = [module for module in modules.values() if "top" in module.get("attributes", {})] or list(modules.values())
+    if len(tops) != 1:
+        raise SystemExit(f"check_crossings: {args.netlist} has no single top module")
+    marked = {name for name, cell in tops[0].get("cells", {}).items() if MARK in cell.get("attributes", {})}
     for line in open(args.log) if args.log else []:
         found = re.search(r"Derived frequency constraint of ([0-9.]+) MHz for net (\S+)", line) or \
             re.search(r"constraining clock net '([^']+)' to ([0-9.]+) MHz", line)
@@ -73,22 +88,32 @@ def main():
             receivers.add(end["cell"])
 
     # SYNCHRONIZER HOPS
-    # The first flop of every synchronizer drives a net named meta (or stage[0]
-    # in the link reset synchronizer). Its hop to the next flop must stay under
-    # the settle bound, reset synchronizers included. A register that captures
-    # held or FIFO data is timed by the router's own setup check instead.
+    # The hop from each marked first flop to the next flop must stay under the
+    # settle bound, reset synchronizers included. A register that captures held
+    # or FIFO data is timed by the router's own setup check instead. A marked
+    # flop without a timed hop, and a first-stage name on an unmarked flop,
+    # each fail the check.
     settle = {"nets": 0, "worst": 0.0, "over": []}
     synchronizers = set()
+    unmarked = []
     for net in nets:
-        if not FIRST_STAGE.search(net["net"]) or clock_of(net.get("event")) is None:
+        if clock_of(net.get("event")) is None:
+            continue
+        if net["driver"] not in marked:
+            if FIRST_STAGE.search(net["net"]):
+                unmarked.append(f"{net['net']} from {net['driver']}")
+            continue
+        hops = [end for end in net.get("endpoints", []) if clock_of(end.get("event")) is not None]
+        if not hops:
             continue
         synchronizers.add(net["driver"])
-        for end in net.get("endpoints", []):
+        for end in hops:
             delay = max(end["delay"])
             settle["nets"] += 1
             settle["worst"] = max(settle["worst"], delay)
             if delay > SETTLE_BOUND:
                 settle["over"].append(f"{net['net']} to {end['cell']}.{end['port']} {delay:.2f} ns")
+    missing = sorted(marked - synchronizers)
     captures = receivers - synchronizers
 
     label = args.label or args.report
@@ -100,11 +125,20 @@ def main():
         for line in pair["over"][:5]:
             print(f"check_crossings: {label}:   {line}")
         failures += len(pair["over"])
-    print(f"check_crossings: {label}: synchronizer hops: {settle['nets']} from {len(synchronizers)} first flops, "
-          f"worst {settle['worst']:.2f} ns, bound {SETTLE_BOUND:.2f} ns, and {len(captures)} capture registers left to setup timing")
+    print(f"check_crossings: {label}: synchronizer hops: {settle['nets']} from {len(synchronizers)} of {len(marked)} "
+          f"marked first flops, worst {settle['worst']:.2f} ns, bound {SETTLE_BOUND:.2f} ns, "
+          f"and {len(captures)} capture registers left to setup timing")
     for line in settle["over"][:10]:
         print(f"check_crossings: {label}:   {line}")
     failures += len(settle["over"])
+    for name in missing:
+        print(f"check_crossings: {label}:   marked synchronizer {name} has no timed hop in the report")
+    for line in unmarked:
+        print(f"check_crossings: {label}:   first-stage net {line} is not marked {MARK}")
+    if missing or unmarked:
+        print(f"check_crossings: {label}: FAIL, {len(missing)} marked synchronizers missing from the report, "
+              f"{len(unmarked)} unmarked")
+        return 1
     if not pairs or not synchronizers:
         print(f"check_crossings: {label}: FAIL, no crossing nets or no synchronizer found")
         return 1

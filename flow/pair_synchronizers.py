@@ -1,6 +1,4 @@
-import re
-
-FIRST_STAGE = re.compile(r"(^|\.)(meta(\[\d+\])?|stage\[0\])$")
+MARK = "ficon_sync"
 SEARCH_RADIUS = 2
 SECOND_FANOUT = 4        # a reset synchronizer's output stays near its loads
 
@@ -86,13 +84,16 @@ def pair_synchronizers():
     by_tile = flip_flop_bels()
     together, moved, near, apart = 0, 0, 0, []
     stages = []
-    for name, net in ctx.nets:
-        if FIRST_STAGE.search(name):
-            stages.append((name, net))
+    for name, cell in ctx.cells:
+        if cell.type != "TRELLIS_FF" or MARK not in cell.attrs:
+            continue
+        for port_name, port in cell.ports:
+            if port_name == "Q" and port.net is not None:
+                stages.append((str(port.net.name), port.net))
+    if not stages:
+        raise SystemExit(f"pair_synchronizers: no flip-flop is marked {MARK}")
     for name, net in sorted(stages, key=lambda item: item[0]):
         first = net.driver.cell
-        if first is None or first.type != "TRELLIS_FF":
-            continue
         seconds = []
         for user in net.users:
             if user.cell.type == "TRELLIS_FF":

@@ -23,6 +23,10 @@ foreach module $::env(VARIANT_MODULES) {
 synth_ecp5 -nowidelut -noiopad -nodsp -top $::env(TOP)
 tee -o $::env(OUT).stat stat -top $::env(TOP)
 
+# The first flop of every synchronizer carries ficon_sync on its own cell, where
+# the attribute survives packing, placement and routing. The RTL marks the net.
+setattr -set ficon_sync 1 a:ficon_sync %ci1:+TRELLIS_FF\[Q\] t:TRELLIS_FF %i
+
 # WRITE
 # Only the shell netlist keeps the cell library, so the two netlists can be
 # read into one design without redefining a module.

@@ -61,14 +61,26 @@ pincheck-bad:
 	@echo "pincheck-bad: tests/cases/bad_pin.lpf rejected for its LVDS output on a C/D pair"
 
 # CROSSING CHECK
+# The marked synchronizers of all three reports are listed in one netlist. In
+# the renamed report one synchronizer's nets carry another name.
+CROSSINGS_NETLIST := tests/cases/crossings_netlist.json
+
 crossings-bad:
 	@mkdir -p $(FLOW_DIR)
-	python3 flow/check_crossings.py tests/cases/crossings_good.json --label crossings_good
-	@if python3 flow/check_crossings.py tests/cases/crossings_far_pair.json --label crossings_far_pair > $(FLOW_DIR)/crossings-bad.log; then \
+	python3 flow/check_crossings.py tests/cases/crossings_good.json --netlist $(CROSSINGS_NETLIST) --label crossings_good
+	@if python3 flow/check_crossings.py tests/cases/crossings_far_pair.json --netlist $(CROSSINGS_NETLIST) \
+	    --label crossings_far_pair > $(FLOW_DIR)/crossings-bad.log; then \
 	  cat $(FLOW_DIR)/crossings-bad.log; echo "crossings-bad: the crossing check passed tests/cases/crossings_far_pair.json"; exit 1; fi
 	@grep -q "u_b_saw_a.meta to .*u_b_saw_a.q_TRELLIS_FF_Q.M 4.84 ns" $(FLOW_DIR)/crossings-bad.log && grep -q "FAIL, 1 nets" $(FLOW_DIR)/crossings-bad.log || \
 	  { cat $(FLOW_DIR)/crossings-bad.log; echo "crossings-bad: the crossing check failed for another reason"; exit 1; }
 	@echo "crossings-bad: tests/cases/crossings_far_pair.json rejected for its synchronizer pair 4.84 ns apart"
+	@if python3 flow/check_crossings.py tests/cases/crossings_renamed.json --netlist $(CROSSINGS_NETLIST) \
+	    --label crossings_renamed > $(FLOW_DIR)/crossings-renamed.log; then \
+	  cat $(FLOW_DIR)/crossings-renamed.log; echo "crossings-bad: the crossing check passed tests/cases/crossings_renamed.json"; exit 1; fi
+	@grep -q "marked synchronizer u_shell.front_link.u_tx_bridge.u_b_saw_a.meta_TRELLIS_FF_Q has no timed hop" $(FLOW_DIR)/crossings-renamed.log && \
+	  grep -q "FAIL, 1 marked synchronizers missing" $(FLOW_DIR)/crossings-renamed.log || \
+	  { cat $(FLOW_DIR)/crossings-renamed.log; echo "crossings-bad: the crossing check failed for another reason"; exit 1; }
+	@echo "crossings-bad: tests/cases/crossings_renamed.json rejected for its renamed synchronizer"
 
 # CLOCK ROUTE CHECK
 clock-routes-bad:
@@ -147,7 +159,7 @@ $(FLOW_DIR)/$(1)/seed$(2)/status: $(FLOW_DIR)/$(1)/seed$(2)/inputs.sha
 	  -q -l $$(@D)/pnr.log; echo $$$$? > $$@
 	python3 flow/check_timing.py $$(@D)/pnr.log --report $$(@D)/report.json --label "$(1) seed $(2)" --expect $(CLOCK_TARGETS) \
 	  > $$(@D)/timing.txt || true
-	python3 flow/check_crossings.py $$(@D)/report.json --log $$(@D)/pnr.log --related $(RELATED_CLOCKS) \
+	python3 flow/check_crossings.py $$(@D)/report.json --netlist $$(@D)/routed.json --log $$(@D)/pnr.log --related $(RELATED_CLOCKS) \
 	  --label "$(1) seed $(2)" > $$(@D)/crossings.txt 2>&1 || true
 	python3 flow/check_clock_routes.py $$(@D)/routed.json > $$(@D)/clocks.txt 2>&1 || true
 	@cat $$(@D)/timing.txt; tail -n 1 $$(@D)/crossings.txt; tail -n 1 $$(@D)/clocks.txt

@@ -10,7 +10,7 @@ module link_sync #(
   input  logic [W-1:0] d,
   output logic [W-1:0] q
 );
-  (* async_reg = "true" *) logic [W-1:0] meta;
+  (* async_reg = "true", ficon_sync *) logic [W-1:0] meta;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -29,16 +29,17 @@ module link_reset_sync (
   input  logic rst_in,
   output logic rst_out
 );
-  (* async_reg = "true" *) logic [1:0] stage;
+  (* async_reg = "true", ficon_sync *) logic meta;
 
   always_ff @(posedge clk or posedge rst_in) begin
-    if (rst_in)
-      stage <= 2'b11;
-    else
-      stage <= {stage[0], 1'b0};
+    if (rst_in) begin
+      meta    <= 1'b1;
+      rst_out <= 1'b1;
+    end else begin
+      meta    <= 1'b0;
+      rst_out <= meta;
+    end
   end
-
-  assign rst_out = stage[1];
 endmodule
 
 // Crossing reset bridge. Either side's reset holds both sides, and a side

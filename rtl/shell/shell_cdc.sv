@@ -10,7 +10,7 @@ module shell_sync #(
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
-  (* async_reg = "true" *) logic [WIDTH-1:0] meta;
+  (* async_reg = "true", ficon_sync *) logic [WIDTH-1:0] meta;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -28,7 +28,7 @@ module shell_reset_sync (
   input  logic rst_in,
   output logic rst_out
 );
-  (* async_reg = "true" *) logic meta;
+  (* async_reg = "true", ficon_sync *) logic meta;
 
   always_ff @(posedge clk or posedge rst_in)
     if (rst_in) begin
