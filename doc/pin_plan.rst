@@ -204,6 +204,8 @@ Before placement the script prints each region's cells against its sites, and it
 
 The shell netlist is synthesized once and joined with each engine netlist, so its cells carry the same names in both images. The disk image on seed 1 is the reference run. It is placed with only the shell regions, and ``flow/extract_shell_placement.py`` writes the BEL of every shell cell to ``constraints/shell_placement.txt``. Every other run locks those cells before placement, and ``flow/check_shell_identity.py`` compares the shell's placed cells of each run with the reference and fails on any difference. ``make FREEZE_SHELL=1`` locks the reference run too, for changes that must leave the shell untouched.
 
+A lock holds only for the shell netlist it was taken from. Its header records a SHA-256 digest of that netlist's content (ports, cells with their types, parameters and connections, and net names, without source attributes), written by ``flow/shell_digest.py``. Before it locks a cell, ``flow/lock_shell.py`` computes the digest of the shell netlist of the run and stops the run when the two differ or the lock records none. ``make lock-bad`` shows the failure on a test netlist with one LUT changed.
+
 Some cells need care:
 
 * nextpnr numbers the carry feed cells it inserts across the whole design, so these are named by the nearest synthesized cell along their carry chain.

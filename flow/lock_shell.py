@@ -1,4 +1,5 @@
 import os
+import sys
 
 SEARCH_DEPTH = 4
 GENERATED_CARRY = "$nextpnr_CCU2C_"
@@ -359,7 +360,16 @@ def check_capacity(regions, wanted):
         print(f"lock_shell: region {region}: " + ", ".join(figures))
 
 
+# A lock holds only for the shell netlist it was taken from, whose digest its
+# header records.
 placement_file = os.environ.get("FICON_SHELL_PLACEMENT", "")
+if placement_file:
+    sys.path.insert(0, "flow")
+    from shell_digest import check
+    shell_netlist = os.environ.get("FICON_SHELL_NETLIST", "")
+    if not shell_netlist:
+        raise SystemExit("lock_shell: FICON_SHELL_NETLIST names no shell netlist to match the lock against")
+    print(f"lock_shell: shell netlist {shell_netlist} matches {placement_file} ({check(placement_file, shell_netlist)[:16]})")
 locked_cells = lock_shell(placement_file) if placement_file else set()
 place_plls(locked_cells)
 place_clock_buffers()

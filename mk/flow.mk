@@ -34,7 +34,7 @@ PRIMITIVES      = $(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(SIM_PRIM
 TOOL_VERSIONS   = $(shell yosys -V; nextpnr-ecp5 --version 2>&1)
 
 .PHONY: pincheck pincheck-bad crossings-bad clock-routes-bad synth-shell synth-disk synth-tape pack-disk pack-tape synth-pack \
-        pnr-disk pnr-tape lock identity identity-bad bitstreams flow-full FORCE
+        pnr-disk pnr-tape lock lock-bad identity identity-bad bitstreams flow-full FORCE
 FORCE:
 .PRECIOUS: $(FLOW_DIR)/engine_%.sha $(FLOW_DIR)/engine_%.json $(FLOW_DIR)/%/joined.sha $(FLOW_DIR)/%/joined.json $(FLOW_DIR)/%/pack.sha
 
@@ -150,11 +150,12 @@ endif
 
 define pnr_run
 $(FLOW_DIR)/$(1)/seed$(2)/inputs.sha: $(FLOW_DIR)/$(1)/joined.json $(call lock_for,$(1),$(2)) FORCE
-	$$(call stamp,pnr $(1) seed $(2) $(PNR_OPTIONS) floorplan $(FICON_FLOORPLAN) $$(TOOL_VERSIONS),$(FLOW_DIR)/$(1)/joined.json $(LPF) flow/lock_shell.py flow/pair_synchronizers.py $(call lock_for,$(1),$(2)))
+	$$(call stamp,pnr $(1) seed $(2) $(PNR_OPTIONS) floorplan $(FICON_FLOORPLAN) $$(TOOL_VERSIONS),$(FLOW_DIR)/$(1)/joined.json $(LPF) flow/lock_shell.py flow/shell_digest.py flow/pair_synchronizers.py $(call lock_for,$(1),$(2)))
 
 $(FLOW_DIR)/$(1)/seed$(2)/status: $(FLOW_DIR)/$(1)/seed$(2)/inputs.sha
 	rm -f $$(@D)/routed.json $$(@D)/report.json
-	FICON_SHELL_PLACEMENT=$(call lock_for,$(1),$(2)) $(NEXTPNR) --json $(FLOW_DIR)/$(1)/joined.json --lpf $(LPF) \
+	FICON_SHELL_PLACEMENT=$(call lock_for,$(1),$(2)) FICON_SHELL_NETLIST=$(FLOW_DIR)/shell.json \
+	  $(NEXTPNR) --json $(FLOW_DIR)/$(1)/joined.json --lpf $(LPF) \
 	  $(PNR_OPTIONS) --seed $(2) --report $$(@D)/report.json --write $$(@D)/routed.json --textcfg $$(@D)/image.config \
 	  -q -l $$(@D)/pnr.log; echo $$$$? > $$@
 	python3 flow/check_timing.py $$(@D)/pnr.log --report $$(@D)/report.json --label "$(1) seed $(2)" --expect $(CLOCK_TARGETS) \
@@ -177,11 +178,24 @@ ifneq ($(FREEZE_SHELL),1)
 $(LOCK_FILE): $(FLOW_DIR)/disk/seed1/status
 	@grep -q "Routing complete" $(FLOW_DIR)/disk/seed1/pnr.log || { echo "lock: the reference run did not route, see $(FLOW_DIR)/disk/seed1/pnr.log"; exit 1; }
 	@grep -qx 0 $< || echo "lock: the reference run missed timing, the lock is taken from it all the same"
-	python3 flow/extract_shell_placement.py $(FLOW_DIR)/disk/seed1/routed.json $@.part
+	python3 flow/extract_shell_placement.py $(FLOW_DIR)/disk/seed1/routed.json $@.part --netlist $(FLOW_DIR)/shell.json
 	@cmp -s $@.part $@ && rm $@.part || mv $@.part $@
 endif
 
 lock: $(LOCK_FILE)
+
+# The lock records the digest of the shell netlist it was taken from, and every
+# locked run checks it before placement. A netlist with one LUT changed must be
+# refused.
+lock-bad:
+	@mkdir -p $(FLOW_DIR)
+	python3 flow/shell_digest.py tests/cases/lock_netlist.json --lock tests/cases/lock_placement.txt
+	@if python3 flow/shell_digest.py tests/cases/lock_netlist_changed.json --lock tests/cases/lock_placement.txt \
+	    > $(FLOW_DIR)/lock-bad.log 2>&1; then \
+	  cat $(FLOW_DIR)/lock-bad.log; echo "lock-bad: the lock check passed a changed shell netlist"; exit 1; fi
+	@grep -q "differs from the one tests/cases/lock_placement.txt was taken from" $(FLOW_DIR)/lock-bad.log || \
+	  { cat $(FLOW_DIR)/lock-bad.log; echo "lock-bad: the lock check failed for another reason"; exit 1; }
+	@echo "lock-bad: tests/cases/lock_netlist_changed.json refused against tests/cases/lock_placement.txt"
 
 identity: $(foreach image,$(IMAGES),$(foreach seed,$(SEEDS),$(FLOW_DIR)/$(image)/seed$(seed)/status))
 	@status=0; for image in $(IMAGES); do for seed in $(SEEDS); do \
@@ -227,5 +241,5 @@ flow-full: identity identity-bad bitstreams
 	    elif [ $$seed = $$committed ]; then echo "flow-full: $$image misses timing on its committed seed $$seed"; status=1; fi; done; \
 	  [ $$others -ge 1 ] || { echo "flow-full: $$image meets timing on no seed besides its committed one"; status=1; }; done; exit $$status
 
-TEST_TARGETS += pincheck pincheck-bad crossings-bad clock-routes-bad synth-pack
+TEST_TARGETS += pincheck pincheck-bad crossings-bad clock-routes-bad lock-bad synth-pack
 FULL_TARGETS += flow-full
