@@ -98,6 +98,7 @@ front_monitor, back_monitor                 link RX         register        leve
 qspi (sync_cs, sync_bus)                    pins            register        level (SCK, CS#, IO)
 trace_bridge, trace_fifo                    engine          SRAM            reset, gray pointer, FIFO data
 trace_drop_cross                            engine          register        level (pulse toggle)
+context_cross                               engine          register        level (pulse toggle, event 18)
 counter_cross                               register        engine          level, held data
 fetch_bridge, fetch_cross                   register        SRAM            reset, level, held data
 ==========================================  ==============  ==============  =======================================

@@ -419,7 +419,7 @@ Address     Name              Mode  Contents
 16'h0004    VERSION           RO    bits 31..24 variant (0 disk, 1 tape), 15..0 devices
 16'h0008    CONTROL           RW    bit 0 engine enable; bits 8..13 reset of front RX, front TX, back RX, back TX, engine, SRAM; bit 14 register domain reset
 16'h000C    STATUS            RO    bit 0 PLLs locked, 1 engine ready, 2 front up, 3 back up, 4 front lost, 5 back lost
-16'h0010    IRQ_STATUS        W1C   bit 0 front lost, 1 back lost, 2 uncorrectable ECC, 3 trace overflow
+16'h0010    IRQ_STATUS        W1C   bit 0 front lost, 1 back lost, 2 uncorrectable ECC, 3 trace overflow, 4 uncorrectable context word
 16'h0014    IRQ_ENABLE        RW    as IRQ_STATUS
 16'h0018    LINK_LOSS_LIMIT   RW    register clocks without a forwarded clock edge, default 100
 16'h0100+   counters          RO    see the interface document

@@ -68,6 +68,7 @@ shell-test-bad: $(SHELL_BINARIES) $(SHELL_BUILD)/tb_sram_gap0/tb_sram
 	 $(SHELL_RUN) $(SHELL_BUILD)/tb_shell/tb_shell +bad_nibble > $(SHELL_BUILD)/bad_nibble.log 2>&1; \
 	 $(SHELL_RUN) $(SHELL_BUILD)/tb_shell/tb_shell +bad_w1c > $(SHELL_BUILD)/bad_w1c.log 2>&1; \
 	 $(SHELL_RUN) $(SHELL_BUILD)/tb_shell/tb_shell +bad_host_reset > $(SHELL_BUILD)/bad_host_reset.log 2>&1; \
+	 $(SHELL_RUN) $(SHELL_BUILD)/tb_shell/tb_shell +bad_context > $(SHELL_BUILD)/bad_context.log 2>&1; \
 	 $(SHELL_RUN) vvp -n $(SHELL_BUILD)/tb_xcheck.vvp +bad_x > $(SHELL_BUILD)/bad_x.log 2>&1; \
 	 head -3 $(SHELL_BUILD)/bad_nibble.log > $(SHELL_BUILD)/bad_truncated.log; \
 	 if python3 tb/shell/summarize.py $(SHELL_BUILD)/bad_truncated.log > /dev/null; then \
@@ -81,6 +82,7 @@ shell-test-bad: $(SHELL_BINARIES) $(SHELL_BUILD)/tb_sram_gap0/tb_sram
 	  --expect $(SHELL_BUILD)/bad_nibble.log:host_id \
 	  --expect $(SHELL_BUILD)/bad_w1c.log:host_irq_w1c \
 	  --expect $(SHELL_BUILD)/bad_host_reset.log:host_reset_counters_cleared \
+	  --expect $(SHELL_BUILD)/bad_context.log:host_context_irq_set \
 	  --expect $(SHELL_BUILD)/bad_x.log:xcheck_controls_known
 
 TEST_TARGETS += shell-test shell-test-bad

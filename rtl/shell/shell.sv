@@ -127,7 +127,7 @@ module shell #(
   logic plls_locked, ready_reg, front_up_reg, back_up_reg;
   logic front_held, back_held;
   logic front_stop, front_hold, front_declared, back_stop, back_hold, back_declared;
-  logic trace_dropped_reg, trace_dropped;
+  logic trace_dropped_reg, trace_dropped, context_error_reg;
   logic counter_start, counter_busy, counter_done;
   logic [5:0]  counter_index;
   logic [31:0] counter_value;
@@ -166,6 +166,7 @@ module shell #(
     .front_declared,
     .back_declared,
     .trace_dropped   (trace_dropped_reg),
+    .context_error   (context_error_reg),
     .counter_start,
     .counter_index,
     .counter_busy,
@@ -484,6 +485,12 @@ module shell #(
   shell_pulse_cross trace_drop_cross (
     .src_clk(eng_clk), .src_rst(eng_side_rst), .src_pulse(trace_dropped),
     .dst_clk(reg_clk), .dst_rst(reg_side_rst), .dst_pulse(trace_dropped_reg));
+
+  // Uncorrectable context words (engine event 18) set IRQ_STATUS bit 4. Events
+  // that meet in the crossing merge, which the sticky bit allows.
+  shell_pulse_cross context_cross (
+    .src_clk(eng_clk), .src_rst(eng_side_rst), .src_pulse(eng_events[18]),
+    .dst_clk(reg_clk), .dst_rst(reg_side_rst), .dst_pulse(context_error_reg));
 
   // COUNTERS
   logic       counter_start_eng, counter_reply;

@@ -31,6 +31,7 @@ module shell_regs (
   input  logic        front_declared,
   input  logic        back_declared,
   input  logic        trace_dropped,
+  input  logic        context_error,     // engine event 18, an uncorrectable context word
 
   // ENGINE-CLOCK COUNTERS
   output logic        counter_start,
@@ -72,10 +73,10 @@ module shell_regs (
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0001;  // engine enabled, no domain held
   localparam logic [15:0] LIMIT_RESET   = 16'd100;        // 2 us
 
-  localparam int IRQ_FRONT_LOST = 0, IRQ_BACK_LOST = 1, IRQ_ECC = 2, IRQ_TRACE = 3;
+  localparam int IRQ_FRONT_LOST = 0, IRQ_BACK_LOST = 1, IRQ_ECC = 2, IRQ_TRACE = 3, IRQ_CONTEXT = 4;
 
   logic [31:0] control;
-  logic [3:0]  irq_status, irq_enable, irq_set;
+  logic [4:0]  irq_status, irq_enable, irq_set;
   logic [31:0] front_losses, back_losses, ecc_corrected, ecc_failed;
   logic [31:0] trace_high;
   logic [31:0] local_value;
@@ -112,8 +113,8 @@ module shell_regs (
       A_VERSION:         local_value = version;
       A_CONTROL:         local_value = control;
       A_STATUS:          local_value = {26'h0, back_lost, front_lost, back_up, front_up, eng_ready, plls_locked};
-      A_IRQ_STATUS:      local_value = {28'h0, irq_status};
-      A_IRQ_ENABLE:      local_value = {28'h0, irq_enable};
+      A_IRQ_STATUS:      local_value = {27'h0, irq_status};
+      A_IRQ_ENABLE:      local_value = {27'h0, irq_enable};
       A_LINK_LOSS_LIMIT: local_value = {16'h0, link_loss_limit};
       A_FRONT_LOSSES:    local_value = front_losses;
       A_BACK_LOSSES:     local_value = back_losses;
@@ -186,7 +187,7 @@ module shell_regs (
       register_reset <= 1'b0;
     end else begin
       register_reset <= write && address == A_CONTROL && write_data[14];
-      if (write && address == A_IRQ_ENABLE)    irq_enable    <= write_data[3:0];
+      if (write && address == A_IRQ_ENABLE)    irq_enable    <= write_data[4:0];
       if (write && address == A_TRACE_ADDRESS) trace_address <= write_data[19:0];
     end
 
@@ -199,6 +200,7 @@ module shell_regs (
   assign irq_set[IRQ_BACK_LOST]  = back_declared;
   assign irq_set[IRQ_ECC]        = trace_done && trace_fetch && trace_double;
   assign irq_set[IRQ_TRACE]      = trace_dropped;
+  assign irq_set[IRQ_CONTEXT]    = context_error;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -206,7 +208,7 @@ module shell_regs (
       irq        <= 1'b0;
     end else begin
       if (write && address == A_IRQ_STATUS)
-        irq_status <= (irq_status & ~write_data[3:0]) | irq_set;
+        irq_status <= (irq_status & ~write_data[4:0]) | irq_set;
       else
         irq_status <= irq_status | irq_set;
       irq <= |(irq_status & irq_enable);

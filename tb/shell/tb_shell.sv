@@ -82,7 +82,7 @@ module tb_shell #(
 
   // QSPI MASTER
   int   sck_half = 40_000;               // 12.5 MHz
-  logic bad_nibble, bad_w1c, bad_host_reset;
+  logic bad_nibble, bad_w1c, bad_host_reset, bad_context;
 
   task automatic sck_cycle(input logic [3:0] out_nibble, input logic drive, output logic [3:0] in_nibble);
     qspi_master_oe = drive;
@@ -247,6 +247,7 @@ module tb_shell #(
 
     bad_nibble = $test$plusargs("bad_nibble");
     bad_w1c    = $test$plusargs("bad_w1c");
+    bad_context = $test$plusargs("bad_context");
     bad_host_reset = $test$plusargs("bad_host_reset");
 
     #(200_000);
@@ -282,7 +283,7 @@ module tb_shell #(
     result("host_enable_crosses_high", eng_enable === 1'b1);
     qspi_write(16'h0014, 32'hFFFF_FFFA);
     qspi_read(16'h0014, value);
-    result("host_irq_enable_rw", value == 32'hA, $sformatf("%h", value));
+    result("host_irq_enable_rw", value == 32'h1A, $sformatf("%h", value));
     qspi_write(16'h0014, 32'h0);
     qspi_write(16'h0018, 32'hABCD_0123);
     qspi_read(16'h0018, value);
@@ -316,14 +317,36 @@ module tb_shell #(
     #(1_000_000);
 
     // COUNTERS
+    // Event 18 alone sets IRQ_STATUS bit 4. The bad input sends event 19 in
+    // its place.
     for (int i = 0; i < 32; i++) begin
+      if (i == 18) begin
+        qspi_read(16'h0010, value);
+        result("host_context_irq_quiet_before", value == 0, $sformatf("%h", value));
+      end
       for (int n = 0; n < i + 1; n++) begin
         @(negedge eng_clk);
-        eng_events = 32'(1) << i;
+        eng_events = 32'(1) << ((i == 18 && bad_context) ? 19 : i);
         @(negedge eng_clk);
         eng_events = '0;
       end
+      if (i == 18) begin
+        #(1_000_000);
+        qspi_read(16'h0010, value);
+        result("host_context_irq_set", value == 32'h10, $sformatf("%h", value));
+        qspi_write(16'h0014, 32'h10);
+        #(200_000);
+        result("host_context_irq_asserted", irq_n === 1'b0);
+        qspi_write(16'h0010, 32'h10);
+        qspi_write(16'h0014, 32'h0);
+        #(200_000);
+        qspi_read(16'h0010, value);
+        result("host_context_irq_w1c", value == 0 && irq_n === 1'b1, $sformatf("%h", value));
+      end
     end
+    #(1_000_000);
+    qspi_read(16'h0010, value);
+    result("host_context_irq_quiet_after", value == 0, $sformatf("%h", value));
     @(negedge eng_clk);
     eng_events = '1;
     @(negedge eng_clk);
@@ -337,6 +360,7 @@ module tb_shell #(
       end
     end
     result("host_engine_counters", ok);
+    qspi_write(16'h0010, 32'h10);
 
     for (int k = 0; k < 4; k++) begin
       for (int n = 0; n < k + 3; n++) begin
