@@ -42,8 +42,11 @@ module link_rx_fifo #(
 
   // STORAGE
   // Word w of an IU sits in bank w mod BANKS, so the engine side reads
-  // BANKS words a clock.
-  logic [5:0] length_mem [SLOTS];
+  // BANKS words a clock. The length is stored with its word count and last
+  // row, worked out in the link clock, so the reader starts on a table read.
+  localparam int LENGTH_W = ROW_W + 1 + 4 + 6;
+
+  logic [LENGTH_W-1:0] length_mem [SLOTS];
   logic [6:0] write_ptr, read_ptr, read_seen;
   logic [6:0] write_gray_seen, read_gray, read_gray_next;
 
@@ -56,11 +59,15 @@ module link_rx_fifo #(
   wire [5:0]       write_slot = write_ptr[5:0];
   wire [ROW_W+5:0] write_row  = {write_slot, ROW_W'(index_late / BANKS)};
 
+  wire [5:0]     commit_all   = words_for(commit_bytes);
+  wire [3:0]     commit_words = (commit_all > 6'(RX_WORDS)) ? 4'(RX_WORDS) : 4'(commit_all);
+  wire [ROW_W:0] commit_last  = (commit_words == 4'd0) ? '0 : (ROW_W+1)'((commit_words - 4'd1) / 4'(BANKS));
+
   always_ff @(posedge rx_clk) begin
     write_late <= write_enable;
     index_late <= write_index;
     data_late  <= write_data;
-    if (commit) length_mem[write_slot] <= commit_bytes;
+    if (commit) length_mem[write_slot] <= {commit_last, commit_words, commit_bytes};
   end
 
   logic [ROW_W:0]             row, read_row;
@@ -118,10 +125,11 @@ module link_rx_fifo #(
   logic [3:0]      words;
   logic [RX_WORDS-1:0][LW-1:0] data;
 
-  wire [5:0]      bytes_now = length_mem[read_slot];
-  wire [5:0]      words_all = words_for(bytes_now);
-  wire [3:0]      words_now = (words_all > 6'(RX_WORDS)) ? 4'(RX_WORDS) : 4'(words_all);
-  wire [ROW_W:0]  last_now  = (words_now == 4'd0) ? '0 : (ROW_W+1)'((words_now - 4'd1) / 4'(BANKS));
+  logic [5:0]     bytes_now;
+  logic [3:0]     words_now;
+  logic [ROW_W:0] last_now;
+
+  assign {last_now, words_now, bytes_now} = length_mem[read_slot];
   wire            start     = read_state == R_IDLE && primed && write_gray_seen != read_gray && !eng_hold;
   wire            loading   = read_state == R_LOAD;
 

@@ -363,55 +363,39 @@ module link_tx #(
   end
 
   // STAGE C: WORD SELECTED AND PADDED
-  // The CRC step is linear, so the data's part of it is computed here and
-  // registered with the word. Stage D then adds only the register's part.
-  logic          c_valid, c_preset, c_split;
+  logic          c_valid;
   logic [3:0]    c_code;
   kind_e         c_kind;
-  logic [LW-1:0] c_word, next_word;
+  logic [LW-1:0] c_word;
   logic [LW-1:0] payload, masked;
-  logic [31:0]   c_word_term, c_split_term, word_term, split_term;
 
   always_comb begin
     payload = b_odd ? b_odd_word : b_even;
     for (int k = 0; k < WB; k++)
       masked[8*k +: 8] = (3'(k) < b_keep) ? payload[8*k +: 8] : 8'h00;
-    next_word = (b_kind == K_HEADER) ? LW'(b_header) : masked;
   end
 
-  link_crc #(.BITS(LW)) u_word_term  (.crc_in(32'h0), .data(next_word), .crc_out(word_term));
-  link_crc #(.BITS(16)) u_split_term (.crc_in(32'h0), .data(next_word[15:0]), .crc_out(split_term));
-
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      c_valid  <= 1'b0;
-      c_preset <= 1'b1;
-    end else begin
-      c_valid  <= b_valid && state == T_DATA;
-      c_preset <= !(b_valid && state == T_DATA) || b_kind == K_CRC;
-    end
+    if (rst)
+      c_valid <= 1'b0;
+    else
+      c_valid <= b_valid && state == T_DATA;
   end
 
   always_ff @(posedge clk) begin
-    c_code       <= b_code;
-    c_kind       <= b_kind;
-    c_split      <= b_kind == K_SPLIT;
-    c_word       <= next_word;
-    c_word_term  <= word_term;
-    c_split_term <= split_term;
+    c_code <= b_code;
+    c_kind <= b_kind;
+    c_word <= (b_kind == K_HEADER) ? LW'(b_header) : masked;
   end
 
   // STAGE D: CRC
   logic [LW-1:0] frame_word_out;
-  logic [31:0]   crc, crc_word, crc_split, word_state, split_state;
+  logic [31:0]   crc, crc_word, crc_split;
 
   // The register is preset after every CRC word and while idle, so a header
   // needs no multiplexer in front of the CRC matrix.
-  link_crc #(.BITS(LW)) u_crc_word  (.crc_in(crc), .data(LW'(0)), .crc_out(word_state));
-  link_crc #(.BITS(16)) u_crc_split (.crc_in(crc), .data(16'h0), .crc_out(split_state));
-
-  assign crc_word  = word_state ^ c_word_term;
-  assign crc_split = split_state ^ c_split_term;
+  link_crc #(.BITS(LW)) u_crc_word  (.crc_in(crc), .data(c_word), .crc_out(crc_word));
+  link_crc #(.BITS(16)) u_crc_split (.crc_in(crc), .data(c_word[15:0]), .crc_out(crc_split));
 
   always_comb begin
     case (c_kind)
@@ -422,9 +406,9 @@ module link_tx #(
   end
 
   always_ff @(posedge clk) begin
-    if (c_preset)
+    if (!c_valid || c_kind == K_CRC)
       crc <= 32'hFFFFFFFF;
-    else if (c_split)
+    else if (c_kind == K_SPLIT)
       crc <= crc_split;
     else
       crc <= crc_word;

@@ -66,7 +66,7 @@ module shell_sram #(
   logic [71:0] decode_in;                // {check, data}
   logic [7:0]  expected_check, syndrome;
   logic [63:0] syndrome_data, flip_data, flip;
-  logic        flip_odd, flip_column, flip_unit, flip_zero;  // syndrome parity, data column, weight one, zero
+  logic        flip_odd, flip_unit, flip_zero;  // syndrome parity, weight one, zero
   logic        flip_single, flip_double;
   logic [63:0] flip_mask;
 
@@ -229,30 +229,16 @@ module shell_sram #(
     end
 
   // DECODE
-  // Three stages at 125 MHz: syndrome, then the flip mask from a decoder fed
+  // Four stages at 125 MHz: syndrome, then the flip mask from a decoder fed
   // with zero data and the syndrome as its check bits, then the correction
-  // and the error flags. The flags are worked out from the registered mask
-  // because the OR over the mask after the column match was the longest path
-  // of the SRAM clock.
+  // and the OR over the mask, then the error flags into the reply. The OR is
+  // registered on its own because it was the longest path of the SRAM clock,
+  // first after the column match and then into the reply flags.
   secded72_enc syndrome_code (.data(decode_in[63:0]), .check(expected_check));
 
   secded72_dec flip_code (
     .data(64'h0), .check(syndrome),
     .corrected(flip_mask), .single_error(), .double_error());
-
-  // Syndromes that name a data bit, as a constant table, so the flag takes one
-  // lookup in the flip stage instead of an OR over the registered mask.
-  logic [255:0] column_hit;
-
-  for (genvar s = 0; s < 256; s++) begin : g_column
-    logic [63:0] column_mask;
-
-    secded72_dec column_code (
-      .data(64'h0), .check(8'(s)),
-      .corrected(column_mask), .single_error(), .double_error());
-
-    assign column_hit[s] = |column_mask;
-  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -263,7 +249,6 @@ module shell_sram #(
       flip           <= '0;
       flip_data      <= '0;
       flip_odd       <= 1'b0;
-      flip_column    <= 1'b0;
       flip_unit      <= 1'b0;
       flip_zero      <= 1'b1;
     end else begin
@@ -274,15 +259,34 @@ module shell_sram #(
       flip           <= flip_mask;
       flip_data      <= syndrome_data;
       flip_odd       <= ^syndrome;
-      flip_column    <= column_hit[syndrome];
       flip_unit      <= $countones(syndrome) == 1;
       flip_zero      <= syndrome == '0;
     end
 
+  logic        flag_valid, flag_any, flag_odd, flag_unit, flag_zero;
+  logic [63:0] flag_word;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      flag_valid <= 1'b0;
+      flag_any   <= 1'b0;
+      flag_odd   <= 1'b0;
+      flag_unit  <= 1'b0;
+      flag_zero  <= 1'b1;
+      flag_word  <= '0;
+    end else begin
+      flag_valid <= flip_valid;
+      flag_any   <= |flip;
+      flag_odd   <= flip_odd;
+      flag_unit  <= flip_unit;
+      flag_zero  <= flip_zero;
+      flag_word  <= flip_data ^ flip;
+    end
+
   // An odd syndrome that matches no column is three or more flips, and is
   // reported as uncorrectable with the data passed through.
-  assign flip_single = flip_odd && (flip_column || flip_unit);
-  assign flip_double = !flip_zero && !flip_single;
+  assign flip_single = flag_odd && (flag_any || flag_unit);
+  assign flip_double = !flag_zero && !flip_single;
 
   // REPLY
   always_ff @(posedge clk or posedge rst)
@@ -299,10 +303,10 @@ module shell_sram #(
         reply_pointer <= write_pointer;
         reply_single  <= 1'b0;
         reply_double  <= 1'b0;
-      end else if (flip_valid) begin
+      end else if (flag_valid) begin
         reply         <= 1'b1;
         reply_pointer <= write_pointer;
-        reply_word    <= flip_data ^ flip;
+        reply_word    <= flag_word;
         reply_single  <= flip_single;
         reply_double  <= flip_double;
       end
