@@ -74,6 +74,11 @@ Reset              asserted asynchronously, released through two flops      rele
 
 The destination periods are 20 ns (register), 13.3 ns (engine), 8 ns (SRAM) and 8.33 ns (link). The 3 ns limit between the two flops of a synchronizer leaves at least 5 ns of settling time in the fastest destination clock. nextpnr does not keep the two flops together. In the first full design, at 97b06ec, this hop came out at up to 4.8 ns, over the bound (run record *Shell place and route*). With the pairs placed together (pin and bank plan, Synchronizer pairs) the 217 hops of every run at 71e7608 were within 2.14 ns (run record *Full images at 71e7608*).
 
+Three pointer crossings of the link endpoints are cut short for latency:
+
+* The receive FIFO's write pointer is compared in Gray code on the engine side, straight from the second flop of its synchronizer, and the transmit ring's written count is converted to binary from that flop with no register after it. Every use of either is registered in the destination clock.
+* The transmit ring publishes a slot with its first row and writes the other rows in the engine clocks that follow, without a pause, so its storage is not written one source clock ahead of the pointer. The pointer's Gray register moves one engine clock after the first row is written, and the transmitter reads row r no earlier than 7 + 2r link clocks after the first synchronizer flop takes the pointer. Row r is therefore read at least 13.3 + 58.3 + 16.7r - 13.3r = 71.7 + 3.3r ns after it was written. The register slice in front of the ring keeps an IU offered until its last row is written, even while the link is down, and no new IU starts into the ring while the link is down.
+
 Shell crossings (instance paths under ``u_shell``):
 
 ==========================================  ==============  ==============  =======================================
@@ -93,6 +98,7 @@ front_monitor, back_monitor                 link RX         register        leve
 qspi (sync_cs, sync_bus)                    pins            register        level (SCK, CS#, IO)
 trace_bridge, trace_fifo                    engine          SRAM            reset, gray pointer, FIFO data
 trace_drop_cross                            engine          register        level (pulse toggle)
+context_cross                               engine          register        level (pulse toggle, event 18)
 counter_cross                               register        engine          level and held data both ways (query and 32-bit count)
 fetch_bridge, fetch_cross                   register        SRAM            reset, level and held data both ways (query and 86-bit answer)
 ==========================================  ==============  ==============  =======================================
@@ -122,6 +128,8 @@ Checking the bounds
 ~~~~~~~~~~~~~~~~~~~
 
 ``flow/check_crossings.py`` reads the routed delays from nextpnr's detailed timing report after every place and route. It applies the smaller of the two clock periods to every net that leaves a register in one clock and ends on a register input in another, which covers the level, gray pointer, held data and FIFO data bounds above. It applies 3 ns to the hop from each first synchronizer flop to the next flop of its clock. Its related-clock rule for the read clock (5.5 ns) no longer matches any net. It fails on any net over its bound.
+
+The first flop of every synchronizer is found by its mark, not by its name. The RTL puts ``ficon_sync`` on the first-stage register of each synchronizer cell (``shell_sync``, ``shell_reset_sync``, ``link_sync``, ``link_reset_sync``), synthesis moves the mark onto the flip-flop cells, and the check takes the list from the routed netlist. It fails when a marked flop has no timed hop in the report, and when a net with a first-stage name (``meta``, ``stage[0]``) leaves an unmarked flop. ``make crossings-bad`` shows both failures of the far pair and of a renamed synchronizer on test inputs.
 
 The check has these limits:
 

@@ -208,7 +208,9 @@ Before placement the script prints each region's cells against its sites, and it
 
 The shell netlist is synthesized once and joined with each engine netlist, so its cells carry the same names in both images. The disk image on seed 1 is the reference run. It is placed with only the shell regions, and ``flow/extract_shell_placement.py`` writes the BEL of every shell cell to ``constraints/shell_placement.txt``. Every other run locks those cells before placement, and ``flow/check_shell_identity.py`` compares the shell's placed cells of each run with the reference and fails on any difference. ``make FREEZE_SHELL=1`` locks the reference run too, for changes that must leave the shell untouched.
 
-The lock in force was committed at 2267758. It was taken from the routed disk image, seed 1, of 6341938 with the shell regions, the static placer and router1 (run record *Full images at cf17214*, section Shell lock). Its header names that run and records no netlist digest. The shell and link RTL (``rtl/shell``, ``rtl/link``) have not changed since 6341938, and the eight runs at 71e7608 found every shell cell on its locked BEL (run record *Full images at 71e7608*). For the release the lock is taken once more, from a routed disk image of the release shell, and its header then records a digest of the shell netlist it was taken from, so that a locked run of any other shell netlist stops before placement. That lock replaces the one in force today, and the board's link timing must be characterized on it.
+The lock in force was committed at 2267758. It was taken from the routed disk image, seed 1, of 6341938 with the shell regions, the static placer and router1 (run record *Full images at cf17214*, section Shell lock). Its header names that run and records no netlist digest. The eight runs at 71e7608 found every shell cell on its locked BEL (run record *Full images at 71e7608*). The shell and link RTL changed after that run (the latency cuts, the registered shell paths and IRQ_STATUS bit 4), so the lock in force no longer fits the shell netlist, and a locked run stops before placement until the release lock is taken. For the release the lock is taken once more, from a routed disk image of the release shell, and its header then records a digest of the shell netlist it was taken from, so that a locked run of any other shell netlist stops before placement. That lock replaces the one in force today, and the board's link timing must be characterized on it.
+
+A lock holds only for the shell netlist it was taken from. Its header records a SHA-256 digest of that netlist's content (ports, cells with their types, parameters and connections, and net names, without source attributes), written by ``flow/shell_digest.py``. Before it locks a cell, ``flow/lock_shell.py`` computes the digest of the shell netlist of the run and stops the run when the two differ or the lock records none. ``make lock-bad`` shows the failure on a test netlist with one LUT changed.
 
 Some cells need care:
 
@@ -220,7 +222,7 @@ Some cells need care:
 Synchronizer pairs
 ~~~~~~~~~~~~~~~~~~
 
-The clock and reset plan bounds the hop from the first to the second flip-flop of every synchronizer at 3 ns. nextpnr neither keeps the two together nor offers a cluster constraint to a Python script, so ``flow/pair_synchronizers.py`` runs between placement and routing. It finds each first flop by the name of the net it drives (``meta``, or ``stage[0]`` in the link reset synchronizer) and moves it into the slice of the second flop, or failing that into a tile within two of it. The first flop's input comes from another clock with a whole destination period to spare, while the second stays beside the logic it feeds. Where the packer has tied the first flop to a LUT, the second flop moves instead, but only if it drives at most four loads. In the reference run the shell lock then carries the pairs into every other run.
+The clock and reset plan bounds the hop from the first to the second flip-flop of every synchronizer at 3 ns. nextpnr neither keeps the two together nor offers a cluster constraint to a Python script, so ``flow/pair_synchronizers.py`` runs between placement and routing. It finds each first flop by its ``ficon_sync`` mark (clock and reset plan, Checking the bounds) and moves it into the slice of the second flop, or failing that into a tile within two of it. The first flop's input comes from another clock with a whole destination period to spare, while the second stays beside the logic it feeds. Where the packer has tied the first flop to a LUT, the second flop moves instead, but only if it drives at most four loads. In the reference run the shell lock then carries the pairs into every other run.
 
 I/O timing budgets
 ------------------

@@ -13,6 +13,7 @@ module link_tx_ring #(
   input  logic                tx_iu_final,
   input  logic [11:0]         tx_iu_tag,
   input  logic                tx_enable,
+  output logic                tx_iu_busy,        // a record is part written
   output logic                ack_valid,
   output logic [11:0]         ack_tag,
 
@@ -54,39 +55,60 @@ module link_tx_ring #(
   assign padded = (TX_WORDS*2*LW)'(tx_iu_data);
 
   // ENGINE SIDE WRITER
+  // A slot is published with its first row, and the link side starts the
+  // frame while the later rows are still being written (cut-through). The
+  // writer never pauses inside an IU, so row r is written r engine clocks
+  // after the first, while the link side reads it no earlier than 7 + 2r link
+  // clocks after the pointer reaches its synchronizer. The register slice in
+  // front holds an IU until its last row is taken.
   logic [7:0] write_ptr, walk_ptr, free_seen;
-  logic [2:0] row;
+  logic [2:0] row, fill_last;                  // fill_last: last row of the IU being written
+  logic [5:0] fill_slot;                       // slot of the later rows
+  logic       room;                            // a slot is free, one clock late
 
-  wire [5:0] write_slot = write_ptr[5:0];
+  wire       first_row  = row == 3'd0;
+  wire [5:0] write_slot = first_row ? write_ptr[5:0] : fill_slot;
   wire [5:0] iu_bytes   = (tx_iu_bytes > 6'(TX_BITS / 8)) ? 6'(TX_BITS / 8) : tx_iu_bytes;
   wire [5:0] iu_words   = words_for(iu_bytes);
   wire [5:0] iu_last    = words_for(iu_bytes + 6'(WB + 4)) - 6'd1;
   wire [2:0] last_row   = (iu_words == 6'd0) ? 3'd0
                         : (iu_words > 6'(TX_WORDS)) ? 3'(ROWS_USED - 1)
                         : 3'((iu_words - 6'd1) >> 1);
-  wire       full       = (write_ptr - walk_ptr) >= 8'(SLOTS);
-  wire       writing    = tx_iu_valid && !eng_hold && !full && (row != 3'd0 || tx_enable);
+  wire       one_row    = tx_iu_bytes <= 6'(2 * WB);
+  wire       writing    = tx_iu_valid && !eng_hold && (!first_row || (room && tx_enable));
 
-  assign tx_iu_ready = writing && row == last_row;
+  // The ready that closes an IU comes from a byte compare on its first row and
+  // from a registered row count after it, because it enables the register
+  // slice in front across the whole IU.
+  assign tx_iu_ready = writing && (first_row ? one_row : row == fill_last);
+  assign tx_iu_busy  = !first_row;
 
   always_ff @(posedge eng_clk) begin
     if (writing) begin
       even_mem[{write_slot, row}] <= padded[2*LW*row +: LW];
       odd_mem[{write_slot, row}]  <= padded[2*LW*row + LW +: LW];
     end
-    if (tx_iu_ready) begin
+    if (writing && first_row) begin
+      fill_slot              <= write_slot;
+      fill_last              <= last_row;
       length_mem[write_slot] <= {iu_last, iu_bytes};
       tag_mem[write_slot]    <= {tx_iu_final, tx_iu_tag};
     end
   end
 
+  // The room flag is taken before this clock's write, so it leaves one slot
+  // spare: at most 63 IUs are held.
   always_ff @(posedge eng_clk or posedge eng_hold) begin
     if (eng_hold) begin
       write_ptr <= '0;
       row       <= '0;
-    end else if (writing) begin
-      row <= (row == last_row) ? 3'd0 : row + 3'd1;
-      if (row == last_row) write_ptr <= write_ptr + 8'd1;
+      room      <= 1'b0;
+    end else begin
+      room <= (write_ptr - walk_ptr) < 8'(SLOTS - 1);
+      if (writing) begin
+        row <= tx_iu_ready ? 3'd0 : row + 3'd1;
+        if (first_row) write_ptr <= write_ptr + 8'd1;
+      end
     end
   end
 
@@ -123,12 +145,14 @@ module link_tx_ring #(
 
   link_gray_sync #(.W(8)) u_freed (
     .src_clk(tx_clk), .src_rst(tx_hold), .src_count(freed),
-    .dst_clk(eng_clk), .dst_rst(eng_hold), .dst_count(free_seen)
+    .dst_clk(eng_clk), .dst_rst(eng_hold), .dst_count(free_seen), .dst_gray()
   );
 
-  link_gray_sync #(.W(8)) u_written (
+  // The transmitter registers every use of the written count, so the count
+  // is taken straight from the synchronizer.
+  link_gray_sync #(.W(8), .REGISTERED(1'b0)) u_written (
     .src_clk(eng_clk), .src_rst(eng_hold), .src_count(write_ptr),
-    .dst_clk(tx_clk), .dst_rst(tx_hold), .dst_count(written)
+    .dst_clk(tx_clk), .dst_rst(tx_hold), .dst_count(written), .dst_gray()
   );
 
   always_ff @(posedge tx_clk) begin

@@ -229,11 +229,11 @@ module shell_sram #(
     end
 
   // DECODE
-  // Three stages at 125 MHz: syndrome, then the flip mask from a decoder fed
+  // Four stages at 125 MHz: syndrome, then the flip mask from a decoder fed
   // with zero data and the syndrome as its check bits, then the correction
-  // and the error flags. The flags are worked out from the registered mask
-  // because the OR over the mask after the column match was the longest path
-  // of the SRAM clock.
+  // and the OR over the mask, then the error flags into the reply. The OR is
+  // registered on its own because it was the longest path of the SRAM clock,
+  // first after the column match and then into the reply flags.
   secded72_enc syndrome_code (.data(decode_in[63:0]), .check(expected_check));
 
   secded72_dec flip_code (
@@ -263,10 +263,30 @@ module shell_sram #(
       flip_zero      <= syndrome == '0;
     end
 
+  logic        flag_valid, flag_any, flag_odd, flag_unit, flag_zero;
+  logic [63:0] flag_word;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      flag_valid <= 1'b0;
+      flag_any   <= 1'b0;
+      flag_odd   <= 1'b0;
+      flag_unit  <= 1'b0;
+      flag_zero  <= 1'b1;
+      flag_word  <= '0;
+    end else begin
+      flag_valid <= flip_valid;
+      flag_any   <= |flip;
+      flag_odd   <= flip_odd;
+      flag_unit  <= flip_unit;
+      flag_zero  <= flip_zero;
+      flag_word  <= flip_data ^ flip;
+    end
+
   // An odd syndrome that matches no column is three or more flips, and is
   // reported as uncorrectable with the data passed through.
-  assign flip_single = flip_odd && ((|flip) || flip_unit);
-  assign flip_double = !flip_zero && !flip_single;
+  assign flip_single = flag_odd && (flag_any || flag_unit);
+  assign flip_double = !flag_zero && !flip_single;
 
   // REPLY
   always_ff @(posedge clk or posedge rst)
@@ -283,10 +303,10 @@ module shell_sram #(
         reply_pointer <= write_pointer;
         reply_single  <= 1'b0;
         reply_double  <= 1'b0;
-      end else if (flip_valid) begin
+      end else if (flag_valid) begin
         reply         <= 1'b1;
         reply_pointer <= write_pointer;
-        reply_word    <= flip_data ^ flip;
+        reply_word    <= flag_word;
         reply_single  <= flip_single;
         reply_double  <= flip_double;
       end
