@@ -2377,8 +2377,8 @@ module tb_top;
       if (failed_now == failed) tb_fail("counter 18 did not rise for the uncorrectable error");
       ecc_irq(1'b0, 2);
     end
-    // No IRQ_STATUS bit is set by a context word, so the host polls counter 18
-    ecc_irq(1'b0, 4);
+    // An uncorrectable context word sets IRQ_STATUS bit 4, a trace word bit 2 alone
+    ecc_irq(!(ecc_store inside {"trace", "freelist"}), 4);
     if (ecc_store inside {"trace", "freelist", "ack"}) begin
       if (tb_stat("context") != context_before) tb_fail($sformatf("ST_CONTEXT status after an error in %s", ecc_store));
     end else begin
@@ -2407,7 +2407,7 @@ module tb_top;
     ecc_wait_counter(REG_UNCORRECTABLE, failed, 100.0, "uncorrectable word in both copies of the slot free list", value);
     foreach (oxes[i]) ecc_wait_ended(oxes[i], 100.0);
     counter_base[8] = counter_base[8] + (value - failed);
-    ecc_irq(1'b0, 4);
+    ecc_irq(1'b1, 4);
     if (tb_stat("context") != 0) tb_fail("ST_CONTEXT status after an error in the slot free list");
   endtask
 
