@@ -31,6 +31,7 @@ module slice_tb;
   int    exchanges_total, concurrency, max_length, dh_percent;
   int    retry_permille, error_permille, abort_permille;
   int    device_span, rec_stall_percent, ev_stall_percent, ack_delay, cpl_latency;
+  int    op_idle_percent;  // clocks in which the classifier offers no op
   int    front_loss_at, back_loss_at, ecc_at, listed_at, protocol_case, timeout;
   int    context_at;       // clock of a planted uncorrectable word, 0 for none
   string context_store;    // dev, exch, link, entry, free, ready, wait or op
@@ -534,7 +535,9 @@ module slice_tb;
   endfunction
 
   // DRIVERS
-  assign op_valid  = op_queue.size() != 0;
+  bit op_offered = 1'b1;
+
+  assign op_valid  = op_queue.size() != 0 && op_offered;
   assign op        = op_valid ? op_queue[0].op : '0;
   assign cpl_valid = cpl_queue.size() != 0;
   assign cpl       = cpl_valid ? cpl_queue[0] : '0;
@@ -545,6 +548,7 @@ module slice_tb;
     end else begin
       cycle <= cycle + 1;
       now++;
+      context_port_step();
       if (op_valid && op_ready) begin
         if (first_op_time < 0) first_op_time = now;
         op_queue.pop_front();
@@ -562,6 +566,7 @@ module slice_tb;
       backend_step();
       rec_ready <= !backend_stopped && ($urandom % 100) >= rec_stall_percent;
       ev_ready  <= ($urandom % 100) >= ev_stall_percent;
+      if (!(op_valid && !op_ready)) op_offered <= ($urandom % 100) >= op_idle_percent;
     end
   end
 
@@ -625,6 +630,58 @@ module slice_tb;
         fail("dispatch record made during a context sweep");
       end
     end
+
+  // Detection is the first uncorrectable event pulse. From the clock after it the op port must stay
+  // closed for the sweep, 1,024 clocks plus one for each completion taken and each clock the event
+  // port stalls, and it must open again within 32 clocks of that, as the top-level test ecc checks.
+  int context_detect = -1, context_reopen = -1, context_waiting = -1;
+  int context_completions = 0, context_event_stalls = 0, context_early_ops = 0, context_first_early = -1;
+
+  function automatic void context_port_step();
+    if (context_at == 0 || context_store == "op") return;
+    if (context_detect < 0) begin
+      if (events[13]) context_detect = int'(now);
+      return;
+    end
+    if (context_reopen >= 0) return;
+    if (cpl_valid && cpl_ready) context_completions++;
+    if (ev_valid && !ev_ready) context_event_stalls++;
+    if (op_valid && op_ready) begin
+      if (int'(now) - context_detect < 1020) begin
+        context_early_ops++;
+        if (context_first_early < 0) context_first_early = int'(now) - context_detect;
+      end else begin
+        context_reopen = int'(now);
+      end
+    end else if (op_valid && context_waiting < 0) begin
+      context_waiting = int'(now);
+    end
+  endfunction
+
+  function automatic void context_port_checks();
+    int bound;
+    if (context_at == 0 || context_store == "op") return;
+    $display("  op port: detection at clock %0d, reopened %0d clocks later, first op waiting at %0d, %0d completions and %0d event stalls meanwhile",
+             context_detect, context_reopen < 0 ? -1 : context_reopen - context_detect,
+             context_waiting < 0 ? -1 : context_waiting - context_detect, context_completions, context_event_stalls);
+    if (context_detect < 0) begin
+      fail("no uncorrectable event pulse");
+      return;
+    end
+    if (context_early_ops != 0)
+      fail($sformatf("op port took %0d ops during the context sweep, the first %0d clocks after detection",
+                     context_early_ops, context_first_early));
+    if (context_waiting < 0) begin
+      fail("scenario not reached: no op waited at the op port during the context sweep");
+      return;
+    end
+    bound = context_detect + 1024 + context_completions + context_event_stalls + 32;
+    if (context_waiting > bound) bound = context_waiting + 4;
+    if (context_reopen < 0 || context_reopen > bound)
+      fail($sformatf("op port closed %0d clocks after detection, at most %0d expected",
+                     context_reopen < 0 ? int'(now) - context_detect : context_reopen - context_detect,
+                     bound - context_detect));
+  endfunction
 
   // The traffic stops as in the ECC tests, a double error is planted in a word that the next
   // operations read, and the traffic resumes. An op test sends OP_CONTEXT for one open exchange.
@@ -824,7 +881,7 @@ module slice_tb;
     context_store = "";
     exchanges_total = 50; concurrency = 8; max_length = 4; dh_percent = 25;
     retry_permille = 0; error_permille = 0; abort_permille = 0;
-    device_span = 16; rec_stall_percent = 0; ev_stall_percent = 0;
+    device_span = 16; rec_stall_percent = 0; ev_stall_percent = 0; op_idle_percent = 0;
     ack_delay = 10; cpl_latency = 6; front_loss_at = 0; back_loss_at = 0; ecc_at = 0; listed_at = 0;
     protocol_case = 0; timeout = 200000; min_rate_x10 = 0; slot_reuse = 0;
     context_at = 0; context_store = ""; context_code = 0;
@@ -862,6 +919,8 @@ module slice_tb;
                         dh_percent = 0; context_at = 2000; end
       "ctx_op":   begin exchanges_total = 200; concurrency = 16; device_span = 4; max_length = 8;
                         context_at = 2000; end
+      "ctx_port": begin exchanges_total = 400; concurrency = 48; device_span = 16; max_length = 8;
+                        ev_stall_percent = 30; op_idle_percent = 70; context_at = 2000; context_store = "dev"; end
       default: begin
         $display("slice_tb: unknown test %s", test_name);
         $display("FAIL %s", test_name);
@@ -869,7 +928,7 @@ module slice_tb;
       end
     endcase
 
-    if (context_at != 0) context_store = test_name.substr(4, test_name.len() - 1);
+    if (context_at != 0 && context_store == "") context_store = test_name.substr(4, test_name.len() - 1);
 
     for (int s = 0; s < 1024; s++) begin
       slot_owner[s] = -1;
@@ -926,6 +985,7 @@ module slice_tb;
       if (context_store == "op" ? (recoveries != 0 || context_statuses != 1) : recoveries != 1)
         fail($sformatf("%0d recoveries and %0d context statuses", recoveries, context_statuses));
       if (context_store != "op" && ecc_uncorrectable_seen == 0) fail("uncorrectable word not counted");
+      context_port_checks();
     end
     if (min_rate_x10 != 0) begin
       real clocks_per_ccw, rate;
