@@ -200,9 +200,9 @@ A marked exchange is quiet until a return sweep reaches its slot (or a first com
 Context recovery
 ----------------
 
-The first uncorrectable word that an operation reads from DEV, EXCH, LINK or ENTRY, or that FREE, READY or WAIT fetches towards its head, starts a recovery of the whole slice (the specification's "Context errors"). The table flags are registered into ``ecc_uncorrectable`` with the code of the store, one clock after the flags. The list flags, the registered flag and then ``ctx_fence`` hold the fence, so no dispatch pop, window assignment, kick or op port operation is issued from the clock in which a list flag or the registered flag rises. A pop that reaches X while the registered flag or the fence is up dispatches nothing and changes no exchange (``pop_go``). That covers a pop that read a bad LINK or ENTRY word, whose flags come with M.
+The first uncorrectable word that an operation reads from DEV, EXCH, LINK or ENTRY, or that FREE, READY or WAIT fetches towards its head, starts a recovery of the whole slice (the specification's "Context errors"). The table flags are registered into ``ecc_uncorrectable`` with the code of the store, one clock after the flags. The list flags, the registered flag and then ``ctx_fence`` hold the fence, so no dispatch pop, window assignment, kick or op port operation is issued from the clock in which a list flag or the registered flag rises. ``op_ready`` is low while the registered flag or ``ctx_fence`` is up, so the slice takes no op from the classifier until the recovery ends. An op already in the two-word op FIFO waits there and is issued after it. A pop that reaches X while the registered flag or the fence is up dispatches nothing and changes no exchange (``pop_go``). That covers a pop that read a bad LINK or ENTRY word, whose flags come with M.
 
-The recovery is a fourth sweep kind, ``SW_CONTEXT``, started once no other sweep runs. Its steps issue like those of the front-up sweep and read DEV too (device index = slot, for slots below the device count). When step 0 is in X, every operation issued before it is in W or beyond, so ``ctx_flush`` resets FREE, READY and WAIT and flushes the kick FIFO in that clock, and a push of the operation in W is lost with them. Each step then:
+The recovery is a sweep of its own kind, ``SW_CONTEXT``, started once no other sweep runs. Its steps take every clock that no completion takes and the common room check allows, without the event reserve of the return sweeps. That reserve leaves six steps in flight in a pipeline of about ten, so a step could issue in only about two clocks of three. The steps read DEV too (device index = slot, for slots below the device count). When step 0 is in X, every operation issued before it is in W or beyond, so ``ctx_flush`` resets FREE, READY and WAIT and flushes the kick FIFO in that clock, and a push of the operation in W is lost with them. Each step then:
 
 * ends the exchange with ``ST_CONTEXT`` and the store's sense if it is open and has not ended, with the abort record and window release of any early ending, and no kick;
 * clears the queued count, the data-header wait and the window wait, so that the slot-free check needs only the acknowledgement and an empty back-end;
@@ -222,7 +222,7 @@ These are the only cases in which an operation is not issued although its source
 * a pop also waits unless 4 more record words would stay free. While the back-end link is down the record FIFO does not drain, and the loss op that empties it arrives through the op port behind commands, which still find room;
 * a device is in READY only once, so its next pop waits for the previous one to pass W;
 * no pop during a back-end loss sweep, no op port operation during a front-loss or back-end loss sweep, and no loss operation during any sweep;
-* during a front-up or back-end return sweep the op port gives every other clock to the sweep when both are due;
+* during a front-up or back-end return sweep the op port gives every other clock to the sweep when both are due, and every clock while the context fence is up;
 * no window operation without a free window;
 * no pop, window, kick or op port operation from an uncorrectable word until the context sweep has ended. Completions and a link-loss sweep in progress go on.
 

@@ -193,7 +193,6 @@ module engine_slice
     .clk, .rst, .flush(1'b0), .push(cpl_valid && cpl_ready), .push_data(cpl),
     .out_valid(cpl_in_valid), .out_data(cpl_in), .take(cpl_in_take), .count(cpl_in_count));
 
-  assign op_ready  = !init_busy && op_in_count != 2'd2;
   assign cpl_ready = !init_busy && cpl_in_count != 2'd2;
 
   // CONTEXT RECOVERY STATE
@@ -208,6 +207,10 @@ module engine_slice
   logic       bad_valid;      // an EXCH word was uncorrectable, its slot's counts are not trusted
   logic [SLOT_W-1:0] bad_slot;
   logic       exch_bad_x;     // the operation in X read an uncorrectable EXCH word
+
+  // The port closes with the registered error flag and opens again when the context sweep
+  // has ended, so the ops of the recovery wait in the classifier and not here.
+  assign op_ready = !init_busy && op_in_count != 2'd2 && !ctx_fence && !ecc_uncorrectable;
 
   // QUEUES OF FREE ENTRIES, LISTED DEVICES AND WAITING SLOTS
   logic                free_push, free_out_valid, free_take, free_ce, free_ue;
@@ -296,7 +299,10 @@ module engine_slice
   // link sends one status in about 4 clocks for all slices together. Its steps
   // therefore wait while they and the event FIFO would leave fewer than
   // SWEEP_RESERVE words, so the endings queue in the sweep and not in the FIFO,
-  // where they would take the room of every other operation.
+  // where they would take the room of every other operation. The reserve leaves six
+  // steps in flight against a pipeline of about ten, so a sweep under it steps in about
+  // two clocks of three. The context sweep therefore takes only the common room check,
+  // because its fence leaves no op port traffic to keep room for.
   assign room_sweep_next = 32'(ev_count) + 32'(sweep_in_flight) + 2 + SWEEP_RESERVE <= OUT_DEPTH;
 
   always_ff @(posedge clk)
@@ -330,7 +336,8 @@ module engine_slice
   // The sweeps after a link returns share the op port with traffic, taking every
   // other clock when both wait. A loss sweep still holds the op port, which costs
   // nothing because its link is down for the whole sweep, and a new loss or
-  // return waits for the sweep in progress.
+  // return waits for the sweep in progress. Under the fence a return sweep takes
+  // every clock, since the op it would yield to cannot go.
   assign sweep_shared = sweep_kind == SW_FRONT_UP || sweep_kind == SW_BACK_UP;
   assign op_waits     = sweep_active && (!sweep_shared || op_is_loss);
 
@@ -353,8 +360,7 @@ module engine_slice
       else if (cpl_in_valid) go_cpl = 1'b1;
       else if (kick_valid && !fence) go_kick = 1'b1;
       else if (ready_out_valid && room_pop && !(sweep_active && sweep_kind == SW_BACK_LOSS) && !fence) go_pop = 1'b1;
-      else if (sweep_active && (room_sweep || !(sweep_shared || sweep_kind == SW_CONTEXT))
-               && (sweep_turn || !op_in_valid || op_waits))
+      else if (sweep_active && (room_sweep || !sweep_shared) && (sweep_turn || !op_in_valid || op_waits || fence))
         go_sweep = 1'b1;
       else if (clear_due) go_clear = 1'b1;
       else if (op_in_valid && !op_waits && !fence) go_op = 1'b1;
