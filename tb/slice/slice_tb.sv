@@ -566,7 +566,8 @@ module slice_tb;
       backend_step();
       rec_ready <= !backend_stopped && ($urandom % 100) >= rec_stall_percent;
       ev_ready  <= ($urandom % 100) >= ev_stall_percent;
-      if (!(op_valid && !op_ready)) op_offered <= ($urandom % 100) >= op_idle_percent;
+      // Drawn only when used, so the other tests keep their random sequence
+      if (op_idle_percent != 0 && !(op_valid && !op_ready)) op_offered <= ($urandom % 100) >= op_idle_percent;
     end
   end
 
