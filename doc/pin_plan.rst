@@ -191,7 +191,7 @@ Slice 3        ``u_engine.g_slice[3]``                           70 to 103   47 
 Scheduler      ``u_engine.u_scheduler``                          60 to 79    36 to 57  22%          none
 =============  ================================================  ==========  ========  ===========  ==========
 
-The logic figure is the share of the region's LUT sites that its own cells take (disk image, as printed by the pre-place script). The reasons for each region:
+The logic figure is the share of the region's LUT sites that its own cells take (disk image, as printed by the pre-place script). Since the receive FIFO of the front link keeps its words in four banks (179e807), the front link takes 6 of its 15 block RAMs (pre-place script of the disk reference run at 70004ad, run record *Shell latency and the shell's paths near their clock*). The reasons for each region:
 
 * The front link sits on the left edge beside its bank 6 pins (rows 47 to 92) and the edge clock cells in row 46. The back-end link sits on the right edge beside bank 2 (rows 11 to 44), and the SRAM controller below it beside banks 3 and 4. The SRAM reset synchronizer goes with the controller, because its output resets the SRAM pins' I/O registers. The host port takes the top left corner beside the QSPI pins, down to block RAM row 22 for its two counter RAMs.
 * A slice needs 28 block RAMs and about 7,600 LUT sites. Two block RAM rows hold 14 RAMs each over 34 columns, and 34 columns by 41 to 44 logic rows give 11,152 to 11,968 LUT sites, so each slice takes a quarter of the middle of the die at 63 to 69%. The four slices form a square, because they exchange state with each other and with the scheduler.

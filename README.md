@@ -32,7 +32,8 @@ A FICON command-chain engine for the front-end controller of a storage array. On
 | tb-test | the top-level testbench at the pins against the reference model, both images, with its planted faults |
 | tb-icarus | four-state run of the top level with both links trained and traffic through them: no unknown pin or control output after reset |
 | pincheck, pincheck-bad | the LPF against the device database, and a bad plan that must be rejected |
-| crossings-bad, clock-routes-bad | the crossing and clock-route checks on a good report and on a planted far-apart synchronizer pair or a link clock on fabric wires |
+| crossings-bad, clock-routes-bad | the crossing and clock-route checks on a good report and on a planted far-apart synchronizer pair, a renamed synchronizer or a link clock on fabric wires |
+| lock-bad | the shell lock's netlist digest against a shell netlist with one LUT changed, which must be refused |
 | synth-pack | the shell synthesized once, both engines, joined, `nextpnr-ecp5 --pack-only` |
 | mutation | every row of tests/cases/mutations.tsv planted in a copy of the tree must be caught |
 
@@ -81,10 +82,11 @@ Each figure names the run record that holds it and the commit it was made at. `m
 12. The park-link rules between the classifier and the park manager (a push in flight counted as parked, a popped head hidden for two clocks) are argued in the specification and covered by the admission, park_loss and tape_park tests, not proven or tested directly. A window token still queued when its window was released and reassigned could drain the new owner's entries; since 5ce607d a token carries its slot and drains nothing once the window has passed to another slot, with a test written to fail first.
 13. The netlist smoke test checks credits only at the end of each test, and the endpoint and passed-count monitors do not run in the netlist build. It passes at 71e7608 in both images (runs/rate-mixes.md).
 14. Transmit timing is checked in simulation against a 325 to 1,758 ps window from assumed figures (200 ps skew, 250 ps jitter). The output cell models have no delay, so only skew made by the RTL or a primitive model is seen.
-15. Checks of the flow: `check_crossings` finds synchronizers by the name of the first flop's net (`meta`, `stage[0]`) and prints their count, so a renamed one shows as a drop; `check_clock_routes` allows fabric wires on a DCCA output that also drives a pin (the SRAM clock). Two identical placements routed the engine at 42.78 and 36.66 MHz (runs/floorplan.md), so single-seed differences below about 6 MHz mean little.
+15. Checks of the flow: `check_crossings` takes the synchronizers from the `ficon_sync` mark on their first flip-flop and fails when a marked one has no timed hop or an unmarked flop drives a first-stage name (`meta`, `stage[0]`), but a new synchronizer cell whose first stage is neither marked nor so named is still not seen; `check_clock_routes` allows fabric wires on a DCCA output that also drives a pin (the SRAM clock). Two identical placements routed the engine at 42.78 and 36.66 MHz (runs/floorplan.md), so single-seed differences below about 6 MHz mean little.
 16. Every rate-mix and rate-rt row ran in `make full` at 71e7608 (seed 1): all 34 mix runs and all 60 round-trip runs pass their functional checks with 0 mismatched counters, and the 34 ms uniform run read the trace ring back across its wrap. One seed per row.
 17. Line coverage of the whole `make tb-coverage` target is 99.5% at 71e7608 (seed 1, ci and rate groups and the unit testbenches, without the rate-mix group, which takes about 5.3 core-hours a pass) (runs/coverage.md). The CRC constant functions, which run only at elaboration, the default arm of the training state machine and the transmitter's fall-back to training from the TS2 tail stay unreached. Planted ECC errors at the top level reach only the park RAM, with single-bit errors. Toggle coverage has no bar and its gaps were not studied.
 18. The slice's pop decision assumes that a device has at most one dispatch pop in flight (b91f510). A monitor in the slice bench and in the top-level testbench now fails a run when a second pop of a device enters the pipeline (699dbbc). The slice test ecc_listed flips the listed and busy bits of a device waiting in READY, as an uncorrectable DEV word would, and fails in both variants on that monitor: the next command lists the device a second time. It stays in as a listed known miss (tb/slice/known_misses.txt), because the slice does not yet hold a device whose DEV word was uncorrectable.
 19. Direct ops leave the classifier at most every other clock, and a window token reaching an empty queue head waits one clock (23ef08e). Three classifier unit tests (`admission_fill_slice`, `park_order_same_device`, `held_iu_window_release`) depend on exact clock counts through the classifier.
 20. The dispatch scheduler's oldest-first tests (oldest_first, device_run, device_run_second, run_length, abort_estimate, no_oldest, link_pacing) were written with its RTL, not from the specification alone.
 21. The status builder takes one event every other clock from each source, five together one a clock, and an IU leaves it three clocks after its grant at the earliest, two more than before d990460 (specification, links between the units). The discard of events popped in the clock of a front return has no test of its own.
+22. Shell lock. The shell changed after the lock of 2267758 (latency cuts, registered paths, synchronizer marks, IRQ_STATUS bit 4), and a lock now records the digest of the shell netlist it was taken from. The committed lock records none, so every locked run, `make full` included, stops before placement until `make lock` is run on the final shell and both images are placed with it. The reference run of the shell of 02604e6 (disk, seed 1, no lock) met every clock with no hold violation, engine 80.91 MHz, and the shell's share of one CCW's latency on an idle engine went from 398.1 to 273.1 ns (tb `shell_latency`); the rate mixes and the tape image were not run on it (runs/shell-latency-paths.md).
