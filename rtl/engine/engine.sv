@@ -500,16 +500,17 @@ module engine #(
   // Registered twice, like the trace, since the slices' pulses come from across the die.
   logic [11:0] slice_events_any;
   logic        slice_corrected, slice_uncorrectable;
-  logic [31:0] events_now, events_held;
+  logic [31:0] events_now, events_held, slice_word;
 
   always_comb begin
     slice_events_any    = '0;
     slice_corrected     = 1'b0;
     slice_uncorrectable = 1'b0;
     for (int s = 0; s < 4; s++) begin
-      slice_events_any    |= 12'(slice_events[s]);
-      slice_corrected     |= slice_events[s][12];
-      slice_uncorrectable |= slice_events[s][13];
+      slice_word           = slice_events[s];
+      slice_events_any    |= slice_word[11:0];
+      slice_corrected     |= slice_word[12];
+      slice_uncorrectable |= slice_word[13];
     end
   end
 

@@ -433,7 +433,8 @@ module engine_slice
     picked_kick        <= kick_device;
     picked_ready       <= ready_out;
     picked_sweep_index <= go_clear ? bad_slot : sweep_index;
-    picked_sweep_kind  <= go_clear ? SW_CLEAR : sweep_kind;
+    if (go_clear) picked_sweep_kind <= SW_CLEAR;
+    else          picked_sweep_kind <= sweep_kind;
   end
 
   // ISSUE IN S0
