@@ -84,7 +84,7 @@ Each figure names the run record that holds it and the commit it was made at. `m
 15. Checks of the flow: `check_crossings` finds synchronizers by the name of the first flop's net (`meta`, `stage[0]`) and prints their count, so a renamed one shows as a drop; `check_clock_routes` allows fabric wires on a DCCA output that also drives a pin (the SRAM clock). Two identical placements routed the engine at 42.78 and 36.66 MHz (runs/floorplan.md), so single-seed differences below about 6 MHz mean little.
 16. Every rate-mix and rate-rt row ran in `make full` at 71e7608 (seed 1): all 34 mix runs and all 60 round-trip runs pass their functional checks with 0 mismatched counters, and the 34 ms uniform run read the trace ring back across its wrap. One seed per row.
 17. Line coverage of the whole `make tb-coverage` target is 99.5% at 71e7608 (seed 1, ci and rate groups and the unit testbenches, without the rate-mix group, which takes about 5.3 core-hours a pass) (runs/coverage.md). The CRC constant functions, which run only at elaboration, the default arm of the training state machine and the transmitter's fall-back to training from the TS2 tail stay unreached. Planted ECC errors at the top level reach only the park RAM, with single-bit errors. Toggle coverage has no bar and its gaps were not studied.
-18. The slice's pop decision assumes that a device has at most one dispatch pop in flight (b91f510). A monitor in the slice bench and in the top-level testbench fails a run when a second pop of a device enters the pipeline (699dbbc). The slice test ecc_listed, which flips the listed and busy bits of a device waiting in READY as an uncorrectable DEV word would, failed in both variants on that monitor until the context recovery of the specification's "Context errors" (dd7a2b4), and passes since. The recovery ends every open exchange of the slice with `ST_CONTEXT` and closes its op port for at least 1,024 clocks. Its slice and classifier unit tests (ctx_*, context_*) were written with the RTL, and no top-level test plants an uncorrectable word yet.
+18. The slice's pop decision assumes that a device has at most one dispatch pop in flight (b91f510). A monitor in the slice bench and in the top-level testbench fails a run when a second pop of a device enters the pipeline (699dbbc). The slice test ecc_listed, which flips the listed and busy bits of a device waiting in READY as an uncorrectable DEV word would, failed in both variants on that monitor until the context recovery of the specification's "Context errors" (dd7a2b4), and passes since. The recovery ends every open exchange of the slice with `ST_CONTEXT` and closes its op port for at least 1,024 clocks. Its slice and classifier unit tests (ctx_*, context_*) were written with the RTL. The top-level test `ecc` found that the slice still took ops during the sweep and that the sweep stepped in about two clocks of three, which the slice tests did not check. Both are fixed (4645b43), and the slice tests now check the op port as the top-level test does. The ready store still misses the bound in both images (1,267 clocks against 1,142 on disk), most likely because the sweep waits for record FIFO room while the records made before detection leave at the back-end link's rate, and the bound has no term for that (tb/top/README.md).
 19. Direct ops leave the classifier at most every other clock, and a window token reaching an empty queue head waits one clock (23ef08e). Three classifier unit tests (`admission_fill_slice`, `park_order_same_device`, `held_iu_window_release`) depend on exact clock counts through the classifier.
 20. The dispatch scheduler's oldest-first tests (oldest_first, device_run, device_run_second, run_length, abort_estimate, no_oldest, link_pacing, lone_arrival) were written with its RTL, not from the specification alone.
 21. The status builder takes one event every other clock from each source, five together one a clock, and an IU leaves it three clocks after its grant at the earliest, two more than before d990460 (specification, links between the units). The discard of events popped in the clock of a front return has no test of its own.

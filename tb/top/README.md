@@ -221,6 +221,19 @@ At 5cbee84 (`tb/top/run_suite.sh ecc build/tb 2`, seed 1, 3 min 26 s on two core
 
 The planted rows k and early were added afterwards and run with the two others and the park and exch rows from a `TESTS=` list on the same binaries with only tb_env.cpp rebuilt: each planted run failed with its message, park passed in both images and tape exch failed as listed. In the disk DEV run with `+trace` at the same commit, the first `ST_CONTEXT` (slot 4) reached the channel 443 ns after detection, so the sweep starts at once, and the extra 520 clocks or so come after it, in both images alike. The `ci` group, with one ecc row per store, ran at 5cbee84 in 13 min 55 s on two cores: 94 passed, 0 failed, 7 known.
 
+At 4645b43 the slice closes its op port with the registered uncorrectable flag and keeps it closed until the sweep ends, and the context sweep no longer waits on the return sweeps' event reserve, which had let six steps into a pipeline of about ten. The ecc group then passes 32 of 34 runs (`tb/top/run_suite.sh ecc build/tb 3`, seed 1, 2 min 41 s on three cores), and no run takes an op inside the sweep.
+
+| Store | Before (disk, tape) | At 4645b43 (disk, tape) | Bound (disk) |
+|---|---|---|---|
+| dev | 1,543, 1,545 | 1,033, 1,033 | 1,058 |
+| exch | 1,544, 1,546 | 1,033, 1,033 | 1,058 |
+| link, entry | 1,543, 1,545 | 1,034, 1,034 | 1,059 |
+| free | 1,550, 1,546 | 1,042, 1,042 | 1,068 |
+| wait | 1,549, 1,549 | 1,036, 1,036 | 1,077 |
+| ready | 1,702, 1,696 | 1,267, 1,258 | 1,142 |
+
+The figures are clocks from detection to the reopened op port. The ready rows still fail and stay listed. In their `+trace` run the back-end receives one record every 108 ns through the start of the sweep, so the sweep most likely waits on the record FIFO's room check behind the records made before detection and its own abort records, which the bound does not count.
+
 Decisions where the documents leave a choice:
 
 - The engine counters count trace words in neither event 17 nor 18. The interface says that a single-bit error "in any store" raises counter 17, but the specification calls the trace words no contexts and counts them in TRACE_CORRECTED and TRACE_FAILED, so the trace run requires counter 17 to stay and TRACE_CORRECTED to rise.
