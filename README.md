@@ -72,23 +72,25 @@ Each figure names the run record that holds it and the commit it was made at. `m
 2. Latency above the rated load. The rated load is 6 M CCWs/s offered. Above it the surplus waits in the device queues and for the back-end link, up to 93 us (disk) and 101 us (tape) at full uniform load and 4.0 us in the hot spot (runs/rate-mixes.md, 71e7608). With 32 windows of W = 4 (8fde82b) the hot spot at full load carries 7.28 M CCWs/s instead of 6.76 M, so the device, not the windows, now limits it, and its queue fills towards the credit bound: every CCW waits over 2 us, up to 8.4 us (runs/windows-8fde82b.md). The inbound crossing FIFO never raised XOFF in the saturated runs, and an XOFF threshold of 7 entries instead of 49 changed no figure at 4d904b7, so only an engine that holds the channel back by its own backlog of ready CCWs could bound it. That has not been designed.
 3. At the rated load the out-of-order mix misses 2 us in both images, on 14 and 18 of 75,000 CCWs (max 2.21 us disk and 2.46 us tape, p99 1.61 and 1.62 us) with 32 windows of W = 4 at 8fde82b, against 1,135 and 1,098 (max 3.42 and 3.80 us) with 16 windows of W = 8 at 71e7608 (runs/windows-8fde82b.md). A late IU releases up to 4 CCWs of one device from the reorder buffer, which the slice pops 10 engine clocks apart, but two exchanges of one device released together still give 8, and any 11 records with one start reach the back-end pins after 2 us, so releases that coincide can still miss whatever the order (specification, "Latency"). Every CCW over 2 us on disk waited behind earlier CCWs of its own device. No window size removes this. The link-loss mix missed it on CCWs clear of link-down time (11,532 of 31,382 over 2 us, max 51.9 us, disk, 71e7608), because the commands of a back-end outage queued for its return. A back-end loss now ends every exchange of the outage (known issue 23), and the 12.6 ms rated row gives 0 of 31,114 over 2 us (max 1,314 ns) on disk and 1 of 31,550 (8.44 us, a first command 10.1 us after a front return) on tape (runs/back-loss-rule.md). That tape miss follows a front return, as the 221 front-return misses of up to 4.28 us at a4c15d7 did, and its cause has not been traced. First commands after a front return waited at most 1,065 ns in tb front_return (b2de979).
 4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us and 32 windows of W = 4 the rated mixes carry 6 M CCWs/s, and the hot spot with chains of 1 to 8 reaches the device's own dispatch rate, 7.27 M (6.68 M with 16 windows of W = 8 at 71e7608), but a hot spot of 2-CCW chains would carry about 5.8 M by the arithmetic of the specification's "Windows and the channel round trip" (not measured), and one exchange streams at most 0.36 M CCWs/s. The tape hot spot with 3% retries reaches 2.11 M CCWs/s at the rated load (71e7608) and 2.32 M with 32 windows of W = 4 (8fde82b), because each retry holds the device for a round trip.
-5. Unit timing out of context. The IU classifier misses 100 MHz on seed 1 of both images (disk 96.96 and 104.80 MHz, tape 98.96 and 104.16, the same figures at b64d997 and in `make full` at 71e7608) after three attempts. With 128 windows at 8fde82b the disk image gives 92.25 MHz on seed 1 (worst path the window map's read into `read_hot`, 10.84 ns) and 97.86 on seed 2, 5% to 7% below b64d997; the tape image was not run (runs/windows-8fde82b.md). These took the action-stage paths that missed at d96bb58 (`act_k_ahead` 9.85 to 11.25 ns before, 8.33 to 8.69 ns after) off the top, and the misses now end in the drain's position update (`done_clear`, `drain_hot`); building the clear mask from the one-hot `drain_hot` is the next step, not tried. Seeds 3 and 4 were not run (runs/classifier-ooc.md). The slice, park manager, scheduler and status builder meet 100 MHz on seeds 1 and 2 at 71e7608, the park manager with 0.26 ns to spare on seed 1.
+5. Unit timing out of context. The IU classifier misses 100 MHz on six of eight runs. With 32 windows of W = 4 and the drain and pick-stage restructuring of ef412a7 it gives 98.16, 99.91, 96.40 and 101.98 MHz on disk seeds 1 to 4 and 95.84, 102.23, 95.47 and 96.69 on tape, against 96.96, 104.80, 103.53 and 101.69 (disk) and 98.96, 104.16, 107.67 and 104.56 (tape) at b64d997 with 16 windows of W = 8 (runs/classifier-ooc.md). The drain's position update and the lookup stage that missed before (`done_clear`, `drain_hot`, `read_hot`) are off the top; with 128 windows the window rows are read through 128-way selects, and the misses now end in `read_one_row`, `dh_after`, `rob_valid` and the free list's spare slot. Registering the decoded first-command DH bit and moving the stage-move selects of the flag rows to their last gate are the next steps, not tried. The same seed moved by up to 15 MHz between neighbouring commits with the leading logic unchanged. `make classifier-ooc` places four seeds of an image at once, and `flow/top_paths.py` adds no setup time for block RAM pins, so it rejected two runs that nextpnr reported at 9.97 ns. The slice gives 111.33 MHz on disk seed 1 with the context recovery (4645b43, one run), the scheduler 123.27 and 125.99 MHz on seeds 1 and 2 with the lone-arrival choice (719b370); the park manager and status builder were last run at 71e7608 and 9c1c0c5.
 6. Size. The images are 57,924 (disk) and 58,097 (tape) LUT4 plus about 5,100 LUTs of LUT RAM and 158 DP16KD, 75% of the LUT sites, against the estimate of 49,400 LUTs and 152 block RAMs (runs/full-images-71e7608.md). The IU classifier is 10,028 LUT4, 1,476 LUT RAM, 5,133 FF and 26 DP16KD against its estimate of 3,500 LUTs and 6 block RAMs, mostly the per-window state of 64 windows, the reorder buffer's 1,024 entry-valid flip-flops and the flag copies of b64d997. With 128 windows (8fde82b) the classifier alone grew out of context from 12,244 to 13,523 LUT4 and LUT RAM, 5,294 to 5,884 FF and 26 to 28 DP16KD (runs/windows-8fde82b.md); the images were not built again. The engine's register slices and trace take about 7,300 LUT4, 840 LUT RAM and 11,076 FF. Router2 diverged at this size and router1 is used (runs/full-images-8ee30c5.md).
 7. Device order at full load is kept. The refusals seen at full load (all-write at 4d904b7, uniform on a merged build) came from the reference model, which ordered a parked CCW 0 by its arrival at the pins. The engine had parked that first command for want of a slot, which the specification allows, and kept delivered order. The model now checks delivered order at a tap on every slice's op input, and uniform and all-write at full load pass it for 2 ms in both images and uniform for 34.1 ms on disk (runs/rate-mixes.md, "Device order at full load", 46533c8). Without the tap (the netlist build) the model keeps its arrival-order check. The tests `park_order`, `admit_order` and the uncorrectable-tag test force internal classifier signals, so a rename there breaks their build.
 8. Link-loss findings of the rate runs at 4d904b7: a first dispatch passed earlier CCWs of its exchange right after a back-end link returned (likely the late loss op that f371dfe fixed, confirmed only in a slice test), and a second `ST_LINK_ERROR` was sent after a front loss for an exchange whose acknowledgement still waited in the park manager (cause reasoned, not reproduced). The four link-loss runs at 99b84b4 (12.6 and 10.1 ms, both images) passed every check of the reference model and failed only the counter comparison, on trace words lost after the sweep of a back-end loss. With the 32-word trace queues of d2f51b0 all four pass every check at 71e7608 (runs/rate-mixes.md).
 9. Acknowledgement tags are released by the classifier's passed count, in epochs (d9147b2): at full uniform load at most 3 tags waited per slice and none longer than 0.37 us, against 778 and 1,512 us before (one 2 ms run, disk, seed 1, with a monitor that is not in the tree, runs/classifier-ooc.md). The release relies on the classifier counting every IU exactly once. A testbench monitor now fails a run when the classifier has been quiet for two clocks and its passed count differs from the IUs it accepted (seen to fail on a planted count that missed direct ops), but an epoch has no bound other than the time an IU can wait in the classifier. A tag read with an uncorrectable error is dropped and counted (event 18), and its slot stays open until the next front link loss (specification, "Ending an exchange", 5e83952).
 10. SRAM interface. The SRAM clock pin's ODDRX1F runs on the phase-shifted read clock, not on the clock of the other SRAM outputs, because a half-period lag of the same clock leaves no capture edge inside the read window; the budget counts the 0.3 ns skew between the two clock nets (assumed). The margins (write setup 3.3 ns, hold 0.9 ns, read 1.0 ns each side) rest on assumed device and board figures that no tool checks, the output enable stays in the fabric, and the ODDRX1F simulation model has not been checked against the device (doc/pin_plan.rst).
-11. The register domain reset (CONTROL bit 14) counts no event and sets no interrupt bit during its 16 register clocks, and its unit test was written by the author of the RTL. An SRAM domain reset restarts the trace ring at word 0, which the specification does not say. An outbound IU or record held in the shell's register slice when its link goes down is lost, like one in the endpoint.
+11. The SRAM domain reset restarts the trace ring at word 0, and while the register domain reset is held no event is counted and no IRQ_STATUS bit is set; both are now stated in the specification and the interface, and `reset_sram` checks that the first write after the reset goes to word 0 (e8788f0). The register domain reset's unit test was written by the author of the RTL, and `reset_register` checks counters and IRQ_STATUS only with the inbound side quiet, so no test shows an event or a link loss during the reset going uncounted. An outbound IU or record held in the shell's register slice when its link goes down is lost, like one in the endpoint.
 12. The park-link rules between the classifier and the park manager (a push in flight counted as parked, a popped head hidden for two clocks) are argued in the specification and covered by the admission, park_loss and tape_park tests, not proven or tested directly. A window token still queued when its window was released and reassigned could drain the new owner's entries; since 5ce607d a token carries its slot and drains nothing once the window has passed to another slot, with a test written to fail first.
 13. The netlist smoke test checks credits only at the end of each test, and the endpoint and passed-count monitors do not run in the netlist build. It passes at 71e7608 in both images (runs/rate-mixes.md).
 14. Transmit timing is checked in simulation against a 325 to 1,758 ps window from assumed figures (200 ps skew, 250 ps jitter). The output cell models have no delay, so only skew made by the RTL or a primitive model is seen.
 15. Checks of the flow: `check_crossings` takes the synchronizers from the `ficon_sync` mark on their first flip-flop and fails when a marked one has no timed hop or an unmarked flop drives a first-stage name (`meta`, `stage[0]`), but a new synchronizer cell whose first stage is neither marked nor so named is still not seen; `check_clock_routes` allows fabric wires on a DCCA output that also drives a pin (the SRAM clock). Two identical placements routed the engine at 42.78 and 36.66 MHz (runs/floorplan.md), so single-seed differences below about 6 MHz mean little.
 16. Every rate-mix and rate-rt row ran in `make full` at 71e7608 (seed 1): all 34 mix runs and all 60 round-trip runs pass their functional checks with 0 mismatched counters, and the 34 ms uniform run read the trace ring back across its wrap. One seed per row.
-17. Line coverage of the whole `make tb-coverage` target is 99.5% at 71e7608 (seed 1, ci and rate groups and the unit testbenches, without the rate-mix group, which takes about 5.3 core-hours a pass) (runs/coverage.md). The CRC constant functions, which run only at elaboration, the default arm of the training state machine and the transmitter's fall-back to training from the TS2 tail stay unreached. Planted ECC errors at the top level reach only the park RAM, with single-bit errors. Toggle coverage has no bar and its gaps were not studied.
+17. Line coverage of the whole `make tb-coverage` target is 99.5% at 71e7608 (seed 1, ci and rate groups and the unit testbenches, without the rate-mix group, which takes about 5.3 core-hours a pass) (runs/coverage.md); it was not measured again after the changes of this round. The CRC constant functions, which run only at elaboration, the default arm of the training state machine and the transmitter's fall-back to training from the TS2 tail stay unreached. The top-level test `ecc` now plants a single-bit and an uncorrectable error in every context store in both images (one store a run, the `ecc` group in `make full` and one row per store in CI); of its checks, the fenced-record check, the 1,023-free-slot checks and the acknowledgement re-send check have not been seen to fail on a bad input. Toggle coverage has no bar and its gaps were not studied.
 18. The slice's pop decision assumes that a device has at most one dispatch pop in flight (b91f510). A monitor in the slice bench and in the top-level testbench fails a run when a second pop of a device enters the pipeline (699dbbc). The slice test ecc_listed, which flips the listed and busy bits of a device waiting in READY as an uncorrectable DEV word would, failed in both variants on that monitor until the context recovery of the specification's "Context errors" (dd7a2b4), and passes since. The recovery ends every open exchange of the slice with `ST_CONTEXT` and closes its op port for at least 1,024 clocks. Its slice and classifier unit tests (ctx_*, context_*) were written with the RTL. The top-level test `ecc` found that the slice still took ops during the sweep and that the sweep stepped in about two clocks of three, which the slice tests did not check. Both are fixed (4645b43), and the slice tests now check the op port as the top-level test does. The ready store still misses the bound in both images (1,267 clocks against 1,142 on disk), most likely because the sweep waits for record FIFO room while the records made before detection leave at the back-end link's rate, and the bound has no term for that (tb/top/README.md).
-19. Direct ops leave the classifier at most every other clock, and a window token reaching an empty queue head waits one clock (23ef08e). Three classifier unit tests (`admission_fill_slice`, `park_order_same_device`, `held_iu_window_release`) depend on exact clock counts through the classifier.
-20. The dispatch scheduler's oldest-first tests (oldest_first, device_run, device_run_second, run_length, abort_estimate, no_oldest, link_pacing, lone_arrival) were written with its RTL, not from the specification alone.
-21. The status builder takes one event every other clock from each source, five together one a clock, and an IU leaves it three clocks after its grant at the earliest, two more than before d990460 (specification, links between the units). The discard of events popped in the clock of a front return has no test of its own.
+19. Direct ops leave the classifier at most every other clock. Since ef412a7 a window token that finds the token queue empty goes straight to the head, but a token that arrives in the clock the head is popped goes through the queue, about three clocks more, and that effect at the rated load was not measured. The classifier's `passed` count lags its IUs by one clock; the top-level passed-count monitor waits two quiet clocks, which covers it, but it was not run again with a planted fault. The classifier unit tests now wait for states instead of exact clock counts, and `delivery_clocks` checks the upper bounds of the specification's "Latency".
+20. The dispatch scheduler has two benches: tb_scheduler_spec (16 cases, ff2f127), written from the specification alone and passing, and the older oldest-first cases (oldest_first, device_run, device_run_second, run_length, abort_estimate, no_oldest, link_pacing, lone_arrival), written with its RTL. Where the specification was silent the spec bench leaves the case untested: "the last two devices" for the sequence A, B, B, A, an abort record with no dispatch record before it, fewer than four heads or estimates exactly 2^15 apart, and the phase of the link model.
+21. The status builder takes one event every other clock from each source, five together one a clock, and an IU leaves it three clocks after its grant at the earliest, two more than before d990460 (specification, links between the units). The discard of events popped up to and in the clock of a front return is tested from every source at offsets of two clocks either side (0142fba). Every engine counter counts clocks in which its event occurs (interface, "Engine counters"), so five sources discarded in one clock count once, and the test `front_return_five_counted`, written when the specification said that every discarded event is counted, stays a listed miss (tb/engine/known_misses.txt).
 22. The op link from the classifier to each slice has one register stage instead of two, and a record that reaches an idle scheduler alone is chosen as it arrives, which takes two engine clocks off every dispatch (`path_trace`: 42 to 40 engine clocks from `fr_iu` to `bd_rec`, 719b370). The op link's stage was judged on the routed reports of the full images at 71e7608, where the paths into its two stages end by 7.8 ns and removing one would add at most 2.1 ns to the ready path of the other. The full images have not been placed and routed since, the rate mixes have not been run again, and of the planted faults only the new row M008 was run (`make mutation` as a whole was not). The release figures of the specification's "Latency" (1.88 to 1.90 us for a release of 8) predate the change.
 23. Back-end link loss. Every exchange open at a back-end loss ends with `ST_LINK_ERROR` on the link's return, and every first command that reaches its slice during the outage ends at once (specification, "Link loss", runs/back-loss-rule.md). The exchanges open at the loss get no status until the link returns, so a back-end that never returns leaves them open, and an abort for one of them is dropped. The link-loss mix at the rated load is now judged on the commands offered outside link-loss endings, since those are ended without dispatch (about 62% of the commands offered in the 12.6 ms rows); its rate over the time both links are up is 5.62 M (disk) and 5.70 M (tape) CCWs/s against 7.38 M (disk, 97660c6) before, because no backlog of the outage is dispatched after it. The change has not had an independent review of the plan, and the full images, unit timing out of context, `make rate-mix` (the full-load link-loss row included) and coverage were not run again after it.
 24. Shell lock. The shell changed after the lock of 2267758 (latency cuts, registered paths, synchronizer marks, IRQ_STATUS bit 4), and a lock now records the digest of the shell netlist it was taken from. The committed lock records none, so every locked run, `make full` included, stops before placement until `make lock` is run on the final shell and both images are placed with it. The reference run of the shell of 02604e6 (disk, seed 1, no lock) met every clock with no hold violation, engine 80.91 MHz, and the shell's share of one CCW's latency on an idle engine went from 398.1 to 273.1 ns (tb `shell_latency`); the rate mixes and the tape image were not run on it (runs/shell-latency-paths.md).
+25. Context errors (specification, "Context errors"). Flips of an EXCH word's open, ended and acknowledged bits are not contained and can end an exchange that does not exist; a bad park word gives a status with OX_ID and device as read; a slot number lost in both copies of the free list stays out of use until an engine reset; the slot of a bad EXCH word is not freed until the slice has no CCW at the back-end, and only one such slot is followed at a time; a back-end loss during a recovery can stall the sweep for record room until the link returns. The window and credit flip-flops and the FIFOs between units carry no check bits. The reference model bounds which exchanges may end with `ST_CONTEXT` rather than predicting them, and after `fm_context_error` it ignores the delivered ops of the exchanges it holds to the recovery, so the top-level test keeps other traffic off the slice during the uncorrectable step. With the fence removed, `ecc_listed`, `ctx_dev` and `ctx_free` still pass, so for those stores the fence is covered by the top-level test's op-port check. The two `ecc/store=ready` rows stay listed (known issue 18).
+26. Board-level points found in reading the hand-off documents: the SRAM's first write after an idle or a read puts its data on the bus when the fabric output enable turns on in the same clock, so its setup is 5.8 ns less the enable's clock-to-pad delay, 2.2 ns short at the assumed 8.0 ns, and no tool times that path; a LINK_LOSS_LIMIT below 5 can declare a running link lost and nothing clamps it; a transmit PLL unlock resets its endpoint without the 4-clock lead of a declared loss, which may cut an IU being written into the replay buffer; no test checks that an engine reset leaves the loss counters and IRQ_STATUS alone (doc/pin_plan.rst, doc/clock_reset_plan.rst).
