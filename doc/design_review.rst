@@ -229,3 +229,23 @@ Specification work
      - low
      - Stated in the specification's "Windows and the channel round trip". The rated mixes keep 256 exchanges open and are not affected.
      - specification "Windows and the channel round trip"; ``make rate-rt``, long chains
+   * - Review of the context-error containment. The back-end link drops while a slice recovers and about 14 or more of its open exchanges need an abort record. The context sweep stops for record room that cannot drain into a dead link, ``OP_BACK_LOSS`` waits behind the closed op port, the classifier's op FIFO fills and every slice stops taking IUs, so the front link stays in XOFF until the back-end returns, or for good.
+     - high
+     - Not fixed in this round. The proposed fix gives the slice the synchronized back-end level and, while it is low, flushes the record FIFO and drops what is pushed into it, counted as port drops, so that the loss op reaches the slice during the sweep.
+     - none yet; README known issue 25 (open)
+   * - Review of the context-error containment. The same race with the back-end returning before ``OP_BACK_LOSS`` reaches the slice: records held since the loss go to the reset back-end, the loss op then clears every back-end count, and a slot can be freed while its CCW is at the back-end, so a late completion is counted against the next exchange of that slot.
+     - medium
+     - Not fixed in this round; the fix of the row above removes it. A slice test with a back-end loss two clocks after detection and a return before the sweep ends is the proposed cover.
+     - none yet; README known issue 25 (open)
+   * - Review of the context-error containment. An uncorrectable EXCH word whose flipped bits clear ``win_held``: the sweep step sends no window release, the slice frees the window at the end of the sweep, and the classifier's window map still gives it to the old slot, so a new owner can lose a CCW and never end until the next front loss.
+     - medium
+     - Not fixed in this round. The proposed fix releases every window still busy at the end of the sweep through the window event port. Until then ``win_held`` belongs with the EXCH bits that are not contained.
+     - none yet; README known issue 25 (open)
+   * - Review of the context-error containment. Two bad EXCH words in different slots before the slice's back-end count has reached zero: only the first slot is held, so the second can be freed with CCWs still at the back-end.
+     - low
+     - Not fixed in this round. The proposed fix keeps a small set of held slots and holds every slot when it overflows.
+     - none yet; README known issue 25 (open)
+   * - Review of the context-error containment. The op port's closure is given as 1,024 clocks plus completions, but the sweep also waits for event room (3.75 clocks a status at the front link) and record room (about 6.7 clocks an abort record), so with 1,024 open exchanges it takes about 3,800 clocks (51 us).
+     - low
+     - Not fixed in this round. The closure is to be stated as the longest of the three times, as the return sweep's already is. The ``ecc/store=ready`` rows miss the present bound for this reason (listed misses).
+     - tb ``ecc/store=ready`` (listed misses); README known issues 18 and 25
