@@ -249,3 +249,19 @@ Specification work
      - low
      - Not fixed in this round. The closure is to be stated as the longest of the three times, as the return sweep's already is. The ``ecc/store=ready`` rows miss the present bound for this reason (listed misses).
      - tb ``ecc/store=ready`` (listed misses); README known issues 18 and 25
+   * - Review of the back-end loss rule. The back-end is lost early in a front-up sweep while the slice has marked exchanges that need abort records (retry holds). ``OP_BACK_LOSS`` waits behind the sweep, pops and the sweep's abort records fill the record FIFO to 15 words, and the room check stops every source, so the slice freezes until the back-end returns, or for good. Seen in a scratch slice bench with 40% retries (sweep stopped at slot 133 for 40,000 clocks); not at 3.5 to 6% retries.
+     - medium
+     - Not fixed in this round. The proposed fix empties the slice's record FIFO and drops its pushes (event 11) while the synchronized back-end level is low, as the record link and the scheduler already do, with slice tests of a back-end loss at the start of a front-up sweep and of a context recovery.
+     - none yet; README known issue 23 (open)
+   * - Review of the back-end loss rule. The same stall at the start of a context recovery: the context sweep's abort records fill the record FIFO while the fence is up, so the op port stays closed until the back-end returns (scratch slice bench, 64 to 200 open exchanges).
+     - medium
+     - Not fixed in this round; the fix of the row above covers it.
+     - none yet; README known issues 23 and 25 (open)
+   * - Review of the back-end loss rule. Back-end lost, then the front link drops and returns while the back-end is still down: the front-up sweep sends the held ``ST_LINK_ERROR`` statuses at once, before the back-end is back, where the specification and the message model say they wait for its return (scratch slice bench: 33 statuses before ``OP_BACK_UP``).
+     - low
+     - Not fixed in this round. The early status does no harm and the CCWs are still never dispatched, so the proposed fix writes the case into "Link loss" and the message model rather than the RTL.
+     - none yet; README known issue 23 (open)
+   * - Review of the back-end loss rule. After an engine reset the first back-end link-up is not passed to the slices, whose back-end-down flag starts at 0, so if the front link trains first, first commands are queued instead of ended and never get a status if the back-end never comes up.
+     - low
+     - Not fixed in this round. The proposed fix starts the flag at 1 and passes the first link-up as ``OP_BACK_UP``.
+     - none yet; README known issue 23 (open)
