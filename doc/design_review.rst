@@ -204,7 +204,7 @@ Specification work
    * - The trace merge's source queues held 8 words. The sweep at a back-end loss holds every slice's op port for 1,024 clocks, and when the sweeps end the four slices take their op backlog one a clock together, so the queues overflowed and trace words were lost (counter 19, 4 to 15 a run in the link-loss mix).
      - medium
      - 32-word queues, sized from the op FIFO and op link of a slice (specification, "Queue and reorder sizes").
-     - tb rate_uniform/mix=linkloss/us=1100 in the ci group (failed on 8 words); ``make rate-mix``, link loss, both images
+     - tb rate_uniform/mix=linkloss/us=1100 in the rate group of ``make full`` (failed on 8 words); ``make rate-mix``, link loss, both images
    * - Out-of-order mix at the rated load with 16 windows of W = 8. A late IU releases up to 8 CCWs of one device, the last leaves the slice 70 clocks after the first and reaches the back-end pins 1.88 to 1.90 us after the release, so two releases that meet on the back-end link miss 2 us whatever the order (1,135 and 1,098 of about 75,000 CCWs over 2 us, max 3.42 and 3.80 us, at 71e7608).
      - high
      - 32 windows of W = 4 per slice, so a release is at most 4 CCWs and its last leaves 30 clocks after the first. Credits, credited queue entries and reorder-buffer entries keep their numbers. The window takes command bits 4..0 and data-header bits 27..23, whose RX_ID moves to 22..11 and whose k is taken modulo 2,048 in 10..0 (specification "Information units", "Credits and windows", "Windows and the channel round trip", "Latency").

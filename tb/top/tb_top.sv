@@ -293,7 +293,7 @@ module tb_top;
     path_now[PT_CHOSEN]      = u_dut.u_engine.u_scheduler.bd_rec_valid;
     path_now[PT_BD_REC]      = u_dut.bd_rec_valid;
     path_now[PT_SHELL_SLICE] = u_dut.u_shell.back_tx_valid;
-    path_now[PT_RING]        = u_dut.u_shell.back_link.u_tx_ring.tx_iu_valid && u_dut.u_shell.back_link.u_tx_ring.tx_iu_ready;
+    path_now[PT_RING]        = u_dut.u_shell.back_link.u_tx_ring.writing;
   end
 
   always @(posedge u_dut.eng_clk)

@@ -178,7 +178,7 @@ The reference model must be told of every uncorrectable word planted (`fm_contex
 
 ## Context errors
 
-`make tb-ecc` (in `make full`) runs the `ecc` group: one row per store and image, each a run of the test `ecc` with `+ecc_store=S`. Every run has 12 exchanges open across the four slices and a few of its own on slice 1 that wait on the test (CCW 0 done, CCW 1 held back). It plants a single-bit error in a word that the next step of its traffic reads and starts that step, and requires counter 17 to rise, counter 18 to stay, no `ST_CONTEXT` and no IRQ_STATUS bit 2 or 4. It then plants an uncorrectable error in one code word the same way, in mid-traffic, and checks the store's row of the interface table. Afterwards 13 new exchanges on slice 1, on the planted devices and on others, must each end `ST_GOOD`, the drain must finish and every slot of every slice must be back on the classifier's free list.
+`make tb-ecc` (in `make full`) runs the `ecc` group: one row per store and image, each a run of the test `ecc` with `+ecc_store=S`. The ci group keeps three of them (DEV on disk, reorder buffer and acknowledgement tags on tape), to hold CI near 20 minutes. Every run has 12 exchanges open across the four slices and a few of its own on slice 1 that wait on the test (CCW 0 done, CCW 1 held back). It plants a single-bit error in a word that the next step of its traffic reads and starts that step, and requires counter 17 to rise, counter 18 to stay, no `ST_CONTEXT` and no IRQ_STATUS bit 2 or 4. It then plants an uncorrectable error in one code word the same way, in mid-traffic, and checks the store's row of the interface table. Afterwards 13 new exchanges on slice 1, on the planted devices and on others, must each end `ST_GOOD`, the drain must finish and every slot of every slice must be back on the classifier's free list.
 
 | Store | Word planted and the step that reads it |
 |---|---|
