@@ -500,7 +500,8 @@ module engine #(
   // Registered twice, like the trace, since the slices' pulses come from across the die.
   logic [11:0] slice_events_any;
   logic        slice_corrected, slice_uncorrectable;
-  logic [31:0] events_now, events_held, slice_word;
+  logic [31:0] events_now, events_held;
+  logic [15:0] slice_word;
 
   always_comb begin
     slice_events_any    = '0;
