@@ -13,7 +13,8 @@ all: test
 include $(sort $(wildcard mk/*.mk))
 
 # CI test command: every fragment adds its checks to TEST_TARGETS
-test: $(TEST_TARGETS)
+# The top-level testbench build and the planted faults take longest, so they start first
+test: tb-test mutation $(filter-out tb-test mutation,$(TEST_TARGETS))
 	@echo "check groups: $(TEST_TARGETS)"
 	@echo "test: $(words $(TEST_TARGETS)) passed, 0 failed"
 

@@ -36,7 +36,12 @@ ENGINE_TOP_engine_stub := tb_engine -GCHAINS=0
 ENGINE_TOP_engine      := tb_engine
 ENGINE_TOP_engine_tape := tb_engine -GVARIANT=1
 
-ENGINE_BINARIES := $(foreach test,$(ENGINE_TESTS),$(ENGINE_DIR)/obj_$(test)/tb)
+# A planted-fault copy names its planted file in ENGINE_FOR, and only the benches that
+# compile that file are built and run, since no other bench can see the fault. A file
+# that no bench compiles runs them all.
+ENGINE_FOR ?=
+ENGINE_RUNS := $(or $(strip $(foreach test,$(ENGINE_TESTS),$(if $(filter $(ENGINE_FOR),$(ENGINE_SRC_$(test))),$(test)))),$(ENGINE_TESTS))
+ENGINE_BINARIES := $(foreach test,$(ENGINE_RUNS),$(ENGINE_DIR)/obj_$(test)/tb)
 
 .PHONY: engine-test engine-plant engine-lint
 
@@ -58,7 +63,7 @@ engine-lint:
 # tb/engine/known_misses.txt, each with its reason, are reported but do not fail the target.
 engine-test: engine-lint $(ENGINE_BINARIES)
 	@rm -f $(ENGINE_DIR)/cases.txt
-	@for test in $(ENGINE_TESTS); do \
+	@for test in $(ENGINE_RUNS); do \
 	  $(ENGINE_RUN) $(ENGINE_DIR)/obj_$$test/tb > $(ENGINE_DIR)/$$test.log 2>&1; \
 	  grep "^CASE " $(ENGINE_DIR)/$$test.log | sed "s/^CASE /CASE $$test\//" >> $(ENGINE_DIR)/cases.txt; \
 	  grep -q "^SUMMARY " $(ENGINE_DIR)/$$test.log || echo "CASE $$test/run FAIL (no summary)" >> $(ENGINE_DIR)/cases.txt; \

@@ -3,6 +3,6 @@
 # the check named in its row must fail on that copy.
 .PHONY: mutation
 mutation:
-	python3 flow/mutate.py run --work $(abspath $(BUILD))/mutation --jobs 3
+	python3 flow/mutate.py run --work $(abspath $(BUILD))/mutation --jobs 4
 
 TEST_TARGETS += mutation

@@ -2530,6 +2530,14 @@ module tb_top;
   string rate_dir;
 
   // MAIN
+  // The tests run in six processes of their own, each waiting for the boot. A process
+  // becomes one coroutine with every task it calls inlined, and gcc took 15 minutes over
+  // the single 200,000-line one.
+  bit booted;
+  bit test_known;
+  int groups_done;
+  localparam int TEST_GROUPS = 6;
+
   initial begin
     int errors;
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
@@ -2542,62 +2550,122 @@ module tb_top;
     if ($test$plusargs("trace")) tb_set("trace", 1);
     boot();
     if (tb_errors() == 0) begin
-      case (test_name)
-        "smoke":          test_smoke();
-        "trace":          test_trace();
-        "idle_header":    test_idle_header();
-        "stall":          test_stall();
-        "idle_in_frame":  test_idle_in_frame();
-        "crc":            test_crc();
-        "ooo":            test_ooo();
-        "hotspot":        test_hotspot();
-        "retry":          test_retry();
-        "error":          test_error();
-        "abort":          test_abort();
-        "front_loss":     test_front_loss();
-        "back_loss":      test_back_loss();
-        "back_stays_down": test_back_stays_down();
-        "reset_front_rx": test_reset(8);
-        "reset_front_tx": test_reset(9);
-        "reset_back_rx":  test_reset(10);
-        "reset_back_tx":  test_reset(11);
-        "reset_engine":   test_reset(12);
-        "reset_sram":     test_reset(13);
-        "reset_register": test_reset_register();
-        "admission":      test_admission();
-        "park_order":     test_park_order();
-        "admit_order":    test_admit_order();
-        "slot_release":   test_slot_release();
-        "credit_edge":    test_credit_edge();
-        "credit_over":    test_credit_over();
-        "park_loss":      test_park_loss();
-        "tape_order":     test_tape_order();
-        "tape_park":      test_tape_park();
-        "late_completion": test_late_completion();
-        "ack_xoff":       test_ack_xoff();
-        "loss_latency":   test_loss_latency();
-        "front_return":   test_front_return();
-        "shell_latency":  test_shell_latency();
-        "registers":      test_registers();
-        "link_retrain":   test_link_retrain();
-        "train_faults":   test_train_faults();
-        "retry_twice":    test_retry_twice();
-        "park_ecc":       test_park_ecc();
-        "path_trace":     test_path_trace();
-        "ecc":            test_ecc();
-        "rate_uniform":   test_rate("uniform");
-        "rate_hotspot":   test_rate("hotspot");
-        "rate_uniform_6m": test_rate("uniform_6m");
-        "rate_hotspot_6m": test_rate("hotspot_6m");
-        default:          tb_fail({"unknown test ", test_name});
-      endcase
+      booted = 1'b1;
+      wait (groups_done == TEST_GROUPS);
+      if (!test_known) tb_fail({"unknown test ", test_name});
       // The register reset clears the counters, which its test checks itself.
-      if (test_name.substr(0, 3) != "rate" && test_name != "reset_register") check_counters();
+      else if (test_name.substr(0, 3) != "rate" && test_name != "reset_register") check_counters();
     end
     errors = tb_finish(test_name);
     $display("TEST %s %s seed %0d: %s (%0d errors, %0.1f us)", test_name, VARIANT ? "tape" : "disk", seed,
              errors == 0 ? "PASS" : "FAIL", errors, $realtime / 1000.0);
     $finish;
+  end
+
+  initial begin
+    bit other;
+    wait (booted);
+    case (test_name)
+      "smoke":           test_smoke();
+      "trace":           test_trace();
+      "idle_header":     test_idle_header();
+      "stall":           test_stall();
+      "idle_in_frame":   test_idle_in_frame();
+      "crc":             test_crc();
+      "ooo":             test_ooo();
+      "hotspot":         test_hotspot();
+      "retry":           test_retry();
+      "error":           test_error();
+      "abort":           test_abort();
+      default:           other = 1'b1;
+    endcase
+    if (!other) test_known = 1'b1;
+    groups_done++;
+  end
+
+  initial begin
+    bit other;
+    wait (booted);
+    case (test_name)
+      "front_loss":      test_front_loss();
+      "back_loss":       test_back_loss();
+      "back_stays_down": test_back_stays_down();
+      "reset_front_rx":  test_reset(8);
+      "reset_front_tx":  test_reset(9);
+      "reset_back_rx":   test_reset(10);
+      "reset_back_tx":   test_reset(11);
+      "reset_engine":    test_reset(12);
+      "reset_sram":      test_reset(13);
+      "reset_register":  test_reset_register();
+      default:           other = 1'b1;
+    endcase
+    if (!other) test_known = 1'b1;
+    groups_done++;
+  end
+
+  initial begin
+    bit other;
+    wait (booted);
+    case (test_name)
+      "admission":       test_admission();
+      "park_order":      test_park_order();
+      "admit_order":     test_admit_order();
+      "slot_release":    test_slot_release();
+      "credit_edge":     test_credit_edge();
+      "credit_over":     test_credit_over();
+      "park_loss":       test_park_loss();
+      "tape_order":      test_tape_order();
+      "tape_park":       test_tape_park();
+      "late_completion": test_late_completion();
+      "ack_xoff":        test_ack_xoff();
+      default:           other = 1'b1;
+    endcase
+    if (!other) test_known = 1'b1;
+    groups_done++;
+  end
+
+  initial begin
+    bit other;
+    wait (booted);
+    case (test_name)
+      "loss_latency":    test_loss_latency();
+      "front_return":    test_front_return();
+      "shell_latency":   test_shell_latency();
+      "registers":       test_registers();
+      "link_retrain":    test_link_retrain();
+      "train_faults":    test_train_faults();
+      "retry_twice":     test_retry_twice();
+      "park_ecc":        test_park_ecc();
+      "path_trace":      test_path_trace();
+      default:           other = 1'b1;
+    endcase
+    if (!other) test_known = 1'b1;
+    groups_done++;
+  end
+
+  initial begin
+    bit other;
+    wait (booted);
+    case (test_name)
+      "ecc":             test_ecc();
+      default:           other = 1'b1;
+    endcase
+    if (!other) test_known = 1'b1;
+    groups_done++;
+  end
+
+  initial begin
+    bit other;
+    wait (booted);
+    case (test_name)
+      "rate_uniform":    test_rate("uniform");
+      "rate_hotspot":    test_rate("hotspot");
+      "rate_uniform_6m": test_rate("uniform_6m");
+      "rate_hotspot_6m": test_rate("hotspot_6m");
+      default:           other = 1'b1;
+    endcase
+    if (!other) test_known = 1'b1;
+    groups_done++;
   end
 
   initial begin
