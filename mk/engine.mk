@@ -5,9 +5,13 @@ ENGINE_UNITS := rtl/engine/eng_ecc.sv rtl/engine/eng_ram.sv rtl/engine/eng_fifo.
                 rtl/engine/park_retry_manager.sv rtl/engine/dispatch_scheduler.sv rtl/engine/status_builder.sv
 ENGINE_SLICE := rtl/engine/secded72.sv rtl/engine/slice_table.sv rtl/engine/slice_queue.sv \
                 rtl/engine/slice_fifo.sv rtl/engine/engine_slice.sv
-# Unoptimized C++ halves the build time, and these runs are short.
+# Unoptimized C++ halves the build time, and most of these runs are short. The scheduler's
+# specification bench ran 77 s unoptimized and 4 s at -O1, and passed the 120 s limit on a
+# loaded machine, so it is optimized.
 ENGINE_SIM   := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+ENGINE_SIM_OPT := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1
+ENGINE_SIM_scheduler_spec := $(ENGINE_SIM_OPT)
 ENGINE_RUN   := timeout 120
 ENGINE_TESTS := ecc fifo classifier scheduler scheduler_spec status engine_stub engine engine_tape
 
@@ -48,7 +52,7 @@ ENGINE_BINARIES := $(foreach test,$(ENGINE_RUNS),$(ENGINE_DIR)/obj_$(test)/tb)
 define ENGINE_TB_RULE
 $(ENGINE_DIR)/obj_$(1)/tb: $(ENGINE_SRC_$(1))
 	@mkdir -p $$(@D)
-	$(ENGINE_SIM) --top-module $(ENGINE_TOP_$(1)) -Mdir $$(@D) -o tb $$^ > $$(@D).build.log 2>&1 || (tail -20 $$(@D).build.log; exit 1)
+	$(or $(ENGINE_SIM_$(1)),$(ENGINE_SIM)) --top-module $(ENGINE_TOP_$(1)) -Mdir $$(@D) -o tb $$^ > $$(@D).build.log 2>&1 || (tail -20 $$(@D).build.log; exit 1)
 endef
 $(foreach test,$(ENGINE_TESTS),$(eval $(call ENGINE_TB_RULE,$(test))))
 
@@ -91,7 +95,8 @@ engine-plant:
 	    engine_stub) sources="$(ENGINE_SRC_engine_stub)";; engine) sources="$(ENGINE_SRC_engine)";; *) echo "plant $$name: unknown test $$test"; missed=$$((missed+1)); continue;; esac; \
 	  sources=$$(echo " $$sources " | sed "s# $$file # $$mutant #"); \
 	  top=tb_$$test; [ $$test = engine ] && top=tb_engine; [ $$test = engine_stub ] && top="tb_engine -GCHAINS=0"; \
-	  if ! $(ENGINE_SIM) --top-module $$top -Mdir $$dir/obj -o tb $$sources > $$dir/build.log 2>&1; then \
+	  sim='$(ENGINE_SIM)'; [ $$test = scheduler_spec ] && sim='$(ENGINE_SIM_OPT)'; \
+	  if ! eval "$$sim" --top-module $$top -Mdir $$dir/obj -o tb $$sources > $$dir/build.log 2>&1; then \
 	    echo "plant $$name: MISSED (build failed)"; missed=$$((missed+1)); continue; fi; \
 	  $(ENGINE_RUN) $$dir/obj/tb > $$dir/run.log 2>&1; \
 	  grep "^CASE .* FAIL" $$dir/run.log > $$dir/failed.txt; \
