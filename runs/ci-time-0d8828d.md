@@ -1,0 +1,35 @@
+# CI time: the top-level testbench build, 317f07b to 0d8828d
+
+`bash .ci/run` ran on a clean clone with an empty HOME, on this machine while two other branches built and simulated beside it (load average 8 to 20 on 15 cores). The times are wall clock from the start of `.ci/run`, taken from `make --trace` with a time stamp on every line.
+
+## Before
+
+At 317f07b (`make -j6 test`) the run passed in 50.0 min (3,001 s). The top-level testbench was the long pole: its two builds started 11 and 15 min in, behind the other groups, and each took about 19 min, so the `ci` group of tb/top started at 36.9 min and ran 13 min with four jobs. The planted faults ended at 23.5 min, each engine row rebuilding all nine engine benches.
+
+```
+   674.2 update target 'build/tb/disk/Vtb_top'
+   879.5 update target 'build/tb/tape/Vtb_top'
+  2215.8 tb/top/run_suite.sh ci build/tb 4
+  3001.2 92 passed, 0 failed, 1 known
+- Verilator: Walltime 1223.208 s (elab=2.303, cvt=74.057, bld=1143.586); cpu 77.111 s on 4 threads
+```
+
+Of the 1,144 s of C++ build, one file took about 15 min: `Vtb_top_tb_top__0.cpp`, 18.9 MB, almost all of it the coroutine of the testbench's main process. Verilator inlines every task a process calls, so the one `initial` block that dispatched all 46 tests became a single function of about 207,000 lines, which gcc compiles on one core whatever `--build-jobs` says. `--output-split-cfuncs` does not split a coroutine, and `no_inline_task` is refused for tasks that use module variables, which all of them do.
+
+## Fix
+
+- The tests are dispatched from six processes, each waiting for the boot and running its own share of the test names (09c484d). The largest coroutine is now the context-error group, about 107,000 lines, and the disk build took 4.3 min on the loaded machine instead of 19. A test name that no group knows still fails the run (`+test=nonesuch` gives `ERROR: unknown test nonesuch`).
+- `make test` starts tb-test and the planted faults first, and `.ci/run` uses `make -j12` with eight simulation jobs and six build jobs for the testbench.
+- A planted-fault copy builds and runs only the engine benches that compile its file (`ENGINE_FOR`): four or five of nine. A file that no bench compiles runs all of them, so a wrong path cannot count as a catch.
+
+## After
+
+At 09c484d the run took 18.9 min (1,133 s) and failed: the scheduler's specification bench ran past the 120 s limit of `engine-test` and printed no summary. Unoptimized it takes 77 s of CPU for 41 us of simulated time, 4 s at -O1, so on the loaded machine it timed out. It is now built at -O1 in `engine-test` and `engine-plant` (0d8828d), and `make engine-test` passes (119 passed, the listed miss). The whole `.ci/run` was not repeated at 0d8828d. Since make stopped starting new targets after the failure at 10.4 min, groups that had not started by then did not run in that attempt.
+
+| | 317f07b | 09c484d |
+|---|---:|---:|
+| disk testbench built at | about 30 min | about 7 min |
+| tape testbench built at | about 36 min | about 8 min |
+| planted faults done at | 23.5 min | 10.1 min |
+| `ci` group done at | 50.0 min | 18.2 min |
+| whole run | 50.0 min, passed | 18.9 min, failed on the bench time-out |
