@@ -31,11 +31,13 @@ module tb_top;
   import "DPI-C" function int  tb_rate_trace_index(input int index);
   import "DPI-C" function void tb_rate_trace_word(input int index, input int low, input int high);
 
-  // The netlist build has no package, so the credit window's width is given here as well
+  // The netlist build has no package, so the credit window's sizes are given here as well
 `ifndef NETLIST_VARIANT
   localparam int CREDIT_WINDOW = ficon_pkg::WINDOW;
+  localparam int CREDIT_WINDOWS = ficon_pkg::WINDOWS;
 `else
   localparam int CREDIT_WINDOW = 4;
+  localparam int CREDIT_WINDOWS = 32;
 `endif
 
   localparam logic [15:0] REG_ID        = 16'h0000;
@@ -2047,7 +2049,8 @@ module tb_top;
         ox = tb_special(29, 3, -1, 0, 0);
         ecc_wait_admitted(ox, 30.0);
         #3000;
-        if (tb_exchange(ox, "limit") >= 0) tb_fail("scenario not reached: the exchange got a window before the plant");
+        if (tb_exchange(ox, "open") != 1 || tb_exchange(ox, "limit") >= 0)
+          tb_fail("scenario not reached: the exchange got a window before the plant");
         void'(ecc_plant("firstdh", tb_exchange(ox, "rxid") & 12'h3FF, 0));
         tb_special_release(ecc_held.pop_front());
       end
@@ -2176,7 +2179,8 @@ module tb_top;
         ox = tb_special(45, 3, -1, 0, 0);
         ecc_wait_admitted(ox, 30.0);
         #3000;
-        if (tb_exchange(ox, "limit") >= 0) tb_fail("scenario not reached: the exchange got a window before the plant");
+        if (tb_exchange(ox, "open") != 1 || tb_exchange(ox, "limit") >= 0)
+          tb_fail("scenario not reached: the exchange got a window before the plant");
         void'(ecc_plant("firstdh", tb_exchange(ox, "rxid") & 12'h3FF, 0, 1));
         tb_context_exchange(ox, 8'h0B);
         ecc_target = ox;
@@ -2318,12 +2322,14 @@ module tb_top;
     qspi_read(REG_TRACE_FAILED, trace_failed);
 
     // Traffic on every slice, and exchanges of the test that wait on slice ECC_SLICE. The
-    // window and first-command tests hold all 16 windows of the slice and keep other traffic off it.
-    if (ecc_store inside {"wait", "firstdh"}) tb_set("slice_skip", ECC_SLICE);
+    // window and first-command tests hold every window of the slice and keep other traffic off it.
+    // So does the park test, because a FIRST command of other traffic parked ahead of the test's
+    // own would move the planted place onto another exchange.
+    if (ecc_store inside {"wait", "firstdh", "park"}) tb_set("slice_skip", ECC_SLICE);
     tb_set("max_open", 12);
     tb_traffic(100000);
     #10000;
-    ecc_hold(ecc_store inside {"wait", "firstdh"} ? 16 : 6);
+    ecc_hold(ecc_store inside {"wait", "firstdh"} ? CREDIT_WINDOWS : 6);
 
     // SINGLE-BIT ERROR
     qspi_read(REG_CORRECTED, corrected);

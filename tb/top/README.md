@@ -187,12 +187,12 @@ The reference model must be told of every uncorrectable word planted (`fm_contex
 | link, entry | the entry of a one-CCW exchange queued behind a CCW whose data header is held back, found by its CCW word and buffer in the ENTRY table; the dispatch pop once the data header is released |
 | free | FREE place 10; six 8-CCW exchanges on slice 1 |
 | ready | READY place 1, while back-end XOFF holds the records of 32 exchanges on 32 devices of slice 1; the pops after XOFF clears |
-| wait | WAIT place 1, while 16 held exchanges hold every window of slice 1 and 14 more wait for one; the window released by one held exchange |
+| wait | WAIT place 1, while 32 held exchanges hold every window of slice 1 and 14 more wait for one; the window released by one held exchange |
 | slot, winmap | the slot table or window map word of a held exchange; its CCW 1, released by the test |
 | rob | reorder-buffer entry of CCW 2 of an exchange whose CCW 1 is held back; CCW 1, released by the test |
 | firstdh | first-command DH bit of an exchange admitted while every window of slice 1 is held; the window released by one held exchange |
 | freelist | slot free list place 10, bit 3, then bits 0 and 5 of one copy (corrected from the other), then the same bits of both copies; 30 one-CCW exchanges each time |
-| park | park place of the third of four FIRST commands parked while slice 1's free-slot flag is forced low; the release of the flag |
+| park | park place of the third of four FIRST commands parked while slice 1's free-slot flag is forced low, with other traffic kept off slice 1 so that only the test's own commands park; the release of the flag |
 | ack | acknowledgement tag FIFO place 1, while an IU of slice 1 is held at the head of the classifier and ten one-CCW exchanges of slice 1 complete; the release of the classifier |
 | trace | the newest trace word in the SRAM model (bit 5, then bits 1 and 40); a fetch through TRACE_ADDRESS |
 
