@@ -609,18 +609,18 @@ Latency
 
 The rated load is 6 M CCWs/s offered at the front pins. The 2 us bound applies at the rated load, in every mix. It is 150 engine clocks.
 
-On an idle engine a first command without DH takes 933 ns from the last bit of its frame at the front pins to the first bit of its record at the back-end pins, which is 70 engine clocks. The parts of that path are given below, each in its own clock, as the top-level test ``path_trace`` measured them at 719b370 (seed 1, the same figures in both images):
+On an idle engine a first command without DH takes 808 ns from the last bit of its frame at the front pins to the first bit of its record at the back-end pins, which is 61 engine clocks. The parts of that path are given below, each in its own clock, as the top-level test ``path_trace`` measured them on the RTL of 317f07b (``Vtb_top +test=path_trace +seed=1``, the same figures in both images):
 
 ============================================================  ========  ======  =====
 Part                                                          Clock     Clocks  ns
 ============================================================  ========  ======  =====
 Front receiver, deskew and gearing, to the frame's last beat  front RX  6.3     52.6
-Frame check and CRC, to the commit into the receive FIFO      front RX  3       25.0
-Receive FIFO crossing into the engine clock                   engine    3.8     51.1
-Receive FIFO read, ten words two at a time, to ``fr_iu``      engine    6       80.0
+Frame check and CRC, to the commit into the receive FIFO      front RX  2       16.7
+Receive FIFO crossing into the engine clock                   engine    3.5     46.1
+Receive FIFO read to ``fr_iu``                                engine    3       40.0
 ``fr_iu`` port register                                       engine    1       13.3
-Classifier check, lookup, read, action and execute stages     engine    5       66.7
-Classifier admission, execute stage to the op bus register    engine    6       80.0
+Classifier check, lookup, pick, read, action, execute stages  engine    6       80.0
+Classifier admission, execute stage to the op bus register    engine    5       66.7
 Classifier op FIFO                                            engine    2       26.7
 Op link                                                       engine    1       13.3
 Slice op FIFO                                                 engine    1       13.3
@@ -630,15 +630,14 @@ Slice record FIFO                                             engine    1       
 Record link                                                   engine    2       26.7
 Scheduler head, estimate and choice                           engine    1       13.3
 ``bd_rec`` port register                                      engine    1       13.3
-Shell register slice                                          engine    1       13.3
-Transmit ring, written one row a clock                        engine    5       66.7
-Ring crossing into the transmit clock                         back TX   5.0     41.7
+Shell register slice, first row written into the ring         engine    1       13.3
+Ring crossing into the transmit clock                         back TX   4.4     36.7
 Framer, to the start of the frame                             back TX   8       66.7
 Output register to the pins                                                     2.8
-Total                                                                           933.2
+Total                                                                           808.2
 ============================================================  ========  ======  =====
 
-The engine's own part, from ``fr_iu`` to ``bd_rec``, is 40 clocks. A credited command and a data header that completes its CCW wait 10 clocks instead of 6 between the execute stage and the op bus, for the reorder buffer's delivery token, and take 982 and 990 ns in all. The crossings move with the phases of the link clocks, by about 10 ns over seeds 1 to 3. Each time is taken at the first edge of the part's own clock that sees its valid, so the three crossings include the wait for an edge of the receiving clock.
+The engine's own part, from ``fr_iu`` to ``bd_rec``, is 40 clocks. A credited command and a data header that completes its CCW wait 7 clocks instead of 5 between the execute stage and the op bus, for the reorder buffer's delivery token, so they take 42 engine clocks and 824 and 831 ns in all. The transmit ring publishes a record with its first row, so the framer starts while the later rows are still being written. The crossings move with the phases of the link clocks, and over seeds 1 to 3 the first command takes 796 to 809 ns. Each time is taken at the first edge of the part's own clock that sees its valid, so the three crossings include the wait for an edge of the receiving clock.
 
 The classifier's share of the fixed path, from the clock in which ``fr_iu`` takes an IU to the clock in which its op is offered to the slice link, is at most:
 
@@ -652,9 +651,9 @@ first IU held behind it, counted from the IU that frees it  17
 
 The figures hold with the classifier otherwise idle. Behind other traffic an IU also waits for its turn in the token queue.
 
-Under the rated load the path is longer. The median of the rated runs of ``make rate-mix`` at 5276664, two engine clocks before these cuts, was about 0.97 us, which leaves about 1.0 us, or 7 dispatch slots of one device at 7.5 M/s, for waiting behind earlier CCWs of the same device.
+Under the rated load the path is longer. The median of the rated runs of ``make rate-mix`` at 5276664, before the op link, classifier and shell cuts of 719b370, ef412a7 and 179e807, was about 0.97 us, which left about 1.0 us, or 7 dispatch slots of one device at 7.5 M/s, for waiting behind earlier CCWs of the same device. The median has not been measured since those cuts.
 
-A late IU can release W = 4 CCWs of one device at once. The slice dispatches them 10 clocks apart, so the last leaves the slice 30 clocks (0.40 us) after the first and reaches the back-end pins about 1.35 us after the release on an idle link. That leaves about 0.6 us, five record times of 108 ns on the back-end link, for waiting behind other releases. With W = 8 the last of a release left 70 clocks (0.93 us) after the first and reached the pins 1.88 to 1.90 us after the release, so two releases that met on the back-end link missed the bound whatever the order of dispatch. Any 11 records with the same start miss it, since the first takes at least the least fixed path of 0.95 us and each later one 108 ns more, 2.03 us for the eleventh. The scheduler's oldest-first order of "Dispatch" shortens these waits but cannot remove them.
+A late IU can release W = 4 CCWs of one device at once. The first of them takes the credited path of 824 ns, and the slice dispatches the others 10 clocks apart, so the last leaves the slice 30 clocks (0.40 us) after the first and reaches the back-end pins about 1.22 us after the release on an idle link. That leaves about 0.78 us, seven record times of 108 ns on the back-end link, for waiting behind other releases. With W = 8 the last of a release left 70 clocks (0.93 us) after the first and would reach the pins about 1.76 us after the release on the present path, so two releases that met on the back-end link would still miss the bound whatever the order of dispatch. Records with the same start reach the pins at least 796 ns after it for the first, the least fixed path, and 108 ns later for each one after it. The twelfth then arrives at 1.98 to 2.00 us, on the bound, and any 13 records with the same start miss it (2.09 us for the thirteenth). The scheduler's oldest-first order of "Dispatch" shortens these waits but cannot remove them.
 
 Above the rated load the surplus waits inside the engine, and the bound does not hold. In the hot-spot mix it waits in device 0's queue, which fills to the credit bound of 32 x 4 credited CCWs plus one first command for every exchange that opens, over 15 us of queue. In the uniform mix the front link and the back-end link both top out at 9.23 M CCWs/s, and the surplus waits in the device queues for the back-end link. The inbound crossing FIFO stays nearly empty in both cases. Its XOFF was never asserted in the saturated runs of ``make rate-rt`` and ``make rate-mix`` at 4d904b7, and raising it at 7 used entries instead of 49 changed no figure of them, so a lower XOFF threshold cannot move this wait to the channel's side. That would need the engine to hold the channel back by its own backlog of CCWs waiting for dispatch. The saturated runs therefore report their latency against 2 us as a miss.
 

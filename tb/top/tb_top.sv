@@ -366,11 +366,11 @@ module tb_top;
   endtask
 
   // Limits of each trace: engine clocks from fr_iu to bd_rec, which do not vary, and nanoseconds from
-  // pins to pins, which vary with the phases of the link clocks by about 10 ns over seeds 1 to 3 and are
+  // pins to pins, which vary with the phases of the link clocks by about 13 ns over seeds 1 to 3 and are
   // given 10 ns above the most seen.
-  localparam real PATH_FIRST_CLOCKS = 40, PATH_FIRST_NS = 948;
-  localparam real PATH_CREDITED_CLOCKS = 44, PATH_CREDITED_NS = 1008;
-  localparam real PATH_HEADER_CLOCKS = 44, PATH_HEADER_NS = 1003;
+  localparam real PATH_FIRST_CLOCKS = 40, PATH_FIRST_NS = 820;
+  localparam real PATH_CREDITED_CLOCKS = 42, PATH_CREDITED_NS = 836;
+  localparam real PATH_HEADER_CLOCKS = 42, PATH_HEADER_NS = 844;
 
   task automatic test_path_trace();
     base_mix();

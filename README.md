@@ -70,7 +70,7 @@ Each figure names the run record that holds it and the commit it was made at. `m
 
 1. Engine clock margin. At 71e7608 every clock is met on all four seeds of both images, but the engine clock has 0.43 ns of slack on the committed disk seed and tape seed 4 reaches 75.69 MHz (runs/full-images-71e7608.md). The leading paths are the classifier's lookup stage (`read_hot`, the window map's check decode) and the shell counters' prescaler, whose cells are locked. The images have not been placed and routed with the 32 windows of W = 4 of 8fde82b, which widen `read_hot` from 64 to 128 bits (known issue 5). At e54e9ae, before the status builder's grant was registered (d990460), disk seed 1 missed at 71.81 MHz on the status builder's ready into the event links (runs/full-images-e54e9ae.md, runs/status-grant-d990460.md). The disk image's committed seed is 4 because seed 1 missed at cf17214.
 2. Latency above the rated load. The rated load is 6 M CCWs/s offered. Above it the surplus waits in the device queues and for the back-end link, up to 93 us (disk) and 101 us (tape) at full uniform load and 4.0 us in the hot spot (runs/rate-mixes.md, 71e7608). With 32 windows of W = 4 (8fde82b) the hot spot at full load carries 7.28 M CCWs/s instead of 6.76 M, so the device, not the windows, now limits it, and its queue fills towards the credit bound: every CCW waits over 2 us, up to 8.4 us (runs/windows-8fde82b.md). The inbound crossing FIFO never raised XOFF in the saturated runs, and an XOFF threshold of 7 entries instead of 49 changed no figure at 4d904b7, so only an engine that holds the channel back by its own backlog of ready CCWs could bound it. That has not been designed.
-3. At the rated load the out-of-order mix misses 2 us on 5 (disk) and 8 (tape) of 75,000 CCWs, max 2.38 and 5.70 us, on the RTL of b439bd2 (runs/latency-round-b439bd2.md), after three attempts: oldest-first dispatch (158214f, 1,532 to 1,135), 32 windows of W = 4 (8fde82b, 14 and 18) and the fixed-path cuts of the shell, classifier, op link and scheduler (808 ns pins to pins on an idle engine, 958 ns before). The limiting cause is in the specification's "Latency": two exchanges of one device released together still give 8 CCWs popped 10 clocks apart, and any 11 records with one start reach the back-end pins after 2 us, so no window size removes it; dispatching a ready CCW of an idle device from its command's own pass through the slice (10 clocks) is the next cut, not tried. The link-loss mix meets 2 us on disk (max 1.52 us) and misses on one tape CCW, a first command 11.6 us after a front return that waited 7.59 us, cause not traced.
+3. At the rated load the out-of-order mix misses 2 us on 5 (disk) and 8 (tape) of 75,000 CCWs, max 2.38 and 5.70 us, on the RTL of b439bd2 (runs/latency-round-b439bd2.md), after three attempts: oldest-first dispatch (158214f, 1,532 to 1,135), 32 windows of W = 4 (8fde82b, 14 and 18) and the fixed-path cuts of the shell, classifier, op link and scheduler (808 ns pins to pins on an idle engine, 958 ns before). The limiting cause is in the specification's "Latency": two exchanges of one device released together still give 8 CCWs popped 10 clocks apart, and any 13 records with one start reach the back-end pins after 2 us (11 before the cuts), so no window size removes it; dispatching a ready CCW of an idle device from its command's own pass through the slice (10 clocks) is the next cut, not tried. The link-loss mix meets 2 us on disk (max 1.52 us) and misses on one tape CCW, a first command 11.6 us after a front return that waited 7.59 us, cause not traced.
 4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us and 32 windows of W = 4 the rated mixes carry 6 M CCWs/s, and the hot spot with chains of 1 to 8 reaches the device's own dispatch rate, 7.27 M (6.68 M with 16 windows of W = 8 at 71e7608), but a hot spot of 2-CCW chains would carry about 5.8 M by the arithmetic of the specification's "Windows and the channel round trip" (not measured), and one exchange streams at most 0.36 M CCWs/s. The tape hot spot with 3% retries reaches 2.11 M CCWs/s at the rated load (71e7608) and 2.32 M with 32 windows of W = 4 (8fde82b), because each retry holds the device for a round trip.
 5. Unit timing out of context. The IU classifier misses 100 MHz on six of eight runs. With 32 windows of W = 4 and the drain and pick-stage restructuring of ef412a7 it gives 98.16, 99.91, 96.40 and 101.98 MHz on disk seeds 1 to 4 and 95.84, 102.23, 95.47 and 96.69 on tape, against 96.96, 104.80, 103.53 and 101.69 (disk) and 98.96, 104.16, 107.67 and 104.56 (tape) at b64d997 with 16 windows of W = 8 (runs/classifier-ooc.md). The drain's position update and the lookup stage that missed before (`done_clear`, `drain_hot`, `read_hot`) are off the top; with 128 windows the window rows are read through 128-way selects, and the misses now end in `read_one_row`, `dh_after`, `rob_valid` and the free list's spare slot. Registering the decoded first-command DH bit and moving the stage-move selects of the flag rows to their last gate are the next steps, not tried. The same seed moved by up to 15 MHz between neighbouring commits with the leading logic unchanged. `make classifier-ooc` places four seeds of an image at once, and `flow/top_paths.py` adds no setup time for block RAM pins, so it rejected two runs that nextpnr reported at 9.97 ns. The slice gives 111.33 MHz on disk seed 1 with the context recovery (4645b43, one run), the scheduler 123.27 and 125.99 MHz on seeds 1 and 2 with the lone-arrival choice (719b370); the park manager and status builder were last run at 71e7608 and 9c1c0c5.
 6. Size. The images are 57,924 (disk) and 58,097 (tape) LUT4 plus about 5,100 LUTs of LUT RAM and 158 DP16KD, 75% of the LUT sites, against the estimate of 49,400 LUTs and 152 block RAMs (runs/full-images-71e7608.md). The IU classifier is 10,028 LUT4, 1,476 LUT RAM, 5,133 FF and 26 DP16KD against its estimate of 3,500 LUTs and 6 block RAMs, mostly the per-window state of 64 windows, the reorder buffer's 1,024 entry-valid flip-flops and the flag copies of b64d997. With 128 windows (8fde82b) the classifier alone grew out of context from 12,244 to 13,523 LUT4 and LUT RAM, 5,294 to 5,884 FF and 26 to 28 DP16KD (runs/windows-8fde82b.md); the images were not built again. The engine's register slices and trace take about 7,300 LUT4, 840 LUT RAM and 11,076 FF. Router2 diverged at this size and router1 is used (runs/full-images-8ee30c5.md).
@@ -89,7 +89,7 @@ Each figure names the run record that holds it and the commit it was made at. `m
 19. Direct ops leave the classifier at most every other clock. Since ef412a7 a window token that finds the token queue empty goes straight to the head, but a token that arrives in the clock the head is popped goes through the queue, about three clocks more, and that effect at the rated load was not measured. The classifier's `passed` count lags its IUs by one clock; the top-level passed-count monitor waits two quiet clocks, which covers it, but it was not run again with a planted fault. The classifier unit tests now wait for states instead of exact clock counts, and `delivery_clocks` checks the upper bounds of the specification's "Latency".
 20. The dispatch scheduler has two benches: tb_scheduler_spec (16 cases, ff2f127), written from the specification alone and passing, and the older oldest-first cases (oldest_first, device_run, device_run_second, run_length, abort_estimate, no_oldest, link_pacing, lone_arrival), written with its RTL. Where the specification was silent the spec bench leaves the case untested: "the last two devices" for the sequence A, B, B, A, an abort record with no dispatch record before it, fewer than four heads or estimates exactly 2^15 apart, and the phase of the link model.
 21. The status builder takes one event every other clock from each source, five together one a clock, and an IU leaves it three clocks after its grant at the earliest, two more than before d990460 (specification, links between the units). The discard of events popped up to and in the clock of a front return is tested from every source at offsets of two clocks either side (0142fba). Every engine counter counts clocks in which its event occurs (interface, "Engine counters"), so five sources discarded in one clock count once, and the test `front_return_five_counted`, written when the specification said that every discarded event is counted, stays a listed miss (tb/engine/known_misses.txt).
-22. The op link from the classifier to each slice has one register stage instead of two, and a record that reaches an idle scheduler alone is chosen as it arrives, which takes two engine clocks off every dispatch (`path_trace`: 42 to 40 engine clocks from `fr_iu` to `bd_rec`, 719b370). The op link's stage was judged on the routed reports of the full images at 71e7608, where the paths into its two stages end by 7.8 ns and removing one would add at most 2.1 ns to the ready path of the other. The full images have not been placed and routed since, the rate mixes have not been run again, and of the planted faults only the new row M008 was run (`make mutation` as a whole was not). The release figures of the specification's "Latency" (1.88 to 1.90 us for a release of 8) predate the change.
+22. The op link from the classifier to each slice has one register stage instead of two, and a record that reaches an idle scheduler alone is chosen as it arrives, which takes two engine clocks off every dispatch (`path_trace`: 42 to 40 engine clocks from `fr_iu` to `bd_rec`, 719b370). The op link's stage was judged on the routed reports of the full images at 71e7608, where the paths into its two stages end by 7.8 ns and removing one would add at most 2.1 ns to the ready path of the other. The full images have not been placed and routed since, the rate mixes have not been run again, and of the planted faults only the new row M008 was run (`make mutation` as a whole was not). The specification's "Latency" takes its path and release figures from `path_trace` on the RTL of 317f07b (808 ns for a first command, 824 ns for a credited one, about 1.22 us from a release of 4 to its last record at the pins).
 23. Back-end link loss. Every exchange open at a back-end loss ends with `ST_LINK_ERROR` on the link's return, and every first command that reaches its slice during the outage ends at once (specification, "Link loss", runs/back-loss-rule.md). The exchanges open at the loss get no status until the link returns, so a back-end that never returns leaves them open, and an abort for one of them is dropped. The link-loss mix at the rated load is now judged on the commands offered outside link-loss endings, since those are ended without dispatch (about 62% of the commands offered in the 12.6 ms rows); its rate over the time both links are up is 5.62 M (disk) and 5.70 M (tape) CCWs/s against 7.38 M (disk, 97660c6) before, because no backlog of the outage is dispatched after it. A review of the rule after it was built (doc/design_review.rst) found, in a scratch slice bench, that a back-end loss early in a front-up sweep with several retry holds, or at the start of a context recovery, can fill the record FIFO with abort records and freeze the slice until the back-end returns; that after a front loss and return during a back-end outage the held link errors are sent before the back-end is back; and that after an engine reset the slices start with the back-end taken as up. None is fixed in this round, and and the full images, unit timing out of context, `make rate-mix` (the full-load link-loss row included) and coverage were not run again after it.
 24. Shell lock. The shell changed after the lock of 2267758 (latency cuts, registered paths, synchronizer marks, IRQ_STATUS bit 4), and a lock now records the digest of the shell netlist it was taken from. The committed lock records none, so every locked run, `make full` included, stops before placement until `make lock` is run on the final shell and both images are placed with it. The reference run of the shell of 02604e6 (disk, seed 1, no lock) met every clock with no hold violation, engine 80.91 MHz, and the shell's share of one CCW's latency on an idle engine went from 398.1 to 273.1 ns (tb `shell_latency`); the rate mixes and the tape image were not run on it (runs/shell-latency-paths.md).
 25. Context errors (specification, "Context errors"). Flips of an EXCH word's open, ended and acknowledged bits are not contained and can end an exchange that does not exist; a bad park word gives a status with OX_ID and device as read; a slot number lost in both copies of the free list stays out of use until an engine reset; the slot of a bad EXCH word is not freed until the slice has no CCW at the back-end, and only one such slot is followed at a time; a back-end loss during a recovery can stall the sweep for record room until the link returns, and since the loss op then waits behind the closed op port, the classifier's op FIFO fills and every slice stops taking IUs until the back-end returns (review finding, doc/design_review.rst, not fixed). The same review found that a return before the loss op reaches the slice can free a slot with a CCW still at the back-end, that a flipped `win_held` bit leaves the classifier's window map naming the old slot, and that the op port's closure omits the waits for event and record room (about 51 us with 1,024 open exchanges). The window and credit flip-flops and the FIFOs between units carry no check bits. The reference model bounds which exchanges may end with `ST_CONTEXT` rather than predicting them, and after `fm_context_error` it ignores the delivered ops of the exchanges it holds to the recovery, so the top-level test keeps other traffic off the slice during the uncorrectable step. With the fence removed, `ecc_listed`, `ctx_dev` and `ctx_free` still pass, so for those stores the fence is covered by the top-level test's op-port check. The two `ecc/store=ready` rows stay listed (known issue 18).
