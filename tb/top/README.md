@@ -234,6 +234,8 @@ At 4645b43 the slice closes its op port with the registered uncorrectable flag a
 
 The figures are clocks from detection to the reopened op port. The ready rows still fail and stay listed. In their `+trace` run the back-end receives one record every 108 ns through the start of the sweep, so the sweep most likely waits on the record FIFO's room check behind the records made before detection and its own abort records, which the bound does not count.
 
+On the merged tree (RTL of 317f07b) the firstdh, park and wait rows failed on disk, although they had passed on their own branch. The window and first-command rows held 16 exchanges, which with 32 windows of W = 4 left half the windows free, so no exchange waited for a window. In the park rows a FIRST command of the other traffic on slice 1 parked ahead of the test's own and moved the planted place onto another exchange. The rows now hold every window of the slice and keep other traffic off it in the park rows too, and the first-command row also fails when its exchange has ended before the plant. With these changes the ecc group passes 32 of 34 runs in both images, the two ready rows still listed with 1,251 and 1,266 clocks against 1,149 and 1,152 (`tb/top/run_suite.sh ecc build/tb 1`, seed 1, 15 min on one core). A scratch build with the old hold of 16 fails the firstdh row on its scenario check at 194.6 us.
+
 Decisions where the documents leave a choice:
 
 - The engine counters count trace words in neither event 17 nor 18. The interface says that a single-bit error "in any store" raises counter 17, but the specification calls the trace words no contexts and counts them in TRACE_CORRECTED and TRACE_FAILED, so the trace run requires counter 17 to stay and TRACE_CORRECTED to rise.
