@@ -187,12 +187,12 @@ The reference model must be told of every uncorrectable word planted (`fm_contex
 | link, entry | the entry of a one-CCW exchange queued behind a CCW whose data header is held back, found by its CCW word and buffer in the ENTRY table; the dispatch pop once the data header is released |
 | free | FREE place 10; six 8-CCW exchanges on slice 1 |
 | ready | READY place 1, while back-end XOFF holds the records of 32 exchanges on 32 devices of slice 1; the pops after XOFF clears |
-| wait | WAIT place 1, while 16 held exchanges hold every window of slice 1 and 14 more wait for one; the window released by one held exchange |
+| wait | WAIT place 1, while 32 held exchanges hold every window of slice 1 and 14 more wait for one; the window released by one held exchange |
 | slot, winmap | the slot table or window map word of a held exchange; its CCW 1, released by the test |
 | rob | reorder-buffer entry of CCW 2 of an exchange whose CCW 1 is held back; CCW 1, released by the test |
 | firstdh | first-command DH bit of an exchange admitted while every window of slice 1 is held; the window released by one held exchange |
 | freelist | slot free list place 10, bit 3, then bits 0 and 5 of one copy (corrected from the other), then the same bits of both copies; 30 one-CCW exchanges each time |
-| park | park place of the third of four FIRST commands parked while slice 1's free-slot flag is forced low; the release of the flag |
+| park | park place of the third of four FIRST commands parked while slice 1's free-slot flag is forced low, with other traffic kept off slice 1 so that only the test's own commands park; the release of the flag |
 | ack | acknowledgement tag FIFO place 1, while an IU of slice 1 is held at the head of the classifier and ten one-CCW exchanges of slice 1 complete; the release of the classifier |
 | trace | the newest trace word in the SRAM model (bit 5, then bits 1 and 40); a fetch through TRACE_ADDRESS |
 
@@ -233,6 +233,8 @@ At 4645b43 the slice closes its op port with the registered uncorrectable flag a
 | ready | 1,702, 1,696 | 1,267, 1,258 | 1,142 |
 
 The figures are clocks from detection to the reopened op port. The ready rows still fail and stay listed. In their `+trace` run the back-end receives one record every 108 ns through the start of the sweep, so the sweep most likely waits on the record FIFO's room check behind the records made before detection and its own abort records, which the bound does not count.
+
+On the merged tree (RTL of 317f07b) the firstdh, park and wait rows failed on disk, although they had passed on their own branch. The window and first-command rows held 16 exchanges, which with 32 windows of W = 4 left half the windows free, so no exchange waited for a window. In the park rows a FIRST command of the other traffic on slice 1 parked ahead of the test's own and moved the planted place onto another exchange. The rows now hold every window of the slice and keep other traffic off it in the park rows too, and the first-command row also fails when its exchange has ended before the plant. With these changes the ecc group passes 32 of 34 runs in both images, the two ready rows still listed with 1,251 and 1,266 clocks against 1,149 and 1,152 (`tb/top/run_suite.sh ecc build/tb 1`, seed 1, 15 min on one core). A scratch build with the old hold of 16 fails the firstdh row on its scenario check at 194.6 us.
 
 Decisions where the documents leave a choice:
 
