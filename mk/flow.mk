@@ -137,11 +137,11 @@ synth-pack: pack-disk pack-tape
 	@grep -h "Total LUT4s\|Total DFFs" $(FLOW_DIR)/disk/pack.log $(FLOW_DIR)/tape/pack.log || true
 
 # PLACE AND ROUTE
-# Disk seed 1 is the reference run: it is placed freely and the lock is taken
-# from it. Every other run is placed with the shell locked. FREEZE_SHELL=1
-# locks every run to the committed file, for changes that must leave the
-# shell untouched.
-FREEZE_SHELL ?= 0
+# The shell is final and every run is placed with the committed lock. With
+# FREEZE_SHELL=0, disk seed 1 becomes the reference run again: it is placed
+# freely and `make lock FREEZE_SHELL=0` takes a new lock from it, which a shell
+# change would need.
+FREEZE_SHELL ?= 1
 ifeq ($(FREEZE_SHELL),1)
 lock_for = $(LOCK_FILE)
 else
