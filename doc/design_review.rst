@@ -231,12 +231,12 @@ Specification work
      - specification "Windows and the channel round trip"; ``make rate-rt``, long chains
    * - Review of the context-error containment. The back-end link drops while a slice recovers and about 14 or more of its open exchanges need an abort record. The context sweep stops for record room that cannot drain into a dead link, ``OP_BACK_LOSS`` waits behind the closed op port, the classifier's op FIFO fills and every slice stops taking IUs, so the front link stays in XOFF until the back-end returns, or for good.
      - high
-     - Not fixed in this round. The proposed fix gives the slice the synchronized back-end level and, while it is low, flushes the record FIFO and drops what is pushed into it, counted as port drops, so that the loss op reaches the slice during the sweep.
-     - none yet; README known issue 25 (open)
+     - The slice takes the synchronized back-end level. From its fall until the loss op has passed W, the slice keeps its record FIFO empty and drops every record it makes, counted as port drops (event 11), so the sweep never waits for record room and the loss op reaches the slice after the sweep, with the link still down (specification "Link loss").
+     - slice tb ctx_backloss, both images: a back-end loss 2 clocks after detection with about 100 exchanges needing abort records (before the fix the loss op reached W only after the return, 20,928 clocks after detection on disk)
    * - Review of the context-error containment. The same race with the back-end returning before ``OP_BACK_LOSS`` reaches the slice: records held since the loss go to the reset back-end, the loss op then clears every back-end count, and a slot can be freed while its CCW is at the back-end, so a late completion is counted against the next exchange of that slot.
      - medium
-     - Not fixed in this round; the fix of the row above removes it. A slice test with a back-end loss two clocks after detection and a return before the sweep ends is the proposed cover.
-     - none yet; README known issue 25 (open)
+     - The records are dropped from the fall of the level until the loss op has passed W, also after the link has returned, so a returned back-end gets none of them.
+     - slice tb ctx_backrace, both images: a back-end loss 2 clocks after detection and a return 300 clocks later, before the sweep ends; the testbench fails a record that reaches the back-end between the loss and the loss op (before the fix, the held records went to the returned back-end)
    * - Review of the context-error containment. An uncorrectable EXCH word whose flipped bits clear ``win_held``: the sweep step sends no window release, the slice frees the window at the end of the sweep, and the classifier's window map still gives it to the old slot, so a new owner can lose a CCW and never end until the next front loss.
      - medium
      - Not fixed in this round. The proposed fix releases every window still busy at the end of the sweep through the window event port. Until then ``win_held`` belongs with the EXCH bits that are not contained.
@@ -251,12 +251,12 @@ Specification work
      - tb ``ecc/store=ready`` (listed misses); README known issues 18 and 25
    * - Review of the back-end loss rule. The back-end is lost early in a front-up sweep while the slice has marked exchanges that need abort records (retry holds). ``OP_BACK_LOSS`` waits behind the sweep, pops and the sweep's abort records fill the record FIFO to 15 words, and the room check stops every source, so the slice freezes until the back-end returns, or for good. Seen in a scratch slice bench with 40% retries (sweep stopped at slot 133 for 40,000 clocks); not at 3.5 to 6% retries.
      - medium
-     - Not fixed in this round. The proposed fix empties the slice's record FIFO and drops its pushes (event 11) while the synchronized back-end level is low, as the record link and the scheduler already do, with slice tests of a back-end loss at the start of a front-up sweep and of a context recovery.
-     - none yet; README known issue 23 (open)
+     - The fix of the first row above: the record FIFO is kept empty and its pushes dropped (event 11) from the fall of the back-end level until the loss op has passed W.
+     - slice tb back_sweep, both images: 200 open exchanges, 40% retries, front loss, back-end lost 4 clocks into the front-up sweep (before the fix the loss op reached W 21,143 clocks after the loss on disk, after the return, and the held records went to the returned back-end; 1,632 clocks after it since)
    * - Review of the back-end loss rule. The same stall at the start of a context recovery: the context sweep's abort records fill the record FIFO while the fence is up, so the op port stays closed until the back-end returns (scratch slice bench, 64 to 200 open exchanges).
      - medium
-     - Not fixed in this round; the fix of the row above covers it.
-     - none yet; README known issues 23 and 25 (open)
+     - Covered by the same fix.
+     - slice tb ctx_backloss, ctx_backrace
    * - Review of the back-end loss rule. Back-end lost, then the front link drops and returns while the back-end is still down: the front-up sweep sends the held ``ST_LINK_ERROR`` statuses at once, before the back-end is back, where the specification and the message model say they wait for its return (scratch slice bench: 33 statuses before ``OP_BACK_UP``).
      - low
      - Not fixed in this round. The early status does no harm and the CCWs are still never dispatched, so the proposed fix writes the case into "Link loss" and the message model rather than the RTL.

@@ -225,6 +225,8 @@ Where requests meet
      - The order is free. One that reaches its slice before the slice learns of the return ends as in the outage, and one that reaches it after runs. A far end must accept either for a first command sent shortly after the back-end link is up.
    * - A back-end link loss with an abort record not yet sent
      - The record is dropped with every other record waiting for the link. The back-end has lost its holds, so none is needed.
+   * - A back-end link loss while a slice sweeps after a front return
+     - The slice drops the sweep's abort records from the loss until the loss operation reaches it (event 11), so the sweep runs to its end and the loss operation follows while the link is down. Exchanges that the sweep ended keep their ``ST_LINK_ERROR`` of the front loss, and the others end with ``ST_LINK_ERROR`` after the back-end returns.
    * - A trace word while the trace FIFO is full or the SRAM domain is in reset
      - The word is dropped, TRACE_DROPPED counts it and IRQ_STATUS bit 3 is set.
    * - A trace fetch of the word being written
@@ -244,7 +246,7 @@ Where requests meet
    * - A link loss while a slice recovers from a context word
      - The loss operation waits in the slice's op port until the context sweep has ended, and then runs its sweep as usual. A link-loss sweep already running when the word is found runs to its end first. A ``ST_CONTEXT`` made while the front link is down is discarded (event 15), and the slot gets ``ST_LINK_ERROR`` after the link returns, as any status not acknowledged at a loss.
    * - A back-end link loss while a slice recovers from a context word
-     - The context sweep needs record FIFO room for its abort records, and the FIFO does not drain while the back-end link is down, so the sweep can stop until the link is back. The records made before the loss then leave before the loss operation reaches the slice.
+     - The slice drops every record from the loss until the loss operation has reached it (event 11), those made before the loss and still in its record FIFO included, so the context sweep never waits for record room. The loss operation waits in the op port until the sweep has ended and then runs its sweep as usual. If the link returns first, the back-end still gets none of those records, and the exchanges end with ``ST_LINK_ERROR`` after the return unless the context sweep ended them first.
    * - A second uncorrectable word during a recovery
      - It is counted (counter 18) and used as read, and starts no second recovery. A word still bad after the recovery starts a new one when it is read.
    * - CONTROL written to set and clear a reset bit

@@ -296,7 +296,9 @@ Back-end link lost: every record at the back-end is gone and the back-end has fo
 
 We end these exchanges rather than hold the inbound port. A hold would leave the outage's commands on the channel's side through the front link's XOFF, but a back-end that never returned would then stop the front link for good, with no status for any exchange, and every acknowledgement would wait for the held IU to pass the classifier. Ending them keeps the front link serving, and each first command of the outage gets its ending status at once. A back-end that does not return leaves the exchanges open at its loss without status, because they end only on the return, but every later exchange is answered.
 
-The slices learn of the loss and of the return by ``OP_BACK_LOSS`` and ``OP_BACK_UP``, which the park manager passes through the classifier in order with the IUs. A first command delivered between the two ops is ended. The sweep at the loss ends every open exchange that has not ended yet and marks it, so it is quiet as after a front loss, and the sweep after the return sends each its ``ST_LINK_ERROR``. That sweep shares the op port with new traffic as the front-up sweep does. If the front link is down when the back-end returns, the slice runs no return sweep and the front-up sweep sends the held statuses with its own. An exchange open at a back-end loss therefore gets exactly one status, ``ST_LINK_ERROR``, unless its ending status was made before the sweep reached it. Records made in the time the loss takes to reach the slice are lost in the dead link, and their exchanges end like the others.
+The slices learn of the loss and of the return by ``OP_BACK_LOSS`` and ``OP_BACK_UP``, which the park manager passes through the classifier in order with the IUs. A first command delivered between the two ops is ended. The sweep at the loss ends every open exchange that has not ended yet and marks it, so it is quiet as after a front loss, and the sweep after the return sends each its ``ST_LINK_ERROR``. That sweep shares the op port with new traffic as the front-up sweep does. If the front link is down when the back-end returns, the slice runs no return sweep and the front-up sweep sends the held statuses with its own. An exchange open at a back-end loss therefore gets exactly one status, ``ST_LINK_ERROR``, unless its ending status was made before the sweep reached it.
+
+Records made in the time the loss op takes to reach the slice are not sent, and their exchanges end like the others. Each slice also takes the synchronized back-end level. From its fall until the loss op has passed stage W, the slice keeps its record FIFO empty and drops every record it makes, counted as a port drop (event 11), also when the link has returned meanwhile. The loss op can wait behind a front-up sweep or a context recovery whose abort records would otherwise fill the FIFO and stop the slice until the link returned, with the classifier's op FIFO full behind it. Because the FIFO no longer waits for a dead link, the sweep in progress ends and the loss op normally reaches the slice while the link is still down, since a back-end outage lasts at least 1 us of clock and the training scan (over 68 us, 5,175 engine clocks). A sweep held longer by the front link's status rate can still let the link return first. That back-end then gets none of the records made before its return, because the loss op clears the back-end counts that those records stand for.
 
 Parked exchanges hold no slot and nothing of theirs is queued, so a back-end loss leaves them parked. One that leaves the park before the return op is ended like any first command, and one that leaves it after runs. The first link-up after reset is not passed to the slices.
 
@@ -434,6 +436,8 @@ Port                   Type           Meaning
 op_valid/ready, op     slice_op_t     operations from the classifier, in delivered order
 cpl_valid/ready, cpl   completion_t   completions for this slice's slots
 rec_valid/ready, rec   256 bits       dispatch and abort records, in the slice's order
+back_up                1              back-end link up, the engine's synchronized copy
+rec_dropped            1              a record dropped for a back-end loss (event 11)
 ev_valid/ready, ev     slice_event_t  status, credit and retry events
 free_valid, free_slot  10 bits        a slot was freed (never held back)
 win_valid, win_assign  1, 1           a credit window was assigned (1) or released (0)
@@ -465,7 +469,7 @@ link-up flags, release flag       1       never
 ``ft_ack``                        2       never
 ================================  ======  ===============================================
 
-A record or completion cleared at a back-end loss is dropped and counted (event 11) like one held in the scheduler, because the slice already counts the record as sent and ends the exchange. An outbound IU cleared at a front loss counts as discarded (event 15). Dispatch records and outbound IUs are counted where they leave the engine. The shell's transmit ring takes a record or outbound IU one row a clock and starts sending it after the first row, so one that has started into the ring is kept in the shell's port register until its last row is written, even if its link goes down meanwhile.
+A record or completion cleared at a back-end loss is dropped and counted (event 11) like one held in the scheduler, because the slice already counts the record as sent and ends the exchange. The same holds for the records that a slice drops between the fall of the back-end level and its loss op ("Link loss"). An outbound IU cleared at a front loss counts as discarded (event 15). Dispatch records and outbound IUs are counted where they leave the engine. The shell's transmit ring takes a record or outbound IU one row a clock and starts sending it after the first row, so one that has started into the ring is kept in the shell's port register until its last row is written, even if its link goes down meanwhile.
 
 The status builder serves the four event links and the park's status link round-robin. Its grant is registered and pops the granted source in the next clock, so the ready of each of these links is a flip-flop too. The popped event waits in a queue of four words, and its IU is formatted from the queue head into the output register ahead of the ``ft_iu`` port register. The queue's room counts the word being popped but no word leaving, so the grant never waits for the port. One source gives at most one event every other clock and the five together one a clock, against at most two IUs per CCW (12 M a second) at the rated load, retries aside. An IU reaches the port register four clocks after its grant at the earliest, two clocks later than with a grant taken straight from the port's ready.
 

@@ -98,7 +98,7 @@ module engine #(
   logic [3:0][WIN_W-1:0]     slice_win_window, win_window;
   logic [3:0][9:0]           slice_win_slot, win_slot;
   logic [3:0][15:0]          slice_events;
-  logic [3:0]                rec_link_busy, cpl_link_busy;
+  logic [3:0]                rec_link_busy, cpl_link_busy, slice_rec_dropped;
 
   for (genvar s = 0; s < 4; s++) begin : g_slice
     engine_slice #(.VARIANT(VARIANT), .SLICE(s)) u_slice (
@@ -111,6 +111,7 @@ module engine #(
       .free_valid (slice_free_valid[s]), .free_slot (slice_free_slot[s]),
       .win_valid  (slice_win_valid[s]),  .win_assign(slice_win_assign[s]),
       .win_window (slice_win_window[s]), .win_slot  (slice_win_slot[s]),
+      .back_up    (back_up_q),           .rec_dropped(slice_rec_dropped[s]),
       .cycle      (slice_cycle),
       .events     (slice_events[s])
     );
@@ -447,7 +448,7 @@ module engine #(
   assign port_status   = ft_iu_valid && ft_iu_ready && ft_iu_data[31:28] == IU_STATUS;
   assign port_credit   = ft_iu_valid && ft_iu_ready && ft_iu_data[31:28] == IU_CREDIT;
   assign port_retry    = ft_iu_valid && ft_iu_ready && ft_iu_data[31:28] == IU_RETRY;
-  assign port_drop     = sch_completion_drop || sch_record_drop ||
+  assign port_drop     = sch_completion_drop || sch_record_drop || |slice_rec_dropped ||
                          (!back_up_q && (|rec_link_busy || |cpl_link_busy || cpl_port_busy || record_port_busy));
   assign port_discard  = stb_discard || (!front_up_q && outbound_busy);
 

@@ -26,6 +26,8 @@ module engine_slice
   output logic            win_assign,
   output logic [WIN_W-1:0] win_window,
   output logic [9:0]      win_slot,
+  input  logic            back_up,        // back-end link up, synchronized
+  output logic            rec_dropped,    // a record dropped for a back-end loss
   input  logic [31:0]     cycle,
   output logic [15:0]     events
 );
@@ -289,11 +291,8 @@ module engine_slice
                   && (32'(ev_count) + 32'(in_flight) + 2 <= OUT_DEPTH)
                   && (32'(kick_count) + 32'(in_flight) + 2 <= OUT_DEPTH);
 
-  // Pops stop while the last POP_RESERVE record words are free. While the back-end
-  // link is down the record FIFO does not drain, and the loss op that empties it
-  // waits in the op port behind commands. Those still get room, so the loss op
-  // arrives and the records made for the dead link are dropped, not sent when the
-  // link returns.
+  // Pops stop while the last POP_RESERVE record words are free, so that dispatches
+  // queued behind a slow back-end leave room for the operations that make abort records.
   assign room_pop_next = 32'(rec_count) + 32'(in_flight) + 2 + POP_RESERVE <= REC_DEPTH;
 
   // The sweep after a front return can end an exchange every clock, while the front
@@ -1542,9 +1541,30 @@ module engine_slice
     .clk, .rst, .flush(ctx_flush), .push(w_kick), .push_data(w_kick_device),
     .out_valid(kick_valid), .out_data(kick_device), .take(go_kick), .count(kick_count));
 
+  // BACK-END LOSS
+  // From the fall of the back-end level until the loss op has passed W, the record FIFO is
+  // kept empty and every record pushed is dropped. The loss op can wait behind a sweep or a
+  // recovery that makes abort records, and with the link dead those would fill the FIFO and
+  // stop the slice. A back-end that returns before the loss op arrives must not get them
+  // either, because the loss op then clears the back-end counts they stand for.
+  logic back_was_up, back_loss_due, records_dead;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      back_was_up   <= 1'b0;
+      back_loss_due <= 1'b0;
+    end else begin
+      back_was_up <= back_up;
+      if (back_was_up && !back_up) back_loss_due <= 1'b1;
+      else if (w_flush) back_loss_due <= 1'b0;
+    end
+
+  assign records_dead = !back_up || back_loss_due;
+  assign rec_dropped  = w_make_record && records_dead;
+
   // RECORD AND EVENT FIFOS
   slice_fifo #(.WIDTH($bits(record_t)), .DEPTH(REC_DEPTH)) rec_fifo (
-    .clk, .rst, .flush(w_flush), .push(w_make_record), .push_data(w_record),
+    .clk, .rst, .flush(w_flush || records_dead), .push(w_make_record && !records_dead), .push_data(w_record),
     .out_valid(rec_valid), .out_data(rec_out), .take(rec_ready), .count(rec_count));
 
   always_comb begin
@@ -1572,7 +1592,7 @@ module engine_slice
 
   always_ff @(posedge clk) begin
     if (rst || w_flush) outstanding <= '0;
-    else outstanding <= outstanding + 16'(w_make_record && wd.dispatch) - 16'(go_cpl && outstanding != '0);
+    else outstanding <= outstanding + 16'(w_make_record && wd.dispatch && !records_dead) - 16'(go_cpl && outstanding != '0);
     outstanding_zero <= outstanding == '0;
   end
 

@@ -7,6 +7,7 @@ module engine_slice #(parameter int VARIANT = ficon_pkg::VARIANT_DISK, parameter
   output logic ev_valid, input logic ev_ready, output ficon_pkg::slice_event_t ev,
   output logic free_valid, output logic [9:0] free_slot,
   output logic win_valid, output logic win_assign, output logic [ficon_pkg::WIN_W-1:0] win_window, output logic [9:0] win_slot,
+  input  logic back_up, output logic rec_dropped,
   input  logic [31:0] cycle, output logic [15:0] events);
   import ficon_pkg::*;
 
@@ -74,4 +75,5 @@ module engine_slice #(parameter int VARIANT = ficon_pkg::VARIANT_DISK, parameter
   assign win_window = '0;
   assign win_slot   = '0;
   assign events     = '0;
+  assign rec_dropped = 1'b0;
 endmodule

@@ -23,6 +23,8 @@ module slice_tb;
   logic [WIN_W-1:0] win_window;
   logic [31:0]     cycle;
   logic [15:0]     events;
+  logic            back_up = 1'b1;
+  logic            rec_dropped;
 
   engine_slice #(.VARIANT(VARIANT), .SLICE(0)) dut (.*);
 
@@ -34,6 +36,8 @@ module slice_tb;
   int    op_idle_percent;  // clocks in which the classifier offers no op
   int    front_loss_at, back_loss_at, ecc_at, listed_at, protocol_case, timeout;
   int    context_at;       // clock of a planted uncorrectable word, 0 for none
+  int    back_loss_delay;  // clocks from detection, or from the front-up op, to a back-end loss, -1 for none
+  int    back_outage_clocks;  // clocks from that loss to the back-end's return
   string context_store;    // dev, exch, link, entry, free, ready, wait or op
   int    context_code;     // expected sense byte of every ST_CONTEXT, 0 to leave unchecked
   int    min_rate_x10;     // required CCWs/s in units of 100 k at 75 MHz, 0 for none
@@ -105,6 +109,8 @@ module slice_tb;
   bit      back_swept = 0;        // from the loss op in W to the return op taken
   bit      back_returned = 0;     // return op taken by the slice
   int      back_held_count = 0, back_refused_count = 0;
+  bit      back_loss_pending = 0; // from the fall of back_up to the loss op in W
+  int      back_loss_time = -1, back_loss_taken = -1, records_dropped = 0;
 
   // OP PORT
   typedef struct {
@@ -435,7 +441,8 @@ module slice_tb;
         if (e.status == ST_CONTEXT) context_statuses++;
         if (context_code != 0 && e.status == ST_CONTEXT && e.sense != {24'hECC000, 8'(context_code)})
           fail($sformatf("context status for slot %0d with sense %h", e.slot, e.sense));
-        if (context_code != 0 && e.status != ST_CONTEXT && e.status != ST_GOOD)
+        if (context_code != 0 && e.status != ST_CONTEXT && e.status != ST_GOOD
+            && !(x.link_loss_expected && e.status == ST_LINK_ERROR))
           fail($sformatf("status %0d for slot %0d in a context test", e.status, e.slot));
         x.ended = 1;
         x.ack_time = now + ack_delay;
@@ -461,6 +468,8 @@ module slice_tb;
       // after the return, and nothing is dispatched until the return op is taken.
       if (dut.w_flush) begin
         back_swept = 1;
+        back_loss_pending = 0;
+        if (back_loss_taken < 0) back_loss_taken = int'(now);
         foreach (active[i]) begin
           Exchange x;
           x = exchange[active[i]];
@@ -475,10 +484,8 @@ module slice_tb;
       if (dut.w_make_event && dut.w_event.kind == EV_STATUS && slot_owner[dut.w_event.slot] >= 0
           && exchange[slot_owner[dut.w_event.slot]].back_held && !back_returned)
         fail($sformatf("link error for slot %0d before the back-end return", dut.w_event.slot));
-      if (op_valid && op_ready && op.kind == OP_BACK_UP) begin
-        back_swept = 0;
-        back_returned = 1;
-      end
+      else if (back_swept && !dut.back_down) back_swept = 0;
+      if (op_valid && op_ready && op.kind == OP_BACK_UP) back_returned = 1;
     end
 
   // ONE POP PER DEVICE
@@ -554,7 +561,15 @@ module slice_tb;
         op_queue.pop_front();
       end
       if (cpl_valid && cpl_ready) cpl_queue.pop_front();
-      if (rec_valid && rec_ready) check_record(rec);
+      if (rec_valid && rec_ready) begin
+        // A back-end that returns before the loss op reaches the slice has no state for the
+        // records made before, and the loss op then clears the counts they stand for.
+        if (back_loss_pending)
+          fail($sformatf("record for slot %0d sent to the back-end after its loss and before the loss op reached W",
+                         rec[9:0]));
+        check_record(rec);
+      end
+      if (rec_dropped) records_dropped++;
       if (ev_valid && ev_ready) check_event(ev);
       if (free_valid) check_free(int'(free_slot));
       if (events[12]) ecc_corrected_seen++;
@@ -766,6 +781,8 @@ module slice_tb;
   // and the return ops and must end at once.
   task automatic back_loss();
     backend_stopped = 1;
+    back_up = 1'b0;
+    back_loss_pending = 1;
     @(posedge clk);
     backend_drop_all();
     for (int d = 0; d < DEVICES; d++) sequence_resync[d] = 1;
@@ -775,6 +792,7 @@ module slice_tb;
     wait (dut.sweep_active);
     wait (!dut.sweep_active);
     repeat (3000) @(posedge clk);
+    back_up = 1'b1;
     op_queue.push_back('{op: blank_op(OP_BACK_UP), exchange: -1, k: 0, is_command: 0});
     back_outage = 0;
     wait (back_returned);
@@ -782,6 +800,85 @@ module slice_tb;
     $display("  back-end link lost and restored, %0d exchanges held, %0d first commands refused",
              back_held_count, back_refused_count);
     if (back_held_count == 0 || back_refused_count == 0) fail("back-end loss reached no exchange");
+  endtask
+
+  // A back-end loss that meets a sweep or a recovery. The loss op waits in the op port until the
+  // sweep in progress ends, and it must reach the slice before the link can return: a back-end
+  // outage lasts at least 1 us of clock and a 68 us training scan, 5,175 engine clocks.
+  localparam int BACK_OUTAGE_MIN = 5175;
+
+  task automatic back_loss_now();
+    backend_stopped = 1;
+    back_up = 1'b0;
+    back_loss_pending = 1;
+    back_loss_time = int'(now);
+    @(posedge clk);
+    backend_drop_all();
+    for (int d = 0; d < DEVICES; d++) sequence_resync[d] = 1;
+    foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
+    op_queue.push_back('{op: blank_op(OP_BACK_LOSS), exchange: -1, k: 0, is_command: 0});
+    back_outage = 1;
+    $display("  back-end link lost at clock %0d", now);
+  endtask
+
+  // The record link opens with the level, as in the engine, whether or not the loss op has
+  // reached the slice.
+  task automatic back_return();
+    back_up = 1'b1;
+    backend_stopped = 0;
+    op_queue.push_back('{op: blank_op(OP_BACK_UP), exchange: -1, k: 0, is_command: 0});
+    back_outage = 0;
+    $display("  back-end link restored at clock %0d, loss op in W %0d clocks after the loss, %0d records dropped, %0d exchanges held, %0d first commands refused",
+             now, back_loss_taken < 0 ? -1 : back_loss_taken - back_loss_time, records_dropped,
+             back_held_count, back_refused_count);
+  endtask
+
+  function automatic void back_loss_checks();
+    if (back_loss_time < 0) begin
+      fail("scenario not reached: no back-end loss");
+      return;
+    end
+    if (back_loss_taken < 0 || back_loss_taken - back_loss_time > BACK_OUTAGE_MIN)
+      fail($sformatf("loss op reached W %0d clocks after the back-end loss, more than the shortest outage of %0d",
+                     back_loss_taken < 0 ? -1 : back_loss_taken - back_loss_time, BACK_OUTAGE_MIN));
+  endfunction
+
+  // Front link lost and restored with the channel stopped, and the back-end lost a few clocks
+  // after the front-up sweep starts, while it ends exchanges that need abort records.
+  task automatic back_loss_in_sweep();
+    channel_stopped = 1;
+    front_down = 1;
+    foreach (active[i]) begin
+      Exchange x;
+      x = exchange[active[i]];
+      if (!x.ack_queued) x.link_loss_expected = 1;
+    end
+    op_queue.push_back('{op: blank_op(OP_FRONT_LOSS), exchange: -1, k: 0, is_command: 0});
+    repeat (3000) @(posedge clk);
+    op_queue.push_back('{op: blank_op(OP_FRONT_UP), exchange: -1, k: 0, is_command: 0});
+    foreach (active[i]) begin
+      Exchange x;
+      x = exchange[active[i]];
+      if (x.link_loss_expected) x.retry_queue.delete();
+      if (x.link_loss_expected) x.ended = 1;
+    end
+    wait (dut.sweep_active && dut.sweep_shared && !dut.front_down);
+    repeat (back_loss_delay) @(posedge clk);
+    $display("  front-up sweep at slot %0d, record FIFO %0d words", dut.sweep_index, dut.rec_count);
+    back_loss_now();
+    channel_stopped = 0;
+    repeat (back_outage_clocks) @(posedge clk);
+    back_return();
+    front_down = 0;
+  endtask
+
+  // The back-end lost a few clocks after an uncorrectable word is detected.
+  task automatic back_loss_in_recovery();
+    wait (context_detect >= 0);
+    repeat (back_loss_delay) @(posedge clk);
+    back_loss_now();
+    repeat (back_outage_clocks) @(posedge clk);
+    back_return();
   endtask
 
   // PROTOCOL CASES
@@ -886,6 +983,7 @@ module slice_tb;
     ack_delay = 10; cpl_latency = 6; front_loss_at = 0; back_loss_at = 0; ecc_at = 0; listed_at = 0;
     protocol_case = 0; timeout = 200000; min_rate_x10 = 0; slot_reuse = 0;
     context_at = 0; context_store = ""; context_code = 0;
+    back_loss_delay = -1; back_outage_clocks = 20000;
     case (test_name)
       "basic":    begin exchanges_total = 20; concurrency = 1; device_span = 1; end
       "rate":     begin exchanges_total = 1; concurrency = 1; device_span = 1; max_length = 2000;
@@ -920,6 +1018,12 @@ module slice_tb;
                         dh_percent = 0; context_at = 2000; end
       "ctx_op":   begin exchanges_total = 200; concurrency = 16; device_span = 4; max_length = 8;
                         context_at = 2000; end
+      "back_sweep": begin exchanges_total = 600; concurrency = 200; device_span = DEVICES; max_length = 8;
+                        retry_permille = 400; cpl_latency = 20; front_loss_at = 3000; back_loss_delay = 4; end
+      "ctx_backloss", "ctx_backrace":
+                  begin exchanges_total = 600; concurrency = 200; device_span = 64; max_length = 8;
+                        cpl_latency = 300; context_at = 2000; context_store = "dev"; back_loss_delay = 2;
+                        if (test_name == "ctx_backrace") back_outage_clocks = 300; end
       "ctx_port": begin exchanges_total = 400; concurrency = 48; device_span = 16; max_length = 8;
                         ev_stall_percent = 30; op_idle_percent = 70; context_at = 2000; context_store = "dev"; end
       default: begin
@@ -946,7 +1050,13 @@ module slice_tb;
 
     fork
       begin
-        if (front_loss_at != 0) begin repeat (front_loss_at) @(posedge clk); front_loss(); end
+        if (front_loss_at != 0 && back_loss_delay >= 0) begin
+          repeat (front_loss_at) @(posedge clk);
+          back_loss_in_sweep();
+        end else if (front_loss_at != 0) begin
+          repeat (front_loss_at) @(posedge clk);
+          front_loss();
+        end
         if (back_loss_at != 0) begin repeat (back_loss_at) @(posedge clk); back_loss(); end
         if (ecc_at != 0) begin repeat (ecc_at) @(posedge clk); inject_ecc(); end
         if (listed_at != 0) begin repeat (listed_at) @(posedge clk); plant_listed(); end
@@ -958,7 +1068,12 @@ module slice_tb;
             default: ;
           endcase
           repeat (context_at) @(posedge clk);
-          plant_context();
+          if (back_loss_delay >= 0)
+            fork
+              plant_context();
+              back_loss_in_recovery();
+            join
+          else plant_context();
         end
         if (protocol_case != 0) begin repeat (1500) @(posedge clk); protocol_cases(); end
         side_busy = 0;
@@ -988,6 +1103,7 @@ module slice_tb;
       if (context_store != "op" && ecc_uncorrectable_seen == 0) fail("uncorrectable word not counted");
       context_port_checks();
     end
+    if (back_loss_delay >= 0) back_loss_checks();
     if (min_rate_x10 != 0) begin
       real clocks_per_ccw, rate;
       clocks_per_ccw = real'(last_status_time - first_op_time) / real'(ccws_dispatched);
