@@ -263,5 +263,5 @@ Specification work
      - none yet; README known issue 23 (open)
    * - Review of the back-end loss rule. After an engine reset the first back-end link-up is not passed to the slices, whose back-end-down flag starts at 0, so if the front link trains first, first commands are queued instead of ended and never get a status if the back-end never comes up.
      - low
-     - Not fixed in this round. The proposed fix starts the flag at 1 and passes the first link-up as ``OP_BACK_UP``.
-     - none yet; README known issue 23 (open)
+     - The flag starts at 1 and the park manager passes the first back-end link-up as ``OP_BACK_UP`` (specification "Link loss"). The first front link-up is still not passed.
+     - slice tb back_reset, both images: first commands from reset until the first return op end with ``ST_LINK_ERROR`` (before the fix they were queued and never ended); tb/engine classifier case first_link_up

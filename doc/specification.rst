@@ -300,7 +300,9 @@ The slices learn of the loss and of the return by ``OP_BACK_LOSS`` and ``OP_BACK
 
 Records made in the time the loss op takes to reach the slice are not sent, and their exchanges end like the others. Each slice also takes the synchronized back-end level. From its fall until the loss op has passed stage W, the slice keeps its record FIFO empty and drops every record it makes, counted as a port drop (event 11), also when the link has returned meanwhile. The loss op can wait behind a front-up sweep or a context recovery whose abort records would otherwise fill the FIFO and stop the slice until the link returned, with the classifier's op FIFO full behind it. Because the FIFO no longer waits for a dead link, the sweep in progress ends and the loss op normally reaches the slice while the link is still down, since a back-end outage lasts at least 1 us of clock and the training scan (over 68 us, 5,175 engine clocks). A sweep held longer by the front link's status rate can still let the link return first. That back-end then gets none of the records made before its return, because the loss op clears the back-end counts that those records stand for.
 
-Parked exchanges hold no slot and nothing of theirs is queued, so a back-end loss leaves them parked. One that leaves the park before the return op is ended like any first command, and one that leaves it after runs. The first link-up after reset is not passed to the slices.
+Parked exchanges hold no slot and nothing of theirs is queued, so a back-end loss leaves them parked. One that leaves the park before the return op is ended like any first command, and one that leaves it after runs.
+
+From an engine reset the slices take the back-end as down, and the park manager passes the first back-end link-up as ``OP_BACK_UP``. The front link may train first, and a first command that reaches its slice before that op is ended at once with ``ST_LINK_ERROR`` like one of an outage, so it gets a status even if the back-end never comes up. The return sweep of that op finds nothing marked. The first front link-up after reset is not passed to the slices, because nothing is open to end.
 
 Context errors
 ~~~~~~~~~~~~~~

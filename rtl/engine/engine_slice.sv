@@ -1032,10 +1032,12 @@ module engine_slice
   // see it in delivered order. A first command delivered while it is set ends at
   // once with ST_LINK_ERROR, because every exchange of the outage ends that way and
   // its CCW would otherwise wait for the link with the later traffic behind it.
+  // It is set from reset until the first return op, since the front link may train
+  // before the back-end.
   logic back_down;
 
   always_ff @(posedge clk)
-    if (rst) back_down <= 1'b0;
+    if (rst) back_down <= 1'b1;
     else if (x_is.back_loss) back_down <= 1'b1;
     else if (x_is.back_up) back_down <= 1'b0;
 

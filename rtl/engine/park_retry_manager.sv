@@ -161,15 +161,16 @@ module park_retry_manager (
   );
 
   // PARK POINTERS, HEADS AND MARKS
-  logic front_was_up, back_was_up, front_seen, back_seen;
+  logic front_was_up, back_was_up, front_seen;
   logic front_lost, front_back, back_lost, back_back;
   logic [3:0] leave;
 
   assign front_lost = front_was_up && !front_up;
-  // The first link-up after reset ends nothing, so it is not passed to the slices.
+  // The first front link-up after reset ends nothing, so it is not passed to the slices. The
+  // first back-end link-up is, because the slices take the back-end as down from reset.
   assign front_back = !front_was_up && front_up && front_seen;
   assign back_lost  = back_was_up && !back_up;
-  assign back_back  = !back_was_up && back_up && back_seen;
+  assign back_back  = !back_was_up && back_up;
   // A pop that arrives late can take a head counted as marked by a loss in the clock before. That head
   // was unmarked when it was chosen and has left, so it is taken off the marked count.
   assign leave      = pop | end_marked;
@@ -190,12 +191,10 @@ module park_retry_manager (
       front_was_up  <= 1'b0;
       back_was_up   <= 1'b0;
       front_seen    <= 1'b0;
-      back_seen     <= 1'b0;
     end else begin
       front_was_up <= front_up;
       if (front_up) front_seen <= 1'b1;
       back_was_up  <= back_up;
-      if (back_up) back_seen <= 1'b1;
       fetched      <= fetch;
       fetched_slice <= fetch_slice;
       arrived      <= fetched;

@@ -197,8 +197,12 @@ module tb_classifier;
     rst <= 1'b0;
     wait (ready);
     idle(30);
-    for (int s = 0; s < 4; s++) check(delivered[s].size() == 0, "no link op for the first link-up");
-    finish_case("first_link_up_silent");
+    // The first front link-up is not passed on, and the first back-end link-up is, because the
+    // slices take the back-end as down from reset.
+    for (int s = 0; s < 4; s++)
+      check(delivered[s].size() == 1 && delivered[s][0].kind == OP_BACK_UP,
+            $sformatf("slice %0d got %0d ops for the first link-ups, one OP_BACK_UP expected", s, delivered[s].size()));
+    finish_case("first_link_up");
 
     // Admission into distinct free slots of the owning slice
     for (int i = 0; i < 8; i++) send(cmd_iu(1, 0, 0, 0, 100 + i, 16'hFFFF, 40 + i, 1'b1, 1'b0, i), 40);

@@ -557,7 +557,7 @@ module slice_tb;
       now++;
       context_port_step();
       if (op_valid && op_ready) begin
-        if (first_op_time < 0) first_op_time = now;
+        if (first_op_time < 0 && op.kind == OP_CMD) first_op_time = now;
         op_queue.pop_front();
       end
       if (cpl_valid && cpl_ready) cpl_queue.pop_front();
@@ -783,6 +783,7 @@ module slice_tb;
     backend_stopped = 1;
     back_up = 1'b0;
     back_loss_pending = 1;
+    back_returned = 0;
     @(posedge clk);
     backend_drop_all();
     for (int d = 0; d < DEVICES; d++) sequence_resync[d] = 1;
@@ -811,6 +812,7 @@ module slice_tb;
     backend_stopped = 1;
     back_up = 1'b0;
     back_loss_pending = 1;
+    back_returned = 0;
     back_loss_time = int'(now);
     @(posedge clk);
     backend_drop_all();
@@ -1024,6 +1026,8 @@ module slice_tb;
                   begin exchanges_total = 600; concurrency = 200; device_span = 64; max_length = 8;
                         cpl_latency = 300; context_at = 2000; context_store = "dev"; back_loss_delay = 2;
                         if (test_name == "ctx_backrace") back_outage_clocks = 300; end
+      "back_reset": begin exchanges_total = 600; concurrency = 40; device_span = 8; max_length = 8;
+                        cpl_latency = 20; end
       "ctx_port": begin exchanges_total = 400; concurrency = 48; device_span = 16; max_length = 8;
                         ev_stall_percent = 30; op_idle_percent = 70; context_at = 2000; context_store = "dev"; end
       default: begin
@@ -1045,11 +1049,30 @@ module slice_tb;
     rec_ready = 1'b0;
     ev_ready  = 1'b0;
     repeat (5) @(posedge clk);
+    // The slice takes the back-end as down from reset until its first return op. The
+    // back_reset test runs traffic before it, and the others wait for its sweep.
+    if (test_name == "back_reset") begin
+      back_up = 1'b0;
+      backend_stopped = 1;
+      back_outage = 1;
+    end else channel_stopped = 1;
     rst = 1'b0;
     wait (ready);
+    if (test_name != "back_reset") begin
+      op_queue.push_back('{op: blank_op(OP_BACK_UP), exchange: -1, k: 0, is_command: 0});
+      wait (back_returned);
+      repeat (20) @(posedge clk);
+      wait (!dut.sweep_active);
+      channel_stopped = 0;
+    end
 
     fork
       begin
+        if (test_name == "back_reset") begin
+          repeat (1000) @(posedge clk);
+          back_return();
+          if (back_refused_count == 0) fail("scenario not reached: no first command before the first return op");
+        end
         if (front_loss_at != 0 && back_loss_delay >= 0) begin
           repeat (front_loss_at) @(posedge clk);
           back_loss_in_sweep();

@@ -2547,6 +2547,9 @@ void tb_setup(int image, int seed, const char* planted) {
   links[1]->plant_xoff = plant == "xoff";
   model_handle = model_open();
   if (model_handle < 0) fail("reference model: fm_create returned %d", model_handle);
+  // The slices take the back-end as down from reset, so the model learns of its first link-up
+  // as a return, as after an engine reset.
+  model_link(1, false);
   rate_profile_read();
   info("testbench: variant %s, seed %d, front %+.0f ppm, back %+.0f ppm", image ? "tape" : "disk", seed, links[0]->ppm,
        links[1]->ppm);
