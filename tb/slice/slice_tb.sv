@@ -488,6 +488,15 @@ module slice_tb;
       if (op_valid && op_ready && op.kind == OP_BACK_UP) back_returned = 1;
     end
 
+  // RECORD DROPS
+  // Sampled between edges, where the testbench's link level and loss flag have settled.
+  always @(negedge clk)
+    if (!rst) begin
+      if (rec_dropped && !dut.w_make_record) fail("record drop pulse without a record");
+      if (dut.w_make_record && !back_up && !rec_dropped) fail("record made with the back-end down and not dropped");
+      if (rec_dropped && back_up && !back_loss_pending) fail("record dropped with the back-end up and no loss op pending");
+    end
+
   // ONE POP PER DEVICE
   // The pop decision relies on a device having at most one dispatch pop between S0 and W, so a pop
   // that enters S0 while another pop of its device is in flight fails the run.
