@@ -259,8 +259,8 @@ Specification work
      - slice tb ctx_backloss, ctx_backrace
    * - Review of the back-end loss rule. Back-end lost, then the front link drops and returns while the back-end is still down: the front-up sweep sends the held ``ST_LINK_ERROR`` statuses at once, before the back-end is back, where the specification and the message model say they wait for its return (scratch slice bench: 33 statuses before ``OP_BACK_UP``).
      - low
-     - Not fixed in this round. The early status does no harm and the CCWs are still never dispatched, so the proposed fix writes the case into "Link loss" and the message model rather than the RTL.
-     - none yet; README known issue 23 (open)
+     - The RTL is kept. The early status does no harm and the CCWs are still never dispatched, and the case is now written into "Link loss". The message model needs no change, because its front-up sweep rule already clears the back-end mark whether or not the back-end is up.
+     - specification "Link loss"; models/murphi/messages.m, rule "link-loss sweep reaches a marked slot" (read, not run again); no slice or top-level test
    * - Review of the back-end loss rule. After an engine reset the first back-end link-up is not passed to the slices, whose back-end-down flag starts at 0, so if the front link trains first, first commands are queued instead of ended and never get a status if the back-end never comes up.
      - low
      - The flag starts at 1 and the park manager passes the first back-end link-up as ``OP_BACK_UP`` (specification "Link loss"). The first front link-up is still not passed.

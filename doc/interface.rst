@@ -221,6 +221,8 @@ Where requests meet
      - Each ends with ``ST_LINK_ERROR`` and its own RX_ID once the back-end link is up again, unless its ending status was made before the loss reached its slice. None of its CCWs is dispatched after that, and it gets no credit or retry IU. Parked exchanges stay parked.
    * - A first command while the back-end link is down
      - It ends at once with ``ST_LINK_ERROR``, its own RX_ID and CCW index 0, and gets no credit. Its slot is freed by the acknowledgement of that status. The same holds for a parked exchange that leaves the park during the outage.
+   * - A front link loss and return while the back-end link is down
+     - The exchanges held for the back-end loss get their ``ST_LINK_ERROR`` from the front-up sweep, before the back-end link is up again, and nothing more after its return.
    * - A first command after an engine reset, before the back-end link is first up
      - It ends at once with ``ST_LINK_ERROR`` as in an outage, since the slices take the back-end as down from reset until the park manager passes its first link-up.
    * - A first command and the return of the back-end link

@@ -296,7 +296,7 @@ Back-end link lost: every record at the back-end is gone and the back-end has fo
 
 We end these exchanges rather than hold the inbound port. A hold would leave the outage's commands on the channel's side through the front link's XOFF, but a back-end that never returned would then stop the front link for good, with no status for any exchange, and every acknowledgement would wait for the held IU to pass the classifier. Ending them keeps the front link serving, and each first command of the outage gets its ending status at once. A back-end that does not return leaves the exchanges open at its loss without status, because they end only on the return, but every later exchange is answered.
 
-The slices learn of the loss and of the return by ``OP_BACK_LOSS`` and ``OP_BACK_UP``, which the park manager passes through the classifier in order with the IUs. A first command delivered between the two ops is ended. The sweep at the loss ends every open exchange that has not ended yet and marks it, so it is quiet as after a front loss, and the sweep after the return sends each its ``ST_LINK_ERROR``. That sweep shares the op port with new traffic as the front-up sweep does. If the front link is down when the back-end returns, the slice runs no return sweep and the front-up sweep sends the held statuses with its own. An exchange open at a back-end loss therefore gets exactly one status, ``ST_LINK_ERROR``, unless its ending status was made before the sweep reached it.
+The slices learn of the loss and of the return by ``OP_BACK_LOSS`` and ``OP_BACK_UP``, which the park manager passes through the classifier in order with the IUs. A first command delivered between the two ops is ended. The sweep at the loss ends every open exchange that has not ended yet and marks it, so it is quiet as after a front loss, and the sweep after the return sends each its ``ST_LINK_ERROR``. That sweep shares the op port with new traffic as the front-up sweep does. If the front link is down when the back-end returns, the slice runs no return sweep and the front-up sweep sends the held statuses with its own. If the front link is lost and returns while the back-end is still down, the front-up sweep also reaches the exchanges held for the back-end loss, so their ``ST_LINK_ERROR`` statuses are sent before the back-end returns, and the return sweep finds nothing marked. None of their CCWs is dispatched after the loss either way, and each still gets exactly one status. The message model's front-up sweep clears the back-end mark in the same way. An exchange open at a back-end loss therefore gets exactly one status, ``ST_LINK_ERROR``, unless its ending status was made before the sweep reached it.
 
 Records made in the time the loss op takes to reach the slice are not sent, and their exchanges end like the others. Each slice also takes the synchronized back-end level. From its fall until the loss op has passed stage W, the slice keeps its record FIFO empty and drops every record it makes, counted as a port drop (event 11), also when the link has returned meanwhile. The loss op can wait behind a front-up sweep or a context recovery whose abort records would otherwise fill the FIFO and stop the slice until the link returned, with the classifier's op FIFO full behind it. Because the FIFO no longer waits for a dead link, the sweep in progress ends and the loss op normally reaches the slice while the link is still down, since a back-end outage lasts at least 1 us of clock and the training scan (over 68 us, 5,175 engine clocks). A sweep held longer by the front link's status rate can still let the link return first. That back-end then gets none of the records made before its return, because the loss op clears the back-end counts that those records stand for.
 
