@@ -247,8 +247,8 @@ Specification work
      - none yet; README known issue 25 (open)
    * - Review of the context-error containment. The op port's closure is given as 1,024 clocks plus completions, but the sweep also waits for event room (3.75 clocks a status at the front link) and record room (about 6.7 clocks an abort record), so with 1,024 open exchanges it takes about 3,800 clocks (51 us).
      - low
-     - Not fixed in this round. The closure is to be stated as the longest of the three times, as the return sweep's already is. The ``ecc/store=ready`` rows miss the present bound for this reason (listed misses).
-     - tb ``ecc/store=ready`` (listed misses); README known issues 18 and 25
+     - The specification's "Slice recovery" now gives the closure as the longest of the three times when one of them paces the whole sweep, and at most 1,024 clocks plus one per completion taken and per clock in which the event or record FIFO waits for its link. The slice bench and the top-level test ``ecc`` check that sum, with the waits counted as stalls at the slice's event and record ports. A full record FIFO at detection alone adds 130 clocks (16 records at 8.125 clocks), about what the ready rows missed by.
+     - slice tb ctx_records, both images (85% record stalls; failed the old bound, 1,100 clocks against 1,071 on disk); a slice whose sweep steps every other clock fails the new bound (2,065 against 1,062 in ctx_dev); tb ``ecc/store=ready``, both images, passes since (1,251 and 1,266 clocks against bounds of 1,421 and 1,444, RTL of 50086b2)
    * - Review of the back-end loss rule. The back-end is lost early in a front-up sweep while the slice has marked exchanges that need abort records (retry holds). ``OP_BACK_LOSS`` waits behind the sweep, pops and the sweep's abort records fill the record FIFO to 15 words, and the room check stops every source, so the slice freezes until the back-end returns, or for good. Seen in a scratch slice bench with 40% retries (sweep stopped at slot 133 for 40,000 clocks); not at 3.5 to 6% retries.
      - medium
      - The fix of the first row above: the record FIFO is kept empty and its pushes dropped (event 11) from the fall of the back-end level until the loss op has passed W.

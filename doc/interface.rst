@@ -268,7 +268,7 @@ The rules are those of the specification's "Context errors". This table gives wh
    * - Store (sense)
      - Uncorrectable error, seen at the ports
    * - DEV, EXCH, LINK, ENTRY, FREE, READY, WAIT of slice n (32'hECC0_0001 to 32'hECC0_0007, the first store found)
-     - No dispatch record of slice n leaves between the clock after detection and the end of the context sweep, except those already in its record FIFO. Every exchange of slice n that is open and not ended when the sweep reaches its slot gets one ``ST_CONTEXT`` status with that sense and the k of its last CCW completed with ``CS_OK``. Its CCWs at the back-end are followed by one abort record, and no credit or retry IU follows the status. Exchanges that ended before keep their status, and no exchange gets two. Slice n takes no IU from the classifier for the sweep, 1,024 engine clocks plus one per completion taken meanwhile plus any link-loss sweep in progress. Then every slot of slice n is freed once its status is acknowledged and nothing of it is at the back-end, the slot of an EXCH error only once slice n has no CCW at the back-end. New exchanges on slice n run normally, and each device's word 5 continues from its old sequence number. Other slices are held only through the classifier's op FIFO.
+     - No dispatch record of slice n leaves between the clock after detection and the end of the context sweep, except those already in its record FIFO. Every exchange of slice n that is open and not ended when the sweep reaches its slot gets one ``ST_CONTEXT`` status with that sense and the k of its last CCW completed with ``CS_OK``. Its CCWs at the back-end are followed by one abort record, and no credit or retry IU follows the status. Exchanges that ended before keep their status, and no exchange gets two. Slice n takes no IU from the classifier for the sweep, 1,024 engine clocks plus one per completion taken and one per clock in which its event or record port waits for its link, plus any link-loss sweep in progress (specification, "Slice recovery"). Then every slot of slice n is freed once its status is acknowledged and nothing of it is at the back-end, the slot of an EXCH error only once slice n has no CCW at the back-end. New exchanges on slice n run normally, and each device's word 5 continues from its old sequence number. Other slices are held only through the classifier's op FIFO.
    * - Slot table (32'hECC0_0008), window map (32'hECC0_0009)
      - The IU that reads the word (any IU but a first command) is not delivered. The exchange of its RX_ID gets ``ST_CONTEXT`` with that sense before any later IU of that RX_ID is handled, with the abort record rule above. A bad word of a free slot ends nothing, and the next admission to the slot rewrites it.
    * - Reorder buffer (32'hECC0_000A)
@@ -284,7 +284,7 @@ The rules are those of the specification's "Context errors". This table gives wh
    * - Trace word in the SRAM
      - A fetch returns the word as read, TRACE_FAILED rises by 1 and IRQ_STATUS bit 2 is set. Traffic is not affected.
 
-The context sweep starts within 3 engine clocks of detection, or when a link-loss sweep in progress ends. The status for slot s is made at its step s, at least s + 1 engine clocks after the start and later by one clock for each completion taken meanwhile and each clock that the event FIFO lacks room. The statuses then leave at the front link's rate. For an exact status after a planted double error, a test flips bits that the specification lists as rebuilt or unused (DEV bits 0 to 50, EXCH bits 0 to 30), both in one code word.
+The context sweep starts within 3 engine clocks of detection, or when a link-loss sweep in progress ends. The status for slot s is made at its step s, at least s + 1 engine clocks after the start and later by one clock for each completion taken meanwhile and each clock that the event or the record FIFO lacks room. The statuses then leave at the front link's rate. For an exact status after a planted double error, a test flips bits that the specification lists as rebuilt or unused (DEV bits 0 to 50, EXCH bits 0 to 30), both in one code word.
 
 Access in the first cycle after a reset
 ---------------------------------------

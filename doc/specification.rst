@@ -346,10 +346,18 @@ A slice cannot contain an uncorrectable word of its own tables one exchange at a
 
 1. Detection. The error is found by the first operation that reads the word: a DEV word by a command, data header, dispatch pop or kick of that device (and by a completion in the tape image), an EXCH word by any operation on that slot, a LINK or ENTRY word by the dispatch pop of that entry, and a FREE, READY or WAIT word when it is fetched towards the head of its list, at most 8 words ahead of use. A context sweep also reads every DEV and EXCH word.
 2. Fence. From the clock after detection the slice starts no dispatch pop, window assignment, device kick or operation from its op port. A dispatch pop that reaches stage X after detection dispatches nothing and changes no exchange. Completions are still taken and counted as usual, and a link-loss sweep in progress runs to its end. So no device of the slice is dispatched to from detection until the recovery ends, and only records made before detection leave after it.
-3. Context sweep. Within 3 clocks of detection, or when a link-loss sweep in progress ends, the slice starts to step through its 1,024 slots, one a clock in the clocks that completions leave free and while its event FIFO has room, as the front-up sweep does. When the first step reaches stage X, every operation issued before it has reached stage W, and the slice empties its FREE, READY and WAIT lists and its kick FIFO. At slot s it ends the exchange with ``ST_CONTEXT`` if the slot is open and the exchange has not ended, clears the exchange's queued count and its data-header and window waits, clears the queue of device index s (busy and listed cleared, sequence number and tape fields kept as read), and returns pool entry 1,024 + s to FREE. A slot whose status has been acknowledged and has nothing at the back-end is freed at its step. All credit windows are free when the sweep ends.
+3. Context sweep. Within 3 clocks of detection, or when a link-loss sweep in progress ends, the slice starts to step through its 1,024 slots, one a clock in the clocks that completions leave free and while its event and record FIFOs have room (the room check of "Slice operations"). When the first step reaches stage X, every operation issued before it has reached stage W, and the slice empties its FREE, READY and WAIT lists and its kick FIFO. At slot s it ends the exchange with ``ST_CONTEXT`` if the slot is open and the exchange has not ended, clears the exchange's queued count and its data-header and window waits, clears the queue of device index s (busy and listed cleared, sequence number and tape fields kept as read), and returns pool entry 1,024 + s to FREE. A slot whose status has been acknowledged and has nothing at the back-end is freed at its step. All credit windows are free when the sweep ends.
 4. Reopening. The op port reopens within 2 clocks after the sweep's last step has passed stage W, and each device of the slice serves the CCWs delivered from then on as usual. IUs that waited in the op port are then handled against the new state: those of ended exchanges are dropped (event 30), first commands open their slots as usual and acknowledgements free their slots.
 
-The cost is that every exchange of the slice that is open and not yet ended at its step of the sweep ends with ``ST_CONTEXT``, up to 1,024, and that the slice's op port is closed for the sweep, 1,024 clocks (13.7 us) plus one clock for each completion taken meanwhile, plus a link-loss sweep in progress. The classifier holds the IUs of that slice meanwhile, so its op FIFO fills and IUs of the other slices behind them wait too, and the front link may raise XOFF. Exchanges that end with their own status before the sweep reaches them (``ST_GOOD`` from a completion, for instance) keep it. Each ``ST_CONTEXT`` passes the event FIFO at the front link's rate, so a run of them can take up to 3.75 clocks each to leave the engine.
+The cost is that every exchange of the slice that is open and not yet ended at its step of the sweep ends with ``ST_CONTEXT``, up to 1,024, and that the slice's op port is closed for the sweep. The classifier holds the IUs of that slice meanwhile, so its op FIFO fills and IUs of the other slices behind them wait too, and the front link may raise XOFF. Exchanges that end with their own status before the sweep reaches them (``ST_GOOD`` from a completion, for instance) keep it.
+
+The closure lasts from detection until the sweep has ended, and a step waits for three things. It is therefore the longest of three times when one of them paces the whole sweep:
+
+* the steps, 1,024 clocks (13.7 us) plus one for each completion taken meanwhile, plus a link-loss sweep in progress;
+* the statuses, which leave the event FIFO at the front link's rate of one in 50 ns (3.75 clocks) for all slices together, so 1,024 open exchanges take 3,840 clocks (51.2 us);
+* the records, which leave the record FIFO at the back-end link's rate of one in 108 ns (13 words, 8.125 clocks), the records in the FIFO at detection first and then the sweep's abort records, so a full FIFO alone takes 130 clocks.
+
+When the pacing changes within the sweep, the times add, so the closure is at most 1,024 clocks plus one for each completion taken and for each clock in which the event or the record FIFO waits for its link, plus a link-loss sweep in progress. While the back-end link is down the slice drops its records ("Link loss"), so no step waits for record room then.
 
 The word in error is used as read by the operations that reach stage X before the fence takes effect, and written back with new check bits. What that leaves after the sweep depends on which bits were flipped:
 

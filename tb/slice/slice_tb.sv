@@ -658,9 +658,11 @@ module slice_tb;
 
   // Detection is the first uncorrectable event pulse. From the clock after it the op port must stay
   // closed for the sweep, 1,024 clocks plus one for each completion taken and each clock the event
-  // port stalls, and it must open again within 32 clocks of that, as the top-level test ecc checks.
+  // or record port stalls, and it must open again within 32 clocks of that, as the top-level test
+  // ecc checks.
   int context_detect = -1, context_reopen = -1, context_waiting = -1;
-  int context_completions = 0, context_event_stalls = 0, context_early_ops = 0, context_first_early = -1;
+  int context_completions = 0, context_event_stalls = 0, context_record_stalls = 0;
+  int context_early_ops = 0, context_first_early = -1;
 
   function automatic void context_port_step();
     if (context_at == 0 || context_store == "op") return;
@@ -671,6 +673,8 @@ module slice_tb;
     if (context_reopen >= 0) return;
     if (cpl_valid && cpl_ready) context_completions++;
     if (ev_valid && !ev_ready) context_event_stalls++;
+    // Records wait for the link only while it is up. The slice drops them while it is down.
+    if (rec_valid && !rec_ready && back_up) context_record_stalls++;
     if (op_valid && op_ready) begin
       if (int'(now) - context_detect < 1020) begin
         context_early_ops++;
@@ -686,9 +690,10 @@ module slice_tb;
   function automatic void context_port_checks();
     int bound;
     if (context_at == 0 || context_store == "op") return;
-    $display("  op port: detection at clock %0d, reopened %0d clocks later, first op waiting at %0d, %0d completions and %0d event stalls meanwhile",
+    $display("  op port: detection at clock %0d, reopened %0d clocks later, first op waiting at %0d, %0d completions, %0d event stalls and %0d record stalls meanwhile",
              context_detect, context_reopen < 0 ? -1 : context_reopen - context_detect,
-             context_waiting < 0 ? -1 : context_waiting - context_detect, context_completions, context_event_stalls);
+             context_waiting < 0 ? -1 : context_waiting - context_detect, context_completions, context_event_stalls,
+             context_record_stalls);
     if (context_detect < 0) begin
       fail("no uncorrectable event pulse");
       return;
@@ -700,7 +705,7 @@ module slice_tb;
       fail("scenario not reached: no op waited at the op port during the context sweep");
       return;
     end
-    bound = context_detect + 1024 + context_completions + context_event_stalls + 32;
+    bound = context_detect + 1024 + context_completions + context_event_stalls + context_record_stalls + 32;
     if (context_waiting > bound) bound = context_waiting + 4;
     if (context_reopen < 0 || context_reopen > bound)
       fail($sformatf("op port closed %0d clocks after detection, at most %0d expected",
@@ -1037,6 +1042,8 @@ module slice_tb;
                         if (test_name == "ctx_backrace") back_outage_clocks = 300; end
       "back_reset": begin exchanges_total = 600; concurrency = 40; device_span = 8; max_length = 8;
                         cpl_latency = 20; end
+      "ctx_records": begin exchanges_total = 300; concurrency = 48; device_span = 16; max_length = 8;
+                        rec_stall_percent = 85; context_at = 2000; context_store = "dev"; end
       "ctx_port": begin exchanges_total = 400; concurrency = 48; device_span = 16; max_length = 8;
                         ev_stall_percent = 30; op_idle_percent = 70; context_at = 2000; context_store = "dev"; end
       default: begin

@@ -1774,7 +1774,7 @@ module tb_top;
   longint ecc_detect = -1;         // engine clock of the first event 18 after the plant
   longint ecc_reopen = -1;         // first op the slice takes after it
   longint ecc_waiting = -1;        // first clock an op waited at the closed port
-  longint ecc_cpl_taken = 0, ecc_event_stalls = 0;
+  longint ecc_cpl_taken = 0, ecc_event_stalls = 0, ecc_record_stalls = 0;
   int     ecc_early_ops = 0, ecc_fenced_records = 0, ecc_early_status = 0, ecc_context_events = 0;
   longint ecc_first_early = -1;
   string  ecc_first_early_op;
@@ -1809,6 +1809,7 @@ module tb_top;
         if (ecc_reopen < 0) begin
           if (`TB_ECC.cpl_valid && `TB_ECC.cpl_ready) ecc_cpl_taken++;
           if (`TB_ECC.ev_valid && !`TB_ECC.ev_ready) ecc_event_stalls++;
+          if (`TB_ECC.rec_valid && !`TB_ECC.rec_ready) ecc_record_stalls++;
           if (`TB_ECC.op_valid && `TB_ECC.op_ready && since >= 1) begin
             if (since < (ecc_detect_estimated ? 1020 - 64 : 1020)) begin
               ecc_early_ops++;
@@ -2253,9 +2254,9 @@ module tb_top;
     ecc_late = tb_special(4 * 99 + ECC_SLICE, 2, -1, 0, 0);
     start = $realtime;
     while (ecc_reopen < 0 && $realtime - start < 200000.0) #500;
-    tb_note($sformatf("slice %0d recovery: detection at clock %0d, op port reopened %0d clocks later, first op waiting %0d clocks after detection, %0d completions taken and %0d event stalls meanwhile, %0d ST_CONTEXT events",
+    tb_note($sformatf("slice %0d recovery: detection at clock %0d, op port reopened %0d clocks later, first op waiting %0d clocks after detection, %0d completions taken, %0d event stalls and %0d record stalls meanwhile, %0d ST_CONTEXT events",
                       ECC_SLICE, ecc_detect, ecc_reopen < 0 ? -1 : ecc_reopen - ecc_detect, ecc_waiting < 0 ? -1 : ecc_waiting - ecc_detect,
-                      ecc_cpl_taken, ecc_event_stalls, ecc_context_events));
+                      ecc_cpl_taken, ecc_event_stalls, ecc_record_stalls, ecc_context_events));
     if (ecc_early_ops != 0)
       tb_fail($sformatf("slice %0d took %0d ops from the classifier within 1,024 clocks of the context error, the first %0d clocks after it (%s)",
                         ECC_SLICE, ecc_early_ops, ecc_first_early, ecc_first_early_op));
@@ -2269,9 +2270,9 @@ module tb_top;
       tb_fail("scenario not reached: no op waited at the slice's op port during its sweep");
       return;
     end
-    // 1,024 steps, one clock more for each completion and each clock the event FIFO is full, and
-    // the pipeline from the last step to stage W
-    bound = ecc_detect + 1024 + ecc_cpl_taken + ecc_event_stalls + 32;
+    // 1,024 steps, one clock more for each completion taken and for each clock in which the event
+    // or the record FIFO waits for its link, and the pipeline from the last step to stage W
+    bound = ecc_detect + 1024 + ecc_cpl_taken + ecc_event_stalls + ecc_record_stalls + 32;
     if (ecc_waiting > bound) bound = ecc_waiting + 4;
     if (ecc_reopen < 0 || ecc_reopen > bound)
       tb_fail($sformatf("slice %0d op port closed %0d clocks after the context error, at most %0d expected", ECC_SLICE,

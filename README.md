@@ -85,12 +85,12 @@ Each figure names the run record that holds it and the commit it was made at. `m
 15. Checks of the flow: `check_crossings` takes the synchronizers from the `ficon_sync` mark on their first flip-flop and fails when a marked one has no timed hop or an unmarked flop drives a first-stage name (`meta`, `stage[0]`), but a new synchronizer cell whose first stage is neither marked nor so named is still not seen; `check_clock_routes` allows fabric wires on a DCCA output that also drives a pin (the SRAM clock). Two identical placements routed the engine at 42.78 and 36.66 MHz (runs/floorplan.md), so single-seed differences below about 6 MHz mean little.
 16. Every rate-mix and rate-rt row ran in `make full` at 71e7608 (seed 1): all 34 mix runs and all 60 round-trip runs pass their functional checks with 0 mismatched counters, and the 34 ms uniform run read the trace ring back across its wrap. One seed per row.
 17. Line coverage of the whole `make tb-coverage` target is 99.5% at 71e7608 (seed 1, ci and rate groups and the unit testbenches, without the rate-mix group, which takes about 5.3 core-hours a pass) (runs/coverage.md); it was not measured again after the changes of this round. The CRC constant functions, which run only at elaboration, the default arm of the training state machine and the transmitter's fall-back to training from the TS2 tail stay unreached. The top-level test `ecc` now plants a single-bit and an uncorrectable error in every context store in both images (one store a run, the `ecc` group in `make full` and one row per store in CI); of its checks, the fenced-record check, the 1,023-free-slot checks and the acknowledgement re-send check have not been seen to fail on a bad input. Toggle coverage has no bar and its gaps were not studied.
-18. The slice's pop decision assumes that a device has at most one dispatch pop in flight (b91f510). A monitor in the slice bench and in the top-level testbench fails a run when a second pop of a device enters the pipeline (699dbbc). The slice test ecc_listed, which flips the listed and busy bits of a device waiting in READY as an uncorrectable DEV word would, failed in both variants on that monitor until the context recovery of the specification's "Context errors" (dd7a2b4), and passes since. The recovery ends every open exchange of the slice with `ST_CONTEXT` and closes its op port for at least 1,024 clocks. Its slice and classifier unit tests (ctx_*, context_*) were written with the RTL. The top-level test `ecc` found that the slice still took ops during the sweep and that the sweep stepped in about two clocks of three, which the slice tests did not check. Both are fixed (4645b43), and the slice tests now check the op port as the top-level test does. The ready store still misses the bound in both images (1,267 clocks against 1,142 on disk), most likely because the sweep waits for record FIFO room while the records made before detection leave at the back-end link's rate, and the bound has no term for that (tb/top/README.md).
+18. The slice's pop decision assumes that a device has at most one dispatch pop in flight (b91f510). A monitor in the slice bench and in the top-level testbench fails a run when a second pop of a device enters the pipeline (699dbbc). The slice test ecc_listed, which flips the listed and busy bits of a device waiting in READY as an uncorrectable DEV word would, failed in both variants on that monitor until the context recovery of the specification's "Context errors" (dd7a2b4), and passes since. The recovery ends every open exchange of the slice with `ST_CONTEXT` and closes its op port for at least 1,024 clocks. Its slice and classifier unit tests (ctx_*, context_*) were written with the RTL. The top-level test `ecc` found that the slice still took ops during the sweep and that the sweep stepped in about two clocks of three, which the slice tests did not check. Both are fixed (4645b43), and the slice tests now check the op port as the top-level test does. The ready store missed the bound in both images (1,267 clocks against 1,142 on disk), because the sweep waits for record FIFO room while the records made before detection leave at the back-end link's rate. The closure is now stated with that wait (specification, "Slice recovery"), the bound counts the clocks in which the record port waits, and both ready rows pass (1,251 clocks against 1,421 on disk), though the record term counts waits that do not hold the sweep (tb/top/README.md).
 19. Direct ops leave the classifier at most every other clock. Since ef412a7 a window token that finds the token queue empty goes straight to the head, but a token that arrives in the clock the head is popped goes through the queue, about three clocks more, and that effect at the rated load was not measured. The classifier's `passed` count lags its IUs by one clock; the top-level passed-count monitor waits two quiet clocks, which covers it, but it was not run again with a planted fault. The classifier unit tests now wait for states instead of exact clock counts, and `delivery_clocks` checks the upper bounds of the specification's "Latency".
 20. The dispatch scheduler has two benches: tb_scheduler_spec (16 cases, ff2f127), written from the specification alone and passing, and the older oldest-first cases (oldest_first, device_run, device_run_second, run_length, abort_estimate, no_oldest, link_pacing, lone_arrival), written with its RTL. Where the specification was silent the spec bench leaves the case untested: "the last two devices" for the sequence A, B, B, A, an abort record with no dispatch record before it, fewer than four heads or estimates exactly 2^15 apart, and the phase of the link model.
 21. The status builder takes one event every other clock from each source, five together one a clock, and an IU leaves it three clocks after its grant at the earliest, two more than before d990460 (specification, links between the units). The discard of events popped up to and in the clock of a front return is tested from every source at offsets of two clocks either side (0142fba). Every engine counter counts clocks in which its event occurs (interface, "Engine counters"), so five sources discarded in one clock count once, and the test `front_return_five_counted`, written when the specification said that every discarded event is counted, stays a listed miss (tb/engine/known_misses.txt).
 22. The op link from the classifier to each slice has one register stage instead of two, and a record that reaches an idle scheduler alone is chosen as it arrives, which takes two engine clocks off every dispatch (`path_trace`: 42 to 40 engine clocks from `fr_iu` to `bd_rec`, 719b370). The op link's stage was judged on the routed reports of the full images at 71e7608, where the paths into its two stages end by 7.8 ns and removing one would add at most 2.1 ns to the ready path of the other. The full images have not been placed and routed since, the rate mixes have not been run again, and of the planted faults only the new row M008 was run (`make mutation` as a whole was not). The release figures of the specification's "Latency" (1.88 to 1.90 us for a release of 8) predate the change.
 23. Back-end link loss. Every exchange open at a back-end loss ends with `ST_LINK_ERROR` on the link's return, and every first command that reaches its slice during the outage ends at once (specification, "Link loss", runs/back-loss-rule.md). The exchanges open at the loss get no status until the link returns, so a back-end that never returns leaves them open, and an abort for one of them is dropped. The link-loss mix at the rated load is now judged on the commands offered outside link-loss endings, since those are ended without dispatch (about 62% of the commands offered in the 12.6 ms rows); its rate over the time both links are up is 5.62 M (disk) and 5.70 M (tape) CCWs/s against 7.38 M (disk, 97660c6) before, because no backlog of the outage is dispatched after it. A review of the rule after it was built (doc/design_review.rst) found, in a scratch slice bench, that a back-end loss early in a front-up sweep with several retry holds, or at the start of a context recovery, can fill the record FIFO with abort records and freeze the slice until the back-end returns. Each slice now takes the synchronized back-end level and drops its records from the level's fall until its loss op has passed (event 11), which the slice tests `back_sweep`, `ctx_backloss` and `ctx_backrace` show in both images. The same review found that after an engine reset the slices took the back-end as up, so first commands that came before the back-end's first link-up were queued; the slices now take it as down from reset and the first link-up is passed as `OP_BACK_UP` (slice test `back_reset`). It also found that after a front loss and return during a back-end outage the held link errors are sent before the back-end is back; the RTL is kept and the case is now written into the specification, with no test of its own. The full images, unit timing out of context, `make rate-mix` (the full-load link-loss row included) and coverage were not run again after it.
 24. Shell lock. The shell changed after the lock of 2267758 (latency cuts, registered paths, synchronizer marks, IRQ_STATUS bit 4), and a lock now records the digest of the shell netlist it was taken from. The committed lock records none, so every locked run, `make full` included, stops before placement until `make lock` is run on the final shell and both images are placed with it. The reference run of the shell of 02604e6 (disk, seed 1, no lock) met every clock with no hold violation, engine 80.91 MHz, and the shell's share of one CCW's latency on an idle engine went from 398.1 to 273.1 ns (tb `shell_latency`); the rate mixes and the tape image were not run on it (runs/shell-latency-paths.md).
-25. Context errors (specification, "Context errors"). Flips of an EXCH word's open, ended and acknowledged bits are not contained and can end an exchange that does not exist; a bad park word gives a status with OX_ID and device as read; a slot number lost in both copies of the free list stays out of use until an engine reset; the slot of a bad EXCH word is not freed until the slice has no CCW at the back-end, and only one such slot is followed at a time; a back-end loss during a recovery stalled the sweep for record room until the link returned, with every slice stopping behind the closed op port, and a return before the loss op reached the slice could free a slot with a CCW still at the back-end; both are fixed by the record drop of known issue 23 (slice tests `ctx_backloss` and `ctx_backrace`), which the top-level testbench does not exercise. The same review found that a flipped `win_held` bit leaves the classifier's window map naming the old slot, and that the op port's closure omits the waits for event and record room (about 51 us with 1,024 open exchanges). The window and credit flip-flops and the FIFOs between units carry no check bits. The reference model bounds which exchanges may end with `ST_CONTEXT` rather than predicting them, and after `fm_context_error` it ignores the delivered ops of the exchanges it holds to the recovery, so the top-level test keeps other traffic off the slice during the uncorrectable step. With the fence removed, `ecc_listed`, `ctx_dev` and `ctx_free` still pass, so for those stores the fence is covered by the top-level test's op-port check. The two `ecc/store=ready` rows stay listed (known issue 18).
+25. Context errors (specification, "Context errors"). Flips of an EXCH word's open, ended and acknowledged bits are not contained and can end an exchange that does not exist; a bad park word gives a status with OX_ID and device as read; a slot number lost in both copies of the free list stays out of use until an engine reset; the slot of a bad EXCH word is not freed until the slice has no CCW at the back-end, and only one such slot is followed at a time; a back-end loss during a recovery stalled the sweep for record room until the link returned, with every slice stopping behind the closed op port, and a return before the loss op reached the slice could free a slot with a CCW still at the back-end; both are fixed by the record drop of known issue 23 (slice tests `ctx_backloss` and `ctx_backrace`), which the top-level testbench does not exercise. The same review found that a flipped `win_held` bit leaves the classifier's window map naming the old slot, which is not fixed, and that the op port's closure omitted the waits for event and record room (about 51 us with 1,024 open exchanges), which the specification now states. The window and credit flip-flops and the FIFOs between units carry no check bits. The reference model bounds which exchanges may end with `ST_CONTEXT` rather than predicting them, and after `fm_context_error` it ignores the delivered ops of the exchanges it holds to the recovery, so the top-level test keeps other traffic off the slice during the uncorrectable step. With the fence removed, `ecc_listed`, `ctx_dev` and `ctx_free` still pass, so for those stores the fence is covered by the top-level test's op-port check. The two `ecc/store=ready` rows pass since the bound counts record waits (known issue 18).
 26. Board-level points found in reading the hand-off documents: the SRAM's first write after an idle or a read puts its data on the bus when the fabric output enable turns on in the same clock, so its setup is 5.8 ns less the enable's clock-to-pad delay, 2.2 ns short at the assumed 8.0 ns, and no tool times that path; a LINK_LOSS_LIMIT below 5 can declare a running link lost and nothing clamps it; a transmit PLL unlock resets its endpoint without the 4-clock lead of a declared loss, which may cut an IU being written into the replay buffer; no test checks that an engine reset leaves the loss counters and IRQ_STATUS alone (doc/pin_plan.rst, doc/clock_reset_plan.rst).

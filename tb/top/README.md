@@ -203,7 +203,7 @@ The reference model is told of each uncorrectable word through `fm_context_error
 - slot s gets its status no sooner at the pins than s + 1 engine clocks after detection, and at the slice's event port no sooner than s clocks after it;
 - an exchange that the error may end never gets `ST_ABORTED` unless the channel aborted it.
 
-Detection is the first event 18 pulse at the engine boundary after the plant. For a slice store the test also watches the slice's ports: no op may be taken from the classifier in the 1,019 clocks after detection, no dispatch record may be formed at the dispatch tap from 4 clocks after detection until the op port reopens, and a FIRST command offered at detection must be taken within 1,024 clocks plus one per completion taken and one per clock with the event port stalled, plus 32 clocks for the pipeline. Where no event 18 comes, the first `ST_CONTEXT` at the event port, for slot s, dates detection s + 2 clocks before it, and the op-port window is shortened by 64 clocks.
+Detection is the first event 18 pulse at the engine boundary after the plant. For a slice store the test also watches the slice's ports: no op may be taken from the classifier in the 1,019 clocks after detection, no dispatch record may be formed at the dispatch tap from 4 clocks after detection until the op port reopens, and a FIRST command offered at detection must be taken within 1,024 clocks plus one per completion taken and one per clock with the event or the record port stalled, plus 32 clocks for the pipeline. Where no event 18 comes, the first `ST_CONTEXT` at the event port, for slot s, dates detection s + 2 clocks before it, and the op-port window is shortened by 64 clocks.
 
 The ack run then drains, requires 1,023 free slots on slice 1, resets the front far end and requires the dropped tag's status to come again as `ST_LINK_ERROR`, after which every slot must be back. The freelist run requires 1,023 free slots on slice 1 after the word lost in both copies.
 
@@ -232,12 +232,23 @@ At 4645b43 the slice closes its op port with the registered uncorrectable flag a
 | wait | 1,549, 1,549 | 1,036, 1,036 | 1,077 |
 | ready | 1,702, 1,696 | 1,267, 1,258 | 1,142 |
 
-The figures are clocks from detection to the reopened op port. The ready rows still fail and stay listed. In their `+trace` run the back-end receives one record every 108 ns through the start of the sweep, so the sweep most likely waits on the record FIFO's room check behind the records made before detection and its own abort records, which the bound does not count.
+The figures are clocks from detection to the reopened op port. The ready rows still failed and stayed listed. In their `+trace` run the back-end receives one record every 108 ns through the start of the sweep, so the sweep most likely waits on the record FIFO's room check behind the records made before detection and its own abort records, which the bound did not count.
+
+The bound now counts the clocks in which the slice's record port waits too (`TESTS=<list> tb/top/run_suite.sh <group> build/tb 4`, seed 1, RTL of 50086b2 with this bound). The ready rows pass and are no longer listed:
+
+| Row | Reopened after | Completions, event stalls, record stalls | Bound |
+|---|---|---|---|
+| disk ecc/store=ready | 1,251 | 79, 14, 272 | 1,421 |
+| tape ecc/store=ready | 1,266 | 82, 14, 292 | 1,444 |
+| disk ecc/store=dev | 1,033 | 0, 2, 0 | 1,058 |
+| tape ecc/store=dev | 1,033 | 0, 2, 0 | 1,058 |
+
+A record stall is counted in every clock in which a record waits at the port, also when the sweep is not held by it, so the ready bound leaves about 170 clocks more than the sweep took.
 
 Decisions where the documents leave a choice:
 
 - The engine counters count trace words in neither event 17 nor 18. The interface says that a single-bit error "in any store" raises counter 17, but the specification calls the trace words no contexts and counts them in TRACE_CORRECTED and TRACE_FAILED, so the trace run requires counter 17 to stay and TRACE_CORRECTED to rise.
-- The op-port bound adds one clock for each clock in which the slice's event port is stalled. The interface gives the closure as "1,024 engine clocks plus one per completion taken meanwhile plus any link-loss sweep in progress", while the specification also lets the sweep wait while the event FIFO lacks room.
+- The op-port bound adds one clock for each clock in which the slice's event or record port is stalled, which is the upper bound of the specification's "Slice recovery" with the link times taken as seen at the slice's ports. The bound had no record term before, and the ready rows missed it by about the time the back-end link takes for a full record FIFO (16 records at 8.125 clocks, 130 clocks).
 - The ordering of the park's `ST_CONTEXT` against the admission of the exchanges parked behind it is not checked, because the status and the admission leave the engine by different paths.
 
 ## Rate runs
