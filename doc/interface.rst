@@ -221,10 +221,16 @@ Where requests meet
      - Each ends with ``ST_LINK_ERROR`` and its own RX_ID once the back-end link is up again, unless its ending status was made before the loss reached its slice. None of its CCWs is dispatched after that, and it gets no credit or retry IU. Parked exchanges stay parked.
    * - A first command while the back-end link is down
      - It ends at once with ``ST_LINK_ERROR``, its own RX_ID and CCW index 0, and gets no credit. Its slot is freed by the acknowledgement of that status. The same holds for a parked exchange that leaves the park during the outage.
+   * - A front link loss and return while the back-end link is down
+     - The exchanges held for the back-end loss get their ``ST_LINK_ERROR`` from the front-up sweep, before the back-end link is up again, and nothing more after its return.
+   * - A first command after an engine reset, before the back-end link is first up
+     - It ends at once with ``ST_LINK_ERROR`` as in an outage, since the slices take the back-end as down from reset until the park manager passes its first link-up.
    * - A first command and the return of the back-end link
      - The order is free. One that reaches its slice before the slice learns of the return ends as in the outage, and one that reaches it after runs. A far end must accept either for a first command sent shortly after the back-end link is up.
    * - A back-end link loss with an abort record not yet sent
      - The record is dropped with every other record waiting for the link. The back-end has lost its holds, so none is needed.
+   * - A back-end link loss while a slice sweeps after a front return
+     - The slice drops the sweep's abort records from the loss until the loss operation reaches it (event 11), so the sweep runs to its end and the loss operation follows while the link is down. Exchanges that the sweep ended keep their ``ST_LINK_ERROR`` of the front loss, and the others end with ``ST_LINK_ERROR`` after the back-end returns.
    * - A trace word while the trace FIFO is full or the SRAM domain is in reset
      - The word is dropped, TRACE_DROPPED counts it and IRQ_STATUS bit 3 is set.
    * - A trace fetch of the word being written
@@ -244,7 +250,7 @@ Where requests meet
    * - A link loss while a slice recovers from a context word
      - The loss operation waits in the slice's op port until the context sweep has ended, and then runs its sweep as usual. A link-loss sweep already running when the word is found runs to its end first. A ``ST_CONTEXT`` made while the front link is down is discarded (event 15), and the slot gets ``ST_LINK_ERROR`` after the link returns, as any status not acknowledged at a loss.
    * - A back-end link loss while a slice recovers from a context word
-     - The context sweep needs record FIFO room for its abort records, and the FIFO does not drain while the back-end link is down, so the sweep can stop until the link is back. The records made before the loss then leave before the loss operation reaches the slice.
+     - The slice drops every record from the loss until the loss operation has reached it (event 11), those made before the loss and still in its record FIFO included, so the context sweep never waits for record room. The loss operation waits in the op port until the sweep has ended and then runs its sweep as usual. If the link returns first, the back-end still gets none of those records, and the exchanges end with ``ST_LINK_ERROR`` after the return unless the context sweep ended them first.
    * - A second uncorrectable word during a recovery
      - It is counted (counter 18) and used as read, and starts no second recovery. A word still bad after the recovery starts a new one when it is read.
    * - CONTROL written to set and clear a reset bit
@@ -262,7 +268,7 @@ The rules are those of the specification's "Context errors". This table gives wh
    * - Store (sense)
      - Uncorrectable error, seen at the ports
    * - DEV, EXCH, LINK, ENTRY, FREE, READY, WAIT of slice n (32'hECC0_0001 to 32'hECC0_0007, the first store found)
-     - No dispatch record of slice n leaves between the clock after detection and the end of the context sweep, except those already in its record FIFO. Every exchange of slice n that is open and not ended when the sweep reaches its slot gets one ``ST_CONTEXT`` status with that sense and the k of its last CCW completed with ``CS_OK``. Its CCWs at the back-end are followed by one abort record, and no credit or retry IU follows the status. Exchanges that ended before keep their status, and no exchange gets two. Slice n takes no IU from the classifier for the sweep, 1,024 engine clocks plus one per completion taken meanwhile plus any link-loss sweep in progress. Then every slot of slice n is freed once its status is acknowledged and nothing of it is at the back-end, the slot of an EXCH error only once slice n has no CCW at the back-end. New exchanges on slice n run normally, and each device's word 5 continues from its old sequence number. Other slices are held only through the classifier's op FIFO.
+     - No dispatch record of slice n leaves between the clock after detection and the end of the context sweep, except those already in its record FIFO. Every exchange of slice n that is open and not ended when the sweep reaches its slot gets one ``ST_CONTEXT`` status with that sense and the k of its last CCW completed with ``CS_OK``. Its CCWs at the back-end are followed by one abort record, and no credit or retry IU follows the status. Exchanges that ended before keep their status, and no exchange gets two. Slice n takes no IU from the classifier for the sweep, 1,024 engine clocks plus one per completion taken and one per clock in which its event or record port waits for its link, plus any link-loss sweep in progress (specification, "Slice recovery"). Then every slot of slice n is freed once its status is acknowledged and nothing of it is at the back-end, the slot of an EXCH error only once slice n has no CCW at the back-end. New exchanges on slice n run normally, and each device's word 5 continues from its old sequence number. Other slices are held only through the classifier's op FIFO.
    * - Slot table (32'hECC0_0008), window map (32'hECC0_0009)
      - The IU that reads the word (any IU but a first command) is not delivered. The exchange of its RX_ID gets ``ST_CONTEXT`` with that sense before any later IU of that RX_ID is handled, with the abort record rule above. A bad word of a free slot ends nothing, and the next admission to the slot rewrites it.
    * - Reorder buffer (32'hECC0_000A)
@@ -278,7 +284,7 @@ The rules are those of the specification's "Context errors". This table gives wh
    * - Trace word in the SRAM
      - A fetch returns the word as read, TRACE_FAILED rises by 1 and IRQ_STATUS bit 2 is set. Traffic is not affected.
 
-The context sweep starts within 3 engine clocks of detection, or when a link-loss sweep in progress ends. The status for slot s is made at its step s, at least s + 1 engine clocks after the start and later by one clock for each completion taken meanwhile and each clock that the event FIFO lacks room. The statuses then leave at the front link's rate. For an exact status after a planted double error, a test flips bits that the specification lists as rebuilt or unused (DEV bits 0 to 50, EXCH bits 0 to 30), both in one code word.
+The context sweep starts within 3 engine clocks of detection, or when a link-loss sweep in progress ends. The status for slot s is made at its step s, at least s + 1 engine clocks after the start and later by one clock for each completion taken meanwhile and each clock that the event or the record FIFO lacks room. The statuses then leave at the front link's rate. For an exact status after a planted double error, a test flips bits that the specification lists as rebuilt or unused (DEV bits 0 to 50, EXCH bits 0 to 30), both in one code word.
 
 Access in the first cycle after a reset
 ---------------------------------------

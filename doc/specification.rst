@@ -296,9 +296,13 @@ Back-end link lost: every record at the back-end is gone and the back-end has fo
 
 We end these exchanges rather than hold the inbound port. A hold would leave the outage's commands on the channel's side through the front link's XOFF, but a back-end that never returned would then stop the front link for good, with no status for any exchange, and every acknowledgement would wait for the held IU to pass the classifier. Ending them keeps the front link serving, and each first command of the outage gets its ending status at once. A back-end that does not return leaves the exchanges open at its loss without status, because they end only on the return, but every later exchange is answered.
 
-The slices learn of the loss and of the return by ``OP_BACK_LOSS`` and ``OP_BACK_UP``, which the park manager passes through the classifier in order with the IUs. A first command delivered between the two ops is ended. The sweep at the loss ends every open exchange that has not ended yet and marks it, so it is quiet as after a front loss, and the sweep after the return sends each its ``ST_LINK_ERROR``. That sweep shares the op port with new traffic as the front-up sweep does. If the front link is down when the back-end returns, the slice runs no return sweep and the front-up sweep sends the held statuses with its own. An exchange open at a back-end loss therefore gets exactly one status, ``ST_LINK_ERROR``, unless its ending status was made before the sweep reached it. Records made in the time the loss takes to reach the slice are lost in the dead link, and their exchanges end like the others.
+The slices learn of the loss and of the return by ``OP_BACK_LOSS`` and ``OP_BACK_UP``, which the park manager passes through the classifier in order with the IUs. A first command delivered between the two ops is ended. The sweep at the loss ends every open exchange that has not ended yet and marks it, so it is quiet as after a front loss, and the sweep after the return sends each its ``ST_LINK_ERROR``. That sweep shares the op port with new traffic as the front-up sweep does. If the front link is down when the back-end returns, the slice runs no return sweep and the front-up sweep sends the held statuses with its own. If the front link is lost and returns while the back-end is still down, the front-up sweep also reaches the exchanges held for the back-end loss, so their ``ST_LINK_ERROR`` statuses are sent before the back-end returns, and the return sweep finds nothing marked. None of their CCWs is dispatched after the loss either way, and each still gets exactly one status. The message model's front-up sweep clears the back-end mark in the same way. An exchange open at a back-end loss therefore gets exactly one status, ``ST_LINK_ERROR``, unless its ending status was made before the sweep reached it.
 
-Parked exchanges hold no slot and nothing of theirs is queued, so a back-end loss leaves them parked. One that leaves the park before the return op is ended like any first command, and one that leaves it after runs. The first link-up after reset is not passed to the slices.
+Records made in the time the loss op takes to reach the slice are not sent, and their exchanges end like the others. Each slice also takes the synchronized back-end level. From its fall until the loss op has passed stage W, the slice keeps its record FIFO empty and drops every record it makes, counted as a port drop (event 11), also when the link has returned meanwhile. The loss op can wait behind a front-up sweep or a context recovery whose abort records would otherwise fill the FIFO and stop the slice until the link returned, with the classifier's op FIFO full behind it. Because the FIFO no longer waits for a dead link, the sweep in progress ends and the loss op normally reaches the slice while the link is still down, since a back-end outage lasts at least 1 us of clock and the training scan (over 68 us, 5,175 engine clocks). A sweep held longer by the front link's status rate can still let the link return first. That back-end then gets none of the records made before its return, because the loss op clears the back-end counts that those records stand for.
+
+Parked exchanges hold no slot and nothing of theirs is queued, so a back-end loss leaves them parked. One that leaves the park before the return op is ended like any first command, and one that leaves it after runs.
+
+From an engine reset the slices take the back-end as down, and the park manager passes the first back-end link-up as ``OP_BACK_UP``. The front link may train first, and a first command that reaches its slice before that op is ended at once with ``ST_LINK_ERROR`` like one of an outage, so it gets a status even if the back-end never comes up. The return sweep of that op finds nothing marked. The first front link-up after reset is not passed to the slices, because nothing is open to end.
 
 Context errors
 ~~~~~~~~~~~~~~
@@ -342,10 +346,18 @@ A slice cannot contain an uncorrectable word of its own tables one exchange at a
 
 1. Detection. The error is found by the first operation that reads the word: a DEV word by a command, data header, dispatch pop or kick of that device (and by a completion in the tape image), an EXCH word by any operation on that slot, a LINK or ENTRY word by the dispatch pop of that entry, and a FREE, READY or WAIT word when it is fetched towards the head of its list, at most 8 words ahead of use. A context sweep also reads every DEV and EXCH word.
 2. Fence. From the clock after detection the slice starts no dispatch pop, window assignment, device kick or operation from its op port. A dispatch pop that reaches stage X after detection dispatches nothing and changes no exchange. Completions are still taken and counted as usual, and a link-loss sweep in progress runs to its end. So no device of the slice is dispatched to from detection until the recovery ends, and only records made before detection leave after it.
-3. Context sweep. Within 3 clocks of detection, or when a link-loss sweep in progress ends, the slice starts to step through its 1,024 slots, one a clock in the clocks that completions leave free and while its event FIFO has room, as the front-up sweep does. When the first step reaches stage X, every operation issued before it has reached stage W, and the slice empties its FREE, READY and WAIT lists and its kick FIFO. At slot s it ends the exchange with ``ST_CONTEXT`` if the slot is open and the exchange has not ended, clears the exchange's queued count and its data-header and window waits, clears the queue of device index s (busy and listed cleared, sequence number and tape fields kept as read), and returns pool entry 1,024 + s to FREE. A slot whose status has been acknowledged and has nothing at the back-end is freed at its step. All credit windows are free when the sweep ends.
+3. Context sweep. Within 3 clocks of detection, or when a link-loss sweep in progress ends, the slice starts to step through its 1,024 slots, one a clock in the clocks that completions leave free and while its event and record FIFOs have room (the room check of "Slice operations"). When the first step reaches stage X, every operation issued before it has reached stage W, and the slice empties its FREE, READY and WAIT lists and its kick FIFO. At slot s it ends the exchange with ``ST_CONTEXT`` if the slot is open and the exchange has not ended, clears the exchange's queued count and its data-header and window waits, clears the queue of device index s (busy and listed cleared, sequence number and tape fields kept as read), and returns pool entry 1,024 + s to FREE. A slot whose status has been acknowledged and has nothing at the back-end is freed at its step. All credit windows are free when the sweep ends.
 4. Reopening. The op port reopens within 2 clocks after the sweep's last step has passed stage W, and each device of the slice serves the CCWs delivered from then on as usual. IUs that waited in the op port are then handled against the new state: those of ended exchanges are dropped (event 30), first commands open their slots as usual and acknowledgements free their slots.
 
-The cost is that every exchange of the slice that is open and not yet ended at its step of the sweep ends with ``ST_CONTEXT``, up to 1,024, and that the slice's op port is closed for the sweep, 1,024 clocks (13.7 us) plus one clock for each completion taken meanwhile, plus a link-loss sweep in progress. The classifier holds the IUs of that slice meanwhile, so its op FIFO fills and IUs of the other slices behind them wait too, and the front link may raise XOFF. Exchanges that end with their own status before the sweep reaches them (``ST_GOOD`` from a completion, for instance) keep it. Each ``ST_CONTEXT`` passes the event FIFO at the front link's rate, so a run of them can take up to 3.75 clocks each to leave the engine.
+The cost is that every exchange of the slice that is open and not yet ended at its step of the sweep ends with ``ST_CONTEXT``, up to 1,024, and that the slice's op port is closed for the sweep. The classifier holds the IUs of that slice meanwhile, so its op FIFO fills and IUs of the other slices behind them wait too, and the front link may raise XOFF. Exchanges that end with their own status before the sweep reaches them (``ST_GOOD`` from a completion, for instance) keep it.
+
+The closure lasts from detection until the sweep has ended, and a step waits for three things. It is therefore the longest of three times when one of them paces the whole sweep:
+
+* the steps, 1,024 clocks (13.7 us) plus one for each completion taken meanwhile, plus a link-loss sweep in progress;
+* the statuses, which leave the event FIFO at the front link's rate of one in 50 ns (3.75 clocks) for all slices together, so 1,024 open exchanges take 3,840 clocks (51.2 us);
+* the records, which leave the record FIFO at the back-end link's rate of one in 108 ns (13 words, 8.125 clocks), the records in the FIFO at detection first and then the sweep's abort records, so a full FIFO alone takes 130 clocks.
+
+When the pacing changes within the sweep, the times add, so the closure is at most 1,024 clocks plus one for each completion taken and for each clock in which the event or the record FIFO waits for its link, plus a link-loss sweep in progress. While the back-end link is down the slice drops its records ("Link loss"), so no step waits for record room then.
 
 The word in error is used as read by the operations that reach stage X before the fence takes effect, and written back with new check bits. What that leaves after the sweep depends on which bits were flipped:
 
@@ -434,6 +446,8 @@ Port                   Type           Meaning
 op_valid/ready, op     slice_op_t     operations from the classifier, in delivered order
 cpl_valid/ready, cpl   completion_t   completions for this slice's slots
 rec_valid/ready, rec   256 bits       dispatch and abort records, in the slice's order
+back_up                1              back-end link up, the engine's synchronized copy
+rec_dropped            1              a record dropped for a back-end loss (event 11)
 ev_valid/ready, ev     slice_event_t  status, credit and retry events
 free_valid, free_slot  10 bits        a slot was freed (never held back)
 win_valid, win_assign  1, 1           a credit window was assigned (1) or released (0)
@@ -465,7 +479,7 @@ link-up flags, release flag       1       never
 ``ft_ack``                        2       never
 ================================  ======  ===============================================
 
-A record or completion cleared at a back-end loss is dropped and counted (event 11) like one held in the scheduler, because the slice already counts the record as sent and ends the exchange. An outbound IU cleared at a front loss counts as discarded (event 15). Dispatch records and outbound IUs are counted where they leave the engine. The shell's transmit ring takes a record or outbound IU one row a clock and starts sending it after the first row, so one that has started into the ring is kept in the shell's port register until its last row is written, even if its link goes down meanwhile.
+A record or completion cleared at a back-end loss is dropped and counted (event 11) like one held in the scheduler, because the slice already counts the record as sent and ends the exchange. The same holds for the records that a slice drops between the fall of the back-end level and its loss op ("Link loss"). An outbound IU cleared at a front loss counts as discarded (event 15). Dispatch records and outbound IUs are counted where they leave the engine. The shell's transmit ring takes a record or outbound IU one row a clock and starts sending it after the first row, so one that has started into the ring is kept in the shell's port register until its last row is written, even if its link goes down meanwhile.
 
 The status builder serves the four event links and the park's status link round-robin. Its grant is registered and pops the granted source in the next clock, so the ready of each of these links is a flip-flop too. The popped event waits in a queue of four words, and its IU is formatted from the queue head into the output register ahead of the ``ft_iu`` port register. The queue's room counts the word being popped but no word leaving, so the grant never waits for the port. One source gives at most one event every other clock and the five together one a clock, against at most two IUs per CCW (12 M a second) at the rated load, retries aside. An IU reaches the port register four clocks after its grant at the earliest, two clocks later than with a grant taken straight from the port's ready.
 
