@@ -206,9 +206,9 @@ The packer ties some cells together into clusters that are legalised as one: a c
 
 Before placement the script prints each region's cells against its sites, and it stops if a region cannot hold the cells or block RAMs given to it. ``FICON_FLOORPLAN`` selects the floorplan: ``1`` for all regions above, ``shell`` for the four shell regions, ``0`` for none. The flow uses the four shell regions by default (``FICON_FLOORPLAN=shell``), and they matter only in the reference run, since every other run locks the shell's cells. Without them the static placer spread the front link's frame receiver over 76 columns, and the locked runs left the front RX clock at 116 to 121 MHz (run record *Full images at 8ee30c5*). With them the reference run reached 168.61 MHz on that clock (run record *Full images at cf17214*). The engine regions stay off. With every region on and router2, the routed engine clock came out higher on seed 1 but lower on seed 2, and every run missed at least one shell clock (run record *Floorplan, synchronizer pairs and clock buffers*, section Runs).
 
-The shell netlist is synthesized once and joined with each engine netlist, so its cells carry the same names in both images. The disk image on seed 1 is the reference run. It is placed with only the shell regions, and ``flow/extract_shell_placement.py`` writes the BEL of every shell cell to ``constraints/shell_placement.txt``. Every other run locks those cells before placement, and ``flow/check_shell_identity.py`` compares the shell's placed cells of each run with the reference and fails on any difference. ``make FREEZE_SHELL=1`` locks the reference run too, for changes that must leave the shell untouched.
+The shell netlist is synthesized once and joined with each engine netlist, so its cells carry the same names in both images. The lock was taken from a reference run, the disk image on seed 1 placed with only the shell regions, by ``flow/extract_shell_placement.py``, which writes the BEL of every shell cell to ``constraints/shell_placement.txt``. Every run locks those cells before placement, and ``flow/check_shell_identity.py`` compares the shell's placed cells of each run with the lock and fails on any difference. The shell is final, so the flow locks every run by default (``FREEZE_SHELL=1``). A change to the shell would need a new reference run and lock, ``make lock FREEZE_SHELL=0``, and the board's link timing characterized again.
 
-The lock in force was committed at 2267758. It was taken from the routed disk image, seed 1, of 6341938 with the shell regions, the static placer and router1 (run record *Full images at cf17214*, section Shell lock). Its header names that run and records no netlist digest. The eight runs at 71e7608 found every shell cell on its locked BEL (run record *Full images at 71e7608*). The shell and link RTL changed after that run (the latency cuts, the registered shell paths and IRQ_STATUS bit 4), so the lock in force no longer fits the shell netlist, and a locked run stops before placement until the release lock is taken. For the release the lock is taken once more, from a routed disk image of the release shell, and its header then records a digest of the shell netlist it was taken from, so that a locked run of any other shell netlist stops before placement. That lock replaces the one in force today, and the board's link timing must be characterized on it.
+The lock in force was committed at 317f07b. It was taken from the routed disk image, seed 1, of 02604e6 with the shell regions, the static placer and router1, which met every clock with no hold violation (engine 80.91 MHz, link clocks 153.4 to 164.2 MHz, SRAM 160.9 MHz) and had 365 crossing nets within their bounds (run record *Shell latency and the shell's paths near their clock*). It holds 15,461 shell cells, and its header records the digest of the shell netlist of that run, which is the netlist synthesized from the release sources. The release run places both images on four seeds with it (run record *Release 1.0*).
 
 A lock holds only for the shell netlist it was taken from. Its header records a SHA-256 digest of that netlist's content (ports, cells with their types, parameters and connections, and net names, without source attributes), written by ``flow/shell_digest.py``. Before it locks a cell, ``flow/lock_shell.py`` computes the digest of the shell netlist of the run and stops the run when the two differ or the lock records none. ``make lock-bad`` shows the failure on a test netlist with one LUT changed.
 
