@@ -226,28 +226,32 @@ def split_direct_inputs(locked):
 
 # The packer has already tied such a flip-flop to its LUT, and a flip-flop
 # left in that tie beside a locked LUT is left without a BEL by the placer. It
-# is put on the nearest slice that no locked cell uses.
-taken_slices = set()
+# is put in the nearest tile that no locked cell uses, because the slices of a
+# tile share clock, set/reset and their modes, and a shell slice beside it
+# failed nextpnr's validity check after placement.
+taken_tiles = set()
 
 
 def free_slice_near(bel, locked):
-    if not taken_slices:
+    if not taken_tiles:
         for name in locked:
-            taken_slices.add(bel_of(ctx.cells[name]).rsplit(".", 1)[0])
+            taken_tiles.add(bel_of(ctx.cells[name]).split("/SLICE", 1)[0])
     origin = ctx.getBelLocation(bel)
     best = None
     for candidate in bels_of_type("TRELLIS_FF"):
         candidate = str(candidate)
-        slice_bel, slot = candidate.rsplit(".", 1)
-        if slot != "FF0" or slice_bel in taken_slices or not slice_bel.endswith(("SLICEA", "SLICEB")):
+        if not candidate.endswith("/SLICEA.FF0"):
+            continue
+        tile = candidate.split("/SLICE", 1)[0]
+        if tile in taken_tiles:
             continue
         location = ctx.getBelLocation(candidate)
         distance = abs(location.x - origin.x) + abs(location.y - origin.y)
         if best is None or distance < best[0]:
-            best = (distance, candidate, slice_bel)
+            best = (distance, candidate, tile)
     if best is None:
-        raise SystemExit(f"lock_shell: no free slice left near {bel}")
-    taken_slices.add(best[2])
+        raise SystemExit(f"lock_shell: no free tile left near {bel}")
+    taken_tiles.add(best[2])
     return best[1]
 
 

@@ -6,7 +6,7 @@ RATE_JOBS ?= 4
 # The suite's own verdict is left to the parser, which also fails a run that crashed.
 rate-rt rate-mix:
 	-@$(TB_BUILD_ONCE)
-	-nice tb/top/run_suite.sh $@ $(TB_DIR) $(RATE_JOBS)
+	-tb/top/run_suite.sh $@ $(TB_DIR) $(RATE_JOBS)
 	tb/top/rate_table.py --group $@ --dir $(TB_DIR) --out $(TB_DIR)/$@.md
 
 rate-parser-test:

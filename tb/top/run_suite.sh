@@ -54,7 +54,8 @@ run_one() {
 
   # RATE PROFILES
   # A rate row names its profile as test/mix=M/rt=R/chains=C/load=L/us=W. The wall-clock
-  # limit allows 10 us of simulated time a second, well under the usual 24.
+  # limit allows 4 us of simulated time a second: the usual is 24, and beside eight place
+  # and route runs the long rows of the release run of 48fdcd5 got about a fifth of a core.
   local profile=() limit=900
   if [[ $spec == rate_*/* && $spec != */plant=* ]]; then
     local mix=uniform rt=0 chains=short load=full us=200 field
@@ -71,7 +72,7 @@ run_one() {
     done
     profile=(+rate_name="$mix-$chains-$load-rt$rt-us$us" +rate_mix="$mix" +rate_rt_us="$rt" +rate_chains="$chains"
              +rate_load="$load" +rate_us="$us" +timeout_us=$(( us + 6000 )))
-    limit=$(( 900 + us / 10 ))
+    limit=$(( 900 + us / 4 ))
   fi
 
   if [[ ! -x $binary ]]; then
