@@ -250,16 +250,21 @@ module engine_slice
   // CREDIT WINDOWS
   logic [WINDOWS-1:0] window_busy;
   logic               window_free;
+  logic [WINDOWS:0]   window_carry;
+  logic [WINDOWS-1:0] window_grant;   // lowest free window, one-hot
   logic [WIN_W-1:0]   window_pick;
 
+  // The lowest free window is found on the carry chain. Adding one to the busy bits
+  // clears the run of busy windows below it and sets its own bit, and the carry out
+  // is set only when every window is busy.
+  assign window_carry = {1'b0, window_busy} + 1'b1;
+  assign window_free  = !window_carry[WINDOWS];
+  assign window_grant = ~window_busy & window_carry[WINDOWS-1:0];
+
   always_comb begin
-    window_free = 1'b0;
     window_pick = '0;
-    for (int w = WINDOWS - 1; w >= 0; w--)
-      if (!window_busy[w]) begin
-        window_free = 1'b1;
-        window_pick = WIN_W'(w);
-      end
+    for (int w = 0; w < WINDOWS; w++)
+      if (window_grant[w]) window_pick = window_pick | WIN_W'(w);
   end
 
   // SWEEPS
@@ -787,15 +792,22 @@ module engine_slice
   logic [6:0] dev_hit, dev_pick;
   logic [3:0] exch_hit, exch_pick;
 
+  logic x_dev_writes;
+
+  always_ff @(posedge clk)
+    x_dev_writes <= m.valid && (m.kind == K_CMD || m.kind == K_DATAHDR || m.kind == K_POP || m.kind == K_KICK
+                                || (TAPE && m.kind == K_CPL)
+                                || (m.kind == K_SWEEP && m.sweep == SW_CONTEXT && m.dev_ok));
+
+  // Each pick bit is formed from the hits at once, since a priority loop was mapped
+  // as a chain of six LUTs into the reset inputs of m_dev_pick.
   always_comb begin
-    dev_hit[0] = (x_is.cmd || x_is.dh || x_is.pop || x_is.kick || (TAPE && x_is.cpl) || x_is.ctx_dev)
-              && x.dev_ix == s5.dev_ix;
+    dev_hit[0] = x_dev_writes && x.dev_ix == s5.dev_ix;
     dev_hit[1] = w_dev.write && w_dev.address == s5.dev_ix;
     for (int i = 2; i <= 6; i++)
       dev_hit[i] = dev_history_write[i-1] && dev_history_address[i-1] == s5.dev_ix;
-    dev_pick = '0;
-    for (int i = 6; i >= 0; i--)
-      if (dev_hit[i]) dev_pick = 7'(1) << i;
+    for (int i = 0; i <= 6; i++)
+      dev_pick[i] = dev_hit[i] && (dev_hit & 7'((1 << i) - 1)) == '0;
 
     exch_hit[0] = (x_is.cmd || x_is.dh || x_is.pop || x_is.cpl || x_is.ack || x_is.control
                    || x_is.win || x_is.sweep) && x_exch_address == s5_exch_address;
@@ -1458,10 +1470,11 @@ module engine_slice
   // Every window is free after a recovery, also one held in an uncorrectable word.
   always_ff @(posedge clk) begin
     if (rst || ctx_done) window_busy <= '0;
-    else begin
-      if (wd.window_return) window_busy[w_window_number] <= 1'b0;
-      if (go_win) window_busy[window_pick] <= 1'b1;
-    end
+    else
+      for (int i = 0; i < WINDOWS; i++) begin
+        if (wd.window_return && w_window_number == WIN_W'(i)) window_busy[i] <= 1'b0;
+        if (go_win && window_grant[i]) window_busy[i] <= 1'b1;
+      end
   end
 
   assign win_valid  = wd.win_ok || wd.release_window;
