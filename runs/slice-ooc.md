@@ -267,3 +267,85 @@ build/slice/ooc1/disk_seed1.json            117.95      7860   6725      28  mee
 ```
 
 The worst path at 9c1c0c5 runs from the op FIFO head through the loss-kind decode, `sweep_turn` and `go_op` into the clock enables of `sweep_active` and `sweep_kind`, which the start of the context sweep now shares (8.48 ns). Seed 2, the tape image and the other seeds were not run.
+
+## Credit window search at 32 windows
+
+With 32 windows of W = 4 the slice fell below 100 MHz. `make slice-ooc` at 48fdcd5 gave disk 102.35 and 96.88 MHz and tape 92.42 and 92.91 MHz, against 124.73, 119.40, 117.08 and 120.28 MHz at 71e7608. We ran the target again on the same RTL before the change and got the same four figures. The runs below are `make slice-ooc` with its options unchanged.
+
+### Cause
+
+Two kinds of path set the figures.
+
+* The first-free search over the credit windows. It was a priority loop over `window_busy`, and Yosys built it as a chain of about ten LUTs, followed by the decode of the binary `window_pick` back into the busy bit that it sets. The chain doubled in length with the 32 windows. Both tape seeds ran from `window_busy` through it into `window_busy`. Tape seed 1 (92.42 MHz):
+
+```
+Info:   clk-to-q  0.46  0.46 Source window_busy_TRELLIS_FF_Q_30.Q
+Info:      logic  0.21  1.48 Source window_pick_LUT4_Z_1_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z.F
+Info:      logic  0.21  8.21 Source window_pick_LUT4_Z_1.F
+Info:      logic  0.21  9.44 Source window_pick_LUT4_Z_D_LUT4_D.F
+Info:      logic  0.21  10.70 Source room_LUT4_B_Z_LUT4_D_Z_LUT4_Z_1.F
+Info:      setup  0.00  10.82 Source window_busy_TRELLIS_FF_Q_9.DI
+Info: 2.75 ns logic, 8.07 ns routing
+```
+
+* The DEV forwarding select in S5. Disk seed 2 (96.88 MHz) ran from the kind flags of the operation in X through the OR of the kinds that write DEV, the address compare and a chain of six LUTs that Yosys made from the priority loop of `dev_pick`, into the reset inputs of `m_dev_pick` (10.32 ns, 3.10 ns of logic).
+
+Disk seed 1, the one run that met 100 MHz, ran from `ecc_uncorrectable` through the fence and the fixed-priority arbitration into the sweep registers (9.77 ns).
+
+### Fix
+
+* The lowest free window is taken on the carry chain as `~window_busy & (window_busy + 1)`, and the carry out of the same adder gives `window_free`. The one-hot grant sets its busy bit directly, and the binary window number is encoded only for the `picked_window` register. The window is still reserved in the clock of the arbitration, so no timing seen at the ports changes.
+* The kinds that write DEV are one flag (`x_dev_writes`) registered from M beside the other kind flags, and each bit of `dev_pick` is formed from the hits at once.
+
+A scratch copy of the slice kept the old search, busy update, write-kind OR and pick beside the new ones and compared them every clock. Every slice test of both images ran with no difference, and the same copy reported differences after two faults were planted in the new logic (window 0 skipped, one hit left out of the pick mask). The copy is not part of the repository. `make slice-test` passes 54 of 54 and still measures 7.48 M CCWs/s on one device.
+
+### Runs
+
+LUT4+RAM and FF are nextpnr's counts, and every run used 28 DP16KD. Seeds 3 and 4 were placed by hand with the target's nextpnr options, on the netlists of the two `make slice-ooc` runs.
+
+| Commit | LUT4+RAM disk, tape | FF disk, tape | Disk 1 | Disk 2 | Tape 1 | Tape 2 | Disk 3 | Disk 4 | Tape 3 | Tape 4 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 48fdcd5 | 8,053, 8,111 | 6,764, 6,717 | 102.35 | 96.88 | 92.42 | 92.91 | 92.06 | 93.48 | 99.83 | 104.65 |
+| 8e96a73 | 8,054, 8,085 | 6,765, 6,718 | 111.86 | 113.05 | 115.10 | 111.99 | 115.21 | 111.22 | 113.08 | 117.59 |
+
+Yosys counts 6,720 LUT4, 193 CCU2C and 6,765 FF for disk and 6,729, 208 and 6,718 for tape, against 6,757, 176 and 6,764 and 6,791, 192 and 6,717 before.
+
+Final `make slice-ooc` summary, at 8e96a73:
+
+```
+report                                    fmax MHz  LUT4+RAM     FF  DP16KD
+build/slice/ooc/disk_seed1.json             111.86      8054   6765      28  meets 100 MHz
+build/slice/ooc/disk_seed2.json             113.05      8054   6765      28  meets 100 MHz
+build/slice/ooc/tape_seed1.json             115.10      8085   6718      28  meets 100 MHz
+build/slice/ooc/tape_seed2.json             111.99      8085   6718      28  meets 100 MHz
+```
+
+The carry chain reaches `window_free` in 2.7 ns. In six of the eight runs the worst path now runs through the fixed-priority arbitration into the sweep registers or a count, four of them from `window_free`, for example disk seed 1:
+
+```
+Info:   clk-to-q  0.46  0.46 Source window_busy_TRELLIS_FF_Q_12.Q
+Info:      logic  0.38  3.18 Source window_grant_LUT4_Z_3_D_CCU2C_S0_S1_LUT4_Z_1_D_CCU2C_S1_S0_LUT4_D_Z_LUT4_Z_1_D_CCU2C_S0_COUT_CCU2C_CIN_C...
+Info:      logic  0.21  4.43 Source room_pop_LUT4_A_Z_LUT4_Z.F
+Info:      logic  0.21  6.00 Source go_op_LUT4_Z.F
+Info:      logic  0.21  7.22 Source front_down_LUT4_A.F
+Info:      setup  0.36  8.94 Source sweep_index_TRELLIS_FF_Q.LSR
+Info: 3.59 ns logic, 5.35 ns routing
+```
+
+| Run | Worst path | Delay |
+|---|---|---|
+| disk seed 1 | `window_free`, arbitration, `go_op` into the reset of `sweep_index` | 8.94 ns |
+| disk seed 2 | `window_free`, completion take into the adder of `outstanding` | 8.85 ns |
+| tape seed 1 | `m_exch_pick`, EXCH merge, `x_go_pre` into `x_waits_pre` | 8.69 ns |
+| tape seed 2 | `init_busy`, room, `go_op` into the reset of `sweep_index` | 8.93 ns |
+| disk seed 3 | S3 register into the EXCH table's output register | 8.68 ns |
+| disk seed 4 | `window_free`, arbitration into the reset of `sweep_index` | 8.99 ns |
+| tape seed 3 | `window_free`, arbitration into the reset of `sweep_index` | 8.84 ns |
+| tape seed 4 | `ecc_uncorrectable`, fence, arbitration into `in_flight` | 8.50 ns |
+
+### Failed or unchecked
+
+* Only the static placer was run. Hold was not looked at, and the slice was not placed inside the full images.
+* The equivalence probe ran on the slice tests only. `make engine-test` passed 119 cases and failed only its one listed miss, and the top-level testbench was not run.
+* On seed 4 of 48fdcd5 both images were limited by a credited command (`x_k_window` through the credit raise and the enqueue into the new DEV word, ten LUT levels, 10.70 ns on disk). That logic was not changed and is below the top on all eight runs of 8e96a73, but its depth there was not measured.
+* The arbitration is now the leading path. A `window_free` registered from the next busy bits, or a flatter `go_op`, would be the next step, not tried.
