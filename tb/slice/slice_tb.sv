@@ -169,13 +169,13 @@ module slice_tb;
   endfunction
 
   // CHANNEL AND CLASSIFIER AGENT
-  function automatic void start_exchange(int forced_length = 0);
+  function automatic void start_exchange(int forced_length = 0, int forced_device = -1, int forced_slot = -1);
     Exchange x;
     int length;
     x = new;
     x.id = exchanges_started;
     x.ox = 16'h1000 + exchanges_started;
-    x.device = 4 * ($urandom % device_span);
+    x.device = forced_device >= 0 ? forced_device : 4 * ($urandom % device_span);
     length = (max_length <= 1) ? 1 : 1 + ($urandom % max_length);
     if (min_rate_x10 != 0) length = max_length;
     if (forced_length != 0) length = forced_length;
@@ -195,6 +195,13 @@ module slice_tb;
       x.buffer[k] = 32'h4000_0000 + x.id * 256 + k;
       x.dh_buffer[k] = 32'h5000_0000 + x.id * 256 + k;
     end
+    if (forced_slot >= 0)
+      foreach (free_slots[i])
+        if (free_slots[i] == forced_slot) begin
+          free_slots.delete(i);
+          free_slots.push_front(forced_slot);
+          break;
+        end
     x.slot = free_slots.pop_front();
     slot_owner[x.slot] = x.id;
     x.started = 1;
@@ -897,6 +904,103 @@ module slice_tb;
     back_return();
   endtask
 
+  // DATA-HEADER WAIT OF A LOST EXCHANGE
+  // Two exchanges open at a front loss each leave a CCW with DH at the head of their device,
+  // one delivered before the loss op and one just after it, and neither data header comes.
+  // A first command for each device after the return must be dispatched within the slice's
+  // share of the fixed path in the specification's "Latency" (op FIFO 1, command 9 and pop 10
+  // clocks) and the one clock that the return sweep may take, long before the sweep reaches
+  // the lost exchanges' slots.
+  localparam int RETURN_BOUND = 1 + 9 + 10 + 1;
+  localparam int LOST_SLOT_AFTER = 1000, LOST_SLOT_BEFORE = 1001;
+
+  int first_taken[1024], first_pushed[1024], taken_sweep_index[1024], window_releases[1024];
+
+  initial
+    for (int s = 0; s < 1024; s++) begin
+      first_taken[s] = -1;
+      first_pushed[s] = -1;
+    end
+
+  always @(posedge clk)
+    if (!rst) begin
+      if (op_valid && op_ready && op.kind == OP_CMD && op.first) begin
+        first_taken[op.slot] = int'(now);
+        taken_sweep_index[op.slot] = dut.sweep_active && dut.sweep_shared ? int'(dut.sweep_index) : -1;
+      end
+      if (dut.w_make_record && dut.w_record.dispatch && first_taken[dut.w_record.slot] >= 0
+          && first_pushed[dut.w_record.slot] < 0)
+        first_pushed[dut.w_record.slot] = int'(now);
+      if (win_valid && !win_assign) window_releases[win_slot]++;
+    end
+
+  task automatic data_header_hold();
+    Exchange after_loss, before_loss, first_after[2];
+    channel_stopped = 1;
+    repeat (200) @(posedge clk);
+
+    start_exchange(3, 0, LOST_SLOT_AFTER);
+    after_loss = exchange[exchanges_started - 1];
+    start_exchange(3, 4, LOST_SLOT_BEFORE);
+    before_loss = exchange[exchanges_started - 1];
+    foreach (after_loss.dh[k]) begin
+      after_loss.dh[k] = k == 1;
+      before_loss.dh[k] = k == 1;
+      after_loss.ccw_word[k][CCWF_DH] = k == 1;
+      before_loss.ccw_word[k][CCWF_DH] = k == 1;
+    end
+    while (after_loss.next_first == 0 || after_loss.limit < 2 || before_loss.next_first == 0 || before_loss.limit < 2)
+      @(posedge clk);
+    send_command(before_loss, 1, 0);
+    before_loss.next_k = 2;
+    repeat (100) @(posedge clk);
+
+    front_down = 1;
+    foreach (active[i])
+      if (!exchange[active[i]].ack_queued) exchange[active[i]].link_loss_expected = 1;
+    op_queue.push_back('{op: blank_op(OP_FRONT_LOSS), exchange: -1, k: 0, is_command: 0});
+    send_command(after_loss, 1, 0);
+    after_loss.next_k = 2;
+    repeat (3000) @(posedge clk);
+    op_queue.push_back('{op: blank_op(OP_FRONT_UP), exchange: -1, k: 0, is_command: 0});
+    foreach (active[i])
+      if (exchange[active[i]].link_loss_expected) exchange[active[i]].ended = 1;
+    wait (dut.sweep_active && dut.sweep_shared && !dut.front_down);
+
+    start_exchange(1, 0);
+    first_after[0] = exchange[exchanges_started - 1];
+    start_exchange(1, 4);
+    first_after[1] = exchange[exchanges_started - 1];
+    repeat (3000) @(posedge clk);
+    foreach (first_after[i]) begin
+      int slot, waited;
+      slot = first_after[i].slot;
+      waited = first_pushed[slot] - first_taken[slot];
+      $display("  device %0d: first command after the return dispatched %0d clocks after the slice took it (bound %0d), return sweep then at slot %0d",
+               first_after[i].device, first_pushed[slot] < 0 ? -1 : waited, RETURN_BOUND, taken_sweep_index[slot]);
+      if (first_pushed[slot] < 0) fail($sformatf("first command on device %0d after the return not dispatched", first_after[i].device));
+      else if (waited > RETURN_BOUND)
+        fail($sformatf("first command on device %0d after the return waited %0d clocks, bound %0d",
+                       first_after[i].device, waited, RETURN_BOUND));
+      if (taken_sweep_index[slot] < 0 || taken_sweep_index[slot] >= LOST_SLOT_AFTER)
+        fail("scenario not reached: no return sweep, or it had passed the lost exchanges");
+    end
+    front_down = 0;
+    channel_stopped = 0;
+    repeat (4000) @(posedge clk);
+    lost_exchange_checks(after_loss);
+    lost_exchange_checks(before_loss);
+  endtask
+
+  // One ST_LINK_ERROR, one window release, and the CCW with DH never dispatched.
+  function automatic void lost_exchange_checks(Exchange x);
+    if (x.statuses != 1 || x.status != ST_LINK_ERROR)
+      fail($sformatf("lost exchange in slot %0d: %0d statuses, last %0d", x.slot, x.statuses, x.status));
+    if (window_releases[x.slot] != 1)
+      fail($sformatf("lost exchange in slot %0d: window released %0d times", x.slot, window_releases[x.slot]));
+    if (x.first_dispatches[1] != 0) fail($sformatf("lost exchange in slot %0d: CCW 1 dispatched without its data header", x.slot));
+  endfunction
+
   // PROTOCOL CASES
   // A second retried command, and a retried command no retry event asked for,
   // must each end their exchange with ST_PROTOCOL and never be dispatched twice.
@@ -1044,6 +1148,8 @@ module slice_tb;
                         cpl_latency = 20; end
       "ctx_records": begin exchanges_total = 300; concurrency = 48; device_span = 16; max_length = 8;
                         rec_stall_percent = 85; context_at = 2000; context_store = "dev"; end
+      "dh_hold":  begin exchanges_total = 4; concurrency = 4; device_span = 2; dh_percent = 0;
+                        cpl_latency = 20; end
       "ctx_port": begin exchanges_total = 400; concurrency = 48; device_span = 16; max_length = 8;
                         ev_stall_percent = 30; op_idle_percent = 70; context_at = 2000; context_store = "dev"; end
       default: begin
@@ -1115,6 +1221,7 @@ module slice_tb;
           else plant_context();
         end
         if (protocol_case != 0) begin repeat (1500) @(posedge clk); protocol_cases(); end
+        if (test_name == "dh_hold") data_header_hold();
         side_busy = 0;
       end
     join_none
