@@ -757,7 +757,7 @@ module engine_slice
   // history side and in X for the W side, so that X only chooses between them.
   logic x_owned_pre, x_ox_pre, x_k_pre, x_queued_zero_pre, x_queued_one_pre;
   logic x_backend_zero_pre, x_backend_one_pre, x_single_pre, x_dh_head_pre;
-  logic x_usable_pre, x_live_pre, x_go_pre, x_waits_pre;
+  logic x_usable_pre, x_live_pre, x_go_pre, x_waits_pre, x_holds_pre;
   logic x_queued_two_pre, x_queued_full_pre, x_backend_two_pre, x_backend_full_pre;
   logic x_ox_first, x_ox_ahead, x_owned_first, x_owned_ahead;
   logic x_id_pre, x_id_first, x_id_ahead, x_credited_pre;
@@ -880,6 +880,8 @@ module engine_slice
     x_live_pre         <= pre_dev.busy && pre_dev.head == m_head;
     x_go_pre           <= pre_exch.open && !pre_exch.ended && !(pre_exch.dh_wait && pre_exch.dh_entry == m_head);
     x_waits_pre        <= pre_exch.open && !pre_exch.ended && pre_exch.dh_wait && pre_exch.dh_entry == m_head;
+    x_holds_pre        <= pre_exch.open && !pre_exch.ended && pre_exch.dh_wait && pre_exch.dh_entry == m_head
+                       && !pre_exch.marked;
 
     // The word in W next clock has the OX_ID and device of the operation now in X if
     // that one opens the slot, else those of the word it merged (ew). Both are compared now.
@@ -980,7 +982,7 @@ module engine_slice
   // the word ahead was never written by a pop of the same device, because a device
   // has one pop in flight at most, so its head is the one it merged or the entry
   // it set.
-  logic dev_live, exch_go, exch_waits, exch_usable_w, exch_pending_w;
+  logic dev_live, exch_go, exch_waits, exch_holds, exch_usable_w, exch_pending_w;
 
   assign dev_live       = dev_from_w ? w_dev.data.busy && (w_head_new ? x_head_new : x_head_ahead)
                                      : x_live_pre;
@@ -988,6 +990,7 @@ module engine_slice
   assign exch_pending_w = w_exch.data.dh_wait && (w_dh_set ? x_head_new : x_pending_ahead);
   assign exch_go        = exch_from_w ? exch_usable_w && !exch_pending_w : x_go_pre;
   assign exch_waits     = exch_from_w ? exch_usable_w && exch_pending_w : x_waits_pre;
+  assign exch_holds     = exch_from_w ? exch_usable_w && exch_pending_w && !w_exch.data.marked : x_holds_pre;
 
   always_comb begin
     case ({dev_from_w, exch_from_w})
@@ -1048,7 +1051,7 @@ module engine_slice
   logic cpl_ok, cpl_live, cs_ok, cs_retry, cs_error, good_end;
   logic sweep_mark, sweep_up, sweep_back, ack_ok, abort_ok, win_ok;
   logic end_protocol, end_check, end_link, early_end, resend_link, chain_end, end_dispatch;
-  logic pop_go, end_context, context_abort, clear_ok;
+  logic pop_go, end_context, end_lost, context_abort, clear_ok;
   logic release_window, abort_record;
   logic [ENTRY_W-1:0] new_entry;
 
@@ -1074,9 +1077,14 @@ module engine_slice
   assign pop_go         = is_pop && !(ctx_fence || ecc_uncorrectable);
   assign pop_live       = pop_go && dev_live;
   assign replay         = pop_go && !dev_live;
-  assign pop_take       = pop_go && dev_live && !exch_waits;
+  assign pop_take       = pop_go && dev_live && !exch_holds;
   assign dispatch       = pop_go && dev_live && exch_go;
   assign first_dispatch = dispatch && !dm.head_retry;
+
+  // The data header of an exchange marked at a front loss may never come, because the channel
+  // has ended the exchange. A pop that finds such a head ends the exchange quietly and discards
+  // the head, so that the device is not held until the return sweep reaches the slot.
+  assign end_lost       = pop_take && exch_waits;
   assign credit_raise   = first_dispatch && em.win_held && !em.end_seen;
 
   assign cs_ok    = x.status == CS_OK;
@@ -1099,7 +1107,7 @@ module engine_slice
   assign end_check    = cpl_live && cs_error;
   assign end_link     = (sweep_up || sweep_back) && !em.ended;
   assign end_context  = (x_is.ctx_step && em.open && !em.ended) || context_abort;
-  assign early_end    = end_protocol || end_check || abort_ok || end_link || end_context;
+  assign early_end    = end_protocol || end_check || abort_ok || end_link || end_context || end_lost;
   assign resend_link  = sweep_up && em.ended;
   assign chain_end    = credited_ok && !cc;
   assign end_dispatch = first_dispatch && !entm.ccw[CCWF_CC];
@@ -1376,7 +1384,8 @@ module engine_slice
       w_link.write    <= link_write;
       w_entry_write   <= entry_write;
       w_free_push     <= (pop_take && dw.head[ENTRY_W-1]) || x_is.ctx_step;
-      w_kick          <= early_end && em.dh_wait && !x_is.ctx_step;
+      w_kick          <= (early_end && em.dh_wait && !x_is.ctx_step && !is_pop)
+                      || (sweep_mark && em.dh_wait && !em.ended) || (credited_ok && dh && em.marked);
       w_ready_push    <= list_device;
       w_wait_push     <= first_ok && cc;
       w_make_record   <= dispatch || abort_record;
@@ -1402,7 +1411,7 @@ module engine_slice
       wd.abort_record   <= abort_record;
       wd.slot_freed     <= slot_freed;
       wd.replay         <= replay;
-      wd.discard        <= pop_take && !usable;
+      wd.discard        <= pop_take && !dispatch;
       wd.no_entry       <= no_entry;
       wd.dropped        <= (is_cmd && !enqueue && !retry_bad && !no_entry) || (is_dh && !dh_ok)
                         || (is_ack && !ack_ok) || (is_abort && !abort_ok && !context_abort);
@@ -1534,7 +1543,11 @@ module engine_slice
   // DEVICE KICKS
   // A device whose head waits for a data header is not listed. If the exchange of
   // that head ends, the head must still be discarded, so the device is kicked: an
-  // operation that lists it again.
+  // operation that lists it again. A pop that ends the exchange lists the device
+  // itself. The front-loss sweep kicks the device of every exchange it marks that
+  // waits for a data header, because a pop may have left that head before the loss,
+  // and a command with DH of a marked exchange kicks its device, because a head
+  // with DH is not listed when it is queued.
   logic [DEV_IX_W-1:0] w_kick_device;
 
   always_ff @(posedge clk) w_kick_device <= DEV_IX_W'(ew.device);
