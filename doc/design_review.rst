@@ -265,3 +265,7 @@ Specification work
      - low
      - The flag starts at 1 and the park manager passes the first back-end link-up as ``OP_BACK_UP`` (specification "Link loss"). The first front link-up is still not passed.
      - slice tb back_reset, both images: first commands from reset until the first return op end with ``ST_LINK_ERROR`` (before the fix they were queued and never ended); tb/engine classifier case first_link_up
+   * - Front-loss rule. An exchange open at a front loss has CCW 1 with DH at the head of its device, queued just behind the loss op, and its data header never comes. The device stays unlisted until the front-up sweep reaches the slot, which waits while its statuses wait for the front link, so a first command of a new exchange for that device waits behind it. Seen in the tape link-loss mix at the rated load (7.59 us, sweep at the slot 18.6 us after the return, seed 1, RTL of 317f07b).
+     - medium
+     - A pop that finds the pending data-header entry of a marked exchange at the head ends the exchange quietly and frees the entry. The front-loss sweep and a credited command with DH of a marked exchange kick the device, so that a pop reaches a head left unlisted before the loss or queued after it (specification "Link loss"). A data header that the engine took before the loss and that reaches the slice after that pop is dropped.
+     - slice tb dh_hold, both images: first commands after the return dispatched 21 and 20 clocks after the slice took them, against 21 (1,539 and 1,441 clocks before the fix); model fault-lost-dh; front_loss_lost_dh.scn

@@ -216,7 +216,7 @@ Where requests meet
    * - A front link loss with a final status sent but not acknowledged
      - After the link returns the status is sent again as ``ST_LINK_ERROR``, so the far end may see two endings for one exchange.
    * - A front link loss with CCWs of open exchanges queued
-     - The exchanges are marked. Their queued CCWs may still be dispatched while the link is down, and they end with ``ST_LINK_ERROR`` once it is up.
+     - The exchanges are marked. Their queued CCWs may still be dispatched while the link is down, and they end with ``ST_LINK_ERROR`` once it is up. A CCW with DH of such an exchange that reaches the head of its device before its data header is freed without dispatch, and the exchange dispatches nothing more. A data header of it taken before the loss that reaches the slice later is dropped (event 30). Commands of other exchanges queued behind that CCW are dispatched without waiting for the front-up sweep.
    * - A back-end link loss with exchanges open in their slots
      - Each ends with ``ST_LINK_ERROR`` and its own RX_ID once the back-end link is up again, unless its ending status was made before the loss reached its slice. None of its CCWs is dispatched after that, and it gets no credit or retry IU. Parked exchanges stay parked.
    * - A first command while the back-end link is down

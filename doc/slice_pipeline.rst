@@ -150,7 +150,7 @@ The pop reads DEV without forwarding in S0 and uses its head for the LINK, ENTRY
 Otherwise the head is handled as follows:
 
 * its exchange has ended: the entry is freed without a record;
-* its entry is the exchange's pending data header: nothing is dispatched and the device is no longer listed until the data header arrives;
+* its entry is the exchange's pending data header: nothing is dispatched and the device is no longer listed until the data header arrives. If the exchange is marked at a front loss, the pop instead ends it as below (its status dropped in W while it is marked), and the entry is freed without a record;
 * otherwise a dispatch record goes out with the device sequence number in word 5 (dispatches before this one) and ``cycle`` in word 7, with the RETRY flag for a retried entry. The exchange moves the CCW from queued to the back-end. A first dispatch raises L by one and sends a credit event while the window is held and the chain end is not delivered. The first dispatch of the chain end (CC clear in its CCW word) releases the window on ``win_*``. A retried dispatch clears the pending retry.
 
 The pop frees a pool entry into FREE, takes the new head fields from the LINK word, and relists the device if the queue is still busy.
@@ -174,7 +174,7 @@ Ending early
 
 An exchange that ends other than with ``ST_GOOD`` sends its status event and releases a held window. It sends an abort record if any of its CCWs is at the back-end or its hold bit is set, since the back-end releases a hold only on that record. The record goes out behind every dispatch record of the exchange, since all records leave in pipeline order. Queued CCWs are discarded by the pop when they reach the head.
 
-If the exchange still waits for a data header, its device is kicked: the device number goes into the kick FIFO, and the kick operation lists the device again if it is busy and not listed. Without it a device whose head waits for that data header would never be served, because only a data header lists it.
+If the exchange still waits for a data header, its device is kicked: the device number goes into the kick FIFO, and the kick operation lists the device again if it is busy and not listed. Without it a device whose head waits for that data header would never be served, because only a data header lists it. A pop that ends the exchange lists the device itself and makes no kick.
 
 Window
 ~~~~~~
@@ -186,7 +186,7 @@ Link loss
 
 ``OP_FRONT_LOSS``, ``OP_FRONT_UP``, ``OP_BACK_LOSS`` and ``OP_BACK_UP`` each start a sweep of 1,024 steps, one per slot. ``OP_BACK_UP`` starts none while the front link is down, which the slice knows from the front ops it has taken (``front_down``).
 
-* Front loss marks every open slot whose status has not been acknowledged. The op port waits until the sweep ends.
+* Front loss marks every open slot whose status has not been acknowledged. The op port waits until the sweep ends. A marked exchange that has not ended and waits for a data header kicks its device, because a pop may have left its head unlisted before the loss.
 * Front up ends every marked slot with ``ST_LINK_ERROR``. A slot that had already ended gets its status again as ``ST_LINK_ERROR``. This sweep runs beside the traffic of the returned link. It takes the clocks that no other source uses, and every other clock while the op port also waits, so a command that arrives after the link returns waits at most one clock for it. It ends within 2,048 clocks plus the clocks taken by windows, completions, kicks and pops. A sweep step is issued only while the event FIFO, with the sweep's own steps between S0 and W (``sweep_in_flight``), leaves ``SWEEP_RESERVE`` = 8 event words free. Its ``ST_LINK_ERROR`` endings can come one a clock through a run of marked slots, far faster than the front link sends statuses, and without the reserve they held the event FIFO nearly full, so the op port's room check passed about one operation in 12 to 15 clocks and first commands after the return waited up to 4.9 us. With the reserve the endings wait in the sweep, and the sweep ends at the later of 2,048 clocks plus other sources and the link time of its statuses.
 * Back-end loss clears the back-end count and hold bit of every open slot, and ends and marks every one that has not ended, without an abort record. The W stage drops the events of these steps, so the ``ST_LINK_ERROR`` waits for a return sweep. When the operation reaches W, the record FIFO is emptied, because those records count as lost. The op port waits and no dispatch pop is issued until the sweep ends, so no count is raised behind it and no abort record is made from a count the loss has voided. After the sweep every exchange in the slice has ended, so the pops of the outage only free entries.
 * Back-end up is a return sweep like front up, with the same sharing of the op port and the same ``SWEEP_RESERVE``. It sends the ``ST_LINK_ERROR`` of every marked slot.
@@ -196,6 +196,8 @@ Link loss
 The two sweeps that hold the op port run while their link is down, and its retraining lasts far longer than a sweep (the specification's "Slice operations"). Only IUs taken before the loss wait behind the front-loss sweep, and nothing held behind the back-end sweep could be dispatched sooner. There is one sweep counter, so a loss operation that arrives while a sweep runs waits until that sweep ends. A front-up sweep overtaken by a new loss still runs to its end, and the slots it ends into the lost link stay unacknowledged, so the next front-loss sweep marks them again.
 
 A marked exchange is quiet until a return sweep reaches its slot (or a first command reopens the slot). Its operations change its state as usual, so it can queue, dispatch, complete and end, but W drops every event it makes: status, credit and retry. The sweep then sends its one ``ST_LINK_ERROR``. Without this a completion taken after the link returns and before the sweep could send ``ST_GOOD`` or a credit for an exchange that the channel has already ended on its own.
+
+Its data header may never come, because the channel ended it at the loss. A pop that finds its pending data-header entry at the head therefore ends it and discards the entry, and a credited command with DH of a marked exchange kicks its device, since a head with DH is not listed when it is queued. The pop's take is prepared in M like its wait flag (``x_holds_pre``, the wait of an exchange that is not marked), so X still chooses between two results. Before this, a device whose head waited for such a data header was served again only when the front-up sweep reached the slot, which can be tens of microseconds after the return while the sweep waits for the front link to take its statuses.
 
 Context recovery
 ----------------

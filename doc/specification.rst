@@ -290,6 +290,8 @@ Front link lost: every open exchange, parked ones included, is marked. Device co
 
 The slices end their marked exchanges one slot at a time after the link returns, in clocks that new traffic leaves free, so IUs of new exchanges are not held up behind it. A slice's sweep also waits while the statuses it has made wait for the front link, so that they never fill the slice's event FIFO ahead of the operations of new traffic (see "Slice operations"). Until a marked exchange has been reached it sends no IU at all (no credit, retry or status), although its CCWs can still be queued, dispatched and completed and it can end. It then gets exactly one ``ST_LINK_ERROR``, whatever ended it.
 
+A marked exchange whose CCW heads its device queue and waits for its data header is ended at once, because the channel has already ended the exchange and that data header may never come. The dispatch pop that finds such a head frees it without dispatch and ends the exchange quietly, with the window release and abort record of any early ending. The front-loss sweep and every command with DH of a marked exchange list the device again, so that a pop also reaches a head left waiting before the loss or queued after it. The device therefore never waits for the front-up sweep. A data header that the engine took before the loss can still reach the slice after that pop, and it is then dropped and counted like any IU of an ended exchange.
+
 The far end ends on its own, as a link error, every exchange that was open at a front link loss. A first IU lost in the reset leaves an exchange the engine never saw, and it would get no status otherwise. The engine still ends every exchange it holds, so that its slots close, and the far end acknowledges and drops an ending status for an exchange it no longer holds. That status can also be a second one: a final status that reached the far end but whose acknowledgement was lost is sent again as ``ST_LINK_ERROR``. The far end must not give a new exchange the OX_ID of one that was open at a loss while the engine may still send a status for it.
 
 Back-end link lost: every record at the back-end is gone and the back-end has forgotten its holds. Device contexts are kept. Every open exchange is ended with ``ST_LINK_ERROR`` once the link is up again, whether or not it had CCWs at the back-end, and its queued CCWs are freed without dispatch. A first command that reaches its slice while the link is down is ended at once with ``ST_LINK_ERROR`` and its own RX_ID, and its CCW is never queued. Credited and retried commands, data headers and aborts for the ended exchanges are dropped and counted. Nothing is therefore queued for the link's return, and no command that arrives after it waits behind the outage.
@@ -671,7 +673,7 @@ A late IU can release W = 4 CCWs of one device at once. The first of them takes 
 
 Above the rated load the surplus waits inside the engine, and the bound does not hold. In the hot-spot mix it waits in device 0's queue, which fills to the credit bound of 32 x 4 credited CCWs plus one first command for every exchange that opens, over 15 us of queue. In the uniform mix the front link and the back-end link both top out at 9.23 M CCWs/s, and the surplus waits in the device queues for the back-end link. The inbound crossing FIFO stays nearly empty in both cases. Its XOFF was never asserted in the saturated runs of ``make rate-rt`` and ``make rate-mix`` at 4d904b7, and raising it at 7 used entries instead of 49 changed no figure of them, so a lower XOFF threshold cannot move this wait to the channel's side. That would need the engine to hold the channel back by its own backlog of CCWs waiting for dispatch. The saturated runs therefore report their latency against 2 us as a miss.
 
-A CCW that arrives after either link returns waits at most one clock for the slice's return sweep. No CCW waits for the back-end link, because the exchanges open at its loss and the first commands of the outage are ended ("Link loss"). A CCW that arrives after both links are up therefore queues only behind other CCWs of that time, and it is judged like any other.
+A CCW that arrives after either link returns waits at most one clock for the slice's return sweep. It never queues behind a CCW whose data header can no longer come, because a CCW with DH of an exchange marked at a front loss is freed when it reaches the head of its device ("Link loss"). Before that rule a first command of the tape link-loss mix (seed 1, RTL of 317f07b) waited 7.59 us behind such a CCW, until the sweep reached its slot 18.6 us after the return. No CCW waits for the back-end link, because the exchanges open at its loss and the first commands of the outage are ended ("Link loss"). A CCW that arrives after both links are up therefore queues only behind other CCWs of that time, and it is judged like any other.
 
 Latency and traffic mixes
 -------------------------
@@ -731,6 +733,7 @@ Findings and decisions:
 * A back-end loss ends every open exchange, and a first command admitted while the link is down is ended at once. With the earlier rule, which ended only exchanges with CCWs at the back-end or a retry pending, a first command admitted before the loss was dispatched after the return (fault-back-all), and with the admission left as it was a first command taken during the outage was queued and dispatched after it (fault-back-refuse). Each is a scenario of the reference model and a slice test.
 * The far end ends its exchanges on its own at a front loss and drops statuses for exchanges it no longer holds, including the repeated ``ST_LINK_ERROR``.
 * An exchange marked at a front loss sends nothing until the sweep after the link's return reaches it. With that sweep run slot by slot beside other traffic, a pop taken during the loss raised the credit target, and a credit went out after the return for an exchange that the channel had already ended.
+* A marked exchange whose head CCW waits for its data header is ended by the slice at once. The model asserts that the channel has then ended the exchange and has no data header of it on the link. Applied to an exchange that is not marked, the rule trips that assertion (fault-lost-dh). The model has no clock, so it cannot show the wait that the rule removes, which the slice test ``dh_hold`` measures.
 * A transmitter sends a header at least every 256 beats.
 * An abort that crosses the ending status is dropped.
 * The models allow credit IUs to be merged (each carries the current L), which the specification does not require.
@@ -740,6 +743,7 @@ What the models leave out:
 
 * more than one device or slice, more than one far-end event in a run but for the front and back-end losses of the short configuration, chains longer than 3 CCWs, and exchanges that reuse an OX_ID;
 * the time a back-end loss takes to reach the slice, in which records go into the dead link;
+* IUs that the engine took before a front loss and that reach the slice after it, because the model empties the inbound link at the loss. In the engine such a data header can arrive after the pop has ended its exchange, and it is dropped;
 * the reorder buffer's own timing, the status builder's queue and the scheduler's order across slices, which the message model treats as atomic steps;
 * both link directions of one endpoint together, link loss inside the link model, and the 256-beat and 512-beat timers, which are nondeterministic there;
 * in the pipeline model, the window, sweep, acknowledgement and abort operations (modelled as one generic EXCH operation), ECC, the output FIFO back-pressure, slot closing and more than 3 operations. A run with 4 operations was made once and passed (21 M states, 232 s), and is too long for ``make model``.

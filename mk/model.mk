@@ -65,6 +65,9 @@ model: model-tool
 	  $(MODEL_QUIET) DH_CCW=2 DH_MODULO=1 || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-quiet-marked "for an exchange the channel does not hold" \
 	  $(MODEL_QUIET) FRONT_LOSSES=1 QUIET_MARKED=false || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-lost-dh "exchange ended while its data header can still come" \
+	  $(MODEL_QUIET) FRONT_LOSSES=1 's/  & slots\[queue\[0\]\.slot\]\.state = SL_OPEN & slots\[queue\[0\]\.slot\]\.marked/  \& slots[queue[0].slot].state = SL_OPEN/' \
+	  || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/link_replay.m fault-link-window "IU delivered out of order or twice" \
 	  WINDOW=4 || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/link_replay.m fault-link-xoff "liveness" \

@@ -28,6 +28,7 @@ const
   QUIET_BACK_MARKED: true;      -- the link error of a back-end loss waits for the link's return
   BACK_RULE_CHECKED: true;      -- ghost checks of the back-end loss rule
   QUIET_MARKED: true;           -- a marked exchange sends nothing until the sweep reaches it
+  LOST_DH_ENDS: true;           -- the pop ends a marked exchange whose head waits for its data header
 
 -- SIZES
 const
@@ -240,6 +241,16 @@ end;
 
 
 -- LINK QUEUES
+function in_flight_dh(x: Exchange): boolean;
+begin
+  for i: InIndex do
+    if i < front_in_count then
+      if front_in[i].kind = IN_DATAHDR & front_in[i].ox = x then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
 procedure push_in(iu: InboundIu);
 begin
   assert front_in_count < FRONT_IN "front inbound overflow";
@@ -1042,6 +1053,20 @@ begin
   rec.k := e.k;
   rec.retry := e.retry;
   push_record(rec);
+end;
+
+-- The channel ended an exchange open at a front loss, so the data header that its head waits for
+-- never comes. The pop ends it at once, quiet until the front-up sweep reaches its slot.
+rule "slice ends a marked exchange whose head waits for its data header"
+  LOST_DH_ENDS & queue_count > 0 & !queue[0].ready
+  & slots[queue[0].slot].state = SL_OPEN & slots[queue[0].slot].marked
+==>
+var s: SlotId;
+begin
+  s := queue[0].slot;
+  assert channel[slots[s].ox].state != CH_OPEN & !in_flight_dh(slots[s].ox)
+    "exchange ended while its data header can still come";
+  end_exchange(s, ST_LINK_ERROR);
 end;
 
 ruleset s: SlotId do
