@@ -96,7 +96,7 @@ The X-to-X loop is the timing-critical path: the W register, through the two-way
 * for the W side, a field that the operation in X may change is compared in M against every value it can take, and X picks the result by selects that the operation in X registered. This is done for the OX_ID and device (the opening command's own, or the word it merged), the credit limit (unchanged, one up, set by a window, zero on opening) and the DEV head (unchanged or the new entry). "The word it merged" is the merged word of the operation in X, so its compare does not wait for that operation's select;
 * the zero and one flags of the queued and back-end counts are registered with the W word, from the flags of the operation that wrote it and its step (one up, one down, cleared or unchanged), so no count is compared on the W side;
 * DEV and EXCH are written back by every operation of a kind that may change them, changed or not, so the write enables do not wait for the decisions;
-* a pop's outcome is prepared against the head the pop read, which is the only head it can dispatch. On the history side three flags are registered in M: the head is still the device head, the exchange can take it, and the head waits for its data header. On the W side they are formed from the bits of the W word and the compares made in M. The word ahead of a pop was never written by a pop of the same device, because a device has at most one pop in flight, so its head is the head it merged or the new entry it set;
+* a pop's outcome is prepared against the head the pop read, which is the only head it can dispatch. On the history side four flags are registered in M: the head is still the device head, the exchange can take it, the head waits for its data header, and it waits for the data header of an exchange that is not marked at a front loss. On the W side they are formed from the bits of the W word and the compares made in M. The word ahead of a pop was never written by a pop of the same device, because a device has at most one pop in flight, so its head is the head it merged or the new entry it set;
 * the checks of a credited command on the history side (slot usable, OX_ID and device, no data header pending, chain end not delivered, window held) are one flag registered in M, beside the k test. On the W side OX_ID and device are one compare per candidate;
 * the step of the queued and back-end counts (one up or one down) is chosen by the operation kind, so the adders cannot be shared behind a decision;
 * the slot-free check is computed from the old word and a few decisions, not from the new word. Only an exchange that has already ended can be freed, and no enqueue, dispatch or early end can happen to it in the same operation;
