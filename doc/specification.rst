@@ -673,7 +673,7 @@ A late IU can release W = 4 CCWs of one device at once. The first of them takes 
 
 Above the rated load the surplus waits inside the engine, and the bound does not hold. In the hot-spot mix it waits in device 0's queue, which fills to the credit bound of 32 x 4 credited CCWs plus one first command for every exchange that opens, over 15 us of queue. In the uniform mix the front link and the back-end link both top out at 9.23 M CCWs/s, and the surplus waits in the device queues for the back-end link. The inbound crossing FIFO stays nearly empty in both cases. Its XOFF was never asserted in the saturated runs of ``make rate-rt`` and ``make rate-mix`` at 4d904b7, and raising it at 7 used entries instead of 49 changed no figure of them, so a lower XOFF threshold cannot move this wait to the channel's side. That would need the engine to hold the channel back by its own backlog of CCWs waiting for dispatch. The saturated runs therefore report their latency against 2 us as a miss.
 
-A CCW that arrives after either link returns waits at most one clock for the slice's return sweep. It never queues behind a CCW whose data header can no longer come, because a CCW with DH of an exchange marked at a front loss is freed when it reaches the head of its device ("Link loss"). Before that rule a first command of the tape link-loss mix (seed 1, RTL of 317f07b) waited 7.59 us behind such a CCW, until the sweep reached its slot 18.6 us after the return. No CCW waits for the back-end link, because the exchanges open at its loss and the first commands of the outage are ended ("Link loss"). A CCW that arrives after both links are up therefore queues only behind other CCWs of that time, and it is judged like any other.
+A CCW that arrives after either link returns waits at most one clock for the slice's return sweep. It never queues behind a CCW whose data header can no longer come, because a CCW with DH of an exchange marked at a front loss is freed when it reaches the head of its device ("Link loss"). Before that rule a first command of the tape link-loss mix (seed 1, RTL of 317f07b) waited 7.59 us behind such a CCW, until the sweep reached its slot 18.6 us after the return. With it the row's longest latency was 1.41 us (seed 1, RTL of 6ddc2aa, ``tb/top/run_suite.sh`` on that row alone). No CCW waits for the back-end link, because the exchanges open at its loss and the first commands of the outage are ended ("Link loss"). A CCW that arrives after both links are up therefore queues only behind other CCWs of that time, and it is judged like any other.
 
 Latency and traffic mixes
 -------------------------
