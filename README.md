@@ -60,7 +60,7 @@ Each figure names the run record that holds it and the commit it was made at. `m
 | Protocol and pipeline models | every model run gives its expected result, each planted fault found | models/murphi/README.rst, `make model` at 787a080 | met |
 | Four-state run, no unknown control output after reset | both links trained, 12 exchanges through them with the front far end acknowledging, both images | `make tb-icarus` in the clean-clone CI at 99b84b4 | met |
 | Smoke test on the synthesized netlist | smoke and retry pass on both images' netlists against the reference model | `make netlist-smoke`, `make full` at 71e7608, runs/rate-mixes.md | met |
-| Planted faults caught in CI | 6 of 6 caught, 1 listed as equivalent (host port, scheduler, LPF, status builder, slice, classifier, link transmitter), M008 in the scheduler, M009 in the slot free list, M010 in the slice's back-end loss logic and M011 in the classifier; 14 planted faults of the engine benches caught | `make mutation` and `make engine-plant` at 71e7608; M008 (the data header's distance check) added at 9baf395 and caught by engine-test at 5851eeb, the whole table not run again | met |
+| Planted faults caught in CI | 6 of 6 caught, 1 listed as equivalent (host port, scheduler, LPF, status builder, slice, classifier, link transmitter), M008 in the scheduler, M009 in the slot free list, M010 in the slice's back-end loss logic, M011 in the classifier and M013 in the slice's pop take; 14 planted faults of the engine benches caught | `make mutation` and `make engine-plant` at 71e7608; M008 (the data header's distance check) added at 9baf395 and caught by engine-test at 5851eeb, the whole table not run again; M013 caught by slice-test at 2c8ffa9 (`python3 flow/mutate.py run --work build/mutation --only M013`) | met |
 | Queue proofs | eng_fifo (direct, buffered, ECC; depths 4 and 16) and slice_queue (depths 16 and 32) proven by k-induction, eng_skid with one to three stages, each planted fault caught | `make queue-formal-full` and `make engine-formal-full` in `make full` at 71e7608 | met |
 | Unit timing out of context, a third above the clock | classifier 96.96 and 104.80 MHz (disk), 98.96 and 104.16 (tape); slice 124.73 and 119.40 (disk), 117.08 and 120.28 (tape); park manager 102.65 and 109.72, scheduler 137.01 and 129.35, status builder 141.82 and 151.22; link endpoints 160.64 to 165.37 MHz against 160 | `make classifier-ooc`, `slice-ooc`, `engine-ooc`, `link-ooc` in `make full` at 71e7608; runs/classifier-ooc.md | not met by the classifier on seed 1 of either image, met by every other unit on seeds 1 and 2 (known issue 5) |
 | Line coverage 90% for every unit | 99.5% of lines, every engine unit at 100%, toggles 59.7% (ci and rate groups and the unit testbenches, both images, seed 1) | runs/coverage.md, `make full` at 71e7608 | met (known issue 17) |
