@@ -37,7 +37,9 @@ A FICON command-chain engine for the front-end controller of a storage array. On
 | synth-pack | the shell synthesized once, both engines, joined, `nextpnr-ecp5 --pack-only` |
 | mutation | every row of tests/cases/mutations.tsv planted in a copy of the tree must be caught |
 
-`make full` runs the full-size work outside CI: both images on four seeds with the shell lock and identity check, bitstreams, the out-of-context unit runs, the Murphi models (`make model`), the rate runs (`make rate-rt`, `make rate-mix`), the netlist smoke test (`make netlist-smoke`) and line coverage. A release needs it from a clean checkout. It ran as a whole from a clean clone of 71e7608 (`make -k -j12 FREEZE_SHELL=1 full`) and failed on three targets whose misses are known issues: `classifier-ooc` (known issue 5), `rate` and `rate-mix` (known issues 2 to 4). Every other target passed.
+`bash .ci/run` on a clean clone took 50.0 min at 317f07b and 18.9 min at 09c484d on this machine with two other builds beside it, after the top-level testbench's tests were split over six processes (runs/ci-time-0d8828d.md). The run at 09c484d failed on a time-out of the scheduler's specification bench, which 0d8828d fixes.
+
+`make full` runs the full-size work outside CI: both images on four seeds with the shell lock and identity check, bitstreams, the out-of-context unit runs, the Murphi models (`make model`), the rate runs (`make rate-rt`, `make rate-mix`), the netlist smoke test (`make netlist-smoke`) and line coverage. A release needs it from a clean checkout. It last ran as a whole from a clean clone of 71e7608. The release candidate's run from a clean clone of 48fdcd5 was stopped after an hour on a fault of the lock script, and its place-and-route and rate runs were repeated at 23a65ad in the same folder (runs/release-candidate-23a65ad.md), so the release run from a clean checkout is still to be made.
 
 ## Status
 
@@ -91,6 +93,10 @@ Each figure names the run record that holds it and the commit it was made at. `m
 21. The status builder takes one event every other clock from each source, five together one a clock, and an IU leaves it three clocks after its grant at the earliest, two more than before d990460 (specification, links between the units). The discard of events popped up to and in the clock of a front return is tested from every source at offsets of two clocks either side (0142fba). Every engine counter counts clocks in which its event occurs (interface, "Engine counters"), so five sources discarded in one clock count once, and the test `front_return_five_counted`, written when the specification said that every discarded event is counted, stays a listed miss (tb/engine/known_misses.txt).
 22. The op link from the classifier to each slice has one register stage instead of two, and a record that reaches an idle scheduler alone is chosen as it arrives, which takes two engine clocks off every dispatch (`path_trace`: 42 to 40 engine clocks from `fr_iu` to `bd_rec`, 719b370). The op link's stage was judged on the routed reports of the full images at 71e7608, where the paths into its two stages end by 7.8 ns and removing one would add at most 2.1 ns to the ready path of the other. The full images have not been placed and routed since, the rate mixes have not been run again, and of the planted faults only the new row M008 was run (`make mutation` as a whole was not). The specification's "Latency" takes its path and release figures from `path_trace` on the RTL of 317f07b (808 ns for a first command, 824 ns for a credited one, about 1.22 us from a release of 4 to its last record at the pins).
 23. Back-end link loss. Every exchange open at a back-end loss ends with `ST_LINK_ERROR` on the link's return, and every first command that reaches its slice during the outage ends at once (specification, "Link loss", runs/back-loss-rule.md). The exchanges open at the loss get no status until the link returns, so a back-end that never returns leaves them open, and an abort for one of them is dropped. The link-loss mix at the rated load is now judged on the commands offered outside link-loss endings, since those are ended without dispatch (about 62% of the commands offered in the 12.6 ms rows); its rate over the time both links are up is 5.62 M (disk) and 5.70 M (tape) CCWs/s against 7.38 M (disk, 97660c6) before, because no backlog of the outage is dispatched after it. A review of the rule after it was built (doc/design_review.rst) found, in a scratch slice bench, that a back-end loss early in a front-up sweep with several retry holds, or at the start of a context recovery, can fill the record FIFO with abort records and freeze the slice until the back-end returns. Each slice now takes the synchronized back-end level and drops its records from the level's fall until its loss op has passed (event 11), which the slice tests `back_sweep`, `ctx_backloss` and `ctx_backrace` show in both images. The same review found that after an engine reset the slices took the back-end as up, so first commands that came before the back-end's first link-up were queued; the slices now take it as down from reset and the first link-up is passed as `OP_BACK_UP` (slice test `back_reset`). It also found that after a front loss and return during a back-end outage the held link errors are sent before the back-end is back; the RTL is kept and the case is now written into the specification, with no test of its own. The full images, unit timing out of context, `make rate-mix` (the full-load link-loss row included) and coverage were not run again after it.
-24. Shell lock. The shell changed after the lock of 2267758 (latency cuts, registered paths, synchronizer marks, IRQ_STATUS bit 4), and a lock now records the digest of the shell netlist it was taken from. The committed lock records none, so every locked run, `make full` included, stops before placement until `make lock` is run on the final shell and both images are placed with it. The reference run of the shell of 02604e6 (disk, seed 1, no lock) met every clock with no hold violation, engine 80.91 MHz, and the shell's share of one CCW's latency on an idle engine went from 398.1 to 273.1 ns (tb `shell_latency`); the rate mixes and the tape image were not run on it (runs/shell-latency-paths.md).
+24. Shell lock. The lock was taken again at 317f07b from the reference run of the final shell (disk seed 1 at 02604e6, every clock met, engine 80.91 MHz), and it records the SHA-256 digest of the shell netlist, which equals the one synthesized from this tree. The flow now locks every run by default (`FREEZE_SHELL=1`), because a run of the tape image with the old default started the disk reference run, which would have taken a new lock. The first locked runs with it (48fdcd5) failed nextpnr's post-placement validity check: the lock script put an engine flip-flop tied to a locked constant LUT into a free slice of a tile whose other slice held shell cells. Since 23a65ad it takes a tile with no locked cell (runs/release-candidate-23a65ad.md). The check that a run's shell cells sit on their locked BELs compares each run with disk seed 1, which is itself locked, and not with the lock file.
 25. Context errors (specification, "Context errors"). Flips of an EXCH word's open, ended and acknowledged bits are not contained and can end an exchange that does not exist; a bad park word gives a status with OX_ID and device as read; a slot number lost in both copies of the free list stays out of use until an engine reset; the slot of a bad EXCH word is not freed until the slice has no CCW at the back-end, and only one such slot is followed at a time; a back-end loss during a recovery stalled the sweep for record room until the link returned, with every slice stopping behind the closed op port, and a return before the loss op reached the slice could free a slot with a CCW still at the back-end; both are fixed by the record drop of known issue 23 (slice tests `ctx_backloss` and `ctx_backrace`), which the top-level testbench does not exercise. The same review found that a flipped `win_held` bit leaves the classifier's window map naming the old slot, which is not fixed, and that the op port's closure omitted the waits for event and record room (about 51 us with 1,024 open exchanges), which the specification now states. The window and credit flip-flops and the FIFOs between units carry no check bits. The reference model bounds which exchanges may end with `ST_CONTEXT` rather than predicting them, and after `fm_context_error` it ignores the delivered ops of the exchanges it holds to the recovery, so the top-level test keeps other traffic off the slice during the uncorrectable step. With the fence removed, `ecc_listed`, `ctx_dev` and `ctx_free` still pass, so for those stores the fence is covered by the top-level test's op-port check. The two `ecc/store=ready` rows pass since the bound counts record waits (known issue 18).
 26. Board-level points found in reading the hand-off documents: the SRAM's first write after an idle or a read puts its data on the bus when the fabric output enable turns on in the same clock, so its setup is 5.8 ns less the enable's clock-to-pad delay, 2.2 ns short at the assumed 8.0 ns, and no tool times that path; a LINK_LOSS_LIMIT below 5 can declare a running link lost and nothing clamps it; a transmit PLL unlock resets its endpoint without the 4-clock lead of a declared loss, which may cut an IU being written into the replay buffer; no test checks that an engine reset leaves the loss counters and IRQ_STATUS alone (doc/pin_plan.rst, doc/clock_reset_plan.rst).
+27. Lost data headers after a front loss (specification, "Link loss"). Since the merge of 6ddc2aa a device's pop frees, without dispatch, a head CCW of an exchange marked at a front loss that waits for its data header, and the tape link-loss row at the rated load then has no CCW over 2 us (max 1.41 us, runs/lost-dh-hold-6ddc2aa.md). A data header that the engine took before the loss and that reaches the slice after the pop has ended its exchange is dropped (event 30), so that CCW is not dispatched; the message model empties the inbound link at the loss and cannot show this. The loss op joins the classifier's output, so IUs still inside the classifier pass after it, and a first command among them would open an exchange that is not marked; with CC set it would keep its slot and window until the next front loss (read in the RTL, not tested). A marked tape exchange with a retry pending keeps the back-end holding its device until the sweep's abort record (not measured). The slice test `dh_hold` was written with the fix, and its bound is the idle path measured in the same run plus one clock. The slice was not placed out of context with this change.
+28. Slice records at a back-end loss. From the fall of the synchronized back-end level until its loss op has passed the slice, the slice drops the records it makes (event 11). Two falls before the first loss op reaches the slice share one drop flag, and the park manager merges them into one op, a case without a test. Every engine start now runs a return sweep, because the slices take the back-end as down from reset, and its effect on the first command after a reset was not measured. With the delivery tap the reference model allows, but does not require, a link error for first commands that arrive before the first `OP_BACK_UP`. The op port's closure bound in the slice bench and the top-level `ecc` test is the sum of its three times, and its record term counts every clock a record waits even when the sweep is not held by it, so it is loose by about 170 clocks in the `ready` rows.
+29. `path_trace` checks 820, 836 and 844 ns pins to pins and 40, 42 and 42 engine clocks, 10 ns above the most seen on seeds 1 to 3; other seeds were not run and could fail on the link clocks' phase alone, and the limits have not been seen to fail. The rated-load median of the specification's "Latency" (0.97 us at 5276664) was not measured again. The context-error test's `park` rows keep other traffic off their slice rather than locate the target in the park store by its contents, and the planted FIFO fault of `tape:hotspot/plant=fifo` is caught by the admission-order check instead of the delivery-order check (listed).
+30. Unit timing after the merges. The slice's window search on the carry chain (8e96a73) took the slice out of context from 92.42 to 102.35 MHz to 111.22 to 117.59 MHz on seeds 1 to 4 of both images, but its arbitration into `go_op` and the sweep state now leads, four of eight runs starting at `window_free`, whose carry chain takes 2.7 ns. The slice with both the window search and the lost data-header rule was placed out of context only as far as this README's Status says.

@@ -1,0 +1,29 @@
+# Release candidate: make full at 48fdcd5 and the rerun at 23a65ad
+
+The release run was started as `make -k -j12 FREEZE_SHELL=1 RATE_JOBS=4 TB_JOBS=3 full` from a clean clone of 48fdcd5 into an empty build folder, with the shell lock of 317f07b. It was stopped after 60 minutes, because every locked place-and-route run had failed nextpnr's post-placement validity check and the long rate rows could no longer finish within their limit. The fault was in the lock script and is fixed at 23a65ad, which differs from 48fdcd5 in `flow/lock_shell.py`, `tb/top/run_suite.sh`, `mk/rate.mk`, `tb/engine/plants.txt` and documents only, so the RTL, the testbench and the models are those of 48fdcd5. The place-and-route runs and the rate runs were then run again at 23a65ad in the same build folder. This is therefore not the release run from a clean checkout that a release needs: it has to be repeated as one `make full` on the release commit.
+
+## First attempt at 48fdcd5
+
+| Target | Result |
+|---|---|
+| `engine-formal-full`, `queue-formal-full` | every proof and cover passed, slice_queue at depth 32 included; each planted fault caught |
+| `model` | 49 runs, every one with its expected result: 23 message and pipeline configurations and 26 planted faults, the merged back-end loss and context-error rules included |
+| `tb-ecc` | 34 passed, 0 failed: every context store in both images, the two `ready` rows included |
+| `engine-ooc` | park and retry manager 105.69 and 100.23 MHz, scheduler 123.27 and 125.99, status builder 150.72 and 147.56 (seeds 1 and 2), all above 100 MHz |
+| `link-ooc` | front endpoint TX 157.60, RX 156.81 MHz; back-end endpoint TX 165.54, RX 160.00 MHz, against 120 MHz |
+| `slice-ooc` | failed: 102.35 and 96.88 MHz (disk), 92.42 and 92.91 (tape) against 100. The window search had doubled in length with 32 windows; the carry-chain search of the merged slice branch gives 111.86, 113.05, 115.10 and 111.99 (runs/slice-ooc.md) |
+| `engine-plant` | failed: two plants (`dh_without_device`, `no_round_robin_fallback`) no longer applied to their rewritten lines. Both follow the new lines at 475028e, and `make engine-plant` there caught 21 of 21 |
+| `rate` | 6 passed, 4 failed: the four full-load rows `rate_uniform` and `rate_hotspot` exceed 2 us (6.93 and 6.26 us uniform, 17.37 us hot spot), the latency above the rated load of README known issue 2; they failed at 71e7608 too |
+| place and route | stopped, see below |
+| `classifier-ooc`, `netlist-smoke`, `tb-coverage`, `rate-rt`, `rate-mix` | stopped before they finished |
+
+Every locked run stopped with the same error once placement was done:
+
+```
+ERROR: post-placement validity check failed for Bel 'X10/Y41/SLICEA.K0' (cell 'u_shell.ft_iu_final_LUT4_B_Z_LUT4_Z_97')
+lock_shell: u_engine.g_slice[3].u_slice.back_down_TRELLIS_FF_Q takes its D input on M, its LUT is locked ($PACKER_GND), so it is placed on X10/Y41/SLICEB.FF0
+```
+
+The slice's back-end-down flag is new at 48fdcd5 and starts at 1, so its register is fed by the packer's constant LUT, which is locked with the shell. The lock script moves such a flip-flop to the nearest slice that no locked cell uses, but it took a slice whose neighbour in the tile holds locked shell cells. The slices of a tile share clock and set/reset signals and their modes, so the engine flip-flop made the shell's slice invalid. `check_timing` fails a run on such an error, so the flow would have stopped at these runs. At 23a65ad the script takes the nearest tile with no locked cell, and the three moved flip-flops went to X11/Y36, X9/Y39 and X15/Y60, none of which holds a locked cell.
+
+The rate rows ran under `nice` beside eight place-and-route runs with two threads each. The 34.1 ms and 25.1 ms rows had received about 11 minutes of CPU in their first 52 minutes and could not finish within their wall-clock limit. At 23a65ad the rate rows run without `nice`, and the limit allows 4 us of simulated time a second instead of 10.
