@@ -206,7 +206,7 @@ def run_row(row, work, timeout):
     log = work / f"{row['id']}.log"
     try:
         with log.open("w") as handle:
-            result = subprocess.run(["make", "-C", str(copy), row["check"], f"ENGINE_FOR={row['file']}"], stdout=handle,
+            result = subprocess.run(["make", "-C", str(copy), row["check"], f"ENGINE_FOR={row['file']}", "FAIL_FAST=1"], stdout=handle,
                                     stderr=subprocess.STDOUT, timeout=timeout)
     except subprocess.TimeoutExpired:
         print(f"{row['id']}: check {row['check']} timed out", flush=True)

@@ -13,6 +13,11 @@ SLICE_VERILATOR := verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-DECLFILE
 # The hot-spot test must fail on a mutant that lacks the X-stage forwarding of DEV. A run listed in
 # tb/slice/known_misses.txt (variant/test and its reason) that fails is reported as a known miss and does
 # not fail the target; a listed run that passes does, so the list is kept up to date.
+# A planted-fault copy sets FAIL_FAST, so the check stops at its first failed test
+# instead of letting every test of a broken slice run to its time limit.
+FAIL_FAST ?=
+FAIL_STOP = $(if $(FAIL_FAST),echo "slice-test: stopped at the first failure"; exit 1;)
+
 slice-test:
 	@mkdir -p $(SLICE_DIR)/mutant
 	verilator --binary --timing -O2 -j 2 --top-module secded_tb -Wno-fatal \
@@ -30,10 +35,10 @@ slice-test:
 	    timeout 120 $(SLICE_DIR)/obj_$$variant/slice_tb +test=$$t > $(SLICE_DIR)/$$variant-$$t.log 2>&1; \
 	    listed=$$(grep "^$$variant/$$t " tb/slice/known_misses.txt | cut -d' ' -f2-); \
 	    if grep -q "^PASS $$t" $(SLICE_DIR)/$$variant-$$t.log; then \
-	      if [ -n "$$listed" ]; then failed=$$((failed+1)); echo "FAIL $$variant $$t passes but is listed as a known miss"; \
+	      if [ -n "$$listed" ]; then failed=$$((failed+1)); echo "FAIL $$variant $$t passes but is listed as a known miss"; $(FAIL_STOP) \
 	      else passed=$$((passed+1)); echo "pass $$variant $$t"; fi; \
 	    elif [ -n "$$listed" ]; then known=$$((known+1)); echo "known miss $$variant $$t: $$listed"; \
-	    else failed=$$((failed+1)); echo "FAIL $$variant $$t (see $(SLICE_DIR)/$$variant-$$t.log)"; fi; \
+	    else failed=$$((failed+1)); echo "FAIL $$variant $$t (see $(SLICE_DIR)/$$variant-$$t.log)"; $(FAIL_STOP) fi; \
 	    grep -h "rate:" $(SLICE_DIR)/$$variant-$$t.log || true; \
 	  done; \
 	done; \
