@@ -27,3 +27,41 @@ lock_shell: u_engine.g_slice[3].u_slice.back_down_TRELLIS_FF_Q takes its D input
 The slice's back-end-down flag is new at 48fdcd5 and starts at 1, so its register is fed by the packer's constant LUT, which is locked with the shell. The lock script moves such a flip-flop to the nearest slice that no locked cell uses, but it took a slice whose neighbour in the tile holds locked shell cells. The slices of a tile share clock and set/reset signals and their modes, so the engine flip-flop made the shell's slice invalid. `check_timing` fails a run on such an error, so the flow would have stopped at these runs. At 23a65ad the script takes the nearest tile with no locked cell, and the three moved flip-flops went to X11/Y36, X9/Y39 and X15/Y60, none of which holds a locked cell.
 
 The rate rows ran under `nice` beside eight place-and-route runs with two threads each. The 34.1 ms and 25.1 ms rows had received about 11 minutes of CPU in their first 52 minutes and could not finish within their wall-clock limit. At 23a65ad the rate rows run without `nice`, and the limit allows 4 us of simulated time a second instead of 10.
+
+## Round trip at 23a65ad
+
+`make rate-rt` (60 rows, seed 1, full offered load, RTL of 48fdcd5) passed every functional and counter check: 60 meet, 0 mismatched counters. At the design point of a 10 us channel round trip both images carry the same figures as at 8fde82b, when the 32 windows of W = 4 came in.
+
+| Mix, chains | Rate at T = 10 us, disk and tape (M CCWs/s) | Rate at T = 20 us | Rate at T = 50 us |
+|---|---|---|---|
+| hot spot, 1 to 8 | 7.275, 7.275 | 5.410, 5.410 | 2.053, 2.053 |
+| hot spot, up to 256 | 7.430, 7.430 | 6.093, 6.093 | 2.403, 2.403 |
+| uniform, 1 to 8 | 9.230, 9.230 | 9.230, 9.230 | 8.870, 8.858 |
+| uniform, up to 256 | 9.230, 9.230 | 9.230, 9.230 | 9.230, 9.230 |
+
+```
+ 1944.7 rate-rt: 60 meet, 0 missed or without figures
+```
+
+These rows offer more than the rated load, so their latency is that of known issue 2 (the short-chain hot spot waits 4.9 to 6.5 us at T = 10 us) and is not the 2 us target, which the rated mixes below carry.
+
+## Place and route at 23a65ad
+
+`make -k -j9 FREEZE_SHELL=1 flow-full` placed the eight runs (both images, seeds 1 to 4) with the lock of 317f07b and the options of the flow (`--placer static --router router1 --threads 2`), beside the rate runs and a CI run, at a load average of 16 to 36 on 15 cores. Every run locked 15,461 shell cells after the digest check, and every placement passed nextpnr's validity check this time:
+
+```
+lock_shell: shell netlist build/flow/shell.json matches constraints/shell_placement.txt (a380037b640a4021)
+lock_shell: 15461 shell cells locked from constraints/shell_placement.txt, 1176 cells outside the engine left free
+lock_shell: u_engine.g_slice[3].u_slice.back_down_TRELLIS_FF_Q takes its D input on M, its LUT is locked ($PACKER_GND), so it is placed on X9/Y39/SLICEA.FF0
+```
+
+| Run | SA placement (s) |
+|---|---:|
+| disk 1 | 1,343 |
+| disk 2 | 1,268 |
+| disk 3 | 1,357 |
+| disk 4 | 1,390 |
+| tape 1 | 846 |
+| tape 2 | 1,194 |
+| tape 3 | 1,220 |
+| tape 4 | 908 |
