@@ -37,7 +37,7 @@ A FICON command-chain engine for the front-end controller of a storage array. On
 | synth-pack | the shell synthesized once, both engines, joined, `nextpnr-ecp5 --pack-only` |
 | mutation | every row of tests/cases/mutations.tsv planted in a copy of the tree must be caught |
 
-`bash .ci/run` on a clean clone took 50.0 min at 317f07b and 18.9 min at 09c484d on this machine with two other builds beside it, after the top-level testbench's tests were split over six processes (runs/ci-time-0d8828d.md). The run at 09c484d failed on a time-out of the scheduler's specification bench, which 0d8828d fixes.
+`bash .ci/run` on a clean clone took 50.0 min at 317f07b and 18.9 min at 09c484d on this machine with two other builds beside it, after the top-level testbench's tests were split over six processes (runs/ci-time-0d8828d.md). The run at 09c484d failed on a time-out of the scheduler's specification bench, which 0d8828d fixes. At d073c19 it passed in 28.3 min beside eight place-and-route runs and up to fifteen simulations (load average 20 to 36); it was not timed on an idle machine.
 
 `make full` runs the full-size work outside CI: both images on four seeds with the shell lock and identity check, bitstreams, the out-of-context unit runs, the Murphi models (`make model`), the rate runs (`make rate-rt`, `make rate-mix`), the netlist smoke test (`make netlist-smoke`) and line coverage. A release needs it from a clean checkout. It last ran as a whole from a clean clone of 71e7608. The release candidate's run from a clean clone of 48fdcd5 was stopped after an hour on a fault of the lock script, and its place-and-route and rate runs were repeated at 23a65ad in the same folder (runs/release-candidate-23a65ad.md), so the release run from a clean checkout is still to be made.
 

@@ -33,3 +33,8 @@ At 09c484d the run took 18.9 min (1,133 s) and failed: the scheduler's specifica
 | planted faults done at | 23.5 min | 10.1 min |
 | `ci` group done at | 50.0 min | 18.2 min |
 | whole run | 50.0 min, passed | 18.9 min, failed on the bench time-out |
+
+## Later runs
+
+- def330b, with eight place-and-route runs and up to fifteen simulations beside it (load average 20 to 36): failed after 25 min on planted row M013, whose slice-test copy ran past the 900 s row limit because every test of the broken slice ran to its own time limit. A copy's slice-test now stops at its first failed test (`FAIL_FAST`, d073c19), and M013 and M005 were then caught in 3.9 min together. The `ci` group of tb/top in that run gave 92 passed, 0 failed, 1 known.
+- d073c19, beside the same load: passed in 28.3 min (1,700 s). Planted faults 12 caught and 1 listed as equivalent, engine-test 119 passed with its listed miss, slice-test 56 passed, the `ci` group 92 passed, 0 failed, 1 known. No run of `.ci/run` on an idle machine was made at this commit.
