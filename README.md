@@ -48,9 +48,9 @@ Each figure names the run record that holds it and the commit it was made at. `m
 | Target | Figure | Run, commit | State |
 |---|---|---|---|
 | Sustained rate, 6 M CCWs/s, with a 10 us channel round trip | hot spot 7.275 M (chains of 1 to 8) and 7.43 M (chains up to 256), uniform 9.23 M CCWs/s at full offered load, both images, 60 of 60 round-trip rows passing with 0 mismatched counters | runs/release-candidate-23a65ad.md, `make rate-rt` at 23a65ad (RTL of 48fdcd5) | met in simulation |
-| Rate in every traffic mix at the rated load | uniform, all-write and hot device shared carry 6.000 M CCWs/s in both images with every check passing; the out-of-order, retry, retry with back-end XOFF, link-loss and hot-spot rows had not finished when this was written; at 71e7608 every rated mix carried 6 M except the tape hot spot with 3% retries, 2.11 M | runs/release-candidate-23a65ad.md, `make rate-mix` at 23a65ad (RTL of 48fdcd5); runs/rate-mixes.md, 71e7608 | open for the tape hot spot with retries (known issue 4) |
+| Rate in every traffic mix at the rated load | uniform, all-write, hot device shared, out-of-order, retry, retry with back-end XOFF and hot spot carry 6 M CCWs/s in both images (6.000 to 6.212 M), every run passing its functional and counter checks; the tape hot spot with 3.4% retries carries 2.12 M; the link-loss rows were not run in the candidate run | runs/release-candidate-23a65ad.md, `make rate-mix` rows at 23a65ad (RTL of 48fdcd5) | open for the tape hot spot with retries (known issue 4) |
 | Slice rate, 7.2 M CCWs/s on one device | 7.48 M CCWs/s | `make slice-test`, runs/slice-ooc.md, 4a6b3f2 | met in simulation |
-| Dispatch within 2 us at the rated 6 M CCWs/s | uniform, hot device shared, all-write, retry and hot spot within 0.90 us in both images; link loss clear of link-down time 1.52 us disk (0 over 2 us), 7.59 us tape (1 CCW after a front return), 1.26 and 1.41 us (0 over 2 us) at 6ddc2aa (runs/lost-dh-hold-6ddc2aa.md); out-of-order 5 and 8 of 75,000 CCWs over 2 us (max 2.38 us disk, 5.70 us tape), against 1,135 and 1,098 at 71e7608 | runs/latency-round-b439bd2.md, RTL of b439bd2 | met for six mixes and, at 6ddc2aa, for tape link loss; open for out-of-order after three attempts (known issue 3); above the rated load not met (known issue 2) |
+| Dispatch within 2 us at the rated 6 M CCWs/s | uniform, hot device shared, all-write, retry and hot spot within 1.19 us in both images (p99 0.86 to 0.89 us); out-of-order 0 of 75,008 over 2 us on disk (max 1.98 us) and 4 of 74,993 on tape (max 3.65 us); link loss 0 over 2 us in both images with the lost data-header rule (max 1.26 us disk, 1.41 us tape), where tape had 1 CCW at 7.59 us before | runs/release-candidate-23a65ad.md at 23a65ad (RTL of 48fdcd5); runs/lost-dh-hold-6ddc2aa.md, tree of 6ddc2aa | met for six mixes; open for out-of-order on tape after three attempts (known issue 3); above the rated load not met (known issue 2) |
 | Link loss detected within 10 us | declared 2.01 to 2.09 us after the forwarded clock stops | `make shell-test`, 7b6b80b | met in simulation |
 | Every clock met, hold too, on the committed seed and one other | every clock met on all four seeds of both images, no hold violation: engine 79.66, 78.43, 79.07 and 77.52 MHz (disk seeds 1 to 4), 79.86, 79.62, 80.20 and 75.69 (tape). Committed seeds disk 4, tape 1; `make flow-full` passes | runs/full-images-71e7608.md, `make full` at 71e7608 | met (known issue 1 on margin) |
 | Shell identical in both routed images | 15,138 shell cells on the same BELs in all eight runs, against the lock committed at 2267758; `make identity-bad` rejects a moved cell | runs/full-images-71e7608.md, `make full` at 71e7608 | met |
@@ -58,11 +58,12 @@ Each figure names the run record that holds it and the commit it was made at. `m
 | Every port has its pin and I/O standard | 107 ports on 143 pins, 36 LVDS pairs with 18 driven, checked against the device database | `make pincheck`, CI | met |
 | SRAM on the bottom edge | the bottom edge bonds 27 pins against the 62 the SRAM needs; banks 4 and 3 are used | doc/pin_plan.rst | not met, cannot be met in this package |
 | Resources, about 49,400 LUTs and 152 block RAMs | disk 57,924 LUT4 plus 5,144 LUT RAM, 52,063 FF and 158 DP16KD; tape 58,097, 5,112, 51,883 and 158 (routed netlists, feed-through LUTs included; 75% of the LUT sites) | runs/full-images-71e7608.md, 71e7608 | above the estimate (not a target, known issue 6) |
-| Exact dispatch count, chain order, status and credits against the reference model | top-level testbench, both images, 86 runs with its planted faults; the model checks credits at a dispatch tap and delivered order at a tap on every slice's op input, and monitors check the classifier's passed count and one dispatch pop per device | `make tb-test` at 8fde82b, 86 passed, 0 failed | met on the CI seed |
+| Exact dispatch count, chain order, status and credits against the reference model | top-level testbench, both images, 93 runs with its planted faults: 92 passed and the listed `tape:hotspot/plant=fifo`, caught by another check; the model checks credits at a dispatch tap and delivered order at a tap on every slice's op input, and monitors check the classifier's passed count and one dispatch pop per device | `make tb-test` in the clean-clone CI run of d073c19 | met on the CI seed |
 | Protocol and pipeline models | every model run gives its expected result, each planted fault found: 49 runs, 23 message and pipeline configurations and 26 planted faults, with the merged back-end loss and context-error rules; the lost data-header rule of 6ddc2aa and its planted fault ran in the front-loss, both-losses, admission and back-loss configurations only | `make model` in the release candidate run at 48fdcd5, runs/release-candidate-23a65ad.md; runs/lost-dh-hold-6ddc2aa.md | met |
-| Four-state run, no unknown control output after reset | both links trained, 12 exchanges through them with the front far end acknowledging, both images | `make tb-icarus` in the clean-clone CI at 99b84b4 | met |
+| Four-state run, no unknown control output after reset | both links trained, 12 exchanges through them with the front far end acknowledging, both images | `make tb-icarus` in the clean-clone CI run of d073c19 | met |
 | Smoke test on the synthesized netlist | smoke and retry pass on both images' netlists against the reference model | `make netlist-smoke`, `make full` at 71e7608, runs/rate-mixes.md | met |
-| Planted faults caught in CI | 6 of 6 caught, 1 listed as equivalent (host port, scheduler, LPF, status builder, slice, classifier, link transmitter), M008 in the scheduler, M009 in the slot free list, M010 in the slice's back-end loss logic, M011 in the classifier and M013 in the slice's pop take; 14 planted faults of the engine benches caught | `make mutation` and `make engine-plant` at 71e7608; M008 (the data header's distance check) added at 9baf395 and caught by engine-test at 5851eeb, the whole table not run again; M013 caught by slice-test at 2c8ffa9 (`python3 flow/mutate.py run --work build/mutation --only M013`) | met |
+| Planted faults caught in CI | 12 of 12 caught and the host port's M001 listed as equivalent: scheduler (M002, M008), LPF, status builder, slice (M005), classifier (M006, M011), link transmitter, slot free list (M009), the slice's back-end loss (M010) and record drop (M012) and the lost data-header rule (M013); 21 of 21 planted faults of the engine benches caught | `make mutation` in the clean-clone CI run of d073c19; `make engine-plant` at 475028e | met |
+| Uncorrectable context errors contained | a single-bit and an uncorrectable error planted in mid-traffic in every context store, both images, checked against the reference model and the interface document: 34 of 34 passed | `make tb-ecc` in the release candidate run at 48fdcd5 | met in simulation (known issue 25 for what is not contained) |
 | Queue proofs | eng_fifo (direct, buffered, ECC; depths 4 and 16) and slice_queue (depths 16 and 32) proven by k-induction, eng_skid with one to three stages, each planted fault caught | `make queue-formal-full` and `make engine-formal-full` in the release candidate run at 48fdcd5 | met |
 | Unit timing out of context, a third above the clock | slice 107.46 and 113.64 MHz (disk), 111.27 and 117.01 (tape) with the carry-chain window search and the lost data-header rule; park manager 105.69 and 100.23, scheduler 123.27 and 125.99, status builder 150.72 and 147.56; link endpoints 156.81 to 165.54 MHz against 120; classifier 96.40 to 102.23 MHz over four seeds of both images | `make slice-ooc` at def330b; `engine-ooc`, `link-ooc` in the release candidate run at 48fdcd5; `make classifier-ooc` at ef412a7, runs/classifier-ooc.md | not met by the classifier on six of eight seeds (known issue 5), met by every other unit on seeds 1 and 2 |
 | Line coverage 90% for every unit | 99.5% of lines, every engine unit at 100%, toggles 59.7% (ci and rate groups and the unit testbenches, both images, seed 1) | runs/coverage.md, `make full` at 71e7608 | met (known issue 17) |
@@ -72,7 +73,7 @@ Each figure names the run record that holds it and the commit it was made at. `m
 
 1. Engine clock margin. At 71e7608 every clock is met on all four seeds of both images, but the engine clock has 0.43 ns of slack on the committed disk seed and tape seed 4 reaches 75.69 MHz (runs/full-images-71e7608.md). The leading paths are the classifier's lookup stage (`read_hot`, the window map's check decode) and the shell counters' prescaler, whose cells are locked. The images have not been placed and routed with the 32 windows of W = 4 of 8fde82b, which widen `read_hot` from 64 to 128 bits (known issue 5). At e54e9ae, before the status builder's grant was registered (d990460), disk seed 1 missed at 71.81 MHz on the status builder's ready into the event links (runs/full-images-e54e9ae.md, runs/status-grant-d990460.md). The disk image's committed seed is 4 because seed 1 missed at cf17214.
 2. Latency above the rated load. The rated load is 6 M CCWs/s offered. Above it the surplus waits in the device queues and for the back-end link, up to 93 us (disk) and 101 us (tape) at full uniform load and 4.0 us in the hot spot (runs/rate-mixes.md, 71e7608). With 32 windows of W = 4 (8fde82b) the hot spot at full load carries 7.28 M CCWs/s instead of 6.76 M, so the device, not the windows, now limits it, and its queue fills towards the credit bound: every CCW waits over 2 us, up to 8.4 us (runs/windows-8fde82b.md). The inbound crossing FIFO never raised XOFF in the saturated runs, and an XOFF threshold of 7 entries instead of 49 changed no figure at 4d904b7, so only an engine that holds the channel back by its own backlog of ready CCWs could bound it. That has not been designed. In the release candidate run (23a65ad, RTL of 48fdcd5) the 34.1 ms uniform row at full load waits up to 162.7 us (disk) and 190.8 us (tape), and the hot device shared at full load up to 26.4 us.
-3. At the rated load the out-of-order mix misses 2 us on 5 (disk) and 8 (tape) of 75,000 CCWs, max 2.38 and 5.70 us, on the RTL of b439bd2 (runs/latency-round-b439bd2.md), after three attempts: oldest-first dispatch (158214f, 1,532 to 1,135), 32 windows of W = 4 (8fde82b, 14 and 18) and the fixed-path cuts of the shell, classifier, op link and scheduler (808 ns pins to pins on an idle engine, 958 ns before). The limiting cause is in the specification's "Latency": two exchanges of one device released together still give 8 CCWs popped 10 clocks apart, and any 13 records with one start reach the back-end pins after 2 us (11 before the cuts), so no window size removes it; dispatching a ready CCW of an idle device from its command's own pass through the slice (10 clocks) is the next cut, not tried. The link-loss mix meets 2 us on disk (max 1.52 us) and missed on one tape CCW at b439bd2, a first command 11.6 us after a front return that waited 7.59 us. It was queued on its device behind a CCW with DH of an exchange marked at the front loss, whose data header never comes, and the device moved again only when the front-up sweep reached that slot 18.6 us after the return. The slice now ends such an exchange when a pop finds that CCW at the head of its device and frees the CCW without dispatch, and the front-loss sweep and a command with DH of a marked exchange list the device again (specification, "Link loss"). The slice test `dh_hold` shows first commands after the return dispatched 21 and 20 clocks after the slice took them, against 20 on the idle slice plus one for the sweep, in both variants (1,539 and 1,441 clocks before), and the tape link-loss row now has no CCW over 2 us (max 1.41 us, disk 1.26 us, seed 1, RTL of 6ddc2aa, runs/lost-dh-hold-6ddc2aa.md). A data header that the engine took before the loss and that reaches the slice after that pop is dropped, so such a CCW is no longer dispatched, which the reference model allows for an exchange open at a front loss.
+3. At the rated load the out-of-order mix misses 2 us on 4 of 74,993 tape CCWs (max 3.65 us) and on none of 75,008 disk CCWs (max 1.98 us) in the release candidate run (23a65ad, RTL of 48fdcd5, one seed), against 5 and 8 of 75,000 at b439bd2 (runs/latency-round-b439bd2.md), after three attempts: oldest-first dispatch (158214f, 1,532 to 1,135), 32 windows of W = 4 (8fde82b, 14 and 18) and the fixed-path cuts of the shell, classifier, op link and scheduler (808 ns pins to pins on an idle engine, 958 ns before). The limiting cause is in the specification's "Latency": two exchanges of one device released together still give 8 CCWs popped 10 clocks apart, and any 13 records with one start reach the back-end pins after 2 us (11 before the cuts), so no window size removes it; dispatching a ready CCW of an idle device from its command's own pass through the slice (10 clocks) is the next cut, not tried. The link-loss mix meets 2 us on disk (max 1.52 us) and missed on one tape CCW at b439bd2, a first command 11.6 us after a front return that waited 7.59 us. It was queued on its device behind a CCW with DH of an exchange marked at the front loss, whose data header never comes, and the device moved again only when the front-up sweep reached that slot 18.6 us after the return. The slice now ends such an exchange when a pop finds that CCW at the head of its device and frees the CCW without dispatch, and the front-loss sweep and a command with DH of a marked exchange list the device again (specification, "Link loss"). The slice test `dh_hold` shows first commands after the return dispatched 21 and 20 clocks after the slice took them, against 20 on the idle slice plus one for the sweep, in both variants (1,539 and 1,441 clocks before), and the tape link-loss row now has no CCW over 2 us (max 1.41 us, disk 1.26 us, seed 1, RTL of 6ddc2aa, runs/lost-dh-hold-6ddc2aa.md). A data header that the engine took before the loss and that reaches the slice after that pop is dropped, so such a CCW is no longer dispatched, which the reference model allows for an exchange open at a front loss.
 4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us and 32 windows of W = 4 the rated mixes carry 6 M CCWs/s, and the hot spot with chains of 1 to 8 reaches the device's own dispatch rate, 7.27 M (6.68 M with 16 windows of W = 8 at 71e7608), but a hot spot of 2-CCW chains would carry about 5.8 M by the arithmetic of the specification's "Windows and the channel round trip" (not measured), and one exchange streams at most 0.36 M CCWs/s. The tape hot spot with 3% retries reaches 2.11 M CCWs/s at the rated load (71e7608) and 2.32 M with 32 windows of W = 4 (8fde82b), because each retry holds the device for a round trip.
 5. Unit timing out of context. The IU classifier misses 100 MHz on six of eight runs. With 32 windows of W = 4 and the drain and pick-stage restructuring of ef412a7 it gives 98.16, 99.91, 96.40 and 101.98 MHz on disk seeds 1 to 4 and 95.84, 102.23, 95.47 and 96.69 on tape, against 96.96, 104.80, 103.53 and 101.69 (disk) and 98.96, 104.16, 107.67 and 104.56 (tape) at b64d997 with 16 windows of W = 8 (runs/classifier-ooc.md). The drain's position update and the lookup stage that missed before (`done_clear`, `drain_hot`, `read_hot`) are off the top; with 128 windows the window rows are read through 128-way selects, and the misses now end in `read_one_row`, `dh_after`, `rob_valid` and the free list's spare slot. Registering the decoded first-command DH bit and moving the stage-move selects of the flag rows to their last gate are the next steps, not tried. The same seed moved by up to 15 MHz between neighbouring commits with the leading logic unchanged. `make classifier-ooc` places four seeds of an image at once, and `flow/top_paths.py` adds no setup time for block RAM pins, so it rejected two runs that nextpnr reported at 9.97 ns. With 32 windows the slice fell to 102.35 and 96.88 MHz (disk) and 92.42 and 92.91 (tape) at 48fdcd5, limited by the first-free window search and the DEV forwarding select. With the search on the carry chain it gives 111.86 and 113.05 MHz (disk) and 115.10 and 111.99 (tape) at 8e96a73, and 111.22 to 117.59 MHz on seeds 3 and 4 (run record "Engine slice out of context", section "Credit window search at 32 windows"). The scheduler gives 123.27 and 125.99 MHz on seeds 1 and 2 with the lone-arrival choice (719b370); the park manager and status builder were last run at 71e7608 and 9c1c0c5.
 6. Size. The images are 57,924 (disk) and 58,097 (tape) LUT4 plus about 5,100 LUTs of LUT RAM and 158 DP16KD, 75% of the LUT sites, against the estimate of 49,400 LUTs and 152 block RAMs (runs/full-images-71e7608.md). The IU classifier is 10,028 LUT4, 1,476 LUT RAM, 5,133 FF and 26 DP16KD against its estimate of 3,500 LUTs and 6 block RAMs, mostly the per-window state of 64 windows, the reorder buffer's 1,024 entry-valid flip-flops and the flag copies of b64d997. With 128 windows (8fde82b) the classifier alone grew out of context from 12,244 to 13,523 LUT4 and LUT RAM, 5,294 to 5,884 FF and 26 to 28 DP16KD (runs/windows-8fde82b.md); the images were not built again. The engine's register slices and trace take about 7,300 LUT4, 840 LUT RAM and 11,076 FF. Router2 diverged at this size and router1 is used (runs/full-images-8ee30c5.md).

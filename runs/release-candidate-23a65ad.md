@@ -65,3 +65,27 @@ lock_shell: u_engine.g_slice[3].u_slice.back_down_TRELLIS_FF_Q takes its D input
 | tape 2 | 1,194 |
 | tape 3 | 1,220 |
 | tape 4 | 908 |
+
+## Rated mixes at 23a65ad
+
+Rows of `make rate-mix` at the rated load, seed 1, RTL of 48fdcd5 (`tb/top/rate_table.py`). The hot-spot rows ran through `tb/top/run_suite.sh` with a list of their own after the suite's runner had been stopped, so they carry the same profiles under another group name. Every run passed its functional checks with 0 mismatched counters.
+
+| Mix | Image | Rate (M/s) | p50 (ns) | p99 (ns) | Max (ns) | Over 2 us | Result |
+|---|---|---:|---:|---:|---:|---|---|
+| uniform | disk | 6.000 | 830 | 855 | 879 | 0 of 75,000 | meets |
+| uniform | tape | 6.000 | 830 | 856 | 876 | 0 of 75,000 | meets |
+| all-write | disk | 6.000 | 831 | 857 | 883 | 0 of 75,000 | meets |
+| all-write | tape | 6.000 | 831 | 857 | 884 | 0 of 75,000 | meets |
+| hot device shared | disk | 6.000 | 831 | 858 | 887 | 0 of 150,000 | meets |
+| hot device shared | tape | 6.000 | 831 | 858 | 892 | 0 of 150,000 | meets |
+| out-of-order | disk | 6.001 | 895 | 1,442 | 1,975 | 0 of 75,008 | meets |
+| out-of-order | tape | 5.999 | 896 | 1,437 | 3,654 | 4 of 74,993 | misses 2 us |
+| retry, 3.2 to 3.4% | disk | 6.201 | 831 | 882 | 1,107 | 0 of 77,512 | meets |
+| retry, 3.2 to 3.4% | tape | 6.212 | 831 | 887 | 1,186 | 0 of 77,645 | meets |
+| retry with back-end XOFF | disk | 6.208 | 840 | 1,617 | 2,426 | 93 of 77,601 | meets, latency not judged under XOFF |
+| retry with back-end XOFF | tape | 6.210 | 840 | 1,538 | 2,070 | 7 of 77,628 | meets, latency not judged under XOFF |
+| hot spot | disk | 6.000 | 833 | 863 | 890 | 0 of 36,000 | meets |
+| hot spot | tape | 6.000 | 833 | 863 | 890 | 0 of 36,000 | meets |
+| hot spot, 3.4% retries | tape | 2.119 | 844 | 1,230 | 1,369 | 0 of 12,712 | misses 6 M (known issue 4) |
+
+The link-loss rows were not run at 23a65ad. On the tree of 6ddc2aa, with the lost data-header rule, they gave 0 CCWs over 2 us in both images (runs/lost-dh-hold-6ddc2aa.md). The full-load rows gave, where they finished: uniform 9.231 M CCWs/s with waits up to 162.7 us (disk) and 190.8 us (tape) over 34.1 ms, and the hot device shared 9.231 M with waits up to 26.4 and 26.5 us, the latency above the rated load of README known issue 2. The other full-load rows (all-write, out-of-order, retry, retry with XOFF, link loss and hot spot at 10.1 or 6.1 ms) were not run.
