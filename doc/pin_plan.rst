@@ -217,7 +217,7 @@ Some cells need care:
 * nextpnr numbers the carry feed cells it inserts across the whole design, so these are named by the nearest synthesized cell along their carry chain.
 * The packer clusters a flip-flop with the LUT that drives its D input, and a clustered flip-flop follows its LUT. The constant drivers are locked with the shell for that reason. An engine LUT that drove a shell flip-flop directly would take that flip-flop out of the lock, and the identity check would then fail.
 * Where a LUT drives several flip-flops, the packers of the two images may feed a different one of them through DI. A locked flip-flop whose DI driver is locked to another slice position therefore takes the same net on M.
-* An engine flip-flop fed through DI by a locked LUT (a shell gate in front of an engine register, or the constant driver) would be tied to the locked LUT's slice position, which a locked shell flip-flop may hold, and the placer leaves it without a BEL. It takes its input on M and is placed on the nearest slice that no locked cell uses.
+* An engine flip-flop fed through DI by a locked LUT (a shell gate in front of an engine register, or the constant driver) would be tied to the locked LUT's slice position, which a locked shell flip-flop may hold, and the placer leaves it without a BEL. It takes its input on M and is placed in the nearest tile that no locked cell uses. A free slice beside locked slices is not enough, because the slices of a tile share their clock and set/reset signals and modes, and every locked run of 48fdcd5 failed nextpnr's validity check after placement on such a slice (run record *Release candidate*).
 
 Synchronizer pairs
 ~~~~~~~~~~~~~~~~~~
