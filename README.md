@@ -52,12 +52,12 @@ Each figure names the run record that holds it and the commit it was made at. `m
 | Slice rate, 7.2 M CCWs/s on one device | 7.48 M CCWs/s | `make slice-test`, runs/slice-ooc.md, 4a6b3f2 | met in simulation |
 | Dispatch within 2 us at the rated 6 M CCWs/s | uniform, hot device shared, all-write, retry and hot spot within 1.19 us in both images (p99 0.86 to 0.89 us); out-of-order 0 of 75,008 over 2 us on disk (max 1.98 us) and 4 of 74,993 on tape (max 3.65 us); link loss 0 over 2 us in both images with the lost data-header rule (max 1.26 us disk, 1.41 us tape), where tape had 1 CCW at 7.59 us before | runs/release-candidate-23a65ad.md at 23a65ad (RTL of 48fdcd5); runs/lost-dh-hold-6ddc2aa.md, tree of 6ddc2aa | met for six mixes; open for out-of-order on tape after three attempts (known issue 3); above the rated load not met (known issue 2) |
 | Link loss detected within 10 us | declared 2.01 to 2.09 us after the forwarded clock stops | `make shell-test`, 7b6b80b | met in simulation |
-| Every clock met, hold too, on the committed seed and one other | every clock met on all four seeds of both images, no hold violation: engine 79.66, 78.43, 79.07 and 77.52 MHz (disk seeds 1 to 4), 79.86, 79.62, 80.20 and 75.69 (tape). Committed seeds disk 4, tape 1; `make flow-full` passes | runs/full-images-71e7608.md, `make full` at 71e7608 | met (known issue 1 on margin) |
-| Shell identical in both routed images | 15,138 shell cells on the same BELs in all eight runs, against the lock committed at 2267758; `make identity-bad` rejects a moved cell | runs/full-images-71e7608.md, `make full` at 71e7608 | met |
-| Synchronizer hops within 3 ns | 217 synchronizer pairs, worst 1.63 to 2.14 ns in the eight runs; every crossing net within its bound | runs/full-images-71e7608.md, `make full` at 71e7608 | met |
+| Every clock met, hold too, on the committed seed and one other | with the lock of 317f07b: disk seed 4 (committed) engine 82.91 MHz, tape seeds 2 and 3 80.35 and 82.52 MHz, every other clock met with no hold violation; the other five routings had not finished when recorded. With the lock of 2267758 every clock was met on all eight runs at 71e7608 (engine 75.69 to 79.86 MHz) | runs/release-candidate-23a65ad.md at 23a65ad (RTL of 48fdcd5); runs/full-images-71e7608.md | met on the finished runs; the committed tape seed 1 and the other seeds open |
+| Shell identical in both routed images | 15,461 shell cells on the same BELs in disk seed 4 and tape seeds 2 and 3, against the lock committed at 317f07b, after its netlist digest check; `make identity-bad` rejects a moved cell | runs/release-candidate-23a65ad.md at 23a65ad; `make identity-bad` at 71e7608 | met on the finished runs |
+| Synchronizer hops within 3 ns | 219 of 219 marked synchronizers, worst 1.80 to 2.01 ns in the three finished runs; 365 crossing nets within their bounds | runs/release-candidate-23a65ad.md at 23a65ad | met on the finished runs |
 | Every port has its pin and I/O standard | 107 ports on 143 pins, 36 LVDS pairs with 18 driven, checked against the device database | `make pincheck`, CI | met |
 | SRAM on the bottom edge | the bottom edge bonds 27 pins against the 62 the SRAM needs; banks 4 and 3 are used | doc/pin_plan.rst | not met, cannot be met in this package |
-| Resources, about 49,400 LUTs and 152 block RAMs | disk 57,924 LUT4 plus 5,144 LUT RAM, 52,063 FF and 158 DP16KD; tape 58,097, 5,112, 51,883 and 158 (routed netlists, feed-through LUTs included; 75% of the LUT sites) | runs/full-images-71e7608.md, 71e7608 | above the estimate (not a target, known issue 6) |
+| Resources, about 49,400 LUTs and 152 block RAMs | disk 61,957 LUT4 plus 5,432 LUT RAM, 53,380 FF and 164 DP16KD; tape 62,177, 5,400, 53,192 and 164 (routed netlists, feed-through LUTs included), the classifier 12,916 LUT4 with 32 windows of W = 4 | runs/release-candidate-23a65ad.md, disk seed 4 and tape seed 2 at 23a65ad | above the estimate (not a target, known issue 6) |
 | Exact dispatch count, chain order, status and credits against the reference model | top-level testbench, both images, 93 runs with its planted faults: 92 passed and the listed `tape:hotspot/plant=fifo`, caught by another check; the model checks credits at a dispatch tap and delivered order at a tap on every slice's op input, and monitors check the classifier's passed count and one dispatch pop per device | `make tb-test` in the clean-clone CI run of d073c19 | met on the CI seed |
 | Protocol and pipeline models | every model run gives its expected result, each planted fault found: 49 runs, 23 message and pipeline configurations and 26 planted faults, with the merged back-end loss and context-error rules; the lost data-header rule of 6ddc2aa and its planted fault ran in the front-loss, both-losses, admission and back-loss configurations only | `make model` in the release candidate run at 48fdcd5, runs/release-candidate-23a65ad.md; runs/lost-dh-hold-6ddc2aa.md | met |
 | Four-state run, no unknown control output after reset | both links trained, 12 exchanges through them with the front far end acknowledging, both images | `make tb-icarus` in the clean-clone CI run of d073c19 | met |

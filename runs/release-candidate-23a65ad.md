@@ -89,3 +89,66 @@ Rows of `make rate-mix` at the rated load, seed 1, RTL of 48fdcd5 (`tb/top/rate_
 | hot spot, 3.4% retries | tape | 2.119 | 844 | 1,230 | 1,369 | 0 of 12,712 | misses 6 M (known issue 4) |
 
 The link-loss rows were not run at 23a65ad. On the tree of 6ddc2aa, with the lost data-header rule, they gave 0 CCWs over 2 us in both images (runs/lost-dh-hold-6ddc2aa.md). The full-load rows gave, where they finished: uniform 9.231 M CCWs/s with waits up to 162.7 us (disk) and 190.8 us (tape) over 34.1 ms, and the hot device shared 9.231 M with waits up to 26.4 and 26.5 us, the latency above the rated load of README known issue 2. The other full-load rows (all-write, out-of-order, retry, retry with XOFF, link loss and hot spot at 10.1 or 6.1 ms) were not run.
+
+### Routed runs
+
+When this record was written, router1 had finished disk seed 4 and tape seeds 2 and 3 after 5,589 to 5,890 s, about 2.5 times its time at 71e7608 because of the load. Disk seeds 1 to 3 had 23,000 to 34,000 arcs left to route, and tape seed 4 had stayed near 100,000 for over an hour. MHz after routing, from each run's log, against the targets of engine 75, link clocks 120, SRAM 125 and registers 50:
+
+| Run | Engine | Front TX | Front RX | Back-end TX | Back-end RX | SRAM | Register | Hold violations | Worst hop (ns) |
+|---|---:|---:|---:|---:|---:|---:|---:|---|---:|
+| disk 4 (committed) | 82.91 | 153.37 | 167.39 | 158.81 | 162.73 | 164.77 | 129.77 | none | 2.01 |
+| tape 2 | 80.35 | 156.52 | 163.03 | 152.95 | 160.64 | 158.88 | 128.22 | none | 1.85 |
+| tape 3 | 82.52 | 148.68 | 164.64 | 153.70 | 155.74 | 158.76 | 133.48 | none | 1.80 |
+
+The engine clock on the committed disk seed has 1.27 ns of slack, against 0.43 ns at 71e7608. Crossings and clock routes pass in all three, and the shell is identical between the images:
+
+```
+check_crossings: disk seed 4: PASS, 365 crossing nets over 20 clock pairs within their bounds
+check_crossings: disk seed 4: synchronizer hops: 219 from 219 of 219 marked first flops, worst 2.01 ns, bound 3.00 ns, and 164 capture registers left to setup timing
+check_clock_routes: PASS, 8 DCCA outputs on the clock network, 0 of them also forwarded to a pin
+check_shell_identity: PASS, 15461 shell cells on the same BELs in both images      (disk seed 4 against tape seeds 2 and 3)
+```
+
+`flow/top_paths.py`, engine clock (13.333 ns):
+
+```
+disk 4   1.    12.06    1.27  u_shell.counters.prescale_TRELLIS_FF_Q_3.DI              9 LUT levels, u_shell.counters
+         2.    11.95    1.38  u_engine.g_slice[3].u_slice.m_dev_pick_TRELLIS_FF_Q_4.LSR  10 LUT levels
+         3.    11.94    1.39  u_engine.u_classifier.check_touched_TRELLIS_FF_Q_24.DI     10 LUT levels
+tape 2   1.    12.44    0.89  u_engine.g_slice[2].u_slice.sweep_active_TRELLIS_FF_Q.CE   9 LUT levels
+         2.    12.35    0.98  u_engine.u_scheduler.g_cpl[0].u_cpl.stored_TRELLIS_FF_Q_3.DI 8 LUT levels
+         3.    12.28    1.05  u_engine.g_slice[2].u_slice.sweep_index_TRELLIS_FF_Q_3.LSR  10 LUT levels
+```
+
+The slice's `m_dev_pick` chain is the one that the registered DEV-write kind of 8e96a73 removes, after this candidate.
+
+Resources from the routed netlists (`flow/unit_resources.py`), disk seed 4; the tape image (seed 2) totals 62,177 LUT4, 5,400 LUT RAM, 53,192 FF and 164 DP16KD:
+
+| Unit | LUT4 | LUT RAM | FF | DP16KD |
+|---|---:|---:|---:|---:|
+| slice 0 | 7,386 | 540 | 6,761 | 28 |
+| slice 1 | 7,343 | 540 | 6,761 | 28 |
+| slice 2 | 7,363 | 540 | 6,761 | 28 |
+| slice 3 | 7,373 | 540 | 6,761 | 28 |
+| classifier | 12,916 | 1,700 | 6,572 | 30 |
+| dispatch scheduler | 1,274 | 320 | 904 | 0 |
+| status builder | 505 | 104 | 124 | 0 |
+| park and retry manager | 1,824 | 68 | 1,796 | 8 |
+| engine links, trace and top | 6,765 | 840 | 10,066 | 0 |
+| front link endpoint | 2,519 | 184 | 2,077 | 6 |
+| back-end link endpoint | 2,213 | 56 | 1,730 | 4 |
+| SRAM controller | 443 | 0 | 773 | 0 |
+| host port, clocks, resets, monitors | 2,274 | 0 | 2,294 | 4 |
+| pins and other | 1,759 | 0 | 0 | 0 |
+| total | 61,957 | 5,432 | 53,380 | 164 |
+
+Against 71e7608 the classifier grew by 2,888 LUT4 and 1,439 FF with the 32 windows of W = 4, and the images by about 4,000 LUT4 and 6 DP16KD.
+
+`runs/release-candidate-23a65ad.png` is the placement of disk seed 4, drawn by `flow/plot_placement.py`, with each engine unit in its own colour.
+
+## Failed, stopped or not run
+
+* This is not a release run: the first attempt stopped, and the rerun covered only place and route and rate, in the used build folder.
+* Five of the eight routings had not finished when this was written, so `identity` (which compares every run with disk seed 1), `flow-full` and the bitstreams did not complete; the identity figure above compares the three finished runs with each other only.
+* Not run at 23a65ad or 48fdcd5: `classifier-ooc` (stopped), `netlist-smoke` (stopped while building), `tb-coverage` (stopped), the rate rows listed above.
+* The RTL of the candidate lacks the lost data-header rule (6ddc2aa) and the slice's window search (8e96a73), which the head carries.
