@@ -43,13 +43,13 @@ A FICON command-chain engine for the front-end controller of a storage array. On
 
 ## Status
 
-Each figure names the run record that holds it and the commit it was made at. `make full` ran from a clean clone of 71e7608, and the rows marked with that commit come from it.
+Each figure names the run record that holds it and the commit it was made at. The rows of the release candidate come from its place-and-route and rate runs at 23a65ad, whose RTL is that of 48fdcd5, and from the first attempt at 48fdcd5; the head adds the lost data-header rule and the slice's window search, which only the unit tests, the slice out of context and CI have run. `make full` last ran as a whole from a clean clone of 71e7608, and the rows marked with that commit come from it. No release has been made.
 
 | Target | Figure | Run, commit | State |
 |---|---|---|---|
 | Sustained rate, 6 M CCWs/s, with a 10 us channel round trip | hot spot 7.275 M (chains of 1 to 8) and 7.43 M (chains up to 256), uniform 9.23 M CCWs/s at full offered load, both images, 60 of 60 round-trip rows passing with 0 mismatched counters | runs/release-candidate-23a65ad.md, `make rate-rt` at 23a65ad (RTL of 48fdcd5) | met in simulation |
 | Rate in every traffic mix at the rated load | uniform, all-write, hot device shared, out-of-order, retry, retry with back-end XOFF and hot spot carry 6 M CCWs/s in both images (6.000 to 6.212 M), every run passing its functional and counter checks; the tape hot spot with 3.4% retries carries 2.12 M; the link-loss rows were not run in the candidate run | runs/release-candidate-23a65ad.md, `make rate-mix` rows at 23a65ad (RTL of 48fdcd5) | open for the tape hot spot with retries (known issue 4) |
-| Slice rate, 7.2 M CCWs/s on one device | 7.48 M CCWs/s | `make slice-test`, runs/slice-ooc.md, 4a6b3f2 | met in simulation |
+| Slice rate, 7.2 M CCWs/s on one device | 7.48 M CCWs/s (2,000 CCWs in 20,048 clocks), both images | `make slice-test` in the clean-clone CI run of d073c19 | met in simulation |
 | Dispatch within 2 us at the rated 6 M CCWs/s | uniform, hot device shared, all-write, retry and hot spot within 1.19 us in both images (p99 0.86 to 0.89 us); out-of-order 0 of 75,008 over 2 us on disk (max 1.98 us) and 4 of 74,993 on tape (max 3.65 us); link loss 0 over 2 us in both images with the lost data-header rule (max 1.26 us disk, 1.41 us tape), where tape had 1 CCW at 7.59 us before | runs/release-candidate-23a65ad.md at 23a65ad (RTL of 48fdcd5); runs/lost-dh-hold-6ddc2aa.md, tree of 6ddc2aa | met for six mixes; open for out-of-order on tape after three attempts (known issue 3); above the rated load not met (known issue 2) |
 | Link loss detected within 10 us | declared 2.01 to 2.09 us after the forwarded clock stops | `make shell-test`, 7b6b80b | met in simulation |
 | Every clock met, hold too, on the committed seed and one other | with the lock of 317f07b: disk seed 4 (committed) engine 82.91 MHz, tape seed 1 (committed) 79.60 MHz, tape seeds 2 and 3 80.35 and 82.52 MHz, every other clock met with no hold violation; the other four routings had not finished when recorded. With the lock of 2267758 every clock was met on all eight runs at 71e7608 (engine 75.69 to 79.86 MHz) | runs/release-candidate-23a65ad.md at 23a65ad (RTL of 48fdcd5); runs/full-images-71e7608.md | met on both committed seeds and two others; disk seeds 1 to 3 and tape seed 4 open |
