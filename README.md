@@ -52,7 +52,7 @@ Each figure names the run record that holds it and the commit it was made at. Th
 | Slice rate, 7.2 M CCWs/s on one device | 7.48 M CCWs/s (2,000 CCWs in 20,048 clocks), both images | `make slice-test` in the clean-clone CI run of d073c19 | met in simulation |
 | Dispatch within 2 us at the rated 6 M CCWs/s | uniform, hot device shared, all-write, retry and hot spot within 1.19 us in both images (p99 0.86 to 0.89 us); out-of-order 0 of 75,008 over 2 us on disk (max 1.98 us) and 4 of 74,993 on tape (max 3.65 us); link loss 0 over 2 us in both images with the lost data-header rule (max 1.26 us disk, 1.41 us tape), where tape had 1 CCW at 7.59 us before | runs/release-candidate-23a65ad.md at 23a65ad (RTL of 48fdcd5); runs/lost-dh-hold-6ddc2aa.md, tree of 6ddc2aa | met for six mixes; open for out-of-order on tape after three attempts (known issue 3); above the rated load not met (known issue 2) |
 | Link loss detected within 10 us | declared 2.01 to 2.09 us after the forwarded clock stops | `make shell-test`, 7b6b80b | met in simulation |
-| Every clock met, hold too, on the committed seed and one other | with the lock of 317f07b: disk seed 4 (committed) engine 82.91 MHz, tape seed 1 (committed) 79.60 MHz, tape seeds 2 and 3 80.35 and 82.52 MHz, every other clock met with no hold violation; the other four routings had not finished when recorded. With the lock of 2267758 every clock was met on all eight runs at 71e7608 (engine 75.69 to 79.86 MHz) | runs/release-candidate-23a65ad.md at 23a65ad (RTL of 48fdcd5); runs/full-images-71e7608.md | met on both committed seeds and two others; disk seeds 1 to 3 and tape seed 4 open |
+| Every clock met, hold too, on the committed seed and one other | with the lock of 317f07b: disk seed 4 (committed) engine 82.91 MHz, tape seed 1 (committed) 79.60 MHz, tape seeds 2 and 3 80.35 and 82.52 MHz, every other clock met with no hold violation; disk seed 3 misses the engine clock at 74.99 MHz on the park manager's `end_candidate`; disk seeds 1 and 2 and tape seed 4 had not finished routing when recorded. With the lock of 2267758 every clock was met on all eight runs at 71e7608 (engine 75.69 to 79.86 MHz) | runs/release-candidate-23a65ad.md at 23a65ad (RTL of 48fdcd5); runs/full-images-71e7608.md | met on both committed seeds and two others; disk seed 3 missed by 0.01 MHz (known issue 1); disk seeds 1 and 2 and tape seed 4 open |
 | Shell identical in both routed images | 15,461 shell cells on the same BELs in disk seed 4 and tape seeds 1 to 3, against the lock committed at 317f07b, after its netlist digest check; `make identity-bad` rejects a moved cell | runs/release-candidate-23a65ad.md at 23a65ad; `make identity-bad` at 71e7608 | met on the finished runs |
 | Synchronizer hops within 3 ns | 219 of 219 marked synchronizers, worst 1.80 to 2.01 ns in the four finished runs; 365 crossing nets within their bounds | runs/release-candidate-23a65ad.md at 23a65ad | met on the finished runs |
 | Every port has its pin and I/O standard | 107 ports on 143 pins, 36 LVDS pairs with 18 driven, checked against the device database | `make pincheck`, CI | met |
@@ -71,7 +71,7 @@ Each figure names the run record that holds it and the commit it was made at. Th
 
 ## Known issues
 
-1. Engine clock margin. With the lock of 317f07b the committed disk seed 4 reaches 82.91 MHz (1.27 ns of slack) the committed tape seed 1 reaches 79.60 MHz and tape seeds 2 and 3 reach 80.35 and 82.52 MHz (release candidate, 23a65ad); disk seeds 1 to 3 were still routing when recorded, and tape seed 4 had stalled in routing near 100,000 arcs for over an hour. The leading paths there are the shell counters' prescaler (locked cells), the slice's `m_dev_pick` chain, which 8e96a73 removes after the candidate, the classifier's `check_touched`, and on tape the slice's sweep state and the scheduler's completion store. At 71e7608, with the old lock, every clock was met on all eight runs and tape seed 4 had the least margin at 75.69 MHz (runs/full-images-71e7608.md).
+1. Engine clock margin. With the lock of 317f07b the committed disk seed 4 reaches 82.91 MHz (1.27 ns of slack) the committed tape seed 1 reaches 79.60 MHz and tape seeds 2 and 3 reach 80.35 and 82.52 MHz (release candidate, 23a65ad), and disk seed 3 misses at 74.99 MHz on the park manager's `end_candidate`, a cone of 10 LUT levels; disk seeds 1 and 2 were still routing when recorded, and tape seed 4 had stalled in routing near 100,000 arcs for over an hour. The leading paths there are the shell counters' prescaler (locked cells), the slice's `m_dev_pick` chain, which 8e96a73 removes after the candidate, the classifier's `check_touched`, and on tape the slice's sweep state and the scheduler's completion store. At 71e7608, with the old lock, every clock was met on all eight runs and tape seed 4 had the least margin at 75.69 MHz (runs/full-images-71e7608.md).
 2. Latency above the rated load. The rated load is 6 M CCWs/s offered. Above it the surplus waits in the device queues and for the back-end link, up to 93 us (disk) and 101 us (tape) at full uniform load and 4.0 us in the hot spot (runs/rate-mixes.md, 71e7608). With 32 windows of W = 4 (8fde82b) the hot spot at full load carries 7.28 M CCWs/s instead of 6.76 M, so the device, not the windows, now limits it, and its queue fills towards the credit bound: every CCW waits over 2 us, up to 8.4 us (runs/windows-8fde82b.md). The inbound crossing FIFO never raised XOFF in the saturated runs, and an XOFF threshold of 7 entries instead of 49 changed no figure at 4d904b7, so only an engine that holds the channel back by its own backlog of ready CCWs could bound it. That has not been designed. In the release candidate run (23a65ad, RTL of 48fdcd5) the 34.1 ms uniform row at full load waits up to 162.7 us (disk) and 190.8 us (tape), and the hot device shared at full load up to 26.4 us.
 3. At the rated load the out-of-order mix misses 2 us on 4 of 74,993 tape CCWs (max 3.65 us) and on none of 75,008 disk CCWs (max 1.98 us) in the release candidate run (23a65ad, RTL of 48fdcd5, one seed), against 5 and 8 of 75,000 at b439bd2 (runs/latency-round-b439bd2.md), after three attempts: oldest-first dispatch (158214f, 1,532 to 1,135), 32 windows of W = 4 (8fde82b, 14 and 18) and the fixed-path cuts of the shell, classifier, op link and scheduler (808 ns pins to pins on an idle engine, 958 ns before). The limiting cause is in the specification's "Latency": two exchanges of one device released together still give 8 CCWs popped 10 clocks apart, and any 13 records with one start reach the back-end pins after 2 us (11 before the cuts), so no window size removes it; dispatching a ready CCW of an idle device from its command's own pass through the slice (10 clocks) is the next cut, not tried. The link-loss mix meets 2 us on disk (max 1.52 us) and missed on one tape CCW at b439bd2, a first command 11.6 us after a front return that waited 7.59 us. It was queued on its device behind a CCW with DH of an exchange marked at the front loss, whose data header never comes, and the device moved again only when the front-up sweep reached that slot 18.6 us after the return. The slice now ends such an exchange when a pop finds that CCW at the head of its device and frees the CCW without dispatch, and the front-loss sweep and a command with DH of a marked exchange list the device again (specification, "Link loss"). The slice test `dh_hold` shows first commands after the return dispatched 21 and 20 clocks after the slice took them, against 20 on the idle slice plus one for the sweep, in both variants (1,539 and 1,441 clocks before), and the tape link-loss row now has no CCW over 2 us (max 1.41 us, disk 1.26 us, seed 1, RTL of 6ddc2aa, runs/lost-dh-hold-6ddc2aa.md). A data header that the engine took before the loss and that reaches the slice after that pop is dropped, so such a CCW is no longer dispatched, which the reference model allows for an exchange open at a front loss.
 4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us and 32 windows of W = 4 the rated mixes carry 6 M CCWs/s, and the hot spot with chains of 1 to 8 reaches the device's own dispatch rate, 7.27 M (6.68 M with 16 windows of W = 8 at 71e7608), but a hot spot of 2-CCW chains would carry about 5.8 M by the arithmetic of the specification's "Windows and the channel round trip" (not measured), and one exchange streams at most 0.36 M CCWs/s. The tape hot spot with 3% retries reaches 2.11 M CCWs/s at the rated load (71e7608) and 2.32 M with 32 windows of W = 4 (8fde82b), because each retry holds the device for a round trip.

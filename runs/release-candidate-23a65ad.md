@@ -92,16 +92,24 @@ The link-loss rows were not run at 23a65ad. On the tree of 6ddc2aa, with the los
 
 ### Routed runs
 
-When this record was written, router1 had finished disk seed 4 and tape seeds 1 to 3 after 5,589 to 6,447 s, about 2.5 times its time at 71e7608 because of the load. Disk seeds 1 to 3 had 23,000 to 34,000 arcs left to route, and tape seed 4 had stayed near 100,000 for over an hour. MHz after routing, from each run's log, against the targets of engine 75, link clocks 120, SRAM 125 and registers 50:
+When this record was written, router1 had finished disk seeds 3 and 4 and tape seeds 1 to 3 after 5,589 to 6,472 s, about 2.5 times its time at 71e7608 because of the load. Disk seeds 1 and 2 had about 24,000 arcs left to route, and tape seed 4 had stayed near 100,000 for over an hour. MHz after routing, from each run's log, against the targets of engine 75, link clocks 120, SRAM 125 and registers 50:
 
 | Run | Engine | Front TX | Front RX | Back-end TX | Back-end RX | SRAM | Register | Hold violations | Worst hop (ns) |
 |---|---:|---:|---:|---:|---:|---:|---:|---|---:|
+| disk 3 | 74.99 | 153.52 | 162.79 | 160.00 | 154.82 | 160.57 | 128.40 | none | 1.79 |
 | disk 4 (committed) | 82.91 | 153.37 | 167.39 | 158.81 | 162.73 | 164.77 | 129.77 | none | 2.01 |
 | tape 1 (committed) | 79.60 | 153.37 | 164.26 | 154.80 | 158.63 | 164.74 | 123.90 | none | 1.94 |
 | tape 2 | 80.35 | 156.52 | 163.03 | 152.95 | 160.64 | 158.88 | 128.22 | none | 1.85 |
 | tape 3 | 82.52 | 148.68 | 164.64 | 153.70 | 155.74 | 158.76 | 133.48 | none | 1.80 |
 
-The engine clock on the committed disk seed has 1.27 ns of slack, against 0.43 ns at 71e7608. Crossings and clock routes pass in all four, and the shell is identical between the images:
+The engine clock on the committed disk seed has 1.27 ns of slack, against 0.43 ns at 71e7608. Disk seed 3 misses it by 0.01 MHz, on the park manager's `end_candidate` (10 LUT levels, 183 of its launching cells in the park manager), which out of context reached 105.69 and 100.23 MHz at 48fdcd5:
+
+```
+check_timing: disk seed 3: ERROR clock eng_clk reaches 74.99 MHz against 75.00 MHz
+disk 3   1.    13.34   -0.00  u_engine.u_park.end_candidate_TRELLIS_FF_Q_2.DI        10 LUT levels
+```
+
+The other clocks of disk seed 3 are met with no hold violation, and its crossings and clock routes pass. Crossings and clock routes pass in all five, and the shell is identical between the images:
 
 ```
 check_crossings: disk seed 4: PASS, 365 crossing nets over 20 clock pairs within their bounds
@@ -150,6 +158,6 @@ Against 71e7608 the classifier grew by 2,888 LUT4 and 1,439 FF with the 32 windo
 ## Failed, stopped or not run
 
 * This is not a release run: the first attempt stopped, and the rerun covered only place and route and rate, in the used build folder.
-* Four of the eight routings had not finished when this was written, so `identity` (which compares every run with disk seed 1), `flow-full` and the bitstreams did not complete; the identity figure above compares the four finished runs with disk seed 4 only.
+* Three of the eight routings had not finished when this was written, so `identity` (which compares every run with disk seed 1), `flow-full` and the bitstreams did not complete; the identity figure above compares tape seeds 1 to 3 with disk seed 4 only.
 * Not run at 23a65ad or 48fdcd5: `classifier-ooc` (stopped), `netlist-smoke` (stopped while building), `tb-coverage` (stopped), the rate rows listed above.
 * The RTL of the candidate lacks the lost data-header rule (6ddc2aa) and the slice's window search (8e96a73), which the head carries.
