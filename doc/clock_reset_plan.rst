@@ -139,6 +139,27 @@ The check has these limits:
 
 Each divided link clock reaches its logic only through the DCCA behind its CLKDIVF. In the synthesized shell netlist every CLKDIVF output drives its DCCA and nothing else, and every flip-flop, block RAM, distributed RAM and gearbox of an endpoint is clocked from a DCCA output. Before the DCCAs were added the divided clocks ran on fabric routing under ``--no-promote-globals``, and the hold violations in the shell place-and-route record came from that.
 
+Timing of release 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 was placed and routed on four seeds of each image with the shell lock of 317f07b (run record *Release 1.0: make full from a clean clone of 9b6cfd5*). Seven of the eight runs routed, and every clock of each of them is met with no hold violation; tape seed 3 stalled in the router and was stopped. Fmax in MHz from nextpnr's routed timing:
+
+==================  ======  =======  =======  ===========  ===========  ======  ========
+Run                 Engine  Front    Front    Back-end TX  Back-end RX  SRAM    Register
+                            TX       RX
+==================  ======  =======  =======  ===========  ===========  ======  ========
+Target              75      120      120      120          120          125     50
+disk 1              81.33   149.28   156.40   158.13       162.89       161.68  132.22
+disk 2              80.50   157.06   158.73   158.58       164.15       159.90  124.83
+disk 3              75.14   148.68   165.43   160.08       157.73       162.42  123.53
+disk 4 (released)   80.05   153.70   167.36   160.49       157.01       162.42  124.36
+tape 1 (released)   79.61   153.37   161.26   157.33       156.59       158.98  126.23
+tape 2              79.22   156.27   164.66   153.87       158.65       164.77  122.52
+tape 4              83.01   153.37   162.89   149.23       162.89       160.46  129.89
+==================  ======  =======  =======  ===========  ===========  ======  ========
+
+In every routed run ``check_crossings`` found 219 of 219 marked synchronizers with their hop within 1.53 to 2.00 ns against 3 ns and 365 crossing nets within their bounds, and ``check_clock_routes`` found the 8 DCCA outputs on the clock network. The engine clock has the least margin: 0.03 ns on disk seed 3, on the park and retry manager's ending choice. nextpnr does not time the read capture from the SRAM pins or the link pads; those are the budgets of the pin and bank plan.
+
 Resets
 ------
 

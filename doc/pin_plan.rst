@@ -208,7 +208,7 @@ Before placement the script prints each region's cells against its sites, and it
 
 The shell netlist is synthesized once and joined with each engine netlist, so its cells carry the same names in both images. The lock was taken from a reference run, the disk image on seed 1 placed with only the shell regions, by ``flow/extract_shell_placement.py``, which writes the BEL of every shell cell to ``constraints/shell_placement.txt``. Every run locks those cells before placement, and ``flow/check_shell_identity.py`` compares the shell's placed cells of each run with the lock and fails on any difference. The shell is final, so the flow locks every run by default (``FREEZE_SHELL=1``). A change to the shell would need a new reference run and lock, ``make lock FREEZE_SHELL=0``, and the board's link timing characterized again.
 
-The lock in force was committed at 317f07b. It was taken from the routed disk image, seed 1, of 02604e6 with the shell regions, the static placer and router1, which met every clock with no hold violation (engine 80.91 MHz, link clocks 153.4 to 164.2 MHz, SRAM 160.9 MHz) and had 365 crossing nets within their bounds (run record *Shell latency and the shell's paths near their clock*). It holds 15,461 shell cells, and its header records the digest of the shell netlist of that run, which is the netlist synthesized from the release sources. The release candidate placed both images on four seeds with it, and every placement passed nextpnr's validity check (run record *Release candidate: make full at 48fdcd5 and the rerun at 23a65ad*).
+The lock in force was committed at 317f07b. It was taken from the routed disk image, seed 1, of 02604e6 with the shell regions, the static placer and router1, which met every clock with no hold violation (engine 80.91 MHz, link clocks 153.4 to 164.2 MHz, SRAM 160.9 MHz) and had 365 crossing nets within their bounds (run record *Shell latency and the shell's paths near their clock*). It holds 15,461 shell cells, and its header records the digest of the shell netlist of that run, which is the netlist synthesized from the release sources. Release 1.0 placed both images on four seeds with it: every placement passed nextpnr's validity check, seven of the eight runs routed with every clock met and no hold violation, and in each of them the 15,461 shell cells sit on the same BELs as in disk seed 1 (run record *Release 1.0: make full from a clean clone of 9b6cfd5*). The bitstreams of release 1.0 come from disk seed 4 and tape seed 1.
 
 A lock holds only for the shell netlist it was taken from. Its header records a SHA-256 digest of that netlist's content (ports, cells with their types, parameters and connections, and net names, without source attributes), written by ``flow/shell_digest.py``. Before it locks a cell, ``flow/lock_shell.py`` computes the digest of the shell netlist of the run and stops the run when the two differ or the lock records none. ``make lock-bad`` shows the failure on a test netlist with one LUT changed.
 

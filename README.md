@@ -37,67 +37,68 @@ A FICON command-chain engine for the front-end controller of a storage array. On
 | synth-pack | the shell synthesized once, both engines, joined, `nextpnr-ecp5 --pack-only` |
 | mutation | every row of tests/cases/mutations.tsv planted in a copy of the tree must be caught |
 
-`bash .ci/run` on a clean clone took 50.0 min at 317f07b and 18.9 min at 09c484d on this machine with two other builds beside it, after the top-level testbench's tests were split over six processes (runs/ci-time-0d8828d.md). The run at 09c484d failed on a time-out of the scheduler's specification bench, which 0d8828d fixes. At d073c19 it passed in 28.3 min beside eight place-and-route runs and up to fifteen simulations (load average 20 to 36); it was not timed on an idle machine.
+`bash .ci/run` on a clean clone took 50.0 min at 317f07b and 18.9 min at 09c484d on this machine with two other builds beside it, after the top-level testbench's tests were split over six processes (runs/ci-time-0d8828d.md). The run at 09c484d failed on a time-out of the scheduler's specification bench, which 0d8828d fixes. At d073c19 it passed in 28.3 min beside eight place-and-route runs and up to fifteen simulations (load average 20 to 36), and the landing CI run of 9b6cfd5 passed in 872 s (14.5 min).
 
-`make full` runs the full-size work outside CI: both images on four seeds with the shell lock and identity check, bitstreams, the out-of-context unit runs, the Murphi models (`make model`), the rate runs (`make rate-rt`, `make rate-mix`), the netlist smoke test (`make netlist-smoke`) and line coverage. A release needs it from a clean checkout. It last ran as a whole from a clean clone of 71e7608. The release candidate's run from a clean clone of 48fdcd5 was stopped after an hour on a fault of the lock script, and its place-and-route and rate runs were repeated at 23a65ad in the same folder (runs/release-candidate-23a65ad.md), so the release run from a clean checkout is still to be made.
+`make full` runs the full-size work outside CI: both images on four seeds with the shell lock and identity check, bitstreams, the out-of-context unit runs, the Murphi models (`make model`), the rate runs (`make rate-rt`, `make rate-mix`), the netlist smoke test (`make netlist-smoke`) and line coverage. A release needs it from a clean checkout. Release 1.0 is 9b6cfd5: `make full` ran from a clean clone of it into an empty build folder (runs/release-1.0-9b6cfd5.md), and the commits after it add that record and documents only.
 
 ## Status
 
-Each figure names the run record that holds it and the commit it was made at. The rows of the release candidate come from its place-and-route and rate runs at 23a65ad, whose RTL is that of 48fdcd5, and from the first attempt at 48fdcd5; the head adds the lost data-header rule and the slice's window search, which only the unit tests, the slice out of context and CI have run. `make full` last ran as a whole from a clean clone of 71e7608, and the rows marked with that commit come from it. No release has been made.
+Release 1.0 is 9b6cfd5. Each figure names the run record that holds it and the commit it was made at; unless a row says otherwise, it comes from `make full` of release 1.0 from a clean clone of 9b6cfd5 (runs/release-1.0-9b6cfd5.md).
 
 | Target | Figure | Run, commit | State |
 |---|---|---|---|
-| Sustained rate, 6 M CCWs/s, with a 10 us channel round trip | hot spot 7.275 M (chains of 1 to 8) and 7.43 M (chains up to 256), uniform 9.23 M CCWs/s at full offered load, both images, 60 of 60 round-trip rows passing with 0 mismatched counters | runs/release-candidate-23a65ad.md, `make rate-rt` at 23a65ad (RTL of 48fdcd5) | met in simulation |
-| Rate in every traffic mix at the rated load | uniform, all-write, hot device shared, out-of-order, retry, retry with back-end XOFF and hot spot carry 6 M CCWs/s in both images (6.000 to 6.212 M), every run passing its functional and counter checks; the tape hot spot with 3.4% retries carries 2.12 M; the link-loss rows were not run in the candidate run | runs/release-candidate-23a65ad.md, `make rate-mix` rows at 23a65ad (RTL of 48fdcd5) | open for the tape hot spot with retries (known issue 4) |
+| Sustained rate, 6 M CCWs/s, with a 10 us channel round trip | hot spot 7.275 M (chains of 1 to 8) and 7.43 M (chains up to 256), uniform 9.23 M CCWs/s at full offered load, both images; 60 of 60 round-trip rows pass with 0 mismatched counters | `make rate-rt`, runs/release-1.0-9b6cfd5.md, 9b6cfd5 | met in simulation |
+| Rate in every traffic mix at the rated load | uniform, all-write, hot device shared, out-of-order, retry, retry with back-end XOFF and hot spot carry 5.999 to 6.212 M CCWs/s in both images, and the link-loss mix 5.971 M with both links up; all 34 rows of the group pass their functional checks with 0 mismatched counters; the tape hot spot with 3.4% retries carries 2.12 M | `make rate-mix`, runs/release-1.0-9b6cfd5.md, 9b6cfd5 | met for every mix but the tape hot spot with retries (known issue 4) |
 | Slice rate, 7.2 M CCWs/s on one device | 7.48 M CCWs/s (2,000 CCWs in 20,048 clocks), both images | `make slice-test` in the clean-clone CI run of d073c19 | met in simulation |
-| Dispatch within 2 us at the rated 6 M CCWs/s | uniform, hot device shared, all-write, retry and hot spot within 1.19 us in both images (p99 0.86 to 0.89 us); out-of-order 0 of 75,008 over 2 us on disk (max 1.98 us) and 4 of 74,993 on tape (max 3.65 us); link loss 0 over 2 us in both images with the lost data-header rule (max 1.26 us disk, 1.41 us tape), where tape had 1 CCW at 7.59 us before | runs/release-candidate-23a65ad.md at 23a65ad (RTL of 48fdcd5); runs/lost-dh-hold-6ddc2aa.md, tree of 6ddc2aa | met for six mixes; open for out-of-order on tape after three attempts (known issue 3); above the rated load not met (known issue 2) |
+| Dispatch within 2 us at the rated 6 M CCWs/s | uniform, all-write, hot device shared, retry and hot spot within 1.19 us in both images (p99 0.86 to 0.89 us); link loss 0 over 2 us in both images (max 1.26 us disk, 1.41 us tape); out-of-order 0 of 75,008 over 2 us on disk (max 1.98 us) and 4 of 74,993 on tape (max 3.65 us); at full offered load every mix but all-write waits above 2 us | `make rate-mix`, runs/release-1.0-9b6cfd5.md, 9b6cfd5 | met for every rated mix but out-of-order on tape after three attempts (known issue 3); above the rated load not met (known issue 2) |
 | Link loss detected within 10 us | declared 2.01 to 2.09 us after the forwarded clock stops | `make shell-test`, 7b6b80b | met in simulation |
-| Every clock met, hold too, on the committed seed and one other | with the lock of 317f07b: disk seed 4 (committed) engine 82.91 MHz, tape seed 1 (committed) 79.60 MHz, tape seeds 2 and 3 80.35 and 82.52 MHz, every other clock met with no hold violation; disk seed 3 misses the engine clock at 74.99 MHz on the park manager's `end_candidate`; disk seeds 1 and 2 and tape seed 4 had not finished routing when recorded. With the lock of 2267758 every clock was met on all eight runs at 71e7608 (engine 75.69 to 79.86 MHz) | runs/release-candidate-23a65ad.md at 23a65ad (RTL of 48fdcd5); runs/full-images-71e7608.md | met on both committed seeds and two others; disk seed 3 missed by 0.01 MHz (known issue 1); disk seeds 1 and 2 and tape seed 4 open |
-| Shell identical in both routed images | 15,461 shell cells on the same BELs in disk seed 4 and tape seeds 1 to 3, against the lock committed at 317f07b, after its netlist digest check; `make identity-bad` rejects a moved cell | runs/release-candidate-23a65ad.md at 23a65ad; `make identity-bad` at 71e7608 | met on the finished runs |
-| Synchronizer hops within 3 ns | 219 of 219 marked synchronizers, worst 1.80 to 2.01 ns in the four finished runs; 365 crossing nets within their bounds | runs/release-candidate-23a65ad.md at 23a65ad | met on the finished runs |
+| Every clock met, hold too, on the committed seed and one other | disk seeds 1 to 4: engine 81.33, 80.50, 75.14 and 80.05 MHz (seed 4 released); tape seeds 1, 2 and 4: 79.61 (released), 79.22 and 83.01 MHz; link clocks 148.68 to 167.36 MHz, SRAM 158.98 to 164.77, register 122.52 to 132.22, no hold violation in any routed run; tape seed 3 stalled in the router with 139,332 arcs left and was stopped | runs/release-1.0-9b6cfd5.md, 9b6cfd5 | met on both released seeds and five others; least margin 0.03 ns on disk seed 3 (known issue 1); tape seed 3 not routed (known issue 31) |
+| Shell identical in both routed images | 15,461 shell cells on the same BELs in all seven routed runs, against the lock committed at 317f07b after its netlist digest check; `make identity-bad` rejects a moved cell | runs/release-1.0-9b6cfd5.md, 9b6cfd5 (the identity check run by hand, since make's `identity` waited on tape seed 3) | met on the routed runs |
+| Synchronizer hops within 3 ns | 219 of 219 marked synchronizers, worst 1.53 to 2.00 ns; 365 crossing nets within their bounds; 8 DCCA outputs on the clock network, in every routed run | runs/release-1.0-9b6cfd5.md, 9b6cfd5 | met |
 | Every port has its pin and I/O standard | 107 ports on 143 pins, 36 LVDS pairs with 18 driven, checked against the device database | `make pincheck`, CI | met |
 | SRAM on the bottom edge | the bottom edge bonds 27 pins against the 62 the SRAM needs; banks 4 and 3 are used | doc/pin_plan.rst | not met, cannot be met in this package |
-| Resources, about 49,400 LUTs and 152 block RAMs | disk 61,957 LUT4 plus 5,432 LUT RAM, 53,380 FF and 164 DP16KD; tape 62,177, 5,400, 53,192 and 164 (routed netlists, feed-through LUTs included), the classifier 12,916 LUT4 with 32 windows of W = 4 | runs/release-candidate-23a65ad.md, disk seed 4 and tape seed 2 at 23a65ad | above the estimate (not a target, known issue 6) |
-| Exact dispatch count, chain order, status and credits against the reference model | top-level testbench, both images, 93 runs with its planted faults: 92 passed and the listed `tape:hotspot/plant=fifo`, caught by another check; the model checks credits at a dispatch tap and delivered order at a tap on every slice's op input, and monitors check the classifier's passed count and one dispatch pop per device | `make tb-test` in the clean-clone CI run of d073c19 | met on the CI seed |
-| Protocol and pipeline models | every model run gives its expected result, each planted fault found: 49 runs, 23 message and pipeline configurations and 26 planted faults, with the merged back-end loss and context-error rules; the lost data-header rule of 6ddc2aa and its planted fault ran in the front-loss, both-losses, admission and back-loss configurations only | `make model` in the release candidate run at 48fdcd5, runs/release-candidate-23a65ad.md; runs/lost-dh-hold-6ddc2aa.md | met |
-| Four-state run, no unknown control output after reset | both links trained, 12 exchanges through them with the front far end acknowledging, both images | `make tb-icarus` in the clean-clone CI run of d073c19 | met |
-| Smoke test on the synthesized netlist | smoke and retry pass on both images' netlists against the reference model | `make netlist-smoke`, `make full` at 71e7608, runs/rate-mixes.md | met |
-| Planted faults caught in CI | 12 of 12 caught and the host port's M001 listed as equivalent: scheduler (M002, M008), LPF, status builder, slice (M005), classifier (M006, M011), link transmitter, slot free list (M009), the slice's back-end loss (M010) and record drop (M012) and the lost data-header rule (M013); 21 of 21 planted faults of the engine benches caught | `make mutation` in the clean-clone CI run of d073c19; `make engine-plant` at 475028e | met |
-| Uncorrectable context errors contained | a single-bit and an uncorrectable error planted in mid-traffic in every context store, both images, checked against the reference model and the interface document: 34 of 34 passed | `make tb-ecc` in the release candidate run at 48fdcd5 | met in simulation (known issue 25 for what is not contained) |
-| Queue proofs | eng_fifo (direct, buffered, ECC; depths 4 and 16) and slice_queue (depths 16 and 32) proven by k-induction, eng_skid with one to three stages, each planted fault caught | `make queue-formal-full` and `make engine-formal-full` in the release candidate run at 48fdcd5 | met |
-| Unit timing out of context, a third above the clock | slice 107.46 and 113.64 MHz (disk), 111.27 and 117.01 (tape) with the carry-chain window search and the lost data-header rule; park manager 105.69 and 100.23, scheduler 123.27 and 125.99, status builder 150.72 and 147.56; link endpoints 156.81 to 165.54 MHz against 120; classifier 96.40 to 102.23 MHz over four seeds of both images | `make slice-ooc` at def330b; `engine-ooc`, `link-ooc` in the release candidate run at 48fdcd5; `make classifier-ooc` at ef412a7, runs/classifier-ooc.md | not met by the classifier on six of eight seeds (known issue 5), met by every other unit on seeds 1 and 2 |
-| Line coverage 90% for every unit | 99.5% of lines, every engine unit at 100%, toggles 59.7% (ci and rate groups and the unit testbenches, both images, seed 1) | runs/coverage.md, `make full` at 71e7608 | met (known issue 17) |
+| Resources, about 49,400 LUTs and 152 block RAMs | disk 62,175 LUT4 plus 5,432 LUT RAM, 53,388 FF and 164 DP16KD; tape 62,340, 5,400, 53,200 and 164 (routed netlists, feed-through LUTs included), the classifier 12,941 LUT4 | runs/release-1.0-9b6cfd5.md, disk seed 4 and tape seed 1 at 9b6cfd5 | above the estimate (not a target, known issue 6) |
+| Exact dispatch count, chain order, status and credits against the reference model | top-level testbench, both images, 93 runs with its planted faults: 92 passed and the listed `tape:hotspot/plant=fifo`, caught by another check | `make tb-test` in the landing CI run of 9b6cfd5; the same 93 runs under coverage in runs/release-1.0-9b6cfd5.md | met on the CI seed |
+| Protocol and pipeline models | 50 runs, every one with its expected result: message, link replay and slice pipeline configurations and their planted faults, the lost data-header rule and its fault included | `make model`, runs/release-1.0-9b6cfd5.md, 9b6cfd5 | met |
+| Four-state run, no unknown control output after reset | both links trained, 12 exchanges through them with the front far end acknowledging, both images | `make tb-icarus` in the landing CI run of 9b6cfd5 | met |
+| Smoke test on the synthesized netlist | smoke passes on both images' netlists against the reference model | `make netlist-smoke`, runs/release-1.0-9b6cfd5.md, 9b6cfd5 | met |
+| Planted faults caught | CI: 12 of 12 rows of the planted-fault table caught and the host port's M001 listed as equivalent; 21 of 21 planted faults of the engine benches caught; every planted fault of the proofs and models caught | `make mutation` in the landing CI run of 9b6cfd5; `make engine-plant`, `make model`, the formal targets in runs/release-1.0-9b6cfd5.md | met |
+| Uncorrectable context errors contained | a single-bit and an uncorrectable error planted in mid-traffic in every context store, both images, checked against the reference model and the interface document: 34 of 34 passed | `make tb-ecc`, runs/release-1.0-9b6cfd5.md, 9b6cfd5 | met in simulation (known issue 25 for what is not contained) |
+| Queue proofs | eng_fifo (direct, buffered, ECC; depths 4 and 16) and slice_queue (depths 16 and 32) proven by k-induction, eng_skid with one to three stages, each planted fault caught | `make queue-formal-full` and `make engine-formal-full`, runs/release-1.0-9b6cfd5.md, 9b6cfd5 | met |
+| Unit timing out of context, a third above the clock | slice 107.46 and 113.64 MHz (disk), 111.27 and 117.01 (tape); park manager 105.69 and 100.23, scheduler 123.27 and 125.99, status builder 150.72 and 147.56; link endpoints 156.81 to 165.54 MHz against 120; classifier 93.48 and 97.64 MHz (disk), 99.67 and 93.39 (tape); seeds 1 and 2 | `make slice-ooc`, `engine-ooc`, `link-ooc`, `classifier-ooc`, runs/release-1.0-9b6cfd5.md, 9b6cfd5 | not met by the classifier (known issue 5), met by every other unit |
+| Line coverage 90% for every unit | 99.5% of lines (3,355 of 3,373), every unit at 98.2% or more; toggles 60.9% (ci and rate groups and the unit testbenches, both images, seed 1) | `make tb-coverage`, runs/release-1.0-9b6cfd5.md, 9b6cfd5 | met (known issue 17) |
 | Tape chain replay in the retry manager | not started; it follows the first release | | open |
 
 ## Known issues
 
-1. Engine clock margin. With the lock of 317f07b the committed disk seed 4 reaches 82.91 MHz (1.27 ns of slack) the committed tape seed 1 reaches 79.60 MHz and tape seeds 2 and 3 reach 80.35 and 82.52 MHz (release candidate, 23a65ad), and disk seed 3 misses at 74.99 MHz on the park manager's `end_candidate`, a cone of 10 LUT levels; disk seeds 1 and 2 were still routing when recorded, and tape seed 4 had stalled in routing near 100,000 arcs for over an hour. The leading paths there are the shell counters' prescaler (locked cells), the slice's `m_dev_pick` chain, which 8e96a73 removes after the candidate, the classifier's `check_touched`, and on tape the slice's sweep state and the scheduler's completion store. At 71e7608, with the old lock, every clock was met on all eight runs and tape seed 4 had the least margin at 75.69 MHz (runs/full-images-71e7608.md).
-2. Latency above the rated load. The rated load is 6 M CCWs/s offered. Above it the surplus waits in the device queues and for the back-end link, up to 93 us (disk) and 101 us (tape) at full uniform load and 4.0 us in the hot spot (runs/rate-mixes.md, 71e7608). With 32 windows of W = 4 (8fde82b) the hot spot at full load carries 7.28 M CCWs/s instead of 6.76 M, so the device, not the windows, now limits it, and its queue fills towards the credit bound: every CCW waits over 2 us, up to 8.4 us (runs/windows-8fde82b.md). The inbound crossing FIFO never raised XOFF in the saturated runs, and an XOFF threshold of 7 entries instead of 49 changed no figure at 4d904b7, so only an engine that holds the channel back by its own backlog of ready CCWs could bound it. That has not been designed. In the release candidate run (23a65ad, RTL of 48fdcd5) the 34.1 ms uniform row at full load waits up to 162.7 us (disk) and 190.8 us (tape), and the hot device shared at full load up to 26.4 us.
-3. At the rated load the out-of-order mix misses 2 us on 4 of 74,993 tape CCWs (max 3.65 us) and on none of 75,008 disk CCWs (max 1.98 us) in the release candidate run (23a65ad, RTL of 48fdcd5, one seed), against 5 and 8 of 75,000 at b439bd2 (runs/latency-round-b439bd2.md), after three attempts: oldest-first dispatch (158214f, 1,532 to 1,135), 32 windows of W = 4 (8fde82b, 14 and 18) and the fixed-path cuts of the shell, classifier, op link and scheduler (808 ns pins to pins on an idle engine, 958 ns before). The limiting cause is in the specification's "Latency": two exchanges of one device released together still give 8 CCWs popped 10 clocks apart, and any 13 records with one start reach the back-end pins after 2 us (11 before the cuts), so no window size removes it; dispatching a ready CCW of an idle device from its command's own pass through the slice (10 clocks) is the next cut, not tried. The link-loss mix meets 2 us on disk (max 1.52 us) and missed on one tape CCW at b439bd2, a first command 11.6 us after a front return that waited 7.59 us. It was queued on its device behind a CCW with DH of an exchange marked at the front loss, whose data header never comes, and the device moved again only when the front-up sweep reached that slot 18.6 us after the return. The slice now ends such an exchange when a pop finds that CCW at the head of its device and frees the CCW without dispatch, and the front-loss sweep and a command with DH of a marked exchange list the device again (specification, "Link loss"). The slice test `dh_hold` shows first commands after the return dispatched 21 and 20 clocks after the slice took them, against 20 on the idle slice plus one for the sweep, in both variants (1,539 and 1,441 clocks before), and the tape link-loss row now has no CCW over 2 us (max 1.41 us, disk 1.26 us, seed 1, RTL of 6ddc2aa, runs/lost-dh-hold-6ddc2aa.md). A data header that the engine took before the loss and that reaches the slice after that pop is dropped, so such a CCW is no longer dispatched, which the reference model allows for an exchange open at a front loss.
-4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us and 32 windows of W = 4 the rated mixes carry 6 M CCWs/s, and the hot spot with chains of 1 to 8 reaches the device's own dispatch rate, 7.27 M (6.68 M with 16 windows of W = 8 at 71e7608), but a hot spot of 2-CCW chains would carry about 5.8 M by the arithmetic of the specification's "Windows and the channel round trip" (not measured), and one exchange streams at most 0.36 M CCWs/s. The tape hot spot with 3% retries reaches 2.11 M CCWs/s at the rated load (71e7608) and 2.32 M with 32 windows of W = 4 (8fde82b), because each retry holds the device for a round trip.
-5. Unit timing out of context. The IU classifier misses 100 MHz on six of eight runs. With 32 windows of W = 4 and the drain and pick-stage restructuring of ef412a7 it gives 98.16, 99.91, 96.40 and 101.98 MHz on disk seeds 1 to 4 and 95.84, 102.23, 95.47 and 96.69 on tape, against 96.96, 104.80, 103.53 and 101.69 (disk) and 98.96, 104.16, 107.67 and 104.56 (tape) at b64d997 with 16 windows of W = 8 (runs/classifier-ooc.md). The drain's position update and the lookup stage that missed before (`done_clear`, `drain_hot`, `read_hot`) are off the top; with 128 windows the window rows are read through 128-way selects, and the misses now end in `read_one_row`, `dh_after`, `rob_valid` and the free list's spare slot. Registering the decoded first-command DH bit and moving the stage-move selects of the flag rows to their last gate are the next steps, not tried. The same seed moved by up to 15 MHz between neighbouring commits with the leading logic unchanged. `make classifier-ooc` places four seeds of an image at once, and `flow/top_paths.py` adds no setup time for block RAM pins, so it rejected two runs that nextpnr reported at 9.97 ns. With 32 windows the slice fell to 102.35 and 96.88 MHz (disk) and 92.42 and 92.91 (tape) at 48fdcd5, limited by the first-free window search and the DEV forwarding select. With the search on the carry chain it gives 111.86 and 113.05 MHz (disk) and 115.10 and 111.99 (tape) at 8e96a73, and 111.22 to 117.59 MHz on seeds 3 and 4 (run record "Engine slice out of context", section "Credit window search at 32 windows"). The scheduler gives 123.27 and 125.99 MHz on seeds 1 and 2 with the lone-arrival choice (719b370); the park manager and status builder were last run at 71e7608 and 9c1c0c5.
-6. Size. The images are 61,957 (disk) and 62,177 (tape) LUT4 plus about 5,400 LUTs of LUT RAM and 164 DP16KD at 23a65ad, against the estimate of 49,400 LUTs and 152 block RAMs (runs/release-candidate-23a65ad.md; 57,924 and 58,097 LUT4 and 158 DP16KD at 71e7608). The IU classifier is 12,916 LUT4, 1,700 LUT RAM, 6,572 FF and 30 DP16KD against its estimate of 3,500 LUTs and 6 block RAMs, mostly the per-window state of its 128 windows (32 of W = 4 in each of four slices), the reorder buffer's 1,024 entry-valid flip-flops and the flag copies of b64d997. The engine's register slices and trace take about 6,800 LUT4, 840 LUT RAM and 10,000 FF. Router1 is used because router2 diverged at this size (runs/full-images-8ee30c5.md), and under load it took about 95 minutes a run.
+1. Engine clock margin. In release 1.0 (9b6cfd5, lock of 317f07b) the released disk seed 4 reaches 80.05 MHz (0.84 ns of slack) and the released tape seed 1 79.61 MHz (0.77 ns); the other routed seeds give 81.33, 80.50 and 75.14 MHz (disk 1 to 3) and 79.22 and 83.01 MHz (tape 2 and 4). Disk seed 3 meets by 0.03 ns on the park manager's `end_candidate`, the same path on which it missed by 0.01 MHz in the release candidate run (a cone of up to 11 LUT levels, launched from 181 park manager cells, 6 of the engine top and 1 of the classifier, through the ending choice and the head and marked-count updates); registering that choice a clock earlier is the next step, not tried. The other seeds lead with the classifier (`check_touched`, a window-map read enable, the free list's spare slot), the trace unit's source queues, the engine's event register, the scheduler's completion store and the shell counters' prescaler (locked cells), all with 0.71 to 1.29 ns of slack (runs/release-1.0-9b6cfd5.md). The retry manager's later growth in the tape image has no more margin than that to use.
+2. Latency above the rated load. The rated load is 6 M CCWs/s offered. Above it the surplus waits in the device queues and for the back-end link, up to 93 us (disk) and 101 us (tape) at full uniform load and 4.0 us in the hot spot (runs/rate-mixes.md, 71e7608). With 32 windows of W = 4 (8fde82b) the hot spot at full load carries 7.28 M CCWs/s instead of 6.76 M, so the device, not the windows, now limits it, and its queue fills towards the credit bound: every CCW waits over 2 us, up to 8.4 us (runs/windows-8fde82b.md). The inbound crossing FIFO never raised XOFF in the saturated runs, and an XOFF threshold of 7 entries instead of 49 changed no figure at 4d904b7, so only an engine that holds the channel back by its own backlog of ready CCWs could bound it. That has not been designed. In release 1.0 (9b6cfd5) the full-load rows wait up to 162.7 us (disk) and 190.8 us (tape) in the 34.1 ms uniform row, 151.5 and 183.0 us out of order, 160.9 and 200.6 us with retries, 26.4 and 26.5 us with the hot device shared, 7.9 us in the hot spot and 4.7 and 4.5 us in the link-loss row with both links up; only all-write, at 7.94 M CCWs/s, stays within 0.92 us (runs/release-1.0-9b6cfd5.md).
+3. At the rated load the out-of-order mix misses 2 us on 4 of 74,993 tape CCWs (max 3.65 us) and on none of 75,008 disk CCWs (max 1.98 us) in release 1.0 (9b6cfd5, one seed) as in the release candidate run, against 5 and 8 of 75,000 at b439bd2 (runs/latency-round-b439bd2.md), after three attempts: oldest-first dispatch (158214f, 1,532 to 1,135), 32 windows of W = 4 (8fde82b, 14 and 18) and the fixed-path cuts of the shell, classifier, op link and scheduler (808 ns pins to pins on an idle engine, 958 ns before). The limiting cause is in the specification's "Latency": two exchanges of one device released together still give 8 CCWs popped 10 clocks apart, and any 13 records with one start reach the back-end pins after 2 us (11 before the cuts), so no window size removes it; dispatching a ready CCW of an idle device from its command's own pass through the slice (10 clocks) is the next cut, not tried. The link-loss mix meets 2 us on disk (max 1.52 us) and missed on one tape CCW at b439bd2, a first command 11.6 us after a front return that waited 7.59 us. It was queued on its device behind a CCW with DH of an exchange marked at the front loss, whose data header never comes, and the device moved again only when the front-up sweep reached that slot 18.6 us after the return. The slice now ends such an exchange when a pop finds that CCW at the head of its device and frees the CCW without dispatch, and the front-loss sweep and a command with DH of a marked exchange list the device again (specification, "Link loss"). The slice test `dh_hold` shows first commands after the return dispatched 21 and 20 clocks after the slice took them, against 20 on the idle slice plus one for the sweep, in both variants (1,539 and 1,441 clocks before), and the tape link-loss row now has no CCW over 2 us (max 1.41 us, disk 1.26 us, seed 1, RTL of 6ddc2aa, runs/lost-dh-hold-6ddc2aa.md, and the same figures in release 1.0). A data header that the engine took before the loss and that reaches the slice after that pop is dropped, so such a CCW is no longer dispatched, which the reference model allows for an exchange open at a front loss.
+4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us and 32 windows of W = 4 the rated mixes carry 6 M CCWs/s, and the hot spot with chains of 1 to 8 reaches the device's own dispatch rate, 7.27 M (6.68 M with 16 windows of W = 8 at 71e7608), but a hot spot of 2-CCW chains would carry about 5.8 M by the arithmetic of the specification's "Windows and the channel round trip" (not measured), and one exchange streams at most 0.36 M CCWs/s. The tape hot spot with 3% retries reaches 2.11 M CCWs/s at the rated load (71e7608), 2.32 M with 32 windows of W = 4 (8fde82b) and 2.12 M in release 1.0 (9b6cfd5, 3.4% retries), because each retry holds the device for a round trip. This target is missed after the attempts on record (the windows and the retry hold).
+5. Unit timing out of context. The IU classifier misses 100 MHz on every run of release 1.0: 93.48 and 97.64 MHz on disk seeds 1 and 2 and 99.67 and 93.39 on tape (9b6cfd5, runs/release-1.0-9b6cfd5.md). With 32 windows of W = 4 and the drain and pick-stage restructuring of ef412a7 it gives 98.16, 99.91, 96.40 and 101.98 MHz on disk seeds 1 to 4 and 95.84, 102.23, 95.47 and 96.69 on tape, against 96.96, 104.80, 103.53 and 101.69 (disk) and 98.96, 104.16, 107.67 and 104.56 (tape) at b64d997 with 16 windows of W = 8 (runs/classifier-ooc.md). The drain's position update and the lookup stage that missed before (`done_clear`, `drain_hot`, `read_hot`) are off the top; with 128 windows the window rows are read through 128-way selects, and the misses now end in `read_one_row`, `dh_after`, `rob_valid` and the free list's spare slot. Registering the decoded first-command DH bit and moving the stage-move selects of the flag rows to their last gate are the next steps, not tried. The same seed moved by up to 15 MHz between neighbouring commits with the leading logic unchanged. `make classifier-ooc` places four seeds of an image at once, and `flow/top_paths.py` adds no setup time for block RAM pins, so it rejected two runs that nextpnr reported at 9.97 ns. With 32 windows the slice fell to 102.35 and 96.88 MHz (disk) and 92.42 and 92.91 (tape) at 48fdcd5, limited by the first-free window search and the DEV forwarding select. With the search on the carry chain it gives 111.86 and 113.05 MHz (disk) and 115.10 and 111.99 (tape) at 8e96a73, and 111.22 to 117.59 MHz on seeds 3 and 4 (run record "Engine slice out of context", section "Credit window search at 32 windows"). The scheduler gives 123.27 and 125.99 MHz on seeds 1 and 2 with the lone-arrival choice (719b370); the park manager and status builder were last run at 71e7608 and 9c1c0c5.
+6. Size. The images are 62,175 (disk) and 62,340 (tape) LUT4 plus 5,432 and 5,400 LUTs of LUT RAM, 53,388 and 53,200 FF and 164 DP16KD in release 1.0 (9b6cfd5, disk seed 4 and tape seed 1, runs/release-1.0-9b6cfd5.md), against the estimate of 49,400 LUTs and 152 block RAMs (57,924 and 58,097 LUT4 and 158 DP16KD at 71e7608). The IU classifier is 12,941 LUT4, 1,700 LUT RAM, 6,572 FF and 30 DP16KD against its estimate of 3,500 LUTs and 6 block RAMs, mostly the per-window state of its 128 windows (32 of W = 4 in each of four slices), the reorder buffer's 1,024 entry-valid flip-flops and the flag copies of b64d997. The engine's register slices and trace take about 6,700 to 6,900 LUT4, 840 LUT RAM and 10,000 FF. Router1 is used because router2 diverged at this size (runs/full-images-8ee30c5.md); in release 1.0 it took 3,594 to 6,840 s a run with eight runs and the simulations side by side.
 7. Device order at full load is kept. The refusals seen at full load (all-write at 4d904b7, uniform on a merged build) came from the reference model, which ordered a parked CCW 0 by its arrival at the pins. The engine had parked that first command for want of a slot, which the specification allows, and kept delivered order. The model now checks delivered order at a tap on every slice's op input, and uniform and all-write at full load pass it for 2 ms in both images and uniform for 34.1 ms on disk (runs/rate-mixes.md, "Device order at full load", 46533c8). Without the tap (the netlist build) the model keeps its arrival-order check. The tests `park_order`, `admit_order` and the uncorrectable-tag test force internal classifier signals, so a rename there breaks their build.
 8. Link-loss findings of the rate runs at 4d904b7: a first dispatch passed earlier CCWs of its exchange right after a back-end link returned (likely the late loss op that f371dfe fixed, confirmed only in a slice test), and a second `ST_LINK_ERROR` was sent after a front loss for an exchange whose acknowledgement still waited in the park manager (cause reasoned, not reproduced). The four link-loss runs at 99b84b4 (12.6 and 10.1 ms, both images) passed every check of the reference model and failed only the counter comparison, on trace words lost after the sweep of a back-end loss. With the 32-word trace queues of d2f51b0 all four pass every check at 71e7608 (runs/rate-mixes.md).
 9. Acknowledgement tags are released by the classifier's passed count, in epochs (d9147b2): at full uniform load at most 3 tags waited per slice and none longer than 0.37 us, against 778 and 1,512 us before (one 2 ms run, disk, seed 1, with a monitor that is not in the tree, runs/classifier-ooc.md). The release relies on the classifier counting every IU exactly once. A testbench monitor now fails a run when the classifier has been quiet for two clocks and its passed count differs from the IUs it accepted (seen to fail on a planted count that missed direct ops), but an epoch has no bound other than the time an IU can wait in the classifier. A tag read with an uncorrectable error is dropped and counted (event 18), and its slot stays open until the next front link loss (specification, "Ending an exchange", 5e83952).
 10. SRAM interface. The SRAM clock pin's ODDRX1F runs on the phase-shifted read clock, not on the clock of the other SRAM outputs, because a half-period lag of the same clock leaves no capture edge inside the read window; the budget counts the 0.3 ns skew between the two clock nets (assumed). The margins (write setup 3.3 ns, hold 0.9 ns, read 1.0 ns each side) rest on assumed device and board figures that no tool checks, the output enable stays in the fabric, and the ODDRX1F simulation model has not been checked against the device (doc/pin_plan.rst).
 11. The SRAM domain reset restarts the trace ring at word 0, and while the register domain reset is held no event is counted and no IRQ_STATUS bit is set; both are now stated in the specification and the interface, and `reset_sram` checks that the first write after the reset goes to word 0 (e8788f0). The register domain reset's unit test was written by the author of the RTL, and `reset_register` checks counters and IRQ_STATUS only with the inbound side quiet, so no test shows an event or a link loss during the reset going uncounted. An outbound IU or record held in the shell's register slice when its link goes down is lost, like one in the endpoint.
 12. The park-link rules between the classifier and the park manager (a push in flight counted as parked, a popped head hidden for two clocks) are argued in the specification and covered by the admission, park_loss and tape_park tests, not proven or tested directly. A window token still queued when its window was released and reassigned could drain the new owner's entries; since 5ce607d a token carries its slot and drains nothing once the window has passed to another slot, with a test written to fail first.
-13. The netlist smoke test checks credits only at the end of each test, and the endpoint and passed-count monitors do not run in the netlist build. It passes at 71e7608 in both images (runs/rate-mixes.md).
+13. The netlist smoke test checks credits only at the end of each test, and the endpoint and passed-count monitors do not run in the netlist build. It passes in both images in release 1.0 (9b6cfd5).
 14. Transmit timing is checked in simulation against a 325 to 1,758 ps window from assumed figures (200 ps skew, 250 ps jitter). The output cell models have no delay, so only skew made by the RTL or a primitive model is seen.
 15. Checks of the flow: `check_crossings` takes the synchronizers from the `ficon_sync` mark on their first flip-flop and fails when a marked one has no timed hop or an unmarked flop drives a first-stage name (`meta`, `stage[0]`), but a new synchronizer cell whose first stage is neither marked nor so named is still not seen; `check_clock_routes` allows fabric wires on a DCCA output that also drives a pin (the SRAM clock). Two identical placements routed the engine at 42.78 and 36.66 MHz (runs/floorplan.md), so single-seed differences below about 6 MHz mean little.
-16. Every rate-mix and rate-rt row ran in `make full` at 71e7608 (seed 1): all 34 mix runs and all 60 round-trip runs pass their functional checks with 0 mismatched counters, and the 34 ms uniform run read the trace ring back across its wrap. One seed per row. In the release candidate (23a65ad, RTL of 48fdcd5) all 60 round-trip rows, the rated rows of every mix but link loss, and the full-load uniform and hot-device-shared rows ran and passed their functional checks with 0 mismatched counters; the other ten full-load rows and the link-loss rows did not run there, and none of the rate rows ran on the RTL of the head, which adds the lost data-header rule and the slice's window search.
-17. Line coverage of the whole `make tb-coverage` target is 99.5% at 71e7608 (seed 1, ci and rate groups and the unit testbenches, without the rate-mix group, which takes about 5.3 core-hours a pass) (runs/coverage.md); it was not measured again after the changes of this round. The CRC constant functions, which run only at elaboration, the default arm of the training state machine and the transmitter's fall-back to training from the TS2 tail stay unreached. The top-level test `ecc` now plants a single-bit and an uncorrectable error in every context store in both images (one store a run, the `ecc` group in `make full` and one row per store in CI); of its checks, the fenced-record check, the 1,023-free-slot checks and the acknowledgement re-send check have not been seen to fail on a bad input. Toggle coverage has no bar and its gaps were not studied.
+16. Every rate-mix and rate-rt row ran in release 1.0 (9b6cfd5, seed 1): all 34 mix runs and all 60 round-trip runs pass their functional checks with 0 mismatched counters, and the 34.1 ms uniform run read the trace ring back across its wrap. One seed per row; the rows have not been run on other seeds.
+17. Line coverage of the whole `make tb-coverage` target is 99.5% (3,355 of 3,373 lines) in release 1.0 (9b6cfd5, seed 1, ci and rate groups and the unit testbenches, without the rate-mix group, which takes about 5.3 core-hours a pass; runs/release-1.0-9b6cfd5.md), as at 71e7608 (runs/coverage.md). The CRC constant functions, which run only at elaboration, the default arm of the training state machine and the transmitter's fall-back to training from the TS2 tail stay unreached. The top-level test `ecc` now plants a single-bit and an uncorrectable error in every context store in both images (one store a run, the `ecc` group in `make full` and one row per store in CI); of its checks, the fenced-record check, the 1,023-free-slot checks and the acknowledgement re-send check have not been seen to fail on a bad input. Toggle coverage has no bar and its gaps were not studied.
 18. The slice's pop decision assumes that a device has at most one dispatch pop in flight (b91f510). A monitor in the slice bench and in the top-level testbench fails a run when a second pop of a device enters the pipeline (699dbbc). The slice test ecc_listed, which flips the listed and busy bits of a device waiting in READY as an uncorrectable DEV word would, failed in both variants on that monitor until the context recovery of the specification's "Context errors" (dd7a2b4), and passes since. The recovery ends every open exchange of the slice with `ST_CONTEXT` and closes its op port for at least 1,024 clocks. Its slice and classifier unit tests (ctx_*, context_*) were written with the RTL. The top-level test `ecc` found that the slice still took ops during the sweep and that the sweep stepped in about two clocks of three, which the slice tests did not check. Both are fixed (4645b43), and the slice tests now check the op port as the top-level test does. The ready store missed the bound in both images (1,267 clocks against 1,142 on disk), because the sweep waits for record FIFO room while the records made before detection leave at the back-end link's rate. The closure is now stated with that wait (specification, "Slice recovery"), the bound counts the clocks in which the record port waits, and both ready rows pass (1,251 clocks against 1,421 on disk), though the record term counts waits that do not hold the sweep (tb/top/README.md).
 19. Direct ops leave the classifier at most every other clock. Since ef412a7 a window token that finds the token queue empty goes straight to the head, but a token that arrives in the clock the head is popped goes through the queue, about three clocks more, and that effect at the rated load was not measured. The classifier's `passed` count lags its IUs by one clock; the top-level passed-count monitor waits two quiet clocks, which covers it, but it was not run again with a planted fault. The classifier unit tests now wait for states instead of exact clock counts, and `delivery_clocks` checks the upper bounds of the specification's "Latency".
 20. The dispatch scheduler has two benches: tb_scheduler_spec (16 cases, ff2f127), written from the specification alone and passing, and the older oldest-first cases (oldest_first, device_run, device_run_second, run_length, abort_estimate, no_oldest, link_pacing, lone_arrival), written with its RTL. Where the specification was silent the spec bench leaves the case untested: "the last two devices" for the sequence A, B, B, A, an abort record with no dispatch record before it, fewer than four heads or estimates exactly 2^15 apart, and the phase of the link model.
 21. The status builder takes one event every other clock from each source, five together one a clock, and an IU leaves it three clocks after its grant at the earliest, two more than before d990460 (specification, links between the units). The discard of events popped up to and in the clock of a front return is tested from every source at offsets of two clocks either side (0142fba). Every engine counter counts clocks in which its event occurs (interface, "Engine counters"), so five sources discarded in one clock count once, and the test `front_return_five_counted`, written when the specification said that every discarded event is counted, stays a listed miss (tb/engine/known_misses.txt).
-22. The op link from the classifier to each slice has one register stage instead of two, and a record that reaches an idle scheduler alone is chosen as it arrives, which takes two engine clocks off every dispatch (`path_trace`: 42 to 40 engine clocks from `fr_iu` to `bd_rec`, 719b370). The op link's stage was judged on the routed reports of the full images at 71e7608, where the paths into its two stages end by 7.8 ns and removing one would add at most 2.1 ns to the ready path of the other. The full images have not been placed and routed since, the rate mixes have not been run again, and of the planted faults only the new row M008 was run (`make mutation` as a whole was not). The specification's "Latency" takes its path and release figures from `path_trace` on the RTL of 317f07b (808 ns for a first command, 824 ns for a credited one, about 1.22 us from a release of 4 to its last record at the pins).
-23. Back-end link loss. Every exchange open at a back-end loss ends with `ST_LINK_ERROR` on the link's return, and every first command that reaches its slice during the outage ends at once (specification, "Link loss", runs/back-loss-rule.md). The exchanges open at the loss get no status until the link returns, so a back-end that never returns leaves them open, and an abort for one of them is dropped. The link-loss mix at the rated load is now judged on the commands offered outside link-loss endings, since those are ended without dispatch (about 62% of the commands offered in the 12.6 ms rows); its rate over the time both links are up is 5.62 M (disk) and 5.70 M (tape) CCWs/s against 7.38 M (disk, 97660c6) before, because no backlog of the outage is dispatched after it. A review of the rule after it was built (doc/design_review.rst) found, in a scratch slice bench, that a back-end loss early in a front-up sweep with several retry holds, or at the start of a context recovery, can fill the record FIFO with abort records and freeze the slice until the back-end returns. Each slice now takes the synchronized back-end level and drops its records from the level's fall until its loss op has passed (event 11), which the slice tests `back_sweep`, `ctx_backloss` and `ctx_backrace` show in both images. The same review found that after an engine reset the slices took the back-end as up, so first commands that came before the back-end's first link-up were queued; the slices now take it as down from reset and the first link-up is passed as `OP_BACK_UP` (slice test `back_reset`). It also found that after a front loss and return during a back-end outage the held link errors are sent before the back-end is back; the RTL is kept and the case is now written into the specification, with no test of its own. The full images, unit timing out of context, `make rate-mix` (the full-load link-loss row included) and coverage were not run again after it.
+22. The op link from the classifier to each slice has one register stage instead of two, and a record that reaches an idle scheduler alone is chosen as it arrives, which takes two engine clocks off every dispatch (`path_trace`: 42 to 40 engine clocks from `fr_iu` to `bd_rec`, 719b370). The op link's stage was judged on the routed reports of the full images at 71e7608, where the paths into its two stages end by 7.8 ns and removing one would add at most 2.1 ns to the ready path of the other. Release 1.0 placed, routed and ran the rate mixes with it (9b6cfd5), and CI runs every planted-fault row. The specification's "Latency" takes its path and release figures from `path_trace` on the RTL of 317f07b (808 ns for a first command, 824 ns for a credited one, about 1.22 us from a release of 4 to its last record at the pins).
+23. Back-end link loss. Every exchange open at a back-end loss ends with `ST_LINK_ERROR` on the link's return, and every first command that reaches its slice during the outage ends at once (specification, "Link loss", runs/back-loss-rule.md). The exchanges open at the loss get no status until the link returns, so a back-end that never returns leaves them open, and an abort for one of them is dropped. The link-loss mix at the rated load is now judged on the commands offered outside link-loss endings, since those are ended without dispatch (about 62% of the commands offered in the 12.6 ms rows); its rate over the time both links are up is 5.971 M CCWs/s in both images in release 1.0 (5.62 M disk and 5.70 M tape when the rule came in, against 7.38 M on disk at 97660c6 before it), because no backlog of the outage is dispatched after it. A review of the rule after it was built (doc/design_review.rst) found, in a scratch slice bench, that a back-end loss early in a front-up sweep with several retry holds, or at the start of a context recovery, can fill the record FIFO with abort records and freeze the slice until the back-end returns. Each slice now takes the synchronized back-end level and drops its records from the level's fall until its loss op has passed (event 11), which the slice tests `back_sweep`, `ctx_backloss` and `ctx_backrace` show in both images. The same review found that after an engine reset the slices took the back-end as up, so first commands that came before the back-end's first link-up were queued; the slices now take it as down from reset and the first link-up is passed as `OP_BACK_UP` (slice test `back_reset`). It also found that after a front loss and return during a back-end outage the held link errors are sent before the back-end is back; the RTL is kept and the case is now written into the specification, with no test of its own. Release 1.0 ran the full images, the units out of context, `make rate-mix` (the full-load link-loss row included) and coverage with it (9b6cfd5).
 24. Shell lock. The lock was taken again at 317f07b from the reference run of the final shell (disk seed 1 at 02604e6, every clock met, engine 80.91 MHz), and it records the SHA-256 digest of the shell netlist, which equals the one synthesized from this tree. The flow now locks every run by default (`FREEZE_SHELL=1`), because a run of the tape image with the old default started the disk reference run, which would have taken a new lock. The first locked runs with it (48fdcd5) failed nextpnr's post-placement validity check: the lock script put an engine flip-flop tied to a locked constant LUT into a free slice of a tile whose other slice held shell cells. Since 23a65ad it takes a tile with no locked cell (runs/release-candidate-23a65ad.md). The check that a run's shell cells sit on their locked BELs compares each run with disk seed 1, which is itself locked, and not with the lock file.
 25. Context errors (specification, "Context errors"). Flips of an EXCH word's open, ended and acknowledged bits are not contained and can end an exchange that does not exist; a bad park word gives a status with OX_ID and device as read; a slot number lost in both copies of the free list stays out of use until an engine reset; the slot of a bad EXCH word is not freed until the slice has no CCW at the back-end, and only one such slot is followed at a time; a back-end loss during a recovery stalled the sweep for record room until the link returned, with every slice stopping behind the closed op port, and a return before the loss op reached the slice could free a slot with a CCW still at the back-end; both are fixed by the record drop of known issue 23 (slice tests `ctx_backloss` and `ctx_backrace`), which the top-level testbench does not exercise. The same review found that a flipped `win_held` bit leaves the classifier's window map naming the old slot, which is not fixed, and that the op port's closure omitted the waits for event and record room (about 51 us with 1,024 open exchanges), which the specification now states. The window and credit flip-flops and the FIFOs between units carry no check bits. The reference model bounds which exchanges may end with `ST_CONTEXT` rather than predicting them, and after `fm_context_error` it ignores the delivered ops of the exchanges it holds to the recovery, so the top-level test keeps other traffic off the slice during the uncorrectable step. With the fence removed, `ecc_listed`, `ctx_dev` and `ctx_free` still pass, so for those stores the fence is covered by the top-level test's op-port check. The two `ecc/store=ready` rows pass since the bound counts record waits (known issue 18).
 26. Board-level points found in reading the hand-off documents: the SRAM's first write after an idle or a read puts its data on the bus when the fabric output enable turns on in the same clock, so its setup is 5.8 ns less the enable's clock-to-pad delay, 2.2 ns short at the assumed 8.0 ns, and no tool times that path; a LINK_LOSS_LIMIT below 5 can declare a running link lost and nothing clamps it; a transmit PLL unlock resets its endpoint without the 4-clock lead of a declared loss, which may cut an IU being written into the replay buffer; no test checks that an engine reset leaves the loss counters and IRQ_STATUS alone (doc/pin_plan.rst, doc/clock_reset_plan.rst).
-27. Lost data headers after a front loss (specification, "Link loss"). Since the merge of 6ddc2aa a device's pop frees, without dispatch, a head CCW of an exchange marked at a front loss that waits for its data header, and the tape link-loss row at the rated load then has no CCW over 2 us (max 1.41 us, runs/lost-dh-hold-6ddc2aa.md). A data header that the engine took before the loss and that reaches the slice after the pop has ended its exchange is dropped (event 30), so that CCW is not dispatched; the message model empties the inbound link at the loss and cannot show this. The loss op joins the classifier's output, so IUs still inside the classifier pass after it, and a first command among them would open an exchange that is not marked; with CC set it would keep its slot and window until the next front loss (read in the RTL, not tested). A marked tape exchange with a retry pending keeps the back-end holding its device until the sweep's abort record (not measured). The slice test `dh_hold` was written with the fix, and its bound is the idle path measured in the same run plus one clock. The slice was not placed out of context with this change.
+27. Lost data headers after a front loss (specification, "Link loss"). Since the merge of 6ddc2aa a device's pop frees, without dispatch, a head CCW of an exchange marked at a front loss that waits for its data header, and the tape link-loss row at the rated load then has no CCW over 2 us (max 1.41 us, runs/lost-dh-hold-6ddc2aa.md). A data header that the engine took before the loss and that reaches the slice after the pop has ended its exchange is dropped (event 30), so that CCW is not dispatched; the message model empties the inbound link at the loss and cannot show this. The loss op joins the classifier's output, so IUs still inside the classifier pass after it, and a first command among them would open an exchange that is not marked; with CC set it would keep its slot and window until the next front loss (read in the RTL, not tested). A marked tape exchange with a retry pending keeps the back-end holding its device until the sweep's abort record (not measured). The slice test `dh_hold` was written with the fix, and its bound is the idle path measured in the same run plus one clock. With this change the slice gives 107.46 to 117.01 MHz out of context in release 1.0.
 28. Slice records at a back-end loss. From the fall of the synchronized back-end level until its loss op has passed the slice, the slice drops the records it makes (event 11). Two falls before the first loss op reaches the slice share one drop flag, and the park manager merges them into one op, a case without a test. Every engine start now runs a return sweep, because the slices take the back-end as down from reset, and its effect on the first command after a reset was not measured. With the delivery tap the reference model allows, but does not require, a link error for first commands that arrive before the first `OP_BACK_UP`. The op port's closure bound in the slice bench and the top-level `ecc` test is the sum of its three times, and its record term counts every clock a record waits even when the sweep is not held by it, so it is loose by about 170 clocks in the `ready` rows.
 29. `path_trace` checks 820, 836 and 844 ns pins to pins and 40, 42 and 42 engine clocks, 10 ns above the most seen on seeds 1 to 3; other seeds were not run and could fail on the link clocks' phase alone, and the limits have not been seen to fail. The rated-load median of the specification's "Latency" (0.97 us at 5276664) was not measured again. The context-error test's `park` rows keep other traffic off their slice rather than locate the target in the park store by its contents, and the planted FIFO fault of `tape:hotspot/plant=fifo` is caught by the admission-order check instead of the delivery-order check (listed).
-30. Unit timing after the merges. The slice's window search on the carry chain (8e96a73) took the slice out of context from 92.42 to 102.35 MHz (48fdcd5) to 111.22 to 117.59 MHz on seeds 1 to 4 of both images, and with the lost data-header rule merged as well `make slice-ooc` gives 107.46 and 113.64 MHz (disk) and 111.27 and 117.01 (tape) at def330b. Its arbitration into `go_op` and the sweep state now leads, four of eight runs starting at `window_free`, whose carry chain takes 2.7 ns. The full images with these two changes have not been placed and routed; the release candidate's place-and-route runs are at 23a65ad, with the RTL of 48fdcd5.
+30. Unit timing after the merges. The slice's window search on the carry chain (8e96a73) took the slice out of context from 92.42 to 102.35 MHz (48fdcd5) to 111.22 to 117.59 MHz on seeds 1 to 4 of both images, and with the lost data-header rule merged as well `make slice-ooc` gives 107.46 and 113.64 MHz (disk) and 111.27 and 117.01 (tape) at def330b. Its arbitration into `go_op` and the sweep state now leads, four of eight runs starting at `window_free`, whose carry chain takes 2.7 ns. Release 1.0 (9b6cfd5) placed and routed the full images with both changes (known issue 1) and gave the same slice figures out of context.
+31. Router stall. In release 1.0 router1 stalled on tape seed 3: its unrouted arcs stayed between 139,000 and 142,000 for 76 minutes, while the other seven runs finished in 3,594 to 6,840 s, and it was stopped after 2 h 34 min. Tape seed 4 of the release candidate run stalled in the same way near 100,000 arcs. The cause was not found: router1 prints no net names at this log level, and no run was repeated with debug output. Because make's `identity` depends on every run, a stalled run keeps `identity` and `flow-full` from running; in release 1.0 the identity check was run by hand on the seven routed runs (runs/release-1.0-9b6cfd5.md). The flow sets no time limit on a run.
