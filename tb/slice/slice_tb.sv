@@ -86,6 +86,8 @@ module slice_tb;
     int last_credit = -1;
     int completions_ok = 0;
     int ack_time = 0;
+    int offered = -1;         // first clock its first command is offered
+    int dispatched = -1;      // clock of its first record at the port
   endclass
 
   Exchange exchange[MAX_EXCHANGES];
@@ -111,6 +113,7 @@ module slice_tb;
   int      back_held_count = 0, back_refused_count = 0;
   bit      back_loss_pending = 0; // from the fall of back_up to the loss op in W
   int      back_loss_time = -1, back_loss_taken = -1, records_dropped = 0;
+  int      back_up_taken = -1;    // clock of the first return op at the port
 
   // OP PORT
   typedef struct {
@@ -572,6 +575,12 @@ module slice_tb;
       cycle <= cycle + 1;
       now++;
       context_port_step();
+      if (op_valid && op.kind == OP_CMD && op.first && op_queue[0].exchange >= 0) begin
+        Exchange offered;
+        offered = exchange[op_queue[0].exchange];
+        if (offered != null && offered.offered < 0) offered.offered = int'(now);
+      end
+      if (op_valid && op_ready && op.kind == OP_BACK_UP && back_up_taken < 0) back_up_taken = int'(now);
       if (op_valid && op_ready) begin
         if (first_op_time < 0 && op.kind == OP_CMD) first_op_time = now;
         op_queue.pop_front();
@@ -584,6 +593,11 @@ module slice_tb;
           fail($sformatf("record for slot %0d sent to the back-end after its loss and before the loss op reached W",
                          rec[9:0]));
         check_record(rec);
+        if (slot_owner[int'(rec[9:0])] >= 0) begin
+          Exchange dispatched;
+          dispatched = exchange[slot_owner[int'(rec[9:0])]];
+          if (dispatched != null && dispatched.dispatched < 0) dispatched.dispatched = int'(now);
+        end
       end
       if (rec_dropped) records_dropped++;
       if (ev_valid && ev_ready) check_event(ev);
@@ -865,6 +879,91 @@ module slice_tb;
       fail($sformatf("loss op reached W %0d clocks after the back-end loss, more than the shortest outage of %0d",
                      back_loss_taken < 0 ? -1 : back_loss_taken - back_loss_time, BACK_OUTAGE_MIN));
   endfunction
+
+  // RETURN SWEEP AT ENGINE START
+  // A CCW that arrives after a link returns waits at most one clock for the return sweep
+  // (specification, "Latency"), so a first command may take one clock more than on the idle slice.
+  localparam int SWEEP_MARGIN  = 1;
+  localparam int PROBE_SPACING = 101;  // odd to meet both phases of the sweep's turn, and longer than a probe's exchange
+
+  int sweep_probes[$], idle_probes[$];
+  int sweep_began = -1, sweep_ended = -1;
+
+  task automatic start_sweep_probe();
+    int idle_worst, idle_best, sweep_worst, met;
+    Exchange x;
+
+    // Probes during the sweep
+    fork
+      begin
+        wait (dut.sweep_active);
+        sweep_began = int'(now);
+        wait (!dut.sweep_active);
+        sweep_ended = int'(now);
+      end
+    join_none
+    op_queue.push_back('{op: blank_op(OP_BACK_UP), exchange: -1, k: 0, is_command: 0});
+    start_exchange(1, 4);
+    sweep_probes.push_back(exchanges_started - 1);
+    wait (dut.sweep_active);
+    while (dut.sweep_active) begin
+      repeat (PROBE_SPACING) @(posedge clk);
+      if (!dut.sweep_active) break;
+      start_exchange(1, 4 * (sweep_probes.size() + 1));
+      sweep_probes.push_back(exchanges_started - 1);
+    end
+
+    // Probes on the idle slice
+    repeat (PROBE_SPACING) @(posedge clk);
+    for (int i = 0; i < 4; i++) begin
+      start_exchange(1, 4 * (sweep_probes.size() + i + 1));
+      idle_probes.push_back(exchanges_started - 1);
+      repeat (PROBE_SPACING) @(posedge clk);
+    end
+
+    // Bound
+    idle_worst = 0;
+    idle_best = 1 << 30;
+    foreach (idle_probes[i]) begin
+      x = exchange[idle_probes[i]];
+      if (x.dispatched < 0 || x.offered < 0) begin
+        fail($sformatf("idle probe on slot %0d never dispatched", x.slot));
+        continue;
+      end
+      if (x.dispatched - x.offered > idle_worst) idle_worst = x.dispatched - x.offered;
+      if (x.dispatched - x.offered < idle_best) idle_best = x.dispatched - x.offered;
+    end
+    sweep_worst = 0;
+    met = 0;
+    foreach (sweep_probes[i]) begin
+      int latency;
+      bit met_sweep;
+      x = exchange[sweep_probes[i]];
+      if (x.dispatched < 0 || x.offered < 0) begin
+        fail($sformatf("sweep probe on slot %0d never dispatched", x.slot));
+        continue;
+      end
+      latency = x.dispatched - x.offered;
+      met_sweep = sweep_ended < 0 || x.offered < sweep_ended;
+      if (met_sweep) met++;
+      if (!x.ended || x.status != ST_GOOD)
+        fail($sformatf("sweep probe on slot %0d ended %0d with status %0d", x.slot, x.ended, x.status));
+      if (latency > sweep_worst) sweep_worst = latency;
+      $display("  sweep probe %0d: offered %0d clocks after the return op, %sdispatched after %0d clocks",
+               i, x.offered - back_up_taken, met_sweep ? "in the sweep, " : "", latency);
+      if (latency > idle_worst + SWEEP_MARGIN)
+        fail($sformatf("first command on slot %0d took %0d clocks in the return sweep, idle slice %0d, margin %0d",
+                       x.slot, latency, idle_worst, SWEEP_MARGIN));
+    end
+    x = exchange[sweep_probes[0]];
+    $display("  start sweep: first command dispatched %0d clocks after the return op (%0d from its offer), sweep worst %0d, idle %0d to %0d, bound %0d, sweep from %0d to %0d clocks after the return op",
+             x.dispatched - back_up_taken, x.dispatched - x.offered, sweep_worst, idle_best, idle_worst,
+             idle_worst + SWEEP_MARGIN, sweep_began - back_up_taken, sweep_ended - back_up_taken);
+    if (x.offered != back_up_taken + 1 || sweep_began < 0 || sweep_ended < 0)
+      fail("scenario not reached: first command not offered in the clock after the return op, or no return sweep");
+    if (met < 2) fail($sformatf("scenario not reached: %0d probes met the sweep", met));
+    exchanges_total = exchanges_started;
+  endtask
 
   // Front link lost and restored with the channel stopped, and the back-end lost a few clocks
   // after the front-up sweep starts, while it ends exchanges that need abort records.
@@ -1153,6 +1252,7 @@ module slice_tb;
                         if (test_name == "ctx_backrace") back_outage_clocks = 300; end
       "back_reset": begin exchanges_total = 600; concurrency = 40; device_span = 8; max_length = 8;
                         cpl_latency = 20; end
+      "start_sweep": begin exchanges_total = 20; dh_percent = 0; end
       "ctx_records": begin exchanges_total = 300; concurrency = 48; device_span = 16; max_length = 8;
                         rec_stall_percent = 85; context_at = 2000; context_store = "dev"; end
       "dh_hold":  begin exchanges_total = 5; concurrency = 4; device_span = 2; dh_percent = 0;
@@ -1187,7 +1287,8 @@ module slice_tb;
     end else channel_stopped = 1;
     rst = 1'b0;
     wait (ready);
-    if (test_name != "back_reset") begin
+    if (test_name == "start_sweep") start_sweep_probe();
+    else if (test_name != "back_reset") begin
       op_queue.push_back('{op: blank_op(OP_BACK_UP), exchange: -1, k: 0, is_command: 0});
       wait (back_returned);
       repeat (20) @(posedge clk);
