@@ -904,6 +904,125 @@ module slice_tb;
     back_return();
   endtask
 
+  // TWO FALLS BEFORE ONE LOSS OP
+  // The park manager offers its ops to the classifier only in clocks free of IUs, and a second
+  // fall before the first loss op is taken leaves one loss op pending. Here the level falls and
+  // rises twice before that op arrives, then a long outage follows once traffic has run again.
+  localparam int TWICE_OUTAGE = 150, TWICE_GAP = 150, TWICE_OP_DELAY = 150;
+
+  int twice_drops_up = 0, twice_return_index = -1, twice_after_return = 0;
+  int twice_sent_at_fall = 0, twice_queued_at_fall = 0;
+  bit twice_quiet = 0;
+
+  always @(posedge clk)
+    if (!rst) begin
+      if (rec_dropped && back_up) twice_drops_up++;
+      // The return op enters the op port while the loss sweep runs, so back_returned is early.
+      if (twice_quiet && dut.w_make_event && dut.w_event.kind == EV_STATUS && slot_owner[dut.w_event.slot] >= 0
+          && exchange[slot_owner[dut.w_event.slot]].back_held)
+        fail($sformatf("status for slot %0d before the return sweep", dut.w_event.slot));
+    end
+
+  // The level changes just after an edge, clear of the checks on either edge. A record may still
+  // leave at the first edge after a fall, as the engine's record link takes one a clock after
+  // its level falls and then clears it.
+  task automatic back_level_fall();
+    @(posedge clk) #1;
+    backend_stopped = 1;
+    back_up = 1'b0;
+    back_returned = 0;
+    @(posedge clk) #1;
+    back_loss_pending = 1;
+    backend_drop_all();
+    for (int d = 0; d < DEVICES; d++) sequence_resync[d] = 1;
+    foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
+  endtask
+
+  task automatic back_level_rise();
+    @(posedge clk) #1;
+    back_up = 1'b1;
+    backend_stopped = 0;
+  endtask
+
+  task automatic back_twice();
+    int drops_first_rise;
+    foreach (active[i]) begin
+      Exchange x;
+      x = exchange[active[i]];
+      twice_sent_at_fall += backend_outstanding[x.slot];
+      twice_queued_at_fall += x.next_k - x.pushed_first;
+    end
+    back_loss_time = int'(now);
+    $display("  back-end level falls at clock %0d, %0d CCWs at the back-end, %0d delivered and not dispatched",
+             now, twice_sent_at_fall, twice_queued_at_fall);
+    if (twice_sent_at_fall == 0 || twice_queued_at_fall == 0)
+      fail("scenario not reached: no CCW at the back-end or queued at the first fall");
+
+    back_level_fall();
+    repeat (TWICE_OUTAGE) @(posedge clk);
+    back_level_rise();
+    repeat (TWICE_GAP) @(posedge clk);
+    drops_first_rise = twice_drops_up;
+    back_level_fall();
+    repeat (TWICE_OUTAGE) @(posedge clk);
+    back_level_rise();
+    repeat (TWICE_OP_DELAY) @(posedge clk);
+    $display("  records dropped with the link up: %0d after the first return, %0d after the second",
+             drops_first_rise, twice_drops_up - drops_first_rise);
+    if (drops_first_rise == 0 || twice_drops_up == drops_first_rise)
+      fail("scenario not reached: no record made while the link was up before the loss op");
+    if (!back_loss_pending) fail("loss op reached W before it was sent");
+    foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
+    op_queue.push_back('{op: blank_op(OP_BACK_LOSS), exchange: -1, k: 0, is_command: 0});
+    op_queue.push_back('{op: blank_op(OP_BACK_UP), exchange: -1, k: 0, is_command: 0});
+    wait (!back_loss_pending);
+    $display("  merged loss op in W at clock %0d, %0d clocks after the first fall", back_loss_taken,
+             back_loss_taken - back_loss_time);
+    twice_quiet = 1;
+    wait (back_returned);
+    twice_return_index = exchanges_started;
+    $display("  return op accepted at clock %0d, %0d exchanges held", now, back_held_count);
+    wait (dut.sweep_active && dut.sweep_shared);
+    twice_quiet = 0;
+    if (back_held_count == 0) fail("scenario not reached: the merged loss op held no exchange");
+
+    repeat (4000) @(posedge clk);
+    back_loss_taken = -1;
+    back_loss_time = int'(now);
+    back_level_fall();
+    op_queue.push_back('{op: blank_op(OP_BACK_LOSS), exchange: -1, k: 0, is_command: 0});
+    back_outage = 1;
+    repeat (3000) @(posedge clk);
+    back_return();
+    wait (back_returned);
+    twice_after_return = exchanges_started;
+  endtask
+
+  // One ST_LINK_ERROR for each exchange held or refused, and every other exchange completes.
+  function automatic void back_twice_checks();
+    int normal_after_return, normal_after_last;
+    normal_after_return = 0;
+    normal_after_last = 0;
+    for (int i = 0; i < exchanges_started; i++) begin
+      Exchange x;
+      x = exchange[i];
+      if (x.back_held || x.back_refused) begin
+        if (x.statuses != 1 || x.status != ST_LINK_ERROR)
+          fail($sformatf("exchange %0d (slot %0d) of an outage: %0d statuses, last %0d", i, x.slot, x.statuses, x.status));
+      end else begin
+        if (x.statuses != 1 || x.status != ST_GOOD)
+          fail($sformatf("exchange %0d (slot %0d) outside the outages: %0d statuses, last %0d", i, x.slot, x.statuses, x.status));
+        if (i >= twice_return_index && i < twice_after_return) normal_after_return++;
+        if (i >= twice_after_return) normal_after_last++;
+      end
+    end
+    $display("  %0d and %0d exchanges completed after the two returns, %0d slots free",
+             normal_after_return, normal_after_last, free_slots.size());
+    if (twice_return_index < 0 || normal_after_return == 0 || normal_after_last == 0)
+      fail("scenario not reached: no traffic completed after a return");
+    if (free_slots.size() != 1024) fail($sformatf("%0d slots free at the end", free_slots.size()));
+  endfunction
+
   // DATA-HEADER WAIT OF A LOST EXCHANGE
   // Two exchanges open at a front loss each leave a CCW with DH at the head of their device,
   // one delivered before the loss op and one just after it, and neither data header comes.
@@ -1155,6 +1274,8 @@ module slice_tb;
                         cpl_latency = 20; end
       "ctx_records": begin exchanges_total = 300; concurrency = 48; device_span = 16; max_length = 8;
                         rec_stall_percent = 85; context_at = 2000; context_store = "dev"; end
+      "back_twice": begin exchanges_total = 400; concurrency = 40; device_span = 2; max_length = 48;
+                        cpl_latency = 40; end
       "dh_hold":  begin exchanges_total = 5; concurrency = 4; device_span = 2; dh_percent = 0;
                         cpl_latency = 20; end
       "ctx_port": begin exchanges_total = 400; concurrency = 48; device_span = 16; max_length = 8;
@@ -1229,6 +1350,7 @@ module slice_tb;
         end
         if (protocol_case != 0) begin repeat (1500) @(posedge clk); protocol_cases(); end
         if (test_name == "dh_hold") data_header_hold();
+        if (test_name == "back_twice") begin repeat (3000) @(posedge clk); back_twice(); end
         side_busy = 0;
       end
     join_none
@@ -1257,6 +1379,7 @@ module slice_tb;
       context_port_checks();
     end
     if (back_loss_delay >= 0) back_loss_checks();
+    if (test_name == "back_twice") back_twice_checks();
     if (min_rate_x10 != 0) begin
       real clocks_per_ccw, rate;
       clocks_per_ccw = real'(last_status_time - first_op_time) / real'(ccws_dispatched);
