@@ -944,8 +944,7 @@ module slice_tb;
     backend_stopped = 0;
   endtask
 
-  task automatic back_twice();
-    int drops_first_rise;
+  function automatic void back_twice_start();
     foreach (active[i]) begin
       Exchange x;
       x = exchange[active[i]];
@@ -957,6 +956,25 @@ module slice_tb;
              now, twice_sent_at_fall, twice_queued_at_fall);
     if (twice_sent_at_fall == 0 || twice_queued_at_fall == 0)
       fail("scenario not reached: no CCW at the back-end or queued at the first fall");
+  endfunction
+
+  // A later outage with its own loss op, once traffic has run again
+  task automatic back_twice_last();
+    repeat (4000) @(posedge clk);
+    back_loss_taken = -1;
+    back_loss_time = int'(now);
+    back_level_fall();
+    op_queue.push_back('{op: blank_op(OP_BACK_LOSS), exchange: -1, k: 0, is_command: 0});
+    back_outage = 1;
+    repeat (3000) @(posedge clk);
+    back_return();
+    wait (back_returned);
+    twice_after_return = exchanges_started;
+  endtask
+
+  task automatic back_twice();
+    int drops_first_rise;
+    back_twice_start();
 
     back_level_fall();
     repeat (TWICE_OUTAGE) @(posedge clk);
@@ -986,16 +1004,84 @@ module slice_tb;
     twice_quiet = 0;
     if (back_held_count == 0) fail("scenario not reached: the merged loss op held no exchange");
 
-    repeat (4000) @(posedge clk);
-    back_loss_taken = -1;
-    back_loss_time = int'(now);
+    back_twice_last();
+  endtask
+
+  // TWO FALLS WITH TWO LOSS OPS
+  // Once the classifier has taken the first loss op, a second fall gets a loss op of its own.
+  // The first op can then reach W during the second outage, and the slice must go on dropping
+  // records until the second op has passed W, also after the link has returned.
+  localparam int OPS_SECOND_DELAY = 1500;
+
+  bit ops_second_due = 0;
+  int ops_made_up = 0, ops_sent = 0, ops_first_up = -1;
+
+  always @(posedge clk)
+    if (!rst && ops_second_due) begin
+      if (dut.w_make_record && back_up) begin
+        ops_made_up++;
+        if (ops_first_up < 0) ops_first_up = int'(now);
+      end
+      if (rec_valid && rec_ready) ops_sent++;
+    end
+
+  task automatic back_twice_ops();
+    int second_fall, second_rise;
+    back_twice_start();
+
     back_level_fall();
+    repeat (TWICE_OUTAGE) @(posedge clk);
+    back_level_rise();
+    repeat (TWICE_GAP) @(posedge clk);
+    back_level_fall();
+    second_fall = int'(now);
+
+    // First loss and return ops
+    if (!back_loss_pending) fail("loss op reached W before it was sent");
+    foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
     op_queue.push_back('{op: blank_op(OP_BACK_LOSS), exchange: -1, k: 0, is_command: 0});
-    back_outage = 1;
-    repeat (3000) @(posedge clk);
-    back_return();
+    op_queue.push_back('{op: blank_op(OP_BACK_UP), exchange: -1, k: 0, is_command: 0});
+    wait (!back_loss_pending);
+    $display("  first loss op in W at clock %0d, %0d clocks after the second fall", back_loss_taken,
+             back_loss_taken - second_fall);
+    if (back_up) fail("scenario not reached: the link returned before the first loss op reached W");
+    back_loss_pending = 1;
+    ops_second_due = 1;
+    twice_quiet = 1;
+    fork
+      begin
+        wait (back_returned);
+        wait (dut.sweep_active && dut.sweep_shared);
+        twice_quiet = 0;
+        $display("  first return sweep at clock %0d, %0d exchanges held", now, back_held_count);
+      end
+      begin
+        repeat (TWICE_OUTAGE) @(posedge clk);
+        back_level_rise();
+        second_rise = int'(now);
+      end
+    join
+    if (back_held_count == 0) fail("scenario not reached: the first loss op held no exchange");
+
+    // Second loss and return ops, with the link up
+    repeat (OPS_SECOND_DELAY) @(posedge clk);
+    foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
+    back_returned = 0;
+    op_queue.push_back('{op: blank_op(OP_BACK_LOSS), exchange: -1, k: 0, is_command: 0});
+    op_queue.push_back('{op: blank_op(OP_BACK_UP), exchange: -1, k: 0, is_command: 0});
+    wait (!back_loss_pending);
+    ops_second_due = 0;
+    $display("  second loss op in W at clock %0d, %0d clocks after the second return", now, int'(now) - second_rise);
+    $display("  with the link up before it: %0d records made, %0d sent to the back-end, first made at clock %0d",
+             ops_made_up, ops_sent, ops_first_up);
+    if (ops_made_up == 0) fail("scenario not reached: no record made with the link up before the second loss op");
+    twice_quiet = 1;
+    twice_return_index = exchanges_started;
     wait (back_returned);
-    twice_after_return = exchanges_started;
+    wait (dut.sweep_active && dut.sweep_shared);
+    twice_quiet = 0;
+
+    back_twice_last();
   endtask
 
   // One ST_LINK_ERROR for each exchange held or refused, and every other exchange completes.
@@ -1274,7 +1360,8 @@ module slice_tb;
                         cpl_latency = 20; end
       "ctx_records": begin exchanges_total = 300; concurrency = 48; device_span = 16; max_length = 8;
                         rec_stall_percent = 85; context_at = 2000; context_store = "dev"; end
-      "back_twice": begin exchanges_total = 400; concurrency = 40; device_span = 2; max_length = 48;
+      "back_twice", "back_twice_ops":
+                  begin exchanges_total = 400; concurrency = 40; device_span = 2; max_length = 48;
                         cpl_latency = 40; end
       "dh_hold":  begin exchanges_total = 5; concurrency = 4; device_span = 2; dh_percent = 0;
                         cpl_latency = 20; end
@@ -1351,6 +1438,7 @@ module slice_tb;
         if (protocol_case != 0) begin repeat (1500) @(posedge clk); protocol_cases(); end
         if (test_name == "dh_hold") data_header_hold();
         if (test_name == "back_twice") begin repeat (3000) @(posedge clk); back_twice(); end
+        if (test_name == "back_twice_ops") begin repeat (3000) @(posedge clk); back_twice_ops(); end
         side_busy = 0;
       end
     join_none
@@ -1379,7 +1467,7 @@ module slice_tb;
       context_port_checks();
     end
     if (back_loss_delay >= 0) back_loss_checks();
-    if (test_name == "back_twice") back_twice_checks();
+    if (test_name == "back_twice" || test_name == "back_twice_ops") back_twice_checks();
     if (min_rate_x10 != 0) begin
       real clocks_per_ccw, rate;
       clocks_per_ccw = real'(last_status_time - first_op_time) / real'(ccws_dispatched);
