@@ -269,3 +269,7 @@ Specification work
      - medium
      - A pop that finds the pending data-header entry of a marked exchange at the head ends the exchange quietly and frees the entry. The front-loss sweep and a credited command with DH of a marked exchange kick the device, so that a pop reaches a head left unlisted before the loss or queued after it (specification "Link loss"). A data header that the engine took before the loss and that reaches the slice after that pop is dropped.
      - slice tb dh_hold, both images: first commands after the return dispatched 21 and 20 clocks after the slice took them, against 21 (1,539 and 1,441 clocks before the fix); model fault-lost-dh; front_loss_lost_dh.scn
+   * - Slice test of two back-end losses. The first loss op has passed the slice before the back-end level falls a second time, and that fall gets its own loss op. The first op clears the slice's one drop flag, so once the link returns, the records made before the second op passes W go to the back-end instead of being dropped.
+     - medium
+     - Open. The drop must still treat two falls under one merged op as one, so a count of pending loss ops would not do.
+     - slice tb back_twice_ops, both images: 312 records sent before the second loss op reached W (listed miss); slice tb back_twice, two falls under one merged op: passes
