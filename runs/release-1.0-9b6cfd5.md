@@ -1,6 +1,6 @@
 # Release 1.0: make full from a clean clone of 9b6cfd5
 
-`make -k -j12 FREEZE_SHELL=1 RATE_JOBS=3 TB_JOBS=3 full` ran from a fresh `git clone` of 9b6cfd5 into an empty build folder, with an empty HOME, starting at 09:10 UTC. Nothing else heavy ran on the machine (15 cores, load average 12 to 18 while the eight place-and-route runs were up). 9b6cfd5 carries the RTL, testbenches, models and flow of the release; the commits after it add this record and documents only.
+`make -k -j12 FREEZE_SHELL=1 RATE_JOBS=3 TB_JOBS=3 full` ran from a fresh `git clone` of 9b6cfd5 into an empty build folder, with an empty HOME, starting at 09:10 UTC and ending after 218 min 45 s with make's exit code 2 (the failed targets are listed below). Nothing else heavy ran on the machine (15 cores, load average 12 to 18 while the eight place-and-route runs were up); from 12:25 UTC slice testbench builds and runs of up to 8 cores in all ran beside the last rate rows. 9b6cfd5 carries the RTL, testbenches, models and flow of the release. The commits after it add this record, documents and three slice tests, with no change to the RTL.
 
 ## Results by target
 
