@@ -65,7 +65,7 @@ Release 1.0 is 9b6cfd5. Each figure names the run record that holds it and the c
 | Planted faults caught | CI: 12 of 12 rows of the planted-fault table caught and the host port's M001 listed as equivalent; 21 of 21 planted faults of the engine benches caught; every planted fault of the proofs and models caught | `make mutation` in the landing CI run of 9b6cfd5; `make engine-plant`, `make model`, the formal targets in runs/release-1.0-9b6cfd5.md | met |
 | Uncorrectable context errors contained | a single-bit and an uncorrectable error planted in mid-traffic in every context store, both images, checked against the reference model and the interface document: 34 of 34 passed | `make tb-ecc`, runs/release-1.0-9b6cfd5.md, 9b6cfd5 | met in simulation (known issue 25 for what is not contained) |
 | Queue proofs | eng_fifo (direct, buffered, ECC; depths 4 and 16) and slice_queue (depths 16 and 32) proven by k-induction, eng_skid with one to three stages, each planted fault caught | `make queue-formal-full` and `make engine-formal-full`, runs/release-1.0-9b6cfd5.md, 9b6cfd5 | met |
-| Unit timing out of context, a third above the clock | slice 107.46 and 113.64 MHz (disk), 111.27 and 117.01 (tape); park manager 105.69 and 100.23, scheduler 123.27 and 125.99, status builder 150.72 and 147.56; link endpoints 156.81 to 165.54 MHz against 120; classifier 93.48 and 97.64 MHz (disk), 99.67 and 93.39 (tape); seeds 1 and 2 | `make slice-ooc`, `engine-ooc`, `link-ooc`, `classifier-ooc`, runs/release-1.0-9b6cfd5.md, 9b6cfd5 | not met by the classifier (known issue 5), met by every other unit |
+| Unit timing out of context, a third above the clock | slice 107.46 and 113.64 MHz (disk), 111.27 and 117.01 (tape); park manager 105.69 and 100.23, scheduler 123.27 and 125.99, status builder 150.72 and 147.56; link endpoints 156.81 to 165.54 MHz against 120; classifier 93.48, 97.64, 106.07 and 94.92 MHz (disk seeds 1 to 4), 99.67, 93.39, 94.81 and 101.72 (tape); the other units on seeds 1 and 2 | `make slice-ooc`, `engine-ooc`, `link-ooc`, `classifier-ooc` (seeds 3 and 4 by `CLASSIFIER_SEEDS="3 4"` after make), runs/release-1.0-9b6cfd5.md, 9b6cfd5 | not met by the classifier on six of eight runs (known issue 5), met by every other unit |
 | Line coverage 90% for every unit | 99.5% of lines (3,355 of 3,373), every unit at 98.2% or more; toggles 60.9% (ci and rate groups and the unit testbenches, both images, seed 1) | `make tb-coverage`, runs/release-1.0-9b6cfd5.md, 9b6cfd5 | met (known issue 17) |
 | Tape chain replay in the retry manager | not started; it follows the first release | | open |
 
@@ -75,7 +75,7 @@ Release 1.0 is 9b6cfd5. Each figure names the run record that holds it and the c
 2. Latency above the rated load. The rated load is 6 M CCWs/s offered. Above it the surplus waits in the device queues and for the back-end link, up to 93 us (disk) and 101 us (tape) at full uniform load and 4.0 us in the hot spot (runs/rate-mixes.md, 71e7608). With 32 windows of W = 4 (8fde82b) the hot spot at full load carries 7.28 M CCWs/s instead of 6.76 M, so the device, not the windows, now limits it, and its queue fills towards the credit bound: every CCW waits over 2 us, up to 8.4 us (runs/windows-8fde82b.md). The inbound crossing FIFO never raised XOFF in the saturated runs, and an XOFF threshold of 7 entries instead of 49 changed no figure at 4d904b7, so only an engine that holds the channel back by its own backlog of ready CCWs could bound it. That has not been designed. In release 1.0 (9b6cfd5) the full-load rows wait up to 162.7 us (disk) and 190.8 us (tape) in the 34.1 ms uniform row, 151.5 and 183.0 us out of order, 160.9 and 200.6 us with retries, 26.4 and 26.5 us with the hot device shared, 7.9 us in the hot spot and 4.7 and 4.5 us in the link-loss row with both links up; only all-write, at 7.94 M CCWs/s, stays within 0.92 us (runs/release-1.0-9b6cfd5.md).
 3. At the rated load the out-of-order mix misses 2 us on 4 of 74,993 tape CCWs (max 3.65 us) and on none of 75,008 disk CCWs (max 1.98 us) in release 1.0 (9b6cfd5, one seed) as in the release candidate run, against 5 and 8 of 75,000 at b439bd2 (runs/latency-round-b439bd2.md), after three attempts: oldest-first dispatch (158214f, 1,532 to 1,135), 32 windows of W = 4 (8fde82b, 14 and 18) and the fixed-path cuts of the shell, classifier, op link and scheduler (808 ns pins to pins on an idle engine, 958 ns before). The limiting cause is in the specification's "Latency": two exchanges of one device released together still give 8 CCWs popped 10 clocks apart, and any 13 records with one start reach the back-end pins after 2 us (11 before the cuts), so no window size removes it; dispatching a ready CCW of an idle device from its command's own pass through the slice (10 clocks) is the next cut, not tried. The link-loss mix meets 2 us on disk (max 1.52 us) and missed on one tape CCW at b439bd2, a first command 11.6 us after a front return that waited 7.59 us. It was queued on its device behind a CCW with DH of an exchange marked at the front loss, whose data header never comes, and the device moved again only when the front-up sweep reached that slot 18.6 us after the return. The slice now ends such an exchange when a pop finds that CCW at the head of its device and frees the CCW without dispatch, and the front-loss sweep and a command with DH of a marked exchange list the device again (specification, "Link loss"). The slice test `dh_hold` shows first commands after the return dispatched 21 and 20 clocks after the slice took them, against 20 on the idle slice plus one for the sweep, in both variants (1,539 and 1,441 clocks before), and the tape link-loss row now has no CCW over 2 us (max 1.41 us, disk 1.26 us, seed 1, RTL of 6ddc2aa, runs/lost-dh-hold-6ddc2aa.md, and the same figures in release 1.0). A data header that the engine took before the loss and that reaches the slice after that pop is dropped, so such a CCW is no longer dispatched, which the reference model allows for an exchange open at a front loss.
 4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us and 32 windows of W = 4 the rated mixes carry 6 M CCWs/s, and the hot spot with chains of 1 to 8 reaches the device's own dispatch rate, 7.27 M (6.68 M with 16 windows of W = 8 at 71e7608), but a hot spot of 2-CCW chains would carry about 5.8 M by the arithmetic of the specification's "Windows and the channel round trip" (not measured), and one exchange streams at most 0.36 M CCWs/s. The tape hot spot with 3% retries reaches 2.11 M CCWs/s at the rated load (71e7608), 2.32 M with 32 windows of W = 4 (8fde82b) and 2.12 M in release 1.0 (9b6cfd5, 3.4% retries), because each retry holds the device for a round trip. This target is missed after the attempts on record (the windows and the retry hold).
-5. Unit timing out of context. The IU classifier misses 100 MHz on every run of release 1.0: 93.48 and 97.64 MHz on disk seeds 1 and 2 and 99.67 and 93.39 on tape (9b6cfd5, runs/release-1.0-9b6cfd5.md). With 32 windows of W = 4 and the drain and pick-stage restructuring of ef412a7 it gives 98.16, 99.91, 96.40 and 101.98 MHz on disk seeds 1 to 4 and 95.84, 102.23, 95.47 and 96.69 on tape, against 96.96, 104.80, 103.53 and 101.69 (disk) and 98.96, 104.16, 107.67 and 104.56 (tape) at b64d997 with 16 windows of W = 8 (runs/classifier-ooc.md). The drain's position update and the lookup stage that missed before (`done_clear`, `drain_hot`, `read_hot`) are off the top; with 128 windows the window rows are read through 128-way selects, and the misses now end in `read_one_row`, `dh_after`, `rob_valid` and the free list's spare slot. Registering the decoded first-command DH bit and moving the stage-move selects of the flag rows to their last gate are the next steps, not tried. The same seed moved by up to 15 MHz between neighbouring commits with the leading logic unchanged. `make classifier-ooc` places four seeds of an image at once, and `flow/top_paths.py` adds no setup time for block RAM pins, so it rejected two runs that nextpnr reported at 9.97 ns. With 32 windows the slice fell to 102.35 and 96.88 MHz (disk) and 92.42 and 92.91 (tape) at 48fdcd5, limited by the first-free window search and the DEV forwarding select. With the search on the carry chain it gives 111.86 and 113.05 MHz (disk) and 115.10 and 111.99 (tape) at 8e96a73, and 111.22 to 117.59 MHz on seeds 3 and 4 (run record "Engine slice out of context", section "Credit window search at 32 windows"). The scheduler gives 123.27 and 125.99 MHz on seeds 1 and 2 with the lone-arrival choice (719b370); the park manager and status builder were last run at 71e7608 and 9c1c0c5.
+5. Unit timing out of context. The IU classifier misses 100 MHz on six of eight runs of release 1.0: 93.48, 97.64, 106.07 and 94.92 MHz on disk seeds 1 to 4 and 99.67, 93.39, 94.81 and 101.72 on tape (9b6cfd5, runs/release-1.0-9b6cfd5.md), after the attempts listed here. With 32 windows of W = 4 and the drain and pick-stage restructuring of ef412a7 it gives 98.16, 99.91, 96.40 and 101.98 MHz on disk seeds 1 to 4 and 95.84, 102.23, 95.47 and 96.69 on tape, against 96.96, 104.80, 103.53 and 101.69 (disk) and 98.96, 104.16, 107.67 and 104.56 (tape) at b64d997 with 16 windows of W = 8 (runs/classifier-ooc.md). The drain's position update and the lookup stage that missed before (`done_clear`, `drain_hot`, `read_hot`) are off the top; with 128 windows the window rows are read through 128-way selects, and the misses now end in `read_one_row`, `dh_after`, `rob_valid` and the free list's spare slot. Registering the decoded first-command DH bit and moving the stage-move selects of the flag rows to their last gate are the next steps, not tried. The same seed moved by up to 15 MHz between neighbouring commits with the leading logic unchanged. `make classifier-ooc` places four seeds of an image at once, and `flow/top_paths.py` adds no setup time for block RAM pins, so it rejected two runs that nextpnr reported at 9.97 ns. With 32 windows the slice fell to 102.35 and 96.88 MHz (disk) and 92.42 and 92.91 (tape) at 48fdcd5, limited by the first-free window search and the DEV forwarding select. With the search on the carry chain it gives 111.86 and 113.05 MHz (disk) and 115.10 and 111.99 (tape) at 8e96a73, and 111.22 to 117.59 MHz on seeds 3 and 4 (run record "Engine slice out of context", section "Credit window search at 32 windows"). The scheduler gives 123.27 and 125.99 MHz on seeds 1 and 2 with the lone-arrival choice (719b370); the park manager and status builder were last run at 71e7608 and 9c1c0c5.
 6. Size. The images are 62,175 (disk) and 62,340 (tape) LUT4 plus 5,432 and 5,400 LUTs of LUT RAM, 53,388 and 53,200 FF and 164 DP16KD in release 1.0 (9b6cfd5, disk seed 4 and tape seed 1, runs/release-1.0-9b6cfd5.md), against the estimate of 49,400 LUTs and 152 block RAMs (57,924 and 58,097 LUT4 and 158 DP16KD at 71e7608). The IU classifier is 12,941 LUT4, 1,700 LUT RAM, 6,572 FF and 30 DP16KD against its estimate of 3,500 LUTs and 6 block RAMs, mostly the per-window state of its 128 windows (32 of W = 4 in each of four slices), the reorder buffer's 1,024 entry-valid flip-flops and the flag copies of b64d997. The engine's register slices and trace take about 6,700 to 6,900 LUT4, 840 LUT RAM and 10,000 FF. Router1 is used because router2 diverged at this size (runs/full-images-8ee30c5.md); in release 1.0 it took 3,594 to 6,840 s a run with eight runs and the simulations side by side.
 7. Device order at full load is kept. The refusals seen at full load (all-write at 4d904b7, uniform on a merged build) came from the reference model, which ordered a parked CCW 0 by its arrival at the pins. The engine had parked that first command for want of a slot, which the specification allows, and kept delivered order. The model now checks delivered order at a tap on every slice's op input, and uniform and all-write at full load pass it for 2 ms in both images and uniform for 34.1 ms on disk (runs/rate-mixes.md, "Device order at full load", 46533c8). Without the tap (the netlist build) the model keeps its arrival-order check. The tests `park_order`, `admit_order` and the uncorrectable-tag test force internal classifier signals, so a rename there breaks their build.
 8. Link-loss findings of the rate runs at 4d904b7: a first dispatch passed earlier CCWs of its exchange right after a back-end link returned (likely the late loss op that f371dfe fixed, confirmed only in a slice test), and a second `ST_LINK_ERROR` was sent after a front loss for an exchange whose acknowledgement still waited in the park manager (cause reasoned, not reproduced). The four link-loss runs at 99b84b4 (12.6 and 10.1 ms, both images) passed every check of the reference model and failed only the counter comparison, on trace words lost after the sweep of a back-end loss. With the 32-word trace queues of d2f51b0 all four pass every check at 71e7608 (runs/rate-mixes.md).

@@ -12,7 +12,7 @@
 | `engine-ooc` | park and retry manager 105.69 and 100.23 MHz, scheduler 123.27 and 125.99, status builder 150.72 and 147.56 (seeds 1 and 2), against 100 MHz |
 | `slice-ooc` | 107.46 and 113.64 MHz (disk), 111.27 and 117.01 (tape), against 100 MHz |
 | `link-ooc` | front endpoint TX 157.60, RX 156.81 MHz; back-end endpoint TX 165.54, RX 160.00 MHz, against 120 MHz |
-| `classifier-ooc` | failed: 93.48 and 97.64 MHz (disk seeds 1 and 2), 99.67 and 93.39 (tape), against 100 MHz (README known issue 5) |
+| `classifier-ooc` | failed: 93.48 and 97.64 MHz (disk seeds 1 and 2), 99.67 and 93.39 (tape), against 100 MHz (README known issue 5). After make, `make classifier-ooc CLASSIFIER_SEEDS="3 4"` in its own build folder of the same clone gave 106.07 and 94.92 MHz (disk seeds 3 and 4) and 94.81 and 101.72 (tape), so 6 of 8 runs miss |
 | `tb-ecc` | 34 passed, 0 failed: every context store in both images |
 | `rate` | 6 passed, 4 failed: the four full-load rows `rate_uniform` and `rate_hotspot` exceed 2 us (6.93 and 6.26 us uniform, 17.37 us hot spot), the latency above the rated load of README known issue 2 |
 | `rate-rt` | 60 of 60 rows meet, 0 mismatched counters |
@@ -204,5 +204,5 @@ coverage total: lines 3355 of 3373, 99.5%; toggles 390048 of 640346, 60.9%; ever
 * Tape seed 3 did not route (stopped by hand after 2 h 34 min, 139,332 arcs left), so make's `identity` and `flow-full` did not run; the identity check was run by hand on the other seven runs.
 * `classifier-ooc` failed: the classifier misses 100 MHz out of context on all four runs (known issue 5).
 * `rate` failed on its four full-load rows (known issue 2).
-* `classifier-ooc`, `engine-ooc` and `slice-ooc` place seeds 1 and 2 only.
+* `engine-ooc` and `slice-ooc` place seeds 1 and 2 only, and `classifier-ooc` as well; its seeds 3 and 4 ran after make, as above.
 * `make test` (the CI groups) is not part of `make full`; CI ran it on 9b6cfd5 when it landed (passed in 872 s).
