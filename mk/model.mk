@@ -27,6 +27,7 @@ model: model-tool
 	$(MODEL_RUN) $(MURPHI)/link_replay.m link pass || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/slice_pipeline.m pipeline-disk pass TAPE=false || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/slice_pipeline.m pipeline-tape pass TAPE=true || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/back_drop.m back-drop pass || failed=$$((failed + 1)); \
 	\
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-ack-path "stale IU accepted by a reused slot" \
 	  $(MODEL_ADMISSION) $(MODEL_QUIET) ERRORS=1 ACK_IN_ORDER=false || failed=$$((failed + 1)); \
@@ -84,6 +85,15 @@ model: model-tool
 	  's/      order_head(op.slot);/      order_append(op.slot);/' || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/slice_pipeline.m fault-ready-twice "READY twice" \
 	  's/  if !d.listed then/  if true then/' || failed=$$((failed + 1)); \
+	\
+	$(MODEL_RUN) $(MURPHI)/back_drop.m fault-drop-flag "record sent before the loss op of its fall passed" \
+	  MATCH_COUNT=false || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/back_drop.m fault-drop-merge "dropping only while a fall is not covered" \
+	  ISSUE_LATEST=false || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/back_drop.m fault-drop-alias "record sent before the loss op of its fall passed" \
+	  COUNT=2 || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/back_drop.m fault-drop-stuck "liveness" \
+	  ISSUE_LATEST=false 's/^  dropping -> covered < falls;/  true;/' || failed=$$((failed + 1)); \
 	\
 	if [ $$failed -ne 0 ]; then echo "model: $$failed run(s) failed"; exit 1; fi; \
 	echo "model: every run gave its expected result"
