@@ -1575,16 +1575,23 @@ module engine_slice
   // recovery that makes abort records, and with the link dead those would fill the FIFO and
   // stop the slice. A back-end that returns before the loss op arrives must not get them
   // either, because the loss op then clears the back-end counts they stand for.
-  logic back_was_up, back_loss_due, records_dead;
+  // The park manager counts the same falls in the same clock, and only a loss op taken after
+  // the last of them carries this count. An older op that reaches W after a later fall leaves
+  // the drop on.
+  logic                   back_was_up, back_loss_due, records_dead;
+  logic [BACK_FALL_W-1:0] back_falls;
 
   always_ff @(posedge clk)
     if (rst) begin
       back_was_up   <= 1'b0;
       back_loss_due <= 1'b0;
+      back_falls    <= '0;
     end else begin
       back_was_up <= back_up;
-      if (back_was_up && !back_up) back_loss_due <= 1'b1;
-      else if (w_flush) back_loss_due <= 1'b0;
+      if (back_was_up && !back_up) begin
+        back_loss_due <= 1'b1;
+        back_falls    <= back_falls + 1'b1;
+      end else if (w_flush && w.k[BACK_FALL_W-1:0] == back_falls) back_loss_due <= 1'b0;
     end
 
   assign records_dead = !back_up || back_loss_due;

@@ -261,6 +261,15 @@ module park_retry_manager (
   // A loss that follows an unsent return cancels it, so a slice never sees the link come back while it is down.
   logic [3:0] pending_front_loss, pending_front_up, pending_back_loss, pending_back_up;
 
+  // Each slice counts the falls of the same level in the same clock. A loss op carries the count
+  // when it is taken, so falls merged into one op are covered by it, and an op taken before a
+  // later fall does not end the slice's record drop for that fall.
+  logic [BACK_FALL_W-1:0] back_falls;
+
+  always_ff @(posedge clk)
+    if (rst) back_falls <= '0;
+    else if (back_lost) back_falls <= back_falls + 1'b1;
+
   // ACKNOWLEDGED STATUS TAGS
   // An acknowledgement can overtake IUs the channel sent before it saw the status. A tag is released only
   // once the IUs presented before it have passed the classifier, and then queues behind their ops.
@@ -331,7 +340,10 @@ module park_retry_manager (
         side_valid[s] = !ack_fail[s];
         ack_pop[s]    = side_ready[s];
       end else if (pending_front_loss[s]) op.kind = OP_FRONT_LOSS;
-      else if (pending_back_loss[s]) op.kind = OP_BACK_LOSS;
+      else if (pending_back_loss[s]) begin
+        op.kind      = OP_BACK_LOSS;
+        op.ccw_index = CCWIX_W'(back_falls);
+      end
       else if (pending_front_up[s] && front_up) op.kind = OP_FRONT_UP;
       else if (pending_back_up[s] && back_up) op.kind = OP_BACK_UP;
       else side_valid[s] = 1'b0;

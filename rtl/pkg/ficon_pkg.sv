@@ -124,6 +124,9 @@ package ficon_pkg;
     OP_BACK_UP    = 4'h9
   } op_kind_e;
 
+  // OP_BACK_LOSS carries the back-end fall count in its CCW index
+  localparam int BACK_FALL_W = 4;
+
   typedef struct packed {
     op_kind_e            kind;
     logic [SLOT_W-1:0]   slot;

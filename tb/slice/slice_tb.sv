@@ -133,6 +133,16 @@ module slice_tb;
     return o;
   endfunction
 
+  // A loss op carries the count of back-end falls when the park manager's op was taken.
+  int back_falls = 0;
+
+  function automatic slice_op_t loss_op(int falls);
+    slice_op_t o;
+    o = blank_op(OP_BACK_LOSS);
+    o.ccw_index = CCWIX_W'(falls % (1 << BACK_FALL_W));
+    return o;
+  endfunction
+
   function automatic void send_command(Exchange x, int k, bit retry);
     op_item_t item;
     item.op           = blank_op(OP_CMD);
@@ -816,6 +826,7 @@ module slice_tb;
   // and the return ops and must end at once.
   task automatic back_loss();
     backend_stopped = 1;
+    if (back_up) back_falls++;
     back_up = 1'b0;
     back_loss_pending = 1;
     back_returned = 0;
@@ -823,7 +834,7 @@ module slice_tb;
     backend_drop_all();
     for (int d = 0; d < DEVICES; d++) sequence_resync[d] = 1;
     foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
-    op_queue.push_back('{op: blank_op(OP_BACK_LOSS), exchange: -1, k: 0, is_command: 0});
+    op_queue.push_back('{op: loss_op(back_falls), exchange: -1, k: 0, is_command: 0});
     back_outage = 1;
     wait (dut.sweep_active);
     wait (!dut.sweep_active);
@@ -845,6 +856,7 @@ module slice_tb;
 
   task automatic back_loss_now();
     backend_stopped = 1;
+    if (back_up) back_falls++;
     back_up = 1'b0;
     back_loss_pending = 1;
     back_returned = 0;
@@ -853,7 +865,7 @@ module slice_tb;
     backend_drop_all();
     for (int d = 0; d < DEVICES; d++) sequence_resync[d] = 1;
     foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
-    op_queue.push_back('{op: blank_op(OP_BACK_LOSS), exchange: -1, k: 0, is_command: 0});
+    op_queue.push_back('{op: loss_op(back_falls), exchange: -1, k: 0, is_command: 0});
     back_outage = 1;
     $display("  back-end link lost at clock %0d", now);
   endtask
@@ -1028,6 +1040,7 @@ module slice_tb;
   task automatic back_level_fall();
     @(posedge clk) #1;
     backend_stopped = 1;
+    if (back_up) back_falls++;
     back_up = 1'b0;
     back_returned = 0;
     @(posedge clk) #1;
@@ -1063,7 +1076,7 @@ module slice_tb;
     back_loss_taken = -1;
     back_loss_time = int'(now);
     back_level_fall();
-    op_queue.push_back('{op: blank_op(OP_BACK_LOSS), exchange: -1, k: 0, is_command: 0});
+    op_queue.push_back('{op: loss_op(back_falls), exchange: -1, k: 0, is_command: 0});
     back_outage = 1;
     repeat (3000) @(posedge clk);
     back_return();
@@ -1090,7 +1103,7 @@ module slice_tb;
       fail("scenario not reached: no record made while the link was up before the loss op");
     if (!back_loss_pending) fail("loss op reached W before it was sent");
     foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
-    op_queue.push_back('{op: blank_op(OP_BACK_LOSS), exchange: -1, k: 0, is_command: 0});
+    op_queue.push_back('{op: loss_op(back_falls), exchange: -1, k: 0, is_command: 0});
     op_queue.push_back('{op: blank_op(OP_BACK_UP), exchange: -1, k: 0, is_command: 0});
     wait (!back_loss_pending);
     $display("  merged loss op in W at clock %0d, %0d clocks after the first fall", back_loss_taken,
@@ -1125,20 +1138,22 @@ module slice_tb;
     end
 
   task automatic back_twice_ops();
-    int second_fall, second_rise;
+    int second_fall, second_rise, first_falls;
     back_twice_start();
 
     back_level_fall();
+    first_falls = back_falls;
     repeat (TWICE_OUTAGE) @(posedge clk);
     back_level_rise();
     repeat (TWICE_GAP) @(posedge clk);
     back_level_fall();
     second_fall = int'(now);
 
-    // First loss and return ops
+    // First loss and return ops. The first loss op was taken before the second fall, so it
+    // carries the count of the first.
     if (!back_loss_pending) fail("loss op reached W before it was sent");
     foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
-    op_queue.push_back('{op: blank_op(OP_BACK_LOSS), exchange: -1, k: 0, is_command: 0});
+    op_queue.push_back('{op: loss_op(first_falls), exchange: -1, k: 0, is_command: 0});
     op_queue.push_back('{op: blank_op(OP_BACK_UP), exchange: -1, k: 0, is_command: 0});
     wait (!back_loss_pending);
     $display("  first loss op in W at clock %0d, %0d clocks after the second fall", back_loss_taken,
@@ -1166,7 +1181,7 @@ module slice_tb;
     repeat (OPS_SECOND_DELAY) @(posedge clk);
     foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
     back_returned = 0;
-    op_queue.push_back('{op: blank_op(OP_BACK_LOSS), exchange: -1, k: 0, is_command: 0});
+    op_queue.push_back('{op: loss_op(back_falls), exchange: -1, k: 0, is_command: 0});
     op_queue.push_back('{op: blank_op(OP_BACK_UP), exchange: -1, k: 0, is_command: 0});
     wait (!back_loss_pending);
     ops_second_due = 0;
