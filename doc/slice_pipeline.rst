@@ -188,7 +188,7 @@ Link loss
 
 * Front loss marks every open slot whose status has not been acknowledged. The op port waits until the sweep ends. A marked exchange that has not ended and waits for a data header kicks its device, because a pop may have left its head unlisted before the loss.
 * Front up ends every marked slot with ``ST_LINK_ERROR``. A slot that had already ended gets its status again as ``ST_LINK_ERROR``. This sweep runs beside the traffic of the returned link. It takes the clocks that no other source uses, and every other clock while the op port also waits, so a command that arrives after the link returns waits at most one clock for it. It ends within 2,048 clocks plus the clocks taken by windows, completions, kicks and pops. A sweep step is issued only while the event FIFO, with the sweep's own steps between S0 and W (``sweep_in_flight``), leaves ``SWEEP_RESERVE`` = 8 event words free. Its ``ST_LINK_ERROR`` endings can come one a clock through a run of marked slots, far faster than the front link sends statuses, and without the reserve they held the event FIFO nearly full, so the op port's room check passed about one operation in 12 to 15 clocks and first commands after the return waited up to 4.9 us. With the reserve the endings wait in the sweep, and the sweep ends at the later of 2,048 clocks plus other sources and the link time of its statuses.
-* Back-end loss clears the back-end count and hold bit of every open slot, and ends and marks every one that has not ended, without an abort record. The W stage drops the events of these steps, so the ``ST_LINK_ERROR`` waits for a return sweep. When the operation reaches W, the record FIFO is emptied, because those records count as lost. The op port waits and no dispatch pop is issued until the sweep ends, so no count is raised behind it and no abort record is made from a count the loss has voided. After the sweep every exchange in the slice has ended, so the pops of the outage only free entries.
+* Back-end loss clears the back-end count and hold bit of every open slot, and ends and marks every one that has not ended, without an abort record. The W stage drops the events of these steps, so the ``ST_LINK_ERROR`` waits for a return sweep. When the operation reaches W, the record FIFO is emptied, because those records count as lost. From the fall of the back-end level the slice drops every record it makes, and a loss operation ends that drop only if its CCW index equals the slice's count of falls (``back_falls``), so an operation taken before a later fall leaves it on. The op port waits and no dispatch pop is issued until the sweep ends, so no count is raised behind it and no abort record is made from a count the loss has voided. After the sweep every exchange in the slice has ended, so the pops of the outage only free entries.
 * Back-end up is a return sweep like front up, with the same sharing of the op port and the same ``SWEEP_RESERVE``. It sends the ``ST_LINK_ERROR`` of every marked slot.
 
 ``back_down`` is set by the back-end loss operation in X and cleared by the back-end up operation in X, so every command behind either sees it in delivered order. A first command that finds it set opens its slot already ended, queues nothing and makes a ``ST_LINK_ERROR`` event with k 0. The slot is freed by the acknowledgement as usual.

@@ -262,6 +262,8 @@ Retry
 
 A completion with ``CS_RETRY`` for CCW k makes the back-end hold every later CCW of that exchange (in the tape image, of that device), including records still on the link, until the retried k arrives. The engine sends ``IU_RETRY`` naming k. The channel re-sends k alone with RETRY set, without a credit and outside the reorder buffer, and with word 4 holding the cache buffer index (DH clear). The engine places it at the head of its device queue on the slot's reserved entry and dispatches it with the record's RETRY flag. The back-end executes it before the held CCWs. An exchange of N CCWs with R retries therefore sees exactly N + R dispatches, first dispatches in chain order.
 
+In the tape image a retry stops its device for the whole retry loop H: the completion's way to the engine, the ``IU_RETRY``, the channel's round trip T and the re-sent command's path to the back-end. The back-end executes the device in order, on average 1/p CCWs between two retries at a retry fraction p, so one device carries at most 1 / (p x H) CCWs a second however fast the engine dispatches. In the tape retry mix (p = 3.5%, every exchange on device 0) that is at most 2.9 M CCWs/s even if H were T = 10 us alone, and the rate run of release 1.0 gave 2.12 M CCWs/s at 3.4% retries, an H of about 13.9 us. The mix's 6 M CCWs/s needs H of at most 4.8 us, less than T, so it cannot be met while the channel re-sends the retried command. Only a retry taken from the engine's own copy of the command, without the channel, takes T out of the loop. That is the tape image's chain replay in the retry manager, which follows the first release.
+
 A completion with ``CS_ERROR`` holds the exchange's (tape: the device's) later CCWs in the same way, and the engine ends the exchange with ``ST_UNIT_CHECK``.
 
 Records that the back-end holds behind a ``CS_RETRY`` or ``CS_ERROR`` completion must not count toward its XOFF level. The re-sent CCW or the abort record that releases them has to cross the back-end link, and a back-end that raised XOFF on held records would stop it for good. A back-end therefore keeps room for one more record for each exchange (tape: each device) that it holds for.
@@ -301,6 +303,8 @@ We end these exchanges rather than hold the inbound port. A hold would leave the
 The slices learn of the loss and of the return by ``OP_BACK_LOSS`` and ``OP_BACK_UP``, which the park manager passes through the classifier in order with the IUs. A first command delivered between the two ops is ended. The sweep at the loss ends every open exchange that has not ended yet and marks it, so it is quiet as after a front loss, and the sweep after the return sends each its ``ST_LINK_ERROR``. That sweep shares the op port with new traffic as the front-up sweep does. If the front link is down when the back-end returns, the slice runs no return sweep and the front-up sweep sends the held statuses with its own. If the front link is lost and returns while the back-end is still down, the front-up sweep also reaches the exchanges held for the back-end loss, so their ``ST_LINK_ERROR`` statuses are sent before the back-end returns, and the return sweep finds nothing marked. None of their CCWs is dispatched after the loss either way, and each still gets exactly one status. The message model's front-up sweep clears the back-end mark in the same way. An exchange open at a back-end loss therefore gets exactly one status, ``ST_LINK_ERROR``, unless its ending status was made before the sweep reached it.
 
 Records made in the time the loss op takes to reach the slice are not sent, and their exchanges end like the others. Each slice also takes the synchronized back-end level. From its fall until the loss op has passed stage W, the slice keeps its record FIFO empty and drops every record it makes, counted as a port drop (event 11), also when the link has returned meanwhile. The loss op can wait behind a front-up sweep or a context recovery whose abort records would otherwise fill the FIFO and stop the slice until the link returned, with the classifier's op FIFO full behind it. Because the FIFO no longer waits for a dead link, the sweep in progress ends and the loss op normally reaches the slice while the link is still down, since a back-end outage lasts at least 1 us of clock and the training scan (over 68 us, 5,175 engine clocks). A sweep held longer by the front link's status rate can still let the link return first. That back-end then gets none of the records made before its return, because the loss op clears the back-end counts that those records stand for.
+
+A loss op ends the drop only for the falls that came before it was taken. The park manager and every slice register the same synchronized level and count its falls modulo 16 in the same clock, and ``OP_BACK_LOSS`` carries the park manager's count, taken when the classifier accepts the op, in its CCW index. A slice ends its drop when a loss op reaches W with the slice's own count. Two falls before the op is taken give one op with the later count, which covers both. An op taken before a second fall carries the older count, so the slice keeps dropping, also after the link has returned, until the second fall's own op has passed W. The count would alias only if an op waited behind 15 further falls, each an outage of at least 69 us, over 1 ms in all, against about 51 us for the longest closure of the op port. The back-end drop model of "Protocol models" checks the rule.
 
 Parked exchanges hold no slot and nothing of theirs is queued, so a back-end loss leaves them parked. One that leaves the park before the return op is ended like any first command, and one that leaves it after runs.
 
@@ -711,7 +715,7 @@ The round-trip runs of "Windows and the channel round trip" are judged on the ra
 Protocol models
 ---------------
 
-The rules above were checked with three Murphi models (models/murphi, run by ``make model``) at the smallest sizes at which requests collide. Each run explores every interleaving and must end with no error. The same target also runs planted faults, each a rule below undone or one check's condition broken, and each of those runs must report its own error.
+The rules above were checked with four Murphi models (models/murphi, run by ``make model``) at the smallest sizes at which requests collide. Each run explores every interleaving and must end with no error. The same target also runs planted faults, each a rule below undone or one check's condition broken, and each of those runs must report its own error.
 
 The message model (messages.m) has the channel, the front link in both directions with two IUs in flight each way, the classifier with admission, park and reorder buffer, one slice with its device queue, credits, windows, retry and ending rules, the back-end link with two records and two completions in flight, and a back-end that executes in order with the hold rule of either image. One device, one slice and two or three exchanges are modelled:
 
@@ -724,6 +728,8 @@ The link model (link_replay.m) has one direction of go-back-N with 5 IU frames, 
 
 The pipeline model (slice_pipeline.m) follows the slice of "Engine slice pipeline" clock by clock: ten stages, the DEV, EXCH, LINK and ENTRY tables with reads in S0 and S3 and writes in W, the forwarding from W and the write history merged in M and X, the raw DEV read of a dispatch pop and its replay, the FREE and READY FIFOs with their one-clock delay and the READY take in P, 2 slots, 1 pool entry and 3 operations of any kind in any clock (pops free). It checks that every word used in X equals the word of sequential execution, that pops follow the queue order, and that a device is listed exactly when its head is ready.
 
+The back-end drop model (back_drop.m) has the back-end level with 4 falls and any returns, the park manager's fall count and pending loss op, up to 4 loss ops on their way to W and one slice's count and drop flag, with the count modulo 16. A record can be made in any state. It checks that no record reaches a live link before the loss op of every earlier fall has passed W, that the slice drops only while some fall is not yet covered, and that from every state the drop can end.
+
 Findings and decisions:
 
 * The acknowledgement of a final status must reach the slice behind every IU accepted before it. Otherwise a credited IU sent before the channel saw the status is taken by the next exchange in the slot. The models deliver it in order. The engine's rule of "Ending an exchange" depends on the order kept by the shell.
@@ -734,6 +740,7 @@ Findings and decisions:
 * The far end ends its exchanges on its own at a front loss and drops statuses for exchanges it no longer holds, including the repeated ``ST_LINK_ERROR``.
 * An exchange marked at a front loss sends nothing until the sweep after the link's return reaches it. With that sweep run slot by slot beside other traffic, a pop taken during the loss raised the credit target, and a credit went out after the return for an exchange that the channel had already ended.
 * A marked exchange whose head CCW waits for its data header is ended by the slice at once. The model asserts that the channel has then ended the exchange and has no data header of it on the link. Applied to an exchange that is not marked, the rule trips that assertion (fault-lost-dh). The model has no clock, so it cannot show the wait that the rule removes, which the slice test ``dh_hold`` measures.
+* A loss op must name the falls it covers. With one drop flag that any loss op ends, an op taken before a second fall reached W after it and the slice sent records to the returned link (fault-drop-flag, the slice test ``back_twice_ops``). With the count taken at the first fall of a merged op rather than when the op is taken, the slice kept dropping after every fall was covered (fault-drop-merge). With the count modulo 2, an op that waited behind two further falls ended the drop early (fault-drop-alias).
 * A transmitter sends a header at least every 256 beats.
 * An abort that crosses the ending status is dropped.
 * The models allow credit IUs to be merged (each carries the current L), which the specification does not require.
@@ -742,7 +749,7 @@ Findings and decisions:
 What the models leave out:
 
 * more than one device or slice, more than one far-end event in a run but for the front and back-end losses of the short configuration, chains longer than 3 CCWs, and exchanges that reuse an OX_ID;
-* the time a back-end loss takes to reach the slice, in which records go into the dead link;
+* in the message model, the time a back-end loss takes to reach the slice, in which records go into the dead link. The back-end drop model has that time but no exchanges, records or back-end counts, only the drop flag they depend on;
 * IUs that the engine took before a front loss and that reach the slice after it, because the model empties the inbound link at the loss. In the engine such a data header can arrive after the pop has ended its exchange, and it is dropped;
 * the reorder buffer's own timing, the status builder's queue and the scheduler's order across slices, which the message model treats as atomic steps;
 * both link directions of one endpoint together, link loss inside the link model, and the 256-beat and 512-beat timers, which are nondeterministic there;

@@ -74,7 +74,7 @@ Release 1.0 is 9b6cfd5. Each figure names the run record that holds it and the c
 1. Engine clock margin. In release 1.0 (9b6cfd5, lock of 317f07b) the released disk seed 4 reaches 80.05 MHz (0.84 ns of slack) and the released tape seed 1 79.61 MHz (0.77 ns); the other routed seeds give 81.33, 80.50 and 75.14 MHz (disk 1 to 3) and 79.22 and 83.01 MHz (tape 2 and 4). Disk seed 3 meets by 0.03 ns on the park manager's `end_candidate`, the same path on which it missed by 0.01 MHz in the release candidate run (a cone of up to 11 LUT levels, launched from 181 park manager cells, 6 of the engine top and 1 of the classifier, through the ending choice and the head and marked-count updates); registering that choice a clock earlier is the next step, not tried. The other seeds lead with the classifier (`check_touched`, a window-map read enable, the free list's spare slot), the trace unit's source queues, the engine's event register, the scheduler's completion store and the shell counters' prescaler (locked cells), all with 0.71 to 1.29 ns of slack (runs/release-1.0-9b6cfd5.md). The retry manager's later growth in the tape image has no more margin than that to use.
 2. Latency above the rated load. The rated load is 6 M CCWs/s offered. Above it the surplus waits in the device queues and for the back-end link, up to 93 us (disk) and 101 us (tape) at full uniform load and 4.0 us in the hot spot (runs/rate-mixes.md, 71e7608). With 32 windows of W = 4 (8fde82b) the hot spot at full load carries 7.28 M CCWs/s instead of 6.76 M, so the device, not the windows, now limits it, and its queue fills towards the credit bound: every CCW waits over 2 us, up to 8.4 us (runs/windows-8fde82b.md). The inbound crossing FIFO never raised XOFF in the saturated runs, and an XOFF threshold of 7 entries instead of 49 changed no figure at 4d904b7, so only an engine that holds the channel back by its own backlog of ready CCWs could bound it. That has not been designed. In release 1.0 (9b6cfd5) the full-load rows wait up to 162.7 us (disk) and 190.8 us (tape) in the 34.1 ms uniform row, 151.5 and 183.0 us out of order, 160.9 and 200.6 us with retries, 26.4 and 26.5 us with the hot device shared, 7.9 us in the hot spot and 4.7 and 4.5 us in the link-loss row with both links up; only all-write, at 7.94 M CCWs/s, stays within 0.92 us (runs/release-1.0-9b6cfd5.md).
 3. At the rated load the out-of-order mix misses 2 us on 4 of 74,993 tape CCWs (max 3.65 us) and on none of 75,008 disk CCWs (max 1.98 us) in release 1.0 (9b6cfd5, one seed) as in the release candidate run, against 5 and 8 of 75,000 at b439bd2 (runs/latency-round-b439bd2.md), after three attempts: oldest-first dispatch (158214f, 1,532 to 1,135), 32 windows of W = 4 (8fde82b, 14 and 18) and the fixed-path cuts of the shell, classifier, op link and scheduler (808 ns pins to pins on an idle engine, 958 ns before). The limiting cause is in the specification's "Latency": two exchanges of one device released together still give 8 CCWs popped 10 clocks apart, and any 13 records with one start reach the back-end pins after 2 us (11 before the cuts), so no window size removes it; dispatching a ready CCW of an idle device from its command's own pass through the slice (10 clocks) is the next cut, not tried. The link-loss mix meets 2 us on disk (max 1.52 us) and missed on one tape CCW at b439bd2, a first command 11.6 us after a front return that waited 7.59 us. It was queued on its device behind a CCW with DH of an exchange marked at the front loss, whose data header never comes, and the device moved again only when the front-up sweep reached that slot 18.6 us after the return. The slice now ends such an exchange when a pop finds that CCW at the head of its device and frees the CCW without dispatch, and the front-loss sweep and a command with DH of a marked exchange list the device again (specification, "Link loss"). The slice test `dh_hold` shows first commands after the return dispatched 21 and 20 clocks after the slice took them, against 20 on the idle slice plus one for the sweep, in both variants (1,539 and 1,441 clocks before), and the tape link-loss row now has no CCW over 2 us (max 1.41 us, disk 1.26 us, seed 1, RTL of 6ddc2aa, runs/lost-dh-hold-6ddc2aa.md, and the same figures in release 1.0). A data header that the engine took before the loss and that reaches the slice after that pop is dropped, so such a CCW is no longer dispatched, which the reference model allows for an exchange open at a front loss.
-4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us and 32 windows of W = 4 the rated mixes carry 6 M CCWs/s, and the hot spot with chains of 1 to 8 reaches the device's own dispatch rate, 7.27 M (6.68 M with 16 windows of W = 8 at 71e7608), but a hot spot of 2-CCW chains would carry about 5.8 M by the arithmetic of the specification's "Windows and the channel round trip" (not measured), and one exchange streams at most 0.36 M CCWs/s. The tape hot spot with 3% retries reaches 2.11 M CCWs/s at the rated load (71e7608), 2.32 M with 32 windows of W = 4 (8fde82b) and 2.12 M in release 1.0 (9b6cfd5, 3.4% retries), because each retry holds the device for a round trip. This target is missed after the attempts on record (the windows and the retry hold).
+4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us and 32 windows of W = 4 the rated mixes carry 6 M CCWs/s, and the hot spot with chains of 1 to 8 reaches the device's own dispatch rate, 7.27 M (6.68 M with 16 windows of W = 8 at 71e7608), but a hot spot of 2-CCW chains would carry about 5.8 M by the arithmetic of the specification's "Windows and the channel round trip" (not measured), and one exchange streams at most 0.36 M CCWs/s. The tape hot spot with retries reaches 2.11 M CCWs/s at the rated load (71e7608), 2.32 M with 32 windows of W = 4 (8fde82b) and 2.12 M in release 1.0 (9b6cfd5, 3.4% retries). The cause is arithmetic, in the specification's "Retry": a retry stops a tape device for the whole retry loop, which contains the channel's round trip, and the back-end executes about 1/p CCWs between two retries, so one device carries at most 1 / (p x H) CCWs a second, 2.9 M at 3.5% even if the loop were the 10 us round trip alone (about 13.9 us in the release run). No change inside the engine's dispatch path can lift it, and the windows did not. The target stays at 6 M CCWs/s and is missed. It needs a retry taken from the engine's own copy of the command rather than re-sent by the channel, which is the tape chain replay in the retry manager that follows the first release (status table, last row), not started.
 5. Unit timing out of context. The IU classifier misses 100 MHz on six of eight runs of release 1.0: 93.48, 97.64, 106.07 and 94.92 MHz on disk seeds 1 to 4 and 99.67, 93.39, 94.81 and 101.72 on tape (9b6cfd5, runs/release-1.0-9b6cfd5.md), after the attempts listed here. With 32 windows of W = 4 and the drain and pick-stage restructuring of ef412a7 it gives 98.16, 99.91, 96.40 and 101.98 MHz on disk seeds 1 to 4 and 95.84, 102.23, 95.47 and 96.69 on tape, against 96.96, 104.80, 103.53 and 101.69 (disk) and 98.96, 104.16, 107.67 and 104.56 (tape) at b64d997 with 16 windows of W = 8 (runs/classifier-ooc.md). The drain's position update and the lookup stage that missed before (`done_clear`, `drain_hot`, `read_hot`) are off the top; with 128 windows the window rows are read through 128-way selects, and the misses now end in `read_one_row`, `dh_after`, `rob_valid` and the free list's spare slot. Registering the decoded first-command DH bit and moving the stage-move selects of the flag rows to their last gate are the next steps, not tried. The same seed moved by up to 15 MHz between neighbouring commits with the leading logic unchanged. `make classifier-ooc` places four seeds of an image at once, and `flow/top_paths.py` adds no setup time for block RAM pins, so it rejected two runs that nextpnr reported at 9.97 ns. With 32 windows the slice fell to 102.35 and 96.88 MHz (disk) and 92.42 and 92.91 (tape) at 48fdcd5, limited by the first-free window search and the DEV forwarding select. With the search on the carry chain it gives 111.86 and 113.05 MHz (disk) and 115.10 and 111.99 (tape) at 8e96a73, and 111.22 to 117.59 MHz on seeds 3 and 4 (run record "Engine slice out of context", section "Credit window search at 32 windows"). The scheduler gives 123.27 and 125.99 MHz on seeds 1 and 2 with the lone-arrival choice (719b370); the park manager and status builder were last run at 71e7608 and 9c1c0c5.
 6. Size. The images are 62,175 (disk) and 62,340 (tape) LUT4 plus 5,432 and 5,400 LUTs of LUT RAM, 53,388 and 53,200 FF and 164 DP16KD in release 1.0 (9b6cfd5, disk seed 4 and tape seed 1, runs/release-1.0-9b6cfd5.md), against the estimate of 49,400 LUTs and 152 block RAMs (57,924 and 58,097 LUT4 and 158 DP16KD at 71e7608). The IU classifier is 12,941 LUT4, 1,700 LUT RAM, 6,572 FF and 30 DP16KD against its estimate of 3,500 LUTs and 6 block RAMs, mostly the per-window state of its 128 windows (32 of W = 4 in each of four slices), the reorder buffer's 1,024 entry-valid flip-flops and the flag copies of b64d997. The engine's register slices and trace take about 6,700 to 6,900 LUT4, 840 LUT RAM and 10,000 FF. Router1 is used because router2 diverged at this size (runs/full-images-8ee30c5.md); in release 1.0 it took 3,594 to 6,840 s a run with eight runs and the simulations side by side.
 7. Device order at full load is kept. The refusals seen at full load (all-write at 4d904b7, uniform on a merged build) came from the reference model, which ordered a parked CCW 0 by its arrival at the pins. The engine had parked that first command for want of a slot, which the specification allows, and kept delivered order. The model now checks delivered order at a tap on every slice's op input, and uniform and all-write at full load pass it for 2 ms in both images and uniform for 34.1 ms on disk (runs/rate-mixes.md, "Device order at full load", 46533c8). Without the tap (the netlist build) the model keeps its arrival-order check. The tests `park_order`, `admit_order` and the uncorrectable-tag test force internal classifier signals, so a rename there breaks their build.
@@ -98,7 +98,7 @@ Release 1.0 is 9b6cfd5. Each figure names the run record that holds it and the c
 25. Context errors (specification, "Context errors"). Flips of an EXCH word's open, ended and acknowledged bits are not contained and can end an exchange that does not exist; a bad park word gives a status with OX_ID and device as read; a slot number lost in both copies of the free list stays out of use until an engine reset; the slot of a bad EXCH word is not freed until the slice has no CCW at the back-end, and only one such slot is followed at a time; a back-end loss during a recovery stalled the sweep for record room until the link returned, with every slice stopping behind the closed op port, and a return before the loss op reached the slice could free a slot with a CCW still at the back-end; both are fixed by the record drop of known issue 23 (slice tests `ctx_backloss` and `ctx_backrace`), which the top-level testbench does not exercise. The same review found that a flipped `win_held` bit leaves the classifier's window map naming the old slot, which is not fixed, and that the op port's closure omitted the waits for event and record room (about 51 us with 1,024 open exchanges), which the specification now states. The window and credit flip-flops and the FIFOs between units carry no check bits. The reference model bounds which exchanges may end with `ST_CONTEXT` rather than predicting them, and after `fm_context_error` it ignores the delivered ops of the exchanges it holds to the recovery, so the top-level test keeps other traffic off the slice during the uncorrectable step. With the fence removed, `ecc_listed`, `ctx_dev` and `ctx_free` still pass, so for those stores the fence is covered by the top-level test's op-port check. The two `ecc/store=ready` rows pass since the bound counts record waits (known issue 18).
 26. Board-level points found in reading the hand-off documents: the SRAM's first write after an idle or a read puts its data on the bus when the fabric output enable turns on in the same clock, so its setup is 5.8 ns less the enable's clock-to-pad delay, 2.2 ns short at the assumed 8.0 ns, and no tool times that path; a LINK_LOSS_LIMIT below 5 can declare a running link lost and nothing clamps it; a transmit PLL unlock resets its endpoint without the 4-clock lead of a declared loss, which may cut an IU being written into the replay buffer; no test checks that an engine reset leaves the loss counters and IRQ_STATUS alone (doc/pin_plan.rst, doc/clock_reset_plan.rst).
 27. Lost data headers after a front loss (specification, "Link loss"). Since the merge of 6ddc2aa a device's pop frees, without dispatch, a head CCW of an exchange marked at a front loss that waits for its data header, and the tape link-loss row at the rated load then has no CCW over 2 us (max 1.41 us, runs/lost-dh-hold-6ddc2aa.md). A data header that the engine took before the loss and that reaches the slice after the pop has ended its exchange is dropped (event 30), so that CCW is not dispatched; the message model empties the inbound link at the loss and cannot show this. The loss op joins the classifier's output, so IUs still inside the classifier pass after it, and a first command among them would open an exchange that is not marked; with CC set it would keep its slot and window until the next front loss (read in the RTL, not tested). A marked tape exchange with a retry pending keeps the back-end holding its device until the sweep's abort record (not measured). The slice test `dh_hold` was written with the fix, and its bound is the idle path measured in the same run plus one clock. With this change the slice gives 107.46 to 117.01 MHz out of context in release 1.0.
-28. Slice records at a back-end loss. From the fall of the synchronized back-end level until its loss op has passed the slice, the slice drops the records it makes (event 11). The slice keeps one drop flag for this. Two falls before the first loss op reaches the slice, which the park manager merges into one op, are handled (slice test `back_twice`, both images). A second fall after the first loss op has been taken is not: that op clears the flag at W, so once the link returns the records made before the second fall's own loss op has passed W go to the back-end instead of being dropped, 312 records over 1,890 clocks in the slice test `back_twice_ops`, which fails in both images and is a listed miss (tb/slice/known_misses.txt). The fix must still treat two falls under one merged op as one, so a count of pending loss ops is not enough; none was tried. In the engine the case needs the second loss op to reach the slice after the link has returned, which a front-up sweep holding the op port can cause. The test compresses each outage to 150 clocks against at least 5,175 engine clocks for a real one. Slice bench weaknesses found with these tests: `back_loss_now` sets its flag in the clock of the fall, so a record that leaves in that clock, which the record link may still take, is reported as late (`back_twice` uses its own fall task, `back_sweep`, `ctx_backloss` and `ctx_backrace` do not); `back_returned` is set when the return op enters the slice's op input, up to about 1,024 clocks before the loss sweep ends, which blinds the early link-error check of the other tests for that time; and `check_event` accepts a second `ST_LINK_ERROR` for an exchange that expects one, which only `back_twice`, `back_twice_ops` and `dh_hold` check for themselves. Every engine start now runs a return sweep, because the slices take the back-end as down from reset. In the slice bench a first command offered in the clock after that `OP_BACK_UP` is dispatched 21 clocks (280 ns) after its offer, as on the idle slice, and the slowest of 16 commands offered while the sweep runs (1,546 clocks with no other traffic) takes 22, in both images (slice test `start_sweep`, `make slice-test` at 38d93d9). Its effect at the top level and under load was not measured, and the first command after reset always meets the same phase of the sweep's every-other-clock turn. In that test a monitor block that read unregistered slice signals never set its flag under Verilator 5.046 until a `$display` was added (cause not found), so the test takes the sweep's times from `sweep_active` instead; other monitors that read such signals may be exposed to the same behaviour. With the delivery tap the reference model allows, but does not require, a link error for first commands that arrive before the first `OP_BACK_UP`. The op port's closure bound in the slice bench and the top-level `ecc` test is the sum of its three times, and its record term counts every clock a record waits even when the sweep is not held by it, so it is loose by about 170 clocks in the `ready` rows.
+28. Slice records at a back-end loss. From the fall of the synchronized back-end level until its loss op has passed the slice, the slice drops the records it makes (event 11). With one drop flag that any loss op cleared, a second fall after the first loss op had been taken was not covered: once the link returned, the records made before the second fall's own loss op passed W went to the back-end, 312 records over 1,890 clocks in the slice test `back_twice_ops`, which failed in both images. The park manager and each slice now count the falls modulo 16 in the same clock, the loss op carries the park manager's count, and only an op with the slice's own count ends the drop (specification, "Link loss"), which the back-end drop model checks with four falls and four ops in flight. `back_twice_ops` now passes in both images (282 records made with the link up before the second op, none sent) and `back_twice`, two falls under one merged op, still passes. The top-level testbench does not reach the case, which needs the second loss op to reach the slice after the link has returned, and the test compresses each outage to 150 clocks against at least 5,175 engine clocks for a real one. Slice bench weaknesses found with these tests: `back_loss_now` sets its flag in the clock of the fall, so a record that leaves in that clock, which the record link may still take, is reported as late (`back_twice` uses its own fall task, `back_sweep`, `ctx_backloss` and `ctx_backrace` do not); `back_returned` is set when the return op enters the slice's op input, up to about 1,024 clocks before the loss sweep ends, which blinds the early link-error check of the other tests for that time; and `check_event` accepts a second `ST_LINK_ERROR` for an exchange that expects one, which only `back_twice`, `back_twice_ops` and `dh_hold` check for themselves. Every engine start now runs a return sweep, because the slices take the back-end as down from reset. In the slice bench a first command offered in the clock after that `OP_BACK_UP` is dispatched 21 clocks (280 ns) after its offer, as on the idle slice, and the slowest of 16 commands offered while the sweep runs (1,546 clocks with no other traffic) takes 22, in both images (slice test `start_sweep`, `make slice-test` at 38d93d9). Its effect at the top level and under load was not measured, and the first command after reset always meets the same phase of the sweep's every-other-clock turn. In that test a monitor block that read unregistered slice signals never set its flag under Verilator 5.046 until a `$display` was added (cause not found), so the test takes the sweep's times from `sweep_active` instead; other monitors that read such signals may be exposed to the same behaviour. With the delivery tap the reference model allows, but does not require, a link error for first commands that arrive before the first `OP_BACK_UP`. The op port's closure bound in the slice bench and the top-level `ecc` test is the sum of its three times, and its record term counts every clock a record waits even when the sweep is not held by it, so it is loose by about 170 clocks in the `ready` rows.
 29. `path_trace` checks 820, 836 and 844 ns pins to pins and 40, 42 and 42 engine clocks, 10 ns above the most seen on seeds 1 to 3; other seeds were not run and could fail on the link clocks' phase alone, and the limits have not been seen to fail. The rated-load median of the specification's "Latency" (0.97 us at 5276664) was not measured again. The context-error test's `park` rows keep other traffic off their slice rather than locate the target in the park store by its contents, and the planted FIFO fault of `tape:hotspot/plant=fifo` is caught by the admission-order check instead of the delivery-order check (listed).
 30. Unit timing after the merges. The slice's window search on the carry chain (8e96a73) took the slice out of context from 92.42 to 102.35 MHz (48fdcd5) to 111.22 to 117.59 MHz on seeds 1 to 4 of both images, and with the lost data-header rule merged as well `make slice-ooc` gives 107.46 and 113.64 MHz (disk) and 111.27 and 117.01 (tape) at def330b. Its arbitration into `go_op` and the sweep state now leads, four of eight runs starting at `window_free`, whose carry chain takes 2.7 ns. Release 1.0 (9b6cfd5) placed and routed the full images with both changes (known issue 1) and gave the same slice figures out of context.
 31. Router stall. In release 1.0 router1 stalled on tape seed 3: its unrouted arcs stayed between 139,000 and 142,000 for 76 minutes, while the other seven runs finished in 3,594 to 6,840 s, and it was stopped after 2 h 34 min. Tape seed 4 of the release candidate run stalled in the same way near 100,000 arcs. The cause was not found: router1 prints no net names at this log level, and no run was repeated with debug output. Because make's `identity` depends on every run, a stalled run keeps `identity` and `flow-full` from running; in release 1.0 the identity check was run by hand on the seven routed runs (runs/release-1.0-9b6cfd5.md). The flow sets no time limit on a run.
