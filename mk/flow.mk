@@ -15,6 +15,10 @@ LPF            := constraints/ficon.lpf
 LOCK_FILE      := constraints/shell_placement.txt
 SEED           ?= 1
 SEEDS          := 1 2 3 4
+# Router1 has stalled for over an hour on one seed in two full runs, while the
+# others routed within 6,840 s, so a run is stopped after three hours and
+# reported as not routed.
+PNR_LIMIT      ?= 10800
 IMAGES         := disk tape
 VARIANT_disk   := 0
 VARIANT_tape   := 1
@@ -155,7 +159,7 @@ $(FLOW_DIR)/$(1)/seed$(2)/inputs.sha: $(FLOW_DIR)/$(1)/joined.json $(call lock_f
 $(FLOW_DIR)/$(1)/seed$(2)/status: $(FLOW_DIR)/$(1)/seed$(2)/inputs.sha
 	rm -f $$(@D)/routed.json $$(@D)/report.json
 	FICON_SHELL_PLACEMENT=$(call lock_for,$(1),$(2)) FICON_SHELL_NETLIST=$(FLOW_DIR)/shell.json \
-	  $(NEXTPNR) --json $(FLOW_DIR)/$(1)/joined.json --lpf $(LPF) \
+	  timeout $(PNR_LIMIT) $(NEXTPNR) --json $(FLOW_DIR)/$(1)/joined.json --lpf $(LPF) \
 	  $(PNR_OPTIONS) --seed $(2) --report $$(@D)/report.json --write $$(@D)/routed.json --textcfg $$(@D)/image.config \
 	  -q -l $$(@D)/pnr.log; echo $$$$? > $$@
 	python3 flow/check_timing.py $$(@D)/pnr.log --report $$(@D)/report.json --label "$(1) seed $(2)" --expect $(CLOCK_TARGETS) \
