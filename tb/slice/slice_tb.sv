@@ -822,18 +822,31 @@ module slice_tb;
     $display("  front link lost and restored");
   endtask
 
-  // The channel goes on during the outage, so first commands reach the slice between the loss
-  // and the return ops and must end at once.
-  task automatic back_loss();
+  // The level changes just after an edge, clear of the checks on either edge. A record may still
+  // leave at the first edge after a fall, as the engine's record link takes one a clock after
+  // its level falls and then clears it, so the loss counts as pending from just after that edge.
+  task automatic back_level_fall_now();
     backend_stopped = 1;
     if (back_up) back_falls++;
     back_up = 1'b0;
-    back_loss_pending = 1;
     back_returned = 0;
-    @(posedge clk);
+    @(posedge clk) #1;
+    back_loss_pending = 1;
     backend_drop_all();
     for (int d = 0; d < DEVICES; d++) sequence_resync[d] = 1;
     foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
+  endtask
+
+  task automatic back_level_fall();
+    @(posedge clk) #1;
+    back_level_fall_now();
+  endtask
+
+  // The channel goes on during the outage, so first commands reach the slice between the loss
+  // and the return ops and must end at once.
+  task automatic back_loss();
+    #1;
+    back_level_fall_now();
     op_queue.push_back('{op: loss_op(back_falls), exchange: -1, k: 0, is_command: 0});
     back_outage = 1;
     wait (dut.sweep_active);
@@ -855,19 +868,12 @@ module slice_tb;
   localparam int BACK_OUTAGE_MIN = 5175;
 
   task automatic back_loss_now();
-    backend_stopped = 1;
-    if (back_up) back_falls++;
-    back_up = 1'b0;
-    back_loss_pending = 1;
-    back_returned = 0;
+    #1;
     back_loss_time = int'(now);
-    @(posedge clk);
-    backend_drop_all();
-    for (int d = 0; d < DEVICES; d++) sequence_resync[d] = 1;
-    foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
+    back_level_fall_now();
     op_queue.push_back('{op: loss_op(back_falls), exchange: -1, k: 0, is_command: 0});
     back_outage = 1;
-    $display("  back-end link lost at clock %0d", now);
+    $display("  back-end link lost at clock %0d", back_loss_time);
   endtask
 
   // The record link opens with the level, as in the engine, whether or not the loss op has
@@ -1033,22 +1039,6 @@ module slice_tb;
           && exchange[slot_owner[dut.w_event.slot]].back_held)
         fail($sformatf("status for slot %0d before the return sweep", dut.w_event.slot));
     end
-
-  // The level changes just after an edge, clear of the checks on either edge. A record may still
-  // leave at the first edge after a fall, as the engine's record link takes one a clock after
-  // its level falls and then clears it.
-  task automatic back_level_fall();
-    @(posedge clk) #1;
-    backend_stopped = 1;
-    if (back_up) back_falls++;
-    back_up = 1'b0;
-    back_returned = 0;
-    @(posedge clk) #1;
-    back_loss_pending = 1;
-    backend_drop_all();
-    for (int d = 0; d < DEVICES; d++) sequence_resync[d] = 1;
-    foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
-  endtask
 
   task automatic back_level_rise();
     @(posedge clk) #1;
