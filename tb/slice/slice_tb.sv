@@ -108,8 +108,9 @@ module slice_tb;
   int      first_op_time = -1, last_status_time = 0;
   bit      side_busy = 1;
   bit      back_outage = 0;       // between the loss and the return ops in the op queue
-  bit      back_swept = 0;        // from the loss op in W to the return op taken
-  bit      back_returned = 0;     // return op taken by the slice
+  bit      back_swept = 0;        // from the loss op in W to back_down cleared
+  bit      back_returned = 0;     // return op in effect, back_down cleared
+  bit      back_down_seen = 1;    // back_down a clock earlier
   int      back_held_count = 0, back_refused_count = 0;
   bit      back_loss_pending = 0; // from the fall of back_up to the loss op in W
   int      back_loss_time = -1, back_loss_taken = -1, records_dropped = 0;
@@ -485,7 +486,7 @@ module slice_tb;
       if (free_valid) status_pushed[free_slot] = 0;
 
       // Every exchange without a status when the loss op reaches W is held for a link error
-      // after the return, and nothing is dispatched until the return op is taken.
+      // after the return, and nothing is dispatched until the return op takes effect.
       if (dut.w_flush) begin
         back_swept = 1;
         back_loss_pending = 0;
@@ -505,7 +506,11 @@ module slice_tb;
           && exchange[slot_owner[dut.w_event.slot]].back_held && !back_returned)
         fail($sformatf("link error for slot %0d before the back-end return", dut.w_event.slot));
       else if (back_swept && !dut.back_down) back_swept = 0;
-      if (op_valid && op_ready && op.kind == OP_BACK_UP) back_returned = 1;
+
+      // The return op can wait in the slice's op input for a whole loss sweep, so the return
+      // counts from the clock in which it clears back_down, not from the op port.
+      if (back_down_seen && !dut.back_down) back_returned = 1;
+      back_down_seen = dut.back_down;
     end
 
   // RECORD DROPS
@@ -1034,7 +1039,7 @@ module slice_tb;
   always @(posedge clk)
     if (!rst) begin
       if (rec_dropped && back_up) twice_drops_up++;
-      // The return op enters the op port while the loss sweep runs, so back_returned is early.
+      // Held exchanges stay quiet until the return sweep has begun.
       if (twice_quiet && dut.w_make_event && dut.w_event.kind == EV_STATUS && slot_owner[dut.w_event.slot] >= 0
           && exchange[slot_owner[dut.w_event.slot]].back_held)
         fail($sformatf("status for slot %0d before the return sweep", dut.w_event.slot));
@@ -1101,7 +1106,7 @@ module slice_tb;
     twice_quiet = 1;
     wait (back_returned);
     twice_return_index = exchanges_started;
-    $display("  return op accepted at clock %0d, %0d exchanges held", now, back_held_count);
+    $display("  return op in effect at clock %0d, %0d exchanges held", now, back_held_count);
     wait (dut.sweep_active && dut.sweep_shared);
     twice_quiet = 0;
     if (back_held_count == 0) fail("scenario not reached: the merged loss op held no exchange");
