@@ -76,6 +76,7 @@ module slice_tb;
     bit back_refused = 0;     // first command during the outage, link error at once
     int statuses = 0;
     int status = -1;
+    int resends_allowed = 0;  // front-loss marks that found a status made and not acknowledged
     int status_k = -1;
     int retry_queue[$];
     int first_dispatches[];
@@ -101,6 +102,7 @@ module slice_tb;
   longint  delivery_order[DEVICES];
   longint  last_dispatch_order[DEVICES];
   int      statuses_seen = 0, records_seen = 0, credits_seen = 0, retries_seen = 0;
+  int      front_marks = 0, resends_allowed = 0, resends_seen = 0;
   int      ecc_corrected_seen = 0, ecc_uncorrectable_seen = 0, replays_seen = 0, dropped_seen = 0;
   int      ccws_dispatched = 0;
   int      context_statuses = 0, recoveries = 0, fenced_dispatches = 0;
@@ -441,14 +443,18 @@ module slice_tb;
         if (!x.ended) x.retry_queue.push_back(int'(e.ccw_index));
       end
       default: begin
+        // Only a status made before a front loss and not acknowledged is sent again, once for
+        // each loss and as ST_LINK_ERROR.
+        if (x.statuses >= 1 && (x.statuses > x.resends_allowed || e.status != ST_LINK_ERROR))
+          fail($sformatf("status %0d for slot %0d after status %0d, %0d resends allowed by front losses and %0d taken",
+                         e.status, e.slot, x.status, x.resends_allowed, x.statuses - 1));
+        else if (x.statuses >= 1) resends_seen++;
         statuses_seen++;
         x.statuses++;
         x.status = int'(e.status);
         x.status_k = int'(e.ccw_index);
         last_status_time = now;
         if (e.device != 16'(x.device)) fail("status device");
-        if (x.statuses > 1 && !(x.link_loss_expected && e.status == ST_LINK_ERROR))
-          fail($sformatf("second status for slot %0d", e.slot));
         if (e.status == ST_GOOD && e.ccw_index != 16'(x.length - 1))
           fail($sformatf("good status k %0d, chain end %0d", e.ccw_index, x.length - 1));
         if (e.status == ST_UNIT_CHECK && e.sense != 32'hE000_0000 + 32'(e.ccw_index))
@@ -484,6 +490,20 @@ module slice_tb;
       end
       if (dut.w_make_event && dut.w_event.kind == EV_STATUS) status_pushed[dut.w_event.slot] = 1;
       if (free_valid) status_pushed[free_slot] = 0;
+
+      // Front-loss sweep step in X. A status already made for its slot and not acknowledged
+      // ahead of the loss op may be sent again.
+      if (dut.x_is.mark) begin
+        front_marks++;
+        if (slot_owner[dut.x.slot] >= 0 && status_pushed[dut.x.slot]) begin
+          Exchange marked;
+          marked = exchange[slot_owner[dut.x.slot]];
+          if (!marked.ack_queued) begin
+            marked.resends_allowed++;
+            resends_allowed++;
+          end
+        end
+      end
 
       // Every exchange without a status when the loss op reaches W is held for a link error
       // after the return, and nothing is dispatched until the return op takes effect.
@@ -1577,6 +1597,9 @@ module slice_tb;
       if (context_store != "op" && ecc_uncorrectable_seen == 0) fail("uncorrectable word not counted");
       context_port_checks();
     end
+    if (front_marks != 0)
+      $display("  front loss: %0d sweep steps, %0d statuses made and not acknowledged, %0d sent again",
+               front_marks, resends_allowed, resends_seen);
     if (back_loss_delay >= 0) back_loss_checks();
     if (test_name == "back_twice" || test_name == "back_twice_ops") back_twice_checks();
     if (min_rate_x10 != 0) begin
