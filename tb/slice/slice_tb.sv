@@ -76,6 +76,7 @@ module slice_tb;
     bit back_refused = 0;     // first command during the outage, link error at once
     int statuses = 0;
     int status = -1;
+    int resends_allowed = 0;  // front-loss marks that found a status made and not acknowledged
     int status_k = -1;
     int retry_queue[$];
     int first_dispatches[];
@@ -101,6 +102,7 @@ module slice_tb;
   longint  delivery_order[DEVICES];
   longint  last_dispatch_order[DEVICES];
   int      statuses_seen = 0, records_seen = 0, credits_seen = 0, retries_seen = 0;
+  int      front_marks = 0, resends_allowed = 0, resends_seen = 0;
   int      ecc_corrected_seen = 0, ecc_uncorrectable_seen = 0, replays_seen = 0, dropped_seen = 0;
   int      ccws_dispatched = 0;
   int      context_statuses = 0, recoveries = 0, fenced_dispatches = 0;
@@ -108,8 +110,9 @@ module slice_tb;
   int      first_op_time = -1, last_status_time = 0;
   bit      side_busy = 1;
   bit      back_outage = 0;       // between the loss and the return ops in the op queue
-  bit      back_swept = 0;        // from the loss op in W to the return op taken
-  bit      back_returned = 0;     // return op taken by the slice
+  bit      back_swept = 0;        // from the loss op in W to back_down cleared
+  bit      back_returned = 0;     // return op in effect, back_down cleared
+  bit      back_down_seen = 1;    // back_down a clock earlier
   int      back_held_count = 0, back_refused_count = 0;
   bit      back_loss_pending = 0; // from the fall of back_up to the loss op in W
   int      back_loss_time = -1, back_loss_taken = -1, records_dropped = 0;
@@ -440,14 +443,18 @@ module slice_tb;
         if (!x.ended) x.retry_queue.push_back(int'(e.ccw_index));
       end
       default: begin
+        // Only a status made before a front loss and not acknowledged is sent again, once for
+        // each loss and as ST_LINK_ERROR.
+        if (x.statuses >= 1 && (x.statuses > x.resends_allowed || e.status != ST_LINK_ERROR))
+          fail($sformatf("status %0d for slot %0d after status %0d, %0d resends allowed by front losses and %0d taken",
+                         e.status, e.slot, x.status, x.resends_allowed, x.statuses - 1));
+        else if (x.statuses >= 1) resends_seen++;
         statuses_seen++;
         x.statuses++;
         x.status = int'(e.status);
         x.status_k = int'(e.ccw_index);
         last_status_time = now;
         if (e.device != 16'(x.device)) fail("status device");
-        if (x.statuses > 1 && !(x.link_loss_expected && e.status == ST_LINK_ERROR))
-          fail($sformatf("second status for slot %0d", e.slot));
         if (e.status == ST_GOOD && e.ccw_index != 16'(x.length - 1))
           fail($sformatf("good status k %0d, chain end %0d", e.ccw_index, x.length - 1));
         if (e.status == ST_UNIT_CHECK && e.sense != 32'hE000_0000 + 32'(e.ccw_index))
@@ -484,8 +491,22 @@ module slice_tb;
       if (dut.w_make_event && dut.w_event.kind == EV_STATUS) status_pushed[dut.w_event.slot] = 1;
       if (free_valid) status_pushed[free_slot] = 0;
 
+      // Front-loss sweep step in X. A status already made for its slot and not acknowledged
+      // ahead of the loss op may be sent again.
+      if (dut.x_is.mark) begin
+        front_marks++;
+        if (slot_owner[dut.x.slot] >= 0 && status_pushed[dut.x.slot]) begin
+          Exchange marked;
+          marked = exchange[slot_owner[dut.x.slot]];
+          if (!marked.ack_queued) begin
+            marked.resends_allowed++;
+            resends_allowed++;
+          end
+        end
+      end
+
       // Every exchange without a status when the loss op reaches W is held for a link error
-      // after the return, and nothing is dispatched until the return op is taken.
+      // after the return, and nothing is dispatched until the return op takes effect.
       if (dut.w_flush) begin
         back_swept = 1;
         back_loss_pending = 0;
@@ -505,7 +526,11 @@ module slice_tb;
           && exchange[slot_owner[dut.w_event.slot]].back_held && !back_returned)
         fail($sformatf("link error for slot %0d before the back-end return", dut.w_event.slot));
       else if (back_swept && !dut.back_down) back_swept = 0;
-      if (op_valid && op_ready && op.kind == OP_BACK_UP) back_returned = 1;
+
+      // The return op can wait in the slice's op input for a whole loss sweep, so the return
+      // counts from the clock in which it clears back_down, not from the op port.
+      if (back_down_seen && !dut.back_down) back_returned = 1;
+      back_down_seen = dut.back_down;
     end
 
   // RECORD DROPS
@@ -822,18 +847,31 @@ module slice_tb;
     $display("  front link lost and restored");
   endtask
 
-  // The channel goes on during the outage, so first commands reach the slice between the loss
-  // and the return ops and must end at once.
-  task automatic back_loss();
+  // The level changes just after an edge, clear of the checks on either edge. A record may still
+  // leave at the first edge after a fall, as the engine's record link takes one a clock after
+  // its level falls and then clears it, so the loss counts as pending from just after that edge.
+  task automatic back_level_fall_now();
     backend_stopped = 1;
     if (back_up) back_falls++;
     back_up = 1'b0;
-    back_loss_pending = 1;
     back_returned = 0;
-    @(posedge clk);
+    @(posedge clk) #1;
+    back_loss_pending = 1;
     backend_drop_all();
     for (int d = 0; d < DEVICES; d++) sequence_resync[d] = 1;
     foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
+  endtask
+
+  task automatic back_level_fall();
+    @(posedge clk) #1;
+    back_level_fall_now();
+  endtask
+
+  // The channel goes on during the outage, so first commands reach the slice between the loss
+  // and the return ops and must end at once.
+  task automatic back_loss();
+    #1;
+    back_level_fall_now();
     op_queue.push_back('{op: loss_op(back_falls), exchange: -1, k: 0, is_command: 0});
     back_outage = 1;
     wait (dut.sweep_active);
@@ -855,19 +893,12 @@ module slice_tb;
   localparam int BACK_OUTAGE_MIN = 5175;
 
   task automatic back_loss_now();
-    backend_stopped = 1;
-    if (back_up) back_falls++;
-    back_up = 1'b0;
-    back_loss_pending = 1;
-    back_returned = 0;
+    #1;
     back_loss_time = int'(now);
-    @(posedge clk);
-    backend_drop_all();
-    for (int d = 0; d < DEVICES; d++) sequence_resync[d] = 1;
-    foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
+    back_level_fall_now();
     op_queue.push_back('{op: loss_op(back_falls), exchange: -1, k: 0, is_command: 0});
     back_outage = 1;
-    $display("  back-end link lost at clock %0d", now);
+    $display("  back-end link lost at clock %0d", back_loss_time);
   endtask
 
   // The record link opens with the level, as in the engine, whether or not the loss op has
@@ -1028,27 +1059,11 @@ module slice_tb;
   always @(posedge clk)
     if (!rst) begin
       if (rec_dropped && back_up) twice_drops_up++;
-      // The return op enters the op port while the loss sweep runs, so back_returned is early.
+      // Held exchanges stay quiet until the return sweep has begun.
       if (twice_quiet && dut.w_make_event && dut.w_event.kind == EV_STATUS && slot_owner[dut.w_event.slot] >= 0
           && exchange[slot_owner[dut.w_event.slot]].back_held)
         fail($sformatf("status for slot %0d before the return sweep", dut.w_event.slot));
     end
-
-  // The level changes just after an edge, clear of the checks on either edge. A record may still
-  // leave at the first edge after a fall, as the engine's record link takes one a clock after
-  // its level falls and then clears it.
-  task automatic back_level_fall();
-    @(posedge clk) #1;
-    backend_stopped = 1;
-    if (back_up) back_falls++;
-    back_up = 1'b0;
-    back_returned = 0;
-    @(posedge clk) #1;
-    back_loss_pending = 1;
-    backend_drop_all();
-    for (int d = 0; d < DEVICES; d++) sequence_resync[d] = 1;
-    foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
-  endtask
 
   task automatic back_level_rise();
     @(posedge clk) #1;
@@ -1111,7 +1126,7 @@ module slice_tb;
     twice_quiet = 1;
     wait (back_returned);
     twice_return_index = exchanges_started;
-    $display("  return op accepted at clock %0d, %0d exchanges held", now, back_held_count);
+    $display("  return op in effect at clock %0d, %0d exchanges held", now, back_held_count);
     wait (dut.sweep_active && dut.sweep_shared);
     twice_quiet = 0;
     if (back_held_count == 0) fail("scenario not reached: the merged loss op held no exchange");
@@ -1582,6 +1597,9 @@ module slice_tb;
       if (context_store != "op" && ecc_uncorrectable_seen == 0) fail("uncorrectable word not counted");
       context_port_checks();
     end
+    if (front_marks != 0)
+      $display("  front loss: %0d sweep steps, %0d statuses made and not acknowledged, %0d sent again",
+               front_marks, resends_allowed, resends_seen);
     if (back_loss_delay >= 0) back_loss_checks();
     if (test_name == "back_twice" || test_name == "back_twice_ops") back_twice_checks();
     if (min_rate_x10 != 0) begin
