@@ -271,5 +271,5 @@ Specification work
      - slice tb dh_hold, both images: first commands after the return dispatched 21 and 20 clocks after the slice took them, against 21 (1,539 and 1,441 clocks before the fix); model fault-lost-dh; front_loss_lost_dh.scn
    * - Slice test of two back-end losses. The first loss op has passed the slice before the back-end level falls a second time, and that fall gets its own loss op. The first op clears the slice's one drop flag, so once the link returns, the records made before the second op passes W go to the back-end instead of being dropped.
      - medium
-     - The park manager and each slice count the falls of the one registered level in the same clock, modulo 16. ``OP_BACK_LOSS`` carries the park manager's count when the classifier takes it, and a slice ends its drop only on a loss op with its own count, so a merged op covers its falls and an older op leaves the drop on (specification "Link loss").
+     - The park manager and each slice count the falls of the one registered level in the same clock, modulo 2^16. ``OP_BACK_LOSS`` carries the park manager's count when its side link takes it, and a slice ends its drop only on a loss op with its own count, so a merged op covers its falls and an older op leaves the drop on (specification "Link loss").
      - slice tb back_twice_ops, both images: 282 records made with the link up before the second loss op reached W, none sent (312 sent before the fix); slice tb back_twice, two falls under one merged op: passes; model back-drop and its faults fault-drop-flag, fault-drop-merge, fault-drop-alias, fault-drop-stuck; planted fault M014

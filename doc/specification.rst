@@ -304,7 +304,7 @@ The slices learn of the loss and of the return by ``OP_BACK_LOSS`` and ``OP_BACK
 
 Records made in the time the loss op takes to reach the slice are not sent, and their exchanges end like the others. Each slice also takes the synchronized back-end level. From its fall until the loss op has passed stage W, the slice keeps its record FIFO empty and drops every record it makes, counted as a port drop (event 11), also when the link has returned meanwhile. The loss op can wait behind a front-up sweep or a context recovery whose abort records would otherwise fill the FIFO and stop the slice until the link returned, with the classifier's op FIFO full behind it. Because the FIFO no longer waits for a dead link, the sweep in progress ends and the loss op normally reaches the slice while the link is still down, since a back-end outage lasts at least 1 us of clock and the training scan (over 68 us, 5,175 engine clocks). A sweep held longer by the front link's status rate can still let the link return first. That back-end then gets none of the records made before its return, because the loss op clears the back-end counts that those records stand for.
 
-A loss op ends the drop only for the falls that came before it was taken. The park manager and every slice register the same synchronized level and count its falls modulo 16 in the same clock, and ``OP_BACK_LOSS`` carries the park manager's count, taken when the classifier accepts the op, in its CCW index. A slice ends its drop when a loss op reaches W with the slice's own count. Two falls before the op is taken give one op with the later count, which covers both. An op taken before a second fall carries the older count, so the slice keeps dropping, also after the link has returned, until the second fall's own op has passed W. The count would alias only if an op waited behind 15 further falls, each an outage of at least 69 us, over 1 ms in all, against about 51 us for the longest closure of the op port. The back-end drop model of "Protocol models" checks the rule.
+A loss op ends the drop only for the falls that came before it was taken. The park manager and every slice register the same synchronized level and count its falls modulo 2^16 in the same clock, and ``OP_BACK_LOSS`` carries the park manager's count, taken when the park manager's side link accepts the op, in its CCW index. A slice ends its drop when a loss op reaches W with the slice's own count. Two falls before the op is taken give one op with the later count, which covers both. An op taken before a second fall carries the older count, so the slice keeps dropping, also after the link has returned, until the second fall's own op has passed W. A fall in the clock in which the op is taken sets the pending op again, so the next op covers it. A taken loss op waits in the slice's op port behind any sweep in progress, and a front-up sweep lasts as long as the front link's XOFF holds its statuses, so that wait has no bound of its own. The count aliases only if one op waits behind 65,536 further falls, at least 4.5 s of back-end outages of 69 us. The back-end drop model of "Protocol models" checks the rule.
 
 Parked exchanges hold no slot and nothing of theirs is queued, so a back-end loss leaves them parked. One that leaves the park before the return op is ended like any first command, and one that leaves it after runs.
 
@@ -728,7 +728,7 @@ The link model (link_replay.m) has one direction of go-back-N with 5 IU frames, 
 
 The pipeline model (slice_pipeline.m) follows the slice of "Engine slice pipeline" clock by clock: ten stages, the DEV, EXCH, LINK and ENTRY tables with reads in S0 and S3 and writes in W, the forwarding from W and the write history merged in M and X, the raw DEV read of a dispatch pop and its replay, the FREE and READY FIFOs with their one-clock delay and the READY take in P, 2 slots, 1 pool entry and 3 operations of any kind in any clock (pops free). It checks that every word used in X equals the word of sequential execution, that pops follow the queue order, and that a device is listed exactly when its head is ready.
 
-The back-end drop model (back_drop.m) has the back-end level with 4 falls and any returns, the park manager's fall count and pending loss op, up to 4 loss ops on their way to W and one slice's count and drop flag, with the count modulo 16. A record can be made in any state. It checks that no record reaches a live link before the loss op of every earlier fall has passed W, that the slice drops only while some fall is not yet covered, and that from every state the drop can end.
+The back-end drop model (back_drop.m) has the back-end level with 4 falls and any returns, the park manager's fall count and pending loss op, up to 4 loss ops on their way to W and one slice's count and drop flag, with the count modulo 16 rather than the engine's 2^16. A record can be made in any state. It checks that no record reaches a live link before the loss op of every earlier fall has passed W, that the slice drops only while some fall is not yet covered, and that from every state the drop can end. With 16 falls in a run it still passes, and with 17 an op can wait behind 16 further falls and the model finds the alias (fault-drop-wrap), as the engine's count would after 65,536.
 
 Findings and decisions:
 

@@ -92,6 +92,8 @@ model: model-tool
 	  ISSUE_LATEST=false || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/back_drop.m fault-drop-alias "record sent before the loss op of its fall passed" \
 	  COUNT=2 || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/back_drop.m fault-drop-wrap "record sent before the loss op of its fall passed" \
+	  FALLS=17 || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/back_drop.m fault-drop-stuck "liveness" \
 	  ISSUE_LATEST=false 's/^  dropping -> covered < falls;/  true;/' || failed=$$((failed + 1)); \
 	\

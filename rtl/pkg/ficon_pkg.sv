@@ -125,7 +125,7 @@ package ficon_pkg;
   } op_kind_e;
 
   // OP_BACK_LOSS carries the back-end fall count in its CCW index
-  localparam int BACK_FALL_W = 4;
+  localparam int BACK_FALL_W = CCWIX_W;
 
   typedef struct packed {
     op_kind_e            kind;
