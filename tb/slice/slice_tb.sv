@@ -114,7 +114,6 @@ module slice_tb;
   bit      back_returned = 0;     // return op in effect, back_down cleared
   bit      back_down_seen = 1;    // back_down a clock earlier
   int      back_held_count = 0, back_refused_count = 0;
-  bit      back_loss_pending = 0; // from the fall of back_up to the loss op in W
   int      back_loss_time = -1, back_loss_taken = -1, records_dropped = 0;
   int      back_up_taken = -1;    // clock of the first return op at the port
 
@@ -136,14 +135,29 @@ module slice_tb;
     return o;
   endfunction
 
-  // A loss op carries the count of back-end falls when the park manager's op was taken.
-  int back_falls = 0;
+  // LOSS PENDING
+  // A loss op carries the count of back-end falls when the park manager's op was taken. The
+  // bench keeps the counts without a modulus, so a record may reach the back-end only when the
+  // last loss op in W was taken after every fall so far, however many falls it waited behind.
+  int back_falls = 0;          // level falls
+  int back_falls_due = 0;      // falls counted as pending, from the edge after each
+  int back_falls_covered = 0;  // falls covered by the last loss op in W
+  int loss_ops_taken[$];       // falls covered by each loss op in the slice, oldest first
+  int loss_ops_passed = 0;     // loss ops in W
+  logic back_loss_pending;
+
+  assign back_loss_pending = back_falls_due > back_falls_covered;
 
   function automatic slice_op_t loss_op(int falls);
     slice_op_t o;
     o = blank_op(OP_BACK_LOSS);
     o.ccw_index = CCWIX_W'(falls % (1 << BACK_FALL_W));
     return o;
+  endfunction
+
+  // The item keeps the unbounded count in k.
+  function automatic void push_loss(int falls);
+    op_queue.push_back('{op: loss_op(falls), exchange: -1, k: falls, is_command: 0});
   endfunction
 
   function automatic void send_command(Exchange x, int k, bit retry);
@@ -509,7 +523,9 @@ module slice_tb;
       // after the return, and nothing is dispatched until the return op takes effect.
       if (dut.w_flush) begin
         back_swept = 1;
-        back_loss_pending = 0;
+        loss_ops_passed++;
+        if (loss_ops_taken.size() == 0) fail("loss op in W that the op port never took");
+        else back_falls_covered = loss_ops_taken.pop_front();
         if (back_loss_taken < 0) back_loss_taken = int'(now);
         foreach (active[i]) begin
           Exchange x;
@@ -616,6 +632,7 @@ module slice_tb;
         if (offered != null && offered.offered < 0) offered.offered = int'(now);
       end
       if (op_valid && op_ready && op.kind == OP_BACK_UP && back_up_taken < 0) back_up_taken = int'(now);
+      if (op_valid && op_ready && op.kind == OP_BACK_LOSS) loss_ops_taken.push_back(op_queue[0].k);
       if (op_valid && op_ready) begin
         if (first_op_time < 0 && op.kind == OP_CMD) first_op_time = now;
         op_queue.pop_front();
@@ -856,7 +873,7 @@ module slice_tb;
     back_up = 1'b0;
     back_returned = 0;
     @(posedge clk) #1;
-    back_loss_pending = 1;
+    back_falls_due = back_falls;
     backend_drop_all();
     for (int d = 0; d < DEVICES; d++) sequence_resync[d] = 1;
     foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
@@ -872,7 +889,7 @@ module slice_tb;
   task automatic back_loss();
     #1;
     back_level_fall_now();
-    op_queue.push_back('{op: loss_op(back_falls), exchange: -1, k: 0, is_command: 0});
+    push_loss(back_falls);
     back_outage = 1;
     wait (dut.sweep_active);
     wait (!dut.sweep_active);
@@ -896,7 +913,7 @@ module slice_tb;
     #1;
     back_loss_time = int'(now);
     back_level_fall_now();
-    op_queue.push_back('{op: loss_op(back_falls), exchange: -1, k: 0, is_command: 0});
+    push_loss(back_falls);
     back_outage = 1;
     $display("  back-end link lost at clock %0d", back_loss_time);
   endtask
@@ -1091,7 +1108,7 @@ module slice_tb;
     back_loss_taken = -1;
     back_loss_time = int'(now);
     back_level_fall();
-    op_queue.push_back('{op: loss_op(back_falls), exchange: -1, k: 0, is_command: 0});
+    push_loss(back_falls);
     back_outage = 1;
     repeat (3000) @(posedge clk);
     back_return();
@@ -1118,7 +1135,7 @@ module slice_tb;
       fail("scenario not reached: no record made while the link was up before the loss op");
     if (!back_loss_pending) fail("loss op reached W before it was sent");
     foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
-    op_queue.push_back('{op: loss_op(back_falls), exchange: -1, k: 0, is_command: 0});
+    push_loss(back_falls);
     op_queue.push_back('{op: blank_op(OP_BACK_UP), exchange: -1, k: 0, is_command: 0});
     wait (!back_loss_pending);
     $display("  merged loss op in W at clock %0d, %0d clocks after the first fall", back_loss_taken,
@@ -1153,7 +1170,7 @@ module slice_tb;
     end
 
   task automatic back_twice_ops();
-    int second_fall, second_rise, first_falls;
+    int second_fall, second_rise, first_falls, passed_before;
     back_twice_start();
 
     back_level_fall();
@@ -1168,13 +1185,14 @@ module slice_tb;
     // carries the count of the first.
     if (!back_loss_pending) fail("loss op reached W before it was sent");
     foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
-    op_queue.push_back('{op: loss_op(first_falls), exchange: -1, k: 0, is_command: 0});
+    passed_before = loss_ops_passed;
+    push_loss(first_falls);
     op_queue.push_back('{op: blank_op(OP_BACK_UP), exchange: -1, k: 0, is_command: 0});
-    wait (!back_loss_pending);
+    wait (loss_ops_passed > passed_before);
     $display("  first loss op in W at clock %0d, %0d clocks after the second fall", back_loss_taken,
              back_loss_taken - second_fall);
     if (back_up) fail("scenario not reached: the link returned before the first loss op reached W");
-    back_loss_pending = 1;
+    if (!back_loss_pending) fail("first loss op covered the second fall");
     ops_second_due = 1;
     twice_quiet = 1;
     fork
@@ -1196,7 +1214,7 @@ module slice_tb;
     repeat (OPS_SECOND_DELAY) @(posedge clk);
     foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
     back_returned = 0;
-    op_queue.push_back('{op: loss_op(back_falls), exchange: -1, k: 0, is_command: 0});
+    push_loss(back_falls);
     op_queue.push_back('{op: blank_op(OP_BACK_UP), exchange: -1, k: 0, is_command: 0});
     wait (!back_loss_pending);
     ops_second_due = 0;
