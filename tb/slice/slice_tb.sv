@@ -1256,6 +1256,73 @@ module slice_tb;
     if (free_slots.size() != 1024) fail($sformatf("%0d slots free at the end", free_slots.size()));
   endfunction
 
+  // MANY FALLS BEHIND ONE LOSS OP
+  // The first fall's loss op is taken at once and then waits, as it can behind a front-up sweep
+  // that the front link's XOFF holds, while 16 further falls and returns follow, each with a
+  // loss op and a return op taken after it. With a 4-bit count the first op would carry the
+  // slice's count after the last fall. The outages and the gaps between them are compressed to
+  // 150 clocks, against at least 5,175 engine clocks for a real outage. Once the level is up
+  // for good the ops are offered in order, a loss and return pair at a time, with traffic
+  // between the pairs as the classifier passes the IUs that it took between them.
+  localparam int MANY_FALLS = 17, MANY_PAIR_GAP = 300;
+
+  bit many_watch = 0;
+  int many_made_up = 0, many_sent = 0;
+
+  always @(posedge clk)
+    if (!rst && many_watch) begin
+      if (dut.w_make_record && back_up) many_made_up++;
+      if (rec_valid && rec_ready) many_sent++;
+    end
+
+  task automatic back_many_falls();
+    int op_falls[$];
+    int passed_before, held_before, in_w;
+    back_twice_start();
+
+    for (int i = 0; i < MANY_FALLS; i++) begin
+      if (i != 0) repeat (TWICE_GAP) @(posedge clk);
+      back_level_fall();
+      op_falls.push_back(back_falls);
+      repeat (TWICE_OUTAGE) @(posedge clk);
+      back_level_rise();
+    end
+    repeat (TWICE_OP_DELAY) @(posedge clk);
+    $display("  %0d falls and returns by clock %0d, %0d records dropped with the link up", back_falls, now,
+             twice_drops_up);
+    if (twice_drops_up == 0) fail("scenario not reached: no record made while the link was up before the loss ops");
+
+    // Pairs in order
+    foreach (op_falls[i]) begin
+      foreach (active[j]) exchange[active[j]].link_loss_expected = 1;
+      back_returned = 0;
+      passed_before = loss_ops_passed;
+      held_before = back_held_count;
+      push_loss(op_falls[i]);
+      op_queue.push_back('{op: blank_op(OP_BACK_UP), exchange: -1, k: 0, is_command: 0});
+      wait (loss_ops_passed > passed_before);
+      in_w = int'(now);
+      if (i == 0) many_watch = 1;
+      if (i == op_falls.size() - 1) many_watch = 0;
+      if (i != op_falls.size() - 1 && !back_loss_pending)
+        fail($sformatf("loss op %0d of %0d covered every fall", i + 1, op_falls.size()));
+      twice_quiet = 1;
+      wait (back_returned);
+      wait (dut.sweep_active && dut.sweep_shared);
+      twice_quiet = 0;
+      wait (!dut.sweep_active);
+      $display("  loss op %0d (count %0d) in W at clock %0d, %0d exchanges held, return sweep ended at clock %0d",
+               i + 1, op_falls[i], in_w, back_held_count - held_before, now);
+      if (i != op_falls.size() - 1) repeat (MANY_PAIR_GAP) @(posedge clk);
+    end
+    twice_return_index = exchanges_started;
+    $display("  from the first loss op in W to the last with the link up: %0d records made, %0d sent to the back-end",
+             many_made_up, many_sent);
+    if (many_made_up == 0) fail("scenario not reached: no record made between the first and the last loss op");
+
+    back_twice_last();
+  endtask
+
   // DATA-HEADER WAIT OF A LOST EXCHANGE
   // Two exchanges open at a front loss each leave a CCW with DH at the head of their device,
   // one delivered before the loss op and one just after it, and neither data header comes.
@@ -1511,6 +1578,9 @@ module slice_tb;
       "back_twice", "back_twice_ops":
                   begin exchanges_total = 400; concurrency = 40; device_span = 2; max_length = 48;
                         cpl_latency = 40; end
+      "back_many_falls":
+                  begin exchanges_total = 1000; concurrency = 40; device_span = 2; max_length = 48;
+                        cpl_latency = 40; end
       "dh_hold":  begin exchanges_total = 5; concurrency = 4; device_span = 2; dh_percent = 0;
                         cpl_latency = 20; end
       "ctx_port": begin exchanges_total = 400; concurrency = 48; device_span = 16; max_length = 8;
@@ -1588,6 +1658,7 @@ module slice_tb;
         if (test_name == "dh_hold") data_header_hold();
         if (test_name == "back_twice") begin repeat (3000) @(posedge clk); back_twice(); end
         if (test_name == "back_twice_ops") begin repeat (3000) @(posedge clk); back_twice_ops(); end
+        if (test_name == "back_many_falls") begin repeat (3000) @(posedge clk); back_many_falls(); end
         side_busy = 0;
       end
     join_none
@@ -1619,7 +1690,8 @@ module slice_tb;
       $display("  front loss: %0d sweep steps, %0d statuses made and not acknowledged, %0d sent again",
                front_marks, resends_allowed, resends_seen);
     if (back_loss_delay >= 0) back_loss_checks();
-    if (test_name == "back_twice" || test_name == "back_twice_ops") back_twice_checks();
+    if (test_name == "back_twice" || test_name == "back_twice_ops" || test_name == "back_many_falls")
+      back_twice_checks();
     if (min_rate_x10 != 0) begin
       real clocks_per_ccw, rate;
       clocks_per_ccw = real'(last_status_time - first_op_time) / real'(ccws_dispatched);
