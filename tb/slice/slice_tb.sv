@@ -1323,6 +1323,48 @@ module slice_tb;
     back_twice_last();
   endtask
 
+  // SEVERAL FALLS UNDER ONE LOSS OP
+  // Falls and returns before the park manager takes its pending op leave one loss op with the
+  // latest count, taken here after the last return and passing W with the link up. The drop
+  // must end there. The outages are compressed as in back_many_falls.
+  localparam int MERGED_FALLS = 6, MERGED_FLOW = 2000;
+
+  task automatic back_merged_many();
+    int passed_before, sent_before;
+    back_twice_start();
+
+    for (int i = 0; i < MERGED_FALLS; i++) begin
+      if (i != 0) repeat (TWICE_GAP) @(posedge clk);
+      back_level_fall();
+      repeat (TWICE_OUTAGE) @(posedge clk);
+      back_level_rise();
+    end
+    repeat (TWICE_OP_DELAY) @(posedge clk);
+    $display("  %0d falls and returns by clock %0d, %0d records dropped with the link up", back_falls, now,
+             twice_drops_up);
+    if (twice_drops_up == 0) fail("scenario not reached: no record made while the link was up before the loss op");
+
+    // One op for every fall
+    foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
+    passed_before = loss_ops_passed;
+    push_loss(back_falls);
+    op_queue.push_back('{op: blank_op(OP_BACK_UP), exchange: -1, k: 0, is_command: 0});
+    wait (loss_ops_passed > passed_before);
+    if (back_loss_pending) fail("merged loss op left a fall uncovered");
+    sent_before = records_seen;
+    twice_quiet = 1;
+    wait (back_returned);
+    wait (dut.sweep_active && dut.sweep_shared);
+    twice_quiet = 0;
+    twice_return_index = exchanges_started;
+    repeat (MERGED_FLOW) @(posedge clk);
+    $display("  merged loss op (count %0d) in W at clock %0d, %0d exchanges held, %0d dispatch records sent in %0d clocks after the return sweep began",
+             back_falls, back_loss_taken, back_held_count, records_seen - sent_before, MERGED_FLOW);
+    if (records_seen == sent_before) fail("no record reached the back-end after the merged loss op");
+
+    back_twice_last();
+  endtask
+
   // DATA-HEADER WAIT OF A LOST EXCHANGE
   // Two exchanges open at a front loss each leave a CCW with DH at the head of their device,
   // one delivered before the loss op and one just after it, and neither data header comes.
@@ -1578,6 +1620,9 @@ module slice_tb;
       "back_twice", "back_twice_ops":
                   begin exchanges_total = 400; concurrency = 40; device_span = 2; max_length = 48;
                         cpl_latency = 40; end
+      "back_merged_many":
+                  begin exchanges_total = 400; concurrency = 40; device_span = 2; max_length = 48;
+                        cpl_latency = 40; end
       "back_many_falls":
                   begin exchanges_total = 1000; concurrency = 40; device_span = 2; max_length = 48;
                         cpl_latency = 40; end
@@ -1659,6 +1704,7 @@ module slice_tb;
         if (test_name == "back_twice") begin repeat (3000) @(posedge clk); back_twice(); end
         if (test_name == "back_twice_ops") begin repeat (3000) @(posedge clk); back_twice_ops(); end
         if (test_name == "back_many_falls") begin repeat (3000) @(posedge clk); back_many_falls(); end
+        if (test_name == "back_merged_many") begin repeat (3000) @(posedge clk); back_merged_many(); end
         side_busy = 0;
       end
     join_none
@@ -1690,7 +1736,8 @@ module slice_tb;
       $display("  front loss: %0d sweep steps, %0d statuses made and not acknowledged, %0d sent again",
                front_marks, resends_allowed, resends_seen);
     if (back_loss_delay >= 0) back_loss_checks();
-    if (test_name == "back_twice" || test_name == "back_twice_ops" || test_name == "back_many_falls")
+    if (test_name == "back_twice" || test_name == "back_twice_ops" || test_name == "back_many_falls"
+        || test_name == "back_merged_many")
       back_twice_checks();
     if (min_rate_x10 != 0) begin
       real clocks_per_ccw, rate;
