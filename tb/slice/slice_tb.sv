@@ -114,7 +114,6 @@ module slice_tb;
   bit      back_returned = 0;     // return op in effect, back_down cleared
   bit      back_down_seen = 1;    // back_down a clock earlier
   int      back_held_count = 0, back_refused_count = 0;
-  bit      back_loss_pending = 0; // from the fall of back_up to the loss op in W
   int      back_loss_time = -1, back_loss_taken = -1, records_dropped = 0;
   int      back_up_taken = -1;    // clock of the first return op at the port
 
@@ -136,14 +135,29 @@ module slice_tb;
     return o;
   endfunction
 
-  // A loss op carries the count of back-end falls when the park manager's op was taken.
-  int back_falls = 0;
+  // LOSS PENDING
+  // A loss op carries the count of back-end falls when the park manager's op was taken. The
+  // bench keeps the counts without a modulus, so a record may reach the back-end only when the
+  // last loss op in W was taken after every fall so far, however many falls it waited behind.
+  int back_falls = 0;          // level falls
+  int back_falls_due = 0;      // falls counted as pending, from the edge after each
+  int back_falls_covered = 0;  // falls covered by the last loss op in W
+  int loss_ops_taken[$];       // falls covered by each loss op in the slice, oldest first
+  int loss_ops_passed = 0;     // loss ops in W
+  logic back_loss_pending;
+
+  assign back_loss_pending = back_falls_due > back_falls_covered;
 
   function automatic slice_op_t loss_op(int falls);
     slice_op_t o;
     o = blank_op(OP_BACK_LOSS);
     o.ccw_index = CCWIX_W'(falls % (1 << BACK_FALL_W));
     return o;
+  endfunction
+
+  // The item keeps the unbounded count in k.
+  function automatic void push_loss(int falls);
+    op_queue.push_back('{op: loss_op(falls), exchange: -1, k: falls, is_command: 0});
   endfunction
 
   function automatic void send_command(Exchange x, int k, bit retry);
@@ -509,7 +523,9 @@ module slice_tb;
       // after the return, and nothing is dispatched until the return op takes effect.
       if (dut.w_flush) begin
         back_swept = 1;
-        back_loss_pending = 0;
+        loss_ops_passed++;
+        if (loss_ops_taken.size() == 0) fail("loss op in W that the op port never took");
+        else back_falls_covered = loss_ops_taken.pop_front();
         if (back_loss_taken < 0) back_loss_taken = int'(now);
         foreach (active[i]) begin
           Exchange x;
@@ -616,6 +632,7 @@ module slice_tb;
         if (offered != null && offered.offered < 0) offered.offered = int'(now);
       end
       if (op_valid && op_ready && op.kind == OP_BACK_UP && back_up_taken < 0) back_up_taken = int'(now);
+      if (op_valid && op_ready && op.kind == OP_BACK_LOSS) loss_ops_taken.push_back(op_queue[0].k);
       if (op_valid && op_ready) begin
         if (first_op_time < 0 && op.kind == OP_CMD) first_op_time = now;
         op_queue.pop_front();
@@ -856,7 +873,7 @@ module slice_tb;
     back_up = 1'b0;
     back_returned = 0;
     @(posedge clk) #1;
-    back_loss_pending = 1;
+    back_falls_due = back_falls;
     backend_drop_all();
     for (int d = 0; d < DEVICES; d++) sequence_resync[d] = 1;
     foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
@@ -872,7 +889,7 @@ module slice_tb;
   task automatic back_loss();
     #1;
     back_level_fall_now();
-    op_queue.push_back('{op: loss_op(back_falls), exchange: -1, k: 0, is_command: 0});
+    push_loss(back_falls);
     back_outage = 1;
     wait (dut.sweep_active);
     wait (!dut.sweep_active);
@@ -896,7 +913,7 @@ module slice_tb;
     #1;
     back_loss_time = int'(now);
     back_level_fall_now();
-    op_queue.push_back('{op: loss_op(back_falls), exchange: -1, k: 0, is_command: 0});
+    push_loss(back_falls);
     back_outage = 1;
     $display("  back-end link lost at clock %0d", back_loss_time);
   endtask
@@ -1091,7 +1108,7 @@ module slice_tb;
     back_loss_taken = -1;
     back_loss_time = int'(now);
     back_level_fall();
-    op_queue.push_back('{op: loss_op(back_falls), exchange: -1, k: 0, is_command: 0});
+    push_loss(back_falls);
     back_outage = 1;
     repeat (3000) @(posedge clk);
     back_return();
@@ -1118,7 +1135,7 @@ module slice_tb;
       fail("scenario not reached: no record made while the link was up before the loss op");
     if (!back_loss_pending) fail("loss op reached W before it was sent");
     foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
-    op_queue.push_back('{op: loss_op(back_falls), exchange: -1, k: 0, is_command: 0});
+    push_loss(back_falls);
     op_queue.push_back('{op: blank_op(OP_BACK_UP), exchange: -1, k: 0, is_command: 0});
     wait (!back_loss_pending);
     $display("  merged loss op in W at clock %0d, %0d clocks after the first fall", back_loss_taken,
@@ -1153,7 +1170,7 @@ module slice_tb;
     end
 
   task automatic back_twice_ops();
-    int second_fall, second_rise, first_falls;
+    int second_fall, second_rise, first_falls, passed_before;
     back_twice_start();
 
     back_level_fall();
@@ -1168,13 +1185,14 @@ module slice_tb;
     // carries the count of the first.
     if (!back_loss_pending) fail("loss op reached W before it was sent");
     foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
-    op_queue.push_back('{op: loss_op(first_falls), exchange: -1, k: 0, is_command: 0});
+    passed_before = loss_ops_passed;
+    push_loss(first_falls);
     op_queue.push_back('{op: blank_op(OP_BACK_UP), exchange: -1, k: 0, is_command: 0});
-    wait (!back_loss_pending);
+    wait (loss_ops_passed > passed_before);
     $display("  first loss op in W at clock %0d, %0d clocks after the second fall", back_loss_taken,
              back_loss_taken - second_fall);
     if (back_up) fail("scenario not reached: the link returned before the first loss op reached W");
-    back_loss_pending = 1;
+    if (!back_loss_pending) fail("first loss op covered the second fall");
     ops_second_due = 1;
     twice_quiet = 1;
     fork
@@ -1196,7 +1214,7 @@ module slice_tb;
     repeat (OPS_SECOND_DELAY) @(posedge clk);
     foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
     back_returned = 0;
-    op_queue.push_back('{op: loss_op(back_falls), exchange: -1, k: 0, is_command: 0});
+    push_loss(back_falls);
     op_queue.push_back('{op: blank_op(OP_BACK_UP), exchange: -1, k: 0, is_command: 0});
     wait (!back_loss_pending);
     ops_second_due = 0;
@@ -1237,6 +1255,115 @@ module slice_tb;
       fail("scenario not reached: no traffic completed after a return");
     if (free_slots.size() != 1024) fail($sformatf("%0d slots free at the end", free_slots.size()));
   endfunction
+
+  // MANY FALLS BEHIND ONE LOSS OP
+  // The first fall's loss op is taken at once and then waits, as it can behind a front-up sweep
+  // that the front link's XOFF holds, while 16 further falls and returns follow, each with a
+  // loss op and a return op taken after it. With a 4-bit count the first op would carry the
+  // slice's count after the last fall. The outages and the gaps between them are compressed to
+  // 150 clocks, against at least 5,175 engine clocks for a real outage. Once the level is up
+  // for good the ops are offered in order, a loss and return pair at a time, with traffic
+  // between the pairs as the classifier passes the IUs that it took between them.
+  localparam int MANY_FALLS = 17, MANY_PAIR_GAP = 300;
+
+  bit many_watch = 0;
+  int many_made_up = 0, many_sent = 0;
+
+  always @(posedge clk)
+    if (!rst && many_watch) begin
+      if (dut.w_make_record && back_up) many_made_up++;
+      if (rec_valid && rec_ready) many_sent++;
+    end
+
+  task automatic back_many_falls();
+    int op_falls[$];
+    int passed_before, held_before, in_w;
+    back_twice_start();
+
+    for (int i = 0; i < MANY_FALLS; i++) begin
+      if (i != 0) repeat (TWICE_GAP) @(posedge clk);
+      back_level_fall();
+      op_falls.push_back(back_falls);
+      repeat (TWICE_OUTAGE) @(posedge clk);
+      back_level_rise();
+    end
+    repeat (TWICE_OP_DELAY) @(posedge clk);
+    $display("  %0d falls and returns by clock %0d, %0d records dropped with the link up", back_falls, now,
+             twice_drops_up);
+    if (twice_drops_up == 0) fail("scenario not reached: no record made while the link was up before the loss ops");
+
+    // Pairs in order
+    foreach (op_falls[i]) begin
+      foreach (active[j]) exchange[active[j]].link_loss_expected = 1;
+      back_returned = 0;
+      passed_before = loss_ops_passed;
+      held_before = back_held_count;
+      push_loss(op_falls[i]);
+      op_queue.push_back('{op: blank_op(OP_BACK_UP), exchange: -1, k: 0, is_command: 0});
+      wait (loss_ops_passed > passed_before);
+      in_w = int'(now);
+      if (i == 0) many_watch = 1;
+      if (i == op_falls.size() - 1) many_watch = 0;
+      if (i != op_falls.size() - 1 && !back_loss_pending)
+        fail($sformatf("loss op %0d of %0d covered every fall", i + 1, op_falls.size()));
+      twice_quiet = 1;
+      wait (back_returned);
+      wait (dut.sweep_active && dut.sweep_shared);
+      twice_quiet = 0;
+      wait (!dut.sweep_active);
+      $display("  loss op %0d (count %0d) in W at clock %0d, %0d exchanges held, return sweep ended at clock %0d",
+               i + 1, op_falls[i], in_w, back_held_count - held_before, now);
+      if (i != op_falls.size() - 1) repeat (MANY_PAIR_GAP) @(posedge clk);
+    end
+    twice_return_index = exchanges_started;
+    $display("  from the first loss op in W to the last with the link up: %0d records made, %0d sent to the back-end",
+             many_made_up, many_sent);
+    if (many_made_up == 0) fail("scenario not reached: no record made between the first and the last loss op");
+
+    back_twice_last();
+  endtask
+
+  // SEVERAL FALLS UNDER ONE LOSS OP
+  // Falls and returns before the park manager takes its pending op leave one loss op with the
+  // latest count, taken here after the last return and passing W with the link up. The drop
+  // must end there. The outages are compressed as in back_many_falls.
+  localparam int MERGED_FALLS = 6, MERGED_FLOW = 2000;
+
+  task automatic back_merged_many();
+    int passed_before, sent_before;
+    back_twice_start();
+
+    for (int i = 0; i < MERGED_FALLS; i++) begin
+      if (i != 0) repeat (TWICE_GAP) @(posedge clk);
+      back_level_fall();
+      repeat (TWICE_OUTAGE) @(posedge clk);
+      back_level_rise();
+    end
+    repeat (TWICE_OP_DELAY) @(posedge clk);
+    $display("  %0d falls and returns by clock %0d, %0d records dropped with the link up", back_falls, now,
+             twice_drops_up);
+    if (twice_drops_up == 0) fail("scenario not reached: no record made while the link was up before the loss op");
+
+    // One op for every fall
+    foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
+    passed_before = loss_ops_passed;
+    push_loss(back_falls);
+    op_queue.push_back('{op: blank_op(OP_BACK_UP), exchange: -1, k: 0, is_command: 0});
+    wait (loss_ops_passed > passed_before);
+    if (back_loss_pending) fail("merged loss op left a fall uncovered");
+    sent_before = records_seen;
+    twice_quiet = 1;
+    wait (back_returned);
+    wait (dut.sweep_active && dut.sweep_shared);
+    twice_quiet = 0;
+    twice_return_index = exchanges_started;
+    repeat (MERGED_FLOW) @(posedge clk);
+    $display("  merged loss op (count %0d) in W at clock %0d, %0d exchanges held, %0d dispatch records sent in %0d clocks after the return sweep began",
+             back_falls, back_loss_taken, back_held_count, records_seen - sent_before, MERGED_FLOW);
+    if (records_seen == sent_before) fail("no record reached the back-end after the merged loss op");
+
+    back_twice_last();
+  endtask
 
   // DATA-HEADER WAIT OF A LOST EXCHANGE
   // Two exchanges open at a front loss each leave a CCW with DH at the head of their device,
@@ -1493,6 +1620,12 @@ module slice_tb;
       "back_twice", "back_twice_ops":
                   begin exchanges_total = 400; concurrency = 40; device_span = 2; max_length = 48;
                         cpl_latency = 40; end
+      "back_merged_many":
+                  begin exchanges_total = 400; concurrency = 40; device_span = 2; max_length = 48;
+                        cpl_latency = 40; end
+      "back_many_falls":
+                  begin exchanges_total = 1000; concurrency = 40; device_span = 2; max_length = 48;
+                        cpl_latency = 40; end
       "dh_hold":  begin exchanges_total = 5; concurrency = 4; device_span = 2; dh_percent = 0;
                         cpl_latency = 20; end
       "ctx_port": begin exchanges_total = 400; concurrency = 48; device_span = 16; max_length = 8;
@@ -1570,6 +1703,8 @@ module slice_tb;
         if (test_name == "dh_hold") data_header_hold();
         if (test_name == "back_twice") begin repeat (3000) @(posedge clk); back_twice(); end
         if (test_name == "back_twice_ops") begin repeat (3000) @(posedge clk); back_twice_ops(); end
+        if (test_name == "back_many_falls") begin repeat (3000) @(posedge clk); back_many_falls(); end
+        if (test_name == "back_merged_many") begin repeat (3000) @(posedge clk); back_merged_many(); end
         side_busy = 0;
       end
     join_none
@@ -1601,7 +1736,9 @@ module slice_tb;
       $display("  front loss: %0d sweep steps, %0d statuses made and not acknowledged, %0d sent again",
                front_marks, resends_allowed, resends_seen);
     if (back_loss_delay >= 0) back_loss_checks();
-    if (test_name == "back_twice" || test_name == "back_twice_ops") back_twice_checks();
+    if (test_name == "back_twice" || test_name == "back_twice_ops" || test_name == "back_many_falls"
+        || test_name == "back_merged_many")
+      back_twice_checks();
     if (min_rate_x10 != 0) begin
       real clocks_per_ccw, rate;
       clocks_per_ccw = real'(last_status_time - first_op_time) / real'(ccws_dispatched);
