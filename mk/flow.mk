@@ -15,10 +15,11 @@ LPF            := constraints/ficon.lpf
 LOCK_FILE      := constraints/shell_placement.txt
 SEED           ?= 1
 SEEDS          := 1 2 3 4
-# Router1 has stalled for over an hour on one seed in two full runs, while the
-# others routed within 6,840 s, so a run is stopped after three hours and
-# reported as not routed.
-PNR_LIMIT      ?= 10800
+# Router1 has stalled for over an hour on one seed in two full runs, so a run
+# is stopped after four hours and reported as not routed. Three hours stopped
+# two disk runs at 0a7941f with 2,983 and 5,748 arcs left, still converging on
+# a machine loaded with the rate runs.
+PNR_LIMIT      ?= 14400
 IMAGES         := disk tape
 VARIANT_disk   := 0
 VARIANT_tape   := 1
