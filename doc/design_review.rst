@@ -273,3 +273,7 @@ Specification work
      - medium
      - The park manager and each slice count the falls of the one registered level in the same clock, modulo 2^16. ``OP_BACK_LOSS`` carries the park manager's count when its side link takes it, and a slice ends its drop only on a loss op with its own count, so a merged op covers its falls and an older op leaves the drop on (specification "Link loss").
      - slice tb back_twice_ops, both images: 282 records made with the link up before the second loss op reached W, none sent (312 sent before the fix); slice tb back_twice, two falls under one merged op: passes; model back-drop and its faults fault-drop-flag, fault-drop-merge, fault-drop-alias, fault-drop-stuck; planted fault M014
+   * - Review of the fall count. A loss op taken before a front-up sweep ends waits in the slice's op port for the whole sweep, which the front link's XOFF can hold without bound. With the count modulo 16, sixteen further back-end outages while it waits bring the slice's count back to the op's, and the stale op ends the drop while later falls are uncovered (scratch slice bench: a 1.23 ms status stall and 17 falls, records sent for 43,537 clocks with the link up before the last op passed W).
+     - low
+     - The count is the loss op's whole 16-bit CCW index, so an alias needs 65,536 outages, at least 4.5 s. The specification states the wait and the point where the count is taken (the park manager's side link, not the classifier).
+     - slice tb back_many_falls and back_merged_many, both images (back_many_falls fails with a 4-bit count); model fault-drop-wrap
