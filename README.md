@@ -37,7 +37,7 @@ A FICON command-chain engine for the front-end controller of a storage array. On
 | synth-pack | the shell synthesized once, both engines, joined, `nextpnr-ecp5 --pack-only` |
 | mutation | every row of tests/cases/mutations.tsv planted in a copy of the tree must be caught |
 
-`bash .ci/run` on a clean clone took 50.0 min at 317f07b and 18.9 min at 09c484d on this machine with two other builds beside it, after the top-level testbench's tests were split over six processes (runs/ci-time-0d8828d.md). The run at 09c484d failed on a time-out of the scheduler's specification bench, which 0d8828d fixes. At d073c19 it passed in 28.3 min beside eight place-and-route runs and up to fifteen simulations (load average 20 to 36), and the landing CI run of 9b6cfd5 passed in 872 s (14.5 min).
+`bash .ci/run` on a clean clone took 50.0 min at 317f07b and 18.9 min at 09c484d on this machine with two other builds beside it, after the top-level testbench's tests were split over six processes (runs/ci-time-0d8828d.md). The run at 09c484d failed on a time-out of the scheduler's specification bench, which 0d8828d fixes. At d073c19 it passed in 28.3 min beside eight place-and-route runs and up to fifteen simulations (load average 20 to 36), and the landing CI run of 9b6cfd5 passed in 872 s (14.5 min). On a clean clone of 15d749e, with an empty HOME and nothing else heavy on the machine, it passed in 18.7 min.
 
 `make full` runs the full-size work outside CI: both images on four seeds with the shell lock and identity check, bitstreams, the out-of-context unit runs, the Murphi models (`make model`), the rate runs (`make rate-rt`, `make rate-mix`), the netlist smoke test (`make netlist-smoke`) and line coverage. A release needs it from a clean checkout. Release 1.0 is 9b6cfd5: `make full` ran from a clean clone of it into an empty build folder (runs/release-1.0-9b6cfd5.md). After it the RTL changed in two commits, both in the back-end loss op: f022255 gives the park manager and the slices a count of the back-end level's falls, which the loss op carries (known issue 28), and fbf2f8a widens that count from 4 to 16 bits. `make full` ran again from a clean clone of 0a7941f, which has the 4-bit count (runs/full-0a7941f.md); for the 16-bit count of the head, `make test`, `make slice-ooc` and the park manager out of context ran, and the full images were not placed and routed to the end.
 
