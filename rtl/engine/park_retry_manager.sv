@@ -56,10 +56,10 @@ module park_retry_manager (
 
   logic            store, fetch;
   logic [1:0]      fetch_slice, fetched_slice;
-  logic            fetched, arrived;
-  logic [1:0]      arrived_slice;
-  slice_op_t       fetch_data;
-  logic            ram_fix, ram_fail;
+  logic            fetched, arrived, landed;
+  logic [1:0]      arrived_slice, landed_slice;
+  slice_op_t       fetch_data, landed_data;
+  logic            ram_fix, ram_fail, landed_bad;
 
   always_comb
     for (int s = 0; s < 4; s++)
@@ -188,6 +188,7 @@ module park_retry_manager (
       fetching      <= '0;
       fetched       <= 1'b0;
       arrived       <= 1'b0;
+      landed        <= 1'b0;
       front_was_up  <= 1'b0;
       back_was_up   <= 1'b0;
       front_seen    <= 1'b0;
@@ -199,6 +200,8 @@ module park_retry_manager (
       fetched_slice <= fetch_slice;
       arrived      <= fetched;
       arrived_slice <= fetched_slice;
+      landed       <= arrived;
+      landed_slice <= arrived_slice;
 
       for (int s = 0; s < 4; s++) begin
         logic stored_here, any_next, loaded_next, marked_any_next, bad_next;
@@ -229,13 +232,13 @@ module park_retry_manager (
           read_pointer[s] <= read_pointer[s] + 1'b1;
           fetching[s]     <= 1'b1;
         end
-        if (arrived && arrived_slice == 2'(s)) fetching[s] <= 1'b0;
+        if (landed && landed_slice == 2'(s)) fetching[s] <= 1'b0;
 
         loaded_next = head_loaded[s];
         bad_next    = head_bad[s];
-        if (arrived && arrived_slice == 2'(s)) begin
+        if (landed && landed_slice == 2'(s)) begin
           loaded_next = 1'b1;
-          bad_next    = ram_fail;
+          bad_next    = landed_bad;
         end
         if (leave[s]) begin
           loaded_next = 1'b0;
@@ -248,8 +251,13 @@ module park_retry_manager (
     end
   end
 
-  always_ff @(posedge clk)
-    if (arrived) head_op[arrived_slice] <= fetch_data;
+  // The decoded word and its error flag are registered before they load a head, which keeps the
+  // check-bit decoder out of the ending choice.
+  always_ff @(posedge clk) begin
+    landed_data <= fetch_data;
+    landed_bad  <= ram_fail;
+    if (landed) head_op[landed_slice] <= landed_data;
+  end
 
   always_comb
     for (int s = 0; s < 4; s++) begin
