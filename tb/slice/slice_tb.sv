@@ -89,6 +89,8 @@ module slice_tb;
     int ack_time = 0;
     int offered = -1;         // first clock its first command is offered
     int dispatched = -1;      // clock of its first record at the port
+    bit open_at_fall = 0;     // open without status at a back-end fall
+    bit opened_in_race = 0;   // first command between that fall and its loss op
   endclass
 
   Exchange exchange[MAX_EXCHANGES];
@@ -1469,6 +1471,177 @@ module slice_tb;
     if (x.first_dispatches[1] != 0) fail($sformatf("lost exchange in slot %0d: CCW 1 dispatched without its data header", x.slot));
   endfunction
 
+  // LINK BACK BEFORE ITS LOSS OP
+  // The level falls and returns before the loss op reaches the slice, as when the op waits in
+  // the op port behind a sweep or a recovery. Traffic runs throughout, so records are made with
+  // the link down, with it up again before the op is taken, and while the op is in the pipeline.
+  // Each of them must be dropped. Every exchange open at the fall or opened before the op ends
+  // with one status and sends nothing more to the back-end, and a first command between the
+  // loss and return ops is ended by its own operation.
+  localparam int RACE_OUTAGE = 300, RACE_UP = 300, RACE_STARTS = 3, RACE_RETURN_GAP = 200;
+  localparam int RACE_QUEUED = 24;
+
+  bit race_watch = 0, race_port_watch = 0;
+  int race_ops_before = 0, race_rise_time = -1, race_return_index = -1, race_late_refusals = 0;
+  int race_made[3], race_dropped[3];  // link down, link up before the op is taken, op taken to W
+
+  always @(negedge clk)
+    if (!rst && race_watch && (back_loss_pending || !back_up)) begin
+      int part;
+      part = !back_up ? 0 : (loss_ops_passed + loss_ops_taken.size() == race_ops_before) ? 1 : 2;
+      if (dut.w_make_record) race_made[part]++;
+      if (rec_dropped) race_dropped[part]++;
+      if (dut.w_make_record && !rec_dropped)
+        fail("record made between the back-end fall and its loss op in W, and not dropped");
+    end
+
+  // Nested conditions, because a guarded object access in one condition has crashed Verilator.
+  always @(posedge clk)
+    if (!rst && race_port_watch) begin
+      if (rec_valid && rec_ready && slot_owner[int'(rec[9:0])] >= 0) begin
+        Exchange x;
+        x = exchange[slot_owner[int'(rec[9:0])]];
+        if (x.open_at_fall || x.opened_in_race)
+          fail($sformatf("record for slot %0d sent to the back-end after the fall that its exchange was open at",
+                         rec[9:0]));
+      end
+      if (dut.w_make_event && dut.w_event.kind == EV_STATUS && slot_owner[dut.w_event.slot] >= 0) begin
+        Exchange x;
+        x = exchange[slot_owner[dut.w_event.slot]];
+        if (x.back_refused && !dut.back_down) begin
+          race_late_refusals++;
+          fail($sformatf("link error of the first command in slot %0d made after the return op", dut.w_event.slot));
+        end
+      end
+    end
+
+  task automatic race_fall();
+    #1;
+    race_ops_before = loss_ops_passed + loss_ops_taken.size();
+    race_watch = 1;
+    back_loss_time = int'(now);
+    back_loss_taken = -1;
+    back_level_fall_now();
+    foreach (active[i])
+      if (!status_pushed[exchange[active[i]].slot]) exchange[active[i]].open_at_fall = 1;
+    race_port_watch = 1;
+    $display("  back-end level falls at clock %0d", back_loss_time);
+  endtask
+
+  task automatic race_level_rise();
+    back_level_rise();
+    race_rise_time = int'(now);
+    $display("  back-end level up again at clock %0d, %0d records made and %0d dropped since the fall",
+             race_rise_time, race_made[0], race_dropped[0]);
+  endtask
+
+  // The op carries the count of every fall so far. The exchanges whose first commands are
+  // ahead of it are open at the op, and a first command behind it is refused.
+  task automatic race_push_loss(int first_opened);
+    for (int i = first_opened; i < exchanges_started; i++) exchange[i].opened_in_race = 1;
+    foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
+    push_loss(back_falls);
+    back_outage = 1;
+    start_exchange();
+  endtask
+
+  task automatic race_return();
+    wait (!back_loss_pending);
+    race_watch = 0;
+    $display("  loss op in W at clock %0d, %0d clocks after the fall and %0d after the level returned",
+             back_loss_taken, back_loss_taken - back_loss_time, back_loss_taken - race_rise_time);
+    $display("  records made and dropped: %0d and %0d with the link down, %0d and %0d with it up before the op was taken, %0d and %0d from then to W",
+             race_made[0], race_dropped[0], race_made[1], race_dropped[1], race_made[2], race_dropped[2]);
+    repeat (RACE_RETURN_GAP) @(posedge clk);
+    op_queue.push_back('{op: blank_op(OP_BACK_UP), exchange: -1, k: 0, is_command: 0});
+    back_outage = 0;
+    race_return_index = exchanges_started;
+    wait (back_returned);
+    $display("  return op in effect at clock %0d, %0d exchanges held, %0d first commands refused", now,
+             back_held_count, back_refused_count);
+  endtask
+
+  task automatic back_return_first();
+    int first_opened;
+    race_fall();
+    first_opened = exchanges_started;
+    for (int i = 0; i < RACE_STARTS; i++) begin
+      repeat (RACE_OUTAGE / RACE_STARTS) @(posedge clk);
+      start_exchange();
+    end
+    race_level_rise();
+    for (int i = 0; i < RACE_STARTS; i++) begin
+      repeat (RACE_UP / RACE_STARTS) @(posedge clk);
+      start_exchange();
+    end
+    race_push_loss(first_opened);
+    race_return();
+  endtask
+
+  // The level falls just after an uncorrectable word is found, with first commands waiting in
+  // the classifier ahead of the loss op while the op port is closed. It returns once the
+  // context sweep has passed half of the slots with CCWs at the back-end, so that the sweep
+  // makes abort records with the link down and with it up again.
+  task automatic ctx_return_first();
+    int first_opened, middle;
+    int sent_slots[$];
+    wait (context_detect >= 0);
+    repeat (2) @(posedge clk);
+    foreach (active[i])
+      if (backend_outstanding[exchange[active[i]].slot] != 0) sent_slots.push_back(exchange[active[i]].slot);
+    sent_slots.sort();
+    middle = sent_slots.size() == 0 ? 0 : sent_slots[sent_slots.size() / 2];
+    race_fall();
+    first_opened = exchanges_started;
+    for (int i = 0; i < RACE_QUEUED; i++) start_exchange();
+    race_push_loss(first_opened);
+    wait (dut.ctx_sweeping);
+    wait (int'(dut.sweep_index) > middle || !dut.ctx_sweeping);
+    $display("  %0d slots with CCWs at the back-end at the fall, context sweep past slot %0d", sent_slots.size(), middle);
+    race_level_rise();
+    race_return();
+  endtask
+
+  function automatic void return_first_checks();
+    int open_at_fall, opened, held, ended_before, refused, after_return;
+    open_at_fall = 0;
+    opened = 0;
+    held = 0;
+    ended_before = 0;
+    refused = 0;
+    after_return = 0;
+    for (int i = 0; i < exchanges_started; i++) begin
+      Exchange x;
+      x = exchange[i];
+      if (x.open_at_fall) open_at_fall++;
+      if (x.opened_in_race) opened++;
+      // A status made before the loss op reached W stands: ST_CONTEXT from the recovery, or a
+      // completion that the slice took before the fall. An exchange opened after the fall has
+      // nothing at the back-end and no recovery to end it.
+      if (x.open_at_fall || x.opened_in_race) begin
+        if (x.statuses == 1 && x.back_held && x.status == ST_LINK_ERROR) held++;
+        else if (x.statuses == 1 && !x.back_held && !x.opened_in_race) ended_before++;
+        else
+          fail($sformatf("exchange %0d (slot %0d) open at the back-end loss: %0d statuses, last %0d, held %0d",
+                         i, x.slot, x.statuses, x.status, x.back_held));
+      end
+      if (x.back_refused) refused++;
+      if (i >= race_return_index && !x.back_refused && x.statuses == 1 && x.status == ST_GOOD) after_return++;
+    end
+    $display("  %0d exchanges open at the fall and %0d opened before the loss op: %0d held for ST_LINK_ERROR, %0d ended by their own status before the op; %0d first commands refused, %0d exchanges completed after the return",
+             open_at_fall, opened, held, ended_before, refused, after_return);
+    if (race_made[0] + race_made[1] + race_made[2] != race_dropped[0] + race_dropped[1] + race_dropped[2])
+      fail("records made and dropped between the fall and the loss op differ");
+    if (race_made[0] == 0 || race_made[1] == 0 || race_made[2] == 0)
+      fail("scenario not reached: a part of the interval made no record");
+    if (race_rise_time < 0 || back_loss_taken <= race_rise_time)
+      fail("scenario not reached: the loss op reached W before the level returned");
+    if (open_at_fall == 0 || opened == 0 || held == 0 || refused == 0 || after_return == 0)
+      fail("scenario not reached: no exchange open across the loss, none held, none refused or none completed after the return");
+    if (race_late_refusals != 0) fail($sformatf("%0d refused first commands ended after the return op", race_late_refusals));
+    if (free_slots.size() != 1024) fail($sformatf("%0d slots free at the end", free_slots.size()));
+  endfunction
+
   // PROTOCOL CASES
   // A second retried command, and a retried command no retry event asked for,
   // must each end their exchange with ST_PROTOCOL and never be dispatched twice.
@@ -1628,6 +1801,12 @@ module slice_tb;
                         cpl_latency = 40; end
       "dh_hold":  begin exchanges_total = 5; concurrency = 4; device_span = 2; dh_percent = 0;
                         cpl_latency = 20; end
+      "back_return_first":
+                  begin exchanges_total = 400; concurrency = 40; device_span = 16; max_length = 48;
+                        cpl_latency = 40; end
+      "ctx_return_first":
+                  begin exchanges_total = 600; concurrency = 200; device_span = 64; max_length = 8;
+                        cpl_latency = 300; context_at = 2000; context_store = "dev"; end
       "ctx_port": begin exchanges_total = 400; concurrency = 48; device_span = 16; max_length = 8;
                         ev_stall_percent = 30; op_idle_percent = 70; context_at = 2000; context_store = "dev"; end
       default: begin
@@ -1697,6 +1876,11 @@ module slice_tb;
               plant_context();
               back_loss_in_recovery();
             join
+          else if (test_name == "ctx_return_first")
+            fork
+              plant_context();
+              ctx_return_first();
+            join
           else plant_context();
         end
         if (protocol_case != 0) begin repeat (1500) @(posedge clk); protocol_cases(); end
@@ -1705,6 +1889,7 @@ module slice_tb;
         if (test_name == "back_twice_ops") begin repeat (3000) @(posedge clk); back_twice_ops(); end
         if (test_name == "back_many_falls") begin repeat (3000) @(posedge clk); back_many_falls(); end
         if (test_name == "back_merged_many") begin repeat (3000) @(posedge clk); back_merged_many(); end
+        if (test_name == "back_return_first") begin repeat (3000) @(posedge clk); back_return_first(); end
         side_busy = 0;
       end
     join_none
@@ -1739,6 +1924,7 @@ module slice_tb;
     if (test_name == "back_twice" || test_name == "back_twice_ops" || test_name == "back_many_falls"
         || test_name == "back_merged_many")
       back_twice_checks();
+    if (test_name == "back_return_first" || test_name == "ctx_return_first") return_first_checks();
     if (min_rate_x10 != 0) begin
       real clocks_per_ccw, rate;
       clocks_per_ccw = real'(last_status_time - first_op_time) / real'(ccws_dispatched);
