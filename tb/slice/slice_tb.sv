@@ -91,6 +91,10 @@ module slice_tb;
     int dispatched = -1;      // clock of its first record at the port
     bit open_at_fall = 0;     // open without status at a back-end fall
     bit opened_in_race = 0;   // first command between that fall and its loss op
+    bit front_marked = 0;     // open and not acknowledged at a front loss
+    bit front_wait = 0;       // acknowledged only after a status made after the return
+    int statuses_made = 0;    // statuses pushed in W
+    int made_before_up = 0;   // of those, made before the front-up op was taken
   endclass
 
   Exchange exchange[MAX_EXCHANGES];
@@ -476,6 +480,7 @@ module slice_tb;
         if (e.status == ST_UNIT_CHECK && e.sense != 32'hE000_0000 + 32'(e.ccw_index))
           fail("unit check sense");
         if (e.status == ST_LINK_ERROR && !x.link_loss_expected) fail("unexpected link error status");
+        if (x.front_wait && front_up_seen && x.statuses > x.made_before_up) x.front_wait = 0;
         if ((x.back_held || x.back_refused) && e.status != ST_LINK_ERROR)
           fail($sformatf("status %0d for slot %0d, whose exchange the back-end loss ended", e.status, e.slot));
         if (x.back_refused && e.ccw_index != 0) fail("link error of a refused first command with k not 0");
@@ -605,7 +610,7 @@ module slice_tb;
     foreach (active[i]) begin
       Exchange x;
       x = exchange[active[i]];
-      if (x.ended && !x.ack_queued && now >= x.ack_time) begin
+      if (x.ended && !x.ack_queued && now >= x.ack_time && !x.front_wait) begin
         x.ack_queued = 1;
         send_simple(OP_ACKED, x, 0);
         return;
@@ -1642,6 +1647,92 @@ module slice_tb;
     if (free_slots.size() != 1024) fail($sformatf("%0d slots free at the end", free_slots.size()));
   endfunction
 
+  // FRONT LOSS WITH A STATUS IN FLIGHT
+  // A front loss resets the transmitter with every frame still unacknowledged, so the channel
+  // never acknowledges a status made before the loss. Here an exchange marked at the loss is
+  // acknowledged only after a status made once the front-up op has been taken, and the loss
+  // comes in the clock after a final status is made. Every status made and not acknowledged
+  // before the loss must come again as ST_LINK_ERROR once the front-up sweep has run.
+  bit strict_front_acks = 0;
+  bit front_up_seen = 0, front_down_q = 0;
+  int front_resend_id = -1;
+
+  always @(posedge clk)
+    if (!rst && strict_front_acks) begin
+      if (dut.w_make_event && dut.w_event.kind == EV_STATUS && slot_owner[dut.w_event.slot] >= 0)
+        exchange[slot_owner[dut.w_event.slot]].statuses_made++;
+      front_down_q <= dut.front_down;
+      if (front_down_q && !dut.front_down && !front_up_seen) begin
+        front_up_seen = 1;
+        foreach (active[i]) exchange[active[i]].made_before_up = exchange[active[i]].statuses_made;
+      end
+    end
+
+  task automatic front_loss_resend();
+    Exchange last;
+    int waiting;
+    do @(negedge clk);
+    while (!(dut.w_make_event && dut.w_event.kind == EV_STATUS && dut.w_event.status == ST_GOOD
+             && slot_owner[dut.w_event.slot] >= 0));
+    last = exchange[slot_owner[dut.w_event.slot]];
+    front_resend_id = last.id;
+    @(posedge clk) #1;
+    foreach (active[i])
+      if (!exchange[active[i]].ack_queued) begin
+        exchange[active[i]].front_marked = 1;
+        exchange[active[i]].front_wait = 1;
+      end
+    $display("  front loss at clock %0d, the clock after the status of slot %0d was made", now, last.slot);
+    fork
+      front_loss();
+      begin
+        wait (front_up_seen);
+        wait (!dut.sweep_active);
+        repeat (20) @(posedge clk);
+        wait (dut.ev_count == 0 && !ev_valid);
+        repeat (10) @(posedge clk);
+        waiting = 0;
+        // Each exchange still waiting fails, and its old status is acknowledged so the run can end.
+        foreach (active[i])
+          if (exchange[active[i]].front_wait) begin
+            Exchange x;
+            x = exchange[active[i]];
+            waiting++;
+            fail($sformatf("slot %0d: no ST_LINK_ERROR by the end of the front-up sweep, %0d status made before the loss",
+                           x.slot, x.made_before_up));
+            x.front_wait = 0;
+          end
+        $display("  front-up sweep ended at clock %0d, %0d exchanges left without a status after the return", now, waiting);
+      end
+    join
+  endtask
+
+  // Every exchange marked at the loss ends with one ST_LINK_ERROR after the return, sent
+  // again when a status had been made before.
+  function automatic void front_resend_checks();
+    int marked, required, sent;
+    marked = 0;
+    required = 0;
+    sent = 0;
+    for (int i = 0; i < exchanges_started; i++) begin
+      Exchange x;
+      x = exchange[i];
+      if (!x.front_marked) continue;
+      marked++;
+      required += x.resends_allowed;
+      if (x.resends_allowed != 0) sent += x.statuses - 1;
+      if (x.statuses != 1 + x.resends_allowed || x.status != ST_LINK_ERROR)
+        fail($sformatf("exchange %0d (slot %0d) marked at the front loss with %0d statuses made and not acknowledged: %0d statuses, last %0d",
+                       i, x.slot, x.resends_allowed, x.statuses, x.status));
+    end
+    $display("  %0d exchanges marked at the front loss, %0d of them with a status made and not acknowledged, %0d sent again",
+             marked, required, sent);
+    if (front_resend_id < 0 || required == 0) fail("scenario not reached: no status made before the front loss");
+    else if (exchange[front_resend_id].resends_allowed == 0)
+      fail($sformatf("scenario not reached: the status of slot %0d, made in the clock before the loss, needs no resend",
+                     exchange[front_resend_id].slot));
+  endfunction
+
   // PROTOCOL CASES
   // A second retried command, and a retried command no retry event asked for,
   // must each end their exchange with ST_PROTOCOL and never be dispatched twice.
@@ -1807,6 +1898,8 @@ module slice_tb;
       "ctx_return_first":
                   begin exchanges_total = 600; concurrency = 200; device_span = 64; max_length = 8;
                         cpl_latency = 300; context_at = 2000; context_store = "dev"; end
+      "front_resend": begin exchanges_total = 300; concurrency = 40; device_span = 8; max_length = 8;
+                        front_loss_at = 3000; cpl_latency = 20; ack_delay = 200; strict_front_acks = 1; end
       "ctx_port": begin exchanges_total = 400; concurrency = 48; device_span = 16; max_length = 8;
                         ev_stall_percent = 30; op_idle_percent = 70; context_at = 2000; context_store = "dev"; end
       default: begin
@@ -1858,7 +1951,8 @@ module slice_tb;
           back_loss_in_sweep();
         end else if (front_loss_at != 0) begin
           repeat (front_loss_at) @(posedge clk);
-          front_loss();
+          if (strict_front_acks) front_loss_resend();
+          else front_loss();
         end
         if (back_loss_at != 0) begin repeat (back_loss_at) @(posedge clk); back_loss(); end
         if (ecc_at != 0) begin repeat (ecc_at) @(posedge clk); inject_ecc(); end
@@ -1925,6 +2019,7 @@ module slice_tb;
         || test_name == "back_merged_many")
       back_twice_checks();
     if (test_name == "back_return_first" || test_name == "ctx_return_first") return_first_checks();
+    if (strict_front_acks) front_resend_checks();
     if (min_rate_x10 != 0) begin
       real clocks_per_ccw, rate;
       clocks_per_ccw = real'(last_status_time - first_op_time) / real'(ccws_dispatched);
