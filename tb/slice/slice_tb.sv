@@ -1484,7 +1484,7 @@ module slice_tb;
   // with one status and sends nothing more to the back-end, and a first command between the
   // loss and return ops is ended by its own operation.
   localparam int RACE_OUTAGE = 300, RACE_UP = 300, RACE_STARTS = 3, RACE_RETURN_GAP = 200;
-  localparam int RACE_QUEUED = 24;
+  localparam int RACE_QUEUED = 16;
 
   bit race_watch = 0, race_port_watch = 0;
   int race_ops_before = 0, race_rise_time = -1, race_return_index = -1, race_late_refusals = 0;
@@ -1583,10 +1583,10 @@ module slice_tb;
     race_return();
   endtask
 
-  // The level falls just after an uncorrectable word is found, with first commands waiting in
-  // the classifier ahead of the loss op while the op port is closed. It returns once the
-  // context sweep has passed half of the slots with CCWs at the back-end, so that the sweep
-  // makes abort records with the link down and with it up again.
+  // The level falls just after an uncorrectable word is found, with as many first commands
+  // ahead of the loss op as the classifier's op FIFO holds while the op port is closed. It
+  // returns once the context sweep has passed half of the slots with CCWs at the back-end,
+  // so that the sweep makes abort records with the link down and with it up again.
   task automatic ctx_return_first();
     int first_opened, middle;
     int sent_slots[$];
