@@ -89,6 +89,12 @@ module slice_tb;
     int ack_time = 0;
     int offered = -1;         // first clock its first command is offered
     int dispatched = -1;      // clock of its first record at the port
+    bit open_at_fall = 0;     // open without status at a back-end fall
+    bit opened_in_race = 0;   // first command between that fall and its loss op
+    bit front_marked = 0;     // open and not acknowledged at a front loss
+    bit front_wait = 0;       // acknowledged only after a status made after the return
+    int statuses_made = 0;    // statuses pushed in W
+    int made_before_up = 0;   // of those, made before the front-up op was taken
   endclass
 
   Exchange exchange[MAX_EXCHANGES];
@@ -474,6 +480,7 @@ module slice_tb;
         if (e.status == ST_UNIT_CHECK && e.sense != 32'hE000_0000 + 32'(e.ccw_index))
           fail("unit check sense");
         if (e.status == ST_LINK_ERROR && !x.link_loss_expected) fail("unexpected link error status");
+        if (x.front_wait && front_up_seen && x.statuses > x.made_before_up) x.front_wait = 0;
         if ((x.back_held || x.back_refused) && e.status != ST_LINK_ERROR)
           fail($sformatf("status %0d for slot %0d, whose exchange the back-end loss ended", e.status, e.slot));
         if (x.back_refused && e.ccw_index != 0) fail("link error of a refused first command with k not 0");
@@ -603,7 +610,7 @@ module slice_tb;
     foreach (active[i]) begin
       Exchange x;
       x = exchange[active[i]];
-      if (x.ended && !x.ack_queued && now >= x.ack_time) begin
+      if (x.ended && !x.ack_queued && now >= x.ack_time && !x.front_wait) begin
         x.ack_queued = 1;
         send_simple(OP_ACKED, x, 0);
         return;
@@ -1469,6 +1476,263 @@ module slice_tb;
     if (x.first_dispatches[1] != 0) fail($sformatf("lost exchange in slot %0d: CCW 1 dispatched without its data header", x.slot));
   endfunction
 
+  // LINK BACK BEFORE ITS LOSS OP
+  // The level falls and returns before the loss op reaches the slice, as when the op waits in
+  // the op port behind a sweep or a recovery. Traffic runs throughout, so records are made with
+  // the link down, with it up again before the op is taken, and while the op is in the pipeline.
+  // Each of them must be dropped. Every exchange open at the fall or opened before the op ends
+  // with one status and sends nothing more to the back-end, and a first command between the
+  // loss and return ops is ended by its own operation.
+  localparam int RACE_OUTAGE = 300, RACE_UP = 300, RACE_STARTS = 3, RACE_RETURN_GAP = 200;
+  localparam int RACE_QUEUED = 16;
+
+  bit race_watch = 0, race_port_watch = 0;
+  int race_ops_before = 0, race_rise_time = -1, race_return_index = -1, race_late_refusals = 0;
+  int race_made[3], race_dropped[3];  // link down, link up before the op is taken, op taken to W
+
+  always @(negedge clk)
+    if (!rst && race_watch && (back_loss_pending || !back_up)) begin
+      int part;
+      part = !back_up ? 0 : (loss_ops_passed + loss_ops_taken.size() == race_ops_before) ? 1 : 2;
+      if (dut.w_make_record) race_made[part]++;
+      if (rec_dropped) race_dropped[part]++;
+      if (dut.w_make_record && !rec_dropped)
+        fail("record made between the back-end fall and its loss op in W, and not dropped");
+    end
+
+  // Nested conditions, because a guarded object access in one condition has crashed Verilator.
+  always @(posedge clk)
+    if (!rst && race_port_watch) begin
+      if (rec_valid && rec_ready && slot_owner[int'(rec[9:0])] >= 0) begin
+        Exchange x;
+        x = exchange[slot_owner[int'(rec[9:0])]];
+        if (x.open_at_fall || x.opened_in_race)
+          fail($sformatf("record for slot %0d sent to the back-end after the fall that its exchange was open at",
+                         rec[9:0]));
+      end
+      if (dut.w_make_event && dut.w_event.kind == EV_STATUS && slot_owner[dut.w_event.slot] >= 0) begin
+        Exchange x;
+        x = exchange[slot_owner[dut.w_event.slot]];
+        if (x.back_refused && !dut.back_down) begin
+          race_late_refusals++;
+          fail($sformatf("link error of the first command in slot %0d made after the return op", dut.w_event.slot));
+        end
+      end
+    end
+
+  task automatic race_fall();
+    #1;
+    race_ops_before = loss_ops_passed + loss_ops_taken.size();
+    race_watch = 1;
+    back_loss_time = int'(now);
+    back_loss_taken = -1;
+    back_level_fall_now();
+    foreach (active[i])
+      if (!status_pushed[exchange[active[i]].slot]) exchange[active[i]].open_at_fall = 1;
+    race_port_watch = 1;
+    $display("  back-end level falls at clock %0d", back_loss_time);
+  endtask
+
+  task automatic race_level_rise();
+    back_level_rise();
+    race_rise_time = int'(now);
+    $display("  back-end level up again at clock %0d, %0d records made and %0d dropped since the fall",
+             race_rise_time, race_made[0], race_dropped[0]);
+  endtask
+
+  // The op carries the count of every fall so far. The exchanges whose first commands are
+  // ahead of it are open at the op, and a first command behind it is refused.
+  task automatic race_push_loss(int first_opened);
+    for (int i = first_opened; i < exchanges_started; i++) exchange[i].opened_in_race = 1;
+    foreach (active[i]) exchange[active[i]].link_loss_expected = 1;
+    push_loss(back_falls);
+    back_outage = 1;
+    start_exchange();
+  endtask
+
+  task automatic race_return();
+    wait (!back_loss_pending);
+    race_watch = 0;
+    $display("  loss op in W at clock %0d, %0d clocks after the fall and %0d after the level returned",
+             back_loss_taken, back_loss_taken - back_loss_time, back_loss_taken - race_rise_time);
+    $display("  records made and dropped: %0d and %0d with the link down, %0d and %0d with it up before the op was taken, %0d and %0d from then to W",
+             race_made[0], race_dropped[0], race_made[1], race_dropped[1], race_made[2], race_dropped[2]);
+    repeat (RACE_RETURN_GAP) @(posedge clk);
+    op_queue.push_back('{op: blank_op(OP_BACK_UP), exchange: -1, k: 0, is_command: 0});
+    back_outage = 0;
+    race_return_index = exchanges_started;
+    wait (back_returned);
+    $display("  return op in effect at clock %0d, %0d exchanges held, %0d first commands refused", now,
+             back_held_count, back_refused_count);
+  endtask
+
+  task automatic back_return_first();
+    int first_opened;
+    race_fall();
+    first_opened = exchanges_started;
+    for (int i = 0; i < RACE_STARTS; i++) begin
+      repeat (RACE_OUTAGE / RACE_STARTS) @(posedge clk);
+      start_exchange();
+    end
+    race_level_rise();
+    for (int i = 0; i < RACE_STARTS; i++) begin
+      repeat (RACE_UP / RACE_STARTS) @(posedge clk);
+      start_exchange();
+    end
+    race_push_loss(first_opened);
+    race_return();
+  endtask
+
+  // The level falls just after an uncorrectable word is found, with as many first commands
+  // ahead of the loss op as the classifier's op FIFO holds while the op port is closed. It
+  // returns once the context sweep has passed half of the slots with CCWs at the back-end,
+  // so that the sweep makes abort records with the link down and with it up again.
+  task automatic ctx_return_first();
+    int first_opened, middle;
+    int sent_slots[$];
+    wait (context_detect >= 0);
+    repeat (2) @(posedge clk);
+    foreach (active[i])
+      if (backend_outstanding[exchange[active[i]].slot] != 0) sent_slots.push_back(exchange[active[i]].slot);
+    sent_slots.sort();
+    middle = sent_slots.size() == 0 ? 0 : sent_slots[sent_slots.size() / 2];
+    race_fall();
+    first_opened = exchanges_started;
+    for (int i = 0; i < RACE_QUEUED; i++) start_exchange();
+    race_push_loss(first_opened);
+    wait (dut.ctx_sweeping);
+    wait (int'(dut.sweep_index) > middle || !dut.ctx_sweeping);
+    $display("  %0d slots with CCWs at the back-end at the fall, context sweep past slot %0d", sent_slots.size(), middle);
+    race_level_rise();
+    race_return();
+  endtask
+
+  function automatic void return_first_checks();
+    int open_at_fall, opened, held, ended_before, refused, after_return;
+    open_at_fall = 0;
+    opened = 0;
+    held = 0;
+    ended_before = 0;
+    refused = 0;
+    after_return = 0;
+    for (int i = 0; i < exchanges_started; i++) begin
+      Exchange x;
+      x = exchange[i];
+      if (x.open_at_fall) open_at_fall++;
+      if (x.opened_in_race) opened++;
+      // A status made before the loss op reached W stands: ST_CONTEXT from the recovery, or a
+      // completion that the slice took before the fall. An exchange opened after the fall has
+      // nothing at the back-end and no recovery to end it.
+      if (x.open_at_fall || x.opened_in_race) begin
+        if (x.statuses == 1 && x.back_held && x.status == ST_LINK_ERROR) held++;
+        else if (x.statuses == 1 && !x.back_held && !x.opened_in_race) ended_before++;
+        else
+          fail($sformatf("exchange %0d (slot %0d) open at the back-end loss: %0d statuses, last %0d, held %0d",
+                         i, x.slot, x.statuses, x.status, x.back_held));
+      end
+      if (x.back_refused) refused++;
+      if (i >= race_return_index && !x.back_refused && x.statuses == 1 && x.status == ST_GOOD) after_return++;
+    end
+    $display("  %0d exchanges open at the fall and %0d opened before the loss op: %0d held for ST_LINK_ERROR, %0d ended by their own status before the op; %0d first commands refused, %0d exchanges completed after the return",
+             open_at_fall, opened, held, ended_before, refused, after_return);
+    if (race_made[0] + race_made[1] + race_made[2] != race_dropped[0] + race_dropped[1] + race_dropped[2])
+      fail("records made and dropped between the fall and the loss op differ");
+    if (race_made[0] == 0 || race_made[1] == 0 || race_made[2] == 0)
+      fail("scenario not reached: a part of the interval made no record");
+    if (race_rise_time < 0 || back_loss_taken <= race_rise_time)
+      fail("scenario not reached: the loss op reached W before the level returned");
+    if (open_at_fall == 0 || opened == 0 || held == 0 || refused == 0 || after_return == 0)
+      fail("scenario not reached: no exchange open across the loss, none held, none refused or none completed after the return");
+    if (race_late_refusals != 0) fail($sformatf("%0d refused first commands ended after the return op", race_late_refusals));
+    if (free_slots.size() != 1024) fail($sformatf("%0d slots free at the end", free_slots.size()));
+  endfunction
+
+  // FRONT LOSS WITH A STATUS IN FLIGHT
+  // A front loss resets the transmitter with every frame still unacknowledged, so the channel
+  // never acknowledges a status made before the loss. Here an exchange marked at the loss is
+  // acknowledged only after a status made once the front-up op has been taken, and the loss
+  // comes in the clock after a final status is made. Every status made and not acknowledged
+  // before the loss must come again as ST_LINK_ERROR once the front-up sweep has run.
+  bit strict_front_acks = 0;
+  bit front_up_seen = 0, front_down_q = 0;
+  int front_resend_id = -1;
+
+  always @(posedge clk)
+    if (!rst && strict_front_acks) begin
+      if (dut.w_make_event && dut.w_event.kind == EV_STATUS && slot_owner[dut.w_event.slot] >= 0)
+        exchange[slot_owner[dut.w_event.slot]].statuses_made++;
+      front_down_q <= dut.front_down;
+      if (front_down_q && !dut.front_down && !front_up_seen) begin
+        front_up_seen = 1;
+        foreach (active[i]) exchange[active[i]].made_before_up = exchange[active[i]].statuses_made;
+      end
+    end
+
+  task automatic front_loss_resend();
+    Exchange last;
+    int waiting;
+    do @(negedge clk);
+    while (!(dut.w_make_event && dut.w_event.kind == EV_STATUS && dut.w_event.status == ST_GOOD
+             && slot_owner[dut.w_event.slot] >= 0));
+    last = exchange[slot_owner[dut.w_event.slot]];
+    front_resend_id = last.id;
+    @(posedge clk) #1;
+    foreach (active[i])
+      if (!exchange[active[i]].ack_queued) begin
+        exchange[active[i]].front_marked = 1;
+        exchange[active[i]].front_wait = 1;
+      end
+    $display("  front loss at clock %0d, the clock after the status of slot %0d was made", now, last.slot);
+    fork
+      front_loss();
+      begin
+        wait (front_up_seen);
+        wait (!dut.sweep_active);
+        repeat (20) @(posedge clk);
+        wait (dut.ev_count == 0 && !ev_valid);
+        repeat (10) @(posedge clk);
+        waiting = 0;
+        // Each exchange still waiting fails, and its old status is acknowledged so the run can end.
+        foreach (active[i])
+          if (exchange[active[i]].front_wait) begin
+            Exchange x;
+            x = exchange[active[i]];
+            waiting++;
+            fail($sformatf("slot %0d: no ST_LINK_ERROR by the end of the front-up sweep, %0d status made before the loss",
+                           x.slot, x.made_before_up));
+            x.front_wait = 0;
+          end
+        $display("  front-up sweep ended at clock %0d, %0d exchanges left without a status after the return", now, waiting);
+      end
+    join
+  endtask
+
+  // Every exchange marked at the loss ends with one ST_LINK_ERROR after the return, sent
+  // again when a status had been made before.
+  function automatic void front_resend_checks();
+    int marked, required, sent;
+    marked = 0;
+    required = 0;
+    sent = 0;
+    for (int i = 0; i < exchanges_started; i++) begin
+      Exchange x;
+      x = exchange[i];
+      if (!x.front_marked) continue;
+      marked++;
+      required += x.resends_allowed;
+      if (x.resends_allowed != 0) sent += x.statuses - 1;
+      if (x.statuses != 1 + x.resends_allowed || x.status != ST_LINK_ERROR)
+        fail($sformatf("exchange %0d (slot %0d) marked at the front loss with %0d statuses made and not acknowledged: %0d statuses, last %0d",
+                       i, x.slot, x.resends_allowed, x.statuses, x.status));
+    end
+    $display("  %0d exchanges marked at the front loss, %0d of them with a status made and not acknowledged, %0d sent again",
+             marked, required, sent);
+    if (front_resend_id < 0 || required == 0) fail("scenario not reached: no status made before the front loss");
+    else if (exchange[front_resend_id].resends_allowed == 0)
+      fail($sformatf("scenario not reached: the status of slot %0d, made in the clock before the loss, needs no resend",
+                     exchange[front_resend_id].slot));
+  endfunction
+
   // PROTOCOL CASES
   // A second retried command, and a retried command no retry event asked for,
   // must each end their exchange with ST_PROTOCOL and never be dispatched twice.
@@ -1628,6 +1892,14 @@ module slice_tb;
                         cpl_latency = 40; end
       "dh_hold":  begin exchanges_total = 5; concurrency = 4; device_span = 2; dh_percent = 0;
                         cpl_latency = 20; end
+      "back_return_first":
+                  begin exchanges_total = 400; concurrency = 40; device_span = 16; max_length = 48;
+                        cpl_latency = 40; end
+      "ctx_return_first":
+                  begin exchanges_total = 600; concurrency = 200; device_span = 64; max_length = 8;
+                        cpl_latency = 300; context_at = 2000; context_store = "dev"; end
+      "front_resend": begin exchanges_total = 300; concurrency = 40; device_span = 8; max_length = 8;
+                        front_loss_at = 3000; cpl_latency = 20; ack_delay = 200; strict_front_acks = 1; end
       "ctx_port": begin exchanges_total = 400; concurrency = 48; device_span = 16; max_length = 8;
                         ev_stall_percent = 30; op_idle_percent = 70; context_at = 2000; context_store = "dev"; end
       default: begin
@@ -1679,7 +1951,8 @@ module slice_tb;
           back_loss_in_sweep();
         end else if (front_loss_at != 0) begin
           repeat (front_loss_at) @(posedge clk);
-          front_loss();
+          if (strict_front_acks) front_loss_resend();
+          else front_loss();
         end
         if (back_loss_at != 0) begin repeat (back_loss_at) @(posedge clk); back_loss(); end
         if (ecc_at != 0) begin repeat (ecc_at) @(posedge clk); inject_ecc(); end
@@ -1697,6 +1970,11 @@ module slice_tb;
               plant_context();
               back_loss_in_recovery();
             join
+          else if (test_name == "ctx_return_first")
+            fork
+              plant_context();
+              ctx_return_first();
+            join
           else plant_context();
         end
         if (protocol_case != 0) begin repeat (1500) @(posedge clk); protocol_cases(); end
@@ -1705,6 +1983,7 @@ module slice_tb;
         if (test_name == "back_twice_ops") begin repeat (3000) @(posedge clk); back_twice_ops(); end
         if (test_name == "back_many_falls") begin repeat (3000) @(posedge clk); back_many_falls(); end
         if (test_name == "back_merged_many") begin repeat (3000) @(posedge clk); back_merged_many(); end
+        if (test_name == "back_return_first") begin repeat (3000) @(posedge clk); back_return_first(); end
         side_busy = 0;
       end
     join_none
@@ -1739,6 +2018,8 @@ module slice_tb;
     if (test_name == "back_twice" || test_name == "back_twice_ops" || test_name == "back_many_falls"
         || test_name == "back_merged_many")
       back_twice_checks();
+    if (test_name == "back_return_first" || test_name == "ctx_return_first") return_first_checks();
+    if (strict_front_acks) front_resend_checks();
     if (min_rate_x10 != 0) begin
       real clocks_per_ccw, rate;
       clocks_per_ccw = real'(last_status_time - first_op_time) / real'(ccws_dispatched);
