@@ -940,6 +940,7 @@ struct Exchange {
   bool first_reported = false, doomed = false, maybe_silent = false;
   bool held = false, aborted = false;
   bool back_ended = false;   // open at a back-end loss or opened during it, so never dispatched
+  bool normal = false;       // opened once both links were up again after the losses of a test
   int abort_after = -1;
   int last_sent_k = 0;
   int retries = 0;
@@ -951,6 +952,41 @@ struct Exchange {
   int withhold = 0;                // 1: data header of dh_k, 2: every IU of CCW 1
   std::vector<PoolIu> withheld;
 };
+
+// BACK-END FALLS
+// Every record a slice makes is kept in the slice's order, marked dead when the slice had seen a
+// back-end fall that no loss op in W covered yet. Records at the pins keep each slice's order, so
+// each is matched with the oldest record of its slice that has its fields.
+struct MadeRecord {
+  bool dispatch, retry, dead;
+  int slot, k;
+  uint16_t ox;
+  double made_ns;
+};
+
+struct FallWatch {
+  bool active = false;
+  std::deque<MadeRecord> made[4];
+  long records = 0, dead = 0, matched = 0, dead_sent = 0, lost_live = 0, lost_dead = 0;
+  long front_losses = 0, back_losses = 0;
+  std::map<uint16_t, int> loss_statuses;    // exchanges open at a link loss, statuses received since
+  std::set<uint16_t> open_at_back_loss;     // FIRST command sent before a back-end loss, no status by then
+  double normal_from_ns = -1;
+  long normal_opened = 0, normal_good = 0;
+  bool plant_done = false;
+
+  // Every exchange whose FIRST command has left the pins is open at the loss, unless its status has come.
+  void loss(bool front, const std::map<uint16_t, Exchange>& open) {
+    if (!active) return;
+    (front ? front_losses : back_losses)++;
+    for (const auto& entry : open) {
+      if (!entry.second.first_reported) continue;
+      loss_statuses.emplace(entry.first, 0);
+      if (!front) open_at_back_loss.insert(entry.first);
+    }
+  }
+};
+FallWatch falls;
 
 class Channel : public Upper {
  public:
@@ -1024,6 +1060,7 @@ class Channel : public Upper {
     Exchange x;
     while (open.count(next_ox) || next_ox == 0xFFFF) next_ox++;
     x.ox = next_ox++;
+    falls.open_at_back_loss.erase(x.ox);
     x.device = pick_device();
     opened_per_slice[x.device & 3]++;
     int length = irand(chain_min, chain_max);
@@ -1270,6 +1307,10 @@ class Channel : public Upper {
     if (x != open.end() && it->second.kind == K_FIRST) {
       x->second.first_reported = true;
       if (back_down) x->second.back_ended = true;
+      if (falls.active && falls.normal_from_ns >= 0 && now_ns >= falls.normal_from_ns) {
+        x->second.normal = true;
+        falls.normal_opened++;
+      }
       if (plant == "order") first_order[x->second.device].push_front(x->second.ox);
       else first_order[x->second.device].push_back(x->second.ox);
     }
@@ -1319,6 +1360,7 @@ class Channel : public Upper {
     link_up = up;
     model_link(0, up);
     if (up) return;
+    falls.loss(true, open);
     grants.clear();
     abort_on_grant.clear();
     second_ending.insert(recent_endings.begin(), recent_endings.end());
@@ -1345,8 +1387,9 @@ class Channel : public Upper {
   bool back_down = false;
   void back_link(bool up) {
     back_down = !up;
-    if (!up)
-      for (auto& entry : open) entry.second.back_ended = true;
+    if (up) return;
+    for (auto& entry : open) entry.second.back_ended = true;
+    falls.loss(false, open);
   }
 
   void forget_all() {
@@ -1403,6 +1446,7 @@ class Channel : public Upper {
         second_ending.erase(again);
         statuses[code]++;
         second_endings++;
+        falls_status(ox, code, false);
         return;
       }
       fail("channel: outbound IU type %X for OX_ID %04X, which is not open", type, ox);
@@ -1441,6 +1485,7 @@ class Channel : public Upper {
         }
         probe.open_dispatches.erase(ox);
         final_code[ox] = code;
+        falls_status(ox, code, x.normal);
         open.erase(it);
         ended++;
         recent_endings.push_back(ox);
@@ -1450,6 +1495,24 @@ class Channel : public Upper {
       default:
         fail("channel: outbound IU of unknown type %X", type);
     }
+  }
+
+  // Statuses of the exchanges open at a link loss, and of those opened with both links up again
+  void falls_status(uint16_t ox, int code, bool normal) {
+    if (!falls.active) return;
+    auto tally = falls.loss_statuses.find(ox);
+    if (tally != falls.loss_statuses.end()) {
+      tally->second++;
+      // The planted fault counts the first of these statuses twice.
+      if (plant == "falls_tally" && !falls.plant_done) {
+        tally->second++;
+        falls.plant_done = true;
+        info("testbench: planted fault, the status of OX_ID %04X counted twice", ox);
+      }
+    }
+    if (!normal) return;
+    if (code == ST_GOOD) falls.normal_good++;
+    else fail("channel: OX_ID %04X, opened with both links up after the losses, ended with status %X", ox, code);
   }
 
   // GRANTS AFTER THE ROUND TRIP
@@ -1529,6 +1592,36 @@ class Channel : public Upper {
 };
 
 Channel* channel = nullptr;
+
+// Records of the slice skipped by a match were lost with the link or dropped by the slice.
+void falls_record_at_pins(const std::vector<uint32_t>& w) {
+  if (!falls.active) return;
+  int slice = int(w[0] >> 10) & 3;
+  bool dispatch = (w[0] >> 28) == uint32_t(REC_DISPATCH);
+  bool retry = (w[0] >> 24) & 1;
+  int slot = int(w[0] & 0x3FF);
+  int k = int(w[1] & 0xFFFF);
+  uint16_t ox = uint16_t(w[4] >> 16);
+  std::deque<MadeRecord>& made = falls.made[slice];
+  size_t i = 0;
+  while (i < made.size() && !(made[i].dispatch == dispatch && made[i].slot == slot && made[i].ox == ox &&
+                              (!dispatch || (made[i].k == k && made[i].retry == retry))))
+    i++;
+  const char* kind = dispatch ? "dispatch" : "abort";
+  if (i == made.size()) {
+    fail("back-end: %s record of slot %03X OX_ID %04X k %d at the pins is not one that slice %d made", kind, slot, ox, k, slice);
+    return;
+  }
+  for (size_t j = 0; j < i; j++) (made[j].dead ? falls.lost_dead : falls.lost_live)++;
+  MadeRecord record = made[i];
+  made.erase(made.begin(), made.begin() + long(i) + 1);
+  falls.matched++;
+  if (record.dead) {
+    falls.dead_sent++;
+    fail("back-end: %s record of slot %03X OX_ID %04X k %d reached the pins, made by slice %d at %.1f ns after a back-end "
+         "fall that no loss op in W covered", kind, slot, ox, k, slice, record.made_ns);
+  }
+}
 
 // BACK-END MODEL
 struct Record {
@@ -1715,6 +1808,7 @@ class Backend : public Upper {
     r.device = int(w[1] >> 16);
     r.k = int(w[1] & 0xFFFF);
     r.ox = uint16_t(w[4] >> 16);
+    falls_record_at_pins(w);
     if (type == REC_ABORT) {
       abort_records++;
       abort_exchange(r.slot, r.device, r.ox);
@@ -1726,6 +1820,8 @@ class Backend : public Upper {
     }
     dispatches++;
     in_flight[r.ox]++;
+    if (falls.active && falls.open_at_back_loss.count(r.ox))
+      fail("back-end: dispatch of OX_ID %04X k %d, which was open at a back-end loss", r.ox, r.k);
     if (park_doomed.count(r.ox))
       fail("back-end: record of OX_ID %04X k %d, whose FIRST command had to end in the park with ST_CONTEXT", r.ox, r.k);
     trace_event(3, w[0], w[1]);
@@ -1909,6 +2005,8 @@ bool context_outbound(const std::vector<uint32_t>& w, bool aborted) {
 bool defect_knob(const std::string& k, double value) {
   if (k == "back_xoff_hold") backend->xoff_hold = value != 0;
   else if (k == "watch_from_ns") watch = LatencyWatch(), watch.from_ns = value;
+  else if (k == "falls_watch") falls.active = value != 0;
+  else if (k == "normal_from_ns") falls.normal_from_ns = value;
   else return false;
   return true;
 }
@@ -2847,6 +2945,45 @@ int tb_context_check() {
   info("testbench: ST_CONTEXT for %zu of %zu exchanges that could get it, %zu required", context.seen.size(),
        context.candidates.size(), context.required.size());
   return int(context.seen.size());
+}
+
+// BACK-END FALLS
+// The planted fault files the first record of slice 0 under another OX_ID, so its copy at the pins
+// matches nothing.
+void tb_record_made(int slice, int dispatch, int retry, int slot, int k, int ox, int dead) {
+  if (!falls.active) return;
+  MadeRecord record{dispatch != 0, retry != 0, dead != 0, slot, k, uint16_t(ox), now_ns};
+  if (plant == "falls_match" && !falls.plant_done && slice == 0) {
+    record.ox ^= 0x8000;
+    falls.plant_done = true;
+    info("testbench: planted fault, record of slot %03X OX_ID %04X kept as made for OX_ID %04X", slot, ox, record.ox);
+  }
+  falls.made[slice & 3].push_back(record);
+  falls.records++;
+  if (record.dead) falls.dead++;
+}
+
+// Every exchange open at a link loss must have had exactly one status. Returns the exchanges
+// opened with both links up that ended with ST_GOOD.
+int tb_falls_check() {
+  long wrong = 0, link_errors = 0;
+  for (const auto& entry : falls.loss_statuses) {
+    auto code = channel->final_code.find(entry.first);
+    if (code != channel->final_code.end() && code->second == ST_LINK_ERROR) link_errors++;
+    if (entry.second == 1) continue;
+    if (++wrong <= 5) fail("channel: OX_ID %04X, open at a link loss, had %d statuses", entry.first, entry.second);
+  }
+  if (wrong > 5) fail("channel: %ld more exchanges open at a link loss without exactly one status", wrong - 5);
+  long waiting = 0;
+  for (const auto& queue : falls.made) waiting += long(queue.size());
+  info("falls: %zu exchanges open at %ld front and %ld back-end losses, %ld with one status (%ld ST_LINK_ERROR), %zu of them "
+       "open at a back-end loss", falls.loss_statuses.size(), falls.front_losses, falls.back_losses,
+       long(falls.loss_statuses.size()) - wrong, link_errors, falls.open_at_back_loss.size());
+  info("falls: %ld records made, %ld of them with a fall uncovered; %ld matched at the pins, %ld of those made with a fall "
+       "uncovered; %ld lost with the link and %ld dropped, %ld left unmatched at the end",
+       falls.records, falls.dead, falls.matched, falls.dead_sent, falls.lost_live, falls.lost_dead, waiting);
+  info("falls: %ld exchanges opened with both links up, %ld ended with ST_GOOD", falls.normal_opened, falls.normal_good);
+  return int(falls.normal_good);
 }
 
 int tb_killing(int link) { return links[link]->kill_pending || links[link]->stopped ? 1 : 0; }

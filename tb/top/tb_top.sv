@@ -126,7 +126,7 @@ module tb_top;
   end
 
   // Each message of a monitor that samples every clock is printed once.
-  bit monitor_failed [11];
+  bit monitor_failed [12];
   function automatic void tb_fail_once(input int index, input string message);
     if (monitor_failed[index]) return;
     monitor_failed[index] = 1'b1;
@@ -1548,6 +1548,283 @@ module tb_top;
     expect_stat("link_error", 800);
   endtask
 
+  import "DPI-C" function void tb_record_made(input int slice, input int dispatch, input int retry, input int slot,
+                                              input int k, input int ox, input int dead);
+  import "DPI-C" function int  tb_falls_check();
+  bit falls_watch = 1'b0;
+
+`ifndef NETLIST_VARIANT
+  // BACK-END FALLS AND THEIR LOSS OPS
+  // Falls are counted without bound. A loss op keeps the park manager's count from the clock in
+  // which its side link takes it, and the n-th loss op in W of a slice is the n-th taken for it.
+  localparam int FALL_LOG = 64;
+  int     park_falls;
+  logic   park_level_q;
+  longint park_fall_at [FALL_LOG];
+  int     slice_falls [4], slice_covered [4];
+  logic   [3:0] slice_level_q, front_sweep_q;
+  int     loss_taken [4], loss_entered [4], loss_passed [4];
+  int     loss_count [4][FALL_LOG];          // park manager's falls when its side link took the op
+  int     loss_passed_k [4][FALL_LOG];       // the count the op carried through W
+  longint loss_taken_at [4][FALL_LOG], loss_entered_at [4][FALL_LOG], loss_passed_at [4][FALL_LOG];
+  longint level_fall_at [4][FALL_LOG], level_rise_at [4][FALL_LOG];   // a rise is logged under the fall before it
+  longint front_sweep_end [4];
+  longint records_made [4], records_dropped [4], dead_down [4];
+  longint dead_up [4][FALL_LOG];             // made with the level up and a fall uncovered, by loss ops in W so far
+
+  logic [3:0]       fall_level, fall_flush, fall_push, fall_dispatch, fall_retry, fall_dropped, fall_op_in;
+  logic [3:0]       fall_side_taken, fall_front_sweep;
+  logic [3:0][15:0] fall_w_k, fall_k, fall_ox;
+  logic [3:0][9:0]  fall_slot, fall_sweep_index;
+
+`define TB_FALL u_dut.u_engine.g_slice[s].u_slice
+  for (genvar s = 0; s < 4; s++) begin : g_fall_taps
+    assign fall_level[s]       = `TB_FALL.back_up;
+    assign fall_flush[s]       = `TB_FALL.w_flush;
+    assign fall_w_k[s]         = 16'(`TB_FALL.w.k);
+    assign fall_push[s]        = `TB_FALL.u_model_tap.push;
+    assign fall_dispatch[s]    = `TB_FALL.u_model_tap.dispatch;
+    assign fall_retry[s]       = `TB_FALL.u_model_tap.retry;
+    assign fall_slot[s]        = `TB_FALL.u_model_tap.slot;
+    assign fall_k[s]           = `TB_FALL.u_model_tap.k;
+    assign fall_ox[s]          = `TB_FALL.u_model_tap.ox;
+    assign fall_dropped[s]     = `TB_FALL.rec_dropped;
+    assign fall_op_in[s]       = `TB_FALL.op_valid && `TB_FALL.op_ready && `TB_FALL.op.kind == ficon_pkg::OP_BACK_LOSS;
+    assign fall_front_sweep[s] = `TB_FALL.sweep_active && `TB_FALL.sweep_kind == 3'd1;   // SW_FRONT_UP
+    assign fall_sweep_index[s] = 10'(`TB_FALL.sweep_index);
+    assign fall_side_taken[s]  = u_dut.u_engine.u_park.side_valid[s] && u_dut.u_engine.u_park.side_ready[s] &&
+                                 u_dut.u_engine.u_park.side_op[s].kind == ficon_pkg::OP_BACK_LOSS;
+  end
+`undef TB_FALL
+
+  always @(posedge u_dut.eng_clk)
+    if (u_dut.eng_rst) begin
+      park_falls    = 0;
+      park_level_q  = 1'b0;
+      slice_level_q = '0;
+      front_sweep_q = '0;
+      for (int s = 0; s < 4; s++) begin
+        slice_falls[s]     = 0;
+        slice_covered[s]   = 0;
+        loss_taken[s]      = 0;
+        loss_entered[s]    = 0;
+        loss_passed[s]     = 0;
+        front_sweep_end[s] = -1;
+        records_made[s]    = 0;
+        records_dropped[s] = 0;
+        dead_down[s]       = 0;
+        for (int i = 0; i < FALL_LOG; i++) dead_up[s][i] = 0;
+      end
+    end else begin
+      bit park_fall;
+      park_fall = park_level_q && !u_dut.u_engine.u_park.back_up;
+      for (int s = 0; s < 4; s++) begin
+        bit fall, rise, dead;
+        fall = slice_level_q[s] && !fall_level[s];
+        rise = !slice_level_q[s] && fall_level[s];
+        dead = !fall_level[s] || slice_falls[s] > slice_covered[s];
+
+        // Loss ops taken and into the slice
+        if (fall_side_taken[s]) begin
+          if (loss_taken[s] < FALL_LOG) begin
+            loss_count[s][loss_taken[s]]    = park_falls;
+            loss_taken_at[s][loss_taken[s]] = eng_cycles;
+          end
+          loss_taken[s]++;
+        end
+        if (fall_op_in[s]) begin
+          if (loss_entered[s] < FALL_LOG) loss_entered_at[s][loss_entered[s]] = eng_cycles;
+          loss_entered[s]++;
+        end
+
+        // A record made in the clock of a loss op in W is judged by the older count, as the slice drops it.
+        if (fall_push[s]) begin
+          records_made[s]++;
+          if (dead && !fall_level[s]) dead_down[s]++;
+          else if (dead && loss_passed[s] < FALL_LOG) dead_up[s][loss_passed[s]]++;
+          if (falls_watch)
+            tb_record_made(s, fall_dispatch[s], fall_retry[s], fall_slot[s], fall_k[s], fall_ox[s], dead);
+        end
+        if (fall_dropped[s]) records_dropped[s]++;
+
+        // Loss op in W
+        if (fall_flush[s]) begin
+          if (loss_passed[s] < FALL_LOG && loss_passed[s] < loss_taken[s]) begin
+            if (loss_count[s][loss_passed[s]] > slice_covered[s]) slice_covered[s] = loss_count[s][loss_passed[s]];
+            loss_passed_at[s][loss_passed[s]] = eng_cycles;
+            loss_passed_k[s][loss_passed[s]]  = fall_w_k[s];
+          end else if (falls_watch) begin
+            tb_fail_once(11, $sformatf("slice %0d: loss op %0d in W with %0d taken, beyond what the fall monitor follows",
+                                       s, loss_passed[s], loss_taken[s]));
+          end
+          loss_passed[s]++;
+        end
+
+        // Level seen by the slice
+        if (fall) begin
+          if (slice_falls[s] < FALL_LOG) begin
+            level_fall_at[s][slice_falls[s]] = eng_cycles;
+            level_rise_at[s][slice_falls[s]] = -1;
+          end
+          slice_falls[s]++;
+        end
+        if (rise && slice_falls[s] > 0 && slice_falls[s] <= FALL_LOG && level_rise_at[s][slice_falls[s] - 1] < 0)
+          level_rise_at[s][slice_falls[s] - 1] = eng_cycles;
+        if (front_sweep_q[s] && !fall_front_sweep[s]) front_sweep_end[s] = eng_cycles;
+      end
+      if (park_fall && park_falls < FALL_LOG) park_fall_at[park_falls] = eng_cycles;
+      if (park_fall) park_falls++;
+      park_level_q  = u_dut.u_engine.u_park.back_up;
+      slice_level_q = fall_level;
+      front_sweep_q = fall_front_sweep;
+    end
+
+  // The case is reached in a slice when its first loss op is taken before the second fall and passes
+  // W after the level has risen again, the second op is taken after the second fall with a count one
+  // higher, and records are made with the level up between the two ops in W.
+  function automatic bit falls_report_slice(input int s);
+    string line;
+    bit reached;
+    line = $sformatf("slice %0d: %0d falls, %0d loss ops taken, %0d into the slice, %0d in W", s, slice_falls[s],
+                     loss_taken[s], loss_entered[s], loss_passed[s]);
+    for (int i = 0; i < slice_falls[s] && i < FALL_LOG; i++)
+      line = {line, $sformatf("; fall %0d at clock %0d, level up again at %0d", i + 1, level_fall_at[s][i], level_rise_at[s][i])};
+    for (int i = 0; i < loss_taken[s] && i < FALL_LOG; i++)
+      line = {line, $sformatf("; loss op %0d taken at %0d with count %0d, into the slice at %0d, in W at %0d with count %0d",
+                              i + 1, loss_taken_at[s][i], loss_count[s][i], i < loss_entered[s] ? loss_entered_at[s][i] : -1,
+                              i < loss_passed[s] ? loss_passed_at[s][i] : -1, i < loss_passed[s] ? loss_passed_k[s][i] : -1)};
+    line = {line, $sformatf("; front-up sweep ended at %0d; records made %0d, dropped %0d, made with a fall uncovered %0d with the level down",
+                            front_sweep_end[s], records_made[s], records_dropped[s], dead_down[s])};
+    for (int i = 0; i <= loss_passed[s] && i < FALL_LOG; i++)
+      line = {line, $sformatf(", %0d with it up after %0d loss ops in W", dead_up[s][i], i)};
+    tb_note(line);
+    reached = slice_falls[s] == 2 && park_falls == 2 && loss_taken[s] == 2 && loss_passed[s] == 2 &&
+              loss_count[s][1] == loss_count[s][0] + 1 &&
+              loss_taken_at[s][0] < park_fall_at[1] && loss_taken_at[s][1] >= park_fall_at[1] &&
+              level_rise_at[s][0] >= 0 && loss_passed_at[s][0] > level_rise_at[s][0] &&
+              level_rise_at[s][1] >= 0 && loss_passed_at[s][1] > level_rise_at[s][1] && dead_up[s][1] > 0;
+    return reached;
+  endfunction
+
+  // The slice drops exactly the records made with a fall uncovered
+  task automatic falls_check_slices();
+    for (int s = 0; s < 4; s++) begin
+      longint dead = dead_down[s];
+      for (int i = 0; i <= loss_passed[s] && i < FALL_LOG; i++) dead += dead_up[s][i];
+      if (!falls_report_slice(s))
+        tb_fail($sformatf("scenario not reached: slice %0d lacks its first loss op in W after the level rose again, %s", s,
+                          "a second op taken after the second fall, or records made with the level up between the two"));
+      if (dead != records_dropped[s])
+        tb_fail($sformatf("slice %0d: %0d records made with a back-end fall uncovered, %0d dropped by the slice", s, dead,
+                          records_dropped[s]));
+    end
+  endtask
+
+  function automatic string falls_front_sweeps();
+    int held = 0;
+    for (int s = 0; s < 4; s++) held += fall_front_sweep[s];
+    return $sformatf("front-up sweeps active in %0d slices, at slots %0d %0d %0d %0d", held, fall_sweep_index[0],
+                     fall_sweep_index[1], fall_sweep_index[2], fall_sweep_index[3]);
+  endfunction
+`else
+  task automatic falls_check_slices();
+    tb_fail("the back-end fall monitor needs the slices");
+  endtask
+  function automatic string falls_front_sweeps();
+    return "front-up sweeps not visible in the netlist";
+  endfunction
+`endif
+
+  task automatic back_outage();
+    tb_set("back_quiesce", 1);
+    wait_unacked(1, 20.0);
+    tb_kill(1, 5000.0, 0);
+    tb_set("back_quiesce", 0);
+    while (tb_killing(1)) #100;
+    wait_links(400.0);
+  endtask
+
+  // BACK-END FALLS BEHIND A HELD FRONT-UP SWEEP
+  // The front far end holds XOFF from its return, so each slice's front-up sweep waits on its
+  // statuses and a back-end loss op waits behind it in the op port. Two back-end outages pass in
+  // that time. Exchanges opened on every slice between them make records once XOFF is released,
+  // after the first loss op has passed W and before the second has.
+  task automatic test_back_twice_held();
+    real start, opened;
+    int  earlier;
+    tb_set("falls_watch", 1);
+    falls_watch = 1'b1;
+
+    // 800 one-CCW exchanges with their CCW held at the back-end
+    tb_set("chain_min", 1);
+    tb_set("chain_max", 1);
+    tb_set("slow_service", 1000000);
+    tb_set("max_open", 1100);
+    tb_traffic(800);
+    start = $realtime;
+    while ((tb_stat("dispatches") < 800 || tb_unacked(0) != 0) && $realtime - start < 300000.0) #1000;
+    if (tb_stat("dispatches") < 800) tb_fail($sformatf("only %0.0f of 800 records at the back-end", tb_stat("dispatches")));
+
+    // Front far end resets and holds XOFF from its return
+    tb_set("front_quiesce", 1);
+    wait_unacked(0, 20.0);
+    tb_kill(0, 5000.0, 0);
+    tb_set("front_quiesce", 0);
+    while (tb_link_up(0)) #100;
+    tb_set("front_freeze", 1);
+    while (tb_killing(0)) #100;
+    wait_links(400.0);
+    #20000;
+    tb_note({"20 us after the front return: ", falls_front_sweeps()});
+
+    // 32 exchanges open during the held sweeps, with their CCW at the back-end when it falls
+    earlier = int'(tb_stat("dispatches"));
+    tb_traffic(32);
+    start = $realtime;
+    while (tb_stat("dispatches") < earlier + 32 && $realtime - start < 100000.0) #500;
+    if (tb_stat("dispatches") < earlier + 32)
+      tb_fail($sformatf("only %0.0f of 32 records at the back-end during the held sweeps", tb_stat("dispatches") - earlier));
+    back_outage();
+    tb_set("slow_service", 0);
+
+    // Three exchanges on each slice between the outages, behind the first loss op
+    // The planted fault takes them for traffic with both links up.
+    #5000;
+    if (planted == "falls_normal") tb_set("normal_from_ns", $realtime);
+    opened = tb_stat("generated");
+    for (int s = 0; s < 4; s++) begin
+      tb_set("slice_only", s);
+      tb_traffic(3);
+      opened += 3;
+      start = $realtime;
+      while (tb_stat("generated") < opened && $realtime - start < 20000.0) #200;
+    end
+    tb_set("slice_only", -1);
+    wait_unacked(0, 20.0);
+    #5000;
+    back_outage();
+    tb_note({"after the second back-end return: ", falls_front_sweeps()});
+    #5000;
+    tb_set("front_freeze", 0);
+
+    // Every exchange so far ends, then traffic with both links up
+    start = $realtime;
+    while ((tb_open() != 0 || tb_unacked(0) != 0) && $realtime - start < 600000.0) #1000;
+    if (tb_open() != 0) tb_fail($sformatf("%0d exchanges still open 600 us after XOFF was released", tb_open()));
+    if (planted != "falls_normal") tb_set("normal_from_ns", $realtime);
+    tb_set("watch_from_ns", $realtime);
+    base_mix();
+    tb_set("max_open", 32);
+    tb_set("pace", 3.0);
+    tb_traffic(40);
+    #30000;
+    check_watch("back-end");
+    drain(500.0);
+    falls_check_slices();
+    if (tb_falls_check() < 40) tb_fail("scenario not reached: fewer than 40 exchanges opened with both links up ended with ST_GOOD");
+    expect_stat("link_error", 800 + 32 + 12);
+  endtask
+
   // REGISTER PORT AND TRACE ECC
   task automatic expect_register(input logic [15:0] address, input logic [31:0] expected);
     logic [31:0] value;
@@ -2637,6 +2914,7 @@ module tb_top;
     case (test_name)
       "loss_latency":    test_loss_latency();
       "front_return":    test_front_return();
+      "back_twice_held": test_back_twice_held();
       "shell_latency":   test_shell_latency();
       "registers":       test_registers();
       "link_retrain":    test_link_retrain();
