@@ -2976,7 +2976,7 @@ int tb_falls_check() {
   if (wrong > 5) fail("channel: %ld more exchanges open at a link loss without exactly one status", wrong - 5);
   long waiting = 0;
   for (const auto& queue : falls.made) waiting += long(queue.size());
-  info("falls: %zu exchanges open at %ld front and %ld back-end losses, %ld with one status (%ld ST_LINK_ERROR), %zu of them "
+  info("falls: %zu exchanges open at %ld front and %ld back-end losses, %ld with one status (%ld of them link errors), %zu "
        "open at a back-end loss", falls.loss_statuses.size(), falls.front_losses, falls.back_losses,
        long(falls.loss_statuses.size()) - wrong, link_errors, falls.open_at_back_loss.size());
   info("falls: %ld records made, %ld of them with a fall uncovered; %ld matched at the pins, %ld of those made with a fall "
