@@ -112,6 +112,7 @@ Counters are read after boot and again after the drain, and every test but the r
 | ack_xoff | 96 one-CCW exchanges on slice 1 complete while back-end XOFF is held and 160 exchanges on slice 0 back up behind it, then 1,055 held exchanges on slice 1 | 96 statuses acknowledged during the XOFF; no tag lost (counter 16), 1,024 free slots in every slice, no busy status |
 | loss_latency | commands paced to 3 M/s through a front far-end reset, then traffic offered from the return of a back-end far-end reset | 20 CCWs within 14 us of each return; every CCW sent after a return dispatched within 2 us |
 | front_return | 800 exchanges held open on all four slices (about 200 marked slots each), the front far end resets for 5 us, then new exchanges paced to 6 M/s from the return | 800 `ST_LINK_ERROR`, 20 CCWs within 14 us of the return; every CCW sent after the return dispatched within 2 us |
+| back_twice_held | 800 one-CCW exchanges held at the back-end, the front far end resets and holds XOFF from its return, two back-end far-end resets during the held front-up sweeps with three exchanges per slice opened between them, then XOFF released and 40 exchanges paced to 3 M/s | in every slice, loss op 1 in W after the back-end level rose again, loss op 2 taken after the second fall with a count one higher, and records made with the level up between the two ops (see "Back-end falls behind a held sweep") |
 | path_trace | one exchange at a time on an idle engine: a single FIRST command, a credited command (chain of 2), and a data header that completes CCW 1 (chain of 2, DH), with a 3 us channel round trip so the traced CCW meets no other on its way. The time of every boundary of the path is printed, from the frame's last bit at the front pins to the record's first bit at the back-end pins | each trace within its limit of engine clocks from `fr_iu` to `bd_rec` and of nanoseconds from pins to pins |
 | registers | writes to ID and an unused address, CONTROL and LINK_LOSS_LIMIT field widths, TRACE_ADDRESS 20 bits, then smoke with one bit planted in trace word 0 and two in word 1 in the SRAM model | TRACE_CORRECTED and TRACE_FAILED up by one, IRQ_STATUS bit 2 and irq_n low, released by the write-one-to-clear |
 | link_retrain | LINK_LOSS_LIMIT 400, then each far end stops its clock for 3 us and trains again, in mid-traffic | each loss counter up by exactly one, a ST_LINK_ERROR |
@@ -149,6 +150,66 @@ These planted runs were made by hand and are not in tests.txt:
 | stall/plant=tap (disk) | every record hidden from the model at the dispatch tap | the credit check, at the first credit (167 us) |
 | tape_order/plant=hold (tape) | every hold lifted until one held record has run | the model's back-end order check, at the execution |
 | smoke with a copy of sim/ecp5/oddrx2f.v whose front data lane 0 instance delays Q by 400 ps (disk, built with `SIM_PRIM` and `TB_DIR` overridden) | a skew between our data lane and our forwarded clock inside a primitive model | the transmit window check, at 4.16 us |
+
+## Back-end falls behind a held sweep
+
+A taken back-end loss op waits in a slice's op port behind a front-up sweep, and that sweep lasts as long as the front link's XOFF holds its statuses (specification, "Link loss"). The test `back_twice_held` uses this to let the first loss op reach the slices after the back-end has returned, and the second fall's op after that.
+
+The front far end resets while 800 one-CCW exchanges wait at the back-end (`slow_service` of 1 ms), and it sends XOFF from its return (`front_freeze`). Every slice's front-up sweep then stops about 30 slots in, with its statuses waiting for the front link. Meanwhile 32 more exchanges open and reach the back-end. The back-end far end resets twice for 5 us, each outage about 9,000 engine clocks with the training. Between the outages three one-CCW exchanges open on each slice (`slice_only`), and their ops queue behind the first loss op. XOFF is released 5 us after the second return. Once every exchange so far has its status, 40 exchanges of the usual mix are paced to 3 M commands a second.
+
+Two knobs serve the test:
+
+| Knob | Effect |
+|---|---|
+| `falls_watch` | turns on the record matching and the status tallies below |
+| `normal_from_ns` | exchanges whose FIRST command leaves the pins from this time on are traffic with both links up |
+
+A monitor in tb_top.sv counts the falls of the back-end level without bound, at the park manager and at each slice. It keeps the park manager's count for each loss op that the side link takes, and it pairs the n-th loss op in W of a slice with the n-th one taken for that slice. Each record at a slice's dispatch tap is marked dead when the slice's level is down or the slice has seen more falls than its last loss op in W covers. The records at the back-end pins keep each slice's order, so each is matched with the oldest record of its slice that has the same kind, slot, OX_ID, k and RETRY flag. Records skipped by a match were lost with the link or dropped. The test fails when:
+
+- a dead record reaches the back-end pins, or a record there matches none that its slice made;
+- a dispatch record reaches the pins for an exchange whose FIRST command left the pins before a back-end loss at which it had no status;
+- an exchange whose FIRST command had left the pins at a front or back-end loss, and which had no status then, gets other than exactly one status;
+- an exchange opened with both links up ends with other than `ST_GOOD`, or fewer than 40 do;
+- a slice drops a different number of records (event 11 at `rec_dropped`) than the monitor marked dead;
+- in any slice, loss op 1 was not taken before the second fall or did not pass W after the level rose again, loss op 2 was not taken after the second fall with a count one higher, or no record was made with the level up between the two ops in W.
+
+The reference model, the channel's own checks and the latency watch of loss_latency run as in every test. With the delivery tap the model seals the exchanges of a slice when its loss op enters the slice's op FIFO, a few clocks after the fall in this test, so it refuses a dispatch or an abort record after that. It does not know when the op passes W.
+
+At 226475a, seed 1:
+
+| Image | Result | Simulated | Wall |
+|---|---|---|---|
+| disk | pass | 877.7 us | 46 s |
+| tape | pass | 875.2 us | 45 s |
+
+Clocks are engine clocks from time 0 (disk, seed 1). The four slices see the same falls and rises and take the ops in the same clock.
+
+| Slice | Falls | Level up again | Op 1 taken, count | Op 1 in W | Op 2 taken, count | Op 2 in W | Front-up sweep ends |
+|---|---|---|---|---|---|---|---|
+| 0 | 30,601, 40,618 | 39,589, 49,606 | 30,602, 1 | 53,761 | 40,619, 2 | 56,327 | 53,752 |
+| 1 | same | same | same | 53,867 | same | 56,433 | 53,858 |
+| 2 | same | same | same | 53,609 | same | 56,175 | 53,600 |
+| 3 | same | same | same | 53,941 | same | 56,507 | 53,932 |
+
+Each slice drops the front-up sweep's abort records for marked exchanges whose CCWs the back-end lost (162, 174, 151 and 194 in disk slices 0 to 3), all made with the level up before op 1 passed W, and the three CCW 0 dispatches of the exchanges opened between the outages, made between the two ops. None reached the pins. All 844 exchanges open at a loss got one `ST_LINK_ERROR`, and the 40 later ones `ST_GOOD`. The tape run has the same falls, rises and taken ops, its op 1 passes W 3,955 to 4,339 clocks after the second return, and it drops records of the same two kinds. Both images also pass on seeds 2 and 3.
+
+Each check was seen to fail once (disk, seed 1). The two scratch slices were built outside the repository, with the testbench's print limit of 25 errors raised:
+
+| Run | Fault | Caught by |
+|---|---|---|
+| scratch slice whose drop ends on any loss op | the records of the exchanges opened between the outages sent after op 1 | 12 dead records at the pins, 12 dispatches of exchanges open at the second loss, the reference model, the drop count of every slice (80 errors) |
+| scratch slice that drops only while the level is down | the sweep's abort records and the dispatches above sent once the link is back | 681 dead abort records and 12 dead dispatch records at the pins, the reference model's abort record check, the drop counts (1,439 errors) |
+| `+plant=falls_tally` | one status counted twice | the one-status tally |
+| `+plant=falls_match` | the first record of slice 0 kept under another OX_ID | the match at the pins |
+| `+plant=falls_normal` | the exchanges opened between the outages taken for traffic with both links up | 12 `ST_LINK_ERROR` statuses of such exchanges |
+| `TB_OVERRIDE=front_freeze=0` | no XOFF from the front far end | the case not reached in any slice (op 1 in W 17 clocks after the fall) |
+
+The planted runs are not in tests.txt. The test has these limits:
+
+- The monitor's dead mark uses the slice's own level and its op in W, clock by clock as the slice drops, so a slice and a specification that disagree by a clock at a fall or at W would not be seen.
+- Between the two ops only three CCW 0 dispatches per slice are made, and no data header, credit, retry or context recovery is exercised in that window.
+- No record is on its way at either fall, so a record taken by the record link in the first clock after a fall is not exercised here.
+- The one-status tally and the dispatch check follow OX_IDs, which the channel never reuses within the test, and the test keeps every slice below 1,024 open exchanges, because a parked exchange may run after a back-end loss it was open at.
 
 ## Planting context errors
 
