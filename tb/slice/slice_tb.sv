@@ -95,6 +95,10 @@ module slice_tb;
     bit front_wait = 0;       // acknowledged only after a status made after the return
     int statuses_made = 0;    // statuses pushed in W
     int made_before_up = 0;   // of those, made before the front-up op was taken
+    bit behind_loss = 0;      // FIRST command delivered behind the front-loss op
+    int behind_taken = -1;    // clock the slice took that FIRST command
+    int behind_freed = -1;
+    int windows_held = 0;
   endclass
 
   Exchange exchange[MAX_EXCHANGES];
@@ -856,6 +860,7 @@ module slice_tb;
       if (!x.ack_queued) x.link_loss_expected = 1;
     end
     op_queue.push_back('{op: blank_op(OP_FRONT_LOSS), exchange: -1, k: 0, is_command: 0});
+    if (behind_test) behind_probes();
     repeat (3000) @(posedge clk);
     op_queue.push_back('{op: blank_op(OP_FRONT_UP), exchange: -1, k: 0, is_command: 0});
     // The channel abandons every open exchange and waits for its link error status.
@@ -1658,7 +1663,7 @@ module slice_tb;
   int front_resend_id = -1;
 
   always @(posedge clk)
-    if (!rst && strict_front_acks) begin
+    if (!rst && (strict_front_acks || behind_test)) begin
       if (dut.w_make_event && dut.w_event.kind == EV_STATUS && slot_owner[dut.w_event.slot] >= 0)
         exchange[slot_owner[dut.w_event.slot]].statuses_made++;
       front_down_q <= dut.front_down;
@@ -1731,6 +1736,113 @@ module slice_tb;
     else if (exchange[front_resend_id].resends_allowed == 0)
       fail($sformatf("scenario not reached: the status of slot %0d, made in the clock before the loss, needs no resend",
                      exchange[front_resend_id].slot));
+  endfunction
+
+  // FIRST COMMANDS BEHIND THE FRONT-LOSS OP
+  // A FIRST command still inside the classifier when the loss is taken reaches the slice behind
+  // OP_FRONT_LOSS. The channel has ended that exchange on its own, so it must send nothing before
+  // the front-up op, then get exactly one ST_LINK_ERROR, and free its slot and window once that
+  // status is acknowledged. The probes are a chain with CC set on CCW 0, a single CCW and a chain
+  // with DH on CCW 1. The channel sends none of their later IUs.
+  localparam int BEHIND_DEVICE = 4 * (DEVICES - 4);
+
+  bit behind_test = 0;
+  int behind_probe_ids[$];
+  int behind_loss_taken = -1, behind_up_taken = -1;
+
+  function automatic void behind_probes();
+    int lengths[3] = '{4, 1, 3};
+    int saved_dh;
+    saved_dh = dh_percent;
+    dh_percent = 0;
+    foreach (lengths[i]) begin
+      Exchange x;
+      start_exchange(lengths[i], BEHIND_DEVICE + 4 * i);
+      x = exchange[exchanges_started - 1];
+      if (i == 2) begin
+        x.dh[1] = 1'b1;
+        x.ccw_word[1][CCWF_DH] = 1'b1;
+      end
+      x.behind_loss = 1;
+      x.link_loss_expected = 1;
+      x.front_wait = 1;
+      behind_probe_ids.push_back(x.id);
+    end
+    dh_percent = saved_dh;
+  endfunction
+
+  // Sampled between edges, where the ops and events of the next edge have settled. An op counts
+  // as taken when the slice issues it from its op FIFO, because the bench can push and pop an op
+  // at the port within one edge.
+  always @(negedge clk)
+    if (!rst && behind_test) begin
+      if (dut.op_in_take && dut.op_in.kind == OP_FRONT_LOSS && behind_loss_taken < 0) behind_loss_taken = int'(now);
+      if (dut.op_in_take && dut.op_in.kind == OP_FRONT_UP && behind_up_taken < 0) behind_up_taken = int'(now);
+      if (dut.op_in_take && dut.op_in.kind == OP_CMD && dut.op_in.first && slot_owner[dut.op_in.slot] >= 0) begin
+        Exchange x;
+        x = exchange[slot_owner[dut.op_in.slot]];
+        if (x.behind_loss && x.behind_taken < 0) x.behind_taken = int'(now);
+      end
+      if (dut.w_make_event && slot_owner[dut.w_event.slot] >= 0) begin
+        Exchange x;
+        x = exchange[slot_owner[dut.w_event.slot]];
+        if (x.behind_loss) behind_event(x, dut.w_event);
+      end
+      if (win_valid && slot_owner[win_slot] >= 0) begin
+        Exchange x;
+        x = exchange[slot_owner[win_slot]];
+        if (x.behind_loss) begin
+          x.windows_held += win_assign ? 1 : -1;
+          $display("  probe slot %0d: window %0d %s at clock %0d", x.slot, win_window,
+                   win_assign ? "assigned" : "released", now);
+        end
+      end
+      if (free_valid && slot_owner[free_slot] >= 0) begin
+        Exchange x;
+        x = exchange[slot_owner[free_slot]];
+        if (x.behind_loss) x.behind_freed = int'(now);
+      end
+    end
+
+  function automatic void behind_event(Exchange x, slice_event_t e);
+    string what;
+    what = e.kind == EV_CREDIT ? $sformatf("credit L %0d", e.ccw_index)
+         : e.kind == EV_RETRY ? $sformatf("retry of k %0d", e.ccw_index)
+         : $sformatf("status %0d k %0d", e.status, e.ccw_index);
+    if (dut.front_down) $display("  probe slot %0d: %s made at clock %0d, before the front-up op", x.slot, what, now);
+    else $display("  probe slot %0d: %s made at clock %0d, after the front-up op", x.slot, what, now);
+    if (e.kind != EV_STATUS)
+      fail($sformatf("probe slot %0d: %s for an exchange the channel ended at the front loss", x.slot, what));
+    else if (dut.front_down)
+      fail($sformatf("probe slot %0d: %s made before the front-up op", x.slot, what));
+    else if (e.status != ST_LINK_ERROR)
+      fail($sformatf("probe slot %0d: %s after the front-up op, ST_LINK_ERROR expected", x.slot, what));
+  endfunction
+
+  function automatic void behind_checks();
+    if (behind_probe_ids.size() == 0 || behind_loss_taken < 0 || behind_up_taken < 0) begin
+      fail("scenario not reached: no probe, or the slice took no front-loss or front-up op");
+      return;
+    end
+    $display("  front-loss op taken at clock %0d, front-up op at clock %0d", behind_loss_taken, behind_up_taken);
+    foreach (behind_probe_ids[i]) begin
+      Exchange x;
+      string kind;
+      x = exchange[behind_probe_ids[i]];
+      kind = "";
+      if (x.length > 1 && x.dh[1]) kind = ", DH on CCW 1";
+      $display("  probe slot %0d (%0d CCWs%s): FIRST taken at clock %0d, %0d first dispatches, %0d statuses, last %0d, %0d windows held, freed at clock %0d",
+               x.slot, x.length, kind, x.behind_taken, x.next_first,
+               x.statuses, x.status, x.windows_held, x.behind_freed);
+      if (x.behind_taken <= behind_loss_taken || x.behind_taken >= behind_up_taken)
+        fail($sformatf("scenario not reached: probe slot %0d taken at clock %0d, not between the loss and up ops",
+                       x.slot, x.behind_taken));
+      if (x.statuses != 1 || x.status != ST_LINK_ERROR)
+        fail($sformatf("probe slot %0d: %0d statuses, last %0d, exactly one ST_LINK_ERROR expected",
+                       x.slot, x.statuses, x.status));
+      if (x.behind_freed < 0) fail($sformatf("probe slot %0d never freed", x.slot));
+      if (x.windows_held != 0) fail($sformatf("probe slot %0d still holds its window", x.slot));
+    end
   endfunction
 
   // PROTOCOL CASES
@@ -1898,6 +2010,8 @@ module slice_tb;
       "ctx_return_first":
                   begin exchanges_total = 600; concurrency = 200; device_span = 64; max_length = 8;
                         cpl_latency = 300; context_at = 2000; context_store = "dev"; end
+      "front_first": begin exchanges_total = 150; concurrency = 24; device_span = 8; max_length = 8;
+                        front_loss_at = 3000; cpl_latency = 20; behind_test = 1; timeout = 60000; end
       "front_resend": begin exchanges_total = 300; concurrency = 40; device_span = 8; max_length = 8;
                         front_loss_at = 3000; cpl_latency = 20; ack_delay = 200; strict_front_acks = 1; end
       "ctx_port": begin exchanges_total = 400; concurrency = 48; device_span = 16; max_length = 8;
@@ -2020,6 +2134,7 @@ module slice_tb;
       back_twice_checks();
     if (test_name == "back_return_first" || test_name == "ctx_return_first") return_first_checks();
     if (strict_front_acks) front_resend_checks();
+    if (behind_test) behind_checks();
     if (min_rate_x10 != 0) begin
       real clocks_per_ccw, rate;
       clocks_per_ccw = real'(last_status_time - first_op_time) / real'(ccws_dispatched);
