@@ -208,6 +208,7 @@ class Upper {
   virtual bool room() = 0;                        // XOFF is sent while this is false
   virtual bool accept_room() { return room(); }   // frames are discarded while this is false
   virtual void link_change(bool up) = 0;
+  virtual bool first_command(int tag) { return false; }
 };
 
 // LINK AGENT
@@ -248,6 +249,11 @@ class Link {
   bool kill_pending = false, kill_midframe = false, stopped = false;
   double kill_ns = 0, kill_deadline = 0, resume_at = 0;
   int kills = 0, kills_midframe = 0;
+
+  // RETRAIN AFTER A FIRST COMMAND (the far end falls back to training, its clock running)
+  int retrain_gap = -1;    // armed: IDLE beats after the next FIRST command frame
+  int retrain_left = -1;
+  int retrains = 0;
 
   // STATISTICS
   long frames_sent = 0, iu_first = 0, replayed = 0, acks_sent = 0, naks_sent = 0, naks_received = 0;
@@ -508,6 +514,10 @@ class Link {
     wire_pos++;
     if (wire_pos == wire_codes.size()) {
       wire_active = false;
+      if (wire_iu && retrain_gap >= 0 && upper->first_command(wire_tag)) {
+        retrain_left = retrain_gap;
+        retrain_gap = -1;
+      }
       if (wire_xoff && wire_intact && xoff_deadline < 0) xoff_deadline = now_ns + BEAT_NS + XOFF_GRACE_NS;
       if (!wire_xoff && wire_intact) xoff_deadline = -1;
       copy_finished(wire_intact);
@@ -540,6 +550,18 @@ class Link {
     }
     if (rx_aligned && t - last_rx_ns > 600.0) {
       reset_state("forwarded clock from the engine stopped");
+    }
+    if (retrain_left >= 0 && tx_data) {
+      if (retrain_left > 0) {
+        retrain_left--;
+        data_beats++;
+        code = FL_IDLE;
+        return 0;
+      }
+      retrain_left = -1;
+      retrains++;
+      info("%s far end falls back to training after a FIRST command", name());
+      reset_state("far end restarts training");
     }
 
     if (!tx_data) {
@@ -938,6 +960,7 @@ struct Exchange {
   int next_k = 1;
   std::multiset<int> unsent;
   bool first_reported = false, doomed = false, maybe_silent = false;
+  bool engine_took = false;   // the FIRST command was seen crossing fr_iu, so a status is owed
   bool held = false, aborted = false;
   bool back_ended = false;   // open at a back-end loss or opened during it, so never dispatched
   int abort_after = -1;
@@ -1306,6 +1329,11 @@ class Channel : public Upper {
     else ready = std::max(ready, t);
   }
 
+  bool first_command(int tag) override {
+    auto it = tags.find(tag);
+    return it != tags.end() && it->second.kind == K_FIRST;
+  }
+
   void dropped(int tag, bool was_reported) override {
     auto it = tags.find(tag);
     if (it == tags.end()) return;
@@ -1516,7 +1544,7 @@ class Channel : public Upper {
     long missing = 0;
     for (auto& entry : open) {
       const Exchange& x = entry.second;
-      if (x.maybe_silent) {
+      if (x.maybe_silent && !x.engine_took) {
         silent++;
         continue;
       }
@@ -2651,6 +2679,7 @@ void tb_set(const char* key, double value) {
   else if (k == "errors_expected") front.errors_injected = back.errors_injected = value != 0;
   else if (k == "probe") probe.enabled = value != 0;
   else if (k == "duplicate_retry") channel->duplicate_retry = int(value);
+  else if (k == "retrain_after_first") front.retrain_gap = int(value);
   else if (k == "trace") trace = value != 0;
   else fail("testbench: unknown knob %s", key);
 }
@@ -2666,7 +2695,7 @@ void tb_traffic_stop() { channel->target = channel->generated; }
 // so they do not hold up a drain.
 int tb_pending() {
   long waiting = 0;
-  for (auto& entry : channel->open) waiting += entry.second.maybe_silent ? 0 : 1;
+  for (auto& entry : channel->open) waiting += entry.second.maybe_silent && !entry.second.engine_took ? 0 : 1;
   return int(channel->target - channel->generated + waiting);
 }
 
@@ -2853,6 +2882,15 @@ int tb_killing(int link) { return links[link]->kill_pending || links[link]->stop
 
 void tb_release_held() { channel->release_held(); }
 
+// A FIRST command seen crossing fr_iu reached the engine, so its exchange is owed a status even
+// if its frame was unacknowledged at a front loss.
+void tb_first_taken(int ox) {
+  auto it = channel->open.find(uint16_t(ox));
+  if (it == channel->open.end()) return;
+  it->second.engine_took = true;
+  info("testbench: FIRST command of OX_ID %04X taken at fr_iu", ox);
+}
+
 // Events belong to the old handle until both links have dropped, because frames the engine
 // sent before its reset can still arrive. The old handle's end-of-test checks then lapse.
 void tb_engine_reset() {
@@ -2883,6 +2921,7 @@ double tb_stat(const char* key) {
   if (k == "front_up_time") return front.last_up_ns;
   if (k == "status_discarded") return double(front.status_discarded);
   if (k == "kills_midframe") return double(front.kills_midframe + back.kills_midframe);
+  if (k == "retrains") return double(front.retrains);
   if (k == "statuses") {
     long total = 0;
     for (long s : channel->statuses) total += s;

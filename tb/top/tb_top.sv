@@ -17,6 +17,7 @@ module tb_top;
   import "DPI-C" function void tb_release_held();
   import "DPI-C" function void tb_engine_reset();
   import "DPI-C" function void tb_declare_loss(input int link);
+  import "DPI-C" function void tb_first_taken(input int ox);
   import "DPI-C" function real tb_stat(input string key);
   import "DPI-C" function void tb_fail(input string message);
   import "DPI-C" function void tb_note(input string message);
@@ -2476,6 +2477,156 @@ module tb_top;
     end
   endtask
 
+  // FIRST COMMAND IN THE CLASSIFIER AT A FRONT LOSS
+  // A FIRST command seen at fr_iu is owed a status, so the channel stops counting it as possibly
+  // lost with the link.
+  localparam int RACE_ATTEMPTS = 4, RACE_PARK_SLICE = 3, RACE_LINK_ERROR = 3;
+  localparam int RACE_MARGIN = 2;   // engine clocks from the command at fr_iu to the loss at the park
+
+  bit     race_watch = 1'b0;
+  int     race_ox = -1;
+  longint race_iu = -1, race_lost = -1, race_parked = -1;
+  longint race_loss_op [4], race_first_op [4], race_up_op [4];
+  int     race_gap = 0;         // IDLE beats found by the last probe
+
+  function automatic void race_arm(input int ox);
+    race_ox = ox;
+    race_iu = -1;
+    race_lost = -1;
+    race_parked = -1;
+    for (int s = 0; s < 4; s++) begin
+      race_loss_op[s] = -1;
+      race_first_op[s] = -1;
+      race_up_op[s] = -1;
+    end
+    race_watch = 1'b1;
+  endfunction
+
+`ifndef NETLIST_VARIANT
+  always @(posedge u_dut.eng_clk)
+    if (race_watch && !u_dut.eng_rst) begin
+      if (u_dut.fr_iu_valid && u_dut.fr_iu_ready && u_dut.fr_iu_data[31:28] == ficon_pkg::IU_CMD &&
+          u_dut.fr_iu_data[24] && int'(u_dut.fr_iu_data[63:48]) == race_ox && race_iu < 0) begin
+        race_iu = eng_cycles;
+        tb_first_taken(race_ox);
+      end
+      if (u_dut.u_engine.u_park.front_lost && race_lost < 0) race_lost = eng_cycles;
+      if (u_dut.u_engine.u_park.store && int'(u_dut.u_engine.u_park.push_op.ox_id) == race_ox && race_parked < 0)
+        race_parked = eng_cycles;
+    end
+
+  for (genvar s = 0; s < 4; s++) begin : g_race
+    always @(posedge u_dut.eng_clk)
+      if (race_watch && !u_dut.eng_rst && u_dut.u_engine.slice_op_valid[s] && u_dut.u_engine.slice_op_ready[s]) begin
+        ficon_pkg::slice_op_t op;
+        op = u_dut.u_engine.slice_op[s];
+        if (op.kind == ficon_pkg::OP_FRONT_LOSS && race_loss_op[s] < 0) race_loss_op[s] = eng_cycles;
+        if (op.kind == ficon_pkg::OP_FRONT_UP && race_up_op[s] < 0) race_up_op[s] = eng_cycles;
+        if (op.kind == ficon_pkg::OP_CMD && op.first && int'(op.ox_id) == race_ox && race_first_op[s] < 0)
+          race_first_op[s] = eng_cycles;
+      end
+  end
+`endif
+
+  // Every slice has taken OP_FRONT_UP and ended its front-up sweep.
+  task automatic race_wait_sweeps(input real limit_us);
+    real start = $realtime;
+    bit  done = 1'b0;
+    while (!done && $realtime - start < limit_us * 1000.0) begin
+      #1000;
+`ifndef NETLIST_VARIANT
+      done = race_up_op[0] >= 0 && race_up_op[1] >= 0 && race_up_op[2] >= 0 && race_up_op[3] >= 0 &&
+             !u_dut.u_engine.g_slice[0].u_slice.sweep_active && !u_dut.u_engine.g_slice[1].u_slice.sweep_active &&
+             !u_dut.u_engine.g_slice[2].u_slice.sweep_active && !u_dut.u_engine.g_slice[3].u_slice.sweep_active;
+`else
+      done = 1'b1;
+`endif
+    end
+    if (!done) tb_fail($sformatf("front-up ops or sweeps not done %0.0f us after the front link returned", limit_us));
+  endtask
+
+  // One FIRST command with the far end's fall-back to training right behind it. A miss moves the
+  // fall-back by the clocks it measured, at 1.6 beats an engine clock, and the search stops once
+  // the op goes ahead of the loss op, since a longer gap only moves the loss later. The status is
+  // judged before the next loss, which would end an exchange left open by this one.
+  task automatic race_probe(input string label, input int device, input int length, input bit park);
+    int  slice = device & 3;
+    bit  reached = 1'b0, ahead = 1'b0;
+    int  gap = race_gap;
+    int  step;
+    for (int attempt = 0; attempt < RACE_ATTEMPTS && !reached && !ahead; attempt++) begin
+      real   retrains = tb_stat("retrains");
+      real   start = $realtime;
+      int    ox, code;
+      string outcome, verdict;
+`ifndef NETLIST_VARIANT
+      if (park) force u_dut.u_engine.u_classifier.free_out_valid[RACE_PARK_SLICE] = 1'b0;
+`endif
+      tb_set("retrain_after_first", gap);
+      ox = tb_special(device, length, -1, 0, 1);
+      race_arm(ox);
+      while (tb_stat("retrains") == retrains && $realtime - start < 20000.0) #100;
+      if (tb_stat("retrains") == retrains) begin
+        tb_fail($sformatf("%s: the front far end never fell back to training after OX_ID %04h", label, ox));
+        return;
+      end
+      #2000;
+      wait_links(400.0);
+      race_wait_sweeps(100.0);
+`ifndef NETLIST_VARIANT
+      if (park) begin
+        release u_dut.u_engine.u_classifier.free_out_valid[RACE_PARK_SLICE];
+        #20000;
+      end
+`endif
+      #5000;
+      race_watch = 1'b0;
+
+      if (park) begin
+        reached = race_iu >= 0 && race_iu <= race_lost - RACE_MARGIN && race_parked > race_lost;
+        ahead = race_parked >= 0 && race_parked <= race_lost;
+        outcome = $sformatf("fr_iu %0d, loss taken by the park %0d, stored in the park %0d, slice %0d took OP_FRONT_UP %0d and the FIRST command %0d",
+                            race_iu, race_lost, race_parked, slice, race_up_op[slice], race_first_op[slice]);
+      end else begin
+        reached = race_iu >= 0 && race_iu <= race_lost - RACE_MARGIN && race_first_op[slice] > race_loss_op[slice] &&
+                  race_loss_op[slice] >= 0;
+        ahead = race_first_op[slice] >= 0 && race_first_op[slice] < race_loss_op[slice];
+        outcome = $sformatf("fr_iu %0d, loss taken by the park %0d, slice %0d took OP_FRONT_LOSS %0d, the FIRST command %0d and OP_FRONT_UP %0d",
+                            race_iu, race_lost, slice, race_loss_op[slice], race_first_op[slice], race_up_op[slice]);
+      end
+      verdict = race_iu < 0 ? "lost with the link" : ahead ? "op ahead of the loss"
+              : race_iu >= race_lost ? "crossed fr_iu after the loss was taken" : "in the classifier at the loss";
+      code = tb_exchange(ox, "status");
+      tb_note($sformatf("%s, %0d IDLE beats: OX_ID %04h, engine clocks %s: %s, %s", label, gap, ox, outcome, verdict,
+                        code < 0 ? "no status" : $sformatf("status %0d", code)));
+      if (race_iu >= 0 && code != RACE_LINK_ERROR)
+        tb_fail($sformatf("%s, OX_ID %04h (%s): %s by the end of its front-up sweep, ST_LINK_ERROR expected", label,
+                          ox, verdict, code < 0 ? "no status" : $sformatf("status %0d", code)));
+      step = race_iu < 0 || race_lost < 0 ? 1 : int'($ceil(real'(race_iu - race_lost + RACE_MARGIN) * 1.6));
+      if (reached) race_gap = gap;
+      else gap += step > 1 ? step : 1;
+    end
+`ifndef NETLIST_VARIANT
+    if (park) release u_dut.u_engine.u_classifier.free_out_valid[RACE_PARK_SLICE];
+`endif
+    if (!reached) tb_fail($sformatf("scenario not reached: the FIRST command of the %s was never in the classifier at the loss with its op behind it",
+                                    label));
+  endtask
+
+  // A chain with CC set and a single CCW, each on its own slice, then a single CCW that the
+  // classifier parks on slice 3, whose free slots are hidden until the link is back. Four held
+  // exchanges are open at the first loss.
+  task automatic test_front_first();
+    for (int s = 0; s < 4; s++) void'(tb_special(4 * (40 + s) + s, 2, -1, 0, 1));
+    while (tb_unacked(0) != 0 || tb_open() != 4) #1000;
+    #10000;
+    race_probe("chain of 3 with CC set", 4 * 50 + 1, 3, 1'b0);
+    race_probe("single CCW", 4 * 50 + 2, 1, 1'b0);
+    race_probe("parked single CCW", 4 * 50 + RACE_PARK_SLICE, 1, 1'b1);
+    drain(300.0);
+    check_free_slots(50.0);
+  endtask
+
   // RATE RUN COUNTERS AND TRACE RING
   // The register domain reset zeroes every counter while the links are idle, so the registers
   // read after the drain hold the run's own counts. It also clears IRQ_ENABLE, which boot set.
@@ -2644,6 +2795,7 @@ module tb_top;
       "retry_twice":     test_retry_twice();
       "park_ecc":        test_park_ecc();
       "path_trace":      test_path_trace();
+      "front_first":     test_front_first();
       default:           other = 1'b1;
     endcase
     if (!other) test_known = 1'b1;

@@ -18,6 +18,7 @@ The agent's receiver samples every lane of our transmitter twice after each edge
 | Replay | go-back-N, 64 frames, NAK on the first discard since the last accepted frame, 512-beat timeout |
 | XOFF | sent while the model behind it is over its level, header sent on every change |
 | Far-end reset | forwarded clock stopped for a set time, optionally in the middle of an IU frame, then trained from TS1 |
+| Fall-back after a FIRST command | with knob `retrain_after_first` set, the next FIRST command frame is followed by that many IDLE beats and then TS1, with the clock running |
 
 Faults can be injected into the agent's own frames: a flipped bit, a dropped frame, an illegal frame-lane code, a truncated frame, IDLE beats inside a frame and idle gaps between frames. The agents also check every frame from the engine, and each of these fails the test:
 
@@ -38,7 +39,7 @@ In edge order (credit_edge, credit_over) the IUs are permuted in the same way, b
 
 A credit or retry IU takes effect a set round trip after its first beat reached the front pins (knob `round_trip`, in ns, 0 by default), which stands for the FC controller chip, a switch and the channel's own processing. Knob `hot_share` puts that share of new exchanges on device 0 and spreads the rest.
 
-On `IU_RETRY` the channel re-sends k alone with RETRY set, window 0, DH clear and the data-header buffer in word 4 when the CCW had DH. An abort is a control IU with `CTL_ABORT`, the exchange's window and the highest k sent, and nothing more is sent for that exchange afterwards. A front loss ends the sending of every open exchange, and the channel then waits for their ending status.
+On `IU_RETRY` the channel re-sends k alone with RETRY set, window 0, DH clear and the data-header buffer in word 4 when the CCW had DH. An abort is a control IU with `CTL_ABORT`, the exchange's window and the highest k sent, and nothing more is sent for that exchange afterwards. A front loss ends the sending of every open exchange, and the channel then waits for their ending status. An exchange whose FIRST command frame was unacknowledged at the loss may get none, because the command may have been lost with the link, unless the testbench saw the command cross `fr_iu` (`tb_first_taken`, front_first only). Its status is then owed.
 
 The channel checks that every outbound IU names an open exchange (or, once after a front loss, is a link-error status for one of the last 64 exchanges that ended before it), that RX_ID and window never change within an exchange, that a status names the exchange's device and that a busy status carries RX_ID 16'hFFFF. It also checks that the first CCWs of one device are dispatched in the arrival order of their FIRST commands, skipping only exchanges that can no longer dispatch.
 
@@ -112,6 +113,7 @@ Counters are read after boot and again after the drain, and every test but the r
 | ack_xoff | 96 one-CCW exchanges on slice 1 complete while back-end XOFF is held and 160 exchanges on slice 0 back up behind it, then 1,055 held exchanges on slice 1 | 96 statuses acknowledged during the XOFF; no tag lost (counter 16), 1,024 free slots in every slice, no busy status |
 | loss_latency | commands paced to 3 M/s through a front far-end reset, then traffic offered from the return of a back-end far-end reset | 20 CCWs within 14 us of each return; every CCW sent after a return dispatched within 2 us |
 | front_return | 800 exchanges held open on all four slices (about 200 marked slots each), the front far end resets for 5 us, then new exchanges paced to 6 M/s from the return | 800 `ST_LINK_ERROR`, 20 CCWs within 14 us of the return; every CCW sent after the return dispatched within 2 us |
+| front_first | four held exchanges, then three times a FIRST command followed by the front far end's fall-back to training: a chain of 3 with CC set (slice 1), a single CCW (slice 2) and a single CCW that parks, because slice 3's free slots are hidden from the classifier until the link is back. The IDLE beats before the fall-back start at 0 and each miss sets them from the engine clocks it measured. The log gives the engine clock at which the command crossed `fr_iu`, the park manager took the loss, and the slice took `OP_FRONT_LOSS`, the command and `OP_FRONT_UP` (or the park stored the command) | each command crossed `fr_iu` at least 2 engine clocks before the park manager took the loss and its op reached the slice behind `OP_FRONT_LOSS` (parked: stored after the loss); every command that crossed `fr_iu` has its `ST_LINK_ERROR` when its own front-up sweeps have ended |
 | path_trace | one exchange at a time on an idle engine: a single FIRST command, a credited command (chain of 2), and a data header that completes CCW 1 (chain of 2, DH), with a 3 us channel round trip so the traced CCW meets no other on its way. The time of every boundary of the path is printed, from the frame's last bit at the front pins to the record's first bit at the back-end pins | each trace within its limit of engine clocks from `fr_iu` to `bd_rec` and of nanoseconds from pins to pins |
 | registers | writes to ID and an unused address, CONTROL and LINK_LOSS_LIMIT field widths, TRACE_ADDRESS 20 bits, then smoke with one bit planted in trace word 0 and two in word 1 in the SRAM model | TRACE_CORRECTED and TRACE_FAILED up by one, IRQ_STATUS bit 2 and irq_n low, released by the write-one-to-clear |
 | link_retrain | LINK_LOSS_LIMIT 400, then each far end stops its clock for 3 us and trains again, in mid-traffic | each loss counter up by exactly one, a ST_LINK_ERROR |
@@ -386,6 +388,7 @@ These figures come from `make netlist-smoke` at d84bb3f (synthesis at that RTL),
 - After a link or engine reset the first IU or completion reaches the engine only once the link has retrained, so the first cycle after the reset sees pin activity only (training or IDLE beats) on the reset link. The agents then offer their first frame on the first beat of DATA. The other link keeps its traffic through the reset. The engine reset test prints when the first IU crossed after it.
 - The register accesses in the first transaction after a releasing CONTROL write start 250 ns after that write. Only the SRAM test waits for the domain reset itself to fall and starts its fetch in the next register clock.
 - ack_xoff reads the classifier's free-slot counts through the hierarchy, and the endpoint monitors use the shell's domain resets and the endpoints' engine-side holds.
+- front_first judges each command's status when its own front-up sweeps have ended, because the reference model has no clock and accepts the `ST_LINK_ERROR` that a later front loss gives an exchange left open. The model itself refuses the `ST_GOOD` of the parked command. The test reads the engine's hierarchy and has no netlist form.
 - loss_latency does not offer traffic during the back-end loss, because CCWs queued behind the lost link delay the first ones after its return. That delay is not checked in CI. The same test with paced traffic running through the back-end loss, built once from a scratch copy at 98ab85f (disk, seed 1), had 43 of 89 CCWs over 2 us in the 30 us after the return, the worst at 11.5 us.
 - Outside the rate runs only trace word 0 is read back and compared, and only its slot and k fields.
 - The rate runs compare counters only at the end of the run, after the drain, not over the measured window.
