@@ -6,6 +6,7 @@ MODEL_RUN  = MODEL_DIR=$(MURPHI_DIR) bash $(MURPHI)/check.sh
 MODEL_QUIET  := RETRIES=0 ERRORS=0 ABORTS=0 FRONT_LOSSES=0 BACK_LOSSES=0
 MODEL_ADMISSION  := EXCHANGES=3 SLOTS=1 LENGTH0=2 LENGTH1=2 LENGTH2=1 MAXLENGTH=2
 MODEL_SHORT      := LENGTH0=2 LENGTH1=1 MAXLENGTH=2
+MODEL_REPLAY     := TAPE=true REPLAY=true
 
 .PHONY: model model-tool
 model: model-tool
@@ -28,6 +29,22 @@ model: model-tool
 	$(MODEL_RUN) $(MURPHI)/slice_pipeline.m pipeline-disk pass TAPE=false || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/slice_pipeline.m pipeline-tape pass TAPE=true || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/back_drop.m back-drop pass || failed=$$((failed + 1)); \
+	\
+	$(MODEL_RUN) $(MURPHI)/messages.m tape-replay pass $(MODEL_REPLAY) $(MODEL_QUIET) RETRIES=1 || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m tape-replay-back-loss pass \
+	  $(MODEL_REPLAY) $(MODEL_QUIET) RETRIES=1 BACK_LOSSES=1 || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m tape-replay-front-loss pass \
+	  $(MODEL_REPLAY) $(MODEL_SHORT) $(MODEL_QUIET) RETRIES=1 FRONT_LOSSES=1 || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m tape-replay-abort pass \
+	  $(MODEL_REPLAY) $(MODEL_QUIET) RETRIES=1 ABORTS=1 || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m tape-replay-error pass \
+	  $(MODEL_REPLAY) $(MODEL_QUIET) RETRIES=1 ERRORS=1 || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m tape-replay-admission pass \
+	  $(MODEL_REPLAY) $(MODEL_ADMISSION) $(MODEL_QUIET) RETRIES=1 ABORTS=1 || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m tape-replay-drops pass \
+	  $(MODEL_REPLAY) $(MODEL_QUIET) RETRIES=1 STORE=2 STORE_DROPS=true || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m tape-replay-twice pass \
+	  $(MODEL_REPLAY) $(MODEL_SHORT) $(MODEL_QUIET) RETRIES=2 || failed=$$((failed + 1)); \
 	\
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-ack-path "stale IU accepted by a reused slot" \
 	  $(MODEL_ADMISSION) $(MODEL_QUIET) ERRORS=1 ACK_IN_ORDER=false || failed=$$((failed + 1)); \
@@ -59,7 +76,7 @@ model: model-tool
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-credit-limit "IU beyond the credit limit" \
 	  $(MODEL_QUIET) 's/k < channel\[x\].limit/k <= channel[x].limit/' || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-n-plus-r "ST_GOOD without exactly N + R dispatches" \
-	  $(MODEL_QUIET) RETRIES=1 's/^  ghost\[x\].dispatches\[e.k\] := ghost\[x\].dispatches\[e.k\] + 1;/  if !e.retry then ghost[x].dispatches[e.k] := ghost[x].dispatches[e.k] + 1; endif;/' || failed=$$((failed + 1)); \
+	  $(MODEL_QUIET) RETRIES=1 's/^    ghost\[x\].dispatches\[e.k\] := ghost\[x\].dispatches\[e.k\] + 1;/    if !e.retry then ghost[x].dispatches[e.k] := ghost[x].dispatches[e.k] + 1; endif;/' || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-credit-repeat "credit limit not increasing" \
 	  $(MODEL_QUIET) 's/slots\[s\].target > slots\[s\].granted/slots[s].target >= slots[s].granted/' || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-dh-modulo "data header widened to another CCW" \
@@ -96,6 +113,21 @@ model: model-tool
 	  FALLS=17 || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/back_drop.m fault-drop-stuck "liveness" \
 	  ISSUE_LATEST=false 's/^  dropping -> covered < falls;/  true;/' || failed=$$((failed + 1)); \
+	\
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-replay-stale "replay carries another CCW's command" \
+	  $(MODEL_REPLAY) $(MODEL_QUIET) RETRIES=1 REPLAY_CHECKED=false || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-replay-ended "CCW dispatched for an ended exchange" \
+	  $(MODEL_REPLAY) $(MODEL_QUIET) RETRIES=1 ABORTS=1 REPLAY_ENDED_DROPPED=false || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-replay-direct "retry for an exchange the channel does not hold" \
+	  $(MODEL_REPLAY) $(MODEL_QUIET) RETRIES=1 ABORTS=1 REFUSAL_TO_SLICE=false || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-replay-both "retried dispatch that was not requested" \
+	  $(MODEL_REPLAY) $(MODEL_QUIET) RETRIES=1 \
+	  's/^      queue_push(s, a.k, true, true, true);/      queue_push(s, a.k, true, true, true); slots[s].retry_k := a.k; slots[s].retry_send := true;/' \
+	  || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-replay-free "replay answer for another exchange in a reused slot" \
+	  $(MODEL_REPLAY) $(MODEL_ADMISSION) $(MODEL_QUIET) RETRIES=1 ABORTS=1 REPLAY_HOLDS_SLOT=false || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-replay-orphan "liveness" \
+	  $(MODEL_REPLAY) $(MODEL_QUIET) RETRIES=1 BACK_LOSSES=1 LOSS_CLEARS_REPLAY=false || failed=$$((failed + 1)); \
 	\
 	if [ $$failed -ne 0 ]; then echo "model: $$failed run(s) failed"; exit 1; fi; \
 	echo "model: every run gave its expected result"

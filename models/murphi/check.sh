@@ -56,6 +56,7 @@ states=$(grep -Eo "[0-9]+ states, [0-9]+ rules fired" "$out.out" | tail -1)
 first=$(awk '/error trace for the error:/ { found = 1; next }
             found && NF { sub(/^[ \t]+/, ""); print; exit }
             /liveness property .* violated/ { sub(/^[ \t]+/, ""); print; exit }' "$out.out")
+uncovered=$(grep -m1 -E '^[[:space:]]*cover ".*" not hit' "$out.out" | sed -e 's/^[[:space:]]*//')
 
 if [ $status -eq 124 ]; then
   echo "model $name: FAIL, still running after ${limit} s"
@@ -66,7 +67,7 @@ if [ "$expect" = pass ]; then
     echo "model $name: pass, $states in $seconds s"
     exit 0
   fi
-  echo "model $name: FAIL, $first"
+  echo "model $name: FAIL, ${first:-$uncovered}"
   exit 1
 fi
 if [ $status -ne 0 ] && grep -q "1 error(s) found" "$out.out" && grep -qF "$expect" <<< "$first"; then

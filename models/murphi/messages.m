@@ -29,6 +29,14 @@ const
   BACK_RULE_CHECKED: true;      -- ghost checks of the back-end loss rule
   QUIET_MARKED: true;           -- a marked exchange sends nothing until the sweep reaches it
   LOST_DH_ENDS: true;           -- the pop ends a marked exchange whose head waits for its data header
+  REPLAY: false;                -- tape: a CS_RETRY is replayed from the retry manager's store
+  STORE: 1;                     -- entries of the replay store ring
+  STORE_DROPS: false;           -- a store write can be lost to a park write
+  REPLAY_CHECKED: true;         -- an entry is served only while it holds the request's tag
+  REFUSAL_TO_SLICE: true;       -- a refusal goes back to the slice, which asks the channel
+  REPLAY_ENDED_DROPPED: true;   -- an answer for an ended exchange queues nothing
+  REPLAY_HOLDS_SLOT: true;      -- a slot is not freed while its replay is requested
+  LOSS_CLEARS_REPLAY: true;     -- the sweep at a back-end loss clears a replay whose request was lost
 
 -- SIZES
 const
@@ -41,6 +49,7 @@ const
   NONE_WINDOW: WINDOWS;
   NONE_CCW: MAXLENGTH;
   TOTAL_CCWS: LENGTH0 + LENGTH1 + LENGTH2;
+  MAXTAG: TOTAL_CCWS + RETRIES; -- dispatch records in a run
 
 type
   Exchange: 0..EXCHANGES-1;
@@ -67,6 +76,8 @@ type
   Sequence: 0..TOTAL_CCWS+1;
   Tally: 0..3;
   Arrival: 0..EXCHANGES;
+  Tag: 0..MAXTAG;
+  StoreIndex: 0..STORE-1;
 
   StatusCode: enum {ST_GOOD, ST_UNIT_CHECK, ST_BUSY, ST_LINK_ERROR, ST_ABORTED, ST_PROTOCOL};
   InKind: enum {IN_CMD, IN_DATAHDR, IN_CONTROL, IN_ACK};
@@ -102,6 +113,7 @@ type
     ox: Exchange;               -- ghost: the exchange that owned the slot
     k: Ccw;
     retry: boolean;
+    tag: Tag;                   -- replay tag, word 6
   end;
 
   Completion: record
@@ -109,6 +121,31 @@ type
     ox: Exchange;               -- ghost
     k: Ccw;
     status: CompletionStatus;
+    tag: Tag;                   -- word 2 of a CS_RETRY with REPLAY
+  end;
+
+  -- A store entry stands for the CCW word and buffer index of the record with its tag, which the
+  -- model names by the exchange and k of that record.
+  StoreEntry: record
+    tag: Tag;
+    ox: Exchange;
+    k: Ccw;
+  end;
+
+  ReplayRequest: record
+    slot: SlotId;
+    ox: Exchange;               -- ghost
+    k: Ccw;
+    tag: Tag;
+  end;
+
+  ReplayAnswer: record
+    slot: SlotId;
+    ox: Exchange;               -- ghost
+    k: Ccw;
+    served: boolean;            -- the store's command, else refused
+    command_ox: Exchange;       -- ghost: whose command the store gave
+    command_k: Ccw;
   end;
 
   QueueEntry: record
@@ -143,6 +180,7 @@ type
     abort_pending: boolean;
     marked: boolean;            -- open at a front loss, ended by the sweep after the link returns
     back_marked: boolean;       -- ended at a back-end loss, status held until the link returns
+    replay_k: CcwOrNone;        -- replay requested for this CCW, answer not yet taken
   end;
 
   ChannelContext: record
@@ -183,6 +221,10 @@ var
   back_out_count: LinkCount;
   back_in: array [LinkIndex] of Completion;
   back_in_count: LinkCount;
+  requests: array [LinkIndex] of ReplayRequest;   -- slice to retry manager, with the records
+  request_count: LinkCount;
+  answers: array [LinkIndex] of ReplayAnswer;     -- retry manager to slice, with the side ops
+  answer_count: LinkCount;
 
   -- CHANNEL
   channel: array [Exchange] of ChannelContext;
@@ -202,11 +244,17 @@ var
   wait_list: array [SlotId] of SlotId;
   wait_count: 0..SLOTS;
 
+  -- RETRY MANAGER
+  store: array [StoreIndex] of StoreEntry;
+  store_valid: array [StoreIndex] of boolean;
+  tag_count: Tag;
+
   -- BACK-END
   backend: array [BackendIndex] of BackendRecord;
   backend_count: BackendCount;
   hold: array [SlotId] of HoldKind;
   hold_k: array [SlotId] of CcwOrNone;
+  aborted: array [SlotId] of boolean;       -- an abort record came, its CCWs not yet completed
 
   -- BUDGETS AND GHOSTS
   retries_left: 0..RETRIES;
@@ -337,6 +385,54 @@ begin
   endfor;
   undefine back_in[LINKQ - 1];
   back_in_count := back_in_count - 1;
+end;
+
+procedure push_request(s: SlotId; k: Ccw; tag: Tag);
+begin
+  assert request_count < LINKQ "replay request overflow";
+  requests[request_count].slot := s;
+  requests[request_count].ox := slots[s].ox;
+  requests[request_count].k := k;
+  requests[request_count].tag := tag;
+  request_count := request_count + 1;
+end;
+
+procedure pop_request();
+begin
+  for i: LinkIndex do
+    if i < LINKQ - 1 then requests[i] := requests[i + 1]; endif;
+  endfor;
+  undefine requests[LINKQ - 1];
+  request_count := request_count - 1;
+end;
+
+procedure pop_answer();
+begin
+  for i: LinkIndex do
+    if i < LINKQ - 1 then answers[i] := answers[i + 1]; endif;
+  endfor;
+  undefine answers[LINKQ - 1];
+  answer_count := answer_count - 1;
+end;
+
+function answer_waits(served: boolean): boolean;
+begin
+  for i: LinkIndex do
+    if i < answer_count then
+      if answers[i].served = served then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function refusal_for_marked(): boolean;
+begin
+  for i: LinkIndex do
+    if i < answer_count then
+      if !answers[i].served & slots[answers[i].slot].marked then return true; endif;
+    endif;
+  endfor;
+  return false;
 end;
 
 
@@ -520,6 +616,7 @@ begin
   slots[s].abort_pending := false;
   slots[s].marked := false;
   slots[s].back_marked := false;
+  slots[s].replay_k := NONE_CCW;
   ghost[iu.ox].sequence[0] := delivered_sequence;
   delivered_sequence := delivered_sequence + 1;
   queue_push(s, 0, true, false, false);
@@ -530,7 +627,8 @@ end;
 procedure try_free(s: SlotId);
 begin
   if slots[s].state = SL_ENDED & slots[s].acked & slots[s].queued = 0
-     & slots[s].backend = 0 & !slots[s].abort_pending then
+     & slots[s].backend = 0 & !slots[s].abort_pending
+     & (REPLAY_HOLDS_SLOT -> slots[s].replay_k = NONE_CCW) then
     undefine slots[s];
     slots[s].state := SL_FREE;
   endif;
@@ -679,12 +777,33 @@ begin
   try_free(s);
 end;
 
+-- A served answer goes to the head of the device queue like a re-sent command. A refused one
+-- makes the slice ask the channel, through its own retry event.
+procedure take_answer(a: ReplayAnswer);
+var s: SlotId;
+begin
+  s := a.slot;
+  assert slots[s].state != SL_FREE & slots[s].ox = a.ox "replay answer for another exchange in a reused slot";
+  assert slots[s].replay_k = a.k "replay answer that was not requested";
+  slots[s].replay_k := NONE_CCW;
+  if slots[s].state = SL_OPEN | !REPLAY_ENDED_DROPPED then
+    if a.served then
+      assert a.command_ox = a.ox & a.command_k = a.k "replay carries another CCW's command";
+      queue_push(s, a.k, true, true, true);
+    elsif slots[s].state = SL_OPEN then
+      slots[s].retry_k := a.k;
+      slots[s].retry_send := true;
+    endif;
+  endif;
+  try_free(s);
+end;
+
 
 -- BACK-END
 function backend_held(r: BackendRecord): boolean;
 var blocked: boolean;
 begin
-  blocked := false;
+  blocked := aborted[r.slot];
   for s: SlotId do
     if hold[s] != HOLD_NONE then
       if TAPE | s = r.slot then
@@ -747,6 +866,13 @@ begin
   undefine ack_path_ox;
   undefine back_out;
   undefine back_in;
+  request_count := 0;
+  answer_count := 0;
+  undefine requests;
+  undefine answers;
+  undefine store;
+  for i: StoreIndex do store_valid[i] := false; endfor;
+  tag_count := 0;
 
   for x: Exchange do
     channel[x].state := CH_IDLE;
@@ -786,6 +912,7 @@ begin
     slots[s].state := SL_FREE;
     hold[s] := HOLD_NONE;
     hold_k[s] := NONE_CCW;
+    aborted[s] := false;
   endfor;
   undefine queue;
   queue_count := 0;
@@ -1022,38 +1149,55 @@ end;
 
 
 -- SLICE RULES
-rule "slice dispatches the head of the device queue"
-  queue_count > 0 & queue[0].ready & back_up & back_out_count < LINKQ
-==>
-var e: QueueEntry; rec: BackendRecord; x: Exchange;
-begin
-  e := queue[0];
-  queue_remove(0);
-  x := e.ox;
-  assert !BACK_RULE_CHECKED | !(ghost[x].back_lost | ghost[x].back_started)
-    "CCW dispatched for an exchange of a back-end outage";
-  slots[e.slot].queued := slots[e.slot].queued - 1;
-  slots[e.slot].backend := slots[e.slot].backend + 1;
-  if e.retry then
-    assert ghost[x].dispatches[e.k] < 1 + ghost[x].retries[e.k] "retried dispatch that was not requested";
-  else
-    assert e.k = ghost[x].first_dispatched "first dispatches out of chain order";
-    ghost[x].first_dispatched := ghost[x].first_dispatched + 1;
-    slots[e.slot].dispatched := slots[e.slot].dispatched + 1;
-    if slots[e.slot].window != NONE_WINDOW & !slots[e.slot].chain_end then
-      slots[e.slot].target := slots[e.slot].dispatched + W;
+-- With REPLAY every tape dispatch record takes the next tag, and its command goes into the store
+-- entry of that tag as the record leaves. A park write in the same clock can take the write port.
+ruleset lost: boolean do
+  rule "slice dispatches the head of the device queue"
+    queue_count > 0 & queue[0].ready & back_up & back_out_count < LINKQ
+    & (lost -> TAPE & REPLAY & STORE_DROPS)
+  ==>
+  var e: QueueEntry; rec: BackendRecord; x: Exchange; i: StoreIndex;
+  begin
+    e := queue[0];
+    queue_remove(0);
+    x := e.ox;
+    assert !BACK_RULE_CHECKED | !(ghost[x].back_lost | ghost[x].back_started)
+      "CCW dispatched for an exchange of a back-end outage";
+    assert slots[e.slot].state = SL_OPEN "CCW dispatched for an ended exchange";
+    slots[e.slot].queued := slots[e.slot].queued - 1;
+    slots[e.slot].backend := slots[e.slot].backend + 1;
+    if e.retry then
+      assert ghost[x].dispatches[e.k] < 1 + ghost[x].retries[e.k] "retried dispatch that was not requested";
+    else
+      assert e.k = ghost[x].first_dispatched "first dispatches out of chain order";
+      ghost[x].first_dispatched := ghost[x].first_dispatched + 1;
+      slots[e.slot].dispatched := slots[e.slot].dispatched + 1;
+      if slots[e.slot].window != NONE_WINDOW & !slots[e.slot].chain_end then
+        slots[e.slot].target := slots[e.slot].dispatched + W;
+      endif;
+      if WINDOW_TO_DISPATCH & last_ccw(x, e.k) then release_window(e.slot); endif;
     endif;
-    if WINDOW_TO_DISPATCH & last_ccw(x, e.k) then release_window(e.slot); endif;
-  endif;
-  ghost[x].dispatches[e.k] := ghost[x].dispatches[e.k] + 1;
-  undefine rec;
-  rec.kind := REC_DISPATCH;
-  rec.slot := e.slot;
-  rec.ox := x;
-  rec.k := e.k;
-  rec.retry := e.retry;
-  push_record(rec);
-end;
+    ghost[x].dispatches[e.k] := ghost[x].dispatches[e.k] + 1;
+    undefine rec;
+    rec.kind := REC_DISPATCH;
+    rec.slot := e.slot;
+    rec.ox := x;
+    rec.k := e.k;
+    rec.retry := e.retry;
+    if TAPE & REPLAY then
+      rec.tag := tag_count;
+      if !lost then
+        i := tag_count % STORE;
+        store[i].tag := tag_count;
+        store[i].ox := x;
+        store[i].k := e.k;
+        store_valid[i] := true;
+      endif;
+      tag_count := tag_count + 1;
+    endif;
+    push_record(rec);
+  end;
+endruleset;
 
 -- The channel ended an exchange open at a front loss, so the data header that its head waits for
 -- never comes. The pop ends it at once, quiet until the front-up sweep reaches its slot.
@@ -1140,9 +1284,14 @@ begin
     slots[s].hold := true;
     slots[s].held_k := c.k;
     if slots[s].state = SL_OPEN then
-      assert slots[s].retry_k = NONE_CCW "second retry while one is pending";
-      slots[s].retry_k := c.k;
-      slots[s].retry_send := true;
+      assert slots[s].retry_k = NONE_CCW & slots[s].replay_k = NONE_CCW "second retry while one is pending";
+      if TAPE & REPLAY then
+        slots[s].replay_k := c.k;
+        push_request(s, c.k, c.tag);
+      else
+        slots[s].retry_k := c.k;
+        slots[s].retry_send := true;
+      endif;
     endif;
   case CS_ERROR:
     slots[s].hold := true;
@@ -1151,6 +1300,54 @@ begin
     assert slots[s].state = SL_ENDED "CCW aborted for an open exchange";
   endswitch;
   try_free(s);
+end;
+
+-- RETRY MANAGER RULES
+-- The manager reads the entry that the request's tag names and serves it only while it still holds
+-- that tag. The answer enters the slice's side link, whose room the manager checked first.
+rule "retry manager answers a replay request"
+  request_count > 0 & answer_count < LINKQ
+  & (REFUSAL_TO_SLICE | front_out_count < LINKQ)
+==>
+var r: ReplayRequest; i: StoreIndex; a: ReplayAnswer;
+begin
+  r := requests[0];
+  pop_request();
+  i := r.tag % STORE;
+  undefine a;
+  a.slot := r.slot;
+  a.ox := r.ox;
+  a.k := r.k;
+  a.served := false;
+  if store_valid[i] then
+    if store[i].tag = r.tag | !REPLAY_CHECKED then
+      a.served := true;
+      a.command_ox := store[i].ox;
+      a.command_k := store[i].k;
+    endif;
+  endif;
+  if a.served | REFUSAL_TO_SLICE then
+    answers[answer_count] := a;
+    answer_count := answer_count + 1;
+  else
+    -- Without REFUSAL_TO_SLICE the manager hands the retry event to the status builder itself,
+    -- and the slice takes the channel's re-sent command as if it had asked.
+    slots[r.slot].replay_k := NONE_CCW;
+    slots[r.slot].retry_k := r.k;
+    if front_up then
+      push_out(OUT_RETRY, r.ox, r.slot, r.k, ST_GOOD, NONE_WINDOW);
+    endif;
+  endif;
+end;
+
+rule "slice takes a replay answer"
+  answer_count > 0
+==>
+var a: ReplayAnswer;
+begin
+  a := answers[0];
+  pop_answer();
+  take_answer(a);
 end;
 
 rule "parked exchange gets its link-error status"
@@ -1172,9 +1369,8 @@ end;
 -- BACK-END RULES
 rule "back-end receives a record"
   back_out_count > 0
-  & (back_out[0].kind = REC_ABORT -> back_in_count + abort_completions(back_out[0].slot) <= LINKQ)
 ==>
-var rec: BackendRecord; i: 0..BACKEND;
+var rec: BackendRecord;
 begin
   rec := back_out[0];
   pop_record();
@@ -1183,19 +1379,28 @@ begin
     backend[backend_count] := rec;
     backend_count := backend_count + 1;
   else
-    i := 0;
-    while i < backend_count do
-      if backend[i].slot = rec.slot then
-        push_completion(rec.slot, backend[i].ox, backend[i].k, CS_ABORTED);
-        backend_remove(i);
-      else
-        i := i + 1;
-      endif;
-    endwhile;
+    aborted[rec.slot] := abort_completions(rec.slot) > 0;
     hold[rec.slot] := HOLD_NONE;
     hold_k[rec.slot] := NONE_CCW;
   endif;
 end;
+
+-- The CCWs of an aborted exchange are completed with CS_ABORTED as the link takes them. Taking
+-- the abort record only with room for all of them at once stopped the back-end for good when an
+-- exchange had three records there and the device was held for another exchange's retry.
+ruleset s: SlotId do
+  rule "back-end completes an aborted CCW"
+    aborted[s] & back_in_count < LINKQ
+  ==>
+  var i: 0..BACKEND;
+  begin
+    i := 0;
+    while backend[i].slot != s do i := i + 1; endwhile;
+    push_completion(s, backend[i].ox, backend[i].k, CS_ABORTED);
+    backend_remove(i);
+    aborted[s] := abort_completions(s) > 0;
+  end;
+endruleset;
 
 ruleset result: CompletionStatus do
   rule "back-end executes a CCW"
@@ -1228,6 +1433,7 @@ ruleset result: CompletionStatus do
       hold[r.slot] := HOLD_ERROR;
     endswitch;
     push_completion(r.slot, x, r.k, result);
+    if TAPE & REPLAY & result = CS_RETRY then back_in[back_in_count - 1].tag := r.tag; endif;
   end;
 endruleset;
 
@@ -1300,6 +1506,15 @@ rule "back-end link lost"
   back_up & back_losses_left > 0
 ==>
 begin
+  -- Answers already in the side link reach the slice ahead of the loss op. Requests still with
+  -- the records, and any the manager holds, are lost with them.
+  while answer_count > 0 do
+    take_answer(answers[0]);
+    pop_answer();
+  endwhile;
+  undefine requests;
+  request_count := 0;
+
   back_losses_left := back_losses_left - 1;
   back_up := false;
   undefine back_out;
@@ -1311,6 +1526,7 @@ begin
   for s: SlotId do
     hold[s] := HOLD_NONE;
     hold_k[s] := NONE_CCW;
+    aborted[s] := false;
   endfor;
 
   for s: SlotId do
@@ -1329,6 +1545,7 @@ begin
       slots[s].hold := false;
       slots[s].held_k := NONE_CCW;
       slots[s].abort_pending := false;
+      if LOSS_CLEARS_REPLAY then slots[s].replay_k := NONE_CCW; endif;
       try_free(s);
     endif;
   endfor;
@@ -1376,4 +1593,18 @@ liveness "every exchange ends and every slot is freed"
   (forall x: Exchange do channel[x].state = CH_DONE end)
   & (forall s: SlotId do slots[s].state = SL_FREE end)
   & park_count = 0 & queue_count = 0 & backend_count = 0
+  & request_count = 0 & answer_count = 0
   & (forall s: SlotId do hold[s] = HOLD_NONE end);
+
+cover "a replay served from the store"
+  !(TAPE & REPLAY) | answer_waits(true);
+
+cover "a replay refused by the store"
+  !(TAPE & REPLAY) | answer_waits(false) | !REFUSAL_TO_SLICE;
+
+cover "a refusal for an exchange marked at a front loss"
+  !(TAPE & REPLAY) | FRONT_LOSSES = 0 | refusal_for_marked() | !REFUSAL_TO_SLICE;
+
+cover "one CCW retried twice"
+  !(TAPE & REPLAY) | RETRIES < 2
+  | exists x: Exchange do exists k: Ccw do ghost[x].retries[k] = 2 end end;
