@@ -277,3 +277,33 @@ Specification work
      - low
      - The count is the loss op's whole 16-bit CCW index, so an alias needs 65,536 outages, at least 4.5 s. The specification states the wait and the point where the count is taken (the park manager's side link, not the classifier).
      - slice tb back_many_falls and back_merged_many, both images (back_many_falls fails with a 4-bit count); model fault-drop-wrap
+
+Tape chain replay
+-----------------
+
+The replay's first form was worked through case by case and in the message model before any RTL, which found these faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A refused replay handed by the retry manager straight to the status builder. Exchange 0's CCW 0 gets ``CS_RETRY`` after exchange 1's dispatch has overwritten its store entry, the channel aborts exchange 0 and receives ``ST_ABORTED``, and the ``IU_RETRY`` of the refusal then reaches it for an exchange it no longer holds. After a front loss the same ``IU_RETRY`` breaks the quiet of a marked exchange.
+     - high
+     - The refusal goes back to the slice as an ``OP_REPLAY`` op with RETRY clear, and the slice makes the retry event in order with its own events, dropped when the exchange has ended or is marked (specification "Tape chain replay").
+     - model fault-replay-direct; model tape-replay-abort, tape-replay-front-loss
+   * - A slot freed with its replay still requested. The ``CS_RETRY`` completion takes the exchange's last back-end count, the channel aborts it, the abort status is acknowledged and the slot goes to the parked exchange, and the answer then reaches the new exchange in that slot.
+     - high
+     - No slot is freed while its replay is requested, and the sweep at a back-end loss clears the requests lost with the records.
+     - model fault-replay-free, fault-replay-orphan; model tape-replay-admission, tape-replay-back-loss
+   * - A store of its own, 512 entries of 72 bits in two DP16KD, grows the retry manager from 8 to 10 DP16KD, and its check-bit encoder, decoder and age test add about 350 LUT4 to 1,861, against a growth of a tenth at most.
+     - medium
+     - The store takes the 384 unused rows of the park RAM, 256 entries in the park's own word and code, so no block RAM is added and the park's encoder and decoder serve it. The estimate is 197 LUT4 (10.6%) and 101 FF, so the LUT figure stays open until the RTL is synthesized.
+     - specification "Replay store and retry manager size" (estimate); the RTL's out-of-context run (planned)
+   * - One request register in the retry manager, with the answer held there until its side link takes it. Slice 1 starts a context recovery and closes its op port for up to 51 us, its answer waits in the retry manager, slice 0's next request cannot be taken, and the scheduler, which offers its oldest head, holds every slice's records behind that request.
+     - medium
+     - The retry manager takes a request for a slice only while that slice's side link is empty and reserves the link until the answer has entered it, and the scheduler passes over a request that the retry manager cannot take, so a closed op port holds up only its own slice's requests.
+     - none yet (reasoned, not modelled, since the message model has one slice); engine test with a slice's op port held closed (planned)

@@ -53,6 +53,8 @@ A link is declared lost when its forwarded clock shows no edge for LINK_LOSS_LIM
 
 The back-end sees records of one slice in the slice's order, so the records of one exchange arrive in the order in which its CCWs were dispatched, with an abort record after the last of them.
 
+In the tape image word 6 of every dispatch record is its replay tag. The first dispatch record after an engine reset carries 0, and each later one carries one more, modulo 2^32, whatever its slice, exchange or device, a retried record included. Abort records carry zero there, and the disk image keeps word 6 zero. The back-end must return the tag of a record unchanged in word 2 of that record's ``CS_RETRY`` completion. A retry that the engine replays reaches the back-end as a dispatch record with the RETRY flag, the CCW word and buffer index of the record that got ``CS_RETRY``, and a new tag. No ``IU_RETRY`` and no re-sent command cross the front link for it. A retry that the store no longer holds goes through the channel as in the disk image.
+
 Register port
 -------------
 
@@ -146,6 +148,8 @@ i     Event                                     i     Event
 15    outbound IU discarded, front link down    31    dispatch pop replayed
 ====  ========================================  ====  ========================================
 
+In the tape image a ``CS_RETRY`` makes a replay request instead of a retry event, so counters 27 and 14 count only the retries that go to the channel after a refusal, while counter 23 counts every retried dispatch. The engine has no counter for replays, because the counters belong to the shell, which both images share unchanged. The trace gives every replay and refusal with its RX_ID and k (codes 6 and 7).
+
 Each engine counter adds one for every engine clock in which its event occurred anywhere in the engine, however many units or slices raised it in that clock. Events 15, 17, 18 and 20 to 31 can have several sources in one clock, so a model must count clocks for them. Event 0 counts every IU that the classifier takes, those it then drops as events 5 and 6 included. Event 16 counts an acknowledgement that finds its slice's tag FIFO full. That FIFO has an entry for each of the slice's 1,024 slots, and a slot has at most one status awaiting acknowledgement, so the count stays zero in operation.
 
 The link counters count in DATA only:
@@ -158,12 +162,12 @@ The link counters count in DATA only:
 Trace
 ~~~~~
 
-The trace is a ring of 1,048,576 64-bit words in the SRAM. The engine writes one word for each command and data header delivered to a slice, each dispatch record (a retried dispatch included), each completion taken and each status IU sent, ``ST_CONTEXT`` included. Abort records, credit and retry IUs and statuses discarded while the front link is down write no word.
+The trace is a ring of 1,048,576 64-bit words in the SRAM. The engine writes one word for each command and data header delivered to a slice, each replay answer delivered to a slice (tape image), each dispatch record (a retried dispatch included), each completion taken and each status IU sent, ``ST_CONTEXT`` included. Abort records, credit and retry IUs and statuses discarded while the front link is down write no word.
 
 ======  ==========================================================================
 Bits    Field
 ======  ==========================================================================
-63..60  event code: 1 command delivered, 2 data header delivered, 3 dispatch, 4 completion, 5 status
+63..60  event code: 1 command delivered, 2 data header delivered, 3 dispatch, 4 completion, 5 status, 6 replayed command delivered, 7 replay refused
 59..48  RX_ID bits 11..0 ({slice, slot}), 12'hFFF for a busy status
 47..32  k of the IU, record or completion (a data header's k modulo 4,096 as it carries it)
 31..0   engine cycle count, cleared by an engine reset
@@ -206,7 +210,21 @@ Where requests meet
    * - A data header and the dispatch pop of its CCW
      - The CCW is dispatched exactly once, with the data header's buffer, either by that pop or by the next one, which the data header lists.
    * - A retried command and a dispatch pop of the same device within seven clocks
-     - The pop is replayed (event 31) and the retried CCW is dispatched first.
+     - The pop is replayed (event 31) and the retried CCW is dispatched first. A replayed command from the store (tape image) is handled the same way.
+   * - A ``CS_RETRY`` for a record that the replay store still holds (tape image)
+     - The retried CCW reaches the back-end as a dispatch record with RETRY set, the CCW word and buffer index of the first record and a new replay tag. No ``IU_RETRY`` is sent and no re-sent command is expected.
+   * - A ``CS_RETRY`` for a record that has left the replay store, whose store write was lost to a park write, or whose entry is uncorrectable (tape image)
+     - The channel gets ``IU_RETRY`` naming k, as in the disk image, and the command it re-sends is dispatched with RETRY set.
+   * - A replay and a control abort for one exchange (tape image)
+     - The order is free. Taken first, the abort ends the exchange with ``ST_ABORTED`` and the replay dispatches nothing. Taken second, it frees the replayed CCW if that is still queued. An abort record follows either way, since the back-end holds the device for the exchange, and no record of the exchange follows the abort record.
+   * - A replay and a back-end link loss (tape image)
+     - The replay is lost with the records, and the exchange ends with ``ST_LINK_ERROR`` after the return like every exchange open at the loss. No ``IU_RETRY`` is sent for it.
+   * - A replay and a front link loss (tape image)
+     - The replay goes on, and the replayed CCW may reach the back-end while the front link is down. If the store refuses it, no ``IU_RETRY`` is sent for the marked exchange, and the back-end holds the device until the front-up sweep's abort record.
+   * - A retried command from the channel for an exchange whose retry is being or was replayed (tape image)
+     - The exchange ends with ``ST_PROTOCOL`` and the command's k, and the command is not queued. The channel gets no ``IU_RETRY`` for a replay, so only a channel that breaks the protocol sends one.
+   * - A second ``CS_RETRY`` of the same CCW (tape image)
+     - Once the replayed record has been dispatched, it is replayed again from its own entry. R counts both retries.
    * - A first IU arriving when a slot frees while an exchange of the slice is parked
      - The parked exchange takes the slot and the new IU is parked behind it, or gets ``ST_BUSY`` if the park is full.
    * - A window released and a window wanted in the same clock
@@ -281,6 +299,8 @@ The rules are those of the specification's "Context errors". This table gives wh
      - The parked first command is not admitted. It gets ``ST_CONTEXT`` with that sense and RX_ID 16'hFFFF, OX_ID and device as read, in its turn at the head of its slice's park, before any exchange parked behind it is admitted or ended.
    * - Acknowledgement tag
      - The tag is dropped (event 18). Its slot stays open until the next front link loss, after whose return its status is sent again as ``ST_LINK_ERROR``.
+   * - Replay store entry (tape image)
+     - A replay that reads the entry is refused, the channel gets ``IU_RETRY`` naming k and its re-sent command is dispatched. No exchange gets ``ST_CONTEXT``. The entry is rewritten by the record 256 tags later.
    * - Trace word in the SRAM
      - A fetch returns the word as read, TRACE_FAILED rises by 1 and IRQ_STATUS bit 2 is set. Traffic is not affected.
 

@@ -192,11 +192,11 @@ Word    Bits       Field
 4       31..16     OX_ID
 4       15..0      reserved
 5       31..0      device sequence number: dispatches to this device since reset
-6       31..0      reserved
+6       31..0      replay tag (tape image), reserved in the disk image
 7       31..0      engine cycle count at dispatch (latency probes)
 ======  =========  ======================================================
 
-An abort record fills words 0, 1 (device) and 4, and zero elsewhere.
+An abort record fills words 0, 1 (device) and 4, and zero elsewhere. In the tape image the replay tag of a dispatch record is the number of dispatch records that left the engine before it since the engine reset, modulo 2^32 ("Tape chain replay").
 
 A completion is 12 bytes, four 24-bit words packed into the byte stream as three 32-bit words:
 
@@ -209,8 +209,10 @@ Word    Bits       Field
 0       11..0      RX_ID bits 11..0
 1       31..16     device number
 1       15..0      CCW index k
-2       31..0      sense bytes (``CS_ERROR``), zero otherwise
+2       31..0      sense bytes (``CS_ERROR``), the record's replay tag (``CS_RETRY``, tape image), zero otherwise
 ======  =========  ======================================================
+
+The tape back-end returns word 6 of the record unchanged in word 2 of its ``CS_RETRY`` completion. It needs no other change, since the replayed record is an ordinary retried dispatch record.
 
 Chain, credit and ordering rules
 --------------------------------
@@ -260,20 +262,104 @@ Records leave the scheduler at most 2 ahead of a model of the back-end link that
 Retry
 ~~~~~
 
-A completion with ``CS_RETRY`` for CCW k makes the back-end hold every later CCW of that exchange (in the tape image, of that device), including records still on the link, until the retried k arrives. The engine sends ``IU_RETRY`` naming k. The channel re-sends k alone with RETRY set, without a credit and outside the reorder buffer, and with word 4 holding the cache buffer index (DH clear). The engine places it at the head of its device queue on the slot's reserved entry and dispatches it with the record's RETRY flag. The back-end executes it before the held CCWs. An exchange of N CCWs with R retries therefore sees exactly N + R dispatches, first dispatches in chain order.
+A completion with ``CS_RETRY`` for CCW k makes the back-end hold every later CCW of that exchange (in the tape image, of that device), including records still on the link, until the retried k arrives. The engine then sends k once more as a retried command. It places k at the head of its device queue on the slot's reserved entry and dispatches it with the record's RETRY flag, and the back-end executes it before the held CCWs. An exchange of N CCWs with R retries therefore sees exactly N + R dispatches, first dispatches in chain order.
 
-In the tape image a retry stops its device for the whole retry loop H: the completion's way to the engine, the ``IU_RETRY``, the channel's round trip T and the re-sent command's path to the back-end. The back-end executes the device in order, on average 1/p CCWs between two retries at a retry fraction p, so one device carries at most 1 / (p x H) CCWs a second however fast the engine dispatches. In the tape retry mix (p = 3.5%, every exchange on device 0) that is at most 2.9 M CCWs/s even if H were T = 10 us alone, and the rate run of release 1.0 gave 2.12 M CCWs/s at 3.4% retries, an H of about 13.9 us. The mix's 6 M CCWs/s needs H of at most 4.8 us, less than T, so it cannot be met while the channel re-sends the retried command. Only a retry taken from the engine's own copy of the command, without the channel, takes T out of the loop. That is the tape image's chain replay in the retry manager, which follows the first release.
+The disk image takes the retried command from the channel. The engine sends ``IU_RETRY`` naming k, and the channel re-sends k alone with RETRY set, without a credit and outside the reorder buffer, and with word 4 holding the cache buffer index (DH clear). The tape image takes it from the engine's own copy of the command ("Tape chain replay" below), and asks the channel in the same way only when that copy is no longer held.
 
 A completion with ``CS_ERROR`` holds the exchange's (tape: the device's) later CCWs in the same way, and the engine ends the exchange with ``ST_UNIT_CHECK``.
 
-Records that the back-end holds behind a ``CS_RETRY`` or ``CS_ERROR`` completion must not count toward its XOFF level. The re-sent CCW or the abort record that releases them has to cross the back-end link, and a back-end that raised XOFF on held records would stop it for good. A back-end therefore keeps room for one more record for each exchange (tape: each device) that it holds for.
+Records that the back-end holds behind a ``CS_RETRY`` or ``CS_ERROR`` completion must not count toward its XOFF level. The retried CCW or the abort record that releases them has to cross the back-end link, and a back-end that raised XOFF on held records would stop it for good. A back-end therefore keeps room for one more record for each exchange (tape: each device) that it holds for.
+
+Tape chain replay
+^^^^^^^^^^^^^^^^^
+
+In the tape image a retry stops its whole device for the retry loop H, from the back-end's ``CS_RETRY`` for k until the retried k reaches it. The back-end executes the device in order, on average 1/p CCWs between two retries at a retry fraction p, so one device carries at most 1 / (p x H) CCWs a second however fast the engine dispatches. With the channel in the loop, H holds its round trip T. In the tape retry mix (p = 3.5%, every exchange on device 0) that allows at most 2.9 M CCWs/s even if H were T = 10 us alone, and the rate run of release 1.0 gave 2.12 M CCWs/s at 3.4% retries, an H of about 13.9 us. The mix's 6 M CCWs/s needs H of at most 4.76 us, which no loop through the channel can give.
+
+We therefore keep the engine's own copy of every recent tape dispatch record in the retry manager and replay k from it:
+
+1. As a tape dispatch record leaves the scheduler for the back-end, the scheduler writes the next replay tag into its word 6 and passes the tag, word 2 (the CCW word) and word 3 (the cache buffer index) to the retry manager. The retry manager writes them into the store entry of that tag, tag modulo 256.
+2. The back-end returns the tag in word 2 of the ``CS_RETRY`` completion of that record.
+3. The slice takes the completion as before (back-end count, hold bit), but instead of a retry event it sends a replay request with the slot, the exchange's device, k and the tag. The request is a record of its own type that never leaves the engine. It follows the slice's records through the record FIFO and the record link, and the scheduler hands it to the retry manager rather than to the back-end link, without waiting for the link model of "Dispatch".
+4. The retry manager reads the entry of the tag. It serves the request if the entry still holds that tag and was read without an uncorrectable error, and refuses it otherwise.
+5. It answers on its side link to the slice, through the classifier, with an ``OP_REPLAY`` op. A served answer has RETRY set and carries the stored CCW word and buffer index. A refusal has RETRY clear.
+6. The slice takes a served answer as it takes the channel's re-sent command: k goes to the head of its device queue on the slot's reserved entry, with DH clear, and is dispatched with RETRY. A refusal makes the retry event, as a ``CS_RETRY`` does in the disk image, and the engine sends ``IU_RETRY``.
+
+Either way the slice sees exactly one retried command for k, so the N + R rule holds. A served replay sends nothing over the front link in either direction. The back-end sees an ordinary retried dispatch record, with its own new replay tag.
+
+The store is a ring of the last 256 tape dispatch records, whatever their exchange. Any CCW of a chain that is still at the back-end can therefore be replayed, and a chain with several retries replays each CCW from its own record. That is what replaying whole chains means here. Only k is sent again, since the back-end's hold keeps the CCWs after k, which it has already received, and none of them is sent twice. Re-sending k and every CCW after it would break the N + R rule, as the case "Retry count above N + R" of the design review shows.
+
+The store takes rows 256 to 511 of the park RAM, whose four DP16KD of 512 x 36 hold the 128 park words in rows 0 to 127 and left the other rows unused. An entry is one row in the park's own word and check bits: the op kind ``OP_REPLAY`` as a mark, tag bits 31..8, the CCW word and the buffer index. The row number gives tag bits 7..0. The park keeps the RAM's ports. A store write in a clock with a park write is dropped, and the entry then keeps its older tag, so a request for that record is refused. A store read waits for a clock with neither a park fetch nor a store write. After an engine reset the retry manager writes every store row with a word that has no mark, one row a clock, within the slices' table initialization, so that no entry from before the reset can match a tag of after it. The sizes are derived in "Budgets".
+
+The slice keeps the state of a retry in the exchange's ``retry_asked`` and ``retry_pending`` bits. The tape image uses the fourth combination of the two:
+
+================  ===========  =====================================================  ===============================
+State             Bits         Meaning                                                Left by
+================  ===========  =====================================================  ===============================
+none              0, 0         no retry in progress                                   a ``CS_RETRY`` of the open exchange
+replay requested  1, 1         request sent, answer not yet taken (tape only)         the answer
+channel asked     1, 0         retry event made, the channel's command not yet taken  the re-sent command
+retry queued      0, 1         retried k queued, not yet dispatched                   its dispatch
+================  ===========  =====================================================  ===============================
+
+The retry manager takes one request at a time. Its ready for a slice is high only while its request register is empty and that slice's side link holds nothing, and from a request until the answer has entered that link it offers no other side op to that slice. An answer therefore never waits in the retry manager, and a slice whose op port is closed (a context recovery, or a front-up sweep that the front link holds) holds up only its own requests. The scheduler passes over a request head that the retry manager cannot take, so it never holds up the records of another slice. The ready reaches the scheduler through two registers, so the scheduler sends no request in the three clocks after one.
+
+The replay meets the other rules as follows:
+
+* Ending before the answer. An exchange that ends while its replay is requested (control abort, context error, protocol error, link-loss sweep) sends its abort record as any early ending does, because its hold bit is set. The answer then only clears the state. A served answer queues nothing, so k is never dispatched behind the abort record.
+* Slot. A slot is not freed while its replay is requested ("Ending an exchange"), so an answer never reaches a later exchange in the same slot.
+* Back-end loss. A request travels with the records and is lost with them. The retry manager drops the request it holds, and an answer that has not entered the side link, in the clock in which the back-end level falls, and takes no request while the link is down. An answer already in the side link reaches the slice ahead of the loss op. The slice makes no request while it drops its records or takes the back-end as down, and leaves the retry state at none then. The loss op's sweep clears every requested replay, since no answer for it can come.
+* Front loss. The replay needs no IU, and the request is a record, which the quiet of a marked exchange does not drop, so the replay goes on for an exchange marked at a front loss. A refusal for a marked exchange makes a retry event that stage W drops, and the back-end then holds the device until the front-up sweep ends the exchange with its abort record, as it does for any retry of a marked exchange that goes to the channel.
+* Context recovery. Answers wait in the op FIFO while the slice's op port is closed and are taken against the new state when it reopens. For the slot of an uncorrectable EXCH word, ``outstanding`` also counts replay requests made less answers taken, and the clear of that slot clears its retry state too.
+* Engine reset. Requests, answers and the tag count are cleared, and the store is rewritten as above.
+* A second ``CS_RETRY`` of k. Once the replayed k has been dispatched the state is none again, and a ``CS_RETRY`` of it makes a new request with the replayed record's own tag. A back-end that keeps the hold rule sends no ``CS_RETRY`` for an exchange with a retry in progress. If one comes anyway, the slice takes it as a completion and makes neither a request nor a retry event.
+* The channel's re-sent command. The channel re-sends k only after an ``IU_RETRY``, which a served replay never causes. A retried command from the channel while the state is replay requested, retry queued or none ends the exchange with ``ST_PROTOCOL`` ("Protocol errors"). In the state channel asked, after a refusal, it is the command the engine waits for.
+* Store errors. A single-bit error in the entry is corrected by the park's decoder and counted (event 17), and the replay is served. An uncorrectable entry is counted (event 18, IRQ_STATUS bit 4) and refused, and the channel re-sends k. No exchange ends with ``ST_CONTEXT`` for it, because the channel still holds the command.
+* Order against IUs. The answer joins the slice's ops on the classifier's op bus in any order with the IUs of the same exchange. The retried k goes to the head of its device queue wherever it lands, and the back-end's hold puts it ahead of the exchange's later CCWs, so the order is free. A control abort either ends the exchange first, and the answer then only clears the state, or comes after the replay, and the queued k is then freed without dispatch while the abort record releases the back-end.
+
+The back-end must return the tag it was given. A tag of another record still in the store would replay that record's command, because the entry holds the tag but not the slot and k. We trust the back-end's tag as we trust the slot and k of its completions.
+
+The loop of a served replay, from the last bit of the ``CS_RETRY`` completion at the back-end pins to the first bit of the retried record there, is given below from the path figures of "Latency". The receive side takes the front receiver's figures, since both links use the same endpoint. None of it has been measured, because the RTL does not exist yet.
+
+=============================================================  ========  ======  =======
+Part                                                           Clock     Clocks  ns
+=============================================================  ========  ======  =======
+Receiver, deskew and gearing, to the frame's last beat         back RX   6.3     52.6
+Frame check and CRC, to the commit into the receive FIFO       back RX   2       16.7
+Receive FIFO crossing into the engine clock                    engine    3.5     46.1
+Receive FIFO read to ``be_cpl``                                engine    3       40.0
+``be_cpl`` port register                                       engine    1       13.3
+Scheduler completion FIFO                                      engine    2       26.7
+Completion link                                                engine    2       26.7
+Slice completion FIFO                                          engine    1       13.3
+Slice, completion from P to W, request pushed                  engine    9       120.0
+Slice record FIFO and record link                              engine    3       40.0
+Scheduler head and choice                                      engine    1       13.3
+Link to the retry manager                                      engine    1       13.3
+Request register to store read                                 engine    1       13.3
+Store read, raw word and check-bit decode, each registered     engine    3       40.0
+Tag check, answer into the side link                           engine    1       13.3
+Side link                                                      engine    1       13.3
+Classifier, side op planned and put on the op bus              engine    2       26.7
+Classifier op FIFO, op link, slice op FIFO                     engine    4       53.3
+Slice, replay op from P to W                                   engine    9       120.0
+Slice, dispatch pop from P to W                                engine    10      133.3
+Slice record FIFO and record link                              engine    3       40.0
+Scheduler head, estimate and choice                            engine    1       13.3
+``bd_rec`` port register, shell register slice                 engine    2       26.7
+Ring crossing into the transmit clock                          back TX   4.4     36.7
+Framer, to the start of the frame                              back TX   8       66.7
+Output register to the pins                                                      2.8
+Total                                                                            1,021.4
+=============================================================  ========  ======  =======
+
+The back-end adds the retried record's 13 beats (108 ns), its own receive path (about 70 ns), its service before it executes (100 to 600 ns in the testbench's back-end) and its completion frame (7 beats, 58 ns). H is then 1.36 to 1.86 us on an idle engine, and 1 / (p x H) at p = 3.5% is 15.4 to 21.0 M CCWs/s. Under load a request also waits behind the slice's records in its record FIFO, at most 16 records of 8.125 clocks (1.73 us) when the back-end link is saturated, and the answer waits behind the slice's ops. The loop leaves 2.9 us for such waits before it reaches the 4.76 us at which the mix's 6 M CCWs/s would no longer hold. The device's own dispatch rate then bounds the mix, at 7.5 M dispatches a second, 7.25 M CCWs/s with 3.5% of them retried. A refused replay keeps the loop through the channel, about 13.9 us.
 
 Ending an exchange
 ~~~~~~~~~~~~~~~~~~
 
 An exchange ends with ``ST_GOOD`` when its chain-end CCW completes with ``CS_OK``. It ends with ``ST_UNIT_CHECK``, ``ST_ABORTED`` (control IU), ``ST_LINK_ERROR`` or ``ST_PROTOCOL`` otherwise. When an exchange ends early, its queued CCWs are freed without dispatch. An abort record naming its slot is sent behind its records if any of its CCWs is still at the back-end, or if the back-end holds for it after a ``CS_RETRY`` or ``CS_ERROR`` completion, because in the tape image that hold stops the whole device until the abort record releases it. The back-end completes every CCW of that exchange that it has not executed with ``CS_ABORTED``, then releases the other held CCWs of the device in their original order. Completions of an ended exchange only decrement its count.
 
-A slot is freed only when three things hold: its ending status has been acknowledged by the front link, no CCW of it is queued, and none is at the back-end. So a late completion can never be credited to a new exchange in the same slot.
+A slot is freed only when three things hold: its ending status has been acknowledged by the front link, no CCW of it is queued, and none is at the back-end. In the tape image no replay of it may be requested either. So a late completion or replay answer can never be credited to a new exchange in the same slot.
 
 The acknowledgement of a final status reaches the engine by the transmit side, so it can overtake IUs that the channel sent before it saw the status. The engine therefore turns an acknowledgement into ``OP_ACKED`` only after every IU presented on ``fr_iu`` before the acknowledgement arrived has passed the classifier, and passes it to the slice in order behind the ops of those IUs. The engine counts IUs where they are presented, and the classifier counts each IU once it has passed: when it is dropped, parked or held in the reorder buffer, or when its own op is on the op bus. Tags are released in epochs. Each release marks the tags waiting at that moment and notes the count presented before they arrived, and the next release comes once the passed count reaches that note and frees the marked tags. An IU held in the reorder buffer counts as passed because its window is released no later than the end of its exchange, long before the final status can be acknowledged, and the release clears the window's held entries. A tag therefore waits for at most two epochs, each about as long as an IU takes to pass the classifier, and no clock with the classifier empty is needed. Tags wait in a FIFO of 1,024 entries per slice, one per slot. A slot has at most one final status awaiting acknowledgement, since a status is sent again only after a front loss, which resets the transmitter with every frame still unacknowledged. The FIFO therefore cannot fill however long the back-end holds the slice's exchanges open. A command or control IU whose OX_ID is not that of the open exchange in its slot is dropped and counted.
 
@@ -300,7 +386,7 @@ Back-end link lost: every record at the back-end is gone and the back-end has fo
 
 We end these exchanges rather than hold the inbound port. A hold would leave the outage's commands on the channel's side through the front link's XOFF, but a back-end that never returned would then stop the front link for good, with no status for any exchange, and every acknowledgement would wait for the held IU to pass the classifier. Ending them keeps the front link serving, and each first command of the outage gets its ending status at once. A back-end that does not return leaves the exchanges open at its loss without status, because they end only on the return, but every later exchange is answered.
 
-The slices learn of the loss and of the return by ``OP_BACK_LOSS`` and ``OP_BACK_UP``, which the park manager passes through the classifier in order with the IUs. A first command delivered between the two ops is ended. The sweep at the loss ends every open exchange that has not ended yet and marks it, so it is quiet as after a front loss, and the sweep after the return sends each its ``ST_LINK_ERROR``. That sweep shares the op port with new traffic as the front-up sweep does. If the front link is down when the back-end returns, the slice runs no return sweep and the front-up sweep sends the held statuses with its own. If the front link is lost and returns while the back-end is still down, the front-up sweep also reaches the exchanges held for the back-end loss, so their ``ST_LINK_ERROR`` statuses are sent before the back-end returns, and the return sweep finds nothing marked. None of their CCWs is dispatched after the loss either way, and each still gets exactly one status. The message model's front-up sweep clears the back-end mark in the same way. An exchange open at a back-end loss therefore gets exactly one status, ``ST_LINK_ERROR``, unless its ending status was made before the sweep reached it.
+The slices learn of the loss and of the return by ``OP_BACK_LOSS`` and ``OP_BACK_UP``, which the park manager passes through the classifier in order with the IUs. A first command delivered between the two ops is ended. The sweep at the loss ends every open exchange that has not ended yet and marks it, so it is quiet as after a front loss, and the sweep after the return sends each its ``ST_LINK_ERROR``. In the tape image the sweep at the loss also clears every requested replay, whose request was lost with the records ("Tape chain replay"). That sweep shares the op port with new traffic as the front-up sweep does. If the front link is down when the back-end returns, the slice runs no return sweep and the front-up sweep sends the held statuses with its own. If the front link is lost and returns while the back-end is still down, the front-up sweep also reaches the exchanges held for the back-end loss, so their ``ST_LINK_ERROR`` statuses are sent before the back-end returns, and the return sweep finds nothing marked. None of their CCWs is dispatched after the loss either way, and each still gets exactly one status. The message model's front-up sweep clears the back-end mark in the same way. An exchange open at a back-end loss therefore gets exactly one status, ``ST_LINK_ERROR``, unless its ending status was made before the sweep reached it.
 
 Records made in the time the loss op takes to reach the slice are not sent, and their exchanges end like the others. Each slice also takes the synchronized back-end level. From its fall until the loss op has passed stage W, the slice keeps its record FIFO empty and drops every record it makes, counted as a port drop (event 11), also when the link has returned meanwhile. The loss op can wait behind a front-up sweep or a context recovery whose abort records would otherwise fill the FIFO and stop the slice until the link returned, with the classifier's op FIFO full behind it. Because the FIFO no longer waits for a dead link, the sweep in progress ends and the loss op normally reaches the slice while the link is still down, since a back-end outage lasts at least 1 us of clock and the training scan (over 68 us, 5,175 engine clocks). A sweep held longer by the front link's status rate can still let the link return first. That back-end then gets none of the records made before its return, because the loss op clears the back-end counts that those records stand for.
 
@@ -339,6 +425,7 @@ nn   Store                      Unit            Words and code
 0C   park                       park manager    4 x 32 parked first commands, 129/138
 --   slot free list             classifier      4 x 1,024 free slots, 2 copies of 10/15
 --   acknowledgement tags       park manager    4 x 1,024 slots, 10/15
+--   replay store (tape)        park manager    256 entries in the park RAM, 129/138
 ===  =========================  ==============  ===========================================================
 
 The status of an exchange ended by a context error carries the k of the last CCW completed with ``CS_OK`` (0 if none), like the other early endings. An exchange that ends this way gets no further credit or retry IU, and follows "Ending an exchange" otherwise: its queued CCWs are not dispatched, an abort record follows its records when any of its CCWs is at the back-end or the back-end holds for it, and its slot is freed once its status is acknowledged and nothing of it is at the back-end. IUs that arrive for it later are dropped and counted (event 30). An exchange marked at a front link loss stays quiet and gets its one ``ST_LINK_ERROR`` from the front-up sweep instead.
@@ -352,7 +439,7 @@ A slice cannot contain an uncorrectable word of its own tables one exchange at a
 
 1. Detection. The error is found by the first operation that reads the word: a DEV word by a command, data header, dispatch pop or kick of that device (and by a completion in the tape image), an EXCH word by any operation on that slot, a LINK or ENTRY word by the dispatch pop of that entry, and a FREE, READY or WAIT word when it is fetched towards the head of its list, at most 8 words ahead of use. A context sweep also reads every DEV and EXCH word.
 2. Fence. From the clock after detection the slice starts no dispatch pop, window assignment, device kick or operation from its op port. A dispatch pop that reaches stage X after detection dispatches nothing and changes no exchange. Completions are still taken and counted as usual, and a link-loss sweep in progress runs to its end. So no device of the slice is dispatched to from detection until the recovery ends, and only records made before detection leave after it.
-3. Context sweep. Within 3 clocks of detection, or when a link-loss sweep in progress ends, the slice starts to step through its 1,024 slots, one a clock in the clocks that completions leave free and while its event and record FIFOs have room (the room check of "Slice operations"). When the first step reaches stage X, every operation issued before it has reached stage W, and the slice empties its FREE, READY and WAIT lists and its kick FIFO. At slot s it ends the exchange with ``ST_CONTEXT`` if the slot is open and the exchange has not ended, clears the exchange's queued count and its data-header and window waits, clears the queue of device index s (busy and listed cleared, sequence number and tape fields kept as read), and returns pool entry 1,024 + s to FREE. A slot whose status has been acknowledged and has nothing at the back-end is freed at its step. All credit windows are free when the sweep ends.
+3. Context sweep. Within 3 clocks of detection, or when a link-loss sweep in progress ends, the slice starts to step through its 1,024 slots, one a clock in the clocks that completions leave free and while its event and record FIFOs have room (the room check of "Slice operations"). When the first step reaches stage X, every operation issued before it has reached stage W, and the slice empties its FREE, READY and WAIT lists and its kick FIFO. At slot s it ends the exchange with ``ST_CONTEXT`` if the slot is open and the exchange has not ended, clears the exchange's queued count and its data-header and window waits, clears the queue of device index s (busy and listed cleared, sequence number and tape fields kept as read), and returns pool entry 1,024 + s to FREE. A slot whose status has been acknowledged, has nothing at the back-end and no replay requested is freed at its step. All credit windows are free when the sweep ends.
 4. Reopening. The op port reopens within 2 clocks after the sweep's last step has passed stage W, and each device of the slice serves the CCWs delivered from then on as usual. IUs that waited in the op port are then handled against the new state: those of ended exchanges are dropped (event 30), first commands open their slots as usual and acknowledgements free their slots.
 
 The cost is that every exchange of the slice that is open and not yet ended at its step of the sweep ends with ``ST_CONTEXT``, up to 1,024, and that the slice's op port is closed for the sweep. The classifier holds the IUs of that slice meanwhile, so its op FIFO fills and IUs of the other slices behind them wait too, and the front link may raise XOFF. Exchanges that end with their own status before the sweep reaches them (``ST_GOOD`` from a completion, for instance) keep it.
@@ -368,7 +455,7 @@ When the pacing changes within the sweep, the times add, so the closure is at mo
 The word in error is used as read by the operations that reach stage X before the fence takes effect, and written back with new check bits. What that leaves after the sweep depends on which bits were flipped:
 
 * DEV: the queue fields (bits 0 to 50 of the word, all in its first code word) are rebuilt by the sweep, so flips there leave no trace. The device sequence number (bits 51 to 82) and the tape fields (83 to 125) are kept as read, so a flip there changes the next dispatch record's word 5 of that device by the flipped bits.
-* EXCH: the exchange in that slot is ended like any other, with OX_ID, device and k as read. Flips in the stored CCW word of a pending data header (bits 0 to 30) leave the status exact. Because the queued and back-end counts of that slot may be wrong, the slot is not freed before the slice has no CCW at the back-end (dispatch records sent less completions taken is zero, cleared at a back-end link loss). The slice then clears that slot's counts in one operation, if its exchange has ended, and frees it if its status has been acknowledged. A first command that opens the slot meanwhile rewrites the whole word and lifts the hold. One such slot is followed at a time. Flips of the open, ended or acknowledged bits (bits 125 to 127) are not contained: they can end an exchange that does not exist or leave one without status until the next front link loss.
+* EXCH: the exchange in that slot is ended like any other, with OX_ID, device and k as read. Flips in the stored CCW word of a pending data header (bits 0 to 30) leave the status exact. Because the queued and back-end counts of that slot may be wrong, the slot is not freed before the slice has no CCW at the back-end (dispatch records sent less completions taken, and in the tape image replay requests made less answers taken, is zero, cleared at a back-end link loss). The slice then clears that slot's counts and retry state in one operation, if its exchange has ended, and frees it if its status has been acknowledged. A first command that opens the slot meanwhile rewrites the whole word and lifts the hold. One such slot is followed at a time. Flips of the open, ended or acknowledged bits (bits 125 to 127) are not contained: they can end an exchange that does not exist or leave one without status until the next front link loss.
 * LINK, ENTRY: only the dispatch pop that reads the word uses it, and the fence stops that pop. Nothing is left.
 * FREE, READY, WAIT: the word is fetched ahead of use, and the fence stops the pop or window assignment that would take it. A FREE word can still be taken by a credited command in the clock of detection. The lists are rebuilt, so nothing is left.
 
@@ -385,12 +472,12 @@ The classifier's stores each belong to one exchange, so its errors end only that
 * slot free list: every free slot number is kept twice, each copy with its own code, in two block RAMs per slice. A copy with an uncorrectable error is replaced by the other one and counted as corrected (event 17), so a double error in one word loses nothing. Only when both copies of a word are uncorrectable is the slot number discarded (event 18), and that slot is then out of use until the engine is reset.
 * park: a parked first command read with an uncorrectable error is not resumed. It is ended in its turn at the head of the park with ``ST_CONTEXT`` (sense 0C) and RX_ID 16'hFFFF, with OX_ID and device as read, ahead of every exchange parked behind it. It leaves the park whether the front link is up or not, and a status made while the link is down is discarded (event 15).
 
-Acknowledgement tags keep the rule of "Ending an exchange". Trace words are checked when they are fetched from the SRAM (TRACE_CORRECTED, TRACE_FAILED, IRQ_STATUS bit 2) and have no effect on traffic.
+Acknowledgement tags keep the rule of "Ending an exchange". A replay store entry read with an uncorrectable error is refused, and the channel re-sends the command ("Tape chain replay"), so it ends no exchange. Trace words are checked when they are fetched from the SRAM (TRACE_CORRECTED, TRACE_FAILED, IRQ_STATUS bit 2) and have no effect on traffic.
 
 Protocol errors
 ~~~~~~~~~~~~~~~
 
-An IU whose RX_ID names a free slot, whose OX_ID (commands and control IUs) or device is not the exchange's, whose k is not below L or whose window is wrong is dropped and counted. A second retried command while one is pending ends the exchange with ``ST_PROTOCOL``.
+An IU whose RX_ID names a free slot, whose OX_ID (commands and control IUs) or device is not the exchange's, whose k is not below L or whose window is wrong is dropped and counted. A retried command while one is pending, or one that no retry event asked for, ends the exchange with ``ST_PROTOCOL``. In the tape image that includes a retried command from the channel while a replay is requested or after it was served.
 
 Resets
 ------
@@ -450,8 +537,8 @@ Inside the engine each slice has these ports, with the types of ``ficon_pkg``:
 Port                   Type           Meaning
 =====================  =============  ==============================================
 op_valid/ready, op     slice_op_t     operations from the classifier, in delivered order
-cpl_valid/ready, cpl   completion_t   completions for this slice's slots
-rec_valid/ready, rec   256 bits       dispatch and abort records, in the slice's order
+cpl_valid/ready, cpl   completion_t   completions for this slice's slots, the replay tag in the sense field
+rec_valid/ready, rec   256 bits       dispatch and abort records, in the slice's order, and replay requests (tape)
 back_up                1              back-end link up, the engine's synchronized copy
 rec_dropped            1              a record dropped for a back-end loss (event 11)
 ev_valid/ready, ev     slice_event_t  status, credit and retry events
@@ -462,6 +549,21 @@ ready                  1              tables initialized
 =====================  =============  ==============================================
 
 The classifier keeps from ``win_*`` the window that each slot holds (in block RAM, read with the slot table) and, per window, its slot and the next expected (k, kind), so the reorder buffer is indexed directly. A slot holds at most one window, and the slice releases it before assigning it another.
+
+A replay request is a 256-bit record of type ``REC_REPLAY`` (4'hF) in word 0 bits 31..28, RX_ID bits 11..0 in word 0, the exchange's device and k in word 2 (bits 31..16 and 15..0) and the tag in word 3. The scheduler never sends that type to the back-end. In the tape image the scheduler and the retry manager add these ports:
+
+==========================  ======  ====================================================
+Port                        Width   Meaning
+==========================  ======  ====================================================
+replay_valid                1       a store write or a replay request, never held back
+replay_request              1       the word is a request, else a store write
+replay_rx_id                12      request: RX_ID bits 11..0
+replay_word2, replay_word3  32, 32  store write: CCW word and buffer index. Request: device and k, and the tag
+replay_tag                  32      store write: the tag written into word 6
+replay_ready                4       per slice, the retry manager can take a request
+==========================  ======  ====================================================
+
+The answer uses the park manager's existing side links, as an ``OP_REPLAY`` (4'hA) op with the slot, the device, k in the CCW index, RETRY set and the stored command and buffer index when served, and RETRY clear when refused.
 
 Links between the units
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -478,6 +580,8 @@ slice events to the status unit   2       never
 ``free_*`` and ``win_*``          2       never (pipe registers, in step)
 park side ops to the classifier   1       never
 park status to the status unit    1       never
+scheduler to the retry manager    1       while the back-end link is down (pipe register)
+retry manager ready to scheduler  1       never (pipe register)
 park push, pop, room and heads    1       never (pipe registers)
 ``fr_iu`` and ``be_cpl`` ports    1       ``be_cpl`` while the back-end link is down
 ``bd_rec`` and ``ft_iu`` ports    1       while the respective link is down
@@ -581,7 +685,7 @@ A slice issues one operation per engine clock. An exchange of N CCWs with M data
 * Hot spot puts every CCW on one slice and one device, 12.5 clocks per CCW. Without data headers a 1-CCW exchange needs 4 operations and an N-CCW chain (3N + 2) / N, so at most 4 operations per CCW, 24 M of the 75 M operations a second (32%).
 * One device gets at most one pop every 10 clocks, 7.5 M dispatches/s, which leaves 20% headroom at 6 M/s.
 * With a data header on every CCW but the first, each arriving after its command has reached the head, a chain costs 5N operations and 2N - 1 pops. This does not occur in the hot-spot mix, and the all-write mix spreads over the four slices (1.5 M CCWs/s each, 7.5 M operations a second).
-* Each retry costs 3 operations (re-sent command, pop, completion), 0.03 per CCW in the retry mix.
+* Each retry costs 3 operations (completion, re-sent or replayed command, pop), 0.03 per CCW in the retry mix.
 * A link-loss sweep takes 1,024 steps, one per slot. The sweeps at a front loss and at a back-end loss hold the op port for 1,024 clocks (13.7 us), while their link is down. The link stays down for at least 1 us of clock and a training scan of 128 delay taps with 64 beats at each, over 68 us. The sweeps after either link returns take only clocks that no other source uses, and every other clock while the op port also waits, so each delays an operation by at most one clock.
 * While the back-end link is down, a first command costs one operation and makes one ``ST_LINK_ERROR``, and IUs of the ended exchanges cost one operation each and are dropped. The dispatch pops of that time only free the entries of ended exchanges, so the device queues are empty of them when the link returns.
 * Each step of a return sweep that reaches a marked exchange makes one ``ST_LINK_ERROR``. The front link sends one 24-byte status frame in 50 ns (3.75 clocks) for all slices together, so in a run of marked slots the four sweeps make statuses up to 15 times faster than the link sends them. An operation is issued only if the event FIFO (16 words) has room for it and for every operation in flight, so a FIFO filled by the sweep would hold every operation of its slice until the link had taken the statuses ahead of it. A return sweep step is therefore issued only while the event FIFO and the sweep steps in flight hold at most 6 words. The check is a clock late like the room check, so the sweep holds at most 7 words and the other operations keep at least 7 of the 14 that the room check allows them. The sweep ends within the longer of two times: 2,048 clocks plus those taken by windows, completions, kicks and pops, and the time the front link takes to send the statuses of every marked exchange of all four slices (12.8 us for 256).
@@ -593,6 +697,41 @@ Queue and reorder sizes
 * Reorder buffer: IUs are held only for credited CCWs after the next expected one, k in (next, L). Since L - next never exceeds W, at most W IUs of one kind are held per window (data headers can be held for every k from next to L - 1), and they differ modulo W, so k mod 4 names the entry. That is 32 x 4 x 2 = 256 entries per slice, 1,024 in all. An entry is 96 data bits and 8 check bits, so the buffer takes 6 DP16KD.
 * Park: 32 exchanges per slice, in arrival order.
 * Trace queues: trace words are merged one a clock from seven queues, one per source (four slice op ports, dispatch, completion, status). The sweep at a back-end loss holds every slice's op port for 1,024 clocks while the front link keeps delivering, so each slice's op FIFO (16 words) and op link (4 words) fill. When the sweeps end, the four slices take those 20 words one a clock together while the merge serves each of them every fourth clock, so each queue grows by about 15 words before the backlog is gone. The queues hold 32 words. With 8 words the link-loss mix lost 4 to 15 trace words a run, in the clocks after such a sweep (counter 19).
+
+Replay store and retry manager size
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The store of "Tape chain replay" has 256 entries. A request is served when the store still holds its record, that is, when fewer than 256 tape dispatch records have left the scheduler after it. Records leave at most 2 ahead of the scheduler's link model of one record every 8 clocks, so 256 records take at least 254 of its periods, 2,032 clocks (27.1 us), and 42.7 us at the rated 6 M CCWs/s. A record waits from its tag to its request for:
+
+* the transmit ring and the link, about 0.2 us on an idle link and more while back-end XOFF keeps records in the ring;
+* the back-end's queue of its device, which in the tape image holds it behind every earlier CCW of the device and behind a retry in progress on it;
+* its own service and the completion's way to the slice, about 0.5 us with the testbench's back-end;
+* the request's way to the retry manager, 0.1 us idle and at most 1.73 us behind a full record FIFO.
+
+In the tape retry mix a device is held by a served replay for H of 1.4 to 1.9 us, 3.5 times per 100 CCWs, and at 6 M CCWs/s the device receives about 11 records during one such hold, so a record's tag is typically about 20 records old when its request reads the store (an estimate, not measured). Behind a refused replay, which goes through the channel (about 14 us), a record is up to about 130 records old at the link's rate, still within the store. A record that waits longer, for instance behind a device held by an exchange marked at a front loss until the front-up sweep, is refused and goes to the channel, as every tape retry did in release 1.0. The store does not have to cover every record at the back-end. That number has no bound in the engine, since held records do not count toward the back-end's XOFF level (16 records in the rated XOFF mix) and a device is held for as long as its retry or abort takes. It only needs to cover the age of the records that get ``CS_RETRY`` in the mixes that are judged, with room to spare, and 512 entries would not change the outcome of any case above.
+
+The tag is 32 bits and the entry keeps bits 31..8 of it, so a request reads a wrong command only if its record stays at the back-end for 2^32 later records, over 7.7 minutes at the back-end link's full rate.
+
+The requirement lets the retry manager grow by a tenth at most. Today's unit has 1,861 LUT4 and 1,800 FF in the routed tape image of 0a7941f (2,560 LUTs out of context at fbf2f8a), and 8 DP16KD: the park RAM's four of 512 x 36 and one of 1,024 x 18 for the acknowledgement tags of each slice. The addition is estimated below at one LUT4 per bit of a two-way select and 21 LUT4 per 32-bit equal compare, as Yosys maps them on the ECP5, and is only an estimate until the RTL is synthesized.
+
+===============================================================  ======  =====  ======
+Part of the retry manager                                        LUT4    FF     DP16KD
+===============================================================  ======  =====  ======
+store word into the park encoder (mark, tag 31..8, CCW, buffer)  92      0      0
+row address, write enable and port priority, both ports          25      0      0
+row counter for the store's rewrite after reset                  12      9      0
+store read flags                                                 3       3      0
+tag and mark check                                               20      0      0
+request register and per-slice ready                             12      85     0
+answer onto the side links, link reservation                     30      4      0
+drop at a back-end fall                                          3       0      0
+total                                                            197     101    0
+share of today's unit                                            10.6%   5.6%   0
+===============================================================  ======  =====  ======
+
+By this estimate it fits a tenth in flip-flops and block RAM but not in LUTs, where 197 LUT4 is 11 over the tenth of 186. That margin is smaller than the estimate's error, so the out-of-context run of the RTL decides, and until then the LUT growth counts as a miss. Outside the retry manager the replay adds about 290 LUT4 and 145 FF: the scheduler's tag counter, word 6 and request routing (about 80 LUT4, 35 FF), the register of the link to the retry manager (110 FF), and in each slice the request record and the fourth retry state (about 50 LUT4).
+
+A store of its own, 512 entries of 64 data and 8 check bits in two DP16KD, would grow the unit from 8 to 10 DP16KD (25%), and its encoder (80 LUT4), decoder (150 LUT4) and age test on the 32-bit tag (about 70 LUT4) would add about 350 LUT4 (19%). It misses the tenth on both counts, which is why the store shares the park RAM.
 
 Windows and the channel round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -724,6 +863,8 @@ The message model (messages.m) has the channel, the front link in both direction
 
 Each configuration runs in both images with one kind of far-end event at a time: one ``CS_RETRY``, one ``CS_ERROR``, one channel abort, one front loss, or one back-end loss with one retry. A third configuration, two exchanges of 2 and 1 CCWs with the data header on the chain end, has a front and a back-end loss in either order. The back-end loss ends every exchange open in the slice at once and holds its ``ST_LINK_ERROR`` until the link is up and no front loss is pending, which is the effect of the two sweeps at message level. A message that a state does not expect is an error. A data header carries its k modulo W (2) only, as the engine's carries k modulo 2,048, and the classifier widens it against the oldest data header still owed. The model checks that first dispatches follow chain order, that a ``ST_GOOD`` exchange saw exactly N + R dispatches, that the back-end executes each exchange in chain order and a tape device in delivered order, that exchanges are admitted in arrival order, that an exchange open at a back-end loss or admitted while the link is down has none of its CCWs dispatched and ends with ``ST_LINK_ERROR``, sent after the return for an exchange open at the loss, that no IU, completion or acknowledgement is credited to another exchange in a reused slot, that the queue and reorder buffer never overflow, and that from every state all exchanges can end and all slots be freed.
 
+In the tape image the message model can also replay retries (``REPLAY``). Every dispatch record then takes the next tag and writes its command, named by its exchange and k, into a store ring of ``STORE`` entries (1, or 2 with lost writes). A ``CS_RETRY`` carries the tag back, the slice sets the replay requested state and sends a request that travels with the records, and the retry manager answers through a side link of two places with the stored command or a refusal. The slice takes a served answer like a re-sent command and a refusal as a retry event. A store write can be lost to a park write (``STORE_DROPS``). The replay runs pair one ``CS_RETRY`` with one other far-end event (none, a back-end loss, a front loss, an abort or a ``CS_ERROR``), run the admission configuration with a retry and an abort, and run chains of 2 and 1 CCWs with two retries. Their covers require a served and a refused answer in every replay run, a refusal for a marked exchange where a front loss is allowed and one CCW retried twice where two retries are. The model checks in addition that a served answer carries the command of its own k, that no CCW of an ended exchange is dispatched and that no answer reaches another exchange in a reused slot. Without ``REPLAY`` the tape runs stand for a store that refuses every request. In the run of ``make model`` at a853893 the eight replay runs passed with 27,352 to 5,594,706 states (``tape-replay-abort`` the longest, 162 s), each of the six replay faults gave its error, and every other run and fault gave its expected result, 70 in all.
+
 The link model (link_replay.m) has one direction of go-back-N with 5 IU frames, sequence numbers modulo 4, a window of 3, a 2-entry crossing FIFO with XOFF, frames corrupted or lost and headers lost on the return path, and timeouts at any time. It checks in-order, exactly-once delivery and that every frame is finally delivered and acknowledged.
 
 The pipeline model (slice_pipeline.m) follows the slice of "Engine slice pipeline" clock by clock: ten stages, the DEV, EXCH, LINK and ENTRY tables with reads in S0 and S3 and writes in W, the forwarding from W and the write history merged in M and X, the raw DEV read of a dispatch pop and its replay, the FREE and READY FIFOs with their one-clock delay and the READY take in P, 2 slots, 1 pool entry and 3 operations of any kind in any clock (pops free). It checks that every word used in X equals the word of sequential execution, that pops follow the queue order, and that a device is listed exactly when its head is ready.
@@ -741,6 +882,10 @@ Findings and decisions:
 * An exchange marked at a front loss sends nothing until the sweep after the link's return reaches it. With that sweep run slot by slot beside other traffic, a pop taken during the loss raised the credit target, and a credit went out after the return for an exchange that the channel had already ended.
 * A marked exchange whose head CCW waits for its data header is ended by the slice at once. The model asserts that the channel has then ended the exchange and has no data header of it on the link. Applied to an exchange that is not marked, the rule trips that assertion (fault-lost-dh). The model has no clock, so it cannot show the wait that the rule removes, which the slice test ``dh_hold`` measures.
 * A loss op must name the falls it covers. With one drop flag that any loss op ends, an op taken before a second fall reached W after it and the slice sent records to the returned link (fault-drop-flag, the slice test ``back_twice_ops``). With the count taken at the first fall of a merged op rather than when the op is taken, the slice kept dropping after every fall was covered (fault-drop-merge). With the count modulo 2, an op that waited behind two further falls ended the drop early (fault-drop-alias).
+* A refused replay goes back to the slice, which makes the retry event itself. With the retry manager handing it to the status builder, as the first design had it, the slice's abort status reached the channel first and the ``IU_RETRY`` followed for an exchange that the channel no longer held (fault-replay-direct, with the store overwritten by the other exchange's dispatch). After a front loss it would also break the quiet of a marked exchange.
+* A slot is not freed while its replay is requested. Freed when its last count reached zero, the slot of an aborted exchange went to the parked exchange and the answer reached it (fault-replay-free). The sweep at a back-end loss clears a requested replay, whose request was lost with the records, and without that the slot was never freed (fault-replay-orphan, liveness).
+* An entry is served only while it holds the request's tag (fault-replay-stale gives the other exchange's command), an answer for an ended exchange queues nothing (fault-replay-ended dispatches k for the aborted exchange), and a served replay sends no ``IU_RETRY`` (fault-replay-both gives k a third dispatch).
+* The model's back-end first took an abort record only with room for all its ``CS_ABORTED`` completions at once in the two-place link. With a retry and an abort in one run, which no configuration had combined, an exchange with three records at the back-end behind another exchange's retry hold stopped it for good, with or without replay. A back-end sends those completions as its link takes them, and the model now does the same, which raised the state counts of every run with abort records.
 * A transmitter sends a header at least every 256 beats.
 * An abort that crosses the ending status is dropped.
 * The models allow credit IUs to be merged (each carries the current L), which the specification does not require.
@@ -753,5 +898,6 @@ What the models leave out:
 * IUs that the engine took before a front loss and that reach the slice after it, because the model empties the inbound link at the loss. In the engine such a data header can arrive after the pop has ended its exchange, and it is dropped;
 * the reorder buffer's own timing, the status builder's queue and the scheduler's order across slices, which the message model treats as atomic steps;
 * both link directions of one endpoint together, link loss inside the link model, and the 256-beat and 512-beat timers, which are nondeterministic there;
+* in the replay runs, the store's row sharing with the park other than as a lost write, single-bit and uncorrectable errors in the store, tags that wrap, the retry manager's single request register with its per-slice ready and the scheduler passing over a request it cannot send, the no-request rule while a slice drops its records (the model's back-end loss is atomic and no completion comes while the link is down), a channel that re-sends a command without ``IU_RETRY``, a back-end that retries an exchange with a retry in progress, the engine reset and the replay loop's time. The front-loss replay run uses chains of 2 and 1 CCWs, because chains of 3 and 2 ran past 300 s;
 * in the pipeline model, the window, sweep, acknowledgement and abort operations (modelled as one generic EXCH operation), ECC, the output FIFO back-pressure, slot closing and more than 3 operations. A run with 4 operations was made once and passed (21 M states, 232 s), and is too long for ``make model``.
 
