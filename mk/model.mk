@@ -128,6 +128,8 @@ model: model-tool
 	  $(MODEL_REPLAY) $(MODEL_ADMISSION) $(MODEL_QUIET) RETRIES=1 ABORTS=1 REPLAY_HOLDS_SLOT=false || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-replay-orphan "liveness" \
 	  $(MODEL_REPLAY) $(MODEL_QUIET) RETRIES=1 BACK_LOSSES=1 LOSS_CLEARS_REPLAY=false || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-replay-kept "replay answer that was not requested" \
+	  $(MODEL_REPLAY) $(MODEL_QUIET) RETRIES=1 BACK_LOSSES=1 LOSS_CLEARS_ANSWERS=false || failed=$$((failed + 1)); \
 	\
 	if [ $$failed -ne 0 ]; then echo "model: $$failed run(s) failed"; exit 1; fi; \
 	echo "model: every run gave its expected result"

@@ -37,6 +37,7 @@ const
   REPLAY_ENDED_DROPPED: true;   -- an answer for an ended exchange queues nothing
   REPLAY_HOLDS_SLOT: true;      -- a slot is not freed while its replay is requested
   LOSS_CLEARS_REPLAY: true;     -- the sweep at a back-end loss clears a replay whose request was lost
+  LOSS_CLEARS_ANSWERS: true;    -- the answer link is cleared at a back-end loss
 
 -- SIZES
 const
@@ -223,7 +224,7 @@ var
   back_in_count: LinkCount;
   requests: array [LinkIndex] of ReplayRequest;   -- slice to retry manager, with the records
   request_count: LinkCount;
-  answers: array [LinkIndex] of ReplayAnswer;     -- retry manager to slice, with the side ops
+  answers: array [LinkIndex] of ReplayAnswer;     -- retry manager to slice, on the slice's own answer link
   answer_count: LinkCount;
 
   -- CHANNEL
@@ -1304,9 +1305,10 @@ end;
 
 -- RETRY MANAGER RULES
 -- The manager reads the entry that the request's tag names and serves it only while it still holds
--- that tag. The answer enters the slice's side link, whose room the manager checked first.
+-- that tag. It takes a request only once the slice has taken every earlier answer, so the answer
+-- always has a place on the slice's answer link, which nothing else uses.
 rule "retry manager answers a replay request"
-  request_count > 0 & answer_count < LINKQ
+  request_count > 0 & answer_count = 0
   & (REFUSAL_TO_SLICE | front_out_count < LINKQ)
 ==>
 var r: ReplayRequest; i: StoreIndex; a: ReplayAnswer;
@@ -1506,12 +1508,12 @@ rule "back-end link lost"
   back_up & back_losses_left > 0
 ==>
 begin
-  -- Answers already in the side link reach the slice ahead of the loss op. Requests still with
-  -- the records, and any the manager holds, are lost with them.
-  while answer_count > 0 do
-    take_answer(answers[0]);
-    pop_answer();
-  endwhile;
+  -- Requests still with the records, and any the manager holds, are lost with them. The answer
+  -- link is cleared too, because an answer on it is not ordered against the loss op.
+  if LOSS_CLEARS_ANSWERS then
+    undefine answers;
+    answer_count := 0;
+  endif;
   undefine requests;
   request_count := 0;
 
