@@ -45,6 +45,9 @@ model: model-tool
 	  $(MODEL_REPLAY) $(MODEL_QUIET) RETRIES=1 STORE=2 STORE_DROPS=true || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m tape-replay-twice pass \
 	  $(MODEL_REPLAY) $(MODEL_SHORT) $(MODEL_QUIET) RETRIES=2 || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/replay_path.m replay-path pass || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/replay_path.m replay-path-asking pass QUIET_RECOVERY=false || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/replay_path.m replay-path-xoff pass RECOVERIES=0 || failed=$$((failed + 1)); \
 	\
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-ack-path "stale IU accepted by a reused slot" \
 	  $(MODEL_ADMISSION) $(MODEL_QUIET) ERRORS=1 ACK_IN_ORDER=false || failed=$$((failed + 1)); \
@@ -130,6 +133,13 @@ model: model-tool
 	  $(MODEL_REPLAY) $(MODEL_QUIET) RETRIES=1 BACK_LOSSES=1 LOSS_CLEARS_REPLAY=false || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-replay-kept "replay answer that was not requested" \
 	  $(MODEL_REPLAY) $(MODEL_QUIET) RETRIES=1 BACK_LOSSES=1 LOSS_CLEARS_ANSWERS=false || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/replay_path.m fault-path-side-link "liveness" \
+	  ANSWER_LINK=false PARK_OPS=0 || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/replay_path.m fault-path-xoff "liveness" \
+	  ANSWER_LINK=false PARK_OPS=0 RECOVERIES=0 || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/replay_path.m fault-path-park-op "no answer waits in the retry manager" \
+	  ANSWER_LINK=false PARK_OPS=2 || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/replay_path.m fault-path-room "liveness" ANSWER_FREE=false || failed=$$((failed + 1)); \
 	\
 	if [ $$failed -ne 0 ]; then echo "model: $$failed run(s) failed"; exit 1; fi; \
 	echo "model: every run gave its expected result"

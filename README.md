@@ -10,7 +10,7 @@ A FICON command-chain engine for the front-end controller of a storage array. On
 | rtl/ | synthesizable RTL: pkg, link, shell, engine, top |
 | sim/ecp5/ | simulation models of the ECP5 primitives the testbenches need |
 | model/ | C++ reference model of chain semantics, its DPI layer and scenario runner |
-| models/murphi/ | message, link replay, slice pipeline and back-end drop models (`make model`) |
+| models/murphi/ | message, link replay, slice pipeline, back-end drop and replay path models (`make model`) |
 | tb/ | top-level testbench (tb/top), unit testbenches, four-state runs |
 | constraints/ | LPF and the generated shell placement lock |
 | flow/ | synthesis, join, place and route, pin check, shell lock, identity and timing checks, planted faults |
