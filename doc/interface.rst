@@ -53,7 +53,7 @@ A link is declared lost when its forwarded clock shows no edge for LINK_LOSS_LIM
 
 The back-end sees records of one slice in the slice's order, so the records of one exchange arrive in the order in which its CCWs were dispatched, with an abort record after the last of them.
 
-In the tape image word 6 of every dispatch record is its replay tag. The first dispatch record after an engine reset carries 0, and each later one carries one more, modulo 2^32, whatever its slice, exchange or device, a retried record included. Abort records carry zero there, and the disk image keeps word 6 zero. The back-end must return the tag of a record unchanged in word 2 of that record's ``CS_RETRY`` completion. A retry that the engine replays reaches the back-end as a dispatch record with the RETRY flag, the CCW word and buffer index of the record that got ``CS_RETRY``, and a new tag. No ``IU_RETRY`` and no re-sent command cross the front link for it. A retry that the store no longer holds goes through the channel as in the disk image.
+In the tape image word 6 of every dispatch record is its replay tag. The first dispatch record after an engine reset carries 0, and each later one carries one more, modulo 2^32, whatever its slice, exchange or device, a retried record included. Abort records carry zero there, and the disk image keeps word 6 zero. The back-end must return the tag of a record unchanged in word 2 of that record's ``CS_RETRY`` completion. A retry that the engine replays reaches the back-end as a dispatch record with the RETRY flag and a new tag. Its word 2 is word 2 of the record that got ``CS_RETRY`` with the DH flag (bit 18) clear, and its word 3 is that record's word 3. No ``IU_RETRY`` and no re-sent command cross the front link for it. A retry that the store no longer holds goes through the channel as in the disk image.
 
 Register port
 -------------
@@ -162,18 +162,18 @@ The link counters count in DATA only:
 Trace
 ~~~~~
 
-The trace is a ring of 1,048,576 64-bit words in the SRAM. The engine writes one word for each command and data header delivered to a slice, each replay answer delivered to a slice (tape image), each dispatch record (a retried dispatch included), each completion taken and each status IU sent, ``ST_CONTEXT`` included. Abort records, credit and retry IUs and statuses discarded while the front link is down write no word.
+The trace is a ring of 1,048,576 64-bit words in the SRAM. The engine writes one word for each command and data header delivered to a slice, each replay answer that the retry manager sends (tape image), each dispatch record (a retried dispatch included), each completion taken and each status IU sent, ``ST_CONTEXT`` included. Abort records, credit and retry IUs and statuses discarded while the front link is down write no word.
 
 ======  ==========================================================================
 Bits    Field
 ======  ==========================================================================
-63..60  event code: 1 command delivered, 2 data header delivered, 3 dispatch, 4 completion, 5 status, 6 replayed command delivered, 7 replay refused
+63..60  event code: 1 command delivered, 2 data header delivered, 3 dispatch, 4 completion, 5 status, 6 replay served, 7 replay refused
 59..48  RX_ID bits 11..0 ({slice, slot}), 12'hFFF for a busy status
 47..32  k of the IU, record or completion (a data header's k modulo 4,096 as it carries it)
 31..0   engine cycle count, cleared by an engine reset
 ======  ==========================================================================
 
-The cycle count is taken when the event happens, not when the word is written. The words of the seven sources (the four slices, dispatch, completion and status) are merged one a clock in round robin, so the ring keeps the order of each source but not cycle-count order across sources.
+The cycle count is taken when the event happens, not when the word is written. The words of the seven sources (the four slices, dispatch, completion and status), and in the tape image of the retry manager's answers as an eighth, are merged one a clock in round robin, so the ring keeps the order of each source but not cycle-count order across sources.
 
 Word i is stored at SRAM address 2i as {check bits 3..0, bits 31..0} and at 2i + 1 as {check bits 7..4, bits 63..32}, with the check bits on sram_dq[35:32] and the SECDED code of ``secded72``. A fetch checks the word's check bits and corrects a single-bit error. An uncorrectable word sets IRQ_STATUS bit 2. TRACE_WRITE and TRACE_DATA_LOW are read from the SRAM controller through the fetch crossing, so a read of either during an SRAM domain reset returns zero. TRACE_DATA_HIGH takes bits 63..32 of every fetch that returns, even one whose TRACE_DATA_LOW read had already returned zero.
 
@@ -212,7 +212,7 @@ Where requests meet
    * - A retried command and a dispatch pop of the same device within seven clocks
      - The pop is replayed (event 31) and the retried CCW is dispatched first. A replayed command from the store (tape image) is handled the same way.
    * - A ``CS_RETRY`` for a record that the replay store still holds (tape image)
-     - The retried CCW reaches the back-end as a dispatch record with RETRY set, the CCW word and buffer index of the first record and a new replay tag. No ``IU_RETRY`` is sent and no re-sent command is expected.
+     - The retried CCW reaches the back-end as the replayed dispatch record of "Links". No ``IU_RETRY`` is sent and no re-sent command is expected.
    * - A ``CS_RETRY`` for a record that has left the replay store, whose store write was lost to a park write, or whose entry is uncorrectable (tape image)
      - The channel gets ``IU_RETRY`` naming k, as in the disk image, and the command it re-sends is dispatched with RETRY set.
    * - A replay and a control abort for one exchange (tape image)
@@ -225,6 +225,10 @@ Where requests meet
      - The exchange ends with ``ST_PROTOCOL`` and the command's k, and the command is not queued. The channel gets no ``IU_RETRY`` for a replay, so only a channel that breaks the protocol sends one.
    * - A second ``CS_RETRY`` of the same CCW (tape image)
      - Once the replayed record has been dispatched, it is replayed again from its own entry. R counts both retries.
+   * - A replay answer and an acknowledgement for one slot (tape image)
+     - The order is free. The slot is freed when both have been taken, never before the answer.
+   * - A replay requested in a slice that starts a context recovery (tape image)
+     - The exchange, unless it has ended before, ends with ``ST_CONTEXT`` at its step of the sweep, gets no ``IU_RETRY`` and dispatches nothing more, and its abort record releases the back-end. The slice still takes answers and completions during the recovery, so no request, answer or record of another slice waits for it.
    * - A first IU arriving when a slot frees while an exchange of the slice is parked
      - The parked exchange takes the slot and the new IU is parked behind it, or gets ``ST_BUSY`` if the park is full.
    * - A window released and a window wanted in the same clock

@@ -273,22 +273,22 @@ Records that the back-end holds behind a ``CS_RETRY`` or ``CS_ERROR`` completion
 Tape chain replay
 ^^^^^^^^^^^^^^^^^
 
-In the tape image a retry stops its whole device for the retry loop H, from the back-end's ``CS_RETRY`` for k until the retried k reaches it. The back-end executes the device in order, on average 1/p CCWs between two retries at a retry fraction p, so one device carries at most 1 / (p x H) CCWs a second however fast the engine dispatches. With the channel in the loop, H holds its round trip T. In the tape retry mix (p = 3.5%, every exchange on device 0) that allows at most 2.9 M CCWs/s even if H were T = 10 us alone, and the rate run of release 1.0 gave 2.12 M CCWs/s at 3.4% retries, an H of about 13.9 us. The mix's 6 M CCWs/s needs H of at most 4.76 us, which no loop through the channel can give.
+In the tape image a retry stops its whole device for the retry loop H, from the back-end's ``CS_RETRY`` for k until the retried k reaches it. The back-end executes the device in order, and a fraction p of its executions end with ``CS_RETRY``. A retried CCW is executed again, so a CCW takes 1 + p executions and p(1 + p) retries on average, and one device carries at most 1 / (p(1 + p) x H) CCWs a second however fast the engine dispatches. With the channel in the loop, H holds its round trip T. In the tape retry mix (p = 3.5%, every exchange on device 0) that allows at most 2.8 M CCWs/s even if H were T = 10 us alone, and the rate run of release 1.0 gave 2.12 M CCWs/s with 3.4% of its dispatches retried, an H of about 13.4 us. The mix's 6 M CCWs/s needs H of at most 4.60 us, which no loop through the channel can give.
 
 We therefore keep the engine's own copy of every recent tape dispatch record in the retry manager and replay k from it:
 
-1. As a tape dispatch record leaves the scheduler for the back-end, the scheduler writes the next replay tag into its word 6 and passes the tag, word 2 (the CCW word) and word 3 (the cache buffer index) to the retry manager. The retry manager writes them into the store entry of that tag, tag modulo 256.
+1. As a tape dispatch record leaves the scheduler for the back-end, the scheduler writes the next replay tag into its word 6 and passes the tag, word 2 (the CCW word) and word 3 (the cache buffer index) to the retry manager. The retry manager writes them into the store entry of that tag, tag modulo 256, with the DH flag of the CCW word (bit 18) cleared. The retried CCW waits for no data header, and its record then has the word 2 of a CCW that the channel re-sends.
 2. The back-end returns the tag in word 2 of the ``CS_RETRY`` completion of that record.
 3. The slice takes the completion as before (back-end count, hold bit), but instead of a retry event it sends a replay request with the slot, the exchange's device, k and the tag. The request is a record of its own type that never leaves the engine. It follows the slice's records through the record FIFO and the record link, and the scheduler hands it to the retry manager rather than to the back-end link, without waiting for the link model of "Dispatch".
 4. The retry manager reads the entry of the tag. It serves the request if the entry still holds that tag and was read without an uncorrectable error, and refuses it otherwise.
-5. It answers on its side link to the slice, through the classifier, with an ``OP_REPLAY`` op. A served answer has RETRY set and carries the stored CCW word and buffer index. A refusal has RETRY clear.
-6. The slice takes a served answer as it takes the channel's re-sent command: k goes to the head of its device queue on the slot's reserved entry, with DH clear, and is dispatched with RETRY. A refusal makes the retry event, as a ``CS_RETRY`` does in the disk image, and the engine sends ``IU_RETRY``.
+5. It sends the answer on the slice's own answer link, which carries nothing else. A served answer carries the stored CCW word and buffer index. A refusal carries neither.
+6. The slice matches the answer on its slot alone and takes k from it. The answer carries no OX_ID, and needs none, because no slot is freed while its replay is requested, so the exchange in the slot is the one that asked. A served answer is handled as the channel's re-sent command is in the disk image: k goes to the head of its device queue on the slot's reserved entry with the stored words, and is dispatched with RETRY. A refusal makes the retry event, as a ``CS_RETRY`` does in the disk image, and the engine sends ``IU_RETRY``.
 
 Either way the slice sees exactly one retried command for k, so the N + R rule holds. A served replay sends nothing over the front link in either direction. The back-end sees an ordinary retried dispatch record, with its own new replay tag.
 
 The store is a ring of the last 256 tape dispatch records, whatever their exchange. Any CCW of a chain that is still at the back-end can therefore be replayed, and a chain with several retries replays each CCW from its own record. That is what replaying whole chains means here. Only k is sent again, since the back-end's hold keeps the CCWs after k, which it has already received, and none of them is sent twice. Re-sending k and every CCW after it would break the N + R rule, as the case "Retry count above N + R" of the design review shows.
 
-The store takes rows 256 to 511 of the park RAM, whose four DP16KD of 512 x 36 hold the 128 park words in rows 0 to 127 and left the other rows unused. An entry is one row in the park's own word and check bits: the op kind ``OP_REPLAY`` as a mark, tag bits 31..8, the CCW word and the buffer index. The row number gives tag bits 7..0. The park keeps the RAM's ports. A store write in a clock with a park write is dropped, and the entry then keeps its older tag, so a request for that record is refused. A store read waits for a clock with neither a park fetch nor a store write. After an engine reset the retry manager writes every store row with a word that has no mark, one row a clock, within the slices' table initialization, so that no entry from before the reset can match a tag of after it. The sizes are derived in "Budgets".
+The store takes rows 256 to 511 of the park RAM, whose four DP16KD of 512 x 36 hold the 128 park words in rows 0 to 127 and left the other rows unused. An entry is one row in the park's own word and check bits: the code 4'hA (``OP_REPLAY``) in the op kind field as a mark, which no park word has, tag bits 31..8, the CCW word and the buffer index. The row number gives tag bits 7..0. The other bits of the row are written with whatever the park's write port holds, so that only the store's live bits need a select in front of the park's encoder. The park keeps the write port. A store write in a clock with a park write is dropped, and the entry then keeps its older tag, so a request for that record is refused. A store read waits for a clock without a store write, which is at most one clock because no record leaves the scheduler in the clock after one has, and a park fetch waits for the store read. A fetch only loads a park head ahead of its use. After an engine reset the retry manager writes every store row with a word that has no mark, one row a clock, within the slices' table initialization, so that no entry from before the reset can match a tag of after it. The sizes are derived in "Budgets".
 
 The slice keeps the state of a retry in the exchange's ``retry_asked`` and ``retry_pending`` bits. The tape image uses the fourth combination of the two:
 
@@ -301,20 +301,29 @@ channel asked     1, 0         retry event made, the channel's command not yet t
 retry queued      0, 1         retried k queued, not yet dispatched                   its dispatch
 ================  ===========  =====================================================  ===============================
 
-The retry manager takes one request at a time. Its ready for a slice is high only while its request register is empty and that slice's side link holds nothing, and from a request until the answer has entered that link it offers no other side op to that slice. An answer therefore never waits in the retry manager, and a slice whose op port is closed (a context recovery, or a front-up sweep that the front link holds) holds up only its own requests. The scheduler passes over a request head that the retry manager cannot take, so it never holds up the records of another slice. The ready reaches the scheduler through two registers, so the scheduler sends no request in the three clocks after one.
+A request and its answer must never wait for the state of another slice, and an answer must never wait for its own slice's op port, record room or sweeps, since a slice in recovery keeps its op port closed until its sweep has found record room. The path is therefore built as follows:
+
+* The retry manager holds one request at a time, for at most 6 clocks from its arrival until the answer enters the answer link (the store read, its wait for a store write, the decode and the tag check).
+* Its ready for a slice is high while it holds no request and the slice has taken every answer that it was sent. The slice reports each answer it takes on a line of its own through one pipe register. The ready reaches the scheduler through two registers, so the scheduler sends no request in the three clocks after one. A request is therefore taken only when its answer has a place, and no other unit can take that place, because only the retry manager writes the answer link.
+* The scheduler offers request heads to the retry manager apart from its choice for the back-end link, and serves the slices' request heads round-robin. It passes over a request head that the retry manager cannot take, so the records of another slice never wait behind it. A request waits only behind the records of its own slice and for at most three requests of other slices, each of which holds the retry manager for at most 6 clocks.
+* The slice keeps one answer in a register and issues it ahead of every other operation whenever its event FIFO has room for it and for every operation in flight. It does not check its record or kick FIFO, because an answer makes neither a record nor a kick. Answers are issued through the fence and the sweep of a context recovery and through the sweeps of a link loss, as completions are.
+
+The only thing that can hold an answer is then its slice's event FIFO, which drains to the front link, or is emptied while the front link is down, whatever the back-end and the other slices do. A slice whose records wait, whose op port is closed or whose sweep waits for record room holds up only its own records behind its own request, and only until that request's answer has been taken. This breaks the cycle that the first design had when its answers went through the park manager's side link and the classifier: the op port closed for a recovery, the sweep waiting for record room, the records waiting behind a request at the scheduler head, the request waiting for the side link, and the side link waiting for the op port.
+
+The case of a slice that waits for record room under back-end XOFF with a request at its scheduler head was worked too. The first design deadlocked there as well, without any context error: once abort records or further requests had used up the record room that pops leave free, the slice took no op, its first answer waited in the side link behind IUs, and its second request waited at the head for that link. With the answer link the request is taken as soon as its answer has a place, without waiting for XOFF or for the slice's room, and the records behind it leave as the back-end takes them. That case also shows a dependency that is older than the replay and passes through the back-end. A slice that waits for record room takes no completion (the room check of "Slice operations"), and a slice's full completion FIFO in the scheduler stops ``be_cpl`` for all four slices. The engine therefore relies on the back-end to go on executing its queued records, and so to lower its XOFF level, while its completions wait. A back-end that stopped executing until its completions were taken could stop the engine for good. The replay adds the request of a ``CS_RETRY`` to the records that a completion can make, and does not remove this dependency.
 
 The replay meets the other rules as follows:
 
 * Ending before the answer. An exchange that ends while its replay is requested (control abort, context error, protocol error, link-loss sweep) sends its abort record as any early ending does, because its hold bit is set. The answer then only clears the state. A served answer queues nothing, so k is never dispatched behind the abort record.
-* Slot. A slot is not freed while its replay is requested ("Ending an exchange"), so an answer never reaches a later exchange in the same slot.
-* Back-end loss. A request travels with the records and is lost with them. The retry manager drops the request it holds, and an answer that has not entered the side link, in the clock in which the back-end level falls, and takes no request while the link is down. An answer already in the side link reaches the slice ahead of the loss op. The slice makes no request while it drops its records or takes the back-end as down, and leaves the retry state at none then. The loss op's sweep clears every requested replay, since no answer for it can come.
+* Slot. A slot is not freed while its replay is requested ("Ending an exchange"), so an answer never reaches a later exchange in the same slot. An answer that clears the last condition for the free frees the slot, as the last completion or the acknowledgement would.
+* Back-end loss. A request travels with the records and is lost with them. In the clock in which the retry manager sees the back-end level fall it drops the request it holds and sends no answer, and it takes no request while the link is down. The answer links and the slices' answer registers are cleared while the level is low, and since the retry manager and every slice register the same level in the same clock, no answer to a request made before a fall reaches a slice after it. An answer that a slice issued before the fall acts like a completion issued then, and the loss op ends the exchange after it. The slice makes no request while it drops its records or takes the back-end as down, and leaves the retry state at none then. The loss op's sweep clears every requested replay, since no answer for it can come.
 * Front loss. The replay needs no IU, and the request is a record, which the quiet of a marked exchange does not drop, so the replay goes on for an exchange marked at a front loss. A refusal for a marked exchange makes a retry event that stage W drops, and the back-end then holds the device until the front-up sweep ends the exchange with its abort record, as it does for any retry of a marked exchange that goes to the channel.
-* Context recovery. Answers wait in the op FIFO while the slice's op port is closed and are taken against the new state when it reopens. For the slot of an uncorrectable EXCH word, ``outstanding`` also counts replay requests made less answers taken, and the clear of that slot clears its retry state too.
+* Context recovery. From detection until the op port reopens the slice makes no replay request, because the sweep ends every open exchange, and an answer it issues only clears the retry state. A served answer then queues nothing and a refusal makes no retry event. Making no request is not enough on its own, since a request made before detection can reach the retry manager long after it (behind records held by back-end XOFF, for instance), and its answer is then issued through the fence like any other. An answer issued before detection acts as usual, and the sweep clears the queue that it wrote. For the slot of an uncorrectable EXCH word, ``outstanding`` also counts replay requests made less answers taken, and the clear of that slot clears its retry state too.
 * Engine reset. Requests, answers and the tag count are cleared, and the store is rewritten as above.
 * A second ``CS_RETRY`` of k. Once the replayed k has been dispatched the state is none again, and a ``CS_RETRY`` of it makes a new request with the replayed record's own tag. A back-end that keeps the hold rule sends no ``CS_RETRY`` for an exchange with a retry in progress. If one comes anyway, the slice takes it as a completion and makes neither a request nor a retry event.
 * The channel's re-sent command. The channel re-sends k only after an ``IU_RETRY``, which a served replay never causes. A retried command from the channel while the state is replay requested, retry queued or none ends the exchange with ``ST_PROTOCOL`` ("Protocol errors"). In the state channel asked, after a refusal, it is the command the engine waits for.
 * Store errors. A single-bit error in the entry is corrected by the park's decoder and counted (event 17), and the replay is served. An uncorrectable entry is counted (event 18, IRQ_STATUS bit 4) and refused, and the channel re-sends k. No exchange ends with ``ST_CONTEXT`` for it, because the channel still holds the command.
-* Order against IUs. The answer joins the slice's ops on the classifier's op bus in any order with the IUs of the same exchange. The retried k goes to the head of its device queue wherever it lands, and the back-end's hold puts it ahead of the exchange's later CCWs, so the order is free. A control abort either ends the exchange first, and the answer then only clears the state, or comes after the replay, and the queued k is then freed without dispatch while the abort record releases the back-end.
+* Order against IUs. The answer reaches the slice on its own link, in any order with the IUs and ops of the same exchange. The retried k goes to the head of its device queue wherever it lands, and the back-end's hold puts it ahead of the exchange's later CCWs, so the order is free. A control abort either ends the exchange first, and the answer then only clears the state, or comes after the replay, and the queued k is then freed without dispatch while the abort record releases the back-end. An acknowledgement taken before the answer leaves the slot open, and the answer frees it.
 
 The back-end must return the tag it was given. A tag of another record still in the store would replay that record's command, because the entry holds the tag but not the slot and k. We trust the back-end's tag as we trust the slot and k of its completions.
 
@@ -337,11 +346,9 @@ Scheduler head and choice                                      engine    1      
 Link to the retry manager                                      engine    1       13.3
 Request register to store read                                 engine    1       13.3
 Store read, raw word and check-bit decode, each registered     engine    3       40.0
-Tag check, answer into the side link                           engine    1       13.3
-Side link                                                      engine    1       13.3
-Classifier, side op planned and put on the op bus              engine    2       26.7
-Classifier op FIFO, op link, slice op FIFO                     engine    4       53.3
-Slice, replay op from P to W                                   engine    9       120.0
+Tag check, answer into the answer link                         engine    1       13.3
+Answer link, slice answer register                             engine    2       26.7
+Slice, answer from P to W                                      engine    9       120.0
 Slice, dispatch pop from P to W                                engine    10      133.3
 Slice record FIFO and record link                              engine    3       40.0
 Scheduler head, estimate and choice                            engine    1       13.3
@@ -349,10 +356,12 @@ Scheduler head, estimate and choice                            engine    1      
 Ring crossing into the transmit clock                          back TX   4.4     36.7
 Framer, to the start of the frame                              back TX   8       66.7
 Output register to the pins                                                      2.8
-Total                                                                            1,021.4
+Total                                                                            954.8
 =============================================================  ========  ======  =======
 
-The back-end adds the retried record's 13 beats (108 ns), its own receive path (about 70 ns), its service before it executes (100 to 600 ns in the testbench's back-end) and its completion frame (7 beats, 58 ns). H is then 1.36 to 1.86 us on an idle engine, and 1 / (p x H) at p = 3.5% is 15.4 to 21.0 M CCWs/s. Under load a request also waits behind the slice's records in its record FIFO, at most 16 records of 8.125 clocks (1.73 us) when the back-end link is saturated, and the answer waits behind the slice's ops. The loop leaves 2.9 us for such waits before it reaches the 4.76 us at which the mix's 6 M CCWs/s would no longer hold. The device's own dispatch rate then bounds the mix, at 7.5 M dispatches a second, 7.25 M CCWs/s with 3.5% of them retried. A refused replay keeps the loop through the channel, about 13.9 us.
+The back-end adds the retried record's 13 beats (108 ns), its own receive path (about 70 ns), its service before it executes (100 to 600 ns in the testbench's back-end), its own transmit path before the completion (about 100 ns) and the completion frame (7 beats, 58 ns). H is then 1.39 to 1.89 us on an idle engine, and 1 / (p(1 + p) x H) at p = 3.5% is 14.6 to 19.8 M CCWs/s.
+
+Under load the request waits behind its slice's records in the record FIFO, and the replayed record passes that FIFO once more. Each wait reaches 16 records of 8.125 clocks (1.73 us) only while the back-end link is saturated, 3.47 us for the two, which is more than the 2.71 us that the idle loop leaves below 4.60 us. The tape retry mix does not saturate the link. Every record of it comes from device 0, which the slice pops at most once in 10 clocks while the link takes a record in 8.125, so each of the two waits is behind about two records (0.2 us). H then stays within about 2.3 us, a bound of about 12 M CCWs/s. The answer waits only for its slice's event room. The device's own dispatch rate then bounds the mix, at 7.5 M dispatches a second, 7.25 M CCWs/s with 3.5% of them retried. A refused replay keeps the loop through the channel, about 13.4 us.
 
 Ending an exchange
 ~~~~~~~~~~~~~~~~~~
@@ -438,8 +447,8 @@ Slice recovery
 A slice cannot contain an uncorrectable word of its own tables one exchange at a time, because DEV, LINK and the three lists hold the pointers of every device queue, and EXCH holds the counts that decide when a slot is freed. It therefore recovers as a whole:
 
 1. Detection. The error is found by the first operation that reads the word: a DEV word by a command, data header, dispatch pop or kick of that device (and by a completion in the tape image), an EXCH word by any operation on that slot, a LINK or ENTRY word by the dispatch pop of that entry, and a FREE, READY or WAIT word when it is fetched towards the head of its list, at most 8 words ahead of use. A context sweep also reads every DEV and EXCH word.
-2. Fence. From the clock after detection the slice starts no dispatch pop, window assignment, device kick or operation from its op port. A dispatch pop that reaches stage X after detection dispatches nothing and changes no exchange. Completions are still taken and counted as usual, and a link-loss sweep in progress runs to its end. So no device of the slice is dispatched to from detection until the recovery ends, and only records made before detection leave after it.
-3. Context sweep. Within 3 clocks of detection, or when a link-loss sweep in progress ends, the slice starts to step through its 1,024 slots, one a clock in the clocks that completions leave free and while its event and record FIFOs have room (the room check of "Slice operations"). When the first step reaches stage X, every operation issued before it has reached stage W, and the slice empties its FREE, READY and WAIT lists and its kick FIFO. At slot s it ends the exchange with ``ST_CONTEXT`` if the slot is open and the exchange has not ended, clears the exchange's queued count and its data-header and window waits, clears the queue of device index s (busy and listed cleared, sequence number and tape fields kept as read), and returns pool entry 1,024 + s to FREE. A slot whose status has been acknowledged, has nothing at the back-end and no replay requested is freed at its step. All credit windows are free when the sweep ends.
+2. Fence. From the clock after detection the slice starts no dispatch pop, window assignment, device kick or operation from its op port. A dispatch pop that reaches stage X after detection dispatches nothing and changes no exchange. Completions, and in the tape image replay answers, are still taken and counted as usual, and a link-loss sweep in progress runs to its end. An answer then only clears its retry state, and a ``CS_RETRY`` makes no replay request ("Tape chain replay"). So no device of the slice is dispatched to from detection until the recovery ends, and only records made before detection leave after it.
+3. Context sweep. Within 3 clocks of detection, or when a link-loss sweep in progress ends, the slice starts to step through its 1,024 slots, one a clock in the clocks that completions and answers leave free and while its event and record FIFOs have room (the room check of "Slice operations"). When the first step reaches stage X, every operation issued before it has reached stage W, and the slice empties its FREE, READY and WAIT lists and its kick FIFO. At slot s it ends the exchange with ``ST_CONTEXT`` if the slot is open and the exchange has not ended, clears the exchange's queued count and its data-header and window waits, clears the queue of device index s (busy and listed cleared, sequence number and tape fields kept as read), and returns pool entry 1,024 + s to FREE. A slot whose status has been acknowledged, has nothing at the back-end and no replay requested is freed at its step. All credit windows are free when the sweep ends.
 4. Reopening. The op port reopens within 2 clocks after the sweep's last step has passed stage W, and each device of the slice serves the CCWs delivered from then on as usual. IUs that waited in the op port are then handled against the new state: those of ended exchanges are dropped (event 30), first commands open their slots as usual and acknowledgements free their slots.
 
 The cost is that every exchange of the slice that is open and not yet ended at its step of the sweep ends with ``ST_CONTEXT``, up to 1,024, and that the slice's op port is closed for the sweep. The classifier holds the IUs of that slice meanwhile, so its op FIFO fills and IUs of the other slices behind them wait too, and the front link may raise XOFF. Exchanges that end with their own status before the sweep reaches them (``ST_GOOD`` from a completion, for instance) keep it.
@@ -539,6 +548,8 @@ Port                   Type           Meaning
 op_valid/ready, op     slice_op_t     operations from the classifier, in delivered order
 cpl_valid/ready, cpl   completion_t   completions for this slice's slots, the replay tag in the sense field
 rec_valid/ready, rec   256 bits       dispatch and abort records, in the slice's order, and replay requests (tape)
+ans_valid, ans         replay_answer  replay answers for this slice's slots (tape), never held back
+ans_taken              1              an answer was issued (tape)
 back_up                1              back-end link up, the engine's synchronized copy
 rec_dropped            1              a record dropped for a back-end loss (event 11)
 ev_valid/ready, ev     slice_event_t  status, credit and retry events
@@ -550,20 +561,37 @@ ready                  1              tables initialized
 
 The classifier keeps from ``win_*`` the window that each slot holds (in block RAM, read with the slot table) and, per window, its slot and the next expected (k, kind), so the reorder buffer is indexed directly. A slot holds at most one window, and the slice releases it before assigning it another.
 
-A replay request is a 256-bit record of type ``REC_REPLAY`` (4'hF) in word 0 bits 31..28, RX_ID bits 11..0 in word 0, the exchange's device and k in word 2 (bits 31..16 and 15..0) and the tag in word 3. The scheduler never sends that type to the back-end. In the tape image the scheduler and the retry manager add these ports:
+A replay request is a 256-bit record of type ``REC_REPLAY`` (4'hF) in word 0 bits 31..28, with RX_ID bits 11..0 in word 0, the exchange's device and k in word 1 as in a dispatch record, the tag of the ``CS_RETRY`` completion in word 6 and zero elsewhere. The scheduler never sends that type to the back-end. In the tape image the scheduler and the retry manager add these ports:
 
-==========================  ======  ====================================================
-Port                        Width   Meaning
-==========================  ======  ====================================================
-replay_valid                1       a store write or a replay request, never held back
-replay_request              1       the word is a request, else a store write
-replay_rx_id                12      request: RX_ID bits 11..0
-replay_word2, replay_word3  32, 32  store write: CCW word and buffer index. Request: device and k, and the tag
-replay_tag                  32      store write: the tag written into word 6
-replay_ready                4       per slice, the retry manager can take a request
-==========================  ======  ====================================================
+==========================  ==============  ====================================================
+Port                        Width           Meaning
+==========================  ==============  ====================================================
+replay_valid                1               a store write or a replay request, never held back
+replay_request              1               the word is a request, else a store write
+replay_rx_id                12              request: RX_ID bits 11..0
+replay_word1                32              request: device and k
+replay_word2, replay_word3  32, 32          store write: CCW word and buffer index
+replay_tag                  32              word 6: a store write's new tag, a request's tag
+replay_ready                4               per slice, the retry manager can take a request
+answer_valid                4               per slice, an answer, never held back
+answer                      replay_answer   the answer, one word for the four links
+answer_taken                4               per slice, the slice issued an answer
+==========================  ==============  ====================================================
 
-The answer uses the park manager's existing side links, as an ``OP_REPLAY`` (4'hA) op with the slot, the device, k in the CCW index, RETRY set and the stored command and buffer index when served, and RETRY clear when refused.
+An answer (``replay_answer``, 107 bits) holds:
+
+=========  =====  ==========================================================
+Field      Width  Meaning
+=========  =====  ==========================================================
+slot       10     slot in the slice
+device     16     the exchange's device, from the request
+ccw_index  16     k, from the request
+served     1      served from the store, else refused
+ccw        32     stored CCW word, DH clear (served only)
+buffer     32     stored cache buffer index (served only)
+=========  =====  ==========================================================
+
+The answers pass neither the park manager's side links nor the classifier, whose ops and op bus are those of the disk image. The code 4'hA (``OP_REPLAY``) is only the mark of a store entry in the park RAM.
 
 Links between the units
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -582,6 +610,8 @@ park side ops to the classifier   1       never
 park status to the status unit    1       never
 scheduler to the retry manager    1       while the back-end link is down (pipe register)
 retry manager ready to scheduler  1       never (pipe register)
+retry manager answers to a slice  1       while the back-end link is down (pipe register)
+answer taken to retry manager     1       never (pipe register)
 park push, pop, room and heads    1       never (pipe registers)
 ``fr_iu`` and ``be_cpl`` ports    1       ``be_cpl`` while the back-end link is down
 ``bd_rec`` and ``ft_iu`` ports    1       while the respective link is down
@@ -602,6 +632,7 @@ Several units decide on a copy of another unit's state that is a few clocks old.
 * The park takes a late pop without checking the head again. If a front loss marked that head in the clock before, the head is taken off the marked count, because it was unmarked when it was chosen and has left.
 * A busy status is written at most four clocks after the park's room flag was sampled, and at most one status is written a clock. The flag allows a push only with at most 10 of the 16 words of the status FIFO in use, so the five writes that can follow fit.
 * An acknowledgement reaches the park two clocks after the port and counts one clock after that, and the release flag reaches the park one clock late. The count noted with a flag is therefore the one presented two clocks before it, which is no earlier than the arrival of any tag that the flag marks.
+* The retry manager's ready for a slice reaches the scheduler two clocks late, and a request takes one more clock to arrive. The ready falls with the request that it admits, and stays low until the slice has taken that request's answer, which the retry manager learns one pipe register late. A late ready therefore only delays the next request, and the scheduler's three clocks without a request cover the requests in flight.
 
 
 Registers reach the engine over a toggle handshake from the 50 MHz domain, and counters are sampled the same way.
@@ -685,7 +716,7 @@ A slice issues one operation per engine clock. An exchange of N CCWs with M data
 * Hot spot puts every CCW on one slice and one device, 12.5 clocks per CCW. Without data headers a 1-CCW exchange needs 4 operations and an N-CCW chain (3N + 2) / N, so at most 4 operations per CCW, 24 M of the 75 M operations a second (32%).
 * One device gets at most one pop every 10 clocks, 7.5 M dispatches/s, which leaves 20% headroom at 6 M/s.
 * With a data header on every CCW but the first, each arriving after its command has reached the head, a chain costs 5N operations and 2N - 1 pops. This does not occur in the hot-spot mix, and the all-write mix spreads over the four slices (1.5 M CCWs/s each, 7.5 M operations a second).
-* Each retry costs 3 operations (completion, re-sent or replayed command, pop), 0.03 per CCW in the retry mix.
+* Each retry costs 3 operations (completion, re-sent command or replay answer, pop), 0.03 per CCW in the retry mix.
 * A link-loss sweep takes 1,024 steps, one per slot. The sweeps at a front loss and at a back-end loss hold the op port for 1,024 clocks (13.7 us), while their link is down. The link stays down for at least 1 us of clock and a training scan of 128 delay taps with 64 beats at each, over 68 us. The sweeps after either link returns take only clocks that no other source uses, and every other clock while the op port also waits, so each delays an operation by at most one clock.
 * While the back-end link is down, a first command costs one operation and makes one ``ST_LINK_ERROR``, and IUs of the ended exchanges cost one operation each and are dropped. The dispatch pops of that time only free the entries of ended exchanges, so the device queues are empty of them when the link returns.
 * Each step of a return sweep that reaches a marked exchange makes one ``ST_LINK_ERROR``. The front link sends one 24-byte status frame in 50 ns (3.75 clocks) for all slices together, so in a run of marked slots the four sweeps make statuses up to 15 times faster than the link sends them. An operation is issued only if the event FIFO (16 words) has room for it and for every operation in flight, so a FIFO filled by the sweep would hold every operation of its slice until the link had taken the statuses ahead of it. A return sweep step is therefore issued only while the event FIFO and the sweep steps in flight hold at most 6 words. The check is a clock late like the room check, so the sweep holds at most 7 words and the other operations keep at least 7 of the 14 that the room check allows them. The sweep ends within the longer of two times: 2,048 clocks plus those taken by windows, completions, kicks and pops, and the time the front link takes to send the statuses of every marked exchange of all four slices (12.8 us for 256).
@@ -696,7 +727,7 @@ Queue and reorder sizes
 * Queue entries per slice: 1,024 reserved (one per slot, for the first and later a retried command) and at most 32 windows x 4 credited CCWs, 1,152 of 2,048. A window covers CCWs D to D + W - 1 and is held until its chain end has been dispatched, so the pool of 1,024 never falls below 896 free entries.
 * Reorder buffer: IUs are held only for credited CCWs after the next expected one, k in (next, L). Since L - next never exceeds W, at most W IUs of one kind are held per window (data headers can be held for every k from next to L - 1), and they differ modulo W, so k mod 4 names the entry. That is 32 x 4 x 2 = 256 entries per slice, 1,024 in all. An entry is 96 data bits and 8 check bits, so the buffer takes 6 DP16KD.
 * Park: 32 exchanges per slice, in arrival order.
-* Trace queues: trace words are merged one a clock from seven queues, one per source (four slice op ports, dispatch, completion, status). The sweep at a back-end loss holds every slice's op port for 1,024 clocks while the front link keeps delivering, so each slice's op FIFO (16 words) and op link (4 words) fill. When the sweeps end, the four slices take those 20 words one a clock together while the merge serves each of them every fourth clock, so each queue grows by about 15 words before the backlog is gone. The queues hold 32 words. With 8 words the link-loss mix lost 4 to 15 trace words a run, in the clocks after such a sweep (counter 19).
+* Trace queues: trace words are merged one a clock from seven queues, one per source (four slice op ports, dispatch, completion, status), and in the tape image from an eighth for the retry manager's answers. The sweep at a back-end loss holds every slice's op port for 1,024 clocks while the front link keeps delivering, so each slice's op FIFO (16 words) and op link (4 words) fill. When the sweeps end, the four slices take those 20 words one a clock together while the merge serves each of them every fourth clock, so each queue grows by about 15 words before the backlog is gone. The queues hold 32 words. With 8 words the link-loss mix lost 4 to 15 trace words a run, in the clocks after such a sweep (counter 19).
 
 Replay store and retry manager size
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -708,30 +739,45 @@ The store of "Tape chain replay" has 256 entries. A request is served when the s
 * its own service and the completion's way to the slice, about 0.5 us with the testbench's back-end;
 * the request's way to the retry manager, 0.1 us idle and at most 1.73 us behind a full record FIFO.
 
-In the tape retry mix a device is held by a served replay for H of 1.4 to 1.9 us, 3.5 times per 100 CCWs, and at 6 M CCWs/s the device receives about 11 records during one such hold, so a record's tag is typically about 20 records old when its request reads the store (an estimate, not measured). Behind a refused replay, which goes through the channel (about 14 us), a record is up to about 130 records old at the link's rate, still within the store. A record that waits longer, for instance behind a device held by an exchange marked at a front loss until the front-up sweep, is refused and goes to the channel, as every tape retry did in release 1.0. The store does not have to cover every record at the back-end. That number has no bound in the engine, since held records do not count toward the back-end's XOFF level (16 records in the rated XOFF mix) and a device is held for as long as its retry or abort takes. It only needs to cover the age of the records that get ``CS_RETRY`` in the mixes that are judged, with room to spare, and 512 entries would not change the outcome of any case above.
+In the tape retry mix a device is held by a served replay for H of 1.4 to 1.9 us, 3.5 times per 100 dispatches, and at 6 M CCWs/s the device receives about 11 records during one such hold, so a record's tag is typically about 20 records old when its request reads the store (an estimate, not measured). Behind a refused replay, which goes through the channel (about 14 us), a record is up to about 130 records old at the link's rate, still within the store. A record that waits longer, for instance behind a device held by an exchange marked at a front loss until the front-up sweep, is refused and goes to the channel, as every tape retry did in release 1.0. The store does not have to cover every record at the back-end. That number has no bound in the engine, since held records do not count toward the back-end's XOFF level (16 records in the rated XOFF mix) and a device is held for as long as its retry or abort takes. It only needs to cover the age of the records that get ``CS_RETRY`` in the mixes that are judged, with room to spare, and 512 entries would not change the outcome of any case above.
 
 The tag is 32 bits and the entry keeps bits 31..8 of it, so a request reads a wrong command only if its record stays at the back-end for 2^32 later records, over 7.7 minutes at the back-end link's full rate.
 
-The requirement lets the retry manager grow by a tenth at most. Today's unit has 1,861 LUT4 and 1,800 FF in the routed tape image of 0a7941f (2,560 LUTs out of context at fbf2f8a), and 8 DP16KD: the park RAM's four of 512 x 36 and one of 1,024 x 18 for the acknowledgement tags of each slice. The addition is estimated below at one LUT4 per bit of a two-way select and 21 LUT4 per 32-bit equal compare, as Yosys maps them on the ECP5, and is only an estimate until the RTL is synthesized.
+The requirement lets the retry manager grow by a tenth at most. We measure the unit on one basis, the cell counts of Yosys's out-of-context synthesis of ``park_retry_manager`` alone (``synth_ecp5 -nowidelut``, as ``make engine-ooc`` runs it). Today's unit, the RTL of f056a6a, has 1,816 LUT4, 222 CCU2C, 17 DPR16X4, 1,918 FF and 8 DP16KD there: the park RAM's four of 512 x 36 and one of 1,024 x 18 for the acknowledgement tags of each slice. The tenth is 181 LUT4. The routed images count the unit differently (1,861 LUT4 in the tape image of 0a7941f), because synthesis optimizes across its ports there, and they are not used for this limit.
 
-===============================================================  ======  =====  ======
-Part of the retry manager                                        LUT4    FF     DP16KD
-===============================================================  ======  =====  ======
-store word into the park encoder (mark, tag 31..8, CCW, buffer)  92      0      0
-row address, write enable and port priority, both ports          25      0      0
-row counter for the store's rewrite after reset                  12      9      0
-store read flags                                                 3       3      0
-tag and mark check                                               20      0      0
-request register and per-slice ready                             12      85     0
-answer onto the side links, link reservation                     30      4      0
-drop at a back-end fall                                          3       0      0
-total                                                            197     101    0
-share of today's unit                                            10.6%   5.6%   0
-===============================================================  ======  =====  ======
+The addition was sketched in SystemVerilog outside the repository and synthesized the same way, each part on its own and all of them in a copy of the unit. The sketch has the store's write and read paths, the row rewrite, the request register, the tag check, the answers outstanding, the per-slice ready and the drop at a back-end fall. It is not the RTL, which does not exist yet.
 
-By this estimate it fits a tenth in flip-flops and block RAM but not in LUTs, where 197 LUT4 is 11 over the tenth of 186. That margin is smaller than the estimate's error, so the out-of-context run of the RTL decides, and until then the LUT growth counts as a miss. Outside the retry manager the replay adds about 290 LUT4 and 145 FF: the scheduler's tag counter, word 6 and request routing (about 80 LUT4, 35 FF), the register of the link to the retry manager (110 FF), and in each slice the request record and the fourth retry state (about 50 LUT4).
+=========================================================================  =====  =====  ====  ======
+Part of the retry manager                                                  LUT4   CCU2C  FF    DP16KD
+=========================================================================  =====  =====  ====  ======
+store word and row into the park RAM's write port                          108    0      0     0
+row rewrite after an engine reset                                          6      4      9     0
+tag and mark check                                                         31     0      1     0
+request register, store read, answers outstanding, ready, drop at a fall   32     0      82    0
+the parts on their own                                                     177    4      92    0
+the copy of the unit, against today's unit                                 228    7      125   0
+share of today's unit                                                      12.6%  3.2%   6.5%  0
+=========================================================================  =====  =====  ====  ======
 
-A store of its own, 512 entries of 64 data and 8 check bits in two DP16KD, would grow the unit from 8 to 10 DP16KD (25%), and its encoder (80 LUT4), decoder (150 LUT4) and age test on the 32-bit tag (about 70 LUT4) would add about 350 LUT4 (19%). It misses the tenth on both counts, which is why the store shares the park RAM.
+The retry manager grows by 228 LUT4 in the copy of the unit, 12.6%, which is 47 LUT4 above the tenth. By this estimate the replay misses the requirement's growth of a tenth at most in LUTs, and that figure stays the target. The parts on their own add 177 LUT4 (9.7%). The difference lies in how the park's check-bit encoder is mapped behind the new select on its input, and only the RTL's out-of-context run will settle it. Flip-flops grow by 6.5%, and the block RAM and LUT RAM not at all.
+
+The rest of the replay sits in the units that do the work, and the engine's top level holds the links between them as it holds every other link. The scheduler writes the tag into the record as the record leaves and owns the order of tags. The slice that took the ``CS_RETRY`` makes the request, and it must take the answer into its own pipeline. These parts, for the tape image, by the same sketches where a figure is given:
+
+=======================================================================  ==================  ==========  =====  ==========
+Part outside the retry manager                                           Unit                LUT4        CCU2C  FF
+=======================================================================  ==================  ==========  =====  ==========
+tag count, word 6, link register to the retry manager, ready registers   scheduler           36          16     181
+request heads passed to the retry manager (not sketched)                 scheduler           about 30    0      0
+answer link register, answer register, the answer into the issue word    each of 4 slices    99          0      199
+request record, the tag in word 6                                        each of 4 slices    32          0      0
+answer in stage X: retry state, fence, slot free (not sketched)          each of 4 slices    about 20    0      0
+eighth trace source, for the answers (also 32 DPR16X4)                   engine              150         9      85
+total                                                                                        about 820   25     about 1,062
+=======================================================================  ==================  ==========  =====  ==========
+
+The answer's own path is the largest part, about 400 LUT4 and 800 FF for the four slices, and it is what keeps an answer clear of a closed op port, a sweep and the other slices. The first design carried answers on the park manager's side links and counted about 290 LUT4 and 145 FF outside the retry manager, but it left out the side links' widening and the classifier's op bus, which would have carried the answer's 81 extra bits. The classifier and the side links do not change now. The disk image has none of this logic.
+
+A store of its own, 512 entries of 64 data and 8 check bits in two DP16KD, would grow the unit from 8 to 10 DP16KD (25%). Its RAM with the check-bit encoder and decoder and an age test on the 32-bit tag synthesizes to 308 LUT4 and 27 CCU2C on its own (17%), before any request or answer logic. It misses the tenth on both counts, which is why the store shares the park RAM.
 
 Windows and the channel round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -854,7 +900,7 @@ The round-trip runs of "Windows and the channel round trip" are judged on the ra
 Protocol models
 ---------------
 
-The rules above were checked with four Murphi models (models/murphi, run by ``make model``) at the smallest sizes at which requests collide. Each run explores every interleaving and must end with no error. The same target also runs planted faults, each a rule below undone or one check's condition broken, and each of those runs must report its own error.
+The rules above were checked with five Murphi models (models/murphi, run by ``make model``) at the smallest sizes at which requests collide. Each run explores every interleaving and must end with no error. The same target also runs planted faults, each a rule below undone or one check's condition broken, and each of those runs must report its own error.
 
 The message model (messages.m) has the channel, the front link in both directions with two IUs in flight each way, the classifier with admission, park and reorder buffer, one slice with its device queue, credits, windows, retry and ending rules, the back-end link with two records and two completions in flight, and a back-end that executes in order with the hold rule of either image. One device, one slice and two or three exchanges are modelled:
 
@@ -863,13 +909,15 @@ The message model (messages.m) has the channel, the front link in both direction
 
 Each configuration runs in both images with one kind of far-end event at a time: one ``CS_RETRY``, one ``CS_ERROR``, one channel abort, one front loss, or one back-end loss with one retry. A third configuration, two exchanges of 2 and 1 CCWs with the data header on the chain end, has a front and a back-end loss in either order. The back-end loss ends every exchange open in the slice at once and holds its ``ST_LINK_ERROR`` until the link is up and no front loss is pending, which is the effect of the two sweeps at message level. A message that a state does not expect is an error. A data header carries its k modulo W (2) only, as the engine's carries k modulo 2,048, and the classifier widens it against the oldest data header still owed. The model checks that first dispatches follow chain order, that a ``ST_GOOD`` exchange saw exactly N + R dispatches, that the back-end executes each exchange in chain order and a tape device in delivered order, that exchanges are admitted in arrival order, that an exchange open at a back-end loss or admitted while the link is down has none of its CCWs dispatched and ends with ``ST_LINK_ERROR``, sent after the return for an exchange open at the loss, that no IU, completion or acknowledgement is credited to another exchange in a reused slot, that the queue and reorder buffer never overflow, and that from every state all exchanges can end and all slots be freed.
 
-In the tape image the message model can also replay retries (``REPLAY``). Every dispatch record then takes the next tag and writes its command, named by its exchange and k, into a store ring of ``STORE`` entries (1, or 2 with lost writes). A ``CS_RETRY`` carries the tag back, the slice sets the replay requested state and sends a request that travels with the records, and the retry manager answers through a side link of two places with the stored command or a refusal. The slice takes a served answer like a re-sent command and a refusal as a retry event. A store write can be lost to a park write (``STORE_DROPS``). The replay runs pair one ``CS_RETRY`` with one other far-end event (none, a back-end loss, a front loss, an abort or a ``CS_ERROR``), run the admission configuration with a retry and an abort, and run chains of 2 and 1 CCWs with two retries. Their covers require a served and a refused answer in every replay run, a refusal for a marked exchange where a front loss is allowed and one CCW retried twice where two retries are. The model checks in addition that a served answer carries the command of its own k, that no CCW of an ended exchange is dispatched and that no answer reaches another exchange in a reused slot. Without ``REPLAY`` the tape runs stand for a store that refuses every request. In the run of ``make model`` at a853893 the eight replay runs passed with 27,352 to 5,594,706 states (``tape-replay-abort`` the longest, 162 s), each of the six replay faults gave its error, and every other run and fault gave its expected result, 70 in all.
+In the tape image the message model can also replay retries (``REPLAY``). Every dispatch record then takes the next tag and writes its command, named by its exchange and k, into a store ring of ``STORE`` entries (1, or 2 with lost writes). A ``CS_RETRY`` carries the tag back, the slice sets the replay requested state and sends a request that travels with the records, and the retry manager answers on the slice's answer link with the stored command or a refusal. The manager takes a request only while the answer link is empty, and the link is cleared at a back-end loss. The slice takes a served answer like a re-sent command and a refusal as a retry event. A store write can be lost to a park write (``STORE_DROPS``). The replay runs pair one ``CS_RETRY`` with one other far-end event (none, a back-end loss, a front loss, an abort or a ``CS_ERROR``), run the admission configuration with a retry and an abort, and run chains of 2 and 1 CCWs with two retries. Their covers require a served and a refused answer in every replay run, a refusal for a marked exchange where a front loss is allowed and one CCW retried twice where two retries are. The model checks in addition that a served answer carries the command of its own k, that no CCW of an ended exchange is dispatched and that no answer reaches another exchange in a reused slot. Without ``REPLAY`` the tape runs stand for a store that refuses every request. In the run of ``make model`` at a853893 the eight replay runs passed with 27,352 to 5,594,706 states (``tape-replay-abort`` the longest, 162 s), each of the six replay faults gave its error, and every other run and fault gave its expected result, 70 in all. With the answer link the eight replay runs were run again and kept their state counts, the seven replay faults, fault-replay-kept included, gave their errors, and the replay path model's three runs and four faults gave their expected results (the models' run record). The rest of ``make model`` was not run again.
 
 The link model (link_replay.m) has one direction of go-back-N with 5 IU frames, sequence numbers modulo 4, a window of 3, a 2-entry crossing FIFO with XOFF, frames corrupted or lost and headers lost on the return path, and timeouts at any time. It checks in-order, exactly-once delivery and that every frame is finally delivered and acknowledged.
 
 The pipeline model (slice_pipeline.m) follows the slice of "Engine slice pipeline" clock by clock: ten stages, the DEV, EXCH, LINK and ENTRY tables with reads in S0 and S3 and writes in W, the forwarding from W and the write history merged in M and X, the raw DEV read of a dispatch pop and its replay, the FREE and READY FIFOs with their one-clock delay and the READY take in P, 2 slots, 1 pool entry and 3 operations of any kind in any clock (pops free). It checks that every word used in X equals the word of sequential execution, that pops follow the queue order, and that a device is listed exactly when its head is ready.
 
 The back-end drop model (back_drop.m) has the back-end level with 4 falls and any returns, the park manager's fall count and pending loss op, up to 4 loss ops on their way to W and one slice's count and drop flag, with the count modulo 16 rather than the engine's 2^16. A record can be made in any state. It checks that no record reaches a live link before the loss op of every earlier fall has passed W, that the slice drops only while some fall is not yet covered, and that from every state the drop can end. With 16 falls in a run it still passes, and with 17 an op can wait behind 16 further falls and the model finds the alias (fault-drop-wrap), as the engine's count would after 65,536.
+
+The replay path model (replay_path.m) has the resources between a tape replay request and its answer, for two slices. Each slice has a record queue of 2 places for its record FIFO, record link and scheduler queue together, an op queue of 1 place for the classifier's op FIFO, the op link and its own op FIFO, a side link of 2 places from the park manager, and an answer link with its answer register. The channel sends IUs to either slice at any time, the back-end takes records whenever it does not hold XOFF, which it raises and lowers at any time, two ``CS_RETRY`` completions and one acknowledgement come to either slice, and one slice can start a context recovery whose sweep writes 2 abort records before the op port reopens. The scheduler hands a request head to the retry manager when the ready allows and passes over it otherwise, and the retry manager holds one request. Every operation of a slice needs record room, but an answer does not. The model checks that no answer waits in the retry manager and that from every state every recovery can end and every request be answered. With the answers on the side link and through the op port, as the first design had them, it deadlocks in a recovery (fault-path-side-link), and also without one, when a second request waits at the scheduler head while the first answer waits behind an IU that the slice cannot take for lack of record room (fault-path-xoff). A park op then also takes the answer's place in the side link (fault-path-park-op). With the answer link but an answer that needs record room it deadlocks again (fault-path-room). The rule that a slice makes no request during a recovery is not needed for progress, since the model passes without it (``replay-path-asking``).
 
 Findings and decisions:
 
@@ -885,6 +933,7 @@ Findings and decisions:
 * A refused replay goes back to the slice, which makes the retry event itself. With the retry manager handing it to the status builder, as the first design had it, the slice's abort status reached the channel first and the ``IU_RETRY`` followed for an exchange that the channel no longer held (fault-replay-direct, with the store overwritten by the other exchange's dispatch). After a front loss it would also break the quiet of a marked exchange.
 * A slot is not freed while its replay is requested. Freed when its last count reached zero, the slot of an aborted exchange went to the parked exchange and the answer reached it (fault-replay-free). The sweep at a back-end loss clears a requested replay, whose request was lost with the records, and without that the slot was never freed (fault-replay-orphan, liveness).
 * An entry is served only while it holds the request's tag (fault-replay-stale gives the other exchange's command), an answer for an ended exchange queues nothing (fault-replay-ended dispatches k for the aborted exchange), and a served replay sends no ``IU_RETRY`` (fault-replay-both gives k a third dispatch).
+* An answer on its own link is no longer ordered ahead of the loss op, as it was on the side link, so the answer link is cleared at a back-end loss. Kept instead, an answer reached the slice after the loss op's sweep had cleared its requested replay (fault-replay-kept).
 * The model's back-end first took an abort record only with room for all its ``CS_ABORTED`` completions at once in the two-place link. With a retry and an abort in one run, which no configuration had combined, an exchange with three records at the back-end behind another exchange's retry hold stopped it for good, with or without replay. A back-end sends those completions as its link takes them, and the model now does the same, which raised the state counts of every run with abort records.
 * A transmitter sends a header at least every 256 beats.
 * An abort that crosses the ending status is dropped.
@@ -898,6 +947,8 @@ What the models leave out:
 * IUs that the engine took before a front loss and that reach the slice after it, because the model empties the inbound link at the loss. In the engine such a data header can arrive after the pop has ended its exchange, and it is dropped;
 * the reorder buffer's own timing, the status builder's queue and the scheduler's order across slices, which the message model treats as atomic steps;
 * both link directions of one endpoint together, link loss inside the link model, and the 256-beat and 512-beat timers, which are nondeterministic there;
-* in the replay runs, the store's row sharing with the park other than as a lost write, single-bit and uncorrectable errors in the store, tags that wrap, the retry manager's single request register with its per-slice ready and the scheduler passing over a request it cannot send, the no-request rule while a slice drops its records (the model's back-end loss is atomic and no completion comes while the link is down), a channel that re-sends a command without ``IU_RETRY``, a back-end that retries an exchange with a retry in progress, the engine reset and the replay loop's time. The front-loss replay run uses chains of 2 and 1 CCWs, because chains of 3 and 2 ran past 300 s;
+* in the message model's replay runs, the faults that a review of the replay design found in its first form (a slice in context recovery with a request waiting, and a park op taking the answer's place in the side link). The message model has one slice, no op port that can close, no context recovery, no record room and no park ops, and its slice takes every answer at once, so it cannot show either case. The replay path model shows both;
+* in the replay path model, the record room that the slice keeps from its pops (its record queue can fill with dispatch records, which the engine's cannot, so the engine needs abort records or further requests to reach the states of fault-path-xoff), completions that end exchanges, the event FIFO (an answer is taken whenever it is there), link losses, time, so also the scheduler's three clocks between requests, the exchanges and their states, and a back-end that stops executing while its completions wait;
+* in the message model's replay runs, the store's row sharing with the park other than as a lost write, single-bit and uncorrectable errors in the store, tags that wrap, the retry manager's single request register with its per-slice ready and the scheduler passing over a request it cannot send (which the replay path model has, without their timing), the no-request rule while a slice drops its records (the model's back-end loss is atomic and no completion comes while the link is down), a channel that re-sends a command without ``IU_RETRY``, a back-end that retries an exchange with a retry in progress, the engine reset and the replay loop's time. The front-loss replay run uses chains of 2 and 1 CCWs, because chains of 3 and 2 ran past 300 s;
 * in the pipeline model, the window, sweep, acknowledgement and abort operations (modelled as one generic EXCH operation), ECC, the output FIFO back-pressure, slot closing and more than 3 operations. A run with 4 operations was made once and passed (21 M states, 232 s), and is too long for ``make model``.
 
