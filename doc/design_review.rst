@@ -293,7 +293,7 @@ The replay's first form was worked through case by case and in the message model
      - Covered by
    * - A refused replay handed by the retry manager straight to the status builder. Exchange 0's CCW 0 gets ``CS_RETRY`` after exchange 1's dispatch has overwritten its store entry, the channel aborts exchange 0 and receives ``ST_ABORTED``, and the ``IU_RETRY`` of the refusal then reaches it for an exchange it no longer holds. After a front loss the same ``IU_RETRY`` breaks the quiet of a marked exchange.
      - high
-     - The refusal goes back to the slice as an ``OP_REPLAY`` op with RETRY clear, and the slice makes the retry event in order with its own events, dropped when the exchange has ended or is marked (specification "Tape chain replay").
+     - The refusal goes back to the slice as an answer, and the slice makes the retry event in order with its own events, dropped when the exchange has ended or is marked (specification "Tape chain replay").
      - model fault-replay-direct; model tape-replay-abort, tape-replay-front-loss
    * - A slot freed with its replay still requested. The ``CS_RETRY`` completion takes the exchange's last back-end count, the channel aborts it, the abort status is acknowledged and the slot goes to the parked exchange, and the answer then reaches the new exchange in that slot.
      - high
@@ -301,9 +301,47 @@ The replay's first form was worked through case by case and in the message model
      - model fault-replay-free, fault-replay-orphan; model tape-replay-admission, tape-replay-back-loss
    * - A store of its own, 512 entries of 72 bits in two DP16KD, grows the retry manager from 8 to 10 DP16KD, and its check-bit encoder, decoder and age test add about 350 LUT4 to 1,861, against a growth of a tenth at most.
      - medium
-     - The store takes the 384 unused rows of the park RAM, 256 entries in the park's own word and code, so no block RAM is added and the park's encoder and decoder serve it. The estimate is 197 LUT4 (10.6%) and 101 FF, so the LUT figure stays open until the RTL is synthesized.
-     - specification "Replay store and retry manager size" (estimate); the RTL's out-of-context run (planned)
+     - The store takes 256 of the 384 unused rows of the park RAM, in the park's own word and code, so no block RAM is added and the park's encoder and decoder serve it. The LUT growth is still above the tenth (the size row below).
+     - specification "Replay store and retry manager size" (sketches); the RTL's out-of-context run (planned)
    * - One request register in the retry manager, with the answer held there until its side link takes it. Slice 1 starts a context recovery and closes its op port for up to 51 us, its answer waits in the retry manager, slice 0's next request cannot be taken, and the scheduler, which offers its oldest head, holds every slice's records behind that request.
      - medium
-     - The retry manager takes a request for a slice only while that slice's side link is empty and reserves the link until the answer has entered it, and the scheduler passes over a request that the retry manager cannot take, so a closed op port holds up only its own slice's requests.
-     - none yet (reasoned, not modelled, since the message model has one slice); engine test with a slice's op port held closed (planned)
+     - The retry manager takes a request for a slice only while it holds none and the slice has taken every earlier answer, and the scheduler passes over a request that the retry manager cannot take. The first fix, which reserved the park manager's side link for the answer, did not hold (the first two rows below).
+     - model replay-path, with the first fix undone in fault-path-park-op and fault-path-side-link
+
+Review of the replay design
+---------------------------
+
+A review of the replay design worked cases through the form above and recomputed its budgets. It found these faults, which are fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Deadlock in a context recovery with a replay request waiting. In the tape image 48 exchanges of slice 1 are open on devices 1 and 5, each with CCW 0 at a slow back-end, when slice 1 reads an uncorrectable DEV word. Its op port closes, the classifier's op FIFO for slice 1 fills, the classifier stalls and the front link goes to XOFF. Device 1 gets ``CS_RETRY``, and its answer waits in slice 1's side link for the op port. Device 5 gets ``CS_RETRY``, and its request reaches the scheduler head, where the retry manager cannot take it. About 18 abort records of the sweep fill the record link and FIFO behind it, and the sweep stops for record room. Nothing moves until a back-end loss or an engine reset, and the back-end holds devices 1 and 5 until then. An acknowledgement or link op in the side link does the same as the answer.
+     - high
+     - Answers have a link of their own to each slice, written only by the retry manager and cleared while the back-end link is down. The slice issues an answer through the fence and every sweep whenever its event FIFO has room, since an answer makes no record and no kick, and the retry manager's ready for a slice needs only an empty request register and every earlier answer taken. From detection to the reopening the slice makes no request, and an answer only clears the retry state. The same cycle without a context error (a slice waiting for record room under back-end XOFF with a request at its head) was worked too. The first design deadlocked there as well, once abort records or further requests had used up the room that pops leave. With the fix it has no cycle inside the engine, but it depends on the back-end to go on executing while its completions wait, which is older than the replay and stated in the specification.
+     - model replay-path, replay-path-asking, replay-path-xoff; the first design in fault-path-side-link and fault-path-xoff, an answer that needs record room in fault-path-room. Engine test of the worked case (planned)
+   * - A park op takes the place of an answer in the side link. At clock c the ready of slice 1 is formed with its side link empty. In c + 1 and c + 2 the park manager sends two ``OP_ACKED`` to slice 1, whose op FIFO is full, and they fill the link's two registers. The request arrives at c + 3 and its answer has nowhere to go, so the request register stays full and the requests of every slice, with the records behind them, wait for slice 1's op port, up to 51 us in a recovery.
+     - medium
+     - The answer link carries nothing but answers, so no other unit can take the answer's place, and the retry manager takes a request for a slice only when the slice has taken every earlier answer. The ready reaches the scheduler two clocks late and the scheduler sends no request in the three clocks after one, so a late ready only delays the next request.
+     - model replay-path; the first design in fault-path-park-op. Engine test with a slice's op port held closed and park ops to that slice (planned)
+   * - The size estimate left out the per-slice selects and the side links' widening. The answer shares the slot and k fields of ``OP_ACKED`` and ``OP_BACK_LOSS``, so each slice's side op needs a select, 104 LUT4 by the estimate's own rule against the 30 counted. The four side links would carry 81 more live bits, about 324 LUT4 and 648 FF by a sketch of the link, against about 290 LUT4 and 145 FF counted for all of the replay outside the unit. The estimate also took its tenth from the routed image's 1,861 LUT4 while naming the out-of-context run as the judge.
+     - medium
+     - The answers no longer use the side links, so the selects and the widening are gone. The size is recounted on one basis, Yosys's out-of-context synthesis of the unit, from sketches: 228 LUT4 (12.6% of 1,816) and 125 FF in a copy of the unit, above the tenth of 181 LUT4, and about 820 LUT4 and 1,060 FF outside it, most of it the answer path in the slices. The specification states that the LUT growth misses the tenth by this estimate.
+     - specification "Replay store and retry manager size" (sketches); the RTL's out-of-context run (planned)
+   * - The answer carries no OX_ID, but the slice was to take a served answer as it takes the channel's re-sent command, whose path checks OX_ID. Read that way, every served answer is dropped, the state stays replay requested, and the device and slot are stuck.
+     - low
+     - The slice matches an answer on its slot alone and takes k from it. The exchange in the slot is the one that asked, because no slot is freed while its replay is requested.
+     - model tape-replay-admission and fault-replay-free, whose answers are matched on the slot and checked against the exchange that asked
+   * - The DH flag of the replayed record was given two ways. The specification queued k with DH clear, while the interface gave the replayed record the CCW word of the record that got ``CS_RETRY``, which keeps DH set for a CCW with a data header. A testbench written from either document fails the other.
+     - low
+     - The store keeps the CCW word with DH cleared, and each document states the replayed record's word 2 once: word 2 of the first record with bit 18 clear.
+     - not yet covered; a replay rule in the reference model (planned)
+   * - The retry loop's figures. H left out the back-end's own transmit path before the completion (about 100 ns). The bound counted CCWs where the back-end's retries count executions, so 6 M CCWs/s needs H of at most 4.60 us rather than 4.76 us. The allowance under load left out the replayed record's second pass through the record FIFO.
+     - low
+     - The figures are corrected. With the shorter answer path H is 1.39 to 1.89 us idle, a bound of 14.6 to 19.8 M CCWs/s at p = 3.5%, and about 12 M CCWs/s with the record FIFO waits of the tape retry mix. Both waits at a saturated link (3.47 us) would exceed the 2.71 us left, and the specification says that the mix does not saturate it.
+     - not yet covered (no RTL); tape retry rate run (planned)
