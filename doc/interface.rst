@@ -53,7 +53,7 @@ A link is declared lost when its forwarded clock shows no edge for LINK_LOSS_LIM
 
 The back-end sees records of one slice in the slice's order, so the records of one exchange arrive in the order in which its CCWs were dispatched, with an abort record after the last of them.
 
-In the tape image word 6 of every dispatch record is its replay tag. The first dispatch record after an engine reset carries 0, and each later one carries one more, modulo 2^32, whatever its slice, exchange or device, a retried record included. Abort records carry zero there, and the disk image keeps word 6 zero. The back-end must return the tag of a record unchanged in word 2 of that record's ``CS_RETRY`` completion. A retry that the engine replays reaches the back-end as a dispatch record with the RETRY flag and a new tag. Its word 2 is word 2 of the record that got ``CS_RETRY`` with the DH flag (bit 18) clear, and its word 3 is that record's word 3. No ``IU_RETRY`` and no re-sent command cross the front link for it. A retry that the store no longer holds goes through the channel as in the disk image.
+The tape image's chain replay (specification, "Tape chain replay") is specified but not yet in the RTL. Until it is, both images keep word 6 zero and answer every ``CS_RETRY`` with ``IU_RETRY``, and the rows below that name the replay do not apply. With the replay, in the tape image word 6 of every dispatch record is its replay tag. The first dispatch record after an engine reset carries 0, and each later one carries one more, modulo 2^32, whatever its slice, exchange or device, a retried record included. Abort records carry zero there, and the disk image keeps word 6 zero. The back-end must return the tag of a record unchanged in word 2 of that record's ``CS_RETRY`` completion. A retry that the engine replays reaches the back-end as a dispatch record with the RETRY flag and a new tag. Its word 2 is word 2 of the record that got ``CS_RETRY`` with the DH flag (bit 18) clear, and its word 3 is that record's word 3. No ``IU_RETRY`` and no re-sent command cross the front link for it. A retry that the store no longer holds goes through the channel as in the disk image.
 
 Register port
 -------------

@@ -273,6 +273,8 @@ Records that the back-end holds behind a ``CS_RETRY`` or ``CS_ERROR`` completion
 Tape chain replay
 ^^^^^^^^^^^^^^^^^
 
+The replay is designed here but not yet built. The RTL of this release has none of it: its tape image takes every retried command from the channel as the disk image does, keeps record word 6 at zero and makes no replay request, answer or trace code 6 or 7. Everything below that names the replay describes the design that the RTL is to follow.
+
 In the tape image a retry stops its whole device for the retry loop H, from the back-end's ``CS_RETRY`` for k until the retried k reaches it. The back-end executes the device in order, and a fraction p of its executions end with ``CS_RETRY``. A retried CCW is executed again, so a CCW takes 1 + p executions and p(1 + p) retries on average, and one device carries at most 1 / (p(1 + p) x H) CCWs a second however fast the engine dispatches. With the channel in the loop, H holds its round trip T. In the tape retry mix (p = 3.5%, every exchange on device 0) that allows at most 2.8 M CCWs/s even if H were T = 10 us alone, and the rate run of release 1.0 gave 2.12 M CCWs/s with 3.4% of its dispatches retried, an H of about 13.4 us. The mix's 6 M CCWs/s needs H of at most 4.60 us, which no loop through the channel can give.
 
 We therefore keep the engine's own copy of every recent tape dispatch record in the retry manager and replay k from it:
