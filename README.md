@@ -67,14 +67,14 @@ Release 1.0 is 9b6cfd5. Each figure names the run record that holds it and the c
 | Queue proofs | eng_fifo (direct, buffered, ECC; depths 4 and 16) and slice_queue (depths 16 and 32) proven by k-induction, eng_skid with one to three stages, each planted fault caught | `make queue-formal-full` and `make engine-formal-full`, runs/release-1.0-9b6cfd5.md, 9b6cfd5 | met |
 | Unit timing out of context, a third above the clock | with the 16-bit fall count (fbf2f8a) slice 120.32 and 114.44 MHz (disk), 113.43 and 114.88 (tape), park manager 98.76 and 97.98 MHz on the path of known issue 1 (105.56 and 101.22 with the 4-bit count at 0a7941f, runs/full-0a7941f.md); in release 1.0 slice 107.46 and 113.64 MHz (disk), 111.27 and 117.01 (tape); park manager 105.69 and 100.23, scheduler 123.27 and 125.99, status builder 150.72 and 147.56; link endpoints 156.81 to 165.54 MHz against 120; classifier 93.48, 97.64, 106.07 and 94.92 MHz (disk seeds 1 to 4), 99.67, 93.39, 94.81 and 101.72 (tape); the other units on seeds 1 and 2 | `make slice-ooc`, `engine-ooc`, `link-ooc`, `classifier-ooc` (seeds 3 and 4 by `CLASSIFIER_SEEDS="3 4"` after make), runs/release-1.0-9b6cfd5.md, 9b6cfd5 | not met by the classifier on six of eight runs (known issue 5), nor by the park manager with the head's 16-bit count on seeds 1 and 2 (known issue 1); met by every other unit |
 | Line coverage 90% for every unit | 99.5% of lines (3,363 of 3,381 at 0a7941f, 3,355 of 3,373 in release 1.0), every unit at 90% or more; toggles 60.9% (ci and rate groups and the unit testbenches, both images, seed 1) | `make tb-coverage`, runs/full-0a7941f.md, 0a7941f; runs/release-1.0-9b6cfd5.md, 9b6cfd5 | met (known issue 17) |
-| Tape chain replay in the retry manager | not started; it follows the first release | | open |
+| Tape chain replay in the retry manager | designed in the specification ("Tape chain replay"): a 256-entry store of the tape dispatch records in the park RAM's unused rows, replay requests behind the slice's records and answers on a link of their own; a review of the design found a deadlock in a context recovery, a stale ready, a low size estimate and two text gaps, all fixed in the design (doc/design_review.rst); the message model's 8 replay runs and 7 planted faults and the replay path model's 3 runs and 4 planted faults give their expected results; estimated growth of the retry manager 12.6% of its LUT4 against the tenth allowed | model runs by hand at ac2cd94 and 32cab80 (models/murphi/README.rst) | designed, not in the RTL; growth estimated above the tenth (known issue 32) |
 
 ## Known issues
 
 1. Engine clock margin. In release 1.0 (9b6cfd5, lock of 317f07b) the released disk seed 4 reaches 80.05 MHz (0.84 ns of slack) and the released tape seed 1 79.61 MHz (0.77 ns); the other routed seeds give 81.33, 80.50 and 75.14 MHz (disk 1 to 3) and 79.22 and 83.01 MHz (tape 2 and 4). Disk seed 3 meets by 0.03 ns on the park manager's `end_candidate`, the same path on which it missed by 0.01 MHz in the release candidate run (a cone of up to 11 LUT levels, launched from 181 park manager cells, 6 of the engine top and 1 of the classifier, through the ending choice and the head and marked-count updates); registering that choice a clock earlier is the next step, not tried. The other seeds lead with the classifier (`check_touched`, a window-map read enable, the free list's spare slot), the trace unit's source queues, the engine's event register, the scheduler's completion store and the shell counters' prescaler (locked cells), all with 0.71 to 1.29 ns of slack (runs/release-1.0-9b6cfd5.md). The retry manager's later growth in the tape image has no more margin than that to use. In the full run of 0a7941f, with the 4-bit back-end fall count, disk seed 1 misses the engine clock by 0.09 ns (74.52 MHz) on slice 3's free-slot queue, a cone of 14 LUT levels from `stored_any` through `w_free_push` and the queue's count carry chain that the change did not touch, while disk seed 2 and the four tape seeds meet with 0.87 to 1.33 ns (runs/full-0a7941f.md). With the 16-bit count of fbf2f8a the park manager alone misses 100 MHz out of context on seeds 1 and 2 (98.76 and 97.98 MHz, 105.56 and 101.22 with 4 bits), both on this `end_candidate` cone from the park RAM's check-bit decode, with 53 more LUTs placed around it; the full images were not placed and routed with it to the end.
 2. Latency above the rated load. The rated load is 6 M CCWs/s offered. Above it the surplus waits in the device queues and for the back-end link, up to 93 us (disk) and 101 us (tape) at full uniform load and 4.0 us in the hot spot (runs/rate-mixes.md, 71e7608). With 32 windows of W = 4 (8fde82b) the hot spot at full load carries 7.28 M CCWs/s instead of 6.76 M, so the device, not the windows, now limits it, and its queue fills towards the credit bound: every CCW waits over 2 us, up to 8.4 us (runs/windows-8fde82b.md). The inbound crossing FIFO never raised XOFF in the saturated runs, and an XOFF threshold of 7 entries instead of 49 changed no figure at 4d904b7, so only an engine that holds the channel back by its own backlog of ready CCWs could bound it. That has not been designed. In release 1.0 (9b6cfd5) the full-load rows wait up to 162.7 us (disk) and 190.8 us (tape) in the 34.1 ms uniform row, 151.5 and 183.0 us out of order, 160.9 and 200.6 us with retries, 26.4 and 26.5 us with the hot device shared, 7.9 us in the hot spot and 4.7 and 4.5 us in the link-loss row with both links up; only all-write, at 7.94 M CCWs/s, stays within 0.92 us (runs/release-1.0-9b6cfd5.md).
 3. At the rated load the out-of-order mix misses 2 us on 4 of 74,993 tape CCWs (max 3.65 us) and on none of 75,008 disk CCWs (max 1.98 us) in release 1.0 (9b6cfd5, one seed) as in the release candidate run, against 5 and 8 of 75,000 at b439bd2 (runs/latency-round-b439bd2.md), after three attempts: oldest-first dispatch (158214f, 1,532 to 1,135), 32 windows of W = 4 (8fde82b, 14 and 18) and the fixed-path cuts of the shell, classifier, op link and scheduler (808 ns pins to pins on an idle engine, 958 ns before). The limiting cause is in the specification's "Latency": two exchanges of one device released together still give 8 CCWs popped 10 clocks apart, and any 13 records with one start reach the back-end pins after 2 us (11 before the cuts), so no window size removes it; dispatching a ready CCW of an idle device from its command's own pass through the slice (10 clocks) is the next cut, not tried. The link-loss mix meets 2 us on disk (max 1.52 us) and missed on one tape CCW at b439bd2, a first command 11.6 us after a front return that waited 7.59 us. It was queued on its device behind a CCW with DH of an exchange marked at the front loss, whose data header never comes, and the device moved again only when the front-up sweep reached that slot 18.6 us after the return. The slice now ends such an exchange when a pop finds that CCW at the head of its device and frees the CCW without dispatch, and the front-loss sweep and a command with DH of a marked exchange list the device again (specification, "Link loss"). The slice test `dh_hold` shows first commands after the return dispatched 21 and 20 clocks after the slice took them, against 20 on the idle slice plus one for the sweep, in both variants (1,539 and 1,441 clocks before), and the tape link-loss row now has no CCW over 2 us (max 1.41 us, disk 1.26 us, seed 1, RTL of 6ddc2aa, runs/lost-dh-hold-6ddc2aa.md, and the same figures in release 1.0). A data header that the engine took before the loss and that reaches the slice after that pop is dropped, so such a CCW is no longer dispatched, which the reference model allows for an exchange open at a front loss.
-4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us and 32 windows of W = 4 the rated mixes carry 6 M CCWs/s, and the hot spot with chains of 1 to 8 reaches the device's own dispatch rate, 7.27 M (6.68 M with 16 windows of W = 8 at 71e7608), but a hot spot of 2-CCW chains would carry about 5.8 M by the arithmetic of the specification's "Windows and the channel round trip" (not measured), and one exchange streams at most 0.36 M CCWs/s. The tape hot spot with retries reaches 2.11 M CCWs/s at the rated load (71e7608), 2.32 M with 32 windows of W = 4 (8fde82b) and 2.12 M in release 1.0 (9b6cfd5, 3.4% retries). The cause is arithmetic, in the specification's "Retry": a retry stops a tape device for the whole retry loop, which contains the channel's round trip, and the back-end executes about 1/p CCWs between two retries, so one device carries at most 1 / (p x H) CCWs a second, 2.9 M at 3.5% even if the loop were the 10 us round trip alone (about 13.9 us in the release run). No change inside the engine's dispatch path can lift it, and the windows did not. The target stays at 6 M CCWs/s and is missed. It needs a retry taken from the engine's own copy of the command rather than re-sent by the channel, which is the tape chain replay in the retry manager that follows the first release (status table, last row), not started.
+4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us and 32 windows of W = 4 the rated mixes carry 6 M CCWs/s, and the hot spot with chains of 1 to 8 reaches the device's own dispatch rate, 7.27 M (6.68 M with 16 windows of W = 8 at 71e7608), but a hot spot of 2-CCW chains would carry about 5.8 M by the arithmetic of the specification's "Windows and the channel round trip" (not measured), and one exchange streams at most 0.36 M CCWs/s. The tape hot spot with retries reaches 2.11 M CCWs/s at the rated load (71e7608), 2.32 M with 32 windows of W = 4 (8fde82b) and 2.12 M in release 1.0 (9b6cfd5, 3.4% retries). The cause is arithmetic, in the specification's "Tape chain replay": a retry stops a tape device for the whole retry loop H, which contains the channel's round trip, and a CCW takes 1 + p executions and p(1 + p) retries on average, so one device carries at most 1 / (p(1 + p) x H) CCWs a second, 2.8 M at 3.5% even if the loop were the 10 us round trip alone (about 13.4 us in the release run). No change inside the engine's dispatch path can lift it, and the windows did not. The target stays at 6 M CCWs/s and is missed. It needs a retry taken from the engine's own copy of the command rather than re-sent by the channel, which is the tape chain replay in the retry manager. The replay is now designed and its message rules model-checked (known issue 32), with an estimated loop of 1.39 to 1.89 us on an idle engine and a bound of 14.6 to 19.8 M CCWs/s (about 12 M with the record waits of the tape retry mix), but it is not in the RTL, so the figure of 2.12 M stands.
 5. Unit timing out of context. The IU classifier misses 100 MHz on six of eight runs of release 1.0: 93.48, 97.64, 106.07 and 94.92 MHz on disk seeds 1 to 4 and 99.67, 93.39, 94.81 and 101.72 on tape (9b6cfd5, runs/release-1.0-9b6cfd5.md), after the attempts listed here. With 32 windows of W = 4 and the drain and pick-stage restructuring of ef412a7 it gives 98.16, 99.91, 96.40 and 101.98 MHz on disk seeds 1 to 4 and 95.84, 102.23, 95.47 and 96.69 on tape, against 96.96, 104.80, 103.53 and 101.69 (disk) and 98.96, 104.16, 107.67 and 104.56 (tape) at b64d997 with 16 windows of W = 8 (runs/classifier-ooc.md). The drain's position update and the lookup stage that missed before (`done_clear`, `drain_hot`, `read_hot`) are off the top; with 128 windows the window rows are read through 128-way selects, and the misses now end in `read_one_row`, `dh_after`, `rob_valid` and the free list's spare slot. Registering the decoded first-command DH bit and moving the stage-move selects of the flag rows to their last gate are the next steps, not tried. The same seed moved by up to 15 MHz between neighbouring commits with the leading logic unchanged. `make classifier-ooc` places four seeds of an image at once, and `flow/top_paths.py` adds no setup time for block RAM pins, so it rejected two runs that nextpnr reported at 9.97 ns. With 32 windows the slice fell to 102.35 and 96.88 MHz (disk) and 92.42 and 92.91 (tape) at 48fdcd5, limited by the first-free window search and the DEV forwarding select. With the search on the carry chain it gives 111.86 and 113.05 MHz (disk) and 115.10 and 111.99 (tape) at 8e96a73, and 111.22 to 117.59 MHz on seeds 3 and 4 (run record "Engine slice out of context", section "Credit window search at 32 windows"). The scheduler gives 123.27 and 125.99 MHz on seeds 1 and 2 with the lone-arrival choice (719b370); the park manager and status builder were last run at 71e7608 and 9c1c0c5.
 6. Size. The images are 62,175 (disk) and 62,340 (tape) LUT4 plus 5,432 and 5,400 LUTs of LUT RAM, 53,388 and 53,200 FF and 164 DP16KD in release 1.0 (9b6cfd5, disk seed 4 and tape seed 1, runs/release-1.0-9b6cfd5.md), against the estimate of 49,400 LUTs and 152 block RAMs (57,924 and 58,097 LUT4 and 158 DP16KD at 71e7608). The IU classifier is 12,941 LUT4, 1,700 LUT RAM, 6,572 FF and 30 DP16KD against its estimate of 3,500 LUTs and 6 block RAMs, mostly the per-window state of its 128 windows (32 of W = 4 in each of four slices), the reorder buffer's 1,024 entry-valid flip-flops and the flag copies of b64d997. The engine's register slices and trace take about 6,700 to 6,900 LUT4, 840 LUT RAM and 10,000 FF. Router1 is used because router2 diverged at this size (runs/full-images-8ee30c5.md); in release 1.0 it took 3,594 to 6,840 s a run with eight runs and the simulations side by side.
 7. Device order at full load is kept. The refusals seen at full load (all-write at 4d904b7, uniform on a merged build) came from the reference model, which ordered a parked CCW 0 by its arrival at the pins. The engine had parked that first command for want of a slot, which the specification allows, and kept delivered order. The model now checks delivered order at a tap on every slice's op input, and uniform and all-write at full load pass it for 2 ms in both images and uniform for 34.1 ms on disk (runs/rate-mixes.md, "Device order at full load", 46533c8). Without the tap (the netlist build) the model keeps its arrival-order check. The tests `park_order`, `admit_order` and the uncorrectable-tag test force internal classifier signals, so a rename there breaks their build.
@@ -102,3 +102,4 @@ Release 1.0 is 9b6cfd5. Each figure names the run record that holds it and the c
 29. `path_trace` checks 820, 836 and 844 ns pins to pins and 40, 42 and 42 engine clocks, 10 ns above the most seen on seeds 1 to 3; other seeds were not run and could fail on the link clocks' phase alone, and the limits have not been seen to fail. The rated-load median of the specification's "Latency" (0.97 us at 5276664) was not measured again. The context-error test's `park` rows keep other traffic off their slice rather than locate the target in the park store by its contents, and the planted FIFO fault of `tape:hotspot/plant=fifo` is caught by the admission-order check instead of the delivery-order check (listed).
 30. Unit timing after the merges. The slice's window search on the carry chain (8e96a73) took the slice out of context from 92.42 to 102.35 MHz (48fdcd5) to 111.22 to 117.59 MHz on seeds 1 to 4 of both images, and with the lost data-header rule merged as well `make slice-ooc` gives 107.46 and 113.64 MHz (disk) and 111.27 and 117.01 (tape) at def330b. Its arbitration into `go_op` and the sweep state now leads, four of eight runs starting at `window_free`, whose carry chain takes 2.7 ns. Release 1.0 (9b6cfd5) placed and routed the full images with both changes (known issue 1) and gave the same slice figures out of context.
 31. Router stall. In release 1.0 router1 stalled on tape seed 3: its unrouted arcs stayed between 139,000 and 142,000 for 76 minutes, while the other seven runs finished in 3,594 to 6,840 s, and it was stopped after 2 h 34 min. Tape seed 4 of the release candidate run stalled in the same way near 100,000 arcs. The cause was not found: router1 prints no net names at this log level, and no run was repeated with debug output. Because make's `identity` depends on every run, a stalled run keeps `identity` and `flow-full` from running; in release 1.0 the identity check was run by hand on the seven routed runs (runs/release-1.0-9b6cfd5.md). Since 0a7941f the flow stops a run after a set time (`PNR_LIMIT`) and reports it as not routed, so `identity` runs on the routed ones. In the full run of 0a7941f the three-hour limit stopped disk seeds 3 and 4 with 5,748 and 2,983 arcs left, still converging at 6 to 500 s per 1,000 arcs on a machine loaded with the rate runs, so the committed disk seed did not route, the disk bitstream was not packed and `flow-full` failed for disk (runs/full-0a7941f.md). The limit is now four hours (2c0b5e0).
+32. Tape chain replay. The replay of the specification's "Tape chain replay" is designed, not built, so the tape image of this release still sends `IU_RETRY` for every `CS_RETRY` (known issue 4). Its first design sent answers through the park manager's side links, and a review of it worked a case in which a slice in a context recovery, with a request at the scheduler head and an answer in its side link, stops every slice for good; the replay path model shows that deadlock, also under back-end XOFF with no context error, and that answers on a link of their own, taken by the slice ahead of its other operations and without record room, remove it. By Yosys runs of sketches outside the repository the retry manager grows by 228 LUT4 (12.6% of its 1,816 out of context, against the tenth the requirements allow), 125 FF and no block RAM, with about 820 LUT4 and 1,060 FF more in the slices, scheduler and links, so the size target is expected to be missed; the sketches vary by about 40 LUT4 with mapping, and only the RTL can settle it. The models leave out the answer's pipeline hazards in the slice, a back-end that returns a wrong tag, more than one slice in the message model, and all timing; the loop and store-depth figures are estimates from the specification's path figures. The reference model has no replay rule and the latency probe skips replayed records. In checking the design, the message model's back-end was found to take an abort record only with room for all its aborted completions at once, which can never happen with three records, so a tape retry followed by an abort failed liveness in a configuration no run had used; the model now completes them one at a time. The same work found that a slice waiting for record room takes no completion and that one slice's full completion FIFO stops `be_cpl` for all four slices, so the engine relies on the back-end to go on executing while its completions wait (specification, "Tape chain replay"), as in release 1.0.
