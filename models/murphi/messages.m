@@ -38,6 +38,12 @@ const
   REPLAY_HOLDS_SLOT: true;      -- a slot is not freed while its replay is requested
   LOSS_CLEARS_REPLAY: true;     -- the sweep at a back-end loss clears a replay whose request was lost
   LOSS_CLEARS_ANSWERS: true;    -- the answer link is cleared at a back-end loss
+  INSIDE: 0;                    -- IUs taken from the front link that have not passed the classifier
+  OPS_IN_ORDER: true;           -- front link ops enter the classifier's input behind earlier IUs
+  OPS_DELAYED: false;           -- out-of-order front link ops join the classifier's output at any time
+  RETURN_AFTER_LOSS_OP: false;  -- the link returns only once the loss op has passed the slice
+  LOSS_COUNT: false;            -- IUs and slots carry the front-loss count, and the slice marks by it
+  MARK_IN_LOSS: false;          -- a first command taken between the loss and up ops is marked
 
 -- SIZES
 const
@@ -51,6 +57,7 @@ const
   NONE_CCW: MAXLENGTH;
   TOTAL_CCWS: LENGTH0 + LENGTH1 + LENGTH2;
   MAXTAG: TOTAL_CCWS + RETRIES; -- dispatch records in a run
+  INSIDE_PLACES: INSIDE + 2 * FRONT_LOSSES + 1;
 
 type
   Exchange: 0..EXCHANGES-1;
@@ -79,9 +86,12 @@ type
   Arrival: 0..EXCHANGES;
   Tag: 0..MAXTAG;
   StoreIndex: 0..STORE-1;
+  InsideIndex: 0..INSIDE_PLACES-1;
+  InsideCount: 0..INSIDE_PLACES;
+  LossCount: 0..FRONT_LOSSES;
 
   StatusCode: enum {ST_GOOD, ST_UNIT_CHECK, ST_BUSY, ST_LINK_ERROR, ST_ABORTED, ST_PROTOCOL};
-  InKind: enum {IN_CMD, IN_DATAHDR, IN_CONTROL, IN_ACK};
+  InKind: enum {IN_CMD, IN_DATAHDR, IN_CONTROL, IN_ACK, IN_FRONT_LOSS, IN_FRONT_UP};
   OutKind: enum {OUT_STATUS, OUT_CREDIT, OUT_RETRY};
   RecordKind: enum {REC_DISPATCH, REC_ABORT};
   CompletionStatus: enum {CS_OK, CS_ERROR, CS_RETRY, CS_ABORTED};
@@ -97,6 +107,7 @@ type
     first: boolean;
     retry: boolean;
     window: Window;
+    losses: LossCount;          -- front losses before its reception, or the number of a loss op
   end;
 
   OutboundIu: record
@@ -182,6 +193,7 @@ type
     marked: boolean;            -- open at a front loss, ended by the sweep after the link returns
     back_marked: boolean;       -- ended at a back-end loss, status held until the link returns
     replay_k: CcwOrNone;        -- replay requested for this CCW, answer not yet taken
+    losses: LossCount;          -- front losses before its first command was received
   end;
 
   ChannelContext: record
@@ -205,6 +217,7 @@ type
     arrival: Arrival;           -- order in which its FIRST reached the classifier
     back_lost: boolean;         -- open at a back-end loss
     back_started: boolean;      -- admitted while the back-end link was down
+    epoch: LossCount;           -- front losses before the channel started it
   end;
 
 var
@@ -226,6 +239,11 @@ var
   request_count: LinkCount;
   answers: array [LinkIndex] of ReplayAnswer;     -- retry manager to slice, on the slice's own answer link
   answer_count: LinkCount;
+  inside: array [InsideIndex] of InboundIu;       -- receive crossing and classifier input, in order
+  inside_count: InsideCount;
+  link_ops: array [0..2*FRONT_LOSSES] of InKind;  -- out-of-order front link ops not yet on the op bus
+  link_op_losses: array [0..2*FRONT_LOSSES] of LossCount;
+  link_op_count: 0..2*FRONT_LOSSES+1;
 
   -- CHANNEL
   channel: array [Exchange] of ChannelContext;
@@ -236,6 +254,8 @@ var
   reorder: array [Window] of array [Phase] of array [boolean] of InboundIu;  -- [boolean]: data header
   reorder_valid: array [Window] of array [Phase] of array [boolean] of boolean;
   sweep: array [Exchange] of boolean;     -- parked at a front loss, ST_LINK_ERROR owed
+  slice_front_up: boolean;                -- the front-up op has passed since the last loss op
+  slice_losses: LossCount;                -- front loss ops passed
 
   -- SLICE
   slots: array [SlotId] of SlotContext;
@@ -297,6 +317,13 @@ begin
       if front_in[i].kind = IN_DATAHDR & front_in[i].ox = x then return true; endif;
     endif;
   endfor;
+  if INSIDE > 0 & OPS_IN_ORDER then
+    for i: InsideIndex do
+      if i < inside_count then
+        if inside[i].kind = IN_DATAHDR & inside[i].ox = x then return true; endif;
+      endif;
+    endfor;
+  endif;
   return false;
 end;
 
@@ -314,6 +341,52 @@ begin
   endfor;
   undefine front_in[FRONT_IN - 1];
   front_in_count := front_in_count - 1;
+end;
+
+procedure push_inside(iu: InboundIu);
+begin
+  assert inside_count < INSIDE_PLACES "engine inbound overflow";
+  inside[inside_count] := iu;
+  inside_count := inside_count + 1;
+end;
+
+procedure pop_inside();
+begin
+  for i: InsideIndex do
+    if i < INSIDE_PLACES - 1 then inside[i] := inside[i + 1]; endif;
+  endfor;
+  undefine inside[INSIDE_PLACES - 1];
+  inside_count := inside_count - 1;
+end;
+
+-- Ordered link ops take a place in the classifier's input like an IU. Out-of-order ones wait
+-- beside it for the op bus.
+procedure issue_link_op(kind: InKind; n: LossCount);
+var op: InboundIu;
+begin
+  if OPS_IN_ORDER then
+    undefine op;
+    op.kind := kind;
+    op.losses := n;
+    push_inside(op);
+  else
+    link_ops[link_op_count] := kind;
+    link_op_losses[link_op_count] := n;
+    link_op_count := link_op_count + 1;
+  endif;
+end;
+
+procedure pop_link_op();
+begin
+  for i: 0..2*FRONT_LOSSES do
+    if i + 1 < link_op_count then
+      link_ops[i] := link_ops[i + 1];
+      link_op_losses[i] := link_op_losses[i + 1];
+    endif;
+  endfor;
+  undefine link_ops[2 * FRONT_LOSSES];
+  undefine link_op_losses[2 * FRONT_LOSSES];
+  link_op_count := link_op_count - 1;
 end;
 
 procedure push_out(kind: OutKind; ox: Exchange; rx: RxId; value: Limit; status: StatusCode; window: WindowOrNone);
@@ -561,6 +634,14 @@ end;
 
 
 -- EXCHANGE LIFE
+procedure mark_slot(s: SlotId; n: LossCount);
+begin
+  if INSIDE > 0 then
+    assert ghost[slots[s].ox].epoch < n "exchange opened after the return marked at a front loss";
+  endif;
+  slots[s].marked := true;
+end;
+
 procedure check_good_end(s: SlotId);
 var x: Exchange;
 begin
@@ -623,6 +704,12 @@ begin
   queue_push(s, 0, true, false, false);
   if !slots[s].chain_end then want_window(s); endif;
   if BACK_REFUSE & !back_up then end_exchange(s, ST_LINK_ERROR); endif;
+
+  if LOSS_COUNT then
+    slots[s].losses := iu.losses;
+    if iu.losses < slice_losses then mark_slot(s, slice_losses); endif;
+  endif;
+  if MARK_IN_LOSS & slice_losses > 0 & !slice_front_up then mark_slot(s, slice_losses); endif;
 end;
 
 procedure try_free(s: SlotId);
@@ -754,7 +841,7 @@ begin
       park[park_count] := iu;
       park_count := park_count + 1;
     else
-      push_out(OUT_STATUS, iu.ox, NONE_SLOT, 0, ST_BUSY, NONE_WINDOW);
+      if front_up then push_out(OUT_STATUS, iu.ox, NONE_SLOT, 0, ST_BUSY, NONE_WINDOW); endif;
     endif;
   endif;
 end;
@@ -778,6 +865,20 @@ begin
   try_free(s);
 end;
 
+-- An acknowledgement taken before a front loss answers the status sent before it. While the slot
+-- is still marked it stands for the resend too. Once the sweep has made the resend, the resend's
+-- own acknowledgement frees the slot, so this one is dropped.
+procedure take_old_ack(s: SlotId; ox: Exchange);
+begin
+  assert slots[s].state = SL_ENDED & slots[s].ox = ox "acknowledgement of no final status";
+  if slots[s].marked then
+    slots[s].acked := true;
+    slots[s].marked := false;
+    slots[s].back_marked := false;
+    try_free(s);
+  endif;
+end;
+
 -- A served answer goes to the head of the device queue like a re-sent command. A refused one
 -- makes the slice ask the channel, through its own retry event.
 procedure take_answer(a: ReplayAnswer);
@@ -797,6 +898,48 @@ begin
     endif;
   endif;
   try_free(s);
+end;
+
+
+-- FRONT LINK OPS
+procedure take_front_loss(n: LossCount);
+var kept: ParkCount;
+begin
+  slice_losses := n;
+  slice_front_up := false;
+  for s: SlotId do
+    if slots[s].state = SL_OPEN | (slots[s].state = SL_ENDED & !slots[s].acked) then
+      if !LOSS_COUNT then
+        mark_slot(s, n);
+      elsif slots[s].losses < n then
+        mark_slot(s, n);
+      endif;
+    endif;
+  endfor;
+
+  kept := 0;
+  for i: ParkIndex do
+    if i < park_count then
+      if LOSS_COUNT & park[i].losses >= n then
+        park[kept] := park[i];
+        kept := kept + 1;
+      else
+        if INSIDE > 0 then
+          assert ghost[park[i].ox].epoch < n "exchange opened after the return marked at a front loss";
+        endif;
+        sweep[park[i].ox] := true;
+      endif;
+    endif;
+  endfor;
+  for i: ParkIndex do
+    if i >= kept then undefine park[i]; endif;
+  endfor;
+  park_count := kept;
+end;
+
+procedure take_front_up();
+begin
+  slice_front_up := true;
 end;
 
 
@@ -874,6 +1017,13 @@ begin
   undefine store;
   for i: StoreIndex do store_valid[i] := false; endfor;
   tag_count := 0;
+  undefine inside;
+  inside_count := 0;
+  undefine link_ops;
+  undefine link_op_losses;
+  link_op_count := 0;
+  slice_front_up := true;
+  slice_losses := 0;
 
   for x: Exchange do
     channel[x].state := CH_IDLE;
@@ -895,6 +1045,7 @@ begin
     undefine ghost[x].arrival;
     ghost[x].back_lost := false;
     ghost[x].back_started := false;
+    ghost[x].epoch := 0;
     sweep[x] := false;
   endfor;
 
@@ -952,6 +1103,7 @@ ruleset x: Exchange do
     push_in(iu);
     channel[x].state := CH_OPEN;
     channel[x].command_sent[0] := true;
+    if INSIDE > 0 then ghost[x].epoch := FRONT_LOSSES - front_losses_left; endif;
   end;
 
   ruleset k: Ccw do
@@ -1069,7 +1221,8 @@ begin
       channel[x].state := CH_DONE;
       channel[x].retry_k := NONE_CCW;
     else
-      assert channel[x].state = CH_DONE & channel[x].repeat & iu.status = ST_LINK_ERROR
+      assert channel[x].state = CH_DONE & channel[x].repeat
+        & (iu.status = ST_LINK_ERROR | (iu.status = ST_BUSY & iu.rx = NONE_SLOT))
         "status for an exchange the channel does not hold";
       channel[x].repeat := false;
     endif;
@@ -1094,13 +1247,9 @@ end;
 
 
 -- CLASSIFIER RULES
-rule "classifier takes an inbound IU"
-  front_in_count > 0 & front_out_count < LINKQ
-==>
-var iu: InboundIu; s: SlotId;
+procedure classify(iu: InboundIu);
+var s: SlotId;
 begin
-  iu := front_in[0];
-  pop_in();
   switch iu.kind
   case IN_CMD:
     if iu.first then
@@ -1119,8 +1268,61 @@ begin
       end_exchange(s, ST_ABORTED);
     endif;
   case IN_ACK:
-    take_ack(iu.rx, iu.ox);
+    if LOSS_COUNT & iu.losses < slice_losses then
+      take_old_ack(iu.rx, iu.ox);
+    else
+      take_ack(iu.rx, iu.ox);
+    endif;
+  case IN_FRONT_LOSS:
+    take_front_loss(iu.losses);
+  case IN_FRONT_UP:
+    take_front_up();
   endswitch;
+end;
+
+rule "classifier takes an inbound IU"
+  INSIDE = 0 & front_in_count > 0 & front_out_count < LINKQ
+==>
+var iu: InboundIu;
+begin
+  iu := front_in[0];
+  pop_in();
+  classify(iu);
+end;
+
+-- The front-loss count is taken where the IU enters the engine, so an IU on the link at the loss
+-- is lost with it and one taken before it keeps the older count.
+rule "engine takes an inbound IU from the link"
+  INSIDE > 0 & front_in_count > 0 & inside_count < INSIDE
+==>
+var iu: InboundIu;
+begin
+  iu := front_in[0];
+  pop_in();
+  iu.losses := FRONT_LOSSES - front_losses_left;
+  push_inside(iu);
+end;
+
+rule "classifier takes an IU or link op from its input"
+  INSIDE > 0 & inside_count > 0 & front_out_count < LINKQ
+==>
+var iu: InboundIu;
+begin
+  iu := inside[0];
+  pop_inside();
+  classify(iu);
+end;
+
+rule "front link op joins the classifier's output"
+  link_op_count > 0
+==>
+begin
+  if link_ops[0] = IN_FRONT_LOSS then
+    take_front_loss(link_op_losses[0]);
+  else
+    take_front_up();
+  endif;
+  pop_link_op();
 end;
 
 ruleset s: SlotId do
@@ -1463,33 +1665,30 @@ begin
     channel[x].repeat := channel[x].state = CH_DONE;
   endfor;
 
-  for s: SlotId do
-    if slots[s].state = SL_OPEN | (slots[s].state = SL_ENDED & !slots[s].acked) then
-      slots[s].marked := true;
-    endif;
-  endfor;
-
-  for i: ParkIndex do
-    if i < park_count then
-      sweep[park[i].ox] := true;
-    endif;
-  endfor;
-  undefine park;
-  park_count := 0;
+  if INSIDE > 0 & (OPS_IN_ORDER | OPS_DELAYED) & !LOSS_COUNT then
+    issue_link_op(IN_FRONT_LOSS, FRONT_LOSSES - front_losses_left);
+  else
+    take_front_loss(FRONT_LOSSES - front_losses_left);
+  endif;
 end;
 
 rule "front link up"
-  !front_up
+  !front_up & (RETURN_AFTER_LOSS_OP -> slice_losses = FRONT_LOSSES - front_losses_left)
 ==>
 begin
   front_up := true;
+  if INSIDE > 0 & (OPS_IN_ORDER | OPS_DELAYED) then
+    issue_link_op(IN_FRONT_UP, FRONT_LOSSES - front_losses_left);
+  else
+    take_front_up();
+  endif;
 end;
 
 -- The sweep after the link returns takes one slot at a time, in any order
 -- against the traffic that the link now carries.
 ruleset s: SlotId do
   rule "link-loss sweep reaches a marked slot"
-    front_up & slots[s].state != SL_FREE & slots[s].marked
+    front_up & slice_front_up & slots[s].state != SL_FREE & slots[s].marked
   ==>
   begin
     if slots[s].state = SL_OPEN then
@@ -1564,7 +1763,7 @@ end;
 -- a front loss is pending the sweep of the front link does it instead.
 ruleset s: SlotId do
   rule "back-end return sweep reaches a marked slot"
-    back_up & front_up & slots[s].state != SL_FREE & slots[s].back_marked & !slots[s].marked
+    back_up & front_up & slice_front_up & slots[s].state != SL_FREE & slots[s].back_marked & !slots[s].marked
   ==>
   begin
     slots[s].back_marked := false;
@@ -1596,6 +1795,7 @@ liveness "every exchange ends and every slot is freed"
   & (forall s: SlotId do slots[s].state = SL_FREE end)
   & park_count = 0 & queue_count = 0 & backend_count = 0
   & request_count = 0 & answer_count = 0
+  & inside_count = 0 & link_op_count = 0
   & (forall s: SlotId do hold[s] = HOLD_NONE end);
 
 cover "a replay served from the store"
@@ -1610,3 +1810,17 @@ cover "a refusal for an exchange marked at a front loss"
 cover "one CCW retried twice"
   !(TAPE & REPLAY) | RETRIES < 2
   | exists x: Exchange do exists k: Ccw do ghost[x].retries[k] = 2 end end;
+
+cover "a first command taken before a front loss still inside the engine after it"
+  INSIDE = 0
+  | exists i: InsideIndex do
+      i < inside_count & inside[i].kind = IN_CMD & inside[i].first
+      & inside[i].losses < FRONT_LOSSES - front_losses_left
+    end;
+
+cover "an exchange of the return open before its up op has passed"
+  INSIDE = 0 | !OPS_DELAYED
+  | exists s: SlotId do
+      slots[s].state != SL_FREE & ghost[slots[s].ox].epoch > 0
+      & (slice_losses < ghost[slots[s].ox].epoch | !slice_front_up)
+    end;
