@@ -393,6 +393,21 @@ A marked exchange whose CCW heads its device queue and waits for its data header
 
 The far end ends on its own, as a link error, every exchange that was open at a front link loss. A first IU lost in the reset leaves an exchange the engine never saw, and it would get no status otherwise. The engine still ends every exchange it holds, so that its slots close, and the far end acknowledges and drops an ending status for an exchange it no longer holds. That status can also be a second one: a final status that reached the far end but whose acknowledgement was lost is sent again as ``ST_LINK_ERROR``. The far end must not give a new exchange the OX_ID of one that was open at a loss while the engine may still send a status for it.
 
+IUs that the engine took before a front loss can still be in the shell's receive crossing, the classifier or the park when the loss is taken, and they must be treated as IUs of before the loss. The engine is to follow the front-loss count rule:
+
+* the park manager and every slice register the same synchronized front link level and count its falls in the same clock, as they do for the back-end level;
+* every IU takes the park manager's count where it is presented on ``fr_iu``, and keeps it through the classifier and the park, and every acknowledgement takes the count of its arrival;
+* a slot keeps the count of its first command, and an exchange is marked while its count is older than its slice's own count and the front-up sweep has not reached it, so every exchange received before the loss is quiet from the fall on;
+* a first command with an older count is marked when it opens its slot, also after waiting in the park;
+* an acknowledgement with an older count acknowledges the status sent before the loss. It frees the slot if the sweep has not yet reached it, and is dropped otherwise, because the sweep has made the ``ST_LINK_ERROR`` again and that status's own acknowledgement frees the slot;
+* ``OP_FRONT_UP`` only starts the front-up sweep, and may pass the classifier in any order with the IUs.
+
+We chose it over passing the loss and return ops through the classifier's input in order with the IUs. The ordered ops keep every IU of before the loss ahead of the loss op and every IU of after the return behind the return op, but an exchange stays unmarked until the loss op reaches its slice. The op can wait behind a full op FIFO for the whole outage, and an exchange open at the loss then sends a credit after the return for an exchange that the channel has ended. The ordered rule holds only if every loss op passes its slice before the link returns, which the engine does not bound. The count rule needs no such bound and never marks an exchange that the channel opened after the return, because such an exchange has the current count. A first command with an older count that reaches its slice after the front-up sweep has passed its slot must be ended at once with ``ST_LINK_ERROR``, because a one-pass sweep would not come back to it.
+
+A first command of before the loss that finds its slice's park full is answered ``ST_BUSY``, and that answer can leave after the return. The far end drops it like any status for an exchange it no longer holds.
+
+The RTL of this release does not follow this rule. Its loss and return ops join the IUs at the classifier's output, so IUs still inside the engine pass after the loss op, and a first command among them opens an unmarked exchange. The ``front_first`` tests of the slice and top-level testbenches show the difference and are listed as known misses. The message model checks the rule and the RTL's present order (see "Protocol models").
+
 Back-end link lost: every record at the back-end is gone and the back-end has forgotten its holds. Device contexts are kept. Every open exchange is ended with ``ST_LINK_ERROR`` once the link is up again, whether or not it had CCWs at the back-end, and its queued CCWs are freed without dispatch. A first command that reaches its slice while the link is down is ended at once with ``ST_LINK_ERROR`` and its own RX_ID, and its CCW is never queued. Credited and retried commands, data headers and aborts for the ended exchanges are dropped and counted. Nothing is therefore queued for the link's return, and no command that arrives after it waits behind the outage.
 
 We end these exchanges rather than hold the inbound port. A hold would leave the outage's commands on the channel's side through the front link's XOFF, but a back-end that never returned would then stop the front link for good, with no status for any exchange, and every acknowledgement would wait for the held IU to pass the classifier. Ending them keeps the front link serving, and each first command of the outage gets its ending status at once. A back-end that does not return leaves the exchanges open at its loss without status, because they end only on the return, but every later exchange is answered.
@@ -913,6 +928,8 @@ Each configuration runs in both images with one kind of far-end event at a time:
 
 In the tape image the message model can also replay retries (``REPLAY``). Every dispatch record then takes the next tag and writes its command, named by its exchange and k, into a store ring of ``STORE`` entries (1, or 2 with lost writes). A ``CS_RETRY`` carries the tag back, the slice sets the replay requested state and sends a request that travels with the records, and the retry manager answers on the slice's answer link with the stored command or a refusal. The manager takes a request only while the answer link is empty, and the link is cleared at a back-end loss. The slice takes a served answer like a re-sent command and a refusal as a retry event. A store write can be lost to a park write (``STORE_DROPS``). The replay runs pair one ``CS_RETRY`` with one other far-end event (none, a back-end loss, a front loss, an abort or a ``CS_ERROR``), run the admission configuration with a retry and an abort, and run chains of 2 and 1 CCWs with two retries. Their covers require a served and a refused answer in every replay run, a refusal for a marked exchange where a front loss is allowed and one CCW retried twice where two retries are. The model checks in addition that a served answer carries the command of its own k, that no CCW of an ended exchange is dispatched and that no answer reaches another exchange in a reused slot. Without ``REPLAY`` the tape runs stand for a store that refuses every request. In the run of ``make model`` at a853893 the eight replay runs passed with 27,352 to 5,594,706 states (``tape-replay-abort`` the longest, 162 s), each of the six replay faults gave its error, and every other run and fault gave its expected result, 70 in all. With the answer link the eight replay runs were run again and kept their state counts, the seven replay faults, fault-replay-kept included, gave their errors, and the replay path model's three runs and four faults gave their expected results (the models' run record). The rest of ``make model`` was not run again.
 
+The message model can also keep IUs inside the engine at a front loss (``INSIDE``, 2 places between the link and the classifier, with the park behind them). An IU takes the front-loss count when it enters those places, so an IU still on the link at the loss is lost with it. ``OPS_IN_ORDER`` puts the loss and return ops into the same places behind the IUs taken before them. Without it the ops act at the loss and return themselves, so they overtake every IU inside, as the RTL's ops at the classifier's output do, or with ``OPS_DELAYED`` they join the classifier's output at any point. ``RETURN_AFTER_LOSS_OP`` lets the link return only after the loss op has reached the slice. ``LOSS_COUNT`` is the front-loss count rule of "Link loss", whose marking acts at the loss and whose return op is delayed. ``MARK_IN_LOSS`` marks every first command taken between the loss and return ops. A ghost notes the count at which the channel started each exchange, and the model asserts that no marking reaches an exchange started after the return. These runs use chains of 2 and 1 CCWs (and the admission configuration) with one front loss, and one of them adds a ``CS_RETRY``. Their covers require a first command taken before the loss still inside after it, and, with delayed ops, an exchange of the return open before its return op. The earlier runs keep ``INSIDE`` at 0 and their state counts.
+
 The link model (link_replay.m) has one direction of go-back-N with 5 IU frames, sequence numbers modulo 4, a window of 3, a 2-entry crossing FIFO with XOFF, frames corrupted or lost and headers lost on the return path, and timeouts at any time. It checks in-order, exactly-once delivery and that every frame is finally delivered and acknowledged.
 
 The pipeline model (slice_pipeline.m) follows the slice of "Engine slice pipeline" clock by clock: ten stages, the DEV, EXCH, LINK and ENTRY tables with reads in S0 and S3 and writes in W, the forwarding from W and the write history merged in M and X, the raw DEV read of a dispatch pop and its replay, the FREE and READY FIFOs with their one-clock delay and the READY take in P, 2 slots, 1 pool entry and 3 operations of any kind in any clock (pops free). It checks that every word used in X equals the word of sequential execution, that pops follow the queue order, and that a device is listed exactly when its head is ready.
@@ -937,6 +954,8 @@ Findings and decisions:
 * An entry is served only while it holds the request's tag (fault-replay-stale gives the other exchange's command), an answer for an ended exchange queues nothing (fault-replay-ended dispatches k for the aborted exchange), and a served replay sends no ``IU_RETRY`` (fault-replay-both gives k a third dispatch).
 * An answer on its own link is no longer ordered ahead of the loss op, as it was on the side link, so the answer link is cleared at a back-end loss. Kept instead, an answer reached the slice after the loss op's sweep had cleared its requested replay (fault-replay-kept).
 * The model's back-end first took an abort record only with room for all its ``CS_ABORTED`` completions at once in the two-place link. With a retry and an abort in one run, which no configuration had combined, an exchange with three records at the back-end behind another exchange's retry hold stopped it for good, with or without replay. A back-end sends those completions as its link takes them, and the model now does the same, which raised the state counts of every run with abort records.
+* IUs taken before a front loss must be taken as such. With the ops acting at the loss, as in the RTL, a first command still inside the engine opened an unmarked slot and sent a credit after the return for an exchange the channel had ended (fault-loss-overtake, and on the same direct path in the admission configuration, fault-loss-overtake-admission). No counterexample goes through the park, and no cover requires a first command of before the loss to wait there. With the ops in order through the classifier's input the same credit went out when the link returned before the loss op reached the slice (fault-loss-early-return), and the ordered rule passes only with that return held back (``disk-loss-ordered``). Marking the first commands taken between the loss and return ops marked an exchange that the channel had opened after the return and that passed ahead of the return op (fault-loss-mark-first). The front-loss count rule passes with the return op anywhere (``disk-loss-count``).
+* An acknowledgement taken before a front loss can reach the slice after the loss has marked its slot and the sweep has made the status again. Taken as an ordinary acknowledgement it acknowledged a status not yet sent (fault-loss-count-ack), and freeing the slot on it would leave the resend's acknowledgement for a free or reused slot. It frees the slot only while the slot is still marked.
 * A transmitter sends a header at least every 256 beats.
 * An abort that crosses the ending status is dropped.
 * The models allow credit IUs to be merged (each carries the current L), which the specification does not require.
@@ -946,7 +965,7 @@ What the models leave out:
 
 * more than one device or slice, more than one far-end event in a run but for the front and back-end losses of the short configuration, chains longer than 3 CCWs, and exchanges that reuse an OX_ID;
 * in the message model, the time a back-end loss takes to reach the slice, in which records go into the dead link. The back-end drop model has that time but no exchanges, records or back-end counts, only the drop flag they depend on;
-* IUs that the engine took before a front loss and that reach the slice after it, because the model empties the inbound link at the loss. In the engine such a data header can arrive after the pop has ended its exchange, and it is dropped;
+* in the runs without ``INSIDE``, IUs that the engine took before a front loss and that reach the slice after it. The ``INSIDE`` runs have them but keep 2 places for the receive crossing, classifier and park input together, one front loss and no back-end loss, abort or ``CS_ERROR``, and their acknowledgements travel in order with the IUs where the engine releases them by its tag epochs. Their sweep reaches marked slots in any order and at any time, so they cannot show a one-pass sweep that has passed a slot marked later. The count is unbounded there, where the engine's wraps;
 * the reorder buffer's own timing, the status builder's queue and the scheduler's order across slices, which the message model treats as atomic steps;
 * both link directions of one endpoint together, link loss inside the link model, and the 256-beat and 512-beat timers, which are nondeterministic there;
 * in the message model's replay runs, the faults that a review of the replay design found in its first form (a slice in context recovery with a request waiting, and a park op taking the answer's place in the side link). The message model has one slice, no op port that can close, no context recovery, no record room and no park ops, and its slice takes every answer at once, so it cannot show either case. The replay path model shows both;

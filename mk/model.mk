@@ -7,6 +7,9 @@ MODEL_QUIET  := RETRIES=0 ERRORS=0 ABORTS=0 FRONT_LOSSES=0 BACK_LOSSES=0
 MODEL_ADMISSION  := EXCHANGES=3 SLOTS=1 LENGTH0=2 LENGTH1=2 LENGTH2=1 MAXLENGTH=2
 MODEL_SHORT      := LENGTH0=2 LENGTH1=1 MAXLENGTH=2
 MODEL_REPLAY     := TAPE=true REPLAY=true
+MODEL_INSIDE     := FRONT_LOSSES=1 INSIDE=2
+MODEL_COUNT      := $(MODEL_INSIDE) LOSS_COUNT=true OPS_IN_ORDER=false OPS_DELAYED=true
+MODEL_ORDERED    := $(MODEL_INSIDE) RETURN_AFTER_LOSS_OP=true
 
 .PHONY: model model-tool
 model: model-tool
@@ -48,6 +51,20 @@ model: model-tool
 	$(MODEL_RUN) $(MURPHI)/replay_path.m replay-path pass || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/replay_path.m replay-path-asking pass QUIET_RECOVERY=false || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/replay_path.m replay-path-xoff pass RECOVERIES=0 || failed=$$((failed + 1)); \
+	\
+	for tape in false true; do \
+	  variant=$$([ $$tape = true ] && echo tape || echo disk); \
+	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-loss-count pass TAPE=$$tape $(MODEL_SHORT) $(MODEL_QUIET) $(MODEL_COUNT) \
+	    || failed=$$((failed + 1)); \
+	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-loss-ordered pass TAPE=$$tape $(MODEL_SHORT) $(MODEL_QUIET) $(MODEL_ORDERED) \
+	    || failed=$$((failed + 1)); \
+	done; \
+	$(MODEL_RUN) $(MURPHI)/messages.m disk-loss-count-admission pass $(MODEL_ADMISSION) $(MODEL_QUIET) $(MODEL_COUNT) \
+	  || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m disk-loss-count-retry pass $(MODEL_SHORT) $(MODEL_QUIET) RETRIES=1 $(MODEL_COUNT) \
+	  || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m disk-loss-ordered-admission pass $(MODEL_ADMISSION) $(MODEL_QUIET) $(MODEL_ORDERED) \
+	  || failed=$$((failed + 1)); \
 	\
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-ack-path "stale IU accepted by a reused slot" \
 	  $(MODEL_ADMISSION) $(MODEL_QUIET) ERRORS=1 ACK_IN_ORDER=false || failed=$$((failed + 1)); \
@@ -140,6 +157,21 @@ model: model-tool
 	$(MODEL_RUN) $(MURPHI)/replay_path.m fault-path-park-op "no answer waits in the retry manager" \
 	  ANSWER_LINK=false PARK_OPS=2 || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/replay_path.m fault-path-room "liveness" ANSWER_FREE=false || failed=$$((failed + 1)); \
+	\
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-loss-overtake "for an exchange the channel does not hold" \
+	  $(MODEL_SHORT) $(MODEL_QUIET) $(MODEL_INSIDE) OPS_IN_ORDER=false || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-loss-overtake-admission "for an exchange the channel does not hold" \
+	  $(MODEL_ADMISSION) $(MODEL_QUIET) $(MODEL_INSIDE) OPS_IN_ORDER=false || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-loss-early-return "for an exchange the channel does not hold" \
+	  $(MODEL_SHORT) $(MODEL_QUIET) $(MODEL_INSIDE) || failed=$$((failed + 1)); \
+	MODEL_THREADS=1 $(MODEL_RUN) $(MURPHI)/messages.m fault-loss-mark-first "exchange opened after the return marked" \
+	  $(MODEL_SHORT) $(MODEL_QUIET) $(MODEL_INSIDE) OPS_IN_ORDER=false OPS_DELAYED=true MARK_IN_LOSS=true || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-loss-count-first "for an exchange the channel does not hold" \
+	  $(MODEL_SHORT) $(MODEL_QUIET) $(MODEL_COUNT) 's/    if iu.losses < slice_losses then mark_slot/    if false then mark_slot/' \
+	  || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-loss-count-ack "acknowledgement of no final status" \
+	  $(MODEL_SHORT) $(MODEL_QUIET) $(MODEL_COUNT) 's/    if LOSS_COUNT \& iu.losses < slice_losses then/    if false then/' \
+	  || failed=$$((failed + 1)); \
 	\
 	if [ $$failed -ne 0 ]; then echo "model: $$failed run(s) failed"; exit 1; fi; \
 	echo "model: every run gave its expected result"
