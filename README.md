@@ -37,41 +37,41 @@ A FICON command-chain engine for the front-end controller of a storage array. On
 | synth-pack | the shell synthesized once, both engines, joined, `nextpnr-ecp5 --pack-only` |
 | mutation | every row of tests/cases/mutations.tsv planted in a copy of the tree must be caught |
 
-`bash .ci/run` on a clean clone took 50.0 min at 317f07b and 18.9 min at 09c484d on this machine with two other builds beside it, after the top-level testbench's tests were split over six processes (runs/ci-time-0d8828d.md). The run at 09c484d failed on a time-out of the scheduler's specification bench, which 0d8828d fixes. At d073c19 it passed in 28.3 min beside eight place-and-route runs and up to fifteen simulations (load average 20 to 36), and the landing CI run of 9b6cfd5 passed in 872 s (14.5 min). On a clean clone of 15d749e, with an empty HOME and nothing else heavy on the machine, it passed in 18.7 min.
+`bash .ci/run` on a clean clone took 50.0 min at 317f07b and 18.9 min at 09c484d on this machine with two other builds beside it, after the top-level testbench's tests were split over six processes (runs/ci-time-0d8828d.md). The run at 09c484d failed on a time-out of the scheduler's specification bench, which 0d8828d fixes. At d073c19 it passed in 28.3 min beside eight place-and-route runs and up to fifteen simulations (load average 20 to 36), and the landing CI run of 9b6cfd5 passed in 872 s (14.5 min). On a clean clone of 15d749e, with an empty HOME and nothing else heavy on the machine, it passed in 18.7 min. On a clean clone of 2c25ac6, with an empty HOME, it passed in 13.5 min on a newly installed machine, beside four rate runs of a `make full` and a `make model`.
 
-`make full` runs the full-size work outside CI: both images on four seeds with the shell lock and identity check, bitstreams, the out-of-context unit runs, the Murphi models (`make model`), the rate runs (`make rate-rt`, `make rate-mix`), the netlist smoke test (`make netlist-smoke`) and line coverage. A release needs it from a clean checkout. Release 1.0 is 9b6cfd5: `make full` ran from a clean clone of it into an empty build folder (runs/release-1.0-9b6cfd5.md). After it the RTL changed in two commits, both in the back-end loss op: f022255 gives the park manager and the slices a count of the back-end level's falls, which the loss op carries (known issue 28), and fbf2f8a widens that count from 4 to 16 bits. `make full` ran again from a clean clone of 0a7941f, which has the 4-bit count (runs/full-0a7941f.md); for the 16-bit count of the head, `make test`, `make slice-ooc` and the park manager out of context ran, and the full images were not placed and routed to the end.
+`make full` runs the full-size work outside CI: both images on four seeds with the shell lock and identity check, bitstreams, the out-of-context unit runs, the Murphi models (`make model`), the rate runs (`make rate-rt`, `make rate-mix`), the netlist smoke test (`make netlist-smoke`) and line coverage. A release needs it from a clean checkout. Release 1.0 is 9b6cfd5: `make full` ran from a clean clone of it into an empty build folder (runs/release-1.0-9b6cfd5.md). After it the RTL changed in three commits: f022255 gives the park manager and the slices a count of the back-end level's falls, which the loss op carries (known issue 28), fbf2f8a widens that count from 4 to 16 bits, and 45cf4de registers the park manager's decoded head word before it loads a head (known issue 1). `make full` ran from a clean clone of 0a7941f, which has the 4-bit count (runs/full-0a7941f.md), and from a clean clone of 45cf4de, the RTL of the head (runs/full-45cf4de.md).
 
 ## Status
 
-Release 1.0 is 9b6cfd5. Each figure names the run record that holds it and the commit it was made at; unless a row says otherwise, it comes from `make full` of release 1.0 from a clean clone of 9b6cfd5 (runs/release-1.0-9b6cfd5.md). The head's RTL differs from release 1.0 only in the back-end fall count of the park manager and the slices (f022255, fbf2f8a); the rows that were run again with it say so.
+Release 1.0 is 9b6cfd5. Each figure names the run record that holds it and the commit it was made at. The head's RTL differs from release 1.0 in the back-end fall count of the park manager and the slices (f022255, fbf2f8a) and in the park manager's registered head load (45cf4de), and `make full` ran from a clean clone of 45cf4de (runs/full-45cf4de.md); the commits after it change tests, models and documents only. Rows that name no later run come from `make full` of release 1.0 from a clean clone of 9b6cfd5 (runs/release-1.0-9b6cfd5.md).
 
 | Target | Figure | Run, commit | State |
 |---|---|---|---|
-| Sustained rate, 6 M CCWs/s, with a 10 us channel round trip | hot spot 7.275 M (chains of 1 to 8) and 7.43 M (chains up to 256), uniform 9.23 M CCWs/s at full offered load, both images; 60 of 60 round-trip rows pass with 0 mismatched counters | `make rate-rt`, runs/release-1.0-9b6cfd5.md, 9b6cfd5; 60 of 60 again at 0a7941f (runs/full-0a7941f.md) | met in simulation |
-| Rate in every traffic mix at the rated load | uniform, all-write, hot device shared, out-of-order, retry, retry with back-end XOFF and hot spot carry 5.999 to 6.212 M CCWs/s in both images, and the link-loss mix 5.971 M with both links up; all 34 rows of the group pass their functional checks with 0 mismatched counters; the tape hot spot with 3.4% retries carries 2.12 M; the same figures, row for row, at 0a7941f | `make rate-mix`, runs/release-1.0-9b6cfd5.md, 9b6cfd5; runs/full-0a7941f.md, 0a7941f | met for every mix but the tape hot spot with retries, whose bound by the retry arithmetic is 2.9 M (known issue 4) |
+| Sustained rate, 6 M CCWs/s, with a 10 us channel round trip | hot spot 7.275 M (chains of 1 to 8) and 7.43 M (chains up to 256), uniform 9.23 M CCWs/s at full offered load, both images; 60 of 60 round-trip rows pass with 0 mismatched counters | `make rate-rt`, runs/release-1.0-9b6cfd5.md, 9b6cfd5; 60 of 60 again at 0a7941f (runs/full-0a7941f.md) and 45cf4de (runs/full-45cf4de.md) | met in simulation |
+| Rate in every traffic mix at the rated load | uniform, all-write, hot device shared, out-of-order, retry, retry with back-end XOFF and hot spot carry 5.999 to 6.212 M CCWs/s in both images, and the link-loss mix 5.971 M with both links up; all 34 rows of the group pass their functional checks with 0 mismatched counters; the tape hot spot with 3.4% retries carries 2.12 M; the same figures, row for row, at 0a7941f and 45cf4de | `make rate-mix`, runs/release-1.0-9b6cfd5.md, 9b6cfd5; runs/full-0a7941f.md, 0a7941f; runs/full-45cf4de.md, 45cf4de | met for every mix but the tape hot spot with retries, whose bound by the retry arithmetic is 2.8 M (known issue 4) |
 | Slice rate, 7.2 M CCWs/s on one device | 7.48 M CCWs/s (2,000 CCWs in 20,048 clocks), both images | `make slice-test` in the clean-clone CI run of d073c19 | met in simulation |
-| Dispatch within 2 us at the rated 6 M CCWs/s | uniform, all-write, hot device shared, retry and hot spot within 1.19 us in both images (p99 0.86 to 0.89 us); link loss 0 over 2 us in both images (max 1.26 us disk, 1.41 us tape); out-of-order 0 of 75,008 over 2 us on disk (max 1.98 us) and 4 of 74,993 on tape (max 3.65 us); at full offered load every mix but all-write waits above 2 us | `make rate-mix`, runs/release-1.0-9b6cfd5.md, 9b6cfd5 | met for every rated mix but out-of-order on tape after three attempts (known issue 3); above the rated load not met (known issue 2) |
+| Dispatch within 2 us at the rated 6 M CCWs/s | uniform, all-write, hot device shared, retry and hot spot within 1.19 us in both images (p99 0.86 to 0.89 us); link loss 0 over 2 us in both images (max 1.26 us disk, 1.41 us tape); out-of-order 0 of 75,008 over 2 us on disk (max 1.98 us) and 4 of 74,993 on tape (max 3.65 us); at full offered load every mix but all-write waits above 2 us | `make rate-mix`, runs/release-1.0-9b6cfd5.md, 9b6cfd5; the same figures in runs/full-45cf4de.md, 45cf4de | met for every rated mix but out-of-order on tape after three attempts (known issue 3); above the rated load not met (known issue 2) |
 | Link loss detected within 10 us | declared 2.01 to 2.09 us after the forwarded clock stops | `make shell-test`, 7b6b80b | met in simulation |
-| Every clock met, hold too, on the committed seed and one other | disk seeds 1 to 4: engine 81.33, 80.50, 75.14 and 80.05 MHz (seed 4 released); tape seeds 1, 2 and 4: 79.61 (released), 79.22 and 83.01 MHz; link clocks 148.68 to 167.36 MHz, SRAM 158.98 to 164.77, register 122.52 to 132.22, no hold violation in any routed run; tape seed 3 stalled in the router with 139,332 arcs left and was stopped. With the 4-bit fall count: disk seed 2 81.81 MHz and tape seeds 1 to 4 81.83, 82.56, 80.24 and 83.28 MHz meet every clock with no hold violation; disk seed 1 misses the engine clock by 0.09 ns (74.52 MHz) on slice 3's free-slot queue; disk seeds 3 and 4 were stopped by the three-hour limit with 5,748 and 2,983 arcs left | runs/release-1.0-9b6cfd5.md, 9b6cfd5; runs/full-0a7941f.md, 0a7941f | met on both released seeds and five others at 9b6cfd5 (least margin 0.03 ns on disk seed 3, known issue 1; tape seed 3 not routed, known issue 31); at 0a7941f met on tape's committed seed and three others and on disk seed 2, but not on disk's committed seed 4, which did not route in the limit (known issue 31) |
-| Shell identical in both routed images | 15,461 shell cells on the same BELs in all seven routed runs, against the lock committed at 317f07b after its netlist digest check; `make identity-bad` rejects a moved cell | runs/release-1.0-9b6cfd5.md, 9b6cfd5 (the identity check run by hand, since make's `identity` waited on tape seed 3); the six routed runs of 0a7941f by make's `identity` (runs/full-0a7941f.md) | met on the routed runs |
-| Synchronizer hops within 3 ns | 219 of 219 marked synchronizers, worst 1.53 to 2.00 ns; 365 crossing nets within their bounds; 8 DCCA outputs on the clock network, in every routed run | runs/release-1.0-9b6cfd5.md, 9b6cfd5 | met |
+| Every clock met, hold too, on the committed seed and one other | all eight runs meet every clock with no hold violation: disk seeds 1 to 4 engine 77.8, 80.5, 80.8 and 83.7 MHz (seed 4 committed), tape seeds 1 to 4 82.8 (committed), 81.6, 79.2 and 83.2 MHz; link clocks 148.7 to 170.9 MHz, SRAM 158.9 to 164.7, register 124.4 to 131.2; the slowest router run took 4,898 s (disk seed 4). In release 1.0 seven runs met (75.14 to 83.01 MHz engine, least margin 0.03 ns) and tape seed 3 stalled in the router; at 0a7941f disk seed 1 missed by 0.09 ns and disk seeds 3 and 4 were stopped by the three-hour limit | runs/full-45cf4de.md, 45cf4de; runs/release-1.0-9b6cfd5.md, 9b6cfd5; runs/full-0a7941f.md, 0a7941f | met on both committed seeds and all six others at 45cf4de |
+| Shell identical in both routed images | 15,461 shell cells on the same BELs in all eight routed runs, against the lock committed at 317f07b after its netlist digest check; `make identity-bad` rejects a moved cell | make's `identity` in runs/full-45cf4de.md, 45cf4de; runs/release-1.0-9b6cfd5.md, 9b6cfd5 | met |
+| Synchronizer hops within 3 ns | 219 of 219 marked synchronizers, worst 1.51 to 1.86 ns; 365 crossing nets within their bounds; 8 DCCA outputs on the clock network, in every routed run | runs/full-45cf4de.md, 45cf4de | met |
 | Every port has its pin and I/O standard | 107 ports on 143 pins, 36 LVDS pairs with 18 driven, checked against the device database | `make pincheck`, CI | met |
 | SRAM on the bottom edge | the bottom edge bonds 27 pins against the 62 the SRAM needs; banks 4 and 3 are used | doc/pin_plan.rst | not met, cannot be met in this package |
-| Resources, about 49,400 LUTs and 152 block RAMs | disk 62,175 LUT4 plus 5,432 LUT RAM, 53,388 FF and 164 DP16KD; tape 62,340, 5,400, 53,200 and 164 (routed netlists, feed-through LUTs included), the classifier 12,941 LUT4 | runs/release-1.0-9b6cfd5.md, disk seed 4 and tape seed 1 at 9b6cfd5 | above the estimate (not a target, known issue 6) |
-| Exact dispatch count, chain order, status and credits against the reference model | top-level testbench, both images, 93 runs with its planted faults: 92 passed and the listed `tape:hotspot/plant=fifo`, caught by another check | `make tb-test` in the landing CI run of 9b6cfd5; the same 93 runs under coverage in runs/release-1.0-9b6cfd5.md | met on the CI seed |
+| Resources, about 49,400 LUTs and 152 block RAMs | disk 62,552 LUT4 plus 5,432 LUT RAM, 53,718 FF and 164 DP16KD; tape 62,706, 5,400, 53,530 and 164 (routed netlists, feed-through LUTs included), the classifier 12,934 LUT4 | runs/full-45cf4de.md, disk seed 4 and tape seed 1 at 45cf4de | above the estimate (not a target, known issue 6) |
+| Exact dispatch count, chain order, status and credits against the reference model | top-level testbench, both images, 97 runs with its planted faults: 94 passed, the listed `tape:hotspot/plant=fifo`, caught by another check, and the listed `front_first` of both images (known issue 27) | `make tb-test` in the clean-clone CI run of 2c25ac6; 93 runs under coverage in runs/full-45cf4de.md, 45cf4de | met on the CI seed but for the front loss of known issue 27 |
 | Protocol and pipeline models | 56 runs, every one with its expected result: message, link replay, slice pipeline and back-end drop configurations and their planted faults; the drop model's fault-drop-wrap, added at fbf2f8a, run alone | `make model`, runs/full-0a7941f.md, 0a7941f; models/murphi/README.rst | met |
 | Four-state run, no unknown control output after reset | both links trained, 12 exchanges through them with the front far end acknowledging, both images | `make tb-icarus` in the landing CI run of 9b6cfd5 | met |
-| Smoke test on the synthesized netlist | smoke passes on both images' netlists against the reference model | `make netlist-smoke`, runs/release-1.0-9b6cfd5.md, 9b6cfd5 | met |
-| Planted faults caught | CI: 13 of 13 rows of the planted-fault table caught (M014, in the slice's fall-count logic, added at f022255) and the host port's M001 listed as equivalent, in `make test` of the head's RTL; 21 of 21 planted faults of the engine benches caught; every planted fault of the proofs and models caught | `make mutation` in the landing CI run of 9b6cfd5; `make engine-plant`, `make model`, the formal targets in runs/release-1.0-9b6cfd5.md | met |
-| Uncorrectable context errors contained | a single-bit and an uncorrectable error planted in mid-traffic in every context store, both images, checked against the reference model and the interface document: 34 of 34 passed | `make tb-ecc`, runs/release-1.0-9b6cfd5.md, 9b6cfd5 | met in simulation (known issue 25 for what is not contained) |
+| Smoke test on the synthesized netlist | smoke and retry pass on both images' netlists against the reference model | `make netlist-smoke`, runs/full-45cf4de.md, 45cf4de | met |
+| Planted faults caught | CI: 14 of 14 rows of the planted-fault table caught (M015, in the park manager's head-load stage, added at 2c25ac6) and the host port's M001 listed as equivalent; 21 of 21 planted faults of the engine benches caught; every planted fault of the proofs and models caught | `make mutation` in the clean-clone CI run of 2c25ac6; `make engine-plant` and the formal targets in runs/full-45cf4de.md, 45cf4de; `make model` (Protocol and pipeline models row) | met |
+| Uncorrectable context errors contained | a single-bit and an uncorrectable error planted in mid-traffic in every context store, both images, checked against the reference model and the interface document: 34 of 34 passed | `make tb-ecc`, runs/full-45cf4de.md, 45cf4de | met in simulation (known issue 25 for what is not contained) |
 | Queue proofs | eng_fifo (direct, buffered, ECC; depths 4 and 16) and slice_queue (depths 16 and 32) proven by k-induction, eng_skid with one to three stages, each planted fault caught | `make queue-formal-full` and `make engine-formal-full`, runs/release-1.0-9b6cfd5.md, 9b6cfd5 | met |
-| Unit timing out of context, a third above the clock | with the 16-bit fall count (fbf2f8a) slice 120.32 and 114.44 MHz (disk), 113.43 and 114.88 (tape), park manager 98.76 and 97.98 MHz on the path of known issue 1 (105.56 and 101.22 with the 4-bit count at 0a7941f, runs/full-0a7941f.md); in release 1.0 slice 107.46 and 113.64 MHz (disk), 111.27 and 117.01 (tape); park manager 105.69 and 100.23, scheduler 123.27 and 125.99, status builder 150.72 and 147.56; link endpoints 156.81 to 165.54 MHz against 120; classifier 93.48, 97.64, 106.07 and 94.92 MHz (disk seeds 1 to 4), 99.67, 93.39, 94.81 and 101.72 (tape); the other units on seeds 1 and 2 | `make slice-ooc`, `engine-ooc`, `link-ooc`, `classifier-ooc` (seeds 3 and 4 by `CLASSIFIER_SEEDS="3 4"` after make), runs/release-1.0-9b6cfd5.md, 9b6cfd5 | not met by the classifier on six of eight runs (known issue 5), nor by the park manager with the head's 16-bit count on seeds 1 and 2 (known issue 1); met by every other unit |
-| Line coverage 90% for every unit | 99.5% of lines (3,363 of 3,381 at 0a7941f, 3,355 of 3,373 in release 1.0), every unit at 90% or more; toggles 60.9% (ci and rate groups and the unit testbenches, both images, seed 1) | `make tb-coverage`, runs/full-0a7941f.md, 0a7941f; runs/release-1.0-9b6cfd5.md, 9b6cfd5 | met (known issue 17) |
+| Unit timing out of context, a third above the clock | park manager 111.04 and 113.78 MHz (98.76 and 97.98 at fbf2f8a, known issue 1), scheduler 123.27 and 125.99, status builder 150.72 and 147.56, slice 120.32 and 114.44 MHz (disk) and 113.43 and 114.88 (tape), link endpoints 156.81 to 165.54 MHz against 120, classifier 93.48 and 97.64 MHz (disk), 99.67 and 93.39 (tape), seeds 1 and 2; in release 1.0 the classifier's seeds 3 and 4 gave 106.07 and 94.92 MHz (disk), 94.81 and 101.72 (tape) | `make slice-ooc`, `engine-ooc`, `link-ooc`, `classifier-ooc`, runs/full-45cf4de.md, 45cf4de; runs/release-1.0-9b6cfd5.md, 9b6cfd5 | not met by the classifier on six of eight runs (known issue 5); met by every other unit |
+| Line coverage 90% for every unit | 99.5% of lines (3,368 of 3,386), every unit at 90% or more, the park manager 170 of 170; toggles 60.9% (ci and rate groups and the unit testbenches, both images, seed 1) | `make tb-coverage`, runs/full-45cf4de.md, 45cf4de | met (known issue 17) |
 | Tape chain replay in the retry manager | designed in the specification ("Tape chain replay"): a 256-entry store of the tape dispatch records in the park RAM's unused rows, replay requests behind the slice's records and answers on a link of their own; a review of the design found a deadlock in a context recovery, a stale ready, a low size estimate and two text gaps, all fixed in the design (doc/design_review.rst); the message model's 8 replay runs and 7 planted faults and the replay path model's 3 runs and 4 planted faults give their expected results; estimated growth of the retry manager 12.6% of its LUT4 against the tenth allowed | model runs by hand at ac2cd94 and 32cab80 (models/murphi/README.rst) | designed, not in the RTL; growth estimated above the tenth (known issue 32) |
 
 ## Known issues
 
-1. Engine clock margin. In release 1.0 (9b6cfd5, lock of 317f07b) the released disk seed 4 reaches 80.05 MHz (0.84 ns of slack) and the released tape seed 1 79.61 MHz (0.77 ns); the other routed seeds give 81.33, 80.50 and 75.14 MHz (disk 1 to 3) and 79.22 and 83.01 MHz (tape 2 and 4). Disk seed 3 meets by 0.03 ns on the park manager's `end_candidate`, the same path on which it missed by 0.01 MHz in the release candidate run (a cone of up to 11 LUT levels, launched from 181 park manager cells, 6 of the engine top and 1 of the classifier, through the ending choice and the head and marked-count updates); registering that choice a clock earlier is the next step, not tried. The other seeds lead with the classifier (`check_touched`, a window-map read enable, the free list's spare slot), the trace unit's source queues, the engine's event register, the scheduler's completion store and the shell counters' prescaler (locked cells), all with 0.71 to 1.29 ns of slack (runs/release-1.0-9b6cfd5.md). The retry manager's later growth in the tape image has no more margin than that to use. In the full run of 0a7941f, with the 4-bit back-end fall count, disk seed 1 misses the engine clock by 0.09 ns (74.52 MHz) on slice 3's free-slot queue, a cone of 14 LUT levels from `stored_any` through `w_free_push` and the queue's count carry chain that the change did not touch, while disk seed 2 and the four tape seeds meet with 0.87 to 1.33 ns (runs/full-0a7941f.md). With the 16-bit count of fbf2f8a the park manager alone misses 100 MHz out of context on seeds 1 and 2 (98.76 and 97.98 MHz, 105.56 and 101.22 with 4 bits), both on this `end_candidate` cone from the park RAM's check-bit decode, with 53 more LUTs placed around it; the full images were not placed and routed with it to the end.
+1. Engine clock margin. In release 1.0 (9b6cfd5, lock of 317f07b) the released disk seed 4 reaches 80.05 MHz (0.84 ns of slack) and the released tape seed 1 79.61 MHz (0.77 ns); the other routed seeds give 81.33, 80.50 and 75.14 MHz (disk 1 to 3) and 79.22 and 83.01 MHz (tape 2 and 4). Disk seed 3 meets by 0.03 ns on the park manager's `end_candidate`, the same path on which it missed by 0.01 MHz in the release candidate run (a cone of up to 11 LUT levels, launched from 181 park manager cells, 6 of the engine top and 1 of the classifier, through the ending choice and the head and marked-count updates); registering that choice a clock earlier is the next step, not tried. The other seeds lead with the classifier (`check_touched`, a window-map read enable, the free list's spare slot), the trace unit's source queues, the engine's event register, the scheduler's completion store and the shell counters' prescaler (locked cells), all with 0.71 to 1.29 ns of slack (runs/release-1.0-9b6cfd5.md). The retry manager's later growth in the tape image has no more margin than that to use. In the full run of 0a7941f, with the 4-bit back-end fall count, disk seed 1 misses the engine clock by 0.09 ns (74.52 MHz) on slice 3's free-slot queue, a cone of 14 LUT levels from `stored_any` through `w_free_push` and the queue's count carry chain that the change did not touch, while disk seed 2 and the four tape seeds meet with 0.87 to 1.33 ns (runs/full-0a7941f.md). With the 16-bit count of fbf2f8a the park manager alone missed 100 MHz out of context on seeds 1 and 2 (98.76 and 97.98 MHz, 105.56 and 101.22 with 4 bits), both on this `end_candidate` cone from the park RAM's check-bit decode. 45cf4de registers the decoded park word and its uncorrectable flag before they load a head, one clock later for parked exchanges only, which gives 111.04 and 113.78 MHz, with the park counts in front. In the full run of 45cf4de all eight runs meet every clock with 0.70 to 1.38 ns of engine slack by `flow/top_paths.py` (77.8 to 83.7 MHz by nextpnr), none led by the park manager or by slice 3's free-slot queue; the classifier (slot table enable, `cur_valid`), the engine's event register, the trace unit, the scheduler's completion store and the shell counters' prescaler lead (runs/full-45cf4de.md).
 2. Latency above the rated load. The rated load is 6 M CCWs/s offered. Above it the surplus waits in the device queues and for the back-end link, up to 93 us (disk) and 101 us (tape) at full uniform load and 4.0 us in the hot spot (runs/rate-mixes.md, 71e7608). With 32 windows of W = 4 (8fde82b) the hot spot at full load carries 7.28 M CCWs/s instead of 6.76 M, so the device, not the windows, now limits it, and its queue fills towards the credit bound: every CCW waits over 2 us, up to 8.4 us (runs/windows-8fde82b.md). The inbound crossing FIFO never raised XOFF in the saturated runs, and an XOFF threshold of 7 entries instead of 49 changed no figure at 4d904b7, so only an engine that holds the channel back by its own backlog of ready CCWs could bound it. That has not been designed. In release 1.0 (9b6cfd5) the full-load rows wait up to 162.7 us (disk) and 190.8 us (tape) in the 34.1 ms uniform row, 151.5 and 183.0 us out of order, 160.9 and 200.6 us with retries, 26.4 and 26.5 us with the hot device shared, 7.9 us in the hot spot and 4.7 and 4.5 us in the link-loss row with both links up; only all-write, at 7.94 M CCWs/s, stays within 0.92 us (runs/release-1.0-9b6cfd5.md).
 3. At the rated load the out-of-order mix misses 2 us on 4 of 74,993 tape CCWs (max 3.65 us) and on none of 75,008 disk CCWs (max 1.98 us) in release 1.0 (9b6cfd5, one seed) as in the release candidate run, against 5 and 8 of 75,000 at b439bd2 (runs/latency-round-b439bd2.md), after three attempts: oldest-first dispatch (158214f, 1,532 to 1,135), 32 windows of W = 4 (8fde82b, 14 and 18) and the fixed-path cuts of the shell, classifier, op link and scheduler (808 ns pins to pins on an idle engine, 958 ns before). The limiting cause is in the specification's "Latency": two exchanges of one device released together still give 8 CCWs popped 10 clocks apart, and any 13 records with one start reach the back-end pins after 2 us (11 before the cuts), so no window size removes it; dispatching a ready CCW of an idle device from its command's own pass through the slice (10 clocks) is the next cut, not tried. The link-loss mix meets 2 us on disk (max 1.52 us) and missed on one tape CCW at b439bd2, a first command 11.6 us after a front return that waited 7.59 us. It was queued on its device behind a CCW with DH of an exchange marked at the front loss, whose data header never comes, and the device moved again only when the front-up sweep reached that slot 18.6 us after the return. The slice now ends such an exchange when a pop finds that CCW at the head of its device and frees the CCW without dispatch, and the front-loss sweep and a command with DH of a marked exchange list the device again (specification, "Link loss"). The slice test `dh_hold` shows first commands after the return dispatched 21 and 20 clocks after the slice took them, against 20 on the idle slice plus one for the sweep, in both variants (1,539 and 1,441 clocks before), and the tape link-loss row now has no CCW over 2 us (max 1.41 us, disk 1.26 us, seed 1, RTL of 6ddc2aa, runs/lost-dh-hold-6ddc2aa.md, and the same figures in release 1.0). A data header that the engine took before the loss and that reaches the slice after that pop is dropped, so such a CCW is no longer dispatched, which the reference model allows for an exchange open at a front loss.
 4. Short chains and retries on one device. A credit window is held for a channel round trip whatever its chain length. With the design point of T = 10 us and 32 windows of W = 4 the rated mixes carry 6 M CCWs/s, and the hot spot with chains of 1 to 8 reaches the device's own dispatch rate, 7.27 M (6.68 M with 16 windows of W = 8 at 71e7608), but a hot spot of 2-CCW chains would carry about 5.8 M by the arithmetic of the specification's "Windows and the channel round trip" (not measured), and one exchange streams at most 0.36 M CCWs/s. The tape hot spot with retries reaches 2.11 M CCWs/s at the rated load (71e7608), 2.32 M with 32 windows of W = 4 (8fde82b) and 2.12 M in release 1.0 (9b6cfd5, 3.4% retries). The cause is arithmetic, in the specification's "Tape chain replay": a retry stops a tape device for the whole retry loop H, which contains the channel's round trip, and a CCW takes 1 + p executions and p(1 + p) retries on average, so one device carries at most 1 / (p(1 + p) x H) CCWs a second, 2.8 M at 3.5% even if the loop were the 10 us round trip alone (about 13.4 us in the release run). No change inside the engine's dispatch path can lift it, and the windows did not. The target stays at 6 M CCWs/s and is missed. It needs a retry taken from the engine's own copy of the command rather than re-sent by the channel, which is the tape chain replay in the retry manager. The replay is now designed and its message rules model-checked (known issue 32), with an estimated loop of 1.39 to 1.89 us on an idle engine and a bound of 14.6 to 19.8 M CCWs/s (about 12 M with the record waits of the tape retry mix), but it is not in the RTL, so the figure of 2.12 M stands.
@@ -101,5 +101,5 @@ Release 1.0 is 9b6cfd5. Each figure names the run record that holds it and the c
 28. Slice records at a back-end loss. From the fall of the synchronized back-end level until its loss op has passed the slice, the slice drops the records it makes (event 11). With one drop flag that any loss op cleared, a second fall after the first loss op had been taken was not covered: once the link returned, the records made before the second fall's own loss op passed W went to the back-end, 312 records over 1,890 clocks in the slice test `back_twice_ops`, which failed in both images. The park manager and each slice now count the falls modulo 2^16 in the same clock, the loss op carries the park manager's count, and only an op with the slice's own count ends the drop (specification, "Link loss"), which the back-end drop model checks with four falls and four ops in flight. `back_twice_ops` now passes in both images (282 records made with the link up before the second op, none sent) and `back_twice`, two falls under one merged op, still passes. A taken loss op can wait behind a front-up sweep that the front link's XOFF holds, so a 4-bit count could alias after 16 further falls; fbf2f8a counts modulo 2^16. The slice tests `back_many_falls` (17 falls with their ops held behind the first: 4,732 records made with the link up before the last op, none sent) and `back_merged_many` (six falls under one op, after which records flow again) pass in both images and fail on a 4-bit count or on a drop that any op ends; the bench now tracks the covering op with unbounded counts. Their outages last 150 clocks, the held ops wait in the bench's queue rather than behind a sweep, the IUs of the outages reach the slice ahead of the held first op, which the engine's order would not allow, and `back_many_falls` needs at least one of about three exchanges to complete between its last return and its final outage, which depends on the random sequence. The top-level test `back_twice_held` reaches the case in both images, with outages of about 9,000 engine clocks. The front far end holds XOFF from its return, so each slice's front-up sweep waits on its statuses and both loss ops wait behind it. The first passes W 3,955 to 4,339 clocks after the second return, and the second, taken after the second fall, 2,565 to 2,568 clocks after the first. The test passes at 226475a, with three records per slice made between the two ops and dropped. On a scratch slice whose drop ends on any loss op it fails with 12 records at the pins, and on one that drops only while the level is down with 693 (top-level testbench notes, "Back-end falls behind a held sweep"). Only first CCWs are dispatched between the two ops (no data header, credit, retry or recovery there), no record is in flight at either fall, the sweeps stall at the same slots on every seed, and the reference model takes an exchange as ended when the loss op enters the slice's op FIFO rather than when it passes W, so the test's own pin-level check covers that gap. The slice tests still compress each outage to 150 clocks against at least 5,175 engine clocks for a real one. The slice bench's back-end tests now drop the level just after an edge and count the loss as pending a clock later, since the engine's record link may still take one record at the first edge after a fall, they count the return from the clock in which the return op clears `back_down` (1,030 clocks after the op port took it in `back_twice`, which had blinded the early link-error check), and any second status of an exchange fails unless it is the `ST_LINK_ERROR` resend of a status left unacknowledged at a front loss (`make slice-test` at fa30060, each check seen to fail on a scratch slice). `ctx_backrace` lets the link return before the loss op reaches W but makes no record and holds no exchange in between, and in `backloss`, `back_sweep` and `ctx_backloss` the return comes long after the op has passed W, so none of them fails on a slice whose drop ends with the level's return. The slice tests `back_return_first` and `ctx_return_first` close that gap. The level falls and returns before the loss op reaches W, with traffic throughout, and in the second test a context recovery holds the op in the op port behind 16 first commands. Records are made with the link down, with it up before the op is taken and while the op is in the pipeline (118, 126 and 5 in `back_return_first`), and every one must be dropped. Each exchange open across that time must end with one status, a held `ST_LINK_ERROR` unless it was made before the op reached W, and a first command between the loss and return ops must be ended by its own operation. On a scratch slice whose drop ends at the level's return both tests fail in both images through the late-record check (102 records sent in `back_return_first`), while `backloss`, `back_sweep`, `ctx_backloss` and `ctx_backrace` pass on it. The bench also acknowledged a status made before a front loss, which the channel would not do, so a resend was allowed but never required. The slice test `front_resend` acknowledges an exchange marked at a front loss only after a status made once the front-up op has been taken, with the loss in the clock after an `ST_GOOD` is made, and the 19 statuses left unacknowledged must each come again as `ST_LINK_ERROR`. It fails on a scratch slice without the resend, which `frontloss` passes (`make slice-test` at 35153a0, 72 passed, each new test under 0.6 s). Weaknesses that remain: the quiet of a marked exchange until the front-up sweep is checked only through the second status it would cause; the bench's front loss marks every exchange without a status as ended with an acknowledgement time of 0, so outside `front_resend` it may acknowledge such an exchange as soon as the front-up op is taken, before its `ST_LINK_ERROR` is made (`frontloss` passes, probably because its sweep ends within the bench's acknowledgement delay); the new back-end tests check event 11 as the slice's drop output rather than the engine counter, and only 3 to 8 records fall between the loss op's take and W, so a change of slice timing could leave that part empty and fail them as not reached; and one monitor condition that guarded an object access with `slot_owner[..] >= 0 &&` made Verilator 5.046 abort with a null dereference until it was split into nested ifs (cause not found), while other monitors still use that pattern. Every engine start now runs a return sweep, because the slices take the back-end as down from reset. In the slice bench a first command offered in the clock after that `OP_BACK_UP` is dispatched 21 clocks (280 ns) after its offer, as on the idle slice, and the slowest of 16 commands offered while the sweep runs (1,546 clocks with no other traffic) takes 22, in both images (slice test `start_sweep`, `make slice-test` at 38d93d9). Its effect at the top level and under load was not measured, and the first command after reset always meets the same phase of the sweep's every-other-clock turn. In that test a monitor block that read unregistered slice signals never set its flag under Verilator 5.046 until a `$display` was added (cause not found), so the test takes the sweep's times from `sweep_active` instead; other monitors that read such signals may be exposed to the same behaviour. With the delivery tap the reference model allows, but does not require, a link error for first commands that arrive before the first `OP_BACK_UP`. The op port's closure bound in the slice bench and the top-level `ecc` test is the sum of its three times, and its record term counts every clock a record waits even when the sweep is not held by it, so it is loose by about 170 clocks in the `ready` rows.
 29. `path_trace` checks 820, 836 and 844 ns pins to pins and 40, 42 and 42 engine clocks, 10 ns above the most seen on seeds 1 to 3; other seeds were not run and could fail on the link clocks' phase alone, and the limits have not been seen to fail. The rated-load median of the specification's "Latency" (0.97 us at 5276664) was not measured again. The context-error test's `park` rows keep other traffic off their slice rather than locate the target in the park store by its contents, and the planted FIFO fault of `tape:hotspot/plant=fifo` is caught by the admission-order check instead of the delivery-order check (listed).
 30. Unit timing after the merges. The slice's window search on the carry chain (8e96a73) took the slice out of context from 92.42 to 102.35 MHz (48fdcd5) to 111.22 to 117.59 MHz on seeds 1 to 4 of both images, and with the lost data-header rule merged as well `make slice-ooc` gives 107.46 and 113.64 MHz (disk) and 111.27 and 117.01 (tape) at def330b. Its arbitration into `go_op` and the sweep state now leads, four of eight runs starting at `window_free`, whose carry chain takes 2.7 ns. Release 1.0 (9b6cfd5) placed and routed the full images with both changes (known issue 1) and gave the same slice figures out of context.
-31. Router stall. In release 1.0 router1 stalled on tape seed 3: its unrouted arcs stayed between 139,000 and 142,000 for 76 minutes, while the other seven runs finished in 3,594 to 6,840 s, and it was stopped after 2 h 34 min. Tape seed 4 of the release candidate run stalled in the same way near 100,000 arcs. The cause was not found: router1 prints no net names at this log level, and no run was repeated with debug output. Because make's `identity` depends on every run, a stalled run keeps `identity` and `flow-full` from running; in release 1.0 the identity check was run by hand on the seven routed runs (runs/release-1.0-9b6cfd5.md). Since 0a7941f the flow stops a run after a set time (`PNR_LIMIT`) and reports it as not routed, so `identity` runs on the routed ones. In the full run of 0a7941f the three-hour limit stopped disk seeds 3 and 4 with 5,748 and 2,983 arcs left, still converging at 6 to 500 s per 1,000 arcs on a machine loaded with the rate runs, so the committed disk seed did not route, the disk bitstream was not packed and `flow-full` failed for disk (runs/full-0a7941f.md). The limit is now four hours (2c0b5e0).
+31. Router stall. In release 1.0 router1 stalled on tape seed 3: its unrouted arcs stayed between 139,000 and 142,000 for 76 minutes, while the other seven runs finished in 3,594 to 6,840 s, and it was stopped after 2 h 34 min. Tape seed 4 of the release candidate run stalled in the same way near 100,000 arcs. The cause was not found: router1 prints no net names at this log level, and no run was repeated with debug output. Because make's `identity` depends on every run, a stalled run keeps `identity` and `flow-full` from running; in release 1.0 the identity check was run by hand on the seven routed runs (runs/release-1.0-9b6cfd5.md). Since 0a7941f the flow stops a run after a set time (`PNR_LIMIT`) and reports it as not routed, so `identity` runs on the routed ones. In the full run of 0a7941f the three-hour limit stopped disk seeds 3 and 4 with 5,748 and 2,983 arcs left, still converging at 6 to 500 s per 1,000 arcs on a machine loaded with the rate runs, so the committed disk seed did not route, the disk bitstream was not packed and `flow-full` failed for disk (runs/full-0a7941f.md). The limit is now four hours (2c0b5e0), and in the full run of 45cf4de all eight runs routed within it, the slowest (disk seed 4) in 4,898 s of router beside the rate runs (runs/full-45cf4de.md). The stalls of release 1.0 were not seen again, and their cause is still unknown.
 32. Tape chain replay. The replay of the specification's "Tape chain replay" is designed, not built, so the tape image of this release still sends `IU_RETRY` for every `CS_RETRY` (known issue 4). Its first design sent answers through the park manager's side links, and a review of it worked a case in which a slice in a context recovery, with a request at the scheduler head and an answer in its side link, stops every slice for good; the replay path model shows that deadlock, also under back-end XOFF with no context error, and that answers on a link of their own, taken by the slice ahead of its other operations and without record room, remove it. By Yosys runs of sketches outside the repository the retry manager grows by 228 LUT4 (12.6% of its 1,816 out of context, against the tenth the requirements allow), 125 FF and no block RAM, with about 820 LUT4 and 1,060 FF more in the slices, scheduler and links, so the size target is expected to be missed; the sketches vary by about 40 LUT4 with mapping, and only the RTL can settle it. The models leave out the answer's pipeline hazards in the slice, a back-end that returns a wrong tag, more than one slice in the message model, and all timing; the loop and store-depth figures are estimates from the specification's path figures. The reference model has no replay rule and the latency probe skips replayed records. In checking the design, the message model's back-end was found to take an abort record only with room for all its aborted completions at once, which can never happen with three records, so a tape retry followed by an abort failed liveness in a configuration no run had used; the model now completes them one at a time. The same work found that a slice waiting for record room takes no completion and that one slice's full completion FIFO stops `be_cpl` for all four slices, so the engine relies on the back-end to go on executing while its completions wait (specification, "Tape chain replay"), as in release 1.0.
