@@ -59,7 +59,7 @@ Release 1.0 is 9b6cfd5. Each figure names the run record that holds it and the c
 | SRAM on the bottom edge | the bottom edge bonds 27 pins against the 62 the SRAM needs; banks 4 and 3 are used | doc/pin_plan.rst | not met, cannot be met in this package |
 | Resources, about 49,400 LUTs and 152 block RAMs | disk 62,552 LUT4 plus 5,432 LUT RAM, 53,718 FF and 164 DP16KD; tape 62,706, 5,400, 53,530 and 164 (routed netlists, feed-through LUTs included), the classifier 12,934 LUT4 | runs/full-45cf4de.md, disk seed 4 and tape seed 1 at 45cf4de | above the estimate (not a target, known issue 6) |
 | Exact dispatch count, chain order, status and credits against the reference model | top-level testbench, both images, 97 runs with its planted faults: 94 passed, the listed `tape:hotspot/plant=fifo`, caught by another check, and the listed `front_first` of both images (known issue 27) | `make tb-test` in the clean-clone CI run of 2c25ac6; 93 runs under coverage in runs/full-45cf4de.md, 45cf4de | met on the CI seed but for the front loss of known issue 27 |
-| Protocol and pipeline models | 56 runs, every one with its expected result: message, link replay, slice pipeline and back-end drop configurations and their planted faults; the drop model's fault-drop-wrap, added at fbf2f8a, run alone | `make model`, runs/full-0a7941f.md, 0a7941f; models/murphi/README.rst | met |
+| Protocol and pipeline models | 91 runs, every one with its expected result: message, link replay, slice pipeline, back-end drop and replay path configurations and their planted faults, among them the tape chain replay's runs and the front-loss order runs (IUs inside the engine at a loss, the RTL's order failing as expected); the longest 158 s | `make model` at 1f5bee4 beside the end of the full run of 45cf4de; models/murphi/README.rst | met |
 | Four-state run, no unknown control output after reset | both links trained, 12 exchanges through them with the front far end acknowledging, both images | `make tb-icarus` in the landing CI run of 9b6cfd5 | met |
 | Smoke test on the synthesized netlist | smoke and retry pass on both images' netlists against the reference model | `make netlist-smoke`, runs/full-45cf4de.md, 45cf4de | met |
 | Planted faults caught | CI: 14 of 14 rows of the planted-fault table caught (M015, in the park manager's head-load stage, added at 2c25ac6) and the host port's M001 listed as equivalent; 21 of 21 planted faults of the engine benches caught; every planted fault of the proofs and models caught | `make mutation` in the clean-clone CI run of 2c25ac6; `make engine-plant` and the formal targets in runs/full-45cf4de.md, 45cf4de; `make model` (Protocol and pipeline models row) | met |
