@@ -10,6 +10,9 @@ MODEL_REPLAY     := TAPE=true REPLAY=true
 MODEL_INSIDE     := FRONT_LOSSES=1 INSIDE=2
 MODEL_COUNT      := $(MODEL_INSIDE) LOSS_COUNT=true OPS_IN_ORDER=false OPS_DELAYED=true
 MODEL_ORDERED    := $(MODEL_INSIDE) RETURN_AFTER_LOSS_OP=true
+MODEL_TINY       := EXCHANGES=3 SLOTS=1 LENGTH0=1 LENGTH1=1 LENGTH2=1 MAXLENGTH=1
+MODEL_PAIR       := EXCHANGES=2 SLOTS=2 LENGTH0=1 LENGTH1=1 MAXLENGTH=1
+MODEL_TWICE      := $(MODEL_COUNT) FRONT_LOSSES=2
 
 .PHONY: model model-tool
 model: model-tool
@@ -58,7 +61,17 @@ model: model-tool
 	    || failed=$$((failed + 1)); \
 	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-loss-ordered pass TAPE=$$tape $(MODEL_SHORT) $(MODEL_QUIET) $(MODEL_ORDERED) \
 	    || failed=$$((failed + 1)); \
+	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-loss-count-twice pass TAPE=$$tape $(MODEL_TINY) $(MODEL_QUIET) $(MODEL_TWICE) INSIDE=3 \
+	    || failed=$$((failed + 1)); \
 	done; \
+	$(MODEL_RUN) $(MURPHI)/messages.m disk-loss-count-twice-pair pass $(MODEL_PAIR) $(MODEL_QUIET) $(MODEL_TWICE) INSIDE=2 \
+	  || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m disk-loss-count-twice-short pass $(MODEL_SHORT) $(MODEL_QUIET) $(MODEL_TWICE) INSIDE=2 \
+	  || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m disk-loss-count-twice-late pass $(MODEL_TINY) $(MODEL_QUIET) $(MODEL_TWICE) INSIDE=3 LATE_TAKE=true \
+	  || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m disk-loss-count-twice-admitted pass $(MODEL_TINY) $(MODEL_QUIET) $(MODEL_TWICE) INSIDE=3 \
+	  OLD_FIRST_ENDED=false || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m disk-loss-count-admission pass $(MODEL_ADMISSION) $(MODEL_QUIET) $(MODEL_COUNT) \
 	  || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m disk-loss-count-retry pass $(MODEL_SHORT) $(MODEL_QUIET) RETRIES=1 $(MODEL_COUNT) \
@@ -167,10 +180,20 @@ model: model-tool
 	MODEL_THREADS=1 $(MODEL_RUN) $(MURPHI)/messages.m fault-loss-mark-first "exchange opened after the return marked" \
 	  $(MODEL_SHORT) $(MODEL_QUIET) $(MODEL_INSIDE) OPS_IN_ORDER=false OPS_DELAYED=true MARK_IN_LOSS=true || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-loss-count-first "for an exchange the channel does not hold" \
-	  $(MODEL_SHORT) $(MODEL_QUIET) $(MODEL_COUNT) 's/    if iu.losses < slice_losses then mark_slot/    if false then mark_slot/' \
+	  $(MODEL_SHORT) $(MODEL_QUIET) $(MODEL_COUNT) 's/^  if LOSS_COUNT \& OLD_FIRST_ENDED \& iu.losses < slice_losses then/  if false then/' \
+	  's/    if iu.losses < slice_losses then mark_slot/    if false then mark_slot/' 's/^  !LOSS_COUNT$$/  true/' \
 	  || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-loss-count-ack "acknowledgement of no final status" \
-	  $(MODEL_SHORT) $(MODEL_QUIET) $(MODEL_COUNT) 's/    if LOSS_COUNT \& iu.losses < slice_losses then/    if false then/' \
+	  $(MODEL_SHORT) $(MODEL_QUIET) $(MODEL_COUNT) \
+	  's/^  if slots\[s\]\.state = SL_ENDED \& slots\[s\]\.losses = n then/  if slots[s].state = SL_ENDED then/' \
+	  || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-loss-ack-reuse "old acknowledgement reaches another exchange in a reused slot" \
+	  $(MODEL_TINY) $(MODEL_QUIET) $(MODEL_TWICE) INSIDE=3 ACK_BY_STATUS_COUNT=false OLD_FIRST_ENDED=false \
+	  || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-loss-up-late "liveness" \
+	  $(MODEL_PAIR) $(MODEL_QUIET) $(MODEL_TWICE) INSIDE=1 UP_OP_COUNTED=false || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-loss-late-stamp "for an exchange the channel does not hold" \
+	  $(MODEL_TINY) $(MODEL_QUIET) $(MODEL_TWICE) INSIDE=2 LATE_TAKE=true STAMP_BEFORE_FALL=false \
 	  || failed=$$((failed + 1)); \
 	\
 	if [ $$failed -ne 0 ]; then echo "model: $$failed run(s) failed"; exit 1; fi; \

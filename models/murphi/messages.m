@@ -43,6 +43,11 @@ const
   OPS_DELAYED: false;           -- out-of-order front link ops join the classifier's output at any time
   RETURN_AFTER_LOSS_OP: false;  -- the link returns only once the loss op has passed the slice
   LOSS_COUNT: false;            -- IUs and slots carry the front-loss count, and the slice marks by it
+  ACK_BY_STATUS_COUNT: true;    -- an acknowledgement needs the count of its slot's latest status
+  OLD_FIRST_ENDED: true;        -- a first command with an older count takes no slot
+  UP_OP_COUNTED: true;          -- an up op starts the sweep only with the slice's own count
+  LATE_TAKE: false;             -- IUs on the link at a front loss can enter the engine until it returns
+  STAMP_BEFORE_FALL: true;      -- an IU taken while the link is down gets the count from before the fall
   MARK_IN_LOSS: false;          -- a first command taken between the loss and up ops is marked
 
 -- SIZES
@@ -193,7 +198,7 @@ type
     marked: boolean;            -- open at a front loss, ended by the sweep after the link returns
     back_marked: boolean;       -- ended at a back-end loss, status held until the link returns
     replay_k: CcwOrNone;        -- replay requested for this CCW, answer not yet taken
-    losses: LossCount;          -- front losses before its first command was received
+    losses: LossCount;          -- count of its first command, then of its latest ending status
   end;
 
   ChannelContext: record
@@ -824,6 +829,16 @@ end;
 procedure classify_first(iu: InboundIu);
 var placed: boolean;
 begin
+  -- A first command with an older count takes no slot. Its link error is discarded while the link
+  -- is down, and the far end drops it after the return.
+  if LOSS_COUNT & OLD_FIRST_ENDED & iu.losses < slice_losses then
+    if INSIDE > 0 then
+      assert ghost[iu.ox].epoch < slice_losses "exchange opened after the return marked at a front loss";
+    endif;
+    if front_up then push_out(OUT_STATUS, iu.ox, NONE_SLOT, 0, ST_LINK_ERROR, NONE_WINDOW); endif;
+    return;
+  endif;
+
   ghost[iu.ox].arrival := arrivals;
   arrivals := arrivals + 1;
   placed := false;
@@ -865,13 +880,30 @@ begin
   try_free(s);
 end;
 
--- An acknowledgement taken before a front loss answers the status sent before it. While the slot
--- is still marked it stands for the resend too. Once the sweep has made the resend, the resend's
--- own acknowledgement frees the slot, so this one is dropped.
+-- The rule before its review. An acknowledgement with an older count frees a marked slot, and one
+-- for a free slot is dropped.
 procedure take_old_ack(s: SlotId; ox: Exchange);
 begin
+  if !ACK_BY_STATUS_COUNT then
+    if slots[s].state = SL_FREE then return; endif;
+    assert slots[s].ox = ox "old acknowledgement reaches another exchange in a reused slot";
+  endif;
   assert slots[s].state = SL_ENDED & slots[s].ox = ox "acknowledgement of no final status";
   if slots[s].marked then
+    slots[s].acked := true;
+    slots[s].marked := false;
+    slots[s].back_marked := false;
+    try_free(s);
+  endif;
+end;
+
+-- Each status that the channel can acknowledge was made at one count, and the slot keeps the count
+-- of its latest one. An acknowledgement with any other count is dropped, a free slot included.
+procedure take_counted_ack(s: SlotId; ox: Exchange; n: LossCount);
+begin
+  if slots[s].state = SL_ENDED & slots[s].losses = n then
+    assert slots[s].ox = ox "acknowledgement credited to another exchange";
+    assert slots[s].status_sent "acknowledgement of no final status";
     slots[s].acked := true;
     slots[s].marked := false;
     slots[s].back_marked := false;
@@ -927,7 +959,7 @@ begin
         if INSIDE > 0 then
           assert ghost[park[i].ox].epoch < n "exchange opened after the return marked at a front loss";
         endif;
-        sweep[park[i].ox] := true;
+        if !(LOSS_COUNT & OLD_FIRST_ENDED) then sweep[park[i].ox] := true; endif;
       endif;
     endif;
   endfor;
@@ -937,9 +969,11 @@ begin
   park_count := kept;
 end;
 
-procedure take_front_up();
+procedure take_front_up(n: LossCount);
 begin
-  slice_front_up := true;
+  if !(LOSS_COUNT & UP_OP_COUNTED) | n = slice_losses then
+    slice_front_up := true;
+  endif;
 end;
 
 
@@ -1268,7 +1302,9 @@ begin
       end_exchange(s, ST_ABORTED);
     endif;
   case IN_ACK:
-    if LOSS_COUNT & iu.losses < slice_losses then
+    if LOSS_COUNT & ACK_BY_STATUS_COUNT then
+      take_counted_ack(iu.rx, iu.ox, iu.losses);
+    elsif LOSS_COUNT & iu.losses < slice_losses then
       take_old_ack(iu.rx, iu.ox);
     else
       take_ack(iu.rx, iu.ox);
@@ -1276,7 +1312,7 @@ begin
   case IN_FRONT_LOSS:
     take_front_loss(iu.losses);
   case IN_FRONT_UP:
-    take_front_up();
+    take_front_up(iu.losses);
   endswitch;
 end;
 
@@ -1290,8 +1326,9 @@ begin
   classify(iu);
 end;
 
--- The front-loss count is taken where the IU enters the engine, so an IU on the link at the loss
--- is lost with it and one taken before it keeps the older count.
+-- The front-loss count is taken where the IU enters the engine. Without LATE_TAKE an IU on the link
+-- at the loss is lost with it. With it the IU can still be taken until the link returns, and nothing
+-- new arrives in that time, so it gets the count from before the fall.
 rule "engine takes an inbound IU from the link"
   INSIDE > 0 & front_in_count > 0 & inside_count < INSIDE
 ==>
@@ -1300,6 +1337,7 @@ begin
   iu := front_in[0];
   pop_in();
   iu.losses := FRONT_LOSSES - front_losses_left;
+  if LATE_TAKE & STAMP_BEFORE_FALL & !front_up then iu.losses := iu.losses - 1; endif;
   push_inside(iu);
 end;
 
@@ -1320,7 +1358,7 @@ begin
   if link_ops[0] = IN_FRONT_LOSS then
     take_front_loss(link_op_losses[0]);
   else
-    take_front_up();
+    take_front_up(link_op_losses[0]);
   endif;
   pop_link_op();
 end;
@@ -1436,12 +1474,14 @@ ruleset s: SlotId do
     slots[s].retry_send := false;
   end;
 
+  -- With the count rule the status builder discards a status made while the front link is down.
   rule "slice sends ending status"
     slots[s].state = SL_ENDED & slots[s].status_pending & (QUIET_MARKED -> !slots[s].marked)
-    & (QUIET_BACK_MARKED -> !slots[s].back_marked) & front_up & front_out_count < LINKQ
+    & (QUIET_BACK_MARKED -> !slots[s].back_marked)
+    & (LOSS_COUNT | front_up) & (front_up -> front_out_count < LINKQ)
   ==>
   begin
-    push_out(OUT_STATUS, slots[s].ox, s, 0, slots[s].status, NONE_WINDOW);
+    if front_up then push_out(OUT_STATUS, slots[s].ox, s, 0, slots[s].status, NONE_WINDOW); endif;
     slots[s].status_pending := false;
     slots[s].status_sent := true;
   end;
@@ -1649,8 +1689,10 @@ rule "front link lost"
 begin
   front_losses_left := front_losses_left - 1;
   front_up := false;
-  undefine front_in;
-  front_in_count := 0;
+  if !LATE_TAKE then
+    undefine front_in;
+    front_in_count := 0;
+  endif;
   undefine front_out;
   front_out_count := 0;
   undefine ack_path;
@@ -1677,20 +1719,26 @@ rule "front link up"
 ==>
 begin
   front_up := true;
+  if LATE_TAKE then
+    undefine front_in;
+    front_in_count := 0;
+  endif;
   if INSIDE > 0 & (OPS_IN_ORDER | OPS_DELAYED) then
     issue_link_op(IN_FRONT_UP, FRONT_LOSSES - front_losses_left);
   else
-    take_front_up();
+    take_front_up(FRONT_LOSSES - front_losses_left);
   endif;
 end;
 
--- The sweep after the link returns takes one slot at a time, in any order
--- against the traffic that the link now carries.
+-- The sweep after the link returns takes one slot at a time, in any order against the traffic
+-- that the link now carries. With the count rule it runs while the slice takes the link as up,
+-- whatever the link does, and a status it makes takes the slice's count.
 ruleset s: SlotId do
   rule "link-loss sweep reaches a marked slot"
-    front_up & slice_front_up & slots[s].state != SL_FREE & slots[s].marked
+    (LOSS_COUNT | front_up) & slice_front_up & slots[s].state != SL_FREE & slots[s].marked
   ==>
   begin
+    if LOSS_COUNT then slots[s].losses := slice_losses; endif;
     if slots[s].state = SL_OPEN then
       end_exchange(s, ST_LINK_ERROR);
     else
@@ -1785,6 +1833,13 @@ end;
 invariant "queue count matches the slots"
   queue_count = queued_total();
 
+invariant "a slot is marked exactly while its count is older and its status unacknowledged"
+  !LOSS_COUNT
+  | forall s: SlotId do
+      slots[s].state = SL_FREE
+      | slots[s].marked = (slots[s].losses < slice_losses & (slots[s].state = SL_OPEN | !slots[s].acked))
+    end;
+
 invariant "a window has one owner"
   forall w: Window do
     owner[w] = NONE_SLOT | (slots[owner[w]].state != SL_FREE & slots[owner[w]].window = w)
@@ -1823,4 +1878,16 @@ cover "an exchange of the return open before its up op has passed"
   | exists s: SlotId do
       slots[s].state != SL_FREE & ghost[slots[s].ox].epoch > 0
       & (slice_losses < ghost[slots[s].ox].epoch | !slice_front_up)
+    end;
+
+cover "an acknowledgement taken before a front loss still inside the engine after the next"
+  !LOSS_COUNT | FRONT_LOSSES < 2 | INSIDE < 3
+  | exists i: InsideIndex do
+      i < inside_count & inside[i].kind = IN_ACK & inside[i].losses + 1 < slice_losses
+    end;
+
+cover "an up op still on its way after a later front loss"
+  !LOSS_COUNT | FRONT_LOSSES < 2 | !OPS_DELAYED
+  | exists i: 0..2*FRONT_LOSSES do
+      i < link_op_count & link_ops[i] = IN_FRONT_UP & link_op_losses[i] < slice_losses
     end;
