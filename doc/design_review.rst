@@ -345,3 +345,49 @@ A review of the replay design worked cases through the form above and recomputed
      - low
      - The figures are corrected. With the shorter answer path H is 1.39 to 1.89 us idle, a bound of 14.6 to 19.8 M CCWs/s at p = 3.5%, and about 12 M CCWs/s with the record FIFO waits of the tape retry mix. Both waits at a saturated link (3.47 us) would exceed the 2.71 us left, and the specification says that the mix does not saturate it.
      - not yet covered (no RTL); tape retry rate run (planned)
+
+Review of the front-loss count rule
+-----------------------------------
+
+A review of the front-loss count rule worked cases through it with two front losses, ran scratch copies of the message model and read the RTL for the cost. It found these faults, which are fixed in the specification's "Link loss". The RTL does not follow the rule yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - An old acknowledgement is credited to another exchange after two falls. Exchange 0 ends in slot 0 and its ``ST_GOOD`` is acknowledged, and the acknowledgement is taken with count 0 and stays inside the engine. After the first loss and return the sweep sends ``ST_LINK_ERROR`` for slot 0 again, and its acknowledgement is taken with count 1. At the second loss exchange 2's first command, count 0, is parked. The first acknowledgement is older and the slot is marked, so it frees slot 0, and exchange 2 resumes there marked. The second one is older too and frees the slot of the open exchange 2, whose status is then unacknowledged when its slot is freed, so that status's acknowledgement frees the next occupant early.
+     - high
+     - The slot's count is replaced by the slice's count whenever the slice makes an ending status, so it is the count of its latest status. An acknowledgement is taken only for an ended slot with that count and dropped otherwise, a free slot included. A first command with an older count is no longer admitted (the parked exchanges row below).
+     - model disk-loss-count-twice, tape-loss-count-twice (three one-CCW exchanges, 1 slot, 1 park place, 3 places inside), disk-loss-count-twice-admitted (the acknowledgement rule alone, with first commands of an older count admitted and marked); the rule as it was in fault-loss-ack-reuse
+   * - An IU or acknowledgement from before the loss takes the new count. The endpoint is reset 4 register clocks after the producer stops, the IU crossing and the engine's registered level have synchronizers of their own, and the ``fr_iu`` port register is never cleared, while the rule did not say whether the count is taken as the IU enters the port register or as the classifier takes it. A first command stamped late opens its slot unmarked and sends a credit after the return, and an acknowledgement stamped late is taken as that of the resend.
+     - high
+     - The count is taken in the clock in which ``fr_iu`` transfers the IU into the port register, and for an acknowledgement in the clock of ``ft_ack_valid``. While the park manager's level is low both take the count from before the fall. The shell must raise the level before it presents the first IU of a return.
+     - model disk-loss-count-twice-late (IUs on the link at a loss can enter the engine until the return); with the new count, fault-loss-late-stamp. The shell's order at the rise is not yet covered.
+   * - The sweep across a second fall was not defined. ``OP_FRONT_UP`` of the first return could pass the classifier after the second fall, since it may pass in any order. The sweep then ran in the outage, its ``ST_LINK_ERROR`` was discarded and the slot counted as reached, so after the second return the slot got no status and was never freed. With the sweep position kept as "reached" over a fall, an exchange opened behind the position after the first return is not marked at the second fall and can send a credit after the second return, before its up op arrives.
+     - high
+     - At each fall the slice abandons any return sweep and takes every slot as not reached. ``OP_FRONT_UP`` carries the count, and the front-up sweep starts only on an up op with the slice's own count while its level is up. Marking depends on the slot's count alone, and the sweep replaces the count of every slot that it reaches.
+     - model disk-loss-count-twice-pair, disk-loss-count-twice-short; the rule as it was in fault-loss-up-late (liveness). The one-pass sweep and the sweep position are not yet covered, since the model's sweep takes the slots in any order.
+   * - The slice pipeline note still says that "the next front-loss sweep marks them again", which depends on a front-loss sweep that the count rule no longer uses for marking.
+     - low
+     - The specification now states that the slots are marked by their count, so a slot ended into a lost link is marked at the next fall without a sweep. The note describes the RTL of this release, which does not follow the rule, and is left as it is until the RTL changes.
+     - not yet covered (no RTL)
+   * - The count's width, its wrap and the "older" test were not given. An alias needs an item to outlive 2^w falls, and park entries and slots held by the back-end have no bound in the engine.
+     - low
+     - Every count is kept modulo 2^16, like the back-end count, and a count is older than another when they differ, since no item carries a count ahead of the one it is compared with. An alias needs 65,536 falls, at least 4.5 s of outages of 69 us. The park keeps 6 bits, because entries with an older count are at its head and leave within 32 entries after a fall.
+     - not yet covered (the model's count does not wrap)
+   * - Parked exchanges were described two ways. "Front link lost" ended them with RX_ID 16'hFFFF, while the count rule marked them when they opened a slot. A count cannot tell an entry parked before the fall from one parked after it, and if one resumes, CCW 0 of a long-ended exchange can be dispatched an unbounded time after the return.
+     - low
+     - A first command with an older count is not admitted. The classifier answers it with ``ST_LINK_ERROR`` and RX_ID 16'hFFFF, and the park manager ends a parked one in the same way at the head of the park without waiting for a slot. One admitted before the fall opens its slot marked.
+     - model disk-loss-count-twice, disk-loss-count-admission, disk-loss-count-twice-admission; fault-loss-count-first with both checks removed. No cover requires a parked first command with an older count.
+   * - Nothing kicks the devices at a fall any more. "Link loss" relied on the front-loss sweep to list devices again for the rule on lost data headers, and "Slice operations" budgets that sweep. Without the kick the 7.59 us wait of the ``dh_hold`` case returns, which breaks the 2 us bound.
+     - low
+     - The slice still runs the front-loss sweep at each fall of its level, while the link is down, and it lists the device of every open exchange again. Its budget in "Slice operations" is unchanged.
+     - not yet covered (the message model has no clock; slice test ``dh_hold`` covers the RTL's present sweep)
+   * - The reset values of the registered level and of the count were not stated. If the park manager and the slices reset them differently, the counts differ by one for good, because the first front link-up after reset is not passed to the slices, and every first command is then marked and none is ended.
+     - low
+     - The park manager and every slice take the level as low and the count as 0 from reset, so the first rise counts no fall.
+     - not yet covered

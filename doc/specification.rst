@@ -385,26 +385,56 @@ Link loss
 
 The host port counts edges of each forwarded clock in the 50 MHz register clock and declares a link lost when none is seen for ``LINK_LOSS_LIMIT`` register clocks (default 100, 2 us against the 10 us requirement). A receiver that sees training in DATA also declares it. The producer into that endpoint stops, and the whole endpoint (receiver, transmitter, replay buffer and its crossings) is held in reset until the clock has been seen again for 1 us, after which it trains.
 
-Front link lost: every open exchange, parked ones included, is marked. Device contexts are kept. When the link is up again every marked exchange is ended with ``ST_LINK_ERROR``, parked ones with RX_ID 16'hFFFF. A final status not acknowledged before the loss is sent again as ``ST_LINK_ERROR``.
+Front link lost: every open exchange is marked, and so is every ended one whose final status has not been acknowledged. Device contexts are kept. When the link is up again every marked exchange is ended with ``ST_LINK_ERROR``, and a final status not acknowledged before the loss is sent again as ``ST_LINK_ERROR``. Parked exchanges hold no slot and are ended at the loss (see the count rule below).
 
 The slices end their marked exchanges one slot at a time after the link returns, in clocks that new traffic leaves free, so IUs of new exchanges are not held up behind it. A slice's sweep also waits while the statuses it has made wait for the front link, so that they never fill the slice's event FIFO ahead of the operations of new traffic (see "Slice operations"). Until a marked exchange has been reached it sends no IU at all (no credit, retry or status), although its CCWs can still be queued, dispatched and completed and it can end. It then gets exactly one ``ST_LINK_ERROR``, whatever ended it.
 
-A marked exchange whose CCW heads its device queue and waits for its data header is ended at once, because the channel has already ended the exchange and that data header may never come. The dispatch pop that finds such a head frees it without dispatch and ends the exchange quietly, with the window release and abort record of any early ending. The front-loss sweep and every command with DH of a marked exchange list the device again, so that a pop also reaches a head left waiting before the loss or queued after it. The device therefore never waits for the front-up sweep. A data header that the engine took before the loss can still reach the slice after that pop, and it is then dropped and counted like any IU of an ended exchange.
+A marked exchange whose CCW heads its device queue and waits for its data header is ended at once, because the channel has already ended the exchange and that data header may never come. The dispatch pop that finds such a head frees it without dispatch and ends the exchange quietly, with the window release and abort record of any early ending. At each fall of its front link level the slice runs a front-loss sweep of its 1,024 slots while the link is down, which lists again the device of every open exchange that waits for a data header. That sweep and every command with DH of a marked exchange list the device again, so that a pop also reaches a head left waiting before the loss or queued after it. The device therefore never waits for the front-up sweep. A data header that the engine took before the loss can still reach the slice after that pop, and it is then dropped and counted like any IU of an ended exchange.
 
 The far end ends on its own, as a link error, every exchange that was open at a front link loss. A first IU lost in the reset leaves an exchange the engine never saw, and it would get no status otherwise. The engine still ends every exchange it holds, so that its slots close, and the far end acknowledges and drops an ending status for an exchange it no longer holds. That status can also be a second one: a final status that reached the far end but whose acknowledgement was lost is sent again as ``ST_LINK_ERROR``. The far end must not give a new exchange the OX_ID of one that was open at a loss while the engine may still send a status for it.
 
-IUs that the engine took before a front loss can still be in the shell's receive crossing, the classifier or the park when the loss is taken, and they must be treated as IUs of before the loss. The engine is to follow the front-loss count rule:
+IUs that the engine took before a front loss can still be in the shell's receive crossing, the ``fr_iu`` port register, the classifier or the park when the loss is taken, and they must be treated as IUs of before the loss. The engine is to follow the front-loss count rule. Its count works as follows:
 
-* the park manager and every slice register the same synchronized front link level and count its falls in the same clock, as they do for the back-end level;
-* every IU takes the park manager's count where it is presented on ``fr_iu``, and keeps it through the classifier and the park, and every acknowledgement takes the count of its arrival;
-* a slot keeps the count of its first command, and an exchange is marked while its count is older than its slice's own count and the front-up sweep has not reached it, so every exchange received before the loss is quiet from the fall on;
-* a first command with an older count is marked when it opens its slot, also after waiting in the park;
-* an acknowledgement with an older count acknowledges the status sent before the loss. It frees the slot if the sweep has not yet reached it, and is dropped otherwise, because the sweep has made the ``ST_LINK_ERROR`` again and that status's own acknowledgement frees the slot;
-* ``OP_FRONT_UP`` only starts the front-up sweep, and may pass the classifier in any order with the IUs.
+* the park manager and every slice register the same synchronized front link level and count its falls modulo 2^16 in the same clock, as they do for the back-end level. From reset each takes the level as low and the count as 0, so the first rise after reset counts no fall and every count agrees;
+* an IU takes the park manager's count in the clock in which ``fr_iu`` transfers it into the engine's port register, and keeps it through the classifier and the park. An acknowledgement takes the count in the clock of its ``ft_ack_valid``. While the park manager's level is low both take the count less one, the count from before that fall, because nothing new can arrive while the link is down;
+* the shell must raise the engine's front level before it presents the first IU received after a return, so that no IU of the return takes an older count. The endpoint is held in reset through the outage, so every IU of before the loss has been presented or cleared by then;
+* an item never carries a count ahead of the count it is compared with, so a count is older than another when the two differ;
+* ``OP_FRONT_UP`` carries the park manager's count at the rise in its CCW index, as ``OP_BACK_LOSS`` does, and may pass the classifier in any order with the IUs. A first command (whose k is always 0) and ``OP_ACKED`` carry their counts in the same field.
 
-We chose it over passing the loss and return ops through the classifier's input in order with the IUs. The ordered ops keep every IU of before the loss ahead of the loss op and every IU of after the return behind the return op, but an exchange stays unmarked until the loss op reaches its slice. The op can wait behind a full op FIFO for the whole outage, and an exchange open at the loss then sends a credit after the return for an exchange that the channel has ended. The ordered rule holds only if every loss op passes its slice before the link returns, which the engine does not bound. The count rule needs no such bound and never marks an exchange that the channel opened after the return, because such an exchange has the current count. A first command with an older count that reaches its slice after the front-up sweep has passed its slot must be ended at once with ``ST_LINK_ERROR``, because a one-pass sweep would not come back to it.
+Marking and admission:
 
-A first command of before the loss that finds its slice's park full is answered ``ST_BUSY``, and that answer can leave after the return. The far end drops it like any status for an exchange it no longer holds.
+* a slot keeps a count. While its exchange is open it is the count of the first command. It is replaced by the slice's count whenever the slice makes an ending status that the channel can acknowledge, the exchange's own status or the sweep's ``ST_LINK_ERROR``. An exchange is marked while its slot's count is older than the slice's count and it is open or its ending status has not been acknowledged. Every exchange received before a loss is therefore quiet from the fall on, and an exchange opened after the return never is, because its first command has the current count. A marked exchange that ends sends no status and keeps the count of its first command;
+* a first command with an older count is not admitted. The classifier answers it with ``ST_LINK_ERROR`` and RX_ID 16'hFFFF, as it answers ``ST_BUSY``, and checks the count before it looks at the park. The park manager ends a parked first command with an older count in the same way when it reaches the head of the park, without waiting for a slot. Counts in the park never decrease from head to tail, so after a fall such entries are at the head and leave within 32 entries. The park therefore keeps only the low 6 bits of the count. Both statuses are discarded while the link is down, and the far end drops one that leaves after the return, because it ended those exchanges on its own;
+* a first command admitted before a fall can reach its slice after it. It then opens its slot marked, because its count is older. If the front-up sweep has already passed that slot, the slice ends the exchange at once with ``ST_LINK_ERROR``, because a one-pass sweep would not come back to it.
+
+Sweeps:
+
+* at each fall the slice abandons any return sweep in progress, takes every slot as not reached and starts the front-loss sweep. A back-end loss sweep or a context sweep in progress runs to its end first;
+* the front-up sweep starts only when an ``OP_FRONT_UP`` with the slice's own count reaches the slice while its level is up. An up op with an older count is dropped, because it belongs to a return that a later fall has undone. The sweep takes the slots once in order. It ends a marked open exchange with ``ST_LINK_ERROR``, makes the status of a marked ended exchange again as ``ST_LINK_ERROR``, and gives the slot the slice's count, so a status that it makes is never discarded for a link that is down.
+
+Acknowledgements:
+
+* an acknowledgement is taken only for an ended slot, and only if its count equals the slot's count. Any other acknowledgement is dropped, also one for a free slot;
+* a status made at one count can be acknowledged only with that count. A status made before a fall is sent before it or discarded, since the status builder discards every event while the link is down, and the acknowledgement of a status sent before the fall arrives before the return. The acknowledgement of a status sent before a loss therefore frees the slot while the sweep has not yet made the status again, and is dropped after that, when the resend's own acknowledgement frees the slot. An acknowledgement of an earlier status of the slot, or of an earlier exchange in it, never matches.
+
+The count aliases only if a slot, an acknowledgement tag or an IU inside the engine outlives 65,536 falls without its count being replaced, at least 4.5 s of front outages of 69 us each. A park entry leaves within 32 entries of the first fall that it outlives.
+
+We chose the count rule over passing the loss and return ops through the classifier's input in order with the IUs. The ordered ops keep every IU of before the loss ahead of the loss op and every IU of after the return behind the return op, but an exchange stays unmarked until the loss op reaches its slice. The op can wait behind a full op FIFO for the whole outage, and an exchange open at the loss then sends a credit after the return for an exchange that the channel has ended. The ordered rule holds only if every loss op passes its slice before the link returns, which the engine does not bound. The count rule needs no such bound.
+
+The rule costs the following, read from the RTL of this release and not yet synthesized:
+
+=================================  ==========================  ======================================================
+Store or path                      Bits used today             Cost of the count
+=================================  ==========================  ======================================================
+EXCH word (``exch_t``)             128 of 128 data bits        ``marked`` is no longer stored, which frees one bit. The 16-bit count needs a third code word, about one DP16KD more per slice and wider forwarding registers.
+park entry                         138 of 144 bits             6 count bits fill the entry
+acknowledgement tag FIFO           15 of 18 bits               16 count bits need a second DP16KD per slice, 12 DP16KD in the park manager instead of 8
+op word                            no change                   the count rides in the CCW index
+credited IUs, data headers         no change                   none, because the order of acknowledgements already keeps them out of a reused slot
+slice pipeline                     none                        a 16-bit count compare and a 10-bit compare of the slot against the sweep position, not yet timed
+=================================  ==========================  ======================================================
+
+Two count bits would fit in the tag FIFO as it is, but a tag can wait behind IUs that the classifier holds for as long as the back-end's XOFF stops the slice's op port, so two bits alias after four falls with no bound on the time. One count per release epoch, with a release forced at each fall, would also fit, and was not chosen because a forced release can let an acknowledgement overtake IUs presented before it ("Ending an exchange").
 
 The RTL of this release does not follow this rule. Its loss and return ops join the IUs at the classifier's output, so IUs still inside the engine pass after the loss op, and a first command among them opens an unmarked exchange. The ``front_first`` tests of the slice and top-level testbenches show the difference and are listed as known misses. The message model checks the rule and the RTL's present order (see "Protocol models").
 
@@ -928,7 +958,7 @@ Each configuration runs in both images with one kind of far-end event at a time:
 
 In the tape image the message model can also replay retries (``REPLAY``). Every dispatch record then takes the next tag and writes its command, named by its exchange and k, into a store ring of ``STORE`` entries (1, or 2 with lost writes). A ``CS_RETRY`` carries the tag back, the slice sets the replay requested state and sends a request that travels with the records, and the retry manager answers on the slice's answer link with the stored command or a refusal. The manager takes a request only while the answer link is empty, and the link is cleared at a back-end loss. The slice takes a served answer like a re-sent command and a refusal as a retry event. A store write can be lost to a park write (``STORE_DROPS``). The replay runs pair one ``CS_RETRY`` with one other far-end event (none, a back-end loss, a front loss, an abort or a ``CS_ERROR``), run the admission configuration with a retry and an abort, and run chains of 2 and 1 CCWs with two retries. Their covers require a served and a refused answer in every replay run, a refusal for a marked exchange where a front loss is allowed and one CCW retried twice where two retries are. The model checks in addition that a served answer carries the command of its own k, that no CCW of an ended exchange is dispatched and that no answer reaches another exchange in a reused slot. Without ``REPLAY`` the tape runs stand for a store that refuses every request. In the run of ``make model`` at a853893 the eight replay runs passed with 27,352 to 5,594,706 states (``tape-replay-abort`` the longest, 162 s), each of the six replay faults gave its error, and every other run and fault gave its expected result, 70 in all. With the answer link the eight replay runs were run again and kept their state counts, the seven replay faults, fault-replay-kept included, gave their errors, and the replay path model's three runs and four faults gave their expected results (the models' run record). The rest of ``make model`` was not run again.
 
-The message model can also keep IUs inside the engine at a front loss (``INSIDE``, 2 places between the link and the classifier, with the park behind them). An IU takes the front-loss count when it enters those places, so an IU still on the link at the loss is lost with it. ``OPS_IN_ORDER`` puts the loss and return ops into the same places behind the IUs taken before them. Without it the ops act at the loss and return themselves, so they overtake every IU inside, as the RTL's ops at the classifier's output do, or with ``OPS_DELAYED`` they join the classifier's output at any point. ``RETURN_AFTER_LOSS_OP`` lets the link return only after the loss op has reached the slice. ``LOSS_COUNT`` is the front-loss count rule of "Link loss", whose marking acts at the loss and whose return op is delayed. ``MARK_IN_LOSS`` marks every first command taken between the loss and return ops. A ghost notes the count at which the channel started each exchange, and the model asserts that no marking reaches an exchange started after the return. These runs use chains of 2 and 1 CCWs (and the admission configuration) with one front loss, and one of them adds a ``CS_RETRY``. Their covers require a first command taken before the loss still inside after it, and, with delayed ops, an exchange of the return open before its return op. The earlier runs keep ``INSIDE`` at 0 and their state counts.
+The message model can also keep IUs inside the engine at a front loss (``INSIDE``, 2 places between the link and the classifier, with the park behind them). An IU takes the front-loss count when it enters those places, so an IU still on the link at the loss is lost with it. ``OPS_IN_ORDER`` puts the loss and return ops into the same places behind the IUs taken before them. Without it the ops act at the loss and return themselves, so they overtake every IU inside, as the RTL's ops at the classifier's output do, or with ``OPS_DELAYED`` they join the classifier's output at any point. ``RETURN_AFTER_LOSS_OP`` lets the link return only after the loss op has reached the slice. ``LOSS_COUNT`` is the front-loss count rule of "Link loss", whose marking acts at the loss and whose return op is delayed. Under it a slot takes the slice's count when the sweep makes its status, an acknowledgement is taken only with its slot's count (``ACK_BY_STATUS_COUNT``), a first command with an older count takes no slot (``OLD_FIRST_ENDED``), the up op starts the sweep only with the slice's count (``UP_OP_COUNTED``), the sweep runs whenever the slice takes the link as up, and a status made while the link is down is discarded. With ``LATE_TAKE`` the IUs on the link at a loss are kept, and the engine can take them until the return with the count from before the fall (``STAMP_BEFORE_FALL``). An invariant checks that a slot is marked exactly while its count is older and its status unacknowledged, so the slice can compare counts instead of storing a mark. ``MARK_IN_LOSS`` marks every first command taken between the loss and return ops. A ghost notes the count at which the channel started each exchange, and the model asserts that no marking reaches an exchange started after the return. The runs with one front loss use chains of 2 and 1 CCWs (and the admission configuration), and one of them adds a ``CS_RETRY``. The runs with two front losses use three one-CCW exchanges with 1 slot, 1 park place and 3 places inside, the smallest configuration in which an acknowledgement outlives a second loss, and with 2 places two one-CCW exchanges with 2 slots, chains of 2 and 1 CCWs, and the admission configuration. Their covers require a first command taken before the loss still inside after it, with delayed ops an exchange of the return open before its return op, and with two losses an up op still on its way after the next fall and, with 3 places, an acknowledgement taken before one loss still inside after the next. The earlier runs keep ``INSIDE`` at 0 and their state counts. In the front-loss lines of ``make model``, run with the model of c221b56, every run passed and every planted fault gave its error, the two-loss runs with 184,598 to 10,019,830 states (``disk-loss-count-twice-admission`` the longest, 175 s), once fault-loss-late-stamp had been moved to one thread (the models' run record). The rest of ``make model`` was not run again.
 
 The link model (link_replay.m) has one direction of go-back-N with 5 IU frames, sequence numbers modulo 4, a window of 3, a 2-entry crossing FIFO with XOFF, frames corrupted or lost and headers lost on the return path, and timeouts at any time. It checks in-order, exactly-once delivery and that every frame is finally delivered and acknowledged.
 
@@ -955,7 +985,9 @@ Findings and decisions:
 * An answer on its own link is no longer ordered ahead of the loss op, as it was on the side link, so the answer link is cleared at a back-end loss. Kept instead, an answer reached the slice after the loss op's sweep had cleared its requested replay (fault-replay-kept).
 * The model's back-end first took an abort record only with room for all its ``CS_ABORTED`` completions at once in the two-place link. With a retry and an abort in one run, which no configuration had combined, an exchange with three records at the back-end behind another exchange's retry hold stopped it for good, with or without replay. A back-end sends those completions as its link takes them, and the model now does the same, which raised the state counts of every run with abort records.
 * IUs taken before a front loss must be taken as such. With the ops acting at the loss, as in the RTL, a first command still inside the engine opened an unmarked slot and sent a credit after the return for an exchange the channel had ended (fault-loss-overtake, and on the same direct path in the admission configuration, fault-loss-overtake-admission). No counterexample goes through the park, and no cover requires a first command of before the loss to wait there. With the ops in order through the classifier's input the same credit went out when the link returned before the loss op reached the slice (fault-loss-early-return), and the ordered rule passes only with that return held back (``disk-loss-ordered``). Marking the first commands taken between the loss and return ops marked an exchange that the channel had opened after the return and that passed ahead of the return op (fault-loss-mark-first). The front-loss count rule passes with the return op anywhere (``disk-loss-count``).
-* An acknowledgement taken before a front loss can reach the slice after the loss has marked its slot and the sweep has made the status again. Taken as an ordinary acknowledgement it acknowledged a status not yet sent (fault-loss-count-ack), and freeing the slot on it would leave the resend's acknowledgement for a free or reused slot. It frees the slot only while the slot is still marked.
+* An acknowledgement taken before a front loss can reach the slice after the loss has marked its slot and the sweep has made the status again. Taken as an ordinary acknowledgement it acknowledged a status not yet sent (fault-loss-count-ack, now an acknowledgement taken whatever its count). The first form of the rule freed the slot on an older acknowledgement while the slot was still marked. With two losses that freed a slot reused by a marked exchange that had resumed from the park (fault-loss-ack-reuse, three one-CCW exchanges with 3 places inside). An acknowledgement is now taken only with the count of its slot's latest status, which passes with the first commands of an older count admitted as before (``disk-loss-count-twice-admitted``) and with them ended without a slot.
+* An IU on the link at a front loss that the engine takes after the fall with the new count is an IU of the return to the rule. A first command taken that way sent ``ST_GOOD`` after the return for an exchange that the channel had ended (fault-loss-late-stamp). With the count from before the fall it passes (``disk-loss-count-twice-late``).
+* An up op that passes the classifier after a later fall started the sweep in the outage. Its ``ST_LINK_ERROR`` was discarded and the slot was never freed (fault-loss-up-late, liveness). The sweep starts only on an up op with the slice's own count.
 * A transmitter sends a header at least every 256 beats.
 * An abort that crosses the ending status is dropped.
 * The models allow credit IUs to be merged (each carries the current L), which the specification does not require.
@@ -965,7 +997,7 @@ What the models leave out:
 
 * more than one device or slice, more than one far-end event in a run but for the front and back-end losses of the short configuration, chains longer than 3 CCWs, and exchanges that reuse an OX_ID;
 * in the message model, the time a back-end loss takes to reach the slice, in which records go into the dead link. The back-end drop model has that time but no exchanges, records or back-end counts, only the drop flag they depend on;
-* in the runs without ``INSIDE``, IUs that the engine took before a front loss and that reach the slice after it. The ``INSIDE`` runs have them but keep 2 places for the receive crossing, classifier and park input together, one front loss and no back-end loss, abort or ``CS_ERROR``, and their acknowledgements travel in order with the IUs where the engine releases them by its tag epochs. Their sweep reaches marked slots in any order and at any time, so they cannot show a one-pass sweep that has passed a slot marked later. The count is unbounded there, where the engine's wraps;
+* in the runs without ``INSIDE``, IUs that the engine took before a front loss and that reach the slice after it. The ``INSIDE`` runs have them but keep 2 or 3 places for the receive crossing, classifier and park input together, one or two front losses and no back-end loss, abort or ``CS_ERROR``, and their acknowledgements travel in order with the IUs where the engine releases them by its tag epochs. Their sweep reaches marked slots in any order, so they cannot show a one-pass sweep that has passed a slot marked later or a sweep position kept over a fall. The classifier and the slice act in one step, so a first command admitted before a fall never reaches its slice after it. The count is unbounded there, where the engine's wraps, and the park keeps the whole count. The shell's order of the level and the first IU at a return, the front-loss sweep's kick and the reset values are not modelled. With two losses only the runs with one-CCW exchanges have 3 places, because the others take 154 to 177 s with 2;
 * the reorder buffer's own timing, the status builder's queue and the scheduler's order across slices, which the message model treats as atomic steps;
 * both link directions of one endpoint together, link loss inside the link model, and the 256-beat and 512-beat timers, which are nondeterministic there;
 * in the message model's replay runs, the faults that a review of the replay design found in its first form (a slice in context recovery with a request waiting, and a park op taking the answer's place in the side link). The message model has one slice, no op port that can close, no context recovery, no record room and no park ops, and its slice takes every answer at once, so it cannot show either case. The replay path model shows both;

@@ -70,6 +70,8 @@ model: model-tool
 	  || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m disk-loss-count-twice-late pass $(MODEL_TINY) $(MODEL_QUIET) $(MODEL_TWICE) INSIDE=3 LATE_TAKE=true \
 	  || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m disk-loss-count-twice-admission pass $(MODEL_ADMISSION) $(MODEL_QUIET) $(MODEL_TWICE) \
+	  || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m disk-loss-count-twice-admitted pass $(MODEL_TINY) $(MODEL_QUIET) $(MODEL_TWICE) INSIDE=3 \
 	  OLD_FIRST_ENDED=false || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m disk-loss-count-admission pass $(MODEL_ADMISSION) $(MODEL_QUIET) $(MODEL_COUNT) \
@@ -192,7 +194,7 @@ model: model-tool
 	  || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-loss-up-late "liveness" \
 	  $(MODEL_PAIR) $(MODEL_QUIET) $(MODEL_TWICE) INSIDE=1 UP_OP_COUNTED=false || failed=$$((failed + 1)); \
-	$(MODEL_RUN) $(MURPHI)/messages.m fault-loss-late-stamp "for an exchange the channel does not hold" \
+	MODEL_THREADS=1 $(MODEL_RUN) $(MURPHI)/messages.m fault-loss-late-stamp "for an exchange the channel does not hold" \
 	  $(MODEL_TINY) $(MODEL_QUIET) $(MODEL_TWICE) INSIDE=2 LATE_TAKE=true STAMP_BEFORE_FALL=false \
 	  || failed=$$((failed + 1)); \
 	\
