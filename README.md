@@ -97,7 +97,7 @@ Release 1.0 is 9b6cfd5. Each figure names the run record that holds it and the c
 24. Shell lock. The lock was taken again at 317f07b from the reference run of the final shell (disk seed 1 at 02604e6, every clock met, engine 80.91 MHz), and it records the SHA-256 digest of the shell netlist, which equals the one synthesized from this tree. The flow now locks every run by default (`FREEZE_SHELL=1`), because a run of the tape image with the old default started the disk reference run, which would have taken a new lock. The first locked runs with it (48fdcd5) failed nextpnr's post-placement validity check: the lock script put an engine flip-flop tied to a locked constant LUT into a free slice of a tile whose other slice held shell cells. Since 23a65ad it takes a tile with no locked cell (runs/release-candidate-23a65ad.md). The check that a run's shell cells sit on their locked BELs compares each run with disk seed 1, which is itself locked, and not with the lock file.
 25. Context errors (specification, "Context errors"). Flips of an EXCH word's open, ended and acknowledged bits are not contained and can end an exchange that does not exist; a bad park word gives a status with OX_ID and device as read; a slot number lost in both copies of the free list stays out of use until an engine reset; the slot of a bad EXCH word is not freed until the slice has no CCW at the back-end, and only one such slot is followed at a time; a back-end loss during a recovery stalled the sweep for record room until the link returned, with every slice stopping behind the closed op port, and a return before the loss op reached the slice could free a slot with a CCW still at the back-end; both are fixed by the record drop of known issue 23 (slice tests `ctx_backloss` and `ctx_backrace`), which the top-level testbench does not exercise. The same review found that a flipped `win_held` bit leaves the classifier's window map naming the old slot, which is not fixed, and that the op port's closure omitted the waits for event and record room (about 51 us with 1,024 open exchanges), which the specification now states. The window and credit flip-flops and the FIFOs between units carry no check bits. The reference model bounds which exchanges may end with `ST_CONTEXT` rather than predicting them, and after `fm_context_error` it ignores the delivered ops of the exchanges it holds to the recovery, so the top-level test keeps other traffic off the slice during the uncorrectable step. With the fence removed, `ecc_listed`, `ctx_dev` and `ctx_free` still pass, so for those stores the fence is covered by the top-level test's op-port check. The two `ecc/store=ready` rows pass since the bound counts record waits (known issue 18).
 26. Board-level points found in reading the hand-off documents: the SRAM's first write after an idle or a read puts its data on the bus when the fabric output enable turns on in the same clock, so its setup is 5.8 ns less the enable's clock-to-pad delay, 2.2 ns short at the assumed 8.0 ns, and no tool times that path; a LINK_LOSS_LIMIT below 5 can declare a running link lost and nothing clamps it; a transmit PLL unlock resets its endpoint without the 4-clock lead of a declared loss, which may cut an IU being written into the replay buffer; no test checks that an engine reset leaves the loss counters and IRQ_STATUS alone (doc/pin_plan.rst, doc/clock_reset_plan.rst).
-27. Lost data headers after a front loss (specification, "Link loss"). Since the merge of 6ddc2aa a device's pop frees, without dispatch, a head CCW of an exchange marked at a front loss that waits for its data header, and the tape link-loss row at the rated load then has no CCW over 2 us (max 1.41 us, runs/lost-dh-hold-6ddc2aa.md). A data header that the engine took before the loss and that reaches the slice after the pop has ended its exchange is dropped (event 30), so that CCW is not dispatched; the message model empties the inbound link at the loss and cannot show this. The loss op joins the classifier's output, so IUs still inside the classifier, or in the shell's receive crossing when the loss is taken, pass after it, and a FIRST command among them opens its slot unmarked. The slice test `front_first` delivers three FIRST commands behind `OP_FRONT_LOSS`. The two chains with CC set make their credits with the link down, get no status and keep their slots and windows, and the single CCW makes `ST_GOOD` before the front-up op, which the channel never acknowledges. The top-level test `front_first` has the front far end fall back to training 8 IDLE beats after a FIRST command (seed 1), so the command crosses `fr_iu` 2 or 3 engine clocks before the park manager takes the loss and its op reaches the slice 3 clocks behind the loss op. A direct command then has no status when its front-up sweep ends and gets `ST_LINK_ERROR` only from the next front loss, and one that the park stores 5 clocks after taking the loss is resumed after the return and ends `ST_GOOD`, which the reference model refuses. Both tests fail in both images and are listed as known misses. A slice that marks a FIRST command taken with the loss in effect, beside a park that marks what it stores within 16 clocks of the loss, passes both tests, and neither change is in the RTL. Such a mark alone is not the fix. The classifier puts a side op on its op bus only when the reorder buffer, the direct IUs and the parked exchanges leave the bus free, so the loss and return ops join the IUs at the classifier's output rather than pass through it in order with them. A FIRST command received after the return could then reach its slice ahead of the return op and be marked, and one held in the classifier for the whole outage behind a full op FIFO would still pass after the return op unmarked. Passing the link ops through the classifier's input in order with the IUs, or tagging each IU with the count of front losses when it is presented, would order them exactly. The message model now keeps IUs inside the engine at a loss and finds the RTL's order wrong (fault-loss-overtake). The ordered ops hold only if the loss op passes the slice before the link returns, so the specification's "Link loss" now asks for the front-loss count on IUs, slots and acknowledgements, which passes the model. The RTL change was not started. The slice bench cannot reach the park, because a resumed FIRST command reaches the slice like any other. A marked tape exchange with a retry pending keeps the back-end holding its device until the sweep's abort record (not measured). The slice test `dh_hold` was written with the fix, and its bound is the idle path measured in the same run plus one clock. With this change the slice gives 107.46 to 117.01 MHz out of context in release 1.0.
+27. Lost data headers after a front loss (specification, "Link loss"). Since the merge of 6ddc2aa a device's pop frees, without dispatch, a head CCW of an exchange marked at a front loss that waits for its data header, and the tape link-loss row at the rated load then has no CCW over 2 us (max 1.41 us, runs/lost-dh-hold-6ddc2aa.md). A data header that the engine took before the loss and that reaches the slice after the pop has ended its exchange is dropped (event 30), so that CCW is not dispatched; the message model empties the inbound link at the loss and cannot show this. The loss op joins the classifier's output, so IUs still inside the classifier, or in the shell's receive crossing when the loss is taken, pass after it, and a FIRST command among them opens its slot unmarked. The slice test `front_first` delivers three FIRST commands behind `OP_FRONT_LOSS`. The two chains with CC set make their credits with the link down, get no status and keep their slots and windows, and the single CCW makes `ST_GOOD` before the front-up op, which the channel never acknowledges. The top-level test `front_first` has the front far end fall back to training 8 IDLE beats after a FIRST command (seed 1), so the command crosses `fr_iu` 2 or 3 engine clocks before the park manager takes the loss and its op reaches the slice 3 clocks behind the loss op. A direct command then has no status when its front-up sweep ends and gets `ST_LINK_ERROR` only from the next front loss, and one that the park stores 5 clocks after taking the loss is resumed after the return and ends `ST_GOOD`, which the reference model refuses. Both tests fail in both images and are listed as known misses. A slice that marks a FIRST command taken with the loss in effect, beside a park that marks what it stores within 16 clocks of the loss, passes both tests, and neither change is in the RTL. Such a mark alone is not the fix. The classifier puts a side op on its op bus only when the reorder buffer, the direct IUs and the parked exchanges leave the bus free, so the loss and return ops join the IUs at the classifier's output rather than pass through it in order with them. A FIRST command received after the return could then reach its slice ahead of the return op and be marked, and one held in the classifier for the whole outage behind a full op FIFO would still pass after the return op unmarked. Passing the link ops through the classifier's input in order with the IUs, or tagging each IU with the count of front losses when it is presented, would order them exactly. The message model now keeps IUs inside the engine at a loss and finds the RTL's order wrong (fault-loss-overtake). The ordered ops hold only if the loss op passes the slice before the link returns, so the specification's "Link loss" now asks for the front-loss count on IUs, slots and acknowledgements, which passes the model. A review of that rule found that after two falls an old acknowledgement could free a slot reopened by another exchange, that the point where the count is stamped was not given (an IU of before the loss stamped after it opens an unmarked slot), and that a return sweep across a second fall was not defined, each shown by a model run, and four gaps in the text (width and wrap, parked exchanges, the devices' kick, reset values). The rule is revised for all of them (doc/design_review.rst), and the message model passes it with two falls at its smallest sizes. By the review's reading of the RTL it costs a third EXCH code word and a second acknowledgement-tag RAM per slice, about 8 DP16KD, not synthesized. The model leaves out acknowledgements released behind later IUs, the one-pass sweep, the count's wrap and the shell's order of level and first IU at a return. The RTL change was not started. The slice bench cannot reach the park, because a resumed FIRST command reaches the slice like any other. A marked tape exchange with a retry pending keeps the back-end holding its device until the sweep's abort record (not measured). The slice test `dh_hold` was written with the fix, and its bound is the idle path measured in the same run plus one clock. With this change the slice gives 107.46 to 117.01 MHz out of context in release 1.0.
 28. Slice records at a back-end loss. From the fall of the synchronized back-end level until its loss op has passed the slice, the slice drops the records it makes (event 11). With one drop flag that any loss op cleared, a second fall after the first loss op had been taken was not covered: once the link returned, the records made before the second fall's own loss op passed W went to the back-end, 312 records over 1,890 clocks in the slice test `back_twice_ops`, which failed in both images. The park manager and each slice now count the falls modulo 2^16 in the same clock, the loss op carries the park manager's count, and only an op with the slice's own count ends the drop (specification, "Link loss"), which the back-end drop model checks with four falls and four ops in flight. `back_twice_ops` now passes in both images (282 records made with the link up before the second op, none sent) and `back_twice`, two falls under one merged op, still passes. A taken loss op can wait behind a front-up sweep that the front link's XOFF holds, so a 4-bit count could alias after 16 further falls; fbf2f8a counts modulo 2^16. The slice tests `back_many_falls` (17 falls with their ops held behind the first: 4,732 records made with the link up before the last op, none sent) and `back_merged_many` (six falls under one op, after which records flow again) pass in both images and fail on a 4-bit count or on a drop that any op ends; the bench now tracks the covering op with unbounded counts. Their outages last 150 clocks, the held ops wait in the bench's queue rather than behind a sweep, the IUs of the outages reach the slice ahead of the held first op, which the engine's order would not allow, and `back_many_falls` needs at least one of about three exchanges to complete between its last return and its final outage, which depends on the random sequence. The top-level test `back_twice_held` reaches the case in both images, with outages of about 9,000 engine clocks. The front far end holds XOFF from its return, so each slice's front-up sweep waits on its statuses and both loss ops wait behind it. The first passes W 3,955 to 4,339 clocks after the second return, and the second, taken after the second fall, 2,565 to 2,568 clocks after the first. The test passes at 226475a, with three records per slice made between the two ops and dropped. On a scratch slice whose drop ends on any loss op it fails with 12 records at the pins, and on one that drops only while the level is down with 693 (top-level testbench notes, "Back-end falls behind a held sweep"). Only first CCWs are dispatched between the two ops (no data header, credit, retry or recovery there), no record is in flight at either fall, the sweeps stall at the same slots on every seed, and the reference model takes an exchange as ended when the loss op enters the slice's op FIFO rather than when it passes W, so the test's own pin-level check covers that gap. The slice tests still compress each outage to 150 clocks against at least 5,175 engine clocks for a real one. The slice bench's back-end tests now drop the level just after an edge and count the loss as pending a clock later, since the engine's record link may still take one record at the first edge after a fall, they count the return from the clock in which the return op clears `back_down` (1,030 clocks after the op port took it in `back_twice`, which had blinded the early link-error check), and any second status of an exchange fails unless it is the `ST_LINK_ERROR` resend of a status left unacknowledged at a front loss (`make slice-test` at fa30060, each check seen to fail on a scratch slice). `ctx_backrace` lets the link return before the loss op reaches W but makes no record and holds no exchange in between, and in `backloss`, `back_sweep` and `ctx_backloss` the return comes long after the op has passed W, so none of them fails on a slice whose drop ends with the level's return. The slice tests `back_return_first` and `ctx_return_first` close that gap. The level falls and returns before the loss op reaches W, with traffic throughout, and in the second test a context recovery holds the op in the op port behind 16 first commands. Records are made with the link down, with it up before the op is taken and while the op is in the pipeline (118, 126 and 5 in `back_return_first`), and every one must be dropped. Each exchange open across that time must end with one status, a held `ST_LINK_ERROR` unless it was made before the op reached W, and a first command between the loss and return ops must be ended by its own operation. On a scratch slice whose drop ends at the level's return both tests fail in both images through the late-record check (102 records sent in `back_return_first`), while `backloss`, `back_sweep`, `ctx_backloss` and `ctx_backrace` pass on it. The bench also acknowledged a status made before a front loss, which the channel would not do, so a resend was allowed but never required. The slice test `front_resend` acknowledges an exchange marked at a front loss only after a status made once the front-up op has been taken, with the loss in the clock after an `ST_GOOD` is made, and the 19 statuses left unacknowledged must each come again as `ST_LINK_ERROR`. It fails on a scratch slice without the resend, which `frontloss` passes (`make slice-test` at 35153a0, 72 passed, each new test under 0.6 s). Weaknesses that remain: the quiet of a marked exchange until the front-up sweep is checked only through the second status it would cause; the bench's front loss marks every exchange without a status as ended with an acknowledgement time of 0, so outside `front_resend` it may acknowledge such an exchange as soon as the front-up op is taken, before its `ST_LINK_ERROR` is made (`frontloss` passes, probably because its sweep ends within the bench's acknowledgement delay); the new back-end tests check event 11 as the slice's drop output rather than the engine counter, and only 3 to 8 records fall between the loss op's take and W, so a change of slice timing could leave that part empty and fail them as not reached; and one monitor condition that guarded an object access with `slot_owner[..] >= 0 &&` made Verilator 5.046 abort with a null dereference until it was split into nested ifs (cause not found), while other monitors still use that pattern. Every engine start now runs a return sweep, because the slices take the back-end as down from reset. In the slice bench a first command offered in the clock after that `OP_BACK_UP` is dispatched 21 clocks (280 ns) after its offer, as on the idle slice, and the slowest of 16 commands offered while the sweep runs (1,546 clocks with no other traffic) takes 22, in both images (slice test `start_sweep`, `make slice-test` at 38d93d9). Its effect at the top level and under load was not measured, and the first command after reset always meets the same phase of the sweep's every-other-clock turn. In that test a monitor block that read unregistered slice signals never set its flag under Verilator 5.046 until a `$display` was added (cause not found), so the test takes the sweep's times from `sweep_active` instead; other monitors that read such signals may be exposed to the same behaviour. With the delivery tap the reference model allows, but does not require, a link error for first commands that arrive before the first `OP_BACK_UP`. The op port's closure bound in the slice bench and the top-level `ecc` test is the sum of its three times, and its record term counts every clock a record waits even when the sweep is not held by it, so it is loose by about 170 clocks in the `ready` rows.
 29. `path_trace` checks 820, 836 and 844 ns pins to pins and 40, 42 and 42 engine clocks, 10 ns above the most seen on seeds 1 to 3; other seeds were not run and could fail on the link clocks' phase alone, and the limits have not been seen to fail. The rated-load median of the specification's "Latency" (0.97 us at 5276664) was not measured again. The context-error test's `park` rows keep other traffic off their slice rather than locate the target in the park store by its contents, and the planted FIFO fault of `tape:hotspot/plant=fifo` is caught by the admission-order check instead of the delivery-order check (listed).
 30. Unit timing after the merges. The slice's window search on the carry chain (8e96a73) took the slice out of context from 92.42 to 102.35 MHz (48fdcd5) to 111.22 to 117.59 MHz on seeds 1 to 4 of both images, and with the lost data-header rule merged as well `make slice-ooc` gives 107.46 and 113.64 MHz (disk) and 111.27 and 117.01 (tape) at def330b. Its arbitration into `go_op` and the sweep state now leads, four of eight runs starting at `window_free`, whose carry chain takes 2.7 ns. Release 1.0 (9b6cfd5) placed and routed the full images with both changes (known issue 1) and gave the same slice figures out of context.
