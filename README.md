@@ -37,7 +37,7 @@ A FICON command-chain engine for the front-end controller of a storage array. On
 | synth-pack | the shell synthesized once, both engines, joined, `nextpnr-ecp5 --pack-only` |
 | mutation | every row of tests/cases/mutations.tsv planted in a copy of the tree must be caught |
 
-`bash .ci/run` on a clean clone took 50.0 min at 317f07b and 18.9 min at 09c484d on this machine with two other builds beside it, after the top-level testbench's tests were split over six processes (runs/ci-time-0d8828d.md). The run at 09c484d failed on a time-out of the scheduler's specification bench, which 0d8828d fixes. At d073c19 it passed in 28.3 min beside eight place-and-route runs and up to fifteen simulations (load average 20 to 36), and the landing CI run of 9b6cfd5 passed in 872 s (14.5 min). On a clean clone of 15d749e, with an empty HOME and nothing else heavy on the machine, it passed in 18.7 min. On a clean clone of 2c25ac6, with an empty HOME, it passed in 13.5 min on a newly installed machine, beside four rate runs of a `make full` and a `make model`.
+`bash .ci/run` on a clean clone took 50.0 min at 317f07b and 18.9 min at 09c484d on this machine with two other builds beside it, after the top-level testbench's tests were split over six processes (runs/ci-time-0d8828d.md). The run at 09c484d failed on a time-out of the scheduler's specification bench, which 0d8828d fixes. At d073c19 it passed in 28.3 min beside eight place-and-route runs and up to fifteen simulations (load average 20 to 36), and the landing CI run of 9b6cfd5 passed in 872 s (14.5 min). On a clean clone of 15d749e, with an empty HOME and nothing else heavy on the machine, it passed in 18.7 min. On a clean clone of 2c25ac6, with an empty HOME, it passed in 13.5 min on a newly installed machine, beside four rate runs of a `make full` and a `make model`. On a clean clone of 77d9c98 it passed in 10.9 min beside a `make model`.
 
 `make full` runs the full-size work outside CI: both images on four seeds with the shell lock and identity check, bitstreams, the out-of-context unit runs, the Murphi models (`make model`), the rate runs (`make rate-rt`, `make rate-mix`), the netlist smoke test (`make netlist-smoke`) and line coverage. A release needs it from a clean checkout. Release 1.0 is 9b6cfd5: `make full` ran from a clean clone of it into an empty build folder (runs/release-1.0-9b6cfd5.md). After it the RTL changed in three commits: f022255 gives the park manager and the slices a count of the back-end level's falls, which the loss op carries (known issue 28), fbf2f8a widens that count from 4 to 16 bits, and 45cf4de registers the park manager's decoded head word before it loads a head (known issue 1). `make full` ran from a clean clone of 0a7941f, which has the 4-bit count (runs/full-0a7941f.md), and from a clean clone of 45cf4de, the RTL of the head (runs/full-45cf4de.md).
 
@@ -59,7 +59,7 @@ Release 1.0 is 9b6cfd5. Each figure names the run record that holds it and the c
 | SRAM on the bottom edge | the bottom edge bonds 27 pins against the 62 the SRAM needs; banks 4 and 3 are used | doc/pin_plan.rst | not met, cannot be met in this package |
 | Resources, about 49,400 LUTs and 152 block RAMs | disk 62,552 LUT4 plus 5,432 LUT RAM, 53,718 FF and 164 DP16KD; tape 62,706, 5,400, 53,530 and 164 (routed netlists, feed-through LUTs included), the classifier 12,934 LUT4 | runs/full-45cf4de.md, disk seed 4 and tape seed 1 at 45cf4de | above the estimate (not a target, known issue 6) |
 | Exact dispatch count, chain order, status and credits against the reference model | top-level testbench, both images, 97 runs with its planted faults: 94 passed, the listed `tape:hotspot/plant=fifo`, caught by another check, and the listed `front_first` of both images (known issue 27) | `make tb-test` in the clean-clone CI run of 2c25ac6; 93 runs under coverage in runs/full-45cf4de.md, 45cf4de | met on the CI seed but for the front loss of known issue 27 |
-| Protocol and pipeline models | 91 runs, every one with its expected result: message, link replay, slice pipeline, back-end drop and replay path configurations and their planted faults, among them the tape chain replay's runs and the front-loss order runs (IUs inside the engine at a loss, the RTL's order failing as expected); the longest 158 s | `make model` at 1f5bee4 beside the end of the full run of 45cf4de; models/murphi/README.rst | met |
+| Protocol and pipeline models | 101 runs, every one with its expected result: message, link replay, slice pipeline, back-end drop and replay path configurations and their planted faults, among them the tape chain replay's runs and the front-loss order runs with the revised count rule (two falls, IUs inside the engine at a loss, the RTL's order failing as expected); the longest 171 s | `make model` at 001259c; models/murphi/README.rst | met |
 | Four-state run, no unknown control output after reset | both links trained, 12 exchanges through them with the front far end acknowledging, both images | `make tb-icarus` in the landing CI run of 9b6cfd5 | met |
 | Smoke test on the synthesized netlist | smoke and retry pass on both images' netlists against the reference model | `make netlist-smoke`, runs/full-45cf4de.md, 45cf4de | met |
 | Planted faults caught | CI: 14 of 14 rows of the planted-fault table caught (M015, in the park manager's head-load stage, added at 2c25ac6) and the host port's M001 listed as equivalent; 21 of 21 planted faults of the engine benches caught; every planted fault of the proofs and models caught | `make mutation` in the clean-clone CI run of 2c25ac6; `make engine-plant` and the formal targets in runs/full-45cf4de.md, 45cf4de; `make model` (Protocol and pipeline models row) | met |
