@@ -38,3 +38,27 @@ At 09c484d the run took 18.9 min (1,133 s) and failed: the scheduler's specifica
 
 - def330b, with eight place-and-route runs and up to fifteen simulations beside it (load average 20 to 36): failed after 25 min on planted row M013, whose slice-test copy ran past the 900 s row limit because every test of the broken slice ran to its own time limit. A copy's slice-test now stops at its first failed test (`FAIL_FAST`, d073c19), and M013 and M005 were then caught in 3.9 min together. The `ci` group of tb/top in that run gave 92 passed, 0 failed, 1 known.
 - d073c19, beside the same load: passed in 28.3 min (1,700 s). Planted faults 12 caught and 1 listed as equivalent, engine-test 119 passed with its listed miss, slice-test 56 passed, the `ci` group 92 passed, 0 failed, 1 known. No run of `.ci/run` on an idle machine was made at this commit.
+- 9b6cfd5, the landing CI run of release 1.0: passed in 872 s (14.5 min).
+- 15d749e, clean clone with an empty HOME and nothing else heavy on the machine: passed in 18.7 min.
+- 2c25ac6, clean clone with an empty HOME on a newly installed machine, beside four rate runs of a `make full` and a `make model`: passed in 13.5 min.
+- 77d9c98, clean clone beside a `make model`: passed in 10.9 min.
+
+## Groups of make test at 641dc0b
+
+`.ci/run` calls `make test`, which runs these groups:
+
+| Group | What it checks |
+|---|---|
+| lint | Verilator `-Wall` and read_slang, both images |
+| refmodel-test | reference model unit tests, random legal runs and every scenario in tests/cases |
+| slice-test, engine-test, link-test, shell-test, shell-test-bad | unit testbenches with their planted faults |
+| engine-formal | SymbiYosys proof of the engine's register slices (exactly once, in order, under any ready), with a planted fault |
+| queue-formal | k-induction of eng_fifo (direct, buffered, ECC; depths 4 and 16) and slice_queue (depth 16; depth 32 in `make full`): every word leaves once and in order, count and room flags match; one planted fault in each must give a bounded counterexample |
+| rate-parser-test | the rate-run parser on bad reports, each of which must fail it |
+| tb-test | the top-level testbench at the pins against the reference model, both images, with its planted faults |
+| tb-icarus | four-state run of the top level with both links trained and traffic through them: no unknown pin or control output after reset |
+| pincheck, pincheck-bad | the LPF against the device database, and a bad plan that must be rejected |
+| crossings-bad, clock-routes-bad | the crossing and clock-route checks on a good report and on a planted far-apart synchronizer pair, a renamed synchronizer or a link clock on fabric wires |
+| lock-bad | the shell lock's netlist digest against a shell netlist with one LUT changed, which must be refused |
+| synth-pack | the shell synthesized once, both engines, joined, `nextpnr-ecp5 --pack-only` |
+| mutation | every row of tests/cases/mutations.tsv planted in a copy of the tree must be caught |
