@@ -51,7 +51,7 @@ Release 1.0 is 9b6cfd5 (runs/release-1.0-9b6cfd5.md). The head's RTL adds a back
 
 Figures of release 1.0 are from runs/release-1.0-9b6cfd5.md and those of 45cf4de from runs/full-45cf4de.md unless another record is named. Earlier figures, attempts and bench notes are in the run record "Known issues: history and bench notes" under each issue's title.
 
-1. Engine clock margin. Every run of 45cf4de meets the engine clock by 0.70 to 1.38 ns, but in release 1.0 disk seed 3 met by 0.03 ns and at 0a7941f disk seed 1 missed by 0.09 ns (runs/full-0a7941f.md), each on a different path. The tape chain replay's growth has no more margin than this to use.
+1. Engine clock margin. Every run of 45cf4de meets the engine clock by 0.70 to 1.38 ns, but in release 1.0 disk seed 3 met by 0.03 ns on the park manager's `end_candidate` cone and at 0a7941f disk seed 1 missed by 0.09 ns (runs/full-0a7941f.md). The tape chain replay's growth has no more margin than this to use.
 2. Latency above the rated load. At full offered load every mix but all-write waits over 2 us, up to 190.8 us in the tape uniform row of release 1.0, because the surplus queues on the devices and the back-end link. Only an engine that holds the channel back by its own backlog could bound it, and none has been designed.
 3. Out-of-order latency at the rated load. In release 1.0, 4 of 74,993 tape CCWs wait over 2 us (max 3.65 us, one seed) after three attempts. Two exchanges of one device released together give 8 CCWs popped 10 clocks apart, and any 13 records with one start reach the pins after 2 us, which no window size removes (specification, "Latency"). Dispatching a ready CCW of an idle device from its command's own pass is the next cut, not tried.
 4. Short chains and retries on one device. The tape hot spot with 3.4% retries carries 2.12 M CCWs/s in release 1.0, because a retry stops a tape device for a loop that contains the channel's round trip, which bounds it at 2.8 M with 3.5% retries (specification, "Tape chain replay"). The tape chain replay (32) would raise the bound to 14.6 to 19.8 M. A credit window is held for a round trip, so a hot spot of 2-CCW chains would carry about 5.8 M (not measured) and one exchange at most 0.36 M CCWs/s.

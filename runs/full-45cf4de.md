@@ -76,7 +76,7 @@ Resources from `flow/unit_resources.py`: disk seed 4 has 62,552 LUT4, 5,432 LUT 
 
 ## Rated mixes
 
-`make rate-mix` (34 rows, seed 1, `tb/top/rate_table.py`). Every rated-load figure below equals that of release 1.0 and of 0a7941f to the last digit, and so do the full-load maxima given in the README's known issue 2. The park head's extra clock changes only when a parked exchange resumes, and no rated row showed it.
+`make rate-mix` (34 rows, seed 1, `tb/top/rate_table.py`). Every rated-load figure below equals that of release 1.0 and of 0a7941f to the last digit, and so do the full-load maxima of release 1.0 (run record "Known issues: history and bench notes", section "Latency above the rated load"). The park head's extra clock changes only when a parked exchange resumes, and no rated row showed it.
 
 | Mix | Image | Rate (M/s) | p99 (ns) | Max (ns) | Over 2 us | Result |
 |---|---|---:|---:|---:|---|---|
