@@ -15,7 +15,7 @@ A FICON command-chain engine for the front-end controller of a storage array. On
 
 ## Test command
 
-`make test` is the CI test command, and `bash .ci/run` installs its Debian packages, checks for the tools (Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator, Icarus, SymbiYosys with yices) and calls it. It lints, runs the model tests, testbenches, proofs, planted faults and the pin, crossing, clock-route and lock checks, and synthesizes and packs both images. On a clean clone of 77d9c98 it passed in 10.9 min (runs/ci-time-0d8828d.md, "Later runs", which also lists the groups).
+`make test` is the CI test command, and `bash .ci/run` installs its Debian packages, checks for the tools (Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator, Icarus, SymbiYosys with yices) and calls it. It lints, runs the testbenches, proofs, planted faults and flow checks, and synthesizes and packs both images. On a clean clone of 77d9c98 it passed in 10.9 min (runs/ci-time-0d8828d.md, which lists the groups and earlier times).
 
 `make full` runs the full-size work outside CI (both images on four seeds, identity, bitstreams, unit runs, models, rate runs, netlist smoke test and coverage), and a release needs it from a clean checkout.
 
@@ -29,19 +29,19 @@ Release 1.0 is 9b6cfd5 (runs/release-1.0-9b6cfd5.md). The head's RTL adds a back
 | Every mix at the rated load | 5.999 to 6.212 M, link loss 5.971 M while up, tape hot spot with retries 2.12 M; 34 of 34 rows pass their checks | `make rate-mix`, release 1.0, 9b6cfd5; same at 45cf4de | met but the tape hot spot (4) |
 | Slice rate, 7.2 M CCWs/s on one device | 7.48 M, both images | `make slice-test`, CI of d073c19 | met in simulation |
 | Dispatch within 2 us at 6 M | rated mixes within 1.19 us, link loss max 1.41 us, out-of-order 1.98 us (disk) and 4 of 74,993 over (tape, 3.65 us); full load over 2 us | `make rate-mix`, release 1.0, 9b6cfd5; same at 45cf4de | met but tape out-of-order (3) and above the rated load (2) |
-| Link loss seen within 10 us | 2.01 to 2.09 us | `make shell-test`, 7b6b80b | met in simulation |
+| Link loss detected within 10 us | 2.01 to 2.09 us | `make shell-test`, 7b6b80b | met in simulation |
 | Every clock, hold too, committed seed and one other | all eight runs, engine 77.8 to 83.7 MHz | runs/full-45cf4de.md, 45cf4de | met (1, 31) |
 | Shell identical in both images | 15,461 cells on the same BELs in all eight runs; a moved cell is rejected | runs/full-45cf4de.md, 45cf4de | met (24) |
 | Synchronizer hops within 3 ns | 219 of 219, worst 1.86 ns; 365 crossing nets within bounds | runs/full-45cf4de.md, 45cf4de | met (15) |
-| Every port pinned with its standard | 107 ports on 143 pins, 36 LVDS pairs | `make pincheck`, CI | met |
+| Every port has its pin and I/O standard | 107 ports on 143 pins, 36 LVDS pairs | `make pincheck`, CI | met |
 | SRAM on the bottom edge | 27 pins bonded, 62 needed | pin and bank plan | not met, cannot be in this package |
 | About 49,400 LUTs, 152 block RAMs | 62,552 (disk) and 62,706 (tape) LUT4, 164 DP16KD | runs/full-45cf4de.md, 45cf4de | above the estimate (6) |
-| Count, order, status and credits against the model | 94 of 97 runs pass, 3 listed | `make tb-test`, CI of 2c25ac6 | met but the front loss (27) |
+| Exact dispatch count, order, status and credits against the model | 94 of 97 runs pass, 3 listed | `make tb-test`, CI of 2c25ac6 | met but the front loss (27) |
 | Protocol and pipeline models | 101 runs as expected | `make model`, 001259c | met |
 | No unknown control output after reset | both links, 12 exchanges, both images | `make tb-icarus`, CI of 9b6cfd5 | met |
 | Netlist smoke test | smoke and retry, both images | runs/full-45cf4de.md, 45cf4de | met (13) |
 | Planted faults caught | 14 of 14 table rows (M001 equivalent), 21 of 21 engine, all proof and model faults | `make mutation`, CI of 2c25ac6; runs/full-45cf4de.md, 45cf4de | met |
-| Context errors contained | 34 of 34 runs, every store, both images | `make tb-ecc`, runs/full-45cf4de.md, 45cf4de | met in simulation (25) |
+| Uncorrectable context errors contained | 34 of 34 runs, every store, both images | `make tb-ecc`, runs/full-45cf4de.md, 45cf4de | met in simulation (25) |
 | Queue proofs | eng_fifo, slice_queue and eng_skid by k-induction | `make queue-formal-full`, release 1.0, 9b6cfd5 | met |
 | Units a third above the clock | classifier 93.39 to 99.67 MHz, every other unit 111.04 MHz or more | runs/full-45cf4de.md, 45cf4de | not met by the classifier (5) |
 | Line coverage 90% per unit | 99.5%, every unit at 90% or more | runs/full-45cf4de.md, 45cf4de | met (17) |
@@ -56,7 +56,7 @@ Figures of release 1.0 are from runs/release-1.0-9b6cfd5.md and those of 45cf4de
 3. Out-of-order latency at the rated load. In release 1.0, 4 of 74,993 tape CCWs wait over 2 us (max 3.65 us, one seed) after three attempts. Two exchanges of one device released together give 8 CCWs popped 10 clocks apart, and any 13 records with one start reach the pins after 2 us, which no window size removes (specification, "Latency"). Dispatching a ready CCW of an idle device from its command's own pass is the next cut, not tried.
 4. Short chains and retries on one device. The tape hot spot with 3.4% retries carries 2.12 M CCWs/s in release 1.0, because a retry stops a tape device for a loop that contains the channel's round trip, which bounds it at 2.8 M with 3.5% retries (specification, "Tape chain replay"). The tape chain replay (32) would raise the bound to 14.6 to 19.8 M. A credit window is held for a round trip, so a hot spot of 2-CCW chains would carry about 5.8 M (not measured) and one exchange at most 0.36 M CCWs/s.
 5. Unit timing out of context. The IU classifier misses 100 MHz on six of eight runs of release 1.0 (93.39 to 106.07 MHz), in the 128-way selects of its window rows and the free list's spare slot. Registering the decoded first-command DH bit and moving the flag rows' selects to their last gate are the next steps, not tried. `flow/top_paths.py` adds no setup time for block RAM pins.
-6. Size. At 45cf4de the images are 62,552 (disk) and 62,706 (tape) LUT4 and 164 DP16KD, against the estimate of 49,400 LUTs and 152 block RAMs, which is not a target. Most of the excess is the classifier's 128 windows and reorder buffer (12,934 LUT4 against 3,500), and router1 is used because router2 diverged at this size.
+6. Size. At 45cf4de the images are 62,552 (disk) and 62,706 (tape) LUT4 and 164 DP16KD, against the estimate of 49,400 LUTs and 152 block RAMs, which is not a target. Most of the excess is the classifier's 128 windows and reorder buffer (12,934 LUT4 against 3,500).
 7. Device order at full load. The reference model checks device order at a tap on each slice's op input (runs/rate-mixes.md, 46533c8), which the netlist build lacks, so it checks arrival order there. Three classifier tests force internal signals, so a rename breaks their build.
 8. Link-loss findings at 4d904b7. A dispatch that passed earlier CCWs after a back-end return was matched to the late loss op of f371dfe only in a slice test, and a second `ST_LINK_ERROR` after a front loss was reasoned, not reproduced (runs/rate-mixes.md).
 9. Acknowledgement tag epochs. An epoch (d9147b2) has no bound but the time an IU can wait in the classifier, and its 0.37 us worst wait was measured once, with a monitor not in the tree (runs/classifier-ooc.md). A tag read with an uncorrectable error leaves its slot open until the next front loss.
@@ -72,7 +72,7 @@ Figures of release 1.0 are from runs/release-1.0-9b6cfd5.md and those of 45cf4de
 19. Direct ops from the classifier. A window token that arrives as the head is popped costs about three clocks (ef412a7), not measured at the rated load. The passed-count monitor was not rerun with a planted fault.
 20. Scheduler benches. Where the specification is silent the bench written from it leaves the case untested: the last two devices for A, B, B, A, an abort with no dispatch before it, fewer than four heads, estimates 2^15 apart and the link model's phase.
 21. Status builder. Counters count clocks with their event (interface, "Engine counters"), so five sources discarded in one clock count once, and `front_return_five_counted` stays a listed miss.
-22. Op link stage. The op link has one register stage and a lone record is chosen as it reaches an idle scheduler (719b370), two engine clocks off every dispatch, and the specification's "Latency" gives the path (808 ns for a first command) as `path_trace` measured it on the RTL of 317f07b.
+22. Op link stage. The specification's "Latency" gives the path (808 ns for a first command) as `path_trace` measured it on the RTL of 317f07b, after the op link lost a stage (719b370).
 23. Back-end link loss. Exchanges open at a back-end loss end only when the link returns, so a back-end that never returns leaves them open and drops their aborts (runs/back-loss-rule.md). After a front loss and return during a back-end outage the held link errors are sent before the back-end is back, and no test covers it.
 24. Shell lock. The identity check compares each run with disk seed 1, itself locked, and not with the lock file of 317f07b.
 25. Context errors (specification, "Context errors"). Flips of an EXCH word's state bits can end an exchange that does not exist, a bad park word gives a status with OX_ID and device as read, a lost free-list slot waits for an engine reset, and a flipped `win_held` bit leaves a stale window map. Window and credit flip-flops and the FIFOs between units carry no check bits, and a bad EXCH word's slot waits, one at a time, until its slice has no CCW at the back-end. The model bounds rather than predicts `ST_CONTEXT`, so the top-level test keeps other traffic off the slice, three slice tests pass without the fence, and the record drop during a recovery is not tested at the top level.
