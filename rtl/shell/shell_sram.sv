@@ -1,6 +1,6 @@
 // SRAM controller: trace ring writer and single-word reader, SECDED 64/72.
 module shell_sram #(
-  parameter int READ_GAP = 2             // idle clocks from a read to a write
+  parameter int READ_GAP = 3             // idle clocks from a read to a write
 ) (
   input  logic        clk,               // SRAM controller clock, 125 MHz
   input  logic        rst,
@@ -164,6 +164,11 @@ module shell_sram #(
   // nextpnr places no tristate register in the I/O logic. No other register
   // may share the input of a pin register, or synthesis merges the two and
   // the merged one no longer fits the I/O logic.
+  //
+  // The enable rises a clock ahead of the first write data, because its
+  // fabric clock-to-pad delay is not timed and would eat into the data's
+  // setup at the SRAM. READ_GAP of 3 keeps it rising five clocks after the
+  // last read command reaches the pins, clear of the SRAM's bus release.
   (* syn_useioff *) logic [20:0] address_pin;
   (* syn_useioff *) logic        ce_pin, we_pin, adv_ld_pin, oe_pin;
   (* syn_useioff *) logic [35:0] data_pin;
@@ -187,7 +192,7 @@ module shell_sram #(
       we_pin      <= !(command.valid && command.write);
       adv_ld_pin  <= 1'b0;
       oe_pin      <= !(is_read(delay2) || is_read(delay3) || is_read(delay4));
-      dq_oe       <= delay2.valid && delay2.write;
+      dq_oe       <= (delay1.valid && delay1.write) || (delay2.valid && delay2.write);
     end
 
   always_ff @(posedge clk) begin

@@ -1,7 +1,7 @@
 `timescale 1ps/1ps
 // Unit testbench of the trace FIFO and the SRAM controller.
 module tb_sram #(
-  parameter int READ_GAP = 2,
+  parameter int READ_GAP = 3,
   parameter int READ_LAG = 5667          // SRAM clock pin phase, ps
 );
   localparam int ENG_HALF  = 6667;       // 75 MHz
