@@ -383,7 +383,7 @@ An acknowledgement tag is stored in its FIFO with check bits of its own, which a
 Link loss
 ~~~~~~~~~
 
-The host port counts edges of each forwarded clock in the 50 MHz register clock and declares a link lost when none is seen for ``LINK_LOSS_LIMIT`` register clocks (default 100, 2 us against the 10 us requirement). A receiver that sees training in DATA also declares it. The producer into that endpoint stops, and the whole endpoint (receiver, transmitter, replay buffer and its crossings) is held in reset until the clock has been seen again for 1 us, after which it trains.
+The host port counts edges of each forwarded clock in the 50 MHz register clock and declares a link lost when none is seen for ``LINK_LOSS_LIMIT`` register clocks (default 100, 2 us against the 10 us requirement). A receiver that sees training in DATA also declares it. The producer into that endpoint stops, and the whole endpoint (receiver, transmitter, replay buffer and its crossings) is held in reset until the clock has been seen again for 1 us, after which it trains. A link loss limit below 5 register clocks could declare a running link lost, so the register never holds less than 5.
 
 Front link lost: every open exchange is marked, and so is every ended one whose final status has not been acknowledged. Device contexts are kept. When the link is up again every marked exchange is ended with ``ST_LINK_ERROR``, and a final status not acknowledged before the loss is sent again as ``ST_LINK_ERROR``. Parked exchanges hold no slot and are ended at the loss (see the count rule below).
 
@@ -698,7 +698,7 @@ Address     Name              Mode  Contents
 16'h000C    STATUS            RO    bit 0 PLLs locked, 1 engine ready, 2 front up, 3 back up, 4 front lost, 5 back lost
 16'h0010    IRQ_STATUS        W1C   bit 0 front lost, 1 back lost, 2 uncorrectable trace word, 3 trace word dropped, 4 uncorrectable context word
 16'h0014    IRQ_ENABLE        RW    as IRQ_STATUS
-16'h0018    LINK_LOSS_LIMIT   RW    register clocks without a forwarded clock edge, default 100
+16'h0018    LINK_LOSS_LIMIT   RW    register clocks without a forwarded clock edge, default 100, at least 5
 16'h0100+   counters          RO    see the interface document
 16'h0200    TRACE_WRITE       RO    next trace word address
 16'h0204    TRACE_ADDRESS     RW    trace word to read

@@ -72,6 +72,7 @@ module shell_regs (
   localparam logic [31:0] ID_VALUE      = 32'h4649_4330;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0001;  // engine enabled, no domain held
   localparam logic [15:0] LIMIT_RESET   = 16'd100;        // 2 us
+  localparam logic [15:0] LIMIT_LEAST   = 16'd5;          // toggle seen every 3 to 5 clocks
 
   localparam int IRQ_FRONT_LOST = 0, IRQ_BACK_LOST = 1, IRQ_ECC = 2, IRQ_TRACE = 3, IRQ_CONTEXT = 4;
 
@@ -170,14 +171,16 @@ module shell_regs (
   // CONTROL and LINK_LOSS_LIMIT steer the other domains, which a register
   // domain reset leaves running, so only the board reset clears them. A
   // CONTROL write with bit 14 set resets the host port and changes nothing
-  // else.
+  // else. A limit below 5 could declare a running link lost, so a smaller
+  // value is stored as 5.
   always_ff @(posedge clk or posedge board_rst)
     if (board_rst) begin
       control         <= CONTROL_RESET;
       link_loss_limit <= LIMIT_RESET;
     end else if (write) begin
       if (address == A_CONTROL && !write_data[14]) control <= write_data & 32'h0000_3F01;
-      if (address == A_LINK_LOSS_LIMIT)            link_loss_limit <= write_data[15:0];
+      if (address == A_LINK_LOSS_LIMIT)
+        link_loss_limit <= (write_data[15:0] < LIMIT_LEAST) ? LIMIT_LEAST : write_data[15:0];
     end
 
   always_ff @(posedge clk or posedge rst)
