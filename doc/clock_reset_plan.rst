@@ -178,6 +178,8 @@ Back-end    CONTROL bit 10 or 11, back-end link lost, engine reset, TX PLL unloc
 
 Bits 8 and 9 have the same effect, and so do bits 10 and 11. Either one resets the receiver, the transmitter, the replay buffer and their crossings together, 4 register clocks after the producer into the endpoint stops, and the request is released 4 register clocks after the bit is cleared.
 
+A transmit PLL that loses lock is handled like a CONTROL link bit. We take its lock through a two-flop synchronizer into the register clock, stop the producer into its endpoint in the next clock and reset the whole endpoint 4 register clocks later, so an IU that is being written into the replay buffer is finished first. The replay buffer is written on the engine clock, which the unlock does not stop. The request is released 4 register clocks after the lock returns, and the endpoint then leaves reset as after any other request. For the engine the unlock is a link loss: its link level falls at the producer stop, as at a declared loss, and it treats the outage as any loss of that link. The endpoint reset also drops the link, which the endpoint reports to the monitor as a retrain, so if the link was up the monitor declares a loss as well, with its loss count, IRQ_STATUS bit and release after 1 us of forwarded clock.
+
 The host port reset is what the specification calls the register domain reset when it comes from CONTROL bit 14, and a board reset is the register reset above. The effect of each domain's reset on its own is stated in the specification (Resets). Every crossing resets as one unit. A reset on either side is carried to the other by its reset bridge, and the side that asserted it is released last. The counter and event crossings keep their engine side out of an engine reset and take their reset from the host port reset only, so counts survive an engine reset. The retrain crossings into the link-loss monitors take the register domain reset only, so a host port reset cannot lose a retrain.
 
 The forwarded transmit clock keeps running through a TX reset, so the far end can still see this end's clock and both ends can leave reset.

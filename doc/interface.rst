@@ -103,7 +103,7 @@ Bits not listed read as zero and ignore writes. IRQ_STATUS bit 3 is set by the w
 
 CONTROL bit 0 low closes the engine's inbound IU port once the change has crossed into the engine clock, within one register clock and six engine clocks (100 ns) of the write. IUs then wait in the receive crossing FIFO, whose XOFF stops the channel. Completions, acknowledgements and outbound IUs are handled as usual. Bit 0 high opens the port again in the same way.
 
-Every counter is 32 bits, wraps, is cleared only by a register domain reset and keeps counting through an engine reset. A counter read returns the count of some clock between the end of the address and the end of the turnaround. STATUS bits 4 and 5 are set from the producer stop of a declared loss, or while the endpoint is held in reset by a CONTROL link bit or an engine reset, and clear when the endpoint is released.
+Every counter is 32 bits, wraps, is cleared only by a register domain reset and keeps counting through an engine reset. A counter read returns the count of some clock between the end of the address and the end of the turnaround. STATUS bits 4 and 5 are set from the producer stop of a declared loss, or while the endpoint is held in reset by a CONTROL link bit, a transmit PLL unlock or an engine reset, and clear when the endpoint is released.
 
 Register domain reset
 ~~~~~~~~~~~~~~~~~~~~~
@@ -276,7 +276,7 @@ Where requests meet
    * - A second uncorrectable word during a recovery
      - It is counted (counter 18) and used as read, and starts no second recovery. A word still bad after the recovery starts a new one when it is read.
    * - CONTROL written to set and clear a reset bit
-     - The domain is released 16 register clocks (320 ns) after the bit is cleared however short the write pulse, and leaves reset with its crossings as one unit. A link domain bit takes the whole endpoint down, 4 register clocks after the producer into it has been stopped, and its release comes 4 register clocks later too. If the link was up, this is a declared loss: the loss counter of that link goes up by one, its IRQ_STATUS bit is set and its STATUS lost bit is set until the endpoint is released. A transmit PLL that loses lock resets its endpoint and is a declared loss in the same way. An engine reset takes both endpoints down and sets STATUS bits 4 and 5 while they are held, but it is not a declared loss: no loss counter rises and no IRQ_STATUS bit is set.
+     - The domain is released 16 register clocks (320 ns) after the bit is cleared however short the write pulse, and leaves reset with its crossings as one unit. A link domain bit takes the whole endpoint down, 4 register clocks after the producer into it has been stopped, and its release comes 4 register clocks later too. If the link was up, this is a declared loss: the loss counter of that link goes up by one, its IRQ_STATUS bit is set and its STATUS lost bit is set until the endpoint is released. A transmit PLL that loses lock also stops the producer at once and takes the endpoint down 4 register clocks later. The endpoint is held while the lock is lost and is released as for a link domain bit, counted from the return of the lock, and if the link was up this too is a declared loss. An engine reset takes both endpoints down and sets STATUS bits 4 and 5 while they are held, but it is not a declared loss: no loss counter rises and no IRQ_STATUS bit is set.
 
 Context errors
 --------------

@@ -385,6 +385,8 @@ Link loss
 
 The host port counts edges of each forwarded clock in the 50 MHz register clock and declares a link lost when none is seen for ``LINK_LOSS_LIMIT`` register clocks (default 100, 2 us against the 10 us requirement). A receiver that sees training in DATA also declares it. The producer into that endpoint stops, and the whole endpoint (receiver, transmitter, replay buffer and its crossings) is held in reset until the clock has been seen again for 1 us, after which it trains. A link loss limit below 5 register clocks could declare a running link lost, so the register never holds less than 5.
 
+An unlock of a link's transmit PLL stops the producer at once and resets the endpoint 4 register clocks later, as a declared loss does. The engine's link level falls at the producer stop, so at the engine's level the unlock is a loss of that link like any other. The endpoint reset drops the link, which the endpoint reports as a retrain, so the host port also declares the loss and counts it if the link was up.
+
 Front link lost: every open exchange is marked, and so is every ended one whose final status has not been acknowledged. Device contexts are kept. When the link is up again every marked exchange is ended with ``ST_LINK_ERROR``, and a final status not acknowledged before the loss is sent again as ``ST_LINK_ERROR``. Parked exchanges hold no slot and are ended at the loss (see the count rule below).
 
 The slices end their marked exchanges one slot at a time after the link returns, in clocks that new traffic leaves free, so IUs of new exchanges are not held up behind it. A slice's sweep also waits while the statuses it has made wait for the front link, so that they never fill the slice's event FIFO ahead of the operations of new traffic (see "Slice operations"). Until a marked exchange has been reached it sends no IU at all (no credit, retry or status), although its CCWs can still be queued, dispatched and completed and it can end. It then gets exactly one ``ST_LINK_ERROR``, whatever ended it.
@@ -551,7 +553,7 @@ Register         Host port alone: IRQ, trace address and every counter cleared, 
 Board            Every register returns to its default, and the sequencer holds every other domain in reset until the host port is out of reset
 ===============  ===================================================================
 
-The table holds for each reset alone. A reset of a link domain takes the whole endpoint down with it, and since our forwarded clock keeps running, the far end sees the reset as training in DATA. After an engine reset the far ends see both links retrain, so the far end ends its open exchanges on its own ("Link loss") and the back-end drops every record it holds, which is why the engine may start from empty tables. A register domain reset is asked for by writing CONTROL bit 14 and lasts 16 register clocks. The host port then ignores any transaction whose CS# fell during it and serves the first one after it, so the host needs no other signal. A board reset (``board_rst_n`` low or the core PLL unlocked) is in effect a reset of everything. What each register and pin shows is given in the interface document, "Register domain reset".
+The table holds for each reset alone. A reset of a link domain takes the whole endpoint down with it, and since our forwarded clock keeps running, the far end sees the reset as training in DATA. A transmit PLL that loses lock resets its link's endpoint as a CONTROL link bit does, 4 register clocks after the producer into the endpoint has stopped, and the engine sees it as a loss of that link ("Link loss"). After an engine reset the far ends see both links retrain, so the far end ends its open exchanges on its own ("Link loss") and the back-end drops every record it holds, which is why the engine may start from empty tables. A register domain reset is asked for by writing CONTROL bit 14 and lasts 16 register clocks. The host port then ignores any transaction whose CS# fell during it and serves the first one after it, so the host needs no other signal. A board reset (``board_rst_n`` low or the core PLL unlocked) is in effect a reset of everything. What each register and pin shows is given in the interface document, "Register domain reset".
 
 Module boundaries
 -----------------

@@ -29,23 +29,31 @@ module shell_reset (
   logic [6:0] active;                    // copy of asserted, for use as data
 
   // PRODUCER FIRST
-  // A link reset from CONTROL reaches the endpoint STOP_LEAD clocks after its
-  // producer enable falls, as a declared loss does, so that an IU already
-  // being written into the replay buffer is finished before the reset.
-  logic [3:0] delayed;                   // CONTROL link bits, STOP_LEAD clocks late
+  // A link reset from CONTROL or from an unlocked transmit PLL reaches the
+  // endpoint STOP_LEAD clocks after its producer enable falls, as a declared
+  // loss does, so that an IU already being written into the replay buffer is
+  // finished before the reset. The ring is written on the engine clock, so
+  // the lost transmit clock does not hold that up.
+  logic [3:0] early;                     // link requests, producer stopped at once
+  logic [3:0] delayed;                   // the same, STOP_LEAD clocks late
+
+  assign early[FRONT_RX] = control_reset[FRONT_RX];
+  assign early[FRONT_TX] = control_reset[FRONT_TX] || !front_pll_locked;
+  assign early[BACK_RX]  = control_reset[BACK_RX];
+  assign early[BACK_TX]  = control_reset[BACK_TX] || !back_pll_locked;
 
   for (genvar d = FRONT_RX; d <= BACK_TX; d++) begin : g_lead
     logic [STOP_LEAD-1:0] lead;
 
     always_ff @(posedge clk or posedge rst)
       if (rst) lead <= '0;
-      else     lead <= {lead[STOP_LEAD-2:0], control_reset[d]};
+      else     lead <= {lead[STOP_LEAD-2:0], early[d]};
 
     assign delayed[d] = lead[STOP_LEAD-1];
   end
 
-  wire front_control = control_reset[FRONT_RX] || control_reset[FRONT_TX];
-  wire back_control  = control_reset[BACK_RX]  || control_reset[BACK_TX];
+  wire front_early = early[FRONT_RX] || early[FRONT_TX];
+  wire back_early  = early[BACK_RX]  || early[BACK_TX];
 
   // REQUESTS
   // Each CONTROL bit drives its own domain reset, and the endpoint takes both
@@ -56,9 +64,9 @@ module shell_reset (
     request[SRAM]     = control_reset[SRAM];
     request[HOST]     = register_request;
     request[FRONT_RX] = delayed[FRONT_RX] || front_hold || control_reset[ENGINE];
-    request[FRONT_TX] = delayed[FRONT_TX] || front_hold || control_reset[ENGINE] || !front_pll_locked;
+    request[FRONT_TX] = delayed[FRONT_TX] || front_hold || control_reset[ENGINE];
     request[BACK_RX]  = delayed[BACK_RX]  || back_hold  || control_reset[ENGINE];
-    request[BACK_TX]  = delayed[BACK_TX]  || back_hold  || control_reset[ENGINE] || !back_pll_locked;
+    request[BACK_TX]  = delayed[BACK_TX]  || back_hold  || control_reset[ENGINE];
   end
 
   // MINIMUM PULSE
@@ -89,8 +97,8 @@ module shell_reset (
       front_enable <= 1'b0;
       back_enable  <= 1'b0;
     end else begin
-      front_enable <= !(front_stop || front_control || active[FRONT_RX] || active[FRONT_TX]);
-      back_enable  <= !(back_stop || back_control || active[BACK_RX] || active[BACK_TX]);
+      front_enable <= !(front_stop || front_early || active[FRONT_RX] || active[FRONT_TX]);
+      back_enable  <= !(back_stop || back_early || active[BACK_RX] || active[BACK_TX]);
     end
 
   assign front_rx_rst     = asserted[FRONT_RX];
