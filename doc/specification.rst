@@ -695,7 +695,7 @@ The QSPI port is sampled in the register clock. SCK is at most 12.5 MHz. Data mo
 Address     Name              Mode  Contents
 ==========  ================  ====  ==============================================
 16'h0000    ID                RO    32'h4649_4330
-16'h0004    VERSION           RO    bits 31..24 variant (0 disk, 1 tape), 15..0 devices
+16'h0004    VERSION           RO    bits 31..24 variant (0 disk, 1 tape), 23..16 shell revision, 15..0 devices
 16'h0008    CONTROL           RW    bit 0 engine enable; bits 8..13 reset of front RX, front TX, back RX, back TX, engine, SRAM; bit 14 register domain reset
 16'h000C    STATUS            RO    bit 0 PLLs locked, 1 engine ready, 2 front up, 3 back up, 4 front lost, 5 back lost
 16'h0010    IRQ_STATUS        W1C   bit 0 front lost, 1 back lost, 2 uncorrectable trace word, 3 trace word dropped, 4 uncorrectable context word

@@ -4,5 +4,7 @@ module shell_version #(
 ) (
   output logic [31:0] value
 );
-  assign value = {8'(VARIANT), 8'h00, 16'(ficon_pkg::devices(VARIANT))};
+  localparam logic [7:0] SHELL_REVISION = 8'd1;
+
+  assign value = {8'(VARIANT), SHELL_REVISION, 16'(ficon_pkg::devices(VARIANT))};
 endmodule
