@@ -49,7 +49,7 @@ Payloads                                    front 8 or 16 bytes out, back-end 32
 Credit windows in credit IUs                0 to 31 per slice, W = 4 (L at most 4 above the CCWs first dispatched)
 ==========================================  =========================================================
 
-A link is declared lost when its forwarded clock shows no edge for LINK_LOSS_LIMIT register clocks (100, 2 us, by default), or when its receiver sees training in DATA. The monitor sees the forwarded clock through a toggle that the receive logic turns every 8 of its clocks (66.7 ns) and a two-flop synchronizer, so a stopped clock is declared lost between LINK_LOSS_LIMIT and LINK_LOSS_LIMIT + 5 register clocks after its last edge. On a running link the toggle is seen every 3 to 5 register clocks, so a limit below 5 could declare it lost, and a write of a smaller value stores 5. STATUS bit 4 or 5 and IRQ_STATUS bit 0 or 1 are set one register clock after that, and IRQ# falls one register clock after the IRQ_STATUS bit. The producer into the endpoint stops at once and the whole endpoint is held in reset 4 register clocks later. The endpoint leaves reset when the clock has run for 50 register clocks (1 us) without a gap, and then trains from TS1. A gap is 16 register clocks without a toggle, and it restarts the 50-clock count. An IU or record that was in the endpoint at the loss is gone, and what the engine then sends is given in the specification's "Link loss".
+A link is declared lost when its forwarded clock shows no edge for LINK_LOSS_LIMIT register clocks (100, 2 us, by default), or when its receiver sees training in DATA. The monitor sees the forwarded clock through a toggle that the receive logic turns every 8 of its clocks (66.7 ns) and a two-flop synchronizer, so a stopped clock is declared lost between LINK_LOSS_LIMIT and LINK_LOSS_LIMIT + 5 register clocks after its last edge. On a running link the toggle is seen every 3 to 5 register clocks, which is why LINK_LOSS_LIMIT never holds less than 5. STATUS bit 4 or 5 and IRQ_STATUS bit 0 or 1 are set one register clock after that, and IRQ# falls one register clock after the IRQ_STATUS bit. The producer into the endpoint stops at once and the whole endpoint is held in reset 4 register clocks later. The endpoint leaves reset when the clock has run for 50 register clocks (1 us) without a gap, and then trains from TS1. A gap is 16 register clocks without a toggle, and it restarts the 50-clock count. An IU or record that was in the endpoint at the loss is gone, and what the engine then sends is given in the specification's "Link loss".
 
 The back-end sees records of one slice in the slice's order, so the records of one exchange arrive in the order in which its CCWs were dispatched, with an abort record after the last of them.
 
@@ -264,7 +264,7 @@ Where requests meet
    * - A write to IRQ_STATUS and a new event on the same bit in one clock
      - The event wins and the bit stays set.
    * - LINK_LOSS_LIMIT written while a link is quiet
-     - The new limit applies from the next register clock. A link that has been quiet for at least the new limit is declared lost in that clock. A write of a value below 5 stores 5 and reads back as 5.
+     - The new limit applies from the next register clock, and a link that has already been quiet for that long is declared lost in that clock.
    * - A register write during a reset
      - During a board or register domain reset the port ignores every transaction, and a read returns all ones from the pull-ups. During any other domain's reset every register can be read and written. Counters of the engine keep their values, and STATUS bit 1 is low until the engine's tables are initialized.
    * - An uncorrectable context word and a completion for one exchange of the slice
