@@ -4,7 +4,7 @@ module shell_version #(
 ) (
   output logic [31:0] value
 );
-  localparam logic [7:0] SHELL_REVISION = 8'd1;
-
-  assign value = {8'(VARIANT), SHELL_REVISION, 16'(ficon_pkg::devices(VARIANT))};
+  // The shell revision is a literal, because a localparam here reaches the
+  // black box in the shell netlist as a parameter that synthesis refuses.
+  assign value = {8'(VARIANT), 8'd1, 16'(ficon_pkg::devices(VARIANT))};  // bits 23..16 shell revision
 endmodule
