@@ -41,7 +41,8 @@ TOOL_VERSIONS   = $(shell yosys -V; nextpnr-ecp5 --version 2>&1)
 .PHONY: pincheck pincheck-bad crossings-bad clock-routes-bad synth-shell synth-disk synth-tape pack-disk pack-tape synth-pack \
         pnr-disk pnr-tape lock lock-bad identity identity-bad bitstreams flow-full FORCE
 FORCE:
-.PRECIOUS: $(FLOW_DIR)/engine_%.sha $(FLOW_DIR)/engine_%.json $(FLOW_DIR)/%/joined.sha $(FLOW_DIR)/%/joined.json $(FLOW_DIR)/%/pack.sha
+.PRECIOUS: $(FLOW_DIR)/engine_%.sha $(FLOW_DIR)/engine_%.json $(FLOW_DIR)/%/joined.sha $(FLOW_DIR)/%/joined.json $(FLOW_DIR)/%/pack.sha \
+           $(FLOW_DIR)/%/sram_oe.sha
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hashes of its inputs change, so a stage
@@ -172,11 +173,28 @@ $(FLOW_DIR)/$(1)/seed$(2)/status: $(FLOW_DIR)/$(1)/seed$(2)/inputs.sha
 endef
 $(foreach image,$(IMAGES),$(foreach seed,$(SEEDS),$(eval $(call pnr_run,$(image),$(seed)))))
 
-pnr-disk: $(FLOW_DIR)/disk/seed$(SEED)/status
-	@grep -q "PASS" $(FLOW_DIR)/disk/seed$(SEED)/timing.txt || { echo "pnr-disk: seed $(SEED) missed timing"; exit 1; }
+# SRAM OUTPUT ENABLE
+# The enable timing of shell_sram: SRAM clocks by which the data pads' enable
+# rises ahead of the first write data, and idle command clocks from a read to
+# a write. The check's margins follow them, so they must change with the RTL.
+SRAM_OE_LEAD  := 0
+SRAM_READ_GAP := 2
 
-pnr-tape: $(FLOW_DIR)/tape/seed$(SEED)/status
-	@grep -q "PASS" $(FLOW_DIR)/tape/seed$(SEED)/timing.txt || { echo "pnr-tape: seed $(SEED) missed timing"; exit 1; }
+$(FLOW_DIR)/%/sram_oe.sha: FORCE
+	$(call stamp,sram_oe lead $(SRAM_OE_LEAD) gap $(SRAM_READ_GAP) $(TOOL_VERSIONS),flow/check_sram_oe.py $(LPF))
+
+$(FLOW_DIR)/%/sram_oe.txt: $(FLOW_DIR)/%/status $(FLOW_DIR)/%/sram_oe.sha
+	python3 flow/check_sram_oe.py $(@D)/routed.json --lpf $(LPF) --lead $(SRAM_OE_LEAD) --read-gap $(SRAM_READ_GAP) \
+	  --label "$(subst /seed, seed ,$*)" > $@ 2>&1 || true
+	@tail -n 1 $@
+
+define pnr_image
+pnr-$(1): $(FLOW_DIR)/$(1)/seed$$(SEED)/status $(FLOW_DIR)/$(1)/seed$$(SEED)/sram_oe.txt
+	@status=0; grep -q "PASS" $(FLOW_DIR)/$(1)/seed$$(SEED)/timing.txt || { echo "pnr-$(1): seed $$(SEED) missed timing"; status=1; }; \
+	  grep -q "PASS" $(FLOW_DIR)/$(1)/seed$$(SEED)/sram_oe.txt || { echo "pnr-$(1): seed $$(SEED) fails the SRAM output enable check"; status=1; }; \
+	  exit $$$$status
+endef
+$(foreach image,$(IMAGES),$(eval $(call pnr_image,$(image))))
 
 # SHELL LOCK
 ifneq ($(FREEZE_SHELL),1)
@@ -235,13 +253,15 @@ bitstreams: $(foreach image,$(IMAGES),$(FLOW_DIR)/$(image)/image.bit)
 
 # FULL RUN
 # Each image must meet timing on its committed seed and on at least one other
-# seed, and its crossings and clock routes must pass on every seed.
-flow-full: identity identity-bad bitstreams
+# seed, and its crossings, clock routes and SRAM output enable must pass on
+# every seed.
+flow-full: identity identity-bad bitstreams $(foreach image,$(IMAGES),$(foreach seed,$(SEEDS),$(FLOW_DIR)/$(image)/seed$(seed)/sram_oe.txt))
 	@status=0; for image in $(IMAGES); do others=0; \
 	  committed=$$( [ $$image = disk ] && echo $(COMMITTED_SEED_disk) || echo $(COMMITTED_SEED_tape) ); \
 	  for seed in $(SEEDS); do cat $(FLOW_DIR)/$$image/seed$$seed/timing.txt; \
 	    tail -n 1 $(FLOW_DIR)/$$image/seed$$seed/crossings.txt; grep -q PASS $(FLOW_DIR)/$$image/seed$$seed/crossings.txt || status=1; \
 	    tail -n 1 $(FLOW_DIR)/$$image/seed$$seed/clocks.txt; grep -q PASS $(FLOW_DIR)/$$image/seed$$seed/clocks.txt || status=1; \
+	    tail -n 1 $(FLOW_DIR)/$$image/seed$$seed/sram_oe.txt; grep -q PASS $(FLOW_DIR)/$$image/seed$$seed/sram_oe.txt || status=1; \
 	    if grep -q PASS $(FLOW_DIR)/$$image/seed$$seed/timing.txt; then [ $$seed = $$committed ] || others=$$((others + 1)); \
 	    elif [ $$seed = $$committed ]; then echo "flow-full: $$image misses timing on its committed seed $$seed"; status=1; fi; done; \
 	  [ $$others -ge 1 ] || { echo "flow-full: $$image meets timing on no seed besides its committed one"; status=1; }; done; exit $$status
