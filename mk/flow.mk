@@ -38,7 +38,7 @@ TOP_SOURCES     := $(RTL_PKG) rtl/top/ficon_top.sv $(VARIANT_SOURCES)
 PRIMITIVES      = $(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(SIM_PRIM))
 TOOL_VERSIONS   = $(shell yosys -V; nextpnr-ecp5 --version 2>&1)
 
-.PHONY: pincheck pincheck-bad crossings-bad clock-routes-bad synth-shell synth-disk synth-tape pack-disk pack-tape synth-pack \
+.PHONY: pincheck pincheck-bad crossings-bad clock-routes-bad sram-oe-bad synth-shell synth-disk synth-tape pack-disk pack-tape synth-pack \
         pnr-disk pnr-tape lock lock-bad identity identity-bad bitstreams flow-full FORCE
 FORCE:
 .PRECIOUS: $(FLOW_DIR)/engine_%.sha $(FLOW_DIR)/engine_%.json $(FLOW_DIR)/%/joined.sha $(FLOW_DIR)/%/joined.json $(FLOW_DIR)/%/pack.sha \
@@ -97,6 +97,41 @@ clock-routes-bad:
 	@grep -q "FAIL u_shell.front_link.tx_sclk .*H01W0100" $(FLOW_DIR)/clock-routes-bad.log || \
 	  { cat $(FLOW_DIR)/clock-routes-bad.log; echo "clock-routes-bad: the clock route check failed for another reason"; exit 1; }
 	@echo "clock-routes-bad: tests/cases/clock_routes_fabric.json rejected for its link clock on fabric wires"
+
+# SRAM OUTPUT ENABLE CHECK
+# The case design puts the enable flop of the SRAM data pads next to them and
+# in the far corner of the die. The far one must fail on its margins, and the
+# near one checked for the shell's enable net must fail as unable to run.
+SRAM_OE_CASE := tests/cases/sram_oe_case.sv
+SRAM_OE_NEAR := X124/Y65/SLICEA.FF0
+SRAM_OE_FAR  := X4/Y4/SLICEA.FF0
+SRAM_OE_DIR  := $(FLOW_DIR)/sram_oe_case
+lock_enable   = setattr -set BEL \"$(1)\" w:dq_oe %ci1:+TRELLIS_FF[Q] t:TRELLIS_FF %i; write_json $(SRAM_OE_DIR)/$(2).json
+
+sram-oe-bad:
+	@mkdir -p $(SRAM_OE_DIR)
+	yosys -q -l $(SRAM_OE_DIR)/synth.log -p "read_slang $(SRAM_OE_CASE) --top sram_oe_case; \
+	  synth_ecp5 -nowidelut -noiopad -nodsp -top sram_oe_case; \
+	  $(call lock_enable,$(SRAM_OE_NEAR),near); $(call lock_enable,$(SRAM_OE_FAR),far)"
+	for placement in near far; do \
+	  $(NEXTPNR) --json $(SRAM_OE_DIR)/$$placement.json --lpf $(LPF) --no-promote-globals --placer static --router router1 \
+	    --write $(SRAM_OE_DIR)/$$placement-routed.json -q -l $(SRAM_OE_DIR)/$$placement.log || exit 1; done
+	python3 flow/check_sram_oe.py $(SRAM_OE_DIR)/near-routed.json --lpf $(LPF) --net dq_oe --lead 1 --read-gap 3 \
+	  --label "near enable flop" > $(SRAM_OE_DIR)/near.txt || { cat $(SRAM_OE_DIR)/near.txt; exit 1; }
+	@tail -n 1 $(SRAM_OE_DIR)/near.txt
+	@if python3 flow/check_sram_oe.py $(SRAM_OE_DIR)/far-routed.json --lpf $(LPF) --net dq_oe --lead 1 --read-gap 3 \
+	    --label "far enable flop" > $(SRAM_OE_DIR)/far.txt; then \
+	  cat $(SRAM_OE_DIR)/far.txt; echo "sram-oe-bad: the enable check passed the far enable flop"; exit 1; fi
+	@grep -q "FAIL, first write setup -[0-9.]* ns, write to read -[0-9.]* ns below the 0.5 ns rule" $(SRAM_OE_DIR)/far.txt || \
+	  { cat $(SRAM_OE_DIR)/far.txt; echo "sram-oe-bad: the enable check failed the far enable flop for another reason"; exit 1; }
+	@tail -n 1 $(SRAM_OE_DIR)/far.txt
+	@if python3 flow/check_sram_oe.py $(SRAM_OE_DIR)/near-routed.json --lpf $(LPF) --lead 1 --read-gap 3 \
+	    --label "shell net" > $(SRAM_OE_DIR)/missing.txt; then \
+	  cat $(SRAM_OE_DIR)/missing.txt; echo "sram-oe-bad: the enable check passed a design without u_shell.dq_oe"; exit 1; fi
+	@grep -q "ERROR no net u_shell.dq_oe" $(SRAM_OE_DIR)/missing.txt && grep -q "FAIL, cannot run" $(SRAM_OE_DIR)/missing.txt || \
+	  { cat $(SRAM_OE_DIR)/missing.txt; echo "sram-oe-bad: the enable check failed without u_shell.dq_oe for another reason"; exit 1; }
+	@cat $(SRAM_OE_DIR)/missing.txt
+	@echo "sram-oe-bad: the far enable flop failed on its margins and the missing net as unable to run"
 
 # SYNTHESIS
 # The shell is synthesized once and both images take that one netlist, so its
@@ -266,5 +301,5 @@ flow-full: identity identity-bad bitstreams $(foreach image,$(IMAGES),$(foreach 
 	    elif [ $$seed = $$committed ]; then echo "flow-full: $$image misses timing on its committed seed $$seed"; status=1; fi; done; \
 	  [ $$others -ge 1 ] || { echo "flow-full: $$image meets timing on no seed besides its committed one"; status=1; }; done; exit $$status
 
-TEST_TARGETS += pincheck pincheck-bad crossings-bad clock-routes-bad lock-bad synth-pack
+TEST_TARGETS += pincheck pincheck-bad crossings-bad clock-routes-bad sram-oe-bad lock-bad synth-pack
 FULL_TARGETS += flow-full
