@@ -338,21 +338,44 @@ An ODDRX1F on the SRAM clock itself could only put the clock pin half a period (
 Bus turnaround
 ^^^^^^^^^^^^^^
 
-The output enable of the data pins (``dq_oe``) is a fabric flip-flop on the SRAM clock, because nextpnr places no tristate register in the I/O cell, so its clock-to-pad delay does not track the I/O registers. The controller raises it at the clock edge that loads the first data of a write into the data pin registers and drops it at the edge after the last. It leaves two idle command clocks between the last read and the next write, and none between a write and a read.
+The output enable of the data pins (``dq_oe``) is a fabric flip-flop on the SRAM clock, because nextpnr places no tristate register in the I/O cell. It drives the T input of all 36 data pads, each through an inverter LUT that nextpnr adds beside the pad, so its clock-to-pad delay does not track the I/O registers. The controller raises ``dq_oe`` one clock ahead of the first data of a write, at the edge before the one that loads that data into the data pin registers, and drops it at the edge after the last data. It leaves three idle command clocks between the last read and the next write, and none between a write and a read.
 
-================================================  ===========  =========
-Figure                                            ns           Source
-================================================  ===========  =========
-Output enable clock to pad (fabric), t_oe         2.0 to 8.0   assumed
-SRAM clock to output high impedance, tKQHZ        3.0 max      assumed
-SRAM clock to output low impedance, tKQLZ         1.0 min      assumed
-================================================  ===========  =========
+We count t_oe like t_co, from the FPGA clock edge to the pad. nextpnr gives the part from the flip-flop's clock pin to each pad's T input: the clock-to-out, the two routed nets and the inverter. It does not model the clock network up to the flip-flop or the pad's own enable and disable buffer. We take those two together as the I/O registers' t_co, which holds the same clock network and a like pad buffer.
 
-Read to write. Counting from the FPGA edge that loads the last read command into the pin registers, the SRAM takes it at its edge n, between φ + 2.6 and φ + 5.1 ns, and releases the bus tKQHZ after edge n + 3, at 5.7 + 5.1 + 3 x 8 + 3.0 = 37.8 ns at its pins at the latest and 38.4 ns at the FPGA. The first write raises ``dq_oe`` five clocks after that edge, so the FPGA drives from 40 + 2.0 = 42.0 ns at the earliest. The gap is 42.0 - 38.4 = 3.6 ns at the FPGA pins and 4.8 ns at the SRAM.
+================================================  =============  =========
+Figure                                            ns             Source
+================================================  =============  =========
+Enable flip-flop clock pin to pad T input         1.66 to 5.93   routed
+Clock network and pad enable or disable buffer    2.0 to 4.5     assumed
+Output enable clock to pad, t_oe                  3.66 to 10.43
+SRAM clock to output high impedance, tKQHZ        3.0 max        assumed
+SRAM clock to output low impedance, tKQLZ         1.0 min        assumed
+================================================  =============  =========
 
-Write to read. Counting from the FPGA edge that loads the last write command, a read can follow one clock later, and the SRAM drives its data from tKQLZ after its edge n + 3, at 24 + 5.7 + 2.6 + 1.0 = 33.3 ns at its pins at the earliest. ``dq_oe`` falls three clocks after that edge, so the FPGA stops driving at 24 + 8.0 = 32.0 ns at its pins at the latest and 32.6 ns at the SRAM. The gap is 33.3 - 32.6 = 0.7 ns at the SRAM and 1.9 ns at the FPGA.
+The routed figures span the eight runs of the run record "Full run at 45cf4de, park head load registered", and each run's figures are in the run record "SRAM output enable of the routed runs at 45cf4de". All eight are placed with the committed shell lock, so the flip-flop is at X124/Y87 and every inverter in column 124 next to its pad, and only the routing differs. The fastest pad of a run takes 1.66 to 1.96 ns at nextpnr's minimum delays, and the slowest, always one in rows 47 to 53, takes 4.36 to 5.93 ns at its maximum.
 
-Both gaps keep the 0.5 ns of the margin rule, the write-to-read gap only just. The first write after an idle or a read does not. Its data reaches the bus only when ``dq_oe`` turns the pins on, in the same clock as the data, so its setup at the SRAM is φ + 2.0 - t_oe - 0.3 - 0.2 - 1.4 = 5.8 - t_oe ns. The rule needs t_oe of at most 5.3 ns, and at the assumed 8.0 ns the setup is short by 2.2 ns. No tool times this path.
+Read to write. Counting from the FPGA edge that loads the last read command into the pin registers, the SRAM takes it at its edge n, between φ + 2.6 and φ + 5.1 ns, and releases the bus tKQHZ after edge n + 3, at 5.7 + 5.1 + 3 x 8 + 3.0 = 37.8 ns at its pins at the latest and 38.4 ns at the FPGA. With three idle command clocks the first write data is loaded six clocks after that edge, and ``dq_oe`` rises a clock earlier, at 40 ns. The gap is 40 + t_oe(min) - 38.4 ns at the FPGA pins and 1.2 ns more at the SRAM.
+
+Write to read. Counting from the FPGA edge that loads the last write command, a read can follow one clock later, and the SRAM drives its data from tKQLZ after its edge n + 3, at 24 + 5.7 + 2.6 + 1.0 = 33.3 ns at its pins at the earliest. ``dq_oe`` falls three clocks after that edge, so the FPGA stops driving at 24 + t_oe(max) at its pins and 0.6 ns later at the SRAM. The gap is 33.3 - (24 + t_oe(max) + 0.6) = 8.7 - t_oe(max) ns at the SRAM and 1.2 ns more at the FPGA.
+
+First write. The pins drive the bus from t_oe after the enable edge, and the first data is loaded one clock after that edge. Its setup at the SRAM is φ + 2.0 + 8.0 - t_oe(max) - 0.3 - 0.2 - 1.4 = 13.8 - t_oe(max) ns. The write path's own 3.3 ns is the smaller of the two while t_oe(max) stays below 10.5 ns.
+
+Last write hold. The SRAM takes the last data on the SRAM clock edge launched with it, which reaches the FPGA pins at most φ + 4.5 ns after the FPGA edge, and the pins turn off t_oe after the next edge. The hold is 8.0 + t_oe(min) - (5.7 + 4.5) - 0.3 - 0.2 - 0.4 = t_oe(min) - 3.1 ns. Nothing else drives the bus at that time, so the line keeps its level for a while after the pins turn off, but the budget does not count on it.
+
+=================  ======================  ==============  ===========
+Margin             Formula                 Eight runs, ns  Worst run
+=================  ======================  ==============  ===========
+First write setup  13.8 - t_oe(max)        3.37 to 4.94    tape seed 4
+Read to write      40 + t_oe(min) - 38.4   5.26 to 5.56    disk seed 4
+Write to read      8.7 - t_oe(max)         -1.73 to -0.16  tape seed 4
+Last write hold    t_oe(min) - 3.1         0.56 to 0.86    disk seed 4
+=================  ======================  ==============  ===========
+
+The write-to-read gap breaks the 0.5 ns rule in every run, so every run fails the check. The gap needs t_oe(max) of at most 8.2 ns, which leaves 3.7 ns from the flip-flop to the slowest pad beside the assumed 4.5 ns. The lock puts the flip-flop in row 87, 4 rows past one end of the pad column (rows 47 to 83) and 40 rows from the other. Locked level with the middle of the column (X124/Y65), the flip-flop reaches its slowest pad in 3.52 ns in the test case of the check, which leaves 0.68 ns. One idle command clock between a write and a read would add 8 ns to the gap instead. Neither change has been made.
+
+The runs at 45cf4de were made with the earlier controller, which raised ``dq_oe`` in the same clock as the first data and left two idle command clocks after a read. Its first write setup was 5.8 - t_oe(max), -4.63 to -3.06 ns in the eight runs. The enable rose five clocks after the last read there too, so its other margins are those of the table.
+
+The check ``flow/check_sram_oe.py`` times this path in every routed run (see Checks).
 
 The SRAM clock pin was first driven straight from the read clock net, with no I/O register. Its pad delay then followed the global net, the fabric and the pad buffer and did not track the other pins, so the whole 2.5 ns spread of t_co counted against the write window.
 
@@ -399,4 +422,18 @@ Checks
 * a bank with mixed supplies, or a VCCIO other than the bank table above;
 * a port outside its interface's banks, an interface with the wrong pin count, or other than 36 LVDS pairs with 18 driven.
 
-``make pincheck-bad`` runs the same check on ``tests/cases/bad_pin.lpf``, where ``fr_tx_data[3]`` sits on a C/D pair, and passes only if the check fails with that one error. The budgets above are not checked by any tool.
+``make pincheck-bad`` runs the same check on ``tests/cases/bad_pin.lpf``, where ``fr_tx_data[3]`` sits on a C/D pair, and passes only if the check fails with that one error.
+
+``flow/check_sram_oe.py`` times the output enable of the SRAM data pads in a routed design. It follows each pad's T input back through single-input LUTs to a flip-flop, which must be the one that drives ``u_shell.dq_oe`` and must share its clock with the pads' output registers. nextpnr loads the routed JSON and writes its SDF, and the check sums the clock-to-out, the routed nets and the LUTs for every pad, at their minimum and maximum. It adds the assumed figure of the bus turnaround and fails a run with any of that section's four margins below 0.5 ns. It also fails when it cannot run:
+
+* nextpnr missing, failing or writing no SDF;
+* fewer than 36 data pins in the LPF, a data pad not found in the design or off its LPF site;
+* a T input with no driver, or reached through other logic than single-input LUTs;
+* more than one flip-flop, or none that drives ``u_shell.dq_oe``, or a clock other than that of the pads' output registers;
+* an unrouted net on the path, or a delay missing from the SDF.
+
+The check takes the enable's lead on the first data and the idle clocks after a read from ``SRAM_OE_LEAD`` and ``SRAM_READ_GAP`` in ``mk/flow.mk``, which must follow the controller. Every place-and-route run writes its result to ``sram_oe.txt`` beside ``timing.txt``, and ``pnr-disk``, ``pnr-tape`` and ``flow-full`` fail a run whose check failed or could not run.
+
+``make sram-oe-bad`` (in CI) places and routes ``tests/cases/sram_oe_case.sv``, 36 data pads on this plan's pins, twice: with its enable flip-flop locked at X124/Y65 beside the pads and at X4/Y4 in the far corner of the die. It passes only if the near one passes, the far one fails on its first write setup and its write-to-read gap, and the near one checked for ``u_shell.dq_oe`` fails as unable to run.
+
+Apart from the bus turnaround, the budgets above are not checked by any tool.
