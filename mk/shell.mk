@@ -48,14 +48,17 @@ SHELL_BINARIES := $(SHELL_BUILD)/tb_sram/tb_sram $(SHELL_BUILD)/tb_monitor/tb_mo
 
 shell-build: $(SHELL_BINARIES)
 
-# Each run appends its exit status, so a crash is counted as a failure.
+# Each run appends its exit status, so a crash is counted as a failure. A check listed in
+# tb/shell/known_misses.txt (bench/check and its reason) that fails is reported as a known miss and
+# does not fail the target. A listed check that passes or does not run fails it, so the list is kept
+# up to date.
 shell-test: shell-lint $(SHELL_BINARIES)
 	@for run in tb_sram/tb_sram tb_monitor/tb_monitor tb_counters/tb_counters tb_shell/tb_shell \
 	           tb_shell_tape/tb_shell tb_loop/tb_loop; do \
 	  ( $(SHELL_RUN) $(SHELL_BUILD)/$$run; echo "EXIT $$?" ) > $(SHELL_BUILD)/$${run%%/*}.log 2>&1; \
 	done
 	@( $(SHELL_RUN) vvp -n $(SHELL_BUILD)/tb_xcheck.vvp; echo "EXIT $$?" ) > $(SHELL_BUILD)/tb_xcheck.log 2>&1
-	@python3 tb/shell/summarize.py $(SHELL_BUILD)/tb_sram.log $(SHELL_BUILD)/tb_monitor.log $(SHELL_BUILD)/tb_counters.log \
+	@python3 tb/shell/summarize.py --known tb/shell/known_misses.txt $(SHELL_BUILD)/tb_sram.log $(SHELL_BUILD)/tb_monitor.log $(SHELL_BUILD)/tb_counters.log \
 	  $(SHELL_BUILD)/tb_shell.log $(SHELL_BUILD)/tb_shell_tape.log $(SHELL_BUILD)/tb_loop.log $(SHELL_BUILD)/tb_xcheck.log
 
 # Bad inputs: each named check must fail.
