@@ -80,6 +80,8 @@ shell-test-bad: $(SHELL_BINARIES) $(SHELL_BUILD)/tb_sram_gap0/tb_sram
 	  --expect $(SHELL_BUILD)/bad_flip.log:sram_single_error_corrected \
 	  --expect $(SHELL_BUILD)/bad_ring.log:sram_ring_contents \
 	  --expect $(SHELL_BUILD)/bad_gap.log:sram_model_clean \
+	  --expect $(SHELL_BUILD)/bad_gap.log:sram_bus_contention \
+	  --expect $(SHELL_BUILD)/bad_gap.log:sram_read_write_gap \
 	  --expect $(SHELL_BUILD)/bad_limit.log:monitor_declared_within_10us \
 	  --expect $(SHELL_BUILD)/bad_count.log:counters_exact_after_reset \
 	  --expect $(SHELL_BUILD)/bad_nibble.log:host_id \

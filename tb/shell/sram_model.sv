@@ -40,6 +40,11 @@ module sram_model #(
   int          errors;
   int          writes;
   int          reads;
+  int          turn_on_errors;           // timed bus checks, kept apart from errors
+  int          contention_errors;
+  int          turn_on_slack;            // smallest seen, ps
+  int          driven_writes, undriven_writes;
+  int          turnaround_gap;
 
   initial begin
     stage1     = '0;
@@ -51,6 +56,12 @@ module sram_model #(
     errors     = 0;
     writes     = 0;
     reads      = 0;
+    turn_on_errors    = 0;
+    contention_errors = 0;
+    turn_on_slack     = PERIOD;
+    driven_writes     = 0;
+    undriven_writes   = 0;
+    turnaround_gap    = PERIOD;
   end
 
   assign dq = (read_drive && !oe_n) ? read_word : 36'bz;
@@ -115,6 +126,82 @@ module sram_model #(
       $display("FAIL sram_model: bus contention at %0t", $time);
       errors++;
     end
+
+  // BUS TURNAROUND
+  // The output enable of the data pins is a fabric flip-flop whose pad delay does not track the
+  // I/O registers, so the two drivers are timed here with the assumed figures of the SRAM budget
+  // rather than by the zero-delay contention check above. Times are at the SRAM pins, counted
+  // from this clock pin, which the simulation puts at the FPGA edge plus the phase.
+  localparam int CLOCK_EARLY = PAD_EARLY + TRACE;        // SRAM clock at the SRAM
+  localparam int CLOCK_LATE  = PAD_LATE + TRACE;
+  localparam int ENABLE_EARLY = 2000;    // FPGA output enable to pad, t_oe
+  localparam int ENABLE_LATE  = 8000;
+  localparam int LOW_Z       = 1000;     // SRAM tKQLZ, min
+  localparam int HIGH_Z      = 3000;     // SRAM tKQHZ, max
+  localparam int SETUP       = 1400;
+  localparam int SKEW        = 300 + 200;                // clock net skew and trace mismatch
+  localparam int MARGIN      = 500;      // margin rule of the SRAM budget
+
+  time  enable_rise, enable_fall;
+  time  sram_on, sram_off;               // latest read drive window
+  logic enable_seen = 1'b0;
+  int   slack;
+
+  initial begin
+    enable_rise = 0;
+    enable_fall = 0;
+    sram_on     = 0;
+    sram_off    = 0;
+  end
+
+  // FPGA drive edges
+  always @(controller_drives)
+    if (controller_drives === 1'b1) begin
+      enable_rise = $time;
+      enable_seen = 1'b1;
+      // Read to write, tighter at the FPGA pins, where the SRAM's release arrives a trace later
+      if (sram_off != 0) check_gap("read to write", int'((enable_rise + ENABLE_EARLY) - (sram_off + TRACE)));
+    end else if (controller_drives === 1'b0) begin
+      enable_fall = $time;
+    end
+
+  always @(posedge clk) begin
+    // SRAM drive window of a read word, from tKQLZ after its data edge to tKQHZ after the next
+    if ((slot.valid && !slot.write) === 1'b1) begin
+      if ($time + CLOCK_EARLY + LOW_Z > sram_off) sram_on = $time + CLOCK_EARLY + LOW_Z;
+      sram_off = $time + PERIOD + CLOCK_LATE + HIGH_Z;
+      // Write to read, tighter at the SRAM pins
+      if (controller_drives === 1'b1)
+        check_gap("write to read", -PERIOD);
+      else if (enable_seen)
+        check_gap("write to read", int'(sram_on - (enable_fall + ENABLE_LATE + TRACE)));
+    end
+
+    // Turn-on: write data reach the SRAM only once the late output enable is through. A write
+    // with no drive at all is one cut by a controller reset, and is only counted.
+    if ((slot.valid && slot.write) === 1'b1 && $time >= CHECK_AFTER && controller_drives !== 1'b1)
+      undriven_writes++;
+    else if ((slot.valid && slot.write) === 1'b1 && $time >= CHECK_AFTER) begin
+      slack = int'(($time + CLOCK_EARLY - SKEW - SETUP) - (enable_rise + ENABLE_LATE + TRACE));
+      driven_writes++;
+      if (slack < turn_on_slack) turn_on_slack = slack;
+      if (slack < MARGIN) begin
+        if (turn_on_errors < 3)
+          $display("  sram_model: write data for %06h at %0t have %0d ps of setup behind the output enable",
+                   slot.address, $time, slack);
+        turn_on_errors++;
+      end
+    end
+  end
+
+  task automatic check_gap(string kind, int gap);
+    if (gap < turnaround_gap) turnaround_gap = gap;
+    if (gap < MARGIN) begin
+      if (contention_errors < 3)
+        $display("  sram_model: %s at %0t leaves %0d ps between the drivers", kind, $time, gap);
+      contention_errors++;
+    end
+  endtask
 
   function automatic logic [35:0] peek(logic [20:0] address);
     return memory[address];

@@ -687,6 +687,11 @@ module tb_shell #(
     result("reset_register_links_return", 1'b1);
 
     result("sram_model_clean", memory.errors == 0, $sformatf("%0d model errors", memory.errors));
+    result("sram_bus_turn_on", memory.turn_on_errors == 0 && memory.driven_writes > 0,
+           $sformatf("%0d of %0d writes short, smallest setup %0d ps, %0d writes cut by a reset",
+                     memory.turn_on_errors, memory.driven_writes, memory.turn_on_slack, memory.undriven_writes));
+    result("sram_bus_contention", memory.contention_errors == 0 && memory.reads > 0,
+           $sformatf("%0d turnarounds short, smallest gap %0d ps", memory.contention_errors, memory.turnaround_gap));
     $display("DONE tb_shell %0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -1,7 +1,7 @@
 `timescale 1ps/1ps
 // Unit testbench of the trace FIFO and the SRAM controller.
 module tb_sram #(
-  parameter int READ_GAP = 2,
+  parameter int READ_GAP = -1,           // below zero keeps the controller's own gap
   parameter int READ_LAG = 5667          // SRAM clock pin phase, ps
 );
   localparam int ENG_HALF  = 6667;       // 75 MHz
@@ -42,13 +42,23 @@ module tb_sram #(
     .write_clk(eng_clk), .write_rst, .write_valid(trace_valid), .write_data(trace_data), .dropped,
     .read_clk(sram_clk), .read_rst, .read_enable(fifo_read), .read_empty(fifo_empty), .read_data(fifo_data));
 
-  shell_sram #(.READ_GAP(READ_GAP)) dut (
-    .clk(sram_clk), .rst(sram_rst),
-    .fifo_read, .fifo_empty, .fifo_data,
-    .request_start, .request_fetch, .request_address,
-    .reply, .reply_pointer, .reply_word, .reply_single, .reply_double,
-    .sram_addr, .sram_ce_n, .sram_we_n, .sram_adv_ld_n, .sram_oe_n,
-    .dq_out, .dq_oe, .dq_in(sram_dq));
+  if (READ_GAP < 0) begin : g_default
+    shell_sram dut (
+      .clk(sram_clk), .rst(sram_rst),
+      .fifo_read, .fifo_empty, .fifo_data,
+      .request_start, .request_fetch, .request_address,
+      .reply, .reply_pointer, .reply_word, .reply_single, .reply_double,
+      .sram_addr, .sram_ce_n, .sram_we_n, .sram_adv_ld_n, .sram_oe_n,
+      .dq_out, .dq_oe, .dq_in(sram_dq));
+  end else begin : g_gap
+    shell_sram #(.READ_GAP(READ_GAP)) dut (
+      .clk(sram_clk), .rst(sram_rst),
+      .fifo_read, .fifo_empty, .fifo_data,
+      .request_start, .request_fetch, .request_address,
+      .reply, .reply_pointer, .reply_word, .reply_single, .reply_double,
+      .sram_addr, .sram_ce_n, .sram_we_n, .sram_adv_ld_n, .sram_oe_n,
+      .dq_out, .dq_oe, .dq_in(sram_dq));
+  end
 
   assign sram_dq = dq_oe ? dq_out : 36'bz;
 
@@ -181,6 +191,41 @@ module tb_sram #(
     value = int'(reply_pointer);
   endtask
 
+  // PIN SEQUENCE
+  // Sampled just after each controller edge. A write command on the pins after edge e has its
+  // data loaded into the pin registers at edge e + 2, so the output enable must be up after
+  // edge e + 1, stay up through the data and be down when no write data is on or next.
+  logic [2:1] write_before = '0;         // write command on the pins 1 and 2 edges back
+  int         edge_count = 0, last_read = -1, last_command_write = 0;
+  int         lead_missing = 0, enable_wrong = 0, lead_seen = 0;
+  int         gap_short = 0, gap_smallest = 1000, gaps_seen = 0;
+
+  always @(posedge sram_clk) begin
+    logic write_now, read_now;
+    #1;
+    if (!sram_rst) begin
+      write_now = !sram_ce_n && !sram_we_n;
+      read_now  = !sram_ce_n && sram_we_n;
+      if (write_before[1] && !write_before[2]) begin
+        lead_seen++;
+        if (!dq_oe) lead_missing++;
+      end
+      if ((write_before[2] && !dq_oe) || (!write_before[1] && !write_before[2] && dq_oe)) enable_wrong++;
+      if (write_now && last_read >= 0 && !last_command_write) begin
+        gaps_seen++;
+        if (edge_count - last_read - 1 < gap_smallest) gap_smallest = edge_count - last_read - 1;
+        if (edge_count - last_read - 1 < 3) gap_short++;
+      end
+      if (read_now) last_read = edge_count;
+      if (read_now || write_now) last_command_write = write_now;
+      write_before = {write_before[1], write_now};
+    end else begin
+      write_before = '0;
+      last_read    = -1;
+    end
+    edge_count++;
+  end
+
   // TESTS
   initial begin
     logic [63:0] word;
@@ -299,6 +344,16 @@ module tb_sram #(
     result("sram_engine_reset_ring_continues", value > start_word, $sformatf("pointer %0d", value));
 
     result("sram_model_clean", memory.errors == 0, $sformatf("%0d model errors", memory.errors));
+    result("sram_dq_oe_window", enable_wrong == 0, $sformatf("%0d clocks with the output enable wrong", enable_wrong));
+    result("sram_dq_oe_lead", lead_missing == 0 && lead_seen > 0,
+           $sformatf("%0d of %0d first writes without the enable a clock ahead", lead_missing, lead_seen));
+    result("sram_read_write_gap", gap_short == 0 && gap_smallest == 3 && gaps_seen > 0,
+           $sformatf("%0d of %0d read to write gaps below 3 idle clocks, smallest %0d", gap_short, gaps_seen, gap_smallest));
+    result("sram_bus_turn_on", memory.turn_on_errors == 0 && memory.driven_writes > 0,
+           $sformatf("%0d of %0d writes short, smallest setup %0d ps, %0d writes cut by a reset",
+                     memory.turn_on_errors, memory.driven_writes, memory.turn_on_slack, memory.undriven_writes));
+    result("sram_bus_contention", memory.contention_errors == 0 && memory.reads > 0,
+           $sformatf("%0d turnarounds short, smallest gap %0d ps", memory.contention_errors, memory.turnaround_gap));
 
     $display("DONE tb_sram %0d passed, %0d failed", passed, failed);
     $finish;
