@@ -686,6 +686,48 @@ module tb_shell #(
     wait (front_up && back_up);
     result("reset_register_links_return", 1'b1);
 
+    begin
+      logic [31:0] front_count, back_count, back_now;
+
+      // LINK_LOSS_LIMIT FLOOR
+      // A limit below 5 is stored as 5, because the toggle of a running link is seen only every
+      // 3 to 5 register clocks. With 0 written, both links must run on for 20 us.
+      ok = 1;
+      for (int limit = 0; limit <= 6; limit++) begin
+        qspi_write(16'h0018, 32'(limit));
+        qspi_read(16'h0018, value);
+        if (limit < 5 && value != 5) begin
+          $display("  limit %0d reads back %0d", limit, value);
+          ok = 0;
+        end
+        if (limit >= 5) result($sformatf("host_limit_%0d_as_written", limit), value == 32'(limit), $sformatf("%0d", value));
+      end
+      result("host_limit_floor", ok);
+      qspi_write(16'h0018, 32'hFFFF);
+      qspi_read(16'h0018, value);
+      result("host_limit_max_as_written", value == 32'hFFFF, $sformatf("%h", value));
+
+      qspi_read(16'h01A0, front_count);
+      qspi_read(16'h01A4, back_count);
+      qspi_write(16'h0018, 32'd0);
+      start = $time;
+      begin
+        int dropped = 0;
+        while ($time - start < 20_000_000) begin
+          @(posedge dut.reg_clk);
+          if (!front_up || !back_up || dut.front_stop || dut.back_stop) dropped++;
+        end
+        qspi_read(16'h01A0, value);
+        qspi_read(16'h01A4, back_now);
+        result("host_limit_zero_no_loss", dropped == 0 && value == front_count && back_now == back_count,
+               $sformatf("%0d register clocks down, losses %0d and %0d after %0d and %0d", dropped, value, back_now,
+                         front_count, back_count));
+      end
+      qspi_write(16'h0018, 32'd100);
+      wait (front_up && back_up);
+      qspi_write(16'h0010, 32'h1F);
+    end
+
     result("sram_model_clean", memory.errors == 0, $sformatf("%0d model errors", memory.errors));
     result("sram_bus_turn_on", memory.turn_on_errors == 0 && memory.driven_writes > 0,
            $sformatf("%0d of %0d writes short, smallest setup %0d ps, %0d writes cut by a reset",
