@@ -687,7 +687,7 @@ module tb_shell #(
     result("reset_register_links_return", 1'b1);
 
     begin
-      logic [31:0] front_count, back_count, back_now;
+      logic [31:0] front_count, back_count, back_now, irq_before;
 
       // LINK_LOSS_LIMIT FLOOR
       // A limit below 5 is stored as 5, because the toggle of a running link is seen only every
@@ -725,6 +725,34 @@ module tb_shell #(
       end
       qspi_write(16'h0018, 32'd100);
       wait (front_up && back_up);
+      qspi_write(16'h0010, 32'h1F);
+
+      // ENGINE RESET KEEPS THE LINK COUNTERS AND IRQ_STATUS
+      dut.front_link.retrain_request = 1;
+      wait (!front_up);
+      dut.front_link.retrain_request = 0;
+      dut.back_link.retrain_request = 1;
+      wait (!back_up);
+      dut.back_link.retrain_request = 0;
+      wait (front_up && back_up);
+      qspi_read(16'h01A0, front_count);
+      qspi_read(16'h01A4, back_count);
+      qspi_read(16'h0010, irq_before);
+      traffic = 1;
+      qspi_write(16'h0008, 32'h1 | (32'h1 << 12));
+      #(2_000_000);
+      qspi_read(16'h01A0, value);
+      result("engine_reset_loss_counts_kept_held", value == front_count && front_count != 0, $sformatf("%0d, %0d before", value, front_count));
+      qspi_write(16'h0008, 32'h1);
+      wait (front_up && back_up && !eng_rst);
+      #(1_000_000);
+      traffic = 0;
+      qspi_read(16'h01A0, value);
+      result("engine_reset_front_losses_kept", value == front_count && front_count != 0, $sformatf("%0d, %0d before", value, front_count));
+      qspi_read(16'h01A4, value);
+      result("engine_reset_back_losses_kept", value == back_count && back_count != 0, $sformatf("%0d, %0d before", value, back_count));
+      qspi_read(16'h0010, value);
+      result("engine_reset_irq_status_kept", value == irq_before && irq_before[1:0] == 2'b11, $sformatf("%h, %h before", value, irq_before));
       qspi_write(16'h0010, 32'h1F);
     end
 
