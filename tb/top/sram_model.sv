@@ -7,7 +7,8 @@ module sram_model (
   input  logic        adv_ld_n,
   input  logic        oe_n,
   input  logic [20:0] addr,
-  inout  wire  [35:0] dq
+  inout  wire  [35:0] dq,
+  input  logic        controller_drives  // output enable of the data pins, for the turnaround checks
 );
   // The FPGA pins switch with no delay in simulation, so the assumed board figures of the SRAM
   // budget are added on the way back. The early pad delay sets the hold time and the late one
@@ -92,6 +93,57 @@ module sram_model (
     #(PERIOD + WORD_HOLD - WORD_VALID);
     read_word  = 36'({$urandom, $urandom});
     read_drive = reading;
+  end
+
+  // BUS TURNAROUND
+  // The output enable of the data pins is a fabric flip-flop whose pad delay does not track the
+  // I/O registers, so the two drivers are timed with the assumed figures of the SRAM budget.
+  // Times are at the SRAM pins, counted from this clock pin, which the simulation puts at the
+  // FPGA edge plus the phase. A short turnaround fails the test. A short turn-on setup is counted
+  // and reported at the end of the test, and fails only in the shell benches.
+  localparam real CLOCK_EARLY  = PAD_EARLY + TRACE;      // SRAM clock at the SRAM
+  localparam real CLOCK_LATE   = PAD_LATE + TRACE;
+  localparam real ENABLE_EARLY = 2.0;    // FPGA output enable to pad, t_oe
+  localparam real ENABLE_LATE  = 8.0;
+  localparam real LOW_Z        = 1.0;    // SRAM tKQLZ, min
+  localparam real HIGH_Z       = 3.0;    // SRAM tKQHZ, max
+  localparam real SETUP        = 1.4;
+  localparam real SKEW         = 0.3 + 0.2;              // clock net skew and trace mismatch
+  localparam real MARGIN       = 0.5;    // margin rule of the SRAM budget
+
+  realtime enable_rise = 0.0, enable_fall = 0.0, sram_on = 0.0, sram_off = 0.0;
+  real     slack, turn_on_slack = PERIOD, turnaround_gap = PERIOD;
+  bit      enable_seen = 1'b0;
+  longint  turn_on_short = 0, driven_writes = 0;
+
+  function automatic void check_gap(input string kind, input real gap);
+    if (gap < turnaround_gap) turnaround_gap = gap;
+    if (gap < MARGIN)
+      tb_fail($sformatf("SRAM bus %s at %0t leaves %0.2f ns between the drivers", kind, $time, gap));
+  endfunction
+
+  always @(controller_drives)
+    if (controller_drives === 1'b1) begin
+      enable_rise = $realtime;
+      enable_seen = 1'b1;
+      if (sram_off != 0.0) check_gap("read to write", (enable_rise + ENABLE_EARLY) - (sram_off + TRACE));
+    end else if (controller_drives === 1'b0) begin
+      enable_fall = $realtime;
+    end
+
+  always @(posedge clk) begin
+    if ((slot.valid && !slot.write) === 1'b1) begin
+      if ($realtime + CLOCK_EARLY + LOW_Z > sram_off) sram_on = $realtime + CLOCK_EARLY + LOW_Z;
+      sram_off = $realtime + PERIOD + CLOCK_LATE + HIGH_Z;
+      if (controller_drives === 1'b1) check_gap("write to read", -PERIOD);
+      else if (enable_seen) check_gap("write to read", sram_on - (enable_fall + ENABLE_LATE + TRACE));
+    end
+    if ((slot.valid && slot.write) === 1'b1 && controller_drives === 1'b1) begin
+      slack = ($realtime + CLOCK_EARLY - SKEW - SETUP) - (enable_rise + ENABLE_LATE + TRACE);
+      driven_writes++;
+      if (slack < turn_on_slack) turn_on_slack = slack;
+      if (slack < MARGIN) turn_on_short++;
+    end
   end
 
   // ERROR PLANTING

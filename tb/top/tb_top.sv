@@ -92,7 +92,7 @@ module tb_top;
 
   sram_model u_sram (
     .clk(sram_clk), .ce_n(sram_ce_n), .we_n(sram_we_n), .adv_ld_n(sram_adv_ld_n),
-    .oe_n(sram_oe_n), .addr(sram_addr), .dq(sram_dq));
+    .oe_n(sram_oe_n), .addr(sram_addr), .dq(sram_dq), .controller_drives(u_dut.u_shell.dq_oe));
 
   // A CONTROL write that resets a link endpoint takes effect before the far end can see it,
   // so the model is told of the loss as soon as the write has been sampled.
@@ -2991,6 +2991,8 @@ module tb_top;
       // The register reset clears the counters, which its test checks itself.
       else if (test_name.substr(0, 3) != "rate" && test_name != "reset_register") check_counters();
     end
+    $display("SRAM turn-on: %0d of %0d writes short, smallest setup %0.2f ns; smallest turnaround %0.2f ns",
+             u_sram.turn_on_short, u_sram.driven_writes, u_sram.turn_on_slack, u_sram.turnaround_gap);
     errors = tb_finish(test_name);
     $display("TEST %s %s seed %0d: %s (%0d errors, %0.1f us)", test_name, VARIANT ? "tape" : "disk", seed,
              errors == 0 ? "PASS" : "FAIL", errors, $realtime / 1000.0);
