@@ -36,6 +36,10 @@ $(SHELL_BUILD)/tb_shell_tape/tb_shell: $(SIM_PRIM) $(SHELL_RTL) $(SHELL_TB_SHELL
 $(SHELL_BUILD)/tb_loop/tb_loop: $(SIM_PRIM) $(SHELL_RTL) $(sort $(wildcard rtl/link/*.sv)) tb/shell/sram_model.sv tb/shell/tb_loop.sv
 	mkdir -p $(@D) && $(SHELL_SIM) --top-module tb_loop -Mdir $(@D) -o tb_loop $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
 
+# The transmit PLL test runs the front link against an RTL far end from the link testbench.
+$(SHELL_BUILD)/tb_pll/tb_pll: $(SIM_PRIM) $(SHELL_RTL) $(sort $(wildcard rtl/link/*.sv)) tb/link/link_tb_parts.sv tb/shell/tb_pll.sv
+	mkdir -p $(@D) && $(SHELL_SIM) --top-module tb_pll -Mdir $(@D) -o tb_pll $^ > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)
+
 # The four-state run uses Icarus, with the behavioural endpoint.
 $(SHELL_BUILD)/tb_xcheck.vvp: $(SIM_PRIM) $(SHELL_RTL) tb/shell/link_endpoint_model.sv tb/shell/sram_model.sv tb/shell/tb_xcheck.sv
 	@mkdir -p $(@D)
@@ -44,7 +48,7 @@ $(SHELL_BUILD)/tb_xcheck.vvp: $(SIM_PRIM) $(SHELL_RTL) tb/shell/link_endpoint_mo
 SHELL_BINARIES := $(SHELL_BUILD)/tb_sram/tb_sram $(SHELL_BUILD)/tb_monitor/tb_monitor \
                   $(SHELL_BUILD)/tb_counters/tb_counters \
                   $(SHELL_BUILD)/tb_shell/tb_shell $(SHELL_BUILD)/tb_shell_tape/tb_shell \
-                  $(SHELL_BUILD)/tb_loop/tb_loop $(SHELL_BUILD)/tb_xcheck.vvp
+                  $(SHELL_BUILD)/tb_loop/tb_loop $(SHELL_BUILD)/tb_pll/tb_pll $(SHELL_BUILD)/tb_xcheck.vvp
 
 shell-build: $(SHELL_BINARIES)
 
@@ -54,12 +58,13 @@ shell-build: $(SHELL_BINARIES)
 # up to date.
 shell-test: shell-lint $(SHELL_BINARIES)
 	@for run in tb_sram/tb_sram tb_monitor/tb_monitor tb_counters/tb_counters tb_shell/tb_shell \
-	           tb_shell_tape/tb_shell tb_loop/tb_loop; do \
+	           tb_shell_tape/tb_shell tb_loop/tb_loop tb_pll/tb_pll; do \
 	  ( $(SHELL_RUN) $(SHELL_BUILD)/$$run; echo "EXIT $$?" ) > $(SHELL_BUILD)/$${run%%/*}.log 2>&1; \
 	done
 	@( $(SHELL_RUN) vvp -n $(SHELL_BUILD)/tb_xcheck.vvp; echo "EXIT $$?" ) > $(SHELL_BUILD)/tb_xcheck.log 2>&1
 	@python3 tb/shell/summarize.py --known tb/shell/known_misses.txt $(SHELL_BUILD)/tb_sram.log $(SHELL_BUILD)/tb_monitor.log $(SHELL_BUILD)/tb_counters.log \
-	  $(SHELL_BUILD)/tb_shell.log $(SHELL_BUILD)/tb_shell_tape.log $(SHELL_BUILD)/tb_loop.log $(SHELL_BUILD)/tb_xcheck.log
+	  $(SHELL_BUILD)/tb_shell.log $(SHELL_BUILD)/tb_shell_tape.log $(SHELL_BUILD)/tb_loop.log $(SHELL_BUILD)/tb_pll.log \
+	  $(SHELL_BUILD)/tb_xcheck.log
 
 # Bad inputs: each named check must fail.
 shell-test-bad: $(SHELL_BINARIES) $(SHELL_BUILD)/tb_sram_gap0/tb_sram
@@ -72,6 +77,7 @@ shell-test-bad: $(SHELL_BINARIES) $(SHELL_BUILD)/tb_sram_gap0/tb_sram
 	 $(SHELL_RUN) $(SHELL_BUILD)/tb_shell/tb_shell +bad_w1c > $(SHELL_BUILD)/bad_w1c.log 2>&1; \
 	 $(SHELL_RUN) $(SHELL_BUILD)/tb_shell/tb_shell +bad_host_reset > $(SHELL_BUILD)/bad_host_reset.log 2>&1; \
 	 $(SHELL_RUN) $(SHELL_BUILD)/tb_shell/tb_shell +bad_context > $(SHELL_BUILD)/bad_context.log 2>&1; \
+	 $(SHELL_RUN) $(SHELL_BUILD)/tb_pll/tb_pll +bad_flip > $(SHELL_BUILD)/bad_pll_flip.log 2>&1; \
 	 $(SHELL_RUN) vvp -n $(SHELL_BUILD)/tb_xcheck.vvp +bad_x > $(SHELL_BUILD)/bad_x.log 2>&1; \
 	 head -3 $(SHELL_BUILD)/bad_nibble.log > $(SHELL_BUILD)/bad_truncated.log; \
 	 if python3 tb/shell/summarize.py $(SHELL_BUILD)/bad_truncated.log > /dev/null; then \
@@ -88,6 +94,7 @@ shell-test-bad: $(SHELL_BINARIES) $(SHELL_BUILD)/tb_sram_gap0/tb_sram
 	  --expect $(SHELL_BUILD)/bad_w1c.log:host_irq_w1c \
 	  --expect $(SHELL_BUILD)/bad_host_reset.log:host_reset_counters_cleared \
 	  --expect $(SHELL_BUILD)/bad_context.log:host_context_irq_set \
+	  --expect $(SHELL_BUILD)/bad_pll_flip.log:pll_far_iu_whole \
 	  --expect $(SHELL_BUILD)/bad_x.log:xcheck_controls_known
 
 TEST_TARGETS += shell-test shell-test-bad
