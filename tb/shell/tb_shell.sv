@@ -686,7 +686,82 @@ module tb_shell #(
     wait (front_up && back_up);
     result("reset_register_links_return", 1'b1);
 
+    begin
+      logic [31:0] front_count, back_count, back_now, irq_before;
+
+      // LINK_LOSS_LIMIT FLOOR
+      // A limit below 5 is stored as 5, because the toggle of a running link is seen only every
+      // 3 to 5 register clocks. With 0 written, both links must run on for 20 us.
+      ok = 1;
+      for (int limit = 0; limit <= 6; limit++) begin
+        qspi_write(16'h0018, 32'(limit));
+        qspi_read(16'h0018, value);
+        if (limit < 5 && value != 5) begin
+          $display("  limit %0d reads back %0d", limit, value);
+          ok = 0;
+        end
+        if (limit >= 5) result($sformatf("host_limit_%0d_as_written", limit), value == 32'(limit), $sformatf("%0d", value));
+      end
+      result("host_limit_floor", ok);
+      qspi_write(16'h0018, 32'hFFFF);
+      qspi_read(16'h0018, value);
+      result("host_limit_max_as_written", value == 32'hFFFF, $sformatf("%h", value));
+
+      qspi_read(16'h01A0, front_count);
+      qspi_read(16'h01A4, back_count);
+      qspi_write(16'h0018, 32'd0);
+      start = $time;
+      begin
+        int dropped = 0;
+        while ($time - start < 20_000_000) begin
+          @(posedge dut.reg_clk);
+          if (!front_up || !back_up || dut.front_stop || dut.back_stop) dropped++;
+        end
+        qspi_read(16'h01A0, value);
+        qspi_read(16'h01A4, back_now);
+        result("host_limit_zero_no_loss", dropped == 0 && value == front_count && back_now == back_count,
+               $sformatf("%0d register clocks down, losses %0d and %0d after %0d and %0d", dropped, value, back_now,
+                         front_count, back_count));
+      end
+      qspi_write(16'h0018, 32'd100);
+      wait (front_up && back_up);
+      qspi_write(16'h0010, 32'h1F);
+
+      // ENGINE RESET KEEPS THE LINK COUNTERS AND IRQ_STATUS
+      dut.front_link.retrain_request = 1;
+      wait (!front_up);
+      dut.front_link.retrain_request = 0;
+      dut.back_link.retrain_request = 1;
+      wait (!back_up);
+      dut.back_link.retrain_request = 0;
+      wait (front_up && back_up);
+      qspi_read(16'h01A0, front_count);
+      qspi_read(16'h01A4, back_count);
+      qspi_read(16'h0010, irq_before);
+      traffic = 1;
+      qspi_write(16'h0008, 32'h1 | (32'h1 << 12));
+      #(2_000_000);
+      qspi_read(16'h01A0, value);
+      result("engine_reset_loss_counts_kept_held", value == front_count && front_count != 0, $sformatf("%0d, %0d before", value, front_count));
+      qspi_write(16'h0008, 32'h1);
+      wait (front_up && back_up && !eng_rst);
+      #(1_000_000);
+      traffic = 0;
+      qspi_read(16'h01A0, value);
+      result("engine_reset_front_losses_kept", value == front_count && front_count != 0, $sformatf("%0d, %0d before", value, front_count));
+      qspi_read(16'h01A4, value);
+      result("engine_reset_back_losses_kept", value == back_count && back_count != 0, $sformatf("%0d, %0d before", value, back_count));
+      qspi_read(16'h0010, value);
+      result("engine_reset_irq_status_kept", value == irq_before && irq_before[1:0] == 2'b11, $sformatf("%h, %h before", value, irq_before));
+      qspi_write(16'h0010, 32'h1F);
+    end
+
     result("sram_model_clean", memory.errors == 0, $sformatf("%0d model errors", memory.errors));
+    result("sram_bus_turn_on", memory.turn_on_errors == 0 && memory.driven_writes > 0,
+           $sformatf("%0d of %0d writes short, smallest setup %0d ps, %0d writes cut by a reset",
+                     memory.turn_on_errors, memory.driven_writes, memory.turn_on_slack, memory.undriven_writes));
+    result("sram_bus_contention", memory.contention_errors == 0 && memory.reads > 0,
+           $sformatf("%0d turnarounds short, smallest gap %0d ps", memory.contention_errors, memory.turnaround_gap));
     $display("DONE tb_shell %0d passed, %0d failed", passed, failed);
     $finish;
   end
