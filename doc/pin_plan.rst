@@ -338,7 +338,7 @@ An ODDRX1F on the SRAM clock itself could only put the clock pin half a period (
 Bus turnaround
 ^^^^^^^^^^^^^^
 
-The output enable of the data pins (``dq_oe``) is a fabric flip-flop on the SRAM clock, because nextpnr places no tristate register in the I/O cell. It drives the T input of all 36 data pads, each through an inverter LUT that nextpnr adds beside the pad, so its clock-to-pad delay does not track the I/O registers. The controller raises ``dq_oe`` one clock ahead of the first data of a write, at the edge before the one that loads that data into the data pin registers, and drops it at the edge after the last data. It leaves three idle command clocks between the last read and the next write, and none between a write and a read.
+The output enable of the data pins (``dq_oe``) is a fabric flip-flop on the SRAM clock, because nextpnr places no tristate register in the I/O cell. It drives the T input of all 36 data pads, each through an inverter LUT that nextpnr adds beside the pad, so its clock-to-pad delay does not track the I/O registers. The controller raises ``dq_oe`` one clock ahead of the first data of a write, at the edge before the one that loads that data into the data pin registers, and drops it at the edge after the last data. It leaves three idle command clocks between the last read and the next write, and one between the last write and the next read. A read that waits holds off new writes, so the trace writer cannot starve it.
 
 We count t_oe like t_co, from the FPGA clock edge to the pad. nextpnr gives the part from the flip-flop's clock pin to each pad's T input: the clock-to-out, the two routed nets and the inverter. It does not model the clock network up to the flip-flop or the pad's own enable and disable buffer. We take those two together as the I/O registers' t_co, which holds the same clock network and a like pad buffer.
 
@@ -356,7 +356,7 @@ The routed figures span the eight runs of the run record "Full run at 45cf4de, p
 
 Read to write. Counting from the FPGA edge that loads the last read command into the pin registers, the SRAM takes it at its edge n, between φ + 2.6 and φ + 5.1 ns, and releases the bus tKQHZ after edge n + 3, at 5.7 + 5.1 + 3 x 8 + 3.0 = 37.8 ns at its pins at the latest and 38.4 ns at the FPGA. With three idle command clocks the first write data is loaded six clocks after that edge, and ``dq_oe`` rises a clock earlier, at 40 ns. The gap is 40 + t_oe(min) - 38.4 ns at the FPGA pins and 1.2 ns more at the SRAM.
 
-Write to read. Counting from the FPGA edge that loads the last write command, a read can follow one clock later, and the SRAM drives its data from tKQLZ after its edge n + 3, at 24 + 5.7 + 2.6 + 1.0 = 33.3 ns at its pins at the earliest. ``dq_oe`` falls three clocks after that edge, so the FPGA stops driving at 24 + t_oe(max) at its pins and 0.6 ns later at the SRAM. The gap is 33.3 - (24 + t_oe(max) + 0.6) = 8.7 - t_oe(max) ns at the SRAM and 1.2 ns more at the FPGA.
+Write to read. Counting from the FPGA edge that loads the last write command, a read follows after one idle command clock, two clocks later, and the SRAM drives its data from tKQLZ after its edge n + 4, at 32 + 5.7 + 2.6 + 1.0 = 41.3 ns at its pins at the earliest. ``dq_oe`` falls three clocks after the write's edge, so the FPGA stops driving at 24 + t_oe(max) at its pins and 0.6 ns later at the SRAM. The gap is 41.3 - (24 + t_oe(max) + 0.6) = 16.7 - t_oe(max) ns at the SRAM and 1.2 ns more at the FPGA. Without the idle clock it would be 8.7 - t_oe(max), which needs t_oe(max) of at most 8.2 ns and failed in every routed run at 45cf4de (see below).
 
 First write. The pins drive the bus from t_oe after the enable edge, and the first data is loaded one clock after that edge. Its setup at the SRAM is φ + 2.0 + 8.0 - t_oe(max) - 0.3 - 0.2 - 1.4 = 13.8 - t_oe(max) ns. The write path's own 3.3 ns is the smaller of the two while t_oe(max) stays below 10.5 ns.
 
@@ -367,13 +367,13 @@ Margin             Formula                 Eight runs, ns  Worst run
 =================  ======================  ==============  ===========
 First write setup  13.8 - t_oe(max)        3.37 to 4.94    tape seed 4
 Read to write      40 + t_oe(min) - 38.4   5.26 to 5.56    disk seed 4
-Write to read      8.7 - t_oe(max)         -1.73 to -0.16  tape seed 4
+Write to read      16.7 - t_oe(max)        6.27 to 7.84    tape seed 4
 Last write hold    t_oe(min) - 3.1         0.56 to 0.86    disk seed 4
 =================  ======================  ==============  ===========
 
-The write-to-read gap breaks the 0.5 ns rule in every run, so every run fails the check. The gap needs t_oe(max) of at most 8.2 ns, which leaves 3.7 ns from the flip-flop to the slowest pad beside the assumed 4.5 ns. The lock puts the flip-flop in row 87, 4 rows past one end of the pad column (rows 47 to 83) and 40 rows from the other. Locked level with the middle of the column (X124/Y65), the flip-flop reaches its slowest pad in 3.52 ns in the test case of the check, which leaves 0.68 ns. One idle command clock between a write and a read would add 8 ns to the gap instead. Neither change has been made.
+Every margin keeps the 0.5 ns rule in every run. The last write hold is the smallest, and it rests on the assumed 2.0 ns of the clock network and pad. Without the idle clock from a write to a read the write-to-read gap was -1.73 to -0.16 ns in the eight runs, because the lock puts the flip-flop in row 87, 4 rows past one end of the pad column (rows 47 to 83) and 40 rows from the other, and the slowest pad then needs more than the 3.7 ns that the gap leaves beside the assumed 4.5 ns. The idle clock adds 8 ns to that gap and costs one SRAM clock for each fetch of the host port.
 
-The runs at 45cf4de were made with the earlier controller, which raised ``dq_oe`` in the same clock as the first data and left two idle command clocks after a read. Its first write setup was 5.8 - t_oe(max), -4.63 to -3.06 ns in the eight runs. The enable rose five clocks after the last read there too, so its other margins are those of the table.
+The runs at 45cf4de were made with the earlier controller, which raised ``dq_oe`` in the same clock as the first data, left two idle command clocks after a read and none after a write. Its first write setup was 5.8 - t_oe(max), -4.63 to -3.06 ns in the eight runs. The enable rose five clocks after the last read there too, so its read-to-write margin is that of the table. The figures of the table come from the routed delays of those runs with the later controller's timing, and the lock of this shell will move the flip-flop, so each run's own check is what counts.
 
 The check ``flow/check_sram_oe.py`` times this path in every routed run (see Checks).
 

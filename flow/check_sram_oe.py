@@ -205,14 +205,15 @@ def clocks(count):
     return f"{count} clock" + ("" if count == 1 else "s")
 
 
-def margins(oe_min, oe_max, lead, read_gap):
+def margins(oe_min, oe_max, lead, read_gap, write_gap):
     bus_free = PHASE + CO_MAX + TRACE + 3 * PERIOD + KQHZ_MAX + TRACE
     enable_rise = (read_gap + 3 - lead) * PERIOD
     return [
         ("first write setup", f"{PHASE + CO_MIN + lead * PERIOD - NET_SKEW - MISMATCH - SRAM_SETUP:.1f} - t_oe(max)",
          PHASE + CO_MIN + lead * PERIOD - oe_max - NET_SKEW - MISMATCH - SRAM_SETUP),
         ("read to write", f"{enable_rise:.1f} + t_oe(min) - {bus_free:.1f}", enable_rise + oe_min - bus_free),
-        ("write to read", f"{PHASE + CO_MIN + KQLZ_MIN:.1f} - t_oe(max)", PHASE + CO_MIN + KQLZ_MIN - oe_max),
+        ("write to read", f"{PHASE + CO_MIN + KQLZ_MIN + write_gap * PERIOD:.1f} - t_oe(max)",
+         PHASE + CO_MIN + KQLZ_MIN + write_gap * PERIOD - oe_max),
         ("last write hold", f"t_oe(min) - {PHASE + CO_MAX + NET_SKEW + MISMATCH + SRAM_HOLD - PERIOD:.1f}",
          PERIOD + oe_min - PHASE - CO_MAX - NET_SKEW - MISMATCH - SRAM_HOLD),
     ]
@@ -226,6 +227,7 @@ def main():
     parser.add_argument("--lead", type=int, required=True,
                         help="SRAM clocks the enable rises ahead of the first write data")
     parser.add_argument("--read-gap", type=int, required=True, help="idle command clocks from a read to a write")
+    parser.add_argument("--write-gap", type=int, required=True, help="idle command clocks from a write to a read")
     parser.add_argument("--label", default="")
     args = parser.parse_args()
     label = args.label or args.routed
@@ -274,9 +276,9 @@ def main():
           f"t_oe {oe_min:.2f} to {oe_max:.2f} ns with {UNMODELLED_MIN:.1f} to {UNMODELLED_MAX:.1f} ns assumed "
           "for the clock network and the pad")
     print(f"check_sram_oe: {label}: enable rises {clocks(args.lead)} ahead of the first write data, "
-          f"{clocks(args.read_gap)} idle from a read to a write")
+          f"{clocks(args.read_gap)} idle from a read to a write, {clocks(args.write_gap)} from a write to a read")
     short = []
-    for name, formula, value in margins(oe_min, oe_max, args.lead, args.read_gap):
+    for name, formula, value in margins(oe_min, oe_max, args.lead, args.read_gap, args.write_gap):
         print(f"check_sram_oe: {label}: {name:<17} {formula:<28} {value:6.2f} ns")
         if value < RULE:
             short.append(f"{name} {value:.2f} ns")

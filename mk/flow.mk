@@ -116,16 +116,16 @@ sram-oe-bad:
 	for placement in near far; do \
 	  $(NEXTPNR) --json $(SRAM_OE_DIR)/$$placement.json --lpf $(LPF) --no-promote-globals --placer static --router router1 \
 	    --write $(SRAM_OE_DIR)/$$placement-routed.json -q -l $(SRAM_OE_DIR)/$$placement.log || exit 1; done
-	python3 flow/check_sram_oe.py $(SRAM_OE_DIR)/near-routed.json --lpf $(LPF) --net dq_oe --lead 1 --read-gap 3 \
+	python3 flow/check_sram_oe.py $(SRAM_OE_DIR)/near-routed.json --lpf $(LPF) --net dq_oe $(SRAM_OE_TIMING) \
 	  --label "near enable flop" > $(SRAM_OE_DIR)/near.txt || { cat $(SRAM_OE_DIR)/near.txt; exit 1; }
 	@tail -n 1 $(SRAM_OE_DIR)/near.txt
-	@if python3 flow/check_sram_oe.py $(SRAM_OE_DIR)/far-routed.json --lpf $(LPF) --net dq_oe --lead 1 --read-gap 3 \
+	@if python3 flow/check_sram_oe.py $(SRAM_OE_DIR)/far-routed.json --lpf $(LPF) --net dq_oe $(SRAM_OE_TIMING) \
 	    --label "far enable flop" > $(SRAM_OE_DIR)/far.txt; then \
 	  cat $(SRAM_OE_DIR)/far.txt; echo "sram-oe-bad: the enable check passed the far enable flop"; exit 1; fi
-	@grep -q "FAIL, first write setup -[0-9.]* ns, write to read -[0-9.]* ns below the 0.5 ns rule" $(SRAM_OE_DIR)/far.txt || \
+	@grep -q "FAIL, first write setup -[0-9.]* ns" $(SRAM_OE_DIR)/far.txt || \
 	  { cat $(SRAM_OE_DIR)/far.txt; echo "sram-oe-bad: the enable check failed the far enable flop for another reason"; exit 1; }
 	@tail -n 1 $(SRAM_OE_DIR)/far.txt
-	@if python3 flow/check_sram_oe.py $(SRAM_OE_DIR)/near-routed.json --lpf $(LPF) --lead 1 --read-gap 3 \
+	@if python3 flow/check_sram_oe.py $(SRAM_OE_DIR)/near-routed.json --lpf $(LPF) $(SRAM_OE_TIMING) \
 	    --label "shell net" > $(SRAM_OE_DIR)/missing.txt; then \
 	  cat $(SRAM_OE_DIR)/missing.txt; echo "sram-oe-bad: the enable check passed a design without u_shell.dq_oe"; exit 1; fi
 	@grep -q "ERROR no net u_shell.dq_oe" $(SRAM_OE_DIR)/missing.txt && grep -q "FAIL, cannot run" $(SRAM_OE_DIR)/missing.txt || \
@@ -210,16 +210,20 @@ $(foreach image,$(IMAGES),$(foreach seed,$(SEEDS),$(eval $(call pnr_run,$(image)
 
 # SRAM OUTPUT ENABLE
 # The enable timing of shell_sram: SRAM clocks by which the data pads' enable
-# rises ahead of the first write data, and idle command clocks from a read to
-# a write. The check's margins follow them, so they must change with the RTL.
-SRAM_OE_LEAD  := 0
-SRAM_READ_GAP := 2
+# rises ahead of the first write data (its dq_oe term on delay1), and its idle
+# command clocks between a read and a write, read from its parameters. The
+# check's margins follow them, and a change of the controller reruns the check.
+SRAM_RTL       := rtl/shell/shell_sram.sv
+SRAM_OE_LEAD   := 1
+SRAM_READ_GAP  := $(shell sed -n 's/^ *parameter int READ_GAP *= *\([0-9]*\).*/\1/p' $(SRAM_RTL))
+SRAM_WRITE_GAP := $(shell sed -n 's/^ *parameter int WRITE_GAP *= *\([0-9]*\).*/\1/p' $(SRAM_RTL))
+SRAM_OE_TIMING  = --lead $(SRAM_OE_LEAD) --read-gap $(SRAM_READ_GAP) --write-gap $(SRAM_WRITE_GAP)
 
 $(FLOW_DIR)/%/sram_oe.sha: FORCE
-	$(call stamp,sram_oe lead $(SRAM_OE_LEAD) gap $(SRAM_READ_GAP) $(TOOL_VERSIONS),flow/check_sram_oe.py $(LPF))
+	$(call stamp,sram_oe $(SRAM_OE_TIMING) $(TOOL_VERSIONS),flow/check_sram_oe.py $(LPF) $(SRAM_RTL))
 
 $(FLOW_DIR)/%/sram_oe.txt: $(FLOW_DIR)/%/status $(FLOW_DIR)/%/sram_oe.sha
-	python3 flow/check_sram_oe.py $(@D)/routed.json --lpf $(LPF) --lead $(SRAM_OE_LEAD) --read-gap $(SRAM_READ_GAP) \
+	python3 flow/check_sram_oe.py $(@D)/routed.json --lpf $(LPF) $(SRAM_OE_TIMING) \
 	  --label "$(subst /seed, seed ,$*)" > $@ 2>&1 || true
 	@tail -n 1 $@
 

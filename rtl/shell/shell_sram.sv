@@ -1,6 +1,7 @@
 // SRAM controller: trace ring writer and single-word reader, SECDED 64/72.
 module shell_sram #(
-  parameter int READ_GAP = 3             // idle clocks from a read to a write
+  parameter int READ_GAP  = 3,           // idle clocks from a read to a write
+  parameter int WRITE_GAP = 1            // idle clocks from a write to a read
 ) (
   input  logic        clk,               // SRAM controller clock, 125 MHz
   input  logic        rst,
@@ -54,7 +55,8 @@ module shell_sram #(
   logic [19:0] write_pointer;
   logic        read_pending, read_issued;
   logic [19:0] read_address;
-  logic [1:0]  gap;
+  logic [2:0]  gap;                      // read to write
+  logic [2:0]  write_gap;                // write to read
   logic        second_half;
   logic        second_is_read;
 
@@ -107,9 +109,11 @@ module shell_sram #(
       read_issued    <= 1'b0;
       read_address   <= '0;
       gap            <= '0;
+      write_gap      <= '0;
     end else begin
       command <= '0;
       if (gap != '0) gap <= gap - 1'b1;
+      if (write_gap != '0) write_gap <= write_gap - 1'b1;
 
       if (request_start && request_fetch) begin
         read_pending <= 1'b1;
@@ -120,16 +124,22 @@ module shell_sram #(
         second_half <= 1'b0;
         if (second_is_read) begin
           command <= {1'b1, 1'b0, read_address, 1'b1, 36'h0};
-          gap     <= 2'(READ_GAP);
+          gap     <= 3'(READ_GAP);
         end else begin
           command <= {1'b1, 1'b1, write_pointer, 1'b1, staged_check[7:4], staged[63:32]};
           write_pointer <= write_pointer + 1'b1;
+          write_gap     <= 3'(WRITE_GAP);
         end
+
+      // A waiting read holds off new writes, so the trace writer cannot
+      // starve a fetch through the write-to-read gap.
       end else if (read_pending && !read_issued) begin
-        command        <= {1'b1, 1'b0, read_address, 1'b0, 36'h0};
-        second_half    <= 1'b1;
-        second_is_read <= 1'b1;
-        read_issued    <= 1'b1;
+        if (write_gap == '0) begin
+          command        <= {1'b1, 1'b0, read_address, 1'b0, 36'h0};
+          second_half    <= 1'b1;
+          second_is_read <= 1'b1;
+          read_issued    <= 1'b1;
+        end
       end else if (staged_valid && gap == '0) begin
         command        <= {1'b1, 1'b1, write_pointer, 1'b0, staged_check[3:0], staged[31:0]};
         second_half    <= 1'b1;

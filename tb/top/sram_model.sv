@@ -99,8 +99,7 @@ module sram_model (
   // The output enable of the data pins is a fabric flip-flop whose pad delay does not track the
   // I/O registers, so the two drivers are timed with the assumed figures of the SRAM budget.
   // Times are at the SRAM pins, counted from this clock pin, which the simulation puts at the
-  // FPGA edge plus the phase. A short turnaround fails the test. A short turn-on setup is counted
-  // and reported at the end of the test, and fails only in the shell benches.
+  // FPGA edge plus the phase. A short turnaround or a short turn-on setup fails the test.
   localparam real CLOCK_EARLY  = PAD_EARLY + TRACE;      // SRAM clock at the SRAM
   localparam real CLOCK_LATE   = PAD_LATE + TRACE;
   localparam real ENABLE_EARLY = 2.0;    // FPGA output enable to pad, t_oe
@@ -142,7 +141,10 @@ module sram_model (
       slack = ($realtime + CLOCK_EARLY - SKEW - SETUP) - (enable_rise + ENABLE_LATE + TRACE);
       driven_writes++;
       if (slack < turn_on_slack) turn_on_slack = slack;
-      if (slack < MARGIN) turn_on_short++;
+      if (slack < MARGIN) begin
+        turn_on_short++;
+        tb_fail($sformatf("SRAM write at %0t has %0.2f ns of setup after the output enable", $time, slack));
+      end
     end
   end
 
