@@ -755,7 +755,7 @@ all-write   3 + 0.78 + 0.22                                        48.0 M       
 retry       uniform + 3 x 0.01 (re-sent command, pop, completion)      42.0 M           52%
 ==========  =====================================================  ===============  ========
 
-Because the first CCW of an exchange has no data header and every exchange has one status, no mix exceeds 4 trace words per CCW, 48 M words/s, plus 0.36 M words/s for every 1% of retries. The requirement estimates about 30 M words/s. Our figure is higher because each trace word takes two SRAM words for its check bits, and it stays within the 87 M words/s that the SRAM offers, which is the external limit. A trace read from the register port takes two SRAM read words and the three idle clocks that the controller leaves before the next write, so 5 SRAM clocks per fetch, with at most one fetch per QSPI transaction (over 1 us). That is at most 4% of the SRAM clocks, and with fetches back to back the all-write mix still keeps 39% headroom (53 M of the 87 M).
+Because the first CCW of an exchange has no data header and every exchange has one status, no mix exceeds 4 trace words per CCW, 48 M words/s, plus 0.36 M words/s for every 1% of retries. The requirement estimates about 30 M words/s. Our figure is higher because each trace word takes two SRAM words for its check bits, and it stays within the 87 M words/s that the SRAM offers, which is the external limit. A trace read from the register port takes two SRAM read words, the idle clock that the controller leaves after a write and the three idle clocks that it leaves before the next write, so 6 SRAM clocks per fetch, with at most one fetch per QSPI transaction (over 1 us). That is at most 5% of the SRAM clocks, and with fetches back to back the all-write mix still keeps 38% headroom (54 M of the 87 M).
 
 Slice operations
 ~~~~~~~~~~~~~~~~
