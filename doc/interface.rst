@@ -49,7 +49,7 @@ Payloads                                    front 8 or 16 bytes out, back-end 32
 Credit windows in credit IUs                0 to 31 per slice, W = 4 (L at most 4 above the CCWs first dispatched)
 ==========================================  =========================================================
 
-A link is declared lost when its forwarded clock shows no edge for LINK_LOSS_LIMIT register clocks (100, 2 us, by default), or when its receiver sees training in DATA. The monitor sees the forwarded clock through a toggle that the receive logic turns every 8 of its clocks (66.7 ns) and a two-flop synchronizer, so a stopped clock is declared lost between LINK_LOSS_LIMIT and LINK_LOSS_LIMIT + 5 register clocks after its last edge. STATUS bit 4 or 5 and IRQ_STATUS bit 0 or 1 are set one register clock after that, and IRQ# falls one register clock after the IRQ_STATUS bit. The producer into the endpoint stops at once and the whole endpoint is held in reset 4 register clocks later. The endpoint leaves reset when the clock has run for 50 register clocks (1 us) without a gap, and then trains from TS1. A gap is 16 register clocks without a toggle, and it restarts the 50-clock count. An IU or record that was in the endpoint at the loss is gone, and what the engine then sends is given in the specification's "Link loss".
+A link is declared lost when its forwarded clock shows no edge for LINK_LOSS_LIMIT register clocks (100, 2 us, by default), or when its receiver sees training in DATA. The monitor sees the forwarded clock through a toggle that the receive logic turns every 8 of its clocks (66.7 ns) and a two-flop synchronizer, so a stopped clock is declared lost between LINK_LOSS_LIMIT and LINK_LOSS_LIMIT + 5 register clocks after its last edge. On a running link the toggle is seen every 3 to 5 register clocks, which is why LINK_LOSS_LIMIT never holds less than 5. STATUS bit 4 or 5 and IRQ_STATUS bit 0 or 1 are set one register clock after that, and IRQ# falls one register clock after the IRQ_STATUS bit. The producer into the endpoint stops at once and the whole endpoint is held in reset 4 register clocks later. The endpoint leaves reset when the clock has run for 50 register clocks (1 us) without a gap, and then trains from TS1. A gap is 16 register clocks without a toggle, and it restarts the 50-clock count. An IU or record that was in the endpoint at the loss is gone, and what the engine then sends is given in the specification's "Link loss".
 
 The back-end sees records of one slice in the slice's order, so the records of one exchange arrive in the order in which its CCWs were dispatched, with an abort record after the last of them.
 
@@ -80,12 +80,12 @@ Registers
 Address       Name               Mode  Reset         Contents
 ============  =================  ====  ============  ================================================================
 16'h0000      ID                 RO    32'h46494330  constant
-16'h0004      VERSION            RO    variant       bits 31..24 variant, bits 15..0 devices: 32'h0000_0800 (disk, 2,048) or 32'h0100_0200 (tape, 512)
+16'h0004      VERSION            RO    variant       bits 31..24 variant, bits 23..16 shell revision (1), bits 15..0 devices: 32'h0001_0800 (disk, 2,048) or 32'h0101_0200 (tape, 512)
 16'h0008      CONTROL            RW    32'h00000001  bit 0 engine enable, bits 8 and 9 (either) hold the front link endpoint in reset, bits 10 and 11 (either) the back-end endpoint, bits 12 and 13 the engine and SRAM domains, bit 14 written as 1 resets the register domain alone (see below). Bit 14 and every other bit read as zero
 16'h000C      STATUS             RO    live          bit 0 PLLs locked, 1 engine ready, 2 front up, 3 back up, 4 front lost, 5 back lost
 16'h0010      IRQ_STATUS         W1C   0             bit 0 front lost, 1 back lost, 2 uncorrectable trace word, 3 trace word dropped, 4 uncorrectable context word (engine event 18)
 16'h0014      IRQ_ENABLE         RW    0             as IRQ_STATUS
-16'h0018      LINK_LOSS_LIMIT    RW    100           bits 15..0, register clocks without a forwarded clock edge
+16'h0018      LINK_LOSS_LIMIT    RW    100           bits 15..0, register clocks without a forwarded clock edge. A value below 5 is stored as 5
 16'h0100+4i   engine counters    RO    0             event i of the engine, i = 0 to 31 (table below)
 16'h0180+4i   link counters      RO    0             i = 0 to 3 front, 4 to 7 back-end: CRC error, framing error, replay started, NAK sent
 16'h01A0      FRONT_LOSSES       RO    0             front link losses declared
@@ -103,7 +103,7 @@ Bits not listed read as zero and ignore writes. IRQ_STATUS bit 3 is set by the w
 
 CONTROL bit 0 low closes the engine's inbound IU port once the change has crossed into the engine clock, within one register clock and six engine clocks (100 ns) of the write. IUs then wait in the receive crossing FIFO, whose XOFF stops the channel. Completions, acknowledgements and outbound IUs are handled as usual. Bit 0 high opens the port again in the same way.
 
-Every counter is 32 bits, wraps, is cleared only by a register domain reset and keeps counting through an engine reset. A counter read returns the count of some clock between the end of the address and the end of the turnaround. STATUS bits 4 and 5 are set from the producer stop of a declared loss, or while the endpoint is held in reset by a CONTROL link bit or an engine reset, and clear when the endpoint is released.
+Every counter is 32 bits, wraps, is cleared only by a register domain reset and keeps counting through an engine reset. A counter read returns the count of some clock between the end of the address and the end of the turnaround. STATUS bits 4 and 5 are set from the producer stop of a declared loss, or while the endpoint is held in reset by a CONTROL link bit, a transmit PLL unlock or an engine reset, and clear when the endpoint is released.
 
 Register domain reset
 ~~~~~~~~~~~~~~~~~~~~~
@@ -264,7 +264,7 @@ Where requests meet
    * - A write to IRQ_STATUS and a new event on the same bit in one clock
      - The event wins and the bit stays set.
    * - LINK_LOSS_LIMIT written while a link is quiet
-     - The new limit applies from the next register clock. A limit of 0 declares a loss at once and keeps the link down. Because the toggle is seen every 3 to 5 register clocks on a running link, a limit below 5 can declare a running link lost.
+     - The new limit applies from the next register clock, and a link that has already been quiet for that long is declared lost in that clock.
    * - A register write during a reset
      - During a board or register domain reset the port ignores every transaction, and a read returns all ones from the pull-ups. During any other domain's reset every register can be read and written. Counters of the engine keep their values, and STATUS bit 1 is low until the engine's tables are initialized.
    * - An uncorrectable context word and a completion for one exchange of the slice
@@ -276,7 +276,7 @@ Where requests meet
    * - A second uncorrectable word during a recovery
      - It is counted (counter 18) and used as read, and starts no second recovery. A word still bad after the recovery starts a new one when it is read.
    * - CONTROL written to set and clear a reset bit
-     - The domain is released 16 register clocks (320 ns) after the bit is cleared however short the write pulse, and leaves reset with its crossings as one unit. A link domain bit takes the whole endpoint down, 4 register clocks after the producer into it has been stopped, and its release comes 4 register clocks later too. If the link was up, this is a declared loss: the loss counter of that link goes up by one, its IRQ_STATUS bit is set and its STATUS lost bit is set until the endpoint is released. A transmit PLL that loses lock resets its endpoint and is a declared loss in the same way. An engine reset takes both endpoints down and sets STATUS bits 4 and 5 while they are held, but it is not a declared loss: no loss counter rises and no IRQ_STATUS bit is set.
+     - The domain is released 16 register clocks (320 ns) after the bit is cleared however short the write pulse, and leaves reset with its crossings as one unit. A link domain bit takes the whole endpoint down, 4 register clocks after the producer into it has been stopped, and its release comes 4 register clocks later too. If the link was up, this is a declared loss: the loss counter of that link goes up by one, its IRQ_STATUS bit is set and its STATUS lost bit is set until the endpoint is released. A transmit PLL that loses lock also stops the producer at once and takes the endpoint down 4 register clocks later. The endpoint is held while the lock is lost and is released as for a link domain bit, counted from the return of the lock, and if the link was up this too is a declared loss. An engine reset takes both endpoints down and sets STATUS bits 4 and 5 while they are held, but it is not a declared loss: no loss counter rises and no IRQ_STATUS bit is set.
 
 Context errors
 --------------

@@ -38,10 +38,11 @@ TOP_SOURCES     := $(RTL_PKG) rtl/top/ficon_top.sv $(VARIANT_SOURCES)
 PRIMITIVES      = $(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(SIM_PRIM))
 TOOL_VERSIONS   = $(shell yosys -V; nextpnr-ecp5 --version 2>&1)
 
-.PHONY: pincheck pincheck-bad crossings-bad clock-routes-bad synth-shell synth-disk synth-tape pack-disk pack-tape synth-pack \
+.PHONY: pincheck pincheck-bad crossings-bad clock-routes-bad sram-oe-bad synth-shell synth-disk synth-tape pack-disk pack-tape synth-pack \
         pnr-disk pnr-tape lock lock-bad identity identity-bad bitstreams flow-full FORCE
 FORCE:
-.PRECIOUS: $(FLOW_DIR)/engine_%.sha $(FLOW_DIR)/engine_%.json $(FLOW_DIR)/%/joined.sha $(FLOW_DIR)/%/joined.json $(FLOW_DIR)/%/pack.sha
+.PRECIOUS: $(FLOW_DIR)/engine_%.sha $(FLOW_DIR)/engine_%.json $(FLOW_DIR)/%/joined.sha $(FLOW_DIR)/%/joined.json $(FLOW_DIR)/%/pack.sha \
+           $(FLOW_DIR)/%/sram_oe.sha
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hashes of its inputs change, so a stage
@@ -96,6 +97,41 @@ clock-routes-bad:
 	@grep -q "FAIL u_shell.front_link.tx_sclk .*H01W0100" $(FLOW_DIR)/clock-routes-bad.log || \
 	  { cat $(FLOW_DIR)/clock-routes-bad.log; echo "clock-routes-bad: the clock route check failed for another reason"; exit 1; }
 	@echo "clock-routes-bad: tests/cases/clock_routes_fabric.json rejected for its link clock on fabric wires"
+
+# SRAM OUTPUT ENABLE CHECK
+# The case design puts the enable flop of the SRAM data pads next to them and
+# in the far corner of the die. The far one must fail on its margins, and the
+# near one checked for the shell's enable net must fail as unable to run.
+SRAM_OE_CASE := tests/cases/sram_oe_case.sv
+SRAM_OE_NEAR := X124/Y65/SLICEA.FF0
+SRAM_OE_FAR  := X4/Y4/SLICEA.FF0
+SRAM_OE_DIR  := $(FLOW_DIR)/sram_oe_case
+lock_enable   = setattr -set BEL \"$(1)\" w:dq_oe %ci1:+TRELLIS_FF[Q] t:TRELLIS_FF %i; write_json $(SRAM_OE_DIR)/$(2).json
+
+sram-oe-bad:
+	@mkdir -p $(SRAM_OE_DIR)
+	yosys -q -l $(SRAM_OE_DIR)/synth.log -p "read_slang $(SRAM_OE_CASE) --top sram_oe_case; \
+	  synth_ecp5 -nowidelut -noiopad -nodsp -top sram_oe_case; \
+	  $(call lock_enable,$(SRAM_OE_NEAR),near); $(call lock_enable,$(SRAM_OE_FAR),far)"
+	for placement in near far; do \
+	  $(NEXTPNR) --json $(SRAM_OE_DIR)/$$placement.json --lpf $(LPF) --no-promote-globals --placer static --router router1 \
+	    --write $(SRAM_OE_DIR)/$$placement-routed.json -q -l $(SRAM_OE_DIR)/$$placement.log || exit 1; done
+	python3 flow/check_sram_oe.py $(SRAM_OE_DIR)/near-routed.json --lpf $(LPF) --net dq_oe $(SRAM_OE_TIMING) \
+	  --label "near enable flop" > $(SRAM_OE_DIR)/near.txt || { cat $(SRAM_OE_DIR)/near.txt; exit 1; }
+	@tail -n 1 $(SRAM_OE_DIR)/near.txt
+	@if python3 flow/check_sram_oe.py $(SRAM_OE_DIR)/far-routed.json --lpf $(LPF) --net dq_oe $(SRAM_OE_TIMING) \
+	    --label "far enable flop" > $(SRAM_OE_DIR)/far.txt; then \
+	  cat $(SRAM_OE_DIR)/far.txt; echo "sram-oe-bad: the enable check passed the far enable flop"; exit 1; fi
+	@grep -q "FAIL, first write setup -[0-9.]* ns" $(SRAM_OE_DIR)/far.txt || \
+	  { cat $(SRAM_OE_DIR)/far.txt; echo "sram-oe-bad: the enable check failed the far enable flop for another reason"; exit 1; }
+	@tail -n 1 $(SRAM_OE_DIR)/far.txt
+	@if python3 flow/check_sram_oe.py $(SRAM_OE_DIR)/near-routed.json --lpf $(LPF) $(SRAM_OE_TIMING) \
+	    --label "shell net" > $(SRAM_OE_DIR)/missing.txt; then \
+	  cat $(SRAM_OE_DIR)/missing.txt; echo "sram-oe-bad: the enable check passed a design without u_shell.dq_oe"; exit 1; fi
+	@grep -q "ERROR no net u_shell.dq_oe" $(SRAM_OE_DIR)/missing.txt && grep -q "FAIL, cannot run" $(SRAM_OE_DIR)/missing.txt || \
+	  { cat $(SRAM_OE_DIR)/missing.txt; echo "sram-oe-bad: the enable check failed without u_shell.dq_oe for another reason"; exit 1; }
+	@cat $(SRAM_OE_DIR)/missing.txt
+	@echo "sram-oe-bad: the far enable flop failed on its margins and the missing net as unable to run"
 
 # SYNTHESIS
 # The shell is synthesized once and both images take that one netlist, so its
@@ -172,11 +208,32 @@ $(FLOW_DIR)/$(1)/seed$(2)/status: $(FLOW_DIR)/$(1)/seed$(2)/inputs.sha
 endef
 $(foreach image,$(IMAGES),$(foreach seed,$(SEEDS),$(eval $(call pnr_run,$(image),$(seed)))))
 
-pnr-disk: $(FLOW_DIR)/disk/seed$(SEED)/status
-	@grep -q "PASS" $(FLOW_DIR)/disk/seed$(SEED)/timing.txt || { echo "pnr-disk: seed $(SEED) missed timing"; exit 1; }
+# SRAM OUTPUT ENABLE
+# The enable timing of shell_sram: SRAM clocks by which the data pads' enable
+# rises ahead of the first write data (its dq_oe term on delay1), and its idle
+# command clocks between a read and a write, read from its parameters. The
+# check's margins follow them, and a change of the controller reruns the check.
+SRAM_RTL       := rtl/shell/shell_sram.sv
+SRAM_OE_LEAD   := 1
+SRAM_READ_GAP  := $(shell sed -n 's/^ *parameter int READ_GAP *= *\([0-9]*\).*/\1/p' $(SRAM_RTL))
+SRAM_WRITE_GAP := $(shell sed -n 's/^ *parameter int WRITE_GAP *= *\([0-9]*\).*/\1/p' $(SRAM_RTL))
+SRAM_OE_TIMING  = --lead $(SRAM_OE_LEAD) --read-gap $(SRAM_READ_GAP) --write-gap $(SRAM_WRITE_GAP)
 
-pnr-tape: $(FLOW_DIR)/tape/seed$(SEED)/status
-	@grep -q "PASS" $(FLOW_DIR)/tape/seed$(SEED)/timing.txt || { echo "pnr-tape: seed $(SEED) missed timing"; exit 1; }
+$(FLOW_DIR)/%/sram_oe.sha: FORCE
+	$(call stamp,sram_oe $(SRAM_OE_TIMING) $(TOOL_VERSIONS),flow/check_sram_oe.py $(LPF) $(SRAM_RTL))
+
+$(FLOW_DIR)/%/sram_oe.txt: $(FLOW_DIR)/%/status $(FLOW_DIR)/%/sram_oe.sha
+	python3 flow/check_sram_oe.py $(@D)/routed.json --lpf $(LPF) $(SRAM_OE_TIMING) \
+	  --label "$(subst /seed, seed ,$*)" > $@ 2>&1 || true
+	@tail -n 1 $@
+
+define pnr_image
+pnr-$(1): $(FLOW_DIR)/$(1)/seed$$(SEED)/status $(FLOW_DIR)/$(1)/seed$$(SEED)/sram_oe.txt
+	@status=0; grep -q "PASS" $(FLOW_DIR)/$(1)/seed$$(SEED)/timing.txt || { echo "pnr-$(1): seed $$(SEED) missed timing"; status=1; }; \
+	  grep -q "PASS" $(FLOW_DIR)/$(1)/seed$$(SEED)/sram_oe.txt || { echo "pnr-$(1): seed $$(SEED) fails the SRAM output enable check"; status=1; }; \
+	  exit $$$$status
+endef
+$(foreach image,$(IMAGES),$(eval $(call pnr_image,$(image))))
 
 # SHELL LOCK
 ifneq ($(FREEZE_SHELL),1)
@@ -235,16 +292,18 @@ bitstreams: $(foreach image,$(IMAGES),$(FLOW_DIR)/$(image)/image.bit)
 
 # FULL RUN
 # Each image must meet timing on its committed seed and on at least one other
-# seed, and its crossings and clock routes must pass on every seed.
-flow-full: identity identity-bad bitstreams
+# seed, and its crossings, clock routes and SRAM output enable must pass on
+# every seed.
+flow-full: identity identity-bad bitstreams $(foreach image,$(IMAGES),$(foreach seed,$(SEEDS),$(FLOW_DIR)/$(image)/seed$(seed)/sram_oe.txt))
 	@status=0; for image in $(IMAGES); do others=0; \
 	  committed=$$( [ $$image = disk ] && echo $(COMMITTED_SEED_disk) || echo $(COMMITTED_SEED_tape) ); \
 	  for seed in $(SEEDS); do cat $(FLOW_DIR)/$$image/seed$$seed/timing.txt; \
 	    tail -n 1 $(FLOW_DIR)/$$image/seed$$seed/crossings.txt; grep -q PASS $(FLOW_DIR)/$$image/seed$$seed/crossings.txt || status=1; \
 	    tail -n 1 $(FLOW_DIR)/$$image/seed$$seed/clocks.txt; grep -q PASS $(FLOW_DIR)/$$image/seed$$seed/clocks.txt || status=1; \
+	    tail -n 1 $(FLOW_DIR)/$$image/seed$$seed/sram_oe.txt; grep -q PASS $(FLOW_DIR)/$$image/seed$$seed/sram_oe.txt || status=1; \
 	    if grep -q PASS $(FLOW_DIR)/$$image/seed$$seed/timing.txt; then [ $$seed = $$committed ] || others=$$((others + 1)); \
 	    elif [ $$seed = $$committed ]; then echo "flow-full: $$image misses timing on its committed seed $$seed"; status=1; fi; done; \
 	  [ $$others -ge 1 ] || { echo "flow-full: $$image meets timing on no seed besides its committed one"; status=1; }; done; exit $$status
 
-TEST_TARGETS += pincheck pincheck-bad crossings-bad clock-routes-bad lock-bad synth-pack
+TEST_TARGETS += pincheck pincheck-bad crossings-bad clock-routes-bad sram-oe-bad lock-bad synth-pack
 FULL_TARGETS += flow-full
