@@ -21,7 +21,7 @@ A FICON command-chain engine for the front-end controller of a storage array. On
 
 ## Status
 
-Release 1.0 is 9b6cfd5 (runs/release-1.0-9b6cfd5.md). The head's RTL adds a back-end fall count (f022255, fbf2f8a) and a registered park head load (45cf4de), at which `make full` ran from a clean clone, and later commits change no RTL.
+Release 1.0 is 9b6cfd5 (runs/release-1.0-9b6cfd5.md). Its engine gained a back-end fall count (f022255, fbf2f8a) and a registered park head load (45cf4de), at which `make full` ran from a clean clone. The shell then took its revision 1 (6a7dc52: SRAM output enable a clock ahead with idle clocks at both turns, LINK_LOSS_LIMIT floor of 5, PLL unlock with the producer-stop lead), and the lock was taken again at 92d3cfe (runs/shell-lock-40bddeb.md). Rows of place and route name the lock they ran with; the eight runs have not been repeated with the new lock.
 
 | Target | Figure | Run, commit | State |
 |---|---|---|---|
@@ -30,8 +30,9 @@ Release 1.0 is 9b6cfd5 (runs/release-1.0-9b6cfd5.md). The head's RTL adds a back
 | Slice rate, 7.2 M CCWs/s on one device | 7.48 M, both images | `make slice-test`, CI of d073c19 | met in simulation |
 | Dispatch within 2 us at 6 M | rated mixes within 1.19 us, link loss max 1.41 us, out-of-order 1.98 us (disk) and 4 of 74,993 over (tape, 3.65 us); full load over 2 us | `make rate-mix`, release 1.0, 9b6cfd5; same at 45cf4de | met but tape out-of-order (3) and above the rated load (2) |
 | Link loss detected within 10 us | 2.01 to 2.09 us | `make shell-test`, 7b6b80b | met in simulation |
-| Every clock, hold too, committed seed and one other | all eight runs, engine 77.8 to 83.7 MHz | runs/full-45cf4de.md, 45cf4de | met (1, 31) |
-| Shell identical in both images | 15,461 cells on the same BELs in all eight runs; a moved cell is rejected | runs/full-45cf4de.md, 45cf4de | met (24) |
+| Every clock, hold too, committed seed and one other | all eight runs, engine 77.8 to 83.7 MHz, with the lock of 317f07b; the new lock's reference run (disk seed 1) 81.61 MHz | runs/full-45cf4de.md, 45cf4de; runs/shell-lock-40bddeb.md, 40bddeb | met at 45cf4de, not yet rerun with the new lock (1, 31) |
+| Shell identical in both images | 15,461 cells on the same BELs in all eight runs with the lock of 317f07b; a moved cell is rejected; the new lock holds 15,513 | runs/full-45cf4de.md, 45cf4de | met at 45cf4de, not yet rerun with the new lock (24) |
+| SRAM output enable timed in every routed run | reference run of the new lock: margins 0.88 (last write hold) to 7.90 ns against 0.5; `sram-oe-bad` rejects a far enable flip-flop in CI | `flow/check_sram_oe.py`, runs/shell-lock-40bddeb.md, 40bddeb | met on the reference run, the other runs not yet made (10) |
 | Synchronizer hops within 3 ns | 219 of 219, worst 1.86 ns; 365 crossing nets within bounds | runs/full-45cf4de.md, 45cf4de | met (15) |
 | Every port has its pin and I/O standard | 107 ports on 143 pins, 36 LVDS pairs | `make pincheck`, CI | met |
 | SRAM on the bottom edge | 27 pins bonded, 62 needed | pin and bank plan | not met, cannot be in this package |
@@ -60,7 +61,7 @@ Figures of release 1.0 are from runs/release-1.0-9b6cfd5.md and those of 45cf4de
 7. Device order at full load. The reference model checks device order at a tap on each slice's op input (runs/rate-mixes.md, 46533c8), which the netlist build lacks, so it checks arrival order there. Three classifier tests force internal signals, so a rename breaks their build.
 8. Link-loss findings at 4d904b7. A dispatch that passed earlier CCWs after a back-end return was matched to the late loss op of f371dfe only in a slice test, and a second `ST_LINK_ERROR` after a front loss was reasoned, not reproduced (runs/rate-mixes.md).
 9. Acknowledgement tag epochs. An epoch (d9147b2) has no bound but the time an IU can wait in the classifier, and its 0.37 us worst wait was measured once, with a monitor not in the tree (runs/classifier-ooc.md). A tag read with an uncorrectable error leaves its slot open until the next front loss.
-10. SRAM interface. The margins (write setup 3.3 ns, hold 0.9 ns, read 1.0 ns) rest on assumed figures that no tool checks, and the ODDRX1F model was not checked against the device (pin and bank plan).
+10. SRAM interface. The margins (write setup 3.3 ns, hold 0.9 ns, read 1.0 ns) rest on assumed device and board figures, and the ODDRX1F model was not checked against the device (pin and bank plan). The output enable's routed path to the 36 data pads is timed by `flow/check_sram_oe.py` in each run, but its clock network and pad buffer (2.0 to 4.5 ns) are assumed, and its smallest margin, the last write's hold against the enable turning off (0.88 ns in the reference run), rests on the assumed 2.0 ns.
 11. Domain resets in the shell. `reset_register`, written with the RTL, checks counters and IRQ_STATUS only with the inbound side quiet, so no test shows that an event during a register reset goes uncounted. An outbound IU or record held in the shell's register slice at a link loss is lost.
 12. Park-link rules. The push-in-flight and hidden-head rules of the classifier and park manager are argued and covered by tests, not proven or tested directly.
 13. Netlist smoke test. It checks credits only at the end of each test, without the endpoint and passed-count monitors.
@@ -74,9 +75,9 @@ Figures of release 1.0 are from runs/release-1.0-9b6cfd5.md and those of 45cf4de
 21. Status builder. Counters count clocks with their event (interface, "Engine counters"), so five sources discarded in one clock count once, and `front_return_five_counted` stays a listed miss.
 22. Op link stage. The specification's "Latency" gives the path (808 ns for a first command) as `path_trace` measured it on the RTL of 317f07b, after the op link lost a stage (719b370).
 23. Back-end link loss. Exchanges open at a back-end loss end only when the link returns, so a back-end that never returns leaves them open and drops their aborts (runs/back-loss-rule.md). After a front loss and return during a back-end outage the held link errors are sent before the back-end is back, and no test covers it.
-24. Shell lock. The identity check compares each run with disk seed 1, itself locked, and not with the lock file of 317f07b.
+24. Shell lock. The lock was taken again at 92d3cfe for the shell's revision 1 (runs/shell-lock-40bddeb.md), and the identity check compares each run with disk seed 1, itself locked, and not with the lock file.
 25. Context errors (specification, "Context errors"). Flips of an EXCH word's state bits can end an exchange that does not exist, a bad park word gives a status with OX_ID and device as read, a lost free-list slot waits for an engine reset, and a flipped `win_held` bit leaves a stale window map. Window and credit flip-flops and the FIFOs between units carry no check bits, and a bad EXCH word's slot waits, one at a time, until its slice has no CCW at the back-end. The model bounds rather than predicts `ST_CONTEXT`, so the top-level test keeps other traffic off the slice, three slice tests pass without the fence, and the record drop during a recovery is not tested at the top level.
-26. Board-level points (pin and bank plan, clock and reset plan). The SRAM's first write after an idle or a read is 2.2 ns short of setup at the assumed 8.0 ns enable delay, and no tool times it. A LINK_LOSS_LIMIT below 5 is not clamped, a transmit PLL unlock may cut an IU entering the replay buffer, and no test checks that an engine reset keeps the loss counters and IRQ_STATUS.
+26. Shell revision 1 (6a7dc52). At 45cf4de the SRAM's first write after an idle or a read was 3.06 to 4.63 ns short of setup and the write-to-read gap 0.16 to 1.73 ns short in all eight runs, once the enable path was timed (runs/sram-oe-45cf4de.md); the enable now rises a clock ahead of the first write data, with three idle clocks after a read and one after a write (pin and bank plan, "Bus turnaround"). LINK_LOSS_LIMIT is floored at 5, and a transmit PLL unlock stops the producer 4 register clocks ahead of the endpoint reset; the shell benches test the three changes and an engine reset that keeps the loss counters and IRQ_STATUS, each seen to fail on the shell of 641dc0b or a scratch copy. The PLL bench's whole-IU check passes on the old shell too, so only the lead itself shows the fix, and an SRAM reset in mid-traffic leaves 2 or 3 writes undriven, counted but not failed. The shell does not change after this release.
 27. FIRST commands and data headers at a front loss. A FIRST command in the classifier or shell at a front loss is not marked, so it gets no status until the next loss or ends `ST_GOOD`, because the link ops join the IUs at the classifier's output. Both `front_first` tests fail in both images and are listed. The specification's count rule passes the message model (`make model`, 001259c) at an estimated 8 DP16KD, and its RTL was not started. The model leaves out late acknowledgements, the one-pass sweep, the count's wrap, the shell's order and a data header dropped after its exchange ended, the slice bench cannot reach the park, a held tape retry was not measured and `dh_hold` takes its bound from its own run.
 28. Slice records at a back-end loss. The 16-bit fall count (f022255, fbf2f8a) ends the record drop only on the slice's own loss op, and its tests pass in both images. The slice tests shorten outages to 150 clocks, queue held ops in the bench, let outage IUs pass them and rely on chance in `back_many_falls`, and `back_twice_held` sends only first CCWs between its ops, none in flight at a fall, at the same slots on every seed. The bench reads event 11 at the slice with 3 to 8 records in the window, sees a marked exchange's quiet only through a second status and may acknowledge early outside `front_resend`. The start-up sweep was measured only in the slice bench at one phase, a link error before the first `OP_BACK_UP` is allowed but not required, and two Verilator 5.046 faults were worked around without a cause, in patterns other monitors still use.
 29. Latency checks. The `path_trace` limits were taken from seeds 1 to 3 and never seen to fail, and the rated-load median of 0.97 us (5276664) was not measured again. The `ecc` test's `park` rows keep other traffic off their slice, and `tape:hotspot/plant=fifo` is caught only by another check.
