@@ -111,6 +111,7 @@ module engine #(
       .free_valid (slice_free_valid[s]), .free_slot (slice_free_slot[s]),
       .win_valid  (slice_win_valid[s]),  .win_assign(slice_win_assign[s]),
       .win_window (slice_win_window[s]), .win_slot  (slice_win_slot[s]),
+      .front_up   (front_up_q),
       .back_up    (back_up_q),           .rec_dropped(slice_rec_dropped[s]),
       .cycle      (slice_cycle),
       .events     (slice_events[s])
@@ -181,21 +182,25 @@ module engine #(
   end
 
   // INBOUND IU PORT
-  logic                  iu_valid, iu_ready;
-  logic [IU_IN_BITS-1:0] iu_data;
-  logic [5:0]            iu_bytes;
+  // An IU takes the park manager's front-loss count in the clock in which it enters the port register.
+  logic                    iu_valid, iu_ready;
+  logic [IU_IN_BITS-1:0]   iu_data;
+  logic [5:0]              iu_bytes;
+  logic [FRONT_FALL_W-1:0] iu_falls, front_stamp, front_falls, front_falls_q;
 
-  eng_skid #(.WIDTH(IU_IN_BITS + 6), .STAGES(1)) u_iu_port (
+  eng_skid #(.WIDTH(IU_IN_BITS + 6 + FRONT_FALL_W), .STAGES(1)) u_iu_port (
     .clk, .rst, .open(enable && units_ready_q), .clear(1'b0),
-    .in_valid (fr_iu_valid && port_ok), .in_ready(iu_port_ready), .in_data({fr_iu_bytes, fr_iu_data}),
-    .out_valid(iu_valid), .out_ready(iu_ready), .out_data({iu_bytes, iu_data}),
+    .in_valid (fr_iu_valid && port_ok), .in_ready(iu_port_ready), .in_data({front_stamp, fr_iu_bytes, fr_iu_data}),
+    .out_valid(iu_valid), .out_ready(iu_ready), .out_data({iu_falls, iu_bytes, iu_data}),
     .busy ()
   );
+
+  always_ff @(posedge clk) front_falls_q <= front_falls;
 
   // CLASSIFIER
   logic            classifier_ready;
   logic [15:0]     classifier_passed;
-  logic            park_push, park_push_ready;
+  logic            park_push, park_push_ready, park_push_refused;
   logic [1:0]      park_push_slice;
   slice_op_t       park_push_op;
   logic [3:0]      park_nonempty, park_head_valid, park_pop;
@@ -215,10 +220,12 @@ module engine #(
     .fr_iu_ready      (iu_ready),
     .fr_iu_data       (iu_data),
     .fr_iu_bytes      (iu_bytes),
+    .fr_iu_falls      (iu_falls),
+    .front_falls      (front_falls_q),
     .op_valid, .op_ready, .op,
     .free_valid, .free_slot,
     .win_valid, .win_assign, .win_window, .win_slot,
-    .park_push, .park_push_ready, .park_push_slice, .park_push_op,
+    .park_push, .park_push_ready, .park_push_refused, .park_push_slice, .park_push_op,
     .park_nonempty, .park_head_valid, .park_head_op, .park_pop,
     .side_valid, .side_ready, .side_op,
     .quiet            (),
@@ -238,7 +245,7 @@ module engine #(
   // it, so no first IU overtakes it, and hides a head for the two clocks after its pop, so it is never
   // resumed twice. The park takes a late push and pop without checking them again, and its status FIFO
   // room leaves space for the writes that can follow a stale room flag.
-  logic            push_held, push_late, push_ready_held;
+  logic            push_held, push_late, push_ready_held, push_refused_held;
   logic [1:0]      push_slice_held, push_slice_late;
   slice_op_t       push_op_held;
   logic [3:0]      pop_held, pop_late, nonempty_held, head_valid_held, push_pending;
@@ -265,10 +272,11 @@ module engine #(
       head_valid_held <= prm_head_valid;
       push_ready_held <= prm_push_ready;
     end
-    push_slice_held <= park_push_slice;
-    push_slice_late <= push_slice_held;
-    push_op_held    <= park_push_op;
-    head_op_held    <= prm_head_op;
+    push_slice_held   <= park_push_slice;
+    push_slice_late   <= push_slice_held;
+    push_refused_held <= park_push_refused;
+    push_op_held      <= park_push_op;
+    head_op_held      <= prm_head_op;
   end
 
   always_comb
@@ -295,6 +303,7 @@ module engine #(
   logic [15:0]            port_taken, presented_held, presented_late, release_mark, covered;
   logic [1:0]             ack_valid;
   logic [1:0][RXID_W-1:0] ack_tag;
+  logic [1:0][FRONT_FALL_W-1:0] ack_falls;   // count of the clock in which ft_ack_valid was seen
 
   assign covered = classifier_passed - release_mark;
 
@@ -314,7 +323,8 @@ module engine #(
       if (!covered[15]) release_mark <= presented_late;
       ack_valid        <= {ack_valid[0], ft_ack_valid};
     end
-    ack_tag <= {ack_tag[0], ft_ack_tag};
+    ack_tag   <= {ack_tag[0], ft_ack_tag};
+    ack_falls <= {ack_falls[0], front_stamp};
   end
 
   park_retry_manager u_park (
@@ -323,6 +333,7 @@ module engine #(
     .back_up          (back_up_q),
     .push             (push_held),
     .push_ready       (prm_push_ready),
+    .push_refused     (push_refused_held),
     .push_slice       (push_slice_held),
     .push_op          (push_op_held),
     .nonempty         (prm_nonempty),
@@ -334,10 +345,13 @@ module engine #(
     .status_event     (park_status),
     .ft_ack_valid     (ack_valid[1]),
     .ft_ack_tag       (ack_tag[1]),
+    .ft_ack_falls     (ack_falls[1]),
     .inbound_quiet,
     .side_valid       (park_side_valid),
     .side_ready       (park_side_ready),
     .side_op          (park_side_op),
+    .front_falls,
+    .front_stamp,
     .ev_parked        (prm_parked),
     .ev_busy          (prm_busy),
     .ev_link_error    (prm_link_error),

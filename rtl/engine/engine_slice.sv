@@ -26,6 +26,7 @@ module engine_slice
   output logic            win_assign,
   output logic [WIN_W-1:0] win_window,
   output logic [9:0]      win_slot,
+  input  logic            front_up,       // front link up, synchronized
   input  logic            back_up,        // back-end link up, synchronized
   output logic            rec_dropped,    // a record dropped for a back-end loss
   input  logic [31:0]     cycle,
@@ -61,7 +62,6 @@ module engine_slice
     logic                open;
     logic                ended;        // ending status sent
     logic                acked;
-    logic                marked;       // open at a front-link loss
     logic                end_seen;     // chain end delivered
     logic                win_held;
     logic                win_wait;     // in WAIT
@@ -78,6 +78,8 @@ module engine_slice
     logic [CCWIX_W-1:0]  limit;
     logic [CCWIX_W-1:0]  last_k;
     logic [ENTRY_W-1:0]  dh_entry;
+    logic [FRONT_FALL_W-1:0] falls;    // front-loss count of the first command or of the last status sent
+    logic [2:0]          spare;        // unused, kept zero
     logic [30:0]         dh_ccw;       // CCW word of the entry awaiting its data header, DH left out
   } exch_t;
 
@@ -273,7 +275,18 @@ module engine_slice
   logic [SLOT_W-1:0] sweep_index;
   logic        sweep_turn;
   logic        sweep_shared;    // a return sweep, which shares the op port with traffic
-  logic        front_down;      // front loss taken, its return not yet
+  logic        front_down;      // a fall taken, the up op of its return not yet
+  logic        front_loss_due;  // a fall whose front-loss sweep has not started
+
+  // FRONT-LOSS COUNT
+  // The park manager counts the falls of the same registered level in the same clock and stamps every
+  // IU and acknowledgement with its count. A slot keeps a count too and is marked while that count
+  // differs from the slice's, since no item ever carries a count ahead of it.
+  logic                    front_level, front_fall;
+  logic [FRONT_FALL_W-1:0] front_falls;
+  logic [SLOT_W:0]         front_reached;   // slots below it passed by the front-up sweep since the last fall
+
+  assign front_fall = front_level && !front_up;
 
   // STAGE REGISTERS
   pipe_t s1, s2, s3, s4, s5, m, x, w;
@@ -323,19 +336,29 @@ module engine_slice
 
   // ARBITRATION IN P
   logic   go_win, go_cpl, go_kick, go_pop, go_sweep, go_op;
-  logic   op_is_loss, op_waits;
+  logic   op_is_loss, op_waits, op_starts;
   sweep_e op_sweep;
 
-  assign op_is_loss = op_in.kind == OP_FRONT_LOSS || op_in.kind == OP_FRONT_UP
-                   || op_in.kind == OP_BACK_UP
+  assign op_is_loss = op_in.kind == OP_FRONT_UP || op_in.kind == OP_BACK_UP
                    || op_in.kind == OP_BACK_LOSS;
 
+  // An up op starts the front-up sweep only with the slice's own count and the level up, and one of an
+  // earlier return is dropped. A return op in the clock of a fall starts nothing, because its steps would
+  // carry the new count and run in the outage.
   always_comb
     case (op_in.kind)
-      OP_FRONT_LOSS: op_sweep = SW_FRONT_LOSS;
-      OP_FRONT_UP:   op_sweep = SW_FRONT_UP;
-      OP_BACK_UP:    op_sweep = SW_BACK_UP;
-      default:       op_sweep = SW_BACK_LOSS;
+      OP_FRONT_UP: begin
+        op_sweep  = SW_FRONT_UP;
+        op_starts = op_in.ccw_index == front_falls && front_level && !front_fall;
+      end
+      OP_BACK_UP: begin
+        op_sweep  = SW_BACK_UP;
+        op_starts = !front_down && !front_fall;
+      end
+      default: begin
+        op_sweep  = SW_BACK_LOSS;
+        op_starts = 1'b1;
+      end
     endcase
 
   // The sweeps after a link returns share the op port with traffic, taking every
@@ -344,7 +367,7 @@ module engine_slice
   // return waits for the sweep in progress. Under the fence a return sweep takes
   // every clock, since the op it would yield to cannot go.
   assign sweep_shared = sweep_kind == SW_FRONT_UP || sweep_kind == SW_BACK_UP;
-  assign op_waits     = sweep_active && (!sweep_shared || op_is_loss);
+  assign op_waits     = (sweep_active && (!sweep_shared || op_is_loss)) || (front_loss_due && op_is_loss);
 
   // An uncorrectable word stops every source but completions and sweeps at once, from the
   // list flags and the registered table flag, before the recovery state is set.
@@ -390,18 +413,25 @@ module engine_slice
 
   // A back-end return while the front link is down starts no sweep. The front
   // return sweep then sends the held link errors with those of the front loss.
+  // A fall abandons a return sweep or a front-loss sweep in progress and starts
+  // the front-loss sweep once no other sweep runs. Steps of an abandoned return
+  // sweep that are still in the pipeline carry the old count and do nothing.
+  logic abandon;
+
+  assign abandon = front_fall && sweep_active && (sweep_shared || sweep_kind == SW_FRONT_LOSS);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      sweep_active <= 1'b0;
-      sweep_kind   <= SW_FRONT_LOSS;
-      sweep_index  <= '0;
-      sweep_turn   <= 1'b0;
-      front_down   <= 1'b0;
+      sweep_active   <= 1'b0;
+      sweep_kind     <= SW_FRONT_LOSS;
+      sweep_index    <= '0;
+      sweep_turn     <= 1'b0;
+      front_down     <= 1'b0;
+      front_loss_due <= 1'b0;
     end else begin
       sweep_turn <= !sweep_turn;
-      if (go_op && op_in.kind == OP_FRONT_LOSS) front_down <= 1'b1;
-      if (go_op && op_in.kind == OP_FRONT_UP) front_down <= 1'b0;
-      if (go_op && op_is_loss && !(op_in.kind == OP_BACK_UP && front_down)) begin
+      if (go_op && op_in.kind == OP_FRONT_UP && op_starts) front_down <= 1'b0;
+      if (go_op && op_is_loss && op_starts) begin
         sweep_active <= 1'b1;
         sweep_kind   <= op_sweep;
         sweep_index  <= '0;
@@ -409,9 +439,20 @@ module engine_slice
         sweep_active <= 1'b1;
         sweep_kind   <= SW_CONTEXT;
         sweep_index  <= '0;
+      end else if (front_loss_due && !sweep_active) begin
+        sweep_active   <= 1'b1;
+        sweep_kind     <= SW_FRONT_LOSS;
+        sweep_index    <= '0;
+        front_loss_due <= 1'b0;
+      end else if (abandon) begin
+        sweep_active <= 1'b0;
       end else if (go_sweep) begin
         sweep_index <= sweep_index + 1'b1;
         if (sweep_index == SLOT_W'(SLOTS_PER_SLICE - 1)) sweep_active <= 1'b0;
+      end
+      if (front_fall) begin
+        front_down     <= 1'b1;
+        front_loss_due <= 1'b1;
       end
     end
   end
@@ -426,6 +467,7 @@ module engine_slice
   logic [WIN_W-1:0]    picked_window;
   logic [DEV_IX_W-1:0] picked_kick, picked_ready;
   sweep_e              picked_sweep_kind;
+  logic [FRONT_FALL_W-1:0] picked_falls;   // the slice's count when a sweep step is picked
 
   always_ff @(posedge clk) begin
     if (rst) picked <= '0;
@@ -437,6 +479,7 @@ module engine_slice
     picked_kick        <= kick_device;
     picked_ready       <= ready_out;
     picked_sweep_index <= go_clear ? bad_slot : sweep_index;
+    picked_falls       <= front_falls;
     if (go_clear) picked_sweep_kind <= SW_CLEAR;
     else          picked_sweep_kind <= sweep_kind;
   end
@@ -472,6 +515,7 @@ module engine_slice
       issue.slot   = picked_sweep_index;
       issue.dev_ix = picked_sweep_index[DEV_IX_W-1:0];
       issue.dev_ok = picked_sweep_kind == SW_CONTEXT && 32'(picked_sweep_index) < DEVICES;
+      issue.k      = picked_falls;
       issue.sense  = {CONTEXT_SENSE, ctx_code};
     end else begin
       case (picked_op.kind)
@@ -483,10 +527,9 @@ module engine_slice
         default:       issue.kind = K_LOSS;
       endcase
       case (picked_op.kind)
-        OP_FRONT_LOSS: issue.sweep = SW_FRONT_LOSS;
-        OP_FRONT_UP:   issue.sweep = SW_FRONT_UP;
-        OP_BACK_UP:    issue.sweep = SW_BACK_UP;
-        default:       issue.sweep = SW_BACK_LOSS;
+        OP_FRONT_UP: issue.sweep = SW_FRONT_UP;
+        OP_BACK_UP:  issue.sweep = SW_BACK_UP;
+        default:     issue.sweep = SW_BACK_LOSS;
       endcase
       issue.slot   = picked_op.slot;
       issue.dev_ix = picked_op.device[DEV_IX_W+1:2];
@@ -769,6 +812,9 @@ module engine_slice
   logic w_first, w_raise, w_window, w_dh_set;
   logic x_pending_ahead;
   logic x_k_ahead, x_k_ahead_up, x_k_window;
+  logic x_current, x_first_passed, pre_old;
+  logic x_old_pre, x_old_ahead, x_old_first, x_old_now;
+  logic x_ack_pre, x_ack_ahead, x_ack_first, x_ack_now, x_ack_before;
   logic x_head_ahead, x_head_new;
   logic w_head_new;
   logic [QUEUED_W-1:0] x_queued_up_pre, x_queued_down_pre;
@@ -778,7 +824,7 @@ module engine_slice
   // Operation kinds are decoded in M as well.
   typedef struct packed {
     logic cmd, first, retry, credited, dh, pop, cpl, ack, control, win, sweep, loss, kick;
-    logic first_fields, mark, up, back, back_loss, back_up;
+    logic first_fields, mark, up, front_step, back, back_loss, back_up;
     logic ctx_step, ctx_dev, ctx_first, clear;
   } kinds_t;
 
@@ -843,9 +889,10 @@ module engine_slice
     x_is.sweep        <= m.valid && m.kind == K_SWEEP;
     x_is.loss         <= m.valid && m.kind == K_LOSS;
     x_is.kick         <= m.valid && m.kind == K_KICK;
-    x_is.first_fields <= m.dev_ok && m.k == '0;
+    x_is.first_fields <= m.dev_ok;
     x_is.mark         <= m.valid && m.kind == K_SWEEP && m.sweep == SW_FRONT_LOSS;
     x_is.up           <= m.valid && m.kind == K_SWEEP && (m.sweep == SW_FRONT_UP || m.sweep == SW_BACK_UP);
+    x_is.front_step   <= m.valid && m.kind == K_SWEEP && m.sweep == SW_FRONT_UP;
     x_is.back         <= m.valid && m.kind == K_SWEEP && m.sweep == SW_BACK_LOSS;
     x_is.back_loss    <= m.valid && m.kind == K_LOSS && m.sweep == SW_BACK_LOSS;
     x_is.ctx_step     <= m.valid && m.kind == K_SWEEP && m.sweep == SW_CONTEXT;
@@ -893,7 +940,7 @@ module engine_slice
     x_go_pre           <= pre_exch.open && !pre_exch.ended && !(pre_exch.dh_wait && pre_exch.dh_entry == m_head);
     x_waits_pre        <= pre_exch.open && !pre_exch.ended && pre_exch.dh_wait && pre_exch.dh_entry == m_head;
     x_holds_pre        <= pre_exch.open && !pre_exch.ended && pre_exch.dh_wait && pre_exch.dh_entry == m_head
-                       && !pre_exch.marked;
+                       && !pre_old;
 
     // The word in W next clock has the OX_ID and device of the operation now in X if
     // that one opens the slot, else those of the word it merged (ew). Both are compared now.
@@ -916,6 +963,42 @@ module engine_slice
     x_backend_down_pre <= pre_exch.backend - 1'b1;
     x_limit_up_pre     <= pre_exch.limit + 1'b1;
   end
+
+  // FRONT-LOSS COUNT IN M
+  // A slot is old when its count differs from the slice's count in the clock that the operation is in
+  // X, which is one more if the level falls now. The count in the W word is the one the operation in X
+  // merged, its own first command's, the slice's count now or the one before, so each is compared here
+  // and X picks the result by what that operation wrote. The count of the operation itself, in the CCW
+  // index, is that of a first command, an acknowledgement or the pick of a sweep step.
+  assign pre_old = !(pre_exch.falls == front_falls && !front_fall);
+
+  always_ff @(posedge clk) begin
+    x_current      <= m.k == front_falls && !front_fall;
+    x_first_passed <= !front_fall && ({1'b0, m.slot} < front_reached
+                                      || (x_is.front_step && x_current && m.slot <= x.slot));
+    x_old_pre      <= pre_old;
+    x_old_ahead    <= !(ew.falls == front_falls && !front_fall);
+    x_old_first    <= !(x.k == front_falls && !front_fall);
+    x_old_now      <= front_fall;
+    x_ack_pre      <= m.k == pre_exch.falls;
+    x_ack_ahead    <= m.k == ew.falls;
+    x_ack_first    <= m.k == x.k;
+    x_ack_now      <= m.k == front_falls;
+    x_ack_before   <= m.k == front_falls - 1'b1;
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      front_level   <= 1'b0;
+      front_falls   <= '0;
+      front_reached <= (SLOT_W + 1)'(SLOTS_PER_SLICE);
+    end else begin
+      front_level <= front_up;
+      if (front_fall) begin
+        front_falls   <= front_falls + 1'b1;
+        front_reached <= '0;
+      end else if (x_is.front_step && x_current) front_reached <= {1'b0, x.slot} + 1'b1;
+    end
 
   always_ff @(posedge clk) begin
     x_dev_pre    <= pre_dev;
@@ -996,13 +1079,42 @@ module engine_slice
   // it set.
   logic dev_live, exch_go, exch_waits, exch_holds, exch_usable_w, exch_pending_w;
 
+  // SLOT COUNT ON THE W SIDE
+  typedef enum logic [1:0] {FALLS_KEEP, FALLS_FIRST, FALLS_NOW, FALLS_BEFORE} falls_e;
+
+  falls_e w_falls_set;   // what the operation now in W wrote as the slot count
+  logic   w_old, w_ack, old, ack_match;
+
+  always_comb
+    case (w_falls_set)
+      FALLS_FIRST: begin
+        w_old = x_old_first;
+        w_ack = x_ack_first;
+      end
+      FALLS_NOW: begin
+        w_old = x_old_now;
+        w_ack = x_ack_now;
+      end
+      FALLS_BEFORE: begin
+        w_old = 1'b1;
+        w_ack = x_ack_before;
+      end
+      default: begin
+        w_old = x_old_ahead;
+        w_ack = x_ack_ahead;
+      end
+    endcase
+
+  assign old       = exch_from_w ? w_old : x_old_pre;
+  assign ack_match = exch_from_w ? w_ack : x_ack_pre;
+
   assign dev_live       = dev_from_w ? w_dev.data.busy && (w_head_new ? x_head_new : x_head_ahead)
                                      : x_live_pre;
   assign exch_usable_w  = w_exch.data.open && !w_exch.data.ended;
   assign exch_pending_w = w_exch.data.dh_wait && (w_dh_set ? x_head_new : x_pending_ahead);
   assign exch_go        = exch_from_w ? exch_usable_w && !exch_pending_w : x_go_pre;
   assign exch_waits     = exch_from_w ? exch_usable_w && exch_pending_w : x_waits_pre;
-  assign exch_holds     = exch_from_w ? exch_usable_w && exch_pending_w && !w_exch.data.marked : x_holds_pre;
+  assign exch_holds     = exch_from_w ? exch_usable_w && exch_pending_w && !w_old : x_holds_pre;
 
   always_comb begin
     case ({dev_from_w, exch_from_w})
@@ -1057,19 +1169,24 @@ module engine_slice
     else if (x_is.back_up) back_down <= 1'b0;
 
   // DECISIONS
-  logic first_go, first_ok, first_refused, retry_go, retry_ok, retry_bad, credited_go, credited_ok, no_entry;
+  logic first_go, first_ok, first_refused, first_late, first_quiet;
+  logic retry_go, retry_ok, retry_bad, credited_go, credited_ok, no_entry;
   logic append, enqueue, dh_ok, dh_at_head;
   logic pop_live, replay, pop_take, dispatch, first_dispatch, credit_raise;
   logic cpl_ok, cpl_live, cs_ok, cs_retry, cs_error, good_end;
-  logic sweep_mark, sweep_up, sweep_back, ack_ok, abort_ok, win_ok;
+  logic marked, up_step, sweep_kick, sweep_up, sweep_back, ack_ok, abort_ok, win_ok;
   logic end_protocol, end_check, end_link, early_end, resend_link, chain_end, end_dispatch;
   logic pop_go, end_context, end_lost, context_abort, clear_ok;
   logic release_window, abort_record;
   logic [ENTRY_W-1:0] new_entry;
 
+  // A first command admitted before a fall opens its slot marked, or ends at once with ST_LINK_ERROR if
+  // the front-up sweep has passed its slot, because a one-pass sweep does not come back to it.
   assign first_go      = is_first && !em.open && x_is.first_fields;
-  assign first_ok      = first_go && !back_down;
-  assign first_refused = first_go && back_down;
+  assign first_late    = first_go && !x_current && x_first_passed;
+  assign first_quiet   = !x_current && !x_first_passed;
+  assign first_ok      = first_go && !back_down && !first_late;
+  assign first_refused = first_go && back_down && !first_late;
   assign retry_go    = is_retry && usable && id_ok;
   assign retry_ok    = retry_go && em.retry_asked && !em.retry_pending;
   assign retry_bad   = retry_go && !(em.retry_asked && !em.retry_pending);
@@ -1106,10 +1223,14 @@ module engine_slice
   assign cpl_live = cpl_ok && !em.ended;
   assign good_end = cpl_live && cs_ok && em.end_seen && queued_zero && backend_one && !em.retry_pending;
 
-  assign sweep_mark = x_is.mark && em.open && !(em.ended && em.acked);
-  assign sweep_up   = x_is.up && em.open && em.marked;
+  // An exchange is marked while its slot's count is older than the slice's and its status has not been
+  // acknowledged. Steps of a return sweep abandoned at a fall carry the older count and do nothing.
+  assign marked     = old && em.open && !(em.ended && em.acked);
+  assign up_step    = x_is.up && x_current;
+  assign sweep_kick = x_is.mark && em.open && em.dh_wait && !em.ended;
+  assign sweep_up   = up_step && em.open && marked;
   assign sweep_back = x_is.back && em.open;
-  assign ack_ok     = is_ack && em.open && em.ended;
+  assign ack_ok     = is_ack && em.open && em.ended && ack_match;
   assign abort_ok   = is_abort && !x.ctx_abort && usable && ox_ok;
   assign context_abort = is_abort && x.ctx_abort && usable;
   assign clear_ok   = x_is.clear && em.open && em.ended;
@@ -1134,6 +1255,24 @@ module engine_slice
   // The DEV head of the W word that a pop behind can see is the head the operation
   // now in X saw, or the new entry it sets. The new entry is compared here.
   always_ff @(posedge clk) x_head_new <= m_head == new_entry;
+
+  // SLOT COUNT
+  // A slot takes the count of its first command when it opens and the slice's count with every ending
+  // status that is sent. A marked exchange is quiet and keeps the count of its first command, and the
+  // back-end loss sweep gives the slot the count before the last fall, which keeps it marked until a
+  // return sweep sends its ST_LINK_ERROR.
+  logic   quiet, status_sent;
+  falls_e falls_set;
+
+  assign quiet       = is_first ? first_quiet : x_is.back || (marked && !up_step);
+  assign status_sent = (good_end || early_end || resend_link || first_refused || first_late) && !quiet;
+
+  always_comb begin
+    falls_set = FALLS_KEEP;
+    if (first_ok || first_refused) falls_set = FALLS_FIRST;
+    if (status_sent) falls_set = FALLS_NOW;
+    if (sweep_back && !em.ended) falls_set = FALLS_BEFORE;
+  end
 
   // NEW EXCHANGE WORD
   exch_t ne;
@@ -1206,8 +1345,6 @@ module engine_slice
     end
     if (release_window) ne.win_held = 1'b0;
 
-    if (sweep_mark || (sweep_back && !em.ended)) ne.marked = 1'b1;
-    if (sweep_up) ne.marked = 1'b0;
     if (ack_ok) ne.acked = 1'b1;
     if (good_end || early_end) ne.ended = 1'b1;
     if (early_end || resend_link) ne.acked = 1'b0;
@@ -1227,18 +1364,29 @@ module engine_slice
     end
     if (slot_freed) ne.open = 1'b0;
 
-    if (first_refused) begin
+    if (first_refused || first_late) begin
       ne        = '0;
       ne.open   = 1'b1;
       ne.ended  = 1'b1;
       ne.ox_id  = x.ox_id;
       ne.device = 9'(x.dev_ix);
     end
+
+    case (falls_set)
+      FALLS_FIRST:  ne.falls = x.k;
+      FALLS_NOW:    ne.falls = front_falls;
+      FALLS_BEFORE: ne.falls = front_falls - 1'b1;
+      default:      ne.falls = ew.falls;
+    endcase
   end
 
   // NEW DEVICE WORD
-  dev_t nd;
-  logic dev_write, list_device;
+  // A first command carries its count in the CCW index, and its k is 0.
+  dev_t               nd;
+  logic               dev_write, list_device;
+  logic [CCWIX_W-1:0] command_k;
+
+  assign command_k = is_first ? '0 : x.k;
 
   assign list_device = is_pop ? (replay ? dm.busy : pop_take && !single)
                      : x_is.kick ? !dm.listed && dm.busy
@@ -1262,7 +1410,7 @@ module engine_slice
         nd.busy       = 1'b1;
         nd.head       = new_entry;
         nd.head_slot  = x.slot;
-        nd.head_k     = x.k;
+        nd.head_k     = command_k;
         nd.head_retry = 1'b0;
       end
     end
@@ -1301,7 +1449,7 @@ module engine_slice
   assign link_write    = dm.busy && (append || retry_ok);
   assign link_address  = is_retry ? new_entry : dw.tail;
   assign nl            = is_retry ? {dw.head, dw.head_slot, dw.head_k, dw.head_retry}
-                                  : {new_entry, x.slot, x.k, 1'b0};
+                                  : {new_entry, x.slot, command_k, 1'b0};
   assign entry_write   = enqueue || dh_ok;
   assign entry_address = is_dh ? ew.dh_entry : new_entry;
   assign nentry        = is_dh ? {with_dh(ew.dh_ccw), x.buffer} : {x.ccw, x.buffer};
@@ -1396,13 +1544,13 @@ module engine_slice
       w_link.write    <= link_write;
       w_entry_write   <= entry_write;
       w_free_push     <= (pop_take && dw.head[ENTRY_W-1]) || x_is.ctx_step;
-      w_kick          <= (early_end && em.dh_wait && !x_is.ctx_step && !is_pop)
-                      || (sweep_mark && em.dh_wait && !em.ended) || (credited_ok && dh && em.marked);
+      w_kick          <= (early_end && em.dh_wait && !x_is.ctx_step && !is_pop) || sweep_kick
+                      || (credited_ok && dh && marked);
       w_ready_push    <= list_device;
       w_wait_push     <= first_ok && cc;
       w_make_record   <= dispatch || abort_record;
       w_event_due     <= credit_raise || win_ok || (cpl_live && cs_retry) || early_end || good_end
-                      || resend_link || first_refused;
+                      || resend_link || first_refused || first_late;
       w_flush         <= x_is.back_loss;
       w_ecc_corrected <= ecc_corrected;
       w_ecc_uncorrectable <= ecc_uncorrectable;
@@ -1428,12 +1576,13 @@ module engine_slice
       wd.dropped        <= (is_cmd && !enqueue && !retry_bad && !no_entry) || (is_dh && !dh_ok)
                         || (is_ack && !ack_ok) || (is_abort && !abort_ok && !context_abort);
       wd.release_window <= release_window;
-      wd.quiet          <= (em.marked && !x_is.up && !is_first) || x_is.back;
-      wd.refused        <= first_refused;
+      wd.quiet          <= quiet;
+      wd.refused        <= first_refused || first_late;
       wd.window_return  <= release_window || (is_win && !win_ok);
     end
     wd.head_retry     <= dw.head_retry;
     w_first           <= first_go;
+    w_falls_set       <= falls_set;
     w_dh_set          <= first_ok || (credited_ok && dh);
     w_queued_zero     <= !first_ok && ((enqueue || pop_take) ? (x_is.pop ? queued_one : queued_full)
                                                              : queued_zero);

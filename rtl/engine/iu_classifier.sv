@@ -12,6 +12,8 @@ module iu_classifier #(
   output logic                                fr_iu_ready,
   input  logic [ficon_pkg::IU_IN_BITS-1:0]    fr_iu_data,
   input  logic [5:0]                          fr_iu_bytes,
+  input  logic [ficon_pkg::FRONT_FALL_W-1:0]  fr_iu_falls,     // front-loss count stamped at the port
+  input  logic [ficon_pkg::FRONT_FALL_W-1:0]  front_falls,     // the park manager's count, a clock late
 
   // SLICE OPERATIONS
   output logic [3:0]                          op_valid,
@@ -29,6 +31,7 @@ module iu_classifier #(
   // PARK
   output logic                                park_push,
   input  logic                                park_push_ready,
+  output logic                                park_push_refused, // first command with an older count
   output logic [1:0]                          park_push_slice,
   output ficon_pkg::slice_op_t                park_push_op,
   input  logic [3:0]                          park_nonempty,
@@ -141,6 +144,7 @@ module iu_classifier #(
   logic          exe_valid, exe_move, exe_stall;
   logic [159:0]  check_data;
   logic [5:0]    check_bytes;
+  logic [FRONT_FALL_W-1:0] check_falls;
   logic [15:0]   in_rx_id;
   logic [1:0]    in_slice, check_slice;
 
@@ -184,6 +188,7 @@ module iu_classifier #(
     if (check_move) begin
       check_data  <= fr_iu_data[159:0];
       check_bytes <= fr_iu_bytes;
+      check_falls <= fr_iu_falls;
       check_slice <= in_slice;
     end
   end
@@ -253,10 +258,11 @@ module iu_classifier #(
     logic        is_first;
     logic        is_retry;
     logic        is_abort;
+    logic        k_zero;
     logic [15:0] rx_id;
     logic [15:0] ox_id;
     logic [15:0] device;
-    logic [15:0] ccw_index;   // k, or k modulo 2048 in a data header
+    logic [15:0] ccw_index;   // k, k modulo 2048 in a data header, the front-loss count in a first command
     logic [WIN_W-1:0] window;
     logic [31:0] ccw_word;
     logic [31:0] buffer;
@@ -297,7 +303,8 @@ module iu_classifier #(
       check_fields.rx_id     = word1[15:0];
       check_fields.ox_id     = word1[31:16];
       check_fields.window    = word0[WIN_W-1:0];
-      check_fields.ccw_index = word0[23:8];
+      check_fields.ccw_index = check_fields.is_first ? check_falls : word0[23:8];
+      check_fields.k_zero    = word0[23:8] == '0;
       check_fields.device    = check_data[95:80];
       check_fields.ccw_word  = check_data[127:96];
       check_fields.buffer    = check_data[159:128];
@@ -612,7 +619,7 @@ module iu_classifier #(
 
     act_class = CLS_DROP_HEADER;
     if (act.is_first) begin
-      if (!act.is_retry && act.rx_id == RXID_NONE && act.ccw_index == '0 && act.window == '0 && act_device_ok)
+      if (!act.is_retry && act.rx_id == RXID_NONE && act.k_zero && act.window == '0 && act_device_ok)
         act_class = CLS_FIRST;
     end else if (act.is_retry) begin
       if (rxid_ok && act_device_ok && act.window == '0 && table_match) act_class = CLS_DIRECT;
@@ -661,6 +668,7 @@ module iu_classifier #(
   logic [1:0] exe_slice;
   logic [3:0] exe_slice_hot;
   logic       exe_first, exe_uses_fifo, exe_uses_buffer;
+  logic       exe_old;        // a first command with a count older than the park manager's
   logic       exe_held, exe_admit, exe_park, exe_rob_ok, exe_wants_fifo, exe_go, exe_pushes;
   logic [3:0] op_room, op_room_next, op_room2;
   logic       drain_out_valid;
@@ -731,8 +739,14 @@ module iu_classifier #(
                                       event_on(win_delay, win_delay_window, act_window);
     else exe_window_event <= exe_window_event || event_on(win_delay, win_delay_window, exe_window);
 
+  // A first command with an older count belongs to an exchange that the channel ended at a front loss.
+  // It is neither admitted nor parked, and the park manager answers it with ST_LINK_ERROR. The count is
+  // compared again in every clock that the command waits, so a fall meanwhile refuses it too.
+  always_ff @(posedge clk)
+    exe_old <= (exe_move ? act.ccw_index : exe_op.ccw_index) != front_falls;
+
   always_comb begin
-    exe_admit      = exe_class == CLS_FIRST && !park_nonempty[exe_slice] && free_out_valid[exe_slice];
+    exe_admit      = exe_class == CLS_FIRST && !exe_old && !park_nonempty[exe_slice] && free_out_valid[exe_slice];
     exe_park       = exe_class == CLS_FIRST && !exe_admit;
     exe_rob_ok     = exe_class == CLS_ROB && !exe_window_event;
     exe_wants_fifo = exe_admit || exe_class == CLS_DIRECT;
@@ -1334,8 +1348,8 @@ module iu_classifier #(
     for (int s = 0; s < 4; s++) begin
       op_push[s]  = (drain_bus_valid && drain_bus_slice == 2'(s)) || (direct_go && direct_slice == 2'(s)) ||
                     resume_go[s] || side_ready[s];
-      free_pop[s] = resume_go[s] || (exe_valid && exe_first && exe_slice_hot[s] && !fifo_full && park_push_ready &&
-                                     !park_nonempty[s] && free_out_valid[s]);
+      free_pop[s] = resume_go[s] || (exe_valid && exe_first && !exe_old && exe_slice_hot[s] && !fifo_full &&
+                                     park_push_ready && !park_nonempty[s] && free_out_valid[s]);
     end
     park_pop = resume_go;
   end
@@ -1372,9 +1386,10 @@ module iu_classifier #(
     table_write_dh      <= admit_dh;
   end
 
-  assign park_push       = exe_go && exe_park;
-  assign park_push_slice = exe_slice;
-  assign park_push_op    = exe_op;
+  assign park_push         = exe_go && exe_park;
+  assign park_push_refused = exe_old;
+  assign park_push_slice   = exe_slice;
+  assign park_push_op      = exe_op;
 
   always_ff @(posedge clk) begin
     if (rst) op_push_held <= '0;

@@ -14,8 +14,8 @@ package secded_pkg;
     return 16;
   endfunction
 
-  function automatic logic [1023:0] columns(int data_width, int checks);
-    logic [1023:0] table_bits;
+  function automatic logic [2047:0] columns(int data_width, int checks);
+    logic [2047:0] table_bits;
     int count;
     table_bits = '0;
     count = 0;
@@ -36,7 +36,7 @@ module secded_enc #(
   input  logic [DATA_W-1:0]  data,
   output logic [CHECK_W-1:0] check
 );
-  localparam logic [1023:0] COLUMNS = secded_pkg::columns(DATA_W, CHECK_W);
+  localparam logic [2047:0] COLUMNS = secded_pkg::columns(DATA_W, CHECK_W);
 
   always_comb begin
     check = '0;
@@ -59,7 +59,7 @@ module secded_dec #(
   logic [CHECK_W-1:0] syndrome;
   logic [DATA_W-1:0]  flip;
 
-  localparam logic [1023:0] COLUMNS = secded_pkg::columns(DATA_W, CHECK_W);
+  localparam logic [2047:0] COLUMNS = secded_pkg::columns(DATA_W, CHECK_W);
 
   secded_enc #(.DATA_W(DATA_W), .CHECK_W(CHECK_W)) encode (.data(data), .check(expected));
 

@@ -117,15 +117,16 @@ package ficon_pkg;
     OP_DATAHDR    = 4'h2,
     OP_ABORT      = 4'h3,
     OP_ACKED      = 4'h4,
-    OP_FRONT_LOSS = 4'h5,
     OP_FRONT_UP   = 4'h6,
     OP_BACK_LOSS  = 4'h7,
     OP_CONTEXT    = 4'h8,  // ends the exchange of slot, sense in buffer
     OP_BACK_UP    = 4'h9
   } op_kind_e;
 
-  // OP_BACK_LOSS carries the back-end fall count in its CCW index
-  localparam int BACK_FALL_W = CCWIX_W;
+  // OP_BACK_LOSS carries the back-end fall count in its CCW index. OP_FRONT_UP, OP_ACKED and a first
+  // command carry the front-loss count there, since a first command's k is always 0.
+  localparam int BACK_FALL_W  = CCWIX_W;
+  localparam int FRONT_FALL_W = CCWIX_W;
 
   typedef struct packed {
     op_kind_e            kind;

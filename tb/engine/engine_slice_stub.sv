@@ -7,7 +7,7 @@ module engine_slice #(parameter int VARIANT = ficon_pkg::VARIANT_DISK, parameter
   output logic ev_valid, input logic ev_ready, output ficon_pkg::slice_event_t ev,
   output logic free_valid, output logic [9:0] free_slot,
   output logic win_valid, output logic win_assign, output logic [ficon_pkg::WIN_W-1:0] win_window, output logic [9:0] win_slot,
-  input  logic back_up, output logic rec_dropped,
+  input  logic front_up, back_up, output logic rec_dropped,
   input  logic [31:0] cycle, output logic [15:0] events);
   import ficon_pkg::*;
 
@@ -42,15 +42,17 @@ module engine_slice #(parameter int VARIANT = ficon_pkg::VARIANT_DISK, parameter
     end else begin
       if (rec_valid && rec_ready) rec_head <= rec_head + 1'b1;
       if (ev_valid && ev_ready) ev_head <= ev_head + 1'b1;
+      // A first command carries the front-loss count in its CCW index, and its k is 0.
       if (op_valid && op_ready && op.kind == OP_CMD) begin
         rec_ring[rec_tail] <= {cycle, 64'h0, op.ox_id, 16'h0, op.buffer, op.command, op.ccw_flags, op.count,
-                               op.device, op.ccw_index, REC_DISPATCH, 3'b000, op.retry, 12'h0, 2'(SLICE), op.slot};
+                               op.device, op.first ? 16'h0 : op.ccw_index, REC_DISPATCH, 3'b000, op.retry, 12'h0,
+                               2'(SLICE), op.slot};
         rec_tail <= rec_tail + 1'b1;
         if (op.first) begin
           ox_of[op.slot]  <= op.ox_id;
           dev_of[op.slot] <= op.device;
         end
-        if (!op.ccw_flags[CCWF_CC - 16]) last_of[op.slot] <= {1'b1, op.ccw_index};
+        if (!op.ccw_flags[CCWF_CC - 16]) last_of[op.slot] <= {1'b1, op.first ? 16'h0 : op.ccw_index};
       end
       if (op_valid && op_ready && op.kind == OP_ACKED) begin
         free_ring[free_tail] <= op.slot;

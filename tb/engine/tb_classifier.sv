@@ -16,7 +16,7 @@ module tb_classifier;
   logic [3:0]             win_valid = '0, win_assign = '0;
   logic [3:0][WIN_W-1:0]  win_window = '0;
   logic [3:0][9:0]        win_slot = '0;
-  logic                   park_push, park_push_ready;
+  logic                   park_push, park_push_ready, park_push_refused;
   logic [1:0]             park_push_slice;
   slice_op_t              park_push_op;
   logic [3:0]             park_nonempty, park_head_valid, park_pop;
@@ -29,15 +29,16 @@ module tb_classifier;
   logic                   ft_ack_valid = 1'b0;
   logic [11:0]            ft_ack_tag = '0;
   logic                   ready, quiet;
+  logic [15:0]            front_falls, front_stamp, front_falls_q;   // the engine stamps IUs at its port
   logic ev_accepted, ev_admitted, ev_header_drop, ev_order_drop, ev_held, ev_corrected, ev_uncorrectable;
   logic ev_parked, ev_busy, ev_link_error, ev_ack_lost, ev_park_fix, ev_park_fail;
 
   iu_classifier #(.VARIANT(VARIANT_DISK)) dut (
     .clk, .rst, .enable(1'b1), .ready,
-    .fr_iu_valid, .fr_iu_ready, .fr_iu_data, .fr_iu_bytes,
+    .fr_iu_valid, .fr_iu_ready, .fr_iu_data, .fr_iu_bytes, .fr_iu_falls(front_stamp), .front_falls(front_falls_q),
     .op_valid, .op_ready, .op,
     .free_valid, .free_slot, .win_valid, .win_assign, .win_window, .win_slot,
-    .park_push, .park_push_ready, .park_push_slice, .park_push_op,
+    .park_push, .park_push_ready, .park_push_refused, .park_push_slice, .park_push_op,
     .park_nonempty, .park_head_valid, .park_head_op, .park_pop,
     .side_valid, .side_ready, .side_op, .quiet,
     .ev_accepted, .ev_admitted, .ev_header_drop, .ev_order_drop, .ev_held, .ev_corrected, .ev_uncorrectable
@@ -45,13 +46,16 @@ module tb_classifier;
 
   park_retry_manager park (
     .clk, .rst, .front_up, .back_up,
-    .push(park_push), .push_ready(park_push_ready), .push_slice(park_push_slice), .push_op(park_push_op),
+    .push(park_push), .push_ready(park_push_ready), .push_refused(park_push_refused), .push_slice(park_push_slice),
+    .push_op(park_push_op),
     .nonempty(park_nonempty), .head_valid(park_head_valid), .head_op(park_head_op), .pop(park_pop),
     .status_valid, .status_ready(1'b1), .status_event,
-    .ft_ack_valid, .ft_ack_tag, .inbound_quiet(!fr_iu_valid && quiet),
-    .side_valid, .side_ready, .side_op,
+    .ft_ack_valid, .ft_ack_tag, .ft_ack_falls(front_stamp), .inbound_quiet(!fr_iu_valid && quiet),
+    .side_valid, .side_ready, .side_op, .front_falls, .front_stamp,
     .ev_parked, .ev_busy, .ev_link_error, .ev_ack_lost, .ev_corrected(ev_park_fix), .ev_uncorrectable(ev_park_fail)
   );
+
+  always @(posedge clk) front_falls_q <= front_falls;
 
   // MONITORS
   slice_op_t    delivered [4][$];
@@ -268,14 +272,16 @@ module tb_classifier;
     // Parked exchanges are ended with link error once the front link is back
     @(negedge clk) front_up = 1'b0;
     idle(30);
-    for (int s = 0; s < 4; s++) check(delivered[s].size() == 1 && delivered[s][0].kind == OP_FRONT_LOSS, "loss op per slice");
+    for (int s = 0; s < 4; s++) check(delivered[s].size() == 0, "no op per slice at the loss, which the slices take from the level");
     free(1, 500);
     idle(30);
-    check(delivered[1].size() == 1, "marked head not resumed");
+    check(delivered[1].size() == 0, "old head not resumed");
     check(statuses.size() == 0, "no ending while down");
     @(negedge clk) front_up = 1'b1;
     idle(300);
-    for (int s = 0; s < 4; s++) check(delivered[s].size() == 2 && delivered[s][1].kind == OP_FRONT_UP, "up op per slice");
+    for (int s = 0; s < 4; s++)
+      check(delivered[s].size() == 1 && delivered[s][0].kind == OP_FRONT_UP && delivered[s][0].ccw_index == 16'd1,
+            "up op per slice with the count of its return");
     check(statuses.size() == 32, $sformatf("%0d link-error endings", statuses.size()));
     foreach (statuses[i]) check(statuses[i].status == ST_LINK_ERROR && statuses[i].ox_id == 16'(16'hC000 + i), "ending order and code");
     check(!park_nonempty[1], "park drained");

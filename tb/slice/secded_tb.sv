@@ -38,15 +38,16 @@ module secded_check #(parameter int DATA_W = 64) (output int errors);
 endmodule
 
 module secded_tb;
-  int errors [4];
+  int errors [5];
   secded_check #(.DATA_W(64)) wide   (.errors(errors[0]));
   secded_check #(.DATA_W(11)) entry  (.errors(errors[1]));
   secded_check #(.DATA_W(22)) link   (.errors(errors[2]));
   secded_check #(.DATA_W(10)) slot   (.errors(errors[3]));
+  secded_check #(.DATA_W(73)) exch   (.errors(errors[4]));
   initial begin
     #100000;
-    $display("secded: 64/%0d 11/%0d 22/%0d 10/%0d bad decodes",
-             errors[0], errors[1], errors[2], errors[3]);
+    $display("secded: 64/%0d 11/%0d 22/%0d 10/%0d 73/%0d bad decodes",
+             errors[0], errors[1], errors[2], errors[3], errors[4]);
     if (errors.sum() == 0) $display("secded: PASS");
     else $display("secded: FAIL");
     $finish;

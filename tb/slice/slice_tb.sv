@@ -23,6 +23,7 @@ module slice_tb;
   logic [WIN_W-1:0] win_window;
   logic [31:0]     cycle;
   logic [15:0]     events;
+  logic            front_up = 1'b1;
   logic            back_up = 1'b1;
   logic            rec_dropped;
 
@@ -95,7 +96,7 @@ module slice_tb;
     bit front_wait = 0;       // acknowledged only after a status made after the return
     int statuses_made = 0;    // statuses pushed in W
     int made_before_up = 0;   // of those, made before the front-up op was taken
-    bit behind_loss = 0;      // FIRST command delivered behind the front-loss op
+    bit behind_loss = 0;      // FIRST command delivered after the slice took the front loss
     int behind_taken = -1;    // clock the slice took that FIRST command
     int behind_freed = -1;
     int windows_held = 0;
@@ -170,6 +171,32 @@ module slice_tb;
     op_queue.push_back('{op: loss_op(falls), exchange: -1, k: falls, is_command: 0});
   endfunction
 
+  // FRONT-LOSS COUNT
+  // As the park manager, the bench counts the falls of the front level it drives, stamps first commands
+  // and acknowledgements with the count, the one before the fall while the level is low, and gives the
+  // up op the count of its return.
+  int front_falls = 0;
+
+  function automatic logic [15:0] front_stamp();
+    return 16'(front_up ? front_falls : front_falls - 1);
+  endfunction
+
+  // The level changes just after an edge, clear of the slice's sampling.
+  task automatic front_level_fall();
+    #1;
+    front_up = 1'b0;
+    front_falls++;
+  endtask
+
+  task automatic front_level_rise();
+    slice_op_t o;
+    #1;
+    front_up = 1'b1;
+    o = blank_op(OP_FRONT_UP);
+    o.ccw_index = 16'(front_falls);
+    op_queue.push_back('{op: o, exchange: -1, k: 0, is_command: 0});
+  endtask
+
   function automatic void send_command(Exchange x, int k, bit retry);
     op_item_t item;
     item.op           = blank_op(OP_CMD);
@@ -179,7 +206,7 @@ module slice_tb;
     item.op.credited  = k != 0 && !retry;
     item.op.ox_id     = 16'(x.ox);
     item.op.device    = 16'(x.device);
-    item.op.ccw_index = 16'(k);
+    item.op.ccw_index = item.op.first ? front_stamp() : 16'(k);
     item.op.command   = x.ccw_word[k][31:24];
     item.op.ccw_flags = x.ccw_word[k][23:16];
     if (retry) item.op.ccw_flags[CCWF_DH] = 1'b0;
@@ -201,7 +228,7 @@ module slice_tb;
       item.op.slot      = 10'(x.slot);
       item.op.ox_id     = 16'(x.ox);
       item.op.device    = 16'(x.device);
-      item.op.ccw_index = 16'(k);
+      item.op.ccw_index = kind == OP_ACKED ? front_stamp() : 16'(k);
       item.op.buffer    = x.dh_buffer[k];
       item.exchange     = x.id;
     end
@@ -859,10 +886,10 @@ module slice_tb;
       x = exchange[active[i]];
       if (!x.ack_queued) x.link_loss_expected = 1;
     end
-    op_queue.push_back('{op: blank_op(OP_FRONT_LOSS), exchange: -1, k: 0, is_command: 0});
+    front_level_fall();
     if (behind_test) behind_probes();
     repeat (3000) @(posedge clk);
-    op_queue.push_back('{op: blank_op(OP_FRONT_UP), exchange: -1, k: 0, is_command: 0});
+    front_level_rise();
     // The channel abandons every open exchange and waits for its link error status.
     foreach (active[i]) begin
       Exchange x;
@@ -1047,9 +1074,9 @@ module slice_tb;
       x = exchange[active[i]];
       if (!x.ack_queued) x.link_loss_expected = 1;
     end
-    op_queue.push_back('{op: blank_op(OP_FRONT_LOSS), exchange: -1, k: 0, is_command: 0});
+    front_level_fall();
     repeat (3000) @(posedge clk);
-    op_queue.push_back('{op: blank_op(OP_FRONT_UP), exchange: -1, k: 0, is_command: 0});
+    front_level_rise();
     foreach (active[i]) begin
       Exchange x;
       x = exchange[active[i]];
@@ -1437,11 +1464,11 @@ module slice_tb;
     front_down = 1;
     foreach (active[i])
       if (!exchange[active[i]].ack_queued) exchange[active[i]].link_loss_expected = 1;
-    op_queue.push_back('{op: blank_op(OP_FRONT_LOSS), exchange: -1, k: 0, is_command: 0});
+    front_level_fall();
     send_command(after_loss, 1, 0);
     after_loss.next_k = 2;
     repeat (3000) @(posedge clk);
-    op_queue.push_back('{op: blank_op(OP_FRONT_UP), exchange: -1, k: 0, is_command: 0});
+    front_level_rise();
     foreach (active[i])
       if (exchange[active[i]].link_loss_expected) exchange[active[i]].ended = 1;
     wait (dut.sweep_active && dut.sweep_shared && !dut.front_down);
@@ -1738,9 +1765,9 @@ module slice_tb;
                      exchange[front_resend_id].slot));
   endfunction
 
-  // FIRST COMMANDS BEHIND THE FRONT-LOSS OP
-  // A FIRST command still inside the classifier when the loss is taken reaches the slice behind
-  // OP_FRONT_LOSS. The channel has ended that exchange on its own, so it must send nothing before
+  // FIRST COMMANDS BEHIND THE FRONT LOSS
+  // A FIRST command still inside the classifier when the loss is taken reaches the slice after its
+  // level has fallen. The channel has ended that exchange on its own, so it must send nothing before
   // the front-up op, then get exactly one ST_LINK_ERROR, and free its slot and window once that
   // status is acknowledged. The probes are a chain with CC set on CCW 0, a single CCW and a chain
   // with DH on CCW 1. The channel sends none of their later IUs.
@@ -1776,7 +1803,7 @@ module slice_tb;
   // at the port within one edge.
   always @(negedge clk)
     if (!rst && behind_test) begin
-      if (dut.op_in_take && dut.op_in.kind == OP_FRONT_LOSS && behind_loss_taken < 0) behind_loss_taken = int'(now);
+      if (dut.front_fall && behind_loss_taken < 0) behind_loss_taken = int'(now);
       if (dut.op_in_take && dut.op_in.kind == OP_FRONT_UP && behind_up_taken < 0) behind_up_taken = int'(now);
       if (dut.op_in_take && dut.op_in.kind == OP_CMD && dut.op_in.first && slot_owner[dut.op_in.slot] >= 0) begin
         Exchange x;
@@ -1821,10 +1848,10 @@ module slice_tb;
 
   function automatic void behind_checks();
     if (behind_probe_ids.size() == 0 || behind_loss_taken < 0 || behind_up_taken < 0) begin
-      fail("scenario not reached: no probe, or the slice took no front-loss or front-up op");
+      fail("scenario not reached: no probe, or the slice took no front loss or front-up op");
       return;
     end
-    $display("  front-loss op taken at clock %0d, front-up op at clock %0d", behind_loss_taken, behind_up_taken);
+    $display("  front loss taken at clock %0d, front-up op at clock %0d", behind_loss_taken, behind_up_taken);
     foreach (behind_probe_ids[i]) begin
       Exchange x;
       string kind;

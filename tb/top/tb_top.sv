@@ -2792,12 +2792,16 @@ module tb_top;
         race_parked = eng_cycles;
     end
 
+  // A slice takes the loss from its registered level, and the return from OP_FRONT_UP.
   for (genvar s = 0; s < 4; s++) begin : g_race
+    always @(posedge u_dut.eng_clk)
+      if (race_watch && !u_dut.eng_rst && u_dut.u_engine.g_slice[s].u_slice.front_fall && race_loss_op[s] < 0)
+        race_loss_op[s] = eng_cycles;
+
     always @(posedge u_dut.eng_clk)
       if (race_watch && !u_dut.eng_rst && u_dut.u_engine.slice_op_valid[s] && u_dut.u_engine.slice_op_ready[s]) begin
         ficon_pkg::slice_op_t op;
         op = u_dut.u_engine.slice_op[s];
-        if (op.kind == ficon_pkg::OP_FRONT_LOSS && race_loss_op[s] < 0) race_loss_op[s] = eng_cycles;
         if (op.kind == ficon_pkg::OP_FRONT_UP && race_up_op[s] < 0) race_up_op[s] = eng_cycles;
         if (op.kind == ficon_pkg::OP_CMD && op.first && int'(op.ox_id) == race_ox && race_first_op[s] < 0)
           race_first_op[s] = eng_cycles;
@@ -2868,7 +2872,7 @@ module tb_top;
         reached = race_iu >= 0 && race_iu <= race_lost - RACE_MARGIN && race_first_op[slice] > race_loss_op[slice] &&
                   race_loss_op[slice] >= 0;
         ahead = race_first_op[slice] >= 0 && race_first_op[slice] < race_loss_op[slice];
-        outcome = $sformatf("fr_iu %0d, loss taken by the park %0d, slice %0d took OP_FRONT_LOSS %0d, the FIRST command %0d and OP_FRONT_UP %0d",
+        outcome = $sformatf("fr_iu %0d, loss taken by the park %0d, slice %0d took the loss %0d, the FIRST command %0d and OP_FRONT_UP %0d",
                             race_iu, race_lost, slice, race_loss_op[slice], race_first_op[slice], race_up_op[slice]);
       end
       verdict = race_iu < 0 ? "lost with the link" : ahead ? "op ahead of the loss"
