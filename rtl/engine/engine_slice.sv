@@ -344,12 +344,22 @@ module engine_slice
 
   // An up op starts the front-up sweep only with the slice's own count and the level up, and one of an
   // earlier return is dropped. A return op in the clock of a fall starts nothing, because its steps would
-  // carry the new count and run in the outage.
+  // carry the new count and run in the outage. The up op's count is compared in the clock before it is
+  // taken, so that the compare stays off the sweep's start, and an up op therefore waits a clock at the
+  // head of the op FIFO.
+  logic op_head_settled, op_up_current;
+
+  always_ff @(posedge clk) begin
+    if (rst) op_head_settled <= 1'b0;
+    else op_head_settled <= op_in_valid && !op_in_take;
+    op_up_current <= op_in.ccw_index == front_falls && !front_fall;
+  end
+
   always_comb
     case (op_in.kind)
       OP_FRONT_UP: begin
         op_sweep  = SW_FRONT_UP;
-        op_starts = op_in.ccw_index == front_falls && front_level && !front_fall;
+        op_starts = op_up_current && front_level && !front_fall;
       end
       OP_BACK_UP: begin
         op_sweep  = SW_BACK_UP;
@@ -367,7 +377,8 @@ module engine_slice
   // return waits for the sweep in progress. Under the fence a return sweep takes
   // every clock, since the op it would yield to cannot go.
   assign sweep_shared = sweep_kind == SW_FRONT_UP || sweep_kind == SW_BACK_UP;
-  assign op_waits     = (sweep_active && (!sweep_shared || op_is_loss)) || (front_loss_due && op_is_loss);
+  assign op_waits     = (sweep_active && (!sweep_shared || op_is_loss)) || (front_loss_due && op_is_loss)
+                     || (op_in.kind == OP_FRONT_UP && !op_head_settled);
 
   // An uncorrectable word stops every source but completions and sweeps at once, from the
   // list flags and the registered table flag, before the recovery state is set.
@@ -812,7 +823,7 @@ module engine_slice
   logic w_first, w_raise, w_window, w_dh_set;
   logic x_pending_ahead;
   logic x_k_ahead, x_k_ahead_up, x_k_window;
-  logic x_current, x_first_passed, pre_old;
+  logic x_current, x_first_quiet, x_first_open, x_first_refuse, x_first_late, pre_old;
   logic x_old_pre, x_old_ahead, x_old_first, x_old_now;
   logic x_ack_pre, x_ack_ahead, x_ack_first, x_ack_now, x_ack_before;
   logic x_head_ahead, x_head_new;
@@ -972,10 +983,22 @@ module engine_slice
   // index, is that of a first command, an acknowledgement or the pick of a sweep step.
   assign pre_old = !(pre_exch.falls == front_falls && !front_fall);
 
+  // A first command's outcome is decided here but for the open bit of its slot, with back_down as the
+  // operation now in X leaves it.
+  logic m_current, m_late, m_first, back_down, back_down_next;
+
+  assign m_current      = m.k == front_falls && !front_fall;
+  assign m_late         = !m_current && !front_fall && ({1'b0, m.slot} < front_reached
+                                                         || (x_is.front_step && x_current && m.slot <= x.slot));
+  assign m_first        = m.valid && m.kind == K_CMD && m.first && m.dev_ok;
+  assign back_down_next = x_is.back_loss || (back_down && !x_is.back_up);
+
   always_ff @(posedge clk) begin
-    x_current      <= m.k == front_falls && !front_fall;
-    x_first_passed <= !front_fall && ({1'b0, m.slot} < front_reached
-                                      || (x_is.front_step && x_current && m.slot <= x.slot));
+    x_current      <= m_current;
+    x_first_quiet  <= !m_current && !m_late;
+    x_first_open   <= m_first && !m_late && !back_down_next;
+    x_first_refuse <= m_first && !m_late && back_down_next;
+    x_first_late   <= m_first && m_late;
     x_old_pre      <= pre_old;
     x_old_ahead    <= !(ew.falls == front_falls && !front_fall);
     x_old_first    <= !(x.k == front_falls && !front_fall);
@@ -1161,8 +1184,6 @@ module engine_slice
   // its CCW would otherwise wait for the link with the later traffic behind it.
   // It is set from reset until the first return op, since the front link may train
   // before the back-end.
-  logic back_down;
-
   always_ff @(posedge clk)
     if (rst) back_down <= 1'b1;
     else if (x_is.back_loss) back_down <= 1'b1;
@@ -1183,10 +1204,10 @@ module engine_slice
   // A first command admitted before a fall opens its slot marked, or ends at once with ST_LINK_ERROR if
   // the front-up sweep has passed its slot, because a one-pass sweep does not come back to it.
   assign first_go      = is_first && !em.open && x_is.first_fields;
-  assign first_late    = first_go && !x_current && x_first_passed;
-  assign first_quiet   = !x_current && !x_first_passed;
-  assign first_ok      = first_go && !back_down && !first_late;
-  assign first_refused = first_go && back_down && !first_late;
+  assign first_late    = !em.open && x_first_late;
+  assign first_quiet   = x_first_quiet;
+  assign first_ok      = !em.open && x_first_open;
+  assign first_refused = !em.open && x_first_refuse;
   assign retry_go    = is_retry && usable && id_ok;
   assign retry_ok    = retry_go && em.retry_asked && !em.retry_pending;
   assign retry_bad   = retry_go && !(em.retry_asked && !em.retry_pending);
@@ -1706,7 +1727,7 @@ module engine_slice
   // A device whose head waits for a data header is not listed. If the exchange of
   // that head ends, the head must still be discarded, so the device is kicked: an
   // operation that lists it again. A pop that ends the exchange lists the device
-  // itself. The front-loss sweep kicks the device of every exchange it marks that
+  // itself. The front-loss sweep kicks the device of every open exchange that
   // waits for a data header, because a pop may have left that head before the loss,
   // and a command with DH of a marked exchange kicks its device, because a head
   // with DH is not listed when it is queued.
