@@ -669,6 +669,7 @@ module iu_classifier #(
   logic [3:0] exe_slice_hot;
   logic       exe_first, exe_uses_fifo, exe_uses_buffer;
   logic       exe_old;        // a first command with a count older than the park manager's
+  logic       exe_first_new;  // exe_first && !exe_old, in one flop for the admission and the free-list pop
   logic       exe_held, exe_admit, exe_park, exe_rob_ok, exe_wants_fifo, exe_go, exe_pushes;
   logic [3:0] op_room, op_room_next, op_room2;
   logic       drain_out_valid;
@@ -742,11 +743,14 @@ module iu_classifier #(
   // A first command with an older count belongs to an exchange that the channel ended at a front loss.
   // It is neither admitted nor parked, and the park manager answers it with ST_LINK_ERROR. The count is
   // compared again in every clock that the command waits, so a fall meanwhile refuses it too.
-  always_ff @(posedge clk)
-    exe_old <= (exe_move ? act.ccw_index : exe_op.ccw_index) != front_falls;
+  always_ff @(posedge clk) begin
+    exe_old       <= (exe_move ? act.ccw_index : exe_op.ccw_index) != front_falls;
+    exe_first_new <= (exe_move ? act_class == CLS_FIRST : exe_first)
+                  && (exe_move ? act.ccw_index : exe_op.ccw_index) == front_falls;
+  end
 
   always_comb begin
-    exe_admit      = exe_class == CLS_FIRST && !exe_old && !park_nonempty[exe_slice] && free_out_valid[exe_slice];
+    exe_admit      = exe_first_new && !park_nonempty[exe_slice] && free_out_valid[exe_slice];
     exe_park       = exe_class == CLS_FIRST && !exe_admit;
     exe_rob_ok     = exe_class == CLS_ROB && !exe_window_event;
     exe_wants_fifo = exe_admit || exe_class == CLS_DIRECT;
@@ -1348,8 +1352,8 @@ module iu_classifier #(
     for (int s = 0; s < 4; s++) begin
       op_push[s]  = (drain_bus_valid && drain_bus_slice == 2'(s)) || (direct_go && direct_slice == 2'(s)) ||
                     resume_go[s] || side_ready[s];
-      free_pop[s] = resume_go[s] || (exe_valid && exe_first && !exe_old && exe_slice_hot[s] && !fifo_full &&
-                                     park_push_ready && !park_nonempty[s] && free_out_valid[s]);
+      free_pop[s] = resume_go[s] || (exe_valid && exe_first_new && exe_slice_hot[s] && !fifo_full && park_push_ready &&
+                                     !park_nonempty[s] && free_out_valid[s]);
     end
     park_pop = resume_go;
   end
