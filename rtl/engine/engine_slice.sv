@@ -1281,17 +1281,18 @@ module engine_slice
   // A slot takes the count of its first command when it opens and the slice's count with every ending
   // status that is sent. A marked exchange is quiet and keeps the count of its first command, and the
   // back-end loss sweep gives the slot the count before the last fall, which keeps it marked until a
-  // return sweep sends its ST_LINK_ERROR.
-  logic   quiet, status_sent;
+  // return sweep sends its ST_LINK_ERROR. The slice's count is written by every operation that is not
+  // quiet, whether it makes a status or not, which keeps the ending decisions out of the choice. It
+  // changes nothing else, because an open exchange that is not marked and has not been acknowledged
+  // already has that count, and the count of a free or acknowledged slot is not used again.
+  logic   quiet;
   falls_e falls_set;
 
-  assign quiet       = is_first ? first_quiet : x_is.back || (marked && !up_step);
-  assign status_sent = (good_end || early_end || resend_link || first_refused || first_late) && !quiet;
+  assign quiet = is_first ? first_quiet : x_is.back || (marked && !up_step);
 
   always_comb begin
-    falls_set = FALLS_KEEP;
-    if (first_ok || first_refused) falls_set = FALLS_FIRST;
-    if (status_sent) falls_set = FALLS_NOW;
+    falls_set = quiet ? FALLS_KEEP : FALLS_NOW;
+    if (first_ok || (first_refused && first_quiet)) falls_set = FALLS_FIRST;
     if (sweep_back && !em.ended) falls_set = FALLS_BEFORE;
   end
 
