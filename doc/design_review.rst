@@ -349,7 +349,7 @@ A review of the replay design worked cases through the form above and recomputed
 Review of the front-loss count rule
 -----------------------------------
 
-A review of the front-loss count rule worked cases through it with two front losses, ran scratch copies of the message model and read the RTL for the cost. It found these faults, which are fixed in the specification's "Link loss". The RTL does not follow the rule yet.
+A review of the front-loss count rule worked cases through it with two front losses, ran scratch copies of the message model and read the RTL for the cost. It found these faults, which are fixed in the specification's "Link loss" and in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -366,15 +366,15 @@ A review of the front-loss count rule worked cases through it with two front los
    * - An IU or acknowledgement from before the loss takes the new count. The endpoint is reset 4 register clocks after the producer stops, the IU crossing and the engine's registered level have synchronizers of their own, and the ``fr_iu`` port register is never cleared, while the rule did not say whether the count is taken as the IU enters the port register or as the classifier takes it. A first command stamped late opens its slot unmarked and sends a credit after the return, and an acknowledgement stamped late is taken as that of the resend.
      - high
      - The count is taken in the clock in which ``fr_iu`` transfers the IU into the port register, and for an acknowledgement in the clock of ``ft_ack_valid``. While the park manager's level is low both take the count from before the fall. The shell must raise the level before it presents the first IU of a return.
-     - model disk-loss-count-twice-late (IUs on the link at a loss can enter the engine until the return); with the new count, fault-loss-late-stamp. The shell's order at the rise is not yet covered.
+     - model disk-loss-count-twice-late (IUs on the link at a loss can enter the engine until the return); with the new count, fault-loss-late-stamp; slice and top-level tests ``front_first``. The shell's order at the rise is not yet covered.
    * - The sweep across a second fall was not defined. ``OP_FRONT_UP`` of the first return could pass the classifier after the second fall, since it may pass in any order. The sweep then ran in the outage, its ``ST_LINK_ERROR`` was discarded and the slot counted as reached, so after the second return the slot got no status and was never freed. With the sweep position kept as "reached" over a fall, an exchange opened behind the position after the first return is not marked at the second fall and can send a credit after the second return, before its up op arrives.
      - high
      - At each fall the slice abandons any return sweep and takes every slot as not reached. ``OP_FRONT_UP`` carries the count, and the front-up sweep starts only on an up op with the slice's own count while its level is up. Marking depends on the slot's count alone, and the sweep replaces the count of every slot that it reaches.
      - model disk-loss-count-twice-pair, disk-loss-count-twice-short; the rule as it was in fault-loss-up-late (liveness). The one-pass sweep and the sweep position are not yet covered, since the model's sweep takes the slots in any order.
    * - The slice pipeline note still says that "the next front-loss sweep marks them again", which depends on a front-loss sweep that the count rule no longer uses for marking.
      - low
-     - The specification now states that the slots are marked by their count, so a slot ended into a lost link is marked at the next fall without a sweep. The note describes the RTL of this release, which does not follow the rule, and is left as it is until the RTL changes.
-     - not yet covered (no RTL)
+     - The specification now states that the slots are marked by their count, so a slot ended into a lost link is marked at the next fall without a sweep. The note describes the count rule of the RTL.
+     - doc/slice_pipeline.rst
    * - The count's width, its wrap and the "older" test were not given. An alias needs an item to outlive 2^w falls, and park entries and slots held by the back-end have no bound in the engine.
      - low
      - Every count is kept modulo 2^16, like the back-end count, and a count is older than another when they differ, since no item carries a count ahead of the one it is compared with. An alias needs 65,536 falls, at least 4.5 s of outages of 69 us. The park keeps 6 bits, because entries with an older count are at its head and leave within 32 entries after a fall.
@@ -390,4 +390,4 @@ A review of the front-loss count rule worked cases through it with two front los
    * - The reset values of the registered level and of the count were not stated. If the park manager and the slices reset them differently, the counts differ by one for good, because the first front link-up after reset is not passed to the slices, and every first command is then marked and none is ended.
      - low
      - The park manager and every slice take the level as low and the count as 0 from reset, so the first rise counts no fall.
-     - not yet covered
+     - every slice and top-level test, whose first commands after reset would otherwise be marked

@@ -134,7 +134,7 @@ i     Event                                     i     Event
 1     exchange admitted                         17    context word corrected (any unit)
 2     exchange parked                           18    context word uncorrectable (any unit)
 3     busy status                               19    trace word lost inside the engine
-4     parked exchange ended by a link loss      20    command queued (any slice)
+4     first command ended by a front loss       20    command queued (any slice)
 5     IU dropped by a header check              21    data header accepted
 6     IU dropped as out of order or range       22    dispatch record sent
 7     IU held in the reorder buffer             23    retried dispatch (also in 22)
@@ -239,6 +239,10 @@ Where requests meet
      - After the link returns the status is sent again as ``ST_LINK_ERROR``, so the far end may see two endings for one exchange.
    * - A front link loss with CCWs of open exchanges queued
      - The exchanges are marked. Their queued CCWs may still be dispatched while the link is down, and they end with ``ST_LINK_ERROR`` once it is up. A CCW with DH of such an exchange that reaches the head of its device before its data header is freed without dispatch, and the exchange dispatches nothing more. A data header of it taken before the loss that reaches the slice later is dropped (event 30). Commands of other exchanges queued behind that CCW are dispatched without waiting for the front-up sweep.
+   * - A first command that the engine took before a front loss and that reaches the classifier after it
+     - It is not admitted. The channel gets ``ST_LINK_ERROR`` with RX_ID 16'hFFFF (event 4), from the classifier at once or, if it was parked, from the head of the park once the link is up, and a status made while the link is down is discarded. One admitted before the classifier saw the fall opens its slot quiet and gets one ``ST_LINK_ERROR`` with its own RX_ID from the front-up sweep, or at once if that sweep has passed its slot.
+   * - An acknowledgement that the engine took before a front loss and that reaches its slice after it
+     - It frees the slot only while the slot's latest status is the one it acknowledges. Once the front-up sweep has made the status again it is dropped (event 30), and the acknowledgement of the new status frees the slot.
    * - A back-end link loss with exchanges open in their slots
      - Each ends with ``ST_LINK_ERROR`` and its own RX_ID once the back-end link is up again, unless its ending status was made before the loss reached its slice. None of its CCWs is dispatched after that, and it gets no credit or retry IU. Parked exchanges stay parked.
    * - A first command while the back-end link is down

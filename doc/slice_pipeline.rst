@@ -14,9 +14,10 @@ Table       Words        Data bits     Code          Contents
 DEV         512 (tape    128           2 x 64/72     head, tail, queue busy, listed, head slot, head
             128)                                     k, head retry flag, device sequence number
                                                      (tape adds hold, hold slot, position)
-EXCH        1,024        128           2 x 64/72     exchange state, OX_ID, device, counts, credit
+EXCH        1,024        146           2 x 73/81     exchange state, OX_ID, device, counts, credit
                                                      limit, window, last completed k, pending data
-                                                     header entry and its CCW word
+                                                     header entry and its CCW word, front-loss
+                                                     count, 3 spare bits
 ENTRY       2,048        64            64/72         CCW word and cache buffer index of an entry
 LINK        2,048        38            38/45         successor entry of an entry, with the
                                                      successor's slot, k and retry flag
@@ -30,7 +31,7 @@ Entries 0 to 1,023 are the reserved entries, entry s belonging to slot s. A firs
 
 The device context caches the slot, k and retry flag of its head entry, and the LINK word of an entry caches the same three fields for its successor. A dispatch therefore knows the exchange slot of the head without a dependent read, and takes the new head's fields from the LINK word it reads anyway. The ENTRY word is only read for the record.
 
-The record of a CCW with DH carries the data header's buffer index. The exchange keeps the CCW word of its pending data-header entry, so the data header rewrites the whole ENTRY word without reading it. The DH flag of that word is always set, so it is left out and restored on the write, which keeps the exchange word at 128 bits with a 5-bit window number. The queued count takes 3 bits, since an exchange has at most W = 4 credited CCWs and one first or retried command queued.
+The record of a CCW with DH carries the data header's buffer index. The exchange keeps the CCW word of its pending data-header entry, so the data header rewrites the whole ENTRY word without reading it. The DH flag of that word is always set, so it is left out and restored on the write. The queued count takes 3 bits, since an exchange has at most W = 4 credited CCWs and one first or retried command queued. With the 16-bit front-loss count the word needs 143 bits. Two code words of 73 data bits and 8 check bits fill nine DP16KD of 1,024 x 18, one more than the two 64/72 words before, where a third code word would need ten. The 3 bits left over are spare, in the code word that does not hold the open, ended and acknowledged bits. The CCW word stays in bits 0 to 30 and the count takes bits 34 to 49.
 
 The 32 credit windows are flops (a busy bit per window), as are the pipeline registers and the write history. The record, event and kick FIFOs (16 words each) are in distributed RAM, and the op and completion ports have two-word input FIFOs.
 
@@ -94,6 +95,7 @@ The X-to-X loop is the timing-critical path: the W register, through the two-way
 
 * comparisons on a merged word (device, OX_ID, k against L, zero and one counts, DEV head) are made on both candidates, so X only chooses between two results;
 * for the W side, a field that the operation in X may change is compared in M against every value it can take, and X picks the result by selects that the operation in X registered. This is done for the OX_ID and device (the opening command's own, or the word it merged), the credit limit (unchanged, one up, set by a window, zero on opening) and the DEV head (unchanged or the new entry). "The word it merged" is the merged word of the operation in X, so its compare does not wait for that operation's select;
+* the slot's front-loss count in the W word is the one the operation ahead merged, its own first command's, the slice's count or the one before, chosen by what that operation wrote. Each is compared in M with the slice's count and with the CCW index of an acknowledgement, and X picks the two results by the choice that the operation ahead registered. On the history side the merged count is compared in M. A fall in the clock of M makes every count old;
 * the zero and one flags of the queued and back-end counts are registered with the W word, from the flags of the operation that wrote it and its step (one up, one down, cleared or unchanged), so no count is compared on the W side;
 * DEV and EXCH are written back by every operation of a kind that may change them, changed or not, so the write enables do not wait for the decisions;
 * a pop's outcome is prepared against the head the pop read, which is the only head it can dispatch. On the history side four flags are registered in M: the head is still the device head, the exchange can take it, the head waits for its data header, and it waits for the data header of an exchange that is not marked at a front loss. On the W side they are formed from the bits of the W word and the compares made in M. The word ahead of a pop was never written by a pop of the same device, because a device has at most one pop in flight, so its head is the head it merged or the new entry it set;
@@ -184,16 +186,22 @@ A window operation is issued when WAIT is not empty and a window is free, and re
 Link loss
 ~~~~~~~~~
 
-``OP_FRONT_LOSS``, ``OP_FRONT_UP``, ``OP_BACK_LOSS`` and ``OP_BACK_UP`` each start a sweep of 1,024 steps, one per slot. ``OP_BACK_UP`` starts none while the front link is down, which the slice knows from the front ops it has taken (``front_down``).
+The slice registers the front link level (``front_up``) and counts its falls (``front_falls``) in the clock in which the park manager counts them. A slot's EXCH word keeps a count (``falls``), the count of its first command while the exchange is open. The slot takes the slice's count with every ending status that W sends, and the count before the last fall when the back-end loss sweep ends it. X writes the slice's count with every operation that is not quiet, status or not, so that the choice waits for no ending decision. That changes no count that is used again, because an open exchange that is neither marked nor acknowledged has the slice's count already. An exchange is marked while its slot's count differs from ``front_falls``, its slot is open and its status has not been acknowledged. A fall therefore marks every exchange received before it at once, and no step has to reach the slot.
 
-* Front loss marks every open slot whose status has not been acknowledged. The op port waits until the sweep ends. A marked exchange that has not ended and waits for a data header kicks its device, because a pop may have left its head unlisted before the loss.
-* Front up ends every marked slot with ``ST_LINK_ERROR``. A slot that had already ended gets its status again as ``ST_LINK_ERROR``. This sweep runs beside the traffic of the returned link. It takes the clocks that no other source uses, and every other clock while the op port also waits, so a command that arrives after the link returns waits at most one clock for it. It ends within 2,048 clocks plus the clocks taken by windows, completions, kicks and pops. A sweep step is issued only while the event FIFO, with the sweep's own steps between S0 and W (``sweep_in_flight``), leaves ``SWEEP_RESERVE`` = 8 event words free. Its ``ST_LINK_ERROR`` endings can come one a clock through a run of marked slots, far faster than the front link sends statuses, and without the reserve they held the event FIFO nearly full, so the op port's room check passed about one operation in 12 to 15 clocks and first commands after the return waited up to 4.9 us. With the reserve the endings wait in the sweep, and the sweep ends at the later of 2,048 clocks plus other sources and the link time of its statuses.
-* Back-end loss clears the back-end count and hold bit of every open slot, and ends and marks every one that has not ended, without an abort record. The W stage drops the events of these steps, so the ``ST_LINK_ERROR`` waits for a return sweep. When the operation reaches W, the record FIFO is emptied, because those records count as lost. From the fall of the back-end level the slice drops every record it makes, and a loss operation ends that drop only if its CCW index equals the slice's count of falls (``back_falls``), so an operation taken before a later fall leaves it on. The op port waits and no dispatch pop is issued until the sweep ends, so no count is raised behind it and no abort record is made from a count the loss has voided. After the sweep every exchange in the slice has ended, so the pops of the outage only free entries.
-* Back-end up is a return sweep like front up, with the same sharing of the op port and the same ``SWEEP_RESERVE``. It sends the ``ST_LINK_ERROR`` of every marked slot.
+A fall of the level, ``OP_FRONT_UP``, ``OP_BACK_LOSS`` and ``OP_BACK_UP`` each start a sweep of 1,024 steps, one per slot. ``OP_BACK_UP`` starts none while the front link is down (``front_down``, from a fall until the up op of its return starts the front-up sweep). A sweep step carries ``front_falls`` from the clock of its pick in its CCW index.
+
+* Front loss starts at each fall once no back-end loss or context sweep runs, and abandons a return sweep or a front-loss sweep in progress (``front_loss_due``). It marks nothing. An exchange that has not ended and waits for a data header kicks its device, because a pop may have left its head unlisted before the loss. The op port waits until the sweep ends.
+* Front up starts only on an up op whose CCW index is ``front_falls`` while the level is up, and an older up op is dropped. It ends every marked slot with ``ST_LINK_ERROR``, and a slot that had already ended gets its status again as ``ST_LINK_ERROR``. The slot takes ``front_falls`` with the status. A step whose count is older than ``front_falls`` does nothing, so the steps of a sweep abandoned at a fall, still in the pipeline, end nothing into the lost link. ``front_reached`` follows the steps in X and is cleared at each fall. This sweep runs beside the traffic of the returned link. It takes the clocks that no other source uses, and every other clock while the op port also waits, so a command that arrives after the link returns waits at most one clock for it. It ends within 2,048 clocks plus the clocks taken by windows, completions, kicks and pops. A sweep step is issued only while the event FIFO, with the sweep's own steps between S0 and W (``sweep_in_flight``), leaves ``SWEEP_RESERVE`` = 8 event words free. Its ``ST_LINK_ERROR`` endings can come one a clock through a run of marked slots, far faster than the front link sends statuses, and without the reserve they held the event FIFO nearly full, so the op port's room check passed about one operation in 12 to 15 clocks and first commands after the return waited up to 4.9 us. With the reserve the endings wait in the sweep, and the sweep ends at the later of 2,048 clocks plus other sources and the link time of its statuses.
+* Back-end loss clears the back-end count and hold bit of every open slot, and ends every one that has not ended, without an abort record, giving it the count before the last fall, which marks it. The W stage drops the events of these steps, so the ``ST_LINK_ERROR`` waits for a return sweep. When the operation reaches W, the record FIFO is emptied, because those records count as lost. From the fall of the back-end level the slice drops every record it makes, and a loss operation ends that drop only if its CCW index equals the slice's count of falls (``back_falls``), so an operation taken before a later fall leaves it on. The op port waits and no dispatch pop is issued until the sweep ends, so no count is raised behind it and no abort record is made from a count the loss has voided. After the sweep every exchange in the slice has ended, so the pops of the outage only free entries.
+* Back-end up is a return sweep like front up, with the same sharing of the op port, the same ``SWEEP_RESERVE`` and the same count on its steps. It sends the ``ST_LINK_ERROR`` of every marked slot, which after a front-up sweep are only those that the back-end loss marked.
+
+A return op taken in the clock of a fall starts no sweep, because its steps would be picked with the new count and run in the outage.
 
 ``back_down`` is set by the back-end loss operation in X and cleared by the back-end up operation in X, so every command behind either sees it in delivered order. A first command that finds it set opens its slot already ended, queues nothing and makes a ``ST_LINK_ERROR`` event with k 0. The slot is freed by the acknowledgement as usual.
 
-The two sweeps that hold the op port run while their link is down, and its retraining lasts far longer than a sweep (the specification's "Slice operations"). Only IUs taken before the loss wait behind the front-loss sweep, and nothing held behind the back-end sweep could be dispatched sooner. There is one sweep counter, so a loss operation that arrives while a sweep runs waits until that sweep ends. A front-up sweep overtaken by a new loss still runs to its end, and the slots it ends into the lost link stay unacknowledged, so the next front-loss sweep marks them again.
+A first command carries its own count in its CCW index, and its k is 0. One with an older count was admitted before the fall and opens its slot marked, unless the front-up sweep has passed its slot. It is then ended at once with ``ST_LINK_ERROR``, like a first command of a back-end outage, and its slot takes ``front_falls``. Whether it has passed is prepared in M from ``front_reached`` and the step in X. An acknowledgement carries its count in its CCW index too, and is taken only for an ended slot whose count equals it.
+
+The two sweeps that hold the op port run while their link is down, and its retraining lasts far longer than a sweep (the specification's "Slice operations"). Nothing held behind them could be dispatched sooner. There is one sweep counter, so a loss or return operation that arrives while a sweep runs, or while a front-loss sweep is due, waits until that sweep ends. A status that a return sweep made before a fall stays unacknowledged with the older count, so the slot is marked at that fall and gets its status again after the next return.
 
 A marked exchange is quiet until a return sweep reaches its slot (or a first command reopens the slot). Its operations change its state as usual, so it can queue, dispatch, complete and end, but W drops every event it makes: status, credit and retry. The sweep then sends its one ``ST_LINK_ERROR``. Without this a completion taken after the link returns and before the sweep could send ``ST_GOOD`` or a credit for an exchange that the channel has already ended on its own.
 
@@ -223,7 +231,7 @@ These are the only cases in which an operation is not issued although its source
 * the record or event FIFO has no room for it and the operations in flight (checked one clock late, with a margin of one word);
 * a pop also waits unless 4 more record words would stay free. While the back-end link is down the record FIFO does not drain, and the loss op that empties it arrives through the op port behind commands, which still find room;
 * a device is in READY only once, so its next pop waits for the previous one to pass W;
-* no pop during a back-end loss sweep, no op port operation during a front-loss or back-end loss sweep, and no loss operation during any sweep;
+* no pop during a back-end loss sweep, no op port operation during a front-loss or back-end loss sweep, and no loss or return operation during any sweep or while a front-loss sweep is due;
 * during a front-up or back-end return sweep the op port gives every other clock to the sweep when both are due, and every clock while the context fence is up;
 * no window operation without a free window;
 * no pop, window, kick or op port operation from an uncorrectable word until the context sweep has ended. Completions and a link-loss sweep in progress go on.

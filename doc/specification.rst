@@ -395,7 +395,7 @@ The far end ends on its own, as a link error, every exchange that was open at a 
 
 IUs that the engine took before a front loss can still be in the shell's receive crossing, the ``fr_iu`` port register, the classifier or the park when the loss is taken, and they must be treated as IUs of before the loss. The engine is to follow the front-loss count rule. Its count works as follows:
 
-* the park manager and every slice register the same synchronized front link level and count its falls modulo 2^16 in the same clock, as they do for the back-end level. From reset each takes the level as low and the count as 0, so the first rise after reset counts no fall and every count agrees;
+* the park manager and every slice register the same synchronized front link level and count its falls modulo 2^16 in the same clock, as they do for the back-end level. A slice takes the loss from that fall, so no loss op is passed to it. From reset each takes the level as low and the count as 0, so the first rise after reset counts no fall and every count agrees, and a slice takes every slot as passed by a front-up sweep;
 * an IU takes the park manager's count in the clock in which ``fr_iu`` transfers it into the engine's port register, and keeps it through the classifier and the park. An acknowledgement takes the count in the clock of its ``ft_ack_valid``. While the park manager's level is low both take the count less one, the count from before that fall, because nothing new can arrive while the link is down;
 * the shell must raise the engine's front level before it presents the first IU received after a return, so that no IU of the return takes an older count. The endpoint is held in reset through the outage, so every IU of before the loss has been presented or cleared by then;
 * an item never carries a count ahead of the count it is compared with, so a count is older than another when the two differ;
@@ -404,39 +404,60 @@ IUs that the engine took before a front loss can still be in the shell's receive
 Marking and admission:
 
 * a slot keeps a count. While its exchange is open it is the count of the first command. It is replaced by the slice's count whenever the slice makes an ending status that the channel can acknowledge, the exchange's own status or the sweep's ``ST_LINK_ERROR``. An exchange is marked while its slot's count is older than the slice's count and it is open or its ending status has not been acknowledged. Every exchange received before a loss is therefore quiet from the fall on, and an exchange opened after the return never is, because its first command has the current count. A marked exchange that ends sends no status and keeps the count of its first command;
-* a first command with an older count is not admitted. The classifier answers it with ``ST_LINK_ERROR`` and RX_ID 16'hFFFF, as it answers ``ST_BUSY``, and checks the count before it looks at the park. The park manager ends a parked first command with an older count in the same way when it reaches the head of the park, without waiting for a slot. Counts in the park never decrease from head to tail, so after a fall such entries are at the head and leave within 32 entries. The park therefore keeps only the low 6 bits of the count. Both statuses are discarded while the link is down, and the far end drops one that leaves after the return, because it ended those exchanges on its own;
-* a first command admitted before a fall can reach its slice after it. It then opens its slot marked, because its count is older. If the front-up sweep has already passed that slot, the slice ends the exchange at once with ``ST_LINK_ERROR``, because a one-pass sweep would not come back to it.
+* a first command with an older count is not admitted. The classifier answers it with ``ST_LINK_ERROR`` and RX_ID 16'hFFFF, as it answers ``ST_BUSY``, and checks the count before it looks at the park. The park manager ends a parked first command with an older count in the same way when it reaches the head of the park, without waiting for a slot, once the front link is up. Counts in the park never decrease from head to tail, so after a fall such entries are at the head and leave within 32 entries. The parked op keeps the whole count in its CCW index, as every first command's op does, but the head check compares only its low 6 bits. Both statuses are discarded while the link is down, and the far end drops one that leaves after the return, because it ended those exchanges on its own. Engine event 4 counts both;
+* a first command admitted before a fall can reach its slice after it. It then opens its slot marked, because its count is older. If the front-up sweep has already passed that slot, the slice ends the exchange at once with ``ST_LINK_ERROR``, its own RX_ID and k 0, and gives the slot its count, because a one-pass sweep would not come back to it;
+* the back-end loss sweep marks each exchange that it ends by giving its slot the count before the slice's last fall, which is older than the slice's count. The back-end return sweep, or a front-up sweep that comes first, then sends its ``ST_LINK_ERROR`` and gives the slot the slice's count, so no flag of its own is kept in the EXCH word.
 
 Sweeps:
 
-* at each fall the slice abandons any return sweep in progress, takes every slot as not reached and starts the front-loss sweep. A back-end loss sweep or a context sweep in progress runs to its end first;
-* the front-up sweep starts only when an ``OP_FRONT_UP`` with the slice's own count reaches the slice while its level is up. An up op with an older count is dropped, because it belongs to a return that a later fall has undone. The sweep takes the slots once in order. It ends a marked open exchange with ``ST_LINK_ERROR``, makes the status of a marked ended exchange again as ``ST_LINK_ERROR``, and gives the slot the slice's count, so a status that it makes is never discarded for a link that is down.
+* at each fall the slice abandons any return sweep in progress, that of the back-end included, takes every slot as not reached and starts the front-loss sweep. A front-loss sweep in progress starts again from slot 0. A back-end loss sweep or a context sweep in progress runs to its end first. A sweep step carries the slice's count from the clock in which it was picked, and a return sweep step with an older count does nothing, so the steps of an abandoned sweep still in the pipeline change no slot;
+* the front-up sweep starts only when an ``OP_FRONT_UP`` with the slice's own count reaches the slice while its level is up. An up op with an older count is dropped, because it belongs to a return that a later fall has undone. A return op taken in the clock of a fall starts no sweep, and an ``OP_BACK_UP`` taken then is handled as one that arrives while the front link is down. The sweep takes the slots once in order. It ends a marked open exchange with ``ST_LINK_ERROR``, makes the status of a marked ended exchange again as ``ST_LINK_ERROR``, and gives the slot the slice's count, so a status that it makes is never discarded for a link that is down.
 
 Acknowledgements:
 
-* an acknowledgement is taken only for an ended slot, and only if its count equals the slot's count. Any other acknowledgement is dropped, also one for a free slot;
+* an acknowledgement is taken only for an ended slot, and only if its count equals the slot's count. Any other acknowledgement is dropped and counted (event 30), also one for a free slot;
 * a status made at one count can be acknowledged only with that count. A status made before a fall is sent before it or discarded, since the status builder discards every event while the link is down, and the acknowledgement of a status sent before the fall arrives before the return. The acknowledgement of a status sent before a loss therefore frees the slot while the sweep has not yet made the status again, and is dropped after that, when the resend's own acknowledgement frees the slot. An acknowledgement of an earlier status of the slot, or of an earlier exchange in it, never matches.
 
 The count aliases only if a slot, an acknowledgement tag or an IU inside the engine outlives 65,536 falls without its count being replaced, at least 4.5 s of front outages of 69 us each. A park entry leaves within 32 entries of the first fall that it outlives.
 
 We chose the count rule over passing the loss and return ops through the classifier's input in order with the IUs. The ordered ops keep every IU of before the loss ahead of the loss op and every IU of after the return behind the return op, but an exchange stays unmarked until the loss op reaches its slice. The op can wait behind a full op FIFO for the whole outage, and an exchange open at the loss then sends a credit after the return for an exchange that the channel has ended. The ordered rule holds only if every loss op passes its slice before the link returns, which the engine does not bound. The count rule needs no such bound.
 
-The rule costs the following, read from the RTL of this release and not yet synthesized:
+The rule costs the following in the RTL:
 
 =================================  ==========================  ======================================================
-Store or path                      Bits used today             Cost of the count
+Store or path                      Bits used                   Cost of the count
 =================================  ==========================  ======================================================
-EXCH word (``exch_t``)             128 of 128 data bits        ``marked`` is no longer stored, which frees one bit. The 16-bit count needs a third code word, about one DP16KD more per slice and wider forwarding registers.
-park entry                         138 of 144 bits             6 count bits fill the entry
-acknowledgement tag FIFO           15 of 18 bits               16 count bits need a second DP16KD per slice, 12 DP16KD in the park manager instead of 8
+EXCH word (``exch_t``)             143 of 146 data bits        ``marked`` is no longer stored. Two code words of 73/81 instead of 64/72 fill nine DP16KD per slice instead of eight and leave 3 spare bits, where a third code word would need ten
+park entry                         no change                   the parked op carries the count in its CCW index
+acknowledgement tag FIFO           32 of 36 bits               tag and count share one code of 26/32, a second DP16KD per slice, 12 DP16KD in the park manager instead of 8
 op word                            no change                   the count rides in the CCW index
+``fr_iu`` port register            16 bits more                the count stamped at the transfer
 credited IUs, data headers         no change                   none, because the order of acknowledgements already keeps them out of a reused slot
-slice pipeline                     none                        a 16-bit count compare and a 10-bit compare of the slot against the sweep position, not yet timed
+slice pipeline                     registered compares         the count compared in M on five candidates, the up op's count a clock ahead and the slot against the front-up sweep's position
 =================================  ==========================  ======================================================
+
+Each changed unit was synthesized by Yosys and placed by nextpnr out of context at 100 MHz on seeds 1 and 2 (``make slice-ooc``, ``engine-ooc`` and ``classifier-ooc``), before the change at 641dc0b and after it. The scheduler and the status builder did not change.
+
+=================  ======  ======  =======  =====  ======  ===============
+Unit               Run     LUT4    DPR16X4  FF     DP16KD  Fmax MHz
+=================  ======  ======  =======  =====  ======  ===============
+slice, disk        before  6,762   135      6,782  28      120.32, 114.44
+slice, disk        after   7,190   135      7,009  29      109.39, 109.19
+slice, tape        before  6,802   133      6,735  28      113.43, 114.88
+slice, tape        after   7,201   133      6,962  29      112.28, 113.31
+park manager       before  1,816   17       1,918  8       111.04, 113.78
+park manager       after   2,194   17       2,280  12      118.76, 111.77
+classifier, disk   before  12,003  425      6,734  30      93.48, 97.64
+classifier, disk   after   12,047  425      6,756  30      98.71, 93.66
+classifier, tape   before  12,028  425      6,734  30      99.67, 93.39
+classifier, tape   after   12,064  425      6,756  30      98.17, 95.27
+=================  ======  ======  =======  =====  ======  ===============
+
+For the whole engine that is about 2,130 LUT4 (4 x 428 in the disk image's slices, 378 in the park manager and 44 in the classifier), about 1,290 FF and 8 DP16KD more. The slice keeps 9% above the 100 MHz target and the park manager 12%. The classifier missed the target on every seed before and after, and its worst seed improved from 93.39 to 93.66 MHz.
 
 Two count bits would fit in the tag FIFO as it is, but a tag can wait behind IUs that the classifier holds for as long as the back-end's XOFF stops the slice's op port, so two bits alias after four falls with no bound on the time. One count per release epoch, with a release forced at each fall, would also fit, and was not chosen because a forced release can let an acknowledgement overtake IUs presented before it ("Ending an exchange").
 
-The RTL of this release does not follow this rule. Its loss and return ops join the IUs at the classifier's output, so IUs still inside the engine pass after the loss op, and a first command among them opens an unmarked exchange. The ``front_first`` tests of the slice and top-level testbenches show the difference and are listed as known misses. The message model checks the rule and the RTL's present order (see "Protocol models").
+The RTL follows this rule. The slice test ``front_first`` delivers first commands of before the loss after the slice has taken it, and the message model checks the rule and the order of the earlier RTL, whose loss and return ops joined the IUs at the classifier's output (see "Protocol models"). The top-level test ``front_first`` was written for that earlier RTL. It counts on a first command of before the loss to reach its slice or the park after it, which the classifier now refuses, and holds a status owed to every first command seen at ``fr_iu``, which the rule discards while the link is down, so it is listed as a known miss.
 
 Back-end link lost: every record at the back-end is gone and the back-end has forgotten its holds. Device contexts are kept. Every open exchange is ended with ``ST_LINK_ERROR`` once the link is up again, whether or not it had CCWs at the back-end, and its queued CCWs are freed without dispatch. A first command that reaches its slice while the link is down is ended at once with ``ST_LINK_ERROR`` and its own RX_ID, and its CCW is never queued. Credited and retried commands, data headers and aborts for the ended exchanges are dropped and counted. Nothing is therefore queued for the link's return, and no command that arrives after it waits behind the outage.
 
@@ -468,7 +489,7 @@ An exchange ended by a context error gets the ending status ``ST_CONTEXT`` (4'h6
 nn   Store                      Unit            Words and code
 ===  =========================  ==============  ===========================================================
 01   DEV, device contexts       slice           512 (tape 128), 2 x 64/72
-02   EXCH, exchange contexts    slice           1,024, 2 x 64/72
+02   EXCH, exchange contexts    slice           1,024, 2 x 73/81
 03   LINK, queue links          slice           2,048, 38/45
 04   ENTRY, queue entries       slice           2,048, 64/72
 05   FREE list                  slice           1,024 pool entries, 10/15
@@ -511,7 +532,7 @@ When the pacing changes within the sweep, the times add, so the closure is at mo
 The word in error is used as read by the operations that reach stage X before the fence takes effect, and written back with new check bits. What that leaves after the sweep depends on which bits were flipped:
 
 * DEV: the queue fields (bits 0 to 50 of the word, all in its first code word) are rebuilt by the sweep, so flips there leave no trace. The device sequence number (bits 51 to 82) and the tape fields (83 to 125) are kept as read, so a flip there changes the next dispatch record's word 5 of that device by the flipped bits.
-* EXCH: the exchange in that slot is ended like any other, with OX_ID, device and k as read. Flips in the stored CCW word of a pending data header (bits 0 to 30) leave the status exact. Because the queued and back-end counts of that slot may be wrong, the slot is not freed before the slice has no CCW at the back-end (dispatch records sent less completions taken, and in the tape image replay requests made less answers taken, is zero, cleared at a back-end link loss). The slice then clears that slot's counts and retry state in one operation, if its exchange has ended, and frees it if its status has been acknowledged. A first command that opens the slot meanwhile rewrites the whole word and lifts the hold. One such slot is followed at a time. Flips of the open, ended or acknowledged bits (bits 125 to 127) are not contained: they can end an exchange that does not exist or leave one without status until the next front link loss.
+* EXCH: the exchange in that slot is ended like any other, with OX_ID, device and k as read. Flips in the stored CCW word of a pending data header (bits 0 to 30) leave the status exact. Because the queued and back-end counts of that slot may be wrong, the slot is not freed before the slice has no CCW at the back-end (dispatch records sent less completions taken, and in the tape image replay requests made less answers taken, is zero, cleared at a back-end link loss). The slice then clears that slot's counts and retry state in one operation, if its exchange has ended, and frees it if its status has been acknowledged. A first command that opens the slot meanwhile rewrites the whole word and lifts the hold. One such slot is followed at a time. Flips of the open, ended or acknowledged bits (bits 143 to 145) or of the front-loss count (bits 34 to 49) are not contained: they can end an exchange that does not exist, make one quiet as if marked, or leave one without status or its slot unfreed until the next front link loss.
 * LINK, ENTRY: only the dispatch pop that reads the word uses it, and the fence stops that pop. Nothing is left.
 * FREE, READY, WAIT: the word is fetched ahead of use, and the fence stops the pop or window assignment that would take it. A FREE word can still be taken by a credited command in the clock of detection. The lists are rebuilt, so nothing is left.
 
@@ -597,6 +618,7 @@ cpl_valid/ready, cpl   completion_t   completions for this slice's slots, the re
 rec_valid/ready, rec   256 bits       dispatch and abort records, in the slice's order, and replay requests (tape)
 ans_valid, ans         replay_answer  replay answers for this slice's slots (tape), never held back
 ans_taken              1              an answer was issued (tape)
+front_up               1              front link up, the engine's synchronized copy
 back_up                1              back-end link up, the engine's synchronized copy
 rec_dropped            1              a record dropped for a back-end loss (event 11)
 ev_valid/ready, ev     slice_event_t  status, credit and retry events
@@ -663,6 +685,7 @@ park push, pop, room and heads    1       never (pipe registers)
 ``fr_iu`` and ``be_cpl`` ports    1       ``be_cpl`` while the back-end link is down
 ``bd_rec`` and ``ft_iu`` ports    1       while the respective link is down
 link-up flags, release flag       1       never
+front-loss count to classifier    1       never (pipe register)
 ``ft_ack``                        2       never
 ================================  ======  ===============================================
 
@@ -676,7 +699,8 @@ Several units decide on a copy of another unit's state that is a few clocks old.
 
 * Window events reach the classifier four clocks after the slice makes them (two link registers and the classifier's own two). The credit IU made with an assignment passes at least five registers before it leaves the engine and then the channel's round trip, so no credited IU can arrive before its window is known. A late release only lets IUs of an exchange that has ended reach its slice for longer, and the slice drops them (event 30). Slot frees pass the same registers as window events, so their order is kept.
 * The classifier parks a first IU while any exchange of its slice is parked. A push reaches the park a clock late and shows in its occupancy two clocks after that, so the classifier counts a push as parked for those two clocks. A popped head is hidden for the two clocks before the park shows its removal, so it is never resumed twice.
-* The park takes a late pop without checking the head again. If a front loss marked that head in the clock before, the head is taken off the marked count, because it was unmarked when it was chosen and has left.
+* The park takes a late pop without checking the head again. If a front loss made that head's count old in the clock before, the head still leaves, because its count was current when it was chosen, and its slice opens it marked.
+* The classifier compares a first command's count with the park manager's count through a pipe register, and again in every clock that the command waits in its execute stage, so it sees a fall two clocks late. A first command admitted in those clocks reaches its slice after the fall and opens its slot marked, as one admitted just before the fall does.
 * A busy status is written at most four clocks after the park's room flag was sampled, and at most one status is written a clock. The flag allows a push only with at most 10 of the 16 words of the status FIFO in use, so the five writes that can follow fit.
 * An acknowledgement reaches the park two clocks after the port and counts one clock after that, and the release flag reaches the park one clock late. The count noted with a flag is therefore the one presented two clocks before it, which is no earlier than the arrival of any tag that the flag marks.
 * The retry manager's ready for a slice reaches the scheduler two clocks late, and a request takes one more clock to arrive. The ready falls with the request that it admits, and stays low until the slice has taken that request's answer, which the retry manager learns one pipe register late. A late ready therefore only delays the next request, and the scheduler's three clocks without a request cover the requests in flight.
@@ -958,7 +982,7 @@ Each configuration runs in both images with one kind of far-end event at a time:
 
 In the tape image the message model can also replay retries (``REPLAY``). Every dispatch record then takes the next tag and writes its command, named by its exchange and k, into a store ring of ``STORE`` entries (1, or 2 with lost writes). A ``CS_RETRY`` carries the tag back, the slice sets the replay requested state and sends a request that travels with the records, and the retry manager answers on the slice's answer link with the stored command or a refusal. The manager takes a request only while the answer link is empty, and the link is cleared at a back-end loss. The slice takes a served answer like a re-sent command and a refusal as a retry event. A store write can be lost to a park write (``STORE_DROPS``). The replay runs pair one ``CS_RETRY`` with one other far-end event (none, a back-end loss, a front loss, an abort or a ``CS_ERROR``), run the admission configuration with a retry and an abort, and run chains of 2 and 1 CCWs with two retries. Their covers require a served and a refused answer in every replay run, a refusal for a marked exchange where a front loss is allowed and one CCW retried twice where two retries are. The model checks in addition that a served answer carries the command of its own k, that no CCW of an ended exchange is dispatched and that no answer reaches another exchange in a reused slot. Without ``REPLAY`` the tape runs stand for a store that refuses every request. In the run of ``make model`` at a853893 the eight replay runs passed with 27,352 to 5,594,706 states (``tape-replay-abort`` the longest, 162 s), each of the six replay faults gave its error, and every other run and fault gave its expected result, 70 in all. With the answer link the eight replay runs were run again and kept their state counts, the seven replay faults, fault-replay-kept included, gave their errors, and the replay path model's three runs and four faults gave their expected results (the models' run record). The rest of ``make model`` was not run again.
 
-The message model can also keep IUs inside the engine at a front loss (``INSIDE``, 2 places between the link and the classifier, with the park behind them). An IU takes the front-loss count when it enters those places, so an IU still on the link at the loss is lost with it. ``OPS_IN_ORDER`` puts the loss and return ops into the same places behind the IUs taken before them. Without it the ops act at the loss and return themselves, so they overtake every IU inside, as the RTL's ops at the classifier's output do, or with ``OPS_DELAYED`` they join the classifier's output at any point. ``RETURN_AFTER_LOSS_OP`` lets the link return only after the loss op has reached the slice. ``LOSS_COUNT`` is the front-loss count rule of "Link loss", whose marking acts at the loss and whose return op is delayed. Under it a slot takes the slice's count when the sweep makes its status, an acknowledgement is taken only with its slot's count (``ACK_BY_STATUS_COUNT``), a first command with an older count takes no slot (``OLD_FIRST_ENDED``), the up op starts the sweep only with the slice's count (``UP_OP_COUNTED``), the sweep runs whenever the slice takes the link as up, and a status made while the link is down is discarded. With ``LATE_TAKE`` the IUs on the link at a loss are kept, and the engine can take them until the return with the count from before the fall (``STAMP_BEFORE_FALL``). An invariant checks that a slot is marked exactly while its count is older and its status unacknowledged, so the slice can compare counts instead of storing a mark. ``MARK_IN_LOSS`` marks every first command taken between the loss and return ops. A ghost notes the count at which the channel started each exchange, and the model asserts that no marking reaches an exchange started after the return. The runs with one front loss use chains of 2 and 1 CCWs (and the admission configuration), and one of them adds a ``CS_RETRY``. The runs with two front losses use three one-CCW exchanges with 1 slot, 1 park place and 3 places inside, the smallest configuration in which an acknowledgement outlives a second loss, and with 2 places two one-CCW exchanges with 2 slots, chains of 2 and 1 CCWs, and the admission configuration. Their covers require a first command taken before the loss still inside after it, with delayed ops an exchange of the return open before its return op, and with two losses an up op still on its way after the next fall and, with 3 places, an acknowledgement taken before one loss still inside after the next. The earlier runs keep ``INSIDE`` at 0 and their state counts. In the front-loss lines of ``make model``, run with the model of c221b56, every run passed and every planted fault gave its error, the two-loss runs with 184,598 to 10,019,830 states (``disk-loss-count-twice-admission`` the longest, 175 s), once fault-loss-late-stamp had been moved to one thread (the models' run record). The rest of ``make model`` was not run again.
+The message model can also keep IUs inside the engine at a front loss (``INSIDE``, 2 places between the link and the classifier, with the park behind them). An IU takes the front-loss count when it enters those places, so an IU still on the link at the loss is lost with it. ``OPS_IN_ORDER`` puts the loss and return ops into the same places behind the IUs taken before them. Without it the ops act at the loss and return themselves, so they overtake every IU inside, as the ops at the classifier's output did in the RTL before the count rule, or with ``OPS_DELAYED`` they join the classifier's output at any point. ``RETURN_AFTER_LOSS_OP`` lets the link return only after the loss op has reached the slice. ``LOSS_COUNT`` is the front-loss count rule of "Link loss", whose marking acts at the loss and whose return op is delayed. Under it a slot takes the slice's count when the sweep makes its status, an acknowledgement is taken only with its slot's count (``ACK_BY_STATUS_COUNT``), a first command with an older count takes no slot (``OLD_FIRST_ENDED``), the up op starts the sweep only with the slice's count (``UP_OP_COUNTED``), the sweep runs whenever the slice takes the link as up, and a status made while the link is down is discarded. With ``LATE_TAKE`` the IUs on the link at a loss are kept, and the engine can take them until the return with the count from before the fall (``STAMP_BEFORE_FALL``). An invariant checks that a slot is marked exactly while its count is older and its status unacknowledged, so the slice can compare counts instead of storing a mark. ``MARK_IN_LOSS`` marks every first command taken between the loss and return ops. A ghost notes the count at which the channel started each exchange, and the model asserts that no marking reaches an exchange started after the return. The runs with one front loss use chains of 2 and 1 CCWs (and the admission configuration), and one of them adds a ``CS_RETRY``. The runs with two front losses use three one-CCW exchanges with 1 slot, 1 park place and 3 places inside, the smallest configuration in which an acknowledgement outlives a second loss, and with 2 places two one-CCW exchanges with 2 slots, chains of 2 and 1 CCWs, and the admission configuration. Their covers require a first command taken before the loss still inside after it, with delayed ops an exchange of the return open before its return op, and with two losses an up op still on its way after the next fall and, with 3 places, an acknowledgement taken before one loss still inside after the next. The earlier runs keep ``INSIDE`` at 0 and their state counts. In the front-loss lines of ``make model``, run with the model of c221b56, every run passed and every planted fault gave its error, the two-loss runs with 184,598 to 10,019,830 states (``disk-loss-count-twice-admission`` the longest, 175 s), once fault-loss-late-stamp had been moved to one thread (the models' run record). The rest of ``make model`` was not run again.
 
 The link model (link_replay.m) has one direction of go-back-N with 5 IU frames, sequence numbers modulo 4, a window of 3, a 2-entry crossing FIFO with XOFF, frames corrupted or lost and headers lost on the return path, and timeouts at any time. It checks in-order, exactly-once delivery and that every frame is finally delivered and acknowledged.
 
@@ -984,7 +1008,7 @@ Findings and decisions:
 * An entry is served only while it holds the request's tag (fault-replay-stale gives the other exchange's command), an answer for an ended exchange queues nothing (fault-replay-ended dispatches k for the aborted exchange), and a served replay sends no ``IU_RETRY`` (fault-replay-both gives k a third dispatch).
 * An answer on its own link is no longer ordered ahead of the loss op, as it was on the side link, so the answer link is cleared at a back-end loss. Kept instead, an answer reached the slice after the loss op's sweep had cleared its requested replay (fault-replay-kept).
 * The model's back-end first took an abort record only with room for all its ``CS_ABORTED`` completions at once in the two-place link. With a retry and an abort in one run, which no configuration had combined, an exchange with three records at the back-end behind another exchange's retry hold stopped it for good, with or without replay. A back-end sends those completions as its link takes them, and the model now does the same, which raised the state counts of every run with abort records.
-* IUs taken before a front loss must be taken as such. With the ops acting at the loss, as in the RTL, a first command still inside the engine opened an unmarked slot and sent a credit after the return for an exchange the channel had ended (fault-loss-overtake, and on the same direct path in the admission configuration, fault-loss-overtake-admission). No counterexample goes through the park, and no cover requires a first command of before the loss to wait there. With the ops in order through the classifier's input the same credit went out when the link returned before the loss op reached the slice (fault-loss-early-return), and the ordered rule passes only with that return held back (``disk-loss-ordered``). Marking the first commands taken between the loss and return ops marked an exchange that the channel had opened after the return and that passed ahead of the return op (fault-loss-mark-first). The front-loss count rule passes with the return op anywhere (``disk-loss-count``).
+* IUs taken before a front loss must be taken as such. With the ops acting at the loss, as in the RTL before the count rule, a first command still inside the engine opened an unmarked slot and sent a credit after the return for an exchange the channel had ended (fault-loss-overtake, and on the same direct path in the admission configuration, fault-loss-overtake-admission). No counterexample goes through the park, and no cover requires a first command of before the loss to wait there. With the ops in order through the classifier's input the same credit went out when the link returned before the loss op reached the slice (fault-loss-early-return), and the ordered rule passes only with that return held back (``disk-loss-ordered``). Marking the first commands taken between the loss and return ops marked an exchange that the channel had opened after the return and that passed ahead of the return op (fault-loss-mark-first). The front-loss count rule passes with the return op anywhere (``disk-loss-count``).
 * An acknowledgement taken before a front loss can reach the slice after the loss has marked its slot and the sweep has made the status again. Taken as an ordinary acknowledgement it acknowledged a status not yet sent (fault-loss-count-ack, now an acknowledgement taken whatever its count). The first form of the rule freed the slot on an older acknowledgement while the slot was still marked. With two losses that freed a slot reused by a marked exchange that had resumed from the park (fault-loss-ack-reuse, three one-CCW exchanges with 3 places inside). An acknowledgement is now taken only with the count of its slot's latest status, which passes with the first commands of an older count admitted as before (``disk-loss-count-twice-admitted``) and with them ended without a slot.
 * An IU on the link at a front loss that the engine takes after the fall with the new count is an IU of the return to the rule. A first command taken that way sent ``ST_GOOD`` after the return for an exchange that the channel had ended (fault-loss-late-stamp). With the count from before the fall it passes (``disk-loss-count-twice-late``).
 * An up op that passes the classifier after a later fall started the sweep in the outage. Its ``ST_LINK_ERROR`` was discarded and the slot was never freed (fault-loss-up-late, liveness). The sweep starts only on an up op with the slice's own count.
