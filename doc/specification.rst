@@ -397,7 +397,7 @@ IUs that the engine took before a front loss can still be in the shell's receive
 
 * the park manager and every slice register the same synchronized front link level and count its falls modulo 2^16 in the same clock, as they do for the back-end level. A slice takes the loss from that fall, so no loss op is passed to it. From reset each takes the level as low and the count as 0, so the first rise after reset counts no fall and every count agrees, and a slice takes every slot as passed by a front-up sweep;
 * an IU takes the park manager's count in the clock in which ``fr_iu`` transfers it into the engine's port register, and keeps it through the classifier and the park. An acknowledgement takes the count in the clock of its ``ft_ack_valid``. While the park manager's level is low both take the count less one, the count from before that fall, because nothing new can arrive while the link is down;
-* the shell must raise the engine's front level before it presents the first IU received after a return, so that no IU of the return takes an older count. The endpoint is held in reset through the outage, so every IU of before the loss has been presented or cleared by then;
+* the shell must raise the engine's front level before it presents the first IU received after a return, so that no IU of the return takes an older count. The engine registers the level twice before the stamp follows it, so the level must rise at least two engine clocks ahead of that IU. The endpoint is held in reset through the outage, so every IU of before the loss has been presented or cleared by then;
 * an item never carries a count ahead of the count it is compared with, so a count is older than another when the two differ;
 * ``OP_FRONT_UP`` carries the park manager's count at the rise in its CCW index, as ``OP_BACK_LOSS`` does, and may pass the classifier in any order with the IUs. A first command (whose k is always 0) and ``OP_ACKED`` carry their counts in the same field.
 
