@@ -383,7 +383,9 @@ An acknowledgement tag is stored in its FIFO with check bits of its own, which a
 Link loss
 ~~~~~~~~~
 
-The host port counts edges of each forwarded clock in the 50 MHz register clock and declares a link lost when none is seen for ``LINK_LOSS_LIMIT`` register clocks (default 100, 2 us against the 10 us requirement). A receiver that sees training in DATA also declares it. The producer into that endpoint stops, and the whole endpoint (receiver, transmitter, replay buffer and its crossings) is held in reset until the clock has been seen again for 1 us, after which it trains.
+The host port counts edges of each forwarded clock in the 50 MHz register clock and declares a link lost when none is seen for ``LINK_LOSS_LIMIT`` register clocks (default 100, 2 us against the 10 us requirement). A receiver that sees training in DATA also declares it. The producer into that endpoint stops, and the whole endpoint (receiver, transmitter, replay buffer and its crossings) is held in reset until the clock has been seen again for 1 us, after which it trains. A link loss limit below 5 register clocks could declare a running link lost, so the register never holds less than 5.
+
+An unlock of a link's transmit PLL stops the producer at once and resets the endpoint 4 register clocks later, as a declared loss does. The engine's link level falls at the producer stop, so at the engine's level the unlock is a loss of that link like any other. The endpoint reset drops the link, which the endpoint reports as a retrain, so the host port also declares the loss and counts it if the link was up.
 
 Front link lost: every open exchange is marked, and so is every ended one whose final status has not been acknowledged. Device contexts are kept. When the link is up again every marked exchange is ended with ``ST_LINK_ERROR``, and a final status not acknowledged before the loss is sent again as ``ST_LINK_ERROR``. Parked exchanges hold no slot and are ended at the loss (see the count rule below).
 
@@ -572,7 +574,7 @@ Register         Host port alone: IRQ, trace address and every counter cleared, 
 Board            Every register returns to its default, and the sequencer holds every other domain in reset until the host port is out of reset
 ===============  ===================================================================
 
-The table holds for each reset alone. A reset of a link domain takes the whole endpoint down with it, and since our forwarded clock keeps running, the far end sees the reset as training in DATA. After an engine reset the far ends see both links retrain, so the far end ends its open exchanges on its own ("Link loss") and the back-end drops every record it holds, which is why the engine may start from empty tables. A register domain reset is asked for by writing CONTROL bit 14 and lasts 16 register clocks. The host port then ignores any transaction whose CS# fell during it and serves the first one after it, so the host needs no other signal. A board reset (``board_rst_n`` low or the core PLL unlocked) is in effect a reset of everything. What each register and pin shows is given in the interface document, "Register domain reset".
+The table holds for each reset alone. A reset of a link domain takes the whole endpoint down with it, and since our forwarded clock keeps running, the far end sees the reset as training in DATA. A transmit PLL that loses lock resets its link's endpoint as a CONTROL link bit does, 4 register clocks after the producer into the endpoint has stopped, and the engine sees it as a loss of that link ("Link loss"). After an engine reset the far ends see both links retrain, so the far end ends its open exchanges on its own ("Link loss") and the back-end drops every record it holds, which is why the engine may start from empty tables. A register domain reset is asked for by writing CONTROL bit 14 and lasts 16 register clocks. The host port then ignores any transaction whose CS# fell during it and serves the first one after it, so the host needs no other signal. A board reset (``board_rst_n`` low or the core PLL unlocked) is in effect a reset of everything. What each register and pin shows is given in the interface document, "Register domain reset".
 
 Module boundaries
 -----------------
@@ -717,12 +719,12 @@ The QSPI port is sampled in the register clock. SCK is at most 12.5 MHz. Data mo
 Address     Name              Mode  Contents
 ==========  ================  ====  ==============================================
 16'h0000    ID                RO    32'h4649_4330
-16'h0004    VERSION           RO    bits 31..24 variant (0 disk, 1 tape), 15..0 devices
+16'h0004    VERSION           RO    bits 31..24 variant (0 disk, 1 tape), 23..16 shell revision, 15..0 devices
 16'h0008    CONTROL           RW    bit 0 engine enable; bits 8..13 reset of front RX, front TX, back RX, back TX, engine, SRAM; bit 14 register domain reset
 16'h000C    STATUS            RO    bit 0 PLLs locked, 1 engine ready, 2 front up, 3 back up, 4 front lost, 5 back lost
 16'h0010    IRQ_STATUS        W1C   bit 0 front lost, 1 back lost, 2 uncorrectable trace word, 3 trace word dropped, 4 uncorrectable context word
 16'h0014    IRQ_ENABLE        RW    as IRQ_STATUS
-16'h0018    LINK_LOSS_LIMIT   RW    register clocks without a forwarded clock edge, default 100
+16'h0018    LINK_LOSS_LIMIT   RW    register clocks without a forwarded clock edge, default 100, at least 5
 16'h0100+   counters          RO    see the interface document
 16'h0200    TRACE_WRITE       RO    next trace word address
 16'h0204    TRACE_ADDRESS     RW    trace word to read
@@ -777,7 +779,7 @@ all-write   3 + 0.78 + 0.22                                        48.0 M       
 retry       uniform + 3 x 0.01 (re-sent command, pop, completion)      42.0 M           52%
 ==========  =====================================================  ===============  ========
 
-Because the first CCW of an exchange has no data header and every exchange has one status, no mix exceeds 4 trace words per CCW, 48 M words/s, plus 0.36 M words/s for every 1% of retries. The requirement estimates about 30 M words/s. Our figure is higher because each trace word takes two SRAM words for its check bits, and it stays within the 87 M words/s that the SRAM offers, which is the external limit. Trace reads from the register port take two SRAM words per fetch and at most one fetch per QSPI transaction (over 1 us), which is negligible.
+Because the first CCW of an exchange has no data header and every exchange has one status, no mix exceeds 4 trace words per CCW, 48 M words/s, plus 0.36 M words/s for every 1% of retries. The requirement estimates about 30 M words/s. Our figure is higher because each trace word takes two SRAM words for its check bits, and it stays within the 87 M words/s that the SRAM offers, which is the external limit. A trace read from the register port takes two SRAM read words, the idle clock that the controller leaves after a write and the three idle clocks that it leaves before the next write, so 6 SRAM clocks per fetch, with at most one fetch per QSPI transaction (over 1 us). That is at most 5% of the SRAM clocks, and with fetches back to back the all-write mix still keeps 38% headroom (54 M of the 87 M).
 
 Slice operations
 ~~~~~~~~~~~~~~~~
