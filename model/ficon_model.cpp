@@ -183,6 +183,7 @@ void FiconModel::advance(int index) {
 // INBOUND IUS
 bool FiconModel::channel_iu(const uint32_t* w, int bytes) {
   if (!front_up_) return input_error("channel IU while the front link is down");
+  if (front_watched_) in_flight_.push_back({std::vector<uint32_t>(w, w + (std::min(bytes, 40) + 3) / 4), bytes, losses_});
   switch (w[0] >> 28) {
     case IU_CMD: return cmd_iu(w, bytes);
     case IU_DATAHDR: return datahdr_iu(w, bytes);
@@ -389,6 +390,9 @@ bool FiconModel::bind_rx(int index, int rx, const std::string& what, bool output
     const Exchange& old = exchanges_[it->second];
     if (!old.status_seen || old.outstanding > 0)
       return fail(what + ": slot reused while " + name(old) + " still holds it");
+    if (front_watched_ && old.status_code != ST_BUSY && !old.acked)
+      return fail(what + ": slot reused before ft_ack took the latest status of " + name(old) +
+                  " with its count (" + num(old.status_count) + ")");
   }
   x.rx = rx;
   rx_current_[rx] = index;
@@ -945,6 +949,8 @@ bool FiconModel::credit_iu(const uint32_t* w) {
 
   if (((w[0] >> 24) & 0xF) != 0) return fail(what + ": word 0 bits 27..24 set");
   if (x.status_seen) return fail(what + ": credit after the exchange's status");
+  if (front_watched_ && x.front_lost)
+    return fail(what + ": credit of an exchange open at a front link loss, which must stay quiet");
   if (!x.first_cc) return fail(what + ": credit for an exchange whose first CCW has CC clear");
   if (window >= static_cast<uint32_t>(sizes_.windows))
     return fail(what + ": credit window " + num(window) + " out of range");
@@ -998,6 +1004,8 @@ bool FiconModel::retry_iu(const uint32_t* w) {
 
   if ((w[0] & 0x0F0000FF) != 0) return fail(what + ": reserved bits set in word 0");
   if (x.status_seen) return fail(what + ": retry IU after the exchange's status");
+  if (front_watched_ && x.front_lost)
+    return fail(what + ": retry IU of an exchange open at a front link loss, which must stay quiet");
   if (k >= static_cast<int>(x.ccws.size()) || x.ccws[k].retry_iu_owed == 0)
     return fail(what + ": retry IU without a CS_RETRY completion for CCW " + num(k));
   x.ccws[k].retry_iu_owed--;
@@ -1039,6 +1047,10 @@ bool FiconModel::status_iu(const uint32_t* w) {
   what = std::string("status ") + status_name(code) + " " + name(x);
   if (dev != x.device)
     return fail(what + ": status device " + num(dev) + ", expected " + num(x.device));
+  if (front_watched_ && !x.taken)
+    return fail(what + ": status for an exchange whose FIRST command never crossed fr_iu");
+  if (front_watched_ && x.park_lost)
+    return fail(what + ": status after the park manager's status for the exchange was discarded or lost with the link");
 
   // Busy
   if (code == ST_BUSY) {
@@ -1069,10 +1081,14 @@ bool FiconModel::status_iu(const uint32_t* w) {
     if (k > std::max(bound, x.chain_end))
       return fail(what + ": status CCW index " + num(k) + " above the last CCW completed");
     x.resent = true;
+    x.status_count = falls_;
+    x.acked = false;
     return true;
   }
   if (rx == RXID_NONE && code == ST_LINK_ERROR && !x.front_lost)
     return fail(what + ": RX_ID 16'hFFFF in a link-error status of an exchange not open at a front link loss");
+  if (front_watched_ && rx == RXID_NONE && code == ST_LINK_ERROR && x.first_count >= falls_)
+    return fail(what + ": RX_ID 16'hFFFF in a link-error status of a FIRST command that crossed fr_iu with the current front count");
   if (rx == RXID_NONE && code == ST_CONTEXT && !context_pending(x))
     return fail(what + ": RX_ID 16'hFFFF in a context status of an exchange not ended by a context error");
 
@@ -1101,6 +1117,10 @@ bool FiconModel::status_iu(const uint32_t* w) {
   x.status_seen = true;
   x.status_code = code;
   x.status_serial = outbound_serial_;
+  if (rx != RXID_NONE) {
+    x.status_count = falls_;
+    x.acked = false;
+  }
   update_holding(x);
   return true;
 }
@@ -1108,12 +1128,17 @@ bool FiconModel::status_iu(const uint32_t* w) {
 // LINK EVENTS
 void FiconModel::front_link(bool up) {
   if (up) {
+    // The endpoint was held in reset through the outage, so IUs of before it are gone
+    if (!front_up_)
+      while (!in_flight_.empty() && in_flight_.front().losses < losses_) in_flight_.pop_front();
     front_up_ = true;
     return;
   }
   if (!front_up_) return;
   front_up_ = false;
+  losses_++;
   for (Exchange& x : exchanges_) {
+    if (x.park_made && !x.status_seen) x.park_lost = true;
     if (!x.status_seen) {
       x.front_lost = true;
     } else if (outbound_serial_ - x.status_serial < sizes_.ack_slack) {
@@ -1162,6 +1187,89 @@ void FiconModel::back_link(bool up) {
   }
 }
 
+// FRONT TAP
+// IUs reach fr_iu in the order the channel sent them. At a loss the endpoint keeps a prefix of
+// those still on their way and clears the rest, so an IU of before the loss may be skipped only
+// together with every later one of before the loss.
+bool FiconModel::front_iu(const uint32_t* w, int bytes) {
+  if (!front_watched_) return input_error("fr_iu transfer reported without watch_front");
+  size_t count = static_cast<size_t>((std::min(bytes, 40) + 3) / 4);
+  auto same = [&](const InFlight& f) {
+    return f.bytes == bytes && f.words.size() == count && std::equal(f.words.begin(), f.words.end(), w);
+  };
+  std::string what = "shell: IU " + hex(w[0]) + " " + hex(w[1]) + " on fr_iu";
+  if (!in_flight_.empty() && !same(in_flight_.front()) && in_flight_.front().losses < losses_)
+    while (!in_flight_.empty() && in_flight_.front().losses < losses_) in_flight_.pop_front();
+  if (in_flight_.empty() || !same(in_flight_.front()))
+    return fail(what + " is not the next IU that the channel sent and the link kept");
+  bool before_loss = in_flight_.front().losses < losses_;
+  in_flight_.pop_front();
+  if (!level_up_ && !before_loss)
+    return fail(what + ": sent after the front link returned and presented while the engine's front level is low");
+
+  if ((w[0] >> 28) == IU_CMD && bit(w[0], IUF_FIRST)) {
+    auto it = ox_current_.find(static_cast<uint16_t>(w[1] >> 16));
+    if (it == ox_current_.end()) return fail(what + ": FIRST command the channel did not send");
+    Exchange& x = exchanges_[it->second];
+    if (x.taken) return fail(what + ": FIRST command of " + name(x) + " crossed fr_iu twice");
+    x.taken = true;
+    x.first_count = front_count();
+  }
+  return true;
+}
+
+void FiconModel::front_level(bool up) {
+  if (up == level_up_) return;
+  level_up_ = up;
+  if (up) {
+    while (!in_flight_.empty() && in_flight_.front().losses < losses_at_fall_) in_flight_.pop_front();
+    return;
+  }
+  falls_++;
+  losses_at_fall_ = losses_;
+  // The status builder drops what it holds, so a status of the park is gone for good
+  for (Exchange& x : exchanges_)
+    if (x.park_made && !x.status_seen) x.park_lost = true;
+}
+
+// An acknowledgement takes the count of the clock in which ft_ack carries it, and matches a
+// status only if that status reached the channel at the same count.
+void FiconModel::front_ack(int tag) {
+  auto it = rx_current_.find(tag & 0xFFF);
+  if (it == rx_current_.end()) return;
+  Exchange& x = exchanges_[it->second];
+  if (x.status_seen && x.status_count == front_count()) x.acked = true;
+}
+
+bool FiconModel::park_status(const uint32_t* w, bool discarded) {
+  if (!front_watched_) return input_error("park status reported without watch_front");
+  uint32_t code = (w[0] >> 24) & 0xF;
+  uint16_t ox = static_cast<uint16_t>(w[1] >> 16);
+  std::string what = std::string("status builder: ") + status_name(code) + " from the park for ox=" + hex(ox);
+  auto it = ox_current_.find(ox);
+  if (it == ox_current_.end()) return fail(what + ", which the channel never opened");
+  Exchange& x = exchanges_[it->second];
+  if (x.rx >= 0 || x.status_seen || x.park_made)
+    return fail(what + ": the exchange has a slot, a status or an earlier park status");
+  if (!x.taken) return fail(what + ": its FIRST command never crossed fr_iu");
+  if (code != ST_BUSY && code != ST_LINK_ERROR && code != ST_CONTEXT)
+    return fail(what + ": a park ending is busy, link error or context");
+  if (code == ST_LINK_ERROR && x.first_count >= falls_)
+    return fail(what + ": FIRST command with the current front count (" + num(x.first_count) + ") ended as older");
+  x.park_made = true;
+  if (discarded) x.park_lost = true;
+  return true;
+}
+
+bool FiconModel::status_owed(uint16_t ox) const {
+  auto it = ox_current_.find(ox);
+  if (it == ox_current_.end()) return false;
+  const Exchange& x = exchanges_[it->second];
+  if (x.status_seen) return false;
+  if (front_watched_) return !((x.front_lost && !x.taken) || x.park_lost);
+  return !(x.front_lost && !x.engine_seen);
+}
+
 // END OF TEST
 bool FiconModel::final_check() {
   if (backend_watched_ && back_up_) {
@@ -1178,6 +1286,11 @@ bool FiconModel::final_check() {
   for (const Exchange& x : exchanges_) {
     std::string what = "end of test: " + name(x);
     if (!x.status_seen) {
+      if (front_watched_) {
+        if ((x.front_lost && !x.taken) || x.park_lost) continue;
+        return fail(what + ": no status for the exchange" +
+                    (x.taken ? ", whose FIRST command crossed fr_iu with front count " + num(x.first_count) : ""));
+      }
       if (x.front_lost && !x.engine_seen) continue;
       return fail(what + ": no status for the exchange");
     }

@@ -77,6 +77,19 @@ class FiconModel {
   void context_exchange(uint16_t ox, uint32_t store);
   void context_done(int slice);
 
+  // A front tap at the engine's boundary reports every IU that fr_iu transfers into the engine,
+  // the front level at the engine's port, every ft_ack tag and every status that the status
+  // builder takes from the park manager (RX_ID 16'hFFFF), discarded or not. With it the model
+  // knows which exchanges the engine took before each fall, so every one of them must get
+  // exactly one status, and a slot may be reused only after its latest status was acknowledged.
+  void watch_front() { front_watched_ = true; }
+  bool front_watched() const { return front_watched_; }
+  bool front_iu(const uint32_t* words, int bytes);
+  void front_level(bool up);
+  void front_ack(int tag);
+  bool park_status(const uint32_t* status, bool discarded);
+  bool status_owed(uint16_t ox) const;
+
   const std::string& first_error() const { return first_error_; }
   const std::string& last_error() const { return last_error_; }
   bool failed() const { return !first_error_.empty(); }
@@ -167,6 +180,19 @@ class FiconModel {
     bool deliver_dh = false;
     int retry_delivered = -1;  // re-sent CCW delivered and not yet dispatched
     int admission_ahead = 0;   // earlier FIRST commands of the slice waiting at its arrival
+    // FRONT TAP
+    bool taken = false;        // its FIRST command crossed fr_iu
+    long long first_count = 0; // front falls when it crossed, less one while the level was low
+    bool park_made = false;    // the status builder took a status of it from the park manager
+    bool park_lost = false;    // that status was discarded or lost with the link, so none is owed
+    long long status_count = -1;  // front falls when its latest slot status reached the channel
+    bool acked = false;        // an ft_ack of that status with its count
+  };
+
+  struct InFlight {
+    std::vector<uint32_t> words;
+    int bytes;
+    long long losses;          // far-end front losses before it was sent
   };
 
   struct QueueEntry {
@@ -237,6 +263,7 @@ class FiconModel {
   bool credit_iu(const uint32_t* w);
   bool retry_iu(const uint32_t* w);
   bool status_iu(const uint32_t* w);
+  long long front_count() const { return falls_ - (level_up_ ? 0 : 1); }
 
   int variant_;
   Sizes sizes_;
@@ -263,6 +290,12 @@ class FiconModel {
   std::vector<bool> back_fresh_;                   // per slice: back-end up, no record of the slice since
   std::vector<bool> slice_back_down_;              // per slice: back-end loss op delivered, return op not yet
   long long outbound_serial_ = 0;
+  bool front_watched_ = false;
+  bool level_up_ = false;                          // the engine takes the level as low from reset
+  long long falls_ = 0;                            // front count, without the modulus
+  long long losses_ = 0;                           // far-end front losses
+  long long losses_at_fall_ = 0;                   // far-end losses at the latest fall of the level
+  std::deque<InFlight> in_flight_;                 // IUs sent and not yet on fr_iu
   std::string first_error_, last_error_;
   long long ccws_ = 0, dispatches_ = 0, statuses_ = 0, credits_ = 0;
 };

@@ -119,6 +119,37 @@ void fm_context_done(int h, int slice) {
   if (ficon::FiconModel* m = model(h)) m->context_done(slice);
 }
 
+void fm_watch_front(int h) {
+  if (ficon::FiconModel* m = model(h)) m->watch_front();
+}
+
+int fm_front_iu(int h, const svBitVecVal* words, int bytes) {
+  ficon::FiconModel* m = model(h);
+  if (!m) return 1;
+  Words<10> iu(words, std::max(0, std::min(bytes, 40) + 3) / 4);
+  return result(m->front_iu(iu.word, bytes));
+}
+
+void fm_front_level(int h, int up) {
+  if (ficon::FiconModel* m = model(h)) m->front_level(up != 0);
+}
+
+void fm_front_ack(int h, int tag) {
+  if (ficon::FiconModel* m = model(h)) m->front_ack(tag);
+}
+
+int fm_park_status(int h, const svBitVecVal* status, int discarded) {
+  ficon::FiconModel* m = model(h);
+  if (!m) return 1;
+  Words<4> words(status, 4);
+  return result(m->park_status(words.word, discarded != 0));
+}
+
+int fm_status_owed(int h, int ox) {
+  ficon::FiconModel* m = model(h);
+  return m && m->status_owed(static_cast<uint16_t>(ox)) ? 1 : 0;
+}
+
 int fm_final(int h) {
   ficon::FiconModel* m = model(h);
   return m ? result(m->final_check()) : 1;

@@ -14,6 +14,12 @@ import "DPI-C" function void   fm_back_link(input int h, input int up);
 import "DPI-C" function void   fm_context_error(input int h, input int slice, input int store);
 import "DPI-C" function void   fm_context_exchange(input int h, input int ox, input int store);
 import "DPI-C" function void   fm_context_done(input int h, input int slice);
+import "DPI-C" function void   fm_watch_front(input int h);
+import "DPI-C" function int    fm_front_iu(input int h, input bit [319:0] words, input int bytes);
+import "DPI-C" function void   fm_front_level(input int h, input int up);
+import "DPI-C" function void   fm_front_ack(input int h, input int tag);
+import "DPI-C" function int    fm_park_status(input int h, input bit [127:0] status, input int discarded);
+import "DPI-C" function int    fm_status_owed(input int h, input int ox);
 import "DPI-C" function int    fm_final(input int h);
 import "DPI-C" function string fm_error(input int h);
 import "DPI-C" function void   fm_stats(input int h, output longint ccws, output longint dispatches,

@@ -141,10 +141,12 @@ bool Scenario::header(const Line& line) {
   }
   if (line.keyword == "watch") {
     if (line.flags.size() != 1 ||
-        (line.flags[0] != "dispatch" && line.flags[0] != "backend" && line.flags[0] != "delivery"))
-      return error(line, "watch must be 'dispatch', 'backend' or 'delivery'");
+        (line.flags[0] != "dispatch" && line.flags[0] != "backend" && line.flags[0] != "delivery" &&
+         line.flags[0] != "front"))
+      return error(line, "watch must be 'dispatch', 'backend', 'delivery' or 'front'");
     if (line.flags[0] == "dispatch") watch_dispatch_ = true;
     else if (line.flags[0] == "backend") watch_backend_ = true;
+    else if (line.flags[0] == "front") watch_front_ = true;
     else watch_delivery_ = true;
     return true;
   }
@@ -169,6 +171,7 @@ bool Scenario::event(const Line& line) {
     if (watch_dispatch_) model_->watch_dispatch();
     if (watch_backend_) model_->watch_backend();
     if (watch_delivery_) model_->watch_delivery();
+    if (watch_front_) model_->watch_front();
   }
   uint32_t w[10] = {};
   bool ok = true;
@@ -180,6 +183,35 @@ bool Scenario::event(const Line& line) {
     bool up = line.flags[0] == "up";
     if (key == "front") model_->front_link(up);
     else model_->back_link(up);
+    return true;
+  }
+
+  // Front level at the engine's port
+  if (key == "level") {
+    if (line.flags.size() != 1 || (line.flags[0] != "up" && line.flags[0] != "down"))
+      return error(line, "expected 'up' or 'down'");
+    model_->front_level(line.flags[0] == "up");
+    return true;
+  }
+
+  // IU on fr_iu, as the channel sent it
+  if (key == "taken") {
+    uint32_t ox, k = 0;
+    if (!field(line, "ox", ox, true)) return false;
+    field(line, "k", k, false);
+    if (!parse_error_.empty()) return false;
+    std::string kind = has_flag(line, "first") ? "first" : has_flag(line, "retry") ? "retry"
+                     : has_flag(line, "dh") ? "dh" : has_flag(line, "abort") ? "abort" : "cmd";
+    std::string name = kind + ":" + std::to_string(ox) + ":" + std::to_string(kind == "first" || kind == "abort" ? 0 : k);
+    auto it = sent_.find(name);
+    if (it == sent_.end()) return error(line, "no such IU was sent (" + name + ")");
+    std::vector<uint32_t> words(it->second.begin() + 1, it->second.end());
+    words.resize(10, 0);
+    if (!model_->front_iu(words.data(), static_cast<int>(it->second[0]))) {
+      refused_ = true;
+      refusal_ = model_->last_error();
+      refusal_line_ = line.number;
+    }
     return true;
   }
 
@@ -205,7 +237,7 @@ bool Scenario::event(const Line& line) {
   } else {
     static const std::set<std::string> known = {"cmd", "dh", "abort", "dispatch", "abortrec",
                                                  "engine", "cpl", "exec", "credit", "retryiu",
-                                                 "status", "deliver"};
+                                                 "status", "deliver", "ack", "parkstatus"};
     if (!known.count(key)) return error(line, "unknown event '" + key + "'");
     uint32_t ox;
     if (!field(line, "ox", ox, true)) return false;
@@ -250,7 +282,27 @@ bool Scenario::event(const Line& line) {
         x.buffer[k] = w[4];
         x.cmd_window[k] = window & CMD_WINDOW_MASK;
       }
+      sent_[std::string(first ? "first" : retry ? "retry" : "cmd") + ":" + std::to_string(ox) + ":" +
+            std::to_string(first ? 0 : k)] = {40, w[0], w[1], w[2], w[3], w[4], w[5], w[6], w[7], w[8], w[9]};
       ok = model_->channel_iu(w, 40);
+
+    } else if (key == "ack") {
+      if (!resolve_rx(line, static_cast<int>(ox), rx, false, 0)) return false;
+      model_->front_ack(static_cast<int>(rx & 0xFFF));
+
+    } else if (key == "parkstatus") {
+      auto st = line.fields.find("st");
+      if (st == line.fields.end() || !status_codes.count(st->second))
+        return error(line, "st= must be busy, link_error or context");
+      uint32_t sense = 0, device = x.device < 0 ? 0 : static_cast<uint32_t>(x.device);
+      field(line, "k", k, false);
+      field(line, "sense", sense, false);
+      if (!parse_error_.empty()) return false;
+      w[0] = (IU_STATUS << 28) | (status_codes.at(st->second) << 24) | ((k & 0xFFFF) << 8);
+      w[1] = (ox << 16) | RXID_NONE;
+      w[2] = sense;
+      w[3] = device << 16;
+      ok = model_->park_status(w, has_flag(line, "discarded"));
 
     } else if (key == "dh") {
       uint32_t buffer;
@@ -263,6 +315,7 @@ bool Scenario::event(const Line& line) {
       w[0] = (IU_DATAHDR << 28) | ((window & DH_WINDOW_MASK) << DH_WINDOW_SHIFT) |
              ((rx & DH_RX_MASK) << DH_RX_SHIFT) | (k & DH_K_MASK);
       w[1] = buffer;
+      sent_["dh:" + std::to_string(ox) + ":" + std::to_string(k)] = {8, w[0], w[1]};
       ok = model_->channel_iu(w, 8);
 
     } else if (key == "abort") {
@@ -272,6 +325,7 @@ bool Scenario::event(const Line& line) {
       if (!resolve_rx(line, static_cast<int>(ox), rx, false, 0)) return false;
       w[0] = (IU_CONTROL << 28) | ((code & 0xF) << 24);
       w[1] = (ox << 16) | (rx & 0xFFFF);
+      sent_["abort:" + std::to_string(ox) + ":0"] = {8, w[0], w[1]};
       ok = model_->channel_iu(w, 8);
 
     } else if (key == "dispatch" || key == "abortrec" || key == "engine") {

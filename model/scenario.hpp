@@ -55,6 +55,8 @@ class Scenario {
   bool watch_dispatch_ = false;
   bool watch_backend_ = false;
   bool watch_delivery_ = false;
+  bool watch_front_ = false;
+  std::map<std::string, std::vector<uint32_t>> sent_;   // words of each inbound IU, by kind, OX_ID and k
   bool refused_ = false;
   std::string refusal_;
   int refusal_line_ = 0;

@@ -120,6 +120,47 @@ std::string dpi_first_error_kept() {
   return "";
 }
 
+// Front tap through DPI: a FIRST command on fr_iu before the fall is owed its status, a refusal
+// discarded while the level is low is not, and a later status for it is refused.
+std::string dpi_front_tap() {
+  int h = fm_create(0, 4);
+  fm_watch_front(h);
+  fm_front_level(h, 1);
+  Words a = command(0x60, 0xFFFF, 4, 0, true, false);
+  Words b = command(0x61, 0xFFFF, 8, 0, true, false);
+  int bad = 0;
+  bad += fm_channel_iu(h, a.word, 40);
+  bad += fm_channel_iu(h, b.word, 40);
+  bad += fm_front_iu(h, a.word, 40);
+  fm_front_link(h, 0);
+  fm_front_level(h, 0);
+  bad += fm_front_iu(h, b.word, 40);
+  Words refused;
+  refused.word[0] = (0x8u << 28) | (0x3u << 24);
+  refused.word[1] = (0x61u << 16) | 0xFFFF;
+  refused.word[3] = 8u << 16;
+  bad += fm_park_status(h, refused.word, 1);
+  fm_front_level(h, 1);
+  fm_front_link(h, 1);
+  if (bad) return std::string("violation: ") + fm_error(h);
+  if (fm_status_owed(h, 0x60) != 1) return "status of 0x60 not owed";
+  if (fm_status_owed(h, 0x61) != 0) return "status of 0x61 owed after its refusal was discarded";
+  if (fm_final(h) == 0) return "missing status of 0x60 accepted";
+  if (std::strstr(fm_error(h), "crossed fr_iu") == nullptr) return std::string("wrong error: ") + fm_error(h);
+  int g = fm_create(0, 4);
+  fm_watch_front(g);
+  fm_front_level(g, 1);
+  fm_channel_iu(g, b.word, 40);
+  fm_front_iu(g, b.word, 40);
+  fm_front_link(g, 0);
+  fm_front_level(g, 0);
+  fm_park_status(g, refused.word, 1);
+  fm_front_level(g, 1);
+  fm_front_link(g, 1);
+  if (fm_channel_outbound(g, refused.word, 16) == 0) return "status after a discarded refusal accepted";
+  return "";
+}
+
 std::string dpi_bad_handles() {
   if (fm_create(2, 4) >= 0) return "variant 2 accepted";
   if (fm_create(0, 0) >= 0) return "window 0 accepted";
@@ -333,6 +374,35 @@ int main(int argc, char** argv) {
       {"dpi chain and stats", dpi_chain},
       {"dpi keeps the first error", dpi_first_error_kept},
       {"dpi bad handles", dpi_bad_handles},
+      {"dpi front tap: owed and discarded statuses", dpi_front_tap},
+
+      // FRONT TAP
+      {"front tap events without watch_front",
+       [] { return scenario("variant disk\nlevel up\ncmd ox=2 dev=8 k=0 first\ntaken ox=2 first\nexpect ok\n", false, "input: fr_iu transfer reported"); }},
+      {"front tap: a FIRST command cleared with the link owes nothing",
+       [] { return scenario("variant disk\nwatch front\nlevel up\ncmd ox=2 dev=8 k=0 first\nfront down\nlevel down\nlevel up\nfront up\nexpect ok\n", true, "ok"); }},
+      {"front tap: an IU cleared at the far end's return is gone",
+       [] { return scenario("variant disk\nwatch front\nlevel up\ncmd ox=2 dev=8 k=0 first\nfront down\nfront up\ntaken ox=2 first\nexpect ok\n", false, "is not the next IU"); }},
+      {"front tap: an IU of before the loss may cross while the level is low",
+       [] { return scenario("variant disk\nwatch front\nlevel up\ncmd ox=2 dev=8 k=0 first\nfront down\nlevel down\ntaken ox=2 first\n"
+                            "parkstatus ox=2 st=link_error\nlevel up\nfront up\nstatus ox=2 st=link_error rx=none\nexpect ok\n", true, "ok"); }},
+      {"front tap: a busy status lost in the fall is not owed",
+       [] { return scenario("variant disk\nwatch front\nlevel up\ncmd ox=2 dev=8 k=0 first\ntaken ox=2 first\nparkstatus ox=2 st=busy\n"
+                            "front down\nlevel down\nlevel up\nfront up\nexpect ok\n", true, "ok"); }},
+      {"front tap: a refusal made after the return is owed",
+       [] { return scenario("variant disk\nwatch front\nlevel up\ncmd ox=2 dev=8 k=0 first\ntaken ox=2 first\nfront down\nlevel down\nlevel up\n"
+                            "front up\nparkstatus ox=2 st=link_error\nexpect ok\n", false, "no status for the exchange, whose FIRST"); }},
+      {"front tap: a park status for an exchange with a slot",
+       [] { return scenario("variant disk\nwatch front\nwatch delivery\nlevel up\ncmd ox=2 dev=8 k=0 first\ntaken ox=2 first\n"
+                            "deliver ox=2 k=0 first rx=3\nparkstatus ox=2 st=busy\nexpect ok\n", false, "has a slot"); }},
+      {"front tap: an acknowledgement of a later count does not match",
+       [] { return scenario("variant disk\nwatch front\nwatch delivery\nlevel up\ncmd ox=2 dev=8 k=0 first\ntaken ox=2 first\n"
+                            "deliver ox=2 k=0 first rx=3\ndispatch ox=2 k=0\ncpl ox=2 k=0 cs=ok\nstatus ox=2 st=good k=0\n"
+                            "front down\nlevel down\nlevel up\nack ox=2\nfront up\ncmd ox=4 dev=12 k=0 first\ntaken ox=4 first\n"
+                            "deliver ox=4 k=0 first rx=3\nexpect ok\n", false, "slot reused before ft_ack"); }},
+      {"front tap: a credit of an exchange open at the loss",
+       [] { return scenario("variant disk\nwatch front\nlevel up\ncmd ox=2 dev=8 k=0 first cc\ntaken ox=2 first\n"
+                            "front down\nlevel down\nlevel up\nfront up\ncredit ox=2 limit=4 rx=3\nexpect ok\n", false, "must stay quiet"); }},
       {"dpi short command IU", dpi_short_iu},
       {"dpi context status only after a context error", dpi_context_status},
       {"dpi context error: sequence number and parked exchange", dpi_context_sequence_and_park},

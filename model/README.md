@@ -22,6 +22,12 @@ The class `FiconModel` (ficon_model.hpp) needs nothing beyond the C++17 standard
 | `fm_context_error(h, slice, store)` | the testbench has planted an uncorrectable word in a store of that slice (store 1 to 7, the sense byte of the specification's "Context errors") |
 | `fm_context_exchange(h, ox, store)` | it has planted one in a classifier store or the park (store 8 to 12) that belongs to the exchange with that OX_ID |
 | `fm_context_done(h, slice)` | the slice's recovery has ended, by the bounds of the specification, so that exchanges opened from then on get no allowance |
+| `fm_watch_front(h)` | once, before the first event, to turn on the front tap's checks below |
+| `fm_front_iu(h, words, bytes)` | `fr_iu` transfers an IU into the engine's port register |
+| `fm_front_level(h, up)` | the front level at the engine's port falls or rises, reported after any transfer of the same clock |
+| `fm_front_ack(h, tag)` | `ft_ack_valid` carries a tag |
+| `fm_park_status(h, words, discarded)` | the status builder takes a status from the park manager (RX_ID 16'hFFFF), with `discarded` set when it drops it for a link that is down |
+| `fm_status_owed(h, ox)` | asks whether the newest exchange of that OX_ID still owes a status |
 | `fm_final` | the test has drained |
 
 An engine reset needs a new handle, because the device sequence numbers restart.
@@ -80,6 +86,22 @@ An op is five words:
 | 2 | 31..16 | device number |
 | 3 | 31..0 | CCW word as in command word 3 (zero in a data header) |
 | 4 | 31..0 | cache buffer index |
+
+## Front tap
+
+Without the tap the model does not know whether an exchange's FIRST command reached the engine before a front loss, so it lets such an exchange go without status. The front tap removes that allowance. It reports what the engine's boundary sees, and the model keeps the front count as the specification's "Link loss" defines it: the falls of the level, from a level taken as low at reset, with the count less one while the level is low.
+
+| Rule | Refused |
+|---|---|
+| IUs reach `fr_iu` in the order the channel sent them. At a far-end loss the endpoint keeps a prefix of those on their way and clears the rest, by the level's rise or the far end's return at the latest | an IU other than the next one sent, an IU of before the loss after the rise |
+| The shell raises the level before it presents the first IU sent after a return, and before the first IU after reset | an IU sent after a return on `fr_iu` while the level is low |
+| Every exchange whose FIRST command crossed `fr_iu` gets exactly one status, unless its only status came from the park and was discarded, or was made before a fall or a far-end loss that it did not reach the channel ahead of | a missing status at the end of the test, a status after such a discarded or lost one |
+| An exchange whose FIRST command never crossed `fr_iu` gets nothing | a status for it |
+| `ST_LINK_ERROR` with RX_ID 16'hFFFF, from the classifier or the park, only for a FIRST command whose count is older | such a status, at the status builder or at the pins, when no fall came after the command crossed `fr_iu` |
+| An exchange open at a front loss sends no credit or retry IU afterwards | the IU |
+| A slot is reused only after `ft_ack` has carried its latest status with that status's count, the count at which the status reached the channel | the first output or delivery that names the slot for a new exchange |
+
+An acknowledgement that waits inside the engine through a fall keeps its count, so once the front-up sweep has made the status again it no longer matches, and the slot must wait for the acknowledgement of the new status. The park's statuses are the only ones that the engine never makes again, which is why the tap reports them with the status builder's own discard decision: a status is lost for good when the builder drops it, or when the level falls or the far end resets before the channel has it.
 
 ## Dispatch after an exchange ends
 
@@ -203,7 +225,7 @@ Header lines:
 | `window 4` | credit window W, 4 when absent |
 | `slots 1024`, `park 32`, `windows 32` | exchange slots, park places and credit windows per slice, the specification's values when absent |
 | `ackslack 64` | ended exchanges per slice that may still wait for the acknowledgement of their status (see the busy rule) |
-| `watch dispatch`, `watch backend`, `watch delivery` | turn on the checks of the dispatch tap, of the back-end order and of the delivery tap |
+| `watch dispatch`, `watch backend`, `watch delivery`, `watch front` | turn on the checks of the dispatch tap, of the back-end order, of the delivery tap and of the front tap |
 
 Smaller `slots` and `park` values let a scenario reach the busy and park rules in a few lines. They change only the model, so such a scenario cannot be replayed on the engine.
 
@@ -246,6 +268,8 @@ Engine outputs at the front link:
 | `out bytes= w0 w1 ...` | any outbound IU as raw words |
 
 Link events: `front down`, `front up`, `back down`, `back up`.
+
+Front tap events: `level up` and `level down` for the engine's front level, `taken ox= first`, `taken ox= k=`, `taken ox= dh k=`, `taken ox= retry k=` and `taken ox= abort` for an IU on `fr_iu` with the words the channel sent, `ack ox= [rx=]` for an `ft_ack` tag, and `parkstatus ox= st=busy|link_error|context [k=] [sense=] [discarded]` for a status that the status builder takes from the park.
 
 `repeat <n> <event>` feeds one event n times. A number written `<value>+i` in it takes the iteration index (0 to n-1) added, for example `repeat 40 cmd ox=0x100+i dev=4 k=0 first`.
 
@@ -294,8 +318,10 @@ A planted fault in the emulated engine, one dispatch taken from the second place
 
 | Run | Result |
 |---|---|
-| Unit tests (build/model/test_model), random runs included | 98 passed, 0 failed |
-| Scenarios | 99 passed, 0 failed (32 expect ok, 67 expect a violation) |
+| Unit tests (build/model/test_model), random runs included | 108 passed, 0 failed |
+| Scenarios | 114 passed, 0 failed (35 expect ok, 79 expect a violation) |
+
+The front tap added ten unit tests and fifteen scenarios, thirteen of them bad (bad_front_*). Each bad scenario gives the refusal of its own rule, and the checks that are new (the owed status, the shell's order of level and IU, the prefix kept at a loss, the discarded park status, the count of a refusal, the quiet marked exchange and the acknowledgement's count) were each seen to fail there. The random runs do not emulate the front tap.
 
 These counts are from `make refmodel-test` with both the back-end loss rule of the specification, which ends every open exchange, and 32 windows of W = 4 with the 5-bit window field. The back-end loss rule brought three new bad scenarios (bad_back_loss_queued, bad_back_loss_first, bad_back_loss_abort), which the model accepted before the change and failed after. Two scenarios of the old rule, back_loss and bad_back_loss_opened, and two unit tests of the record sequence after a loss now open their exchange after the return. The window change brought unit tests that decode a data header given as raw words in the new layout (window 31 in bits 27..23); built against the model of 16 windows and the old layout, they failed, and so did every random run, whose emulated channel already sent the new layout. With the delivery checks on top of acd4497 there were 93 unit tests and 95 scenarios, and at c5dedad 89 and 83.
 
