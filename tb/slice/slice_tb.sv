@@ -24,6 +24,7 @@ module slice_tb;
   logic [31:0]     cycle;
   logic [15:0]     events;
   logic            back_up = 1'b1;
+  logic            front_up = 1'b1;  // front level, taken by the slice's port of that name
   logic            rec_dropped;
 
   engine_slice #(.VARIANT(VARIANT), .SLICE(0)) dut (.*);
@@ -1912,6 +1913,355 @@ module slice_tb;
     channel_stopped = 0;
   endtask
 
+  // FRONT-LOSS COUNT
+  // The slice registers the front level and counts its falls modulo 2^16. First commands,
+  // acknowledgements and up ops carry a count in the CCW index. These tests drive the level, give
+  // every op its count and acknowledge their own exchanges, so an acknowledgement that frees a slot
+  // without matching its latest status fails the free check.
+  int fl_count = 0;       // falls of the level, modulo 2^16
+
+  task automatic fl_fall();
+    @(posedge clk) #1;
+    front_up = 1'b0;
+    fl_count = (fl_count + 1) % 65536;
+    front_down = 1;
+    foreach (active[i])
+      if (!exchange[active[i]].ack_queued) begin
+        Exchange x;
+        x = exchange[active[i]];
+        x.link_loss_expected = 1;
+        if (x.statuses != 0) x.resends_allowed++;
+      end
+  endtask
+
+  task automatic fl_rise();
+    @(posedge clk) #1;
+    front_up = 1'b1;
+    front_down = 0;
+  endtask
+
+  function automatic void fl_up_op(int count);
+    slice_op_t o;
+    o = blank_op(OP_FRONT_UP);
+    o.ccw_index = CCWIX_W'(count);
+    op_queue.push_back('{op: o, exchange: -1, k: 0, is_command: 0});
+  endfunction
+
+  // An acknowledgement that matches the slot's latest status sets ack_queued, so only it may free the slot.
+  function automatic void fl_ack(Exchange x, int count, bit matching);
+    op_item_t item;
+    item.op           = blank_op(OP_ACKED);
+    item.op.slot      = 10'(x.slot);
+    item.op.ox_id     = 16'(x.ox);
+    item.op.device    = 16'(x.device);
+    item.op.ccw_index = CCWIX_W'(count);
+    item.exchange     = -1;
+    item.k            = 0;
+    item.is_command   = 0;
+    if (matching) x.ack_queued = 1;
+    op_queue.push_back(item);
+  endfunction
+
+  function automatic Exchange fl_open(int length, int device, int count, int slot = -1);
+    Exchange x;
+    start_exchange(length, device, slot);
+    x = exchange[exchanges_started - 1];
+    op_queue[op_queue.size() - 1].op.ccw_index = CCWIX_W'(count);
+    x.front_wait = 1;
+    return x;
+  endfunction
+
+  task automatic fl_settle(int clocks);
+    repeat (clocks) @(posedge clk);
+  endtask
+
+  task automatic fl_wait_statuses(Exchange x, int count, int limit, string what);
+    int start;
+    start = int'(now);
+    while (x.statuses < count && int'(now) - start < limit) @(posedge clk);
+    if (x.statuses < count)
+      fail($sformatf("%s: slot %0d has %0d statuses after %0d clocks, %0d expected", what, x.slot, x.statuses, limit, count));
+  endtask
+
+  task automatic fl_expect_free(Exchange x, bit freed, string what);
+    fl_settle(300);
+    if (x.freed != freed) fail($sformatf("%s: slot %0d %s", what, x.slot, freed ? "not freed" : "freed"));
+  endtask
+
+  // The slice's level falls, stays down for the front-loss sweep, rises, and the up op follows.
+  task automatic fl_outage(int up_count);
+    fl_fall();
+    fl_settle(2000);
+    fl_rise();
+    fl_settle(20);
+    if (up_count >= 0) fl_up_op(up_count);
+  endtask
+
+  function automatic void fl_status_is(Exchange x, int code, string what);
+    if (x.status != code) fail($sformatf("%s: slot %0d ended with status %0d, %0d expected", what, x.slot, x.status, code));
+  endfunction
+
+  // The slot's count is replaced by the slice's count with every status that the channel can
+  // acknowledge: a good status made before a fall, then made again by the sweep, a marked open
+  // exchange ended by the sweep, an exchange's own status, and a marked exchange that ends while
+  // the link is down, which makes no status and keeps its first command's count until the sweep.
+  task automatic fl_count_replace();
+    Exchange a, b, c, e;
+    channel_stopped = 1;
+    a = fl_open(1, 0, 0);
+    fl_wait_statuses(a, 1, 2000, "good status");
+    fl_outage(1);
+    fl_wait_statuses(a, 2, 4000, "good status made again by the sweep");
+    fl_ack(a, 0, 0);
+    fl_expect_free(a, 0, "acknowledgement of the good status after the sweep made it again");
+    fl_ack(a, 1, 1);
+    fl_expect_free(a, 1, "acknowledgement with the count of the sweep's status");
+
+    b = fl_open(2, 4, 1);
+    fl_settle(500);
+    fl_outage(2);
+    fl_wait_statuses(b, 1, 4000, "marked open exchange");
+    fl_status_is(b, ST_LINK_ERROR, "marked open exchange");
+    fl_ack(b, 1, 0);
+    fl_expect_free(b, 0, "acknowledgement with the first command's count");
+    fl_ack(b, 2, 1);
+    fl_expect_free(b, 1, "acknowledgement with the count of the sweep's status");
+
+    c = fl_open(1, 8, 2);
+    fl_wait_statuses(c, 1, 2000, "own status");
+    fl_status_is(c, ST_GOOD, "own status");
+    fl_ack(c, 2, 1);
+    fl_expect_free(c, 1, "acknowledgement of the own status");
+
+    backend_stopped = 1;
+    e = fl_open(1, 12, 2);
+    fl_settle(200);
+    fl_fall();
+    backend_stopped = 0;
+    fl_settle(2000);
+    if (e.statuses != 0) fail($sformatf("slot %0d: status %0d made by a marked exchange that ended while the link was down", e.slot, e.status));
+    fl_rise();
+    fl_settle(20);
+    fl_up_op(3);
+    fl_wait_statuses(e, 1, 4000, "marked exchange ended during the outage");
+    fl_status_is(e, ST_LINK_ERROR, "marked exchange ended during the outage");
+    fl_ack(e, 2, 0);
+    fl_expect_free(e, 0, "acknowledgement with the first command's count");
+    fl_ack(e, 3, 1);
+    fl_expect_free(e, 1, "acknowledgement with the count of the sweep's status");
+    $display("  count_replace: four slots freed only by their latest status's count, %0d falls", fl_count);
+  endtask
+
+  // An acknowledgement with an older count is dropped: for an ended slot whose status was made
+  // again, for a free slot, and for a slot reused by an exchange that is open or has ended since.
+  task automatic fl_ack_old_count();
+    Exchange a, b;
+    channel_stopped = 1;
+    a = fl_open(1, 0, 0);
+    fl_wait_statuses(a, 1, 2000, "good status");
+    fl_outage(1);
+    fl_wait_statuses(a, 2, 4000, "good status made again by the sweep");
+    fl_ack(a, 0, 0);
+    fl_expect_free(a, 0, "older acknowledgement of an ended slot");
+    fl_ack(a, 1, 1);
+    fl_expect_free(a, 1, "acknowledgement with the slot's count");
+    fl_ack(a, 0, 0);
+    fl_ack(a, 1, 0);
+    fl_settle(300);
+
+    b = fl_open(2, 4, 1, a.slot);
+    fl_settle(500);
+    if (b.last_credit < 0) fail($sformatf("slot %0d: no credit for an exchange opened with the current count", b.slot));
+    fl_ack(b, 0, 0);
+    fl_ack(b, 1, 0);
+    fl_expect_free(b, 0, "acknowledgements for an open exchange");
+    send_command(b, 1, 0);
+    b.next_k = 2;
+    fl_wait_statuses(b, 1, 2000, "good status of the reused slot");
+    fl_ack(b, 0, 0);
+    fl_expect_free(b, 0, "older acknowledgement of the reused slot's status");
+    fl_ack(b, 1, 1);
+    fl_expect_free(b, 1, "acknowledgement with the reused slot's count");
+    $display("  ack_old_count: slots %0d and %0d freed only by their own count", a.slot, b.slot);
+  endtask
+
+  // An up op with an older count belongs to a return that a later fall has undone, and an up op
+  // with the slice's count while the level is down is dropped too. Only the right one sweeps.
+  task automatic fl_up_old_count();
+    Exchange xs [$];
+    int made;
+    channel_stopped = 1;
+    for (int i = 0; i < 8; i++) xs.push_back(fl_open(2, 4 * i, 0));
+    fl_settle(800);
+    fl_outage(-1);
+    fl_outage(1);
+    fl_settle(2000);
+    foreach (xs[i]) made += xs[i].statuses;
+    if (made != 0) fail($sformatf("%0d statuses after an up op with the count of an undone return", made));
+    fl_fall();
+    fl_settle(200);
+    fl_up_op(3);
+    fl_settle(2000);
+    made = 0;
+    foreach (xs[i]) made += xs[i].statuses;
+    if (made != 0) fail($sformatf("%0d statuses after an up op taken while the level was down", made));
+    fl_rise();
+    fl_settle(20);
+    fl_up_op(3);
+    foreach (xs[i]) begin
+      fl_wait_statuses(xs[i], 1, 4000, "sweep of the up op with the slice's count");
+      fl_status_is(xs[i], ST_LINK_ERROR, "sweep of the up op with the slice's count");
+    end
+    foreach (xs[i]) fl_ack(xs[i], 3, 1);
+    fl_settle(500);
+    foreach (xs[i]) if (!xs[i].freed) fail($sformatf("slot %0d not freed by its acknowledgement", xs[i].slot));
+    $display("  up_old_count: up ops of counts 1 and 3 (level down) dropped, count 3 swept %0d slots", xs.size());
+  endtask
+
+  // A fall abandons the front-up sweep in progress. The next up op with the new count sweeps every
+  // slot again: it ends the exchanges the first sweep had not reached and makes again the statuses
+  // it had made, which are now unacknowledged statuses of an older count.
+  task automatic fl_sweep_abandon();
+    Exchange xs [$];
+    int first_sweep [$], made, fall_at, late, twice;
+    channel_stopped = 1;
+    for (int i = 0; i < 300; i++) xs.push_back(fl_open(2, 4 * (i % DEVICES), 0));
+    wait (op_queue.size() == 0);
+    fl_settle(2000);
+    ev_stall_percent = 85;
+    fl_outage(1);
+    fall_at = int'(now);
+    while (made < 40 && int'(now) - fall_at < 20000) begin
+      @(posedge clk);
+      made = 0;
+      foreach (xs[i]) made += xs[i].statuses;
+    end
+    fl_fall();
+    fall_at = int'(now);
+    ev_stall_percent = 0;
+    fl_settle(200);
+    made = 0;
+    foreach (xs[i]) made += xs[i].statuses;
+    fl_settle(1800);
+    late = 0;
+    foreach (xs[i]) late += xs[i].statuses;
+    if (late != made) fail($sformatf("%0d statuses made from 200 clocks after the fall to the return, the sweep was not abandoned", late - made));
+    fl_rise();
+    foreach (xs[i]) first_sweep.push_back(xs[i].statuses);
+    fl_settle(20);
+    fl_up_op(2);
+    fall_at = int'(now);
+    late = 0;
+    while (late < xs.size() && int'(now) - fall_at < 20000) begin
+      @(posedge clk);
+      late = 0;
+      foreach (xs[i]) late += xs[i].statuses > first_sweep[i] ? 1 : 0;
+    end
+    fl_settle(1000);
+    twice = 0;
+    foreach (xs[i]) begin
+      if (xs[i].statuses != first_sweep[i] + 1)
+        fail($sformatf("slot %0d: %0d statuses, %0d before the second sweep", xs[i].slot, xs[i].statuses, first_sweep[i]));
+      fl_status_is(xs[i], ST_LINK_ERROR, "second sweep");
+      twice += first_sweep[i];
+    end
+    if (twice == 0 || twice == xs.size()) fail($sformatf("scenario not reached: %0d of %0d slots swept before the fall", twice, xs.size()));
+    foreach (xs[i]) fl_ack(xs[i], 1, 0);
+    fl_settle(500);
+    foreach (xs[i]) if (xs[i].freed) fail($sformatf("slot %0d freed by an acknowledgement of the first sweep's count", xs[i].slot));
+    foreach (xs[i]) fl_ack(xs[i], 2, 1);
+    fl_settle(1000);
+    foreach (xs[i]) if (!xs[i].freed) fail($sformatf("slot %0d not freed by its acknowledgement", xs[i].slot));
+    $display("  sweep_abandon: fall at clock %0d after %0d statuses, %0d slots ended again by the second sweep", fall_at, twice, xs.size());
+  endtask
+
+  // A first command with an older count delivered after the front-up sweep has passed its slot ends
+  // at once with ST_LINK_ERROR, one delivered ahead of the sweep is ended by it, and neither sends
+  // a credit. A first command with the current count opens normally.
+  task automatic fl_first_late();
+    Exchange held, early, ahead, after_sweep, current;
+    int up_at;
+    channel_stopped = 1;
+    held = fl_open(2, 0, 0, 2);
+    fl_settle(500);
+    fl_outage(1);
+    up_at = int'(now);
+    fl_settle(300);
+    early = fl_open(2, 4, 0, 5);
+    ahead = fl_open(2, 8, 0, 1000);
+    fl_settle(3000);
+    after_sweep = fl_open(2, 12, 0, 6);
+    current = fl_open(2, 16, 1, 7);
+    early.link_loss_expected = 1;
+    ahead.link_loss_expected = 1;
+    after_sweep.link_loss_expected = 1;
+    fl_settle(1000);
+    fl_wait_statuses(held, 1, 10, "open exchange reached by the sweep");
+    fl_wait_statuses(early, 1, 10, "first command behind the sweep");
+    fl_wait_statuses(ahead, 1, 10, "first command ahead of the sweep");
+    fl_wait_statuses(after_sweep, 1, 10, "first command after the sweep");
+    fl_status_is(held, ST_LINK_ERROR, "open exchange reached by the sweep");
+    fl_status_is(early, ST_LINK_ERROR, "first command behind the sweep");
+    fl_status_is(ahead, ST_LINK_ERROR, "first command ahead of the sweep");
+    fl_status_is(after_sweep, ST_LINK_ERROR, "first command after the sweep");
+    if (early.status_k != 0 || after_sweep.status_k != 0) fail("link error of a late first command with k not 0");
+    if (early.last_credit >= 0 || ahead.last_credit >= 0 || after_sweep.last_credit >= 0)
+      fail("credit for a first command with an older count");
+    if (current.last_credit < 0 || current.statuses != 0)
+      fail($sformatf("first command with the current count: credit %0d, %0d statuses", current.last_credit, current.statuses));
+    send_command(current, 1, 0);
+    current.next_k = 2;
+    fl_wait_statuses(current, 1, 2000, "first command with the current count");
+    fl_status_is(current, ST_GOOD, "first command with the current count");
+    fl_ack(held, 1, 1);
+    fl_ack(early, 1, 1);
+    fl_ack(ahead, 1, 1);
+    fl_ack(after_sweep, 1, 1);
+    fl_ack(current, 1, 1);
+    fl_settle(500);
+    $display("  first_late: up op at clock %0d, late first commands in slots 5, 1000 and 6 ended with ST_LINK_ERROR", up_at);
+  endtask
+
+  // The count wraps: 65,535 quick falls take it to 16'hFFFF, and two more fall through 0 to 1.
+  // Each compare must treat a count that differs as older.
+  task automatic fl_count_wrap();
+    Exchange b, c;
+    channel_stopped = 1;
+    for (int i = 0; i < 65535; i++) begin
+      @(posedge clk) #1;
+      front_up = 1'b0;
+      fl_count = (fl_count + 1) % 65536;
+      repeat (2) @(posedge clk);
+      #1 front_up = 1'b1;
+      repeat (2) @(posedge clk);
+    end
+    fl_settle(3000);
+    fl_up_op(65535);
+    fl_settle(2000);
+    b = fl_open(2, 0, 65535);
+    fl_settle(500);
+    if (b.last_credit < 0 || b.statuses != 0)
+      fail($sformatf("count 16'hFFFF: exchange not opened normally (credit %0d, %0d statuses)", b.last_credit, b.statuses));
+    fl_outage(65535);
+    fl_settle(2000);
+    if (b.statuses != 0) fail("status after an up op of count 16'hFFFF once the count had wrapped to 0");
+    fl_up_op(0);
+    fl_wait_statuses(b, 1, 4000, "sweep after the wrap");
+    fl_status_is(b, ST_LINK_ERROR, "sweep after the wrap");
+    fl_ack(b, 65535, 0);
+    fl_expect_free(b, 0, "acknowledgement of count 16'hFFFF after the wrap");
+    fl_ack(b, 0, 1);
+    fl_expect_free(b, 1, "acknowledgement of count 0 after the wrap");
+    c = fl_open(2, 4, 0);
+    fl_settle(500);
+    if (c.last_credit < 0) fail("count 0 after the wrap: exchange not opened normally");
+    fl_outage(1);
+    fl_wait_statuses(c, 1, 4000, "sweep of count 1");
+    fl_ack(c, 1, 1);
+    fl_expect_free(c, 1, "acknowledgement of count 1");
+    $display("  count_wrap: 65,537 falls, count now %0d", fl_count);
+  endtask
+
   // END-OF-TEST CHECKS
   function automatic void final_checks();
     int open_slots;
@@ -2014,6 +2364,12 @@ module slice_tb;
                         front_loss_at = 3000; cpl_latency = 20; behind_test = 1; timeout = 60000; end
       "front_resend": begin exchanges_total = 300; concurrency = 40; device_span = 8; max_length = 8;
                         front_loss_at = 3000; cpl_latency = 20; ack_delay = 200; strict_front_acks = 1; end
+      "count_replace", "ack_old_count", "up_old_count", "first_late":
+                  begin exchanges_total = 0; dh_percent = 0; cpl_latency = 20; timeout = 100000; end
+      "sweep_abandon":
+                  begin exchanges_total = 0; dh_percent = 0; cpl_latency = 20; timeout = 150000; end
+      "count_wrap":
+                  begin exchanges_total = 0; dh_percent = 0; cpl_latency = 20; timeout = 400000; end
       "ctx_port": begin exchanges_total = 400; concurrency = 48; device_span = 16; max_length = 8;
                         ev_stall_percent = 30; op_idle_percent = 70; context_at = 2000; context_store = "dev"; end
       default: begin
@@ -2098,6 +2454,15 @@ module slice_tb;
         if (test_name == "back_many_falls") begin repeat (3000) @(posedge clk); back_many_falls(); end
         if (test_name == "back_merged_many") begin repeat (3000) @(posedge clk); back_merged_many(); end
         if (test_name == "back_return_first") begin repeat (3000) @(posedge clk); back_return_first(); end
+        case (test_name)
+          "count_replace": fl_count_replace();
+          "ack_old_count": fl_ack_old_count();
+          "up_old_count":  fl_up_old_count();
+          "sweep_abandon": fl_sweep_abandon();
+          "first_late":    fl_first_late();
+          "count_wrap":    fl_count_wrap();
+          default: ;
+        endcase
         side_busy = 0;
       end
     join_none
