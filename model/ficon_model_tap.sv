@@ -68,3 +68,55 @@ endmodule
 bind engine_slice ficon_model_op_tap #(.SLICE(SLICE)) u_model_op_tap (
   .clk(clk), .take(op_valid && op_ready), .op(op)
 );
+
+// Front tap: the engine's front port and the statuses that the status builder takes from the park, for
+// the model's front-loss checks. A transfer is reported ahead of a level change in the same clock, so an
+// IU in the clock of a rise counts as presented before it.
+module ficon_model_front_tap (
+  input logic                                  clk,
+  input logic                                  iu_take,
+  input logic [ficon_pkg::IU_IN_BITS-1:0]      iu_data,
+  input logic [5:0]                            iu_bytes,
+  input logic                                  front_up,
+  input logic                                  ack_valid,
+  input logic [ficon_pkg::RXID_W-1:0]          ack_tag,
+  input logic                                  park_take,
+  input logic                                  park_kept,
+  input ficon_pkg::slice_event_t               park_event
+);
+  import "DPI-C" function void tb_front_iu(input bit [319:0] words, input int bytes);
+  import "DPI-C" function void tb_front_level(input int up);
+  import "DPI-C" function void tb_front_ack(input int tag);
+  import "DPI-C" function void tb_park_status(input bit [127:0] words, input int discarded);
+  import "DPI-C" function void tb_front_tap_present();
+
+  initial tb_front_tap_present();
+
+  bit level = 1'b0;
+
+  always @(posedge clk) begin
+    if (iu_take) tb_front_iu(320'(iu_data), int'(iu_bytes));
+    if (park_take) begin
+      bit [127:0] words;
+      words = '0;
+      words[31:0]   = {ficon_pkg::IU_STATUS, park_event.status, park_event.ccw_index, 8'h0};
+      words[63:32]  = {park_event.ox_id, 16'hFFFF};
+      words[95:64]  = park_event.sense;
+      words[127:96] = {park_event.device, 16'h0};
+      tb_park_status(words, park_kept ? 0 : 1);
+    end
+    if (ack_valid) tb_front_ack(int'(ack_tag));
+    if (front_up !== level) begin
+      level = front_up === 1'b1;
+      tb_front_level(level ? 1 : 0);
+    end
+  end
+endmodule
+
+// The builder keeps a popped park word only when it granted it a clock earlier and its level is still up
+bind engine ficon_model_front_tap u_model_front_tap (
+  .clk(clk), .iu_take(fr_iu_valid && fr_iu_ready), .iu_data(fr_iu_data), .iu_bytes(fr_iu_bytes),
+  .front_up(front_up), .ack_valid(ft_ack_valid), .ack_tag(ft_ack_tag),
+  .park_take(u_status.park_valid && u_status.park_ready), .park_kept(u_status.keep && u_status.front_up),
+  .park_event(u_status.park_event)
+);

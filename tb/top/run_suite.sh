@@ -117,6 +117,7 @@ while read -r variant spec; do
       code)     expected="which the channel never aborted" ;;
       k)        expected="ST_CONTEXT for OX_ID .* with k [0-9]*, its last CCW completed with CS_OK" ;;
       early)    expected="before the sweep can reach it" ;;
+      level_late) expected="presented while the engine's front level is low" ;;
       *)        expected="no such plant" ;;
     esac
     if grep -q ": FAIL" "$log" && grep -q "$expected" "$log"; then result=PASS; else result=FAIL; fi

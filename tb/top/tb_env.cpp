@@ -111,6 +111,8 @@ bool tap_present = false;
 long tap_records = 0;
 int tap_handle = -1;
 bool delivery_tap_present = false;
+bool front_tap_present = false;
+bool front_level_now = false;
 
 // Arrival order of command IUs at the pins, so that the delivery tap can count each CCW 0 that
 // joins its device queue behind a CCW whose command arrived after its FIRST command.
@@ -123,6 +125,10 @@ int model_open() {
   int handle = fm_create(variant, WINDOW);
   if (handle >= 0) fm_watch_backend(handle);
   if (handle >= 0 && delivery_tap_present) fm_watch_delivery(handle);
+  if (handle >= 0 && front_tap_present) {
+    fm_watch_front(handle);
+    if (front_level_now) fm_front_level(handle, 1);
+  }
   return handle;
 }
 
@@ -1607,7 +1613,7 @@ class Channel : public Upper {
     long missing = 0;
     for (auto& entry : open) {
       const Exchange& x = entry.second;
-      if (x.maybe_silent && !x.engine_took) {
+      if (front_tap_present ? !fm_status_owed(model_handle, x.ox) : x.maybe_silent && !x.engine_took) {
         silent++;
         continue;
       }
@@ -2793,7 +2799,11 @@ void tb_traffic_stop() { channel->target = channel->generated; }
 // so they do not hold up a drain.
 int tb_pending() {
   long waiting = 0;
-  for (auto& entry : channel->open) waiting += entry.second.maybe_silent && !entry.second.engine_took ? 0 : 1;
+  for (auto& entry : channel->open) {
+    const Exchange& x = entry.second;
+    bool silent = front_tap_present ? !fm_status_owed(model_handle, x.ox) : x.maybe_silent && !x.engine_took;
+    waiting += silent ? 0 : 1;
+  }
   return int(channel->target - channel->generated + waiting);
 }
 
@@ -2825,6 +2835,49 @@ bool plant_delivery_done = false;
 void tb_delivery_tap_present() {
   delivery_tap_present = true;
   if (model_handle >= 0) fm_watch_delivery(model_handle);
+}
+
+// FRONT TAP
+// The engine boundary's front port and the park's statuses at the status builder go to the model,
+// which then owes a status to every exchange whose FIRST command crossed fr_iu. The testbench also
+// notes how long after each rise of the level the first IU came.
+long front_falls = 0;
+double front_rise_ns = -1;
+
+void tb_front_tap_present() {
+  front_tap_present = true;
+  if (model_handle >= 0) fm_watch_front(model_handle);
+}
+
+void tb_front_iu(const svBitVecVal* words, int bytes) {
+  std::vector<uint32_t> w(words, words + 10);
+  model_check(fm_front_iu(model_handle, w.data(), bytes), "an IU on fr_iu");
+  if (front_rise_ns >= 0) {
+    info("testbench: first IU on fr_iu %.1f ns after the engine's front level rose", now_ns - front_rise_ns);
+    front_rise_ns = -1;
+  }
+  if ((w[0] >> 28) == IU_CMD && ((w[0] >> 24) & 1) && channel) {
+    auto it = channel->open.find(uint16_t(w[1] >> 16));
+    if (it != channel->open.end()) it->second.engine_took = true;
+  }
+}
+
+void tb_front_level(int up) {
+  front_level_now = up != 0;
+  fm_front_level(model_handle, up);
+  if (up) {
+    front_rise_ns = now_ns;
+    return;
+  }
+  front_falls++;
+}
+
+void tb_front_ack(int tag) { fm_front_ack(model_handle, tag); }
+
+void tb_park_status(const svBitVecVal* words, int discarded) {
+  std::vector<uint32_t> w(words, words + 4);
+  if (trace) info("status builder takes from the park%s%s", hex_words(w).c_str(), discarded ? ", discarded" : "");
+  model_check(fm_park_status(model_handle, w.data(), discarded), "a status from the park");
 }
 
 static void delivery_report(const std::vector<uint32_t>& words) {
@@ -3059,6 +3112,7 @@ double tb_stat(const char* key) {
   if (k == "status_discarded") return double(front.status_discarded);
   if (k == "kills_midframe") return double(front.kills_midframe + back.kills_midframe);
   if (k == "retrains") return double(front.retrains);
+  if (k == "front_falls") return double(front_falls);
   if (k == "statuses") {
     long total = 0;
     for (long s : channel->statuses) total += s;

@@ -2754,6 +2754,75 @@ module tb_top;
     end
   endtask
 
+  // SLOT RELEASE
+  // A slot may be freed only once ft_ack has carried its latest status, taken after that status
+  // left on ft_iu. An acknowledgement that waited inside the engine while the front-up sweep made
+  // the status again is of the older status, and must not free the slot. Per slot: 0 no status
+  // since the last free, 1 made at the slice's event port, 2 sent on ft_iu, 3 acknowledged.
+  bit [1:0] slot_state [4096];
+  int       early_frees = 0;
+  longint   fl_ack_before_fall = -1, fl_remade = -1, fl_freed = -1;
+  int       fl_ox = -1, fl_slot = -1;   // the exchange that ack_behind_loss follows, {slice, slot}
+
+`ifndef NETLIST_VARIANT
+  always @(posedge u_dut.eng_clk)
+    if (u_dut.eng_rst || !u_dut.u_engine.ready) begin
+      foreach (slot_state[i]) slot_state[i] = 2'd0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        ficon_pkg::slice_event_t e;
+        e = u_dut.u_engine.slice_ev[s];
+        if (u_dut.u_engine.slice_ev_valid[s] && u_dut.u_engine.slice_ev_ready[s] && e.kind == ficon_pkg::EV_STATUS) begin
+          slot_state[{2'(s), e.slot}] = 2'd1;
+          if (int'(e.ox_id) == fl_ox) begin
+            if (fl_slot < 0) fl_slot = int'({2'(s), e.slot});
+            else if (fl_ack_before_fall >= 0 && fl_remade < 0) fl_remade = eng_cycles;
+          end
+        end
+      end
+      if (u_dut.u_engine.ft_iu_valid && u_dut.u_engine.ft_iu_ready && u_dut.u_engine.ft_iu_final &&
+          slot_state[u_dut.u_engine.ft_iu_tag] == 2'd1)
+        slot_state[u_dut.u_engine.ft_iu_tag] = 2'd2;
+      if (u_dut.u_engine.ft_ack_valid) begin
+        if (slot_state[u_dut.u_engine.ft_ack_tag] == 2'd2) slot_state[u_dut.u_engine.ft_ack_tag] = 2'd3;
+        if (int'(u_dut.u_engine.ft_ack_tag) == fl_slot && fl_remade < 0) fl_ack_before_fall = eng_cycles;
+      end
+      for (int s = 0; s < 4; s++)
+        if (u_dut.u_engine.slice_free_valid[s]) begin
+          int index;
+          index = int'({2'(s), u_dut.u_engine.slice_free_slot[s]});
+          if (index == fl_slot && fl_freed < 0) fl_freed = eng_cycles;
+          if (slot_state[index] != 2'd3) early_frees++;
+          if (slot_state[index] != 2'd3 && early_frees <= 5) begin
+            string why;
+            if (slot_state[index] == 2'd0) why = "with no status made since its last free";
+            else if (slot_state[index] == 2'd1) why = "while its latest status had not left on ft_iu";
+            else why = "before ft_ack carried its latest status";
+            tb_fail($sformatf("slot %03h freed %s", index, why));
+          end
+          slot_state[index] = 2'd0;
+        end
+    end
+
+  // PLANTED LATE LEVEL
+  // The engine's front level is held low after the first return until an IU sent after it crosses
+  // fr_iu, as a shell that raised the level late would leave it.
+  bit level_late_armed = 1'b0, level_late_held = 1'b0, level_late_done = 1'b0;
+
+  always @(posedge u_dut.eng_clk)
+    if (planted == "level_late" && !level_late_done && !u_dut.eng_rst) begin
+      if (!level_late_held && u_dut.front_up === 1'b1) level_late_armed = 1'b1;
+      else if (level_late_armed && !level_late_held && u_dut.front_up === 1'b0) begin
+        force u_dut.front_up = 1'b0;
+        level_late_held = 1'b1;
+        tb_note("testbench: planted fault, the engine's front level held low after the return until an IU crosses fr_iu");
+      end else if (level_late_held && tb_link_up(0) != 0 && u_dut.fr_iu_valid && u_dut.fr_iu_ready) begin
+        release u_dut.front_up;
+        level_late_done = 1'b1;
+      end
+    end
+`endif
+
   // FIRST COMMAND IN THE CLASSIFIER AT A FRONT LOSS
   // A FIRST command seen at fr_iu is owed a status, so the channel stops counting it as possibly
   // lost with the link.
@@ -2902,6 +2971,175 @@ module tb_top;
     race_probe("parked single CCW", 4 * 50 + RACE_PARK_SLICE, 1, 1'b1);
     drain(300.0);
     check_free_slots(50.0);
+  endtask
+
+  // ACKNOWLEDGEMENT BEHIND A LOSS
+  // A one-CCW exchange on slice 0 ends while a credited command of slice 1 is held at the head of the
+  // classifier, whose op FIFO to slice 1 is shown full,
+  // so the acknowledgement of its status is taken before the fall and waits behind that IU. The far
+  // end resets and holds XOFF from its return, so slice 0's front-up sweep makes the status again and
+  // it stays unsent. A FIRST command of slice 0 sent after the return queues behind the held IU too.
+  // The classifier is then released, and the old acknowledgement, released behind IUs presented after
+  // it, must not free the slot, whose status was made again.
+  task automatic test_ack_behind_loss();
+    int  held_ox, later_ox;
+    real start, seconds_before;
+    tb_set("service_min", 8000);
+    tb_set("service_max", 9000);
+    fl_ox = tb_special(4 * 60, 1, -1, 0, 0);
+    held_ox = tb_special(4 * 61 + 1, 2, -1, 0, 1);
+    start = $realtime;
+    while (tb_exchange(held_ox, "limit") < 0 && $realtime - start < 5000.0) #100;
+`ifndef NETLIST_VARIANT
+    force u_dut.u_engine.u_classifier.op_room[1] = 1'b0;
+    force u_dut.u_engine.u_classifier.op_room2[1] = 1'b0;
+`endif
+    tb_special_release(held_ox);
+    start = $realtime;
+    while (tb_exchange(fl_ox, "status") < 0 && $realtime - start < 20000.0) #200;
+    if (tb_exchange(fl_ox, "status") != 0) tb_fail($sformatf("OX_ID %04h has no ST_GOOD before the loss", fl_ox));
+    #4000;
+    seconds_before = tb_stat("second_endings");
+    tb_set("front_quiesce", 1);
+    wait_unacked(0, 20.0);
+    tb_set("front_freeze", 1);
+    tb_kill(0, 5000.0, 0);
+    tb_set("front_quiesce", 0);
+    while (tb_killing(0)) #100;
+    wait_links(400.0);
+    #20000;
+    later_ox = tb_special(4 * 62, 1, -1, 0, 0);
+    #3000;
+    tb_note($sformatf("OX_ID %04h in slot %03h: acknowledgement at ft_ack at engine clock %0d, status made again at %0d, slot freed at %0d so far",
+                      fl_ox, fl_slot, fl_ack_before_fall, fl_remade, fl_freed));
+`ifndef NETLIST_VARIANT
+    release u_dut.u_engine.u_classifier.op_room[1];
+    release u_dut.u_engine.u_classifier.op_room2[1];
+`endif
+    #10000;
+    tb_set("front_freeze", 0);
+    drain(300.0);
+    check_free_slots(50.0);
+    tb_note($sformatf("OX_ID %04h: slot %03h freed at engine clock %0d, %0.0f statuses sent again; held OX_ID %04h status %0d, later OX_ID %04h status %0d",
+                      fl_ox, fl_slot, fl_freed, tb_stat("second_endings") - seconds_before, held_ox,
+                      tb_exchange(held_ox, "status"), later_ox, tb_exchange(later_ox, "status")));
+    if (fl_ack_before_fall < 0 || fl_remade < 0)
+      tb_fail("scenario not reached: the acknowledgement was not taken before the loss or the status was not made again");
+    if (tb_stat("second_endings") == seconds_before) tb_fail($sformatf("OX_ID %04h: its status was not sent again after the return", fl_ox));
+  endtask
+
+  // FIRST COMMAND BEHIND THE FRONT-UP SWEEP
+  // A FIRST command of slice 2 is admitted while the classifier's op output to slice 2 is held, and
+  // stays there through a front loss. The output is released only once the other slices' sweeps have
+  // passed slot 100, so an RTL whose up op reaches the slice apart from the admitted command delivers
+  // the command behind the sweep. The exchange must get exactly one ST_LINK_ERROR and no credit.
+  longint fs_taken = -1, fs_up = -1;
+  int     fs_ox = -1;
+
+`ifndef NETLIST_VARIANT
+  always @(posedge u_dut.eng_clk)
+    if (fs_ox >= 0 && u_dut.u_engine.slice_op_valid[2] && u_dut.u_engine.slice_op_ready[2]) begin
+      ficon_pkg::slice_op_t op;
+      op = u_dut.u_engine.slice_op[2];
+      if (op.kind == ficon_pkg::OP_FRONT_UP && fs_up < 0) fs_up = eng_cycles;
+      if (op.kind == ficon_pkg::OP_CMD && op.first && int'(op.ox_id) == fs_ox && fs_taken < 0) fs_taken = eng_cycles;
+    end
+`endif
+
+  task automatic test_first_after_sweep();
+    real start;
+    for (int s = 0; s < 4; s++) void'(tb_special(4 * (40 + s) + s, 3, -1, 0, 1));
+    while (tb_unacked(0) != 0 || tb_open() != 4) #1000;
+    #5000;
+`ifndef NETLIST_VARIANT
+    force u_dut.u_engine.op_valid[2] = 1'b0;
+    force u_dut.u_engine.op_ready[2] = 1'b0;
+`endif
+    fs_ox = tb_special(4 * 50 + 2, 3, -1, 0, 0);
+    #3000;
+    tb_set("front_quiesce", 1);
+    wait_unacked(0, 20.0);
+    tb_kill(0, 5000.0, 0);
+    tb_set("front_quiesce", 0);
+    while (tb_killing(0)) #100;
+    wait_links(400.0);
+    #20000;
+`ifndef NETLIST_VARIANT
+    release u_dut.u_engine.op_valid[2];
+    release u_dut.u_engine.op_ready[2];
+`endif
+    start = $realtime;
+    while (tb_exchange(fs_ox, "status") < 0 && $realtime - start < 50000.0) #500;
+    tb_note($sformatf("OX_ID %04h: slice 2 took OP_FRONT_UP at engine clock %0d and the FIRST command at %0d, status %0d",
+                      fs_ox, fs_up, fs_taken, tb_exchange(fs_ox, "status")));
+    if (tb_exchange(fs_ox, "status") != RACE_LINK_ERROR)
+      tb_fail($sformatf("OX_ID %04h admitted before the fall: status %0d, ST_LINK_ERROR expected", fs_ox, tb_exchange(fs_ox, "status")));
+    if (!(fs_up >= 0 && fs_taken > fs_up + 120))
+      tb_fail("scenario not reached: the FIRST command did not reach slice 2 after its front-up sweep had passed slot 100");
+    tb_release_held();
+    drain(300.0);
+    check_free_slots(50.0);
+  endtask
+
+  // REPEATED FALLS WITH IUS INSIDE
+  // Two front far-end resets, each while a credited command of slice 1 is held at the head of the
+  // classifier with a FIRST command of slice 1 behind it and chains open on every slice, so IUs are
+  // inside the engine at each fall. The classifier is released after each return. The model owes one
+  // status to every exchange whose FIRST command crossed fr_iu. An IU is inside when it has crossed
+  // fr_iu and not yet passed the classifier.
+  logic [15:0] fr_iu_count = '0;
+  bit          fall_level_q = 1'b0;
+  int          inside_at_fall [$];
+
+`ifndef NETLIST_VARIANT
+  always @(posedge u_dut.eng_clk) begin
+    if (u_dut.eng_rst) fr_iu_count <= '0;
+    else if (u_dut.fr_iu_valid && u_dut.fr_iu_ready) fr_iu_count <= fr_iu_count + 16'd1;
+    if (fall_level_q && u_dut.front_up === 1'b0)
+      inside_at_fall.push_back(int'(16'(fr_iu_count - u_dut.u_engine.classifier_passed)));
+    fall_level_q <= u_dut.front_up === 1'b1;
+  end
+`endif
+
+  task automatic test_two_falls();
+    int oxes [$], opened [$], blocker;
+    for (int fall = 0; fall < 2; fall++) begin
+      real start = $realtime;
+      opened = {};
+      for (int s = 0; s < 4; s++) opened.push_back(tb_special(4 * (100 + 8 * fall + s) + s, 3, -1, 0, 1));
+      blocker = tb_special(4 * (110 + 8 * fall) + 1, 2, -1, 0, 1);
+      opened.push_back(blocker);
+      foreach (opened[i])
+        while (tb_exchange(opened[i], "limit") < 0 && $realtime - start < 20000.0) #200;
+`ifndef NETLIST_VARIANT
+      force u_dut.u_engine.u_classifier.op_room[1] = 1'b0;
+      force u_dut.u_engine.u_classifier.op_room2[1] = 1'b0;
+`endif
+      tb_special_release(blocker);
+      oxes.push_back(tb_special(4 * (120 + fall) + 1, 1, -1, 0, 0));
+      #3000;
+      tb_set("front_quiesce", 1);
+      wait_unacked(0, 20.0);
+      tb_kill(0, 5000.0, 0);
+      tb_set("front_quiesce", 0);
+      while (tb_killing(0)) #100;
+      wait_links(400.0);
+      #5000;
+`ifndef NETLIST_VARIANT
+      release u_dut.u_engine.u_classifier.op_room[1];
+      release u_dut.u_engine.u_classifier.op_room2[1];
+`endif
+      #20000;
+    end
+    tb_release_held();
+    drain(300.0);
+    check_free_slots(50.0);
+    foreach (inside_at_fall[i]) tb_note($sformatf("fall %0d of the front level: %0d IUs inside the engine", i + 1, inside_at_fall[i]));
+    foreach (oxes[i])
+      tb_note($sformatf("FIRST command behind the held IU at fall %0d: OX_ID %04h, status %0d", i + 1, oxes[i], tb_exchange(oxes[i], "status")));
+    if (inside_at_fall.size() < 2) tb_fail($sformatf("%0d falls of the engine's front level, 2 expected", inside_at_fall.size()));
+    foreach (inside_at_fall[i])
+      if (inside_at_fall[i] == 0) tb_fail($sformatf("scenario not reached: no IU inside the engine at fall %0d", i + 1));
   endtask
 
   // RATE RUN COUNTERS AND TRACE RING
@@ -3074,6 +3312,9 @@ module tb_top;
       "park_ecc":        test_park_ecc();
       "path_trace":      test_path_trace();
       "front_first":     test_front_first();
+      "ack_behind_loss": test_ack_behind_loss();
+      "first_after_sweep": test_first_after_sweep();
+      "two_falls":       test_two_falls();
       default:           other = 1'b1;
     endcase
     if (!other) test_known = 1'b1;

@@ -1,6 +1,6 @@
 # Top-level testbench
 
-The testbench drives `ficon_top` at its pins. Two far-end agents talk the specification's link format bit by bit on the LVDS pins, a channel model sits behind the front agent and a back-end model behind the back agent, an SRAM model hangs on the SRAM pins and a QSPI master reaches the registers. Every inbound IU, record, completion and outbound IU, and every link loss and return, goes to the reference model (`fm_*` in model/ficon_model_dpi.h) in the order it happens at the pins. So does every execution of the back-end model, and every record that a slice forms, taken by a tap that model/ficon_model_tap.sv binds into each engine slice. A second tap there passes every command and data-header op that a slice takes from the classifier, so the model orders each device queue by delivery and checks the admission and chain order at the slice input. A refused event or a failed end-of-test check fails the test.
+The testbench drives `ficon_top` at its pins. Two far-end agents talk the specification's link format bit by bit on the LVDS pins, a channel model sits behind the front agent and a back-end model behind the back agent, an SRAM model hangs on the SRAM pins and a QSPI master reaches the registers. Every inbound IU, record, completion and outbound IU, and every link loss and return, goes to the reference model (`fm_*` in model/ficon_model_dpi.h) in the order it happens at the pins. So does every execution of the back-end model, and every record that a slice forms, taken by a tap that model/ficon_model_tap.sv binds into each engine slice. A second tap there passes every command and data-header op that a slice takes from the classifier, so the model orders each device queue by delivery and checks the admission and chain order at the slice input. A third, bound into the engine, passes every IU that `fr_iu` transfers, every change of the engine's front level, every `ft_ack` tag and every status that the status builder takes from the park manager, with the builder's own discard decision. With it the model owes one status to every exchange whose FIRST command crossed `fr_iu` and checks the shell's order of level and IU (model/README.md, "Front tap"). A refused event or a failed end-of-test check fails the test.
 
 The pin timing is in SystemVerilog (link_agent.sv) and everything above it is in C++ (tb_env.cpp), called once per beat of the agent's own clock and once per received bit. Tests are SystemVerilog tasks in tb_top.sv that set knobs of the C++ models and sequence resets, losses and register accesses.
 
@@ -39,7 +39,7 @@ In edge order (credit_edge, credit_over) the IUs are permuted in the same way, b
 
 A credit or retry IU takes effect a set round trip after its first beat reached the front pins (knob `round_trip`, in ns, 0 by default), which stands for the FC controller chip, a switch and the channel's own processing. Knob `hot_share` puts that share of new exchanges on device 0 and spreads the rest.
 
-On `IU_RETRY` the channel re-sends k alone with RETRY set, window 0, DH clear and the data-header buffer in word 4 when the CCW had DH. An abort is a control IU with `CTL_ABORT`, the exchange's window and the highest k sent, and nothing more is sent for that exchange afterwards. A front loss ends the sending of every open exchange, and the channel then waits for their ending status. An exchange whose FIRST command frame was unacknowledged at the loss may get none, because the command may have been lost with the link, unless the testbench saw the command cross `fr_iu` (`tb_first_taken`, front_first only). Its status is then owed.
+On `IU_RETRY` the channel re-sends k alone with RETRY set, window 0, DH clear and the data-header buffer in word 4 when the CCW had DH. An abort is a control IU with `CTL_ABORT`, the exchange's window and the highest k sent, and nothing more is sent for that exchange afterwards. A front loss ends the sending of every open exchange, and the channel then waits for their ending status. Whether each one is owed a status is the model's answer (`fm_status_owed`): it is owed when the FIRST command crossed `fr_iu`, unless its only status came from the park and was discarded or lost with the link.
 
 The channel checks that every outbound IU names an open exchange (or, once after a front loss, is a link-error status for one of the last 64 exchanges that ended before it), that RX_ID and window never change within an exchange, that a status names the exchange's device and that a busy status carries RX_ID 16'hFFFF. It also checks that the first CCWs of one device are dispatched in the arrival order of their FIRST commands, skipping only exchanges that can no longer dispatch.
 
@@ -63,8 +63,10 @@ Monitors inside `ficon_top` fail the test in these cases:
 
 - any engine port transfers, `fr_iu_ready` or `be_cpl_ready` is high, or `ft_iu_valid` or `bd_rec_valid` is offered while `eng_rst` is high or `eng_ready` is low;
 - `fr_iu`, `ft_iu` or `ft_ack` transfers while either front link domain or the engine side of a front crossing is in reset, and likewise `be_cpl` or `bd_rec` for the back-end endpoint;
-- either forwarded clock from the engine shows no rising edge for 10 ns after boot, through every reset but the board's.
+- either forwarded clock from the engine shows no rising edge for 10 ns after boot, through every reset but the board's;
+- a slice frees a slot (`free_valid`) before `ft_ack` has carried the slot's latest status, taken after that status left on `ft_iu` and not made again since at the slice's event port.
 
+The slot release check holds each slot's status as made, sent or acknowledged. An acknowledgement that waited inside the engine while the front-up sweep made the status again belongs to the older status and does not count. It was seen to fail in ack_behind_loss on this RTL, and it passes in every other test of the ci group.
 The ready and offer checks of the first item, the endpoint monitor and the clock monitor were each seen to fail once at 240e0c9 on a fault forced in a scratch copy of the testbench: an inbound IU offered during a front reset (reset_front_rx), the front forwarded clock held low for 100 ns (reset_front_tx) and `be_cpl_ready` forced high during an engine reset (reset_engine). These faults are not planted in CI.
 
 Counters are read after boot and again after the drain, and every test but the rate runs and reset_register checks the differences against what the agents saw (the rate runs compare every counter in their own way, see "Counters and the trace ring in rate runs"):
@@ -114,6 +116,9 @@ Counters are read after boot and again after the drain, and every test but the r
 | loss_latency | commands paced to 3 M/s through a front far-end reset, then traffic offered from the return of a back-end far-end reset | 20 CCWs within 14 us of each return; every CCW sent after a return dispatched within 2 us |
 | front_return | 800 exchanges held open on all four slices (about 200 marked slots each), the front far end resets for 5 us, then new exchanges paced to 6 M/s from the return | 800 `ST_LINK_ERROR`, 20 CCWs within 14 us of the return; every CCW sent after the return dispatched within 2 us |
 | back_twice_held | 800 one-CCW exchanges held at the back-end, the front far end resets and holds XOFF from its return, two back-end far-end resets during the held front-up sweeps with three exchanges per slice opened between them, then XOFF released and 40 exchanges paced to 3 M/s | in every slice, loss op 1 in W after the back-end level rose again, loss op 2 taken after the second fall with a count one higher, and records made with the level up between the two ops (see "Back-end falls behind a held sweep") |
+| ack_behind_loss | a one-CCW exchange on slice 0 ends while a credited command of slice 1 waits at the head of the classifier (slice 1's op FIFO shown full), so its acknowledgement is taken before the front far end resets for 5 us and waits inside the engine. The far end holds XOFF from its return, so slice 0's front-up sweep makes the status again and it stays unsent. A FIRST command of slice 0 sent after the return queues behind the held command, then the classifier is released | the acknowledgement taken at `ft_ack` before the loss, the status made again before the release, and the status sent again once XOFF clears; the slot release check and the model do the judging |
+| first_after_sweep | four held exchanges, then a FIRST command of slice 2 admitted while the classifier's op output to slice 2 is held, through a 5 us front far-end reset and 20 us beyond the return | the command taken by slice 2 more than 120 clocks after `OP_FRONT_UP`, and its only status `ST_LINK_ERROR` |
+| two_falls | twice: four held chains, one per slice, a credited command of slice 1 held at the head of the classifier with a FIRST command of slice 1 behind it, and a 5 us front far-end reset, the classifier released after the return | at least one IU inside the engine (crossed `fr_iu`, not yet passed the classifier) at each fall of the engine's front level; the model owes every exchange whose FIRST command crossed `fr_iu` exactly one status |
 | front_first | four held exchanges, then three times a FIRST command followed by the front far end's fall-back to training: a chain of 3 with CC set (slice 1), a single CCW (slice 2) and a single CCW that parks, because slice 3's free slots are hidden from the classifier until the link is back. The IDLE beats before the fall-back start at 0 and each miss sets them from the engine clocks it measured. The log gives the engine clock at which the command crossed `fr_iu`, the park manager took the loss, and the slice took `OP_FRONT_LOSS`, the command and `OP_FRONT_UP` (or the park stored the command) | each command crossed `fr_iu` at least 2 engine clocks before the park manager took the loss and its op reached the slice behind `OP_FRONT_LOSS` (parked: stored after the loss); every command that crossed `fr_iu` has its `ST_LINK_ERROR` when its own front-up sweeps have ended |
 | path_trace | one exchange at a time on an idle engine: a single FIRST command, a credited command (chain of 2), and a data header that completes CCW 1 (chain of 2, DH), with a 3 us channel round trip so the traced CCW meets no other on its way. The time of every boundary of the path is printed, from the frame's last bit at the front pins to the record's first bit at the back-end pins | each trace within its limit of engine clocks from `fr_iu` to `bd_rec` and of nanoseconds from pins to pins |
 | registers | writes to ID and an unused address, CONTROL and LINK_LOSS_LIMIT field widths, TRACE_ADDRESS 20 bits, then smoke with one bit planted in trace word 0 and two in word 1 in the SRAM model | TRACE_CORRECTED and TRACE_FAILED up by one, IRQ_STATUS bit 2 and irq_n low, released by the write-one-to-clear |
@@ -140,6 +145,7 @@ The admission and tape_park tests run at full size, 1,024 slots and 32 park plac
 | smoke/plant=skew (disk) | our data lane 0 reaches the agent 400 ps late | the transmit window check |
 | hotspot/plant=fifo (tape) | a FIRST command shown to the model after the next credited command of its device, as a device queue that is not a FIFO would take them | the model's delivered-order check, at the dispatch of its CCW 0 |
 | admission/plant=admit (disk) | two FIRST commands of one slice shown to the model in the reverse of their admission | the model's admission-order check, at the delivery tap |
+| front_loss/plant=level_late (disk) | the engine's front level held low after the return until an IU sent after it has crossed `fr_iu` | the model's check of the shell's order of level and first IU |
 | ecc/store=slot/plant=sense (disk, group ecc) | one sense bit flipped in the first `ST_CONTEXT` status the channel receives | the testbench's sense check |
 | ecc/store=park/plant=code (tape, group ecc) | the first `ST_CONTEXT` status received as `ST_ABORTED` with no sense | the check that only an exchange the channel aborted gets `ST_ABORTED` |
 | ecc/store=park/plant=k (disk, group ecc) | k bit 0 flipped in the first `ST_CONTEXT` status | the exact-k check of an exchange that waits on the test |
@@ -449,6 +455,8 @@ These figures come from `make netlist-smoke` at d84bb3f (synthesis at that RTL),
 - After a link or engine reset the first IU or completion reaches the engine only once the link has retrained, so the first cycle after the reset sees pin activity only (training or IDLE beats) on the reset link. The agents then offer their first frame on the first beat of DATA. The other link keeps its traffic through the reset. The engine reset test prints when the first IU crossed after it.
 - The register accesses in the first transaction after a releasing CONTROL write start 250 ns after that write. Only the SRAM test waits for the domain reset itself to fall and starts its fetch in the next register clock.
 - ack_xoff reads the classifier's free-slot counts through the hierarchy, and the endpoint monitors use the shell's domain resets and the endpoints' engine-side holds.
+- The front tap reads the status builder's `keep` flag to tell a kept park status from a discarded one, and the slot release check reads the slices' event and free ports, so neither has a netlist form.
+- first_after_sweep can reach its case only in an RTL whose `OP_FRONT_UP` reaches the slice apart from the classifier's op output. The count's wrap (65,536 falls) is covered by the slice test count_wrap alone, because each front outage at the top level lasts about 69 us.
 - front_first judges each command's status when its own front-up sweeps have ended, because the reference model has no clock and accepts the `ST_LINK_ERROR` that a later front loss gives an exchange left open. The model itself refuses the `ST_GOOD` of the parked command. The test reads the engine's hierarchy and has no netlist form.
 - loss_latency does not offer traffic during the back-end loss, because CCWs queued behind the lost link delay the first ones after its return. That delay is not checked in CI. The same test with paced traffic running through the back-end loss, built once from a scratch copy at 98ab85f (disk, seed 1), had 43 of 89 CCWs over 2 us in the 30 us after the return, the worst at 11.5 us.
 - Outside the rate runs only trace word 0 is read back and compared, and only its slot and k fields.
