@@ -327,4 +327,4 @@ These counts are from `make refmodel-test` with both the back-end loss rule of t
 
 Each `expect violation` scenario is a bad input for one check and was seen to fail that check. The unit tests add bad inputs for the remaining checks. With the chain-order check removed from a copy of the model, the runner failed bad_chain_order.scn. An empty case list, an unreadable file and a line that does not parse each fail the run.
 
-The top-level testbench calls the model through DPI in every test, with the dispatch tap, the delivery tap and the back-end watched. On seed 1, at the commit that merges branch slice into this one (fee0463), the ci group of `make tb-test` (run as `tb/top/run_suite.sh ci build/tb 3`) gives 78 passed, 0 failed and 4 known misses (admit_order and slot_release in both images), about 1,570 s of run time summed over its 82 runs. Before the delivery tap, 56 runs passed (TB_JOBS=2, 6 min 25 s). The back-end check first refused the tape error run, because the testbench's back-end then held only the failed exchange after `CS_ERROR` in the tape image too. The back-end now holds the tape device until the abort record, as the specification's "Retry" says. Planted runs made by hand: with every tap record hidden, smoke and stall fail at the first credit (167 us), and with one held record run by the back-end, retry fails at the execution.
+The top-level testbench calls the model through DPI in every test, with the dispatch tap, the delivery tap, the front tap and the back-end watched. On seed 1, at the commit that merges branch slice into this one (fee0463), the ci group of `make tb-test` (run as `tb/top/run_suite.sh ci build/tb 3`) gives 78 passed, 0 failed and 4 known misses (admit_order and slot_release in both images), about 1,570 s of run time summed over its 82 runs. Before the delivery tap, 56 runs passed (TB_JOBS=2, 6 min 25 s). The back-end check first refused the tape error run, because the testbench's back-end then held only the failed exchange after `CS_ERROR` in the tape image too. The back-end now holds the tape device until the abort record, as the specification's "Retry" says. Planted runs made by hand: with every tap record hidden, smoke and stall fail at the first credit (167 us), and with one held record run by the back-end, retry fails at the execution.
