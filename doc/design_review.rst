@@ -239,8 +239,8 @@ Specification work
      - slice tb ctx_backrace, both images: a back-end loss 2 clocks after detection and a return 300 clocks later, before the sweep ends; the testbench fails a record that reaches the back-end between the loss and the loss op (before the fix, the held records went to the returned back-end)
    * - Review of the context-error containment. An uncorrectable EXCH word whose flipped bits clear ``win_held``: the sweep step sends no window release, the slice frees the window at the end of the sweep, and the classifier's window map still gives it to the old slot, so a new owner can lose a CCW and never end until the next front loss.
      - medium
-     - Not fixed in this round. The proposed fix releases every window still busy at the end of the sweep through the window event port. Until then ``win_held`` belongs with the EXCH bits that are not contained.
-     - none yet; README known issue 25 (open)
+     - The classifier takes a map word only if the window's last event named the IU's own slot, and clears a slot's map word when the slice frees the slot (specification "Classifier and park"). The fix first proposed, a release of every window still busy at the end of the sweep, could not name the old slot, because the slice keeps no slot per window, so the old map word would have stayed (next section).
+     - classifier bench (planned)
    * - Review of the context-error containment. Two bad EXCH words in different slots before the slice's back-end count has reached zero: only the first slot is held, so the second can be freed with CCWs still at the back-end.
      - low
      - Not fixed in this round. The proposed fix keeps a small set of held slots and holds every slot when it overflows.
@@ -391,3 +391,33 @@ A review of the front-loss count rule worked cases through it with two front los
      - low
      - The park manager and every slice take the level as low and the count as 0 from reset, so the first rise counts no fall.
      - not yet covered
+
+Containment of the remaining context errors
+-------------------------------------------
+
+Working the three context errors that were still not contained (flipped state bits of an EXCH word, a free slot number lost in both copies, a lost ``win_held``) through the RTL found these faults. Their fixes are in the specification's "Slice recovery", "Slot state" and "Classifier and park". The slice's part waits for the count rule's third EXCH code word, which carries the copy of the state bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - An uncorrectable EXCH word reads its open bit set for a free slot. The context sweep ends an exchange that does not exist with ``ST_CONTEXT`` and the OX_ID of the slot's last exchange, the far end acknowledges it, and the slice frees the slot, whose number is already in the classifier's free list. Two first commands are then admitted into one slot, and the slice drops the second, which gets no status.
+     - high
+     - The open, ended and acknowledged bits are kept a second time in the count code word, and a reading operation takes them from the clean copy. With both copies bad the slot is taken as free and never freed, so its number cannot enter the list twice.
+     - slice bench (planned, with the count rule's RTL)
+   * - An uncorrectable second EXCH code word reads the hold flag clear and the back-end count zero for an exchange that the back-end holds for after ``CS_RETRY``. The sweep ends it without an abort record, so in the tape image the back-end holds the device for good. With CCWs of the exchange held at the back-end, their completions never come, the slice's count of CCWs at the back-end never reaches zero and the followed slot is never freed.
+     - medium
+     - The sweep step of the followed slot makes an abort record whenever the slot is open, whatever the hold flag and back-end count read. An abort record for a slot that the back-end holds nothing for completes nothing.
+     - slice bench (planned); not in the RTL
+   * - After a lost ``win_held`` the old slot's map word still names the window. Once the slot has been freed and admitted to again, a data header for CCW 0 of the new exchange that arrives before the new exchange's window assignment (or a single-CCW chain, which never gets one) is checked against the old window's next expected CCW and dropped, so that CCW waits at the head of its device queue for good and every exchange of the device behind it.
+     - medium
+     - The classifier clears a slot's map word when the slice frees the slot, and takes a map word only if the window's last event named the IU's slot.
+     - classifier bench (planned)
+   * - The count rule's third EXCH code word had no rule for an uncorrectable count. Used as read, a wrong count can match an old acknowledgement and free a slot whose status the channel has not received, or make an exchange of before a front loss look unmarked, so it sends a credit after the return for an exchange that the channel has ended.
+     - low
+     - The count is replaced by the slice's count once the front-up sweep of that count has reached the slot, and by the slice's count less one before that or while the level is low. A count code word alone in error starts no recovery.
+     - not yet covered (no RTL)

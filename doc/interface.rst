@@ -281,7 +281,9 @@ Where requests meet
 Context errors
 --------------
 
-The rules are those of the specification's "Context errors". This table gives what a testbench sees at the ports and registers after one planted error in one word, with the engine counters as deltas. "Used" is the operation that first reads the word after it was planted, and an error in a word that is never read again is never seen. A single-bit error in any store is corrected: the traffic is exactly as without it, counter 17 rises by at least 1 and counter 18 does not change. Every uncorrectable error (in the slot free list, of both copies) raises counter 18 by at least 1. Every uncorrectable context word also sets IRQ_STATUS bit 4, in the register clock after its event 18 has crossed. This includes an acknowledgement tag and a slot free-list word whose two copies are both bad.
+The rules are those of the specification's "Context errors". This table gives what a testbench sees at the ports and registers after one planted error in one word, with the engine counters as deltas. "Used" is the operation that first reads the word after it was planted, and an error in a word that is never read again is never seen. A single-bit error in any store is corrected: the traffic is exactly as without it, counter 17 rises by at least 1 and counter 18 does not change. Every uncorrectable error (in the slot free list, of both copies) raises counter 18 by at least 1. Every uncorrectable context word also sets IRQ_STATUS bit 4, in the register clock after its event 18 has crossed. This includes an acknowledgement tag, a slot free-list word whose two copies are both bad and the count code word of an EXCH word.
+
+The rows that name the count code word of an EXCH word, and the abort record of a slot whose second EXCH code word was in error, apply once the RTL follows the specification's front-loss count rule and "Slot state". Until then an EXCH word has two code words, and flips of its bits 125 to 127 are not contained.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +292,11 @@ The rules are those of the specification's "Context errors". This table gives wh
    * - Store (sense)
      - Uncorrectable error, seen at the ports
    * - DEV, EXCH, LINK, ENTRY, FREE, READY, WAIT of slice n (32'hECC0_0001 to 32'hECC0_0007, the first store found)
-     - No dispatch record of slice n leaves between the clock after detection and the end of the context sweep, except those already in its record FIFO. Every exchange of slice n that is open and not ended when the sweep reaches its slot gets one ``ST_CONTEXT`` status with that sense and the k of its last CCW completed with ``CS_OK``. Its CCWs at the back-end are followed by one abort record, and no credit or retry IU follows the status. Exchanges that ended before keep their status, and no exchange gets two. Slice n takes no IU from the classifier for the sweep, 1,024 engine clocks plus one per completion taken and one per clock in which its event or record port waits for its link, plus any link-loss sweep in progress (specification, "Slice recovery"). Then every slot of slice n is freed once its status is acknowledged and nothing of it is at the back-end, the slot of an EXCH error only once slice n has no CCW at the back-end. New exchanges on slice n run normally, and each device's word 5 continues from its old sequence number. Other slices are held only through the classifier's op FIFO.
+     - No dispatch record of slice n leaves between the clock after detection and the end of the context sweep, except those already in its record FIFO. Every exchange of slice n that is open and not ended when the sweep reaches its slot gets one ``ST_CONTEXT`` status with that sense and the k of its last CCW completed with ``CS_OK``. Its CCWs at the back-end are followed by one abort record, and no credit or retry IU follows the status. Exchanges that ended before keep their status, and no exchange gets two. Slice n takes no IU from the classifier for the sweep, 1,024 engine clocks plus one per completion taken and one per clock in which its event or record port waits for its link, plus any link-loss sweep in progress (specification, "Slice recovery"). Then every slot of slice n is freed once its status is acknowledged and nothing of it is at the back-end, the slot of an EXCH error only once slice n has no CCW at the back-end. New exchanges on slice n run normally, and each device's word 5 continues from its old sequence number. Other slices are held only through the classifier's op FIFO. For an EXCH word whose second code word (bits 64 to 127) is in error, the outcome above follows the slot's true state, read from the copy of bits 125 to 127 in its count code word: an exchange gets ``ST_CONTEXT`` only if it was open and not ended, and a free slot gets nothing. If the slot was open, one abort record naming it follows its records, whatever its hold and back-end count read. IUs of an exchange of slice n that the sweep ended, arriving after its window has been given to another exchange, are dropped (counter 6 for commands, 30 for data headers), and the new owner's IUs are delivered as usual.
+   * - EXCH count code word of slice n
+     - No recovery and no ``ST_CONTEXT``. The slot's count is replaced as the specification's "Slot state" gives it. While the front link is up and the slot has been reached by the front-up sweep of the slice's count (always so without a front link loss), traffic is as without the error. Otherwise the exchange is taken as marked at a front link loss: it gets ``ST_LINK_ERROR`` from the front-up sweep, or its ending status is sent again as ``ST_LINK_ERROR`` and its first acknowledgement is dropped.
+   * - EXCH second and count code words of one slot of slice n (32'hECC0_0002)
+     - Slice n recovers as in the first row, and the step of that slot sends one abort record naming it and no status. A slot that was free is admitted to as before. A slot that held an exchange is never admitted to again until the engine is reset, and that exchange gets no status from the engine.
    * - Slot table (32'hECC0_0008), window map (32'hECC0_0009)
      - The IU that reads the word (any IU but a first command) is not delivered. The exchange of its RX_ID gets ``ST_CONTEXT`` with that sense before any later IU of that RX_ID is handled, with the abort record rule above. A bad word of a free slot ends nothing, and the next admission to the slot rewrites it.
    * - Reorder buffer (32'hECC0_000A)
@@ -298,13 +304,15 @@ The rules are those of the specification's "Context errors". This table gives wh
    * - First-command DH bit (32'hECC0_000B)
      - The exchange gets its window and first credit IU as usual. The next IU of the exchange that reaches that window is not delivered, and the exchange gets ``ST_CONTEXT`` with that sense in its place.
    * - Slot free list of slice n
-     - A double error in one copy of a word is corrected from the other copy: counter 17 rises, counter 18 does not, and traffic is as without it. Only with both copies uncorrectable is one slot of slice n never admitted to again until the engine is reset, with no status.
+     - A double error in one copy of a word is corrected from the other copy: counter 17 rises, counter 18 does not, and traffic is as without it. With both copies uncorrectable the slot is left out of the list and counter 18 rises by 1, with no status. The slot is admitted to again once every slot number that was in the list at the loss has been taken by an admission to slice n, at most 1,023, and the list is one slot short until then. A second such loss on slice n before that leaves both slots out of use until the engine is reset.
    * - Park (32'hECC0_000C)
      - The parked first command is not admitted. It gets ``ST_CONTEXT`` with that sense and RX_ID 16'hFFFF, OX_ID and device as read, in its turn at the head of its slice's park, before any exchange parked behind it is admitted or ended.
    * - Acknowledgement tag
      - The tag is dropped (event 18). Its slot stays open until the next front link loss, after whose return its status is sent again as ``ST_LINK_ERROR``.
    * - Replay store entry (tape image)
      - A replay that reads the entry is refused, the channel gets ``IU_RETRY`` naming k and its re-sent command is dispatched. No exchange gets ``ST_CONTEXT``. The entry is rewritten by the record 256 tags later.
+   * - Window and credit state, FIFOs between units, trace queues (no check bits)
+     - No counter rises and nothing is contained (specification, "State without check bits"). A flip can take one credit window of a slice out of use until the next recovery or engine reset, drop, hold or reorder the credited IUs of the exchange that holds a window, stall that exchange until the channel aborts it or the next front link loss, or change one op, record, completion, event or trace word in flight.
    * - Trace word in the SRAM
      - A fetch returns the word as read, TRACE_FAILED rises by 1 and IRQ_STATUS bit 2 is set. Traffic is not affected.
 

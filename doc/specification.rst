@@ -486,7 +486,7 @@ nn   Store                      Unit            Words and code
 
 The status of an exchange ended by a context error carries the k of the last CCW completed with ``CS_OK`` (0 if none), like the other early endings. An exchange that ends this way gets no further credit or retry IU, and follows "Ending an exchange" otherwise: its queued CCWs are not dispatched, an abort record follows its records when any of its CCWs is at the back-end or the back-end holds for it, and its slot is freed once its status is acknowledged and nothing of it is at the back-end. IUs that arrive for it later are dropped and counted (event 30). An exchange marked at a front link loss stays quiet and gets its one ``ST_LINK_ERROR`` from the front-up sweep instead.
 
-The window and credit state of the slices (one busy flip-flop per window) and of the classifier (next expected CCW and held flags per window), the FIFOs between units and the trace queues are flip-flops or short distributed-RAM FIFOs without check bits. They are not contexts and are not covered here.
+Check bits are kept by every table that holds the state of a device, an exchange, a queue entry or a free slot for as long as that device, exchange or slot lives, which is every store of the table above. The window and credit state, the FIFOs between units and the trace queues have none, for the reasons given in "State without check bits".
 
 Slice recovery
 ^^^^^^^^^^^^^^
@@ -511,24 +511,73 @@ When the pacing changes within the sweep, the times add, so the closure is at mo
 The word in error is used as read by the operations that reach stage X before the fence takes effect, and written back with new check bits. What that leaves after the sweep depends on which bits were flipped:
 
 * DEV: the queue fields (bits 0 to 50 of the word, all in its first code word) are rebuilt by the sweep, so flips there leave no trace. The device sequence number (bits 51 to 82) and the tape fields (83 to 125) are kept as read, so a flip there changes the next dispatch record's word 5 of that device by the flipped bits.
-* EXCH: the exchange in that slot is ended like any other, with OX_ID, device and k as read. Flips in the stored CCW word of a pending data header (bits 0 to 30) leave the status exact. Because the queued and back-end counts of that slot may be wrong, the slot is not freed before the slice has no CCW at the back-end (dispatch records sent less completions taken, and in the tape image replay requests made less answers taken, is zero, cleared at a back-end link loss). The slice then clears that slot's counts and retry state in one operation, if its exchange has ended, and frees it if its status has been acknowledged. A first command that opens the slot meanwhile rewrites the whole word and lifts the hold. One such slot is followed at a time. Flips of the open, ended or acknowledged bits (bits 125 to 127) are not contained: they can end an exchange that does not exist or leave one without status until the next front link loss.
+* EXCH: the exchange in that slot is ended like any other, with OX_ID, device and k as read. Flips in the stored CCW word of a pending data header (bits 0 to 30) leave the status exact. Because the queued and back-end counts of that slot may be wrong, the slot is not freed before the slice has no CCW at the back-end (dispatch records sent less completions taken, and in the tape image replay requests made less answers taken, is zero, cleared at a back-end link loss). The slice then clears that slot's counts and retry state in one operation, if its exchange has ended, and frees it if its status has been acknowledged. A first command that opens the slot meanwhile rewrites the whole word and lifts the hold. One such slot is followed at a time. The open, ended and acknowledged bits of the slot are taken as "Slot state" gives them. When the code word in error is the one that holds bits 64 to 127, the hold flag and the back-end count are lost with it, so the sweep step of the followed slot makes an abort record if the slot is open, whatever those two fields read. An abort record for a slot that the back-end holds nothing for completes nothing. A second such word found in the same recovery is not followed, and its step uses the hold flag and back-end count as read. The RTL of this release does not make that record yet.
 * LINK, ENTRY: only the dispatch pop that reads the word uses it, and the fence stops that pop. Nothing is left.
 * FREE, READY, WAIT: the word is fetched ahead of use, and the fence stops the pop or window assignment that would take it. A FREE word can still be taken by a credited command in the clock of detection. The lists are rebuilt, so nothing is left.
 
 A second uncorrectable word found during a recovery is counted and used as read, and starts no second recovery.
+
+Slot state
+^^^^^^^^^^
+
+An EXCH word keeps its open, ended and acknowledged bits twice: in bits 125 to 127 of its second code word, and in spare data bits of the third code word, which holds the slot's front-loss count ("Link loss"). Every write of the word writes both copies from one value. The third code word comes with the count rule and is not in the RTL of this release, whose EXCH word has two code words and no copy.
+
+Each operation that reads the word takes the three bits from the second code word, unless that code word is uncorrectable and the third is not, and then from the third. The choice is made in M on the word read from the table, from the flags of each code word, before the forwarding select, since a forwarded word was written from chosen bits. The operation writes both copies back with the bits it chose, so the word is consistent again after its write-back. Using the copy is not counted on its own, because the other fields of the code word in error are still lost.
+
+A front-loss count that cannot be read is replaced in the same operation. It becomes the slice's count if the slice's level is up and the slot has been reached by the front-up sweep of that count, which is always the case when no fall has come since reset or since the last sweep ended. Otherwise, also while the level is low, it becomes the slice's count less one, so the slot is marked. After the sweep every slot in use carries the slice's count, so the replacement is exact there. Before the sweep has reached it, a slot may hold an exchange of before the fall, which must stay marked. An exchange opened after the return in a slot that the sweep has not yet reached is then taken as marked too. It ends with ``ST_LINK_ERROR`` from the sweep, or its own ending status is sent again as ``ST_LINK_ERROR``, and the far end takes either as it takes the statuses of any front loss.
+
+======================  ================  ===========  ==========================================================
+Code words in error     State bits used   Count used   What the slice does
+======================  ================  ===========  ==========================================================
+first (bits 0..63)      second code word  as stored    the recovery of "Slice recovery", as for any EXCH word
+second (bits 64..127)   third code word   as stored    the recovery, with the slot in its true state. An open exchange not yet ended gets ``ST_CONTEXT`` at its step, an ended one waits for its acknowledgement, and a free slot stays free. The step makes the abort record above
+third                   second code word  replaced     no recovery. The operation goes on with the replaced count and writes it back
+second and third        taken as free     not used     the recovery. The slot is followed as above with its state marked lost, and its step makes one abort record naming it whatever it reads. The word is written back as free
+======================  ================  ===========  ==========================================================
+
+Every row counts event 18 and sets IRQ_STATUS bit 4, once for the reading operation. In the last row nothing tells whether the slot was free, open or ended. Its OX_ID is in the second code word, so no status can be addressed to the exchange. If the slot was free, its number is in the classifier's free list, so freeing it would put the number there twice and admit two exchanges into one slot. The slot is therefore taken as free. A slot that was free is used as before, and one that held an exchange is never freed, so its number is out of use until an engine reset. Its exchange, if it had one, gets no status from the engine, and the channel ends it by its own timeout or at the next front link loss. That row needs two uncorrectable code words in one word.
 
 Classifier and park
 ^^^^^^^^^^^^^^^^^^^
 
 The classifier's stores each belong to one exchange, so its errors end only that exchange. The IU that reads the word, or the operation that would have been formed from it, is replaced by a context ending (``OP_CONTEXT``) for the slot concerned, which the slice handles in order with the other operations of that slot, like a control abort that needs no OX_ID:
 
-* slot table or window map, read for every IU but a first command and one whose RX_ID names no slot: the IU is not delivered, and the slice ends the exchange of its RX_ID (sense 08 or 09). A read in the clock of a write of the same word ends nothing, because a block RAM may return a wrong word then. The same happens to every later IU of that RX_ID while the word stays bad, and the slice drops those endings, because the exchange has ended. The next admission to the slot rewrites its slot table word, and the next window event of the slot its window map word.
+* slot table or window map, read for every IU but a first command and one whose RX_ID names no slot: the IU is not delivered, and the slice ends the exchange of its RX_ID (sense 08 or 09). A read in the clock of a write of the same word ends nothing, because a block RAM may return a wrong word then. The same happens to every later IU of that RX_ID while the word stays bad, and the slice drops those endings, because the exchange has ended. The next admission to the slot rewrites its slot table word, and the next window event of the slot, or the slot's free, its window map word.
+* window map word left by a lost release: if an uncorrectable EXCH word reads ``win_held`` clear for an exchange that holds a window, its sweep step sends no release, the slice frees the window at the end of the sweep, and the map still gives the window to the old slot. Two rules keep such a word from being used. A map word counts only if the window's last event named the IU's own slot (the slot kept per window for the drain, compared in the pick stage, with a mismatch treated like an event since the map read). And when the slice frees a slot, the classifier writes the slot's map word as holding no window. The free passes the same registers as the window events and writes the map in their place. A slice sends a free and a window event in one clock only for one operation, so for one slot, and the word written is then the release's. Once the window has been given to another slot, IUs of the old slot find no window. Their credited commands are dropped (event 6) and their data headers go to the slice, which drops them (event 30), so the new owner loses nothing. A new exchange in the old slot finds no window until it is given one. The window's own state is cleared by its next assignment, as always. A flipped ``win_held`` that reads set for an exchange without a window makes its sweep step release the window number read from the word. If another exchange of the slice holds that window, the release clears the window's state and names the old slot as its owner, so the holder's IUs find no window and are dropped until its own step ends it with ``ST_CONTEXT``.
 * reorder buffer, read when a held IU is delivered: the IU is replaced by the context ending of its slot (sense 0A). The IUs held behind it are delivered and dropped by the slice.
 * first-command DH bit, read when a window is assigned: the window is assigned, and the next IU of the exchange that reaches it is replaced by the context ending of the slot (sense 0B).
-* slot free list: every free slot number is kept twice, each copy with its own code, in two block RAMs per slice. A copy with an uncorrectable error is replaced by the other one and counted as corrected (event 17), so a double error in one word loses nothing. Only when both copies of a word are uncorrectable is the slot number discarded (event 18), and that slot is then out of use until the engine is reset.
+* slot free list: every free slot number is kept twice, each copy with its own code, in two block RAMs per slice. A copy with an uncorrectable error is replaced by the other one and counted as corrected (event 17), so a double error in one word loses nothing. Only when both copies of a word are uncorrectable is the slot number left out of the list (event 18, IRQ_STATUS bit 4). The list then finds the number again. It keeps the XOR of every number that it should hold, each push added and each good pop taken out, and a parity bit formed from the parities of those numbers. At the loss it copies that sum and its parity and notes the number of words left in the list, and every pop after it adds its number to the copy. Once all the noted words have left, the copy holds the lost number, and it is pushed back in the first clock in which the slice frees no slot. The slot is therefore out of the list only while the words that were ahead of it at the loss are being used, at most 1,023 admissions to that slice, and the slice's free count is one lower until then. A run of frees from the slice delays the push by as many clocks as the run lasts, which is bounded by the slots in use, and each of those clocks adds a slot to the list. A second loss in the slice before the first number is back, or a copy whose parity disagrees, pushes nothing back. Both numbers then stay out of use until an engine reset, and the sum takes the copy out, so that a later loss is found again. A single flipped bit in the sum, the copy or a parity bit is caught by the parity. The count of words still to leave has no check bits, because it is used only during that turnover.
 * park: a parked first command read with an uncorrectable error is not resumed. It is ended in its turn at the head of the park with ``ST_CONTEXT`` (sense 0C) and RX_ID 16'hFFFF, with OX_ID and device as read, ahead of every exchange parked behind it. It leaves the park whether the front link is up or not, and a status made while the link is down is discarded (event 15).
 
 Acknowledgement tags keep the rule of "Ending an exchange". A replay store entry read with an uncorrectable error is refused, and the channel re-sends the command ("Tape chain replay"), so it ends no exchange. Trace words are checked when they are fetched from the SRAM (TRACE_CORRECTED, TRACE_FAILED, IRQ_STATUS bit 2) and have no effect on traffic.
+
+State without check bits
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The following state has no check bits. Sizes are for the disk image.
+
+==========================================  ===========  ==================================  =====================================================
+State                                       Unit         Size                                Holds a value for
+==========================================  ===========  ==================================  =====================================================
+window busy flags                           slices       4 x 32 flip-flops                   the time an exchange holds the window
+next expected CCW and DH flags per window   classifier   128 x 16 bits of LUT RAM, 128 x 4   the time an exchange holds the window
+                                                         flip-flops
+held entries and DH bits per window         classifier   128 x 8 flip-flops, 512 bits of     from the IU's arrival until its drain, a few clocks
+                                                         LUT RAM                             normally, at most the window's holding time
+window owner (slot of the last event)       classifier   4 x 32 x 10 bits of LUT RAM         the time an exchange holds the window
+op, token and direct FIFOs                  classifier   4 x 16 ops, 64 tokens, 16 ops       from push to pop
+FIFOs and links between the units           all          up to 16 words each                 from push to pop
+trace queues                                engine       32 words a source                   from push to pop
+==========================================  ===========  ==================================  =====================================================
+
+We keep them without check bits for four reasons:
+
+* Size. The window and credit state is about 5.5 kbit, against about 2.5 Mbit of protected context words in the slices, the classifier and the park manager, so it takes about 0.2% of the upsets that the contexts take at the same rate per bit. A FIFO entry can be upset only while it holds a word, because every push rewrites it.
+* Lifetime. A context word lives for as long as its device (for ever) or its exchange, and an exchange can stay open for as long as the channel keeps it. Window state lives only while a window is held, and every assignment and release clears it. A FIFO word lives from its push to its pop, a few clocks at the rated load. The longest waits are op FIFO words held while a slice is closed for a context sweep (about 51 us with 1,024 open exchanges) or stopped by back-end XOFF.
+* What an upset does. A flipped window busy flag either takes one of a slice's 32 windows out of use until the next context recovery or engine reset, or gives a held window a second time. The classifier then follows the new owner, and the old exchange's credited IUs find no window and are dropped, so it stalls until the channel aborts it or the next front link loss. A flip in the classifier's window state can drop, hold or reorder the credited IUs of the one exchange that holds the window until its next window event, and the slice does not check their order, so chain order of that exchange can break. A flipped FIFO word changes one op, record, completion or event. A changed slot, OX_ID, device or k is mostly dropped by the next unit's checks, but a changed CCW word, count or buffer index passes unseen. A flipped trace word has no effect on traffic.
+* Cost. The window state is read every clock through one-hot selects in the classifier's read stage and drain, and the slice's window search runs on the carry chain, and both units set the engine's clock. A check there would add a decode to those paths, and the classifier already misses its out-of-context target. A code on every FIFO between units would add about 9 check bits to each 129-bit op and a clock of decode at each boundary.
+
+So none of these upsets is counted or contained, and each stays within the one exchange, window or word that it hit, except a busy flag set without an owner, which holds its window until a recovery or a reset.
 
 Protocol errors
 ~~~~~~~~~~~~~~~
