@@ -118,7 +118,7 @@ module iu_classifier #(
   logic [WIN_ID_W-1:0]              act_window;
   logic [3:0]                       win_event, win_event_assign, first_dh, win_delay, win_delay_assign;
   logic [3:0][WIN_W-1:0]            win_event_window, win_delay_window;
-  logic [3:0][9:0]                  win_event_slot;
+  logic [3:0][9:0]                  win_event_slot, win_delay_slot;
 
   // REORDER-BUFFER WRITE
   logic [WIN_ID_W-1:0]    exe_window;
@@ -225,18 +225,41 @@ module iu_classifier #(
   logic [3:0]           map_fix, map_fail;
   logic                 in_collide, check_collide, check_collide_held;
 
+  // A freed slot's word is cleared, so that a release lost in an uncorrectable EXCH word leaves no map
+  // word for the slot's next exchange. Frees pass the same two registers as the window events and take
+  // the write port in their place. A slice frees and sends a window event in one clock only for one
+  // operation, which never does both.
+  logic [3:0]            free_delay, map_write;
+  logic [3:0][9:0]       free_delay_slot, map_write_slot;
+  logic [3:0][WIN_W:0]   map_write_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_delay <= '0;
+      map_write  <= '0;
+    end else begin
+      free_delay <= free_valid;
+      map_write  <= win_delay | free_delay;
+    end
+    free_delay_slot <= free_slot;
+    for (int s = 0; s < 4; s++) begin
+      map_write_slot[s] <= win_delay[s] ? win_delay_slot[s] : free_delay_slot[s];
+      map_write_data[s] <= win_delay[s] ? {win_delay_assign[s], win_delay_window[s]} : '0;
+    end
+  end
+
   for (genvar s = 0; s < 4; s++) begin : g_win_map
     eng_ram #(.DEPTH(SLOTS), .WIDTH(WIN_W + 1), .ECC(1'b1), .PIPELINED(1'b1)) u_map (
       .clk,
-      .write (init_done ? win_event[s] : 1'b1),
-      .write_address (init_done ? win_event_slot[s] : init_count[SLOT_W-1:0]),
-      .write_data (init_done ? {win_event_assign[s], win_event_window[s]} : '0),
+      .write (init_done ? map_write[s] : 1'b1),
+      .write_address (init_done ? map_write_slot[s] : init_count[SLOT_W-1:0]),
+      .write_data (init_done ? map_write_data[s] : '0),
       .read (check_move), .read_address(table_read_address[9:0]), .read_data(map_word[s]),
       .corrected (map_fix[s]), .uncorrectable(map_fail[s])
     );
   end
 
-  assign in_collide = win_event[in_slice] && win_event_slot[in_slice] == table_read_address[9:0];
+  assign in_collide = map_write[in_slice] && map_write_slot[in_slice] == table_read_address[9:0];
 
   // A read that meets a write of its own address can look uncorrectable, so it ends no exchange.
   logic in_table_collide, check_table_collide, check_table_collide_held;
@@ -265,6 +288,8 @@ module iu_classifier #(
   fields_t    check_fields, lookup, pick, pick_out, read_fields, act;
   logic [1:0] lookup_slice, pick_slice, read_slice, act_slice;
   logic       pick_found, read_found, act_found;
+  logic [3:0][9:0] pick_owner;   // slot of the last event on the pick stage's window, per slice
+  logic       read_moved;        // that window's last event named another slot
   logic [WIN_W-1:0] pick_local, read_local, act_local;
   logic       device_match, ox_match;
   logic [8:0] lookup_device, held_device, pick_device;
@@ -417,6 +442,7 @@ module iu_classifier #(
       read_fields       <= pick_out;
       read_slice        <= pick_slice;
       read_found        <= pick_found;
+      read_moved        <= pick_found && pick_owner[pick_slice] != pick.rx_id[9:0];
       read_local        <= pick_local;
       read_window       <= {pick_slice, pick_local};
       for (int w = 0; w < WINS; w++)
@@ -507,7 +533,7 @@ module iu_classifier #(
   end
 
   always_ff @(posedge clk) begin
-    if (act_move) act_stale <= read_stale || event_on(win_event, win_event_window, read_window);
+    if (act_move) act_stale <= read_stale || read_moved || event_on(win_event, win_event_window, read_window);
     else act_stale <= act_stale || event_on(win_event, win_event_window, act_window);
     if (act_move) begin
       act_context      <= read_context;
@@ -938,6 +964,8 @@ module iu_classifier #(
   logic [WINDOWS-1:0]     token_local_hot, token_set_row, token_one_row;
 
   // The slot of every window is kept in LUT RAM for the drain, one RAM a slice, written at each event.
+  // The pick stage reads it too. A map word that names a window whose last event was for another slot
+  // was left by a release that never came, and the IU then finds no window.
   for (genvar s = 0; s < 4; s++) begin : g_win_slot
     logic [9:0] slot_ram [WINDOWS];
 
@@ -945,6 +973,7 @@ module iu_classifier #(
       if (win_event[s]) slot_ram[win_event_window[s]] <= win_event_slot[s];
     assign window_slot[s] = slot_ram[drain_window[WIN_W-1:0]];
     assign token_moved[s]  = slot_ram[token[WIN_W-1:0]] != token_slot;
+    assign pick_owner[s]   = slot_ram[pick_map[WIN_W-1:0]];
   end
 
   always_comb begin
@@ -1170,7 +1199,6 @@ module iu_classifier #(
 
   // WINDOW EVENTS
   // Assignments wait two clocks for the slot's first-command DH bit, and releases wait with them to keep order.
-  logic [3:0][9:0] win_delay_slot;
   logic [3:0]      dh_fix, dh_fail;
   logic            admit_write, admit_dh;
   logic [1:0]      admit_slice;
