@@ -304,7 +304,7 @@ The rows that name the count code word of an EXCH word, and the abort record of 
    * - First-command DH bit (32'hECC0_000B)
      - The exchange gets its window and first credit IU as usual. The next IU of the exchange that reaches that window is not delivered, and the exchange gets ``ST_CONTEXT`` with that sense in its place.
    * - Slot free list of slice n
-     - A double error in one copy of a word is corrected from the other copy: counter 17 rises, counter 18 does not, and traffic is as without it. With both copies uncorrectable the slot is left out of the list and counter 18 rises by 1, with no status. The slot is admitted to again once every slot number that was in the list at the loss has been taken by an admission to slice n, at most 1,023, and the list is one slot short until then. A second such loss on slice n before that leaves both slots out of use until the engine is reset.
+     - A double error in one copy of a word is corrected from the other copy: counter 17 rises, counter 18 does not, and traffic is as without it. With both copies uncorrectable the slot is left out of the list and counter 18 rises by 1, with no status. The slot is admitted to again once every slot number that was in the list at the loss has been taken by an admission to slice n, at most 1,023, and the list is one slot short until then. A second such loss on slice n while those numbers are still being taken leaves both slots out of use until the engine is reset.
    * - Park (32'hECC0_000C)
      - The parked first command is not admitted. It gets ``ST_CONTEXT`` with that sense and RX_ID 16'hFFFF, OX_ID and device as read, in its turn at the head of its slice's park, before any exchange parked behind it is admitted or ended.
    * - Acknowledgement tag

@@ -546,7 +546,7 @@ The classifier's stores each belong to one exchange, so its errors end only that
 * window map word left by a lost release: if an uncorrectable EXCH word reads ``win_held`` clear for an exchange that holds a window, its sweep step sends no release, the slice frees the window at the end of the sweep, and the map still gives the window to the old slot. Two rules keep such a word from being used. A map word counts only if the window's last event named the IU's own slot (the slot kept per window for the drain, compared in the pick stage, with a mismatch treated like an event since the map read). And when the slice frees a slot, the classifier writes the slot's map word as holding no window. The free passes the same registers as the window events and writes the map in their place. A slice sends a free and a window event in one clock only for one operation, so for one slot, and the word written is then the release's. Once the window has been given to another slot, IUs of the old slot find no window. Their credited commands are dropped (event 6) and their data headers go to the slice, which drops them (event 30), so the new owner loses nothing. A new exchange in the old slot finds no window until it is given one. The window's own state is cleared by its next assignment, as always. A flipped ``win_held`` that reads set for an exchange without a window makes its sweep step release the window number read from the word. If another exchange of the slice holds that window, the release clears the window's state and names the old slot as its owner, so the holder's IUs find no window and are dropped until its own step ends it with ``ST_CONTEXT``.
 * reorder buffer, read when a held IU is delivered: the IU is replaced by the context ending of its slot (sense 0A). The IUs held behind it are delivered and dropped by the slice.
 * first-command DH bit, read when a window is assigned: the window is assigned, and the next IU of the exchange that reaches it is replaced by the context ending of the slot (sense 0B).
-* slot free list: every free slot number is kept twice, each copy with its own code, in two block RAMs per slice. A copy with an uncorrectable error is replaced by the other one and counted as corrected (event 17), so a double error in one word loses nothing. Only when both copies of a word are uncorrectable is the slot number left out of the list (event 18, IRQ_STATUS bit 4). The list then finds the number again. It keeps the XOR of every number that it should hold, each push added and each good pop taken out, and a parity bit formed from the parities of those numbers. At the loss it copies that sum and its parity and notes the number of words left in the list, and every pop after it adds its number to the copy. Once all the noted words have left, the copy holds the lost number, and it is pushed back in the first clock in which the slice frees no slot. The slot is therefore out of the list only while the words that were ahead of it at the loss are being used, at most 1,023 admissions to that slice, and the slice's free count is one lower until then. A run of frees from the slice delays the push by as many clocks as the run lasts, which is bounded by the slots in use, and each of those clocks adds a slot to the list. A second loss in the slice before the first number is back, or a copy whose parity disagrees, pushes nothing back. Both numbers then stay out of use until an engine reset, and the sum takes the copy out, so that a later loss is found again. A single flipped bit in the sum, the copy or a parity bit is caught by the parity. The count of words still to leave has no check bits, because it is used only during that turnover.
+* slot free list: every free slot number is kept twice, each copy with its own code, in two block RAMs per slice. A copy with an uncorrectable error is replaced by the other one and counted as corrected (event 17), so a double error in one word loses nothing. Only when both copies of a word are uncorrectable is the slot number left out of the list (event 18, IRQ_STATUS bit 4). The list then finds the number again. It keeps the XOR of every number that it should hold, each push added and each good pop taken out, and a parity bit formed from the parities of those numbers. At the loss it copies that sum and its parity and notes the number of words left in the list, and every pop after it adds its number to the copy. Once all the noted words have left, the copy holds the lost number, and it is pushed back in the first clock in which the slice frees no slot. The slot is therefore out of the list only while the words that were ahead of it at the loss are being used, at most 1,023 admissions to that slice, and the slice's free count is one lower until then. A run of frees from the slice delays the push by as many clocks as the run lasts, which is bounded by the slots in use, and each of those clocks adds a slot to the list. A second loss in the slice while the noted words are still leaving, a copy whose parity disagrees, or a search that ends while an earlier number still waits for its push returns nothing. Those numbers then stay out of use until an engine reset, and the sum takes the copy out, so that a later loss is found again. A single flipped bit in the sum, the copy or a parity bit is caught by the parity. The count of words still to leave has no check bits, because it is used only during that turnover.
 * park: a parked first command read with an uncorrectable error is not resumed. It is ended in its turn at the head of the park with ``ST_CONTEXT`` (sense 0C) and RX_ID 16'hFFFF, with OX_ID and device as read, ahead of every exchange parked behind it. It leaves the park whether the front link is up or not, and a status made while the link is down is discarded (event 15).
 
 Acknowledgement tags keep the rule of "Ending an exchange". A replay store entry read with an uncorrectable error is refused, and the channel re-sends the command ("Tape chain replay"), so it ends no exchange. Trace words are checked when they are fetched from the SRAM (TRACE_CORRECTED, TRACE_FAILED, IRQ_STATUS bit 2) and have no effect on traffic.
