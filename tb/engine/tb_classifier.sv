@@ -886,6 +886,287 @@ module tb_classifier;
     end
     finish_case("context_park");
 
+    // LOST FREE SLOT NUMBERS
+    // Slice 3 is emptied and given known free slots, so the order of its list is known. A number lost in
+    // both copies must come back once the words behind it have left, and must be admitted in its turn.
+    begin
+      int freed[$], expected[$], got[$], stored, lost_index, uncorrectable_before, drain;
+      drain = int'(dut.g_free[3].u_free.count);
+      for (int i = 0; i < drain; i++) send(cmd_iu(1, 0, 0, 0, 16'h3000 + i, 16'hFFFF, 3 + 4 * (i % 500), 1'b1, 1'b0, i), 40);
+      for (int i = 0; i < 400 && !dut.quiet; i++) idle(1);
+      idle(30);
+      check(dut.g_free[3].u_free.count == 0 && count_parked == 0,
+            $sformatf("slice 3 not emptied: %0d free, %0d parked", dut.g_free[3].u_free.count, count_parked));
+      finish_case("context_free_list_drain");
+
+      for (int i = 0; i < 12; i++) begin
+        free(3, 200 + i);
+        freed.push_back(200 + i);
+      end
+      idle(20);
+      uncorrectable_before = count_uncorrectable;
+      stored     = int'(dut.g_free[3].u_free.u_list.stored);
+      lost_index = freed.size() - stored;
+      check(dut.g_free[3].u_free.u_list.plant_error(0, 0, 5) && dut.g_free[3].u_free.u_copy.plant_error(0, 1, 6),
+            "planted in both copies");
+      expected = freed;
+      expected.delete(lost_index);
+      expected.push_back(freed[lost_index]);
+      for (int i = 0; i < freed.size(); i++) begin
+        int slot_n;
+        admit(3 + 4 * (300 + i), 16'h3400 + i, slot_n);
+        got.push_back(slot_n);
+      end
+      check(got == expected, $sformatf("admitted %p, expected %p (slot %0d lost and found again)", got, expected,
+                                       freed[lost_index]));
+      check(count_uncorrectable == uncorrectable_before + 1,
+            $sformatf("%0d uncorrectable counted, expected 1", count_uncorrectable - uncorrectable_before));
+      check(count_parked == 0, $sformatf("%0d parked", count_parked));
+    end
+    finish_case("context_free_list_found_again");
+
+    // A second loss while the words behind the first are still leaving: both numbers stay out, each
+    // loss is counted, and a first command that finds the list empty is parked.
+    begin
+      int freed[$], expected[$], got[$], stored, first_lost, second_lost, uncorrectable_before, resumed;
+      for (int i = 0; i < 12; i++) begin
+        free(3, 300 + i);
+        freed.push_back(300 + i);
+      end
+      idle(20);
+      uncorrectable_before = count_uncorrectable;
+      stored      = int'(dut.g_free[3].u_free.u_list.stored);
+      first_lost  = freed.size() - stored;
+      second_lost = first_lost + 3;
+      check(dut.g_free[3].u_free.u_list.plant_error(0, 0, 5) && dut.g_free[3].u_free.u_copy.plant_error(0, 1, 6) &&
+            dut.g_free[3].u_free.u_list.plant_error(3, 2, 7) && dut.g_free[3].u_free.u_copy.plant_error(3, 3, 8),
+            "planted two words in both copies");
+      expected = freed;
+      expected.delete(second_lost);
+      expected.delete(first_lost);
+      for (int i = 0; i < expected.size(); i++) begin
+        int slot_n;
+        admit(3 + 4 * (320 + i), 16'h3500 + i, slot_n);
+        got.push_back(slot_n);
+      end
+      check(got == expected, $sformatf("admitted %p, expected %p", got, expected));
+      check(count_uncorrectable == uncorrectable_before + 2,
+            $sformatf("%0d uncorrectable counted, expected 2", count_uncorrectable - uncorrectable_before));
+      send(cmd_iu(1, 0, 0, 0, 16'h35F0, 16'hFFFF, 3 + 4 * 340, 1'b1, 1'b0, 0), 40);
+      idle(60);
+      check(count_parked == 1 && delivered[3].size() == expected.size(),
+            $sformatf("first command with the list empty: %0d parked, %0d ops", count_parked,
+                      delivered[3].size() - expected.size()));
+      free(3, 400);
+      idle(40);
+      resumed = delivered[3].size() > expected.size() ? int'(delivered[3][expected.size()].slot) : -1;
+      check(resumed == 400, $sformatf("parked command resumed into slot %0d, expected 400", resumed));
+      foreach (delivered[3][i])
+        check(int'(delivered[3][i].slot) != freed[first_lost] && int'(delivered[3][i].slot) != freed[second_lost],
+              $sformatf("slot %0d, lost with another loss during its search, admitted again", delivered[3][i].slot));
+    end
+    finish_case("context_free_list_second_loss");
+
+    // The failed search took its numbers out of the sum, so a later loss is found again.
+    begin
+      int freed[$], expected[$], got[$], stored, lost_index, uncorrectable_before;
+      for (int i = 0; i < 6; i++) begin
+        free(3, 500 + i);
+        freed.push_back(500 + i);
+      end
+      idle(20);
+      uncorrectable_before = count_uncorrectable;
+      stored     = int'(dut.g_free[3].u_free.u_list.stored);
+      lost_index = freed.size() - stored;
+      check(dut.g_free[3].u_free.u_list.plant_error(0, 4, 9) && dut.g_free[3].u_free.u_copy.plant_error(0, 0, 2),
+            "planted in both copies");
+      expected = freed;
+      expected.delete(lost_index);
+      expected.push_back(freed[lost_index]);
+      for (int i = 0; i < freed.size(); i++) begin
+        int slot_n;
+        admit(3 + 4 * (350 + i), 16'h3600 + i, slot_n);
+        got.push_back(slot_n);
+      end
+      check(got == expected, $sformatf("admitted %p, expected %p", got, expected));
+      check(count_uncorrectable == uncorrectable_before + 1,
+            $sformatf("%0d uncorrectable counted, expected 1", count_uncorrectable - uncorrectable_before));
+    end
+    finish_case("context_free_list_after_second_loss");
+
+    // A second loss while the number found by the first waits for its push, because the slice frees a
+    // slot in every clock. The waiting number is not in the list, so it must not stay in the second
+    // search's sum, or that search returns the XOR of both numbers, a slot in use.
+    begin
+      int pushed[$], freed[int], got[int], stored, first_lost, second_lost, run_start, run_end, second_at;
+      int admitted, slot_n, uncorrectable_before;
+      bit running;
+      uncorrectable_before = count_uncorrectable;
+      for (int i = 0; i < 8; i++) begin
+        free(3, 700 + i);
+        freed[700 + i] = 1;
+      end
+      idle(20);
+      stored     = int'(dut.g_free[3].u_free.u_list.stored);
+      first_lost = 708 - stored;
+      check(dut.g_free[3].u_free.u_list.plant_error(0, 0, 5) && dut.g_free[3].u_free.u_copy.plant_error(0, 1, 6),
+            "first word planted in both copies");
+      for (int i = 0; i < 4; i++) begin
+        admit(3 + 4 * (410 + i), 16'h3800 + i, slot_n);
+        got[slot_n]++;
+      end
+
+      // Numbers behind the first search's last word, one of them lost too
+      pushed.push_back(707);
+      for (int i = 0; i < 8; i++) begin
+        free(3, 720 + i);
+        freed[720 + i] = 1;
+        pushed.push_back(720 + i);
+      end
+      idle(20);
+      stored      = int'(dut.g_free[3].u_free.u_list.stored);
+      second_lost = pushed[pushed.size() - stored + 2];
+      check(dut.g_free[3].u_free.u_list.plant_error(2, 2, 7) && dut.g_free[3].u_free.u_copy.plant_error(2, 3, 8),
+            "second word planted in both copies");
+
+      // Frees in every clock, and the admissions that end the first search and reach the second word
+      second_at = -1;
+      running   = 1'b1;
+      fork
+        begin
+          @(negedge clk);
+          run_start = int'(cycle);
+          for (int i = 0; i < 290; i++) begin
+            free_valid[3] = 1'b1;
+            free_slot[3]  = 10'(730 + i);
+            freed[730 + i] = 1;
+            @(negedge clk);
+          end
+          free_valid[3] = 1'b0;
+          run_end = int'(cycle);
+        end
+        begin
+          idle(20);
+          for (int i = 0; i < 6; i++) begin
+            send(cmd_iu(1, 0, 0, 0, 16'h3810 + i, 16'hFFFF, 3 + 4 * (420 + i), 1'b1, 1'b0, i), 40);
+            idle(15);
+          end
+        end
+        begin
+          while (running && second_at < 0) begin
+            @(posedge clk);
+            if (dut.g_free[3].u_free.uncorrectable) second_at = int'(cycle);
+          end
+        end
+      join_any
+      wait (!free_valid[3]);
+      running = 1'b0;
+      idle(40);
+      check(second_at > run_start && second_at < run_end,
+            $sformatf("scenario not reached: second loss at clock %0d, frees from %0d to %0d", second_at, run_start, run_end));
+
+      // Every freed number must be admitted exactly once, the two lost ones included
+      for (int i = 4; i < delivered[3].size(); i++) got[delivered[3][i].slot]++;
+      admitted = 0;
+      foreach (got[slot]) admitted += got[slot];
+      while (admitted < freed.size()) begin
+        admit(3 + 4 * (430 + admitted % 64), 16'h3900 + admitted, slot_n);
+        if (slot_n < 0) break;
+        got[slot_n]++;
+        admitted++;
+      end
+      foreach (got[slot])
+        check(freed.exists(slot) && got[slot] == 1, $sformatf("slot %0d admitted %0d times, %s", slot, got[slot],
+                                                              freed.exists(slot) ? "freed once" : "never freed"));
+      check(admitted == freed.size() && got.exists(first_lost) && got.exists(second_lost),
+            $sformatf("%0d of %0d freed slots admitted, lost slots %0d and %0d %0s and %0s", admitted, freed.size(),
+                      first_lost, second_lost, got.exists(first_lost) ? "found" : "missing",
+                      got.exists(second_lost) ? "found" : "missing"));
+      check(count_uncorrectable == uncorrectable_before + 2,
+            $sformatf("%0d uncorrectable counted, expected 2", count_uncorrectable - uncorrectable_before));
+    end
+    finish_case("context_free_list_loss_while_restore_waits");
+
+    // LOST WINDOW RELEASE
+    // The slice frees window 9 of slice 3 without a release, as after an uncorrectable EXCH word that read
+    // win_held clear, and gives it to another slot. The old exchange's IUs must find no window, and the
+    // new owner's must arrive in order. Once the old slot is freed and admitted to again, its new
+    // exchange must find no window either.
+    begin
+      int slot_old, slot_new, slot_next, drops_before, owner_ops, old_ops;
+      free(3, 600);
+      admit(3 + 4 * 400, 16'h3701, slot_old);
+      check(slot_old == 600, $sformatf("old exchange in slot %0d, expected 600", slot_old));
+      window(3, 1'b1, 9, slot_old);
+      idle(10);
+      delivered[3].delete();
+      send(cmd_iu(0, 0, 1, 9, 16'h3701, {2'd3, 10'(slot_old)}, 3 + 4 * 400, 1'b1, 1'b1, 32'h0BAD_3701), 40);
+      idle(30);
+      check(delivered[3].size() == 1 && delivered[3][0].credited && delivered[3][0].ccw_index == 1,
+            "old exchange's command 1 delivered through window 9");
+      free(3, 601);
+      admit(3 + 4 * 401, 16'h3702, slot_new);
+      check(slot_new == 601, $sformatf("new owner in slot %0d, expected 601", slot_new));
+      window(3, 1'b1, 9, slot_new);
+      idle(10);
+      for (int s = 0; s < 4; s++) delivered[s].delete();
+      drops_before = count_order_drop;
+
+      // Late IUs of the old exchange, then the new owner's commands 1 and 2
+      send(dh_iu(9, {2'd3, 10'(slot_old)}, 1, 32'h0BAD_3D01), 8);
+      send(cmd_iu(0, 0, 2, 9, 16'h3701, {2'd3, 10'(slot_old)}, 3 + 4 * 400, 1'b1, 1'b0, 32'h0BAD_3702), 40);
+      idle(20);
+      send(cmd_iu(0, 0, 1, 9, 16'h3702, {2'd3, 10'(slot_new)}, 3 + 4 * 401, 1'b1, 1'b0, 32'h600D_3701), 40);
+      send(cmd_iu(0, 0, 2, 9, 16'h3702, {2'd3, 10'(slot_new)}, 3 + 4 * 401, 1'b1, 1'b0, 32'h600D_3702), 40);
+      idle(40);
+      owner_ops = 0;
+      old_ops   = 0;
+      foreach (delivered[3][i]) begin
+        if (delivered[3][i].slot == 10'(slot_new)) begin
+          owner_ops++;
+          check(delivered[3][i].kind == OP_CMD && delivered[3][i].credited && delivered[3][i].ccw_index == 16'(owner_ops) &&
+                delivered[3][i].buffer == 32'h600D_3700 + owner_ops,
+                $sformatf("new owner's op %0d is kind %0d k %0d buffer %08h", owner_ops, delivered[3][i].kind,
+                          delivered[3][i].ccw_index, delivered[3][i].buffer));
+        end else begin
+          old_ops++;
+          check(delivered[3][i].slot == 10'(slot_old) && delivered[3][i].kind == OP_DATAHDR && !delivered[3][i].credited,
+                $sformatf("old slot's op kind %0d k %0d credited %0d delivered, only its data header goes direct",
+                          delivered[3][i].kind, delivered[3][i].ccw_index, delivered[3][i].credited));
+        end
+      end
+      check(owner_ops == 2 && old_ops == 1, $sformatf("%0d commands of the new owner and %0d ops of the old slot delivered, expected 2 and 1",
+                                                      owner_ops, old_ops));
+      check(count_order_drop == drops_before + 1,
+            $sformatf("%0d order drops, expected 1 for the old command", count_order_drop - drops_before));
+
+      // The old slot is freed and admitted to again. The new exchange's data header of CCW 0 has no window.
+      free(3, slot_old);
+      admit(3 + 4 * 402, 16'h3703, slot_next);
+      check(slot_next == slot_old, $sformatf("next exchange in slot %0d, expected %0d", slot_next, slot_old));
+      for (int s = 0; s < 4; s++) delivered[s].delete();
+      send(dh_iu(0, {2'd3, 10'(slot_next)}, 0, 32'h600D_3D00), 8);
+      idle(30);
+      check(delivered[3].size() == 1 && delivered[3][0].kind == OP_DATAHDR && !delivered[3][0].credited &&
+            delivered[3][0].slot == 10'(slot_next) && delivered[3][0].buffer == 32'h600D_3D00,
+            $sformatf("data header of CCW 0 in the reused slot: %0d ops", delivered[3].size()));
+
+      // Its own window then works as usual, and the window's other owner is not disturbed
+      window(3, 1'b1, 12, slot_next);
+      idle(10);
+      for (int s = 0; s < 4; s++) delivered[s].delete();
+      send(cmd_iu(0, 0, 1, 12, 16'h3703, {2'd3, 10'(slot_next)}, 3 + 4 * 402, 1'b1, 1'b0, 32'h600D_3711), 40);
+      send(cmd_iu(0, 0, 3, 9, 16'h3702, {2'd3, 10'(slot_new)}, 3 + 4 * 401, 1'b0, 1'b0, 32'h600D_3703), 40);
+      idle(30);
+      check(delivered[3].size() == 2 && delivered[3][0].slot == 10'(slot_next) && delivered[3][0].ccw_index == 1 &&
+            delivered[3][1].slot == 10'(slot_new) && delivered[3][1].ccw_index == 3 &&
+            delivered[3][1].buffer == 32'h600D_3703, $sformatf("%0d ops after the reuse", delivered[3].size()));
+      window(3, 1'b0, 12, slot_next);
+      window(3, 1'b0, 9, slot_new);
+      idle(10);
+    end
+    finish_case("context_lost_window_release");
+
     // Clocks through the classifier for each kind of IU, each sent into an idle pipeline
     begin
       int slot_p, slot_q, first_clocks, next_clocks, late_clocks, held_clocks, dh_clocks, direct_dh_clocks, retry_clocks;
