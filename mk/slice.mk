@@ -5,7 +5,7 @@ SLICE_RTL   := rtl/pkg/ficon_pkg.sv rtl/engine/secded72.sv rtl/engine/slice_tabl
 SLICE_TESTS := basic rate hotspot uniform retry error abort frontloss backloss ecc protocol ecc_listed \
                ctx_dev ctx_exch ctx_link ctx_entry ctx_free ctx_ready ctx_wait ctx_op ctx_port \
                back_sweep ctx_backloss ctx_backrace back_reset start_sweep back_twice back_twice_ops back_many_falls back_merged_many ctx_records dh_hold \
-               back_return_first ctx_return_first front_resend front_first
+               back_return_first ctx_return_first front_resend front_first ctx_state ctx_count ctx_lost
 SLICE_VERILATOR := verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-DECLFILENAME \
                    -Wno-UNUSEDSIGNAL -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC --top-module slice_tb
 

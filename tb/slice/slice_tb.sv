@@ -38,7 +38,7 @@ module slice_tb;
   int    context_at;       // clock of a planted uncorrectable word, 0 for none
   int    back_loss_delay;  // clocks from detection, or from the front-up op, to a back-end loss, -1 for none
   int    back_outage_clocks;  // clocks from that loss to the back-end's return
-  string context_store;    // dev, exch, link, entry, free, ready, wait or op
+  string context_store;    // dev, exch, link, entry, free, ready, wait, op, state, count or lost
   int    context_code;     // expected sense byte of every ST_CONTEXT, 0 to leave unchecked
   int    min_rate_x10;     // required CCWs/s in units of 100 k at 75 MHz, 0 for none
   bit    slot_reuse;
@@ -99,6 +99,7 @@ module slice_tb;
     int behind_taken = -1;    // clock the slice took that FIRST command
     int behind_freed = -1;
     int windows_held = 0;
+    bit lost = 0;             // state lost in both EXCH code words, no status expected
   endclass
 
   Exchange exchange[MAX_EXCHANGES];
@@ -387,6 +388,8 @@ module slice_tb;
   endfunction
 
   // RECORD CHECKS
+  int abort_records[1024];
+
   function automatic void check_record(logic [255:0] r);
     int slot, k, device;
     bit retry;
@@ -406,6 +409,7 @@ module slice_tb;
     if (device != x.device) fail($sformatf("record device %0d, exchange device %0d", device, x.device));
     if (r[159:144] != 16'(x.ox)) fail("record OX_ID");
     if (r[31:28] == REC_ABORT) begin
+      abort_records[slot]++;
       if (r[95:64] != 0 || r[127:96] != 0 || r[191:160] != 0 || r[47:32] != 0)
         fail("abort record fields not zero");
       backend_abort(slot);
@@ -451,6 +455,7 @@ module slice_tb;
       return;
     end
     x = exchange[slot_owner[e.slot]];
+    if (x.lost) fail($sformatf("event kind %0d for slot %0d, whose state was lost", e.kind, e.slot));
     if (e.ox_id != 16'(x.ox)) fail("event OX_ID");
     case (e.kind)
       EV_CREDIT: begin
@@ -819,6 +824,10 @@ module slice_tb;
         "free":  planted = dut.free_queue.plant_error(1, 0, 1);
         "ready": planted = dut.ready_queue.plant_error(1, 0, 2);
         "wait":  planted = dut.wait_queue.plant_error(1, 0, 9);
+        "state", "count", "lost":
+                 foreach (active[i])
+                   if (!planted && !exchange[active[i]].ended && exchange[active[i]].pushed_first != 0)
+                     planted = plant_state(exchange[active[i]]);
         "op":    foreach (active[i])
                    if (!planted && !exchange[active[i]].ended && exchange[active[i]].started) begin
                      op_item_t item;
@@ -849,6 +858,70 @@ module slice_tb;
     repeat (40) @(posedge clk);
     backend_stopped = 0;
   endtask
+
+  // SLOT STATE
+  // The open, ended and acknowledged bits are bits 125 to 127 of the second code word, with a copy in
+  // the count code word, the third. Flipping bits 125 and 127 makes the second code word uncorrectable
+  // and changes the state it reads whichever of the three bits is the open bit. A slot that has never
+  // been used gets the same flips, so that the sweep reads it open.
+  localparam int COUNT_BIT = 130;       // a data bit of the count code word
+  int state_slot = -1, free_probe = -1;
+
+  function automatic bit plant_state(Exchange x);
+    bit count_word;
+    count_word = $bits(dut.exch_table.memory[0]) >= 3 * 72;
+    if (context_store != "state" && !count_word) begin
+      fail("the EXCH word has no count code word");
+      return 1;
+    end
+    if (context_store != "count" && !dut.exch_table.plant_error(x.slot, 125, 127)) return 0;
+    if (context_store != "state" && !dut.exch_table.plant_error(x.slot, COUNT_BIT, COUNT_BIT + 9)) return 0;
+    state_slot = x.slot;
+    for (int s = 0; s < 1024; s++) abort_records[s] = 0;
+    if (context_store == "state") begin
+      bit used [1024];
+      for (int i = 0; i < exchanges_started; i++) used[exchange[i].slot] = 1;
+      foreach (free_slots[i])
+        if (!used[free_slots[i]] && free_slots[i] > free_probe) free_probe = free_slots[i];
+      if (free_probe < 0 || !dut.exch_table.plant_error(free_probe, 125, 127)) fail("no plant in a free slot");
+    end
+    if (context_store == "lost") begin
+      x.lost = 1;
+      foreach (active[i])
+        if (active[i] == x.id) begin
+          active.delete(i);
+          break;
+        end
+    end
+    $display("  planted in the EXCH word of slot %0d%s", x.slot,
+             free_probe >= 0 ? $sformatf(" and of free slot %0d", free_probe) : "");
+    return 1;
+  endfunction
+
+  // After the recovery the next exchange takes the free slot that the sweep read as open.
+  task automatic reuse_free_probe();
+    wait (context_reopen >= 0);
+    foreach (free_slots[i])
+      if (free_slots[i] == free_probe) begin
+        free_slots.delete(i);
+        free_slots.push_front(free_probe);
+        break;
+      end
+  endtask
+
+  function automatic void state_checks();
+    bit reused;
+    if (state_slot < 0) return;
+    if (context_store != "count" && abort_records[state_slot] != 1)
+      fail($sformatf("%0d abort records for slot %0d after the plant, 1 expected", abort_records[state_slot], state_slot));
+    if (context_store == "lost" && slot_owner[state_slot] < 0) fail($sformatf("slot %0d freed after its state was lost", state_slot));
+    if (free_probe >= 0) begin
+      reused = 0;
+      for (int i = 0; i < exchanges_started; i++)
+        if (exchange[i].slot == free_probe && exchange[i].freed && exchange[i].status == ST_GOOD) reused = 1;
+      if (!reused) fail($sformatf("free slot %0d was not admitted to and ended ST_GOOD after the recovery", free_probe));
+    end
+  endfunction
 
   // LINK LOSSES
   task automatic front_loss();
@@ -1919,6 +1992,7 @@ module slice_tb;
     for (int i = 0; i < exchanges_started; i++) begin
       Exchange x;
       x = exchange[i];
+      if (x.lost) continue;
       if (!x.ended) fail($sformatf("exchange %0d (slot %0d) never ended", i, x.slot));
       else if (!x.freed) fail($sformatf("exchange %0d (slot %0d) never freed: status %0d, %0d sent of %0d, %0d first dispatches, limit %0d",
                                         i, x.slot, x.status, x.next_k, x.length, x.next_first, x.limit));
@@ -1974,6 +2048,9 @@ module slice_tb;
       "ctx_dev", "ctx_exch", "ctx_link", "ctx_entry":
                   begin exchanges_total = 300; concurrency = 24; device_span = 2; max_length = 8;
                         context_at = 2000; end
+      "ctx_state", "ctx_count", "ctx_lost":
+                  begin exchanges_total = 300; concurrency = 24; device_span = 2; max_length = 8;
+                        context_at = 2000; timeout = 40000; end
       "ctx_free": begin exchanges_total = 300; concurrency = 24; device_span = 4; max_length = 8;
                         dh_percent = 0; context_at = 2000; end
       "ctx_ready": begin exchanges_total = 400; concurrency = 64; device_span = DEVICES; max_length = 4;
@@ -2076,6 +2153,7 @@ module slice_tb;
             "dev": context_code = 1;  "exch": context_code = 2;  "link": context_code = 3;
             "entry": context_code = 4; "free": context_code = 5; "ready": context_code = 6;
             "wait": context_code = 7;  "op": context_code = 9;
+            "state", "count", "lost": context_code = 2;
             default: ;
           endcase
           repeat (context_at) @(posedge clk);
@@ -2090,6 +2168,7 @@ module slice_tb;
               ctx_return_first();
             join
           else plant_context();
+          if (context_store == "state") reuse_free_probe();
         end
         if (protocol_case != 0) begin repeat (1500) @(posedge clk); protocol_cases(); end
         if (test_name == "dh_hold") data_header_hold();
@@ -2119,11 +2198,17 @@ module slice_tb;
     if (context_at != 0) begin
       $display("  context test %s: %0d recoveries, %0d ST_CONTEXT, %0d uncorrectable", context_store,
                recoveries, context_statuses, ecc_uncorrectable_seen);
-      if (context_statuses == 0) fail("no ST_CONTEXT status");
-      if (context_store == "op" ? (recoveries != 0 || context_statuses != 1) : recoveries != 1)
-        fail($sformatf("%0d recoveries and %0d context statuses", recoveries, context_statuses));
+      if (context_store == "count") begin
+        if (recoveries != 0 || context_statuses != 0)
+          fail($sformatf("%0d recoveries and %0d context statuses for a count code word alone", recoveries, context_statuses));
+      end else begin
+        if (context_statuses == 0) fail("no ST_CONTEXT status");
+        if (context_store == "op" ? (recoveries != 0 || context_statuses != 1) : recoveries != 1)
+          fail($sformatf("%0d recoveries and %0d context statuses", recoveries, context_statuses));
+        context_port_checks();
+      end
       if (context_store != "op" && ecc_uncorrectable_seen == 0) fail("uncorrectable word not counted");
-      context_port_checks();
+      state_checks();
     end
     if (front_marks != 0)
       $display("  front loss: %0d sweep steps, %0d statuses made and not acknowledged, %0d sent again",
