@@ -240,7 +240,7 @@ Specification work
    * - Review of the context-error containment. An uncorrectable EXCH word whose flipped bits clear ``win_held``: the sweep step sends no window release, the slice frees the window at the end of the sweep, and the classifier's window map still gives it to the old slot, so a new owner can lose a CCW and never end until the next front loss.
      - medium
      - The classifier takes a map word only if the window's last event named the IU's own slot, and clears a slot's map word when the slice frees the slot (specification "Classifier and park"). The fix first proposed, a release of every window still busy at the end of the sweep, could not name the old slot, because the slice keeps no slot per window, so the old map word would have stayed (next section).
-     - classifier bench (planned)
+     - tb/engine classifier case context_lost_window_release
    * - Review of the context-error containment. Two bad EXCH words in different slots before the slice's back-end count has reached zero: only the first slot is held, so the second can be freed with CCWs still at the back-end.
      - low
      - Not fixed in this round. The proposed fix keeps a small set of held slots and holds every slot when it overflows.
@@ -408,11 +408,11 @@ Working the three context errors that were still not contained (flipped state bi
    * - An uncorrectable EXCH word reads its open bit set for a free slot. The context sweep ends an exchange that does not exist with ``ST_CONTEXT`` and the OX_ID of the slot's last exchange, the far end acknowledges it, and the slice frees the slot, whose number is already in the classifier's free list. Two first commands are then admitted into one slot, and the slice drops the second, which gets no status.
      - high
      - The open, ended and acknowledged bits are kept a second time in the count code word, and a reading operation takes them from the clean copy. With both copies bad the slot is taken as free and never freed, so its number cannot enter the list twice.
-     - slice bench (planned, with the count rule's RTL)
+     - slice tb ctx_state and ctx_lost, both images, known misses until the count code word is built (ctx_state gives ``ST_CONTEXT`` to the free slot today)
    * - An uncorrectable second EXCH code word reads the hold flag clear and the back-end count zero for an exchange that the back-end holds for after ``CS_RETRY``. The sweep ends it without an abort record, so in the tape image the back-end holds the device for good. With CCWs of the exchange held at the back-end, their completions never come, the slice's count of CCWs at the back-end never reaches zero and the followed slot is never freed.
      - medium
      - The sweep step of the followed slot makes an abort record whenever the slot is open, whatever the hold flag and back-end count read. An abort record for a slot that the back-end holds nothing for completes nothing.
-     - slice bench (planned); not in the RTL
+     - slice tb ctx_state and ctx_lost, both images, which expect exactly one abort record for the slot (known misses); not in the RTL
    * - After a lost ``win_held`` the old slot's map word still names the window. Once the slot has been freed and admitted to again, a data header for CCW 0 of the new exchange that arrives before the new exchange's window assignment (or a single-CCW chain, which never gets one) is checked against the old window's next expected CCW and dropped, so that CCW waits at the head of its device queue for good and every exchange of the device behind it.
      - medium
      - The classifier clears a slot's map word when the slice frees the slot, and takes a map word only if the window's last event named the IU's slot.
@@ -420,4 +420,31 @@ Working the three context errors that were still not contained (flipped state bi
    * - The count rule's third EXCH code word had no rule for an uncorrectable count. Used as read, a wrong count can match an old acknowledgement and free a slot whose status the channel has not received, or make an exchange of before a front loss look unmarked, so it sends a credit after the return for an exchange that the channel has ended.
      - low
      - The count is replaced by the slice's count once the front-up sweep of that count has reached the slot, and by the slice's count less one before that or while the level is low. A count code word alone in error starts no recovery.
-     - not yet covered (no RTL)
+     - slice tb ctx_count, both images, without a front loss (known miss, no RTL); the replacement after a front loss is not covered
+
+A second reading of that design, from the specification and the interface alone, worked the three containments through concrete cases and found the faults below. Their fixes are proposed here and are not yet in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A free slot number is lost in both copies while the number found by an earlier search still waits for its push, because the slice frees a slot in every clock. The specification copies the whole sum at the loss, and that sum still holds the waiting number, which then enters the list behind the noted words and never leaves during the search. The search returns the XOR of the two numbers with a parity that agrees, a slot in use, and a second exchange is admitted into it. The rule that a search ending while a number waits returns nothing does not apply, because the waiting number is pushed long before this search ends.
+     - low
+     - Proposed: the specification takes a number that waits for its push, or is pushed in the clock of the loss, out of the copy, as the RTL of 3ca8d34 already does.
+     - tb/engine classifier case context_free_list_loss_while_restore_waits (passes; with the whole sum copied it admitted slot 21, the XOR of the lost 705 and 724, which was in use)
+   * - The count of noted words still to leave has no check bits, and the parity follows the copy pop by pop, so it cannot see a wrong count. A flip in that count during a turnover, which lasts as long as the slice takes to admit up to 1,023 exchanges, ends the search a pop early or late. The copy then holds the lost number XOR one or more other numbers, the parity agrees, and a slot in use is pushed. In a scratch run a flip of bit 0 (6 to 7) made the search take the next freed number (300) and admit slot 481, the XOR of 205 and 300, into a second exchange.
+     - low
+     - Proposed: keep the count twice, or with a parity bit formed from its next value, and return nothing when the copies disagree at a pop or at the end.
+     - none (the scratch run forced the count and is not kept)
+   * - An uncorrectable second EXCH code word with the count code word clean, one flipped bit in a state bit and one in OX_ID. "Slot state" ends the open exchange with ``ST_CONTEXT`` at its step, with OX_ID and device as read, although its last row notes that OX_ID is in the second code word. The status names no exchange of the channel, the far end acknowledges and drops it, and the slot is freed while the channel still holds the exchange under that RX_ID, which gets no status. After the slot is admitted to again, a data header of the old exchange, which carries no OX_ID, can match the new exchange's window and k and give one of its CCWs the old buffer index.
+     - medium
+     - Proposed: keep a copy of OX_ID (16 bits) and of the device (9 bits) with the state bits in the count code word, which has room for them beside the 16-bit count, and take all three from there when the second code word is in error. Without that copy the row should follow the last one: no status, one abort record, and the slot never freed.
+     - slice bench (planned, with the count code word)
+   * - A count code word in error for an exchange opened after a front link return, in a slot that the front-up sweep has not reached. Its ``ST_GOOD`` is sent and reaches the channel, which may give the OX_ID to a new exchange at once, because the far end's rule protects only exchanges open at a loss. The acknowledgement reads the count as the slice's count less one and is dropped, and the sweep then sends ``ST_LINK_ERROR`` with the same OX_ID, which the far end can take as the end of the new exchange while it has no RX_ID for it.
+     - low
+     - None found in the engine, because a replaced count cannot tell an exchange opened before the fall from one opened after the return. Proposed: the interface's far-end rule covers every exchange that ends while the front-up sweep may still run, and says that such an OX_ID waits for the second status or the far end's own timeout.
+     - none (no RTL)
