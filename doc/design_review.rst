@@ -391,7 +391,6 @@ A review of the front-loss count rule worked cases through it with two front los
      - low
      - The park manager and every slice take the level as low and the count as 0 from reset, so the first rise counts no fall.
      - every slice and top-level test, whose first commands after reset would otherwise be marked
-     - not yet covered
 
 Containment of the remaining context errors
 -------------------------------------------
