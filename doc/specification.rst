@@ -222,7 +222,7 @@ An exchange is one channel program for one device. Its CCWs are numbered k = 0, 
 Admission
 ~~~~~~~~~
 
-The first command IU of an exchange (FIRST set, k = 0, RX_ID 16'hFFFF) needs no credit. The classifier admits it to a free slot of the slice that owns its device and the exchange's RX_ID becomes {slice, slot}. If the slice has no free slot, or any exchange is already parked for that slice, the IU is parked at the tail of the slice's park FIFO. A freed slot goes to the head of the park FIFO before any new first IU. First commands reach their slice in arrival order, so a parked exchange resumes only once every first command admitted ahead of it has been delivered. If the park FIFO is full the classifier answers ``ST_BUSY`` with RX_ID 16'hFFFF and the exchange is over. Admission never holds up the IU FIFO.
+The first command IU of an exchange (FIRST set, k = 0, RX_ID 16'hFFFF) needs no credit. The classifier admits it to a free slot of the slice that owns its device and the exchange's RX_ID becomes {slice, slot}. If the slice has no free slot, or any exchange is already parked for that slice, the IU is parked at the tail of the slice's park FIFO. A freed slot goes to the head of the park FIFO before any new first IU. First commands reach their slice in arrival order, so a parked exchange resumes only once every first command admitted ahead of it has been delivered. If the park FIFO is full the classifier answers ``ST_BUSY`` with RX_ID 16'hFFFF and the exchange is over. Admission never holds up the IU FIFO while the front link is up (see "Link loss" for an outage).
 
 A FIRST command never has DH set. The channel sends it once the data of CCW 0 is in cache, with the buffer index in word 4, because a data-header IU is routed by RX_ID alone and the channel learns RX_ID only from the engine's first IU for the exchange (never, for a one-CCW exchange). The engine does not check this. A FIRST command with DH waits for a data header like any other CCW, until an abort or a link loss ends the exchange.
 
@@ -406,7 +406,8 @@ IUs that the engine took before a front loss can still be in the shell's receive
 Marking and admission:
 
 * a slot keeps a count. While its exchange is open it is the count of the first command. It is replaced by the slice's count whenever the slice makes an ending status that the channel can acknowledge, the exchange's own status or the sweep's ``ST_LINK_ERROR``. An exchange is marked while its slot's count is older than the slice's count and it is open or its ending status has not been acknowledged. Every exchange received before a loss is therefore quiet from the fall on, and an exchange opened after the return never is, because its first command has the current count. A marked exchange that ends sends no status and keeps the count of its first command;
-* a first command with an older count is not admitted. The classifier answers it with ``ST_LINK_ERROR`` and RX_ID 16'hFFFF, as it answers ``ST_BUSY``, and checks the count before it looks at the park. The park manager ends a parked first command with an older count in the same way when it reaches the head of the park, without waiting for a slot, once the front link is up. Counts in the park never decrease from head to tail, so after a fall such entries are at the head and leave within 32 entries. The parked op keeps the whole count in its CCW index, as every first command's op does, but the head check compares only its low 6 bits. Both statuses are discarded while the link is down, and the far end drops one that leaves after the return, because it ended those exchanges on its own. Engine event 4 counts both;
+* a first command with an older count is not admitted. The classifier answers it with ``ST_LINK_ERROR`` and RX_ID 16'hFFFF, as it answers ``ST_BUSY``, and checks the count before it looks at the park. The park manager ends a parked first command with an older count in the same way when it reaches the head of the park, without waiting for a slot, once the front link is up. Counts in the park never decrease from head to tail, so after a fall such entries are at the head and leave within 32 entries. The parked op keeps the whole count in its CCW index, as every first command's op does, but the head check compares only its low 6 bits. Engine event 4 counts both;
+* the park manager offers no status to the status builder while its front level is low. A refusal for an older count, an ``ST_BUSY`` and the ending of a parked head, whenever they are made, wait in the park manager's status FIFO and leave after the return, so that every exchange whose first command crossed ``fr_iu`` before a loss gets one status once the link returns, as the link-loss requirement asks. The far end ended those exchanges on its own and drops the status. The status builder takes the park manager's statuses only with its own level up, which it registers in the same clock as the park manager. While the status FIFO has no room the classifier holds the first command at its head. That can happen only during an outage, when every IU inside the engine is of before the loss, and it holds the other IUs behind it until the return. A status that the status builder has taken before a fall can still be lost in the reset of the link endpoint, as any outbound IU can, and is not made again;
 * a first command admitted before a fall can reach its slice after it. It then opens its slot marked, because its count is older. If the front-up sweep has already passed that slot, the slice ends the exchange at once with ``ST_LINK_ERROR``, its own RX_ID and k 0, and gives the slot its count, because a one-pass sweep would not come back to it;
 * the back-end loss sweep marks each exchange that it ends by giving its slot the count before the slice's last fall, which is older than the slice's count. The back-end return sweep, or a front-up sweep that comes first, then sends its ``ST_LINK_ERROR`` and gives the slot the slice's count, so no flag of its own is kept in the EXCH word.
 
@@ -570,7 +571,7 @@ The classifier's stores each belong to one exchange, so its errors end only that
 * reorder buffer, read when a held IU is delivered: the IU is replaced by the context ending of its slot (sense 0A). The IUs held behind it are delivered and dropped by the slice.
 * first-command DH bit, read when a window is assigned: the window is assigned, and the next IU of the exchange that reaches it is replaced by the context ending of the slot (sense 0B).
 * slot free list: every free slot number is kept twice, each copy with its own code, in two block RAMs per slice. A copy with an uncorrectable error is replaced by the other one and counted as corrected (event 17), so a double error in one word loses nothing. Only when both copies of a word are uncorrectable is the slot number left out of the list (event 18, IRQ_STATUS bit 4). The list then finds the number again. It keeps the XOR of every number that it should hold, each push added and each good pop taken out, and a parity bit formed from the parities of those numbers. At the loss it copies that sum and its parity and notes the number of words left in the list, and every pop after it adds its number to the copy. Once all the noted words have left, the copy holds the lost number, and it is pushed back in the first clock in which the slice frees no slot. The slot is therefore out of the list only while the words that were ahead of it at the loss are being used, at most 1,023 admissions to that slice, and the slice's free count is one lower until then. A run of frees from the slice delays the push by as many clocks as the run lasts, which is bounded by the slots in use, and each of those clocks adds a slot to the list. A second loss in the slice while the noted words are still leaving, a copy whose parity disagrees, or a search that ends while an earlier number still waits for its push returns nothing. Those numbers then stay out of use until an engine reset, and the sum takes the copy out, so that a later loss is found again. A single flipped bit in the sum, the copy or a parity bit is caught by the parity. The count of words still to leave has no check bits, because it is used only during that turnover.
-* park: a parked first command read with an uncorrectable error is not resumed. It is ended in its turn at the head of the park with ``ST_CONTEXT`` (sense 0C) and RX_ID 16'hFFFF, with OX_ID and device as read, ahead of every exchange parked behind it. It leaves the park whether the front link is up or not, and a status made while the link is down is discarded (event 15).
+* park: a parked first command read with an uncorrectable error is not resumed. It is ended in its turn at the head of the park with ``ST_CONTEXT`` (sense 0C) and RX_ID 16'hFFFF, with OX_ID and device as read, ahead of every exchange parked behind it. It leaves the park whether the front link is up or not, and its status waits in the park manager's status FIFO while the link is down ("Link loss").
 
 Acknowledgement tags keep the rule of "Ending an exchange". A replay store entry read with an uncorrectable error is refused, and the channel re-sends the command ("Tape chain replay"), so it ends no exchange. Trace words are checked when they are fetched from the SRAM (TRACE_CORRECTED, TRACE_FAILED, IRQ_STATUS bit 2) and have no effect on traffic.
 
