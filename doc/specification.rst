@@ -419,7 +419,7 @@ Sweeps:
 Acknowledgements:
 
 * an acknowledgement is taken only for an ended slot, and only if its count equals the slot's count. Any other acknowledgement is dropped and counted (event 30), also one for a free slot;
-* a status made at one count can be acknowledged only with that count. A status made before a fall is sent before it or discarded, since the status builder discards every event while the link is down, and the acknowledgement of a status sent before the fall arrives before the return. The acknowledgement of a status sent before a loss therefore frees the slot while the sweep has not yet made the status again, and is dropped after that, when the resend's own acknowledgement frees the slot. An acknowledgement of an earlier status of the slot, or of an earlier exchange in it, never matches.
+* a status made at one count can be acknowledged only with that count. A status made before a fall is sent before it or discarded, since the status builder discards every slice event while the link is down, and the acknowledgement of a status sent before the fall arrives before the return. The acknowledgement of a status sent before a loss therefore frees the slot while the sweep has not yet made the status again, and is dropped after that, when the resend's own acknowledgement frees the slot. An acknowledgement of an earlier status of the slot, or of an earlier exchange in it, never matches.
 
 The count aliases only if a slot, an acknowledgement tag or an IU inside the engine outlives 65,536 falls without its count being replaced, at least 4.5 s of front outages of 69 us each. A park entry leaves within 32 entries of the first fall that it outlives.
 
@@ -745,7 +745,9 @@ A record or completion cleared at a back-end loss is dropped and counted (event 
 
 The status builder serves the four event links and the park's status link round-robin. Its grant is registered and pops the granted source in the next clock, so the ready of each of these links is a flip-flop too. The popped event waits in a queue of four words, and its IU is formatted from the queue head into the output register ahead of the ``ft_iu`` port register. The queue's room counts the word being popped but no word leaving, so the grant never waits for the port. One source gives at most one event every other clock and the five together one a clock, against at most two IUs per CCW (12 M a second) at the rated load, retries aside. An IU reaches the port register four clocks after its grant at the earliest, two clocks later than with a grant taken straight from the port's ready.
 
-While the front link is down every source is popped in every clock and its events are discarded and counted (event 15). The pops follow the link a clock late, so the events popped in the clock of its return are discarded as well. They were all made before the return, because the slices learn of it through the park manager and the classifier, and the park's own endings pass its status FIFO and the link register first.
+While the front link is down every slice's event link is popped in every clock and its events are discarded and counted (event 15). The pops follow the link a clock late, so the events popped in the clock of its return are discarded as well. They were all made before the return, because the slices learn of it through the park manager and the classifier.
+
+The park's status link is never drained. The park manager offers nothing while its level is low, and the status builder takes a park status only while its own level, registered in the same clock, is up. A park grant made in the clock before a fall therefore pops nothing, and up to two statuses that the park manager offered before the fall wait in the link register for the return. The park's ready is its grant flop gated by that level, which is a flop as well.
 
 Several units decide on a copy of another unit's state that is a few clocks old. Each case is safe for these reasons:
 

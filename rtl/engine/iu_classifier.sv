@@ -755,10 +755,13 @@ module iu_classifier #(
     if (exe_move) exe_is_next <= act_is_next;
 
   // A first IU is parked while any exchange of its slice is parked. It waits while either the FIFOs or the
-  // park are full, whichever way it will go, so that the stall is taken from registers alone and stays off
-  // the admission decision. A reorder-buffer write is dropped if
-  // its window had an event after the action stage looked at it. The flag is sticky for as long as the
-  // IU waits here, and looks one clock ahead so that an event in the clock of the write counts too.
+  // park's status FIFO are full, whichever way it will go, so that the stall is taken from registers alone
+  // and stays off the admission decision. The status FIFO fills only during a front outage, when the park
+  // holds its statuses, so the IUs behind a held first command then wait for the return.
+  //
+  // A reorder-buffer write is dropped if its window had an event after the action stage looked at it. The
+  // flag is sticky for as long as the IU waits here, and looks one clock ahead so that an event in the
+  // clock of the write counts too.
   logic exe_window_event;
 
   always_ff @(posedge clk)

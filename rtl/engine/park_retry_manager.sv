@@ -160,12 +160,23 @@ module park_retry_manager (
     end
   end
 
+  // Nothing is offered while the front level is low, so every status made during an outage waits here
+  // for the return. The status builder takes it only with its own copy of the same level up.
+  logic status_waiting, status_full;
+
   eng_fifo #(.DEPTH(STATUS_DEPTH), .WIDTH($bits(slice_event_t)), .ECC(1'b0)) u_status (
     .clk, .rst,
-    .push (status_push), .push_data(status_push_event), .full(),
-    .pop (status_valid && status_ready), .valid(status_valid), .data(status_event),
+    .push (status_push), .push_data(status_push_event), .full(status_full),
+    .pop (status_valid && status_ready), .valid(status_waiting), .data(status_event),
     .count (status_count), .corrected(), .uncorrectable()
   );
+
+  assign status_valid = status_waiting && front_up;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && status_push && status_full) $error("park status FIFO written while full");
+`endif
 
   // PARK POINTERS AND HEADS
   logic front_was_up, back_was_up, front_seen;

@@ -36,8 +36,9 @@ module status_builder (
 
   // SOURCE ARBITER
   // Source 4 is the park. The grant is registered and pops its source in the next clock, so every
-  // ready leaves this unit from a flip-flop. A source being popped still shows the word it gives up,
-  // so it is left out of that clock's pick to avoid taking its word twice.
+  // ready leaves this unit from a flip-flop, the park's gated by the level, which is a flop upstream.
+  // A source being popped still shows the word it gives up, so it is left out of that clock's pick to
+  // avoid taking its word twice.
   // The sources after the last one served are kept as a mask, so the round-robin is two small
   // priority picks and no modulo count.
   logic [4:0] source_valid, offered, after_last, upper, pool, grant_onehot;
@@ -63,9 +64,11 @@ module status_builder (
       end
   end
 
-  // While the front link is down every source is drained and discarded, because each slice ends
+  // While the front link is down every slice is drained and discarded, because each slice ends
   // its exchanges again with link error once the link is back. The pops follow the link a clock
-  // late, and the words taken in the clock of its return are discarded as well.
+  // late, and the words taken in the clock of its return are discarded as well. The park is never
+  // drained. Its statuses are made once, so they wait for the return, and a park grant made in the
+  // clock before a fall is not taken.
   always_ff @(posedge clk) begin
     if (rst) begin
       pop        <= '0;
@@ -73,7 +76,7 @@ module status_builder (
       was_down   <= 1'b0;
       after_last <= '0;
     end else begin
-      pop      <= !front_up ? '1 : grant ? grant_onehot : '0;
+      pop      <= !front_up ? 5'b01111 : grant ? grant_onehot : '0;
       keep     <= grant;
       was_down <= !front_up;
       if (grant) after_last <= ~(grant_onehot | (grant_onehot - 5'd1));
@@ -81,7 +84,7 @@ module status_builder (
   end
 
   assign ev_ready   = pop[3:0];
-  assign park_ready = pop[4];
+  assign park_ready = pop[4] && front_up;
 
   // QUEUE
   slice_event_t [4:0]  source_event;
@@ -168,5 +171,5 @@ module status_builder (
   assign ev_status  = ft_iu_valid && ft_iu_ready && ft_iu_data[31:28] == IU_STATUS;
   assign ev_credit  = ft_iu_valid && ft_iu_ready && ft_iu_data[31:28] == IU_CREDIT;
   assign ev_retry   = ft_iu_valid && ft_iu_ready && ft_iu_data[31:28] == IU_RETRY;
-  assign ev_discard = (!front_up || was_down) && (|source_valid || queued != '0 || ft_iu_valid);
+  assign ev_discard = (!front_up || was_down) && (|ev_valid || queued != '0 || ft_iu_valid);
 endmodule

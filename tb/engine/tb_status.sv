@@ -222,30 +222,34 @@ module tb_status;
     end
     finish_case("stall_exactly_once");
 
-    // Events are discarded while the front link is down
+    // Slice events are discarded while the front link is down. A park status is not taken then and
+    // leaves after the return.
     @(negedge clk) begin
       front_up = 1'b0;
       queue_event(0, event_of(EV_STATUS, 1, 1, ST_GOOD, 0, 0, 0, 0));
       queue_event(4, event_of(EV_STATUS, 1023, 1, ST_BUSY, 0, 0, 0, 0));
     end
     repeat (6) @(posedge clk);
-    check(sent.size() == 0 && !ft_iu_valid && head[0] == tail[0] && head[4] == tail[4], "drained, nothing sent");
+    check(sent.size() == 0 && !ft_iu_valid && head[0] == tail[0], "slice drained, nothing sent");
+    check(head[4] != tail[4], "park status taken while the link is down");
     check(discards >= 1, "discard counted");
     @(negedge clk) front_up = 1'b1;
-    repeat (4) @(posedge clk);
-    check(sent.size() == 0, "nothing after return");
+    repeat (8) @(posedge clk);
+    check(sent.size() == 1 && sent[0].data[47:32] == 16'hFFFF && sent[0].data[27:24] == ST_BUSY,
+          $sformatf("%0d IUs after the return, the park's busy status alone expected", sent.size()));
     finish_case("front_down_discard");
 
-    // Front return. The pops follow the link a clock late, so an event popped in the clock of the
-    // return is discarded and counted, and one first offered in the clock after it is sent. Clock 0
-    // is the first with front_up high, and each event is offered from the clock given.
+    // Front return. The pops follow the link a clock late, so a slice event popped in the clock of the
+    // return is discarded and counted, and one first offered in the clock after it is sent. A park
+    // status is sent once whenever it is offered. Clock 0 is the first with front_up high, and each
+    // event is offered from the clock given.
     for (int offset = -2; offset <= 2; offset++)
       for (int source = 0; source < 5; source++) begin
         int sent_before, discards_before;
         sent_before = sent.size();
         discards_before = discards;
         front_return(offset, 5'(1) << source, 16'h7000 + 16'(8 * (offset + 2) + source));
-        if (offset <= 0) begin
+        if (offset <= 0 && source < 4) begin
           check(sent.size() == sent_before, $sformatf("source %0d at clock %0d: sent", source, offset));
           check(discards == discards_before + 1,
                 $sformatf("source %0d at clock %0d: %0d discards counted", source, offset, discards - discards_before));
@@ -264,20 +268,21 @@ module tb_status;
       discards_before = discards;
       front_return(offset, 5'b11111, 16'h7100 + 16'(8 * (offset + 1)));
       if (offset <= 0) begin
-        check(sent.size() == sent_before, $sformatf("five sources at clock %0d: %0d sent", offset, sent.size() - sent_before));
+        check(sent.size() == sent_before + 1 && sent[sent.size() - 1].data[47:32] == 16'hFFFF,
+              $sformatf("five sources at clock %0d: %0d sent, the park's alone expected", offset, sent.size() - sent_before));
         check(discards > discards_before, $sformatf("five sources at clock %0d: no discard counted", offset));
       end else
         check(sent.size() == sent_before + 5, $sformatf("five sources at clock %0d: %0d of 5 sent", offset, sent.size() - sent_before));
     end
     finish_case("front_return_five_sources");
 
-    // Every discarded event is counted, also when five are discarded in one clock.
+    // Every discarded event is counted, also when the four slices' events are discarded in one clock.
     for (int offset = -1; offset <= 0; offset++) begin
       int discards_before;
       discards_before = discards;
       front_return(offset, 5'b11111, 16'h7200 + 16'(8 * (offset + 1)));
-      check(discards == discards_before + 5,
-            $sformatf("five sources at clock %0d: %0d of 5 discards counted", offset, discards - discards_before));
+      check(discards == discards_before + 4,
+            $sformatf("four slices at clock %0d: %0d of 4 discards counted", offset, discards - discards_before));
     end
     finish_case("front_return_five_counted");
 
