@@ -25,7 +25,6 @@ module slice_tb;
   logic [15:0]     events;
   logic            front_up = 1'b1;
   logic            back_up = 1'b1;
-  logic            front_up = 1'b1;  // front level, taken by the slice's port of that name
   logic            rec_dropped;
 
   engine_slice #(.VARIANT(VARIANT), .SLICE(0)) dut (.*);
@@ -2289,12 +2288,12 @@ module slice_tb;
     fl_settle(300);
     early = fl_open(2, 4, 0, 5);
     ahead = fl_open(2, 8, 0, 1000);
-    fl_settle(3000);
-    after_sweep = fl_open(2, 12, 0, 6);
-    current = fl_open(2, 16, 1, 7);
     early.link_loss_expected = 1;
     ahead.link_loss_expected = 1;
+    fl_settle(3000);
+    after_sweep = fl_open(2, 12, 0, 6);
     after_sweep.link_loss_expected = 1;
+    current = fl_open(2, 16, 1, 7);
     fl_settle(1000);
     fl_wait_statuses(held, 1, 10, "open exchange reached by the sweep");
     fl_wait_statuses(early, 1, 10, "first command behind the sweep");
