@@ -3033,10 +3033,11 @@ module tb_top;
   endtask
 
   // FIRST COMMAND BEHIND THE FRONT-UP SWEEP
-  // A FIRST command of slice 2 is admitted while the classifier's op output to slice 2 is held, and
-  // stays there through a front loss. The output is released only once the other slices' sweeps have
-  // passed slot 100, so an RTL whose up op reaches the slice apart from the admitted command delivers
-  // the command behind the sweep. The exchange must get exactly one ST_LINK_ERROR and no credit.
+  // A FIRST command of slice 2 is admitted behind a credited command of slice 1 that the classifier
+  // holds at the head of its ordered delivery, because slice 1's op FIFO is shown full. It waits there
+  // through a front loss, while slice 2's OP_FRONT_UP, which is no ordered op, passes to the slice and
+  // its sweep runs. The classifier is released 20 us after the return, so the command reaches slice 2
+  // after the sweep has passed its slot. The exchange must get exactly one ST_LINK_ERROR and no credit.
   longint fs_taken = -1, fs_up = -1;
   int     fs_ox = -1;
 
@@ -3052,13 +3053,18 @@ module tb_top;
 
   task automatic test_first_after_sweep();
     real start;
+    int  blocker;
     for (int s = 0; s < 4; s++) void'(tb_special(4 * (40 + s) + s, 3, -1, 0, 1));
-    while (tb_unacked(0) != 0 || tb_open() != 4) #1000;
+    blocker = tb_special(4 * 44 + 1, 2, -1, 0, 1);
+    while (tb_unacked(0) != 0 || tb_open() != 5) #1000;
+    start = $realtime;
+    while (tb_exchange(blocker, "limit") < 0 && $realtime - start < 20000.0) #200;
     #5000;
 `ifndef NETLIST_VARIANT
-    force u_dut.u_engine.op_valid[2] = 1'b0;
-    force u_dut.u_engine.op_ready[2] = 1'b0;
+    force u_dut.u_engine.u_classifier.op_room[1] = 1'b0;
+    force u_dut.u_engine.u_classifier.op_room2[1] = 1'b0;
 `endif
+    tb_special_release(blocker);
     fs_ox = tb_special(4 * 50 + 2, 3, -1, 0, 0);
     #3000;
     tb_set("front_quiesce", 1);
@@ -3069,8 +3075,8 @@ module tb_top;
     wait_links(400.0);
     #20000;
 `ifndef NETLIST_VARIANT
-    release u_dut.u_engine.op_valid[2];
-    release u_dut.u_engine.op_ready[2];
+    release u_dut.u_engine.u_classifier.op_room[1];
+    release u_dut.u_engine.u_classifier.op_room2[1];
 `endif
     start = $realtime;
     while (tb_exchange(fs_ox, "status") < 0 && $realtime - start < 50000.0) #500;

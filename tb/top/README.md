@@ -117,9 +117,9 @@ Counters are read after boot and again after the drain, and every test but the r
 | front_return | 800 exchanges held open on all four slices (about 200 marked slots each), the front far end resets for 5 us, then new exchanges paced to 6 M/s from the return | 800 `ST_LINK_ERROR`, 20 CCWs within 14 us of the return; every CCW sent after the return dispatched within 2 us |
 | back_twice_held | 800 one-CCW exchanges held at the back-end, the front far end resets and holds XOFF from its return, two back-end far-end resets during the held front-up sweeps with three exchanges per slice opened between them, then XOFF released and 40 exchanges paced to 3 M/s | in every slice, loss op 1 in W after the back-end level rose again, loss op 2 taken after the second fall with a count one higher, and records made with the level up between the two ops (see "Back-end falls behind a held sweep") |
 | ack_behind_loss | a one-CCW exchange on slice 0 ends while a credited command of slice 1 waits at the head of the classifier (slice 1's op FIFO shown full), so its acknowledgement is taken before the front far end resets for 5 us and waits inside the engine. The far end holds XOFF from its return, so slice 0's front-up sweep makes the status again and it stays unsent. A FIRST command of slice 0 sent after the return queues behind the held command, then the classifier is released | the acknowledgement taken at `ft_ack` before the loss, the status made again before the release, and the status sent again once XOFF clears; the slot release check and the model do the judging |
-| first_after_sweep | four held exchanges, then a FIRST command of slice 2 admitted while the classifier's op output to slice 2 is held, through a 5 us front far-end reset and 20 us beyond the return | the command taken by slice 2 more than 120 clocks after `OP_FRONT_UP`, and its only status `ST_LINK_ERROR` |
+| first_after_sweep | four held exchanges, then a credited command of slice 1 held at the head of the classifier's ordered delivery (slice 1's op FIFO shown full) and a FIRST command of slice 2 admitted behind it, through a 5 us front far-end reset and 20 us beyond the return. Slice 2's `OP_FRONT_UP` is no ordered op and passes the held command | the command taken by slice 2 more than 120 clocks after `OP_FRONT_UP`, and its only status `ST_LINK_ERROR` |
 | two_falls | twice: four held chains, one per slice, a credited command of slice 1 held at the head of the classifier with a FIRST command of slice 1 behind it, and a 5 us front far-end reset, the classifier released after the return | at least one IU inside the engine (crossed `fr_iu`, not yet passed the classifier) at each fall of the engine's front level; the model owes every exchange whose FIRST command crossed `fr_iu` exactly one status |
-| front_first | four held exchanges, then three times a FIRST command followed by the front far end's fall-back to training: a chain of 3 with CC set (slice 1), a single CCW (slice 2) and a single CCW that parks, because slice 3's free slots are hidden from the classifier until the link is back. The IDLE beats before the fall-back start at 0 and each miss sets them from the engine clocks it measured. The log gives the engine clock at which the command crossed `fr_iu`, the park manager took the loss, and the slice took `OP_FRONT_LOSS`, the command and `OP_FRONT_UP` (or the park stored the command) | each command crossed `fr_iu` at least 2 engine clocks before the park manager took the loss and its op reached the slice behind `OP_FRONT_LOSS` (parked: stored after the loss); every command that crossed `fr_iu` has its `ST_LINK_ERROR` when its own front-up sweeps have ended |
+| front_first | four held exchanges, then three times a FIRST command followed by the front far end's fall-back to training: a chain of 3 with CC set (slice 1), a single CCW (slice 2) and a single CCW that parks, because slice 3's free slots are hidden from the classifier until the link is back. The IDLE beats before the fall-back start at 0 and each miss sets them from the engine clocks it measured. The log gives the engine clock at which the command crossed `fr_iu`, the park manager took the loss, and the slice took the loss from its level, the command and `OP_FRONT_UP` (or the park stored the command) | each command crossed `fr_iu` at least 2 engine clocks before the park manager took the loss and its op reached the slice after the slice took the loss (parked: stored after the loss); every command that crossed `fr_iu` has its `ST_LINK_ERROR` when its own front-up sweeps have ended |
 | path_trace | one exchange at a time on an idle engine: a single FIRST command, a credited command (chain of 2), and a data header that completes CCW 1 (chain of 2, DH), with a 3 us channel round trip so the traced CCW meets no other on its way. The time of every boundary of the path is printed, from the frame's last bit at the front pins to the record's first bit at the back-end pins | each trace within its limit of engine clocks from `fr_iu` to `bd_rec` and of nanoseconds from pins to pins |
 | registers | writes to ID and an unused address, CONTROL and LINK_LOSS_LIMIT field widths, TRACE_ADDRESS 20 bits, then smoke with one bit planted in trace word 0 and two in word 1 in the SRAM model | TRACE_CORRECTED and TRACE_FAILED up by one, IRQ_STATUS bit 2 and irq_n low, released by the write-one-to-clear |
 | link_retrain | LINK_LOSS_LIMIT 400, then each far end stops its clock for 3 us and trains again, in mid-traffic | each loss counter up by exactly one, a ST_LINK_ERROR |
@@ -456,7 +456,7 @@ These figures come from `make netlist-smoke` at d84bb3f (synthesis at that RTL),
 - The register accesses in the first transaction after a releasing CONTROL write start 250 ns after that write. Only the SRAM test waits for the domain reset itself to fall and starts its fetch in the next register clock.
 - ack_xoff reads the classifier's free-slot counts through the hierarchy, and the endpoint monitors use the shell's domain resets and the endpoints' engine-side holds.
 - The front tap reads the status builder's `keep` flag to tell a kept park status from a discarded one, and the slot release check reads the slices' event and free ports, so neither has a netlist form.
-- first_after_sweep can reach its case only in an RTL whose `OP_FRONT_UP` reaches the slice apart from the classifier's op output. The count's wrap (65,536 falls) is covered by the slice test count_wrap alone, because each front outage at the top level lasts about 69 us.
+- first_after_sweep reaches its case because the classifier passes a side op while a direct op waits behind a held window drain. A FIRST command held in the classifier's op FIFO cannot reach it, because `OP_FRONT_UP` queues behind it there. The count's wrap (65,536 falls) is covered by the slice test count_wrap alone, because each front outage at the top level lasts about 69 us.
 - front_first judges each command's status when its own front-up sweeps have ended, because the reference model has no clock and accepts the `ST_LINK_ERROR` that a later front loss gives an exchange left open. The model itself refuses the `ST_GOOD` of the parked command. The test reads the engine's hierarchy and has no netlist form.
 - loss_latency does not offer traffic during the back-end loss, because CCWs queued behind the lost link delay the first ones after its return. That delay is not checked in CI. The same test with paced traffic running through the back-end loss, built once from a scratch copy at 98ab85f (disk, seed 1), had 43 of 89 CCWs over 2 us in the 30 us after the return, the worst at 11.5 us.
 - Outside the rate runs only trace word 0 is read back and compared, and only its slot and k fields.
