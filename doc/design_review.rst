@@ -395,7 +395,7 @@ A review of the front-loss count rule worked cases through it with two front los
 Containment of the remaining context errors
 -------------------------------------------
 
-Working the three context errors that were still not contained (flipped state bits of an EXCH word, a free slot number lost in both copies, a lost ``win_held``) through the RTL found these faults. Their fixes are in the specification's "Slice recovery", "Slot state" and "Classifier and park". The slice's part waits for the count rule's third EXCH code word, which carries the copy of the state bits.
+Working the three context errors that were still not contained (flipped state bits of an EXCH word, a free slot number lost in both copies, a lost ``win_held``) through the RTL found these faults. Their fixes are in the specification's "Slice recovery", "Slot state" and "Classifier and park". The slice's part was written for a third EXCH code word that the count rule did not build, and was fitted to the two code words as built (see the last table).
 
 .. list-table::
    :header-rows: 1
@@ -408,11 +408,11 @@ Working the three context errors that were still not contained (flipped state bi
    * - An uncorrectable EXCH word reads its open bit set for a free slot. The context sweep ends an exchange that does not exist with ``ST_CONTEXT`` and the OX_ID of the slot's last exchange, the far end acknowledges it, and the slice frees the slot, whose number is already in the classifier's free list. Two first commands are then admitted into one slot, and the slice drops the second, which gets no status.
      - high
      - The open, ended and acknowledged bits are kept a second time in the count code word, and a reading operation takes them from the clean copy. With both copies bad the slot is taken as free and never freed, so its number cannot enter the list twice.
-     - slice tb ctx_state and ctx_lost, both images, known misses until the count code word is built (ctx_state gives ``ST_CONTEXT`` to the free slot today)
+     - slice tb ctx_state and ctx_lost, both images
    * - An uncorrectable second EXCH code word reads the hold flag clear and the back-end count zero for an exchange that the back-end holds for after ``CS_RETRY``. The sweep ends it without an abort record, so in the tape image the back-end holds the device for good. With CCWs of the exchange held at the back-end, their completions never come, the slice's count of CCWs at the back-end never reaches zero and the followed slot is never freed.
      - medium
      - The sweep step of the followed slot makes an abort record whenever the slot is open, whatever the hold flag and back-end count read. An abort record for a slot that the back-end holds nothing for completes nothing.
-     - slice tb ctx_state and ctx_lost, both images, which expect exactly one abort record for the slot (known misses); not in the RTL
+     - slice tb ctx_state and ctx_lost, both images, which expect exactly one abort record for the slot
    * - After a lost ``win_held`` the old slot's map word still names the window. Once the slot has been freed and admitted to again, a data header for CCW 0 of the new exchange that arrives before the new exchange's window assignment (or a single-CCW chain, which never gets one) is checked against the old window's next expected CCW and dropped, so that CCW waits at the head of its device queue for good and every exchange of the device behind it.
      - medium
      - The classifier clears a slot's map word when the slice frees the slot, and takes a map word only if the window's last event named the IU's slot.
@@ -420,9 +420,9 @@ Working the three context errors that were still not contained (flipped state bi
    * - The count rule's third EXCH code word had no rule for an uncorrectable count. Used as read, a wrong count can match an old acknowledgement and free a slot whose status the channel has not received, or make an exchange of before a front loss look unmarked, so it sends a credit after the return for an exchange that the channel has ended.
      - low
      - The count is replaced by the slice's count once the front-up sweep of that count has reached the slot, and by the slice's count less one before that or while the level is low. A count code word alone in error starts no recovery.
-     - slice tb ctx_count, both images, without a front loss (known miss, no RTL); the replacement after a front loss is not covered
+     - slice tb ctx_count, both images, without a front loss; the replacement after a front loss is not covered
 
-A second reading of that design, from the specification and the interface alone, worked the three containments through concrete cases and found the faults below. Their fixes are proposed here and are not yet in the specification.
+A second reading of that design, from the specification and the interface alone, worked the three containments through concrete cases and found the faults below. The first two are fixed in the specification and the RTL, and the last two are stated there as open.
 
 .. list-table::
    :header-rows: 1
@@ -434,17 +434,39 @@ A second reading of that design, from the specification and the interface alone,
      - Covered by
    * - A free slot number is lost in both copies while the number found by an earlier search still waits for its push, because the slice frees a slot in every clock. The specification copies the whole sum at the loss, and that sum still holds the waiting number, which then enters the list behind the noted words and never leaves during the search. The search returns the XOR of the two numbers with a parity that agrees, a slot in use, and a second exchange is admitted into it. The rule that a search ending while a number waits returns nothing does not apply, because the waiting number is pushed long before this search ends.
      - low
-     - Proposed: the specification takes a number that waits for its push, or is pushed in the clock of the loss, out of the copy, as the RTL of 3ca8d34 already does.
+     - The specification takes a number that waits for its push, or is pushed in the clock of the loss, out of the copy, as the RTL already did.
      - tb/engine classifier case context_free_list_loss_while_restore_waits (passes; with the whole sum copied it admitted slot 21, the XOR of the lost 705 and 724, which was in use)
    * - The count of noted words still to leave has no check bits, and the parity follows the copy pop by pop, so it cannot see a wrong count. A flip in that count during a turnover, which lasts as long as the slice takes to admit up to 1,023 exchanges, ends the search a pop early or late. The copy then holds the lost number XOR one or more other numbers, the parity agrees, and a slot in use is pushed. In a scratch run a flip of bit 0 (6 to 7) made the search take the next freed number (300) and admit slot 481, the XOR of 205 and 300, into a second exchange.
      - low
-     - Proposed: keep the count twice, or with a parity bit formed from its next value, and return nothing when the copies disagree at a pop or at the end.
-     - none (the scratch run forced the count and is not kept)
+     - The count is kept twice, the search ends when either copy reaches its last word, and it returns nothing when the two differ.
+     - tb/engine classifier cases context_free_list_left_late and context_free_list_left_early (a flip in the count and one in its copy; both admitted a slot in use with one count)
    * - An uncorrectable second EXCH code word with the count code word clean, one flipped bit in a state bit and one in OX_ID. "Slot state" ends the open exchange with ``ST_CONTEXT`` at its step, with OX_ID and device as read, although its last row notes that OX_ID is in the second code word. The status names no exchange of the channel, the far end acknowledges and drops it, and the slot is freed while the channel still holds the exchange under that RX_ID, which gets no status. After the slot is admitted to again, a data header of the old exchange, which carries no OX_ID, can match the new exchange's window and k and give one of its CCWs the old buffer index.
      - medium
-     - Proposed: keep a copy of OX_ID (16 bits) and of the device (9 bits) with the state bits in the count code word, which has room for them beside the 16-bit count, and take all three from there when the second code word is in error. Without that copy the row should follow the last one: no status, one abort record, and the slot never freed.
-     - slice bench (planned, with the count code word)
+     - Open. The built word has no third code word and 3 spare bits, which hold the state copy, and a copy of the 25 bits would need eleven DP16KD per slice instead of nine. Taking the row to no status and a slot never freed would lose the status of every exchange whose flips miss OX_ID and device. Stated in the specification's "Slot state".
+     - none
    * - A count code word in error for an exchange opened after a front link return, in a slot that the front-up sweep has not reached. Its ``ST_GOOD`` is sent and reaches the channel, which may give the OX_ID to a new exchange at once, because the far end's rule protects only exchanges open at a loss. The acknowledgement reads the count as the slice's count less one and is dropped, and the sweep then sends ``ST_LINK_ERROR`` with the same OX_ID, which the far end can take as the end of the new exchange while it has no RX_ID for it.
      - low
-     - None found in the engine, because a replaced count cannot tell an exchange opened before the fall from one opened after the return. Proposed: the interface's far-end rule covers every exchange that ends while the front-up sweep may still run, and says that such an OX_ID waits for the second status or the far end's own timeout.
-     - none (no RTL)
+     - Open. A replaced count cannot tell an exchange opened before the fall from one opened after the return, and the word has no bit left to keep it. The far-end rule proposed (an OX_ID whose exchange ends while a front-up sweep may still run waits for a second status or the far end's own timeout) is stated in the specification's "Slot state" and not yet in the interface.
+     - none
+
+Containment on the EXCH layout as built
+---------------------------------------
+
+The count rule built the EXCH word as two code words of 73/81, with the count in the lower one beside the CCW word and entry of a pending data header and bits 0 to 11 of the last completed k, and 3 spare bits there. The containment above was fitted to it: the state copy takes the spare bits, and each outcome is stated per code word in "Slot state". Working that fit through the RTL found these faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A lower code word in error for an open exchange that waits for its data header, taken like the old count code word alone, with no recovery. The entry and CCW word of the data header are lost. The pop of the true entry finds a different pending entry and dispatches the CCW without its data header, with the buffer index of the command, and the data header then writes its ENTRY word at the entry read, which can be a queued CCW of another exchange.
+     - high
+     - A lower code word in error starts the recovery when the exchange is open, has not ended and waits for its data header, read from the clean upper code word. Otherwise the entry and CCW word are not used again before a command rewrites them.
+     - top-level context test of EXCH (the exchange waits for its withheld data header) and slice tb ctx_count (no data header pending), both images
+   * - A lower code word in error always starting the recovery, as the first code word of the old layout did. Every flip of a slot's count would then end every open exchange of the slice with ``ST_CONTEXT``, where the old design lost nothing.
+     - low
+     - As above, the recovery only for a pending data header. Bits 0 to 11 of the last completed k are lost with the lower code word, which changes at most the k of one exchange's early ending (stated in "Slot state").
+     - slice tb ctx_count

@@ -285,9 +285,7 @@ Where requests meet
 Context errors
 --------------
 
-The rules are those of the specification's "Context errors". This table gives what a testbench sees at the ports and registers after one planted error in one word, with the engine counters as deltas. "Used" is the operation that first reads the word after it was planted, and an error in a word that is never read again is never seen. A single-bit error in any store is corrected: the traffic is exactly as without it, counter 17 rises by at least 1 and counter 18 does not change. Every uncorrectable error (in the slot free list, of both copies) raises counter 18 by at least 1. Every uncorrectable context word also sets IRQ_STATUS bit 4, in the register clock after its event 18 has crossed. This includes an acknowledgement tag, a slot free-list word whose two copies are both bad and the count code word of an EXCH word.
-
-The rows that name the count code word of an EXCH word, and the abort record of a slot whose second EXCH code word was in error, apply once the RTL follows the specification's front-loss count rule and "Slot state". Until then an EXCH word has two code words, and flips of its bits 125 to 127 are not contained.
+The rules are those of the specification's "Context errors". This table gives what a testbench sees at the ports and registers after one planted error in one word, with the engine counters as deltas. "Used" is the operation that first reads the word after it was planted, and an error in a word that is never read again is never seen. A single-bit error in any store is corrected: the traffic is exactly as without it, counter 17 rises by at least 1 and counter 18 does not change. Every uncorrectable error (in the slot free list, of both copies) raises counter 18 by at least 1. Every uncorrectable context word also sets IRQ_STATUS bit 4, in the register clock after its event 18 has crossed. This includes an acknowledgement tag, a slot free-list word whose two copies are both bad and a lower EXCH code word that starts no recovery.
 
 .. list-table::
    :header-rows: 1
@@ -295,11 +293,11 @@ The rows that name the count code word of an EXCH word, and the abort record of 
 
    * - Store (sense)
      - Uncorrectable error, seen at the ports
-   * - DEV, EXCH, LINK, ENTRY, FREE, READY, WAIT of slice n (32'hECC0_0001 to 32'hECC0_0007, the first store found)
-     - No dispatch record of slice n leaves between the clock after detection and the end of the context sweep, except those already in its record FIFO. Every exchange of slice n that is open and not ended when the sweep reaches its slot gets one ``ST_CONTEXT`` status with that sense and the k of its last CCW completed with ``CS_OK``. Its CCWs at the back-end are followed by one abort record, and no credit or retry IU follows the status. Exchanges that ended before keep their status, and no exchange gets two. Slice n takes no IU from the classifier for the sweep, 1,024 engine clocks plus one per completion taken and one per clock in which its event or record port waits for its link, plus any link-loss sweep in progress (specification, "Slice recovery"). Then every slot of slice n is freed once its status is acknowledged and nothing of it is at the back-end, the slot of an EXCH error only once slice n has no CCW at the back-end. New exchanges on slice n run normally, and each device's word 5 continues from its old sequence number. Other slices are held only through the classifier's op FIFO. For an EXCH word whose second code word (bits 64 to 127) is in error, the outcome above follows the slot's true state, read from the copy of bits 125 to 127 in its count code word: an exchange gets ``ST_CONTEXT`` only if it was open and not ended, and a free slot gets nothing. If the slot was open, one abort record naming it follows its records, whatever its hold and back-end count read. IUs of an exchange of slice n that the sweep ended, arriving after its window has been given to another exchange, are dropped (counter 6 for commands, 30 for data headers), and the new owner's IUs are delivered as usual.
-   * - EXCH count code word of slice n
-     - No recovery and no ``ST_CONTEXT``. The slot's count is replaced as the specification's "Slot state" gives it. While the front link is up and the slot has been reached by the front-up sweep of the slice's count (always so without a front link loss), traffic is as without the error. Otherwise the exchange is taken as marked at a front link loss: it gets ``ST_LINK_ERROR`` from the front-up sweep, or its ending status is sent again as ``ST_LINK_ERROR`` and its first acknowledgement is dropped.
-   * - EXCH second and count code words of one slot of slice n (32'hECC0_0002)
+   * - DEV, EXCH, LINK, ENTRY, FREE, READY, WAIT of slice n (32'hECC0_0001 to 32'hECC0_0007, the first store found). For EXCH, an upper code word, or a lower one of an exchange that is open, not ended and waits for its data header
+     - No dispatch record of slice n leaves between the clock after detection and the end of the context sweep, except those already in its record FIFO. Every exchange of slice n that is open and not ended when the sweep reaches its slot gets one ``ST_CONTEXT`` status with that sense and the k of its last CCW completed with ``CS_OK``. Its CCWs at the back-end are followed by one abort record, and no credit or retry IU follows the status. Exchanges that ended before keep their status, and no exchange gets two. Slice n takes no IU from the classifier for the sweep, 1,024 engine clocks plus one per completion taken and one per clock in which its event or record port waits for its link, plus any link-loss sweep in progress (specification, "Slice recovery"). Then every slot of slice n is freed once its status is acknowledged and nothing of it is at the back-end, the slot of an EXCH error only once slice n has no CCW at the back-end. New exchanges on slice n run normally, and each device's word 5 continues from its old sequence number. Other slices are held only through the classifier's op FIFO. For an EXCH word whose upper code word (bits 73 to 145) is in error, the outcome above follows the slot's true state, read from the copy in bits 31 to 33 of its lower code word: an exchange gets ``ST_CONTEXT`` only if it was open and not ended, and a free slot gets nothing. If the step ends the exchange, one abort record naming it follows its records, whatever its hold and back-end count read. The status carries OX_ID and device as read, which a flip among them changes (specification, "Slot state"). IUs of an exchange of slice n that the sweep ended, arriving after its window has been given to another exchange, are dropped (counter 6 for commands, 30 for data headers), and the new owner's IUs are delivered as usual.
+   * - EXCH lower code word (bits 0 to 72) of slice n, for a slot that is free, ended or waits for no data header
+     - No recovery and no ``ST_CONTEXT``. The slot's count is replaced as the specification's "Slot state" gives it. While the front link is up and the slot has been reached by the front-up sweep of the slice's count (always so without a front link loss), traffic is as without the error. Otherwise the exchange is taken as marked at a front link loss: it gets ``ST_LINK_ERROR`` from the front-up sweep, or its ending status is sent again as ``ST_LINK_ERROR`` and its first acknowledgement is dropped. The k of the exchange's ``ST_ABORTED``, ``ST_CONTEXT`` or ``ST_LINK_ERROR``, if it ends so before its next ``CS_OK`` completion, can differ from the true one in bits 0 to 11 by the flipped bits.
+   * - EXCH upper and lower code words of one slot of slice n (32'hECC0_0002)
      - Slice n recovers as in the first row, and the step of that slot sends one abort record naming it and no status. A slot that was free is admitted to as before. A slot that held an exchange is never admitted to again until the engine is reset, and that exchange gets no status from the engine.
    * - Slot table (32'hECC0_0008), window map (32'hECC0_0009)
      - The IU that reads the word (any IU but a first command) is not delivered. The exchange of its RX_ID gets ``ST_CONTEXT`` with that sense before any later IU of that RX_ID is handled, with the abort record rule above. A bad word of a free slot ends nothing, and the next admission to the slot rewrites it.
@@ -320,7 +318,7 @@ The rows that name the count code word of an EXCH word, and the abort record of 
    * - Trace word in the SRAM
      - A fetch returns the word as read, TRACE_FAILED rises by 1 and IRQ_STATUS bit 2 is set. Traffic is not affected.
 
-The context sweep starts within 3 engine clocks of detection, or when a link-loss sweep in progress ends. The status for slot s is made at its step s, at least s + 1 engine clocks after the start and later by one clock for each completion taken meanwhile and each clock that the event or the record FIFO lacks room. The statuses then leave at the front link's rate. For an exact status after a planted double error, a test flips bits that the specification lists as rebuilt or unused (DEV bits 0 to 50, EXCH bits 0 to 30), both in one code word.
+The context sweep starts within 3 engine clocks of detection, or when a link-loss sweep in progress ends. The status for slot s is made at its step s, at least s + 1 engine clocks after the start and later by one clock for each completion taken meanwhile and each clock that the event or the record FIFO lacks room. The statuses then leave at the front link's rate. For an exact status after a planted double error, a test flips bits that the specification lists as rebuilt or unused, both in one code word: DEV bits 0 to 50, EXCH bits 0 to 30 of an exchange that waits for its data header, or two check bits of the upper EXCH code word.
 
 Access in the first cycle after a reset
 ---------------------------------------

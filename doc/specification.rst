@@ -430,7 +430,7 @@ The rule costs the following in the RTL:
 =================================  ==========================  ======================================================
 Store or path                      Bits used                   Cost of the count
 =================================  ==========================  ======================================================
-EXCH word (``exch_t``)             143 of 146 data bits        ``marked`` is no longer stored. Two code words of 73/81 instead of 64/72 fill nine DP16KD per slice instead of eight and leave 3 spare bits, where a third code word would need ten
+EXCH word (``exch_t``)             146 of 146 data bits        ``marked`` is no longer stored. Two code words of 73/81 instead of 64/72 fill nine DP16KD per slice instead of eight, where a third code word would need ten. The 3 bits left hold the copy of the state bits ("Slot state")
 park entry                         no change                   the parked op carries the count in its CCW index
 acknowledgement tag FIFO           32 of 36 bits               tag and count share one code of 26/32, a second DP16KD per slice, 12 DP16KD in the park manager instead of 8
 op word                            no change                   the count rides in the CCW index
@@ -535,7 +535,7 @@ When the pacing changes within the sweep, the times add, so the closure is at mo
 The word in error is used as read by the operations that reach stage X before the fence takes effect, and written back with new check bits. What that leaves after the sweep depends on which bits were flipped:
 
 * DEV: the queue fields (bits 0 to 50 of the word, all in its first code word) are rebuilt by the sweep, so flips there leave no trace. The device sequence number (bits 51 to 82) and the tape fields (83 to 125) are kept as read, so a flip there changes the next dispatch record's word 5 of that device by the flipped bits.
-* EXCH: the exchange in that slot is ended like any other, with OX_ID, device and k as read. Flips in the stored CCW word of a pending data header (bits 0 to 30) leave the status exact. Because the queued and back-end counts of that slot may be wrong, the slot is not freed before the slice has no CCW at the back-end (dispatch records sent less completions taken, and in the tape image replay requests made less answers taken, is zero, cleared at a back-end link loss). The slice then clears that slot's counts and retry state in one operation, if its exchange has ended, and frees it if its status has been acknowledged. A first command that opens the slot meanwhile rewrites the whole word and lifts the hold. One such slot is followed at a time. The open, ended and acknowledged bits of the slot are taken as "Slot state" gives them. When the code word in error is the one that holds bits 64 to 127, the hold flag and the back-end count are lost with it, so the sweep step of the followed slot makes an abort record if the slot is open, whatever those two fields read. An abort record for a slot that the back-end holds nothing for completes nothing. A second such word found in the same recovery is not followed, and its step uses the hold flag and back-end count as read. The RTL of this release does not make that record yet.
+* EXCH: "Slot state" gives which code words in error start the recovery and which state bits are used. The exchange in that slot is ended like any other, with OX_ID, device and k as read. When the upper code word is in error, the queued and back-end counts of that slot may be wrong, so the slot is followed: it is not freed before the slice has no CCW at the back-end (dispatch records sent less completions taken, and in the tape image replay requests made less answers taken, is zero, cleared at a back-end link loss). The slice then clears that slot's counts and retry state in one operation, if its exchange has ended, and frees it if its status has been acknowledged. A first command that opens the slot meanwhile rewrites the whole word and lifts the hold. One such slot is followed at a time. The hold flag and the back-end count are lost with the upper code word, so the sweep step of the followed slot makes an abort record whenever it ends the exchange, whatever those two fields read, and also when both code words are in error. An abort record for a slot that the back-end holds nothing for completes nothing. A second such word found in the same recovery is not followed, and its step uses the hold flag and back-end count as read.
 * LINK, ENTRY: only the dispatch pop that reads the word uses it, and the fence stops that pop. Nothing is left.
 * FREE, READY, WAIT: the word is fetched ahead of use, and the fence stops the pop or window assignment that would take it. A FREE word can still be taken by a credited command in the clock of detection. The lists are rebuilt, so nothing is left.
 
@@ -544,22 +544,28 @@ A second uncorrectable word found during a recovery is counted and used as read,
 Slot state
 ^^^^^^^^^^
 
-An EXCH word keeps its open, ended and acknowledged bits twice: in bits 125 to 127 of its second code word, and in spare data bits of the third code word, which holds the slot's front-loss count ("Link loss"). Every write of the word writes both copies from one value. The third code word comes with the count rule and is not in the RTL of this release, whose EXCH word has two code words and no copy.
+An EXCH word is two code words of 73 data bits and 8 check bits. The lower one (bits 0 to 72) holds the CCW word of a pending data header (bits 0 to 30), a copy of the open, ended and acknowledged bits (bits 31 to 33), the slot's front-loss count (bits 34 to 49), the pending data-header entry (bits 50 to 60) and bits 0 to 11 of the last completed k. The upper one (bits 73 to 145) holds the rest: the high bits of the last completed k, the credit limit, the queued and back-end counts, OX_ID, device, the window, every flag and the open, ended and acknowledged bits themselves (bits 143 to 145). Every write of the word stores both copies of the three state bits from one value.
 
-Each operation that reads the word takes the three bits from the second code word, unless that code word is uncorrectable and the third is not, and then from the third. The choice is made in M on the word read from the table, from the flags of each code word, before the forwarding select, since a forwarded word was written from chosen bits. The operation writes both copies back with the bits it chose, so the word is consistent again after its write-back. Using the copy is not counted on its own, because the other fields of the code word in error are still lost.
+Each operation takes the state bits from the upper code word, unless that one is uncorrectable and the lower one is not, and then from the copy. With both in error it takes the slot as free. A count in an uncorrectable lower code word is replaced in the same operation. The choice is made in M on the word read from the table, from the flags of each code word, before the forwarding select, since a forwarded word was written from chosen bits. The operation writes the word back with both copies of the bits it chose, so the word is consistent again after its write-back. The use of the copy is not counted on its own, because other fields of the code word in error are still lost.
 
-A front-loss count that cannot be read is replaced in the same operation. It becomes the slice's count if the slice's level is up and the slot has been reached by the front-up sweep of that count, which is always the case when no fall has come since reset or since the last sweep ended. Otherwise, also while the level is low, it becomes the slice's count less one, so the slot is marked. After the sweep every slot in use carries the slice's count, so the replacement is exact there. Before the sweep has reached it, a slot may hold an exchange of before the fall, which must stay marked. An exchange opened after the return in a slot that the sweep has not yet reached is then taken as marked too. It ends with ``ST_LINK_ERROR`` from the sweep, or its own ending status is sent again as ``ST_LINK_ERROR``, and the far end takes either as it takes the statuses of any front loss.
+The replaced count is the slice's count if the slot has been reached by the front-up sweep of that count, which is always the case when no fall has come since reset or since the last sweep ended. Otherwise, also while the level is low, it is the slice's count less one, so the exchange is taken as marked. After the sweep every slot in use carries the slice's count, so the replacement is exact there. Before the sweep reaches it a slot may hold an exchange of before the fall, which must stay marked.
 
-======================  ================  ===========  ==========================================================
-Code words in error     State bits used   Count used   What the slice does
-======================  ================  ===========  ==========================================================
-first (bits 0..63)      second code word  as stored    the recovery of "Slice recovery", as for any EXCH word
-second (bits 64..127)   third code word   as stored    the recovery, with the slot in its true state. An open exchange not yet ended gets ``ST_CONTEXT`` at its step, an ended one waits for its acknowledgement, and a free slot stays free. The step makes the abort record above
-third                   second code word  replaced     no recovery. The operation goes on with the replaced count and writes it back
-second and third        taken as free     not used     the recovery. The slot is followed as above with its state marked lost, and its step makes one abort record naming it whatever it reads. The word is written back as free
-======================  ================  ===========  ==========================================================
+==========================  ================  ===========  =================================================================
+Code words in error         State bits used   Count used   What the slice does
+==========================  ================  ===========  =================================================================
+upper, lower clean          lower copy        as stored    the recovery of "Slice recovery", with the slot in its true state. An open exchange not yet ended gets ``ST_CONTEXT`` at its step with OX_ID, device and k as read, an ended one waits for its acknowledgement, and a free slot stays free. The slot is followed, and if its step ends the exchange it makes one abort record whatever the hold flag and back-end count read
+lower, upper clean          upper code word   replaced     no recovery if the exchange is free, ended or waits for no data header. The operation goes on with the replaced count and writes it back, and the CCW word and entry of the data header are not used. An open exchange that has not ended and waits for its data header has lost that entry and its CCW word, so the slice recovers as for any EXCH word, and the slot is not followed
+both                        taken as free     not used     the recovery. The slot is followed, and its step makes one abort record naming it whatever it reads and no status. The word is written back as free
+==========================  ================  ===========  =================================================================
 
-Every row counts event 18 and sets IRQ_STATUS bit 4, once for the reading operation. In the last row nothing tells whether the slot was free, open or ended. Its OX_ID is in the second code word, so no status can be addressed to the exchange. If the slot was free, its number is in the classifier's free list, so freeing it would put the number there twice and admit two exchanges into one slot. The slot is therefore taken as free. A slot that was free is used as before, and one that held an exchange is never freed, so its number is out of use until an engine reset. Its exchange, if it had one, gets no status from the engine, and the channel ends it by its own timeout or at the next front link loss. That row needs two uncorrectable code words in one word.
+Every row counts event 18 and sets IRQ_STATUS bit 4, once for the reading operation. A lower code word in error also loses bits 0 to 11 of the last completed k. That k is carried only by an ending status other than ``ST_GOOD``, ``ST_UNIT_CHECK`` and ``ST_PROTOCOL``, and every ``CS_OK`` completion rewrites it, so a flip there changes at most the k of the one exchange's ``ST_ABORTED``, ``ST_CONTEXT`` or ``ST_LINK_ERROR`` by the flipped bits.
+
+In the last row nothing tells whether the slot was free, open or ended. Its OX_ID is in the upper code word, so no status can be addressed to the exchange. If the slot was free, its number is in the classifier's free list, so freeing it would put the number there twice and admit two exchanges into one slot. The slot is therefore taken as free. A slot that was free is used as before, and one that held an exchange is never freed, so its number is out of use until an engine reset. Its exchange, if it had one, gets no status from the engine, and the channel ends it by its own timeout or at the next front link loss. That row needs two uncorrectable code words in one word.
+
+Two faults of this design are open:
+
+* the ``ST_CONTEXT`` of the first row carries OX_ID and device from the code word in error. If a flipped bit is among those 25 bits, the status names no exchange of the channel, the far end acknowledges and drops it, and the slot is freed while the channel still holds the exchange, which then gets no status. A later data header of that exchange, which carries no OX_ID, can reach a new exchange in the slot. A copy of OX_ID and device in the lower code word needs 25 bits where 3 are spare. Three code words of 57/64 would hold it and fill eleven DP16KD per slice instead of nine, 8 more in the engine, so it is left for a later layout change;
+* a replaced count can give a second status to an exchange opened after a return in a slot that the front-up sweep has not reached. If its ``ST_GOOD`` has been sent, the channel may give the OX_ID to a new exchange at once, because the far end's rule protects only the exchanges open at a loss. The exchange is then taken as marked, its acknowledgement is dropped and the sweep sends ``ST_LINK_ERROR`` with the same OX_ID. The word keeps no bit that tells an exchange of after the return from one of before the fall, and its 3 spare bits hold the state copy. The remedy is a far-end rule that every OX_ID whose exchange ends while a front-up sweep may still run waits for a second status or its own timeout before reuse, which the interface does not state yet.
 
 Classifier and park
 ^^^^^^^^^^^^^^^^^^^
@@ -570,7 +576,7 @@ The classifier's stores each belong to one exchange, so its errors end only that
 * window map word left by a lost release: if an uncorrectable EXCH word reads ``win_held`` clear for an exchange that holds a window, its sweep step sends no release, the slice frees the window at the end of the sweep, and the map still gives the window to the old slot. Two rules keep such a word from being used. A map word counts only if the window's last event named the IU's own slot (the slot kept per window for the drain, compared in the pick stage, with a mismatch treated like an event since the map read). And when the slice frees a slot, the classifier writes the slot's map word as holding no window. The free passes the same registers as the window events and writes the map in their place. A slice sends a free and a window event in one clock only for one operation, so for one slot, and the word written is then the release's. Once the window has been given to another slot, IUs of the old slot find no window. Their credited commands are dropped (event 6) and their data headers go to the slice, which drops them (event 30), so the new owner loses nothing. A new exchange in the old slot finds no window until it is given one. The window's own state is cleared by its next assignment, as always. A flipped ``win_held`` that reads set for an exchange without a window makes its sweep step release the window number read from the word. If another exchange of the slice holds that window, the release clears the window's state and names the old slot as its owner, so the holder's IUs find no window and are dropped until its own step ends it with ``ST_CONTEXT``.
 * reorder buffer, read when a held IU is delivered: the IU is replaced by the context ending of its slot (sense 0A). The IUs held behind it are delivered and dropped by the slice.
 * first-command DH bit, read when a window is assigned: the window is assigned, and the next IU of the exchange that reaches it is replaced by the context ending of the slot (sense 0B).
-* slot free list: every free slot number is kept twice, each copy with its own code, in two block RAMs per slice. A copy with an uncorrectable error is replaced by the other one and counted as corrected (event 17), so a double error in one word loses nothing. Only when both copies of a word are uncorrectable is the slot number left out of the list (event 18, IRQ_STATUS bit 4). The list then finds the number again. It keeps the XOR of every number that it should hold, each push added and each good pop taken out, and a parity bit formed from the parities of those numbers. At the loss it copies that sum and its parity and notes the number of words left in the list, and every pop after it adds its number to the copy. Once all the noted words have left, the copy holds the lost number, and it is pushed back in the first clock in which the slice frees no slot. The slot is therefore out of the list only while the words that were ahead of it at the loss are being used, at most 1,023 admissions to that slice, and the slice's free count is one lower until then. A run of frees from the slice delays the push by as many clocks as the run lasts, which is bounded by the slots in use, and each of those clocks adds a slot to the list. A second loss in the slice while the noted words are still leaving, a copy whose parity disagrees, or a search that ends while an earlier number still waits for its push returns nothing. Those numbers then stay out of use until an engine reset, and the sum takes the copy out, so that a later loss is found again. A single flipped bit in the sum, the copy or a parity bit is caught by the parity. The count of words still to leave has no check bits, because it is used only during that turnover.
+* slot free list: every free slot number is kept twice, each copy with its own code, in two block RAMs per slice. A copy with an uncorrectable error is replaced by the other one and counted as corrected (event 17), so a double error in one word loses nothing. Only when both copies of a word are uncorrectable is the slot number left out of the list (event 18, IRQ_STATUS bit 4). The list then finds the number again. It keeps the XOR of every number that it should hold, each push added and each good pop taken out, and a parity bit formed from the parities of those numbers. At the loss it copies that sum and its parity and notes the number of words left in the list, and every pop after it adds its number to the copy. A number found by an earlier search that still waits for its push, or is pushed in the clock of the loss, is taken out of the copy, because it enters the list behind the noted words. Once all the noted words have left, the copy holds the lost number, and it is pushed back in the first clock in which the slice frees no slot. The slot is therefore out of the list only while the words that were ahead of it at the loss are being used, at most 1,023 admissions to that slice, and the slice's free count is one lower until then. A run of frees from the slice delays the push by as many clocks as the run lasts, which is bounded by the slots in use, and each of those clocks adds a slot to the list. A second loss in the slice while the noted words are still leaving, a copy whose parity disagrees, or a search that ends while an earlier number still waits for its push returns nothing. Those numbers then stay out of use until an engine reset, and the sum takes the copy out, so that a later loss is found again. A single flipped bit in the sum, the copy or a parity bit is caught by the parity. The count of words still to leave is kept twice. The search ends when either count reaches its last word, and returns nothing if the two differ, so a flip in one of them cannot end the search a pop early or late with a wrong number.
 * park: a parked first command read with an uncorrectable error is not resumed. It is ended in its turn at the head of the park with ``ST_CONTEXT`` (sense 0C) and RX_ID 16'hFFFF, with OX_ID and device as read, ahead of every exchange parked behind it. It leaves the park whether the front link is up or not, and its status waits in the park manager's status FIFO while the link is down ("Link loss").
 
 Acknowledgement tags keep the rule of "Ending an exchange". A replay store entry read with an uncorrectable error is refused, and the channel re-sends the command ("Tape chain replay"), so it ends no exchange. Trace words are checked when they are fetched from the SRAM (TRACE_CORRECTED, TRACE_FAILED, IRQ_STATUS bit 2) and have no effect on traffic.
