@@ -294,7 +294,7 @@ The rules are those of the specification's "Context errors". This table gives wh
    * - Store (sense)
      - Uncorrectable error, seen at the ports
    * - DEV, EXCH, LINK, ENTRY, FREE, READY, WAIT of slice n (32'hECC0_0001 to 32'hECC0_0007, the first store found). For EXCH, an upper code word, or a lower one of an exchange that is open, not ended and waits for its data header
-     - No dispatch record of slice n leaves between the clock after detection and the end of the context sweep, except those already in its record FIFO. Every exchange of slice n that is open and not ended when the sweep reaches its slot gets one ``ST_CONTEXT`` status with that sense and the k of its last CCW completed with ``CS_OK``. Its CCWs at the back-end are followed by one abort record, and no credit or retry IU follows the status. Exchanges that ended before keep their status, and no exchange gets two. Slice n takes no IU from the classifier for the sweep, 1,024 engine clocks plus one per completion taken and one per clock in which its event or record port waits for its link, plus any link-loss sweep in progress (specification, "Slice recovery"). Then every slot of slice n is freed once its status is acknowledged and nothing of it is at the back-end, the slot of an EXCH error only once slice n has no CCW at the back-end. New exchanges on slice n run normally, and each device's word 5 continues from its old sequence number. Other slices are held only through the classifier's op FIFO. For an EXCH word whose upper code word (bits 73 to 145) is in error, the outcome above follows the slot's true state, read from the copy in bits 31 to 33 of its lower code word: an exchange gets ``ST_CONTEXT`` only if it was open and not ended, and a free slot gets nothing. If the step ends the exchange, one abort record naming it follows its records, whatever its hold and back-end count read. The status carries OX_ID and device as read, which a flip among them changes (specification, "Slot state"). IUs of an exchange of slice n that the sweep ended, arriving after its window has been given to another exchange, are dropped (counter 6 for commands, 30 for data headers), and the new owner's IUs are delivered as usual.
+     - No dispatch record of slice n leaves between the clock after detection and the end of the context sweep, except those already in its record FIFO. Every exchange of slice n that is open and not ended when the sweep reaches its slot gets one ``ST_CONTEXT`` status with that sense and the k of its last CCW completed with ``CS_OK``. Its CCWs at the back-end are followed by one abort record, and no credit or retry IU follows the status. Exchanges that ended before keep their status, and no exchange gets two. Slice n takes no IU from the classifier for the sweep, 1,024 engine clocks plus one per completion taken and one per clock in which its event or record port waits for its link, plus any link-loss sweep in progress (specification, "Slice recovery"). Then every slot of slice n is freed once its status is acknowledged and nothing of it is at the back-end, the slot of an EXCH error only once slice n has no CCW at the back-end. New exchanges on slice n run normally, and each device's word 5 continues from its old sequence number. Other slices are held only through the classifier's op FIFO. For an EXCH word whose upper code word (bits 73 to 145) is in error, the outcome above follows the slot's true state, read from the copy in bits 31 to 33 of its lower code word: an exchange gets ``ST_CONTEXT`` only if it was open and not ended, and a free slot gets nothing. If the slot was open, one abort record naming it follows its records, whatever its hold and back-end count read. The status carries OX_ID and device as read, which a flip among them changes (specification, "Slot state"). IUs of an exchange of slice n that the sweep ended, arriving after its window has been given to another exchange, are dropped (counter 6 for commands, 30 for data headers), and the new owner's IUs are delivered as usual.
    * - EXCH lower code word (bits 0 to 72) of slice n, for a slot that is free, ended or waits for no data header
      - No recovery and no ``ST_CONTEXT``. The slot's count is replaced as the specification's "Slot state" gives it. While the front link is up and the slot has been reached by the front-up sweep of the slice's count (always so without a front link loss), traffic is as without the error. Otherwise the exchange is taken as marked at a front link loss: it gets ``ST_LINK_ERROR`` from the front-up sweep, or its ending status is sent again as ``ST_LINK_ERROR`` and its first acknowledgement is dropped. The k of the exchange's ``ST_ABORTED``, ``ST_CONTEXT`` or ``ST_LINK_ERROR``, if it ends so before its next ``CS_OK`` completion, can differ from the true one in bits 0 to 11 by the flipped bits.
    * - EXCH upper and lower code words of one slot of slice n (32'hECC0_0002)

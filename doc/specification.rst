@@ -535,7 +535,7 @@ When the pacing changes within the sweep, the times add, so the closure is at mo
 The word in error is used as read by the operations that reach stage X before the fence takes effect, and written back with new check bits. What that leaves after the sweep depends on which bits were flipped:
 
 * DEV: the queue fields (bits 0 to 50 of the word, all in its first code word) are rebuilt by the sweep, so flips there leave no trace. The device sequence number (bits 51 to 82) and the tape fields (83 to 125) are kept as read, so a flip there changes the next dispatch record's word 5 of that device by the flipped bits.
-* EXCH: "Slot state" gives which code words in error start the recovery and which state bits are used. The exchange in that slot is ended like any other, with OX_ID, device and k as read. When the upper code word is in error, the queued and back-end counts of that slot may be wrong, so the slot is followed: it is not freed before the slice has no CCW at the back-end (dispatch records sent less completions taken, and in the tape image replay requests made less answers taken, is zero, cleared at a back-end link loss). The slice then clears that slot's counts and retry state in one operation, if its exchange has ended, and frees it if its status has been acknowledged. A first command that opens the slot meanwhile rewrites the whole word and lifts the hold. One such slot is followed at a time. The hold flag and the back-end count are lost with the upper code word, so the sweep step of the followed slot makes an abort record whenever it ends the exchange, whatever those two fields read, and also when both code words are in error. An abort record for a slot that the back-end holds nothing for completes nothing. A second such word found in the same recovery is not followed, and its step uses the hold flag and back-end count as read.
+* EXCH: "Slot state" gives which code words in error start the recovery and which state bits are used. The exchange in that slot is ended like any other, with OX_ID, device and k as read. When the upper code word is in error, the queued and back-end counts of that slot may be wrong, so the slot is followed: it is not freed before the slice has no CCW at the back-end (dispatch records sent less completions taken, and in the tape image replay requests made less answers taken, is zero, cleared at a back-end link loss). The slice then clears that slot's counts and retry state in one operation, if its exchange has ended, and frees it if its status has been acknowledged. A first command that opens the slot meanwhile rewrites the whole word and lifts the hold. One such slot is followed at a time. The hold flag and the back-end count are lost with the upper code word, so the sweep step of the followed slot makes an abort record if the slot is open, whatever those two fields read, and also when both code words are in error. An abort record for a slot that the back-end holds nothing for completes nothing. A second such word found in the same recovery is not followed, and its step uses the hold flag and back-end count as read.
 * LINK, ENTRY: only the dispatch pop that reads the word uses it, and the fence stops that pop. Nothing is left.
 * FREE, READY, WAIT: the word is fetched ahead of use, and the fence stops the pop or window assignment that would take it. A FREE word can still be taken by a credited command in the clock of detection. The lists are rebuilt, so nothing is left.
 
@@ -553,7 +553,7 @@ The replaced count is the slice's count if the slot has been reached by the fron
 ==========================  ================  ===========  =================================================================
 Code words in error         State bits used   Count used   What the slice does
 ==========================  ================  ===========  =================================================================
-upper, lower clean          lower copy        as stored    the recovery of "Slice recovery", with the slot in its true state. An open exchange not yet ended gets ``ST_CONTEXT`` at its step with OX_ID, device and k as read, an ended one waits for its acknowledgement, and a free slot stays free. The slot is followed, and if its step ends the exchange it makes one abort record whatever the hold flag and back-end count read
+upper, lower clean          lower copy        as stored    the recovery of "Slice recovery", with the slot in its true state. An open exchange not yet ended gets ``ST_CONTEXT`` at its step with OX_ID, device and k as read, an ended one waits for its acknowledgement, and a free slot stays free. The slot is followed, and if it is open its step makes one abort record whatever the hold flag and back-end count read, because the operation that read the word may have ended the exchange from them
 lower, upper clean          upper code word   replaced     no recovery if the exchange is free, ended or waits for no data header. The operation goes on with the replaced count and writes it back, and the CCW word and entry of the data header are not used. An open exchange that has not ended and waits for its data header has lost that entry and its CCW word, so the slice recovers as for any EXCH word, and the slot is not followed
 both                        taken as free     not used     the recovery. The slot is followed, and its step makes one abort record naming it whatever it reads and no status. The word is written back as free
 ==========================  ================  ===========  =================================================================
