@@ -31,7 +31,7 @@ Entries 0 to 1,023 are the reserved entries, entry s belonging to slot s. A firs
 
 The device context caches the slot, k and retry flag of its head entry, and the LINK word of an entry caches the same three fields for its successor. A dispatch therefore knows the exchange slot of the head without a dependent read, and takes the new head's fields from the LINK word it reads anyway. The ENTRY word is only read for the record.
 
-The record of a CCW with DH carries the data header's buffer index. The exchange keeps the CCW word of its pending data-header entry, so the data header rewrites the whole ENTRY word without reading it. The DH flag of that word is always set, so it is left out and restored on the write. The queued count takes 3 bits, since an exchange has at most W = 4 credited CCWs and one first or retried command queued. With the 16-bit front-loss count the word needs 143 bits. Two code words of 73 data bits and 8 check bits fill nine DP16KD of 1,024 x 18, one more than the two 64/72 words before, where a third code word would need ten. The 3 bits left over are spare, in the code word that does not hold the open, ended and acknowledged bits. The CCW word stays in bits 0 to 30 and the count takes bits 34 to 49.
+The record of a CCW with DH carries the data header's buffer index. The exchange keeps the CCW word of its pending data-header entry, so the data header rewrites the whole ENTRY word without reading it. The DH flag of that word is always set, so it is left out and restored on the write. The queued count takes 3 bits, since an exchange has at most W = 4 credited CCWs and one first or retried command queued. With the 16-bit front-loss count the word needs 143 bits. Two code words of 73 data bits and 8 check bits fill nine DP16KD of 1,024 x 18, one more than the two 64/72 words before, where a third code word would need ten. The CCW word stays in bits 0 to 30 and the count takes bits 34 to 49, both in the lower code word. The 3 bits left over (31 to 33) hold a second copy of the open, ended and acknowledged bits, which are bits 143 to 145 of the upper code word, and every EXCH write stores both copies at the table's write port.
 
 The 32 credit windows are flops (a busy bit per window), as are the pipeline registers and the write history. The record, event and kick FIFOs (16 words each) are in distributed RAM, and the op and completion ports have two-word input FIFOs.
 
@@ -221,7 +221,13 @@ The recovery is a sweep of its own kind, ``SW_CONTEXT``, started once no other s
 
 ``ctx_done`` rises when the last step has left W. It frees every credit window and drops the fence.
 
-A bad EXCH word may also hold wrong counts. The operation that read it is the one in X while ``exch_bad_x`` is up, and its slot goes into ``bad_slot``. That slot is not freed (``x_bad_slot``, registered in M, also for the operation just behind the faulty one) until a ``SW_CLEAR`` step has run on it. The step is issued when ``outstanding``, the dispatch records made less the completions taken, has been zero in the clock before, no sweep runs and the fence is down, and it zeroes the counts and hold bit of an ended exchange and frees its slot if acknowledged. Operations behind the step in X or W see the cleared word. A back-end loss clears ``outstanding``, and a first command that opens the slot lifts the hold.
+The EXCH table gives its uncorrectable flag per code word (``exch_part_bad``), registered from the syndrome in E2 so that it is a register in M. The word read from the table is fixed in M ahead of the merge, so a forwarded word, which was written from fixed bits, is never touched:
+
+* upper code word bad, lower clean: open, ended and acknowledged come from the copy, and the recovery starts;
+* both bad: the slot reads as free, and the recovery starts;
+* lower code word bad: the count is replaced by ``front_falls`` if ``front_reached`` (or the front-up step in X) has passed the slot, else by ``front_falls`` less one. The old and acknowledgement compares in M are made against those two values, not on the merged count. The recovery starts only if the clean upper word shows an open exchange that has not ended and waits for its data header, because the pending entry and its CCW word are lost. Otherwise the error is counted (``ecc_quiet``) and traffic goes on.
+
+A bad EXCH word may also hold wrong counts. The operation that read it is the one in X while ``exch_bad_x`` is up, and its slot goes into ``bad_slot``. Only an upper code word in error sets ``exch_bad_x``, since the counts are there, and ``bad_lost`` notes that both were bad. That slot is not freed (``x_bad_slot``, registered in M, also for the operation just behind the faulty one) until a ``SW_CLEAR`` step has run on it. Its context step makes an abort record if the slot is open, or always if both code words were bad, whatever its hold flag and back-end count read (``followed_abort``). That record does not clear the hold flag in X, which keeps it off the X-to-X path, and the clear step zeroes the flag later. The step is issued when ``outstanding``, the dispatch records made less the completions taken, has been zero in the clock before, no sweep runs and the fence is down, and it zeroes the counts and hold bit of an ended exchange and frees its slot if acknowledged. Operations behind the step in X or W see the cleared word. A back-end loss clears ``outstanding``, and a first command that opens the slot lifts the hold.
 
 Issue rules
 -----------

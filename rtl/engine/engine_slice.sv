@@ -79,7 +79,7 @@ module engine_slice
     logic [CCWIX_W-1:0]  last_k;
     logic [ENTRY_W-1:0]  dh_entry;
     logic [FRONT_FALL_W-1:0] falls;    // front-loss count of the first command or of the last status sent
-    logic [2:0]          spare;        // unused, kept zero
+    logic [2:0]          state_copy;   // open, ended and acked again, in the lower code word
     logic [30:0]         dh_ccw;       // CCW word of the entry awaiting its data header, DH left out
   } exch_t;
 
@@ -168,6 +168,12 @@ module engine_slice
     return {stored[30:CCWF_DH], 1'b1, stored[CCWF_DH-1:0]};
   endfunction
 
+  // Every EXCH write stores the state bits twice, once in each code word.
+  function automatic exch_t with_state_copy(exch_t word);
+    word.state_copy = {word.open, word.ended, word.acked};
+    return word;
+  endfunction
+
   // RESET AND TABLE INITIALIZATION
   logic        init_busy;
   logic [10:0] init_index;
@@ -211,7 +217,9 @@ module engine_slice
   logic [7:0] ecc_code;
   logic       bad_valid;      // an EXCH word was uncorrectable, its slot's counts are not trusted
   logic [SLOT_W-1:0] bad_slot;
-  logic       exch_bad_x;     // the operation in X read an uncorrectable EXCH word
+  logic       exch_bad_x;     // the operation in X read an uncorrectable upper EXCH code word
+  logic       exch_lost_x;    // and the lower one too
+  logic       bad_lost;       // the followed slot lost both state copies
 
   // The port closes with the registered error flag and opens again when the context sweep
   // has ended, so the ops of the recovery wait in the classifier and not here.
@@ -562,6 +570,7 @@ module engine_slice
   link_t  link_read;
   entry_t entry_read;
   logic   dev_ce, dev_ue, exch_ce, exch_ue, link_ce, link_ue, entry_ce, entry_ue;
+  logic [1:0] exch_part_bad;   // lower, upper code word uncorrectable
 
   dev_write_t  w_dev;
   exch_write_t w_exch;
@@ -575,7 +584,7 @@ module engine_slice
 
   slice_table #(.DEPTH(DEVICES), .DATA_W($bits(dev_t)), .PARTS(2)) dev_table (
     .clk, .read_address(issue.dev_ix), .read_data(dev_read),
-    .corrected(dev_ce), .uncorrectable(dev_ue),
+    .corrected(dev_ce), .uncorrectable(dev_ue), .part_bad(),
     .write(init_busy ? 32'(init_index) < DEVICES : w_dev.write),
     .write_address(init_busy ? init_index[DEV_IX_W-1:0] : w_dev.address),
     .write_data(init_busy ? '0 : w_dev.data));
@@ -585,21 +594,21 @@ module engine_slice
 
   slice_table #(.DEPTH(SLOTS_PER_SLICE), .DATA_W($bits(exch_t)), .PARTS(2)) exch_table (
     .clk, .read_address(a_exch_address), .read_data(exch_read),
-    .corrected(exch_ce), .uncorrectable(exch_ue),
+    .corrected(exch_ce), .uncorrectable(exch_ue), .part_bad(exch_part_bad),
     .write(init_busy ? !init_index[10] : w_exch.write),
     .write_address(init_busy ? init_index[9:0] : w_exch.address),
-    .write_data(init_busy ? '0 : w_exch.data));
+    .write_data(init_busy ? '0 : with_state_copy(w_exch.data)));
 
   slice_table #(.DEPTH(ENTRIES), .DATA_W($bits(link_t)), .PARTS(1)) link_table (
     .clk, .read_address(a_head), .read_data(link_read),
-    .corrected(link_ce), .uncorrectable(link_ue),
+    .corrected(link_ce), .uncorrectable(link_ue), .part_bad(),
     .write(init_busy || w_link.write),
     .write_address(init_busy ? init_index : w_link.address),
     .write_data(init_busy ? '0 : w_link.data));
 
   slice_table #(.DEPTH(ENTRIES), .DATA_W($bits(entry_t)), .PARTS(1)) entry_table (
     .clk, .read_address(a_head), .read_data(entry_read),
-    .corrected(entry_ce), .uncorrectable(entry_ue),
+    .corrected(entry_ce), .uncorrectable(entry_ue), .part_bad(),
     .write(init_busy || w_entry_write),
     .write_address(init_busy ? init_index : w_entry_address),
     .write_data(init_busy ? '0 : w_entry));
@@ -652,7 +661,7 @@ module engine_slice
 
   // ECC errors are counted only for words an operation uses. The table flags come
   // one clock after the corrected word.
-  logic dev_used, exch_used, entry_used;
+  logic dev_used, exch_used, entry_used, exch_recover, ecc_quiet;
 
   assign dev_used   = s3.valid && (s3.kind == K_CMD || s3.kind == K_DATAHDR || s3.kind == K_POP
                                   || s3.kind == K_KICK
@@ -661,20 +670,29 @@ module engine_slice
   assign exch_used  = m.valid && m.kind != K_LOSS && m.kind != K_KICK;
   assign entry_used = m.valid && m.kind == K_POP;
 
+  // An upper EXCH code word in error starts a recovery. A lower one alone loses the count, which is
+  // replaced, and the entry and CCW word of a pending data header, so it starts one only for an open
+  // exchange that still waits for that data header. The upper word's bits are good then.
+  assign exch_recover = exch_used && (exch_part_bad[1]
+                                      || (exch_part_bad[0] && m_exch_read.open && !m_exch_read.ended
+                                          && m_exch_read.dh_wait));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ecc_corrected     <= 1'b0;
       ecc_uncorrectable <= 1'b0;
+      ecc_quiet         <= 1'b0;
     end else begin
       ecc_corrected <= (dev_used && dev_ce) || (exch_used && exch_ce)
                      || (entry_used && (link_ce || entry_ce))
                      || free_ce || ready_ce || wait_ce;
-      ecc_uncorrectable <= (dev_used && dev_ue) || (exch_used && exch_ue)
+      ecc_uncorrectable <= (dev_used && dev_ue) || exch_recover
                          || (entry_used && (link_ue || entry_ue))
                          || free_ue || ready_ue || wait_ue;
+      ecc_quiet <= exch_used && exch_ue && !exch_recover;
     end
     ecc_code <= (dev_used && dev_ue) ? CTX_DEV
-              : (exch_used && exch_ue) ? CTX_EXCH
+              : exch_recover ? CTX_EXCH
               : (entry_used && link_ue) ? CTX_LINK
               : (entry_used && entry_ue) ? CTX_ENTRY
               : free_ue ? CTX_FREE
@@ -790,13 +808,28 @@ module engine_slice
   logic [3:1] m_link_pick, m_entry_pick;
   logic       m_link_from_w, m_entry_from_w, x_link_from_w, x_entry_from_w;
 
+  // STATE BITS OF A BAD EXCH WORD
+  // The read word takes its open, ended and acked bits from the lower copy when only the upper
+  // code word is bad, and is taken as free when both are. The flags are registers here, so the
+  // choice costs one LUT ahead of the merge.
+  exch_t m_exch_fixed;
+
+  always_comb begin
+    m_exch_fixed = m_exch_read;
+    if (exch_part_bad[1]) begin
+      m_exch_fixed.open  = !exch_part_bad[0] && m_exch_read.state_copy[2];
+      m_exch_fixed.ended = !exch_part_bad[0] && m_exch_read.state_copy[1];
+      m_exch_fixed.acked = !exch_part_bad[0] && m_exch_read.state_copy[0];
+    end
+  end
+
   always_comb begin
     pre_dev = m_dev_pick == '0 ? m_dev : '0;
     if (m_dev_pick[0]) pre_dev = pre_dev | w_dev.data;
     for (int i = 1; i <= 6; i++)
       if (m_dev_pick[i]) pre_dev = pre_dev | dev_history[i];
 
-    pre_exch = m_exch_pick == '0 ? m_exch_read : '0;
+    pre_exch = m_exch_pick == '0 ? m_exch_fixed : '0;
     if (m_exch_pick[0]) pre_exch = pre_exch | w_exch.data;
     for (int i = 1; i <= 3; i++)
       if (m_exch_pick[i]) pre_exch = pre_exch | exch_history[i];
@@ -920,6 +953,13 @@ module engine_slice
   // operation behind the clear step, which is in X or W now, sees the cleared counts.
   logic x_bad_slot;
 
+  // The context step of the followed slot makes an abort record if the slot is open, whatever its hold
+  // flag and back-end count read, since they were in the bad upper code word. The operation that read
+  // the word may have ended the exchange from them without one.
+  logic x_followed;
+
+  always_ff @(posedge clk) x_followed <= bad_valid && m_exch_address == bad_slot;
+
   always_ff @(posedge clk)
     x_bad_slot <= (bad_valid && m_exch_address == bad_slot && !x_is.clear
                    && !(w.valid && w.kind == K_SWEEP && w.sweep == SW_CLEAR))
@@ -981,7 +1021,17 @@ module engine_slice
   // merged, its own first command's, the slice's count now or the one before, so each is compared here
   // and X picks the result by what that operation wrote. The count of the operation itself, in the CCW
   // index, is that of a first command, an acknowledgement or the pick of a sweep step.
-  assign pre_old = !(pre_exch.falls == front_falls && !front_fall);
+  //
+  // A count read from a bad lower code word is replaced: by the slice's count once the front-up sweep
+  // of that count has passed the slot, else by the count before it, so that an exchange of before
+  // the fall stays marked. Its compares are made against those two values alone.
+  logic m_count_lost, m_reached;
+
+  assign m_count_lost = exch_part_bad[0] && m_exch_pick == '0;
+  assign m_reached    = {1'b0, m_exch_address} < front_reached
+                     || (x_is.front_step && x_current && m_exch_address <= x.slot);
+  assign pre_old      = m_count_lost ? !m_reached || front_fall
+                                     : !(pre_exch.falls == front_falls && !front_fall);
 
   // A first command's outcome is decided here but for the open bit of its slot, with back_down as the
   // operation now in X leaves it.
@@ -1003,7 +1053,8 @@ module engine_slice
     x_old_ahead    <= !(ew.falls == front_falls && !front_fall);
     x_old_first    <= !(x.k == front_falls && !front_fall);
     x_old_now      <= front_fall;
-    x_ack_pre      <= m.k == pre_exch.falls;
+    x_ack_pre      <= m_count_lost ? (m_reached ? m.k == front_falls : m.k == front_falls - 1'b1)
+                                   : m.k == pre_exch.falls;
     x_ack_ahead    <= m.k == ew.falls;
     x_ack_first    <= m.k == x.k;
     x_ack_now      <= m.k == front_falls;
@@ -1026,6 +1077,7 @@ module engine_slice
   always_ff @(posedge clk) begin
     x_dev_pre    <= pre_dev;
     x_exch_pre   <= pre_exch;
+    if (m_count_lost) x_exch_pre.falls <= m_reached ? front_falls : front_falls - 1'b1;
     x_link_pre   <= pre_link;
     x_entry_pre  <= pre_entry;
     x_dev_sel_w  <= (x_is.cmd || x_is.dh || x_is.pop || x_is.kick || (TAPE && x_is.cpl) || x_is.ctx_dev)
@@ -1198,7 +1250,7 @@ module engine_slice
   logic marked, up_step, sweep_kick, sweep_up, sweep_back, ack_ok, abort_ok, win_ok;
   logic end_protocol, end_check, end_link, early_end, resend_link, chain_end, end_dispatch;
   logic pop_go, end_context, end_lost, context_abort, clear_ok;
-  logic release_window, abort_record;
+  logic release_window, abort_record, followed_abort;
   logic [ENTRY_W-1:0] new_entry;
 
   // A first command admitted before a fall opens its slot marked, or ends at once with ST_LINK_ERROR if
@@ -1272,6 +1324,9 @@ module engine_slice
   // nothing of it at the back-end, since only that record releases the hold.
   assign release_window = em.win_held && (early_end || end_dispatch);
   assign abort_record   = early_end && !sweep_back && (end_check || em.hold || !backend_zero);
+
+  // The followed slot's record leaves the hold flag to its clear step, which keeps it off the X-to-X path.
+  assign followed_abort = x_is.ctx_step && x_followed && (em.open || bad_lost);
 
   // The DEV head of the W word that a pop behind can see is the head the operation
   // now in X saw, or the new entry it sets. The new entry is compared here.
@@ -1570,12 +1625,12 @@ module engine_slice
                       || (credited_ok && dh && marked);
       w_ready_push    <= list_device;
       w_wait_push     <= first_ok && cc;
-      w_make_record   <= dispatch || abort_record;
+      w_make_record   <= dispatch || abort_record || followed_abort;
       w_event_due     <= credit_raise || win_ok || (cpl_live && cs_retry) || early_end || good_end
                       || resend_link || first_refused || first_late;
       w_flush         <= x_is.back_loss;
       w_ecc_corrected <= ecc_corrected;
-      w_ecc_uncorrectable <= ecc_uncorrectable;
+      w_ecc_uncorrectable <= ecc_uncorrectable || ecc_quiet;
       wd.enqueue        <= enqueue;
       wd.dh_ok          <= dh_ok;
       wd.dispatch       <= dispatch;
@@ -1590,7 +1645,7 @@ module engine_slice
       wd.abort_ok       <= abort_ok;
       wd.end_context    <= end_context;
       wd.resend_link    <= resend_link;
-      wd.abort_record   <= abort_record;
+      wd.abort_record   <= abort_record || followed_abort;
       wd.slot_freed     <= slot_freed;
       wd.replay         <= replay;
       wd.discard        <= pop_take && !dispatch;
@@ -1803,8 +1858,13 @@ module engine_slice
   end
 
   always_ff @(posedge clk) begin
-    if (rst || init_busy) exch_bad_x <= 1'b0;
-    else exch_bad_x <= exch_used && exch_ue;
+    if (rst || init_busy) begin
+      exch_bad_x  <= 1'b0;
+      exch_lost_x <= 1'b0;
+    end else begin
+      exch_bad_x  <= exch_used && exch_part_bad[1];
+      exch_lost_x <= exch_used && exch_part_bad[1] && exch_part_bad[0];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1815,6 +1875,7 @@ module engine_slice
       if (exch_bad_x && !bad_valid) begin
         bad_valid <= 1'b1;
         bad_slot  <= x_exch_address;
+        bad_lost  <= exch_lost_x;
       end
       if (go_clear) clear_issued <= 1'b1;
       // A first command that opens the slot rewrites the whole word.

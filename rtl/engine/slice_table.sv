@@ -10,6 +10,7 @@ module slice_table #(
   output logic [DATA_W-1:0] read_data,      // stage N+2, corrected
   output logic              corrected,      // stage N+3
   output logic              uncorrectable,  // stage N+3
+  output logic [PARTS-1:0]  part_bad,       // stage N+3, uncorrectable per part
   input  logic              write,
   input  logic [ADDR_W-1:0] write_address,
   input  logic [DATA_W-1:0] write_data
@@ -56,6 +57,14 @@ module slice_table #(
 
     always_ff @(posedge clk)
       syndrome[p*CHECK_W +: CHECK_W] <= recheck ^ raw[p*CODE_W+PART_W +: CHECK_W];
+
+    // The flag per part is decided before its register, so that a user can steer the word
+    // by it in the next stage with no decode in front.
+    logic [CHECK_W-1:0] early_syndrome;
+
+    assign early_syndrome = recheck ^ raw[p*CODE_W+PART_W +: CHECK_W];
+
+    always_ff @(posedge clk) part_bad[p] <= early_syndrome != '0 && !(^early_syndrome);
 
     assign part_corrected[p]     = ^syndrome[p*CHECK_W +: CHECK_W];
     assign part_uncorrectable[p] = syndrome[p*CHECK_W +: CHECK_W] != '0 && !part_corrected[p];

@@ -23,7 +23,6 @@ module slice_tb;
   logic [WIN_W-1:0] win_window;
   logic [31:0]     cycle;
   logic [15:0]     events;
-  logic            front_up = 1'b1;
   logic            back_up = 1'b1;
   logic            front_up = 1'b1;  // front level, taken by the slice's port of that name
   logic            rec_dropped;
@@ -830,6 +829,12 @@ module slice_tb;
                      bound - context_detect));
   endfunction
 
+  // EXCH bits planted in
+  localparam int STATE_BIT       = 143;  // acked, with open two bits up
+  localparam int COUNT_BIT       = 34;   // a bit of the count
+  localparam int DH_WAIT_BIT     = 130;
+  localparam int UPPER_CHECK_BIT = 154;  // first check bit of the upper code word, as plant_error numbers it
+
   // The traffic stops as in the ECC tests, a double error is planted in a word that the next
   // operations read, and the traffic resumes. An op test sends OP_CONTEXT for one open exchange.
   task automatic plant_context();
@@ -846,7 +851,7 @@ module slice_tb;
         "dev":   planted = dut.dev_table.plant_error(0, 40, 44);
         "exch":  foreach (active[i])
                    if (!planted && !exchange[active[i]].ended && exchange[active[i]].pushed_first != 0)
-                     planted = dut.exch_table.plant_error(exchange[active[i]].slot, 3, 17);
+                     planted = dut.exch_table.plant_error(exchange[active[i]].slot, UPPER_CHECK_BIT, UPPER_CHECK_BIT + 3);
         "link":  planted = dut.ready_out_valid && dut.dev_table.memory[0][28] && dut.link_table.plant_error(head, 1, 2);
         "entry": planted = dut.ready_out_valid && dut.dev_table.memory[0][28] && dut.entry_table.plant_error(head, 0, 33);
         "free":  planted = dut.free_queue.plant_error(1, 0, 1);
@@ -888,21 +893,18 @@ module slice_tb;
   endtask
 
   // SLOT STATE
-  // The open, ended and acknowledged bits are bits 125 to 127 of the second code word, with a copy in
-  // the count code word, the third. Flipping bits 125 and 127 makes the second code word uncorrectable
-  // and changes the state it reads whichever of the three bits is the open bit. A slot that has never
-  // been used gets the same flips, so that the sweep reads it open.
-  localparam int COUNT_BIT = 130;       // a data bit of the count code word
+  // The open, ended and acknowledged bits are bits 143 to 145 of the upper code word, with a copy in
+  // bits 31 to 33 of the lower one, which also holds the count (bits 34 to 49). Flipping bits 143 and
+  // 145 makes the upper code word uncorrectable and changes the state it reads whichever of the three
+  // bits is the open bit. A slot that has never been used gets the same flips, so that the sweep reads
+  // it open. A lower code word in error starts a recovery when the exchange waits for its data header,
+  // so the count test takes an exchange that does not.
   int state_slot = -1, free_probe = -1;
 
   function automatic bit plant_state(Exchange x);
-    bit count_word;
-    count_word = $bits(dut.exch_table.memory[0]) >= 3 * 72;
-    if (context_store != "state" && !count_word) begin
-      fail("the EXCH word has no count code word");
-      return 1;
-    end
-    if (context_store != "count" && !dut.exch_table.plant_error(x.slot, 125, 127)) return 0;
+    if (context_store == "count" && dut.exch_table.memory[x.slot][dut.exch_table.code_position(DH_WAIT_BIT)])
+      return 0;
+    if (context_store != "count" && !dut.exch_table.plant_error(x.slot, STATE_BIT, STATE_BIT + 2)) return 0;
     if (context_store != "state" && !dut.exch_table.plant_error(x.slot, COUNT_BIT, COUNT_BIT + 9)) return 0;
     state_slot = x.slot;
     for (int s = 0; s < 1024; s++) abort_records[s] = 0;
@@ -911,7 +913,7 @@ module slice_tb;
       for (int i = 0; i < exchanges_started; i++) used[exchange[i].slot] = 1;
       foreach (free_slots[i])
         if (!used[free_slots[i]] && free_slots[i] > free_probe) free_probe = free_slots[i];
-      if (free_probe < 0 || !dut.exch_table.plant_error(free_probe, 125, 127)) fail("no plant in a free slot");
+      if (free_probe < 0 || !dut.exch_table.plant_error(free_probe, STATE_BIT, STATE_BIT + 2)) fail("no plant in a free slot");
     end
     if (context_store == "lost") begin
       x.lost = 1;
