@@ -56,7 +56,7 @@ module classifier_free_list #(
   // loss counts as held but comes after the noted words, so it is taken out of the copy.
   logic [SLOT_W-1:0]  sum, found, found_next, restore_slot, start_found;
   logic               sum_parity, found_parity, found_parity_next, start_parity;
-  logic [COUNT_W-1:0] left;                    // noted words still to leave the list
+  logic [COUNT_W-1:0] left, left_inverse;      // noted words still to leave the list, and its complement
   logic               searching, lost_again, restore_valid, restore_push, finish, finish_ok;
 
   assign lost              = list_pop && uncorrectable;
@@ -70,14 +70,18 @@ module classifier_free_list #(
 
   // The search ends with the last noted pop, or at once when the lost word was the last one. A
   // second loss, a parity that disagrees or a restore still waiting returns nothing, and the
-  // copy is then taken out of the sum so that it matches the list again.
+  // copy is then taken out of the sum so that it matches the list again. The parity follows the
+  // copy pop by pop and cannot see a wrong count, so the count is kept twice: the search ends when
+  // either reaches the last word, and returns nothing when they differ. The second one is kept
+  // inverted, so that synthesis does not merge the two registers into one.
   always_comb begin
     logic [SLOT_W-1:0] result;
     logic              result_parity, again;
-    finish        = searching ? list_pop && left == COUNT_W'(1) : lost && list_count == COUNT_W'(1);
+    finish        = searching ? list_pop && (left == COUNT_W'(1) || left_inverse == ~COUNT_W'(1))
+                              : lost && list_count == COUNT_W'(1);
     result        = searching ? found_next : start_found;
     result_parity = searching ? found_parity_next : start_parity;
-    again         = searching && (lost_again || lost);
+    again         = searching && (lost_again || lost || left != ~left_inverse);
     finish_ok     = !again && ^result == result_parity && !(restore_valid && !restore_push);
   end
 
@@ -102,11 +106,13 @@ module classifier_free_list #(
       found        <= start_found;
       found_parity <= start_parity;
       left         <= list_count - 1'b1;
+      left_inverse <= ~(list_count - 1'b1);
       lost_again   <= 1'b0;
     end else if (searching && list_pop) begin
       found        <= found_next;
       found_parity <= found_parity_next;
       left         <= left - 1'b1;
+      left_inverse <= left_inverse + 1'b1;
       if (lost) lost_again <= 1'b1;
     end
     if (finish && finish_ok) restore_slot <= searching ? found_next : start_found;

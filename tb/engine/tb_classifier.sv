@@ -1093,6 +1093,69 @@ module tb_classifier;
     end
     finish_case("context_free_list_loss_while_restore_waits");
 
+    // A flipped count of noted words during a search. The parity follows the copy pop by pop, so a
+    // search that ends a pop late or early would return the lost number XOR other numbers, a slot in
+    // use. The count is kept twice, so either flip must return nothing: the lost slot stays out and
+    // every other freed slot is admitted exactly once. The late case flips the count itself upwards,
+    // the early case its second copy downwards, and numbers freed after the flip follow the noted words.
+    for (int late = 1; late >= 0; late--) begin
+      int freed[$], got[int], stored, lost_slot, admitted, slot_n, uncorrectable_before, base, flip;
+      string direction;
+      if (late) direction = "late";
+      else direction = "early";
+      freed.delete();
+      got.delete();
+      uncorrectable_before = count_uncorrectable;
+      base = late ? 100 : 130;
+      for (int i = 0; i < 12; i++) begin
+        free(3, base + i);
+        freed.push_back(base + i);
+      end
+      idle(20);
+      stored    = int'(dut.g_free[3].u_free.u_list.stored);
+      lost_slot = freed[freed.size() - stored];
+      check(dut.g_free[3].u_free.u_list.plant_error(0, 0, 5) && dut.g_free[3].u_free.u_copy.plant_error(0, 1, 6),
+            "planted in both copies");
+      admitted = 0;
+      while (!dut.g_free[3].u_free.searching && admitted < 8) begin
+        admit(3 + 4 * (450 + admitted), 16'h3A00 + 16 * late + admitted, slot_n);
+        got[slot_n]++;
+        admitted++;
+      end
+      check(dut.g_free[3].u_free.searching, "scenario not reached: no search after the loss");
+      @(negedge clk);
+      flip = 0;
+      if (late) begin
+        while (dut.g_free[3].u_free.left[flip]) flip++;
+        dut.g_free[3].u_free.left[flip] = 1'b1;
+      end else begin
+        while (!dut.g_free[3].u_free.left_inverse[flip]) flip++;
+        dut.g_free[3].u_free.left_inverse[flip] = 1'b0;
+      end
+      for (int i = 0; i < 6; i++) begin
+        free(3, base + 20 + i);
+        freed.push_back(base + 20 + i);
+      end
+      idle(20);
+      while (admitted < freed.size() - 1) begin
+        admit(3 + 4 * (460 + admitted % 32), 16'h3A40 + 64 * late + admitted, slot_n);
+        if (slot_n < 0) break;
+        got[slot_n]++;
+        admitted++;
+      end
+      idle(40);
+      foreach (got[slot])
+        check(slot != lost_slot && got[slot] == 1 && slot inside {freed},
+              $sformatf("%s flip: slot %0d admitted %0d times, %s", direction, slot, got[slot],
+                        slot == lost_slot ? "the lost slot" : "never freed"));
+      check(admitted == freed.size() - 1 && dut.g_free[3].u_free.count == 0 && !dut.g_free[3].u_free.restore_valid,
+            $sformatf("%s flip: %0d of %0d admitted, %0d left in the list", direction, admitted,
+                      freed.size() - 1, dut.g_free[3].u_free.count));
+      check(count_uncorrectable == uncorrectable_before + 1,
+            $sformatf("%0d uncorrectable counted, expected 1", count_uncorrectable - uncorrectable_before));
+      finish_case(late ? "context_free_list_left_late" : "context_free_list_left_early");
+    end
+
     // LOST WINDOW RELEASE
     // The slice frees window 9 of slice 3 without a release, as after an uncorrectable EXCH word that read
     // win_held clear, and gives it to another slot. The old exchange's IUs must find no window, and the
