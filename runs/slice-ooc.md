@@ -349,3 +349,29 @@ Info: 3.59 ns logic, 5.35 ns routing
 * The equivalence probe ran on the slice tests only. `make engine-test` passed 119 cases and failed only its one listed miss, and the top-level testbench was not run.
 * On seed 4 of 48fdcd5 both images were limited by a credited command (`x_k_window` through the credit raise and the enqueue into the new DEV word, ten LUT levels, 10.70 ns on disk). That logic was not changed and is below the top on all eight runs of 8e96a73, but its depth there was not measured.
 * The arbitration is now the leading path. A `window_free` registered from the next busy bits, or a flatter `go_op`, would be the next step, not tried.
+
+## EXCH state copy
+
+The EXCH state copy (specification, "Slot state") adds the copy written at the table port, a per-code-word flag registered in E2, the choice of state bits and the replaced count in M, and the followed slot's abort record. Both images were placed on seeds 1 and 2 with `make slice-ooc`, before at 6815885 and after.
+
+### Cause and fix
+
+The first placement after the change missed on two runs, disk seed 2 at 99.56 MHz and tape seed 1 at 99.68 MHz. Both worst paths were the X-to-X loop from `w_dh_set` through `x_holds_pre`, `x_waits_pre` and `early_end` into the reset input of one `w_exch` flip-flop (10.04 ns). The followed slot's abort record had been added to `abort_record`, which also clears the hold flag of the new word, so Yosys merged its terms into the LUT ahead of that reset. The fix keeps the followed record out of `abort_record` (`followed_abort` feeds only the record and its pulse), because the clear step zeroes the hold flag of that slot later. All four runs then met the target.
+
+### Runs
+
+| Run | Image | LUT4 | CCU2C | FF | DP16KD | Seed 1 MHz | Seed 2 MHz |
+|---|---|---|---|---|---|---|---|
+| before | disk | 7,190 | 233 | 7,009 | 29 | 109.39 | 109.19 |
+| before | tape | 7,201 | 248 | 6,962 | 29 | 112.28 | 113.31 |
+| first | disk | 7,317 | | 6,994 | 29 | 110.98 | 99.56 |
+| first | tape | 7,298 | | 6,947 | 29 | 99.68 | 110.30 |
+| after | disk | 7,251 | 244 | 6,994 | 29 | 110.74 | 102.64 |
+| after | tape | 7,284 | 259 | 6,947 | 29 | 106.60 | 108.74 |
+
+The change costs 61 LUT4 (disk) and 83 (tape) and 11 CCU2C, the compares of the slot with the front-up sweep's position. The flip-flop count fell by 15 in both images. DPR16X4 stayed at 135 (disk) and 133 (tape). The worst paths after the fix were the credit window search into the arbitration on both seed 1 runs, and the X-to-X loop into the `w_exch` resets on both seed 2 runs (disk 9.74 ns from `x_head_new`, tape 9.20 ns from `x_backend_zero_pre` through the completion's ending).
+
+### Failed or unchecked
+
+* The disk seed 2 run keeps 2.6% above the target, against 9% before the change. Seeds 3 and 4 were not run.
+* The M stage, where the state bits and the count are now chosen, was not among the worst paths of any run, but its depth was not measured.
