@@ -70,7 +70,7 @@ model: model-tool
 	  || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m disk-loss-count-twice-late pass $(MODEL_TINY) $(MODEL_QUIET) $(MODEL_TWICE) INSIDE=3 LATE_TAKE=true \
 	  || failed=$$((failed + 1)); \
-	$(MODEL_RUN) $(MURPHI)/messages.m disk-loss-count-twice-admission pass $(MODEL_ADMISSION) $(MODEL_QUIET) $(MODEL_TWICE) \
+	$(MODEL_RUN) $(MURPHI)/messages.m disk-loss-count-twice-admission pass $(MODEL_ADMISSION) $(MODEL_QUIET) $(MODEL_TWICE) LENGTH1=1 \
 	  || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m disk-loss-count-twice-admitted pass $(MODEL_TINY) $(MODEL_QUIET) $(MODEL_TWICE) INSIDE=3 \
 	  OLD_FIRST_ENDED=false || failed=$$((failed + 1)); \
@@ -79,6 +79,8 @@ model: model-tool
 	$(MODEL_RUN) $(MURPHI)/messages.m disk-loss-count-retry pass $(MODEL_SHORT) $(MODEL_QUIET) RETRIES=1 $(MODEL_COUNT) \
 	  || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m disk-loss-ordered-admission pass $(MODEL_ADMISSION) $(MODEL_QUIET) $(MODEL_ORDERED) \
+	  || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m disk-loss-count-back pass $(MODEL_SHORT) $(MODEL_QUIET) $(MODEL_COUNT) BACK_LOSSES=1 \
 	  || failed=$$((failed + 1)); \
 	\
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-ack-path "stale IU accepted by a reused slot" \
@@ -183,7 +185,7 @@ model: model-tool
 	  $(MODEL_SHORT) $(MODEL_QUIET) $(MODEL_INSIDE) OPS_IN_ORDER=false OPS_DELAYED=true MARK_IN_LOSS=true || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-loss-count-first "for an exchange the channel does not hold" \
 	  $(MODEL_SHORT) $(MODEL_QUIET) $(MODEL_COUNT) 's/^  if LOSS_COUNT \& OLD_FIRST_ENDED \& iu.losses < slice_losses then/  if false then/' \
-	  's/    if iu.losses < slice_losses then mark_slot/    if false then mark_slot/' 's/^  !LOSS_COUNT$$/  true/' \
+	  's/^    if iu.losses < slice_losses then$$/    if false then/' 's/^  !LOSS_COUNT$$/  true/' \
 	  || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-loss-count-ack "acknowledgement of no final status" \
 	  $(MODEL_SHORT) $(MODEL_QUIET) $(MODEL_COUNT) \
@@ -197,6 +199,21 @@ model: model-tool
 	MODEL_THREADS=1 $(MODEL_RUN) $(MURPHI)/messages.m fault-loss-late-stamp "for an exchange the channel does not hold" \
 	  $(MODEL_TINY) $(MODEL_QUIET) $(MODEL_TWICE) INSIDE=2 LATE_TAKE=true STAMP_BEFORE_FALL=false \
 	  || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-loss-park-hold "an exchange open at a front loss without its status after the return" \
+	  $(MODEL_SHORT) $(MODEL_QUIET) $(MODEL_COUNT) PARK_STATUS_HELD=false || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-loss-park-room "park manager's status FIFO overflow" \
+	  $(MODEL_SHORT) $(MODEL_QUIET) $(MODEL_COUNT) \
+	  's/^  return LOSS_COUNT \& iu.kind = IN_CMD \& iu.first \& park_status_count = PARK_STATUSES;/  return false;/' \
+	  || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-loss-count-back "link error of a back-end loss sent before the link returned" \
+	  $(MODEL_SHORT) $(MODEL_QUIET) $(MODEL_COUNT) BACK_LOSSES=1 \
+	  's/^          slots\[s\]\.losses := slice_losses - 1;/          slots[s].losses := slice_losses;/' \
+	  's/^          slots\[s\]\.marked := true;/          slots[s].marked := false;/' || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-loss-park-twice "status for an exchange the channel does not hold" \
+	  $(MODEL_SHORT) $(MODEL_QUIET) $(MODEL_COUNT) 's/^  pop_park_status();$$/  park_status_count := park_status_count;/' \
+	  || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m reset-loses-park-status "an exchange open at a front loss without its status after the return" \
+	  $(MODEL_ADMISSION) $(MODEL_QUIET) $(MODEL_COUNT) LOST_PARK_STATUS_EXCUSED=false || failed=$$((failed + 1)); \
 	\
 	if [ $$failed -ne 0 ]; then echo "model: $$failed run(s) failed"; exit 1; fi; \
 	echo "model: every run gave its expected result"

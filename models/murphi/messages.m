@@ -49,6 +49,9 @@ const
   LATE_TAKE: false;             -- IUs on the link at a front loss can enter the engine until it returns
   STAMP_BEFORE_FALL: true;      -- an IU taken while the link is down gets the count from before the fall
   MARK_IN_LOSS: false;          -- a first command taken between the loss and up ops is marked
+  PARK_STATUSES: 1;             -- places in the park manager's status FIFO
+  PARK_STATUS_HELD: true;       -- the park manager offers no status while the front level is low
+  LOST_PARK_STATUS_EXCUSED: true;  -- a park status lost with the link at a fall is not owed again
 
 -- SIZES
 const
@@ -93,7 +96,9 @@ type
   StoreIndex: 0..STORE-1;
   InsideIndex: 0..INSIDE_PLACES-1;
   InsideCount: 0..INSIDE_PLACES;
-  LossCount: 0..FRONT_LOSSES;
+  LossCount: -1..FRONT_LOSSES;  -- -1 only for a slot ended at a back-end loss before any front loss
+  ParkStatusIndex: 0..PARK_STATUSES-1;
+  ParkStatusCount: 0..PARK_STATUSES;
 
   StatusCode: enum {ST_GOOD, ST_UNIT_CHECK, ST_BUSY, ST_LINK_ERROR, ST_ABORTED, ST_PROTOCOL};
   InKind: enum {IN_CMD, IN_DATAHDR, IN_CONTROL, IN_ACK, IN_FRONT_LOSS, IN_FRONT_UP};
@@ -103,6 +108,11 @@ type
   ChannelState: enum {CH_IDLE, CH_OPEN, CH_DONE};
   SlotState: enum {SL_FREE, SL_OPEN, SL_ENDED};
   HoldKind: enum {HOLD_NONE, HOLD_RETRY, HOLD_ERROR};
+
+  ParkStatus: record
+    ox: Exchange;
+    status: StatusCode;
+  end;
 
   InboundIu: record
     kind: InKind;
@@ -223,6 +233,7 @@ type
     back_lost: boolean;         -- open at a back-end loss
     back_started: boolean;      -- admitted while the back-end link was down
     epoch: LossCount;           -- front losses before the channel started it
+    owed: boolean;              -- open at a front loss with its first command inside the engine, no status since
   end;
 
 var
@@ -261,6 +272,8 @@ var
   sweep: array [Exchange] of boolean;     -- parked at a front loss, ST_LINK_ERROR owed
   slice_front_up: boolean;                -- the front-up op has passed since the last loss op
   slice_losses: LossCount;                -- front loss ops passed
+  park_status: array [ParkStatusIndex] of ParkStatus;
+  park_status_count: ParkStatusCount;
 
   -- SLICE
   slots: array [SlotId] of SlotContext;
@@ -269,6 +282,8 @@ var
   owner: array [Window] of RxId;
   wait_list: array [SlotId] of SlotId;
   wait_count: 0..SLOTS;
+  front_due: array [SlotId] of boolean;   -- not yet passed by the front-up sweep
+  back_due: array [SlotId] of boolean;    -- not yet passed by the back-end return sweep
 
   -- RETRY MANAGER
   store: array [StoreIndex] of StoreEntry;
@@ -416,6 +431,39 @@ begin
   endfor;
   undefine front_out[LINKQ - 1];
   front_out_count := front_out_count - 1;
+end;
+
+-- PARK MANAGER STATUSES
+-- With the count rule a busy status, a refusal and the ending of an old park head wait in the park
+-- manager's status FIFO. One made with the link up and the FIFO empty goes straight to the link,
+-- which is the FIFO passed in one step.
+procedure park_status_push(ox: Exchange; status: StatusCode);
+begin
+  if !LOSS_COUNT then
+    if front_up then push_out(OUT_STATUS, ox, NONE_SLOT, 0, status, NONE_WINDOW); endif;
+  elsif front_up & park_status_count = 0 then
+    push_out(OUT_STATUS, ox, NONE_SLOT, 0, status, NONE_WINDOW);
+  else
+    assert park_status_count < PARK_STATUSES "park manager's status FIFO overflow";
+    park_status[park_status_count].ox := ox;
+    park_status[park_status_count].status := status;
+    park_status_count := park_status_count + 1;
+  endif;
+end;
+
+procedure pop_park_status();
+begin
+  for i: ParkStatusIndex do
+    if i < PARK_STATUSES - 1 then park_status[i] := park_status[i + 1]; endif;
+  endfor;
+  undefine park_status[PARK_STATUSES - 1];
+  park_status_count := park_status_count - 1;
+end;
+
+-- The classifier holds a first command at its head while the FIFO has no room.
+function first_held(iu: InboundIu): boolean;
+begin
+  return LOSS_COUNT & iu.kind = IN_CMD & iu.first & park_status_count = PARK_STATUSES;
 end;
 
 procedure pop_ack();
@@ -676,6 +724,22 @@ begin
   endif;
 end;
 
+-- A sweep after a return ends a marked open exchange and makes the status of a marked ended one
+-- again, both as ST_LINK_ERROR.
+procedure sweep_slot(s: SlotId);
+begin
+  if LOSS_COUNT then slots[s].losses := slice_losses; endif;
+  if slots[s].state = SL_OPEN then
+    end_exchange(s, ST_LINK_ERROR);
+  else
+    slots[s].status := ST_LINK_ERROR;
+    slots[s].status_pending := true;
+    slots[s].status_sent := false;
+  endif;
+  slots[s].marked := false;
+  slots[s].back_marked := false;
+end;
+
 procedure open_slot(s: SlotId; iu: InboundIu);
 begin
   assert ghost[iu.ox].arrival >= admitted "exchanges admitted out of arrival order";
@@ -710,9 +774,14 @@ begin
   if !slots[s].chain_end then want_window(s); endif;
   if BACK_REFUSE & !back_up then end_exchange(s, ST_LINK_ERROR); endif;
 
+  -- A one-pass front-up sweep that has passed the slot does not come back to it, so the slice ends
+  -- the exchange at once.
   if LOSS_COUNT then
     slots[s].losses := iu.losses;
-    if iu.losses < slice_losses then mark_slot(s, slice_losses); endif;
+    if iu.losses < slice_losses then
+      mark_slot(s, slice_losses);
+      if slice_front_up & !front_due[s] then sweep_slot(s); endif;
+    endif;
   endif;
   if MARK_IN_LOSS & slice_losses > 0 & !slice_front_up then mark_slot(s, slice_losses); endif;
 end;
@@ -829,13 +898,13 @@ end;
 procedure classify_first(iu: InboundIu);
 var placed: boolean;
 begin
-  -- A first command with an older count takes no slot. Its link error is discarded while the link
-  -- is down, and the far end drops it after the return.
+  -- A first command with an older count takes no slot. Its link error leaves after the return, and
+  -- the far end drops it.
   if LOSS_COUNT & OLD_FIRST_ENDED & iu.losses < slice_losses then
     if INSIDE > 0 then
       assert ghost[iu.ox].epoch < slice_losses "exchange opened after the return marked at a front loss";
     endif;
-    if front_up then push_out(OUT_STATUS, iu.ox, NONE_SLOT, 0, ST_LINK_ERROR, NONE_WINDOW); endif;
+    park_status_push(iu.ox, ST_LINK_ERROR);
     return;
   endif;
 
@@ -856,7 +925,7 @@ begin
       park[park_count] := iu;
       park_count := park_count + 1;
     else
-      if front_up then push_out(OUT_STATUS, iu.ox, NONE_SLOT, 0, ST_BUSY, NONE_WINDOW); endif;
+      park_status_push(iu.ox, ST_BUSY);
     endif;
   endif;
 end;
@@ -939,6 +1008,12 @@ var kept: ParkCount;
 begin
   slice_losses := n;
   slice_front_up := false;
+  if LOSS_COUNT then
+    for s: SlotId do
+      front_due[s] := false;
+      back_due[s] := false;
+    endfor;
+  endif;
   for s: SlotId do
     if slots[s].state = SL_OPEN | (slots[s].state = SL_ENDED & !slots[s].acked) then
       if !LOSS_COUNT then
@@ -952,7 +1027,7 @@ begin
   kept := 0;
   for i: ParkIndex do
     if i < park_count then
-      if LOSS_COUNT & park[i].losses >= n then
+      if LOSS_COUNT & (OLD_FIRST_ENDED | park[i].losses >= n) then
         park[kept] := park[i];
         kept := kept + 1;
       else
@@ -969,10 +1044,17 @@ begin
   park_count := kept;
 end;
 
+-- Only a slot that can still be marked behind the sweep needs its pass modelled. Without a back-end
+-- loss or the admission of an older first command that is a slot marked at the up op.
 procedure take_front_up(n: LossCount);
 begin
   if !(LOSS_COUNT & UP_OP_COUNTED) | n = slice_losses then
     slice_front_up := true;
+    if LOSS_COUNT then
+      for s: SlotId do
+        front_due[s] := (slots[s].state != SL_FREE & slots[s].marked) | BACK_LOSSES > 0 | !OLD_FIRST_ENDED;
+      endfor;
+    endif;
   endif;
 end;
 
@@ -1058,6 +1140,8 @@ begin
   link_op_count := 0;
   slice_front_up := true;
   slice_losses := 0;
+  undefine park_status;
+  park_status_count := 0;
 
   for x: Exchange do
     channel[x].state := CH_IDLE;
@@ -1080,6 +1164,7 @@ begin
     ghost[x].back_lost := false;
     ghost[x].back_started := false;
     ghost[x].epoch := 0;
+    ghost[x].owed := false;
     sweep[x] := false;
   endfor;
 
@@ -1099,6 +1184,8 @@ begin
     hold[s] := HOLD_NONE;
     hold_k[s] := NONE_CCW;
     aborted[s] := false;
+    front_due[s] := false;
+    back_due[s] := false;
   endfor;
   undefine queue;
   queue_count := 0;
@@ -1239,6 +1326,7 @@ begin
     channel[x].rx := iu.rx;
     if !channel[x].aborting then channel[x].retry_k := iu.value; endif;
   case OUT_STATUS:
+    if LOSS_COUNT then ghost[x].owed := false; endif;
     if BACK_RULE_CHECKED & (ghost[x].back_lost | ghost[x].back_started) & channel[x].state = CH_OPEN then
       assert iu.status = ST_LINK_ERROR "exchange of a back-end outage ended without link error";
       assert !ghost[x].back_lost | back_up | front_losses_left < FRONT_LOSSES
@@ -1317,7 +1405,7 @@ begin
 end;
 
 rule "classifier takes an inbound IU"
-  INSIDE = 0 & front_in_count > 0 & front_out_count < LINKQ
+  INSIDE = 0 & front_in_count > 0 & front_out_count < LINKQ & !first_held(front_in[0])
 ==>
 var iu: InboundIu;
 begin
@@ -1338,11 +1426,14 @@ begin
   pop_in();
   iu.losses := FRONT_LOSSES - front_losses_left;
   if LATE_TAKE & STAMP_BEFORE_FALL & !front_up then iu.losses := iu.losses - 1; endif;
+  if LOSS_COUNT & LATE_TAKE & !front_up & iu.kind = IN_CMD & iu.first then
+    ghost[iu.ox].owed := true;
+  endif;
   push_inside(iu);
 end;
 
 rule "classifier takes an IU or link op from its input"
-  INSIDE > 0 & inside_count > 0 & front_out_count < LINKQ
+  INSIDE > 0 & inside_count > 0 & front_out_count < LINKQ & !first_held(inside[0])
 ==>
 var iu: InboundIu;
 begin
@@ -1366,6 +1457,7 @@ end;
 ruleset s: SlotId do
   rule "classifier resumes a parked exchange"
     park_count > 0 & slots[s].state = SL_FREE
+    & !(LOSS_COUNT & OLD_FIRST_ENDED & park[0].losses < slice_losses)
   ==>
   begin
     open_slot(s, park[0]);
@@ -1376,6 +1468,34 @@ ruleset s: SlotId do
     park_count := park_count - 1;
   end;
 endruleset;
+
+-- Counts in the park never decrease from head to tail, so after a fall the older ones are at the head.
+rule "park manager ends a parked head with an older count"
+  LOSS_COUNT & OLD_FIRST_ENDED & park_count > 0 & front_up
+  & park_status_count < PARK_STATUSES & front_out_count < LINKQ
+  & park[0].losses < slice_losses
+==>
+begin
+  if INSIDE > 0 then
+    assert ghost[park[0].ox].epoch < slice_losses "exchange opened after the return marked at a front loss";
+  endif;
+  park_status_push(park[0].ox, ST_LINK_ERROR);
+  for i: ParkIndex do
+    if i + 1 < park_count then park[i] := park[i + 1]; endif;
+  endfor;
+  undefine park[park_count - 1];
+  park_count := park_count - 1;
+end;
+
+rule "park manager offers a status"
+  park_status_count > 0 & (PARK_STATUS_HELD -> front_up) & (front_up -> front_out_count < LINKQ)
+==>
+begin
+  if front_up then
+    push_out(OUT_STATUS, park_status[0].ox, NONE_SLOT, 0, park_status[0].status, NONE_WINDOW);
+  endif;
+  pop_park_status();
+end;
 
 rule "acknowledgement reaches the engine on its own path"
   ack_path_count > 0
@@ -1683,10 +1803,41 @@ endruleset;
 
 
 -- LINK LOSS RULES
+-- OWED STATUSES
+-- An exchange open at a front loss whose first command has left the link for the engine is owed
+-- a status after the return. The channel takes only one status after a loss for an exchange it has
+-- ended, so a second one fails there. A park status lost with the link at the fall is not made again.
+function first_on_link(x: Exchange): boolean;
+begin
+  for i: InIndex do
+    if i < front_in_count then
+      if front_in[i].kind = IN_CMD & front_in[i].first & front_in[i].ox = x then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+procedure owe_statuses();
+begin
+  for x: Exchange do
+    if channel[x].state = CH_OPEN & !first_on_link(x) then ghost[x].owed := true; endif;
+  endfor;
+  if LOST_PARK_STATUS_EXCUSED then
+    for i: LinkIndex do
+      if i < front_out_count then
+        if front_out[i].kind = OUT_STATUS & front_out[i].rx = NONE_SLOT then
+          ghost[front_out[i].ox].owed := false;
+        endif;
+      endif;
+    endfor;
+  endif;
+end;
+
 rule "front link lost"
   front_up & front_losses_left > 0
 ==>
 begin
+  if LOSS_COUNT then owe_statuses(); endif;
   front_losses_left := front_losses_left - 1;
   front_up := false;
   if !LATE_TAKE then
@@ -1731,28 +1882,34 @@ begin
 end;
 
 -- The sweep after the link returns takes one slot at a time, in any order against the traffic
--- that the link now carries. With the count rule it runs while the slice takes the link as up,
--- whatever the link does, and a status it makes takes the slice's count.
+-- that the link now carries. With the count rule it passes each slot once from an up op with the
+-- slice's count, while the slice takes the link as up whatever the link does, and a status it makes
+-- takes the slice's count.
 ruleset s: SlotId do
   rule "link-loss sweep reaches a marked slot"
-    (LOSS_COUNT | front_up) & slice_front_up & slots[s].state != SL_FREE & slots[s].marked
+    !LOSS_COUNT & front_up & slice_front_up & slots[s].state != SL_FREE & slots[s].marked
   ==>
   begin
-    if LOSS_COUNT then slots[s].losses := slice_losses; endif;
-    if slots[s].state = SL_OPEN then
-      end_exchange(s, ST_LINK_ERROR);
-    else
-      slots[s].status := ST_LINK_ERROR;
-      slots[s].status_pending := true;
-      slots[s].status_sent := false;
-    endif;
-    slots[s].marked := false;
-    slots[s].back_marked := false;
+    sweep_slot(s);
+  end;
+
+  rule "front-up sweep passes a slot"
+    LOSS_COUNT & slice_front_up & front_due[s]
+  ==>
+  begin
+    front_due[s] := false;
+    if slots[s].state != SL_FREE & slots[s].marked then sweep_slot(s); endif;
   end;
 endruleset;
 
+function count_sweep_due(): boolean;
+begin
+  return LOSS_COUNT & exists s: SlotId do front_due[s] | back_due[s] end;
+end;
+
+-- A loss or return op waits in the slice's op port for a count sweep in progress.
 rule "back-end link lost"
-  back_up & back_losses_left > 0
+  back_up & back_losses_left > 0 & !count_sweep_due()
 ==>
 begin
   -- Requests still with the records, and any the manager holds, are lost with them. The answer
@@ -1786,7 +1943,12 @@ begin
     if slots[s].state != SL_FREE then
       if slots[s].state = SL_OPEN & BACK_LOSS_ENDS_ALL then
         end_exchange(s, ST_LINK_ERROR);
-        slots[s].back_marked := true;
+        if LOSS_COUNT then
+          slots[s].losses := slice_losses - 1;
+          slots[s].marked := true;
+        else
+          slots[s].back_marked := true;
+        endif;
       elsif slots[s].state = SL_OPEN & (slots[s].backend > 0 | (LOSS_ENDS_HELD & slots[s].hold)) then
         end_exchange(s, ST_LINK_ERROR);
       endif;
@@ -1800,11 +1962,16 @@ begin
   endfor;
 end;
 
+-- The return sweep of the count rule starts only once the slice has taken the front link's return.
+-- Only a slot marked now can need it, because the next back-end loss waits for it to end.
 rule "back-end link up"
-  !back_up
+  !back_up & !count_sweep_due()
 ==>
 begin
   back_up := true;
+  if LOSS_COUNT & slice_front_up then
+    for s: SlotId do back_due[s] := slots[s].state != SL_FREE & slots[s].marked; endfor;
+  endif;
 end;
 
 -- The return sweep after a back-end loss releases the held link errors one slot at a time. While
@@ -1815,6 +1982,14 @@ ruleset s: SlotId do
   ==>
   begin
     slots[s].back_marked := false;
+  end;
+
+  rule "back-end return sweep passes a slot"
+    LOSS_COUNT & back_due[s]
+  ==>
+  begin
+    back_due[s] := false;
+    if slots[s].state != SL_FREE & slots[s].marked then sweep_slot(s); endif;
   end;
 endruleset;
 
@@ -1840,6 +2015,18 @@ invariant "a slot is marked exactly while its count is older and its status unac
       | slots[s].marked = (slots[s].losses < slice_losses & (slots[s].state = SL_OPEN | !slots[s].acked))
     end;
 
+function engine_idle(): boolean;
+begin
+  return front_up & front_in_count = 0 & front_out_count = 0 & inside_count = 0 & link_op_count = 0
+    & park_count = 0 & park_status_count = 0
+    & (forall s: SlotId do slots[s].state = SL_FREE end)
+    & (forall x: Exchange do !sweep[x] end);
+end;
+
+invariant "an exchange open at a front loss without its status after the return"
+  !LOSS_COUNT | !engine_idle()
+  | forall x: Exchange do !ghost[x].owed end;
+
 invariant "a window has one owner"
   forall w: Window do
     owner[w] = NONE_SLOT | (slots[owner[w]].state != SL_FREE & slots[owner[w]].window = w)
@@ -1850,7 +2037,7 @@ liveness "every exchange ends and every slot is freed"
   & (forall s: SlotId do slots[s].state = SL_FREE end)
   & park_count = 0 & queue_count = 0 & backend_count = 0
   & request_count = 0 & answer_count = 0
-  & inside_count = 0 & link_op_count = 0
+  & inside_count = 0 & link_op_count = 0 & park_status_count = 0
   & (forall s: SlotId do hold[s] = HOLD_NONE end);
 
 cover "a replay served from the store"
@@ -1891,3 +2078,18 @@ cover "an up op still on its way after a later front loss"
   | exists i: 0..2*FRONT_LOSSES do
       i < link_op_count & link_ops[i] = IN_FRONT_UP & link_op_losses[i] < slice_losses
     end;
+
+cover "a park status held while the front link is down"
+  !LOSS_COUNT | (!front_up & park_status_count > 0);
+
+cover "a first command held for room in the park's status FIFO"
+  !LOSS_COUNT | !OLD_FIRST_ENDED
+  | (inside_count > 0 & first_held(inside[0]));
+
+cover "a parked head with an older count after the return"
+  !LOSS_COUNT | !OLD_FIRST_ENDED | SLOTS >= EXCHANGES
+  | (front_up & park_count > 0 & park[0].losses < slice_losses);
+
+cover "an exchange ended at a back-end loss quiet for its count"
+  !LOSS_COUNT | BACK_LOSSES = 0
+  | exists s: SlotId do slots[s].state = SL_ENDED & slots[s].marked & ghost[slots[s].ox].back_lost end;
