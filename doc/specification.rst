@@ -1034,7 +1034,7 @@ Each configuration runs in both images with one kind of far-end event at a time:
 
 In the tape image the message model can also replay retries (``REPLAY``). Every dispatch record then takes the next tag and writes its command, named by its exchange and k, into a store ring of ``STORE`` entries (1, or 2 with lost writes). A ``CS_RETRY`` carries the tag back, the slice sets the replay requested state and sends a request that travels with the records, and the retry manager answers on the slice's answer link with the stored command or a refusal. The manager takes a request only while the answer link is empty, and the link is cleared at a back-end loss. The slice takes a served answer like a re-sent command and a refusal as a retry event. A store write can be lost to a park write (``STORE_DROPS``). The replay runs pair one ``CS_RETRY`` with one other far-end event (none, a back-end loss, a front loss, an abort or a ``CS_ERROR``), run the admission configuration with a retry and an abort, and run chains of 2 and 1 CCWs with two retries. Their covers require a served and a refused answer in every replay run, a refusal for a marked exchange where a front loss is allowed and one CCW retried twice where two retries are. The model checks in addition that a served answer carries the command of its own k, that no CCW of an ended exchange is dispatched and that no answer reaches another exchange in a reused slot. Without ``REPLAY`` the tape runs stand for a store that refuses every request. In the run of ``make model`` at a853893 the eight replay runs passed with 27,352 to 5,594,706 states (``tape-replay-abort`` the longest, 162 s), each of the six replay faults gave its error, and every other run and fault gave its expected result, 70 in all. With the answer link the eight replay runs were run again and kept their state counts, the seven replay faults, fault-replay-kept included, gave their errors, and the replay path model's three runs and four faults gave their expected results (the models' run record). The rest of ``make model`` was not run again.
 
-The message model can also keep IUs inside the engine at a front loss (``INSIDE``, 2 places between the link and the classifier, with the park behind them). An IU takes the front-loss count when it enters those places, so an IU still on the link at the loss is lost with it. ``OPS_IN_ORDER`` puts the loss and return ops into the same places behind the IUs taken before them. Without it the ops act at the loss and return themselves, so they overtake every IU inside, as the ops at the classifier's output did in the RTL before the count rule, or with ``OPS_DELAYED`` they join the classifier's output at any point. ``RETURN_AFTER_LOSS_OP`` lets the link return only after the loss op has reached the slice. ``LOSS_COUNT`` is the front-loss count rule of "Link loss", whose marking acts at the loss and whose return op is delayed. Under it a slot takes the slice's count when the sweep makes its status, an acknowledgement is taken only with its slot's count (``ACK_BY_STATUS_COUNT``), a first command with an older count takes no slot (``OLD_FIRST_ENDED``), the up op starts the sweep only with the slice's count (``UP_OP_COUNTED``), the sweep runs whenever the slice takes the link as up, and a status made while the link is down is discarded. With ``LATE_TAKE`` the IUs on the link at a loss are kept, and the engine can take them until the return with the count from before the fall (``STAMP_BEFORE_FALL``). An invariant checks that a slot is marked exactly while its count is older and its status unacknowledged, so the slice can compare counts instead of storing a mark. ``MARK_IN_LOSS`` marks every first command taken between the loss and return ops. A ghost notes the count at which the channel started each exchange, and the model asserts that no marking reaches an exchange started after the return. The runs with one front loss use chains of 2 and 1 CCWs (and the admission configuration), and one of them adds a ``CS_RETRY``. The runs with two front losses use three one-CCW exchanges with 1 slot, 1 park place and 3 places inside, the smallest configuration in which an acknowledgement outlives a second loss, and with 2 places two one-CCW exchanges with 2 slots, chains of 2 and 1 CCWs, and the admission configuration. Their covers require a first command taken before the loss still inside after it, with delayed ops an exchange of the return open before its return op, and with two losses an up op still on its way after the next fall and, with 3 places, an acknowledgement taken before one loss still inside after the next. The earlier runs keep ``INSIDE`` at 0 and their state counts. In the front-loss lines of ``make model``, run with the model of c221b56, every run passed and every planted fault gave its error, the two-loss runs with 184,598 to 10,019,830 states (``disk-loss-count-twice-admission`` the longest, 175 s), once fault-loss-late-stamp had been moved to one thread (the models' run record). The rest of ``make model`` was not run again.
+The message model can also keep IUs inside the engine at a front loss (``INSIDE``, 2 places between the link and the classifier, with the park behind them). An IU takes the front-loss count when it enters those places, so an IU still on the link at the loss is lost with it. ``OPS_IN_ORDER`` puts the loss and return ops into the same places behind the IUs taken before them. Without it the ops act at the loss and return themselves, so they overtake every IU inside, as the ops at the classifier's output did in the RTL before the count rule, or with ``OPS_DELAYED`` they join the classifier's output at any point. ``RETURN_AFTER_LOSS_OP`` lets the link return only after the loss op has reached the slice. ``LOSS_COUNT`` is the front-loss count rule of "Link loss", whose marking acts at the loss and whose return op is delayed. Under it a slot takes the slice's count when the sweep makes its status, an acknowledgement is taken only with its slot's count (``ACK_BY_STATUS_COUNT``), a first command with an older count takes no slot (``OLD_FIRST_ENDED``), the up op starts the sweep only with the slice's count (``UP_OP_COUNTED``), the front-up sweep passes each slot once, in any order, while the slice takes the link as up, and a status that a slice makes while the link is down is discarded. A first command of an older count that opens a slot the sweep has passed is ended at once. A back-end loss gives each exchange that it ends the count before the last fall, and the back-end return sweep passes each slot marked at the return, once the slice has taken the front link's return. A back-end loss or return waits while a count sweep is due, as its op waits in the slice's op port. The park manager's refusals, busy statuses and endings of parked heads with an older count wait in its status FIFO of ``PARK_STATUSES`` places (1) while the link is down (``PARK_STATUS_HELD``), a parked head with an older count is ended only with the link up, and the classifier holds a first command while that FIFO is full. With ``LATE_TAKE`` the IUs on the link at a loss are kept, and the engine can take them until the return with the count from before the fall (``STAMP_BEFORE_FALL``). An invariant checks that a slot is marked exactly while its count is older and its status unacknowledged, so the slice can compare counts instead of storing a mark. A ghost notes every exchange that the channel has open at a front loss and whose first command has left the link for the engine, or that the engine takes from the link during the outage, and an invariant requires that each has received a status once the engine is idle with the link up. A second status fails the channel's own check, which takes one status after a loss for an exchange that it has ended. A park status lost with the link at a fall is excused (``LOST_PARK_STATUS_EXCUSED``), because the rule does not make it again. ``MARK_IN_LOSS`` marks every first command taken between the loss and return ops. A ghost notes the count at which the channel started each exchange, and the model asserts that no marking reaches an exchange started after the return. The runs with one front loss use chains of 2 and 1 CCWs (and the admission configuration), one of them adds a ``CS_RETRY`` and one a back-end loss. The runs with two front losses use three one-CCW exchanges with 1 slot, 1 park place and 3 places inside, the smallest configuration in which an acknowledgement outlives a second loss, and with 2 places two one-CCW exchanges with 2 slots, chains of 2 and 1 CCWs, and the admission configuration with chains of 2, 1 and 1, because with 2, 2 and 1 it ran past 300 s. Their covers require a first command taken before the loss still inside after it, with delayed ops an exchange of the return open before its return op, and with two losses an up op still on its way after the next fall and, with 3 places, an acknowledgement taken before one loss still inside after the next. Under the count rule they also require a park status held while the link is down, a first command held for room in the status FIFO (where older first commands are refused), a parked head with an older count after the return (where exchanges outnumber slots) and, with a back-end loss, an exchange that it ended kept quiet by its count. The earlier runs keep ``INSIDE`` at 0 and their state counts. In the front-loss lines of ``make model``, run with the model of d31ae2b, every run passed and every planted fault gave its error, the two-loss runs with 256,486 to 9,116,029 states (``disk-loss-count-twice-short`` the longest, 240 s), and reset-loses-park-status gave the error of its finding (the models' run record). The rest of ``make model`` was not run again.
 
 The link model (link_replay.m) has one direction of go-back-N with 5 IU frames, sequence numbers modulo 4, a window of 3, a 2-entry crossing FIFO with XOFF, frames corrupted or lost and headers lost on the return path, and timeouts at any time. It checks in-order, exactly-once delivery and that every frame is finally delivered and acknowledged.
 
@@ -1060,6 +1060,8 @@ Findings and decisions:
 * An entry is served only while it holds the request's tag (fault-replay-stale gives the other exchange's command), an answer for an ended exchange queues nothing (fault-replay-ended dispatches k for the aborted exchange), and a served replay sends no ``IU_RETRY`` (fault-replay-both gives k a third dispatch).
 * An answer on its own link is no longer ordered ahead of the loss op, as it was on the side link, so the answer link is cleared at a back-end loss. Kept instead, an answer reached the slice after the loss op's sweep had cleared its requested replay (fault-replay-kept).
 * The model's back-end first took an abort record only with room for all its ``CS_ABORTED`` completions at once in the two-place link. With a retry and an abort in one run, which no configuration had combined, an exchange with three records at the back-end behind another exchange's retry hold stopped it for good, with or without replay. A back-end sends those completions as its link takes them, and the model now does the same, which raised the state counts of every run with abort records.
+* The park manager's statuses of an outage must wait for the return. Discarded while the link was down, as the rule first had them, the refusals of two first commands of before the loss left both exchanges without a status after the return (fault-loss-park-hold). The classifier's hold is needed too, since without it the status FIFO overflows in the same case (fault-loss-park-room). A status that the status builder took before a fall is still lost with the link, and the rule does not make it again. An exchange answered with ``ST_BUSY`` just before a loss therefore gets no status after the return, although the channel had it open at the loss (reset-loses-park-status, in the admission configuration). The ending status of an exchange with a slot is made again in that case, because its acknowledgement never came.
+* With the count rule a back-end loss marks an exchange by the count before the last fall. Given the slice's count instead, its ``ST_LINK_ERROR`` went out before the back-end returned (fault-loss-count-back).
 * IUs taken before a front loss must be taken as such. With the ops acting at the loss, as in the RTL before the count rule, a first command still inside the engine opened an unmarked slot and sent a credit after the return for an exchange the channel had ended (fault-loss-overtake, and on the same direct path in the admission configuration, fault-loss-overtake-admission). No counterexample goes through the park, and no cover requires a first command of before the loss to wait there. With the ops in order through the classifier's input the same credit went out when the link returned before the loss op reached the slice (fault-loss-early-return), and the ordered rule passes only with that return held back (``disk-loss-ordered``). Marking the first commands taken between the loss and return ops marked an exchange that the channel had opened after the return and that passed ahead of the return op (fault-loss-mark-first). The front-loss count rule passes with the return op anywhere (``disk-loss-count``).
 * An acknowledgement taken before a front loss can reach the slice after the loss has marked its slot and the sweep has made the status again. Taken as an ordinary acknowledgement it acknowledged a status not yet sent (fault-loss-count-ack, now an acknowledgement taken whatever its count). The first form of the rule freed the slot on an older acknowledgement while the slot was still marked. With two losses that freed a slot reused by a marked exchange that had resumed from the park (fault-loss-ack-reuse, three one-CCW exchanges with 3 places inside). An acknowledgement is now taken only with the count of its slot's latest status, which passes with the first commands of an older count admitted as before (``disk-loss-count-twice-admitted``) and with them ended without a slot.
 * An IU on the link at a front loss that the engine takes after the fall with the new count is an IU of the return to the rule. A first command taken that way sent ``ST_GOOD`` after the return for an exchange that the channel had ended (fault-loss-late-stamp). With the count from before the fall it passes (``disk-loss-count-twice-late``).
@@ -1073,7 +1075,7 @@ What the models leave out:
 
 * more than one device or slice, more than one far-end event in a run but for the front and back-end losses of the short configuration, chains longer than 3 CCWs, and exchanges that reuse an OX_ID;
 * in the message model, the time a back-end loss takes to reach the slice, in which records go into the dead link. The back-end drop model has that time but no exchanges, records or back-end counts, only the drop flag they depend on;
-* in the runs without ``INSIDE``, IUs that the engine took before a front loss and that reach the slice after it. The ``INSIDE`` runs have them but keep 2 or 3 places for the receive crossing, classifier and park input together, one or two front losses and no back-end loss, abort or ``CS_ERROR``, and their acknowledgements travel in order with the IUs where the engine releases them by its tag epochs. Their sweep reaches marked slots in any order, so they cannot show a one-pass sweep that has passed a slot marked later or a sweep position kept over a fall. The classifier and the slice act in one step, so a first command admitted before a fall never reaches its slice after it. The count is unbounded there, where the engine's wraps, and the park keeps the whole count. The shell's order of the level and the first IU at a return, the front-loss sweep's kick and the reset values are not modelled. With two losses only the runs with one-CCW exchanges have 3 places, because the others take 154 to 177 s with 2;
+* in the runs without ``INSIDE``, IUs that the engine took before a front loss and that reach the slice after it. The ``INSIDE`` runs have them but keep 2 or 3 places for the receive crossing, classifier and park input together, one or two front losses, a back-end loss in one run and no abort or ``CS_ERROR``, and their acknowledgements travel in order with the IUs where the engine releases them by its tag epochs. Their sweeps pass the slots once in any order, so they show a slot marked after the sweep has passed it but not a sweep position kept over a fall. The back-end loss and return act at once, and only while no count sweep is due. The park manager's status FIFO has 1 place with no latency or room margin, the status builder takes the park manager's level, and a park status made with the link up and the FIFO empty goes straight to the link. The classifier and the slice act in one step, so a first command admitted before a fall never reaches its slice after it. The count is unbounded there, where the engine's wraps, and the park keeps the whole count. The shell's order of the level and the first IU at a return, the front-loss sweep's kick and the reset values are not modelled. With two losses only the runs with one-CCW exchanges have 3 places, because the others take 183 to 240 s with 2;
 * the reorder buffer's own timing, the status builder's queue and the scheduler's order across slices, which the message model treats as atomic steps;
 * both link directions of one endpoint together, link loss inside the link model, and the 256-beat and 512-beat timers, which are nondeterministic there;
 * in the message model's replay runs, the faults that a review of the replay design found in its first form (a slice in context recovery with a request waiting, and a park op taking the answer's place in the side link). The message model has one slice, no op port that can close, no context recovery, no record room and no park ops, and its slice takes every answer at once, so it cannot show either case. The replay path model shows both;
