@@ -1060,7 +1060,7 @@ Findings and decisions:
 * An entry is served only while it holds the request's tag (fault-replay-stale gives the other exchange's command), an answer for an ended exchange queues nothing (fault-replay-ended dispatches k for the aborted exchange), and a served replay sends no ``IU_RETRY`` (fault-replay-both gives k a third dispatch).
 * An answer on its own link is no longer ordered ahead of the loss op, as it was on the side link, so the answer link is cleared at a back-end loss. Kept instead, an answer reached the slice after the loss op's sweep had cleared its requested replay (fault-replay-kept).
 * The model's back-end first took an abort record only with room for all its ``CS_ABORTED`` completions at once in the two-place link. With a retry and an abort in one run, which no configuration had combined, an exchange with three records at the back-end behind another exchange's retry hold stopped it for good, with or without replay. A back-end sends those completions as its link takes them, and the model now does the same, which raised the state counts of every run with abort records.
-* The park manager's statuses of an outage must wait for the return. Discarded while the link was down, as the rule first had them, the refusals of two first commands of before the loss left both exchanges without a status after the return (fault-loss-park-hold). The classifier's hold is needed too, since without it the status FIFO overflows in the same case (fault-loss-park-room). A status that the status builder took before a fall is still lost with the link, and the rule does not make it again. An exchange answered with ``ST_BUSY`` just before a loss therefore gets no status after the return, although the channel had it open at the loss (reset-loses-park-status, in the admission configuration). The ending status of an exchange with a slot is made again in that case, because its acknowledgement never came.
+* The park manager's statuses of an outage must wait for the return. Discarded while the link was down, as the rule first had them, the refusal of a first command of before the loss left its exchange without a status after the return (fault-loss-park-hold). The classifier's hold is needed too, since without it the status FIFO overflows in the same case (fault-loss-park-room). A status that the status builder took before a fall is still lost with the link, and the rule does not make it again. An exchange answered with ``ST_BUSY`` just before a loss therefore gets no status after the return, although the channel had it open at the loss (reset-loses-park-status, in the admission configuration). The ending status of an exchange with a slot is made again in that case, because its acknowledgement never came.
 * With the count rule a back-end loss marks an exchange by the count before the last fall. Given the slice's count instead, its ``ST_LINK_ERROR`` went out before the back-end returned (fault-loss-count-back).
 * IUs taken before a front loss must be taken as such. With the ops acting at the loss, as in the RTL before the count rule, a first command still inside the engine opened an unmarked slot and sent a credit after the return for an exchange the channel had ended (fault-loss-overtake, and on the same direct path in the admission configuration, fault-loss-overtake-admission). No counterexample goes through the park, and no cover requires a first command of before the loss to wait there. With the ops in order through the classifier's input the same credit went out when the link returned before the loss op reached the slice (fault-loss-early-return), and the ordered rule passes only with that return held back (``disk-loss-ordered``). Marking the first commands taken between the loss and return ops marked an exchange that the channel had opened after the return and that passed ahead of the return op (fault-loss-mark-first). The front-loss count rule passes with the return op anywhere (``disk-loss-count``).
 * An acknowledgement taken before a front loss can reach the slice after the loss has marked its slot and the sweep has made the status again. Taken as an ordinary acknowledgement it acknowledged a status not yet sent (fault-loss-count-ack, now an acknowledgement taken whatever its count). The first form of the rule freed the slot on an older acknowledgement while the slot was still marked. With two losses that freed a slot reused by a marked exchange that had resumed from the park (fault-loss-ack-reuse, three one-CCW exchanges with 3 places inside). An acknowledgement is now taken only with the count of its slot's latest status, which passes with the first commands of an older count admitted as before (``disk-loss-count-twice-admitted``) and with them ended without a slot.
