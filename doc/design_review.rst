@@ -349,7 +349,7 @@ A review of the replay design worked cases through the form above and recomputed
 Review of the front-loss count rule
 -----------------------------------
 
-A review of the front-loss count rule worked cases through it with two front losses, ran scratch copies of the message model and read the RTL for the cost. It found these faults, which are fixed in the specification's "Link loss" and in the RTL.
+A review of the front-loss count rule worked cases through it with two front losses, ran scratch copies of the message model and read the RTL for the cost. It found these faults, which are fixed in the specification's "Link loss" and in the RTL. A later reading of the rule as built, from the specification alone and with the park manager's status hold, found the last four, whose fixes are proposed and not yet in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -391,6 +391,22 @@ A review of the front-loss count rule worked cases through it with two front los
      - low
      - The park manager and every slice take the level as low and the count as 0 from reset, so the first rise counts no fall.
      - every slice and top-level test, whose first commands after reset would otherwise be marked
+   * - An ending decided in M in the clock before a front fall and written in W after it. The chain-end completion of exchange A (slot 5, count 3) passes M with the slice's count at 3, so A is not marked and the op makes ``ST_GOOD``. If W gives the slot the slice's count of its own clock, as "replaced by the slice's count whenever the slice makes an ending status" reads, slot 5 takes 4 while the status builder discards the status. A is then neither marked nor acknowledged, the front-up sweep passes it, A gets no status and slot 5 stays out of use until the next front loss. A late first command ended at once in that clock fails the same way.
+     - medium
+     - Proposed: an operation carries the count that it compared in M to W and writes that count into its slot, as a sweep step carries its own. A status discarded at the fall then leaves its slot older, and the front-up sweep makes it again.
+     - not yet covered (the message model has no clock and the pipeline model no count)
+   * - A park status in the link register at a fall. The park manager offers an ``ST_BUSY`` in the clock before its level falls, and the word waits in the one-stage link to the status builder, whose level falls with the park manager's. "Links between the units" still pops every source while the link is down and in the clock of the return, and counts the park's endings among the words made before the return, so the word is discarded (event 15) and never made again. The exchange whose first command crossed ``fr_iu`` before the loss gets no status.
+     - low
+     - Proposed: the status builder leaves the park's status link out of the discard of an outage and of the clock of the return, so a word that waits there is sent after the return, and "Links between the units" says so.
+     - not yet covered
+   * - Two tags of one slot in the acknowledgement FIFO. Back-end XOFF stops slice 1's op port and an IU for slice 1 waits in the classifier, so no tag is released. Slice 0 has 64 idle exchanges open at a front loss, and after each return its up op, which may pass the IUs, starts the sweep, which sends the 64 statuses again because no acknowledgement has reached the slice. After 16 losses 1,024 tags wait and the next 64 find no room (``ft_ack`` has no ready), so those slots stay ended until the next loss, although "Ending an exchange" holds that the FIFO cannot fill.
+     - low
+     - Proposed: the park manager keeps a waiting bit and the latest count per slot, pushes a tag only for a slot with none waiting, and otherwise writes the later count over the waiting one. The earlier acknowledgement is stale by then, and every IU of the exchange was presented before it, so the later one can leave in its epoch.
+     - not yet covered
+   * - A replaced count loses the back-end loss sweep's mark. After the front-up sweep of count 5 has ended, the back-end loss sweep ends exchange A in slot 9 and gives it count 4. A data header of A then reads slot 9 with its count code word uncorrectable, and "Slot state" replaces the count with 5, because the level is up and the sweep of count 5 has reached the slot. A is ended, unacknowledged and no longer marked, so the back-end return sweep sends nothing, A gets no status and slot 9 stays out of use until the next front loss.
+     - low
+     - Proposed: one of the three spare EXCH bits, outside the count's code word, keeps the back-end loss sweep's mark until its status is made, and a replaced count is the slice's count less one while it is set. "Slot state" no longer says that every slot in use carries the slice's count after the front-up sweep.
+     - not yet covered
 
 Containment of the remaining context errors
 -------------------------------------------
