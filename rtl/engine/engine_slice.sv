@@ -1052,7 +1052,6 @@ module engine_slice
     x_old_pre      <= pre_old;
     x_old_ahead    <= !(ew.falls == front_falls && !front_fall);
     x_old_first    <= !(x.k == front_falls && !front_fall);
-    x_old_now      <= front_fall;
     x_ack_pre      <= m_count_lost ? (m_reached ? m.k == front_falls : m.k == front_falls - 1'b1)
                                    : m.k == pre_exch.falls;
     x_ack_ahead    <= m.k == ew.falls;
@@ -1061,13 +1060,21 @@ module engine_slice
     x_ack_before   <= m.k == front_falls - 1'b1;
   end
 
+  // Every slice registers the same level in the same clock, so Yosys merged the four copies into one
+  // register that drove all slices across the die. The level and the fall it gives keep their own cells.
+  (* keep *)
+  always_ff @(posedge clk)
+    if (rst) front_level <= 1'b0;
+    else front_level <= front_up;
+
+  (* keep *)
+  always_ff @(posedge clk) x_old_now <= front_fall;
+
   always_ff @(posedge clk)
     if (rst) begin
-      front_level   <= 1'b0;
       front_falls   <= '0;
       front_reached <= (SLOT_W + 1)'(SLOTS_PER_SLICE);
     end else begin
-      front_level <= front_up;
       if (front_fall) begin
         front_falls   <= front_falls + 1'b1;
         front_reached <= '0;
@@ -1807,13 +1814,16 @@ module engine_slice
   logic                   back_was_up, back_loss_due, records_dead;
   logic [BACK_FALL_W-1:0] back_falls;
 
+  (* keep *)
+  always_ff @(posedge clk)
+    if (rst) back_was_up <= 1'b0;
+    else back_was_up <= back_up;
+
   always_ff @(posedge clk)
     if (rst) begin
-      back_was_up   <= 1'b0;
       back_loss_due <= 1'b0;
       back_falls    <= '0;
     end else begin
-      back_was_up <= back_up;
       if (back_was_up && !back_up) begin
         back_loss_due <= 1'b1;
         back_falls    <= back_falls + 1'b1;

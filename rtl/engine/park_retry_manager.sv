@@ -207,6 +207,17 @@ module park_retry_manager (
       if (front_rise) front_stamp <= front_stamp + 1'b1;
     end
 
+  // The slices register the same levels, so these cells are kept apart from theirs.
+  (* keep *)
+  always_ff @(posedge clk)
+    if (rst) begin
+      front_was_up <= 1'b0;
+      back_was_up  <= 1'b0;
+    end else begin
+      front_was_up <= front_up;
+      back_was_up  <= back_up;
+    end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
@@ -220,13 +231,9 @@ module park_retry_manager (
       fetched       <= 1'b0;
       arrived       <= 1'b0;
       landed        <= 1'b0;
-      front_was_up  <= 1'b0;
-      back_was_up   <= 1'b0;
       front_seen    <= 1'b0;
     end else begin
-      front_was_up <= front_up;
       if (front_up) front_seen <= 1'b1;
-      back_was_up  <= back_up;
       fetched      <= fetch;
       fetched_slice <= fetch_slice;
       arrived      <= fetched;
