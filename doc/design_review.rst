@@ -393,8 +393,8 @@ A review of the front-loss count rule worked cases through it with two front los
      - every slice and top-level test, whose first commands after reset would otherwise be marked
    * - An ending decided in M in the clock before a front fall and written in W after it. The chain-end completion of exchange A (slot 5, count 3) passes M with the slice's count at 3, so A is not marked and the op makes ``ST_GOOD``. If W gives the slot the slice's count of its own clock, as "replaced by the slice's count whenever the slice makes an ending status" reads, slot 5 takes 4 while the status builder discards the status. A is then neither marked nor acknowledged, the front-up sweep passes it, A gets no status and slot 5 stays out of use until the next front loss. A late first command ended at once in that clock fails the same way.
      - medium
-     - Proposed: an operation carries the count that it compared in M to W and writes that count into its slot, as a sweep step carries its own. A status discarded at the fall then leaves its slot older, and the front-up sweep makes it again.
-     - not yet covered (the message model has no clock and the pipeline model no count)
+     - Not a fault of the RTL. X forms the new word with the slice's count of its own clock, which is the count that M compared the slot with, because M takes a fall in its own clock as one more, and W only stores that word. An ending decided in or before the clock of a fall leaves its slot with the count from before the fall, so the exchange is marked and the front-up sweep makes its status again. "Link loss" now states which count is written.
+     - slice tb end_at_fall, both images, with the fall 0 to 11 clocks after a chain-end completion or a late first command enters S1. A copy of the slice that writes the count of W's own clock fails it at 4 clocks in both cases.
    * - A park status in the link register at a fall. The park manager offers an ``ST_BUSY`` in the clock before its level falls, and the word waits in the one-stage link to the status builder, whose level falls with the park manager's. "Links between the units" still pops every source while the link is down and in the clock of the return, and counts the park's endings among the words made before the return, so the word is discarded (event 15) and never made again. The exchange whose first command crossed ``fr_iu`` before the loss gets no status.
      - low
      - Proposed: the status builder leaves the park's status link out of the discard of an outage and of the clock of the return, so a word that waits there is sent after the return, and "Links between the units" says so.

@@ -405,7 +405,7 @@ IUs that the engine took before a front loss can still be in the shell's receive
 
 Marking and admission:
 
-* a slot keeps a count. While its exchange is open it is the count of the first command. It is replaced by the slice's count whenever the slice makes an ending status that the channel can acknowledge, the exchange's own status or the sweep's ``ST_LINK_ERROR``. An exchange is marked while its slot's count is older than the slice's count and it is open or its ending status has not been acknowledged. Every exchange received before a loss is therefore quiet from the fall on, and an exchange opened after the return never is, because its first command has the current count. A marked exchange that ends sends no status and keeps the count of its first command;
+* a slot keeps a count. While its exchange is open it is the count of the first command. It is replaced by the slice's count whenever the slice makes an ending status that the channel can acknowledge, the exchange's own status or the sweep's ``ST_LINK_ERROR``. The count written is the slice's count in the clock in which the operation is in X, which is the count that M compared the slot with, because M takes a fall in its own clock as one more. W writes it a clock later, so an ending decided in the clock of a fall or before it leaves the slot with the count from before the fall, and the exchange is marked although its status is discarded. An exchange is marked while its slot's count is older than the slice's count and it is open or its ending status has not been acknowledged. Every exchange received before a loss is therefore quiet from the fall on, and an exchange opened after the return never is, because its first command has the current count. A marked exchange that ends sends no status and keeps the count of its first command;
 * a first command with an older count is not admitted. The classifier answers it with ``ST_LINK_ERROR`` and RX_ID 16'hFFFF, as it answers ``ST_BUSY``, and checks the count before it looks at the park. The park manager ends a parked first command with an older count in the same way when it reaches the head of the park, without waiting for a slot, once the front link is up. Counts in the park never decrease from head to tail, so after a fall such entries are at the head and leave within 32 entries. The parked op keeps the whole count in its CCW index, as every first command's op does, but the head check compares only its low 6 bits. Engine event 4 counts both;
 * the park manager offers no status to the status builder while its front level is low. A refusal for an older count, an ``ST_BUSY`` and the ending of a parked head, whenever they are made, wait in the park manager's status FIFO and leave after the return, so that every exchange whose first command crossed ``fr_iu`` before a loss gets one status once the link returns, as the link-loss requirement asks. The far end ended those exchanges on its own and drops the status. The status builder takes the park manager's statuses only with its own level up, which it registers in the same clock as the park manager. While the status FIFO has no room the classifier holds the first command at its head. That can happen only during an outage, when every IU inside the engine is of before the loss, and it holds the other IUs behind it until the return. A status that the status builder has taken before a fall can still be lost in the reset of the link endpoint, as any outbound IU can, and is not made again;
 * a first command admitted before a fall can reach its slice after it. It then opens its slot marked, because its count is older. If the front-up sweep has already passed that slot, the slice ends the exchange at once with ``ST_LINK_ERROR``, its own RX_ID and k 0, and gives the slot its count, because a one-pass sweep would not come back to it;

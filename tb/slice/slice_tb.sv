@@ -23,6 +23,7 @@ module slice_tb;
   logic [WIN_W-1:0] win_window;
   logic [31:0]     cycle;
   logic [15:0]     events;
+  logic            front_up = 1'b1;
   logic            back_up = 1'b1;
   logic            rec_dropped;
 
@@ -2323,6 +2324,54 @@ module slice_tb;
     $display("  first_late: up op at clock %0d, late first commands in slots 5, 1000 and 6 ended with ST_LINK_ERROR", up_at);
   endtask
 
+  // An ending made in the clocks around a fall: a chain-end completion, and a late first command
+  // ended at once. The fall is placed 0 to 11 clocks after the operation enters S1, so it lands
+  // from S2 to beyond W. The status builder discards every event made from the fall on, so each
+  // exchange must get a status from the front-up sweep after the return and be freed by its count.
+  task automatic fl_fall_after_s1(int kind, int slot, int delay);
+    int start;
+    start = int'(now);
+    while (!(dut.s1.valid && int'(dut.s1.kind) == kind && int'(dut.s1.slot) == slot) && int'(now) - start < 3000)
+      @(posedge clk);
+    if (int'(now) - start >= 3000) fail($sformatf("scenario not reached: no operation of kind %0d for slot %0d", kind, slot));
+    repeat (delay) @(posedge clk);
+    fl_fall();
+  endtask
+
+  task automatic fl_return_and_free(Exchange x, string what);
+    int made;
+    fl_settle(2000);
+    made = x.statuses;
+    fl_rise();
+    fl_settle(20);
+    fl_up_op(fl_count);
+    fl_wait_statuses(x, made + 1, 6000, what);
+    fl_status_is(x, ST_LINK_ERROR, what);
+    fl_ack(x, fl_count, 1);
+    fl_expect_free(x, 1, what);
+  endtask
+
+  task automatic fl_end_at_fall();
+    Exchange ended, late;
+    channel_stopped = 1;
+    for (int delay = 0; delay < 12; delay++) begin
+      backend_stopped = 1;
+      ended = fl_open(1, 4 * (delay % 8), fl_count);
+      fl_settle(200);
+      backend_stopped = 0;
+      fl_fall_after_s1(7, ended.slot, delay);
+      fl_return_and_free(ended, $sformatf("completion %0d clocks ahead of the fall", delay));
+
+      fl_settle(3000);
+      late = fl_open(1, 4 * (delay % 8), (fl_count + 65535) % 65536, 40 + delay);
+      late.link_loss_expected = 1;
+      fl_fall_after_s1(0, late.slot, delay);
+      fl_return_and_free(late, $sformatf("late first command %0d clocks ahead of the fall", delay));
+      fl_settle(3000);
+    end
+    $display("  end_at_fall: 24 endings with the fall 0 to 11 clocks after S1, each made again after the return, %0d falls", fl_count);
+  endtask
+
   // The count wraps: 65,535 quick falls take it to 16'hFFFF, and two more fall through 0 to 1.
   // Each compare must treat a count that differs as older.
   task automatic fl_count_wrap();
@@ -2471,6 +2520,8 @@ module slice_tb;
                         front_loss_at = 3000; cpl_latency = 20; ack_delay = 200; strict_front_acks = 1; end
       "count_replace", "ack_old_count", "up_old_count", "first_late":
                   begin exchanges_total = 0; dh_percent = 0; cpl_latency = 20; timeout = 100000; end
+      "end_at_fall":
+                  begin exchanges_total = 0; dh_percent = 0; cpl_latency = 20; timeout = 250000; end
       "sweep_abandon":
                   begin exchanges_total = 0; dh_percent = 0; cpl_latency = 20; timeout = 150000; end
       "count_wrap":
@@ -2567,6 +2618,7 @@ module slice_tb;
           "up_old_count":  fl_up_old_count();
           "sweep_abandon": fl_sweep_abandon();
           "first_late":    fl_first_late();
+          "end_at_fall":   fl_end_at_fall();
           "count_wrap":    fl_count_wrap();
           default: ;
         endcase
