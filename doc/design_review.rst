@@ -397,8 +397,8 @@ A review of the front-loss count rule worked cases through it with two front los
      - slice tb end_at_fall, both images, with the fall 0 to 11 clocks after a chain-end completion or a late first command enters S1. A copy of the slice that writes the count of W's own clock fails it at 4 clocks in both cases.
    * - A park status in the link register at a fall. The park manager offers an ``ST_BUSY`` in the clock before its level falls, and the word waits in the one-stage link to the status builder, whose level falls with the park manager's. "Links between the units" still pops every source while the link is down and in the clock of the return, and counts the park's endings among the words made before the return, so the word is discarded (event 15) and never made again. The exchange whose first command crossed ``fr_iu`` before the loss gets no status.
      - low
-     - Proposed: the status builder leaves the park's status link out of the discard of an outage and of the clock of the return, so a word that waits there is sent after the return, and "Links between the units" says so.
-     - not yet covered
+     - Not a fault of the RTL since the park manager's status hold. The park's status link is never cleared, the status builder leaves it out of the outage discard and pops it only with its own level up, and a grant in the clock before a fall pops nothing, so the word waits in the link register for the return. "Links between the units" says so. A park status that the builder has taken before a fall can still be lost in the endpoint's reset, as any outbound IU can.
+     - engine tb status: front_down_discard, front_return_discard and front_return_five_sources hold park words through the outage. No test places a word in the engine's link register at a fall.
    * - Two tags of one slot in the acknowledgement FIFO. Back-end XOFF stops slice 1's op port and an IU for slice 1 waits in the classifier, so no tag is released. Slice 0 has 64 idle exchanges open at a front loss, and after each return its up op, which may pass the IUs, starts the sweep, which sends the 64 statuses again because no acknowledgement has reached the slice. After 16 losses 1,024 tags wait and the next 64 find no room (``ft_ack`` has no ready), so those slots stay ended until the next loss, although "Ending an exchange" holds that the FIFO cannot fill.
      - low
      - Proposed: the park manager keeps a waiting bit and the latest count per slot, pushes a tag only for a slot with none waiting, and otherwise writes the later count over the waiting one. The earlier acknowledgement is stale by then, and every IU of the exchange was presented before it, so the later one can leave in its epoch.

@@ -240,7 +240,7 @@ Where requests meet
    * - A front link loss with CCWs of open exchanges queued
      - The exchanges are marked. Their queued CCWs may still be dispatched while the link is down, and they end with ``ST_LINK_ERROR`` once it is up. A CCW with DH of such an exchange that reaches the head of its device before its data header is freed without dispatch, and the exchange dispatches nothing more. A data header of it taken before the loss that reaches the slice later is dropped (event 30). Commands of other exchanges queued behind that CCW are dispatched without waiting for the front-up sweep.
    * - A first command that the engine took before a front loss and that reaches the classifier after it
-     - It is not admitted. The channel gets ``ST_LINK_ERROR`` with RX_ID 16'hFFFF (event 4), from the classifier at once or, if it was parked, from the head of the park once the link is up. A status of the park made while the link is down waits in the park manager's status FIFO and is sent after the return. While that FIFO has no room the classifier holds the first command and every IU behind it until the return. One admitted before the classifier saw the fall opens its slot quiet and gets one ``ST_LINK_ERROR`` with its own RX_ID from the front-up sweep, or at once if that sweep has passed its slot.
+     - It is not admitted. The channel gets ``ST_LINK_ERROR`` with RX_ID 16'hFFFF (event 4), from the classifier at once or, if it was parked, from the head of the park once the link is up. A status of the park made while the link is down waits in the park manager's status FIFO and is sent after the return. While that FIFO has no room the classifier holds the first command and every IU behind it until it has room again, which during an outage is after the return. One admitted before the classifier saw the fall opens its slot quiet and gets one ``ST_LINK_ERROR`` with its own RX_ID from the front-up sweep, or at once if that sweep has passed its slot.
    * - An acknowledgement that the engine took before a front loss and that reaches its slice after it
      - It frees the slot only while the slot's latest status is the one it acknowledges. Once the front-up sweep has made the status again it is dropped (event 30), and the acknowledgement of the new status frees the slot.
    * - A back-end link loss with exchanges open in their slots

@@ -406,8 +406,8 @@ IUs that the engine took before a front loss can still be in the shell's receive
 Marking and admission:
 
 * a slot keeps a count. While its exchange is open it is the count of the first command. It is replaced by the slice's count whenever the slice makes an ending status that the channel can acknowledge, the exchange's own status or the sweep's ``ST_LINK_ERROR``. The count written is the slice's count in the clock in which the operation is in X, which is the count that M compared the slot with, because M takes a fall in its own clock as one more. W writes it a clock later, so an ending decided in the clock of a fall or before it leaves the slot with the count from before the fall, and the exchange is marked although its status is discarded. An exchange is marked while its slot's count is older than the slice's count and it is open or its ending status has not been acknowledged. Every exchange received before a loss is therefore quiet from the fall on, and an exchange opened after the return never is, because its first command has the current count. A marked exchange that ends sends no status and keeps the count of its first command;
-* a first command with an older count is not admitted. The classifier answers it with ``ST_LINK_ERROR`` and RX_ID 16'hFFFF, as it answers ``ST_BUSY``, and checks the count before it looks at the park. The park manager ends a parked first command with an older count in the same way when it reaches the head of the park, without waiting for a slot, once the front link is up. Counts in the park never decrease from head to tail, so after a fall such entries are at the head and leave within 32 entries. The parked op keeps the whole count in its CCW index, as every first command's op does, but the head check compares only its low 6 bits. Engine event 4 counts both;
-* the park manager offers no status to the status builder while its front level is low. A refusal for an older count, an ``ST_BUSY`` and the ending of a parked head, whenever they are made, wait in the park manager's status FIFO and leave after the return, so that every exchange whose first command crossed ``fr_iu`` before a loss gets one status once the link returns, as the link-loss requirement asks. The far end ended those exchanges on its own and drops the status. The status builder takes the park manager's statuses only with its own level up, which it registers in the same clock as the park manager. While the status FIFO has no room the classifier holds the first command at its head. That can happen only during an outage, when every IU inside the engine is of before the loss, and it holds the other IUs behind it until the return. A status that the status builder has taken before a fall can still be lost in the reset of the link endpoint, as any outbound IU can, and is not made again;
+* a first command with an older count is not admitted. The classifier answers it with ``ST_LINK_ERROR`` and RX_ID 16'hFFFF, as it answers ``ST_BUSY``, and checks the count before it looks at the park. The park manager ends a parked first command with an older count in the same way when it reaches the head of the park while the park manager's level is up, without waiting for a slot. While the level is low only a head found bad is ended. Counts in the park never decrease from head to tail, so after a fall such entries are at the head and leave within 32 entries. The parked op keeps the whole count in its CCW index, as every first command's op does, but the head check compares only its low 6 bits. Engine event 4 counts both;
+* the park manager offers no status to the status builder while its front level is low. A refusal for an older count or an ``ST_BUSY`` made during an outage, the ending of a bad head and any park status still in the FIFO at a fall wait in the park manager's status FIFO and leave after the return, so that every exchange whose first command crossed ``fr_iu`` before a loss gets one status once the link returns, as the link-loss requirement asks. The far end ended those exchanges on its own and drops the status. The status builder takes the park manager's statuses only with its own level up, which it registers in the same clock as the park manager. While the status FIFO has no room the classifier holds the first command at its head, and the IUs behind it. During an outage every IU inside the engine is of before the loss, and the hold lasts until the return. With the link up the FIFO can also run out of room, while the front link's XOFF stops the outbound IUs or while ``ST_BUSY`` refusals at overload come faster than the status builder takes them. The hold then acts only as flow control on the inbound IUs and loses no status. A status that the status builder has taken before a fall can still be lost in the reset of the link endpoint, as any outbound IU can, and is not made again;
 * a first command admitted before a fall can reach its slice after it. It then opens its slot marked, because its count is older. If the front-up sweep has already passed that slot, the slice ends the exchange at once with ``ST_LINK_ERROR``, its own RX_ID and k 0, and gives the slot its count, because a one-pass sweep would not come back to it;
 * the back-end loss sweep marks each exchange that it ends by giving its slot the count before the slice's last fall, which is older than the slice's count. The back-end return sweep, or a front-up sweep that comes first, then sends its ``ST_LINK_ERROR`` and gives the slot the slice's count, so no flag of its own is kept in the EXCH word.
 
@@ -751,7 +751,7 @@ A record or completion cleared at a back-end loss is dropped and counted (event 
 
 The status builder serves the four event links and the park's status link round-robin. Its grant is registered and pops the granted source in the next clock, so the ready of each of these links is a flip-flop too. The popped event waits in a queue of four words, and its IU is formatted from the queue head into the output register ahead of the ``ft_iu`` port register. The queue's room counts the word being popped but no word leaving, so the grant never waits for the port. One source gives at most one event every other clock and the five together one a clock, against at most two IUs per CCW (12 M a second) at the rated load, retries aside. An IU reaches the port register four clocks after its grant at the earliest, two clocks later than with a grant taken straight from the port's ready.
 
-While the front link is down every slice's event link is popped in every clock and its events are discarded and counted (event 15). The pops follow the link a clock late, so the events popped in the clock of its return are discarded as well. They were all made before the return, because the slices learn of it through the park manager and the classifier.
+While the front link is down every slice's event link is popped in every clock and its events are discarded and counted (event 15). The pops follow the link a clock late, so the events popped in the clock of its return are discarded as well. They were all made before the return. While its level is low a slice makes no event, because every exchange it holds then has an older count and is quiet, and after the rise its first event comes from the front-up sweep or from a first command with the new count. The up op passes the park manager and the classifier, and the first command crosses ``fr_iu`` at least two clocks after the rise and the classifier behind it, so either reaches the slice several clocks after the return.
 
 The park's status link is never drained. The park manager offers nothing while its level is low, and the status builder takes a park status only while its own level, registered in the same clock, is up. A park grant made in the clock before a fall therefore pops nothing, and up to two statuses that the park manager offered before the fall wait in the link register for the return. The park's ready is its grant flop gated by that level, which is a flop as well.
 
