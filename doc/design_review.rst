@@ -401,8 +401,8 @@ A review of the front-loss count rule worked cases through it with two front los
      - engine tb status: front_down_discard, front_return_discard and front_return_five_sources hold park words through the outage. No test places a word in the engine's link register at a fall.
    * - Two tags of one slot in the acknowledgement FIFO. Back-end XOFF stops slice 1's op port and an IU for slice 1 waits in the classifier, so no tag is released. Slice 0 has 64 idle exchanges open at a front loss, and after each return its up op, which may pass the IUs, starts the sweep, which sends the 64 statuses again because no acknowledgement has reached the slice. After 16 losses 1,024 tags wait and the next 64 find no room (``ft_ack`` has no ready), so those slots stay ended until the next loss, although "Ending an exchange" holds that the FIFO cannot fill.
      - low
-     - Proposed: the park manager keeps a waiting bit and the latest count per slot, pushes a tag only for a slot with none waiting, and otherwise writes the later count over the waiting one. The earlier acknowledgement is stale by then, and every IU of the exchange was presented before it, so the later one can leave in its epoch.
-     - not yet covered
+     - Left open. One tag per slot needs a waiting bit and a count for each of the 4,096 slots (four DP16KD more) and a read of that table at the pop. "Ending an exchange" gives the case and its bound: the FIFO fills only while one hold of the classifier lasts through about 1,024/n front losses, with n slots of the slice ended and unacknowledged at each. The acknowledgement that finds no room is dropped (event 16), and its slot stays ended until a later loss, so nothing is freed early and no status is lost.
+     - not yet covered (a known issue)
    * - A replaced count loses the back-end loss sweep's mark. After the front-up sweep of count 5 has ended, the back-end loss sweep ends exchange A in slot 9 and gives it count 4. A data header of A then reads slot 9 with its count code word uncorrectable, and "Slot state" replaces the count with 5, because the level is up and the sweep of count 5 has reached the slot. A is ended, unacknowledged and no longer marked, so the back-end return sweep sends nothing, A gets no status and slot 9 stays out of use until the next front loss.
      - low
      - Proposed: one of the three spare EXCH bits, outside the count's code word, keeps the back-end loss sweep's mark until its status is made, and a replaced count is the slice's count less one while it is set. "Slot state" no longer says that every slot in use carries the slice's count after the front-up sweep.

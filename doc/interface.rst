@@ -150,7 +150,7 @@ i     Event                                     i     Event
 
 In the tape image a ``CS_RETRY`` makes a replay request instead of a retry event, so counters 27 and 14 count only the retries that go to the channel after a refusal, while counter 23 counts every retried dispatch. The engine has no counter for replays, because the counters belong to the shell, which both images share unchanged. The trace gives every replay and refusal with its RX_ID and k (codes 6 and 7).
 
-Each engine counter adds one for every engine clock in which its event occurred anywhere in the engine, however many units or slices raised it in that clock. Events 15, 17, 18 and 20 to 31 can have several sources in one clock, so a model must count clocks for them. Event 0 counts every IU that the classifier takes, those it then drops as events 5 and 6 included. Event 16 counts an acknowledgement that finds its slice's tag FIFO full. That FIFO has an entry for each of the slice's 1,024 slots, and a slot has at most one status awaiting acknowledgement, so the count stays zero in operation.
+Each engine counter adds one for every engine clock in which its event occurred anywhere in the engine, however many units or slices raised it in that clock. Events 15, 17, 18 and 20 to 31 can have several sources in one clock, so a model must count clocks for them. Event 0 counts every IU that the classifier takes, those it then drops as events 5 and 6 included. Event 16 counts an acknowledgement that finds its slice's tag FIFO full. That FIFO has 1,024 entries, one for each of the slice's slots, and fills only when tags wait through repeated front losses behind an IU that the classifier holds ("Ending an exchange" of the specification gives the bound). The count stays zero otherwise.
 
 The link counters count in DATA only:
 

@@ -372,7 +372,7 @@ An exchange ends with ``ST_GOOD`` when its chain-end CCW completes with ``CS_OK`
 
 A slot is freed only when three things hold: its ending status has been acknowledged by the front link, no CCW of it is queued, and none is at the back-end. In the tape image no replay of it may be requested either. So a late completion or replay answer can never be credited to a new exchange in the same slot.
 
-The acknowledgement of a final status reaches the engine by the transmit side, so it can overtake IUs that the channel sent before it saw the status. The engine therefore turns an acknowledgement into ``OP_ACKED`` only after every IU presented on ``fr_iu`` before the acknowledgement arrived has passed the classifier, and passes it to the slice in order behind the ops of those IUs. The engine counts IUs where they are presented, and the classifier counts each IU once it has passed: when it is dropped, parked or held in the reorder buffer, or when its own op is on the op bus. Tags are released in epochs. Each release marks the tags waiting at that moment and notes the count presented before they arrived, and the next release comes once the passed count reaches that note and frees the marked tags. An IU held in the reorder buffer counts as passed because its window is released no later than the end of its exchange, long before the final status can be acknowledged, and the release clears the window's held entries. A tag therefore waits for at most two epochs, each about as long as an IU takes to pass the classifier, and no clock with the classifier empty is needed. Tags wait in a FIFO of 1,024 entries per slice, one per slot. A slot has at most one final status awaiting acknowledgement, since a status is sent again only after a front loss, which resets the transmitter with every frame still unacknowledged. The FIFO therefore cannot fill however long the back-end holds the slice's exchanges open. A command or control IU whose OX_ID is not that of the open exchange in its slot is dropped and counted.
+The acknowledgement of a final status reaches the engine by the transmit side, so it can overtake IUs that the channel sent before it saw the status. The engine therefore turns an acknowledgement into ``OP_ACKED`` only after every IU presented on ``fr_iu`` before the acknowledgement arrived has passed the classifier, and passes it to the slice in order behind the ops of those IUs. The engine counts IUs where they are presented, and the classifier counts each IU once it has passed: when it is dropped, parked or held in the reorder buffer, or when its own op is on the op bus. Tags are released in epochs. Each release marks the tags waiting at that moment and notes the count presented before they arrived, and the next release comes once the passed count reaches that note and frees the marked tags. An IU held in the reorder buffer counts as passed because its window is released no later than the end of its exchange, long before the final status can be acknowledged, and the release clears the window's held entries. A tag therefore waits for at most two epochs, each about as long as an IU takes to pass the classifier, and no clock with the classifier empty is needed. Tags wait in a FIFO of 1,024 entries per slice. A slot has at most one final status awaiting acknowledgement, since a status is sent again only after a front loss, which resets the transmitter with every frame still unacknowledged. Its tag can still wait, though, when the status is made again and acknowledged again, so a slot has one tag waiting for each front return during which no tag of its slice was released. Tags are released only once the IUs presented before them have passed the classifier, and an IU held there for a slice whose op port the back-end's XOFF stops holds the release for as long as the XOFF lasts. The FIFO fills only then. With n slots of one slice ended and unacknowledged at each loss, every round of acknowledgements adds n tags, so after about 1,024/n falls (16 with 64 such slots) the next acknowledgements find no room. Such an acknowledgement is dropped and counted (event 16), and its slot stays ended until a later front loss whose resent status finds room, so no slot is freed early and no status is lost, but the slots are out of use meanwhile. One tag per slot, with a later acknowledgement replacing the waiting one, would remove the case. It needs a waiting bit and a count per slot, 17 bits for each of the 4,096 slots (four DP16KD more), and a read of that table at the pop, so it is left open. A command or control IU whose OX_ID is not that of the open exchange in its slot is dropped and counted.
 
 The release rule is sound only if the shell never reports an acknowledgement on ``ft_ack`` before every IU that the front receiver accepted ahead of the frame carrying it has been presented on ``fr_iu``. The shell must keep that order, since the two paths cross the clock domains separately.
 
