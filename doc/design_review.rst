@@ -405,8 +405,8 @@ A review of the front-loss count rule worked cases through it with two front los
      - not yet covered (a known issue)
    * - A replaced count loses the back-end loss sweep's mark. After the front-up sweep of count 5 has ended, the back-end loss sweep ends exchange A in slot 9 and gives it count 4. A data header of A then reads slot 9 with its count code word uncorrectable, and "Slot state" replaces the count with 5, because the level is up and the sweep of count 5 has reached the slot. A is ended, unacknowledged and no longer marked, so the back-end return sweep sends nothing, A gets no status and slot 9 stays out of use until the next front loss.
      - low
-     - Proposed: one of the three spare EXCH bits, outside the count's code word, keeps the back-end loss sweep's mark until its status is made, and a replaced count is the slice's count less one while it is set. "Slot state" no longer says that every slot in use carries the slice's count after the front-up sweep.
-     - not yet covered
+     - Left open. The EXCH state copy takes the three spare bits, and the upper code word has none, so no bit outside the count's code word can keep the mark. "Slot state" states the case among its open faults, and no longer says that every slot in use carries the slice's count after the front-up sweep.
+     - not yet covered (a known issue)
 
 Containment of the remaining context errors
 -------------------------------------------

@@ -548,7 +548,7 @@ An EXCH word is two code words of 73 data bits and 8 check bits. The lower one (
 
 Each operation takes the state bits from the upper code word, unless that one is uncorrectable and the lower one is not, and then from the copy. With both in error it takes the slot as free. A count in an uncorrectable lower code word is replaced in the same operation. The choice is made in M on the word read from the table, from the flags of each code word, before the forwarding select, since a forwarded word was written from chosen bits. The operation writes the word back with both copies of the bits it chose, so the word is consistent again after its write-back. The use of the copy is not counted on its own, because other fields of the code word in error are still lost.
 
-The replaced count is the slice's count if the slot has been reached by the front-up sweep of that count, which is always the case when no fall has come since reset or since the last sweep ended. Otherwise, also while the level is low, it is the slice's count less one, so the exchange is taken as marked. After the sweep every slot in use carries the slice's count, so the replacement is exact there. Before the sweep reaches it a slot may hold an exchange of before the fall, which must stay marked.
+The replaced count is the slice's count if the slot has been reached by the front-up sweep of that count, which is always the case when no fall has come since reset or since the last sweep ended. Otherwise, also while the level is low, it is the slice's count less one, so the exchange is taken as marked. After the sweep every slot in use carries the slice's count, so the replacement is exact there, except in a slot that a back-end loss sweep has marked since (see below). Before the sweep reaches it a slot may hold an exchange of before the fall, which must stay marked.
 
 ==========================  ================  ===========  =================================================================
 Code words in error         State bits used   Count used   What the slice does
@@ -562,10 +562,11 @@ Every row counts event 18 and sets IRQ_STATUS bit 4, once for the reading operat
 
 In the last row nothing tells whether the slot was free, open or ended. Its OX_ID is in the upper code word, so no status can be addressed to the exchange. If the slot was free, its number is in the classifier's free list, so freeing it would put the number there twice and admit two exchanges into one slot. The slot is therefore taken as free. A slot that was free is used as before, and one that held an exchange is never freed, so its number is out of use until an engine reset. Its exchange, if it had one, gets no status from the engine, and the channel ends it by its own timeout or at the next front link loss. That row needs two uncorrectable code words in one word.
 
-Two faults of this design are open:
+Three faults of this design are open:
 
 * the ``ST_CONTEXT`` of the first row carries OX_ID and device from the code word in error. If a flipped bit is among those 25 bits, the status names no exchange of the channel, the far end acknowledges and drops it, and the slot is freed while the channel still holds the exchange, which then gets no status. A later data header of that exchange, which carries no OX_ID, can reach a new exchange in the slot. A copy of OX_ID and device in the lower code word needs 25 bits where 3 are spare. Three code words of 57/64 would hold it and fill eleven DP16KD per slice instead of nine, 8 more in the engine, so it is left for a later layout change;
-* a replaced count can give a second status to an exchange opened after a return in a slot that the front-up sweep has not reached. If its ``ST_GOOD`` has been sent, the channel may give the OX_ID to a new exchange at once, because the far end's rule protects only the exchanges open at a loss. The exchange is then taken as marked, its acknowledgement is dropped and the sweep sends ``ST_LINK_ERROR`` with the same OX_ID. The word keeps no bit that tells an exchange of after the return from one of before the fall, and its 3 spare bits hold the state copy. The remedy is a far-end rule that every OX_ID whose exchange ends while a front-up sweep may still run waits for a second status or its own timeout before reuse, which the interface does not state yet.
+* a replaced count can give a second status to an exchange opened after a return in a slot that the front-up sweep has not reached. If its ``ST_GOOD`` has been sent, the channel may give the OX_ID to a new exchange at once, because the far end's rule protects only the exchanges open at a loss. The exchange is then taken as marked, its acknowledgement is dropped and the sweep sends ``ST_LINK_ERROR`` with the same OX_ID. The word keeps no bit that tells an exchange of after the return from one of before the fall, and its 3 spare bits hold the state copy. The remedy is a far-end rule that every OX_ID whose exchange ends while a front-up sweep may still run waits for a second status or its own timeout before reuse, which the interface does not state yet;
+* a replaced count loses the mark of the back-end loss sweep. That sweep ends an open exchange and gives its slot the count before the last fall, and the back-end return sweep sends its ``ST_LINK_ERROR``. If a later operation reads the slot with its lower code word uncorrectable after the front-up sweep of the slice's count has passed it, the count is replaced by the slice's count, and the exchange, ended and unacknowledged, is no longer marked. The return sweep then sends nothing, and the slot stays out of use with no status until the next front loss, whose sweep sends the status. A flag in the upper code word that keeps the mark until its status is made would remove the case, but the EXCH word has no bit left, since its 3 spare bits hold the state copy. It needs an uncorrectable lower code word in a slot ended by a back-end loss, between the end of a front-up sweep and the back-end's return.
 
 Classifier and park
 ^^^^^^^^^^^^^^^^^^^
