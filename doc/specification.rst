@@ -460,7 +460,7 @@ For the whole engine that is about 2,130 LUT4 (4 x 428 in the disk image's slice
 
 Two count bits would fit in the tag FIFO as it is, but a tag can wait behind IUs that the classifier holds for as long as the back-end's XOFF stops the slice's op port, so two bits alias after four falls with no bound on the time. One count per release epoch, with a release forced at each fall, would also fit, and was not chosen because a forced release can let an acknowledgement overtake IUs presented before it ("Ending an exchange").
 
-The RTL follows this rule. The slice test ``front_first`` delivers first commands of before the loss after the slice has taken it, and the message model checks the rule and the order of the earlier RTL, whose loss and return ops joined the IUs at the classifier's output (see "Protocol models"). The top-level test ``front_first`` was written for that earlier RTL. It counts on a first command of before the loss to reach its slice or the park after it. Under the count rule that happens only to a command that reaches the classifier's execute stage before the count of the fall does. The execute stage is 7 engine clocks behind ``fr_iu`` and the count reaches it 2 clocks after the park manager's fall, so the command must cross ``fr_iu`` at least 5 clocks ahead of the fall. The test's search of IDLE beats puts its probes 3 and 4 clocks ahead in its four attempts, where the classifier refuses them, so it is listed as a known miss. With ten attempts it reaches every probe at 12 IDLE beats, 5 clocks ahead, and passes (disk, seed 1). Each probe gets its ``ST_LINK_ERROR`` once the link returns, because the park manager now holds its statuses through the outage.
+The RTL follows this rule. The slice test ``front_first`` delivers first commands of before the loss after the slice has taken it, and the message model checks the rule and the order of the earlier RTL, whose loss and return ops joined the IUs at the classifier's output (see "Protocol models"). The top-level test ``front_first`` was written for that earlier RTL. It counts on a first command of before the loss to reach its slice or the park after it. Under the count rule that happens only to a command that reaches the classifier's execute stage before the count of the fall does. The execute stage is 7 engine clocks behind ``fr_iu`` and the count reaches it 2 clocks after the park manager's fall, so the command must cross ``fr_iu`` at least 5 clocks ahead of the fall. The test's search of IDLE beats puts its probes 3 and 4 clocks ahead in its four attempts, where the classifier refuses them, so it is listed as a known miss. The top-level test ``front_first_late`` runs the same probes with ten attempts, reaches every probe at 12 IDLE beats, 5 clocks ahead, and passes in both images. Each probe gets its ``ST_LINK_ERROR`` once the link returns, because the park manager now holds its statuses through the outage.
 
 Back-end link lost: every record at the back-end is gone and the back-end has forgotten its holds. Device contexts are kept. Every open exchange is ended with ``ST_LINK_ERROR`` once the link is up again, whether or not it had CCWs at the back-end, and its queued CCWs are freed without dispatch. A first command that reaches its slice while the link is down is ended at once with ``ST_LINK_ERROR`` and its own RX_ID, and its CCW is never queued. Credited and retried commands, data headers and aborts for the ended exchanges are dropped and counted. Nothing is therefore queued for the link's return, and no command that arrives after it waits behind the outage.
 

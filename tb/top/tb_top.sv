@@ -2899,12 +2899,13 @@ module tb_top;
   // fall-back by the clocks it measured, at 1.6 beats an engine clock, and the search stops once
   // the op goes ahead of the loss op, since a longer gap only moves the loss later. The status is
   // judged before the next loss, which would end an exchange left open by this one.
-  task automatic race_probe(input string label, input int device, input int length, input bit park);
+  task automatic race_probe(input string label, input int device, input int length, input bit park,
+                            input int attempts = RACE_ATTEMPTS);
     int  slice = device & 3;
     bit  reached = 1'b0, ahead = 1'b0;
     int  gap = race_gap;
     int  step;
-    for (int attempt = 0; attempt < RACE_ATTEMPTS && !reached && !ahead; attempt++) begin
+    for (int attempt = 0; attempt < attempts && !reached && !ahead; attempt++) begin
       real   retrains = tb_stat("retrains");
       real   start = $realtime;
       int    ox, code;
@@ -2973,6 +2974,20 @@ module tb_top;
     race_probe("chain of 3 with CC set", 4 * 50 + 1, 3, 1'b0);
     race_probe("single CCW", 4 * 50 + 2, 1, 1'b0);
     race_probe("parked single CCW", 4 * 50 + RACE_PARK_SLICE, 1, 1'b1);
+    drain(300.0);
+    check_free_slots(50.0);
+  endtask
+
+  // The same probes with ten attempts each. Under the front-loss count rule a FIRST command is taken
+  // with the old count only if it crosses fr_iu at least 5 engine clocks ahead of the loss, which the
+  // four attempts of front_first never reach, so this copy searches on until it does.
+  task automatic test_front_first_late();
+    for (int s = 0; s < 4; s++) void'(tb_special(4 * (40 + s) + s, 2, -1, 0, 1));
+    while (tb_unacked(0) != 0 || tb_open() != 4) #1000;
+    #10000;
+    race_probe("chain of 3 with CC set", 4 * 50 + 1, 3, 1'b0, 10);
+    race_probe("single CCW", 4 * 50 + 2, 1, 1'b0, 10);
+    race_probe("parked single CCW", 4 * 50 + RACE_PARK_SLICE, 1, 1'b1, 10);
     drain(300.0);
     check_free_slots(50.0);
   endtask
@@ -3324,6 +3339,7 @@ module tb_top;
       "park_ecc":        test_park_ecc();
       "path_trace":      test_path_trace();
       "front_first":     test_front_first();
+      "front_first_late": test_front_first_late();
       "ack_behind_loss": test_ack_behind_loss();
       "first_after_sweep": test_first_after_sweep();
       "two_falls":       test_two_falls();

@@ -120,6 +120,7 @@ Counters are read after boot and again after the drain, and every test but the r
 | first_after_sweep | four held exchanges, then a credited command of slice 1 held at the head of the classifier's ordered delivery (slice 1's op FIFO shown full) and a FIRST command of slice 2 admitted behind it, through a 5 us front far-end reset and 20 us beyond the return. Slice 2's `OP_FRONT_UP` is no ordered op and passes the held command | the command taken by slice 2 more than 120 clocks after `OP_FRONT_UP`, and its only status `ST_LINK_ERROR` |
 | two_falls | twice: four held chains, one per slice, a credited command of slice 1 held at the head of the classifier with a FIRST command of slice 1 behind it, and a 5 us front far-end reset, the classifier released after the return | at least one IU inside the engine (crossed `fr_iu`, not yet passed the classifier) at each fall of the engine's front level; the model owes every exchange whose FIRST command crossed `fr_iu` exactly one status |
 | front_first | four held exchanges, then three times a FIRST command followed by the front far end's fall-back to training: a chain of 3 with CC set (slice 1), a single CCW (slice 2) and a single CCW that parks, because slice 3's free slots are hidden from the classifier until the link is back. The IDLE beats before the fall-back start at 0 and each miss sets them from the engine clocks it measured. The log gives the engine clock at which the command crossed `fr_iu`, the park manager took the loss, and the slice took the loss from its level, the command and `OP_FRONT_UP` (or the park stored the command) | each command crossed `fr_iu` at least 2 engine clocks before the park manager took the loss and its op reached the slice after the slice took the loss (parked: stored after the loss); every command that crossed `fr_iu` has its `ST_LINK_ERROR` when its own front-up sweeps have ended |
+| front_first_late | front_first with ten attempts for each probe instead of four, so that the search reaches a FIRST command at `fr_iu` 5 or more engine clocks ahead of the loss, which the count rule admits with the old count | as front_first |
 | path_trace | one exchange at a time on an idle engine: a single FIRST command, a credited command (chain of 2), and a data header that completes CCW 1 (chain of 2, DH), with a 3 us channel round trip so the traced CCW meets no other on its way. The time of every boundary of the path is printed, from the frame's last bit at the front pins to the record's first bit at the back-end pins | each trace within its limit of engine clocks from `fr_iu` to `bd_rec` and of nanoseconds from pins to pins |
 | registers | writes to ID and an unused address, CONTROL and LINK_LOSS_LIMIT field widths, TRACE_ADDRESS 20 bits, then smoke with one bit planted in trace word 0 and two in word 1 in the SRAM model | TRACE_CORRECTED and TRACE_FAILED up by one, IRQ_STATUS bit 2 and irq_n low, released by the write-one-to-clear |
 | link_retrain | LINK_LOSS_LIMIT 400, then each far end stops its clock for 3 us and trains again, in mid-traffic | each loss counter up by exactly one, a ST_LINK_ERROR |
