@@ -239,8 +239,8 @@ Specification work
      - slice tb ctx_backrace, both images: a back-end loss 2 clocks after detection and a return 300 clocks later, before the sweep ends; the testbench fails a record that reaches the back-end between the loss and the loss op (before the fix, the held records went to the returned back-end)
    * - Review of the context-error containment. An uncorrectable EXCH word whose flipped bits clear ``win_held`` leaves the classifier's window map giving the window to the old slot, so a new owner can lose a CCW and not end until the next front loss.
      - medium
-     - Not fixed. The proposed fix releases every window still busy at the end of the sweep, and until then ``win_held`` is among the EXCH bits that are not contained.
-     - none yet; README known issue 25 (open)
+     - The classifier takes a map word only if the window's last event named the IU's own slot, and clears a slot's map word when the slice frees the slot (specification "Classifier and park"). The fix first proposed, a release of every window still busy at the end of the sweep, could not name the old slot, because the slice keeps no slot per window, so the old map word would have stayed (next section).
+     - tb/engine classifier case context_lost_window_release
    * - Review of the context-error containment. Two bad EXCH words in different slots before the slice's back-end count has reached zero: only the first slot is held, so the second can be freed with CCWs still at the back-end.
      - low
      - Not fixed in this round. The proposed fix keeps a small set of held slots and holds every slot when it overflows.
@@ -349,7 +349,7 @@ A review of the replay design worked cases through the form above and recomputed
 Review of the front-loss count rule
 -----------------------------------
 
-A review of the front-loss count rule worked cases through it with two front losses, ran scratch copies of the message model and read the RTL for the cost. It found these faults, which are fixed in the specification's "Link loss". The RTL does not follow the rule yet.
+A review of the front-loss count rule worked cases through it with two front losses, ran scratch copies of the message model and read the RTL for the cost. It found these faults, which are fixed in the specification's "Link loss" and in the RTL. A later reading of the rule as built, from the specification alone and with the park manager's status hold, found the last four, whose fixes are proposed and not yet in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -366,15 +366,15 @@ A review of the front-loss count rule worked cases through it with two front los
    * - An IU or acknowledgement from before the loss takes the new count. The rule did not say whether the count is taken at the ``fr_iu`` port register or at the classifier, and a first command stamped late opens its slot unmarked, while a late acknowledgement is taken as that of the resend.
      - high
      - The count is taken in the clock in which ``fr_iu`` transfers the IU, or of ``ft_ack_valid``, as the count from before the fall while the park manager's level is low. The shell must raise the level before it presents the first IU of a return.
-     - model disk-loss-count-twice-late (IUs on the link at a loss can enter the engine until the return); with the new count, fault-loss-late-stamp. The shell's order at the rise is not yet covered.
+     - model disk-loss-count-twice-late (IUs on the link at a loss can enter the engine until the return); with the new count, fault-loss-late-stamp; slice and top-level tests ``front_first``. The shell's order at the rise is not yet covered.
    * - The sweep across a second fall was not defined. An ``OP_FRONT_UP`` of the first return passing after the second fall ran the sweep in the outage and left a slot never freed, and a sweep position kept over a fall left exchanges opened behind it unmarked.
      - high
      - At each fall the slice abandons any return sweep, and the front-up sweep starts only on an up op with the slice's count while its level is up. Marking depends on the slot's count alone, and the sweep replaces the count of every slot it reaches.
      - model disk-loss-count-twice-pair, disk-loss-count-twice-short; the rule as it was in fault-loss-up-late (liveness). The one-pass sweep and the sweep position are not yet covered, since the model's sweep takes the slots in any order.
    * - The slice pipeline note still says that "the next front-loss sweep marks them again", which depends on a front-loss sweep that the count rule no longer uses for marking.
      - low
-     - The specification now states that the slots are marked by their count, so a slot ended into a lost link is marked at the next fall without a sweep. The note describes the RTL of this release, which does not follow the rule, and is left as it is until the RTL changes.
-     - not yet covered (no RTL)
+     - The specification now states that the slots are marked by their count, so a slot ended into a lost link is marked at the next fall without a sweep. The note describes the count rule of the RTL.
+     - doc/slice_pipeline.rst
    * - The count's width, its wrap and the "older" test were not given. An alias needs an item to outlive 2^w falls, and park entries and slots held by the back-end have no bound in the engine.
      - low
      - Every count is kept modulo 2^16, and a count is older than another when they differ, so an alias needs 65,536 falls, at least 4.5 s of outages. The park keeps 6 bits, because entries with an older count leave its head within 32 entries after a fall.
@@ -390,4 +390,99 @@ A review of the front-loss count rule worked cases through it with two front los
    * - The reset values of the registered level and of the count were not stated. If the park manager and the slices reset them differently, the counts differ by one for good, because the first front link-up after reset is not passed to the slices, and every first command is then marked and none is ended.
      - low
      - The park manager and every slice take the level as low and the count as 0 from reset, so the first rise counts no fall.
-     - not yet covered
+     - every slice and top-level test, whose first commands after reset would otherwise be marked
+   * - An ending decided in M in the clock before a front fall and written in W after it. The chain-end completion of exchange A (slot 5, count 3) passes M with the slice's count at 3, so A is not marked and the op makes ``ST_GOOD``. If W gives the slot the slice's count of its own clock, as "replaced by the slice's count whenever the slice makes an ending status" reads, slot 5 takes 4 while the status builder discards the status. A is then neither marked nor acknowledged, the front-up sweep passes it, A gets no status and slot 5 stays out of use until the next front loss. A late first command ended at once in that clock fails the same way.
+     - medium
+     - Not a fault of the RTL. X forms the new word with the slice's count of its own clock, which is the count that M compared the slot with, because M takes a fall in its own clock as one more, and W only stores that word. An ending decided in or before the clock of a fall leaves its slot with the count from before the fall, so the exchange is marked and the front-up sweep makes its status again. "Link loss" now states which count is written.
+     - slice tb end_at_fall, both images, with the fall 0 to 11 clocks after a chain-end completion or a late first command enters S1. A copy of the slice that writes the count of W's own clock fails it at 4 clocks in both cases.
+   * - A park status in the link register at a fall. The park manager offers an ``ST_BUSY`` in the clock before its level falls, and the word waits in the one-stage link to the status builder, whose level falls with the park manager's. "Links between the units" still pops every source while the link is down and in the clock of the return, and counts the park's endings among the words made before the return, so the word is discarded (event 15) and never made again. The exchange whose first command crossed ``fr_iu`` before the loss gets no status.
+     - low
+     - Not a fault of the RTL since the park manager's status hold. The park's status link is never cleared, the status builder leaves it out of the outage discard and pops it only with its own level up, and a grant in the clock before a fall pops nothing, so the word waits in the link register for the return. "Links between the units" says so. A park status that the builder has taken before a fall can still be lost in the endpoint's reset, as any outbound IU can.
+     - engine tb status: front_down_discard, front_return_discard and front_return_five_sources hold park words through the outage. No test places a word in the engine's link register at a fall.
+   * - Two tags of one slot in the acknowledgement FIFO. Back-end XOFF stops slice 1's op port and an IU for slice 1 waits in the classifier, so no tag is released. Slice 0 has 64 idle exchanges open at a front loss, and after each return its up op, which may pass the IUs, starts the sweep, which sends the 64 statuses again because no acknowledgement has reached the slice. After 16 losses 1,024 tags wait and the next 64 find no room (``ft_ack`` has no ready), so those slots stay ended until the next loss, although "Ending an exchange" holds that the FIFO cannot fill.
+     - low
+     - Left open. One tag per slot needs a waiting bit and a count for each of the 4,096 slots (four DP16KD more) and a read of that table at the pop. "Ending an exchange" gives the case and its bound: the FIFO fills only while one hold of the classifier lasts through about 1,024/n front losses, with n slots of the slice ended and unacknowledged at each. The acknowledgement that finds no room is dropped (event 16), and its slot stays ended until a later loss, so nothing is freed early and no status is lost.
+     - not yet covered (a known issue)
+   * - A replaced count loses the back-end loss sweep's mark. After the front-up sweep of count 5 has ended, the back-end loss sweep ends exchange A in slot 9 and gives it count 4. A data header of A then reads slot 9 with its count code word uncorrectable, and "Slot state" replaces the count with 5, because the level is up and the sweep of count 5 has reached the slot. A is ended, unacknowledged and no longer marked, so the back-end return sweep sends nothing, A gets no status and slot 9 stays out of use until the next front loss.
+     - low
+     - Left open. The EXCH state copy takes the three spare bits, and the upper code word has none, so no bit outside the count's code word can keep the mark. "Slot state" states the case among its open faults, and no longer says that every slot in use carries the slice's count after the front-up sweep.
+     - not yet covered (a known issue)
+
+Containment of the remaining context errors
+-------------------------------------------
+
+Working the three context errors that were still not contained (flipped state bits of an EXCH word, a free slot number lost in both copies, a lost ``win_held``) through the RTL found these faults. Their fixes are in the specification's "Slice recovery", "Slot state" and "Classifier and park". The slice's part was written for a third EXCH code word that the count rule did not build, and was fitted to the two code words as built (see the last table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - An uncorrectable EXCH word reads its open bit set for a free slot. The context sweep ends an exchange that does not exist with ``ST_CONTEXT`` and the OX_ID of the slot's last exchange, the far end acknowledges it, and the slice frees the slot, whose number is already in the classifier's free list. Two first commands are then admitted into one slot, and the slice drops the second, which gets no status.
+     - high
+     - The open, ended and acknowledged bits are kept a second time in the count code word, and a reading operation takes them from the clean copy. With both copies bad the slot is taken as free and never freed, so its number cannot enter the list twice.
+     - slice tb ctx_state and ctx_lost, both images
+   * - An uncorrectable second EXCH code word reads the hold flag clear and the back-end count zero for an exchange that the back-end holds for after ``CS_RETRY``. The sweep ends it without an abort record, so in the tape image the back-end holds the device for good. With CCWs of the exchange held at the back-end, their completions never come, the slice's count of CCWs at the back-end never reaches zero and the followed slot is never freed.
+     - medium
+     - The sweep step of the followed slot makes an abort record whenever the slot is open, whatever the hold flag and back-end count read. An abort record for a slot that the back-end holds nothing for completes nothing.
+     - slice tb ctx_state and ctx_lost, both images, which expect exactly one abort record for the slot
+   * - After a lost ``win_held`` the old slot's map word still names the window. Once the slot has been freed and admitted to again, a data header for CCW 0 of the new exchange that arrives before the new exchange's window assignment (or a single-CCW chain, which never gets one) is checked against the old window's next expected CCW and dropped, so that CCW waits at the head of its device queue for good and every exchange of the device behind it.
+     - medium
+     - The classifier clears a slot's map word when the slice frees the slot, and takes a map word only if the window's last event named the IU's slot.
+     - classifier bench (planned)
+   * - The count rule's third EXCH code word had no rule for an uncorrectable count. Used as read, a wrong count can match an old acknowledgement and free a slot whose status the channel has not received, or make an exchange of before a front loss look unmarked, so it sends a credit after the return for an exchange that the channel has ended.
+     - low
+     - The count is replaced by the slice's count once the front-up sweep of that count has reached the slot, and by the slice's count less one before that or while the level is low. A count code word alone in error starts no recovery.
+     - slice tb ctx_count, both images, without a front loss; the replacement after a front loss is not covered
+
+A second reading of that design, from the specification and the interface alone, worked the three containments through concrete cases and found the faults below. The first two are fixed in the specification and the RTL, and the last two are stated there as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A free slot number is lost in both copies while the number found by an earlier search still waits for its push, because the slice frees a slot in every clock. The specification copies the whole sum at the loss, and that sum still holds the waiting number, which then enters the list behind the noted words and never leaves during the search. The search returns the XOR of the two numbers with a parity that agrees, a slot in use, and a second exchange is admitted into it. The rule that a search ending while a number waits returns nothing does not apply, because the waiting number is pushed long before this search ends.
+     - low
+     - The specification takes a number that waits for its push, or is pushed in the clock of the loss, out of the copy, as the RTL already did.
+     - tb/engine classifier case context_free_list_loss_while_restore_waits (passes; with the whole sum copied it admitted slot 21, the XOR of the lost 705 and 724, which was in use)
+   * - The count of noted words still to leave has no check bits, and the parity follows the copy pop by pop, so it cannot see a wrong count. A flip in that count during a turnover, which lasts as long as the slice takes to admit up to 1,023 exchanges, ends the search a pop early or late. The copy then holds the lost number XOR one or more other numbers, the parity agrees, and a slot in use is pushed. In a scratch run a flip of bit 0 (6 to 7) made the search take the next freed number (300) and admit slot 481, the XOR of 205 and 300, into a second exchange.
+     - low
+     - The count is kept twice, the search ends when either copy reaches its last word, and it returns nothing when the two differ.
+     - tb/engine classifier cases context_free_list_left_late and context_free_list_left_early (a flip in the count and one in its copy; both admitted a slot in use with one count)
+   * - An uncorrectable second EXCH code word with the count code word clean, one flipped bit in a state bit and one in OX_ID. "Slot state" ends the open exchange with ``ST_CONTEXT`` at its step, with OX_ID and device as read, although its last row notes that OX_ID is in the second code word. The status names no exchange of the channel, the far end acknowledges and drops it, and the slot is freed while the channel still holds the exchange under that RX_ID, which gets no status. After the slot is admitted to again, a data header of the old exchange, which carries no OX_ID, can match the new exchange's window and k and give one of its CCWs the old buffer index.
+     - medium
+     - Open. The built word has no third code word and 3 spare bits, which hold the state copy, and a copy of the 25 bits would need eleven DP16KD per slice instead of nine. Taking the row to no status and a slot never freed would lose the status of every exchange whose flips miss OX_ID and device. Stated in the specification's "Slot state".
+     - none
+   * - A count code word in error for an exchange opened after a front link return, in a slot that the front-up sweep has not reached. Its ``ST_GOOD`` is sent and reaches the channel, which may give the OX_ID to a new exchange at once, because the far end's rule protects only exchanges open at a loss. The acknowledgement reads the count as the slice's count less one and is dropped, and the sweep then sends ``ST_LINK_ERROR`` with the same OX_ID, which the far end can take as the end of the new exchange while it has no RX_ID for it.
+     - low
+     - Open. A replaced count cannot tell an exchange opened before the fall from one opened after the return, and the word has no bit left to keep it. The far-end rule proposed (an OX_ID whose exchange ends while a front-up sweep may still run waits for a second status or the far end's own timeout) is stated in the specification's "Slot state" and not yet in the interface.
+     - none
+
+Containment on the EXCH layout as built
+---------------------------------------
+
+The count rule built the EXCH word as two code words of 73/81, with the count in the lower one beside the CCW word and entry of a pending data header and bits 0 to 11 of the last completed k, and 3 spare bits there. The containment above was fitted to it: the state copy takes the spare bits, and each outcome is stated per code word in "Slot state". Working that fit through the RTL found these faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A lower code word in error for an open exchange that waits for its data header, taken like the old count code word alone, with no recovery. The entry and CCW word of the data header are lost. The pop of the true entry finds a different pending entry and dispatches the CCW without its data header, with the buffer index of the command, and the data header then writes its ENTRY word at the entry read, which can be a queued CCW of another exchange.
+     - high
+     - A lower code word in error starts the recovery when the exchange is open, has not ended and waits for its data header, read from the clean upper code word. Otherwise the entry and CCW word are not used again before a command rewrites them.
+     - top-level context test of EXCH (the exchange waits for its withheld data header) and slice tb ctx_count (no data header pending), both images
+   * - A lower code word in error always starting the recovery, as the first code word of the old layout did. Every flip of a slot's count would then end every open exchange of the slice with ``ST_CONTEXT``, where the old design lost nothing.
+     - low
+     - As above, the recovery only for a pending data header. Bits 0 to 11 of the last completed k are lost with the lower code word, which changes at most the k of one exchange's early ending (stated in "Slot state").
+     - slice tb ctx_count

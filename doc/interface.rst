@@ -134,7 +134,7 @@ i     Event                                     i     Event
 1     exchange admitted                         17    context word corrected (any unit)
 2     exchange parked                           18    context word uncorrectable (any unit)
 3     busy status                               19    trace word lost inside the engine
-4     parked exchange ended by a link loss      20    command queued (any slice)
+4     first command ended by a front loss       20    command queued (any slice)
 5     IU dropped by a header check              21    data header accepted
 6     IU dropped as out of order or range       22    dispatch record sent
 7     IU held in the reorder buffer             23    retried dispatch (also in 22)
@@ -150,7 +150,7 @@ i     Event                                     i     Event
 
 In the tape image a ``CS_RETRY`` makes a replay request instead of a retry event, so counters 27 and 14 count only the retries that go to the channel after a refusal, while counter 23 counts every retried dispatch. The engine has no counter for replays, because the counters belong to the shell, which both images share unchanged. The trace gives every replay and refusal with its RX_ID and k (codes 6 and 7).
 
-Each engine counter adds one for every engine clock in which its event occurred anywhere in the engine, however many units or slices raised it in that clock. Events 15, 17, 18 and 20 to 31 can have several sources in one clock, so a model must count clocks for them. Event 0 counts every IU that the classifier takes, those it then drops as events 5 and 6 included. Event 16 counts an acknowledgement that finds its slice's tag FIFO full. That FIFO has an entry for each of the slice's 1,024 slots, and a slot has at most one status awaiting acknowledgement, so the count stays zero in operation.
+Each engine counter adds one for every engine clock in which its event occurred anywhere in the engine, however many units or slices raised it in that clock. Events 15, 17, 18 and 20 to 31 can have several sources in one clock, so a model must count clocks for them. Event 0 counts every IU that the classifier takes, those it then drops as events 5 and 6 included. Event 16 counts an acknowledgement that finds its slice's tag FIFO full. That FIFO has 1,024 entries, one for each of the slice's slots, and fills only when tags wait through repeated front losses behind an IU that the classifier holds ("Ending an exchange" of the specification gives the bound). The count stays zero otherwise.
 
 The link counters count in DATA only:
 
@@ -239,6 +239,10 @@ Where requests meet
      - After the link returns the status is sent again as ``ST_LINK_ERROR``, so the far end may see two endings for one exchange.
    * - A front link loss with CCWs of open exchanges queued
      - The exchanges are marked. Their queued CCWs may still be dispatched while the link is down, and they end with ``ST_LINK_ERROR`` once it is up. A CCW with DH of such an exchange that reaches the head of its device before its data header is freed without dispatch, and the exchange dispatches nothing more. A data header of it taken before the loss that reaches the slice later is dropped (event 30). Commands of other exchanges queued behind that CCW are dispatched without waiting for the front-up sweep.
+   * - A first command that the engine took before a front loss and that reaches the classifier after it
+     - It is not admitted. The channel gets ``ST_LINK_ERROR`` with RX_ID 16'hFFFF (event 4), from the classifier at once or, if it was parked, from the head of the park once the link is up. A status of the park made while the link is down waits in the park manager's status FIFO and is sent after the return. While that FIFO has no room the classifier holds the first command and every IU behind it until it has room again, which during an outage is after the return. One admitted before the classifier saw the fall opens its slot quiet and gets one ``ST_LINK_ERROR`` with its own RX_ID from the front-up sweep, or at once if that sweep has passed its slot.
+   * - An acknowledgement that the engine took before a front loss and that reaches its slice after it
+     - It frees the slot only while the slot's latest status is the one it acknowledges. Once the front-up sweep has made the status again it is dropped (event 30), and the acknowledgement of the new status frees the slot.
    * - A back-end link loss with exchanges open in their slots
      - Each ends with ``ST_LINK_ERROR`` and its own RX_ID once the back-end link is up again, unless its ending status was made before the loss reached its slice. None of its CCWs is dispatched after that, and it gets no credit or retry IU. Parked exchanges stay parked.
    * - A first command while the back-end link is down
@@ -281,7 +285,7 @@ Where requests meet
 Context errors
 --------------
 
-The rules are those of the specification's "Context errors". This table gives what a testbench sees at the ports and registers after one planted error in one word, with the engine counters as deltas. "Used" is the operation that first reads the word after it was planted, and an error in a word that is never read again is never seen. A single-bit error in any store is corrected: the traffic is exactly as without it, counter 17 rises by at least 1 and counter 18 does not change. Every uncorrectable error (in the slot free list, of both copies) raises counter 18 by at least 1. Every uncorrectable context word also sets IRQ_STATUS bit 4, in the register clock after its event 18 has crossed. This includes an acknowledgement tag and a slot free-list word whose two copies are both bad.
+The rules are those of the specification's "Context errors". This table gives what a testbench sees at the ports and registers after one planted error in one word, with the engine counters as deltas. "Used" is the operation that first reads the word after it was planted, and an error in a word that is never read again is never seen. A single-bit error in any store is corrected: the traffic is exactly as without it, counter 17 rises by at least 1 and counter 18 does not change. Every uncorrectable error (in the slot free list, of both copies) raises counter 18 by at least 1. Every uncorrectable context word also sets IRQ_STATUS bit 4, in the register clock after its event 18 has crossed. This includes an acknowledgement tag, a slot free-list word whose two copies are both bad and a lower EXCH code word that starts no recovery.
 
 .. list-table::
    :header-rows: 1
@@ -289,8 +293,12 @@ The rules are those of the specification's "Context errors". This table gives wh
 
    * - Store (sense)
      - Uncorrectable error, seen at the ports
-   * - DEV, EXCH, LINK, ENTRY, FREE, READY, WAIT of slice n (32'hECC0_0001 to 32'hECC0_0007, the first store found)
-     - No dispatch record of slice n leaves between the clock after detection and the end of the context sweep, except those already in its record FIFO. Every exchange of slice n that is open and not ended when the sweep reaches its slot gets one ``ST_CONTEXT`` status with that sense and the k of its last CCW completed with ``CS_OK``. Its CCWs at the back-end are followed by one abort record, and no credit or retry IU follows the status. Exchanges that ended before keep their status, and no exchange gets two. Slice n takes no IU from the classifier for the sweep, 1,024 engine clocks plus one per completion taken and one per clock in which its event or record port waits for its link, plus any link-loss sweep in progress (specification, "Slice recovery"). Then every slot of slice n is freed once its status is acknowledged and nothing of it is at the back-end, the slot of an EXCH error only once slice n has no CCW at the back-end. New exchanges on slice n run normally, and each device's word 5 continues from its old sequence number. Other slices are held only through the classifier's op FIFO.
+   * - DEV, EXCH, LINK, ENTRY, FREE, READY, WAIT of slice n (32'hECC0_0001 to 32'hECC0_0007, the first store found). For EXCH, an upper code word, or a lower one of an exchange that is open, not ended and waits for its data header
+     - No dispatch record of slice n leaves between the clock after detection and the end of the context sweep, except those already in its record FIFO. Every exchange of slice n that is open and not ended when the sweep reaches its slot gets one ``ST_CONTEXT`` status with that sense and the k of its last CCW completed with ``CS_OK``. Its CCWs at the back-end are followed by one abort record, and no credit or retry IU follows the status. Exchanges that ended before keep their status, and no exchange gets two. Slice n takes no IU from the classifier for the sweep, 1,024 engine clocks plus one per completion taken and one per clock in which its event or record port waits for its link, plus any link-loss sweep in progress (specification, "Slice recovery"). Then every slot of slice n is freed once its status is acknowledged and nothing of it is at the back-end, the slot of an EXCH error only once slice n has no CCW at the back-end. New exchanges on slice n run normally, and each device's word 5 continues from its old sequence number. Other slices are held only through the classifier's op FIFO. For an EXCH word whose upper code word (bits 73 to 145) is in error, the outcome above follows the slot's true state, read from the copy in bits 31 to 33 of its lower code word: an exchange gets ``ST_CONTEXT`` only if it was open and not ended, and a free slot gets nothing. If the slot was open, one abort record naming it follows its records, whatever its hold and back-end count read. The status carries OX_ID and device as read, which a flip among them changes (specification, "Slot state"). IUs of an exchange of slice n that the sweep ended, arriving after its window has been given to another exchange, are dropped (counter 6 for commands, 30 for data headers), and the new owner's IUs are delivered as usual.
+   * - EXCH lower code word (bits 0 to 72) of slice n, for a slot that is free, ended or waits for no data header
+     - No recovery and no ``ST_CONTEXT``. The slot's count is replaced as the specification's "Slot state" gives it. While the front link is up and the slot has been reached by the front-up sweep of the slice's count (always so without a front link loss), traffic is as without the error. Otherwise the exchange is taken as marked at a front link loss: it gets ``ST_LINK_ERROR`` from the front-up sweep, or its ending status is sent again as ``ST_LINK_ERROR`` and its first acknowledgement is dropped. The k of the exchange's ``ST_ABORTED``, ``ST_CONTEXT`` or ``ST_LINK_ERROR``, if it ends so before its next ``CS_OK`` completion, can differ from the true one in bits 0 to 11 by the flipped bits.
+   * - EXCH upper and lower code words of one slot of slice n (32'hECC0_0002)
+     - Slice n recovers as in the first row, and the step of that slot sends one abort record naming it and no status. A slot that was free is admitted to as before. A slot that held an exchange is never admitted to again until the engine is reset, and that exchange gets no status from the engine.
    * - Slot table (32'hECC0_0008), window map (32'hECC0_0009)
      - The IU that reads the word (any IU but a first command) is not delivered. The exchange of its RX_ID gets ``ST_CONTEXT`` with that sense before any later IU of that RX_ID is handled, with the abort record rule above. A bad word of a free slot ends nothing, and the next admission to the slot rewrites it.
    * - Reorder buffer (32'hECC0_000A)
@@ -298,17 +306,19 @@ The rules are those of the specification's "Context errors". This table gives wh
    * - First-command DH bit (32'hECC0_000B)
      - The exchange gets its window and first credit IU as usual. The next IU of the exchange that reaches that window is not delivered, and the exchange gets ``ST_CONTEXT`` with that sense in its place.
    * - Slot free list of slice n
-     - A double error in one copy of a word is corrected from the other copy: counter 17 rises, counter 18 does not, and traffic is as without it. Only with both copies uncorrectable is one slot of slice n never admitted to again until the engine is reset, with no status.
+     - A double error in one copy of a word is corrected from the other copy: counter 17 rises, counter 18 does not, and traffic is as without it. With both copies uncorrectable the slot is left out of the list and counter 18 rises by 1, with no status. The slot is admitted to again once every slot number that was in the list at the loss has been taken by an admission to slice n, at most 1,023, and the list is one slot short until then. A second such loss on slice n while those numbers are still being taken leaves both slots out of use until the engine is reset.
    * - Park (32'hECC0_000C)
      - The parked first command is not admitted. It gets ``ST_CONTEXT`` with that sense and RX_ID 16'hFFFF, OX_ID and device as read, in its turn at the head of its slice's park, before any exchange parked behind it is admitted or ended.
    * - Acknowledgement tag
      - The tag is dropped (event 18). Its slot stays open until the next front link loss, after whose return its status is sent again as ``ST_LINK_ERROR``.
    * - Replay store entry (tape image)
      - A replay that reads the entry is refused, the channel gets ``IU_RETRY`` naming k and its re-sent command is dispatched. No exchange gets ``ST_CONTEXT``. The entry is rewritten by the record 256 tags later.
+   * - Window and credit state, FIFOs between units, trace queues (no check bits)
+     - No counter rises and nothing is contained (specification, "State without check bits"). A flip can take one credit window of a slice out of use until the next recovery or engine reset, drop, hold or reorder the credited IUs of the exchange that holds a window, stall that exchange until the channel aborts it or the next front link loss, or change one op, record, completion, event or trace word in flight.
    * - Trace word in the SRAM
      - A fetch returns the word as read, TRACE_FAILED rises by 1 and IRQ_STATUS bit 2 is set. Traffic is not affected.
 
-The context sweep starts within 3 engine clocks of detection, or when a link-loss sweep in progress ends. The status for slot s is made at its step s, at least s + 1 engine clocks after the start and later by one clock for each completion taken meanwhile and each clock that the event or the record FIFO lacks room. The statuses then leave at the front link's rate. For an exact status after a planted double error, a test flips bits that the specification lists as rebuilt or unused (DEV bits 0 to 50, EXCH bits 0 to 30), both in one code word.
+The context sweep starts within 3 engine clocks of detection, or when a link-loss sweep in progress ends. The status for slot s is made at its step s, at least s + 1 engine clocks after the start and later by one clock for each completion taken meanwhile and each clock that the event or the record FIFO lacks room. The statuses then leave at the front link's rate. For an exact status after a planted double error, a test flips bits that the specification lists as rebuilt or unused, both in one code word: DEV bits 0 to 50, EXCH bits 0 to 30 of an exchange that waits for its data header, or two check bits of the upper EXCH code word.
 
 Access in the first cycle after a reset
 ---------------------------------------

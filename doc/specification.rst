@@ -222,7 +222,7 @@ An exchange is one channel program for one device. Its CCWs are numbered k = 0, 
 Admission
 ~~~~~~~~~
 
-The first command IU of an exchange (FIRST set, k = 0, RX_ID 16'hFFFF) needs no credit. The classifier admits it to a free slot of the slice that owns its device and the exchange's RX_ID becomes {slice, slot}. If the slice has no free slot, or any exchange is already parked for that slice, the IU is parked at the tail of the slice's park FIFO. A freed slot goes to the head of the park FIFO before any new first IU. First commands reach their slice in arrival order, so a parked exchange resumes only once every first command admitted ahead of it has been delivered. If the park FIFO is full the classifier answers ``ST_BUSY`` with RX_ID 16'hFFFF and the exchange is over. Admission never holds up the IU FIFO.
+The first command IU of an exchange (FIRST set, k = 0, RX_ID 16'hFFFF) needs no credit. The classifier admits it to a free slot of the slice that owns its device and the exchange's RX_ID becomes {slice, slot}. If the slice has no free slot, or any exchange is already parked for that slice, the IU is parked at the tail of the slice's park FIFO. A freed slot goes to the head of the park FIFO before any new first IU. First commands reach their slice in arrival order, so a parked exchange resumes only once every first command admitted ahead of it has been delivered. If the park FIFO is full the classifier answers ``ST_BUSY`` with RX_ID 16'hFFFF and the exchange is over. Admission never holds up the IU FIFO while the front link is up (see "Link loss" for an outage).
 
 A FIRST command never has DH set. The channel sends it once the data of CCW 0 is in cache, with the buffer index in word 4, because a data-header IU is routed by RX_ID alone and the channel learns RX_ID only from the engine's first IU for the exchange (never, for a one-CCW exchange). The engine does not check this. A FIRST command with DH waits for a data header like any other CCW, until an abort or a link loss ends the exchange.
 
@@ -372,7 +372,7 @@ An exchange ends with ``ST_GOOD`` when its chain-end CCW completes with ``CS_OK`
 
 A slot is freed only when three things hold: its ending status has been acknowledged by the front link, no CCW of it is queued, and none is at the back-end. In the tape image no replay of it may be requested either. So a late completion or replay answer can never be credited to a new exchange in the same slot.
 
-The acknowledgement of a final status reaches the engine by the transmit side, so it can overtake IUs that the channel sent before it saw the status. The engine therefore turns an acknowledgement into ``OP_ACKED`` only after every IU presented on ``fr_iu`` before the acknowledgement arrived has passed the classifier, and passes it to the slice in order behind the ops of those IUs. The engine counts IUs where they are presented, and the classifier counts each IU once it has passed: when it is dropped, parked or held in the reorder buffer, or when its own op is on the op bus. Tags are released in epochs. Each release marks the tags waiting at that moment and notes the count presented before they arrived, and the next release comes once the passed count reaches that note and frees the marked tags. An IU held in the reorder buffer counts as passed because its window is released no later than the end of its exchange, long before the final status can be acknowledged, and the release clears the window's held entries. A tag therefore waits for at most two epochs, each about as long as an IU takes to pass the classifier, and no clock with the classifier empty is needed. Tags wait in a FIFO of 1,024 entries per slice, one per slot. A slot has at most one final status awaiting acknowledgement, since a status is sent again only after a front loss, which resets the transmitter with every frame still unacknowledged. The FIFO therefore cannot fill however long the back-end holds the slice's exchanges open. A command or control IU whose OX_ID is not that of the open exchange in its slot is dropped and counted.
+The acknowledgement of a final status reaches the engine by the transmit side, so it can overtake IUs that the channel sent before it saw the status. The engine therefore turns an acknowledgement into ``OP_ACKED`` only after every IU presented on ``fr_iu`` before the acknowledgement arrived has passed the classifier, and passes it to the slice in order behind the ops of those IUs. The engine counts IUs where they are presented, and the classifier counts each IU once it has passed: when it is dropped, parked or held in the reorder buffer, or when its own op is on the op bus. Tags are released in epochs. Each release marks the tags waiting at that moment and notes the count presented before they arrived, and the next release comes once the passed count reaches that note and frees the marked tags. An IU held in the reorder buffer counts as passed because its window is released no later than the end of its exchange, long before the final status can be acknowledged, and the release clears the window's held entries. A tag therefore waits for at most two epochs, each about as long as an IU takes to pass the classifier, and no clock with the classifier empty is needed. Tags wait in a FIFO of 1,024 entries per slice. A slot has at most one final status awaiting acknowledgement, since a status is sent again only after a front loss, which resets the transmitter with every frame still unacknowledged. Its tag can still wait, though, when the status is made again and acknowledged again, so a slot has one tag waiting for each front return during which no tag of its slice was released. Tags are released only once the IUs presented before them have passed the classifier, and an IU held there for a slice whose op port the back-end's XOFF stops holds the release for as long as the XOFF lasts. The FIFO fills only then. With n slots of one slice ended and unacknowledged at each loss, every round of acknowledgements adds n tags, so after about 1,024/n falls (16 with 64 such slots) the next acknowledgements find no room. Such an acknowledgement is dropped and counted (event 16), and its slot stays ended until a later front loss whose resent status finds room, so no slot is freed early and no status is lost, but the slots are out of use meanwhile. One tag per slot, with a later acknowledgement replacing the waiting one, would remove the case. It needs a waiting bit and a count per slot, 17 bits for each of the 4,096 slots (four DP16KD more), and a read of that table at the pop, so it is left open. A command or control IU whose OX_ID is not that of the open exchange in its slot is dropped and counted.
 
 The release rule is sound only if the shell never reports an acknowledgement on ``ft_ack`` before every IU that the front receiver accepted ahead of the frame carrying it has been presented on ``fr_iu``. The shell must keep that order, since the two paths cross the clock domains separately.
 
@@ -397,48 +397,70 @@ The far end ends on its own, as a link error, every exchange that was open at a 
 
 IUs that the engine took before a front loss can still be in the shell's receive crossing, the ``fr_iu`` port register, the classifier or the park when the loss is taken, and they must be treated as IUs of before the loss. The engine is to follow the front-loss count rule. Its count works as follows:
 
-* the park manager and every slice register the same synchronized front link level and count its falls modulo 2^16 in the same clock, as they do for the back-end level. From reset each takes the level as low and the count as 0, so the first rise after reset counts no fall and every count agrees;
+* the park manager and every slice register the same synchronized front link level and count its falls modulo 2^16 in the same clock, as they do for the back-end level. A slice takes the loss from that fall, so no loss op is passed to it. From reset each takes the level as low and the count as 0, so the first rise after reset counts no fall and every count agrees, and a slice takes every slot as passed by a front-up sweep;
 * an IU takes the park manager's count in the clock in which ``fr_iu`` transfers it into the engine's port register, and keeps it through the classifier and the park. An acknowledgement takes the count in the clock of its ``ft_ack_valid``. While the park manager's level is low both take the count less one, the count from before that fall, because nothing new can arrive while the link is down;
-* the shell must raise the engine's front level before it presents the first IU received after a return, so that no IU of the return takes an older count. The endpoint is held in reset through the outage, so every IU of before the loss has been presented or cleared by then;
+* the shell must raise the engine's front level before it presents the first IU received after a return, so that no IU of the return takes an older count. The engine registers the level twice before the stamp follows it, so the level must rise at least two engine clocks ahead of that IU. The endpoint is held in reset through the outage, so every IU of before the loss has been presented or cleared by then;
 * an item never carries a count ahead of the count it is compared with, so a count is older than another when the two differ;
 * ``OP_FRONT_UP`` carries the park manager's count at the rise in its CCW index, as ``OP_BACK_LOSS`` does, and may pass the classifier in any order with the IUs. A first command (whose k is always 0) and ``OP_ACKED`` carry their counts in the same field.
 
 Marking and admission:
 
-* a slot keeps a count. While its exchange is open it is the count of the first command. It is replaced by the slice's count whenever the slice makes an ending status that the channel can acknowledge, the exchange's own status or the sweep's ``ST_LINK_ERROR``. An exchange is marked while its slot's count is older than the slice's count and it is open or its ending status has not been acknowledged. Every exchange received before a loss is therefore quiet from the fall on, and an exchange opened after the return never is, because its first command has the current count. A marked exchange that ends sends no status and keeps the count of its first command;
-* a first command with an older count is not admitted. The classifier answers it with ``ST_LINK_ERROR`` and RX_ID 16'hFFFF, as it answers ``ST_BUSY``, and checks the count before it looks at the park. The park manager ends a parked first command with an older count in the same way when it reaches the head of the park, without waiting for a slot. Counts in the park never decrease from head to tail, so after a fall such entries are at the head and leave within 32 entries. The park therefore keeps only the low 6 bits of the count. Both statuses are discarded while the link is down, and the far end drops one that leaves after the return, because it ended those exchanges on its own;
-* a first command admitted before a fall can reach its slice after it. It then opens its slot marked, because its count is older. If the front-up sweep has already passed that slot, the slice ends the exchange at once with ``ST_LINK_ERROR``, because a one-pass sweep would not come back to it.
+* a slot keeps a count. While its exchange is open it is the count of the first command. It is replaced by the slice's count whenever the slice makes an ending status that the channel can acknowledge, the exchange's own status or the sweep's ``ST_LINK_ERROR``. The count written is the slice's count in the clock in which the operation is in X, which is the count that M compared the slot with, because M takes a fall in its own clock as one more. W writes it a clock later, so an ending decided in the clock of a fall or before it leaves the slot with the count from before the fall, and the exchange is marked although its status is discarded. An exchange is marked while its slot's count is older than the slice's count and it is open or its ending status has not been acknowledged. Every exchange received before a loss is therefore quiet from the fall on, and an exchange opened after the return never is, because its first command has the current count. A marked exchange that ends sends no status and keeps the count of its first command;
+* a first command with an older count is not admitted. The classifier answers it with ``ST_LINK_ERROR`` and RX_ID 16'hFFFF, as it answers ``ST_BUSY``, and checks the count before it looks at the park. The park manager ends a parked first command with an older count in the same way when it reaches the head of the park while the park manager's level is up, without waiting for a slot. While the level is low only a head found bad is ended. Counts in the park never decrease from head to tail, so after a fall such entries are at the head and leave within 32 entries. The parked op keeps the whole count in its CCW index, as every first command's op does, but the head check compares only its low 6 bits. Engine event 4 counts both;
+* the park manager offers no status to the status builder while its front level is low. A refusal for an older count or an ``ST_BUSY`` made during an outage, the ending of a bad head and any park status still in the FIFO at a fall wait in the park manager's status FIFO and leave after the return, so that every exchange whose first command crossed ``fr_iu`` before a loss gets one status once the link returns, as the link-loss requirement asks. The far end ended those exchanges on its own and drops the status. The status builder takes the park manager's statuses only with its own level up, which it registers in the same clock as the park manager. While the status FIFO has no room the classifier holds the first command at its head, and the IUs behind it. During an outage every IU inside the engine is of before the loss, and the hold lasts until the return. With the link up the FIFO can also run out of room, while the front link's XOFF stops the outbound IUs or while ``ST_BUSY`` refusals at overload come faster than the status builder takes them. The hold then acts only as flow control on the inbound IUs and loses no status. A status that the status builder has taken before a fall can still be lost in the reset of the link endpoint, as any outbound IU can, and is not made again;
+* a first command admitted before a fall can reach its slice after it. It then opens its slot marked, because its count is older. If the front-up sweep has already passed that slot, the slice ends the exchange at once with ``ST_LINK_ERROR``, its own RX_ID and k 0, and gives the slot its count, because a one-pass sweep would not come back to it;
+* the back-end loss sweep marks each exchange that it ends by giving its slot the count before the slice's last fall, which is older than the slice's count. The back-end return sweep, or a front-up sweep that comes first, then sends its ``ST_LINK_ERROR`` and gives the slot the slice's count, so no flag of its own is kept in the EXCH word.
 
 Sweeps:
 
-* at each fall the slice abandons any return sweep in progress, takes every slot as not reached and starts the front-loss sweep. A back-end loss sweep or a context sweep in progress runs to its end first;
-* the front-up sweep starts only when an ``OP_FRONT_UP`` with the slice's own count reaches the slice while its level is up. An up op with an older count is dropped, because it belongs to a return that a later fall has undone. The sweep takes the slots once in order. It ends a marked open exchange with ``ST_LINK_ERROR``, makes the status of a marked ended exchange again as ``ST_LINK_ERROR``, and gives the slot the slice's count, so a status that it makes is never discarded for a link that is down.
+* at each fall the slice abandons any return sweep in progress, that of the back-end included, takes every slot as not reached and starts the front-loss sweep. A front-loss sweep in progress starts again from slot 0. A back-end loss sweep or a context sweep in progress runs to its end first. A sweep step carries the slice's count from the clock in which it was picked, and a return sweep step with an older count does nothing, so the steps of an abandoned sweep still in the pipeline change no slot;
+* the front-up sweep starts only when an ``OP_FRONT_UP`` with the slice's own count reaches the slice while its level is up. An up op with an older count is dropped, because it belongs to a return that a later fall has undone. A return op taken in the clock of a fall starts no sweep, and an ``OP_BACK_UP`` taken then is handled as one that arrives while the front link is down. The sweep takes the slots once in order. It ends a marked open exchange with ``ST_LINK_ERROR``, makes the status of a marked ended exchange again as ``ST_LINK_ERROR``, and gives the slot the slice's count, so a status that it makes is never discarded for a link that is down.
 
 Acknowledgements:
 
-* an acknowledgement is taken only for an ended slot, and only if its count equals the slot's count. Any other acknowledgement is dropped, also one for a free slot;
-* a status made at one count can be acknowledged only with that count. A status made before a fall is sent before it or discarded, since the status builder discards every event while the link is down, and the acknowledgement of a status sent before the fall arrives before the return. The acknowledgement of a status sent before a loss therefore frees the slot while the sweep has not yet made the status again, and is dropped after that, when the resend's own acknowledgement frees the slot. An acknowledgement of an earlier status of the slot, or of an earlier exchange in it, never matches.
+* an acknowledgement is taken only for an ended slot, and only if its count equals the slot's count. Any other acknowledgement is dropped and counted (event 30), also one for a free slot;
+* a status made at one count can be acknowledged only with that count. A status made before a fall is sent before it or discarded, since the status builder discards every slice event while the link is down, and the acknowledgement of a status sent before the fall arrives before the return. The acknowledgement of a status sent before a loss therefore frees the slot while the sweep has not yet made the status again, and is dropped after that, when the resend's own acknowledgement frees the slot. An acknowledgement of an earlier status of the slot, or of an earlier exchange in it, never matches.
 
 The count aliases only if a slot, an acknowledgement tag or an IU inside the engine outlives 65,536 falls without its count being replaced, at least 4.5 s of front outages of 69 us each. A park entry leaves within 32 entries of the first fall that it outlives.
 
 We chose the count rule over passing the loss and return ops through the classifier's input in order with the IUs. The ordered ops keep every IU of before the loss ahead of the loss op and every IU of after the return behind the return op, but an exchange stays unmarked until the loss op reaches its slice. The op can wait behind a full op FIFO for the whole outage, and an exchange open at the loss then sends a credit after the return for an exchange that the channel has ended. The ordered rule holds only if every loss op passes its slice before the link returns, which the engine does not bound. The count rule needs no such bound.
 
-The rule costs the following, read from the RTL of this release and not yet synthesized:
+The rule costs the following in the RTL:
 
 =================================  ==========================  ======================================================
-Store or path                      Bits used today             Cost of the count
+Store or path                      Bits used                   Cost of the count
 =================================  ==========================  ======================================================
-EXCH word (``exch_t``)             128 of 128 data bits        ``marked`` is no longer stored, which frees one bit. The 16-bit count needs a third code word, about one DP16KD more per slice and wider forwarding registers.
-park entry                         138 of 144 bits             6 count bits fill the entry
-acknowledgement tag FIFO           15 of 18 bits               16 count bits need a second DP16KD per slice, 12 DP16KD in the park manager instead of 8
+EXCH word (``exch_t``)             146 of 146 data bits        ``marked`` is no longer stored. Two code words of 73/81 instead of 64/72 fill nine DP16KD per slice instead of eight, where a third code word would need ten. The 3 bits left hold the copy of the state bits ("Slot state")
+park entry                         no change                   the parked op carries the count in its CCW index
+acknowledgement tag FIFO           32 of 36 bits               tag and count share one code of 26/32, a second DP16KD per slice, 12 DP16KD in the park manager instead of 8
 op word                            no change                   the count rides in the CCW index
+``fr_iu`` port register            16 bits more                the count stamped at the transfer
 credited IUs, data headers         no change                   none, because the order of acknowledgements already keeps them out of a reused slot
-slice pipeline                     none                        a 16-bit count compare and a 10-bit compare of the slot against the sweep position, not yet timed
+slice pipeline                     registered compares         the count compared in M on five candidates, the up op's count a clock ahead and the slot against the front-up sweep's position
 =================================  ==========================  ======================================================
+
+Each changed unit was synthesized by Yosys and placed by nextpnr out of context at 100 MHz on seeds 1 and 2 (``make slice-ooc``, ``engine-ooc`` and ``classifier-ooc``), before the change at 641dc0b and after it. The scheduler and the status builder did not change.
+
+=================  ======  ======  =======  =====  ======  ===============
+Unit               Run     LUT4    DPR16X4  FF     DP16KD  Fmax MHz
+=================  ======  ======  =======  =====  ======  ===============
+slice, disk        before  6,762   135      6,782  28      120.32, 114.44
+slice, disk        after   7,190   135      7,009  29      109.39, 109.19
+slice, tape        before  6,802   133      6,735  28      113.43, 114.88
+slice, tape        after   7,201   133      6,962  29      112.28, 113.31
+park manager       before  1,816   17       1,918  8       111.04, 113.78
+park manager       after   2,194   17       2,280  12      118.76, 111.77
+classifier, disk   before  12,003  425      6,734  30      93.48, 97.64
+classifier, disk   after   12,047  425      6,756  30      98.71, 93.66
+classifier, tape   before  12,028  425      6,734  30      99.67, 93.39
+classifier, tape   after   12,064  425      6,756  30      98.17, 95.27
+=================  ======  ======  =======  =====  ======  ===============
+
+For the whole engine that is about 2,130 LUT4 (4 x 428 in the disk image's slices, 378 in the park manager and 44 in the classifier), about 1,290 FF and 8 DP16KD more. The slice keeps 9% above the 100 MHz target and the park manager 12%. The classifier missed the target on every seed before and after, and its worst seed improved from 93.39 to 93.66 MHz.
 
 Two count bits would fit in the tag FIFO as it is, but a tag can wait behind IUs that the classifier holds for as long as the back-end's XOFF stops the slice's op port, so two bits alias after four falls with no bound on the time. One count per release epoch, with a release forced at each fall, would also fit, and was not chosen because a forced release can let an acknowledgement overtake IUs presented before it ("Ending an exchange").
 
-The RTL of this release does not follow this rule. Its loss and return ops join the IUs at the classifier's output, so IUs still inside the engine pass after the loss op, and a first command among them opens an unmarked exchange. The ``front_first`` tests of the slice and top-level testbenches show the difference and are listed as known misses. The message model checks the rule and the RTL's present order (see "Protocol models").
+The RTL follows this rule. The slice test ``front_first`` delivers first commands of before the loss after the slice has taken it, and the message model checks the rule and the order of the earlier RTL, whose loss and return ops joined the IUs at the classifier's output (see "Protocol models"). The top-level test ``front_first`` was written for that earlier RTL. It counts on a first command of before the loss to reach its slice or the park after it. Under the count rule that happens only to a command that reaches the classifier's execute stage before the count of the fall does. The execute stage is 7 engine clocks behind ``fr_iu`` and the count reaches it 2 clocks after the park manager's fall, so the command must cross ``fr_iu`` at least 5 clocks ahead of the fall. The test's search of IDLE beats puts its probes 3 and 4 clocks ahead in its four attempts, where the classifier refuses them, so it is listed as a known miss. The top-level test ``front_first_late`` runs the same probes with ten attempts, reaches every probe at 12 IDLE beats, 5 clocks ahead, and passes in both images. Each probe gets its ``ST_LINK_ERROR`` once the link returns, because the park manager now holds its statuses through the outage.
 
 Back-end link lost: every record at the back-end is gone and the back-end has forgotten its holds. Device contexts are kept. Every open exchange is ended with ``ST_LINK_ERROR`` once the link is up again, whether or not it had CCWs at the back-end, and its queued CCWs are freed without dispatch. A first command that reaches its slice while the link is down is ended at once with ``ST_LINK_ERROR`` and its own RX_ID, and its CCW is never queued. Credited and retried commands, data headers and aborts for the ended exchanges are dropped and counted. Nothing is therefore queued for the link's return, and no command that arrives after it waits behind the outage.
 
@@ -470,7 +492,7 @@ An exchange ended by a context error gets the ending status ``ST_CONTEXT`` (4'h6
 nn   Store                      Unit            Words and code
 ===  =========================  ==============  ===========================================================
 01   DEV, device contexts       slice           512 (tape 128), 2 x 64/72
-02   EXCH, exchange contexts    slice           1,024, 2 x 64/72
+02   EXCH, exchange contexts    slice           1,024, 2 x 73/81
 03   LINK, queue links          slice           2,048, 38/45
 04   ENTRY, queue entries       slice           2,048, 64/72
 05   FREE list                  slice           1,024 pool entries, 10/15
@@ -488,7 +510,7 @@ nn   Store                      Unit            Words and code
 
 The status of an exchange ended by a context error carries the k of the last CCW completed with ``CS_OK`` (0 if none), like the other early endings. An exchange that ends this way gets no further credit or retry IU, and follows "Ending an exchange" otherwise: its queued CCWs are not dispatched, an abort record follows its records when any of its CCWs is at the back-end or the back-end holds for it, and its slot is freed once its status is acknowledged and nothing of it is at the back-end. IUs that arrive for it later are dropped and counted (event 30). An exchange marked at a front link loss stays quiet and gets its one ``ST_LINK_ERROR`` from the front-up sweep instead.
 
-The window and credit state of the slices (one busy flip-flop per window) and of the classifier (next expected CCW and held flags per window), the FIFOs between units and the trace queues are flip-flops or short distributed-RAM FIFOs without check bits. They are not contexts and are not covered here.
+Check bits are kept by every table that holds the state of a device, an exchange, a queue entry or a free slot for as long as that device, exchange or slot lives, which is every store of the table above. The window and credit state, the FIFOs between units and the trace queues have none, for the reasons given in "State without check bits".
 
 Slice recovery
 ^^^^^^^^^^^^^^
@@ -513,24 +535,80 @@ When the pacing changes within the sweep, the times add, so the closure is at mo
 The word in error is used as read by the operations that reach stage X before the fence takes effect, and written back with new check bits. What that leaves after the sweep depends on which bits were flipped:
 
 * DEV: the queue fields (bits 0 to 50 of the word, all in its first code word) are rebuilt by the sweep, so flips there leave no trace. The device sequence number (bits 51 to 82) and the tape fields (83 to 125) are kept as read, so a flip there changes the next dispatch record's word 5 of that device by the flipped bits.
-* EXCH: the exchange in that slot is ended like any other, with OX_ID, device and k as read. Flips in the stored CCW word of a pending data header (bits 0 to 30) leave the status exact. Because the queued and back-end counts of that slot may be wrong, the slot is not freed before the slice has no CCW at the back-end (dispatch records sent less completions taken, and in the tape image replay requests made less answers taken, is zero, cleared at a back-end link loss). The slice then clears that slot's counts and retry state in one operation, if its exchange has ended, and frees it if its status has been acknowledged. A first command that opens the slot meanwhile rewrites the whole word and lifts the hold. One such slot is followed at a time. Flips of the open, ended or acknowledged bits (bits 125 to 127) are not contained: they can end an exchange that does not exist or leave one without status until the next front link loss.
+* EXCH: "Slot state" gives which code words in error start the recovery and which state bits are used. The exchange in that slot is ended like any other, with OX_ID, device and k as read. When the upper code word is in error, the queued and back-end counts of that slot may be wrong, so the slot is followed: it is not freed before the slice has no CCW at the back-end (dispatch records sent less completions taken, and in the tape image replay requests made less answers taken, is zero, cleared at a back-end link loss). The slice then clears that slot's counts and retry state in one operation, if its exchange has ended, and frees it if its status has been acknowledged. A first command that opens the slot meanwhile rewrites the whole word and lifts the hold. One such slot is followed at a time. The hold flag and the back-end count are lost with the upper code word, so the sweep step of the followed slot makes an abort record if the slot is open, whatever those two fields read, and also when both code words are in error. An abort record for a slot that the back-end holds nothing for completes nothing. A second such word found in the same recovery is not followed, and its step uses the hold flag and back-end count as read.
 * LINK, ENTRY: only the dispatch pop that reads the word uses it, and the fence stops that pop. Nothing is left.
 * FREE, READY, WAIT: the word is fetched ahead of use, and the fence stops the pop or window assignment that would take it. A FREE word can still be taken by a credited command in the clock of detection. The lists are rebuilt, so nothing is left.
 
 A second uncorrectable word found during a recovery is counted and used as read, and starts no second recovery.
+
+Slot state
+^^^^^^^^^^
+
+An EXCH word is two code words of 73 data bits and 8 check bits. The lower one (bits 0 to 72) holds the CCW word of a pending data header (bits 0 to 30), a copy of the open, ended and acknowledged bits (bits 31 to 33), the slot's front-loss count (bits 34 to 49), the pending data-header entry (bits 50 to 60) and bits 0 to 11 of the last completed k. The upper one (bits 73 to 145) holds the rest: the high bits of the last completed k, the credit limit, the queued and back-end counts, OX_ID, device, the window, every flag and the open, ended and acknowledged bits themselves (bits 143 to 145). Every write of the word stores both copies of the three state bits from one value.
+
+Each operation takes the state bits from the upper code word, unless that one is uncorrectable and the lower one is not, and then from the copy. With both in error it takes the slot as free. A count in an uncorrectable lower code word is replaced in the same operation. The choice is made in M on the word read from the table, from the flags of each code word, before the forwarding select, since a forwarded word was written from chosen bits. The operation writes the word back with both copies of the bits it chose, so the word is consistent again after its write-back. The use of the copy is not counted on its own, because other fields of the code word in error are still lost.
+
+The replaced count is the slice's count if the slot has been reached by the front-up sweep of that count, which is always the case when no fall has come since reset or since the last sweep ended. Otherwise, also while the level is low, it is the slice's count less one, so the exchange is taken as marked. After the sweep every slot in use carries the slice's count, so the replacement is exact there, except in a slot that a back-end loss sweep has marked since (see below). Before the sweep reaches it a slot may hold an exchange of before the fall, which must stay marked.
+
+==========================  ================  ===========  =================================================================
+Code words in error         State bits used   Count used   What the slice does
+==========================  ================  ===========  =================================================================
+upper, lower clean          lower copy        as stored    the recovery of "Slice recovery", with the slot in its true state. An open exchange not yet ended gets ``ST_CONTEXT`` at its step with OX_ID, device and k as read, an ended one waits for its acknowledgement, and a free slot stays free. The slot is followed, and if it is open its step makes one abort record whatever the hold flag and back-end count read, because the operation that read the word may have ended the exchange from them
+lower, upper clean          upper code word   replaced     no recovery if the exchange is free, ended or waits for no data header. The operation goes on with the replaced count and writes it back, and the CCW word and entry of the data header are not used. An open exchange that has not ended and waits for its data header has lost that entry and its CCW word, so the slice recovers as for any EXCH word, and the slot is not followed
+both                        taken as free     not used     the recovery. The slot is followed, and its step makes one abort record naming it whatever it reads and no status. The word is written back as free
+==========================  ================  ===========  =================================================================
+
+Every row counts event 18 and sets IRQ_STATUS bit 4, once for the reading operation. A lower code word in error also loses bits 0 to 11 of the last completed k. That k is carried only by an ending status other than ``ST_GOOD``, ``ST_UNIT_CHECK`` and ``ST_PROTOCOL``, and every ``CS_OK`` completion rewrites it, so a flip there changes at most the k of the one exchange's ``ST_ABORTED``, ``ST_CONTEXT`` or ``ST_LINK_ERROR`` by the flipped bits.
+
+In the last row nothing tells whether the slot was free, open or ended. Its OX_ID is in the upper code word, so no status can be addressed to the exchange. If the slot was free, its number is in the classifier's free list, so freeing it would put the number there twice and admit two exchanges into one slot. The slot is therefore taken as free. A slot that was free is used as before, and one that held an exchange is never freed, so its number is out of use until an engine reset. Its exchange, if it had one, gets no status from the engine, and the channel ends it by its own timeout or at the next front link loss. That row needs two uncorrectable code words in one word.
+
+Three faults of this design are open:
+
+* the ``ST_CONTEXT`` of the first row carries OX_ID and device from the code word in error. If a flipped bit is among those 25 bits, the status names no exchange of the channel, the far end acknowledges and drops it, and the slot is freed while the channel still holds the exchange, which then gets no status. A later data header of that exchange, which carries no OX_ID, can reach a new exchange in the slot. A copy of OX_ID and device in the lower code word needs 25 bits where 3 are spare. Three code words of 57/64 would hold it and fill eleven DP16KD per slice instead of nine, 8 more in the engine, so it is left for a later layout change;
+* a replaced count can give a second status to an exchange opened after a return in a slot that the front-up sweep has not reached. If its ``ST_GOOD`` has been sent, the channel may give the OX_ID to a new exchange at once, because the far end's rule protects only the exchanges open at a loss. The exchange is then taken as marked, its acknowledgement is dropped and the sweep sends ``ST_LINK_ERROR`` with the same OX_ID. The word keeps no bit that tells an exchange of after the return from one of before the fall, and its 3 spare bits hold the state copy. The remedy is a far-end rule that every OX_ID whose exchange ends while a front-up sweep may still run waits for a second status or its own timeout before reuse, which the interface does not state yet;
+* a replaced count loses the mark of the back-end loss sweep. That sweep ends an open exchange and gives its slot the count before the last fall, and the back-end return sweep sends its ``ST_LINK_ERROR``. If a later operation reads the slot with its lower code word uncorrectable after the front-up sweep of the slice's count has passed it, the count is replaced by the slice's count, and the exchange, ended and unacknowledged, is no longer marked. The return sweep then sends nothing, and the slot stays out of use with no status until the next front loss, whose sweep sends the status. A flag in the upper code word that keeps the mark until its status is made would remove the case, but the EXCH word has no bit left, since its 3 spare bits hold the state copy. It needs an uncorrectable lower code word in a slot ended by a back-end loss, between the end of a front-up sweep and the back-end's return.
 
 Classifier and park
 ^^^^^^^^^^^^^^^^^^^
 
 The classifier's stores each belong to one exchange, so its errors end only that exchange. The IU that reads the word, or the operation that would have been formed from it, is replaced by a context ending (``OP_CONTEXT``) for the slot concerned, which the slice handles in order with the other operations of that slot, like a control abort that needs no OX_ID:
 
-* slot table or window map, read for every IU but a first command and one whose RX_ID names no slot: the IU is not delivered, and the slice ends the exchange of its RX_ID (sense 08 or 09). A read in the clock of a write of the same word ends nothing, because a block RAM may return a wrong word then. The same happens to every later IU of that RX_ID while the word stays bad, and the slice drops those endings, because the exchange has ended. The next admission to the slot rewrites its slot table word, and the next window event of the slot its window map word.
+* slot table or window map, read for every IU but a first command and one whose RX_ID names no slot: the IU is not delivered, and the slice ends the exchange of its RX_ID (sense 08 or 09). A read in the clock of a write of the same word ends nothing, because a block RAM may return a wrong word then. The same happens to every later IU of that RX_ID while the word stays bad, and the slice drops those endings, because the exchange has ended. The next admission to the slot rewrites its slot table word, and the next window event of the slot, or the slot's free, its window map word.
+* window map word left by a lost release: if an uncorrectable EXCH word reads ``win_held`` clear for an exchange that holds a window, its sweep step sends no release, the slice frees the window at the end of the sweep, and the map still gives the window to the old slot. Two rules keep such a word from being used. A map word counts only if the window's last event named the IU's own slot (the slot kept per window for the drain, compared in the pick stage, with a mismatch treated like an event since the map read). And when the slice frees a slot, the classifier writes the slot's map word as holding no window. The free passes the same registers as the window events and writes the map in their place. A slice sends a free and a window event in one clock only for one operation, so for one slot, and the word written is then the release's. Once the window has been given to another slot, IUs of the old slot find no window. Their credited commands are dropped (event 6) and their data headers go to the slice, which drops them (event 30), so the new owner loses nothing. A new exchange in the old slot finds no window until it is given one. The window's own state is cleared by its next assignment, as always. A flipped ``win_held`` that reads set for an exchange without a window makes its sweep step release the window number read from the word. If another exchange of the slice holds that window, the release clears the window's state and names the old slot as its owner, so the holder's IUs find no window and are dropped until its own step ends it with ``ST_CONTEXT``.
 * reorder buffer, read when a held IU is delivered: the IU is replaced by the context ending of its slot (sense 0A). The IUs held behind it are delivered and dropped by the slice.
 * first-command DH bit, read when a window is assigned: the window is assigned, and the next IU of the exchange that reaches it is replaced by the context ending of the slot (sense 0B).
-* slot free list: every free slot number is kept twice, each copy with its own code, in two block RAMs per slice. A copy with an uncorrectable error is replaced by the other one and counted as corrected (event 17), so a double error in one word loses nothing. Only when both copies of a word are uncorrectable is the slot number discarded (event 18), and that slot is then out of use until the engine is reset.
-* park: a parked first command read with an uncorrectable error is not resumed. It is ended in its turn at the head of the park with ``ST_CONTEXT`` (sense 0C) and RX_ID 16'hFFFF, with OX_ID and device as read, ahead of every exchange parked behind it. It leaves the park whether the front link is up or not, and a status made while the link is down is discarded (event 15).
+* slot free list: every free slot number is kept twice, each copy with its own code, in two block RAMs per slice. A copy with an uncorrectable error is replaced by the other one and counted as corrected (event 17), so a double error in one word loses nothing. Only when both copies of a word are uncorrectable is the slot number left out of the list (event 18, IRQ_STATUS bit 4). The list then finds the number again. It keeps the XOR of every number that it should hold, each push added and each good pop taken out, and a parity bit formed from the parities of those numbers. At the loss it copies that sum and its parity and notes the number of words left in the list, and every pop after it adds its number to the copy. A number found by an earlier search that still waits for its push, or is pushed in the clock of the loss, is taken out of the copy, because it enters the list behind the noted words. Once all the noted words have left, the copy holds the lost number, and it is pushed back in the first clock in which the slice frees no slot. The slot is therefore out of the list only while the words that were ahead of it at the loss are being used, at most 1,023 admissions to that slice, and the slice's free count is one lower until then. A run of frees from the slice delays the push by as many clocks as the run lasts, which is bounded by the slots in use, and each of those clocks adds a slot to the list. A second loss in the slice while the noted words are still leaving, a copy whose parity disagrees, or a search that ends while an earlier number still waits for its push returns nothing. Those numbers then stay out of use until an engine reset, and the sum takes the copy out, so that a later loss is found again. A single flipped bit in the sum, the copy or a parity bit is caught by the parity. The count of words still to leave is kept twice. The search ends when either count reaches its last word, and returns nothing if the two differ, so a flip in one of them cannot end the search a pop early or late with a wrong number.
+* park: a parked first command read with an uncorrectable error is not resumed. It is ended in its turn at the head of the park with ``ST_CONTEXT`` (sense 0C) and RX_ID 16'hFFFF, with OX_ID and device as read, ahead of every exchange parked behind it. It leaves the park whether the front link is up or not, and its status waits in the park manager's status FIFO while the link is down ("Link loss").
 
 Acknowledgement tags keep the rule of "Ending an exchange". A replay store entry read with an uncorrectable error is refused, and the channel re-sends the command ("Tape chain replay"), so it ends no exchange. Trace words are checked when they are fetched from the SRAM (TRACE_CORRECTED, TRACE_FAILED, IRQ_STATUS bit 2) and have no effect on traffic.
+
+State without check bits
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The following state has no check bits. Sizes are for the disk image.
+
+==========================================  ===========  ==================================  =====================================================
+State                                       Unit         Size                                Holds a value for
+==========================================  ===========  ==================================  =====================================================
+window busy flags                           slices       4 x 32 flip-flops                   the time an exchange holds the window
+next expected CCW and DH flags per window   classifier   128 x 16 bits of LUT RAM, 128 x 4   the time an exchange holds the window
+                                                         flip-flops
+held entries and DH bits per window         classifier   128 x 8 flip-flops, 512 bits of     from the IU's arrival until its drain, a few clocks
+                                                         LUT RAM                             normally, at most the window's holding time
+window owner (slot of the last event)       classifier   4 x 32 x 10 bits of LUT RAM         the time an exchange holds the window
+op, token and direct FIFOs                  classifier   4 x 16 ops, 64 tokens, 16 ops       from push to pop
+FIFOs and links between the units           all          up to 16 words each                 from push to pop
+trace queues                                engine       32 words a source                   from push to pop
+==========================================  ===========  ==================================  =====================================================
+
+We keep them without check bits for four reasons:
+
+* Size. The window and credit state is about 5.5 kbit, against about 2.5 Mbit of protected context words in the slices, the classifier and the park manager, so it takes about 0.2% of the upsets that the contexts take at the same rate per bit. A FIFO entry can be upset only while it holds a word, because every push rewrites it.
+* Lifetime. A context word lives for as long as its device (for ever) or its exchange, and an exchange can stay open for as long as the channel keeps it. Window state lives only while a window is held, and every assignment and release clears it. A FIFO word lives from its push to its pop, a few clocks at the rated load. The longest waits are op FIFO words held while a slice is closed for a context sweep (about 51 us with 1,024 open exchanges) or stopped by back-end XOFF.
+* What an upset does. A flipped window busy flag either takes one of a slice's 32 windows out of use until the next context recovery or engine reset, or gives a held window a second time. The classifier then follows the new owner, and the old exchange's credited IUs find no window and are dropped, so it stalls until the channel aborts it or the next front link loss. A flip in the classifier's window state can drop, hold or reorder the credited IUs of the one exchange that holds the window until its next window event, and the slice does not check their order, so chain order of that exchange can break. A flipped FIFO word changes one op, record, completion or event. A changed slot, OX_ID, device or k is mostly dropped by the next unit's checks, but a changed CCW word, count or buffer index passes unseen. A flipped trace word has no effect on traffic.
+* Cost. The window state is read every clock through one-hot selects in the classifier's read stage and drain, and the slice's window search runs on the carry chain, and both units set the engine's clock. A check there would add a decode to those paths, and the classifier already misses its out-of-context target. A code on every FIFO between units would add about 9 check bits to each 129-bit op and a clock of decode at each boundary.
+
+So none of these upsets is counted or contained, and each stays within the one exchange, window or word that it hit, except a busy flag set without an owner, which holds its window until a recovery or a reset.
 
 Protocol errors
 ~~~~~~~~~~~~~~~
@@ -599,6 +677,7 @@ cpl_valid/ready, cpl   completion_t   completions for this slice's slots, the re
 rec_valid/ready, rec   256 bits       dispatch and abort records, in the slice's order, and replay requests (tape)
 ans_valid, ans         replay_answer  replay answers for this slice's slots (tape), never held back
 ans_taken              1              an answer was issued (tape)
+front_up               1              front link up, the engine's synchronized copy
 back_up                1              back-end link up, the engine's synchronized copy
 rec_dropped            1              a record dropped for a back-end loss (event 11)
 ev_valid/ready, ev     slice_event_t  status, credit and retry events
@@ -665,6 +744,7 @@ park push, pop, room and heads    1       never (pipe registers)
 ``fr_iu`` and ``be_cpl`` ports    1       ``be_cpl`` while the back-end link is down
 ``bd_rec`` and ``ft_iu`` ports    1       while the respective link is down
 link-up flags, release flag       1       never
+front-loss count to classifier    1       never (pipe register)
 ``ft_ack``                        2       never
 ================================  ======  ===============================================
 
@@ -672,13 +752,16 @@ A record or completion cleared at a back-end loss is dropped and counted (event 
 
 The status builder serves the four event links and the park's status link round-robin. Its grant is registered and pops the granted source in the next clock, so the ready of each of these links is a flip-flop too. The popped event waits in a queue of four words, and its IU is formatted from the queue head into the output register ahead of the ``ft_iu`` port register. The queue's room counts the word being popped but no word leaving, so the grant never waits for the port. One source gives at most one event every other clock and the five together one a clock, against at most two IUs per CCW (12 M a second) at the rated load, retries aside. An IU reaches the port register four clocks after its grant at the earliest, two clocks later than with a grant taken straight from the port's ready.
 
-While the front link is down every source is popped in every clock and its events are discarded and counted (event 15). The pops follow the link a clock late, so the events popped in the clock of its return are discarded as well. They were all made before the return, because the slices learn of it through the park manager and the classifier, and the park's own endings pass its status FIFO and the link register first.
+While the front link is down every slice's event link is popped in every clock and its events are discarded and counted (event 15). The pops follow the link a clock late, so the events popped in the clock of its return are discarded as well. They were all made before the return. While its level is low a slice makes no event, because every exchange it holds then has an older count and is quiet, and after the rise its first event comes from the front-up sweep or from a first command with the new count. The up op passes the park manager and the classifier, and the first command crosses ``fr_iu`` at least two clocks after the rise and the classifier behind it, so either reaches the slice several clocks after the return.
+
+The park's status link is never drained. The park manager offers nothing while its level is low, and the status builder takes a park status only while its own level, registered in the same clock, is up. A park grant made in the clock before a fall therefore pops nothing, and up to two statuses that the park manager offered before the fall wait in the link register for the return. The park's ready is its grant flop gated by that level, which is a flop as well.
 
 Several units decide on a copy of another unit's state that is a few clocks old. Each case is safe for these reasons:
 
 * Window events reach the classifier four clocks after the slice makes them (two link registers and the classifier's own two). The credit IU made with an assignment passes at least five registers before it leaves the engine and then the channel's round trip, so no credited IU can arrive before its window is known. A late release only lets IUs of an exchange that has ended reach its slice for longer, and the slice drops them (event 30). Slot frees pass the same registers as window events, so their order is kept.
 * The classifier parks a first IU while any exchange of its slice is parked. A push reaches the park a clock late and shows in its occupancy two clocks after that, so the classifier counts a push as parked for those two clocks. A popped head is hidden for the two clocks before the park shows its removal, so it is never resumed twice.
-* The park takes a late pop without checking the head again. If a front loss marked that head in the clock before, the head is taken off the marked count, because it was unmarked when it was chosen and has left.
+* The park takes a late pop without checking the head again. If a front loss made that head's count old in the clock before, the head still leaves, because its count was current when it was chosen, and its slice opens it marked.
+* The classifier compares a first command's count with the park manager's count through a pipe register, and again in every clock that the command waits in its execute stage, so it sees a fall two clocks late. A first command admitted in those clocks reaches its slice after the fall and opens its slot marked, as one admitted just before the fall does.
 * A busy status is written at most four clocks after the park's room flag was sampled, and at most one status is written a clock. The flag allows a push only with at most 10 of the 16 words of the status FIFO in use, so the five writes that can follow fit.
 * An acknowledgement reaches the park two clocks after the port and counts one clock after that, and the release flag reaches the park one clock late. The count noted with a flag is therefore the one presented two clocks before it, which is no earlier than the arrival of any tag that the flag marks.
 * The retry manager's ready for a slice reaches the scheduler two clocks late, and a request takes one more clock to arrive. The ready falls with the request that it admits, and stays low until the slice has taken that request's answer, which the retry manager learns one pipe register late. A late ready therefore only delays the next request, and the scheduler's three clocks without a request cover the requests in flight.
@@ -960,7 +1043,7 @@ Each configuration runs in both images with one kind of far-end event at a time:
 
 In the tape image the message model can also replay retries (``REPLAY``). Every dispatch record then takes the next tag and writes its command, named by its exchange and k, into a store ring of ``STORE`` entries (1, or 2 with lost writes). A ``CS_RETRY`` carries the tag back, the slice sets the replay requested state and sends a request that travels with the records, and the retry manager answers on the slice's answer link with the stored command or a refusal. The manager takes a request only while the answer link is empty, and the link is cleared at a back-end loss. The slice takes a served answer like a re-sent command and a refusal as a retry event. A store write can be lost to a park write (``STORE_DROPS``). The replay runs pair one ``CS_RETRY`` with one other far-end event (none, a back-end loss, a front loss, an abort or a ``CS_ERROR``), run the admission configuration with a retry and an abort, and run chains of 2 and 1 CCWs with two retries. Their covers require a served and a refused answer in every replay run, a refusal for a marked exchange where a front loss is allowed and one CCW retried twice where two retries are. The model checks in addition that a served answer carries the command of its own k, that no CCW of an ended exchange is dispatched and that no answer reaches another exchange in a reused slot. Without ``REPLAY`` the tape runs stand for a store that refuses every request. In the run of ``make model`` at a853893 the eight replay runs passed with 27,352 to 5,594,706 states (``tape-replay-abort`` the longest, 162 s), each of the six replay faults gave its error, and every other run and fault gave its expected result, 70 in all. With the answer link the eight replay runs were run again and kept their state counts, the seven replay faults, fault-replay-kept included, gave their errors, and the replay path model's three runs and four faults gave their expected results (the models' run record). The rest of ``make model`` was not run again.
 
-The message model can also keep IUs inside the engine at a front loss (``INSIDE``, 2 places between the link and the classifier, with the park behind them). An IU takes the front-loss count when it enters those places, so an IU still on the link at the loss is lost with it. ``OPS_IN_ORDER`` puts the loss and return ops into the same places behind the IUs taken before them. Without it the ops act at the loss and return themselves, so they overtake every IU inside, as the RTL's ops at the classifier's output do, or with ``OPS_DELAYED`` they join the classifier's output at any point. ``RETURN_AFTER_LOSS_OP`` lets the link return only after the loss op has reached the slice. ``LOSS_COUNT`` is the front-loss count rule of "Link loss", whose marking acts at the loss and whose return op is delayed. Under it a slot takes the slice's count when the sweep makes its status, an acknowledgement is taken only with its slot's count (``ACK_BY_STATUS_COUNT``), a first command with an older count takes no slot (``OLD_FIRST_ENDED``), the up op starts the sweep only with the slice's count (``UP_OP_COUNTED``), the sweep runs whenever the slice takes the link as up, and a status made while the link is down is discarded. With ``LATE_TAKE`` the IUs on the link at a loss are kept, and the engine can take them until the return with the count from before the fall (``STAMP_BEFORE_FALL``). An invariant checks that a slot is marked exactly while its count is older and its status unacknowledged, so the slice can compare counts instead of storing a mark. ``MARK_IN_LOSS`` marks every first command taken between the loss and return ops. A ghost notes the count at which the channel started each exchange, and the model asserts that no marking reaches an exchange started after the return. The runs with one front loss use chains of 2 and 1 CCWs (and the admission configuration), and one of them adds a ``CS_RETRY``. The runs with two front losses use three one-CCW exchanges with 1 slot, 1 park place and 3 places inside, the smallest configuration in which an acknowledgement outlives a second loss, and with 2 places two one-CCW exchanges with 2 slots, chains of 2 and 1 CCWs, and the admission configuration. Their covers require a first command taken before the loss still inside after it, with delayed ops an exchange of the return open before its return op, and with two losses an up op still on its way after the next fall and, with 3 places, an acknowledgement taken before one loss still inside after the next. The earlier runs keep ``INSIDE`` at 0 and their state counts. In the front-loss lines of ``make model``, run with the model of c221b56, every run passed and every planted fault gave its error, the two-loss runs with 184,598 to 10,019,830 states (``disk-loss-count-twice-admission`` the longest, 175 s), once fault-loss-late-stamp had been moved to one thread (the models' run record). The rest of ``make model`` was not run again.
+The message model can also keep IUs inside the engine at a front loss (``INSIDE``, 2 places between the link and the classifier, with the park behind them). An IU takes the front-loss count when it enters those places, so an IU still on the link at the loss is lost with it. ``OPS_IN_ORDER`` puts the loss and return ops into the same places behind the IUs taken before them. Without it the ops act at the loss and return themselves, so they overtake every IU inside, as the ops at the classifier's output did in the RTL before the count rule, or with ``OPS_DELAYED`` they join the classifier's output at any point. ``RETURN_AFTER_LOSS_OP`` lets the link return only after the loss op has reached the slice. ``LOSS_COUNT`` is the front-loss count rule of "Link loss", whose marking acts at the loss and whose return op is delayed. Under it a slot takes the slice's count when the sweep makes its status, an acknowledgement is taken only with its slot's count (``ACK_BY_STATUS_COUNT``), a first command with an older count takes no slot (``OLD_FIRST_ENDED``), the up op starts the sweep only with the slice's count (``UP_OP_COUNTED``), the front-up sweep passes each slot once, in any order, while the slice takes the link as up, and a status that a slice makes while the link is down is discarded. A first command of an older count that opens a slot the sweep has passed is ended at once. A back-end loss gives each exchange that it ends the count before the last fall, and the back-end return sweep passes each slot marked at the return, once the slice has taken the front link's return. A back-end loss or return waits while a count sweep is due, as its op waits in the slice's op port. The park manager's refusals, busy statuses and endings of parked heads with an older count wait in its status FIFO of ``PARK_STATUSES`` places (1) while the link is down (``PARK_STATUS_HELD``), a parked head with an older count is ended only with the link up, and the classifier holds a first command while that FIFO is full. With ``LATE_TAKE`` the IUs on the link at a loss are kept, and the engine can take them until the return with the count from before the fall (``STAMP_BEFORE_FALL``). An invariant checks that a slot is marked exactly while its count is older and its status unacknowledged, so the slice can compare counts instead of storing a mark. A ghost notes every exchange that the channel has open at a front loss and whose first command has left the link for the engine, or that the engine takes from the link during the outage, and an invariant requires that each has received a status once the engine is idle with the link up. A second status fails the channel's own check, which takes one status after a loss for an exchange that it has ended. A park status lost with the link at a fall is excused (``LOST_PARK_STATUS_EXCUSED``), because the rule does not make it again. ``MARK_IN_LOSS`` marks every first command taken between the loss and return ops. A ghost notes the count at which the channel started each exchange, and the model asserts that no marking reaches an exchange started after the return. The runs with one front loss use chains of 2 and 1 CCWs (and the admission configuration), one of them adds a ``CS_RETRY`` and one a back-end loss. The runs with two front losses use three one-CCW exchanges with 1 slot, 1 park place and 3 places inside, the smallest configuration in which an acknowledgement outlives a second loss, and with 2 places two one-CCW exchanges with 2 slots, chains of 2 and 1 CCWs, and the admission configuration with chains of 2, 1 and 1, because with 2, 2 and 1 it ran past 300 s. Their covers require a first command taken before the loss still inside after it, with delayed ops an exchange of the return open before its return op, and with two losses an up op still on its way after the next fall and, with 3 places, an acknowledgement taken before one loss still inside after the next. Under the count rule they also require a park status held while the link is down, a first command held for room in the status FIFO (where older first commands are refused), a parked head with an older count after the return (where exchanges outnumber slots) and, with a back-end loss, an exchange that it ended kept quiet by its count. The earlier runs keep ``INSIDE`` at 0 and their state counts. In the front-loss lines of ``make model``, run with the model of d31ae2b, every run passed and every planted fault gave its error, the two-loss runs with 256,486 to 9,116,029 states (``disk-loss-count-twice-short`` the longest, 240 s), and reset-loses-park-status gave the error of its finding (the models' run record). The rest of ``make model`` was not run again.
 
 The link model (link_replay.m) has one direction of go-back-N with 5 IU frames, sequence numbers modulo 4, a window of 3, a 2-entry crossing FIFO with XOFF, frames corrupted or lost and headers lost on the return path, and timeouts at any time. It checks in-order, exactly-once delivery and that every frame is finally delivered and acknowledged.
 
@@ -986,7 +1069,9 @@ Findings and decisions:
 * An entry is served only while it holds the request's tag (fault-replay-stale gives the other exchange's command), an answer for an ended exchange queues nothing (fault-replay-ended dispatches k for the aborted exchange), and a served replay sends no ``IU_RETRY`` (fault-replay-both gives k a third dispatch).
 * An answer on its own link is no longer ordered ahead of the loss op, as it was on the side link, so the answer link is cleared at a back-end loss. Kept instead, an answer reached the slice after the loss op's sweep had cleared its requested replay (fault-replay-kept).
 * The model's back-end first took an abort record only with room for all its ``CS_ABORTED`` completions at once in the two-place link. With a retry and an abort in one run, which no configuration had combined, an exchange with three records at the back-end behind another exchange's retry hold stopped it for good, with or without replay. A back-end sends those completions as its link takes them, and the model now does the same, which raised the state counts of every run with abort records.
-* IUs taken before a front loss must be taken as such. With the ops acting at the loss, as in the RTL, a first command still inside the engine opened an unmarked slot and sent a credit after the return for an exchange the channel had ended (fault-loss-overtake, and on the same direct path in the admission configuration, fault-loss-overtake-admission). No counterexample goes through the park, and no cover requires a first command of before the loss to wait there. With the ops in order through the classifier's input the same credit went out when the link returned before the loss op reached the slice (fault-loss-early-return), and the ordered rule passes only with that return held back (``disk-loss-ordered``). Marking the first commands taken between the loss and return ops marked an exchange that the channel had opened after the return and that passed ahead of the return op (fault-loss-mark-first). The front-loss count rule passes with the return op anywhere (``disk-loss-count``).
+* The park manager's statuses of an outage must wait for the return. Discarded while the link was down, as the rule first had them, the refusal of a first command of before the loss left its exchange without a status after the return (fault-loss-park-hold). The classifier's hold is needed too, since without it the status FIFO overflows in the same case (fault-loss-park-room). A status that the status builder took before a fall is still lost with the link, and the rule does not make it again. An exchange answered with ``ST_BUSY`` just before a loss therefore gets no status after the return, although the channel had it open at the loss (reset-loses-park-status, in the admission configuration). The ending status of an exchange with a slot is made again in that case, because its acknowledgement never came.
+* With the count rule a back-end loss marks an exchange by the count before the last fall. Given the slice's count instead, its ``ST_LINK_ERROR`` went out before the back-end returned (fault-loss-count-back).
+* IUs taken before a front loss must be taken as such. With the ops acting at the loss, as in the RTL before the count rule, a first command still inside the engine opened an unmarked slot and sent a credit after the return for an exchange the channel had ended (fault-loss-overtake, and on the same direct path in the admission configuration, fault-loss-overtake-admission). No counterexample goes through the park, and no cover requires a first command of before the loss to wait there. With the ops in order through the classifier's input the same credit went out when the link returned before the loss op reached the slice (fault-loss-early-return), and the ordered rule passes only with that return held back (``disk-loss-ordered``). Marking the first commands taken between the loss and return ops marked an exchange that the channel had opened after the return and that passed ahead of the return op (fault-loss-mark-first). The front-loss count rule passes with the return op anywhere (``disk-loss-count``).
 * An acknowledgement taken before a front loss can reach the slice after the loss has marked its slot and the sweep has made the status again. Taken as an ordinary acknowledgement it acknowledged a status not yet sent (fault-loss-count-ack, now an acknowledgement taken whatever its count). The first form of the rule freed the slot on an older acknowledgement while the slot was still marked. With two losses that freed a slot reused by a marked exchange that had resumed from the park (fault-loss-ack-reuse, three one-CCW exchanges with 3 places inside). An acknowledgement is now taken only with the count of its slot's latest status, which passes with the first commands of an older count admitted as before (``disk-loss-count-twice-admitted``) and with them ended without a slot.
 * An IU on the link at a front loss that the engine takes after the fall with the new count is an IU of the return to the rule. A first command taken that way sent ``ST_GOOD`` after the return for an exchange that the channel had ended (fault-loss-late-stamp). With the count from before the fall it passes (``disk-loss-count-twice-late``).
 * An up op that passes the classifier after a later fall started the sweep in the outage. Its ``ST_LINK_ERROR`` was discarded and the slot was never freed (fault-loss-up-late, liveness). The sweep starts only on an up op with the slice's own count.
@@ -999,7 +1084,7 @@ What the models leave out:
 
 * more than one device or slice, more than one far-end event in a run but for the front and back-end losses of the short configuration, chains longer than 3 CCWs, and exchanges that reuse an OX_ID;
 * in the message model, the time a back-end loss takes to reach the slice, in which records go into the dead link. The back-end drop model has that time but no exchanges, records or back-end counts, only the drop flag they depend on;
-* in the runs without ``INSIDE``, IUs that the engine took before a front loss and that reach the slice after it. The ``INSIDE`` runs have them but keep 2 or 3 places for the receive crossing, classifier and park input together, one or two front losses and no back-end loss, abort or ``CS_ERROR``, and their acknowledgements travel in order with the IUs where the engine releases them by its tag epochs. Their sweep reaches marked slots in any order, so they cannot show a one-pass sweep that has passed a slot marked later or a sweep position kept over a fall. The classifier and the slice act in one step, so a first command admitted before a fall never reaches its slice after it. The count is unbounded there, where the engine's wraps, and the park keeps the whole count. The shell's order of the level and the first IU at a return, the front-loss sweep's kick and the reset values are not modelled. With two losses only the runs with one-CCW exchanges have 3 places, because the others take 154 to 177 s with 2;
+* in the runs without ``INSIDE``, IUs that the engine took before a front loss and that reach the slice after it. The ``INSIDE`` runs have them but keep 2 or 3 places for the receive crossing, classifier and park input together, one or two front losses, a back-end loss in one run and no abort or ``CS_ERROR``, and their acknowledgements travel in order with the IUs where the engine releases them by its tag epochs. Their sweeps pass the slots once in any order, so they show a slot marked after the sweep has passed it but not a sweep position kept over a fall. The back-end loss and return act at once, and only while no count sweep is due. The park manager's status FIFO has 1 place with no latency or room margin, the status builder takes the park manager's level, and a park status made with the link up and the FIFO empty goes straight to the link. The classifier and the slice act in one step, so a first command admitted before a fall never reaches its slice after it. The count is unbounded there, where the engine's wraps, and the park keeps the whole count. The shell's order of the level and the first IU at a return, the front-loss sweep's kick and the reset values are not modelled. With two losses only the runs with one-CCW exchanges have 3 places, because the others take 183 to 240 s with 2;
 * the reorder buffer's own timing, the status builder's queue and the scheduler's order across slices, which the message model treats as atomic steps;
 * both link directions of one endpoint together, link loss inside the link model, and the 256-beat and 512-beat timers, which are nondeterministic there;
 * in the message model's replay runs, the faults that a review of the replay design found in its first form (a slice in context recovery with a request waiting, and a park op taking the answer's place in the side link). The message model has one slice, no op port that can close, no context recovery, no record room and no park ops, and its slice takes every answer at once, so it cannot show either case. The replay path model shows both;

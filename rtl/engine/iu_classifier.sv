@@ -12,6 +12,8 @@ module iu_classifier #(
   output logic                                fr_iu_ready,
   input  logic [ficon_pkg::IU_IN_BITS-1:0]    fr_iu_data,
   input  logic [5:0]                          fr_iu_bytes,
+  input  logic [ficon_pkg::FRONT_FALL_W-1:0]  fr_iu_falls,     // front-loss count stamped at the port
+  input  logic [ficon_pkg::FRONT_FALL_W-1:0]  front_falls,     // the park manager's count, a clock late
 
   // SLICE OPERATIONS
   output logic [3:0]                          op_valid,
@@ -29,6 +31,7 @@ module iu_classifier #(
   // PARK
   output logic                                park_push,
   input  logic                                park_push_ready,
+  output logic                                park_push_refused, // first command with an older count
   output logic [1:0]                          park_push_slice,
   output ficon_pkg::slice_op_t                park_push_op,
   input  logic [3:0]                          park_nonempty,
@@ -118,7 +121,7 @@ module iu_classifier #(
   logic [WIN_ID_W-1:0]              act_window;
   logic [3:0]                       win_event, win_event_assign, first_dh, win_delay, win_delay_assign;
   logic [3:0][WIN_W-1:0]            win_event_window, win_delay_window;
-  logic [3:0][9:0]                  win_event_slot;
+  logic [3:0][9:0]                  win_event_slot, win_delay_slot;
 
   // REORDER-BUFFER WRITE
   logic [WIN_ID_W-1:0]    exe_window;
@@ -141,6 +144,7 @@ module iu_classifier #(
   logic          exe_valid, exe_move, exe_stall;
   logic [159:0]  check_data;
   logic [5:0]    check_bytes;
+  logic [FRONT_FALL_W-1:0] check_falls;
   logic [15:0]   in_rx_id;
   logic [1:0]    in_slice, check_slice;
 
@@ -184,6 +188,7 @@ module iu_classifier #(
     if (check_move) begin
       check_data  <= fr_iu_data[159:0];
       check_bytes <= fr_iu_bytes;
+      check_falls <= fr_iu_falls;
       check_slice <= in_slice;
     end
   end
@@ -225,18 +230,41 @@ module iu_classifier #(
   logic [3:0]           map_fix, map_fail;
   logic                 in_collide, check_collide, check_collide_held;
 
+  // A freed slot's word is cleared, so that a release lost in an uncorrectable EXCH word leaves no map
+  // word for the slot's next exchange. Frees pass the same two registers as the window events and take
+  // the write port in their place. A slice frees and sends a window event in one clock only for one
+  // operation, which never does both.
+  logic [3:0]            free_delay, map_write;
+  logic [3:0][9:0]       free_delay_slot, map_write_slot;
+  logic [3:0][WIN_W:0]   map_write_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_delay <= '0;
+      map_write  <= '0;
+    end else begin
+      free_delay <= free_valid;
+      map_write  <= win_delay | free_delay;
+    end
+    free_delay_slot <= free_slot;
+    for (int s = 0; s < 4; s++) begin
+      map_write_slot[s] <= win_delay[s] ? win_delay_slot[s] : free_delay_slot[s];
+      map_write_data[s] <= win_delay[s] ? {win_delay_assign[s], win_delay_window[s]} : '0;
+    end
+  end
+
   for (genvar s = 0; s < 4; s++) begin : g_win_map
     eng_ram #(.DEPTH(SLOTS), .WIDTH(WIN_W + 1), .ECC(1'b1), .PIPELINED(1'b1)) u_map (
       .clk,
-      .write (init_done ? win_event[s] : 1'b1),
-      .write_address (init_done ? win_event_slot[s] : init_count[SLOT_W-1:0]),
-      .write_data (init_done ? {win_event_assign[s], win_event_window[s]} : '0),
+      .write (init_done ? map_write[s] : 1'b1),
+      .write_address (init_done ? map_write_slot[s] : init_count[SLOT_W-1:0]),
+      .write_data (init_done ? map_write_data[s] : '0),
       .read (check_move), .read_address(table_read_address[9:0]), .read_data(map_word[s]),
       .corrected (map_fix[s]), .uncorrectable(map_fail[s])
     );
   end
 
-  assign in_collide = win_event[in_slice] && win_event_slot[in_slice] == table_read_address[9:0];
+  assign in_collide = map_write[in_slice] && map_write_slot[in_slice] == table_read_address[9:0];
 
   // A read that meets a write of its own address can look uncorrectable, so it ends no exchange.
   logic in_table_collide, check_table_collide, check_table_collide_held;
@@ -253,10 +281,11 @@ module iu_classifier #(
     logic        is_first;
     logic        is_retry;
     logic        is_abort;
+    logic        k_zero;
     logic [15:0] rx_id;
     logic [15:0] ox_id;
     logic [15:0] device;
-    logic [15:0] ccw_index;   // k, or k modulo 2048 in a data header
+    logic [15:0] ccw_index;   // k, k modulo 2048 in a data header, the front-loss count in a first command
     logic [WIN_W-1:0] window;
     logic [31:0] ccw_word;
     logic [31:0] buffer;
@@ -265,6 +294,8 @@ module iu_classifier #(
   fields_t    check_fields, lookup, pick, pick_out, read_fields, act;
   logic [1:0] lookup_slice, pick_slice, read_slice, act_slice;
   logic       pick_found, read_found, act_found;
+  logic [3:0][9:0] pick_owner;   // slot of the last event on the pick stage's window, per slice
+  logic       read_moved;        // that window's last event named another slot
   logic [WIN_W-1:0] pick_local, read_local, act_local;
   logic       device_match, ox_match;
   logic [8:0] lookup_device, held_device, pick_device;
@@ -297,7 +328,8 @@ module iu_classifier #(
       check_fields.rx_id     = word1[15:0];
       check_fields.ox_id     = word1[31:16];
       check_fields.window    = word0[WIN_W-1:0];
-      check_fields.ccw_index = word0[23:8];
+      check_fields.ccw_index = check_fields.is_first ? check_falls : word0[23:8];
+      check_fields.k_zero    = word0[23:8] == '0;
       check_fields.device    = check_data[95:80];
       check_fields.ccw_word  = check_data[127:96];
       check_fields.buffer    = check_data[159:128];
@@ -417,6 +449,7 @@ module iu_classifier #(
       read_fields       <= pick_out;
       read_slice        <= pick_slice;
       read_found        <= pick_found;
+      read_moved        <= pick_found && pick_owner[pick_slice] != pick.rx_id[9:0];
       read_local        <= pick_local;
       read_window       <= {pick_slice, pick_local};
       for (int w = 0; w < WINS; w++)
@@ -507,7 +540,7 @@ module iu_classifier #(
   end
 
   always_ff @(posedge clk) begin
-    if (act_move) act_stale <= read_stale || event_on(win_event, win_event_window, read_window);
+    if (act_move) act_stale <= read_stale || read_moved || event_on(win_event, win_event_window, read_window);
     else act_stale <= act_stale || event_on(win_event, win_event_window, act_window);
     if (act_move) begin
       act_context      <= read_context;
@@ -612,7 +645,7 @@ module iu_classifier #(
 
     act_class = CLS_DROP_HEADER;
     if (act.is_first) begin
-      if (!act.is_retry && act.rx_id == RXID_NONE && act.ccw_index == '0 && act.window == '0 && act_device_ok)
+      if (!act.is_retry && act.rx_id == RXID_NONE && act.k_zero && act.window == '0 && act_device_ok)
         act_class = CLS_FIRST;
     end else if (act.is_retry) begin
       if (rxid_ok && act_device_ok && act.window == '0 && table_match) act_class = CLS_DIRECT;
@@ -661,6 +694,8 @@ module iu_classifier #(
   logic [1:0] exe_slice;
   logic [3:0] exe_slice_hot;
   logic       exe_first, exe_uses_fifo, exe_uses_buffer;
+  logic       exe_old;        // a first command with a count older than the park manager's
+  logic       exe_first_new;  // exe_first && !exe_old, in one flop for the admission and the free-list pop
   logic       exe_held, exe_admit, exe_park, exe_rob_ok, exe_wants_fifo, exe_go, exe_pushes;
   logic [3:0] op_room, op_room_next, op_room2;
   logic       drain_out_valid;
@@ -720,10 +755,13 @@ module iu_classifier #(
     if (exe_move) exe_is_next <= act_is_next;
 
   // A first IU is parked while any exchange of its slice is parked. It waits while either the FIFOs or the
-  // park are full, whichever way it will go, so that the stall is taken from registers alone and stays off
-  // the admission decision. A reorder-buffer write is dropped if
-  // its window had an event after the action stage looked at it. The flag is sticky for as long as the
-  // IU waits here, and looks one clock ahead so that an event in the clock of the write counts too.
+  // park's status FIFO are full, whichever way it will go, so that the stall is taken from registers alone
+  // and stays off the admission decision. The status FIFO fills only during a front outage, when the park
+  // holds its statuses, so the IUs behind a held first command then wait for the return.
+  //
+  // A reorder-buffer write is dropped if its window had an event after the action stage looked at it. The
+  // flag is sticky for as long as the IU waits here, and looks one clock ahead so that an event in the
+  // clock of the write counts too.
   logic exe_window_event;
 
   always_ff @(posedge clk)
@@ -731,8 +769,17 @@ module iu_classifier #(
                                       event_on(win_delay, win_delay_window, act_window);
     else exe_window_event <= exe_window_event || event_on(win_delay, win_delay_window, exe_window);
 
+  // A first command with an older count belongs to an exchange that the channel ended at a front loss.
+  // It is neither admitted nor parked, and the park manager answers it with ST_LINK_ERROR. The count is
+  // compared again in every clock that the command waits, so a fall meanwhile refuses it too.
+  always_ff @(posedge clk) begin
+    exe_old       <= (exe_move ? act.ccw_index : exe_op.ccw_index) != front_falls;
+    exe_first_new <= (exe_move ? act_class == CLS_FIRST : exe_first)
+                  && (exe_move ? act.ccw_index : exe_op.ccw_index) == front_falls;
+  end
+
   always_comb begin
-    exe_admit      = exe_class == CLS_FIRST && !park_nonempty[exe_slice] && free_out_valid[exe_slice];
+    exe_admit      = exe_first_new && !park_nonempty[exe_slice] && free_out_valid[exe_slice];
     exe_park       = exe_class == CLS_FIRST && !exe_admit;
     exe_rob_ok     = exe_class == CLS_ROB && !exe_window_event;
     exe_wants_fifo = exe_admit || exe_class == CLS_DIRECT;
@@ -938,6 +985,8 @@ module iu_classifier #(
   logic [WINDOWS-1:0]     token_local_hot, token_set_row, token_one_row;
 
   // The slot of every window is kept in LUT RAM for the drain, one RAM a slice, written at each event.
+  // The pick stage reads it too. A map word that names a window whose last event was for another slot
+  // was left by a release that never came, and the IU then finds no window.
   for (genvar s = 0; s < 4; s++) begin : g_win_slot
     logic [9:0] slot_ram [WINDOWS];
 
@@ -945,6 +994,7 @@ module iu_classifier #(
       if (win_event[s]) slot_ram[win_event_window[s]] <= win_event_slot[s];
     assign window_slot[s] = slot_ram[drain_window[WIN_W-1:0]];
     assign token_moved[s]  = slot_ram[token[WIN_W-1:0]] != token_slot;
+    assign pick_owner[s]   = slot_ram[pick_map[WIN_W-1:0]];
   end
 
   always_comb begin
@@ -1170,7 +1220,6 @@ module iu_classifier #(
 
   // WINDOW EVENTS
   // Assignments wait two clocks for the slot's first-command DH bit, and releases wait with them to keep order.
-  logic [3:0][9:0] win_delay_slot;
   logic [3:0]      dh_fix, dh_fail;
   logic            admit_write, admit_dh;
   logic [1:0]      admit_slice;
@@ -1334,7 +1383,7 @@ module iu_classifier #(
     for (int s = 0; s < 4; s++) begin
       op_push[s]  = (drain_bus_valid && drain_bus_slice == 2'(s)) || (direct_go && direct_slice == 2'(s)) ||
                     resume_go[s] || side_ready[s];
-      free_pop[s] = resume_go[s] || (exe_valid && exe_first && exe_slice_hot[s] && !fifo_full && park_push_ready &&
+      free_pop[s] = resume_go[s] || (exe_valid && exe_first_new && exe_slice_hot[s] && !fifo_full && park_push_ready &&
                                      !park_nonempty[s] && free_out_valid[s]);
     end
     park_pop = resume_go;
@@ -1372,9 +1421,10 @@ module iu_classifier #(
     table_write_dh      <= admit_dh;
   end
 
-  assign park_push       = exe_go && exe_park;
-  assign park_push_slice = exe_slice;
-  assign park_push_op    = exe_op;
+  assign park_push         = exe_go && exe_park;
+  assign park_push_refused = exe_old;
+  assign park_push_slice   = exe_slice;
+  assign park_push_op      = exe_op;
 
   always_ff @(posedge clk) begin
     if (rst) op_push_held <= '0;

@@ -23,6 +23,7 @@ module slice_tb;
   logic [WIN_W-1:0] win_window;
   logic [31:0]     cycle;
   logic [15:0]     events;
+  logic            front_up = 1'b1;
   logic            back_up = 1'b1;
   logic            rec_dropped;
 
@@ -38,7 +39,7 @@ module slice_tb;
   int    context_at;       // clock of a planted uncorrectable word, 0 for none
   int    back_loss_delay;  // clocks from detection, or from the front-up op, to a back-end loss, -1 for none
   int    back_outage_clocks;  // clocks from that loss to the back-end's return
-  string context_store;    // dev, exch, link, entry, free, ready, wait or op
+  string context_store;    // dev, exch, link, entry, free, ready, wait, op, state, count or lost
   int    context_code;     // expected sense byte of every ST_CONTEXT, 0 to leave unchecked
   int    min_rate_x10;     // required CCWs/s in units of 100 k at 75 MHz, 0 for none
   bit    slot_reuse;
@@ -95,10 +96,11 @@ module slice_tb;
     bit front_wait = 0;       // acknowledged only after a status made after the return
     int statuses_made = 0;    // statuses pushed in W
     int made_before_up = 0;   // of those, made before the front-up op was taken
-    bit behind_loss = 0;      // FIRST command delivered behind the front-loss op
+    bit behind_loss = 0;      // FIRST command delivered after the slice took the front loss
     int behind_taken = -1;    // clock the slice took that FIRST command
     int behind_freed = -1;
     int windows_held = 0;
+    bit lost = 0;             // state lost in both EXCH code words, no status expected
   endclass
 
   Exchange exchange[MAX_EXCHANGES];
@@ -170,6 +172,32 @@ module slice_tb;
     op_queue.push_back('{op: loss_op(falls), exchange: -1, k: falls, is_command: 0});
   endfunction
 
+  // FRONT-LOSS COUNT
+  // As the park manager, the bench counts the falls of the front level it drives, stamps first commands
+  // and acknowledgements with the count, the one before the fall while the level is low, and gives the
+  // up op the count of its return.
+  int front_falls = 0;
+
+  function automatic logic [15:0] front_stamp();
+    return 16'(front_up ? front_falls : front_falls - 1);
+  endfunction
+
+  // The level changes just after an edge, clear of the slice's sampling.
+  task automatic front_level_fall();
+    #1;
+    front_up = 1'b0;
+    front_falls++;
+  endtask
+
+  task automatic front_level_rise();
+    slice_op_t o;
+    #1;
+    front_up = 1'b1;
+    o = blank_op(OP_FRONT_UP);
+    o.ccw_index = 16'(front_falls);
+    op_queue.push_back('{op: o, exchange: -1, k: 0, is_command: 0});
+  endtask
+
   function automatic void send_command(Exchange x, int k, bit retry);
     op_item_t item;
     item.op           = blank_op(OP_CMD);
@@ -179,7 +207,7 @@ module slice_tb;
     item.op.credited  = k != 0 && !retry;
     item.op.ox_id     = 16'(x.ox);
     item.op.device    = 16'(x.device);
-    item.op.ccw_index = 16'(k);
+    item.op.ccw_index = item.op.first ? front_stamp() : 16'(k);
     item.op.command   = x.ccw_word[k][31:24];
     item.op.ccw_flags = x.ccw_word[k][23:16];
     if (retry) item.op.ccw_flags[CCWF_DH] = 1'b0;
@@ -201,7 +229,7 @@ module slice_tb;
       item.op.slot      = 10'(x.slot);
       item.op.ox_id     = 16'(x.ox);
       item.op.device    = 16'(x.device);
-      item.op.ccw_index = 16'(k);
+      item.op.ccw_index = kind == OP_ACKED ? front_stamp() : 16'(k);
       item.op.buffer    = x.dh_buffer[k];
       item.exchange     = x.id;
     end
@@ -387,6 +415,8 @@ module slice_tb;
   endfunction
 
   // RECORD CHECKS
+  int abort_records[1024];
+
   function automatic void check_record(logic [255:0] r);
     int slot, k, device;
     bit retry;
@@ -406,6 +436,7 @@ module slice_tb;
     if (device != x.device) fail($sformatf("record device %0d, exchange device %0d", device, x.device));
     if (r[159:144] != 16'(x.ox)) fail("record OX_ID");
     if (r[31:28] == REC_ABORT) begin
+      abort_records[slot]++;
       if (r[95:64] != 0 || r[127:96] != 0 || r[191:160] != 0 || r[47:32] != 0)
         fail("abort record fields not zero");
       backend_abort(slot);
@@ -451,6 +482,7 @@ module slice_tb;
       return;
     end
     x = exchange[slot_owner[e.slot]];
+    if (x.lost) fail($sformatf("event kind %0d for slot %0d, whose state was lost", e.kind, e.slot));
     if (e.ox_id != 16'(x.ox)) fail("event OX_ID");
     case (e.kind)
       EV_CREDIT: begin
@@ -797,6 +829,12 @@ module slice_tb;
                      bound - context_detect));
   endfunction
 
+  // EXCH bits planted in
+  localparam int STATE_BIT       = 143;  // acked, with open two bits up
+  localparam int COUNT_BIT       = 34;   // a bit of the count
+  localparam int DH_WAIT_BIT     = 130;
+  localparam int UPPER_CHECK_BIT = 154;  // first check bit of the upper code word, as plant_error numbers it
+
   // The traffic stops as in the ECC tests, a double error is planted in a word that the next
   // operations read, and the traffic resumes. An op test sends OP_CONTEXT for one open exchange.
   task automatic plant_context();
@@ -813,12 +851,16 @@ module slice_tb;
         "dev":   planted = dut.dev_table.plant_error(0, 40, 44);
         "exch":  foreach (active[i])
                    if (!planted && !exchange[active[i]].ended && exchange[active[i]].pushed_first != 0)
-                     planted = dut.exch_table.plant_error(exchange[active[i]].slot, 3, 17);
+                     planted = dut.exch_table.plant_error(exchange[active[i]].slot, UPPER_CHECK_BIT, UPPER_CHECK_BIT + 3);
         "link":  planted = dut.ready_out_valid && dut.dev_table.memory[0][28] && dut.link_table.plant_error(head, 1, 2);
         "entry": planted = dut.ready_out_valid && dut.dev_table.memory[0][28] && dut.entry_table.plant_error(head, 0, 33);
         "free":  planted = dut.free_queue.plant_error(1, 0, 1);
         "ready": planted = dut.ready_queue.plant_error(1, 0, 2);
         "wait":  planted = dut.wait_queue.plant_error(1, 0, 9);
+        "state", "count", "lost":
+                 foreach (active[i])
+                   if (!planted && !exchange[active[i]].ended && exchange[active[i]].pushed_first != 0)
+                     planted = plant_state(exchange[active[i]]);
         "op":    foreach (active[i])
                    if (!planted && !exchange[active[i]].ended && exchange[active[i]].started) begin
                      op_item_t item;
@@ -850,6 +892,67 @@ module slice_tb;
     backend_stopped = 0;
   endtask
 
+  // SLOT STATE
+  // The open, ended and acknowledged bits are bits 143 to 145 of the upper code word, with a copy in
+  // bits 31 to 33 of the lower one, which also holds the count (bits 34 to 49). Flipping bits 143 and
+  // 145 makes the upper code word uncorrectable and changes the state it reads whichever of the three
+  // bits is the open bit. A slot that has never been used gets the same flips, so that the sweep reads
+  // it open. A lower code word in error starts a recovery when the exchange waits for its data header,
+  // so the count test takes an exchange that does not.
+  int state_slot = -1, free_probe = -1;
+
+  function automatic bit plant_state(Exchange x);
+    if (context_store == "count" && dut.exch_table.memory[x.slot][dut.exch_table.code_position(DH_WAIT_BIT)])
+      return 0;
+    if (context_store != "count" && !dut.exch_table.plant_error(x.slot, STATE_BIT, STATE_BIT + 2)) return 0;
+    if (context_store != "state" && !dut.exch_table.plant_error(x.slot, COUNT_BIT, COUNT_BIT + 9)) return 0;
+    state_slot = x.slot;
+    for (int s = 0; s < 1024; s++) abort_records[s] = 0;
+    if (context_store == "state") begin
+      bit used [1024];
+      for (int i = 0; i < exchanges_started; i++) used[exchange[i].slot] = 1;
+      foreach (free_slots[i])
+        if (!used[free_slots[i]] && free_slots[i] > free_probe) free_probe = free_slots[i];
+      if (free_probe < 0 || !dut.exch_table.plant_error(free_probe, STATE_BIT, STATE_BIT + 2)) fail("no plant in a free slot");
+    end
+    if (context_store == "lost") begin
+      x.lost = 1;
+      foreach (active[i])
+        if (active[i] == x.id) begin
+          active.delete(i);
+          break;
+        end
+    end
+    $display("  planted in the EXCH word of slot %0d%s", x.slot,
+             free_probe >= 0 ? $sformatf(" and of free slot %0d", free_probe) : "");
+    return 1;
+  endfunction
+
+  // After the recovery the next exchange takes the free slot that the sweep read as open.
+  task automatic reuse_free_probe();
+    wait (context_reopen >= 0);
+    foreach (free_slots[i])
+      if (free_slots[i] == free_probe) begin
+        free_slots.delete(i);
+        free_slots.push_front(free_probe);
+        break;
+      end
+  endtask
+
+  function automatic void state_checks();
+    bit reused;
+    if (state_slot < 0) return;
+    if (context_store != "count" && abort_records[state_slot] != 1)
+      fail($sformatf("%0d abort records for slot %0d after the plant, 1 expected", abort_records[state_slot], state_slot));
+    if (context_store == "lost" && slot_owner[state_slot] < 0) fail($sformatf("slot %0d freed after its state was lost", state_slot));
+    if (free_probe >= 0) begin
+      reused = 0;
+      for (int i = 0; i < exchanges_started; i++)
+        if (exchange[i].slot == free_probe && exchange[i].freed && exchange[i].status == ST_GOOD) reused = 1;
+      if (!reused) fail($sformatf("free slot %0d was not admitted to and ended ST_GOOD after the recovery", free_probe));
+    end
+  endfunction
+
   // LINK LOSSES
   task automatic front_loss();
     channel_stopped = 1;
@@ -859,10 +962,10 @@ module slice_tb;
       x = exchange[active[i]];
       if (!x.ack_queued) x.link_loss_expected = 1;
     end
-    op_queue.push_back('{op: blank_op(OP_FRONT_LOSS), exchange: -1, k: 0, is_command: 0});
+    front_level_fall();
     if (behind_test) behind_probes();
     repeat (3000) @(posedge clk);
-    op_queue.push_back('{op: blank_op(OP_FRONT_UP), exchange: -1, k: 0, is_command: 0});
+    front_level_rise();
     // The channel abandons every open exchange and waits for its link error status.
     foreach (active[i]) begin
       Exchange x;
@@ -1047,9 +1150,9 @@ module slice_tb;
       x = exchange[active[i]];
       if (!x.ack_queued) x.link_loss_expected = 1;
     end
-    op_queue.push_back('{op: blank_op(OP_FRONT_LOSS), exchange: -1, k: 0, is_command: 0});
+    front_level_fall();
     repeat (3000) @(posedge clk);
-    op_queue.push_back('{op: blank_op(OP_FRONT_UP), exchange: -1, k: 0, is_command: 0});
+    front_level_rise();
     foreach (active[i]) begin
       Exchange x;
       x = exchange[active[i]];
@@ -1437,11 +1540,11 @@ module slice_tb;
     front_down = 1;
     foreach (active[i])
       if (!exchange[active[i]].ack_queued) exchange[active[i]].link_loss_expected = 1;
-    op_queue.push_back('{op: blank_op(OP_FRONT_LOSS), exchange: -1, k: 0, is_command: 0});
+    front_level_fall();
     send_command(after_loss, 1, 0);
     after_loss.next_k = 2;
     repeat (3000) @(posedge clk);
-    op_queue.push_back('{op: blank_op(OP_FRONT_UP), exchange: -1, k: 0, is_command: 0});
+    front_level_rise();
     foreach (active[i])
       if (exchange[active[i]].link_loss_expected) exchange[active[i]].ended = 1;
     wait (dut.sweep_active && dut.sweep_shared && !dut.front_down);
@@ -1738,9 +1841,9 @@ module slice_tb;
                      exchange[front_resend_id].slot));
   endfunction
 
-  // FIRST COMMANDS BEHIND THE FRONT-LOSS OP
-  // A FIRST command still inside the classifier when the loss is taken reaches the slice behind
-  // OP_FRONT_LOSS. The channel has ended that exchange on its own, so it must send nothing before
+  // FIRST COMMANDS BEHIND THE FRONT LOSS
+  // A FIRST command still inside the classifier when the loss is taken reaches the slice after its
+  // level has fallen. The channel has ended that exchange on its own, so it must send nothing before
   // the front-up op, then get exactly one ST_LINK_ERROR, and free its slot and window once that
   // status is acknowledged. The probes are a chain with CC set on CCW 0, a single CCW and a chain
   // with DH on CCW 1. The channel sends none of their later IUs.
@@ -1776,7 +1879,7 @@ module slice_tb;
   // at the port within one edge.
   always @(negedge clk)
     if (!rst && behind_test) begin
-      if (dut.op_in_take && dut.op_in.kind == OP_FRONT_LOSS && behind_loss_taken < 0) behind_loss_taken = int'(now);
+      if (dut.front_fall && behind_loss_taken < 0) behind_loss_taken = int'(now);
       if (dut.op_in_take && dut.op_in.kind == OP_FRONT_UP && behind_up_taken < 0) behind_up_taken = int'(now);
       if (dut.op_in_take && dut.op_in.kind == OP_CMD && dut.op_in.first && slot_owner[dut.op_in.slot] >= 0) begin
         Exchange x;
@@ -1821,10 +1924,10 @@ module slice_tb;
 
   function automatic void behind_checks();
     if (behind_probe_ids.size() == 0 || behind_loss_taken < 0 || behind_up_taken < 0) begin
-      fail("scenario not reached: no probe, or the slice took no front-loss or front-up op");
+      fail("scenario not reached: no probe, or the slice took no front loss or front-up op");
       return;
     end
-    $display("  front-loss op taken at clock %0d, front-up op at clock %0d", behind_loss_taken, behind_up_taken);
+    $display("  front loss taken at clock %0d, front-up op at clock %0d", behind_loss_taken, behind_up_taken);
     foreach (behind_probe_ids[i]) begin
       Exchange x;
       string kind;
@@ -1912,6 +2015,403 @@ module slice_tb;
     channel_stopped = 0;
   endtask
 
+  // FRONT-LOSS COUNT
+  // The slice registers the front level and counts its falls modulo 2^16. First commands,
+  // acknowledgements and up ops carry a count in the CCW index. These tests drive the level, give
+  // every op its count and acknowledge their own exchanges, so an acknowledgement that frees a slot
+  // without matching its latest status fails the free check.
+  int fl_count = 0;       // falls of the level, modulo 2^16
+
+  task automatic fl_fall();
+    @(posedge clk) #1;
+    front_up = 1'b0;
+    fl_count = (fl_count + 1) % 65536;
+    front_down = 1;
+    foreach (active[i])
+      if (!exchange[active[i]].ack_queued) begin
+        Exchange x;
+        x = exchange[active[i]];
+        x.link_loss_expected = 1;
+        if (x.statuses != 0) x.resends_allowed++;
+      end
+  endtask
+
+  task automatic fl_rise();
+    @(posedge clk) #1;
+    front_up = 1'b1;
+    front_down = 0;
+  endtask
+
+  function automatic void fl_up_op(int count);
+    slice_op_t o;
+    o = blank_op(OP_FRONT_UP);
+    o.ccw_index = CCWIX_W'(count);
+    op_queue.push_back('{op: o, exchange: -1, k: 0, is_command: 0});
+  endfunction
+
+  // An acknowledgement that matches the slot's latest status sets ack_queued, so only it may free the slot.
+  function automatic void fl_ack(Exchange x, int count, bit matching);
+    op_item_t item;
+    item.op           = blank_op(OP_ACKED);
+    item.op.slot      = 10'(x.slot);
+    item.op.ox_id     = 16'(x.ox);
+    item.op.device    = 16'(x.device);
+    item.op.ccw_index = CCWIX_W'(count);
+    item.exchange     = -1;
+    item.k            = 0;
+    item.is_command   = 0;
+    if (matching) x.ack_queued = 1;
+    op_queue.push_back(item);
+  endfunction
+
+  function automatic Exchange fl_open(int length, int device, int count, int slot = -1);
+    Exchange x;
+    start_exchange(length, device, slot);
+    x = exchange[exchanges_started - 1];
+    op_queue[op_queue.size() - 1].op.ccw_index = CCWIX_W'(count);
+    x.front_wait = 1;
+    return x;
+  endfunction
+
+  task automatic fl_settle(int clocks);
+    repeat (clocks) @(posedge clk);
+  endtask
+
+  task automatic fl_wait_statuses(Exchange x, int count, int limit, string what);
+    int start;
+    start = int'(now);
+    while (x.statuses < count && int'(now) - start < limit) @(posedge clk);
+    if (x.statuses < count)
+      fail($sformatf("%s: slot %0d has %0d statuses after %0d clocks, %0d expected", what, x.slot, x.statuses, limit, count));
+  endtask
+
+  task automatic fl_expect_free(Exchange x, bit freed, string what);
+    fl_settle(300);
+    if (x.freed != freed) fail($sformatf("%s: slot %0d %s", what, x.slot, freed ? "not freed" : "freed"));
+  endtask
+
+  // The slice's level falls, stays down for the front-loss sweep, rises, and the up op follows.
+  task automatic fl_outage(int up_count);
+    fl_fall();
+    fl_settle(2000);
+    fl_rise();
+    fl_settle(20);
+    if (up_count >= 0) fl_up_op(up_count);
+  endtask
+
+  function automatic void fl_status_is(Exchange x, int code, string what);
+    if (x.status != code) fail($sformatf("%s: slot %0d ended with status %0d, %0d expected", what, x.slot, x.status, code));
+  endfunction
+
+  // The slot's count is replaced by the slice's count with every status that the channel can
+  // acknowledge: a good status made before a fall, then made again by the sweep, a marked open
+  // exchange ended by the sweep, an exchange's own status, and a marked exchange that ends while
+  // the link is down, which makes no status and keeps its first command's count until the sweep.
+  task automatic fl_count_replace();
+    Exchange a, b, c, e;
+    channel_stopped = 1;
+    a = fl_open(1, 0, 0);
+    fl_wait_statuses(a, 1, 2000, "good status");
+    fl_outage(1);
+    fl_wait_statuses(a, 2, 4000, "good status made again by the sweep");
+    fl_ack(a, 0, 0);
+    fl_expect_free(a, 0, "acknowledgement of the good status after the sweep made it again");
+    fl_ack(a, 1, 1);
+    fl_expect_free(a, 1, "acknowledgement with the count of the sweep's status");
+
+    b = fl_open(2, 4, 1);
+    fl_settle(500);
+    fl_outage(2);
+    fl_wait_statuses(b, 1, 4000, "marked open exchange");
+    fl_status_is(b, ST_LINK_ERROR, "marked open exchange");
+    fl_ack(b, 1, 0);
+    fl_expect_free(b, 0, "acknowledgement with the first command's count");
+    fl_ack(b, 2, 1);
+    fl_expect_free(b, 1, "acknowledgement with the count of the sweep's status");
+
+    c = fl_open(1, 8, 2);
+    fl_wait_statuses(c, 1, 2000, "own status");
+    fl_status_is(c, ST_GOOD, "own status");
+    fl_ack(c, 2, 1);
+    fl_expect_free(c, 1, "acknowledgement of the own status");
+
+    backend_stopped = 1;
+    e = fl_open(1, 12, 2);
+    fl_settle(200);
+    fl_fall();
+    backend_stopped = 0;
+    fl_settle(2000);
+    if (e.statuses != 0) fail($sformatf("slot %0d: status %0d made by a marked exchange that ended while the link was down", e.slot, e.status));
+    fl_rise();
+    fl_settle(20);
+    fl_up_op(3);
+    fl_wait_statuses(e, 1, 4000, "marked exchange ended during the outage");
+    fl_status_is(e, ST_LINK_ERROR, "marked exchange ended during the outage");
+    fl_ack(e, 2, 0);
+    fl_expect_free(e, 0, "acknowledgement with the first command's count");
+    fl_ack(e, 3, 1);
+    fl_expect_free(e, 1, "acknowledgement with the count of the sweep's status");
+    $display("  count_replace: four slots freed only by their latest status's count, %0d falls", fl_count);
+  endtask
+
+  // An acknowledgement with an older count is dropped: for an ended slot whose status was made
+  // again, for a free slot, and for a slot reused by an exchange that is open or has ended since.
+  task automatic fl_ack_old_count();
+    Exchange a, b;
+    channel_stopped = 1;
+    a = fl_open(1, 0, 0);
+    fl_wait_statuses(a, 1, 2000, "good status");
+    fl_outage(1);
+    fl_wait_statuses(a, 2, 4000, "good status made again by the sweep");
+    fl_ack(a, 0, 0);
+    fl_expect_free(a, 0, "older acknowledgement of an ended slot");
+    fl_ack(a, 1, 1);
+    fl_expect_free(a, 1, "acknowledgement with the slot's count");
+    fl_ack(a, 0, 0);
+    fl_ack(a, 1, 0);
+    fl_settle(300);
+
+    b = fl_open(2, 4, 1, a.slot);
+    fl_settle(500);
+    if (b.last_credit < 0) fail($sformatf("slot %0d: no credit for an exchange opened with the current count", b.slot));
+    fl_ack(b, 0, 0);
+    fl_ack(b, 1, 0);
+    fl_expect_free(b, 0, "acknowledgements for an open exchange");
+    send_command(b, 1, 0);
+    b.next_k = 2;
+    fl_wait_statuses(b, 1, 2000, "good status of the reused slot");
+    fl_ack(b, 0, 0);
+    fl_expect_free(b, 0, "older acknowledgement of the reused slot's status");
+    fl_ack(b, 1, 1);
+    fl_expect_free(b, 1, "acknowledgement with the reused slot's count");
+    $display("  ack_old_count: slots %0d and %0d freed only by their own count", a.slot, b.slot);
+  endtask
+
+  // An up op with an older count belongs to a return that a later fall has undone, and an up op
+  // with the slice's count while the level is down is dropped too. Only the right one sweeps.
+  task automatic fl_up_old_count();
+    Exchange xs [$];
+    int made;
+    channel_stopped = 1;
+    for (int i = 0; i < 8; i++) xs.push_back(fl_open(2, 4 * i, 0));
+    fl_settle(800);
+    fl_outage(-1);
+    fl_outage(1);
+    fl_settle(2000);
+    foreach (xs[i]) made += xs[i].statuses;
+    if (made != 0) fail($sformatf("%0d statuses after an up op with the count of an undone return", made));
+    fl_fall();
+    fl_settle(200);
+    fl_up_op(3);
+    fl_settle(2000);
+    made = 0;
+    foreach (xs[i]) made += xs[i].statuses;
+    if (made != 0) fail($sformatf("%0d statuses after an up op taken while the level was down", made));
+    fl_rise();
+    fl_settle(20);
+    fl_up_op(3);
+    foreach (xs[i]) begin
+      fl_wait_statuses(xs[i], 1, 4000, "sweep of the up op with the slice's count");
+      fl_status_is(xs[i], ST_LINK_ERROR, "sweep of the up op with the slice's count");
+    end
+    foreach (xs[i]) fl_ack(xs[i], 3, 1);
+    fl_settle(500);
+    foreach (xs[i]) if (!xs[i].freed) fail($sformatf("slot %0d not freed by its acknowledgement", xs[i].slot));
+    $display("  up_old_count: up ops of counts 1 and 3 (level down) dropped, count 3 swept %0d slots", xs.size());
+  endtask
+
+  // A fall abandons the front-up sweep in progress. The next up op with the new count sweeps every
+  // slot again: it ends the exchanges the first sweep had not reached and makes again the statuses
+  // it had made, which are now unacknowledged statuses of an older count.
+  task automatic fl_sweep_abandon();
+    Exchange xs [$];
+    int first_sweep [$], made, fall_at, late, twice;
+    channel_stopped = 1;
+    for (int i = 0; i < 300; i++) xs.push_back(fl_open(2, 4 * (i % DEVICES), 0));
+    wait (op_queue.size() == 0);
+    fl_settle(2000);
+    ev_stall_percent = 85;
+    fl_outage(1);
+    fall_at = int'(now);
+    while (made < 40 && int'(now) - fall_at < 20000) begin
+      @(posedge clk);
+      made = 0;
+      foreach (xs[i]) made += xs[i].statuses;
+    end
+    fl_fall();
+    fall_at = int'(now);
+    ev_stall_percent = 0;
+    fl_settle(200);
+    made = 0;
+    foreach (xs[i]) made += xs[i].statuses;
+    fl_settle(1800);
+    late = 0;
+    foreach (xs[i]) late += xs[i].statuses;
+    if (late != made) fail($sformatf("%0d statuses made from 200 clocks after the fall to the return, the sweep was not abandoned", late - made));
+    fl_rise();
+    foreach (xs[i]) first_sweep.push_back(xs[i].statuses);
+    fl_settle(20);
+    fl_up_op(2);
+    fall_at = int'(now);
+    late = 0;
+    while (late < xs.size() && int'(now) - fall_at < 20000) begin
+      @(posedge clk);
+      late = 0;
+      foreach (xs[i]) late += xs[i].statuses > first_sweep[i] ? 1 : 0;
+    end
+    fl_settle(1000);
+    twice = 0;
+    foreach (xs[i]) begin
+      if (xs[i].statuses != first_sweep[i] + 1)
+        fail($sformatf("slot %0d: %0d statuses, %0d before the second sweep", xs[i].slot, xs[i].statuses, first_sweep[i]));
+      fl_status_is(xs[i], ST_LINK_ERROR, "second sweep");
+      twice += first_sweep[i];
+    end
+    if (twice == 0 || twice == xs.size()) fail($sformatf("scenario not reached: %0d of %0d slots swept before the fall", twice, xs.size()));
+    foreach (xs[i]) fl_ack(xs[i], 1, 0);
+    fl_settle(500);
+    foreach (xs[i]) if (xs[i].freed) fail($sformatf("slot %0d freed by an acknowledgement of the first sweep's count", xs[i].slot));
+    foreach (xs[i]) fl_ack(xs[i], 2, 1);
+    fl_settle(1000);
+    foreach (xs[i]) if (!xs[i].freed) fail($sformatf("slot %0d not freed by its acknowledgement", xs[i].slot));
+    $display("  sweep_abandon: fall at clock %0d after %0d statuses, %0d slots ended again by the second sweep", fall_at, twice, xs.size());
+  endtask
+
+  // A first command with an older count delivered after the front-up sweep has passed its slot ends
+  // at once with ST_LINK_ERROR, one delivered ahead of the sweep is ended by it, and neither sends
+  // a credit. A first command with the current count opens normally.
+  task automatic fl_first_late();
+    Exchange held, early, ahead, after_sweep, current;
+    int up_at;
+    channel_stopped = 1;
+    held = fl_open(2, 0, 0, 2);
+    fl_settle(500);
+    fl_outage(1);
+    up_at = int'(now);
+    fl_settle(300);
+    early = fl_open(2, 4, 0, 5);
+    ahead = fl_open(2, 8, 0, 1000);
+    early.link_loss_expected = 1;
+    ahead.link_loss_expected = 1;
+    fl_settle(3000);
+    after_sweep = fl_open(2, 12, 0, 6);
+    after_sweep.link_loss_expected = 1;
+    current = fl_open(2, 16, 1, 7);
+    fl_settle(1000);
+    fl_wait_statuses(held, 1, 10, "open exchange reached by the sweep");
+    fl_wait_statuses(early, 1, 10, "first command behind the sweep");
+    fl_wait_statuses(ahead, 1, 10, "first command ahead of the sweep");
+    fl_wait_statuses(after_sweep, 1, 10, "first command after the sweep");
+    fl_status_is(held, ST_LINK_ERROR, "open exchange reached by the sweep");
+    fl_status_is(early, ST_LINK_ERROR, "first command behind the sweep");
+    fl_status_is(ahead, ST_LINK_ERROR, "first command ahead of the sweep");
+    fl_status_is(after_sweep, ST_LINK_ERROR, "first command after the sweep");
+    if (early.status_k != 0 || after_sweep.status_k != 0) fail("link error of a late first command with k not 0");
+    if (early.last_credit >= 0 || ahead.last_credit >= 0 || after_sweep.last_credit >= 0)
+      fail("credit for a first command with an older count");
+    if (current.last_credit < 0 || current.statuses != 0)
+      fail($sformatf("first command with the current count: credit %0d, %0d statuses", current.last_credit, current.statuses));
+    send_command(current, 1, 0);
+    current.next_k = 2;
+    fl_wait_statuses(current, 1, 2000, "first command with the current count");
+    fl_status_is(current, ST_GOOD, "first command with the current count");
+    fl_ack(held, 1, 1);
+    fl_ack(early, 1, 1);
+    fl_ack(ahead, 1, 1);
+    fl_ack(after_sweep, 1, 1);
+    fl_ack(current, 1, 1);
+    fl_settle(500);
+    $display("  first_late: up op at clock %0d, late first commands in slots 5, 1000 and 6 ended with ST_LINK_ERROR", up_at);
+  endtask
+
+  // An ending made in the clocks around a fall: a chain-end completion, and a late first command
+  // ended at once. The fall is placed 0 to 11 clocks after the operation enters S1, so it lands
+  // from S2 to beyond W. The status builder discards every event made from the fall on, so each
+  // exchange must get a status from the front-up sweep after the return and be freed by its count.
+  task automatic fl_fall_after_s1(int kind, int slot, int delay);
+    int start;
+    start = int'(now);
+    while (!(dut.s1.valid && int'(dut.s1.kind) == kind && int'(dut.s1.slot) == slot) && int'(now) - start < 3000)
+      @(posedge clk);
+    if (int'(now) - start >= 3000) fail($sformatf("scenario not reached: no operation of kind %0d for slot %0d", kind, slot));
+    repeat (delay) @(posedge clk);
+    fl_fall();
+  endtask
+
+  task automatic fl_return_and_free(Exchange x, string what);
+    int made;
+    fl_settle(2000);
+    made = x.statuses;
+    fl_rise();
+    fl_settle(20);
+    fl_up_op(fl_count);
+    fl_wait_statuses(x, made + 1, 6000, what);
+    fl_status_is(x, ST_LINK_ERROR, what);
+    fl_ack(x, fl_count, 1);
+    fl_expect_free(x, 1, what);
+  endtask
+
+  task automatic fl_end_at_fall();
+    Exchange ended, late;
+    channel_stopped = 1;
+    for (int delay = 0; delay < 12; delay++) begin
+      backend_stopped = 1;
+      ended = fl_open(1, 4 * (delay % 8), fl_count);
+      fl_settle(200);
+      backend_stopped = 0;
+      fl_fall_after_s1(7, ended.slot, delay);
+      fl_return_and_free(ended, $sformatf("completion %0d clocks ahead of the fall", delay));
+
+      fl_settle(3000);
+      late = fl_open(1, 4 * (delay % 8), (fl_count + 65535) % 65536, 40 + delay);
+      late.link_loss_expected = 1;
+      fl_fall_after_s1(0, late.slot, delay);
+      fl_return_and_free(late, $sformatf("late first command %0d clocks ahead of the fall", delay));
+      fl_settle(3000);
+    end
+    $display("  end_at_fall: 24 endings with the fall 0 to 11 clocks after S1, each made again after the return, %0d falls", fl_count);
+  endtask
+
+  // The count wraps: 65,535 quick falls take it to 16'hFFFF, and two more fall through 0 to 1.
+  // Each compare must treat a count that differs as older.
+  task automatic fl_count_wrap();
+    Exchange b, c;
+    channel_stopped = 1;
+    for (int i = 0; i < 65535; i++) begin
+      @(posedge clk) #1;
+      front_up = 1'b0;
+      fl_count = (fl_count + 1) % 65536;
+      repeat (2) @(posedge clk);
+      #1 front_up = 1'b1;
+      repeat (2) @(posedge clk);
+    end
+    fl_settle(3000);
+    fl_up_op(65535);
+    fl_settle(2000);
+    b = fl_open(2, 0, 65535);
+    fl_settle(500);
+    if (b.last_credit < 0 || b.statuses != 0)
+      fail($sformatf("count 16'hFFFF: exchange not opened normally (credit %0d, %0d statuses)", b.last_credit, b.statuses));
+    fl_outage(65535);
+    fl_settle(2000);
+    if (b.statuses != 0) fail("status after an up op of count 16'hFFFF once the count had wrapped to 0");
+    fl_up_op(0);
+    fl_wait_statuses(b, 1, 4000, "sweep after the wrap");
+    fl_status_is(b, ST_LINK_ERROR, "sweep after the wrap");
+    fl_ack(b, 65535, 0);
+    fl_expect_free(b, 0, "acknowledgement of count 16'hFFFF after the wrap");
+    fl_ack(b, 0, 1);
+    fl_expect_free(b, 1, "acknowledgement of count 0 after the wrap");
+    c = fl_open(2, 4, 0);
+    fl_settle(500);
+    if (c.last_credit < 0) fail("count 0 after the wrap: exchange not opened normally");
+    fl_outage(1);
+    fl_wait_statuses(c, 1, 4000, "sweep of count 1");
+    fl_ack(c, 1, 1);
+    fl_expect_free(c, 1, "acknowledgement of count 1");
+    $display("  count_wrap: 65,537 falls, count now %0d", fl_count);
+  endtask
+
   // END-OF-TEST CHECKS
   function automatic void final_checks();
     int open_slots;
@@ -1919,6 +2419,7 @@ module slice_tb;
     for (int i = 0; i < exchanges_started; i++) begin
       Exchange x;
       x = exchange[i];
+      if (x.lost) continue;
       if (!x.ended) fail($sformatf("exchange %0d (slot %0d) never ended", i, x.slot));
       else if (!x.freed) fail($sformatf("exchange %0d (slot %0d) never freed: status %0d, %0d sent of %0d, %0d first dispatches, limit %0d",
                                         i, x.slot, x.status, x.next_k, x.length, x.next_first, x.limit));
@@ -1974,6 +2475,9 @@ module slice_tb;
       "ctx_dev", "ctx_exch", "ctx_link", "ctx_entry":
                   begin exchanges_total = 300; concurrency = 24; device_span = 2; max_length = 8;
                         context_at = 2000; end
+      "ctx_state", "ctx_count", "ctx_lost":
+                  begin exchanges_total = 300; concurrency = 24; device_span = 2; max_length = 8;
+                        context_at = 2000; timeout = 40000; end
       "ctx_free": begin exchanges_total = 300; concurrency = 24; device_span = 4; max_length = 8;
                         dh_percent = 0; context_at = 2000; end
       "ctx_ready": begin exchanges_total = 400; concurrency = 64; device_span = DEVICES; max_length = 4;
@@ -2014,6 +2518,14 @@ module slice_tb;
                         front_loss_at = 3000; cpl_latency = 20; behind_test = 1; timeout = 60000; end
       "front_resend": begin exchanges_total = 300; concurrency = 40; device_span = 8; max_length = 8;
                         front_loss_at = 3000; cpl_latency = 20; ack_delay = 200; strict_front_acks = 1; end
+      "count_replace", "ack_old_count", "up_old_count", "first_late":
+                  begin exchanges_total = 0; dh_percent = 0; cpl_latency = 20; timeout = 100000; end
+      "end_at_fall":
+                  begin exchanges_total = 0; dh_percent = 0; cpl_latency = 20; timeout = 250000; end
+      "sweep_abandon":
+                  begin exchanges_total = 0; dh_percent = 0; cpl_latency = 20; timeout = 150000; end
+      "count_wrap":
+                  begin exchanges_total = 0; dh_percent = 0; cpl_latency = 20; timeout = 400000; end
       "ctx_port": begin exchanges_total = 400; concurrency = 48; device_span = 16; max_length = 8;
                         ev_stall_percent = 30; op_idle_percent = 70; context_at = 2000; context_store = "dev"; end
       default: begin
@@ -2076,6 +2588,7 @@ module slice_tb;
             "dev": context_code = 1;  "exch": context_code = 2;  "link": context_code = 3;
             "entry": context_code = 4; "free": context_code = 5; "ready": context_code = 6;
             "wait": context_code = 7;  "op": context_code = 9;
+            "state", "count", "lost": context_code = 2;
             default: ;
           endcase
           repeat (context_at) @(posedge clk);
@@ -2090,6 +2603,7 @@ module slice_tb;
               ctx_return_first();
             join
           else plant_context();
+          if (context_store == "state") reuse_free_probe();
         end
         if (protocol_case != 0) begin repeat (1500) @(posedge clk); protocol_cases(); end
         if (test_name == "dh_hold") data_header_hold();
@@ -2098,6 +2612,16 @@ module slice_tb;
         if (test_name == "back_many_falls") begin repeat (3000) @(posedge clk); back_many_falls(); end
         if (test_name == "back_merged_many") begin repeat (3000) @(posedge clk); back_merged_many(); end
         if (test_name == "back_return_first") begin repeat (3000) @(posedge clk); back_return_first(); end
+        case (test_name)
+          "count_replace": fl_count_replace();
+          "ack_old_count": fl_ack_old_count();
+          "up_old_count":  fl_up_old_count();
+          "sweep_abandon": fl_sweep_abandon();
+          "first_late":    fl_first_late();
+          "end_at_fall":   fl_end_at_fall();
+          "count_wrap":    fl_count_wrap();
+          default: ;
+        endcase
         side_busy = 0;
       end
     join_none
@@ -2119,11 +2643,17 @@ module slice_tb;
     if (context_at != 0) begin
       $display("  context test %s: %0d recoveries, %0d ST_CONTEXT, %0d uncorrectable", context_store,
                recoveries, context_statuses, ecc_uncorrectable_seen);
-      if (context_statuses == 0) fail("no ST_CONTEXT status");
-      if (context_store == "op" ? (recoveries != 0 || context_statuses != 1) : recoveries != 1)
-        fail($sformatf("%0d recoveries and %0d context statuses", recoveries, context_statuses));
+      if (context_store == "count") begin
+        if (recoveries != 0 || context_statuses != 0)
+          fail($sformatf("%0d recoveries and %0d context statuses for a count code word alone", recoveries, context_statuses));
+      end else begin
+        if (context_statuses == 0) fail("no ST_CONTEXT status");
+        if (context_store == "op" ? (recoveries != 0 || context_statuses != 1) : recoveries != 1)
+          fail($sformatf("%0d recoveries and %0d context statuses", recoveries, context_statuses));
+        context_port_checks();
+      end
       if (context_store != "op" && ecc_uncorrectable_seen == 0) fail("uncorrectable word not counted");
-      context_port_checks();
+      state_checks();
     end
     if (front_marks != 0)
       $display("  front loss: %0d sweep steps, %0d statuses made and not acknowledged, %0d sent again",
