@@ -1353,7 +1353,8 @@ module engine_slice
   assign quiet = is_first ? first_quiet : x_is.back || (marked && !up_step);
 
   always_comb begin
-    falls_set = quiet ? FALLS_KEEP : FALLS_NOW;
+    falls_set = FALLS_NOW;
+    if (quiet) falls_set = FALLS_KEEP;
     if (first_ok || (first_refused && first_quiet)) falls_set = FALLS_FIRST;
     if (sweep_back && !em.ended) falls_set = FALLS_BEFORE;
   end
