@@ -21,7 +21,7 @@ A FICON command-chain engine for the front-end controller of a storage array. On
 
 ## Status
 
-Release 1.0 is 9b6cfd5 (runs/release-1.0-9b6cfd5.md). Its engine gained a back-end fall count (f022255, fbf2f8a) and a registered park head load (45cf4de), at which `make full` ran from a clean clone. The shell then took its revision 1 (6a7dc52: SRAM output enable a clock ahead with idle clocks at both turns, LINK_LOSS_LIMIT floor of 5, PLL unlock with the producer-stop lead), and the lock was taken again at 92d3cfe (runs/shell-lock-40bddeb.md). Rows of place and route name the lock they ran with; the eight runs have not been repeated with the new lock.
+Release 1.0 is 9b6cfd5 (runs/release-1.0-9b6cfd5.md). Its engine gained a back-end fall count (f022255, fbf2f8a) and a registered park head load (45cf4de), at which `make full` ran from a clean clone. The shell then took its revision 1 (6a7dc52: SRAM output enable a clock ahead with idle clocks at both turns, LINK_LOSS_LIMIT floor of 5, PLL unlock with the producer-stop lead), and the lock was taken again at 92d3cfe (runs/shell-lock-40bddeb.md). The head's engine then took the front-loss count rule with the park manager's status hold and the context-error containments of known issues 25 and 27 (a1042fa). `make full` has not run on the head: rows from 45cf4de describe the engine before those changes, rows that name a later commit were run on the head's RTL or the branch it was merged from, and rows of place and route name the lock they ran with.
 
 | Target | Figure | Run, commit | State |
 |---|---|---|---|
@@ -30,21 +30,22 @@ Release 1.0 is 9b6cfd5 (runs/release-1.0-9b6cfd5.md). Its engine gained a back-e
 | Slice rate, 7.2 M CCWs/s on one device | 7.48 M, both images | `make slice-test`, CI of d073c19 | met in simulation |
 | Dispatch within 2 us at 6 M | rated mixes within 1.19 us, link loss max 1.41 us, out-of-order 1.98 us (disk) and 4 of 74,993 over (tape, 3.65 us); full load over 2 us | `make rate-mix`, release 1.0, 9b6cfd5; same at 45cf4de | met but tape out-of-order (3) and above the rated load (2) |
 | Link loss detected within 10 us | 2.01 to 2.09 us | `make shell-test`, 7b6b80b | met in simulation |
-| Every clock, hold too, committed seed and one other | all eight runs, engine 77.8 to 83.7 MHz, with the lock of 317f07b; the new lock's reference run (disk seed 1) 81.61 MHz | runs/full-45cf4de.md, 45cf4de; runs/shell-lock-40bddeb.md, 40bddeb | met at 45cf4de, not yet rerun with the new lock (1, 31) |
+| Every clock, hold too, committed seed and one other | all eight runs, engine 77.8 to 83.7 MHz, with the lock of 317f07b; the new lock's reference run (disk seed 1) 81.61 MHz; trials of the count rule: disk seed 4 77.9 MHz, tape seed 1 70.66 MHz before the register copies of 41f8d34, TRIAL2 | runs/full-45cf4de.md, 45cf4de; runs/shell-lock-40bddeb.md, 40bddeb; runs/trial-front-loss-pnr.md | met at 45cf4de; the head not yet closed on four seeds (1, 31) |
 | Shell identical in both images | 15,461 cells on the same BELs in all eight runs with the lock of 317f07b; a moved cell is rejected; the new lock holds 15,513 | runs/full-45cf4de.md, 45cf4de | met at 45cf4de, not yet rerun with the new lock (24) |
 | SRAM output enable timed in every routed run | reference run of the new lock: margins 0.88 (last write hold) to 7.90 ns against 0.5; `sram-oe-bad` rejects a far enable flip-flop in CI | `flow/check_sram_oe.py`, runs/shell-lock-40bddeb.md, 40bddeb | met on the reference run, the other runs not yet made (10) |
 | Synchronizer hops within 3 ns | 219 of 219, worst 1.86 ns; 365 crossing nets within bounds | runs/full-45cf4de.md, 45cf4de | met (15) |
 | Every port has its pin and I/O standard | 107 ports on 143 pins, 36 LVDS pairs | `make pincheck`, CI | met |
 | SRAM on the bottom edge | 27 pins bonded, 62 needed | pin and bank plan | not met, cannot be in this package |
 | About 49,400 LUTs, 152 block RAMs | 62,552 (disk) and 62,706 (tape) LUT4, 164 DP16KD | runs/full-45cf4de.md, 45cf4de | above the estimate (6) |
-| Exact dispatch count, order, status and credits against the model | 94 of 97 runs pass, 3 listed | `make tb-test`, CI of 2c25ac6 | met but the front loss (27) |
-| Protocol and pipeline models | 101 runs as expected | `make model`, 001259c | met |
+| Exact dispatch count, order, status and credits against the model | 103 of 106 runs pass, 3 listed (`front_first` in both images, `tape:hotspot/plant=fifo`) | `make tb-test` at 771368a; CI of CICOMMIT | met but `front_first` (27) |
+| Each open exchange ended with error status once the link returns | front-loss count rule: slice `front_first` and the 14 slice tests of the rule pass in both images, top level `ack_behind_loss`, `first_after_sweep`, `two_falls` and `front_first_late` pass, `front_first` listed; rated link-loss mix 5.972 M (disk) and 5.967 M (tape) with both links up, max 1.12 and 1.49 us | `make slice-test`, `make tb-test`, CI of CICOMMIT; runs/park-status-hold.md, 6f84656 | met in simulation but the listed `front_first` (27) |
+| Protocol and pipeline models | 101 runs as expected; the 29 front-loss runs again for the rule as built and the status hold, as expected | `make model`, 001259c; by hand at d31ae2b (models/murphi/README.rst) | met |
 | No unknown control output after reset | both links, 12 exchanges, both images | `make tb-icarus`, CI of 9b6cfd5 | met |
 | Netlist smoke test | smoke and retry, both images | runs/full-45cf4de.md, 45cf4de | met (13) |
 | Planted faults caught | 14 of 14 table rows (M001 equivalent), 21 of 21 engine, all proof and model faults | `make mutation`, CI of 2c25ac6; runs/full-45cf4de.md, 45cf4de | met |
-| Uncorrectable context errors contained | 34 of 34 runs, every store, both images | `make tb-ecc`, runs/full-45cf4de.md, 45cf4de | met in simulation (25) |
+| Uncorrectable context errors contained | 34 of 34 runs, every store, both images; EXCH state copy (slice `ctx_state`, `ctx_count`, `ctx_lost`), free-list return and window map (classifier cases) pass and fail on 641dc0b | `make tb-ecc` on the head's branch (6f84656, 6f75ad9); `make slice-test`, `make engine-test`, CI of CICOMMIT | met in simulation but the cases of (25) |
 | Queue proofs | eng_fifo, slice_queue and eng_skid by k-induction | `make queue-formal-full`, release 1.0, 9b6cfd5 | met |
-| Units a third above the clock | classifier 93.39 to 99.67 MHz, every other unit 111.04 MHz or more | runs/full-45cf4de.md, 45cf4de | not met by the classifier (5) |
+| Units a third above the clock | slice 104.98 to 115.09 MHz, park manager 108.39 and 115.33 (seeds 1 and 2); classifier 93.66 to 98.71 with the count rule, not rerun after the free-list recovery | runs/level-copies.md, 41f8d34; runs/front-loss-count-ooc.md, 999c5db | not met by the classifier (5) |
 | Line coverage 90% per unit | 99.5%, every unit at 90% or more | runs/full-45cf4de.md, 45cf4de | met (17) |
 | Tape chain replay within a tenth | designed and model-checked, growth estimated at 12.6% | model runs by hand, ac2cd94 and 32cab80 | not in the RTL, growth above the tenth (32) |
 
@@ -76,11 +77,11 @@ Figures of release 1.0 are from runs/release-1.0-9b6cfd5.md and those of 45cf4de
 22. Op link stage. The specification's "Latency" gives the path (808 ns for a first command) as `path_trace` measured it on the RTL of 317f07b, after the op link lost a stage (719b370).
 23. Back-end link loss. Exchanges open at a back-end loss end only when the link returns, so a back-end that never returns leaves them open and drops their aborts (runs/back-loss-rule.md). After a front loss and return during a back-end outage the held link errors are sent before the back-end is back, and no test covers it.
 24. Shell lock. The lock was taken again at 92d3cfe for the shell's revision 1 (runs/shell-lock-40bddeb.md), and the identity check compares each run with disk seed 1, itself locked, and not with the lock file.
-25. Context errors (specification, "Context errors"). Flips of an EXCH word's state bits can end an exchange that does not exist, a bad park word gives a status with OX_ID and device as read, a lost free-list slot waits for an engine reset, and a flipped `win_held` bit leaves a stale window map. Window and credit flip-flops and the FIFOs between units carry no check bits, and a bad EXCH word's slot waits, one at a time, until its slice has no CCW at the back-end. The model bounds rather than predicts `ST_CONTEXT`, so the top-level test keeps other traffic off the slice, three slice tests pass without the fence, and the record drop during a recovery is not tested at the top level.
+25. Context errors (specification, "Context errors"). The EXCH open, ended and acknowledged bits are kept in both code words, a free slot number lost in both copies of the list is found again after one turnover, and the classifier's window map is checked against the window's last event and cleared at a slot's free, each with tests that fail on the RTL of 641dc0b. Still open: a second loss during that turnover keeps both numbers out until a reset (event 18, IRQ_STATUS bit 4), a bad upper EXCH code word gives `ST_CONTEXT` with OX_ID and device as read, a replaced count loses a back-end mark or gives an exchange opened after a return a second status, both code words bad keep the slot out until a reset, and a bad park word gives a status with OX_ID and device as read. The window and credit flip-flops, the FIFOs between units and the trace queues carry no check bits, for the reasons in "State without check bits", so an upset there can stall or reorder one exchange. The model bounds rather than predicts `ST_CONTEXT`, so the top-level test keeps other traffic off the slice, and a bad EXCH word's slot waits, one at a time, until its slice has no CCW at the back-end.
 26. Shell revision 1 (6a7dc52). At 45cf4de the SRAM's first write after an idle or a read was 3.06 to 4.63 ns short of setup and the write-to-read gap 0.16 to 1.73 ns short in all eight runs, once the enable path was timed (runs/sram-oe-45cf4de.md); the enable now rises a clock ahead of the first write data, with three idle clocks after a read and one after a write (pin and bank plan, "Bus turnaround"). LINK_LOSS_LIMIT is floored at 5, and a transmit PLL unlock stops the producer 4 register clocks ahead of the endpoint reset; the shell benches test the three changes and an engine reset that keeps the loss counters and IRQ_STATUS, each seen to fail on the shell of 641dc0b or a scratch copy. The PLL bench's whole-IU check passes on the old shell too, so only the lead itself shows the fix, and an SRAM reset in mid-traffic leaves 2 or 3 writes undriven, counted but not failed. The shell does not change after this release.
-27. FIRST commands and data headers at a front loss. A FIRST command in the classifier or shell at a front loss is not marked, so it gets no status until the next loss or ends `ST_GOOD`, because the link ops join the IUs at the classifier's output. Both `front_first` tests fail in both images and are listed. The specification's count rule passes the message model (`make model`, 001259c) at an estimated 8 DP16KD, and its RTL was not started. The model leaves out late acknowledgements, the one-pass sweep, the count's wrap, the shell's order and a data header dropped after its exchange ended, the slice bench cannot reach the park, a held tape retry was not measured and `dh_hold` takes its bound from its own run.
+27. FIRST commands inside the engine at a front loss. The specification's front-loss count rule is in the RTL: IUs and acknowledgements take the count at `fr_iu` and `ft_ack`, the classifier refuses a FIRST command of before the loss with `ST_LINK_ERROR`, the park manager holds its statuses until the return, and the slices mark and sweep by count, for about 2,100 LUT4, 1,300 FF and 8 DP16KD more (runs/front-loss-count-ooc.md). The top-level `front_first` stays listed, because its four attempts put its FIRST command 3 to 4 engine clocks ahead of the fall, which the rule refuses at the classifier, so it reports its case as not reached, while `front_first_late`, the same test with attempts up to 12 IDLE beats, reaches all three probes and passes. A park status that the status builder has taken before a fall is lost in the endpoint's reset, like any outbound IU (model run reset-loses-park-status), and the acknowledgement tag FIFO can fill after about 1,024/n falls while an IU stays held in the classifier (specification, "Ending an exchange"). Keeping each status of RX_ID 16'hFFFF until the transmitter has its frame acknowledged would close the first; it was not tried.
 28. Slice records at a back-end loss. The 16-bit fall count (f022255, fbf2f8a) ends the record drop only on the slice's own loss op, and its tests pass in both images. The slice tests shorten outages to 150 clocks, queue held ops in the bench, let outage IUs pass them and rely on chance in `back_many_falls`, and `back_twice_held` sends only first CCWs between its ops, none in flight at a fall, at the same slots on every seed. The bench reads event 11 at the slice with 3 to 8 records in the window, sees a marked exchange's quiet only through a second status and may acknowledge early outside `front_resend`. The start-up sweep was measured only in the slice bench at one phase, a link error before the first `OP_BACK_UP` is allowed but not required, and two Verilator 5.046 faults were worked around without a cause, in patterns other monitors still use.
 29. Latency checks. The `path_trace` limits were taken from seeds 1 to 3 and never seen to fail, and the rated-load median of 0.97 us (5276664) was not measured again. The `ecc` test's `park` rows keep other traffic off their slice, and `tape:hotspot/plant=fifo` is caught only by another check.
-30. Unit timing after the merges. The slice meets 100 MHz out of context (107.46 to 117.01 MHz at def330b), led by its arbitration into `go_op`.
+30. Unit timing after the merges. The slice meets 100 MHz out of context (104.98 to 115.09 MHz at 41f8d34, runs/level-copies.md), but the EXCH state copy took disk seed 2 to 102.64 MHz before the register copies, and its worst paths run into `w_exch` and `w_dev` enables.
 31. Router stall. In release 1.0 router1 stalled on tape seed 3, cause not found, and at 0a7941f the three-hour limit left the committed disk seed unrouted (runs/full-0a7941f.md). With four hours every run of 45cf4de routed.
 32. Tape chain replay. The replay is designed and model-checked but not built, so the channel still resends each tape retry (4). Sketches grow the retry manager by 12.6% (228 of 1,816 LUT4) against the tenth allowed. The models leave out the slice's answer hazards, a wrong tag, more than one slice and all timing, the loop and store figures are estimates, the reference model has no replay rule, the latency probe skips replays, and the engine relies on the back-end to run on while its completions wait.
