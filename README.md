@@ -30,20 +30,20 @@ Release 1.0 is 9b6cfd5 (runs/release-1.0-9b6cfd5.md). Its engine gained a back-e
 | Slice rate, 7.2 M CCWs/s on one device | 7.48 M, both images | `make slice-test`, CI of d073c19 | met in simulation |
 | Dispatch within 2 us at 6 M | rated mixes within 1.19 us, link loss max 1.41 us, out-of-order 1.98 us (disk) and 4 of 74,993 over (tape, 3.65 us); full load over 2 us | `make rate-mix`, release 1.0, 9b6cfd5; same at 45cf4de | met but tape out-of-order (3) and above the rated load (2) |
 | Link loss detected within 10 us | 2.01 to 2.09 us | `make shell-test`, 7b6b80b | met in simulation |
-| Every clock, hold too, committed seed and one other | all eight runs, engine 77.8 to 83.7 MHz, with the lock of 317f07b; the new lock's reference run (disk seed 1) 81.61 MHz; trials of the count rule: disk seed 4 77.9 MHz, tape seed 1 70.66 MHz before the register copies of 41f8d34, TRIAL2 | runs/full-45cf4de.md, 45cf4de; runs/shell-lock-40bddeb.md, 40bddeb; runs/trial-front-loss-pnr.md | met at 45cf4de; the head not yet closed on four seeds (1, 31) |
+| Every clock, hold too, committed seed and one other | all eight runs, engine 77.8 to 83.7 MHz, with the lock of 317f07b; the new lock's reference run (disk seed 1) 81.61 MHz; trials of the count rule: disk seed 4 77.9 MHz, tape seed 1 70.66 MHz before the register copies of 41f8d34, after them disk seed 4 79.1 MHz and tape seed 1 80.3 MHz, both met | runs/full-45cf4de.md, 45cf4de; runs/shell-lock-40bddeb.md, 40bddeb; runs/trial-front-loss-pnr.md | met at 45cf4de; the head not yet closed on four seeds (1, 31) |
 | Shell identical in both images | 15,461 cells on the same BELs in all eight runs with the lock of 317f07b; a moved cell is rejected; the new lock holds 15,513 | runs/full-45cf4de.md, 45cf4de | met at 45cf4de, not yet rerun with the new lock (24) |
 | SRAM output enable timed in every routed run | reference run of the new lock: margins 0.88 (last write hold) to 7.90 ns against 0.5; `sram-oe-bad` rejects a far enable flip-flop in CI | `flow/check_sram_oe.py`, runs/shell-lock-40bddeb.md, 40bddeb | met on the reference run, the other runs not yet made (10) |
 | Synchronizer hops within 3 ns | 219 of 219, worst 1.86 ns; 365 crossing nets within bounds | runs/full-45cf4de.md, 45cf4de | met (15) |
 | Every port has its pin and I/O standard | 107 ports on 143 pins, 36 LVDS pairs | `make pincheck`, CI | met |
 | SRAM on the bottom edge | 27 pins bonded, 62 needed | pin and bank plan | not met, cannot be in this package |
 | About 49,400 LUTs, 152 block RAMs | 62,552 (disk) and 62,706 (tape) LUT4, 164 DP16KD | runs/full-45cf4de.md, 45cf4de | above the estimate (6) |
-| Exact dispatch count, order, status and credits against the model | 103 of 106 runs pass, 3 listed (`front_first` in both images, `tape:hotspot/plant=fifo`) | `make tb-test` at 771368a; CI of CICOMMIT | met but `front_first` (27) |
-| Each open exchange ended with error status once the link returns | front-loss count rule: slice `front_first` and the 14 slice tests of the rule pass in both images, top level `ack_behind_loss`, `first_after_sweep`, `two_falls` and `front_first_late` pass, `front_first` listed; rated link-loss mix 5.972 M (disk) and 5.967 M (tape) with both links up, max 1.12 and 1.49 us | `make slice-test`, `make tb-test`, CI of CICOMMIT; runs/park-status-hold.md, 6f84656 | met in simulation but the listed `front_first` (27) |
+| Exact dispatch count, order, status and credits against the model | 103 of 106 runs pass, 3 listed (`front_first` in both images, `tape:hotspot/plant=fifo`) | `make tb-test` at 771368a; CI of d025bc5 | met but `front_first` (27) |
+| Each open exchange ended with error status once the link returns | front-loss count rule: slice `front_first` and the 14 slice tests of the rule pass in both images, top level `ack_behind_loss`, `first_after_sweep`, `two_falls` and `front_first_late` pass, `front_first` listed; rated link-loss mix 5.972 M (disk) and 5.967 M (tape) with both links up, max 1.12 and 1.49 us | `make slice-test`, `make tb-test`, CI of d025bc5; runs/park-status-hold.md, 6f84656 | met in simulation but the listed `front_first` (27) |
 | Protocol and pipeline models | 101 runs as expected; the 29 front-loss runs again for the rule as built and the status hold, as expected | `make model`, 001259c; by hand at d31ae2b (models/murphi/README.rst) | met |
 | No unknown control output after reset | both links, 12 exchanges, both images | `make tb-icarus`, CI of 9b6cfd5 | met |
 | Netlist smoke test | smoke and retry, both images | runs/full-45cf4de.md, 45cf4de | met (13) |
 | Planted faults caught | 14 of 14 table rows (M001 equivalent), 21 of 21 engine, all proof and model faults | `make mutation`, CI of 2c25ac6; runs/full-45cf4de.md, 45cf4de | met |
-| Uncorrectable context errors contained | 34 of 34 runs, every store, both images; EXCH state copy (slice `ctx_state`, `ctx_count`, `ctx_lost`), free-list return and window map (classifier cases) pass and fail on 641dc0b | `make tb-ecc` on the head's branch (6f84656, 6f75ad9); `make slice-test`, `make engine-test`, CI of CICOMMIT | met in simulation but the cases of (25) |
+| Uncorrectable context errors contained | 34 of 34 runs, every store, both images; EXCH state copy (slice `ctx_state`, `ctx_count`, `ctx_lost`), free-list return and window map (classifier cases) pass and fail on 641dc0b | `make tb-ecc` on the head's branch (6f84656, 6f75ad9); `make slice-test`, `make engine-test`, CI of d025bc5 | met in simulation but the cases of (25) |
 | Queue proofs | eng_fifo, slice_queue and eng_skid by k-induction | `make queue-formal-full`, release 1.0, 9b6cfd5 | met |
 | Units a third above the clock | slice 104.98 to 115.09 MHz, park manager 108.39 and 115.33 (seeds 1 and 2); classifier 93.66 to 98.71 with the count rule, not rerun after the free-list recovery | runs/level-copies.md, 41f8d34; runs/front-loss-count-ooc.md, 999c5db | not met by the classifier (5) |
 | Line coverage 90% per unit | 99.5%, every unit at 90% or more | runs/full-45cf4de.md, 45cf4de | met (17) |
