@@ -669,44 +669,44 @@ bd_rec_data         256     record words 0..7
 
 Inside the engine each slice has these ports, with the types of ``ficon_pkg``:
 
-=====================  =============  ==============================================
-Port                   Type           Meaning
-=====================  =============  ==============================================
-op_valid/ready, op     slice_op_t     operations from the classifier, in delivered order
-cpl_valid/ready, cpl   completion_t   completions for this slice's slots, the replay tag in the sense field
-rec_valid/ready, rec   256 bits       dispatch and abort records, in the slice's order, and replay requests (tape)
-ans_valid, ans         replay_answer  replay answers for this slice's slots (tape), never held back
-ans_taken              1              an answer was issued (tape)
-front_up               1              front link up, the engine's synchronized copy
-back_up                1              back-end link up, the engine's synchronized copy
-rec_dropped            1              a record dropped for a back-end loss (event 11)
-ev_valid/ready, ev     slice_event_t  status, credit and retry events
-free_valid, free_slot  10 bits        a slot was freed (never held back)
-win_valid, win_assign  1, 1           a credit window was assigned (1) or released (0)
-win_window, win_slot   5, 10          which window, for which slot
-ready                  1              tables initialized
-=====================  =============  ==============================================
+=====================  ===============  ==============================================
+Port                   Type             Meaning
+=====================  ===============  ==============================================
+op_valid/ready, op     slice_op_t       operations from the classifier, in delivered order
+cpl_valid/ready, cpl   completion_t     completions for this slice's slots, the replay tag in the sense field
+rec_valid/ready, rec   256 bits         dispatch and abort records, in the slice's order, and replay requests (tape)
+ans_valid, ans         replay_answer_t  replay answers for this slice's slots (tape), never held back
+ans_taken              1                an answer was issued (tape)
+front_up               1                front link up, the engine's synchronized copy
+back_up                1                back-end link up, the engine's synchronized copy
+rec_dropped            1                a record dropped for a back-end loss (event 11)
+ev_valid/ready, ev     slice_event_t    status, credit and retry events
+free_valid, free_slot  10 bits          a slot was freed (never held back)
+win_valid, win_assign  1, 1             a credit window was assigned (1) or released (0)
+win_window, win_slot   5, 10            which window, for which slot
+ready                  1                tables initialized
+=====================  ===============  ==============================================
 
 The classifier keeps from ``win_*`` the window that each slot holds (in block RAM, read with the slot table) and, per window, its slot and the next expected (k, kind), so the reorder buffer is indexed directly. A slot holds at most one window, and the slice releases it before assigning it another.
 
 A replay request is a 256-bit record of type ``REC_REPLAY`` (4'hF) in word 0 bits 31..28, with RX_ID bits 11..0 in word 0, the exchange's device and k in word 1 as in a dispatch record, the tag of the ``CS_RETRY`` completion in word 6 and zero elsewhere. The scheduler never sends that type to the back-end. In the tape image the scheduler and the retry manager add these ports:
 
-==========================  ==============  ====================================================
-Port                        Width           Meaning
-==========================  ==============  ====================================================
-replay_valid                1               a store write or a replay request, never held back
-replay_request              1               the word is a request, else a store write
-replay_rx_id                12              request: RX_ID bits 11..0
-replay_word1                32              request: device and k
-replay_word2, replay_word3  32, 32          store write: CCW word and buffer index
-replay_tag                  32              word 6: a store write's new tag, a request's tag
-replay_ready                4               per slice, the retry manager can take a request
-answer_valid                4               per slice, an answer, never held back
-answer                      replay_answer   the answer, one word for the four links
-answer_taken                4               per slice, the slice issued an answer
-==========================  ==============  ====================================================
+==========================  ================  ====================================================
+Port                        Width             Meaning
+==========================  ================  ====================================================
+replay_valid                1                 a store write or a replay request, never held back
+replay_request              1                 the word is a request, else a store write
+replay_rx_id                12                request: RX_ID bits 11..0
+replay_word1                32                request: device and k
+replay_word2, replay_word3  32, 32            store write: CCW word and buffer index
+replay_tag                  32                word 6: a store write's new tag, a request's tag
+replay_ready                4                 per slice, the retry manager can take a request
+answer_valid                4                 per slice, an answer, never held back
+answer                      replay_answer_t   the answer, one word for the four links
+answer_taken                4                 per slice, the slice issued an answer
+==========================  ================  ====================================================
 
-An answer (``replay_answer``, 107 bits) holds:
+An answer (``replay_answer_t``, 107 bits) holds:
 
 =========  =====  ==========================================================
 Field      Width  Meaning
@@ -1091,4 +1091,3 @@ What the models leave out:
 * in the replay path model, the record room that the slice keeps from its pops (its record queue can fill with dispatch records, which the engine's cannot, so the engine needs abort records or further requests to reach the states of fault-path-xoff), completions that end exchanges, the event FIFO (an answer is taken whenever it is there), link losses, time, so also the scheduler's three clocks between requests, the exchanges and their states, and a back-end that stops executing while its completions wait;
 * in the message model's replay runs, the store's row sharing with the park other than as a lost write, single-bit and uncorrectable errors in the store, tags that wrap, the retry manager's single request register with its per-slice ready and the scheduler passing over a request it cannot send (which the replay path model has, without their timing), the no-request rule while a slice drops its records (the model's back-end loss is atomic and no completion comes while the link is down), a channel that re-sends a command without ``IU_RETRY``, a back-end that retries an exchange with a retry in progress, the engine reset and the replay loop's time. The front-loss replay run uses chains of 2 and 1 CCWs, because chains of 3 and 2 ran past 300 s;
 * in the pipeline model, the window, sweep, acknowledgement and abort operations (modelled as one generic EXCH operation), ECC, the output FIFO back-pressure, slot closing and more than 3 operations. A run with 4 operations was made once and passed (21 M states, 232 s), and is too long for ``make model``.
-

@@ -96,6 +96,8 @@ package ficon_pkg;
   // BACK-END RECORDS (engine to back-end), record word 0 bits [31:28]
   localparam logic [3:0] REC_DISPATCH = 4'h1;
   localparam logic [3:0] REC_ABORT    = 4'h2;
+  localparam logic [3:0] REC_REPLAY   = 4'hF;  // tape replay request, never leaves the engine
+  localparam int REC_TAG_WORD = 6;              // replay tag of a tape dispatch record
   localparam int RECF_RETRY = 24;
 
   // COMPLETIONS (back-end to engine), type in word 0 bits [31:28], status in bits [27:24]
@@ -120,7 +122,8 @@ package ficon_pkg;
     OP_FRONT_UP   = 4'h6,
     OP_BACK_LOSS  = 4'h7,
     OP_CONTEXT    = 4'h8,  // ends the exchange of slot, sense in buffer
-    OP_BACK_UP    = 4'h9
+    OP_BACK_UP    = 4'h9,
+    OP_REPLAY     = 4'hA   // replay store entry mark in the park RAM, never an op
   } op_kind_e;
 
   // OP_BACK_LOSS carries the back-end fall count in its CCW index. OP_FRONT_UP, OP_ACKED and a first
@@ -150,6 +153,16 @@ package ficon_pkg;
     logic [3:0]          status;
     logic [31:0]         sense;
   } completion_t;
+
+  // Replay answers, retry manager to one slice (tape)
+  typedef struct packed {
+    logic [SLOT_W-1:0]   slot;
+    logic [DEV_W-1:0]    device;
+    logic [CCWIX_W-1:0]  ccw_index;
+    logic                served;
+    logic [31:0]         ccw;         // DH clear, served only
+    logic [31:0]         buffer;      // served only
+  } replay_answer_t;
 
   // Events from a slice to the status builder
   typedef enum logic [1:0] {
