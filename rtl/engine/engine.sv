@@ -107,6 +107,7 @@ module engine #(
       .op_valid   (slice_op_valid[s]),   .op_ready  (slice_op_ready[s]),  .op  (slice_op[s]),
       .cpl_valid  (slice_cpl_valid[s]),  .cpl_ready (slice_cpl_ready[s]), .cpl (slice_cpl[s]),
       .rec_valid  (slice_rec_valid[s]),  .rec_ready (slice_rec_ready[s]), .rec (slice_rec[s]),
+      .ans_valid  (1'b0),                .ans       ('0),                   .ans_taken (),
       .ev_valid   (slice_ev_valid[s]),   .ev_ready  (slice_ev_ready[s]),  .ev  (slice_ev[s]),
       .free_valid (slice_free_valid[s]), .free_slot (slice_free_slot[s]),
       .win_valid  (slice_win_valid[s]),  .win_assign(slice_win_assign[s]),

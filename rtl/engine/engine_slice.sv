@@ -17,6 +17,9 @@ module engine_slice
   output logic            rec_valid,
   input  logic            rec_ready,
   output logic [255:0]    rec,
+  input  logic            ans_valid,      // replay answer (tape), never held back
+  input  replay_answer_t  ans,
+  output logic            ans_taken,
   output logic            ev_valid,
   input  logic            ev_ready,
   output slice_event_t    ev,
@@ -189,6 +192,7 @@ module engine_slice
   end
 
   assign ready = !init_busy;
+  assign ans_taken = 1'b0;
 
   // INPUT FIFOS
   logic        op_in_valid, op_in_take, cpl_in_valid, cpl_in_take;

@@ -4,6 +4,7 @@ module engine_slice #(parameter int VARIANT = ficon_pkg::VARIANT_DISK, parameter
   input  logic op_valid, output logic op_ready, input ficon_pkg::slice_op_t op,
   input  logic cpl_valid, output logic cpl_ready, input ficon_pkg::completion_t cpl,
   output logic rec_valid, input logic rec_ready, output logic [255:0] rec,
+  input  logic ans_valid, input ficon_pkg::replay_answer_t ans, output logic ans_taken,
   output logic ev_valid, input logic ev_ready, output ficon_pkg::slice_event_t ev,
   output logic free_valid, output logic [9:0] free_slot,
   output logic win_valid, output logic win_assign, output logic [ficon_pkg::WIN_W-1:0] win_window, output logic [9:0] win_slot,
@@ -16,6 +17,7 @@ module engine_slice #(parameter int VARIANT = ficon_pkg::VARIANT_DISK, parameter
     if (rst) warm <= '0;
     else if (!warm[3]) warm <= warm + 1'b1;
   assign ready = warm[3];
+  assign ans_taken = 1'b0;
 
   // RINGS
   logic [255:0] rec_ring [256];

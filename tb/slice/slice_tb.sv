@@ -26,6 +26,9 @@ module slice_tb;
   logic            front_up = 1'b1;
   logic            back_up = 1'b1;
   logic            rec_dropped;
+  logic            ans_valid = 1'b0;
+  replay_answer_t  ans = '0;
+  logic            ans_taken;
 
   engine_slice #(.VARIANT(VARIANT), .SLICE(0)) dut (.*);
 
