@@ -90,9 +90,16 @@ module tb_top;
     .to_clk(be_rx_clk), .to_frame(be_rx_frame), .to_data(be_rx_data),
     .from_clk(be_tx_clk), .from_frame(be_tx_frame), .from_data(be_tx_data));
 
+  // The netlist has no dq_oe net to follow, so its smoke run leaves the turnaround checks to the RTL runs
+`ifdef NETLIST_VARIANT
+  wire sram_controller_drives = 1'bz;
+`else
+  wire sram_controller_drives = u_dut.u_shell.dq_oe;
+`endif
+
   sram_model u_sram (
     .clk(sram_clk), .ce_n(sram_ce_n), .we_n(sram_we_n), .adv_ld_n(sram_adv_ld_n),
-    .oe_n(sram_oe_n), .addr(sram_addr), .dq(sram_dq), .controller_drives(u_dut.u_shell.dq_oe));
+    .oe_n(sram_oe_n), .addr(sram_addr), .dq(sram_dq), .controller_drives(sram_controller_drives));
 
   // A CONTROL write that resets a link endpoint takes effect before the far end can see it,
   // so the model is told of the loss as soon as the write has been sampled.
