@@ -79,3 +79,27 @@ slice-ooc:
 	  $(SLICE_OOC)/tape_seed1.json $(SLICE_OOC)/tape_seed2.json
 
 FULL_TARGETS += slice-ooc
+
+# REPLAY BENCH
+# One tape slice against stand-ins for the classifier, the back-end and the retry manager. A run listed in
+# tb/slice/known_misses.txt as replay/<test> with its reason is a known miss, as in slice-test.
+REPLAY_TESTS := plain served refused abort_before abort_after ack_before back_held back_link front_replay \
+                ctx_answer twice_during twice_after resent_none resent_requested resent_queued answer_closed answer_room
+
+.PHONY: slice-replay-test
+slice-replay-test:
+	@mkdir -p $(SLICE_DIR)
+	$(SLICE_VERILATOR:slice_tb=replay_tb) -GVARIANT=1 $(SLICE_RTL) tb/slice/replay_tb.sv --Mdir $(SLICE_DIR)/obj_replay \
+	  -o replay_tb > $(SLICE_DIR)/build_replay.log 2>&1 || (tail -20 $(SLICE_DIR)/build_replay.log; exit 1)
+	@passed=0; failed=0; known=0; \
+	for t in $(REPLAY_TESTS); do \
+	  timeout 120 $(SLICE_DIR)/obj_replay/replay_tb +test=$$t > $(SLICE_DIR)/replay-$$t.log 2>&1; \
+	  listed=$$(grep "^replay/$$t " tb/slice/known_misses.txt | cut -d' ' -f2-); \
+	  if grep -q "^PASS $$t" $(SLICE_DIR)/replay-$$t.log; then \
+	    if [ -n "$$listed" ]; then failed=$$((failed+1)); echo "FAIL replay $$t passes but is listed as a known miss"; \
+	    else passed=$$((passed+1)); echo "pass replay $$t"; fi; \
+	  elif [ -n "$$listed" ]; then known=$$((known+1)); echo "known miss replay $$t: $$listed"; \
+	  else failed=$$((failed+1)); echo "FAIL replay $$t (see $(SLICE_DIR)/replay-$$t.log)"; fi; \
+	done; \
+	echo "slice-replay-test: $$passed passed, $$failed failed, $$known known misses"; \
+	test $$failed -eq 0
