@@ -15,7 +15,7 @@ A FICON command-chain engine for the front-end controller of a storage array. On
 
 ## Test command
 
-`make test` is the CI test command, and `bash .ci/run` installs its Debian packages, checks for the tools (Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator, Icarus, SymbiYosys with yices) and calls it. It lints, runs the testbenches, proofs, planted faults and flow checks, and synthesizes and packs both images. On a clean clone of 77d9c98 it passed in 10.9 min (runs/ci-time-0d8828d.md, which lists the groups and earlier times).
+`make test` is the CI test command, and `bash .ci/run` installs its Debian packages, checks for the tools (Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator, Icarus, SymbiYosys with yices) and calls it. It lints, runs the testbenches, proofs, planted faults and flow checks, and synthesizes and packs both images. On a clean clone of c370615 it passed in 23.4 min beside other builds (runs/ci-time-0d8828d.md, which lists the groups and earlier times).
 
 `make full` runs the full-size work outside CI (both images on four seeds, identity, bitstreams, unit runs, models, rate runs, netlist smoke test and coverage), and a release needs it from a clean checkout.
 
@@ -41,7 +41,7 @@ Release 1.1 is 2494f9c (runs/release-1.1-2494f9c.md): shell revision 1 with the 
 | Each open exchange ended with error status once the link returns | front-loss count rule: slice `front_first` and the 14 slice tests of the rule pass in both images, top level `ack_behind_loss`, `first_after_sweep`, `two_falls` and `front_first_late` pass, `front_first` listed; rated link-loss mix 5.972 M (disk) and 5.967 M (tape) with both links up, max 1.12 and 1.49 us | `make slice-test`, `make tb-test`, CI of d025bc5; runs/park-status-hold.md, 6f84656 | met in simulation but the listed `front_first` (27) |
 | Protocol and pipeline models | every run as expected but `disk-loss-count-twice-short` and `disk-loss-count-twice-admission`, stopped by the 300 s limit on the loaded machine | `make model`, release 1.1, 2494f9c; by hand at d31ae2b (models/murphi/README.rst) | two runs undecided (33) |
 | No unknown control output after reset | both links, 12 exchanges, both images | `make tb-icarus`, CI of 9b6cfd5 | met |
-| Netlist smoke test | did not build at release 1.1: the testbench named the shell's `dq_oe`, which the netlist lacks; fixed in the testbench after it | runs/release-1.1-2494f9c.md, 2494f9c; smoke and retry passed at 45cf4de | not met at the release (13) |
+| Netlist smoke test | did not build at release 1.1: the testbench named the shell's `dq_oe`, which the netlist lacks; fixed in the testbench after it, and then disk smoke passed on the release netlist; disk retry and tape not rerun | runs/release-1.1-2494f9c.md, 2494f9c, testbench of 959ae92 | not met at the release (13) |
 | Planted faults caught | 14 of 14 table rows (M001 equivalent), 21 of 21 engine, all proof and model faults | `make mutation`, CI of 2c25ac6; runs/full-45cf4de.md, 45cf4de | met |
 | Uncorrectable context errors contained | 34 of 34 runs, every store, both images; EXCH state copy (slice `ctx_state`, `ctx_count`, `ctx_lost`), free-list return and window map (classifier cases) pass and fail on 641dc0b | `make tb-ecc` on the head's branch (6f84656, 6f75ad9); `make slice-test`, `make engine-test`, CI of d025bc5 | met in simulation but the cases of (25) |
 | Queue proofs | eng_fifo, slice_queue and eng_skid by k-induction | `make queue-formal-full`, release 1.1, 2494f9c | met |
@@ -65,7 +65,7 @@ Figures of release 1.0 are from runs/release-1.0-9b6cfd5.md and those of 45cf4de
 10. SRAM interface. The margins (write setup 3.3 ns, hold 0.9 ns, read 1.0 ns) rest on assumed device and board figures, and the ODDRX1F model was not checked against the device (pin and bank plan). The output enable's routed path to the 36 data pads is timed by `flow/check_sram_oe.py` in each run, but its clock network and pad buffer (2.0 to 4.5 ns) are assumed, and its smallest margin, the last write's hold against the enable turning off (0.88 ns in the reference run), rests on the assumed 2.0 ns.
 11. Domain resets in the shell. `reset_register`, written with the RTL, checks counters and IRQ_STATUS only with the inbound side quiet, so no test shows that an event during a register reset goes uncounted. An outbound IU or record held in the shell's register slice at a link loss is lost.
 12. Park-link rules. The push-in-flight and hidden-head rules of the classifier and park manager are argued and covered by tests, not proven or tested directly.
-13. Netlist smoke test. At release 1.1 neither netlist build compiled, because the SRAM model's turnaround check named the shell's `dq_oe`, which exists only in the RTL; the testbench now ties that input to Z in a netlist build, so the netlist run has no turnaround check. The fixed smoke test had not finished when this was written. It checks credits only at the end of each test, without the endpoint and passed-count monitors.
+13. Netlist smoke test. At release 1.1 neither netlist build compiled, because the SRAM model's turnaround check named the shell's `dq_oe`, which exists only in the RTL; the testbench now ties that input to Z in a netlist build, so the netlist run has no turnaround check. With the fixed testbench the disk netlist of the release passed the smoke test (252.6 us, 0 errors); the disk retry test and both tape tests had not finished when this was written. It checks credits only at the end of each test, without the endpoint and passed-count monitors.
 14. Transmit timing. It is checked in simulation against assumed figures (200 ps skew, 250 ps jitter) with delay-free output cells.
 15. Checks of the flow. `check_crossings` misses a synchronizer whose first stage is neither marked nor named as one, and `check_clock_routes` allows fabric wires on a DCCA output that drives a pin. Identical placements routed 6 MHz apart (runs/floorplan.md), so single-seed differences below that mean little.
 16. One seed per rate row. Every rate-mix and rate-rt row ran on seed 1 only.

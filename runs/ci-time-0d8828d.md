@@ -43,6 +43,7 @@ At 09c484d the run took 18.9 min (1,133 s) and failed: the scheduler's specifica
 - 2c25ac6, clean clone with an empty HOME on a newly installed machine, beside four rate runs of a `make full` and a `make model`: passed in 13.5 min.
 - 77d9c98, clean clone beside a `make model`: passed in 10.9 min.
 - d025bc5, clean clone with an empty HOME beside two locked place-and-route trials: passed in 7.6 min (458 s).
+- c370615, clean clone with an empty HOME beside a netlist build and simulation and three branch builds: passed in 23.4 min (1,403 s).
 
 ## Groups of make test at 641dc0b
 

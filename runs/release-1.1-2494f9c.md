@@ -127,4 +127,4 @@ The full-load rows (above the rated load) miss 2 us as in release 1.0 (uniform 1
 
 ## Netlist smoke test
 
-The SRAM model's turnaround check of shell revision 1 follows the controller's `dq_oe`, which the testbench reached by a hierarchical name that exists only in the RTL. Both netlist builds stopped on it, so no netlist ran at this release. The testbench now ties that input to Z in a netlist build (the RTL runs keep the check) and the rerun result is given in the README.
+The SRAM model's turnaround check of shell revision 1 follows the controller's `dq_oe`, which the testbench reached by a hierarchical name that exists only in the RTL. Both netlist builds stopped on it, so no netlist ran at this release. The testbench now ties that input to Z in a netlist build (the RTL runs keep the check) and the rerun result is given in the README. After the release run the disk netlist of 2494f9c, built again with that testbench, passed `+test=smoke` (252.6 us of simulated time, 0 errors); its `retry` test and the tape netlist's tests were still running at the time of this record.
