@@ -390,6 +390,12 @@ module iu_classifier #(
   logic       held_table_fail, held_map_fail, lookup_table_fail, lookup_map_fail;
   logic [7:0] lookup_context, read_context, act_context;
 
+  // The same IUs own the read for the event counts, and of the four map words only their slice's.
+  logic lookup_reads;
+
+  assign lookup_reads = lookup_first && !lookup.is_first && lookup.rx_id[15:12] == 4'h0 &&
+                        (lookup.is_cmd || lookup.is_dh || lookup.is_ctl);
+
   always_comb begin
     lookup_table_fail = lookup_first ? table_fail : held_table_fail;
     lookup_map_fail   = lookup_first ? map_fail[lookup_slice] : held_map_fail;
@@ -1485,6 +1491,7 @@ module iu_classifier #(
   assign ev_header_drop   = exe_go && exe_class == CLS_DROP_HEADER;
   assign ev_order_drop    = (exe_go && (exe_class == CLS_DROP_ORDER || (exe_class == CLS_ROB && !exe_rob_ok))) || stale_dh;
   assign ev_held          = rob_write && exe_held;
-  assign ev_corrected     = |{free_fix, dh_fix, table_fix, map_fix, rob_fix && drain_out_valid};
-  assign ev_uncorrectable = |{free_fail, dh_fail, table_fail, map_fail, rob_fail && drain_out_valid};
+  assign ev_corrected     = |{free_fix, dh_fix, lookup_reads && (table_fix || map_fix[lookup_slice]), rob_fix && drain_out_valid};
+  assign ev_uncorrectable = |{free_fail, dh_fail, lookup_reads && (table_fail || map_fail[lookup_slice]),
+                              rob_fail && drain_out_valid};
 endmodule

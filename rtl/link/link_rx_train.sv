@@ -62,6 +62,7 @@ module link_rx_train #(
   logic [3:0]         ts2_count;
   logic [4:0]         broken_count;
   logic               previous_start;
+  logic               frame_training;           // TS1 or TS2 at any bit offset of the frame lane
 
   // EACH LANE
   // A lane keeps 20 bits of history. Its nibble starts at history index
@@ -108,6 +109,10 @@ module link_rx_train #(
         if (accept_offsets)
           select <= 4'd8 + {2'b00, offset[F][1:0]} + relative[n];
       end
+    end
+
+    if (n == F) begin : g_frame
+      assign frame_training = match_late != 4'b0;
     end
 
     assign lane_pass[n] = found[n] & ~failed[n];
@@ -398,10 +403,13 @@ module link_rx_train #(
           end
         end
 
-        // Training on the frame lane means the far end has restarted
+        // Training on the frame lane means the far end has restarted. A far end
+        // that resets restarts its beats at its own boundary, so the sequence is
+        // also taken at any bit offset. It holds six ones in a row, which no
+        // string of DATA codes does.
         S_DATA: begin
           previous_start <= code_start;
-          if (previous_start && code_next) begin
+          if ((previous_start && code_next) || frame_training) begin
             retrain <= 1'b1;
             state   <= S_START;
           end

@@ -237,7 +237,7 @@ module link_tx #(
               xoff_sent  <= 1'b0;
               nak_seen   <= rx_nak_toggle;
               timer      <= '0;
-              refresh    <= '0;
+              refresh    <= 8'd3;               // the first IDLE beat passes no framer stage
               replay_pending <= 1'b0;
               plan_age   <= '0;
             end
