@@ -80,7 +80,7 @@ Registers
 Address       Name               Mode  Reset         Contents
 ============  =================  ====  ============  ================================================================
 16'h0000      ID                 RO    32'h46494330  constant
-16'h0004      VERSION            RO    variant       bits 31..24 variant, bits 23..16 shell revision (1), bits 15..0 devices: 32'h0001_0800 (disk, 2,048) or 32'h0101_0200 (tape, 512)
+16'h0004      VERSION            RO    variant       bits 31..24 variant, bits 23..16 shell revision (2), bits 15..0 devices: 32'h0002_0800 (disk, 2,048) or 32'h0102_0200 (tape, 512)
 16'h0008      CONTROL            RW    32'h00000001  bit 0 engine enable, bits 8 and 9 (either) hold the front link endpoint in reset, bits 10 and 11 (either) the back-end endpoint, bits 12 and 13 the engine and SRAM domains, bit 14 written as 1 resets the register domain alone (see below). Bit 14 and every other bit read as zero
 16'h000C      STATUS             RO    live          bit 0 PLLs locked, 1 engine ready, 2 front up, 3 back up, 4 front lost, 5 back lost
 16'h0010      IRQ_STATUS         W1C   0             bit 0 front lost, 1 back lost, 2 uncorrectable trace word, 3 trace word dropped, 4 uncorrectable context word (engine event 18)

@@ -6,5 +6,5 @@ module shell_version #(
 );
   // The shell revision is a literal, because a localparam here reaches the
   // black box in the shell netlist as a parameter that synthesis refuses.
-  assign value = {8'(VARIANT), 8'd1, 16'(ficon_pkg::devices(VARIANT))};  // bits 23..16 shell revision
+  assign value = {8'(VARIANT), 8'd2, 16'(ficon_pkg::devices(VARIANT))};  // bits 23..16 shell revision
 endmodule

@@ -541,7 +541,7 @@ module tb_top;
     qspi_read(REG_ID, value);
     if (value !== 32'h4649_4330) tb_fail($sformatf("ID reads %08h", value));
     qspi_read(REG_VERSION, value);
-    if (value[31:24] != VARIANT[7:0] || value[15:0] != (VARIANT ? 16'd512 : 16'd2048))
+    if (value[31:24] != VARIANT[7:0] || value[23:16] != 8'd2 || value[15:0] != (VARIANT ? 16'd512 : 16'd2048))
       tb_fail($sformatf("VERSION reads %08h", value));
     qspi_read(REG_LOSS, value);
     if (value != 32'd100) tb_fail($sformatf("LINK_LOSS_LIMIT reads %0d, default is 100", value));
