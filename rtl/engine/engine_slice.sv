@@ -669,7 +669,7 @@ module engine_slice
 
   assign dev_used   = s3.valid && (s3.kind == K_CMD || s3.kind == K_DATAHDR || s3.kind == K_POP
                                   || s3.kind == K_KICK
-                                   || (TAPE && s3.kind == K_CPL)
+                                   || (TAPE && s3.kind == K_CPL && s3.dev_ok)
                                    || (s3.kind == K_SWEEP && s3.sweep == SW_CONTEXT && s3.dev_ok));
   assign exch_used  = m.valid && m.kind != K_LOSS && m.kind != K_KICK;
   assign entry_used = m.valid && m.kind == K_POP;
@@ -890,7 +890,7 @@ module engine_slice
 
   always_ff @(posedge clk)
     x_dev_writes <= m.valid && (m.kind == K_CMD || m.kind == K_DATAHDR || m.kind == K_POP || m.kind == K_KICK
-                                || (TAPE && m.kind == K_CPL)
+                                || (TAPE && m.kind == K_CPL && m.dev_ok)
                                 || (m.kind == K_SWEEP && m.sweep == SW_CONTEXT && m.dev_ok));
 
   // Each pick bit is formed from the hits at once, since a priority loop was mapped
@@ -1091,14 +1091,14 @@ module engine_slice
     if (m_count_lost) x_exch_pre.falls <= m_reached ? front_falls : front_falls - 1'b1;
     x_link_pre   <= pre_link;
     x_entry_pre  <= pre_entry;
-    x_dev_sel_w  <= (x_is.cmd || x_is.dh || x_is.pop || x_is.kick || (TAPE && x_is.cpl) || x_is.ctx_dev)
+    x_dev_sel_w  <= (x_is.cmd || x_is.dh || x_is.pop || x_is.kick || (TAPE && x_is.cpl && x.dev_ok) || x_is.ctx_dev)
                  && x.dev_ix == m.dev_ix;
     x_exch_sel_w <= (x_is.cmd || x_is.dh || x_is.pop || x_is.cpl || x_is.ack || x_is.control
                      || x_is.win || x_is.sweep) && x_exch_address == m_exch_address;
 
     // Copies for the wide words, which carry m.valid so that Yosys keeps them apart.
     // This halves the load on the selects that feed the decisions.
-    x_dev_sel_word  <= m.valid && (x_is.cmd || x_is.dh || x_is.pop || x_is.kick || (TAPE && x_is.cpl)
+    x_dev_sel_word  <= m.valid && (x_is.cmd || x_is.dh || x_is.pop || x_is.kick || (TAPE && x_is.cpl && x.dev_ok)
                                    || x_is.ctx_dev)
                     && x.dev_ix == m.dev_ix;
     x_exch_sel_word <= m.valid && (x_is.cmd || x_is.dh || x_is.pop || x_is.cpl || x_is.ack
@@ -1480,7 +1480,7 @@ module engine_slice
   assign list_device = is_pop ? (replay ? dm.busy : pop_take && !single)
                      : x_is.kick ? !dm.listed && dm.busy
                      : !dm.listed && ((append && !dm.busy && !dh) || retry_ok || dh_at_head);
-  assign dev_write   = is_cmd || is_dh || is_pop || x_is.kick || (TAPE && is_cpl) || x_is.ctx_dev;
+  assign dev_write   = is_cmd || is_dh || is_pop || x_is.kick || (TAPE && is_cpl && x.dev_ok) || x_is.ctx_dev;
 
   always_comb begin
     nd = dw;

@@ -390,15 +390,47 @@ module iu_classifier #(
   logic       held_table_fail, held_map_fail, lookup_table_fail, lookup_map_fail;
   logic [7:0] lookup_context, read_context, act_context;
 
-  // The same IUs own the read for the event counts, and of the four map words only their slice's.
-  logic lookup_reads;
+  // The check flags pulse two clocks after the read, while the words stay on the RAM outputs. An IU
+  // that waits in the check stage reaches lookup after its pulse, so the flags are caught as they come.
+  logic       read_1, read_2;
+  logic       caught_table_fix, caught_table_fail;
+  logic [3:0] caught_map_fix, caught_map_fail;
+  logic       table_fix_now, table_fail_now;
+  logic [3:0] map_fix_now, map_fail_now;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_1 <= 1'b0;
+      read_2 <= 1'b0;
+    end else begin
+      read_1 <= check_move;
+      read_2 <= read_1;
+    end
+    if (read_2) begin
+      caught_table_fix  <= table_fix;
+      caught_table_fail <= table_fail;
+      caught_map_fix    <= map_fix;
+      caught_map_fail   <= map_fail;
+    end
+  end
+
+  assign table_fix_now  = read_2 ? table_fix : caught_table_fix;
+  assign table_fail_now = read_2 ? table_fail : caught_table_fail;
+  assign map_fix_now    = read_2 ? map_fix : caught_map_fix;
+  assign map_fail_now   = read_2 ? map_fail : caught_map_fail;
+
+  // The same IUs own the read for the event counts, of the four map words only their slice's, and a
+  // read that met a write of its own word counts nothing.
+  logic lookup_reads, table_counts, map_counts;
 
   assign lookup_reads = lookup_first && !lookup.is_first && lookup.rx_id[15:12] == 4'h0 &&
                         (lookup.is_cmd || lookup.is_dh || lookup.is_ctl);
+  assign table_counts = lookup_reads && !check_table_collide_held;
+  assign map_counts   = lookup_reads && !check_collide_held;
 
   always_comb begin
-    lookup_table_fail = lookup_first ? table_fail : held_table_fail;
-    lookup_map_fail   = lookup_first ? map_fail[lookup_slice] : held_map_fail;
+    lookup_table_fail = lookup_first ? table_fail_now : held_table_fail;
+    lookup_map_fail   = lookup_first ? map_fail_now[lookup_slice] : held_map_fail;
     lookup_context    = '0;
     if (!lookup.is_first && lookup.rx_id[15:12] == 4'h0 && (lookup.is_cmd || lookup.is_dh || lookup.is_ctl)) begin
       if (lookup_table_fail && !check_table_collide_held) lookup_context = CTX_SLOT_TABLE;
@@ -408,8 +440,8 @@ module iu_classifier #(
 
   always_ff @(posedge clk) begin
     if (lookup_first) begin
-      held_table_fail <= table_fail;
-      held_map_fail   <= map_fail[lookup_slice];
+      held_table_fail <= table_fail_now;
+      held_map_fail   <= map_fail_now[lookup_slice];
     end
     if (read_move) read_context <= lookup_context;
   end
@@ -1491,7 +1523,8 @@ module iu_classifier #(
   assign ev_header_drop   = exe_go && exe_class == CLS_DROP_HEADER;
   assign ev_order_drop    = (exe_go && (exe_class == CLS_DROP_ORDER || (exe_class == CLS_ROB && !exe_rob_ok))) || stale_dh;
   assign ev_held          = rob_write && exe_held;
-  assign ev_corrected     = |{free_fix, dh_fix, lookup_reads && (table_fix || map_fix[lookup_slice]), rob_fix && drain_out_valid};
-  assign ev_uncorrectable = |{free_fail, dh_fail, lookup_reads && (table_fail || map_fail[lookup_slice]),
+  assign ev_corrected     = |{free_fix, dh_fix, table_counts && table_fix_now, map_counts && map_fix_now[lookup_slice],
+                              rob_fix && drain_out_valid};
+  assign ev_uncorrectable = |{free_fail, dh_fail, table_counts && table_fail_now, map_counts && map_fail_now[lookup_slice],
                               rob_fail && drain_out_valid};
 endmodule
