@@ -152,6 +152,8 @@ In the tape image a ``CS_RETRY`` makes a replay request instead of a retry event
 
 Each engine counter adds one for every engine clock in which its event occurred anywhere in the engine, however many units or slices raised it in that clock. Events 15, 17, 18 and 20 to 31 can have several sources in one clock, so a model must count clocks for them. Event 0 counts every IU that the classifier takes, those it then drops as events 5 and 6 included. Event 16 counts an acknowledgement that finds its slice's tag FIFO full. That FIFO has 1,024 entries, one for each of the slice's slots, and fills only when tags wait through repeated front losses behind an IU that the classifier holds ("Ending an exchange" of the specification gives the bound). The count stays zero otherwise.
 
+Event 7 counts a credited IU that arrives ahead of its turn, and also one that arrives in order while the IU before it in its window is still in the classifier's pipeline. With the classifier running without a stall, that is an in-order IU that crosses ``fr_iu`` at most 6 engine clocks after the IU before it. A later one can be held too when back-pressure or the delivery of other windows holds up the IU before it. Such an IU still leaves in its own arrival place, so the delivery order does not change.
+
 The link counters count in DATA only:
 
 * CRC error: one per received frame whose header is good and whose CRC fails.
@@ -169,7 +171,7 @@ Bits    Field
 ======  ==========================================================================
 63..60  event code: 1 command delivered, 2 data header delivered, 3 dispatch, 4 completion, 5 status, 6 replay served, 7 replay refused
 59..48  RX_ID bits 11..0 ({slice, slot}), 12'hFFF for a busy status
-47..32  k of the IU, record or completion (a data header's k modulo 4,096 as it carries it)
+47..32  k of the IU, record or completion. A data header gives the full k of its CCW when its window delivers it, and the k modulo 2,048 that it carries when it reaches the slice without a window. A first command gives the front-loss count that its op carries in place of k, 0 until the first front link loss after an engine reset
 31..0   engine cycle count, cleared by an engine reset
 ======  ==========================================================================
 
