@@ -33,7 +33,7 @@ Pin numbers and banks are in the pin and bank plan.
 Links
 -----
 
-Each transmitter sends its 240 MHz clock at all times, through its own reset too, so the far end never loses our clock because of a reset on our side. It sends TS1 after reset, TS2 once its receiver is aligned, and DATA as the specification's "Training" describes. A reset on our side is therefore seen by the far end as training in DATA.
+Each transmitter sends its 240 MHz clock at all times, through its own reset too, so the far end never loses our clock because of a reset on our side. While its endpoint is held in reset it sends IDLE beats (frame lane 4'h0, data lanes zero) and no header, so the 256-beat header repeat does not hold then. From the release it sends TS1, then TS2 once its receiver is aligned, and DATA as the specification's "Training" describes. The far end therefore sees a reset on our side as training in DATA only from the release, when TS1 starts.
 
 In DATA the far end sees only the frame codes, frame sizes and header fields of "Framing" and "Replay", with these figures to check:
 
@@ -44,10 +44,25 @@ Unacknowledged IU frames                    at most 64
 Replay after no ACK progress                512 beats
 Header repeat on an idle link               at least every 256 beats
 XOFF                                        set while the 64-entry IU crossing FIFO has fewer than 16 free entries, header on every change
-IU frame after our XOFF is seen             none started once the frame in progress has ended
+Last IU frame start after far-end XOFF      SOF at our transmit pins at most 21.3 beats (177 ns) after the start of the last beat, at our receive pins, of the far-end frame whose header sets XOFF. A frame in progress is finished
 Payloads                                    front 8 or 16 bytes out, back-end 32 bytes out
 Credit windows in credit IUs                0 to 31 per slice, W = 4 (L at most 4 above the CCWs first dispatched)
 ==========================================  =========================================================
+
+The XOFF bound adds up the stages below, in beats of 8.33 ns. The header's XOFF bit is taken once the deframer has checked the frame's CRC, and the frame plan registers it twice, so one frame can still start in the clock after it reaches the transmit clock. The gearbox latencies are those of our simulation models.
+
+=======================================================  ===============================================
+Stage                                                    Beats
+=======================================================  ===============================================
+Start of the last beat to the sampling of its last bit   0.88 to 1.26 (input delay of 0 to 127 taps of 25 ps)
+Input gearbox, history register and bit alignment        3 to 3.75
+Three alignment registers and three deframer stages      6
+Two-flop synchronizer into the transmit clock            1 to 3 (sampling phase, late resolution)
+Frame plan to the last frame start                       1
+Framer registers to the output beat                      5
+Output gearbox to the SOF at the pin                     1.25
+Total                                                    at most 21.26
+=======================================================  ===============================================
 
 A link is declared lost when its forwarded clock shows no edge for LINK_LOSS_LIMIT register clocks (100, 2 us, by default), or when its receiver sees training in DATA. The monitor sees the forwarded clock through a toggle that the receive logic turns every 8 of its clocks (66.7 ns) and a two-flop synchronizer, so a stopped clock is declared lost between LINK_LOSS_LIMIT and LINK_LOSS_LIMIT + 5 register clocks after its last edge. On a running link the toggle is seen every 3 to 5 register clocks, which is why LINK_LOSS_LIMIT never holds less than 5. STATUS bit 4 or 5 and IRQ_STATUS bit 0 or 1 are set one register clock after that, and IRQ# falls one register clock after the IRQ_STATUS bit. The producer into the endpoint stops at once and the whole endpoint is held in reset 4 register clocks later. The endpoint leaves reset when the clock has run for 50 register clocks (1 us) without a gap, and then trains from TS1. A gap is 16 register clocks without a toggle, and it restarts the 50-clock count. An IU or record that was in the endpoint at the loss is gone, and what the engine then sends is given in the specification's "Link loss".
 
@@ -157,7 +172,7 @@ Event 7 counts a credited IU that arrives ahead of its turn, and also one that a
 The link counters count in DATA only:
 
 * CRC error: one per received frame whose header is good and whose CRC fails.
-* Framing error: one per received frame with a bad header (reserved bits set, unknown type, too short or too long), one per beat with an undefined frame code, one per SOF inside a frame and one per MID or EOF beat outside a frame.
+* Framing error: one per received frame with a bad header (reserved bits set or unknown type), one per frame of fewer words than an ACK frame or of more words than the longest frame received on that link (12 front, 7 back-end), one per beat with an undefined frame code, one per SOF inside a frame and one per MID or EOF beat outside a frame. A frame of any length in between counts by its header and CRC.
 * Replay started: one per go-back-N restart that sends at least one frame again, after a NAK or a timeout.
 * NAK sent: one per frame sent with NAK set in its header.
 

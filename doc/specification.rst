@@ -40,7 +40,7 @@ The receiver trains as follows:
 3. The receiver is aligned. Its transmitter now sends TS2.
 4. When the receiver is aligned and has seen TS2 on the frame lane for 8 consecutive sequences, the transmitter sends 8 more TS2 sequences and enters DATA. The receiver enters DATA at the first frame-lane code that is not a training beat.
 
-The link is up at one end when its transmitter and receiver are both in DATA. A receiver in DATA that sees a training sequence on the frame lane (4'hD then 4'hF) treats the link as lost.
+The link is up at one end when its transmitter and receiver are both in DATA. A receiver in DATA that sees a training sequence on the frame lane treats the link as lost. It takes 4'hD then 4'hF on its beat boundary, and TS1 or TS2 whole at any bit offset, because a far end that resets starts its beats at its own boundary.
 
 Framing
 ~~~~~~~
@@ -631,7 +631,7 @@ Register         Host port alone: IRQ, trace address and every counter cleared, 
 Board            Every register returns to its default, and the sequencer holds every other domain in reset until the host port is out of reset
 ===============  ===================================================================
 
-The table holds for each reset alone. A reset of a link domain takes the whole endpoint down with it, and since our forwarded clock keeps running, the far end sees the reset as training in DATA. A transmit PLL that loses lock resets its link's endpoint as a CONTROL link bit does, 4 register clocks after the producer into the endpoint has stopped, and the engine sees it as a loss of that link ("Link loss"). After an engine reset the far ends see both links retrain, so the far end ends its open exchanges on its own ("Link loss") and the back-end drops every record it holds, which is why the engine may start from empty tables. A register domain reset is asked for by writing CONTROL bit 14 and lasts 16 register clocks. The host port then ignores any transaction whose CS# fell during it and serves the first one after it, so the host needs no other signal. A board reset (``board_rst_n`` low or the core PLL unlocked) is in effect a reset of everything. What each register and pin shows is given in the interface document, "Register domain reset".
+The table holds for each reset alone. A reset of a link domain takes the whole endpoint down with it. Our forwarded clock keeps running, and the transmitter sends IDLE beats with no header while the endpoint is held, so the far end sees the reset as training in DATA only from the release, when TS1 starts. A transmit PLL that loses lock resets its link's endpoint as a CONTROL link bit does, 4 register clocks after the producer into the endpoint has stopped, and the engine sees it as a loss of that link ("Link loss"). After an engine reset the far ends see both links retrain, so the far end ends its open exchanges on its own ("Link loss") and the back-end drops every record it holds, which is why the engine may start from empty tables. A register domain reset is asked for by writing CONTROL bit 14 and lasts 16 register clocks. The host port then ignores any transaction whose CS# fell during it and serves the first one after it, so the host needs no other signal. A board reset (``board_rst_n`` low or the core PLL unlocked) is in effect a reset of everything. What each register and pin shows is given in the interface document, "Register domain reset".
 
 Module boundaries
 -----------------
