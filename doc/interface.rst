@@ -86,7 +86,7 @@ Edges     Write (8'h02)                Read (8'h0B)
 15 to 18                               read data 15..0
 ========  ===========================  ====================================================
 
-A write takes effect only if CS# stays low through edge 14. A read whose value is not back within the turnaround (16 register clocks at 12.5 MHz SCK) returns zero. CS# rising at any edge ends the transaction and releases IO. Writes to read-only or unused addresses are ignored, and unused addresses read as zero. An address with bits 1..0 set is unused. Any command byte other than 8'h02 and 8'h0B is ignored and leaves IO released. Edges after 14 in a write and after 18 in a read are ignored, and in a read IO stays driven with bits 3..0 until CS# rises. The CS# setup, hold and high times are given in the QSPI budget of the pin and bank plan.
+A write takes effect only if CS# stays low through edge 14. A read whose value is not back within the turnaround (16 register clocks at 12.5 MHz SCK) returns zero. CS# rising at any edge ends the transaction. IO is released 40 to 60 ns after CS# rises, because CS# passes the two-flop synchronizer and the output enable is a register. With the pad and board figures of the QSPI budget in the pin and bank plan that is 44 to 69 ns at the host, which must not drive IO sooner after a read. Writes to read-only or unused addresses are ignored, and unused addresses read as zero. An address with bits 1..0 set is unused. Any command byte other than 8'h02 and 8'h0B is ignored and leaves IO released. Edges after 14 in a write and after 18 in a read are ignored, and in a read IO stays driven with bits 3..0 until CS# rises. The CS# setup, hold and high times are given in the QSPI budget of the pin and bank plan.
 
 Registers
 ~~~~~~~~~
@@ -118,7 +118,7 @@ Bits not listed read as zero and ignore writes. IRQ_STATUS bit 3 is set by the w
 
 CONTROL bit 0 low closes the engine's inbound IU port once the change has crossed into the engine clock, within one register clock and six engine clocks (100 ns) of the write. IUs then wait in the receive crossing FIFO, whose XOFF stops the channel. Completions, acknowledgements and outbound IUs are handled as usual. Bit 0 high opens the port again in the same way.
 
-Every counter is 32 bits, wraps, is cleared only by a register domain reset and keeps counting through an engine reset. A counter read returns the count of some clock between the end of the address and the end of the turnaround. STATUS bits 4 and 5 are set from the producer stop of a declared loss, or while the endpoint is held in reset by a CONTROL link bit, a transmit PLL unlock or an engine reset, and clear when the endpoint is released.
+Every counter is 32 bits, wraps, is cleared only by a register domain reset and keeps counting through an engine reset. A counter read returns the count of some clock between the end of the address and the end of the turnaround. STATUS bits 4 and 5 are set from the producer stop of a declared loss, or while the endpoint is held in reset by a CONTROL link bit, a transmit PLL unlock or an engine reset, and clear when the endpoint is released. They are also set from a board reset until the endpoint is first released, which is after the link's forwarded clock has run for 1 us. That is no declared loss, so no loss counter rises and no IRQ_STATUS bit is set.
 
 Register domain reset
 ~~~~~~~~~~~~~~~~~~~~~
