@@ -150,7 +150,7 @@ Word    Bits       Field
 
 Since at most W CCWs of an exchange are outstanding, k modulo 2,048 names the CCW exactly. The slice takes the full k from its command.
 
-A control IU (8 bytes) is words 0 and 1 of the common header. Control code ``CTL_ABORT`` ends the exchange named by RX_ID.
+A control IU (8 bytes) is words 0 and 1 of the common header. k and the window are reserved in a control IU: sent as zero and ignored. Control code ``CTL_ABORT`` ends the exchange named by RX_ID.
 
 Outbound IUs
 ~~~~~~~~~~~~
@@ -191,7 +191,7 @@ Word    Bits       Field
 3       31..0      cache buffer index
 4       31..16     OX_ID
 4       15..0      reserved
-5       31..0      device sequence number: dispatches to this device since reset
+5       31..0      device sequence number: the number of earlier dispatch records of this device since the engine reset (0 for the first), those lost at a back-end link loss included
 6       31..0      replay tag (tape image), reserved in the disk image
 7       31..0      engine cycle count at dispatch (latency probes)
 ======  =========  ======================================================
