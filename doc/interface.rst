@@ -49,7 +49,7 @@ Payloads                                    front 8 or 16 bytes out, back-end 32
 Credit windows in credit IUs                0 to 31 per slice, W = 4 (L at most 4 above the CCWs first dispatched)
 ==========================================  =========================================================
 
-The XOFF bound adds up the stages below, in beats of 8.33 ns. The header's XOFF bit is taken once the deframer has checked the frame's CRC, and the frame plan registers it twice, so one frame can still start in the clock after it reaches the transmit clock. The gearbox latencies are those of our simulation models.
+The XOFF bound adds up the stages below, in beats of 8.33 ns. The header's XOFF bit is taken once the deframer has checked the frame's CRC, and the frame plan registers it twice, so one frame can still start in the clock after it reaches the transmit clock. The gearbox latencies and the 25 ps tap are those of our simulation models and are assumed.
 
 =======================================================  ===============================================
 Stage                                                    Beats
@@ -57,7 +57,7 @@ Stage                                                    Beats
 Start of the last beat to the sampling of its last bit   0.88 to 1.26 (input delay of 0 to 127 taps of 25 ps)
 Input gearbox, history register and bit alignment        3 to 3.75
 Three alignment registers and three deframer stages      6
-Two-flop synchronizer into the transmit clock            1 to 3 (sampling phase, late resolution)
+Two-flop synchronizer into the transmit clock            1 to 3 (sampling phase, one clock for a late resolution)
 Frame plan to the last frame start                       1
 Framer registers to the output beat                      5
 Output gearbox to the SOF at the pin                     1.25
