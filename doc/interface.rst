@@ -33,7 +33,7 @@ Pin numbers and banks are in the pin and bank plan.
 Links
 -----
 
-Each transmitter sends its 240 MHz clock at all times, through its own reset too, so the far end never loses our clock because of a reset on our side. It sends TS1 after reset, TS2 once its receiver is aligned, and DATA as the specification's "Training" describes. A reset on our side is therefore seen by the far end as training in DATA.
+Each transmitter sends its 240 MHz clock at all times, through its own reset too, so the far end never loses our clock because of a reset on our side. While its endpoint is held in reset it sends IDLE beats (frame lane 4'h0, data lanes zero) and no header, so the 256-beat header repeat does not hold then. From the release it sends TS1, then TS2 once its receiver is aligned, and DATA as the specification's "Training" describes. The far end therefore sees a reset on our side as training in DATA only from the release, when TS1 starts.
 
 In DATA the far end sees only the frame codes, frame sizes and header fields of "Framing" and "Replay", with these figures to check:
 
@@ -44,10 +44,25 @@ Unacknowledged IU frames                    at most 64
 Replay after no ACK progress                512 beats
 Header repeat on an idle link               at least every 256 beats
 XOFF                                        set while the 64-entry IU crossing FIFO has fewer than 16 free entries, header on every change
-IU frame after our XOFF is seen             none started once the frame in progress has ended
+Last IU frame start after far-end XOFF      SOF at our transmit pins at most 21.3 beats (177 ns) after the start of the last beat, at our receive pins, of the far-end frame whose header sets XOFF. A frame in progress is finished
 Payloads                                    front 8 or 16 bytes out, back-end 32 bytes out
 Credit windows in credit IUs                0 to 31 per slice, W = 4 (L at most 4 above the CCWs first dispatched)
 ==========================================  =========================================================
+
+The XOFF bound adds up the stages below, in beats of 8.33 ns. The header's XOFF bit is taken once the deframer has checked the frame's CRC, and the frame plan registers it twice, so one frame can still start in the clock after it reaches the transmit clock. The gearbox latencies and the 25 ps tap are those of our simulation models and are assumed.
+
+=======================================================  ===============================================
+Stage                                                    Beats
+=======================================================  ===============================================
+Start of the last beat to the sampling of its last bit   0.88 to 1.26 (input delay of 0 to 127 taps of 25 ps)
+Input gearbox, history register and bit alignment        3 to 3.75
+Three alignment registers and three deframer stages      6
+Two-flop synchronizer into the transmit clock            1 to 3 (sampling phase, one clock for a late resolution)
+Frame plan to the last frame start                       1
+Framer registers to the output beat                      5
+Output gearbox to the SOF at the pin                     1.25
+Total                                                    at most 21.26
+=======================================================  ===============================================
 
 A link is declared lost when its forwarded clock shows no edge for LINK_LOSS_LIMIT register clocks (100, 2 us, by default), or when its receiver sees training in DATA. The monitor sees the forwarded clock through a toggle that the receive logic turns every 8 of its clocks (66.7 ns) and a two-flop synchronizer, so a stopped clock is declared lost between LINK_LOSS_LIMIT and LINK_LOSS_LIMIT + 5 register clocks after its last edge. On a running link the toggle is seen every 3 to 5 register clocks, which is why LINK_LOSS_LIMIT never holds less than 5. STATUS bit 4 or 5 and IRQ_STATUS bit 0 or 1 are set one register clock after that, and IRQ# falls one register clock after the IRQ_STATUS bit. The producer into the endpoint stops at once and the whole endpoint is held in reset 4 register clocks later. The endpoint leaves reset when the clock has run for 50 register clocks (1 us) without a gap, and then trains from TS1. A gap is 16 register clocks without a toggle, and it restarts the 50-clock count. An IU or record that was in the endpoint at the loss is gone, and what the engine then sends is given in the specification's "Link loss".
 
@@ -71,7 +86,7 @@ Edges     Write (8'h02)                Read (8'h0B)
 15 to 18                               read data 15..0
 ========  ===========================  ====================================================
 
-A write takes effect only if CS# stays low through edge 14. A read whose value is not back within the turnaround (16 register clocks at 12.5 MHz SCK) returns zero. CS# rising at any edge ends the transaction and releases IO. Writes to read-only or unused addresses are ignored, and unused addresses read as zero. An address with bits 1..0 set is unused. Any command byte other than 8'h02 and 8'h0B is ignored and leaves IO released. Edges after 14 in a write and after 18 in a read are ignored, and in a read IO stays driven with bits 3..0 until CS# rises. The CS# setup, hold and high times are given in the QSPI budget of the pin and bank plan.
+A write takes effect only if CS# stays low through edge 14. A read whose value is not back within the turnaround (16 register clocks at 12.5 MHz SCK) returns zero. CS# rising at any edge ends the transaction. IO is released 40 to 60 ns after CS# rises, because CS# passes the two-flop synchronizer and the output enable is a register. With the pad and board figures of the QSPI budget in the pin and bank plan that is 44 to 69 ns at the host, which must not drive IO sooner after a read. Writes to read-only or unused addresses are ignored, and unused addresses read as zero. An address with bits 1..0 set is unused. Any command byte other than 8'h02 and 8'h0B is ignored and leaves IO released. Edges after 14 in a write and after 18 in a read are ignored, and in a read IO stays driven with bits 3..0 until CS# rises. The CS# setup, hold and high times are given in the QSPI budget of the pin and bank plan.
 
 Registers
 ~~~~~~~~~
@@ -103,7 +118,7 @@ Bits not listed read as zero and ignore writes. IRQ_STATUS bit 3 is set by the w
 
 CONTROL bit 0 low closes the engine's inbound IU port once the change has crossed into the engine clock, within one register clock and six engine clocks (100 ns) of the write. IUs then wait in the receive crossing FIFO, whose XOFF stops the channel. Completions, acknowledgements and outbound IUs are handled as usual. Bit 0 high opens the port again in the same way.
 
-Every counter is 32 bits, wraps, is cleared only by a register domain reset and keeps counting through an engine reset. A counter read returns the count of some clock between the end of the address and the end of the turnaround. STATUS bits 4 and 5 are set from the producer stop of a declared loss, or while the endpoint is held in reset by a CONTROL link bit, a transmit PLL unlock or an engine reset, and clear when the endpoint is released.
+Every counter is 32 bits, wraps, is cleared only by a register domain reset and keeps counting through an engine reset. A counter read returns the count of some clock between the end of the address and the end of the turnaround. STATUS bits 4 and 5 are set from the producer stop of a declared loss, or while the endpoint is held in reset by a CONTROL link bit, a transmit PLL unlock or an engine reset, and clear when the endpoint is released. They are also set from a board reset until the endpoint is first released, which is after the link's forwarded clock has run for 1 us. That is no declared loss, so no loss counter rises and no IRQ_STATUS bit is set.
 
 Register domain reset
 ~~~~~~~~~~~~~~~~~~~~~
@@ -152,10 +167,12 @@ In the tape image a ``CS_RETRY`` makes a replay request instead of a retry event
 
 Each engine counter adds one for every engine clock in which its event occurred anywhere in the engine, however many units or slices raised it in that clock. Events 15, 17, 18 and 20 to 31 can have several sources in one clock, so a model must count clocks for them. Event 0 counts every IU that the classifier takes, those it then drops as events 5 and 6 included. Event 16 counts an acknowledgement that finds its slice's tag FIFO full. That FIFO has 1,024 entries, one for each of the slice's slots, and fills only when tags wait through repeated front losses behind an IU that the classifier holds ("Ending an exchange" of the specification gives the bound). The count stays zero otherwise.
 
+Event 7 counts a credited IU that arrives ahead of its turn, and also one that arrives in order while the IU before it in its window is still in the classifier's pipeline. With the classifier running without a stall, that is an in-order IU that crosses ``fr_iu`` at most 6 engine clocks after the IU before it. A later one can be held too when back-pressure or the delivery of other windows holds up the IU before it. Such an IU still leaves in its own arrival place, so the delivery order does not change.
+
 The link counters count in DATA only:
 
 * CRC error: one per received frame whose header is good and whose CRC fails.
-* Framing error: one per received frame with a bad header (reserved bits set, unknown type, too short or too long), one per beat with an undefined frame code, one per SOF inside a frame and one per MID or EOF beat outside a frame.
+* Framing error: one per received frame with a bad header (reserved bits set or unknown type), one per frame of fewer words than an ACK frame or of more words than the longest frame received on that link (12 front, 7 back-end), one per beat with an undefined frame code, one per SOF inside a frame and one per MID or EOF beat outside a frame. A frame of any length in between counts by its header and CRC.
 * Replay started: one per go-back-N restart that sends at least one frame again, after a NAK or a timeout.
 * NAK sent: one per frame sent with NAK set in its header.
 
@@ -169,7 +186,7 @@ Bits    Field
 ======  ==========================================================================
 63..60  event code: 1 command delivered, 2 data header delivered, 3 dispatch, 4 completion, 5 status, 6 replay served, 7 replay refused
 59..48  RX_ID bits 11..0 ({slice, slot}), 12'hFFF for a busy status
-47..32  k of the IU, record or completion (a data header's k modulo 4,096 as it carries it)
+47..32  k of the IU, record or completion. A data header gives the full k of its CCW when its window delivers it, and the k modulo 2,048 that it carries when it reaches the slice without a window. A first command gives the front-loss count that its op carries in place of k, 0 until the first front link loss after an engine reset
 31..0   engine cycle count, cleared by an engine reset
 ======  ==========================================================================
 
