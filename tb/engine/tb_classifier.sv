@@ -1236,6 +1236,12 @@ module tb_classifier;
     end
     finish_case("context_lost_window_release");
 
+    // Slot-table and window-map words read after a wait
+    context_wait_case("context_wait_slot_table_fix", 1'b0, 1'b0, 2 + 4 * 450, 16'h7401, 20);
+    context_wait_case("context_wait_slot_table_fail", 1'b0, 1'b1, 2 + 4 * 451, 16'h7402, 21);
+    context_wait_case("context_wait_window_map_fix", 1'b1, 1'b0, 2 + 4 * 452, 16'h7403, 22);
+    context_wait_case("context_wait_window_map_fail", 1'b1, 1'b1, 2 + 4 * 453, 16'h7404, 23);
+
     // Clocks through the classifier for each kind of IU, each sent into an idle pipeline
     begin
       int slot_p, slot_q, first_clocks, next_clocks, late_clocks, held_clocks, dh_clocks, direct_dh_clocks, retry_clocks;
@@ -1305,6 +1311,80 @@ module tb_classifier;
     $display("SUMMARY tb_classifier %0d passed, %0d failed", passed, failed);
     $finish;
   end
+
+  // CONTEXT WORDS AFTER A WAIT IN THE CHECK STAGE
+  // Slice 0 stops taking ops. First commands for it fill its op FIFO and the direct queue until the
+  // execute stage holds, and five more fill the stages from execute to lookup. The IU sent then waits
+  // in the check stage, past the clock in which its table and map flags arrive, until slice 0 resumes.
+  task automatic send_behind_stall(logic [319:0] data, int bytes, int marker);
+    int fillers;
+    bit full;
+    @(negedge clk) op_ready[0] = 1'b0;
+    fillers = 0;
+    while (!dut.fifo_full && fillers < 48) begin
+      send(cmd_iu(1, 0, 0, 0, 16'h6C00 + fillers, 16'hFFFF, 4 * (400 + fillers), 1'b1, 1'b0, fillers), 40);
+      fillers++;
+      idle(8);
+    end
+    full = dut.exe_stall && dut.act_valid && dut.read_valid && dut.pick_valid && dut.lookup_valid;
+    while (!full && !dut.check_valid && fillers < 64) begin
+      send(cmd_iu(1, 0, 0, 0, 16'h6C00 + fillers, 16'hFFFF, 4 * (400 + fillers), 1'b1, 1'b0, fillers), 40);
+      fillers++;
+      idle(4);
+      full = dut.exe_stall && dut.act_valid && dut.read_valid && dut.pick_valid && dut.lookup_valid;
+    end
+    check(full && !dut.check_valid, $sformatf("pipeline not held from execute to lookup after %0d first commands", fillers));
+    send(data, bytes);
+    idle(10);
+    check(dut.check_valid && !dut.lookup_move && dut.check_data[159:128] == 32'(marker),
+          "IU did not wait 10 clocks in the check stage");
+    @(negedge clk) op_ready[0] = 1'b1;
+    for (int i = 0; i < 400 && !dut.quiet; i++) idle(1);
+    idle(30);
+  endtask
+
+  // One credited command of a fresh exchange in slice 2, with a planted error in its slot-table or
+  // window-map word, sent behind the stall. The word is read once, so it is counted exactly once, and
+  // an uncorrectable one replaces the command by OP_CONTEXT.
+  task automatic context_wait_case(string name, bit in_map, bit uncorrectable, int device, int ox, int w);
+    int slot_t, fixed_before, failed_before, fixed, failed, marker;
+    bit planted;
+    admit(device, ox, slot_t);
+    check(slot_t >= 0, "exchange not admitted");
+    window(2, 1'b1, w, slot_t);
+    idle(10);
+    for (int s = 0; s < 4; s++) delivered[s].delete();
+    if (in_map) planted = uncorrectable ? dut.g_win_map[2].u_map.plant_error(slot_t, 0, 4)
+                                        : dut.g_win_map[2].u_map.plant_error(slot_t, 1);
+    else        planted = uncorrectable ? dut.u_slot_table.plant_error({2'd2, 10'(slot_t)}, 0, 20)
+                                        : dut.u_slot_table.plant_error({2'd2, 10'(slot_t)}, 3);
+    check(planted, "error not planted");
+    fixed_before  = count_corrected;
+    failed_before = count_uncorrectable;
+    marker = 32'h600D_0000 + ox;
+    send_behind_stall(cmd_iu(0, 0, 1, w, ox, {2'd2, 10'(slot_t)}, device, 1'b1, 1'b0, marker), 40, marker);
+    fixed  = count_corrected - fixed_before;
+    failed = count_uncorrectable - failed_before;
+    check(fixed == int'(!uncorrectable) && failed == int'(uncorrectable),
+          $sformatf("%0d corrected and %0d uncorrectable counted, expected %0d and %0d", fixed, failed,
+                    int'(!uncorrectable), int'(uncorrectable)));
+    check(delivered[2].size() == 1, $sformatf("%0d ops in slice 2, expected 1", delivered[2].size()));
+    if (delivered[2].size() == 1) begin
+      if (uncorrectable)
+        check(delivered[2][0].kind == OP_CONTEXT && delivered[2][0].slot == 10'(slot_t) &&
+              delivered[2][0].buffer == (in_map ? 32'hECC0_0009 : 32'hECC0_0008),
+              $sformatf("command not replaced by OP_CONTEXT: kind %0d slot %0d buffer %08h", delivered[2][0].kind,
+                        delivered[2][0].slot, delivered[2][0].buffer));
+      else
+        check(delivered[2][0].kind == OP_CMD && delivered[2][0].credited && delivered[2][0].slot == 10'(slot_t) &&
+              delivered[2][0].ccw_index == 1 && delivered[2][0].buffer == 32'(marker),
+              $sformatf("corrected command delivered as kind %0d slot %0d k %0d buffer %08h", delivered[2][0].kind,
+                        delivered[2][0].slot, delivered[2][0].ccw_index, delivered[2][0].buffer));
+    end
+    window(2, 1'b0, w, slot_t);
+    idle(10);
+    finish_case(name);
+  endtask
 
   initial begin
     #50ms;
