@@ -1236,11 +1236,15 @@ module tb_classifier;
     end
     finish_case("context_lost_window_release");
 
-    // Slot-table and window-map words read after a wait
+    // Slot-table and window-map words read after a wait, and read in the clock of their write
     context_wait_case("context_wait_slot_table_fix", 1'b0, 1'b0, 2 + 4 * 450, 16'h7401, 20);
     context_wait_case("context_wait_slot_table_fail", 1'b0, 1'b1, 2 + 4 * 451, 16'h7402, 21);
     context_wait_case("context_wait_window_map_fix", 1'b1, 1'b0, 2 + 4 * 452, 16'h7403, 22);
     context_wait_case("context_wait_window_map_fail", 1'b1, 1'b1, 2 + 4 * 453, 16'h7404, 23);
+    context_collide_case("context_collide_window_map_fix", 1'b1, 1'b0, 2 + 4 * 454, 16'h7405, 24);
+    context_collide_case("context_collide_window_map_fail", 1'b1, 1'b1, 2 + 4 * 455, 16'h7406, 25);
+    context_collide_case("context_collide_slot_table_fix", 1'b0, 1'b0, 2 + 4 * 456, 16'h7407, 0);
+    context_collide_case("context_collide_slot_table_fail", 1'b0, 1'b1, 2 + 4 * 457, 16'h7408, 0);
 
     // Clocks through the classifier for each kind of IU, each sent into an idle pipeline
     begin
@@ -1383,6 +1387,84 @@ module tb_classifier;
     end
     window(2, 1'b0, w, slot_t);
     idle(10);
+    finish_case(name);
+  endtask
+
+  // READ IN THE CLOCK OF A WRITE OF ITS WORD
+  // The IU is put on the port in the clock in which the write reaches the RAM, so both meet at one
+  // edge. The RAM model returns the old word with its planted error, which must count nothing, and
+  // the word written then replaces it, so a later IU of the slot counts nothing either.
+  task automatic drive_in_write_clock(logic [319:0] data, int bytes, bit in_map, int slot_t, output bit met);
+    bit write_seen;
+    write_seen = 1'b0;
+    for (int i = 0; i < 40 && !write_seen; i++) begin
+      @(negedge clk);
+      write_seen = in_map ? dut.map_write[2] && dut.map_write_slot[2] == 10'(slot_t)
+                          : dut.table_write && dut.table_write_address == {2'd2, 10'(slot_t)};
+    end
+    fr_iu_valid = 1'b1;
+    fr_iu_data  = data;
+    fr_iu_bytes = 6'(bytes);
+    #1 met = write_seen && fr_iu_ready;
+    @(posedge clk);
+    #1 fr_iu_valid = 1'b0;
+    met &= in_map ? dut.check_collide : dut.check_table_collide;
+  endtask
+
+  // Window map: the slot's release is written in the clock of the read of its command. Slot table:
+  // an IU of the slot's old exchange is read in the clock in which the next admission writes the slot.
+  task automatic context_collide_case(string name, bit in_map, bit uncorrectable, int device, int ox, int w);
+    int slot_t, fixed_before, failed_before, fixed, failed;
+    bit met, planted;
+    if (in_map) begin
+      admit(device, ox, slot_t);
+      check(slot_t >= 0, "exchange not admitted");
+      window(2, 1'b1, w, slot_t);
+      idle(10);
+    end else begin
+      check(dut.free_out_valid[2], "no free slot in slice 2");
+      slot_t = int'(dut.free_out[2]);
+    end
+    for (int s = 0; s < 4; s++) delivered[s].delete();
+    if (in_map) planted = uncorrectable ? dut.g_win_map[2].u_map.plant_error(slot_t, 0, 4)
+                                        : dut.g_win_map[2].u_map.plant_error(slot_t, 1);
+    else        planted = uncorrectable ? dut.u_slot_table.plant_error({2'd2, 10'(slot_t)}, 0, 20)
+                                        : dut.u_slot_table.plant_error({2'd2, 10'(slot_t)}, 3);
+    check(planted, "error not planted");
+    fixed_before  = count_corrected;
+    failed_before = count_uncorrectable;
+    fork
+      if (in_map) window(2, 1'b0, w, slot_t);
+      else send(cmd_iu(1, 0, 0, 0, ox, 16'hFFFF, device, 1'b1, 1'b0, ox), 40);
+      if (in_map) drive_in_write_clock(cmd_iu(0, 0, 1, w, ox, {2'd2, 10'(slot_t)}, device, 1'b1, 1'b0, 32'h0BAD_0001),
+                                       40, 1'b1, slot_t, met);
+      else drive_in_write_clock(ctl_iu(CTL_ABORT, ox ^ 16'h0800, {2'd2, 10'(slot_t)}), 8, 1'b0, slot_t, met);
+    join
+    check(met, "read did not meet the write of its word");
+    idle(30);
+    fixed  = count_corrected - fixed_before;
+    failed = count_uncorrectable - failed_before;
+    check(fixed == 0 && failed == 0,
+          $sformatf("read in the write clock: %0d corrected and %0d uncorrectable counted, expected none", fixed, failed));
+    foreach (delivered[2][i])
+      check(delivered[2][i].kind != OP_CONTEXT, $sformatf("OP_CONTEXT for slot %0d from a read in the write clock",
+                                                          delivered[2][i].slot));
+    if (!in_map) begin
+      met = 1'b0;
+      foreach (delivered[2][i]) met |= delivered[2][i].first && delivered[2][i].slot == 10'(slot_t);
+      check(met, $sformatf("first command not admitted into the planted slot %0d", slot_t));
+    end
+    for (int s = 0; s < 4; s++) delivered[s].delete();
+    fixed_before  = count_corrected;
+    failed_before = count_uncorrectable;
+    send(ctl_iu(CTL_ABORT, ox, {2'd2, 10'(slot_t)}), 8);
+    idle(30);
+    fixed  = count_corrected - fixed_before;
+    failed = count_uncorrectable - failed_before;
+    check(fixed == 0 && failed == 0,
+          $sformatf("later IU of the slot: %0d corrected and %0d uncorrectable counted, expected none", fixed, failed));
+    check(delivered[2].size() == 1 && delivered[2][0].kind == OP_ABORT && delivered[2][0].slot == 10'(slot_t),
+          "later abort of the slot not delivered");
     finish_case(name);
   endtask
 
