@@ -7,7 +7,7 @@ SLICE_TESTS := basic rate hotspot uniform retry error abort frontloss backloss e
                back_sweep ctx_backloss ctx_backrace back_reset start_sweep back_twice back_twice_ops back_many_falls back_merged_many ctx_records dh_hold \
                back_return_first ctx_return_first front_resend front_first \
                count_replace ack_old_count up_old_count sweep_abandon first_late count_wrap \
-               ctx_state ctx_count ctx_lost end_at_fall
+               ctx_state ctx_count ctx_lost end_at_fall ctx_cpl_foreign
 SLICE_VERILATOR := verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-DECLFILENAME \
                    -Wno-UNUSEDSIGNAL -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC --top-module slice_tb
 

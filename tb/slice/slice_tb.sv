@@ -2415,6 +2415,77 @@ module slice_tb;
     $display("  count_wrap: 65,537 falls, count now %0d", fl_count);
   endtask
 
+  // COMPLETIONS OF A FOREIGN DEVICE
+  // A completion of a device that is not of the slice (device bits 1..0 not the slice number, or a
+  // device past the last) reads the DEV word of device index device[8:2] in the tape image, here device
+  // 0's, and must neither count it nor write it back. Device 0's word holds a planted correctable and
+  // then uncorrectable error, which device 0's next command must count, the uncorrectable one with a
+  // recovery. The disk image reads no DEV word for a completion.
+  task automatic ctx_cpl_foreign();
+    channel_stopped = 1;
+    fl_settle(200);
+    for (int pass = 0; pass < 2; pass++) begin
+      Exchange own;
+      bit uncorrectable, planted;
+      int fixed_before, failed_before, recoveries_before, start;
+      logic [255:0] word_before;
+      uncorrectable = pass == 1;
+      planted = uncorrectable ? dut.dev_table.plant_error(0, 40, 44) : dut.dev_table.plant_error(0, 40);
+      if (!planted) fail("no plant in the DEV word of device 0");
+      word_before       = 256'(dut.dev_table.memory[0]);
+      fixed_before      = ecc_corrected_seen;
+      failed_before     = ecc_uncorrectable_seen;
+      recoveries_before = recoveries;
+
+      // Completions of devices 1 and devices(VARIANT) for a free slot
+      for (int i = 0; i < 2; i++) begin
+        completion_t c;
+        c = '0;
+        c.slot      = 10'(1000 + i);
+        c.device    = i == 0 ? 16'd1 : 16'(devices(VARIANT));
+        c.status    = CS_OK;
+        cpl_queue.push_back(c);
+        fl_settle(50);
+      end
+      fl_settle(100);
+      if (ecc_corrected_seen != fixed_before || ecc_uncorrectable_seen != failed_before || recoveries != recoveries_before)
+        fail($sformatf("%s word: foreign completions counted %0d corrected and %0d uncorrectable and started %0d recoveries",
+                       uncorrectable ? "uncorrectable" : "correctable", ecc_corrected_seen - fixed_before,
+                       ecc_uncorrectable_seen - failed_before, recoveries - recoveries_before));
+      if (256'(dut.dev_table.memory[0]) != word_before)
+        fail($sformatf("%s word: DEV word of device 0 rewritten by a foreign completion",
+                       uncorrectable ? "uncorrectable" : "correctable"));
+
+      // Device 0's own command. The back-end holds its CCW, so the sweep ends the exchange first.
+      if (uncorrectable) begin
+        context_code = 1;
+        backend_stopped = 1;
+      end
+      start_exchange(1, 0);
+      own = exchange[exchanges_started - 1];
+      fl_wait_statuses(own, 1, 4000, "command of device 0");
+      backend_stopped = 0;
+      start = int'(now);
+      while (!own.freed && int'(now) - start < 4000) @(posedge clk);
+      if (!own.freed) fail($sformatf("slot %0d of device 0's exchange never freed", own.slot));
+      if (uncorrectable) begin
+        if (ecc_uncorrectable_seen == failed_before || recoveries != recoveries_before + 1)
+          fail($sformatf("uncorrectable word: device 0's command counted %0d and started %0d recoveries, at least 1 and 1 expected",
+                         ecc_uncorrectable_seen - failed_before, recoveries - recoveries_before));
+        fl_status_is(own, ST_CONTEXT, "command of device 0 after an uncorrectable DEV word");
+      end else begin
+        if (ecc_corrected_seen == fixed_before || ecc_uncorrectable_seen != failed_before || recoveries != recoveries_before)
+          fail($sformatf("correctable word: device 0's command counted %0d corrected and %0d uncorrectable and started %0d recoveries, at least 1, 0 and 0 expected",
+                         ecc_corrected_seen - fixed_before, ecc_uncorrectable_seen - failed_before, recoveries - recoveries_before));
+        fl_status_is(own, ST_GOOD, "command of device 0 after a correctable DEV word");
+      end
+      fl_settle(200);
+    end
+    context_code = 0;
+    $display("  ctx_cpl_foreign: %0d corrected, %0d uncorrectable, %0d recoveries", ecc_corrected_seen,
+             ecc_uncorrectable_seen, recoveries);
+  endtask
+
   // END-OF-TEST CHECKS
   function automatic void final_checks();
     int open_slots;
@@ -2529,6 +2600,8 @@ module slice_tb;
                   begin exchanges_total = 0; dh_percent = 0; cpl_latency = 20; timeout = 150000; end
       "count_wrap":
                   begin exchanges_total = 0; dh_percent = 0; cpl_latency = 20; timeout = 400000; end
+      "ctx_cpl_foreign":
+                  begin exchanges_total = 0; dh_percent = 0; cpl_latency = 20; timeout = 40000; end
       "ctx_port": begin exchanges_total = 400; concurrency = 48; device_span = 16; max_length = 8;
                         ev_stall_percent = 30; op_idle_percent = 70; context_at = 2000; context_store = "dev"; end
       default: begin
@@ -2623,6 +2696,7 @@ module slice_tb;
           "first_late":    fl_first_late();
           "end_at_fall":   fl_end_at_fall();
           "count_wrap":    fl_count_wrap();
+          "ctx_cpl_foreign": ctx_cpl_foreign();
           default: ;
         endcase
         side_busy = 0;
