@@ -1236,6 +1236,16 @@ module tb_classifier;
     end
     finish_case("context_lost_window_release");
 
+    // Slot-table and window-map words read after a wait, and read in the clock of their write
+    context_wait_case("context_wait_slot_table_fix", 1'b0, 1'b0, 2 + 4 * 450, 16'h7401, 20);
+    context_wait_case("context_wait_slot_table_fail", 1'b0, 1'b1, 2 + 4 * 451, 16'h7402, 21);
+    context_wait_case("context_wait_window_map_fix", 1'b1, 1'b0, 2 + 4 * 452, 16'h7403, 22);
+    context_wait_case("context_wait_window_map_fail", 1'b1, 1'b1, 2 + 4 * 453, 16'h7404, 23);
+    context_collide_case("context_collide_window_map_fix", 1'b1, 1'b0, 2 + 4 * 454, 16'h7405, 24);
+    context_collide_case("context_collide_window_map_fail", 1'b1, 1'b1, 2 + 4 * 455, 16'h7406, 25);
+    context_collide_case("context_collide_slot_table_fix", 1'b0, 1'b0, 2 + 4 * 456, 16'h7407, 0);
+    context_collide_case("context_collide_slot_table_fail", 1'b0, 1'b1, 2 + 4 * 457, 16'h7408, 0);
+
     // Clocks through the classifier for each kind of IU, each sent into an idle pipeline
     begin
       int slot_p, slot_q, first_clocks, next_clocks, late_clocks, held_clocks, dh_clocks, direct_dh_clocks, retry_clocks;
@@ -1305,6 +1315,158 @@ module tb_classifier;
     $display("SUMMARY tb_classifier %0d passed, %0d failed", passed, failed);
     $finish;
   end
+
+  // CONTEXT WORDS AFTER A WAIT IN THE CHECK STAGE
+  // Slice 0 stops taking ops. First commands for it fill its op FIFO and the direct queue until the
+  // execute stage holds, and five more fill the stages from execute to lookup. The IU sent then waits
+  // in the check stage, past the clock in which its table and map flags arrive, until slice 0 resumes.
+  task automatic send_behind_stall(logic [319:0] data, int bytes, int marker);
+    int fillers;
+    bit full;
+    @(negedge clk) op_ready[0] = 1'b0;
+    fillers = 0;
+    while (!dut.fifo_full && fillers < 48) begin
+      send(cmd_iu(1, 0, 0, 0, 16'h6C00 + fillers, 16'hFFFF, 4 * (400 + fillers), 1'b1, 1'b0, fillers), 40);
+      fillers++;
+      idle(8);
+    end
+    full = dut.exe_stall && dut.act_valid && dut.read_valid && dut.pick_valid && dut.lookup_valid;
+    while (!full && !dut.check_valid && fillers < 64) begin
+      send(cmd_iu(1, 0, 0, 0, 16'h6C00 + fillers, 16'hFFFF, 4 * (400 + fillers), 1'b1, 1'b0, fillers), 40);
+      fillers++;
+      idle(4);
+      full = dut.exe_stall && dut.act_valid && dut.read_valid && dut.pick_valid && dut.lookup_valid;
+    end
+    check(full && !dut.check_valid, $sformatf("pipeline not held from execute to lookup after %0d first commands", fillers));
+    send(data, bytes);
+    idle(10);
+    check(dut.check_valid && !dut.lookup_move && dut.check_data[159:128] == 32'(marker),
+          "IU did not wait 10 clocks in the check stage");
+    @(negedge clk) op_ready[0] = 1'b1;
+    for (int i = 0; i < 400 && !dut.quiet; i++) idle(1);
+    idle(30);
+  endtask
+
+  // One credited command of a fresh exchange in slice 2, with a planted error in its slot-table or
+  // window-map word, sent behind the stall. The word is read once, so it is counted exactly once, and
+  // an uncorrectable one replaces the command by OP_CONTEXT.
+  task automatic context_wait_case(string name, bit in_map, bit uncorrectable, int device, int ox, int w);
+    int slot_t, fixed_before, failed_before, fixed, failed, marker;
+    bit planted;
+    admit(device, ox, slot_t);
+    check(slot_t >= 0, "exchange not admitted");
+    window(2, 1'b1, w, slot_t);
+    idle(10);
+    for (int s = 0; s < 4; s++) delivered[s].delete();
+    if (in_map) planted = uncorrectable ? dut.g_win_map[2].u_map.plant_error(slot_t, 0, 4)
+                                        : dut.g_win_map[2].u_map.plant_error(slot_t, 1);
+    else        planted = uncorrectable ? dut.u_slot_table.plant_error({2'd2, 10'(slot_t)}, 0, 20)
+                                        : dut.u_slot_table.plant_error({2'd2, 10'(slot_t)}, 3);
+    check(planted, "error not planted");
+    fixed_before  = count_corrected;
+    failed_before = count_uncorrectable;
+    marker = 32'h600D_0000 + ox;
+    send_behind_stall(cmd_iu(0, 0, 1, w, ox, {2'd2, 10'(slot_t)}, device, 1'b1, 1'b0, marker), 40, marker);
+    fixed  = count_corrected - fixed_before;
+    failed = count_uncorrectable - failed_before;
+    check(fixed == int'(!uncorrectable) && failed == int'(uncorrectable),
+          $sformatf("%0d corrected and %0d uncorrectable counted, expected %0d and %0d", fixed, failed,
+                    int'(!uncorrectable), int'(uncorrectable)));
+    check(delivered[2].size() == 1, $sformatf("%0d ops in slice 2, expected 1", delivered[2].size()));
+    if (delivered[2].size() == 1) begin
+      if (uncorrectable)
+        check(delivered[2][0].kind == OP_CONTEXT && delivered[2][0].slot == 10'(slot_t) &&
+              delivered[2][0].buffer == (in_map ? 32'hECC0_0009 : 32'hECC0_0008),
+              $sformatf("command not replaced by OP_CONTEXT: kind %0d slot %0d buffer %08h", delivered[2][0].kind,
+                        delivered[2][0].slot, delivered[2][0].buffer));
+      else
+        check(delivered[2][0].kind == OP_CMD && delivered[2][0].credited && delivered[2][0].slot == 10'(slot_t) &&
+              delivered[2][0].ccw_index == 1 && delivered[2][0].buffer == 32'(marker),
+              $sformatf("corrected command delivered as kind %0d slot %0d k %0d buffer %08h", delivered[2][0].kind,
+                        delivered[2][0].slot, delivered[2][0].ccw_index, delivered[2][0].buffer));
+    end
+    window(2, 1'b0, w, slot_t);
+    idle(10);
+    finish_case(name);
+  endtask
+
+  // READ IN THE CLOCK OF A WRITE OF ITS WORD
+  // The IU is put on the port in the clock in which the write reaches the RAM, so both meet at one
+  // edge. The RAM model returns the old word with its planted error, which must count nothing, and
+  // the word written then replaces it, so a later IU of the slot counts nothing either.
+  task automatic drive_in_write_clock(logic [319:0] data, int bytes, bit in_map, int slot_t, output bit met);
+    bit write_seen;
+    write_seen = 1'b0;
+    for (int i = 0; i < 40 && !write_seen; i++) begin
+      @(negedge clk);
+      write_seen = in_map ? dut.map_write[2] && dut.map_write_slot[2] == 10'(slot_t)
+                          : dut.table_write && dut.table_write_address == {2'd2, 10'(slot_t)};
+    end
+    fr_iu_valid = 1'b1;
+    fr_iu_data  = data;
+    fr_iu_bytes = 6'(bytes);
+    #1 met = write_seen && fr_iu_ready;
+    @(posedge clk);
+    #1 fr_iu_valid = 1'b0;
+    met &= in_map ? dut.check_collide : dut.check_table_collide;
+  endtask
+
+  // Window map: the slot's release is written in the clock of the read of its command. Slot table:
+  // an IU of the slot's old exchange is read in the clock in which the next admission writes the slot.
+  task automatic context_collide_case(string name, bit in_map, bit uncorrectable, int device, int ox, int w);
+    int slot_t, fixed_before, failed_before, fixed, failed;
+    bit met, planted;
+    if (in_map) begin
+      admit(device, ox, slot_t);
+      check(slot_t >= 0, "exchange not admitted");
+      window(2, 1'b1, w, slot_t);
+      idle(10);
+    end else begin
+      check(dut.free_out_valid[2], "no free slot in slice 2");
+      slot_t = int'(dut.free_out[2]);
+    end
+    for (int s = 0; s < 4; s++) delivered[s].delete();
+    if (in_map) planted = uncorrectable ? dut.g_win_map[2].u_map.plant_error(slot_t, 0, 4)
+                                        : dut.g_win_map[2].u_map.plant_error(slot_t, 1);
+    else        planted = uncorrectable ? dut.u_slot_table.plant_error({2'd2, 10'(slot_t)}, 0, 20)
+                                        : dut.u_slot_table.plant_error({2'd2, 10'(slot_t)}, 3);
+    check(planted, "error not planted");
+    fixed_before  = count_corrected;
+    failed_before = count_uncorrectable;
+    fork
+      if (in_map) window(2, 1'b0, w, slot_t);
+      else send(cmd_iu(1, 0, 0, 0, ox, 16'hFFFF, device, 1'b1, 1'b0, ox), 40);
+      if (in_map) drive_in_write_clock(cmd_iu(0, 0, 1, w, ox, {2'd2, 10'(slot_t)}, device, 1'b1, 1'b0, 32'h0BAD_0001),
+                                       40, 1'b1, slot_t, met);
+      else drive_in_write_clock(ctl_iu(CTL_ABORT, ox ^ 16'h0800, {2'd2, 10'(slot_t)}), 8, 1'b0, slot_t, met);
+    join
+    check(met, "read did not meet the write of its word");
+    idle(30);
+    fixed  = count_corrected - fixed_before;
+    failed = count_uncorrectable - failed_before;
+    check(fixed == 0 && failed == 0,
+          $sformatf("read in the write clock: %0d corrected and %0d uncorrectable counted, expected none", fixed, failed));
+    foreach (delivered[2][i])
+      check(delivered[2][i].kind != OP_CONTEXT, $sformatf("OP_CONTEXT for slot %0d from a read in the write clock",
+                                                          delivered[2][i].slot));
+    if (!in_map) begin
+      met = 1'b0;
+      foreach (delivered[2][i]) met |= delivered[2][i].first && delivered[2][i].slot == 10'(slot_t);
+      check(met, $sformatf("first command not admitted into the planted slot %0d", slot_t));
+    end
+    for (int s = 0; s < 4; s++) delivered[s].delete();
+    fixed_before  = count_corrected;
+    failed_before = count_uncorrectable;
+    send(ctl_iu(CTL_ABORT, ox, {2'd2, 10'(slot_t)}), 8);
+    idle(30);
+    fixed  = count_corrected - fixed_before;
+    failed = count_uncorrectable - failed_before;
+    check(fixed == 0 && failed == 0,
+          $sformatf("later IU of the slot: %0d corrected and %0d uncorrectable counted, expected none", fixed, failed));
+    check(delivered[2].size() == 1 && delivered[2][0].kind == OP_ABORT && delivered[2][0].slot == 10'(slot_t),
+          "later abort of the slot not delivered");
+    finish_case(name);
+  endtask
 
   initial begin
     #50ms;
