@@ -1302,6 +1302,82 @@ module tb_classifier;
     idle(30);
     finish_case("back_return_ops");
 
+    // CHECKS OF WORDS THAT AN IU DOES NOT READ
+    // A first command carries RX_ID 16'hFFFF, so its lookup addresses the slot-table word of slot
+    // 1,023 of slice 3, and every map word of slot 1,023. Neither it nor an IU whose RX_ID names no
+    // slot may count that word, and an IU counts only its own slice's map word.
+    for (int bits = 1; bits <= 2; bits++) begin
+      int corrected_before, uncorrectable_before, counted, slots [4];
+      string kind;
+      kind = bits == 1 ? "corrected" : "uncorrectable";
+      check(dut.u_slot_table.plant_error(12'hFFF, 3, bits == 2 ? 20 : -1), "planted in the slot table");
+      corrected_before     = count_corrected;
+      uncorrectable_before = count_uncorrectable;
+
+      // Slices 1 and 3 have no free slot left from the cases above, and slice 1 still has parked
+      // exchanges, which take the first slots freed
+      for (int i = 0; i < 40 && park_nonempty[1]; i++) begin
+        free(1, 710 + i);
+        idle(20);
+      end
+      check(!park_nonempty[1], "park of slice 1 drained");
+      free(1, 700);
+      free(3, 700);
+      for (int s = 0; s < 4; s++) begin
+        admit(s + 4 * (60 + bits), 16'h7D00 + 16 * bits + s, slots[s]);
+        check(slots[s] >= 0 && !(s == 3 && slots[s] == 1023), $sformatf("slice %0d admitted into slot %0d", s, slots[s]));
+      end
+      send(cmd_iu(0, 0, 1, 0, 16'h7D40, 16'hFFFF, 3, 1'b1, 1'b0, 1), 40);
+      send(ctl_iu(CTL_ABORT, 16'h7D41, 16'hFFFF), 8);
+      idle(30);
+      for (int s = 0; s < 4; s++) if (slots[s] >= 0) free(s, slots[s]);
+      idle(10);
+      check(count_corrected == corrected_before && count_uncorrectable == uncorrectable_before,
+            $sformatf("slot table word 12'hFFF %s: %0d corrected and %0d uncorrectable counted by IUs that do not read it",
+                      kind, count_corrected - corrected_before, count_uncorrectable - uncorrectable_before));
+
+      // An IU of slot 1,023 of slice 3 reads the word
+      corrected_before     = count_corrected;
+      uncorrectable_before = count_uncorrectable;
+      send(ctl_iu(CTL_ABORT, 16'h7D42, 16'h0FFF), 8);
+      idle(30);
+      counted = bits == 1 ? count_corrected - corrected_before : count_uncorrectable - uncorrectable_before;
+      check(counted == 1, $sformatf("slot table word 12'hFFF %s: %0d counted by the IU that reads it, 1 expected", kind, counted));
+      check(dut.u_slot_table.plant_error(12'hFFF, 3, bits == 2 ? 20 : -1), "planted error removed");
+      finish_case({"context_slot_table_unread_", kind});
+    end
+
+    for (int bits = 1; bits <= 2; bits++) begin
+      int corrected_before, uncorrectable_before, counted, own;
+      string kind;
+      kind = bits == 1 ? "corrected" : "uncorrectable";
+      admit(4 * (70 + bits), 16'h7D80 + 16 * bits, own);
+      check(own >= 0, "slice 0 admitted");
+      delivered[0].delete();
+      check(dut.g_win_map[2].u_map.plant_error(own, 0, bits == 2 ? 4 : -1), "planted in the window map of slice 2");
+      corrected_before     = count_corrected;
+      uncorrectable_before = count_uncorrectable;
+      send(ctl_iu(CTL_ABORT, 16'h7D80 + 16 * bits, {2'd0, 10'(own)}), 8);
+      idle(30);
+      check(delivered[0].size() == 1 && delivered[0][0].kind == OP_ABORT, "abort delivered to slice 0");
+      free(0, own);
+      idle(10);
+      check(count_corrected == corrected_before && count_uncorrectable == uncorrectable_before,
+            $sformatf("window map word %0d of slice 2 %s: %0d corrected and %0d uncorrectable counted by an IU of slice 0",
+                      own, kind, count_corrected - corrected_before, count_uncorrectable - uncorrectable_before));
+
+      // An IU of the same slot of slice 2 reads the word
+      corrected_before     = count_corrected;
+      uncorrectable_before = count_uncorrectable;
+      send(ctl_iu(CTL_ABORT, 16'h7D81 + 16 * bits, {2'd2, 10'(own)}), 8);
+      idle(30);
+      counted = bits == 1 ? count_corrected - corrected_before : count_uncorrectable - uncorrectable_before;
+      check(counted == 1, $sformatf("window map word %0d of slice 2 %s: %0d counted by the IU that reads it, 1 expected",
+                                    own, kind, counted));
+      check(dut.g_win_map[2].u_map.plant_error(own, 0, bits == 2 ? 4 : -1), "planted error removed");
+      finish_case({"context_window_map_other_slice_", kind});
+    end
+
     $display("SUMMARY tb_classifier %0d passed, %0d failed", passed, failed);
     $finish;
   end
