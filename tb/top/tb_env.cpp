@@ -37,7 +37,7 @@ constexpr int REPLAY_WINDOW = 64;
 constexpr int REPLAY_TIMEOUT = 512;
 constexpr double BEAT_NS = 1000.0 / 120.0;
 constexpr double XOFF_GRACE_NS = 64 * BEAT_NS;   // our header in, their frame in progress out
-constexpr double HEADER_REPEAT_NS = (256 + 16) * BEAT_NS;
+constexpr long HEADER_REPEAT_BEATS = 256;
 constexpr double ENGINE_NS = 1000.0 / 75.0;
 
 // RANDOM AND REPORTING
@@ -299,7 +299,9 @@ class Link {
   long bad_suppressed = 0;
   bool ack_pending = false, nak_pending = false, nak_since_accept = false, xoff_sent = false, own_xoff = false;
   double xoff_deadline = -1;   // after this an IU frame from the engine breaks our XOFF
-  double last_sof_ns = -1;
+  long data_beat = 0, header_beat = 0;   // beats since our receiver entered DATA, and the last SOF
+  bool header_seen = false, header_late = false;
+  long first_headers = 0, first_header_worst = 0, header_gap_worst = 0;
   double retrain_seen_ns = -1;
   bool up_state = false;
 
@@ -321,7 +323,9 @@ class Link {
     ack_pending = nak_pending = nak_since_accept = false;
     peer_xoff = xoff_sent = false;
     xoff_deadline = -1;
-    last_sof_ns = -1;
+    if (rx_data && header_late)
+      fail("%s: no header from the engine in the %ld beats before the link dropped", name(), data_beat - header_beat);
+    header_late = false;
     timeout_beats = 0;
     wire_active = false;
     gap_left = 0;
@@ -701,10 +705,27 @@ class Link {
   }
 
   void data_beat_in(int code, uint32_t word) {
-    // The engine repeats a header at least every 256 beats on an idle link.
-    if (header_repeat_check && up_state && last_sof_ns > 0 && rx_beat_t0 - last_sof_ns > HEADER_REPEAT_NS) {
-      fail("%s: no frame from the engine for %.0f ns", name(), rx_beat_t0 - last_sof_ns);
-      last_sof_ns = rx_beat_t0;
+    // HEADER REPEAT
+    // Beats are counted from the first DATA beat, the first one after the last TS2 sequence.
+    // The first header after it is kept for every test, later ones are judged with the knob.
+    long beat = data_beat++;
+    if (code == FL_SOF) {
+      long gap = beat - header_beat;
+      if (!header_seen) {
+        first_header_worst = std::max(first_header_worst, gap);
+        if (++first_headers <= 3) info("%s: first header from the engine %ld beats after its first DATA beat", name(), gap);
+      } else {
+        if (header_repeat_check) header_gap_worst = std::max(header_gap_worst, gap);
+        if (header_repeat_check && gap > HEADER_REPEAT_BEATS)
+          fail("%s: header from the engine %ld beats after the one before", name(), gap);
+      }
+      header_seen = true;
+      header_late = false;
+      header_beat = beat;
+    } else if (header_repeat_check && beat - header_beat > HEADER_REPEAT_BEATS && !header_late) {
+      header_late = true;
+    } else if (header_late && beat - header_beat == 2 * HEADER_REPEAT_BEATS) {
+      fail("%s: no header from the engine in %ld beats", name(), beat - header_beat);
     }
     if (prev_code_d && code == 0xF) {
       reset_state("training seen in DATA");
@@ -717,7 +738,6 @@ class Link {
       case FL_IDLE:
         break;
       case FL_SOF:
-        last_sof_ns = rx_beat_t0;
         if (in_frame) bad_frame("SOF inside a frame");
         in_frame = true;
         rx_words.assign(1, word);
@@ -770,6 +790,8 @@ class Link {
       if (rx_seen_ts2 && rx_ts_pos == 0) {
         if (++rx_data_count <= 3) info("%s receiver enters DATA", name());
         rx_data = true;
+        data_beat = header_beat = 0;
+        header_seen = header_late = false;
         check_up();
         data_beat_in(code, word);
         return;
@@ -3109,6 +3131,12 @@ double tb_stat(const char* key) {
   if (k == "first_rxid") return double(channel->first_rxid);
   if (k == "slow_done") return backend->slow_done_ns;
   if (k == "front_up_time") return front.last_up_ns;
+  if (k == "front_first_headers") return double(front.first_headers);
+  if (k == "back_first_headers") return double(back.first_headers);
+  if (k == "front_first_header") return double(front.first_header_worst);
+  if (k == "back_first_header") return double(back.first_header_worst);
+  if (k == "front_header_gap") return double(front.header_gap_worst);
+  if (k == "back_header_gap") return double(back.header_gap_worst);
   if (k == "status_discarded") return double(front.status_discarded);
   if (k == "kills_midframe") return double(front.kills_midframe + back.kills_midframe);
   if (k == "retrains") return double(front.retrains);

@@ -856,6 +856,15 @@ module tb_top;
   task automatic test_idle_header();
     tb_set("header_repeat", 1);
     #20000;
+    for (int link = 0; link < 2; link++) begin
+      string side = link == 0 ? "front" : "back";
+      real first = tb_stat({side, "_first_header"});
+      tb_note($sformatf("%s link: first header %0.0f beats after the first DATA beat, later headers at most %0.0f beats apart",
+                        side, first, tb_stat({side, "_header_gap"})));
+      if (tb_stat({side, "_first_headers"}) == 0) tb_fail($sformatf("scenario not reached: no header on the %s link", side));
+      else if (first > 256) tb_fail($sformatf("%s link: first header %0.0f beats after the first DATA beat, at most 256 allowed",
+                                             side, first));
+    end
     test_smoke();
   endtask
 

@@ -27,7 +27,9 @@ Faults can be injected into the agent's own frames: a flipped bit, a dropped fra
 - an IU frame started more than 64 beats after our XOFF frame has ended, while XOFF is still set;
 - a payload other than 8 or 16 bytes (front) or 32 bytes (back-end);
 - TS2 within 2 us of the engine falling back to training, which a receiver that was really reset cannot align in;
-- in idle_header only, no frame for more than 272 beats on an idle link.
+- in idle_header only, a header (SOF) more than 256 beats after the one before, counted in our beats.
+
+Every test also notes how many beats after its first DATA beat (the first one after the last TS2 sequence) the first header of each link came, and idle_header requires at most 256 for the links' first rise at boot.
 
 A bad frame is reported only if no training pattern follows within 16 beats, because a frame cut short by the engine's own fall-back to training is legal. Training is recognized at any bit offset, since the codes of DATA never hold six ones in a row.
 
@@ -87,7 +89,7 @@ Counters are read after boot and again after the drain, and every test but the r
 | Test | Traffic and events | Reached when |
 |---|---|---|
 | smoke | 24 exchanges, 4 open | |
-| idle_header | 20 us of idle links, then smoke, with a header from the engine required at least every 256 beats (16 beats of margin) | |
+| idle_header | 20 us of idle links, then smoke, with a header from the engine required at least every 256 beats, and the first one at most 256 beats after the first DATA beat | |
 | trace | smoke, then trace word 0 read back through TRACE_ADDRESS and TRACE_DATA | slot of the first exchange and k 0 in the high word, no uncorrectable ECC error |
 | stall | one to three CCWs, DH on every CCW after the first, gaps between frames, back-end XOFF at 4 records, front XOFF windows | back-end XOFF asserted |
 | idle_in_frame | IDLE beats inside 15% of words | |
