@@ -91,13 +91,16 @@ module link_agent #(
     for (int l = 0; l <= LANES; l++) skew[l] = tb_lane_skew(LINK, l);
     t_ideal = $realtime;
     forever begin
+      int uis;
       stopped = tb_tx_beat(LINK, $realtime, code, word, ui);
-      if (stopped != 0) begin
+      if (stopped == 1) begin
         #20;
         t_ideal = $realtime;
         continue;
       end
-      for (int b = 0; b < 4; b++) begin
+      // A far end that resets in the middle of a beat stops its clock after the first UIs of it
+      uis = stopped > 1 ? stopped - 2 : 4;
+      for (int b = 0; b < uis; b++) begin
         for (int l = 0; l < LANES; l++) history[l] = {history[l][14:0], word[4*l+b]};
         history[LANES] = {history[LANES][14:0], code[b]};
         for (int q = 0; q < 4; q++) begin

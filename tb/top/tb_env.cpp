@@ -176,6 +176,7 @@ void trace_event(int code, uint32_t rxid, uint32_t k) {
 }
 
 void engine_reset_switch();
+void stop_snapshot(int link);
 
 uint32_t crc_table[256];
 void crc_init() {
@@ -255,6 +256,9 @@ class Link {
   bool kill_pending = false, kill_midframe = false, stopped = false;
   double kill_ns = 0, kill_deadline = 0, resume_at = 0;
   int kills = 0, kills_midframe = 0;
+  int kill_cut = 0;        // UIs of the last beat sent before the clock stops, 0 at a beat boundary
+  int cut_left = 0;
+  double stop_ns = -1;
 
   // RETRAIN AFTER A FIRST COMMAND (the far end falls back to training, its clock running)
   int retrain_gap = -1;    // armed: IDLE beats after the next FIRST command frame
@@ -535,7 +539,21 @@ class Link {
     }
   }
 
+  // A beat cut short returns 2 plus the UIs to send, after which the clock stays stopped
   int tx_beat(double t, int& code, uint32_t& word, double& ui) {
+    int result = tx_beat_whole(t, code, word, ui);
+    if (result != 0 || cut_left == 0) return result;
+    result = 2 + cut_left;
+    stop_ns = t + cut_left * ui;
+    cut_left = 0;
+    stop_snapshot(front ? 0 : 1);
+    stopped = true;
+    resume_at = stop_ns + kill_ns;
+    reset_state("far-end reset");
+    return result;
+  }
+
+  int tx_beat_whole(double t, int& code, uint32_t& word, double& ui) {
     now_ns = t;
     ui = ui_now(t);
     code = 0;
@@ -551,11 +569,19 @@ class Link {
         kill_pending = false;
         kills++;
         if (midframe) kills_midframe++;
-        info("%s far end resets%s, clock stopped for %.0f ns", name(), midframe ? " in mid-frame" : "", kill_ns);
-        stopped = true;
-        resume_at = t + kill_ns;
-        reset_state("far-end reset");
-        return 1;
+        if (kill_cut > 0) {
+          info("%s far end resets, clock stopped for %.0f ns after UI %d of a beat", name(), kill_ns, kill_cut - 1);
+          cut_left = kill_cut;
+          kill_cut = 0;
+        } else {
+          info("%s far end resets%s, clock stopped for %.0f ns", name(), midframe ? " in mid-frame" : "", kill_ns);
+          stop_ns = t;
+          stop_snapshot(front ? 0 : 1);
+          stopped = true;
+          resume_at = t + kill_ns;
+          reset_state("far-end reset");
+          return 1;
+        }
       }
     }
     if (rx_aligned && t - last_rx_ns > 600.0) {
@@ -1961,6 +1987,19 @@ class Backend : public Upper {
 
 Backend* backend = nullptr;
 
+// EXCHANGES OPEN AT A FAR-END RESET
+std::set<uint16_t> open_at_stop[2];
+
+// An exchange whose FIRST command never reached the engine is owed no status.
+void stop_snapshot(int link) {
+  open_at_stop[link].clear();
+  for (auto& entry : channel->open) {
+    const Exchange& x = entry.second;
+    bool silent = front_tap_present ? !fm_status_owed(model_handle, x.ox) : x.maybe_silent && !x.engine_took;
+    if (!silent) open_at_stop[link].insert(entry.first);
+  }
+}
+
 void engine_reset_switch() {
   if (!engine_reset_armed || links[0]->up_state || links[1]->up_state) return;
   engine_reset_armed = false;
@@ -2793,6 +2832,8 @@ void tb_set(const char* key, double value) {
   else if (k == "front_blackhole") front.blackhole = value != 0, front.errors_injected = true;
   else if (k == "front_quiesce") front.quiesce = value != 0;
   else if (k == "back_quiesce") back.quiesce = value != 0;
+  else if (k == "front_cut") front.kill_cut = int(value);
+  else if (k == "back_cut") back.kill_cut = int(value);
   else if (k == "front_mute") front.mute_beats = int(value), front.errors_injected = true;
   else if (k == "back_mute") back.mute_beats = int(value), back.errors_injected = true;
   else if (k == "p_crc") front.p_crc = back.p_crc = value, errors(front), errors(back);
@@ -3090,6 +3131,32 @@ int tb_falls_check() {
   return int(falls.normal_good);
 }
 
+// Of the exchanges open when the far end stopped its clock: how many there were, how many are
+// still open, and how many ended with ST_LINK_ERROR or with another status.
+int tb_stop_open(int link, const char* what) {
+  std::string w = what;
+  long open = 0, link_errors = 0, other = 0;
+  for (uint16_t ox : open_at_stop[link]) {
+    if (channel->open.count(ox)) {
+      open++;
+      continue;
+    }
+    auto code = channel->final_code.find(ox);
+    if (code != channel->final_code.end() && code->second == ST_LINK_ERROR) {
+      link_errors++;
+    } else if (++other <= 5) {
+      info("channel: OX_ID %04X, open at the %s far-end reset, ended with status %d", ox, link ? "back-end" : "front",
+           code != channel->final_code.end() ? code->second : -1);
+    }
+  }
+  if (w == "count") return int(open_at_stop[link].size());
+  if (w == "open") return int(open);
+  if (w == "link_error") return int(link_errors);
+  if (w == "other") return int(other);
+  fail("testbench: unknown field %s of the exchanges open at a far-end reset", what);
+  return -1;
+}
+
 int tb_killing(int link) { return links[link]->kill_pending || links[link]->stopped ? 1 : 0; }
 
 void tb_release_held() { channel->release_held(); }
@@ -3131,12 +3198,14 @@ double tb_stat(const char* key) {
   if (k == "first_rxid") return double(channel->first_rxid);
   if (k == "slow_done") return backend->slow_done_ns;
   if (k == "front_up_time") return front.last_up_ns;
+  if (k == "front_stop") return front.stop_ns;
   if (k == "front_first_headers") return double(front.first_headers);
   if (k == "back_first_headers") return double(back.first_headers);
   if (k == "front_first_header") return double(front.first_header_worst);
   if (k == "back_first_header") return double(back.first_header_worst);
   if (k == "front_header_gap") return double(front.header_gap_worst);
   if (k == "back_header_gap") return double(back.header_gap_worst);
+  if (k == "back_stop") return back.stop_ns;
   if (k == "status_discarded") return double(front.status_discarded);
   if (k == "kills_midframe") return double(front.kills_midframe + back.kills_midframe);
   if (k == "retrains") return double(front.retrains);

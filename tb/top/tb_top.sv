@@ -14,6 +14,7 @@ module tb_top;
   import "DPI-C" function int  tb_unacked(input int link);
   import "DPI-C" function void tb_kill(input int link, input real ns, input int midframe);
   import "DPI-C" function int  tb_killing(input int link);
+  import "DPI-C" function int  tb_stop_open(input int link, input string what);
   import "DPI-C" function void tb_release_held();
   import "DPI-C" function void tb_engine_reset();
   import "DPI-C" function void tb_declare_loss(input int link);
@@ -1943,6 +1944,94 @@ module tb_top;
     expect_stat("link_error", 1);
   endtask
 
+  // FAR-END RESET IN THE MIDDLE OF A BEAT
+  // The far end stops its clock after the first UIs of a beat, for less than LINK_LOSS_LIMIT,
+  // and trains again from UI 0 of a new beat. Only the training that our receiver sees in DATA,
+  // at a new bit offset, can declare the loss.
+  real lost_rise [2] = '{-1.0, -1.0};
+`ifndef NETLIST_VARIANT
+  always @(posedge u_dut.u_shell.front_held) lost_rise[0] = $realtime;
+  always @(posedge u_dut.u_shell.back_held) lost_rise[1] = $realtime;
+`endif
+
+  // The STATUS lost bit stays set for about 1.1 us, less than one register read, so the read
+  // is started from the rise of the register's own flip-flop.
+  task automatic mid_beat_reset(input int link, input int uis, input real stop_ns, output bit declared);
+    logic [31:0] status, irq, losses_before, losses_after;
+    logic [15:0] counter = link == 0 ? 16'h01A0 : 16'h01A4;
+    string side = link == 0 ? "front" : "back";
+    real stop, delay;
+    declared = 1'b0;
+    qspi_read(counter, losses_before);
+
+    // Nothing of ours on either link is left unacknowledged at the stop
+    tb_set("front_quiesce", 1);
+    tb_set("back_quiesce", 1);
+    wait_unacked(0, 20.0);
+    wait_unacked(1, 20.0);
+    #3000;
+    tb_set({side, "_cut"}, uis);
+    tb_kill(link, stop_ns, 0);
+    #100;
+    tb_set("front_quiesce", 0);
+    tb_set("back_quiesce", 0);
+    stop = tb_stat({side, "_stop"});
+
+    while (lost_rise[link] < stop && $realtime - stop < 10000.0) #20;
+    if (lost_rise[link] < stop) begin
+      qspi_read(REG_STATUS, status);
+      qspi_read(REG_IRQ, irq);
+      qspi_read(counter, losses_after);
+      tb_fail($sformatf("%s far end stopped its clock after UI %0d for %0.0f ns: no loss declared within 10 us (STATUS %08h, IRQ_STATUS %08h, loss counter %0d to %0d)",
+                        side, uis - 1, stop_ns, status, irq, losses_before, losses_after));
+      return;
+    end
+    delay = lost_rise[link] - stop;
+    qspi_half = 40.0;
+    qspi_read(REG_STATUS, status);
+    qspi_read(REG_IRQ, irq);
+    qspi_read(counter, losses_after);
+    qspi_half = 50.0;
+    tb_note($sformatf("%s far end stopped its clock after UI %0d for %0.0f ns: loss declared %0.0f ns after the stop, STATUS %08h, IRQ_STATUS %08h, loss counter %0d to %0d",
+                      side, uis - 1, stop_ns, delay, status, irq, losses_before, losses_after));
+    if (!status[4 + link]) tb_fail($sformatf("STATUS %08h lacks the %s lost bit after the declared loss", status, side));
+    if (!irq[link]) tb_fail($sformatf("IRQ_STATUS %08h lacks the %s lost bit", irq, side));
+    if (losses_after != losses_before + 1)
+      tb_fail($sformatf("%s loss counter went from %0d to %0d", side, losses_before, losses_after));
+    qspi_write(REG_IRQ, irq);
+
+    wait_links(400.0);
+    wait_status(32'hF, 20.0);
+    declared = 1'b1;
+  endtask
+
+  task automatic test_far_reset_mid_beat();
+    bit declared [2];
+    base_mix();
+    tb_set("max_open", 32);
+    tb_set("service_min", 2000);
+    tb_set("service_max", 4000);
+    tb_traffic(160);
+    #20000;
+    mid_beat_reset(0, VARIANT ? 2 : 3, VARIANT ? 1400.0 : 400.0, declared[0]);
+    #10000;
+    mid_beat_reset(1, VARIANT ? 3 : 2, VARIANT ? 400.0 : 1400.0, declared[1]);
+    if (!declared[0] || !declared[1]) return;
+    drain(500.0);
+
+    // Every exchange open at the stop ends with ST_LINK_ERROR after the return
+    for (int link = 0; link < 2; link++) begin
+      string side = link == 0 ? "front" : "back-end";
+      int count = tb_stop_open(link, "count");
+      int link_errors = tb_stop_open(link, "link_error");
+      tb_note($sformatf("%s far-end reset: %0d exchanges open, %0d ended with ST_LINK_ERROR, %0d otherwise, %0d still open",
+                        side, count, link_errors, tb_stop_open(link, "other"), tb_stop_open(link, "open")));
+      if (count == 0) tb_fail($sformatf("scenario not reached: no exchange open at the %s far-end reset", side));
+      else if (link_errors != count)
+        tb_fail($sformatf("%0d of %0d exchanges open at the %s far-end reset ended with ST_LINK_ERROR", link_errors, count, side));
+    end
+  endtask
+
   // TRAINING FAULTS
   // Each fault is held until the front receiver has reacted to it, which is read from its
   // training state, then the next one is applied. The agent cannot align while our frame
@@ -3350,6 +3439,7 @@ module tb_top;
       "shell_latency":   test_shell_latency();
       "registers":       test_registers();
       "link_retrain":    test_link_retrain();
+      "far_reset_mid_beat": test_far_reset_mid_beat();
       "train_faults":    test_train_faults();
       "retry_twice":     test_retry_twice();
       "park_ecc":        test_park_ecc();

@@ -17,7 +17,7 @@ The agent's receiver samples every lane of our transmitter twice after each edge
 | Link lost | D then F on the frame lane in DATA, 8 TS1 sequences while its own transmitter is in DATA, or no clock edge from us for 600 ns |
 | Replay | go-back-N, 64 frames, NAK on the first discard since the last accepted frame, 512-beat timeout |
 | XOFF | sent while the model behind it is over its level, header sent on every change |
-| Far-end reset | forwarded clock stopped for a set time, optionally in the middle of an IU frame, then trained from TS1 |
+| Far-end reset | forwarded clock stopped for a set time, optionally in the middle of an IU frame or after the first UIs of a beat, then trained from TS1 at UI 0 of a new beat |
 | Fall-back after a FIRST command | with knob `retrain_after_first` set, the next FIRST command frame is followed by that many IDLE beats and then TS1, with the clock running |
 
 Faults can be injected into the agent's own frames: a flipped bit, a dropped frame, an illegal frame-lane code, a truncated frame, IDLE beats inside a frame and idle gaps between frames. The agents also check every frame from the engine, and each of these fails the test:
@@ -126,6 +126,7 @@ Counters are read after boot and again after the drain, and every test but the r
 | path_trace | one exchange at a time on an idle engine: a single FIRST command, a credited command (chain of 2), and a data header that completes CCW 1 (chain of 2, DH), with a 3 us channel round trip so the traced CCW meets no other on its way. The time of every boundary of the path is printed, from the frame's last bit at the front pins to the record's first bit at the back-end pins | each trace within its limit of engine clocks from `fr_iu` to `bd_rec` and of nanoseconds from pins to pins |
 | registers | writes to ID and an unused address, CONTROL and LINK_LOSS_LIMIT field widths, TRACE_ADDRESS 20 bits, then smoke with one bit planted in trace word 0 and two in word 1 in the SRAM model | TRACE_CORRECTED and TRACE_FAILED up by one, IRQ_STATUS bit 2 and irq_n low, released by the write-one-to-clear |
 | link_retrain | LINK_LOSS_LIMIT 400, then each far end stops its clock for 3 us and trains again, in mid-traffic | each loss counter up by exactly one, a ST_LINK_ERROR |
+| far_reset_mid_beat | LINK_LOSS_LIMIT at its default, then the front and later the back-end far end stops its clock in mid-traffic after UI 2 or UI 1 of a beat, for 0.4 or 1.4 us (disk: front after UI 2 for 0.4 us, back-end after UI 1 for 1.4 us; tape the other way round), and trains again from UI 0 of a new beat | the loss declared within 10 us of the stop, with the STATUS lost bit read in the transaction that starts at its rise, the IRQ_STATUS bit and the loss counter up by exactly one, the link up again, and every exchange owed a status at the stop ended with `ST_LINK_ERROR` |
 | train_faults (disk) | front far end reset, then our frame lane held low toward the agent, the agent's frame lane held low while we are aligned, a dead data lane, a data lane 6 UI off the frame lane | each reaction seen in the front receiver's training state, the link up after the faults are removed |
 | retry_twice | one-CCW chains, 30% CS_RETRY, the first three retried commands sent twice | 3 ST_PROTOCOL |
 | park_ecc | slice 0 full and 8 parked, one bit flipped in each of the 7 park RAM entries behind the head | event 17 up by exactly 7 |
@@ -458,6 +459,7 @@ These figures come from `make netlist-smoke` at d84bb3f (synthesis at that RTL),
 - After a link or engine reset the first IU or completion reaches the engine only once the link has retrained, so the first cycle after the reset sees pin activity only (training or IDLE beats) on the reset link. The agents then offer their first frame on the first beat of DATA. The other link keeps its traffic through the reset. The engine reset test prints when the first IU crossed after it.
 - The register accesses in the first transaction after a releasing CONTROL write start 250 ns after that write. Only the SRAM test waits for the domain reset itself to fall and starts its fetch in the next register clock.
 - ack_xoff reads the classifier's free-slot counts through the hierarchy, and the endpoint monitors use the shell's domain resets and the endpoints' engine-side holds.
+- far_reset_mid_beat times the declared loss from the shell's STATUS lost flip-flops (`front_held`, `back_held`), because the bit stays set for only about 1.1 us after a loss that training declares, less than one register read. The STATUS read that checks the bit starts at that rise, at 12.5 MHz SCK.
 - The front tap reads the status builder's `keep` flag to tell a kept park status from a discarded one, and the slot release check reads the slices' event and free ports, so neither has a netlist form.
 - first_after_sweep reaches its case because the classifier passes a side op while a direct op waits behind a held window drain. A FIRST command held in the classifier's op FIFO cannot reach it, because `OP_FRONT_UP` queues behind it there. The count's wrap (65,536 falls) is covered by the slice test count_wrap alone, because each front outage at the top level lasts about 69 us.
 - front_first judges each command's status when its own front-up sweeps have ended, because the reference model has no clock and accepts the `ST_LINK_ERROR` that a later front loss gives an exchange left open. The model itself refuses the `ST_GOOD` of the parked command. The test reads the engine's hierarchy and has no netlist form.
