@@ -999,9 +999,9 @@ A CCW that arrives after either link returns waits at most one clock for the sli
 Latency and traffic mixes
 -------------------------
 
-The latency of a CCW runs from the last bit of its command frame at the front-link pins to the first bit of its dispatch record at the back-end pins. For a CCW with DH it runs from the later of its command frame and its data-header frame. A first dispatch must follow the CCW before it in the chain, so the latency of CCW k starts at the later of its own frames and the start of CCW k - 1. The wait for an earlier IU of its own exchange that the channel sends late is therefore not counted. Every wait inside the engine after that start counts, including queueing behind earlier CCWs of the same device (whatever their exchange, and also while such a CCW waits for its own data header), the dispatch of the other CCWs that the same late IU released from the reorder buffer, and waiting for room on the back-end link. Waits that the far ends impose are excluded: back-end XOFF, and a retried CCW's wait for the channel to re-send it. The figure reported is the distribution over all CCWs of a run, its 99th percentile and its maximum, against 2 us.
+The latency of a CCW runs from the last bit of its command frame at the front-link pins to the first bit of its dispatch record at the back-end pins. For a CCW with DH it runs from the later of its command frame and its data-header frame. A first dispatch must follow the CCW before it in the chain, so the latency of CCW k starts at the later of its own frames and the start of CCW k - 1. The wait for an earlier IU of its own exchange that the channel sends late is therefore not counted. Every wait inside the engine after that start counts, including queueing behind earlier CCWs of the same device (whatever their exchange, and also while such a CCW waits for its own data header), the dispatch of the other CCWs that the same late IU released from the reorder buffer, and waiting for room on the back-end link. Waits that the far ends impose are excluded. These are back-end XOFF and a retried CCW's wait for the channel to re-send it. The figure reported is the distribution over all CCWs of a run, its 99th percentile and its maximum, against 2 us.
 
-The rate reports also give two figures that are not judged: the latency from the CCW's own frames alone, and the latency from the last IU that the CCW needed, which is the latest frame among its own, those of the CCWs before it in its chain and those of the CCWs queued ahead of it on its device.
+The rate reports also give three figures that are not judged: the latency from the CCW's own frames alone, the latency from the last IU that the CCW needed, which is the latest frame among its own, those of the CCWs before it in its chain and those of the CCWs queued ahead of it on its device, and the latency less the time that back-end XOFF was on during the CCW's wait.
 
 The rate runs use these mixes, each at the rated load and at full offered load (the channel sends as fast as credits and the link allow), with RT = 10 us:
 
@@ -1024,7 +1024,7 @@ The channel keeps 256 exchanges open. The window opens 120 us into the traffic a
 A run meets its targets when:
 
 * at full load, it dispatches at least 6 M CCWs/s over the window. At the rated load the channel must be able to offer at least 99.5% of 6 M commands a second, and the engine must dispatch at least 99.5% of what was offered in the same window, because exact pacing can leave one command less in a window. The link-loss mix is counted over the time both links are up. At the rated load it must instead dispatch at least 99.5% of the commands offered in the window, leaving out the commands of exchanges that a link loss ended, because "Link loss" ends those without dispatch;
-* at either load, no CCW dispatched in the window has a latency above 2 us, leaving out runs with back-end XOFF and, in the link-loss mix, CCWs whose wait overlaps the time a link is down or training. A CCW that arrives after both links are up again is judged. Since no CCW queued during a back-end outage is dispatched after it, such a CCW waits only behind traffic of its own time.
+* at either load, no CCW dispatched in the window has a latency above 2 us, leaving out the CCWs whose wait overlaps back-end XOFF or, in the link-loss mix, the time a link is down or training. Back-end XOFF lasts from the back-end raising it to the end of the first intact frame without it at the engine's pins. A CCW that arrives after XOFF has cleared, or after both links are up again, is judged. Since no CCW queued during a back-end outage is dispatched after it, such a CCW waits only behind traffic of its own time.
 
 The round-trip runs of "Windows and the channel round trip" are judged on the rate alone, and only up to the design point.
 

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import contextlib
 import io
+import math
 import os
 import re
 import sys
@@ -36,6 +38,9 @@ FIELDS = {
     "losses": r"link losses front (\d+) back (\d+)",
     "up": r"both links up ([\d.]+) us, rate ([\d.]+) M CCWs/s",
     "clear": r"clear of link-down time: samples (\d+), max ([\d.]+) ns, over 2 us (\d+)",
+    "judged": r"clear of back-end XOFF and link-down time: samples (\d+), max ([\d.]+) ns, over 2 us (\d+)",
+    "less_xoff": r"less back-end XOFF time: samples (\d+), max ([\d.]+) ns, over 2 us (\d+)",
+    "spans": r"back-end XOFF spans (\d+), CCWs listed (\d+)",
     "needed": r"from the last IU needed: max ([\d.]+) ns, over 2 us (\d+)",
     "causes": r"over 2 us: behind a later IU of another exchange (\d+), behind earlier CCWs of the device (\d+), neither (\d+)",
     "slow_timing": r"over 2 us: engine clocks since the device's record before, mean ([\d.]+), least (-?\d+); "
@@ -65,6 +70,10 @@ COUNTER = re.compile(r"counter ([0-9A-F]{4}) ([^:]+): register (\d+), "
 TRACE_WORD = re.compile(r"trace word ([0-9A-F]{5}): (?:[0-9A-F]{16}, sequence \d+, code \d+ RX_ID [0-9A-F]{3} k \d+ "
                         r"cycle \d+, (matches position \d+|no match within \d+)|(not read))")
 COUNTER_ADDRESSES = [0x100 + 4 * i for i in range(45)]
+
+# BACK-END XOFF SECTION
+SPAN = re.compile(r"back-end XOFF span ([\d.]+) ns(?: to ([\d.]+) ns|, still on)")
+LISTED = re.compile(r"CCW over 2 us: start ([\d.]+) ns, dispatch ([\d.]+) ns")
 
 RATE_TARGET = 6.0        # M CCWs/s
 RATED_SHARE = 0.995      # a paced run must dispatch what was offered
@@ -107,6 +116,8 @@ def parse_report(path):
     figures = {}
     counters = []
     words = []
+    spans = []
+    listed = []
     in_histogram = False
     for number, line in enumerate(open(path), 1):
         line = line.rstrip("\n")
@@ -124,6 +135,14 @@ def parse_report(path):
         if match:
             words.append(match.groups())
             continue
+        match = SPAN.fullmatch(line)
+        if match:
+            spans.append((float(match.group(1)), float(match.group(2)) if match.group(2) else math.inf))
+            continue
+        match = LISTED.fullmatch(line)
+        if match:
+            listed.append((float(match.group(1)), float(match.group(2))))
+            continue
         for key, pattern in FIELDS.items():
             match = re.fullmatch(pattern, line)
             if match:
@@ -136,18 +155,65 @@ def parse_report(path):
             raise ParseError(f"{path}:{number}: unparsed line: {line}")
     if "counters" not in figures and not counters:
         raise ParseError(f"{path}: counter section missing")
-    # Older reports have no loss_ended line, which only the link-loss mix needs
-    needed = [key for key in FIELDS if key != "loss_ended" or figures.get("mix", ("",))[0] == "linkloss"]
-    missing = [key for key in needed if key not in figures]
+    # Older reports have no loss_ended line, which only the link-loss mix needs, and no XOFF
+    # section, which only a run with back-end XOFF needs.
+    mix = figures.get("mix", ("",))[0]
+    xoff = "back_xoff" in figures and float(figures["back_xoff"][0]) > 0
+    optional = {"loss_ended": mix != "linkloss", "judged": not xoff, "less_xoff": not xoff, "spans": not xoff}
+    missing = [key for key in FIELDS if key not in figures and not optional.get(key, False)]
     if missing:
         raise ParseError(f"{path}: missing {', '.join(missing)}")
     figures["counter_lines"] = check_counters(path, counters, figures["counters"])
     figures["trace_words"] = check_trace_words(path, words, figures["trace_ring"])
+    if "spans" in figures:
+        check_xoff(path, figures, spans, listed)
     # Every judged CCW over 2 us falls in exactly one cause.
+    judged = figures["judged"] if "judged" in figures else figures["clear"]
     causes = sum(int(value) for value in figures["causes"])
-    if causes != int(figures["clear"][2]):
-        raise ParseError(f"{path}: causes add up to {causes}, not to the {figures['clear'][2]} judged CCWs over 2 us")
+    if causes != int(judged[2]):
+        raise ParseError(f"{path}: causes add up to {causes}, not to the {judged[2]} judged CCWs over 2 us")
     return figures
+
+
+def overlaps(spans, ends, start, end):
+    """Spans start and end in order, so only the first one ending after the start can overlap."""
+    index = bisect.bisect_right(ends, start)
+    return index < len(spans) and spans[index][0] < end
+
+
+def check_xoff(path, figures, spans, listed):
+    """The judged CCWs over 2 us, drawn again from the spans and the CCWs listed."""
+    span_count, listed_count = (int(value) for value in figures["spans"])
+    if (span_count, listed_count) != (len(spans), len(listed)):
+        raise ParseError(f"{path}: XOFF section says {span_count} spans and {listed_count} CCWs, the lines give "
+                         f"{len(spans)} and {len(listed)}")
+    if float(figures["back_xoff"][0]) > 0 and not spans:
+        raise ParseError(f"{path}: back-end XOFF in the window without its spans")
+    if "judged" not in figures:
+        raise ParseError(f"{path}: XOFF section without the judged CCWs")
+    samples, worst, over = int(figures["judged"][0]), float(figures["judged"][1]), int(figures["judged"][2])
+    clear_samples, clear_over = int(figures["clear"][0]), int(figures["clear"][2])
+    if "less_xoff" not in figures or int(figures["less_xoff"][0]) != clear_samples:
+        raise ParseError(f"{path}: the CCWs less their XOFF time are not those clear of link-down time")
+    if not spans:
+        if (samples, over) != (clear_samples, clear_over) or abs(worst - float(figures["clear"][1])) > 0.05:
+            raise ParseError(f"{path}: no back-end XOFF span, but the judged CCWs differ from those clear of link-down time")
+        return
+    if len(listed) != clear_over:
+        raise ParseError(f"{path}: {len(listed)} CCWs listed, not the {clear_over} over 2 us clear of link-down time")
+    if any(a[0] > b[0] or a[1] > b[1] for a, b in zip(spans, spans[1:])):
+        raise ParseError(f"{path}: back-end XOFF spans out of order")
+    ends = [last for _, last in spans]
+    judged = [end - start for start, end in listed if not overlaps(spans, ends, start, end)]
+    if len(judged) != over:
+        raise ParseError(f"{path}: the XOFF spans leave {len(judged)} judged CCWs over 2 us, the report says {over}")
+    if judged and abs(max(judged) - worst) > 0.15:
+        raise ParseError(f"{path}: the worst judged CCW over 2 us takes {max(judged):.1f} ns, the report says {worst:.1f} ns")
+    if not judged and worst > LATENCY_TARGET:
+        raise ParseError(f"{path}: no judged CCW over 2 us, but the judged maximum is {worst:.1f} ns")
+    if samples > clear_samples or samples - over > clear_samples - clear_over:
+        raise ParseError(f"{path}: {samples} judged CCWs ({over} over 2 us) out of {clear_samples} clear of link-down time "
+                         f"({clear_over} over 2 us)")
 
 
 def check_counters(path, lines, summary):
@@ -231,7 +297,7 @@ def judge(group, profile, figures):
     if group == "rate-rt":
         if float(profile["rt"]) <= DESIGN_ROUND_TRIP and rate < RATE_TARGET:
             misses.append(f"rate {rate:.3f} below {RATE_TARGET}")
-        return misses, "not judged"
+        return misses
     # Pacing offers exactly 6 M commands a second, so one command more or less in the window
     # moves the rate by the window's resolution. A paced run must be offered the rated load
     # and dispatch what it was offered, each within RATED_SHARE.
@@ -252,15 +318,15 @@ def judge(group, profile, figures):
             misses.append(f"dispatched {dispatched} of {offered} commands offered outside link-loss endings")
     elif rate < floor:
         misses.append(f"rate {rate:.3f} below {floor:.3f}")
-    if float(figures["back_xoff"][0]) > 0:
-        return misses, "not judged"
+    # A CCW whose wait overlaps back-end XOFF, or the time a link is down or training, is left out.
     worst = float(figures["max"][0])
-    # A CCW that waited while a link was down or training is excluded, as the back-end's own waits are.
     if profile["mix"] == "linkloss":
         worst = float(figures["clear"][1])
+    if "spans" in figures and int(figures["spans"][0]) > 0:
+        worst = float(figures["judged"][1])
     if worst > LATENCY_TARGET:
         misses.append(f"latency max {worst:.0f} ns over {LATENCY_TARGET:.0f}")
-    return misses, "judged"
+    return misses
 
 
 def table(group, entries):
@@ -318,13 +384,19 @@ def check(tests, group, directory, output):
         try:
             outcome, line = log_result(log)
             entry["figures"] = parse_report(report)
-            misses, latency = judge(group, profile, entry["figures"])
+            misses = judge(group, profile, entry["figures"])
             misses += counter_misses(entry["figures"])
             if outcome != "PASS":
                 misses.insert(0, "test failed")
-            notes = misses + (["latency not judged (back-end XOFF)"] if latency == "not judged" and group == "rate-mix" else [])
+            notes = list(misses)
+            f = entry["figures"]
+            if "spans" in f and int(f["spans"][0]) > 0:
+                judged = f["judged"]
+                less = f["less_xoff"]
+                notes.append(f"{judged[0]} of {f['clear'][0]} CCWs clear of back-end XOFF, max {float(judged[1]):,.0f} ns, "
+                             f"{judged[2]} over 2 us; less their XOFF time, max {float(less[1]):,.0f} ns and {less[2]} over 2 us "
+                             f"(not judged)")
             if "retry" in profile["mix"]:
-                f = entry["figures"]
                 notes.append(f"{float(f['retries'][1]):.2f}% retried, {f['retries_in_xoff'][0]} retries during back-end XOFF")
             if profile["mix"] == "linkloss":
                 up = entry["figures"]["up"]
@@ -381,6 +453,9 @@ retries during back-end XOFF 0
 link losses front 0 back 0
 both links up 200.0 us, rate 6.000 M CCWs/s
 clear of link-down time: samples 1200, max 950.0 ns, over 2 us 0
+clear of back-end XOFF and link-down time: samples 1200, max 950.0 ns, over 2 us 0
+less back-end XOFF time: samples 1200, max 950.0 ns, over 2 us 0
+back-end XOFF spans 0, CCWs listed 0
 from the last IU needed: max 950.0 ns, over 2 us 0
 over 2 us: behind a later IU of another exchange 0, behind earlier CCWs of the device 0, neither 0
 over 2 us: engine clocks since the device's record before, mean 0.0, least -1; record to pins over the least, mean 0.0 max 0.0 ns
@@ -429,6 +504,32 @@ REAL_REPORT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..
 
 
 LOSS_SPEC = "rate_uniform/mix=linkloss/rt=10/chains=short/load=rated/us=200"
+XOFF_SPEC = "rate_uniform/mix=retry_xoff/rt=10/chains=short/load=rated/us=200"
+
+# Two CCWs over 2 us, one waiting into the first XOFF span and one out of it, both left out.
+XOFF_SECTION = """back-end XOFF spans 2, CCWs listed 2
+back-end XOFF span 200000.0 ns to 250000.0 ns
+back-end XOFF span 300000.0 ns, still on
+CCW over 2 us: start 201000.0 ns, dispatch 203995.0 ns
+CCW over 2 us: start 249000.0 ns, dispatch 251100.0 ns"""
+# A CCW that arrived after the first span ended and waited in the engine before the second
+LATE_CCW = "CCW over 2 us: start 260000.0 ns, dispatch 262400.0 ns"
+
+
+def xoff_report(good, listed=(), judged="samples 1100, max 1500.0 ns, over 2 us 0", spans=XOFF_SECTION, neither=0):
+    over = 2 + len(listed)
+    section = spans.replace("CCWs listed 2", f"CCWs listed {over}") + "".join("\n" + line for line in listed)
+    return (good.replace("run uniform-short-rated-rt10", "run retry_xoff-short-rated-rt10")
+            .replace("mix uniform", "mix retry_xoff")
+            .replace("latency max 950.0 ns", "latency max 2995.0 ns")
+            .replace("latency over 2 us 0", f"latency over 2 us {over}")
+            .replace("back-end XOFF 0.0 us (0.00%)", "back-end XOFF 50.0 us (25.00%)")
+            .replace("clear of link-down time: samples 1200, max 950.0 ns, over 2 us 0",
+                     f"clear of link-down time: samples 1200, max 2995.0 ns, over 2 us {over}")
+            .replace("clear of back-end XOFF and link-down time: samples 1200, max 950.0 ns, over 2 us 0",
+                     f"clear of back-end XOFF and link-down time: {judged}")
+            .replace("back-end XOFF spans 0, CCWs listed 0", section)
+            .replace("device 0, neither 0", f"device 0, neither {neither}"))
 LOSS_LINE = "exchanges ended by a link loss: commands 300, dispatches 20; the others offered 1200, dispatched 1200"
 
 
@@ -483,6 +584,27 @@ def self_test():
                                          "PASS", 1, "dispatched 1150 of 1200 commands offered", LOSS_SPEC, "rate-mix"),
         "link loss without its endings": (linkloss.replace(LOSS_LINE + "\n", ""), "PASS", 1, "missing loss_ended",
                                           LOSS_SPEC, "rate-mix"),
+        "XOFF, every CCW over 2 us waited on it": (xoff_report(good), "PASS", 0, "1100 of 1200 CCWs clear of back-end XOFF",
+                                                   XOFF_SPEC, "rate-mix"),
+        "XOFF, a CCW clear of it over 2 us": (xoff_report(good, [LATE_CCW], "samples 1100, max 2400.0 ns, over 2 us 1", neither=1),
+                                              "PASS", 1, "latency max 2400 ns over 2000", XOFF_SPEC, "rate-mix"),
+        "XOFF, judged figure hides a CCW clear of it": (xoff_report(good, [LATE_CCW]), "PASS", 1,
+                                                        "the XOFF spans leave 1 judged CCWs over 2 us, the report says 0",
+                                                        XOFF_SPEC, "rate-mix"),
+        "XOFF, judged maximum against the listed CCWs": (xoff_report(good, [LATE_CCW], "samples 1100, max 2100.0 ns, over 2 us 1",
+                                                                     neither=1), "PASS", 1, "takes 2400.0 ns, the report says 2100.0",
+                                                         XOFF_SPEC, "rate-mix"),
+        "XOFF, a CCW over 2 us not listed": (xoff_report(good).replace("CCWs listed 2", "CCWs listed 1")
+                                             .replace("CCW over 2 us: start 249000.0 ns, dispatch 251100.0 ns\n", ""),
+                                             "PASS", 1, "1 CCWs listed, not the 2 over 2 us", XOFF_SPEC, "rate-mix"),
+        "XOFF without its spans": (xoff_report(good, spans="back-end XOFF spans 0, CCWs listed 0",
+                                               judged="samples 1200, max 2995.0 ns, over 2 us 2", neither=2).replace(
+                                                   "CCWs listed 2", "CCWs listed 0"),
+                                   "PASS", 1, "without its spans", XOFF_SPEC, "rate-mix"),
+        "XOFF without its section": (xoff_report(good).replace("back-end XOFF spans 2, CCWs listed 2\n", ""), "PASS", 1,
+                                     "missing spans", XOFF_SPEC, "rate-mix"),
+        "XOFF, causes of the CCWs it left out": (xoff_report(good, neither=2), "PASS", 1, "causes add up to 2, not to the 0",
+                                                 XOFF_SPEC, "rate-mix"),
     }
     # Each bad report must fail the row for its own reason, so its message is checked as well.
     wrong = 0

@@ -299,6 +299,7 @@ class Link {
   long bad_suppressed = 0;
   bool ack_pending = false, nak_pending = false, nak_since_accept = false, xoff_sent = false, own_xoff = false;
   double xoff_deadline = -1;   // after this an IU frame from the engine breaks our XOFF
+  std::vector<std::pair<double, double>> xoff_spans;   // our XOFF, to the end of the frame that clears it
   double last_sof_ns = -1;
   double retrain_seen_ns = -1;
   bool up_state = false;
@@ -351,10 +352,17 @@ class Link {
     }
   }
 
+  // A span opens when we decide on XOFF and closes only when an intact frame without it has
+  // left the pins, because until then the engine can still be holding its frames for us.
+  void update_own_xoff() {
+    own_xoff = freeze || !upper->room();
+    if (own_xoff && (xoff_spans.empty() || xoff_spans.back().second < 1e300)) xoff_spans.push_back({now_ns, 1e300});
+  }
+
   // TRANSMIT
   void build_frame(int type, uint8_t seq, const std::vector<uint8_t>& payload) {
     std::vector<uint8_t> bytes;
-    own_xoff = freeze || !upper->room();
+    update_own_xoff();
     bool xoff_on_wire = own_xoff && !plant_xoff;
     bytes.push_back(uint8_t(type | (nak_pending ? 0x10 : 0) | (xoff_on_wire ? 0x20 : 0)));
     bytes.push_back(type == LH_IU ? seq : 0);
@@ -453,7 +461,7 @@ class Link {
       if (!wire_active) copy_finished(false);
       return;
     }
-    own_xoff = freeze || !upper->room();
+    update_own_xoff();
     if (ack_pending || nak_pending || own_xoff != xoff_sent) {
       build_frame(LH_ACK, 0, {});
       wire_iu = false;
@@ -526,6 +534,10 @@ class Link {
       }
       if (wire_xoff && wire_intact && xoff_deadline < 0) xoff_deadline = now_ns + BEAT_NS + XOFF_GRACE_NS;
       if (!wire_xoff && wire_intact) xoff_deadline = -1;
+      if (!wire_xoff && wire_intact && !xoff_spans.empty() && xoff_spans.back().second == 1e300) {
+        int skew = *std::max_element(skew_quarters, skew_quarters + lanes + 1);
+        xoff_spans.back().second = now_ns + BEAT_NS + skew * ui_now(now_ns) / 4.0;
+      }
       copy_finished(wire_intact);
       if (p_gap > 0 && urand() < p_gap) gap_left = irand(1, max_gap);
     }
@@ -3277,19 +3289,66 @@ static void rate_profile_report(const char* path) {
   std::fprintf(out, "link losses front %ld back %ld\n", profile.front_downs, profile.back_downs);
   std::fprintf(out, "both links up %.1f us, rate %.3f M CCWs/s\n", profile.up_ns / 1000.0,
                profile.up_ns > 0 ? double(counted) / (profile.up_ns * 1e-9) / 1e6 : 0.0);
-  long clear = 0, clear_over = 0;
-  double clear_worst = 0;
+  auto clear_of_losses = [](double start, double end) {
+    for (auto& gap : profile.down)
+      if (gap.first < end && gap.second > start) return false;
+    return true;
+  };
+  // Spans start and end in order, so only the first one ending after the start can overlap.
+  auto clear_of_xoff = [](double start, double end) {
+    const auto& spans = links[1]->xoff_spans;
+    auto span = std::upper_bound(spans.begin(), spans.end(), start,
+                                 [](double t, const std::pair<double, double>& s) { return t < s.second; });
+    return span == spans.end() || span->first >= end;
+  };
+  auto judged = [&](double start, double end) { return clear_of_losses(start, end) && clear_of_xoff(start, end); };
+  auto xoff_time = [](double start, double end) {
+    const auto& spans = links[1]->xoff_spans;
+    double total = 0, from = start;
+    auto span = std::upper_bound(spans.begin(), spans.end(), start,
+                                 [](double t, const std::pair<double, double>& s) { return t < s.second; });
+    for (; span != spans.end() && span->first < end; ++span) {
+      double low = std::max(from, span->first), high = std::min(end, span->second);
+      if (high > low) total += high - low, from = high;
+    }
+    return total;
+  };
+  long clear = 0, clear_over = 0, judged_samples = 0, judged_over = 0, less_over = 0;
+  double clear_worst = 0, judged_worst = 0, less_worst = 0;
   for (size_t i = 0; i < probe.latencies.size(); i++) {
     double end = probe.latency_times[i], start = end - probe.latencies[i];
-    if (end < rate_begin_ns || end >= rate_end_ns) continue;
-    bool overlaps = false;
-    for (auto& gap : profile.down) overlaps = overlaps || (gap.first < end && gap.second > start);
-    if (overlaps) continue;
+    if (end < rate_begin_ns || end >= rate_end_ns || !clear_of_losses(start, end)) continue;
     clear++;
     clear_over += probe.latencies[i] > 2000.0 ? 1 : 0;
     clear_worst = std::max(clear_worst, probe.latencies[i]);
+    double less = probe.latencies[i] - xoff_time(start, end);
+    less_over += less > 2000.0 ? 1 : 0;
+    less_worst = std::max(less_worst, less);
+    if (!clear_of_xoff(start, end)) continue;
+    judged_samples++;
+    judged_over += probe.latencies[i] > 2000.0 ? 1 : 0;
+    judged_worst = std::max(judged_worst, probe.latencies[i]);
   }
   std::fprintf(out, "clear of link-down time: samples %ld, max %.1f ns, over 2 us %ld\n", clear, clear_worst, clear_over);
+  std::fprintf(out, "clear of back-end XOFF and link-down time: samples %ld, max %.1f ns, over 2 us %ld\n", judged_samples,
+               judged_worst, judged_over);
+  std::fprintf(out, "less back-end XOFF time: samples %ld, max %.1f ns, over 2 us %ld\n", clear, less_worst, less_over);
+
+  // The parser draws the judged CCWs over 2 us again from these lines, so a run with back-end
+  // XOFF lists its spans and every CCW over 2 us clear of link-down time.
+  const auto& spans = links[1]->xoff_spans;
+  std::vector<std::pair<double, double>> listed;
+  for (size_t i = 0; i < probe.latencies.size() && !spans.empty(); i++) {
+    double end = probe.latency_times[i], start = end - probe.latencies[i];
+    if (end >= rate_begin_ns && end < rate_end_ns && probe.latencies[i] > 2000.0 && clear_of_losses(start, end))
+      listed.push_back({start, end});
+  }
+  std::fprintf(out, "back-end XOFF spans %zu, CCWs listed %zu\n", spans.size(), listed.size());
+  for (const auto& span : spans) {
+    if (span.second < 1e300) std::fprintf(out, "back-end XOFF span %.1f ns to %.1f ns\n", span.first, span.second);
+    else std::fprintf(out, "back-end XOFF span %.1f ns, still on\n", span.first);
+  }
+  for (const auto& ccw : listed) std::fprintf(out, "CCW over 2 us: start %.1f ns, dispatch %.1f ns\n", ccw.first, ccw.second);
   // Nothing is queued for a link's return, so at the rated load a CCW clear of link-down time
   // misses 2 us only if the engine kept traffic of an outage.
   if (profile.mix == "linkloss" && profile.load == "rated" && clear_over > 0)
@@ -3297,16 +3356,11 @@ static void rate_profile_report(const char* path) {
          clear_worst);
 
   // WAIT ANALYSIS OF THE JUDGED CCWS
-  auto clear_of_losses = [](double start, double end) {
-    for (auto& gap : profile.down)
-      if (gap.first < end && gap.second > start) return false;
-    return true;
-  };
   long needed_over = 0;
   double needed_worst = 0;
   for (size_t i = 0; i < waits.needed_latencies.size(); i++) {
     double end = probe.latency_times[i];
-    if (end < rate_begin_ns || end >= rate_end_ns || !clear_of_losses(end - probe.latencies[i], end)) continue;
+    if (end < rate_begin_ns || end >= rate_end_ns || !judged(end - probe.latencies[i], end)) continue;
     needed_over += waits.needed_latencies[i] > 2000.0 ? 1 : 0;
     needed_worst = std::max(needed_worst, waits.needed_latencies[i]);
   }
@@ -3318,7 +3372,7 @@ static void rate_profile_report(const char* path) {
   double since_return_min[2] = {1e300, 1e300}, since_return_max[2] = {}, return_worst[2] = {};
   long after_return[2] = {};
   for (const auto& sample : waits.slow) {
-    if (sample.dispatched < rate_begin_ns || sample.dispatched >= rate_end_ns || !clear_of_losses(sample.start, sample.dispatched))
+    if (sample.dispatched < rate_begin_ns || sample.dispatched >= rate_end_ns || !judged(sample.start, sample.dispatched))
       continue;
     if (sample.needed > sample.start + 0.5) behind_other++;
     else if (sample.ahead > 0) behind_device++;
