@@ -9,7 +9,7 @@ TB_BUILD_JOBS ?= 4
 TB_VERILATOR := verilator --binary --timing --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
   -Itb/top -CFLAGS "-O1 -std=c++17 -I$(CURDIR)/model" --build-jobs $(TB_BUILD_JOBS)
 
-.PHONY: tb-build tb-test tb-ecc tb-icarus tb-coverage tb-coverage-bad rate
+.PHONY: tb-build tb-test tb-ecc tb-icarus tb-icarus-bad tb-coverage tb-coverage-bad rate
 
 $(TB_DIR)/disk/Vtb_top $(TB_DIR)/tape/Vtb_top: $(TB_DIR)/%/Vtb_top: $(TB_SV) $(TB_CPP) tb/top/qspi_master.svh $(RTL_SRC) $(SIM_PRIM) $(TB_MODEL_SRC) $(wildcard model/*.hpp model/*.h)
 	@mkdir -p $(TB_DIR)/$*
@@ -194,6 +194,22 @@ tb-icarus:
 	  grep -E "^TEST|unknown|FAIL" $(TB_ICARUS_DIR)/run-$$v.log; \
 	  grep -q "^TEST icarus .*: PASS" $(TB_ICARUS_DIR)/run-$$v.log || status=1; \
 	done; \
+	$(MAKE) --no-print-directory tb-icarus-bad || status=1; \
 	exit $$status
+
+# The check must fail once on an unknown be_cpl_ready planted after the engine reset.
+tb-icarus-bad:
+	@mkdir -p $(TB_ICARUS_DIR)
+	@rm -f $(TB_ICARUS_DIR)/tb-0.vvp
+	@iverilog -g2012 -o $(TB_ICARUS_DIR)/tb-0.vvp -Ptb_icarus.VARIANT=0 -s tb_icarus -Itb/top \
+	  $(SIM_PRIM) $(RTL_SRC) tb/icarus/tb_icarus.sv > $(TB_ICARUS_DIR)/compile-0.log 2>&1 \
+	  || { echo "tb-icarus-bad: VARIANT=0 does not compile"; exit 1; }
+	@vvp -n $(TB_ICARUS_DIR)/tb-0.vvp +plant=cpl_ready > $(TB_ICARUS_DIR)/run-cpl_ready.log 2>&1; \
+	grep -E "^TEST|unknown" $(TB_ICARUS_DIR)/run-cpl_ready.log; \
+	if grep -q "^TEST icarus disk: FAIL (.* with an unknown pin or control output)" $(TB_ICARUS_DIR)/run-cpl_ready.log; then \
+	  echo "tb-icarus-bad: the planted unknown be_cpl_ready failed the run"; \
+	else \
+	  echo "tb-icarus-bad: the planted unknown be_cpl_ready did not fail the run on an unknown"; exit 1; \
+	fi
 
 TEST_TARGETS += tb-icarus

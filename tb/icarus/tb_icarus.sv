@@ -313,8 +313,8 @@ module tb_icarus;
   // IRQ# is open-drain, so a released (Z) irq_n is legal and only X counts against it.
   wire [45:0] pins = {fr_tx_clk, fr_tx_frame, fr_tx_data, be_tx_clk, be_tx_frame, be_tx_data,
                       sram_clk, sram_ce_n, sram_we_n, sram_adv_ld_n, sram_oe_n, sram_addr};
-  wire [25:0] controls = {u_dut.eng_rst, u_dut.eng_enable, u_dut.eng_ready, u_dut.front_up, u_dut.back_up,
-                          u_dut.fr_iu_valid, u_dut.fr_iu_ready, u_dut.be_cpl_valid,
+  wire [26:0] controls = {u_dut.eng_rst, u_dut.eng_enable, u_dut.eng_ready, u_dut.front_up, u_dut.back_up,
+                          u_dut.fr_iu_valid, u_dut.fr_iu_ready, u_dut.be_cpl_valid, u_dut.be_cpl_ready,
                           u_dut.ft_ack_valid, u_dut.ft_iu_valid, u_dut.ft_iu_ready,
                           u_dut.bd_rec_valid, u_dut.bd_rec_ready, u_dut.trace_valid,
                           u_dut.u_shell.reg_rst, u_dut.u_shell.sram_rst, u_dut.u_shell.front_rx_rst,
@@ -325,7 +325,7 @@ module tb_icarus;
   wire        dq_unknown = u_dut.u_shell.dq_oe === 1'b1 && ^sram_dq === 1'bx;
 
   logic checking = 1'b0;
-  int   unknown = 0, known = 0, changes = 0;
+  int   unknown = 0, changes = 0;
 
   function automatic bit any_unknown();
     return ^pins === 1'bx || ^controls === 1'bx || controls[0] || dq_unknown;
@@ -343,18 +343,6 @@ module tb_icarus;
           if (unknown <= 5) $display("unknown at %0.3f ns: pins %b controls %b sram_dq %b", $realtime, pins, controls, sram_dq);
         end
       end
-    end
-  end
-
-  // KNOWN MISS
-  // The scheduler derives be_cpl_ready from the type and slice fields of be_cpl_data
-  // without be_cpl_valid, and the shell's completion crossing holds unknown data until
-  // its first completion, so ready is unknown once the back-end link is up. It is counted
-  // and reported here, and the run fails on any other unknown.
-  always @(u_dut.be_cpl_ready) begin
-    if (checking && u_dut.be_cpl_ready === 1'bx) begin
-      known++;
-      if (known == 1) $display("known miss: be_cpl_ready unknown at %0.1f ns with be_cpl_valid %b", $realtime, u_dut.be_cpl_valid);
     end
   end
 
@@ -464,14 +452,12 @@ module tb_icarus;
   task automatic finish_run(input string reason);
     string name, result;
     name = VARIANT ? "tape" : "disk";
+    if (reason == "" && unknown != 0)
+      reason = $sformatf("%0d of %0d changes with an unknown pin or control output", unknown, changes);
     if (reason == "" && (records != ccws || good != EXCHANGES))
       reason = $sformatf("%0d records for %0d CCWs, %0d good statuses for %0d exchanges", records, ccws, good, EXCHANGES);
     if (reason == "" && (front_misses != 0 || back_misses != 0 || front_bad != 0 || back_bad != 0))
       reason = $sformatf("%0d and %0d window misses, %0d and %0d bad frames", front_misses, back_misses, front_bad, back_bad);
-    if (reason == "" && unknown != 0)
-      reason = $sformatf("%0d of %0d changes with an unknown pin or control output", unknown, changes);
-    if (known != 0) $display("KNOWN MISS icarus %s: be_cpl_ready unknown in %0d changes", name, known);
-    else $display("icarus %s: the known miss on be_cpl_ready did not occur, so it can be removed", name);
     $display("icarus %s: %0d exchanges, %0d CCWs, %0d records, %0d completions, %0d credits, %0d statuses (%0d good), %0d changes checked",
              name, EXCHANGES, ccws, records, completions, credits, statuses, good, changes);
     if (reason == "") $display("TEST icarus %s: PASS (%0.1f us)", name, $realtime / 1000.0);
@@ -481,7 +467,9 @@ module tb_icarus;
 
   // PLANTED FAULTS
   // +plant=unknown makes bd_rec_ready unknown for 5 ns in mid-traffic, and +plant=skew
-  // delays our front data lane 0 inside the window sampler.
+  // delays our front data lane 0 inside the window sampler. +plant=cpl_ready makes
+  // be_cpl_ready unknown for 5 ns once the engine is out of reset and ends the run 1 us
+  // later, so that CI sees the check fail without waiting for the links to train.
   string plant;
 
   initial begin
@@ -491,6 +479,15 @@ module tb_icarus;
       force u_dut.bd_rec_ready = 1'bx;
       #5;
       release u_dut.bd_rec_ready;
+    end
+    if (plant == "cpl_ready") begin
+      wait (checking && u_dut.eng_rst === 1'b0);
+      #1000;
+      force u_dut.be_cpl_ready = 1'bx;
+      #5;
+      release u_dut.be_cpl_ready;
+      #1000;
+      finish_run("");
     end
   end
 

@@ -401,18 +401,24 @@ The `rate-order` group holds the uniform and all-write mixes at full load for 2 
 
 `make tb-icarus` runs tb/icarus/tb_icarus.sv in Icarus on both images. Icarus has no DPI to the C++ models, so the run has its own far ends in SystemVerilog. They train from TS1 like the agents above, frame and check IUs with the CRC, accept frames in sequence and sample our lanes with `link_window`. The back-end far end completes every dispatch record with `CS_OK`. The front far end opens 12 exchanges one after another, chains of 1 to 3 CCWs on different devices, waits for the credit of each chain and sends its later commands with the window echoed.
 
-From the release of the board reset to the end, every change of our output pins (SRAM data while we drive it), the engine boundary's valid, ready, up and reset signals, the shell's domain resets, producer enables and `dq_oe`, and an X on irq_n is checked. A value is judged 1 ps after it changes. The run fails on any unknown, on a window miss, on a bad frame, and unless every CCW gives one record and every exchange `ST_GOOD`.
+From the release of the board reset to the end, every change of our output pins (SRAM data while we drive it), the engine boundary's valid, ready, up and reset signals (`be_cpl_ready` among them), the shell's domain resets, producer enables and `dq_oe`, and an X on irq_n is checked. A value is judged 1 ps after it changes. The run fails on any unknown, on a window miss, on a bad frame, and unless every CCW gives one record and every exchange `ST_GOOD`.
 
-| Image | Result | Simulated | Wall time |
+| Image | Result | Simulated | Changes checked |
 |---|---|---|---|
-| disk | pass, 24 CCWs, 24 records, 16 credits, 12 `ST_GOOD` | 154.5 us, links up at 122 us | 73 s |
-| tape | pass, the same counts | 154.5 us | 86 s |
+| disk | pass, 24 CCWs, 24 records, 16 credits, 12 `ST_GOOD` | 155.7 us, links up at 122 us | 127,833 |
+| tape | pass, the same counts | 155.7 us | 127,833 |
 
-These figures come from `make tb-icarus` at c01a2c3 (2 min 27 s for both images, one after the other). With the window change merged but the classifier not yet converted to it (3c4aa0a), the disk run fails with no status for OX_ID 0200 after the links come up. Two planted runs were made by hand on the disk image and failed as they should: `+plant=unknown`, which makes `bd_rec_ready` unknown for 5 ns at 140 us (4 unknowns), and `+plant=skew` (window misses on both links).
+These figures come from `make tb-icarus` on the RTL of 46e49bc with this testbench (3 min 30 s for both images and the planted run below, one after the other, beside other jobs). The target then runs `make tb-icarus-bad`, the disk image with `+plant=cpl_ready`, which makes `be_cpl_ready` unknown for 5 ns 1 us after the engine reset ends (at 4.1 us) and ends the run 1 us later. It must fail on the unknown:
+
+```
+TEST icarus disk: FAIL (6 of 3093 changes with an unknown pin or control output)
+tb-icarus-bad: the planted unknown be_cpl_ready failed the run
+```
+
+Two more planted runs were made by hand on the disk image at c01a2c3 and failed as they should: `+plant=unknown`, which makes `bd_rec_ready` unknown for 5 ns at 140 us (4 unknowns), and `+plant=skew` (window misses on both links). With the window change merged but the classifier not yet converted to it (3c4aa0a), the disk run failed with no status for OX_ID 0200 after the links came up.
 
 The run has these limits:
 
-- `be_cpl_ready` is unknown from the moment the back-end link is up, because the scheduler decodes the type and slice of `be_cpl_data` without `be_cpl_valid` and the completion crossing holds unknown data until its first completion. The run lists this as a known miss (`KNOWN MISS` line) and passes on it. It prints a note when the miss no longer occurs.
 - The front far end sends no acknowledgement, so the engine replays its front frames every 512 beats and the acknowledgement path (`OP_ACKED`) is not exercised. While an acknowledgement waits, the classifier's and the park manager's always_comb blocks wake each other at zero delay in Icarus, about a thousand times an engine clock, which makes the run too slow for CI.
 - No retry, error, abort, link loss or reset is exercised, and the SRAM pins see no memory, so trace reads are not exercised.
 
@@ -434,7 +440,7 @@ These figures come from `make netlist-smoke` at d84bb3f (synthesis at that RTL),
 | Command | Does |
 |---|---|
 | `make tb-test` | builds both images and runs the `ci` group of tests.txt, 4 at a time |
-| `make tb-icarus` | four-state run of both images in Icarus |
+| `make tb-icarus` | four-state run of both images in Icarus, then `make tb-icarus-bad` |
 | `make rate` | the `rate` group |
 | `make tb-ecc` | the `ecc` group, every store in both images (in `make full`) |
 | `build/tb/disk/Vtb_top +test=NAME +seed=N` | one test, with `+trace` for every IU and record, `+plant=...` for a planted fault |
