@@ -1024,7 +1024,7 @@ The channel keeps 256 exchanges open. The window opens 120 us into the traffic a
 A run meets its targets when:
 
 * at full load, it dispatches at least 6 M CCWs/s over the window. At the rated load the channel must be able to offer at least 99.5% of 6 M commands a second, and the engine must dispatch at least 99.5% of what was offered in the same window, because exact pacing can leave one command less in a window. The link-loss mix is counted over the time both links are up. At the rated load it must instead dispatch at least 99.5% of the commands offered in the window, leaving out the commands of exchanges that a link loss ended, because "Link loss" ends those without dispatch;
-* at either load, no CCW dispatched in the window has a latency above 2 us, leaving out the CCWs whose wait overlaps back-end XOFF or, in the link-loss mix, the time a link is down or training. Back-end XOFF lasts from the back-end raising it to the end of the first intact frame without it at the engine's pins. A CCW that arrives after XOFF has cleared, or after both links are up again, is judged. Since no CCW queued during a back-end outage is dispatched after it, such a CCW waits only behind traffic of its own time.
+* at either load, no CCW dispatched in the window has a latency above 2 us, leaving out the CCWs whose wait overlaps back-end XOFF or, in the link-loss mix, the time a link is down or training. Back-end XOFF lasts from the back-end raising it to the end of the first intact frame without it at the engine's pins. A CCW that arrives after XOFF has cleared, or after both links are up again, is judged, and a run in which no CCW is judged misses the target. Since no CCW queued during a back-end outage is dispatched after it, such a CCW waits only behind traffic of its own time.
 
 The round-trip runs of "Windows and the channel round trip" are judged on the rate alone, and only up to the design point.
 

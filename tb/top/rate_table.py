@@ -319,12 +319,16 @@ def judge(group, profile, figures):
     elif rate < floor:
         misses.append(f"rate {rate:.3f} below {floor:.3f}")
     # A CCW whose wait overlaps back-end XOFF, or the time a link is down or training, is left out.
-    worst = float(figures["max"][0])
+    # A row that leaves out every CCW cannot be judged, so it misses.
+    judged = figures["samples"][0], figures["max"][0]
     if profile["mix"] == "linkloss":
-        worst = float(figures["clear"][1])
+        judged = figures["clear"][:2]
     if "spans" in figures and int(figures["spans"][0]) > 0:
-        worst = float(figures["judged"][1])
-    if worst > LATENCY_TARGET:
+        judged = figures["judged"][:2]
+    samples, worst = int(judged[0]), float(judged[1])
+    if samples == 0:
+        misses.append("latency not judged, no CCW clear of back-end XOFF and link-down time")
+    elif worst > LATENCY_TARGET:
         misses.append(f"latency max {worst:.0f} ns over {LATENCY_TARGET:.0f}")
     return misses
 
@@ -603,6 +607,8 @@ def self_test():
                                    "PASS", 1, "without its spans", XOFF_SPEC, "rate-mix"),
         "XOFF without its section": (xoff_report(good).replace("back-end XOFF spans 2, CCWs listed 2\n", ""), "PASS", 1,
                                      "missing spans", XOFF_SPEC, "rate-mix"),
+        "XOFF over every CCW": (xoff_report(good, judged="samples 0, max 0.0 ns, over 2 us 0"), "PASS", 1,
+                                "latency not judged, no CCW clear", XOFF_SPEC, "rate-mix"),
         "XOFF, causes of the CCWs it left out": (xoff_report(good, neither=2), "PASS", 1, "causes add up to 2, not to the 0",
                                                  XOFF_SPEC, "rate-mix"),
     }

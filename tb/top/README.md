@@ -329,9 +329,9 @@ Decisions where the documents leave a choice:
 
 The runs named `_6m` pace the command IUs to 6.0 M a second and are judged against what the channel offered in the same window, since a paced channel offers whole commands only.
 
-`make rate-rt` and `make rate-mix` run the rows of the `rate-rt` and `rate-mix` groups. A row names its profile as `rate_uniform/mix=M/rt=R/chains=C/load=L/us=W`, and run_suite.sh passes it as `+rate_name`, `+rate_mix`, `+rate_rt_us`, `+rate_chains`, `+rate_load` and `+rate_us`. The testbench applies it on top of the test's own knobs when the traffic starts. The window opens 100 us after the test's own 20 us, so the burst of FIRST commands from 256 exchanges opened at once is over. After the window the round trip is dropped and long chains are aborted, so the drain is short. Each run writes build/tb/rate-<image>-<mix>-<chains>-<load>-rt<R>.txt, and tb/top/rate_table.py reads every report of the group, fails on a missing report, a missing or unparsed line or a failed test, judges the specification's targets and writes build/tb/rate-<group>.md. `make rate-parser-test` (CI) shows the parser failing on 32 bad reports, each for its own reason, which the self-test checks in the parser's message, and passing four good ones.
+`make rate-rt` and `make rate-mix` run the rows of the `rate-rt` and `rate-mix` groups. A row names its profile as `rate_uniform/mix=M/rt=R/chains=C/load=L/us=W`, and run_suite.sh passes it as `+rate_name`, `+rate_mix`, `+rate_rt_us`, `+rate_chains`, `+rate_load` and `+rate_us`. The testbench applies it on top of the test's own knobs when the traffic starts. The window opens 100 us after the test's own 20 us, so the burst of FIRST commands from 256 exchanges opened at once is over. After the window the round trip is dropped and long chains are aborted, so the drain is short. Each run writes build/tb/rate-<image>-<mix>-<chains>-<load>-rt<R>.txt, and tb/top/rate_table.py reads every report of the group, fails on a missing report, a missing or unparsed line or a failed test, judges the specification's targets and writes build/tb/rate-<group>.md. `make rate-parser-test` (CI) shows the parser failing on 33 bad reports, each for its own reason, which the self-test checks in the parser's message, and passing four good ones.
 
-A run with back-end XOFF also lists every XOFF span of the back-end agent and every CCW over 2 us that is clear of link-down time, with its start and dispatch. A span opens when the agent decides on XOFF and closes at the end of the first intact frame without it. The parser leaves out the listed CCWs whose wait overlaps a span, fails the row on any other, and fails the report when its own count or maximum differs from the report's line `clear of back-end XOFF and link-down time`. The wait analysis of the report covers the same judged CCWs.
+A run with back-end XOFF also lists every XOFF span of the back-end agent and every CCW over 2 us that is clear of link-down time, with its start and dispatch. A span opens when the agent decides on XOFF and closes at the end of the first intact frame without it. The parser leaves out the listed CCWs whose wait overlaps a span, fails the row on any other or when every CCW is left out, and fails the report when its own count or maximum differs from the report's line `clear of back-end XOFF and link-down time`. The wait analysis of the report covers the same judged CCWs.
 
 ### Counters and the trace ring in rate runs
 
