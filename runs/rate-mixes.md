@@ -2,6 +2,53 @@
 
 The channel model used to answer a credit IU at once. A real channel sees it only after the FC controller, a switch and its own processing, so the model now applies a round trip RT to every credit and retry IU, from the first beat of the IU at the front pins to the first beat of a command it grants. Each run is one profile of the rate test (mix, chains, load, round trip, window), and `tb/top/rate_table.py` reads the reports, fails on a missing or unparsed figure and judges the targets of the specification's "Latency and traffic mixes". The runs were made in Verilator 5.046, seed 1, with the channel keeping 256 exchanges open and the window opening 120 us into the traffic.
 
+## Retry with XOFF judged, 0430771 and 19f1828 (2026-12-25)
+
+Until 0430771 the parser returned "not judged" for every run with back-end XOFF, so no CCW of the retry-with-XOFF mix was judged, including those that arrived and were dispatched while XOFF was off. The specification's definition excludes only the XOFF wait. The back-end agent now records each XOFF span, from its decision to raise XOFF to the end of the first intact frame without it at the engine's pins, and a CCW whose wait overlaps a span is left out, as the link-loss mix leaves out link-down time. A report with XOFF lists the spans and every CCW over 2 us, and `rate_table.py` draws the judged CCWs over 2 us again from them. We chose this rule over subtracting the XOFF time, because the spans tell exactly whether a CCW could have waited on XOFF but not how much of its wait XOFF caused. The latency less the XOFF time is reported beside it and not judged.
+
+We ran the four retry-with-XOFF rows of the rate-mix group with the testbench of 0430771 (RTL of 46e49bc), Verilator 5.046, seed 1, two at a time, and read the reports again with the parser of 19f1828:
+
+```
+grep mix=retry_xoff tb/top/tests.txt > build/xoff/tests.txt
+TESTS=build/xoff/tests.txt nice -n 19 tb/top/run_suite.sh rate-mix build/tb 2
+tb/top/rate_table.py --tests build/xoff/tests.txt --group rate-mix --dir build/tb --out build/xoff/rate-mix.md
+```
+
+The rated rows took 22 minutes each and pass their functional checks with 0 mismatched counters. From the disk report:
+
+```
+latency max 2425.9 ns
+latency over 2 us 93
+back-end XOFF 1625.8 us (13.01%)
+clear of back-end XOFF and link-down time: samples 38004, max 1809.0 ns, over 2 us 0
+less back-end XOFF time: samples 77601, max 1809.0 ns, over 2 us 0
+back-end XOFF spans 8043, CCWs listed 93
+```
+
+| Row | Rate (M/s) | Every CCW: max (ns), over 2 us | Judged CCWs | Judged max (ns) | Judged over 2 us | Less XOFF time, max (ns) | Result |
+|---|---|---|---|---|---|---|---|
+| disk, rated, release 1.1 (2494f9c) | 6.208 | 2,426, 93 | none | | | | not judged |
+| disk, rated | 6.208 | 2,426, 93 of 77,601 | 38,004 | 1,809 | 0 | 1,809 | meets |
+| tape, rated, release 1.1 (2494f9c) | 6.210 | 2,070, 7 | none | | | | not judged |
+| tape, rated | 6.210 | 2,070, 7 of 77,628 | 38,491 | 1,412 | 0 | 1,412 | meets |
+| disk, full load | 7.214 | 219,504, 72,144 of 72,144 | 0 | | | 154,768 | misses, not judged |
+| tape, full load | 7.250 | 290,818, 72,503 of 72,503 | 0 | | | 201,486 | misses, not judged |
+
+Over every CCW the rated rows give the same figures as release 1.1. Every one of the 93 (disk) and 7 (tape) CCWs over 2 us waited at least 0.91 and 1.03 us while XOFF was on, and less that time none is over 1.29 and 1.01 us. The rule leaves out about half the CCWs of the rated mix, because XOFF at 16 queued records comes and goes about 8,000 times in the 12.5 ms window and a CCW waits about 0.84 us (median). Less their XOFF time, every CCW of the rated mix stays within 1.81 us (disk) and 1.41 us (tape).
+
+The full-load rows took 21 minutes each and pass their functional checks with 0 mismatched counters. At full load every CCW waits longer than the gaps between XOFF spans (median 42.6 us on disk, back-end XOFF 22.9% of the window, 10,755 spans), so the rule leaves out every CCW. The parser of 0430771 then reported both rows as meeting, on no judged CCW at all. The parser of 19f1828 fails a row in which no CCW is judged, and the specification's pass rule says so. Less their XOFF time these CCWs still wait up to 155 us (disk) and 201 us (tape), the backlog above the rated load that every full-load row shows. Release 1.1 did not judge these rows on latency either.
+
+To see the recount fail on a real report, we removed from a copy of the disk report the one span that the worst CCW (2,426 ns) overlaps. The parser then judged 8 CCWs over 2 us against the report's 0 and failed the row:
+
+```
+ERROR  disk:retry_xoff-short-rated-rt10-us12600: ...: the XOFF spans leave 8 judged CCWs over 2 us, the report says 0
+```
+
+Not run or not checked:
+
+- One seed. The other rate-mix rows were not run at 0430771.
+- A span opens when the agent decides on XOFF, one frame or less ahead of the XOFF bit at the pins, so it is longer than the time the engine is held by at most that much. The engine's own reaction time to XOFF and XON is not measured.
+
 ## make full at 71e7608
 
 `make full` ran from a clean clone of 71e7608 into an empty build folder (`make -k -j12 FREEZE_SHELL=1 RATE_JOBS=4 TB_JOBS=3 full`), with the registered status grant, the classifier's flag copies and the 32-word trace queues.
