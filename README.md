@@ -28,8 +28,8 @@ Release 1.1 is 2494f9c (runs/release-1.1-2494f9c.md): shell revision 1 with the 
 | 6 M CCWs/s, 10 us round trip | hot spot 7.275 M (chains to 8), 7.43 M (to 256), uniform 9.23 M at full load; 60 of 60 rows pass | `make rate-rt`, release 1.1, 2494f9c (same figures as release 1.0) | met in simulation |
 | Every mix at the rated load | 5.999 to 6.212 M, link loss 5.972 (disk) and 5.967 M (tape) while up, tape hot spot with retries 2.12 M; 34 of 34 rows pass their checks | `make rate-mix`, release 1.1, 2494f9c | met but the tape hot spot (4) |
 | Slice rate, 7.2 M CCWs/s on one device | 7.48 M, both images | `make slice-test`, CI of d073c19 | met in simulation |
-| Dispatch within 2 us at 6 M | rated mixes within 1.19 us, link loss max 1.49 us, out-of-order 1.98 us (disk) and 4 of 74,993 over (tape, 3.65 us); full load over 2 us | `make rate-mix`, release 1.1, 2494f9c | met but tape out-of-order (3) and above the rated load (2) |
-| Link loss detected within 10 us | 2.01 to 2.09 us | `make shell-test`, 7b6b80b | met in simulation |
+| Dispatch within 2 us at 6 M | rated mixes within 1.19 us, link loss max 1.49 us, out-of-order 1.98 us (disk) and 4 of 74,993 over (tape, 3.65 us); retry with back-end XOFF, the CCWs whose wait does not overlap XOFF, 38,004 of 77,601 (disk) and 38,491 of 77,628 (tape), within 1.81 and 1.41 us (over every CCW 2.43 and 2.07 us, and each of the 93 and 7 over 2 us waited at least 0.91 us in XOFF); full load over 2 us | `make rate-mix`, release 1.1, 2494f9c; retry-with-XOFF rows at 0430771 with the parser of 19f1828 (runs/rate-mixes.md) | met but tape out-of-order (3) and above the rated load (2) |
+| Link loss detected within 10 us | clock stopped past the limit 2.01 to 2.09 us; far-end reset with its clock stopped mid-beat for 0.4 or 1.4 us and restarted on its own beat, 633 to 1,640 ns after the stop on both links, both images | `make shell-test`, 7b6b80b; `far_reset_mid_beat` (seeds 1 and 2), 46e49bc and 32c5d42 | met in simulation |
 | Every clock, hold too, committed seed and one other | all eight runs meet every clock with no hold violation, engine 77.5 to 80.6 MHz (least slack 0.44 ns, disk seed 2) | runs/release-1.1-2494f9c.md, 2494f9c | met |
 | Shell identical in both images | 15,513 cells on the same BELs in all eight runs with the lock of 92d3cfe; a moved cell is rejected | runs/release-1.1-2494f9c.md, 2494f9c | met (24) |
 | SRAM output enable timed in every routed run | every margin at least 0.5 ns in all eight runs, t_oe 3.89 to 10.55 ns; `sram-oe-bad` rejects a far enable flip-flop in CI | `flow/check_sram_oe.py`, runs/release-1.1-2494f9c.md, 2494f9c | met (10) |
@@ -40,7 +40,7 @@ Release 1.1 is 2494f9c (runs/release-1.1-2494f9c.md): shell revision 1 with the 
 | Exact dispatch count, order, status and credits against the model | 103 of 106 runs pass, 3 listed (`front_first` in both images, `tape:hotspot/plant=fifo`) | `make tb-test` at 771368a; CI of d025bc5 | met but `front_first` (27) |
 | Each open exchange ended with error status once the link returns | front-loss count rule: slice `front_first` and the 14 slice tests of the rule pass in both images, top level `ack_behind_loss`, `first_after_sweep`, `two_falls` and `front_first_late` pass, `front_first` listed; rated link-loss mix 5.972 M (disk) and 5.967 M (tape) with both links up, max 1.12 and 1.49 us | `make slice-test`, `make tb-test`, CI of d025bc5; runs/park-status-hold.md, 6f84656 | met in simulation but the listed `front_first` (27) |
 | Protocol and pipeline models | every run as expected but `disk-loss-count-twice-short` and `disk-loss-count-twice-admission`, stopped by the 300 s limit on the loaded machine | `make model`, release 1.1, 2494f9c; by hand at d31ae2b (models/murphi/README.rst) | two runs undecided (33) |
-| No unknown control output after reset | both links, 12 exchanges, both images | `make tb-icarus`, CI of 9b6cfd5 | met |
+| No unknown control output after reset | both links, 12 exchanges, both images, `be_cpl_ready` among the checked controls; a planted unknown on `be_cpl_ready` fails the run (`tb-icarus-bad`, CI) | `make tb-icarus` at 6f930d1 | met |
 | Netlist smoke test | did not build at release 1.1: the testbench named the shell's `dq_oe`, which the netlist lacks; fixed in the testbench after it, and then disk smoke passed on the release netlist; disk retry and tape not rerun | runs/release-1.1-2494f9c.md, 2494f9c, testbench of 959ae92 | not met at the release (13) |
 | Planted faults caught | 14 of 14 table rows (M001 equivalent), 21 of 21 engine, all proof and model faults | `make mutation`, CI of 2c25ac6; runs/full-45cf4de.md, 45cf4de | met |
 | Uncorrectable context errors contained | 34 of 34 runs, every store, both images; EXCH state copy (slice `ctx_state`, `ctx_count`, `ctx_lost`), free-list return and window map (classifier cases) pass and fail on 641dc0b | `make tb-ecc` on the head's branch (6f84656, 6f75ad9); `make slice-test`, `make engine-test`, CI of d025bc5 | met in simulation but the cases of (25) |
@@ -54,7 +54,7 @@ Release 1.1 is 2494f9c (runs/release-1.1-2494f9c.md): shell revision 1 with the 
 Figures of release 1.0 are from runs/release-1.0-9b6cfd5.md and those of 45cf4de from runs/full-45cf4de.md unless another record is named. Earlier figures, attempts and bench notes are in the run record "Known issues: history and bench notes" under each issue's title.
 
 1. Engine clock margin. Every run of release 1.1 meets the engine clock, by 0.44 ns at least (disk seed 2, on the scheduler's completion store), while release 1.0 met by only 0.03 ns on disk seed 3 and 0a7941f missed by 0.09 ns (runs/full-0a7941f.md). The tape chain replay's growth has no more margin than this to use.
-2. Latency above the rated load. At full offered load every mix but all-write waits over 2 us, up to 190.8 us in the tape uniform row of release 1.0, because the surplus queues on the devices and the back-end link. Only an engine that holds the channel back by its own backlog could bound it, and none has been designed.
+2. Latency above the rated load. At full offered load every mix but all-write waits over 2 us, up to 190.8 us in the tape uniform row of release 1.0, because the surplus queues on the devices and the back-end link. Only an engine that holds the channel back by its own backlog could bound it, and none has been designed. The retry-with-XOFF rows at full load judge no CCW, because every CCW's wait overlaps back-end XOFF, so they miss as not judged; less their XOFF time they wait up to 155 us (disk) and 201 us (tape).
 3. Out-of-order latency at the rated load. In release 1.0, 4 of 74,993 tape CCWs wait over 2 us (max 3.65 us, one seed) after three attempts. Two exchanges of one device released together give 8 CCWs popped 10 clocks apart, and any 13 records with one start reach the pins after 2 us, which no window size removes (specification, "Latency"). Dispatching a ready CCW of an idle device from its command's own pass is the next cut, not tried.
 4. Short chains and retries on one device. The tape hot spot with 3.4% retries carries 2.12 M CCWs/s in release 1.0, because a retry stops a tape device for a loop that contains the channel's round trip, which bounds it at 2.8 M with 3.5% retries (specification, "Tape chain replay"). The tape chain replay (32) would raise the bound to 14.6 to 19.8 M. A credit window is held for a round trip, so a hot spot of 2-CCW chains would carry about 5.8 M (not measured) and one exchange at most 0.36 M CCWs/s.
 5. Unit timing out of context. The IU classifier misses 100 MHz on all four runs of release 1.1 (90.19 to 99.47 MHz), in the 128-way selects of its window rows, the free list's spare slot and its recovery. Registering the decoded first-command DH bit and moving the flag rows' selects to their last gate are the next steps, not tried. `flow/top_paths.py` adds no setup time for block RAM pins.
