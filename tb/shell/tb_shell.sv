@@ -147,7 +147,7 @@ module tb_shell #(
     end
 
   function automatic logic [31:0] version_value();
-    return {8'(VARIANT), 8'h01, 16'(devices(VARIANT))};
+    return {8'(VARIANT), 8'h02, 16'(devices(VARIANT))};
   endfunction
 
   // ENGINE TRAFFIC
