@@ -277,9 +277,12 @@ identity-bad: $(FLOW_DIR)/disk/seed1/status
 # BITSTREAMS
 # Each image is released from its committed seed. The disk image's is seed 4,
 # because seed 1 missed the engine clock by 1.70 MHz at cf17214 (a path from
-# the status builder's round-robin into its output register's reset).
+# the status builder's round-robin into its output register's reset). The tape
+# image's is seed 2, because seed 1 missed it by 1.30 MHz with the lock of
+# 99847b8 (a slice's context-sweep flag, whose reset input takes the engine
+# reset through three LUTs).
 COMMITTED_SEED_disk := 4
-COMMITTED_SEED_tape := 1
+COMMITTED_SEED_tape := 2
 
 define bitstream
 $(FLOW_DIR)/$(1)/image.bit: $(FLOW_DIR)/$(1)/seed$(COMMITTED_SEED_$(1))/status
