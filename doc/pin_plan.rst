@@ -206,9 +206,9 @@ The packer ties some cells together into clusters that are legalised as one: a c
 
 Before placement the script prints each region's cells against its sites, and it stops if a region cannot hold the cells or block RAMs given to it. ``FICON_FLOORPLAN`` selects the floorplan: ``1`` for all regions above, ``shell`` for the four shell regions, ``0`` for none. The flow uses the four shell regions by default (``FICON_FLOORPLAN=shell``), and they matter only in the reference run, since every other run locks the shell's cells. Without them the static placer spread the front link's frame receiver over 76 columns, and the locked runs left the front RX clock at 116 to 121 MHz (run record *Full images at 8ee30c5*). With them the reference run reached 168.61 MHz on that clock (run record *Full images at cf17214*). The engine regions stay off. With every region on and router2, the routed engine clock came out higher on seed 1 but lower on seed 2, and every run missed at least one shell clock (run record *Floorplan, synchronizer pairs and clock buffers*, section Runs).
 
-The shell netlist is synthesized once and joined with each engine netlist, so its cells carry the same names in both images. The lock was taken from a reference run, the disk image on seed 1 placed with only the shell regions, by ``flow/extract_shell_placement.py``, which writes the BEL of every shell cell to ``constraints/shell_placement.txt``. Every run locks those cells before placement, and ``flow/check_shell_identity.py`` compares the shell's placed cells of each run with the lock and fails on any difference. The shell is final, so the flow locks every run by default (``FREEZE_SHELL=1``). A change to the shell would need a new reference run and lock, ``make lock FREEZE_SHELL=0``, and the board's link timing characterized again.
+The shell netlist is synthesized once and joined with each engine netlist, so its cells carry the same names in both images. A lock is taken from a reference run, the disk image on seed 1 placed with only the shell regions and no lock (``FREEZE_SHELL=0``), and holds the BEL of every shell cell in ``constraints/shell_placement.txt``. ``make lock FREEZE_SHELL=0`` writes it from the routed reference run with ``flow/extract_shell_placement.py``. With ``FICON_EARLY_PLACEMENT`` set, ``flow/pair_synchronizers.py`` writes the same file once it has paired the synchronizers, before routing, which moves no cell, so the other runs need not wait for the reference run to route. The flow locks every run by default (``FREEZE_SHELL=1``), disk seed 1 included. The identity check (``make identity``, ``flow/check_shell_identity.py``) compares the placed shell cells of each routed run with those of disk seed 1, itself a locked run, and fails on any difference. It does not read the lock file. A change to the shell needs a new reference run and lock, and the board's link timing characterized again.
 
-The lock in force was committed at 317f07b. It was taken from the routed disk image, seed 1, of 02604e6 with the shell regions, the static placer and router1, which met every clock with no hold violation (engine 80.91 MHz, link clocks 153.4 to 164.2 MHz, SRAM 160.9 MHz) and had 365 crossing nets within their bounds (run record *Shell latency and the shell's paths near their clock*). It holds 15,461 shell cells, and its header records the digest of the shell netlist of that run, which is the netlist synthesized from the release sources. Release 1.0 placed both images on four seeds with it: every placement passed nextpnr's validity check, seven of the eight runs routed with every clock met and no hold violation, and in each of them the 15,461 shell cells sit on the same BELs as in disk seed 1 (run record *Release 1.0: make full from a clean clone of 9b6cfd5*). The bitstreams of release 1.0 come from disk seed 4 and tape seed 1.
+The lock in force is that of shell revision 2, committed at 99847b8. It was written before routing from the reference run of the shell of 7d5bad3, whose netlist every later commit keeps, and the run was then stopped. It holds 15,549 shell cells, and its header records the digest of that shell netlist. The eight runs of both images on seeds 1 to 4 placed with it are in the run record *Full images at 99847b8*. In each routed run the 15,549 shell cells sit on the same BELs as in disk seed 1, and the cells that ``flow/extract_shell_placement.py`` takes from routed disk seed 1 equal the lock. Two synchronizer pairs of the front link's transmit ring (``u_tx_ring.u_written``, bits 6 and 7) stay 3 rows apart across row 46 in the lock, and their hop is within the 3 ns bound in every run.
 
 A lock holds only for the shell netlist it was taken from. Its header records a SHA-256 digest of that netlist's content (ports, cells with their types, parameters and connections, and net names, without source attributes), written by ``flow/shell_digest.py``. Before it locks a cell, ``flow/lock_shell.py`` computes the digest of the shell netlist of the run and stops the run when the two differ or the lock records none. ``make lock-bad`` shows the failure on a test netlist with one LUT changed.
 
