@@ -37,13 +37,13 @@ Release 1.1 is 2494f9c (runs/release-1.1-2494f9c.md): shell revision 1 with the 
 | Every port has its pin and I/O standard | 107 ports on 143 pins, 36 LVDS pairs | `make pincheck`, CI | met |
 | SRAM on the bottom edge | 27 pins bonded, 62 needed | pin and bank plan | not met, cannot be in this package |
 | About 49,400 LUTs, 152 block RAMs | 66,500 (disk) and 66,794 (tape) LUT4, 172 DP16KD | runs/release-1.1-2494f9c.md, 2494f9c | above the estimate (6) |
-| Exact dispatch count, order, status and credits against the model | 103 of 106 runs pass, 3 listed (`front_first` in both images, `tape:hotspot/plant=fifo`) | `make tb-test` at 771368a; CI of d025bc5 | met but `front_first` (27) |
+| Exact dispatch count, order, status and credits against the model | 105 of 108 runs pass, 3 listed (`front_first` in both images, `tape:hotspot/plant=fifo`) | `make tb-test`, clean-clone CI of 7ec6093 | met but `front_first` (27) |
 | Each open exchange ended with error status once the link returns | front-loss count rule: slice `front_first` and the 14 slice tests of the rule pass in both images, top level `ack_behind_loss`, `first_after_sweep`, `two_falls` and `front_first_late` pass, `front_first` listed; rated link-loss mix 5.972 M (disk) and 5.967 M (tape) with both links up, max 1.12 and 1.49 us | `make slice-test`, `make tb-test`, CI of d025bc5; runs/park-status-hold.md, 6f84656 | met in simulation but the listed `front_first` (27) |
 | Protocol and pipeline models | every run as expected but `disk-loss-count-twice-short` and `disk-loss-count-twice-admission`, stopped by the 300 s limit on the loaded machine | `make model`, release 1.1, 2494f9c; by hand at d31ae2b (models/murphi/README.rst) | two runs undecided (33) |
 | No unknown control output after reset | both links, 12 exchanges, both images, `be_cpl_ready` among the checked controls; a planted unknown on `be_cpl_ready` fails the run (`tb-icarus-bad`, CI) | `make tb-icarus` at 6f930d1 | met |
 | Netlist smoke test | did not build at release 1.1: the testbench named the shell's `dq_oe`, which the netlist lacks; fixed in the testbench after it, and then disk smoke passed on the release netlist; disk retry and tape not rerun | runs/release-1.1-2494f9c.md, 2494f9c, testbench of 959ae92 | not met at the release (13) |
 | Planted faults caught | 14 of 14 table rows (M001 equivalent), 21 of 21 engine, all proof and model faults | `make mutation`, CI of 2c25ac6; runs/full-45cf4de.md, 45cf4de | met |
-| Uncorrectable context errors contained | 34 of 34 runs, every store, both images; EXCH state copy (slice `ctx_state`, `ctx_count`, `ctx_lost`), free-list return and window map (classifier cases) pass and fail on 641dc0b | `make tb-ecc` on the head's branch (6f84656, 6f75ad9); `make slice-test`, `make engine-test`, CI of d025bc5 | met in simulation but the cases of (25) |
+| Uncorrectable context errors contained | 34 of 34 runs, every store, both images; EXCH state copy (slice `ctx_state`, `ctx_count`, `ctx_lost`), free-list return and window map (classifier cases) pass and fail on 641dc0b; counted only by an operation that reads the word, in 12 classifier cases and slice `ctx_cpl_foreign`, which fail on 67c686e or 46e49bc | `make tb-ecc` on the head's branch (6f84656, 6f75ad9); `make slice-test`, `make engine-test`, CI of d025bc5 and 7ec6093 | met in simulation but the cases of (25) |
 | Queue proofs | eng_fifo, slice_queue and eng_skid by k-induction | `make queue-formal-full`, release 1.1, 2494f9c | met |
 | Units a third above the clock | slice 103.32 to 108.90 MHz, park manager 108.39 to 116.43 (four seeds), scheduler 123.27 and 125.99, status builder 141.40 and 143.62, links 156.81 to 165.54 against 120; classifier 90.19 to 99.47 | release 1.1, 2494f9c; runs/retry-manager-baseline-2494f9c.md | not met by the classifier (5) |
 | Line coverage 90% per unit | 3,531 of 3,549 lines, 99.5%, every unit at 90% or more; toggles 61.0% | runs/release-1.1-2494f9c.md, 2494f9c | met (17) |
