@@ -345,35 +345,33 @@ We count t_oe like t_co, from the FPGA clock edge to the pad. nextpnr gives the 
 ================================================  =============  =========
 Figure                                            ns             Source
 ================================================  =============  =========
-Enable flip-flop clock pin to pad T input         1.66 to 5.93   routed
+Enable flip-flop clock pin to pad T input         1.77 to 5.84   routed
 Clock network and pad enable or disable buffer    2.0 to 4.5     assumed
-Output enable clock to pad, t_oe                  3.66 to 10.43
+Output enable clock to pad, t_oe                  3.77 to 10.34
 SRAM clock to output high impedance, tKQHZ        3.0 max        assumed
 SRAM clock to output low impedance, tKQLZ         1.0 min        assumed
 ================================================  =============  =========
 
-The routed figures span the eight runs of the run record "Full run at 45cf4de, park head load registered", and each run's figures are in the run record "SRAM output enable of the routed runs at 45cf4de". All eight are placed with the committed shell lock, so the flip-flop is at X124/Y87 and every inverter in column 124 next to its pad, and only the routing differs. The fastest pad of a run takes 1.66 to 1.96 ns at nextpnr's minimum delays, and the slowest, always one in rows 47 to 53, takes 4.36 to 5.93 ns at its maximum.
+The routed figures span the six routed runs of the run record *Full images at 99847b8*, and each run's own figures are in its ``sram_oe.txt``. All are placed with the lock in force, so the flip-flop is at X123/Y90 and every inverter in column 123 or 124 beside its pad, and only the routing differs. The fastest pad of a run takes 1.77 to 2.18 ns at nextpnr's minimum delays, and the slowest, always one in rows 47 to 56, takes 4.86 to 5.84 ns at its maximum.
 
 Read to write. Counting from the FPGA edge that loads the last read command into the pin registers, the SRAM takes it at its edge n, between φ + 2.6 and φ + 5.1 ns, and releases the bus tKQHZ after edge n + 3, at 5.7 + 5.1 + 3 x 8 + 3.0 = 37.8 ns at its pins at the latest and 38.4 ns at the FPGA. With three idle command clocks the first write data is loaded six clocks after that edge, and ``dq_oe`` rises a clock earlier, at 40 ns. The gap is 40 + t_oe(min) - 38.4 ns at the FPGA pins and 1.2 ns more at the SRAM.
 
-Write to read. Counting from the FPGA edge that loads the last write command, a read follows after one idle command clock, two clocks later, and the SRAM drives its data from tKQLZ after its edge n + 4, at 32 + 5.7 + 2.6 + 1.0 = 41.3 ns at its pins at the earliest. ``dq_oe`` falls three clocks after the write's edge, so the FPGA stops driving at 24 + t_oe(max) at its pins and 0.6 ns later at the SRAM. The gap is 41.3 - (24 + t_oe(max) + 0.6) = 16.7 - t_oe(max) ns at the SRAM and 1.2 ns more at the FPGA. Without the idle clock it would be 8.7 - t_oe(max), which needs t_oe(max) of at most 8.2 ns and failed in every routed run at 45cf4de (see below).
+Write to read. Counting from the FPGA edge that loads the last write command, a read follows after one idle command clock, two clocks later, and the SRAM drives its data from tKQLZ after its edge n + 4, at 32 + 5.7 + 2.6 + 1.0 = 41.3 ns at its pins at the earliest. ``dq_oe`` falls three clocks after the write's edge, so the FPGA stops driving at 24 + t_oe(max) at its pins and 0.6 ns later at the SRAM. The gap is 41.3 - (24 + t_oe(max) + 0.6) = 16.7 - t_oe(max) ns at the SRAM and 1.2 ns more at the FPGA. Without the idle clock it would be 8.7 - t_oe(max), which needs t_oe(max) of at most 8.2 ns (see below).
 
 First write. The pins drive the bus from t_oe after the enable edge, and the first data is loaded one clock after that edge. Its setup at the SRAM is φ + 2.0 + 8.0 - t_oe(max) - 0.3 - 0.2 - 1.4 = 13.8 - t_oe(max) ns. The write path's own 3.3 ns is the smaller of the two while t_oe(max) stays below 10.5 ns.
 
 Last write hold. The SRAM takes the last data on the SRAM clock edge launched with it, which reaches the FPGA pins at most φ + 4.5 ns after the FPGA edge, and the pins turn off t_oe after the next edge. The hold is 8.0 + t_oe(min) - (5.7 + 4.5) - 0.3 - 0.2 - 0.4 = t_oe(min) - 3.1 ns. Nothing else drives the bus at that time, so the line keeps its level for a while after the pins turn off, but the budget does not count on it.
 
 =================  ======================  ==============  ===========
-Margin             Formula                 Eight runs, ns  Worst run
+Margin             Formula                 Six runs, ns    Worst run
 =================  ======================  ==============  ===========
-First write setup  13.8 - t_oe(max)        3.37 to 4.94    tape seed 4
-Read to write      40 + t_oe(min) - 38.4   5.26 to 5.56    disk seed 4
-Write to read      16.7 - t_oe(max)        6.27 to 7.84    tape seed 4
-Last write hold    t_oe(min) - 3.1         0.56 to 0.86    disk seed 4
+First write setup  13.8 - t_oe(max)        3.46 to 4.44    disk seed 4
+Read to write      40 + t_oe(min) - 38.4   5.37 to 5.78    disk seed 4
+Write to read      16.7 - t_oe(max)        6.36 to 7.34    disk seed 4
+Last write hold    t_oe(min) - 3.1         0.67 to 1.08    disk seed 4
 =================  ======================  ==============  ===========
 
-Every margin keeps the 0.5 ns rule in every run. The last write hold is the smallest, and it rests on the assumed 2.0 ns of the clock network and pad. Without the idle clock from a write to a read the write-to-read gap was -1.73 to -0.16 ns in the eight runs, because the lock puts the flip-flop in row 87, 4 rows past one end of the pad column (rows 47 to 83) and 40 rows from the other, and the slowest pad then needs more than the 3.7 ns that the gap leaves beside the assumed 4.5 ns. The idle clock adds 8 ns to that gap and costs one SRAM clock for each fetch of the host port.
-
-The runs at 45cf4de were made with the earlier controller, which raised ``dq_oe`` in the same clock as the first data, left two idle command clocks after a read and none after a write. Its first write setup was 5.8 - t_oe(max), -4.63 to -3.06 ns in the eight runs. The enable rose five clocks after the last read there too, so its read-to-write margin is that of the table. The figures of the table come from the routed delays of those runs with the later controller's timing, and the lock of this shell will move the flip-flop, so each run's own check is what counts.
+Every margin keeps the 0.5 ns rule in every run. The last write hold is the smallest, and it rests on the assumed 2.0 ns of the clock network and pad. Without the idle clock from a write to a read the write-to-read gap would be -1.64 to -0.66 ns in these runs, because the lock puts the flip-flop in row 90, 7 rows past one end of the pad column (rows 47 to 83) and 43 rows from the other, and the slowest pad then needs more than the 3.7 ns that the gap leaves beside the assumed 4.5 ns. The idle clock adds 8 ns to that gap and costs one SRAM clock for each fetch of the host port.
 
 The check ``flow/check_sram_oe.py`` times this path in every routed run (see Checks).
 
