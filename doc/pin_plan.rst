@@ -352,7 +352,7 @@ SRAM clock to output high impedance, tKQHZ        3.0 max        assumed
 SRAM clock to output low impedance, tKQLZ         1.0 min        assumed
 ================================================  =============  =========
 
-The routed figures span the six routed runs of the run record *Full images at 99847b8*, and each run's own figures are in its ``sram_oe.txt``. All are placed with the lock in force, so the flip-flop is at X123/Y90 and every inverter in column 123 or 124 beside its pad, and only the routing differs. The fastest pad of a run takes 1.77 to 2.18 ns at nextpnr's minimum delays, and the slowest, always one in rows 47 to 56, takes 4.86 to 5.84 ns at its maximum.
+The routed figures span the seven routed runs of the run record *Full images at 99847b8*, where ``flow/check_sram_oe.py`` gives each run's own figures. All are placed with the lock in force, so the flip-flop is at X123/Y90 and every inverter in column 123 or 124 beside its pad, and only the routing differs. The fastest pad of a run takes 1.77 to 2.18 ns at nextpnr's minimum delays, and the slowest, always one in rows 47 to 56, takes 4.86 to 5.84 ns at its maximum.
 
 Read to write. Counting from the FPGA edge that loads the last read command into the pin registers, the SRAM takes it at its edge n, between φ + 2.6 and φ + 5.1 ns, and releases the bus tKQHZ after edge n + 3, at 5.7 + 5.1 + 3 x 8 + 3.0 = 37.8 ns at its pins at the latest and 38.4 ns at the FPGA. With three idle command clocks the first write data is loaded six clocks after that edge, and ``dq_oe`` rises a clock earlier, at 40 ns. The gap is 40 + t_oe(min) - 38.4 ns at the FPGA pins and 1.2 ns more at the SRAM.
 
@@ -363,7 +363,7 @@ First write. The pins drive the bus from t_oe after the enable edge, and the fir
 Last write hold. The SRAM takes the last data on the SRAM clock edge launched with it, which reaches the FPGA pins at most φ + 4.5 ns after the FPGA edge, and the pins turn off t_oe after the next edge. The hold is 8.0 + t_oe(min) - (5.7 + 4.5) - 0.3 - 0.2 - 0.4 = t_oe(min) - 3.1 ns. Nothing else drives the bus at that time, so the line keeps its level for a while after the pins turn off, but the budget does not count on it.
 
 =================  ======================  ==============  ===========
-Margin             Formula                 Six runs, ns    Worst run
+Margin             Formula                 Seven runs, ns  Worst run
 =================  ======================  ==============  ===========
 First write setup  13.8 - t_oe(max)        3.46 to 4.44    disk seed 4
 Read to write      40 + t_oe(min) - 38.4   5.37 to 5.78    disk seed 4
