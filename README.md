@@ -15,7 +15,7 @@ A FICON command-chain engine for the front-end controller of a storage array. On
 
 ## Test command
 
-`make test` is the CI test command, and `bash .ci/run` installs its Debian packages, checks for the tools (Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator, Icarus, SymbiYosys with yices) and calls it. It lints, runs the testbenches, proofs, planted faults and flow checks, and synthesizes and packs both images. On a clean clone of c370615 it passed in 23.4 min beside other builds (runs/ci-time-0d8828d.md, which lists the groups and earlier times).
+`make test` is the CI test command, and `bash .ci/run` installs its Debian packages, checks for the tools (Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator, Icarus, SymbiYosys with yices) and calls it. It lints, runs the testbenches, proofs, planted faults and flow checks, and synthesizes and packs both images. On a clean clone of 7ec6093 it passed in 17.0 min beside four place-and-route runs (runs/ci-time-0d8828d.md, which lists the groups and earlier times).
 
 `make full` runs the full-size work outside CI (both images on four seeds, identity, bitstreams, unit runs, models, rate runs, netlist smoke test and coverage), and a release needs it from a clean checkout.
 
@@ -30,13 +30,13 @@ Release 1.1 is 2494f9c (runs/release-1.1-2494f9c.md): shell revision 1 with the 
 | Slice rate, 7.2 M CCWs/s on one device | 7.48 M, both images | `make slice-test`, CI of d073c19 | met in simulation |
 | Dispatch within 2 us at 6 M | rated mixes within 1.19 us, link loss max 1.49 us, out-of-order 1.98 us (disk) and 4 of 74,993 over (tape, 3.65 us); retry with back-end XOFF, the CCWs whose wait does not overlap XOFF, 38,004 of 77,601 (disk) and 38,491 of 77,628 (tape), within 1.81 and 1.41 us (over every CCW 2.43 and 2.07 us, and each of the 93 and 7 over 2 us waited at least 0.91 us in XOFF); full load over 2 us | `make rate-mix`, release 1.1, 2494f9c; retry-with-XOFF rows at 0430771 with the parser of 19f1828 (runs/rate-mixes.md) | met but tape out-of-order (3) and above the rated load (2) |
 | Link loss detected within 10 us | clock stopped past the limit 2.01 to 2.09 us; far-end reset with its clock stopped mid-beat for 0.4 or 1.4 us and restarted on its own beat, 633 to 1,640 ns after the stop on both links, both images | `make shell-test`, 7b6b80b; `far_reset_mid_beat` (seeds 1 and 2), 46e49bc and 32c5d42 | met in simulation |
-| Every clock, hold too, committed seed and one other | all eight runs meet every clock with no hold violation, engine 77.5 to 80.6 MHz (least slack 0.44 ns, disk seed 2) | runs/release-1.1-2494f9c.md, 2494f9c | met |
-| Shell identical in both images | 15,513 cells on the same BELs in all eight runs with the lock of 92d3cfe; a moved cell is rejected | runs/release-1.1-2494f9c.md, 2494f9c | met (24) |
-| SRAM output enable timed in every routed run | every margin at least 0.5 ns in all eight runs, t_oe 3.89 to 10.55 ns; `sram-oe-bad` rejects a far enable flip-flop in CI | `flow/check_sram_oe.py`, runs/release-1.1-2494f9c.md, 2494f9c | met (10) |
-| Synchronizer hops within 3 ns | worst 1.34 ns in every run; 365 crossing nets within bounds | runs/release-1.1-2494f9c.md, 2494f9c | met (15) |
+| Every clock, hold too, committed seed and one other | disk seeds 1 to 4 and tape seed 2 meet every clock with no hold violation, engine 75.6 to 82.5 MHz (least slack 0.11 ns, disk seed 1); tape seeds 1 and 3 miss the engine clock (73.70 and 65.73 MHz) on slice 3's `ctx_sweeping` reset, so the tape image is released from seed 2; TAPE4 | runs/full-images-99847b8.md, 99847b8 | TAPE4STATE |
+| Shell identical in both images | 15,549 cells on the same BELs in every routed run with the lock of 99847b8 (shell revision 2); a moved cell is rejected | runs/full-images-99847b8.md, 99847b8 | met (24) |
+| SRAM output enable timed in every routed run | every margin at least 0.5 ns in every routed run, t_oe 3.77 to 10.34 ns; `sram-oe-bad` rejects a far enable flip-flop in CI | `flow/check_sram_oe.py`, runs/full-images-99847b8.md, 99847b8 | met (10) |
+| Synchronizer hops within 3 ns | worst 1.62 to 2.01 ns in every routed run; 365 crossing nets within bounds | runs/full-images-99847b8.md, 99847b8 | met (15) |
 | Every port has its pin and I/O standard | 107 ports on 143 pins, 36 LVDS pairs | `make pincheck`, CI | met |
 | SRAM on the bottom edge | 27 pins bonded, 62 needed | pin and bank plan | not met, cannot be in this package |
-| About 49,400 LUTs, 152 block RAMs | 66,500 (disk) and 66,794 (tape) LUT4, 172 DP16KD | runs/release-1.1-2494f9c.md, 2494f9c | above the estimate (6) |
+| About 49,400 LUTs, 152 block RAMs | 66,522 (disk) and 66,841 (tape) LUT4, 172 DP16KD | runs/full-images-99847b8.md, 99847b8 | above the estimate (6) |
 | Exact dispatch count, order, status and credits against the model | 105 of 108 runs pass, 3 listed (`front_first` in both images, `tape:hotspot/plant=fifo`) | `make tb-test`, clean-clone CI of 7ec6093 | met but `front_first` (27) |
 | Each open exchange ended with error status once the link returns | front-loss count rule: slice `front_first` and the 14 slice tests of the rule pass in both images, top level `ack_behind_loss`, `first_after_sweep`, `two_falls` and `front_first_late` pass, `front_first` listed; rated link-loss mix 5.972 M (disk) and 5.967 M (tape) with both links up, max 1.12 and 1.49 us | `make slice-test`, `make tb-test`, CI of d025bc5; runs/park-status-hold.md, 6f84656 | met in simulation but the listed `front_first` (27) |
 | Protocol and pipeline models | every run as expected but `disk-loss-count-twice-short` and `disk-loss-count-twice-admission`, stopped by the 300 s limit on the loaded machine | `make model`, release 1.1, 2494f9c; by hand at d31ae2b (models/murphi/README.rst) | two runs undecided (33) |
@@ -45,7 +45,7 @@ Release 1.1 is 2494f9c (runs/release-1.1-2494f9c.md): shell revision 1 with the 
 | Planted faults caught | 14 of 14 table rows (M001 equivalent), 21 of 21 engine, all proof and model faults | `make mutation`, CI of 2c25ac6; runs/full-45cf4de.md, 45cf4de | met |
 | Uncorrectable context errors contained | 34 of 34 runs, every store, both images; EXCH state copy (slice `ctx_state`, `ctx_count`, `ctx_lost`), free-list return and window map (classifier cases) pass and fail on 641dc0b; counted only by an operation that reads the word, in 12 classifier cases and slice `ctx_cpl_foreign`, which fail on 67c686e or 46e49bc | `make tb-ecc` on the head's branch (6f84656, 6f75ad9); `make slice-test`, `make engine-test`, CI of d025bc5 and 7ec6093 | met in simulation but the cases of (25) |
 | Queue proofs | eng_fifo, slice_queue and eng_skid by k-induction | `make queue-formal-full`, release 1.1, 2494f9c | met |
-| Units a third above the clock | slice 103.32 to 108.90 MHz, park manager 108.39 to 116.43 (four seeds), scheduler 123.27 and 125.99, status builder 141.40 and 143.62, links 156.81 to 165.54 against 120; classifier 90.19 to 99.47 | release 1.1, 2494f9c; runs/retry-manager-baseline-2494f9c.md | not met by the classifier (5) |
+| Units a third above the clock | slice 103.32 to 108.90 MHz, park manager 108.39 to 116.43 (four seeds), scheduler 123.27 and 125.99, status builder 141.40 and 143.62 (release 1.1); link endpoints 151.33 to 174.31 against 120 (46e49bc); classifier 82.29 to 100.51 (2555c14) | release 1.1, 2494f9c; runs/retry-manager-baseline-2494f9c.md; runs/full-images-99847b8.md | not met by the classifier, the front endpoint (151.33 TX, 159.59 RX) or the back-end transmitter (157.88), against 100 and 160 (5) |
 | Line coverage 90% per unit | 3,531 of 3,549 lines, 99.5%, every unit at 90% or more; toggles 61.0% | runs/release-1.1-2494f9c.md, 2494f9c | met (17) |
 | Tape chain replay within a tenth | designed and model-checked; baseline 2,199 LUT4 and 17 DPR16X4 out of context, so the tenth is 221 | runs/retry-manager-baseline-2494f9c.md, 2494f9c | not in the RTL (32) |
 
@@ -53,21 +53,21 @@ Release 1.1 is 2494f9c (runs/release-1.1-2494f9c.md): shell revision 1 with the 
 
 Figures of release 1.0 are from runs/release-1.0-9b6cfd5.md and those of 45cf4de from runs/full-45cf4de.md unless another record is named. Earlier figures, attempts and bench notes are in the run record "Known issues: history and bench notes" under each issue's title.
 
-1. Engine clock margin. Every run of release 1.1 meets the engine clock, by 0.44 ns at least (disk seed 2, on the scheduler's completion store), while release 1.0 met by only 0.03 ns on disk seed 3 and 0a7941f missed by 0.09 ns (runs/full-0a7941f.md). The tape chain replay's growth has no more margin than this to use.
+1. Engine clock margin. With the lock of 99847b8 tape seeds 1 and 3 miss the engine clock (73.70 and 65.73 MHz) on slice 3's `ctx_sweeping` flag, whose clear at the end of a context recovery Yosys folds into the flip-flop's LSR with its own output three LUTs back, and which the placer put about 6 ns of routing away from that logic. Registering `ctx_done` a clock ahead or copying the flag for the clear is the next step, not tried, since it needs a new layout. The meeting runs have 0.11 ns least slack (disk seed 1, park acknowledgement store) and 0.14 ns on the committed disk seed 4 (scheduler's completion store), against 0.44 ns in release 1.1 (runs/full-images-99847b8.md).
 2. Latency above the rated load. At full offered load every mix but all-write waits over 2 us, up to 190.8 us in the tape uniform row of release 1.0, because the surplus queues on the devices and the back-end link. Only an engine that holds the channel back by its own backlog could bound it, and none has been designed. The retry-with-XOFF rows at full load judge no CCW, because every CCW's wait overlaps back-end XOFF, so they miss as not judged; less their XOFF time they wait up to 155 us (disk) and 201 us (tape).
 3. Out-of-order latency at the rated load. In release 1.0, 4 of 74,993 tape CCWs wait over 2 us (max 3.65 us, one seed) after three attempts. Two exchanges of one device released together give 8 CCWs popped 10 clocks apart, and any 13 records with one start reach the pins after 2 us, which no window size removes (specification, "Latency"). Dispatching a ready CCW of an idle device from its command's own pass is the next cut, not tried.
 4. Short chains and retries on one device. The tape hot spot with 3.4% retries carries 2.12 M CCWs/s in release 1.0, because a retry stops a tape device for a loop that contains the channel's round trip, which bounds it at 2.8 M with 3.5% retries (specification, "Tape chain replay"). The tape chain replay (32) would raise the bound to 14.6 to 19.8 M. A credit window is held for a round trip, so a hot spot of 2-CCW chains would carry about 5.8 M (not measured) and one exchange at most 0.36 M CCWs/s.
-5. Unit timing out of context. The IU classifier misses 100 MHz on all four runs of release 1.1 (90.19 to 99.47 MHz), in the 128-way selects of its window rows, the free list's spare slot and its recovery. Registering the decoded first-command DH bit and moving the flag rows' selects to their last gate are the next steps, not tried. `flow/top_paths.py` adds no setup time for block RAM pins.
+5. Unit timing out of context. The IU classifier misses 100 MHz on all four runs of release 1.1 (90.19 to 99.47 MHz) and on three of four at 2555c14 (82.29 to 100.51 MHz), in the 128-way selects of its window rows, the free list's spare slot and its recovery. Out of context at 46e49bc, on one seed, the front endpoint reached 151.33 MHz (TX) and 159.59 (RX) and the back-end transmitter 157.88, against 160 for a third above 120. At release 1.1 they were 157.60, 156.81 and 165.54, and the transmitter's change is one reset value; the difference was not traced. Registering the decoded first-command DH bit and moving the flag rows' selects to their last gate are the next steps, not tried. `flow/top_paths.py` adds no setup time for block RAM pins.
 6. Size. In release 1.1 the images are 66,500 (disk) and 66,794 (tape) LUT4 and 172 DP16KD, against the estimate of 49,400 LUTs and 152 block RAMs, which is not a target. Most of the excess is the classifier's 128 windows and reorder buffer (13,767 LUT4 against 3,500), and the front-loss count rule added about 4,000 LUT4 and 8 DP16KD since 45cf4de.
 7. Device order at full load. The reference model checks device order at a tap on each slice's op input (runs/rate-mixes.md, 46533c8), which the netlist build lacks, so it checks arrival order there. Three classifier tests force internal signals, so a rename breaks their build.
 8. Link-loss findings at 4d904b7. A dispatch that passed earlier CCWs after a back-end return was matched to the late loss op of f371dfe only in a slice test, and a second `ST_LINK_ERROR` after a front loss was reasoned, not reproduced (runs/rate-mixes.md).
 9. Acknowledgement tag epochs. An epoch (d9147b2) has no bound but the time an IU can wait in the classifier, and its 0.37 us worst wait was measured once, with a monitor not in the tree (runs/classifier-ooc.md). A tag read with an uncorrectable error leaves its slot open until the next front loss.
-10. SRAM interface. The margins (write setup 3.3 ns, hold 0.9 ns, read 1.0 ns) rest on assumed device and board figures, and the ODDRX1F model was not checked against the device (pin and bank plan). The output enable's routed path to the 36 data pads is timed by `flow/check_sram_oe.py` in each run, but its clock network and pad buffer (2.0 to 4.5 ns) are assumed, and its smallest margin, the last write's hold against the enable turning off (0.88 ns in the reference run), rests on the assumed 2.0 ns.
+10. SRAM interface. The margins (write setup 3.3 ns, hold 0.9 ns, read 1.0 ns) rest on assumed device and board figures, and the ODDRX1F model was not checked against the device (pin and bank plan). The output enable's routed path to the 36 data pads is timed by `flow/check_sram_oe.py` in each run, but its clock network and pad buffer (2.0 to 4.5 ns) are assumed, and its smallest margin, the last write's hold against the enable turning off (0.67 ns at least in the runs of the lock of 99847b8), rests on the assumed 2.0 ns.
 11. Domain resets in the shell. `reset_register`, written with the RTL, checks counters and IRQ_STATUS only with the inbound side quiet, so no test shows that an event during a register reset goes uncounted. An outbound IU or record held in the shell's register slice at a link loss is lost.
 12. Park-link rules. The push-in-flight and hidden-head rules of the classifier and park manager are argued and covered by tests, not proven or tested directly.
 13. Netlist smoke test. At release 1.1 neither netlist build compiled, because the SRAM model's turnaround check named the shell's `dq_oe`, which exists only in the RTL; the testbench now ties that input to Z in a netlist build, so the netlist run has no turnaround check. With the fixed testbench the disk netlist of the release passed the smoke test (252.6 us, 0 errors); the disk retry test and both tape tests had not finished when this was written. It checks credits only at the end of each test, without the endpoint and passed-count monitors.
 14. Transmit timing. It is checked in simulation against assumed figures (200 ps skew, 250 ps jitter) with delay-free output cells.
-15. Checks of the flow. `check_crossings` misses a synchronizer whose first stage is neither marked nor named as one, and `check_clock_routes` allows fabric wires on a DCCA output that drives a pin. Identical placements routed 6 MHz apart (runs/floorplan.md), so single-seed differences below that mean little.
+15. Checks of the flow. `check_crossings` misses a synchronizer whose first stage is neither marked nor named as one, and `check_clock_routes` allows fabric wires on a DCCA output that drives a pin. Identical placements routed 6 MHz apart (runs/floorplan.md), so single-seed differences below that mean little. Two synchronizer pairs of the front link's transmit ring stay 3 rows apart in the lock of 99847b8, which `pair_synchronizers` could not join; their hop is within the bound.
 16. One seed per rate row. Every rate-mix and rate-rt row ran on seed 1 only.
 17. Coverage. At 45cf4de line coverage leaves out the rate-mix group, and the CRC constant functions, the training state machine's default arm and the transmitter's fall-back from the TS2 tail stay unreached. The `ecc` test's fenced-record, free-slot and re-send checks have not been seen to fail, and toggle coverage has no bar and was not studied.
 18. Pop in flight and slice recovery. The slice assumes one dispatch pop of a device in flight (b91f510), which a monitor checks. The recovery's tests were written with its RTL, and its closure bound counts record waits that do not hold the sweep, so the ready rows pass loosely (1,251 clocks against 1,421 on disk).
@@ -83,6 +83,6 @@ Figures of release 1.0 are from runs/release-1.0-9b6cfd5.md and those of 45cf4de
 28. Slice records at a back-end loss. The 16-bit fall count (f022255, fbf2f8a) ends the record drop only on the slice's own loss op, and its tests pass in both images. The slice tests shorten outages to 150 clocks, queue held ops in the bench, let outage IUs pass them and rely on chance in `back_many_falls`, and `back_twice_held` sends only first CCWs between its ops, none in flight at a fall, at the same slots on every seed. The bench reads event 11 at the slice with 3 to 8 records in the window, sees a marked exchange's quiet only through a second status and may acknowledge early outside `front_resend`. The start-up sweep was measured only in the slice bench at one phase, a link error before the first `OP_BACK_UP` is allowed but not required, and two Verilator 5.046 faults were worked around without a cause, in patterns other monitors still use.
 29. Latency checks. The `path_trace` limits were taken from seeds 1 to 3 and never seen to fail, and the rated-load median of 0.97 us (5276664) was not measured again. The `ecc` test's `park` rows keep other traffic off their slice, and `tape:hotspot/plant=fifo` is caught only by another check.
 30. Unit timing after the merges. The slice meets 100 MHz out of context (104.98 to 115.09 MHz at 41f8d34, runs/level-copies.md), but the EXCH state copy took disk seed 2 to 102.64 MHz before the register copies, and its worst paths run into `w_exch` and `w_dev` enables.
-31. Router stall. In release 1.0 router1 stalled on tape seed 3, cause not found, and at 0a7941f the three-hour limit left the committed disk seed unrouted (runs/full-0a7941f.md). In release 1.1 every run routed, in 5,004 to 9,320 s under the four-hour limit, so the committed disk seed took 2.6 h.
+31. Router stall. In release 1.0 router1 stalled on tape seed 3, cause not found, and at 0a7941f the three-hour limit left the committed disk seed unrouted (runs/full-0a7941f.md). In release 1.1 every run routed, in 5,004 to 9,320 s under the four-hour limit, so the committed disk seed took 2.6 h. With the lock of 99847b8 router1 took 4,533 to 8,305 s in the runs that routed TAPE4ROUTE.
 32. Tape chain replay. The replay is designed and model-checked but not built, so the channel still resends each tape retry (4). Sketches grow the retry manager by 12.6% against the tenth allowed, and a first build of the retry manager's part measured 2,434 LUT4 against the baseline's 2,199 (10.7%), not yet in the design. The models leave out the slice's answer hazards, a wrong tag, more than one slice and all timing, the loop and store figures are estimates, the reference model has no replay rule, and the engine relies on the back-end to run on while its completions wait.
 33. Model time-outs. In release 1.1 two message-model runs with two front falls, `disk-loss-count-twice-short` and `disk-loss-count-twice-admission`, ran past the checker's 300 s limit while eight place-and-route runs shared the machine, so they are undecided at that release. In the last full model run before it (001259c) the longer of the two took 171 s with the machine less loaded (models/murphi/README.rst); a rerun on an idle machine or a smaller configuration is the next step.
