@@ -345,14 +345,14 @@ We count t_oe like t_co, from the FPGA clock edge to the pad. nextpnr gives the 
 ================================================  =============  =========
 Figure                                            ns             Source
 ================================================  =============  =========
-Enable flip-flop clock pin to pad T input         1.77 to 5.84   routed
+Enable flip-flop clock pin to pad T input         1.77 to 6.06   routed
 Clock network and pad enable or disable buffer    2.0 to 4.5     assumed
-Output enable clock to pad, t_oe                  3.77 to 10.34
+Output enable clock to pad, t_oe                  3.77 to 10.56
 SRAM clock to output high impedance, tKQHZ        3.0 max        assumed
 SRAM clock to output low impedance, tKQLZ         1.0 min        assumed
 ================================================  =============  =========
 
-The routed figures span the seven routed runs of the run record *Full images at 99847b8*, where ``flow/check_sram_oe.py`` gives each run's own figures. All are placed with the lock in force, so the flip-flop is at X123/Y90 and every inverter in column 123 or 124 beside its pad, and only the routing differs. The fastest pad of a run takes 1.77 to 2.18 ns at nextpnr's minimum delays, and the slowest, always one in rows 47 to 56, takes 4.86 to 5.84 ns at its maximum.
+The routed figures span the eight runs of the run record *Full images at 99847b8*, where ``flow/check_sram_oe.py`` gives each run's own figures. All are placed with the lock in force, so the flip-flop is at X123/Y90 and every inverter in column 123 or 124 beside its pad, and only the routing differs. The fastest pad of a run takes 1.77 to 2.18 ns at nextpnr's minimum delays, and the slowest, always one in rows 47 to 56, takes 4.86 to 6.06 ns at its maximum.
 
 Read to write. Counting from the FPGA edge that loads the last read command into the pin registers, the SRAM takes it at its edge n, between φ + 2.6 and φ + 5.1 ns, and releases the bus tKQHZ after edge n + 3, at 5.7 + 5.1 + 3 x 8 + 3.0 = 37.8 ns at its pins at the latest and 38.4 ns at the FPGA. With three idle command clocks the first write data is loaded six clocks after that edge, and ``dq_oe`` rises a clock earlier, at 40 ns. The gap is 40 + t_oe(min) - 38.4 ns at the FPGA pins and 1.2 ns more at the SRAM.
 
@@ -363,15 +363,15 @@ First write. The pins drive the bus from t_oe after the enable edge, and the fir
 Last write hold. The SRAM takes the last data on the SRAM clock edge launched with it, which reaches the FPGA pins at most φ + 4.5 ns after the FPGA edge, and the pins turn off t_oe after the next edge. The hold is 8.0 + t_oe(min) - (5.7 + 4.5) - 0.3 - 0.2 - 0.4 = t_oe(min) - 3.1 ns. Nothing else drives the bus at that time, so the line keeps its level for a while after the pins turn off, but the budget does not count on it.
 
 =================  ======================  ==============  ===========
-Margin             Formula                 Seven runs, ns  Worst run
+Margin             Formula                 Eight runs, ns  Worst run
 =================  ======================  ==============  ===========
-First write setup  13.8 - t_oe(max)        3.46 to 4.44    disk seed 4
+First write setup  13.8 - t_oe(max)        3.24 to 4.44    tape seed 4
 Read to write      40 + t_oe(min) - 38.4   5.37 to 5.78    disk seed 4
-Write to read      16.7 - t_oe(max)        6.36 to 7.34    disk seed 4
+Write to read      16.7 - t_oe(max)        6.14 to 7.34    tape seed 4
 Last write hold    t_oe(min) - 3.1         0.67 to 1.08    disk seed 4
 =================  ======================  ==============  ===========
 
-Every margin keeps the 0.5 ns rule in every run. The last write hold is the smallest, and it rests on the assumed 2.0 ns of the clock network and pad. Without the idle clock from a write to a read the write-to-read gap would be -1.64 to -0.66 ns in these runs, because the lock puts the flip-flop in row 90, 7 rows past one end of the pad column (rows 47 to 83) and 43 rows from the other, and the slowest pad then needs more than the 3.7 ns that the gap leaves beside the assumed 4.5 ns. The idle clock adds 8 ns to that gap and costs one SRAM clock for each fetch of the host port.
+Every margin keeps the 0.5 ns rule in every run. The last write hold is the smallest, and it rests on the assumed 2.0 ns of the clock network and pad. Without the idle clock from a write to a read the write-to-read gap would be -1.86 to -0.66 ns in these runs, because the lock puts the flip-flop in row 90, 7 rows past one end of the pad column (rows 47 to 83) and 43 rows from the other, and the slowest pad then needs more than the 3.7 ns that the gap leaves beside the assumed 4.5 ns. The idle clock adds 8 ns to that gap and costs one SRAM clock for each fetch of the host port.
 
 The check ``flow/check_sram_oe.py`` times this path in every routed run (see Checks).
 

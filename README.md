@@ -30,10 +30,10 @@ Release 1.1 is 2494f9c (runs/release-1.1-2494f9c.md): shell revision 1 with the 
 | Slice rate, 7.2 M CCWs/s on one device | 7.48 M, both images | `make slice-test`, CI of d073c19 | met in simulation |
 | Dispatch within 2 us at 6 M | rated mixes within 1.19 us, link loss max 1.49 us, out-of-order 1.98 us (disk) and 4 of 74,993 over (tape, 3.65 us); retry with back-end XOFF, the CCWs whose wait does not overlap XOFF, 38,004 of 77,601 (disk) and 38,491 of 77,628 (tape), within 1.81 and 1.41 us (over every CCW 2.43 and 2.07 us, and each of the 93 and 7 over 2 us waited at least 0.91 us in XOFF); full load over 2 us | `make rate-mix`, release 1.1, 2494f9c; retry-with-XOFF rows at 0430771 with the parser of 19f1828 (runs/rate-mixes.md) | met but tape out-of-order (3) and above the rated load (2) |
 | Link loss detected within 10 us | clock stopped past the limit 2.01 to 2.09 us; far-end reset with its clock stopped mid-beat for 0.4 or 1.4 us and restarted on its own beat, 633 to 1,640 ns after the stop on both links, both images | `make shell-test`, 7b6b80b; `far_reset_mid_beat` (seeds 1 and 2), 46e49bc and 32c5d42 | met in simulation |
-| Every clock, hold too, committed seed and one other | disk seeds 1 to 4 and tape seed 2 meet every clock with no hold violation, engine 75.6 to 82.5 MHz (least slack 0.11 ns, disk seed 1); tape seeds 1 and 3 miss the engine clock (73.70 and 65.73 MHz) on slice 3's `ctx_sweeping` reset, so the tape image is released from seed 2; TAPE4 | runs/full-images-99847b8.md, 99847b8 | TAPE4STATE |
-| Shell identical in both images | 15,549 cells on the same BELs in every routed run with the lock of 99847b8 (shell revision 2); a moved cell is rejected | runs/full-images-99847b8.md, 99847b8 | met (24) |
-| SRAM output enable timed in every routed run | every margin at least 0.5 ns in every routed run, t_oe 3.77 to 10.34 ns; `sram-oe-bad` rejects a far enable flip-flop in CI | `flow/check_sram_oe.py`, runs/full-images-99847b8.md, 99847b8 | met (10) |
-| Synchronizer hops within 3 ns | worst 1.62 to 2.01 ns in every routed run; 365 crossing nets within bounds | runs/full-images-99847b8.md, 99847b8 | met (15) |
+| Every clock, hold too, committed seed and one other | disk seeds 1 to 4 and tape seeds 2 and 4 meet every clock with no hold violation, engine 75.6 to 82.5 MHz (least slack 0.11 ns, disk seed 1; committed disk seed 4 by 0.14 ns, tape seed 2 78.6 MHz); tape seeds 1 and 3 miss the engine clock (73.70 and 65.73 MHz) on slice 3's `ctx_sweeping` reset, so the tape image is released from seed 2 | runs/full-images-99847b8.md, 99847b8 | met, two tape seeds miss (1) |
+| Shell identical in both images | 15,549 cells on the same BELs in all eight runs with the lock of 99847b8 (shell revision 2); a moved cell is rejected | runs/full-images-99847b8.md, 99847b8 | met (24) |
+| SRAM output enable timed in every routed run | every margin at least 0.5 ns in all eight runs, t_oe 3.77 to 10.56 ns; `sram-oe-bad` rejects a far enable flip-flop in CI | `flow/check_sram_oe.py`, runs/full-images-99847b8.md, 99847b8 | met (10) |
+| Synchronizer hops within 3 ns | worst 1.62 to 2.03 ns in all eight runs; 365 crossing nets within bounds | runs/full-images-99847b8.md, 99847b8 | met (15) |
 | Every port has its pin and I/O standard | 107 ports on 143 pins, 36 LVDS pairs | `make pincheck`, CI | met |
 | SRAM on the bottom edge | 27 pins bonded, 62 needed | pin and bank plan | not met, cannot be in this package |
 | About 49,400 LUTs, 152 block RAMs | 66,522 (disk) and 66,841 (tape) LUT4, 172 DP16KD | runs/full-images-99847b8.md, 99847b8 | above the estimate (6) |
@@ -83,6 +83,6 @@ Figures of release 1.0 are from runs/release-1.0-9b6cfd5.md and those of 45cf4de
 28. Slice records at a back-end loss. The 16-bit fall count (f022255, fbf2f8a) ends the record drop only on the slice's own loss op, and its tests pass in both images. The slice tests shorten outages to 150 clocks, queue held ops in the bench, let outage IUs pass them and rely on chance in `back_many_falls`, and `back_twice_held` sends only first CCWs between its ops, none in flight at a fall, at the same slots on every seed. The bench reads event 11 at the slice with 3 to 8 records in the window, sees a marked exchange's quiet only through a second status and may acknowledge early outside `front_resend`. The start-up sweep was measured only in the slice bench at one phase, a link error before the first `OP_BACK_UP` is allowed but not required, and two Verilator 5.046 faults were worked around without a cause, in patterns other monitors still use.
 29. Latency checks. The `path_trace` limits were taken from seeds 1 to 3 and never seen to fail, and the rated-load median of 0.97 us (5276664) was not measured again. The `ecc` test's `park` rows keep other traffic off their slice, and `tape:hotspot/plant=fifo` is caught only by another check.
 30. Unit timing after the merges. The slice meets 100 MHz out of context (104.98 to 115.09 MHz at 41f8d34, runs/level-copies.md), but the EXCH state copy took disk seed 2 to 102.64 MHz before the register copies, and its worst paths run into `w_exch` and `w_dev` enables.
-31. Router stall. In release 1.0 router1 stalled on tape seed 3, cause not found, and at 0a7941f the three-hour limit left the committed disk seed unrouted (runs/full-0a7941f.md). In release 1.1 every run routed, in 5,004 to 9,320 s under the four-hour limit, so the committed disk seed took 2.6 h. With the lock of 99847b8 router1 took 4,533 to 8,305 s in the runs that routed TAPE4ROUTE.
+31. Router stall. In release 1.0 router1 stalled on tape seed 3, cause not found, and at 0a7941f the three-hour limit left the committed disk seed unrouted (runs/full-0a7941f.md). In release 1.1 every run routed, in 5,004 to 9,320 s under the four-hour limit, so the committed disk seed took 2.6 h. With the lock of 99847b8 every run routed, router1 taking 4,533 to 9,899 s.
 32. Tape chain replay. The replay is designed and model-checked but not built, so the channel still resends each tape retry (4). Sketches grow the retry manager by 12.6% against the tenth allowed, and a first build of the retry manager's part measured 2,434 LUT4 against the baseline's 2,199 (10.7%), not yet in the design. The models leave out the slice's answer hazards, a wrong tag, more than one slice and all timing, the loop and store figures are estimates, the reference model has no replay rule, and the engine relies on the back-end to run on while its completions wait.
 33. Model time-outs. In release 1.1 two message-model runs with two front falls, `disk-loss-count-twice-short` and `disk-loss-count-twice-admission`, ran past the checker's 300 s limit while eight place-and-route runs shared the machine, so they are undecided at that release. In the last full model run before it (001259c) the longer of the two took 171 s with the machine less loaded (models/murphi/README.rst); a rerun on an idle machine or a smaller configuration is the next step.

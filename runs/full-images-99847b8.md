@@ -25,7 +25,7 @@ The two pairs left apart are 3 rows from each other, across the block RAM and ed
 
 ## Place and route
 
-The eight runs (both images, seeds 1 to 4, `--placer static --router router1 --threads 2`, `make -k -j8 FREEZE_SHELL=1` on the eight `sram_oe.txt` targets) started at 05:41 UTC from the RTL of 2555c14 and the lock above, which every one checked against the shell netlist's digest before locking its 15,549 cells. Up to four branches of testbench work and a clean-clone CI run shared the machine (load average 5 to 21 on 15 cores). MHz after routing, from `check_timing`, against engine 75, link clocks 120, SRAM 125 and registers 50:
+The eight runs (both images, seeds 1 to 4, all routed, `--placer static --router router1 --threads 2`, `make -k -j8 FREEZE_SHELL=1` on the eight `sram_oe.txt` targets) started at 05:41 UTC from the RTL of 2555c14 and the lock above, which every one checked against the shell netlist's digest before locking its 15,549 cells. Up to four branches of testbench work and a clean-clone CI run shared the machine (load average 5 to 21 on 15 cores). MHz after routing, from `check_timing`, against engine 75, link clocks 120, SRAM 125 and registers 50:
 
 | Run | Engine | Front TX | Front RX | Back-end TX | Back-end RX | SRAM | Register | Hold violations | SRAM t_oe (ns) | Annealing (s) | Router1 (s) |
 |---|---:|---:|---:|---:|---:|---:|---:|---|---|---:|---:|
@@ -36,9 +36,9 @@ The eight runs (both images, seeds 1 to 4, `--placer static --router router1 --t
 | tape 1 | **73.7** | 153.0 | 148.0 | 153.3 | 143.8 | 158.6 | 126.3 | none | 4.18 to 9.82 | 1,139 | 5,215 |
 | tape 2 (committed) | 78.6 | 153.0 | 151.0 | 154.3 | 144.0 | 150.8 | 128.0 | none | 3.92 to 10.10 | 671 | 4,697 |
 | tape 3 | **65.7** | 153.0 | 154.8 | 157.8 | 144.3 | 161.4 | 123.9 | none | 3.93 to 9.53 | 1,147 | 8,305 |
-| tape 4 | routing | | | | | | | | | 838 | |
+| tape 4 | 79.3 | 153.1 | 147.2 | 156.2 | 143.4 | 148.8 | 126.1 | none | 4.02 to 10.56 | 838 | 9,899 |
 
-Tape seeds 1 and 3 miss the engine clock, at 73.70 and 65.73 MHz, on one endpoint: the synchronous reset (LSR) of slice 3's `ctx_sweeping` flag, 0.24 and 1.88 ns late. Yosys folds the flag's clear at the end of a context recovery (`ctx_done`, the flag itself with the sweep's idle and in-flight terms) into the flip-flop's LSR with the engine reset, three LUTs deep. In seed 3 the flag's output reaches the first LUT over 5.93 ns of routing and the last LUT reaches the LSR over 5.97 ns, so the flip-flop sits far from its own clear logic. The next endpoints of seed 3 are the classifier's `dh_after` and `dh_here` (-0.19 and -0.12 ns), which also lead in seed 1 with 0.27 and 0.36 ns to spare. Registering `ctx_done` a clock ahead, or a copy of the flag for the clear, would take the feedback off the LSR; it changes RTL that is placed, so it waits for the next layout (README known issue 1). The tape image is released from seed 2 (`COMMITTED_SEED_tape`, a8978b2), as the disk image moved to seed 4 at cf17214. The engine margin is smaller than at release 1.1 (0.44 ns least slack): disk seeds 1 and 4 meet by 0.11 and 0.14 ns.
+Tape seeds 1 and 3 miss the engine clock, at 73.70 and 65.73 MHz, on one endpoint: the synchronous reset (LSR) of slice 3's `ctx_sweeping` flag, 0.24 and 1.88 ns late. Yosys folds the flag's clear at the end of a context recovery (`ctx_done`, the flag itself with the sweep's idle and in-flight terms) into the flip-flop's LSR with the engine reset, three LUTs deep. In seed 3 the flag's output reaches the first LUT over 5.93 ns of routing and the last LUT reaches the LSR over 5.97 ns, so the flip-flop sits far from its own clear logic. The next endpoints of seed 3 are the classifier's `dh_after` and `dh_here` (-0.19 and -0.12 ns), which also lead in seed 1 with 0.27 and 0.36 ns to spare. Registering `ctx_done` a clock ahead, or a copy of the flag for the clear, would take the feedback off the LSR; it changes RTL that is placed, so it waits for the next layout (README known issue 1). The tape image is released from seed 2 (`COMMITTED_SEED_tape`, a8978b2), as the disk image moved to seed 4 at cf17214, and tape seed 4 also meets, so each image meets every clock on its committed seed and on at least one other. The engine margin is smaller than at release 1.1 (0.44 ns least slack): disk seeds 1 and 4 meet by 0.11 and 0.14 ns.
 
 ```
 check_timing: disk seed 4: PASS, 7 clocks met, no hold violation reported (eng_clk 75.8/75.0, u_shell.back_link.rx_sclk 139.9/120.0, u_shell.back_link.tx_sclk 155.0/120.0, u_shell.front_link.rx_sclk 154.8/120.0, u_shell.front_link.tx_sclk 151.2/120.0, u_shell.reg_clk 119.8/50.0, u_shell.sram_core_clk 157.1/125.0)
@@ -54,10 +54,10 @@ check_shell_identity: PASS, 15549 shell cells on the same BELs in both images
 
 | Check | Result |
 |---|---|
-| `check_crossings` | pass in the seven routed runs, 365 crossing nets over 20 clock pairs within their bounds, worst synchronizer hop 1.62 to 2.01 ns against 3 ns |
-| `check_clock_routes` | pass in the seven routed runs, 8 DCCA outputs on the clock network, none forwarded to a pin |
-| `check_sram_oe` | pass in the seven routed runs, enable flip-flop at X123/Y90, every margin at least 0.5 ns |
-| `check_shell_identity` against disk seed 1 | pass in the seven routed runs, 15,549 shell cells on the same BELs |
+| `check_crossings` | pass in all eight runs, 365 crossing nets over 20 clock pairs within their bounds, worst synchronizer hop 1.62 to 2.03 ns against 3 ns |
+| `check_clock_routes` | pass in all eight runs, 8 DCCA outputs on the clock network, none forwarded to a pin |
+| `check_sram_oe` | pass in all eight runs, enable flip-flop at X123/Y90, every margin at least 0.5 ns (t_oe 3.77 to 10.56 ns) |
+| `check_shell_identity` against disk seed 1 | pass in all eight runs, 15,549 shell cells on the same BELs |
 | moved cell (`flow/move_shell_cell.py` on disk seed 1) | rejected, 1 of 15,549 shell cells differ |
 | lock against `flow/extract_shell_placement.py` on routed disk seed 1 | equal below the header line |
 
@@ -73,7 +73,10 @@ disk 4   13.19   0.14  u_engine.u_scheduler.g_cpl[0].u_cpl.stored_TRELLIS_FF_Q_3
 tape 1   13.57  -0.24  u_engine.g_slice[3].u_slice.ctx_sweeping_TRELLIS_FF_Q.LSR
 tape 2   12.72   0.61  u_engine.u_classifier.g_win_map[2].u_map.memory.0.0_DOB7_TRELLIS_FF_Q.CE
 tape 3   15.21  -1.88  u_engine.g_slice[3].u_slice.ctx_sweeping_TRELLIS_FF_Q.LSR
+tape 4   12.61   0.72  u_engine.u_classifier.u_slot_table.memory.0.5.CEB (nextpnr's own path, see below)
 ```
+
+On tape seed 4 `flow/top_paths.py` stopped, because its worst endpoint (12.43 ns) differs from nextpnr's (12.61 ns): the path ends at a block RAM's clock enable, whose 0.3 ns setup the script does not add (README known issue 5). The line above is nextpnr's critical path from the report, the classifier's pipeline advance into the slot table's read enable.
 
 The link clocks keep 16% to 31% over 120 MHz, lower than the 35% to 37% of release 1.1 on the transmit side (143.2 to 156.7 MHz against 161.5 to 164.9), because the new lock places the endpoints' transmit paths differently. Their first endpoints were not listed for this record.
 
