@@ -29,7 +29,7 @@ Release 1.1 is 2494f9c (runs/release-1.1-2494f9c.md): shell revision 1 with the 
 | Every mix at the rated load | 5.999 to 6.212 M, link loss 5.972 (disk) and 5.967 M (tape) while up, tape hot spot with retries 2.12 M; 34 of 34 rows pass their checks | `make rate-mix`, release 1.1, 2494f9c | met but the tape hot spot (4) |
 | Slice rate, 7.2 M CCWs/s on one device | 7.48 M, both images | `make slice-test`, CI of d073c19 | met in simulation |
 | Dispatch within 2 us at 6 M | rated mixes within 1.19 us, link loss max 1.49 us, out-of-order 1.98 us (disk) and 4 of 74,993 over (tape, 3.65 us); retry with back-end XOFF, the CCWs whose wait does not overlap XOFF, 38,004 of 77,601 (disk) and 38,491 of 77,628 (tape), within 1.81 and 1.41 us (over every CCW 2.43 and 2.07 us, and each of the 93 and 7 over 2 us waited at least 0.91 us in XOFF); full load over 2 us | `make rate-mix`, release 1.1, 2494f9c; retry-with-XOFF rows at 0430771 with the parser of 19f1828 (runs/rate-mixes.md) | met but tape out-of-order (3) and above the rated load (2) |
-| Link loss detected within 10 us | clock stopped past the limit 2.01 to 2.09 us; far-end reset with its clock stopped mid-beat for 0.4 or 1.4 us and restarted on its own beat, 633 to 1,640 ns after the stop on both links, both images | `make shell-test`, 7b6b80b; `far_reset_mid_beat` (seeds 1 and 2), 46e49bc and 32c5d42 | met in simulation |
+| Link loss detected within 10 us | clock stopped past the limit 2.01 to 2.09 us; far-end reset with its clock stopped mid-beat for 0.4 or 1.4 us and restarted on its own beat, 633 to 1,640 ns after the stop on both links, both images | `make shell-test`, 7b6b80b; `far_reset_mid_beat`, seed 1 both images (6054883), seed 2 disk (32c5d42), and CI of 7ec6093 | met in simulation |
 | Every clock, hold too, committed seed and one other | disk seeds 1 to 4 and tape seeds 2 and 4 meet every clock with no hold violation, engine 75.6 to 82.5 MHz (least slack 0.11 ns, disk seed 1; committed disk seed 4 by 0.14 ns, tape seed 2 78.6 MHz); tape seeds 1 and 3 miss the engine clock (73.70 and 65.73 MHz) on slice 3's `ctx_sweeping` reset, so the tape image is released from seed 2 | runs/full-images-99847b8.md, 99847b8 | met, two tape seeds miss (1) |
 | Shell identical in both images | 15,549 cells on the same BELs in all eight runs with the lock of 99847b8 (shell revision 2); a moved cell is rejected | runs/full-images-99847b8.md, 99847b8 | met (24) |
 | SRAM output enable timed in every routed run | every margin at least 0.5 ns in all eight runs, t_oe 3.77 to 10.56 ns; `sram-oe-bad` rejects a far enable flip-flop in CI | `flow/check_sram_oe.py`, runs/full-images-99847b8.md, 99847b8 | met (10) |
