@@ -77,7 +77,7 @@ Figures of release 1.0 are from runs/release-1.0-9b6cfd5.md and those of 45cf4de
 22. Op link stage. The specification's "Latency" gives the path (808 ns for a first command) as `path_trace` measured it on the RTL of 317f07b, after the op link lost a stage (719b370).
 23. Back-end link loss. Exchanges open at a back-end loss end only when the link returns, so a back-end that never returns leaves them open and drops their aborts (runs/back-loss-rule.md). After a front loss and return during a back-end outage the held link errors are sent before the back-end is back, and no test covers it.
 24. Shell lock. The lock was taken again at 99847b8 for the shell's revision 2 (runs/full-images-99847b8.md), written before routing from the reference run, which was then stopped, so the reference run has no routed timing of its own. The identity check compares each run with disk seed 1, itself locked, and not with the lock file; the cells taken from routed disk seed 1 equal the lock.
-25. Context errors (specification, "Context errors"). The EXCH open, ended and acknowledged bits are kept in both code words, a free slot number lost in both copies of the list is found again after one turnover, and the classifier's window map is checked against the window's last event and cleared at a slot's free, each with tests that fail on the RTL of 641dc0b. Still open: a second loss during that turnover keeps both numbers out until a reset (event 18, IRQ_STATUS bit 4), a bad upper EXCH code word gives `ST_CONTEXT` with OX_ID and device as read, a replaced count loses a back-end mark or gives an exchange opened after a return a second status, both code words bad keep the slot out until a reset, and a bad park word gives a status with OX_ID and device as read. The window and credit flip-flops, the FIFOs between units and the trace queues carry no check bits, for the reasons in "State without check bits", so an upset there can stall or reorder one exchange. The model bounds rather than predicts `ST_CONTEXT`, so the top-level test keeps other traffic off the slice, and a bad EXCH word's slot waits, one at a time, until its slice has no CCW at the back-end. Counts: a dispatch pop that finds its device no longer live counts the EXCH, LINK and ENTRY words it read but does not use, so one corrected word can count twice, and the context sweep's DEV step counts the RAM's flags though it uses a forwarded word, so one uncorrectable DEV word counts twice as event 18. Both stay within "at most once per read" and were left as they are.
+25. Context errors (specification, "Context errors"). The EXCH open, ended and acknowledged bits are kept in both code words, a free slot number lost in both copies of the list is found again after one turnover, and the classifier's window map is checked against the window's last event and cleared at a slot's free, each with tests that fail on the RTL of 641dc0b. Still open: a second loss during that turnover keeps both numbers out until a reset (event 18, IRQ_STATUS bit 4), a bad upper EXCH code word gives `ST_CONTEXT` with OX_ID and device as read, a replaced count loses a back-end mark or gives an exchange opened after a return a second status, both code words bad keep the slot out until a reset, and a bad park word gives a status with OX_ID and device as read. The window and credit flip-flops, the FIFOs between units and the trace queues carry no check bits, for the reasons in "State without check bits", so an upset there can stall or reorder one exchange. The model bounds rather than predicts `ST_CONTEXT`, so the top-level test keeps other traffic off the slice, and a bad EXCH word's slot waits, one at a time, until its slice has no CCW at the back-end. Counts: a dispatch pop that finds its device no longer live counts the EXCH, LINK and ENTRY words it read but does not use, so one corrected word can count twice, and the context sweep's DEV step counts the RAM's flags though it uses a forwarded word, so one uncorrectable DEV word counts twice as event 18. Both stay within "at most once per read" and were left as they are. An odd syndrome that matches no column counts as event 18 in the slice queues (`secded_dec`) but as corrected in the DEV and EXCH tables (`slice_table`), so three flipped bits in one word are treated differently by store.
 26. Shell revisions 1 (6a7dc52) and 2. Before revision 1, at 45cf4de, the SRAM's first write after an idle or a read was 3.06 to 4.63 ns short of setup and the write-to-read gap 0.16 to 1.73 ns short in all eight runs, once the enable path was timed (runs/sram-oe-45cf4de.md); the enable now rises a clock ahead of the first write data, with three idle clocks after a read and one after a write (pin and bank plan, "Bus turnaround"). LINK_LOSS_LIMIT is floored at 5, and a transmit PLL unlock stops the producer 4 register clocks ahead of the endpoint reset; the shell benches test the three changes and an engine reset that keeps the loss counters and IRQ_STATUS, each seen to fail on the shell of 641dc0b or a scratch copy. The PLL bench's whole-IU check passes on the old shell too, so only the lead itself shows the fix, and an SRAM reset in mid-traffic leaves 2 or 3 writes undriven, counted but not failed. Revision 2 (7d5bad3, lock of 99847b8) changes the link endpoint: in DATA the receiver takes TS1 or TS2 on the frame lane at any bit offset, so a far end that resets with its clock stopped below LINK_LOSS_LIMIT and restarts on a beat boundary of its own is declared lost (`far_reset_mid_beat`, which fails on 67c686e), and the transmitter's header repeat count starts at 3 on entry to DATA, so the first header comes 256 beats after the first DATA beat instead of 259 (`idle_header`, which fails on 67c686e). The board's link timing is to be characterized again for revision 2.
 27. FIRST commands inside the engine at a front loss. The specification's front-loss count rule is in the RTL: IUs and acknowledgements take the count at `fr_iu` and `ft_ack`, the classifier refuses a FIRST command of before the loss with `ST_LINK_ERROR`, the park manager holds its statuses until the return, and the slices mark and sweep by count, for about 2,100 LUT4, 1,300 FF and 8 DP16KD more (runs/front-loss-count-ooc.md). The top-level `front_first` stays listed, because its four attempts put its FIRST command 3 to 4 engine clocks ahead of the fall, which the rule refuses at the classifier, so it reports its case as not reached, while `front_first_late`, the same test with attempts up to 12 IDLE beats, reaches all three probes and passes. A park status that the status builder has taken before a fall is lost in the endpoint's reset, like any outbound IU (model run reset-loses-park-status), and the acknowledgement tag FIFO can fill after about 1,024/n falls while an IU stays held in the classifier (specification, "Ending an exchange"). Keeping each status of RX_ID 16'hFFFF until the transmitter has its frame acknowledged would close the first; it was not tried.
 28. Slice records at a back-end loss. The 16-bit fall count (f022255, fbf2f8a) ends the record drop only on the slice's own loss op, and its tests pass in both images. The slice tests shorten outages to 150 clocks, queue held ops in the bench, let outage IUs pass them and rely on chance in `back_many_falls`, and `back_twice_held` sends only first CCWs between its ops, none in flight at a fall, at the same slots on every seed. The bench reads event 11 at the slice with 3 to 8 records in the window, sees a marked exchange's quiet only through a second status and may acknowledge early outside `front_resend`. The start-up sweep was measured only in the slice bench at one phase, a link error before the first `OP_BACK_UP` is allowed but not required, and two Verilator 5.046 faults were worked around without a cause, in patterns other monitors still use.
