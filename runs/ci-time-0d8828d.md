@@ -45,6 +45,7 @@ At 09c484d the run took 18.9 min (1,133 s) and failed: the scheduler's specifica
 - d025bc5, clean clone with an empty HOME beside two locked place-and-route trials: passed in 7.6 min (458 s).
 - c370615, clean clone with an empty HOME beside a netlist build and simulation and three branch builds: passed in 23.4 min (1,403 s).
 - 7ec6093, clean clone with an empty HOME beside four place-and-route runs: passed in 17.0 min (1,018 s). The `ci` group of tb/top gave 105 passed, 0 failed, 3 known, with `far_reset_mid_beat` in both images; `tb-icarus` now runs the planted unknown of `tb-icarus-bad` too.
+- eaefd48, clean clone with an empty HOME and nothing else heavy on the machine: passed in 23.2 min (1,394 s), with the same counts.
 
 ## Groups of make test at 641dc0b
 
