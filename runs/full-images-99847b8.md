@@ -6,7 +6,7 @@ Three defects found at the pins changed RTL that had been placed and routed, so 
 - Link endpoint, transmitter. The first header came 259 beats after the first DATA beat, because the first IDLE beat leaves the output register 3 clocks ahead of a word that passes the framer. The header repeat count now starts at 3 on entry to DATA, which gives 256 (46e49bc).
 - Classifier. The slot-table and window-map checks were counted (events 17 and 18) for every IU taken, first commands and IUs whose RX_ID names no slot included, and all four slices' map words with them. The counts are now gated like the context ending: only an IU that owns the read, only its own slice's map word (46e49bc).
 
-Reading every other source of the two events found three more causes of the same kind, mended in 2555c14: the check flags pulse two clocks after the read, so an IU that waited in the check stage lost its count and, for an uncorrectable word, its context ending; a read that met a write of its own word counted, although it ends nothing; and a tape completion whose device is not of its slice counted and wrote back a DEV word that it does not use. Each of the six has a test that fails on the RTL before its mend and passes after it (commit messages of 3bb2962, 3a7a120, 6054883, a7ff6df, ca23c83 and a170a87).
+Reading every other source of the two events found three more causes of the same kind, mended in 2555c14: the check flags pulse two clocks after the read, so an IU that waited in the check stage lost its context ending for an uncorrectable word and, once 46e49bc gated the counts, its count too; a read that met a write of its own word counted, although it ends nothing; and a tape completion whose device is not of its slice counted and wrote back a DEV word that it does not use. Each of the six has a test that fails on the RTL before its mend and passes after it (commit messages of 3bb2962, 3a7a120, 6054883, a7ff6df, ca23c83 and a170a87).
 
 The two link mends change the shell netlist, so the shell is revision 2 (VERSION bits 23..16) and the lock was taken once more.
 
