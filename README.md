@@ -43,9 +43,9 @@ Release 1.1 is 2494f9c (runs/release-1.1-2494f9c.md): shell revision 1 with the 
 | No unknown control output after reset | both links, 12 exchanges, both images, `be_cpl_ready` among the checked controls; a planted unknown on `be_cpl_ready` fails the run (`tb-icarus-bad`, CI) | `make tb-icarus` at 6f930d1 | met |
 | Netlist smoke test | did not build at release 1.1: the testbench named the shell's `dq_oe`, which the netlist lacks; fixed in the testbench after it, and then disk smoke passed on the release netlist; disk retry and tape not rerun | runs/release-1.1-2494f9c.md, 2494f9c, testbench of 959ae92 | not met at the release (13) |
 | Planted faults caught | 14 of 14 table rows (M001 equivalent), 21 of 21 engine, all proof and model faults | `make mutation`, CI of 2c25ac6; runs/full-45cf4de.md, 45cf4de | met |
-| Uncorrectable context errors contained | 34 of 34 runs, every store, both images; EXCH state copy (slice `ctx_state`, `ctx_count`, `ctx_lost`), free-list return and window map (classifier cases) pass and fail on 641dc0b; counted only by an operation that reads the word, in 12 classifier cases and slice `ctx_cpl_foreign`, which fail on 67c686e or 46e49bc | `make tb-ecc` on the head's branch (6f84656, 6f75ad9); `make slice-test`, `make engine-test`, CI of d025bc5 and 7ec6093 | met in simulation but the cases of (25) |
+| Uncorrectable context errors contained | 34 of 34 runs, every store, both images (`make tb-ecc` at e3bebbf); EXCH state copy (slice `ctx_state`, `ctx_count`, `ctx_lost`), free-list return and window map (classifier cases) pass and fail on 641dc0b; counted only by an operation that reads the word, in 12 classifier cases and slice `ctx_cpl_foreign`, which fail on 67c686e or 46e49bc | `make tb-ecc` on the head's branch (6f84656, 6f75ad9); `make slice-test`, `make engine-test`, CI of d025bc5 and 7ec6093 | met in simulation but the cases of (25) |
 | Queue proofs | eng_fifo, slice_queue and eng_skid by k-induction | `make queue-formal-full`, release 1.1, 2494f9c | met |
-| Units a third above the clock | slice 103.32 to 108.90 MHz, park manager 108.39 to 116.43 (four seeds), scheduler 123.27 and 125.99, status builder 141.40 and 143.62 (release 1.1); link endpoints 151.33 to 174.31 against 120 (46e49bc); classifier 82.29 to 100.51 (2555c14) | release 1.1, 2494f9c; runs/retry-manager-baseline-2494f9c.md; runs/full-images-99847b8.md | not met by the classifier, the front endpoint (151.33 TX, 159.59 RX) or the back-end transmitter (157.88), against 100 and 160 (5) |
+| Units a third above the clock | slice 105.41 to 107.24 MHz (2555c14), park manager 108.39 to 116.43 (four seeds), scheduler 123.27 and 125.99, status builder 141.40 and 143.62 (release 1.1); link endpoints 151.33 to 174.31 against 120 (46e49bc); classifier 82.29 to 100.51 (2555c14) | release 1.1, 2494f9c; runs/retry-manager-baseline-2494f9c.md; runs/full-images-99847b8.md | not met by the classifier, the front endpoint (151.33 TX, 159.59 RX) or the back-end transmitter (157.88), against 100 and 160 (5) |
 | Line coverage 90% per unit | 3,531 of 3,549 lines, 99.5%, every unit at 90% or more; toggles 61.0% | runs/release-1.1-2494f9c.md, 2494f9c | met (17) |
 | Tape chain replay within a tenth | designed and model-checked; baseline 2,199 LUT4 and 17 DPR16X4 out of context, so the tenth is 221 | runs/retry-manager-baseline-2494f9c.md, 2494f9c | not in the RTL (32) |
 

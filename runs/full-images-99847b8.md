@@ -112,8 +112,10 @@ LUT4 counts include the packer's feed-through LUTs. `runs/full-images-99847b8.pn
 | `classifier-ooc` | 46e49bc | failed: 96.68 and 100.63 MHz (disk seeds 1 and 2), 97.58 and 98.85 (tape), against 100 MHz |
 | `classifier-ooc` | 2555c14 | failed: 82.29 and 100.51 MHz (disk), 98.92 and 93.91 (tape); the worst path of disk seed 1 ends at the free list's spare slot enable (`g_free[0].u_free.spare_slot`, -2.15 ns, 9 LUT levels), which the mends do not touch |
 
-The slice, scheduler, status builder and park manager were not placed out of context again. The slice's change is an AND term on five enables.
+| `slice-ooc` | 2555c14 | 106.92 and 106.72 MHz (disk), 107.24 and 105.41 (tape), against 100 MHz |
+
+The scheduler, status builder and park manager were not placed out of context again, since their RTL did not change.
 
 ## Not run
 
-`make full` was not run on this RTL: the models, rate tables, `tb-ecc`, coverage, the netlist smoke test and the unit runs other than those above wait for the next release run. Both bitstreams were packed from the committed seeds (disk seed 4, tape seed 2) with the bitstream rule's `ecppack --compress` command, by hand. The board's link timing was not characterized for revision 2.
+`make tb-ecc` ran at e3bebbf, with the RTL of 2555c14: 34 passed, 0 failed. `make full` was not run on this RTL: the models, rate tables, coverage, the netlist smoke test and the unit runs other than those above wait for the next release run. Both bitstreams were packed from the committed seeds (disk seed 4, tape seed 2) with the bitstream rule's `ecppack --compress` command, by hand. The board's link timing was not characterized for revision 2.
