@@ -111,7 +111,6 @@ LUT4 counts include the packer's feed-through LUTs. `runs/full-images-99847b8.pn
 | `link-ooc` | 46e49bc | front endpoint TX 151.33, RX 159.59 MHz; back-end endpoint TX 157.88, RX 174.31 MHz, against 120 MHz (release 1.1: 157.60, 156.81, 165.54, 160.00) |
 | `classifier-ooc` | 46e49bc | failed: 96.68 and 100.63 MHz (disk seeds 1 and 2), 97.58 and 98.85 (tape), against 100 MHz |
 | `classifier-ooc` | 2555c14 | failed: 82.29 and 100.51 MHz (disk), 98.92 and 93.91 (tape); the worst path of disk seed 1 ends at the free list's spare slot enable (`g_free[0].u_free.spare_slot`, -2.15 ns, 9 LUT levels), which the mends do not touch |
-
 | `slice-ooc` | 2555c14 | 106.92 and 106.72 MHz (disk), 107.24 and 105.41 (tape), against 100 MHz |
 
 The scheduler, status builder and park manager were not placed out of context again, since their RTL did not change.
