@@ -86,7 +86,7 @@ class ParseError(Exception):
 
 
 def profile_of(spec, source):
-    profile = {"mix": "uniform", "rt": "0", "chains": "short", "load": "full", "us": "200"}
+    profile = {"mix": "uniform", "rt": "0", "chains": "short", "load": "full", "us": "200", "seed": ""}
     for part in spec.split("/")[1:]:
         key, _, value = part.partition("=")
         if key not in profile:
@@ -107,7 +107,8 @@ def rows(tests, group):
 
 
 def report_name(profile):
-    return f"{profile['mix']}-{profile['chains']}-{profile['load']}-rt{profile['rt']}-us{profile['us']}"
+    name = f"{profile['mix']}-{profile['chains']}-{profile['load']}-rt{profile['rt']}-us{profile['us']}"
+    return name + (f"-seed{profile['seed']}" if profile["seed"] else "")
 
 
 def parse_report(path):
@@ -352,7 +353,8 @@ def table(group, entries):
                 continue
             slices = " / ".join(f["opened"][1:])
             over = f"{f['over'][0]} of {f['samples'][0]}"
-            lines.append(f"| {f['mix'][0]} | {f['chains'][0]} | {f['load'][0]} | {float(f['round_trip'][0]):g} "
+            mix = f["mix"][0] + (f", seed {e['profile']['seed']}" if e["profile"]["seed"] else "")
+            lines.append(f"| {mix} | {f['chains'][0]} | {f['load'][0]} | {float(f['round_trip'][0]):g} "
                          f"| {float(f['rate'][0]):.3f} | {float(f['p50'][0]):,.0f} | {float(f['p99'][0]):,.0f} "
                          f"| {float(f['max'][0]):,.0f} | {over} | {float(f['needed'][0]):,.0f} | {float(f['front_xoff'][0]):,.1f} "
                          f"| {float(f['back_xoff'][0]):,.1f} | {float(f['front_busy'][1]):.1f}% | {slices} "

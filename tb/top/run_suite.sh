@@ -53,7 +53,8 @@ run_one() {
   local start=$SECONDS
 
   # RATE PROFILES
-  # A rate row names its profile as test/mix=M/rt=R/chains=C/load=L/us=W. The wall-clock
+  # A rate row names its profile as test/mix=M/rt=R/chains=C/load=L/us=W, and seed=S runs it
+  # on a seed of its own rather than the suite's. The wall-clock
   # limit allows 4 us of simulated time a second: the usual is 24, and beside eight place
   # and route runs the long rows of the release run of 48fdcd5 got about a fifth of a core.
   local profile=() limit=900
@@ -67,10 +68,13 @@ run_one() {
         chains) chains=${field#*=} ;;
         load)   load=${field#*=} ;;
         us)     us=${field#*=} ;;
+        seed)   seed=${field#*=} ;;
         *)      echo "rate row $spec: unknown field $field" > "$log"; echo "$variant:$spec 0" >> "$out/done"; return ;;
       esac
     done
-    profile=(+rate_name="$mix-$chains-$load-rt$rt-us$us" +rate_mix="$mix" +rate_rt_us="$rt" +rate_chains="$chains"
+    local name="$mix-$chains-$load-rt$rt-us$us"
+    [[ $spec == */seed=* ]] && name+="-seed$seed"
+    profile=(+rate_name="$name" +rate_mix="$mix" +rate_rt_us="$rt" +rate_chains="$chains"
              +rate_load="$load" +rate_us="$us" +timeout_us=$(( us + 6000 )))
     limit=$(( 900 + us / 4 ))
   fi
