@@ -236,9 +236,9 @@ The channel echoes the window of the credit IU that granted k in every command I
 Reordering
 ~~~~~~~~~~
 
-IUs of one exchange may arrive in any order within the granted credit. The classifier delivers them to the slice in the order command k, data header k (if DH), command k+1, and so on, holding early ones in the reorder buffer. First commands and retried commands bypass the reorder buffer. Every device queue is a FIFO of CCWs in delivered order, across all exchanges.
+IUs of one exchange may arrive in any order within the granted credit. The classifier delivers them to the slice in the order command k, data header k (if DH), command k+1, and so on, holding early ones in the reorder buffer. A credited command with DH is also held until its data header has arrived, and the two leave together, so a credited CCW never heads its device queue waiting for its data header while CCWs of other exchanges queue behind it. First commands and retried commands bypass the reorder buffer, so a first command with DH can still wait there. Every device queue is a FIFO of CCWs in delivered order, across all exchanges.
 
-A CCW is delivered when its command op enters the slice. That is after admission for a first command, and for a parked exchange after the freed slot that takes it from the park. A credited command is delivered when the reorder buffer releases it, and a retried command when it leaves the classifier. Device order is therefore the order of delivery, not of arrival at the pins. First commands of one slice are delivered in the arrival order of their FIRST commands, parked ones included, because an exchange that arrives while another of its slice is parked is parked behind it. One refused busy is never delivered. A parked exchange's CCW 0 is queued behind every CCW of its device delivered while it waited, including credited CCWs whose command IUs arrived after its FIRST command.
+A CCW is delivered when its command op enters the slice. That is after admission for a first command, and for a parked exchange after the freed slot that takes it from the park. A credited command is delivered when the reorder buffer releases it, which for a command with DH is after its data header has arrived, and a retried command when it leaves the classifier. Device order is therefore the order of delivery, not of arrival at the pins. First commands of one slice are delivered in the arrival order of their FIRST commands, parked ones included, because an exchange that arrives while another of its slice is parked is parked behind it. One refused busy is never delivered. A parked exchange's CCW 0 is queued behind every CCW of its device delivered while it waited, including credited CCWs whose command IUs arrived after its FIRST command.
 
 A credited IU is held only in the window that the classifier found for its slot. If that window is released or given to another exchange before the IU is written to the reorder buffer, the IU is not written, however long it has waited inside the classifier. A command is then dropped and counted as out of order. A data header whose window changed before its range check goes to the slice as if its slot had no window, and one whose window changed after it is dropped and counted.
 
@@ -984,6 +984,8 @@ IU                                                          Clocks
 first or retried command, data header without a window      13
 credited IU that completes its window's in-order run        15
 first IU held behind it, counted from the IU that frees it  17
+command held for its data header, counted from that header  15
+data header that frees its command                          17
 ==========================================================  ======
 
 The figures hold with the classifier otherwise idle. Behind other traffic an IU also waits for its turn in the token queue.
@@ -991,6 +993,10 @@ The figures hold with the classifier otherwise idle. Behind other traffic an IU 
 Under the rated load the path is longer. The median of the rated runs of ``make rate-mix`` at 5276664, before the op link, classifier and shell cuts of 719b370, ef412a7 and 179e807, was about 0.97 us, which left about 1.0 us, or 7 dispatch slots of one device at 7.5 M/s, for waiting behind earlier CCWs of the same device. The median has not been measured since those cuts.
 
 A late IU can release W = 4 CCWs of one device at once. The first of them takes the credited path of 824 ns, and the slice dispatches the others 10 clocks apart, so the last leaves the slice 30 clocks (0.40 us) after the first and reaches the back-end pins about 1.22 us after the release on an idle link. That leaves about 0.78 us, seven record times of 108 ns on the back-end link, for waiting behind other releases. With W = 8 the last of a release left 70 clocks (0.93 us) after the first and would reach the pins about 1.76 us after the release on the present path, so two releases that met on the back-end link would still miss the bound whatever the order of dispatch. Records with the same start reach the pins at least 796 ns after it for the first, the least fixed path, and 108 ns later for each one after it. The twelfth then arrives at 1.98 to 2.00 us, on the bound, and any 13 records with the same start miss it (2.09 us for the thirteenth). The scheduler's oldest-first order of "Dispatch" shortens these waits but cannot remove them.
+
+In the out-of-order mix such releases meet on the back-end link. Late IUs come at the rated command rate, one every 166.7 ns, and each can release up to W CCWs, so eight of them in a row can release up to 32 CCWs in 1.33 us while the link carries 12 records in that time. The queue that builds on the link then lasts longer than the 1.2 us that the bound leaves after the fixed path, whatever the order of dispatch. A cut of the fixed path moves every record of such a queue by the same amount, so the engine's 40 clocks would have to lose about 15 (200 ns) for the worst burst seen so far and more for a longer one. Only a faster back-end link or an engine that holds the channel back by its own backlog would bound this wait, and neither is in the design, so the bound is not met in the out-of-order mix.
+
+A CCW also waits behind the CCWs ahead of it on its device, whatever their exchange. A credited command with DH is held in the classifier until its data header arrives ("Reordering"), so the CCWs ahead of a CCW are always ready and none of them waits for a data header that the channel sends late. A first command with DH joins its device queue at once, and can still hold its device until its data header comes.
 
 Above the rated load the surplus waits inside the engine, and the bound does not hold. In the hot-spot mix it waits in device 0's queue, which fills to the credit bound of 32 x 4 credited CCWs plus one first command for every exchange that opens, over 15 us of queue. In the uniform mix the front link and the back-end link both top out at 9.23 M CCWs/s, and the surplus waits in the device queues for the back-end link. The inbound crossing FIFO stays nearly empty in both cases. Its XOFF was never asserted in the saturated runs of ``make rate-rt`` and ``make rate-mix`` at 4d904b7, and raising it at 7 used entries instead of 49 changed no figure of them, so a lower XOFF threshold cannot move this wait to the channel's side. That would need the engine to hold the channel back by its own backlog of CCWs waiting for dispatch. The saturated runs therefore report their latency against 2 us as a miss.
 

@@ -765,6 +765,8 @@ module iu_classifier #(
   // write can change its outcome later. A drain only moves the next expected CCW over held IUs.
   logic token_full, fifo_full, exe_token;
   logic exe_is_next, act_is_next, act_forward;
+  logic exe_wait_dh, act_wait_dh;   // a command with DH whose data header is not held yet
+  logic exe_cmd_held, act_cmd_held; // a data header whose command is held and not delivered
   logic [K_LOW_W:0] act_entry;
 
   assign act_entry   = {act_k_low, act.is_dh};
@@ -787,10 +789,20 @@ module iu_classifier #(
       end
     end
     if (act_entry[0]) act_is_next &= (ahead == '0 && act_next_has_dh) || present[{act_entry[K_LOW_W:1], 1'b0}];
+
+    // A credited command with DH is held until its data header is, so that it never heads its device
+    // queue waiting for one while CCWs of other exchanges queue behind it.
+    act_wait_dh  = !act_entry[0] && act.ccw_word[CCWF_DH] && !present[{act_entry[K_LOW_W:1], 1'b1}];
+    act_cmd_held = act_entry[0] && present[{act_entry[K_LOW_W:1], 1'b0}];
+    if (act_wait_dh) act_is_next = 1'b0;
   end
 
   always_ff @(posedge clk)
-    if (exe_move) exe_is_next <= act_is_next;
+    if (exe_move) begin
+      exe_is_next  <= act_is_next;
+      exe_wait_dh  <= act_wait_dh;
+      exe_cmd_held <= act_cmd_held;
+    end
 
   // A first IU is parked while any exchange of its slice is parked. It waits while either the FIFOs or the
   // park's status FIFO are full, whichever way it will go, so that the stall is taken from registers alone
@@ -992,7 +1004,8 @@ module iu_classifier #(
     for (int p = 0; p < WINDOW; p++) cur_stale[p] = cur_valid[2 * p + 1];
     drain_has_dh   = done_valid && done_advance ? dh_after : dh_here;
     drain_stale    = (cur_stale & drain_k_hot) != '0;
-    drain_entry_ok = (cur_valid & drain_hot & (drain_first ? '1 : ~cur_tokened)) != '0 && !drain_hold;
+    drain_entry_ok = (cur_valid & drain_hot & (drain_first ? '1 : ~cur_tokened)) != '0 && !drain_hold &&
+                     (drain_dh || !drain_has_dh || drain_stale);
     drain_go       = active && drain_entry_ok && drain_room;
     drain_stop     = active && !drain_entry_ok && !(rob_write && exe_window == drain_window) && !written_before &&
                      drain_room;
@@ -1146,10 +1159,22 @@ module iu_classifier #(
 
   // Whether an entry left its own token is kept in LUT RAM, one bit of every window per RAM, so that a
   // write touches only its own entry. The drain reads the whole row one clock later, like cur_valid.
+  // A data header that frees its held command leaves the token on the command, where its drain starts,
+  // so that an earlier drain stops there and its own drain does not stop at the data header.
   for (genvar e = 0; e < WIN_ENTRIES; e++) begin : g_tokened
+    logic token_write, token_data;
+
+    if (e % 2 == 0) begin : g_command
+      assign token_write = rob_write && (exe_entry == (K_LOW_W + 1)'(e) || (exe_cmd_held && exe_entry == (K_LOW_W + 1)'(e + 1)));
+      assign token_data  = exe_is_next;
+    end else begin : g_header
+      assign token_write = rob_write && exe_entry == (K_LOW_W + 1)'(e);
+      assign token_data  = exe_is_next && !exe_cmd_held;
+    end
+
     eng_ram #(.DEPTH(WINS), .WIDTH(1), .ECC(1'b0)) u_tokened (
       .clk,
-      .write (rob_write && exe_entry == (K_LOW_W + 1)'(e)), .write_address(exe_window), .write_data(exe_is_next),
+      .write (token_write), .write_address(exe_window), .write_data(token_data),
       .read (1'b1), .read_address(next_drain_window), .read_data(cur_tokened[e]),
       .corrected (), .uncorrectable()
     );
@@ -1522,7 +1547,7 @@ module iu_classifier #(
   assign ev_admitted      = (exe_go && exe_admit) || resume_any;
   assign ev_header_drop   = exe_go && exe_class == CLS_DROP_HEADER;
   assign ev_order_drop    = (exe_go && (exe_class == CLS_DROP_ORDER || (exe_class == CLS_ROB && !exe_rob_ok))) || stale_dh;
-  assign ev_held          = rob_write && exe_held;
+  assign ev_held          = rob_write && (exe_held || exe_wait_dh);
   assign ev_corrected     = |{free_fix, dh_fix, table_counts && table_fix_now, map_counts && map_fix_now[lookup_slice],
                               rob_fix && drain_out_valid};
   assign ev_uncorrectable = |{free_fail, dh_fail, table_counts && table_fail_now, map_counts && map_fail_now[lookup_slice],

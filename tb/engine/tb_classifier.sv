@@ -1171,8 +1171,7 @@ module tb_classifier;
       delivered[3].delete();
       send(cmd_iu(0, 0, 1, 9, 16'h3701, {2'd3, 10'(slot_old)}, 3 + 4 * 400, 1'b1, 1'b1, 32'h0BAD_3701), 40);
       idle(30);
-      check(delivered[3].size() == 1 && delivered[3][0].credited && delivered[3][0].ccw_index == 1,
-            "old exchange's command 1 delivered through window 9");
+      check(delivered[3].size() == 0, "old exchange's command 1 held for its data header in window 9");
       free(3, 601);
       admit(3 + 4 * 401, 16'h3702, slot_new);
       check(slot_new == 601, $sformatf("new owner in slot %0d, expected 601", slot_new));
@@ -1249,6 +1248,7 @@ module tb_classifier;
     // Clocks through the classifier for each kind of IU, each sent into an idle pipeline
     begin
       int slot_p, slot_q, first_clocks, next_clocks, late_clocks, held_clocks, dh_clocks, direct_dh_clocks, retry_clocks;
+      int freed_clocks;
       for (int s = 0; s < 4; s++) begin
         delivered[s].delete();
         delivered_cycle[s].delete();
@@ -1267,7 +1267,9 @@ module tb_classifier;
       idle(20);
       send(cmd_iu(0, 0, 4, 13, 16'h9001, {2'd0, 10'(slot_p)}, 1600, 1'b1, 1'b1, 32'h7000_0004), 40);
       idle(20);
+      check(delivered[0].size() == 4, "command 4 held until its data header");
       timed_send(dh_iu(13, {2'd0, 10'(slot_p)}, 4, 32'h7000_0D04), 8, 0, 5, dh_clocks);
+      freed_clocks = delivered[0].size() > 5 ? int'(delivered_cycle[0][4] - accepted_cycle) : -1;
       idle(20);
       timed_send(cmd_iu(0, 1, 2, 0, 16'h9001, {2'd0, 10'(slot_p)}, 1600, 1'b1, 1'b0, 32'h7000_0E02), 40, 0, 6, retry_clocks);
       idle(20);
@@ -1276,12 +1278,13 @@ module tb_classifier;
       slot_q = delivered[0].size() > 7 ? int'(delivered[0][7].slot) : 0;
       timed_send(dh_iu(0, {2'd0, 10'(slot_q)}, 0, 32'h7100_0D00), 8, 0, 8, direct_dh_clocks);
       idle(20);
-      $display("  clocks: first %0d, in order %0d, late %0d, held behind it %0d, data header %0d, retry %0d, windowless data header %0d",
-               first_clocks, next_clocks, late_clocks, held_clocks, dh_clocks, retry_clocks, direct_dh_clocks);
+      $display("  clocks: first %0d, in order %0d, late %0d, held behind it %0d, data header %0d and its command %0d, retry %0d, windowless data header %0d",
+               first_clocks, next_clocks, late_clocks, held_clocks, dh_clocks, freed_clocks, retry_clocks, direct_dh_clocks);
       check(first_clocks >= 0 && first_clocks <= 13 && retry_clocks >= 0 && retry_clocks <= 13 &&
             direct_dh_clocks >= 0 && direct_dh_clocks <= 13, "direct ops within 13 clocks");
-      check(next_clocks >= 0 && next_clocks <= 15 && late_clocks >= 0 && late_clocks <= 15 && dh_clocks >= 0 &&
-            dh_clocks <= 15, "in-order credited IUs within 15 clocks");
+      check(next_clocks >= 0 && next_clocks <= 15 && late_clocks >= 0 && late_clocks <= 15 && freed_clocks >= 0 &&
+            freed_clocks <= 15, "in-order credited IUs and a command freed by its data header within 15 clocks");
+      check(dh_clocks >= 0 && dh_clocks <= 17, "data header that frees its command within 17 clocks");
       check(held_clocks >= 0 && held_clocks <= 17, "held IU within 17 clocks of its release");
       check(delivered[0].size() == 9, $sformatf("%0d ops in slice 0, expected 9", delivered[0].size()));
       if (delivered[0].size() == 9) begin
@@ -1291,6 +1294,64 @@ module tb_classifier;
       end
     end
     finish_case("delivery_clocks");
+
+    // COMMANDS HELD FOR THEIR DATA HEADERS
+    // Each round sends the IUs of four CCWs of one window in a random order, some gaps between them,
+    // and a DH flag on a random half of the commands. Every command with DH must leave right ahead of its
+    // data header, at least the 15 clocks of a freed command after that header, and the ops must come in
+    // chain order. The random orders
+    // meet a data header that frees its command while an earlier drain is still on its way there.
+    begin
+      int slot_h, base, count, first_k;
+      logic [319:0] ius[$];
+      logic         flagged[4];
+      longint       header_cycle[4];
+      int           expected[$];
+      void'($urandom(34));
+      free(0, 700);
+      admit(1612, 16'hA501, slot_h);
+      check(slot_h >= 0, "exchange admitted");
+      window(0, 1'b1, 30, slot_h);
+      idle(10);
+      for (int round = 0; round < 60; round++) begin
+        delivered[0].delete();
+        delivered_cycle[0].delete();
+        ius.delete();
+        expected.delete();
+        first_k = 1 + 4 * round;
+        for (int c = 0; c < 4; c++) begin
+          flagged[c] = $urandom_range(1);
+          ius.push_back(cmd_iu(0, 0, first_k + c, 30, 16'hA501, {2'd0, 10'(slot_h)}, 1612, 1'b1, flagged[c], 32'hA000 + first_k + c));
+          if (flagged[c]) ius.push_back(dh_iu(30, {2'd0, 10'(slot_h)}, first_k + c, 32'hD000 + first_k + c));
+          expected.push_back(2 * c);
+          if (flagged[c]) expected.push_back(2 * c + 1);
+        end
+        ius.shuffle();
+        foreach (ius[i]) begin
+          send(ius[i], ius[i][31:28] == IU_DATAHDR ? 8 : 40);
+          if (ius[i][31:28] == IU_DATAHDR) header_cycle[int'(ius[i][DH_K_W-1:0]) - first_k] = accepted_cycle;
+          idle($urandom_range(3) == 0 ? $urandom_range(20) : 0);
+        end
+        idle(60);
+        count = delivered[0].size();
+        check(count == expected.size(), $sformatf("round %0d: %0d ops, expected %0d", round, count, expected.size()));
+        for (int i = 0; i < count && i < expected.size(); i++) begin
+          int c;
+          c = expected[i] / 2;
+          check(delivered[0][i].ccw_index == 16'(first_k + c) && delivered[0][i].slot == 10'(slot_h) &&
+                delivered[0][i].kind == (expected[i] % 2 ? OP_DATAHDR : OP_CMD),
+                $sformatf("round %0d: op %0d is kind %0d k %0d, expected k %0d %s", round, i, delivered[0][i].kind,
+                          delivered[0][i].ccw_index, first_k + c, expected[i] % 2 ? "data header" : "command"));
+          if (expected[i] % 2 == 0 && flagged[c])
+            check(delivered_cycle[0][i] >= header_cycle[c] + 15,
+                  $sformatf("round %0d: command %0d left %0d clocks after its data header was accepted, under 15", round,
+                            first_k + c, delivered_cycle[0][i] - header_cycle[c]));
+        end
+      end
+      window(0, 1'b0, 30, slot_h);
+      idle(10);
+    end
+    finish_case("data_header_frees_command");
 
     @(negedge clk) back_up = 1'b0;
     idle(30);
