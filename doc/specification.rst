@@ -974,7 +974,7 @@ Output register to the pins                                                     
 Total                                                                           808.2
 ============================================================  ========  ======  =====
 
-The engine's own part, from ``fr_iu`` to ``bd_rec``, is 40 clocks. A credited command and a data header that completes its CCW wait 7 clocks instead of 5 between the execute stage and the op bus, for the reorder buffer's delivery token, so they take 42 engine clocks and 824 and 831 ns in all. The transmit ring publishes a record with its first row, so the framer starts while the later rows are still being written. The crossings move with the phases of the link clocks, and over seeds 1 to 3 the first command takes 796 to 809 ns. Each time is taken at the first edge of the part's own clock that sees its valid, so the three crossings include the wait for an edge of the receiving clock.
+The engine's own part, from ``fr_iu`` to ``bd_rec``, is 40 clocks. A credited command waits 7 clocks instead of 5 between the execute stage and the op bus, for the reorder buffer's delivery token, so it takes 42 engine clocks and 824 ns in all. A data header that completes its CCW waits 9, because the command that it frees leaves the reorder buffer ahead of it, so it takes 44 engine clocks and 856 ns (``path_trace`` on the RTL of ec3083d, 856 to 859 ns over seeds 1 to 3 in both images). The transmit ring publishes a record with its first row, so the framer starts while the later rows are still being written. The crossings move with the phases of the link clocks, and over seeds 1 to 3 the first command takes 796 to 809 ns. Each time is taken at the first edge of the part's own clock that sees its valid, so the three crossings include the wait for an edge of the receiving clock.
 
 The classifier's share of the fixed path, from the clock in which ``fr_iu`` takes an IU to the clock in which its op is offered to the slice link, is at most:
 

@@ -379,7 +379,7 @@ module tb_top;
   // given 10 ns above the most seen.
   localparam real PATH_FIRST_CLOCKS = 40, PATH_FIRST_NS = 820;
   localparam real PATH_CREDITED_CLOCKS = 42, PATH_CREDITED_NS = 836;
-  localparam real PATH_HEADER_CLOCKS = 42, PATH_HEADER_NS = 844;
+  localparam real PATH_HEADER_CLOCKS = 44, PATH_HEADER_NS = 869;
 
   task automatic test_path_trace();
     base_mix();
