@@ -1039,6 +1039,7 @@ struct Exchange {
   bool context_end = false;        // may end with ST_CONTEXT
   int dh_k = -1;
   int withhold = 0;                // 1: data header of dh_k, 2: every IU of CCW 1
+  bool first_dh_sent = false;      // data header of CCW 0, sent once the RX_ID is known
   std::vector<PoolIu> withheld;
 };
 
@@ -1201,7 +1202,7 @@ class Channel : public Upper {
       c.command = uint8_t(irand(1, 255));
       c.flags = uint8_t(irand(0, 255) & 0xB8);
       if (k + 1 < length) c.flags |= 0x40;
-      if (k > 0 && k == dh_k) c.flags |= 0x04;
+      if (k == dh_k) c.flags |= 0x04;
       c.count = uint16_t(irand(0, 65535));
       c.buffer = uint32_t(rng());
       c.dh_buffer = dh_buffer_differs ? uint32_t(rng()) : c.buffer;
@@ -1232,6 +1233,10 @@ class Channel : public Upper {
   void refill(Exchange& x) {
     if (x.held || x.doomed || x.aborted || x.limit < 0) return;
     int n = int(x.ccws.size());
+    if (x.ccws[0].dh() && !x.first_dh_sent && x.rxid >= 0) {
+      x.first_dh_sent = true;
+      push(x.ox, K_DH, 0);
+    }
     while (x.next_k < n && x.next_k < x.limit) {
       int lowest = x.unsent.empty() ? x.next_k : *x.unsent.begin();
       if (x.next_k >= lowest + WINDOW) break;
@@ -1275,8 +1280,9 @@ class Channel : public Upper {
         break;
       }
       case K_DH:
+        // The data header of CCW 0 carries window 0, as the channel may send it before the window
         w.assign(2, 0);
-        w[0] = uint32_t(IU_DATAHDR) << 28 | window << 23 | (rxid & 0xFFF) << 11 | (uint32_t(iu.k) & 0x7FF);
+        w[0] = uint32_t(IU_DATAHDR) << 28 | (iu.k == 0 ? 0u : window) << 23 | (rxid & 0xFFF) << 11 | (uint32_t(iu.k) & 0x7FF);
         w[1] = c.dh_buffer;
         break;
       case K_ABORT:

@@ -2343,11 +2343,14 @@ module tb_top;
     end
   endtask
 
-  // DH on CCW 1, its data header held back, and a one-CCW exchange queued behind CCW 1 on the
-  // same device, so the dispatch pop of the second exchange's entry waits for the release.
+  // DH on CCW 0, its data header held back, and a one-CCW exchange queued behind CCW 0 on the
+  // same device, so the dispatch pop of the second exchange's entry waits for the release. A
+  // credited command with DH would wait in the classifier instead, behind no queue. The LINK
+  // plants take the head's entry, whose word names the second exchange, because CCW 1 of the
+  // first is queued behind the second and rewrites the second's LINK word before its pop.
   task automatic ecc_blocked_pair(input int device, output int first, output int second, output int entry);
     real start;
-    first = tb_special(device, 2, 1, 1, 0);
+    first = tb_special(device, 2, 0, 1, 0);
     ecc_wait_credit(first, 50.0);
     #5000;
     second = tb_special(device, 1, -1, 0, 0);
@@ -2409,6 +2412,7 @@ module tb_top;
       end
       "link", "entry": begin
         ecc_blocked_pair(29, ox, other, entry);
+        if (entry >= 0 && store == "link") entry = ecc_entry_of(ox, 0);
         if (entry >= 0) void'(ecc_plant(store, entry, store == "link" ? 5 : 40));
         tb_special_release(ox);
       end
@@ -2515,7 +2519,8 @@ module tb_top;
         tb_context_require(ecc_target);
       end
       "exch": begin
-        ox = tb_special(45, 3, 1, 1, 0);
+        // CCW 0 waits in the slice for its data header, so the lower code word holds its pending entry
+        ox = tb_special(45, 3, 0, 1, 0);
         ecc_wait_credit(ox, 50.0);
         #5000;
         slot = tb_exchange(ox, "rxid") & 12'h3FF;
@@ -2527,6 +2532,7 @@ module tb_top;
       end
       "link", "entry": begin
         ecc_blocked_pair(45, ox, other, entry);
+        if (entry >= 0 && store == "link") entry = ecc_entry_of(ox, 0);
         if (entry >= 0) void'(ecc_plant(store, entry, store == "link" ? 1 : 0, store == "link" ? 2 : 1));
         ecc_target = other;
         tb_context_require(ecc_target);
