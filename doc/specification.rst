@@ -1045,7 +1045,7 @@ The message model (messages.m) has the channel, the front link in both direction
 * two exchanges of 3 and 2 CCWs, 2 slots, 1 window of W = 2, one data header (on CCW 1, or on CCW 2 in the ``dh-ahead`` runs);
 * three exchanges of 2, 2 and 1 CCWs, 1 slot and 1 park place, with a data header on a chain end.
 
-Each configuration runs in both images with one kind of far-end event at a time: one ``CS_RETRY``, one ``CS_ERROR``, one channel abort, one front loss, or one back-end loss with one retry. A third configuration, two exchanges of 2 and 1 CCWs with the data header on the chain end, has a front and a back-end loss in either order. The back-end loss ends every exchange open in the slice at once and holds its ``ST_LINK_ERROR`` until the link is up and no front loss is pending, which is the effect of the two sweeps at message level. A message that a state does not expect is an error. A data header carries its k modulo W (2) only, as the engine's carries k modulo 2,048, and the classifier widens it against the oldest data header still owed. The model checks that first dispatches follow chain order, that a ``ST_GOOD`` exchange saw exactly N + R dispatches, that the back-end executes each exchange in chain order and a tape device in delivered order, that exchanges are admitted in arrival order, that an exchange open at a back-end loss or admitted while the link is down has none of its CCWs dispatched and ends with ``ST_LINK_ERROR``, sent after the return for an exchange open at the loss, that no IU, completion or acknowledgement is credited to another exchange in a reused slot, that the queue and reorder buffer never overflow, and that from every state all exchanges can end and all slots be freed.
+Each configuration runs in both images with one kind of far-end event at a time: one ``CS_RETRY``, one ``CS_ERROR``, one channel abort, one front loss, or one back-end loss with one retry. A third configuration, two exchanges of 2 and 1 CCWs with the data header on the chain end, has a front and a back-end loss in either order. The back-end loss ends every exchange open in the slice at once and holds its ``ST_LINK_ERROR`` until the link is up and no front loss is pending, which is the effect of the two sweeps at message level. A message that a state does not expect is an error. A data header carries its k modulo W (2) only, as the engine's carries k modulo 2,048, and the classifier widens it against the oldest data header still owed. Like the classifier, the model holds a credited command with DH in the reorder buffer until its data header has arrived and then delivers the two in one step (``HOLD_DH``), and an invariant requires that no credited CCW waits in the device queue for its data header. With the hold, the runs made again passed in both images, most with fewer states (the models' run record), a command delivered alone trips the invariant (fault-dh-alone), and the slice's ending of a marked exchange whose head waits for its data header is reached only with the hold off (disk-front-loss-unheld, fault-lost-dh), because the model's first commands carry no DH. The model checks that first dispatches follow chain order, that a ``ST_GOOD`` exchange saw exactly N + R dispatches, that the back-end executes each exchange in chain order and a tape device in delivered order, that exchanges are admitted in arrival order, that an exchange open at a back-end loss or admitted while the link is down has none of its CCWs dispatched and ends with ``ST_LINK_ERROR``, sent after the return for an exchange open at the loss, that no IU, completion or acknowledgement is credited to another exchange in a reused slot, that the queue and reorder buffer never overflow, and that from every state all exchanges can end and all slots be freed.
 
 In the tape image the message model can also replay retries (``REPLAY``). Every dispatch record then takes the next tag and writes its command, named by its exchange and k, into a store ring of ``STORE`` entries (1, or 2 with lost writes). A ``CS_RETRY`` carries the tag back, the slice sets the replay requested state and sends a request that travels with the records, and the retry manager answers on the slice's answer link with the stored command or a refusal. The manager takes a request only while the answer link is empty, and the link is cleared at a back-end loss. The slice takes a served answer like a re-sent command and a refusal as a retry event. A store write can be lost to a park write (``STORE_DROPS``). The replay runs pair one ``CS_RETRY`` with one other far-end event (none, a back-end loss, a front loss, an abort or a ``CS_ERROR``), run the admission configuration with a retry and an abort, and run chains of 2 and 1 CCWs with two retries. Their covers require a served and a refused answer in every replay run, a refusal for a marked exchange where a front loss is allowed and one CCW retried twice where two retries are. The model checks in addition that a served answer carries the command of its own k, that no CCW of an ended exchange is dispatched and that no answer reaches another exchange in a reused slot. Without ``REPLAY`` the tape runs stand for a store that refuses every request. In the run of ``make model`` at a853893 the eight replay runs passed with 27,352 to 5,594,706 states (``tape-replay-abort`` the longest, 162 s), each of the six replay faults gave its error, and every other run and fault gave its expected result, 70 in all. With the answer link the eight replay runs were run again and kept their state counts, the seven replay faults, fault-replay-kept included, gave their errors, and the replay path model's three runs and four faults gave their expected results (the models' run record). The rest of ``make model`` was not run again.
 

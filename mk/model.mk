@@ -31,6 +31,8 @@ model: model-tool
 	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-admission-retry pass TAPE=$$tape $(MODEL_ADMISSION) $(MODEL_QUIET) RETRIES=1 BACK_LOSSES=1 || failed=$$((failed + 1)); \
 	  $(MODEL_RUN) $(MURPHI)/messages.m $$variant-dh-ahead pass TAPE=$$tape $(MODEL_QUIET) RETRIES=1 DH_CCW=2 || failed=$$((failed + 1)); \
 	done; \
+	$(MODEL_RUN) $(MURPHI)/messages.m disk-front-loss-unheld pass \
+	  $(MODEL_SHORT) $(MODEL_QUIET) FRONT_LOSSES=1 HOLD_DH=false || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/link_replay.m link pass || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/slice_pipeline.m pipeline-disk pass TAPE=false || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/slice_pipeline.m pipeline-tape pass TAPE=true || failed=$$((failed + 1)); \
@@ -89,7 +91,7 @@ model: model-tool
 	  $(MODEL_ADMISSION) $(MODEL_QUIET) ERRORS=1 ABORT_ON_HOLD=false || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-hold-tape "liveness" \
 	  TAPE=true $(MODEL_QUIET) ERRORS=1 ABORT_ON_HOLD=false || failed=$$((failed + 1)); \
-	$(MODEL_RUN) $(MURPHI)/messages.m fault-window "IU with the wrong credit window" \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-window "credited CCW with DH queued without its data header" \
 	  $(MODEL_ADMISSION) $(MODEL_QUIET) WINDOW_TO_DISPATCH=false || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-back-loss "back-end executes an exchange out of chain order" \
 	  $(MODEL_QUIET) RETRIES=1 BACK_LOSSES=1 LOSS_ENDS_HELD=false BACK_LOSS_ENDS_ALL=false BACK_RULE_CHECKED=false \
@@ -121,8 +123,10 @@ model: model-tool
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-quiet-marked "for an exchange the channel does not hold" \
 	  $(MODEL_QUIET) FRONT_LOSSES=1 QUIET_MARKED=false || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/messages.m fault-lost-dh "exchange ended while its data header can still come" \
-	  $(MODEL_QUIET) FRONT_LOSSES=1 's/  & slots\[queue\[0\]\.slot\]\.state = SL_OPEN & slots\[queue\[0\]\.slot\]\.marked/  \& slots[queue[0].slot].state = SL_OPEN/' \
+	  $(MODEL_QUIET) FRONT_LOSSES=1 HOLD_DH=false 's/  & slots\[queue\[0\]\.slot\]\.state = SL_OPEN & slots\[queue\[0\]\.slot\]\.marked/  \& slots[queue[0].slot].state = SL_OPEN/' \
 	  || failed=$$((failed + 1)); \
+	$(MODEL_RUN) $(MURPHI)/messages.m fault-dh-alone "credited CCW with DH queued without its data header" \
+	  $(MODEL_QUIET) 's/^  return HOLD_DH \& has_dh/  return false \& has_dh/' || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/link_replay.m fault-link-window "IU delivered out of order or twice" \
 	  WINDOW=4 || failed=$$((failed + 1)); \
 	$(MODEL_RUN) $(MURPHI)/link_replay.m fault-link-xoff "liveness" \

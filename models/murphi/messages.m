@@ -29,6 +29,7 @@ const
   BACK_RULE_CHECKED: true;      -- ghost checks of the back-end loss rule
   QUIET_MARKED: true;           -- a marked exchange sends nothing until the sweep reaches it
   LOST_DH_ENDS: true;           -- the pop ends a marked exchange whose head waits for its data header
+  HOLD_DH: true;                -- a credited command with DH leaves the reorder buffer only with its data header
   REPLAY: false;                -- tape: a CS_RETRY is replayed from the retry manager's store
   STORE: 1;                     -- entries of the replay store ring
   STORE_DROPS: false;           -- a store write can be lost to a park write
@@ -839,6 +840,13 @@ begin
   endif;
 end;
 
+-- The classifier holds a credited command with DH until its data header is in the reorder buffer,
+-- then delivers the two in one step.
+function held_for_dh(s: SlotId; k: Ccw): boolean;
+begin
+  return HOLD_DH & has_dh(slots[s].ox, k) & !reorder_valid[slots[s].window][k % W][true];
+end;
+
 procedure drain_reorder(s: SlotId);
 var w: Window; p: Phase; h: boolean; k: Ccw;
 begin
@@ -855,6 +863,7 @@ begin
     endif;
     p := k % W;
     if !reorder_valid[w][p][h] then return; endif;
+    if !h & held_for_dh(s, k) then return; endif;
     assert reorder[w][p][h].k = k "reorder-buffer entry holds another CCW";
     deliver(s, reorder[w][p][h]);
     reorder_valid[w][p][h] := false;
@@ -884,7 +893,7 @@ begin
   endif;
 
   assert iu.k < slots[s].granted "IU beyond the credit limit";
-  if expected(s, h, iu.k) then
+  if expected(s, h, iu.k) & (h | !held_for_dh(s, iu.k)) then
     deliver(s, iu);
     drain_reorder(s);
   else
@@ -892,6 +901,9 @@ begin
     assert !reorder_valid[iu.window][p][h] "two IUs for one reorder-buffer entry";
     reorder[iu.window][p][h] := iu;
     reorder_valid[iu.window][p][h] := true;
+
+    -- data header frees its command
+    if HOLD_DH & h then drain_reorder(s); endif;
   endif;
 end;
 
@@ -2027,6 +2039,12 @@ invariant "an exchange open at a front loss without its status after the return"
   !LOSS_COUNT | !engine_idle()
   | forall x: Exchange do !ghost[x].owed end;
 
+invariant "credited CCW with DH queued without its data header"
+  !HOLD_DH
+  | forall i: QueueIndex do
+      i >= queue_count | queue[i].ready | queue[i].retry | queue[i].k = 0
+    end;
+
 invariant "a window has one owner"
   forall w: Window do
     owner[w] = NONE_SLOT | (slots[owner[w]].state != SL_FREE & slots[owner[w]].window = w)
@@ -2078,6 +2096,23 @@ cover "an up op still on its way after a later front loss"
   | exists i: 0..2*FRONT_LOSSES do
       i < link_op_count & link_ops[i] = IN_FRONT_UP & link_op_losses[i] < slice_losses
     end;
+
+function held_at_loss(): boolean;
+var k: CcwOrNone;
+begin
+  for s: SlotId do
+    if slots[s].state = SL_OPEN & slots[s].marked & slots[s].window != NONE_WINDOW then
+      k := slots[s].next;
+      if k <= chain_length(slots[s].ox) then
+        if has_dh(slots[s].ox, k) & reorder_valid[slots[s].window][k % W][false] then return true; endif;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+cover "a credited command held for its data header at a front loss"
+  !HOLD_DH | FRONT_LOSSES = 0 | DH_CCW > chain_length(DH_EXCHANGE) | held_at_loss();
 
 cover "a park status held while the front link is down"
   !LOSS_COUNT | (!front_up & park_status_count > 0);
