@@ -486,3 +486,42 @@ The count rule built the EXCH word as two code words of 73/81, with the count in
      - low
      - As above, the recovery only for a pending data header. Bits 0 to 11 of the last completed k are lost with the lower code word, which changes at most the k of one exchange's early ending (stated in "Slot state").
      - slice tb ctx_count
+
+Holding a credited command for its data header
+----------------------------------------------
+
+Rate runs of the out-of-order mix on seeds 1 to 14 showed CCWs waiting behind another exchange's command whose data header came late (specification, "Latency"). The classifier now holds a credited command with DH until its data header arrives (ec3083d). The change was reviewed as above, by working IU orders through the reorder buffer's tokens and drain, and with a scratch bench, not kept in the tree, of random orders, random DH flags, back-pressure, k wrapping modulo 4 and 2,048, and exchanges ended with IUs still held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A credited command with DH heads its device queue until its data header comes, and in the out-of-order mix the channel sends that data header many IUs later, so CCWs of other exchanges on the device wait behind it (2.71 us on disk and 4.03 us on tape over seeds 1 to 14 at the rated load, RTL of 33efa04).
+     - high
+     - The command is held in the reorder buffer until its data header is, and a data header that frees it puts its token on the command, where its drain starts. A first command with DH is not held, and can still hold its device.
+     - classifier case ``data_header_frees_command`` (fails on 33efa04); out-of-order rate rows on seeds 1 to 14, both images, no CCW over 2 us behind another exchange
+   * - A data header that frees its command while an earlier drain of the window is on its way to that command. With the token on the data header the earlier drain would deliver the command and stop there, and the data header's own drain would start at the command too.
+     - high
+     - The token flag goes on the command, so the earlier drain stops at the command and the data header's drain delivers both.
+     - ``data_header_frees_command`` (60 random orders with gaps); the scratch bench hit the race about 200 times
+   * - Event 7 counts a CCW with DH twice when its command comes first, once for the held command and once for the data header, which comes while the command is held, and once when the data header comes first.
+     - low
+     - None. The interface ("Engine counters") states both cases, and the testbench bounds the counter by the IUs taken.
+     - none
+   * - A data header that the channel sends for a command without DH, against the protocol, can reach the buffer in the clock in which the drain clears its entry and stay there. A later command with DH at the same position is then taken as complete and leaves with the stray data header's buffer index before its own data header comes. The same stray entry was delivered as a data header before the change.
+     - low
+     - Open. Dropping a buffer write whose entry the drain cleared in the clock it left the action stage mends it, at a 7-bit compare in the classifier. It was not made, because the RTL had been placed and routed (README known issue 3).
+     - none in the tree
+   * - The message model delivered a credited command with DH as soon as it was in order, so the new rule was not model-checked.
+     - medium
+     - The model holds the command too (``HOLD_DH``), and an invariant requires that no credited CCW waits in the device queue for its data header. The model leaves out the drain's timing and the token on the held command.
+     - ``make model`` runs with the hold and fault-dh-alone (specification, "Protocol models")
+   * - A data header that goes to the slice directly because its window was lost to a context error leaves its held command in the buffer, and that command is never delivered.
+     - low
+     - None needed. The exchange is ended by the same context error, and the window's release clears the buffer row.
+     - scratch bench only
+

@@ -167,7 +167,7 @@ In the tape image a ``CS_RETRY`` makes a replay request instead of a retry event
 
 Each engine counter adds one for every engine clock in which its event occurred anywhere in the engine, however many units or slices raised it in that clock. Events 15, 17, 18 and 20 to 31 can have several sources in one clock, so a model must count clocks for them. Event 0 counts every IU that the classifier takes, those it then drops as events 5 and 6 included. Event 16 counts an acknowledgement that finds its slice's tag FIFO full. That FIFO has 1,024 entries, one for each of the slice's slots, and fills only when tags wait through repeated front losses behind an IU that the classifier holds ("Ending an exchange" of the specification gives the bound). The count stays zero otherwise.
 
-Event 7 counts a credited IU that arrives ahead of its turn, a credited command with DH that arrives ahead of its data header, and also an IU that arrives in order while the IU before it in its window is still in the classifier's pipeline. With the classifier running without a stall, that is an in-order IU that crosses ``fr_iu`` at most 6 engine clocks after the IU before it. A later one can be held too when back-pressure or the delivery of other windows holds up the IU before it. Such an IU still leaves in its own arrival place, so the delivery order does not change.
+Event 7 counts a credited IU that arrives ahead of its turn, a credited command with DH that arrives ahead of its data header, and also an IU that arrives in order while the IU before it in its window is still in the classifier's pipeline. A data header that comes after its held command is ahead of its turn too, so a CCW with DH whose command comes first counts twice, and once when its data header comes first. With the classifier running without a stall, that is an in-order IU that crosses ``fr_iu`` at most 6 engine clocks after the IU before it. A later one can be held too when back-pressure or the delivery of other windows holds up the IU before it. Such an IU still leaves in its own arrival place, so the delivery order does not change.
 
 The link counters count in DATA only:
 

@@ -990,7 +990,7 @@ data header that frees its command                          17
 
 The figures hold with the classifier otherwise idle. Behind other traffic an IU also waits for its turn in the token queue.
 
-Under the rated load the path is longer. The median of the rated runs of ``make rate-mix`` at 5276664, before the op link, classifier and shell cuts of 719b370, ef412a7 and 179e807, was about 0.97 us, which left about 1.0 us, or 7 dispatch slots of one device at 7.5 M/s, for waiting behind earlier CCWs of the same device. The median has not been measured since those cuts.
+Under the rated load the path is longer. The median of the rated runs of ``make rate-mix`` at 5276664, before the op link, classifier and shell cuts of 719b370, ef412a7 and 179e807, was about 0.97 us, which left about 1.0 us, or 7 dispatch slots of one device at 7.5 M/s, for waiting behind earlier CCWs of the same device. With the cuts and the hold of a credited command for its data header ("Reordering") the median of the rated uniform row was 834 ns and that of the out-of-order row about 895 ns (run record "Out-of-order latency at the rated load, ec3083d").
 
 A late IU can release W = 4 CCWs of one device at once. The first of them takes the credited path of 824 ns, and the slice dispatches the others 10 clocks apart, so the last leaves the slice 30 clocks (0.40 us) after the first and reaches the back-end pins about 1.22 us after the release on an idle link. That leaves about 0.78 us, seven record times of 108 ns on the back-end link, for waiting behind other releases. With W = 8 the last of a release left 70 clocks (0.93 us) after the first and would reach the pins about 1.76 us after the release on the present path, so two releases that met on the back-end link would still miss the bound whatever the order of dispatch. Records with the same start reach the pins at least 796 ns after it for the first, the least fixed path, and 108 ns later for each one after it. The twelfth then arrives at 1.98 to 2.00 us, on the bound, and any 13 records with the same start miss it (2.09 us for the thirteenth). The scheduler's oldest-first order of "Dispatch" shortens these waits but cannot remove them.
 
