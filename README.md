@@ -15,7 +15,7 @@ A FICON command-chain engine for the front-end controller of a storage array. On
 
 ## Test command
 
-`make test` is the CI test command, and `bash .ci/run` installs its Debian packages, checks for the tools (Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator, Icarus, SymbiYosys with yices) and calls it. It lints, runs the testbenches, proofs, planted faults and flow checks, and synthesizes and packs both images. On a clean clone of eaefd48 it passed in 23.2 min (runs/ci-time-0d8828d.md, which lists the groups and earlier times).
+`make test` is the CI test command, and `bash .ci/run` installs its Debian packages, checks for the tools (Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator, Icarus, SymbiYosys with yices) and calls it. It lints, runs the testbenches, proofs, planted faults and flow checks, and synthesizes and packs both images. On a clean clone of e1eb2e2 it passed in 20.0 min on an idle machine (runs/ci-time-0d8828d.md lists the groups and earlier times).
 
 `make full` runs the full-size work outside CI (both images on four seeds, identity, bitstreams, unit runs, models, rate runs, netlist smoke test and coverage), and a release needs it from a clean checkout.
 
@@ -37,7 +37,7 @@ Release 1.1 is 2494f9c (runs/release-1.1-2494f9c.md): shell revision 1 with the 
 | Every port has its pin and I/O standard | 107 ports on 143 pins, 36 LVDS pairs | `make pincheck`, CI | met |
 | SRAM on the bottom edge | 27 pins bonded, 62 needed | pin and bank plan | not met, cannot be in this package |
 | About 49,400 LUTs, 152 block RAMs | 66,598 (disk) and 66,842 (tape) LUT4, 172 DP16KD | runs/full-images-ec3083d.md, RTL of ec3083d | above the estimate (6) |
-| Exact dispatch count, order, status and credits against the model | 105 of 108 runs pass, 3 listed (`front_first` in both images, `tape:hotspot/plant=fifo`) | `make tb-test`, clean-clone CI of 7ec6093 | met but `front_first` (27) |
+| Exact dispatch count, order, status and credits against the model | 106 of 108 runs pass, 2 listed (`front_first` in both images) | `make tb-test`, clean-clone CI of e1eb2e2 | met but `front_first` (27) |
 | Each open exchange ended with error status once the link returns | front-loss count rule: slice `front_first` and the 14 slice tests of the rule pass in both images, top level `ack_behind_loss`, `first_after_sweep`, `two_falls` and `front_first_late` pass, `front_first` listed; rated link-loss mix 5.972 M (disk) and 5.967 M (tape) with both links up, max 1.12 and 1.49 us | `make slice-test`, `make tb-test`, CI of d025bc5; runs/park-status-hold.md, 6f84656 | met in simulation but the listed `front_first` (27) |
 | Protocol and pipeline models | every run as expected but `disk-loss-count-twice-short` and `disk-loss-count-twice-admission`, stopped by the 300 s limit on the loaded machine; with the hold for data headers (`HOLD_DH`) the 27 message-model runs made again pass, `disk-front-loss-unheld` without it passes, and all 41 message-model faults give their errors; the other replay, ordered and two-loss runs were not made again | `make model`, release 1.1, 2494f9c; by hand at d31ae2b and 31dcb91 (models/murphi/README.rst) | two runs undecided (33) |
 | No unknown control output after reset | both links, 12 exchanges, both images, `be_cpl_ready` among the checked controls; a planted unknown on `be_cpl_ready` fails the run (`tb-icarus-bad`, CI) | `make tb-icarus` at 6f930d1 | met |
@@ -81,7 +81,7 @@ Figures of release 1.0 are from runs/release-1.0-9b6cfd5.md and those of 45cf4de
 26. Shell revisions 1 (6a7dc52) and 2. Before revision 1, at 45cf4de, the SRAM's first write after an idle or a read was 3.06 to 4.63 ns short of setup and the write-to-read gap 0.16 to 1.73 ns short in all eight runs, once the enable path was timed (runs/sram-oe-45cf4de.md); the enable now rises a clock ahead of the first write data, with three idle clocks after a read and one after a write (pin and bank plan, "Bus turnaround"). LINK_LOSS_LIMIT is floored at 5, and a transmit PLL unlock stops the producer 4 register clocks ahead of the endpoint reset; the shell benches test the three changes and an engine reset that keeps the loss counters and IRQ_STATUS, each seen to fail on the shell of 641dc0b or a scratch copy. The PLL bench's whole-IU check passes on the old shell too, so only the lead itself shows the fix, and an SRAM reset in mid-traffic leaves 2 or 3 writes undriven, counted but not failed. Revision 2 (7d5bad3, lock of 99847b8) changes the link endpoint: in DATA the receiver takes TS1 or TS2 on the frame lane at any bit offset, so a far end that resets with its clock stopped below LINK_LOSS_LIMIT and restarts on a beat boundary of its own is declared lost (`far_reset_mid_beat`, which fails on 67c686e), and the transmitter's header repeat count starts at 3 on entry to DATA, so the first header comes 256 beats after the first DATA beat instead of 259 (`idle_header`, which fails on 67c686e). The board's link timing is to be characterized again for revision 2.
 27. FIRST commands inside the engine at a front loss. The specification's front-loss count rule is in the RTL: IUs and acknowledgements take the count at `fr_iu` and `ft_ack`, the classifier refuses a FIRST command of before the loss with `ST_LINK_ERROR`, the park manager holds its statuses until the return, and the slices mark and sweep by count, for about 2,100 LUT4, 1,300 FF and 8 DP16KD more (runs/front-loss-count-ooc.md). The top-level `front_first` stays listed, because its four attempts put its FIRST command 3 to 4 engine clocks ahead of the fall, which the rule refuses at the classifier, so it reports its case as not reached, while `front_first_late`, the same test with attempts up to 12 IDLE beats, reaches all three probes and passes. A park status that the status builder has taken before a fall is lost in the endpoint's reset, like any outbound IU (model run reset-loses-park-status), and the acknowledgement tag FIFO can fill after about 1,024/n falls while an IU stays held in the classifier (specification, "Ending an exchange"). Keeping each status of RX_ID 16'hFFFF until the transmitter has its frame acknowledged would close the first; it was not tried.
 28. Slice records at a back-end loss. The 16-bit fall count (f022255, fbf2f8a) ends the record drop only on the slice's own loss op, and its tests pass in both images. The slice tests shorten outages to 150 clocks, queue held ops in the bench, let outage IUs pass them and rely on chance in `back_many_falls`, and `back_twice_held` sends only first CCWs between its ops, none in flight at a fall, at the same slots on every seed. The bench reads event 11 at the slice with 3 to 8 records in the window, sees a marked exchange's quiet only through a second status and may acknowledge early outside `front_resend`. The start-up sweep was measured only in the slice bench at one phase, a link error before the first `OP_BACK_UP` is allowed but not required, and two Verilator 5.046 faults were worked around without a cause, in patterns other monitors still use.
-29. Latency checks. The `path_trace` limits were taken from seeds 1 to 3. Those of the first and credited commands were never seen to fail, and the data header's failed at 42 clocks and 844 ns on the hold of ec3083d, as it must, and is 44 clocks and 869 ns since. The rated-load median is 834 ns in the uniform mix and about 895 ns in the out-of-order mix at ec3083d (runs/ooo-latency-ec3083d.md). The `ecc` test's `park` rows keep other traffic off their slice, and `tape:hotspot/plant=fifo` is caught only by another check.
+29. Latency checks. The `path_trace` limits were taken from seeds 1 to 3. Those of the first and credited commands were never seen to fail, and the data header's failed at 42 clocks and 844 ns on the hold of ec3083d, as it must, and is 44 clocks and 869 ns since. The rated-load median is 834 ns in the uniform mix and about 895 ns in the out-of-order mix at ec3083d (runs/ooo-latency-ec3083d.md). The `ecc` test's `park` rows keep other traffic off their slice. `tape:hotspot/plant=fifo` was caught only by another check until the hold of ec3083d, and since then by its own (clean-clone CI of 3b57fed and e1eb2e2), so it is no longer listed.
 30. Unit timing after the merges. The slice meets 100 MHz out of context (104.98 to 115.09 MHz at 41f8d34, runs/level-copies.md), but the EXCH state copy took disk seed 2 to 102.64 MHz before the register copies, and its worst paths run into `w_exch` and `w_dev` enables.
 31. Router stall. In release 1.0 router1 stalled on tape seed 3, cause not found, and at 0a7941f the three-hour limit left the committed disk seed unrouted (runs/full-0a7941f.md). In release 1.1 every run routed, in 5,004 to 9,320 s under the four-hour limit, so the committed disk seed took 2.6 h. With the lock of 99847b8 every run routed, router1 taking 4,533 to 9,899 s, and 4,244 to 8,192 s in the layout of ec3083d.
 32. Tape chain replay. The replay is designed and model-checked but not built, so the channel still resends each tape retry (4). Sketches grow the retry manager by 12.6% against the tenth allowed, and a first build of the retry manager's part measured 2,434 LUT4 against the baseline's 2,199 (10.7%), not yet in the design. The models leave out the slice's answer hazards, a wrong tag, more than one slice and all timing, the loop and store figures are estimates, the reference model has no replay rule, and the engine relies on the back-end to run on while its completions wait.

@@ -46,6 +46,8 @@ At 09c484d the run took 18.9 min (1,133 s) and failed: the scheduler's specifica
 - c370615, clean clone with an empty HOME beside a netlist build and simulation and three branch builds: passed in 23.4 min (1,403 s).
 - 7ec6093, clean clone with an empty HOME beside four place-and-route runs: passed in 17.0 min (1,018 s). The `ci` group of tb/top gave 105 passed, 0 failed, 3 known, with `far_reset_mid_beat` in both images; `tb-icarus` now runs the planted unknown of `tb-icarus-bad` too.
 - eaefd48, clean clone with an empty HOME and nothing else heavy on the machine: passed in 23.2 min (1,394 s), with the same counts.
+- 3b57fed, clean clone with an empty HOME beside eight place-and-route runs and testbench work: failed after about 50 min, because four mutation rows (M010, M012, M013 and M014) ran past their slice-test time limit on the loaded machine. Every other group passed, the `ci` group with 106 passed, 0 failed, 2 known, and `tape:hotspot/plant=fifo` now caught by its own check.
+- e1eb2e2, clean clone with an empty HOME on an idle machine: passed in 20.0 min (1,199 s). Planted faults 14 caught and 1 listed as equivalent, engine-test 140 passed with its listed miss, slice-test 96 passed, the `ci` group 106 passed, 0 failed, 2 known.
 
 ## Groups of make test at 641dc0b
 
