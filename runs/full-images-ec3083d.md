@@ -1,6 +1,6 @@
 # Full images at ec3083d: the classifier's hold for data headers
 
-The classifier now holds a credited command with DH in its reorder buffer until the command's data header arrives (ec3083d, run record "Out-of-order latency at the rated load, ec3083d"). That changes placed RTL, so both images were laid out again on four seeds with the shell lock of 99847b8, which is unchanged. No other RTL, constraint or flow file changed since the layout of 99847b8. No ECO or metal-change script exists in the tree, so none had to be kept.
+The classifier now holds a credited command with DH in its reorder buffer until the command's data header arrives (ec3083d, run record "Out-of-order latency at the rated load, ec3083d"). That changes placed RTL, so both images were laid out again on four seeds with the shell lock of 99847b8, which is unchanged. No other RTL or constraint file changed since the layout of 99847b8, and the flow only in its committed tape seed (a8978b2). No ECO or metal-change script exists in the tree, so none had to be kept.
 
 ## Place and route
 
