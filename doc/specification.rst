@@ -857,7 +857,7 @@ Queue and reorder sizes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 * Queue entries per slice: 1,024 reserved (one per slot, for the first and later a retried command) and at most 32 windows x 4 credited CCWs, 1,152 of 2,048. A window covers CCWs D to D + W - 1 and is held until its chain end has been dispatched, so the pool of 1,024 never falls below 896 free entries.
-* Reorder buffer: IUs are held only for credited CCWs after the next expected one, k in (next, L). Since L - next never exceeds W, at most W IUs of one kind are held per window (data headers can be held for every k from next to L - 1), and they differ modulo W, so k mod 4 names the entry. That is 32 x 4 x 2 = 256 entries per slice, 1,024 in all. An entry is 96 data bits and 8 check bits, so the buffer takes 6 DP16KD.
+* Reorder buffer: IUs are held only for credited CCWs with k in [next, L), a command at k = next only while it waits for its data header. Since L - next never exceeds W, at most W IUs of one kind are held per window (data headers can be held for every k from next to L - 1), and they differ modulo W, so k mod 4 names the entry. That is 32 x 4 x 2 = 256 entries per slice, 1,024 in all. An entry is 96 data bits and 8 check bits, so the buffer takes 6 DP16KD.
 * Park: 32 exchanges per slice, in arrival order.
 * Trace queues: trace words are merged one a clock from seven queues, one per source (four slice op ports, dispatch, completion, status), and in the tape image from an eighth for the retry manager's answers. The sweep at a back-end loss holds every slice's op port for 1,024 clocks while the front link keeps delivering, so each slice's op FIFO (16 words) and op link (4 words) fill. When the sweeps end, the four slices take those 20 words one a clock together while the merge serves each of them every fourth clock, so each queue grows by about 15 words before the backlog is gone. The queues hold 32 words. With 8 words the link-loss mix lost 4 to 15 trace words a run, in the clocks after such a sweep (counter 19).
 
